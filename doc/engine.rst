@@ -309,35 +309,62 @@ the cycle its fingerprint is written.
 Table structure
 ---------------
 
-Every table and queue of match_stage is a packed vector, so synthesis builds
-it from flip-flops and logic and never infers a memory for it. The main
-sequence is one clocked block with the reset and the clear in one branch. A
-table written deep in its decision tree would pass through a multiplexer of
-its full width at every level of that tree. The wide fields are therefore
-written through write ports instead. The match and the SRAM record handling
-fill the ports with blocking assignments, and the ports are applied once,
-right after the record handling, so the later sections still override them
-as before.
+The main sequence is one clocked block with the reset and the clear in one
+branch. A table written deep in its decision tree would pass through a
+multiplexer of its full width at every level of that tree, so no table is
+written there. The match and the SRAM record handling only fill write ports
+with blocking assignments, and the ports are applied once, right after the
+record handling, so the later sections still override them as before. The
+lookup being decided, by the match or by its returned record, goes through
+one instance of the decision and at most one miss in a cycle, because the
+match and the record handling never act in the same cycle.
 
 ==================================  ======================  ============================
 Fields                              Port                    Writes per cycle
 ==================================  ======================  ============================
-pv_i1, pv_i2, pv_fp, pv_port,       new entry at pv_next    1
-pv_side, pv_key, pv_good, pv_bad
-at_pending, at_lane, at_tag,        attachment              1
-at_epoch, at_next, pv_head,
-pv_tail, pv_count
-pv_good, pv_bad                     end status count        1
-fl_image                            record image            2 (a move writes both entries)
-write_queue                         SRAM write              1, held by an assertion
-unest                               count change            4 (see below)
+ctx_stage, ctx_answered,            decided context         1 context, checked by an
+ctx_event, ctx_refreshed,                                   assertion
+ctx_target, ctx_ended, ctx_good,
+ctx_excluded
+fl_valid, fl_slot, fl_lock,         allocation              2 (a move takes two entries)
+fl_done, fl_image_valid
+fl_lock                             lock change             1
+fl_hold_lane, fl_hold_tag,          hold                    1
+fl_hold_epoch, fl_hold_side,
+fl_hold_flags
+fl_issued                           SRAM write              1, held by an assertion
+pv_valid, pv_classified,            new entry at pv_next    1
+pv_reserved, pv_replace, pv_i1,
+pv_i2, pv_fp, pv_port, pv_side,
+pv_key, pv_good, pv_bad
+at_valid, at_removed, at_ended,     attachment              1
+at_good, at_pending, at_lane,
+at_tag, at_epoch, at_next,
+pv_head, pv_tail, pv_count
+at_ended, at_good, pv_good, pv_bad  end status count        1
+record images                       record image            2 (a move writes both entries)
+verdict, read and replay queues     push                    1 each, held by an assertion
+step queue                          push                    2 (a move's two filter steps)
+release queue, pv_valid             release                 5 (see below)
+unest, port_pending                 count change            every change of the cycle
 ==================================  ======================  ============================
 
-The unestablished counts have one change port for each place that can change
-them in a cycle: the match, the record handling, the insert of a replaced
-deny record and the filter write step. The ports are applied at the end of
-the block in that order, because two changes of one count in a cycle must
-leave the last one, as the separate assignments did before.
+The fields that are written at one place and read at a few indices are kept
+in distributed RAM: the lookup's key in its context, and the key, alternate
+bucket and attachment list ends of a pending entry. The record images are
+kept in two banks, one per write port, with a flag per entry that names the
+bank written last. The other fields are flip-flops, because they are
+searched in parallel.
+
+An entry can be released by the classifier answer, by the match or the
+record handling, by the filter write step, by the maintenance sequencer and
+by the epoch walk, all in one cycle. The releases of a cycle take
+consecutive places in the release queue in that order. The queue is held in
+eight columns by the low bits of its place, so each column takes at most one
+release in a cycle.
+
+The unestablished counts and the per-port pending counts take every change
+of the cycle, so two changes of one count in a cycle are never lost.
 
 The fields a lane lookup brings (lane, tag, epoch, side, flags, ICMP type,
 buckets, fingerprint and key) are captured by a clocked block of their own

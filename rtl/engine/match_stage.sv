@@ -97,6 +97,22 @@ module match_stage
   typedef enum logic [2:0] {LOCK_NONE, LOCK_READ, LOCK_MOVE, LOCK_DELETE, LOCK_INSERT, LOCK_HOLD} lock_t;
   typedef enum logic [1:0] {CTX_FREE, CTX_PIPE, CTX_READ, CTX_ROUND} ctx_stage_t;
 
+  // fields that are written at one place and read at a few indices are kept in distributed RAM
+  flow_key_t           ctx_key [CONTEXTS];
+  flow_key_t           pv_key  [PENDING];
+  logic [BUCKET_W-1:0] pv_i2   [PENDING];
+  logic [AW-1:0]       pv_head [PENDING];
+  logic [AW-1:0]       pv_tail [PENDING];
+
+  // record images in two banks, one per write port, and the bank that holds the newer image
+  logic [143:0]        image_bank_0 [INFLIGHT];
+  logic [143:0]        image_bank_1 [INFLIGHT];
+  logic [INFLIGHT-1:0] image_in_1;
+
+  function automatic flow_record_t image_of(logic [$clog2(INFLIGHT)-1:0] e);
+    return flow_record_t'(image_in_1[e] ? image_bank_1[e] : image_bank_0[e]);
+  endfunction
+
   // lookup contexts, from grant until the lookup is decided and its update done
 
   ctx_stage_t [CONTEXTS-1:0] ctx_stage;
@@ -112,7 +128,6 @@ module match_stage
   logic [CONTEXTS-1:0][FP_W-1:0] ctx_fp;
   logic [CONTEXTS-1:0][7:0] ctx_excluded;
   logic [CONTEXTS-1:0][SLOT_W-1:0] ctx_target;
-  flow_key_t [CONTEXTS-1:0] ctx_key;
 
   logic                  ctx_available;
 
@@ -129,10 +144,9 @@ module match_stage
 
   logic [INFLIGHT-1:0]   fl_valid, fl_image_valid;
   logic [INFLIGHT-1:0][SLOT_W-1:0] fl_slot;
-  lock_t [INFLIGHT-1:0]   fl_lock;
+  logic [INFLIGHT-1:0][2:0] fl_lock;
   logic [INFLIGHT-1:0][1:0] fl_issued;
   logic [INFLIGHT-1:0][1:0] fl_done;
-  logic [INFLIGHT-1:0][143:0] fl_image;
   logic [INFLIGHT-1:0][LANE_W-1:0] fl_hold_lane;
   logic [INFLIGHT-1:0][TAG_W-1:0] fl_hold_tag;
   logic [INFLIGHT-1:0][EPOCH_W-1:0] fl_hold_epoch;
@@ -162,7 +176,6 @@ module match_stage
 
   logic [PENDING-1:0]    pv_valid, pv_classified, pv_permit, pv_reserved, pv_replace;
   logic [PENDING-1:0][BUCKET_W-1:0] pv_i1;
-  logic [PENDING-1:0][BUCKET_W-1:0] pv_i2;
   logic [PENDING-1:0][FP_W-1:0] pv_fp;
   logic [PENDING-1:0][LANE_W-1:0] pv_port;
   logic [PENDING-1:0]     pv_side;
@@ -170,9 +183,6 @@ module match_stage
   logic [PENDING-1:0][AW:0] pv_count;
   logic [PENDING-1:0][AW:0] pv_good;
   logic [PENDING-1:0][AW:0] pv_bad;
-  logic [PENDING-1:0][AW-1:0] pv_head;
-  logic [PENDING-1:0][AW-1:0] pv_tail;
-  flow_key_t [PENDING-1:0] pv_key;
   logic [PORTS-1:0][7:0] port_pending;
 
   logic [PW-1:0]         pv_next;
@@ -267,6 +277,9 @@ module match_stage
   // grants; a lane waits while its last lookup is undecided, so its requests are decided in order
 
   logic [PORTS-1:0] lane_block;
+  logic [PORTS-1:0][2:0] port_zone;
+
+  assign port_zone = cfg.port_zone;
   logic             room;
   logic             walking_epoch;
 
@@ -299,6 +312,9 @@ module match_stage
   assign old_epoch = (op.kind == OP_LOOKUP || op.kind == OP_END) && !op.replay &&
                      op.request.epoch != lane_epoch[op.lane];
 
+  logic [7:0] excluded_row;
+  assign excluded_row = ctx_excluded[ctx];
+
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       cand_slot[c]  = {c < 4 ? op.bucket_1 : op.bucket_2, 2'(c % 4)};
@@ -310,7 +326,7 @@ module match_stage
           cand_busy[c]  = 1'b1;
           cand_entry[c] = FW'(e);
         end
-      cand_match[c] = cand_fp[c] == op.fp && !(op.replay && ctx_excluded[ctx][c]);
+      cand_match[c] = cand_fp[c] == op.fp && !(op.replay && excluded_row[c]);
     end
   end
 
@@ -327,7 +343,9 @@ module match_stage
   end
 
   logic [FW-1:0] pick_entry;
+  flow_record_t  pick_image;
   assign pick_entry = cand_entry[pick];
+  assign pick_image = image_of(pick_entry);
 
   // the pending table is searched by primary bucket and fingerprint for the match stage, or for the
   // lookup whose record has just returned; another key with the same bucket and fingerprint waits
@@ -441,6 +459,10 @@ module match_stage
   logic [2:0][SLOT_W-1:0] mt_src, mt_dst;
   logic [2:0][FP_W-1:0]   mt_fp;
   logic [7:0]             mt_excluded;
+  logic [SLOT_W-1:0]      move_source, move_destination;
+
+  assign move_source      = mt_src[mt_move];
+  assign move_destination = mt_dst[mt_move];
 
   // a permitted reclassification resolves its key again: the first slot with its fingerprint that has
   // not been read in vain, and it waits while any such slot is busy
@@ -486,10 +508,10 @@ module match_stage
     end else if (mt_state == MT_MOVE) begin
       maintenance_valid          = 1'b1;
       maintenance_op.kind        = OP_MOVE;
-      maintenance_op.bucket_1    = mt_src[mt_move][SLOT_W-1:2];
-      maintenance_op.position    = mt_src[mt_move][1:0];
-      maintenance_op.bucket_2    = mt_dst[mt_move][SLOT_W-1:2];
-      maintenance_op.position_2  = mt_dst[mt_move][1:0];
+      maintenance_op.bucket_1    = move_source[SLOT_W-1:2];
+      maintenance_op.position    = move_source[1:0];
+      maintenance_op.bucket_2    = move_destination[SLOT_W-1:2];
+      maintenance_op.position_2  = move_destination[1:0];
       maintenance_op.fp          = mt_fp[mt_move];
     end else if (mt_state == MT_IDLE && !ins_found && age_valid && !stopping) begin
       maintenance_valid          = 1'b1;
@@ -579,20 +601,24 @@ module match_stage
   assign walk_emit        = walk_active && !at_removed[walk_at];
   assign verdict_valid[1] = tk_emit || walk_emit;
 
+  lane_verdict_t walk_verdict;
+
   always_comb begin
-    verdict[1] = '0;
+    walk_verdict = '0;
     if (tk_state != TK_IDLE) begin
-      verdict[1].lane          = tk_lane;
-      verdict[1].verdict.tag   = tk_tag;
-      verdict[1].verdict.epoch = tk_epoch;
-      verdict[1].verdict.code  = V_DROP_RST;
+      walk_verdict.lane          = tk_lane;
+      walk_verdict.verdict.tag   = tk_tag;
+      walk_verdict.verdict.epoch = tk_epoch;
+      walk_verdict.verdict.code  = V_DROP_RST;
     end else begin
-      verdict[1].lane          = at_lane[walk_at];
-      verdict[1].verdict.tag   = at_tag[walk_at];
-      verdict[1].verdict.epoch = at_epoch[walk_at];
-      verdict[1].verdict.code  = walk_code;
+      walk_verdict.lane          = at_lane[walk_at];
+      walk_verdict.verdict.tag   = at_tag[walk_at];
+      walk_verdict.verdict.epoch = at_epoch[walk_at];
+      walk_verdict.verdict.code  = walk_code;
     end
   end
+
+  assign verdict[1] = walk_verdict;
 
   assign idle = tk_state == TK_DONE;
 
@@ -677,14 +703,16 @@ module match_stage
   logic [3:0]  cap_events, reset_events, cap_backlog, reset_backlog;
   logic [AW-1:0] at_free_w;
 
-  // the wide tables are written through these ports, applied once after the SRAM records, so that
+  // every table is written through these ports, applied once after the SRAM records, so that
   // only the written value and not the whole table passes through the decision tree
-  logic              new_entry;
+  logic              new_entry, new_replace;
   logic [BUCKET_W-1:0] new_i1, new_i2;
   logic [FP_W-1:0]   new_fp;
   logic [LANE_W-1:0] new_port;
   logic              new_side;
+  logic [7:0]        new_icmp;
   flow_key_t         new_key;
+  logic              insert_commit;
   logic              attach_we, attach_fresh;
   logic [AW-1:0]     attach_index;
   logic [PW-1:0]     attach_entry;
@@ -693,7 +721,7 @@ module match_stage
   logic [EPOCH_W-1:0] attach_epoch;
   logic              end_count, end_good;
   logic [PW-1:0]     end_entry;
-  logic [1:0]        image_we;
+  logic [1:0]        image_we, image_set_valid;
   logic [1:0][FW-1:0] image_entry;
   logic [1:0][143:0] image_data;
   logic [1:0]        write_push;
@@ -701,19 +729,104 @@ module match_stage
   write_t            write_item;
   logic [3:0]        unest_we, unest_up;
   logic [3:0][2:0]   unest_index;
+  logic [1:0]        verdict_push;
+  logic [3:0]        verdict_index;
+  lane_verdict_t     verdict_item;
+  logic [1:0]        read_push;
+  logic [1:0]        read_index;
+  read_t             read_item;
+  logic [1:0]        step_push;
+  step_t [1:0]       step_item;
+  logic [1:0]        replay_push;
+  logic [CW-1:0]     replay_index;
+  logic [CW-1:0]     replay_item;
+  logic [2:0]        release_push;
+  logic [4:0][PW-1:0] release_pending;
+  logic [4:0][2:0]   release_code;
+  release_t [4:0]    release_item;
+  logic [1:0]        alloc_we, alloc_image_valid;
+  logic [1:0][SLOT_W-1:0] alloc_slot;
+  logic [1:0][2:0]   alloc_lock;
+  logic              lock_we;
+  logic [FW-1:0]     lock_entry;
+  logic [2:0]        lock_value;
+  logic              hold_we;
+  logic [FW-1:0]     hold_entry;
+  logic [LANE_W-1:0] hold_lane;
+  logic [TAG_W-1:0]  hold_tag;
+  logic [EPOCH_W-1:0] hold_epoch;
+  logic              hold_side;
+  logic [3:0]        hold_flags;
 
-  // one port per place in the sequence, applied in that order, so that the last change of a count
-  // in a cycle wins as before
+  // the lookup decided this cycle, by the match or by its returned record
+  logic              decide_go, miss_go, miss_replace;
+  logic [CW-1:0]     decide_context, miss_context;
+  who_t              decide_who, miss_who;
+  logic [FW-1:0]     decide_entry;
+  logic [SLOT_W-1:0] decide_slot;
+  flow_record_t      decide_record;
+  lock_t             decide_lock;
+  logic [1:0]        decide_writes;
+
+  // the one context a cycle that the match stage or a returned record works on
+  logic              context_used, context_clash;
+  logic [CW-1:0]     context_index;
+  logic              context_stage_we, context_answer, context_event, context_refresh, context_target_we;
+  logic              context_exclude, context_end, context_good;
+  ctx_stage_t        context_stage;
+  logic [SLOT_W-1:0] context_target;
+  logic [2:0]        context_excluded;
+  logic [CONTEXTS-1:0][7:0] exclusion_ended;
+
+  task automatic context_of(logic [CW-1:0] c);
+    if (context_used && context_index != c) context_clash = 1'b1;
+    context_used  = 1'b1;
+    context_index = c;
+  endtask
+
+  task automatic set_stage(logic [CW-1:0] c, ctx_stage_t stage);
+    context_of(c);
+    context_stage_we = 1'b1;
+    context_stage    = stage;
+  endtask
+
+  task automatic set_target(logic [CW-1:0] c, logic [SLOT_W-1:0] slot);
+    context_of(c);
+    context_target_we = 1'b1;
+    context_target    = slot;
+  endtask
+
+  task automatic exclude(logic [CW-1:0] c, logic [2:0] k);
+    context_of(c);
+    context_exclude  = 1'b1;
+    context_excluded = k;
+  endtask
+
+  task automatic set_lock(logic [FW-1:0] e, lock_t lock);
+    lock_we    = 1'b1;
+    lock_entry = e;
+    lock_value = lock;
+  endtask
+
+  task automatic allocate(logic port, logic [SLOT_W-1:0] slot, lock_t lock, logic image_valid);
+    alloc_we[port]          = 1'b1;
+    alloc_slot[port]        = slot;
+    alloc_lock[port]        = lock;
+    alloc_image_valid[port] = image_valid;
+  endtask
+
+  // counts take every change of a cycle
   task automatic unest_change(int port, logic [2:0] index, logic up);
     unest_we[port]    = 1'b1;
     unest_index[port] = index;
     unest_up[port]    = up;
   endtask
 
-  task automatic image_write(logic port, logic [FW-1:0] entry, logic [143:0] data);
-    image_we[port]    = 1'b1;
-    image_entry[port] = entry;
-    image_data[port]  = data;
+  task automatic image_write(logic port, logic [FW-1:0] entry, logic [143:0] data, logic set_valid);
+    image_we[port]        = 1'b1;
+    image_set_valid[port] = set_valid;
+    image_entry[port]     = entry;
+    image_data[port]      = data;
   endtask
 
   task automatic push_verdict(logic [LANE_W-1:0] lane, logic [TAG_W-1:0] tag, logic [EPOCH_W-1:0] epoch,
@@ -723,7 +836,9 @@ module match_stage
     item.verdict.tag   = tag;
     item.verdict.epoch = epoch;
     item.verdict.code  = code;
-    verdict_queue[verdict_tail_w[3:0]] <= item;
+    verdict_push   = verdict_push + 2'd1;
+    verdict_index  = verdict_tail_w[3:0];
+    verdict_item   = item;
     verdict_tail_w = verdict_tail_w + 1'b1;
     if (code == V_DROP_CAP) cap_events = cap_events + 1'b1;
   endtask
@@ -736,8 +851,6 @@ module match_stage
     write_index = write_tail_w[2:0];
     write_item  = item;
     write_tail_w = write_tail_w + 1'b1;
-    fl_issued[entry] <= fl_issued[entry] + 2'd1;
-    fl_valid[entry]  <= 1'b1;
   endtask
 
   task automatic push_read(logic [SLOT_W-1:0] slot, read_kind_t kind, logic [7:0] entry);
@@ -749,7 +862,9 @@ module match_stage
     item.tag.kind  = kind;
     item.tag.entry = entry;
     item.tag.slot  = slot;
-    read_queue[read_tail_w[1:0]] <= item;
+    read_push   = read_push + 2'd1;
+    read_index  = read_tail_w[1:0];
+    read_item   = item;
     read_tail_w = read_tail_w + 1'b1;
   endtask
 
@@ -762,33 +877,28 @@ module match_stage
     item.entry   = entry;
     item.entry_2 = entry_2;
     item.pending = pending;
-    step_queue[step_tail_w[2:0]] <= item;
+    step_item[step_push[0]] = item;
+    step_push   = step_push + 2'd1;
     step_tail_w = step_tail_w + 1'b1;
   endtask
 
   task automatic go_round(logic [CW-1:0] c);
-    replay_queue[replay_tail_w[CW-1:0]] <= c;
+    replay_push   = replay_push + 2'd1;
+    replay_index  = replay_tail_w[CW-1:0];
+    replay_item   = c;
     replay_tail_w = replay_tail_w + 1'b1;
-    ctx_stage[c] <= CTX_ROUND;
+    set_stage(c, CTX_ROUND);
   endtask
 
   task automatic release_entry(logic [PW-1:0] p, logic [2:0] code);
-    release_t item;
-    item.head = pv_head[p];
-    item.tail = pv_tail[p];
-    item.code = code;
-    release_queue[release_tail_w[5:0]] <= item;
+    release_pending[release_push] = p;
+    release_code[release_push]    = code;
+    release_push   = release_push + 3'd1;
     release_tail_w = release_tail_w + 1'b1;
-    pv_valid[p] <= 1'b0;
-    port_pending[pv_port[p]] <= port_pending[pv_port[p]] - 1'b1;
   endtask
 
   task automatic attach_frame(logic [PW-1:0] p, logic fresh, logic [LANE_W-1:0] lane, logic [TAG_W-1:0] tag,
                               logic [EPOCH_W-1:0] epoch);
-    at_valid[at_free_w]   <= 1'b1;
-    at_removed[at_free_w] <= 1'b0;
-    at_ended[at_free_w]   <= 1'b0;
-    at_good[at_free_w]    <= 1'b0;
     attach_we    = 1'b1;
     attach_fresh = fresh;
     attach_index = at_free_w;
@@ -799,49 +909,41 @@ module match_stage
   endtask
 
   // a miss: no state for a TCP frame that is not a plain SYN, attach, cap, or a new pending entry
-  task automatic miss(logic [CW-1:0] c, logic replace, logic [LANE_W-1:0] lane, logic [TAG_W-1:0] tag,
-                      logic [EPOCH_W-1:0] epoch, logic side, logic [3:0] flags, logic [7:0] icmp, flow_key_t key,
-                      logic [BUCKET_W-1:0] i1, logic [BUCKET_W-1:0] i2, logic [FP_W-1:0] fp);
+  /* verilator lint_off UNUSEDSIGNAL */
+  task automatic miss(logic [CW-1:0] c, logic replace, who_t who);
+  /* verilator lint_on UNUSEDSIGNAL */
     logic done;
     done = 1'b1;
-    if (key.protocol == 8'd6 && ((flags & TCP_SYN) == '0 || (flags & (TCP_ACK | TCP_RST)) != '0)) begin
-      push_verdict(lane, tag, epoch, V_DROP_NOSTATE);
+    if (who.key.protocol == 8'd6 && ((who.flags & TCP_SYN) == '0 || (who.flags & (TCP_ACK | TCP_RST)) != '0)) begin
+      push_verdict(who.lane, who.tag, who.epoch, V_DROP_NOSTATE);
     end else if (pend_hit && !pend_same) begin
       done = 1'b0;
       go_round(c);
     end else if (pend_hit) begin
-      attach_frame(pend_index, 1'b0, lane, tag, epoch);
-    end else if (port_pending[lane] >= cfg.pending_share || !pv_room) begin
-      push_verdict(lane, tag, epoch, V_DROP_CAP);
+      attach_frame(pend_index, 1'b0, who.lane, who.tag, who.epoch);
+    end else if (port_pending[who.lane] >= cfg.pending_share || !pv_room) begin
+      push_verdict(who.lane, who.tag, who.epoch, V_DROP_CAP);
     end else begin
-      pv_valid[pv_next]      <= 1'b1;
-      pv_classified[pv_next] <= 1'b0;
-      pv_reserved[pv_next]   <= 1'b0;
-      pv_replace[pv_next]    <= replace;
-      new_entry              = 1'b1;
-      new_i1                 = i1;
-      new_i2                 = i2;
-      new_fp                 = fp;
-      new_port               = lane;
-      new_side               = side;
-      new_key                = key;
-      port_pending[lane]     <= port_pending[lane] + 1'b1;
-      attach_frame(pv_next, 1'b1, lane, tag, epoch);
-      create_valid   <= 1'b1;
-      create_id      <= 6'(pv_next);
-      create_port    <= lane;
-      create_request <= classify_request(key, side, icmp, cfg.port_zone[3*lane +: 3],
-                                         cfg.port_zone[3*(lane ^ 3'd1) +: 3]);
+      new_entry   = 1'b1;
+      new_replace = replace;
+      new_i1      = who.bucket_1;
+      new_i2      = who.bucket_2;
+      new_fp      = who.fp;
+      new_port    = who.lane;
+      new_side    = who.side;
+      new_icmp    = who.icmp;
+      new_key     = who.key;
+      attach_frame(pv_next, 1'b1, who.lane, who.tag, who.epoch);
     end
     if (done) begin
-      ctx_stage[c]     <= CTX_FREE;
-      lane_block[lane] <= 1'b0;
+      set_stage(c, CTX_FREE);
+      lane_block[who.lane] <= 1'b0;
     end
   endtask
 
   // a lookup that has found its record: verdict, then its update as far as the slot allows it
   task automatic decide(logic [CW-1:0] c, who_t who, logic [FW-1:0] e, logic [SLOT_W-1:0] slot,
-                        flow_record_t record, lock_t lock, logic [1:0] writes, int unest_port);
+                        flow_record_t record, lock_t lock, logic [1:0] writes);
     state_event_t change;
     flow_record_t updated;
     logic         write_it, finish, hold;
@@ -854,40 +956,48 @@ module match_stage
     if (!record.state.permit && who.side != record.state.opener && !who.answered) begin
       // a deny record seen from the other side is judged afresh as a miss
       events.hit <= 1'b1;
-      miss(c, 1'b1, who.lane, who.tag, who.epoch, who.side, who.flags, who.icmp, who.key, who.bucket_1,
-           who.bucket_2, who.fp);
+      miss_go      = 1'b1;
+      miss_context = c;
+      miss_replace = 1'b1;
+      miss_who     = who;
     end else begin
       if (!who.answered) begin
         events.hit <= 1'b1;
         push_verdict(who.lane, who.tag, who.epoch, record.state.permit ? V_FWD_HIT : V_DROP_DENY);
-        ctx_answered[c] <= 1'b1;
+        context_of(c);
+        context_answer = 1'b1;
         lane_block[who.lane] <= 1'b0;
       end
       if (lock == LOCK_MOVE || lock == LOCK_DELETE || lock == LOCK_INSERT || lock == LOCK_READ ||
           writes == 2'd2 || (lock == LOCK_HOLD && who.refreshed)) begin
         finish = 1'b0;
-        if (record.state.permit && change.change) ctx_event[c] <= 1'b1;
-        ctx_target[c] <= slot;
+        if (record.state.permit && change.change) begin
+          context_of(c);
+          context_event = 1'b1;
+        end
+        set_target(c, slot);
         go_round(c);
       end else begin
         if (!who.refreshed) begin
           updated.state.last_seen = now;
           write_it = 1'b1;
-          ctx_refreshed[c] <= 1'b1;
+          context_of(c);
+          context_refresh = 1'b1;
         end
         if (record.state.permit && change.change) begin
           if (lock == LOCK_HOLD) begin
             finish = 1'b0;
-            ctx_event[c]  <= 1'b1;
-            ctx_target[c] <= slot;
+            context_of(c);
+            context_event = 1'b1;
+            set_target(c, slot);
             go_round(c);
           end else if (who.ended && who.good) begin
             if (change.remove) begin
-              fl_lock[e] <= LOCK_DELETE;
+              set_lock(e, LOCK_DELETE);
               push_step(STEP_DELETE_RST, slot, '0, e, e, '0);
             end else begin
               if (unestablished(record.state) && change.next_state != ST_NEW)
-                unest_change(unest_port, {record.key.pair, record.state.opener}, 1'b0);
+                unest_change(0, {record.key.pair, record.state.opener}, 1'b0);
               updated.state.tcp_state = change.next_state;
               write_it = 1'b1;
             end
@@ -896,21 +1006,21 @@ module match_stage
           end
         end
         if (write_it) begin
-          image_write(1'b0, e, updated);
-          fl_image_valid[e] <= 1'b1;
+          image_write(1'b0, e, updated, 1'b1);
           push_write(state_write(slot, updated), e);
         end
         if (hold) begin
-          fl_lock[e]       <= LOCK_HOLD;
-          fl_valid[e]      <= 1'b1;
-          fl_hold_lane[e]  <= who.lane;
-          fl_hold_tag[e]   <= who.tag;
-          fl_hold_epoch[e] <= who.epoch;
-          fl_hold_side[e]  <= who.side;
-          fl_hold_flags[e] <= who.flags;
+          set_lock(e, LOCK_HOLD);
+          hold_we    = 1'b1;
+          hold_entry = e;
+          hold_lane  = who.lane;
+          hold_tag   = who.tag;
+          hold_epoch = who.epoch;
+          hold_side  = who.side;
+          hold_flags = who.flags;
         end
       end
-      if (finish) ctx_stage[c] <= CTX_FREE;
+      if (finish) set_stage(c, CTX_FREE);
     end
   endtask
 
@@ -918,17 +1028,17 @@ module match_stage
   task automatic resolve_hold(logic [FW-1:0] e, logic good);
     flow_record_t record;
     state_event_t change;
-    record = flow_record_t'(fl_image[e]);
+    record = image_of(e);
     change = state_event(record.state, record.key.protocol, fl_hold_side[e], fl_hold_flags[e]);
-    fl_lock[e] <= LOCK_NONE;
+    set_lock(e, LOCK_NONE);
     if (good && change.remove) begin
-      fl_lock[e] <= LOCK_DELETE;
+      set_lock(e, LOCK_DELETE);
       push_step(STEP_DELETE_RST, fl_slot[e], '0, e, e, '0);
     end else if (good && change.change) begin
       if (unestablished(record.state) && change.next_state != ST_NEW)
         unest_change(0, {record.key.pair, record.state.opener}, 1'b0);
       record.state.tcp_state = change.next_state;
-      image_write(1'b0, e, record);
+      image_write(1'b0, e, record, 1'b0);
       push_write(state_write(fl_slot[e], record), e);
     end
   endtask
@@ -945,8 +1055,11 @@ module match_stage
   task automatic filter_written(logic [SLOT_W-1:0] slot, step_kind_t kind, logic [SLOT_W-1:0] other);
     for (int c = 0; c < CONTEXTS; c++) begin
       if (ctx_stage[c] != CTX_FREE) begin
+        logic [7:0] row;
+        row = '0;
         for (int k = 0; k < 8; k++)
-          if ({k < 4 ? ctx_bucket_1[c] : ctx_bucket_2[c], 2'(k % 4)} == slot) ctx_excluded[c][k] <= 1'b0;
+          if ({k < 4 ? ctx_bucket_1[c] : ctx_bucket_2[c], 2'(k % 4)} == slot) row[k] = 1'b1;
+        exclusion_ended[c] = row;
         if (ctx_event[c] && ctx_target[c] == slot) begin
           if (kind == STEP_DELETE_AGE || kind == STEP_DELETE_RST) ctx_dead[c] <= 1'b1;
           if (kind == STEP_CLEAR_SRC) ctx_target[c] <= other;
@@ -1017,6 +1130,9 @@ module match_stage
       cap_events     = '0;
       reset_events   = '0;
       new_entry      = 1'b0;
+      new_replace    = 1'b0;
+      new_icmp       = '0;
+      insert_commit  = 1'b0;
       new_i1         = '0;
       new_i2         = '0;
       new_fp         = '0;
@@ -1034,6 +1150,7 @@ module match_stage
       end_good       = 1'b0;
       end_entry      = '0;
       image_we       = '0;
+      image_set_valid = '0;
       image_entry    = '0;
       image_data     = '0;
       write_push     = '0;
@@ -1042,6 +1159,61 @@ module match_stage
       unest_we       = '0;
       unest_up       = '0;
       unest_index    = '0;
+      verdict_push   = '0;
+      verdict_index  = '0;
+      verdict_item   = '0;
+      read_push      = '0;
+      read_index     = '0;
+      read_item      = '0;
+      step_push      = '0;
+      step_item      = '0;
+      replay_push    = '0;
+      replay_index   = '0;
+      replay_item    = '0;
+      release_push    = '0;
+      release_pending = '0;
+      release_code    = '0;
+      alloc_we          = '0;
+      alloc_image_valid = '0;
+      alloc_slot        = '0;
+      alloc_lock        = '0;
+      lock_we    = 1'b0;
+      lock_entry = '0;
+      lock_value = LOCK_NONE;
+      hold_we    = 1'b0;
+      hold_entry = '0;
+      hold_lane  = '0;
+      hold_tag   = '0;
+      hold_epoch = '0;
+      hold_side  = 1'b0;
+      hold_flags = '0;
+      decide_go      = 1'b0;
+      decide_context = '0;
+      decide_who     = '0;
+      decide_entry   = '0;
+      decide_slot    = '0;
+      decide_record  = '0;
+      decide_lock    = LOCK_NONE;
+      decide_writes  = '0;
+      miss_go        = 1'b0;
+      miss_context   = '0;
+      miss_replace   = 1'b0;
+      miss_who       = '0;
+      exclusion_ended   = '0;
+      context_used      = 1'b0;
+      context_clash     = 1'b0;
+      context_index     = '0;
+      context_stage_we  = 1'b0;
+      context_stage     = CTX_FREE;
+      context_answer    = 1'b0;
+      context_event     = 1'b0;
+      context_refresh   = 1'b0;
+      context_target_we = 1'b0;
+      context_target    = '0;
+      context_exclude   = 1'b0;
+      context_excluded  = '0;
+      context_end       = 1'b0;
+      context_good      = 1'b0;
 
       events             <= '0;
       export_valid       <= 1'b0;
@@ -1064,7 +1236,6 @@ module match_stage
         ctx_ended[context_next[CW-1:0]]     <= 1'b0;
         ctx_good[context_next[CW-1:0]]      <= 1'b0;
         ctx_refreshed[context_next[CW-1:0]] <= 1'b0;
-        ctx_excluded[context_next[CW-1:0]]  <= '0;
         lane_block[grant_lane]              <= 1'b1;
       end
 
@@ -1101,35 +1272,39 @@ module match_stage
             if (!op.replay) events.lookup <= 1'b1;
 
             if (old_epoch || (op.replay && ctx_dead[ctx])) begin
-              ctx_stage[ctx] <= CTX_FREE;
+              set_stage(ctx, CTX_FREE);
               if (!op.replay) lane_block[op.lane] <= 1'b0;
             end else if (!found) begin
               if (op.replay && ctx_answered[ctx]) begin
-                ctx_stage[ctx] <= CTX_FREE;
+                set_stage(ctx, CTX_FREE);
               end else begin
                 events.miss <= 1'b1;
-                miss(ctx, 1'b0, op.lane, op.request.tag, op.request.epoch, op.request.side, op.request.tcp_flags,
-                     op.request.icmp_type, op.request.key, op.bucket_1, op.bucket_2, op.fp);
+                miss_go      = 1'b1;
+                miss_context = ctx;
+                miss_replace = 1'b0;
+                miss_who     = match_who;
               end
             end else if (cand_busy[pick]) begin
               if (!fl_image_valid[pick_entry]) begin
                 go_round(ctx);
-              end else if (fl_image[pick_entry][KEY_W-1:0] != op.request.key) begin
-                ctx_excluded[ctx][pick] <= 1'b1;
+              end else if (pick_image.key != op.request.key) begin
+                exclude(ctx, pick);
                 events.false_positive <= 1'b1;
                 go_round(ctx);
               end else begin
-                decide(ctx, match_who, pick_entry, cand_slot[pick], flow_record_t'(fl_image[pick_entry]),
-                       fl_lock[pick_entry], fl_writes[pick_entry], 0);
+                decide_go      = 1'b1;
+                decide_context = ctx;
+                decide_who     = match_who;
+                decide_entry   = pick_entry;
+                decide_slot    = cand_slot[pick];
+                decide_record  = pick_image;
+                decide_lock    = lock_t'(fl_lock[pick_entry]);
+                decide_writes  = fl_writes[pick_entry];
               end
             end else if (fl_used < (FW + 1)'(INFLIGHT)) begin
-              fl_valid[fl_next]       <= 1'b1;
-              fl_slot[fl_next]        <= cand_slot[pick];
-              fl_lock[fl_next]        <= LOCK_READ;
-              fl_done[fl_next]        <= fl_issued[fl_next];
-              fl_image_valid[fl_next] <= 1'b0;
-              ctx_stage[ctx]          <= CTX_READ;
-              ctx_target[ctx]         <= cand_slot[pick];
+              allocate(1'b0, cand_slot[pick], LOCK_READ, 1'b0);
+              set_stage(ctx, CTX_READ);
+              set_target(ctx, cand_slot[pick]);
               push_read(cand_slot[pick], READ_LOOKUP, {FW'(fl_next), CW'(ctx)});
             end else begin
               go_round(ctx);
@@ -1139,14 +1314,13 @@ module match_stage
           OP_END: if (!old_epoch) begin
             if (end_hold) resolve_hold(end_hold_entry, op.request.side);
             if (end_wait) begin
-              ctx_ended[end_ctx] <= 1'b1;
-              ctx_good[end_ctx]  <= op.request.side;
+              context_of(end_ctx);
+              context_end  = 1'b1;
+              context_good = op.request.side;
             end
             if (end_attach) begin
               logic [PW-1:0] p;
               p = at_pending[end_attachment];
-              at_ended[end_attachment] <= 1'b1;
-              at_good[end_attachment]  <= op.request.side;
               end_count    = 1'b1;
               end_entry    = p;
               end_good     = op.request.side;
@@ -1160,11 +1334,7 @@ module match_stage
             if (pv_replace[mt_pending] && replace_busy) begin
               mt_state <= MT_INSERT;
             end else if (pv_replace[mt_pending] && replace_found) begin
-              fl_valid[fl_next]       <= 1'b1;
-              fl_slot[fl_next]        <= cand_slot[replace_pick];
-              fl_lock[fl_next]        <= LOCK_INSERT;
-              fl_done[fl_next]        <= fl_issued[fl_next];
-              fl_image_valid[fl_next] <= 1'b0;
+              allocate(1'b0, cand_slot[replace_pick], LOCK_INSERT, 1'b0);
               push_read(cand_slot[replace_pick], READ_REPLACE, {FW'(fl_next), 1'b0, replace_pick});
             end else if (free_1 != '0 || free_2 != '0) begin
               logic [SLOT_W-1:0] slot;
@@ -1176,15 +1346,11 @@ module match_stage
               record.state.tcp_state = ST_NEW;
               record.state.rule      = pv_rule[mt_pending];
               record.state.permit    = pv_permit[mt_pending];
-              fl_slot[fl_next]        <= slot;
-              fl_lock[fl_next]        <= LOCK_INSERT;
-              fl_done[fl_next]        <= fl_issued[fl_next];
-              fl_image_valid[fl_next] <= 1'b1;
-              image_write(1'b0, fl_next, record);
+              allocate(1'b0, slot, LOCK_INSERT, 1'b1);
+              image_write(1'b0, fl_next, record, 1'b1);
               push_write(record_write(slot, record), fl_next);
               push_step(STEP_VISIBLE, slot, op.fp, fl_next, fl_next, mt_pending);
-              pv_reserved[mt_pending] <= 1'b1;
-              pv_replace[mt_pending]  <= 1'b0;
+              insert_commit = 1'b1;
               mt_state <= MT_IDLE;
             end else if (clear_busy) begin
               mt_state <= MT_INSERT;
@@ -1197,16 +1363,8 @@ module match_stage
             if (cand_busy[{1'b0, op.position}] || cand_busy[{1'b1, op.position_2}] || !fl_room_2) begin
               mt_state <= MT_MOVE;
             end else if (cand_fp[{1'b0, op.position}] == op.fp && cand_fp[{1'b1, op.position_2}] == '0) begin
-              fl_valid[fl_next]         <= 1'b1;
-              fl_slot[fl_next]          <= cand_slot[{1'b0, op.position}];
-              fl_lock[fl_next]          <= LOCK_MOVE;
-              fl_done[fl_next]          <= fl_issued[fl_next];
-              fl_image_valid[fl_next]   <= 1'b0;
-              fl_valid[fl_next_2]       <= 1'b1;
-              fl_slot[fl_next_2]        <= cand_slot[{1'b1, op.position_2}];
-              fl_lock[fl_next_2]        <= LOCK_MOVE;
-              fl_done[fl_next_2]        <= fl_issued[fl_next_2];
-              fl_image_valid[fl_next_2] <= 1'b0;
+              allocate(1'b0, cand_slot[{1'b0, op.position}], LOCK_MOVE, 1'b0);
+              allocate(1'b1, cand_slot[{1'b1, op.position_2}], LOCK_MOVE, 1'b0);
               push_read(cand_slot[{1'b0, op.position}], READ_MOVE, {FW'(fl_next), FW'(fl_next_2)});
             end else begin
               mt_state <= MT_SEARCH;
@@ -1217,11 +1375,7 @@ module match_stage
             if (cand_busy[{1'b0, op.position}] || cand_fp[{1'b0, op.position}] != op.fp || fl_used == (FW + 1)'(INFLIGHT)) begin
               mt_state <= MT_IDLE;
             end else begin
-              fl_valid[fl_next]       <= 1'b1;
-              fl_slot[fl_next]        <= cand_slot[{1'b0, op.position}];
-              fl_lock[fl_next]        <= LOCK_DELETE;
-              fl_done[fl_next]        <= fl_issued[fl_next];
-              fl_image_valid[fl_next] <= 1'b0;
+              allocate(1'b0, cand_slot[{1'b0, op.position}], LOCK_DELETE, 1'b0);
               push_read(cand_slot[{1'b0, op.position}], READ_AGE, {FW'(fl_next), FW'(fl_next)});
             end
           end
@@ -1236,25 +1390,29 @@ module match_stage
         if (!stopping) begin
           case (ret_tag.kind)
             READ_LOOKUP: begin
-              fl_lock[ret_entry] <= LOCK_NONE;
+              set_lock(ret_entry, LOCK_NONE);
               if (ctx_dead[ret_ctx]) begin
-                ctx_stage[ret_ctx] <= CTX_FREE;
+                set_stage(ret_ctx, CTX_FREE);
               end else if (ret_record.key == ctx_key[ret_ctx]) begin
-                fl_image_valid[ret_entry] <= 1'b1;
-                image_write(1'b0, ret_entry, ret_record);
-                decide(ret_ctx, from_context(ret_ctx), ret_entry, ret_tag.slot, ret_record, LOCK_NONE, 2'd0, 1);
+                image_write(1'b0, ret_entry, ret_record, 1'b1);
+                decide_go      = 1'b1;
+                decide_context = ret_ctx;
+                decide_who     = from_context(ret_ctx);
+                decide_entry   = ret_entry;
+                decide_slot    = ret_tag.slot;
+                decide_record  = ret_record;
+                decide_lock    = LOCK_NONE;
+                decide_writes  = 2'd0;
               end else begin
-                ctx_excluded[ret_ctx][{ret_tag.slot[SLOT_W-1:2] != ctx_bucket_1[ret_ctx], ret_tag.slot[1:0]}] <= 1'b1;
+                exclude(ret_ctx, {ret_tag.slot[SLOT_W-1:2] != ctx_bucket_1[ret_ctx], ret_tag.slot[1:0]});
                 events.false_positive <= 1'b1;
                 go_round(ret_ctx);
               end
             end
 
             READ_MOVE: begin
-              fl_image_valid[ret_entry]   <= 1'b1;
-              image_write(1'b0, ret_entry, ret_record);
-              fl_image_valid[ret_entry_2] <= 1'b1;
-              image_write(1'b1, ret_entry_2, ret_record);
+              image_write(1'b0, ret_entry, ret_record, 1'b1);
+              image_write(1'b1, ret_entry_2, ret_record, 1'b1);
               push_write(record_write(fl_slot[ret_entry_2], ret_record), ret_entry_2);
               push_step(STEP_SET_DST, fl_slot[ret_entry_2], mt_fp[mt_move], ret_entry_2, ret_entry, '0);
               push_step(STEP_CLEAR_SRC, fl_slot[ret_entry], '0, ret_entry, ret_entry_2, '0);
@@ -1277,24 +1435,22 @@ module match_stage
                 if (unestablished(ret_record.state))
                   unest_change(1, {ret_record.key.pair, ret_record.state.opener}, 1'b0);
                 unest_change(2, pv_port[mt_pending], 1'b1);
-                fl_image_valid[ret_entry] <= 1'b1;
-                image_write(1'b0, ret_entry, updated);
-                fl_lock[ret_entry]        <= LOCK_NONE;
+                image_write(1'b0, ret_entry, updated, 1'b1);
+                set_lock(ret_entry, LOCK_NONE);
                 push_write(state_write(ret_tag.slot, updated), ret_entry);
                 release_entry(mt_pending, V_FWD_NEW);
                 mt_state <= MT_IDLE;
               end else begin
-                fl_lock[ret_entry] <= LOCK_NONE;
+                set_lock(ret_entry, LOCK_NONE);
                 mt_excluded[ret_tag.entry[2:0]] <= 1'b1;
                 mt_state <= MT_INSERT;
               end
             end
 
             READ_AGE: begin
-              fl_image_valid[ret_entry] <= 1'b1;
-              image_write(1'b0, ret_entry, ret_record);
+              image_write(1'b0, ret_entry, ret_record, 1'b1);
               if (expired(ret_record)) push_step(STEP_DELETE_AGE, fl_slot[ret_entry], '0, ret_entry, ret_entry, '0);
-              else                     fl_lock[ret_entry] <= LOCK_NONE;
+              else                     set_lock(ret_entry, LOCK_NONE);
               mt_state <= MT_IDLE;
             end
 
@@ -1303,8 +1459,67 @@ module match_stage
         end
       end
 
+      // one decision a cycle, for the match or for a returned record, and then its miss if it has one
+      if (decide_go) decide(decide_context, decide_who, decide_entry, decide_slot, decide_record, decide_lock,
+                            decide_writes);
+      if (miss_go) miss(miss_context, miss_replace, miss_who);
+
       // port writes, ahead of the later sections, which may overwrite them
+      for (int c = 0; c < CONTEXTS; c++) if (context_index == CW'(c)) begin
+        if (context_stage_we)  ctx_stage[c]     <= context_stage;
+        if (context_answer)    ctx_answered[c]  <= 1'b1;
+        if (context_event)     ctx_event[c]     <= 1'b1;
+        if (context_refresh)   ctx_refreshed[c] <= 1'b1;
+        if (context_target_we) ctx_target[c]    <= context_target;
+        if (context_end) begin
+          ctx_ended[c] <= 1'b1;
+          ctx_good[c]  <= context_good;
+        end
+      end
+      if (verdict_push != '0) verdict_queue[verdict_index] <= verdict_item;
+      if (read_push != '0)    read_queue[read_index]       <= read_item;
+      if (replay_push != '0)  replay_queue[replay_index]   <= replay_item;
+      for (int k = 0; k < 2; k++)
+        if (2'(k) < step_push) step_queue[3'(step_tail + 4'(k))] <= step_item[k];
+
+      for (int k = 0; k < 2; k++)
+        if (alloc_we[k]) begin
+          logic [FW-1:0] e;
+          e = k == 0 ? fl_next : fl_next_2;
+          fl_valid[e]       <= 1'b1;
+          fl_slot[e]        <= alloc_slot[k];
+          fl_lock[e]        <= alloc_lock[k];
+          fl_done[e]        <= fl_issued[e];
+          fl_image_valid[e] <= alloc_image_valid[k];
+        end
+      if (lock_we) fl_lock[lock_entry] <= lock_value;
+      if (hold_we) begin
+        fl_valid[hold_entry]      <= 1'b1;
+        fl_hold_lane[hold_entry]  <= hold_lane;
+        fl_hold_tag[hold_entry]   <= hold_tag;
+        fl_hold_epoch[hold_entry] <= hold_epoch;
+        fl_hold_side[hold_entry]  <= hold_side;
+        fl_hold_flags[hold_entry] <= hold_flags;
+      end
+      if (write_push != '0) begin
+        fl_issued[write_item.entry] <= fl_issued[write_item.entry] + 2'd1;
+        fl_valid[write_item.entry]  <= 1'b1;
+      end
+
+      if (insert_commit) begin
+        pv_reserved[mt_pending] <= 1'b1;
+        pv_replace[mt_pending]  <= 1'b0;
+      end
       if (new_entry) begin
+        pv_valid[pv_next]      <= 1'b1;
+        pv_classified[pv_next] <= 1'b0;
+        pv_reserved[pv_next]   <= 1'b0;
+        pv_replace[pv_next]    <= new_replace;
+        create_valid   <= 1'b1;
+        create_id      <= 6'(pv_next);
+        create_port    <= new_port;
+        create_request <= classify_request(new_key, new_side, new_icmp, port_zone[new_port],
+                                           port_zone[new_port ^ 3'd1]);
         pv_i1[pv_next]   <= new_i1;
         pv_i2[pv_next]   <= new_i2;
         pv_fp[pv_next]   <= new_fp;
@@ -1315,6 +1530,10 @@ module match_stage
         pv_bad[pv_next]  <= '0;
       end
       if (attach_we) begin
+        at_valid[attach_index]   <= 1'b1;
+        at_removed[attach_index] <= 1'b0;
+        at_ended[attach_index]   <= 1'b0;
+        at_good[attach_index]    <= 1'b0;
         at_pending[attach_index] <= attach_entry;
         at_lane[attach_index]    <= attach_lane;
         at_tag[attach_index]     <= attach_tag;
@@ -1329,14 +1548,24 @@ module match_stage
         pv_tail[attach_entry] <= attach_index;
       end
       if (end_count) begin
+        at_ended[end_attachment] <= 1'b1;
+        at_good[end_attachment]  <= end_good;
         if (end_good) pv_good[end_entry] <= pv_good[end_entry] + 1'b1;
         else          pv_bad[end_entry]  <= pv_bad[end_entry] + 1'b1;
       end
-      if (image_we[0]) fl_image[image_entry[0]] <= image_data[0];
-      if (image_we[1]) fl_image[image_entry[1]] <= image_data[1];
+      if (image_we[0]) image_bank_0[image_entry[0]] <= image_data[0];
+      if (image_we[1]) image_bank_1[image_entry[1]] <= image_data[1];
+      for (int e = 0; e < INFLIGHT; e++)
+        if (image_we[1] && image_entry[1] == FW'(e))      image_in_1[e] <= 1'b1;
+        else if (image_we[0] && image_entry[0] == FW'(e)) image_in_1[e] <= 1'b0;
+      for (int k = 0; k < 2; k++)
+        if (image_we[k] && image_set_valid[k]) fl_image_valid[image_entry[k]] <= 1'b1;
       if (write_push != '0) write_queue[write_index] <= write_item;
 `ifndef SYNTHESIS
       assert (write_push <= 2'd1) else $error("two SRAM writes queued in one cycle");
+      assert (verdict_push <= 2'd1 && read_push <= 2'd1 && replay_push <= 2'd1)
+        else $error("two pushes to one queue in one cycle");
+      assert (!context_clash) else $error("two lookup contexts changed by one decision");
 `endif
 
       // filter writes
@@ -1360,7 +1589,7 @@ module match_stage
           end
           STEP_DELETE_AGE, STEP_DELETE_RST: begin
             flow_record_t record;
-            record = flow_record_t'(fl_image[step.entry]);
+            record = image_of(step.entry);
             fl_lock[step.entry] <= LOCK_NONE;
             flows <= flows - 1'b1;
             if (unestablished(record.state))
@@ -1377,6 +1606,15 @@ module match_stage
           end
           default: ;
         endcase
+      end
+
+      // exclusions: cleared at the grant, set by the decision, ended by the filter write
+      for (int c = 0; c < CONTEXTS; c++) begin
+        logic [7:0] row;
+        row = ctx_excluded[c];
+        if (grant_lookup && context_next[CW-1:0] == CW'(c)) row = '0;
+        if (context_exclude && context_index == CW'(c)) row[context_excluded] = 1'b1;
+        ctx_excluded[c] <= row & ~exclusion_ended[c];
       end
 
       // release walk
@@ -1424,7 +1662,8 @@ module match_stage
             events.insert_fail <= 1'b1;
             mt_state <= MT_IDLE;
           end else begin
-            mt_state <= search_depth == '0 ? MT_INSERT : MT_MOVE;
+            if (search_depth == '0) mt_state <= MT_INSERT;
+            else                    mt_state <= MT_MOVE;
           end
         end
         MT_MOVE: if (maintenance_take) mt_state <= MT_MOVE_WAIT;
@@ -1493,8 +1732,38 @@ module match_stage
         default: ;
       endcase
 
-      for (int k = 0; k < 4; k++)
-        if (unest_we[k]) unest[unest_index[k]] <= unest_up[k] ? unest[unest_index[k]] + 1'b1 : unest[unest_index[k]] - 1'b1;
+      for (int q = 0; q < PORTS; q++) begin
+        logic [15:0] count;
+        count = unest[q];
+        for (int k = 0; k < 4; k++)
+          if (unest_we[k] && unest_index[k] == 3'(q)) count = unest_up[k] ? count + 1'b1 : count - 1'b1;
+        unest[q] <= count;
+      end
+
+      // released entries, in the order of the sections above. The pushes of a cycle fall on
+      // consecutive places, so each of the eight columns of the queue takes at most one of them.
+      for (int k = 0; k < 5; k++) begin
+        release_t item;
+        item.head = pv_head[release_pending[k]];
+        item.tail = pv_tail[release_pending[k]];
+        item.code = release_code[k];
+        release_item[k] = item;
+        if (3'(k) < release_push) pv_valid[release_pending[k]] <= 1'b0;
+      end
+      for (int column = 0; column < 8; column++) begin
+        logic [2:0] k, row;
+        k   = 3'(column) - release_tail[2:0];
+        row = release_tail[5:3] + 3'(3'(column) < release_tail[2:0]);
+        if (k < release_push) release_queue[{row, 3'(column)}] <= release_item[k];
+      end
+      for (int q = 0; q < PORTS; q++) begin
+        logic [7:0] count;
+        count = port_pending[q];
+        if (new_entry && new_port == LANE_W'(q)) count = count + 1'b1;
+        for (int k = 0; k < 5; k++)
+          if (3'(k) < release_push && pv_port[release_pending[k]] == LANE_W'(q)) count = count - 1'b1;
+        port_pending[q] <= count;
+      end
 
       write_tail   <= write_tail_w;
       read_tail    <= read_tail_w;

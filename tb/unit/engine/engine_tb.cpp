@@ -595,11 +595,11 @@ void attach_scoreboard(Bench& b, Scoreboard& board, MatchOrder& order)
         auto* r = b.root();
         // a permitted reclassification has rewritten its deny record
         if (r->flow_engine__DOT__protocol__DOT__ret_valid && (r->flow_engine__DOT__protocol__DOT__ret_tag >> 24) == 3) {
-            const uint32_t* words = r->flow_engine__DOT__protocol__DOT__pv_key.data();
-            int base = r->flow_engine__DOT__protocol__DOT__mt_pending * KEY_BITS;
+            const uint32_t* words =
+                r->flow_engine__DOT__protocol__DOT__pv_key[r->flow_engine__DOT__protocol__DOT__mt_pending].data();
             ngh::PackedKey key;
-            key.lo = get_bits(words, base, 64);
-            key.hi = get_bits(words, base + 64, 54);
+            key.lo = get_bits(words, 0, 64);
+            key.hi = get_bits(words, 64, 54);
             board.inserted(key);
         }
         // an insert's fingerprint becomes visible: step kind 0 at the head of the step queue
@@ -609,10 +609,10 @@ void attach_scoreboard(Bench& b, Scoreboard& board, MatchOrder& order)
             int kind = int(step >> 42);
             int pending = int(step & 63);
             if (kind == 0) {
-                const uint32_t* words = r->flow_engine__DOT__protocol__DOT__pv_key.data();
+                const uint32_t* words = r->flow_engine__DOT__protocol__DOT__pv_key[pending].data();
                 ngh::PackedKey key;
-                key.lo = get_bits(words, pending * KEY_BITS, 64);
-                key.hi = get_bits(words, pending * KEY_BITS + 64, 54);
+                key.lo = get_bits(words, 0, 64);
+                key.hi = get_bits(words, 64, 54);
                 board.inserted(key);
             }
         }

@@ -36,8 +36,8 @@ PLANTS = [
     ("flush-keeps-fifos", "rtl/engine/flow_engine.sv",
      "assign sram_flush = (clear_start && (takeover || flush_seen))", "assign sram_flush = (clear_start && takeover)",
      "takeover"),
-    ("sweep-short", "rtl/engine/age_sweep.sv", "phase     <= last_bucket ? IDLE : READ;",
-     "phase     <= rd_bucket == 14'd16382 ? IDLE : READ;", "sweep"),
+    ("sweep-short", "rtl/engine/age_sweep.sv", "if (last_bucket) phase <= IDLE;",
+     "if (rd_bucket == 14'd16382) phase <= IDLE;", "sweep"),
     ("sweep-fp-neighbour", "rtl/engine/age_sweep.sv", "assign check_fp    = image[FP_W*position +: FP_W];",
      "assign check_fp    = image[FP_W*(position ^ 2'd1) +: FP_W];", "sweep-fp"),
     ("tag-from-tail", "rtl/engine/sram_port.sv", "response_tag    <= tags[tag_read[READS_LOG2-1:0]];",
@@ -58,9 +58,9 @@ PLANTS = [
     ("image-1-no-merge", "rtl/engine/flow_engine.sv",
      "if (filter_write_valid && filter_write_bucket == image_1_op.bucket_1)", "if (1'b0)", "image"),
     ("pending-freed-at-reserve", "rtl/engine/match_stage.sv",
-     "              pv_reserved[mt_pending] <= 1'b1;\n              pv_replace[mt_pending]  <= 1'b0;",
-     "              pv_reserved[mt_pending] <= 1'b1;\n              pv_valid[mt_pending]    <= 1'b0;\n"
-     "              pv_replace[mt_pending]  <= 1'b0;", "%Error"),
+     "        pv_reserved[mt_pending] <= 1'b1;\n        pv_replace[mt_pending]  <= 1'b0;",
+     "        pv_reserved[mt_pending] <= 1'b1;\n        pv_valid[mt_pending]    <= 1'b0;\n"
+     "        pv_replace[mt_pending]  <= 1'b0;", "%Error"),
     ("hold-kept-at-epoch", "rtl/engine/match_stage.sv",
      "if (fl_valid[e] && fl_lock[e] == LOCK_HOLD && fl_hold_lane[e] == LANE_W'(lane)) fl_lock[e] <= LOCK_NONE;",
      "if (1'b0) fl_lock[e] <= LOCK_NONE;", "%Error"),

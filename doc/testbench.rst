@@ -207,6 +207,23 @@ that, it is found by its identifier, and the first differing byte is reported.
      - a frame with TX_ER arrived bad, has no valid FCS and matches the frame sent up to its end
    * - ``latency``
      - an established frame (V_FWD_HIT) leaves its first byte at most 2 us after its last byte arrived
+       (``--latency-ns``)
+   * - ``latency_measured``
+     - the latency was taken on every established frame of the line-rate traffic that was sent
+   * - ``rate_offered``
+     - each port received its line-rate frames at no less than the rate floor (``--rate-floor``, 1,487,946
+       frames/s, which is 64-byte line rate at 125 MHz less 100 ppm)
+   * - ``rate_forwarded``, ``rate_total``
+     - each partner port, and the eight together, sent them at no less than the rate floor reduced by the
+       latency bound over the span of the traffic
+   * - ``rate_lost``
+     - a port lost no line-rate frame, or no more than its clock surplus allows (see below)
+   * - ``insert_count``, ``insert_rate``
+     - INSERTS rose by at least 2,000 (100 without ``--full``) in the window and by at least 500,000 a second
+       (``--insert-floor``)
+   * - ``sram_budget``
+     - reads, writes and turnaround cycles at the SRAM pins fill at most 70 % of its cycles in the window
+       (``--sram-ceiling``)
    * - ``hold_limit``
      - every frame leaves its first byte at most HOLD_LIMIT (7,500 core cycles) and 1 us after its 64th byte arrived
    * - ``fate_forwarded``, ``fate_lost``
@@ -256,6 +273,27 @@ events of a race end within the engine's arbitration window, the model may
 order them differently from the chip, so MOVES is then allowed to differ by
 one.
 
+Rates
+-----
+
+A rate runs from the first to the last frame on a wire, taken at the end of
+each frame coming in and at the start of each frame going out, as (frames - 1)
+over the span. The receive side is exact, because the PHY model sends back to
+back. A frame may leave up to the latency bound after it arrived, so the
+forwarded rate is held to the floor multiplied by one less the bound over the
+span, which is 1,487,651 frames/s for 10 ms. The total is the sum of the eight
+ports.
+
+A receive clock faster than tx_clk brings a surplus frame now and then, which
+the egress drops at the latency limit once its backlog reaches it. Such a port
+is judged as overload, and it may lose its surplus over the run (frames times
+the largest difference in ppm, rounded up) and one frame more. Every other
+port must lose none.
+
+SRAM load is taken between two marks away from the start and the end of the
+traffic. A cycle is busy when the part registers a read or a write, or when it
+is the idle cycle of a read-to-write or write-to-read turnaround.
+
 Aging and export
 ----------------
 
@@ -292,7 +330,8 @@ changes them, and the model mirrors every value written.
      - What it does
      - Covers
    * - ``line_rate_short``
-     - 64-byte frames back to back on all eight ports over 24 established UDP and TCP flows
+     - 64-byte frames back to back on all eight ports over 24 established UDP and TCP flows, 150 a port
+       (15,000, or 10.08 ms, with ``--full``), rates, latency and SRAM load measured
      - line rate, drifting receive clocks
    * - ``mixed``
      - sizes from 64 to 1,518 bytes, TCP, UDP with a VLAN tag, ICMP echo and others, IPv4 options, fragments, other traffic of nine kinds, one frame too short for its key, judged as overload because ICMP errors open new flows at line rate
@@ -343,7 +382,7 @@ changes them, and the model mirrors every value written.
      - PLL A unlock for 1 us during traffic
      - tx_clk reset (with core_clk, see below)
    * - ``reset_sram``
-     - PLL B unlock for 2 us during traffic on all ports, then relearning
+     - PLL B unlock for 2 us during traffic on all ports, then relearning 125 us after the filter is ready
      - sram_clk reset takeover
    * - ``reset_rx``
      - RXC stopped for 14 us on one port during traffic, 200 frames queued behind it (every port with ``--full``)
@@ -366,6 +405,11 @@ changes them, and the model mirrors every value written.
      - UNEST_CAP of 64, 400 SYNs of fresh flows back to back on port 0 (2,000 with ``--full``), established traffic
        at line rate on the seven other ports and a new flow on every inside port every 40 frames
      - a flood fills only its own port's share, the other ports keep their rate and still insert (review finding 10)
+   * - ``insert_rate``
+     - 64-byte frames with a 16-byte gap (95 % of line rate) on all eight ports, every 20th frame the first of a
+       new UDP flow (568,000 a second), 600 frames a port (8,000 with ``--full``), both directions permitted,
+       INSERTS read over SPI at both ends of a window
+     - 500,000 inserts a second, SRAM load
    * - ``classifier_rules``
      - six rules written over SPI and read back in the inactive copy, one of them invalid, probes for every rule
        and for the defaults, then a second copy that permits DNS, HITS of every rule
@@ -453,10 +497,16 @@ Running
    * - ``make tb-plant``
      - ``line_rate_short`` with one corrupted byte in the fifth frame received, which must fail on ``out_content``
    * - ``make tb-full``
-     - every case in ``tests/cases/tb_full.txt`` with ``--full``, then line rate with every RXC at +100 ppm and tx_clk at -100 ppm
+     - every case in ``tests/cases/tb_full.txt`` with ``--full``, then ``line_rate_short`` with tx_clk at +100 ppm,
+       and with every RXC at +100 ppm and tx_clk, core_clk and sram_clk at -100 ppm (a slow reference), each run
+       even when an earlier one failed
    * - ``make tb-coverage``
      - the smoke cases on a build with ``--coverage-line``, then line coverage per RTL file and overall in
        ``build/tb/coverage/coverage.txt``
+   * - ``make icarus-xcheck``
+     - the four-state run below, compiled by Icarus (``iverilog -g2012``) and run by ``vvp``
+   * - ``make icarus-xcheck-negative``
+     - the same run on a copy of ``ngauruhoe_chip.sv`` with TX_CTL unconnected, which must fail
 
 ``tb/top/run_cases.py`` runs each case in a process of its own, prints the
 reports in list order, and closes with ``N passed, N failed`` over all cases.
@@ -466,12 +516,108 @@ wall-time limit fails.
 ``build/tb/tb_top`` takes ``--case NAME`` (repeatable), ``--cases FILE``,
 ``--list``, ``--seed N``, ``--full``, ``--plant-error``, ``--rx-ppm n=PPM``,
 ``--tx-ppm PPM``, ``--core-ppm PPM``, ``--sram-ppm PPM``, ``--drift PPM``, ``--limit-us US``,
-``--sweep-us US`` and ``--coverage-dir DIR``. Each case ends with a
-line of its checks, frames, worst latency and SRAM use, and the run ends with
+``--sweep-us US``, ``--latency-ns NS``, ``--rate-floor PPS``, ``--insert-floor PER_S``,
+``--sram-ceiling FRACTION`` and ``--coverage-dir DIR``. Each case ends with a
+line of its checks, frames, worst and mean latency and SRAM use, and the run ends with
 ``N passed, N failed``. The exit status is non-zero on any failure. A case
 fails when any check fails, when it makes no check or sends no frame, when a
 wait passes its time-out, and when the simulated time passes the case limit
 (5 ms, or 200 ms with ``--full``).
+
+Four-state run
+--------------
+
+Verilator gives every bit a value of 0 or 1, so an unknown that reaches a pin
+is never seen there. ``tb/icarus/tb_chip_xcheck.sv`` therefore runs
+ngauruhoe_chip in Icarus, where every register starts as X and only a reset
+or a write makes it known. The primitive models of ``tb/prims`` are used, as
+in the Verilator build.
+
+The testbench drives core_clk at 75 MHz, tx_clk at 125 MHz, sram_clk_int at
+133.33 MHz and the eight RXC at 125 MHz, each receive clock with its own
+offset between -95 and +90 ppm and its own phase. RXD and RX_CTL change 1 ns
+after each RXC edge, which puts them in the middle of the window. Idle bytes
+carry in-band status 0xDD. SPI CS# stays high, MDIO and flash data are pulled
+up, and the PHY interrupts are inactive. The PLL lock inputs rise at 0.2 us
+and the board reset is released at 1 us.
+
+At 240 us, once the filter clear has ended, port 0 receives three 64-byte UDP
+frames of one flow, and 20 us later port 1 receives two answers of the same
+flow. A pipelined SRAM model answers reads two enabled SRAM CLK edges after
+the address and takes write data at the same distance. Read data arrives
+4.6 ns plus a clock-to-output of 3.0 ns after the edge, as in the Verilator
+harness, and the bus carries X from low-Z until the data is valid, so a
+capture outside the valid window shows up as unknown read data.
+
+From 0.5 us, while the reset is still held, until the end at 300 us, every
+output below is sampled once per nanosecond. A sample fails if it is X or Z.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Checked
+   * - RGMII TXC and TX_CTL, all eight ports
+     - always
+   * - RGMII TXD of a port
+     - while its TX_CTL is high
+   * - SRAM CLK, CEN#, CE#, ADV/LD#, WE#, OE#, BW#
+     - always
+   * - SRAM A
+     - while CE# is low
+   * - SRAM DQ output enables (the pad tristate inputs)
+     - always
+   * - SRAM DQ
+     - while every output enable is on
+   * - MDC, PHY reset, MDIO output enables
+     - always
+   * - MDIO
+     - while its output enable is on
+   * - flash CS#, flash data output enables
+     - always
+   * - flash data
+     - while its output enable is on
+   * - SPI MISO output enable, management interrupt
+     - always
+   * - SPI MISO
+     - while its output enable is on
+
+At the end the run also requires at least three frames out of port 1 and two
+out of port 0, so that a run whose datapath never moved cannot pass. It prints
+``xcheck: N passed, N failed`` over all samples and ends with ``$fatal`` on any
+failure. ``+run_us=N`` ends the run early and ``+progress`` prints the counts
+every 10 us.
+
+The run checks unknowns at the pins only. It does not check that frames are
+forwarded correctly, internal state that never reaches a pin, a reset of one
+domain alone, or a receive clock loss. The SPI is never used, so MISO is only
+checked for its output enable. Icarus makes an ``always_comb`` block that
+selects a constant part of a vector sensitive to the whole vector, which can
+only add evaluations.
+
+The four-state run took 4 min 17 s of wall time. No output was unknown in
+10,183,074 samples from 0.5 us to 300 us. The two forwarding checks failed,
+however. All five frames were received good, keyed and looked up, but the
+three frames from port 0 were answered with V_DROP_DENY within 0.3 us and
+without a classification, and the two answers from port 1 went to the
+classifier and had no verdict by the end. The Verilator build forwards the
+same traffic, so the cause lies in the Icarus run or in its SRAM model and
+has not been found. The negative run reported TX_CTL of every port as
+unknown from the first sample and failed, as it must.
+
+Icarus 13 rejects some SystemVerilog that Verilator and Yosys accept, so the
+RTL avoids the following:
+
+- named assignment patterns (``'{kind: ...}``), which are written positionally;
+- an assignment pattern as an operand of ``?:``, which is assigned to a signal first;
+- a field of an unpacked array element (``memory[index].field``), which is copied out first;
+- two variable selects in a row on a packed array (``table[row][column]``,
+  ``table[row][3:0]``, ``word.field[index]``), where the row is copied out first
+  or the loop is a generate loop;
+- ``?:`` between enumeration values assigned to an enumeration, which is an
+  ``if`` instead;
+- an element of a packed array of enumerations, which loses its type;
+- a continuous and a procedural assignment to two elements of one packed array.
 
 Results
 =======

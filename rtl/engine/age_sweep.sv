@@ -75,7 +75,8 @@ module age_sweep
           if (check_take) occupied[position] <= 1'b0;
           if (occupied == '0 || (check_take && occupied == 4'b0001 << position)) begin
             rd_bucket <= rd_bucket + 1'b1;
-            phase     <= last_bucket ? IDLE : READ;
+            if (last_bucket) phase <= IDLE;
+            else             phase <= READ;
           end
         end
       endcase

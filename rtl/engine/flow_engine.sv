@@ -269,8 +269,13 @@ module flow_engine
       owner_2   <= OWNER_NONE;
       idle_turn <= 1'b0;
     end else begin
-      owner_1 <= clear_start ? OWNER_NONE : owner_now;
-      owner_2 <= clear_start ? OWNER_NONE : owner_1;
+      if (clear_start) begin
+        owner_1 <= OWNER_NONE;
+        owner_2 <= OWNER_NONE;
+      end else begin
+        owner_1 <= owner_now;
+        owner_2 <= owner_1;
+      end
       if (search_rd_grant)     idle_turn <= 1'b0;
       else if (sweep_rd_grant) idle_turn <= 1'b1;
     end

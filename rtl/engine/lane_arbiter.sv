@@ -99,7 +99,8 @@ module lane_arbiter
         issue_op <= replay_op;
       end else begin
         issue_op          <= '0;
-        issue_op.kind     <= lane_request[winner[2:0]].lookup ? OP_LOOKUP : OP_END;
+        if (lane_request[winner[2:0]].lookup) issue_op.kind <= OP_LOOKUP;
+        else                                  issue_op.kind <= OP_END;
         issue_op.lane     <= winner[2:0];
         issue_op.request  <= lane_request[winner[2:0]];
         issue_op.entry    <= context_next;

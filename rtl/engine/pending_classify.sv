@@ -32,12 +32,15 @@ module pending_classify
   classify_req_t requests [ENTRIES];
   logic [ID_W-1:0] port_queue [PORTS][ENTRIES];
   logic [PORTS-1:0][ID_W:0] queue_write, queue_read;
+  logic [ID_W-1:0] create_write;
   logic [PORTS-1:0] waiting;
+
+  assign create_write = ID_W'(queue_write[create_port]);
 
   always_ff @(posedge clk) begin
     if (create_valid) begin
       requests[create_id] <= create_request;
-      port_queue[create_port][queue_write[create_port][ID_W-1:0]] <= create_id;
+      port_queue[create_port][create_write] <= create_id;
     end
   end
 
@@ -54,6 +57,7 @@ module pending_classify
   logic [LANE_W-1:0]     pointer, port_pick;
   logic                  port_found;
   logic [ID_W-1:0]       next_id;
+  logic [ID_W-1:0]       pick_read;
 
   assign flight_full = flight_write - flight_read == (FLIGHT_W + 1)'(INFLIGHT);
   assign classify_valid = held && !flight_full;
@@ -74,7 +78,8 @@ module pending_classify
   end
 
   assign send    = port_found && (!held || accept);
-  assign next_id = port_queue[port_pick][queue_read[port_pick][ID_W-1:0]];
+  assign pick_read = ID_W'(queue_read[port_pick]);
+  assign next_id   = port_queue[port_pick][pick_read];
 
   logic [ID_W-1:0] sent_id;
 

@@ -118,6 +118,10 @@ module sram_ctrl
   // load enables are flops set a cycle ahead from the entry count, because each drives a command-wide
   // clock enable and an issue decision must never reach one in its own cycle.
   sram_cmd_t            entry [2];
+  // whole entries are copied out before a field is taken, because Icarus cannot select a field of an array element
+  /* verilator lint_off UNUSEDSIGNAL */
+  sram_cmd_t            head_entry, other_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]           entry_count, next_count, entry_load;
   logic                 write_index, read_index, take, pop, full_without_pop;
   logic                 next_write;
@@ -150,8 +154,10 @@ module sram_ctrl
     for (int i = 0; i < 2; i++) if (entry_load[i]) entry[i] <= fifo_data;
   end
 
-  assign next_write = entry_count == 2'd2 ? entry[!read_index].write : fifo_data.write;
-  assign next_words = entry_count == 2'd2 ? entry[!read_index].words : fifo_data.words;
+  assign head_entry  = entry[read_index];
+  assign other_entry = entry[!read_index];
+  assign next_write  = entry_count == 2'd2 ? other_entry.write : fifo_data.write;
+  assign next_words  = entry_count == 2'd2 ? other_entry.words : fifo_data.words;
 
   // issue, one word per cycle in command order, decided from a narrow copy of the head's control. The
   // word number is kept as a flop beside the remaining mask because it selects the write data.
@@ -231,8 +237,9 @@ module sram_ctrl
         word         <= first_word(remaining & ~pick);
       end
 
-      if (!issue) last_bus <= BUS_IDLE;
-      else        last_bus <= head_write ? BUS_WRITE : BUS_READ;
+      if (!issue)          last_bus <= BUS_IDLE;
+      else if (head_write) last_bus <= BUS_WRITE;
+      else                 last_bus <= BUS_READ;
 
       outstanding <= outstanding + {{RECORD_DEPTH_LOG2{1'b0}}, issue && !head_write && !head_started}
                                  - {{RECORD_DEPTH_LOG2{1'b0}}, store_valid};
@@ -247,12 +254,12 @@ module sram_ctrl
   logic [71:0]  half_data;
   logic [35:0]  word_data;
 
-  assign head_data = entry[read_index].data;
+  assign head_data = head_entry.data;
   assign half_data = word[1] ? head_data[143:72] : head_data[71:0];
   assign word_data = word[0] ? half_data[71:36] : half_data[35:0];
 
   always_ff @(posedge sram_clk) begin
-    access_address <= {entry[read_index].slot, 1'b0, word};
+    access_address <= {head_entry.slot, 1'b0, word};
     access_data    <= word_data;
     access_tag     <= {head_empty, last_word, word};
   end

@@ -87,6 +87,9 @@ module desc_ring
   logic             ring_full;
   logic             free;
   logic             free_ok;
+  /* verilator lint_off UNUSEDSIGNAL */
+  fate_t            tail_fate;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic             tail_gen;
   desc_st_e         tail_st;
 
@@ -207,7 +210,8 @@ module desc_ring
           end
           REV_BAD, REV_OVER: begin
             pick_first.from               = states(D_WAIT, D_WAIT);
-            pick_first.to                 = rev_lookup ? D_DEAD : D_DONE;
+            if (rev_lookup) pick_first.to = D_DEAD;
+            else            pick_first.to = D_DONE;
             pick_first.strobe.drop_bad    = rev_kind == REV_BAD;
             pick_first.strobe.drop_buffer = rev_kind == REV_OVER;
             pick_second.from              = states(D_EST, D_REL);
@@ -270,7 +274,9 @@ module desc_ring
   cause_e           cause;
   logic             held;
   fate_t            stored;
+  fate_t            written;
   desc_st_e         cur, nxt;
+  logic [7:0]       first_from, second_from, third_from;
   logic             first_hit, second_hit, third_hit;
   logic             cause_hit;
   logic             write_fate;
@@ -300,18 +306,31 @@ module desc_ring
       always_strobe <= pick_always;
       cause         <= pick_cause;
       held          <= pick == SRC_VERDICT && verdict_follows;
-      stored        <= write_fate && idx == pick_idx ? '{gen: idx_gen, st: nxt, cause: cause}
-                                                      : fate_mem[pick_idx];
+      stored        <= write_fate && idx == pick_idx ? written : fate_mem[pick_idx];
     end
   end
 
   // apply stage
-  assign cur        = stored.gen == idx_gen ? stored.st : D_WAIT;
-  assign first_hit  = first.from[cur];
-  assign second_hit = second.from[cur];
-  assign third_hit  = third.from[cur];
-  assign nxt        = first_hit ? first.to : second_hit ? second.to : third.to;
+  always_comb begin
+    cur = D_WAIT;
+    if (stored.gen == idx_gen) cur = stored.st;
+  end
+
+  assign first_from  = first.from;
+  assign second_from = second.from;
+  assign third_from  = third.from;
+  assign first_hit   = first_from[cur];
+  assign second_hit  = second_from[cur];
+  assign third_hit   = third_from[cur];
+
+  always_comb begin
+    if (first_hit)       nxt = first.to;
+    else if (second_hit) nxt = second.to;
+    else                 nxt = third.to;
+  end
+
   assign write_fate = first_hit || second_hit || third_hit;
+  assign written    = '{idx_gen, nxt, cause};
   assign cause_hit  = (first_hit && first.by_cause) || (second_hit && second.by_cause) ||
                       (third_hit && third.by_cause);
   assign eev_done   = source == SRC_EGRESS;
@@ -357,8 +376,9 @@ module desc_ring
   end
 
   // tail release
-  assign tail_gen   = fate_mem[tail[TAG_W-1:0]].gen;
-  assign tail_st    = fate_mem[tail[TAG_W-1:0]].st;
+  assign tail_fate  = fate_mem[tail[TAG_W-1:0]];
+  assign tail_gen   = tail_fate.gen;
+  assign tail_st    = tail_fate.st;
   assign free_ok    = tail_gen == tail[TAG_W] && tail_st == D_DONE;
   assign free       = !init_busy && head != tail && free_ok &&
                       !(open_valid && open_idx == tail[TAG_W-1:0]);
@@ -453,10 +473,10 @@ module desc_ring
   // memory writes, cleared after every reset
   always_ff @(posedge clk) begin
     if (init_busy) begin
-      fate_mem[init_count[TAG_W-1:0]] <= '{gen: 1'b1, st: D_DONE, cause: CAUSE_DENY};
+      fate_mem[init_count[TAG_W-1:0]] <= '{1'b1, D_DONE, CAUSE_DENY};
       count_mem[init_count[FLOW_HASH_W-1:0]] <= '0;
     end else begin
-      if (write_fate) fate_mem[idx] <= '{gen: idx_gen, st: nxt, cause: cause};
+      if (write_fate) fate_mem[idx] <= written;
       if (count_op)
         count_mem[count_hash] <= count_up ? count_mem[count_hash] + 1'b1
                                           : count_mem[count_hash] - 1'b1;

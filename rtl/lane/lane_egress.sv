@@ -306,8 +306,10 @@ module lane_egress
           group <= group + 1'b1;
           if (cand_new) dirty <= 1'b1;
           check_wait <= 1'b1;
-          if (((found_est || est_hit) && (found_rel || rel_hit)) || step == groups)
-            state <= dirty || cand_new ? E_START : E_CHECK;
+          if (((found_est || est_hit) && (found_rel || rel_hit)) || step == groups) begin
+            if (dirty || cand_new) state <= E_START;
+            else                   state <= E_CHECK;
+          end
         end
 
         // wait for check_released
@@ -324,7 +326,8 @@ module lane_egress
           eev_valid <= 1'b1;
           state     <= E_EVENT;
           if (est_late && !blocked) begin
-            eev_kind <= est_held ? EEV_HOLD : EEV_LATENCY;
+            if (est_held) eev_kind <= EEV_HOLD;
+            else          eev_kind <= EEV_LATENCY;
             eev_idx  <= est_idx;
           end else if (rel_late) begin
             eev_kind <= EEV_HOLD;
@@ -351,7 +354,8 @@ module lane_egress
             dirty     <= 1'b0;
             found_est <= 1'b0;
             found_rel <= 1'b0;
-            state     <= live_span != 0 ? E_SWEEP : E_START;
+            if (live_span != 0) state <= E_SWEEP;
+            else                state <= E_START;
           end
         end
 
@@ -365,7 +369,9 @@ module lane_egress
             state <= E_START;
           end else if (same_hit || (match_valid && match_last)) begin
             eev_valid <= 1'b1;
-            eev_kind  <= same_hit || !est_late ? EEV_TAKE : est_held ? EEV_HOLD : EEV_LATENCY;
+            if (same_hit || !est_late) eev_kind <= EEV_TAKE;
+            else if (est_held)         eev_kind <= EEV_HOLD;
+            else                       eev_kind <= EEV_LATENCY;
             eev_idx   <= same_hit ? {match_group, same_pos} : est_idx;
             state     <= E_EVENT;
           end
@@ -410,8 +416,10 @@ module lane_egress
   rx_word_t    fifo_word [OUT_DEPTH];
   logic [10:0] fifo_len  [OUT_DEPTH];
   logic [$clog2(OUT_DEPTH):0] fifo_wr, fifo_rd;
+  rx_word_t    fifo_head;
 
   assign fifo_count = fifo_wr - fifo_rd;
+  assign fifo_head  = fifo_word[fifo_rd[$clog2(OUT_DEPTH)-1:0]];
 
   always_ff @(posedge clk or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
@@ -449,15 +457,15 @@ module lane_egress
         tx_valid <= 1'b0;
         if (abort_pending) begin
           tx_valid      <= 1'b1;
-          tx_word       <= '{kind: 1'b1, spare: 1'b0, bytes: 2'd0, data: 32'd1};
+          tx_word       <= '{1'b1, 1'b0, 2'd0, 32'd1};
           out_len       <= '0;
           out_open      <= 1'b0;
           abort_pending <= 1'b0;
         end else if (fifo_pop) begin
           tx_valid <= 1'b1;
-          tx_word  <= fifo_word[fifo_rd[$clog2(OUT_DEPTH)-1:0]];
+          tx_word  <= fifo_head;
           out_len  <= fifo_len[fifo_rd[$clog2(OUT_DEPTH)-1:0]];
-          out_open <= !fifo_word[fifo_rd[$clog2(OUT_DEPTH)-1:0]].kind;
+          out_open <= !fifo_head.kind;
         end
       end
     end

@@ -202,10 +202,14 @@ module lane_ingress
     if (other_found && admitted && other_permit) event_now = 1'b1;
     if (is_status) begin
       event_now = 1'b1;
-      if (!in_frame)
-        event_kind = bad ? REV_COUNT_BAD : REV_COUNT_MALFORMED;
+      if (!in_frame && bad)
+        event_kind = REV_COUNT_BAD;
+      else if (!in_frame)
+        event_kind = REV_COUNT_MALFORMED;
+      else if (!admitted && bad)
+        event_kind = REV_COUNT_BAD;
       else if (!admitted)
-        event_kind = bad ? REV_COUNT_BAD : REV_COUNT_BUFFER;
+        event_kind = REV_COUNT_BUFFER;
       else if (bad)
         event_kind = REV_BAD;
       else if (overflow)
@@ -240,8 +244,7 @@ module lane_ingress
   assign rev_load   = rev_stored != 0 && (!rev_valid || rev_accept);
 
   always_ff @(posedge clk)
-    if (event_now) rev_mem[rev_wr[RA-1:0]] <= '{kind: event_kind, idx: open_idx,
-                                                lookup: lookup_sent || lookup_push};
+    if (event_now) rev_mem[rev_wr[RA-1:0]] <= '{event_kind, open_idx, lookup_sent || lookup_push};
 
   always_ff @(posedge clk or negedge lane_rst_n) begin
     if (!lane_rst_n) begin

@@ -43,6 +43,9 @@ module link_tx
   message_t    msg_mem [MSG_DEPTH];
   logic [MA:0] msg_wr, msg_rd;
   message_t    msg_in;
+  /* verilator lint_off UNUSEDSIGNAL */
+  message_t    msg_head;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // key queue in flops
   (* ram_style = "registers" *) flow_key_t key_mem [KEY_DEPTH];
@@ -69,7 +72,8 @@ module link_tx
     end
   end
 
-  assign load = msg_count != 0 && (flits_left == 3'd0 || (flits_left == 3'd1 && link_ready));
+  assign msg_head = msg_mem[msg_rd[MA-1:0]];
+  assign load     = msg_count != 0 && (flits_left == 3'd0 || (flits_left == 3'd1 && link_ready));
 
   always_ff @(posedge clk or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
@@ -88,7 +92,7 @@ module link_tx
       end
       if (load) begin
         msg_rd <= msg_rd + 1'b1;
-        if (msg_mem[msg_rd[MA-1:0]].lookup) key_rd <= key_rd + 1'b1;
+        if (msg_head.lookup) key_rd <= key_rd + 1'b1;
       end
     end
   end

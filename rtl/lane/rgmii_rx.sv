@@ -142,7 +142,7 @@ module rgmii_rx
                 word_buffer <= '0;
                 if (!overrun && room_for_data) begin
                   fifo_valid <= 1'b1;
-                  fifo_word  <= '{kind: 1'b0, spare: 1'b0, bytes: 2'd3, data: {rx_byte, word_buffer[23:0]}};
+                  fifo_word  <= '{1'b0, 1'b0, 2'd3, {rx_byte, word_buffer[23:0]}};
                   kept       <= count + 1'b1;
                 end else begin
                   overrun <= 1'b1;
@@ -159,7 +159,7 @@ module rgmii_rx
           end else if (position != 2'd0 && !overrun) begin
             if (room_for_data) begin
               fifo_valid <= 1'b1;
-              fifo_word  <= '{kind: 1'b0, spare: 1'b0, bytes: position - 2'd1, data: word_buffer};
+              fifo_word  <= '{1'b0, 1'b0, position - 2'd1, word_buffer};
               kept       <= count;
             end else begin
               overrun <= 1'b1;
@@ -170,9 +170,10 @@ module rgmii_rx
         STATUS, HOLD: begin
           if (room_for_status) begin
             fifo_valid <= 1'b1;
-            fifo_word  <= '{kind: 1'b1, spare: 1'b0, bytes: 2'd0, data: {12'd0, code, 5'd0, kept}};
+            fifo_word  <= '{1'b1, 1'b0, 2'd0, {12'd0, code, 5'd0, kept}};
             // a frame that began during the wait is skipped whole, since its start was not seen
-            state      <= (state == STATUS && rx_dv) ? PREAMBLE : IDLE;
+            if (state == STATUS && rx_dv) state <= PREAMBLE;
+            else                          state <= IDLE;
           end else begin
             state <= HOLD;
           end

@@ -27,12 +27,20 @@ module rgmii_tx
 
   rx_word_t   queue [4];
   logic [2:0] fill;
+  logic [31:0] head_data;
+  // queue words are copied out before a field is taken, because Icarus cannot select a field of an array element
+  /* verilator lint_off UNUSEDSIGNAL */
+  rx_word_t   head_word, next_word;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic       pop, push;
   logic [1:0] push_slot;
 
   assign word_ready = !flush && fill != 3'd4;
   assign push       = word_valid && word_ready;
   assign push_slot  = pop ? 2'(fill - 3'd1) : fill[1:0];
+  assign head_word  = queue[0];
+  assign next_word  = queue[1];
+  assign head_data  = head_word.data;
 
   always_ff @(posedge tx_clk) begin
     if (pop) for (int i = 0; i < 3; i++) queue[i] <= queue[i+1];
@@ -47,22 +55,31 @@ module rgmii_tx
 
   // a word may start only once it is known whether any of its bytes belong to a bad frame's fcs
 
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic ahead_ok(int head);
+    rx_word_t ahead;
+    ahead = queue[head+1];
     if (fill <= 3'(head + 1)) return 1'b0;
-    if (queue[head+1].kind || queue[head+1].bytes == 2'd3) return 1'b1;
+    if (ahead.kind || ahead.bytes == 2'd3) return 1'b1;
     return fill > 3'(head + 2);
   endfunction
 
   function automatic logic [2:0] ahead_fcs(int head);
-    if (queue[head+1].kind) return 3'd0;
-    return {1'b0, queue[head+1].bytes} + 3'd1;
+    rx_word_t ahead;
+    ahead = queue[head+1];
+    if (ahead.kind) return 3'd0;
+    return {1'b0, ahead.bytes} + 3'd1;
   endfunction
 
   function automatic logic ahead_bad(int head);
-    if (queue[head+1].kind) return queue[head+1].data[0];
-    if (queue[head+1].bytes != 2'd3) return queue[head+2].data[0];
+    rx_word_t ahead, beyond;
+    ahead  = queue[head+1];
+    beyond = queue[head+2];
+    if (ahead.kind) return ahead.data[0];
+    if (ahead.bytes != 2'd3) return beyond.data[0];
     return 1'b0;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // byte sequencer
 
@@ -84,7 +101,7 @@ module rgmii_tx
     next_en   = 1'b0;
     next_er   = 1'b0;
     case (state)
-      IDLE:     pop = fill != '0 && queue[0].kind;
+      IDLE:     pop = fill != '0 && head_word.kind;
       PREAMBLE: begin
         next_en   = 1'b1;
         next_byte = position == 3'd7 ? 8'hD5 : 8'h55;
@@ -92,8 +109,8 @@ module rgmii_tx
       DATA: begin
         next_en   = 1'b1;
         next_er   = in_fcs && bad;
-        next_byte = queue[0].data[8*position[1:0] +: 8] ^ {8{in_fcs && bad}};
-        pop       = position[1:0] == queue[0].bytes;
+        next_byte = head_data[8*position[1:0] +: 8] ^ {8{in_fcs && bad}};
+        pop       = position[1:0] == head_word.bytes;
       end
       FINISH:   pop = 1'b1;
       ERROR: begin
@@ -128,7 +145,7 @@ module rgmii_tx
         IDLE: begin
           flushed <= 1'b0;
           sent    <= '0;
-          if (!flush && fill != '0 && !queue[0].kind && idle_count >= GAP_BYTES - 1'b1 && ahead_ok(0)) begin
+          if (!flush && fill != '0 && !head_word.kind && idle_count >= GAP_BYTES - 1'b1 && ahead_ok(0)) begin
             state    <= PREAMBLE;
             position <= '0;
             fcs_from <= ahead_fcs(0);
@@ -149,7 +166,7 @@ module rgmii_tx
           position <= position + 1'b1;
           if (pop) begin
             position <= '0;
-            if (queue[1].kind) begin
+            if (next_word.kind) begin
               state <= FINISH;
             end else if (ahead_ok(1)) begin
               fcs_from <= ahead_fcs(1);
@@ -168,14 +185,15 @@ module rgmii_tx
         end
 
         ERROR: begin
-          state       <= flushed || flush ? IDLE : DISCARD;
+          if (flushed || flush) state <= IDLE;
+          else                  state <= DISCARD;
           event_valid <= 1'b1;
           event_code  <= EVENT_UNDERRUN;
           event_bytes <= sent;
         end
 
         DISCARD: begin
-          if (pop && queue[0].kind) state <= IDLE;
+          if (pop && head_word.kind) state <= IDLE;
         end
 
         default: state <= IDLE;

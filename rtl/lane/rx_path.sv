@@ -92,7 +92,7 @@ module rx_path
   assign rx_valid   = (read_valid && delivering) || abort_valid;
   assign rx_word    = abort_valid ? abort_word : read_word;
   assign read_ready = rx_ready && delivering && !abort_valid;
-  assign abort_word = '{kind: 1'b1, spare: 1'b0, bytes: 2'd0, data: {12'd0, RX_ABORT, 5'd0, open_bytes}};
+  assign abort_word = '{1'b1, 1'b0, 2'd0, {12'd0, RX_ABORT, 5'd0, open_bytes}};
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
@@ -146,7 +146,8 @@ module rx_path
         // the write pointer copy was frozen a cycle earlier, so the write side may now be reset
         STOP: begin
           rx_hold <= 1'b1;
-          state   <= port_enable ? DRAIN : DISCARD;
+          if (port_enable) state <= DRAIN;
+          else             state <= DISCARD;
         end
 
         // clock loss alone, queued words still go to the lane

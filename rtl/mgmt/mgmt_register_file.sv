@@ -387,11 +387,13 @@ module mgmt_register_file
     engine_cfg.timeout_tcp      = timeout_tcp;
     engine_cfg.timeout_closing  = timeout_closing;
     for (int n = 0; n < PORTS; n++) begin
-      lane_cfg[n].enable        = port_enable[n];
-      lane_cfg[n].zone          = port_zone[n];
-      lane_cfg[n].other_permit  = other_permit[port_zone[n]];
-      lane_cfg[n].latency_limit = latency_limit;
-      lane_cfg[n].hold_limit    = hold_limit;
+      lane_cfg_t port_cfg;
+      port_cfg.enable        = port_enable[n];
+      port_cfg.zone          = port_zone[n];
+      port_cfg.other_permit  = other_permit[port_zone[n]];
+      port_cfg.latency_limit = latency_limit;
+      port_cfg.hold_limit    = hold_limit;
+      lane_cfg[n]            = port_cfg;
     end
   end
 

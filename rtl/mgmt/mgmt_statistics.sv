@@ -81,13 +81,12 @@ module mgmt_statistics
   logic [PORTS-1:0][1:0][BYTE_W-1:0]           byte_pending;
   logic [ENGINE_COUNT-1:0][STROBE_W-1:0]       engine_pending;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      lane_pending   <= '0;
-      byte_pending   <= '0;
-      engine_pending <= '0;
-    end else begin
-      for (int n = 0; n < PORTS; n++) begin
+  for (genvar n = 0; n < PORTS; n++) begin : lane_count
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        lane_pending[n] <= '0;
+        byte_pending[n] <= '0;
+      end else begin
         for (int k = 0; k < STROBES; k++)
           lane_pending[n][k] <= lane_pending[n][k] + STROBE_W'(strobes[n][k]);
         if (lane_events[n].rx_frame)
@@ -95,6 +94,13 @@ module mgmt_statistics
         if (lane_events[n].tx_frame)
           byte_pending[n][1] <= byte_pending[n][1] + BYTE_W'(lane_events[n].tx_bytes);
       end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      engine_pending <= '0;
+    end else begin
       for (int j = 0; j < ENGINE_COUNT; j++)
         engine_pending[j] <= engine_pending[j] + STROBE_W'(engine_now[j])
                              + STROBE_W'(j == ENGINE_EXPORT_LOST_INDEX && export_lost);
@@ -107,14 +113,19 @@ module mgmt_statistics
   logic [STROBE_W-1:0] engine_selected;
   logic [BYTE_W-1:0] selected;
   logic [BYTE_W-1:0] selected_mask;
+  logic [LANE_COUNTERS-1:0][BYTE_W-1:0] group_view;
+
+  for (genvar n = 0; n < PORTS; n++) begin : lane_widen
+    for (genvar k = 0; k < STROBES; k++) begin : strobe
+      assign lane_view[n][k] = BYTE_W'(lane_pending[n][k]);
+    end
+    assign lane_view[n][STROBES]     = byte_pending[n][0];
+    assign lane_view[n][STROBES + 1] = byte_pending[n][1];
+  end
 
   always_comb begin
-    for (int n = 0; n < PORTS; n++) begin
-      for (int k = 0; k < STROBES; k++) lane_view[n][k] = BYTE_W'(lane_pending[n][k]);
-      lane_view[n][STROBES]     = byte_pending[n][0];
-      lane_view[n][STROBES + 1] = byte_pending[n][1];
-    end
-    lane_selected   = lane_view[group[2:0]][item];
+    group_view      = lane_view[group[2:0]];
+    lane_selected   = group_view[item];
     engine_selected = engine_pending[item[3:0]];
     selected      = group == 4'(ENGINE_GROUP) ? BYTE_W'(engine_selected) : lane_selected;
     selected_mask = group != 4'(ENGINE_GROUP) && item >= 5'(STROBES) ? '1

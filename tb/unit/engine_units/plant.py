@@ -28,7 +28,8 @@ PLANTS = [
     ("sram-room-margin", "rtl/engine/sram_ctrl.sv", "+ 3 <= RECORD_DEPTH;", "+ 2 <= RECORD_DEPTH;", "engine-units-sram"),
     ("sram-prefetch-overrun", "rtl/engine/sram_ctrl.sv", "fifo_ready  <= pop || !full_without_pop;", "fifo_ready  <= 1'b1;", "engine-units-sram"),
     ("sram-prefetch-load", "rtl/engine/sram_ctrl.sv", "write_index ^ take ? 2'b10", "write_index ? 2'b10", "engine-units-sram"),
-    ("sram-next-head", "rtl/engine/sram_ctrl.sv", "entry[!read_index].words", "entry[read_index].words", "engine-units-sram"),
+    ("sram-next-head", "rtl/engine/sram_ctrl.sv", "other_entry.words : fifo_data.words",
+     "head_entry.words : fifo_data.words", "engine-units-sram"),
     ("sram-flush-not-applied", "rtl/engine/sram_ctrl.sv", "sram_side_reset <= flush_sram;", "sram_side_reset <= 1'b0;", "engine-units-sram"),
     ("sram-no-ack-wait", "rtl/engine/sram_ctrl.sv", "FLUSH_REQUEST: if (flush_ack_core)", "FLUSH_REQUEST: if (1'b1)", "engine-units-sram"),
 ]

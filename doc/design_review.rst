@@ -68,7 +68,7 @@ latest commit that changed this table.
      - serious
      - Take the reset over in core_clk. Stop arbitration, answer everything outstanding with V_DROP_RST, reset both FIFO halves together, clear the filter, resume.
      - testbench case resetting sram_clk alone in mid-traffic, with an access in the first cycle after
-     - open: tb case reset_sram is a known miss (a lookup just before the takeover gets no verdict)
+     - covered: tb case reset_sram passes in the smoke run
    * - 9
      - A bit error sets RST in a long frame and the flow is deleted before the FCS fails. A corrupt key inserts a junk flow. A 9,018-byte frame overruns the 2,048-word buffer.
      - serious

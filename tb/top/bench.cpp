@@ -88,6 +88,7 @@ Bench::Bench(const Options& chosen)
       spi(scheduler) {
     checks.set_time(&scheduler);
     scoreboard.corrupt_frame = options.corrupt_frame;
+    scoreboard.set_latency_bound(options.latency_bound);
 
     context_ = std::make_unique<VerilatedContext>();
     context_->randReset(2);

@@ -30,6 +30,10 @@ struct Options {
     Time limit = us(5000);                    // simulated time allowed for one case
     Time sweep = us(1000);                    // one aging sweep of an almost empty table
     uint64_t corrupt_frame = 0;
+    Time latency_bound = us(2);               // last byte in to first byte out of an established frame
+    double rate_floor = 1487946.0;            // 64-byte frames a second on a port whose clock is 100 ppm slow
+    double insert_floor = 500000.0;
+    double sram_ceiling = 0.70;
     bool full = false;
     std::string coverage_file;                // written at the end of the case in a coverage build
     Options() { rx_ppm.fill(std::nan("")); }

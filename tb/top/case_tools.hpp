@@ -28,7 +28,19 @@ Flow find_flow(Bench& bench, uint8_t protocol, Test test, int pair = -1) {
 
 void open_flow(Bench& bench, const Flow& flow);
 std::vector<Flow> open_flows(Bench& bench, int per_pair, uint8_t protocol);
-void blast(Bench& bench, const std::vector<Flow>& flows, int per_port, size_t length_low, size_t length_high);
+std::vector<uint64_t> blast(Bench& bench, const std::vector<Flow>& flows, int per_port, size_t length_low,
+                            size_t length_high);
+
+// stated rates
+struct LoadMark {
+    Time time = 0;
+    SramStats sram;
+};
+LoadMark mark_load(Bench& bench);
+void check_sram_load(Bench& bench, const LoadMark& from, const LoadMark& to, const std::string& label);
+std::array<uint64_t, ngh::PORTS> surplus_allowance(Bench& bench, int per_port);
+void check_rates(Bench& bench, const std::vector<uint64_t>& ids, const std::array<uint64_t, ngh::PORTS>& allowance,
+                 const std::string& label);
 
 // bucket b holds four flows, d = the newcomer's alternate holds four more
 struct MoveSetup {

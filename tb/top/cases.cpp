@@ -1,5 +1,8 @@
 #include "cases.hpp"
 
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
 #include <map>
 
 #include "bench.hpp"
@@ -59,28 +62,148 @@ std::vector<Flow> open_flows(Bench& bench, int per_pair, uint8_t protocol) {
 }
 
 // back-to-back frames of the given flows on both ports of their pairs
-void blast(Bench& bench, const std::vector<Flow>& flows, int per_port, size_t length_low, size_t length_high) {
+std::vector<uint64_t> blast(Bench& bench, const std::vector<Flow>& flows, int per_port, size_t length_low,
+                            size_t length_high) {
     std::map<int, std::vector<Flow>> by_pair;
     for (const Flow& flow : flows)
         by_pair[flow.pair].push_back(flow);
+    std::vector<uint64_t> ids;
     for (int k = 0; k < per_port; ++k) {
         for (auto& [pair, list] : by_pair) {
             for (int side = 0; side < 2; ++side) {
                 FrameSpec spec;
                 spec.side = side;
                 spec.length = length_low + bench.random.below(static_cast<uint32_t>(length_high - length_low + 1));
-                bench.send(list[bench.random.below(static_cast<uint32_t>(list.size()))], spec);
+                ids.push_back(bench.send(list[bench.random.below(static_cast<uint32_t>(list.size()))], spec));
             }
         }
     }
+    return ids;
+}
+
+LoadMark mark_load(Bench& bench) {
+    LoadMark mark;
+    mark.time = bench.scheduler.now();
+    mark.sram = bench.sram.stats();
+    return mark;
+}
+
+// A cycle counts as busy when it reads or writes, or is the idle cycle of a turnaround. The
+// ceiling is the share of 133.33 MHz that the SRAM budget allows.
+void check_sram_load(Bench& bench, const LoadMark& from, const LoadMark& to, const std::string& label) {
+    uint64_t cycles = to.sram.cycles - from.sram.cycles;
+    uint64_t reads = to.sram.reads - from.sram.reads;
+    uint64_t writes = to.sram.writes - from.sram.writes;
+    uint64_t turnarounds = to.sram.read_to_write - from.sram.read_to_write + to.sram.write_to_read -
+                           from.sram.write_to_read;
+    double busy = cycles ? static_cast<double>(reads + writes + turnarounds) / static_cast<double>(cycles) : 1.0;
+    double seconds = static_cast<double>(to.time - from.time) * 1e-12;
+    char text[200];
+    std::snprintf(text, sizeof text,
+                  "SRAM %.1f %% busy, %.1f M of %.1f M cycles/s (%llu reads, %llu writes, %llu turnarounds)",
+                  100.0 * busy, 1e-6 * static_cast<double>(reads + writes + turnarounds) / seconds,
+                  1e-6 * static_cast<double>(cycles) / seconds, static_cast<unsigned long long>(reads),
+                  static_cast<unsigned long long>(writes), static_cast<unsigned long long>(turnarounds));
+    std::printf("%s: %s\n", label.c_str(), text);
+    bench.checks.expect(cycles > 0 && busy <= bench.options.sram_ceiling, "sram_budget", text);
+}
+
+// A receive clock faster than tx_clk brings a surplus frame now and then, which the egress drops at
+// the latency limit once the backlog reaches it. Such a port may lose its surplus and one more.
+std::array<uint64_t, ngh::PORTS> surplus_allowance(Bench& bench, int per_port) {
+    std::array<uint64_t, ngh::PORTS> allowance{};
+    for (int port = 0; port < ngh::PORTS; ++port) {
+        const ClockSpec& spec = bench.sources[port]->clock().spec();
+        double ahead = spec.offset_ppm + spec.drift_ppm - bench.options.tx_ppm;
+        if (ahead <= 0.0)
+            continue;
+        allowance[port] = static_cast<uint64_t>(std::ceil(per_port * ahead * 1e-6)) + 1;
+        bench.scoreboard.set_overload(port, true);
+    }
+    return allowance;
+}
+
+// Rates run from the first to the last frame on each wire, taken at the end of the frame coming in
+// and at the start of the frame going out. A frame may leave up to the latency bound after it came
+// in, so the forwarded rate is held to the floor less that bound over the span.
+void check_rates(Bench& bench, const std::vector<uint64_t>& ids, const std::array<uint64_t, ngh::PORTS>& allowance,
+                 const std::string& label) {
+    struct Span {
+        uint64_t frames = 0;
+        Time first = ~Time(0);
+        Time last = 0;
+        void add(Time time) {
+            ++frames;
+            first = std::min(first, time);
+            last = std::max(last, time);
+        }
+        double seconds() const { return last > first ? static_cast<double>(last - first) * 1e-12 : 0.0; }
+        double rate() const { return frames > 1 && last > first ? (frames - 1) / seconds() : 0.0; }
+    };
+    std::array<Span, ngh::PORTS> in;
+    std::array<Span, ngh::PORTS> out;
+    for (uint64_t id : ids) {
+        const Record& record = bench.scoreboard.record(id);
+        in[record.port].add(record.end);
+        if (record.seen && !record.aborted)
+            out[record.port].add(record.out_first);
+    }
+
+    double floor = bench.options.rate_floor;
+    double bound = static_cast<double>(bench.options.latency_bound) * 1e-12;
+    double total = 0.0;
+    double total_floor = 0.0;
+    for (int port = 0; port < ngh::PORTS; ++port) {
+        uint64_t lost = in[port].frames - out[port].frames;
+        double out_floor = out[port].seconds() > bound ? floor * (1.0 - bound / out[port].seconds()) : floor;
+        total += out[port].rate();
+        total_floor += out_floor;
+        char text[240];
+        std::snprintf(text, sizeof text,
+                      "port %d in %.6f Mpps, port %d out %.6f Mpps (floor %.6f), %llu of %llu frames over %.1f us, "
+                      "%llu lost of %llu allowed",
+                      port, 1e-6 * in[port].rate(), port ^ 1, 1e-6 * out[port].rate(), 1e-6 * out_floor,
+                      static_cast<unsigned long long>(out[port].frames),
+                      static_cast<unsigned long long>(in[port].frames), 1e6 * in[port].seconds(),
+                      static_cast<unsigned long long>(lost), static_cast<unsigned long long>(allowance[port]));
+        std::printf("%s: %s\n", label.c_str(), text);
+        bench.checks.expect(in[port].rate() >= floor, "rate_offered", text);
+        bench.checks.expect(out[port].rate() >= out_floor, "rate_forwarded", text);
+        bench.checks.expect(lost <= allowance[port], "rate_lost", text);
+    }
+    char text[120];
+    std::snprintf(text, sizeof text, "total out %.6f Mpps (floor %.6f)", 1e-6 * total, 1e-6 * total_floor);
+    std::printf("%s: %s\n", label.c_str(), text);
+    bench.checks.expect(total >= total_floor, "rate_total", text);
 }
 
 void line_rate_short(Bench& bench) {
     std::vector<Flow> flows = open_flows(bench, 4, PROTO_UDP);
     std::vector<Flow> tcp = open_flows(bench, 2, PROTO_TCP);
     flows.insert(flows.end(), tcp.begin(), tcp.end());
-    blast(bench, flows, bench.options.full ? 2000 : 150, 64, 64);
-    bench.drain(us(bench.options.full ? 3000 : 400));
+
+    // 15,000 frames a port take 10.08 ms at line rate
+    int per_port = bench.options.full ? 15000 : 150;
+    std::array<uint64_t, ngh::PORTS> allowance = surplus_allowance(bench, per_port);
+    uint64_t measured = bench.scoreboard.latency_frames();
+    std::vector<uint64_t> ids = blast(bench, flows, per_port, 64, 64);
+
+    // SRAM load away from the start and the end of the traffic
+    bench.run_for(us(20));
+    LoadMark from = mark_load(bench);
+    bench.run_for(per_port * ns(672) - us(40));
+    LoadMark to = mark_load(bench);
+    bench.drain(us(400));
+
+    check_rates(bench, ids, allowance, "line_rate_short");
+    check_sram_load(bench, from, to, "line_rate_short");
+    uint64_t forwarded = 0;
+    for (uint64_t id : ids)
+        forwarded += bench.scoreboard.record(id).seen && !bench.scoreboard.record(id).aborted;
+    measured = bench.scoreboard.latency_frames() - measured;
+    bench.checks.expect(measured == forwarded, "latency_measured",
+                        "latency taken on " + std::to_string(measured) + " of " + std::to_string(forwarded) +
+                            " established frames sent");
     bench.check_counters(ALL_PORTS);
     bench.check_engine_counters();
 }
@@ -134,7 +257,7 @@ void mixed(Bench& bench) {
     frame.bytes.resize(60);
     append_fcs(frame.bytes);
     bench.send_frame(deep.port(0), frame);
-    bench.drain(us(1500));
+    bench.drain(us(bench.options.full ? 6000 : 1500));
     bench.check_counters(ALL_PORTS);
     bench.check_engine_counters();
 }
@@ -270,6 +393,12 @@ void reset_sram(Bench& bench) {
     bench.scoreboard.loosen(from, bench.scheduler.now() + us(250));
     bench.drain(us(600));
     bench.wait_filter_ready(us(400));
+
+    // Lookups that a lane queued during the takeover are decided only after the clear, and one
+    // from an outside port can leave an old flow pending or denied with the outside as opener.
+    // Relearning therefore waits until a full pending table could have been classified
+    // (64 entries of 140 cycles, 119 us), so that its first frames meet a settled table.
+    bench.run_for(us(125));
     relearn(bench, flows);
     bench.check_counters(ALL_PORTS);
 }

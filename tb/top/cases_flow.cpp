@@ -220,6 +220,55 @@ void new_flow_flood(Bench& bench) {
     bench.check_engine_counters();
 }
 
+// New flows from all eight ports among established frames at 95 % of line rate. The 88-byte slot
+// gives 1.42 Mpps a port and every 20th frame opens a flow, which makes 568,000 new flows a second.
+void insert_rate(Bench& bench) {
+    bench.set_zone_pair_permit(0x0102);
+    std::vector<Flow> established = open_flows(bench, 2, PROTO_UDP);
+
+    int per_port = bench.options.full ? 8000 : 600;
+    Impairment spaced;
+    spaced.gap = 16;
+    for (int k = 0; k < per_port; ++k) {
+        for (int port = 0; port < ngh::PORTS; ++port) {
+            FrameSpec spec;
+            spec.side = port % 2;
+            Flow flow = established[2 * (port / 2) + (k & 1)];
+            if (k % 20 == 10)
+                flow = bench.new_flow(port / 2, PROTO_UDP);
+            bench.send(flow, spec, spaced);
+        }
+    }
+
+    // The counter is read over SPI. The window runs from before the first read to after the
+    // second, so the rate comes out low by up to two reads.
+    bench.run_for(us(30));
+    LoadMark from = mark_load(bench);
+    uint64_t inserts = bench.chip_engine_count(INSERTS_ADDR);
+    uint64_t moves = bench.chip_engine_count(MOVES_ADDR);
+    Time end = from.time + per_port * ns(704) - us(60);
+    bench.run_for(end > bench.scheduler.now() ? end - bench.scheduler.now() : 0);
+    inserts = bench.chip_engine_count(INSERTS_ADDR) - inserts;
+    moves = bench.chip_engine_count(MOVES_ADDR) - moves;
+    LoadMark to = mark_load(bench);
+    bench.drain(us(400));
+
+    double seconds = static_cast<double>(to.time - from.time) * 1e-12;
+    double rate = static_cast<double>(inserts) / seconds;
+    uint64_t least = bench.options.full ? 2000 : 100;
+    char text[160];
+    std::snprintf(text, sizeof text, "%llu inserts and %llu moves in %.1f us, %.0f inserts/s",
+                  static_cast<unsigned long long>(inserts), static_cast<unsigned long long>(moves), seconds * 1e6,
+                  rate);
+    std::printf("insert_rate: %s\n", text);
+    bench.checks.expect(inserts >= least, "insert_count", text);
+    bench.checks.expect(rate >= bench.options.insert_floor, "insert_rate", text);
+    check_sram_load(bench, from, to, "insert_rate");
+
+    bench.check_counters(ALL_PORTS);
+    bench.check_engine_counters();
+}
+
 ngh::Rule rule_for(uint8_t protocol, uint8_t in_zone, uint8_t out_zone, bool permit) {
     ngh::Rule rule;
     rule.valid = true;
@@ -377,6 +426,7 @@ std::vector<Case> flow_cases() {
         {"aging", "aging sweep with short timeouts, export records read back", aging},
         {"export_loss", "deletes faster than the host drains, lookups at line rate meanwhile", export_loss},
         {"new_flow_flood", "new-flow flood on one port against UNEST_CAP", new_flow_flood},
+        {"insert_rate", "new flows from every port at over 500,000 a second", insert_rate},
         {"classifier_rules", "rules written over SPI, both copies, hit counters", classifier_rules},
     };
 }

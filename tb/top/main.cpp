@@ -19,7 +19,8 @@ void usage() {
     std::printf("usage: tb_top [--case NAME]... [--cases FILE] [--list] [--seed N] [--full]\n"
                 "              [--plant-error] [--rx-ppm PORT=PPM] [--tx-ppm PPM] [--core-ppm PPM]\n"
                 "              [--sram-ppm PPM] [--drift PPM] [--limit-us US] [--sweep-us US]\n"
-                "              [--coverage-dir DIR]\n");
+                "              [--latency-ns NS] [--rate-floor PPS] [--insert-floor PER_S]\n"
+                "              [--sram-ceiling FRACTION] [--coverage-dir DIR]\n");
 }
 
 const Case* find_case(const std::string& name) {
@@ -91,6 +92,14 @@ int main(int argc, char** argv) {
             options.drift_ppm = std::atof(value().c_str());
         } else if (arg == "--sweep-us") {
             options.sweep = us(std::atof(value().c_str()));
+        } else if (arg == "--latency-ns") {
+            options.latency_bound = ns(std::atof(value().c_str()));
+        } else if (arg == "--rate-floor") {
+            options.rate_floor = std::atof(value().c_str());
+        } else if (arg == "--insert-floor") {
+            options.insert_floor = std::atof(value().c_str());
+        } else if (arg == "--sram-ceiling") {
+            options.sram_ceiling = std::atof(value().c_str());
         } else if (arg == "--coverage-dir") {
             coverage_dir = value();
         } else if (arg == "--limit-us") {
@@ -134,12 +143,14 @@ int main(int argc, char** argv) {
         bool ok = bench.checks.failed() == 0 && bench.checks.passed() > 0 && bench.scoreboard.frames() > 0;
         const SramStats& sram = bench.sram.stats();
         std::printf("case %s %s: %llu checks, %llu failed, %zu frames in, %llu forwarded, worst latency %.0f ns, "
-                    "SRAM %llu reads %llu writes in %llu cycles, %.1f us in %.1f s\n",
+                    "mean %.0f ns over %llu frames, SRAM %llu reads %llu writes in %llu cycles, %.1f us in %.1f s\n",
                     name.c_str(), ok ? "passed" : "FAILED",
                     static_cast<unsigned long long>(bench.checks.passed() + bench.checks.failed()),
                     static_cast<unsigned long long>(bench.checks.failed()), bench.scoreboard.frames(),
                     static_cast<unsigned long long>(bench.scoreboard.forwarded()),
                     static_cast<double>(bench.scoreboard.worst_latency()) / 1000.0,
+                    static_cast<double>(bench.scoreboard.mean_latency()) / 1000.0,
+                    static_cast<unsigned long long>(bench.scoreboard.latency_frames()),
                     static_cast<unsigned long long>(sram.reads), static_cast<unsigned long long>(sram.writes),
                     static_cast<unsigned long long>(sram.cycles), static_cast<double>(bench.scheduler.now()) / 1e6,
                     seconds);

@@ -86,7 +86,8 @@ Record& Scoreboard::add(int port, const Frame& frame, const Impairment& impairme
         record.flow = std::to_string(port) + ":other";
     }
     flows_[record.flow].push_back(frame.id);
-    if (!by_content_.emplace(key_text(frame.bytes), frame.id).second)
+    // runts never leave the chip, and two cut short ahead of their ids may be alike
+    if (!by_content_.emplace(key_text(frame.bytes), frame.id).second && record.wire != Wire::runt)
         checks_.fail("tb_duplicate_frame", frame_text(record) + " repeats the bytes of an earlier frame");
     return record;
 }
@@ -270,7 +271,7 @@ void Scoreboard::received(const Received& frame) {
         const Record& earlier = records_[later];
         if (earlier.seen || earlier.aborted)
             continue;
-        bool must = earlier.wire == Wire::good && may_forward(earlier) && !earlier.loose && !overload_;
+        bool must = earlier.wire == Wire::good && may_forward(earlier) && !earlier.loose && !overload_[earlier.port];
         if (must)
             checks_.fail("out_order", what + " overtook frame " + std::to_string(later) + " of its flow");
     }
@@ -293,6 +294,8 @@ void Scoreboard::received(const Received& frame) {
     if (known && record->ended) {
         Time latency = record->out_first > record->end ? record->out_first - record->end : 0;
         worst_latency_ = std::max(worst_latency_, latency);
+        latency_sum_ += latency;
+        ++latency_frames_;
         checks_.expect(latency <= latency_bound_, "latency",
                        what + " took " + std::to_string(latency / 1000) + " ns from last byte in");
     }
@@ -302,7 +305,8 @@ bool Scoreboard::settled() const {
     for (const auto& [id, record] : records_) {
         if (!record.ended)
             return false;
-        if (!record.seen && !record.loose && !overload_ && record.wire == Wire::good && may_forward(record))
+        if (!record.seen && !record.loose && !overload_[record.port] && record.wire == Wire::good &&
+            may_forward(record))
             return false;
     }
     return true;
@@ -312,8 +316,8 @@ std::string Scoreboard::unsettled(size_t most) const {
     std::string text;
     size_t count = 0;
     for (const auto& [id, record] : records_) {
-        bool waiting = !record.ended ||
-                       (!record.seen && !record.loose && !overload_ && record.wire == Wire::good && may_forward(record));
+        bool waiting = !record.ended || (!record.seen && !record.loose && !overload_[record.port] &&
+                                         record.wire == Wire::good && may_forward(record));
         if (!waiting)
             continue;
         if (count++ < most)
@@ -391,7 +395,7 @@ void Scoreboard::finish() {
             continue;
         }
         if (forward) {
-            if (overload_) {
+            if (overload_[record.port]) {
                 expect_fate(record, DROP_LATENCY, false);
                 expect_fate(record, DROP_HOLD, false);
                 expect_fate(record, DROP_BUFFER, false);

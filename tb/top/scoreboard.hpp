@@ -59,7 +59,9 @@ public:
 
     // frames in flight around a reset may go either way
     void loosen(Time from, Time to, int port = -1);
-    void set_overload(bool on) { overload_ = on; }
+    void set_overload(bool on) { overload_.fill(on); }
+    // a port whose receive clock outruns tx_clk loses its surplus frames at the latency limit
+    void set_overload(int port, bool on) { overload_[port] = on; }
     void set_latency_bound(Time bound) { latency_bound_ = bound; }
 
     void clear();
@@ -79,6 +81,8 @@ public:
     size_t frames() const { return records_.size(); }
     uint64_t forwarded() const { return forwarded_; }
     Time worst_latency() const { return worst_latency_; }
+    uint64_t latency_frames() const { return latency_frames_; }
+    Time mean_latency() const { return latency_frames_ ? latency_sum_ / latency_frames_ : 0; }
     const std::map<uint64_t, Record>& records() const { return records_; }
     Record& record(uint64_t id) { return records_.at(id); }
     uint64_t received_frames() const { return received_; }
@@ -100,10 +104,12 @@ private:
     std::array<uint32_t, ngh::PORTS> tx_high_{};
     std::array<uint32_t, ngh::PORTS> abort_count_{};
     std::array<bool, ngh::PORTS> enabled_{{true, true, true, true, true, true, true, true}};
-    bool overload_ = false;
+    std::array<bool, ngh::PORTS> overload_{};
     Time latency_bound_ = us(2);
     Time hold_bound_ = ns(7500 * 40.0 / 3.0) + us(1);   // HOLD_LIMIT reset value in core cycles
     Time worst_latency_ = 0;
+    Time latency_sum_ = 0;
+    uint64_t latency_frames_ = 0;
     Time cut_from_ = 0;
     Time cut_to_ = 0;
     uint64_t forwarded_ = 0;

@@ -102,8 +102,12 @@ void SramModel::clock_edge(const SramPins& pins) {
         on_access(op.address, op.write);
     if (op.valid && op.write && last_was_read_)
         ++stats_.read_to_write;
-    if (op.valid)
+    if (op.valid && !op.write && accessed_ && !last_was_read_)
+        ++stats_.write_to_read;
+    if (op.valid) {
         last_was_read_ = !op.write;
+        accessed_ = true;
+    }
 
     if (data.valid && data.write) {
         ++stats_.writes;

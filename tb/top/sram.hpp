@@ -39,6 +39,7 @@ struct SramStats {
     uint64_t writes = 0;
     uint64_t deselects = 0;
     uint64_t read_to_write = 0;
+    uint64_t write_to_read = 0;
     uint64_t cut_writes = 0;
 };
 
@@ -90,6 +91,7 @@ private:
     Op load_;
     uint32_t burst_ = 0;
     bool last_was_read_ = false;
+    bool accessed_ = false;
 
     bool drive_ = false;
     bool owns_ = false;

@@ -7,6 +7,10 @@ DEVICE   := --85k --package CABGA554 --speed 7
 PNR_SEEDS ?= 1 2 3 4
 YOSYS_READ = read_slang --empty-blackboxes $(CELLS_BB) flow/ecp5_io_cells.sv $(RTL_SRCS)
 
+# ABC9 checks its own mapping for equivalence (&verify) unless told not to. On the flow engine that
+# check ran for over 30 minutes after a 14-minute mapping, so it is left out.
+ABC9_NO_VERIFY = scratchpad -set abc9.verify false
+
 .PHONY: lint lint-verilator lint-slang synth pack full ooc-engine
 
 lint: lint-verilator lint-slang
@@ -21,7 +25,7 @@ lint-slang:
 
 $(SYN)/ngauruhoe.json: $(RTL_SRCS) flow/flow.mk
 	@mkdir -p $(SYN)
-	TMPDIR=/tmp yosys -l $(SYN)/synth.log -p "$(YOSYS_READ) --top ngauruhoe_top; \
+	TMPDIR=/tmp yosys -l $(SYN)/synth.log -p "$(YOSYS_READ) --top ngauruhoe_top; $(ABC9_NO_VERIFY); \
 	  synth_ecp5 -top ngauruhoe_top -nowidelut -json $@; \
 	  tee -q -o $(SYN)/stat.txt stat" > /dev/null
 	python3 scripts/synth_report.py $(SYN)/stat.txt
@@ -54,7 +58,7 @@ full: $(foreach s,$(PNR_SEEDS),$(PNR)/seed$(s)/report.json) ooc-engine
 OOC := $(BUILD)/ooc
 $(OOC)/flow_engine.json: $(RTL_SRCS) flow/flow.mk
 	@mkdir -p $(OOC)
-	TMPDIR=/tmp yosys -l $(OOC)/synth.log -p "$(YOSYS_READ) --top flow_engine; \
+	TMPDIR=/tmp yosys -l $(OOC)/synth.log -p "$(YOSYS_READ) --top flow_engine; $(ABC9_NO_VERIFY); \
 	  synth_ecp5 -top flow_engine -nowidelut -json $@; tee -q -o $(OOC)/stat.txt stat" > /dev/null
 
 $(OOC)/seed%/report.json: $(OOC)/flow_engine.json

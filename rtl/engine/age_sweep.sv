@@ -26,6 +26,7 @@ module age_sweep
   logic              tick_waiting;
   logic [3:0]        occupied;
   logic [4*FP_W-1:0] image;
+  logic [3:0][FP_W-1:0] image_slots;
   logic [1:0]        position;
   logic              last_bucket;
 
@@ -40,7 +41,8 @@ module age_sweep
 
   assign check_valid = phase == CHECK && occupied != '0;
   assign check_slot  = {rd_bucket, position};
-  assign check_fp    = image[FP_W*position +: FP_W];
+  assign image_slots = image;
+  assign check_fp    = image_slots[position];
 
   // a tick that comes while a sweep runs starts the next sweep straight after it
   always_ff @(posedge clk or posedge rst) begin

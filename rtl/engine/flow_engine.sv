@@ -294,8 +294,9 @@ module flow_engine
   always_ff @(posedge clk) begin
     if (result_valid && owner_2 == OWNER_OP && image_1_valid) begin
       image_1 <= result;
-      if (filter_write_valid && filter_write_bucket == image_1_op.bucket_1)
-        image_1[FP_W*filter_write_position +: FP_W] <= filter_write_fp;
+      for (int p = 0; p < 4; p++)
+        if (filter_write_valid && filter_write_bucket == image_1_op.bucket_1 && filter_write_position == 2'(p))
+          image_1[FP_W*p +: FP_W] <= filter_write_fp;
     end
   end
 

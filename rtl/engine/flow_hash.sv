@@ -38,7 +38,7 @@ module flow_hash
 
   assign sum         = mix_a + mix_b;
   assign next_b      = {mix_b[18:0], mix_b[31:19]} ^ sum;
-  assign next_a      = {sum[15:0], sum[31:16]} + HASH_K[32*round +: 32];
+  assign next_a      = {sum[15:0], sum[31:16]} + HASH_K[{round, 5'b00000} +: 32];
   assign table_write = filling && round == ROUND_W'(HASH_ROUNDS - 1);
   assign table_value = next_a[HASH_W-1:0] ^ next_b[HASH_W-1:0];
 

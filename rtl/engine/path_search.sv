@@ -72,13 +72,15 @@ module path_search
   logic [5:0]        node_record;
   logic [1:0]        node_position;
   logic [4*FP_W-1:0] read_fingerprints;
+  logic [3:0][FP_W-1:0] read_slots;
   logic [3:0]        read_children;
   logic [FP_W-1:0]   read_fp;
 
   assign record_read       = records[node_record];
   assign read_fingerprints = record_read.fingerprints;
   assign read_children     = record_read.children;
-  assign read_fp           = read_fingerprints[FP_W*node_position +: FP_W];
+  assign read_slots        = read_fingerprints;
+  assign read_fp           = read_slots[node_position];
 
   // issue
 

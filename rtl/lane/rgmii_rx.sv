@@ -137,7 +137,7 @@ module rgmii_rx
             end else begin
               count <= count + 1'b1;
               if (position != 2'd3) begin
-                word_buffer[8*position +: 8] <= rx_byte;
+                word_buffer[{position, 3'b000} +: 8] <= rx_byte;
               end else begin
                 word_buffer <= '0;
                 if (!overrun && room_for_data) begin

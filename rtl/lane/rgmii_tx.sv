@@ -109,7 +109,7 @@ module rgmii_tx
       DATA: begin
         next_en   = 1'b1;
         next_er   = in_fcs && bad;
-        next_byte = head_data[8*position[1:0] +: 8] ^ {8{in_fcs && bad}};
+        next_byte = head_data[{position[1:0], 3'b000} +: 8] ^ {8{in_fcs && bad}};
         pop       = position[1:0] == head_word.bytes;
       end
       FINISH:   pop = 1'b1;

@@ -379,6 +379,15 @@ Rules settled here
   lookups that meet its lock. The export record is taken from that image, so
   no separate read exists, and a full export FIFO only counts export_lost.
 - An RST delete exports the image of the held slot.
+- The verdicts of decided lookups wait while a release walk is queued or
+  under way. A lookup that hits a flow in the cycles after its insert became
+  visible would otherwise reach its lane before the V_FWD_NEW of the frames
+  attached earlier. The lane marks a hit as held only when released frames of
+  its flow hash are already in the ring, so such a hit would be judged against
+  the latency limit while it waits behind them, and on an idle wire it could
+  leave first. The walk takes one cycle per attached frame. During a takeover
+  the verdicts are not held back, because the takeover walk answers every
+  attachment itself.
 - The epoch walk removes the old epoch's attachments one a cycle, and no
   request is granted and no insert is started while it runs.
 - During a takeover, lookups that reach the match stage are left to the

@@ -268,10 +268,13 @@ is loose: it may be forwarded or dropped, but if it is forwarded it must be
 intact, on the partner port, not duplicated and in order. Under overload, a
 frame with a forward verdict may be dropped at the latency or hold limit or for
 lack of buffer. The latency bound is then checked on every frame that is sent,
-and the drop counters must cover every frame that was not sent. When two
-events of a race end within the engine's arbitration window, the model may
-order them differently from the chip, so MOVES is then allowed to differ by
-one.
+and the drop counters must cover every frame that was not sent. A port that
+stores frames released by inserts while it receives at line rate is judged as
+overload, because a released frame takes wire time that the egress never wins
+back. A delete and a move of one flow may pass the match stage in either
+order, and the model inserts at the end status without the classifier's delay,
+so in the race cases MOVES may differ from the model's by one for each round,
+and each round makes at most one move.
 
 Rates
 -----
@@ -340,7 +343,7 @@ changes them, and the model mirrors every value written.
      - random idle gaps, RXC paused for 3 us between frames, new flows whose frames are held
      - stalls below the RXC loss time
    * - ``bad_fcs``, ``rx_er``, ``runts``, ``giants``
-     - the fault on every third frame, on established and new flows
+     - the fault on every third frame, on established and new flows, one inside port in turn opening a new flow every fourth round (below the classifier's rate), inside ports judged as overload
      - receive errors and their counters
    * - ``cut_through_bad_fcs``
      - 1,518-byte frames of an established flow with a bad FCS, and with RX_ER at byte 1,200
@@ -352,8 +355,8 @@ changes them, and the model mirrors every value written.
      - fills a bucket and the newcomer's alternate bucket, so the insert moves the flow at position 0 to position 0 of its alternate bucket while that flow is looked up back to back from both of its ports
      - a move cannot swap fingerprints in one cycle
    * - ``delete_races_move``
-     - the same setup with TCP, a RST of the flow to be moved ending at chosen offsets from the newcomer's SYN, then frames of the deleted flow
-     - a delete that wins a race with a move
+     - the same setup with TCP, a RST of the flow to be moved sent 2.25 us after the newcomer's SYN, where its lookup meets the move, and up to 0.6 us either side of it (0.3 us before it and at it in the smoke run), then frames of the deleted flow
+     - a delete racing a move, in either order
    * - ``shared_fingerprint``
      - two flows with the same bucket and fingerprint, the first moved by an insert while both are looked up back to back
      - retry after a false-positive match
@@ -450,7 +453,7 @@ offset hit the window of a few cycles is not observed.
    * - ``cx_age_races_move``
      - victim unestablished at position 0 with its alternate bucket later in sweep order, the newcomer's insert
        on the measured age check of the victim's bucket
-     - victim exported once as aged, a later ACK gets V_DROP_NOSTATE and a SYN inserts it again, MOVES within one
+     - victim exported once as aged, a later ACK gets V_DROP_NOSTATE and a SYN inserts it again, at most one move a round
    * - ``cx_epoch_hold``
      - a 1,518-byte ACK from the answerer holds the slot, the port is disabled 2 us into it, then ACK and RST from
        the opener
@@ -458,7 +461,7 @@ offset hit the window of a few cycles is not observed.
    * - ``cx_rst_waits_age``
      - an established TCP flow expires at the second tick, its RST looked up at the measured age check, a SYN from
        the outside 1.5 us later
-     - exported exactly once (aged or RST), AGE_DELETES + RST_DELETES, the new flow has opener 1 and is answered
+     - the first record exported exactly once (aged or RST) and the one opened again from the outside as often as in the model, AGE_DELETES + RST_DELETES, the new flow has opener 1 and is answered
    * - ``cx_lane_order``
      - the flow sits behind a flow with the same fingerprint whose 1,518-byte state event holds its slot, eight
        pairs of back-to-back frames during the hold

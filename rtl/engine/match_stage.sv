@@ -560,7 +560,6 @@ module match_stage
   assign sram_cmd[1]   = read_queue[read_head[1:0]].cmd;
   assign sram_tag[1]   = read_queue[read_head[1:0]].tag;
 
-  assign verdict_valid[0] = verdict_used != '0;
   assign verdict[0]       = verdict_queue[verdict_head[3:0]];
 
   // release walk, one attached frame a cycle, and the takeover walk on the same verdict source
@@ -599,6 +598,11 @@ module match_stage
   end
 
   assign walk_emit        = walk_active && !at_removed[walk_at];
+
+  // Hold decided verdicts back while released frames are answered. A hit of a flow just inserted
+  // must not reach its lane ahead of the V_FWD_NEW of the older frames, or the lane would judge it
+  // against the latency limit, or send it first.
+  assign verdict_valid[0] = verdict_used != '0 && !(tk_state == TK_IDLE && (walk_active || release_used != '0));
   assign verdict_valid[1] = tk_emit || walk_emit;
 
   lane_verdict_t walk_verdict;

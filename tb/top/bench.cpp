@@ -429,12 +429,12 @@ uint64_t Bench::model_engine_count(uint16_t address) const {
     return engine.counters().*engine_counter(address).field - base;
 }
 
-void Bench::check_engine_counters(bool exact_moves) {
+void Bench::check_engine_counters(uint64_t move_races) {
     run_for(us(4));
     for (uint16_t address : {INSERTS_ADDR, MOVES_ADDR, RST_DELETES_ADDR}) {
         uint64_t got = chip_engine_count(address);
         uint64_t want = model_engine_count(address);
-        bool ok = address == MOVES_ADDR && !exact_moves ? got + 1 >= want && got <= want + 1 : got == want;
+        bool ok = address == MOVES_ADDR ? got + move_races >= want && got <= want + move_races : got == want;
         checks.expect(ok, "engine_counter", std::string(engine_counter(address).name) + " is " +
                                                 std::to_string(got) + ", model " + std::to_string(want));
     }

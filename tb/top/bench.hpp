@@ -97,7 +97,8 @@ public:
 
     // checks
     void check_counters(const std::vector<int>& ports);
-    void check_engine_counters(bool exact_moves = true);
+    // each race of a move against a delete may end either way, one move more or less
+    void check_engine_counters(uint64_t move_races = 0);
     void check_lookup_counters();
     uint64_t chip_engine_count(uint16_t address);
     uint64_t model_engine_count(uint16_t address) const;

@@ -292,16 +292,22 @@ void stalls(Bench& bench) {
     bench.check_engine_counters();
 }
 
-// a fault on every third frame, on established and new flows
+// A fault on every third frame, on established and new flows. One inside port in turn opens a new
+// flow every fourth round, about 220,000 a second, so that with the misses of runts whose FCS falls
+// into the key the classifier stays below its 535,714 a second. Released frames take egress time
+// that line rate never gives back, so established frames of the inside ports may be dropped at the
+// latency limit.
 void faulty(Bench& bench, int kind) {
     std::vector<Flow> flows = open_flows(bench, 2, PROTO_UDP);
+    for (int port = 0; port < ngh::PORTS; port += 2)
+        bench.scoreboard.set_overload(port, true);
     int rounds = bench.options.full ? 200 : 12;
     for (int round = 0; round < rounds; ++round) {
         for (int port = 0; port < ngh::PORTS; ++port) {
             FrameSpec spec;
             spec.side = port % 2;
-            Flow flow = round % 4 == 3 && spec.side == 0 ? bench.new_flow(port / 2, PROTO_UDP)
-                                                         : flows[2 * (port / 2) + bench.random.below(2)];
+            bool fresh = round % 4 == 3 && port == 2 * (round / 4 * 3 % 4);
+            Flow flow = fresh ? bench.new_flow(port / 2, PROTO_UDP) : flows[2 * (port / 2) + bench.random.below(2)];
             Impairment impairment;
             bool hit = (round + port) % 3 == 0;
             spec.length = 64 + bench.random.below(200);
@@ -317,7 +323,8 @@ void faulty(Bench& bench, int kind) {
             bench.send_frame(port, frame, impairment);
         }
     }
-    bench.drain(us(800));
+    // a third of the giants' 200 frames a port take up to 17 us each
+    bench.drain(us(bench.options.full ? 2000 : 800));
     bench.check_counters(ALL_PORTS);
     bench.check_engine_counters();
 }
@@ -577,27 +584,33 @@ void move_same_position(Bench& bench) {
     bench.check_engine_counters();
 }
 
+// The RST is timed against the insert of the newcomer, which moves the victim out of the full bucket
+// once it has been classified. With the RST sent 2.0 us after the SYN the delete came first, from
+// 2.5 us on the move did (steps of 0.5 us from 1.5 to 7.5 us, seed 1). Whichever passes the match
+// stage first, the victim is deleted and exported once and stays deleted. The model inserts at the
+// newcomer's end status and always moves first, so each round may end with one move less on the chip.
+constexpr Time MOVE_LEAD = ns(2250);
+
 void delete_races_move(Bench& bench) {
-    std::vector<long> offsets = bench.options.full ? std::vector<long>{-400, -100, -20, 0, 20, 100, 400}
-                                                   : std::vector<long>{0, 100};
+    std::vector<long> offsets = bench.options.full ? std::vector<long>{-600, -300, -100, 0, 100, 300, 600}
+                                                   : std::vector<long>{-300, 0};
     for (long offset : offsets) {
         MoveSetup setup = build_move(bench, PROTO_TCP, {});
         const Flow& victim = setup.primary[0];
+        uint64_t moves = bench.chip_engine_count(MOVES_ADDR);
         FrameSpec rst;
         rst.tcp_flags = TCP_RST | TCP_ACK;
         FrameSpec syn;
         syn.tcp_flags = TCP_SYN;
-        bool same_port = victim.port(0) == setup.newcomer.port(0);
-        if (offset < 0 || same_port) {
-            bench.send(setup.newcomer, syn);
-            bench.run_for(ns(static_cast<double>(same_port ? 0 : -offset)));
-            bench.send(victim, rst);
-        } else {
-            bench.send(victim, rst);
-            bench.run_for(ns(static_cast<double>(offset)));
-            bench.send(setup.newcomer, syn);
-        }
+        bench.send(setup.newcomer, syn);
+        bench.run_for(MOVE_LEAD + ns(static_cast<double>(offset)));
+        bench.send(victim, rst);
         bench.drain();
+        uint64_t moved = bench.chip_engine_count(MOVES_ADDR) - moves;
+        bench.checks.expect(moved <= 1, "engine_counter",
+                            std::to_string(moved) + " moves for the newcomer at offset " + std::to_string(offset));
+        std::printf("offset %ld ns: %llu move%s on the chip\n", offset, static_cast<unsigned long long>(moved),
+                    moved == 1 ? "" : "s");
 
         // the deleted flow must stay deleted wherever the move left it
         FrameSpec ack;
@@ -607,8 +620,9 @@ void delete_races_move(Bench& bench) {
         bench.send(victim, ack);
         bench.drain();
     }
+    bench.compare_exports(bench.read_exports(), bench.model_exports(), true);
     bench.check_counters(ALL_PORTS);
-    bench.check_engine_counters(false);
+    bench.check_engine_counters(offsets.size());
 }
 
 // two flows with one bucket and one fingerprint, the first of them moved

@@ -80,10 +80,10 @@ std::pair<Flow, Flow> shared_pair(Bench& bench, uint8_t protocol) {
     return {bench.new_flow(0, protocol), bench.new_flow(0, protocol)};
 }
 
-size_t exports_of(const std::vector<ngh::ExportRecord>& records, const Flow& flow) {
+size_t exports_of(const std::vector<ngh::ExportRecord>& records, const Flow& flow, int opener = -1) {
     size_t count = 0;
     for (const ngh::ExportRecord& record : records)
-        count += record.record.key == key_of(flow);
+        count += record.record.key == key_of(flow) && (opener < 0 || record.record.state.opener == opener);
     return count;
 }
 
@@ -123,7 +123,8 @@ void cx_lookup_move(Bench& bench) {
 // 2: the age check of an expired flow meets the path search that plans to move it
 void cx_age_races_move(Bench& bench) {
     bench.set_timeouts(2, 120, 1800, 10);
-    for (double offset : offsets(bench, {0.0}, {-3.0, -2.0, -1.0, -0.5, 0.0, 0.5, 1.0, 2.0, 3.0})) {
+    std::vector<double> races = offsets(bench, {0.0}, {-3.0, -2.0, -1.0, -0.5, 0.0, 0.5, 1.0, 2.0, 3.0});
+    for (double offset : races) {
         MoveOptions options;
         options.one_way = true;
         // the alternate bucket lies after the primary in sweep order, so a moved victim is still aged in this sweep
@@ -133,11 +134,17 @@ void cx_age_races_move(Bench& bench) {
         Time visit = visit_delay(bench, slot_of(bench, victim));
         bench.checks.expect(visit > 0, "case_setup", "no age check of the victim seen");
 
+        uint64_t moves = bench.chip_engine_count(MOVES_ADDR);
         bench.tick();
         run_to(bench, shifted(bench.last_tick() + visit - INSERT_LEAD - SHORT_FRAME, offset), "newcomer SYN");
         send_one(bench, setup.newcomer, 0, TCP_SYN);
         bench.drain();
         bench.wait_sweep();
+        uint64_t moved = bench.chip_engine_count(MOVES_ADDR) - moves;
+        bench.checks.expect(moved <= 1, "engine_counter",
+                            std::to_string(moved) + " moves for the newcomer at offset " + std::to_string(offset));
+        std::printf("offset %.1f us: %llu move%s on the chip\n", offset, static_cast<unsigned long long>(moved),
+                    moved == 1 ? "" : "s");
 
         // gone until its next SYN, which makes a new pending entry
         send_one(bench, victim, 0, TCP_ACK);
@@ -145,9 +152,10 @@ void cx_age_races_move(Bench& bench) {
         send_one(bench, victim, 0, TCP_SYN);
         bench.drain();
     }
+    // the model ages at the tick, before the newcomer's insert, and never moves the victim
     bench.compare_exports(bench.read_exports(), bench.model_exports(), true);
     bench.check_counters(ALL_PORTS);
-    bench.check_engine_counters(false);
+    bench.check_engine_counters(races.size());
     bench.check_lookup_counters();
 }
 
@@ -212,12 +220,20 @@ void cx_rst_waits_age(Bench& bench) {
         send_one(bench, flow, 1, TCP_ACK);
         bench.drain();
     }
+    // The flow opened again from outside has a record of its own (opener 1) under the same key, which
+    // ages out at TIMEOUT_TCP during the later rounds. The first record is exported exactly once, the
+    // second as often as in the model.
     std::vector<ngh::ExportRecord> chip = bench.read_exports();
     std::vector<ngh::ExportRecord> model = bench.model_exports();
-    for (const Flow& flow : watched)
-        bench.checks.expect(exports_of(chip, flow) == 1, "export_record",
-                            "flow " + flow.describe() + " exported " + std::to_string(exports_of(chip, flow)) +
-                                " times");
+    for (const Flow& flow : watched) {
+        size_t first = exports_of(chip, flow, 0);
+        size_t again = exports_of(chip, flow, 1);
+        bench.checks.expect(first == 1 && again == exports_of(model, flow, 1), "export_record",
+                            "flow " + flow.describe() + " exported " + std::to_string(first) +
+                                " times as opened from inside and " + std::to_string(again) +
+                                " times as opened again from outside, model " +
+                                std::to_string(exports_of(model, flow, 1)));
+    }
     bench.checks.expect(chip.size() == model.size(), "export_record",
                         std::to_string(chip.size()) + " exports, model " + std::to_string(model.size()));
     uint64_t deletes = bench.chip_engine_count(AGE_DELETES_ADDR) + bench.chip_engine_count(RST_DELETES_ADDR);

@@ -37,6 +37,7 @@ pack: $(SYN)/ngauruhoe.json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only -l $(PNR)/pack.log > /dev/null 2>&1 \
 	  || { tail -20 $(PNR)/pack.log; exit 1; }
 	@grep -q "Info: Packing" $(PNR)/pack.log || { echo "pack: no packing in log"; exit 1; }
+	python3 scripts/pack_check.py $(PNR)/pack.log
 	@echo "pack: passed"
 
 # every seed routes in its own process, side by side

@@ -14,7 +14,7 @@ SETS = {
 }
 
 # wall-clock limit of one check; a check past it is killed and fails
-LIMIT = {"pack": 5400}
+LIMIT = {"pack": 3600}
 DEFAULT_LIMIT = 3600
 KNOWN = "tests/known_checks.txt"
 

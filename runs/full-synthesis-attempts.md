@@ -1,44 +1,104 @@
-# Full-size synthesis with the flow engine: attempts
+# Full-size synthesis with the flow engine
 
-The full-size run (`make full`: synthesis, nextpnr-ecp5 on four seeds, the
-engine alone out of context, placement picture, bitstream) has not completed
-with the flow engine in it. Every attempt stopped in Yosys' ABC9 mapping,
-which synth_ecp5 in Yosys 0.69 always runs (synth_lattice has no option to
-leave it out). The machine was shared with other runs throughout (load
-average about 27 on 15 cores), so the times are longer than on a quiet
-machine.
+The whole image now synthesizes, in 21 minutes, but it does not fit the
+device. After packing, nextpnr needs 107,115 LUT and carry cells where the
+LFE5U-85F has 83,640, so no placement was attempted. The flow engine's match
+stage is the cause: it maps to about 43,000 LUT4 against the few thousand
+that its share of the architecture's table allows.
+
+## Whole image, commit f3544bc
+
+`make full` on a clean worktree of commit f3544bc, 15-core machine shared
+with other runs (load average 20 to 45):
+
+```
+synth: 97012 LUT equivalents (75368 LUT4, 4094 CCU2C, 3364 DPR16X4), 41685 FF, 124 EBR, 1 multipliers
+synth: multipliers are not allowed
+End of script. time: 1251.23s
+Time spent: 33% 1x abc9_exe (451 sec), 22% 1x memory_libmap (305 sec), ...
+```
+
+The run stopped at the synthesis report, which rejects the multiplier.
+Yosys had mapped one of twenty small constant products of a variable index
+(`8*position`, `FP_W*position`) to a MULT18X18D. The part selects are now
+written with shifts and slot arrays, and the netlist has no `$mul` cell. The
+same netlist packed with `nextpnr-ecp5 --pack-only` on the committed LPF:
+
+```
+Info: 	          TRELLIS_IO:     181/    365    49%
+Info: 	              DP16KD:     124/    208    59%
+Info: 	          TRELLIS_FF:   41549/  83640    49%
+Info: 	        TRELLIS_COMB:  107115/  83640   128%
+Info: 	        TRELLIS_RAMW:    3364/  10455    32%
+```
+
+The pack check now reads this table (scripts/pack_check.py) and fails when a
+resource is over the device, so CI's pack stays a listed miss for this
+reason instead of passing.
+
+| Part | LUT4 | CCU2C | DPR16X4 | FF | EBR | Plan LUTs |
+|---|---|---|---|---|---|---|
+| whole image | 75,368 | 4,094 | 3,364 | 41,685 | 124 | 52,500 |
+| flow engine alone | 44,505 | 829 | 1,356 | 18,572 | 52 | 11,500 |
+| everything else (difference) | 30,863 | 3,265 | 2,008 | 23,113 | 72 | 41,000 |
+
+The engine alone was synthesized from the working tree just before commit
+897f469, whose match stage differs from it only by the rewrites Icarus
+needs. The plan's engine figure is the
+sum of hash and filter probe, SRAM controller with compare and state update,
+and insert, delete and kick engine.
+
+## Run time
+
+| Step | Before | After |
+|---|---|---|
+| AND gates handed to ABC9, engine alone | 638,126 | 233,869 |
+| ABC9 mapping, engine alone | not seen to finish | 14.5 min |
+| ABC9's own equivalence check (&verify) | part of the above | over 30 min, switched off |
+| whole-image synthesis | not seen to finish | 20.9 min |
+
+Three changes made synthesis finish. The match stage writes every table
+through narrow ports instead of deep in its decision tree (doc/engine.rst,
+section Table structure), its keys, alternate buckets, list ends and record
+images sit in distributed RAM, and ABC9's own equivalence check of its
+mapping is switched off (flow/flow.mk). The last one was found by watching
+the ABC9 temporary folder: the mapped netlist was written after 14.5 min,
+and ABC then ran `&verify` for more than 30 minutes more.
+
+## Where the match stage spends its logic
+
+Gates before LUT mapping, by section of match_stage.sv (a two-input
+multiplexer counts as one, other gates as one half), 73,800 in all:
+
+| Section | Weighted gates |
+|---|---|
+| port writes applied after the decision | 11,600 |
+| match of an operation | 8,400 |
+| epoch changes and the epoch walk over attachments | 8,300 |
+| SRAM record handling | 6,900 |
+| pending-table search by bucket and fingerprint | 2,200 |
+| release queue columns | 2,300 |
+| everything else, 30 sections | 34,100 |
+
+Most of it is reads and writes of the 64-entry pending and attachment tables
+at a dozen different dynamic indices each (counts, list ends, flags), every
+one of which is a 64-way multiplexer. A table of that size with one or two
+accesses a cycle belongs in block or distributed RAM with its bookkeeping
+done one event a cycle, which is the restructure that remains.
+
+## Earlier attempts
 
 | Attempt | Tree | Netlist at ABC9 | Result |
 |---|---|---|---|
 | whole image | commit 82ebc67 | 5,424,332 wires, 60,334 inputs, 50,083 outputs | ABC9 still running after 33 min, stopped |
 | engine alone | 82ebc67 with the match stage's reset made synchronous | not reached in the log | stopped after 50 min, in ABC9 |
-| engine alone | match stage tables written through single ports | 638,126 AND gates, 1,542,394 wires | ABC9 started at 715 s, still running about 25 min later, stopped |
+| engine alone | match stage tables written through single ports | 638,126 AND gates | still in ABC9 about 25 min later, stopped |
+| engine alone | tables written through ports | 384,642 AND gates | still in ABC9 after 40 min, stopped |
+| engine alone | ports, distributed RAM, release columns | 234,556 AND gates | mapping 14.5 min, then &verify stopped after 31 min, 44,505 LUT4 |
+| whole image | commit f3544bc | 358,190 AND gates | finished in 20.9 min, 128 % of the device's logic cells |
 
-The cause is the size of the match stage's logic. Its main sequential block
-wrote tables at dynamic indices deep inside a large decision tree, so every
-table was carried at full width through a multiplexer at every branch. The
-first fix made the block's reset synchronous: it reset only part of what it
-assigned, and with an asynchronous reset Yosys built asynchronous-load cells
-for 79 variables. The second fix writes every table once per cycle from an
-index and value chosen by the tree.
+## Not run
 
-| Measure (engine alone) | before | after |
-|---|---|---|
-| memories inferred in the match stage | 15 | 0 |
-| wire bits after proc | 4,732,441 | 908,865 |
-| the two CHECK passes | 234 s and 275 s | 17 s and 27 s |
-| ABC9 starts at | 1,960 s | 715 s |
-| AND gates handed to ABC9 | 2,159,599 | 638,126 |
-
-Both changes keep the engine's behaviour: engine-test passes and
-engine-plant catches its 26 planted faults, and the top-level smoke run
-passes 34 of 38 cases with the same four known misses as before.
-
-What follows: the remaining multiplexers (about 778,000 after techmap) come
-from the decision tree itself, so each table is to be written from its own
-block, with the decisions made in combinational logic, and the one-cycle
-match decision split over the two cycles that each operation has. Until a
-synthesis of the whole image completes, CI's pack is listed in
-tests/known_checks.txt, and the exploratory run without the engine
-(runs/pnr-explore-without-engine.md) is the only placement of the design on
-the device.
+Placement and routing of the whole image, because it does not fit, and the
+engine alone out of context at 100 MHz (its synthesis finished, its
+placement was not run before this record).

@@ -724,6 +724,11 @@ module match_stage
   logic [TAG_W-1:0]  attach_tag;
   logic [EPOCH_W-1:0] attach_epoch;
   logic              end_count, end_good;
+  logic              removal_we, removal_good, removal_bad;
+  logic [PW-1:0]     removal_entry;
+  logic [2:0]        abandon_we;
+  logic [2:0][PW-1:0] abandon_entry;
+  logic [PENDING-1:0] abandon_ready;
   logic [PW-1:0]     end_entry;
   logic [1:0]        image_we, image_set_valid;
   logic [1:0][FW-1:0] image_entry;
@@ -1048,10 +1053,9 @@ module match_stage
   endtask
 
   // an entry with its classification known and nothing left that can end good is abandoned
-  task automatic abandon_check(logic [PW-1:0] p, logic classified_now, logic [AW:0] count, logic [AW:0] good,
-                               logic [AW:0] bad);
-    if (classified_now && !pv_reserved[p] && good == '0 && bad == count && !(mt_state != MT_IDLE && mt_pending == p))
-      release_entry(p, V_DROP_ABANDON);
+  task automatic abandon_check(int site, logic [PW-1:0] p);
+    abandon_we[site]    = 1'b1;
+    abandon_entry[site] = p;
   endtask
 
   // a filter write ends exclusions of its slot, cancels waits on a deleted slot, and moves waits with
@@ -1151,6 +1155,12 @@ module match_stage
       attach_tag     = '0;
       attach_epoch   = '0;
       end_count      = 1'b0;
+      removal_we     = 1'b0;
+      removal_good   = 1'b0;
+      removal_bad    = 1'b0;
+      removal_entry  = '0;
+      abandon_we     = '0;
+      abandon_entry  = '0;
       end_good       = 1'b0;
       end_entry      = '0;
       image_we       = '0;
@@ -1266,7 +1276,7 @@ module match_stage
         pv_permit[p]     <= classified.permit;
         pv_rule[p]       <= classified.rule;
         if (pv_replace[p] && !classified.permit) release_entry(p, V_DROP_DENY);
-        else abandon_check(p, 1'b1, pv_count[p], pv_good[p], pv_bad[p]);
+        else abandon_check(0, p);
       end
 
       // match stage
@@ -1328,9 +1338,7 @@ module match_stage
               end_count    = 1'b1;
               end_entry    = p;
               end_good     = op.request.side;
-              if (!op.request.side) begin
-                abandon_check(p, pv_classified[p], pv_count[p], pv_good[p], pv_bad[p] + 1'b1);
-              end
+              if (!op.request.side) abandon_check(1, p);
             end
           end
 
@@ -1530,8 +1538,6 @@ module match_stage
         pv_port[pv_next] <= new_port;
         pv_side[pv_next] <= new_side;
         pv_key[pv_next]  <= new_key;
-        pv_good[pv_next] <= '0;
-        pv_bad[pv_next]  <= '0;
       end
       if (attach_we) begin
         at_valid[attach_index]   <= 1'b1;
@@ -1542,20 +1548,13 @@ module match_stage
         at_lane[attach_index]    <= attach_lane;
         at_tag[attach_index]     <= attach_tag;
         at_epoch[attach_index]   <= attach_epoch;
-        if (attach_fresh) begin
-          pv_head[attach_entry]  <= attach_index;
-          pv_count[attach_entry] <= 1;
-        end else begin
-          at_next[pv_tail[attach_entry]] <= attach_index;
-          pv_count[attach_entry]         <= pv_count[attach_entry] + 1'b1;
-        end
+        if (attach_fresh) pv_head[attach_entry] <= attach_index;
+        else              at_next[pv_tail[attach_entry]] <= attach_index;
         pv_tail[attach_entry] <= attach_index;
       end
       if (end_count) begin
         at_ended[end_attachment] <= 1'b1;
         at_good[end_attachment]  <= end_good;
-        if (end_good) pv_good[end_entry] <= pv_good[end_entry] + 1'b1;
-        else          pv_bad[end_entry]  <= pv_bad[end_entry] + 1'b1;
       end
       if (image_we[0]) image_bank_0[image_entry[0]] <= image_data[0];
       if (image_we[1]) image_bank_1[image_entry[1]] <= image_data[1];
@@ -1692,15 +1691,12 @@ module match_stage
         p = at_pending[a];
         if (at_valid[a] && !at_removed[a] && epoch_lanes[at_lane[a]] && at_epoch[a] != lane_epoch[at_lane[a]] &&
             pv_valid[p] && at_pending[a] == p) begin
-          logic [AW:0] count, good, bad;
-          count = pv_count[p] - 1'b1;
-          good  = pv_good[p] - (AW + 1)'(at_ended[a] && at_good[a]);
-          bad   = pv_bad[p] - (AW + 1)'(at_ended[a] && !at_good[a]);
           at_removed[a] <= 1'b1;
-          pv_count[p]   <= count;
-          pv_good[p]    <= good;
-          pv_bad[p]     <= bad;
-          abandon_check(p, pv_classified[p], count, good, bad);
+          removal_we    = 1'b1;
+          removal_entry = p;
+          removal_good  = at_ended[a] && at_good[a];
+          removal_bad   = at_ended[a] && !at_good[a];
+          abandon_check(2, p);
         end
         epoch_index <= epoch_index + 1'b1;
         if (epoch_index == (AW + 1)'(ATTACH - 1)) begin
@@ -1743,6 +1739,44 @@ module match_stage
           if (unest_we[k] && unest_index[k] == 3'(q)) count = unest_up[k] ? count + 1'b1 : count - 1'b1;
         unest[q] <= count;
       end
+
+      // attached, good and bad frames of every pending entry, with every change of the cycle. An
+      // entry is abandoned when its classification is known and nothing attached can still end good.
+      for (int q = 0; q < PENDING; q++) begin
+        logic [AW:0] count, good, bad;
+        logic        classified_now;
+        count = pv_count[q];
+        good  = pv_good[q];
+        bad   = pv_bad[q];
+        if (new_entry && pv_next == PW'(q)) begin
+          good = '0;
+          bad  = '0;
+        end
+        if (attach_we && attach_entry == PW'(q)) count = attach_fresh ? (AW + 1)'(1) : count + 1'b1;
+        if (end_count && end_entry == PW'(q)) begin
+          if (end_good) good = good + 1'b1;
+          else          bad  = bad + 1'b1;
+        end
+        if (removal_we && removal_entry == PW'(q)) begin
+          count = count - 1'b1;
+          good  = good - (AW + 1)'(removal_good);
+          bad   = bad - (AW + 1)'(removal_bad);
+        end
+        pv_count[q] <= count;
+        pv_good[q]  <= good;
+        pv_bad[q]   <= bad;
+        classified_now   = pv_classified[q] || (classified_valid && classified_id[PW-1:0] == PW'(q));
+        abandon_ready[q] = classified_now && !pv_reserved[q] && good == '0 && bad == count &&
+                           !(mt_state != MT_IDLE && mt_pending == PW'(q));
+      end
+      for (int site = 0; site < 3; site++)
+        if (abandon_we[site] && abandon_ready[abandon_entry[site]]) begin
+          logic taken;
+          taken = 1'b0;
+          for (int k = 0; k < 5; k++)
+            if (3'(k) < release_push && release_pending[k] == abandon_entry[site]) taken = 1'b1;
+          if (!taken) release_entry(abandon_entry[site], V_DROP_ABANDON);
+        end
 
       // released entries, in the order of the sections above. The pushes of a cycle fall on
       // consecutive places, so each of the eight columns of the queue takes at most one of them.

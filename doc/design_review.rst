@@ -161,6 +161,30 @@ latest commit that changed this table.
      - The table fill runs 16 rounds.
      - model-test structured key sets on six seeds; runs/model-full.md key-set rows
      - covered: 62,259 distinct (i1, f) and no failure for sequential ports on the seed that failed 3,003
+   * - 24
+     - The grant gate keeps four attachments in reserve, but up to eight undecided lane lookups can still attach: misses decided when a deny record returns, and replays. With 60 attachments in use, four deny-record misses and four pending hits attach, and the next one overwrote a live attachment, so its frame got no verdict and its entry could leak.
+     - serious
+     - A miss that finds no free attachment gets V_DROP_CAP, like a full pending table, and an assertion checks that an attachment is free when one is taken.
+     - assertion in engine-test and the smoke run; a case that fills the attachment table
+     - fixed in RTL; no case fills the attachment table yet
+   * - 25
+     - A flood of new flows on all eight ports: the ports' shares add up to 64 pending entries and attachments, over the 60 at which the grant gate closes. With one SYN in ten frames on every port, lanes are gated in 59 % of cycles and established lookups wait past the latency limit of 126 cycles.
+     - serious
+     - Take the pending and attachment room out of the grant gate and decide it at the match stage, where a miss without room gets V_DROP_CAP.
+     - a case with new-flow floods on all eight ports and established traffic
+     - open
+   * - 26
+     - PENDING_SHARE can be written up to 255, so one port can take the whole pending table from the others.
+     - minor
+     - Document the useful range (at most the table size divided by eight for port isolation).
+     - registers document
+     - open
+   * - 27
+     - Two first packets of one flow on both ports of a pair, with one port at its share: that port's frame gets V_DROP_CAP while the other makes the entry, so the two frames get different verdicts.
+     - minor
+     - Document the share-full outcome in the interface document.
+     - interface document
+     - open
 
 Changes reviewed after the plan
 ===============================
@@ -173,6 +197,14 @@ nothing, its drain asked for more filter port-A reads than lookups leave, an
 exclusion on a stash entry could insert a key twice, and the compare added
 about 2 ns to the match stage. The stash was not adopted, and the target
 stays missed (runs/model-insert-failures.md). The same review found row 23.
+
+Halving the pending and attachment tables to 32 entries, with a default
+pending share of four, was proposed to bring the image onto the device
+(runs/full-synthesis-attempts.md). Its review showed that the image would
+still need about 93,300 logic cells of 83,640, that a grant gate at 28 of 32
+attachments stalls established traffic on every port when eight ports open
+four flows each, and that a share of four drops the fifth SYN of a burst
+from one port. The change was not made. The same review found rows 24 to 27.
 
 Method
 ======

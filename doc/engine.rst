@@ -557,56 +557,29 @@ synth_ecp5 -nowidelut), then places and routes seeds 1 and 2 side by side out
 of context with nextpnr-ecp5 (static placer) at 100 MHz, a third above
 core_clk. OUT selects the output folder.
 
-Synthesis time is set by the size of the match stage logic that reaches ABC9.
-With the tables as unpacked arrays, each written at many places in the main
-sequence, Yosys inferred memories for them and mapped several to flip-flops
-one by one, and the decision tree of the main sequence carried every table at
-its full width through every branch. The packed tables and the write ports
-described under Table structure cut the logic handed to ABC9 by a factor of
-3.4. The figures below are from one machine that was shared with other runs
-(load average about 27 on 15 cores), so they are long by an unknown factor.
+flow/flow.mk (make ooc-engine, part of make full) does the same with ABC9's
+own equivalence check switched off.
 
-========================================  ============  ============
-Measure                                   before        present
-========================================  ============  ============
-memories after proc (match_stage)         15            0
-wire bits after proc                      4,732,441     908,865
-two CHECK passes                          234 s, 275 s  17 s, 27 s
-memory_libmap                             340 s         145 s
-start of ABC9                             1,960 s       715 s
-AND gates handed to ABC9                  2,159,599     638,126
-ABC9 finished                             no (stopped   no (running
-                                          at 3,000 s)   at 2,300 s)
-========================================  ============  ============
+Synthesis now finishes (runs/full-synthesis-attempts.md). The engine alone
+maps to 44,390 LUT4, 827 CCU2C, 1,326 TRELLIS_DPR16X4, 18,572 flip-flops and
+52 EBR in 10.4 minutes, and almost all of the LUTs are in match_stage.
+Placed alone at 100 MHz (seed 1, commit f3544bc), it reaches 12.17 MHz. The
+worst path runs through 76 LUTs, 17.5 ns of logic and 64.7 ns of routing,
+from the match operation through the candidate pick, the in-flight entry and
+its record image, the decision and the count ports into port_pending::
 
-Packing the tables alone left the wire bits and the CHECK passes as they
-were. The write ports of the new entry, the record image and the write queue
-brought ABC9's input to 968,790 AND gates, and those of the attachment and
-the end status count to the figure above.
+   clk-to-q  0.46  0.46 Source match_op_TRELLIS_FF_Q_85.Q
+   ...
+   Info: 17.49 ns logic, 64.68 ns routing
+   Info: Max frequency for clock 'clk': 12.17 MHz (FAIL at 100.00 MHz)
 
-The "Couldn't topologically sort cells" message of opt_expr remains. The
-check pass finds no logic loop in flow_engine and scc finds no loop of coarse
-cells, so the message does not point to a combinational loop.
-
-Open work
----------
-
-- ABC9 had not finished on the present RTL when these figures were taken, so
-  no LUT, FF, EBR or Fmax figure exists yet, and the synthesis time is still
-  above the 10 minutes aimed at.
-- Most of the remaining logic is still the decision tree of the main sequence
-  (the top branch and the match and record cases account for most of the
-  778,000 multiplexers after techmap). The count change ports took the
-  multiplexer bits of match_stage after proc from 719,100 to 696,222 and its
-  wire bits from 877,633 to 849,337. Run up to map_luts, synth_ecp5 leaves
-  190,444 $_MUX_ cells in flow_engine instead of 194,585. The 64-bit per-entry flags of the
-  pending and attachment tables (2,225 multiplexers of 64 bits) and
-  port_pending are the next candidates, but release_entry is called from
-  up to six places in one cycle and needs one port for each. Writing every table from its own
-  clocked block, with the decisions made in combinational logic, is the next
-  step.
-- The match stage decides an operation in one cycle from the eight
-  candidates, 16 in-flight entries, 64 pending entries and the 118-bit key
-  compares, which is the expected critical path. It has two cycles per
-  operation, so the decision can be split over two register stages without
-  changing the protocol. This has not been done.
+Both figures come from the same cause. The match stage decides an operation
+and applies every table change in one cycle, and it reads and writes the
+64-entry pending and attachment tables at a dozen different indices each.
+Each of those accesses is a 64-way multiplexer in flip-flop tables, and the
+decision chains them. The match stage has to be rebuilt as a pipeline over
+the two cycles that each operation has, with the pending and attachment
+tables in RAM and their bookkeeping done one event a cycle. Halving both
+tables was examined and rejected: it would still leave the image over the
+device, and with a per-port share of four it drops bursts of new flows and
+stalls every lane on a full attachment table (doc/design_review.rst).

@@ -372,9 +372,11 @@ A miss is handled in this order:
 
 1. A TCP frame without SYN, or with SYN and ACK, or with RST, creates no flow
    and gets V_DROP_NOSTATE.
-2. If the key is pending, the frame attaches to the pending entry.
-3. If the ingress port already owns PENDING_SHARE pending entries, or the
-   pending table is full, the frame gets V_DROP_CAP.
+2. If the key is pending and an attachment is free, the frame attaches to the
+   pending entry.
+3. If the key is pending with no attachment free, or the ingress port already
+   owns PENDING_SHARE pending entries, or the pending table or the attachment
+   table is full, the frame gets V_DROP_CAP.
 4. Otherwise a pending entry is made for the key, owned by the ingress port,
    and the classifier judges the frame.
 

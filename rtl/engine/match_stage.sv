@@ -206,12 +206,14 @@ module match_stage
 
   logic [AW-1:0]         at_free;
   logic [AW:0]           at_used;
+  logic                  at_room;
 
   always_comb begin
     at_free = '0;
     at_used = '0;
     for (int a = ATTACH - 1; a >= 0; a--) if (!at_valid[a]) at_free = AW'(a);
     for (int a = 0; a < ATTACH; a++) at_used += (AW + 1)'(at_valid[a]);
+    at_room = !(&at_valid);
   end
 
   logic [PORTS-1:0][15:0] unest;
@@ -245,13 +247,14 @@ module match_stage
     logic [2:0]    code;
   } release_t;
 
-  write_t [7:0] write_queue;
+  write_t       write_queue [8];
+  write_t       write_head_item;
   read_t [3:0]  read_queue;
   lane_verdict_t [15:0] verdict_queue;
   release_t [63:0] release_queue;
   step_t [7:0]  step_queue;
   read_tag_t [7:0] return_tag;
-  logic [7:0][143:0] return_record;
+  logic [143:0] return_record [8];
   logic [CONTEXTS-1:0][CW-1:0] replay_queue;
 
   logic [3:0] write_head, write_tail;
@@ -554,7 +557,8 @@ module match_stage
   // queue heads to the SRAM port and the verdict return
 
   assign sram_valid[0] = write_used != '0;
-  assign sram_cmd[0]   = write_queue[write_head[2:0]].cmd;
+  assign write_head_item = write_queue[write_head[2:0]];
+  assign sram_cmd[0]      = write_head_item.cmd;
   assign sram_tag[0]   = '0;
   assign sram_valid[1] = read_used != '0;
   assign sram_cmd[1]   = read_queue[read_head[1:0]].cmd;
@@ -928,9 +932,9 @@ module match_stage
     end else if (pend_hit && !pend_same) begin
       done = 1'b0;
       go_round(c);
-    end else if (pend_hit) begin
+    end else if (pend_hit && at_room) begin
       attach_frame(pend_index, 1'b0, who.lane, who.tag, who.epoch);
-    end else if (port_pending[who.lane] >= cfg.pending_share || !pv_room) begin
+    end else if (pend_hit || port_pending[who.lane] >= cfg.pending_share || !pv_room || !at_room) begin
       push_verdict(who.lane, who.tag, who.epoch, V_DROP_CAP);
     end else begin
       new_entry   = 1'b1;
@@ -1257,7 +1261,7 @@ module match_stage
       // controller keep every later read behind it
       if (sram_valid[0] && sram_ready[0]) begin
         write_head <= write_head + 1'b1;
-        fl_done[write_queue[write_head[2:0]].entry] <= fl_done[write_queue[write_head[2:0]].entry] + 2'd1;
+        fl_done[write_head_item.entry] <= fl_done[write_head_item.entry] + 2'd1;
       end
       if (sram_valid[1] && sram_ready[1]) read_head <= read_head + 1'b1;
       if (verdict_valid[0] && verdict_ready[0]) verdict_head <= verdict_head + 1'b1;
@@ -1569,6 +1573,7 @@ module match_stage
       assert (verdict_push <= 2'd1 && read_push <= 2'd1 && replay_push <= 2'd1)
         else $error("two pushes to one queue in one cycle");
       assert (!context_clash) else $error("two lookup contexts changed by one decision");
+      assert (!attach_we || !at_valid[attach_index]) else $error("attachment %0d taken while in use", attach_index);
 `endif
 
       // filter writes
@@ -1848,12 +1853,20 @@ module match_stage
   endfunction
 
 `ifndef SYNTHESIS
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [SLOT_W-1:0] queued_slot(logic [2:0] place);
+    write_t item;
+    item = write_queue[place];
+    return item.cmd.slot;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // no SRAM read leaves while a write of its slot is still queued here
   always_ff @(posedge clk) begin
     if (!rst && !clear && sram_valid[1] && sram_ready[1])
       for (int k = 0; k < 8; k++)
         if (4'(k) < write_used)
-          assert (write_queue[3'(write_head + 4'(k))].cmd.slot != sram_cmd[1].slot)
+          assert (queued_slot(3'(write_head + 4'(k))) != sram_cmd[1].slot)
             else $error("SRAM read of slot %h behind a queued write", sram_cmd[1].slot);
   end
 

@@ -541,13 +541,20 @@ The testbench drives core_clk at 75 MHz, tx_clk at 125 MHz, sram_clk_int at
 offset between -95 and +90 ppm and its own phase. RXD and RX_CTL change 1 ns
 after each RXC edge, which puts them in the middle of the window. Idle bytes
 carry in-band status 0xDD. SPI CS# stays high, MDIO and flash data are pulled
-up, and the PHY interrupts are inactive. The PLL lock inputs rise at 0.2 us
-and the board reset is released at 1 us.
+up, and the PHY interrupts are inactive. The PLL lock and board reset inputs
+are unknown until 0.1 ns and then low, so that every reset synchronizer sees
+an asserting edge before the first clock edge, as at power-on. Icarus runs an
+asynchronous reset only on its edge, and an input held low from time zero
+would leave the synchronizers unknown up to their first clock edge, where
+registers that sample the reset (the classifier's active copy) would keep the
+unknown. The PLL lock inputs rise at 0.2 us and the board reset is released
+at 1 us.
 
 At 240 us, once the filter clear has ended, port 0 receives three 64-byte UDP
 frames of one flow, and 20 us later port 1 receives two answers of the same
 flow. A pipelined SRAM model answers reads two enabled SRAM CLK edges after
-the address and takes write data at the same distance. Read data arrives
+the address and takes write data at the same distance, with the byte write
+enables sampled at the address edge. Read data arrives
 4.6 ns plus a clock-to-output of 3.0 ns after the edge, as in the Verilator
 harness, and the bus carries X from low-Z until the data is valid, so a
 capture outside the valid window shows up as unknown read data.
@@ -589,7 +596,8 @@ At the end the run also requires at least three frames out of port 1 and two
 out of port 0, so that a run whose datapath never moved cannot pass. It prints
 ``xcheck: N passed, N failed`` over all samples and ends with ``$fatal`` on any
 failure. ``+run_us=N`` ends the run early and ``+progress`` prints the counts
-every 10 us.
+every 10 us. The compile uses ``-Wimplicit``, and any implicit net fails the
+build before the run.
 
 The run checks unknowns at the pins only. It does not check that frames are
 forwarded correctly, internal state that never reaches a pin, a reset of one
@@ -598,15 +606,48 @@ checked for its output enable. Icarus makes an ``always_comb`` block that
 selects a constant part of a vector sensitive to the whole vector, which can
 only add evaluations.
 
-The four-state run took 4 min 17 s of wall time. No output was unknown in
-10,183,074 samples from 0.5 us to 300 us. The two forwarding checks failed,
-however. All five frames were received good, keyed and looked up, but the
-three frames from port 0 were answered with V_DROP_DENY within 0.3 us and
-without a classification, and the two answers from port 1 went to the
-classifier and had no verdict by the end. The Verilator build forwards the
-same traffic, so the cause lies in the Icarus run or in its SRAM model and
-has not been found. The negative run reported TX_CTL of every port as
-unknown from the first sample and failed, as it must.
+The four-state run took 3 min 12 s of wall time. No output was unknown in
+10,186,046 samples from 0.5 us to 300 us. Three frames left port 1 and two
+left port 0, and the SRAM model counted 8 word reads and 7 word writes. The
+negative run reported TX_CTL of every port as unknown from the first sample
+and failed, as it must.
+
+The first runs forwarded nothing, although the Verilator build forwards the
+same traffic. Four faults of the Icarus run were behind it, none of them a
+fault of the device.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Effect in the run
+     - Fix
+   * - ``OP_LOOKUP`` in the port connection of the hash in ``flow_engine``
+       became an implicit one-bit net in Icarus
+     - every lookup probed bucket 0 with fingerprint 0, which matches an empty
+       slot, and hit an all-zero deny record
+     - the expression drives a signal first, and ``-Wimplicit`` guards the rule
+   * - ``assembly.key[31:0]`` in ``link_rx`` was written at bit 0 of the key
+     - every key reached the engine as zero
+     - the key is assembled in a variable of its own type
+   * - the reset inputs were low from time zero
+     - the classifier's active copy was unknown, so no classification ended
+     - the inputs fall from unknown at 0.1 ns
+   * - the SRAM model took the byte write enables one edge after the address
+     - the last word of a write sequence was lost, so the state word read back
+       as zero and the answers were judged as a deny record
+     - the enables are taken at the address edge
+
+Two further faults showed up once frames moved. In ``match_stage`` the
+in-flight write counts had no reset, so their difference stayed unknown in
+four-state simulation and a slot stayed busy after its insert. On the device
+any power-up value works, because the count is copied at each allocation. The
+counts are now cleared with the in-flight table. The maintenance block also
+read the arbiter's take, which made Icarus re-run the two blocks without end
+at 242.5 us, so ``age_take`` is now a separate assignment. Last, the check of
+RGMII TXD reported unknown data while the pins were known, because Icarus
+finds an indexed part-select unknown in ``$isunknown``. The nibble is copied
+out first.
 
 Icarus 13 rejects some SystemVerilog that Verilator and Yosys accept, so the
 RTL avoids the following:
@@ -620,7 +661,18 @@ RTL avoids the following:
 - ``?:`` between enumeration values assigned to an enumeration, which is an
   ``if`` instead;
 - an element of a packed array of enumerations, which loses its type;
-- a continuous and a procedural assignment to two elements of one packed array.
+- a continuous and a procedural assignment to two elements of one packed array;
+- a name from a package imported with ``::*`` inside a port connection
+  (``.in_valid(kind == OP_LOOKUP)``), for which Icarus declares an implicit
+  one-bit net that hides the package name in the whole module, so the
+  expression drives a signal first;
+- a select within a structure member that is itself a structure
+  (``request.key[31:0]``), which Icarus reads and writes from bit 0 of the member
+  without a warning, so the member goes through a variable of its own type;
+- an ``always_comb`` block that reads a signal derived from its own outputs in
+  another block, such as a request and its grant, because Icarus passes on each
+  default assignment and re-runs both blocks without end. The signal that
+  closes the loop is a separate continuous assignment.
 
 Results
 =======

@@ -156,13 +156,18 @@ module flow_engine
 
   logic [BUCKET_W-1:0] hash_i1, hash_i2;
   logic [FP_W-1:0]     hash_f;
+  logic                hash_start;
   logic [2:0]          carry_valid;
   op_t  [2:0]          carry_op;
+
+  // kept out of the port list, because Icarus declares an implicit one-bit net for a package name
+  // that is first seen in a port connection, and that net then hides the name in the whole module
+  assign hash_start = issue_valid && issue_op.kind == OP_LOOKUP && !issue_op.replay;
 
   /* verilator lint_off PINCONNECTEMPTY */
   flow_hash #(.USER_W(1)) hash (
     .clk, .reset(rst), .seed(cfg.hash_seed), .fill(clear_start), .ready(hash_ready),
-    .in_valid(issue_valid && issue_op.kind == OP_LOOKUP && !issue_op.replay),
+    .in_valid(hash_start),
     .in_key(issue_op.request.key), .in_user(1'b0),
     .out_valid(), .out_user(), .out_i1(hash_i1), .out_i2(hash_i2), .out_f(hash_f)
   );

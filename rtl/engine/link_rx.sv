@@ -62,8 +62,12 @@ module link_rx
     end
   end
 
+  // the key flits go through a whole-key variable, because Icarus drops the offset of a select
+  // within a struct member that is itself a struct
   always_ff @(posedge clk) begin
     if (flit_in) begin
+      flow_key_t key;
+      key = assembly.key;
       case (flits_left)
         3'd0: begin
           assembly.lookup    <= header.kind == MSG_LOOKUP;
@@ -72,13 +76,14 @@ module link_rx
           assembly.side      <= header.side;
           assembly.tcp_flags <= header.tcp_flags;
           assembly.icmp_type <= header.icmp_type;
-          assembly.key       <= '0;
+          key                = '0;
         end
-        3'd4: assembly.key[31:0]    <= link_data;
-        3'd3: assembly.key[63:32]   <= link_data;
-        3'd2: assembly.key[95:64]   <= link_data;
-        default: assembly.key[117:96] <= link_data[21:0];
+        3'd4: key[31:0]    = link_data;
+        3'd3: key[63:32]   = link_data;
+        3'd2: key[95:64]   = link_data;
+        default: key[117:96] = link_data[21:0];
       endcase
+      assembly.key <= key;
     end
   end
 

@@ -497,10 +497,11 @@ module match_stage
       end
   end
 
+  // age_take is kept out of this block, because a block that reads the arbiter's take and drives its
+  // request makes Icarus re-run both without end on the passing values of the default assignments
   always_comb begin
     maintenance_valid = 1'b0;
     maintenance_op    = '0;
-    age_take          = 1'b0;
     if (mt_state == MT_INSERT) begin
       maintenance_valid          = 1'b1;
       maintenance_op.kind        = OP_INSERT;
@@ -523,9 +524,10 @@ module match_stage
       maintenance_op.bucket_2    = age_slot[SLOT_W-1:2];
       maintenance_op.position    = age_slot[1:0];
       maintenance_op.fp          = age_fp;
-      age_take                   = maintenance_take;
     end
   end
+
+  assign age_take = mt_state == MT_IDLE && !ins_found && age_valid && !stopping && maintenance_take;
 
   assign search_i1 = pv_i1[mt_pending];
   assign search_i2 = pv_i2[mt_pending];
@@ -1106,6 +1108,8 @@ module match_stage
       for (int c = 0; c < CONTEXTS; c++) ctx_stage[c] <= CTX_FREE;
       ctx_dead <= '0;
       fl_valid <= '0;
+      fl_issued <= '0;
+      fl_done <= '0;
       pv_valid <= '0;
       at_valid <= '0;
       port_pending <= '0;

@@ -1,15 +1,17 @@
 ICARUS_BUILD := $(BUILD)/icarus
 ICARUS_TB    := tb/icarus/tb_chip_xcheck.sv
 ICARUS_RTL   ?= $(RTL_PKGS) $(RTL_UNITS) $(RTL_CHIP)
-ICARUS_FLAGS := -g2012 -s tb_chip_xcheck -Irtl/pkg -Iflow
+ICARUS_FLAGS := -g2012 -Wimplicit -s tb_chip_xcheck -Irtl/pkg -Iflow
 
 .PHONY: icarus-xcheck icarus-xcheck-negative
 
-# four-state run of the chip, no unknown control output after reset
+# four-state run of the chip, no unknown control output after reset. An implicit net fails the build,
+# because Icarus turns a package name in a port connection into one.
 icarus-xcheck:
 	@mkdir -p $(ICARUS_BUILD)
 	iverilog $(ICARUS_FLAGS) -o $(ICARUS_BUILD)/good.vvp $(ICARUS_RTL) $(SIM_PRIMS) $(ICARUS_TB) \
 	  2> $(ICARUS_BUILD)/good.warnings || { grep -v "sorry: constant selects" $(ICARUS_BUILD)/good.warnings; exit 1; }
+	! grep "implicit definition" $(ICARUS_BUILD)/good.warnings
 	timeout 1200 vvp -n $(ICARUS_BUILD)/good.vvp > $(ICARUS_BUILD)/good.log || { tail -25 $(ICARUS_BUILD)/good.log; exit 1; }
 	grep "pass four-state run" $(ICARUS_BUILD)/good.log
 	@grep "passed," $(ICARUS_BUILD)/good.log

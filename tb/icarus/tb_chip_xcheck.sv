@@ -15,9 +15,9 @@ module tb_chip_xcheck;
   logic        core_clk = 1'b0;
   logic        tx_clk = 1'b0;
   logic        sram_clk_int = 1'b0;
-  logic        pll_a_locked = 1'b0;
-  logic        pll_b_locked = 1'b0;
-  logic        board_reset_n = 1'b0;
+  logic        pll_a_locked;
+  logic        pll_b_locked;
+  logic        board_reset_n;
   logic [7:0]  rgmii_rxc = '0;
   logic [7:0]  rgmii_rx_ctl = '0;
   logic [31:0] rgmii_rxd = '0;
@@ -77,9 +77,15 @@ module tb_chip_xcheck;
     end
   end
 
-  // resets
+  // resets; the lock and reset inputs fall from unknown at 0.1 ns, before any clock edge, because Icarus
+  // runs an asynchronous reset only on its edge. Held low from time zero they would leave each reset
+  // synchronizer unknown up to its first clock edge, and a register that samples the reset there keeps it.
   initial begin
-    #LOCK_AT;
+    #0.1ns;
+    pll_a_locked  = 1'b0;
+    pll_b_locked  = 1'b0;
+    board_reset_n = 1'b0;
+    #(LOCK_AT - 0.1ns);
     pll_a_locked = 1'b1;
     pll_b_locked = 1'b1;
     #(RESET_RELEASE - LOCK_AT);
@@ -174,7 +180,8 @@ module tb_chip_xcheck;
     for (int i = 0; i < 2; i++) queue_udp(1, OUTSIDE_HOST, INSIDE_HOST, 16'd53, 16'd1024);
   end
 
-  // pipelined NoBL SRAM, read data two enabled edges behind its address, write data likewise
+  // pipelined NoBL SRAM, read data two enabled edges behind its address, write data likewise, byte
+  // writes taken with the address
   localparam realtime BOARD = 4.6ns;
   localparam realtime CLOCK_TO_OUTPUT = 3.0ns;
   localparam realtime OUTPUT_HOLD = 1.3ns;
@@ -233,10 +240,11 @@ module tb_chip_xcheck;
       stage_valid[1]   = stage_valid[0];
       stage_write[1]   = stage_write[0];
       stage_address[1] = stage_address[0];
-      stage_bw_n[1]    = sram_bw_n;
+      stage_bw_n[1]    = stage_bw_n[0];
       stage_valid[0]   = op_valid;
       stage_write[0]   = op_write;
       stage_address[0] = op_address;
+      stage_bw_n[0]    = sram_bw_n;
 
       if (data_valid && data_write) begin
         sram_writes = sram_writes + 1;
@@ -300,10 +308,13 @@ module tb_chip_xcheck;
     #SETTLE;
     forever begin
       for (int port = 0; port < PORTS; port++) begin
+        // the nibble is copied out, because Icarus finds an indexed part-select unknown in $isunknown
+        logic [3:0] txd;
+        txd = rgmii_txd[4*port +: 4];
         check(!$isunknown(rgmii_txc[port]), $sformatf("rgmii_txc[%0d]", port));
         check(!$isunknown(rgmii_tx_ctl[port]), $sformatf("rgmii_tx_ctl[%0d]", port));
         if (rgmii_tx_ctl[port] === 1'b1)
-          check(!$isunknown(rgmii_txd[4*port +: 4]), $sformatf("rgmii_txd[%0d]", port));
+          check(!$isunknown(txd), $sformatf("rgmii_txd[%0d]", port));
         if (rgmii_txc[port] === 1'b1 && rgmii_tx_ctl[port] === 1'b1 && !tx_ctl_last[port])
           frames_out[port] = frames_out[port] + 1;
         if (rgmii_txc[port] === 1'b1) tx_ctl_last[port] = rgmii_tx_ctl[port] === 1'b1;

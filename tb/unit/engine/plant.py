@@ -11,8 +11,8 @@ MAKEFILE = "tb/unit/engine/engine.mk"
 
 # name, file, original text, planted text, check that must report it
 PLANTS = [
-    ("key-flit-swap", "rtl/engine/link_rx.sv", "3'd3: assembly.key[63:32]   <= link_data;",
-     "3'd3: assembly.key[63:32]   <= {link_data[15:0], link_data[31:16]};", "order"),
+    ("key-flit-swap", "rtl/engine/link_rx.sv", "3'd3: key[63:32]   = link_data;",
+     "3'd3: key[63:32]   = {link_data[15:0], link_data[31:16]};", "order"),
     ("old-epoch-kept", "rtl/engine/link_rx.sv", "head_valid <= assembly.epoch == lane_epoch;",
      "head_valid <= 1'b1;", "epoch"),
     ("grant-every-cycle", "rtl/engine/lane_arbiter.sv", "assign grant = found && !granted_last;",

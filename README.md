@@ -42,7 +42,8 @@ which runs the make targets below side by side and ends with one
 | `make model-test` | unit tests of the bit-exact model, written from the specification |
 | `make mac-test lane-test mgmt-test engine-units-test path-search-test engine-test classifier-test` | unit testbenches, each with planted faults that must be caught |
 | `make tb-smoke` | top-level testbench on ngauruhoe_chip against the model, 38 cases |
-| `make pack` | synthesis of the whole design and nextpnr --pack-only on the committed LPF |
+| `make pack` | synthesis of the whole design, nextpnr --pack-only on the committed LPF, and a check that no resource is used beyond the device |
+| `make icarus-xcheck icarus-xcheck-negative` | four-state Icarus run of the chip with every control output checked for X and Z after reset, and a copy with TX_CTL left open that must fail |
 | `make mutation-test` | the planted faults of tests/mutations.tsv, each must be caught |
 | `make model` | the Murphi models, outside CI (Debian package rumur) |
 | `make model-full` | full-size model run, runs/model-full.md |
@@ -54,18 +55,28 @@ Every target writes under build/, which may be a link to a cache folder.
 ## Status
 
 Figures name the run that gave them. The records are in runs/. The figures
-below come from commit bfc66ed unless a run record says otherwise.
+below come from commit 8a2fdf9 unless a run record says otherwise.
+
+The image does not fit the device yet. Every unit is built and forwards
+frames end to end in the top-level testbench against the model, and the
+whole image synthesizes in 21 minutes, but the flow engine's match stage
+maps to about 43,000 LUT4 and decides each operation in one cycle through
+76 LUTs. Its pending and attachment tables have to move into RAM, with their
+bookkeeping pipelined, before the image can be placed and routed.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
 | SRAM records read per lookup, the specification's 1.05 on average | 1.00093 at 95 % load after churn, worst of four seeds | runs/model-full.md |
-| SRAM budget within 70 % of 133.33 M cycles/s | 78.9 M (59.2 %) at 1.11 moves per insert | runs/model-full.md |
+| SRAM budget within 70 % of 133.33 M cycles/s | model: 78.9 M (59.2 %) at 1.11 moves per insert; RTL at 64-byte line rate: 52.0 % busy | runs/model-full.md, runs/tb-full.md |
 | protocol model-checked before the engine RTL | both models and nine planted faults pass in 6 min 46 s | runs/model-murphi.md |
 | pinout with every pin, I/O standard and clock frequency | 181 signals; the pin check passes and rejects a moved RXC | `make pincheck pincheck-negative` |
 | classifier worst-case scan | 132 cycles for 512 rules, limit 140 | classifier-test |
-| every lane, the engine and the classifier forward frames end to end against the model | 34 of 38 top-level cases pass, 4 are listed known misses | `make tb-smoke` |
+| every lane, the engine and the classifier forward frames end to end against the model | 35 of 38 smoke cases pass, 3 are listed known misses; at full length 36 of 39 | `make tb-smoke`, `make tb-full` (runs/tb-full.md) |
+| eight ports of 64-byte frames at line rate, 2 us per hop for established flows | 11.904 Mpps forwarded over 10 ms, worst latency 1,975 ns (25 ns of margin); with tx_clk 100 ppm fast 1,666 ns | `make tb-full` (runs/tb-full.md) |
+| 500,000 inserts a second | 567,014 a second over 5.6 ms, worst latency 1,933 ns | `make tb-full`, case insert_rate |
+| no unknown control output after reset, four-state | 10,186,046 samples of every control output from 0.5 us to 300 us, none X or Z, five frames forwarded | `make icarus-xcheck` (the negative run must fail, and does) |
 | line coverage of the RTL by the smoke run, target 90 % | 94.5 % | `make tb-coverage` on commit 9c2bb67 |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv, and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
 | units a third faster than their clock alone (nextpnr --out-of-context) | lane_core 99.9 to 104.1 MHz (100 target, three of four seeds), path_search 104.8 to 122.0, classifier 137.8, mgmt 106.6, flow_hash 122.5, filter_array 103.2, sram_ctrl 185 to 199 (177 target), rx_path and tx_path 175 to 215 | unit records in doc/ and the unit make targets |
@@ -74,17 +85,20 @@ below come from commit bfc66ed unless a run record says otherwise.
 
 | Issue | Reason | Best figure |
 |---|---|---|
-| Full-size place and route of the whole image not made | synthesis of the flow engine does not finish ABC9 mapping in the time seen so far; restructuring its tables cut the logic handed to ABC9 from 2.16 M to 0.64 M AND gates, but a run with the engine has not completed | runs/pnr-explore-without-engine.md has every other unit on the device: core_clk 84.4 and 87.6 MHz, tx_clk and sram_clk failed there and were fixed since (per-lane reset synchronizers, command prefetch) |
-| CI's pack of the whole design | same cause; listed in tests/known_checks.txt, stopped after 90 min, so CI runs far over its 20-minute aim | |
-| Flow engine timing alone not measured | same cause; the match stage decides an operation in one cycle from 8 candidates, 16 in-flight entries and 64 pending entries, and can be split over the two cycles each operation has | doc/engine.rst |
+| The image does not fit the device, so no full-size place and route exists | the match stage reads and writes its 64-entry pending and attachment tables, held in flip-flops, at a dozen indices each, and every access is a 64-way multiplexer; halving the tables was reviewed and rejected (doc/design_review.rst) | 107,005 LUT and carry cells after packing against 83,640 (128 %) at commit 8a2fdf9; runs/full-synthesis-attempts.md. runs/pnr-explore-without-engine.md has every other unit on the device |
+| Flow engine timing alone | the match stage decides and applies every table change of an operation in one cycle; it has to be pipelined over the two cycles each operation has | 12.17 MHz against 100 MHz out of context, 76 LUT levels (doc/engine.rst, section Timing) |
+| CI's pack of the whole design fails | the same cause; scripts/pack_check.py fails any resource over the device, and the check is listed in tests/known_checks.txt | 128 % of TRELLIS_COMB |
+| CI takes about 24 minutes, over its 20-minute aim | whole-image synthesis alone takes 21 minutes, 7.5 of them in ABC9 and 5 in memory mapping | 23 min 37 s for a fresh clone with an empty HOME, commit 8a2fdf9 |
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |
 | Structured key sets fail more inserts than random keys | a property of keyed tabulation hashing; 16 fill rounds removed the correlation between table entries, but about 1 fill in 50 of a one-client key set still fails over 100 inserts | runs/model-full.md |
 | Top-level cases shared_fingerprint and cx_retry_old_image | a lookup that goes round after a false positive holds its lane (the arrival-order rule the protocol models require), so a lane at 64-byte line rate whose every frame meets a shared fingerprint falls behind and frames pass the latency limit | tests/cases/tb_known_failures.txt |
-| Top-level case reset_sram | two frames are never sent after an sram_clk takeover; the engine's missing verdict across a takeover was fixed, the remaining cause is not yet traced | tests/cases/tb_known_failures.txt |
 | Top-level case stalls | a released 1,435-byte frame holds the wire for 11.5 µs, so established frames behind it pass the latency limit; the case is judged a miss until it is reclassified as overload | tests/cases/tb_known_failures.txt |
+| A new-flow flood on all eight ports stalls established traffic | the ports' pending shares add up to more than the attachment room at which grants stop (design review row 25) | no case yet |
+| The latency margin at line rate is thin | established frames queue behind the lane's other frames | 1,975 ns worst against 2,000 ns (runs/tb-full.md) |
+| An end status can reach a released pending entry | an attachment stays valid until the release walk reaches it, so an end status arriving in between counts against its entry's next owner; found by reading the RTL, no case shows it | rtl/engine/match_stage.sv |
 | State writes are not grouped | the engine issues each state write at once, so the budget's one turnaround per eight writes is not reached | doc/engine.rst |
 | The hash seed is public until the host writes one | HASH_SEED powers up at the generated default and takes effect at the next filter clear, so the host must write a random seed and flush the table after power-up to keep the hash secret | doc/registers.rst |
 | Transmit underruns have no counter | tx_path reports them, but lane_events_t has no field | rtl/top/ngauruhoe_chip.sv |
 | Receive capture timing is unverified | the clock delay from the PCLK pin to the IDDRX1F register was found in no data sheet section | doc/timing_budgets.rst |
 | FIFO RAM output register enable | the 512 x 36 FIFOs drive OCEB only and tie OCEA high, which matches how nextpnr handles the 36-bit RAM, unchecked on hardware | rtl/common/async_fifo.sv |
-| Not run yet | four-state Icarus run of the chip (several units use constructs Icarus 13 rejects), smoke test on the synthesized netlist, full-length Verilator runs of the stated rates and latency, clock-crossing bounds in routed delays, release 2 closure, the classifier's zone-pair index | |
+| Not run yet | place and route of the whole image, clock-crossing bounds in routed delays, bitstream, release 2 closure, the classifier's zone-pair index, line coverage on the present RTL | |

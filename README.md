@@ -76,7 +76,7 @@ bookkeeping pipelined, before the image can be placed and routed.
 | every lane, the engine and the classifier forward frames end to end against the model | 35 of 38 smoke cases pass, 3 are listed known misses; at full length 36 of 39 | `make tb-smoke`, `make tb-full` (runs/tb-full.md) |
 | eight ports of 64-byte frames at line rate, 2 us per hop for established flows | 11.904 Mpps forwarded over 10 ms, worst latency 1,975 ns (25 ns of margin); with tx_clk 100 ppm fast 1,666 ns | `make tb-full` (runs/tb-full.md) |
 | 500,000 inserts a second | 567,014 a second over 5.6 ms, worst latency 1,933 ns | `make tb-full`, case insert_rate |
-| no unknown control output after reset, four-state | 10,186,046 samples of every control output from 0.5 us to 300 us, none X or Z, five frames forwarded | `make icarus-xcheck` (the negative run must fail, and does) |
+| no unknown control output after reset, four-state | 10,186,046 samples of every control output from 0.5 us to 300 us, none X or Z, five frames forwarded | `make icarus-xcheck` on commit e80bbe2 (the negative run must fail, and does) |
 | line coverage of the RTL by the smoke run, target 90 % | 94.5 % | `make tb-coverage` on commit 9c2bb67 |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv, and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
 | units a third faster than their clock alone (nextpnr --out-of-context) | lane_core 99.9 to 104.1 MHz (100 target, three of four seeds), path_search 104.8 to 122.0, classifier 137.8, mgmt 106.6, flow_hash 122.5, filter_array 103.2, sram_ctrl 185 to 199 (177 target), rx_path and tx_path 175 to 215 | unit records in doc/ and the unit make targets |

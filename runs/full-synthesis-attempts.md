@@ -48,6 +48,42 @@ needs. The plan's engine figure is the
 sum of hash and filter probe, SRAM controller with compare and state update,
 and insert, delete and kick engine.
 
+## Whole image, commit 8a2fdf9
+
+CI's pack on a fresh clone of commit 8a2fdf9 with an empty HOME, after the
+pending counts were made per entry, the write queue and returned records
+moved to distributed RAM and the products were removed:
+
+```
+synth: 70230 LUT4, 5611 CCU2C, 3443 DPR16X4, 39211 FF, 124 EBR, no multiplier
+End of script. time: 1379.30s
+pack_check: TRELLIS_COMB needs 107005 but the device has 83640
+checks: 13 passed, 0 failed        (pack listed as a known miss)
+real	23m37.172s
+```
+
+The per-entry counters trade multiplexers for adders, so LUT4 fell by 5,138
+and CCU2C rose by 1,517, and the logic cells after packing fell only from
+107,115 to 107,005. nextpnr-ecp5 with the static placer on seed 1 was
+stopped after 15 minutes of global placement, with the placer still
+spreading cells over a device they do not fit. No placement exists, so this
+record has no placement picture.
+
+## Flow engine alone
+
+make ooc-engine on commit f3544bc, nextpnr-ecp5 --out-of-context --freq 100
+with the static placer:
+
+| Seed | Fmax (MHz) | Target | Logic levels of the worst path |
+|---|---|---|---|
+| 1 | 12.17 | 100 | 76 LUTs, 17.5 ns logic, 64.7 ns routing |
+| 2 | 11.64 | 100 | |
+
+The worst path of seed 1 starts at the match operation register and runs
+through the candidate pick, the in-flight entry and its record image, the
+decision and the count ports into port_pending (doc/engine.rst, section
+Timing). No hold violation was reported.
+
 ## Run time
 
 | Step | Before | After |
@@ -99,6 +135,5 @@ done one event a cycle, which is the restructure that remains.
 
 ## Not run
 
-Placement and routing of the whole image, because it does not fit, and the
-engine alone out of context at 100 MHz (its synthesis finished, its
-placement was not run before this record).
+Placement and routing of the whole image, because it does not fit, and with
+it the bitstream, the routed clock-crossing bounds and the placement picture.

@@ -166,3 +166,25 @@ no insert needed a move. The budget at 95 % load comes from the bit-exact
 model. The insert rate is the rate that was offered, and the most the chip can
 insert was not sought. Released frames are held only to HOLD_LIMIT, so the
 2 µs bound is checked on established frames alone.
+
+## Rerun on commit 8a2fdf9
+
+After the match stage restructure, the verdict hold behind a running release
+walk and the corrected expectations of eight cases, `make tb-full` was run
+again with seed 1 on a clean worktree of commit 8a2fdf9. It took 30 min 30 s.
+The case list gave 36 passed and the three listed known misses (stalls,
+shared_fingerprint, cx_retry_old_image), and all three line-rate runs passed
+with the figures of the table above, frame for frame:
+
+```
+line_rate_short: total out 11.904104 Mpps (floor 11.901206)
+line_rate_short: SRAM 52.0 % busy, 69.4 M of 133.3 M cycles/s (468115 reads, 119521 writes, 108909 turnarounds)
+case line_rate_short passed: ... worst latency 1975 ns, mean 1275 ns over 120023 frames
+case insert_rate passed: ... worst latency 1933 ns, mean 1115 ns over 60808 frames
+known misses: 3 of 39 cases
+36 passed, 0 failed
+```
+
+The eight cases that failed in the first run (bad_fcs, rx_er, runts, giants,
+delete_races_move, cx_age_races_move, cx_rst_waits_age, cx_read_behind_write)
+pass at full length. Only seed 1 was run.

@@ -677,9 +677,9 @@ RTL avoids the following:
 Results
 =======
 
-``make tb-smoke`` with seed 1 took 2 min 23 s of wall time on the 15-core
-build machine, with eight cases at a time. The planted byte was caught
-(``out_content`` on frame 2), and 26 of the 38 cases passed.
+``make tb-smoke`` with seed 1 on the tree of commit e80bbe2 ran eight cases at
+a time on the shared 15-core build machine. The planted byte was caught, and
+35 of the 38 cases passed. The other three are the listed known failures.
 
 .. list-table::
    :header-rows: 1
@@ -694,269 +694,269 @@ build machine, with eight cases at a time. The planted byte was caught
    * - ``line_rate_short``
      - passed
      - 0
-     - 1248
-     - 1,267
+     - 1,248
+     - 1,330
      - 1.41
-     - 14
+     - 27
    * - ``mixed``
-     - failed
-     - 1
+     - passed
+     - 0
      - 281
-     - 3,077
+     - 1,919
      - 1.73
-     - 17
+     - 31
    * - ``stalls``
      - failed
-     - 14
+     - 35
      - 224
-     - 8,814
-     - 1.39
-     - 14
+     - 1,918
+     - 2.78
+     - 65
    * - ``bad_fcs``
-     - failed
-     - 8
+     - passed
+     - 0
      - 112
-     - 1,732
-     - 1.29
-     - 13
+     - 1,149
+     - 1.28
+     - 22
    * - ``rx_er``
-     - failed
-     - 8
+     - passed
+     - 0
      - 112
-     - 1,229
-     - 1.29
-     - 12
+     - 1,565
+     - 1.28
+     - 23
    * - ``runts``
-     - failed
-     - 11
+     - passed
+     - 0
      - 112
-     - 1,493
-     - 1.29
-     - 12
+     - 1,565
+     - 1.28
+     - 20
    * - ``giants``
-     - failed
-     - 8
+     - passed
+     - 0
      - 112
-     - 1,567
+     - 1,547
      - 1.34
-     - 13
+     - 25
    * - ``cut_through_bad_fcs``
-     - failed
-     - 2
+     - passed
+     - 0
      - 15
-     - 777
+     - 805
      - 0.56
-     - 5
+     - 11
    * - ``event_bad_fcs``
-     - failed
-     - 1
+     - passed
+     - 0
      - 13
-     - 760
+     - 788
      - 0.56
-     - 5
+     - 12
    * - ``event_jumbo``
-     - failed
-     - 1
+     - passed
+     - 0
      - 13
-     - 760
+     - 788
      - 0.85
-     - 8
+     - 14
    * - ``deny_then_inside``
      - passed
      - 0
      - 14
-     - 777
+     - 797
      - 0.56
-     - 6
+     - 11
    * - ``long_fin_other_direction``
      - passed
      - 0
      - 25
-     - 761
+     - 793
      - 0.55
-     - 5
+     - 10
    * - ``release_order``
      - passed
      - 0
      - 96
-     - 1,369
+     - 1,421
      - 0.76
-     - 8
+     - 13
    * - ``disable_fin_hold``
      - passed
      - 0
      - 32
-     - 1,585
+     - 1,609
      - 0.45
-     - 4
+     - 6
    * - ``move_same_position``
      - passed
      - 0
      - 141
-     - 813
+     - 843
      - 1.66
-     - 17
+     - 32
    * - ``delete_races_move``
      - passed
      - 0
      - 188
-     - 780
-     - 2.41
-     - 26
+     - 805
+     - 2.52
+     - 46
    * - ``shared_fingerprint``
      - failed
-     - 91
+     - 87
      - 181
-     - 2,054
+     - 2,094
      - 2.04
-     - 22
+     - 40
    * - ``rxc_stop_partner``
      - passed
      - 0
      - 15
-     - 713
+     - 753
      - 0.65
-     - 6
+     - 12
    * - ``rx_fifo_stale``
      - passed
      - 0
      - 24
-     - 705
+     - 729
      - 0.58
-     - 6
+     - 8
    * - ``reset_lane``
      - passed
      - 0
      - 692
-     - 1,594
+     - 1,658
      - 1.33
-     - 13
+     - 21
    * - ``reset_rx``
      - passed
      - 0
      - 872
-     - 1,303
+     - 1,319
      - 1.47
-     - 14
+     - 25
    * - ``reset_sram``
-     - failed
-     - 150
-     - 1152
-     - 1,466
-     - 2.40
-     - 67
+     - passed
+     - 0
+     - 1,152
+     - 1,283
+     - 1.65
+     - 31
    * - ``reset_core``
      - passed
      - 0
      - 88
-     - 1,256
+     - 1,353
      - 4.62
-     - 50
+     - 86
    * - ``reset_tx``
      - passed
      - 0
      - 88
-     - 1,256
+     - 1,353
      - 4.62
-     - 48
+     - 88
    * - ``reset_spi``
      - passed
      - 0
      - 48
-     - 828
+     - 876
      - 2.54
-     - 28
+     - 55
    * - ``aging``
      - passed
      - 0
      - 70
-     - 860
+     - 909
      - 4.05
-     - 44
+     - 77
    * - ``export_loss``
      - passed
      - 0
-     - 12380
-     - 1,349
+     - 12,380
+     - 1,365
      - 3.20
-     - 50
+     - 88
    * - ``new_flow_flood``
      - passed
      - 0
-     - 3216
-     - 1,719
+     - 3,216
+     - 1,683
      - 1.69
-     - 19
+     - 36
    * - ``classifier_rules``
      - passed
      - 0
      - 56
-     - 783
+     - 831
      - 2.66
-     - 28
+     - 46
    * - ``cx_lookup_move``
      - passed
      - 0
      - 286
-     - 971
+     - 767
      - 2.15
-     - 26
+     - 42
    * - ``cx_age_races_move``
      - passed
      - 0
      - 91
-     - 760
-     - 3.95
-     - 42
+     - 791
+     - 3.97
+     - 68
    * - ``cx_epoch_hold``
      - passed
      - 0
      - 7
-     - 757
+     - 794
      - 1.39
-     - 16
+     - 28
    * - ``cx_rst_waits_age``
      - passed
      - 0
      - 7
-     - 759
+     - 785
      - 3.38
-     - 34
+     - 58
    * - ``cx_lane_order``
      - passed
      - 0
      - 22
-     - 1,018
+     - 1,050
      - 1.32
-     - 14
+     - 27
    * - ``cx_retry_old_image``
      - failed
-     - 63
+     - 42
      - 132
-     - 2,609
+     - 2,075
      - 4.50
-     - 50
+     - 65
    * - ``cx_move_fp_order``
      - passed
      - 0
      - 147
-     - 806
-     - 1.74
-     - 19
+     - 981
+     - 1.75
+     - 30
    * - ``cx_insert_visible``
      - passed
      - 0
      - 126
      - 0
      - 1.30
-     - 12
+     - 22
    * - ``cx_read_behind_write``
      - passed
      - 0
      - 288
-     - 1,114
+     - 1,146
      - 2.78
-     - 29
+     - 43
 
 Coverage
 --------
@@ -964,8 +964,9 @@ Coverage
 ``make tb-coverage`` runs the same cases on a build with Verilator
 ``--coverage-line`` and merges the points with ``verilator_coverage
 --write-info``. A line counts when one of its coverage points was reached,
-and the figure is taken over the lines that carry points (3,213 in the RTL).
-The smoke run reaches 94.5 %, against the release target of 90 %.
+and the figure is taken over the lines that carry points (3,381 in the RTL).
+On commit 64508b4 the smoke run reaches 95.0 %, against the release target of
+90 %.
 
 .. list-table::
    :header-rows: 1
@@ -979,45 +980,45 @@ The smoke run reaches 94.5 %, against the release target of 90 %.
      - 89
      - 98.9 %
    * - ``rtl/engine/flow_engine.sv``
-     - 93
-     - 89
-     - 95.7 %
+     - 98
+     - 94
+     - 95.9 %
    * - ``rtl/engine/match_stage.sv``
-     - 853
-     - 791
-     - 92.7 %
+     - 851
+     - 812
+     - 95.4 %
    * - ``rtl/engine/path_search.sv``
      - 127
-     - 121
-     - 95.3 %
+     - 125
+     - 98.4 %
    * - ``rtl/lane/desc_ring.sv``
-     - 166
-     - 164
-     - 98.8 %
+     - 216
+     - 209
+     - 96.8 %
    * - ``rtl/lane/lane_egress.sv``
-     - 151
-     - 150
-     - 99.3 %
+     - 234
+     - 226
+     - 96.6 %
    * - ``rtl/lane/lane_ingress.sv``
-     - 116
-     - 110
-     - 94.8 %
+     - 121
+     - 113
+     - 93.4 %
    * - ``rtl/lane/lane_parser.sv``
      - 129
      - 124
      - 96.1 %
    * - ``rtl/lane/rgmii_rx.sv``
-     - 98
-     - 93
-     - 94.9 %
+     - 99
+     - 90
+     - 90.9 %
    * - ``rtl/lane/rgmii_tx.sv``
-     - 111
-     - 110
-     - 99.1 %
+     - 119
+     - 118
+     - 99.2 %
    * - ``rtl/lane/rx_path.sv``
-     - 64
+     - 65
      - 55
-     - 85.9 %
+     - 84.6 %
    * - ``rtl/lane/tx_path.sv``
      - 35
      - 33
@@ -1027,28 +1028,29 @@ The smoke run reaches 94.5 %, against the release target of 90 %.
      - 18
      - 43.9 %
    * - ``rtl/mgmt/mgmt_register_file.sv``
-     - 237
-     - 187
-     - 78.9 %
+     - 239
+     - 189
+     - 79.1 %
    * - every other file of ``rtl/``
-     - 902
-     - 902
+     - 917
+     - 917
      - 100 %
    * - overall
-     - 3,213
-     - 3,036
-     - 94.5 %
+     - 3,381
+     - 3,212
+     - 95.0 %
 
-Of the 177 lines not reached, 73 are register reads that no case makes (MDIO,
-IRQ, PORT_STATUS, the limits) and the MDIO master, 62 are rare paths of the
+Of the 169 lines not reached, most are register reads that no case makes
+(MDIO, IRQ, PORT_STATUS, the limits) and the MDIO master, rare paths of the
 match stage (for example a held state change that must wait for a second
-queued write), and 9 are port disables that fall into the receive FIFO's
-drain states.
+queued write), and port disables that fall into the receive FIFO's drain
+states.
 
 Known failures
 ==============
 
-Each failure below is left in its case. Times are simulated time with seed 1.
+Each failure below is left in its case and listed in
+tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -1057,54 +1059,19 @@ Each failure below is left in its case. Times are simulated time with seed 1.
    * - Cases
      - Seen
      - Cause
-   * - ``bad_fcs``, ``rx_er``, ``runts``, ``giants``, ``cut_through_bad_fcs``, ``event_bad_fcs``, ``event_jumbo``
-     - RX_FRAMES of every port misses exactly its bad frames (10 where 14 frames arrived in ``bad_fcs``,
-       6 where 10 arrived on port 2 in ``event_bad_fcs``). The error counters themselves are right.
-     - ``rtl/lane/lane_ingress.sv`` sets ``rx_frame`` for a good status word only (``is_status && !bad``).
-       The register map and the specification count every frame, good or bad.
-   * - ``runts``
-     - DROP_OTHER is 1 on ports 0, 4 and 6, where 0 is expected. Each of these ports received a runt of 25 to 27
-       bytes, which ends with RX_RUNT before its protocol byte (offset 23) has arrived.
-     - The lane takes the other-traffic decision from bytes that turn out to be the FCS, counts DROP_OTHER and
-       closes the descriptor, so the bad end is never counted in DROP_BAD. A frame that ends before its key is
-       complete must not take a default.
-   * - ``stalls``, ``mixed``
-     - Established frames leave after LATENCY_LIMIT without being dropped. In ``stalls`` frame 113 (port 0,
-       64 bytes, V_FWD_HIT) ended at 320.993 us and left port 1 at 329.807 us, 8.8 us later, with DROP_LATENCY
-       of port 0 at 0. Frame 97 of a new flow, older on the same lane, waited 24 us for its insert and left
-       0.7 us before frame 113. In ``mixed`` frame 235 (port 2, 114 bytes) left 3.08 us after its last byte.
-     - LATENCY_LIMIT (126 core cycles, 1.68 us from the 64th byte) is not applied to an established frame
-       queued behind a frame that still waits for its verdict. The released frame also left before the
-       established one, which the egress priority does not allow unless their flow hashes are equal.
-   * - ``reset_sram``
-     - 40 frames (more not printed) leave about 220 us after their 64th byte arrived, for example frame 254
-       (port 5, 66 bytes) out of port 4 at 508.711 us, 222.0 us after it. HOLD_LIMIT is 7,500 cycles (100 us).
-     - The frames waited for their verdicts through the takeover and the filter clear (218 us). A frame whose
-       verdict arrives after HOLD_LIMIT must be dropped (DROP_HOLD), and the lane sends it.
+   * - ``stalls``
+     - Established frames behind a released 1,435-byte frame pass the latency limit and are dropped
+       (DROP_LATENCY on ports 0, 2 and 6).
+     - The released frame holds the wire for 11.5 us. The case is judged a miss until it is reclassified
+       as overload.
    * - ``shared_fingerprint``, ``cx_retry_old_image``
-     - With two flows of one bucket pair and fingerprint looked up back to back at 64-byte line rate on four
-       ports, DROP_LATENCY reaches 16, 19, 24 and 25 on ports 0, 1, 6 and 7, and 84 frames with V_FWD_HIT
-       are never sent (``cx_retry_old_image`` part (b): 8, 11, 9 and 10). Frames that are sent take up to
-       2.6 us.
+     - With two flows of one bucket pair and fingerprint looked up back to back at 64-byte line rate,
+       frames pass the latency limit on the ports that carry them, and some frames with V_FWD_HIT are
+       never sent.
      - Every lookup of the second flow reads the first flow's record, goes round and reads again. Its lane's
        next request is not granted until it is decided, so a lane whose every lookup is a false positive
        needs more than one frame time per lookup and falls behind. The specification's 2 us bound makes no
        exception for this case.
-
-The following disagreements between documents and RTL were found while these
-failures were triaged. No check fails on them.
-
-- The specification's Counters section charges TX_FRAMES and TX_ABORTS to the
-  port a frame leaves by. The lane document and the RTL charge them to the lane
-  that stored the frame, and the testbench checks the lane document's rule.
-- The specification's Flow export section and the interface document give the
-  export FIFO 512 records. The management unit holds 204 (1,024 words), and
-  EXPORT_STATUS.RECORDS is 8 bits wide. ``export_loss`` saw 204 records
-  waiting and 75 lost of 300 deletes, with the host draining 21.
-- The specification resets the tx_clk domain with the global reset (board
-  reset or PLL A unlock). ``rtl/top/ngauruhoe_chip.sv`` resets it on PLL A
-  unlock only. In ``reset_core`` three ports sent a frame cut short without
-  TX_ER at the board reset, which the testbench accepts in a reset window.
 
 Not covered
 ===========

@@ -77,7 +77,7 @@ bookkeeping pipelined, before the image can be placed and routed.
 | eight ports of 64-byte frames at line rate, 2 us per hop for established flows | 11.904 Mpps forwarded over 10 ms, worst latency 1,975 ns (25 ns of margin); with tx_clk 100 ppm fast 1,666 ns | `make tb-full` (runs/tb-full.md) |
 | 500,000 inserts a second | 567,014 a second over 5.6 ms, worst latency 1,933 ns | `make tb-full`, case insert_rate |
 | no unknown control output after reset, four-state | 10,186,046 samples of every control output from 0.5 us to 300 us, none X or Z, five frames forwarded | `make icarus-xcheck` on commit e80bbe2 (the negative run must fail, and does) |
-| line coverage of the RTL by the smoke run, target 90 % | 94.5 % | `make tb-coverage` on commit 9c2bb67 |
+| line coverage of the RTL by the smoke run, target 90 % | 95.0 % of 3,381 lines | `make tb-coverage` on commit 64508b4 |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv, and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
 | units a third faster than their clock alone (nextpnr --out-of-context) | lane_core 99.9 to 104.1 MHz (100 target, three of four seeds), path_search 104.8 to 122.0, classifier 137.8, mgmt 106.6, flow_hash 122.5, filter_array 103.2, sram_ctrl 185 to 199 (177 target), rx_path and tx_path 175 to 215 | unit records in doc/ and the unit make targets |
 
@@ -101,4 +101,4 @@ bookkeeping pipelined, before the image can be placed and routed.
 | Transmit underruns have no counter | tx_path reports them, but lane_events_t has no field | rtl/top/ngauruhoe_chip.sv |
 | Receive capture timing is unverified | the clock delay from the PCLK pin to the IDDRX1F register was found in no data sheet section | doc/timing_budgets.rst |
 | FIFO RAM output register enable | the 512 x 36 FIFOs drive OCEB only and tie OCEA high, which matches how nextpnr handles the 36-bit RAM, unchecked on hardware | rtl/common/async_fifo.sv |
-| Not run yet | place and route of the whole image, clock-crossing bounds in routed delays, bitstream, release 2 closure, the classifier's zone-pair index, line coverage on the present RTL | |
+| Not run yet | place and route of the whole image, clock-crossing bounds in routed delays, bitstream, release 2 closure, the classifier's zone-pair index | |

@@ -172,7 +172,7 @@ latest commit that changed this table.
      - serious
      - Take the pending and attachment room out of the grant gate and decide it at the match stage, where a miss without room gets V_DROP_CAP.
      - a case with new-flow floods on all eight ports and established traffic
-     - open
+     - open: taking the room out of the gate made engine-test's flows-deny case give V_DROP_CAP for 13 lookups that the model, which has no attachment limit, answers; the model needs the same limit first
    * - 26
      - PENDING_SHARE can be written up to 255, so one port can take the whole pending table from the others.
      - minor

@@ -18,6 +18,7 @@ include flow/sources.mk
 -include tb/unit/engine/engine.mk
 -include tb/unit/classifier/classifier.mk
 -include tb/top/tb.mk
+-include tb/top/netlist.mk
 -include tb/icarus/icarus.mk
 include flow/flow.mk
 

@@ -510,6 +510,10 @@ Running
      - the four-state run below, compiled by Icarus (``iverilog -g2012``) and run by ``vvp``
    * - ``make icarus-xcheck-negative``
      - the same run on a copy of ``ngauruhoe_chip.sv`` with TX_CTL unconnected, which must fail
+   * - ``make netlist-smoke``
+     - the cases in ``tests/cases/netlist_smoke.txt`` on the synthesized ngauruhoe_chip, described below
+   * - ``make netlist-plant``
+     - ``line_rate_short`` on a copy of that netlist with one transmit bit stuck low, which must fail
 
 ``tb/top/run_cases.py`` runs each case in a process of its own, prints the
 reports in list order, and closes with ``N passed, N failed`` over all cases.
@@ -673,6 +677,223 @@ RTL avoids the following:
   another block, such as a request and its grant, because Icarus passes on each
   default assignment and re-runs both blocks without end. The signal that
   closes the loop is a separate continuous assignment.
+
+Netlist smoke test
+------------------
+
+``make netlist-smoke`` runs the harness against the synthesized
+ngauruhoe_chip instead of the RTL. Yosys reads the RTL and synthesizes
+ngauruhoe_chip with the settings of the whole-design synthesis in
+``flow/flow.mk`` (``read_slang`` with the same blackbox files, ABC9's own
+equivalence check off, ``synth_ecp5 -nowidelut``) and writes the flat netlist
+with ``write_verilog -noattr`` to ``build/netlist/ngauruhoe_chip.v``. Verilator
+then compiles the unchanged harness sources against that netlist, with the
+flags of ``tb-build``. The cases of ``tests/cases/netlist_smoke.txt`` run
+through ``tb/top/run_cases.py`` with seed 1, nine at a time
+(``NET_CASE_JOBS``), and ``line_rate_short`` with ``--plant-error`` runs beside
+them and must fail on ``out_content``. The target ends with the runner's
+``N passed, N failed`` line.
+
+The harness reads and drives the chip's ports only and reads no internal
+signal, so every check of a case runs on the netlist as it does on the RTL,
+and no compile define is needed.
+
+The cell models are read from the installed Yosys (``yosys-config --datdir``)
+at build time, except where the installed model is missing or Verilator
+rejects it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells in the netlist
+     - Model
+   * - LUT4 (75,258), TRELLIS_FF (41,685), TRELLIS_DPR16X4 (3,364)
+     - ``ecp5/common_sim.vh`` of the installed Yosys, read with ``NO_INCLUDES``
+   * - CCU2C (4,071)
+     - ``ecp5/ccu2c_sim.vh`` of the installed Yosys
+   * - one tristate buffer on SPI MISO (``$_TBUF_``)
+     - ``simcells.v`` of the installed Yosys
+   * - TRELLIS_IO (42, the bidirectional pads)
+     - ``tb/netlist/TRELLIS_IO.v``
+   * - DP16KD (124)
+     - ``tb/netlist/DP16KD.v``
+   * - MULT18X18D (1)
+     - ``tb/netlist/MULT18X18D.v``
+   * - IDDRX1F (40), ODDRX1F (49), DELAYG (76), USRMCLK (1)
+     - ``tb/prims``, as in the RTL build
+
+The installed TRELLIS_IO tests its T input against ``1'bz``, and Verilator
+takes T as a tristate port for that and rejects it at the top level. The build
+therefore reads a copy of ``common_sim.vh`` in ``build/netlist/cells`` with
+that one module cut out, and fails if the cut does not remove exactly one
+module. The installed ``cells_sim.v`` declares DP16KD as a blackbox only. The
+model in ``tb/netlist`` covers the shapes that synthesis uses (16K x 1, 2K x 9
+and 1K x 18 with both ports of one width, and 512 x 36 written on port A and
+read on port B), the three write modes, both reset modes and the output
+register, and stops the simulation on any other configuration or on initial
+contents. The MULT18X18D model covers the unregistered configuration only.
+That cell comes from the part select
+``image_1[FP_W*filter_write_position +: FP_W]`` in
+``rtl/engine/flow_engine.sv``, which Yosys maps to a DSP block, although the
+design is to use no multiplier. IDDRX1F and
+ODDRX1F take a GSR parameter, which the netlist sets and which has no effect.
+
+The run leaves the following out.
+
+- Timing is not checked. The netlist is not placed, the ``specify`` blocks of
+  the cell models are ignored and every DELAYG is zero.
+- The random start of the RTL build is not repeated. Every flip-flop of the
+  netlist starts at its set or reset value and every memory at zero, as after
+  configuration.
+- The PLLs are not simulated, since they lie outside ngauruhoe_chip.
+- Only the listed cases run, because a case takes about 20 times as long as
+  on the RTL. The three known misses of ``tb_known_failures.txt`` are not
+  listed.
+
+``make netlist-plant`` makes a copy of the netlist in which D0 of the ODDRX1F
+of port 0's TXD[0] is tied low, builds a second harness against it and runs
+``line_rate_short``, which must fail on an output or fate check. It is not part
+of ``netlist-smoke``, since it takes a second build.
+
+Results of ``make netlist-smoke`` with seed 1 on the 15-core build machine,
+which other jobs shared (load average 5 to 21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Peak memory
+   * - synthesis of ngauruhoe_chip (124,714 cells)
+     - 18 min 51 s
+     - 2.6 GB
+   * - Verilator, 274 C++ files
+     - 9 min 34 s
+     - 5.2 GB
+   * - C++ compile and link, 15 jobs, ``-O2`` and ``-O1`` as in ``tb-build``
+     - 13 min 15 s
+     - under 0.5 GB a job
+   * - 17 cases, nine at a time, and the planted byte
+     - 14 min 40 s
+     - 34 MB a case
+
+All 17 cases passed and the planted byte was caught (``out_content`` on
+frame 2, byte 30). ``make netlist-plant`` failed as it must. Port 0 sent
+frames without an SFD from 268.3 us on (``tx_preamble``, ``out_unknown``),
+and 322 checks failed. Its second harness build took 31 min 43 s with six
+compile jobs, and the case 6 min 37 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Frames in
+     - Worst latency (ns)
+     - Simulated (ms)
+     - Wall (s)
+   * - ``reset_core``
+     - passed
+     - 88
+     - 1,353
+     - 4.62
+     - 880
+   * - ``aging``
+     - passed
+     - 70
+     - 909
+     - 4.05
+     - 727
+   * - ``classifier_rules``
+     - passed
+     - 56
+     - 831
+     - 2.66
+     - 368
+   * - ``reset_spi``
+     - passed
+     - 48
+     - 876
+     - 2.54
+     - 351
+   * - ``line_rate_short``
+     - passed
+     - 1,248
+     - 1,330
+     - 1.41
+     - 197
+   * - ``mixed``
+     - passed
+     - 281
+     - 1,919
+     - 1.73
+     - 233
+   * - ``bad_fcs``
+     - passed
+     - 112
+     - 1,093
+     - 1.29
+     - 173
+   * - ``deny_then_inside``
+     - passed
+     - 14
+     - 797
+     - 0.56
+     - 77
+   * - ``reset_sram``
+     - passed
+     - 1,152
+     - 1,283
+     - 1.65
+     - 223
+   * - ``reset_lane``
+     - passed
+     - 692
+     - 1,658
+     - 1.33
+     - 177
+   * - ``reset_rx``
+     - passed
+     - 872
+     - 1,319
+     - 1.47
+     - 226
+   * - ``move_same_position``
+     - passed
+     - 141
+     - 843
+     - 1.66
+     - 347
+   * - ``new_flow_flood``
+     - passed
+     - 3,216
+     - 1,683
+     - 1.69
+     - 364
+   * - ``cx_insert_visible``
+     - passed
+     - 126
+     - 0
+     - 1.30
+     - 271
+   * - ``cut_through_bad_fcs``
+     - passed
+     - 15
+     - 805
+     - 0.56
+     - 84
+   * - ``release_order``
+     - passed
+     - 96
+     - 1,421
+     - 0.76
+     - 215
+   * - ``rxc_stop_partner``
+     - passed
+     - 15
+     - 753
+     - 0.65
+     - 202
 
 Results
 =======

@@ -1,6 +1,10 @@
 `timescale 1ns / 1ps
 // simulation model only, synthesis uses the device primitive
-module IDDRX1F (
+module IDDRX1F #(
+  /* verilator lint_off UNUSEDPARAM */
+  parameter GSR = "ENABLED"
+  /* verilator lint_on UNUSEDPARAM */
+) (
   input  wire D,
   input  wire SCLK,
   input  wire RST,

@@ -1,6 +1,10 @@
 `timescale 1ns / 1ps
 // simulation model only, synthesis uses the device primitive
-module ODDRX1F (
+module ODDRX1F #(
+  /* verilator lint_off UNUSEDPARAM */
+  parameter GSR = "ENABLED"
+  /* verilator lint_on UNUSEDPARAM */
+) (
   input  wire D0,
   input  wire D1,
   input  wire SCLK,

@@ -705,7 +705,7 @@ rejects it.
 .. list-table::
    :header-rows: 1
 
-   * - Cells in the netlist
+   * - Cells in the netlist of commit f3544bc
      - Model
    * - LUT4 (75,258), TRELLIS_FF (41,685), TRELLIS_DPR16X4 (3,364)
      - ``ecp5/common_sim.vh`` of the installed Yosys, read with ``NO_INCLUDES``
@@ -731,11 +731,11 @@ model in ``tb/netlist`` covers the shapes that synthesis uses (16K x 1, 2K x 9
 and 1K x 18 with both ports of one width, and 512 x 36 written on port A and
 read on port B), the three write modes, both reset modes and the output
 register, and stops the simulation on any other configuration or on initial
-contents. The MULT18X18D model covers the unregistered configuration only.
-That cell comes from the part select
-``image_1[FP_W*filter_write_position +: FP_W]`` in
-``rtl/engine/flow_engine.sv``, which Yosys maps to a DSP block, although the
-design is to use no multiplier. IDDRX1F and
+contents. The MULT18X18D model covers the unregistered configuration only. That cell
+came from the part select ``image_1[FP_W*filter_write_position +: FP_W]`` of
+``rtl/engine/flow_engine.sv`` in commit f3544bc, which Yosys mapped to a DSP
+block. The RTL has had no product since commit e8dd16b, so later netlists
+have no MULT18X18D. IDDRX1F and
 ODDRX1F take a GSR parameter, which the netlist sets and which has no effect.
 
 The run leaves the following out.
@@ -755,8 +755,9 @@ of port 0's TXD[0] is tied low, builds a second harness against it and runs
 ``line_rate_short``, which must fail on an output or fate check. It is not part
 of ``netlist-smoke``, since it takes a second build.
 
-Results of ``make netlist-smoke`` with seed 1 on the 15-core build machine,
-which other jobs shared (load average 5 to 21):
+Results of ``make netlist-smoke`` with seed 1 on the netlist of commit
+f3544bc, on the 15-core build machine, which other jobs shared (load average
+5 to 21):
 
 .. list-table::
    :header-rows: 1

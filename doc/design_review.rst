@@ -178,13 +178,13 @@ latest commit that changed this table.
      - minor
      - Document the useful range (at most the table size divided by eight for port isolation).
      - registers document
-     - open
+     - covered: PENDING_SHARE description in the register map
    * - 27
      - Two first packets of one flow on both ports of a pair, with one port at its share: that port's frame gets V_DROP_CAP while the other makes the entry, so the two frames get different verdicts.
      - minor
      - Document the share-full outcome in the interface document.
      - interface document
-     - open
+     - covered: interface document, two first packets of one flow on both ports of a pair
 
 Changes reviewed after the plan
 ===============================

@@ -494,7 +494,9 @@ share of its port is used). The second attaches. Both get the same verdict, and
 one record is inserted with the first frame's side as opener and state NEW.
 The second frame does not move the flow to EST. The next frame from the
 answering side after the insert does. A TCP SYN-ACK as the second frame gets
-V_DROP_NOSTATE.
+V_DROP_NOSTATE. If the port of the first frame already owns PENDING_SHARE pending
+entries, that frame gets V_DROP_CAP and the second makes the entry on its own
+port's share, so the two frames get different verdicts.
 
 A lookup against a move
 -----------------------

@@ -107,7 +107,8 @@ def global_registers():
         reg("UNEST_CAP", 0x0040, "RW", 4096, [("FLOWS", 15, 0)],
             "Unestablished flows allowed per opener port.", t),
         reg("PENDING_SHARE", 0x0044, "RW", 8, [("ENTRIES", 7, 0)],
-            "Pending new flows allowed per port.", t),
+            "Pending new flows allowed per port. Above 8 a port can take entries that the other ports' shares "
+            "count on, and at 64 one port can take the whole table.", t),
         reg("LATENCY_LIMIT", 0x0048, "RW", LATENCY_LIMIT, [("CYCLES", 15, 0)],
             "Core cycles an established frame may wait before it starts.", t),
         reg("HOLD_LIMIT", 0x004C, "RW", HOLD_LIMIT, [("CYCLES", 19, 0)],

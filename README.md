@@ -87,10 +87,10 @@ bookkeeping pipelined, before the image can be placed and routed.
 
 | Issue | Reason | Best figure |
 |---|---|---|
-| The image does not fit the device, so no full-size place and route exists | the match stage reads and writes its 64-entry pending and attachment tables, held in flip-flops, at a dozen indices each, and every access is a 64-way multiplexer; halving the tables was reviewed and rejected (doc/design_review.rst) | 107,005 LUT and carry cells after packing against 83,640 (128 %) at commit 8a2fdf9; runs/full-synthesis-attempts.md. runs/pnr-explore-without-engine.md has every other unit on the device |
+| The image does not fit the device, so no full-size place and route exists | the match stage reads and writes its 64-entry pending and attachment tables, held in flip-flops, at a dozen indices each, and every access is a 64-way multiplexer; halving the tables was reviewed and rejected (doc/design_review.rst) | 107,382 LUT and carry cells after packing against 83,640 (128 %) in CI's pack at commit 9b5f1a4; runs/full-synthesis-attempts.md. runs/pnr-explore-without-engine.md has every other unit on the device |
 | Flow engine timing alone | the match stage decides and applies every table change of an operation in one cycle; it has to be pipelined over the two cycles each operation has | 12.17 MHz against 100 MHz out of context, 76 LUT levels (doc/engine.rst, section Timing) |
 | CI's pack of the whole design fails | the same cause; scripts/pack_check.py fails any resource over the device, and the check is listed in tests/known_checks.txt | 128 % of TRELLIS_COMB |
-| CI takes about 24 minutes, over its 20-minute aim | whole-image synthesis alone takes 21 minutes, 7.5 of them in ABC9 and 5 in memory mapping | 23 min 37 s for a fresh clone with an empty HOME, commit 8a2fdf9 |
+| CI takes about 22 minutes, over its 20-minute aim | whole-image synthesis alone takes 21 minutes, 7.5 of them in ABC9 and 5 in memory mapping | 21 min 55 s for a fresh clone with an empty HOME, 15 checks passed with pack listed, commit 9b5f1a4 |
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |
 | Structured key sets fail more inserts than random keys | a property of keyed tabulation hashing; 16 fill rounds removed the correlation between table entries, but about 1 fill in 50 of a one-client key set still fails over 100 inserts | runs/model-full.md |
 | Top-level cases shared_fingerprint and cx_retry_old_image | a lookup that goes round after a false positive holds its lane (the arrival-order rule the protocol models require), so a lane at 64-byte line rate whose every frame meets a shared fingerprint falls behind and frames pass the latency limit | tests/cases/tb_known_failures.txt |

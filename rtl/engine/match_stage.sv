@@ -100,7 +100,21 @@ module match_stage
   // fields that are written at one place and read at a few indices are kept in distributed RAM
   flow_key_t           ctx_key [CONTEXTS];
   flow_key_t           pv_key  [PENDING];
-  logic [BUCKET_W-1:0] pv_i2   [PENDING];
+
+  // the fields of a pending entry that only the maintenance sequence reads, in block RAM. The
+  // read address is the entry chosen for an insert in the cycle it is chosen, so the fields are
+  // valid from the first cycle of the insert.
+  typedef struct packed {
+    flow_key_t           key;
+    logic [BUCKET_W-1:0] i1;
+    logic [BUCKET_W-1:0] i2;
+    logic [FP_W-1:0]     fp;
+    logic [LANE_W-1:0]   port;
+    logic                side;
+  } pending_fields_t;
+
+  (* ram_style = "block" *) pending_fields_t pv_fields [PENDING];
+  pending_fields_t     mt_fields;
   logic [AW-1:0]       pv_head [PENDING];
   logic [AW-1:0]       pv_tail [PENDING];
 
@@ -177,12 +191,16 @@ module match_stage
   logic [PENDING-1:0]    pv_valid, pv_classified, pv_permit, pv_reserved, pv_replace;
   logic [PENDING-1:0][BUCKET_W-1:0] pv_i1;
   logic [PENDING-1:0][FP_W-1:0] pv_fp;
-  logic [PENDING-1:0][LANE_W-1:0] pv_port;
-  logic [PENDING-1:0]     pv_side;
-  logic [PENDING-1:0][RULE_W-1:0] pv_rule;
-  logic [PENDING-1:0][AW:0] pv_count;
-  logic [PENDING-1:0][AW:0] pv_good;
-  logic [PENDING-1:0][AW:0] pv_bad;
+  logic [LANE_W-1:0]     pv_port [PENDING];
+  logic [RULE_W-1:0]     pv_rule [PENDING];
+
+  typedef struct packed {
+    logic [AW:0] open;
+    logic [AW:0] good;
+  } frames_t;
+
+  frames_t               pv_frames [PENDING];
+  logic [PENDING-1:0]    pv_any_good, pv_settled;
   logic [PORTS-1:0][7:0] port_pending;
 
   logic [PW-1:0]         pv_next;
@@ -198,11 +216,21 @@ module match_stage
   end
 
   logic [ATTACH-1:0]     at_valid, at_removed, at_ended, at_good;
-  logic [ATTACH-1:0][PW-1:0] at_pending;
   logic [ATTACH-1:0][LANE_W-1:0] at_lane;
   logic [ATTACH-1:0][TAG_W-1:0] at_tag;
   logic [ATTACH-1:0][EPOCH_W-1:0] at_epoch;
-  logic [ATTACH-1:0][AW-1:0] at_next;
+
+  // the frame of each attachment again, for the walks and the end status, which read one
+  // attachment each; the flip-flop copy above is searched by the end status
+  typedef struct packed {
+    logic [LANE_W-1:0]  lane;
+    logic [TAG_W-1:0]   tag;
+    logic [EPOCH_W-1:0] epoch;
+    logic [PW-1:0]      pending;
+  } frame_t;
+
+  frame_t          at_frame [ATTACH];
+  logic [AW-1:0]   at_next  [ATTACH];
 
   logic [AW-1:0]         at_free;
   logic [AW:0]           at_used;
@@ -318,16 +346,23 @@ module match_stage
   logic [7:0] excluded_row;
   assign excluded_row = ctx_excluded[ctx];
 
+  // a slot has at most one in-flight entry, so the entry numbers of the hits are ORed
+  logic [INFLIGHT-1:0] in_bucket_1, in_bucket_2;
+
   always_comb begin
+    for (int e = 0; e < INFLIGHT; e++) begin
+      in_bucket_1[e] = fl_valid[e] && fl_slot[e][SLOT_W-1:2] == op.bucket_1;
+      in_bucket_2[e] = fl_valid[e] && fl_slot[e][SLOT_W-1:2] == op.bucket_2;
+    end
     for (int c = 0; c < 8; c++) begin
       cand_slot[c]  = {c < 4 ? op.bucket_1 : op.bucket_2, 2'(c % 4)};
       cand_fp[c]    = c < 4 ? image_1[FP_W*(c % 4) +: FP_W] : image_2[FP_W*(c % 4) +: FP_W];
       cand_busy[c]  = 1'b0;
       cand_entry[c] = '0;
       for (int e = 0; e < INFLIGHT; e++)
-        if (fl_valid[e] && fl_slot[e] == cand_slot[c]) begin
+        if ((c < 4 ? in_bucket_1[e] : in_bucket_2[e]) && fl_slot[e][1:0] == 2'(c % 4)) begin
           cand_busy[c]  = 1'b1;
-          cand_entry[c] = FW'(e);
+          cand_entry[c] = cand_entry[c] | FW'(e);
         end
       cand_match[c] = cand_fp[c] == op.fp && !(op.replay && excluded_row[c]);
     end
@@ -366,7 +401,7 @@ module match_stage
     for (int p = 0; p < PENDING; p++)
       if (pv_valid[p] && pv_i1[p] == cam_bucket && pv_fp[p] == cam_fp) begin
         pend_hit   = 1'b1;
-        pend_index = PW'(p);
+        pend_index = pend_index | PW'(p);
       end
   end
 
@@ -414,19 +449,19 @@ module match_stage
       if (fl_valid[e] && fl_lock[e] == LOCK_HOLD && fl_hold_lane[e] == op.lane &&
           fl_hold_tag[e] == op.request.tag && fl_hold_epoch[e] == op.request.epoch) begin
         end_hold       = 1'b1;
-        end_hold_entry = FW'(e);
+        end_hold_entry = end_hold_entry | FW'(e);
       end
     for (int c = 0; c < CONTEXTS; c++)
       if (ctx_stage[c] != CTX_FREE && ctx_event[c] && !ctx_dead[c] && !ctx_ended[c] && ctx_lane[c] == op.lane &&
           ctx_tag[c] == op.request.tag && ctx_epoch[c] == op.request.epoch) begin
         end_wait = 1'b1;
-        end_ctx  = CW'(c);
+        end_ctx  = end_ctx | CW'(c);
       end
     for (int a = 0; a < ATTACH; a++)
       if (at_valid[a] && !at_removed[a] && !at_ended[a] && at_lane[a] == op.lane && at_tag[a] == op.request.tag &&
           at_epoch[a] == op.request.epoch) begin
         end_attach     = 1'b1;
-        end_attachment = AW'(a);
+        end_attachment = end_attachment | AW'(a);
       end
   end
 
@@ -491,7 +526,7 @@ module match_stage
     ins_found = 1'b0;
     ins_index = '0;
     for (int p = PENDING - 1; p >= 0; p--)
-      if (pv_valid[p] && pv_classified[p] && !pv_reserved[p] && pv_good[p] != '0) begin
+      if (pv_valid[p] && pv_classified[p] && !pv_reserved[p] && pv_any_good[p]) begin
         ins_found = 1'b1;
         ins_index = PW'(p);
       end
@@ -506,9 +541,9 @@ module match_stage
       maintenance_valid          = 1'b1;
       maintenance_op.kind        = OP_INSERT;
       maintenance_op.entry       = ENTRY_W'(mt_pending);
-      maintenance_op.bucket_1    = pv_i1[mt_pending];
-      maintenance_op.bucket_2    = pv_i2[mt_pending];
-      maintenance_op.fp          = pv_fp[mt_pending];
+      maintenance_op.bucket_1    = mt_fields.i1;
+      maintenance_op.bucket_2    = mt_fields.i2;
+      maintenance_op.fp          = mt_fields.fp;
     end else if (mt_state == MT_MOVE) begin
       maintenance_valid          = 1'b1;
       maintenance_op.kind        = OP_MOVE;
@@ -529,8 +564,8 @@ module match_stage
 
   assign age_take = mt_state == MT_IDLE && !ins_found && age_valid && !stopping && maintenance_take;
 
-  assign search_i1 = pv_i1[mt_pending];
-  assign search_i2 = pv_i2[mt_pending];
+  assign search_i1 = mt_fields.i1;
+  assign search_i2 = mt_fields.i2;
 
   // replay queue head, rebuilt from its context
 
@@ -577,12 +612,18 @@ module match_stage
 
   typedef enum logic [1:0] {TK_IDLE, TK_CONTEXTS, TK_ATTACH, TK_DONE} takeover_t;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  frame_t walked;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   takeover_t          tk_state;
   logic [6:0]         tk_index;
   logic               tk_emit;
   logic [LANE_W-1:0]  tk_lane;
   logic [TAG_W-1:0]   tk_tag;
   logic [EPOCH_W-1:0] tk_epoch;
+
+  assign walked = at_frame[tk_state == TK_ATTACH ? tk_index[AW-1:0] : walk_at];
 
   always_comb begin
     tk_emit  = 1'b0;
@@ -597,9 +638,9 @@ module match_stage
       tk_epoch = ctx_epoch[tk_index[CW-1:0]];
     end else if (tk_state == TK_ATTACH) begin
       tk_emit  = at_valid[tk_index[AW-1:0]] && !at_removed[tk_index[AW-1:0]];
-      tk_lane  = at_lane[tk_index[AW-1:0]];
-      tk_tag   = at_tag[tk_index[AW-1:0]];
-      tk_epoch = at_epoch[tk_index[AW-1:0]];
+      tk_lane  = walked.lane;
+      tk_tag   = walked.tag;
+      tk_epoch = walked.epoch;
     end
   end
 
@@ -621,9 +662,9 @@ module match_stage
       walk_verdict.verdict.epoch = tk_epoch;
       walk_verdict.verdict.code  = V_DROP_RST;
     end else begin
-      walk_verdict.lane          = at_lane[walk_at];
-      walk_verdict.verdict.tag   = at_tag[walk_at];
-      walk_verdict.verdict.epoch = at_epoch[walk_at];
+      walk_verdict.lane          = walked.lane;
+      walk_verdict.verdict.tag   = walked.tag;
+      walk_verdict.verdict.epoch = walked.epoch;
       walk_verdict.verdict.code  = walk_code;
     end
   end
@@ -684,24 +725,23 @@ module match_stage
 
   who_t match_who;
 
+  // a replay carries its context's fields through the pipeline, so only the progress comes from the
+  // context
   always_comb begin
-    match_who = from_context(ctx);
-    if (!op.replay) begin
-      match_who.lane      = op.lane;
-      match_who.tag       = op.request.tag;
-      match_who.epoch     = op.request.epoch;
-      match_who.side      = op.request.side;
-      match_who.flags     = op.request.tcp_flags;
-      match_who.icmp      = op.request.icmp_type;
-      match_who.key       = op.request.key;
-      match_who.bucket_1  = op.bucket_1;
-      match_who.bucket_2  = op.bucket_2;
-      match_who.fp        = op.fp;
-      match_who.answered  = 1'b0;
-      match_who.refreshed = 1'b0;
-      match_who.ended     = 1'b0;
-      match_who.good      = 1'b0;
-    end
+    match_who.lane      = op.lane;
+    match_who.tag       = op.request.tag;
+    match_who.epoch     = op.request.epoch;
+    match_who.side      = op.request.side;
+    match_who.flags     = op.request.tcp_flags;
+    match_who.icmp      = op.request.icmp_type;
+    match_who.key       = op.request.key;
+    match_who.bucket_1  = op.bucket_1;
+    match_who.bucket_2  = op.bucket_2;
+    match_who.fp        = op.fp;
+    match_who.answered  = op.replay && ctx_answered[ctx];
+    match_who.refreshed = op.replay && ctx_refreshed[ctx];
+    match_who.ended     = op.replay && ctx_ended[ctx];
+    match_who.good      = op.replay && ctx_good[ctx];
   end
 
   // blocking working copies, so that several pushes can land in one cycle
@@ -734,7 +774,7 @@ module match_stage
   logic [PW-1:0]     removal_entry;
   logic [2:0]        abandon_we;
   logic [2:0][PW-1:0] abandon_entry;
-  logic [PENDING-1:0] abandon_ready;
+  logic [2:0]        abandon_ready;
   logic [PW-1:0]     end_entry;
   logic [1:0]        image_we, image_set_valid;
   logic [1:0][FW-1:0] image_entry;
@@ -1070,9 +1110,12 @@ module match_stage
     for (int c = 0; c < CONTEXTS; c++) begin
       if (ctx_stage[c] != CTX_FREE) begin
         logic [7:0] row;
-        row = '0;
-        for (int k = 0; k < 8; k++)
-          if ({k < 4 ? ctx_bucket_1[c] : ctx_bucket_2[c], 2'(k % 4)} == slot) row[k] = 1'b1;
+        logic       hit_1, hit_2;
+        hit_1 = ctx_bucket_1[c] == slot[SLOT_W-1:2];
+        hit_2 = ctx_bucket_2[c] == slot[SLOT_W-1:2];
+        row   = '0;
+        row[{1'b0, slot[1:0]}] = hit_1;
+        row[{1'b1, slot[1:0]}] = hit_2;
         exclusion_ended[c] = row;
         if (ctx_event[c] && ctx_target[c] == slot) begin
           if (kind == STEP_DELETE_AGE || kind == STEP_DELETE_RST) ctx_dead[c] <= 1'b1;
@@ -1081,6 +1124,13 @@ module match_stage
       end
     end
   endtask
+
+  logic          mt_load;
+  logic [PW-1:0] mt_read;
+  assign mt_load = mt_state == MT_IDLE && !stopping && ins_found && !walking_epoch;
+  assign mt_read = mt_load ? ins_index : mt_pending;
+
+  always_ff @(posedge clk) mt_fields <= pv_fields[mt_read];
 
   // a lane lookup's own fields, kept by its context from the first pass. They are kept while
   // stopping too, because a lookup granted just before the stop reaches here undecided and the
@@ -1342,7 +1392,7 @@ module match_stage
             end
             if (end_attach) begin
               logic [PW-1:0] p;
-              p = at_pending[end_attachment];
+              p = at_frame[end_attachment].pending;
               end_count    = 1'b1;
               end_entry    = p;
               end_good     = op.request.side;
@@ -1360,9 +1410,9 @@ module match_stage
               logic [SLOT_W-1:0] slot;
               flow_record_t      record;
               slot                   = free_2 > free_1 ? {op.bucket_2, first_2} : {op.bucket_1, first_1};
-              record.key             = pv_key[mt_pending];
+              record.key             = mt_fields.key;
               record.state.last_seen = now;
-              record.state.opener    = pv_side[mt_pending];
+              record.state.opener    = mt_fields.side;
               record.state.tcp_state = ST_NEW;
               record.state.rule      = pv_rule[mt_pending];
               record.state.permit    = pv_permit[mt_pending];
@@ -1444,17 +1494,17 @@ module match_stage
             end
 
             READ_REPLACE: begin
-              if (ret_record.key == pv_key[mt_pending]) begin
+              if (ret_record.key == mt_fields.key) begin
                 flow_record_t updated;
                 updated                  = ret_record;
                 updated.state.permit     = 1'b1;
                 updated.state.rule       = pv_rule[mt_pending];
-                updated.state.opener     = pv_side[mt_pending];
+                updated.state.opener     = mt_fields.side;
                 updated.state.tcp_state  = ST_NEW;
                 updated.state.last_seen  = now;
                 if (unestablished(ret_record.state))
                   unest_change(1, {ret_record.key.pair, ret_record.state.opener}, 1'b0);
-                unest_change(2, pv_port[mt_pending], 1'b1);
+                unest_change(2, mt_fields.port, 1'b1);
                 image_write(1'b0, ret_entry, updated, 1'b1);
                 set_lock(ret_entry, LOCK_NONE);
                 push_write(state_write(ret_tag.slot, updated), ret_entry);
@@ -1532,6 +1582,7 @@ module match_stage
       end
       if (new_entry) begin
         pv_valid[pv_next]      <= 1'b1;
+        pv_fields[pv_next]     <= '{new_key, new_i1, new_i2, new_fp, new_port, new_side};
         pv_classified[pv_next] <= 1'b0;
         pv_reserved[pv_next]   <= 1'b0;
         pv_replace[pv_next]    <= new_replace;
@@ -1541,10 +1592,8 @@ module match_stage
         create_request <= classify_request(new_key, new_side, new_icmp, port_zone[new_port],
                                            port_zone[new_port ^ 3'd1]);
         pv_i1[pv_next]   <= new_i1;
-        pv_i2[pv_next]   <= new_i2;
         pv_fp[pv_next]   <= new_fp;
         pv_port[pv_next] <= new_port;
-        pv_side[pv_next] <= new_side;
         pv_key[pv_next]  <= new_key;
       end
       if (attach_we) begin
@@ -1552,7 +1601,7 @@ module match_stage
         at_removed[attach_index] <= 1'b0;
         at_ended[attach_index]   <= 1'b0;
         at_good[attach_index]    <= 1'b0;
-        at_pending[attach_index] <= attach_entry;
+        at_frame[attach_index]   <= '{attach_lane, attach_tag, attach_epoch, attach_entry};
         at_lane[attach_index]    <= attach_lane;
         at_tag[attach_index]     <= attach_tag;
         at_epoch[attach_index]   <= attach_epoch;
@@ -1648,7 +1697,7 @@ module match_stage
       // maintenance sequencer
       case (mt_state)
         MT_IDLE: begin
-          if (!stopping && ins_found && !walking_epoch) begin
+          if (mt_load) begin
             mt_pending <= ins_index;
             mt_excluded <= '0;
             if (unest[pv_port[ins_index]] >= cfg.unest_cap) release_entry(ins_index, V_DROP_CAP);
@@ -1689,17 +1738,17 @@ module match_stage
           for (int c = 0; c < CONTEXTS; c++)
             if (ctx_stage[c] != CTX_FREE && ctx_stage[c] != CTX_PIPE && ctx_lane[c] == LANE_W'(lane))
               ctx_dead[c] <= 1'b1;
-          for (int e = 0; e < INFLIGHT; e++)
-            if (fl_valid[e] && fl_lock[e] == LOCK_HOLD && fl_hold_lane[e] == LANE_W'(lane)) fl_lock[e] <= LOCK_NONE;
         end
       end
-      if (walking_epoch) begin
+      for (int e = 0; e < INFLIGHT; e++)
+        if (fl_valid[e] && fl_lock[e] == LOCK_HOLD && epoch_change[fl_hold_lane[e]]) fl_lock[e] <= LOCK_NONE;
+      if (walking_epoch && !(attach_we || end_count)) begin
         logic [AW-1:0] a;
         logic [PW-1:0] p;
         a = epoch_index[AW-1:0];
-        p = at_pending[a];
-        if (at_valid[a] && !at_removed[a] && epoch_lanes[at_lane[a]] && at_epoch[a] != lane_epoch[at_lane[a]] &&
-            pv_valid[p] && at_pending[a] == p) begin
+        p = at_frame[a].pending;
+        if (at_valid[a] && !at_removed[a] && epoch_lanes[at_frame[a].lane] &&
+            at_frame[a].epoch != lane_epoch[at_frame[a].lane] && pv_valid[p]) begin
           at_removed[a] <= 1'b1;
           removal_we    = 1'b1;
           removal_entry = p;
@@ -1714,6 +1763,8 @@ module match_stage
         end else begin
           epoch_lanes <= epoch_lanes | epoch_change;
         end
+      end else if (walking_epoch) begin
+        epoch_lanes <= epoch_lanes | epoch_change;
       end else begin
         epoch_lanes <= epoch_change;
         epoch_index <= '0;
@@ -1742,44 +1793,60 @@ module match_stage
       endcase
 
       for (int q = 0; q < PORTS; q++) begin
-        logic [15:0] count;
-        count = unest[q];
+        logic [2:0] ups, downs;
+        ups   = '0;
+        downs = '0;
         for (int k = 0; k < 4; k++)
-          if (unest_we[k] && unest_index[k] == 3'(q)) count = unest_up[k] ? count + 1'b1 : count - 1'b1;
-        unest[q] <= count;
+          if (unest_we[k] && unest_index[k] == 3'(q)) begin
+            if (unest_up[k]) ups = ups + 1'b1;
+            else             downs = downs + 1'b1;
+          end
+        unest[q] <= unest[q] + 16'(ups) - 16'(downs);
       end
 
-      // attached, good and bad frames of every pending entry, with every change of the cycle. An
-      // entry is abandoned when its classification is known and nothing attached can still end good.
-      for (int q = 0; q < PENDING; q++) begin
-        logic [AW:0] count, good, bad;
-        logic        classified_now;
-        count = pv_count[q];
-        good  = pv_good[q];
-        bad   = pv_bad[q];
-        if (new_entry && pv_next == PW'(q)) begin
-          good = '0;
-          bad  = '0;
+      // open and good frames of the pending entries, one entry a cycle: an attachment, an end status
+      // or a removal by the epoch walk, which waits for the other two. An entry is abandoned when its
+      // classification is known and nothing attached can still end good.
+      begin
+        logic [PW-1:0] w;
+        frames_t       frames;
+        logic          frames_we, settled_w;
+        frames_we = attach_we || end_count || removal_we;
+        w         = attach_we ? attach_entry : end_count ? end_entry : removal_entry;
+        frames    = pv_frames[w];
+        if (attach_we) begin
+          frames.open = attach_fresh ? (AW + 1)'(1) : frames.open + 1'b1;
+          if (attach_fresh) frames.good = '0;
         end
-        if (attach_we && attach_entry == PW'(q)) count = attach_fresh ? (AW + 1)'(1) : count + 1'b1;
-        if (end_count && end_entry == PW'(q)) begin
-          if (end_good) good = good + 1'b1;
-          else          bad  = bad + 1'b1;
+        if (end_count) begin
+          frames.open = frames.open - 1'b1;
+          if (end_good) frames.good = frames.good + 1'b1;
         end
-        if (removal_we && removal_entry == PW'(q)) begin
-          count = count - 1'b1;
-          good  = good - (AW + 1)'(removal_good);
-          bad   = bad - (AW + 1)'(removal_bad);
+        if (removal_we) begin
+          if (removal_good)      frames.good = frames.good - 1'b1;
+          else if (!removal_bad) frames.open = frames.open - 1'b1;
         end
-        pv_count[q] <= count;
-        pv_good[q]  <= good;
-        pv_bad[q]   <= bad;
-        classified_now   = pv_classified[q] || (classified_valid && classified_id[PW-1:0] == PW'(q));
-        abandon_ready[q] = classified_now && !pv_reserved[q] && good == '0 && bad == count &&
-                           !(mt_state != MT_IDLE && mt_pending == PW'(q));
+        settled_w = frames.good == '0 && frames.open == '0;
+        if (frames_we) begin
+          pv_frames[w]   <= frames;
+          pv_any_good[w] <= frames.good != '0;
+          pv_settled[w]  <= settled_w;
+        end
+`ifndef SYNTHESIS
+        assert (!(removal_we && (attach_we || end_count))) else $error("two frame count changes in one cycle");
+`endif
+        for (int site = 0; site < 3; site++) begin
+          logic [PW-1:0] x;
+          logic          settled, classified_now;
+          x = abandon_entry[site];
+          if (frames_we && x == w) settled = settled_w;
+          else                     settled = pv_settled[x];
+          classified_now = pv_classified[x] || (classified_valid && classified_id[PW-1:0] == x);
+          abandon_ready[site] = classified_now && !pv_reserved[x] && settled && !(mt_state != MT_IDLE && mt_pending == x);
+        end
       end
       for (int site = 0; site < 3; site++)
-        if (abandon_we[site] && abandon_ready[abandon_entry[site]]) begin
+        if (abandon_we[site] && abandon_ready[site]) begin
           logic taken;
           taken = 1'b0;
           for (int k = 0; k < 5; k++)
@@ -1888,6 +1955,33 @@ module match_stage
     if (!rst && !clear && step_used != '0 && step.kind == STEP_VISIBLE)
       assert (pv_valid[step.pending])
         else $error("pending entry %0d freed before its fingerprint is visible", step.pending);
+  end
+
+  // the searches that OR the numbers of their hits find at most one
+  always_ff @(posedge clk) begin
+    if (!rst && !clear) begin
+      int pending_hits, hold_hits, wait_hits, attach_hits;
+      pending_hits = 0;
+      hold_hits    = 0;
+      wait_hits    = 0;
+      attach_hits  = 0;
+      for (int p = 0; p < PENDING; p++)
+        if (pv_valid[p] && pv_i1[p] == cam_bucket && pv_fp[p] == cam_fp) pending_hits++;
+      for (int e = 0; e < INFLIGHT; e++)
+        if (fl_valid[e] && fl_lock[e] == LOCK_HOLD && fl_hold_lane[e] == op.lane &&
+            fl_hold_tag[e] == op.request.tag && fl_hold_epoch[e] == op.request.epoch) hold_hits++;
+      for (int c = 0; c < CONTEXTS; c++)
+        if (ctx_stage[c] != CTX_FREE && ctx_event[c] && !ctx_dead[c] && !ctx_ended[c] && ctx_lane[c] == op.lane &&
+            ctx_tag[c] == op.request.tag && ctx_epoch[c] == op.request.epoch) wait_hits++;
+      for (int a = 0; a < ATTACH; a++)
+        if (at_valid[a] && !at_removed[a] && !at_ended[a] && at_lane[a] == op.lane && at_tag[a] == op.request.tag &&
+            at_epoch[a] == op.request.epoch) attach_hits++;
+      assert (pending_hits <= 1) else $error("%0d pending entries with one bucket and fingerprint", pending_hits);
+      if (match_valid && op.kind == OP_END)
+        assert (hold_hits <= 1 && wait_hits <= 1 && attach_hits <= 1)
+          else $error("end status of lane %0d tag %0d found %0d holds, %0d waits, %0d attachments", op.lane,
+                      op.request.tag, hold_hits, wait_hits, attach_hits);
+    end
   end
 
   // two in-flight entries never name one slot

@@ -63,7 +63,7 @@ PLANTS = [
      "        pv_reserved[mt_pending] <= 1'b1;\n        pv_valid[mt_pending]    <= 1'b0;\n"
      "        pv_replace[mt_pending]  <= 1'b0;", "%Error"),
     ("hold-kept-at-epoch", "rtl/engine/match_stage.sv",
-     "if (fl_valid[e] && fl_lock[e] == LOCK_HOLD && fl_hold_lane[e] == LANE_W'(lane)) fl_lock[e] <= LOCK_NONE;",
+     "if (fl_valid[e] && fl_lock[e] == LOCK_HOLD && epoch_change[fl_hold_lane[e]]) fl_lock[e] <= LOCK_NONE;",
      "if (1'b0) fl_lock[e] <= LOCK_NONE;", "%Error"),
     ("slot-leaves-with-write", "rtl/engine/match_stage.sv",
      [("if (fl_valid[e] && fl_lock[e] == LOCK_NONE && fl_writes[e] == '0) begin",

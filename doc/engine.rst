@@ -241,7 +241,7 @@ Table              Entries  Content
 contexts           16       one per lane lookup from its grant until it is decided and updated
 in-flight          16       slot, lock, queued writes, record image, holder of a state-event hold
 pending            64       key, buckets, fingerprint, opener port and side, classification,
-                            attached frames as a list with live, good and bad counts
+                            attached frames as a list with open and good counts
 attachments        64       frame (lane, tag, epoch), its end status, next in the list
 =================  =======  ======================================================================
 
@@ -335,33 +335,55 @@ fl_hold_flags
 fl_issued                           SRAM write              1, held by an assertion
 pv_valid, pv_classified,            new entry at pv_next    1
 pv_reserved, pv_replace, pv_i1,
-pv_i2, pv_fp, pv_port, pv_side,
-pv_key, pv_good, pv_bad
+pv_fp, pv_port, pv_key, pv_fields
 at_valid, at_removed, at_ended,     attachment              1
-at_good, at_pending, at_lane,
-at_tag, at_epoch, at_next,
-pv_head, pv_tail, pv_count
-at_ended, at_good, pv_good, pv_bad  end status count        1
+at_good, at_lane, at_tag,
+at_epoch, at_frame, at_next,
+pv_head, pv_tail
+at_ended, at_good                   end status              1
+pv_frames, pv_any_good,             frame count             1 entry, held by an assertion
+pv_settled
 record images                       record image            2 (a move writes both entries)
-verdict, read and replay queues     push                    1 each, held by an assertion
-step queue                          push                    2 (a move's two filter steps)
+verdict, read, replay and step      push                    1 each, held by an assertion
+queues
 release queue, pv_valid             release                 5 (see below)
 unest, port_pending                 count change            every change of the cycle
 ==================================  ======================  ============================
 
 The fields that are written at one place and read at a few indices are kept
-in distributed RAM: the lookup's key in its context, and the key, alternate
-bucket and attachment list ends of a pending entry. The record images are
-kept in two banks, one per write port, with a flag per entry that names the
-bank written last. The other fields are flip-flops, because they are
-searched in parallel.
+in distributed RAM: the lookup's key in its context, the key, port, rule,
+frame counts and attachment list ends of a pending entry, and the frame and
+successor of an attachment. The fields that only the maintenance sequence
+reads (key, both buckets, fingerprint, port and side) are held again in
+block RAM, which is read at the entry chosen for an insert in the cycle it is
+chosen, so they are valid from the first cycle of the insert. The record
+images are kept in two banks, one per write port, with a flag per entry that
+names the bank written last. A lookup's candidate and an end status's hold
+share one read port of the images. The other fields are flip-flops, because
+they are searched in parallel: the pending table by bucket and fingerprint,
+the attachments by frame and the in-flight table by slot. Each of these
+searches finds at most one entry, so the numbers of the hits are ORed, and
+assertions check that no second hit exists.
+
+A pending entry counts its open frames (attached, no end status yet) and its
+good frames. One entry's counts change in a cycle: by an attachment, by an
+end status, which never comes in the same cycle because it is itself a
+match, or by a removal of the epoch walk. The walk waits for a cycle in
+which neither of the others changes a count. Two flags per entry in
+flip-flops, any good frame and settled (no open and no good frame), serve
+the insert scan and the abandon checks.
+
+A move is one filter step item, carried out in two cycles: the destination
+fingerprint is set, then the source is cleared.
 
 An entry can be released by the classifier answer, by the match or the
 record handling, by the filter write step, by the maintenance sequencer and
 by the epoch walk, all in one cycle. The releases of a cycle take
 consecutive places in the release queue in that order. The queue is held in
-eight columns by the low bits of its place, so each column takes at most one
-release in a cycle.
+eight columns of distributed RAM by the low bits of its place, so each column
+takes at most one release in a cycle. The column writes are registered and
+land a cycle later, and a head whose write is still in those registers is
+taken from them.
 
 The unestablished counts and the per-port pending counts take every change
 of the cycle, so two changes of one count in a cycle are never lost.
@@ -389,7 +411,8 @@ Rules settled here
   the verdicts are not held back, because the takeover walk answers every
   attachment itself.
 - The epoch walk removes the old epoch's attachments one a cycle, and no
-  request is granted and no insert is started while it runs.
+  request is granted and no insert is started while it runs. It waits in a
+  cycle in which an attachment or an end status changes a frame count.
 - During a takeover, lookups that reach the match stage are left to the
   takeover walk, which answers every undecided context and every attachment
   with V_DROP_RST. A lane lookup granted in the last cycles of CTRL_RUN
@@ -417,6 +440,15 @@ Not built or not checked
   line rate, which leaves little margin.
 - State writes are not grouped, so the SRAM has a turnaround for almost every
   lookup.
+- A lane whose epoch changes while an epoch walk is under way is walked only
+  from the walk's place onward, because the next walk starts with the lanes
+  that changed in its last cycle. Its old attachments at lower places stay
+  until their pending entry is released, so an entry that holds only such
+  frames is never abandoned and keeps its place and its port's share. This
+  was found by reading the RTL. Walking such a lane again kept the walk
+  running under the engine testbench's epoch case, whose lanes change epoch
+  far more often than a port can lose its clock, and starved the lanes, so
+  it was taken out again. No case shows the stuck entry yet.
 
 Verification
 ============

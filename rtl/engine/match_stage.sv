@@ -258,7 +258,9 @@ module match_stage
     read_tag_t tag;
   } read_t;
 
-  typedef enum logic [2:0] {STEP_VISIBLE, STEP_SET_DST, STEP_CLEAR_SRC, STEP_DELETE_AGE, STEP_DELETE_RST} step_kind_t;
+  typedef enum logic [2:0] {
+    STEP_VISIBLE, STEP_SET_DST, STEP_CLEAR_SRC, STEP_DELETE_AGE, STEP_DELETE_RST, STEP_MOVE
+  } step_kind_t;
 
   typedef struct packed {
     step_kind_t        kind;
@@ -279,7 +281,14 @@ module match_stage
   write_t       write_head_item;
   read_t [3:0]  read_queue;
   lane_verdict_t [15:0] verdict_queue;
-  release_t [63:0] release_queue;
+  // the release queue in eight columns of distributed RAM by the low bits of the place. The writes
+  // of a cycle are registered and land a cycle later, so the head is taken from the registers while
+  // its write is still pending.
+  logic [7:0]           column_we;
+  logic [7:0][2:0]      column_row;
+  release_t [7:0]       column_item;
+  release_t [7:0]       column_head;
+  release_t             release_head_item;
   step_t [7:0]  step_queue;
   read_tag_t [7:0] return_tag;
   logic [143:0] return_record [8];
@@ -292,6 +301,21 @@ module match_stage
   logic [3:0] step_head, step_tail;
   logic [3:0] return_head, return_tail;
   logic [CW:0] replay_head, replay_tail;
+
+  for (genvar column = 0; column < 8; column++) begin : release_column
+    release_t items [8];
+
+    always_ff @(posedge clk) if (column_we[column]) items[column_row[column]] <= column_item[column];
+
+    assign column_head[column] = items[release_head[5:3]];
+  end
+
+  always_comb begin
+    logic [2:0] column;
+    column = release_head[2:0];
+    if (column_we[column] && column_row[column] == release_head[5:3]) release_head_item = column_item[column];
+    else                                                              release_head_item = column_head[column];
+  end
 
   logic [3:0] write_used, step_used, return_used;
   logic [2:0] read_used;
@@ -383,7 +407,7 @@ module match_stage
   logic [FW-1:0] pick_entry;
   flow_record_t  pick_image;
   assign pick_entry = cand_entry[pick];
-  assign pick_image = image_of(pick_entry);
+
 
   // the pending table is searched by primary bucket and fingerprint for the match stage, or for the
   // lookup whose record has just returned; another key with the same bucket and fingerprint waits
@@ -464,6 +488,13 @@ module match_stage
         end_attachment = end_attachment | AW'(a);
       end
   end
+
+  // a lookup reads the image of its candidate and an end status that of its hold, through one port
+  logic [FW-1:0] match_image_entry;
+  flow_record_t  match_image;
+  assign match_image_entry = op.kind == OP_END ? end_hold_entry : pick_entry;
+  assign match_image       = image_of(match_image_entry);
+  assign pick_image        = match_image;
 
   // records that come back from the SRAM, handled in cycles without a match
 
@@ -680,11 +711,18 @@ module match_stage
 
   // filter write steps, one a cycle; the write goes to port B in the same cycle as its table changes
   step_t step;
+  logic              step_second;
+  step_kind_t        step_kind;
+  logic [SLOT_W-1:0] step_slot, step_other;
+
   assign step                  = step_queue[step_head[2:0]];
+  assign step_kind             = step.kind != STEP_MOVE ? step.kind : step_second ? STEP_CLEAR_SRC : STEP_SET_DST;
+  assign step_slot             = step_second ? fl_slot[step.entry_2] : step.slot;
+  assign step_other            = step_second ? step.slot : fl_slot[step.entry_2];
   assign filter_write_valid    = step_used != '0;
-  assign filter_write_bucket   = step.slot[SLOT_W-1:2];
-  assign filter_write_position = step.slot[1:0];
-  assign filter_write_fp       = step.fp;
+  assign filter_write_bucket   = step_slot[SLOT_W-1:2];
+  assign filter_write_position = step_slot[1:0];
+  assign filter_write_fp       = step_second ? '0 : step.fp;
 
   // the lookup being decided: from the match input in its first pass, else from its context
   typedef struct packed {
@@ -791,7 +829,7 @@ module match_stage
   logic [1:0]        read_index;
   read_t             read_item;
   logic [1:0]        step_push;
-  step_t [1:0]       step_item;
+  step_t             step_item;
   logic [1:0]        replay_push;
   logic [CW-1:0]     replay_index;
   logic [CW-1:0]     replay_item;
@@ -932,7 +970,7 @@ module match_stage
     item.entry   = entry;
     item.entry_2 = entry_2;
     item.pending = pending;
-    step_item[step_push[0]] = item;
+    step_item   = item;
     step_push   = step_push + 2'd1;
     step_tail_w = step_tail_w + 1'b1;
   endtask
@@ -1083,7 +1121,7 @@ module match_stage
   task automatic resolve_hold(logic [FW-1:0] e, logic good);
     flow_record_t record;
     state_event_t change;
-    record = image_of(e);
+    record = match_image;
     change = state_event(record.state, record.key.protocol, fl_hold_side[e], fl_hold_flags[e]);
     set_lock(e, LOCK_NONE);
     if (good && change.remove) begin
@@ -1168,7 +1206,9 @@ module match_stage
       read_head <= '0; read_tail <= '0;
       verdict_head <= '0; verdict_tail <= '0;
       release_head <= '0; release_tail <= '0;
+      column_we <= '0;
       step_head <= '0; step_tail <= '0;
+      step_second <= 1'b0;
       return_head <= '0; return_tail <= '0;
       replay_head <= '0; replay_tail <= '0;
       lane_block <= '0;
@@ -1484,8 +1524,7 @@ module match_stage
               image_write(1'b0, ret_entry, ret_record, 1'b1);
               image_write(1'b1, ret_entry_2, ret_record, 1'b1);
               push_write(record_write(fl_slot[ret_entry_2], ret_record), ret_entry_2);
-              push_step(STEP_SET_DST, fl_slot[ret_entry_2], mt_fp[mt_move], ret_entry_2, ret_entry, '0);
-              push_step(STEP_CLEAR_SRC, fl_slot[ret_entry], '0, ret_entry, ret_entry_2, '0);
+              push_step(STEP_MOVE, fl_slot[ret_entry_2], mt_fp[mt_move], ret_entry_2, ret_entry, '0);
               if (mt_move + 2'd1 == mt_depth) mt_state <= MT_INSERT;
               else begin
                 mt_move  <= mt_move + 2'd1;
@@ -1549,8 +1588,7 @@ module match_stage
       if (verdict_push != '0) verdict_queue[verdict_index] <= verdict_item;
       if (read_push != '0)    read_queue[read_index]       <= read_item;
       if (replay_push != '0)  replay_queue[replay_index]   <= replay_item;
-      for (int k = 0; k < 2; k++)
-        if (2'(k) < step_push) step_queue[3'(step_tail + 4'(k))] <= step_item[k];
+      if (step_push != '0) step_queue[step_tail[2:0]] <= step_item;
 
       for (int k = 0; k < 2; k++)
         if (alloc_we[k]) begin
@@ -1623,6 +1661,7 @@ module match_stage
       if (write_push != '0) write_queue[write_index] <= write_item;
 `ifndef SYNTHESIS
       assert (write_push <= 2'd1) else $error("two SRAM writes queued in one cycle");
+      assert (step_push <= 2'd1) else $error("two filter steps queued in one cycle");
       assert (verdict_push <= 2'd1 && read_push <= 2'd1 && replay_push <= 2'd1)
         else $error("two pushes to one queue in one cycle");
       assert (!context_clash) else $error("two lookup contexts changed by one decision");
@@ -1631,10 +1670,11 @@ module match_stage
 
       // filter writes
       if (step_used != '0) begin
-        step_head <= step_head + 1'b1;
+        if (step.kind != STEP_MOVE || step_second) step_head <= step_head + 1'b1;
+        step_second <= step.kind == STEP_MOVE && !step_second;
         mt_excluded <= '0;
-        filter_written(step.slot, step.kind, fl_slot[step.entry_2]);
-        case (step.kind)
+        filter_written(step_slot, step_kind, step_other);
+        case (step_kind)
           // the pending entry is freed in the cycle its fingerprint is written
           STEP_VISIBLE: begin
             fl_lock[step.entry] <= LOCK_NONE;
@@ -1689,9 +1729,9 @@ module match_stage
       end else if (release_used != '0 && tk_state == TK_IDLE) begin
         release_head <= release_head + 1'b1;
         walk_active  <= 1'b1;
-        walk_at      <= release_queue[release_head[5:0]].head;
-        walk_tail    <= release_queue[release_head[5:0]].tail;
-        walk_code    <= release_queue[release_head[5:0]].code;
+        walk_at      <= release_head_item.head;
+        walk_tail    <= release_head_item.tail;
+        walk_code    <= release_head_item.code;
       end
 
       // maintenance sequencer
@@ -1865,10 +1905,11 @@ module match_stage
         if (3'(k) < release_push) pv_valid[release_pending[k]] <= 1'b0;
       end
       for (int column = 0; column < 8; column++) begin
-        logic [2:0] k, row;
-        k   = 3'(column) - release_tail[2:0];
-        row = release_tail[5:3] + 3'(3'(column) < release_tail[2:0]);
-        if (k < release_push) release_queue[{row, 3'(column)}] <= release_item[k];
+        logic [2:0] k;
+        k = 3'(column) - release_tail[2:0];
+        column_we[column]   <= k < release_push;
+        column_row[column]  <= release_tail[5:3] + 3'(3'(column) < release_tail[2:0]);
+        column_item[column] <= release_item[k < 3'd5 ? k : 3'd0];
       end
       for (int q = 0; q < PORTS; q++) begin
         logic [7:0] count;

@@ -84,6 +84,26 @@ grant in ten while they wait. The maintenance queue takes operations of the
 insert path ahead of age checks. Nothing is granted unless the SRAM command
 queue has room for eight more commands and eight more reads.
 
+Hash
+====
+
+flow_hash keeps the 30 nibble tables of the keyed tabulation hash as 15 byte
+tables, each in one block RAM of 256 words by 26 bits. The word of table m at
+byte value {h, l} holds T[2m][l] XOR T[2m+1][h], so key byte m (bits 8m to
+8m+7) reads both of its nibbles at once. The last table is indexed by the six
+key bits 112 to 117 and uses a quarter of its words. The key addresses the
+RAMs in the cycle of in_valid, the 15 words are XORed in the next cycle, and
+the fingerprint and i2 are formed in the third, so the result keeps the
+latency of three cycles shown under Pipeline.
+
+The fill runs one mixer round per cycle. For each table the 16 values
+T[2m+1][h] are mixed into a ring of registers. Each value T[2m][l] is then
+mixed while the previous one is written against all 16 ring values, one word
+per cycle as the ring turns, and a last pass writes l = 15. That is 33 passes
+of 16 cycles per table and 7,920 cycles after the cycle that loads the seed,
+so the hash is ready 7,921 cycles after the fill starts, inside the filter
+clear. The RAMs are not read while the fill runs, so no read meets a write.
+
 Port A
 ======
 
@@ -99,14 +119,14 @@ Port B carries the fingerprint writes of the match stage, and the clear.
 Start, flush and takeover
 =========================
 
-=============  ===================================================================  ================
-State          Action                                                               Next
-=============  ===================================================================  ================
-CTRL_START     one cycle: filter clear, hash table fill, queues emptied              CTRL_CLEAR
-CTRL_CLEAR     waits for the filter (16,385 cycles), the hash (1,921) and sram_ready  CTRL_RUN
-CTRL_RUN       operations are granted, link_ready follows the lane heads            CTRL_STOP
-CTRL_STOP      no grants, waits until the pipeline is empty and answered            CTRL_START
-=============  ===================================================================  ================
+=============  =======================================================================  ================
+State          Action                                                                   Next
+=============  =======================================================================  ================
+CTRL_START     one cycle: filter clear, hash table fill, queues emptied                 CTRL_CLEAR
+CTRL_CLEAR     waits for the filter (16,385 cycles), the hash (7,921) and sram_ready    CTRL_RUN
+CTRL_RUN       operations are granted, link_ready follows the lane heads                CTRL_STOP
+CTRL_STOP      no grants, waits until the pipeline is empty and answered                CTRL_START
+=============  =======================================================================  ================
 
 A core reset starts in CTRL_START. In CTRL_RUN, sram_lost (an sram_clk reset
 seen by sram_ctrl) or a flush pulse leads to CTRL_STOP. A flush in CTRL_CLEAR
@@ -147,11 +167,14 @@ Records that return while the engine is not running are dropped.
 Classifier requests
 ===================
 
-pending_classify stores a classify_req_t for each pending entry (64) and
-queues the entry's number on the queue of its port. The ports are served
-round robin, one request at a time into a single output register, and up to
-four requests may be outstanding at the classifier. Results come back in order
-and carry the entry number. After a clear, requests still at the classifier
+pending_classify stores a classify_req_t for each pending entry (64) in block
+RAM and appends the entry's number to the list of its port. Each list has a
+head and a tail register, and all eight are linked through one successor
+table of 64 numbers in distributed RAM. They can share it because an entry
+waits in at most one list, since it is freed only after its result. The
+ports are served round robin, one request at a time into a single output
+register, and up to four requests may be outstanding at the classifier.
+Results come back in order and carry the entry number. After a clear, requests still at the classifier
 are answered and their results are dropped, because the classifier itself is
 not reset.
 
@@ -413,6 +436,19 @@ Rules settled here
 - The epoch walk removes the old epoch's attachments one a cycle, and no
   request is granted and no insert is started while it runs. It waits in a
   cycle in which an attachment or an end status changes a frame count.
+- Between walks the walk's place keeps turning without holding grants back,
+  and removes any attachment of an old epoch that it meets. A lane whose
+  epoch changes during a walk joins it at the walk's place, so its
+  attachments at lower places are removed this way. Walking such a lane again
+  at once kept the walk running in the engine testbench's epoch case, whose
+  lanes change epoch every 1,000 cycles, and starved the lanes.
+- A pending entry has a two-bit generation, counted up whenever the entry is
+  taken, and an attachment keeps the generation of its entry. The
+  attachments of a released entry stay valid until its release walk reaches
+  them, and by then the entry may have been taken again, so an end status or
+  a removal changes the counts only while the generations agree.
+- A frame attached in the cycle its entry is released is the tail of the
+  released list.
 - During a takeover, lookups that reach the match stage are left to the
   takeover walk, which answers every undecided context and every attachment
   with V_DROP_RST. A lane lookup granted in the last cycles of CTRL_RUN
@@ -440,15 +476,6 @@ Not built or not checked
   line rate, which leaves little margin.
 - State writes are not grouped, so the SRAM has a turnaround for almost every
   lookup.
-- A lane whose epoch changes while an epoch walk is under way is walked only
-  from the walk's place onward, because the next walk starts with the lanes
-  that changed in its last cycle. Its old attachments at lower places stay
-  until their pending entry is released, so an entry that holds only such
-  frames is never abandoned and keeps its place and its port's share. This
-  was found by reading the RTL. Walking such a lane again kept the walk
-  running under the engine testbench's epoch case, whose lanes change epoch
-  far more often than a port can lose its clock, and starved the lanes, so
-  it was taken out again. No case shows the stuck entry yet.
 
 Verification
 ============
@@ -510,6 +537,12 @@ unest              every port's unestablished count equals the model's at the en
 drains             after the traffic no in-flight entry, pending entry, attachment, context,
                    lane block or maintenance operation is left
 unique             no key is in two occupied slots (filter and SRAM contents)
+release-attach     a second frame of a new flow reaching the match stage at each of 140 offsets
+                   around its entry's release by the insert gets exactly one verdict and leaves
+                   no entry behind
+cap-attach         the same around a release by an unestablished cap of 0
+partial-walk       a lane whose epoch changes 0 to 300 cycles after another lane's leaves no
+                   pending entry or attachment behind
 epoch-hold         a hold is released by its lane's epoch change, and a later RST deletes
 lane-order         two lookups of one flow on one lane, the first meeting a false positive, are
                    answered in order
@@ -615,3 +648,35 @@ tables in RAM and their bookkeeping done one event a cycle. Halving both
 tables was examined and rejected: it would still leave the image over the
 device, and with a per-port share of four it drops bursts of new flows and
 stalls every lane on a full attachment table (doc/design_review.rst).
+
+The side units around the match stage are timed alone in the same way, one
+module at a time, with seed 1 and the static placer at 100 MHz. Resources are
+from synth_ecp5 -nowidelut, and TRELLIS_COMB from nextpnr-ecp5's packer out
+of context.
+
+=================  =====  =====  =======  =====  ===  ============  ==========
+Module             LUT4   CCU2C  DPR16X4  FF     EBR  TRELLIS_COMB  Fmax
+=================  =====  =====  =======  =====  ===  ============  ==========
+flow_hash          509    32     0        659    15   583           106.2 MHz
+pending_classify   436    0      10       386    4    498           89.0 MHz
+path_search        616    19     3        507    2    702           119.8 MHz
+lane_arbiter       1,269  0      0        203    0    1,270         86.8 MHz
+=================  =====  =====  =======  =====  ===  ============  ==========
+
+The distributed RAM of these units is kept small, because each
+TRELLIS_DPR16X4 costs about seven logic cells after packing. The hash tables,
+the classifier requests and the path search records are in block RAM, and
+only tables read asynchronously in the cycle that decides the next access
+stay in distributed RAM: the successor table of pending_classify and the
+child masks of path_search. sram_port keeps its 16-entry command queue in
+distributed RAM (42 TRELLIS_DPR16X4), because sram_cmd comes straight from
+the queue head, and its 32 read tags too (14), which would otherwise take an
+EBR of their own. The 78 TRELLIS_DPR16X4 of sram_ctrl are the two 16-entry
+FIFOs between the clocks. With these units the engine
+alone maps to 39,607 LUT4, 2,304 CCU2C, 768 TRELLIS_DPR16X4, 16,677
+flip-flops and 69 EBR, which the packer places in 50,925 TRELLIS_COMB.
+
+lane_arbiter and pending_classify find their round robin winner as a one-hot
+vector. lane_arbiter selects the 141-bit lane request with a mux on the lane
+number and merges maintenance and replay by and-or, which needs about seven
+LUT4 per bit, against about eight for an and-or over all ten sources.

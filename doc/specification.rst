@@ -173,9 +173,9 @@ The seed is written through HASH_SEED_LO and HASH_SEED_HI. These registers are
 not cleared by a core reset and hold the generated default after
 configuration. A new seed takes effect at the next filter clear (core reset,
 sram_clk reset takeover, or CONTROL.FLUSH). The table fill runs one mixer round
-per core cycle during the clear. It takes 16 × 480 = 7,680 cycles after the
-cycle that loads the seed, so the hash is ready 7,681 cycles after the fill
-starts, well inside the 16,384 cycles of the clear.
+per core cycle during the clear. It takes 7,920 cycles after the cycle that
+loads the seed, so the hash is ready 7,921 cycles after the fill starts, well
+inside the 16,384 cycles of the clear.
 
 The seed keeps an outside sender from choosing keys that share a bucket pair
 and fingerprint. With a fixed linear hash such keys can be computed, and 64 of
@@ -1169,7 +1169,9 @@ Each lane uses six EBRs: the receive FIFO, four for the store buffer and the
 transmit FIFO. The SRAM controller's four EBRs cannot hold its two FIFOs in
 EBR at their full width (165-bit commands and 144-bit records need five and
 four EBRs at 36 bits), so shallow FIFOs in distributed RAM are expected there.
-The keyed hash keeps its 480 table entries (12,480 bits) in distributed RAM.
+The keyed hash keeps its 480 table entries as 15 byte tables in 15 EBRs, one
+per key byte, because 30 nibble tables read in every cycle cost about 1,900
+logic cells in distributed RAM.
 
 Release 2
 =========

@@ -34,7 +34,7 @@ module lane_arbiter
   localparam int MAINTENANCE = PORTS;
   localparam int REPLAY      = PORTS + 1;
 
-  logic [SOURCES-1:0] requests;
+  logic [SOURCES-1:0] requests, after_pointer, later, pick;
   logic [3:0]         pointer, winner;
   logic               found, granted_last, grant;
 
@@ -46,19 +46,31 @@ module lane_arbiter
     requests[REPLAY]      = replay_valid && internal_enable;
   end
 
-  // first request at or after the pointer
+  // first request at or after the pointer, as a one-hot pick from a priority chain; the lowest
+  // request wins when none is at or after the pointer
   always_comb begin
-    found  = 1'b0;
-    winner = '0;
-    for (int step = 0; step < SOURCES; step++) begin
-      int source;
-      source = int'(pointer) + step;
-      if (source >= SOURCES) source -= SOURCES;
-      if (!found && requests[source]) begin
-        found  = 1'b1;
-        winner = 4'(source);
-      end
+    for (int source = 0; source < SOURCES; source++) after_pointer[source] = 4'(source) >= pointer;
+  end
+
+  assign later = requests & after_pointer;
+  assign found = requests != '0;
+
+  always_comb begin
+    logic [SOURCES-1:0] candidates;
+    logic               taken;
+
+    candidates = later != '0 ? later : requests;
+    taken      = 1'b0;
+    pick       = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      pick[source] = candidates[source] && !taken;
+      taken        = taken || candidates[source];
     end
+  end
+
+  always_comb begin
+    winner = '0;
+    for (int source = 0; source < SOURCES; source++) if (pick[source]) winner = 4'(source);
   end
 
   // one grant in two cycles, so that each operation owns port A for its two bucket reads and the
@@ -77,35 +89,34 @@ module lane_arbiter
     end
   end
 
+  assign lane_take        = grant ? pick[PORTS-1:0] : '0;
+  assign maintenance_take = grant && pick[MAINTENANCE];
+  assign replay_take      = grant && pick[REPLAY];
+
+  // selected operation, a mux on the lane number and then and-or with the internal sources
+  lane_request_t chosen_request;
+  logic          chosen_lookup;
+  op_t           lane_op, next_op;
+
+  assign chosen_request = lane_request[winner[2:0]];
+  assign chosen_lookup  = pick[PORTS-1:0] != '0 && chosen_request.lookup;
+  assign grant_lookup   = grant && chosen_lookup;
+  assign grant_lane    = winner[2:0];
+
   always_comb begin
-    lane_take        = '0;
-    maintenance_take = 1'b0;
-    replay_take      = 1'b0;
-    if (grant) begin
-      if (winner == 4'(MAINTENANCE))  maintenance_take = 1'b1;
-      else if (winner == 4'(REPLAY))  replay_take      = 1'b1;
-      else                            lane_take[winner[2:0]] = 1'b1;
-    end
+    lane_op         = '0;
+    if (chosen_lookup) lane_op.kind = OP_LOOKUP;
+    else               lane_op.kind = OP_END;
+    lane_op.lane    = winner[2:0];
+    lane_op.request = chosen_request;
+    lane_op.entry   = context_next;
+    next_op = op_t'((lane_op & {$bits(op_t){pick[PORTS-1:0] != '0}})
+                  | (maintenance_op & {$bits(op_t){pick[MAINTENANCE]}})
+                  | (replay_op & {$bits(op_t){pick[REPLAY]}}));
   end
 
-  assign grant_lookup = grant && winner < 4'(PORTS) && lane_request[winner[2:0]].lookup;
-  assign grant_lane   = winner[2:0];
-
   always_ff @(posedge clk) begin
-    if (grant) begin
-      if (winner == 4'(MAINTENANCE)) begin
-        issue_op <= maintenance_op;
-      end else if (winner == 4'(REPLAY)) begin
-        issue_op <= replay_op;
-      end else begin
-        issue_op          <= '0;
-        if (lane_request[winner[2:0]].lookup) issue_op.kind <= OP_LOOKUP;
-        else                                  issue_op.kind <= OP_END;
-        issue_op.lane     <= winner[2:0];
-        issue_op.request  <= lane_request[winner[2:0]];
-        issue_op.entry    <= context_next;
-      end
-    end
+    if (grant) issue_op <= next_op;
   end
 
 endmodule

@@ -200,6 +200,11 @@ module match_stage
   } frames_t;
 
   frames_t               pv_frames [PENDING];
+
+  // An entry's attachments stay valid until the release walk reaches them, and by then the entry may
+  // have been taken again. An attachment keeps the generation of its entry, and an end status or a
+  // removal changes the counts only while the generation is the same.
+  logic [PENDING-1:0][1:0] pv_generation;
   logic [PENDING-1:0]    pv_any_good, pv_settled;
   logic [PORTS-1:0][7:0] port_pending;
 
@@ -227,6 +232,7 @@ module match_stage
     logic [TAG_W-1:0]   tag;
     logic [EPOCH_W-1:0] epoch;
     logic [PW-1:0]      pending;
+    logic [1:0]         generation;
   } frame_t;
 
   frame_t          at_frame [ATTACH];
@@ -807,7 +813,7 @@ module match_stage
   logic [LANE_W-1:0] attach_lane;
   logic [TAG_W-1:0]  attach_tag;
   logic [EPOCH_W-1:0] attach_epoch;
-  logic              end_count, end_good;
+  logic              end_mark, end_count, end_good;
   logic              removal_we, removal_good, removal_bad;
   logic [PW-1:0]     removal_entry;
   logic [2:0]        abandon_we;
@@ -1218,6 +1224,7 @@ module match_stage
       tk_index <= '0;
       epoch_lanes <= '0;
       epoch_index <= '0;
+      pv_generation <= '0;
       cap_backlog <= '0;
       reset_backlog <= '0;
       flows <= '0;
@@ -1252,6 +1259,7 @@ module match_stage
       attach_lane    = '0;
       attach_tag     = '0;
       attach_epoch   = '0;
+      end_mark       = 1'b0;
       end_count      = 1'b0;
       removal_we     = 1'b0;
       removal_good   = 1'b0;
@@ -1433,10 +1441,13 @@ module match_stage
             if (end_attach) begin
               logic [PW-1:0] p;
               p = at_frame[end_attachment].pending;
-              end_count    = 1'b1;
-              end_entry    = p;
+              end_mark     = 1'b1;
               end_good     = op.request.side;
-              if (!op.request.side) abandon_check(1, p);
+              if (pv_valid[p] && pv_generation[p] == at_frame[end_attachment].generation) begin
+                end_count = 1'b1;
+                end_entry = p;
+                if (!op.request.side) abandon_check(1, p);
+              end
             end
           end
 
@@ -1621,6 +1632,7 @@ module match_stage
       if (new_entry) begin
         pv_valid[pv_next]      <= 1'b1;
         pv_fields[pv_next]     <= '{new_key, new_i1, new_i2, new_fp, new_port, new_side};
+        pv_generation[pv_next] <= pv_generation[pv_next] + 2'd1;
         pv_classified[pv_next] <= 1'b0;
         pv_reserved[pv_next]   <= 1'b0;
         pv_replace[pv_next]    <= new_replace;
@@ -1639,7 +1651,9 @@ module match_stage
         at_removed[attach_index] <= 1'b0;
         at_ended[attach_index]   <= 1'b0;
         at_good[attach_index]    <= 1'b0;
-        at_frame[attach_index]   <= '{attach_lane, attach_tag, attach_epoch, attach_entry};
+        at_frame[attach_index]   <= '{attach_lane, attach_tag, attach_epoch, attach_entry,
+                                      attach_fresh ? pv_generation[attach_entry] + 2'd1
+                                                   : pv_generation[attach_entry]};
         at_lane[attach_index]    <= attach_lane;
         at_tag[attach_index]     <= attach_tag;
         at_epoch[attach_index]   <= attach_epoch;
@@ -1647,7 +1661,7 @@ module match_stage
         else              at_next[pv_tail[attach_entry]] <= attach_index;
         pv_tail[attach_entry] <= attach_index;
       end
-      if (end_count) begin
+      if (end_mark) begin
         at_ended[end_attachment] <= 1'b1;
         at_good[end_attachment]  <= end_good;
       end
@@ -1782,13 +1796,15 @@ module match_stage
       end
       for (int e = 0; e < INFLIGHT; e++)
         if (fl_valid[e] && fl_lock[e] == LOCK_HOLD && epoch_change[fl_hold_lane[e]]) fl_lock[e] <= LOCK_NONE;
-      if (walking_epoch && !(attach_we || end_count)) begin
+      // Between walks the index keeps turning without holding grants back, and removes an old
+      // epoch's attachment that a walk missed, because its lane joined the walk after passing it.
+      if (!(attach_we || end_count)) begin
         logic [AW-1:0] a;
         logic [PW-1:0] p;
         a = epoch_index[AW-1:0];
         p = at_frame[a].pending;
-        if (at_valid[a] && !at_removed[a] && epoch_lanes[at_frame[a].lane] &&
-            at_frame[a].epoch != lane_epoch[at_frame[a].lane] && pv_valid[p]) begin
+        if (at_valid[a] && !at_removed[a] && at_frame[a].epoch != lane_epoch[at_frame[a].lane] && pv_valid[p] &&
+            pv_generation[p] == at_frame[a].generation) begin
           at_removed[a] <= 1'b1;
           removal_we    = 1'b1;
           removal_entry = p;
@@ -1797,17 +1813,15 @@ module match_stage
           abandon_check(2, p);
         end
         epoch_index <= epoch_index + 1'b1;
-        if (epoch_index == (AW + 1)'(ATTACH - 1)) begin
-          epoch_lanes <= epoch_change;
-          epoch_index <= '0;
-        end else begin
-          epoch_lanes <= epoch_lanes | epoch_change;
-        end
-      end else if (walking_epoch) begin
-        epoch_lanes <= epoch_lanes | epoch_change;
-      end else begin
+        if (epoch_index == (AW + 1)'(ATTACH - 1)) epoch_index <= '0;
+      end
+      if (!walking_epoch) begin
         epoch_lanes <= epoch_change;
-        epoch_index <= '0;
+        if (epoch_change != '0) epoch_index <= '0;
+      end else if (!(attach_we || end_count) && epoch_index == (AW + 1)'(ATTACH - 1)) begin
+        epoch_lanes <= epoch_change;
+      end else begin
+        epoch_lanes <= epoch_lanes | epoch_change;
       end
 
       // takeover walk
@@ -1899,7 +1913,9 @@ module match_stage
       for (int k = 0; k < 5; k++) begin
         release_t item;
         item.head = pv_head[release_pending[k]];
-        item.tail = pv_tail[release_pending[k]];
+        // a frame attached in the release cycle is the new tail
+        if (attach_we && !attach_fresh && attach_entry == release_pending[k]) item.tail = attach_index;
+        else                                                                  item.tail = pv_tail[release_pending[k]];
         item.code = release_code[k];
         release_item[k] = item;
         if (3'(k) < release_push) pv_valid[release_pending[k]] <= 1'b0;

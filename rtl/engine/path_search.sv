@@ -36,7 +36,6 @@ module path_search
   typedef struct packed {
     logic [BUCKET_W-1:0] bucket;
     logic [4*FP_W-1:0]   fingerprints;
-    logic [3:0]          children;
     logic [3:0]          parent_record;
     logic [1:0]          parent_position;
   } bucket_record_t;
@@ -57,11 +56,21 @@ module path_search
   // Every full bucket read at depth 0 to 2 is kept as one record, and a search node is a record
   // and a position in it. Records 0 and 1 are the new key's buckets, records 2 to 9 hold the
   // depth-2 nodes and records 10 to 41 the depth-3 nodes.
-  bucket_record_t records [RECORDS];
+  (* ram_style = "block" *) bucket_record_t records [RECORDS];
   logic           record_write;
   logic [5:0]     record_tail;
   bucket_record_t record_new;
   bucket_record_t record_read;
+  bucket_record_t search_record;
+  bucket_record_t fresh_record;
+  logic           fresh;
+  logic [5:0]     fresh_tail;
+  logic [5:0]     node_next, read_address;
+  logic           advance;
+
+  // the child flags decide the next read in the same cycle, so they are kept in distributed RAM,
+  // away from the slow block RAM output
+  logic [3:0] record_children [RECORDS];
 
   always_ff @(posedge clk) begin
     if (record_write) records[record_tail] <= record_new;
@@ -69,18 +78,22 @@ module path_search
 
   // The node pointer walks the queue while the search issues reads, and after a hit it follows
   // the parent pointers back from the node found, so the record store needs one read port only.
+  // The walk uses the block RAM output at once, the search a copy of the current record.
   logic [5:0]        node_record;
   logic [1:0]        node_position;
   logic [4*FP_W-1:0] read_fingerprints;
   logic [3:0][FP_W-1:0] read_slots;
   logic [3:0]        read_children;
   logic [FP_W-1:0]   read_fp;
+  logic [3:0][FP_W-1:0] search_slots;
+  logic [FP_W-1:0]   search_fp;
 
-  assign record_read       = records[node_record];
   assign read_fingerprints = record_read.fingerprints;
-  assign read_children     = record_read.children;
+  assign read_children     = record_children[node_record];
   assign read_slots        = read_fingerprints;
   assign read_fp           = read_slots[node_position];
+  assign search_slots      = search_record.fingerprints;
+  assign search_fp         = search_slots[node_position];
 
   // issue
 
@@ -98,7 +111,7 @@ module path_search
   assign issue_exists   = node_record < record_tail;
   assign issue_ready    = phase == SEARCH && (issue_root || (issue_exists && read_children[node_position]));
   assign issue_skip     = phase == SEARCH && !issue_root && issue_exists && !read_children[node_position];
-  assign issue_bucket   = issue_root ? bucket_2 : record_read.bucket ^ hash_g(read_fp);
+  assign issue_bucket   = issue_root ? bucket_2 : search_record.bucket ^ hash_g(search_fp);
 
   always_comb begin
     first_flight        = '0;
@@ -112,8 +125,8 @@ module path_search
     issue_flight.record          = node_record;
     issue_flight.position        = node_position;
     issue_flight.bucket          = issue_bucket;
-    issue_flight.parent_root     = record_read.parent_record[0];
-    issue_flight.parent_position = record_read.parent_position;
+    issue_flight.parent_root     = search_record.parent_record[0];
+    issue_flight.parent_position = search_record.parent_position;
   end
 
   assign request_accept = rd_req && rd_grant;
@@ -174,13 +187,66 @@ module path_search
 
   assign record_write = take && !found_now && (head.root || head.record < 6'(FIRST_DEPTH_3));
 
+  always_ff @(posedge clk) begin
+    if (record_write) record_children[record_tail] <= children;
+  end
+
   always_comb begin
     record_new                 = '0;
     record_new.bucket          = head.bucket;
     record_new.fingerprints    = rd_data;
-    record_new.children        = children;
     record_new.parent_record   = head.record[3:0];
     record_new.parent_position = head.position;
+  end
+
+  // node pointer
+  assign advance = !(request_load && issue_root) && (request_load || issue_skip) && node_position == 2'd3;
+
+  always_comb begin
+    node_next = node_record;
+    case (phase)
+      IDLE: if (start) node_next = '0;
+      SEARCH:
+        if (found_now && !head.root) node_next = head.record;
+        else if (advance)            node_next = node_record + 6'd1;
+      WALK: node_next = 6'(record_read.parent_record);
+      default: ;
+    endcase
+  end
+
+  // While the search runs, the RAM reads the record after the current one in every cycle. The
+  // pointer steps at most once in four cycles, so the read of the cycle before a step is always of
+  // the record it steps to. A record written in the cycle of a step, or in the cycle before, comes
+  // from the write registers instead. A read that meets a write is sent to another address, so the
+  // RAM never sees a collision.
+  logic [5:0] node_plus_1, read_ahead;
+  logic       tail_at_node, tail_after_node, fresh_after_node;
+
+  assign node_plus_1      = node_record + 6'd1;
+  assign tail_at_node     = record_tail == node_record;
+  assign tail_after_node  = record_tail == node_plus_1;
+  assign fresh_after_node = fresh && fresh_tail == node_plus_1;
+  assign read_ahead       = record_write && tail_after_node ? node_plus_1 ^ 6'd1 : node_plus_1;
+
+  always_comb begin
+    case (phase)
+      SEARCH:  read_address = found_now ? head.record : read_ahead;
+      WALK:    read_address = 6'(record_read.parent_record);
+      default: read_address = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    node_record  <= node_next;
+    record_read  <= records[read_address];
+    fresh        <= record_write;
+    fresh_tail   <= record_tail;
+    fresh_record <= record_new;
+
+    if (record_write && (advance ? tail_after_node : tail_at_node))
+      search_record <= record_new;
+    else if (advance)
+      search_record <= fresh_after_node ? fresh_record : record_read;
   end
 
   // path walk, one record per move from the free end back to a root
@@ -204,7 +270,6 @@ module path_search
       rd_bucket        <= '0;
       request_flight   <= '0;
       issue_root       <= 1'b0;
-      node_record      <= '0;
       node_position    <= '0;
       record_tail      <= '0;
       walk_destination <= '0;
@@ -229,7 +294,6 @@ module path_search
           rd_bucket      <= start_i1;
           request_flight <= first_flight;
           issue_root     <= 1'b1;
-          node_record    <= '0;
           node_position  <= '0;
           record_tail    <= '0;
           found          <= 1'b0;
@@ -253,7 +317,7 @@ module path_search
           if (request_load && issue_root)
             issue_root <= 1'b0;
           else if (request_load || issue_skip)
-            {node_record, node_position} <= {node_record, node_position} + 8'd1;
+            node_position <= node_position + 2'd1;
 
           if (take) reads <= reads + 8'd1;
           if (record_write) record_tail <= record_tail + 6'd1;
@@ -266,7 +330,6 @@ module path_search
           end else if (found_now) begin
             phase            <= WALK;
             found            <= 1'b1;
-            node_record      <= head.record;
             node_position    <= head.position;
             walk_destination <= {head.bucket, free_position};
             walk_step        <= '0;
@@ -281,7 +344,6 @@ module path_search
           move_fp[walk_step]  <= read_fp;
           walk_destination    <= walk_source;
           walk_step           <= walk_step + 2'd1;
-          node_record         <= 6'(record_read.parent_record);
           node_position       <= record_read.parent_position;
           if (node_record < 6'(FIRST_DEPTH_2)) begin
             phase       <= FINISH;

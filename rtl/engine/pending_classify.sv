@@ -28,24 +28,18 @@ module pending_classify
   localparam int ENTRIES = 1 << ID_W;
   localparam int FLIGHT_W = $clog2(INFLIGHT);
 
-  // requests by pending id, and one queue of ids per port, served round robin
+  // Requests by pending id, and a linked list of waiting ids per port, served round robin. The lists
+  // share one successor table, since an id waits in at most one list. The tail of an empty list may
+  // name an id that waits in another list by now, so a create links onto a list only if it is not
+  // empty.
   classify_req_t requests [ENTRIES];
-  logic [ID_W-1:0] port_queue [PORTS][ENTRIES];
-  logic [PORTS-1:0][ID_W:0] queue_write, queue_read;
-  logic [ID_W-1:0] create_write;
+  logic [ID_W-1:0] successor [ENTRIES];
+  logic [PORTS-1:0][ID_W-1:0] head, tail;
   logic [PORTS-1:0] waiting;
 
-  assign create_write = ID_W'(queue_write[create_port]);
-
   always_ff @(posedge clk) begin
-    if (create_valid) begin
-      requests[create_id] <= create_request;
-      port_queue[create_port][create_write] <= create_id;
-    end
-  end
-
-  for (genvar port = 0; port < PORTS; port++) begin : g_waiting
-    assign waiting[port] = queue_write[port] != queue_read[port];
+    if (create_valid) requests[create_id] <= create_request;
+    if (create_valid && waiting[create_port]) successor[tail[create_port]] <= create_id;
   end
 
   // ids sent to the classifier; a clear leaves them to return and be dropped, because the classifier
@@ -57,36 +51,41 @@ module pending_classify
   logic [LANE_W-1:0]     pointer, port_pick;
   logic                  port_found;
   logic [ID_W-1:0]       next_id;
-  logic [ID_W-1:0]       pick_read;
 
   assign flight_full = flight_write - flight_read == (FLIGHT_W + 1)'(INFLIGHT);
   assign classify_valid = held && !flight_full;
   assign accept         = classify_valid && classify_ready;
   assign answer      = classify_resp_valid && flight_write != flight_read;
 
+  // first waiting port at or after the pointer, one-hot, and the head id selected by and-or
+  logic [PORTS-1:0] later, candidates, pick;
+
   always_comb begin
-    port_found = 1'b0;
+    logic taken;
+
+    for (int port = 0; port < PORTS; port++) later[port] = waiting[port] && LANE_W'(port) >= pointer;
+    candidates = later != '0 ? later : waiting;
+    taken      = 1'b0;
     port_pick  = '0;
-    for (int step = 0; step < PORTS; step++) begin
-      logic [LANE_W-1:0] port;
-      port = pointer + LANE_W'(step);
-      if (!port_found && waiting[port]) begin
-        port_found = 1'b1;
-        port_pick  = port;
-      end
+    next_id    = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      pick[port] = candidates[port] && !taken;
+      taken      = taken || candidates[port];
+      if (pick[port]) port_pick = LANE_W'(port);
+      next_id |= head[port] & {ID_W{pick[port]}};
     end
   end
 
-  assign send    = port_found && (!held || accept);
-  assign pick_read = ID_W'(queue_read[port_pick]);
-  assign next_id   = port_queue[port_pick][pick_read];
+  assign port_found = waiting != '0;
+  assign send       = port_found && (!held || accept);
 
   logic [ID_W-1:0] sent_id;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      queue_write    <= '0;
-      queue_read     <= '0;
+      waiting        <= '0;
+      head           <= '0;
+      tail           <= '0;
       pointer        <= '0;
       held           <= 1'b0;
       flight_write   <= '0;
@@ -95,13 +94,20 @@ module pending_classify
       result_valid   <= 1'b0;
     end else begin
       if (clear) begin
-        queue_write    <= '0;
-        queue_read     <= '0;
+        waiting        <= '0;
         held           <= 1'b0;
       end else begin
-        if (create_valid) queue_write[create_port] <= queue_write[create_port] + 1'b1;
+        for (int port = 0; port < PORTS; port++) begin
+          logic push, pop, last;
+          push = create_valid && create_port == LANE_W'(port);
+          pop  = send && pick[port];
+          last = head[port] == tail[port];
+          if (push) tail[port] <= create_id;
+          if (pop && !last)                          head[port] <= successor[next_id];
+          else if (push && (!waiting[port] || pop)) head[port] <= create_id;
+          waiting[port] <= push || (waiting[port] && !(pop && last));
+        end
         if (send) begin
-          queue_read[port_pick] <= queue_read[port_pick] + 1'b1;
           pointer               <= port_pick + 1'b1;
         end
         if (send)        held <= 1'b1;

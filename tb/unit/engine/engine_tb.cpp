@@ -1049,6 +1049,118 @@ void case_takeover_window(uint64_t seed)
     std::printf("\n");
 }
 
+// fixed latencies for the release and walk cases, so that an offset sweep meets every cycle
+void fixed_latencies(Bench& b, int classifier_latency)
+{
+    b.sram.command_ready = 1.0;
+    b.sram.latency_min = b.sram.latency_max = 16;
+    b.classifier.ready = 1.0;
+    b.classifier.latency_min = b.classifier.latency_max = classifier_latency;
+    b.config.zone_pair_permit = ~0ull;
+    b.classifier.rules.set_zone_pair_permit(~0ull);
+}
+
+ngh::FlowKey udp_flow(Bench& b, int pair)
+{
+    ngh::FlowKey key;
+    key.pair = uint8_t(pair);
+    key.protocol = ngh::PROTO_UDP;
+    key.inside_addr = uint32_t(b.random());
+    key.outside_addr = uint32_t(b.random());
+    key.inside_port = uint16_t(b.random());
+    key.outside_port = 53;
+    return key;
+}
+
+Message lookup_of(int lane, uint8_t tag, const ngh::FlowKey& key)
+{
+    Message m;
+    m.epoch = 0;
+    m.tag = tag;
+    m.side = uint8_t(lane & 1);
+    m.key = key.pack();
+    return m;
+}
+
+Message end_of(const Message& looked, bool good)
+{
+    Message m = looked;
+    m.lookup = false;
+    m.side = good;
+    return m;
+}
+
+// A second frame of a new flow reaches the match stage at every offset around the release of its
+// pending entry, by the insert or by the unestablished cap. It must get exactly one verdict and
+// leave no attachment behind.
+void case_release_attach(uint64_t seed, bool capped)
+{
+    const char* name = capped ? "cap-attach" : "release-attach";
+    int failures = 0;
+    for (int offset = 0; offset < 140; offset++) {
+        Bench b(seed);
+        fixed_latencies(b, capped ? 90 : 20);
+        if (capped)
+            b.config.unest_cap = 0;
+        b.reset();
+        b.wait_ready(CLEAR_CYCLES + 100);
+        std::array<int, ngh::PORTS> verdicts{};
+        b.after_edge = [&] {
+            for (int lane = 0; lane < ngh::PORTS; lane++)
+                if (b.verdict_valid[lane])
+                    verdicts[lane]++;
+        };
+        ngh::FlowKey flow = udp_flow(b, 0);
+        Message first = lookup_of(0, 0, flow);
+        b.send(0, first);
+        b.run(capped ? 30 : 60);
+        b.send(0, end_of(first, true));
+        b.run(offset);
+        Message second = lookup_of(1, 0, flow);
+        b.send(1, second);
+        b.run(600);
+        b.send(1, end_of(second, true));
+        b.run(2000);
+        auto* r = b.root();
+        bool left = r->flow_engine__DOT__protocol__DOT__at_valid != 0 || r->flow_engine__DOT__protocol__DOT__pv_valid != 0;
+        if (left || verdicts[0] != 1 || verdicts[1] != 1) {
+            if (failures == 0)
+                std::printf("%s: offset %d gives %d and %d verdicts, attachments %016llx, pending %016llx\n", name,
+                            offset, verdicts[0], verdicts[1],
+                            (unsigned long long)r->flow_engine__DOT__protocol__DOT__at_valid,
+                            (unsigned long long)r->flow_engine__DOT__protocol__DOT__pv_valid);
+            failures++;
+        }
+    }
+    checks.check(failures == 0, name, "%d of 140 offsets without one verdict a frame or with entries left", failures);
+}
+
+// A lane whose epoch changes while the epoch walk for another lane has passed its attachment. The
+// attachment must still be removed, so that its pending entry is abandoned and freed.
+void case_partial_walk(uint64_t seed)
+{
+    for (int delay : {0, 2, 5, 20, 40, 300}) {
+        Bench b(seed);
+        fixed_latencies(b, 20);
+        b.reset();
+        b.wait_ready(CLEAR_CYCLES + 100);
+        auto* r = b.root();
+        // lane 2 first, so that its attachment takes place 0
+        b.send(2, lookup_of(2, 0, udp_flow(b, 1)));
+        b.run(80);
+        b.send(0, lookup_of(0, 0, udp_flow(b, 0)));
+        b.run(80);
+        b.epoch[0] = 1;
+        b.run(delay);
+        b.epoch[2] = 1;
+        b.run(3000);
+        bool left = r->flow_engine__DOT__protocol__DOT__pv_valid != 0 || r->flow_engine__DOT__protocol__DOT__at_valid != 0;
+        checks.check(!left, "partial-walk", "epoch changes %d cycles apart leave pending %016llx, attachments %016llx",
+                     delay, (unsigned long long)r->flow_engine__DOT__protocol__DOT__pv_valid,
+                     (unsigned long long)r->flow_engine__DOT__protocol__DOT__at_valid);
+    }
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -1069,6 +1181,9 @@ int main(int argc, char** argv)
     case_aging(seed + 13);
     case_move(seed + 14);
     case_lane_order(seed + 15);
+    case_release_attach(seed + 17, false);
+    case_release_attach(seed + 17, true);
+    case_partial_walk(seed + 18);
     case_flows(seed + 8, 24, 60000, ~0ull, "flows-permit");
     case_flows(seed + 9, 24, 60000, 0x2, "flows-deny");
     case_flows(seed + 10, 24, 60000, 0x2, "flows-epoch", 0.0002);

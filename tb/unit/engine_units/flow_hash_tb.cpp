@@ -12,7 +12,8 @@
 namespace {
 
 constexpr int LATENCY = 3;
-constexpr int FILL_CYCLES = 16 * ngh::NIBBLES * ngh::HASH_ROUNDS + 1;
+// per byte table, sixteen high values, sixteen low values and a last pass of writes
+constexpr int FILL_CYCLES = (ngh::NIBBLES + 1) / 2 * 33 * ngh::HASH_ROUNDS + 1;
 constexpr int FILTER_CLEAR_CYCLES = 16384;
 
 // the engine accepts lookups only when both the filter clear and the fill are done
@@ -199,11 +200,11 @@ int main(int argc, char** argv)
         fill_cycles = bench.fill(seed);
         bench.expect(fill_cycles == FILL_CYCLES, "fill time");
 
-        // every table entry through keys whose nibbles are all one value
-        for (int value = 0; value < 16; value++) {
+        // every table entry through keys whose bytes are all one value
+        for (int value = 0; value < 256; value++) {
             ngh::PackedKey key;
             for (int n = 0; n < ngh::NIBBLES; n++) {
-                uint64_t nibble = uint64_t(value);
+                uint64_t nibble = uint64_t(n % 2 ? value >> 4 : value & 15);
                 int bit = 4 * n;
                 if (bit < 64)
                     key.lo |= nibble << bit;

@@ -5,7 +5,7 @@ out=build/path_search/ooc
 mkdir -p $out
 
 yosys -q -l $out/synth.log -p "read_slang rtl/pkg/ngh_pkg.sv rtl/pkg/ngh_hash_pkg.sv rtl/engine/path_search.sv \
-  --top path_search; synth_ecp5 -top path_search -json $out/path_search.json; tee -q -o $out/stat.txt stat"
+  --top path_search; synth_ecp5 -top path_search -nowidelut -json $out/path_search.json; tee -q -o $out/stat.txt stat"
 grep -E "LUT4|PFUMX|L6MUX21|CCU2C|TRELLIS_DPR16X4|TRELLIS_FF|DP16KD|MULT18X18D" $out/stat.txt
 
 # seed 1 must pass, and at least one of the other three

@@ -23,6 +23,10 @@ PLANTS = [
     ("stale-return", "assign returned = rd_valid && flight_count != 0;", "assign returned = rd_valid;", "reset"),
     ("root-position", "target_slot <= {head.bucket, free_position};", "target_slot <= {head.bucket, 2'd0};", "root"),
     ("found-not-reset", "      found            <= 1'b0;\n      depth ", "      depth ", "four-state"),
+    ("step-misses-fresh-write", "fresh_after_node ? fresh_record : record_read", "record_read", "model"),
+    ("copy-misses-write", "if (record_write && (advance ? tail_after_node : tail_at_node))", "if (1'b0)", "model"),
+    ("child-mask-lost", "record_children[record_tail] <= children;", "record_children[record_tail] <= 4'b1111;",
+     "model"),
 ]
 
 TARGETS = {"four-state": "path-search-four-state"}

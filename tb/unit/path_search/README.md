@@ -68,11 +68,13 @@ done comes depth + 2 cycles after the bucket with the free slot returns, one cyc
 
 ## Structure
 
-Every full bucket read at depth 0 to 2 is written to one record: its bucket (14 bits), its four fingerprints (48), a mask of the children to visit (4), and the node that read it (record 4 bits, position 2). A node is a record and a position. Records 0 and 1 hold i1 and i2, records 2 to 9 come from the eight depth-1 nodes and hold the depth-2 nodes, and records 10 to 41 hold the depth-3 nodes. The record index therefore gives the depth of its nodes. The 42 records of 72 bits sit in distributed RAM (54 TRELLIS_DPR16X4) with one write port and one asynchronous read port.
+Every full bucket read at depth 0 to 2 is written to one record: its bucket (14 bits), its four fingerprints (48), a mask of the children to visit (4), and the node that read it (record 4 bits, position 2). A node is a record and a position. Records 0 and 1 hold i1 and i2, records 2 to 9 come from the eight depth-1 nodes and hold the depth-2 nodes, and records 10 to 41 hold the depth-3 nodes. The record index therefore gives the depth of its nodes. The 42 records, without their child masks (68 bits), sit in two block RAMs with one write port and one registered read port. The child masks (42 × 4) sit in distributed RAM with an asynchronous read, because they decide the next read in the same cycle.
 
-A node pointer runs through the records in order, skips masked children and places b ^ g(f) of each node in the request register. After a hit the same pointer follows the parent fields back from the node found, one record and one move per cycle, so the store needs a single read port. A four-entry queue holds the node of each granted read until its data returns.
+A node pointer runs through the records in order, skips masked children and places b ^ g(f) of each node in the request register. After a hit the same pointer follows the parent fields back from the node found, one record and one move per cycle, so the store needs a single read port.
 
-The module contains no EBR and no multiplier.
+The walk reads the block RAM at the record the pointer moves to, and uses its output in the next cycle. The search works from a register copy of the current record instead, because the block RAM output is too slow to feed the request register. While the search runs, the RAM reads the record after the current one in every cycle, and the copy is loaded from that output when the pointer steps. The pointer steps at most once in four cycles, so the output always belongs to the record it steps to. A record written in the cycle of a step, or in the cycle before one, is taken from the write instead. In a cycle that writes the record being read ahead, the RAM reads another address, so a read never meets a write. A four-entry queue holds the node of each granted read until its data returns.
+
+The module contains two EBR and no multiplier.
 
 ## Verification
 
@@ -134,32 +136,35 @@ The random fills gave the results below, and the whole run passed every check.
 | stale-return | rd_valid taken with no read in flight | reset |
 | root-position | the free slot in a key bucket is taken as position 0 | root |
 | found-not-reset | found left out of the reset | four-state |
+| step-misses-fresh-write | a step after the write of the next record takes the stale RAM output | model |
+| copy-misses-write | the current record copy ignores a write of the current or next record | model |
+| child-mask-lost | every child mask written as all ones | model |
 
 The coverage check failed under four of these faults as well. The count-returns fault is equivalent, because the counter only runs while the search is going and returns after a hit arrive after it has stopped. It stays listed, and count-grants was added for the reads check.
 
 ## Timing
 
-`make path-search-ooc` synthesizes the module alone with `synth_ecp5` and places and routes it out of context with nextpnr-ecp5 at 100 MHz, a third above core_clk, on four seeds. Seed 1 must pass, and at least one of the others.
+`make path-search-ooc` synthesizes the module alone with `synth_ecp5 -nowidelut`, as the chip's flow does, and places and routes it out of context with nextpnr-ecp5 at 100 MHz, a third above core_clk, on four seeds. Seed 1 must pass, and at least one of the others.
 
 | Seed | Fmax |
 |---|---|
-| 1 | 104.8 MHz |
-| 2 | 118.7 MHz |
-| 3 | 118.4 MHz |
-| 4 | 122.0 MHz |
+| 1 | 108.4 MHz |
+| 2 | 109.9 MHz |
+| 3 | 109.2 MHz |
+| 4 | 112.3 MHz |
 
 | Resource | Count |
 |---|---|
-| LUT4 | 714 |
-| TRELLIS_DPR16X4 | 54 |
-| PFUMX, L6MUX21 | 191, 75 |
-| CCU2C | 20 |
-| TRELLIS_FF | 364 |
-| TRELLIS_COMB after packing | 1,108 |
-| DP16KD, MULT18X18D | 0 |
+| LUT4 | 616 |
+| TRELLIS_DPR16X4 | 3 |
+| CCU2C | 19 |
+| TRELLIS_FF | 507 |
+| TRELLIS_COMB after packing | 702 |
+| DP16KD | 2 |
+| MULT18X18D | 0 |
 
-The worst paths run from the head of the flight queue through the depth compare and the child mask to the write of the record store, or from the node pointer through the store's read and the child mask back to the node pointer.
+The worst path is the walk's step along a parent pointer, from the block RAM output through the parent field to the RAM's read address (9.2 ns on seed 1, of which 4.85 ns is the RAM's clock to output).
 
 ## Not checked
 
-The out-of-context run places no timing on the ports, so the paths from rd_grant, rd_valid and rd_data through the hit detection to the request register are timed only in the engine. The testbench keeps the filter unchanged during a search, because the engine checks each move again at its match stage. The four-state run uses a synthetic filter and checks only for unknown values, not results. A start with start_i1 equal to start_i2 is not supported and was not tried.
+The out-of-context run places no timing on the ports, so the paths from rd_grant, rd_valid and rd_data through the hit detection to the request register are timed only in the engine. The testbench keeps the filter unchanged during a search, because the engine checks each move again at its match stage. The four-state run uses a synthetic filter and checks only for unknown values, not results. A start with start_i1 equal to start_i2 is not supported and was not tried. The change of read address that keeps the record RAM from reading a record in the cycle it is written only matters in the synthesized RAM, so no simulation check covers it. Yosys reports the write port as "don't care on collision" for the read port, and adds no bypass logic.

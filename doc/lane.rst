@@ -94,7 +94,7 @@ verdict, so a tag is never reused while a verdict for it can still come. After
 a lane reset the ring clears its 128 descriptors in 128 cycles, and rx_ready
 stays low until it has finished.
 
-Each descriptor has a state, kept with a generation bit in distributed RAM.
+Each descriptor has a state, kept with a generation bit.
 
 =========  ==================================================================
 State      Meaning
@@ -131,6 +131,44 @@ forwarded. The apply stage looks the state up in the rules and writes the
 result. The egress gets its answer one cycle after its grant. A verdict counts
 only if its epoch equals lane_epoch and its tag is a live descriptor, which is
 checked when the verdict is registered.
+
+Descriptor storage
+~~~~~~~~~~~~~~~~~~
+
+The two stamps of every descriptor sit in one EBR. The other descriptor
+memories are read in the cycle in which their address is known, and their
+result is used in that cycle, so they stay in distributed RAM. An EBR would
+need the address a cycle earlier, and its output arrives 5 ns after the clock.
+
+==================  ============  ===========  ========================================
+Memory              Words × bits  Kind         Read
+==================  ============  ===========  ========================================
+stamps              256 × 21      EBR          age pointer of the next cycle
+state               128 × 6       distributed  event port select stage
+release flags       128 × 2       distributed  entry behind the tail, a cycle ahead
+frame start         128 × 12      distributed  oldest frame or egress take
+flow hash           128 × 6       distributed  verdict tag and event port
+banked flow hash    8 × 16 × 6    distributed  sweep group
+candidate rows      16 × 24       distributed  sweep group and event port
+released counts     64 × 8        distributed  three ports, one of them read-modify-write
+==================  ============  ===========  ========================================
+
+The state feeds the apply stage of the event port in the cycle after its read,
+and the apply stage writes it back in that cycle, so an EBR output would lengthen
+the port's loop by a cycle. The frame start feeds the buffer room comparison
+and the first store buffer read in the cycle after its address is chosen. Moved
+to an EBR it brought the lane down to 80 to 86 MHz. The verdict tag comes
+straight from the engine port, and the counts are read, changed and written in
+one cycle. The queues of the link, the event queue and the output queue hold
+4 to 8 entries and are read without a clock.
+
+The release flags repeat the generation bit and whether the state is D_DONE.
+The flags of the descriptor behind the tail are read ahead into a register,
+with the write of the event port forwarded, so the release decision starts
+from flops. The candidate bits (established, held, released) are kept in rows
+of eight descriptors. A change reads its row and writes it back, and the ring
+clear sets every row to zero. The flow hash of a lookup is written a cycle after
+the lookup is pushed, which no verdict or event of the frame can overtake.
 
 Link
 ----
@@ -225,6 +263,17 @@ read their stamps on alternate cycles, and each compares in the cycle after its
 read. Stamps rise in ring order, so every descriptor behind a pointer is over
 its limit.
 
+The stamp EBR holds the 64th-byte stamps at {0, index} and the end stamps at
+{1, index}. A pointer's stamp is read with the value the pointer takes in the
+next cycle, and the EBR output is registered. The EBR returns no defined word
+for an address it writes in the same cycle, so a stamp written then is
+forwarded into the register. A frame shorter than 64 bytes writes both stamps
+at its status word. Its end stamp is written in the next cycle, which never
+carries a stamp, and is forwarded until then. The compare is one carry chain,
+because the limit less the next ahead value is registered a cycle before.
+A new LATENCY_LIMIT or HOLD_LIMIT therefore takes effect one cycle after
+lane_cfg_t changes.
+
 ==================================  ==================================
 Descriptor behind the pointer       Result
 ==================================  ==================================
@@ -312,24 +361,54 @@ second     ``-nowidelut``  1       108.6         3,396  1,358
 second     ``-nowidelut``  2       112.7         3,396  1,358
 second     ``-nowidelut``  3       102.4         3,396  1,358
 second     ``-nowidelut``  4       104.0         3,396  1,358
-this       ``-nowidelut``  1       102.5         4,665  1,617
-this       ``-nowidelut``  2       99.9          4,665  1,617
-this       ``-nowidelut``  3       102.9         4,665  1,617
-this       ``-nowidelut``  4       104.1         4,665  1,617
+third      ``-nowidelut``  1       102.5         4,665  1,617
+third      ``-nowidelut``  2       99.9          4,665  1,617
+third      ``-nowidelut``  3       102.9         4,665  1,617
+third      ``-nowidelut``  4       104.1         4,665  1,617
+this       ``-nowidelut``  1       105.7         3,405  1,315
+this       ``-nowidelut``  2       113.4         3,405  1,315
+this       ``-nowidelut``  3       110.9         3,405  1,315
+this       ``-nowidelut``  4       111.0         3,405  1,315
 first      default         1       59.6          3,802  960
 second     default         1       114.0         3,548  1,358
 =========  ==============  ======  ============  =====  =====
 
 LUTs are the TRELLIS_COMB cells of the nextpnr report, which include the
 distributed RAM. No hold violation was reported on any seed. This version
-misses 100 MHz on seed 2 by 0.02 ns and meets it on the other three. It adds
-the wire backlog count, the end stamps, the drop causes, a third rule in the
-event port, the held candidate bits and the banked flow hashes, about 1,270
-LUTs and 260 flip-flops. Two paths had to be cut to get there. The backlog
-increment of a word is registered before it is added, and the late flags of
-the sweep result are registered, so every sweep now passes the check state.
-The same-flow pass reads a group in one cycle and compares its hashes in the
-next.
+meets 100 MHz on all four seeds. It moves the stamps into one EBR and the
+candidate bits into distributed RAM rows, and it reads the release flags of
+the tail a cycle ahead (see `Descriptor storage`_). Rerun with the same tools
+just before this change, the third version reached 105.5, 99.7, 104.0 and
+100.9 MHz on seeds 1 to 4 with 4,655 LUTs. Synthesized alone, the lane has
+these cells before and after the change:
+
+=================  ======  =====
+Cell               before  after
+=================  ======  =====
+LUT4               2,623   1,887
+CCU2C              200     213
+TRELLIS_DPR16X4    245     153
+TRELLIS_FF         1,617   1,315
+DP16KD             4       5
+=================  ======  =====
+
+A first attempt put the stamps and a copy of the frame starts into two EBRs
+and closed at 80 to 86 MHz, on the EBR output feeding the buffer room
+comparison. With the starts back in distributed RAM and the stamps in one EBR,
+the lane reached 83 to 91 MHz, limited by the age compare and the tail release,
+both feeding the next stamp address. The compare then became a single carry
+chain against a registered limit, and the tail release starts from a register.
+The flow hash write from the parser's key is registered as well, which was the
+worst remaining path on one seed.
+
+The third version misses 100 MHz on seed 2 by 0.02 ns and meets it on the
+other three. It adds the wire backlog count, the end stamps, the drop causes,
+a third rule in the event port, the held candidate bits and the banked flow
+hashes, about 1,270 LUTs and 260 flip-flops. Two paths had to be cut to get
+there. The backlog increment of a word is registered before it is added, and
+the late flags of the sweep result are registered, so every sweep now passes
+the check state. The same-flow pass reads a group in one cycle and compares
+its hashes in the next.
 
 The first version lost its time on one path from the ring tail through the
 start address read, the buffer room comparison and rx_ready into every parser

@@ -48,9 +48,9 @@ module desc_ring
   output logic                   eev_ok,
 
   // egress view
-  output logic [RING-1:0]        cand_est,
-  output logic [RING-1:0]        cand_held,
-  output logic [RING-1:0]        cand_rel,
+  output logic [7:0]             group_est,
+  output logic [7:0]             group_held,
+  output logic [7:0]             group_rel,
   output logic                   cand_new,
   output logic [TAG_W:0]         latency_ptr,
   output logic [TAG_W:0]         hold_ptr,
@@ -74,11 +74,9 @@ module desc_ring
     cause_e     cause;
   } fate_t;
 
-  // Keep the descriptor memories in distributed RAM, a registered read would pull them into EBR.
+  // Descriptor memories read in the cycle that uses them stay in distributed RAM.
   (* ram_style = "distributed" *) fate_t                  fate_mem  [RING];
   (* ram_style = "distributed" *) logic [PTR_W-1:0]       start_mem [RING];
-  (* ram_style = "distributed" *) logic [STAMP_W-1:0]     stamp_mem [RING];
-  (* ram_style = "distributed" *) logic [STAMP_W-1:0]     end_mem   [RING];
   (* ram_style = "distributed" *) logic [FLOW_HASH_W-1:0] hash_mem  [RING];
   (* ram_style = "distributed" *) logic [7:0]             count_mem [HASHES];
 
@@ -87,11 +85,6 @@ module desc_ring
   logic             ring_full;
   logic             free;
   logic             free_ok;
-  /* verilator lint_off UNUSEDSIGNAL */
-  fate_t            tail_fate;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic             tail_gen;
-  desc_st_e         tail_st;
 
   assign init_busy = !init_count[TAG_W];
   assign ring_full = (head - tail) == (TAG_W + 1)'(RING);
@@ -354,14 +347,49 @@ module desc_ring
   logic                   count_up;
   logic [FLOW_HASH_W-1:0] count_hash;
 
+  // Candidate bits in rows of eight descriptors, read by the egress sweep a row at a time. A
+  // change rewrites its row, which the ring clear sets to zero.
+  (* ram_style = "distributed" *) logic [23:0] cand_mem [RING / 8];
+
+  logic [7:0] noted_est, noted_held_row, noted_rel;
+  logic [7:0] noted_bit;
+
+  assign {noted_est, noted_held_row, noted_rel} = cand_mem[noted_idx[TAG_W-1:3]];
+  assign {group_est, group_held, group_rel}      = cand_mem[sweep_group];
+  assign noted_bit = 8'd1 << noted_idx[2:0];
+
+  always_ff @(posedge clk)
+    if (init_busy)
+      cand_mem[init_count[TAG_W-4:0]] <= '0;
+    else if (noted)
+      cand_mem[noted_idx[TAG_W-1:3]] <=
+        {noted_est & ~noted_bit | (noted_to == D_EST ? noted_bit : '0),
+         noted_held_row & ~noted_bit | (noted_to == D_EST && noted_held ? noted_bit : '0),
+         noted_rel & ~noted_bit | (noted_to == D_REL ? noted_bit : '0)};
+
   // released and held frames of a flow hash are counted
   assign counted_to   = noted_to == D_REL || (noted_to == D_EST && noted_held);
-  assign counted_from = noted_from == D_REL || (noted_from == D_EST && cand_held[noted_idx]);
+  assign counted_from = noted_from == D_REL || (noted_from == D_EST && |(noted_held_row & noted_bit));
 
   // released frames of the flow hash the egress asks about, and of the verdict to come
   always_ff @(posedge clk) begin
     check_released  <= count_mem[check_hash] != 8'd0;
     verdict_follows <= count_mem[hash_mem[verdict_next_tag]] != 8'd0;
+  end
+
+  // The flow hash comes straight from the parser's key, so it is written a cycle late. No
+  // verdict or event of the frame can read it that early.
+  logic                   hash_write;
+  logic [TAG_W-1:0]       hash_idx;
+  logic [FLOW_HASH_W-1:0] hash_value;
+
+  always_ff @(posedge clk or negedge lane_rst_n)
+    if (!lane_rst_n) hash_write <= 1'b0;
+    else             hash_write <= hash_we;
+
+  always_ff @(posedge clk) begin
+    hash_idx   <= open_idx;
+    hash_value <= hash_in;
   end
 
   // The egress compares eight flow hashes per cycle, so a copy of the hashes is banked by the
@@ -370,18 +398,42 @@ module desc_ring
     (* ram_style = "distributed" *) logic [FLOW_HASH_W-1:0] bank [RING / 8];
 
     always_ff @(posedge clk)
-      if (hash_we && open_idx[2:0] == 3'(b)) bank[open_idx[TAG_W-1:3]] <= hash_in;
+      if (hash_write && hash_idx[2:0] == 3'(b)) bank[hash_idx[TAG_W-1:3]] <= hash_value;
 
     assign group_hash[b] = bank[sweep_group];
   end
 
-  // tail release
-  assign tail_fate  = fate_mem[tail[TAG_W-1:0]];
-  assign tail_gen   = tail_fate.gen;
-  assign tail_st    = tail_fate.st;
-  assign free_ok    = tail_gen == tail[TAG_W] && tail_st == D_DONE;
-  assign free       = !init_busy && head != tail && free_ok &&
-                      !(open_valid && open_idx == tail[TAG_W-1:0]);
+  // Tail release. The generation and done flag of each descriptor are kept again in a narrow
+  // memory, from which the entry behind the tail is read ahead, so that the release decision
+  // starts from a register.
+  typedef struct packed {
+    logic gen;
+    logic done;
+  } release_t;
+
+  (* ram_style = "distributed" *) release_t release_mem [RING];
+
+  release_t         tail_release, next_release;
+  logic [TAG_W-1:0] tail_after, tail_next;
+
+  assign tail_after = tail[TAG_W-1:0] + 1'b1;
+  assign tail_next  = free ? tail_after : tail[TAG_W-1:0];
+
+  always_comb begin
+    next_release = free ? release_mem[tail_after] : tail_release;
+    if (init_busy && init_count[TAG_W-1:0] == tail_next)
+      next_release = '{1'b1, 1'b1};
+    else if (!init_busy && write_fate && idx == tail_next)
+      next_release = '{idx_gen, nxt == D_DONE};
+  end
+
+  always_ff @(posedge clk or negedge lane_rst_n)
+    if (!lane_rst_n) tail_release <= '0;
+    else             tail_release <= next_release;
+
+  assign free_ok = tail_release.gen == tail[TAG_W] && tail_release.done;
+  assign free    = !init_busy && head != tail && free_ok &&
+                   !(open_valid && open_idx == tail[TAG_W-1:0]);
 
   // shared start read port
   assign start_ptr = start_mem[start_read ? start_idx : tail[TAG_W-1:0]];
@@ -394,17 +446,105 @@ module desc_ring
   logic [TAG_W:0]     age_ptr;
   logic [STAMP_W-1:0] age_stamp;
   logic               age_ready;
-  logic [STAMP_W-1:0] ahead;
-  logic [STAMP_W-1:0] age;
+  logic [STAMP_W-1:0] ahead_next, ahead;
   logic               age_over;
 
-  assign age_ptr  = age_phase ? hold_ptr : latency_ptr;
-  assign age      = ahead - age_stamp;
-  assign age_over = age_ready && (age_phase ? age > STAMP_W'(latency_limit) : age > STAMP_W'(hold_limit));
+  assign age_ptr    = age_phase ? hold_ptr : latency_ptr;
+  assign ahead_next = now + 1'b1 + STAMP_W'(wire_cycles);
+
+  always_ff @(posedge clk) ahead <= ahead_next;
+
+  // The age (ahead - age_stamp, modulo the stamp width) passes its limit when
+  // age_stamp + limit - ahead is below zero, or below one stamp period when the stamp is
+  // numerically above ahead. limit - ahead is prepared a cycle early, so that the compare is
+  // one carry chain. A new limit therefore takes effect one cycle later.
+  logic signed [STAMP_W:0]   age_base;
+  logic signed [STAMP_W+1:0] age_sum;
+  logic                      age_wrapped;
 
   always_ff @(posedge clk)
-    age_stamp <= age_phase ? stamp_mem[age_ptr[TAG_W-1:0]] : end_mem[age_ptr[TAG_W-1:0]];
-  always_ff @(posedge clk) ahead <= now + 1'b1 + STAMP_W'(wire_cycles);
+    age_base <= $signed({1'b0, age_phase ? STAMP_W'(hold_limit) : STAMP_W'(latency_limit)}) -
+                $signed({1'b0, ahead_next});
+
+  assign age_sum     = $signed({2'b00, age_stamp}) + (STAMP_W + 2)'(age_base);
+  assign age_wrapped = ahead < age_stamp;
+  assign age_over    = age_ready && (age_wrapped ? age_sum[STAMP_W+1] || !age_sum[STAMP_W]
+                                                 : age_sum[STAMP_W+1]);
+
+  // The pointer compared in this cycle is the one read for the next cycle.
+  logic [TAG_W:0]   read_ptr;
+  logic [TAG_W-1:0] read_after;
+  logic             read_step;
+
+  assign read_ptr   = age_phase ? latency_ptr : hold_ptr;
+  assign read_after = read_ptr[TAG_W-1:0] + 1'b1;
+  assign read_step  = age_over || (free && read_ptr == tail);
+
+  // Both stamps share one EBR, the 64th-byte stamp at {0, index} and the end stamp at {1, index}.
+  // A frame shorter than 64 bytes writes both at its status word, and its end stamp is then
+  // written in the next cycle, which never carries a stamp of its own.
+  logic               stamp_write;
+  logic [TAG_W:0]     stamp_waddr, stamp_raddr;
+  logic [STAMP_W-1:0] stamp_wdata, stamp_rdata;
+  logic               end_late;
+  logic [TAG_W-1:0]   end_late_idx;
+  logic [STAMP_W-1:0] end_late_stamp;
+
+  (* ram_style = "block", no_rw_check *) logic [STAMP_W-1:0] stamp_mem [2 * RING];
+
+  always_comb begin
+    stamp_write = stamp_we || end_we || end_late;
+    stamp_waddr = stamp_we ? {1'b0, open_idx} : end_we ? {1'b1, open_idx} : {1'b1, end_late_idx};
+    stamp_wdata = end_late ? end_late_stamp : now;
+  end
+
+  always_ff @(posedge clk or negedge lane_rst_n)
+    if (!lane_rst_n) end_late <= 1'b0;
+    else             end_late <= stamp_we && end_we;
+
+  always_ff @(posedge clk) begin
+    end_late_idx   <= open_idx;
+    end_late_stamp <= now;
+  end
+
+  // The stamp is read with the pointer of the next cycle, so that the EBR output is registered
+  // in the same cycle as a distributed RAM read was. The EBR returns no defined word for an
+  // address it writes, so a stamp written in that cycle, or still waiting, is forwarded. Both
+  // address matches are taken ahead of the compare that chooses between them.
+  logic [TAG_W:0]     latency_next, hold_next;
+  logic               fwd_at, fwd_after;
+  logic               age_fwd;
+  logic [STAMP_W-1:0] age_fwd_stamp;
+
+  assign stamp_raddr = {age_phase, read_step ? read_after : read_ptr[TAG_W-1:0]};
+
+  always_ff @(posedge clk) begin
+    if (stamp_write) stamp_mem[stamp_waddr] <= stamp_wdata;
+    stamp_rdata <= stamp_mem[stamp_raddr];
+  end
+
+  always_comb
+    if (age_phase) begin
+      fwd_at    = (end_we && open_idx == read_ptr[TAG_W-1:0]) ||
+                  (end_late && end_late_idx == read_ptr[TAG_W-1:0]);
+      fwd_after = (end_we && open_idx == read_after) ||
+                  (end_late && end_late_idx == read_after);
+    end else begin
+      fwd_at    = stamp_we && open_idx == read_ptr[TAG_W-1:0];
+      fwd_after = stamp_we && open_idx == read_after;
+    end
+
+  always_ff @(posedge clk) begin
+    age_fwd       <= read_step ? fwd_after : fwd_at;
+    age_fwd_stamp <= stamp_wdata;
+    age_stamp     <= age_fwd ? age_fwd_stamp : stamp_rdata;
+  end
+
+  // both pointers follow the tail in every cycle
+  assign latency_next = (age_phase ? read_step : free && latency_ptr == tail) ? latency_ptr + 1'b1
+                                                                             : latency_ptr;
+  assign hold_next    = (age_phase ? free && hold_ptr == tail : read_step) ? hold_ptr + 1'b1
+                                                                          : hold_ptr;
 
   always_ff @(posedge clk or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
@@ -417,9 +557,6 @@ module desc_ring
       age_phase   <= 1'b0;
       age_ready   <= 1'b0;
       tail_start  <= '0;
-      cand_est    <= '0;
-      cand_held   <= '0;
-      cand_rel    <= '0;
       cand_new    <= 1'b0;
       noted       <= 1'b0;
       noted_held  <= 1'b0;
@@ -443,10 +580,8 @@ module desc_ring
       // Drop the compare in flight when free has moved its pointer past the entry.
       age_ready <= age_ptr != head && !(free && age_ptr == tail) &&
                    !(open_valid && (!open_ready || !age_phase) && open_idx == age_ptr[TAG_W-1:0]);
-      if ((free && latency_ptr == tail) || (age_phase && age_over))
-        latency_ptr <= latency_ptr + 1'b1;
-      if ((free && hold_ptr == tail) || (!age_phase && age_over))
-        hold_ptr <= hold_ptr + 1'b1;
+      latency_ptr <= latency_next;
+      hold_ptr    <= hold_next;
 
       // Hold the next start while the ring is empty. An older start, kept while the egress
       // has the read port, only makes the room check more cautious.
@@ -459,9 +594,6 @@ module desc_ring
       noted_from <= cur;
       noted_to   <= nxt;
       if (noted) begin
-        cand_est[noted_idx]  <= noted_to == D_EST;
-        cand_held[noted_idx] <= noted_to == D_EST && noted_held;
-        cand_rel[noted_idx] <= noted_to == D_REL;
         cand_new            <= noted_to == D_EST || noted_to == D_REL;
         count_op            <= counted_to != counted_from;
         count_up            <= counted_to;
@@ -474,17 +606,19 @@ module desc_ring
   always_ff @(posedge clk) begin
     if (init_busy) begin
       fate_mem[init_count[TAG_W-1:0]] <= '{1'b1, D_DONE, CAUSE_DENY};
+      release_mem[init_count[TAG_W-1:0]] <= '{1'b1, 1'b1};
       count_mem[init_count[FLOW_HASH_W-1:0]] <= '0;
     end else begin
-      if (write_fate) fate_mem[idx] <= written;
+      if (write_fate) begin
+        fate_mem[idx]    <= written;
+        release_mem[idx] <= '{idx_gen, nxt == D_DONE};
+      end
       if (count_op)
         count_mem[count_hash] <= count_up ? count_mem[count_hash] + 1'b1
                                           : count_mem[count_hash] - 1'b1;
     end
     if (alloc) start_mem[head[TAG_W-1:0]] <= alloc_start;
-    if (stamp_we) stamp_mem[open_idx] <= now;
-    if (end_we) end_mem[open_idx] <= now;
-    if (hash_we) hash_mem[open_idx] <= hash_in;
+    if (hash_write) hash_mem[hash_idx] <= hash_value;
   end
 
 endmodule

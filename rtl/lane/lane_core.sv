@@ -68,7 +68,7 @@ module lane_core
   logic                   eev_valid, eev_grant, eev_done, eev_ok;
   eev_kind_e              eev_kind;
   logic [TAG_W-1:0]       eev_idx;
-  logic [RING-1:0]        cand_est, cand_held, cand_rel;
+  logic [7:0]             group_est, group_held, group_rel;
   logic                   cand_new;
   logic                   start_read;
   logic [TAG_W-1:0]       start_idx;
@@ -134,9 +134,9 @@ module lane_core
     .eev_grant      (eev_grant),
     .eev_done       (eev_done),
     .eev_ok         (eev_ok),
-    .cand_est       (cand_est),
-    .cand_held      (cand_held),
-    .cand_rel       (cand_rel),
+    .group_est      (group_est),
+    .group_held     (group_held),
+    .group_rel      (group_rel),
     .cand_new       (cand_new),
     .latency_ptr    (latency_ptr),
     .hold_ptr       (hold_ptr),
@@ -268,9 +268,9 @@ module lane_core
     .open_valid     (open_valid),
     .open_idx       (open_idx),
     .open_ready     (open_ready),
-    .cand_est       (cand_est),
-    .cand_held      (cand_held),
-    .cand_rel       (cand_rel),
+    .group_est      (group_est),
+    .group_held     (group_held),
+    .group_rel      (group_rel),
     .cand_new       (cand_new),
     .sweep_group    (sweep_group),
     .group_hash     (group_hash),

@@ -20,11 +20,11 @@ module lane_egress
   input  logic             open_valid,
   input  logic [TAG_W-1:0] open_idx,
   input  logic             open_ready,
-  input  logic [RING-1:0]  cand_est,
-  input  logic [RING-1:0]  cand_held,
-  input  logic [RING-1:0]  cand_rel,
-  input  logic             cand_new,
   output logic [TAG_W-4:0] sweep_group,
+  input  logic [7:0]       group_est,
+  input  logic [7:0]       group_held,
+  input  logic [7:0]       group_rel,
+  input  logic             cand_new,
   input  logic [7:0][FLOW_HASH_W-1:0] group_hash,
   output logic [FLOW_HASH_W-1:0] check_hash,
   input  logic             check_released,
@@ -90,9 +90,9 @@ module lane_egress
 
   assign live_span   = head - tail;
   assign live_groups = (GW + 1)'((32'(tail[2:0]) + 32'(live_span) - 1) >> 3);
-  assign est_bits    = cand_est[{group, 3'd0} +: 8];
-  assign held_bits   = cand_held[{group, 3'd0} +: 8];
-  assign rel_bits    = cand_rel[{group, 3'd0} +: 8];
+  assign est_bits    = group_est;
+  assign held_bits   = group_held;
+  assign rel_bits    = group_rel;
   assign sweep_group = group;
 
   always_comb begin

@@ -489,6 +489,22 @@ task automatic test_reset_access();
   end
 endtask
 
+task automatic test_ring_wrap();
+  int order[$];
+  lane_reset("ring and store buffer wrap");
+  rx_gap = 2;
+  for (int n = 0; n < 300; n++) begin
+    void'(send(udp_frame(flow(n % 40), 60 + (n % 7) * 50, n)));
+    order.push_back(n);
+  end
+  settle();
+  expect_sent("ring wrap", order);
+  check(count_buffer == 0, $sformatf("ring wrap: %0d buffer drops", count_buffer));
+  check(lookups.size() == 300, $sformatf("ring wrap: %0d lookups", lookups.size()));
+  expect_link_balanced("ring wrap");
+  check(fates() == 300, "ring wrap: one fate per frame");
+endtask
+
 task automatic run_tests();
   test_forwarding();
   test_out_of_order();
@@ -508,4 +524,5 @@ task automatic run_tests();
   test_same_hash();
   test_waiting_hold();
   test_link_stall();
+  test_ring_wrap();
 endtask

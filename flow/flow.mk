@@ -48,9 +48,14 @@ $(PNR)/seed%/report.json: $(SYN)/ngauruhoe.json $(LPF)
 	  -l $(dir $@)nextpnr.log > /dev/null 2>&1 || true
 	@test -s $@ || { echo "seed $*: nextpnr wrote no report"; tail -5 $(dir $@)nextpnr.log; exit 1; }
 
-full: $(foreach s,$(PNR_SEEDS),$(PNR)/seed$(s)/report.json) ooc-engine
+# the seeds and the engine alone run side by side
+FULL_RUNS = $(foreach s,$(PNR_SEEDS),$(PNR)/seed$(s)/report.json) $(OOC)/seed1/report.json $(OOC)/seed2/report.json
+
+full:
+	$(MAKE) -j $(words $(FULL_RUNS)) $(FULL_RUNS)
 	python3 scripts/synth_report.py $(SYN)/stat.txt
 	python3 scripts/pnr_report.py $(PNR) $(PNR_SEEDS)
+	python3 scripts/pnr_report.py $(OOC) 1 2
 	python3 scripts/placement_png.py $(PNR)/seed$(firstword $(PNR_SEEDS))/routed.json $(PNR)/placement.png
 	ecppack $(PNR)/seed$(firstword $(PNR_SEEDS))/ngauruhoe.config $(PNR)/ngauruhoe.bit
 	@test -s $(PNR)/ngauruhoe.bit && echo "full: bitstream packed"

@@ -185,6 +185,24 @@ latest commit that changed this table.
      - Document the share-full outcome in the interface document.
      - interface document
      - covered: interface document, two first packets of one flow on both ports of a pair
+   * - 28
+     - A lookup of a pending flow that reaches the match stage in the cycle its entry is released (by the unestablished cap, a failed path search or a denied reclassification) attaches after the release took the list's tail. The release walk stops one frame short, so that frame gets no verdict and its attachment stays valid.
+     - serious
+     - A frame attached in the release cycle is the tail of the released list.
+     - engine-test cases release-attach and cap-attach, a second frame at each of 140 offsets around the release
+     - fixed in RTL; cap-attach failed at offset 65 before the fix
+   * - 29
+     - A lane whose epoch changes while another lane's epoch walk runs joins the walk at its place, and the next walk starts with the lanes that changed in the last cycle only. The lane's old attachments at lower places stay, so their pending entry never settles, is never abandoned, and keeps its place and its port's share.
+     - serious
+     - Between walks the walk's place keeps turning without holding grants back and removes every old-epoch attachment it meets.
+     - engine-test case partial-walk, epoch changes 0 to 300 cycles apart
+     - fixed in RTL; delays of 2 to 40 cycles left an entry before the fix
+   * - 30
+     - The attachments of a released entry stay valid until its release walk reaches them, while the entry can already be taken by a new flow. An end status or an epoch removal for such an attachment changes the new owner's frame counts, so the new entry can be inserted without a good frame of its own or abandoned while its frame is open.
+     - serious
+     - Each pending entry has a generation that its attachments keep, and counts change only while the generations agree.
+     - reasoning; no case shows the reuse window yet
+     - fixed in RTL; not shown by a case
 
 Changes reviewed after the plan
 ===============================
@@ -205,6 +223,19 @@ still need about 93,300 logic cells of 83,640, that a grant gate at 28 of 32
 attachments stalls established traffic on every port when eight ports open
 four flows each, and that a share of four drops the fifth SYN of a burst
 from one port. The change was not made. The same review found rows 24 to 27.
+
+The match stage was then restructured to fit the device: its pending frame
+counts, the fields the maintenance sequence reads, the attachments' frames,
+the release queue and the filter step queue moved from flip-flops into
+distributed or block RAM, with one count change a cycle and the epoch walk
+waiting for a cycle without an attachment or an end status. Its review
+compared the new RTL with the old one step by step for the maintenance
+fields' read timing, the counts, the searches that OR their hits, the move
+step, the release columns and the shared image port, and found no
+difference in verdicts, table changes or counts. It found an elaboration
+fault in the uncommitted draft, fixed before it landed, and three older
+faults that the old RTL has as well, rows 28 to 30, with directed runs for
+28 and 29.
 
 Method
 ======

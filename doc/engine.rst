@@ -625,28 +625,31 @@ core_clk. OUT selects the output folder.
 flow/flow.mk (make ooc-engine, part of make full) does the same with ABC9's
 own equivalence check switched off.
 
-Synthesis now finishes (runs/full-synthesis-attempts.md). The engine alone
-maps to 44,390 LUT4, 827 CCU2C, 1,326 TRELLIS_DPR16X4, 18,572 flip-flops and
-52 EBR in 10.4 minutes, and almost all of the LUTs are in match_stage.
-Placed alone at 100 MHz (seed 1, commit f3544bc), it reaches 12.17 MHz. The
-worst path runs through 76 LUTs, 17.5 ns of logic and 64.7 ns of routing,
-from the match operation through the candidate pick, the in-flight entry and
-its record image, the decision and the count ports into port_pending::
+The engine alone maps to 26,726 LUT4, 475 CCU2C, 692 TRELLIS_DPR16X4,
+13,458 flip-flops and 74 EBR in 5.4 minutes, and packs into 32,254 logic
+cells (make full on commit 81f5912). Before the match stage's tables moved
+into RAM it mapped to 44,390 LUT4 and 1,326 TRELLIS_DPR16X4. Placed alone at
+100 MHz it reaches 11.19 MHz on seed 1 and 11.76 MHz on seed 2. The worst
+path runs through 73 cells, 16.8 ns of logic and 72.5 ns of routing, from the
+head of the returned records through the context of the record's lookup, the
+pending search, the pending key, the miss and its attachment, the frame
+counts, an abandon and its release into port_pending::
 
-   clk-to-q  0.46  0.46 Source match_op_TRELLIS_FF_Q_85.Q
+   clk-to-q  0.46  0.46 Source protocol.return_head_TRELLIS_FF_Q.Q
    ...
-   Info: 17.49 ns logic, 64.68 ns routing
-   Info: Max frequency for clock 'clk': 12.17 MHz (FAIL at 100.00 MHz)
+   setup     0.00 89.33 Source protocol.port_pending_TRELLIS_FF_Q_20.DI
+   16.83 ns logic, 72.50 ns routing
+   Max frequency for clock 'clk': 11.19 MHz (FAIL at 100.00 MHz)
 
-Both figures come from the same cause. The match stage decides an operation
-and applies every table change in one cycle, and it reads and writes the
-64-entry pending and attachment tables at a dozen different indices each.
-Each of those accesses is a 64-way multiplexer in flip-flop tables, and the
-decision chains them. The match stage has to be rebuilt as a pipeline over
-the two cycles that each operation has, with the pending and attachment
-tables in RAM and their bookkeeping done one event a cycle. Halving both
-tables was examined and rejected: it would still leave the image over the
-device, and with a per-port share of four it drops bursts of new flows and
+The match stage still decides an operation and applies every table change
+of it in one cycle, and a decision chains the searches and the reads they
+select. Moving the tables into RAM took the image onto the device but left
+the chain as long as before. The decision has to be pipelined over the two
+cycles that each operation has: the searches and the reads they select in
+the first cycle, from registered operation and record fields, and the table
+changes in the second, with a forward of the second cycle's changes to the
+next operation's searches. Halving both tables was examined and rejected,
+because with a per-port share of four it drops bursts of new flows and
 stalls every lane on a full attachment table (doc/design_review.rst).
 
 The side units around the match stage are timed alone in the same way, one

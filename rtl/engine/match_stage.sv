@@ -378,11 +378,16 @@ module match_stage
 
   // a slot has at most one in-flight entry, so the entry numbers of the hits are ORed
   logic [INFLIGHT-1:0] in_bucket_1, in_bucket_2;
+  logic [INFLIGHT-1:0][1:0] in_position;
 
+  // whole slots are read into a variable first, because Icarus rejects a select of a selected element
   always_comb begin
     for (int e = 0; e < INFLIGHT; e++) begin
-      in_bucket_1[e] = fl_valid[e] && fl_slot[e][SLOT_W-1:2] == op.bucket_1;
-      in_bucket_2[e] = fl_valid[e] && fl_slot[e][SLOT_W-1:2] == op.bucket_2;
+      logic [SLOT_W-1:0] slot;
+      slot           = fl_slot[e];
+      in_bucket_1[e] = fl_valid[e] && slot[SLOT_W-1:2] == op.bucket_1;
+      in_bucket_2[e] = fl_valid[e] && slot[SLOT_W-1:2] == op.bucket_2;
+      in_position[e] = slot[1:0];
     end
     for (int c = 0; c < 8; c++) begin
       cand_slot[c]  = {c < 4 ? op.bucket_1 : op.bucket_2, 2'(c % 4)};
@@ -390,7 +395,7 @@ module match_stage
       cand_busy[c]  = 1'b0;
       cand_entry[c] = '0;
       for (int e = 0; e < INFLIGHT; e++)
-        if ((c < 4 ? in_bucket_1[e] : in_bucket_2[e]) && fl_slot[e][1:0] == 2'(c % 4)) begin
+        if ((c < 4 ? in_bucket_1[e] : in_bucket_2[e]) && in_position[e] == 2'(c % 4)) begin
           cand_busy[c]  = 1'b1;
           cand_entry[c] = cand_entry[c] | FW'(e);
         end
@@ -722,7 +727,12 @@ module match_stage
   logic [SLOT_W-1:0] step_slot, step_other;
 
   assign step                  = step_queue[step_head[2:0]];
-  assign step_kind             = step.kind != STEP_MOVE ? step.kind : step_second ? STEP_CLEAR_SRC : STEP_SET_DST;
+  always_comb begin
+    if (step.kind != STEP_MOVE) step_kind = step.kind;
+    else if (step_second)       step_kind = STEP_CLEAR_SRC;
+    else                        step_kind = STEP_SET_DST;
+  end
+
   assign step_slot             = step_second ? fl_slot[step.entry_2] : step.slot;
   assign step_other            = step_second ? step.slot : fl_slot[step.entry_2];
   assign filter_write_valid    = step_used != '0;
@@ -1440,10 +1450,14 @@ module match_stage
             end
             if (end_attach) begin
               logic [PW-1:0] p;
-              p = at_frame[end_attachment].pending;
-              end_mark     = 1'b1;
-              end_good     = op.request.side;
-              if (pv_valid[p] && pv_generation[p] == at_frame[end_attachment].generation) begin
+              /* verilator lint_off UNUSEDSIGNAL */
+              frame_t        frame;
+              /* verilator lint_on UNUSEDSIGNAL */
+              frame    = at_frame[end_attachment];
+              p        = frame.pending;
+              end_mark = 1'b1;
+              end_good = op.request.side;
+              if (pv_valid[p] && pv_generation[p] == frame.generation) begin
                 end_count = 1'b1;
                 end_entry = p;
                 if (!op.request.side) abandon_check(1, p);
@@ -1801,10 +1815,14 @@ module match_stage
       if (!(attach_we || end_count)) begin
         logic [AW-1:0] a;
         logic [PW-1:0] p;
-        a = epoch_index[AW-1:0];
-        p = at_frame[a].pending;
-        if (at_valid[a] && !at_removed[a] && at_frame[a].epoch != lane_epoch[at_frame[a].lane] && pv_valid[p] &&
-            pv_generation[p] == at_frame[a].generation) begin
+        /* verilator lint_off UNUSEDSIGNAL */
+        frame_t        frame;
+        /* verilator lint_on UNUSEDSIGNAL */
+        a     = epoch_index[AW-1:0];
+        frame = at_frame[a];
+        p     = frame.pending;
+        if (at_valid[a] && !at_removed[a] && frame.epoch != lane_epoch[frame.lane] && pv_valid[p] &&
+            pv_generation[p] == frame.generation) begin
           at_removed[a] <= 1'b1;
           removal_we    = 1'b1;
           removal_entry = p;

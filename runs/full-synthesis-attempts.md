@@ -1,10 +1,40 @@
 # Full-size synthesis with the flow engine
 
-The whole image now synthesizes, in 21 minutes, but it does not fit the
-device. After packing, nextpnr needs 107,115 LUT and carry cells where the
-LFE5U-85F has 83,640, so no placement was attempted. The flow engine's match
-stage is the cause: it maps to about 43,000 LUT4 against the few thousand
-that its share of the architecture's table allows.
+The whole image fits the device from commit 81f5912 on: after packing it
+needs 74,516 of the 83,640 logic cells (89 %) and 154 of 208 EBR. It had
+needed 107,382 (128 %) at commit 9b5f1a4. The place and route of that
+commit is recorded in runs/full-size-run.md. Most of the saving came from
+moving tables out of flip-flops and distributed RAM, because every
+TRELLIS_DPR16X4 costs about seven logic cells after packing.
+
+## Restructure, steps and figures
+
+| Commit | Change | match_stage LUT4 / CCU2C / DPR16X4 / EBR | Whole image TRELLIS_COMB |
+|---|---|---|---|
+| 9218c65 | before | 36,016 / 2,224 / 699 / 0 | 107,382 (CI pack, 9b5f1a4) |
+| c6e0fab | pending frame counts in distributed RAM, one change a cycle; maintenance fields in block RAM; attachment frames in distributed RAM; shared bucket compares; ORed unique search hits | 23,739 / 396 / 659 / 5 | |
+| 0dad77a | one-push filter step queue, release queue columns in distributed RAM, one image read port | 22,455 / 396 / 619 / 5 | 88,242 |
+| b7e4b3e | flow_hash, pending_classify, path_search in block RAM, one-hot lane_arbiter | | 84,498 |
+| edd0611 | lane descriptor stamps in block RAM, candidate rows in distributed RAM | | 74,516 (commit 81f5912) |
+
+match_stage figures are from synth_ecp5 -nowidelut of the module alone, the
+whole-image figures from make pack. The engine alone packs into 32,254 logic
+cells at commit 81f5912.
+
+Two measurements steered the work. Synthesizing match_stage with one table
+halved at a time, part way into the first commit, gave the LUT4 each table
+size costs: pending 10,400 at 64 entries, attachments 6,200, contexts 5,300
+and in-flight entries 3,000. The per-entry frame counters were 64 sets of
+adders, and computing one update a cycle instead saved about 4,500 logic
+cells. Dropping -nowidelut
+was tried on the match stage and made it larger (42,058 LUT4 with 8,408
+PFUMX and 2,251 L6MUX21, against 36,016 LUT4), so the flow keeps it.
+
+The decision path is as long as before (doc/engine.rst, section Timing), so
+the restructure brought the image onto the device but not the engine to its
+clock.
+
+## Earlier record
 
 ## Whole image, commit f3544bc
 

@@ -42,7 +42,7 @@ link_ready      1       in         the engine takes the flit
 verdict_valid   1       in         verdict in this cycle, no backpressure
 verdict         12      in         verdict_t
 lane_epoch      2       out        current epoch, a level
-events          40      out        lane_events_t strobes, one cycle each
+events          41      out        lane_events_t strobes, one cycle each
 ==============  ======  =========  ===========================================
 
 Receive side
@@ -310,7 +310,10 @@ rx_malformed        ended good before its key was complete
 ==================  ==========================================================
 
 rx_frame and rx_bytes count every status word, good or bad, with the length
-it carries.
+it carries. The lane core leaves tx_underrun at zero. ngauruhoe_chip takes it
+from the transmit path of the port, which raises it in core_clk for a frame
+that the MAC cut short because the transmit FIFO ran dry. Such a frame is also
+counted in tx_frame or tx_abort by its status word.
 
 A frame that runs out of buffer or link room in its middle keeps the words
 written so far and its status word is written with the spare bit set. If it

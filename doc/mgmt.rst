@@ -73,18 +73,22 @@ CLASSIFIER_COMMIT is handled in the unit and gives a one-cycle pulse on
 Statistics
 ----------
 
-The unit counts the 20 fields of ``lane_events_t`` for each of the eight lanes
+The unit counts the 21 fields of ``lane_events_t`` for each of the eight lanes
 (``rx_bytes`` and ``tx_bytes`` are added when ``rx_frame`` and ``tx_frame`` are
-set) and the 12 fields of ``engine_events_t``, 172 counters in all. The 32-bit
-totals are kept in one EBR. Each event first increments a free-running pending
-counter in logic (8 bits for a strobe, 13 bits for a byte count). A scan visits
-one pending counter per cycle and adds the difference between it and the low
-bits of its total, so a scan takes 172 cycles. A host read of a counter stops
-the scan for two cycles. A strobe asserted on every cycle is therefore counted
-exactly, and a total lags its events by at most 180 cycles (2.4 µs). The byte
-counters are exact while a lane reports under 8,192 bytes within 176 cycles,
-which a lane cannot exceed at 1 Gb/s. After a core reset the first scan writes
-every total afresh, and host reads of counters wait until it has finished.
+set) and the 12 fields of ``engine_events_t``, 180 counters in all. Lane
+counter k sits at total 32n + k of lane n in the order of the port registers,
+so the ``tx_underrun`` strobe takes item 20 after the two byte counts. The
+32-bit totals are kept in one EBR. Each event first increments a free-running
+pending counter in logic (8 bits for a strobe, 13 bits for a byte count). A
+scan visits one pending counter per cycle and adds the difference between it
+and the low bits of its total, so a scan takes 180 cycles. A host read of a
+counter stops the scan for three cycles, and an SPI read lasts over 480 cycles,
+so at most one read falls in a scan. A pending counter therefore gains at most
+183 between two flushes, a strobe asserted on every cycle is counted exactly,
+and a total lags its events by at most 185 cycles (2.5 µs). The byte counters
+are exact while a lane reports under 8,192 bytes within 183 cycles, which a lane
+cannot exceed at 1 Gb/s. After a core reset the first scan writes every total
+afresh, and host reads of counters wait until it has finished.
 EXPORT_LOST also counts records that arrive with ``export_valid`` while
 ``export_full`` is set, added to the ``export_lost`` strobe of the engine.
 
@@ -262,7 +266,7 @@ CS# is high.
    * - export
      - FIFO full at 204 records, EXPORT_LOST including the engine strobe, data order over five reads, empty reads
    * - counters
-     - all 172 counters against random events, a strobe held for 150 cycles, lookups on every cycle, reads during traffic, clearing by reset
+     - all 180 counters against random events, a strobe held for 150 cycles, TX_UNDERRUNS of one port with its strobe held for 600 cycles, lookups on every cycle, reads during traffic, clearing by reset
    * - tick
      - tick period, now, TICK_DIV 0 and 1, default
    * - irq
@@ -287,20 +291,22 @@ context at 100 MHz. The run gave the figures below (Yosys 0.69,
    * - Resource
      - Used
    * - LUT4
-     - 2,554
+     - 2,563
    * - CCU2C
-     - 860
+     - 894
    * - logic cells placed (TRELLIS_COMB)
-     - 5,056
+     - 5,169
    * - flip-flops
-     - 2,862
+     - 2,926
    * - DP16KD
      - 3
    * - Fmax of core_clk
-     - 106.6 MHz
+     - 101.5 MHz
 
-The statistics block accounts for about 3,200 of the LUTs, mostly the 172
-pending counters and the scan multiplexer. The estimate for aging, statistics,
+Seeds 2 and 3 gave 103.8 and 100.4 MHz. The critical path runs from the
+statistics EBR output through the difference of a flush to the write
+register. The statistics block accounts for about 3,200 of the LUTs, mostly the
+180 pending counters and the scan multiplexer. The estimate for aging, statistics,
 export and the register bus was 3,000 LUTs.
 
 Ports

@@ -662,6 +662,9 @@ count frames transmitted on port n (which came from port n XOR 1).
      - frames started on the wire, and their bytes
    * - TX_ABORTS
      - frames ended with TX_ER and an inverted FCS
+   * - TX_UNDERRUNS
+     - frames cut short on the wire because the transmit FIFO ran dry, also counted in TX_FRAMES or TX_ABORTS
+       by their status word
    * - DROP_DENY, DROP_CAP, DROP_RESET, DROP_NOSTATE
      - frames dropped by verdict V_DROP_DENY, V_DROP_CAP, V_DROP_RST, V_DROP_NOSTATE
    * - DROP_OTHER
@@ -754,6 +757,14 @@ The transmit FIFO of each port (one EBR) carries words to tx_clk. The transmit
 MAC sends preamble, SFD, the frame with its received FCS, and a gap of 12
 bytes, through ODDRX1F. TXC leaves edge-aligned with the data, and the PHY adds
 the delay.
+
+If the transmit FIFO runs dry inside a frame, which happens when a cut-through
+frame stops arriving, the MAC sends one byte with TX_ER, ends the frame and
+discards its remaining words up to the status word. TX_UNDERRUNS of the port
+counts the frame. The MAC reports every frame it ends (good, aborted or cut
+short) through a toggle that crosses to core_clk with the outcome held beside
+it, so an event is never lost or counted twice unless a reset of the transmit
+path falls on it.
 
 Management
 ==========
@@ -1005,6 +1016,11 @@ edge.
      - 8
      - async FIFO, Gray pointers, two flops each way
      - 8 ns (one tx_clk period)
+   * - transmit frame events (sent, aborted, cut short, byte count), tx_clk to core_clk
+     - 8
+     - toggle flop in tx_clk with the outcome and byte count held beside it, two flops in core_clk, edge detect
+     - 13.3 ns (one core_clk period) for the held outcome and byte count, which change at most once in 20
+       tx_clk cycles
    * - SRAM command FIFO, core_clk to sram_clk
      - 1
      - async FIFO, Gray pointers, two flops each way

@@ -230,6 +230,9 @@ that, it is found by its identifier, and the first differing byte is reported.
      - the frame was sent exactly when the model forwards it
    * - ``fate_cut_through``
      - a long frame marked by its case ended bad after cut-through had started, so it must leave with TX_ER
+   * - ``fate_underrun``
+     - a frame marked by its case stopped on the wire after cut-through had started, so it must leave cut
+       short with TX_ER on its last byte alone
    * - ``counter``
      - each lane counter lies within the range that the frames give it
    * - ``engine_counter``
@@ -258,6 +261,10 @@ several fates raises only the upper end of each. A bad frame may be counted in
 DROP_BAD or under its verdict. TX_FRAMES and TX_ABORTS of port n count the
 frames that lane n stored and sent out of port n XOR 1, as the lane document
 states (see `Known failures`_ for the wording of the specification).
+A frame that leaves with TX_ER on its last byte alone was cut short by a
+transmit underrun, and it raises both ends of TX_UNDERRUNS of the port it left
+by, or only the upper end if it is loose. A frame that ended bad carries TX_ER
+on its four FCS bytes instead.
 
 Fates that depend on timing
 ---------------------------
@@ -377,7 +384,8 @@ changes them, and the model mirrors every value written.
      - a released frame leaves before a later established frame of its flow
    * - ``rx_fifo_stale``
      - receive FIFO reset by RXC loss and by port disable inside a 1,518-byte frame, then frames of the same flow
-     - no stale words after a receive FIFO reset
+     - no stale words after a receive FIFO reset, and the frame cut through before RXC stops leaves by a
+       transmit underrun counted in TX_UNDERRUNS
    * - ``reset_core``
      - board reset for 1 us during traffic on all ports, an SPI read started at release, relearning, counters from a new baseline
      - core_clk reset alone

@@ -4,11 +4,9 @@ lint_off -rule UNUSEDPARAM -file "*rtl/pkg/*"
 lint_off -rule UNUSEDPARAM -file "*rtl/*/*_pkg.sv"
 // primitive models carry their own timescale
 lint_off -rule TIMESCALEMOD
-// the transmit path's own frame strobes duplicate the lane's counters, and its
-// underrun strobe has no counter yet
+// the transmit path's own frame strobes duplicate the lane's counters
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/ngauruhoe_chip.sv" -match "*tx_frame_sent*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/ngauruhoe_chip.sv" -match "*tx_abort*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/ngauruhoe_chip.sv" -match "*tx_underrun*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/ngauruhoe_chip.sv" -match "*tx_level*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/ngauruhoe_chip.sv" -match "*tx_bytes*"
 // only D1 of the flash is read, D0 to D3 are driven for quad-capable parts held in single mode

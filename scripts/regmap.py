@@ -32,6 +32,7 @@ LANE_COUNTERS = [
     ("DROP_BAD", "drop_bad", "frames that ended bad before sending started"),
     ("RX_BYTES", "rx_bytes", "bytes of the frames counted in RX_FRAMES"),
     ("TX_BYTES", "tx_bytes", "bytes of the frames counted in TX_FRAMES"),
+    ("TX_UNDERRUNS", "tx_underrun", "frames ended early with TX_ER because the transmit FIFO ran dry"),
 ]
 
 # engine_events_t fields in order, with the register that counts each
@@ -369,7 +370,7 @@ def write_rst(path, regs, ports):
     out += ["Ports", "-----", "",
             f"Port n has a block at {hexa(PORT_BASE)} + {hexa(PORT_STRIDE)} * n. "
             "The addresses below are offsets within the block. The counters count the fields of "
-            "lane_events_t in their order.", ""]
+            "lane_events_t in their order, except that TX_UNDERRUNS follows the two byte counts.", ""]
     rows = [[f"+{hexa(r['addr'], 2)}", r["name"], r["access"], default_text(r), fields_text(r), r["text"]]
             for r in ports]
     table(out, rows, ["Offset", "Name", "Access", "Reset", "Fields", "Description"])

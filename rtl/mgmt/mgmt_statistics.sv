@@ -14,13 +14,18 @@ module mgmt_statistics
   output logic [31:0]                read_data
 );
 
-  // Total n*32 + k counts field k of lane n, total 256 + j field j of the
-  // engine. The 32-bit totals sit in one EBR. Every event first lands in a
-  // small pending counter, and a scan adds one pending counter per cycle to
-  // its total. A scan takes 172 cycles plus two per host read, so 8-bit
-  // pending counters take a strobe on every cycle without loss.
-  localparam int STROBES       = 18;
+  // Total n*32 + k holds port counter k of lane n in register order, total
+  // 256 + j field j of the engine. The 32-bit totals sit in one EBR. Every
+  // event first lands in a small pending counter, and a scan adds one pending
+  // counter per cycle to its total. A scan takes 180 cycles (21 counters of
+  // eight lanes and 12 of the engine) plus three per host read. An SPI read
+  // lasts over 480 cycles, so a pending counter gains at most 183 between two
+  // flushes and 8-bit pending counters take a strobe on every cycle without
+  // loss.
+  localparam int STROBES       = 19;
   localparam int LANE_COUNTERS = STROBES + 2;
+  // the byte totals sit at items 18 and 19, so the underrun strobe takes item 20
+  localparam int BYTE_ITEM     = 18;
   localparam int ENGINE_COUNT  = 12;
   localparam int ENGINE_GROUP  = PORTS;
   localparam int STROBE_W      = 8;
@@ -29,7 +34,8 @@ module mgmt_statistics
   logic [PORTS-1:0][STROBES-1:0] strobes;
 
   for (genvar n = 0; n < PORTS; n++) begin : lane_strobe
-    assign strobes[n] = {lane_events[n].drop_bad,
+    assign strobes[n] = {lane_events[n].tx_underrun,
+                         lane_events[n].drop_bad,
                          lane_events[n].drop_nostate,
                          lane_events[n].drop_other,
                          lane_events[n].drop_reset,
@@ -117,10 +123,11 @@ module mgmt_statistics
 
   for (genvar n = 0; n < PORTS; n++) begin : lane_widen
     for (genvar k = 0; k < STROBES; k++) begin : strobe
-      assign lane_view[n][k] = BYTE_W'(lane_pending[n][k]);
+      localparam int ITEM = k < BYTE_ITEM ? k : k + 2;
+      assign lane_view[n][ITEM] = BYTE_W'(lane_pending[n][k]);
     end
-    assign lane_view[n][STROBES]     = byte_pending[n][0];
-    assign lane_view[n][STROBES + 1] = byte_pending[n][1];
+    assign lane_view[n][BYTE_ITEM]     = byte_pending[n][0];
+    assign lane_view[n][BYTE_ITEM + 1] = byte_pending[n][1];
   end
 
   always_comb begin
@@ -128,8 +135,8 @@ module mgmt_statistics
     lane_selected   = group_view[item];
     engine_selected = engine_pending[item[3:0]];
     selected      = group == 4'(ENGINE_GROUP) ? BYTE_W'(engine_selected) : lane_selected;
-    selected_mask = group != 4'(ENGINE_GROUP) && item >= 5'(STROBES) ? '1
-                                                                     : BYTE_W'((1 << STROBE_W) - 1);
+    selected_mask = group != 4'(ENGINE_GROUP) && (item == 5'(BYTE_ITEM) || item == 5'(BYTE_ITEM + 1))
+                  ? '1 : BYTE_W'((1 << STROBE_W) - 1);
   end
 
   // scan and host read

@@ -163,6 +163,7 @@ package ngh_pkg;
     logic        drop_other;     // other traffic, zone default deny
     logic        drop_nostate;
     logic        drop_bad;       // ended bad before sending started
+    logic        tx_underrun;    // cut short on the wire, transmit FIFO ran dry
     logic [10:0] rx_bytes;
     logic [10:0] tx_bytes;
   } lane_events_t;

@@ -186,7 +186,7 @@ package ngh_regs_pkg;
   // port block n at PORT_BASE + PORT_STRIDE*n, offsets below
   localparam logic [15:0] PORT_BASE = 16'h0100;
   localparam logic [15:0] PORT_STRIDE = 16'h0080;
-  localparam int PORT_COUNTERS = 20;
+  localparam int PORT_COUNTERS = 21;
   localparam logic [15:0] PORT_CONTROL_ADDR = 16'h0000;
   localparam logic [31:0] PORT_CONTROL_DEFAULT = 32'h00000001;
   localparam logic [31:0] PORT_CONTROL_OUTSIDE_DEFAULT = 32'h00000011;
@@ -240,6 +240,8 @@ package ngh_regs_pkg;
   localparam logic [31:0] PORT_RX_BYTES_DEFAULT = 32'h00000000;
   localparam logic [15:0] PORT_TX_BYTES_ADDR = 16'h0054;
   localparam logic [31:0] PORT_TX_BYTES_DEFAULT = 32'h00000000;
+  localparam logic [15:0] PORT_TX_UNDERRUNS_ADDR = 16'h0058;
+  localparam logic [31:0] PORT_TX_UNDERRUNS_DEFAULT = 32'h00000000;
 
   // classifier window
   localparam logic [15:0] RULE_BASE = 16'h1000;

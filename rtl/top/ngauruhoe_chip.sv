@@ -175,10 +175,11 @@ module ngauruhoe_chip
 
     // transmit counts belong to the port a frame leaves by, which lane n ^ 1 feeds
     always_comb begin
-      lane_events[port]          = lane_core_events[port];
-      lane_events[port].tx_frame = lane_core_events[port ^ 1].tx_frame;
-      lane_events[port].tx_bytes = lane_core_events[port ^ 1].tx_bytes;
-      lane_events[port].tx_abort = lane_core_events[port ^ 1].tx_abort;
+      lane_events[port]             = lane_core_events[port];
+      lane_events[port].tx_frame    = lane_core_events[port ^ 1].tx_frame;
+      lane_events[port].tx_bytes    = lane_core_events[port ^ 1].tx_bytes;
+      lane_events[port].tx_abort    = lane_core_events[port ^ 1].tx_abort;
+      lane_events[port].tx_underrun = tx_underrun[port];
     end
   end
 

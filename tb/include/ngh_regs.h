@@ -190,7 +190,7 @@ constexpr int CLASSIFIER_STATUS_ACTIVE_WIDTH = 1;
 // port block n at PORT_BASE + PORT_STRIDE*n, offsets below
 constexpr uint16_t PORT_BASE = 0x0100;
 constexpr uint16_t PORT_STRIDE = 0x0080;
-constexpr int PORT_COUNTERS = 20;
+constexpr int PORT_COUNTERS = 21;
 constexpr uint16_t PORT_CONTROL_ADDR = 0x0000;
 constexpr uint32_t PORT_CONTROL_DEFAULT = 0x00000001;
 constexpr uint32_t PORT_CONTROL_OUTSIDE_DEFAULT = 0x00000011;
@@ -244,6 +244,8 @@ constexpr uint16_t PORT_RX_BYTES_ADDR = 0x0050;
 constexpr uint32_t PORT_RX_BYTES_DEFAULT = 0x00000000;
 constexpr uint16_t PORT_TX_BYTES_ADDR = 0x0054;
 constexpr uint32_t PORT_TX_BYTES_DEFAULT = 0x00000000;
+constexpr uint16_t PORT_TX_UNDERRUNS_ADDR = 0x0058;
+constexpr uint32_t PORT_TX_UNDERRUNS_DEFAULT = 0x00000000;
 
 constexpr uint16_t port_addr(int port, uint16_t offset) {
     return uint16_t(PORT_BASE + PORT_STRIDE * port + offset);

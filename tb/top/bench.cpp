@@ -42,6 +42,12 @@ const EngineCounter ENGINE_COUNTERS[] = {
     {"FALSE_POSITIVES", FALSE_POSITIVES_ADDR, &ngh::EngineCounters::false_positive},
 };
 
+// the two byte counts sit between DROP_BAD and TX_UNDERRUNS in the port block
+uint16_t counter_addr(int port, int counter) {
+    return port_addr(port, counter == TX_UNDERRUNS ? PORT_TX_UNDERRUNS_ADDR
+                                                   : static_cast<uint16_t>(PORT_RX_FRAMES_ADDR + 4 * counter));
+}
+
 const EngineCounter& engine_counter(uint16_t address) {
     for (const EngineCounter& counter : ENGINE_COUNTERS)
         if (counter.address == address)
@@ -414,7 +420,7 @@ void Bench::check_counters(const std::vector<int>& ports) {
     std::array<std::array<uint32_t, COUNTERS>, ngh::PORTS> value{};
     for (int port : ports)
         for (int counter = 0; counter < COUNTERS; ++counter)
-            value[port][counter] = read(port_addr(port, PORT_RX_FRAMES_ADDR + 4 * counter)) - baseline_[port][counter];
+            value[port][counter] = read(counter_addr(port, counter)) - baseline_[port][counter];
     scoreboard.finish();
     scoreboard.check_counters(value, ports);
 }
@@ -460,7 +466,7 @@ void Bench::new_phase() {
     scoreboard.clear();
     for (int port = 0; port < ngh::PORTS; ++port)
         for (int counter = 0; counter < COUNTERS; ++counter)
-            baseline_[port][counter] = read(port_addr(port, PORT_RX_FRAMES_ADDR + 4 * counter));
+            baseline_[port][counter] = read(counter_addr(port, counter));
     for (const EngineCounter& counter : ENGINE_COUNTERS) {
         engine_baseline_[counter.address] = read(counter.address);
         model_baseline_[counter.address] = engine.counters().*counter.field;

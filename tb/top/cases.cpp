@@ -880,7 +880,8 @@ void rx_fifo_stale(Bench& bench) {
     Impairment stop;
     stop.stop_at = 700;
     stop.stop_for = us(15);
-    bench.send(flow, spec, stop);
+    uint64_t starved = bench.send(flow, spec, stop);
+    bench.scoreboard.record(starved).must_underrun = true;
     bench.drain();
     bench.run_for(us(115));
     spec.length = 64 + bench.random.below(200);

@@ -147,10 +147,13 @@ void RgmiiSink::sample(bool rising) {
             in_frame_ = true;
             raw_.clear();
             tx_er_ = false;
+            er_bytes_ = 0;
             start_ = scheduler_.now();
         }
         raw_.push_back(byte);
         tx_er_ |= er;
+        er_bytes_ += er;
+        er_last_ = er;
         return;
     }
 
@@ -161,6 +164,8 @@ void RgmiiSink::sample(bool rising) {
         Received frame;
         frame.port = port_;
         frame.tx_er = tx_er_;
+        frame.er_bytes = er_bytes_;
+        frame.er_last = er_last_;
         frame.gap = idle_;
         frame.start = start_;
         frame.end = scheduler_.now();

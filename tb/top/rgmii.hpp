@@ -83,6 +83,8 @@ struct Received {
     int preamble = 0;       // 0x55 bytes before the SFD
     bool sfd = false;
     bool tx_er = false;
+    int er_bytes = 0;       // bytes sent with TX_ER
+    bool er_last = false;   // the last byte carries TX_ER
     int gap = 0;            // idle byte times before the frame, -1 for the first one
     Time start = 0;
     Time end = 0;
@@ -123,6 +125,8 @@ private:
     bool in_frame_ = false;
     Bytes raw_;
     bool tx_er_ = false;
+    int er_bytes_ = 0;
+    bool er_last_ = false;
     int idle_ = -1;
     Time start_ = 0;
     uint64_t frames_ = 0;

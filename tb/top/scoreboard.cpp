@@ -10,7 +10,11 @@ namespace {
 const char* const COUNTER_NAMES[COUNTERS] = {
     "RX_FRAMES", "RX_FCS_ERRORS", "RX_ERRORS", "RX_RUNTS", "RX_GIANTS", "RX_OVERRUNS", "RX_MALFORMED",
     "TX_FRAMES", "TX_ABORTS", "DROP_DENY", "DROP_CAP", "DROP_LATENCY", "DROP_HOLD", "DROP_BUFFER",
-    "DROP_RESET", "DROP_OTHER", "DROP_NOSTATE", "DROP_BAD"};
+    "DROP_RESET", "DROP_OTHER", "DROP_NOSTATE", "DROP_BAD", "TX_UNDERRUNS"};
+
+// The MAC ends a starved frame with one TX_ER byte, and a bad frame carries TX_ER on its
+// four FCS bytes.
+bool underrun_shape(const Received& frame) { return frame.tx_er && frame.er_bytes == 1 && frame.er_last; }
 
 std::string key_text(const Bytes& bytes) { return std::string(bytes.begin(), bytes.end()); }
 
@@ -222,6 +226,7 @@ void Scoreboard::received(const Received& frame) {
                 cut = &it->second;
         if (cut) {
             cut->aborted = true;
+            cut->underrun = underrun_shape(copy);
             checks_.pass("reset_cut");
             return;
         }
@@ -240,6 +245,7 @@ void Scoreboard::received(const Received& frame) {
 
     if (copy.tx_er) {
         record->aborted = true;
+        record->underrun = underrun_shape(copy);
         // a lane reset cuts the frame its partner port is sending, which makes such frames loose
         bool bad_end = record->wire != Wire::good && record->wire != Wire::runt;
         checks_.expect(bad_end || record->loose, "out_abort", what + " ended with TX_ER but arrived good");
@@ -353,6 +359,9 @@ void Scoreboard::finish() {
         if (wire >= 0)
             expect_fate(record, wire, true);
 
+        if (record.must_underrun && !record.loose)
+            checks_.expect(record.underrun, "fate_underrun", what + " was not cut short by a transmit underrun");
+
         bool forward = may_forward(record);
         if (record.seen && !record.aborted) {
             ++forwarded_;
@@ -368,6 +377,12 @@ void Scoreboard::finish() {
             checks_.expect(record.aborted, "fate_cut_through", what + " was not cut through and ended with TX_ER");
         if (record.aborted) {
             ++abort_count_[lane ^ 1];
+            // underruns belong to the port the frame leaves by, and around a reset the chip may lose the event
+            if (record.underrun) {
+                ++high_[lane ^ 1][TX_UNDERRUNS];
+                if (!record.loose)
+                    ++low_[lane ^ 1][TX_UNDERRUNS];
+            }
             continue;
         }
 

@@ -13,11 +13,11 @@
 
 namespace tb {
 
-// lane counters in register order
+// lane counters in register order, less the two byte counts ahead of TX_UNDERRUNS
 enum Counter {
     RX_FRAMES, RX_FCS, RX_ERR, RX_RUNT, RX_GIANT, RX_OVERRUN, RX_MALFORMED, TX_FRAMES, TX_ABORTS,
     DROP_DENY, DROP_CAP, DROP_LATENCY, DROP_HOLD, DROP_BUFFER, DROP_RESET, DROP_OTHER, DROP_NOSTATE, DROP_BAD,
-    COUNTERS
+    TX_UNDERRUNS, COUNTERS
 };
 const char* counter_name(int counter);
 
@@ -41,9 +41,11 @@ struct Record {
     bool loose = false;            // fate depends on timing the model cannot see
     bool detached = false;         // its lane was reset, the model has closed it
     bool must_abort = false;       // long bad frame that cut-through must have started
+    bool must_underrun = false;    // cut through and then starved, so the transmit FIFO must run dry
     bool may_release = false;      // may still find its flow pending, so V_FWD_NEW is as good as V_FWD_HIT
     bool seen = false;
     bool aborted = false;
+    bool underrun = false;         // left with TX_ER on its last byte alone
     Time out_first = 0;
 };
 

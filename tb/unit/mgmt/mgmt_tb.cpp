@@ -24,9 +24,16 @@ constexpr Time CORE_PERIOD = 13333;
 Time SPI_HALF = 50000;  // 10 MHz
 
 // field positions of the packed structs in ngh_pkg
-constexpr int LANE_EVENTS_W = 40;
+constexpr int LANE_EVENTS_W = 41;
+constexpr int LANE_EVENTS_WORDS = (8 * LANE_EVENTS_W + 31) / 32;
 constexpr int LANE_CFG_W = 41;
-constexpr int STROBES = 18;
+constexpr int STROBES = 19;
+constexpr int STROBE_MSB = LANE_EVENTS_W - 1;
+constexpr int LANE_REGISTERS = STROBES + 2;
+
+// strobes 0 to 17 count at their own index, the byte counts take 18 and 19 and
+// the underrun strobe 18 counts at 20
+constexpr int register_of(int strobe) { return strobe < 18 ? strobe : strobe + 2; }
 
 template <typename T>
 uint64_t get_bits(const T& word, int lsb, int width) {
@@ -71,7 +78,7 @@ public:
         top->export_valid = 0;
         top->classifier_ack = 0;
         top->classifier_rdata = 0;
-        for (int i = 0; i < 10; i++) top->lane_events[i] = 0;
+        for (int i = 0; i < LANE_EVENTS_WORDS; i++) top->lane_events[i] = 0;
         for (int i = 0; i < 5; i++) top->export_record[i] = 0;
         top->eval();
     }
@@ -600,14 +607,14 @@ void test_counters(Bench& b) {
     b.reset();
     b.run_cycles(5);
     std::mt19937_64 random(11);
-    uint64_t lane[8][20] = {};
+    uint64_t lane[8][LANE_REGISTERS] = {};
     uint64_t engine[12] = {};
     int phase = 0;
     int burst_port = 0, burst_strobe = 0, burst_left = 0;
     int next_rx[8] = {}, next_tx[8] = {};
     bool running = true;
     b.before_edge.push_back([&] {
-        for (int i = 0; i < 10; i++) b.top->lane_events[i] = 0;
+        for (int i = 0; i < LANE_EVENTS_WORDS; i++) b.top->lane_events[i] = 0;
         b.top->engine_events = 0;
         if (!running) return;
         phase++;
@@ -616,7 +623,7 @@ void test_counters(Bench& b) {
             // frames with byte counts, at least 40 cycles apart
             if (phase >= next_rx[n] && random() % 4 == 0) {
                 int bytes = 64 + random() % 1459;
-                set_bits(b.top->lane_events, lsb + 39, 1, 1);
+                set_bits(b.top->lane_events, lsb + STROBE_MSB, 1, 1);
                 set_bits(b.top->lane_events, lsb + 11, 11, bytes);
                 lane[n][0]++;
                 lane[n][18] += bytes;
@@ -624,7 +631,7 @@ void test_counters(Bench& b) {
             }
             if (phase >= next_tx[n] && random() % 4 == 0) {
                 int bytes = 64 + random() % 1459;
-                set_bits(b.top->lane_events, lsb + 32, 1, 1);
+                set_bits(b.top->lane_events, lsb + STROBE_MSB - 7, 1, 1);
                 set_bits(b.top->lane_events, lsb + 0, 11, bytes);
                 lane[n][7]++;
                 lane[n][19] += bytes;
@@ -633,23 +640,23 @@ void test_counters(Bench& b) {
             for (int k = 1; k < STROBES; k++) {
                 if (k == 7) continue;
                 if (random() % 97 == 0) {
-                    set_bits(b.top->lane_events, lsb + 39 - k, 1, 1);
-                    lane[n][k]++;
+                    set_bits(b.top->lane_events, lsb + STROBE_MSB - k, 1, 1);
+                    lane[n][register_of(k)]++;
                 }
             }
         }
         // a strobe held for 150 cycles, longer than a scan
         if (burst_left == 0 && random() % 500 == 0) {
             burst_port = random() % 8;
-            burst_strobe = 1 + random() % 17;
+            burst_strobe = 1 + random() % (STROBES - 1);
             if (burst_strobe == 7) burst_strobe = 8;
             burst_left = 150;
         }
         if (burst_left > 0) {
-            int bit = burst_port * LANE_EVENTS_W + 39 - burst_strobe;
+            int bit = burst_port * LANE_EVENTS_W + STROBE_MSB - burst_strobe;
             if (!get_bits(b.top->lane_events, bit, 1)) {
                 set_bits(b.top->lane_events, bit, 1, 1);
-                lane[burst_port][burst_strobe]++;
+                lane[burst_port][register_of(burst_strobe)]++;
             }
             burst_left--;
         }
@@ -674,9 +681,26 @@ void test_counters(Bench& b) {
     for (int j = 0; j < 12; j++)
         expect_eq(b, b.read(engine_addr[j]), uint32_t(engine[j]), "engine counter " + std::to_string(j));
     for (int n = 0; n < 8; n++)
-        for (int k = 0; k < 20; k++)
+        for (int k = 0; k < LANE_REGISTERS; k++)
             expect_eq(b, b.read(port_addr(n, PORT_RX_FRAMES_ADDR + 4 * k)), uint32_t(lane[n][k]),
                       "port " + std::to_string(n) + " counter " + std::to_string(k));
+
+    // an underrun strobe on every cycle for over two scans, read by its own address
+    int underrun_port = 5;
+    int underrun_left = 600;
+    b.before_edge.push_back([&] {
+        if (underrun_left == 0) return;
+        set_bits(b.top->lane_events, underrun_port * LANE_EVENTS_W + STROBE_MSB - 18, 1, 1);
+        lane[underrun_port][20]++;
+        underrun_left--;
+    });
+    b.run_cycles(800);
+    expect_eq(b, lane[underrun_port][20] >= 600, 1, "underrun strobes driven");
+    expect_eq(b, b.read(port_addr(underrun_port, PORT_TX_UNDERRUNS_ADDR)), uint32_t(lane[underrun_port][20]),
+              "TX_UNDERRUNS after a strobe on every cycle");
+    expect_eq(b, b.read(port_addr(underrun_port ^ 1, PORT_TX_UNDERRUNS_ADDR)), uint32_t(lane[underrun_port ^ 1][20]),
+              "TX_UNDERRUNS of the partner port");
+    b.before_edge.pop_back();
 
     // counting goes on while the host reads
     running = true;

@@ -26,10 +26,10 @@ module async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // each bit is its own reduction, because a chain of XORs mapped eight LUTs deep once placed apart
   function automatic pointer_t from_gray(pointer_t value);
     pointer_t result;
-    result[DEPTH_LOG2] = value[DEPTH_LOG2];
-    for (int i = DEPTH_LOG2 - 1; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    for (int i = 0; i <= DEPTH_LOG2; i++) result[i] = ^(value >> i);
     return result;
   endfunction
 

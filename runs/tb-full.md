@@ -188,3 +188,27 @@ known misses: 3 of 39 cases
 The eight cases that failed in the first run (bad_fcs, rx_er, runts, giants,
 delete_races_move, cx_age_races_move, cx_rst_waits_age, cx_read_behind_write)
 pass at full length. Only seed 1 was run.
+
+## Rerun on commit 3f885bc
+
+After the match stage, engine side unit and lane restructures that brought
+the image onto the device (runs/full-synthesis-attempts.md), `make tb-full`
+ran again with seed 1 on a clean worktree of commit 3f885bc, whose RTL is
+that of the placed and routed commit 81f5912. It took 23 min 19 s, sharing
+the machine with the four place and route seeds. The case list gave 36
+passed and the same three listed known misses, and the three line-rate runs
+passed:
+
+```
+line_rate_short: total out 11.904104 Mpps (floor 11.901206)
+line_rate_short: SRAM 52.0 % busy, 69.4 M of 133.3 M cycles/s (468115 reads, 119521 writes, 108909 turnarounds)
+case line_rate_short passed: ... worst latency 1975 ns, mean 1275 ns over 120023 frames
+insert_rate: 3167 inserts and 0 moves in 5585.4 us, 567014 inserts/s
+known misses: 3 of 39 cases
+36 passed, 0 failed
+tx_clk +100 ppm:     total out 11.904279 Mpps, worst latency 1666 ns
+reference -100 ppm:  total out 11.903198 Mpps, worst latency 1976 ns, SRAM 47.4 % busy
+```
+
+The figures of the main line-rate run and of insert_rate are the same as on
+commit 8a2fdf9, frame for frame. Only seed 1 was run.

@@ -56,6 +56,7 @@ full:
 	python3 scripts/synth_report.py $(SYN)/stat.txt
 	python3 scripts/pnr_report.py $(PNR) $(PNR_SEEDS)
 	python3 scripts/pnr_report.py $(OOC) 1 2
+	python3 scripts/unit_usage.py $(PNR)/seed$(firstword $(PNR_SEEDS))/routed.json
 	python3 scripts/placement_png.py $(PNR)/seed$(firstword $(PNR_SEEDS))/routed.json $(PNR)/placement.png
 	ecppack $(PNR)/seed$(firstword $(PNR_SEEDS))/ngauruhoe.config $(PNR)/ngauruhoe.bit
 	@test -s $(PNR)/ngauruhoe.bit && echo "full: bitstream packed"

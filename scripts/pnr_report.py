@@ -46,7 +46,7 @@ def main(folder, seeds):
             lines.append(f"| {name} | {a:.2f} | {c:.2f} | {slack:+.2f} |")
         lines.append("")
         lines.append(f"hold violations: {holds}")
-        lines.append(f"LUT4 {used.get('TRELLIS_COMB', 0)} of {avail.get('TRELLIS_COMB', 0)}, "
+        lines.append(f"logic cells (TRELLIS_COMB) {used.get('TRELLIS_COMB', 0)} of {avail.get('TRELLIS_COMB', 0)}, "
                      f"FF {used.get('TRELLIS_FF', 0)} of {avail.get('TRELLIS_FF', 0)}, "
                      f"EBR {used.get('DP16KD', 0)} of {avail.get('DP16KD', 0)}, "
                      f"IO {used.get('TRELLIS_IO', 0)} of {avail.get('TRELLIS_IO', 0)}")

@@ -55,15 +55,19 @@ Every target writes under build/, which may be a link to a cache folder.
 
 ## Status
 
-Figures name the run that gave them. The records are in runs/. The figures
-below come from commit 8a2fdf9 unless a run record says otherwise.
+Figures name the run that gave them. The records are in runs/. The place
+and route figures come from commit 81f5912 (runs/full-size-run.md), the
+long top-level run from commit 3f885bc, which has the same RTL, and other
+figures from the commit their row names.
 
-The image does not fit the device yet. Every unit is built and forwards
-frames end to end in the top-level testbench against the model, and the
-whole image synthesizes in 21 minutes, but the flow engine's match stage
-maps to about 43,000 LUT4 and decides each operation in one cycle through
-76 LUTs. Its pending and attachment tables have to move into RAM, with their
-bookkeeping pipelined, before the image can be placed and routed.
+Every unit is built and forwards frames end to end in the top-level
+testbench against the model. The whole image fits the device, 74,516 of
+83,640 logic cells and 154 of 208 EBR, and is placed and routed with its
+real pins. Every clock but core_clk closes on seed 2. core_clk reaches only
+about 11 MHz of its 75 MHz, because the flow engine's match stage decides an
+operation and applies its table changes in one cycle through about 72 LUT
+levels. That decision has to be pipelined over the two cycles each
+operation has (doc/engine.rst, section Timing).
 
 ### Met
 
@@ -81,15 +85,20 @@ bookkeeping pipelined, before the image can be placed and routed.
 | no unknown control output after reset, four-state | 10,186,046 samples of every control output from 0.5 us to 300 us, none X or Z, five frames forwarded | `make icarus-xcheck` on commit e80bbe2 (the negative run must fail, and does) |
 | line coverage of the RTL by the smoke run, target 90 % | 95.0 % of 3,381 lines | `make tb-coverage` on commit 64508b4 |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv, and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
-| units a third faster than their clock alone (nextpnr --out-of-context) | lane_core 99.9 to 104.1 MHz (100 target, three of four seeds), path_search 104.8 to 122.0, classifier 137.8, mgmt 106.6, flow_hash 122.5, filter_array 103.2, sram_ctrl 185 to 199 (177 target), rx_path and tx_path 175 to 215 | unit records in doc/ and the unit make targets |
+| the whole image on the device with its real pins | 74,516 of 83,640 logic cells (89 %), 154 of 208 EBR, 34,019 flip-flops; placed and routed on three seeds, bitstream packed | `make full` on commit 81f5912, runs/full-size-run.md |
+| every clock other than core_clk at its frequency | seed 2: tx_clk 142.21 MHz (125), sram_clk 150.42 (133.33), rgmii_rxc 151.06 to 171.20 (125), no hold violation | runs/full-size-run.md |
+| clock-domain crossings within their routed-delay bounds | largest delay between two clock domains 6.43 ns on seeds 1 to 3, every bound 7.5 ns or more | runs/full-size-run.md |
+| units a third faster than their clock alone (nextpnr --out-of-context) | lane_core 105.7 to 113.4 MHz (100 target, four seeds), path_search 108.4 to 112.3, flow_hash 106.2, classifier 137.8, mgmt 100.4 to 103.8, filter_array 103.2, sram_ctrl 185 to 199 (177 target), rx_path 171.2 and tx_path 173.0 (167 target) | unit records in doc/ and the unit make targets |
 
 ### Known issues
 
 | Issue | Reason | Best figure |
 |---|---|---|
-| The image does not fit the device, so no full-size place and route exists | the match stage reads and writes its 64-entry pending and attachment tables, held in flip-flops, at a dozen indices each, and every access is a 64-way multiplexer; halving the tables was reviewed and rejected (doc/design_review.rst) | 107,382 LUT and carry cells after packing against 83,640 (128 %) in CI's pack at commit 9b5f1a4; runs/full-synthesis-attempts.md. runs/pnr-explore-without-engine.md has every other unit on the device |
-| Flow engine timing alone | the match stage decides and applies every table change of an operation in one cycle; it has to be pipelined over the two cycles each operation has | 12.17 MHz against 100 MHz out of context, 76 LUT levels (doc/engine.rst, section Timing) |
-| CI's pack of the whole design fails | the same cause; scripts/pack_check.py fails any resource over the device, and the check is listed in tests/known_checks.txt | 128 % of TRELLIS_COMB |
+| core_clk misses 75 MHz | the match stage decides an operation and applies every table change of it in one cycle, chaining the returned record's context, the pending search, the key compare, the miss, the frame counts and a release; moving its tables into RAM brought the image onto the device but left the chain; it has to be pipelined over the two cycles each operation has | 10.91 to 11.75 MHz on seeds 1 to 3 of commit 81f5912, 72 cells on the worst path (runs/full-size-run.md) |
+| Flow engine timing alone | the same cause | 11.19 and 11.76 MHz against 100 MHz out of context, commit 81f5912 (doc/engine.rst, section Timing) |
+| The flow engine is four times its estimate | the match stage keeps the protocol tables (16 contexts, 16 in-flight entries, 64 pending entries, 64 attachments) in flip-flops wherever they are searched in parallel | 30,659 logic cells and 74 EBR against the architecture's 7,500 LUTs and 52 RAMs (runs/full-size-run.md) |
+| rgmii_rxc[0] on seed 1 and sram_clk_int on seed 3 miss their clocks | short paths drawn apart by the placement: the Gray decode of lane 0's receive FIFO (rewritten as one reduction per bit in commit 97c132c, not yet placed) and the SRAM command FIFO's fetch enable | 79.97 MHz against 125, 124.66 against 133.33; seed 2 closes both (runs/full-size-run.md) |
+| pending_classify and lane_arbiter alone miss the third of margin | a round-robin pick and its request select in one cycle | 89.0 and 86.8 MHz against 100 out of context (doc/engine.rst) |
 | CI takes about 22 minutes, over its 20-minute aim | whole-image synthesis alone takes 21 minutes, 7.5 of them in ABC9 and 5 in memory mapping | 21 min 55 s for a fresh clone with an empty HOME, 15 checks passed with pack listed, commit 9b5f1a4 |
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |
 | Structured key sets fail more inserts than random keys | a property of keyed tabulation hashing; 16 fill rounds removed the correlation between table entries, but about 1 fill in 50 of a one-client key set still fails over 100 inserts | runs/model-full.md |
@@ -97,10 +106,8 @@ bookkeeping pipelined, before the image can be placed and routed.
 | Top-level case stalls | a released 1,435-byte frame holds the wire for 11.5 µs, so established frames behind it pass the latency limit; the case is judged a miss until it is reclassified as overload | tests/cases/tb_known_failures.txt |
 | A new-flow flood on all eight ports stalls established traffic | the ports' pending shares add up to more than the attachment room at which grants stop (design review row 25) | no case yet |
 | The latency margin at line rate is thin | established frames queue behind the lane's other frames | 1,975 ns worst against 2,000 ns (runs/tb-full.md) |
-| An end status can reach a released pending entry | an attachment stays valid until the release walk reaches it, so an end status arriving in between counts against its entry's next owner; found by reading the RTL, no case shows it | rtl/engine/match_stage.sv |
 | State writes are not grouped | the engine issues each state write at once, so the budget's one turnaround per eight writes is not reached | doc/engine.rst |
 | The hash seed is public until the host writes one | HASH_SEED powers up at the generated default and takes effect at the next filter clear, so the host must write a random seed and flush the table after power-up to keep the hash secret | doc/registers.rst |
-| Transmit underruns have no counter | tx_path reports them, but lane_events_t has no field | rtl/top/ngauruhoe_chip.sv |
 | Receive capture timing is unverified | the clock delay from the PCLK pin to the IDDRX1F register was found in no data sheet section | doc/timing_budgets.rst |
 | FIFO RAM output register enable | the 512 x 36 FIFOs drive OCEB only and tie OCEA high, which matches how nextpnr handles the 36-bit RAM, unchecked on hardware | rtl/common/async_fifo.sv |
-| Not run yet | place and route of the whole image, clock-crossing bounds in routed delays, bitstream, release 2 closure, the classifier's zone-pair index | |
+| Not run yet | release 2 closure, the classifier's zone-pair index, the netlist smoke test on the current RTL (last run on commit 7e4d924), the bitstream on hardware | |

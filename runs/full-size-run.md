@@ -1,0 +1,137 @@
+# Full-size place and route, commit 81f5912
+
+The whole image was placed and routed on the LFE5U-85F for the first time.
+Every clock except core_clk closes on at least one seed, and seed 2 closes
+all of them but core_clk. core_clk reaches 10.91 to 11.75 MHz against
+75 MHz, because the flow engine's match stage decides an operation in one
+cycle through about 72 LUT levels (doc/engine.rst, section Timing). The
+bitstream of seed 1 packs with ecppack.
+
+`make full` ran on a clean worktree of commit 81f5912 with an empty build
+folder, the four seeds and the engine alone side by side, on a 15-core
+machine shared with the long top-level run. Synthesis took 13.5 min, and
+place and route 54 to 66 min per seed with the static placer and router1.
+Seed 4 was still routing when this record was written (see below).
+
+```
+synth: 51727 LUT4, 3803 CCU2C, 1994 DPR16X4, 34155 FF, 154 EBR, no multiplier
+Info:         TRELLIS_COMB:   74516/  83640    89%
+Info:               DP16KD:     154/    208    74%
+Info:           TRELLIS_FF:   34019/  83640    40%
+```
+
+## Clocks
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| core_clk | 75.00 | **11.09** | **10.91** | **11.75** |
+| tx_clk | 125.00 | 151.26 | 142.21 | 135.63 |
+| sram_clk_int | 133.33 | 149.84 | 150.42 | **124.66** |
+| rgmii_rxc[0] | 125.00 | **79.97** | 171.20 | 162.21 |
+| rgmii_rxc[1] | 125.00 | 138.16 | 163.08 | 155.28 |
+| rgmii_rxc[2] | 125.00 | 149.99 | 154.15 | 156.13 |
+| rgmii_rxc[3] | 125.00 | 170.04 | 161.03 | 153.30 |
+| rgmii_rxc[4] | 125.00 | 164.77 | 152.53 | 147.21 |
+| rgmii_rxc[5] | 125.00 | 159.90 | 165.18 | 150.47 |
+| rgmii_rxc[6] | 125.00 | 165.10 | 161.45 | 162.23 |
+| rgmii_rxc[7] | 125.00 | 146.01 | 151.06 | 135.57 |
+
+No seed reported a hold violation. The flow engine alone, out of context at
+100 MHz, reached 11.19 MHz (seed 1) and 11.76 MHz (seed 2).
+
+## Worst paths
+
+core_clk, seed 1: 72 cells, 17.1 ns of logic and 73.1 ns of routing, from the
+head of the returned SRAM records through the record's lookup context, the
+pending search, the pending key, the miss, the frame counts and a release
+into the per-port pending counts:
+
+```
+clk-to-q  0.46  0.46 Source chip.engine.protocol.return_head_TRELLIS_FF_Q_1.Q
+routing   1.59  2.05 Net chip.engine.protocol.return_head[1] (35,39) -> (17,38)
+...
+17.14 ns logic, 73.06 ns routing
+ERROR: Max frequency for clock '$glbnet$core_clk': 11.09 MHz (FAIL at 75.00 MHz)
+```
+
+rgmii_rxc[0], seed 1: the Gray decode of the synchronized read pointer in
+lane 0's receive FIFO, mapped as a chain of eight LUTs spread over a dozen
+columns, 2.3 ns of logic and 10.2 ns of routing. Commit 97c132c writes each
+binary bit as its own XOR reduction, which maps two LUTs deep alone.
+
+```
+clk-to-q  0.46  0.46 Source chip.lane[0].receive.fifo.read_gray_sync_TRELLIS_FF_Q.Q
+routing   1.10  1.56 Net chip.lane[0].receive.fifo.read_gray_sync[9] (6,27) -> (13,26)
+...
+2.33 ns logic, 10.17 ns routing
+```
+
+sram_clk_int, seed 3: the fetch enable of the SRAM command FIFO's read side,
+five LUTs, routed from (44,4) to (80,4) and back to (43,2), 8.02 ns against
+7.50 ns. Seeds 1 and 2 close this clock with 0.8 ns to spare.
+
+## Clock-domain crossings
+
+The largest routed delay between any two clock domains on seeds 1 to 3 is
+6.43 ns (core_clk to tx_clk, seed 1). Every bound of the specification's
+clock-domain crossing table is 7.5 ns or more, so every crossing meets its
+bound on these seeds. The paths from asynchronous inputs (reset pins, PLL
+locks, SPI and MDIO inputs, up to 15.90 ns) go to synchronizers and have no
+bound.
+
+| Crossing | Seed 1 ns | Seed 2 ns | Bound ns |
+|---|---|---|---|
+| rgmii_rxc[n] to core_clk, worst lane | 2.80 | 1.88 | 8.0 |
+| core_clk to rgmii_rxc[n], worst lane | 1.95 | 2.31 | 8.0 |
+| core_clk to tx_clk | 6.43 | 3.87 | 8.0 |
+| tx_clk to core_clk | 2.16 | 2.45 | 13.3 |
+| core_clk to sram_clk_int | 1.43 | 1.63 | 7.5 |
+| sram_clk_int to core_clk | 1.38 | 1.53 | 7.5 |
+
+## Units on the device
+
+Placed cells of seed 1 by instance of ngauruhoe_chip (scripts/unit_usage.py
+on the routed netlist), against the architecture's table. The table's LUT
+figures are estimates, and a logic cell here is one TRELLIS_COMB, so a
+TRELLIS_DPR16X4 counts as about seven.
+
+| Unit | Logic cells | EBR | Architecture LUTs | Architecture RAMs |
+|---|---|---|---|---|
+| lane cores, receive and transmit paths, 8 | 32,938 | 56 | 32,000 | 48 |
+| flow engine | 30,659 | 74 | 7,500 | 52 |
+| SRAM controller | 1,158 | 0 | 4,000 | 4 |
+| classifier | 1,992 | 21 | 6,000 | 24 |
+| management | 4,391 | 3 | 3,000 | 8 |
+| resets, pads, packer cells | 3,378 | 0 | | |
+| all | 74,516 | 154 | 52,500 | 136 |
+
+The architecture's rows are grouped to the instances: the lanes take the
+MAC, store buffer and counters, the parser and key, and the verdict and
+egress rows; the engine the hash and filter probe and the insert, delete
+and move rows; the SRAM controller row includes key compare and state
+update, which sit in the engine here. The engine is four times its
+estimate. Its match stage keeps the protocol tables of the model-checked
+protocol (16 contexts, 16 in-flight entries, 64 pending entries, 64
+attachments) in flip-flops wherever they are searched in parallel.
+
+## Placement
+
+runs/full-size-run-seed1.png shows seed 1, row 0 at the top: the flow engine
+in red across the middle of the die, lanes 0 and 1 green at the upper left,
+2 and 3 blue at the lower left, 4 and 5 orange and yellow at the upper
+right, 6 and 7 pink at the lower right, the classifier teal, the management
+unit purple and the SRAM controller white along the top edge. The engine
+fills the space between the lanes, so several lanes' logic is drawn out
+towards it.
+
+## What failed and what was not run
+
+- core_clk on every seed, for the cause above. Closure was not expected from
+  this run.
+- rgmii_rxc[0] on seed 1 and sram_clk_int on seed 3, both routing-bound
+  paths of a few LUTs drawn apart by the placement. The Gray decode is
+  rewritten in commit 97c132c, whose full run is recorded below if it
+  finished.
+- Seed 4 was at 20,700 unrouted arcs after 45 min of routing, with router1
+  ripping up about half of what it routed, when this record was written.
+- The bitstream was packed from seed 1 and not loaded on hardware.

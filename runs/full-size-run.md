@@ -1,17 +1,17 @@
 # Full-size place and route, commit 81f5912
 
-The whole image was placed and routed on the LFE5U-85F for the first time.
-Every clock except core_clk closes on at least one seed, and seed 2 closes
-all of them but core_clk. core_clk reaches 10.91 to 11.75 MHz against
-75 MHz, because the flow engine's match stage decides an operation in one
+The whole image was placed and routed on the LFE5U-85F for the first time,
+on four seeds. Seeds 2 and 4 close every clock but core_clk. core_clk
+reaches 10.91 to 12.01 MHz against 75 MHz, because the flow engine's match stage decides an operation in one
 cycle through about 72 LUT levels (doc/engine.rst, section Timing). The
 bitstream of seed 1 packs with ecppack.
 
 `make full` ran on a clean worktree of commit 81f5912 with an empty build
 folder, the four seeds and the engine alone side by side, on a 15-core
-machine shared with the long top-level run. Synthesis took 13.5 min, and
-place and route 54 to 66 min per seed with the static placer and router1.
-Seed 4 was still routing when this record was written (see below).
+machine shared with the long top-level run and a CI run. It took 92 min 36 s:
+synthesis 13.5 min, and place and route 54 to 79 min per seed with the
+static placer and router1 (SA refinement 13 to 18 min, routing 30 to
+54 min).
 
 ```
 synth: 51727 LUT4, 3803 CCU2C, 1994 DPR16X4, 34155 FF, 154 EBR, no multiplier
@@ -22,19 +22,19 @@ Info:           TRELLIS_FF:   34019/  83640    40%
 
 ## Clocks
 
-| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 |
-|---|---|---|---|---|
-| core_clk | 75.00 | **11.09** | **10.91** | **11.75** |
-| tx_clk | 125.00 | 151.26 | 142.21 | 135.63 |
-| sram_clk_int | 133.33 | 149.84 | 150.42 | **124.66** |
-| rgmii_rxc[0] | 125.00 | **79.97** | 171.20 | 162.21 |
-| rgmii_rxc[1] | 125.00 | 138.16 | 163.08 | 155.28 |
-| rgmii_rxc[2] | 125.00 | 149.99 | 154.15 | 156.13 |
-| rgmii_rxc[3] | 125.00 | 170.04 | 161.03 | 153.30 |
-| rgmii_rxc[4] | 125.00 | 164.77 | 152.53 | 147.21 |
-| rgmii_rxc[5] | 125.00 | 159.90 | 165.18 | 150.47 |
-| rgmii_rxc[6] | 125.00 | 165.10 | 161.45 | 162.23 |
-| rgmii_rxc[7] | 125.00 | 146.01 | 151.06 | 135.57 |
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | **11.09** | **10.91** | **11.75** | **12.01** |
+| tx_clk | 125.00 | 151.26 | 142.21 | 135.63 | 127.93 |
+| sram_clk_int | 133.33 | 149.84 | 150.42 | **124.66** | 137.19 |
+| rgmii_rxc[0] | 125.00 | **79.97** | 171.20 | 162.21 | 156.42 |
+| rgmii_rxc[1] | 125.00 | 138.16 | 163.08 | 155.28 | 160.59 |
+| rgmii_rxc[2] | 125.00 | 149.99 | 154.15 | 156.13 | 145.56 |
+| rgmii_rxc[3] | 125.00 | 170.04 | 161.03 | 153.30 | 163.03 |
+| rgmii_rxc[4] | 125.00 | 164.77 | 152.53 | 147.21 | 176.93 |
+| rgmii_rxc[5] | 125.00 | 159.90 | 165.18 | 150.47 | 166.22 |
+| rgmii_rxc[6] | 125.00 | 165.10 | 161.45 | 162.23 | 163.48 |
+| rgmii_rxc[7] | 125.00 | 146.01 | 151.06 | 135.57 | 155.18 |
 
 No seed reported a hold violation. The flow engine alone, out of context at
 100 MHz, reached 11.19 MHz (seed 1) and 11.76 MHz (seed 2).
@@ -68,25 +68,28 @@ routing   1.10  1.56 Net chip.lane[0].receive.fifo.read_gray_sync[9] (6,27) -> (
 
 sram_clk_int, seed 3: the fetch enable of the SRAM command FIFO's read side,
 five LUTs, routed from (44,4) to (80,4) and back to (43,2), 8.02 ns against
-7.50 ns. Seeds 1 and 2 close this clock with 0.8 ns to spare.
+7.50 ns. Seeds 1 and 2 close this clock with 0.8 ns to spare, seed 4 with
+0.2 ns.
 
 ## Clock-domain crossings
 
-The largest routed delay between any two clock domains on seeds 1 to 3 is
+The largest routed delay between any two clock domains on the four seeds is
 6.43 ns (core_clk to tx_clk, seed 1). Every bound of the specification's
 clock-domain crossing table is 7.5 ns or more, so every crossing meets its
 bound on these seeds. The paths from asynchronous inputs (reset pins, PLL
 locks, SPI and MDIO inputs, up to 15.90 ns) go to synchronizers and have no
 bound.
 
-| Crossing | Seed 1 ns | Seed 2 ns | Bound ns |
-|---|---|---|---|
-| rgmii_rxc[n] to core_clk, worst lane | 2.80 | 1.88 | 8.0 |
-| core_clk to rgmii_rxc[n], worst lane | 1.95 | 2.31 | 8.0 |
-| core_clk to tx_clk | 6.43 | 3.87 | 8.0 |
-| tx_clk to core_clk | 2.16 | 2.45 | 13.3 |
-| core_clk to sram_clk_int | 1.43 | 1.63 | 7.5 |
-| sram_clk_int to core_clk | 1.38 | 1.53 | 7.5 |
+| Crossing | Seed 1 ns | Seed 2 ns | Seed 4 ns | Bound ns |
+|---|---|---|---|---|
+| rgmii_rxc[n] to core_clk, worst lane | 2.80 | 1.88 | 2.52 | 8.0 |
+| core_clk to rgmii_rxc[n], worst lane | 1.95 | 2.31 | 2.24 | 8.0 |
+| core_clk to tx_clk | 6.43 | 3.87 | 3.80 | 8.0 |
+| tx_clk to core_clk | 2.16 | 2.45 | 2.66 | 13.3 |
+| core_clk to sram_clk_int | 1.43 | 1.63 | 1.40 | 7.5 |
+| sram_clk_int to core_clk | 1.38 | 1.53 | 1.39 | 7.5 |
+
+Seed 3's largest delay between two clock domains is 4.15 ns.
 
 ## Units on the device
 
@@ -127,11 +130,9 @@ towards it.
 ## What failed and what was not run
 
 - core_clk on every seed, for the cause above. Closure was not expected from
-  this run.
+  this run. The seed summary's closure line reads "not met" for that reason.
 - rgmii_rxc[0] on seed 1 and sram_clk_int on seed 3, both routing-bound
   paths of a few LUTs drawn apart by the placement. The Gray decode is
   rewritten in commit 97c132c, whose full run is recorded below if it
   finished.
-- Seed 4 was at 20,700 unrouted arcs after 45 min of routing, with router1
-  ripping up about half of what it routed, when this record was written.
 - The bitstream was packed from seed 1 and not loaded on hardware.

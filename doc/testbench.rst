@@ -763,10 +763,11 @@ of port 0's TXD[0] is tied low, builds a second harness against it and runs
 ``line_rate_short``, which must fail on an output or fate check. It is not part
 of ``netlist-smoke``, since it takes a second build.
 
-``make netlist-smoke`` on a clean worktree of commit 7e4d924, whose netlist
-has no MULT18X18D, took 42 min 34 s from synthesis to the last case: 17
-passed, 0 failed, and the planted byte was caught (``out_content`` on frame 2,
-byte 30). The first run, on the netlist of commit f3544bc with the steps
+``make netlist-smoke`` on a clean worktree of commit aeeb818, after the
+tables of the flow engine and the lanes moved into block and distributed
+RAM, took 32 min from synthesis to the last case: 17 passed, 0 failed,
+and the planted byte was caught (``out_content`` on frame 2, byte 30). On
+commit 7e4d924 it had taken 42 min 34 s with the same result. The first run, on the netlist of commit f3544bc with the steps
 timed one by one, on the 15-core build machine, which other jobs shared (load
 average 5 to 21):
 

@@ -81,7 +81,7 @@ operation has (doc/engine.rst, section Timing).
 | every lane, the engine and the classifier forward frames end to end against the model | 35 of 38 smoke cases pass, 3 are listed known misses; at full length 36 of 39 | `make tb-smoke`, `make tb-full` (runs/tb-full.md) |
 | eight ports of 64-byte frames at line rate, 2 us per hop for established flows | 11.904 Mpps forwarded over 10 ms, worst latency 1,975 ns (25 ns of margin); with tx_clk 100 ppm fast 1,666 ns | `make tb-full` (runs/tb-full.md) |
 | 500,000 inserts a second | 567,014 a second over 5.6 ms, worst latency 1,933 ns | `make tb-full`, case insert_rate |
-| smoke test on the synthesized netlist | 17 of 17 netlist cases pass and the planted byte is caught, in 42 min 34 s from a clean build; a planted netlist edit fails as it must | `make netlist-smoke` on commit 7e4d924; `make netlist-plant` on the netlist of commit f3544bc |
+| smoke test on the synthesized netlist | 17 of 17 netlist cases pass and the planted byte is caught, in 32 min from a clean build; a planted netlist edit fails as it must | `make netlist-smoke` on commit aeeb818; `make netlist-plant` on the netlist of commit f3544bc |
 | no unknown control output after reset, four-state | 10,186,046 samples of every control output from 0.5 us to 300 us, none X or Z, five frames forwarded | `make icarus-xcheck` on commit e80bbe2 (the negative run must fail, and does) |
 | line coverage of the RTL by the smoke run, target 90 % | 95.0 % of 3,381 lines | `make tb-coverage` on commit 64508b4 |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv, and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
@@ -110,4 +110,4 @@ operation has (doc/engine.rst, section Timing).
 | The hash seed is public until the host writes one | HASH_SEED powers up at the generated default and takes effect at the next filter clear, so the host must write a random seed and flush the table after power-up to keep the hash secret | doc/registers.rst |
 | Receive capture timing is unverified | the clock delay from the PCLK pin to the IDDRX1F register was found in no data sheet section | doc/timing_budgets.rst |
 | FIFO RAM output register enable | the 512 x 36 FIFOs drive OCEB only and tie OCEA high, which matches how nextpnr handles the 36-bit RAM, unchecked on hardware | rtl/common/async_fifo.sv |
-| Not run yet | release 2 closure, the classifier's zone-pair index, the netlist smoke test on the current RTL (last run on commit 7e4d924), the bitstream on hardware | |
+| Not run yet | release 2 closure, the classifier's zone-pair index, the bitstream on hardware | |

@@ -21,7 +21,7 @@ def main(netlist):
     module = next(iter(json.load(open(netlist))["modules"].values()))
     counts = collections.defaultdict(collections.Counter)
     for name, cell in module["cells"].items():
-        if cell["type"] in KINDS:
+        if cell["type"] in KINDS and cell.get("attributes", {}).get("NEXTPNR_BEL"):
             counts[unit_of(name)][cell["type"]] += 1
     if not counts:
         print("unit_usage: no placed cells")

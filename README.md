@@ -56,14 +56,14 @@ Every target writes under build/, which may be a link to a cache folder.
 ## Status
 
 Figures name the run that gave them. The records are in runs/. The place
-and route figures come from commit 81f5912 (runs/full-size-run.md), the
+and route figures come from commit 864d084, with those of commit 81f5912 beside them (runs/full-size-run.md), the
 long top-level run from commit 3f885bc, which has the same RTL, and other
 figures from the commit their row names.
 
 Every unit is built and forwards frames end to end in the top-level
 testbench against the model. The whole image fits the device, 74,516 of
 83,640 logic cells and 154 of 208 EBR, and is placed and routed with its
-real pins. Every clock but core_clk closes on seeds 2 and 4. core_clk reaches only
+real pins. Every clock but core_clk closes on seed 2 of commit 864d084. core_clk reaches only
 about 11 MHz of its 75 MHz, because the flow engine's match stage decides an
 operation and applies its table changes in one cycle through about 72 LUT
 levels. That decision has to be pipelined over the two cycles each
@@ -85,20 +85,20 @@ operation has (doc/engine.rst, section Timing).
 | no unknown control output after reset, four-state | 10,186,046 samples of every control output from 0.5 us to 300 us, none X or Z, five frames forwarded | `make icarus-xcheck` on commit e80bbe2 (the negative run must fail, and does) |
 | line coverage of the RTL by the smoke run, target 90 % | 95.0 % of 3,381 lines | `make tb-coverage` on commit 64508b4 |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv, and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
-| the whole image on the device with its real pins | 74,516 of 83,640 logic cells (89 %), 154 of 208 EBR, 34,019 flip-flops; placed and routed on four seeds in 92 min 36 s, bitstream packed | `make full` on commit 81f5912, runs/full-size-run.md |
+| the whole image on the device with its real pins | 74,705 of 83,640 logic cells (89 %), 154 of 208 EBR, 34,163 flip-flops; placed and routed on four seeds, bitstream packed | `make full` on commit 864d084, runs/full-size-run.md |
 | every clock other than core_clk at its frequency | seed 2: tx_clk 142.21 MHz (125), sram_clk 150.42 (133.33), rgmii_rxc 151.06 to 171.20 (125); seed 4 as well; no hold violation on any seed | runs/full-size-run.md |
 | clock-domain crossings within their routed-delay bounds | largest delay between two clock domains 6.43 ns on the four seeds, every bound 7.5 ns or more | runs/full-size-run.md |
 | units a third faster than their clock alone (nextpnr --out-of-context) | lane_core 105.7 to 113.4 MHz (100 target, four seeds), path_search 108.4 to 112.3, flow_hash 106.2, classifier 137.8, mgmt 100.4 to 103.8, filter_array 103.2, sram_ctrl 185 to 199 (177 target), rx_path 171.2 and tx_path 173.0 (167 target) | unit records in doc/ and the unit make targets |
-| CI within about twenty minutes | 16 checks passed, none listed as a known miss, in 15 min 4 s | `bash .ci/run` on a fresh clone of commit 97c132c with an empty HOME |
+| CI within about twenty minutes | 16 checks passed, none listed as a known miss, in 15 min 4 s; 21 min 10 s on a machine shared with a full run | `bash .ci/run` on fresh clones of commits 97c132c and 864d084 with an empty HOME |
 
 ### Known issues
 
 | Issue | Reason | Best figure |
 |---|---|---|
-| core_clk misses 75 MHz | the match stage decides an operation and applies every table change of it in one cycle, chaining the returned record's context, the pending search, the key compare, the miss, the frame counts and a release; moving its tables into RAM brought the image onto the device but left the chain; it has to be pipelined over the two cycles each operation has | 10.91 to 12.01 MHz on the four seeds of commit 81f5912, 72 cells on the worst path (runs/full-size-run.md) |
-| Flow engine timing alone | the same cause | 11.19 and 11.76 MHz against 100 MHz out of context, commit 81f5912 (doc/engine.rst, section Timing) |
+| core_clk misses 75 MHz | the match stage decides an operation and applies every table change of it in one cycle, chaining the returned record's context, the pending search, the key compare, the miss, the frame counts and a release; moving its tables into RAM brought the image onto the device but left the chain; it has to be pipelined over the two cycles each operation has | 11.82 to 12.15 MHz on the four seeds of commit 864d084, 10.91 to 12.01 on commit 81f5912, 72 cells on the worst path (runs/full-size-run.md) |
+| Flow engine timing alone | the same cause | 10.96 and 11.85 MHz against 100 MHz out of context, commit 864d084; 11.19 and 11.76 on commit 81f5912 (runs/full-size-run.md, doc/engine.rst section Timing) |
 | The flow engine is four times its estimate | the match stage keeps the protocol tables (16 contexts, 16 in-flight entries, 64 pending entries, 64 attachments) in flip-flops wherever they are searched in parallel | 30,659 logic cells and 74 EBR against the architecture's 7,500 LUTs and 52 RAMs (runs/full-size-run.md) |
-| rgmii_rxc[0] on seed 1 and sram_clk_int on seed 3 miss their clocks | short paths drawn apart by the placement: the Gray decode of lane 0's receive FIFO (rewritten as one reduction per bit in commit 97c132c, not yet placed) and the SRAM command FIFO's fetch enable | 79.97 MHz against 125, 124.66 against 133.33; seeds 2 and 4 close both (runs/full-size-run.md) |
+| sram_clk_int on seeds 1 and 4 and tx_clk on seed 3 miss their clocks | short paths drawn apart by the placement, not yet restructured: the SRAM command FIFO's fetch enable, five LUTs with 6.1 ns of routing, and lane 4's transmit MAC next-word enable; the receive FIFO Gray decode that failed rgmii_rxc[0] before is fixed (179.28 MHz on seed 1) | 131.53 and 131.75 MHz against 133.33, 115.61 against 125; seed 2 closes both (make full on commit 864d084, runs/full-size-run.md) |
 | pending_classify and lane_arbiter alone miss the third of margin | a round-robin pick and its request select in one cycle | 89.0 and 86.8 MHz against 100 out of context (doc/engine.rst) |
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |
 | Structured key sets fail more inserts than random keys | a property of keyed tabulation hashing; 16 fill rounds removed the correlation between table entries, but about 1 fill in 50 of a one-client key set still fails over 100 inserts | runs/model-full.md |

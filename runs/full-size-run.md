@@ -136,3 +136,54 @@ towards it.
   rewritten in commit 97c132c, whose full run is recorded below if it
   finished.
 - The bitstream was packed from seed 1 and not loaded on hardware.
+
+# Full-size place and route, commit 864d084
+
+`make full` ran again on a clean worktree of commit 864d084, whose RTL is
+that of commit 97c132c: the transmit underrun counter and the Gray decode
+written as one reduction per bit. The machine was shared with a CI run and
+other builds, and the run took 5 h 37 min: synthesis 83 min, then seeds 1 to
+4 finished 79, 196, 256 and 157 min after it. Seeds 2 to 4 spent most of
+that time in router1 with tens of thousands of congested arcs left. The
+bitstream of seed 1 packs with ecppack. runs/full-size-run-seed1.png now
+shows seed 1 of this run.
+
+```
+synth: 67458 LUT equivalents (51802 LUT4, 3840 CCU2C, 1994 DPR16X4), 34299 FF, 154 EBR, 0 multipliers
+logic cells (TRELLIS_COMB) 74705 of 83640, FF 34163 of 83640, EBR 154 of 208, IO 181 of 365
+closure: not met (committed seed 1 not met, other seeds met: none)
+```
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | **12.15** | **11.87** | **11.82** | **11.97** |
+| tx_clk | 125.00 | 145.45 | 136.52 | **115.61** | 131.67 |
+| sram_clk_int | 133.33 | **131.53** | 134.72 | 151.81 | **131.75** |
+| rgmii_rxc[0..7], lowest | 125.00 | 136.54 | 147.45 | 139.22 | 139.88 |
+| rgmii_rxc[0..7], highest | 125.00 | 184.40 | 195.08 | 185.53 | 186.64 |
+| largest delay between two clock domains, ns | 7.5 bound | 5.79 | 4.22 | 4.15 | 5.72 |
+
+No seed has a hold violation. The flow engine alone at 100 MHz reached
+10.96 MHz (seed 1) and 11.85 MHz (seed 2) in 32,322 logic cells.
+
+The Gray decode change closed rgmii_rxc[0] on seed 1, 79.97 MHz before and
+179.28 MHz after, and every receive clock closes on every seed. Seed 2
+closes every clock but core_clk. sram_clk_int misses by 0.10 ns on seed 1
+and by 0.09 ns on seed 4 on the same path as before, the fetch enable of
+the SRAM command FIFO, five LUTs routed from (54,4) across to (75,4) and back
+to (34,2), 1.50 ns of logic and 6.10 ns of routing. tx_clk misses on seed 3
+in lane 4's transmit MAC, from the queue head word to the next-word enable.
+Neither short path has been restructured yet. Placed cells by unit
+(scripts/unit_usage.py, seed 1):
+
+| Unit | Logic cells | Flip-flops | EBR |
+|---|---|---|---|
+| lane cores, 8 | 26,611 | 10,909 | 40 |
+| receive paths, 8 | 3,594 | 2,338 | 8 |
+| transmit paths, 8 | 2,197 | 2,088 | 8 |
+| flow engine | 30,598 | 13,567 | 74 |
+| SRAM controller | 1,155 | 1,558 | 0 |
+| classifier | 2,718 | 1,076 | 21 |
+| management | 4,440 | 2,555 | 3 |
+| resets, pads, packer cells | 3,392 | 72 | 0 |
+| all | 74,705 | 34,163 | 154 |

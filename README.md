@@ -99,7 +99,7 @@ operation has (doc/engine.rst, section Timing).
 | Flow engine timing alone | the same cause | 10.96 and 11.85 MHz against 100 MHz out of context, commit 864d084; 11.19 and 11.76 on commit 81f5912 (runs/full-size-run.md, doc/engine.rst section Timing) |
 | The flow engine is four times its estimate | the match stage keeps the protocol tables (16 contexts, 16 in-flight entries, 64 pending entries, 64 attachments) in flip-flops wherever they are searched in parallel | 30,659 logic cells and 74 EBR against the architecture's 7,500 LUTs and 52 RAMs (runs/full-size-run.md) |
 | sram_clk_int on seeds 1 and 4 and tx_clk on seed 3 miss their clocks | short paths drawn apart by the placement, not yet restructured: the SRAM command FIFO's fetch enable, five LUTs with 6.1 ns of routing, and lane 4's transmit MAC next-word enable; the receive FIFO Gray decode that failed rgmii_rxc[0] before is fixed (179.28 MHz on seed 1) | 131.53 and 131.75 MHz against 133.33, 115.61 against 125; seed 2 closes both (make full on commit 864d084, runs/full-size-run.md) |
-| pending_classify and lane_arbiter alone miss the third of margin | a round-robin pick and its request select in one cycle | 89.0 and 86.8 MHz against 100 out of context (doc/engine.rst) |
+| pending_classify and lane_arbiter alone miss the third of margin | a round-robin pick and its request select in one cycle; no make target times these two modules alone yet, so the figures cannot be rerun from the repository | 89.0 and 86.8 MHz against 100 out of context (doc/engine.rst) |
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |
 | Structured key sets fail more inserts than random keys | a property of keyed tabulation hashing; 16 fill rounds removed the correlation between table entries, but about 1 fill in 50 of a one-client key set still fails over 100 inserts | runs/model-full.md |
 | Top-level cases shared_fingerprint and cx_retry_old_image | a lookup that goes round after a false positive holds its lane (the arrival-order rule the protocol models require), so a lane at 64-byte line rate whose every frame meets a shared fingerprint falls behind and frames pass the latency limit | tests/cases/tb_known_failures.txt |

@@ -86,7 +86,7 @@ operation has (doc/engine.rst, section Timing).
 | line coverage of the RTL by the smoke run, target 90 % | 95.0 % of 3,381 lines | `make tb-coverage` on commit 64508b4 |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv, and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
 | the whole image on the device with its real pins | 74,705 of 83,640 logic cells (89 %), 154 of 208 EBR, 34,163 flip-flops; placed and routed on four seeds, bitstream packed | `make full` on commit 864d084, runs/full-size-run.md |
-| every clock other than core_clk at its frequency | seed 2: tx_clk 142.21 MHz (125), sram_clk 150.42 (133.33), rgmii_rxc 151.06 to 171.20 (125); seed 4 as well; no hold violation on any seed | runs/full-size-run.md |
+| every clock other than core_clk at its frequency | commit 864d084 seed 2: tx_clk 136.52 MHz (125), sram_clk 134.72 (133.33), rgmii_rxc 147.45 to 195.08 (125); commit 81f5912 seeds 2 and 4 as well; no hold violation on any seed | `make full`, runs/full-size-run.md |
 | clock-domain crossings within their routed-delay bounds | largest delay between two clock domains 6.43 ns on the four seeds, every bound 7.5 ns or more | runs/full-size-run.md |
 | units a third faster than their clock alone (nextpnr --out-of-context) | lane_core 105.7 to 113.4 MHz (100 target, four seeds), path_search 108.4 to 112.3, flow_hash 106.2, classifier 137.8, mgmt 100.4 to 103.8, filter_array 103.2, sram_ctrl 185 to 199 (177 target), rx_path 171.2 and tx_path 173.0 (167 target) | unit records in doc/ and the unit make targets |
 | CI within about twenty minutes | 16 checks passed, none listed as a known miss, in 15 min 4 s; 21 min 10 s on a machine shared with a full run | `bash .ci/run` on fresh clones of commits 97c132c and 864d084 with an empty HOME |

@@ -106,14 +106,13 @@ module record_path
   // compare queue, pushed by M3 in odd cycles
 
   compare_job_t   job_queue [JOBS];
-  logic [4:0]     job_head, job_tail;
+  logic [4:0]     job_head, job_tail, job_second;
   logic [4:0]     job_used;
   logic           job_valid;
   compare_job_t   job_first;
 
-  assign job_valid = job_head != job_tail;
-  assign job_first = job_queue[job_head[3:0]];
-  assign job_used  = job_tail - job_head;
+  assign job_used   = job_tail - job_head;
+  assign job_second = job_head + 5'd1;
 
   // close queue, pushed by the walks in even cycles
 
@@ -129,7 +128,11 @@ module record_path
 
   logic take_close, take_record, take_job, take_any, earlier_read;
 
-  assign earlier_read = tag_read_pointer != job_first.tag_mark;
+  // The head's tag mark is compared with the read pointer in the odd cycle before a take. Neither
+  // changes from there to the take, because tags are taken and jobs leave only in even cycles.
+  always_ff @(posedge clk)
+    earlier_read <= tag_read_pointer != (job_push && !job_valid ? job.tag_mark : job_first.tag_mark);
+
   assign take_close   = running && !odd_cycle && close_valid;
   assign take_record  = running && !odd_cycle && !close_valid && sram_resp_valid && tag_valid
                      && (!job_valid || earlier_read);
@@ -162,7 +165,7 @@ module record_path
   logic                      r1_valid;
   input_kind_t               r1_kind;
   logic [CONTEXT_W-1:0]      r1_context;
-  logic [FLIGHT_INDEX_W-1:0] r1_flight, r1_key_entry;
+  logic [FLIGHT_INDEX_W-1:0] r1_flight;
   logic [CANDIDATE_W-1:0]    r1_candidate;
   logic                      r1_answered;
   logic [RELEASE_W-1:0]      r1_release;
@@ -177,14 +180,12 @@ module record_path
       end else if (take_record) begin
         r1_context   <= tag.context_number;
         r1_flight    <= tag.flight;
-        r1_key_entry <= tag.flight;
         r1_candidate <= tag.candidate;
         r1_answered  <= tag.answered;
         r1_record    <= flow_record_t'(sram_resp);
       end else begin
         r1_context   <= job_first.context_number;
         r1_flight    <= job_first.flight;
-        r1_key_entry <= job_first.key_entry;
         r1_candidate <= job_first.candidate;
         r1_answered  <= job_first.answered;
       end
@@ -200,15 +201,21 @@ module record_path
   flow_key_t                 key_entry_data, key_a, key_b;
   logic [TERMS-1:0]          terms;
 
-  // RW's key write of the cycle lands after this cycle's RAM read, so it is taken from RW instead
+  // RW's key write of the cycle lands after this cycle's RAM read, so it is taken from RW instead.
+  // The entry compare is made in R0 against the input then in R2, which is in RW one cycle later.
   logic                      rw_valid;
   input_kind_t               rw_kind;
   logic [FLIGHT_INDEX_W-1:0] rw_flight;
   flow_key_t                 rw_key;
   logic                      rw_is_record;
+  logic                      r2_valid;
+  logic                      r2_is_record;
+  logic [FLIGHT_INDEX_W-1:0] r2_flight;
+
+  always_ff @(posedge clk)
+    key_forward <= r2_valid && r2_is_record && (take_record ? r2_flight == tag.flight : r2_flight == job_first.key_entry);
 
   assign r1_is_record   = r1_kind == IN_LOOKUP || r1_kind == IN_AGE || r1_kind == IN_MOVE || r1_kind == IN_REPLACE;
-  assign key_forward    = rw_valid && rw_is_record && rw_flight == r1_key_entry;
   assign key_entry_data = key_forward ? rw_key : key_read_data;
   assign key_a          = r1_is_record ? r1_record.key : key_entry_data;
   assign key_b          = r1_kind == IN_REPLACE ? maint_entry.key : context_key_data;
@@ -219,15 +226,14 @@ module record_path
 
   // R2 registers
 
-  logic                      r2_valid;
   input_kind_t               r2_kind;
   logic [CONTEXT_W-1:0]      r2_context;
-  logic [FLIGHT_INDEX_W-1:0] r2_flight;
   logic [CANDIDATE_W-1:0]    r2_candidate;
   logic                      r2_answered;
   logic [RELEASE_W-1:0]      r2_release;
   logic [35:0]               r2_record_word_3;
   flow_key_t                 r2_key;
+  logic                      r2_tcp;
   logic [TERMS-1:0]          r2_terms;
   context_fields_t           r2_fields;
 
@@ -241,6 +247,7 @@ module record_path
       r2_release       <= r1_release;
       r2_record_word_3 <= r1_record[143:108];
       r2_key           <= key_a;
+      r2_tcp           <= key_a.protocol == 8'd6;
       r2_terms         <= terms;
       r2_fields        <= context_fields;
     end
@@ -254,45 +261,68 @@ module record_path
     end
   end
 
+  // The order rule samples place_older_undecided in R1. A sample taken a cycle early can only send a
+  // lookup round once more, because an older lookup that is decided stays decided.
+  logic [PORTS-1:0][1:0] older_sample;
+
+  always_ff @(posedge clk) older_sample <= place_older_undecided;
+
   // R2: compare completed, state event and expiry from word 3
 
-  logic                      r2_is_record, r2_lookup;
+  logic                      r2_is_lookup_record, r2_lookup, r2_job;
   logic [35:0]               word_3;
-  flow_state_t               state;
+  flow_state_t               state, record_state;
   state_event_t              change;
-  logic                      key_equal;
+  logic                      key_equal, epoch_equal;
   logic [TIME_W-1:0]         timeout, age;
   logic                      expired;
 
-  assign r2_is_record = r2_kind == IN_LOOKUP || r2_kind == IN_AGE || r2_kind == IN_MOVE || r2_kind == IN_REPLACE;
-  assign r2_lookup    = r2_kind == IN_LOOKUP || r2_kind == IN_JOB;
-  assign word_3       = r2_is_record ? r2_record_word_3 : flight_read.word_3;
-  assign state        = flow_state_t'(word_3[35:10]);
-  assign change       = state_event(state, r2_key.protocol, r2_fields.side, r2_fields.tcp_flags);
-  assign key_equal    = &r2_terms;
+  assign r2_is_record        = r2_kind == IN_LOOKUP || r2_kind == IN_AGE || r2_kind == IN_MOVE || r2_kind == IN_REPLACE;
+  assign r2_is_lookup_record = r2_kind == IN_LOOKUP;
+  assign r2_job              = r2_kind == IN_JOB;
+  assign r2_lookup           = r2_is_lookup_record || r2_job;
+  assign word_3              = r2_is_record ? r2_record_word_3 : flight_read.word_3;
+  assign state               = flow_state_t'(word_3[35:10]);
+  assign change              = state_event(state, r2_tcp ? 8'd6 : 8'd0, r2_fields.side, r2_fields.tcp_flags);
+  assign key_equal           = &r2_terms;
+  assign epoch_equal         = r2_fields.epoch == lane_epoch[r2_fields.lane];
+
+  // only an age record uses the expiry, so it is taken from the record alone
+  assign record_state = flow_state_t'(r2_record_word_3[35:10]);
 
   always_comb begin
-    if (unestablished(state))                timeout = cfg.timeout_unest;
-    else if (r2_key.protocol != 8'd6)        timeout = cfg.timeout_est;
-    else if (state.tcp_state == ST_CLOSING)  timeout = cfg.timeout_closing;
-    else                                     timeout = cfg.timeout_tcp;
-    age     = now - state.last_seen;
+    if (unestablished(record_state))                timeout = cfg.timeout_unest;
+    else if (!r2_tcp)                               timeout = cfg.timeout_est;
+    else if (record_state.tcp_state == ST_CLOSING)  timeout = cfg.timeout_closing;
+    else                                            timeout = cfg.timeout_tcp;
+    age     = now - record_state.last_seen;
     expired = age >= timeout;
   end
+
+  // RW rows that do not depend on the update, decided in R2 from the registered fields
+
+  logic live, deny_other_now, insert_now, own_hold_now, older_now, same_now, blocked_now, locked_now;
+
+  assign live           = r2_lookup && epoch_equal;
+  assign deny_other_now = !state.permit && r2_fields.side != state.opener;
+  assign insert_now     = r2_job && flight_read.lock == FL_INSERT;
+  assign own_hold_now   = r2_job && flight_read.hold && flight_read.hold_lane == r2_fields.lane;
+  assign older_now      = older_sample[r2_fields.lane][r2_fields.place];
+  assign same_now       = live && key_equal;
+  assign blocked_now    = deny_other_now || insert_now;
+  assign locked_now     = r2_job && (flight_read.lock != FL_NONE || flight_read.writes[1]);
 
   // RW registers
 
   logic [CONTEXT_W-1:0]      rw_context;
   logic [CANDIDATE_W-1:0]    rw_candidate;
-  logic                      rw_answered, rw_key_equal, rw_expired, rw_live, rw_old, rw_own_hold;
-  logic                      rw_deny_other, rw_insert, rw_locked, rw_older, rw_count_zero;
+  logic                      rw_answered, rw_hold, rw_hold_free, rw_end_good, rw_locked;
   logic [RELEASE_W-1:0]      rw_release;
   logic [35:0]               rw_word_3;
   state_event_t              rw_change;
   context_fields_t           rw_fields;
   context_hash_t             rw_hash;
   logic [SLOT_W-1:0]         rw_slot;
-  logic                      rw_hold, rw_ended, rw_good;
   logic [PENDING_W-1:0]      rw_pending;
   logic [GEN_W-1:0]          rw_generation;
   logic [RELEASE_W-1:0]      rw_flight_release;
@@ -307,44 +337,98 @@ module record_path
       rw_answered       <= r2_answered;
       rw_release        <= r2_release;
       rw_key            <= r2_key;
-      rw_key_equal      <= key_equal;
       rw_word_3         <= word_3;
       rw_change         <= change;
-      rw_expired        <= expired;
       rw_fields         <= r2_fields;
       rw_hash           <= context_hash;
-      rw_live           <= r2_lookup && r2_fields.epoch == lane_epoch[r2_fields.lane];
-      rw_old            <= r2_lookup && r2_fields.epoch != lane_epoch[r2_fields.lane];
-      rw_deny_other     <= !state.permit && r2_fields.side != state.opener;
-      rw_insert         <= r2_kind == IN_JOB && flight_read.lock == FL_INSERT;
-      rw_locked         <= r2_kind == IN_JOB && (flight_read.lock != FL_NONE || flight_read.writes[1]);
-      rw_older          <= place_older_undecided[r2_fields.lane][r2_fields.place];
+      rw_locked         <= locked_now;
       rw_slot           <= flight_read.slot;
       rw_hold           <= flight_read.hold;
-      rw_own_hold       <= r2_kind == IN_JOB && flight_read.hold && flight_read.hold_lane == r2_fields.lane;
       rw_pending        <= flight_read.pending;
       rw_generation     <= flight_read.generation;
       rw_flight_release <= flight_read.release_entry;
-      rw_ended          <= context_status.ended;
-      rw_good           <= context_status.good;
-      rw_count_zero     <= handover_count[r2_release] == '0;
+      rw_hold_free      <= !flight_read.hold && !context_status.ended;
+      rw_end_good       <= !flight_read.hold && context_status.ended && context_status.good;
     end
   end
 
-  // stage valids
+  // decision rows, each registered with the stage valid
+  logic lookup, drop_unanswered, differs, order_round, miss_replace, handover, own_round;
+  logic answer, answer_free, verdict, hit_row;
+  logic age_expired, age_live, move_copy, replace_same, replace_differs, export_job, close_done;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      r1_valid <= 1'b0;
-      r2_valid <= 1'b0;
-      rw_valid <= 1'b0;
+      r1_valid        <= 1'b0;
+      r2_valid        <= 1'b0;
+      rw_valid        <= 1'b0;
+      lookup          <= 1'b0;
+      drop_unanswered <= 1'b0;
+      differs         <= 1'b0;
+      order_round     <= 1'b0;
+      miss_replace    <= 1'b0;
+      handover        <= 1'b0;
+      own_round       <= 1'b0;
+      answer          <= 1'b0;
+      answer_free     <= 1'b0;
+      verdict         <= 1'b0;
+      hit_row         <= 1'b0;
+      age_expired     <= 1'b0;
+      age_live        <= 1'b0;
+      move_copy       <= 1'b0;
+      replace_same    <= 1'b0;
+      replace_differs <= 1'b0;
+      export_job      <= 1'b0;
+      close_done      <= 1'b0;
     end else if (clear) begin
-      r1_valid <= 1'b0;
-      r2_valid <= 1'b0;
-      rw_valid <= 1'b0;
+      r1_valid        <= 1'b0;
+      r2_valid        <= 1'b0;
+      rw_valid        <= 1'b0;
+      lookup          <= 1'b0;
+      drop_unanswered <= 1'b0;
+      differs         <= 1'b0;
+      order_round     <= 1'b0;
+      miss_replace    <= 1'b0;
+      handover        <= 1'b0;
+      own_round       <= 1'b0;
+      answer          <= 1'b0;
+      answer_free     <= 1'b0;
+      verdict         <= 1'b0;
+      hit_row         <= 1'b0;
+      age_expired     <= 1'b0;
+      age_live        <= 1'b0;
+      move_copy       <= 1'b0;
+      replace_same    <= 1'b0;
+      replace_differs <= 1'b0;
+      export_job      <= 1'b0;
+      close_done      <= 1'b0;
     end else begin
       r1_valid <= take_any;
       r2_valid <= r1_valid;
       rw_valid <= r2_valid;
+
+      // lookup records and jobs
+      lookup          <= r2_valid && r2_lookup;
+      drop_unanswered <= r2_valid && r2_lookup && !epoch_equal && !r2_answered;
+      differs         <= r2_valid && live && !key_equal;
+      order_round     <= r2_valid && same_now && blocked_now && !r2_answered && older_now;
+      miss_replace    <= r2_valid && same_now && deny_other_now && !r2_answered && !older_now;
+      handover        <= r2_valid && same_now && insert_now && !deny_other_now && !r2_answered && !older_now;
+      own_round       <= r2_valid && same_now && !blocked_now && !r2_answered && own_hold_now;
+      answer          <= r2_valid && same_now && !blocked_now && !(own_hold_now && !r2_answered);
+      answer_free     <= r2_valid && same_now && !blocked_now && !(own_hold_now && !r2_answered) && !locked_now;
+      verdict         <= r2_valid && same_now && !blocked_now && !own_hold_now && !r2_answered;
+      hit_row         <= r2_valid && same_now && !r2_answered && !(blocked_now && older_now) &&
+                         !(!blocked_now && own_hold_now);
+
+      // maintenance records, export and close jobs
+      age_expired     <= r2_valid && r2_kind == IN_AGE && expired;
+      age_live        <= r2_valid && r2_kind == IN_AGE && !expired;
+      move_copy       <= r2_valid && r2_kind == IN_MOVE;
+      replace_same    <= r2_valid && r2_kind == IN_REPLACE && key_equal;
+      replace_differs <= r2_valid && r2_kind == IN_REPLACE && !key_equal;
+      export_job      <= r2_valid && r2_kind == IN_EXPORT;
+      close_done      <= r2_valid && r2_kind == IN_CLOSE && handover_count[r2_release] == '0;
     end
   end
 
@@ -355,52 +439,23 @@ module record_path
 
   assign stale = m2_wrote;
 
-  // RW decision rows
-  logic lookup, is_job, drop_old, differs, same, deny_other, meets_insert, no_verdict_row;
-  logic own_round, order_round, miss_replace, handover, answer, verdict;
-  logic refresh, event_due, event_round, event_hold, event_good, rst_apply, state_apply;
-  logic update_round, write_state;
-
-  assign lookup         = rw_valid && (rw_live || rw_old);
-  assign is_job         = rw_kind == IN_JOB;
-  assign drop_old       = rw_valid && rw_old;
-  assign differs        = rw_valid && rw_live && !rw_key_equal;
-  assign same           = rw_valid && rw_live && rw_key_equal;
-  assign deny_other     = same && rw_deny_other;
-  assign meets_insert   = same && rw_insert && !rw_deny_other;
-  assign no_verdict_row = same && (rw_deny_other || rw_insert);
-  assign order_round    = no_verdict_row && !rw_answered && rw_older;
-  assign miss_replace   = deny_other && !rw_answered && !rw_older;
-  assign handover       = meets_insert && !rw_answered && !rw_older;
-  assign own_round      = same && !rw_deny_other && !rw_insert && !rw_answered && rw_own_hold;
-  assign answer         = same && !rw_deny_other && !rw_insert && !(rw_own_hold && !rw_answered);
-  assign verdict        = answer && !rw_answered;
-
   // the update: refresh and state event, or round again as a whole. stale comes from a read of the
   // match loop in this cycle, so it enters last.
-  assign refresh      = answer && !rw_locked && !stale;
-  assign event_due    = refresh && rw_change.change;
-  assign event_round  = event_due && rw_hold;
-  assign event_hold   = event_due && !rw_hold && !rw_ended;
-  assign event_good   = event_due && !rw_hold && rw_ended && rw_good;
-  assign rst_apply    = event_good && rw_change.remove;
-  assign state_apply  = event_good && !rw_change.remove;
-  assign update_round = answer && (rw_locked || stale || event_round);
-  assign write_state  = refresh && !rst_apply;
+  logic refresh, rst_due, apply_due, event_hold, rst_apply, state_apply;
+  logic update_round, write_state, is_job;
 
-  // maintenance records, export and close jobs
-  logic age_expired, age_live, move_copy, replace_same, replace_differs, export_job, close_done;
-
-  assign age_expired     = rw_valid && rw_kind == IN_AGE && rw_expired;
-  assign age_live        = rw_valid && rw_kind == IN_AGE && !rw_expired;
-  assign move_copy       = rw_valid && rw_kind == IN_MOVE;
-  assign replace_same    = rw_valid && rw_kind == IN_REPLACE && rw_key_equal;
-  assign replace_differs = rw_valid && rw_kind == IN_REPLACE && !rw_key_equal;
-  assign export_job      = rw_valid && rw_kind == IN_EXPORT;
-  assign close_done      = rw_valid && rw_kind == IN_CLOSE && rw_count_zero;
+  assign is_job       = rw_kind == IN_JOB;
+  assign rst_due      = rw_change.change && rw_change.remove && rw_end_good;
+  assign apply_due    = rw_change.change && !rw_change.remove && rw_end_good;
+  assign refresh      = answer_free && !stale;
+  assign event_hold   = refresh && rw_change.change && rw_hold_free;
+  assign rst_apply    = refresh && rst_due;
+  assign state_apply  = refresh && apply_due;
+  assign update_round = answer && (rw_locked || stale || (rw_change.change && rw_hold));
+  assign write_state  = refresh && !rst_due;
 
   // word 3 as written back
-  flow_state_t new_state, replace_state;
+  flow_state_t new_state, replace_state, written_state;
   logic [35:0] new_word_3, replace_word_3;
 
   assign old_state = flow_state_t'(rw_word_3[35:10]);
@@ -415,18 +470,23 @@ module record_path
     replace_state.tcp_state = ST_NEW;
     replace_state.last_seen = now;
     replace_word_3          = {replace_state, rw_word_3[9:0]};
+
+    // the table's copy, with each field selected by its own late term
+    written_state           = replace_same ? replace_state : old_state;
+    written_state.last_seen = replace_same || write_state ? now : old_state.last_seen;
+    if (state_apply) written_state.tcp_state = rw_change.next_state;
   end
 
   // in-flight entry and key writes
   always_comb begin
-    flight_rw       = '0;
-    flight_rw.entry = rw_flight;
-    flight_rw.lock  = FL_NONE;
+    flight_rw        = '0;
+    flight_rw.entry  = rw_flight;
+    flight_rw.lock   = FL_NONE;
+    flight_rw.word_3 = {written_state, rw_word_3[9:0]};
 
     if (rw_is_record) begin
       flight_rw.image_write  = 1'b1;
       flight_rw.word_3_write = 1'b1;
-      flight_rw.word_3       = rw_word_3;
     end
     if (rw_kind == IN_LOOKUP || age_live || replace_differs) flight_rw.lock_write = 1'b1;
     if (rst_apply || age_expired) begin
@@ -436,13 +496,11 @@ module record_path
     if (replace_same) begin
       flight_rw.lock_write = 1'b1;
       flight_rw.lock       = FL_INSERT;
-      flight_rw.word_3     = replace_word_3;
       flight_rw.writes_up  = 1'b1;
     end
     if (close_done) flight_rw.lock_write = 1'b1;
     if (write_state) begin
       flight_rw.word_3_write = 1'b1;
-      flight_rw.word_3       = new_word_3;
       flight_rw.writes_up    = 1'b1;
     end
     if (event_hold) begin
@@ -462,7 +520,7 @@ module record_path
     end
   end
 
-  assign flight_rw_valid        = rw_valid && (rw_kind != IN_CLOSE || rw_count_zero);
+  assign flight_rw_valid        = (rw_valid && rw_kind != IN_CLOSE) || close_done;
   assign flight_key_write_valid = rw_valid && rw_is_record;
   assign flight_key_write.entry = rw_flight;
   assign flight_key_write.key   = rw_key;
@@ -495,8 +553,8 @@ module record_path
   always_comb begin
     place_release = '0;
     place_decided = '0;
-    if (miss_replace || (drop_old && !rw_answered)) place_release[rw_fields.lane][rw_fields.place] = 1'b1;
-    if (verdict || miss_replace || handover || (drop_old && !rw_answered))
+    if (miss_replace || drop_unanswered) place_release[rw_fields.lane][rw_fields.place] = 1'b1;
+    if (verdict || miss_replace || handover || drop_unanswered)
       place_decided[rw_fields.lane][rw_fields.place] = 1'b1;
   end
 
@@ -537,7 +595,7 @@ module record_path
       maint_commit_valid <= age_expired || age_live || move_copy || replace_same || replace_differs;
       export_pending     <= age_expired || export_job || rst_apply;
       order_valid        <= verdict || miss_replace || handover || replace_same;
-      hit_seen           <= same && !rw_answered && !own_round && !order_round;
+      hit_seen           <= hit_row;
       false_positive_seen <= differs;
 
       unest_delta <= '0;
@@ -637,22 +695,32 @@ module record_path
     if (rst) begin
       job_head     <= '0;
       job_tail     <= '0;
+      job_valid    <= 1'b0;
       close_head   <= '0;
       close_tail   <= '0;
       compare_room <= 1'b0;
     end else if (clear) begin
       job_head     <= '0;
       job_tail     <= '0;
+      job_valid    <= 1'b0;
       close_head   <= '0;
       close_tail   <= '0;
       compare_room <= 1'b1;
     end else begin
       if (job_push)   job_tail   <= job_tail + 1'b1;
-      if (take_job)   job_head   <= job_head + 1'b1;
+      if (take_job)   job_head   <= job_second;
+      if (job_push)      job_valid <= 1'b1;
+      else if (take_job) job_valid <= job_used != 5'd1;
       if (close_push) close_tail <= close_tail + 1'b1;
       if (take_close) close_head <= close_head + 1'b1;
       compare_room <= take_job ? room_after_take : room_without_take;
     end
+  end
+
+  // the head job is kept in a register, loaded by a push into an empty queue or from the RAM at a take
+  always_ff @(posedge clk) begin
+    if (take_job)                    job_first <= job_queue[job_second[3:0]];
+    else if (job_push && !job_valid) job_first <= job;
   end
 
   always_ff @(posedge clk) begin

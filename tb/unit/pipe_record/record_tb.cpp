@@ -267,6 +267,7 @@ struct Bench {
     Context contexts[CONTEXTS];
     int lane_epoch[8] = {};
     uint32_t older = 0;
+    uint32_t older_in_r1 = 0;                    // the flags driven a cycle ago, which R2 reads
     int counts[4] = {};
     bool export_full = false;
     Maint maint;
@@ -502,7 +503,7 @@ struct Bench {
             s.context = contexts[in.context];
             s.entry_key = key_ram[in.key_entry];
             s.lane_epoch = lane_epoch[s.context.lane];
-            s.older = (older >> (2 * s.context.lane + s.context.place)) & 1;
+            s.older = (older_in_r1 >> (2 * s.context.lane + s.context.place)) & 1;
             s.count = counts[in.release];
             snapshots[cycle - 2] = s;
             if (in.m2)
@@ -513,6 +514,8 @@ struct Bench {
         key_data = key_ram[top->key_read_entry];
         context_key = contexts[top->context_read_entry].key;
         fields_data = contexts[top->context_read_entry].fields();
+
+        older_in_r1 = top->place_older_undecided;
 
         // queue pushes land at the edge
         if (top->job_push) {

@@ -83,7 +83,8 @@ module filter_array
 
   logic                read_pending;
   logic [BUCKET_W-1:0] read_bucket_q;
-  logic [3:0]          early_mask;
+  logic [BUCKET_W-1:0] early_bucket;
+  logic [3:0]          early_write, early_mask;
   logic [FP_W-1:0]     early_fp;
   logic [3:0]          late_mask;
   logic [4*FP_W-1:0]   merged;
@@ -98,13 +99,17 @@ module filter_array
     end
   end
 
+  // the write of the read cycle is registered and compared a cycle later, so that the read address
+  // drives only the blocks
   always_ff @(posedge clk) begin
     read_bucket_q <= read_bucket;
-    early_mask    <= port_bucket == read_bucket ? port_mask : 4'b0000;
+    early_bucket  <= port_bucket;
+    early_write   <= port_mask;
     early_fp      <= port_fp;
   end
 
-  assign late_mask = port_bucket == read_bucket_q ? port_mask : 4'b0000;
+  assign early_mask = early_bucket == read_bucket_q ? early_write : 4'b0000;
+  assign late_mask  = port_bucket == read_bucket_q ? port_mask : 4'b0000;
 
   always_comb begin
     for (int position = 0; position < 4; position++) begin

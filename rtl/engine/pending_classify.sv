@@ -74,26 +74,28 @@ module pending_classify
 
   assign later = waiting & mask;
 
+  // Both picks, their ids and their masks are formed side by side from prefix ORs, so that the choice
+  // between them comes last. The ports after the picked one are those with a request below them.
+  logic [ID_W-1:0]  id_later, id_any;
+  logic [PORTS-1:0] below_later, below_any;
+
   always_comb begin
-    logic seen_later, seen_any, passed;
-
-    seen_later = 1'b0;
-    seen_any   = 1'b0;
     for (int port = 0; port < PORTS; port++) begin
-      first_later[port] = later[port] && !seen_later;
-      first_any[port]   = waiting[port] && !seen_any;
-      seen_later        = seen_later || later[port];
-      seen_any          = seen_any || waiting[port];
+      below_later[port] = (later & PORTS'((1 << port) - 1)) != '0;
+      below_any[port]   = (waiting & PORTS'((1 << port) - 1)) != '0;
     end
-    pick = later != '0 ? first_later : first_any;
+    first_later = later & ~below_later;
+    first_any   = waiting & ~below_any;
+    pick        = later != '0 ? first_later : first_any;
+    mask_next   = later != '0 ? below_later : below_any;
 
-    next_id   = '0;
-    passed    = 1'b0;
+    id_later = '0;
+    id_any   = '0;
     for (int port = 0; port < PORTS; port++) begin
-      next_id |= head[port] & {ID_W{pick[port]}};
-      mask_next[port] = passed;
-      passed          = passed || pick[port];
+      id_later |= head[port] & {ID_W{first_later[port]}};
+      id_any   |= head[port] & {ID_W{first_any[port]}};
     end
+    next_id = later != '0 ? id_later : id_any;
   end
 
   assign port_found = waiting != '0;

@@ -24,7 +24,7 @@ engine-classify-cosim:
 # a round robin mask that keeps the port just served must be told apart
 engine-classify-cosim-negative:
 	@mkdir -p $(COSIM_BUILD)
-	sed 's/      mask_next\[port\] = passed;/      mask_next[port] = passed || pick[port];/' rtl/engine/pending_classify.sv \
+	sed 's/    mask_next   = later != .0 ? below_later : below_any;/    mask_next   = (later != 0 ? below_later : below_any) | pick;/' rtl/engine/pending_classify.sv \
 	  > $(COSIM_BUILD)/planted.sv
 	! cmp -s rtl/engine/pending_classify.sv $(COSIM_BUILD)/planted.sv
 	@$(call cosim_build,planted,$(COSIM_BUILD)/planted.sv)

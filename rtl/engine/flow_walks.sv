@@ -198,12 +198,12 @@ module flow_walks
 
   delivery_t [1:0] buffer;
   logic      [1:0] buffer_count;
-  logic            buffer_head;
   delivery_t       buffer_out, delivery;
   logic            pop, push, read_go, needs_buffer, finishing, node_handover;
   logic [2:0]      delivery_code;
 
-  assign buffer_out            = buffer[buffer_head];
+  // the first place is always the head, so the verdict leaves from flip-flops
+  assign buffer_out            = buffer[0];
   assign walk_verdict_valid    = buffer_count != '0;
   assign walk_verdict          = buffer_out.verdict;
   assign walk_verdict_place    = buffer_out.place;
@@ -236,20 +236,17 @@ module flow_walks
   assign push = read_go && needs_buffer && (read_source != WALK_TAKEOVER || attach_data.valid);
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      buffer_count <= '0;
-      buffer_head  <= 1'b0;
-    end else if (clear) begin
-      buffer_count <= '0;
-      buffer_head  <= 1'b0;
-    end else begin
-      buffer_count <= buffer_count + 2'(push) - 2'(pop);
-      if (pop) buffer_head <= !buffer_head;
-    end
+    if (rst)        buffer_count <= '0;
+    else if (clear) buffer_count <= '0;
+    else            buffer_count <= buffer_count + 2'(push) - 2'(pop);
   end
 
   always_ff @(posedge clk) begin
-    if (push) buffer[buffer_head ^ buffer_count[0]] <= delivery;
+    if (pop) buffer[0] <= buffer[1];
+    if (push) begin
+      if (buffer_count - 2'(pop) == '0) buffer[0] <= delivery;
+      else                              buffer[1] <= delivery;
+    end
   end
 
   // buffered frames per release entry, for the close rule
@@ -258,8 +255,8 @@ module flow_walks
   always_comb begin
     buffered = '0;
     for (int k = 0; k < 2; k++)
-      if (2'(k) < buffer_count && buffer[buffer_head ^ 1'(k)].listed)
-        buffered[buffer[buffer_head ^ 1'(k)].entry] = 1'b1;
+      if (2'(k) < buffer_count && buffer[k].listed)
+        buffered[buffer[k].entry] = 1'b1;
   end
 
   // next read: a list goes on from the successor until its tail, and a new source is chosen only

@@ -105,6 +105,7 @@ module path_search
   flight_t             first_flight;
   flight_t             issue_flight;
   logic                request_load;
+  logic                request_open;
   logic                request_accept;
   flight_t             request_flight;
 
@@ -130,7 +131,8 @@ module path_search
   end
 
   assign request_accept = rd_req && rd_grant;
-  assign request_load   = issue_ready && (!rd_req || rd_grant) && !found_now;
+  assign request_open   = issue_ready && (!rd_req || rd_grant);
+  assign request_load   = request_open && !found_now;
 
   // reads in flight, popped by rd_valid
 
@@ -199,8 +201,10 @@ module path_search
     record_new.parent_position = head.position;
   end
 
-  // node pointer
-  assign advance = !(request_load && issue_root) && (request_load || issue_skip) && node_position == 2'd3;
+  // The node pointer and position step on request_open, not request_load, so that a bucket with a free
+  // slot enters only at the last choice. A step in that cycle is overridden or never used, because the
+  // search leaves SEARCH then.
+  assign advance = !(request_open && issue_root) && (request_open || issue_skip) && node_position == 2'd3;
 
   always_comb begin
     node_next = node_record;
@@ -314,9 +318,9 @@ module path_search
             rd_req <= 1'b0;
           end
 
-          if (request_load && issue_root)
+          if (request_open && issue_root)
             issue_root <= 1'b0;
-          else if (request_load || issue_skip)
+          else if (request_open || issue_skip)
             node_position <= node_position + 2'd1;
 
           if (take) reads <= reads + 8'd1;

@@ -150,16 +150,29 @@ module flow_walks
   } list_t;
 
   list_t             list_ram [ATTACHMENTS];
-  logic [LIST_W:0]   list_write, list_read;
-  logic              list_push, list_waiting;
-  list_t             list_head;
+  logic [LIST_W:0]   list_write, list_read, list_second;
+  logic              list_push, list_pop, list_waiting;
+  list_t             list_pushed, list_head;
 
-  assign list_push    = release_start_valid && !release_start.visible;
-  assign list_waiting = list_write != list_read;
-  assign list_head    = list_ram[list_read[LIST_W-1:0]];
+  assign list_push   = release_start_valid && !release_start.visible;
+  assign list_pushed = '{release_start.head, release_start.tail, release_start.code};
+  assign list_second = list_read + 1'b1;
 
   always_ff @(posedge clk) begin
-    if (list_push) list_ram[list_write[LIST_W-1:0]] <= '{release_start.head, release_start.tail, release_start.code};
+    if (list_push) list_ram[list_write[LIST_W-1:0]] <= list_pushed;
+  end
+
+  // the head list is kept in a register, so that the choice of the next source reads no RAM
+  always_ff @(posedge clk) begin
+    if (list_pop)                       list_head <= list_push && list_write == list_second ? list_pushed
+                                                                                             : list_ram[list_second[LIST_W-1:0]];
+    else if (list_push && !list_waiting) list_head <= list_pushed;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)        list_waiting <= 1'b0;
+    else if (clear) list_waiting <= 1'b0;
+    else            list_waiting <= list_push || (list_waiting && !(list_pop && list_write == list_second));
   end
 
   // walk reads, one node a cycle through the second attachment port
@@ -235,28 +248,38 @@ module flow_walks
 
   assign push = read_go && needs_buffer && (read_source != WALK_TAKEOVER || attach_data.valid);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        buffer_count <= '0;
-    else if (clear) buffer_count <= '0;
-    else            buffer_count <= buffer_count + 2'(push) - 2'(pop);
-  end
+  delivery_t [1:0] buffer_next;
+  logic      [1:0] count_next;
 
-  always_ff @(posedge clk) begin
-    if (pop) buffer[0] <= buffer[1];
+  always_comb begin
+    buffer_next = buffer;
+    count_next  = buffer_count + 2'(push) - 2'(pop);
+    if (pop) buffer_next[0] = buffer[1];
     if (push) begin
-      if (buffer_count - 2'(pop) == '0) buffer[0] <= delivery;
-      else                              buffer[1] <= delivery;
+      if (buffer_count - 2'(pop) == '0) buffer_next[0] = delivery;
+      else                              buffer_next[1] = delivery;
     end
   end
 
-  // buffered frames per release entry, for the close rule
+  always_ff @(posedge clk) buffer <= buffer_next;
+
+  // buffered frames per release entry, for the close rule, registered from the next contents
   logic [RELEASES-1:0] buffered;
 
-  always_comb begin
-    buffered = '0;
-    for (int k = 0; k < 2; k++)
-      if (2'(k) < buffer_count && buffer[k].listed)
-        buffered[buffer[k].entry] = 1'b1;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      buffer_count <= '0;
+      buffered     <= '0;
+    end else if (clear) begin
+      buffer_count <= '0;
+      buffered     <= '0;
+    end else begin
+      buffer_count <= count_next;
+      buffered     <= '0;
+      for (int k = 0; k < 2; k++)
+        if (2'(k) < count_next && buffer_next[k].listed)
+          buffered[buffer_next[k].entry] <= 1'b1;
+    end
   end
 
   // next read: a list goes on from the successor until its tail, and a new source is chosen only
@@ -274,8 +297,13 @@ module flow_walks
       end
   end
 
-  logic takeover_mode;
+  logic takeover_mode, choosing, epoch_chosen;
   assign takeover_mode = takeover_phase != TAKEOVER_OFF;
+
+  // the conditions of the source choice below, under which the list queue gives up its head
+  assign choosing     = (read_source == WALK_NONE || read_source == WALK_EPOCH) && !takeover_mode && !takeover_start;
+  assign epoch_chosen = epoch_pass != '0 && !(read_source == WALK_EPOCH && epoch_pass == (LIST_W + 1)'(1));
+  assign list_pop     = !clear && choosing && !epoch_chosen && !any_unread && list_waiting;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -354,7 +382,7 @@ module flow_walks
             read_source <= WALK_TAKEOVER;
             read_node   <= '0;
           end
-        end else if (epoch_pass != '0 && !(read_source == WALK_EPOCH && epoch_pass == (LIST_W + 1)'(1))) begin
+        end else if (epoch_chosen) begin
           read_source <= WALK_EPOCH;
           read_node   <= NODE_W'(read_source == WALK_EPOCH ? epoch_following : epoch_index);
         end else if (any_unread) begin
@@ -366,7 +394,7 @@ module flow_walks
           read_node   <= list_head.head;
           list_tail   <= list_head.tail;
           list_code   <= list_head.code;
-          list_read   <= list_read + 1'b1;
+          list_read   <= list_second;
         end else begin
           read_source <= WALK_EPOCH;
           read_node   <= NODE_W'(read_source == WALK_EPOCH ? epoch_following : epoch_index);
@@ -517,6 +545,7 @@ module flow_walks
       assert (!(read_source == WALK_LIST && read_go && node_handover))
         else $error("handover node %0d in a list without a release entry", read_node);
       assert (!(release_take && !release_free)) else $error("release entry taken with none free");
+      assert (list_waiting == (list_write != list_read)) else $error("list queue flag lost");
       assert (!(handover_append_valid && !entry_started[handover_append.release_entry]))
         else $error("handover appended to release entry %0d before its list", handover_append.release_entry);
       assert (!(list_push && list_write[LIST_W] != list_read[LIST_W] && list_write[LIST_W-1:0] == list_read[LIST_W-1:0]))

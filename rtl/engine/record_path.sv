@@ -608,12 +608,24 @@ module record_path
     end
   end
 
+  // Only the fields that RW decides are registered for R0+4. The others are read from the RW registers,
+  // which hold until the end of R0+4 because an input is taken only in every other cycle.
+  logic [3:0]           write_words;
+  logic [SLOT_W-1:0]    write_slot;
+  logic [35:0]          write_word_3;
+  event_kind_t          event_kind;
+  logic                 event_replace;
+  logic [PENDING_W-1:0] event_pending;
+  logic [GEN_W-1:0]     event_generation;
+  logic [RELEASE_W-1:0] event_release;
+  logic                 export_aged;
+  order_t               order_decided;
+
   always_ff @(posedge clk) begin
-    write_cmd.write <= 1'b1;
-    write_cmd.words <= move_copy ? 4'b1111 : 4'b1000;
-    write_cmd.slot  <= move_copy ? {maint_entry.bucket_2, maint_entry.position_2} : rw_slot;
-    write_cmd.data  <= {replace_same ? replace_word_3 : move_copy ? rw_word_3 : new_word_3, rw_key[107:0]};
-    write_entry     <= move_copy ? maint_entry.flight_2 : rw_flight;
+    write_words  <= move_copy ? 4'b1111 : 4'b1000;
+    write_slot   <= move_copy ? {maint_entry.bucket_2, maint_entry.position_2} : rw_slot;
+    write_word_3 <= replace_same ? replace_word_3 : move_copy ? rw_word_3 : new_word_3;
+    write_entry  <= move_copy ? maint_entry.flight_2 : rw_flight;
 
     replay.kind           <= round_kind;
     replay.context_number <= rw_context;
@@ -621,55 +633,74 @@ module record_path
     maint_commit.code     <= age_expired || move_copy ? MC_COMMIT : replace_differs ? MC_RETRY : MC_DONE;
     maint_commit.excluded <= replace_differs ? 8'(1) << rw_candidate : '0;
 
-    event_entry               <= '0;
-    event_entry.lane          <= rw_fields.lane;
-    event_entry.tag           <= rw_fields.tag;
-    event_entry.epoch         <= rw_fields.epoch;
-    event_entry.place         <= rw_fields.place;
-    event_entry.side          <= rw_fields.side;
-    event_entry.tcp_flags     <= rw_fields.tcp_flags;
-    event_entry.icmp_type     <= rw_fields.icmp_type;
-    event_entry.key           <= rw_key;
-    event_entry.bucket_1      <= rw_hash.bucket_1;
-    event_entry.bucket_2      <= rw_hash.bucket_2;
-    event_entry.fp            <= rw_hash.fp;
-    event_entry.slot          <= rw_slot;
-    event_entry.flight        <= rw_flight;
-    event_entry.pending       <= rw_pending;
-    event_entry.generation    <= rw_generation;
-    event_entry.release_entry <= rw_flight_release;
+    event_kind       <= EV_CLOSED;
+    event_replace    <= 1'b0;
+    event_pending    <= rw_pending;
+    event_generation <= rw_generation;
+    event_release    <= rw_flight_release;
     if (miss_replace) begin
-      event_entry.kind    <= EV_MISS;
-      event_entry.replace <= 1'b1;
+      event_kind    <= EV_MISS;
+      event_replace <= 1'b1;
     end else if (handover) begin
-      event_entry.kind <= EV_HANDOVER;
+      event_kind <= EV_HANDOVER;
     end else if (replace_same) begin
-      event_entry.kind          <= EV_VISIBLE;
-      event_entry.replace       <= 1'b1;
-      event_entry.pending       <= maint_entry.pending;
-      event_entry.generation    <= maint_entry.generation;
-      event_entry.release_entry <= maint_entry.release_entry;
+      event_kind       <= EV_VISIBLE;
+      event_replace    <= 1'b1;
+      event_pending    <= maint_entry.pending;
+      event_generation <= maint_entry.generation;
+      event_release    <= maint_entry.release_entry;
     end else begin
-      event_entry.kind          <= EV_CLOSED;
-      event_entry.release_entry <= rw_release;
+      event_release <= rw_release;
     end
 
-    export_record.reason <= age_expired ? EXP_AGED : EXP_RST;
-    export_record.record <= {rw_word_3[35:10], rw_key};
+    export_aged <= age_expired;
 
-    order            <= '0;
-    order.kind       <= replace_same ? ORDER_VISIBLE : ORDER_LOOKUP;
-    order.record_path <= 1'b1;
-    order.miss       <= miss_replace;
-    order.replace    <= miss_replace || replace_same;
-    order.handover   <= handover;
-    order.code       <= verdict ? verdict_code : 3'd0;
-    order.lane       <= rw_fields.lane;
-    order.tag        <= rw_fields.tag;
-    order.epoch      <= rw_fields.epoch;
-    order.slot       <= rw_slot;
-    order.pending    <= replace_same ? maint_entry.pending : rw_pending;
-    order.generation <= replace_same ? maint_entry.generation : rw_generation;
+    order_decided            <= '0;
+    order_decided.kind       <= replace_same ? ORDER_VISIBLE : ORDER_LOOKUP;
+    order_decided.record_path <= 1'b1;
+    order_decided.miss       <= miss_replace;
+    order_decided.replace    <= miss_replace || replace_same;
+    order_decided.handover   <= handover;
+    order_decided.code       <= verdict ? verdict_code : 3'd0;
+    order_decided.pending    <= replace_same ? maint_entry.pending : rw_pending;
+    order_decided.generation <= replace_same ? maint_entry.generation : rw_generation;
+  end
+
+  always_comb begin
+    write_cmd       = '0;
+    write_cmd.write = 1'b1;
+    write_cmd.words = write_words;
+    write_cmd.slot  = write_slot;
+    write_cmd.data  = {write_word_3, rw_key[107:0]};
+
+    event_entry               = '0;
+    event_entry.kind          = event_kind;
+    event_entry.replace       = event_replace;
+    event_entry.lane          = rw_fields.lane;
+    event_entry.tag           = rw_fields.tag;
+    event_entry.epoch         = rw_fields.epoch;
+    event_entry.place         = rw_fields.place;
+    event_entry.side          = rw_fields.side;
+    event_entry.tcp_flags     = rw_fields.tcp_flags;
+    event_entry.icmp_type     = rw_fields.icmp_type;
+    event_entry.key           = rw_key;
+    event_entry.bucket_1      = rw_hash.bucket_1;
+    event_entry.bucket_2      = rw_hash.bucket_2;
+    event_entry.fp            = rw_hash.fp;
+    event_entry.slot          = rw_slot;
+    event_entry.flight        = rw_flight;
+    event_entry.pending       = event_pending;
+    event_entry.generation    = event_generation;
+    event_entry.release_entry = event_release;
+
+    export_record.reason = export_aged ? EXP_AGED : EXP_RST;
+    export_record.record = {rw_word_3[35:10], rw_key};
+
+    order       = order_decided;
+    order.lane  = rw_fields.lane;
+    order.tag   = rw_fields.tag;
+    order.epoch = rw_fields.epoch;
+    order.slot  = rw_slot;
   end
 
   // the export FIFO is never waited for, a full one loses the record

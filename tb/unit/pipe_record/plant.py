@@ -40,8 +40,8 @@ PLANTS = [
      "assign export_valid = export_pending;"),
     ("expiry-boundary", "expired = age >= timeout;", "expired = age > timeout;"),
     ("rst-round-as-update", "assign round_kind = rst_apply ? REPLAY_DELETE :", "assign round_kind = rst_apply ? REPLAY_UPDATE :"),
-    ("move-to-source-slot", "write_cmd.slot  <= move_copy ? {maint_entry.bucket_2, maint_entry.position_2} : rw_slot;",
-     "write_cmd.slot  <= move_copy ? {maint_entry.bucket_1, maint_entry.position} : rw_slot;"),
+    ("move-to-source-slot", "write_slot   <= move_copy ? {maint_entry.bucket_2, maint_entry.position_2} : rw_slot;",
+     "write_slot   <= move_copy ? {maint_entry.bucket_1, maint_entry.position} : rw_slot;"),
 ]
 
 COPY = ["rtl", "tb", "flow", "Makefile", "scripts"]

@@ -18,7 +18,7 @@ PLANTS = [
      "move_fp[walk_step]  <= read_fingerprints[FP_W*(node_position ^ 2'd1) +: FP_W];", "valid"),
     ("walk-past-root", "if (node_record < 6'(FIRST_DEPTH_2)) begin", "if (walk_step == 2'd3) begin", "length"),
     ("count-grants", "if (take) reads <= reads + 8'd1;", "if (request_accept) reads <= reads + 8'd1;", "reads"),
-    ("request-ignores-grant", "issue_ready && (!rd_req || rd_grant) && !found_now", "issue_ready && !found_now",
+    ("request-ignores-grant", "assign request_open   = issue_ready && (!rd_req || rd_grant);", "assign request_open   = issue_ready;",
      "protocol"),
     ("stale-return", "assign returned = rd_valid && flight_count != 0;", "assign returned = rd_valid;", "reset"),
     ("root-position", "target_slot <= {head.bucket, free_position};", "target_slot <= {head.bucket, 2'd0};", "root"),

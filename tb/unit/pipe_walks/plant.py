@@ -60,7 +60,7 @@ PLANTS = [
      "if (read_source == WALK_EPOCH && epoch_pass == (LIST_W + 1)'(1)) epoch_settle <= 3'd4;",
      "if (read_source == WALK_EPOCH && epoch_pass == (LIST_W + 1)'(1)) epoch_settle <= 3'd0;", "epoch-walking"),
     ("offer-during-epoch-pass", MAINTENANCE,
-     "assign offer_take = load && offer_valid && !epoch_walking;", "assign offer_take = load && offer_valid;",
+     "assign offer_take = load && !epoch_walking;", "assign offer_take = load;",
      "offer-take"),
     ("offer-before-settled", MAINTENANCE,
      "assign load       = held == HELD_EMPTY && empty_settled && running;",

@@ -269,7 +269,7 @@ module record_path
 
   // R2: compare completed, state event and expiry from word 3
 
-  logic                      r2_is_lookup_record, r2_lookup, r2_job;
+  logic                      r2_lookup, r2_job;
   logic [35:0]               word_3;
   flow_state_t               state, record_state;
   state_event_t              change;
@@ -278,9 +278,8 @@ module record_path
   logic                      expired;
 
   assign r2_is_record        = r2_kind == IN_LOOKUP || r2_kind == IN_AGE || r2_kind == IN_MOVE || r2_kind == IN_REPLACE;
-  assign r2_is_lookup_record = r2_kind == IN_LOOKUP;
   assign r2_job              = r2_kind == IN_JOB;
-  assign r2_lookup           = r2_is_lookup_record || r2_job;
+  assign r2_lookup           = r2_kind == IN_LOOKUP || r2_job;
   assign word_3              = r2_is_record ? r2_record_word_3 : flight_read.word_3;
   assign state               = flow_state_t'(word_3[35:10]);
   assign change              = state_event(state, r2_tcp ? 8'd6 : 8'd0, r2_fields.side, r2_fields.tcp_flags);
@@ -299,7 +298,7 @@ module record_path
     expired = age >= timeout;
   end
 
-  // RW rows that do not depend on the update, decided in R2 from the registered fields
+  // R2 terms of the RW rows
 
   logic live, deny_other_now, insert_now, own_hold_now, older_now, same_now, blocked_now, locked_now;
 
@@ -439,8 +438,7 @@ module record_path
 
   assign stale = m2_wrote;
 
-  // the update: refresh and state event, or round again as a whole. stale comes from a read of the
-  // match loop in this cycle, so it enters last.
+  // the update: refresh and state event, or round again as a whole
   logic refresh, rst_due, apply_due, event_hold, rst_apply, state_apply;
   logic update_round, write_state, is_job;
 

@@ -351,85 +351,85 @@ module record_path
     end
   end
 
-  // decision rows, each registered with the stage valid
-  logic lookup, drop_unanswered, differs, order_round, miss_replace, handover, own_round;
-  logic answer, answer_free, verdict, hit_row;
-  logic age_expired, age_live, move_copy, replace_same, replace_differs, export_job, close_done;
-
+  // stage valids
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      r1_valid        <= 1'b0;
-      r2_valid        <= 1'b0;
-      rw_valid        <= 1'b0;
-      lookup          <= 1'b0;
-      drop_unanswered <= 1'b0;
-      differs         <= 1'b0;
-      order_round     <= 1'b0;
-      miss_replace    <= 1'b0;
-      handover        <= 1'b0;
-      own_round       <= 1'b0;
-      answer          <= 1'b0;
-      answer_free     <= 1'b0;
-      verdict         <= 1'b0;
-      hit_row         <= 1'b0;
-      age_expired     <= 1'b0;
-      age_live        <= 1'b0;
-      move_copy       <= 1'b0;
-      replace_same    <= 1'b0;
-      replace_differs <= 1'b0;
-      export_job      <= 1'b0;
-      close_done      <= 1'b0;
+      r1_valid <= 1'b0;
+      r2_valid <= 1'b0;
+      rw_valid <= 1'b0;
     end else if (clear) begin
-      r1_valid        <= 1'b0;
-      r2_valid        <= 1'b0;
-      rw_valid        <= 1'b0;
-      lookup          <= 1'b0;
-      drop_unanswered <= 1'b0;
-      differs         <= 1'b0;
-      order_round     <= 1'b0;
-      miss_replace    <= 1'b0;
-      handover        <= 1'b0;
-      own_round       <= 1'b0;
-      answer          <= 1'b0;
-      answer_free     <= 1'b0;
-      verdict         <= 1'b0;
-      hit_row         <= 1'b0;
-      age_expired     <= 1'b0;
-      age_live        <= 1'b0;
-      move_copy       <= 1'b0;
-      replace_same    <= 1'b0;
-      replace_differs <= 1'b0;
-      export_job      <= 1'b0;
-      close_done      <= 1'b0;
+      r1_valid <= 1'b0;
+      r2_valid <= 1'b0;
+      rw_valid <= 1'b0;
     end else begin
       r1_valid <= take_any;
       r2_valid <= r1_valid;
       rw_valid <= r2_valid;
-
-      // lookup records and jobs
-      lookup          <= r2_valid && r2_lookup;
-      drop_unanswered <= r2_valid && r2_lookup && !epoch_equal && !r2_answered;
-      differs         <= r2_valid && live && !key_equal;
-      order_round     <= r2_valid && same_now && blocked_now && !r2_answered && older_now;
-      miss_replace    <= r2_valid && same_now && deny_other_now && !r2_answered && !older_now;
-      handover        <= r2_valid && same_now && insert_now && !deny_other_now && !r2_answered && !older_now;
-      own_round       <= r2_valid && same_now && !blocked_now && !r2_answered && own_hold_now;
-      answer          <= r2_valid && same_now && !blocked_now && !(own_hold_now && !r2_answered);
-      answer_free     <= r2_valid && same_now && !blocked_now && !(own_hold_now && !r2_answered) && !locked_now;
-      verdict         <= r2_valid && same_now && !blocked_now && !own_hold_now && !r2_answered;
-      hit_row         <= r2_valid && same_now && !r2_answered && !(blocked_now && older_now) &&
-                         !(!blocked_now && own_hold_now);
-
-      // maintenance records, export and close jobs
-      age_expired     <= r2_valid && r2_kind == IN_AGE && expired;
-      age_live        <= r2_valid && r2_kind == IN_AGE && !expired;
-      move_copy       <= r2_valid && r2_kind == IN_MOVE;
-      replace_same    <= r2_valid && r2_kind == IN_REPLACE && key_equal;
-      replace_differs <= r2_valid && r2_kind == IN_REPLACE && !key_equal;
-      export_job      <= r2_valid && r2_kind == IN_EXPORT;
-      close_done      <= r2_valid && r2_kind == IN_CLOSE && handover_count[r2_release] == '0;
     end
   end
+
+  // Every decision row is registered from R2 and used under rw_valid, so that a clear, which drops
+  // rw_valid, stays out of the rows' own logic.
+  typedef struct packed {
+    logic lookup, drop_unanswered, differs, order_round, miss_replace, handover, own_round;
+    logic answer, answer_free, verdict, hit;
+    logic age_expired, age_live, move_copy, replace_same, replace_differs, export_job, close_done;
+  } rows_t;
+
+  rows_t row, rows;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      row <= '0;
+    end else begin
+      // lookup records and jobs
+      row.lookup          <= r2_valid && r2_lookup;
+      row.drop_unanswered <= r2_valid && r2_lookup && !epoch_equal && !r2_answered;
+      row.differs         <= r2_valid && live && !key_equal;
+      row.order_round     <= r2_valid && same_now && blocked_now && !r2_answered && older_now;
+      row.miss_replace    <= r2_valid && same_now && deny_other_now && !r2_answered && !older_now;
+      row.handover        <= r2_valid && same_now && insert_now && !deny_other_now && !r2_answered && !older_now;
+      row.own_round       <= r2_valid && same_now && !blocked_now && !r2_answered && own_hold_now;
+      row.answer          <= r2_valid && same_now && !blocked_now && !(own_hold_now && !r2_answered);
+      row.answer_free     <= r2_valid && same_now && !blocked_now && !(own_hold_now && !r2_answered) && !locked_now;
+      row.verdict         <= r2_valid && same_now && !blocked_now && !own_hold_now && !r2_answered;
+      row.hit             <= r2_valid && same_now && !r2_answered && !(blocked_now && older_now) &&
+                             !(!blocked_now && own_hold_now);
+
+      // maintenance records, export and close jobs
+      row.age_expired     <= r2_valid && r2_kind == IN_AGE && expired;
+      row.age_live        <= r2_valid && r2_kind == IN_AGE && !expired;
+      row.move_copy       <= r2_valid && r2_kind == IN_MOVE;
+      row.replace_same    <= r2_valid && r2_kind == IN_REPLACE && key_equal;
+      row.replace_differs <= r2_valid && r2_kind == IN_REPLACE && !key_equal;
+      row.export_job      <= r2_valid && r2_kind == IN_EXPORT;
+      row.close_done      <= r2_valid && r2_kind == IN_CLOSE && handover_count[r2_release] == '0;
+    end
+  end
+
+  logic lookup, drop_unanswered, differs, order_round, miss_replace, handover, own_round;
+  logic answer, answer_free, verdict, hit_row;
+  logic age_expired, age_live, move_copy, replace_same, replace_differs, export_job, close_done;
+
+  assign rows            = rw_valid ? row : '0;
+  assign lookup          = rows.lookup;
+  assign drop_unanswered = rows.drop_unanswered;
+  assign differs         = rows.differs;
+  assign order_round     = rows.order_round;
+  assign miss_replace    = rows.miss_replace;
+  assign handover        = rows.handover;
+  assign own_round       = rows.own_round;
+  assign answer          = rows.answer;
+  assign answer_free     = rows.answer_free;
+  assign verdict         = rows.verdict;
+  assign hit_row         = rows.hit;
+  assign age_expired     = rows.age_expired;
+  assign age_live        = rows.age_live;
+  assign move_copy       = rows.move_copy;
+  assign replace_same    = rows.replace_same;
+  assign replace_differs = rows.replace_differs;
+  assign export_job      = rows.export_job;
+  assign close_done      = rows.close_done;
 
   // RW: the M2 of the R2 cycle may have written the entry or the context after they were registered.
   // Its writes always change the hold, the lock or ended, and the match loop flags them in m2_wrote.

@@ -40,6 +40,9 @@ PLANTS = [
      "assign export_valid = export_pending;"),
     ("expiry-boundary", "expired = age >= timeout;", "expired = age > timeout;"),
     ("rst-round-as-update", "assign round_kind = rst_apply ? REPLAY_DELETE :", "assign round_kind = rst_apply ? REPLAY_UPDATE :"),
+    ("rows-after-clear", "assign rows            = rw_valid ? row : '0;", "assign rows            = row;"),
+    ("head-not-refilled", "if (take_job)                    job_first <= job_queue[job_second[3:0]];",
+     "if (take_job)                    job_first <= job_queue[job_head[3:0]];"),
     ("move-to-source-slot", "write_slot   <= move_copy ? {maint_entry.bucket_2, maint_entry.position_2} : rw_slot;",
      "write_slot   <= move_copy ? {maint_entry.bucket_1, maint_entry.position} : rw_slot;"),
 ]

@@ -115,6 +115,11 @@ bucket images to the match stage, rd_valid and rd_data to path_search or
 age_sweep.
 
 Port B carries the fingerprint writes of the match stage, and the clear.
+A port B write in the cycle of a read, or in the cycle after it, is
+forwarded into the read's result. filter_array registers the write of the
+read cycle and compares it with the registered read bucket in the next
+cycle, beside the write of that cycle, so the read address drives only the
+blocks.
 
 Start, flush and takeover
 =========================
@@ -185,7 +190,10 @@ ports are served round robin, one request at a time into a single output
 register, and up to four requests may be outstanding at the classifier.
 Results come back in order and carry the entry number. After a clear, requests still at the classifier
 are answered and their results are dropped, because the classifier itself is
-not reset.
+not reset. Both round robin picks, the first waiting port under the mask and
+the first waiting port overall, are formed from prefix ORs of the waiting
+flags together with their head numbers and next masks, and the choice between
+them is made last.
 
 The request is made in the frame's own direction: a frame from an inside port
 (side 0) has the inside fields as source, a frame from an outside port the
@@ -1418,7 +1426,17 @@ Record path RTL
 
 record_path holds the compare queue (16 jobs) and the close queue (4 jobs)
 and the four stage registers R1, R2, RW and the R0+4 push register. It takes
-an input only while the engine runs. Its idle output covers the stages and
+an input only while the engine runs. The head job of the compare queue is kept
+in a register, loaded by a push into an empty queue or from the queue RAM at
+a take. Its tag mark is compared with the read tag pointer in the odd cycle
+before a take and registered, because jobs are pushed only in odd cycles and
+tags and jobs are taken only in even ones, so neither side of the compare
+changes before the take. The push register of R0+4 holds only what RW
+decides (kinds, codes, the write's slot and word 3, the event's pending
+entry and release entry). The key, the context fields, the hash and the
+entry's fields of an event, a write and an export are read from the RW
+registers, which hold until the end of R0+4 because an input is taken only
+in every other cycle. Its idle output covers the stages and
 the pushes but not the queues, because a job can wait for a record that a
 lost sram_clk never delivers, and sram_flush empties the queues.
 
@@ -1428,7 +1446,8 @@ been taken at least one R0 earlier, and its RW writes the entry at the end of
 R0+1 of the job, before the job's R2 reads the entry. The one write the job
 can miss is RW's key RAM write in that same cycle, which lands after the
 job's key RAM read, so R1 takes the key from the RW register when RW writes
-the entry that the job's key_entry names. The key RAM is written for every
+the entry that the job's key_entry names. The entry compare is made in R0
+against the input then in R2, which is the input in RW one cycle later. The key RAM is written for every
 record, not only for a lookup record, because jobs on an age, move or
 replace entry compare against it. A compare job carries the entry's
 key_entry, since a move destination's key is in its source's word and the
@@ -1457,10 +1476,22 @@ round, the state event included, so a hold is taken only together with a
 write. An update pass that meets a deny record from
 the other side or LOCK_INSERT is dropped without an event, as a miss drops
 it in M2. The order rule for a newer lookup reads place_older_undecided of
-verdict_places, sampled in R2, and the EV_MISS of a deny record met from the
-other side takes its buckets and fp from the match loop's context hash,
-read with context_status. A sample taken too early can only send a lookup
-round once more.
+verdict_places, sampled in R1 and registered, and the EV_MISS of a deny record
+met from the other side takes its buckets and fp from the match loop's
+context hash, read with context_status. A sample taken too early can only
+send a lookup round once more, because a lookup that is decided stays
+decided.
+
+Every row of the table above that depends on neither m2_wrote nor the state
+event is decided in R2 and registered with the stage valid: the lookup rows
+(differs, own lane's hold, order rule, deny record from the other side,
+handover, answer, verdict) and the maintenance, export and close rows. So are
+the terms of the update that come from the entry and the context (answer
+without a lock, no hold and no end status, no hold and ended good). RW then
+only combines these with m2_wrote and the registered state event, and the
+word 3 written back to the table selects each field by its own term. The
+expiry is computed from the record's word 3 alone, since only an age record
+uses it, and the protocol is compared with 6 in R1.
 
 compare_room is registered in every cycle. Both results, with and without a
 job taken, are formed before the take rule is known, so the rule stays off
@@ -1866,6 +1897,12 @@ goes into a verdict buffer of two, so a read never waits on
 walk_verdict_ready in its own cycle, and walk_free follows a delivery by one
 cycle. Verdicts of an old epoch are delivered too, and verdict_return drops
 them. A list of 40 frames is delivered within 44 cycles.
+
+The buffer's first place is always its head, so walk_verdict leaves from
+flip-flops, and the buffered flags that the close rule reads are registered
+from the buffer's contents after each cycle. The list queue keeps its head
+list and its waiting flag in registers, loaded from the queue RAM when the
+source choice takes the head, so the choice of the next source reads no RAM.
 
 A handed-over node appended after the walk has read the old tail is taken
 from handover_append itself, also in the cycle of that read. The new-flow
@@ -2677,6 +2714,86 @@ lookup that meets a false positive on the way takes D = 92 at worst, 1 + 19
 + 92 + 2 = 114 cycles (1.52 µs, 1.84 µs with the fixed paths), and a newer
 lookup of the same lane waits for it in its verdict place. LATENCY_LIMIT (126
 cycles) is unchanged, since it counts from the last byte in the store buffer.
+
+Timing alone
+------------
+
+make ooc-flow_engine_pipe places the engine alone, out of context at
+100 MHz, with the wrapper and flow described under Timing, and
+scripts/logic_levels.py counts the LUT4 levels of its netlist. Routing takes
+80 to 87 % of every worst path, about 1.1 ns a level, so a path of more than
+eight levels cannot meet 10 ns whatever its placement.
+
+=======  ======  ======  ======  ======  =====  ======  ==========================================
+Commit   Seed 1  Seed 2  LUT4    FF      EBR    Levels  Worst routed path (seed 1, seed 2)
+=======  ======  ======  ======  ======  =====  ======  ==========================================
+1c966be  69.36   77.58   31,361  20,155  88     10      new-flow ready_step through window_0_next
+                                                        into the match loop's m2_free_any, and
+                                                        into a register named search.depth
+c9be9f0  76.85   79.76   31,732  20,196  88     9       front's op carry into the port A address
+                                                        of the filter blocks (both seeds)
+8ac2fda  79.20   75.91   31,636  20,013  88     10      new-flow window_0_next through the maintenance
+                                                        offer into the match loop's m1_clear, and
+                                                        new-flow n3_key_parts into its
+                                                        count_forward
+=======  ======  ======  ======  ======  =====  ======  ==========================================
+
+Fmax is in MHz. FF leaves out the wrapper's port registers, and Levels is
+the deepest path of logic_levels.py. 1c966be has the RTL of d05d4d6. The
+structural depth of an unchanged unit moves by one level between two
+syntheses of the engine, because ABC maps the whole netlist at once, so a
+single run shows which paths are long, not a level gained or lost.
+
+The changes in the units outside the match loop and the new-flow unit are:
+
+========================  ======  ================================================================
+Path                      Before  Change
+========================  ======  ================================================================
+record path RW into       10      The rows of RW that depend on neither m2_wrote nor the state
+the match loop's                  event are decided in R2 and registered (see `Record path RTL`_),
+table enables                     and RW combines them with m2_wrote in two levels.
+compare queue head into   10      Head job and its tag-mark compare in registers.
+the context key RAM
+address
+front carry into the      10      filter_array compares the registered write of the read cycle a
+filter's early forward            cycle later, so the read bucket drives only the blocks.
+classifier request pick   10      Both round robin picks, their ids and masks from prefix ORs, the
+into the request RAM              choice last.
+filter bucket into the    9       filter_array registers an empty flag per position, and
+search's node pointer             path_search steps its node pointer on the open request.
+walk buffer and list      10      Buffer head, list queue head and buffered flags in registers.
+queue into the choice of
+the next source and the
+close
+takeover clear into the   10      Rows registered without the clear, used under rw_valid. The
+record path rows                  path came with the R2 rows and showed in 8ac2fda.
+========================  ======  ================================================================
+
+The paths that remain above eight levels start or end in units that are
+timed by their own work:
+
+==================================  =============================================================
+Path                                Proposed fix
+==================================  =============================================================
+front's op carry and grant into     engine_front registers op_read_1, op_read_2, hashed_5 and the
+the port A address of the 48        search and sweep grants one cycle ahead from carry_op[2] and
+filter blocks and into              [3], which leaves a 4:1 mux on registered selects in front of
+path_search's request               the blocks, and drives the address from two register copies
+                                    for the two halves of the filter.
+match loop M2 into its own table    the match loop's own work (M2 at the limit, as the estimates
+enables and RAM copies              foresaw).
+match loop's word 3 read into the   the match loop registers the word 3 of flight_read_entry a
+record path's state event           cycle ahead, with the writes of that cycle forwarded, so the
+                                    state event starts from a register.
+new-flow ready pick through the     new_flow_unit registers offer_valid with the take and the
+offer into maintenance and M1       release of the cycle folded in, so maintenance loads from
+                                    flip-flops.
+walk_free_node and attach_data      new_flow_unit reads the attachment RAMs' second port into a
+between the walks and the new-flow  register, which costs the walks a cycle per list step, or
+unit                                keeps the successor and valid of the walked node in flip-flops.
+verdict_places into the front's     verdict_places' own work.
+grant and from the walks' verdict
+==================================  =============================================================
 
 Rules and findings
 ------------------

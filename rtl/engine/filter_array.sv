@@ -11,7 +11,6 @@ module filter_array
   input  logic [BUCKET_W-1:0] read_bucket,
   output logic                result_valid,
   output logic [4*FP_W-1:0]   result,
-  output logic [3:0]          result_empty,
 
   input  logic                write_valid,
   input  logic [BUCKET_W-1:0] write_bucket,
@@ -123,10 +122,6 @@ module filter_array
     end
   end
 
-  always_ff @(posedge clk) begin
-    result <= merged;
-    for (int position = 0; position < 4; position++)
-      result_empty[position] <= merged[FP_W*position +: FP_W] == '0;
-  end
+  always_ff @(posedge clk) result <= merged;
 
 endmodule

@@ -224,7 +224,6 @@ module flow_engine
   logic [BUCKET_W-1:0] read_bucket;
   logic                result_valid;
   logic [4*FP_W-1:0]   result;
-  logic [3:0]          result_empty;
   owner_t              owner_now, owner_1, owner_2;
   logic                op_read_1, op_read_2, port_idle;
   logic                search_rd_req, search_rd_grant, search_rd_valid;
@@ -311,7 +310,7 @@ module flow_engine
 
   filter_array filter (
     .clk, .reset(rst), .clear(clear_start), .ready(filter_clear_ready),
-    .read_valid, .read_bucket, .result_valid, .result, .result_empty,
+    .read_valid, .read_bucket, .result_valid, .result,
     .write_valid(filter_write_valid), .write_bucket(filter_write_bucket),
     .write_position(filter_write_position), .write_fp(filter_write_fp)
   );
@@ -339,7 +338,7 @@ module flow_engine
     .clk, .rst(search_reset),
     .start(search_start), .start_i1(search_i1), .start_i2(search_i2),
     .rd_req(search_rd_req), .rd_bucket(search_rd_bucket), .rd_grant(search_rd_grant),
-    .rd_valid(search_rd_valid), .rd_data(result), .rd_empty(result_empty),
+    .rd_valid(search_rd_valid), .rd_data(result),
     .busy(), .done(search_done), .found(search_found), .depth(search_depth),
     .move_src(search_move_src), .move_dst(search_move_dst), .move_fp(search_move_fp),
     .target_slot(), .reads()

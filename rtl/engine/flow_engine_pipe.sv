@@ -194,7 +194,6 @@ module flow_engine_pipe
   logic                      filter_read_valid, filter_result_valid;
   logic [BUCKET_W-1:0]       filter_read_bucket;
   logic [4*FP_W-1:0]         filter_result;
-  logic [3:0]                filter_result_empty;
   logic                      search_read_request, search_read_grant, search_read_valid;
   logic [BUCKET_W-1:0]       search_read_bucket;
   logic                      sweep_read_request, sweep_read_grant, sweep_read_valid;
@@ -239,7 +238,7 @@ module flow_engine_pipe
   filter_array filter (
     .clk, .reset(rst), .clear(clear_start), .ready(filter_clear_ready),
     .read_valid(filter_read_valid), .read_bucket(filter_read_bucket),
-    .result_valid(filter_result_valid), .result(filter_result), .result_empty(filter_result_empty),
+    .result_valid(filter_result_valid), .result(filter_result),
     .write_valid(filter_write_valid), .write_bucket(filter_write_bucket),
     .write_position(filter_write_position), .write_fp(filter_write_fp)
   );
@@ -472,7 +471,7 @@ module flow_engine_pipe
     .clk, .rst(search_reset),
     .start(search_start), .start_i1(search_i1), .start_i2(search_i2),
     .rd_req(search_read_request), .rd_bucket(search_read_bucket), .rd_grant(search_read_grant),
-    .rd_valid(search_read_valid), .rd_data(filter_result), .rd_empty(filter_result_empty),
+    .rd_valid(search_read_valid), .rd_data(filter_result),
     .busy(), .done(search_done), .found(search_found), .depth(search_depth),
     .move_src(search_move_source), .move_dst(search_move_destination), .move_fp(search_move_fp),
     .target_slot(), .reads()

@@ -14,7 +14,6 @@ module path_search
   input  logic                    rd_grant,
   input  logic                    rd_valid,
   input  logic [4*FP_W-1:0]       rd_data,
-  input  logic [3:0]              rd_empty,
 
   output logic                    busy,
   output logic                    done,
@@ -171,9 +170,10 @@ module path_search
 
   assign take = returned && phase == SEARCH;
 
-  // the filter flags the empty positions in a register beside the bucket, so no compare comes first
-  assign empty         = rd_empty;
-  assign free_position = empty[0] ? 2'd0 : empty[1] ? 2'd1 : empty[2] ? 2'd2 : 2'd3;
+  always_comb begin
+    for (int p = 0; p < 4; p++) empty[p] = rd_data[FP_W*p +: FP_W] == '0;
+    free_position = empty[0] ? 2'd0 : empty[1] ? 2'd1 : empty[2] ? 2'd2 : 2'd3;
+  end
 
   assign found_now = take && |empty;
 

@@ -128,8 +128,6 @@ private:
                     std::printf("bucket %u position %d: %03x, model %03x\n", read.bucket, position,
                                 fp, read.expected[position]);
                 expect(fp == read.expected[position], "result differs from the model");
-                expect(((dut_.result_empty >> position) & 1) == (read.expected[position] == 0),
-                       "empty flag differs from the model");
             }
             results_++;
         }

@@ -18,7 +18,6 @@ PLANTS = [
     ("hash-not-ready", "rtl/engine/flow_hash.sv", "valid_1   <= in_valid && ready && !fill;", "valid_1   <= in_valid && !fill;", "engine-units-hash"),
     ("filter-late-forward", "rtl/engine/filter_array.sv", "? port_mask : 4'b0000;\n\n  always_comb", "? 4'b0000 : 4'b0000;\n\n  always_comb", "engine-units-filter"),
     ("filter-early-forward", "rtl/engine/filter_array.sv", "early_mask = early_bucket == read_bucket_q ? early_write", "early_mask = early_bucket != early_bucket ? early_write", "engine-units-filter"),
-    ("filter-empty-unforwarded", "rtl/engine/filter_array.sv", "result_empty[position] <= merged[FP_W*position +: FP_W] == '0;", "result_empty[position] <= array_out[FP_W*position +: FP_W] == '0;", "engine-units-filter"),
     ("filter-clear-position", "rtl/engine/filter_array.sv", "port_mask   = 4'b1111;", "port_mask   = 4'b0111;", "engine-units-filter"),
     ("filter-slot-isolation", "rtl/engine/filter_array.sv", "4'b0001 << write_position", "4'b0011 << write_position", "engine-units-filter"),
     ("filter-ready-early", "rtl/engine/filter_array.sv", "if (&clear_bucket) begin", "if (&clear_bucket[BUCKET_W-1:1]) begin", "engine-units-filter"),

@@ -13,7 +13,6 @@ module four_state_tb;
   logic                   rd_grant = 1'b0;
   logic                   rd_valid;
   logic [4*FP_W-1:0]      rd_data;
-  logic [3:0]             rd_empty;
   logic                   busy, done, found;
   logic [1:0]             depth;
   logic [2:0][SLOT_W-1:0] move_src, move_dst;
@@ -58,9 +57,6 @@ module four_state_tb;
 
   assign rd_valid = pending[1];
   assign rd_data  = pending[1] ? bucket_contents(pending_bucket[1]) : '0;
-
-  always_comb
-    for (int position = 0; position < 4; position++) rd_empty[position] = rd_data[FP_W*position +: FP_W] == '0;
 
   always @(negedge clk) begin
     if (!rst && ((^{rd_req, busy, done, found, depth, reads}) === 1'bx ||

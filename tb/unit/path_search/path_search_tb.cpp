@@ -98,10 +98,6 @@ public:
         dut_.start_i2 = i2;
         dut_.rd_valid = pipe_[1].valid;
         dut_.rd_data = pipe_[1].valid ? bucket_word(filter, pipe_[1].bucket) : 0x5a5a5a5a5a5aull;
-        dut_.rd_empty = 0;
-        for (int position = 0; position < 4; position++)
-            if (((dut_.rd_data >> (12 * position)) & 0xfff) == 0)
-                dut_.rd_empty |= 1 << position;
         dut_.rd_grant = draw_grant();
         dut_.eval();
 

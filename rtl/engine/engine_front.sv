@@ -9,12 +9,14 @@ module engine_front
   input  logic                             odd_cycle,
   input  logic  [PORTS-1:0][EPOCH_W-1:0]   lane_epoch,
 
-  // lane heads
+  // lane heads, a lookup and an end status per lane
   input  logic           [PORTS-1:0]       request_valid,
   input  lane_request_t  [PORTS-1:0]       request,
   output logic           [PORTS-1:0]       request_take,
-  input  logic           [PORTS-1:0]       epoch_change,
+  input  logic           [PORTS-1:0]       end_valid,
+  input  lane_request_t  [PORTS-1:0]       end_request,
   output logic           [PORTS-1:0]       end_take,
+  input  logic           [PORTS-1:0]       epoch_change,
 
   // maintenance register
   input  logic                             maint_valid,
@@ -42,7 +44,7 @@ module engine_front
   output logic           [LANE_W-1:0]      place_take_lane,
   output logic           [TAG_W-1:0]       place_take_tag,
   output logic           [EPOCH_W-1:0]     place_take_epoch,
-  input  logic           [PORTS-1:0]       lookup_decided,
+  input  logic           [PORTS-1:0]       end_ready,
   input  logic                             release_free,
   output logic                             release_take,
   input  logic                             read_room,
@@ -149,6 +151,7 @@ module engine_front
   // F0: requests from registered terms, pick in an odd cycle
 
   logic [SOURCES-1:0] requests, mask, later, first_later, first_any, pick;
+  logic [PORTS-1:0]   end_offer, lookup_offer;
   logic               room, insert_kind, pick_cycle, epoch_grant, grant;
 
   assign room        = read_room && tag_room && compare_room && flight_room;
@@ -156,9 +159,11 @@ module engine_front
   assign pick_cycle  = odd_cycle && running;
 
   always_comb begin
-    for (int lane = 0; lane < PORTS; lane++)
-      requests[lane] = request_valid[lane] && lookup_decided[lane]
-                    && (!request[lane].lookup || (place_free[lane] && context_free));
+    for (int lane = 0; lane < PORTS; lane++) begin
+      end_offer[lane]    = end_valid[lane] && end_ready[lane];
+      lookup_offer[lane] = request_valid[lane] && place_free[lane] && context_free;
+      requests[lane]     = end_offer[lane] || lookup_offer[lane];
+    end
     requests[MAINTENANCE] = maint_valid && (!insert_kind || release_free);
     requests[REPLAY]      = replay_valid;
   end
@@ -182,7 +187,7 @@ module engine_front
   assign grant       = pick_cycle && epoch_pending == '0 && room && requests != '0;
 
   logic [SOURCES-1:0]   winner;
-  logic [PORTS-1:0]     epoch_winner;
+  logic [PORTS-1:0]     epoch_winner, winner_end;
   logic                 winner_valid;
   logic [CONTEXT_W-1:0] context_held;
   context_hash_t        replay_hash_held;
@@ -190,14 +195,18 @@ module engine_front
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       winner       <= '0;
+      winner_end   <= '0;
       epoch_winner <= '0;
       winner_valid <= 1'b0;
     end else if (clear) begin
       winner       <= '0;
+      winner_end   <= '0;
       epoch_winner <= '0;
       winner_valid <= 1'b0;
     end else begin
+      // a lane whose end status and lookup both qualify sends the end status, which is the older
       winner       <= grant ? pick : '0;
+      winner_end   <= grant ? pick[PORTS-1:0] & end_offer : '0;
       epoch_winner <= epoch_grant ? epoch_first : '0;
       winner_valid <= grant || epoch_grant;
     end
@@ -213,7 +222,7 @@ module engine_front
   // F1: take the winner's head, move the mask
 
   logic [SOURCES-1:0] mask_next;
-  logic [PORTS-1:0]   lane_lookup;
+  logic [PORTS-1:0]   lookup_winner;
   logic               lookup_taken;
 
   always_comb begin
@@ -225,16 +234,13 @@ module engine_front
     end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < PORTS; lane++) lane_lookup[lane] = request[lane].lookup;
-  end
-
-  assign request_take = winner[PORTS-1:0];
-  assign end_take     = winner[PORTS-1:0] & ~lane_lookup;
+  assign lookup_winner  = winner[PORTS-1:0] & ~winner_end;
+  assign request_take = lookup_winner;
+  assign end_take     = winner_end;
   assign maint_take   = winner[MAINTENANCE];
   assign replay_pop   = winner[REPLAY];
   assign release_take = winner[MAINTENANCE] && insert_kind;
-  assign lookup_taken = (winner[PORTS-1:0] & lane_lookup) != '0;
+  assign lookup_taken = lookup_winner != '0;
 
   assign context_take        = lookup_taken;
   assign context_take_number = context_held;
@@ -245,9 +251,9 @@ module engine_front
     place_take_tag   = '0;
     place_take_epoch = '0;
     for (int lane = 0; lane < PORTS; lane++) begin
-      place_take_lane  |= LANE_W'(lane) & {LANE_W{winner[lane]}};
-      place_take_tag   |= request[lane].tag & {TAG_W{winner[lane]}};
-      place_take_epoch |= request[lane].epoch & {EPOCH_W{winner[lane]}};
+      place_take_lane  |= LANE_W'(lane) & {LANE_W{lookup_winner[lane]}};
+      place_take_tag   |= request[lane].tag & {TAG_W{lookup_winner[lane]}};
+      place_take_epoch |= request[lane].epoch & {EPOCH_W{lookup_winner[lane]}};
     end
   end
 
@@ -299,14 +305,20 @@ module engine_front
                        | (replay_op & {$bits(pipe_op_t){winner[REPLAY]}}));
     for (int lane = 0; lane < PORTS; lane++) begin
       lane_op                = '0;
-      lane_op.kind           = request[lane].lookup ? PO_LOOKUP : PO_END;
+      lane_op.kind           = PO_LOOKUP;
       lane_op.lane           = LANE_W'(lane);
       lane_op.context_number = context_held;
       // verdict_places takes the place named by place_next in F1, which may differ from F0's when a
       // place frees in the pick cycle
       lane_op.place          = place_next[lane];
       lane_op.request        = request[lane];
-      next_op                = pipe_op_t'(next_op | (lane_op & {$bits(pipe_op_t){winner[lane]}}));
+      next_op                = pipe_op_t'(next_op | (lane_op & {$bits(pipe_op_t){lookup_winner[lane]}}));
+
+      lane_op                = '0;
+      lane_op.kind           = PO_END;
+      lane_op.lane           = LANE_W'(lane);
+      lane_op.request        = end_request[lane];
+      next_op                = pipe_op_t'(next_op | (lane_op & {$bits(pipe_op_t){winner_end[lane]}}));
 
       epoch_op               = '0;
       epoch_op.kind          = PO_EPOCH;

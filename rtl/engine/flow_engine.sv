@@ -116,12 +116,15 @@ module flow_engine
   lane_request_t [PORTS-1:0] request;
 
   for (genvar lane = 0; lane < PORTS; lane++) begin : g_lane
+    /* verilator lint_off PINCONNECTEMPTY */
     link_rx receive (
       .clk, .rst, .enable(running),
       .lane_epoch(lane_epoch[lane]), .epoch_change(epoch_change[lane]),
       .link_valid(link_valid[lane]), .link_data(link_data[lane]), .link_ready(link_ready[lane]),
-      .request_valid(request_valid[lane]), .request(request[lane]), .request_take(request_take[lane])
+      .request_valid(request_valid[lane]), .request(request[lane]), .request_take(request_take[lane]),
+      .end_valid(), .end_request(), .end_tag_next(), .end_take(1'b0)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
   end
 
   // arbitration

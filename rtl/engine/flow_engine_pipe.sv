@@ -157,21 +157,23 @@ module flow_engine_pipe
 
   // lane receive
 
-  logic          [PORTS-1:0] request_valid, request_take, epoch_change;
-  lane_request_t [PORTS-1:0] request;
+  logic          [PORTS-1:0]             request_valid, request_take, end_valid, end_take, epoch_change;
+  lane_request_t [PORTS-1:0]             request, end_request;
+  logic          [PORTS-1:0][TAG_W-1:0]  end_tag_next;
 
   for (genvar lane = 0; lane < PORTS; lane++) begin : g_lane
-    link_rx receive (
+    link_rx #(.END_DEPTH(4)) receive (
       .clk, .rst, .enable(running),
       .lane_epoch(lane_epoch[lane]), .epoch_change(epoch_change[lane]),
       .link_valid(link_valid[lane]), .link_data(link_data[lane]), .link_ready(link_ready[lane]),
-      .request_valid(request_valid[lane]), .request(request[lane]), .request_take(request_take[lane])
+      .request_valid(request_valid[lane]), .request(request[lane]), .request_take(request_take[lane]),
+      .end_valid(end_valid[lane]), .end_request(end_request[lane]), .end_tag_next(end_tag_next[lane]),
+      .end_take(end_take[lane])
     );
   end
 
   // front wires
 
-  logic [PORTS-1:0]          end_take;
   logic                      maint_valid, maint_take;
   maintenance_entry_t        maint_entry;
   logic                      replay_push_match, replay_push_record;
@@ -179,7 +181,7 @@ module flow_engine_pipe
   logic                      context_free, context_take;
   logic [CONTEXT_W-1:0]      context_next, context_take_number, replay_context;
   context_hash_t             replay_hash;
-  logic [PORTS-1:0]          place_free, place_next, lookup_decided;
+  logic [PORTS-1:0]          place_free, place_next, end_ready;
   logic                      place_take;
   logic [LANE_W-1:0]         place_take_lane;
   logic [TAG_W-1:0]          place_take_tag;
@@ -211,12 +213,12 @@ module flow_engine_pipe
 
   engine_front front (
     .clk, .rst, .clear(clear_start), .running, .odd_cycle, .lane_epoch,
-    .request_valid, .request, .request_take, .epoch_change, .end_take,
+    .request_valid, .request, .request_take, .end_valid, .end_request, .end_take, .epoch_change,
     .maint_valid, .maint_entry, .maint_take,
     .replay_push_match, .replay_match, .replay_push_record, .replay_record,
     .context_free, .context_next, .context_take, .context_take_number, .replay_context, .replay_hash,
     .place_free, .place_next, .place_take, .place_take_lane, .place_take_tag, .place_take_epoch,
-    .lookup_decided, .release_free, .release_take, .read_room, .tag_room, .compare_room, .flight_room,
+    .end_ready, .release_free, .release_take, .read_room, .tag_room, .compare_room, .flight_room,
     .hash_start, .hash_key, .hash_i1, .hash_i2, .hash_fp,
     .filter_read_valid, .filter_read_bucket, .filter_result_valid, .filter_result,
     .search_read_request, .search_read_bucket, .search_read_grant, .search_read_valid,
@@ -494,7 +496,7 @@ module flow_engine_pipe
   verdict_places places (
     .clk, .rst, .clear(clear_start), .takeover_start, .odd_cycle, .lane_epoch,
     .place_free, .place_next, .place_take, .place_take_lane, .place_take_tag, .place_take_epoch,
-    .end_take, .lookup_decided,
+    .end_tag_next, .end_ready,
     .place_decided_match, .place_decided_record, .place_older_undecided,
     .place_write_valid, .place_write_place, .place_verdict, .place_release_match, .place_release_record,
     .flow_verdict_valid, .flow_verdict, .flow_verdict_ready,

@@ -380,9 +380,11 @@ module record_path
   // match loop in this cycle, so it enters last.
   assign refresh      = answer && !rw_locked && !stale;
   assign event_due    = refresh && rw_change.change;
-  assign event_round  = event_due && rw_hold;
-  assign event_hold   = event_due && !rw_hold && !rw_ended;
-  assign event_good   = event_due && !rw_hold && rw_ended && rw_good;
+  // a newer lookup takes no hold and applies no state change while its lane's older lookup is
+  // undecided, since the older one would meet that hold and go round for ever
+  assign event_round  = event_due && (rw_hold || rw_older);
+  assign event_hold   = event_due && !rw_hold && !rw_older && !rw_ended;
+  assign event_good   = event_due && !rw_hold && !rw_older && rw_ended && rw_good;
   assign rst_apply    = event_good && rw_change.remove;
   assign state_apply  = event_good && !rw_change.remove;
   assign update_round = answer && (rw_locked || stale || event_round);

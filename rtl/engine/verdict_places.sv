@@ -8,8 +8,8 @@ module verdict_places
   input  logic                                 takeover_start,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                                 odd_cycle,
-  input  logic      [PORTS-1:0][EPOCH_W-1:0]   lane_epoch,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic      [PORTS-1:0][EPOCH_W-1:0]   lane_epoch,
 
   // places taken at the pick
   output logic                 [PORTS-1:0]     place_free,
@@ -18,10 +18,8 @@ module verdict_places
   input  logic                 [LANE_W-1:0]    place_take_lane,
   input  logic                 [TAG_W-1:0]     place_take_tag,
   input  logic                 [EPOCH_W-1:0]   place_take_epoch,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                 [PORTS-1:0]     end_take,
-  /* verilator lint_on UNUSEDSIGNAL */
-  output logic                 [PORTS-1:0]     lookup_decided,
+  input  logic      [PORTS-1:0][TAG_W-1:0]     end_tag_next,
+  output logic                 [PORTS-1:0]     end_ready,
   output logic                 [PORTS-1:0][1:0] place_older_undecided,
   input  logic                 [PORTS-1:0][1:0] place_decided_match,
   input  logic                 [PORTS-1:0][1:0] place_decided_record,
@@ -66,6 +64,7 @@ module verdict_places
   place_state_t [PORTS-1:0][1:0] state, state_next;
   verdict_t     [PORTS-1:0][1:0] word;
   logic         [PORTS-1:0]      older, older_next;
+  logic         [PORTS-1:0][1:0] ahead, ahead_next, awaiting, awaiting_next;
 
   // the two registers pass straight through, ahead of the places
 
@@ -104,34 +103,64 @@ module verdict_places
 
   // place states
 
+  // the verdict that N3 or a walk gives a lane's frame, matched against the frame of a place
+  function automatic logic answers(lane_verdict_t given, logic [LANE_W-1:0] lane, logic [TAG_W-1:0] tag,
+                                   logic [EPOCH_W-1:0] epoch);
+    return given.lane == lane && given.verdict.tag == tag && given.verdict.epoch == epoch;
+  endfunction
+
   always_comb begin
     for (int lane = 0; lane < PORTS; lane++) begin
       for (int place = 0; place < 2; place++) begin
-        logic delivered, handed, written;
+        logic delivered, handed, written, released, held_back, answered;
 
         delivered = source_ready[PLACE_SOURCE + lane] && older[lane] == 1'(place);
         handed    = source_ready[WALK_SOURCE] && walk_verdict_handover && walk_verdict.lane == LANE_W'(lane)
                  && walk_verdict_place == 1'(place);
         written   = place_write_valid && place_verdict.lane == LANE_W'(lane) && place_write_place == 1'(place);
+        released  = place_release_match[lane][place] || place_release_record[lane][place];
+
+        // An older lookup that misses after the newer one was answered keeps its place until its
+        // own verdict comes from N3 or a walk, so the newer verdict cannot overtake it. A flow
+        // deleted between the two decisions would otherwise let the newer frame leave first.
+        held_back = released && older[lane] == 1'(place) && ahead[lane][1 - place]
+                 && state[lane][1 - place] == PLACE_READY;
+        answered  = awaiting[lane][place]
+                 && ((source_ready[FLOW_SOURCE] && answers(flow_verdict, LANE_W'(lane), word[lane][place].tag,
+                                                                 word[lane][place].epoch))
+                     || (source_ready[WALK_SOURCE] && answers(walk_verdict, LANE_W'(lane), word[lane][place].tag,
+                                                                 word[lane][place].epoch))
+                     || word[lane][place].epoch != lane_epoch[lane]);
 
         state_next[lane][place] = state[lane][place];
-        if (place_release_match[lane][place] || place_release_record[lane][place])
-          state_next[lane][place] = PLACE_FREE;
+        if (released)
+          state_next[lane][place] = held_back ? PLACE_DECIDED : PLACE_FREE;
         else if (written)
           state_next[lane][place] = PLACE_READY;
         else if ((place_decided_match[lane][place] || place_decided_record[lane][place])
                  && state[lane][place] == PLACE_WAIT)
           state_next[lane][place] = PLACE_DECIDED;
-        if (delivered || handed || (walk_taken && offer_lane == LANE_W'(lane) && offer_place == 1'(place)))
+        if (delivered || handed || answered
+            || (walk_taken && offer_lane == LANE_W'(lane) && offer_place == 1'(place)))
           state_next[lane][place] = PLACE_FREE;
         if (place_take && place_take_lane == LANE_W'(lane) && place_next[lane] == 1'(place))
           state_next[lane][place] = PLACE_WAIT;
+
+        awaiting_next[lane][place] = state_next[lane][place] != PLACE_FREE && (held_back || awaiting[lane][place]);
       end
 
       // the older pointer moves to the other place when its own place empties
       older_next[lane] = older[lane];
       if (state_next[lane][older[lane]] == PLACE_FREE && state_next[lane][!older[lane]] != PLACE_FREE)
         older_next[lane] = !older[lane];
+
+      // a verdict written while the other place holds the older lookup undecided is ahead of it
+      for (int place = 0; place < 2; place++) begin
+        logic written;
+        written = place_write_valid && place_verdict.lane == LANE_W'(lane) && place_write_place == 1'(place);
+        ahead_next[lane][place] = state_next[lane][place] != PLACE_FREE && older_next[lane] != 1'(place)
+                               && (written ? state_next[lane][1 - place] == PLACE_WAIT : ahead[lane][place]);
+      end
     end
   end
 
@@ -139,9 +168,11 @@ module verdict_places
     if (rst) begin
       state          <= '0;
       older          <= '0;
+      ahead          <= '0;
+      awaiting       <= '0;
       place_free     <= '1;
       place_next     <= '0;
-      lookup_decided <= '1;
+      end_ready      <= '1;
       place_older_undecided <= '0;
       walking        <= 1'b0;
       walk_index     <= '0;
@@ -150,29 +181,36 @@ module verdict_places
     end else if (clear) begin
       state          <= '0;
       older          <= '0;
+      ahead          <= '0;
+      awaiting       <= '0;
       place_free     <= '1;
       place_next     <= '0;
-      lookup_decided <= '1;
+      end_ready      <= '1;
       place_older_undecided <= '0;
       walking        <= 1'b0;
       walk_index     <= '0;
       offer_valid    <= 1'b0;
       events         <= '0;
     end else begin
-      state <= state_next;
-      older <= older_next;
+      state    <= state_next;
+      older    <= older_next;
+      ahead    <= ahead_next;
+      awaiting <= awaiting_next;
 
       // registered from this cycle's state and take, so that the next pick sees the take. Frees and
-      // decisions of this cycle are seen a cycle later, which only delays a pick.
+      // decisions of this cycle are seen a cycle later, which only delays a pick. end_tag_next is
+      // the end status that the lane will offer in the next cycle.
       for (int lane = 0; lane < PORTS; lane++) begin
-        logic [1:0] open;
+        logic [1:0] open, undecided;
         logic       taken;
         taken = place_take && place_take_lane == LANE_W'(lane);
-        for (int place = 0; place < 2; place++)
-          open[place] = state[lane][place] == PLACE_FREE && !(taken && place_next[lane] == 1'(place));
-        place_free[lane]     <= open != '0;
-        place_next[lane]     <= !open[0];
-        lookup_decided[lane] <= !taken && state[lane][0] != PLACE_WAIT && state[lane][1] != PLACE_WAIT;
+        for (int place = 0; place < 2; place++) begin
+          open[place]      = state[lane][place] == PLACE_FREE && !(taken && place_next[lane] == 1'(place));
+          undecided[place] = state[lane][place] == PLACE_WAIT && word[lane][place].tag == end_tag_next[lane];
+        end
+        place_free[lane] <= open != '0;
+        place_next[lane] <= !open[0];
+        end_ready[lane]  <= undecided == '0 && !(taken && place_take_tag == end_tag_next[lane]);
       end
 
       // for RW's order rule: the lane's other place holds an older lookup that is still undecided
@@ -224,9 +262,8 @@ module verdict_places
   always_ff @(posedge clk) begin
     if (!rst && !clear) begin
       if (place_take)
-        assert (place_free[place_take_lane] && lookup_decided[place_take_lane])
-          else $error("verdict_places: lane %0d took a place without a free one or with a lookup undecided",
-                      place_take_lane);
+        assert (place_free[place_take_lane])
+          else $error("verdict_places: lane %0d took a place without a free one", place_take_lane);
       if (place_write_valid)
         assert (state[place_verdict.lane][place_write_place] == PLACE_WAIT
                 && word[place_verdict.lane][place_write_place].tag == place_verdict.verdict.tag)

@@ -56,15 +56,39 @@ struct Context {
     uint32_t bucket_1 = 0, bucket_2 = 0, fp = 0;
 };
 
+struct Undecided {
+    uint32_t tag;
+    uint64_t decide_at;
+};
+
+// link_rx as the front sees it: the messages in link order, the lookup head being the first lookup
+// and the end head the first message if it is an end status
 struct Lane {
     std::deque<Message> heads;
     uint32_t epoch = 0;
     uint32_t tag = 0;
     bool next_lookup = true;
-    bool undecided = false;
+    std::vector<Undecided> undecided;
     int places = 0;
     std::vector<uint64_t> frees;    // cycles at which a place is freed
-    uint64_t decide_at = 0;
+
+    const Message* lookup_head() const
+    {
+        for (const Message& message : heads)
+            if (message.lookup)
+                return &message;
+        return nullptr;
+    }
+
+    const Message* end_head() const { return !heads.empty() && !heads.front().lookup ? &heads.front() : nullptr; }
+
+    bool decided(uint32_t tag) const
+    {
+        for (const Undecided& lookup : undecided)
+            if (lookup.tag == tag)
+                return false;
+        return true;
+    }
 };
 
 struct Hash {
@@ -111,7 +135,8 @@ public:
         return score_.finish("engine_front",
                              {"pick-parity", "grant", "round-robin", "epoch-first", "takes", "context-take",
                               "place-take", "release-take", "hash", "context-read", "port-a", "search-sweep",
-                              "m1-op", "image-1", "image-2", "replay-order", "idle", "clear"});
+                              "m1-op", "image-1", "image-2", "replay-order", "idle", "clear", "end-order",
+                              "lookup-passes-end", "two-places"});
     }
 
 private:
@@ -224,25 +249,30 @@ private:
         dut_.odd_cycle = odd;
         dut_.running = running;
 
-        // lanes: new messages, epoch changes
-        for (int lane = 0; lane < PORTS; lane++)
-            if (int(random_() % 1000) < load && lanes_[lane].heads.size() < 3)
-                new_message(lane);
+        load_ = load;
+        // lanes: epoch changes
         uint32_t epoch_change = 0;
         if (random_() % 700 == 0) {
             int lane = random_() % PORTS;
             lanes_[lane].epoch = (lanes_[lane].epoch + 1) % 4;
             epoch_change = 1u << lane;
         }
-        uint32_t request_valid = 0;
+        uint32_t request_valid = 0, end_valid = 0;
         uint32_t* request_words = words_of(dut_.request);
+        uint32_t* end_words = words_of(dut_.end_request);
         for (int lane = 0; lane < PORTS; lane++) {
-            bool valid = !lanes_[lane].heads.empty() && !((epoch_change >> lane) & 1);
-            request_valid |= uint32_t(valid) << lane;
-            if (!lanes_[lane].heads.empty())
-                drive_message(request_words, lane * REQUEST.width(), lanes_[lane].heads.front());
+            bool changing = (epoch_change >> lane) & 1;
+            if (const Message* head = lanes_[lane].lookup_head()) {
+                request_valid |= uint32_t(!changing) << lane;
+                drive_message(request_words, lane * REQUEST.width(), *head);
+            }
+            if (const Message* head = lanes_[lane].end_head()) {
+                end_valid |= uint32_t(!changing) << lane;
+                drive_message(end_words, lane * REQUEST.width(), *head);
+            }
         }
         dut_.request_valid = request_valid;
+        dut_.end_valid = end_valid;
         dut_.epoch_change = epoch_change;
         uint32_t epochs = 0;
         for (int lane = 0; lane < PORTS; lane++)
@@ -252,7 +282,7 @@ private:
         // registered terms, as their owners register them
         dut_.place_free = place_free_;
         dut_.place_next = place_next_;
-        dut_.lookup_decided = lookup_decided_;
+        dut_.end_ready = end_ready_;
         dut_.context_free = context_free_;
         dut_.context_next = context_next_;
         dut_.release_free = release_free_;
@@ -334,9 +364,9 @@ private:
                            head_context.fp;
         dut_.eval();
 
-        check_cycle(odd, request_valid);
+        check_cycle(odd);
         if (odd)
-            predict_pick(request_valid);
+            predict_pick(request_valid, end_valid);
 
         apply_edge(odd, epoch_change, hash);
 
@@ -345,15 +375,12 @@ private:
 
     // the arbitration as the design states it: OP_EPOCH first, then the first request under the
     // round robin mask beside the first request overall
-    void predict_pick(uint32_t request_valid)
+    void predict_pick(uint32_t request_valid, uint32_t end_valid)
     {
         expected_take_.reset();
-        terms_ = {request_valid, lookup_decided_, place_free_, context_free_,
+        terms_ = {request_valid, end_valid, end_ready_, place_free_, context_free_,
                   rooms_[0] && rooms_[1] && rooms_[2] && rooms_[3], release_free_, maint_valid_,
-                  maint_.kind == PO_INSERT || maint_.kind == PO_REPLACE, running_now_, 0};
-        for (int lane = 0; lane < PORTS; lane++)
-            if (!lanes_[lane].heads.empty() && lanes_[lane].heads.front().lookup)
-                terms_.lookups |= 1u << lane;
+                  maint_.kind == PO_INSERT || maint_.kind == PO_REPLACE, running_now_};
         if (!running_now_)
             return;
         Op op;
@@ -369,13 +396,12 @@ private:
             return;
         }
         bool room = rooms_[0] && rooms_[1] && rooms_[2] && rooms_[3];
-        uint32_t requests = 0;
+        uint32_t requests = 0, end_offers = 0;
         for (int lane = 0; lane < PORTS; lane++) {
-            if (!((request_valid >> lane) & 1) || !((lookup_decided_ >> lane) & 1))
-                continue;
-            const Message& head = lanes_[lane].heads.front();
-            if (!head.lookup || (((place_free_ >> lane) & 1) && context_free_))
-                requests |= 1u << lane;
+            bool end = ((end_valid & end_ready_) >> lane) & 1;
+            bool lookup = ((request_valid & place_free_) >> lane) & 1 && context_free_;
+            requests |= uint32_t(end || lookup) << lane;
+            end_offers |= uint32_t(end) << lane;
         }
         bool insert = maint_.kind == PO_INSERT || maint_.kind == PO_REPLACE;
         if (maint_valid_ && (!insert || release_free_))
@@ -388,12 +414,14 @@ private:
         uint32_t pick = later ? (later & -later) : (requests & -requests);
         int source = __builtin_ctz(pick);
         if (source < PORTS) {
-            const Message& head = lanes_[source].heads.front();
-            op.kind = head.lookup ? PO_LOOKUP : PO_END;
+            // a lane whose end status and lookup both qualify sends the end status
+            bool end = (end_offers >> source) & 1;
+            const Message& head = end ? *lanes_[source].end_head() : *lanes_[source].lookup_head();
+            op.kind = end ? PO_END : PO_LOOKUP;
             op.lane = source;
             op.request = head;
-            op.hashed = head.lookup;
-            if (head.lookup) {
+            op.hashed = !end;
+            if (!end) {
                 op.context = context_next_;
             }
         } else if (source == MAINTENANCE) {
@@ -418,9 +446,8 @@ private:
         expected_take_ = {op, source};
     }
 
-    void check_cycle(bool odd, uint32_t request_valid)
+    void check_cycle(bool odd)
     {
-        (void)request_valid;
         // F1 of the pick made in the last cycle
         bool any_take = dut_.request_take || dut_.maint_take || dut_.context_take || dut_.place_take ||
                         dut_.release_take || dut_.end_take;
@@ -431,17 +458,21 @@ private:
             if (source >= 0 && source < PORTS && last_take_->first.kind == PO_LOOKUP)
                 last_take_->first.place = (place_next_ >> source) & 1;
             uint32_t lane_take = source >= 0 && source < PORTS ? 1u << source : 0;
-            score_.check(dut_.request_take == lane_take, "takes", cycle_, "request_take %llx, expected %llx",
-                         dut_.request_take, lane_take);
+            bool end = lane_take && last_take_->first.kind == PO_END;
+            score_.check(dut_.request_take == (end ? 0 : lane_take), "takes", cycle_,
+                         "request_take %llx, expected %llx", dut_.request_take, end ? 0 : lane_take);
 
             // the grant rule on what was taken, from the terms the pick saw
-            int taken = dut_.request_take ? __builtin_ctz(dut_.request_take) : -1;
+            uint32_t lane_taken = dut_.request_take | dut_.end_take;
+            int taken = lane_taken ? __builtin_ctz(lane_taken) : -1;
             if (taken >= 0) {
-                bool lookup = (terms_.lookups >> taken) & 1;
-                bool allowed = terms_.running && terms_.room && ((terms_.request_valid >> taken) & 1) &&
-                               ((terms_.lookup_decided >> taken) & 1) &&
-                               (!lookup || (((terms_.place_free >> taken) & 1) && terms_.context_free));
+                bool end_taken = (dut_.end_take >> taken) & 1;
+                bool allowed = terms_.running && terms_.room &&
+                               (end_taken ? ((terms_.end_valid & terms_.end_ready) >> taken) & 1
+                                          : ((terms_.request_valid & terms_.place_free) >> taken) & 1 &&
+                                                terms_.context_free);
                 score_.check(allowed, "grant", cycle_, "lane %llu taken against the grant rule", taken);
+                score_.check(__builtin_popcount(lane_taken) == 1, "takes", cycle_, "both heads of a lane taken");
             }
             if (dut_.maint_take)
                 score_.check(terms_.running && terms_.room && terms_.maint_valid &&
@@ -454,7 +485,6 @@ private:
             int seen = taken >= 0 ? taken : dut_.maint_take ? MAINTENANCE : -100;
             int predicted = source >= 0 && source <= MAINTENANCE ? source : -100;
             score_.check(seen == predicted, "round-robin", cycle_, "source %llu, expected %llu", seen, predicted);
-            bool end = lane_take && last_take_->first.kind == PO_END;
             score_.check(dut_.end_take == (end ? lane_take : 0), "takes", cycle_, "end_take %llx", dut_.end_take);
             score_.check(dut_.maint_take == (source == MAINTENANCE), "takes", cycle_, "maint_take %llu",
                          dut_.maint_take);
@@ -636,11 +666,26 @@ private:
             auto [op, source] = *last_take_;
             if (source >= 0 && source < PORTS) {
                 Lane& lane = lanes_[source];
-                lane.heads.pop_front();
+                const Message* head = op.kind == PO_LOOKUP ? lane.lookup_head() : lane.end_head();
+                if (op.kind == PO_END) {
+                    // end statuses leave in link order, each after its own lookup was decided
+                    score_.check(head && head->tag == op.request.tag && lane.decided(op.request.tag), "end-order",
+                                 cycle_, "end status of lane %llu tag %llu out of order or undecided", source,
+                                 op.request.tag);
+                } else {
+                    if (const Message* waiting = lane.end_head(); waiting && !lane.decided(waiting->tag))
+                        score_.check(true, "lookup-passes-end", cycle_);
+                    if (lane.places == 1)
+                        score_.check(true, "two-places", cycle_);
+                }
+                for (auto it = lane.heads.begin(); it != lane.heads.end(); ++it)
+                    if (&*it == head) {
+                        lane.heads.erase(it);
+                        break;
+                    }
                 if (op.kind == PO_LOOKUP) {
-                    lane.undecided = true;
+                    lane.undecided.push_back({op.request.tag, cycle_ + 9 + random_() % 60});
                     lane.places++;
-                    lane.decide_at = cycle_ + 9 + random_() % 30;
                     Context& context = contexts_[op.context];
                     context = Context{};
                     context.used = true;
@@ -662,10 +707,15 @@ private:
             }
             in_flight_.push_back(op);
         }
+        // an epoch change drops every message of the old epoch that link_rx holds
         for (int lane = 0; lane < PORTS; lane++)
-            if (((epoch_change >> lane) & 1) && !lanes_[lane].heads.empty() &&
-                !(last_take_ && !odd && last_take_->second == lane))
-                lanes_[lane].heads.pop_front();
+            if ((epoch_change >> lane) & 1) {
+                Lane& cleared = lanes_[lane];
+                cleared.heads.clear();
+                if (!cleared.next_lookup)
+                    cleared.tag = (cleared.tag + 1) % 128;
+                cleared.next_lookup = true;
+            }
         epoch_pending_ |= epoch_change;
         if (!odd && last_take_ && last_take_->second >= 0 && last_take_->second < SOURCES)
             mask_ = mask_next_;
@@ -714,9 +764,13 @@ private:
 
         // lanes: decisions and freed places
         for (auto& lane : lanes_) {
-            if (lane.undecided && lane.decide_at <= cycle_) {
-                lane.undecided = false;
-                lane.frees.push_back(cycle_ + 2 + random_() % 20);
+            for (auto it = lane.undecided.begin(); it != lane.undecided.end();) {
+                if (it->decide_at <= cycle_) {
+                    lane.frees.push_back(cycle_ + 2 + random_() % 20);
+                    it = lane.undecided.erase(it);
+                } else {
+                    ++it;
+                }
             }
             for (auto it = lane.frees.begin(); it != lane.frees.end();) {
                 if (*it <= cycle_) {
@@ -736,12 +790,18 @@ private:
         }
         context_taken_ = -1;
 
+        // lanes: new messages, which link_rx shows in the next cycle
+        for (int lane = 0; lane < PORTS; lane++)
+            if (int(random_() % 1000) < load_ && lanes_[lane].heads.size() < 5)
+                new_message(lane);
+
         // registered terms for the next cycle
         place_free_ = 0;
-        lookup_decided_ = 0;
+        end_ready_ = 0;
         for (int lane = 0; lane < PORTS; lane++) {
             place_free_ |= uint32_t(lanes_[lane].places < 2) << lane;
-            lookup_decided_ |= uint32_t(!lanes_[lane].undecided) << lane;
+            const Message* end = lanes_[lane].end_head();
+            end_ready_ |= uint32_t(!end || lanes_[lane].decided(end->tag)) << lane;
         }
         place_next_ = random_() & 0xFF;
         context_free_ = false;
@@ -788,9 +848,8 @@ private:
     }
 
     struct Terms {
-        uint32_t request_valid, lookup_decided, place_free;
+        uint32_t request_valid, end_valid, end_ready, place_free;
         bool context_free, room, release_free, maint_valid, maint_insert, running;
-        uint32_t lookups;
     };
 
     struct PendingRead {
@@ -817,13 +876,14 @@ private:
     uint32_t mask_ = (1u << SOURCES) - 1, mask_next_ = 0;
     std::optional<std::pair<Op, int>> expected_take_, last_take_;
     std::deque<Op> in_flight_;
-    uint32_t place_free_ = 0xFF, place_next_ = 0, lookup_decided_ = 0xFF;
+    uint32_t place_free_ = 0xFF, place_next_ = 0, end_ready_ = 0xFF;
     bool context_free_ = true;
     uint32_t context_next_ = 0;
     int context_taken_ = -1;
     bool release_free_ = true;
     std::array<bool, 4> rooms_{true, true, true, true};
     int room_percent_ = 100;
+    int load_ = 0;
     int last_context_read_ = -1;
     std::array<Bits, 4> key_history_{Bits(4, 0), Bits(4, 0), Bits(4, 0), Bits(4, 0)};
     std::map<uint32_t, uint64_t> filter_;

@@ -20,7 +20,9 @@ constexpr int LANE_VERDICT_W = 15;
 constexpr uint32_t V_FWD_HIT = 0, V_DROP_DENY = 2, V_DROP_RST = 4;
 constexpr int RESET_DROP_BIT = 3;    // engine_events_t, counted from pending_collide at bit 0
 
-enum class State { free, wait, decided, ready };
+// awaiting: an older lookup decided as a miss after the newer one was answered, held until its own
+// verdict comes from N3 or a walk
+enum class State { free, wait, decided, ready, awaiting };
 
 struct Verdict {
     uint32_t lane = 0, tag = 0, epoch = 0, code = 0;
@@ -37,6 +39,7 @@ struct Place {
     uint64_t order = 0;    // pick sequence, the older place has the lower number
     Verdict frame;         // tag and epoch of the lookup
     Verdict word;          // verdict written by RW
+    bool ahead = false;    // written while the other place held an older undecided lookup
 };
 
 // a decision waiting to be applied in an odd cycle
@@ -64,7 +67,8 @@ public:
         std::printf("  %llu places answered by takeover walks\n", (unsigned long long)takeover_total_);
         return score_.finish("verdict_places",
                              {"free-next", "decided", "older-undecided", "sources", "order", "verdict", "register-priority",
-                              "handover", "release", "takeover", "reset-drop", "idle"});
+                              "handover", "release", "takeover", "reset-drop", "idle", "ahead-waits", "answered",
+                              "two-undecided"});
     }
 
 private:
@@ -146,6 +150,7 @@ private:
         flow_queue_.clear();
         walk_queue_.clear();
         handover_due_.clear();
+        answer_due_.clear();
         dut_.clear = 1;
         step(false, 0, false);
         dut_.clear = 0;
@@ -165,22 +170,38 @@ private:
         // outputs as registered at the end of the last cycle
         check_registered();
 
-        // F1 take in an even cycle, for a lane whose registered terms allow it
+        // F1 take in an even cycle, for a lane with a free place
         dut_.place_take = 0;
-        dut_.end_take = 0;
         int take_lane = -1;
         if (picks && !stop_picks && !odd && random_() % 3 != 0) {
             int lane = random_() % PORTS;
-            if (((dut_.place_free >> lane) & 1) && ((dut_.lookup_decided >> lane) & 1)) {
+            if ((dut_.place_free >> lane) & 1) {
                 take_lane = lane;
                 dut_.place_take = 1;
                 dut_.place_take_lane = lane;
                 dut_.place_take_tag = random_() % 128;
-                dut_.place_take_epoch = random_() % 4;
-            } else if ((dut_.lookup_decided >> lane) & 1) {
-                dut_.end_take = 1u << lane;
+                dut_.place_take_epoch = random_() % 8 == 0 ? 1 + random_() % 3 : 0;
+                for (auto& place : places_[lane])
+                    if (place.state == State::wait)
+                        score_.check(true, "two-undecided", cycle_);
             }
         }
+
+        // the end status each lane offers next, often that of a lookup it holds
+        for (int lane = 0; lane < PORTS; lane++) {
+            uint32_t tag = random_() % 128;
+            int place = random_() % 3;
+            if (place < 2 && places_[lane][place].state != State::free)
+                tag = places_[lane][place].frame.tag;
+            if (random_() % 4 == 0 && take_lane == lane)
+                tag = dut_.place_take_tag;
+            end_tags_[lane] = tag;
+        }
+        uint64_t end_tags = 0;
+        for (int lane = 0; lane < PORTS; lane++)
+            end_tags |= uint64_t(end_tags_[lane]) << (7 * lane);
+        dut_.end_tag_next = end_tags;
+        dut_.lane_epoch = 0;
 
         // decisions of M3 and RW, both in odd cycles
         dut_.place_decided_match = 0;
@@ -262,8 +283,10 @@ private:
 
         // model of the edge
         std::array<std::array<Place, 2>, PORTS> next = places_;
+        std::vector<std::pair<int, int>> written;
         for (const Pending& decision : applied) {
             Place& place = next[decision.lane][decision.place];
+            const Place& other = places_[decision.lane][1 - decision.place];
             switch (decision.decision) {
             case Decision::miss:
             case Decision::old_epoch_match:
@@ -271,7 +294,13 @@ private:
             case Decision::replace:
                 score_.check(place.state == State::wait, "release", cycle_, "release of a place in state %llu",
                              int(place.state));
-                place.state = State::free;
+                if (other.state == State::ready && other.ahead && place.order < other.order) {
+                    place.state = State::awaiting;
+                    answer_due_.push_back({cycle_ + 3 + random_() % 40, decision.lane, decision.place,
+                                           Decision::miss});
+                } else {
+                    place.state = State::free;
+                }
                 releases_++;
                 break;
             case Decision::handover:
@@ -282,8 +311,13 @@ private:
             case Decision::hit:
                 place.state = State::ready;
                 place.word = Verdict::unpack(dut_.place_verdict);
+                written.push_back({decision.lane, decision.place});
                 break;
             }
+        }
+        for (auto [lane, place] : written) {
+            const Place& other = next[lane][1 - place];
+            next[lane][place].ahead = other.state == State::wait && other.order < next[lane][place].order;
         }
         for (int lane = 0; lane < PORTS; lane++) {
             if ((ready >> (PLACE_SOURCE + lane)) & 1) {
@@ -292,10 +326,29 @@ private:
                     next[lane][due].state = State::free;
             }
         }
-        if ((ready >> FLOW_SOURCE) & 1)
+        // a place held back in the last cycle or before is freed by its frame's verdict or an old epoch
+        auto answer = [&](const Verdict& verdict) {
+            for (int place = 0; place < 2; place++) {
+                const Place& held = places_[verdict.lane][place];
+                if (held.state == State::awaiting && held.frame.tag == verdict.tag &&
+                    held.frame.epoch == verdict.epoch) {
+                    next[verdict.lane][place].state = State::free;
+                    score_.check(true, "answered", cycle_);
+                }
+            }
+        };
+        for (int lane = 0; lane < PORTS; lane++)
+            for (int place = 0; place < 2; place++)
+                if (places_[lane][place].state == State::awaiting && places_[lane][place].frame.epoch != 0)
+                    next[lane][place].state = State::free;
+        if ((ready >> FLOW_SOURCE) & 1) {
+            answer(flow_queue_.front());
             flow_queue_.pop_front();
+        }
         if ((ready >> WALK_SOURCE) & 1) {
             WalkItem item = walk_queue_.front();
+            if (!item.handover)
+                answer(item.verdict);
             walk_queue_.pop_front();
             if (item.handover) {
                 Place& place = next[item.verdict.lane][item.place];
@@ -333,10 +386,34 @@ private:
                                                                            : Decision::old_epoch_record;
             pending_.push_back({cycle_ + 9 + random_() % 40, take_lane, place, decision});
         }
+        for (auto& lane : next)
+            for (auto& place : lane)
+                if (place.state == State::free)
+                    place.ahead = false;
         previous_ = places_;
         previous_take_ = take_lane;
+        previous_take_tag_ = take_lane >= 0 ? dut_.place_take_tag : 0;
+        previous_end_tags_ = end_tags_;
         previous_take_place_ = take_lane >= 0 ? int((dut_.place_next >> take_lane) & 1) : -1;
         places_ = next;
+
+        // verdicts of held-back misses, from N3 or a walk
+        for (auto it = answer_due_.begin(); it != answer_due_.end();) {
+            const Place& place = places_[it->lane][it->place];
+            if (place.state != State::awaiting) {
+                it = answer_due_.erase(it);
+            } else if (it->due <= cycle_ && flow_queue_.size() < 2 && walk_queue_.size() < 3) {
+                Verdict verdict = place.frame;
+                verdict.code = 1;
+                if (random_() % 2)
+                    flow_queue_.push_back(verdict);
+                else
+                    walk_queue_.push_back({verdict, false, 0});
+                it = answer_due_.erase(it);
+            } else {
+                ++it;
+            }
+        }
 
         // walk answers of handed-over lookups
         for (auto it = handover_due_.begin(); it != handover_due_.end();) {
@@ -366,14 +443,18 @@ private:
             bool free = false;
             for (int place = 0; place < 2; place++)
                 free |= before[place].state == State::free && !(taken && previous_take_place_ == place);
-            bool decided = !taken && before[0].state != State::wait && before[1].state != State::wait;
+            // the end status named a cycle ago may go once no lookup of that frame is undecided
+            uint32_t end_tag = previous_end_tags_[lane];
+            bool decided = !(taken && previous_take_tag_ == end_tag);
+            for (int place = 0; place < 2; place++)
+                decided &= !(before[place].state == State::wait && before[place].frame.tag == end_tag);
             score_.check(((dut_.place_free >> lane) & 1) == free, "free-next", cycle_, "place_free of lane %llu, %llu",
                          lane, free);
             if (free)
                 score_.check(pair[(dut_.place_next >> lane) & 1].state == State::free, "free-next", cycle_,
                              "place_next of lane %llu names a place in use", lane);
-            score_.check(((dut_.lookup_decided >> lane) & 1) == decided, "decided", cycle_,
-                         "lookup_decided of lane %llu, expected %llu", lane, decided);
+            score_.check(((dut_.end_ready >> lane) & 1) == decided, "decided", cycle_,
+                         "end_ready of lane %llu, expected %llu", lane, decided);
             for (int place = 0; place < 2; place++) {
                 const Place& own = pair[place];
                 const Place& other = pair[1 - place];
@@ -413,6 +494,10 @@ private:
         for (int lane = 0; lane < PORTS; lane++) {
             int due = due_place(lane);
             bool valid = (dut_.source_valid >> (PLACE_SOURCE + lane)) & 1;
+            for (int place = 0; place < 2; place++)
+                if (places_[lane][place].state == State::ready && places_[lane][1 - place].state == State::awaiting)
+                    score_.check(!valid, "ahead-waits", cycle_, "lane %llu offered a verdict ahead of its older miss",
+                                 lane);
             score_.check(valid == (due >= 0), "sources", cycle_, "place source of lane %llu valid %llu", lane, valid);
             if (valid && due >= 0) {
                 Verdict seen =
@@ -457,7 +542,9 @@ private:
     std::array<std::array<Place, 2>, PORTS> places_{}, previous_{};
     int previous_take_ = -1, previous_take_place_ = -1;
     std::array<uint64_t, PORTS> delivered_order_{};
-    std::vector<Pending> pending_, handover_due_;
+    std::vector<Pending> pending_, handover_due_, answer_due_;
+    std::array<uint32_t, PORTS> end_tags_{}, previous_end_tags_{};
+    uint32_t previous_take_tag_ = 0;
     std::deque<Verdict> flow_queue_;
     std::deque<WalkItem> walk_queue_;
     uint64_t takeover_answers_ = 0;

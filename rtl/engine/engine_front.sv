@@ -14,7 +14,9 @@ module engine_front
   input  lane_request_t  [PORTS-1:0]       request,
   output logic           [PORTS-1:0]       request_take,
   input  logic           [PORTS-1:0]       end_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  lane_request_t  [PORTS-1:0]       end_request,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic           [PORTS-1:0]       end_take,
   input  logic           [PORTS-1:0]       epoch_change,
 
@@ -314,10 +316,13 @@ module engine_front
       lane_op.request        = request[lane];
       next_op                = pipe_op_t'(next_op | (lane_op & {$bits(pipe_op_t){lookup_winner[lane]}}));
 
+      // an end status carries only its frame and whether it ended good
       lane_op                = '0;
       lane_op.kind           = PO_END;
       lane_op.lane           = LANE_W'(lane);
-      lane_op.request        = end_request[lane];
+      lane_op.request.epoch  = end_request[lane].epoch;
+      lane_op.request.tag    = end_request[lane].tag;
+      lane_op.request.side   = end_request[lane].side;
       next_op                = pipe_op_t'(next_op | (lane_op & {$bits(pipe_op_t){winner_end[lane]}}));
 
       epoch_op               = '0;

@@ -126,7 +126,7 @@ uint64_t Bench::send(int lane, const Message& message)
         due = std::max(due, outbox[lane].back().first);
     if (message.lookup && line_rate) {
         due = std::max(due, frame_due[lane]);
-        frame_due[lane] = due + FRAME_CYCLES;
+        frame_due[lane] = due + frame_cycles;
     }
     outbox[lane].emplace_back(due, message.flits());
     return uint64_t(std::ceil(due));

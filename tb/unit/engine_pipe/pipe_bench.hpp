@@ -84,6 +84,7 @@ public:
     std::array<double, ngh::PORTS> pushed_due{};                 // of the last lookup that left the outbox
     std::array<int, ngh::PORTS> link_open{};                     // tag of the lookup awaiting its end, or -1
     bool line_rate = true;                                       // one lookup a 64-byte frame time per lane
+    double frame_cycles = FRAME_CYCLES;                          // that frame time, shorter to offer over line rate
     std::array<uint64_t, ngh::PORTS> last_lookup{};
     uint64_t lookups_pushed = 0;
     uint64_t fast_lookups = 0;   // pushed less than 50 cycles after the lane's last lookup

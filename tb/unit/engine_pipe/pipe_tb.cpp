@@ -981,6 +981,7 @@ struct LineRate {
     std::array<uint8_t, ngh::PORTS> next_tag{};
     std::array<uint64_t, ngh::PORTS> offered{};
     uint8_t lanes = 0xff;
+    double interval = FRAME_CYCLES;
 
     void step(Bench& b)
     {
@@ -999,7 +1000,7 @@ struct LineRate {
                 message.lookup = false;
                 message.side = 1;
                 ends[lane].emplace_back(uint64_t(next_frame[lane]) + 39, message);
-                next_frame[lane] += FRAME_CYCLES;
+                next_frame[lane] += interval;
                 offered[lane]++;
             }
             while (!ends[lane].empty() && ends[lane].front().first <= b.cycle) {
@@ -1043,8 +1044,9 @@ Cadence lane_cadence(const Scoreboard& board, int lane, uint64_t from)
 }
 
 // every lane at line rate with 64-byte frames of established flows; lane 0 may instead carry a flow
-// whose lookups meet a false positive on every frame
-void case_line_rate(uint64_t seed, bool shared, const char* name)
+// whose lookups meet a false positive on every frame. A shorter interval than a frame time offers
+// frames faster than line rate, and a lane that keeps up with a tenth more has a tenth spare.
+void case_line_rate(uint64_t seed, bool shared, const char* name, double interval = FRAME_CYCLES)
 {
     Setup s(seed);
     s.b.sram.latency_min = 12;
@@ -1054,6 +1056,9 @@ void case_line_rate(uint64_t seed, bool shared, const char* name)
         return;
     ngh::FlowHash hash(s.b.config.hash_seed);
     LineRate traffic;
+    traffic.interval = interval;
+    s.b.frame_cycles = interval;
+    bool over_rate = interval < FRAME_CYCLES;
     for (int lane = 0; lane < ngh::PORTS; lane++)
         for (int f = 0; f < 4; f++) {
             ngh::FlowKey key = tcp_flow(s.b, lane / 2);
@@ -1087,7 +1092,8 @@ void case_line_rate(uint64_t seed, bool shared, const char* name)
             for (int lane = 0; lane < ngh::PORTS; lane++)
                 worst_backlog = std::max(worst_backlog, s.b.queued(lane));
     }
-    std::printf("%s: spare cycles per lane against %.1f cycles per 64-byte frame\n", name, FRAME_CYCLES);
+    std::printf("%s: spare cycles per lane against %.1f cycles per 64-byte frame, frames offered every %.1f\n", name,
+                FRAME_CYCLES, interval);
     std::printf("  lane  frames  pick-decision  pick-end  worst  interval  spare\n");
     for (int lane = 0; lane < ngh::PORTS; lane++) {
         Cadence cadence = lane_cadence(*s.board, lane, from);
@@ -1100,18 +1106,20 @@ void case_line_rate(uint64_t seed, bool shared, const char* name)
                     (unsigned long long)cadence.worst_end, cadence.frame_interval, spare,
                     spare < 5.0 ? "  (under a tenth)" : "");
         // a lane keeps up when it ends its frames at the rate they come
-        uint64_t expected = uint64_t(double(until - from) / FRAME_CYCLES);
-        const char* check = shared && lane == 0 ? "shared-rate" : "cadence";
-        checks.check(cadence.frames + 3 >= expected && cadence.frame_interval <= FRAME_CYCLES + 0.5, check,
+        uint64_t expected = uint64_t(double(until - from) / interval);
+        const char* check = shared && lane == 0 ? (over_rate ? "tenth-spare-shared" : "shared-rate")
+                          : over_rate             ? "tenth-spare"
+                                                  : "cadence";
+        checks.check(cadence.frames + 3 >= expected && cadence.frame_interval <= interval + 0.5, check,
                      "%s lane %d: %llu of %llu frames ended, %.1f cycles a frame", name, lane,
                      (unsigned long long)cadence.frames, (unsigned long long)expected, cadence.frame_interval);
-        if (!shared || lane != 0)
+        if ((!shared || lane != 0) && !over_rate)
             checks.check(cadence.frames > 0 && cadence.pick_to_end < 50.0, "cadence-spare",
                          "%s lane %d: %.1f cycles from pick to end status", name, lane, cadence.pick_to_end);
     }
     std::printf("  worst flit backlog %zu, %llu false positives\n", worst_backlog, (unsigned long long)false_positives);
     if (shared)
-        checks.check(false_positives * 2 >= traffic.offered[0], "shared-rate",
+        checks.check(false_positives * 2 >= traffic.offered[0], over_rate ? "tenth-spare-shared" : "shared-rate",
                      "%llu false positives for %llu frames of the shared flow", (unsigned long long)false_positives,
                      (unsigned long long)traffic.offered[0]);
     traffic.lanes = 0;
@@ -2109,6 +2117,8 @@ int main(int argc, char** argv)
         {"flows-takeover", [&] { case_flows(seed + 11, 24, 40000, 0x2, "flows-takeover", 0.0, 15000); }},
         {"line-rate", [&] { case_line_rate(seed + 35, false, "line-rate"); }},
         {"shared-fingerprint", [&] { case_line_rate(seed + 36, true, "shared-fingerprint"); }},
+        {"tenth-spare", [&] { case_line_rate(seed + 60, false, "tenth-spare", FRAME_CYCLES * 0.9); }},
+        {"tenth-spare-shared", [&] { case_line_rate(seed + 61, true, "tenth-spare-shared", FRAME_CYCLES * 0.9); }},
     };
     if (std::getenv("PIPE_LIST")) {
         for (auto& [name, run] : cases)

@@ -423,6 +423,11 @@ private:
             op.hashed = !end;
             if (!end) {
                 op.context = context_next_;
+            } else {
+                // the end head's other fields are driven with junk, which the op must not carry
+                op.request.flags = 0;
+                op.request.icmp = 0;
+                op.request.key = Bits(4, 0);
             }
         } else if (source == MAINTENANCE) {
             op = maint_;

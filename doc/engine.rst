@@ -69,6 +69,9 @@ takes. link_ready is low while a complete message waits for the head, so a
 lane loses one cycle per message, against six flits in 50 cycles at line rate.
 link_ready is also low whenever the engine is not running.
 
+The pipelined engine places link_rx with END_DEPTH 4, which keeps end statuses
+in a queue of their own beside the request head (see `Front as built`_).
+
 A message is always taken whole, because the lane finishes a started message
 across its own reset. A message whose header epoch differs from lane_epoch
 when it completes is dropped, a head of an old epoch is dropped in the cycle
@@ -956,15 +959,29 @@ The ports of the front are given under `Ports of the new units`_.
 Front as built
 ~~~~~~~~~~~~~~
 
-engine_front follows this section with two differences. A lane's requests
-stay in link order: a lookup and an end status of a lane are both requested
-only while no lookup of that lane is undecided (lookup_decided), as rules 2
-and 29 of the protocol models document require. A lane therefore has at most
-one undecided lookup, and its second verdict place holds the verdict of the
-older lookup until it is delivered. The two undecided lookups of `Lane
-cadence`_ wait until the message model has checked them, and end_take is not
-used by verdict_places. OP_EPOCH is picked without the room terms, because
-it pushes only its event.
+engine_front follows this section. Each lane offers two heads, because
+flow_engine_pipe places link_rx with END_DEPTH 4: the request head, which
+holds only lookups, and the oldest entry of a queue of up to four end
+statuses. An end status that completes while a lookup waits in the request
+head is marked as behind it and is not offered until that lookup has been
+taken. A lane's lookups therefore stay in link order, its end statuses stay
+in link order, and no end status passes its own lookup, while a lookup of a
+later frame can pass an end status that waits. flow_engine keeps END_DEPTH 0,
+in which the request head carries both kinds as before.
+
+F0 requests a lane when its end status is offered with end_ready, or its
+lookup with a free verdict place and a free context. When both qualify, the
+end status is picked, because it belongs to the older frame. The choice is
+registered with the winner (winner_end), and F1 takes either the request head
+(request_take) or the end head (end_take). end_ready comes from
+verdict_places (see `Verdict places as built`_). A lane therefore has up to
+two undecided lookups. The op of an end status carries only its tag, epoch
+and good flag. OP_EPOCH is picked without the room terms, because it pushes
+only its event.
+
+An end status of an old epoch leaves the queue unoffered, one a cycle. One
+that F1 takes in the cycle its epoch changes is still selected and is dropped
+at M2 as an old epoch, as the request head is.
 
 The replay queue keeps its head in a register, so replay_context comes from
 a flip-flop and the match loop's hash select has the cycle to itself. The
@@ -975,14 +992,19 @@ odd cycles and by context_read_entry in even ones. A maintenance operation
 carries its buckets, fingerprint and key in the op, and its kind is
 pipe_op_kind_t PO_INSERT plus maintenance_kind_t.
 
-The pick (F0) is 6 LUT levels deep and the select (F1) 5. The worst path of
-the unit alone is 6 levels, from the g+5 stage into the port A read address.
-The unit testbench (make pipe-front-test, tb/unit/pipe_front) checks the
-grant rule, the round robin against a model of the mask, the F1 takes, the
-hash, the context RAMs, port A with the path search and age sweep, and the
-op and both images at M1 against a model of the filter. make
-pipe-front-plant plants 15 faults in copies of the three units and fails
-unless each unit testbench reports its own.
+The pick (F0) is 7 LUT levels deep, into winner_end, and the select (F1) 5.
+The worst path of the unit alone is 7 levels, from the g+5 stage into the port
+A read address. The unit testbench (make pipe-front-test, tb/unit/pipe_front)
+checks the grant rule with both heads, the round robin against a model of the
+mask, the F1 takes, the hash, the context RAMs, port A with the path search
+and age sweep, and the op and both images at M1 against a model of the
+filter. Its model of link_rx keeps up to five messages per lane in link
+order. It checks that every end status leaves in link order and only after
+its own lookup is decided (end-order), and fails unless a lookup has been
+taken past an undecided end status (lookup-passes-end) and into a lane whose
+other place is in use (two-places). make pipe-front-plant plants 18 faults in
+copies of the three units and fails unless each unit testbench reports its
+own.
 
 Out of context at 100 MHz, with the wrapper of flow/ooc.mk and the static
 placer (make ooc-engine_front, ooc-verdict_places and ooc-sram_queues):
@@ -990,13 +1012,19 @@ placer (make ooc-engine_front, ooc-verdict_places and ooc-sram_queues):
 ===============  ======  =====  =======  =====  ===  ============  ======  ======  ======  ======
 Unit             LUT4    CCU2C  DPR16X4  FF     EBR  TRELLIS_COMB  Seed 1  Seed 2  Levels  Commit
 ===============  ======  =====  =======  =====  ===  ============  ======  ======  ======  ======
-engine_front     1,543   6      4        1,418  5    1,589         127.5   129.0   6       0665910
-verdict_places   977     0      0        292    0    979           168.8   159.4   6       b8de70a
+engine_front     1,655   6      4        1,418  5    1,701         116.8   113.2   7       9d12b70
+verdict_places   1,536   0      0        324    0    1,538         130.6   135.0   8       9d12b70
 sram_queues      999     41     50       930    5    1,435         128.8   130.8   7       0665910
 ===============  ======  =====  =======  =====  ===  ============  ======  ======  ======  ======
 
 Fmax is in MHz, and Levels is the deepest path of scripts/logic_levels.py
-in LUT4 levels. The worst timed path of engine_front and of sram_queues on
+in LUT4 levels. With one undecided lookup per lane, engine_front reached
+127.5 and 129.0 MHz with 1,543 LUT4 and verdict_places 168.8 and 159.4 MHz
+with 977 LUT4 (commits 0665910 and b8de70a). The second head adds the end
+status select and winner_end to engine_front. verdict_places grows by the tag
+compares of end_ready and of the held-back places, and its deepest path runs
+from the walk register through a held-back place's answer and the older
+pointer into place_older_undecided. The worst timed path of engine_front and of sram_queues on
 seed 2 runs from an EBR output into a register through 2 to 3 levels, where
 the block's clock-to-output time dominates. Before the change to registered
 room and group terms, sram_queues reached 97.1 and 91.8 MHz through 17 and 18
@@ -1520,12 +1548,25 @@ Verdict places as built
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A place is free, waiting for its decision, decided without a verdict (a
-handed-over lookup) or ready with a verdict. A pointer per lane names the
-older place, and only the older place is offered (source 2 plus the lane),
-so the newer one waits until the older is freed. place_free, place_next and
-lookup_decided are registered from the state of the cycle and the take of
-F1 in it. A take is therefore seen by the next pick, and a free or a
-decision one cycle later, which can only delay a pick.
+handed-over lookup, or an older miss held back) or ready with a verdict. A
+pointer per lane names the older place, and only the older place is offered
+(source 2 plus the lane), so the newer one waits until the older is freed.
+
+A verdict written while the other place holds the lane's older lookup
+undecided is marked ahead. When that older lookup is then released without a
+verdict of its own, its place is held back as decided instead of freed, and
+the older pointer stays on it. The held-back place is freed when the N3
+register or the walk register delivers a verdict with its lane, tag and
+epoch, or once its epoch is no longer the lane's, and only then is the ahead
+verdict offered.
+
+place_free, place_next and end_ready are registered from the state of the
+cycle and the take of F1 in it. A take is therefore seen by the next pick, and
+a free or a decision one cycle later, which can only delay a pick. end_ready
+is low while a place of the lane waits for the decision of a lookup whose tag
+is end_tag_next, or a lookup with that tag takes a place in the same cycle.
+end_tag_next is the tag that link_rx's end head holds in the next cycle,
+which is the one the next pick sees.
 
 The takeover walk visits the 16 places one a cycle from takeover_start and
 answers each waiting place with V_DROP_RST on source 10, counted as
@@ -1536,8 +1577,7 @@ place_take_epoch, which the front gives with the take. A place decided for a
 handover is freed by the walks' answer of its node. idle counts ready places
 and the walk, not waiting places, because a flush stops the picks without a
 takeover. place_older_undecided tells RW that a lane's other place holds an
-older lookup still undecided, and with the requests in link order it stays
-zero.
+older lookup still undecided.
 
 New-flow unit
 -------------
@@ -2151,8 +2191,43 @@ max(2W + 2, (W + D + 2) / 2) cycles per frame: about 18 for hits, (4 + 64 +
 2) / 2 = 35 for a false positive on every frame, and (18 + 92 + 2) / 2 = 56
 at the worst figures, which exceed 50 only while they last. The order rules
 of M2 add passes only while the lane's older lookup is undecided or its own
-frame holds the slot. This changes model rule 2, which must pass the message
-model before the RTL uses it.
+frame holds the slot. Model rule 2 is changed for this and passes the message
+model, and engine_front and verdict_places are built to it (see `Front as
+built`_).
+
+The engine testbench measures the cadence in the cases line-rate,
+shared-fingerprint, tenth-spare and tenth-spare-shared (make pipe-engine-test
+with PIPE_JOBS=2). The last two offer a frame every 45.4 cycles on every lane,
+a tenth over line rate, so a lane that keeps up with them has a tenth of the
+frame time spare. Pick to end is the mean time from a lookup's pick to its
+end status at M2, the figure of the check cadence-spare. It is the decision
+time plus the pick of the end status and the nine cycles to M2, so it hardly
+changes, but with two undecided lookups it no longer bounds a lane. Cycles a
+frame is the mean interval between a lane's end statuses. One lookup is
+commit 1c966be, and two lookups is commit 9d12b70, with the tenth-spare cases
+of that commit's testbench run on both.
+
+==================  ======  ============  ===============  ============  ===================
+Case                Lane    Pick to end,  Cycles a frame,  Pick to end,  Cycles a frame,
+                            one lookup    one lookup       two lookups   two lookups
+==================  ======  ============  ===============  ============  ===================
+line-rate           0 to 7  50.2 to 50.7  50.4 (50.4)      49.6 to 50.1  50.4 (50.4)
+shared-fingerprint  0       92.5          89.0 (50.4)      94.0          50.4 (50.4)
+shared-fingerprint  1 to 7  49.0 to 51.4  50.4 (50.4)      49.9 to 51.2  50.4 (50.4)
+tenth-spare         0 to 7  51.3 to 51.7  49.1 (45.4)      49.8 to 51.9  45.3 to 45.4 (45.4)
+tenth-spare-shared  0       93.8          90.6 (45.4)      92.2          46.3 (45.4)
+tenth-spare-shared  1 to 7  51.5 to 51.7  48.6 (45.4)      50.3 to 50.8  45.3 to 45.4 (45.4)
+==================  ======  ============  ===============  ============  ===================
+
+The offered interval is given in parentheses. With one undecided lookup a
+lane ran out at 48.6 to 49.1 cycles a frame, 1.3 to 1.8 cycles or under 4 %
+spare. With two, every lane keeps up with a tenth over line rate, and a lane
+whose every frame meets a false positive keeps line rate and ends a frame
+every 46.3 cycles at most, a spare of 4.1 cycles (8 %) that is short of a
+tenth. That lane's two passes take 80.2 to 82.3 cycles from pick to decision
+against the 64 typical of the table above, because the testbench's SRAM takes
+12 to 30 cycles and nine commands in ten. cadence-spare and
+tenth-spare-shared stay listed as known misses with these figures.
 
 The full-length run must measure, per lane at line rate with 64-byte frames
 on all eight ports: the distribution of D and W, the cycles with link_ready
@@ -2270,8 +2345,9 @@ takes its key from the context key RAM, its buckets and fp from replay_hash.
 ===========================================  =====================  ===  ===========  ==========================================
 Port                                         Width or type          Dir  Cycle        Meaning
 ===========================================  =====================  ===  ===========  ==========================================
-request_valid, request                       8, lane_request_t×8    in   any          link_rx heads
-request_take, end_take                       8, 8                   out  F1           head taken, and taken as an end status
+request_valid, request                       8, lane_request_t×8    in   any          link_rx request heads (lookups)
+end_valid, end_request                       8, lane_request_t×8    in   any          link_rx end heads (tag, epoch, good)
+request_take, end_take                       8, 8                   out  F1           request head or end head taken
 epoch_change                                 8                      in   any          OP_EPOCH request of the lane
 maint_valid, maint_entry                     1, maintenance_entry   in   any          maintenance register, still until its
                                                                                       maint_result
@@ -2286,7 +2362,7 @@ replay_hash                                  context_hash_t         in   F0     
 place_free, place_next                       8, 8                   in   even         per lane a verdict place is free, and
                                                                                       which one
 place_take, place_take_lane                  1, 3                   out  F1           a lane lookup takes place_next
-lookup_decided                               8                      in   even         the lookup of the head end status is
+end_ready                                    8                      in   even         the lookup of the end head's frame is
                                                                                       decided
 release_free                                 1                      in   even         a release table entry is free
 release_take                                 1                      out  F1           insert or replace picked, entry reserved
@@ -2531,9 +2607,8 @@ Port (verdict_places)                        Width or type          Dir  Cycle  
 ===========================================  =====================  ===  ===========  ==========================================
 place_free, place_next                       8, 8                   out  even         for the front
 place_take, place_take_lane                  1, 3                   in   F1           place_next of the lane taken
-end_take                                     8                      in   F1           end status granted
-lookup_decided                               8                      out  even         the lookup of the next end status is
-                                                                                      decided
+end_tag_next                                 8 × 7                  in   any          tag of each end head in the next cycle
+end_ready                                    8                      out  even         no lookup of that frame is undecided
 place_decided_match, place_decided_record    8 × 2, 8 × 2           in   M3, RW       the lookup holding the place is decided
 place_write_valid, place_write_place,        1, 1,                  in   RW (odd)     verdict into a place
 place_verdict                                lane_verdict_t
@@ -2721,7 +2796,7 @@ model rule 18                      slot stays in flight until sram_port has move
 model rules 33, 37                 two verdict places per lane, older first, an ahead verdict waits for
                                    the older frame's verdict when the older lookup misses
 model rules 34 to 36               the order rules of M2 and RW, no newer hold while the older lookup
-                                   is undecided, rst_open per lane
+                                   is undecided (record path), rst_open not built (`Open points`_)
 model rule 38                      compare job decided in RW from the image, as in the RW table
 model rule 39                      cleared mark set by a commit's M2, RW sends a cleared entry's update
                                    round
@@ -2866,6 +2941,12 @@ These points are still to be settled by the pipeline model or the first RTL:
 - The pick parity, the compare queue order and the release kinds other than
   visibility are outside the pipeline model, and the pipeline model never
   combines two undecided lookups of a lane with its tables.
+- rst_open (model rule 36) is not built in match_loop, so a lane's newer
+  lookup can still hit a flow that the lane's older RST frame deletes after
+  it. The bit-exact model's order rules have neither rst_open nor the rule
+  that a newer lookup takes no hold while the older one is undecided, and the
+  engine testbench follows the engine's match order, so no case checks either
+  rule.
 
 Testbench
 ---------
@@ -2890,8 +2971,9 @@ classifier is held, because frames that end right behind their lookups would
 otherwise meet the insert before the list is long. A lane reset keeps only the
 message that has started. A lane pushes at most one lookup in 50.4 cycles,
 the time of a 64-byte frame at 1 Gb/s, and the bench holds every later
-message until then. Only saturate sends faster, so that every lane requests
-in every pick cycle. Each case prints how many lookups its lanes pushed within
+message until then. The tenth-spare cases shorten that time to 45.4 cycles,
+and saturate sends without it, so that every lane requests in every pick
+cycle. Each case prints how many lookups its lanes pushed within
 50 cycles of their previous one.
 
 The model's FlowEngine runs with EngineConfig::pipelined and is driven in the
@@ -2975,6 +3057,8 @@ drains          every unit reports idle and the lanes are empty after each case
 cadence         at line rate on every lane, each lane ends its frames at the rate they come
 cadence-spare   the mean cycles from a lookup's pick to its end status are under 50
 shared-rate     the same as cadence for a lane whose every lookup meets a false positive
+tenth-spare     the same as cadence with frames offered a tenth over line rate, and as shared-rate
+                for lane 0 of tenth-spare-shared (reported as tenth-spare-shared)
 ==============  ===================================================================================
 
 The directed cases also check their own outcome under the case's name.
@@ -3046,6 +3130,8 @@ line-rate           64-byte frames of established flows on every lane at 50.4 cy
                     lookup at byte 54 and the end status 7 cycles later, for 20,000 cycles
 shared-fingerprint  the same, with every frame of lane 0 of a flow whose lookups read a resident of
                     the same bucket pair and fingerprint first
+tenth-spare,        line-rate and shared-fingerprint with a frame every 45.4 cycles, a tenth over
+tenth-spare-shared  line rate
 ==================  ================================================================================
 
 Of the engine testbench's checks, port-* do not apply, because sram_queues

@@ -803,6 +803,9 @@ Expect Bench::decide(const Input& in, const Snapshot& s)
         if (hold) {
             rows["state event behind another hold, round"]++;
             round(REPLAY_UPDATE);
+        } else if (s.older) {
+            rows["state event of a newer lookup while the older is undecided, round"]++;
+            round(REPLAY_UPDATE);
         } else if (!c.ended) {
             rows["state event takes the hold"]++;
             e.hold_write = true;
@@ -1477,7 +1480,8 @@ int main(int argc, char** argv)
         "lookup job, held by its own lane", "lookup job, LOCK_INSERT",
         "lookup job, move, delete, age or replace lock, update round",
         "lookup job, two writes queued, update round", "state event takes the hold",
-        "state event behind another hold, round", "update, ended good, state written",
+        "state event behind another hold, round",
+        "state event of a newer lookup while the older is undecided, round", "update, ended good, state written",
         "update, ended good, RST: delete commit", "update, ended bad, state dropped",
         "order rule: newer lookup round while the older is undecided",
         "update pass meets a deny record or an insert, dropped",

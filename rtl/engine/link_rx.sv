@@ -122,61 +122,77 @@ module link_rx
   end
 
   if (SPLIT) begin : g_ends
-    typedef struct packed {
-      logic [EPOCH_W-1:0] epoch;
-      logic [TAG_W-1:0]   tag;
-      logic               good;
-      logic               behind;
-    } end_entry_t;
-
     localparam int COUNT_W = $clog2(END_DEPTH + 1);
 
-    end_entry_t [END_DEPTH-1:0] ends, ends_next;
-    logic       [COUNT_W-1:0]   count, count_next;
-    logic                       head_leaves, end_drop, end_pop, end_keep;
-    end_entry_t                 arriving;
+    // fields kept in separate arrays rather than a struct, which Icarus cannot assign by name
+    logic [EPOCH_W-1:0] end_epoch  [END_DEPTH], epoch_next  [END_DEPTH];
+    logic [TAG_W-1:0]   end_tag    [END_DEPTH], tag_next    [END_DEPTH];
+    logic               end_good   [END_DEPTH], good_next   [END_DEPTH];
+    logic               end_behind [END_DEPTH], behind_next [END_DEPTH];
+    logic [COUNT_W-1:0] count;
+    logic               head_leaves, arriving_behind, end_drop, end_pop, end_keep;
 
     // an end status that arrives while a lookup waits in the head belongs to that lookup's frame or
     // a later one, so it is held back until the head has been taken
-    assign head_leaves = request_take || epoch_change;
-    assign arriving    = '{epoch: assembly.epoch, tag: assembly.tag, good: assembly.side,
-                           behind: head_valid && !head_leaves};
-    assign end_keep    = end_push && assembly.epoch == lane_epoch;
-    assign end_room    = count != COUNT_W'(END_DEPTH);
+    assign head_leaves     = request_take || epoch_change;
+    assign arriving_behind = head_valid && !head_leaves;
+    assign end_keep        = end_push && assembly.epoch == lane_epoch;
+    assign end_room        = count != COUNT_W'(END_DEPTH);
 
     // an old epoch's end status leaves the head unoffered, one a cycle; one taken by F1 after its
     // epoch changed still goes and is dropped at M2
-    assign end_drop = count != '0 && ends[0].epoch != lane_epoch;
+    assign end_drop = count != '0 && end_epoch[0] != lane_epoch;
     assign end_pop  = end_take || end_drop;
 
     always_comb begin
-      count_next = count - COUNT_W'(end_pop) + COUNT_W'(end_keep);
       for (int i = 0; i < END_DEPTH; i++) begin
-        if (end_pop) ends_next[i] = i + 1 < END_DEPTH ? ends[(i + 1) % END_DEPTH] : ends[i];
-        else         ends_next[i] = ends[i];
-        if (end_keep && COUNT_W'(i) == count - COUNT_W'(end_pop)) ends_next[i] = arriving;
-        if (head_leaves) ends_next[i].behind = 1'b0;
+        if (end_pop && i + 1 < END_DEPTH) begin
+          epoch_next[i]  = end_epoch[(i + 1) % END_DEPTH];
+          tag_next[i]    = end_tag[(i + 1) % END_DEPTH];
+          good_next[i]   = end_good[(i + 1) % END_DEPTH];
+          behind_next[i] = end_behind[(i + 1) % END_DEPTH];
+        end else begin
+          epoch_next[i]  = end_epoch[i];
+          tag_next[i]    = end_tag[i];
+          good_next[i]   = end_good[i];
+          behind_next[i] = end_behind[i];
+        end
+        if (end_keep && COUNT_W'(i) == count - COUNT_W'(end_pop)) begin
+          epoch_next[i]  = assembly.epoch;
+          tag_next[i]    = assembly.tag;
+          good_next[i]   = assembly.side;
+          behind_next[i] = arriving_behind;
+        end
+        if (head_leaves) behind_next[i] = 1'b0;
       end
     end
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
         count <= '0;
-        ends  <= '0;
+        for (int i = 0; i < END_DEPTH; i++) end_behind[i] <= 1'b0;
       end else begin
-        count <= count_next;
-        ends  <= ends_next;
+        count <= count - COUNT_W'(end_pop) + COUNT_W'(end_keep);
+        for (int i = 0; i < END_DEPTH; i++) end_behind[i] <= behind_next[i];
       end
     end
 
-    assign end_valid    = count != '0 && !ends[0].behind && ends[0].epoch == lane_epoch && !epoch_change;
-    assign end_tag_next = ends_next[0].tag;
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < END_DEPTH; i++) begin
+        end_epoch[i] <= epoch_next[i];
+        end_tag[i]   <= tag_next[i];
+        end_good[i]  <= good_next[i];
+      end
+    end
+
+    assign end_valid    = count != '0 && !end_behind[0] && end_epoch[0] == lane_epoch && !epoch_change;
+    assign end_tag_next = tag_next[0];
 
     always_comb begin
       end_request       = '0;
-      end_request.epoch = ends[0].epoch;
-      end_request.tag   = ends[0].tag;
-      end_request.side  = ends[0].good;
+      end_request.epoch = end_epoch[0];
+      end_request.tag   = end_tag[0];
+      end_request.side  = end_good[0];
     end
   end else begin : g_shared
     assign end_room     = 1'b0;

@@ -1022,11 +1022,12 @@ in LUT4 levels. With one undecided lookup per lane, engine_front reached
 127.5 and 129.0 MHz with 1,543 LUT4 and verdict_places 168.8 and 159.4 MHz
 with 977 LUT4 (commits 0665910 and b8de70a). The second head adds the end
 status select and winner_end to engine_front. verdict_places grows by the tag
-compares of end_ready and of the held-back places, and its deepest path runs
-from the walk register through a held-back place's answer and the older
-pointer into place_older_undecided. The worst timed path of engine_front and of sram_queues on
-seed 2 runs from an EBR output into a register through 2 to 3 levels, where
-the block's clock-to-output time dominates. Before the change to registered
+compares of end_ready and of the held-back places. Its deepest paths end in
+end_ready and, through a held-back place's answer and the older pointer, in
+place_older_undecided. The worst timed path of engine_front runs from the
+context key RAM's output into the op carry through 4 levels, and that of
+sram_queues on seed 2 from an EBR output through 2 to 3 levels, where the
+block's clock-to-output time dominates. Before the change to registered
 room and group terms, sram_queues reached 97.1 and 91.8 MHz through 17 and 18
 levels (commit 17fcfa1), from the queue pointers through the read count into
 read_room.

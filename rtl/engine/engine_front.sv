@@ -236,13 +236,13 @@ module engine_front
     end
   end
 
-  assign lookup_winner  = winner[PORTS-1:0] & ~winner_end;
-  assign request_take = lookup_winner;
-  assign end_take     = winner_end;
-  assign maint_take   = winner[MAINTENANCE];
-  assign replay_pop   = winner[REPLAY];
-  assign release_take = winner[MAINTENANCE] && insert_kind;
-  assign lookup_taken = lookup_winner != '0;
+  assign lookup_winner = winner[PORTS-1:0] & ~winner_end;
+  assign request_take  = lookup_winner;
+  assign end_take      = winner_end;
+  assign maint_take    = winner[MAINTENANCE];
+  assign replay_pop    = winner[REPLAY];
+  assign release_take  = winner[MAINTENANCE] && insert_kind;
+  assign lookup_taken  = lookup_winner != '0;
 
   assign context_take        = lookup_taken;
   assign context_take_number = context_held;

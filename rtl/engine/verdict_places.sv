@@ -120,7 +120,7 @@ module verdict_places
         written   = place_write_valid && place_verdict.lane == LANE_W'(lane) && place_write_place == 1'(place);
         released  = place_release_match[lane][place] || place_release_record[lane][place];
 
-        // An older lookup that misses after the newer one was answered keeps its place until its
+        // an older lookup that misses after the newer one was answered keeps its place until its
         // own verdict comes from N3 or a walk, so the newer verdict cannot overtake it. A flow
         // deleted between the two decisions would otherwise let the newer frame leave first.
         held_back = released && older[lane] == 1'(place) && ahead[lane][1 - place]
@@ -146,7 +146,8 @@ module verdict_places
         if (place_take && place_take_lane == LANE_W'(lane) && place_next[lane] == 1'(place))
           state_next[lane][place] = PLACE_WAIT;
 
-        awaiting_next[lane][place] = state_next[lane][place] != PLACE_FREE && (held_back || awaiting[lane][place]);
+        awaiting_next[lane][place] = state_next[lane][place] != PLACE_FREE
+                                  && (held_back || awaiting[lane][place]);
       end
 
       // the older pointer moves to the other place when its own place empties

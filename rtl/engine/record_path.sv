@@ -315,7 +315,7 @@ module record_path
 
   logic [CONTEXT_W-1:0]      rw_context;
   logic [CANDIDATE_W-1:0]    rw_candidate;
-  logic                      rw_answered, rw_hold, rw_hold_free, rw_end_good, rw_locked;
+  logic                      rw_answered, rw_hold_round, rw_hold_free, rw_end_good, rw_locked;
   logic [RELEASE_W-1:0]      rw_release;
   logic [35:0]               rw_word_3;
   state_event_t              rw_change;
@@ -342,12 +342,14 @@ module record_path
       rw_hash           <= context_hash;
       rw_locked         <= locked_now;
       rw_slot           <= flight_read.slot;
-      rw_hold           <= flight_read.hold;
+      // a newer lookup takes no hold and applies no state change while its lane's older lookup is
+      // undecided, since the older one would meet that hold and go round for ever
+      rw_hold_round     <= flight_read.hold || older_now;
       rw_pending        <= flight_read.pending;
       rw_generation     <= flight_read.generation;
       rw_flight_release <= flight_read.release_entry;
-      rw_hold_free      <= !flight_read.hold && !context_status.ended;
-      rw_end_good       <= !flight_read.hold && context_status.ended && context_status.good;
+      rw_hold_free      <= !flight_read.hold && !older_now && !context_status.ended;
+      rw_end_good       <= !flight_read.hold && !older_now && context_status.ended && context_status.good;
     end
   end
 
@@ -449,7 +451,7 @@ module record_path
   assign event_hold   = refresh && rw_change.change && rw_hold_free;
   assign rst_apply    = refresh && rst_due;
   assign state_apply  = refresh && apply_due;
-  assign update_round = answer && (rw_locked || stale || (rw_change.change && rw_hold));
+  assign update_round = answer && (rw_locked || stale || (rw_change.change && rw_hold_round));
   assign write_state  = refresh && !rst_due;
 
   // word 3 as written back

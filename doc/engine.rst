@@ -1532,25 +1532,27 @@ a model of the table above. It checks the take order, every RW output in
 R0+3, every push in R0+4, compare_room in every cycle and idle, and fails
 unless each row, the key forward, the stop, the clear and a full compare
 queue are reached, and it runs a clear and a reset in mid-traffic with work
-in the cycles right after each. Three seeds of 20,000 inputs pass on commit
-a3ff288, and eight seeds of 100,000 inputs passed on the same RTL. make
-pipe-record-plant plants 14 faults in copies of the unit and requires the
-simulation to fail on each. All 14 are caught.
+in the cycles right after each. Three seeds of 20,000 inputs and eight seeds
+of 100,000 inputs pass on commit a7da9d6. make pipe-record-plant plants 17
+faults in copies of the unit and requires the simulation to fail on each.
+All 17 are caught.
 
-Out of context (make ooc-record_path, commit 9d6d254, 100 MHz target, placer
+Out of context (make ooc-record_path, commit a7da9d6, 100 MHz target, placer
 static):
 
 =====  ========  ====  ===  =======  ====  ========================================================
 Seed   Fmax MHz  LUT4  FF   DPR16X4  CCU2  Worst path
 =====  ========  ====  ===  =======  ====  ========================================================
-1      124.18    902   919  9        20    7 levels, key_entry in R1 to the R2 nibble terms
-2      126.02    902   919  9        20    7 levels, compare queue head to the R1 kind
+1      155.86    872   850  9        23    5 cells, close queue tail into the R1 enable
+2      159.29    872   850  9        23    5 cells, R2 nibble terms into the handover row
 =====  ========  ====  ===  =======  ====  ========================================================
 
-scripts/logic_levels.py gives 7 LUT4 levels as the deepest path, from the
+scripts/logic_levels.py gives 5 LUT4 levels as the deepest path, from the
+close queue through the take into the context read address. Before the
+registered queue head and R2 rows the unit reached 124.18 and 126.02 MHz with
+902 LUT4 and 919 flip-flops (commit 9d6d254), through 7 levels from the
 flight_read port register through the RW check of the M2 write to the
-context and entry writes. In the engine the match loop's read of flight_read
-and context_status comes in front of that path.
+context and entry writes.
 
 Verdicts
 --------
@@ -1992,25 +1994,29 @@ job, every epoch mark and the takeover. The maintenance testbench drives the
 front, M2, RW, the path search and the age sweep as the protocol allows and
 compares every output with a cycle model of the register, and it fails
 unless each row of the table above has been taken. make pipe-walks-plant
-plants 20 faults in copies of both units. 19 are caught, and one is shown
+plants 22 faults in copies of both units. 21 are caught, and one is shown
 equivalent under the record path's timing (a refused close pushed again
 without the 15-cycle wait).
 
-Out of context, make ooc-flow_walks and make ooc-maintenance on commit
-4c3e1ca:
+Out of context, make ooc-flow_walks on commit 849dbb2 and make
+ooc-maintenance on commit 4c3e1ca:
 
 ===========  ====  ========  =====  =====  =======  ===  ==========================================
 Unit         Seed  Fmax MHz  LUT4   CCU2C  DPR16X4  FF   Worst path, LUT4 levels (logic_levels.py)
 ===========  ====  ========  =====  =====  =======  ===  ==========================================
-flow_walks   1     121.88    1,128  295    20       507  8, verdict buffer state into the close choice
-flow_walks   2     122.19    1,128  295    20       507  as seed 1
+flow_walks   1     119.86    1,153  295    20       528  7, from the release_next register
+flow_walks   2     117.45    1,153  295    20       528  as seed 1
 maintenance  1     147.60    568    0      0        282  7, offer_valid through offer_take into the
                                                          register
 maintenance  2     147.86    568    0      0        282  as seed 1
 ===========  ====  ========  =====  =====  =======  ===  ==========================================
 
 The slowest routed path of flow_walks is the pending count plus its delta
-into the share flags, two carry chains in a row at six LUT levels.
+into the share flags, two carry chains in a row. Before the registered
+buffer head, list head and buffered flags, flow_walks reached 121.88 and
+122.19 MHz with 1,128 LUT4 and 507 flip-flops (commit 4c3e1ca), and its
+deepest path ran through 8 levels from the verdict buffer state into the
+close choice.
 
 Forwarding
 ----------
@@ -2813,10 +2819,17 @@ c9be9f0  76.85   79.76   31,732  20,196  88     9       front's op carry into th
                                                         offer into the match loop's m1_clear, and
                                                         new-flow n3_key_parts into its
                                                         count_forward
+d59ced9  73.22   79.01   31,011  20,159  88     11      record path's compare queue head into the
+                                                        front's context key RAM (both seeds)
+a7da9d6  76.81   79.18   32,959  20,417  88     10      front's op carry into the port A address
+                                                        of the filter blocks (both seeds)
 =======  ======  ======  ======  ======  =====  ======  ==========================================
 
 Fmax is in MHz. FF leaves out the wrapper's port registers, and Levels is
-the deepest path of logic_levels.py. 1c966be has the RTL of d05d4d6. The
+the deepest path of logic_levels.py. 1c966be has the RTL of d05d4d6, and
+d59ced9 is main with the second undecided lookup per lane, without the
+changes below. 8ac2fda still had the filter's empty flags described below.
+a7da9d6 is d59ced9 with the changes below merged. The
 structural depth of an unchanged unit moves by one level between two
 syntheses of the engine, because ABC maps the whole netlist at once, so a
 single run shows which paths are long, not a level gained or lost.
@@ -2836,8 +2849,8 @@ front carry into the      10      filter_array compares the registered write of 
 filter's early forward            cycle later, so the read bucket drives only the blocks.
 classifier request pick   10      Both round robin picks, their ids and masks from prefix ORs, the
 into the request RAM              choice last.
-filter bucket into the    9       filter_array registers an empty flag per position, and
-search's node pointer             path_search steps its node pointer on the open request.
+filter bucket into the    9       path_search steps its node pointer on the open request, so a
+search's node pointer             free slot in the returned bucket enters only the last choice.
 walk buffer and list      10      Buffer head, list queue head and buffered flags in registers.
 queue into the choice of
 the next source and the
@@ -2845,6 +2858,33 @@ close
 takeover clear into the   10      Rows registered without the clear, used under rw_valid. The
 record path rows                  path came with the R2 rows and showed in 8ac2fda.
 ========================  ======  ================================================================
+
+A registered empty flag per bucket position in filter_array, read by
+path_search in place of its zero compare, took that compare off the second
+path as well (commit 8ac2fda). The flag's compare follows the blocks'
+clock-to-output time, so filter_array alone fell to 94.99 and 96.53 MHz, and
+the flag was withdrawn.
+
+Each changed unit alone, with the same flow (make ooc-<unit>):
+
+================  ======  ======  =====  =====  =======  ======  ======  ========================
+Unit              Seed 1  Seed 2  LUT4   CCU2C  DPR16X4  FF      Levels  Commit, before
+================  ======  ======  =====  =====  =======  ======  ======  ========================
+record_path       155.86  159.29  872    23     9        850     5       a7da9d6, 124.18 126.02
+flow_walks        119.86  117.45  1,153  295    20       528     7       849dbb2, 121.88 122.19
+path_search       124.32  125.75  620    19     3        507     8       7374ecd, 114.7 116.3
+pending_classify  123.50  126.36  583    0      66       391     8       849dbb2, 124.6 116.7
+filter_array      129.79  122.50  188    7      0        110     5       7374ecd, 125.4 129.4
+================  ======  ======  =====  =====  =======  ======  ======  ========================
+
+The before figures are those of the sections Record path RTL, Counters and
+walks and Timing. Every changed unit reaches 100 MHz alone on both seeds.
+Against the estimates the record path holds 850 flip-flops and 872 LUT4
+where 680 and 850 were estimated, because its push register and the R2
+rows were not in the estimate, and the walks hold 1,153 LUT4 and 295 CCU2C
+where 700 LUT4 were estimated. The CCU2C and many of the LUT4 are the eight
+16-bit and eight 8-bit counts with their deltas and flags, which are
+function, and neither unit was cut further.
 
 The paths that remain above eight levels start or end in units that are
 timed by their own work:
@@ -2854,22 +2894,25 @@ Path                                Proposed fix
 ==================================  =============================================================
 front's op carry and grant into     engine_front registers op_read_1, op_read_2, hashed_5 and the
 the port A address of the 48        search and sweep grants one cycle ahead from carry_op[2] and
-filter blocks and into              [3], which leaves a 4:1 mux on registered selects in front of
-path_search's request               the blocks, and drives the address from two register copies
-                                    for the two halves of the filter.
+filter blocks and into              carry_op[3], which leaves a 4:1 mux on registered selects in
+path_search's request               front of the blocks, and drives the address from two register
+                                    copies for the two halves of the filter.
+link_rx's end heads into the        engine_front's and link_rx's own work since the second lane
+front's pick and verdict_places     head (end_ready and the end select).
 match loop M2 into its own table    the match loop's own work (M2 at the limit, as the estimates
 enables and RAM copies              foresaw).
 match loop's word 3 read into the   the match loop registers the word 3 of flight_read_entry a
 record path's state event           cycle ahead, with the writes of that cycle forwarded, so the
                                     state event starts from a register.
 new-flow ready pick through the     new_flow_unit registers offer_valid with the take and the
-offer into maintenance and M1       release of the cycle folded in, so maintenance loads from
-                                    flip-flops.
+offer into maintenance, the front   release of the cycle folded in, so maintenance loads from
+and M1                              flip-flops.
 walk_free_node and attach_data      new_flow_unit reads the attachment RAMs' second port into a
 between the walks and the new-flow  register, which costs the walks a cycle per list step, or
 unit                                keeps the successor and valid of the walked node in flip-flops.
-verdict_places into the front's     verdict_places' own work.
-grant and from the walks' verdict
+record path's place writes and      verdict_places' own work. RW drives place_write_valid,
+verdict_places' own delivery        place_decided and place_release from registered rows through
+                                    two levels.
 ==================================  =============================================================
 
 Rules and findings

@@ -530,6 +530,7 @@ private:
         PackedKey key;
         int pending = -1;       // pending entry id, or -1
         bool event = false;     // queued state event on a held slot
+        bool deferred = false;  // pipelined: state event not yet queued, an older lookup of the lane is undecided
         bool stale = false;     // its flow was deleted by an earlier event
         bool decided = false;
         ParsedFrame parsed;
@@ -561,6 +562,8 @@ private:
     void deliver_places(int port);
     bool older_undecided(int port, Handle handle) const;
     bool held_by_lane(const PackedKey& key, int port) const;
+    bool rst_open(int port, Handle handle) const;
+    void queue_deferred(int port);
     int pending_match(const HashResult& located) const;
     void count_verdict(uint8_t code);
     Resolution resolve_pending(int id);

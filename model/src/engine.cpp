@@ -164,6 +164,34 @@ bool FlowEngine::held_by_lane(const PackedKey& key, int port) const
     return false;
 }
 
+bool FlowEngine::rst_open(int port, Handle handle) const
+{
+    for (const auto& [older, frame] : frames_) {
+        if (older >= handle)
+            break;
+        bool reset = frame.parsed.key.protocol == PROTO_TCP && (frame.tcp_flags & TCP_RST);
+        if (frame.port == port && reset && !frame.silenced && (!frame.decided || frame.event))
+            return true;
+    }
+    return false;
+}
+
+void FlowEngine::queue_deferred(int port)
+{
+    std::vector<Handle> ready;
+    for (const auto& [handle, frame] : frames_)
+        if (frame.port == port && frame.deferred && !older_undecided(port, handle))
+            ready.push_back(handle);
+
+    for (Handle handle : ready) {
+        Frame& frame = frames_.at(handle);
+        frame.deferred = false;
+        held_[frame.key].push_back(handle);
+        if (frame.ended)
+            run_events(frame.key);
+    }
+}
+
 void FlowEngine::place_verdict(Handle handle, uint8_t code, LookupResult& result, bool queued)
 {
     Frame& frame = frames_.at(handle);
@@ -242,6 +270,10 @@ LookupResult FlowEngine::decide(Handle handle, uint16_t now)
 
     // order rules of the pipelined match stage
     if (config_.pipelined) {
+        if (rst_open(port, handle)) {
+            result.round = true;
+            return result;
+        }
         bool own_verdict = found.hit && !reclassify && !handover;
         if (!own_verdict && older_undecided(port, handle)) {
             result.round = true;
@@ -264,6 +296,7 @@ LookupResult FlowEngine::decide(Handle handle, uint16_t now)
         result.handover = true;
         lock->second.frames.push_back(handle);
         place_verdict(handle, lock->second.code, result, true);
+        queue_deferred(port);
         return result;
     }
 
@@ -276,10 +309,14 @@ LookupResult FlowEngine::decide(Handle handle, uint16_t now)
             code = V_FWD_HIT;
             if (state_event(state, parsed.key.protocol, frame.side, frame.tcp_flags).event) {
                 frame.event = true;
-                held_[frame.key].push_back(handle);
+                if (config_.pipelined && older_undecided(port, handle))
+                    frame.deferred = true;
+                else
+                    held_[frame.key].push_back(handle);
             }
         }
         place_verdict(handle, code, result, false);
+        queue_deferred(port);
         return result;
     }
 
@@ -290,6 +327,7 @@ LookupResult FlowEngine::decide(Handle handle, uint16_t now)
 
     // a miss sends no verdict from its place
     free_place(port, handle);
+    queue_deferred(port);
     auto answer = [&](uint8_t code) {
         frame.answered = true;
         count_verdict(code);
@@ -599,7 +637,13 @@ void FlowEngine::end_status(Handle handle, bool good)
     frame.good = good;
     PackedKey key = frame.key;
     int pending = frame.pending;
-    bool event = frame.event;
+
+    // a state change that has not yet joined the flow's holds is dropped by a bad end
+    if (frame.deferred && !good) {
+        frame.deferred = false;
+        frame.event = false;
+    }
+    bool event = frame.event && !frame.deferred;
 
     // the pipelined engine inserts at resolve(), after the good end
     if (pending >= 0) {
@@ -756,6 +800,7 @@ void FlowEngine::drop_waiting()
     std::vector<Handle> handles;
     for (auto& [handle, frame] : frames_) {
         frame.event = false;
+        frame.deferred = false;
         handles.push_back(handle);
     }
     for (Handle handle : handles)

@@ -34,6 +34,9 @@ plants=(
     "engine.cpp|s/if (own_verdict \&\& state.permit \&\& held_by_lane(frame.key, port)) {/if (false) {/|pipelined: lookup passes its own lane's hold"
     "engine.cpp|s/            frame.good = false;//|epoch change keeps a good end"
     "engine.cpp|s/ \&\& !pendings_.at(frame.pending).reserved//|pipelined: epoch change stops a requested insert"
+    "engine.cpp|s/if (config_.pipelined \&\& older_undecided(port, handle))/if (false)/|pipelined: newer lookup takes a hold while the older is undecided"
+    "engine.cpp|s/if (rst_open(port, handle)) {/if (false) {/|pipelined: newer lookup passes the lane's older RST"
+    "engine.cpp|s/(!frame.decided .. frame.event)/!frame.decided/|pipelined: newer lookup passes an RST delete behind a hold"
 )
 
 # baseline

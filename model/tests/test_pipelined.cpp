@@ -394,6 +394,134 @@ TEST(pipe_own_lane_hold_goes_round)
     bench.end(later, true);
 }
 
+TEST(pipe_own_lane_state_hold_goes_round)
+{
+    Bench bench(pipe_config());
+    Conversation talk;
+    open_udp(bench, talk);
+
+    // the answerer's first frame holds the slot for NEW to EST, and the lane's next lookup waits
+    LookupResult answer = look(bench, talk.port(1), talk.udp(1));
+    CHECK_EQ(answer.code, V_FWD_HIT);
+    Handle later = arrive(bench, talk.port(1), talk.udp(1), 7);
+    CHECK(decide(bench, later).round);
+    bench.end(answer.handle, true);
+    LookupResult after = decide(bench, later);
+    CHECK(!after.round);
+    CHECK_EQ(after.code, V_FWD_HIT);
+    bench.end(later, true);
+}
+
+TEST(pipe_newer_state_change_waits_for_older_lookup)
+{
+    Bench bench(pipe_config());
+    Conversation talk;
+    open_udp(bench, talk);
+    FlowKey key = talk.key(PROTO_UDP);
+
+    // both answering frames make the NEW to EST event, the newer is decided first
+    Handle older = arrive(bench, talk.port(1), talk.udp(1), 1);
+    Handle newer = arrive(bench, talk.port(1), talk.udp(1), 2);
+    LookupResult second = decide(bench, newer);
+    CHECK(!second.round);
+    CHECK_EQ(bench.verdicts(newer), 0u);
+
+    // the newer frame holds nothing, so the older lookup is not sent round by its own lane
+    LookupResult first = decide(bench, older);
+    CHECK(!first.round);
+    CHECK(first.immediate);
+    CHECK_EQ(first.code, V_FWD_HIT);
+    CHECK_EQ(bench.code(newer), V_FWD_HIT);
+
+    // the older frame's event comes first and the newer one no longer changes the state
+    FlowRecord record;
+    bench.end(older, false);
+    REQUIRE(bench.find(key, record));
+    CHECK_EQ(record.state.tcp_state, ST_NEW);
+    bench.end(newer, true);
+    REQUIRE(bench.find(key, record));
+    CHECK_EQ(record.state.tcp_state, ST_EST);
+    CHECK_EQ(bench.engine.counters().state_write, 1u);
+
+    // a held-back change is dropped by a bad end
+    Conversation other;
+    other.inside_port = 40003;
+    open_udp(bench, other);
+    Handle slow = arrive(bench, talk.port(1), talk.udp(1), 3);
+    Handle answer = arrive(bench, other.port(1), other.udp(1), 4);
+    CHECK(!decide(bench, answer).round);
+    CHECK(!decide(bench, slow).round);
+    bench.end(slow, true);
+    bench.end(answer, false);
+    REQUIRE(bench.find(other.key(PROTO_UDP), record));
+    CHECK_EQ(record.state.tcp_state, ST_NEW);
+    REQUIRE_EQ(bench.frame(other.port(1), other.udp(1)), V_FWD_HIT);
+    REQUIRE(bench.find(other.key(PROTO_UDP), record));
+    CHECK_EQ(record.state.tcp_state, ST_EST);
+}
+
+TEST(pipe_newer_lookup_waits_for_older_reset)
+{
+    Bench bench(pipe_config());
+    Conversation talk;
+    PackedKey key = talk.key(PROTO_TCP).pack();
+    Handle syn = bench.send(talk.port(0), talk.tcp(0, tcp::SYN));
+    bench.end(syn, true);
+    REQUIRE_EQ(bench.engine.resolve(key), Resolution::Inserted);
+    bench.engine.close(key);
+
+    // an RST whose lookup is undecided sends the lane's newer lookup round
+    Handle reset = arrive(bench, talk.port(0), talk.tcp(0, tcp::RST | tcp::ACK), 1);
+    Handle later = arrive(bench, talk.port(0), talk.tcp(0, tcp::ACK), 2);
+    CHECK(decide(bench, later).round);
+    CHECK_EQ(decide(bench, reset).code, V_FWD_HIT);
+    bench.end(reset, true);
+    CHECK_EQ(bench.engine.flows(), 0u);
+    LookupResult after = decide(bench, later);
+    CHECK(!after.round);
+    CHECK_EQ(after.code, V_DROP_NOSTATE);
+    bench.end(later, true);
+}
+
+TEST(pipe_newer_lookup_waits_for_delete_behind_hold)
+{
+    Bench bench(pipe_config());
+    Conversation talk;
+    PackedKey key = talk.key(PROTO_TCP).pack();
+    Handle syn = bench.send(talk.port(0), talk.tcp(0, tcp::SYN));
+    bench.end(syn, true);
+    REQUIRE_EQ(bench.engine.resolve(key), Resolution::Inserted);
+    bench.engine.close(key);
+
+    // the answerer's first frame holds the slot, and the RST waits behind it after its good end
+    LookupResult answer = look(bench, talk.port(1), talk.tcp(1, tcp::SYN | tcp::ACK));
+    CHECK_EQ(answer.code, V_FWD_HIT);
+    LookupResult reset = look(bench, talk.port(0), talk.tcp(0, tcp::RST | tcp::ACK));
+    CHECK_EQ(reset.code, V_FWD_HIT);
+    bench.end(reset.handle, true);
+    CHECK_EQ(bench.engine.flows(), 1u);
+
+    // the lane's next frame goes round until the delete is applied
+    Handle later = arrive(bench, talk.port(0), talk.tcp(0, tcp::ACK), 5);
+    CHECK(decide(bench, later).round);
+    CHECK(decide(bench, later).round);
+
+    bench.end(answer.handle, true);
+    CHECK_EQ(bench.engine.flows(), 0u);
+    LookupResult after = decide(bench, later);
+    CHECK(!after.round);
+    CHECK_EQ(after.code, V_DROP_NOSTATE);
+    bench.end(later, true);
+
+    // an RST decided with nothing to apply leaves the lane's next lookup alone
+    LookupResult stray = look(bench, talk.port(0), talk.tcp(0, tcp::RST));
+    CHECK_EQ(stray.code, V_DROP_NOSTATE);
+    Handle next = arrive(bench, talk.port(0), talk.tcp(0, tcp::SYN), 6);
+    CHECK(!decide(bench, next).round);
+    bench.end(stray.handle, true);
+    bench.end(next, false);
+}
+
 TEST(pipe_takeover_answers_every_waiting_frame)
 {
     Bench bench(pipe_config());

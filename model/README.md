@@ -109,7 +109,7 @@ A miss that needs a pending entry or an attachment is refused with `V_DROP_CAP` 
 
 A lookup whose key is locked is handed over (`handover` in the result) when the record permits or the frame comes from the opener's side. It takes the insert's verdict through `pop_verdict()` after the released frames, with no miss rule, no last_seen refresh and no state event. A frame from the other side of a locked deny record is a miss with replace instead. The pending table is searched by (i1, fp) of the table geometry, and a miss that finds an entry of another key gets `V_DROP_CAP`, counted in `cap_drop` and `pending_collide`.
 
-A lane's newer lookup goes round while its older one is undecided if it would decide a miss, a miss with replace or a handover. A lookup of a flow held by an unended frame of its own lane goes round as well. A verdict of a newer lookup decided first waits until the older one is decided, and then arrives through `pop_verdict()`. An age check of a locked flow is repeated at `close()`. An epoch change drops the lane's undecided lookups without a verdict. A frame of the lane that has ended good and waits on a pending entry then counts as ended bad, so its entry is abandoned when no other frame can still end good, unless `reserve()` has been called for the entry. In the one-cycle mode a good end inserts at once, so no such frame is left at an epoch change. A testbench calls `reserve()` in the cycle the engine takes the entry for its insert. The model classifies at the miss, so an entry that the engine has not yet classified when the epoch changes is abandoned at once in the model, while the engine keeps it until the classifier answers and lets a later frame of the flow attach. The model then makes a new entry for that frame, with the frame's own opener and classification. An sram_clk reset delivers the decided verdicts of every place, answers undecided lookups and attached frames with `V_DROP_RST` and frees every lock.
+A lane's newer lookup goes round while its older one is undecided if it would decide a miss, a miss with replace or a handover. A lookup of a flow held by an unended frame of its own lane goes round as well. A newer hit with a state event takes no hold while the older lookup is undecided. Its event joins the flow's holds once the older lookup is decided, and a bad end drops it. While the lane has an older RST frame whose lookup is undecided, or whose delete waits behind a hold or for its own end status, every newer lookup of the lane goes round. A verdict of a newer lookup decided first waits until the older one is decided, and then arrives through `pop_verdict()`. An age check of a locked flow is repeated at `close()`. An epoch change drops the lane's undecided lookups without a verdict. A frame of the lane that has ended good and waits on a pending entry then counts as ended bad, so its entry is abandoned when no other frame can still end good, unless `reserve()` has been called for the entry. In the one-cycle mode a good end inserts at once, so no such frame is left at an epoch change. A testbench calls `reserve()` in the cycle the engine takes the entry for its insert. The model classifies at the miss, so an entry that the engine has not yet classified when the epoch changes is abandoned at once in the model, while the engine keeps it until the classifier answers and lets a later frame of the flow attach. The model then makes a new entry for that frame, with the frame's own opener and classification. An sram_clk reset delivers the decided verdicts of every place, answers undecided lookups and attached frames with `V_DROP_RST` and frees every lock.
 
 `process_frame()` resolves and closes the entry at once after a good end, so sequential use gives the same verdicts as without the switch.
 

@@ -479,6 +479,26 @@ module match_loop
     m1_older_undecided = lane_undecided[op.lane][!op.place] && lane_older[op.lane] == !op.place;
   end
 
+  // M1: a lane lookup goes round behind the lane's older RST while that RST is undecided (rst_wait,
+  // by place) or its delete is not yet applied or dropped (rst_open). rst_behind spares the lookup
+  // that was already older than a decided RST, whose delete waits for it.
+
+  logic [PORTS-1:0][1:0]       rst_wait;
+  logic [PORTS-1:0]            rst_open, rst_decided, rst_behind, rst_place, rst_waiting, rst_check;
+  logic [PORTS-1:0][TAG_W-1:0] rst_tag;
+  logic [PORTS-1:0][CW-1:0]    rst_context;
+  logic                        rst_left;
+  logic                        m1_rst_block, m1_rst_end;
+
+  always_comb begin
+    logic spared;
+    spared       = rst_behind[op.lane] && op.place != rst_place[op.lane];
+    m1_rst_block = op.kind == PO_LOOKUP &&
+                   ((m1_older_undecided && rst_wait[op.lane][!op.place]) ||
+                    (rst_open[op.lane] && rst_decided[op.lane] && !spared));
+    m1_rst_end   = op.kind == PO_END && rst_open[op.lane] && op.request.tag == rst_tag[op.lane];
+  end
+
   // a copy of the even cycles of odd_cycle, which drives only this unit's table
   logic m2_cycle;
   always_ff @(posedge clk) m2_cycle <= odd_cycle;
@@ -491,7 +511,7 @@ module match_loop
   /* verilator lint_on UNUSEDSIGNAL */
   logic                        m2_source_kept, m2_destination_clear, m2_source_busy, m2_destination_busy;
   logic [7:0]                  m2_clear, m2_busy, m2_own_hold, m2_first;
-  logic                        m2_any_usable, m2_older_undecided;
+  logic                        m2_any_usable, m2_older_undecided, m2_rst_block, m2_rst_end;
   logic [7:0][FW-1:0]          m2_flight;
   logic [FW-1:0]               m2_commit_flight;
   logic [FLIGHTS-1:0]          m2_commit_entry;
@@ -518,6 +538,8 @@ module match_loop
     m2_first       <= m1_first;
     m2_any_usable  <= m1_usable != '0;
     m2_older_undecided <= m1_older_undecided;
+    m2_rst_block   <= m1_rst_block;
+    m2_rst_end     <= m1_rst_end;
     m2_clear       <= m1_clear;
     m2_busy        <= m1_busy;
     m2_own_hold    <= m1_own_hold;
@@ -669,13 +691,14 @@ module match_loop
   assign m2_active = m2_valid;
 
   always_comb begin
-    logic lookup_live, insert_like;
+    logic lookup_live, lookup_go, insert_like;
     lookup_live  = m2_active && m2_lookup && !m2_lookup_dropped;
+    lookup_go    = lookup_live && !m2_rst_block;
     do_drop      = m2_active && m2_lookup && (m2_lookup_dropped || (m2_update && !any_usable));
-    do_miss      = lookup_live && !m2_update && !any_usable && !older_undecided;
-    do_round     = lookup_live && (any_usable ? picked_own_hold : !m2_update && older_undecided);
-    take_job     = lookup_live && any_usable && !picked_own_hold && picked_busy;
-    take_read    = lookup_live && any_usable && !picked_own_hold && !picked_busy;
+    do_miss      = lookup_go && !m2_update && !any_usable && !older_undecided;
+    do_round     = lookup_live && (m2_rst_block || (any_usable ? picked_own_hold : !m2_update && older_undecided));
+    take_job     = lookup_go && any_usable && !picked_own_hold && picked_busy;
+    take_read    = lookup_go && any_usable && !picked_own_hold && !picked_busy;
 
     move_source_kept       = m2_source_kept;
     move_destination_clear = m2_destination_clear;
@@ -1079,6 +1102,79 @@ module match_loop
           if (!lane_undecided[m2_op.lane][!m2_op.place]) lane_older[m2_op.lane] <= m2_op.place;
         end
       end
+    end
+  end
+
+  // rst_open: an RST lookup that passes M2 owns the flag. Once RW decides it, the flag stays only
+  // if its hold or its update is left, and then until its end status finds the hold or nothing, or
+  // its waiting update leaves the context.
+
+  logic [CW-1:0] wait_context;
+
+  always_comb begin
+    wait_context = '0;
+    for (int c = 0; c < CONTEXTS; c++)
+      if (wait_match[c]) wait_context = wait_context | CW'(c);
+  end
+
+  always_ff @(posedge clk) begin
+    rst_left <= (context_rw_valid && context_rw.stage == CS_ROUND) ||
+                (flight_rw_valid && flight_rw.hold_write && flight_rw.hold);
+    if (rst || clear) begin
+      rst_wait    <= '0;
+      rst_open    <= '0;
+      rst_check   <= '0;
+      rst_waiting <= '0;
+    end else begin
+      rst_check <= '0;
+      for (int l = 0; l < PORTS; l++) begin
+        if (rst_behind[l] && !lane_undecided[l][!rst_place[l]]) rst_behind[l] <= 1'b0;
+        if (rst_waiting[l] && ctx_stage[rst_context[l]] == CS_FREE) begin
+          rst_open[l]    <= 1'b0;
+          rst_waiting[l] <= 1'b0;
+        end
+        if (rst_check[l] && !rst_left) rst_open[l] <= 1'b0;
+
+        // decided by RW
+        for (int p = 0; p < 2; p++)
+          if (place_decided_record[l][p]) begin
+            rst_wait[l][p] <= 1'b0;
+            if (rst_open[l] && !rst_decided[l] && rst_place[l] == 1'(p)) begin
+              rst_decided[l] <= 1'b1;
+              rst_behind[l]  <= lane_undecided[l][!1'(p)] && lane_older[l] == !1'(p);
+              rst_check[l]   <= 1'b1;
+            end
+          end
+      end
+
+      // M2 of a lane lookup with RST
+      if (m2_active && m2_lookup && !m2_update && (m2_op.request.tcp_flags & TCP_RST) != '0) begin
+        if (lookup_decided_m2) begin
+          rst_wait[m2_op.lane][m2_op.place] <= 1'b0;
+          if (rst_place[m2_op.lane] == m2_op.place && !rst_decided[m2_op.lane]) rst_open[m2_op.lane] <= 1'b0;
+        end else begin
+          if (m2_first_pass) rst_wait[m2_op.lane][m2_op.place] <= 1'b1;
+          if ((take_read || take_job) && !rst_open[m2_op.lane]) begin
+            rst_open[m2_op.lane]    <= 1'b1;
+            rst_place[m2_op.lane]   <= m2_op.place;
+            rst_decided[m2_op.lane] <= 1'b0;
+            rst_behind[m2_op.lane]  <= 1'b0;
+            rst_waiting[m2_op.lane] <= 1'b0;
+            rst_tag[m2_op.lane]     <= m2_op.request.tag;
+          end
+        end
+      end
+
+      // end status of the RST frame
+      if (end_status && m2_rst_end) begin
+        if (!hold_found && wait_found) begin
+          rst_waiting[m2_op.lane] <= 1'b1;
+          rst_context[m2_op.lane] <= wait_context;
+        end else begin
+          rst_open[m2_op.lane] <= 1'b0;
+        end
+      end
+      if (epoch_op) rst_open[m2_op.lane] <= 1'b0;
     end
   end
 

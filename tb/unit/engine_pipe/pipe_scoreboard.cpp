@@ -138,6 +138,7 @@ void Scoreboard::observe()
             record.epoch_started = true;
         }
         record.written = r->flow_engine_pipe__DOT__filter_write_valid;
+        record.delete_commit = delete_commit_;
         record.written_fp = r->flow_engine_pipe__DOT__filter_write_fp;
         bool from_match = r->flow_engine_pipe__DOT__event_push_match;
         bool from_record = r->flow_engine_pipe__DOT__event_push_record;
@@ -190,6 +191,7 @@ void Scoreboard::observe()
 
     if (bench_.order_room_valid)
         rooms_.emplace_back(bench_.order_room, bench_.cycle);
+    delete_commit_ = r->flow_engine_pipe__DOT__match__DOT__m2_valid && r->flow_engine_pipe__DOT__match__DOT__m2_delete_commit;
 
     // A verdict reaches its lane after the decision record of its lookup, and is applied to the model
     // behind it. It must not pass the order stream while that waits for the room record of an earlier
@@ -496,6 +498,14 @@ void Scoreboard::commit(const Record& record)
     if (!checks.check(key_at(record.order.slot, key), "aging", "commit of slot %05x, which the SRAM never held",
                       record.order.slot))
         return;
+
+    // the model applies an RST at the end status that lets it through, before its delete commit
+    if (record.delete_commit) {
+        note(key, "delete commit");
+        checks.check(!model.table().lookup(key).hit, "delete", "slot %05x: engine deletes the flow, the model keeps it",
+                     record.order.slot);
+        return;
+    }
     ngh::TableLookup found = model.table().lookup(key);
     if (!checks.check(found.hit, "aging", "slot %05x expired, the model does not hold its flow", record.order.slot))
         return;

@@ -77,6 +77,7 @@ private:
         bool taking_over = false;
         bool epoch_started = false;   // ORDER_EPOCH: the new-flow unit has taken its EV_EPOCH
         ngh::PackedKey key;           // RECORD_RESERVE
+        bool delete_commit = false;   // ORDER_COMMIT of an RST applied by its update pass
     };
 
     Bench& bench_;
@@ -91,6 +92,7 @@ private:
     ngh::FlowHash hash_;
     int control_ = 0;
     bool flush_seen_ = false;
+    bool delete_commit_ = false;   // a delete commit in M2 at the last edge, ordered at the next
     int dumped_ = 0;
     std::map<ngh::PackedKey, std::string> log_;
     std::map<ngh::PackedKey, std::vector<ngh::Handle>> deferred_;

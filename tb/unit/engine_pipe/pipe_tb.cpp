@@ -1575,6 +1575,94 @@ void case_rst_age(uint64_t seed)
     }
 }
 
+const char* verdict_text(int code)
+{
+    return code < 0 ? "none" : ngh::verdict_name(uint8_t(code));
+}
+
+// A lane's newer lookup behind its older RST of the same flow, whose delete waits behind the
+// other side's hold, once picked right behind the RST and once after the RST's end status. The newer
+// frame must go round until the RST has deleted the flow, and then miss.
+void case_rst_newer(uint64_t seed)
+{
+    Setup s(seed);
+    if (!s.begin())
+        return;
+    for (int ended = 0; ended < 2; ended++) {
+        ngh::FlowKey flow = tcp_flow(s.b);
+        Message syn = s.run.lookup(0, flow, ngh::TCP_SYN);
+        s.run.end(0, syn, true, 600);
+        Message answer = s.run.lookup(1, flow, ngh::TCP_SYN | ngh::TCP_ACK, 200);
+        Message reset = s.run.lookup(0, flow, ngh::TCP_RST | ngh::TCP_ACK, ended ? 200 : 0);
+        s.run.end(0, reset, true, ended ? 100 : 0);
+        Message later = s.run.lookup(0, flow, ngh::TCP_ACK, 300);
+        int early = s.run.code(0, later);
+        s.run.end(1, answer, true, 600);
+        s.run.end(0, later, true, 400);
+        checks.check(early == -1 && s.run.code(0, reset) == ngh::V_FWD_HIT &&
+                         s.run.code(0, later) == ngh::V_DROP_NOSTATE && s.b.top->flows_in_use == 0,
+                     "rst-newer", "%s: RST %s, newer frame %s (%s before the hold ended), %u flows",
+                     ended ? "newer frame after the RST's end" : "newer frame right behind the RST",
+                     verdict_text(s.run.code(0, reset)), verdict_text(s.run.code(0, later)), verdict_text(early),
+                     s.b.top->flows_in_use);
+    }
+    s.end("rst-newer");
+}
+
+// A lane's older lookup goes round after two false positives while its newer lookup hits another
+// flow with a state event. The newer change must not hold that flow while the older lookup is
+// undecided, so the other side's RST deletes the flow at its end status and a frame after it misses.
+void case_hold_newer(uint64_t seed)
+{
+    Setup s(seed);
+    s.b.sram.latency_min = s.b.sram.latency_max = 30;
+    if (!s.begin())
+        return;
+    ngh::FlowHash hash(s.b.config.hash_seed);
+    std::vector<ngh::PackedKey> group = colliding_keys(hash, s.b.random, 0, ngh::PROTO_TCP, 3);
+    ngh::PackedKey slow;
+    int last = -1;
+    for (const ngh::PackedKey& key : group) {
+        uint32_t slot = s.place(established(ngh::FlowKey::unpack(key)));
+        int order = int(slot & 3) + (slot >> 2 == hash.hash(key).i1 ? 0 : 4);
+        if (order > last) {
+            last = order;
+            slow = key;
+        }
+    }
+    ngh::FlowKey other = tcp_flow(s.b);
+    Message syn = s.run.lookup(0, other, ngh::TCP_SYN);
+    s.run.end(0, syn, true, 600);
+    uint64_t false_positives = 0;
+    auto after = s.b.after_edge;
+    s.b.after_edge = [&] {
+        after();
+        false_positives += s.b.events() >> EVENT_FALSE_POSITIVE & 1;
+    };
+
+    Message older = s.run.lookup(1, ngh::FlowKey::unpack(slow), ngh::TCP_ACK, 0);
+    s.run.end(1, older, true, 0);
+    Message newer = s.run.lookup(1, other, ngh::TCP_SYN | ngh::TCP_ACK, 0);
+    s.run.end(1, newer, true, 60);
+    Message reset = s.run.lookup(0, other, ngh::TCP_RST | ngh::TCP_ACK, 0);
+    s.run.end(0, reset, true, 0);
+    Message late = s.run.lookup(0, other, ngh::TCP_ACK, 0);
+    s.run.end(0, late, true, 800);
+
+    auto cycle = [&](int lane, const Message& message) {
+        auto found = s.run.verdict_cycle.find({lane, message.tag});
+        return found == s.run.verdict_cycle.end() ? ~0ull : (unsigned long long)found->second;
+    };
+    bool reached = cycle(0, late) < cycle(1, older);
+    checks.check(reached && false_positives >= 2 && s.run.code(1, older) == ngh::V_FWD_HIT &&
+                     s.run.code(1, newer) == ngh::V_FWD_HIT && s.run.code(0, reset) == ngh::V_FWD_HIT &&
+                     s.run.code(0, late) == ngh::V_DROP_NOSTATE && s.run.code(0, syn) == ngh::V_FWD_NEW,
+                 "hold-newer", "%llu false positives, last frame answered %s the older lookup, verdicts %s %s %s %s",
+                 (unsigned long long)false_positives, reached ? "before" : "after", verdict_text(s.run.code(1, older)),
+                 verdict_text(s.run.code(1, newer)), verdict_text(s.run.code(0, reset)), verdict_text(s.run.code(0, late)));
+    s.end("hold-newer");
+}
+
 // both buckets of a new flow and every bucket up to three moves away are full: the search reads the
 // 170 buckets, the insert fails, the waiting frames take the classifier's verdict and nothing is written
 void case_no_path(uint64_t seed)
@@ -2101,6 +2189,8 @@ int main(int argc, char** argv)
         {"takeover-win", [&] { case_takeover_window(seed + 16); }},
         {"queued-write", [&] { case_queued_write(seed + 46); }},
         {"rst-age", [&] { case_rst_age(seed + 47); }},
+        {"rst-newer", [&] { case_rst_newer(seed + 48); }},
+        {"hold-newer", [&] { case_hold_newer(seed + 49); }},
         {"insert-no-path", [&] { case_no_path(seed + 24); }},
         {"new-flow-flood", [&] { case_flood(seed + 27); }},
         {"partial-walk", [&] { case_partial_walk(seed + 18); }},

@@ -40,6 +40,8 @@ PLANTS = [
     ("end-passes-lookup", "rtl/engine/link_rx.sv", "assign arriving_behind = head_valid && !head_leaves;",
      "assign arriving_behind = 1'b0;",
      "scoreboard", "tenth-spare-shared"),
+    ("rst-open-lost", "rtl/engine/match_loop.sv",
+     "(rst_open[op.lane] && rst_decided[op.lane] && !spared));", "1'b0);", "rst-newer", "rst-newer"),
     ("verdict-old-epoch", "rtl/engine/verdict_return.sv",
      "lane_send[lane]      = source_verdict[source].verdict.epoch == lane_epoch[lane];",
      "lane_send[lane]      = 1'b1;", "verdict-epoch", "epoch-attached"),

@@ -1107,19 +1107,17 @@ module match_loop
 
   // rst_open: an RST lookup that passes M2 owns the flag. Once RW decides it, the flag stays only
   // if its hold or its update is left, and then until its end status finds the hold or nothing, or
-  // its waiting update leaves the context.
+  // its waiting update leaves the context. The end status is applied a cycle late, off the M2 path.
 
-  logic [CW-1:0] wait_context;
-
-  always_comb begin
-    wait_context = '0;
-    for (int c = 0; c < CONTEXTS; c++)
-      if (wait_match[c]) wait_context = wait_context | CW'(c);
-  end
+  logic              rst_end, rst_end_waits;
+  logic [LANE_W-1:0] rst_end_lane;
 
   always_ff @(posedge clk) begin
-    rst_left <= (context_rw_valid && context_rw.stage == CS_ROUND) ||
-                (flight_rw_valid && flight_rw.hold_write && flight_rw.hold);
+    rst_left      <= (context_rw_valid && context_rw.stage == CS_ROUND) ||
+                     (flight_rw_valid && flight_rw.hold_write && flight_rw.hold);
+    rst_end       <= end_status && m2_rst_end && !rst && !clear;
+    rst_end_waits <= !hold_found && wait_found;
+    rst_end_lane  <= m2_op.lane;
     if (rst || clear) begin
       rst_wait    <= '0;
       rst_open    <= '0;
@@ -1161,18 +1159,15 @@ module match_loop
             rst_behind[m2_op.lane]  <= 1'b0;
             rst_waiting[m2_op.lane] <= 1'b0;
             rst_tag[m2_op.lane]     <= m2_op.request.tag;
+            rst_context[m2_op.lane] <= act_context;
           end
         end
       end
 
-      // end status of the RST frame
-      if (end_status && m2_rst_end) begin
-        if (!hold_found && wait_found) begin
-          rst_waiting[m2_op.lane] <= 1'b1;
-          rst_context[m2_op.lane] <= wait_context;
-        end else begin
-          rst_open[m2_op.lane] <= 1'b0;
-        end
+      // end status of the RST frame, M2 of the cycle before
+      if (rst_end) begin
+        if (rst_end_waits) rst_waiting[rst_end_lane] <= 1'b1;
+        else               rst_open[rst_end_lane]    <= 1'b0;
       end
       if (epoch_op) rst_open[m2_op.lane] <= 1'b0;
     end

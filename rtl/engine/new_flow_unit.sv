@@ -198,10 +198,19 @@ module new_flow_unit
   logic [PENDING-1:0]                 replace, any_good, settled, removal_hold;
   logic [PENDING-1:0][BUCKET_W-1:0]   pending_bucket;
   logic [PENDING-1:0][FP_W-1:0]       pending_fp;
-  logic [PENDING-1:0][GEN_W-1:0]      generation;
 
   (* ram_style = "block" *) pending_fields_t fields [PENDING];
-  logic [RULE_W-1:0]        rule_ram [PENDING];
+
+  // The generation and the classifier's answer are only ever read at one index, so they live in
+  // distributed RAM, one copy for each read address.
+  typedef struct packed {
+    logic              permit;
+    logic [RULE_W-1:0] rule;
+  } answer_t;
+
+  logic [GEN_W-1:0]         generation [PENDING];
+  logic                     permit_ram [PENDING];
+  answer_t                  answer_ram [PENDING];
   logic [LANE_W-1:0]        port_ram [PENDING];
   frames_t                  frames_ram [PENDING];
   logic [NODE_W-1:0]        head_ram [PENDING];
@@ -829,7 +838,7 @@ module new_flow_unit
   assign deny_generation    = generation[deny_pick];
   assign abandon_generation = generation[abandon_pick];
 
-  assign visible_code  = permit[n3.pending] ? V_FWD_NEW : V_DROP_DENY;
+  assign visible_code  = permit_ram[n3.pending] ? V_FWD_NEW : V_DROP_DENY;
   assign check_deny    = deny_found && !deny_gone && !going(deny_pick);
   assign check_abandon = abandon_found && !abandon_gone && !going(abandon_pick) && !abandon_unsettled &&
                          !abandon_counting;
@@ -851,7 +860,7 @@ module new_flow_unit
     end else if (check_failed) begin
       grant_failed = 1'b1;
       release_next = '{1'b1, candidate_failed.entry.pending, candidate_failed.entry.generation,
-                       permit[candidate_failed.entry.pending] ? V_FWD_NEW : V_DROP_DENY, 1'b0, '0, '0};
+                       permit_ram[candidate_failed.entry.pending] ? V_FWD_NEW : V_DROP_DENY, 1'b0, '0, '0};
     end else if (check_cap) begin
       grant_cap    = 1'b1;
       release_next = '{1'b1, candidate_cap.entry.pending, candidate_cap.entry.generation, V_DROP_CAP, 1'b0, '0, '0};
@@ -893,6 +902,10 @@ module new_flow_unit
   assign offer_live = offer_loaded && offer_loaded_index == offer_index && ready[offer_loaded_index] &&
                       !candidate_cap.valid && !going(offer_loaded_index);
 
+  answer_t offer_answer;
+
+  assign offer_answer = answer_ram[offer_loaded_index];
+
   always_comb begin
     offer_next                 = '0;
     offer_next.kind            = offer_fields.replace ? MAINT_REPLACE : MAINT_INSERT;
@@ -901,8 +914,8 @@ module new_flow_unit
     offer_next.key             = offer_fields.key;
     offer_next.state.opener    = offer_fields.side;
     offer_next.state.tcp_state = ST_NEW;
-    offer_next.state.rule      = rule_ram[offer_loaded_index];
-    offer_next.state.permit    = permit[offer_loaded_index];
+    offer_next.state.rule      = offer_answer.rule;
+    offer_next.state.permit    = offer_answer.permit;
     offer_next.bucket_1        = offer_fields.bucket_1;
     offer_next.bucket_2        = offer_fields.bucket_2;
     offer_next.fp              = offer_fields.fp;
@@ -1042,7 +1055,11 @@ module new_flow_unit
     if (attach_take && n3_created) head_ram[n3_entry] <= NODE_W'(attach_free);
     if (attach_take || handover_window) tail_ram[list_entry] <= new_node;
 
-    if (classified_valid) rule_ram[classified_id] <= classified.rule;
+    if (classified_valid) begin
+      permit_ram[classified_id] <= classified.permit;
+      answer_ram[classified_id] <= '{classified.permit, classified.rule};
+    end
+    if (create) generation[create_index] <= generation[create_index] + 1'b1;
   end
 
   // free numbers come back when an entry's tail is taken and when the walk frees an attachment
@@ -1333,7 +1350,6 @@ module new_flow_unit
         pending_fp[p]     <= n2.fp;
         replace[p]        <= n2.replace;
       end
-      if (create_one_hot[p]) generation[p] <= generation[p] + 1'b1;
     end
     if (classified_valid) permit[classified_id] <= classified.permit;
 

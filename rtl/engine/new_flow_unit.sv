@@ -739,8 +739,6 @@ module new_flow_unit
   logic [2:0]           visible_code;
   release_t             release_next;
   logic [PENDING-1:0]   deny_set, abandon_set;
-  logic                 deny_found, abandon_found;
-  logic [PENDING_W-1:0] deny_pick, abandon_pick;
   logic                 check_deny, check_abandon, check_failed, check_cap, grant_failed, grant_cap;
 
   function automatic logic going(logic [PENDING_W-1:0] p);
@@ -778,7 +776,7 @@ module new_flow_unit
                           (count_older_valid && count_older_entry == PENDING_W'(p) && !count_older_settled);
     end
 
-  logic [PENDING-1:0] deny_last, abandon_last, deny_lowest, abandon_lowest;
+  logic [PENDING-1:0] scan_last, scan_lowest;
   logic [PENDING-1:0] deny_flags, abandon_flags;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -791,56 +789,53 @@ module new_flow_unit
     end
   end
 
-  // The registered pick and every group's lowest flag that the second step chooses from now are left
-  // out of the next first step, so that entries found together are picked in consecutive cycles.
-  lowest_step_t deny_step, abandon_step;
+  // Denied and abandoned entries are found by one scan, and an entry that is both is denied. The
+  // registered pick and every group's lowest flag that the second step chooses from now are left out
+  // of the next first step, so that entries found together are picked in consecutive cycles.
+  lowest_step_t scan_step, scan_first;
+  logic [7:0]   scan_denied;
 
-  assign deny_lowest    = lowest_of_step(deny_step);
-  assign abandon_lowest = lowest_of_step(abandon_step);
-  assign deny_set       = deny_flags & ~deny_last & ~deny_step.lowest & ~released_mask;
-  assign abandon_set    = abandon_flags & ~abandon_last & ~abandon_step.lowest & ~released_mask & ~unsettled_mask;
+  assign scan_lowest = lowest_of_step(scan_step);
+  assign deny_set    = deny_flags & ~released_mask;
+  assign abandon_set = abandon_flags & ~released_mask & ~unsettled_mask;
+  assign scan_first  = lowest_in_groups((deny_set | abandon_set) & ~scan_last & ~scan_step.lowest);
 
-  logic [GEN_W-1:0] deny_generation, abandon_generation;
+  logic             scan_found;
+  logic [GEN_W-1:0] scan_generation;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      deny_step     <= '0;
-      abandon_step  <= '0;
-      deny_found    <= 1'b0;
-      abandon_found <= 1'b0;
+      scan_step   <= '0;
+      scan_denied <= '0;
+      scan_found  <= 1'b0;
     end else begin
-      deny_step     <= clear ? '0 : lowest_in_groups(deny_set);
-      abandon_step  <= clear ? '0 : lowest_in_groups(abandon_set);
-      deny_found    <= deny_step.groups != '0 && !clear;
-      abandon_found <= abandon_step.groups != '0 && !clear;
+      scan_step  <= clear ? '0 : scan_first;
+      for (int g = 0; g < 8; g++) scan_denied[g] <= (scan_first.lowest[8 * g +: 8] & deny_set[8 * g +: 8]) != '0;
+      scan_found <= scan_step.groups != '0 && !clear;
     end
   end
 
-  logic [PENDING_W-1:0] deny_next, abandon_next;
-  logic                 deny_gone, abandon_gone, abandon_unsettled, abandon_counting;
+  logic [PENDING_W-1:0] scan_next, scan_pick;
+  logic                 scan_gone, pick_denied, abandon_unsettled, abandon_counting;
 
-  assign deny_next    = index_of_step(deny_step);
-  assign abandon_next = index_of_step(abandon_step);
+  assign scan_next = index_of_step(scan_step);
 
   always_ff @(posedge clk) begin
-    deny_pick         <= deny_next;
-    deny_last         <= deny_lowest;
-    deny_gone         <= going(deny_next);
-    abandon_pick      <= abandon_next;
-    abandon_last      <= abandon_lowest;
-    abandon_gone      <= going(abandon_next);
-    abandon_unsettled <= count_step_valid && count_step.entry == abandon_next;
+    scan_pick         <= scan_next;
+    scan_last         <= scan_lowest;
+    scan_gone         <= going(scan_next);
+    pick_denied       <= scan_denied[scan_next[PENDING_W-1:3]];
+    abandon_unsettled <= count_step_valid && count_step.entry == scan_next;
     abandon_counting  <= (removal_apply || (n3_valid && (n3.kind == EV_MISS || n3.kind == EV_END))) &&
-                         count_entry == abandon_next;
+                         count_entry == scan_next;
   end
 
-  // the generations of the picks are read a cycle later, when they are known not to change
-  assign deny_generation    = generation[deny_pick];
-  assign abandon_generation = generation[abandon_pick];
+  // the generation of the pick is read a cycle later, when it is known not to change
+  assign scan_generation = generation[scan_pick];
 
   assign visible_code  = permit_ram[n3.pending] ? V_FWD_NEW : V_DROP_DENY;
-  assign check_deny    = deny_found && !deny_gone && !going(deny_pick);
-  assign check_abandon = abandon_found && !abandon_gone && !going(abandon_pick) && !abandon_unsettled &&
+  assign check_deny    = scan_found && !scan_gone && !going(scan_pick) && pick_denied;
+  assign check_abandon = scan_found && !scan_gone && !going(scan_pick) && !pick_denied && !abandon_unsettled &&
                          !abandon_counting;
   assign check_failed  = candidate_failed.valid && !going(candidate_failed.entry.pending);
   assign check_cap     = candidate_cap.valid && !going(candidate_cap.entry.pending);
@@ -854,9 +849,9 @@ module new_flow_unit
     end else if (takeover) begin
       release_next = '0;
     end else if (check_deny) begin
-      release_next = '{1'b1, deny_pick, deny_generation, V_DROP_DENY, 1'b0, '0, '0};
+      release_next = '{1'b1, scan_pick, scan_generation, V_DROP_DENY, 1'b0, '0, '0};
     end else if (check_abandon) begin
-      release_next = '{1'b1, abandon_pick, abandon_generation, V_DROP_ABANDON, 1'b0, '0, '0};
+      release_next = '{1'b1, scan_pick, scan_generation, V_DROP_ABANDON, 1'b0, '0, '0};
     end else if (check_failed) begin
       grant_failed = 1'b1;
       release_next = '{1'b1, candidate_failed.entry.pending, candidate_failed.entry.generation,

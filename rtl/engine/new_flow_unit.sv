@@ -833,7 +833,20 @@ module new_flow_unit
   // the generation of the pick is read a cycle later, when it is known not to change
   assign scan_generation = generation[scan_pick];
 
-  assign visible_code  = permit_ram[n3.pending] ? V_FWD_NEW : V_DROP_DENY;
+  // The classifier's answers for the releases are read a cycle ahead, with a write of that cycle
+  // forwarded, to keep the RAM reads off the release choice.
+  logic n3_permit, failed_permit;
+
+  always_ff @(posedge clk) begin
+    n3_permit <= classified_valid && classified_id == n2.pending ? classified.permit : permit_ram[n2.pending];
+    if (insert_failed_valid)
+      failed_permit <= classified_valid && classified_id == insert_failed.pending ? classified.permit
+                                                                                  : permit_ram[insert_failed.pending];
+    else if (classified_valid && classified_id == candidate_failed.entry.pending)
+      failed_permit <= classified.permit;
+  end
+
+  assign visible_code  = n3_permit ? V_FWD_NEW : V_DROP_DENY;
   assign check_deny    = scan_found && !scan_gone && !going(scan_pick) && pick_denied;
   assign check_abandon = scan_found && !scan_gone && !going(scan_pick) && !pick_denied && !abandon_unsettled &&
                          !abandon_counting;
@@ -855,7 +868,7 @@ module new_flow_unit
     end else if (check_failed) begin
       grant_failed = 1'b1;
       release_next = '{1'b1, candidate_failed.entry.pending, candidate_failed.entry.generation,
-                       permit_ram[candidate_failed.entry.pending] ? V_FWD_NEW : V_DROP_DENY, 1'b0, '0, '0};
+                       failed_permit ? V_FWD_NEW : V_DROP_DENY, 1'b0, '0, '0};
     end else if (check_cap) begin
       grant_cap    = 1'b1;
       release_next = '{1'b1, candidate_cap.entry.pending, candidate_cap.entry.generation, V_DROP_CAP, 1'b0, '0, '0};
@@ -1089,7 +1102,8 @@ module new_flow_unit
   logic n2_ended;
 
   always_ff @(posedge clk) begin
-    n2_ended        <= |(attach_match & ((end_apply ? n3_attach_one_hot : '0) | mark_one_hot));
+    n2_ended        <= attach_hit && ((end_apply && n3_attach_index == attach_index) ||
+                                      (attach_mark_valid && attach_mark_node == NODE_W'(attach_index)));
     n3_attach_ended <= n2_ended || (end_apply && n3_attach_index == n2_attach_index) ||
                        (attach_mark_valid && attach_mark_node == NODE_W'(n2_attach_index));
   end

@@ -32,7 +32,7 @@ PLANTS = [
      "if (1'b0) removal_hold[removal_item.entry.pending] <= 1'b1;", "offer of a ready entry"),
     ("pick-writes-ungated", "if (pick_valid && pick_one_hot[p]) begin", "if (pick_one_hot[p]) begin",
      "room terms"),
-    ("visible-code-permit", "assign visible_code  = permit_ram[n3.pending] ? V_FWD_NEW : V_DROP_DENY;",
+    ("visible-code-permit", "assign visible_code  = n3_permit ? V_FWD_NEW : V_DROP_DENY;",
      "assign visible_code  = V_FWD_NEW;", "release legal"),
     ("handover-window-short", "assign handover_window = node_take && (window_0 || window_1 || window_2);",
      "assign handover_window = node_take && (window_1 || window_2);", "handover append"),

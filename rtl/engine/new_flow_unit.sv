@@ -100,15 +100,6 @@ module new_flow_unit
     for (int g = 7; g >= 0; g--) if (step.groups[g]) group = 3'(g);
     return {group, step.index[group]};
   endfunction
-
-  function automatic logic [(1 << PENDING_W)-1:0] lowest_of_step(lowest_step_t step);
-    logic [7:0]                  lower;
-    logic [(1 << PENDING_W)-1:0] one_hot;
-    lower = '0;
-    for (int g = 1; g < 8; g++) lower[g] = lower[g - 1] || step.groups[g - 1];
-    for (int g = 0; g < 8; g++) one_hot[8 * g +: 8] = (step.groups[g] && !lower[g]) ? step.lowest[8 * g +: 8] : '0;
-    return one_hot;
-  endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
   localparam int PENDING  = 1 << PENDING_W;
@@ -738,7 +729,6 @@ module new_flow_unit
 
   logic [2:0]           visible_code;
   release_t             release_next;
-  logic [PENDING-1:0]   deny_set, abandon_set;
   logic                 check_deny, check_abandon, check_failed, check_cap, grant_failed, grant_cap;
 
   function automatic logic going(logic [PENDING_W-1:0] p);
@@ -761,22 +751,6 @@ module new_flow_unit
   assign removals_done = !removal_valid && !removal_queued && !mark_taken && !(count_step_valid && count_step.removal) &&
                          !(count_done_valid && count_done.removal) && !count_older_removal;
 
-  // The scan sees the flags of three cycles ago. An entry released since, or whose frame counts changed
-  // since without leaving it settled, must not be picked. The first step leaves out what it can see of
-  // these, and the second step checks the next pick against the release and count step of its cycle
-  // and against the count step that N3 or a removal starts in it. A count step under way counts as
-  // unsettled, and one that N3 may start counts as under way.
-  logic [PENDING-1:0] released_mask, unsettled_mask;
-
-  always_comb
-    for (int p = 0; p < PENDING; p++) begin
-      released_mask[p]  = going(PENDING_W'(p)) || (release_1.valid && release_1.pending == PENDING_W'(p));
-      unsettled_mask[p] = (count_step_valid && count_step.entry == PENDING_W'(p)) ||
-                          (count_done_valid && count_done.entry == PENDING_W'(p) && !count_done.settled) ||
-                          (count_older_valid && count_older_entry == PENDING_W'(p) && !count_older_settled);
-    end
-
-  logic [PENDING-1:0] scan_last, scan_lowest;
   logic [PENDING-1:0] deny_flags, abandon_flags;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -789,42 +763,73 @@ module new_flow_unit
     end
   end
 
-  // Denied and abandoned entries are found by one scan, and an entry that is both is denied. The
-  // registered pick and every group's lowest flag that the second step chooses from now are left out
-  // of the next first step, so that entries found together are picked in consecutive cycles.
-  lowest_step_t scan_step, scan_first;
-  logic [7:0]   scan_denied;
+  // Denied and abandoned entries are found by a scan of one group of eight entries a cycle, and an
+  // entry that is both is denied. The scan stays on a group while it finds an entry there. The entry
+  // being picked from the group and the registered pick are left out, so that the entries of a group
+  // are picked in consecutive cycles.
+  //
+  // The scan sees the flags of three cycles ago. An entry released since, or whose frame counts changed
+  // since without leaving it settled, must not be picked. The first step leaves out what it can see of
+  // these, and the second step checks the next pick against the release and count step of its cycle
+  // and against the count step that N3 or a removal starts in it. A count step under way counts as
+  // unsettled, and one that N3 may start counts as under way.
+  logic [2:0]           scan_group, held_group, pick_group;
+  logic [7:0]           group_deny, group_abandon, held_deny, held_set, held_first, pick_first;
+  logic [PENDING_W-1:0] scan_next, scan_pick;
+  logic                 scan_found;
 
-  assign scan_lowest = lowest_of_step(scan_step);
-  assign deny_set    = deny_flags & ~released_mask;
-  assign abandon_set = abandon_flags & ~released_mask & ~unsettled_mask;
-  assign scan_first  = lowest_in_groups((deny_set | abandon_set) & ~scan_last & ~scan_step.lowest);
+  always_comb
+    for (int i = 0; i < 8; i++) held_first[i] = held_set[i] && (held_set & ((8'd1 << i) - 8'd1)) == '0;
 
-  logic             scan_found;
-  logic [GEN_W-1:0] scan_generation;
+  always_comb
+    for (int i = 0; i < 8; i++) begin
+      logic [PENDING_W-1:0] p;
+      logic                 released, unsettled, excluded;
+      p         = {scan_group, 3'(i)};
+      released  = going(p) || (release_1.valid && release_1.pending == p);
+      unsettled = (count_step_valid && count_step.entry == p) ||
+                  (count_done_valid && count_done.entry == p && !count_done.settled) ||
+                  (count_older_valid && count_older_entry == p && !count_older_settled);
+      excluded  = (held_group == scan_group && held_first[i]) || (scan_found && pick_group == scan_group && pick_first[i]);
+      group_deny[i]    = deny_flags[p] && !released && !excluded;
+      group_abandon[i] = abandon_flags[p] && !released && !unsettled && !excluded;
+    end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      scan_step   <= '0;
-      scan_denied <= '0;
-      scan_found  <= 1'b0;
+      scan_group <= '0;
+      held_set   <= '0;
+      scan_found <= 1'b0;
     end else begin
-      scan_step  <= clear ? '0 : scan_first;
-      for (int g = 0; g < 8; g++) scan_denied[g] <= (scan_first.lowest[8 * g +: 8] & deny_set[8 * g +: 8]) != '0;
-      scan_found <= scan_step.groups != '0 && !clear;
+      if ((group_deny | group_abandon) == '0) scan_group <= scan_group + 1'b1;
+      held_set   <= clear ? '0 : group_deny | group_abandon;
+      scan_found <= held_set != '0 && !clear;
     end
   end
 
-  logic [PENDING_W-1:0] scan_next, scan_pick;
-  logic                 scan_gone, pick_denied, abandon_unsettled, abandon_counting;
+  always_ff @(posedge clk) begin
+    held_group <= scan_group;
+    held_deny  <= group_deny;
+  end
 
-  assign scan_next = index_of_step(scan_step);
+  logic [2:0] held_lowest;
+
+  always_comb begin
+    held_lowest = '0;
+    for (int i = 7; i >= 0; i--) if (held_set[i]) held_lowest = 3'(i);
+  end
+
+  assign scan_next = {held_group, held_lowest};
+
+  logic [GEN_W-1:0] scan_generation;
+  logic             scan_gone, pick_denied, abandon_unsettled, abandon_counting;
 
   always_ff @(posedge clk) begin
     scan_pick         <= scan_next;
-    scan_last         <= scan_lowest;
+    pick_group        <= held_group;
+    pick_first        <= held_first;
     scan_gone         <= going(scan_next);
-    pick_denied       <= scan_denied[scan_next[PENDING_W-1:3]];
+    pick_denied       <= held_deny[held_lowest];
     abandon_unsettled <= count_step_valid && count_step.entry == scan_next;
     abandon_counting  <= (removal_apply || (n3_valid && (n3.kind == EV_MISS || n3.kind == EV_END))) &&
                          count_entry == scan_next;

@@ -243,10 +243,9 @@ module new_flow_unit
   logic         event_valid;
   event_entry_t event_head;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        event_valid <= 1'b0;
-    else if (clear) event_valid <= 1'b0;
-    else            event_valid <= event_push_match || event_push_record;
+  always_ff @(posedge clk) begin
+    if (rst || clear) event_valid <= 1'b0;
+    else              event_valid <= event_push_match || event_push_record;
   end
 
   always_ff @(posedge clk) begin
@@ -294,10 +293,9 @@ module new_flow_unit
   logic [PENDING_W-1:0] n2_pending_index;
   logic [ATTACH_W-1:0]  n2_attach_index;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        n2_valid <= 1'b0;
-    else if (clear) n2_valid <= 1'b0;
-    else            n2_valid <= event_valid;
+  always_ff @(posedge clk) begin
+    if (rst || clear) n2_valid <= 1'b0;
+    else              n2_valid <= event_valid;
   end
 
   // terms of N2 that compare two registered events are formed a cycle early
@@ -315,10 +313,9 @@ module new_flow_unit
   end
 
   // a miss that may create an entry unless the entry created last matches it
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        n2_open <= 1'b0;
-    else if (clear) n2_open <= 1'b0;
-    else            n2_open <= n1_miss && !n1_nostate && !pending_hit;
+  always_ff @(posedge clk) begin
+    if (rst || clear) n2_open <= 1'b0;
+    else              n2_open <= n1_miss && !n1_nostate && !pending_hit;
   end
 
   always_ff @(posedge clk) begin
@@ -416,10 +413,9 @@ module new_flow_unit
     if (create) port_ram[create_index] <= n2.lane;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        last_valid <= 1'b0;
-    else if (clear) last_valid <= 1'b0;
-    else            last_valid <= create;
+  always_ff @(posedge clk) begin
+    if (rst || clear) last_valid <= 1'b0;
+    else              last_valid <= create;
   end
 
   always_ff @(posedge clk) begin
@@ -494,17 +490,15 @@ module new_flow_unit
   logic                 n3_attach_ended;
   logic [PARTS-1:0]     n3_key_parts;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        n3_valid <= 1'b0;
-    else if (clear) n3_valid <= 1'b0;
-    else            n3_valid <= n2_valid;
+  always_ff @(posedge clk) begin
+    if (rst || clear) n3_valid <= 1'b0;
+    else              n3_valid <= n2_valid;
   end
 
   // the terms of N3 taking an attachment, all but the takeover
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        n3_take_terms <= 1'b0;
-    else if (clear) n3_take_terms <= 1'b0;
-    else            n3_take_terms <= n2_miss && !n2_nostate && (n2_match || create);
+  always_ff @(posedge clk) begin
+    if (rst || clear) n3_take_terms <= 1'b0;
+    else              n3_take_terms <= n2_miss && !n2_nostate && (n2_match || create);
   end
 
   always_ff @(posedge clk) begin
@@ -586,11 +580,8 @@ module new_flow_unit
     if (walk_free_valid && walk_free_node >= NODE_W'(ATTACH)) node_busy[walk_free_node[3:0]] = 1'b0;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      node_free_one_hot <= NODES'(1);
-      node_free         <= '0;
-    end else if (clear) begin
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
       node_free_one_hot <= NODES'(1);
       node_free         <= '0;
     end else begin
@@ -622,10 +613,9 @@ module new_flow_unit
                                (!attach_fresh[ATTACH_W] && attach_queued_count != '0) ||
                                attach_queued_count > (ATTACH_W + 1)'(1);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        attach_more <= 1'b0;
-    else if (clear) attach_more <= 1'b0;
-    else            attach_more <= attach_ready_two || (attach_ready_one && attach_back);
+  always_ff @(posedge clk) begin
+    if (rst || clear) attach_more <= 1'b0;
+    else              attach_more <= attach_ready_two || (attach_ready_one && attach_back);
   end
   assign attach_next = !attach_fresh[ATTACH_W] ? attach_fresh[ATTACH_W-1:0]
                                                : attach_free_ram[attach_free_read[ATTACH_W-1:0]];
@@ -666,10 +656,9 @@ module new_flow_unit
                            !going(removal_head.entry.pending);
   assign count_entry     = removal_apply ? removal_head.entry.pending : n3_entry;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        count_step_valid <= 1'b0;
-    else if (clear) count_step_valid <= 1'b0;
-    else            count_step_valid <= removal_apply ? removal_counted : attach_take || end_counted;
+  always_ff @(posedge clk) begin
+    if (rst || clear) count_step_valid <= 1'b0;
+    else              count_step_valid <= removal_apply ? removal_counted : attach_take || end_counted;
   end
 
   always_ff @(posedge clk) begin
@@ -709,10 +698,9 @@ module new_flow_unit
     if (count_step_valid) frames_ram[count_step.entry] <= frames_next;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        count_done_valid <= 1'b0;
-    else if (clear) count_done_valid <= 1'b0;
-    else            count_done_valid <= count_step_valid;
+  always_ff @(posedge clk) begin
+    if (rst || clear) count_done_valid <= 1'b0;
+    else              count_done_valid <= count_step_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -753,13 +741,13 @@ module new_flow_unit
 
   logic [PENDING-1:0] deny_flags, abandon_flags;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
       deny_flags    <= '0;
       abandon_flags <= '0;
     end else begin
-      deny_flags    <= clear ? '0 : pending_valid & classified_flag & replace & ~permit;
-      abandon_flags <= clear ? '0 : pending_valid & classified_flag & ~reserved & settled;
+      deny_flags    <= pending_valid & classified_flag & replace & ~permit;
+      abandon_flags <= pending_valid & classified_flag & ~reserved & settled;
     end
   end
 
@@ -795,16 +783,16 @@ module new_flow_unit
       group_abandon[i] = abandon_flags[p] && !released && !unsettled && !excluded;
     end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      scan_group <= '0;
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
       held_set   <= '0;
       scan_found <= 1'b0;
     end else begin
-      if ((group_deny | group_abandon) == '0) scan_group <= scan_group + 1'b1;
-      held_set   <= clear ? '0 : group_deny | group_abandon;
-      scan_found <= held_set != '0 && !clear;
+      held_set   <= group_deny | group_abandon;
+      scan_found <= held_set != '0;
     end
+    if (rst)                                     scan_group <= '0;
+    else if ((group_deny | group_abandon) == '0) scan_group <= scan_group + 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -934,10 +922,9 @@ module new_flow_unit
     offer_next.fp              = offer_fields.fp;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        offer_held <= 1'b0;
-    else if (clear) offer_held <= 1'b0;
-    else            offer_held <= offer_live && !offer_taken;
+  always_ff @(posedge clk) begin
+    if (rst || clear) offer_held <= 1'b0;
+    else              offer_held <= offer_live && !offer_taken;
   end
 
   always_ff @(posedge clk) begin
@@ -1044,10 +1031,7 @@ module new_flow_unit
   logic [ATTACH_W-1:0] name_index;
   entry_name_t         name_new;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) name_write <= 1'b0;
-    else     name_write <= attach_take;
-  end
+  always_ff @(posedge clk) name_write <= !rst && attach_take;
 
   always_ff @(posedge clk) begin
     name_index <= attach_free;
@@ -1115,10 +1099,9 @@ module new_flow_unit
 
   // The frame's state before the mark is registered with it and queued in the next cycle. An end
   // status applied in the cycle of the mark has changed the counts already.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        mark_taken <= 1'b0;
-    else if (clear) mark_taken <= 1'b0;
-    else            mark_taken <= mark_attachment;
+  always_ff @(posedge clk) begin
+    if (rst || clear) mark_taken <= 1'b0;
+    else              mark_taken <= mark_attachment;
   end
 
   always_ff @(posedge clk) begin
@@ -1138,9 +1121,8 @@ module new_flow_unit
   assign removal_queued = removal_write != removal_read;
   assign removal_load   = removal_queued && (!removal_valid || removal_apply);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)               removal_valid <= 1'b0;
-    else if (clear)        removal_valid <= 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst || clear)      removal_valid <= 1'b0;
     else if (removal_load) removal_valid <= 1'b1;
     else if (removal_apply) removal_valid <= 1'b0;
   end
@@ -1166,43 +1148,8 @@ module new_flow_unit
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      pending_valid      <= '0;
-      blocked            <= '0;
-      classified_flag    <= '0;
-      reserved           <= '0;
-      any_good           <= '0;
-      settled            <= '0;
-      removal_hold       <= '0;
-      attach_valid       <= '0;
-      attach_ended       <= '0;
-      attach_good        <= '0;
-      node_valid         <= '0;
-      attach_pick_valid  <= 1'b0;
-      list_live          <= '0;
-      list_tail          <= '0;
-      release_go         <= '0;
-      release_1          <= '0;
-      release_2          <= '0;
-      candidate_failed   <= '0;
-      candidate_cap      <= '0;
-      removal_write      <= '0;
-      removal_read       <= '0;
-      pending_fresh      <= '0;
-      pick_valid         <= 1'b0;
-      pending_free_write <= '0;
-      pending_free_read  <= '0;
-      attach_fresh       <= '0;
-      attach_free_write  <= '0;
-      attach_free_read   <= '0;
-      offer_loaded       <= 1'b0;
-      read_for_offer     <= 1'b0;
-      verdict_valid      <= 1'b0;
-      pending_delta      <= '0;
-      events             <= '0;
-      pending_collide    <= 1'b0;
-    end else if (clear) begin
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
       pending_valid      <= '0;
       blocked            <= '0;
       classified_flag    <= '0;
@@ -1394,7 +1341,7 @@ module new_flow_unit
                 !removal_valid && !removal_queued && !mark_taken && !((check_deny || check_abandon) && !takeover);
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (!rst && !clear) begin
       assert (!(event_push_match && event_push_record)) else $error("two event pushes in one cycle");
       assert (!verdict_valid || verdict_ready) else $error("N3 verdict not taken");

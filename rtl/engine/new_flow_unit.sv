@@ -580,18 +580,25 @@ module new_flow_unit
     if (walk_free_valid && walk_free_node >= NODE_W'(ATTACH)) node_busy[walk_free_node[3:0]] = 1'b0;
   end
 
+  // The search is written as gates rather than as a priority of assignments, so that synthesis does
+  // not move its no-free-node case onto the flip-flops' reset input behind the whole search.
+  logic [NODES-1:0] node_lower, node_first;
+  logic [3:0]       node_first_index;
+
+  always_comb begin
+    for (int n = 0; n < NODES; n++) node_lower[n] = (~node_busy & ((NODES'(1) << n) - NODES'(1))) != '0;
+    node_first       = ~node_busy & ~node_lower;
+    node_first_index = '0;
+    for (int n = 0; n < NODES; n++) node_first_index = node_first_index | (4'(n) & {4{node_first[n]}});
+  end
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       node_free_one_hot <= NODES'(1);
       node_free         <= '0;
     end else begin
-      node_free_one_hot <= '0;
-      node_free         <= '0;
-      for (int n = NODES - 1; n >= 0; n--)
-        if (!node_busy[n]) begin
-          node_free_one_hot <= NODES'(1) << n;
-          node_free         <= 4'(n);
-        end
+      node_free_one_hot <= node_first;
+      node_free         <= node_first_index;
     end
   end
 

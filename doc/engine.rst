@@ -1560,14 +1560,12 @@ V_DROP_CAP, counted as PENDING_COLLIDE. A miss that has left the match loop
 can no longer go round without letting its own end status pass it.
 
 The pending table keeps in flip-flops only what is searched or scanned: valid,
-i1 and fp (27 bits each), and the flags classified, any good, settled,
-replace and ready. The generation and the classifier's answer (rule and
-permit) are only read at one index, so they are kept in distributed RAM, with
-one copy for each address they are read at. Key, both buckets, fingerprint,
-port, side and the replace flag are in block RAM (5 EBR). The attachments
-keep their frame (lane, tag, epoch, valid) in flip-flops and their entry,
-generation, end flags and successor in distributed RAM, and each entry's list
-head and tail are in distributed RAM.
+i1, fp and generation (34 bits each), and the flags classified, any good,
+settled, replace and ready. Key, i2, port, side, flags, ICMP type, the
+classifier's answer and the replace slot are in block RAM (165 bits, 5 EBR).
+The attachments keep their frame (lane, tag, epoch, valid) in flip-flops and
+their entry, generation, end flags and successor in distributed RAM, and each
+entry's list head and tail are in distributed RAM.
 
 The share check in N2 uses two registered flags per port, at its share and
 one below it, and adds the entry created by the previous N2, which the flags
@@ -1667,20 +1665,16 @@ timing or for a case the text leaves open.
   the cycle of the choice are in the released list as well, and a handover
   in the cycle of the release or the two after it joins the list before its
   tail is taken and gets no handover_append.
-- Denied reclassifications and abandoned entries are found by one scan that
-  takes a group of eight entries a cycle. The flags are registered, the
-  group's flags are registered with the group number, and the lowest of them
-  gives the pick, which carries whether its entry was denied. An entry that
-  is both denied and abandoned is denied. The scan stays on a group while it
-  finds an entry there and moves to the next group otherwise, so an entry is
-  found within eight cycles of its flag plus one cycle for every entry found
-  ahead of it. The first step leaves out the entries released in its cycle
-  and the one before, entries whose frame counts are being changed or were
-  changed without leaving them settled, the entry being picked and the last
-  pick, so entries of one group are released in consecutive cycles. The pick
-  is checked in the cycle before it against the release and the count step
-  of that cycle, and in its own cycle against the release and the count step
-  that N3 or a removal starts.
+- Denied reclassifications and abandoned entries are found by a scan of the
+  flags in three cycles: the flags are registered, the lowest flag of each
+  group of eight is registered, and the lowest group gives the pick. The
+  first step leaves out the entries released in its cycle and the one
+  before, and entries whose frame counts are being changed or were changed
+  without leaving them settled. The pick is checked in the cycle before it
+  against the release and the count step of that cycle, and in its own
+  cycle against the release and the count step that N3 or a removal
+  starts. The scan leaves out the last pick and the group picks it chooses
+  from, so entries found together are released in consecutive cycles.
   Failed inserts and entries at the cap wait in a register each.
 - The lowest ready entry is found in two registered steps like the scans,
   and its fields are loaded from the field RAM. The loaded entry is checked
@@ -1713,12 +1707,6 @@ timing or for a case the text leaves open.
 - A handover after the tail of a released list writes the successor of that
   tail only while the walk has not freed it. The walk takes a later node
   from handover_append.
-- The permit of an EV_VISIBLE is read from its RAM in N2, and that of a
-  failed insert when the failure arrives, and both are kept up to date with
-  the classifier's writes, so that no RAM read lies on the release choice.
-- Every register is reset synchronously together with the clear, as in the
-  match loop. The flip-flop's own set and reset input then takes both, which
-  saves a LUT4 input on each of the 700 flags.
 - A collision is given on pending_collide, a strobe beside engine_events_t,
   until the register map has PENDING_COLLIDE. order_room is given from N3,
   with the attachment term that the decision used.

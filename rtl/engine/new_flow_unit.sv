@@ -488,7 +488,7 @@ module new_flow_unit
   logic [ATTACH_W-1:0]  n3_attach_index;
   logic [ATTACH-1:0]    n3_attach_one_hot;
   logic                 n3_attach_ended;
-  logic [1:0]           n3_key_halves;
+  logic [PARTS-1:0]     n3_key_parts;
 
   always_ff @(posedge clk) begin
     if (rst || clear) n3_valid <= 1'b0;
@@ -512,7 +512,7 @@ module new_flow_unit
     n3_attach_index <= n2_attach_index;
     n3_attach_one_hot <= ATTACH'(1) << n2_attach_index;
     n3_end_name     <= end_name;
-    n3_key_halves   <= {&key_parts[PARTS-1:PARTS/2], &key_parts[PARTS/2-1:0]};
+    n3_key_parts    <= key_parts;
     n3_pending_room <= pending_room;
     n3_share_room   <= share_room;
     n3_create_room  <= create_room;
@@ -529,7 +529,7 @@ module new_flow_unit
 
   assign n3_may_take = n3_take_terms && !takeover;
 
-  assign key_equal   = &n3_key_halves;
+  assign key_equal   = &n3_key_parts;
   assign attach_room = attach_pick_valid;
   assign append      = n3_miss && !takeover && !n3_nostate && n3_match && key_equal && attach_room;
   assign attach_take = append || (n3_miss && !takeover && n3_created);

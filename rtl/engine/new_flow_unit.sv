@@ -482,6 +482,7 @@ module new_flow_unit
   // N3: key compare, attach or collide, lists, counts, end status
 
   logic                 n3_valid, n3_match, n3_created, n3_nostate, n3_attach_hit, n3_bypass, n3_take_terms;
+  logic                 n3_append_terms, n3_create_terms;
   entry_name_t          n3_end_name;
   logic                 n3_pending_room, n3_share_room, n3_create_room;
   logic [PENDING_W-1:0] n3_entry;
@@ -499,6 +500,17 @@ module new_flow_unit
   always_ff @(posedge clk) begin
     if (rst || clear) n3_take_terms <= 1'b0;
     else              n3_take_terms <= n2_miss && !n2_nostate && (n2_match || create);
+  end
+
+  // append and creation terms registered apart, so that N3 adds only the key compare and the takeover
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      n3_append_terms <= 1'b0;
+      n3_create_terms <= 1'b0;
+    end else begin
+      n3_append_terms <= n2_miss && !n2_nostate && n2_match;
+      n3_create_terms <= n2_miss && create;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -531,8 +543,8 @@ module new_flow_unit
 
   assign key_equal   = &n3_key_parts;
   assign attach_room = attach_pick_valid;
-  assign append      = n3_miss && !takeover && !n3_nostate && n3_match && key_equal && attach_room;
-  assign attach_take = append || (n3_miss && !takeover && n3_created);
+  assign append      = n3_append_terms && !takeover && key_equal && attach_room;
+  assign attach_take = append || (n3_create_terms && !takeover);
   assign collide     = n3_miss && !takeover && !n3_nostate && n3_match && !key_equal;
   assign cap         = n3_miss && !takeover && !n3_nostate && !n3_created && !append;
 

@@ -1066,7 +1066,9 @@ module new_flow_unit
     if (attach_take) begin
     end
 
-    if (successor_write) successor_ram[list_append ? list_tail_now : list_tail[n3.release_entry]] <= new_node;
+    // The address is chosen by the handover alone, which never meets an append, so that the key
+    // compare reaches the write enable only.
+    if (successor_write) successor_ram[handover_direct ? list_tail[n3.release_entry] : list_tail_now] <= new_node;
 
     if (attach_take && n3_created) head_ram[n3_entry] <= NODE_W'(attach_free);
     if (attach_take || handover_window) tail_ram[list_entry] <= new_node;

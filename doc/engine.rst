@@ -1600,12 +1600,14 @@ V_DROP_CAP, counted as PENDING_COLLIDE. A miss that has left the match loop
 can no longer go round without letting its own end status pass it.
 
 The pending table keeps in flip-flops only what is searched or scanned: valid,
-i1, fp and generation (34 bits each), and the flags classified, any good,
-settled, replace and ready. Key, i2, port, side, flags, ICMP type, the
-classifier's answer and the replace slot are in block RAM (165 bits, 5 EBR).
-The attachments keep their frame (lane, tag, epoch, valid) in flip-flops and
-their entry, generation, end flags and successor in distributed RAM, and each
-entry's list head and tail are in distributed RAM.
+i1 and fp (27 bits each), and the flags classified, any good, settled,
+replace and ready. The generation and the classifier's answer (rule and
+permit) are only read at one index, so they are kept in distributed RAM, with
+one copy for each address they are read at. Key, both buckets, fingerprint,
+port, side and the replace flag are in block RAM (5 EBR). The attachments
+keep their frame (lane, tag, epoch, valid) in flip-flops and their entry,
+generation, end flags and successor in distributed RAM, and each entry's list
+head and tail are in distributed RAM.
 
 The share check in N2 uses two registered flags per port, at its share and
 one below it, and adds the entry created by the previous N2, which the flags
@@ -1705,16 +1707,20 @@ timing or for a case the text leaves open.
   the cycle of the choice are in the released list as well, and a handover
   in the cycle of the release or the two after it joins the list before its
   tail is taken and gets no handover_append.
-- Denied reclassifications and abandoned entries are found by a scan of the
-  flags in three cycles: the flags are registered, the lowest flag of each
-  group of eight is registered, and the lowest group gives the pick. The
-  first step leaves out the entries released in its cycle and the one
-  before, and entries whose frame counts are being changed or were changed
-  without leaving them settled. The pick is checked in the cycle before it
-  against the release and the count step of that cycle, and in its own
-  cycle against the release and the count step that N3 or a removal
-  starts. The scan leaves out the last pick and the group picks it chooses
-  from, so entries found together are released in consecutive cycles.
+- Denied reclassifications and abandoned entries are found by one scan that
+  takes a group of eight entries a cycle. The flags are registered, the
+  group's flags are registered with the group number, and the lowest of them
+  gives the pick, which carries whether its entry was denied. An entry that
+  is both denied and abandoned is denied. The scan stays on a group while it
+  finds an entry there and moves to the next group otherwise, so an entry is
+  found within eight cycles of its flag plus one cycle for every entry found
+  ahead of it. The first step leaves out the entries released in its cycle
+  and the one before, entries whose frame counts are being changed or were
+  changed without leaving them settled, the entry being picked and the last
+  pick, so entries of one group are released in consecutive cycles. The pick
+  is checked in the cycle before it against the release and the count step
+  of that cycle, and in its own cycle against the release and the count step
+  that N3 or a removal starts.
   Failed inserts and entries at the cap wait in a register each.
 - The lowest ready entry is found in two registered steps like the scans,
   and its fields are loaded from the field RAM. The loaded entry is checked
@@ -1747,6 +1753,12 @@ timing or for a case the text leaves open.
 - A handover after the tail of a released list writes the successor of that
   tail only while the walk has not freed it. The walk takes a later node
   from handover_append.
+- The permit of an EV_VISIBLE is read from its RAM in N2, and that of a
+  failed insert when the failure arrives, and both are kept up to date with
+  the classifier's writes, so that no RAM read lies on the release choice.
+- Every register is reset synchronously together with the clear, as in the
+  match loop. The flip-flop's own set and reset input then takes both, which
+  saves a LUT4 input on each of the 700 flags.
 - A collision is given on pending_collide, a strobe beside engine_events_t,
   until the register map has PENDING_COLLIDE. order_room is given from N3,
   with the attachment term that the decision used.
@@ -1769,9 +1781,9 @@ earliest, when that end status has passed N3.
 
 The unit alone reaches its 100 MHz target on both seeds (make
 ooc-new_flow_unit, with the wrapper's port registers). Commit a38c71b is the
-design before the changes of this section's timing bullets, and the figures
-of 34d6da9 were repeated on the merge 10d58e1, which leaves the unit as it
-is:
+design before the changes of this section's timing bullets, the figures of
+34d6da9 were repeated on the merge 10d58e1, which leaves the unit as it is,
+and c2a3bc2 is the unit after the changes described under `Size`_:
 
 =======  ====  ========  =====  =====  =====  ===  =======  ===========================================
 Commit   Seed  Fmax MHz  LUT4   CCU2C  FF     EBR  DPR16X4  Worst path
@@ -1780,6 +1792,8 @@ a38c71b  1     87.21     9,467  159    5,100  5    140      63 levels, 4.55 ns l
 a38c71b  2     83.88     9,467  159    5,100  5    140      10 levels, 2.54 ns logic, 9.38 ns routing
 34d6da9  1     101.08    9,825  55     5,814  5    140      10 levels, 2.73 ns logic, 7.16 ns routing
 34d6da9  2     103.76    9,825  55     5,814  5    140      4 levels, 5.88 ns logic, 3.76 ns routing
+c2a3bc2  1     103.33    7,803  55     5,410  5    168      9 levels, 2.66 ns logic, 7.02 ns routing
+c2a3bc2  2     105.40    7,803  55     5,410  5    168      7 levels, 1.92 ns logic, 7.57 ns routing
 =======  ====  ========  =====  =====  =====  ===  =======  ===========================================
 
 On a38c71b the worst path of seed 1 ran through the 64-bit carry chain that
@@ -1808,6 +1822,124 @@ seed (99.76 and 96.18 MHz). Selecting the compare of the created key after
 the field RAM compare (1ab0017) put the block RAM output on the worst path at
 87.00 and 88.83 MHz, so the select stays ahead of the compare. The first RTL
 reached 46.45 and 47.33 MHz with 11,422 LUT4.
+
+Size
+~~~~
+
+On 34d6da9 the unit took 9,825 LUT4 against the 3,400 of its estimate.
+scripts/attribute_cells.py shares every LUT4 and carry cell of the
+out-of-context netlist equally between the register, RAM and output groups
+that its output reaches, and tb/unit/pipe_newflow/cell_groups.txt gathers
+the groups into the parts of the unit. make pipe-newflow-cells prints the
+table from the netlist of make ooc-new_flow_unit. The before column is the
+netlist of 1c966be, whose unit is that of 34d6da9, and the after column that
+of c2a3bc2. Flip-flops leave out the wrapper's 1,141 port registers, which
+the report above counts by another rule, and a part's LUT4 include the logic
+in front of its outputs.
+
+=======================================  ===========  ==========  =========  ========
+Part                                     LUT4 before  LUT4 after  FF before  FF after
+=======================================  ===========  ==========  =========  ========
+pending search by (i1, fp)               2,229        2,257       1,937      1,937
+pending, attachment and node flags       2,061        1,393       769        656
+attachment search by frame               1,225        1,054       920        920
+deny and abandon scan                    1,157        386         466        169
+frame counts and epoch removals          709          493         95         100
+ready scan and offer                     670          515         286        287
+releases, lists and the walks' port      652          736         69         156
+free entry and attachment numbers        235          232         162        189
+event register, N2 and N3                230          228         562        564
+key compare                              215          215         22         22
+generation and answer RAMs               163          19          128        1
+classifier requests                      159          159         0          0
+per-port shares and counts               67           41          11         9
+field RAM and its outputs                53           51          193        193
+other                                    0            22          0          13
+total                                    9,825        7,803       5,620      5,216
+=======================================  ===========  ==========  =========  ========
+
+Four changes made the unit smaller, each checked with make
+pipe-newflow-test and make pipe-engine-test (figures out of context):
+
+- The generation and the classifier's answer are read from distributed RAM
+  instead of through 64-way multiplexers of flip-flops (c836880, 919 LUT4
+  fewer for 24 DPR16X4 more).
+- Denied and abandoned entries are found by one scan (e2a9a41) that takes a
+  group of eight a cycle (952ebb8), in place of two priority picks over all
+  64 entries (about 790 LUT4 and 300 FF fewer).
+- The end or mark of the attachment found in N1 is compared by attachment
+  number rather than through 64 one-hot terms (a944c4d, 88 LUT4 fewer
+  together with the registered permits).
+- Every register is reset synchronously with the clear (d2e74eb, 220 LUT4
+  fewer), which the flip-flop's own reset input then takes.
+
+Only the group scan changes what is seen at the ports. A denied or
+abandoned entry may be released up to eight cycles later than before and in
+another order, well inside the testbench's limit of 32 cycles, and the
+listed release-kinds difference of make pipe-engine-test fell from 8 to 4
+verdicts.
+
+Two attempts were reverted because they made nothing smaller. Comparing the
+attachments with the match loop's port alone, since only the match loop
+pushes end statuses, gave 38 LUT4 more, and registering one-hots of the
+count and release pipelines instead of decoding them gave 4 LUT4 fewer for
+116 flip-flops more. Comparing the key of the entry created last in N1
+instead of in N2 gave 134 LUT4 more.
+
+The two searches in the push cycle are now 42 % of the unit. A 26-bit
+compare of a pending entry takes about 30 LUT4, where 18 would do, because
+synthesis merges the push select into every compared bit. The same 64
+compares against one registered operand map to 21 LUT4 an entry in this
+flow. Forming the select once with a keep attribute, in a module of its own
+(which read_slang flattens) or with a zero default that gives it too many
+inputs for the compare's LUT4 changed the count by less than 2 % either way
+and left the compares merged, so the searches stay as the design has them. Most of the remaining distance to the estimate is in
+the two searches and the per-entry flags.
+
+Timing moved with every step. The key compare in N3 reaches the attachment
+take and the successor write, and three intermediate commits missed 100 MHz
+on one seed on that path (95.52, 98.15 and 97.08 MHz), until the append and
+creation terms were registered apart (0dd559c) and the successor address was
+chosen by the handover alone (c2a3bc2). ANDing the key parts into two halves
+in N2 instead put the field RAM's 5.05 ns clock-to-output ahead of six LUT4
+levels and reached 91.27 and 89.37 MHz (e83f5b4, reverted). With the
+synchronous reset, synthesis moved the no-free-node case of the handover
+node search onto the flip-flops' reset input behind the whole search, 11
+levels at 94.26 MHz on d2e74eb, so that search is written as gates
+(cc63231). scripts/logic_levels.py finds 9 LUT4 levels at 50 endpoints on
+c2a3bc2, against 29 on 34d6da9, and 8 or fewer at every other: the release
+choice (10), the failed and cap candidates (18), the free attachment and
+successor writes (12), the scan group (3) and single endpoints of the count
+step, the field RAM address and n2_ended, and the free node (4).
+
+=======  ====  ========  =====  =====  =======  ======
+Commit   Seed  Fmax MHz  LUT4   FF     DPR16X4  TRELLIS_COMB
+=======  ====  ========  =====  =====  =======  ======
+c836880  1     105.36    8,906  5,692  164      10,058
+c836880  2     95.52     8,906  5,692  164      10,058
+e2a9a41  1     109.05    8,696  5,533  164      9,848
+e2a9a41  2     104.36    8,696  5,533  164      9,848
+a944c4d  1     102.03    8,608  5,534  168      9,784
+a944c4d  2     103.02    8,608  5,534  168      9,784
+952ebb8  1     105.08    8,027  5,396  168      9,203
+952ebb8  2     98.15     8,027  5,396  168      9,203
+d2e74eb  1     106.96    7,807  5,408  168      8,983
+d2e74eb  2     94.26     7,807  5,408  168      8,983
+cc63231  1     100.93    7,864  5,408  168      9,040
+cc63231  2     97.08     7,864  5,408  168      9,040
+e83f5b4  1     91.27     7,834  5,402  168      9,010
+e83f5b4  2     89.37     7,834  5,402  168      9,010
+0dd559c  1     95.28     7,784  5,410  168      8,960
+0dd559c  2     105.23    7,784  5,410  168      8,960
+c2a3bc2  1     103.33    7,803  5,410  168      8,979
+c2a3bc2  2     105.40    7,803  5,410  168      8,979
+=======  ====  ========  =====  =====  =======  ======
+
+Every row has 55 CCU2C and 5 EBR. Against the estimate's 9 EBR and 102
+DPR16X4 the unit uses 4 EBR fewer and 66 DPR16X4 more. The RAMs that are
+read in the cycle they are addressed (attachments, lists, free and removal
+queues) are distributed RAM, and the generation RAM has a copy for each of
+its six read addresses.
 
 Maintenance
 -----------

@@ -5,6 +5,7 @@
 import argparse
 import collections
 import json
+import os
 import re
 import sys
 
@@ -17,25 +18,25 @@ def group_of(name, prefix):
     if prefix:
         name = name[len(prefix):] if name.startswith(prefix) else "port " + name
     name = re.split(r"_TRELLIS_FF_Q|_TRELLIS_DPR|_DP16KD|_LUT4_|_CCU2C_", name)[0]
-    name = re.sub(r"\[\d+\]|__\d+_\d+", "", name)
+    name = re.sub(r"\[\d+\]", "", name)
     name = re.sub(r"\.\d+(\.\d+)*$", "", name)
     return name
 
 
 # A flip-flop that lost its name is named after the first register assigned in its always block.
-def block_name(src):
+def block_name(src, root):
     place = re.search(r"([^|:]+\.sv):(\d+)", src)
     if not place:
         return "register without a name"
     try:
-        with open(place.group(1)) as handle:
+        with open(os.path.join(root, place.group(1))) as handle:
             lines = handle.readlines()[int(place.group(2)) - 1:int(place.group(2)) + 8]
     except OSError:
         return f"register of {place.group(1)} line {place.group(2)}"
     for line in lines:
         assigned = re.search(r"(\w+)(\[[^\]]*\])?\s*<=", line)
         if assigned:
-            return f"block of {assigned.group(1)}"
+            return assigned.group(1)
     return f"register of {place.group(1)} line {place.group(2)}"
 
 
@@ -60,12 +61,13 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--prefix", default="", help="hierarchy prefix of the unit's own cells")
     parser.add_argument("--rules", help="file of 'regex<TAB>category' lines that merge groups")
+    parser.add_argument("--sources", default=".", help="folder that the netlist's source paths start from")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
         module = json.load(handle)["modules"][args.top]
 
-    drivers, sinks = {}, collections.defaultdict(list)
+    drivers = {}
     for name, cell in module["cells"].items():
         kind = cell["type"]
         if kind in IGNORED:
@@ -79,8 +81,6 @@ def main():
                     continue
                 if directions[port] == "output":
                     drivers[bit] = name
-                else:
-                    sinks[bit].append(name)
 
     # an output port is a group of its own
     port_groups = collections.defaultdict(set)
@@ -97,8 +97,9 @@ def main():
         if cell["type"] == "TRELLIS_FF":
             output = outputs.get(cell["connections"]["Q"][0], name)
             if re.search(r"_(TRELLIS_FF|LUT4|CCU2C)_", output):
-                output = block_name(cell.get("attributes", {}).get("src", ""))
-            groups[name] = group_of(output, args.prefix)
+                groups[name] = block_name(cell.get("attributes", {}).get("src", ""), args.sources)
+            else:
+                groups[name] = group_of(output, args.prefix)
         elif cell["type"] in ENDPOINTS:
             groups[name] = group_of(name, args.prefix)
 
@@ -158,7 +159,9 @@ def main():
             for group in targets:
                 totals[category(group)][kind] += 1 / len(targets)
         elif kind in ENDPOINTS:
-            totals[category(groups[name])][kind] += 1
+            # the wrapper's own registers are counted apart, the logic in front of them by their port
+            wrapper = groups[name].startswith("port ")
+            totals["port registers of the wrapper" if wrapper else category(groups[name])][kind] += 1
 
     kinds = ["LUT4", "CCU2C", "PFUMX", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD"]
     print("group\t" + "\t".join(kinds))

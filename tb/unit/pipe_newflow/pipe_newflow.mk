@@ -4,7 +4,7 @@ NF_PKGS  := rtl/pkg/ngh_pkg.sv rtl/pkg/ngh_hash_pkg.sv rtl/engine/engine_pkg.sv
 NF_RTL   := rtl/engine/new_flow_unit.sv
 NF_SEEDS ?= 1 2 3
 
-.PHONY: pipe-newflow-test pipe-newflow-lint pipe-newflow-sim pipe-newflow-plant
+.PHONY: pipe-newflow-test pipe-newflow-lint pipe-newflow-sim pipe-newflow-plant pipe-newflow-cells
 
 pipe-newflow-test: pipe-newflow-lint pipe-newflow-sim
 
@@ -30,3 +30,7 @@ pipe-newflow-sim: $(NF_BUILD)/sim/Vnewflow_bench
 
 pipe-newflow-plant:
 	python3 $(NF_DIR)/plant.py
+
+# LUT4 and flip-flops of the out-of-context netlist shared out between the unit's parts
+pipe-newflow-cells: $(BUILD)/ooc-units/new_flow_unit/netlist.json
+	python3 scripts/attribute_cells.py $< --top ooc_new_flow_unit --prefix unit. --rules $(NF_DIR)/cell_groups.txt

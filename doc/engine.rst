@@ -1879,12 +1879,14 @@ another order, well inside the testbench's limit of 32 cycles, and the
 listed release-kinds difference of make pipe-engine-test fell from 8 to 4
 verdicts.
 
-Two attempts were reverted because they made nothing smaller. Comparing the
-attachments with the match loop's port alone, since only the match loop
-pushes end statuses, gave 38 LUT4 more, and registering one-hots of the
-count and release pipelines instead of decoding them gave 4 LUT4 fewer for
-116 flip-flops more. Comparing the key of the entry created last in N1
-instead of in N2 gave 134 LUT4 more.
+Four attempts were reverted because they made nothing smaller (figures of
+the unit synthesized alone). Comparing the attachments with the match loop's
+port alone, since only the match loop pushes end statuses, gave 38 LUT4
+more. Registering one-hots of the count and release pipelines instead of
+decoding them gave 4 LUT4 fewer for 116 flip-flops more. Comparing the key of
+the entry created last in N1 instead of in N2 gave 134 LUT4 more. A ready
+scan by groups of eight, like the deny and abandon scan, gave 2 LUT4 fewer,
+and an entry at the cap then waited past the testbench's release limit.
 
 The two searches in the push cycle are now 42 % of the unit. A 26-bit
 compare of a pending entry takes about 30 LUT4, where 18 would do, because

@@ -1895,14 +1895,15 @@ compares against one registered operand map to 21 LUT4 an entry in this
 flow. Forming the select once with a keep attribute, in a module of its own
 (which read_slang flattens) or with a zero default that gives it too many
 inputs for the compare's LUT4 changed the count by less than 2 % either way
-and left the compares merged, so the searches stay as the design has them. Most of the remaining distance to the estimate is in
-the two searches and the per-entry flags.
+and left the compares merged, so the searches stay as the design has them.
+Most of the remaining distance to the estimate is in the two searches and
+the per-entry flags.
 
 Timing moved with every step. The key compare in N3 reaches the attachment
-take and the successor write, and three intermediate commits missed 100 MHz
-on one seed on that path (95.52, 98.15 and 97.08 MHz), until the append and
-creation terms were registered apart (0dd559c) and the successor address was
-chosen by the handover alone (c2a3bc2). ANDing the key parts into two halves
+take and the successor write, and four intermediate commits missed 100 MHz
+on one seed on that path (95.52, 98.15, 97.08 and 95.28 MHz), until the
+append and creation terms were registered apart (0dd559c) and the successor
+address was chosen by the handover alone (c2a3bc2). ANDing the key parts into two halves
 in N2 instead put the field RAM's 5.05 ns clock-to-output ahead of six LUT4
 levels and reached 91.27 and 89.37 MHz (e83f5b4, reverted). With the
 synchronous reset, synthesis moved the no-free-node case of the handover
@@ -1914,9 +1915,15 @@ choice (10), the failed and cap candidates (18), the free attachment and
 successor writes (12), the scan group (3) and single endpoints of the count
 step, the field RAM address and n2_ended, and the free node (4).
 
-=======  ====  ========  =====  =====  =======  ======
+The rows of 1c966be repeat those of 34d6da9. Over the steps the logic cells
+that the image fills (TRELLIS_COMB, LUT4 and distributed RAM together) fell
+from 10,833 to 8,979.
+
+=======  ====  ========  =====  =====  =======  ============
 Commit   Seed  Fmax MHz  LUT4   FF     DPR16X4  TRELLIS_COMB
-=======  ====  ========  =====  =====  =======  ======
+=======  ====  ========  =====  =====  =======  ============
+1c966be  1     101.08    9,825  5,814  140      10,833
+1c966be  2     103.76    9,825  5,814  140      10,833
 c836880  1     105.36    8,906  5,692  164      10,058
 c836880  2     95.52     8,906  5,692  164      10,058
 e2a9a41  1     109.05    8,696  5,533  164      9,848
@@ -1935,7 +1942,7 @@ e83f5b4  2     89.37     7,834  5,402  168      9,010
 0dd559c  2     105.23    7,784  5,410  168      8,960
 c2a3bc2  1     103.33    7,803  5,410  168      8,979
 c2a3bc2  2     105.40    7,803  5,410  168      8,979
-=======  ====  ========  =====  =====  =======  ======
+=======  ====  ========  =====  =====  =======  ============
 
 Every row has 55 CCU2C and 5 EBR. Against the estimate's 9 EBR and 102
 DPR16X4 the unit uses 4 EBR fewer and 66 DPR16X4 more. The RAMs that are

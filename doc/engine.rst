@@ -1916,8 +1916,8 @@ successor writes (12), the scan group (3) and single endpoints of the count
 step, the field RAM address and n2_ended, and the free node (4).
 
 The rows of 1c966be repeat those of 34d6da9. Over the steps the logic cells
-that the image fills (TRELLIS_COMB, LUT4 and distributed RAM together) fell
-from 10,833 to 8,979.
+that the image fills (TRELLIS_COMB, which counts the LUT4, carry and
+distributed RAM cells) fell from 10,833 to 8,979.
 
 =======  ====  ========  =====  =====  =======  ============
 Commit   Seed  Fmax MHz  LUT4   FF     DPR16X4  TRELLIS_COMB

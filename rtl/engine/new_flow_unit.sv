@@ -774,7 +774,6 @@ module new_flow_unit
   // entry that is both is denied. The scan stays on a group while it finds an entry there. The entry
   // being picked from the group and the registered pick are left out, so that the entries of a group
   // are picked in consecutive cycles.
-  //
   // The scan sees the flags of three cycles ago. An entry released since, or whose frame counts changed
   // since without leaving it settled, must not be picked. The first step leaves out what it can see of
   // these, and the second step checks the next pick against the release and count step of its cycle

@@ -1723,8 +1723,9 @@ timing or for a case the text leaves open.
   of that cycle, and in its own cycle against the release and the count step
   that N3 or a removal starts.
   Failed inserts and entries at the cap wait in a register each.
-- The lowest ready entry is found in two registered steps like the scans,
-  and its fields are loaded from the field RAM. The loaded entry is checked
+- The lowest ready entry is found in two registered steps, the lowest flag
+  of each group of eight and then the lowest group, and its fields are
+  loaded from the field RAM. The loaded entry is checked
   against its ready flag and copied into the offer register, which drives
   offer. offer_valid adds the release of its own cycle, a waiting entry at
   the cap, running, the takeover and the UNEST_CAP flag of the entry's
@@ -1759,7 +1760,7 @@ timing or for a case the text leaves open.
   the classifier's writes, so that no RAM read lies on the release choice.
 - Every register is reset synchronously together with the clear, as in the
   match loop. The flip-flop's own set and reset input then takes both, which
-  saves a LUT4 input on each of the 700 flags.
+  saves a LUT4 input on each of the roughly 700 flags.
 - A collision is given on pending_collide, a strobe beside engine_events_t,
   until the register map has PENDING_COLLIDE. order_room is given from N3,
   with the attachment term that the decision used.

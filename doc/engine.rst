@@ -1089,10 +1089,11 @@ now that a lane may have two undecided lookups (model rules 34 to 36):
   newer end status waits behind the older one.
 - While the lane's older frame is an RST whose lookup is undecided, or whose
   delete goes round behind a lock, the newer lookup goes round. A per-lane
-  flag (rst_open) is set at the pick of a lookup with RST and cleared when
-  that lookup is decided with nothing left to apply, or its delete is applied
-  or dropped. Without it the newer frame hits a flow that the older RST then
-  deletes.
+  flag (rst_open) is set when a lookup with RST passes M2 to a read or a
+  compare job, and cleared when that lookup is decided with nothing left to
+  apply, or its delete is applied or dropped. Until the RST is decided, a bit
+  per verdict place (rst_wait) also sends the lane's newer lookup round.
+  Without them the newer frame hits a flow that the older RST then deletes.
 
 All apply in RW as well. A lookup that goes round is granted again through
 the replay queue.
@@ -1288,6 +1289,14 @@ The RTL settles these points, which the design leaves open:
   source's pair to the destination for the unestablished count.
 - An exclusion that RW sets in the cycle of a port B write of the same slot
   is not set, because RW compared a record read before that write.
+- rst_open is cleared one cycle after RW decides its lookup, unless that
+  decision took a hold or sent the update round. It then stays until the
+  RST's end status at M2 finds the hold or nothing. If the end status finds
+  the update still waiting, it stays until that update's context is free,
+  which is after the delete commit or the drop. A lookup that was already
+  older than the RST when RW decided it is spared (rst_behind), because the
+  RST's delete waits for that lookup. An epoch operation clears the flag of
+  its lane, and update passes never go round by it.
 - The buckets and fp of each context are kept twice, in flip-flops for the
   port B compares and in distributed RAM for the replay head.
 - The match loop takes bucket_1, bucket_2 and fp of a maintenance operation
@@ -1328,6 +1337,7 @@ e307c7e  83.82         81.23         14,451  5,733  8, 8        merge of m2_wrot
 3811b15  82.44         86.62         14,249  5,756  8, 10       context writes one cycle late
 0024765  91.87         91.48         14,499  5,756  9, 9        held slot from two RAM copies, m2_wrote by number
 d1cca5a  89.26         92.93         14,577  5,756  10, 10      merge of pipe-int, m2_wrote without free entries
+9663f8e  91.54         89.20         14,803  5,921  9, 9        rst_open and rst_wait
 =======  ============  ============  ======  =====  ==========  =================================================
 
 The loop between M2 and the next M1 spans the whole table: M1 gathers the
@@ -2939,7 +2949,7 @@ model rule 18                      slot stays in flight until sram_port has move
 model rules 33, 37                 two verdict places per lane, older first, an ahead verdict waits for
                                    the older frame's verdict when the older lookup misses
 model rules 34 to 36               the order rules of M2 and RW, no newer hold while the older lookup
-                                   is undecided (record path), rst_open not built (`Open points`_)
+                                   is undecided (record path), rst_open and rst_wait (match loop)
 model rule 38                      compare job decided in RW from the image, as in the RW table
 model rule 39                      cleared mark set by a commit's M2, RW sends a cleared entry's update
                                    round
@@ -3084,12 +3094,15 @@ These points are still to be settled by the pipeline model or the first RTL:
 - The pick parity, the compare queue order and the release kinds other than
   visibility are outside the pipeline model, and the pipeline model never
   combines two undecided lookups of a lane with its tables.
-- rst_open (model rule 36) is not built in match_loop, so a lane's newer
-  lookup can still hit a flow that the lane's older RST frame deletes after
-  it. The bit-exact model's order rules have neither rst_open nor the rule
-  that a newer lookup takes no hold while the older one is undecided, and the
-  engine testbench follows the engine's match order, so no case checks either
-  rule.
+- The bit-exact model applies an RST whose update went round at the end
+  status that lets it through, while the engine deletes the flow only at the
+  delete commit a few passes later. A lookup of another lane in between is
+  answered from the in-flight image by the engine and as a miss by the model.
+  No case places a lookup in that window.
+- The model queues a newer lookup's held-back state change when the older
+  lookup is decided, and the engine at the update's next pass. A state event
+  of another lane between the two is ordered differently, which changes no
+  verdict but can change the state in an export record.
 
 Testbench
 ---------
@@ -3140,6 +3153,8 @@ ORDER_VISIBLE                              resolve, of the ready key of the slot
                                            the fingerprint written in the same cycle
 EV_CLOSED pushed by the record path        close, of the key made visible with that release entry
 ORDER_COMMIT with a clear on port B        age_check of the flow that the SRAM holds at the slot
+ORDER_COMMIT of a delete commit            none, the model deleted the flow at the end status that
+                                           let the RST through
 ORDER_EPOCH, once the new-flow unit has    lane_reset
 taken its EV_EPOCH
 offer taken by maintenance                 reserve, of the offered key, ahead of an ORDER_EPOCH whose
@@ -3193,6 +3208,7 @@ release         frames released without an insert are not ones the model would i
 abandon-order   the engine abandons no entry that the model still holds open
 aging           each tick deletes what the model's own sweep deletes, and every commit deletes a
                 flow that the model holds and expires
+delete          a delete commit clears a flow that the model no longer holds
 flows, unique   flows_in_use and the preloaded flows equal the model's flows, and no key is in two
                 slots (filter and SRAM contents)
 filter          the filter's blocks hold exactly the port B writes seen
@@ -3248,6 +3264,12 @@ takeover-win        24 lookups sent 0 to 23 cycles before an sram_clk reset
 queued-write        counterexample 9: lookups of a new flow while the SRAM takes no command
 rst-age             counterexample 4: an RST at 8 offsets around the age check of its flow, then the
                     flow opened from the other side
+rst-newer           model rule 36: while the answerer's first frame holds the slot, the opener's
+                    lane sends an RST and an ACK of the flow, the ACK once right behind the RST and
+                    once after the RST's end status. The ACK must get V_DROP_NOSTATE.
+hold-newer          model rule 35: lane 1's older lookup meets two false positives while its newer
+                    lookup takes a state event on another flow, and lane 0 then sends an RST and an
+                    ACK of that flow. The ACK must miss before the older lookup is decided.
 insert-no-path      the new flow's buckets and the 168 within three moves full (680 flows)
 new-flow-flood      review rows 10 and 41: port 0 sends a new flow in every frame time at UNEST_CAP
                     32, ports 1 to 7 established flows at line rate with every 40th frame a new
@@ -3289,7 +3311,8 @@ The scoreboard has these limits. The key of a visible insert is found
 among the model's ready keys by bucket and fingerprint, and a replace, which
 writes no fingerprint, by the record's slot. A list released without an
 insert is ordered at its first verdict, not at its release. A move commit
-and an age commit are told apart by the port B write of the same cycle. An
+and an age commit are told apart by the port B write of the same cycle, and
+a delete commit by the match loop's M2 decode of the cycle before. An
 ORDER_LOOKUP for a lookup already decided fails the decision check, because
 the order stream has one record per decision. The drains check reads the
 units' idle outputs and no table contents, and the per-port unestablished
@@ -3316,6 +3339,7 @@ takeover-before-drain   takeover walk started before the pipe drains         dec
 key-flit-swap           halves of the second key flit swapped                order           traffic
 old-epoch-kept          a completed message of an old epoch kept             epoch           epoch
 verdict-old-epoch       verdict of an old epoch delivered                    verdict-epoch   epoch-attached
+rst-open-lost           no lookup goes round behind a decided RST            rst-newer       rst-newer
 ======================  ===================================================  ==============  ===============
 
 takeover_start waits for takeover_flushed and drained, and takeover-before-drain

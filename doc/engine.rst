@@ -3101,8 +3101,9 @@ These points are still to be settled by the pipeline model or the first RTL:
   No case places a lookup in that window.
 - The model queues a newer lookup's held-back state change when the older
   lookup is decided, and the engine at the update's next pass. A state event
-  of another lane between the two is ordered differently, which changes no
-  verdict but can change the state in an export record.
+  of another lane between the two is ordered differently, so an RST of that
+  lane can delete the flow in the engine while the model still waits for the
+  newer frame's end status. No case places an event in that window.
 
 Testbench
 ---------

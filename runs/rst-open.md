@@ -94,6 +94,8 @@ it did before.
 make pipe-match-test has no case of its own for rst_open. The model applies
 an RST whose update went round at the end status that lets it through,
 while the engine deletes at the later delete commit, so a lookup of another
-lane in that window would be answered differently. No case places one
-there. The full-length run, the top-level testbench and the chip image were
+lane in that window would be answered differently. The model also queues a
+held-back change when the older lookup is decided, where the engine takes it
+at the update's next pass, so another lane's event between the two is ordered
+differently. No case places a lookup or an event in either window. The full-length run, the top-level testbench and the chip image were
 not run on this change.

@@ -2971,7 +2971,7 @@ c9be9f0  76.85   79.76   31,732  20,196  88     9       front's op carry into th
                                                         offer into the match loop's m1_clear, and
                                                         new-flow n3_key_parts into its
                                                         count_forward
-d59ced9  73.22   79.01   31,011  20,159  88     11      record path's compare queue head into the
+8b8e510  73.22   79.01   31,011  20,159  88     11      record path's compare queue head into the
                                                         front's context key RAM (both seeds)
 a7da9d6  76.81   79.18   32,959  20,417  88     10      front's op carry into the port A address
                                                         of the filter blocks (both seeds)
@@ -2979,9 +2979,10 @@ a7da9d6  76.81   79.18   32,959  20,417  88     10      front's op carry into th
 
 Fmax is in MHz. FF leaves out the wrapper's port registers, and Levels is
 the deepest path of logic_levels.py. 1c966be has the RTL of d05d4d6, and
-d59ced9 is main with the second undecided lookup per lane, without the
-changes below. 8ac2fda still had the filter's empty flags described below.
-a7da9d6 is d59ced9 with the changes below merged. The
+8b8e510 is main with the second undecided lookup per lane and the smaller
+new-flow unit, without the changes below. 8ac2fda still had the filter's
+empty flags described below. a7da9d6 is the changes below merged with main at
+d59ced9, before the smaller new-flow unit. The
 structural depth of an unchanged unit moves by one level between two
 syntheses of the engine, because ABC maps the whole netlist at once, so a
 single run shows which paths are long, not a level gained or lost.

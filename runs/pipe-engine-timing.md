@@ -11,13 +11,13 @@ these paths starts or ends in their own logic, without a change at any
 port.
 
 ```
-make ooc-flow_engine_pipe             # 1c966be, c9be9f0, 8ac2fda, d59ced9, a7da9d6; seeds 1 and 2 side by side
+make ooc-flow_engine_pipe             # 1c966be, c9be9f0, 8ac2fda, a7da9d6, 8b8e510, d0ab234; seeds 1 and 2 side by side
 make ooc-record_path ooc-flow_walks ooc-path_search ooc-pending_classify ooc-filter_array
 python3 scripts/logic_levels.py --top ooc_flow_engine_pipe build/ooc-units/flow_engine_pipe/netlist.json
 make pipe-record-test pipe-record-plant pipe-walks-test pipe-walks-plant
 make path-search-test path-search-plant engine-units-test engine-units-plant
 make engine-classify-cosim engine-classify-cosim-negative engine-blocks engine-sim lint
-make pipe-engine-test PIPE_JOBS=2     # b538b70, 45d09d4, a7da9d6 and d59ced9
+make pipe-engine-test PIPE_JOBS=2     # b538b70, 45d09d4, a7da9d6, d59ced9 and d0ab234 (PIPE_JOBS=1)
 ```
 
 ## Cause and fix
@@ -57,11 +57,13 @@ are now registered without the clear and used under rw_valid (28fd490).
 | 1c966be | 69.36 | 77.58 | 31,361 | 20,155 | 10 | 1,897 |
 | c9be9f0 | 76.85 | 79.76 | 31,732 | 20,196 | 9 | 1,406 |
 | 8ac2fda | 79.20 | 75.91 | 31,636 | 20,013 | 10 | 2,484 |
-| d59ced9 (main) | 73.22 | 79.01 | 31,011 | 20,159 | 11 | 1,984 |
+| 8b8e510 (main) | 73.22 | 79.01 | 31,011 | 20,159 | 11 | 1,984 |
 | a7da9d6 (d59ced9 merged) | 76.81 | 79.18 | 32,959 | 20,417 | 10 | 1,919 |
 
-FF leaves out the wrapper's registers. On main at d59ced9, which has the
-second undecided lookup per lane but none of these changes, the worst path
+FF leaves out the wrapper's registers. a7da9d6 is this branch merged with
+main at d59ced9, and 8b8e510 is main one merge later, with the smaller
+new-flow unit (about 2,000 LUT4 fewer) but none of these changes. On
+8b8e510 the worst path
 on both seeds is the one the registered compare queue head removes, from the
 record path's job_head through the take into the front's context key RAM
 (11 levels, 9.91 to 10.91 ns of routing). The worst path of c9be9f0 and of
@@ -93,7 +95,9 @@ listed misses cadence-spare and shared-rate. After main was merged
 (a7da9d6), 40 of 44 cases pass, and the four that fail are the same as on
 main at d59ced9 in the same run: release-kinds' verdict, cadence-spare in
 line-rate and shared-fingerprint, and tenth-spare-shared at 46.3 cycles a
-frame. make pipe-record-plant caught 17 of 17 planted faults and
+frame. After the second merge of main (d0ab234, main at 3c24e1b), 42 of 46
+cases pass with the same four failing, one failing check and three known
+misses, which is what main records for 3c24e1b. make pipe-record-plant caught 17 of 17 planted faults and
 pipe-walks-plant 21 of 22 with one equivalent on a7da9d6, path-search-plant
 13 of 13 and engine-units-plant 27 of 27 on 849dbb2 (the filter's flag plant
 left with its logic). make engine-sim of the one-cycle engine, which also

@@ -2975,6 +2975,9 @@ c9be9f0  76.85   79.76   31,732  20,196  88     9       front's op carry into th
                                                         front's context key RAM (both seeds)
 a7da9d6  76.81   79.18   32,959  20,417  88     10      front's op carry into the port A address
                                                         of the filter blocks (both seeds)
+d0ab234  80.10   70.45   31,481  20,178  88     11      front's next_op into the match loop's
+                                                        ctx_answered, match loop M2 op into
+                                                        port_b_valid
 =======  ======  ======  ======  ======  =====  ======  ==========================================
 
 Fmax is in MHz. FF leaves out the wrapper's port registers, and Levels is
@@ -2982,7 +2985,9 @@ the deepest path of logic_levels.py. 1c966be has the RTL of d05d4d6, and
 8b8e510 is main with the second undecided lookup per lane and the smaller
 new-flow unit, without the changes below. 8ac2fda still had the filter's
 empty flags described below. a7da9d6 is the changes below merged with main at
-d59ced9, before the smaller new-flow unit. The
+d59ced9, before the smaller new-flow unit, and d0ab234 the same merged with
+main at 3c24e1b, which has the smaller new-flow unit and the match loop's
+rst_open. The
 structural depth of an unchanged unit moves by one level between two
 syntheses of the engine, because ABC maps the whole netlist at once, so a
 single run shows which paths are long, not a level gained or lost.

@@ -59,6 +59,7 @@ are now registered without the clear and used under rw_valid (28fd490).
 | 8ac2fda | 79.20 | 75.91 | 31,636 | 20,013 | 10 | 2,484 |
 | 8b8e510 (main) | 73.22 | 79.01 | 31,011 | 20,159 | 11 | 1,984 |
 | a7da9d6 (d59ced9 merged) | 76.81 | 79.18 | 32,959 | 20,417 | 10 | 1,919 |
+| d0ab234 (3c24e1b merged) | 80.10 | 70.45 | 31,481 | 20,178 | 11 | 2,588 |
 
 FF leaves out the wrapper's registers. a7da9d6 is this branch merged with
 main at d59ced9, and 8b8e510 is main one merge later, with the smaller
@@ -77,7 +78,10 @@ setup     0.19 13.01 Source unit.filter.g_position[3].g_bit[6].block.0.0.ADB5
 2.52 ns logic, 10.49 ns routing
 ```
 
-On 8ac2fda both worst paths are the new-flow unit's: on seed 1 from
+On d0ab234, merged with main at 3c24e1b, the worst paths are the match
+loop's: on seed 1 from the front's next_op into ctx_answered (7 levels,
+10.57 ns of routing), on seed 2 from M2's op into port_b_valid (10 levels,
+11.65 ns of routing). On 8ac2fda both worst paths are the new-flow unit's: on seed 1 from
 window_0_next through the maintenance offer into the match loop's m1_clear
 (10 levels, 10.09 ns of routing), on seed 2 from n3_key_parts into
 count_forward (6 levels, 11.46 ns of routing).

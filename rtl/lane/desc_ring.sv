@@ -26,8 +26,7 @@ module desc_ring
   input  logic [FLOW_HASH_W-1:0] hash_in,
   output logic [PTR_W-1:0]       tail_start,
 
-  // verdicts, epoch and live entry already checked, tag also a cycle ahead
-  input  logic [TAG_W-1:0]       verdict_next_tag,
+  // verdicts, epoch and live entry already checked
   input  logic                   verdict_valid,
   input  logic [TAG_W-1:0]       verdict_tag,
   input  logic [2:0]             verdict_code,
@@ -49,7 +48,6 @@ module desc_ring
 
   // egress view
   output logic [7:0]             group_est,
-  output logic [7:0]             group_held,
   output logic [7:0]             group_rel,
   output logic                   cand_new,
   output logic [TAG_W:0]         latency_ptr,
@@ -152,10 +150,6 @@ module desc_ring
   // the verdict of a frame behind the hold pointer is ignored
   assign verdict_late = {1'b0, verdict_tag - tail[TAG_W-1:0]} < hold_ptr - tail;
 
-  // A hit of a flow hash that still has released frames in the ring waits for them, so it is
-  // held with them to the hold limit rather than the latency limit.
-  logic verdict_follows;
-
   always_comb begin
     pick_first  = '0;
     pick_second = '0;
@@ -255,7 +249,7 @@ module desc_ring
             end
           end
           EEV_HOLD: begin
-            pick_first.from             = states(D_REL, D_EST);
+            pick_first.from             = states(D_REL, D_REL);
             pick_first.to               = D_DONE;
             pick_first.strobe.drop_hold = 1'b1;
           end
@@ -275,7 +269,6 @@ module desc_ring
   rule_t            first, second, third;
   fate_events_t     always_strobe;
   cause_e           cause;
-  logic             held;
   fate_t            stored;
   fate_t            written;
   desc_st_e         cur, nxt;
@@ -297,7 +290,6 @@ module desc_ring
       third         <= '0;
       always_strobe <= '0;
       cause         <= CAUSE_DENY;
-      held          <= 1'b0;
       stored        <= '0;
     end else begin
       source        <= pick;
@@ -308,7 +300,6 @@ module desc_ring
       third         <= pick_third;
       always_strobe <= pick_always;
       cause         <= pick_cause;
-      held          <= pick == SRC_VERDICT && verdict_follows;
       stored        <= write_fate && idx == pick_idx ? written : fate_mem[pick_idx];
     end
   end
@@ -349,7 +340,6 @@ module desc_ring
 
   // candidate bits and released counts
   logic                   noted;
-  logic                   noted_held;
   logic [TAG_W-1:0]       noted_idx;
   desc_st_e               noted_from, noted_to;
   logic                   count_op;
@@ -359,13 +349,13 @@ module desc_ring
 
   // Candidate bits in rows of eight descriptors, read by the egress sweep a row at a time. A
   // change rewrites its row, which the ring clear sets to zero.
-  (* ram_style = "distributed" *) logic [23:0] cand_mem [RING / 8];
+  (* ram_style = "distributed" *) logic [15:0] cand_mem [RING / 8];
 
-  logic [7:0] noted_est, noted_held_row, noted_rel;
+  logic [7:0] noted_est, noted_rel;
   logic [7:0] noted_bit;
 
-  assign {noted_est, noted_held_row, noted_rel} = cand_mem[noted_idx[TAG_W-1:3]];
-  assign {group_est, group_held, group_rel}      = cand_mem[sweep_group];
+  assign {noted_est, noted_rel} = cand_mem[noted_idx[TAG_W-1:3]];
+  assign {group_est, group_rel} = cand_mem[sweep_group];
   assign noted_bit = 8'd1 << noted_idx[2:0];
 
   always_ff @(posedge clk)
@@ -374,18 +364,14 @@ module desc_ring
     else if (noted)
       cand_mem[noted_idx[TAG_W-1:3]] <=
         {noted_est & ~noted_bit | (noted_to == D_EST ? noted_bit : '0),
-         noted_held_row & ~noted_bit | (noted_to == D_EST && noted_held ? noted_bit : '0),
          noted_rel & ~noted_bit | (noted_to == D_REL ? noted_bit : '0)};
 
-  // released and held frames of a flow hash are counted
-  assign counted_to   = noted_to == D_REL || (noted_to == D_EST && noted_held);
-  assign counted_from = noted_from == D_REL || (noted_from == D_EST && |(noted_held_row & noted_bit));
+  // released frames of each flow hash are counted
+  assign counted_to   = noted_to == D_REL;
+  assign counted_from = noted_from == D_REL;
 
-  // released frames of the flow hash the egress asks about, and of the verdict to come
-  always_ff @(posedge clk) begin
-    check_released  <= count_mem[check_hash] != 8'd0;
-    verdict_follows <= count_mem[hash_mem[verdict_next_tag]] != 8'd0;
-  end
+  // released frames of the flow hash the egress asks about
+  always_ff @(posedge clk) check_released <= count_mem[check_hash] != 8'd0;
 
   // The flow hash comes straight from the parser's key, so it is written a cycle late. No
   // verdict or event of the frame can read it that early.
@@ -577,7 +563,6 @@ module desc_ring
       tail_start  <= '0;
       cand_new    <= 1'b0;
       noted       <= 1'b0;
-      noted_held  <= 1'b0;
       noted_idx   <= '0;
       noted_from  <= D_WAIT;
       noted_to    <= D_WAIT;
@@ -608,7 +593,6 @@ module desc_ring
       else if (!start_read) tail_start <= start_ptr;
 
       noted      <= write_fate;
-      noted_held <= held;
       noted_idx  <= idx;
       noted_from <= cur;
       noted_to   <= nxt;

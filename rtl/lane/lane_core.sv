@@ -68,7 +68,7 @@ module lane_core
   logic                   eev_valid, eev_grant, eev_done, eev_ok;
   eev_kind_e              eev_kind;
   logic [TAG_W-1:0]       eev_idx;
-  logic [7:0]             group_est, group_held, group_rel;
+  logic [7:0]             group_est, group_rel;
   logic                   cand_new;
   logic                   start_read;
   logic [TAG_W-1:0]       start_idx;
@@ -108,7 +108,6 @@ module lane_core
     .latency_limit  (cfg.latency_limit),
     .hold_limit     (cfg.hold_limit),
     .init_busy      (init_busy),
-    .verdict_next_tag (verdict.tag),
     .head           (head),
     .tail           (tail),
     .alloc          (alloc),
@@ -136,7 +135,6 @@ module lane_core
     .eev_done       (eev_done),
     .eev_ok         (eev_ok),
     .group_est      (group_est),
-    .group_held     (group_held),
     .group_rel      (group_rel),
     .cand_new       (cand_new),
     .latency_ptr    (latency_ptr),
@@ -271,7 +269,6 @@ module lane_core
     .open_idx       (open_idx),
     .open_ready     (open_ready),
     .group_est      (group_est),
-    .group_held     (group_held),
     .group_rel      (group_rel),
     .cand_new       (cand_new),
     .sweep_group    (sweep_group),

@@ -5,7 +5,8 @@ module lane_egress
   parameter int OUT_DEPTH   = 4,
   parameter int FLOW_HASH_W = 6,
   parameter int WIRE_AHEAD  = 32,
-  parameter int RELEASE_MARGIN = 16
+  parameter int RELEASE_MARGIN = 16,
+  parameter int RELEASE_WAIT   = 512
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -23,7 +24,6 @@ module lane_egress
   input  logic             open_ready,
   output logic [TAG_W-4:0] sweep_group,
   input  logic [7:0]       group_est,
-  input  logic [7:0]       group_held,
   input  logic [7:0]       group_rel,
   input  logic             cand_new,
   input  logic [7:0][FLOW_HASH_W-1:0] group_hash,
@@ -72,7 +72,6 @@ module lane_egress
   logic             dirty;
   logic             check_wait;
   logic             found_est, found_rel, rel_older;
-  logic             est_held;
   logic [TAG_W-1:0] est_idx, rel_idx;
   logic [TAG_W-1:0] send_idx;
   logic             take_rel, send_rel, first_due;
@@ -85,7 +84,7 @@ module lane_egress
   // only for live descriptors, so only the oldest group needs a mask, at its first visit
   // below the oldest descriptor and at its second visit, after a wrap, from it upwards.
   logic [GW-1:0] group;
-  logic [7:0]    est_bits, held_bits, rel_bits, mask;
+  logic [7:0]    est_bits, rel_bits, mask;
   logic          est_hit, rel_hit;
   logic [2:0]    est_pos, rel_pos;
   logic [TAG_W:0] live_span;
@@ -94,7 +93,6 @@ module lane_egress
   assign live_span   = head - tail;
   assign live_groups = (GW + 1)'((32'(tail[2:0]) + 32'(live_span) - 1) >> 3);
   assign est_bits    = group_est;
-  assign held_bits   = group_held;
   assign rel_bits    = group_rel;
   assign sweep_group = group;
 
@@ -140,8 +138,7 @@ module lane_egress
   assign rel_age      = rel_idx - tail[TAG_W-1:0];
   assign latency_span = latency_ptr - tail;
   assign hold_span    = hold_ptr - tail;
-  assign est_late_now = found_est && !est_held && {1'b0, est_age} < latency_span ||
-                        found_est && est_held && {1'b0, est_age} < hold_span;
+  assign est_late_now = found_est && {1'b0, est_age} < latency_span;
   assign rel_late_now = found_rel && {1'b0, rel_age} < hold_span;
 
   // a cycle old, which only delays a drop
@@ -151,6 +148,29 @@ module lane_egress
   end
   // released frames of the flow hash exist, and one of them may be older
   assign blocked      = check_released && found_rel && rel_older;
+
+  // Released frames go first once one has waited RELEASE_WAIT cycles, counted from the first
+  // choice that saw it or from the last released frame taken. A port that receives at line rate
+  // while the egress is behind never leaves the wire free, so the frame would otherwise wait
+  // until the hold limit drops it.
+  logic                          release_seen;
+  logic [$clog2(RELEASE_WAIT):0] release_waited;
+  logic                          release_due;
+
+  assign release_due = release_waited[$clog2(RELEASE_WAIT)];
+
+  always_ff @(posedge clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
+      release_seen   <= 1'b0;
+      release_waited <= '0;
+    end else begin
+      if (state == E_DECIDE) release_seen <= found_rel;
+      if (!release_seen || (eev_done && eev_ok && eev_kind == EEV_TAKE && take_rel))
+        release_waited <= '0;
+      else if (!release_due)
+        release_waited <= release_waited + 1'b1;
+    end
+  end
 
   // read side
   logic [1:0]       read_pending;
@@ -281,7 +301,6 @@ module lane_egress
       found_est    <= 1'b0;
       found_rel    <= 1'b0;
       rel_older    <= 1'b0;
-      est_held     <= 1'b0;
       est_idx      <= '0;
       rel_idx      <= '0;
       send_idx     <= '0;
@@ -337,7 +356,6 @@ module lane_egress
           if (est_hit && !found_est) begin
             found_est  <= 1'b1;
             est_idx    <= {group, est_pos};
-            est_held   <= held_bits[est_pos];
             est_step   <= step;
           end
           if (rel_hit && !found_rel) begin
@@ -363,18 +381,21 @@ module lane_egress
 
         // A frame is taken only when the wire is almost free, so that it starts on the wire
         // soon after, and the choice is made as late as the pipeline allows. An established
-        // frame that waits for older released frames of its flow hash is held with them, and
-        // meets the latency limit only when it is next.
+        // frame that waits for older released frames of its flow hash is dropped at once if
+        // it is late while a released frame holds the wire, and otherwise when it is next.
         E_DECIDE: begin
           eev_valid <= 1'b1;
           state     <= E_EVENT;
-          if (est_late && !blocked) begin
-            if (est_held) eev_kind <= EEV_HOLD;
-            else          eev_kind <= EEV_LATENCY;
+          if (est_late && (!blocked || release_wire)) begin
+            eev_kind <= EEV_LATENCY;
             eev_idx  <= est_idx;
           end else if (rel_late) begin
             eev_kind <= EEV_HOLD;
             eev_idx  <= rel_idx;
+          end else if (wire_ready && found_rel && release_due) begin
+            eev_kind <= EEV_TAKE;
+            eev_idx  <= rel_idx;
+            take_rel <= 1'b1;
           end else if (wire_ready && found_est && blocked) begin
             eev_valid <= 1'b0;
             offset    <= tail[2:0];
@@ -414,9 +435,7 @@ module lane_egress
             state <= E_START;
           end else if (same_hit || (match_valid && match_last)) begin
             eev_valid <= 1'b1;
-            if (same_hit || !est_late) eev_kind <= EEV_TAKE;
-            else if (est_held)         eev_kind <= EEV_HOLD;
-            else                       eev_kind <= EEV_LATENCY;
+            eev_kind  <= same_hit || !est_late ? EEV_TAKE : EEV_LATENCY;
             eev_idx   <= same_hit ? {match_group, same_pos} : est_idx;
             take_rel  <= same_hit;
             state     <= E_EVENT;

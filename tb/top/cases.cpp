@@ -270,9 +270,12 @@ void mixed(Bench& bench) {
 // idle gaps, brief RXC pauses under the loss time and new flows that hold frames
 // A released frame holds its egress for 8 ns a byte, and established frames that arrive behind it
 // may pass the latency limit. Every established frame that is sent must meet 2 us, and every one
-// that is not must have been dropped while a released frame held the wire.
+// that is not must have been dropped while a released frame held the wire. A port's new flows can
+// come faster than the classifier serves them, so whether one finds room in its port's share is
+// taken from the chip.
 void stalls(Bench& bench) {
     bench.scoreboard.set_release_drops(true);
+    bench.scoreboard.set_room_from_chip(true);
     std::vector<Flow> flows = open_flows(bench, 3, PROTO_UDP);
     for (int round = 0; round < (bench.options.full ? 300 : 25); ++round) {
         for (int port = 0; port < ngh::PORTS; ++port) {

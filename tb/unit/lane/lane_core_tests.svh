@@ -45,6 +45,13 @@ function automatic int flow_with_other_hash(input int base, input int avoid);
   return n;
 endfunction
 
+function automatic int flow_with_same_hash(input int base, input int match);
+  int n;
+  n = base;
+  while (fold(expected_key(PORT, 6, flow(n))) != fold(expected_key(PORT, 6, flow(match)))) n++;
+  return n;
+endfunction
+
 task automatic test_priority();
   int a, b, c;
   lane_reset("class priority");
@@ -249,13 +256,24 @@ endtask
 task automatic test_wire_order();
   lane_reset("class priority on the wire");
   rx_gap = 1;
-  plan = '{'{V_FWD_HIT, 800}, '{V_FWD_NEW, 100}, '{V_FWD_HIT, 4}};
+  plan = '{'{V_FWD_HIT, 4}, '{V_FWD_NEW, 100}, '{V_FWD_HIT, 4}};
   void'(send(udp_frame(flow(1), 1358, 0)));
   void'(send(udp_frame(flow(2), 18, 1)));
   while (tx_frames.size() < 1) @(posedge clk);
   void'(send(udp_frame(flow(3), 18, 2)));
   settle();
   expect_sent("wire order", '{0, 2, 1});
+
+  // the same, but the released frame has waited more than RELEASE_WAIT behind the long frame
+  lane_reset("released frame past its wait on the wire");
+  rx_gap = 1;
+  plan = '{'{V_FWD_HIT, 800}, '{V_FWD_NEW, 100}, '{V_FWD_HIT, 4}};
+  void'(send(udp_frame(flow(1), 1358, 0)));
+  void'(send(udp_frame(flow(2), 18, 1)));
+  while (tx_frames.size() < 1) @(posedge clk);
+  void'(send(udp_frame(flow(3), 18, 2)));
+  settle();
+  expect_sent("release wait on the wire", '{0, 1, 2});
 
   // back to back at a limit below one frame time, the backlog alone decides
   lane_reset("latency limit below one frame time");
@@ -271,7 +289,7 @@ endtask
 
 // same-flow order holds only for the same flow hash
 task automatic test_same_hash();
-  int a, c;
+  int a, b, c;
   lane_reset("same-flow order, other hash released earlier");
   tx_ready_pct = 25;
   a = 10;
@@ -284,14 +302,61 @@ task automatic test_same_hash();
   settle();
   expect_sent("same hash", '{0, 2, 3, 1});
 
-  // the established frame waits for three released frames of its flow, past the latency limit
-  lane_reset("established frame held behind its own released frames");
+  // The established frame waits for three released frames of its flow and cannot meet the
+  // latency limit, so it is dropped while they hold the wire.
+  lane_reset("established frame behind its own released frames");
   cfg.latency_limit = 16'd126;
   plan = '{'{V_FWD_NEW, 300}, '{V_FWD_NEW, 300}, '{V_FWD_NEW, 300}, '{V_FWD_HIT, 300}};
   for (int n = 0; n < 4; n++) void'(send(udp_frame(flow(c), 18, n)));
   settle();
-  expect_sent("held with its flow", '{0, 1, 2, 3});
-  check(count_latency == 0, $sformatf("held with its flow: %0d latency drops", count_latency));
+  expect_sent("behind its own flow", '{0, 1, 2});
+  check(count_latency == 1 && count_hold == 0,
+        $sformatf("behind its own flow: %0d latency drops, %0d hold drops", count_latency, count_hold));
+  check(fates() == 4, "behind its own flow: one fate per frame");
+
+  // Another flow whose flow hash equals that of a released frame waits behind it as if it were
+  // the same flow. It must still meet the latency limit or be dropped while the released frame
+  // holds the wire.
+  lane_reset("established frame behind a released frame of the same flow hash");
+  cfg.latency_limit = 16'd126;
+  tx_ready_pct = 25;
+  b = flow_with_same_hash(50, a);
+  plan = '{'{V_FWD_HIT, 0}, '{V_FWD_NEW, 20}, '{V_FWD_HIT, 20}};
+  void'(send(tcp_frame(flow(30), TCP_ACK, 1400, 0)));
+  void'(send(tcp_frame(flow(a), TCP_SYN, 40, 1)));
+  void'(send(tcp_frame(flow(b), TCP_ACK, 40, 2)));
+  settle();
+  expect_sent("same hash behind release", '{0, 1});
+  check(count_latency == 1 && count_hold == 0,
+        $sformatf("same hash behind release: %0d latency drops, %0d hold drops", count_latency, count_hold));
+  check(fates() == 3, "same hash behind release: one fate per frame");
+endtask
+
+// A port that receives faster than its egress sends always has an established frame ready when
+// the wire frees. A released frame must still leave long before the hold limit.
+task automatic test_release_wait();
+  int sent_at, released_at;
+  lane_reset("released frame behind a steady stream of established frames");
+  cfg.latency_limit = 16'd126;
+  cfg.hold_limit = 20'd3000;
+  rx_gap = 1;
+  plan.push_back('{V_FWD_HIT, 4});
+  plan.push_back('{V_FWD_NEW, 4});
+  for (int n = 2; n < 160; n++) plan.push_back('{V_FWD_HIT, 4});
+  void'(send(udp_frame(flow(1), 958, 0)));
+  void'(send(udp_frame(flow(2), 18, 1)));
+  for (int n = 2; n < 160; n++) void'(send(udp_frame(flow(3 + n % 2), 18, n)));
+  settle();
+  released_at = -1;
+  foreach (tx_frames[i]) if (tx_frames[i].bytes == sent[1]) released_at = i;
+  sent_at = released_at >= 0 ? int'(tx_frames[released_at].wire_first - real'(rx_word_cycle[stamp_word[1]])) : -1;
+  check(released_at >= 0 && count_hold == 0,
+        $sformatf("release wait: released frame %s, %0d hold drops", released_at >= 0 ? "sent" : "not sent",
+                  count_hold));
+  check(released_at >= 0 && sent_at < 1000,
+        $sformatf("release wait: released frame reached the wire %0d cycles after its 64th byte", sent_at));
+  expect_wire_start("release wait", '{0}, 126 + 16);
+  check(fates() == 160, "release wait: one fate per frame");
 endtask
 
 // a frame still waiting for its verdict at the hold limit is dropped, whatever the verdict
@@ -539,6 +604,7 @@ task automatic run_tests();
   test_wire_latency();
   test_wire_order();
   test_same_hash();
+  test_release_wait();
   test_waiting_hold();
   test_link_stall();
   test_ring_wrap();

@@ -304,6 +304,89 @@ void stalls(Bench& bench) {
     bench.check_engine_counters();
 }
 
+// the lane's flow hash, the XOR fold of the normalized key into six bits
+int lane_hash(const Flow& flow) {
+    ngh::PackedKey key = key_of(flow).pack();
+    int hash = 0;
+    for (int i = 0; i < 118; ++i) {
+        uint64_t word = i < 64 ? key.lo : key.hi;
+        hash ^= static_cast<int>((word >> (i % 64)) & 1) << (i % 6);
+    }
+    return hash;
+}
+
+// One inside port receives 64-byte frames back to back, with a released frame now and then.
+// Its receive clock is set 50 ppm slower than tx_clk, because a kept frame may leave right at the
+// latency limit and a surplus frame would then be dropped outside a released frame.
+int line_rate_port(Bench& bench) {
+    int port = 2 * static_cast<int>(bench.random.below(ngh::PAIRS));
+    Clock& clock = bench.sources[port]->clock();
+    clock.set_offset(bench.options.tx_ppm - clock.spec().drift_ppm - 50.0);
+    return port;
+}
+
+// A port that receives back to back while its egress is behind a released frame never leaves
+// the wire free for the next released frame, which must still leave well before the hold limit.
+// Each run starts with a 1,000-byte released frame, whose wire time puts the egress about the
+// latency limit behind, and a 64-byte one follows 10 frames later.
+void release_line_rate(Bench& bench) {
+    bench.scoreboard.set_release_drops(true);
+    bench.scoreboard.set_room_from_chip(true);
+    std::vector<Flow> flows = open_flows(bench, 2, PROTO_UDP);
+    int port = line_rate_port(bench);
+    int runs = bench.options.full ? 10 : 2;
+    for (int run = 0; run < runs; ++run) {
+        for (int k = 0; k < 130; ++k) {
+            FrameSpec spec;
+            if (k == 0 || k == 10) {
+                spec.length = k == 0 ? 1000 : 64;
+                bench.send(bench.new_flow(port / 2, PROTO_UDP), spec);
+                continue;
+            }
+            bench.send(flows[port + k % 2], spec);
+        }
+        bench.drain();
+    }
+    bench.check_counters(ALL_PORTS);
+    bench.check_engine_counters();
+}
+
+// An established frame whose flow hash equals that of a released frame waits behind it, as a
+// later frame of the same flow must. It gets the latency limit all the same, so it leaves within
+// 2 us of its last byte or is dropped while a released frame holds the wire. A 1,000-byte released
+// frame holds the wire while a 64-byte frame of a new flow and then the established frame come in,
+// so the new flow's frame is released before the established frame has its verdict.
+void release_same_hash(Bench& bench) {
+    bench.scoreboard.set_release_drops(true);
+    bench.scoreboard.set_room_from_chip(true);
+    std::vector<Flow> flows = open_flows(bench, 3, PROTO_UDP);
+    int port = line_rate_port(bench);
+    const Flow& waiting = flows[3 * (port / 2)];
+    int runs = bench.options.full ? 10 : 2;
+    for (int run = 0; run < runs; ++run) {
+        Flow fresh = bench.new_flow(port / 2, PROTO_UDP);
+        while (lane_hash(fresh) != lane_hash(waiting) || lane_hash(fresh) == lane_hash(flows[3 * (port / 2) + 1]) ||
+               lane_hash(fresh) == lane_hash(flows[3 * (port / 2) + 2]))
+            fresh = bench.new_flow(port / 2, PROTO_UDP);
+        for (int k = 0; k < 40; ++k) {
+            FrameSpec spec;
+            if (k == 0) {
+                spec.length = 1000;
+                bench.send(bench.new_flow(port / 2, PROTO_UDP), spec);
+                continue;
+            }
+            if (k == 1) {
+                bench.send(fresh, spec);
+                continue;
+            }
+            bench.send(k == 5 ? waiting : flows[3 * (port / 2) + 1 + k % 2], spec);
+        }
+        bench.drain();
+    }
+    bench.check_counters(ALL_PORTS);
+    bench.check_engine_counters();
+}
+
 // A fault on every third frame, on established and new flows. One inside port in turn opens a new
 // flow every fourth round, about 220,000 a second, so that with the misses of runts whose FCS falls
 // into the key the classifier stays below its 535,714 a second. Released frames take egress time
@@ -919,6 +1002,8 @@ const std::vector<Case>& all_cases() {
         {"line_rate_short", "64-byte frames at line rate on all eight ports", line_rate_short},
         {"mixed", "mixed sizes, TCP, UDP, ICMP, VLAN, IPv4 options, fragments, other traffic", mixed},
         {"stalls", "idle gaps, short RXC pauses, held new-flow frames", stalls},
+        {"release_line_rate", "a released frame behind a port that receives back to back", release_line_rate},
+        {"release_same_hash", "an established frame behind a released frame of its flow hash", release_same_hash},
         {"bad_fcs", "bad FCS on established and new flows", bad_fcs},
         {"rx_er", "RX_ER inside frames", rx_er},
         {"runts", "frames under 64 bytes", runts},

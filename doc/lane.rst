@@ -150,7 +150,7 @@ release flags       128 × 2       distributed  entry behind the tail, a cycle a
 frame start         128 × 12      distributed  oldest frame or egress take
 flow hash           128 × 6       distributed  verdict tag and event port
 banked flow hash    8 × 16 × 6    distributed  sweep group
-candidate rows      16 × 24       distributed  sweep group and event port
+candidate rows      16 × 16       distributed  sweep group and event port
 released counts     64 × 8        distributed  three ports, one of them read-modify-write
 ==================  ============  ===========  ========================================
 
@@ -166,8 +166,8 @@ one cycle. The queues of the link, the event queue and the output queue hold
 The release flags repeat the generation bit and whether the state is D_DONE.
 The flags of the descriptor behind the tail are read ahead into a register,
 with the write of the event port forwarded, so the release decision starts
-from flops. The candidate bits (established, held, released) are kept in rows
-of eight descriptors. A change reads its row and writes it back, and the ring
+from flops. The candidate bits (established, released) are kept in rows of
+eight descriptors. A change reads its row and writes it back, and the ring
 clear sets every row to zero. The flow hash of a lookup is written a cycle after
 the lookup is pushed, which no verdict or event of the frame can overtake.
 
@@ -193,11 +193,13 @@ event makes a new candidate during a sweep, the sweep starts again.
 
 The sweep result is decided in this order:
 
-1. an established frame older than the latency pointer is dropped,
+1. an established frame older than the latency pointer is dropped, unless
+   same-flow ordering blocks it and no released frame holds the wire,
 2. a released frame older than the hold pointer is dropped,
 3. nothing is taken while the wire backlog exceeds 32 cycles,
-4. the established frame is sent, unless same-flow ordering blocks it,
-5. the released frame is sent.
+4. the released frame is sent if the released class has waited RELEASE_WAIT,
+5. the established frame is sent, unless same-flow ordering blocks it,
+6. the released frame is sent.
 
 The transmit FIFO of the partner port holds 512 words, about 16 µs of wire
 time, and tx_ready only reports that it is full. A frame handed over early
@@ -225,23 +227,34 @@ verdict comes after the window. Two released frames back to back close the
 window early, between the end of the first and the start of the second.
 
 Every descriptor keeps a 6-bit flow hash, the XOR fold of its normalized key.
-The ring counts the released and the held descriptors (see below) of each
-hash value. An established frame is blocked when the count of its hash is not
+The ring counts the released descriptors of each hash value. An established
+frame is blocked when the count of its hash is not
 zero and the oldest released frame is older than it. A second pass then sweeps from the oldest
 descriptor up to the established frame for a released frame of the same hash,
 comparing eight hashes per cycle from a copy of the hashes banked by the low
 index bits, and sends the first one found. The established frame is sent if
-none is found. Released frames of other flows never go ahead of an established
-frame. A hash collision can only delay an established frame, never reorder a
-flow.
+none is found. A hash collision can only delay an established frame, never
+reorder a flow.
 
-A hit whose flow hash still has released or held frames in the ring when its
-verdict arrives is marked held. It keeps its class and the same-flow order, but it
-waits for those frames on the wire, so the hold limit applies to it instead
-of the latency limit. Without the mark, the first hits of every new flow whose
-release burst outlasts the latency limit would be dropped. An established
-frame that is blocked in the second pass is likewise judged against the
-latency limit only when it is next to go.
+An established frame that waits in this way keeps the latency limit. Once
+the latency pointer has passed it, it is dropped at once if a released frame
+holds the wire, and otherwise when it is next to go, which is right after the
+second pass has taken the released frame of its hash, so the drop falls while
+that frame holds the wire. The first hits of a new flow behind a long release
+burst are therefore dropped, and so is a frame of another flow whose hash
+collides. An earlier version marked such a frame held and gave it the hold
+limit, and in the top-level case stalls a frame of another flow left 3,182 ns
+after its last byte.
+
+Released frames of other flows go ahead of an established frame only when the
+released class has waited RELEASE_WAIT (512) cycles. The wait is counted
+while the last choice saw a released frame, and starts again at zero after
+each released frame taken, so that at most one released frame in 512 cycles
+goes ahead of established frames. A port that receives back to back while the
+egress is behind never leaves the wire free, because an established frame is
+ready each time the backlog falls to 32 cycles, and without the wait the
+released frame stayed until the hold limit dropped it. RELEASE_WAIT must be a
+power of two, because its top bit is the flag.
 
 A frame is read from the store buffer cut-through. The first word is read in
 the cycle in which the ring answers the take, and the read is dropped if the
@@ -310,15 +323,15 @@ because the limit less the next ahead value is registered a cycle before.
 A new LATENCY_LIMIT or HOLD_LIMIT therefore takes effect one cycle after
 lane_cfg_t changes.
 
-==================================  ==================================
+==================================  ===========================================================
 Descriptor behind the pointer       Result
-==================================  ==================================
+==================================  ===========================================================
 established, latency pointer        drop_latency when it is next
+same, behind a released frame       drop_latency at once while a released frame holds the wire
 same, still being received          drop_latency or drop_bad at its end
-established and held, hold pointer  drop_hold when it is next
 released, hold pointer              drop_hold when it is next
 no verdict yet, hold pointer        drop_hold when the verdict arrives
-==================================  ==================================
+==================================  ===========================================================
 
 Counting
 --------
@@ -342,8 +355,8 @@ drop_buffer         no descriptor or buffer room at the start, buffer full,
 drop_other          other traffic denied by the zone (other_permit 0)
 drop_latency        established frame behind the latency pointer, at its end
                     status if it was still being received
-drop_hold           released or held frame behind the hold pointer, or a
-                    frame whose verdict came after the hold pointer passed it
+drop_hold           released frame behind the hold pointer, or a frame
+                    whose verdict came after the hold pointer passed it
 rx_malformed        ended good before its key was complete
 ==================  ==========================================================
 

@@ -786,6 +786,13 @@ among frames whose verdict is known, in two classes, each oldest first:
 2. released frames (V_FWD_NEW)
 
 A frame still waiting for its verdict does not block a frame of either class.
+A port that receives back to back while its egress is behind always has an
+established frame ready when the wire frees, so the released class is given
+the wire once it has waited RELEASE_WAIT (512 cycles, 6.8 µs). The wait is
+counted from the first choice that saw a released frame, and again from each
+released frame taken. The established frames that then cannot meet 2 µs are
+dropped while the released frame holds the wire (see `Latency behind a
+released frame`_).
 
 Each descriptor keeps a flow hash of the normalized key, computed in the lane.
 Before an established frame is sent, every older released frame with the same
@@ -811,11 +818,14 @@ frame`_). The hold age counts from the
 64th byte (or the last byte, if the frame is shorter). A released frame, or a
 frame still waiting for its verdict, whose hold age passes HOLD_LIMIT before
 it starts is dropped and counted in DROP_HOLD, and a verdict that arrives for
-it later is ignored. A hit whose flow hash still has released or waiting
-frames in the ring is held: it keeps the established class but takes the hold
-limit, because its older frames must leave first.
+it later is ignored. An established frame that waits for older released
+frames of its flow hash keeps the latency limit. If it cannot meet it, it is
+dropped, at once while a released frame holds the wire and otherwise as soon
+as the released frames of its hash have been taken. The flow hash has 6 bits,
+so such a frame can belong to another flow, and the 2 µs bound must hold for
+it all the same.
 These limits bound the latency at line rate, when the egress has lost time to
-held frames or to clock tolerance that it cannot win back at full load.
+released frames or to clock tolerance that it cannot win back at full load.
 
 Transmit
 --------
@@ -1331,6 +1341,23 @@ frame). Three other rules were weighed:
   frame 90 left the wire. With seed 1 on commit 69fe3ca, 4 of 7 latency drops
   fell outside a released frame.
 
+An established frame whose flow hash has an older released frame in the ring
+waits for it, as a later frame of a new flow must wait for the flow's released
+frames. It is judged by the latency limit like any other established frame. In
+the stalls case (seed 1) frame 535 of a new flow on port 6 was released while
+released frame 519 (923 bytes) held the wire, and established frame 551 of
+another flow with the same 6-bit flow hash came in behind it. The first design
+held such a frame to the hold limit, and frame 551 left 3,182 ns after its last
+byte. It is now dropped while frame 519 holds the wire.
+
+A released frame waits for a free wire for at most RELEASE_WAIT. While a port
+receives back to back, its egress stays as far behind as the last released
+frame put it, so an established frame is ready whenever the wire frees. In
+the same run port 6 received back to back from 496 to 562 µs, and frame 584 of
+a new flow, released at 499.7 µs, was dropped at the hold limit at 555.5 µs.
+The wait costs the established frames that arrive while the released frame is
+sent and cannot meet 2 µs, which are dropped in its window as above.
+
 Store buffer
 ------------
 
@@ -1366,7 +1393,12 @@ them are lost to DROP_BUFFER:
   new flows on all eight ports, the classifier wait is 1,120 × PENDING_SHARE
   cycles. PENDING_SHARE defaults to 3, which gives 3,360 cycles (44.8 µs) and
   leaves 1,140 cycles (15.2 µs) for the insert, the release and the egress. A
-  share of 4 would leave 20 cycles.
+  share of 4 would leave 20 cycles. Of the 1,140 cycles the egress takes at
+  most RELEASE_WAIT (512 cycles) and the wire time of the frame ahead, when
+  the entry has one frame, because the frames of the earlier entries were
+  answered at least 1,120 cycles before. Each further frame attached to the
+  same entry can wait RELEASE_WAIT more while the port receives back to back,
+  so a burst of frames of one new flow can still reach the hold limit.
 
 A share of 8 with a hold limit of 7,500 cycles (100 µs) broke both bounds.
 Under a flood on every port each share stayed full, new-flow frames waited up

@@ -454,9 +454,19 @@ changes them, and the model mirrors every value written.
      - sizes from 64 to 1,518 bytes, TCP, UDP with a VLAN tag, ICMP echo and others, IPv4 options, fragments, other traffic of nine kinds, one frame too short for its key, judged as overload because ICMP errors open new flows at line rate
      - key extraction, other-traffic defaults, malformed frames
    * - ``stalls``
-     - random idle gaps, RXC paused for 3 us between frames, new flows whose frames are held. Every established
-       frame sent must meet 2 us, and every one dropped must pass ``latency_drop_release``
+     - random idle gaps, RXC paused for 3 us between frames, new flows whose frames are held, the room of
+       their misses taken from the chip. Every established frame sent must meet 2 us, and every one dropped
+       must pass ``latency_drop_release``
      - stalls below the RXC loss time, latency drops behind released frames
+   * - ``release_line_rate``
+     - one inside port receives 64-byte frames back to back with its receive clock 50 ppm below tx_clk, a
+       1,000-byte and then a 64-byte released frame in each run of 130 frames (2 runs, 10 with ``--full``),
+       checked as ``stalls`` is
+     - a released frame must leave before the hold limit while its port receives back to back
+   * - ``release_same_hash``
+     - the same port, a 1,000-byte released frame on the wire while a 64-byte frame of a new flow and then an
+       established frame of another flow with the same 6-bit lane flow hash come in, checked as ``stalls`` is
+     - an established frame that waits behind a released frame of its flow hash keeps the 2 us bound
    * - ``bad_fcs``, ``rx_er``, ``runts``, ``giants``
      - the fault on every third frame, on established and new flows, one inside port in turn opening a new flow every fourth round (below the classifier's rate), inside ports judged as overload
      - receive errors and their counters

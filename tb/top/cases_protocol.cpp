@@ -347,6 +347,9 @@ void cx_move_fp_order(Bench& bench) {
 
 // 8: lookups whose filter read is in flight when the insert makes the fingerprint visible
 void cx_insert_visible(Bench& bench) {
+    // a frame that hits behind released frames of its flow may miss 2 us, and is then dropped while
+    // they hold the wire
+    bench.scoreboard.set_release_drops(true);
     int repeats = bench.options.full ? 12 : 3;
     for (int r = 0; r < repeats; ++r) {
         Flow flow = bench.new_flow(static_cast<int>(bench.random.below(ngh::PAIRS)), PROTO_UDP);
@@ -372,6 +375,8 @@ void cx_insert_visible(Bench& bench) {
 
 // 9: lookups of a fresh record while its write may still wait in the SRAM queue
 void cx_read_behind_write(Bench& bench) {
+    // a fresh flow's frame that hits behind its released frames may be dropped as in cx_insert_visible
+    bench.scoreboard.set_release_drops(true);
     // pairs 0 and 1 keep the SRAM queue busy, the fresh flows use pairs 2 and 3 so that their first
     // frames are not queued behind that traffic
     std::vector<Flow> busy = open_flows(bench, 2, PROTO_UDP);

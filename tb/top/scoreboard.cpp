@@ -386,11 +386,13 @@ std::string Scoreboard::unsettled(size_t most) const {
 }
 
 // A released frame holds the wire from the moment the egress hands it to the transmit path, up
-// to 320 ns (the fixed paths of the latency budget) before its preamble, to its last byte out.
+// to 320 ns (the fixed paths of the latency budget) before its preamble, to its last byte out. A
+// frame marked may_release can have been released by the chip where the model found its flow.
 bool Scoreboard::released_at(int port, Time at, std::string& nearest) const {
     Time distance = ~Time(0);
     for (const auto& [id, other] : records_) {
-        if (other.port != port || !other.seen || other.aborted || !other.verdict || other.code != ngh::V_FWD_NEW)
+        bool released = other.verdict && (other.code == ngh::V_FWD_NEW || other.may_release);
+        if (other.port != port || !other.seen || other.aborted || !released)
             continue;
         Time start = other.out_start > ns(320) ? other.out_start - ns(320) : 0;
         if (start <= at && at <= other.out_last)

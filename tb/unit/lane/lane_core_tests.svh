@@ -330,6 +330,41 @@ task automatic test_same_hash();
   check(count_latency == 1 && count_hold == 0,
         $sformatf("same hash behind release: %0d latency drops, %0d hold drops", count_latency, count_hold));
   check(fates() == 3, "same hash behind release: one fate per frame");
+
+  // The same while another released frame holds the wire. The established frame is late and
+  // is dropped at once, before the released frame of its hash is taken.
+  lane_reset("established frame late behind two released frames");
+  cfg.latency_limit = 16'd126;
+  rx_gap = 0;
+  plan = '{'{V_FWD_NEW, 4}, '{V_FWD_NEW, 20}, '{V_FWD_HIT, 20}};
+  void'(send(udp_frame(flow(30), 958, 0)));
+  void'(send(tcp_frame(flow(a), TCP_SYN, 40, 1)));
+  void'(send(tcp_frame(flow(b), TCP_ACK, 40, 2)));
+  settle();
+  expect_sent("late behind two releases", '{0, 1});
+  check(count_latency == 1 && latency_drop_cycle.size() == 1,
+        $sformatf("late behind two releases: %0d latency drops", count_latency));
+  if (tx_frames.size() == 2 && latency_drop_cycle.size() == 1)
+    check(latency_drop_cycle[0] < tx_frames[1].first_cycle,
+          $sformatf("late behind two releases: dropped at %0d, after the released frame of its hash was taken at %0d",
+                    latency_drop_cycle[0], tx_frames[1].first_cycle));
+  check(fates() == 3, "late behind two releases: one fate per frame");
+
+  // A late established frame blocked only by a newer released frame of its hash is dropped
+  // when the second pass finds no older one.
+  lane_reset("established frame late with a newer released frame of its hash");
+  cfg.latency_limit = 16'd126;
+  tx_ready_pct = 25;
+  c = flow_with_other_hash(60, a);
+  plan = '{'{V_FWD_HIT, 0}, '{V_FWD_NEW, 20}, '{V_FWD_HIT, 20}, '{V_FWD_NEW, 20}};
+  void'(send(tcp_frame(flow(30), TCP_ACK, 1400, 0)));
+  void'(send(tcp_frame(flow(c), TCP_SYN, 40, 1)));
+  void'(send(tcp_frame(flow(b), TCP_ACK, 40, 2)));
+  void'(send(tcp_frame(flow(a), TCP_SYN, 40, 3)));
+  settle();
+  expect_sent("newer release of its hash", '{0, 1, 3});
+  check(count_latency == 1, $sformatf("newer release of its hash: %0d latency drops", count_latency));
+  check(fates() == 4, "newer release of its hash: one fate per frame");
 endtask
 
 // A port that receives faster than its egress sends always has an established frame ready when

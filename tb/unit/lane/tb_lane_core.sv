@@ -257,6 +257,7 @@ module tb_lane_core;
   int count_deny, count_cap, count_latency, count_hold, count_buffer, count_reset, count_other;
   int count_nostate, count_bad;
   longint rx_byte_total, tx_byte_total;
+  longint latency_drop_cycle[$];
   bit enable_before = 1'b0;
   int enabled_cycles = 0;
   int ready_delay = -1;
@@ -280,6 +281,7 @@ module tb_lane_core;
     count_other      += int'(events.drop_other);
     count_nostate    += int'(events.drop_nostate);
     count_bad        += int'(events.drop_bad);
+    if (events.drop_latency) latency_drop_cycle.push_back(cycle);
     rx_byte_total    += longint'(events.rx_bytes);
     tx_byte_total    += longint'(events.tx_bytes);
     if (!enable_before || !rst_n) check(!rx_ready, "rx_ready while the lane is in reset");
@@ -304,6 +306,7 @@ module tb_lane_core;
     {count_nostate, count_bad} = '0;
     rx_byte_total = 0;
     tx_byte_total = 0;
+    latency_drop_cycle = {};
   endtask
 
   // start every test from a lane reset

@@ -172,7 +172,7 @@ latest commit that changed this table.
      - serious
      - Grants no longer wait for room in the pending and attachment tables. A miss that needs an entry or an attachment and finds none free in its decision cycle gets V_DROP_CAP (specification, Lookup). The model has the 64 attachments beside the 64 pending entries, and its testbenches give it the room of each decision cycle read from the engine.
      - a case with new-flow floods on all eight ports and established traffic, its cap drops predicted from the room read at each decision (top-level --room-from-chip)
-     - open: fixed in RTL, engine-test passes with the 13 V_DROP_CAP of flows-deny predicted; tb case flood_all_ports no longer loses frames to DROP_BUFFER or DROP_HOLD (row 48) but still drops established frames at the latency limit (row 49)
+     - fixed in RTL, engine-test passes with the 13 V_DROP_CAP of flows-deny predicted; tb case flood_all_ports, which takes its room from the chip, passes at full length, seed 1 (commit 65e248c), with its latency drops behind released frames (row 49)
    * - 26
      - PENDING_SHARE can be written up to 255, so one port can take the whole pending table from the others.
      - minor
@@ -212,9 +212,9 @@ latest commit that changed this table.
    * - 49
      - The same flood. An established frame whose verdict comes more than about 0.9 µs after its last byte finds a released frame already taken by the egress, which had no established candidate, and waits a further 672 ns behind it. In one run it also waited behind a released frame of another flow with the same 6-bit flow hash. Seven established frames passed LATENCY_LIMIT on ports 1 and 5 at smoke length (commit 2a61526), with the worst sent latency 2,288 ns.
      - serious
-     - none yet; the lookup delay under the flood and the egress rule for released frames are not traced further
-     - tb case flood_all_ports (DROP_LATENCY must not rise)
-     - open: flood_all_ports is a listed miss
+     - The specification drops an established frame that cannot meet 2 µs behind a released frame while that frame holds the wire (Latency behind a released frame). A frame behind a released frame of its flow hash keeps the latency limit instead of the hold limit, and a released frame goes ahead of established frames after waiting 512 cycles.
+     - tb case flood_all_ports (every latency drop while a released frame holds the wire, DROP_BUFFER 0), release_same_hash, release_line_rate
+     - fixed: flood_all_ports passes at smoke and full length, seed 1 (commit 65e248c), with 72 such drops at full length (runs/stalls-full-length.md)
 
 The pipelined engine (the flow engine document, section Pipelined engine) was
 then reviewed against the requirements and the plan, apart from its design,

@@ -148,19 +148,18 @@ stamps              256 × 21      EBR          age pointer of the next cycle
 state               128 × 7       distributed  event port select stage
 release flags       128 × 2       distributed  entry behind the tail, a cycle ahead
 frame start         128 × 12      distributed  oldest frame or egress take
-flow hash           128 × 6       distributed  verdict tag and event port
+flow hash           128 × 6       distributed  event port
 banked flow hash    8 × 16 × 6    distributed  sweep group
 candidate rows      16 × 16       distributed  sweep group and event port
-released counts     64 × 8        distributed  three ports, one of them read-modify-write
+released counts     64 × 8        distributed  two ports, one of them read-modify-write
 ==================  ============  ===========  ========================================
 
 The state feeds the apply stage of the event port in the cycle after its read,
 and the apply stage writes it back in that cycle, so an EBR output would lengthen
 the port's loop by a cycle. The frame start feeds the buffer room comparison
 and the first store buffer read in the cycle after its address is chosen. Moved
-to an EBR it brought the lane down to 80 to 86 MHz. The verdict tag comes
-straight from the engine port, and the counts are read, changed and written in
-one cycle. The queues of the link, the event queue and the output queue hold
+to an EBR it brought the lane down to 80 to 86 MHz. The counts are read,
+changed and written in one cycle. The queues of the link, the event queue and the output queue hold
 4 to 8 entries and are read without a clock.
 
 The release flags repeat the generation bit and whether the state is D_DONE.
@@ -423,20 +422,27 @@ fourth     ``-nowidelut``  1       105.7         3,405  1,315
 fourth     ``-nowidelut``  2       113.4         3,405  1,315
 fourth     ``-nowidelut``  3       110.9         3,405  1,315
 fourth     ``-nowidelut``  4       111.0         3,405  1,315
-this       ``-nowidelut``  1       111.6         3,536  1,349
-this       ``-nowidelut``  2       107.5         3,536  1,349
-this       ``-nowidelut``  3       108.9         3,536  1,349
-this       ``-nowidelut``  4       109.7         3,536  1,349
+fifth      ``-nowidelut``  1       111.6         3,536  1,349
+fifth      ``-nowidelut``  2       107.5         3,536  1,349
+fifth      ``-nowidelut``  3       108.9         3,536  1,349
+fifth      ``-nowidelut``  4       109.7         3,536  1,349
+this       ``-nowidelut``  1       110.3         3,334  1,356
+this       ``-nowidelut``  2       110.1         3,334  1,356
+this       ``-nowidelut``  3       103.6         3,334  1,356
+this       ``-nowidelut``  4       108.2         3,334  1,356
 first      default         1       59.6          3,802  960
 second     default         1       114.0         3,548  1,358
 =========  ==============  ======  ============  =====  =====
 
 LUTs are the TRELLIS_COMB cells of the nextpnr report, which include the
 distributed RAM. No hold violation was reported on any seed. This version
-adds the release window and the choice of stamp for the latency pointer,
-131 LUTs and 34 flip-flops, and meets 100 MHz on all four seeds
-(``make -j3 lane-ooc`` on commit 3c44d00). The fourth version met it as
-well. It moved the stamps into one EBR and the candidate bits into
+drops the held marks with their candidate bits and adds the release wait,
+202 LUTs fewer and 7 flip-flops more, and meets 100 MHz on all four seeds
+(``make -j2 lane-ooc`` with ``LANE_SEEDS`` 1 2 and then 3 4, commit
+65e248c). The fifth version added the release window and the choice of stamp
+for the latency pointer, 131 LUTs and 34 flip-flops, and met 100 MHz on all
+four seeds (``make -j3 lane-ooc`` on commit 3c44d00). The fourth version met it
+as well. It moved the stamps into one EBR and the candidate bits into
 distributed RAM rows, and it read the release flags of the tail a cycle
 ahead (see `Descriptor storage`_). Rerun with the same tools
 just before that change, the third version reached 105.5, 99.7, 104.0 and

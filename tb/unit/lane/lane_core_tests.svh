@@ -256,7 +256,7 @@ endtask
 task automatic test_wire_order();
   lane_reset("class priority on the wire");
   rx_gap = 1;
-  plan = '{'{V_FWD_HIT, 4}, '{V_FWD_NEW, 100}, '{V_FWD_HIT, 4}};
+  plan = '{'{V_FWD_HIT, 800}, '{V_FWD_NEW, 400}, '{V_FWD_HIT, 4}};
   void'(send(udp_frame(flow(1), 1358, 0)));
   void'(send(udp_frame(flow(2), 18, 1)));
   while (tx_frames.size() < 1) @(posedge clk);
@@ -264,7 +264,8 @@ task automatic test_wire_order();
   settle();
   expect_sent("wire order", '{0, 2, 1});
 
-  // the same, but the released frame has waited more than RELEASE_WAIT behind the long frame
+  // the same, but the released frame is ready earlier and has waited more than RELEASE_WAIT
+  // behind the long frame
   lane_reset("released frame past its wait on the wire");
   rx_gap = 1;
   plan = '{'{V_FWD_HIT, 800}, '{V_FWD_NEW, 100}, '{V_FWD_HIT, 4}};

@@ -1,0 +1,174 @@
+# stalls and flood_all_ports at full length
+
+`stalls` at full length failed 9 checks on seed 1, and `flood_all_ports` was a
+listed miss with 146 DROP_LATENCY at full length. Both were traced in a build
+that prints the ring and egress events of one lane, with the bench's frame
+records beside them. Three causes were found in `stalls`, two of them in the
+lane egress, and the same two explain the `flood_all_ports` failures together
+with a check of that case that the specification does not support.
+
+## Established frame held behind another flow's released frame
+
+Frame 551 (port 6, 64 bytes) left 3,182 ns after its last byte. Seed 1, lane
+6, on commit 1c966be:
+
+| Time (us) | Event |
+|---|---|
+| 486.200 | released frame 519 (923 bytes) taken, on the wire to 493.8 |
+| 488.393 | last byte of frame 535 of a new flow, flow hash 49 |
+| 490.533 | V_FWD_NEW for frame 535, which waits behind 519 |
+| 491.441 | last byte of frame 551, another flow with flow hash 49 |
+| 491.880 | V_FWD_HIT for frame 551, marked held because hash 49 counts one released frame |
+| 492.013 | the latency pointer has passed frame 551, inside the window of frame 519 |
+| 493.440 | the second pass takes frame 535 ahead of frame 551 |
+| 494.623 | first byte of frame 551 out |
+
+A held frame took the hold limit instead of the latency limit, so the pointer
+that had passed it changed nothing. The held mark existed for the first hits
+of a new flow behind the flow's own released frames, but the 6-bit flow hash
+cannot tell those from a frame of another flow. Held frames are gone. Every
+established frame keeps the latency limit, and one that waits for a released
+frame of its hash is dropped at once if a released frame holds the wire, or
+else right after the second pass has taken the released frame of its hash.
+With the fix, frame 551 is dropped while frame 519 holds the wire. The lane
+lost its held candidate bits and the verdict look-ahead of the released counts.
+
+The cost is the first hits of a new flow that wait behind the flow's own
+released frames and cannot meet 2 us. `cx_insert_visible` (6 frames) and
+`cx_read_behind_write` (2 frames) failed in tb-smoke on it, and now check those
+drops with `latency_drop_release`. A frame marked `may_release` can have been
+released by the chip, so its wire time counts as a release window.
+
+## Released frame starved at line rate
+
+Frame 584 (port 6, 64 bytes, a new flow) got V_FWD_NEW at 499.747 us and was
+dropped at the hold limit at 555.520 us. Port 6 received back to back from
+496 to 562 us, and the egress was 1.1 to 1.8 us behind its ingress after the
+released frames 519 and 535. Each time the backlog fell to 32 cycles an
+established frame was ready, so the egress took frames 80 to 88 one after
+another. Released frame 560, ready since 496.227 us, went only at 533.760 us,
+when no established frame was ready, and frame 584 behind it reached the hold
+limit.
+
+```
+TR 496747000 L6 decide est=1/80 rel=1/75 late=0/0 blocked=0 wready=1 wire=29
+TR 497413000 L6 decide est=1/81 rel=1/75 late=0/0 blocked=0 wready=1 wire=30
+...
+TR 533733000 L6 decide est=0/88 rel=1/75 late=0/0 blocked=0 wready=1 wire=27
+TR 555520000 L6 eev kind=2 idx=79 ok=1 rw=0 wire=147
+```
+
+The hold limit section of the specification leaves 1,140 cycles for the
+insert, the release and the egress, so a released frame must not wait for a
+free wire without bound. The egress now counts RELEASE_WAIT (512 cycles) from
+the first choice that saw a released frame and from each released frame
+taken, and then sends the oldest released frame ahead of the established
+frames. At most one released frame in 512 cycles goes ahead in this way.
+
+## New-flow frame refused by the engine
+
+Frame 2159 (port 6, 1,415 bytes) got V_DROP_CAP at 1,197.467 us, 40 ns after
+its 64th byte. Port 6 then held its share of three pending entries, for frames
+2135, 2136 and 2151, whose verdicts came at 1,200.400, 1,203.920 and
+1,205.680 us. The engine was right, and the model, which inserts at the end
+status without the classifier's delay, still had room, so INSERTS and
+FLOWS_IN_USE ended one below it. `stalls` now takes the room of its misses from
+the chip (`set_room_from_chip`), as the drift runs of `line_rate_short` do.
+
+## flood_all_ports
+
+At full length on commit 1c966be, lane 1 dropped frame 762 at the latency
+limit. Its end stamp was written at 575.507 us and its verdict came at
+576.187 us. The egress had started the sweep of its choice before the
+candidate appeared, took a released SYN at 576.267 us, and dropped frame 762
+at 576.707 us while that SYN held the wire. The specification allows this
+drop. The case required DROP_LATENCY to stay at zero and did not allow for it,
+so frame 762 also failed `fate_lost` and every later frame of its flow failed
+`out_order`, which made up most of the 336,223 failed checks. All 146 drops
+were of that kind or of the kind of frame 551. At smoke length, frame 7022
+(port 5) was held behind the second SYN of another flow with the same flow
+hash, which the chip had released, and left 2,194 ns after its last byte on
+the old lane.
+
+The case now checks every latency drop as `stalls` does, takes the room of
+the SYNs from the chip, and marks the second SYN of a flow `may_release`,
+since it can be released with the first. DROP_BUFFER must stay at zero as
+before. It passes on the new lane and leaves the known-failure list. INSERTS
+equalled the flows with a frame sent (3,220) on commit 1c966be as well, so the
+INSERTS failure seen on commit 936cb7c did not recur and was not traced.
+
+## Runs
+
+`build/tb/tb_top --case NAME --seed N [--full]`. The old lane is that of
+commit 1c966be, with the testbench of this branch where the row says so. The
+new lane is that of commit 65e248c, which merges main's two undecided lookups
+per lane into commit 47e5f1b; both give the figures below frame for frame.
+
+| Run | Old lane | New lane |
+|---|---|---|
+| stalls --full, seed 1 | 9 failed, 2,272 of 2,424 sent, worst 3,182 ns | passed, 2,269 sent, worst 1,880 ns |
+| stalls --full, seed 2 | passed, 2,285 sent, worst 1,942 ns | passed, 2,278 sent, worst 1,942 ns |
+| stalls --full, seed 3 | passed, 2,256 sent, worst 1,949 ns | passed, 2,248 sent, worst 1,949 ns |
+| stalls --full, seed 4 | passed, 2,239 sent, worst 1,880 ns | passed, 2,234 sent, worst 1,811 ns |
+| stalls --full, seed 5 | 6 failed, 2,252 sent, worst 1,870 ns | passed, 2,247 sent, worst 1,870 ns |
+| flood_all_ports --full, old case | 336,223 failed, 146 latency drops | |
+| flood_all_ports --full, this branch's case | 1 failed (2,001 ns), 69 latency drops | passed, 72 latency drops, worst 1,980 ns |
+| flood_all_ports, this branch's case | 1 failed (frame 7022, 2,194 ns) | passed, 18 latency drops |
+| release_line_rate (new) | 7 failed, 2 frames lost to DROP_HOLD | passed |
+| release_same_hash (new) | 16 failed, worst 6,310 ns | passed |
+| cx_insert_visible, old case | passed | 118 failed (6 latency drops) |
+| cx_read_behind_write, old case | passed | 9 failed (2 latency drops) |
+| cx_insert_visible, cx_read_behind_write, this branch's cases | passed | passed |
+
+```
+case stalls passed: 2425022 checks, 0 failed, 2424 frames in, 2269 forwarded, worst latency 1880 ns, mean 581 ns over 2029 frames, ...
+case flood_all_ports passed: 7888791 checks, 0 failed, 64016 frames in, 51662 forwarded, worst latency 1980 ns, mean 1120 ns over 47936 frames, ...
+FAIL latency                   495.135 us  frame 551 (port 6, 64 bytes) out of port 7 took 3182 ns from last byte in   (old lane)
+```
+
+The new lane forwards 3 to 8 fewer frames of `stalls` per seed, the price of
+the release wait and of the drops behind released frames of the same hash.
+The two new cases run at smoke length in `tb-smoke` and with `--full` in
+`tb-full` (10 runs each). Other full-length runs on commit 65e248c, seed 1:
+
+| Case | Result | Forwarded | Worst / mean latency (ns) |
+|---|---|---|---|
+| release_line_rate | passed | 1,216 of 1,316 | 1,608 / 1,593 |
+| release_same_hash | passed | 324 of 424 | 1,608 / 1,568 |
+| release_order | passed | 606 of 606 | 1,469 / 485 |
+| cx_insert_visible | passed | 490 of 504 | none established |
+| cx_read_behind_write | passed | 1,733 of 1,744 | 1,297 / 1,090 |
+| insert_rate | passed, 566,835 inserts/s | 64,001 of 64,016 | 1,982 / 1,165 |
+| preload_95 | passed, 565,441 inserts/s | 188,096 of 188,096 | 1,921 / 1,281 |
+
+insert_rate forwarded 64,002 frames on commit 43744ca, so the change costs it
+one frame. `make TB_JOBS=2 TB_CASE_JOBS=2 tb-smoke` on commit 65e248c ends with
+`40 passed, 0 failed` and `known misses: 2 of 42 cases` (shared_fingerprint,
+cx_retry_old_image), with the planted byte and the self-test faults caught.
+
+`make LANE_JOBS=2 lane-test` passes (tb_lane_core 25,515 checks), and
+`make -j2 lane-ooc` (seeds 1 2, then 3 4) meets 100 MHz on every seed.
+
+| Seed | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|
+| Fmax before (MHz, commit 3c44d00) | 111.6 | 107.5 | 108.9 | 109.7 |
+| Fmax after (MHz, commit 65e248c) | 110.3 | 110.1 | 103.6 | 108.2 |
+
+```
+logic cells (TRELLIS_COMB) 3334 of 83640, FF 1356 of 83640, EBR 5 of 208, IO 0 of 365
+```
+ Its new
+tests of the release wait, of an established frame behind its own released
+frames and behind a released frame of another flow with the same hash fail on
+the old lane. `python3 tb/unit/lane/plant.py NAME` catches the three new
+planted faults (release_wait_ignored, late_kept_behind_its_hash,
+late_blocked_kept), one at a time.
+
+## What is open
+
+The number of latency drops behind released frames has no ceiling in any case,
+so the check bounds when a drop may fall and not how many. `flood_all_ports`
+loses 72 established frames in this way at full length. A burst of frames of
+one new flow can still reach the hold limit while its port receives back to
+back, because each of them may wait RELEASE_WAIT. `make tb-full`, the netlist
+smoke test and the full image were not run.

@@ -487,7 +487,8 @@ buffer EBR, whose output without its register takes 5 ns. The event port now
 has a select and an apply stage, and the buffer output is registered.
 
 The extra stages cost cut-through latency. In the cut-through test (a word
-every fourth cycle) the first word of a frame leaves 13 cycles after its 16th
-word was taken, against 11 cycles before the check state was made part of
-every sweep and 9 cycles in the first version. The first word is read
+every fourth cycle) the first word of a frame leaves 15 cycles after its 16th
+word was taken in ``make lane-test`` on commit 1c966be and on this version.
+It was 13 cycles when the check state was made part of every sweep, 11 cycles
+before that and 9 cycles in the first version. The first word is read
 speculatively so that the buffer register costs nothing.

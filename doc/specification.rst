@@ -1346,9 +1346,9 @@ waits for it, as a later frame of a new flow must wait for the flow's released
 frames. It is judged by the latency limit like any other established frame. In
 the stalls case (seed 1) frame 535 of a new flow on port 6 was released while
 released frame 519 (923 bytes) held the wire, and established frame 551 of
-another flow with the same 6-bit flow hash came in behind it. The first design
+another flow with the same 6-bit flow hash came in behind it. An earlier lane
 held such a frame to the hold limit, and frame 551 left 3,182 ns after its last
-byte. It is now dropped while frame 519 holds the wire.
+byte. It is now dropped at 492.04 µs, while frame 519 holds the wire.
 
 A released frame waits for a free wire for at most RELEASE_WAIT. While a port
 receives back to back, its egress stays as far behind as the last released

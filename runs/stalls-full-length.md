@@ -30,8 +30,9 @@ cannot tell those from a frame of another flow. Held frames are gone. Every
 established frame keeps the latency limit, and one that waits for a released
 frame of its hash is dropped at once if a released frame holds the wire, or
 else right after the second pass has taken the released frame of its hash.
-With the fix, frame 551 is dropped while frame 519 holds the wire. The lane
-lost its held candidate bits and the verdict look-ahead of the released counts.
+With the fix, frame 551 is dropped at 492.040 us, while frame 519 holds the
+wire. The lane lost its held candidate bits and the verdict look-ahead of the
+released counts.
 
 The cost is the first hits of a new flow that wait behind the flow's own
 released frames and cannot meet 2 us. `cx_insert_visible` (6 frames) and
@@ -64,6 +65,10 @@ free wire without bound. The egress now counts RELEASE_WAIT (512 cycles) from
 the first choice that saw a released frame and from each released frame
 taken, and then sends the oldest released frame ahead of the established
 frames. At most one released frame in 512 cycles goes ahead in this way.
+With the fix, frame 560 leaves at 507.167 us and frame 584 at 523.983 us. The
+second waited longer than RELEASE_WAIT because no choice is made while a frame
+is read out, and frame 639 (1,444 bytes) was cut through from 509.8 to 521.5
+us.
 
 ## New-flow frame refused by the engine
 
@@ -146,7 +151,7 @@ one frame. `make TB_JOBS=2 TB_CASE_JOBS=2 tb-smoke` on commit 65e248c ends with
 `40 passed, 0 failed` and `known misses: 2 of 42 cases` (shared_fingerprint,
 cx_retry_old_image), with the planted byte and the self-test faults caught.
 
-`make LANE_JOBS=2 lane-test` passes (tb_lane_core 25,515 checks), and
+`make LANE_JOBS=2 lane-test` passes (tb_lane_core 25,706 checks), and
 `make -j2 lane-ooc` (seeds 1 2, then 3 4) meets 100 MHz on every seed.
 
 | Seed | 1 | 2 | 3 | 4 |
@@ -160,9 +165,13 @@ logic cells (TRELLIS_COMB) 3334 of 83640, FF 1356 of 83640, EBR 5 of 208, IO 0 o
  Its new
 tests of the release wait, of an established frame behind its own released
 frames and behind a released frame of another flow with the same hash fail on
-the old lane. `python3 tb/unit/lane/plant.py NAME` catches the three new
-planted faults (release_wait_ignored, late_kept_behind_its_hash,
-late_blocked_kept), one at a time.
+the old lane. `python3 tb/unit/lane/plant.py NAME`, run for each fault in turn,
+catches all 42 planted faults, among them the three new ones
+(release_wait_ignored, late_kept_behind_its_hash, late_blocked_kept). The lane
+test of class priority on the wire had to let its released frame wait less
+than RELEASE_WAIT, and a variant keeps the old timing, in which the released
+frame now goes first; without that change taken_early was caught only by
+another test.
 
 ## What is open
 

@@ -96,7 +96,7 @@ route. The chip therefore still uses the one-cycle engine.
 | every RGMII and SRAM data, address and control pin in its I/O register or DDR cell | 153 pins, no error, 40 receive data delays at 39 taps (SCLK_CENTERED), on seeds 1 to 3 of commit 69fe3ca; a copy with two registers moved into the fabric fails | `make full`, `make io-reg-check-negative`, runs/io-and-crossing-checks.md, runs/full-size-run.md |
 | every clock crossing listed, synchronized and bounded in the routed delays | 23 crossings of the specification's table, 0 errors, every bounded FIFO pointer crossing at 1.06 to 1.90 ns against 7.5 and 8 ns, on seeds 1 to 3 of commit 69fe3ca | scripts/cdc_report.py on the routed netlists and SDF of `make full` (runs/full-size-run.md) |
 | classifier worst-case scan | 132 cycles for 512 rules, limit 140 | classifier-test |
-| every lane, the engine and the classifier forward frames end to end against the model | 40 of 42 smoke cases pass and 2 are listed known misses (commit 65e248c); at full length 37 of 41 pass with the 3 listed misses, and stalls fails (commit 43744ca); stalls and flood_all_ports pass at full length on seed 1 (commit 65e248c, runs/stalls-full-length.md) | `make tb-smoke`, `make tb-full` (runs/tb-full.md) |
+| every lane, the engine and the classifier forward frames end to end against the model | 40 of 42 smoke cases pass and 2 are listed known misses (commit 881e413); at full length 37 of 41 pass with the 3 listed misses, and stalls fails (commit 43744ca); stalls and flood_all_ports pass at full length on seed 1 (commit 881e413, runs/stalls-full-length.md) | `make tb-smoke`, `make tb-full` (runs/tb-full.md) |
 | eight ports of 64-byte frames at line rate, 2 us per hop for established flows | 11.904 Mpps forwarded over 10 ms, none lost, worst latency 1,984 ns; with tx_clk 100 ppm fast 1,673 ns, and in the opposite drift corner 120,028 of 120,048 frames forwarded (the corner's surplus dropped) at worst 1,997 ns | `make tb-full` on commit 936cb7c, drift corners with the room from the chip (runs/tb-full.md) |
 | 62K flows at line rate | table preloaded to 95 % load (62,259 flows): 11.904097 Mpps forwarded, none lost, worst 1,921 ns and mean 1,281 ns; 565,441 inserts/s with matching deletes at 95 % of line rate, 1.181 moves an insert, 3 insert failures (model 3), SRAM 52.5 % and 53.4 % busy, every verdict as the model's | `make tb-full` on commit 936cb7c, case preload_95 (runs/tb-full.md) |
 | 500,000 inserts a second | 566,835 a second over 5.6 ms, worst latency 1,988 ns; 14 of 64,016 established frames dropped at the latency limit while a released frame held their wire, which the specification allows (section Latency behind a released frame) | `make tb-full` on commit 43744ca (runs/tb-full.md, runs/insertrate-latency-drops.md) |
@@ -122,7 +122,7 @@ route. The chip therefore still uses the one-cycle engine.
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |
 | Structured key sets fail more inserts than random keys | a property of keyed tabulation hashing; 16 fill rounds removed the correlation between table entries, but about 1 fill in 50 of a one-client key set still fails over 100 inserts | runs/model-full.md |
 | Top-level cases shared_fingerprint and cx_retry_old_image | a lookup that goes round after a false positive holds its lane in the one-cycle engine, so a lane at 64-byte line rate whose every frame meets a shared fingerprint falls behind; the pipelined engine gives a lane two undecided lookups, and its testbench keeps line rate on such a lane, but it is not in the top-level testbench yet | tests/cases/tb_known_failures.txt |
-| Established frames dropped behind released frames | an established frame that cannot meet 2 µs behind a released frame is dropped while that frame holds the wire, as the specification allows; this includes the first hits of a new flow behind its own released frames and frames of another flow whose 6-bit flow hash collides, and no case bounds how many | flood_all_ports: 72 DROP_LATENCY at full length, seed 1, commit 65e248c (runs/stalls-full-length.md) |
+| Established frames dropped behind released frames | an established frame that cannot meet 2 µs behind a released frame is dropped while that frame holds the wire, as the specification allows; this includes the first hits of a new flow behind its own released frames and frames of another flow whose 6-bit flow hash collides, and no case bounds how many | flood_all_ports: 72 DROP_LATENCY at full length, seed 1, commit 881e413 (runs/stalls-full-length.md) |
 | A share of three pending new flows a port | the share that keeps an all-port flood inside the hold limit refuses, in the worst case, three of eight first frames sent back to back on one quiet port, which no test covers; the engine testbench still runs at a share of 8, and at 3 its flows-deny case gave 5 verdicts that differ from the model's, not traced | doc/specification.rst, Budgets, Hold limit |
 | Engine-test check flood-latency | a lane's next request waits for the SRAM round trip of its lookup, so each lane needs about 50 cycles a frame and the engine testbench's lanes at line rate pass the 126-cycle limit (worst 159 cycles without a flood, 539 with one) | tb/unit/engine/known_failures.txt |
 | The latency margin at line rate is thin | established frames queue behind the lane's other frames, and the FIFO empty flag on the second synchronizer stage adds a cycle to each crossing (about 51 ns of mean latency in insert_rate), which made 4 to 14 latency drops appear in insert_rate at full length and raised the opposite drift corner's worst from 1,976 to 1,997 ns | 1,997 ns worst against 2,000 ns (runs/tb-full.md, runs/insertrate-latency-drops.md) |

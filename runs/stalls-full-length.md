@@ -107,7 +107,10 @@ INSERTS failure seen on commit 936cb7c did not recur and was not traced.
 `build/tb/tb_top --case NAME --seed N [--full]`. The old lane is that of
 commit 1c966be, with the testbench of this branch where the row says so. The
 new lane is that of commit 65e248c, which merges main's two undecided lookups
-per lane into commit 47e5f1b; both give the figures below frame for frame.
+per lane into commit 47e5f1b; both give the figures below frame for frame, and
+so does commit 881e413, the next merge of main, for stalls, flood_all_ports,
+release_line_rate and release_same_hash at full length and for tb-smoke
+(`40 passed, 0 failed`, 2 listed misses of 42).
 
 | Run | Old lane | New lane |
 |---|---|---|

@@ -46,18 +46,22 @@ Frame 584 (port 6, 64 bytes, a new flow) got V_FWD_NEW at 499.747 us and was
 dropped at the hold limit at 555.520 us. Port 6 received back to back from
 496 to 562 us, and the egress was 1.1 to 1.8 us behind its ingress after the
 released frames 519 and 535. Each time the backlog fell to 32 cycles an
-established frame was ready, so the egress took frames 80 to 88 one after
-another. Released frame 560, ready since 496.227 us, went only at 533.760 us,
+established frame was ready, so the egress took descriptors 80 to 88 one
+after another. Released frame 560, ready since 496.227 us, went only at 533.760 us,
 when no established frame was ready, and frame 584 behind it reached the hold
 limit.
 
 ```
-TR 496747000 L6 decide est=1/80 rel=1/75 late=0/0 blocked=0 wready=1 wire=29
-TR 497413000 L6 decide est=1/81 rel=1/75 late=0/0 blocked=0 wready=1 wire=30
+TR 496747000 L6 decide est=1/80 held=0 rel=1/75 late=0/0 blocked=0 wready=1 wire=29 lat=79 hold=75 tail=75
+TR 497413000 L6 decide est=1/81 held=0 rel=1/75 late=0/0 blocked=0 wready=1 wire=30 lat=80 hold=75 tail=75
 ...
-TR 533733000 L6 decide est=0/88 rel=1/75 late=0/0 blocked=0 wready=1 wire=27
+TR 533733000 L6 decide est=0/88 held=0 rel=1/75 late=0/0 blocked=0 wready=1 wire=27 lat=88 hold=75 tail=75
 TR 555520000 L6 eev kind=2 idx=79 ok=1 rw=0 wire=147
 ```
+
+The tracing build prints the egress choice (established and released
+candidate by descriptor, late flags, wire readiness and backlog in cycles) and
+each ring event. Descriptor 75 is frame 560 and descriptor 79 frame 584.
 
 The hold limit section of the specification leaves 1,140 cycles for the
 insert, the release and the egress, so a released frame must not wait for a

@@ -114,7 +114,9 @@ new lane is that of commit 65e248c, which merges main's two undecided lookups
 per lane into commit 47e5f1b; both give the figures below frame for frame, and
 so does commit 881e413, the next merge of main, for stalls, flood_all_ports,
 release_line_rate and release_same_hash at full length and for tb-smoke
-(`40 passed, 0 failed`, 2 listed misses of 42).
+(`40 passed, 0 failed`, 2 listed misses of 42). On commit 256e2af, the merge of
+main's order rules of the newer lookup, tb-smoke gave the same summary and
+stalls and flood_all_ports at full length the same figures.
 
 | Run | Old lane | New lane |
 |---|---|---|

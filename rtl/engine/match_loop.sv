@@ -141,7 +141,7 @@ module match_loop
   logic [CONTEXTS-1:0][EPOCH_W-1:0]   ctx_epoch;
   logic [CONTEXTS-1:0]                ctx_ended, ctx_good, ctx_answered, ctx_dead, ctx_target_valid;
   logic [CONTEXTS-1:0][7:0]           ctx_excluded;
-  logic [CONTEXTS-1:0][SLOT_W-1:0]    ctx_target;
+  logic [CONTEXTS-1:0][CANDIDATE_W-1:0] ctx_target;
   logic [CONTEXTS-1:0][CANDIDATE_W-1:0] ctx_candidate;
   logic [CONTEXTS-1:0][FW-1:0]        ctx_flight;
   logic [CONTEXTS-1:0][BUCKET_W-1:0]  ctx_bucket_1, ctx_bucket_2;
@@ -205,7 +205,6 @@ module match_loop
   context_stage_t         late_stage;
   logic [CANDIDATE_W-1:0] late_candidate;
   logic [FW-1:0]          late_flight;
-  logic [SLOT_W-1:0]      late_target;
 
   assign replay_hash  = ctx_hash[replay_context];
   assign context_hash = ctx_hash[context_status_entry];
@@ -704,7 +703,7 @@ module match_loop
 
   // M2: slots the decision acts on
 
-  logic [SLOT_W-1:0]      read_slot, take_slot, commit_slot, destination_slot;
+  logic [SLOT_W-1:0]      take_slot, commit_slot, destination_slot;
   logic [1:0]             source_position;
   logic [CANDIDATE_W-1:0] take_candidate;
   logic [FW-1:0]          commit_flight;
@@ -725,7 +724,6 @@ module match_loop
       if (m2_destination[k]) destination_position |= 2'(k);
     end
     destination_slot = {m2_op.bucket_2, destination_position};
-    read_slot        = candidate_slot(m2_op.bucket_1, m2_op.bucket_2, picked_candidate);
     take_candidate   = m2_insert || (m2_replace && !any_usable) ? insert_candidate :
                        m2_move || m2_age ? {1'b0, source_position} : picked_candidate;
     take_slot        = candidate_slot(m2_op.bucket_1, m2_op.bucket_2, take_candidate);
@@ -894,7 +892,6 @@ module match_loop
     late_context     <= m2_op.context_number;
     late_candidate   <= picked_candidate;
     late_flight      <= take_read ? new_flight : picked_flight;
-    late_target      <= read_slot;
     late_take_entry  <= !rst && !clear && take_entry;
     late_take_move   <= !rst && !clear && take_move;
     late_free_first  <= m2_free_first;
@@ -1011,18 +1008,20 @@ module match_loop
           if (late_wait) begin
             ctx_candidate[c]    <= late_candidate;
             ctx_flight[c]       <= late_flight;
-            ctx_target[c]       <= late_target;
+            ctx_target[c]       <= late_candidate;
             ctx_target_valid[c] <= 1'b1;
           end
         end
 
-        // a port B write ends exclusions of its slot and cancels or moves a waiting change
+        // A port B write ends exclusions of its slot and cancels or moves a waiting change. The
+        // target is kept as a candidate, because a move takes the flow to its other bucket.
         if (port_b_valid) begin
           if (port_b_in_1[c]) ctx_excluded[c][{1'b0, port_b_slot[1:0]}] <= 1'b0;
           if (port_b_in_2[c]) ctx_excluded[c][{1'b1, port_b_slot[1:0]}] <= 1'b0;
-          if (ctx_target_valid[c] && ctx_target[c] == port_b_slot) begin
+          if (ctx_target_valid[c] && ctx_target[c][1:0] == port_b_slot[1:0] &&
+              (ctx_target[c][2] ? port_b_in_2[c] : port_b_in_1[c])) begin
             if (port_b_delete) ctx_dead[c] <= 1'b1;
-            if (port_b_source) ctx_target[c] <= port_b_destination;
+            if (port_b_source) ctx_target[c] <= {!ctx_target[c][2], port_b_destination[1:0]};
           end
         end
 
@@ -1306,6 +1305,14 @@ module match_loop
         assert (m2_free_first != '0) else $error("no free in-flight entry");
       if (take_move) assert (m2_free_two) else $error("no two free in-flight entries for a move");
     end
+
+  // a waiting change moves with its flow into the context's other bucket
+  always_ff @(posedge clk)
+    for (int c = 0; c < CONTEXTS; c++)
+      if (!rst && !clear && port_b_valid && port_b_source && ctx_target_valid[c] &&
+          ctx_target[c][1:0] == port_b_slot[1:0] && (ctx_target[c][2] ? port_b_in_2[c] : port_b_in_1[c]))
+        assert (port_b_destination[SLOT_W-1:2] == (ctx_target[c][2] ? ctx_bucket_1[c] : ctx_bucket_2[c]))
+          else $error("context %0d: move destination outside its buckets", c);
 
   // two in-flight entries never name one slot
   always_ff @(posedge clk)

@@ -101,8 +101,6 @@ module match_loop
   logic [FLIGHTS-1:0][TAG_W-1:0]      fl_hold_tag;
   logic [FLIGHTS-1:0][EPOCH_W-1:0]    fl_hold_epoch;
   logic [FLIGHTS-1:0][1:0]            fl_pair;
-  logic [FLIGHTS-1:0]                 fl_partner_valid;
-  logic [FLIGHTS-1:0][FW-1:0]         fl_partner;
 
   // Fields that are read at one entry at a time live in distributed RAM, one copy per read address,
   // and the slot and holder frame also in the flip-flops that M1 searches. Every RAM takes one write
@@ -125,7 +123,6 @@ module match_loop
   } flight_change_t;
 
   (* ram_style = "distributed" *) logic [SLOT_W-1:0] flight_slot [FLIGHTS];
-  (* ram_style = "distributed" *) logic [FW-1:0]     flight_key_entry [FLIGHTS];
   (* ram_style = "distributed" *) flight_owner_t     flight_owner [FLIGHTS];
   (* ram_style = "distributed" *) logic [35:0]       flight_word_3 [FLIGHTS];
   (* ram_style = "distributed" *) flight_holder_t    flight_holder [FLIGHTS];
@@ -264,7 +261,7 @@ module match_loop
     flight_read.slot            = flight_slot[flight_read_entry];
     flight_read.lock            = fl_lock[flight_read_entry];
     flight_read.image_known     = fl_image_known[flight_read_entry];
-    flight_read.key_entry       = flight_key_entry[flight_read_entry];
+    flight_read.key_entry       = flight_read_entry;
     flight_read.word_3          = read_word_3(flight_read_entry);
     flight_read.writes          = fl_writes[flight_read_entry] +
                                   2'(late_writes && late_hold_entry == flight_read_entry);
@@ -778,6 +775,17 @@ module match_loop
     insert_record.state.last_seen = now;
   end
 
+  // A move's destination gets its own copy of the key and pair in the even cycle after RW, so that
+  // its source may leave first. No M2 can write a key then, because the move holds the maintenance
+  // register, and the record path still holds RW's key.
+  logic          key_copy;
+  logic [FW-1:0] key_copy_entry;
+
+  always_ff @(posedge clk) begin
+    key_copy       <= flight_key_write_valid && flight_rw_valid && flight_rw.destination_write && !rst && !clear;
+    key_copy_entry <= flight_rw.destination;
+  end
+
   // table write buses: RW in odd cycles and M2 in even ones never meet, so each field has one
   // data source a cycle and a write enable per entry. Every M2 writes the fields of a new entry into
   // the first free entry (and a move's destination into the second) whatever it decides, because
@@ -813,7 +821,7 @@ module match_loop
 
       // an entry leaves at the end of an even cycle, idle at its start and not named by this cycle's M2
       leave[e] = m2_cycle && fl_valid[e] && fl_lock[e] == FL_NONE && !fl_hold[e] && fl_writes[e] == '0 &&
-                 fl_users[e] == '0 && !m2_named[e] && !(fl_partner_valid[e] && fl_valid[fl_partner[e]]);
+                 fl_users[e] == '0 && !m2_named[e];
     end
   end
 
@@ -839,12 +847,9 @@ module match_loop
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < FLIGHTS; e++) begin
-      if (spare[e] || spare_2[e]) begin
-        fl_slot[e]    <= spare[e] ? take_slot : destination_slot;
-        fl_partner[e] <= new_flight_2;
-      end
+      if (spare[e] || spare_2[e]) fl_slot[e] <= spare[e] ? take_slot : destination_slot;
       if (spare[e]) fl_pair[e] <= maint_entry.key.pair;
-      else if (move_destination[e]) fl_pair[e] <= fl_pair[maint_entry.flight];
+      else if (key_copy && key_copy_entry == FW'(e)) fl_pair[e] <= flight_key_write.key.pair;
       else if (rw_key_hit[e]) fl_pair[e] <= flight_key_write.key.pair;
       if (rw_entry_hit[e] && flight_rw.hold_write) begin
         fl_hold_lane[e]  <= flight_rw.hold_lane;
@@ -855,9 +860,6 @@ module match_loop
 
     // only valid is reset, because every other field is set when its entry is taken
     for (int e = 0; e < FLIGHTS; e++) begin
-      if (spare[e]) fl_partner_valid[e] <= m2_move;
-      else if (spare_2[e] || !in_use[fl_partner[e]]) fl_partner_valid[e] <= 1'b0;
-
       if (spare[e]) fl_lock[e] <= allocate_lock;
       else if (spare_2[e]) fl_lock[e] <= FL_MOVE;
       else if (lock_we[e]) fl_lock[e] <= lock_bus;
@@ -907,7 +909,7 @@ module match_loop
   // RAM copies of the entry fields. A new entry is written in M2 whatever it decides, as the
   // flip-flops are, and a move's destination in the odd cycle after, which no M2 writes.
   logic          destination_late;
-  logic [FW-1:0] destination_entry, destination_key_entry;
+  logic [FW-1:0] destination_entry;
   logic [SLOT_W-1:0] destination_late_slot;
   flight_owner_t new_owner, destination_owner;
 
@@ -917,7 +919,6 @@ module match_loop
   always_ff @(posedge clk) begin
     destination_late      <= take_move && !rst && !clear;
     destination_entry     <= new_flight_2;
-    destination_key_entry <= new_flight;
     destination_late_slot <= destination_slot;
     destination_owner     <= new_owner;
   end
@@ -925,11 +926,9 @@ module match_loop
   always_ff @(posedge clk)
     if (m2_active && m2_free_any) begin
       flight_slot[new_flight]      <= take_slot;
-      flight_key_entry[new_flight] <= new_flight;
       flight_owner[new_flight]     <= new_owner;
     end else if (destination_late) begin
       flight_slot[destination_entry]      <= destination_late_slot;
-      flight_key_entry[destination_entry] <= destination_key_entry;
       flight_owner[destination_entry]     <= destination_owner;
     end
 
@@ -972,10 +971,12 @@ module match_loop
     end
   end
 
-  // one key write a cycle, M2 in even cycles and RW in odd ones
+  // One key write a cycle, M2 in even cycles and RW in odd ones, and the key copy of a move's
+  // destination.
   always_ff @(posedge clk)
     if (m2_active && (m2_insert || m2_replace)) flight_key[new_flight] <= maint_entry.key;
     else if (flight_key_write_valid) flight_key[flight_key_write.entry] <= flight_key_write.key;
+    else if (key_copy) flight_key[key_copy_entry] <= flight_key_write.key;
 
   // contexts
 
@@ -1137,7 +1138,7 @@ module match_loop
     compare.kind           = m2_end ? JOB_EXPORT : JOB_LOOKUP;
     compare.context_number = act_context;
     compare.flight         = m2_end ? hold_entry : picked_flight;
-    compare.key_entry      = flight_key_entry[m2_end ? hold_entry : picked_flight];
+    compare.key_entry      = m2_end ? hold_entry : picked_flight;
     compare.candidate      = picked_candidate;
     compare.answered       = m2_update;
 
@@ -1313,6 +1314,17 @@ module match_loop
           ctx_target[c][1:0] == port_b_slot[1:0] && (ctx_target[c][2] ? port_b_in_2[c] : port_b_in_1[c]))
         assert (port_b_destination[SLOT_W-1:2] == (ctx_target[c][2] ? ctx_bucket_1[c] : ctx_bucket_2[c]))
           else $error("context %0d: move destination outside its buckets", c);
+
+  // the key copy of a move's destination finds the key port free and RW's key unchanged
+  flow_key_t copy_check;
+  always_ff @(posedge clk) begin
+    copy_check <= flight_key_write.key;
+    if (!rst && !clear && key_copy) begin
+      assert (!(m2_active && (m2_insert || m2_replace)) && !flight_key_write_valid)
+        else $error("key copy of entry %0d meets another key write", key_copy_entry);
+      assert (flight_key_write.key == copy_check) else $error("key of entry %0d changed before its copy", key_copy_entry);
+    end
+  end
 
   // two in-flight entries never name one slot
   always_ff @(posedge clk)

@@ -351,6 +351,14 @@ public:
         return {dut_.ctx_ended, dut_.ctx_good};
     }
 
+    // the key RAM read, registered
+    uint32_t key(int e)
+    {
+        dut_.key_read_entry = e;
+        step();
+        return dut_.key_read_low;
+    }
+
     Vmatch_harness& dut() { return dut_; }
 
 private:
@@ -861,7 +869,7 @@ void test_move()
     EXPECT_EQ(g, d.lock, FL_MOVE);
     EXPECT_EQ(g, s.slot, slot_of(op.bucket_1, 1));
     EXPECT_EQ(g, d.slot, slot_of(op.bucket_2, 3));
-    EXPECT_EQ(g, d.key_entry, o.maint_flight);
+    EXPECT_EQ(g, d.key_entry, o.maint_flight_2);
     expect(g, o.maint_flight != o.maint_flight_2, "two entries");
 
     // busy gives a retry, a changed source abandons
@@ -880,8 +888,18 @@ void test_move()
     // commit: waits for the destination write, then sets the destination and clears the source
     const char* k = "move-commit";
     int source = o.maint_flight, destination = o.maint_flight_2;
+    if (!b.odd()) b.step();
+    b.dut().key_write_valid = 1;
+    b.dut().key_write_entry = source;
+    b.dut().key_write_low = 0x5eed1236;
+    b.dut().key_write_pair = 2;
     b.rw_write({.entry = source, .image_write = true, .word_3_write = true, .word_3 = word_3(true, ST_EST),
                 .destination_write = true, .destination = destination, .destination_writes_up = true});
+    b.dut().key_write_valid = 0;
+    // the destination takes its own copy of the key in the cycle after
+    b.step();
+    EXPECT_EQ(k, b.key(destination), 0x5eed1236);
+    EXPECT_EQ(k, b.key(source), 0x5eed1236);
     m.kind = 3;
     m.flight = source;
     m.flight_2 = destination;
@@ -898,7 +916,7 @@ void test_move()
     EXPECT_EQ(k, c2.port_b_next_slot, slot_of(op.bucket_1, 1));
     EXPECT_EQ(k, b.entry(source).lock, FL_NONE);
     EXPECT_EQ(k, b.entry(destination).lock, FL_NONE);
-    // the source stays while the destination, which reads its key word, is in the table
+    // both leave once idle, the source with its key no longer needed by the destination
     for (int i = 0; i < 6; i++) b.step();
     EXPECT_EQ(k, b.entry(destination).valid, 0);
     EXPECT_EQ(k, b.entry(source).valid, 0);

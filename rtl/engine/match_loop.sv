@@ -128,7 +128,8 @@ module match_loop
   (* ram_style = "distributed" *) flight_holder_t    flight_holder [FLIGHTS];
   (* ram_style = "distributed" *) flight_change_t    flight_change [FLIGHTS];
 
-  (* ram_style = "block" *) flow_key_t flight_key [FLIGHTS];
+  // R0 never reads an entry whose key is written in the same cycle, so no bypass is built
+  (* ram_style = "block", no_rw_check *) flow_key_t flight_key [FLIGHTS];
 
   // contexts
 
@@ -795,11 +796,14 @@ module match_loop
   (* keep *) logic [FLIGHTS-1:0] users_up, users_down, writes_up, writes_late, writes_down;
   logic [FLIGHTS-1:0] rw_entry_hit, rw_destination_hit, rw_key_hit, move_destination;
   flight_lock_t       lock_bus, allocate_lock;
+  logic               image_bus;
 
   always_comb begin
     allocate_lock = m2_lookup ? FL_READ : m2_replace && any_usable ? FL_REPLACE : m2_age ? FL_AGE :
                     m2_insert || m2_replace ? FL_INSERT : FL_MOVE;
-    lock_bus      = m2_cycle ? FL_NONE : flight_rw.lock;
+    lock_bus      = !m2_cycle ? flight_rw.lock : m2_delete_commit || m2_age_commit || m2_move_commit ? FL_NONE :
+                    allocate_lock;
+    image_bus     = !m2_cycle || m2_insert || (m2_replace && !any_usable);
     for (int e = 0; e < FLIGHTS; e++) begin
       rw_entry_hit[e]       = flight_rw_valid && flight_rw.entry == FW'(e);
       rw_destination_hit[e] = flight_rw_valid && flight_rw.destination_write && flight_rw.destination == FW'(e);
@@ -860,12 +864,10 @@ module match_loop
 
     // only valid is reset, because every other field is set when its entry is taken
     for (int e = 0; e < FLIGHTS; e++) begin
-      if (spare[e]) fl_lock[e] <= allocate_lock;
-      else if (spare_2[e]) fl_lock[e] <= FL_MOVE;
-      else if (lock_we[e]) fl_lock[e] <= lock_bus;
+      if (spare[e] || spare_2[e] || lock_we[e]) fl_lock[e] <= lock_bus;
 
-      if (spare[e] || spare_2[e]) fl_image_known[e] <= m2_insert || (m2_replace && !any_usable);
-      else if ((rw_entry_hit[e] && flight_rw.image_write) || rw_destination_hit[e]) fl_image_known[e] <= 1'b1;
+      if (spare[e] || spare_2[e] || (rw_entry_hit[e] && flight_rw.image_write) || rw_destination_hit[e])
+        fl_image_known[e] <= image_bus;
 
       // RW takes a hold only after M2 released the one before, so its write wins over the late clear
       if (spare[e] || spare_2[e]) fl_hold[e] <= 1'b0;

@@ -100,7 +100,6 @@ module match_loop
   logic [FLIGHTS-1:0][LANE_W-1:0]     fl_hold_lane;
   logic [FLIGHTS-1:0][TAG_W-1:0]      fl_hold_tag;
   logic [FLIGHTS-1:0][EPOCH_W-1:0]    fl_hold_epoch;
-  logic [FLIGHTS-1:0][1:0]            fl_pair;
 
   // Fields that are read at one entry at a time live in distributed RAM, one copy per read address,
   // and the slot and holder frame also in the flip-flops that M1 searches. Every RAM takes one write
@@ -123,6 +122,9 @@ module match_loop
   } flight_change_t;
 
   (* ram_style = "distributed" *) logic [SLOT_W-1:0] flight_slot [FLIGHTS];
+  (* ram_style = "distributed" *) logic [SLOT_W-1:0] flight_slot_rw [FLIGHTS];
+  (* ram_style = "distributed" *) logic [1:0]        flight_pair [FLIGHTS];
+  (* ram_style = "distributed" *) logic [1:0]        flight_pair_rw [FLIGHTS];
   (* ram_style = "distributed" *) flight_owner_t     flight_owner [FLIGHTS];
   (* ram_style = "distributed" *) logic [35:0]       flight_word_3 [FLIGHTS];
   (* ram_style = "distributed" *) flight_holder_t    flight_holder [FLIGHTS];
@@ -422,7 +424,6 @@ module match_loop
   logic [FLIGHTS-1:0]  m1_hold_match, m1_epoch_holds, m1_named;
   logic                m1_hold_any;
   logic [FW-1:0]       m1_hold_flight;
-  logic [1:0]          m1_hold_pair;
   logic [CONTEXTS-1:0] m1_frame_match;
 
   always_comb begin
@@ -435,9 +436,6 @@ module match_loop
     end
     m1_hold_any        = m1_hold_match != '0;
     m1_hold_flight     = encode_flight(m1_hold_match);
-    m1_hold_pair       = '0;
-    for (int e = 0; e < FLIGHTS; e++)
-      if (m1_hold_match[e]) m1_hold_pair |= fl_pair[e];
     for (int c = 0; c < CONTEXTS; c++)
       m1_frame_match[c] = ctx_stage[c] != CS_FREE && ctx_lane[c] == op.lane && ctx_tag[c] == op.request.tag &&
                           ctx_epoch[c] == op.request.epoch;
@@ -450,21 +448,12 @@ module match_loop
   logic       m1_older_undecided;
   logic [3:0] m1_source, m1_destination;
 
-  // the maintenance register holds still while its operation is in flight, so its positions are
-  // compared with the entries' slots directly rather than selecting among the candidates
   logic m1_source_busy, m1_destination_busy;
 
-  assign m1_source      = 4'b0001 << maint_entry.position;
-  assign m1_destination = 4'b0001 << maint_entry.position_2;
-
-  always_comb begin
-    m1_source_busy      = 1'b0;
-    m1_destination_busy = 1'b0;
-    for (int e = 0; e < FLIGHTS; e++) begin
-      m1_source_busy      |= m1_in_1[e] && fl_slot[e][1:0] == maint_entry.position;
-      m1_destination_busy |= m1_in_2[e] && fl_slot[e][1:0] == maint_entry.position_2;
-    end
-  end
+  assign m1_source           = 4'b0001 << maint_entry.position;
+  assign m1_destination      = 4'b0001 << maint_entry.position_2;
+  assign m1_source_busy      = (m1_source & m1_busy[3:0]) != '0;
+  assign m1_destination_busy = (m1_destination & m1_busy[7:4]) != '0;
 
   always_comb begin
     logic [7:0] earlier;
@@ -495,7 +484,6 @@ module match_loop
   logic [FLIGHTS-1:0]          m2_epoch_holds, m2_named;
   logic                        m2_hold_any;
   logic [FW-1:0]               m2_hold_flight;
-  logic [1:0]                  m2_hold_pair;
   logic [FLIGHTS-1:0]          m2_free_first, m2_free_second;
   logic                        m2_free_any;
   logic [CONTEXTS-1:0]         m2_frame_match;
@@ -523,7 +511,6 @@ module match_loop
     m2_commit_entry  <= FLIGHTS'(1) << (op.kind == PO_AGE_COMMIT ? maint_entry.flight : ctx_flight[op.context_number]);
     m2_hold_any        <= m1_hold_any;
     m2_hold_flight     <= m1_hold_flight;
-    m2_hold_pair       <= m1_hold_pair;
     m2_epoch_holds <= m1_epoch_holds;
     m2_named       <= match_valid ? m1_named : '0;
     m2_free_first  <= free_first;
@@ -728,9 +715,7 @@ module match_loop
     commit_slot      = candidate_slot(m2_op.bucket_1, m2_op.bucket_2, m2_commit_candidate);
     commit_flight    = m2_commit_flight;
     commit_word_3    = read_word_3(m2_commit_flight);
-    commit_pair      = '0;
-    for (int e = 0; e < FLIGHTS; e++)
-      if (m2_commit_entry[e]) commit_pair |= fl_pair[e];
+    commit_pair      = flight_pair[m2_commit_flight];
     commit_unest     = unestablished(flow_state_t'(commit_word_3[35:10]));
     commit_port      = {commit_pair, commit_word_3[24]};
     new_flight       = encode_flight(m2_free_first);
@@ -753,8 +738,8 @@ module match_loop
     logic           good, remove;
     holder_change    = flight_change[m2_hold_flight];
     hold_word_3      = rw_hold_frame ? rw_word_3 : read_word_3(m2_hold_flight);
-    hold_slot        = rw_hold_frame ? flight_slot[rw_entry] : flight_slot[m2_hold_flight];
-    hold_port        = {rw_hold_frame ? fl_pair[rw_entry] : m2_hold_pair, hold_word_3[24]};
+    hold_slot        = rw_hold_frame ? flight_slot_rw[rw_entry] : flight_slot[m2_hold_flight];
+    hold_port        = {rw_hold_frame ? flight_pair_rw[rw_entry] : flight_pair[m2_hold_flight], hold_word_3[24]};
     next_state       = rw_hold_frame ? rw_hold_next_state : holder_change.next_state;
     remove           = rw_hold_frame ? rw_hold_remove : holder_change.remove;
     good             = m2_op.request.side;
@@ -787,6 +772,23 @@ module match_loop
     key_copy_entry <= flight_rw.destination;
   end
 
+  // pair of the key, for the unestablished counts: an insert's own, RW's and the key copy's, one a cycle
+  logic          pair_insert;
+  logic [FW-1:0] pair_entry;
+  logic [1:0]    pair_data;
+
+  always_comb begin
+    pair_insert = m2_active && m2_free_any && (m2_insert || m2_replace);
+    pair_entry  = pair_insert ? new_flight : flight_key_write_valid ? flight_key_write.entry : key_copy_entry;
+    pair_data   = pair_insert ? maint_entry.key.pair : flight_key_write.key.pair;
+  end
+
+  always_ff @(posedge clk)
+    if (pair_insert || flight_key_write_valid || key_copy) begin
+      flight_pair[pair_entry]    <= pair_data;
+      flight_pair_rw[pair_entry] <= pair_data;
+    end
+
   // table write buses: RW in odd cycles and M2 in even ones never meet, so each field has one
   // data source a cycle and a write enable per entry. Every M2 writes the fields of a new entry into
   // the first free entry (and a move's destination into the second) whatever it decides, because
@@ -794,7 +796,7 @@ module match_loop
 
   (* keep *) logic [FLIGHTS-1:0] leave, allocate, spare, spare_2, lock_we, hold_clear;
   (* keep *) logic [FLIGHTS-1:0] users_up, users_down, writes_up, writes_late, writes_down;
-  logic [FLIGHTS-1:0] rw_entry_hit, rw_destination_hit, rw_key_hit, move_destination;
+  logic [FLIGHTS-1:0] rw_entry_hit, rw_destination_hit, move_destination;
   flight_lock_t       lock_bus, allocate_lock;
   logic               image_bus;
 
@@ -807,7 +809,6 @@ module match_loop
     for (int e = 0; e < FLIGHTS; e++) begin
       rw_entry_hit[e]       = flight_rw_valid && flight_rw.entry == FW'(e);
       rw_destination_hit[e] = flight_rw_valid && flight_rw.destination_write && flight_rw.destination == FW'(e);
-      rw_key_hit[e]         = flight_key_write_valid && flight_key_write.entry == FW'(e);
       move_destination[e]   = move_commit && maint_entry.flight_2 == FW'(e);
       spare[e]      = m2_active && m2_free_first[e];
       spare_2[e]    = m2_active && m2_move && m2_free_second[e];
@@ -852,9 +853,6 @@ module match_loop
   always_ff @(posedge clk) begin
     for (int e = 0; e < FLIGHTS; e++) begin
       if (spare[e] || spare_2[e]) fl_slot[e] <= spare[e] ? take_slot : destination_slot;
-      if (spare[e]) fl_pair[e] <= maint_entry.key.pair;
-      else if (key_copy && key_copy_entry == FW'(e)) fl_pair[e] <= flight_key_write.key.pair;
-      else if (rw_key_hit[e]) fl_pair[e] <= flight_key_write.key.pair;
       if (rw_entry_hit[e] && flight_rw.hold_write) begin
         fl_hold_lane[e]  <= flight_rw.hold_lane;
         fl_hold_tag[e]   <= flight_rw.hold_tag;
@@ -928,9 +926,11 @@ module match_loop
   always_ff @(posedge clk)
     if (m2_active && m2_free_any) begin
       flight_slot[new_flight]      <= take_slot;
+      flight_slot_rw[new_flight]   <= take_slot;
       flight_owner[new_flight]     <= new_owner;
     end else if (destination_late) begin
       flight_slot[destination_entry]      <= destination_late_slot;
+      flight_slot_rw[destination_entry]   <= destination_late_slot;
       flight_owner[destination_entry]     <= destination_owner;
     end
 

@@ -233,12 +233,15 @@ module match_loop
   // An entry that M2 takes becomes valid at the end of the odd cycle after, from registered
   // terms, and M1, the free search and flight_read in that cycle count it through in_use.
   logic               late_take_entry, late_take_move;
-  logic [FLIGHTS-1:0] late_free_first, late_free_second, late_allocate, in_use;
+  logic [FLIGHTS-1:0] late_free_first, late_free_second, late_allocate, in_use, searchable;
 
+  // A move's destination gets its slot flip-flops only in that cycle, and M1 leaves it out meanwhile.
+  // Only a maintenance operation needs to see it, and the move holds the maintenance register.
   always_comb
     for (int e = 0; e < FLIGHTS; e++) begin
       late_allocate[e] = (late_take_entry && late_free_first[e]) || (late_take_move && late_free_second[e]);
       in_use[e]        = fl_valid[e] || late_allocate[e];
+      searchable[e]    = fl_valid[e] || (late_take_entry && late_free_first[e]);
     end
 
   // word 3 of a move's destination waits in a register for an even cycle without an M2 write,
@@ -401,8 +404,8 @@ module match_loop
 
   always_comb begin
     for (int e = 0; e < FLIGHTS; e++) begin
-      m1_in_1[e] = in_use[e] && fl_slot[e][SLOT_W-1:2] == op.bucket_1;
-      m1_in_2[e] = in_use[e] && fl_slot[e][SLOT_W-1:2] == op.bucket_2;
+      m1_in_1[e] = searchable[e] && fl_slot[e][SLOT_W-1:2] == op.bucket_1;
+      m1_in_2[e] = searchable[e] && fl_slot[e][SLOT_W-1:2] == op.bucket_2;
     end
     for (int k = 0; k < 8; k++) begin
       m1_busy[k]        = 1'b0;
@@ -448,12 +451,21 @@ module match_loop
   logic       m1_older_undecided;
   logic [3:0] m1_source, m1_destination;
 
+  // the maintenance register holds still while its operation is in flight, so its positions are
+  // compared with the entries' slots directly rather than selecting among the candidates
   logic m1_source_busy, m1_destination_busy;
 
-  assign m1_source           = 4'b0001 << maint_entry.position;
-  assign m1_destination      = 4'b0001 << maint_entry.position_2;
-  assign m1_source_busy      = (m1_source & m1_busy[3:0]) != '0;
-  assign m1_destination_busy = (m1_destination & m1_busy[7:4]) != '0;
+  assign m1_source      = 4'b0001 << maint_entry.position;
+  assign m1_destination = 4'b0001 << maint_entry.position_2;
+
+  always_comb begin
+    m1_source_busy      = 1'b0;
+    m1_destination_busy = 1'b0;
+    for (int e = 0; e < FLIGHTS; e++) begin
+      m1_source_busy      |= m1_in_1[e] && fl_slot[e][1:0] == maint_entry.position;
+      m1_destination_busy |= m1_in_2[e] && fl_slot[e][1:0] == maint_entry.position_2;
+    end
+  end
 
   always_comb begin
     logic [7:0] earlier;
@@ -772,6 +784,24 @@ module match_loop
     key_copy_entry <= flight_rw.destination;
   end
 
+  // A new entry is written in M2 whatever it decides, and a move's destination in the odd cycle
+  // after, which no M2 writes, so the slot flip-flops and RAM copies take one bus a cycle.
+  logic              destination_late;
+  logic [FW-1:0]     destination_entry;
+  logic [SLOT_W-1:0] destination_late_slot, slot_bus;
+  flight_owner_t     new_owner, destination_owner;
+
+  assign new_owner = '{pending: maint_entry.pending, generation: maint_entry.generation,
+                       release_entry: maint_entry.release_entry};
+  assign slot_bus  = destination_late ? destination_late_slot : take_slot;
+
+  always_ff @(posedge clk) begin
+    destination_late      <= take_move && !rst && !clear;
+    destination_entry     <= new_flight_2;
+    destination_late_slot <= destination_slot;
+    destination_owner     <= new_owner;
+  end
+
   // pair of the key, for the unestablished counts: an insert's own, RW's and the key copy's, one a cycle
   logic          pair_insert;
   logic [FW-1:0] pair_entry;
@@ -852,7 +882,7 @@ module match_loop
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < FLIGHTS; e++) begin
-      if (spare[e] || spare_2[e]) fl_slot[e] <= spare[e] ? take_slot : destination_slot;
+      if (spare[e] || (destination_late && late_free_second[e])) fl_slot[e] <= slot_bus;
       if (rw_entry_hit[e] && flight_rw.hold_write) begin
         fl_hold_lane[e]  <= flight_rw.hold_lane;
         fl_hold_tag[e]   <= flight_rw.hold_tag;
@@ -906,23 +936,7 @@ module match_loop
     late_epoch_clear <= !rst && !clear && epoch_op ? m2_epoch_holds : '0;
   end
 
-  // RAM copies of the entry fields. A new entry is written in M2 whatever it decides, as the
-  // flip-flops are, and a move's destination in the odd cycle after, which no M2 writes.
-  logic          destination_late;
-  logic [FW-1:0] destination_entry;
-  logic [SLOT_W-1:0] destination_late_slot;
-  flight_owner_t new_owner, destination_owner;
-
-  assign new_owner = '{pending: maint_entry.pending, generation: maint_entry.generation,
-                       release_entry: maint_entry.release_entry};
-
-  always_ff @(posedge clk) begin
-    destination_late      <= take_move && !rst && !clear;
-    destination_entry     <= new_flight_2;
-    destination_late_slot <= destination_slot;
-    destination_owner     <= new_owner;
-  end
-
+  // RAM copies of the entry fields, written as the slot flip-flops are
   always_ff @(posedge clk)
     if (m2_active && m2_free_any) begin
       flight_slot[new_flight]      <= take_slot;
@@ -1327,6 +1341,12 @@ module match_loop
       assert (flight_key_write.key == copy_check) else $error("key of entry %0d changed before its copy", key_copy_entry);
     end
   end
+
+  // no operation in the M1 after a move needs its destination's slot
+  always_ff @(posedge clk)
+    if (!rst && !clear && destination_late && match_valid && odd_cycle)
+      assert (op.kind inside {PO_LOOKUP, PO_UPDATE, PO_END, PO_EPOCH, PO_DELETE_COMMIT})
+        else $error("maintenance operation in M1 while a move destination is written");
 
   // two in-flight entries never name one slot
   always_ff @(posedge clk)

@@ -233,15 +233,14 @@ module match_loop
   // An entry that M2 takes becomes valid at the end of the odd cycle after, from registered
   // terms, and M1, the free search and flight_read in that cycle count it through in_use.
   logic               late_take_entry, late_take_move;
-  logic [FLIGHTS-1:0] late_free_first, late_free_second, late_allocate, in_use, searchable;
+  logic [FLIGHTS-1:0] late_free_first, late_free_second, late_allocate, in_use;
+  logic [SLOT_W-1:0]  late_take_slot;
+  logic [FW-1:0]      late_new_flight;
 
-  // A move's destination gets its slot flip-flops only in that cycle, and M1 leaves it out meanwhile.
-  // Only a maintenance operation needs to see it, and the move holds the maintenance register.
   always_comb
     for (int e = 0; e < FLIGHTS; e++) begin
       late_allocate[e] = (late_take_entry && late_free_first[e]) || (late_take_move && late_free_second[e]);
       in_use[e]        = fl_valid[e] || late_allocate[e];
-      searchable[e]    = fl_valid[e] || (late_take_entry && late_free_first[e]);
     end
 
   // word 3 of a move's destination waits in a register for an even cycle without an M2 write,
@@ -400,16 +399,29 @@ module match_loop
     end
   end
 
-  // M1: in-flight search by bucket, one entry at most per slot
+  // M1: in-flight search by bucket, one entry at most per slot. The entry that the M2 before took
+  // gets its slot flip-flops only at the end of this cycle, so it is found here from the registered
+  // slot. A move's destination gets them in the cycle after, and no operation can need it before,
+  // because only a maintenance operation would, and the move holds the maintenance register.
+
+  logic       pending_in_1, pending_in_2;
+  logic [7:0] pending_hit;
+
+  always_comb begin
+    pending_in_1 = late_take_entry && late_take_slot[SLOT_W-1:2] == op.bucket_1;
+    pending_in_2 = late_take_entry && late_take_slot[SLOT_W-1:2] == op.bucket_2;
+    for (int k = 0; k < 8; k++)
+      pending_hit[k] = (k < 4 ? pending_in_1 : pending_in_2) && late_take_slot[1:0] == 2'(k);
+  end
 
   always_comb begin
     for (int e = 0; e < FLIGHTS; e++) begin
-      m1_in_1[e] = searchable[e] && fl_slot[e][SLOT_W-1:2] == op.bucket_1;
-      m1_in_2[e] = searchable[e] && fl_slot[e][SLOT_W-1:2] == op.bucket_2;
+      m1_in_1[e] = fl_valid[e] && fl_slot[e][SLOT_W-1:2] == op.bucket_1;
+      m1_in_2[e] = fl_valid[e] && fl_slot[e][SLOT_W-1:2] == op.bucket_2;
     end
     for (int k = 0; k < 8; k++) begin
-      m1_busy[k]        = 1'b0;
-      m1_flight[k]      = '0;
+      m1_busy[k]        = pending_hit[k];
+      m1_flight[k]      = pending_hit[k] ? late_new_flight : '0;
       m1_own_hold[k]    = 1'b0;
       for (int e = 0; e < FLIGHTS; e++) begin
         m1_hit[k][e] = (k < 4 ? m1_in_1[e] : m1_in_2[e]) && fl_slot[e][1:0] == 2'(k);
@@ -459,8 +471,8 @@ module match_loop
   assign m1_destination = 4'b0001 << maint_entry.position_2;
 
   always_comb begin
-    m1_source_busy      = 1'b0;
-    m1_destination_busy = 1'b0;
+    m1_source_busy      = pending_in_1 && late_take_slot[1:0] == maint_entry.position;
+    m1_destination_busy = pending_in_2 && late_take_slot[1:0] == maint_entry.position_2;
     for (int e = 0; e < FLIGHTS; e++) begin
       m1_source_busy      |= m1_in_1[e] && fl_slot[e][1:0] == maint_entry.position;
       m1_destination_busy |= m1_in_2[e] && fl_slot[e][1:0] == maint_entry.position_2;
@@ -784,22 +796,29 @@ module match_loop
     key_copy_entry <= flight_rw.destination;
   end
 
-  // A new entry is written in M2 whatever it decides, and a move's destination in the odd cycle
-  // after, which no M2 writes, so the slot flip-flops and RAM copies take one bus a cycle.
-  logic              destination_late;
-  logic [FW-1:0]     destination_entry;
-  logic [SLOT_W-1:0] destination_late_slot, slot_bus;
-  flight_owner_t     new_owner, destination_owner;
+  // The slot and owner of an entry that M2 takes are written in the odd cycle after, and a move's
+  // destination in the even cycle after that, which no M2 writes, so the slot flip-flops and RAM
+  // copies take one bus a cycle and the insert position drives no entry directly.
+  logic               destination_late, destination_write;
+  logic [FW-1:0]      destination_late_entry, destination_entry;
+  logic [FLIGHTS-1:0] destination_onehot;
+  logic [SLOT_W-1:0]  destination_late_slot, destination_write_slot, slot_bus;
+  flight_owner_t      new_owner, late_owner, destination_owner;
 
   assign new_owner = '{pending: maint_entry.pending, generation: maint_entry.generation,
                        release_entry: maint_entry.release_entry};
-  assign slot_bus  = destination_late ? destination_late_slot : take_slot;
+  assign slot_bus  = destination_write ? destination_write_slot : late_take_slot;
 
   always_ff @(posedge clk) begin
-    destination_late      <= take_move && !rst && !clear;
-    destination_entry     <= new_flight_2;
-    destination_late_slot <= destination_slot;
-    destination_owner     <= new_owner;
+    destination_late       <= take_move && !rst && !clear;
+    destination_write      <= destination_late && !rst && !clear;
+    destination_late_entry <= new_flight_2;
+    destination_entry      <= destination_late_entry;
+    destination_onehot     <= late_free_second;
+    destination_late_slot  <= destination_slot;
+    destination_write_slot <= destination_late_slot;
+    late_owner             <= new_owner;
+    destination_owner      <= late_owner;
   end
 
   // pair of the key, for the unestablished counts: an insert's own, RW's and the key copy's, one a cycle
@@ -882,7 +901,8 @@ module match_loop
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < FLIGHTS; e++) begin
-      if (spare[e] || (destination_late && late_free_second[e])) fl_slot[e] <= slot_bus;
+      if ((late_take_entry && late_free_first[e]) || (destination_write && destination_onehot[e]))
+        fl_slot[e] <= slot_bus;
       if (rw_entry_hit[e] && flight_rw.hold_write) begin
         fl_hold_lane[e]  <= flight_rw.hold_lane;
         fl_hold_tag[e]   <= flight_rw.hold_tag;
@@ -925,6 +945,8 @@ module match_loop
     late_candidate   <= picked_candidate;
     late_flight      <= take_read ? new_flight : picked_flight;
     late_take_entry  <= !rst && !clear && take_entry;
+    late_take_slot   <= take_slot;
+    late_new_flight  <= new_flight;
     late_take_move   <= !rst && !clear && take_move;
     late_free_first  <= m2_free_first;
     late_free_second <= m2_free_second;
@@ -938,14 +960,14 @@ module match_loop
 
   // RAM copies of the entry fields, written as the slot flip-flops are
   always_ff @(posedge clk)
-    if (m2_active && m2_free_any) begin
-      flight_slot[new_flight]      <= take_slot;
-      flight_slot_rw[new_flight]   <= take_slot;
-      flight_owner[new_flight]     <= new_owner;
-    end else if (destination_late) begin
-      flight_slot[destination_entry]      <= destination_late_slot;
-      flight_slot_rw[destination_entry]   <= destination_late_slot;
-      flight_owner[destination_entry]     <= destination_owner;
+    if (late_take_entry) begin
+      flight_slot[late_new_flight]    <= late_take_slot;
+      flight_slot_rw[late_new_flight] <= late_take_slot;
+      flight_owner[late_new_flight]   <= late_owner;
+    end else if (destination_write) begin
+      flight_slot[destination_entry]    <= destination_write_slot;
+      flight_slot_rw[destination_entry] <= destination_write_slot;
+      flight_owner[destination_entry]   <= destination_owner;
     end
 
   always_ff @(posedge clk)
@@ -1348,9 +1370,9 @@ module match_loop
       assert (op.kind inside {PO_LOOKUP, PO_UPDATE, PO_END, PO_EPOCH, PO_DELETE_COMMIT})
         else $error("maintenance operation in M1 while a move destination is written");
 
-  // two in-flight entries never name one slot
+  // two in-flight entries never name one slot, checked in the odd cycles, when every valid entry has its slot
   always_ff @(posedge clk)
-    if (!rst && !clear)
+    if (!rst && !clear && odd_cycle)
       for (int e = 0; e < FLIGHTS; e++)
         for (int f = e + 1; f < FLIGHTS; f++)
           assert (!(fl_valid[e] && fl_valid[f] && fl_slot[e] == fl_slot[f]))

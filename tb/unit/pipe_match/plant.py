@@ -8,9 +8,11 @@ from concurrent.futures import ThreadPoolExecutor
 ROOT = os.getcwd()
 WORK = os.path.join(ROOT, "build", "pipe_match", "plant")
 RTL = "rtl/engine/match_loop.sv"
+BENCH = "tb/unit/pipe_match/match_tb.cpp"
 MAKEFILE = "tb/unit/pipe_match/pipe_match.mk"
 
-# name, original text, planted text, check group that must report it ("%Error" for an RTL assertion)
+# name, original text, planted text, check group that must report it ("%" and part of the message for an
+# RTL assertion), and the file if not the RTL
 PLANTS = [
     ("merge-second-ignored",
      "second_hit  = m3_second_valid && m3_second_bucket == bucket && m3_second_position == 2'(k);",
@@ -39,6 +41,17 @@ PLANTS = [
     ("destination-key-not-copied",
      "key_copy       <= flight_key_write_valid && flight_rw_valid && flight_rw.destination_write && !rst && !clear;",
      "key_copy       <= 1'b0;", "move-commit"),
+    ("retarget-keeps-bucket",
+     "if (port_b_source) ctx_target[c] <= {!ctx_target[c][2], port_b_destination[1:0]};",
+     "if (port_b_source) ctx_target[c] <= {ctx_target[c][2], port_b_destination[1:0]};", "wait-retarget"),
+    # faults of the surroundings that the RTL's assertions must report
+    ("key-changed-before-copy", "    b.dut().key_write_valid = 0;\n    // the destination takes",
+     "    b.dut().key_write_valid = 0;\n    b.dut().key_write_low = 1;\n    // the destination takes",
+     "%changed before its copy", BENCH),
+    ("maintenance-after-move",
+     "    Out o = b.run(op);\n    expect(g, o.read_push && o.read_kind == READ_MOVE",
+     "    Out o = b.run_pair(op, op).first;\n    expect(g, o.read_push && o.read_kind == READ_MOVE",
+     "%maintenance operation in M1", BENCH),
     ("commit-ignores-queued-write", "move_commit  = m2_active && m2_move_commit && m2_destination_writes_zero;",
      "move_commit  = m2_active && m2_move_commit;", "move-commit"),
     # moved here from the record path with the check of the M2 write that RW used to make itself
@@ -50,13 +63,14 @@ PLANTS = [
 
 
 def run(plant):
-    name, old, new, expected = plant
+    name, old, new, expected = plant[:4]
+    planted = plant[4] if len(plant) > 4 else RTL
     tree = os.path.join(WORK, name)
     shutil.rmtree(tree, ignore_errors=True)
     os.makedirs(tree)
     for item in ["rtl", "tb"]:
         shutil.copytree(os.path.join(ROOT, item), os.path.join(tree, item))
-    path = os.path.join(tree, RTL)
+    path = os.path.join(tree, planted)
     text = open(path).read()
     if text.count(old) != 1:
         return name, "NOT APPLIED", expected, ""
@@ -67,7 +81,7 @@ def run(plant):
                             capture_output=True, text=True)
     output = result.stdout + result.stderr
     if expected.startswith("%"):
-        lines = [l for l in output.splitlines() if expected in l]
+        lines = [l for l in output.splitlines() if "%Error" in l and expected[1:] in l]
     else:
         lines = [l for l in output.splitlines() if l.startswith(f"FAIL {expected}:")]
     last = output.strip().splitlines()[-1:] or [""]

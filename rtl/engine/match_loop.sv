@@ -562,23 +562,19 @@ module match_loop
     m2_age_commit     <= op.kind == PO_AGE_COMMIT;
   end
 
-  // RW write of the odd cycle before, for the end status
+  // RW write of the odd cycle before, for the end status. The hold that RW takes is compared with
+  // the frame of the operation in M1 in that same cycle, so that M2 starts from the result.
 
-  logic                rw_valid, rw_hold, rw_hold_remove;
+  logic                rw_hold_frame, rw_hold_remove;
   logic [35:0]         rw_word_3;
   logic [2:0]          rw_hold_next_state;
   logic [FW-1:0]       rw_entry;
-  logic [LANE_W-1:0]   rw_hold_lane;
-  logic [TAG_W-1:0]    rw_hold_tag;
-  logic [EPOCH_W-1:0]  rw_hold_epoch;
 
   always_ff @(posedge clk) begin
-    rw_valid      <= flight_rw_valid && flight_rw.hold_write && !rst && !clear;
+    rw_hold_frame <= flight_rw_valid && flight_rw.hold_write && flight_rw.hold && !rst && !clear &&
+                     flight_rw.hold_lane == op.lane && flight_rw.hold_tag == op.request.tag &&
+                     flight_rw.hold_epoch == op.request.epoch;
     rw_entry      <= flight_rw.entry;
-    rw_hold       <= flight_rw.hold;
-    rw_hold_lane  <= flight_rw.hold_lane;
-    rw_hold_tag   <= flight_rw.hold_tag;
-    rw_hold_epoch <= flight_rw.hold_epoch;
     rw_hold_next_state <= flight_rw.hold_next_state;
     rw_word_3          <= flight_rw.word_3;
     rw_hold_remove     <= flight_rw.hold_remove;
@@ -648,13 +644,11 @@ module match_loop
   // M2: end status, hold found by M1 or taken by RW in the cycle between. RW takes a hold only on
   // an entry without one, so a hold that M1 found is never rewritten by it.
 
-  logic                hold_found, wait_found, rw_hold_frame;
+  logic                hold_found, wait_found;
   logic [FW-1:0]       hold_entry;
   logic [CONTEXTS-1:0] wait_match;
 
   always_comb begin
-    rw_hold_frame = rw_valid && rw_hold && rw_hold_lane == m2_op.lane &&
-                    rw_hold_tag == m2_op.request.tag && rw_hold_epoch == m2_op.request.epoch;
     hold_found    = rw_hold_frame || m2_hold_any;
     hold_entry    = rw_hold_frame ? rw_entry : m2_hold_flight;
     for (int c = 0; c < CONTEXTS; c++)

@@ -1122,9 +1122,9 @@ cycles, never free an entry themselves. A queued write counts as performed
 once sram_port has moved it into the in-order command FIFO of sram_ctrl
 (model rule 18). Writes wait in sram_port to be grouped, so a refreshed slot
 stays in the table for about eight lookups, and 16 entries, enough for the
-reads, would not hold them as well. A move's source entry leaves only with or
-after its destination entry, because the destination reads its key from the
-source's key word.
+reads, would not hold them as well. A move's destination takes its own copy
+of the key and pair in the even cycle after the move record's RW, so the
+source and destination entries leave independently.
 
 =================  ====  ====================================================================  ==========
 Field              Bits  Content                                                               Store
@@ -1134,10 +1134,9 @@ slot               16    {bucket, position}, searched by M1                     
 lock               3     flight_lock_t (FL_READ is written LOCK_READ in this part, and so on)  FF
 image_known        1     key and word 3 are valid                                              FF
 cleared            1     a commit has cleared the slot, set in its M2 until the entry leaves   FF
-key_entry          5     entry whose key RAM word holds the key (a move destination uses the   DPR
-                         source's)
 word_3             36    vlan[11:2] and the flow state, written as a whole                     DPR
 writes             2     queued SRAM writes not yet in the command FIFO, a counter             FF
+pair               2     port pair of the key, for the unestablished counts                    DPR
 users              5     compare jobs that name the entry, at most 18                          FF
 hold               1     a state event holds the slot                                          FF
 hold_frame         12    lane, tag and epoch of the holder, searched by M1                     FF, DPR
@@ -1160,8 +1159,12 @@ write, and reads of that entry take it from the register meanwhile.
 
 The key never changes while the entry exists, because a slot gets a new key
 only through an insert or move, and neither takes a busy slot. The key RAM
-therefore has one writer a cycle (M2 in even cycles, RW in odd cycles) and
-one reader (R0).
+therefore has one writer a cycle (M2 in even cycles, RW in odd cycles, and
+the key copy of a move's destination in the even cycle after its RW) and one
+reader (R0). No M2 writes a key in that cycle, because the move holds the
+maintenance register, and the record path still holds RW's key then. R0 never
+reads an entry whose key is written in the same cycle, so the RAM has no
+read-during-write bypass.
 
 Contexts
 ~~~~~~~~
@@ -1178,7 +1181,7 @@ stage              2     free, in the pipe, waiting for a record or job, round a
 frame              12    lane, tag and epoch, searched by M1 for an end status         FF
 ended, good        2     end status of a lookup whose update waits                     FF
 excluded           8     candidates excluded after a false positive                    FF
-target             17    slot of a waiting state change, and valid                     FF
+target             4     candidate of a waiting state change, and valid                FF
 answered           1     the verdict has been sent                                     FF
 place              1     the lane's verdict place that the lookup holds                FF
 hash               40    bucket_1 and bucket_2, compared with every port B write, fp   FF
@@ -1192,7 +1195,10 @@ register, and the clear is registered at the end of that cycle. An M1 in the
 same cycle sees the write through its merge. A waiting state change compares
 its target with every port B write in the same way: a clear by a delete or
 age commit cancels it (model rule 5), and the source clear of a move commit
-moves the target to the destination.
+moves the target to the destination. The target is kept as a candidate
+number and compared through the same bucket compares as the exclusions. A
+move takes a flow to its other bucket, because g(f) is never zero, so the
+moved target is the other bucket at the destination's position.
 
 Match loop RTL
 ~~~~~~~~~~~~~~
@@ -1208,6 +1214,15 @@ table takes its data from one bus a cycle under a write enable per entry. M2
 writes the fields of a new entry into the first free entry (and a move's
 destination into the second) whatever it decides, because a free entry is
 read nowhere. Only the valid bits are reset.
+
+The slot is written later. The slot of an entry that M2 takes goes into its
+flip-flops and RAM copies at the end of the odd cycle after, from a register,
+and a move destination's slot at the end of the even cycle after that, when
+no M2 writes. M1 in the odd cycle finds the new entry by comparing the
+registered slot with both buckets. It does not search the destination, which
+only a maintenance operation could need, and the move holds the maintenance
+register, as an assertion checks. The insert position therefore drives one
+register rather than the slot flip-flops of all 32 entries.
 
 The decision reaches the flip-flops one cycle late, so that it drives a few
 registers rather than the enables of every entry and context. The valid bit
@@ -1254,9 +1269,9 @@ The RTL settles these points, which the design leaves open:
   of a dead context is dropped in M2.
 - A replace that finds no usable candidate is decided as an insert in the
   same M2.
-- The source entry of a move keeps the number of its destination entry and
-  leaves only after the destination has left. The move commit copies the
-  source's pair to the destination for the unestablished count.
+- A move's destination copies the key and pair of RW's key write in the even
+  cycle after, so it never reads its source's key word, and the source may
+  leave first. An assertion checks that the key is still RW's in that cycle.
 - An exclusion that RW sets in the cycle of a port B write of the same slot
   is not set, because RW compared a record read before that write.
 - The buckets and fp of each context are kept twice, in flip-flops for the
@@ -1269,8 +1284,10 @@ make pipe-match-test runs the unit testbench (tb/unit/pipe_match), which
 drives the match loop cycle by cycle through the rows of the M2 table, the
 merge of both port B writes, exclusions, waiting targets, the leave rule and
 the room outputs, and fails on any mismatch or RTL assertion. make
-pipe-match-plant plants 13 faults in copies of the RTL, and each must make
-a named check fail.
+pipe-match-plant plants 17 faults in copies of the RTL, and each must make
+a named check fail. It plants two more in copies of the testbench (a key
+changed before its copy, a maintenance operation right after a move), and
+the RTL's assertions must report each.
 
 Alone, the match loop misses the 100 MHz that every unit must reach out of
 context. The figures are from make ooc-match_loop (synth_ecp5 -nowidelut,
@@ -1330,6 +1347,78 @@ search, so the limit of eight levels is not met either. On d1cca5a, after
 the merge with pipe-int, the worst paths run from m2_op through the hold
 frame compare and the held entry's reads into port_b_bucket and into the
 write data of the word 3 copy, 10 levels on both seeds.
+
+Size of the match loop
+~~~~~~~~~~~~~~~~~~~~~~
+
+scripts/lut_groups.py shares the LUT4s of the synthesized unit among the
+registers, RAM copies and output ports that they drive. A LUT4 whose cone
+reaches several of them is split evenly, so the shares add up to the count.
+tb/unit/pipe_match/lut_classes.txt gathers the registers into the classes
+below. The netlists are those of make ooc-match_loop on the two commits.
+
+==============================================  =======  =======  =================================================
+Class                                           d1cca5a  4b46de2  Largest items on d1cca5a
+==============================================  =======  =======  =================================================
+M1 in-flight search                             2,213    2,489    bucket compares of 32 entries, busy, entry and
+                                                                  own-lane hold per candidate
+M1 candidates and merge                         537      540      fingerprint compares, merge, exclusions, first
+end status and epoch searches                   892      809      context frame compare (472), hold frame compare
+context port B compares, exclusions, targets    3,478    2,051    exclusions (1,625), 16-bit targets (1,434)
+context state and status                        733      712      stage, flags, context_status
+free entries, free contexts, room               383      411      prefix terms, counts
+entry flip-flops                                3,941    1,365    valid (1,047) and partner (911) with their 32:1
+                                                                  reads of the move destination, users, writes
+RAM copies and the record path's read           1,073    943      flight_read, key RAM bypass (118), write muxes
+M2 decision, late registers, M3 and outputs     1,327    1,238    M3 commands and events, m2_wrote, counts
+total                                           14,577   10,557
+==============================================  =======  =======  =================================================
+
+The changes of this round, each checked by make pipe-match-test,
+pipe-match-plant and pipe-engine-test before its run:
+
+- A waiting change keeps its target as a candidate number (4 bits rather
+  than 17), compared through the bucket compares that the exclusions use.
+- A move's destination takes its own copy of the key and pair, so the rule
+  that a source leaves only after its destination, with a 32:1 read of the
+  destination's valid bit in every entry, and the key_entry RAM are gone.
+- lock and image_known take one bus a cycle, and the key RAM has no
+  read-during-write bypass.
+- The pair moved into RAM copies. The two reads of the held slot had been
+  merged by synthesis into one read at a muxed address, so the copy read at
+  RW's entry is now a memory of its own.
+- The slot of a new entry is written one cycle late from a register, as
+  described above, which takes the insert position off the slot flip-flops.
+- RW's new hold is compared with the end status's frame in the M1 cycle.
+
+Move and age busy from the candidates' busy flags (d20583c) saved about 90
+LUT4 but put a level on M1's worst path, so 0d06568 compares them directly
+again. 0d06568 also costs about 500 LUT4 more than de1e469 in the M1 search
+classes, which synthesis builds larger with the pending compare of the new
+entry, and buys 5 MHz on both seeds.
+
+=======  ============  ============  ======  =====  =======  ===  ======  ===============================================
+Commit   Seed 1 (MHz)  Seed 2 (MHz)  LUT4    FF     DPR16X4  EBR  Levels  Change
+=======  ============  ============  ======  =====  =======  ===  ======  ===============================================
+d1cca5a  89.26         92.93         14,577  5,756  122      4    10, 10  starting point
+a8a60ca  not placed    not placed    13,162                  4            waiting target as a candidate
+33d5289  97.13         90.42         11,268  5,121  114      4    9, 8    key copy of the move destination
+c77e565  not placed    not placed    11,010                  4            one bus for lock and image, no key bypass
+d20583c  89.70         87.15         10,686  4,812  128      4    10, 9   pair in RAM, second held slot copy
+de1e469  88.12         88.16         10,000  4,812  128      4    8, 8    destination slot written late
+0d06568  93.41         93.27         10,523  4,852  128      4    8, 8    new entry's slot written late, pending compare
+4b46de2  95.95         98.39         10,557  4,839  128      4    8, 8    RW's hold compared in the M1 cycle
+=======  ============  ============  ======  =====  =======  ===  ======  ===============================================
+
+The unit still misses 100 MHz on both seeds and the estimate of 6,400 LUT4.
+On 4b46de2 both worst paths run from match_op through the bucket compares of
+M1's search into m2_busy, 8 levels with 2.5 ns of logic and 7.7 to 7.9 ns of
+routing. scripts/logic_levels.py finds 9 levels at most in its netlist, into
+the exclusions (the port B bucket compares, which synthesis builds as chains),
+the free-entry search, port_b_bucket and M1's candidate results, so the limit
+of eight levels is not met either. The context port B compares, the M1
+search and the entry counters are most of what is left. They follow from
+searching 32 entries and 32 contexts in one cycle, which the design requires.
 
 Record path
 -----------
@@ -1431,8 +1520,8 @@ job's key RAM read, so R1 takes the key from the RW register when RW writes
 the entry that the job's key_entry names. The key RAM is written for every
 record, not only for a lookup record, because jobs on an age, move or
 replace entry compare against it. A compare job carries the entry's
-key_entry, since a move destination's key is in its source's word and the
-address is needed in R0.
+key_entry, because the address is needed in R0. The match loop sets it to the
+entry itself, since a move destination has its own copy of the key.
 
 The entry and context addresses are driven in R2 and held in RW. The fields
 are registered at the end of R2. The M2 of the R2 cycle can still write the
@@ -1961,6 +2050,9 @@ in t: stage, candidate,        t+1                             stage from the re
 entry, target                                                  matched a context freed in t is checked again in M2.
 RW word 3 of a move's          every read of word 3            held in a register until a cycle without another word
 destination in t                                               3 write. Reads of that entry take it from there.
+slot of an entry taken by M2   M1 in t+1                       the registered slot compared with both buckets. A
+in t                                                           move's destination is written at the end of t+2 and
+                                                               is not searched in t+1.
 M2 write of an even cycle t    RW in t+1, whose job read       none. The job is answered from permit and opener, and
                                the entry in R2 at t            its whole update goes round (see Record path).
 entry leaving                  M2 of the same cycle            none needed. An entry leaves only at the end of an M2

@@ -1420,18 +1420,22 @@ pipe-match-plant and pipe-engine-test before its run:
 - RW's new hold is compared with the end status's frame in the M1 cycle.
 
 Move and age busy from the candidates' busy flags (d20583c) saved about 90
-LUT4 but put a level on M1's worst path, so 0d06568 compares them directly
-again. 0d06568 also costs about 500 LUT4 more than de1e469 in the M1 search
+LUT4 but put a level on M1's worst path, so de1e469 compares them directly
+again. 0d06568 costs about 500 LUT4 more than de1e469 in the M1 search
 classes, which synthesis builds larger with the pending compare of the new
-entry, and buys 5 MHz on both seeds.
+entry, and buys 5 MHz on both seeds. Two further changes were tried on
+4b46de2 and reverted. Without the keep on the bucket compares of M1 the unit
+had 23 LUT4 fewer and reached 97.13 and 94.20 MHz, slower on the two seeds
+together. A named mask of the bucket search alone, which is enough because a
+held entry cannot leave, gave the same LUT4 count.
 
 =======  ============  ============  ======  =====  =======  ===  ======  ===============================================
 Commit   Seed 1 (MHz)  Seed 2 (MHz)  LUT4    FF     DPR16X4  EBR  Levels  Change
 =======  ============  ============  ======  =====  =======  ===  ======  ===============================================
 d1cca5a  89.26         92.93         14,577  5,756  122      4    10, 10  starting point
-a8a60ca  not placed    not placed    13,162                  4            waiting target as a candidate
+a8a60ca  92.40         91.35         13,162  5,312  122      4    8, 8    waiting target as a candidate
 33d5289  97.13         90.42         11,268  5,121  114      4    9, 8    key copy of the move destination
-c77e565  not placed    not placed    11,010                  4            one bus for lock and image, no key bypass
+c77e565  93.03         95.87         11,010  4,878  114      4    8, 8    one bus for lock and image, no key bypass
 d20583c  89.70         87.15         10,686  4,812  128      4    10, 9   pair in RAM, second held slot copy
 de1e469  88.12         88.16         10,000  4,812  128      4    8, 8    destination slot written late
 0d06568  93.41         93.27         10,523  4,852  128      4    8, 8    new entry's slot written late, pending compare

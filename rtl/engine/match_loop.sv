@@ -328,10 +328,14 @@ module match_loop
     flights_over_half <= flights_used > (FW + 1)'(FLIGHTS / 2);
   end
 
+  // each index bit an OR of the entries that have it
   function automatic logic [FW-1:0] encode_flight(logic [FLIGHTS-1:0] onehot);
     logic [FW-1:0] index;
-    index = '0;
-    for (int e = 0; e < FLIGHTS; e++) if (onehot[e]) index |= FW'(e);
+    for (int b = 0; b < FW; b++) begin
+      logic [FLIGHTS-1:0] have;
+      for (int e = 0; e < FLIGHTS; e++) have[e] = ((e >> b) & 1) != 0;
+      index[b] = (onehot & have) != '0;
+    end
     return index;
   endfunction
 
@@ -373,6 +377,7 @@ module match_loop
   logic [7:0][FLIGHTS-1:0]        m1_hit;
   logic [7:0][FW-1:0]             m1_flight;
   logic [7:0]                     m1_own_hold;
+  logic [FLIGHTS-1:0]             m1_own_held;
   logic [7:0]                     m1_excluded;
 
   // the image compares run beside the compares of the two writes, and the youngest write selects;
@@ -419,18 +424,13 @@ module match_loop
       m1_in_1[e] = fl_valid[e] && fl_slot[e][SLOT_W-1:2] == op.bucket_1;
       m1_in_2[e] = fl_valid[e] && fl_slot[e][SLOT_W-1:2] == op.bucket_2;
     end
+    for (int e = 0; e < FLIGHTS; e++) m1_own_held[e] = held[e] && fl_hold_lane[e] == op.lane;
     for (int k = 0; k < 8; k++) begin
-      m1_busy[k]        = pending_hit[k];
-      m1_flight[k]      = pending_hit[k] ? late_new_flight : '0;
-      m1_own_hold[k]    = 1'b0;
-      for (int e = 0; e < FLIGHTS; e++) begin
+      for (int e = 0; e < FLIGHTS; e++)
         m1_hit[k][e] = (k < 4 ? m1_in_1[e] : m1_in_2[e]) && fl_slot[e][1:0] == 2'(k);
-        if (m1_hit[k][e]) begin
-          m1_busy[k]        = 1'b1;
-          m1_flight[k]      = m1_flight[k] | FW'(e);
-          m1_own_hold[k]    = m1_own_hold[k] | (held[e] && fl_hold_lane[e] == op.lane);
-        end
-      end
+      m1_busy[k]     = pending_hit[k] || m1_hit[k] != '0;
+      m1_flight[k]   = (pending_hit[k] ? late_new_flight : '0) | encode_flight(m1_hit[k]);
+      m1_own_hold[k] = (m1_hit[k] & m1_own_held) != '0;
     end
   end
 

@@ -766,7 +766,7 @@ module match_loop
     hold_write_state = hold_found && good && !remove;
     hold_unest_down  = remove ? unestablished(state) : unestablished(state) && next_state != ST_NEW;
     hold_word_3_next = hold_word_3;
-    hold_word_3_next[23:21] = next_state;
+    hold_word_3_next[23:21] = remove ? hold_word_3[23:21] : next_state;
   end
 
   // M2: the record of an insert
@@ -979,7 +979,9 @@ module match_loop
   logic [35:0]   word_3_data;
 
   always_comb begin
-    word_3_hold   = end_status && hold_write_state;
+    // a good end writes word 3 back for a delete too, unchanged, so that the write enable does not
+    // wait for the held entry's remove bit
+    word_3_hold   = end_status && hold_found && m2_op.request.side;
     word_3_insert = m2_active && m2_free_any && (m2_insert || m2_replace);
     word_3_rw     = flight_rw_valid && flight_rw.word_3_write;
     word_3_write  = word_3_hold || word_3_insert || word_3_rw;

@@ -91,7 +91,8 @@ module match_loop
   // in-flight table
 
   logic [FLIGHTS-1:0]                 fl_valid;
-  logic [FLIGHTS-1:0][SLOT_W-1:0]     fl_slot;
+  logic [FLIGHTS-1:0][BUCKET_W-1:0]   fl_bucket;
+  logic [FLIGHTS-1:0][3:0]            fl_position;
   flight_lock_t [FLIGHTS-1:0]         fl_lock;
   logic [FLIGHTS-1:0]                 fl_image_known;
   logic [FLIGHTS-1:0][1:0]            fl_writes;
@@ -421,13 +422,13 @@ module match_loop
 
   always_comb begin
     for (int e = 0; e < FLIGHTS; e++) begin
-      m1_in_1[e] = fl_valid[e] && fl_slot[e][SLOT_W-1:2] == op.bucket_1;
-      m1_in_2[e] = fl_valid[e] && fl_slot[e][SLOT_W-1:2] == op.bucket_2;
+      m1_in_1[e] = fl_valid[e] && fl_bucket[e] == op.bucket_1;
+      m1_in_2[e] = fl_valid[e] && fl_bucket[e] == op.bucket_2;
     end
     for (int e = 0; e < FLIGHTS; e++) m1_own_held[e] = held[e] && fl_hold_lane[e] == op.lane;
     for (int k = 0; k < 8; k++) begin
       for (int e = 0; e < FLIGHTS; e++)
-        m1_hit[k][e] = (k < 4 ? m1_in_1[e] : m1_in_2[e]) && fl_slot[e][1:0] == 2'(k);
+        m1_hit[k][e] = (k < 4 ? m1_in_1[e] : m1_in_2[e]) && fl_position[e][k % 4];
       m1_busy[k]     = pending_hit[k] || m1_hit[k] != '0;
       m1_flight[k]   = (pending_hit[k] ? late_new_flight : '0) | encode_flight(m1_hit[k]);
       m1_own_hold[k] = (m1_hit[k] & m1_own_held) != '0;
@@ -474,8 +475,8 @@ module match_loop
     m1_source_busy      = pending_in_1 && late_take_slot[1:0] == maint_entry.position;
     m1_destination_busy = pending_in_2 && late_take_slot[1:0] == maint_entry.position_2;
     for (int e = 0; e < FLIGHTS; e++) begin
-      m1_source_busy      |= m1_in_1[e] && fl_slot[e][1:0] == maint_entry.position;
-      m1_destination_busy |= m1_in_2[e] && fl_slot[e][1:0] == maint_entry.position_2;
+      m1_source_busy      |= m1_in_1[e] && (fl_position[e] & m1_source) != '0;
+      m1_destination_busy |= m1_in_2[e] && (fl_position[e] & m1_destination) != '0;
     end
   end
 
@@ -895,8 +896,11 @@ module match_loop
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < FLIGHTS; e++) begin
-      if ((late_take_entry && late_free_first[e]) || (destination_write && destination_onehot[e]))
-        fl_slot[e] <= slot_bus;
+      // the position is kept one-hot, so that a hit of M1 is a two-input term
+      if ((late_take_entry && late_free_first[e]) || (destination_write && destination_onehot[e])) begin
+        fl_bucket[e]   <= slot_bus[SLOT_W-1:2];
+        fl_position[e] <= 4'b0001 << slot_bus[1:0];
+      end
       if (rw_entry_hit[e] && flight_rw.hold_write) begin
         fl_hold_lane[e]  <= flight_rw.hold_lane;
         fl_hold_tag[e]   <= flight_rw.hold_tag;
@@ -1371,8 +1375,8 @@ module match_loop
     if (!rst && !clear && odd_cycle)
       for (int e = 0; e < FLIGHTS; e++)
         for (int f = e + 1; f < FLIGHTS; f++)
-          assert (!(fl_valid[e] && fl_valid[f] && fl_slot[e] == fl_slot[f]))
-            else $error("slot %h in the in-flight table twice", fl_slot[e]);
+          assert (!(fl_valid[e] && fl_valid[f] && fl_bucket[e] == fl_bucket[f] && fl_position[e] == fl_position[f]))
+            else $error("slot %h:%b in the in-flight table twice", fl_bucket[e], fl_position[e]);
 `endif
 
   assign idle = !match_valid && !m2_valid && !m3_write_valid && !m3_second_valid && !port_b_valid;

@@ -505,7 +505,6 @@ module match_loop
   logic                        m2_any_usable, m2_older_undecided;
   logic [7:0][FW-1:0]          m2_flight;
   logic [FW-1:0]               m2_commit_flight;
-  logic [FLIGHTS-1:0]          m2_commit_entry;
   logic [FLIGHTS-1:0]          m2_epoch_holds, m2_named;
   logic                        m2_hold_any;
   logic [FW-1:0]               m2_hold_flight;
@@ -533,7 +532,6 @@ module match_loop
     m2_own_hold    <= m1_own_hold;
     m2_flight      <= m1_flight;
     m2_commit_flight <= op.kind == PO_AGE_COMMIT ? maint_entry.flight : ctx_flight[op.context_number];
-    m2_commit_entry  <= FLIGHTS'(1) << (op.kind == PO_AGE_COMMIT ? maint_entry.flight : ctx_flight[op.context_number]);
     m2_hold_any        <= m1_hold_any;
     m2_hold_flight     <= m1_hold_flight;
     m2_epoch_holds <= m1_epoch_holds;
@@ -858,7 +856,7 @@ module match_loop
       spare_2[e]    = m2_active && m2_move && m2_free_second[e];
       allocate[e]   = late_allocate[e];
       lock_we[e]    = (rw_entry_hit[e] && flight_rw.lock_write) ||
-                      (clear_commit && m2_commit_entry[e]) ||
+                      (clear_commit && m2_commit_flight == FW'(e)) ||
                       (move_commit && maint_entry.flight == FW'(e)) || move_destination[e];
       hold_clear[e] = late_hold_clear[e];
       users_up[e]   = late_users && late_users_entry == FW'(e);

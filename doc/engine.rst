@@ -1158,7 +1158,7 @@ source and destination entries leave independently.
 Field              Bits  Content                                                               Store
 =================  ====  ====================================================================  ==========
 valid              1     entry in use                                                          FF
-slot               16    {bucket, position}, searched by M1                                    FF, DPR
+slot               16    {bucket, position}, searched by M1, the position one-hot in the FF    FF, DPR
 lock               3     flight_lock_t (FL_READ is written LOCK_READ in this part, and so on)  FF
 image_known        1     key and word 3 are valid                                              FF
 cleared            1     a commit has cleared the slot, set in its M2 until the entry leaves   FF
@@ -1386,24 +1386,25 @@ tb/unit/pipe_match/lut_classes.txt gathers the registers into the classes
 below. The netlists are those of make ooc-match_loop on the two commits.
 
 ==============================================  =======  =======  =================================================
-Class                                           d1cca5a  4b46de2  Largest items on d1cca5a
+Class                                           d1cca5a  ccecd6a  Largest items on d1cca5a
 ==============================================  =======  =======  =================================================
-M1 in-flight search                             2,213    2,489    bucket compares of 32 entries, busy, entry and
+M1 in-flight search                             2,213    2,567    bucket compares of 32 entries, busy, entry and
                                                                   own-lane hold per candidate
-M1 candidates and merge                         537      540      fingerprint compares, merge, exclusions, first
-end status and epoch searches                   892      809      context frame compare (472), hold frame compare
-context port B compares, exclusions, targets    3,478    2,051    exclusions (1,625), 16-bit targets (1,434)
-context state and status                        733      712      stage, flags, context_status
-free entries, free contexts, room               383      411      prefix terms, counts
-entry flip-flops                                3,941    1,365    valid (1,047) and partner (911) with their 32:1
+M1 candidates and merge                         537      482      fingerprint compares, merge, exclusions, first
+end status and epoch searches                   892      781      context frame compare (472), hold frame compare
+context port B compares, exclusions, targets    3,478    2,025    exclusions (1,625), 16-bit targets (1,434)
+context state and status                        733      698      stage, flags, context_status
+free entries, free contexts, room               383      414      prefix terms, counts
+entry flip-flops                                3,941    1,390    valid (1,047) and partner (911) with their 32:1
                                                                   reads of the move destination, users, writes
-RAM copies and the record path's read           1,073    943      flight_read, key RAM bypass (118), write muxes
-M2 decision, late registers, M3 and outputs     1,327    1,238    M3 commands and events, m2_wrote, counts
-total                                           14,577   10,557
+RAM copies and the record path's read           1,073    948      flight_read, key RAM bypass (118), write muxes
+M2 decision, late registers, M3 and outputs     1,327    1,225    M3 commands and events, m2_wrote, counts
+total                                           14,577   10,531
 ==============================================  =======  =======  =================================================
 
-The changes of this round, each checked by make pipe-match-test,
-pipe-match-plant and pipe-engine-test before its run:
+The changes below were each checked by make pipe-match-test and make
+pipe-engine-test (PIPE_JOBS=2) before their run, and make pipe-match-plant
+ran on 4b46de2 and ccecd6a:
 
 - A waiting change keeps its target as a candidate number (4 bits rather
   than 17), compared through the bucket compares that the exclusions use.
@@ -1418,6 +1419,16 @@ pipe-match-plant and pipe-engine-test before its run:
 - The slot of a new entry is written one cycle late from a register, as
   described above, which takes the insert position off the slot flip-flops.
 - RW's new hold is compared with the end status's frame in the M1 cycle.
+- M1's busy, entry and own-lane hold per candidate are OR reductions of the
+  hits, which synthesis no longer folds into the set input of m2_busy.
+- A good end status writes word 3 back for a delete too, unchanged, so the
+  write enable of the word 3 copy does not wait for the held entry's remove
+  bit.
+- Each entry keeps its position one-hot beside its bucket, so a hit of M1's
+  search is a two-input term.
+- The lock enable of a committed entry is decoded in M2 from the registered
+  entry number, rather than from a one-hot register behind the context's
+  32:1 read in M1.
 
 Move and age busy from the candidates' busy flags (d20583c) saved about 90
 LUT4 but put a level on M1's worst path, so de1e469 compares them directly
@@ -1427,7 +1438,14 @@ entry, and buys 5 MHz on both seeds. Two further changes were tried on
 4b46de2 and reverted. Without the keep on the bucket compares of M1 the unit
 had 23 LUT4 fewer and reached 97.13 and 94.20 MHz, slower on the two seeds
 together. A named mask of the bucket search alone, which is enough because a
-held entry cannot leave, gave the same LUT4 count.
+held entry cannot leave, gave the same LUT4 count. On 7ff5414, decoding the
+committed entry in M2 instead of registering it one-hot and clearing the late
+word 3 without its entry compare saved 53 LUT4 and 32 flip-flops but reached
+98.13 and 89.62 MHz, with the word 3 write enable on seed 2's worst path. The
+decode alone went in again on ccecd6a, once that write enable was shorter.
+
+The figures below are from make ooc-match_loop on each commit, with FF
+leaving out the port registers of the wrapper.
 
 =======  ============  ============  ======  =====  =======  ===  ======  ===============================================
 Commit   Seed 1 (MHz)  Seed 2 (MHz)  LUT4    FF     DPR16X4  EBR  Levels  Change
@@ -1440,17 +1458,26 @@ d20583c  89.70         87.15         10,686  4,812  128      4    10, 9   pair i
 de1e469  88.12         88.16         10,000  4,812  128      4    8, 8    destination slot written late
 0d06568  93.41         93.27         10,523  4,852  128      4    8, 8    new entry's slot written late, pending compare
 4b46de2  95.95         98.39         10,557  4,839  128      4    8, 8    RW's hold compared in the M1 cycle
+7ff5414  100.42        96.20         10,561  4,839  128      4    9, 7    M1 per candidate as OR reductions
+0b382e2  95.21         103.09        10,565  4,839  128      4    9, 9    word 3 written back on a delete
+ba5ce42  102.26        97.48         10,500  4,903  128      4    8, 7    one-hot position beside the bucket
+ccecd6a  100.10        101.84        10,531  4,871  128      4    9, 8    committed entry decoded in M2
 =======  ============  ============  ======  =====  =======  ===  ======  ===============================================
 
-The unit still misses 100 MHz on both seeds and the estimate of 6,400 LUT4.
-On 4b46de2 both worst paths run from match_op through the bucket compares of
-M1's search into m2_busy, 8 levels with 2.5 ns of logic and 7.7 to 7.9 ns of
-routing. scripts/logic_levels.py finds 9 levels at most in its netlist, into
-the exclusions (the port B bucket compares, which synthesis builds as chains),
-the free-entry search, port_b_bucket and M1's candidate results, so the limit
-of eight levels is not met either. The context port B compares, the M1
-search and the entry counters are most of what is left. They follow from
-searching 32 entries and 32 contexts in one cycle, which the design requires.
+On ccecd6a the unit reaches 100 MHz on both seeds, with little margin, and
+misses the estimate of 6,400 LUT4. The worst path of seed 1 runs from
+match_op through the bucket compares of M1's search into m2_own_hold, 9
+levels with 2.3 ns of logic and 7.7 ns of routing. That of seed 2 runs from
+port_b_bucket through a context's bucket compare into an exclusion, 8 levels
+with 2.1 ns of logic and 7.7 ns of routing. scripts/logic_levels.py finds 9
+levels at most in its netlist, at 256 endpoints: the exclusions (the port B
+bucket compares, which synthesis builds as chains), M1's candidate results,
+the free-entry search and port_b_bucket. The limit of eight levels is
+therefore not met. Synthesis maps for the deepest path and then lets shorter
+paths grow to it to save area, so these counts move together. The context
+port B compares, the M1 search and the entry counters are most of what is
+left. They follow from searching 32 entries and 32 contexts in one cycle,
+which the design requires.
 
 Record path
 -----------

@@ -814,7 +814,7 @@ module match_loop
     destination_owner      <= late_owner;
   end
 
-  // pair of the key, for the unestablished counts: an insert's own, RW's and the key copy's, one a cycle
+  // pair of the key for the unestablished counts, from an insert, RW or the key copy
   logic          pair_insert;
   logic [FW-1:0] pair_entry;
   logic [1:0]    pair_data;

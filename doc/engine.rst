@@ -1022,11 +1022,12 @@ in LUT4 levels. With one undecided lookup per lane, engine_front reached
 127.5 and 129.0 MHz with 1,543 LUT4 and verdict_places 168.8 and 159.4 MHz
 with 977 LUT4 (commits 0665910 and b8de70a). The second head adds the end
 status select and winner_end to engine_front. verdict_places grows by the tag
-compares of end_ready and of the held-back places, and its deepest path runs
-from the walk register through a held-back place's answer and the older
-pointer into place_older_undecided. The worst timed path of engine_front and of sram_queues on
-seed 2 runs from an EBR output into a register through 2 to 3 levels, where
-the block's clock-to-output time dominates. Before the change to registered
+compares of end_ready and of the held-back places. Its deepest paths end in
+end_ready and, through a held-back place's answer and the older pointer, in
+place_older_undecided. The worst timed path of engine_front runs from the
+context key RAM's output into the op carry through 4 levels, and that of
+sram_queues on seed 2 from an EBR output through 2 to 3 levels, where the
+block's clock-to-output time dominates. Before the change to registered
 room and group terms, sram_queues reached 97.1 and 91.8 MHz through 17 and 18
 levels (commit 17fcfa1), from the queue pointers through the read count into
 read_room.
@@ -1088,10 +1089,11 @@ now that a lane may have two undecided lookups (model rules 34 to 36):
   newer end status waits behind the older one.
 - While the lane's older frame is an RST whose lookup is undecided, or whose
   delete goes round behind a lock, the newer lookup goes round. A per-lane
-  flag (rst_open) is set at the pick of a lookup with RST and cleared when
-  that lookup is decided with nothing left to apply, or its delete is applied
-  or dropped. Without it the newer frame hits a flow that the older RST then
-  deletes.
+  flag (rst_open) is set when a lookup with RST passes M2 to a read or a
+  compare job, and cleared when that lookup is decided with nothing left to
+  apply, or its delete is applied or dropped. Until the RST is decided, a bit
+  per verdict place (rst_wait) also sends the lane's newer lookup round.
+  Without them the newer frame hits a flow that the older RST then deletes.
 
 All apply in RW as well. A lookup that goes round is granted again through
 the replay queue.
@@ -1302,6 +1304,14 @@ The RTL settles these points, which the design leaves open:
   leave first. An assertion checks that the key is still RW's in that cycle.
 - An exclusion that RW sets in the cycle of a port B write of the same slot
   is not set, because RW compared a record read before that write.
+- rst_open is cleared one cycle after RW decides its lookup, unless that
+  decision took a hold or sent the update round. It then stays until the
+  RST's end status at M2 finds the hold or nothing. If the end status finds
+  the update still waiting, it stays until that update's context is free,
+  which is after the delete commit or the drop. A lookup that was already
+  older than the RST when RW decided it is spared (rst_behind), because the
+  RST's delete waits for that lookup. An epoch operation clears the flag of
+  its lane, and update passes never go round by it.
 - The buckets and fp of each context are kept twice, in flip-flops for the
   port B compares and in distributed RAM for the replay head.
 - The match loop takes bucket_1, bucket_2 and fp of a maintenance operation
@@ -1344,6 +1354,7 @@ e307c7e  83.82         81.23         14,451  5,733  8, 8        merge of m2_wrot
 3811b15  82.44         86.62         14,249  5,756  8, 10       context writes one cycle late
 0024765  91.87         91.48         14,499  5,756  9, 9        held slot from two RAM copies, m2_wrote by number
 d1cca5a  89.26         92.93         14,577  5,756  10, 10      merge of pipe-int, m2_wrote without free entries
+9663f8e  91.54         89.20         14,803  5,921  9, 9        rst_open and rst_wait
 =======  ============  ============  ======  =====  ==========  =================================================
 
 The loop between M2 and the next M1 spans the whole table: M1 gathers the
@@ -1720,12 +1731,14 @@ V_DROP_CAP, counted as PENDING_COLLIDE. A miss that has left the match loop
 can no longer go round without letting its own end status pass it.
 
 The pending table keeps in flip-flops only what is searched or scanned: valid,
-i1, fp and generation (34 bits each), and the flags classified, any good,
-settled, replace and ready. Key, i2, port, side, flags, ICMP type, the
-classifier's answer and the replace slot are in block RAM (165 bits, 5 EBR).
-The attachments keep their frame (lane, tag, epoch, valid) in flip-flops and
-their entry, generation, end flags and successor in distributed RAM, and each
-entry's list head and tail are in distributed RAM.
+i1 and fp (27 bits each), and the flags classified, any good, settled,
+replace and ready. The generation and the classifier's answer (rule and
+permit) are only read at one index, so they are kept in distributed RAM, with
+one copy for each address they are read at. Key, both buckets, fingerprint,
+port, side and the replace flag are in block RAM (5 EBR). The attachments
+keep their frame (lane, tag, epoch, valid) in flip-flops and their entry,
+generation, end flags and successor in distributed RAM, and each entry's list
+head and tail are in distributed RAM.
 
 The share check in N2 uses two registered flags per port, at its share and
 one below it, and adds the entry created by the previous N2, which the flags
@@ -1825,19 +1838,24 @@ timing or for a case the text leaves open.
   the cycle of the choice are in the released list as well, and a handover
   in the cycle of the release or the two after it joins the list before its
   tail is taken and gets no handover_append.
-- Denied reclassifications and abandoned entries are found by a scan of the
-  flags in three cycles: the flags are registered, the lowest flag of each
-  group of eight is registered, and the lowest group gives the pick. The
-  first step leaves out the entries released in its cycle and the one
-  before, and entries whose frame counts are being changed or were changed
-  without leaving them settled. The pick is checked in the cycle before it
-  against the release and the count step of that cycle, and in its own
-  cycle against the release and the count step that N3 or a removal
-  starts. The scan leaves out the last pick and the group picks it chooses
-  from, so entries found together are released in consecutive cycles.
+- Denied reclassifications and abandoned entries are found by one scan that
+  takes a group of eight entries a cycle. The flags are registered, the
+  group's flags are registered with the group number, and the lowest of them
+  gives the pick, which carries whether its entry was denied. An entry that
+  is both denied and abandoned is denied. The scan stays on a group while it
+  finds an entry there and moves to the next group otherwise, so an entry is
+  found within eight cycles of its flag plus one cycle for every entry found
+  ahead of it. The first step leaves out the entries released in its cycle
+  and the one before, entries whose frame counts are being changed or were
+  changed without leaving them settled, the entry being picked and the last
+  pick, so entries of one group are released in consecutive cycles. The pick
+  is checked in the cycle before it against the release and the count step
+  of that cycle, and in its own cycle against the release and the count step
+  that N3 or a removal starts.
   Failed inserts and entries at the cap wait in a register each.
-- The lowest ready entry is found in two registered steps like the scans,
-  and its fields are loaded from the field RAM. The loaded entry is checked
+- The lowest ready entry is found in two registered steps, the lowest flag
+  of each group of eight and then the lowest group, and its fields are
+  loaded from the field RAM. The loaded entry is checked
   against its ready flag and copied into the offer register, which drives
   offer. offer_valid adds the release of its own cycle, a waiting entry at
   the cap, running, the takeover and the UNEST_CAP flag of the entry's
@@ -1867,6 +1885,12 @@ timing or for a case the text leaves open.
 - A handover after the tail of a released list writes the successor of that
   tail only while the walk has not freed it. The walk takes a later node
   from handover_append.
+- The permit of an EV_VISIBLE is read from its RAM in N2, and that of a
+  failed insert when the failure arrives, and both are kept up to date with
+  the classifier's writes, so that no RAM read lies on the release choice.
+- Every register is reset synchronously together with the clear, as in the
+  match loop. The flip-flop's own set and reset input then takes both, which
+  saves a LUT4 input on each of the roughly 700 flags.
 - A collision is given on pending_collide, a strobe beside engine_events_t,
   until the register map has PENDING_COLLIDE. order_room is given from N3,
   with the attachment term that the decision used.
@@ -1889,9 +1913,9 @@ earliest, when that end status has passed N3.
 
 The unit alone reaches its 100 MHz target on both seeds (make
 ooc-new_flow_unit, with the wrapper's port registers). Commit a38c71b is the
-design before the changes of this section's timing bullets, and the figures
-of 34d6da9 were repeated on the merge 10d58e1, which leaves the unit as it
-is:
+design before the changes of this section's timing bullets, the figures of
+34d6da9 were repeated on the merge 10d58e1, which leaves the unit as it is,
+and c2a3bc2 is the unit after the changes described under `Size`_:
 
 =======  ====  ========  =====  =====  =====  ===  =======  ===========================================
 Commit   Seed  Fmax MHz  LUT4   CCU2C  FF     EBR  DPR16X4  Worst path
@@ -1900,6 +1924,8 @@ a38c71b  1     87.21     9,467  159    5,100  5    140      63 levels, 4.55 ns l
 a38c71b  2     83.88     9,467  159    5,100  5    140      10 levels, 2.54 ns logic, 9.38 ns routing
 34d6da9  1     101.08    9,825  55     5,814  5    140      10 levels, 2.73 ns logic, 7.16 ns routing
 34d6da9  2     103.76    9,825  55     5,814  5    140      4 levels, 5.88 ns logic, 3.76 ns routing
+c2a3bc2  1     103.33    7,803  55     5,410  5    168      9 levels, 2.66 ns logic, 7.02 ns routing
+c2a3bc2  2     105.40    7,803  55     5,410  5    168      7 levels, 1.92 ns logic, 7.57 ns routing
 =======  ====  ========  =====  =====  =====  ===  =======  ===========================================
 
 On a38c71b the worst path of seed 1 ran through the 64-bit carry chain that
@@ -1928,6 +1954,133 @@ seed (99.76 and 96.18 MHz). Selecting the compare of the created key after
 the field RAM compare (1ab0017) put the block RAM output on the worst path at
 87.00 and 88.83 MHz, so the select stays ahead of the compare. The first RTL
 reached 46.45 and 47.33 MHz with 11,422 LUT4.
+
+Size
+~~~~
+
+On 34d6da9 the unit took 9,825 LUT4 against the 3,400 of its estimate.
+scripts/attribute_cells.py shares every LUT4 and carry cell of the
+out-of-context netlist equally between the register, RAM and output groups
+that its output reaches, and tb/unit/pipe_newflow/cell_groups.txt gathers
+the groups into the parts of the unit. make pipe-newflow-cells prints the
+table from the netlist of make ooc-new_flow_unit. The before column is the
+netlist of 1c966be, whose unit is that of 34d6da9, and the after column that
+of c2a3bc2. Flip-flops leave out the wrapper's 1,141 port registers, which
+the report above counts by another rule, and a part's LUT4 include the logic
+in front of its outputs.
+
+=======================================  ===========  ==========  =========  ========
+Part                                     LUT4 before  LUT4 after  FF before  FF after
+=======================================  ===========  ==========  =========  ========
+pending search by (i1, fp)               2,229        2,257       1,937      1,937
+pending, attachment and node flags       2,061        1,393       769        656
+attachment search by frame               1,225        1,054       920        920
+deny and abandon scan                    1,157        386         466        169
+frame counts and epoch removals          709          493         95         100
+ready scan and offer                     670          515         286        287
+releases, lists and the walks' port      652          736         69         156
+free entry and attachment numbers        235          232         162        189
+event register, N2 and N3                230          228         562        564
+key compare                              215          215         22         22
+generation and answer RAMs               163          19          128        1
+classifier requests                      159          159         0          0
+per-port shares and counts               67           41          11         9
+field RAM and its outputs                53           51          193        193
+other                                    0            22          0          13
+total                                    9,825        7,803       5,620      5,216
+=======================================  ===========  ==========  =========  ========
+
+Four changes made the unit smaller, each checked with make
+pipe-newflow-test and make pipe-engine-test (figures out of context):
+
+- The generation and the classifier's answer are read from distributed RAM
+  instead of through 64-way multiplexers of flip-flops (c836880, 919 LUT4
+  fewer for 24 DPR16X4 more).
+- Denied and abandoned entries are found by one scan (e2a9a41) that takes a
+  group of eight a cycle (952ebb8), in place of two priority picks over all
+  64 entries (about 790 LUT4 and 300 FF fewer).
+- The end or mark of the attachment found in N1 is compared by attachment
+  number rather than through 64 one-hot terms (a944c4d, 88 LUT4 fewer
+  together with the registered permits).
+- Every register is reset synchronously with the clear (d2e74eb, 220 LUT4
+  fewer), which the flip-flop's own reset input then takes.
+
+Only the group scan changes what is seen at the ports. A denied or
+abandoned entry may be released up to eight cycles later than before and in
+another order, well inside the testbench's limit of 32 cycles, and the
+listed release-kinds difference of make pipe-engine-test fell from 8 to 4
+verdicts.
+
+Four attempts were reverted because they made nothing smaller (figures of
+the unit synthesized alone). Comparing the attachments with the match loop's
+port alone, since only the match loop pushes end statuses, gave 38 LUT4
+more. Registering one-hots of the count and release pipelines instead of
+decoding them gave 4 LUT4 fewer for 116 flip-flops more. Comparing the key of
+the entry created last in N1 instead of in N2 gave 134 LUT4 more. A ready
+scan by groups of eight, like the deny and abandon scan, gave 2 LUT4 fewer,
+and an entry at the cap then waited past the testbench's release limit.
+
+The two searches in the push cycle are now 42 % of the unit. A 26-bit
+compare of a pending entry takes about 30 LUT4, where 18 would do, because
+synthesis merges the push select into every compared bit. The same 64
+compares against one registered operand map to 21 LUT4 an entry in this
+flow. Forming the select once with a keep attribute, in a module of its own
+(which read_slang flattens) or with a zero default that gives it too many
+inputs for the compare's LUT4 changed the count by less than 2 % either way
+and left the compares merged, so the searches stay as the design has them.
+Most of the remaining distance to the estimate is in the two searches and
+the per-entry flags.
+
+Timing moved with every step. The key compare in N3 reaches the attachment
+take and the successor write, and four intermediate commits missed 100 MHz
+on one seed on that path (95.52, 98.15, 97.08 and 95.28 MHz), until the
+append and creation terms were registered apart (0dd559c) and the successor
+address was chosen by the handover alone (c2a3bc2). ANDing the key parts into two halves
+in N2 instead put the field RAM's 5.05 ns clock-to-output ahead of six LUT4
+levels and reached 91.27 and 89.37 MHz (e83f5b4, reverted). With the
+synchronous reset, synthesis moved the no-free-node case of the handover
+node search onto the flip-flops' reset input behind the whole search, 11
+levels at 94.26 MHz on d2e74eb, so that search is written as gates
+(cc63231). scripts/logic_levels.py finds 9 LUT4 levels at 50 endpoints on
+c2a3bc2, against 29 on 34d6da9, and 8 or fewer at every other: the release
+choice (10), the failed and cap candidates (18), the free attachment and
+successor writes (12), the scan group (3) and single endpoints of the count
+step, the field RAM address and n2_ended, and the free node (4).
+
+The rows of 1c966be repeat those of 34d6da9. Over the steps the logic cells
+that the image fills (TRELLIS_COMB, which counts the LUT4, carry and
+distributed RAM cells) fell from 10,833 to 8,979.
+
+=======  ====  ========  =====  =====  =======  ============
+Commit   Seed  Fmax MHz  LUT4   FF     DPR16X4  TRELLIS_COMB
+=======  ====  ========  =====  =====  =======  ============
+1c966be  1     101.08    9,825  5,814  140      10,833
+1c966be  2     103.76    9,825  5,814  140      10,833
+c836880  1     105.36    8,906  5,692  164      10,058
+c836880  2     95.52     8,906  5,692  164      10,058
+e2a9a41  1     109.05    8,696  5,533  164      9,848
+e2a9a41  2     104.36    8,696  5,533  164      9,848
+a944c4d  1     102.03    8,608  5,534  168      9,784
+a944c4d  2     103.02    8,608  5,534  168      9,784
+952ebb8  1     105.08    8,027  5,396  168      9,203
+952ebb8  2     98.15     8,027  5,396  168      9,203
+d2e74eb  1     106.96    7,807  5,408  168      8,983
+d2e74eb  2     94.26     7,807  5,408  168      8,983
+cc63231  1     100.93    7,864  5,408  168      9,040
+cc63231  2     97.08     7,864  5,408  168      9,040
+e83f5b4  1     91.27     7,834  5,402  168      9,010
+e83f5b4  2     89.37     7,834  5,402  168      9,010
+0dd559c  1     95.28     7,784  5,410  168      8,960
+0dd559c  2     105.23    7,784  5,410  168      8,960
+c2a3bc2  1     103.33    7,803  5,410  168      8,979
+c2a3bc2  2     105.40    7,803  5,410  168      8,979
+=======  ====  ========  =====  =====  =======  ============
+
+Every row has 55 CCU2C and 5 EBR. Against the estimate's 9 EBR and 102
+DPR16X4 the unit uses 4 EBR fewer and 66 DPR16X4 more. The RAMs that are
+read in the cycle they are addressed (attachments, lists, free and removal
+queues) are distributed RAM, and the generation RAM has a copy for each of
+its six read addresses.
 
 Maintenance
 -----------
@@ -2919,7 +3072,7 @@ model rule 18                      slot stays in flight until sram_port has move
 model rules 33, 37                 two verdict places per lane, older first, an ahead verdict waits for
                                    the older frame's verdict when the older lookup misses
 model rules 34 to 36               the order rules of M2 and RW, no newer hold while the older lookup
-                                   is undecided (record path), rst_open not built (`Open points`_)
+                                   is undecided (record path), rst_open and rst_wait (match loop)
 model rule 38                      compare job decided in RW from the image, as in the RW table
 model rule 39                      cleared mark set by a commit's M2, RW sends a cleared entry's update
                                    round
@@ -3064,12 +3217,16 @@ These points are still to be settled by the pipeline model or the first RTL:
 - The pick parity, the compare queue order and the release kinds other than
   visibility are outside the pipeline model, and the pipeline model never
   combines two undecided lookups of a lane with its tables.
-- rst_open (model rule 36) is not built in match_loop, so a lane's newer
-  lookup can still hit a flow that the lane's older RST frame deletes after
-  it. The bit-exact model's order rules have neither rst_open nor the rule
-  that a newer lookup takes no hold while the older one is undecided, and the
-  engine testbench follows the engine's match order, so no case checks either
-  rule.
+- The bit-exact model applies an RST whose update went round at the end
+  status that lets it through, while the engine deletes the flow only at the
+  delete commit a few passes later. A lookup of another lane in between is
+  answered from the in-flight image by the engine and as a miss by the model.
+  No case places a lookup in that window.
+- The model queues a newer lookup's held-back state change when the older
+  lookup is decided, and the engine at the update's next pass. A state event
+  of another lane between the two is ordered differently, so an RST of that
+  lane can delete the flow in the engine while the model still waits for the
+  newer frame's end status. No case places an event in that window.
 
 Testbench
 ---------
@@ -3120,6 +3277,8 @@ ORDER_VISIBLE                              resolve, of the ready key of the slot
                                            the fingerprint written in the same cycle
 EV_CLOSED pushed by the record path        close, of the key made visible with that release entry
 ORDER_COMMIT with a clear on port B        age_check of the flow that the SRAM holds at the slot
+ORDER_COMMIT of a delete commit            none, the model deleted the flow at the end status that
+                                           let the RST through
 ORDER_EPOCH, once the new-flow unit has    lane_reset
 taken its EV_EPOCH
 offer taken by maintenance                 reserve, of the offered key, ahead of an ORDER_EPOCH whose
@@ -3173,6 +3332,7 @@ release         frames released without an insert are not ones the model would i
 abandon-order   the engine abandons no entry that the model still holds open
 aging           each tick deletes what the model's own sweep deletes, and every commit deletes a
                 flow that the model holds and expires
+delete          a delete commit clears a flow that the model no longer holds
 flows, unique   flows_in_use and the preloaded flows equal the model's flows, and no key is in two
                 slots (filter and SRAM contents)
 filter          the filter's blocks hold exactly the port B writes seen
@@ -3228,6 +3388,12 @@ takeover-win        24 lookups sent 0 to 23 cycles before an sram_clk reset
 queued-write        counterexample 9: lookups of a new flow while the SRAM takes no command
 rst-age             counterexample 4: an RST at 8 offsets around the age check of its flow, then the
                     flow opened from the other side
+rst-newer           model rule 36: while the answerer's first frame holds the slot, the opener's
+                    lane sends an RST and an ACK of the flow, the ACK once right behind the RST and
+                    once after the RST's end status. The ACK must get V_DROP_NOSTATE.
+hold-newer          model rule 35: lane 1's older lookup meets two false positives while its newer
+                    lookup takes a state event on another flow, and lane 0 then sends an RST and an
+                    ACK of that flow. The ACK must miss before the older lookup is decided.
 insert-no-path      the new flow's buckets and the 168 within three moves full (680 flows)
 new-flow-flood      review rows 10 and 41: port 0 sends a new flow in every frame time at UNEST_CAP
                     32, ports 1 to 7 established flows at line rate with every 40th frame a new
@@ -3269,7 +3435,8 @@ The scoreboard has these limits. The key of a visible insert is found
 among the model's ready keys by bucket and fingerprint, and a replace, which
 writes no fingerprint, by the record's slot. A list released without an
 insert is ordered at its first verdict, not at its release. A move commit
-and an age commit are told apart by the port B write of the same cycle. An
+and an age commit are told apart by the port B write of the same cycle, and
+a delete commit by the match loop's M2 decode of the cycle before. An
 ORDER_LOOKUP for a lookup already decided fails the decision check, because
 the order stream has one record per decision. The drains check reads the
 units' idle outputs and no table contents, and the per-port unestablished
@@ -3296,6 +3463,7 @@ takeover-before-drain   takeover walk started before the pipe drains         dec
 key-flit-swap           halves of the second key flit swapped                order           traffic
 old-epoch-kept          a completed message of an old epoch kept             epoch           epoch
 verdict-old-epoch       verdict of an old epoch delivered                    verdict-epoch   epoch-attached
+rst-open-lost           no lookup goes round behind a decided RST            rst-newer       rst-newer
 ======================  ===================================================  ==============  ===============
 
 takeover_start waits for takeover_flushed and drained, and takeover-before-drain

@@ -1473,6 +1473,7 @@ de1e469  88.12         88.16         10,000  4,812  128      4    8, 8    destin
 0b382e2  95.21         103.09        10,565  4,839  128      4    9, 9    word 3 written back on a delete
 ba5ce42  102.26        97.48         10,500  4,903  128      4    8, 7    one-hot position beside the bucket
 ccecd6a  100.10        101.84        10,531  4,871  128      4    9, 8    committed entry decoded in M2
+520bc1d  97.20         90.92         11,069  5,036  128      4    6, 6    merge of main with rst_open and rst_wait
 =======  ============  ============  ======  =====  =======  ===  ======  ===============================================
 
 On ccecd6a the unit reaches 100 MHz on both seeds, with little margin, and
@@ -1489,6 +1490,13 @@ paths grow to it to save area, so these counts move together. The context
 port B compares, the M1 search and the entry counters are most of what is
 left. They follow from searching 32 entries and 32 contexts in one cycle,
 which the design requires.
+
+The merge with rst_open and rst_wait (520bc1d) adds about 540 LUT4 and 165
+flip-flops, all in the class of M2's decision and late registers, and both
+seeds miss 100 MHz again. Their worst paths run from match_op to
+m2_lookup_dropped through 6 levels with 1.7 ns of logic and 8.6 to 9.3 ns of
+routing, so the operation's fields now reach too far across the unit. No
+change after the merge was tried.
 
 Record path
 -----------

@@ -55,9 +55,18 @@ catches 19 of 19 planted faults on ccecd6a. make pipe-engine-test
 fails only on its listed misses (cadence-spare, abandon-order,
 tenth-spare-shared) and the listed verdict check in release-kinds.
 
+After the merge of main at 3c24e1b, which adds rst_open and rst_wait to the
+match loop, the unit at commit 520bc1d has 11,069 LUT4 and 5,036 FF and
+reaches 97.20 and 90.92 MHz, with both worst paths from match_op into
+m2_lookup_dropped (6 levels, 8.6 to 9.3 ns of routing). make
+pipe-match-test passes there, make pipe-match-plant catches 19 of 19, and
+make pipe-engine-test passes 42 of 46 cases with the same listed misses and
+the verdict check in release-kinds.
+
 ## Open
 
-The unit is still 4,100 LUT4 above its estimate, so the engine does not yet
-lose the 14,000 LUT4 the image needs. The margin at 100 MHz is 0.1 and 1.8
-MHz, and other seeds were not run. 256 endpoints are 9 LUT levels deep,
+The unit is still 4,100 LUT4 above its estimate (4,700 after the merge), so
+the engine does not yet lose the 14,000 LUT4 the image needs. The margin at
+100 MHz on ccecd6a is 0.1 and 1.8 MHz, other seeds were not run, and after
+the merge both seeds miss 100 MHz. 256 endpoints are 9 LUT levels deep,
 above the limit of eight. The full image was not built with this unit.

@@ -395,6 +395,40 @@ task automatic test_release_wait();
   check(fates() == 160, "release wait: one fate per frame");
 endtask
 
+// A released frame that leaves once the release wait has run out must not pass an older
+// established frame of its own flow. The flow was deleted by a RST and opened again by the next
+// frame, and the wait was run out by a released frame of another flow that the hold limit dropped.
+task automatic test_release_wait_order();
+  int f, x;
+  lane_reset("release wait ahead of an established frame of the same flow");
+  cfg.latency_limit = 16'd126;
+  cfg.hold_limit = 20'd400;
+  f = 10;
+  x = flow_with_other_hash(40, f);
+  plan = '{'{V_FWD_HIT, 0}, '{V_FWD_NEW, 4}, '{V_FWD_HIT, 4}, '{V_FWD_HIT, 4}, '{V_FWD_NEW, 20}};
+  tx_hold = 1'b1;
+  void'(send(tcp_frame(flow(31), TCP_ACK, 18, 0)));
+  void'(send(tcp_frame(flow(x), TCP_SYN, 18, 1)));
+  repeat (200) @(posedge clk);
+  void'(send(tcp_frame(flow(33), TCP_ACK, 18, 2)));
+  repeat (30) @(posedge clk);
+
+  // frame 2 is taken with the released frame 1 in view, then held on the wire past RELEASE_WAIT
+  tx_hold = 1'b0;
+  while (tx_frames.size() < 1) @(posedge clk);
+  tx_hold = 1'b1;
+  repeat (680) @(posedge clk);
+  void'(send(tcp_frame(flow(f), TCP_RST | TCP_ACK, 18, 3)));
+  void'(send(tcp_frame(flow(f), TCP_SYN, 18, 4)));
+  repeat (40) @(posedge clk);
+  tx_hold = 1'b0;
+  settle();
+  expect_sent("release wait order", '{0, 2, 3, 4});
+  check(count_hold == 1 && count_latency == 0,
+        $sformatf("release wait order: %0d hold drops, %0d latency drops", count_hold, count_latency));
+  check(fates() == 5, "release wait order: one fate per frame");
+endtask
+
 // a frame still waiting for its verdict at the hold limit is dropped, whatever the verdict
 task automatic test_waiting_hold();
   lane_reset("hold limit while the verdict is due");
@@ -641,6 +675,7 @@ task automatic run_tests();
   test_wire_order();
   test_same_hash();
   test_release_wait();
+  test_release_wait_order();
   test_waiting_hold();
   test_link_stall();
   test_ring_wrap();

@@ -1663,6 +1663,86 @@ void case_hold_newer(uint64_t seed)
     s.end("hold-newer");
 }
 
+// A lane's RST waits for its delete behind the other side's hold, and the lane's next frame is of
+// another, established flow. That frame is no part of the RST's flow, so its verdict must come
+// within the latency budget and must not wait for the other side's end status.
+void case_rst_blocks_lane(uint64_t seed)
+{
+    Setup s(seed);
+    if (!s.begin())
+        return;
+    ngh::FlowKey flow = tcp_flow(s.b);
+    ngh::FlowKey known = tcp_flow(s.b);
+    s.place(established(known));
+    Message syn = s.run.lookup(0, flow, ngh::TCP_SYN);
+    s.run.end(0, syn, true, 600);
+
+    // the answering side's first frame holds the slot for 600 cycles, a long frame's reception
+    Message answer = s.run.lookup(1, flow, ngh::TCP_SYN | ngh::TCP_ACK, 200);
+    Message reset = s.run.lookup(0, flow, ngh::TCP_RST | ngh::TCP_ACK, 10);
+    s.run.end(0, reset, true, 40);
+    uint64_t sent = s.b.cycle;
+    Message other = s.run.lookup(0, known, ngh::TCP_ACK, 10);
+    s.run.end(0, other, true, 550);
+    s.run.end(1, answer, true, 600);
+
+    auto found = s.run.verdict_cycle.find({0, other.tag});
+    long long wait = found == s.run.verdict_cycle.end() ? -1ll : (long long)(found->second - sent);
+    checks.check(s.run.code(0, other) == ngh::V_FWD_HIT && wait >= 0 && wait <= 60, "rst-blocks-lane",
+                 "RST %s, frame of another flow %s after %lld cycles", verdict_text(s.run.code(0, reset)),
+                 verdict_text(s.run.code(0, other)), wait);
+    s.end("rst-blocks-lane");
+}
+
+// A lane's older lookup is a first frame that meets two false positives and then misses, while its
+// newer lookup hits an established flow of its own. The newer frame is established, so its verdict
+// must come within the latency budget and must not wait for the older frame's classification.
+void case_miss_holds_hit(uint64_t seed)
+{
+    Setup s(seed);
+    s.b.sram.latency_min = s.b.sram.latency_max = 30;
+    s.b.classifier.latency_min = s.b.classifier.latency_max = 140;
+    if (!s.begin())
+        return;
+    ngh::FlowHash hash(s.b.config.hash_seed);
+    uint64_t false_positives = 0;
+    auto after = s.b.after_edge;
+    s.b.after_edge = [&] {
+        after();
+        false_positives += s.b.events() >> EVENT_FALSE_POSITIVE & 1;
+    };
+
+    for (int placed = 1; placed <= 2; placed++) {
+        std::vector<ngh::PackedKey> group = colliding_keys(hash, s.b.random, 0, ngh::PROTO_TCP, placed + 1);
+        for (int k = 0; k < placed; k++)
+            s.place(established(ngh::FlowKey::unpack(group[k])));
+        ngh::FlowKey known = tcp_flow(s.b);
+        s.place(established(known));
+        false_positives = 0;
+
+        // 64-byte frames back to back, 50 cycles apart
+        uint64_t older_sent = s.b.cycle;
+        Message older = s.run.lookup(0, ngh::FlowKey::unpack(group[placed]), ngh::TCP_SYN, 10);
+        s.run.end(0, older, true, 40);
+        uint64_t newer_sent = s.b.cycle;
+        Message newer = s.run.lookup(0, known, ngh::TCP_ACK, 10);
+        s.run.end(0, newer, true, 3000);
+
+        auto cycle = [&](const Message& message) {
+            auto found = s.run.verdict_cycle.find({0, message.tag});
+            return found == s.run.verdict_cycle.end() ? -1ll : (long long)found->second;
+        };
+        long long newer_wait = cycle(newer) < 0 ? -1 : cycle(newer) - (long long)newer_sent;
+        long long older_wait = cycle(older) < 0 ? -1 : cycle(older) - (long long)older_sent;
+        checks.check(false_positives >= uint64_t(placed) && s.run.code(0, older) == ngh::V_FWD_NEW &&
+                         s.run.code(0, newer) == ngh::V_FWD_HIT && newer_wait >= 0 && newer_wait <= 60,
+                     "miss-holds-hit", "%llu false positives, older %s after %lld cycles, newer %s after %lld cycles",
+                     (unsigned long long)false_positives, verdict_text(s.run.code(0, older)), older_wait,
+                     verdict_text(s.run.code(0, newer)), newer_wait);
+    }
+    s.end("miss-holds-hit");
+}
+
 // both buckets of a new flow and every bucket up to three moves away are full: the search reads the
 // 170 buckets, the insert fails, the waiting frames take the classifier's verdict and nothing is written
 void case_no_path(uint64_t seed)
@@ -2191,6 +2271,8 @@ int main(int argc, char** argv)
         {"rst-age", [&] { case_rst_age(seed + 47); }},
         {"rst-newer", [&] { case_rst_newer(seed + 48); }},
         {"hold-newer", [&] { case_hold_newer(seed + 49); }},
+        {"miss-holds-hit", [&] { case_miss_holds_hit(seed + 50); }},
+        {"rst-blocks-lane", [&] { case_rst_blocks_lane(seed + 51); }},
         {"insert-no-path", [&] { case_no_path(seed + 24); }},
         {"new-flow-flood", [&] { case_flood(seed + 27); }},
         {"partial-walk", [&] { case_partial_walk(seed + 18); }},

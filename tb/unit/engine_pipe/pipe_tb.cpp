@@ -1718,6 +1718,8 @@ void case_miss_holds_hit(uint64_t seed)
             s.place(established(ngh::FlowKey::unpack(group[k])));
         ngh::FlowKey known = tcp_flow(s.b);
         s.place(established(known));
+        ngh::FlowKey third = tcp_flow(s.b);
+        s.place(established(third));
         false_positives = 0;
 
         // 64-byte frames back to back, 50 cycles apart
@@ -1726,7 +1728,10 @@ void case_miss_holds_hit(uint64_t seed)
         s.run.end(0, older, true, 40);
         uint64_t newer_sent = s.b.cycle;
         Message newer = s.run.lookup(0, known, ngh::TCP_ACK, 10);
-        s.run.end(0, newer, true, 3000);
+        s.run.end(0, newer, true, 40);
+        uint64_t third_sent = s.b.cycle;
+        Message next = s.run.lookup(0, third, ngh::TCP_ACK, 10);
+        s.run.end(0, next, true, 3000);
 
         auto cycle = [&](const Message& message) {
             auto found = s.run.verdict_cycle.find({0, message.tag});
@@ -1734,11 +1739,14 @@ void case_miss_holds_hit(uint64_t seed)
         };
         long long newer_wait = cycle(newer) < 0 ? -1 : cycle(newer) - (long long)newer_sent;
         long long older_wait = cycle(older) < 0 ? -1 : cycle(older) - (long long)older_sent;
+        long long third_wait = cycle(next) < 0 ? -1 : cycle(next) - (long long)third_sent;
         checks.check(false_positives >= uint64_t(placed) && s.run.code(0, older) == ngh::V_FWD_NEW &&
-                         s.run.code(0, newer) == ngh::V_FWD_HIT && newer_wait >= 0 && newer_wait <= 60,
-                     "miss-holds-hit", "%llu false positives, older %s after %lld cycles, newer %s after %lld cycles",
+                         s.run.code(0, newer) == ngh::V_FWD_HIT && s.run.code(0, next) == ngh::V_FWD_HIT &&
+                         newer_wait >= 0 && newer_wait <= 60 && third_wait >= 0 && third_wait <= 60,
+                     "miss-holds-hit",
+                     "%llu false positives, older %s after %lld cycles, newer %s after %lld, the next frame %s after %lld",
                      (unsigned long long)false_positives, verdict_text(s.run.code(0, older)), older_wait,
-                     verdict_text(s.run.code(0, newer)), newer_wait);
+                     verdict_text(s.run.code(0, newer)), newer_wait, verdict_text(s.run.code(0, next)), third_wait);
     }
     s.end("miss-holds-hit");
 }

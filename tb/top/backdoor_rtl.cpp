@@ -52,8 +52,12 @@ bool Backdoor::read_filter(Bench& bench, std::vector<uint16_t>& fingerprints) {
 // The count register is copied into its delayed value at every evaluation, so both are set.
 bool Backdoor::write_flows(Bench& bench, uint32_t flows) {
     Vngauruhoe_chip___024root& root = *bench.chip().rootp;
+#ifdef PIPELINED_ENGINE
+    root.ngauruhoe_chip__DOT__engine__DOT__match__DOT__flows = flows;
+#else
     root.ngauruhoe_chip__DOT__engine__DOT__protocol__DOT__flows = flows;
     root.__Vdly__ngauruhoe_chip__DOT__engine__DOT__protocol__DOT__flows = flows;
+#endif
     return true;
 }
 

@@ -61,6 +61,7 @@ const EngineCounter& engine_counter(uint16_t address) {
 ngh::EngineConfig model_config() {
     ngh::EngineConfig config;
     config.export_depth = 0;
+    config.pipelined = OrderStream::visible();
     return config;
 }
 
@@ -101,7 +102,10 @@ Bench::Bench(const Options& chosen)
     context_ = std::make_unique<VerilatedContext>();
     context_->randReset(2);
     context_->randSeed(static_cast<int>(options.seed & 0x7FFFFFFF));
+    // assertions wait for the first reset, since they cannot hold over the random start values
+    context_->assertOn(false);
     chip_ = std::make_unique<Vngauruhoe_chip>(context_.get());
+    order_ = std::make_unique<OrderStream>(engine, scoreboard, checks, sram);
 
     // receive clocks: offset from the seed unless given, within 100 ppm with the drift on top
     for (int port = 0; port < ngh::PORTS; ++port) {
@@ -149,6 +153,8 @@ void Bench::start_clocks() {
                 scoreboard.decided(decision);
             decisions_.clear();
         }
+        if (level && OrderStream::visible())
+            order_->sample(*chip_);
         if (level && scoreboard.release_drops()) {
             drop_probe_.sample(*chip_, scheduler.now(), drops_);
             for (const LatencyDrop& drop : drops_)
@@ -295,6 +301,7 @@ void Bench::power_up() {
     pll_a_locked_ = true;
     pll_b_locked_ = true;
     run_for(us(0.8));
+    context_->assertOn(true);
     board_reset_n_ = true;
     run_for(us(1));
 
@@ -309,7 +316,7 @@ void Bench::set_port(int port, bool enable, int zone) {
     uint32_t value = (enable ? 1u : 0u) << PORT_CONTROL_ENABLE_LSB | uint32_t(zone) << PORT_CONTROL_ZONE_LSB;
     uint16_t address = port_addr(port, PORT_CONTROL_ADDR);
     write(address, value);
-    if (!enable)
+    if (!enable && !OrderStream::visible())
         engine.lane_reset(port);
     scoreboard.lane_reset(port, enable);
     engine.set_port_zone(port, static_cast<uint8_t>(zone));
@@ -407,6 +414,7 @@ void Bench::board_reset(Time length) {
     board_reset_n_ = false;
     allow_cut_writes(length);
     engine.core_reset();
+    order_->core_reset();
     scoreboard.core_reset();
     scoreboard.allow_cut(scheduler.now(), scheduler.now() + length + us(1));
     run_for(length);
@@ -417,6 +425,7 @@ void Bench::pll_a_unlock(Time length) {
     pll_a_locked_ = false;
     allow_cut_writes(length);
     engine.core_reset();
+    order_->core_reset();
     scoreboard.core_reset();
     scoreboard.allow_cut(scheduler.now(), scheduler.now() + length + us(1));
     run_for(length);
@@ -426,7 +435,8 @@ void Bench::pll_a_unlock(Time length) {
 void Bench::pll_b_unlock(Time length) {
     pll_b_locked_ = false;
     allow_cut_writes(length);
-    engine.sram_reset();
+    if (!OrderStream::visible())
+        engine.sram_reset();
     run_for(length);
     pll_b_locked_ = true;
     run_for(ns(100));
@@ -530,7 +540,10 @@ void Bench::tick() {
     last_tick_ = scheduler.now();
     uint16_t now = static_cast<uint16_t>((engine.now() + 1) & ngh::TIME_MASK);
     engine.set_now(now);
-    engine.age_sweep(now);
+    if (OrderStream::visible())
+        order_->tick(now);
+    else
+        engine.age_sweep(now);
     write(TICK_DIV_ADDR, TICK_HOLD);
     checks.expect(read(TICK_DIV_ADDR) == TICK_HOLD, "register_readback", "TICK_DIV");
     uint32_t seen = read(NOW_ADDR) & ngh::TIME_MASK;

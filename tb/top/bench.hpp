@@ -108,6 +108,7 @@ public:
     uint64_t failures() const { return checks.failed(); }
     bool timed_out() const { return timed_out_; }
     Vngauruhoe_chip& chip() { return *chip_; }
+    OrderStream& order() { return *order_; }
 
 private:
     void start_clocks();
@@ -119,6 +120,7 @@ private:
     std::unique_ptr<Clock> tx_clock_;
     std::unique_ptr<Clock> sram_clock_;
     DecisionProbe probe_;
+    std::unique_ptr<OrderStream> order_;
     DropProbe drop_probe_;
     std::vector<LatencyDrop> drops_;
     std::vector<Decision> decisions_;

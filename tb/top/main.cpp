@@ -141,6 +141,10 @@ int main(int argc, char** argv) {
         if (!bench.timed_out())
             chosen->run(bench);
 
+        if (OrderStream::visible() && !bench.timed_out()) {
+            bench.order().finish();
+            std::printf("%s\n", bench.order().summary().c_str());
+        }
         if (plant && bench.scoreboard.received_frames() < run.corrupt_frame)
             bench.checks.fail("plant", "fewer frames came out than the planted error needs");
         double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();

@@ -1,6 +1,8 @@
 #pragma once
 
 #include <array>
+#include <memory>
+#include <string>
 #include <vector>
 
 #include "ngh_model.hpp"
@@ -9,6 +11,9 @@
 class Vngauruhoe_chip;
 
 namespace tb {
+
+class Scoreboard;
+class SramModel;
 
 // a lane lookup that the match stage decided, with the room its miss had in that cycle
 struct Decision {
@@ -51,6 +56,27 @@ public:
 
 private:
     std::array<std::array<Time, 128>, ngh::PORTS> stamped_{};
+};
+
+// Drives the model in the match order of the pipelined engine, from its order and order_room streams,
+// as the engine's own testbench does. Only the build with PIPELINED_ENGINE has these signals, and
+// elsewhere visible() is false and the model is driven from the pins.
+class OrderStream {
+public:
+    OrderStream(ngh::FlowEngine& model, Scoreboard& scoreboard, Checks& checks, SramModel& sram);
+    ~OrderStream();
+    static bool visible();
+    // called before every rising core_clk edge
+    void sample(Vngauruhoe_chip& chip);
+    void core_reset();
+    // the model's own sweep at a tick, which the engine's age commits must then match
+    void tick(uint16_t now);
+    void finish();
+    std::string summary() const;
+
+private:
+    struct State;
+    std::unique_ptr<State> state_;
 };
 
 }  // namespace tb

@@ -10,4 +10,15 @@ bool DropProbe::visible() { return false; }
 
 void DropProbe::sample(Vngauruhoe_chip&, Time, std::vector<LatencyDrop>&) {}
 
+struct OrderStream::State {};
+
+OrderStream::OrderStream(ngh::FlowEngine&, Scoreboard&, Checks&, SramModel&) {}
+OrderStream::~OrderStream() = default;
+bool OrderStream::visible() { return false; }
+void OrderStream::sample(Vngauruhoe_chip&) {}
+void OrderStream::core_reset() {}
+void OrderStream::tick(uint16_t) {}
+void OrderStream::finish() {}
+std::string OrderStream::summary() const { return {}; }
+
 }  // namespace tb

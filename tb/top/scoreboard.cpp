@@ -49,22 +49,44 @@ int verdict_counter(uint8_t code) {
 const char* counter_name(int counter) { return COUNTER_NAMES[counter]; }
 
 Scoreboard::Scoreboard(Scheduler& scheduler, Checks& checks, ngh::FlowEngine& engine)
-    : scheduler_(scheduler), checks_(checks), engine_(engine) {
-    engine_.set_verdict_callback([this](const ngh::Verdict& verdict) {
-        auto found = by_handle_.find(verdict.handle);
-        if (found == by_handle_.end())
-            return;
-        Record& record = records_[found->second];
-        record.verdict = true;
-        record.code = verdict.code;
-    });
+    : scheduler_(scheduler), checks_(checks), engine_(engine), ordered_(OrderStream::visible()) {
+    engine_.set_verdict_callback([this](const ngh::Verdict& verdict) { model_verdict(verdict); });
     engine_.set_room_source([this](int) { return chip_room_; });
 }
 
+void Scoreboard::model_verdict(const ngh::Verdict& verdict) {
+    auto found = by_handle_.find(verdict.handle);
+    if (found == by_handle_.end())
+        return;
+    Record& record = records_[found->second];
+    record.verdict = true;
+    record.code = verdict.code;
+}
+
+// The order stream gives the room of every miss, so the pipelined build needs no probe for it.
 void Scoreboard::set_room_from_chip(bool on) {
-    if (on && !DecisionProbe::visible())
+    if (on && !DecisionProbe::visible() && !ordered_)
         checks_.fail("room_from_chip", "this build cannot see the match stage, so the room of a miss is unknown");
     room_from_chip_ = on && DecisionProbe::visible();
+}
+
+// The lanes' lookups reach the engine in arrival order, so the pick is that of the oldest frame of
+// the lane with its key. Frames ahead of it never reached the engine and keep no fate.
+Record* Scoreboard::picked(int lane, const ngh::PackedKey& key) {
+    std::deque<uint64_t>& waiting = lookups_[lane];
+    auto match = std::find_if(waiting.begin(), waiting.end(),
+                              [&](uint64_t id) { return records_[id].parsed.key.pack() == key; });
+    if (match == waiting.end())
+        return nullptr;
+    Record& record = records_[*match];
+    waiting.erase(waiting.begin(), match + 1);
+    return &record;
+}
+
+void Scoreboard::bind(Record& record, ngh::Handle handle) {
+    record.deferred = false;
+    record.handle = handle;
+    by_handle_[handle] = record.id;
 }
 
 Record& Scoreboard::add(int port, const Frame& frame, const Impairment& impairment) {
@@ -158,6 +180,11 @@ void Scoreboard::wire_progress(const WireEvent& event) {
         return;
     }
     record.looked_up = true;
+    if (ordered_) {
+        lookups_[record.port].push_back(record.id);
+        record.deferred = true;
+        return;
+    }
     if (room_from_chip_) {
         lookups_[record.port].push_back(record.id);
         if (engine_.needs_room(record.port, record.parsed)) {
@@ -210,7 +237,7 @@ void Scoreboard::wire_end(const WireEvent& event) {
         record.wire = Wire::stopped;
     if (!enabled_[record.port])
         record.loose = true;
-    if (record.looked_up && !record.detached && !record.deferred)
+    if (record.looked_up && !record.detached && !record.deferred && !ordered_)
         engine_.end_status(record.handle, record.wire == Wire::good);
 }
 

@@ -84,6 +84,13 @@ public:
     bool room_from_chip() const { return room_from_chip_; }
     void decided(const Decision& decision);
 
+    // With the pipelined engine the model takes every lookup when the engine picks it, in match
+    // order, and every end status when the engine applies it (OrderStream).
+    bool ordered() const { return ordered_; }
+    Record* picked(int lane, const ngh::PackedKey& key);
+    void bind(Record& record, ngh::Handle handle);
+    void model_verdict(const ngh::Verdict& verdict);
+
     void clear();
     void lane_reset(int port, bool enabled);
     void core_reset();
@@ -144,6 +151,7 @@ private:
     bool release_drops_ = false;
     std::vector<LatencyDrop> latency_drops_;
     bool room_from_chip_ = false;
+    bool ordered_ = false;
     ngh::TableRoom chip_room_;
     std::array<std::deque<uint64_t>, ngh::PORTS> lookups_;   // keyed frames of each lane, not yet decided
 };

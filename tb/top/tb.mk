@@ -1,22 +1,36 @@
-TB_BUILD   := build/tb
-TB_MODEL   := build/model/libngh_model.a
 TB_SRCS    := $(addprefix tb/top/,sim.cpp frames.cpp rgmii.cpp sram.cpp spi.cpp scoreboard.cpp bench.cpp cases.cpp \
               cases_flow.cpp cases_protocol.cpp cases_preload.cpp main.cpp)
 TB_HEADERS := $(wildcard tb/top/*.hpp model/include/*.hpp model/src/*.cpp) tb/include/ngh_regs.h
 TB_PARTS   := $(addprefix tb/top/,sim.cpp frames.cpp rgmii.cpp sram.cpp spi.cpp)
-# the RTL builds read the match stage's decisions and the lanes' latency drops through the signals
-# of observe.vlt and write the filter blocks of a preloaded table through those of backdoor.vlt,
-# the others have stand-ins
-TB_RTL_SRCS := $(TB_SRCS) tb/top/observe_rtl.cpp tb/top/backdoor_rtl.cpp
 TB_PIN_SRCS := $(TB_SRCS) tb/top/observe_none.cpp tb/top/backdoor_none.cpp
-TB_OBSERVE  := tb/top/observe.vlt tb/top/backdoor.vlt
-TB_CFLAGS  := -std=c++17 -O2 -I$(CURDIR)/tb/top -I$(CURDIR)/tb/include -I$(CURDIR)/model/include
+TB_KNOWN   := tests/cases/tb_known_failures.txt
+
+# The RTL builds read the engine's decisions and the lanes' latency drops through the signals of the
+# observe files, and write the filter blocks of a preloaded table through those of the backdoor files.
+# The netlist and port-only builds have stand-ins.
+ifeq ($(ENGINE),pipelined)
+TB_BUILD    := build/tb_pipe
+TB_ENGINE   := $(RTL_PIPE)
+TB_DEFINES  := -DPIPELINED_ENGINE
+TB_VDEFINES := +define+PIPELINED_ENGINE
+TB_RTL_SRCS := $(TB_SRCS) tb/top/observe_lanes.cpp tb/top/observe_pipe.cpp tb/top/backdoor_rtl.cpp
+TB_OBSERVE  := tb/top/observe_lanes.vlt tb/top/observe_pipe.vlt tb/top/backdoor_pipe.vlt
+TB_KNOWN    := tests/cases/tb_pipe_known_failures.txt
+TB_HEADERS  += tb/unit/engine_pipe/pipe_fields.hpp
+else
+TB_BUILD    := build/tb
+TB_RTL_SRCS := $(TB_SRCS) tb/top/observe_lanes.cpp tb/top/observe_rtl.cpp tb/top/backdoor_rtl.cpp
+TB_OBSERVE  := tb/top/observe_lanes.vlt tb/top/observe.vlt tb/top/backdoor.vlt
+endif
+TB_MODEL   := build/model/libngh_model.a
+TB_CFLAGS  := -std=c++17 -O2 $(TB_DEFINES) -I$(CURDIR)/tb/top -I$(CURDIR)/tb/include -I$(CURDIR)/model/include \
+              -I$(CURDIR)/tb/unit/engine_pipe -I$(CURDIR)/tb/unit/engine
 TB_JOBS    ?= 8
 TB_SEED    ?= 1
 TB_CASE_JOBS ?= 8
-TB_RUN     := python3 tb/top/run_cases.py --jobs $(TB_CASE_JOBS) --known tests/cases/tb_known_failures.txt
+TB_RUN     := python3 tb/top/run_cases.py --jobs $(TB_CASE_JOBS) --known $(TB_KNOWN)
 TB_VFLAGS  := --cc --exe --top-module ngauruhoe_chip --pins-inout-enables --x-assign unique --x-initial unique \
-              -Wno-fatal -Wno-lint -Wno-style -Wno-STMTDLY -Wno-TIMESCALEMOD -Irtl/pkg -Iflow \
+              -Wno-fatal -Wno-lint -Wno-style -Wno-STMTDLY -Wno-TIMESCALEMOD -Irtl/pkg -Iflow $(TB_VDEFINES) \
               -CFLAGS "$(TB_CFLAGS)" -LDFLAGS "$(CURDIR)/$(TB_MODEL)"
 TB_MAKE    := OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2 CXX=g++
 
@@ -43,11 +57,11 @@ tb-ports: $(TB_BUILD)/ports/ngauruhoe_chip.sv $(TB_PIN_SRCS) $(TB_HEADERS)
 	$(MAKE) -s -C $(TB_BUILD)/ports/obj -j $(TB_JOBS) -f Vngauruhoe_chip.mk $(TB_MAKE) tb_ports
 	@echo "tb-ports: harness builds against the pin list"
 
-$(TB_BUILD)/tb_top: $(TB_RTL_SRCS) $(TB_OBSERVE) $(TB_HEADERS) $(RTL_PKGS) $(RTL_UNITS) $(SIM_PRIMS) $(wildcard $(RTL_CHIP))
+$(TB_BUILD)/tb_top: $(TB_RTL_SRCS) $(TB_OBSERVE) $(TB_HEADERS) $(RTL_PKGS) $(RTL_UNITS) $(TB_ENGINE) $(SIM_PRIMS) $(wildcard $(RTL_CHIP))
 	@test -f $(RTL_CHIP) || { echo "tb-build: $(RTL_CHIP) is missing, the testbench cannot run"; exit 1; }
 	@mkdir -p $(TB_BUILD)
 	$(MAKE) -s model-lib
-	verilator $(TB_VFLAGS) --Mdir $(TB_BUILD)/obj -o tb_top $(TB_OBSERVE) $(RTL_PKGS) $(RTL_UNITS) $(RTL_CHIP) \
+	verilator $(TB_VFLAGS) --Mdir $(TB_BUILD)/obj -o tb_top $(TB_OBSERVE) $(RTL_PKGS) $(RTL_UNITS) $(TB_ENGINE) $(RTL_CHIP) \
 	  $(SIM_PRIMS) $(addprefix $(CURDIR)/,$(TB_RTL_SRCS))
 	$(MAKE) -s -C $(TB_BUILD)/obj -j $(TB_JOBS) -f Vngauruhoe_chip.mk $(TB_MAKE) tb_top
 	cp $(TB_BUILD)/obj/tb_top $@
@@ -87,11 +101,11 @@ tb-full: tb-selftest $(TB_BUILD)/tb_top
 # line coverage of the RTL by the smoke cases, in a separate build with coverage points
 TB_COV := $(TB_BUILD)/coverage
 
-$(TB_COV)/tb_top: $(TB_RTL_SRCS) $(TB_OBSERVE) $(TB_HEADERS) $(RTL_PKGS) $(RTL_UNITS) $(SIM_PRIMS) $(wildcard $(RTL_CHIP))
+$(TB_COV)/tb_top: $(TB_RTL_SRCS) $(TB_OBSERVE) $(TB_HEADERS) $(RTL_PKGS) $(RTL_UNITS) $(TB_ENGINE) $(SIM_PRIMS) $(wildcard $(RTL_CHIP))
 	@test -f $(RTL_CHIP) || { echo "tb-coverage: $(RTL_CHIP) is missing"; exit 1; }
 	@mkdir -p $(TB_COV)
 	$(MAKE) -s model-lib
-	verilator $(TB_VFLAGS) --coverage-line --Mdir $(TB_COV)/obj -o tb_top $(TB_OBSERVE) $(RTL_PKGS) $(RTL_UNITS) \
+	verilator $(TB_VFLAGS) --coverage-line --Mdir $(TB_COV)/obj -o tb_top $(TB_OBSERVE) $(RTL_PKGS) $(RTL_UNITS) $(TB_ENGINE) \
 	  $(RTL_CHIP) $(SIM_PRIMS) $(addprefix $(CURDIR)/,$(TB_RTL_SRCS))
 	$(MAKE) -s -C $(TB_COV)/obj -j $(TB_JOBS) -f Vngauruhoe_chip.mk $(TB_MAKE) tb_top
 	cp $(TB_COV)/obj/tb_top $@

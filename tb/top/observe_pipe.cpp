@@ -1,0 +1,840 @@
+#include <algorithm>
+#include <cstdarg>
+#include <cstdio>
+#include <deque>
+#include <functional>
+#include <map>
+#include <set>
+#include <stdexcept>
+#include <tuple>
+
+#include "Vngauruhoe_chip.h"
+#include "Vngauruhoe_chip___024root.h"
+#include "observe.hpp"
+#include "pipe_fields.hpp"
+#include "scoreboard.hpp"
+#include "sram.hpp"
+
+namespace tb {
+
+using pipetb::decode_event;
+using pipetb::decode_op;
+using pipetb::decode_order;
+using pipetb::decode_order_room;
+using pipetb::Event;
+using pipetb::Op;
+using pipetb::Order;
+using pipetb::OrderRoom;
+
+bool DecisionProbe::visible() { return false; }
+
+void DecisionProbe::sample(Vngauruhoe_chip&, uint8_t, std::vector<Decision>&) {}
+
+namespace {
+
+#define NGH_ENGINE(name) root->ngauruhoe_chip__DOT__engine__DOT__##name
+
+constexpr int CTRL_RUN = 2;
+constexpr int CTRL_STOP = 3;
+
+// the frame as the engine picked it, for a lookup that no frame sent to the pins explains
+ngh::ParsedFrame picked_frame(int lane, const pipetb::Message& message) {
+    ngh::ParsedFrame frame;
+    frame.kind = ngh::FrameKind::Keyed;
+    frame.port = lane;
+    frame.side = uint8_t(lane & 1);
+    frame.key = ngh::FlowKey::unpack(message.key);
+    frame.tcp_flags = message.tcp_flags;
+    frame.icmp_type = message.icmp_type;
+    const ngh::FlowKey& key = frame.key;
+    bool outside = frame.side == 1;
+    bool icmp = key.protocol == ngh::PROTO_ICMP;
+    frame.src_addr = outside ? key.outside_addr : key.inside_addr;
+    frame.dst_addr = outside ? key.inside_addr : key.outside_addr;
+    frame.src_port = icmp ? 0 : outside ? key.outside_port : key.inside_port;
+    frame.dst_port = icmp ? 0 : outside ? key.inside_port : key.outside_port;
+    return frame;
+}
+
+}  // namespace
+
+struct OrderStream::State {
+    using Frame = std::tuple<int, int, int>;   // lane, epoch, tag
+
+    struct Open {
+        ngh::Handle handle = 0;
+        ngh::PackedKey key;
+        uint64_t record = 0;     // scoreboard record, 0 if the pins sent no such frame
+        uint64_t sequence = 0;   // pick order within its lane
+        int expect = -1;         // model verdict, -1 while unknown
+        int got = -1;            // engine verdict
+        bool decided = false;
+        bool ended = false;
+        bool settled = false;
+        bool miss = false;
+        uint64_t pick = 0;
+        uint64_t decided_at = 0;
+    };
+
+    // cycles from a lookup's pick to its decision and to its end status, per lane
+    struct Cadence {
+        uint64_t frames = 0;
+        uint64_t to_decision = 0;
+        uint64_t to_end = 0;
+        uint64_t worst_end = 0;
+        uint64_t first_pick = 0;
+        uint64_t last_pick = 0;
+    };
+
+    enum Kind { RECORD_ORDER, RECORD_ARRIVE, RECORD_CLOSE, RECORD_TAKEOVER, RECORD_FLUSH, RECORD_VERDICT, RECORD_RESERVE };
+
+    struct Entry {
+        Kind kind = RECORD_ORDER;
+        Order order;
+        Op op;
+        uint64_t cycle = 0;
+        int release_entry = -1;
+        uint16_t written_fp = 0;
+        bool written = false;
+        uint8_t lane_epoch = 0;
+        uint16_t now = 0;
+        int lane = 0;
+        uint16_t word = 0;
+        bool taking_over = false;
+        bool epoch_started = false;
+        ngh::PackedKey key;
+    };
+
+    struct Expiry {
+        ngh::PackedKey key;
+        uint16_t last_seen = 0;
+    };
+
+    State(ngh::FlowEngine& model, Scoreboard& scoreboard, Checks& checks, SramModel& sram)
+        : model(model), scoreboard(scoreboard), checks(checks), sram(sram), hash(model.config().hash_seed) {}
+
+    ngh::FlowEngine& model;
+    Scoreboard& scoreboard;
+    Checks& checks;
+    SramModel& sram;
+    ngh::FlowHash hash;
+
+    uint64_t cycle = 0;
+    int control = 0;
+    bool takeover = false;
+    std::map<Frame, Open> open;
+    std::map<ngh::Handle, Frame> by_handle;
+    std::deque<Entry> entries;
+    std::deque<std::pair<OrderRoom, uint64_t>> rooms;
+    std::array<ngh::PackedKey, 4> release_key{};
+    std::array<bool, 4> release_known{};
+    std::array<uint64_t, ngh::PORTS> sequence{};
+    std::array<int, ngh::PORTS> early_epoch_starts{};
+    OrderRoom room;
+    std::map<ngh::PackedKey, std::vector<ngh::Handle>> deferred;
+    std::set<ngh::PackedKey> picked_keys;
+    std::vector<Expiry> expiries;
+    bool sweeping = false;
+    bool sweep_seen = false;
+
+    std::array<Cadence, ngh::PORTS> cadence{};
+    uint64_t lookups = 0;
+    uint64_t decisions = 0;
+    uint64_t handovers = 0;
+    uint64_t moves = 0;
+    uint64_t ages = 0;
+    uint64_t closes = 0;
+    uint64_t verdicts = 0;
+
+    bool check(bool ok, const char* name, const char* format, ...) __attribute__((format(printf, 4, 5)));
+    bool model_call(const char* what, const std::function<void()>& call);
+    bool key_at(uint32_t slot, ngh::PackedKey& key) const;
+
+    void sample(Vngauruhoe_chip& chip);
+    void arrive(const Entry& entry);
+    void process(Vngauruhoe_chip& chip);
+    void apply(const Entry& entry);
+    void lookup_decided(const Entry& entry);
+    void end_applied(const Entry& entry);
+    void visible(const Entry& entry);
+    void commit(const Entry& entry);
+    void flush_ends(const ngh::PackedKey& key);
+    void flush_all();
+    void epoch(int lane);
+    void verdict(const Entry& entry);
+    void settle(const Frame& frame);
+    void sweep_done();
+    void reset();
+};
+
+bool OrderStream::State::check(bool ok, const char* name, const char* format, ...) {
+    if (ok) {
+        checks.pass(name);
+        return true;
+    }
+    char text[512];
+    va_list args;
+    va_start(args, format);
+    std::vsnprintf(text, sizeof text, format, args);
+    va_end(args);
+    checks.fail(name, "cycle " + std::to_string(cycle) + ", " + text);
+    return false;
+}
+
+bool OrderStream::State::model_call(const char* what, const std::function<void()>& call) {
+    try {
+        call();
+        return true;
+    } catch (const std::exception& error) {
+        check(false, "model", "%s: %s", what, error.what());
+        return false;
+    }
+}
+
+bool OrderStream::State::key_at(uint32_t slot, ngh::PackedKey& key) const {
+    ngh::SramWords words{};
+    for (uint32_t word = 0; word < 4; ++word)
+        if (!sram.peek(ngh::word_address(slot, word), words[word]))
+            return false;
+    key = ngh::FlowRecord::from_words(words).key.pack();
+    return true;
+}
+
+// Each record is taken with the port B write and the event push of its cycle, as the engine's own
+// testbench takes them after the edge.
+void OrderStream::State::sample(Vngauruhoe_chip& chip) {
+    auto* root = chip.rootp;
+    ++cycle;
+    if (NGH_ENGINE(rst)) {
+        reset();
+        return;
+    }
+    uint16_t epochs = NGH_ENGINE(lane_epoch);
+    auto lane_epoch = [&](int lane) { return uint8_t(epochs >> (2 * lane) & 3); };
+    uint16_t now = NGH_ENGINE(now);
+
+    // EV_EPOCH taken by the new-flow unit, and inserts offered before it
+    if (NGH_ENGINE(epoch_start_valid)) {
+        int lane = NGH_ENGINE(epoch_start_lane);
+        auto waiting = std::find_if(entries.begin(), entries.end(), [&](const Entry& entry) {
+            return entry.kind == RECORD_ORDER && entry.order.kind == pipetb::ORDER_EPOCH && entry.order.lane == lane &&
+                   !entry.epoch_started;
+        });
+        if (waiting != entries.end())
+            waiting->epoch_started = true;
+        else
+            early_epoch_starts[lane]++;
+    }
+    if (NGH_ENGINE(new_flow__DOT__offer_taken)) {
+        const uint32_t* fields = NGH_ENGINE(new_flow__DOT__offer_fields).data();
+        Entry entry;
+        entry.kind = RECORD_RESERVE;
+        entry.cycle = cycle;
+        entry.key.lo = pipetb::get_bits(fields, 45, 64);
+        entry.key.hi = pipetb::get_bits(fields, 109, 54);
+        auto epoch = std::find_if(entries.begin(), entries.end(), [](const Entry& queued) {
+            return queued.kind == RECORD_ORDER && queued.order.kind == pipetb::ORDER_EPOCH && !queued.epoch_started;
+        });
+        entries.insert(epoch, entry);
+    }
+
+    // the order stream
+    bool from_match = NGH_ENGINE(event_push_match);
+    bool from_record = NGH_ENGINE(event_push_record);
+    if (NGH_ENGINE(order_valid)) {
+        Entry entry;
+        entry.order = decode_order(NGH_ENGINE(order));
+        entry.cycle = cycle;
+        entry.lane_epoch = lane_epoch(entry.order.lane);
+        entry.now = now;
+        if (entry.order.kind == pipetb::ORDER_EPOCH && early_epoch_starts[entry.order.lane] > 0) {
+            early_epoch_starts[entry.order.lane]--;
+            entry.epoch_started = true;
+        }
+        entry.written = NGH_ENGINE(filter_write_valid);
+        entry.written_fp = NGH_ENGINE(filter_write_fp);
+        if (from_match || from_record) {
+            Event event = decode_event(from_match ? NGH_ENGINE(event_match).data() : NGH_ENGINE(event_record).data());
+            if (event.kind == pipetb::EV_VISIBLE)
+                entry.release_entry = event.release_entry;
+        }
+        entries.push_back(entry);
+    }
+
+    // EV_CLOSED has no order record, and is ordered by its push
+    if (from_record) {
+        Event event = decode_event(NGH_ENGINE(event_record).data());
+        if (event.kind == pipetb::EV_CLOSED) {
+            Entry entry;
+            entry.kind = RECORD_CLOSE;
+            entry.cycle = cycle;
+            entry.release_entry = event.release_entry;
+            entries.push_back(entry);
+        }
+    }
+
+    if (NGH_ENGINE(takeover_start)) {
+        Entry entry;
+        entry.kind = RECORD_TAKEOVER;
+        entry.cycle = cycle;
+        entries.push_back(entry);
+    }
+    int state = NGH_ENGINE(control);
+    if (control == CTRL_STOP && state == 0 && !NGH_ENGINE(takeover)) {
+        Entry entry;
+        entry.kind = RECORD_FLUSH;
+        entry.cycle = cycle;
+        entries.push_back(entry);
+    }
+    control = state;
+
+    // a lane lookup arrives at its pick, seen at M1 eight cycles later and so after every decision
+    // that its pick preceded
+    if (NGH_ENGINE(match_valid)) {
+        Op op = decode_op(NGH_ENGINE(match_op).data());
+        if (op.kind == pipetb::PO_LOOKUP && !op.replay) {
+            Entry entry;
+            entry.kind = RECORD_ARRIVE;
+            entry.op = op;
+            entry.cycle = cycle;
+            entry.lane_epoch = lane_epoch(op.lane);
+            entries.push_back(entry);
+        }
+    }
+
+    if (NGH_ENGINE(order_room_valid))
+        rooms.emplace_back(decode_order_room(NGH_ENGINE(order_room)), cycle);
+
+    // A verdict is applied behind the decision record of its lookup, and must not pass the order
+    // stream while that waits for the room record of an earlier miss.
+    for (int lane = 0; lane < ngh::PORTS; ++lane) {
+        if (!(NGH_ENGINE(verdict_valid) >> lane & 1))
+            continue;
+        Entry entry;
+        entry.kind = RECORD_VERDICT;
+        entry.cycle = cycle;
+        entry.lane = lane;
+        entry.word = uint16_t(pipetb::get_bits(NGH_ENGINE(verdict).data(), 12 * lane, 12));
+        entry.taking_over = NGH_ENGINE(takeover);
+        int epoch = entry.word >> 3 & 3;
+        check(epoch == lane_epoch(lane), "verdict_epoch", "lane %d tag %d: verdict of epoch %d in epoch %d", lane,
+              entry.word >> 5, epoch, lane_epoch(lane));
+        verdicts++;
+        entries.push_back(entry);
+    }
+
+    bool busy = NGH_ENGINE(sweep__DOT__busy);
+    if (busy)
+        sweep_seen = true;
+    if (sweeping && sweep_seen && !busy) {
+        process(chip);
+        sweep_done();
+    }
+
+    process(chip);
+}
+
+void OrderStream::State::arrive(const Entry& entry) {
+    const pipetb::Message& message = entry.op.request;
+    if (message.epoch != entry.lane_epoch)
+        return;
+    int lane = entry.op.lane;
+    Frame frame{lane, message.epoch, message.tag};
+    check(!open.count(frame), "order_pick", "lane %d tag %d picked twice", lane, message.tag);
+
+    // the frame the pins sent, which must carry the key and flags that the engine picked
+    ngh::ParsedFrame parsed = picked_frame(lane, message);
+    Record* record = scoreboard.picked(lane, message.key);
+    if (check(record != nullptr, "order_pick", "lane %d tag %d picked a lookup that matches no frame sent to port %d",
+              lane, message.tag, lane)) {
+        check(record->parsed.tcp_flags == message.tcp_flags && record->parsed.icmp_type == message.icmp_type,
+              "order_pick", "frame %llu: flags %x and ICMP type %u sent, %x and %u picked",
+              static_cast<unsigned long long>(record->id), record->parsed.tcp_flags, record->parsed.icmp_type,
+              message.tcp_flags, message.icmp_type);
+        parsed = record->parsed;
+    }
+
+    ngh::Handle handle = 0;
+    if (!model_call("arrive", [&] { handle = model.arrive(lane, parsed, message.tag); }))
+        return;
+    Open& state = open[frame];
+    state = Open();
+    state.handle = handle;
+    state.key = message.key;
+    state.sequence = ++sequence[lane];
+    state.pick = entry.cycle - 8;
+    Cadence& lane_cadence = cadence[lane];
+    if (!lane_cadence.first_pick)
+        lane_cadence.first_pick = state.pick;
+    lane_cadence.last_pick = state.pick;
+    by_handle[handle] = frame;
+    picked_keys.insert(message.key);
+    lookups++;
+    if (record) {
+        state.record = record->id;
+        scoreboard.bind(*record, handle);
+    }
+}
+
+void OrderStream::State::process(Vngauruhoe_chip& chip) {
+    auto* root = chip.rootp;
+    while (!entries.empty()) {
+        const Entry& head = entries.front();
+        bool needs_room = head.kind == RECORD_ORDER && head.order.kind == pipetb::ORDER_LOOKUP &&
+                          (head.order.miss || head.order.handover);
+        if (head.kind == RECORD_ORDER && head.order.kind == pipetb::ORDER_EPOCH && !head.epoch_started) {
+            // a takeover drops EV_EPOCH in the new-flow unit
+            bool stopped = takeover || NGH_ENGINE(takeover) || NGH_ENGINE(control) != CTRL_RUN;
+            if (!stopped && cycle - head.cycle < 64)
+                return;
+            check(stopped, "order_epoch", "lane %d: EV_EPOCH not taken by the new-flow unit 64 cycles after its order",
+                  head.order.lane);
+        }
+        if (needs_room) {
+            while (!rooms.empty() && rooms.front().first.kind != pipetb::EV_MISS &&
+                   rooms.front().first.kind != pipetb::EV_HANDOVER)
+                rooms.pop_front();
+            if (rooms.empty()) {
+                if (cycle - head.cycle < 64)
+                    return;
+                check(false, "order_room", "lane %d tag %d: no room record 64 cycles after its decision",
+                      head.order.lane, head.order.tag);
+                room = OrderRoom();
+            } else {
+                room = rooms.front().first;
+                rooms.pop_front();
+                check(room.lane == head.order.lane && room.tag == head.order.tag && room.epoch == head.order.epoch,
+                      "order_room", "room record of lane %d tag %d for the decision of lane %d tag %d", room.lane,
+                      room.tag, head.order.lane, head.order.tag);
+            }
+        }
+        Entry entry = head;
+        entries.pop_front();
+        apply(entry);
+    }
+}
+
+void OrderStream::State::apply(const Entry& entry) {
+    switch (entry.kind) {
+    case RECORD_ARRIVE:
+        arrive(entry);
+        return;
+    case RECORD_CLOSE:
+        if (!check(entry.release_entry >= 0 && release_known[entry.release_entry], "order_close",
+                   "EV_CLOSED of release entry %d, which holds no visible insert", entry.release_entry))
+            return;
+        release_known[entry.release_entry] = false;
+        closes++;
+        model_call("close", [&] { model.close(release_key[entry.release_entry]); });
+        return;
+    case RECORD_TAKEOVER:
+        takeover = true;
+        release_known.fill(false);
+        model_call("sram_reset", [&] { model.sram_reset(); });
+        flush_all();
+        for (auto& [frame, state] : open)
+            state.decided = true;
+        return;
+    case RECORD_FLUSH:
+        release_known.fill(false);
+        model_call("flush", [&] { model.flush(); });
+        flush_all();
+        return;
+    case RECORD_VERDICT:
+        verdict(entry);
+        return;
+    case RECORD_RESERVE:
+        model_call("reserve", [&] { model.reserve(entry.key); });
+        return;
+    case RECORD_ORDER:
+        break;
+    }
+
+    switch (entry.order.kind) {
+    case pipetb::ORDER_LOOKUP:
+        lookup_decided(entry);
+        break;
+    case pipetb::ORDER_END:
+        end_applied(entry);
+        break;
+    case pipetb::ORDER_VISIBLE:
+        visible(entry);
+        break;
+    case pipetb::ORDER_COMMIT:
+        commit(entry);
+        break;
+    case pipetb::ORDER_EPOCH:
+        epoch(entry.order.lane);
+        break;
+    default:
+        check(false, "order_kind", "order record of kind %d", entry.order.kind);
+    }
+}
+
+void OrderStream::State::lookup_decided(const Entry& entry) {
+    const Order& order = entry.order;
+    Frame frame{order.lane, order.epoch, order.tag};
+    auto found = open.find(frame);
+    if (found == open.end()) {
+        check(order.epoch != entry.lane_epoch, "order_decision", "lane %d tag %d decided, never picked", order.lane,
+              order.tag);
+        return;
+    }
+    Open& state = found->second;
+    if (!check(!state.decided, "order_decision", "lane %d tag %d decided twice", order.lane, order.tag))
+        return;
+
+    size_t places = model.places(order.lane);
+    ngh::LookupResult result;
+    if (!model_call("decide", [&] { result = model.decide(state.handle, entry.now); }))
+        return;
+    decisions++;
+    if (!check(!result.round, "order_decision",
+               "lane %d tag %d: engine decided it, the model's order rules send it round", order.lane, order.tag))
+        return;
+    state.decided = true;
+    state.miss = order.miss;
+    state.decided_at = entry.cycle - 1;
+
+    // an own verdict leaves the place decided or delivers it, a miss frees it
+    bool own = result.immediate ? (result.code == ngh::V_FWD_HIT || result.code == ngh::V_DROP_DENY)
+                                : (!result.handover && model.places(order.lane) == places);
+    const char* engine_kind = order.handover ? "handover" : order.miss ? "miss" : "own verdict";
+    const char* model_kind = result.handover ? "handover" : own ? "own verdict" : "miss";
+    check(std::string(engine_kind) == model_kind, "order_decision", "lane %d tag %d: engine %s, model %s", order.lane,
+          order.tag, engine_kind, model_kind);
+    if (own && !order.miss && !order.handover && result.immediate)
+        check(result.code == order.code, "order_decision", "lane %d tag %d: engine %s, model %s", order.lane,
+              order.tag, ngh::verdict_name(uint8_t(order.code)), ngh::verdict_name(result.code));
+    handovers += result.handover;
+    if (result.immediate) {
+        state.expect = result.code;
+        scoreboard.model_verdict(ngh::Verdict{state.handle, order.lane, uint32_t(order.tag), result.code});
+    }
+    settle(frame);
+}
+
+void OrderStream::State::end_applied(const Entry& entry) {
+    const Order& order = entry.order;
+    Frame frame{order.lane, order.epoch, order.tag};
+    auto found = open.find(frame);
+    if (found == open.end())
+        return;
+    Open& state = found->second;
+    if (!check(!state.ended, "order_end", "lane %d tag %d ended twice", order.lane, order.tag))
+        return;
+    check(state.decided, "order_end", "lane %d tag %d: end status applied before its lookup was decided", order.lane,
+          order.tag);
+    state.ended = true;
+    if (state.decided_at) {
+        Cadence& lane_cadence = cadence[order.lane];
+        uint64_t to_end = entry.cycle - 1 - state.pick;
+        lane_cadence.frames++;
+        lane_cadence.to_decision += state.decided_at - state.pick;
+        lane_cadence.to_end += to_end;
+        lane_cadence.worst_end = std::max(lane_cadence.worst_end, to_end);
+    }
+
+    // the engine's end status against the frame's fate on the wire
+    const Record* record = state.record ? &scoreboard.record(state.record) : nullptr;
+    if (record && record->ended && !record->loose)
+        check(order.good == (record->wire == Wire::good), "order_end", "frame %llu ended %s on the wire, the engine took it as %s",
+              static_cast<unsigned long long>(record->id), record->wire == Wire::good ? "good" : "bad",
+              order.good ? "good" : "bad");
+
+    // The engine keeps an entry at the classifier until its answer, where the model would abandon it
+    // at the last bad end. A bad end of a waiting frame reaches the model when the engine answers the
+    // frame or the entry becomes visible.
+    ngh::Handle handle = state.handle;
+    bool settled = state.settled;
+    if (!order.good && state.miss && state.expect == -1 && state.got < 0) {
+        deferred[state.key].push_back(handle);
+        return;
+    }
+    model_call("end_status", [&] { model.end_status(handle, order.good); });
+    if (settled)
+        open.erase(frame);
+}
+
+// the key made visible is a ready pending key of the slot's bucket pair and fingerprint
+void OrderStream::State::visible(const Entry& entry) {
+    uint32_t bucket = entry.order.slot >> 2;
+    std::set<ngh::PackedKey> candidates;
+    auto consider = [&](const ngh::PackedKey& key) {
+        if (!model.ready(key))
+            return;
+        ngh::HashResult located = hash.hash(key);
+        if (located.i1 != bucket && located.i2 != bucket)
+            return;
+        if (entry.written && entry.written_fp != located.fp)
+            return;
+        candidates.insert(key);
+    };
+    for (const ngh::PackedKey& key : picked_keys)
+        consider(key);
+    ngh::PackedKey stored;
+    if (key_at(entry.order.slot, stored))
+        consider(stored);
+
+    // a replace writes no fingerprint, so its slot comes from the record alone
+    if (candidates.empty() && entry.order.record_path) {
+        check(false, "order_fields", "replace made visible at slot %05x, which holds no ready key", entry.order.slot);
+        for (const ngh::PackedKey& key : picked_keys)
+            if (model.ready(key))
+                candidates.insert(key);
+    }
+    if (!check(candidates.size() == 1, "order_visible", "slot %05x made visible with %zu ready keys of its bucket",
+               entry.order.slot, candidates.size()))
+        return;
+    ngh::PackedKey key = *candidates.begin();
+    ngh::Resolution resolution = ngh::Resolution::Waits;
+    if (!model_call("resolve", [&] { resolution = model.resolve(key); }))
+        return;
+    bool made = resolution == ngh::Resolution::Inserted || resolution == ngh::Resolution::Replaced;
+    check(made, "order_visible", "slot %05x: engine made the flow visible, the model's resolution is %d",
+          entry.order.slot, int(resolution));
+    flush_ends(key);
+    if (check(entry.release_entry >= 0, "order_visible", "slot %05x: no EV_VISIBLE pushed with the order record",
+              entry.order.slot)) {
+        release_key[entry.release_entry] = key;
+        release_known[entry.release_entry] = true;
+    }
+}
+
+void OrderStream::State::flush_ends(const ngh::PackedKey& key) {
+    auto found = deferred.find(key);
+    if (found == deferred.end())
+        return;
+    std::vector<ngh::Handle> handles = found->second;
+    deferred.erase(found);
+    for (ngh::Handle handle : handles)
+        model_call("end_status", [&] { model.end_status(handle, false); });
+}
+
+void OrderStream::State::flush_all() {
+    std::vector<ngh::PackedKey> keys;
+    for (auto& [key, handles] : deferred)
+        keys.push_back(key);
+    for (const auto& key : keys)
+        flush_ends(key);
+}
+
+// a move commit sets the destination first, an age commit only clears
+void OrderStream::State::commit(const Entry& entry) {
+    if (entry.written && entry.written_fp != 0) {
+        moves++;
+        return;
+    }
+    ngh::PackedKey key;
+    if (!check(key_at(entry.order.slot, key), "aging", "commit of slot %05x, which the SRAM never held",
+               entry.order.slot))
+        return;
+    ngh::TableLookup found = model.table().lookup(key);
+    if (!check(found.hit, "aging", "slot %05x expired, the model does not hold its flow", entry.order.slot))
+        return;
+    uint32_t slot = found.slot;
+    model_call("age_check", [&] { model.age_check(slot, entry.now); });
+    ages++;
+    check(!model.table().lookup(key).hit, "aging", "slot %05x: engine expired the flow, the model keeps it",
+          entry.order.slot);
+}
+
+void OrderStream::State::epoch(int lane) {
+    for (auto& [key, handles] : deferred)
+        handles.erase(std::remove_if(handles.begin(), handles.end(),
+                                     [&](ngh::Handle handle) { return std::get<0>(by_handle[handle]) == lane; }),
+                      handles.end());
+    model_call("lane_reset", [&] { model.lane_reset(lane); });
+    for (auto it = open.begin(); it != open.end();)
+        it = std::get<0>(it->first) == lane ? open.erase(it) : std::next(it);
+}
+
+void OrderStream::State::verdict(const Entry& entry) {
+    int lane = entry.lane;
+    int tag = entry.word >> 5;
+    int epoch = (entry.word >> 3) & 3;
+    int code = entry.word & 7;
+    Frame frame{lane, epoch, tag};
+    auto found = open.find(frame);
+    bool known = found != open.end();
+
+    // from the stop of a takeover on, what is left is answered with V_DROP_RST
+    if (code == ngh::V_DROP_RST && (takeover || entry.taking_over)) {
+        if (known && found->second.got < 0) {
+            found->second.got = code;
+            found->second.settled = true;
+            if (found->second.ended)
+                open.erase(found);
+        }
+        return;
+    }
+    if (!check(known, "verdict", "lane %d tag %d epoch %d: verdict %s for no open lookup", lane, tag, epoch,
+               ngh::verdict_name(uint8_t(code))))
+        return;
+    Open& state = found->second;
+    if (!check(state.got < 0, "verdict", "lane %d tag %d: second verdict %s", lane, tag,
+               ngh::verdict_name(uint8_t(code))))
+        return;
+    state.got = code;
+
+    // a list released without an insert has no order record, so the model resolves it at its first verdict
+    if (state.expect == -1)
+        flush_ends(state.key);
+    if (code == ngh::V_DROP_ABANDON && state.expect == -1)
+        check(false, "abandon_order", "lane %d tag %d: engine abandons, the model's entry still waits", lane, tag);
+    if (state.expect == -1 && model.ready(state.key)) {
+        ngh::Resolution resolution = ngh::Resolution::Waits;
+        ngh::PackedKey key = state.key;
+        model_call("resolve", [&] { resolution = model.resolve(key); });
+        check(resolution != ngh::Resolution::Inserted && resolution != ngh::Resolution::Replaced, "release",
+              "lane %d tag %d: frames released with no visible insert, the model inserts", lane, tag);
+    }
+    settle(frame);
+}
+
+void OrderStream::State::settle(const Frame& frame) {
+    auto found = open.find(frame);
+    if (found == open.end())
+        return;
+    Open& state = found->second;
+    if (state.got < 0 || state.expect < 0 || state.settled)
+        return;
+    check(state.got == state.expect, "verdict", "lane %d tag %d: engine %s, model %s", std::get<0>(frame),
+          std::get<2>(frame), ngh::verdict_name(uint8_t(state.got)), ngh::verdict_name(uint8_t(state.expect)));
+    state.settled = true;
+    if (state.ended)
+        open.erase(found);
+}
+
+// Every flow that the model's own sweep expired at the tick must have been expired by the engine's
+// commits, unless a lookup has refreshed it since.
+void OrderStream::State::sweep_done() {
+    sweeping = false;
+    sweep_seen = false;
+    for (const Expiry& expiry : expiries) {
+        ngh::FlowRecord record;
+        bool kept = model.find(ngh::FlowKey::unpack(expiry.key), record) && record.state.last_seen == expiry.last_seen;
+        check(!kept, "aging_sweep", "flow %014llx%016llx expired by the model's sweep is still in the table",
+              static_cast<unsigned long long>(expiry.key.hi), static_cast<unsigned long long>(expiry.key.lo));
+    }
+    expiries.clear();
+}
+
+OrderStream::OrderStream(ngh::FlowEngine& model, Scoreboard& scoreboard, Checks& checks, SramModel& sram)
+    : state_(std::make_unique<State>(model, scoreboard, checks, sram)) {
+    State& state = *state_;
+    model.set_verdict_callback([&state](const ngh::Verdict& verdict) {
+        state.scoreboard.model_verdict(verdict);
+        auto found = state.by_handle.find(verdict.handle);
+        if (found == state.by_handle.end())
+            return;
+        auto open = state.open.find(found->second);
+        if (open == state.open.end())
+            return;
+        open->second.expect = verdict.code;
+        state.settle(found->second);
+    });
+    model.set_room_source([&state](int) {
+        ngh::TableRoom room;
+        room.pending = state.room.pending;
+        room.attachment = state.room.attachment;
+        room.share = state.room.share;
+        return room;
+    });
+}
+
+OrderStream::~OrderStream() = default;
+
+bool OrderStream::visible() { return true; }
+
+void OrderStream::sample(Vngauruhoe_chip& chip) { state_->sample(chip); }
+
+// the chip restarts with empty queues, and the model has closed every frame
+void OrderStream::State::reset() {
+    entries.clear();
+    rooms.clear();
+    open.clear();
+    by_handle.clear();
+    deferred.clear();
+    release_known.fill(false);
+    early_epoch_starts.fill(0);
+    takeover = false;
+    expiries.clear();
+    sweeping = false;
+    sweep_seen = false;
+    control = 0;
+}
+
+void OrderStream::core_reset() { state_->reset(); }
+
+void OrderStream::tick(uint16_t now) {
+    State& state = *state_;
+    if (state.sweeping)
+        state.sweep_done();
+    ngh::FlowEngine reference = state.model;
+    reference.set_verdict_callback(nullptr);
+    reference.set_room_source(nullptr);
+    std::set<ngh::PackedKey> before;
+    for (uint32_t slot = 0; slot < state.model.table().slot_count(); ++slot)
+        if (state.model.table().fingerprint(slot))
+            before.insert(state.model.table().record(slot).key.pack());
+    reference.age_sweep(now);
+    for (const ngh::PackedKey& key : before) {
+        ngh::FlowRecord record;
+        if (!reference.find(ngh::FlowKey::unpack(key), record) && state.model.find(ngh::FlowKey::unpack(key), record))
+            state.expiries.push_back({key, record.state.last_seen});
+    }
+    state.sweeping = true;
+    state.sweep_seen = false;
+}
+
+void OrderStream::finish() {
+    State& state = *state_;
+    state.flush_all();
+    if (state.sweeping && !state.sweep_seen)
+        state.check(false, "aging_sweep", "the sweep of the last tick never started");
+    state.check(state.entries.empty() && state.rooms.empty(), "order_room", "%zu order records and %zu room records left",
+                state.entries.size(), state.rooms.size());
+    int missing = 0, unexpected = 0, undecided = 0, unanswered = 0;
+    for (auto& [frame, open] : state.open) {
+        missing += open.expect >= 0 && open.got < 0;
+        unanswered += open.expect < 0 && open.got < 0 && open.decided;
+        unexpected += open.expect == -1 && open.got >= 0;
+        undecided += !open.decided;
+    }
+    state.check(missing == 0, "verdict", "%d verdicts of the model never came", missing);
+    state.check(unexpected == 0, "verdict", "%d verdicts came where the model has none", unexpected);
+    state.check(unanswered == 0, "verdict", "%d decided lookups never answered by the engine or the model", unanswered);
+    state.check(undecided == 0, "order_decision", "%d picked lookups never decided", undecided);
+}
+
+std::string OrderStream::summary() const {
+    const State& state = *state_;
+    char text[200];
+    std::snprintf(text, sizeof text,
+                  "order stream: %llu lookups picked, %llu decided, %llu handovers, %llu verdicts, %llu moves, "
+                  "%llu age commits, %llu closes",
+                  static_cast<unsigned long long>(state.lookups), static_cast<unsigned long long>(state.decisions),
+                  static_cast<unsigned long long>(state.handovers), static_cast<unsigned long long>(state.verdicts),
+                  static_cast<unsigned long long>(state.moves), static_cast<unsigned long long>(state.ages),
+                  static_cast<unsigned long long>(state.closes));
+    std::string out = text;
+    for (int lane = 0; lane < ngh::PORTS; ++lane) {
+        const State::Cadence& lane_cadence = state.cadence[lane];
+        if (!lane_cadence.frames)
+            continue;
+        double frames = double(lane_cadence.frames);
+        std::snprintf(text, sizeof text,
+                      "\norder stream: lane %d, %llu frames, pick to decision %.1f, pick to end %.1f, worst %llu, "
+                      "%.1f cycles between picks",
+                      lane, static_cast<unsigned long long>(lane_cadence.frames), lane_cadence.to_decision / frames,
+                      lane_cadence.to_end / frames, static_cast<unsigned long long>(lane_cadence.worst_end),
+                      lane_cadence.frames > 1 ? double(lane_cadence.last_pick - lane_cadence.first_pick) / (frames - 1) : 0.0);
+        out += text;
+    }
+    return out;
+}
+
+#undef NGH_ENGINE
+
+}  // namespace tb

@@ -154,7 +154,7 @@ void Bench::start_clocks() {
             decisions_.clear();
         }
         if (level && OrderStream::visible())
-            order_->sample(*chip_);
+            order_->sample(*chip_, scheduler.now());
         if (level && scoreboard.release_drops()) {
             drop_probe_.sample(*chip_, scheduler.now(), drops_);
             for (const LatencyDrop& drop : drops_)
@@ -365,8 +365,8 @@ Flow Bench::new_flow(int pair, uint8_t protocol) {
 uint64_t Bench::send_frame(int port, const Frame& frame, const Impairment& impairment) {
     Record& record = scoreboard.add(port, frame, impairment);
     size_t mark = 0;
-    if (record.parsed.kind == ngh::FrameKind::Keyed)
-        mark = std::max<size_t>(record.parsed.bytes_needed, 1);
+    if (record.lane_view.kind == ngh::FrameKind::Keyed)
+        mark = std::max<size_t>(record.lane_view.bytes_needed, 1);
     sources[port]->send(frame.bytes, frame.id, impairment, mark);
     return frame.id;
 }
@@ -536,9 +536,10 @@ void Bench::set_unest_cap(uint16_t cap) {
 void Bench::tick() {
     if (last_tick_ && scheduler.now() < last_tick_ + us(45))
         run_for(last_tick_ + us(45) - scheduler.now());
+    // the pipelined build's model takes the chip's time with each decision, so the tick is counted first
+    uint16_t now = static_cast<uint16_t>((engine.now() + 1) & ngh::TIME_MASK);
     write(TICK_DIV_ADDR, TICK_SHORT);
     last_tick_ = scheduler.now();
-    uint16_t now = static_cast<uint16_t>((engine.now() + 1) & ngh::TIME_MASK);
     engine.set_now(now);
     if (OrderStream::visible())
         order_->tick(now);
@@ -550,9 +551,13 @@ void Bench::tick() {
     checks.expect(seen == now, "aging_now", "NOW is " + std::to_string(seen) + ", expected " + std::to_string(now));
 }
 
+// The pipelined engine's sweep can outlast the idle figure, and its model ages only by the engine's
+// commits, so that build also waits for the sweep to end.
 void Bench::wait_sweep() {
     if (scheduler.now() < last_tick_ + options.sweep)
         run_for(last_tick_ + options.sweep - scheduler.now());
+    if (OrderStream::visible())
+        run_until([this] { return !order_->sweeping(); }, 4 * options.sweep, "aging sweep");
 }
 
 std::vector<ngh::ExportRecord> Bench::read_exports(size_t limit) {

@@ -65,9 +65,9 @@ void aging(Bench& bench) {
     // first tick: new flows, deny records and closing flows pass their timeout of one tick
     uint64_t deletes = bench.model_engine_count(AGE_DELETES_ADDR);
     bench.tick();
+    bench.wait_sweep();
     bench.checks.expect(bench.model_engine_count(AGE_DELETES_ADDR) - deletes == 12, "case_setup",
                         "the model did not age the twelve short-lived flows");
-    bench.wait_sweep();
     bench.compare_exports(bench.read_exports(), bench.model_exports(), true);
 
     // refresh every other established flow, the rest expire at the second tick
@@ -117,9 +117,6 @@ void export_loss(Bench& bench) {
     int per_port = static_cast<int>(bench.options.sweep / ns(672)) + 20;
     blast(bench, busy, per_port, 64, 64);
     bench.tick();
-    std::vector<ngh::ExportRecord> model = bench.model_exports();
-    bench.checks.expect(model.size() == static_cast<size_t>(target), "case_setup",
-                        "the model aged " + std::to_string(model.size()) + " flows, not " + std::to_string(target));
 
     std::vector<ngh::ExportRecord> drained;
     size_t most = 0;
@@ -136,6 +133,9 @@ void export_loss(Bench& bench) {
     while (bench.chip_engine_count(AGE_DELETES_ADDR) - aged_before < static_cast<uint64_t>(target) &&
            bench.scheduler.now() < end && !bench.timed_out())
         bench.run_for(us(50));
+    std::vector<ngh::ExportRecord> model = bench.model_exports();
+    bench.checks.expect(model.size() == static_cast<size_t>(target), "case_setup",
+                        "the model aged " + std::to_string(model.size()) + " flows, not " + std::to_string(target));
 
     uint32_t status = bench.read(EXPORT_STATUS_ADDR);
     size_t left = (status >> EXPORT_STATUS_RECORDS_LSB) & 0xFF;

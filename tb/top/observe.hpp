@@ -67,10 +67,11 @@ public:
     ~OrderStream();
     static bool visible();
     // called before every rising core_clk edge
-    void sample(Vngauruhoe_chip& chip);
+    void sample(Vngauruhoe_chip& chip, Time now);
     void core_reset();
     // the model's own sweep at a tick, which the engine's age commits must then match
     void tick(uint16_t now);
+    bool sweeping() const;
     void finish();
     std::string summary() const;
 

@@ -136,8 +136,19 @@ struct OrderStream::State {
     std::vector<Expiry> expiries;
     bool sweeping = false;
     bool sweep_seen = false;
+    bool resetting = false;
+    uint64_t sweep_start = 0;
+    uint64_t sweeps = 0;
+    uint64_t sweep_worst = 0;
 
     std::array<Cadence, ngh::PORTS> cadence{};
+    std::array<std::array<Time, 128>, ngh::PORTS> stamped{};
+    std::array<std::array<uint64_t, 128>, ngh::PORTS> stamp_serial{};
+    std::array<uint64_t, ngh::PORTS> serial{};
+    std::array<uint64_t, ngh::PORTS> bound_serial{};
+    Time time = 0;
+    Time stamp_lag = 0;
+    uint64_t unstamped = 0;
     uint64_t lookups = 0;
     uint64_t decisions = 0;
     uint64_t handovers = 0;
@@ -151,6 +162,8 @@ struct OrderStream::State {
     bool key_at(uint32_t slot, ngh::PackedKey& key) const;
 
     void sample(Vngauruhoe_chip& chip);
+    void sample_stamps(Vngauruhoe_chip& chip);
+    bool stamp_ready(const Entry& entry) const;
     void arrive(const Entry& entry);
     void process(Vngauruhoe_chip& chip);
     void apply(const Entry& entry);
@@ -205,10 +218,14 @@ bool OrderStream::State::key_at(uint32_t slot, ngh::PackedKey& key) const {
 void OrderStream::State::sample(Vngauruhoe_chip& chip) {
     auto* root = chip.rootp;
     ++cycle;
+    sample_stamps(chip);
     if (NGH_ENGINE(rst)) {
         reset();
+        resetting = false;
         return;
     }
+    if (resetting)
+        return;
     uint16_t epochs = NGH_ENGINE(lane_epoch);
     auto lane_epoch = [&](int lane) { return uint8_t(epochs >> (2 * lane) & 3); };
     uint16_t now = NGH_ENGINE(now);
@@ -334,6 +351,35 @@ void OrderStream::State::sample(Vngauruhoe_chip& chip) {
     process(chip);
 }
 
+#define NGH_STAMP(n)                                                                                          \
+    {root->ngauruhoe_chip__DOT__lane__BRA__##n##__KET____DOT__core__DOT__ingress__DOT__stamp_we,              \
+     root->ngauruhoe_chip__DOT__lane__BRA__##n##__KET____DOT__core__DOT__ingress__DOT__open_idx}
+
+// A lane stamps a frame's descriptor at its 64th byte, or at its end if shorter, and the descriptor
+// is the tag of the frame's lookup. The frame is the last one of the port whose key crossed the pins
+// before the stamp.
+void OrderStream::State::sample_stamps(Vngauruhoe_chip& chip) {
+    auto* root = chip.rootp;
+    const uint8_t lanes[ngh::PORTS][2] = {NGH_STAMP(0), NGH_STAMP(1), NGH_STAMP(2), NGH_STAMP(3),
+                                          NGH_STAMP(4), NGH_STAMP(5), NGH_STAMP(6), NGH_STAMP(7)};
+    for (int lane = 0; lane < ngh::PORTS; ++lane) {
+        if (!lanes[lane][0])
+            continue;
+        int index = lanes[lane][1] & 127;
+        stamped[lane][index] = time;
+        stamp_serial[lane][index] = ++serial[lane];
+    }
+}
+
+#undef NGH_STAMP
+
+// a lookup may reach M1 before its frame's 64th byte is stamped
+bool OrderStream::State::stamp_ready(const Entry& entry) const {
+    int lane = entry.op.lane;
+    int index = entry.op.request.tag & 127;
+    return stamp_serial[lane][index] > bound_serial[lane];
+}
+
 void OrderStream::State::arrive(const Entry& entry) {
     const pipetb::Message& message = entry.op.request;
     if (message.epoch != entry.lane_epoch)
@@ -344,14 +390,23 @@ void OrderStream::State::arrive(const Entry& entry) {
 
     // the frame the pins sent, which must carry the key and flags that the engine picked
     ngh::ParsedFrame parsed = picked_frame(lane, message);
-    Record* record = scoreboard.picked(lane, message.key);
+    int index = message.tag & 127;
+    bool stamp = stamp_ready(entry);
+    Record* record = scoreboard.picked(lane, message.key, stamp ? stamped[lane][index] : 0);
+    if (stamp) {
+        bound_serial[lane] = stamp_serial[lane][index];
+        if (record)
+            stamp_lag = std::max(stamp_lag, stamped[lane][index] - record->keyed);
+    } else {
+        unstamped++;
+    }
     if (check(record != nullptr, "order_pick", "lane %d tag %d picked a lookup that matches no frame sent to port %d",
               lane, message.tag, lane)) {
-        check(record->parsed.tcp_flags == message.tcp_flags && record->parsed.icmp_type == message.icmp_type,
-              "order_pick", "frame %llu: flags %x and ICMP type %u sent, %x and %u picked",
-              static_cast<unsigned long long>(record->id), record->parsed.tcp_flags, record->parsed.icmp_type,
-              message.tcp_flags, message.icmp_type);
-        parsed = record->parsed;
+        const ngh::ParsedFrame& sent = record->lane_view;
+        check(sent.tcp_flags == message.tcp_flags && sent.icmp_type == message.icmp_type, "order_pick",
+              "frame %llu: flags %x and ICMP type %u sent, %x and %u picked", static_cast<unsigned long long>(record->id),
+              sent.tcp_flags, sent.icmp_type, message.tcp_flags, message.icmp_type);
+        parsed = sent;
     }
 
     ngh::Handle handle = 0;
@@ -390,6 +445,9 @@ void OrderStream::State::process(Vngauruhoe_chip& chip) {
             check(stopped, "order_epoch", "lane %d: EV_EPOCH not taken by the new-flow unit 64 cycles after its order",
                   head.order.lane);
         }
+        if (head.kind == RECORD_ARRIVE && head.op.request.epoch == head.lane_epoch && !stamp_ready(head) &&
+            cycle - head.cycle < 400)
+            return;
         if (needs_room) {
             while (!rooms.empty() && rooms.front().first.kind != pipetb::EV_MISS &&
                    rooms.front().first.kind != pipetb::EV_HANDOVER)
@@ -709,6 +767,8 @@ void OrderStream::State::settle(const Frame& frame) {
 // Every flow that the model's own sweep expired at the tick must have been expired by the engine's
 // commits, unless a lookup has refreshed it since.
 void OrderStream::State::sweep_done() {
+    sweeps++;
+    sweep_worst = std::max(sweep_worst, cycle - sweep_start);
     sweeping = false;
     sweep_seen = false;
     for (const Expiry& expiry : expiries) {
@@ -747,7 +807,10 @@ OrderStream::~OrderStream() = default;
 
 bool OrderStream::visible() { return true; }
 
-void OrderStream::sample(Vngauruhoe_chip& chip) { state_->sample(chip); }
+void OrderStream::sample(Vngauruhoe_chip& chip, Time now) {
+    state_->time = now;
+    state_->sample(chip);
+}
 
 // the chip restarts with empty queues, and the model has closed every frame
 void OrderStream::State::reset() {
@@ -763,9 +826,17 @@ void OrderStream::State::reset() {
     sweeping = false;
     sweep_seen = false;
     control = 0;
+    bound_serial = serial;
 }
 
-void OrderStream::core_reset() { state_->reset(); }
+// The engine runs on for the few cycles that the reset takes to reach it, and what it does then
+// belongs to frames that the reset makes loose.
+void OrderStream::core_reset() {
+    state_->reset();
+    state_->resetting = true;
+}
+
+bool OrderStream::sweeping() const { return state_->sweeping; }
 
 void OrderStream::tick(uint16_t now) {
     State& state = *state_;
@@ -786,6 +857,7 @@ void OrderStream::tick(uint16_t now) {
     }
     state.sweeping = true;
     state.sweep_seen = false;
+    state.sweep_start = state.cycle;
 }
 
 void OrderStream::finish() {
@@ -810,14 +882,17 @@ void OrderStream::finish() {
 
 std::string OrderStream::summary() const {
     const State& state = *state_;
-    char text[200];
+    char text[400];
     std::snprintf(text, sizeof text,
                   "order stream: %llu lookups picked, %llu decided, %llu handovers, %llu verdicts, %llu moves, "
-                  "%llu age commits, %llu closes",
+                  "%llu age commits, %llu closes, %llu sweeps, longest %llu cycles, %llu picks before their stamp, "
+                  "stamp up to %.0f ns after the key",
                   static_cast<unsigned long long>(state.lookups), static_cast<unsigned long long>(state.decisions),
                   static_cast<unsigned long long>(state.handovers), static_cast<unsigned long long>(state.verdicts),
                   static_cast<unsigned long long>(state.moves), static_cast<unsigned long long>(state.ages),
-                  static_cast<unsigned long long>(state.closes));
+                  static_cast<unsigned long long>(state.closes), static_cast<unsigned long long>(state.sweeps),
+                  static_cast<unsigned long long>(state.sweep_worst), static_cast<unsigned long long>(state.unstamped),
+                  double(state.stamp_lag) / 1000.0);
     std::string out = text;
     for (int lane = 0; lane < ngh::PORTS; ++lane) {
         const State::Cadence& lane_cadence = state.cadence[lane];

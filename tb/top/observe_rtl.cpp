@@ -72,9 +72,10 @@ struct OrderStream::State {};
 OrderStream::OrderStream(ngh::FlowEngine&, Scoreboard&, Checks&, SramModel&) {}
 OrderStream::~OrderStream() = default;
 bool OrderStream::visible() { return false; }
-void OrderStream::sample(Vngauruhoe_chip&) {}
+void OrderStream::sample(Vngauruhoe_chip&, Time) {}
 void OrderStream::core_reset() {}
 void OrderStream::tick(uint16_t) {}
+bool OrderStream::sweeping() const { return false; }
 void OrderStream::finish() {}
 std::string OrderStream::summary() const { return {}; }
 

@@ -72,10 +72,23 @@ void Scoreboard::set_room_from_chip(bool on) {
 
 // The lanes' lookups reach the engine in arrival order, so the pick is that of the oldest frame of
 // the lane with its key. Frames ahead of it never reached the engine and keep no fate.
-Record* Scoreboard::picked(int lane, const ngh::PackedKey& key) {
+// The lanes' lookups reach the engine in arrival order, and the lane stamps each frame's descriptor
+// shortly after its key. The pick is the last frame of the lane with its key that crossed the pins
+// before the stamp, so a frame that the lane lost before the engine (a port not yet rejoined) is passed
+// over. Without a stamp it is the oldest frame with the key. Frames ahead of it never reached the
+// engine and keep no fate.
+Record* Scoreboard::picked(int lane, const ngh::PackedKey& key, Time stamped) {
     std::deque<uint64_t>& waiting = lookups_[lane];
-    auto match = std::find_if(waiting.begin(), waiting.end(),
-                              [&](uint64_t id) { return records_[id].parsed.key.pack() == key; });
+    auto same = [&](uint64_t id) { return records_[id].lane_view.key.pack() == key; };
+    auto match = std::find_if(waiting.begin(), waiting.end(), same);
+    if (stamped) {
+        auto last = waiting.end();
+        for (auto it = waiting.begin(); it != waiting.end() && records_[*it].keyed <= stamped; ++it)
+            if (same(*it))
+                last = it;
+        if (last != waiting.end())
+            match = last;
+    }
     if (match == waiting.end())
         return nullptr;
     Record& record = records_[*match];
@@ -108,6 +121,15 @@ Record& Scoreboard::add(int port, const Frame& frame, const Impairment& impairme
         record.wire = Wire::rx_er;
     else if (!fcs_ok(frame.bytes))
         record.wire = Wire::fcs;
+
+    // The lane cannot tell the FCS of a runt from its payload, and looks up a key that runs into it.
+    // The pipelined build follows every lookup that the engine picks, so it expects these too.
+    record.lane_view = record.parsed;
+    if (ordered_ && record.parsed.kind != ngh::FrameKind::Keyed && frame.bytes.size() < 64) {
+        ngh::ParsedFrame whole = ngh::parse_frame(frame.bytes.data(), frame.bytes.size(), port);
+        if (whole.kind == ngh::FrameKind::Keyed)
+            record.lane_view = whole;
+    }
 
     if (record.parsed.kind == ngh::FrameKind::Keyed) {
         ngh::PackedKey key = record.parsed.key.pack();
@@ -173,13 +195,14 @@ void Scoreboard::wire_progress(const WireEvent& event) {
     if (found == records_.end())
         return;
     Record& record = found->second;
-    if (record.parsed.kind != ngh::FrameKind::Keyed || record.looked_up)
+    if (record.lane_view.kind != ngh::FrameKind::Keyed || record.looked_up)
         return;
     if (!enabled_[record.port]) {
         record.loose = true;
         return;
     }
     record.looked_up = true;
+    record.keyed = scheduler_.now();
     if (ordered_) {
         lookups_[record.port].push_back(record.id);
         record.deferred = true;

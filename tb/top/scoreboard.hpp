@@ -38,6 +38,8 @@ struct Record {
     Time end = 0;
     bool ended = false;
     bool looked_up = false;
+    Time keyed = 0;                // key bytes across the pins
+    ngh::ParsedFrame lane_view;    // the key as the lane parses it, FCS bytes of a runt included
     bool deferred = false;         // needs pending room, so the model takes it when the chip decides it
     ngh::Handle handle = 0;
     bool verdict = false;
@@ -87,7 +89,7 @@ public:
     // With the pipelined engine the model takes every lookup when the engine picks it, in match
     // order, and every end status when the engine applies it (OrderStream).
     bool ordered() const { return ordered_; }
-    Record* picked(int lane, const ngh::PackedKey& key);
+    Record* picked(int lane, const ngh::PackedKey& key, Time stamped);
     void bind(Record& record, ngh::Handle handle);
     void model_verdict(const ngh::Verdict& verdict);
 

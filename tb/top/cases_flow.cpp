@@ -95,6 +95,13 @@ void aging(Bench& bench) {
     bench.check_lookup_counters();
 }
 
+// The pipelined engine keeps a deny record pending until its insert is visible, after its frame has
+// been answered, so a drain alone can leave the port's share full for the next misses.
+void drain_inserts(Bench& bench) {
+    bench.drain();
+    bench.run_until([&] { return bench.engine.pending_entries() == 0; }, us(400), "inserts of the pending entries");
+}
+
 // deletes outrun the host, established traffic runs through the sweep
 void export_loss(Bench& bench) {
     bench.set_timeouts(1, 120, 1800, 10);
@@ -106,9 +113,9 @@ void export_loss(Bench& bench) {
         for (int port = 0; port < ngh::PORTS && made < target; ++port, ++made)
             send_one(bench, bench.new_flow(port / 2, PROTO_UDP), port % 2);
         if (made % (ngh::PORTS * static_cast<int>(PENDING_SHARE_DEFAULT)) == 0)
-            bench.drain();
+            drain_inserts(bench);
     }
-    bench.drain();
+    drain_inserts(bench);
     uint32_t lost_before = bench.read(EXPORT_LOST_ADDR);
     uint64_t aged_before = bench.chip_engine_count(AGE_DELETES_ADDR);
     bench.model_exports();
@@ -472,7 +479,9 @@ void classifier_rules(Bench& bench) {
             spec.tcp_flags = list[k].flags;
             spec.icmp_type = list[k].icmp_type;
             bench.send(list[k].flow, spec);
-            if (k % 6 == 5)
+            // the pipelined engine keeps a pending entry until its insert is visible, so no more
+            // misses than a port's share are sent before a drain
+            if (k % 3 == 2)
                 bench.drain();
         }
         bench.drain();
@@ -516,7 +525,11 @@ void classifier_rules(Bench& bench) {
     }
     bench.checks.expect(expected[1] == 6 && expected[2] == 3 && expected[3] == 3 && expected[4] == 2 &&
                             expected[5] == 3,
-                        "case_setup", "probes did not reach every rule as planned");
+                        "case_setup",
+                        "probes did not reach every rule as planned, flows of rules 1 to 5 are " +
+                            std::to_string(expected[1]) + ", " + std::to_string(expected[2]) + ", " +
+                            std::to_string(expected[3]) + ", " + std::to_string(expected[4]) + " and " +
+                            std::to_string(expected[5]) + " against 6, 3, 3, 2 and 3");
     bench.check_counters(ALL_PORTS);
     bench.check_engine_counters();
     bench.check_lookup_counters();

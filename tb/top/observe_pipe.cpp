@@ -10,6 +10,7 @@
 
 #include "Vngauruhoe_chip.h"
 #include "Vngauruhoe_chip___024root.h"
+#include "ngh_regs.h"
 #include "observe.hpp"
 #include "pipe_fields.hpp"
 #include "scoreboard.hpp"
@@ -157,7 +158,18 @@ struct OrderStream::State {
     uint64_t closes = 0;
     uint64_t verdicts = 0;
 
+    std::map<ngh::PackedKey, uint64_t> missed_at;
+    std::map<ngh::PackedKey, std::pair<uint64_t, uint64_t>> missed_work;
+    uint64_t offers = 0;
+    uint64_t inserts_seen = 0;
+    uint64_t insert_cycles = 0;
+    uint64_t insert_worst = 0;
+    std::map<ngh::PackedKey, std::string> history;
+    int histories_printed = 0;
+
     bool check(bool ok, const char* name, const char* format, ...) __attribute__((format(printf, 4, 5)));
+    void note(const ngh::PackedKey& key, const std::string& text);
+    void print_history(const ngh::PackedKey& key);
     bool model_call(const char* what, const std::function<void()>& call);
     bool key_at(uint32_t slot, ngh::PackedKey& key) const;
 
@@ -192,6 +204,18 @@ bool OrderStream::State::check(bool ok, const char* name, const char* format, ..
     va_end(args);
     checks.fail(name, "cycle " + std::to_string(cycle) + ", " + text);
     return false;
+}
+
+void OrderStream::State::note(const ngh::PackedKey& key, const std::string& text) {
+    std::string& line = history[key];
+    if (line.size() < 2000)
+        line += " [" + std::to_string(cycle) + " " + text + "]";
+}
+
+void OrderStream::State::print_history(const ngh::PackedKey& key) {
+    if (histories_printed++ < 3)
+        std::printf("  history of %014llx%016llx:%s\n", static_cast<unsigned long long>(key.hi),
+                    static_cast<unsigned long long>(key.lo), history[key].c_str());
 }
 
 bool OrderStream::State::model_call(const char* what, const std::function<void()>& call) {
@@ -425,6 +449,8 @@ void OrderStream::State::arrive(const Entry& entry) {
     by_handle[handle] = frame;
     picked_keys.insert(message.key);
     lookups++;
+    note(message.key, "pick L" + std::to_string(lane) + "t" + std::to_string(message.tag) + " flags " +
+                          std::to_string(message.tcp_flags));
     if (record) {
         state.record = record->id;
         scoreboard.bind(*record, handle);
@@ -502,6 +528,11 @@ void OrderStream::State::apply(const Entry& entry) {
         verdict(entry);
         return;
     case RECORD_RESERVE:
+        offers++;
+        if (missed_work.count(entry.key))
+            note(entry.key, "offer taken after " + std::to_string(offers - 1 - missed_work[entry.key].first) +
+                                " other offers and " + std::to_string(moves - missed_work[entry.key].second) +
+                                " moves since the miss");
         model_call("reserve", [&] { model.reserve(entry.key); });
         return;
     case RECORD_ORDER:
@@ -565,6 +596,11 @@ void OrderStream::State::lookup_decided(const Entry& entry) {
         check(result.code == order.code, "order_decision", "lane %d tag %d: engine %s, model %s", order.lane,
               order.tag, ngh::verdict_name(uint8_t(order.code)), ngh::verdict_name(result.code));
     handovers += result.handover;
+    note(state.key, std::string("decide L") + std::to_string(order.lane) + "t" + std::to_string(order.tag) + " " +
+                        engine_kind + (result.immediate ? " " + std::string(ngh::verdict_name(result.code)) : "") +
+                        " now " + std::to_string(entry.now));
+    if (order.miss && missed_at.emplace(state.key, entry.cycle - 1).second)
+        missed_work[state.key] = {offers, moves};
     if (result.immediate) {
         state.expect = result.code;
         scoreboard.model_verdict(ngh::Verdict{state.handle, order.lane, uint32_t(order.tag), result.code});
@@ -603,6 +639,8 @@ void OrderStream::State::end_applied(const Entry& entry) {
     // The engine keeps an entry at the classifier until its answer, where the model would abandon it
     // at the last bad end. A bad end of a waiting frame reaches the model when the engine answers the
     // frame or the entry becomes visible.
+    note(state.key, std::string("end L") + std::to_string(order.lane) + "t" + std::to_string(order.tag) +
+                        (order.good ? " good" : " bad"));
     ngh::Handle handle = state.handle;
     bool settled = state.settled;
     if (!order.good && state.miss && state.expect == -1 && state.got < 0) {
@@ -652,6 +690,18 @@ void OrderStream::State::visible(const Entry& entry) {
     check(made, "order_visible", "slot %05x: engine made the flow visible, the model's resolution is %d",
           entry.order.slot, int(resolution));
     flush_ends(key);
+    note(key, "visible " + std::to_string(entry.order.slot));
+    auto missed = missed_at.find(key);
+    if (missed != missed_at.end()) {
+        uint64_t wait = entry.cycle - 1 - missed->second;
+        if (wait > ngh_regs::HOLD_LIMIT_DEFAULT)
+            print_history(key);
+        inserts_seen++;
+        insert_cycles += wait;
+        insert_worst = std::max(insert_worst, wait);
+        missed_at.erase(missed);
+        missed_work.erase(key);
+    }
     if (check(entry.release_entry >= 0, "order_visible", "slot %05x: no EV_VISIBLE pushed with the order record",
               entry.order.slot)) {
         release_key[entry.release_entry] = key;
@@ -691,10 +741,13 @@ void OrderStream::State::commit(const Entry& entry) {
     if (!check(found.hit, "aging", "slot %05x expired, the model does not hold its flow", entry.order.slot))
         return;
     uint32_t slot = found.slot;
+    uint16_t seen = model.table().record(slot).state.last_seen;
     model_call("age_check", [&] { model.age_check(slot, entry.now); });
     ages++;
-    check(!model.table().lookup(key).hit, "aging", "slot %05x: engine expired the flow, the model keeps it",
-          entry.order.slot);
+    note(key, "age commit now " + std::to_string(entry.now) + " last seen " + std::to_string(seen));
+    if (!check(!model.table().lookup(key).hit, "aging", "slot %05x: engine expired the flow, the model keeps it",
+               entry.order.slot))
+        print_history(key);
 }
 
 void OrderStream::State::epoch(int lane) {
@@ -757,8 +810,9 @@ void OrderStream::State::settle(const Frame& frame) {
     Open& state = found->second;
     if (state.got < 0 || state.expect < 0 || state.settled)
         return;
-    check(state.got == state.expect, "verdict", "lane %d tag %d: engine %s, model %s", std::get<0>(frame),
-          std::get<2>(frame), ngh::verdict_name(uint8_t(state.got)), ngh::verdict_name(uint8_t(state.expect)));
+    if (!check(state.got == state.expect, "verdict", "lane %d tag %d: engine %s, model %s", std::get<0>(frame),
+               std::get<2>(frame), ngh::verdict_name(uint8_t(state.got)), ngh::verdict_name(uint8_t(state.expect))))
+        print_history(state.key);
     state.settled = true;
     if (state.ended)
         open.erase(found);
@@ -827,6 +881,8 @@ void OrderStream::State::reset() {
     sweep_seen = false;
     control = 0;
     bound_serial = serial;
+    missed_at.clear();
+    missed_work.clear();
 }
 
 // The engine runs on for the few cycles that the reset takes to reach it, and what it does then
@@ -894,6 +950,12 @@ std::string OrderStream::summary() const {
                   static_cast<unsigned long long>(state.sweep_worst), static_cast<unsigned long long>(state.unstamped),
                   double(state.stamp_lag) / 1000.0);
     std::string out = text;
+    if (state.inserts_seen) {
+        std::snprintf(text, sizeof text, "\norder stream: %llu inserts made visible %.0f cycles after the miss on average, at worst %llu",
+                      static_cast<unsigned long long>(state.inserts_seen), double(state.insert_cycles) / double(state.inserts_seen),
+                      static_cast<unsigned long long>(state.insert_worst));
+        out += text;
+    }
     for (int lane = 0; lane < ngh::PORTS; ++lane) {
         const State::Cadence& lane_cadence = state.cadence[lane];
         if (!lane_cadence.frames)

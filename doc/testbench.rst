@@ -38,7 +38,11 @@ lookups and end statuses as the flow engine does.
    * - ``tb/top/bench.cpp``
      - chip binding, power-up, register access, resets
    * - ``tb/top/observe_rtl.cpp``, ``tb/top/observe.vlt``
-     - decisions of the match stage with the room of each, RTL builds only (``observe_none.cpp`` elsewhere)
+     - decisions of the match stage with the room of each, one-cycle engine only (``observe_none.cpp`` elsewhere)
+   * - ``tb/top/observe_pipe.cpp``, ``tb/top/observe_pipe.vlt``
+     - the order and order_room streams of the pipelined engine, which drive the model in that build
+   * - ``tb/top/observe_lanes.cpp``, ``tb/top/observe_lanes.vlt``
+     - latency drops and descriptor stamps of the lanes, RTL builds only
    * - ``tb/top/cases.cpp``
      - the named cases
    * - ``tb/top/cases_preload.cpp``
@@ -320,7 +324,7 @@ The drop of an established frame at the latency limit is not seen at the pins
 either, and since a frame can be dropped while it is still being received, its
 moment is not bounded by the frame's own last byte. A case that calls
 ``set_release_drops(true)`` therefore reads each lane's egress before every
-rising core_clk edge, through the same file: the cycle in which the ring
+rising core_clk edge, through ``tb/top/observe_lanes.vlt``: the cycle in which the ring
 applies a latency drop (eev_done and eev_ok with kind EEV_LATENCY), and the
 descriptor, whose 64th-byte stamp was written in a cycle that raised stamp_we
 with open_idx. The frame is the one of that lane whose 64th byte (or last
@@ -398,9 +402,10 @@ declares one behavioural array (``block``) of 16,384 bits per fingerprint bit
 and slot position, indexed by bucket, and synthesis maps the 48 arrays onto
 block RAM. Bit b of the fingerprint in position p of bucket k is therefore
 element k of array ``g_position[p].g_bit[b]``. ``tb/top/backdoor.vlt`` makes
-these arrays and the flow count writable from the harness (``public_flat_rw``).
-Only ``tb-build`` and ``tb-coverage`` read it, beside ``observe.vlt``, and
-compile ``backdoor_rtl.cpp``. The netlist and port-only builds compile
+these arrays and the flow count writable from the harness (``public_flat_rw``),
+and ``tb/top/backdoor_pipe.vlt`` does the same for the pipelined engine, whose
+flow count is ``flows`` of ``match_loop``. Only ``tb-build`` and ``tb-coverage``
+read these files, beside the observe files, and compile ``backdoor_rtl.cpp``. The netlist and port-only builds compile
 ``backdoor_none.cpp`` instead, so a case that needs the backdoor fails there
 on ``backdoor``. No RTL is changed.
 
@@ -613,6 +618,138 @@ offset hit the window of a few cycles is not observed.
      - fresh flows looked up from both ports 700 ns after their first frame, with line-rate traffic keeping the SRAM
        queue busy, then every flow aged out
      - the export records carry both sides' updates (state, opener, last_seen)
+
+Pipelined engine
+================
+
+``make tb-smoke ENGINE=pipelined`` builds the same harness in ``build/tb_pipe``
+with PIPELINED_ENGINE defined, so that ngauruhoe_chip instantiates
+flow_engine_pipe instead of flow_engine. The cases, pin models and scoreboard
+are unchanged, and so is every check at the pins. What changes is the way the
+model is driven.
+
+Match order
+-----------
+
+The model's FlowEngine runs with ``EngineConfig::pipelined``. It no longer
+takes a lookup when the key crosses the pins and an end status when the frame
+ends. ``tb/top/observe_pipe.cpp`` reads the engine before every rising
+core_clk edge, through the signals that ``tb/top/observe_pipe.vlt`` makes
+public, and gives the model every call in the engine's match order, as the
+engine's own testbench does (the engine document, section Pipelined engine).
+A lane lookup arrives at M1, ORDER_LOOKUP decides it with the room of the next
+order_room record, ORDER_END applies the end status, ORDER_VISIBLE and EV_CLOSED
+resolve and close an insert, ORDER_COMMIT ages a flow, ORDER_EPOCH resets the
+lane once the new-flow unit has taken its EV_EPOCH, an offer taken by
+maintenance reserves its key, and takeover_start resets the SRAM side. Each
+verdict that the engine sends to a lane is queued behind the order records and
+compared with the model's.
+
+The scoreboard still needs the frame of each lookup. A lane's tag is the index
+of the frame's descriptor, which the lane stamps at the 64th byte (stamp_we
+with open_idx, or at the end of a shorter frame). A lookup at M1 waits until
+its descriptor has a stamp newer than the lane's previous lookup, and belongs
+to the last frame of that port with the same key whose key crossed the pins
+before the stamp. Frames that the lane lost before the engine, such as those of
+a port that has not yet rejoined, are passed over this way, and they keep no
+fate. In the smoke run every stamp came before its lookup reached M1, at most
+347 ns after the key, while the key of the next frame of a port comes at least
+592 ns after the 64th byte of the one before.
+
+The lane cannot tell the FCS of a runt from its payload. When the last bytes of
+a runt complete a key, the lane looks that key up, so this build expects a
+lookup of the runt's whole bytes.
+
+Differences
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - One-cycle build
+     - Pipelined build
+   * - room of a miss
+     - from the model's counts, or from the match stage with ``--room-from-chip``
+     - always from order_room, so ``--room-from-chip`` changes nothing
+   * - end status
+     - the frame's fate on the wire
+     - ORDER_END, which must equal the fate on the wire (``order_end``)
+   * - port disable
+     - lane reset of the model at the register write
+     - at the engine's EV_EPOCH
+   * - PLL B unlock
+     - SRAM reset of the model at the unlock
+     - at takeover_start
+   * - aging tick
+     - the model sweeps at the tick
+     - the model ages at each ORDER_COMMIT. A copy of the model sweeps at the tick, and once the
+       chip's sweep has ended every flow that the copy expired must be gone unless a lookup has
+       refreshed it (``aging_sweep``)
+   * - wait for a sweep
+     - ``--sweep-us``
+     - ``--sweep-us``, then until the chip's sweep ends, at most four times as long
+
+The tick's new time is counted before TICK_DIV is written, because in this
+build the model takes the chip's time with each decision. Assertions in the RTL
+are enabled when the board reset is first released, in both builds, since they
+cannot hold over the random start values of Verilator. Two cases keep their
+misses within a port's pending share, because the pipelined engine holds a
+pending entry until its insert is visible: ``classifier_rules`` drains after
+every three probes, and ``export_loss`` waits for the model's pending entries
+to be inserted. Both builds run the cases this way.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``order_pick``
+     - every lookup at M1 belongs to a frame sent to its port, with the flags and ICMP type sent, and is
+       picked once
+   * - ``order_decision``
+     - every picked lookup is decided once, as the model decides it (own verdict, miss or handover, and
+       the same code), never where the model's order rules send it round
+   * - ``order_room``
+     - every miss and handover has its room record, for the same frame, within 64 cycles
+   * - ``order_end``
+     - an end status is applied once, after its own lookup is decided, with the fate of the frame on
+       the wire
+   * - ``order_visible``, ``order_close``, ``order_fields``
+     - an insert made visible resolves exactly one ready key of the model, and every EV_CLOSED names a
+       visible insert
+   * - ``order_epoch``
+     - the new-flow unit takes EV_EPOCH within 64 cycles of its order record
+   * - ``verdict``, ``verdict_epoch``
+     - every lookup gets exactly one verdict, equal to the model's and of the lane's epoch
+   * - ``abandon_order``, ``release``
+     - the engine abandons no entry that the model still holds open, and releases no list that the
+       model would insert
+   * - ``aging``, ``aging_sweep``
+     - every age commit expires a flow that the model holds and expires, and see above
+   * - ``model``
+     - no model call is refused
+
+``tb-plant`` in this build also runs ``deny_then_inside`` with
+``--plant-order verdict``, which changes the code of the fifth verdict read from
+the engine and must fail on ``verdict``, and ``aging`` with
+``--plant-order commit``, which keeps the first age commit from the model and
+must fail on ``aging_sweep``.
+
+Each case prints the order stream's figures: lookups, decisions, handovers,
+verdicts, moves, age commits and closes, the sweeps and the longest in cycles,
+the cycles from a miss to its insert becoming visible, and for every lane the
+mean cycles from pick to decision and from pick to end status. When a verdict
+or age commit disagrees, or an insert is made visible more than HOLD_LIMIT
+cycles after its miss, the history of the flow is printed with the cycle of
+each step.
+
+The per-port counts of unestablished flows and pending entries are not
+compared with the model's, and the netlist build has no order stream, so
+``netlist-smoke`` still drives the model from the pins.
 
 Running
 =======

@@ -106,6 +106,8 @@ Bench::Bench(const Options& chosen)
     context_->assertOn(false);
     chip_ = std::make_unique<Vngauruhoe_chip>(context_.get());
     order_ = std::make_unique<OrderStream>(engine, scoreboard, checks, sram);
+    if (!options.plant_order.empty() && !order_->plant(options.plant_order))
+        checks.fail("plant", "this build has no order stream to plant a fault in");
 
     // receive clocks: offset from the seed unless given, within 100 ppm with the drift on top
     for (int port = 0; port < ngh::PORTS; ++port) {

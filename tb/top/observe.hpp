@@ -72,6 +72,9 @@ public:
     // the model's own sweep at a tick, which the engine's age commits must then match
     void tick(uint16_t now);
     bool sweeping() const;
+    // a planted fault: the fifth verdict of the engine with its code changed, or the first age
+    // commit not given to the model
+    bool plant(const std::string& fault);
     void finish();
     std::string summary() const;
 

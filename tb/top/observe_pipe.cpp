@@ -104,6 +104,7 @@ struct OrderStream::State {
         bool taking_over = false;
         bool epoch_started = false;
         ngh::PackedKey key;
+        Time at = 0;
     };
 
     struct Expiry {
@@ -150,6 +151,11 @@ struct OrderStream::State {
     Time time = 0;
     Time stamp_lag = 0;
     uint64_t unstamped = 0;
+    uint64_t verdict_frames = 0;
+    long long verdict_after_sum = 0;
+    long long verdict_after_worst = 0;
+    bool plant_verdict = false;
+    bool plant_commit = false;
     uint64_t lookups = 0;
     uint64_t decisions = 0;
     uint64_t handovers = 0;
@@ -356,7 +362,10 @@ void OrderStream::State::sample(Vngauruhoe_chip& chip) {
         entry.cycle = cycle;
         entry.lane = lane;
         entry.word = uint16_t(pipetb::get_bits(NGH_ENGINE(verdict).data(), 12 * lane, 12));
+        if (plant_verdict && verdicts == 4)
+            entry.word ^= 1;
         entry.taking_over = NGH_ENGINE(takeover);
+        entry.at = time;
         int epoch = entry.word >> 3 & 3;
         check(epoch == lane_epoch(lane), "verdict_epoch", "lane %d tag %d: verdict of epoch %d in epoch %d", lane,
               entry.word >> 5, epoch, lane_epoch(lane));
@@ -742,6 +751,10 @@ void OrderStream::State::commit(const Entry& entry) {
         return;
     uint32_t slot = found.slot;
     uint16_t seen = model.table().record(slot).state.last_seen;
+    if (plant_commit && ages == 0) {
+        ages++;
+        return;
+    }
     model_call("age_check", [&] { model.age_check(slot, entry.now); });
     ages++;
     note(key, "age commit now " + std::to_string(entry.now) + " last seen " + std::to_string(seen));
@@ -787,6 +800,16 @@ void OrderStream::State::verdict(const Entry& entry) {
                ngh::verdict_name(uint8_t(code))))
         return;
     state.got = code;
+    if (state.record) {
+        Record& record = scoreboard.record(state.record);
+        record.verdict_seen = entry.at;
+        if (record.ended && record.bytes.size() <= 64 && code == ngh::V_FWD_HIT) {
+            long long after = static_cast<long long>(entry.at) - static_cast<long long>(record.end);
+            verdict_frames++;
+            verdict_after_sum += after;
+            verdict_after_worst = std::max(verdict_after_worst, after);
+        }
+    }
 
     // a list released without an insert has no order record, so the model resolves it at its first verdict
     if (state.expect == -1)
@@ -894,6 +917,12 @@ void OrderStream::core_reset() {
 
 bool OrderStream::sweeping() const { return state_->sweeping; }
 
+bool OrderStream::plant(const std::string& fault) {
+    state_->plant_verdict = fault == "verdict";
+    state_->plant_commit = fault == "commit";
+    return state_->plant_verdict || state_->plant_commit;
+}
+
 void OrderStream::tick(uint16_t now) {
     State& state = *state_;
     if (state.sweeping)
@@ -950,6 +979,13 @@ std::string OrderStream::summary() const {
                   static_cast<unsigned long long>(state.sweep_worst), static_cast<unsigned long long>(state.unstamped),
                   double(state.stamp_lag) / 1000.0);
     std::string out = text;
+    if (state.verdict_frames) {
+        std::snprintf(text, sizeof text, "\norder stream: V_FWD_HIT of %llu 64-byte frames reaches the lane %.0f ns after the last byte on average, at worst %.0f ns",
+                      static_cast<unsigned long long>(state.verdict_frames),
+                      double(state.verdict_after_sum) / double(state.verdict_frames) / 1000.0,
+                      double(state.verdict_after_worst) / 1000.0);
+        out += text;
+    }
     if (state.inserts_seen) {
         std::snprintf(text, sizeof text, "\norder stream: %llu inserts made visible %.0f cycles after the miss on average, at worst %llu",
                       static_cast<unsigned long long>(state.inserts_seen), double(state.insert_cycles) / double(state.inserts_seen),

@@ -76,6 +76,7 @@ void OrderStream::sample(Vngauruhoe_chip&, Time) {}
 void OrderStream::core_reset() {}
 void OrderStream::tick(uint16_t) {}
 bool OrderStream::sweeping() const { return false; }
+bool OrderStream::plant(const std::string&) { return false; }
 void OrderStream::finish() {}
 std::string OrderStream::summary() const { return {}; }
 

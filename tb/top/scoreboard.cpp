@@ -404,8 +404,13 @@ void Scoreboard::received(const Received& frame) {
         worst_latency_ = std::max(worst_latency_, latency);
         latency_sum_ += latency;
         ++latency_frames_;
+        std::string verdict_text;
+        if (record->verdict_seen) {
+            long long after = static_cast<long long>(record->verdict_seen) - static_cast<long long>(record->end);
+            verdict_text = ", engine verdict " + std::to_string(after / 1000) + " ns after the last byte";
+        }
         checks_.expect(latency <= latency_bound_, "latency",
-                       what + " took " + std::to_string(latency / 1000) + " ns from last byte in");
+                       what + " took " + std::to_string(latency / 1000) + " ns from last byte in" + verdict_text);
     }
 }
 
@@ -588,7 +593,10 @@ void Scoreboard::finish() {
                 expect_fate(record, DROP_HOLD, false);
                 expect_fate(record, DROP_BUFFER, false);
             } else {
-                checks_.fail("fate_lost", what + " was not sent, the model says " + ngh::verdict_name(record.code) +
+                std::string seen = record.verdict_seen ? ", engine verdict at " + std::to_string(record.verdict_seen / 1000) +
+                                                             " ns, last byte at " + std::to_string(record.end / 1000) + " ns"
+                                                       : std::string();
+                checks_.fail("fate_lost", what + " was not sent, the model says " + ngh::verdict_name(record.code) + seen +
                                               ", flow " + record.flow + ", bytes 12 on " + hex(record.bytes, 12, 12));
             }
             continue;

@@ -52,6 +52,7 @@ struct Record {
     bool seen = false;
     bool aborted = false;
     bool underrun = false;         // left with TX_ER on its last byte alone
+    Time verdict_seen = 0;         // pipelined build: the engine's verdict reached the lane
     Time out_first = 0;
     Time out_start = 0;            // first preamble byte out
     Time out_last = 0;

@@ -17,6 +17,8 @@ TB_RTL_SRCS := $(TB_SRCS) tb/top/observe_lanes.cpp tb/top/observe_pipe.cpp tb/to
 TB_OBSERVE  := tb/top/observe_lanes.vlt tb/top/observe_pipe.vlt tb/top/backdoor_pipe.vlt
 TB_KNOWN    := tests/cases/tb_pipe_known_failures.txt
 TB_HEADERS  += tb/unit/engine_pipe/pipe_fields.hpp
+# case, planted fault and the check that must report it
+TB_ORDER_PLANTS := deny_then_inside:verdict:verdict aging:commit:aging_sweep
 else
 TB_BUILD    := build/tb
 TB_RTL_SRCS := $(TB_SRCS) tb/top/observe_lanes.cpp tb/top/observe_rtl.cpp tb/top/backdoor_rtl.cpp
@@ -75,6 +77,14 @@ tb-plant: $(TB_BUILD)/tb_top
 	elif grep -q "FAIL out_content" $(TB_BUILD)/plant.log; then \
 	  grep -m1 "FAIL out_content" $(TB_BUILD)/plant.log; echo "tb-plant: planted error caught"; \
 	else echo "tb-plant: the case failed, but not on the planted byte"; exit 1; fi
+	@$(if $(TB_ORDER_PLANTS),for plant in $(TB_ORDER_PLANTS); do \
+	  set -- $$(echo $$plant | tr : ' '); \
+	  if $(TB_BUILD)/tb_top --case $$1 --seed $(TB_SEED) --plant-order $$2 > $(TB_BUILD)/plant_$$2.log; then \
+	    echo "tb-plant: the planted $$2 fault went unnoticed"; exit 1; \
+	  elif grep -q "FAIL $$3 " $(TB_BUILD)/plant_$$2.log; then \
+	    grep -m1 "FAIL $$3 " $(TB_BUILD)/plant_$$2.log; echo "tb-plant: planted $$2 fault caught"; \
+	  else echo "tb-plant: $$1 failed but not on $$3"; exit 1; fi; \
+	done)
 
 # the case run comes last, so its closing line is the summary
 tb-smoke: tb-selftest $(TB_BUILD)/tb_top

@@ -135,6 +135,7 @@ struct OrderStream::State {
     OrderRoom room;
     std::map<ngh::PackedKey, std::vector<ngh::Handle>> deferred;
     std::set<ngh::PackedKey> picked_keys;
+    std::map<uint32_t, std::vector<ngh::PackedKey>> picked_by_bucket;
     std::vector<Expiry> expiries;
     bool sweeping = false;
     bool sweep_seen = false;
@@ -456,7 +457,12 @@ void OrderStream::State::arrive(const Entry& entry) {
         lane_cadence.first_pick = state.pick;
     lane_cadence.last_pick = state.pick;
     by_handle[handle] = frame;
-    picked_keys.insert(message.key);
+    if (picked_keys.insert(message.key).second) {
+        ngh::HashResult located = hash.hash(message.key);
+        picked_by_bucket[located.i1].push_back(message.key);
+        if (located.i2 != located.i1)
+            picked_by_bucket[located.i2].push_back(message.key);
+    }
     lookups++;
     note(message.key, "pick L" + std::to_string(lane) + "t" + std::to_string(message.tag) + " flags " +
                           std::to_string(message.tcp_flags));
@@ -675,8 +681,10 @@ void OrderStream::State::visible(const Entry& entry) {
             return;
         candidates.insert(key);
     };
-    for (const ngh::PackedKey& key : picked_keys)
-        consider(key);
+    auto near = picked_by_bucket.find(bucket);
+    if (near != picked_by_bucket.end())
+        for (const ngh::PackedKey& key : near->second)
+            consider(key);
     ngh::PackedKey stored;
     if (key_at(entry.order.slot, stored))
         consider(stored);

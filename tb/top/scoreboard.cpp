@@ -414,9 +414,16 @@ void Scoreboard::received(const Received& frame) {
     }
 }
 
+// The pipelined build's model decides a lookup only when the engine does, so a frame without a verdict
+// is still on its way rather than dropped.
+bool Scoreboard::awaiting_verdict(const Record& record) const {
+    return ordered_ && record.looked_up && !record.verdict && !record.loose && !overload_[record.port] &&
+           record.wire == Wire::good && record.parsed.kind == ngh::FrameKind::Keyed;
+}
+
 bool Scoreboard::settled() const {
     for (const auto& [id, record] : records_) {
-        if (!record.ended)
+        if (!record.ended || awaiting_verdict(record))
             return false;
         if (!record.seen && !record.loose && !overload_[record.port] && record.wire == Wire::good &&
             may_forward(record) && !may_drop_late(record))
@@ -429,13 +436,16 @@ std::string Scoreboard::unsettled(size_t most) const {
     std::string text;
     size_t count = 0;
     for (const auto& [id, record] : records_) {
-        bool waiting = !record.ended || (!record.seen && !record.loose && !overload_[record.port] &&
-                                         record.wire == Wire::good && may_forward(record) && !may_drop_late(record));
+        bool waiting = !record.ended || awaiting_verdict(record) ||
+                       (!record.seen && !record.loose && !overload_[record.port] && record.wire == Wire::good &&
+                        may_forward(record) && !may_drop_late(record));
         if (!waiting)
             continue;
+        std::string state = !record.ended          ? " still queued"
+                            : awaiting_verdict(record) ? " no verdict yet"
+                                                       : " model " + std::string(ngh::verdict_name(record.code));
         if (count++ < most)
-            text += " " + frame_text(record) + (record.ended ? " model " + std::string(ngh::verdict_name(record.code))
-                                                             : std::string(" still queued")) + ";";
+            text += " " + frame_text(record) + state + ";";
     }
     return std::to_string(count) + " frames waiting:" + text;
 }

@@ -119,6 +119,7 @@ public:
 
 private:
     bool may_forward(const Record& record) const;
+    bool awaiting_verdict(const Record& record) const;
     bool may_drop_late(const Record& record) const {
         return release_drops_ && record.parsed.kind == ngh::FrameKind::Keyed && record.verdict &&
                record.code == ngh::V_FWD_HIT;

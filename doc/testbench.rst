@@ -689,6 +689,10 @@ Differences
    * - wait for a sweep
      - ``--sweep-us``
      - ``--sweep-us``, then until the chip's sweep ends, at most four times as long
+   * - drain
+     - until every frame that must leave has left
+     - the same, and until every good keyed frame that is not loose has a verdict, because the model
+       decides a lookup only when the engine does
 
 The tick's new time is counted before TICK_DIV is written, because in this
 build the model takes the chip's time with each decision. Assertions in the RTL
@@ -784,6 +788,10 @@ Running
      - the cases in ``tests/cases/netlist_smoke.txt`` on the synthesized ngauruhoe_chip, described below
    * - ``make netlist-plant``
      - ``line_rate_short`` on a copy of that netlist with one transmit bit stuck low, which must fail
+   * - ``make tb-smoke ENGINE=pipelined``
+     - the same with flow_engine_pipe in ``build/tb_pipe``, with the two planted faults of the order stream
+       and the known misses of ``tests/cases/tb_pipe_known_failures.txt``. ``tb-build``, ``tb-plant``,
+       ``tb-full`` and ``tb-coverage`` take ``ENGINE=pipelined`` as well
 
 ``tb/top/run_cases.py`` runs each case in a process of its own, prints the
 reports in list order, and closes with ``N passed, N failed`` over all cases.
@@ -794,7 +802,8 @@ wall-time limit fails.
 ``--list``, ``--seed N``, ``--full``, ``--plant-error``, ``--rx-ppm n=PPM``,
 ``--tx-ppm PPM``, ``--core-ppm PPM``, ``--sram-ppm PPM``, ``--drift PPM``, ``--limit-us US``,
 ``--sweep-us US``, ``--latency-ns NS``, ``--rate-floor PPS``, ``--insert-floor PER_S``,
-``--sram-ceiling FRACTION``, ``--coverage-dir DIR`` and ``--room-from-chip``. Each case ends with a
+``--sram-ceiling FRACTION``, ``--coverage-dir DIR``, ``--room-from-chip`` and, in the pipelined build,
+``--plant-order verdict`` or ``--plant-order commit``. Each case ends with a
 line of its checks, frames, worst and mean latency and SRAM use, and the run ends with
 ``N passed, N failed``. The exit status is non-zero on any failure. A case
 fails when any check fails, when it makes no check or sends no frame, when a
@@ -1587,6 +1596,38 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
        needs more than one frame time per lookup and falls behind. The specification's 2 us bound makes no
        exception for this case.
 
+With the pipelined engine the three cases below fail for faults of the engine
+and are listed in tests/cases/tb_pipe_known_failures.txt. Cycles are core_clk
+cycles from power-up, counted by the order stream, with seed 1 on commit
+22fb802.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Case
+     - Seen
+     - Cause
+   * - ``preload_95``
+     - Frame 4321 of port 0, the first of a new UDP flow, ends good and is decided as a miss at cycle
+       59,080 (787.4 us). Maintenance takes its pending entry at cycle 63,587, after 31 other offers and
+       48 moves, and the insert is visible at 63,719. The frame's verdict reaches the lane 62.3 us after
+       its last byte, past HOLD_LIMIT, and the frame is dropped (DROP_HOLD 1 on port 0).
+     - new_flow_unit offers the lowest ready pending entry, not the oldest. At 568,000 inserts a second
+       and 95 % load, with 1.2 moves an insert, maintenance takes an offer about every 140 cycles, so a
+       ready entry with a high index can wait for tens of microseconds.
+   * - ``cx_rst_waits_age``
+     - The RST lookup of the watched flow is picked at cycle 107,237 and decided as a hit at 107,254 with
+       NOW 2, which refreshes its last_seen. The age commit of its slot (0x01c58) follows at 107,263 and
+       deletes the flow. The model with the pipelined rules keeps it (check ``aging``).
+     - The age check's expiry does not take in the refresh of a hit decided between its record read and
+       its commit, although a lookup refreshes the last-seen time at once. Whether the record path's
+       decision or the commit's pass in the match loop misses it is not traced.
+   * - ``flood_all_ports``
+     - Frame 7087 of port 6 leaves 2,240 ns after its last byte (1,134.6 us), although its verdict reached
+       the lane 611 ns after it. Inserts are made visible 2,787 cycles after their miss on average.
+     - Listed for the one-cycle engine as well. The wait at the egress is not traced.
+
 Not covered
 ===========
 
@@ -1606,3 +1647,8 @@ The following are not covered by the testbench.
   and flash data read back as pulled-up ones.
 - The export FIFO is never read to empty after a loss, because 204 records
   take about 7 ms of SPI reads.
+- The chip with the pipelined engine has not been run as a netlist.
+  ``netlist-smoke`` drives the model from the pins, which the pipelined rules
+  do not allow, and the netlist has no order stream.
+- ``tb-coverage ENGINE=pipelined`` has not been run, so the line coverage of
+  flow_engine_pipe and its units by the top-level cases is not known.

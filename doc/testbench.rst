@@ -1466,6 +1466,313 @@ a time on the shared 15-core build machine. The planted byte was caught, and
      - 2.78
      - 43
 
+Pipelined engine
+----------------
+
+``make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2`` with seed 1 on
+commit 22fb802, which contains main up to the two undecided lookups per lane,
+ran two cases at a time. The planted byte, the changed verdict and the
+withheld age commit were caught, and 37 of the 40 cases passed. The other three
+are the known failures of this build (see `Known failures`_). On the same tree
+``make tb-smoke`` passed 37 cases with its three known failures, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Failed checks
+     - Frames in
+     - Worst latency (ns)
+     - Simulated (ms)
+     - Wall (s)
+   * - ``line_rate_short``
+     - passed
+     - 0
+     - 1,248
+     - 1,099
+     - 1.48
+     - 12
+   * - ``mixed``
+     - passed
+     - 0
+     - 281
+     - 919
+     - 1.80
+     - 17
+   * - ``stalls``
+     - passed
+     - 0
+     - 224
+     - 1,519
+     - 1.45
+     - 12
+   * - ``bad_fcs``
+     - passed
+     - 0
+     - 112
+     - 1,245
+     - 1.34
+     - 15
+   * - ``rx_er``
+     - passed
+     - 0
+     - 112
+     - 1,006
+     - 1.34
+     - 13
+   * - ``runts``
+     - passed
+     - 0
+     - 112
+     - 930
+     - 1.34
+     - 11
+   * - ``giants``
+     - passed
+     - 0
+     - 112
+     - 930
+     - 1.40
+     - 14
+   * - ``cut_through_bad_fcs``
+     - passed
+     - 0
+     - 15
+     - 933
+     - 0.58
+     - 8
+   * - ``event_bad_fcs``
+     - passed
+     - 0
+     - 13
+     - 916
+     - 0.59
+     - 7
+   * - ``event_jumbo``
+     - passed
+     - 0
+     - 13
+     - 916
+     - 0.87
+     - 9
+   * - ``deny_then_inside``
+     - passed
+     - 0
+     - 14
+     - 914
+     - 0.58
+     - 5
+   * - ``long_fin_other_direction``
+     - passed
+     - 0
+     - 25
+     - 916
+     - 0.57
+     - 5
+   * - ``release_order``
+     - passed
+     - 0
+     - 96
+     - 1,517
+     - 0.78
+     - 8
+   * - ``disable_fin_hold``
+     - passed
+     - 0
+     - 32
+     - 929
+     - 0.46
+     - 4
+   * - ``move_same_position``
+     - passed
+     - 0
+     - 141
+     - 891
+     - 1.74
+     - 16
+   * - ``delete_races_move``
+     - passed
+     - 0
+     - 188
+     - 919
+     - 2.61
+     - 26
+   * - ``shared_fingerprint``
+     - passed
+     - 0
+     - 181
+     - 1,306
+     - 1.73
+     - 14
+   * - ``rxc_stop_partner``
+     - passed
+     - 0
+     - 15
+     - 848
+     - 0.67
+     - 6
+   * - ``rx_fifo_stale``
+     - passed
+     - 0
+     - 24
+     - 833
+     - 0.59
+     - 5
+   * - ``reset_lane``
+     - passed
+     - 0
+     - 692
+     - 1,093
+     - 1.39
+     - 13
+   * - ``reset_rx``
+     - passed
+     - 0
+     - 872
+     - 1,055
+     - 1.52
+     - 12
+   * - ``reset_sram``
+     - passed
+     - 0
+     - 1,152
+     - 1,083
+     - 1.71
+     - 14
+   * - ``reset_core``
+     - passed
+     - 0
+     - 88
+     - 1,088
+     - 4.86
+     - 39
+   * - ``reset_tx``
+     - passed
+     - 0
+     - 88
+     - 1,088
+     - 4.86
+     - 39
+   * - ``reset_spi``
+     - passed
+     - 0
+     - 48
+     - 973
+     - 2.66
+     - 23
+   * - ``aging``
+     - passed
+     - 0
+     - 70
+     - 1,020
+     - 4.12
+     - 32
+   * - ``export_loss``
+     - passed
+     - 0
+     - 12,380
+     - 1,101
+     - 3.24
+     - 32
+   * - ``new_flow_flood``
+     - passed
+     - 0
+     - 3,216
+     - 1,731
+     - 1.75
+     - 14
+   * - ``flood_all_ports``
+     - failed
+     - 1
+     - 7,216
+     - 2,240
+     - 2.49
+     - 21
+   * - ``preload_95``
+     - failed
+     - 4
+     - 4,912
+     - 1,822
+     - 2.33
+     - 107
+   * - ``classifier_rules``
+     - passed
+     - 0
+     - 56
+     - 909
+     - 2.78
+     - 21
+   * - ``cx_lookup_move``
+     - passed
+     - 0
+     - 286
+     - 895
+     - 2.24
+     - 19
+   * - ``cx_age_races_move``
+     - passed
+     - 0
+     - 91
+     - 919
+     - 4.05
+     - 31
+   * - ``cx_epoch_hold``
+     - passed
+     - 0
+     - 7
+     - 931
+     - 1.45
+     - 11
+   * - ``cx_rst_waits_age``
+     - failed
+     - 1
+     - 7
+     - 912
+     - 3.43
+     - 27
+   * - ``cx_lane_order``
+     - passed
+     - 0
+     - 22
+     - 1,258
+     - 1.39
+     - 11
+   * - ``cx_retry_old_image``
+     - passed
+     - 0
+     - 132
+     - 1,402
+     - 3.88
+     - 30
+   * - ``cx_move_fp_order``
+     - passed
+     - 0
+     - 147
+     - 894
+     - 1.82
+     - 17
+   * - ``cx_insert_visible``
+     - passed
+     - 0
+     - 126
+     - 0
+     - 1.36
+     - 10
+   * - ``cx_read_behind_write``
+     - passed
+     - 0
+     - 288
+     - 962
+     - 2.84
+     - 21
+
+In ``line_rate_short`` every lane's lookup is decided 30.0 to 31.0 cycles
+after its pick on average and its end status is applied 41.0 to 42.0 cycles
+after it, against 50.4 cycles a frame. V_FWD_HIT reaches the lane 583 ns after
+the last byte of a 64-byte frame on average and 719 ns at worst. The worst
+latency is 1,099 ns, against 1,389 ns with the one-cycle engine.
+
 Coverage
 --------
 

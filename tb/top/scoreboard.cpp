@@ -151,6 +151,7 @@ void Scoreboard::clear() {
     for (auto& lane : lookups_)
         lane.clear();
     records_.clear();
+    settled_below_ = 0;
     by_content_.clear();
     by_handle_.clear();
     flows_.clear();
@@ -421,8 +422,23 @@ bool Scoreboard::awaiting_verdict(const Record& record) const {
            record.wire == Wire::good && record.parsed.kind == ngh::FrameKind::Keyed;
 }
 
+// A drain asks at every time step, so the frames whose fate can no longer change are passed over
+// once and for all. A frame that never leaves would otherwise make each step scan every frame.
 bool Scoreboard::settled() const {
-    for (const auto& [id, record] : records_) {
+    auto finished = [&](const Record& record) {
+        if (!record.ended)
+            return false;
+        if (record.seen || record.loose || record.wire != Wire::good)
+            return true;
+        if (record.parsed.kind == ngh::FrameKind::Keyed)
+            return record.verdict && record.code != ngh::V_FWD_HIT && record.code != ngh::V_FWD_NEW;
+        return record.parsed.kind == ngh::FrameKind::Malformed;
+    };
+    auto it = records_.lower_bound(settled_below_);
+    for (; it != records_.end() && finished(it->second); ++it)
+        settled_below_ = it->first + 1;
+    for (; it != records_.end(); ++it) {
+        const Record& record = it->second;
         if (!record.ended || awaiting_verdict(record))
             return false;
         if (!record.seen && !record.loose && !overload_[record.port] && record.wire == Wire::good &&

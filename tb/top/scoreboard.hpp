@@ -156,6 +156,7 @@ private:
     std::vector<LatencyDrop> latency_drops_;
     bool room_from_chip_ = false;
     bool ordered_ = false;
+    mutable uint64_t settled_below_ = 0;   // every frame with a lower id has its final fate
     ngh::TableRoom chip_room_;
     std::array<std::deque<uint64_t>, ngh::PORTS> lookups_;   // keyed frames of each lane, not yet decided
 };

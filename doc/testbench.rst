@@ -1773,6 +1773,90 @@ after it, against 50.4 cycles a frame. V_FWD_HIT reaches the lane 583 ns after
 the last byte of a 64-byte frame on average and 719 ns at worst. The worst
 latency is 1,099 ns, against 1,389 ns with the one-cycle engine.
 
+The runs of ``make tb-full`` that matter most for the switch were made alone on
+commit 22fb802 with seed 1 (``build/tb_pipe/tb_top --case line_rate_short
+--full`` and the two clock corners of the target), two at a time. Every lookup's
+verdict equalled the model's, and each run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frames in
+     - Lost
+     - Out a port (Mpps, floor 1.487651)
+     - Worst / mean latency (ns)
+     - SRAM busy
+     - Wall (s)
+   * - ``line_rate_short``, receive clocks from the seed, tx_clk nominal
+     - 120,048
+     - none
+     - 1.487965 to 1.488089
+     - 1,760 / 1,145
+     - 48.4 %
+     - 528
+   * - tx_clk +100 ppm
+     - 120,048
+     - none
+     - 1.487977 to 1.488129
+     - 1,474 / 1,027
+     - 48.4 %
+     - 354
+   * - RXC +100 ppm, reference -100 ppm
+     - 120,048
+     - 2 a port, of 4 allowed
+     - 1.487913 to 1.487941
+     - 1,997 / 1,573
+     - 43.9 %
+     - 286
+
+The one-cycle engine gave 1,975 / 1,275, 1,666 / 1,157 and 1,976 / 1,592 ns in
+the same three runs. With the pipelined engine V_FWD_HIT reaches the lane 524
+to 584 ns after the last byte of a 64-byte frame on average and 743 ns at
+worst, and each lane's end status is applied 40.7 to 42.1 cycles after its
+pick on average, so a lane keeps up with a frame every 50.4 cycles.
+
+``preload_95 --full`` on commit ea2fc4f failed on 64 checks in 175 s of wall
+time for 18.27 ms of simulated time. The load and the line-rate phase were
+clean, and the failures all come from the insert phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Figure
+   * - load check
+     - 4,096 of 4,096 sampled lookups hit, filter and 62,259 records equal to the model
+   * - line rate, 15,000 frames a port
+     - out 1.487963 to 1.488062 Mpps a port, 11.904015 Mpps in all (floor 11.901206), one frame lost on
+       ports 2 and 3 of the two that their clock surplus allows, SRAM 51.9 % busy
+   * - inserts, 8,000 frames a port at 95 % of line rate
+     - 3,165 inserts and 3,158 RST deletes in 5.59 ms, 565,977 inserts/s, 3,734 moves (1.180 an insert),
+       SRAM 53.2 % busy
+   * - whole case
+     - MOVES 3,773 against the model's 3,770, INSERT_FAILS 3 against 4, FALSE_POSITIVES 143 against 143
+   * - whole case
+     - 188,066 verdicts, each equal to the model's, worst latency 2,275 ns, mean 1,389 ns, V_FWD_HIT at the
+       lane 580 ns after the last byte on average and 1,196 ns at worst
+   * - inserts
+     - made visible 365 cycles after their miss on average, 7,108 at worst
+
+From 11.25 ms on, new flows of ports 5 to 7 wait for maintenance for up to 95 us
+(one was taken after 57 other offers and 72 moves), and their frames are not
+sent. While they wait, later frames of ports 6 and 7 never reach the engine
+(``fate_unknown``, 23 printed), established frames are not sent (``fate_lost``,
+four printed) and others leave 2,009 to 2,275 ns after their last byte (five
+printed, and the printing stops after the first failures). This is
+the fault of ``preload_95`` in `Known failures`_. At cycle 1,177,923 the engine
+made an insert visible in slot 0x05cff for which the model's own path search
+had failed (``order_visible``, then ``model`` at its close). By then 63 flows
+sat in other slots than in the model's table, so the model's path search no
+longer sees the chip's table. The one-cycle build tolerates the same
+difference by comparing MOVES, INSERT_FAILS and FALSE_POSITIVES only when the
+placement is equal, and this build has no such tolerance for an insert.
+``insert_rate``, ``flood_all_ports`` and the other cases of
+``tests/cases/tb_full.txt`` were not run at full length on the pipelined build.
+
 Coverage
 --------
 

@@ -56,5 +56,35 @@ hit decided nine cycles earlier has refreshed) and flood_all_ports (latency, as
 with the one-cycle engine). make tb-smoke on the same tree still passes 37
 cases with its three known misses.
 
-The netlist of the pipelined chip and tb-coverage ENGINE=pipelined were not
-run.
+## Full length
+
+Seed 1, each run alone, two at a time (line_rate_short on commit 22fb802,
+preload_95 on commit ea2fc4f). The one-cycle figures are those of the full-length
+run record.
+
+| Run | Result | Out a port (Mpps) | Worst / mean latency (ns), pipelined | One-cycle | SRAM |
+|---|---|---|---|---|---|
+| line_rate_short | passed, none lost | 1.487965 to 1.488089 | 1,760 / 1,145 | 1,975 / 1,275 | 48.4 % |
+| tx_clk +100 ppm | passed, none lost | 1.487977 to 1.488129 | 1,474 / 1,027 | 1,666 / 1,157 | 48.4 % |
+| RXC +100 ppm, reference -100 ppm | passed, 2 a port of 4 allowed | 1.487913 to 1.487941 | 1,997 / 1,573 | 1,976 / 1,592 | 43.9 % |
+| preload_95 | failed, 64 checks | 1.487963 to 1.488062 | 2,275 / 1,389 | 1,833 / 1,213 | 51.9 % and 53.2 % |
+
+```
+preload_95: 3165 inserts, 3734 moves (1.180 an insert), 3158 RST deletes in 5592.1 us, 565977 inserts/s
+preload_95: placement differs: MOVES 3773, model 3770, INSERT_FAILS 3, model 4, FALSE_POSITIVES 143, model 143
+order stream: 3195 inserts made visible 365 cycles after the miss on average, at worst 7108
+  history of 000006ed3c07184a0510280fcdd047: [844351 pick L7t49 flags 0] [844356 decide L7t49 miss now 0] [844369 end L7t49 good] [851283 offer taken after 57 other offers and 72 moves since the miss] ...
+FAIL order_visible           15705.627 us  cycle 1177923, slot 05cff: engine made the flow visible, the model's resolution is 4
+```
+
+Every verdict of the four runs equalled the model's. preload_95 fails at
+full length for the same engine fault as in the smoke run, with more frames
+behind the waiting entries: store buffers of ports 6 and 7 lose frames that
+never reach the engine. The one order_visible failure is a limit of this
+testbench. After 63 flows have ended in other slots than in the model, the
+model's path search failed for an insert that the engine made.
+
+## Not run
+
+The netlist of the pipelined chip, tb-coverage ENGINE=pipelined, and the other
+cases of tb_full.txt at full length (insert_rate among them) were not run.

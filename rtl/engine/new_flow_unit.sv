@@ -100,15 +100,6 @@ module new_flow_unit
     for (int g = 7; g >= 0; g--) if (step.groups[g]) group = 3'(g);
     return {group, step.index[group]};
   endfunction
-
-  function automatic logic [(1 << PENDING_W)-1:0] lowest_of_step(lowest_step_t step);
-    logic [7:0]                  lower;
-    logic [(1 << PENDING_W)-1:0] one_hot;
-    lower = '0;
-    for (int g = 1; g < 8; g++) lower[g] = lower[g - 1] || step.groups[g - 1];
-    for (int g = 0; g < 8; g++) one_hot[8 * g +: 8] = (step.groups[g] && !lower[g]) ? step.lowest[8 * g +: 8] : '0;
-    return one_hot;
-  endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
   localparam int PENDING  = 1 << PENDING_W;
@@ -198,10 +189,19 @@ module new_flow_unit
   logic [PENDING-1:0]                 replace, any_good, settled, removal_hold;
   logic [PENDING-1:0][BUCKET_W-1:0]   pending_bucket;
   logic [PENDING-1:0][FP_W-1:0]       pending_fp;
-  logic [PENDING-1:0][GEN_W-1:0]      generation;
 
   (* ram_style = "block" *) pending_fields_t fields [PENDING];
-  logic [RULE_W-1:0]        rule_ram [PENDING];
+
+  // The generation and the classifier's answer are only ever read at one index, so they live in
+  // distributed RAM, one copy for each read address.
+  typedef struct packed {
+    logic              permit;
+    logic [RULE_W-1:0] rule;
+  } answer_t;
+
+  logic [GEN_W-1:0]         generation [PENDING];
+  logic                     permit_ram [PENDING];
+  answer_t                  answer_ram [PENDING];
   logic [LANE_W-1:0]        port_ram [PENDING];
   frames_t                  frames_ram [PENDING];
   logic [NODE_W-1:0]        head_ram [PENDING];
@@ -243,10 +243,9 @@ module new_flow_unit
   logic         event_valid;
   event_entry_t event_head;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        event_valid <= 1'b0;
-    else if (clear) event_valid <= 1'b0;
-    else            event_valid <= event_push_match || event_push_record;
+  always_ff @(posedge clk) begin
+    if (rst || clear) event_valid <= 1'b0;
+    else              event_valid <= event_push_match || event_push_record;
   end
 
   always_ff @(posedge clk) begin
@@ -294,10 +293,9 @@ module new_flow_unit
   logic [PENDING_W-1:0] n2_pending_index;
   logic [ATTACH_W-1:0]  n2_attach_index;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        n2_valid <= 1'b0;
-    else if (clear) n2_valid <= 1'b0;
-    else            n2_valid <= event_valid;
+  always_ff @(posedge clk) begin
+    if (rst || clear) n2_valid <= 1'b0;
+    else              n2_valid <= event_valid;
   end
 
   // terms of N2 that compare two registered events are formed a cycle early
@@ -315,10 +313,9 @@ module new_flow_unit
   end
 
   // a miss that may create an entry unless the entry created last matches it
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        n2_open <= 1'b0;
-    else if (clear) n2_open <= 1'b0;
-    else            n2_open <= n1_miss && !n1_nostate && !pending_hit;
+  always_ff @(posedge clk) begin
+    if (rst || clear) n2_open <= 1'b0;
+    else              n2_open <= n1_miss && !n1_nostate && !pending_hit;
   end
 
   always_ff @(posedge clk) begin
@@ -416,10 +413,9 @@ module new_flow_unit
     if (create) port_ram[create_index] <= n2.lane;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        last_valid <= 1'b0;
-    else if (clear) last_valid <= 1'b0;
-    else            last_valid <= create;
+  always_ff @(posedge clk) begin
+    if (rst || clear) last_valid <= 1'b0;
+    else              last_valid <= create;
   end
 
   always_ff @(posedge clk) begin
@@ -486,6 +482,7 @@ module new_flow_unit
   // N3: key compare, attach or collide, lists, counts, end status
 
   logic                 n3_valid, n3_match, n3_created, n3_nostate, n3_attach_hit, n3_bypass, n3_take_terms;
+  logic                 n3_append_terms, n3_create_terms;
   entry_name_t          n3_end_name;
   logic                 n3_pending_room, n3_share_room, n3_create_room;
   logic [PENDING_W-1:0] n3_entry;
@@ -494,17 +491,26 @@ module new_flow_unit
   logic                 n3_attach_ended;
   logic [PARTS-1:0]     n3_key_parts;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        n3_valid <= 1'b0;
-    else if (clear) n3_valid <= 1'b0;
-    else            n3_valid <= n2_valid;
+  always_ff @(posedge clk) begin
+    if (rst || clear) n3_valid <= 1'b0;
+    else              n3_valid <= n2_valid;
   end
 
   // the terms of N3 taking an attachment, all but the takeover
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        n3_take_terms <= 1'b0;
-    else if (clear) n3_take_terms <= 1'b0;
-    else            n3_take_terms <= n2_miss && !n2_nostate && (n2_match || create);
+  always_ff @(posedge clk) begin
+    if (rst || clear) n3_take_terms <= 1'b0;
+    else              n3_take_terms <= n2_miss && !n2_nostate && (n2_match || create);
+  end
+
+  // append and creation terms registered apart, so that N3 adds only the key compare and the takeover
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      n3_append_terms <= 1'b0;
+      n3_create_terms <= 1'b0;
+    end else begin
+      n3_append_terms <= n2_miss && !n2_nostate && n2_match;
+      n3_create_terms <= n2_miss && create;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -537,8 +543,8 @@ module new_flow_unit
 
   assign key_equal   = &n3_key_parts;
   assign attach_room = attach_pick_valid;
-  assign append      = n3_miss && !takeover && !n3_nostate && n3_match && key_equal && attach_room;
-  assign attach_take = append || (n3_miss && !takeover && n3_created);
+  assign append      = n3_append_terms && !takeover && key_equal && attach_room;
+  assign attach_take = append || (n3_create_terms && !takeover);
   assign collide     = n3_miss && !takeover && !n3_nostate && n3_match && !key_equal;
   assign cap         = n3_miss && !takeover && !n3_nostate && !n3_created && !append;
 
@@ -586,21 +592,25 @@ module new_flow_unit
     if (walk_free_valid && walk_free_node >= NODE_W'(ATTACH)) node_busy[walk_free_node[3:0]] = 1'b0;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      node_free_one_hot <= NODES'(1);
-      node_free         <= '0;
-    end else if (clear) begin
+  // The search is written as gates rather than as a priority of assignments, so that synthesis does
+  // not move its no-free-node case onto the flip-flops' reset input behind the whole search.
+  logic [NODES-1:0] node_lower, node_first;
+  logic [3:0]       node_first_index;
+
+  always_comb begin
+    for (int n = 0; n < NODES; n++) node_lower[n] = (~node_busy & ((NODES'(1) << n) - NODES'(1))) != '0;
+    node_first       = ~node_busy & ~node_lower;
+    node_first_index = '0;
+    for (int n = 0; n < NODES; n++) node_first_index = node_first_index | (4'(n) & {4{node_first[n]}});
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
       node_free_one_hot <= NODES'(1);
       node_free         <= '0;
     end else begin
-      node_free_one_hot <= '0;
-      node_free         <= '0;
-      for (int n = NODES - 1; n >= 0; n--)
-        if (!node_busy[n]) begin
-          node_free_one_hot <= NODES'(1) << n;
-          node_free         <= 4'(n);
-        end
+      node_free_one_hot <= node_first;
+      node_free         <= node_first_index;
     end
   end
 
@@ -622,10 +632,9 @@ module new_flow_unit
                                (!attach_fresh[ATTACH_W] && attach_queued_count != '0) ||
                                attach_queued_count > (ATTACH_W + 1)'(1);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        attach_more <= 1'b0;
-    else if (clear) attach_more <= 1'b0;
-    else            attach_more <= attach_ready_two || (attach_ready_one && attach_back);
+  always_ff @(posedge clk) begin
+    if (rst || clear) attach_more <= 1'b0;
+    else              attach_more <= attach_ready_two || (attach_ready_one && attach_back);
   end
   assign attach_next = !attach_fresh[ATTACH_W] ? attach_fresh[ATTACH_W-1:0]
                                                : attach_free_ram[attach_free_read[ATTACH_W-1:0]];
@@ -666,10 +675,9 @@ module new_flow_unit
                            !going(removal_head.entry.pending);
   assign count_entry     = removal_apply ? removal_head.entry.pending : n3_entry;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        count_step_valid <= 1'b0;
-    else if (clear) count_step_valid <= 1'b0;
-    else            count_step_valid <= removal_apply ? removal_counted : attach_take || end_counted;
+  always_ff @(posedge clk) begin
+    if (rst || clear) count_step_valid <= 1'b0;
+    else              count_step_valid <= removal_apply ? removal_counted : attach_take || end_counted;
   end
 
   always_ff @(posedge clk) begin
@@ -709,10 +717,9 @@ module new_flow_unit
     if (count_step_valid) frames_ram[count_step.entry] <= frames_next;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        count_done_valid <= 1'b0;
-    else if (clear) count_done_valid <= 1'b0;
-    else            count_done_valid <= count_step_valid;
+  always_ff @(posedge clk) begin
+    if (rst || clear) count_done_valid <= 1'b0;
+    else              count_done_valid <= count_step_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -729,9 +736,6 @@ module new_flow_unit
 
   logic [2:0]           visible_code;
   release_t             release_next;
-  logic [PENDING-1:0]   deny_set, abandon_set;
-  logic                 deny_found, abandon_found;
-  logic [PENDING_W-1:0] deny_pick, abandon_pick;
   logic                 check_deny, check_abandon, check_failed, check_cap, grant_failed, grant_cap;
 
   function automatic logic going(logic [PENDING_W-1:0] p);
@@ -754,84 +758,108 @@ module new_flow_unit
   assign removals_done = !removal_valid && !removal_queued && !mark_taken && !(count_step_valid && count_step.removal) &&
                          !(count_done_valid && count_done.removal) && !count_older_removal;
 
+  logic [PENDING-1:0] deny_flags, abandon_flags;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      deny_flags    <= '0;
+      abandon_flags <= '0;
+    end else begin
+      deny_flags    <= pending_valid & classified_flag & replace & ~permit;
+      abandon_flags <= pending_valid & classified_flag & ~reserved & settled;
+    end
+  end
+
+  // Denied and abandoned entries are found by a scan of one group of eight entries a cycle, and an
+  // entry that is both is denied. The scan stays on a group while it finds an entry there. The entry
+  // being picked from the group and the registered pick are left out, so that the entries of a group
+  // are picked in consecutive cycles.
   // The scan sees the flags of three cycles ago. An entry released since, or whose frame counts changed
   // since without leaving it settled, must not be picked. The first step leaves out what it can see of
   // these, and the second step checks the next pick against the release and count step of its cycle
   // and against the count step that N3 or a removal starts in it. A count step under way counts as
   // unsettled, and one that N3 may start counts as under way.
-  logic [PENDING-1:0] released_mask, unsettled_mask;
+  logic [2:0]           scan_group, held_group, pick_group;
+  logic [7:0]           group_deny, group_abandon, held_deny, held_set, held_first, pick_first;
+  logic [PENDING_W-1:0] scan_next, scan_pick;
+  logic                 scan_found;
 
   always_comb
-    for (int p = 0; p < PENDING; p++) begin
-      released_mask[p]  = going(PENDING_W'(p)) || (release_1.valid && release_1.pending == PENDING_W'(p));
-      unsettled_mask[p] = (count_step_valid && count_step.entry == PENDING_W'(p)) ||
-                          (count_done_valid && count_done.entry == PENDING_W'(p) && !count_done.settled) ||
-                          (count_older_valid && count_older_entry == PENDING_W'(p) && !count_older_settled);
+    for (int i = 0; i < 8; i++) held_first[i] = held_set[i] && (held_set & ((8'd1 << i) - 8'd1)) == '0;
+
+  always_comb
+    for (int i = 0; i < 8; i++) begin
+      logic [PENDING_W-1:0] p;
+      logic                 released, unsettled, excluded;
+      p         = {scan_group, 3'(i)};
+      released  = going(p) || (release_1.valid && release_1.pending == p);
+      unsettled = (count_step_valid && count_step.entry == p) ||
+                  (count_done_valid && count_done.entry == p && !count_done.settled) ||
+                  (count_older_valid && count_older_entry == p && !count_older_settled);
+      excluded  = (held_group == scan_group && held_first[i]) || (scan_found && pick_group == scan_group && pick_first[i]);
+      group_deny[i]    = deny_flags[p] && !released && !excluded;
+      group_abandon[i] = abandon_flags[p] && !released && !unsettled && !excluded;
     end
-
-  logic [PENDING-1:0] deny_last, abandon_last, deny_lowest, abandon_lowest;
-  logic [PENDING-1:0] deny_flags, abandon_flags;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      deny_flags    <= '0;
-      abandon_flags <= '0;
-    end else begin
-      deny_flags    <= clear ? '0 : pending_valid & classified_flag & replace & ~permit;
-      abandon_flags <= clear ? '0 : pending_valid & classified_flag & ~reserved & settled;
-    end
-  end
-
-  // The registered pick and every group's lowest flag that the second step chooses from now are left
-  // out of the next first step, so that entries found together are picked in consecutive cycles.
-  lowest_step_t deny_step, abandon_step;
-
-  assign deny_lowest    = lowest_of_step(deny_step);
-  assign abandon_lowest = lowest_of_step(abandon_step);
-  assign deny_set       = deny_flags & ~deny_last & ~deny_step.lowest & ~released_mask;
-  assign abandon_set    = abandon_flags & ~abandon_last & ~abandon_step.lowest & ~released_mask & ~unsettled_mask;
-
-  logic [GEN_W-1:0] deny_generation, abandon_generation;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      deny_step     <= '0;
-      abandon_step  <= '0;
-      deny_found    <= 1'b0;
-      abandon_found <= 1'b0;
-    end else begin
-      deny_step     <= clear ? '0 : lowest_in_groups(deny_set);
-      abandon_step  <= clear ? '0 : lowest_in_groups(abandon_set);
-      deny_found    <= deny_step.groups != '0 && !clear;
-      abandon_found <= abandon_step.groups != '0 && !clear;
-    end
-  end
-
-  logic [PENDING_W-1:0] deny_next, abandon_next;
-  logic                 deny_gone, abandon_gone, abandon_unsettled, abandon_counting;
-
-  assign deny_next    = index_of_step(deny_step);
-  assign abandon_next = index_of_step(abandon_step);
 
   always_ff @(posedge clk) begin
-    deny_pick         <= deny_next;
-    deny_last         <= deny_lowest;
-    deny_gone         <= going(deny_next);
-    abandon_pick      <= abandon_next;
-    abandon_last      <= abandon_lowest;
-    abandon_gone      <= going(abandon_next);
-    abandon_unsettled <= count_step_valid && count_step.entry == abandon_next;
-    abandon_counting  <= (removal_apply || (n3_valid && (n3.kind == EV_MISS || n3.kind == EV_END))) &&
-                         count_entry == abandon_next;
+    if (rst || clear) begin
+      held_set   <= '0;
+      scan_found <= 1'b0;
+    end else begin
+      held_set   <= group_deny | group_abandon;
+      scan_found <= held_set != '0;
+    end
+    if (rst)                                     scan_group <= '0;
+    else if ((group_deny | group_abandon) == '0) scan_group <= scan_group + 1'b1;
   end
 
-  // the generations of the picks are read a cycle later, when they are known not to change
-  assign deny_generation    = generation[deny_pick];
-  assign abandon_generation = generation[abandon_pick];
+  always_ff @(posedge clk) begin
+    held_group <= scan_group;
+    held_deny  <= group_deny;
+  end
 
-  assign visible_code  = permit[n3.pending] ? V_FWD_NEW : V_DROP_DENY;
-  assign check_deny    = deny_found && !deny_gone && !going(deny_pick);
-  assign check_abandon = abandon_found && !abandon_gone && !going(abandon_pick) && !abandon_unsettled &&
+  logic [2:0] held_lowest;
+
+  always_comb begin
+    held_lowest = '0;
+    for (int i = 7; i >= 0; i--) if (held_set[i]) held_lowest = 3'(i);
+  end
+
+  assign scan_next = {held_group, held_lowest};
+
+  logic [GEN_W-1:0] scan_generation;
+  logic             scan_gone, pick_denied, abandon_unsettled, abandon_counting;
+
+  always_ff @(posedge clk) begin
+    scan_pick         <= scan_next;
+    pick_group        <= held_group;
+    pick_first        <= held_first;
+    scan_gone         <= going(scan_next);
+    pick_denied       <= held_deny[held_lowest];
+    abandon_unsettled <= count_step_valid && count_step.entry == scan_next;
+    abandon_counting  <= (removal_apply || (n3_valid && (n3.kind == EV_MISS || n3.kind == EV_END))) &&
+                         count_entry == scan_next;
+  end
+
+  // the generation of the pick is read a cycle later, when it is known not to change
+  assign scan_generation = generation[scan_pick];
+
+  // The classifier's answers for the releases are read a cycle ahead, with a write of that cycle
+  // forwarded, to keep the RAM reads off the release choice.
+  logic n3_permit, failed_permit;
+
+  always_ff @(posedge clk) begin
+    n3_permit <= classified_valid && classified_id == n2.pending ? classified.permit : permit_ram[n2.pending];
+    if (insert_failed_valid)
+      failed_permit <= classified_valid && classified_id == insert_failed.pending ? classified.permit
+                                                                                  : permit_ram[insert_failed.pending];
+    else if (classified_valid && classified_id == candidate_failed.entry.pending)
+      failed_permit <= classified.permit;
+  end
+
+  assign visible_code  = n3_permit ? V_FWD_NEW : V_DROP_DENY;
+  assign check_deny    = scan_found && !scan_gone && !going(scan_pick) && pick_denied;
+  assign check_abandon = scan_found && !scan_gone && !going(scan_pick) && !pick_denied && !abandon_unsettled &&
                          !abandon_counting;
   assign check_failed  = candidate_failed.valid && !going(candidate_failed.entry.pending);
   assign check_cap     = candidate_cap.valid && !going(candidate_cap.entry.pending);
@@ -845,13 +873,13 @@ module new_flow_unit
     end else if (takeover) begin
       release_next = '0;
     end else if (check_deny) begin
-      release_next = '{1'b1, deny_pick, deny_generation, V_DROP_DENY, 1'b0, '0, '0};
+      release_next = '{1'b1, scan_pick, scan_generation, V_DROP_DENY, 1'b0, '0, '0};
     end else if (check_abandon) begin
-      release_next = '{1'b1, abandon_pick, abandon_generation, V_DROP_ABANDON, 1'b0, '0, '0};
+      release_next = '{1'b1, scan_pick, scan_generation, V_DROP_ABANDON, 1'b0, '0, '0};
     end else if (check_failed) begin
       grant_failed = 1'b1;
       release_next = '{1'b1, candidate_failed.entry.pending, candidate_failed.entry.generation,
-                       permit[candidate_failed.entry.pending] ? V_FWD_NEW : V_DROP_DENY, 1'b0, '0, '0};
+                       failed_permit ? V_FWD_NEW : V_DROP_DENY, 1'b0, '0, '0};
     end else if (check_cap) begin
       grant_cap    = 1'b1;
       release_next = '{1'b1, candidate_cap.entry.pending, candidate_cap.entry.generation, V_DROP_CAP, 1'b0, '0, '0};
@@ -893,6 +921,10 @@ module new_flow_unit
   assign offer_live = offer_loaded && offer_loaded_index == offer_index && ready[offer_loaded_index] &&
                       !candidate_cap.valid && !going(offer_loaded_index);
 
+  answer_t offer_answer;
+
+  assign offer_answer = answer_ram[offer_loaded_index];
+
   always_comb begin
     offer_next                 = '0;
     offer_next.kind            = offer_fields.replace ? MAINT_REPLACE : MAINT_INSERT;
@@ -901,17 +933,16 @@ module new_flow_unit
     offer_next.key             = offer_fields.key;
     offer_next.state.opener    = offer_fields.side;
     offer_next.state.tcp_state = ST_NEW;
-    offer_next.state.rule      = rule_ram[offer_loaded_index];
-    offer_next.state.permit    = permit[offer_loaded_index];
+    offer_next.state.rule      = offer_answer.rule;
+    offer_next.state.permit    = offer_answer.permit;
     offer_next.bucket_1        = offer_fields.bucket_1;
     offer_next.bucket_2        = offer_fields.bucket_2;
     offer_next.fp              = offer_fields.fp;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        offer_held <= 1'b0;
-    else if (clear) offer_held <= 1'b0;
-    else            offer_held <= offer_live && !offer_taken;
+  always_ff @(posedge clk) begin
+    if (rst || clear) offer_held <= 1'b0;
+    else              offer_held <= offer_live && !offer_taken;
   end
 
   always_ff @(posedge clk) begin
@@ -1018,10 +1049,7 @@ module new_flow_unit
   logic [ATTACH_W-1:0] name_index;
   entry_name_t         name_new;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) name_write <= 1'b0;
-    else     name_write <= attach_take;
-  end
+  always_ff @(posedge clk) name_write <= !rst && attach_take;
 
   always_ff @(posedge clk) begin
     name_index <= attach_free;
@@ -1037,12 +1065,18 @@ module new_flow_unit
     if (attach_take) begin
     end
 
-    if (successor_write) successor_ram[list_append ? list_tail_now : list_tail[n3.release_entry]] <= new_node;
+    // The address is chosen by the handover alone, which never meets an append, so that the key
+    // compare reaches the write enable only.
+    if (successor_write) successor_ram[handover_direct ? list_tail[n3.release_entry] : list_tail_now] <= new_node;
 
     if (attach_take && n3_created) head_ram[n3_entry] <= NODE_W'(attach_free);
     if (attach_take || handover_window) tail_ram[list_entry] <= new_node;
 
-    if (classified_valid) rule_ram[classified_id] <= classified.rule;
+    if (classified_valid) begin
+      permit_ram[classified_id] <= classified.permit;
+      answer_ram[classified_id] <= '{classified.permit, classified.rule};
+    end
+    if (create) generation[create_index] <= generation[create_index] + 1'b1;
   end
 
   // free numbers come back when an entry's tail is taken and when the walk frees an attachment
@@ -1077,17 +1111,17 @@ module new_flow_unit
   logic n2_ended;
 
   always_ff @(posedge clk) begin
-    n2_ended        <= |(attach_match & ((end_apply ? n3_attach_one_hot : '0) | mark_one_hot));
+    n2_ended        <= attach_hit && ((end_apply && n3_attach_index == attach_index) ||
+                                      (attach_mark_valid && attach_mark_node == NODE_W'(attach_index)));
     n3_attach_ended <= n2_ended || (end_apply && n3_attach_index == n2_attach_index) ||
                        (attach_mark_valid && attach_mark_node == NODE_W'(n2_attach_index));
   end
 
   // The frame's state before the mark is registered with it and queued in the next cycle. An end
   // status applied in the cycle of the mark has changed the counts already.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)        mark_taken <= 1'b0;
-    else if (clear) mark_taken <= 1'b0;
-    else            mark_taken <= mark_attachment;
+  always_ff @(posedge clk) begin
+    if (rst || clear) mark_taken <= 1'b0;
+    else              mark_taken <= mark_attachment;
   end
 
   always_ff @(posedge clk) begin
@@ -1107,9 +1141,8 @@ module new_flow_unit
   assign removal_queued = removal_write != removal_read;
   assign removal_load   = removal_queued && (!removal_valid || removal_apply);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)               removal_valid <= 1'b0;
-    else if (clear)        removal_valid <= 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst || clear)      removal_valid <= 1'b0;
     else if (removal_load) removal_valid <= 1'b1;
     else if (removal_apply) removal_valid <= 1'b0;
   end
@@ -1135,43 +1168,8 @@ module new_flow_unit
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      pending_valid      <= '0;
-      blocked            <= '0;
-      classified_flag    <= '0;
-      reserved           <= '0;
-      any_good           <= '0;
-      settled            <= '0;
-      removal_hold       <= '0;
-      attach_valid       <= '0;
-      attach_ended       <= '0;
-      attach_good        <= '0;
-      node_valid         <= '0;
-      attach_pick_valid  <= 1'b0;
-      list_live          <= '0;
-      list_tail          <= '0;
-      release_go         <= '0;
-      release_1          <= '0;
-      release_2          <= '0;
-      candidate_failed   <= '0;
-      candidate_cap      <= '0;
-      removal_write      <= '0;
-      removal_read       <= '0;
-      pending_fresh      <= '0;
-      pick_valid         <= 1'b0;
-      pending_free_write <= '0;
-      pending_free_read  <= '0;
-      attach_fresh       <= '0;
-      attach_free_write  <= '0;
-      attach_free_read   <= '0;
-      offer_loaded       <= 1'b0;
-      read_for_offer     <= 1'b0;
-      verdict_valid      <= 1'b0;
-      pending_delta      <= '0;
-      events             <= '0;
-      pending_collide    <= 1'b0;
-    end else if (clear) begin
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
       pending_valid      <= '0;
       blocked            <= '0;
       classified_flag    <= '0;
@@ -1333,7 +1331,6 @@ module new_flow_unit
         pending_fp[p]     <= n2.fp;
         replace[p]        <= n2.replace;
       end
-      if (create_one_hot[p]) generation[p] <= generation[p] + 1'b1;
     end
     if (classified_valid) permit[classified_id] <= classified.permit;
 
@@ -1364,7 +1361,7 @@ module new_flow_unit
                 !removal_valid && !removal_queued && !mark_taken && !((check_deny || check_abandon) && !takeover);
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (!rst && !clear) begin
       assert (!(event_push_match && event_push_record)) else $error("two event pushes in one cycle");
       assert (!verdict_valid || verdict_ready) else $error("N3 verdict not taken");

@@ -46,6 +46,7 @@ make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2, seed 1.
 | 4164dc5 | main 1c966be | 31 | 9 |
 | 4d29c64 | main f9fdf96, two undecided lookups | 35 | 5 |
 | 22fb802 | main f9fdf96, two undecided lookups | 37 | 3 known misses |
+| c569c4e | main 8b8e510, smaller new-flow unit | 37 | 3 known misses |
 
 shared_fingerprint and cx_retry_old_image pass from the merge of the two
 undecided lookups on. The three known misses are faults of the engine:

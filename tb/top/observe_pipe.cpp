@@ -105,6 +105,7 @@ struct OrderStream::State {
         bool epoch_started = false;
         ngh::PackedKey key;
         Time at = 0;
+        bool delete_commit = false;   // ORDER_COMMIT of an RST applied by its update pass
     };
 
     struct Expiry {
@@ -140,6 +141,7 @@ struct OrderStream::State {
     bool sweeping = false;
     bool sweep_seen = false;
     bool resetting = false;
+    bool delete_commit = false;   // a delete commit in M2 in the last cycle, ordered in this one
     uint64_t sweep_start = 0;
     uint64_t sweeps = 0;
     uint64_t sweep_worst = 0;
@@ -300,6 +302,7 @@ void OrderStream::State::sample(Vngauruhoe_chip& chip) {
             entry.epoch_started = true;
         }
         entry.written = NGH_ENGINE(filter_write_valid);
+        entry.delete_commit = delete_commit;
         entry.written_fp = NGH_ENGINE(filter_write_fp);
         if (from_match || from_record) {
             Event event = decode_event(from_match ? NGH_ENGINE(event_match).data() : NGH_ENGINE(event_record).data());
@@ -352,6 +355,7 @@ void OrderStream::State::sample(Vngauruhoe_chip& chip) {
 
     if (NGH_ENGINE(order_room_valid))
         rooms.emplace_back(decode_order_room(NGH_ENGINE(order_room)), cycle);
+    delete_commit = NGH_ENGINE(match__DOT__m2_valid) && NGH_ENGINE(match__DOT__m2_delete_commit);
 
     // A verdict is applied behind the decision record of its lookup, and must not pass the order
     // stream while that waits for the room record of an earlier miss.
@@ -754,6 +758,14 @@ void OrderStream::State::commit(const Entry& entry) {
     if (!check(key_at(entry.order.slot, key), "aging", "commit of slot %05x, which the SRAM never held",
                entry.order.slot))
         return;
+
+    // the model applies an RST at the end status that lets it through, before its delete commit
+    if (entry.delete_commit) {
+        note(key, "delete commit");
+        check(!model.table().lookup(key).hit, "order_delete", "slot %05x: engine deletes the flow, the model keeps it",
+              entry.order.slot);
+        return;
+    }
     ngh::TableLookup found = model.table().lookup(key);
     if (!check(found.hit, "aging", "slot %05x expired, the model does not hold its flow", entry.order.slot))
         return;
@@ -911,6 +923,7 @@ void OrderStream::State::reset() {
     sweeping = false;
     sweep_seen = false;
     control = 0;
+    delete_commit = false;
     bound_serial = serial;
     missed_at.clear();
     missed_work.clear();

@@ -734,6 +734,9 @@ Checks
        model would insert
    * - ``aging``, ``aging_sweep``
      - every age commit expires a flow that the model holds and expires, and see above
+   * - ``order_delete``
+     - the delete commit of an RST applied by its update pass (marked by match_loop's M2 in the cycle
+       before its order record) finds the flow already deleted in the model
    * - ``model``
      - no model call is refused
 

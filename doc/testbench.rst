@@ -1476,11 +1476,11 @@ Pipelined engine
 commit 22fb802, which contains main up to the two undecided lookups per lane,
 ran two cases at a time. The planted byte, the changed verdict and the
 withheld age commit were caught, and 37 of the 40 cases passed. The other three
-are the known failures of this build (see `Known failures`_). On commit
-c569c4e, which adds main's smaller new-flow unit, the same target gave the same
-result with the same failing frames and cycles, in 716 s of case time. ``make
-tb-smoke`` on commit ea2fc4f passed 37 cases with its three known failures, as
-before, and no file of the one-cycle build changed after that commit.
+are the known failures of this build (see `Known failures`_). On commits
+c569c4e and a280834, which add main's smaller new-flow unit and the newer
+lookup's order rules, the same target gave the same result with the same
+failing frames and cycles, and ``make tb-smoke`` on commit a280834 passed 37
+cases with its three known failures, as before.
 
 .. list-table::
    :header-rows: 1

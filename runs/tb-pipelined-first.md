@@ -47,6 +47,7 @@ make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2, seed 1.
 | 4d29c64 | main f9fdf96, two undecided lookups | 35 | 5 |
 | 22fb802 | main f9fdf96, two undecided lookups | 37 | 3 known misses |
 | c569c4e | main 8b8e510, smaller new-flow unit | 37 | 3 known misses |
+| a280834 | main 3c24e1b, newer lookup's order rules | 37 | 3 known misses |
 
 shared_fingerprint and cx_retry_old_image pass from the merge of the two
 undecided lookups on. The three known misses are faults of the engine:
@@ -54,7 +55,7 @@ preload_95 (a ready pending entry with a high index waits 4,507 cycles for
 maintenance, because new_flow_unit offers the lowest ready entry, and its frame
 is dropped at HOLD_LIMIT), cx_rst_waits_age (an age commit deletes a flow that a
 hit decided nine cycles earlier has refreshed) and flood_all_ports (latency, as
-with the one-cycle engine). make tb-smoke on the same tree still passes 37
+with the one-cycle engine). make tb-smoke on commit a280834 still passes 37
 cases with its three known misses.
 
 ## Full length

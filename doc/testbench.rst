@@ -1495,7 +1495,12 @@ are the known failures of this build (see `Known failures`_). On commits
 c569c4e and a280834, which add main's smaller new-flow unit and the newer
 lookup's order rules, the same target gave the same result with the same
 failing frames and cycles, and ``make tb-smoke`` on commit a280834 passed 37
-cases with its three known failures, as before.
+cases with its three known failures, as before. On commit f48d603, which adds
+main's lane egress changes and the cases ``release_line_rate`` and
+``release_same_hash``, ``flood_all_ports`` passes on both builds. There ``make
+tb-smoke`` passed 40 of 42 cases with its two known failures, and ``make
+tb-smoke ENGINE=pipelined`` passed 40 with ``preload_95`` and
+``cx_rst_waits_age`` failing as listed.
 
 .. list-table::
    :header-rows: 1
@@ -1988,7 +1993,7 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
        needs more than one frame time per lookup and falls behind. The specification's 2 us bound makes no
        exception for this case.
 
-With the pipelined engine the three cases below fail for faults of the engine
+With the pipelined engine the cases below fail for faults of the engine
 and are listed in tests/cases/tb_pipe_known_failures.txt. Cycles are core_clk
 cycles from power-up, counted by the order stream, with seed 1 on commit
 22fb802.
@@ -2016,9 +2021,9 @@ cycles from power-up, counted by the order stream, with seed 1 on commit
        its commit, although a lookup refreshes the last-seen time at once. Whether the record path's
        decision or the commit's pass in the match loop misses it is not traced.
    * - ``flood_all_ports``
-     - Frame 7087 of port 6 leaves 2,240 ns after its last byte (1,134.6 us), although its verdict reached
-       the lane 611 ns after it. Inserts are made visible 2,787 cycles after their miss on average.
-     - Listed for the one-cycle engine as well. The wait at the egress is not traced.
+     - Up to commit a280834, frame 7087 of port 6 left 2,240 ns after its last byte (1,134.6 us), although
+       its verdict reached the lane 611 ns after it.
+     - Passes from commit f48d603 on, with main's lane egress changes.
 
 Not covered
 ===========

@@ -48,6 +48,7 @@ make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2, seed 1.
 | 22fb802 | main f9fdf96, two undecided lookups | 37 | 3 known misses |
 | c569c4e | main 8b8e510, smaller new-flow unit | 37 | 3 known misses |
 | a280834 | main 3c24e1b, newer lookup's order rules | 37 | 3 known misses |
+| f48d603 | main d6b9346, lane egress changes, 42 cases | 40 | 2 known misses |
 
 shared_fingerprint and cx_retry_old_image pass from the merge of the two
 undecided lookups on. The three known misses are faults of the engine:

@@ -17,7 +17,7 @@ namespace {
 
 void usage() {
     std::printf("usage: tb_top [--case NAME]... [--cases FILE] [--list] [--seed N] [--full]\n"
-                "              [--plant-error] [--rx-ppm PORT=PPM] [--tx-ppm PPM] [--core-ppm PPM]\n"
+                "              [--plant-error] [--plant-order verdict|commit] [--rx-ppm PORT=PPM] [--tx-ppm PPM] [--core-ppm PPM]\n"
                 "              [--sram-ppm PPM] [--drift PPM] [--limit-us US] [--sweep-us US]\n"
                 "              [--latency-ns NS] [--rate-floor PPS] [--insert-floor PER_S]\n"
                 "              [--sram-ceiling FRACTION] [--coverage-dir DIR] [--room-from-chip]\n");
@@ -73,6 +73,12 @@ int main(int argc, char** argv) {
             options.limit = us(200000);
         } else if (arg == "--plant-error") {
             plant = true;
+        } else if (arg == "--plant-order") {
+            options.plant_order = value();
+            if (options.plant_order != "verdict" && options.plant_order != "commit") {
+                usage();
+                return 2;
+            }
         } else if (arg == "--room-from-chip") {
             options.room_from_chip = true;
         } else if (arg == "--rx-ppm") {
@@ -141,6 +147,10 @@ int main(int argc, char** argv) {
         if (!bench.timed_out())
             chosen->run(bench);
 
+        if (OrderStream::visible() && !bench.timed_out()) {
+            bench.order().finish();
+            std::printf("%s\n", bench.order().summary().c_str());
+        }
         if (plant && bench.scoreboard.received_frames() < run.corrupt_frame)
             bench.checks.fail("plant", "fewer frames came out than the planted error needs");
         double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();

@@ -65,9 +65,9 @@ void aging(Bench& bench) {
     // first tick: new flows, deny records and closing flows pass their timeout of one tick
     uint64_t deletes = bench.model_engine_count(AGE_DELETES_ADDR);
     bench.tick();
+    bench.wait_sweep();
     bench.checks.expect(bench.model_engine_count(AGE_DELETES_ADDR) - deletes == 12, "case_setup",
                         "the model did not age the twelve short-lived flows");
-    bench.wait_sweep();
     bench.compare_exports(bench.read_exports(), bench.model_exports(), true);
 
     // refresh every other established flow, the rest expire at the second tick
@@ -95,6 +95,13 @@ void aging(Bench& bench) {
     bench.check_lookup_counters();
 }
 
+// The pipelined engine keeps a deny record pending until its insert is visible, after its frame has
+// been answered, so a drain alone can leave the port's share full for the next misses.
+void drain_inserts(Bench& bench) {
+    bench.drain();
+    bench.run_until([&] { return bench.engine.pending_entries() == 0; }, us(400), "inserts of the pending entries");
+}
+
 // deletes outrun the host, established traffic runs through the sweep
 void export_loss(Bench& bench) {
     bench.set_timeouts(1, 120, 1800, 10);
@@ -106,9 +113,9 @@ void export_loss(Bench& bench) {
         for (int port = 0; port < ngh::PORTS && made < target; ++port, ++made)
             send_one(bench, bench.new_flow(port / 2, PROTO_UDP), port % 2);
         if (made % (ngh::PORTS * static_cast<int>(PENDING_SHARE_DEFAULT)) == 0)
-            bench.drain();
+            drain_inserts(bench);
     }
-    bench.drain();
+    drain_inserts(bench);
     uint32_t lost_before = bench.read(EXPORT_LOST_ADDR);
     uint64_t aged_before = bench.chip_engine_count(AGE_DELETES_ADDR);
     bench.model_exports();
@@ -117,9 +124,6 @@ void export_loss(Bench& bench) {
     int per_port = static_cast<int>(bench.options.sweep / ns(672)) + 20;
     blast(bench, busy, per_port, 64, 64);
     bench.tick();
-    std::vector<ngh::ExportRecord> model = bench.model_exports();
-    bench.checks.expect(model.size() == static_cast<size_t>(target), "case_setup",
-                        "the model aged " + std::to_string(model.size()) + " flows, not " + std::to_string(target));
 
     std::vector<ngh::ExportRecord> drained;
     size_t most = 0;
@@ -136,6 +140,9 @@ void export_loss(Bench& bench) {
     while (bench.chip_engine_count(AGE_DELETES_ADDR) - aged_before < static_cast<uint64_t>(target) &&
            bench.scheduler.now() < end && !bench.timed_out())
         bench.run_for(us(50));
+    std::vector<ngh::ExportRecord> model = bench.model_exports();
+    bench.checks.expect(model.size() == static_cast<size_t>(target), "case_setup",
+                        "the model aged " + std::to_string(model.size()) + " flows, not " + std::to_string(target));
 
     uint32_t status = bench.read(EXPORT_STATUS_ADDR);
     size_t left = (status >> EXPORT_STATUS_RECORDS_LSB) & 0xFF;
@@ -480,7 +487,9 @@ void classifier_rules(Bench& bench) {
             spec.tcp_flags = list[k].flags;
             spec.icmp_type = list[k].icmp_type;
             bench.send(list[k].flow, spec);
-            if (k % 6 == 5)
+            // the pipelined engine keeps a pending entry until its insert is visible, so no more
+            // misses than a port's share are sent before a drain
+            if (k % 3 == 2)
                 bench.drain();
         }
         bench.drain();
@@ -524,7 +533,11 @@ void classifier_rules(Bench& bench) {
     }
     bench.checks.expect(expected[1] == 6 && expected[2] == 3 && expected[3] == 3 && expected[4] == 2 &&
                             expected[5] == 3,
-                        "case_setup", "probes did not reach every rule as planned");
+                        "case_setup",
+                        "probes did not reach every rule as planned, flows of rules 1 to 5 are " +
+                            std::to_string(expected[1]) + ", " + std::to_string(expected[2]) + ", " +
+                            std::to_string(expected[3]) + ", " + std::to_string(expected[4]) + " and " +
+                            std::to_string(expected[5]) + " against 6, 3, 3, 2 and 3");
     bench.check_counters(ALL_PORTS);
     bench.check_engine_counters();
     bench.check_lookup_counters();

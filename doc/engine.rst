@@ -1095,13 +1095,18 @@ now that a lane may have two undecided lookups (model rules 34 to 36):
   instead, so a hold of the own lane is always older. Otherwise the older
   lookup would meet the newer frame's hold and go round for ever, while the
   newer end status waits behind the older one.
-- While the lane's older frame is an RST whose lookup is undecided, or whose
-  delete goes round behind a lock, the newer lookup goes round. A per-lane
-  flag (rst_open) is set when a lookup with RST passes M2 to a read or a
-  compare job, and cleared when that lookup is decided with nothing left to
-  apply, or its delete is applied or dropped. Until the RST is decided, a bit
-  per verdict place (rst_wait) also sends the lane's newer lookup round.
-  Without them the newer frame hits a flow that the older RST then deletes.
+- While the lane's older frame is an RST whose lookup is undecided, the
+  newer lookup goes round, and while its delete goes round behind a lock,
+  a newer lookup with the RST's bucket_1 and fp goes round. A per-lane flag
+  (rst_open) is set when a lookup with RST passes M2 to a read or a compare
+  job, and cleared when that lookup is decided with nothing left to apply,
+  or its delete is applied or dropped. The flag keeps the RST's bucket_1 and
+  fp. Until the RST is decided, a bit per verdict place (rst_wait) sends the
+  lane's newer lookup round whatever its flow. Without them the newer frame
+  hits a flow that the older RST then deletes. Lookups of other flows are
+  decided while the delete waits, because the RST has no part in their
+  order, and bucket_1 with fp is the flow identity that both the match loop
+  and verdict_places have, a superset of the key.
 
 All apply in RW as well. A lookup that goes round is granted again through
 the replay queue.
@@ -1319,7 +1324,9 @@ The RTL settles these points, which the design leaves open:
   which is after the delete commit or the drop. A lookup that was already
   older than the RST when RW decided it is spared (rst_behind), because the
   RST's delete waits for that lookup. An epoch operation clears the flag of
-  its lane, and update passes never go round by it.
+  its lane, and update passes never go round by it. M1 compares the
+  lookup's bucket_1 and fp with the pair kept at the RST's capture, selected
+  by the lookup's lane.
 - The buckets and fp of each context are kept twice, in flip-flops for the
   port B compares and in distributed RAM for the replay head.
 - The match loop takes bucket_1, bucket_2 and fp of a maintenance operation
@@ -1700,16 +1707,24 @@ undecided. A lane lookup takes a place at its pick, and RW writes the verdict
 of a hit, a deny or a drop into it. verdict_return serves each lane from one
 source a cycle, in this order: the N3 register, the release walk register,
 the place of the lane's older lookup, the place of its newer lookup and the
-takeover walk. The newer place is delivered only once the older lookup is
-decided and its own place has been delivered or freed. A verdict written
-while the lane's older lookup was undecided is marked ahead. If the older
-lookup is then decided as a miss, its place stays taken, without a verdict,
-until N3 or the release walk delivers the older frame's verdict, and only
-then is the ahead verdict delivered (model rule 37). Otherwise another
-lane's RST or an age check that deletes the flow between the two decisions
-lets the newer frame of the flow leave while the older waits for its insert.
-The wait follows only a false positive or a busy image of the older lookup
-that ends in a miss.
+takeover walk. When both lookups of a lane have the same bucket_1 and fp,
+the newer place is delivered only once the older lookup is decided and its
+own place has been delivered or freed. A verdict written while the lane's
+older lookup was undecided is marked ahead. If the older lookup of the same
+bucket_1 and fp is then decided as a miss, its place stays taken, without a
+verdict, until N3 or the release walk delivers the older frame's verdict,
+and only then is the ahead verdict delivered (model rule 37). Otherwise
+another lane's RST or an age check that deletes the flow between the two
+decisions lets the newer frame of the flow leave while the older waits for
+its insert. The wait follows only a false positive or a busy image of the
+older lookup that ends in a miss.
+
+A newer verdict of another bucket_1 or fp is delivered as soon as it is
+written, ahead of an older place that has no verdict yet. The lane takes
+verdicts by tag, and the order that matters is that of the frames of one
+flow. An established frame behind a first frame therefore keeps its own
+decision time, where it would otherwise wait for the first frame's two
+passes, or for its classification when those passes end in a miss.
 
 A place is freed when its verdict is delivered, when its lookup is decided
 without a verdict of its own (a miss or a miss with replace, whose verdict
@@ -1722,13 +1737,22 @@ Verdict places as built
 
 A place is free, waiting for its decision, decided without a verdict (a
 handed-over lookup, or an older miss held back) or ready with a verdict. A
-pointer per lane names the older place, and only the older place is offered
-(source 2 plus the lane), so the newer one waits until the older is freed.
+pointer per lane names the older place. One place per lane is offered
+(source 2 plus the lane): the older place, or the newer one when it is ready,
+the older is not and the two places differ in bucket_1 or fp.
+
+The front gives each lane lookup's bucket_1 and fp with its lane and place at
+g+6 (place_flow_valid), from the hash of its first pass, and verdict_places
+keeps them per place. The two places of a lane are compared into a
+registered same_flow bit a cycle later, at g+7, which is before the earliest
+release of the older lookup at M2 and keeps the compare off the release
+path. A place taken again keeps the previous pair until g+6, and cannot be
+ready before then.
 
 A verdict written while the other place holds the lane's older lookup
 undecided is marked ahead. When that older lookup is then released without a
-verdict of its own, its place is held back as decided instead of freed, and
-the older pointer stays on it. The held-back place is freed when the N3
+verdict of its own and same_flow is set, its place is held back as decided
+instead of freed, and the older pointer stays on it. The held-back place is freed when the N3
 register or the walk register delivers a verdict with its lane, tag and
 epoch, or once its epoch is no longer the lane's, and only then is the ahead
 verdict offered.
@@ -2595,7 +2619,7 @@ Step  Action
 4     The takeover walk answers every context that is not answered, every attachment
       not yet released and every handover node in use with V_DROP_RST, one a cycle
       (112 cycles at most). A lane's newer place is delivered after its older lookup
-      has been answered.
+      of the same bucket_1 and fp has been answered.
 5     Pending entries, attachments, handover nodes, the release table, the in-flight
       table, contexts, the replay queue, the maintenance register and the path search
       are cleared, the age sweep is abandoned, and the unestablished and pending counts
@@ -2690,6 +2714,8 @@ replay_hash                                  context_hash_t         in   F0     
 place_free, place_next                       8, 8                   in   even         per lane a verdict place is free, and
                                                                                       which one
 place_take, place_take_lane                  1, 3                   out  F1           a lane lookup takes place_next
+place_flow_valid, _lane, _place, _bucket,    1, 3, 1, 14, 12        out  g+6          bucket_1 and fp of a lane lookup's
+_fp                                                                                   place, from the hash, registered
 end_ready                                    8                      in   even         the lookup of the end head's frame is
                                                                                       decided
 release_free                                 1                      in   even         a release table entry is free
@@ -3078,7 +3104,8 @@ total                                                          60
 transmit paths 1.12 µs of the 2 µs are used before any wait at egress. A
 lookup that meets a false positive on the way takes D = 92 at worst, 1 + 19
 + 92 + 2 = 114 cycles (1.52 µs, 1.84 µs with the fixed paths), and a newer
-lookup of the same lane waits for it in its verdict place. LATENCY_LIMIT (126
+lookup of the same lane and the same bucket_1 and fp waits for it in its
+verdict place. LATENCY_LIMIT (126
 cycles) is unchanged, since it counts from the last byte in the store buffer.
 
 Timing alone
@@ -3569,6 +3596,13 @@ rst-newer           model rule 36: while the answerer's first frame holds the sl
 hold-newer          model rule 35: lane 1's older lookup meets two false positives while its newer
                     lookup takes a state event on another flow, and lane 0 then sends an RST and an
                     ACK of that flow. The ACK must miss before the older lookup is decided.
+rst-blocks-lane     lane 0's RST waits for its delete behind the other side's 600-cycle hold, and
+                    the lane's next frame is of another established flow. Its V_FWD_HIT must come
+                    within 60 cycles of its send.
+miss-holds-hit      lane 0's first frame meets one and then two false positives and misses, with
+                    an established frame of another flow 50 cycles behind it and a third 50 cycles
+                    later (SRAM 30, classifier 140 cycles). Both V_FWD_HIT must come within 60
+                    cycles of their sends.
 insert-no-path      the new flow's buckets and the 168 within three moves full (680 flows)
 new-flow-flood      review rows 10 and 41: port 0 sends a new flow in every frame time at UNEST_CAP
                     32, ports 1 to 7 established flows at line rate with every 40th frame a new
@@ -3639,6 +3673,8 @@ key-flit-swap           halves of the second key flit swapped                ord
 old-epoch-kept          a completed message of an old epoch kept             epoch           epoch
 verdict-old-epoch       verdict of an old epoch delivered                    verdict-epoch   epoch-attached
 rst-open-lost           no lookup goes round behind a decided RST            rst-newer       rst-newer
+rst-open-any-flow       every lookup goes round behind a decided RST         rst-blocks-lane rst-blocks-lane
+places-any-flow         the two places of a lane always taken as one flow    miss-holds-hit  miss-holds-hit
 ======================  ===================================================  ==============  ===============
 
 takeover_start waits for takeover_flushed and drained, and takeover-before-drain

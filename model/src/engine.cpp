@@ -166,11 +166,19 @@ bool FlowEngine::held_by_lane(const PackedKey& key, int port) const
 
 bool FlowEngine::rst_open(int port, Handle handle) const
 {
+    HashResult newer = table_.locate(frames_.at(handle).key);
     for (const auto& [older, frame] : frames_) {
         if (older >= handle)
             break;
         bool reset = frame.parsed.key.protocol == PROTO_TCP && (frame.tcp_flags & TCP_RST);
-        if (frame.port == port && reset && !frame.silenced && (!frame.decided || frame.event))
+        if (frame.port != port || !reset || frame.silenced)
+            continue;
+        if (!frame.decided)
+            return true;
+
+        // a decided RST whose delete is still to come holds back only lookups of its bucket_1 and fp
+        HashResult reset_hash = table_.locate(frame.key);
+        if (frame.event && reset_hash.i1 == newer.i1 && reset_hash.fp == newer.fp)
             return true;
     }
     return false;

@@ -36,7 +36,8 @@ plants=(
     "engine.cpp|s/ \&\& !pendings_.at(frame.pending).reserved//|pipelined: epoch change stops a requested insert"
     "engine.cpp|s/if (config_.pipelined \&\& older_undecided(port, handle))/if (false)/|pipelined: newer lookup takes a hold while the older is undecided"
     "engine.cpp|s/if (rst_open(port, handle)) {/if (false) {/|pipelined: newer lookup passes the lane's older RST"
-    "engine.cpp|s/(!frame.decided .. frame.event)/!frame.decided/|pipelined: newer lookup passes an RST delete behind a hold"
+    "engine.cpp|s/if (frame.event \&\& reset_hash.i1/if (false \&\& reset_hash.i1/|pipelined: newer lookup passes an RST delete behind a hold"
+    "engine.cpp|s/if (frame.event \&\& reset_hash.i1 == newer.i1 \&\& reset_hash.fp == newer.fp)/if (frame.event)/|pipelined: an RST delete behind a hold holds back every flow of the lane"
 )
 
 # baseline

@@ -522,6 +522,36 @@ TEST(pipe_newer_lookup_waits_for_delete_behind_hold)
     bench.end(next, false);
 }
 
+TEST(pipe_other_flow_passes_delete_behind_hold)
+{
+    Bench bench(pipe_config());
+    Conversation talk;
+    Conversation other;
+    other.inside_port = 40001;
+    for (Conversation* flow : {&talk, &other}) {
+        Handle syn = bench.send(flow->port(0), flow->tcp(0, tcp::SYN));
+        bench.end(syn, true);
+        REQUIRE_EQ(bench.engine.resolve(flow->key(PROTO_TCP).pack()), Resolution::Inserted);
+        bench.engine.close(flow->key(PROTO_TCP).pack());
+    }
+
+    // the RST's delete waits behind the answerer's hold
+    LookupResult answer = look(bench, talk.port(1), talk.tcp(1, tcp::SYN | tcp::ACK));
+    CHECK_EQ(answer.code, V_FWD_HIT);
+    LookupResult reset = look(bench, talk.port(0), talk.tcp(0, tcp::RST | tcp::ACK));
+    CHECK_EQ(reset.code, V_FWD_HIT);
+    bench.end(reset.handle, true);
+
+    // a lookup of another flow on the RST's lane is decided at once
+    Handle later = arrive(bench, other.port(0), other.tcp(0, tcp::ACK), 5);
+    LookupResult passed = decide(bench, later);
+    CHECK(!passed.round);
+    CHECK_EQ(passed.code, V_FWD_HIT);
+    bench.end(later, true);
+    bench.end(answer.handle, true);
+    CHECK_EQ(bench.engine.flows(), 1u);
+}
+
 TEST(pipe_takeover_answers_every_waiting_frame)
 {
     Bench bench(pipe_config());

@@ -46,6 +46,11 @@ module engine_front
   output logic           [LANE_W-1:0]      place_take_lane,
   output logic           [TAG_W-1:0]       place_take_tag,
   output logic           [EPOCH_W-1:0]     place_take_epoch,
+  output logic                             place_flow_valid,
+  output logic           [LANE_W-1:0]      place_flow_lane,
+  output logic                             place_flow_place,
+  output logic           [BUCKET_W-1:0]    place_flow_bucket,
+  output logic           [FP_W-1:0]        place_flow_fp,
   input  logic           [PORTS-1:0]       end_ready,
   input  logic                             release_free,
   output logic                             release_take,
@@ -365,6 +370,19 @@ module engine_front
       op_5.bucket_2 = hash_i2;
       op_5.fp       = hash_fp;
     end
+  end
+
+  // flow of a lane lookup's place, registered at g+6
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) place_flow_valid <= 1'b0;
+    else     place_flow_valid <= carry_valid[3] && hashed_5 && !clear;
+  end
+
+  always_ff @(posedge clk) begin
+    place_flow_lane   <= carry_op[3].lane;
+    place_flow_place  <= carry_op[3].place;
+    place_flow_bucket <= hash_i1;
+    place_flow_fp     <= hash_fp;
   end
 
   always_ff @(posedge clk) begin

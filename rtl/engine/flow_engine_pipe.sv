@@ -186,6 +186,10 @@ module flow_engine_pipe
   logic [LANE_W-1:0]         place_take_lane;
   logic [TAG_W-1:0]          place_take_tag;
   logic [EPOCH_W-1:0]        place_take_epoch;
+  logic                      place_flow_valid, place_flow_place;
+  logic [LANE_W-1:0]         place_flow_lane;
+  logic [BUCKET_W-1:0]       place_flow_bucket;
+  logic [FP_W-1:0]           place_flow_fp;
   logic                      release_free, release_take;
   logic [RELEASE_W-1:0]      release_next;
   logic                      read_room, tag_room, compare_room, flight_room, flights_over_half;
@@ -218,6 +222,7 @@ module flow_engine_pipe
     .replay_push_match, .replay_match, .replay_push_record, .replay_record,
     .context_free, .context_next, .context_take, .context_take_number, .replay_context, .replay_hash,
     .place_free, .place_next, .place_take, .place_take_lane, .place_take_tag, .place_take_epoch,
+    .place_flow_valid, .place_flow_lane, .place_flow_place, .place_flow_bucket, .place_flow_fp,
     .end_ready, .release_free, .release_take, .read_room, .tag_room, .compare_room, .flight_room,
     .hash_start, .hash_key, .hash_i1, .hash_i2, .hash_fp,
     .filter_read_valid, .filter_read_bucket, .filter_result_valid, .filter_result,
@@ -496,6 +501,7 @@ module flow_engine_pipe
   verdict_places places (
     .clk, .rst, .clear(clear_start), .takeover_start, .odd_cycle, .lane_epoch,
     .place_free, .place_next, .place_take, .place_take_lane, .place_take_tag, .place_take_epoch,
+    .place_flow_valid, .place_flow_lane, .place_flow_place, .place_flow_bucket, .place_flow_fp,
     .end_tag_next, .end_ready,
     .place_decided_match, .place_decided_record, .place_older_undecided,
     .place_write_valid, .place_write_place, .place_verdict, .place_release_match, .place_release_record,

@@ -491,22 +491,26 @@ module match_loop
   end
 
   // M1: a lane lookup goes round behind the lane's older RST while that RST is undecided (rst_wait,
-  // by place) or its delete is not yet applied or dropped (rst_open). rst_behind spares the lookup
-  // that was already older than a decided RST, whose delete waits for it.
+  // by place) or, for a lookup of the RST's bucket_1 and fp, while its delete is not yet applied or
+  // dropped (rst_open). rst_behind spares the lookup that was already older than a decided RST,
+  // whose delete waits for it.
 
   logic [PORTS-1:0][1:0]       rst_wait;
   logic [PORTS-1:0]            rst_open, rst_decided, rst_behind, rst_place, rst_waiting, rst_check;
   logic [PORTS-1:0][TAG_W-1:0] rst_tag;
   logic [PORTS-1:0][CW-1:0]    rst_context;
+  logic [PORTS-1:0][BUCKET_W-1:0] rst_bucket;
+  logic [PORTS-1:0][FP_W-1:0]  rst_fp;
   logic                        rst_left;
   logic                        m1_rst_block, m1_rst_end;
 
   always_comb begin
-    logic spared;
+    logic spared, rst_flow;
     spared       = rst_behind[op.lane] && op.place != rst_place[op.lane];
+    rst_flow     = op.bucket_1 == rst_bucket[op.lane] && op.fp == rst_fp[op.lane];
     m1_rst_block = op.kind == PO_LOOKUP &&
                    ((m1_older_undecided && rst_wait[op.lane][!op.place]) ||
-                    (rst_open[op.lane] && rst_decided[op.lane] && !spared));
+                    (rst_open[op.lane] && rst_decided[op.lane] && !spared && rst_flow));
     m1_rst_end   = op.kind == PO_END && rst_open[op.lane] && op.request.tag == rst_tag[op.lane];
   end
 
@@ -1196,6 +1200,8 @@ module match_loop
             rst_waiting[m2_op.lane] <= 1'b0;
             rst_tag[m2_op.lane]     <= m2_op.request.tag;
             rst_context[m2_op.lane] <= act_context;
+            rst_bucket[m2_op.lane]  <= m2_op.bucket_1;
+            rst_fp[m2_op.lane]      <= m2_op.fp;
           end
         end
       end

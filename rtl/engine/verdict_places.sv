@@ -19,6 +19,11 @@ module verdict_places
   input  logic                 [TAG_W-1:0]     place_take_tag,
   input  logic                 [EPOCH_W-1:0]   place_take_epoch,
   input  logic      [PORTS-1:0][TAG_W-1:0]     end_tag_next,
+  input  logic                                 place_flow_valid,
+  input  logic                 [LANE_W-1:0]    place_flow_lane,
+  input  logic                                 place_flow_place,
+  input  logic                 [BUCKET_W-1:0]  place_flow_bucket,
+  input  logic                 [FP_W-1:0]      place_flow_fp,
   output logic                 [PORTS-1:0]     end_ready,
   output logic                 [PORTS-1:0][1:0] place_older_undecided,
   input  logic                 [PORTS-1:0][1:0] place_decided_match,
@@ -65,6 +70,22 @@ module verdict_places
   verdict_t     [PORTS-1:0][1:0] word;
   logic         [PORTS-1:0]      older, older_next;
   logic         [PORTS-1:0][1:0] ahead, ahead_next, awaiting, awaiting_next;
+  logic         [PORTS-1:0]      same_flow;
+
+  // flow of each place, from the hash at g+5; the lane's two places compare a cycle later, long
+  // before the older lookup can be released at M2
+
+  logic [PORTS-1:0][1:0][BUCKET_W-1:0] flow_bucket;
+  logic [PORTS-1:0][1:0][FP_W-1:0]     flow_fp;
+
+  always_ff @(posedge clk) begin
+    if (place_flow_valid) begin
+      flow_bucket[place_flow_lane][place_flow_place] <= place_flow_bucket;
+      flow_fp[place_flow_lane][place_flow_place]     <= place_flow_fp;
+    end
+    for (int lane = 0; lane < PORTS; lane++)
+      same_flow[lane] <= flow_bucket[lane][0] == flow_bucket[lane][1] && flow_fp[lane][0] == flow_fp[lane][1];
+  end
 
   // the two registers pass straight through, ahead of the places
 
@@ -75,12 +96,18 @@ module verdict_places
   assign source_verdict[WALK_SOURCE] = walk_verdict;
   assign walk_verdict_ready          = source_ready[WALK_SOURCE];
 
-  // only the older place of a lane is delivered, so the newer waits until the older is freed
+  // the older place of a lane is offered first. The newer place waits until the older is freed
+  // when both lookups have the same bucket_1 and fp, and otherwise goes ahead of an older place
+  // without a verdict, since the lane takes verdicts by tag and keeps order only within a flow.
+
+  logic [PORTS-1:0] offered;
 
   for (genvar lane = 0; lane < PORTS; lane++) begin : g_source
-    assign source_valid[PLACE_SOURCE + lane]           = state[lane][older[lane]] == PLACE_READY;
+    assign offered[lane] = state[lane][older[lane]] != PLACE_READY && !same_flow[lane]
+                           && state[lane][!older[lane]] == PLACE_READY ? !older[lane] : older[lane];
+    assign source_valid[PLACE_SOURCE + lane]           = state[lane][offered[lane]] == PLACE_READY;
     assign source_verdict[PLACE_SOURCE + lane].lane    = LANE_W'(lane);
-    assign source_verdict[PLACE_SOURCE + lane].verdict = word[lane][older[lane]];
+    assign source_verdict[PLACE_SOURCE + lane].verdict = word[lane][offered[lane]];
   end
 
   // takeover walk, every place still waiting for its decision answered with V_DROP_RST. The place at
@@ -114,17 +141,18 @@ module verdict_places
       for (int place = 0; place < 2; place++) begin
         logic delivered, handed, written, released, held_back, answered;
 
-        delivered = source_ready[PLACE_SOURCE + lane] && older[lane] == 1'(place);
+        delivered = source_ready[PLACE_SOURCE + lane] && offered[lane] == 1'(place);
         handed    = source_ready[WALK_SOURCE] && walk_verdict_handover && walk_verdict.lane == LANE_W'(lane)
                  && walk_verdict_place == 1'(place);
         written   = place_write_valid && place_verdict.lane == LANE_W'(lane) && place_write_place == 1'(place);
         released  = place_release_match[lane][place] || place_release_record[lane][place];
 
-        // an older lookup that misses after the newer one was answered keeps its place until its
-        // own verdict comes from N3 or a walk, so the newer verdict cannot overtake it. A flow
-        // deleted between the two decisions would otherwise let the newer frame leave first.
+        // an older lookup that misses after the newer one of the same bucket_1 and fp was answered
+        // keeps its place until its own verdict comes from N3 or a walk. A flow deleted between the
+        // two decisions would otherwise let the newer frame of the flow leave first. A newer frame
+        // of another flow goes ahead, as the lane takes verdicts by tag.
         held_back = released && older[lane] == 1'(place) && ahead[lane][1 - place]
-                 && state[lane][1 - place] == PLACE_READY;
+                 && state[lane][1 - place] == PLACE_READY && same_flow[lane];
         answered  = awaiting[lane][place]
                  && ((source_ready[FLOW_SOURCE] && answers(flow_verdict, LANE_W'(lane), word[lane][place].tag,
                                                                  word[lane][place].epoch))

@@ -40,6 +40,7 @@ struct Place {
     Verdict frame;         // tag and epoch of the lookup
     Verdict word;          // verdict written by RW
     bool ahead = false;    // written while the other place held an older undecided lookup
+    uint32_t flow = 0;     // bucket_1 and fp, given by the front a cycle after the take
 };
 
 // a decision waiting to be applied in an odd cycle
@@ -68,7 +69,7 @@ public:
         return score_.finish("verdict_places",
                              {"free-next", "decided", "older-undecided", "sources", "order", "verdict", "register-priority",
                               "handover", "release", "takeover", "reset-drop", "idle", "ahead-waits", "answered",
-                              "two-undecided"});
+                              "two-undecided", "other-flow-ahead"});
     }
 
 private:
@@ -100,11 +101,17 @@ private:
         return other.state != State::free && other.order < places_[lane][place].order;
     }
 
-    // the place due at a lane: the ready place with no older place in use
+    bool same_flow(int lane) const { return places_[lane][0].flow == places_[lane][1].flow; }
+
+    // the place due at a lane: the ready place with no older place in use, or a ready place of
+    // another flow than the older place when that one has no verdict
     int due_place(int lane) const
     {
         for (int place = 0; place < 2; place++)
             if (places_[lane][place].state == State::ready && !place_occupied_older(lane, place))
+                return place;
+        for (int place = 0; place < 2; place++)
+            if (places_[lane][place].state == State::ready && !same_flow(lane))
                 return place;
         return -1;
     }
@@ -169,6 +176,14 @@ private:
 
         // outputs as registered at the end of the last cycle
         check_registered();
+
+        // flow of the last cycle's take
+        dut_.place_flow_valid = flow_write_lane_ >= 0;
+        dut_.place_flow_lane = flow_write_lane_ < 0 ? 0 : flow_write_lane_;
+        dut_.place_flow_place = flow_write_place_;
+        dut_.place_flow_bucket = flow_write_ >> 1;
+        dut_.place_flow_fp = flow_write_ & 1;
+        flow_write_lane_ = -1;
 
         // F1 take in an even cycle, for a lane with a free place
         dut_.place_take = 0;
@@ -294,7 +309,8 @@ private:
             case Decision::replace:
                 score_.check(place.state == State::wait, "release", cycle_, "release of a place in state %llu",
                              int(place.state));
-                if (other.state == State::ready && other.ahead && place.order < other.order) {
+                if (other.state == State::ready && other.ahead && place.order < other.order
+                    && other.flow == place.flow) {
                     place.state = State::awaiting;
                     answer_due_.push_back({cycle_ + 3 + random_() % 40, decision.lane, decision.place,
                                            Decision::miss});
@@ -380,6 +396,10 @@ private:
             taken.state = State::wait;
             taken.order = ++picks_;
             taken.frame = {uint32_t(take_lane), dut_.place_take_tag, dut_.place_take_epoch, V_DROP_RST};
+            taken.flow = random_() % 4;
+            flow_write_lane_ = take_lane;
+            flow_write_place_ = place;
+            flow_write_ = taken.flow;
             int kind = random_() % 20;
             Decision decision = kind < 5 ? Decision::miss : kind < 15 ? Decision::hit : kind < 17 ? Decision::handover
                               : kind < 18 ? Decision::replace : kind < 19 ? Decision::old_epoch_match
@@ -495,7 +515,8 @@ private:
             int due = due_place(lane);
             bool valid = (dut_.source_valid >> (PLACE_SOURCE + lane)) & 1;
             for (int place = 0; place < 2; place++)
-                if (places_[lane][place].state == State::ready && places_[lane][1 - place].state == State::awaiting)
+                if (places_[lane][place].state == State::ready && places_[lane][1 - place].state == State::awaiting
+                    && same_flow(lane))
                     score_.check(!valid, "ahead-waits", cycle_, "lane %llu offered a verdict ahead of its older miss",
                                  lane);
             score_.check(valid == (due >= 0), "sources", cycle_, "place source of lane %llu valid %llu", lane, valid);
@@ -506,10 +527,14 @@ private:
                 score_.check(seen == expected, "verdict", cycle_, "verdict %llx, expected %llx", seen.pack(),
                              expected.pack());
                 if ((dut_.source_ready >> (PLACE_SOURCE + lane)) & 1) {
-                    // delivered in pick order: no lookup of the lane picked earlier still holds a place
-                    score_.check(places_[lane][due].order > delivered_order_[lane], "order", cycle_,
-                                 "lane %llu delivered pick %llu out of order", lane, places_[lane][due].order);
-                    delivered_order_[lane] = places_[lane][due].order;
+                    // delivered in pick order within a flow: an older place still in use is of another
+                    // flow and has no verdict
+                    bool passes = place_occupied_older(lane, due);
+                    score_.check(!passes || (!same_flow(lane) && places_[lane][1 - due].state != State::ready),
+                                 "order", cycle_, "lane %llu delivered pick %llu out of order", lane,
+                                 places_[lane][due].order);
+                    if (passes)
+                        score_.check(true, "other-flow-ahead", cycle_);
                 }
             }
         }
@@ -541,7 +566,8 @@ private:
     uint64_t cycle_ = 0, picks_ = 0, releases_ = 0;
     std::array<std::array<Place, 2>, PORTS> places_{}, previous_{};
     int previous_take_ = -1, previous_take_place_ = -1;
-    std::array<uint64_t, PORTS> delivered_order_{};
+    int flow_write_lane_ = -1, flow_write_place_ = 0;
+    uint32_t flow_write_ = 0;
     std::vector<Pending> pending_, handover_due_, answer_due_;
     std::array<uint32_t, PORTS> end_tags_{}, previous_end_tags_{};
     uint32_t previous_take_tag_ = 0;

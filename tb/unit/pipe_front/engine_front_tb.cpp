@@ -135,7 +135,7 @@ public:
         return score_.finish("engine_front",
                              {"pick-parity", "grant", "round-robin", "epoch-first", "takes", "context-take",
                               "place-take", "release-take", "hash", "context-read", "port-a", "search-sweep",
-                              "m1-op", "image-1", "image-2", "replay-order", "idle", "clear", "end-order",
+                              "m1-op", "image-1", "image-2", "replay-order", "idle", "clear", "end-order", "place-flow",
                               "lookup-passes-end", "two-places"});
     }
 
@@ -521,6 +521,18 @@ private:
         if (hash_expected)
             score_.check(slice(words_of(dut_.hash_key), 0, KEY_W) == issue->request.key, "hash", cycle_,
                          "key of the lookup of lane %llu", issue->lane);
+
+        // flow of a lane lookup's place at g+6
+        const Op* flowed = op_at(6);
+        bool flow_expected = flowed && flowed->hashed;
+        score_.check(dut_.place_flow_valid == flow_expected, "place-flow", cycle_, "place_flow_valid %llu, expected %llu",
+                     dut_.place_flow_valid, flow_expected);
+        if (flow_expected) {
+            Hash hash = hash_of(flowed->request.key);
+            score_.check(dut_.place_flow_lane == flowed->lane && dut_.place_flow_place == flowed->place &&
+                             dut_.place_flow_bucket == hash.i1 && dut_.place_flow_fp == hash.fp,
+                         "place-flow", cycle_, "place flow of lane %llu place %llu", flowed->lane, flowed->place);
+        }
 
         // record path read of the last even cycle
         if (odd && last_context_read_ >= 0) {

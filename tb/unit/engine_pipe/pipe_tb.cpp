@@ -1691,6 +1691,8 @@ void case_rst_blocks_lane(uint64_t seed)
     checks.check(s.run.code(0, other) == ngh::V_FWD_HIT && wait >= 0 && wait <= 60, "rst-blocks-lane",
                  "RST %s, frame of another flow %s after %lld cycles", verdict_text(s.run.code(0, reset)),
                  verdict_text(s.run.code(0, other)), wait);
+    std::printf("rst-blocks-lane: RST %s, frame of another flow %s after %lld cycles\n",
+                verdict_text(s.run.code(0, reset)), verdict_text(s.run.code(0, other)), wait);
     s.end("rst-blocks-lane");
 }
 
@@ -1747,6 +1749,9 @@ void case_miss_holds_hit(uint64_t seed)
                      "%llu false positives, older %s after %lld cycles, newer %s after %lld, the next frame %s after %lld",
                      (unsigned long long)false_positives, verdict_text(s.run.code(0, older)), older_wait,
                      verdict_text(s.run.code(0, newer)), newer_wait, verdict_text(s.run.code(0, next)), third_wait);
+        std::printf("miss-holds-hit: %llu false positives, older %s after %lld cycles, newer %s after %lld, next %s after %lld\n",
+                    (unsigned long long)false_positives, verdict_text(s.run.code(0, older)), older_wait,
+                    verdict_text(s.run.code(0, newer)), newer_wait, verdict_text(s.run.code(0, next)), third_wait);
     }
     s.end("miss-holds-hit");
 }

@@ -388,9 +388,9 @@ module engine_front
   context_fields_t                           fields_in;
   logic [CONTEXT_W-1:0]                      context_address;
 
-  assign fields_in = '{lane: carry_op[0].lane, tag: carry_op[0].request.tag, epoch: carry_op[0].request.epoch,
-                       side: carry_op[0].request.side, tcp_flags: carry_op[0].request.tcp_flags,
-                       icmp_type: carry_op[0].request.icmp_type, place: carry_op[0].place};
+  assign fields_in = '{carry_op[0].lane, carry_op[0].request.tag, carry_op[0].request.epoch,
+                       carry_op[0].request.side, carry_op[0].request.tcp_flags,
+                       carry_op[0].request.icmp_type, carry_op[0].place};
   assign context_address = odd_cycle ? replay_context : context_read_entry;
 
   always_ff @(posedge clk) begin

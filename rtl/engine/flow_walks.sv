@@ -422,7 +422,7 @@ module flow_walks
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      entry_state    <= '{default: ENTRY_FREE};
+      entry_state    <= {RELEASES{ENTRY_FREE}};
       entry_started  <= '0;
       entry_unread   <= '0;
       entry_cursor   <= '0;
@@ -436,7 +436,7 @@ module flow_walks
       close_push     <= 1'b0;
       close_job      <= '0;
     end else if (clear) begin
-      entry_state    <= '{default: ENTRY_FREE};
+      entry_state    <= {RELEASES{ENTRY_FREE}};
       entry_started  <= '0;
       entry_unread   <= '0;
       handover_count <= '0;

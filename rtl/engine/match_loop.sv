@@ -914,8 +914,7 @@ module match_loop
   logic [SLOT_W-1:0] destination_late_slot;
   flight_owner_t new_owner, destination_owner;
 
-  assign new_owner = '{pending: maint_entry.pending, generation: maint_entry.generation,
-                       release_entry: maint_entry.release_entry};
+  assign new_owner = '{maint_entry.pending, maint_entry.generation, maint_entry.release_entry};
 
   always_ff @(posedge clk) begin
     destination_late      <= take_move && !rst && !clear;
@@ -938,9 +937,8 @@ module match_loop
 
   always_ff @(posedge clk)
     if (flight_rw_valid && flight_rw.hold_write) begin
-      flight_holder[flight_rw.entry] <= '{lane: flight_rw.hold_lane, tag: flight_rw.hold_tag,
-                                          epoch: flight_rw.hold_epoch};
-      flight_change[flight_rw.entry] <= '{next_state: flight_rw.hold_next_state, remove: flight_rw.hold_remove};
+      flight_holder[flight_rw.entry] <= '{flight_rw.hold_lane, flight_rw.hold_tag, flight_rw.hold_epoch};
+      flight_change[flight_rw.entry] <= '{flight_rw.hold_next_state, flight_rw.hold_remove};
     end
 
   // Word 3 is written by an end status or a new insert in M2 and by RW. RW's write of a move's
@@ -1083,7 +1081,7 @@ module match_loop
   end
 
   always_ff @(posedge clk)
-    if (m2_active && m2_first_pass) ctx_hash[act_context] <= '{bucket_1: m2_op.bucket_1, bucket_2: m2_op.bucket_2, fp: m2_op.fp};
+    if (m2_active && m2_first_pass) ctx_hash[act_context] <= '{m2_op.bucket_1, m2_op.bucket_2, m2_op.fp};
 
   // the first port B write: the insert or the move destination set, or a slot cleared
   logic [BUCKET_W-1:0] m3_write_bucket_next;

@@ -704,7 +704,7 @@ module new_flow_unit
       if (count_step.removal_open) frames_next.open = count_base.open - 1'b1;
       if (count_step.removal_good) frames_next.good = count_base.good - 1'b1;
     end else if (count_step.created) begin
-      frames_next = '{open: COUNT_W'(1), good: '0};
+      frames_next = '{COUNT_W'(1), '0};
     end else if (count_step.append) begin
       frames_next.open = count_base.open + 1'b1;
     end else begin

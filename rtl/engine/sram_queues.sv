@@ -104,8 +104,8 @@ module sram_queues
   logic              write_push, fetch, fetch_pending, stored_waiting;
 
   assign write_push = write_push_match || write_push_record;
-  assign push_item  = write_push_match ? '{cmd: write_cmd_match, entry: write_entry_match}
-                                       : '{cmd: write_cmd_record, entry: write_entry_record};
+  assign push_item  = write_push_match ? {write_cmd_match, write_entry_match}
+                                       : {write_cmd_record, write_entry_record};
 
   always_ff @(posedge clk) if (write_push) write_queue[write_tail[5:0]] <= push_item;
 

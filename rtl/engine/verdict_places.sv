@@ -99,7 +99,7 @@ module verdict_places
   assign offer_free = !offer_valid || walk_taken;
 
   assign source_valid[TAKEOVER_SOURCE]   = offer_valid;
-  assign source_verdict[TAKEOVER_SOURCE] = '{lane: offer_lane, verdict: offer_word};
+  assign source_verdict[TAKEOVER_SOURCE] = '{offer_lane, offer_word};
 
   // place states
 
@@ -241,12 +241,10 @@ module verdict_places
     if (offer_free) begin
       offer_lane  <= walk_lane;
       offer_place <= walk_place;
-      offer_word  <= '{tag: word[walk_lane][walk_place].tag, epoch: word[walk_lane][walk_place].epoch,
-                       code: V_DROP_RST};
+      offer_word  <= '{word[walk_lane][walk_place].tag, word[walk_lane][walk_place].epoch, V_DROP_RST};
     end
     if (place_take)
-      word[place_take_lane][place_next[place_take_lane]] <= '{tag: place_take_tag, epoch: place_take_epoch,
-                                                              code: V_DROP_RST};
+      word[place_take_lane][place_next[place_take_lane]] <= '{place_take_tag, place_take_epoch, V_DROP_RST};
     if (place_write_valid)
       word[place_verdict.lane][place_write_place] <= place_verdict.verdict;
   end

@@ -99,7 +99,7 @@ module verdict_places
   assign offer_free = !offer_valid || walk_taken;
 
   assign source_valid[TAKEOVER_SOURCE]   = offer_valid;
-  assign source_verdict[TAKEOVER_SOURCE] = '{offer_lane, offer_word};
+  assign source_verdict[TAKEOVER_SOURCE] = {offer_lane, offer_word};
 
   // place states
 

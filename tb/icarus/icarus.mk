@@ -3,6 +3,13 @@ ICARUS_TB    := tb/icarus/tb_chip_xcheck.sv
 ICARUS_RTL   ?= $(RTL_PKGS) $(RTL_UNITS) $(RTL_CHIP)
 ICARUS_FLAGS := -g2012 -Wimplicit -s tb_chip_xcheck -Irtl/pkg -Iflow
 
+# make icarus-xcheck ENGINE=pipelined runs the chip with flow_engine_pipe in place of flow_engine
+ifeq ($(ENGINE),pipelined)
+ICARUS_BUILD := $(BUILD)/icarus_pipelined
+ICARUS_RTL   += $(RTL_PIPE)
+ICARUS_FLAGS += -DPIPELINED_ENGINE
+endif
+
 .PHONY: icarus-xcheck icarus-xcheck-negative
 
 # four-state run of the chip, no unknown control output after reset. An implicit net fails the build,

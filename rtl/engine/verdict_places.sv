@@ -244,7 +244,7 @@ module verdict_places
       offer_word  <= '{word[walk_lane][walk_place].tag, word[walk_lane][walk_place].epoch, V_DROP_RST};
     end
     if (place_take)
-      word[place_take_lane][place_next[place_take_lane]] <= '{place_take_tag, place_take_epoch, V_DROP_RST};
+      word[place_take_lane][place_next[place_take_lane]] <= {place_take_tag, place_take_epoch, V_DROP_RST};
     if (place_write_valid)
       word[place_verdict.lane][place_write_place] <= place_verdict.verdict;
   end

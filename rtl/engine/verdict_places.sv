@@ -92,9 +92,13 @@ module verdict_places
   logic [LANE_W-1:0]   walk_lane, offer_lane;
   logic                walk_place, offer_place;
   verdict_t            offer_word;
+  place_state_t [1:0]  walk_state;
+  verdict_t     [1:0]  walk_word;
 
   assign walk_lane  = walk_index[LANE_W:1];
   assign walk_place = walk_index[0];
+  assign walk_state = state[walk_lane];
+  assign walk_word  = word[walk_lane];
   assign walk_taken = offer_valid && source_ready[TAKEOVER_SOURCE];
   assign offer_free = !offer_valid || walk_taken;
 
@@ -109,8 +113,9 @@ module verdict_places
     return given.lane == lane && given.verdict.tag == tag && given.verdict.epoch == epoch;
   endfunction
 
-  always_comb begin
-    for (int lane = 0; lane < PORTS; lane++) begin
+  // a generate loop rather than a for loop over the lanes, so that Icarus sees a constant lane index
+  for (genvar lane = 0; lane < PORTS; lane++) begin : g_place
+    always_comb begin
       for (int place = 0; place < 2; place++) begin
         logic delivered, handed, written, released, held_back, answered;
 
@@ -202,12 +207,16 @@ module verdict_places
       // decisions of this cycle are seen a cycle later, which only delays a pick. end_tag_next is
       // the end status that the lane will offer in the next cycle.
       for (int lane = 0; lane < PORTS; lane++) begin
-        logic [1:0] open, undecided;
-        logic       taken;
-        taken = place_take && place_take_lane == LANE_W'(lane);
+        place_state_t [1:0] lane_state;
+        verdict_t     [1:0] lane_word;
+        logic         [1:0] open, undecided;
+        logic               taken;
+        lane_state = state[lane];
+        lane_word  = word[lane];
+        taken      = place_take && place_take_lane == LANE_W'(lane);
         for (int place = 0; place < 2; place++) begin
-          open[place]      = state[lane][place] == PLACE_FREE && !(taken && place_next[lane] == 1'(place));
-          undecided[place] = state[lane][place] == PLACE_WAIT && word[lane][place].tag == end_tag_next[lane];
+          open[place]      = lane_state[place] == PLACE_FREE && !(taken && place_next[lane] == 1'(place));
+          undecided[place] = lane_state[place] == PLACE_WAIT && lane_word[place].tag == end_tag_next[lane];
         end
         place_free[lane] <= open != '0;
         place_next[lane] <= !open[0];
@@ -215,11 +224,15 @@ module verdict_places
       end
 
       // for RW's order rule: the lane's other place holds an older lookup that is still undecided
-      for (int lane = 0; lane < PORTS; lane++)
+      for (int lane = 0; lane < PORTS; lane++) begin
+        place_state_t [1:0] next_state;
+        logic         [1:0] older_undecided;
+        next_state = state_next[lane];
         for (int place = 0; place < 2; place++)
-          place_older_undecided[lane][place] <= state_next[lane][1 - place] == PLACE_WAIT
-                                             && state_next[lane][place] != PLACE_FREE
-                                             && older_next[lane] == !1'(place);
+          older_undecided[place] = next_state[1 - place] == PLACE_WAIT && next_state[place] != PLACE_FREE
+                                && older_next[lane] == !1'(place);
+        place_older_undecided[lane] <= older_undecided;
+      end
 
       if (takeover_start) begin
         walking    <= 1'b1;
@@ -229,7 +242,7 @@ module verdict_places
         if (walk_index == (LANE_W + 1)'(2 * PORTS - 1)) walking <= 1'b0;
       end
 
-      if (offer_free) offer_valid <= walking && !takeover_start && state[walk_lane][walk_place] == PLACE_WAIT;
+      if (offer_free) offer_valid <= walking && !takeover_start && walk_state[walk_place] == PLACE_WAIT;
 
       events            <= '0;
       events.reset_drop <= walk_taken;
@@ -237,35 +250,49 @@ module verdict_places
   end
 
   // verdict words: the frame at the take, the verdict from RW
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (offer_free) begin
       offer_lane  <= walk_lane;
       offer_place <= walk_place;
-      offer_word  <= '{word[walk_lane][walk_place].tag, word[walk_lane][walk_place].epoch, V_DROP_RST};
+      offer_word  <= '{walk_word[walk_place].tag, walk_word[walk_place].epoch, V_DROP_RST};
     end
-    if (place_take)
-      word[place_take_lane][place_next[place_take_lane]] <= {place_take_tag, place_take_epoch, V_DROP_RST};
-    if (place_write_valid)
-      word[place_verdict.lane][place_write_place] <= place_verdict.verdict;
+
+  for (genvar lane = 0; lane < PORTS; lane++) begin : g_word
+    always_ff @(posedge clk)
+      for (int place = 0; place < 2; place++) begin
+        if (place_take && place_take_lane == LANE_W'(lane) && place_next[lane] == 1'(place))
+          word[lane][place] <= {place_take_tag, place_take_epoch, V_DROP_RST};
+        if (place_write_valid && place_verdict.lane == LANE_W'(lane) && place_write_place == 1'(place))
+          word[lane][place] <= place_verdict.verdict;
+      end
   end
 
   // decided places without a verdict wait on the walks, which report their own idle
   always_comb begin
     idle = !walking && !offer_valid;
-    for (int lane = 0; lane < PORTS; lane++)
+    for (int lane = 0; lane < PORTS; lane++) begin
+      place_state_t [1:0] lane_state;
+      lane_state = state[lane];
       for (int place = 0; place < 2; place++)
-        if (state[lane][place] == PLACE_READY) idle = 1'b0;
+        if (lane_state[place] == PLACE_READY) idle = 1'b0;
+    end
   end
 
 `ifndef SYNTHESIS
+  place_state_t [1:0] written_state;
+  verdict_t     [1:0] written_word;
+
+  assign written_state = state[place_verdict.lane];
+  assign written_word  = word[place_verdict.lane];
+
   always_ff @(posedge clk) begin
     if (!rst && !clear) begin
       if (place_take)
         assert (place_free[place_take_lane])
           else $error("verdict_places: lane %0d took a place without a free one", place_take_lane);
       if (place_write_valid)
-        assert (state[place_verdict.lane][place_write_place] == PLACE_WAIT
-                && word[place_verdict.lane][place_write_place].tag == place_verdict.verdict.tag)
+        assert (written_state[place_write_place] == PLACE_WAIT
+                && written_word[place_write_place].tag == place_verdict.verdict.tag)
           else $error("verdict_places: verdict of lane %0d tag %0d for a place not waiting for it",
                       place_verdict.lane, place_verdict.verdict.tag);
     end

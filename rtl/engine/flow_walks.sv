@@ -97,8 +97,8 @@ module flow_walks
         unest_count[port]               <= unest_next;
         pending_count[port]             <= pending_next;
         unest_at_cap[port]              <= unest_next >= cfg.unest_cap;
-        share_flags[port].at_share      <= pending_next >= cfg.pending_share;
-        share_flags[port].below_share   <= 9'(pending_next) + 9'd1 >= 9'(cfg.pending_share);
+        share_flags[port]               <= {pending_next >= cfg.pending_share,
+                                            9'(pending_next) + 9'd1 >= 9'(cfg.pending_share)};
       end
     end
   end

@@ -247,7 +247,7 @@ module maintenance
           case (maint_commit.code)
             MC_COMMIT: begin
               next_held       = HELD_OFFERED;
-              next_entry.kind = register_entry.kind == MAINT_MOVE ? MAINT_MOVE_COMMIT : MAINT_AGE_COMMIT;
+              next_entry.kind = maintenance_kind_t'(register_entry.kind == MAINT_MOVE ? MAINT_MOVE_COMMIT : MAINT_AGE_COMMIT);
             end
             MC_RETRY: begin
               next_held           = HELD_OFFERED;

@@ -78,27 +78,34 @@ module new_flow_unit
     logic [7:0][2:0]                   index;
   } lowest_step_t;
 
+  // the steps are built in plain vectors, because Icarus cannot index into a struct member by a loop variable
   function automatic lowest_step_t lowest_in_groups(logic [(1 << PENDING_W)-1:0] flags);
-    lowest_step_t step;
+    logic [7:0]                  groups;
+    logic [(1 << PENDING_W)-1:0] lowest;
+    logic [7:0][2:0]             index;
     for (int g = 0; g < 8; g++) begin
       logic [7:0] group, lower;
       group = flags[8 * g +: 8];
       lower = '0;
       for (int i = 1; i < 8; i++) lower[i] = lower[i - 1] || group[i - 1];
-      step.lowest[8 * g +: 8] = group & ~lower;
-      step.groups[g]          = group != '0;
-      step.index[g]           = '0;
-      for (int i = 7; i >= 0; i--) if (group[i]) step.index[g] = 3'(i);
+      lowest[8 * g +: 8] = group & ~lower;
+      groups[g]          = group != '0;
+      index[g]           = '0;
+      for (int i = 7; i >= 0; i--) if (group[i]) index[g] = 3'(i);
     end
-    return step;
+    return {groups, lowest, index};
   endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [PENDING_W-1:0] index_of_step(lowest_step_t step);
-    logic [2:0] group;
-    group = '0;
-    for (int g = 7; g >= 0; g--) if (step.groups[g]) group = 3'(g);
-    return {group, step.index[group]};
+    logic [7:0]      groups;
+    logic [7:0][2:0] index;
+    logic [2:0]      group;
+    groups = step.groups;
+    index  = step.index;
+    group  = '0;
+    for (int g = 7; g >= 0; g--) if (groups[g]) group = 3'(g);
+    return {group, index[group]};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -927,7 +934,7 @@ module new_flow_unit
 
   always_comb begin
     offer_next                 = '0;
-    offer_next.kind            = offer_fields.replace ? MAINT_REPLACE : MAINT_INSERT;
+    offer_next.kind            = maintenance_kind_t'(offer_fields.replace ? MAINT_REPLACE : MAINT_INSERT);
     offer_next.pending         = offer_loaded_index;
     offer_next.generation      = offer_loaded_generation;
     offer_next.key             = offer_fields.key;
@@ -976,11 +983,14 @@ module new_flow_unit
     end
   end
 
+  logic [PORTS*ZONE_W-1:0] port_zones;
+
   assign create_valid   = n3_valid && n3_created;
   assign create_id      = n3_entry;
   assign create_port    = n3.lane;
-  assign create_request = classify_request(n3.key, n3.side, n3.icmp_type, cfg.port_zone[ZONE_W*n3.lane +: ZONE_W],
-                                           cfg.port_zone[ZONE_W*{n3.lane[LANE_W-1:1], !n3.lane[0]} +: ZONE_W]);
+  assign port_zones     = cfg.port_zone;
+  assign create_request = classify_request(n3.key, n3.side, n3.icmp_type, port_zones[ZONE_W*n3.lane +: ZONE_W],
+                                           port_zones[ZONE_W*{n3.lane[LANE_W-1:1], !n3.lane[0]} +: ZONE_W]);
 
   assign order_room_valid           = n3_miss || n3_handover;
   assign order_room.kind            = n3.kind;
@@ -1040,8 +1050,8 @@ module new_flow_unit
   node_view_t new_view;
 
   assign successor_write = list_append || (handover_direct && list_live[n3.release_entry]);
-  assign new_view        = node_take ? '{n3.lane, n3.tag, n3.epoch, n3.place, n3.pending, n3.generation}
-                                     : '{n3.lane, n3.tag, n3.epoch, 1'b0, n3_entry, generation[n3_entry]};
+  assign new_view        = node_take ? {n3.lane, n3.tag, n3.epoch, n3.place, n3.pending, n3.generation}
+                                     : {n3.lane, n3.tag, n3.epoch, 1'b0, n3_entry, generation[n3_entry]};
 
   // The entry names are written a cycle late. An end status or a mark of the attachment reads them two
   // cycles after its N3 at the earliest.
@@ -1308,8 +1318,8 @@ module new_flow_unit
 
       // per-port pending counts
       for (int q = 0; q < PORTS; q++) begin
-        pending_delta[q].up   <= create && n2.lane == LANE_W'(q);
-        pending_delta[q].down <= release_go.valid && port_ram[release_go.pending] == LANE_W'(q);
+        pending_delta[q] <= {create && n2.lane == LANE_W'(q),
+                             release_go.valid && port_ram[release_go.pending] == LANE_W'(q)};
       end
 
       verdict_valid      <= verdict_now;

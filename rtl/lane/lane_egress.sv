@@ -435,7 +435,7 @@ module lane_egress
             state <= E_START;
           end else if (same_hit || (match_valid && match_last)) begin
             eev_valid <= 1'b1;
-            eev_kind  <= same_hit || !est_late ? EEV_TAKE : EEV_LATENCY;
+            eev_kind  <= eev_kind_e'(same_hit || !est_late ? EEV_TAKE : EEV_LATENCY);
             eev_idx   <= same_hit ? {match_group, same_pos} : est_idx;
             take_rel  <= same_hit;
             state     <= E_EVENT;

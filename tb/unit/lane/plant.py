@@ -77,7 +77,7 @@ FAULTS = [
      "assign release_due = release_waited[$clog2(RELEASE_WAIT)] && 1'b0;",
      "release wait:"),
     ("late_kept_behind_its_hash", "lane_egress.sv",
-     "eev_kind  <= same_hit || !est_late ? EEV_TAKE : EEV_LATENCY;",
+     "eev_kind  <= eev_kind_e'(same_hit || !est_late ? EEV_TAKE : EEV_LATENCY);",
      "eev_kind  <= EEV_TAKE;",
      "newer release of its hash:"),
     ("late_blocked_kept", "lane_egress.sv",

@@ -91,7 +91,8 @@ module match_loop
   // in-flight table
 
   logic [FLIGHTS-1:0]                 fl_valid;
-  logic [FLIGHTS-1:0][SLOT_W-1:0]     fl_slot;
+  logic [FLIGHTS-1:0][BUCKET_W-1:0]   fl_bucket;
+  logic [FLIGHTS-1:0][3:0]            fl_position;
   flight_lock_t [FLIGHTS-1:0]         fl_lock;
   logic [FLIGHTS-1:0]                 fl_image_known;
   logic [FLIGHTS-1:0][1:0]            fl_writes;
@@ -100,9 +101,6 @@ module match_loop
   logic [FLIGHTS-1:0][LANE_W-1:0]     fl_hold_lane;
   logic [FLIGHTS-1:0][TAG_W-1:0]      fl_hold_tag;
   logic [FLIGHTS-1:0][EPOCH_W-1:0]    fl_hold_epoch;
-  logic [FLIGHTS-1:0][1:0]            fl_pair;
-  logic [FLIGHTS-1:0]                 fl_partner_valid;
-  logic [FLIGHTS-1:0][FW-1:0]         fl_partner;
 
   // Fields that are read at one entry at a time live in distributed RAM, one copy per read address,
   // and the slot and holder frame also in the flip-flops that M1 searches. Every RAM takes one write
@@ -125,13 +123,16 @@ module match_loop
   } flight_change_t;
 
   (* ram_style = "distributed" *) logic [SLOT_W-1:0] flight_slot [FLIGHTS];
-  (* ram_style = "distributed" *) logic [FW-1:0]     flight_key_entry [FLIGHTS];
+  (* ram_style = "distributed" *) logic [SLOT_W-1:0] flight_slot_rw [FLIGHTS];
+  (* ram_style = "distributed" *) logic [1:0]        flight_pair [FLIGHTS];
+  (* ram_style = "distributed" *) logic [1:0]        flight_pair_rw [FLIGHTS];
   (* ram_style = "distributed" *) flight_owner_t     flight_owner [FLIGHTS];
   (* ram_style = "distributed" *) logic [35:0]       flight_word_3 [FLIGHTS];
   (* ram_style = "distributed" *) flight_holder_t    flight_holder [FLIGHTS];
   (* ram_style = "distributed" *) flight_change_t    flight_change [FLIGHTS];
 
-  (* ram_style = "block" *) flow_key_t flight_key [FLIGHTS];
+  // R0 never reads an entry whose key is written in the same cycle, so no bypass is built
+  (* ram_style = "block", no_rw_check *) flow_key_t flight_key [FLIGHTS];
 
   // contexts
 
@@ -141,7 +142,7 @@ module match_loop
   logic [CONTEXTS-1:0][EPOCH_W-1:0]   ctx_epoch;
   logic [CONTEXTS-1:0]                ctx_ended, ctx_good, ctx_answered, ctx_dead, ctx_target_valid;
   logic [CONTEXTS-1:0][7:0]           ctx_excluded;
-  logic [CONTEXTS-1:0][SLOT_W-1:0]    ctx_target;
+  logic [CONTEXTS-1:0][CANDIDATE_W-1:0] ctx_target;
   logic [CONTEXTS-1:0][CANDIDATE_W-1:0] ctx_candidate;
   logic [CONTEXTS-1:0][FW-1:0]        ctx_flight;
   logic [CONTEXTS-1:0][BUCKET_W-1:0]  ctx_bucket_1, ctx_bucket_2;
@@ -205,7 +206,6 @@ module match_loop
   context_stage_t         late_stage;
   logic [CANDIDATE_W-1:0] late_candidate;
   logic [FW-1:0]          late_flight;
-  logic [SLOT_W-1:0]      late_target;
 
   assign replay_hash  = ctx_hash[replay_context];
   assign context_hash = ctx_hash[context_status_entry];
@@ -235,6 +235,8 @@ module match_loop
   // terms, and M1, the free search and flight_read in that cycle count it through in_use.
   logic               late_take_entry, late_take_move;
   logic [FLIGHTS-1:0] late_free_first, late_free_second, late_allocate, in_use;
+  logic [SLOT_W-1:0]  late_take_slot;
+  logic [FW-1:0]      late_new_flight;
 
   always_comb
     for (int e = 0; e < FLIGHTS; e++) begin
@@ -265,7 +267,7 @@ module match_loop
     flight_read.slot            = flight_slot[flight_read_entry];
     flight_read.lock            = fl_lock[flight_read_entry];
     flight_read.image_known     = fl_image_known[flight_read_entry];
-    flight_read.key_entry       = flight_key_entry[flight_read_entry];
+    flight_read.key_entry       = flight_read_entry;
     flight_read.word_3          = read_word_3(flight_read_entry);
     flight_read.writes          = fl_writes[flight_read_entry] +
                                   2'(late_writes && late_hold_entry == flight_read_entry);
@@ -327,10 +329,14 @@ module match_loop
     flights_over_half <= flights_used > (FW + 1)'(FLIGHTS / 2);
   end
 
+  // each index bit an OR of the entries that have it
   function automatic logic [FW-1:0] encode_flight(logic [FLIGHTS-1:0] onehot);
     logic [FW-1:0] index;
-    index = '0;
-    for (int e = 0; e < FLIGHTS; e++) if (onehot[e]) index |= FW'(e);
+    for (int b = 0; b < FW; b++) begin
+      logic [FLIGHTS-1:0] have;
+      for (int e = 0; e < FLIGHTS; e++) have[e] = ((e >> b) & 1) != 0;
+      index[b] = (onehot & have) != '0;
+    end
     return index;
   endfunction
 
@@ -372,6 +378,7 @@ module match_loop
   logic [7:0][FLIGHTS-1:0]        m1_hit;
   logic [7:0][FW-1:0]             m1_flight;
   logic [7:0]                     m1_own_hold;
+  logic [FLIGHTS-1:0]             m1_own_held;
   logic [7:0]                     m1_excluded;
 
   // the image compares run beside the compares of the two writes, and the youngest write selects;
@@ -398,25 +405,33 @@ module match_loop
     end
   end
 
-  // M1: in-flight search by bucket, one entry at most per slot
+  // M1: in-flight search by bucket, one entry at most per slot. The entry that the M2 before took
+  // gets its slot flip-flops only at the end of this cycle, so it is found here from the registered
+  // slot. A move's destination gets them in the cycle after, and no operation can need it before,
+  // because only a maintenance operation would, and the move holds the maintenance register.
+
+  logic       pending_in_1, pending_in_2;
+  logic [7:0] pending_hit;
+
+  always_comb begin
+    pending_in_1 = late_take_entry && late_take_slot[SLOT_W-1:2] == op.bucket_1;
+    pending_in_2 = late_take_entry && late_take_slot[SLOT_W-1:2] == op.bucket_2;
+    for (int k = 0; k < 8; k++)
+      pending_hit[k] = (k < 4 ? pending_in_1 : pending_in_2) && late_take_slot[1:0] == 2'(k);
+  end
 
   always_comb begin
     for (int e = 0; e < FLIGHTS; e++) begin
-      m1_in_1[e] = in_use[e] && fl_slot[e][SLOT_W-1:2] == op.bucket_1;
-      m1_in_2[e] = in_use[e] && fl_slot[e][SLOT_W-1:2] == op.bucket_2;
+      m1_in_1[e] = fl_valid[e] && fl_bucket[e] == op.bucket_1;
+      m1_in_2[e] = fl_valid[e] && fl_bucket[e] == op.bucket_2;
     end
+    for (int e = 0; e < FLIGHTS; e++) m1_own_held[e] = held[e] && fl_hold_lane[e] == op.lane;
     for (int k = 0; k < 8; k++) begin
-      m1_busy[k]        = 1'b0;
-      m1_flight[k]      = '0;
-      m1_own_hold[k]    = 1'b0;
-      for (int e = 0; e < FLIGHTS; e++) begin
-        m1_hit[k][e] = (k < 4 ? m1_in_1[e] : m1_in_2[e]) && fl_slot[e][1:0] == 2'(k);
-        if (m1_hit[k][e]) begin
-          m1_busy[k]        = 1'b1;
-          m1_flight[k]      = m1_flight[k] | FW'(e);
-          m1_own_hold[k]    = m1_own_hold[k] | (held[e] && fl_hold_lane[e] == op.lane);
-        end
-      end
+      for (int e = 0; e < FLIGHTS; e++)
+        m1_hit[k][e] = (k < 4 ? m1_in_1[e] : m1_in_2[e]) && fl_position[e][k % 4];
+      m1_busy[k]     = pending_hit[k] || m1_hit[k] != '0;
+      m1_flight[k]   = (pending_hit[k] ? late_new_flight : '0) | encode_flight(m1_hit[k]);
+      m1_own_hold[k] = (m1_hit[k] & m1_own_held) != '0;
     end
   end
 
@@ -425,7 +440,6 @@ module match_loop
   logic [FLIGHTS-1:0]  m1_hold_match, m1_epoch_holds, m1_named;
   logic                m1_hold_any;
   logic [FW-1:0]       m1_hold_flight;
-  logic [1:0]          m1_hold_pair;
   logic [CONTEXTS-1:0] m1_frame_match;
 
   always_comb begin
@@ -438,9 +452,6 @@ module match_loop
     end
     m1_hold_any        = m1_hold_match != '0;
     m1_hold_flight     = encode_flight(m1_hold_match);
-    m1_hold_pair       = '0;
-    for (int e = 0; e < FLIGHTS; e++)
-      if (m1_hold_match[e]) m1_hold_pair |= fl_pair[e];
     for (int c = 0; c < CONTEXTS; c++)
       m1_frame_match[c] = ctx_stage[c] != CS_FREE && ctx_lane[c] == op.lane && ctx_tag[c] == op.request.tag &&
                           ctx_epoch[c] == op.request.epoch;
@@ -461,11 +472,11 @@ module match_loop
   assign m1_destination = 4'b0001 << maint_entry.position_2;
 
   always_comb begin
-    m1_source_busy      = 1'b0;
-    m1_destination_busy = 1'b0;
+    m1_source_busy      = pending_in_1 && late_take_slot[1:0] == maint_entry.position;
+    m1_destination_busy = pending_in_2 && late_take_slot[1:0] == maint_entry.position_2;
     for (int e = 0; e < FLIGHTS; e++) begin
-      m1_source_busy      |= m1_in_1[e] && fl_slot[e][1:0] == maint_entry.position;
-      m1_destination_busy |= m1_in_2[e] && fl_slot[e][1:0] == maint_entry.position_2;
+      m1_source_busy      |= m1_in_1[e] && (fl_position[e] & m1_source) != '0;
+      m1_destination_busy |= m1_in_2[e] && (fl_position[e] & m1_destination) != '0;
     end
   end
 
@@ -514,11 +525,9 @@ module match_loop
   logic                        m2_any_usable, m2_older_undecided, m2_rst_block, m2_rst_end;
   logic [7:0][FW-1:0]          m2_flight;
   logic [FW-1:0]               m2_commit_flight;
-  logic [FLIGHTS-1:0]          m2_commit_entry;
   logic [FLIGHTS-1:0]          m2_epoch_holds, m2_named;
   logic                        m2_hold_any;
   logic [FW-1:0]               m2_hold_flight;
-  logic [1:0]                  m2_hold_pair;
   logic [FLIGHTS-1:0]          m2_free_first, m2_free_second;
   logic                        m2_free_any;
   logic [CONTEXTS-1:0]         m2_frame_match;
@@ -545,10 +554,8 @@ module match_loop
     m2_own_hold    <= m1_own_hold;
     m2_flight      <= m1_flight;
     m2_commit_flight <= op.kind == PO_AGE_COMMIT ? maint_entry.flight : ctx_flight[op.context_number];
-    m2_commit_entry  <= FLIGHTS'(1) << (op.kind == PO_AGE_COMMIT ? maint_entry.flight : ctx_flight[op.context_number]);
     m2_hold_any        <= m1_hold_any;
     m2_hold_flight     <= m1_hold_flight;
-    m2_hold_pair       <= m1_hold_pair;
     m2_epoch_holds <= m1_epoch_holds;
     m2_named       <= match_valid ? m1_named : '0;
     m2_free_first  <= free_first;
@@ -576,23 +583,19 @@ module match_loop
     m2_age_commit     <= op.kind == PO_AGE_COMMIT;
   end
 
-  // RW write of the odd cycle before, for the end status
+  // RW write of the odd cycle before, for the end status. The hold that RW takes is compared with
+  // the frame of the operation in M1 in that same cycle, so that M2 starts from the result.
 
-  logic                rw_valid, rw_hold, rw_hold_remove;
+  logic                rw_hold_frame, rw_hold_remove;
   logic [35:0]         rw_word_3;
   logic [2:0]          rw_hold_next_state;
   logic [FW-1:0]       rw_entry;
-  logic [LANE_W-1:0]   rw_hold_lane;
-  logic [TAG_W-1:0]    rw_hold_tag;
-  logic [EPOCH_W-1:0]  rw_hold_epoch;
 
   always_ff @(posedge clk) begin
-    rw_valid      <= flight_rw_valid && flight_rw.hold_write && !rst && !clear;
+    rw_hold_frame <= flight_rw_valid && flight_rw.hold_write && flight_rw.hold && !rst && !clear &&
+                     flight_rw.hold_lane == op.lane && flight_rw.hold_tag == op.request.tag &&
+                     flight_rw.hold_epoch == op.request.epoch;
     rw_entry      <= flight_rw.entry;
-    rw_hold       <= flight_rw.hold;
-    rw_hold_lane  <= flight_rw.hold_lane;
-    rw_hold_tag   <= flight_rw.hold_tag;
-    rw_hold_epoch <= flight_rw.hold_epoch;
     rw_hold_next_state <= flight_rw.hold_next_state;
     rw_word_3          <= flight_rw.word_3;
     rw_hold_remove     <= flight_rw.hold_remove;
@@ -662,13 +665,11 @@ module match_loop
   // M2: end status, hold found by M1 or taken by RW in the cycle between. RW takes a hold only on
   // an entry without one, so a hold that M1 found is never rewritten by it.
 
-  logic                hold_found, wait_found, rw_hold_frame;
+  logic                hold_found, wait_found;
   logic [FW-1:0]       hold_entry;
   logic [CONTEXTS-1:0] wait_match;
 
   always_comb begin
-    rw_hold_frame = rw_valid && rw_hold && rw_hold_lane == m2_op.lane &&
-                    rw_hold_tag == m2_op.request.tag && rw_hold_epoch == m2_op.request.epoch;
     hold_found    = rw_hold_frame || m2_hold_any;
     hold_entry    = rw_hold_frame ? rw_entry : m2_hold_flight;
     for (int c = 0; c < CONTEXTS; c++)
@@ -727,7 +728,7 @@ module match_loop
 
   // M2: slots the decision acts on
 
-  logic [SLOT_W-1:0]      read_slot, take_slot, commit_slot, destination_slot;
+  logic [SLOT_W-1:0]      take_slot, commit_slot, destination_slot;
   logic [1:0]             source_position;
   logic [CANDIDATE_W-1:0] take_candidate;
   logic [FW-1:0]          commit_flight;
@@ -748,16 +749,13 @@ module match_loop
       if (m2_destination[k]) destination_position |= 2'(k);
     end
     destination_slot = {m2_op.bucket_2, destination_position};
-    read_slot        = candidate_slot(m2_op.bucket_1, m2_op.bucket_2, picked_candidate);
     take_candidate   = m2_insert || (m2_replace && !any_usable) ? insert_candidate :
                        m2_move || m2_age ? {1'b0, source_position} : picked_candidate;
     take_slot        = candidate_slot(m2_op.bucket_1, m2_op.bucket_2, take_candidate);
     commit_slot      = candidate_slot(m2_op.bucket_1, m2_op.bucket_2, m2_commit_candidate);
     commit_flight    = m2_commit_flight;
     commit_word_3    = read_word_3(m2_commit_flight);
-    commit_pair      = '0;
-    for (int e = 0; e < FLIGHTS; e++)
-      if (m2_commit_entry[e]) commit_pair |= fl_pair[e];
+    commit_pair      = flight_pair[m2_commit_flight];
     commit_unest     = unestablished(flow_state_t'(commit_word_3[35:10]));
     commit_port      = {commit_pair, commit_word_3[24]};
     new_flight       = encode_flight(m2_free_first);
@@ -780,8 +778,8 @@ module match_loop
     logic           good, remove;
     holder_change    = flight_change[m2_hold_flight];
     hold_word_3      = rw_hold_frame ? rw_word_3 : read_word_3(m2_hold_flight);
-    hold_slot        = rw_hold_frame ? flight_slot[rw_entry] : flight_slot[m2_hold_flight];
-    hold_port        = {rw_hold_frame ? fl_pair[rw_entry] : m2_hold_pair, hold_word_3[24]};
+    hold_slot        = rw_hold_frame ? flight_slot_rw[rw_entry] : flight_slot[m2_hold_flight];
+    hold_port        = {rw_hold_frame ? flight_pair_rw[rw_entry] : flight_pair[m2_hold_flight], hold_word_3[24]};
     next_state       = rw_hold_frame ? rw_hold_next_state : holder_change.next_state;
     remove           = rw_hold_frame ? rw_hold_remove : holder_change.remove;
     good             = m2_op.request.side;
@@ -790,7 +788,7 @@ module match_loop
     hold_write_state = hold_found && good && !remove;
     hold_unest_down  = remove ? unestablished(state) : unestablished(state) && next_state != ST_NEW;
     hold_word_3_next = hold_word_3;
-    hold_word_3_next[23:21] = next_state;
+    hold_word_3_next[23:21] = remove ? hold_word_3[23:21] : next_state;
   end
 
   // M2: the record of an insert
@@ -803,6 +801,58 @@ module match_loop
     insert_record.state.last_seen = now;
   end
 
+  // A move's destination gets its own copy of the key and pair in the even cycle after RW, so that
+  // its source may leave first. No M2 can write a key then, because the move holds the maintenance
+  // register, and the record path still holds RW's key.
+  logic          key_copy;
+  logic [FW-1:0] key_copy_entry;
+
+  always_ff @(posedge clk) begin
+    key_copy       <= flight_key_write_valid && flight_rw_valid && flight_rw.destination_write && !rst && !clear;
+    key_copy_entry <= flight_rw.destination;
+  end
+
+  // The slot and owner of an entry that M2 takes are written in the odd cycle after, and a move's
+  // destination in the even cycle after that, which no M2 writes, so the slot flip-flops and RAM
+  // copies take one bus a cycle and the insert position drives no entry directly.
+  logic               destination_late, destination_write;
+  logic [FW-1:0]      destination_late_entry, destination_entry;
+  logic [FLIGHTS-1:0] destination_onehot;
+  logic [SLOT_W-1:0]  destination_late_slot, destination_write_slot, slot_bus;
+  flight_owner_t      new_owner, late_owner, destination_owner;
+
+  assign new_owner = '{maint_entry.pending, maint_entry.generation, maint_entry.release_entry};
+  assign slot_bus  = destination_write ? destination_write_slot : late_take_slot;
+
+  always_ff @(posedge clk) begin
+    destination_late       <= take_move && !rst && !clear;
+    destination_write      <= destination_late && !rst && !clear;
+    destination_late_entry <= new_flight_2;
+    destination_entry      <= destination_late_entry;
+    destination_onehot     <= late_free_second;
+    destination_late_slot  <= destination_slot;
+    destination_write_slot <= destination_late_slot;
+    late_owner             <= new_owner;
+    destination_owner      <= late_owner;
+  end
+
+  // pair of the key for the unestablished counts, from an insert, RW or the key copy
+  logic          pair_insert;
+  logic [FW-1:0] pair_entry;
+  logic [1:0]    pair_data;
+
+  always_comb begin
+    pair_insert = m2_active && m2_free_any && (m2_insert || m2_replace);
+    pair_entry  = pair_insert ? new_flight : flight_key_write_valid ? flight_key_write.entry : key_copy_entry;
+    pair_data   = pair_insert ? maint_entry.key.pair : flight_key_write.key.pair;
+  end
+
+  always_ff @(posedge clk)
+    if (pair_insert || flight_key_write_valid || key_copy) begin
+      flight_pair[pair_entry]    <= pair_data;
+      flight_pair_rw[pair_entry] <= pair_data;
+    end
+
   // table write buses: RW in odd cycles and M2 in even ones never meet, so each field has one
   // data source a cycle and a write enable per entry. Every M2 writes the fields of a new entry into
   // the first free entry (and a move's destination into the second) whatever it decides, because
@@ -810,23 +860,25 @@ module match_loop
 
   (* keep *) logic [FLIGHTS-1:0] leave, allocate, spare, spare_2, lock_we, hold_clear;
   (* keep *) logic [FLIGHTS-1:0] users_up, users_down, writes_up, writes_late, writes_down;
-  logic [FLIGHTS-1:0] rw_entry_hit, rw_destination_hit, rw_key_hit, move_destination;
+  logic [FLIGHTS-1:0] rw_entry_hit, rw_destination_hit, move_destination;
   flight_lock_t       lock_bus, allocate_lock;
+  logic               image_bus;
 
   always_comb begin
     allocate_lock = m2_lookup ? FL_READ : m2_replace && any_usable ? FL_REPLACE : m2_age ? FL_AGE :
                     m2_insert || m2_replace ? FL_INSERT : FL_MOVE;
-    lock_bus      = m2_cycle ? FL_NONE : flight_rw.lock;
+    lock_bus      = !m2_cycle ? flight_rw.lock : m2_delete_commit || m2_age_commit || m2_move_commit ? FL_NONE :
+                    allocate_lock;
+    image_bus     = !m2_cycle || m2_insert || (m2_replace && !any_usable);
     for (int e = 0; e < FLIGHTS; e++) begin
       rw_entry_hit[e]       = flight_rw_valid && flight_rw.entry == FW'(e);
       rw_destination_hit[e] = flight_rw_valid && flight_rw.destination_write && flight_rw.destination == FW'(e);
-      rw_key_hit[e]         = flight_key_write_valid && flight_key_write.entry == FW'(e);
       move_destination[e]   = move_commit && maint_entry.flight_2 == FW'(e);
       spare[e]      = m2_active && m2_free_first[e];
       spare_2[e]    = m2_active && m2_move && m2_free_second[e];
       allocate[e]   = late_allocate[e];
       lock_we[e]    = (rw_entry_hit[e] && flight_rw.lock_write) ||
-                      (clear_commit && m2_commit_entry[e]) ||
+                      (clear_commit && m2_commit_flight == FW'(e)) ||
                       (move_commit && maint_entry.flight == FW'(e)) || move_destination[e];
       hold_clear[e] = late_hold_clear[e];
       users_up[e]   = late_users && late_users_entry == FW'(e);
@@ -838,7 +890,7 @@ module match_loop
 
       // an entry leaves at the end of an even cycle, idle at its start and not named by this cycle's M2
       leave[e] = m2_cycle && fl_valid[e] && fl_lock[e] == FL_NONE && !fl_hold[e] && fl_writes[e] == '0 &&
-                 fl_users[e] == '0 && !m2_named[e] && !(fl_partner_valid[e] && fl_valid[fl_partner[e]]);
+                 fl_users[e] == '0 && !m2_named[e];
     end
   end
 
@@ -864,13 +916,11 @@ module match_loop
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < FLIGHTS; e++) begin
-      if (spare[e] || spare_2[e]) begin
-        fl_slot[e]    <= spare[e] ? take_slot : destination_slot;
-        fl_partner[e] <= new_flight_2;
+      // the position is kept one-hot, so that a hit of M1 is a two-input term
+      if ((late_take_entry && late_free_first[e]) || (destination_write && destination_onehot[e])) begin
+        fl_bucket[e]   <= slot_bus[SLOT_W-1:2];
+        fl_position[e] <= 4'b0001 << slot_bus[1:0];
       end
-      if (spare[e]) fl_pair[e] <= maint_entry.key.pair;
-      else if (move_destination[e]) fl_pair[e] <= fl_pair[maint_entry.flight];
-      else if (rw_key_hit[e]) fl_pair[e] <= flight_key_write.key.pair;
       if (rw_entry_hit[e] && flight_rw.hold_write) begin
         fl_hold_lane[e]  <= flight_rw.hold_lane;
         fl_hold_tag[e]   <= flight_rw.hold_tag;
@@ -880,15 +930,10 @@ module match_loop
 
     // only valid is reset, because every other field is set when its entry is taken
     for (int e = 0; e < FLIGHTS; e++) begin
-      if (spare[e]) fl_partner_valid[e] <= m2_move;
-      else if (spare_2[e] || !in_use[fl_partner[e]]) fl_partner_valid[e] <= 1'b0;
+      if (spare[e] || spare_2[e] || lock_we[e]) fl_lock[e] <= lock_bus;
 
-      if (spare[e]) fl_lock[e] <= allocate_lock;
-      else if (spare_2[e]) fl_lock[e] <= FL_MOVE;
-      else if (lock_we[e]) fl_lock[e] <= lock_bus;
-
-      if (spare[e] || spare_2[e]) fl_image_known[e] <= m2_insert || (m2_replace && !any_usable);
-      else if ((rw_entry_hit[e] && flight_rw.image_write) || rw_destination_hit[e]) fl_image_known[e] <= 1'b1;
+      if (spare[e] || spare_2[e] || (rw_entry_hit[e] && flight_rw.image_write) || rw_destination_hit[e])
+        fl_image_known[e] <= image_bus;
 
       // RW takes a hold only after M2 released the one before, so its write wins over the late clear
       if (spare[e] || spare_2[e]) fl_hold[e] <= 1'b0;
@@ -917,8 +962,9 @@ module match_loop
     late_context     <= m2_op.context_number;
     late_candidate   <= picked_candidate;
     late_flight      <= take_read ? new_flight : picked_flight;
-    late_target      <= read_slot;
     late_take_entry  <= !rst && !clear && take_entry;
+    late_take_slot   <= take_slot;
+    late_new_flight  <= new_flight;
     late_take_move   <= !rst && !clear && take_move;
     late_free_first  <= m2_free_first;
     late_free_second <= m2_free_second;
@@ -930,32 +976,16 @@ module match_loop
     late_epoch_clear <= !rst && !clear && epoch_op ? m2_epoch_holds : '0;
   end
 
-  // RAM copies of the entry fields. A new entry is written in M2 whatever it decides, as the
-  // flip-flops are, and a move's destination in the odd cycle after, which no M2 writes.
-  logic          destination_late;
-  logic [FW-1:0] destination_entry, destination_key_entry;
-  logic [SLOT_W-1:0] destination_late_slot;
-  flight_owner_t new_owner, destination_owner;
-
-  assign new_owner = '{maint_entry.pending, maint_entry.generation, maint_entry.release_entry};
-
-  always_ff @(posedge clk) begin
-    destination_late      <= take_move && !rst && !clear;
-    destination_entry     <= new_flight_2;
-    destination_key_entry <= new_flight;
-    destination_late_slot <= destination_slot;
-    destination_owner     <= new_owner;
-  end
-
+  // RAM copies of the entry fields, written as the slot flip-flops are
   always_ff @(posedge clk)
-    if (m2_active && m2_free_any) begin
-      flight_slot[new_flight]      <= take_slot;
-      flight_key_entry[new_flight] <= new_flight;
-      flight_owner[new_flight]     <= new_owner;
-    end else if (destination_late) begin
-      flight_slot[destination_entry]      <= destination_late_slot;
-      flight_key_entry[destination_entry] <= destination_key_entry;
-      flight_owner[destination_entry]     <= destination_owner;
+    if (late_take_entry) begin
+      flight_slot[late_new_flight]    <= late_take_slot;
+      flight_slot_rw[late_new_flight] <= late_take_slot;
+      flight_owner[late_new_flight]   <= late_owner;
+    end else if (destination_write) begin
+      flight_slot[destination_entry]    <= destination_write_slot;
+      flight_slot_rw[destination_entry] <= destination_write_slot;
+      flight_owner[destination_entry]   <= destination_owner;
     end
 
   always_ff @(posedge clk)
@@ -972,7 +1002,9 @@ module match_loop
   logic [35:0]   word_3_data;
 
   always_comb begin
-    word_3_hold   = end_status && hold_write_state;
+    // a good end writes word 3 back for a delete too, unchanged, so that the write enable does not
+    // wait for the held entry's remove bit
+    word_3_hold   = end_status && hold_found && m2_op.request.side;
     word_3_insert = m2_active && m2_free_any && (m2_insert || m2_replace);
     word_3_rw     = flight_rw_valid && flight_rw.word_3_write;
     word_3_write  = word_3_hold || word_3_insert || word_3_rw;
@@ -996,10 +1028,12 @@ module match_loop
     end
   end
 
-  // one key write a cycle, M2 in even cycles and RW in odd ones
+  // One key write a cycle, M2 in even cycles and RW in odd ones, and the key copy of a move's
+  // destination.
   always_ff @(posedge clk)
     if (m2_active && (m2_insert || m2_replace)) flight_key[new_flight] <= maint_entry.key;
     else if (flight_key_write_valid) flight_key[flight_key_write.entry] <= flight_key_write.key;
+    else if (key_copy) flight_key[key_copy_entry] <= flight_key_write.key;
 
   // contexts
 
@@ -1032,18 +1066,20 @@ module match_loop
           if (late_wait) begin
             ctx_candidate[c]    <= late_candidate;
             ctx_flight[c]       <= late_flight;
-            ctx_target[c]       <= late_target;
+            ctx_target[c]       <= late_candidate;
             ctx_target_valid[c] <= 1'b1;
           end
         end
 
-        // a port B write ends exclusions of its slot and cancels or moves a waiting change
+        // A port B write ends exclusions of its slot and cancels or moves a waiting change. The
+        // target is kept as a candidate, because a move takes the flow to its other bucket.
         if (port_b_valid) begin
           if (port_b_in_1[c]) ctx_excluded[c][{1'b0, port_b_slot[1:0]}] <= 1'b0;
           if (port_b_in_2[c]) ctx_excluded[c][{1'b1, port_b_slot[1:0]}] <= 1'b0;
-          if (ctx_target_valid[c] && ctx_target[c] == port_b_slot) begin
+          if (ctx_target_valid[c] && ctx_target[c][1:0] == port_b_slot[1:0] &&
+              (ctx_target[c][2] ? port_b_in_2[c] : port_b_in_1[c])) begin
             if (port_b_delete) ctx_dead[c] <= 1'b1;
-            if (port_b_source) ctx_target[c] <= port_b_destination;
+            if (port_b_source) ctx_target[c] <= {!ctx_target[c][2], port_b_destination[1:0]};
           end
         end
 
@@ -1227,7 +1263,7 @@ module match_loop
     compare.kind           = m2_end ? JOB_EXPORT : JOB_LOOKUP;
     compare.context_number = act_context;
     compare.flight         = m2_end ? hold_entry : picked_flight;
-    compare.key_entry      = flight_key_entry[m2_end ? hold_entry : picked_flight];
+    compare.key_entry      = m2_end ? hold_entry : picked_flight;
     compare.candidate      = picked_candidate;
     compare.answered       = m2_update;
 
@@ -1396,13 +1432,38 @@ module match_loop
       if (take_move) assert (m2_free_two) else $error("no two free in-flight entries for a move");
     end
 
-  // two in-flight entries never name one slot
+  // a waiting change moves with its flow into the context's other bucket
   always_ff @(posedge clk)
-    if (!rst && !clear)
+    for (int c = 0; c < CONTEXTS; c++)
+      if (!rst && !clear && port_b_valid && port_b_source && ctx_target_valid[c] &&
+          ctx_target[c][1:0] == port_b_slot[1:0] && (ctx_target[c][2] ? port_b_in_2[c] : port_b_in_1[c]))
+        assert (port_b_destination[SLOT_W-1:2] == (ctx_target[c][2] ? ctx_bucket_1[c] : ctx_bucket_2[c]))
+          else $error("context %0d: move destination outside its buckets", c);
+
+  // the key copy of a move's destination finds the key port free and RW's key unchanged
+  flow_key_t copy_check;
+  always_ff @(posedge clk) begin
+    copy_check <= flight_key_write.key;
+    if (!rst && !clear && key_copy) begin
+      assert (!(m2_active && (m2_insert || m2_replace)) && !flight_key_write_valid)
+        else $error("key copy of entry %0d meets another key write", key_copy_entry);
+      assert (flight_key_write.key == copy_check) else $error("key of entry %0d changed before its copy", key_copy_entry);
+    end
+  end
+
+  // no operation in the M1 after a move needs its destination's slot
+  always_ff @(posedge clk)
+    if (!rst && !clear && destination_late && match_valid && odd_cycle)
+      assert (op.kind inside {PO_LOOKUP, PO_UPDATE, PO_END, PO_EPOCH, PO_DELETE_COMMIT})
+        else $error("maintenance operation in M1 while a move destination is written");
+
+  // two in-flight entries never name one slot, checked in the odd cycles, when every valid entry has its slot
+  always_ff @(posedge clk)
+    if (!rst && !clear && odd_cycle)
       for (int e = 0; e < FLIGHTS; e++)
         for (int f = e + 1; f < FLIGHTS; f++)
-          assert (!(fl_valid[e] && fl_valid[f] && fl_slot[e] == fl_slot[f]))
-            else $error("slot %h in the in-flight table twice", fl_slot[e]);
+          assert (!(fl_valid[e] && fl_valid[f] && fl_bucket[e] == fl_bucket[f] && fl_position[e] == fl_position[f]))
+            else $error("slot %h:%b in the in-flight table twice", fl_bucket[e], fl_position[e]);
 `endif
 
   assign idle = !match_valid && !m2_valid && !m3_write_valid && !m3_second_valid && !port_b_valid;

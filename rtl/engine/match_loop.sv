@@ -211,8 +211,8 @@ module match_loop
   assign context_hash = ctx_hash[context_status_entry];
 
   always_comb begin
-    context_status.stage    = late_stage_write && late_context == context_status_entry ? late_stage :
-                              ctx_stage[context_status_entry];
+    context_status.stage    = context_stage_t'(late_stage_write && late_context == context_status_entry
+                                               ? late_stage : ctx_stage[context_status_entry]);
     context_status.ended    = ctx_ended[context_status_entry];
     context_status.good     = ctx_good[context_status_entry];
     context_status.answered = ctx_answered[context_status_entry];
@@ -265,7 +265,7 @@ module match_loop
     owner  = flight_owner[flight_read_entry];
     flight_read.valid           = in_use[flight_read_entry];
     flight_read.slot            = flight_slot[flight_read_entry];
-    flight_read.lock            = fl_lock[flight_read_entry];
+    flight_read.lock            = flight_lock_t'(fl_lock[flight_read_entry]);
     flight_read.image_known     = fl_image_known[flight_read_entry];
     flight_read.key_entry       = flight_read_entry;
     flight_read.word_3          = read_word_3(flight_read_entry);
@@ -427,8 +427,13 @@ module match_loop
     end
     for (int e = 0; e < FLIGHTS; e++) m1_own_held[e] = held[e] && fl_hold_lane[e] == op.lane;
     for (int k = 0; k < 8; k++) begin
-      for (int e = 0; e < FLIGHTS; e++)
-        m1_hit[k][e] = (k < 4 ? m1_in_1[e] : m1_in_2[e]) && fl_position[e][k % 4];
+      logic [FLIGHTS-1:0] hits;
+      for (int e = 0; e < FLIGHTS; e++) begin
+        logic [3:0] position;
+        position = fl_position[e];
+        hits[e]  = (k < 4 ? m1_in_1[e] : m1_in_2[e]) && position[k % 4];
+      end
+      m1_hit[k]      = hits;
       m1_busy[k]     = pending_hit[k] || m1_hit[k] != '0;
       m1_flight[k]   = (pending_hit[k] ? late_new_flight : '0) | encode_flight(m1_hit[k]);
       m1_own_hold[k] = (m1_hit[k] & m1_own_held) != '0;
@@ -482,12 +487,14 @@ module match_loop
 
   always_comb begin
     logic [7:0] earlier;
-    earlier = '0;
+    logic [1:0] lane_places;
+    earlier     = '0;
+    lane_places = lane_undecided[op.lane];
     for (int k = 0; k < 8; k++) begin
       m1_first[k] = m1_usable[k] && earlier == '0;
       earlier[k]  = m1_usable[k];
     end
-    m1_older_undecided = lane_undecided[op.lane][!op.place] && lane_older[op.lane] == !op.place;
+    m1_older_undecided = lane_places[!op.place] && lane_older[op.lane] == !op.place;
   end
 
   // M1: a lane lookup goes round behind the lane's older RST while that RST is undecided (rst_wait,
@@ -502,10 +509,12 @@ module match_loop
   logic                        m1_rst_block, m1_rst_end;
 
   always_comb begin
-    logic spared;
+    logic       spared;
+    logic [1:0] waits;
+    waits        = rst_wait[op.lane];
     spared       = rst_behind[op.lane] && op.place != rst_place[op.lane];
     m1_rst_block = op.kind == PO_LOOKUP &&
-                   ((m1_older_undecided && rst_wait[op.lane][!op.place]) ||
+                   ((m1_older_undecided && waits[!op.place]) ||
                     (rst_open[op.lane] && rst_decided[op.lane] && !spared));
     m1_rst_end   = op.kind == PO_END && rst_open[op.lane] && op.request.tag == rst_tag[op.lane];
   end
@@ -865,10 +874,10 @@ module match_loop
   logic               image_bus;
 
   always_comb begin
-    allocate_lock = m2_lookup ? FL_READ : m2_replace && any_usable ? FL_REPLACE : m2_age ? FL_AGE :
-                    m2_insert || m2_replace ? FL_INSERT : FL_MOVE;
-    lock_bus      = !m2_cycle ? flight_rw.lock : m2_delete_commit || m2_age_commit || m2_move_commit ? FL_NONE :
-                    allocate_lock;
+    allocate_lock = flight_lock_t'(m2_lookup ? FL_READ : m2_replace && any_usable ? FL_REPLACE : m2_age ? FL_AGE :
+                                   m2_insert || m2_replace ? FL_INSERT : FL_MOVE);
+    lock_bus      = flight_lock_t'(!m2_cycle ? flight_rw.lock
+                                   : m2_delete_commit || m2_age_commit || m2_move_commit ? FL_NONE : allocate_lock);
     image_bus     = !m2_cycle || m2_insert || (m2_replace && !any_usable);
     for (int e = 0; e < FLIGHTS; e++) begin
       rw_entry_hit[e]       = flight_rw_valid && flight_rw.entry == FW'(e);
@@ -958,7 +967,7 @@ module match_loop
     late_stage_write <= !rst && !clear &&
                         (do_drop || do_miss || (clear_commit && m2_delete_commit) || do_round || take_job || take_read);
     late_wait        <= take_job || take_read;
-    late_stage       <= take_job || take_read ? CS_WAIT : do_round ? CS_ROUND : CS_FREE;
+    late_stage       <= context_stage_t'(take_job || take_read ? CS_WAIT : do_round ? CS_ROUND : CS_FREE);
     late_context     <= m2_op.context_number;
     late_candidate   <= picked_candidate;
     late_flight      <= take_read ? new_flight : picked_flight;
@@ -1060,6 +1069,11 @@ module match_loop
       lane_older     <= '0;
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
+        logic [7:0]             excluded;
+        logic [CANDIDATE_W-1:0] target;
+        excluded = ctx_excluded[c];
+        target   = ctx_target[c];
+
         // M2 of the cycle before
         if (late_stage_write && late_context == CW'(c)) begin
           ctx_stage[c] <= late_stage;
@@ -1074,12 +1088,12 @@ module match_loop
         // A port B write ends exclusions of its slot and cancels or moves a waiting change. The
         // target is kept as a candidate, because a move takes the flow to its other bucket.
         if (port_b_valid) begin
-          if (port_b_in_1[c]) ctx_excluded[c][{1'b0, port_b_slot[1:0]}] <= 1'b0;
-          if (port_b_in_2[c]) ctx_excluded[c][{1'b1, port_b_slot[1:0]}] <= 1'b0;
-          if (ctx_target_valid[c] && ctx_target[c][1:0] == port_b_slot[1:0] &&
-              (ctx_target[c][2] ? port_b_in_2[c] : port_b_in_1[c])) begin
+          if (port_b_in_1[c]) excluded[{1'b0, port_b_slot[1:0]}] = 1'b0;
+          if (port_b_in_2[c]) excluded[{1'b1, port_b_slot[1:0]}] = 1'b0;
+          if (ctx_target_valid[c] && target[1:0] == port_b_slot[1:0] &&
+              (target[2] ? port_b_in_2[c] : port_b_in_1[c])) begin
             if (port_b_delete) ctx_dead[c] <= 1'b1;
-            if (port_b_source) ctx_target[c] <= {!ctx_target[c][2], port_b_destination[1:0]};
+            if (port_b_source) ctx_target[c] <= {!target[2], port_b_destination[1:0]};
           end
         end
 
@@ -1090,7 +1104,7 @@ module match_loop
           if (context_rw.exclude &&
               !(port_b_valid && port_b_slot[1:0] == context_rw.candidate[1:0] &&
                 (context_rw.candidate[2] ? port_b_in_2[c] : port_b_in_1[c])))
-            ctx_excluded[c][context_rw.candidate] <= 1'b1;
+            excluded[context_rw.candidate] = 1'b1;
         end
 
         // taken by the front in F1
@@ -1101,8 +1115,12 @@ module match_loop
           ctx_good[c]         <= 1'b0;
           ctx_dead[c]         <= 1'b0;
           ctx_target_valid[c] <= 1'b0;
-          ctx_excluded[c]     <= '0;
+          excluded             = '0;
         end
+
+        // the exclusions of a context are gathered in a row and written once, because Icarus cannot
+        // write one bit of a row chosen by a loop variable
+        ctx_excluded[c] <= excluded;
       end
 
       // M2
@@ -1120,21 +1138,34 @@ module match_loop
             ctx_good[c]  <= m2_op.request.side;
           end
 
-      // lane order
-      for (int l = 0; l < PORTS; l++)
-        for (int p = 0; p < 2; p++)
-          if (place_decided_record[l][p]) begin
-            lane_undecided[l][p] <= 1'b0;
-            lane_older[l]        <= !1'(p);
-          end
-      if (m2_active && m2_lookup && !m2_update) begin
-        if (lookup_decided_m2) begin
-          lane_undecided[m2_op.lane][m2_op.place] <= 1'b0;
-          lane_older[m2_op.lane]                  <= !m2_op.place;
-        end else if (m2_first_pass) begin
-          lane_undecided[m2_op.lane][m2_op.place] <= 1'b1;
-          if (!lane_undecided[m2_op.lane][!m2_op.place]) lane_older[m2_op.lane] <= m2_op.place;
+      // lane order, gathered in a copy of the flags and written once
+      begin
+        logic [PORTS-1:0][1:0] undecided;
+        logic [1:0]            places, decided, m2_places;
+        undecided = lane_undecided;
+        for (int l = 0; l < PORTS; l++) begin
+          places  = undecided[l];
+          decided = place_decided_record[l];
+          for (int p = 0; p < 2; p++)
+            if (decided[p]) begin
+              places[p]     = 1'b0;
+              lane_older[l] <= !1'(p);
+            end
+          undecided[l] = places;
         end
+        if (m2_active && m2_lookup && !m2_update) begin
+          places    = undecided[m2_op.lane];
+          m2_places = lane_undecided[m2_op.lane];
+          if (lookup_decided_m2) begin
+            places[m2_op.place]    = 1'b0;
+            lane_older[m2_op.lane] <= !m2_op.place;
+          end else if (m2_first_pass) begin
+            places[m2_op.place] = 1'b1;
+            if (!m2_places[!m2_op.place]) lane_older[m2_op.lane] <= m2_op.place;
+          end
+          undecided[m2_op.lane] = places;
+        end
+        lane_undecided <= undecided;
       end
     end
   end
@@ -1158,9 +1189,15 @@ module match_loop
       rst_check   <= '0;
       rst_waiting <= '0;
     end else begin
+      logic [PORTS-1:0][1:0] waits;
+      logic [1:0]            places, decided, lane_waits;
+      waits = rst_wait;
       rst_check <= '0;
       for (int l = 0; l < PORTS; l++) begin
-        if (rst_behind[l] && !lane_undecided[l][!rst_place[l]]) rst_behind[l] <= 1'b0;
+        places     = lane_undecided[l];
+        decided    = place_decided_record[l];
+        lane_waits = waits[l];
+        if (rst_behind[l] && !places[!rst_place[l]]) rst_behind[l] <= 1'b0;
         if (rst_waiting[l] && ctx_stage[rst_context[l]] == CS_FREE) begin
           rst_open[l]    <= 1'b0;
           rst_waiting[l] <= 1'b0;
@@ -1169,23 +1206,25 @@ module match_loop
 
         // decided by RW
         for (int p = 0; p < 2; p++)
-          if (place_decided_record[l][p]) begin
-            rst_wait[l][p] <= 1'b0;
+          if (decided[p]) begin
+            lane_waits[p] = 1'b0;
             if (rst_open[l] && !rst_decided[l] && rst_place[l] == 1'(p)) begin
               rst_decided[l] <= 1'b1;
-              rst_behind[l]  <= lane_undecided[l][!1'(p)] && lane_older[l] == !1'(p);
+              rst_behind[l]  <= places[!1'(p)] && lane_older[l] == !1'(p);
               rst_check[l]   <= 1'b1;
             end
           end
+        waits[l] = lane_waits;
       end
 
       // M2 of a lane lookup with RST
       if (m2_active && m2_lookup && !m2_update && (m2_op.request.tcp_flags & TCP_RST) != '0) begin
+        lane_waits = waits[m2_op.lane];
         if (lookup_decided_m2) begin
-          rst_wait[m2_op.lane][m2_op.place] <= 1'b0;
+          lane_waits[m2_op.place] = 1'b0;
           if (rst_place[m2_op.lane] == m2_op.place && !rst_decided[m2_op.lane]) rst_open[m2_op.lane] <= 1'b0;
         end else begin
-          if (m2_first_pass) rst_wait[m2_op.lane][m2_op.place] <= 1'b1;
+          if (m2_first_pass) lane_waits[m2_op.place] = 1'b1;
           if ((take_read || take_job) && !rst_open[m2_op.lane]) begin
             rst_open[m2_op.lane]    <= 1'b1;
             rst_place[m2_op.lane]   <= m2_op.place;
@@ -1196,7 +1235,9 @@ module match_loop
             rst_context[m2_op.lane] <= act_context;
           end
         end
+        waits[m2_op.lane] = lane_waits;
       end
+      rst_wait <= waits;
 
       // end status of the RST frame, M2 of the cycle before
       if (rst_end) begin
@@ -1247,7 +1288,7 @@ module match_loop
     read.slot          = take_slot;
     read.words         = 4'b1111;
     tag                = '0;
-    tag.kind           = take_replace ? READ_REPLACE : m2_move ? READ_MOVE : m2_age ? READ_AGE : READ_LOOKUP;
+    tag.kind           = read_kind_t'(take_replace ? READ_REPLACE : m2_move ? READ_MOVE : m2_age ? READ_AGE : READ_LOOKUP);
     tag.context_number = act_context;
     tag.flight         = new_flight;
     tag.candidate      = take_candidate;
@@ -1260,7 +1301,7 @@ module match_loop
     write.data         = m2_end ? {hold_word_3_next, 108'd0} : insert_record;
 
     compare                = '0;
-    compare.kind           = m2_end ? JOB_EXPORT : JOB_LOOKUP;
+    compare.kind           = job_kind_t'(m2_end ? JOB_EXPORT : JOB_LOOKUP);
     compare.context_number = act_context;
     compare.flight         = m2_end ? hold_entry : picked_flight;
     compare.key_entry      = m2_end ? hold_entry : picked_flight;
@@ -1284,17 +1325,17 @@ module match_loop
     event_out.generation    = maint_entry.generation;
     event_out.flight        = new_flight;
     event_out.release_entry = maint_entry.release_entry;
-    event_out.kind          = m2_lookup ? EV_MISS : m2_epoch ? EV_EPOCH : m2_end ? EV_END : EV_VISIBLE;
+    event_out.kind          = event_kind_t'(m2_lookup ? EV_MISS : m2_epoch ? EV_EPOCH : m2_end ? EV_END : EV_VISIBLE);
 
     replay_out                = '0;
-    replay_out.kind           = m2_update ? REPLAY_UPDATE : REPLAY_LOOKUP;
+    replay_out.kind           = replay_kind_t'(m2_update ? REPLAY_UPDATE : REPLAY_LOOKUP);
     replay_out.context_number = act_context;
 
     result          = '0;
     result.flight   = take_entry ? new_flight : maint_entry.flight;
     result.flight_2 = take_move ? new_flight_2 : maint_entry.flight_2;
-    result.code     = do_retry ? MR_RETRY : do_search ? MR_SEARCH : do_abandon ? MR_ABANDON :
-                      take_replace || take_move || take_age ? MR_COMMIT_PENDING : MR_DONE;
+    result.code     = maint_code_t'(do_retry ? MR_RETRY : do_search ? MR_SEARCH : do_abandon ? MR_ABANDON :
+                                    take_replace || take_move || take_age ? MR_COMMIT_PENDING : MR_DONE);
 
     observed            = '0;
     observed.lane       = m2_op.lane;
@@ -1306,8 +1347,8 @@ module match_loop
     observed.good       = m2_op.request.side;
     observed.miss       = m2_lookup;
     observed.code       = V_DROP_NOSTATE;
-    observed.kind       = m2_lookup ? ORDER_LOOKUP : m2_end ? ORDER_END : m2_epoch ? ORDER_EPOCH :
-                          take_insert ? ORDER_VISIBLE : ORDER_COMMIT;
+    observed.kind       = order_kind_t'(m2_lookup ? ORDER_LOOKUP : m2_end ? ORDER_END : m2_epoch ? ORDER_EPOCH :
+                                        take_insert ? ORDER_VISIBLE : ORDER_COMMIT);
 
     read_cmd     <= read;
     read_tag     <= tag;
@@ -1382,16 +1423,20 @@ module match_loop
     if (rst || clear) begin
       flows <= '0;
     end else if (m2_active) begin
+      logic [PORTS-1:0] unest_up, unest_down;
+      unest_up   = '0;
+      unest_down = '0;
       if (lookup_decided_m2) begin
-        place_decided[m2_op.lane][m2_op.place] <= 1'b1;
-        place_release[m2_op.lane][m2_op.place] <= 1'b1;
+        place_decided[m2_op.lane] <= 2'b01 << m2_op.place;
+        place_release[m2_op.lane] <= 2'b01 << m2_op.place;
       end
       if (take_insert) begin
-        unest_delta[{maint_entry.key.pair, maint_entry.state.opener}].up <= 1'b1;
+        unest_up[{maint_entry.key.pair, maint_entry.state.opener}] = 1'b1;
         flows <= flows + 17'd1;
       end
-      if (clear_commit && commit_unest) unest_delta[commit_port].down <= 1'b1;
-      if (end_status && hold_found && m2_op.request.side && hold_unest_down) unest_delta[hold_port].down <= 1'b1;
+      if (clear_commit && commit_unest) unest_down[commit_port] = 1'b1;
+      if (end_status && hold_found && m2_op.request.side && hold_unest_down) unest_down[hold_port] = 1'b1;
+      for (int q = 0; q < PORTS; q++) unest_delta[q] <= {unest_up[q], unest_down[q]};
       if (clear_commit || (end_status && hold_delete)) flows <= flows - 17'd1;
       events.lookup     <= m2_first_pass;
       events.miss       <= do_miss;
@@ -1434,11 +1479,14 @@ module match_loop
 
   // a waiting change moves with its flow into the context's other bucket
   always_ff @(posedge clk)
-    for (int c = 0; c < CONTEXTS; c++)
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic [CANDIDATE_W-1:0] target;
+      target = ctx_target[c];
       if (!rst && !clear && port_b_valid && port_b_source && ctx_target_valid[c] &&
-          ctx_target[c][1:0] == port_b_slot[1:0] && (ctx_target[c][2] ? port_b_in_2[c] : port_b_in_1[c]))
-        assert (port_b_destination[SLOT_W-1:2] == (ctx_target[c][2] ? ctx_bucket_1[c] : ctx_bucket_2[c]))
+          target[1:0] == port_b_slot[1:0] && (target[2] ? port_b_in_2[c] : port_b_in_1[c]))
+        assert (port_b_destination[SLOT_W-1:2] == (target[2] ? ctx_bucket_1[c] : ctx_bucket_2[c]))
           else $error("context %0d: move destination outside its buckets", c);
+    end
 
   // the key copy of a move's destination finds the key port free and RW's key unchanged
   flow_key_t copy_check;
@@ -1454,7 +1502,8 @@ module match_loop
   // no operation in the M1 after a move needs its destination's slot
   always_ff @(posedge clk)
     if (!rst && !clear && destination_late && match_valid && odd_cycle)
-      assert (op.kind inside {PO_LOOKUP, PO_UPDATE, PO_END, PO_EPOCH, PO_DELETE_COMMIT})
+      assert (op.kind == PO_LOOKUP || op.kind == PO_UPDATE || op.kind == PO_END || op.kind == PO_EPOCH
+              || op.kind == PO_DELETE_COMMIT)
         else $error("maintenance operation in M1 while a move destination is written");
 
   // two in-flight entries never name one slot, checked in the odd cycles, when every valid entry has its slot

@@ -156,7 +156,7 @@ module record_path
         default:     r0_kind = IN_REPLACE;
       endcase
     end else if (take_job) begin
-      r0_kind = job_first.kind == JOB_EXPORT ? IN_EXPORT : IN_JOB;
+      r0_kind = input_kind_t'(job_first.kind == JOB_EXPORT ? IN_EXPORT : IN_JOB);
     end
   end
 
@@ -267,6 +267,10 @@ module record_path
 
   always_ff @(posedge clk) older_sample <= place_older_undecided;
 
+  logic [1:0] older_lane;
+
+  assign older_lane = older_sample[r2_fields.lane];
+
   // R2: compare completed, state event and expiry from word 3
 
   logic                      r2_lookup, r2_job;
@@ -306,7 +310,7 @@ module record_path
   assign deny_other_now = !state.permit && r2_fields.side != state.opener;
   assign insert_now     = r2_job && flight_read.lock == FL_INSERT;
   assign own_hold_now   = r2_job && flight_read.hold && flight_read.hold_lane == r2_fields.lane;
-  assign older_now      = older_sample[r2_fields.lane][r2_fields.place];
+  assign older_now      = older_lane[r2_fields.place];
   assign same_now       = live && key_equal;
   assign blocked_now    = deny_other_now || insert_now;
   assign locked_now     = r2_job && (flight_read.lock != FL_NONE || flight_read.writes[1]);
@@ -530,8 +534,8 @@ module record_path
   replay_kind_t         round_kind;
 
   assign go_round   = differs || own_round || order_round || update_round || rst_apply;
-  assign round_kind = rst_apply ? REPLAY_DELETE : (rw_answered || verdict) && !own_round && !order_round
-                    ? REPLAY_UPDATE : REPLAY_LOOKUP;
+  assign round_kind = replay_kind_t'(rst_apply ? REPLAY_DELETE : (rw_answered || verdict) && !own_round && !order_round
+                                   ? REPLAY_UPDATE : REPLAY_LOOKUP);
 
   assign context_rw_valid          = lookup;
   assign context_rw.context_number = rw_context;
@@ -553,9 +557,9 @@ module record_path
   always_comb begin
     place_release = '0;
     place_decided = '0;
-    if (miss_replace || drop_unanswered) place_release[rw_fields.lane][rw_fields.place] = 1'b1;
+    if (miss_replace || drop_unanswered) place_release[rw_fields.lane] = 2'b01 << rw_fields.place;
     if (verdict || miss_replace || handover || drop_unanswered)
-      place_decided[rw_fields.lane][rw_fields.place] = 1'b1;
+      place_decided[rw_fields.lane] = 2'b01 << rw_fields.place;
   end
 
   assign handover_raise_valid = handover;
@@ -598,12 +602,19 @@ module record_path
       hit_seen           <= hit_row;
       false_positive_seen <= differs;
 
-      unest_delta <= '0;
-      if (state_apply && unestablished(old_state) && rw_change.next_state != ST_NEW)
-        unest_delta[{rw_key.pair, old_state.opener}].down <= 1'b1;
-      if (replace_same) begin
-        if (unestablished(old_state)) unest_delta[{rw_key.pair, old_state.opener}].down <= 1'b1;
-        unest_delta[{rw_key.pair, maint_entry.state.opener}].up <= 1'b1;
+      // the count changes are gathered in flag vectors, because Icarus cannot write a member of an
+      // array element chosen by a signal
+      begin
+        logic [PORTS-1:0] unest_up, unest_down;
+        unest_up   = '0;
+        unest_down = '0;
+        if (state_apply && unestablished(old_state) && rw_change.next_state != ST_NEW)
+          unest_down[{rw_key.pair, old_state.opener}] = 1'b1;
+        if (replace_same) begin
+          if (unestablished(old_state)) unest_down[{rw_key.pair, old_state.opener}] = 1'b1;
+          unest_up[{rw_key.pair, maint_entry.state.opener}] = 1'b1;
+        end
+        for (int q = 0; q < PORTS; q++) unest_delta[q] <= {unest_up[q], unest_down[q]};
       end
     end
   end
@@ -630,7 +641,7 @@ module record_path
     replay.kind           <= round_kind;
     replay.context_number <= rw_context;
 
-    maint_commit.code     <= age_expired || move_copy ? MC_COMMIT : replace_differs ? MC_RETRY : MC_DONE;
+    maint_commit.code     <= maint_commit_code_t'(age_expired || move_copy ? MC_COMMIT : replace_differs ? MC_RETRY : MC_DONE);
     maint_commit.excluded <= replace_differs ? 8'(1) << rw_candidate : '0;
 
     event_kind       <= EV_CLOSED;
@@ -656,7 +667,7 @@ module record_path
     export_aged <= age_expired;
 
     order_decided            <= '0;
-    order_decided.kind       <= replace_same ? ORDER_VISIBLE : ORDER_LOOKUP;
+    order_decided.kind       <= order_kind_t'(replace_same ? ORDER_VISIBLE : ORDER_LOOKUP);
     order_decided.record_path <= 1'b1;
     order_decided.miss       <= miss_replace;
     order_decided.replace    <= miss_replace || replace_same;

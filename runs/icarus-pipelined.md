@@ -2,110 +2,108 @@
 
 `make icarus-xcheck ENGINE=pipelined` builds the chip with flow_engine_pipe in
 place of flow_engine (PIPELINED_ENGINE) and runs the four-state testbench of
-the one-cycle chip unchanged. Icarus 13 does not yet elaborate the pipelined
-units, so the run stops before simulation. The one-engine run and its
-negative run pass as before.
+the one-cycle chip unchanged. Icarus 13 now elaborates every pipelined unit,
+and the run goes to its end. No control output is ever X or Z, but the
+engine stops at the first new flow and the chip forwards no frame, so the run
+fails its forwarding check.
 
-## Cause
+## Cause of the rejected lines
 
-The pipelined units use forms that Icarus 13 rejects:
+The pipelined units used forms that Icarus 13 rejects:
 
-- struct assignment patterns with member names, a syntax error (12 statements in six units);
+- struct assignment patterns with member names, a syntax error;
 - a variable index ahead of the last dimension of a multi-dimensional packed
   array, such as `state[lane][place]` inside a for loop or
   `lane_undecided[m2_op.lane][m2_op.place]`, where Icarus asks for a constant,
   and likewise an index into a struct member that is itself an array;
-- a conditional between enum constants assigned to an enum variable, which
-  Icarus treats as an assignment needing an explicit cast;
+- a conditional between enum constants assigned to an enum variable, and an
+  element of a packed array of enums, which Icarus treats as assignments
+  needing an explicit cast;
 - an assignment to a part-select of a struct member, and an indexed
   part-select of a struct member with a variable base (`cfg.port_zone`);
 - any assignment pattern inside `?:` or assigned to an element of a packed
-  array, even a positional one.
+  array, even a positional one;
+- `inside` in an assertion.
 
 Icarus stops with an internal assertion (netmisc.cc:382, elab_lval.cc:1406
-or elab_expr.cc:461) in flow_walks, match_loop, new_flow_unit, record_path
-and verdict_places, so one compile shows only part of the list. The table
-below was found in a copy of the RTL in which each reported index was
-replaced by a constant and each reported pattern by a concatenation, and the
-compile repeated per unit until only the enum errors were left. Those
-substitutions break the logic and served only to reach the next error.
+or elab_expr.cc:461) on several of these, so one compile shows only part of
+them. The rest were found by compiling each unit alone and stepping past each
+reported line in a copy.
 
-## Fix so far
+## Rewrites
 
-Every named pattern is now positional, in the declared field order, or a
-concatenation where Icarus cannot elaborate a pattern (inside `?:` in
-sram_queues, on elements of packed arrays in verdict_places). The walk
-entries are reset with `{RELEASES{ENTRY_FREE}}`. The logic is unchanged, and
+| Form | Rewrite |
+|---|---|
+| named pattern | positional pattern in the declared field order, or a concatenation inside `?:` and on packed-array elements |
+| for loop over the lanes in verdict_places | generate loop, one always block per lane for the next state and the verdict words |
+| read of one place of a row | the row is copied to a local variable (`lane_places`, `waits`, `older_lane`) and indexed there |
+| non-blocking write of one bit of a row | the rows are gathered in a blocking copy in the same order and written once (context exclusions, lane order and RST waits in match_loop), or a one-hot shift where the row was cleared just before (`place_decided`, `place_release`) |
+| member of an array element chosen by a signal | flag vectors (`unest_up`, `unest_down`) or the whole element (`share_flags`, `pending_delta`) |
+| enum select | cast to the enum type |
+| struct member part-select | a plain vector copy (`port_zones`, the lowest-flag steps) |
+
+The order of the writes is kept, so the last write of a cycle still wins.
 Verilator's width check in `make lint-pipe` passes, which matters because
 Icarus concatenates the elements of a positional pattern instead of sizing
-each to its field.
+each to its field. Eight planted faults whose original text changed were
+moved to the new text with the same fault.
 
-The other forms remain. A variable index on a row and then a bit needs
-either a row variable or a generate loop in place of the for loop, and in an
-always_ff block a row variable changes the logic where several non-blocking
-writes reach one row in a cycle, so these lines are left to their units.
-match_loop's M1 search (lines 405 to 479) is being rewritten on another
-branch at the same time.
-
-| Unit | Variable index ahead of the last | Enum conditional | Other |
-|---|---|---|---|
-| match_loop | 405, 406, 413, 414, 467, 468, 479, 1019, 1020, 1034, 1067, 1068, 1073, 1076, 1077, 1259, 1260, 1263, 1266, 1267 | 214, 266, 794, 796, 893, 1123, 1136, 1160, 1163, 1169, 1182 | |
-| verdict_places | 121, 126 to 128, 135, 137, 139 to 142, 145, 147, 149, 150, 155, 162, 163, 209, 210, 220, 221, 232, 247, 249, 257, 267 | | |
-| record_path | 321, 500, 502, 547, 549, 550 | 156, 477, 565, 605 | |
-| new_flow_unit | 89 to 91, 100, 101, 1311, 1312 (90 and 91 were changed in the copy with 89) | 930 | 88 and 982 to 983, member part-selects; 1043 to 1044, patterns inside `?:` |
-| flow_walks | 100, 101 | | |
-| maintenance | | 250 | |
-
-That is 83 lines. engine_front and sram_queues elaborate on their own, and
-flow_engine_pipe has no line of its own in the list. Line numbers are those
-of commit bdd17c5.
+lane_egress line 438 had the same enum select, which broke the one-engine
+run once it was merged. It is cast as well.
 
 ## Results
 
-Commit e0372b4, Icarus Verilog 13.0.
+Commit c994953 (main b87a404 merged), Icarus Verilog 13.0, Verilator 5.046.
 
-| Run | Before (main 8b8e510) | After |
+| Run | Before | After |
 |---|---|---|
-| `make icarus-xcheck` | not run | pass, 10,186,032 samples, none X or Z; frames out of ports 0 and 1 are 2 and 3; 8 SRAM reads, 6 writes; 1 min 47 s |
-| `make icarus-xcheck-negative` | not run | passes, the copy with TX_CTL open fails with 156,002 of 663,002 samples from rgmii_tx_ctl[0] at 0.500 us |
-| `make icarus-xcheck ENGINE=pipelined` | no target; the same iverilog command gives 24 messages on 12 statements, all syntax errors | no syntax error; errors on 65 lines of six units in one compile, then the internal assertion |
+| `make icarus-xcheck` | fails to elaborate on main 63422df (lane_egress line 438); on 46267e2 10,186,032 samples, none X or Z | pass, 10,186,032 samples, none X or Z; frames out of ports 0 and 1 are 2 and 3; 8 SRAM reads, 6 writes |
+| `make icarus-xcheck-negative` | | pass, the copy with TX_CTL open fails 156,002 of 663,002 samples from rgmii_tx_ctl[0] at 0.500 us |
+| `make icarus-xcheck ENGINE=pipelined` | no target; on main 8b8e510 the same iverilog command gives 24 syntax messages on 12 statements | runs to 300 us; 10,183,000 samples, none X or Z; 0 of 3 and 0 of 2 frames forwarded, no SRAM access, so it fails |
+| `make icarus-xcheck-negative ENGINE=pipelined` | no target | pass, 156,002 of 663,002 samples fail from rgmii_tx_ctl[0] at 0.500 us |
+| `make pipe-engine-test` | main b87a404: 46 cases, 1 failing check (release-kinds verdict, 4), 3 known misses | the same, and the output is identical line for line |
 
 ```
-rtl/engine/match_loop.sv:405: error: A reference to a net or variable (`e') is not allowed in a constant expression.
-rtl/engine/match_loop.sv:794: error: This assignment requires an explicit cast.
-rtl/engine/new_flow_unit.sv:88: sorry: Assignments to part selects of a struct member are not yet supported.
-:0: assert: ../netmisc.cc:382: failed assertion indices.size()+1 == packed_dims.size()
+ERROR: rtl/engine/record_path.sv:781: compare job pushed in an even cycle
+       Time: 6666667  Scope: tb_chip_xcheck.dut.engine.record
+FAIL forwarding, 0 of 3 frames out of port 1 at 300.000 us
+FAIL forwarding, 0 of 2 frames out of port 0 at 300.000 us
+xcheck: frames out per port 0 0 0 0 0 0 0 0, sram reads 0 writes 0
+xcheck: 10183000 passed, 2 failed, sampled every 1 ns from 0.5 us to 300.0 us
 ```
 
-## Elaborated engine, a trial outside the make targets
+Every pipelined unit testbench passes after the rewrites (`make lint lint-pipe
+pipe-front-test pipe-match-test pipe-record-test pipe-newflow-test
+pipe-walks-test`, and `make lint ENGINE=pipelined`). The plants on changed
+lines were run alone and are caught: the six of verdict_places, four of the
+match loop, three of the record path and the lane's late_kept_behind_its_hash.
 
-To see whether the chip runs with the pipelined engine at all in four
-states, the engine was elaborated by Yosys and written back as Verilog:
+## The stall
 
-```
-read_slang -D PIPELINED_ENGINE <packages> <units> <pipelined units> --top flow_engine_pipe
-proc; bwmuxmap; bmuxmap; demuxmap; memory_collect; opt_clean; write_verilog -noattr
-```
+A dump of the engine from 239 to 247 us, on the same RTL, shows the first lookup of lane 0
+arriving at 240.527 us, its end status at 240.740 us, the classifier request
+at 240.820 us and the answer at 242.580 us. After that the engine sends no
+verdict and no SRAM command, and lane 0's link_ready stays low from
+241.260 us on, with its third message waiting.
 
-The chip with that netlist in place of the RTL ran 300 us with 10,183,000
-samples and no X or Z on any control output, but it forwarded no frame (0 of
-3 and 0 of 2) and made no SRAM access. The first lookup reaches the engine
-at 240.527 us, and its verdict_valid, SRAM command valid and classify_valid
-are unknown from 242.753, 242.873 and 242.887 us on. The first registers to
-turn unknown are verdict_places' end_ready at 240.647 us, where end_tag_next of a lane with no end status yet
-comes from link_rx's end tags, which have no reset, then match_loop's
-m2_frame_match at 240.660 us, new_flow_unit's early_match at 240.807 us and
-its count_step_valid at 240.967 us. A reset of link_rx's end tags in a copy
-changed nothing at the outputs.
+The first registers to turn unknown are verdict_places' end_ready and
+match_loop's m1_frame_match at 240.647 us. end_ready compares end_tag_next
+with the waiting places, and end_tag_next of an empty end queue comes from
+link_rx's end tags, which have no reset. Then new_flow_unit's pending_match
+turns unknown at 240.793 us and its early_match and attach_match at
+240.807 us. At 247 us match_loop's ctx_target_valid and held,
+new_flow_unit's count_step, pending_bucket and pending_fp, and
+record_path's event_pending and rw_pending hold unknown bits. The cause of
+the stall has not been found, and the Verilator testbenches cannot show it,
+because they start every register at a random known value.
 
-The netlist turns every if and case into a multiplexer, so an unknown
-select spreads where the RTL takes the else branch. The trial therefore
-cannot tell a real dependence on an unknown value from that pessimism, and
-it is no substitute for the run on the RTL. It is not committed as a target.
+record_path's assertion "compare job pushed in an even cycle" reports once at
+6.667 ns, the first core clock edge. The assertion is gated by clear but not
+by the reset.
 
 ## Not checked
 
-The four-state run of the chip on the pipelined RTL has not been made, and
-`make icarus-xcheck-negative ENGINE=pipelined` stops at the same elaboration
-errors. The lists above come from Icarus's own messages and are complete
-only for verdict_places and maintenance.
+The stall's cause, and whether it is a fault of the design or only of its
+unknown start values, is open. The full plant lists (`make pipe-front-plant`,
+`make pipe-match-plant`, `make pipe-record-plant`, `make lane-plant`) were not
+run, only the plants named above.

@@ -119,7 +119,7 @@ route. The chip therefore still uses the one-cycle engine.
 | A lane whose every frame meets a false positive has less than a tenth spare | engine_front and verdict_places give a lane two undecided lookups, so every lane keeps up with 64-byte frames a tenth over line rate and the false-positive lane keeps line rate, but its two passes take about 80 cycles with the testbench's SRAM; rst_open (model rule 36) is not built in match_loop, and cadence-spare still measures one frame's pick to its end status | tenth-spare-shared 46.3 cycles a frame against 45.4 offered, shared-rate 50.4 against 50.4 (was 89.0), cadence-spare 49.6 to 51.2, `make pipe-engine-test` on commit 9d12b70 (runs/lane-two-lookups.md) |
 | The pipelined engine's testbench misses | the engine answers frames attached in the two cycles after an abandon with V_DROP_ABANDON, which the model cannot follow (abandon-order, and the verdict check of release-kinds, which fails with it); flows-epoch differs from the model on seeds 4 and 7 where a lane is reset before the classifier answers, because the model classifies at the miss; a move can be held off as long as lookups of the flow it moves keep the source slot in flight (found at probes above line rate, not bounded) | 39 of 42 cases, `make pipe-engine-test` on commit 0596f6b (runs/pipe-engine-integration.md) |
 | The pipelined engine is not in the top-level testbench | the top-level testbench's decision probe reads the one-cycle engine's match stage, and nothing drives the model from the pipelined engine's order stream at the top level yet | |
-| The pipelined engine forwards nothing in the four-state run | Icarus 13 elaborates the chip with flow_engine_pipe and no control output is ever X or Z, but unknown values reach the new-flow unit's matches at the first new flow, and the engine then sends no verdict and no SRAM command; the cause is not found | `make icarus-xcheck ENGINE=pipelined` on commit c994953: 10,183,000 samples, none X or Z, 0 of 5 frames forwarded (runs/icarus-pipelined.md) |
+| The pipelined engine forwards nothing in the four-state run | Icarus 13 elaborates the chip with flow_engine_pipe and no control output is ever X or Z, but new_flow_unit's generation RAM has no start value, so the first new flow's offer carries an unknown generation and the engine sends no verdict and no SRAM command; with the RAM set to zero in a copy the first flow passes and the reply stalls in sram_queues | `make icarus-xcheck ENGINE=pipelined` on commit c994953: 10,183,000 samples, none X or Z, 0 of 5 frames forwarded (runs/icarus-pipelined.md) |
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |
 | Structured key sets fail more inserts than random keys | a property of keyed tabulation hashing; 16 fill rounds removed the correlation between table entries, but about 1 fill in 50 of a one-client key set still fails over 100 inserts | runs/model-full.md |
 | Top-level cases shared_fingerprint and cx_retry_old_image | a lookup that goes round after a false positive holds its lane in the one-cycle engine, so a lane at 64-byte line rate whose every frame meets a shared fingerprint falls behind; the pipelined engine gives a lane two undecided lookups, and its testbench keeps line rate on such a lane, but it is not in the top-level testbench yet | tests/cases/tb_known_failures.txt |

@@ -5,7 +5,8 @@ place of flow_engine (PIPELINED_ENGINE) and runs the four-state testbench of
 the one-cycle chip unchanged. Icarus 13 now elaborates every pipelined unit,
 and the run goes to its end. No control output is ever X or Z, but the
 engine stops at the first new flow and the chip forwards no frame, so the run
-fails its forwarding check.
+fails its forwarding check. The first stall comes from new_flow_unit's
+generation RAM, which has no start value.
 
 ## Cause of the rejected lines
 
@@ -93,9 +94,27 @@ link_rx's end tags, which have no reset. Then new_flow_unit's pending_match
 turns unknown at 240.793 us and its early_match and attach_match at
 240.807 us. At 247 us match_loop's ctx_target_valid and held,
 new_flow_unit's count_step, pending_bucket and pending_fp, and
-record_path's event_pending and rw_pending hold unknown bits. The cause of
-the stall has not been found, and the Verilator testbenches cannot show it,
-because they start every register at a random known value.
+record_path's event_pending and rw_pending hold unknown bits. The Verilator
+testbenches cannot show any of this, because they start every register and
+RAM word at a random known value.
+
+The offer that new_flow_unit makes to the maintenance register at
+242.607 us has an unknown generation (bits 209 and 208 of the entry). The
+generation RAM has no start value, and a created entry's generation is its
+old value plus one, so in four states it stays unknown for good. In a copy of
+the RTL with the generation RAM set to zero by an initial block, the run got
+further:
+
+| Run on a copy | Lane 0 flow, port 1 out | Reply, port 0 out | SRAM reads, writes | Samples, none X or Z |
+|---|---|---|---|---|
+| RTL of this commit | 0 of 3 | 0 of 2 | 0, 0 | 10,183,000 |
+| generation RAM set to zero | 3 of 3 | 0 of 2 | 4, 4 | 10,184,819 |
+
+With the generation set, sram_queues reports "read count lost" 2,910 times
+and "read queue overflow" and "read tags overflow" 1,455 times each from
+261.207 us on, around the reply's lookup, so a second unknown start value is
+likely there. Neither change is in this branch, because each changes the
+design's start values and belongs to its unit.
 
 record_path's assertion "compare job pushed in an even cycle" reports once at
 6.667 ns, the first core clock edge. The assertion is gated by clear but not
@@ -103,7 +122,7 @@ by the reset.
 
 ## Not checked
 
-The stall's cause, and whether it is a fault of the design or only of its
-unknown start values, is open. The full plant lists (`make pipe-front-plant`,
+The second stall, at the reply's lookup, is not traced, and whether the FPGA's
+zero start of its RAMs is enough for the design was not checked. The full plant lists (`make pipe-front-plant`,
 `make pipe-match-plant`, `make pipe-record-plant`, `make lane-plant`) were not
 run, only the plants named above.

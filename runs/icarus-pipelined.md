@@ -54,7 +54,7 @@ run once it was merged. It is cast as well.
 
 ## Results
 
-Commit c994953 (main b87a404 merged), Icarus Verilog 13.0, Verilator 5.046.
+Icarus runs on commit c994953 (main b87a404 merged), whose RTL the later merges of main left unchanged; pipe-engine-test also after the merge of main ca23039. Icarus Verilog 13.0, Verilator 5.046.
 
 | Run | Before | After |
 |---|---|---|
@@ -62,7 +62,7 @@ Commit c994953 (main b87a404 merged), Icarus Verilog 13.0, Verilator 5.046.
 | `make icarus-xcheck-negative` | | pass, the copy with TX_CTL open fails 156,002 of 663,002 samples from rgmii_tx_ctl[0] at 0.500 us |
 | `make icarus-xcheck ENGINE=pipelined` | no target; on main 8b8e510 the same iverilog command gives 24 syntax messages on 12 statements | runs to 300 us; 10,183,000 samples, none X or Z; 0 of 3 and 0 of 2 frames forwarded, no SRAM access, so it fails |
 | `make icarus-xcheck-negative ENGINE=pipelined` | no target | pass, 156,002 of 663,002 samples fail from rgmii_tx_ctl[0] at 0.500 us |
-| `make pipe-engine-test` | main b87a404: 46 cases, 1 failing check (release-kinds verdict, 4), 3 known misses | the same, and the output is identical line for line |
+| `make pipe-engine-test` | main ca23039: 48 cases, 1 failing check (release-kinds verdict, 4), 5 known misses | the same, and the output is identical line for line (on main b87a404 also, 46 cases) |
 
 ```
 ERROR: rtl/engine/record_path.sv:781: compare job pushed in an even cycle

@@ -97,8 +97,8 @@ module flow_walks
         unest_count[port]               <= unest_next;
         pending_count[port]             <= pending_next;
         unest_at_cap[port]              <= unest_next >= cfg.unest_cap;
-        share_flags[port].at_share      <= pending_next >= cfg.pending_share;
-        share_flags[port].below_share   <= 9'(pending_next) + 9'd1 >= 9'(cfg.pending_share);
+        share_flags[port]               <= {pending_next >= cfg.pending_share,
+                                            9'(pending_next) + 9'd1 >= 9'(cfg.pending_share)};
       end
     end
   end
@@ -447,7 +447,7 @@ module flow_walks
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      entry_state    <= '{default: ENTRY_FREE};
+      entry_state    <= {RELEASES{ENTRY_FREE}};
       entry_started  <= '0;
       entry_unread   <= '0;
       entry_cursor   <= '0;
@@ -461,7 +461,7 @@ module flow_walks
       close_push     <= 1'b0;
       close_job      <= '0;
     end else if (clear) begin
-      entry_state    <= '{default: ENTRY_FREE};
+      entry_state    <= {RELEASES{ENTRY_FREE}};
       entry_started  <= '0;
       entry_unread   <= '0;
       handover_count <= '0;

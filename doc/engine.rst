@@ -3413,7 +3413,8 @@ These points are still to be settled by the pipeline model or the first RTL:
   extends the lock, and the handed-over frames make no state events. The
   chain ends when a delivery leaves no handover outstanding, which the
   full-length run must show at line rate.
-- A verdict decided ahead of its lane's older lookup waits for the older
+- A verdict decided ahead of its lane's older lookup of the same bucket_1
+  and fp waits for the older
   frame's verdict when that lookup misses, which can take a classification
   and an insert. The full-length run must count these waits.
 - The pick parity, the compare queue order and the release kinds other than
@@ -3429,6 +3430,17 @@ These points are still to be settled by the pipeline model or the first RTL:
   of another lane between the two is ordered differently, so an RST of that
   lane can delete the flow in the engine while the model still waits for the
   newer frame's end status. No case places an event in that window.
+- The message model's rules 36 and 37 still hold back every newer lookup and
+  verdict of the lane, and were not rerun with the limit to one bucket_1 and
+  fp. The bit-exact model limits rule 36 in the same way as match_loop. It
+  has no rule 37 and delivers every verdict of a lane in arrival order, which
+  gives the same verdicts later, so the engine testbench compares codes and
+  the order within a flow, not the delivery order across flows.
+- No engine case has a newer hit held back behind an older miss of the same
+  bucket_1 and fp, because a second frame of one key meets the same false
+  positives as the first. The verdict_places testbench covers that rule
+  (ahead-waits and answered, with plants flows-always-same and
+  fp-not-compared).
 
 Testbench
 ---------

@@ -308,6 +308,20 @@ LookupResult FlowEngine::decide(Handle handle, uint16_t now)
     HashResult located = table_.locate(frame.key);
     int id = -1;
     if (config_.pipelined) {
+        for (const auto& [key, list] : abandoned_) {
+            if (list.i1 != located.i1 || list.fp != located.fp)
+                continue;
+            if (key != frame.key) {
+                counters_.pending_collide++;
+                return answer(V_DROP_CAP);
+            }
+            if (!room(port).attachment)
+                return answer(V_DROP_CAP);
+
+            // the miss matched the entry before its release, so it takes the list's verdict
+            deliver(handle, V_DROP_ABANDON);
+            return result;
+        }
         id = pending_match(located);
         if (id >= 0 && pendings_.at(id).key != frame.key) {
             counters_.pending_collide++;
@@ -446,6 +460,47 @@ void FlowEngine::close(const PackedKey& key)
         throw std::logic_error("close of a key that holds no insert lock");
     locks_.erase(lock);
     run_deferred_age(key);
+}
+
+bool FlowEngine::dead(const PackedKey& key) const
+{
+    auto pending = pending_by_key_.find(key);
+    if (pending == pending_by_key_.end())
+        return false;
+    const Pending& entry = pendings_.at(pending->second);
+    if (entry.reserved || (entry.reclassify && !entry.result.permit))
+        return false;
+    for (Handle handle : entry.frames) {
+        const Frame& frame = frames_.at(handle);
+        if (!frame.ended || frame.good)
+            return false;
+    }
+    return true;
+}
+
+void FlowEngine::abandon(const PackedKey& key)
+{
+    if (!config_.pipelined)
+        throw std::logic_error("abandon() follows the pipelined engine only");
+    auto pending = pending_by_key_.find(key);
+    if (pending == pending_by_key_.end())
+        throw std::logic_error("abandon of a key that is not pending");
+    if (!dead(key))
+        throw std::logic_error("abandon of an entry with a frame that has not ended bad, or a reserved or denied one");
+    int id = pending->second;
+    Pending entry = pendings_.at(id);
+    pendings_.erase(id);
+    pending_by_key_.erase(key);
+    pending_count_[entry.port]--;
+    abandoned_[key] = entry.located;
+    for (Handle handle : entry.frames)
+        deliver(handle, V_DROP_ABANDON);
+}
+
+void FlowEngine::take_tail(const PackedKey& key)
+{
+    if (abandoned_.erase(key) == 0)
+        throw std::logic_error("tail taken of a key whose list is not abandoned");
 }
 
 Resolution FlowEngine::resolve_pending(int id)
@@ -601,11 +656,11 @@ void FlowEngine::end_status(Handle handle, bool good)
     int pending = frame.pending;
     bool event = frame.event;
 
-    // the pipelined engine inserts at resolve(), after the good end
-    if (pending >= 0) {
+    // the pipelined engine inserts at resolve() and abandons at abandon()
+    if (pending >= 0 && !config_.pipelined) {
         if (!good)
             abandon_if_dead(pending);
-        else if (!config_.pipelined)
+        else
             resolve_pending(pending);
     }
     if (event)
@@ -645,6 +700,10 @@ FrameResult FlowEngine::process_frame(int port, const uint8_t* data, size_t leng
     PackedKey key = parsed.key.pack();
     if (config_.pipelined && good && ready(key))
         resolve(key);
+    if (config_.pipelined && dead(key)) {
+        abandon(key);
+        take_tail(key);
+    }
     if (config_.pipelined && locked(key))
         close(key);
     capture_handle_ = 0;
@@ -720,6 +779,8 @@ void FlowEngine::lane_reset(int port)
     for (Handle handle : open)
         if (frames_.count(handle))
             end_status(handle, false);
+    if (config_.pipelined)
+        return;
     for (int id : entries)
         if (pendings_.count(id))
             abandon_if_dead(id);
@@ -753,6 +814,7 @@ void FlowEngine::drop_waiting()
 
     held_.clear();
     age_deferred_.clear();
+    abandoned_.clear();
     std::vector<Handle> handles;
     for (auto& [handle, frame] : frames_) {
         frame.event = false;
@@ -782,6 +844,7 @@ void FlowEngine::core_reset()
     held_.clear();
     age_deferred_.clear();
     locks_.clear();
+    abandoned_.clear();
     for (auto& lane : lanes_)
         lane.clear();
     verdicts_.clear();

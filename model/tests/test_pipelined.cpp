@@ -468,9 +468,13 @@ TEST(pipe_epoch_change_cancels_good_end)
     bench.end(maker, true);
     REQUIRE(bench.engine.ready(key));
 
-    // the good end was the entry's only one, so the entry is abandoned with the lane's epoch
+    // the good end was the entry's only one, so the entry waits dead for its abandon
     bench.engine.lane_reset(talk.port(0));
     CHECK(!bench.engine.ready(key));
+    CHECK(bench.engine.dead(key));
+    CHECK_EQ(bench.engine.pending_entries(), 1u);
+    bench.engine.abandon(key);
+    bench.engine.take_tail(key);
     CHECK_EQ(bench.engine.pending_entries(), 0u);
     CHECK_EQ(bench.engine.pending(talk.port(0)), 0u);
     CHECK_EQ(bench.verdicts(maker), 0u);
@@ -545,4 +549,80 @@ TEST(pipe_epoch_change_keeps_reserved_insert)
     bench.engine.close(key);
 
     CHECK(throws_logic_error([&] { Bench one_cycle(test_config()); one_cycle.engine.reserve(key); }));
+}
+
+TEST(pipe_dead_entry_waits_for_abandon)
+{
+    EngineConfig config = pipe_config();
+    config.zone_pair_permit = zone_pair_bit(0, 1) | zone_pair_bit(1, 0);
+    Bench bench(config);
+    Conversation talk;
+    talk.pair = 1;
+    PackedKey key = talk.key(PROTO_UDP).pack();
+
+    // a bad end alone abandons nothing, as the classifier may not have answered yet
+    Handle maker = bench.send(talk.port(0), talk.udp(0), 15);
+    bench.end(maker, false);
+    CHECK(bench.engine.dead(key));
+    CHECK_EQ(bench.engine.pending_entries(), 1u);
+    CHECK_EQ(bench.verdicts(maker), 0u);
+
+    // the partner's frame joins the entry, which keeps the maker's side and rule
+    Handle partner = bench.send(talk.port(1), talk.udp(1), 33);
+    CHECK(!bench.engine.dead(key));
+    CHECK(throws_logic_error([&] { bench.engine.abandon(key); }));
+    bench.end(partner, true);
+    CHECK_EQ(bench.engine.resolve(key), Resolution::Inserted);
+    CHECK_EQ(bench.code(maker), V_FWD_NEW);
+    CHECK_EQ(bench.code(partner), V_FWD_NEW);
+    FlowRecord record;
+    REQUIRE(bench.find(talk.key(PROTO_UDP), record));
+    CHECK_EQ(record.state.opener, 0);
+    CHECK_EQ(record.state.rule, 0x201);
+    bench.engine.close(key);
+    CHECK_EQ(bench.engine.counters().abandon, 0u);
+}
+
+TEST(pipe_abandon_window)
+{
+    auto [a, b] = colliding_pair();
+    Bench bench(pipe_config());
+    PackedKey key = a.key(PROTO_UDP).pack();
+
+    Handle first = bench.send(a.port(0), a.udp(0));
+    Handle open = bench.send(a.port(1), a.udp(1));
+    bench.end(first, false);
+    CHECK(!bench.engine.dead(key));
+    CHECK(throws_logic_error([&] { bench.engine.abandon(key); }));
+    CHECK(throws_logic_error([&] { bench.engine.take_tail(key); }));
+    bench.end(open, false);
+    REQUIRE(bench.engine.dead(key));
+    bench.engine.abandon(key);
+    CHECK_EQ(bench.code(first), V_DROP_ABANDON);
+    CHECK_EQ(bench.code(open), V_DROP_ABANDON);
+    CHECK_EQ(bench.engine.pending_entries(), 0u);
+    CHECK_EQ(bench.engine.pending(a.port(0)), 0u);
+
+    // until the tail is taken a miss of the key joins the list whatever its end, and another key of
+    // the same (i1, fp) collides with it
+    Handle late = bench.send(a.port(0), a.udp(0));
+    CHECK_EQ(bench.code(late), V_DROP_ABANDON);
+    bench.end(late, true);
+    Handle other = bench.send(b.port(0), b.udp(0));
+    CHECK_EQ(bench.code(other), V_DROP_CAP);
+    CHECK_EQ(bench.engine.counters().pending_collide, 1u);
+    CHECK_EQ(bench.engine.pending_entries(), 0u);
+    CHECK_EQ(bench.engine.counters().abandon, 3u);
+
+    // after it a miss makes a new entry
+    bench.engine.take_tail(key);
+    CHECK(throws_logic_error([&] { bench.engine.take_tail(key); }));
+    Handle again = bench.send(a.port(0), a.udp(0));
+    CHECK_EQ(bench.verdicts(again), 0u);
+    CHECK_EQ(bench.engine.pending_entries(), 1u);
+    bench.end(again, true);
+    CHECK_EQ(bench.engine.resolve(key), Resolution::Inserted);
+    CHECK_EQ(bench.code(again), V_FWD_NEW);
+
+    CHECK(throws_logic_error([&] { Bench one_cycle(test_config()); one_cycle.engine.abandon(key); }));
 }

@@ -126,11 +126,15 @@ void Scoreboard::observe()
         records_.insert(epoch, record);
     }
 
+    abandoned(bench_.cycle);
+
     // the order stream, with the port B write and the event push of the same cycle
     if (bench_.order_valid) {
         Record record;
         record.order = bench_.order;
         record.cycle = bench_.cycle;
+        if (record.order.kind == ORDER_VISIBLE || record.order.kind == ORDER_COMMIT)
+            record.stored = key_at(record.order.slot, record.stored_key);
         record.lane_epoch = bench_.epoch[bench_.order.lane];
         record.now = bench_.now;
         if (record.order.kind == ORDER_EPOCH && early_epoch_starts_[record.order.lane] > 0) {
@@ -217,6 +221,46 @@ void Scoreboard::observe()
     process();
 }
 
+// An abandon chosen in cycle c is made in c + 1, where release_go shows it. The choice saw every
+// event whose N3 was before c, which is every event pushed before c - 3. An event pushed from c - 3 to
+// c matched the entry in its N1 and joins the list, whatever its end. The model abandons the entry
+// between the two groups of order records and takes the tail after the second.
+void Scoreboard::abandoned(uint64_t cycle)
+{
+    auto* r = bench_.root();
+    uint32_t made = r->flow_engine_pipe__DOT__new_flow__DOT__release_go;
+    bool valid = (made >> 19) & 1, visible = (made >> 7) & 1;
+    int pending = (made >> 13) & 63, code = (made >> 8) & 7;
+    if (!valid || visible || code != ngh::V_DROP_ABANDON)
+        return;
+
+    const uint32_t* fields = r->flow_engine_pipe__DOT__new_flow__DOT__fields[pending].data();
+    Record abandon;
+    abandon.kind = RECORD_ABANDON;
+    abandon.key.lo = get_bits(fields, 45, 64);
+    abandon.key.hi = get_bits(fields, 109, 54);
+    Record tail = abandon;
+    tail.kind = RECORD_TAIL;
+
+    uint64_t chosen = cycle - 1;
+    auto after_orders_before = [&](uint64_t bound, size_t first) {
+        size_t position = first;
+        for (size_t k = first; k < records_.size(); k++)
+            if (records_[k].kind == RECORD_ORDER && records_[k].cycle < bound)
+                position = k + 1;
+        return position;
+    };
+    checks.check(applied_ + 3 < chosen, "abandon-order",
+                 "abandon chosen in cycle %llu after the order records of cycle %llu were applied",
+                 (unsigned long long)chosen, (unsigned long long)applied_);
+    abandon.cycle = chosen - 3;
+    size_t position = after_orders_before(chosen - 3, 0);
+    records_.insert(records_.begin() + long(position), abandon);
+    tail.cycle = chosen;
+    position = after_orders_before(chosen + 1, position + 1);
+    records_.insert(records_.begin() + long(position), tail);
+}
+
 void Scoreboard::arrive(const Op& op, uint64_t seen, uint8_t lane_epoch)
 {
     const Message& message = op.request;
@@ -247,10 +291,16 @@ void Scoreboard::arrive(const Op& op, uint64_t seen, uint8_t lane_epoch)
                           std::to_string(message.tcp_flags));
 }
 
-void Scoreboard::process()
+// Records are applied a few cycles after they are seen, so that an abandon can still be placed ahead
+// of the order records that its choice did not see.
+static const uint64_t RECORD_HOLD = 8;
+
+void Scoreboard::process(bool drain)
 {
     while (!records_.empty()) {
         const Record& head = records_.front();
+        if (!drain && head.cycle + RECORD_HOLD > bench_.cycle)
+            return;
         bool needs_room = head.kind == RECORD_ORDER && head.order.kind == ORDER_LOOKUP &&
                           (head.order.miss || head.order.handover);
         if (head.kind == RECORD_ORDER && head.order.kind == ORDER_EPOCH && !head.epoch_started) {
@@ -282,6 +332,8 @@ void Scoreboard::process()
         }
         Record record = head;
         records_.pop_front();
+        if (record.kind == RECORD_ORDER)
+            applied_ = std::max(applied_, record.cycle);
         apply(record);
     }
 }
@@ -304,7 +356,6 @@ bool Scoreboard::apply(const Record& record)
         takeover = true;
         release_known_.fill(false);
         model_call("sram_reset", [&] { model.sram_reset(); });
-        flush_all();
 
         // the takeover walk answers every undecided lookup, so its end status may follow
         for (auto& [frame, open] : open_)
@@ -316,7 +367,6 @@ bool Scoreboard::apply(const Record& record)
     case RECORD_FLUSH:
         release_known_.fill(false);
         model_call("flush", [&] { model.flush(); });
-        flush_all();
         return true;
     case RECORD_VERDICT:
         verdict(record);
@@ -324,6 +374,12 @@ bool Scoreboard::apply(const Record& record)
     case RECORD_RESERVE:
         note(record.key, "reserve");
         return model_call("reserve", [&] { model.reserve(record.key); });
+    case RECORD_ABANDON:
+        note(record.key, "abandon");
+        return model_call("abandon", [&] { model.abandon(record.key); });
+    case RECORD_TAIL:
+        note(record.key, "tail");
+        return model_call("take_tail", [&] { model.take_tail(record.key); });
     case RECORD_ORDER:
         break;
     }
@@ -413,14 +469,6 @@ void Scoreboard::end_applied(const Order& order, uint64_t cycle)
                        (order.good ? " good" : " bad"));
     ngh::Handle handle = open.handle;
     bool settled = open.settled;
-
-    // The engine keeps an entry at the classifier until its answer, where the model would abandon it
-    // at the last bad end. A bad end of a waiting frame is therefore given to the model only when the
-    // engine answers the frame or the entry becomes visible.
-    if (!order.good && times[open.time].miss && open.expect == -1 && open.got < 0) {
-        deferred_[open.key].push_back(handle);
-        return;
-    }
     model_call("end_status", [&] { model.end_status(handle, order.good); });
     if (settled)
         open_.erase(frame);
@@ -443,9 +491,8 @@ void Scoreboard::visible(const Record& record)
     };
     for (const ngh::PackedKey& key : picked_keys_)
         consider(key);
-    ngh::PackedKey stored;
-    if (key_at(record.order.slot, stored))
-        consider(stored);
+    if (record.stored)
+        consider(record.stored_key);
 
     // a replace writes no fingerprint, so its slot comes from the record alone
     if (candidates.empty() && record.order.record_path) {
@@ -466,23 +513,11 @@ void Scoreboard::visible(const Record& record)
     checks.check(made, "visible", "slot %05x: engine made the flow visible, the model's resolution is %d",
                  record.order.slot, int(resolution));
     note(key, "visible " + std::to_string(record.order.slot));
-    flush_ends(key);
     if (checks.check(record.release_entry >= 0, "visible", "slot %05x: no EV_VISIBLE pushed with the order record",
                      record.order.slot)) {
         release_key_[record.release_entry] = key;
         release_known_[record.release_entry] = true;
     }
-}
-
-void Scoreboard::flush_ends(const ngh::PackedKey& key)
-{
-    auto found = deferred_.find(key);
-    if (found == deferred_.end())
-        return;
-    std::vector<ngh::Handle> handles = found->second;
-    deferred_.erase(found);
-    for (ngh::Handle handle : handles)
-        model_call("end_status", [&] { model.end_status(handle, false); });
 }
 
 void Scoreboard::commit(const Record& record)
@@ -492,9 +527,8 @@ void Scoreboard::commit(const Record& record)
         moves++;
         return;
     }
-    ngh::PackedKey key;
-    if (!checks.check(key_at(record.order.slot, key), "aging", "commit of slot %05x, which the SRAM never held",
-                      record.order.slot))
+    ngh::PackedKey key = record.stored_key;
+    if (!checks.check(record.stored, "aging", "commit of slot %05x, which the SRAM never held", record.order.slot))
         return;
     ngh::TableLookup found = model.table().lookup(key);
     if (!checks.check(found.hit, "aging", "slot %05x expired, the model does not hold its flow", record.order.slot))
@@ -507,22 +541,9 @@ void Scoreboard::commit(const Record& record)
                  record.order.slot);
 }
 
-void Scoreboard::flush_all()
-{
-    std::vector<ngh::PackedKey> keys;
-    for (auto& [key, handles] : deferred_)
-        keys.push_back(key);
-    for (const auto& key : keys)
-        flush_ends(key);
-}
-
 void Scoreboard::epoch(int lane)
 {
-    // the lane reset ends the lane's frames bad in the model, deferred ones too
-    for (auto& [key, handles] : deferred_)
-        handles.erase(std::remove_if(handles.begin(), handles.end(),
-                                     [&](ngh::Handle handle) { return std::get<0>(by_handle_[handle]) == lane; }),
-                      handles.end());
+    // the lane reset ends the lane's frames bad in the model
     model_call("lane_reset", [&] { model.lane_reset(lane); });
     for (auto it = open_.begin(); it != open_.end();)
         it = std::get<0>(it->first) == lane ? open_.erase(it) : std::next(it);
@@ -570,17 +591,13 @@ void Scoreboard::verdict(const Record& record)
                      ngh::verdict_name(uint8_t(code)), older);
     }
 
-    // a list released without an insert (cap, denied reclassification, failed insert) has no order
-    // record, so the model resolves it at the first verdict of the list
-    if (open.expect == -1)
-        flush_ends(open.key);
-
-    // the engine abandons an entry at its classifier answer when every frame attached by then has
-    // ended bad, and answers frames attached up to two cycles later from the same list; the model
-    // abandons only when every frame it has attached has ended bad
+    // an abandon reaches the model from the engine's choice, ahead of the list's first verdict
     if (code == ngh::V_DROP_ABANDON && open.expect == -1)
         checks.check(false, "abandon-order", "lane %d tag %d: engine abandons, the model's entry still waits", lane,
                      tag);
+
+    // a list released without an insert (cap, denied reclassification, failed insert) has no order
+    // record, so the model resolves it at the first verdict of the list
     if (open.expect == -1 && model.ready(open.key)) {
         ngh::Resolution resolution = ngh::Resolution::Waits;
         ngh::PackedKey key = open.key;
@@ -611,7 +628,7 @@ void Scoreboard::settle(const Frame& frame)
 
 void Scoreboard::finish(const char* name)
 {
-    flush_all();
+    process(true);
     checks.check(records_.empty() && rooms_.empty(), "order-room", "%s: %zu order records and %zu room records left",
                  name, records_.size(), rooms_.size());
     int missing = 0, unexpected = 0, undecided = 0, unanswered = 0;

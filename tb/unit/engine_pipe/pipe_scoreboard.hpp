@@ -60,7 +60,17 @@ private:
         size_t time = 0;
     };
 
-    enum Kind { RECORD_ORDER, RECORD_ARRIVE, RECORD_CLOSE, RECORD_TAKEOVER, RECORD_FLUSH, RECORD_VERDICT, RECORD_RESERVE };
+    enum Kind {
+        RECORD_ORDER,
+        RECORD_ARRIVE,
+        RECORD_CLOSE,
+        RECORD_TAKEOVER,
+        RECORD_FLUSH,
+        RECORD_VERDICT,
+        RECORD_RESERVE,
+        RECORD_ABANDON,
+        RECORD_TAIL
+    };
 
     struct Record {
         Kind kind = RECORD_ORDER;
@@ -76,7 +86,9 @@ private:
         uint16_t word = 0;
         bool taking_over = false;
         bool epoch_started = false;   // ORDER_EPOCH: the new-flow unit has taken its EV_EPOCH
-        ngh::PackedKey key;           // RECORD_RESERVE
+        ngh::PackedKey key;           // RECORD_RESERVE, RECORD_ABANDON and RECORD_TAIL
+        bool stored = false;          // ORDER_VISIBLE and ORDER_COMMIT: the SRAM's key at the slot
+        ngh::PackedKey stored_key;
     };
 
     Bench& bench_;
@@ -90,22 +102,21 @@ private:
     OrderRoom room_;
     ngh::FlowHash hash_;
     int control_ = 0;
+    uint64_t applied_ = 0;   // cycle of the last order record given to the model
     bool flush_seen_ = false;
     int dumped_ = 0;
     std::map<ngh::PackedKey, std::string> log_;
-    std::map<ngh::PackedKey, std::vector<ngh::Handle>> deferred_;
     std::set<ngh::PackedKey> picked_keys_;
     std::array<int, ngh::PORTS> early_epoch_starts_{};   // a lane reset forgets its frames, not their pending keys
 
     void arrive(const Op& op, uint64_t seen, uint8_t lane_epoch);
-    void process();
+    void process(bool drain = false);
+    void abandoned(uint64_t cycle);
     bool apply(const Record& record);
     void lookup_decided(const Record& record);
     void end_applied(const Order& order, uint64_t cycle);
     void visible(const Record& record);
     void commit(const Record& record);
-    void flush_ends(const ngh::PackedKey& key);
-    void flush_all();
     void epoch(int lane);
     void verdict(const Record& record);
     void settle(const Frame& frame);

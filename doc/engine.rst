@@ -1597,6 +1597,13 @@ before its tail is taken, which extends the rule for a frame attached in the
 release cycle to the two cycles after it. A freed entry is not created again
 before its tail has been taken.
 
+An abandon must not gather frames that way, because they would take
+V_DROP_ABANDON before their own end status. It is therefore chosen only while
+no miss that matched the entry is in N1, N2 or N3, and a miss pushed in the
+cycle of the choice is kept off the entry in its N1, which falls in the cycle
+the release is made. That miss makes a new entry. Every frame of an abandoned list has thus ended bad
+before the choice.
+
 EV_VISIBLE moves its list into the release table entry that its insert or
 replace reserved at its pick. An entry holds the pending number, generation,
 head, tail, code, in-flight entry, walk state, a handover count and a close
@@ -2965,7 +2972,12 @@ flow-order      a forward verdict never passes an older frame of its flow on its
 visible, close  an insert or replace made visible resolves exactly one ready key in the model, and
                 every EV_CLOSED names a visible insert
 release         frames released without an insert are not ones the model would insert
-abandon-order   the engine abandons no entry that the model still holds open
+abandon-order   every abandon reaches the model ahead of the order records it must precede, and
+                no V_DROP_ABANDON comes for a frame whose entry the model still holds
+abandon-good    no frame that ends good gets V_DROP_ABANDON, and in release-kinds the good
+                second frame gets V_FWD_NEW at every offset
+move-held       an insert whose move source is looked up at line rate is answered within 1,140
+                cycles of its good end
 aging           each tick deletes what the model's own sweep deletes, and every commit deletes a
                 flow that the model holds and expires
 flows, unique   flows_in_use and the preloaded flows equal the model's flows, and no key is in two
@@ -3038,6 +3050,9 @@ move-dest-filled    may be in two slots for at most two cycles. The two lanes of
                     pair look it up at line rate.
 aging, move         as in the engine testbench (counterexample 1 for move, with the moving flow
                     looked up in every frame time of one lane)
+move-held           the new flow's insert moves a resident that lanes 0 and 1 look up at line rate,
+                    lane 1 6.3 or 25.2 cycles behind lane 0, with lanes 2 to 7 idle or at line
+                    rate; the first frame of the new flow takes a frame time of lane 6
 flows-permit,       as in the engine testbench
 flows-deny,
 flows-epoch,
@@ -3058,8 +3073,11 @@ all, and review row 45 is an assertion in the RTL.
 
 The scoreboard has these limits. The key of a visible insert is found
 among the model's ready keys by bucket and fingerprint, and a replace, which
-writes no fingerprint, by the record's slot. A list released without an
-insert is ordered at its first verdict, not at its release. A move commit
+writes no fingerprint, by the record's slot. A list released for a cap, a
+denied answer or a failed insert is ordered at its first verdict, not at its
+release. An abandon is ordered where the engine chose it, between the order
+records of the cycle before the choice and those of the choice, and for that
+every record is applied eight cycles after it is seen. A move commit
 and an age commit are told apart by the port B write of the same cycle. An
 ORDER_LOOKUP for a lookup already decided fails the decision check, because
 the order stream has one record per decision. The drains check reads the
@@ -3071,7 +3089,8 @@ make pipe-engine-plant plants each fault below in a copy of the tree and
 passes only if the named check reports it, or the planted case stops on an
 assertion. A fault whose check does not pass on the tree as it is counts as
 not judged, which fails the target. PLANT_ONLY selects plants and PLANT_DIR
-their folder. Faults in the units' own RTL are still to be chosen.
+their folder. Of the units' own RTL only the abandon rule of new_flow_unit
+has a fault so far.
 
 ======================  ===================================================  ==============  ===============
 Fault                   Change                                               Check           Case
@@ -3087,6 +3106,7 @@ takeover-before-drain   takeover walk started before the pipe drains         dec
 key-flit-swap           halves of the second key flit swapped                order           traffic
 old-epoch-kept          a completed message of an old epoch kept             epoch           epoch
 verdict-old-epoch       verdict of an old epoch delivered                    verdict-epoch   epoch-attached
+abandon-attaching       abandon chosen with a miss of the entry in N1 to N3  abandon-good    release-kinds
 ======================  ===================================================  ==============  ===============
 
 takeover_start waits for takeover_flushed and drained, and takeover-before-drain

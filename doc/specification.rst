@@ -450,6 +450,24 @@ V_DROP_DENY for a deny record, in the order the frames attached. If every
 attached frame ends bad, the entry is abandoned and every attached frame gets
 V_DROP_ABANDON.
 
+An entry is abandoned only once its classification is known and every frame
+attached to it has ended bad, so V_DROP_ABANDON never reaches a frame that has
+not ended or that ended good. Until the classifier answers, which can take up
+to 1,120 × PENDING_SHARE cycles (see `Classifier`_), the entry stays even if
+every frame has ended bad. A first frame of the flow that misses meanwhile,
+from either port, attaches to it and takes the entry's classification, which
+was made from the side of the frame that made the entry.
+
+The abandon takes its place in match order a few cycles after the later of the
+classifier's answer and the last bad end, where the new-flow unit's scan picks
+the entry. A miss of the key decided before that place attaches to the entry,
+which then waits for the new frame's end status. A miss decided after it finds
+no entry and makes a new one, owned by its own port and classified from its own
+side. The specification leaves the place free within those few cycles, and
+the flow engine document gives the engine's rule (section Releases). The bit-exact
+model abandons an entry only when told to, so that its testbench can place the
+abandon where the engine made it.
+
 An insert writes the record to the SRAM before its fingerprint becomes
 visible. It takes the lowest free position of whichever of its two buckets has
 more free positions, and of the primary bucket when both have the same number.
@@ -1041,8 +1059,10 @@ Every lane request carries the epoch of its lane (two bits), which changes each
 time the lane is reset in core_clk. When the engine sees a lane's epoch
 change, it treats every outstanding request of the old epoch as a frame that
 ended bad. That releases slot holds without a state change and releases the
-frame's pending attachments, which abandons a pending entry whose every frame
-has now ended bad. The engine drops a partly received message of the old epoch
+frame's pending attachments. A pending entry whose every frame has now ended
+bad is abandoned once its classification is known (see `Insert`_), and until
+then a first frame of the flow from the partner port attaches to it. The
+engine drops a partly received message of the old epoch
 and sends no verdict for an old epoch. The lane ignores a verdict whose epoch
 differs from its own. A lane in reset therefore does not stall the engine or the
 other lanes.

@@ -475,10 +475,8 @@ public:
     void reserve(const FlowKey& key) { reserve(key.pack()); }
     void close(const PackedKey& key);           // pipelined: LOCK_INSERT released
     void close(const FlowKey& key) { close(key.pack()); }
-    void abandon(const PackedKey& key);         // pipelined: abandon chosen, later misses join its list
+    void abandon(const PackedKey& key);         // pipelined: abandon chosen by the new-flow unit
     void abandon(const FlowKey& key) { abandon(key.pack()); }
-    void take_tail(const PackedKey& key);       // pipelined: the abandoned list is closed
-    void take_tail(const FlowKey& key) { take_tail(key.pack()); }
     bool dead(const PackedKey& key) const;      // pending, unreserved, every frame ended bad
     bool locked(const PackedKey& key) const { return locks_.count(key) != 0; }
     bool ready(const PackedKey& key) const;     // pending, classified and with a good frame
@@ -593,7 +591,6 @@ private:
     std::map<PackedKey, std::deque<Handle>> held_;   // queued state events per flow, match order
     std::map<PackedKey, bool> age_deferred_;
     std::map<PackedKey, Lock> locks_;
-    std::map<PackedKey, HashResult> abandoned_;   // lists that still take misses
     std::array<std::deque<Place>, PORTS> lanes_;   // verdict places in arrival order
     std::array<uint32_t, PORTS> unest_{};
     std::array<uint32_t, PORTS> pending_count_{};

@@ -308,20 +308,6 @@ LookupResult FlowEngine::decide(Handle handle, uint16_t now)
     HashResult located = table_.locate(frame.key);
     int id = -1;
     if (config_.pipelined) {
-        for (const auto& [key, list] : abandoned_) {
-            if (list.i1 != located.i1 || list.fp != located.fp)
-                continue;
-            if (key != frame.key) {
-                counters_.pending_collide++;
-                return answer(V_DROP_CAP);
-            }
-            if (!room(port).attachment)
-                return answer(V_DROP_CAP);
-
-            // the miss matched the entry before its release, so it takes the list's verdict
-            deliver(handle, V_DROP_ABANDON);
-            return result;
-        }
         id = pending_match(located);
         if (id >= 0 && pendings_.at(id).key != frame.key) {
             counters_.pending_collide++;
@@ -492,15 +478,8 @@ void FlowEngine::abandon(const PackedKey& key)
     pendings_.erase(id);
     pending_by_key_.erase(key);
     pending_count_[entry.port]--;
-    abandoned_[key] = entry.located;
     for (Handle handle : entry.frames)
         deliver(handle, V_DROP_ABANDON);
-}
-
-void FlowEngine::take_tail(const PackedKey& key)
-{
-    if (abandoned_.erase(key) == 0)
-        throw std::logic_error("tail taken of a key whose list is not abandoned");
 }
 
 Resolution FlowEngine::resolve_pending(int id)
@@ -700,10 +679,8 @@ FrameResult FlowEngine::process_frame(int port, const uint8_t* data, size_t leng
     PackedKey key = parsed.key.pack();
     if (config_.pipelined && good && ready(key))
         resolve(key);
-    if (config_.pipelined && dead(key)) {
+    if (config_.pipelined && dead(key))
         abandon(key);
-        take_tail(key);
-    }
     if (config_.pipelined && locked(key))
         close(key);
     capture_handle_ = 0;
@@ -814,7 +791,6 @@ void FlowEngine::drop_waiting()
 
     held_.clear();
     age_deferred_.clear();
-    abandoned_.clear();
     std::vector<Handle> handles;
     for (auto& [handle, frame] : frames_) {
         frame.event = false;
@@ -844,7 +820,6 @@ void FlowEngine::core_reset()
     held_.clear();
     age_deferred_.clear();
     locks_.clear();
-    abandoned_.clear();
     for (auto& lane : lanes_)
         lane.clear();
     verdicts_.clear();

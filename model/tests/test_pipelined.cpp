@@ -474,7 +474,6 @@ TEST(pipe_epoch_change_cancels_good_end)
     CHECK(bench.engine.dead(key));
     CHECK_EQ(bench.engine.pending_entries(), 1u);
     bench.engine.abandon(key);
-    bench.engine.take_tail(key);
     CHECK_EQ(bench.engine.pending_entries(), 0u);
     CHECK_EQ(bench.engine.pending(talk.port(0)), 0u);
     CHECK_EQ(bench.verdicts(maker), 0u);
@@ -583,7 +582,7 @@ TEST(pipe_dead_entry_waits_for_abandon)
     CHECK_EQ(bench.engine.counters().abandon, 0u);
 }
 
-TEST(pipe_abandon_window)
+TEST(pipe_abandon_frees_entry)
 {
     auto [a, b] = colliding_pair();
     Bench bench(pipe_config());
@@ -594,35 +593,26 @@ TEST(pipe_abandon_window)
     bench.end(first, false);
     CHECK(!bench.engine.dead(key));
     CHECK(throws_logic_error([&] { bench.engine.abandon(key); }));
-    CHECK(throws_logic_error([&] { bench.engine.take_tail(key); }));
     bench.end(open, false);
     REQUIRE(bench.engine.dead(key));
     bench.engine.abandon(key);
     CHECK_EQ(bench.code(first), V_DROP_ABANDON);
     CHECK_EQ(bench.code(open), V_DROP_ABANDON);
+    CHECK_EQ(bench.engine.counters().abandon, 2u);
     CHECK_EQ(bench.engine.pending_entries(), 0u);
     CHECK_EQ(bench.engine.pending(a.port(0)), 0u);
+    CHECK(throws_logic_error([&] { bench.engine.abandon(key); }));
 
-    // until the tail is taken a miss of the key joins the list whatever its end, and another key of
-    // the same (i1, fp) collides with it
-    Handle late = bench.send(a.port(0), a.udp(0));
-    CHECK_EQ(bench.code(late), V_DROP_ABANDON);
-    bench.end(late, true);
-    Handle other = bench.send(b.port(0), b.udp(0));
-    CHECK_EQ(bench.code(other), V_DROP_CAP);
-    CHECK_EQ(bench.engine.counters().pending_collide, 1u);
-    CHECK_EQ(bench.engine.pending_entries(), 0u);
-    CHECK_EQ(bench.engine.counters().abandon, 3u);
-
-    // after it a miss makes a new entry
-    bench.engine.take_tail(key);
-    CHECK(throws_logic_error([&] { bench.engine.take_tail(key); }));
+    // the next miss of the key makes a new entry, and another key of the same (i1, fp) no longer collides
     Handle again = bench.send(a.port(0), a.udp(0));
     CHECK_EQ(bench.verdicts(again), 0u);
     CHECK_EQ(bench.engine.pending_entries(), 1u);
     bench.end(again, true);
     CHECK_EQ(bench.engine.resolve(key), Resolution::Inserted);
     CHECK_EQ(bench.code(again), V_FWD_NEW);
+    Handle other = bench.send(b.port(0), b.udp(0));
+    CHECK_EQ(bench.verdicts(other), 0u);
+    CHECK_EQ(bench.engine.counters().pending_collide, 0u);
 
     CHECK(throws_logic_error([&] { Bench one_cycle(test_config()); one_cycle.engine.abandon(key); }));
 }

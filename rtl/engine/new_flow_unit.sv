@@ -471,11 +471,14 @@ module new_flow_unit
 
   assign pending_index = last_valid && same_as_creator ? last_index : early_index;
 
+  // An entry abandoned in this cycle is kept from the miss in N1 as well, because that miss was pushed
+  // in the cycle of the choice, which could not wait for it.
   always_comb begin
     attach_index  = '0;
     for (int p = 0; p < PENDING; p++) begin
       pending_match[p] = (early_match[p] || (last_valid && same_as_creator && last_one_hot[p])) &&
-                         !released_one_hot[p];
+                         !released_one_hot[p] && !(release_go.valid && release_go.code == V_DROP_ABANDON &&
+                                                   release_go.pending == PENDING_W'(p));
     end
     for (int a = 0; a < ATTACH; a++) begin
       attach_match[a] = attach_early[a] && attach_valid[a] && !attach_ended[a];
@@ -831,8 +834,16 @@ module new_flow_unit
 
   assign visible_code  = permit[n3.pending] ? V_FWD_NEW : V_DROP_DENY;
   assign check_deny    = deny_found && !deny_gone && !going(deny_pick);
+  // A miss of the picked entry in N1, N2 or N3 would join its list after the choice and take
+  // V_DROP_ABANDON before its own end status, so the abandon waits for it.
+  logic abandon_attaching;
+
+  assign abandon_attaching = (n1_miss && (early_match & abandon_last) != '0) ||
+                             (n2_miss && n2_pending_hit && n2_pending_index == abandon_pick) ||
+                             (n3_miss && n3_match && n3_entry == abandon_pick);
+
   assign check_abandon = abandon_found && !abandon_gone && !going(abandon_pick) && !abandon_unsettled &&
-                         !abandon_counting;
+                         !abandon_counting && !abandon_attaching;
   assign check_failed  = candidate_failed.valid && !going(candidate_failed.entry.pending);
   assign check_cap     = candidate_cap.valid && !going(candidate_cap.entry.pending);
 

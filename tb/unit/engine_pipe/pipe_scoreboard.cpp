@@ -221,10 +221,9 @@ void Scoreboard::observe()
     process();
 }
 
-// An abandon chosen in cycle c is made in c + 1, where release_go shows it. The choice saw every
-// event whose N3 was before c, which is every event pushed before c - 3. An event pushed from c - 3 to
-// c matched the entry in its N1 and joins the list, whatever its end. The model abandons the entry
-// between the two groups of order records and takes the tail after the second.
+// An abandon chosen in cycle c is made in c + 1, where release_go shows it. The choice waits while a
+// miss of the entry pushed before c is on its way through N1 to N3, and a miss pushed in c is kept off
+// the entry in N1, so the model abandons the entry between the order records of c - 1 and c.
 void Scoreboard::abandoned(uint64_t cycle)
 {
     auto* r = bench_.root();
@@ -235,30 +234,20 @@ void Scoreboard::abandoned(uint64_t cycle)
         return;
 
     const uint32_t* fields = r->flow_engine_pipe__DOT__new_flow__DOT__fields[pending].data();
-    Record abandon;
-    abandon.kind = RECORD_ABANDON;
-    abandon.key.lo = get_bits(fields, 45, 64);
-    abandon.key.hi = get_bits(fields, 109, 54);
-    Record tail = abandon;
-    tail.kind = RECORD_TAIL;
-
+    Record record;
+    record.kind = RECORD_ABANDON;
+    record.key.lo = get_bits(fields, 45, 64);
+    record.key.hi = get_bits(fields, 109, 54);
     uint64_t chosen = cycle - 1;
-    auto after_orders_before = [&](uint64_t bound, size_t first) {
-        size_t position = first;
-        for (size_t k = first; k < records_.size(); k++)
-            if (records_[k].kind == RECORD_ORDER && records_[k].cycle < bound)
-                position = k + 1;
-        return position;
-    };
-    checks.check(applied_ + 3 < chosen, "abandon-order",
+    checks.check(applied_ < chosen, "abandon-order",
                  "abandon chosen in cycle %llu after the order records of cycle %llu were applied",
                  (unsigned long long)chosen, (unsigned long long)applied_);
-    abandon.cycle = chosen - 3;
-    size_t position = after_orders_before(chosen - 3, 0);
-    records_.insert(records_.begin() + long(position), abandon);
-    tail.cycle = chosen;
-    position = after_orders_before(chosen + 1, position + 1);
-    records_.insert(records_.begin() + long(position), tail);
+    auto position = records_.begin();
+    for (auto it = records_.begin(); it != records_.end(); ++it)
+        if (it->kind == RECORD_ORDER && it->cycle < chosen)
+            position = std::next(it);
+    record.cycle = chosen;
+    records_.insert(position, record);
 }
 
 void Scoreboard::arrive(const Op& op, uint64_t seen, uint8_t lane_epoch)
@@ -377,9 +366,6 @@ bool Scoreboard::apply(const Record& record)
     case RECORD_ABANDON:
         note(record.key, "abandon");
         return model_call("abandon", [&] { model.abandon(record.key); });
-    case RECORD_TAIL:
-        note(record.key, "tail");
-        return model_call("take_tail", [&] { model.take_tail(record.key); });
     case RECORD_ORDER:
         break;
     }
@@ -464,7 +450,10 @@ void Scoreboard::end_applied(const Order& order, uint64_t cycle)
     checks.check(open.decided, "end", "lane %d tag %d: end status applied before its lookup was decided", order.lane,
                  order.tag);
     open.ended = true;
+    open.good = order.good;
     times[open.time].ended = cycle - 1;
+    checks.check(!order.good || open.got != ngh::V_DROP_ABANDON, "abandon-good",
+                 "lane %d tag %d ended good after V_DROP_ABANDON", order.lane, order.tag);
     note(open.key, std::string("end L") + std::to_string(order.lane) + "t" + std::to_string(order.tag) +
                        (order.good ? " good" : " bad"));
     ngh::Handle handle = open.handle;
@@ -590,6 +579,9 @@ void Scoreboard::verdict(const Record& record)
         checks.check(older == 0, "flow-order", "lane %d tag %d: %s passes %d older frames of its flow", lane, tag,
                      ngh::verdict_name(uint8_t(code)), older);
     }
+
+    checks.check(code != ngh::V_DROP_ABANDON || !open.ended || !open.good, "abandon-good",
+                 "lane %d tag %d: V_DROP_ABANDON for a frame that ended good", lane, tag);
 
     // an abandon reaches the model from the engine's choice, ahead of the list's first verdict
     if (code == ngh::V_DROP_ABANDON && open.expect == -1)

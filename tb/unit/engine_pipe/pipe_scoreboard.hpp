@@ -56,6 +56,7 @@ private:
         int got = -1;            // engine verdict
         bool decided = false;
         bool ended = false;
+        bool good = false;
         bool settled = false;
         size_t time = 0;
     };
@@ -68,8 +69,7 @@ private:
         RECORD_FLUSH,
         RECORD_VERDICT,
         RECORD_RESERVE,
-        RECORD_ABANDON,
-        RECORD_TAIL
+        RECORD_ABANDON
     };
 
     struct Record {
@@ -86,7 +86,7 @@ private:
         uint16_t word = 0;
         bool taking_over = false;
         bool epoch_started = false;   // ORDER_EPOCH: the new-flow unit has taken its EV_EPOCH
-        ngh::PackedKey key;           // RECORD_RESERVE, RECORD_ABANDON and RECORD_TAIL
+        ngh::PackedKey key;           // RECORD_RESERVE and RECORD_ABANDON
         bool stored = false;          // ORDER_VISIBLE and ORDER_COMMIT: the SRAM's key at the slot
         ngh::PackedKey stored_key;
     };

@@ -980,6 +980,7 @@ struct LineRate {
     std::array<std::deque<std::pair<uint64_t, Message>>, ngh::PORTS> ends;
     std::array<uint8_t, ngh::PORTS> next_tag{};
     std::array<uint64_t, ngh::PORTS> offered{};
+    std::array<std::deque<Message>, ngh::PORTS> injected;   // sent in the next frame times instead
     uint8_t lanes = 0xff;
 
     void step(Bench& b)
@@ -987,14 +988,20 @@ struct LineRate {
         for (int lane = 0; lane < ngh::PORTS; lane++) {
             if (!(lanes >> lane & 1))
                 continue;
-            if (b.cycle >= uint64_t(next_frame[lane]) + 32) {
+            if (b.cycle >= uint64_t(next_frame[lane]) + 32 && (!flows[lane].empty() || !injected[lane].empty())) {
                 Message message;
                 message.epoch = b.epoch[lane];
                 message.tag = next_tag[lane]++ & 0x7f;
                 message.side = uint8_t(lane & 1);
                 message.tcp_flags = ngh::TCP_ACK;
-                const auto& mine = flows[lane];
-                message.key = mine[offered[lane] % mine.size()].pack();
+                if (!injected[lane].empty()) {
+                    message.key = injected[lane].front().key;
+                    message.tcp_flags = injected[lane].front().tcp_flags;
+                    injected[lane].pop_front();
+                } else {
+                    const auto& mine = flows[lane];
+                    message.key = mine[offered[lane] % mine.size()].pack();
+                }
                 b.send(lane, message);
                 message.lookup = false;
                 message.side = 1;
@@ -1009,6 +1016,132 @@ struct LineRate {
         }
     }
 };
+
+// An insert whose path moves a flow that is looked up at line rate. The move waits while its source
+// slot is in the in-flight table, and each lookup keeps the slot there from its M2 until its state
+// write reaches the command FIFO. The insert must still be made within the 1,140 cycles that the hold
+// limit leaves it, with the source flow on one port, on both of its ports, and with every port at line
+// rate, where write groups keep each state write queued longest.
+void case_move_held(uint64_t seed)
+{
+    struct Load {
+        uint8_t source_lanes;
+        uint8_t other_lanes;
+        double phase;   // of lane 1's frames against lane 0's
+    };
+    const Load loads[] = {{0x01, 0x00, 6.3}, {0x03, 0x00, 6.3}, {0x03, 0x00, 25.2}, {0x03, 0x3c, 25.2},
+                          {0x03, 0xfc, 6.3}, {0x03, 0xfc, 25.2}};
+    constexpr uint64_t INSERT_BUDGET = 1140;
+    constexpr uint64_t TRAFFIC = 20000;
+    constexpr int SYN_LANE = 6;
+
+    for (const Load& load : loads) {
+        Setup s(seed);
+        s.use_model = false;
+        s.b.sram.latency_min = 12;
+        s.b.sram.latency_max = 30;
+        s.b.sram.command_ready = 0.9;
+        if (!s.begin())
+            return;
+        ngh::FlowHash hash(s.b.config.hash_seed);
+        ngh::FlowKey fresh = tcp_flow(s.b, SYN_LANE / 2);
+        ngh::HashResult target = hash.hash(fresh);
+
+        // both buckets of the new flow full, so the search moves primary position 0 first
+        std::vector<ngh::FlowKey> residents;
+        for (int bucket = 0; bucket < 2; bucket++) {
+            uint32_t wanted = bucket ? target.i2 : target.i1;
+            for (int position = 0; position < 4; position++) {
+                ngh::FlowKey key;
+                do
+                    key = tcp_flow(s.b);
+                while (hash.hash(key).i1 != wanted);
+                s.place(established(key), ngh::slot_index(wanted, position));
+                residents.push_back(key);
+            }
+        }
+
+        LineRate traffic;
+        traffic.lanes = uint8_t(load.source_lanes | load.other_lanes | 1 << SYN_LANE);
+        for (int lane = 0; lane < ngh::PORTS; lane++) {
+            if (load.source_lanes >> lane & 1) {
+                traffic.flows[lane] = {residents[0]};
+            } else if (load.other_lanes >> lane & 1) {
+                ngh::FlowKey key;
+                uint32_t bucket;
+                do {
+                    key = tcp_flow(s.b, lane / 2);
+                    bucket = hash.hash(key).i1;
+                } while (bucket == target.i1 || bucket == target.i2 || bucket == hash.hash(residents[0]).i2);
+                s.place(established(key), ngh::slot_index(bucket, 0));
+                traffic.flows[lane] = {key};
+            }
+            traffic.next_frame[lane] = double(s.b.cycle) + (lane == 1 ? load.phase : lane * 6.3);
+        }
+
+        uint64_t moved = 0, answered = 0;
+        int code = -1;
+        uint8_t syn_tag = 0;
+        bool syn_sent = false;
+        auto after = s.b.after_edge;
+        s.b.after_edge = [&] {
+            after();
+            if (!moved && (s.b.events() >> EVENT_MOVE & 1))
+                moved = s.b.cycle;
+            if (syn_sent && code < 0 && s.b.verdict_valid[SYN_LANE] && (s.b.verdict[SYN_LANE] >> 5) == syn_tag) {
+                code = s.b.verdict[SYN_LANE] & 7;
+                answered = s.b.cycle;
+            }
+        };
+
+        // the traffic settles, then the new flow's first frame takes a frame time of its lane
+        for (int i = 0; i < 2000; i++) {
+            traffic.step(s.b);
+            s.b.step();
+        }
+        Message syn;
+        syn.key = fresh.pack();
+        syn.tcp_flags = ngh::TCP_SYN;
+        traffic.injected[SYN_LANE].push_back(syn);
+        syn_tag = traffic.next_tag[SYN_LANE] & 0x7f;
+        syn_sent = true;
+        uint64_t ended = uint64_t(std::max(traffic.next_frame[SYN_LANE], double(s.b.cycle))) + 39;
+        for (uint64_t i = 0; i < TRAFFIC && code < 0; i++) {
+            traffic.step(s.b);
+            s.b.step();
+        }
+        int during = code;
+        uint64_t waited = during >= 0 ? answered - ended : 0;
+        uint64_t move_at = moved ? moved - ended : 0;
+
+        // the traffic stops, and its frames end
+        traffic.next_frame.fill(1e18);
+        for (int i = 0; i < 200; i++) {
+            traffic.step(s.b);
+            s.b.step();
+        }
+        s.b.run(3000);
+        if (during >= 0)
+            std::printf("move-held: source lanes %02x, other lanes %02x, phase %.1f: insert answered %llu cycles after "
+                        "the good end, move %llu\n",
+                        load.source_lanes, load.other_lanes, load.phase, (unsigned long long)waited,
+                        (unsigned long long)move_at);
+        else
+            std::printf("move-held: source lanes %02x, other lanes %02x, phase %.1f: no insert in %llu cycles of "
+                        "traffic, then %s\n",
+                        load.source_lanes, load.other_lanes, load.phase, (unsigned long long)TRAFFIC,
+                        code >= 0 ? "answered once the traffic stopped" : "never answered");
+        checks.check(during == ngh::V_FWD_NEW && waited <= INSERT_BUDGET, "move-held",
+                     "source lanes %02x, other lanes %02x, phase %.1f: verdict %d %llu cycles after the good end, "
+                     "budget %llu",
+                     load.source_lanes, load.other_lanes, load.phase, during, (unsigned long long)waited,
+                     (unsigned long long)INSERT_BUDGET);
+        checks.check(code == ngh::V_FWD_NEW && moved != 0 && s.b.top->flows_in_use == 1, "move",
+                     "source lanes %02x: verdict %d after the traffic, %u flows inserted", load.source_lanes, code,
+                     s.b.top->flows_in_use);
+        s.end("move-held");
+    }
+}
 
 struct Cadence {
     double pick_to_decision = 0;
@@ -1351,6 +1484,11 @@ void case_release_kinds(uint64_t seed)
             checks.check(s.run.code(lane, first) >= 0 && s.run.code(lane ^ 1, second) >= 0, "release-kinds",
                          "%s, offset %d: verdicts %d and %d", kinds[kind], offset, s.run.code(lane, first),
                          s.run.code(lane ^ 1, second));
+
+            // the good second frame either keeps the entry alive or opens a new one after the abandon
+            if (kind == 1)
+                checks.check(s.run.code(lane ^ 1, second) == ngh::V_FWD_NEW, "abandon-good",
+                             "offset %d: the good second frame got %d", offset, s.run.code(lane ^ 1, second));
         }
         s.end("release-kinds");
     }
@@ -2103,6 +2241,7 @@ int main(int argc, char** argv)
         {"delete-races-move", [&] { case_delete_move(seed + 25); }},
         {"aging", [&] { case_aging(seed + 13); }},
         {"move", [&] { case_move(seed + 14); }},
+        {"move-held", [&] { case_move_held(seed + 48); }},
         {"flows-permit", [&] { case_flows(seed + 8, 24, 60000, ~0ull, "flows-permit"); }},
         {"flows-deny", [&] { case_flows(seed + 9, 24, 60000, 0x2, "flows-deny"); }},
         {"flows-epoch", [&] { case_flows(seed + 10, 24, 60000, 0x2, "flows-epoch", 0.0002); }},

@@ -37,6 +37,8 @@ PLANTS = [
      "3'd3: key[63:32]   = {link_data[15:0], link_data[31:16]};", "order", "traffic"),
     ("old-epoch-kept", "rtl/engine/link_rx.sv", "head_valid <= assembly.epoch == lane_epoch;",
      "head_valid <= 1'b1;", "epoch", "epoch"),
+    ("abandon-attaching", "rtl/engine/new_flow_unit.sv",
+     "!abandon_counting && !abandon_attaching;", "!abandon_counting;", "abandon-good", "release-kinds"),
     ("verdict-old-epoch", "rtl/engine/verdict_return.sv",
      "lane_send[lane]      = source_verdict[source].verdict.epoch == lane_epoch[lane];",
      "lane_send[lane]      = 1'b1;", "verdict-epoch", "epoch-attached"),

@@ -120,6 +120,8 @@ module newflow_bench
   output logic                  made_valid,
   output logic [PENDING_W-1:0]  made_pending,
   output logic [2:0]            made_code,
+  output logic                  abandon_now_valid,
+  output logic [PENDING_W-1:0]  abandon_now_pending,
   output logic [63:0]           ready_flags,
   output logic [63:0]           good_flags,
   output logic                  offer_loaded,
@@ -259,6 +261,10 @@ module newflow_bench
   assign made_valid   = unit.release_1.valid;
   assign made_pending = unit.release_1.pending;
   assign made_code    = unit.release_1.code;
+
+  // an abandon made in this cycle, which N1 already leaves out
+  assign abandon_now_valid   = unit.release_go.valid && unit.release_go.code == V_DROP_ABANDON;
+  assign abandon_now_pending = unit.release_go.pending;
   assign ready_flags  = unit.ready;
   assign good_flags   = unit.any_good;
   assign offer_loaded = unit.offer_loaded;

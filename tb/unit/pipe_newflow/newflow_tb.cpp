@@ -772,7 +772,8 @@ public:
         if (e->kind == EV_MISS) {
             for (int id = 0; id < PENDING; id++)
                 if (entries[id].valid && entries[id].flow.bucket_1 == e->flow.bucket_1 &&
-                    entries[id].flow.fp == e->flow.fp)
+                    entries[id].flow.fp == e->flow.fp &&
+                    !(top->abandon_now_valid && int(top->abandon_now_pending) == id))
                     e->n1_entry = id;
         }
         if (e->kind == EV_END && trace) {

@@ -471,8 +471,8 @@ module new_flow_unit
 
   assign pending_index = last_valid && same_as_creator ? last_index : early_index;
 
-  // An entry abandoned in this cycle is kept from the miss in N1 as well, because that miss was pushed
-  // in the cycle of the choice, which could not wait for it.
+  // An abandon made in this cycle was chosen before it could see the miss now in N1, which was
+  // pushed in the cycle of the choice, so that miss is kept off the entry and makes a new one.
   always_comb begin
     attach_index  = '0;
     for (int p = 0; p < PENDING; p++) begin
@@ -834,16 +834,17 @@ module new_flow_unit
 
   assign visible_code  = permit[n3.pending] ? V_FWD_NEW : V_DROP_DENY;
   assign check_deny    = deny_found && !deny_gone && !going(deny_pick);
-  // A miss of the picked entry in N1, N2 or N3 would join its list after the choice and take
-  // V_DROP_ABANDON before its own end status, so the abandon waits for it.
+  // A miss of the picked entry in N1, N2 or N3 would join the list after the choice and take
+  // V_DROP_ABANDON before its own end status, so the abandon waits for it. The misses bound for N2
+  // and N3 are compared with the next pick a cycle early.
   logic abandon_attaching;
 
-  assign abandon_attaching = (n1_miss && (early_match & abandon_last) != '0) ||
-                             (n2_miss && n2_pending_hit && n2_pending_index == abandon_pick) ||
-                             (n3_miss && n3_match && n3_entry == abandon_pick);
+  always_ff @(posedge clk)
+    abandon_attaching <= (n1_miss && (early_match & abandon_lowest) != '0) ||
+                         (n2_miss && n2_pending_hit && n2_pending_index == abandon_next);
 
   assign check_abandon = abandon_found && !abandon_gone && !going(abandon_pick) && !abandon_unsettled &&
-                         !abandon_counting && !abandon_attaching;
+                         !abandon_counting && !abandon_attaching && !(n1_miss && (early_match & abandon_last) != '0);
   assign check_failed  = candidate_failed.valid && !going(candidate_failed.entry.pending);
   assign check_cap     = candidate_cap.valid && !going(candidate_cap.entry.pending);
 

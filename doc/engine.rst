@@ -1776,6 +1776,21 @@ the field RAM compare (1ab0017) put the block RAM output on the worst path at
 87.00 and 88.83 MHz, so the select stays ahead of the compare. The first RTL
 reached 46.45 and 47.33 MHz with 11,422 LUT4.
 
+The abandon rule of `Releases`_ costs the unit its target. Its terms sit
+between the abandon pick and release_go, the path that every release takes.
+On the base 1c966be the unit reached 101.08 and 103.76 MHz with 9,825 LUT4.
+The first form of the rule (26a5d00), with all three compares in the check,
+reached 96.30 and 96.85 MHz with 9,949 LUT4. With the misses bound for N2 and
+N3 compared with the next pick a cycle early (HEAD_COMMIT) it reaches
+HEAD_SEED1 and HEAD_SEED2 MHz with HEAD_LUTS LUT4. Four other forms were tried
+on the working tree and not kept: the pushed miss compared a cycle early as
+well (85.88 and 89.44 MHz, its compare on the worst path), the miss in N1
+kept off through released_one_hot from the choice (101.88 and 96.87 MHz),
+that miss turned into a create in N2 (92.89 and 94.01 MHz), and the compares
+of N1 made as selects by the pick (95.47 and 96.55 MHz). The miss in N1 is
+the hard term, because its compare can only be made in the cycle of the
+choice. The unit stays listed as short of its target until its rework.
+
 Maintenance
 -----------
 

@@ -693,7 +693,9 @@ An epoch change with outstanding requests
 Every request of the old epoch is treated as a frame that ended bad. State
 events held by it are released without a state change. Its attachments are
 released, and a pending entry all of whose frames have now ended bad is
-abandoned, its frames on other lanes getting V_DROP_ABANDON. A pending entry
+abandoned once its classification is known, its frames on other lanes getting
+V_DROP_ABANDON. Until then a first frame of the flow from another lane attaches
+to it and takes the classification made for the entry's opener. A pending entry
 with a frame of another lane still able to end good stays, and its insert
 keeps the opener it was made with. A last_seen refresh already made is kept. A
 partly received message is dropped. No verdict is sent with the old epoch, and

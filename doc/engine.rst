@@ -1734,8 +1734,9 @@ kept when its attachment is freed in N1, is listed as equivalent, because a
 freed attachment is taken again three cycles after its free at the
 earliest, when that end status has passed N3.
 
-The unit alone reaches its 100 MHz target on both seeds (make
-ooc-new_flow_unit, with the wrapper's port registers). Commit a38c71b is the
+Before the abandon rule at the end of this section the unit alone reached its
+100 MHz target on both seeds (make ooc-new_flow_unit, with the wrapper's port
+registers). Commit a38c71b is the
 design before the changes of this section's timing bullets, and the figures
 of 34d6da9 were repeated on the merge 10d58e1, which leaves the unit as it
 is:
@@ -1781,15 +1782,17 @@ between the abandon pick and release_go, the path that every release takes.
 On the base 1c966be the unit reached 101.08 and 103.76 MHz with 9,825 LUT4.
 The first form of the rule (26a5d00), with all three compares in the check,
 reached 96.30 and 96.85 MHz with 9,949 LUT4. With the misses bound for N2 and
-N3 compared with the next pick a cycle early (HEAD_COMMIT) it reaches
-HEAD_SEED1 and HEAD_SEED2 MHz with HEAD_LUTS LUT4. Four other forms were tried
-on the working tree and not kept: the pushed miss compared a cycle early as
-well (85.88 and 89.44 MHz, its compare on the worst path), the miss in N1
-kept off through released_one_hot from the choice (101.88 and 96.87 MHz),
-that miss turned into a create in N2 (92.89 and 94.01 MHz), and the compares
-of N1 made as selects by the pick (95.47 and 96.55 MHz). The miss in N1 is
-the hard term, because its compare can only be made in the cycle of the
-choice. The unit stays listed as short of its target until its rework.
+N3 compared with the next pick a cycle early (19ac234) it reaches 99.77 and
+97.87 MHz with 10,103 LUT4, and 98.68 and 98.12 MHz in a run of the same
+logic with other comments. Five other forms were tried on the working tree
+and not kept: the pushed miss compared a cycle early as well (85.88 and
+89.44 MHz, its compare on the worst path), the miss in N1 kept off through
+released_one_hot from the choice (101.88 and 96.87 MHz), that miss kept off
+by one select of the released entry (96.29 and 98.92 MHz), that miss turned
+into a create in N2 (92.89 and 94.01 MHz), and the compares in the check
+made as selects by the pick (95.47 and 96.55 MHz). The miss in N1 is the
+hard term, because it can only be compared in the cycle of the choice. The
+unit stays listed as short of its target.
 
 Maintenance
 -----------

@@ -106,7 +106,7 @@ route. The chip therefore still uses the one-cycle engine.
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv; 38 of 38 engine plants (commit f4c7c30), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
 | the whole image on the device with its real pins | 75,274 of 83,640 logic cells (90 %), 154 of 208 EBR, 34,434 flip-flops, bitstream packed from seed 1, commit 69fe3ca | `make full`, runs/full-size-run.md |
 | every clock other than core_clk at its frequency | seeds 1, 2 and 3 of commit 69fe3ca: tx_clk 136.09 to 148.99 MHz (125), sram_clk 138.35 to 170.39 (133.33), rgmii_rxc lowest 158.70 (125); no hold violation; seed 4 stopped unfinished with 33,989 overused wires after 107 minutes of routing. Earlier seeds of 6f64afe and f4c7c30 closed as well | `make full`, runs/full-size-run.md |
-| units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: engine_front 127.5 and 129.0, verdict_places 168.8 and 159.4, sram_queues 128.8 and 130.8, record_path 124.18 and 126.02, flow_walks 121.88 and 122.19, maintenance 147.60 and 147.86, new_flow_unit 101.08 and 103.76 before its abandon rule and 98.68 and 98.12 with it (match_loop and new_flow_unit miss, see known issues) | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (doc/engine.rst, Pipelined engine, each unit's RTL section with its commit) |
+| units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: engine_front 127.5 and 129.0, verdict_places 168.8 and 159.4, sram_queues 128.8 and 130.8, record_path 124.18 and 126.02, flow_walks 121.88 and 122.19, maintenance 147.60 and 147.86, new_flow_unit 101.08 and 103.76 before its abandon rule and 99.77 and 97.87 with it (commit 19ac234) (match_loop and new_flow_unit miss, see known issues) | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (doc/engine.rst, Pipelined engine, each unit's RTL section with its commit) |
 | CI within about twenty minutes | 22 checks passed and 1 listed known miss (pipe-engine-test, see known issues) in 8 min 59 s on commit 4847e08; 16 checks passed in 10 min 39 s on commit bafb20e | `bash .ci/run` on fresh clones with an empty HOME |
 
 ### Known issues
@@ -118,7 +118,7 @@ route. The chip therefore still uses the one-cycle engine.
 | The flow engine is far above its estimate | the one-cycle engine keeps its searched tables in flip-flops; the pipelined engine as built keeps more fields in flip-flops than its design, mostly in the match loop (14,577 LUT4 against 6,400) and the new-flow unit (9,825 LUT4) | one-cycle engine 31,640 logic cells and 74 EBR (commit 69fe3ca); pipelined engine 31,361 LUT4, 21,343 FF and 88 EBR out of context (commit d05d4d6) against the design's 16,950 LUT4 and 88 EBR |
 | A lane has one undecided lookup in the pipelined engine as built | the design and the message model give a lane two (model rule 2 as changed), but engine_front grants a lane's next lookup only once its lookup is decided, because the lane sends each end status ahead of its next lookup and the front keeps link order; a lane that meets a false positive on every frame therefore falls behind, and at line rate a lane has less than a tenth of its 50 cycles spare | engine-level testbench: shared-rate 89.0 cycles a frame against 50.4, cadence 49.0 to 51.4 cycles (listed misses, tb/unit/engine_pipe/known_failures.txt) |
 | A move and the insert behind it can be held off by lookups of the moved flow | the move waits while lookups keep its source slot in the in-flight table, and after the move the insert into the freed source waits while the destination, which borrows the source's key word, stays there; with all eight lanes at line rate and the moved flow's two ports half a frame apart the insert can take longer than the 1,140 cycles that the hold limit leaves it | move-held: 1,600 cycles on PIPE_SEED 2 and 1,150 on 5, 350 to 956 on the other seeds (listed miss, runs/pipe-engine-abandon.md) |
-| new_flow_unit misses 100 MHz alone | the abandon rule that keeps V_DROP_ABANDON from frames that have not ended adds its terms between the abandon pick and release_go | 98.68 and 98.12 MHz on seeds 1 and 2 against 101.08 and 103.76 before it (doc/engine.rst, New-flow unit, As built) |
+| new_flow_unit misses 100 MHz alone | the abandon rule that keeps V_DROP_ABANDON from frames that have not ended adds its terms between the abandon pick and release_go | 99.77 and 97.87 MHz on seeds 1 and 2 of `make ooc-new_flow_unit` on commit 224a855, against 101.08 and 103.76 on 1c966be (doc/engine.rst, New-flow unit, As built) |
 | The pipelined engine is not in the top-level testbench | the top-level testbench's decision probe reads the one-cycle engine's match stage, and nothing drives the model from the pipelined engine's order stream at the top level yet | |
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |
 | Structured key sets fail more inserts than random keys | a property of keyed tabulation hashing; 16 fill rounds removed the correlation between table entries, but about 1 fill in 50 of a one-client key set still fails over 100 inserts | runs/model-full.md |

@@ -294,7 +294,7 @@ names a planted variant of the Murphi models, the models check the fix.
      - serious
      - A release frees its entry at once but takes the tail two cycles later, and the entry is not created again before then.
      - engine cases release-attach and cap-attach for every release kind, offsets -4 to +4
-     - open: built; engine case release-kinds of make pipe-engine-test fails on the abandon window (listed miss abandon-order); the pipeline model has the late tail, but its only release (visibility) cannot show the fault
+     - open: built; engine case release-kinds of make pipe-engine-test passes on PIPE_SEED 1 to 8 on commit 19ac234, where an abandon waits while a miss of its entry is in N1 to N3 (check abandon-good, plant abandon-attaching); release-attach and cap-attach are not written; the pipeline model has the late tail, but its only release (visibility) cannot show the fault
    * - 41
      - With every attachment taken by a new-flow flood, a frame handed over to an insert whose walk is still running finds no attachment, and has no rule (V_DROP_CAP would be wrong for an inserted flow).
      - serious

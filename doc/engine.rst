@@ -3137,9 +3137,17 @@ the scoreboard counts every lookup undecided at takeover_start as decided.
 Results
 ~~~~~~~
 
+On commit 19ac234, with the abandon rule of `Releases`_ and the model placing
+each abandon at the engine's choice, make pipe-engine-test passes on PIPE_SEED
+1 to 8 (PIPE_JOBS=2). Every seed runs 43 cases with no failing check beyond the
+listed misses cadence-spare and shared-rate, and move-held on seeds 2 and 5
+(1,600 and 1,150 cycles against 1,140). release-kinds and flows-epoch pass on
+every seed. The run record of abandons and held-off moves gives the figures
+per seed and the reading of move-held.
+
 With the placeholder units of flow_engine_pipe every case fails, because no
 lane request is ever taken, and make pipe-engine-plant judges no fault. The
-figures below are from make pipe-engine-test and make pipe-engine-plant on
+earlier figures below are from make pipe-engine-test and make pipe-engine-plant on
 commit f1d5a91, which merges this testbench (commit 18b608a) with the units'
 RTL as integrated in commit fdb8670. 39 of the 42 cases pass and all 11
 faults are caught. line-rate and shared-fingerprint fail only on the known

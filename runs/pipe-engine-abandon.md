@@ -1,0 +1,137 @@
+# Abandons, lane resets and held-off moves in the pipelined engine
+
+On the base 1c966be, `make pipe-engine-test` failed one unlisted check on
+every seed and six more on PIPE_SEED 3, 4 and 7. Three differences between
+the engine and the bit-exact model were behind them, and a third question
+was open: whether a move can be held off for long by lookups of the flow it
+moves.
+
+## Cause
+
+The new-flow unit picks an abandon from flags that are three cycles old and
+makes the release a cycle later. A miss that had matched the entry in N1
+before the release was still on its way to N3 and was appended to the
+released list, so the walk answered it with V_DROP_ABANDON before its own
+end status. In release-kinds the second frame of the flow, which ends good,
+was dropped that way at several offsets, and the lane counts such a frame in
+DROP_BAD. The model could not follow, because it abandons only when every
+frame it attached has ended bad:
+
+    FAIL abandon-order: lane 1 tag 5: engine abandons, the model's entry still waits
+    FAIL verdict: lane 0 tag 9: engine V_DROP_ABANDON, model V_FWD_NEW
+
+A good frame dropped as abandoned was judged not acceptable. It breaks the
+meaning of V_DROP_ABANDON and of DROP_BAD that the lane and the counters rely
+on, and the first frame of a TCP flow costs its client a SYN retransmission.
+
+In flows-epoch a lane was reset while the classifier still held its frame's
+entry. The engine keeps such an entry until the answer, as the specification
+requires, and a first frame of the flow from the partner port attached to
+it and took the classification made for the opener's side. The model,
+which classifies at the miss, had abandoned the entry at the reset:
+
+    FAIL verdict: lane 6 tag 27: engine V_DROP_DENY, model V_FWD_NEW
+    FAIL model: cycle 19253, reserve: reservation of an entry that is not ready
+
+Here the engine was right. The scoreboard had deferred the bad end statuses
+of waiting frames to hide the difference, which covered a frame's own end
+but not a lane reset, and which could also let a wrong verdict pass.
+
+## Fix
+
+The abandon check in new_flow_unit now waits while a miss that matched the
+picked entry is in N1, N2 or N3, and a miss pushed in the cycle of the
+choice no longer matches the entry in its N1 and makes a new entry. The
+misses bound for N2 and N3 are compared with the next pick a cycle early.
+No frame is appended to an abandoned list after the choice.
+
+The model's pipelined mode no longer abandons by itself. The pipe engine
+testbench reads each abandon from release_go and places it between the
+order records of the cycle before the choice and those of the choice, and
+the model refuses an abandon of an entry with a frame that has not ended
+bad. The deferral of bad end statuses is gone. The new check abandon-good
+fails on any frame that ends good after V_DROP_ABANDON, and release-kinds
+now expects V_FWD_NEW for its good second frame at every offset. Plant
+abandon-attaching removes the new wait and must be caught by abandon-good.
+
+The rule costs the new-flow unit its 100 MHz target alone:
+
+| Commit | RTL | Seed 1 MHz | Seed 2 MHz | LUT4 |
+|---|---|---|---|---|
+| 1c966be | before the rule | 101.08 | 103.76 | 9,825 |
+| 26a5d00 | every compare in the check | 96.30 | 96.85 | 9,949 |
+| 19ac234 (run on 224a855) | N2 and N3 compared a cycle early | 99.77 | 97.87 | 10,103 |
+
+Five other forms were tried and not kept (85.88 to 101.88 MHz, see the flow
+engine document, section New-flow unit, As built).
+
+## Move held off by lookups
+
+The case move-held fills both buckets of a new flow so that its insert must
+move a resident, and looks that resident up at line rate from lanes 0 and 1
+while the new flow's first frame takes a frame time of lane 6. The insert
+must be answered within the 1,140 cycles that the hold limit leaves it. It
+is, except with all eight lanes at line rate and lane 1 half a frame behind
+lane 0:
+
+| PIPE_SEED | Lanes 0, 1 only, 6.3 cycles apart | All lanes, 6.3 apart | All lanes, 25.2 apart (move, answer) |
+|---|---|---|---|
+| 1 | 169 | 184 | 680, 878 |
+| 2 | 151 | 206 | 198, 1,600 |
+| 3 | 129 | 170 | 404, 842 |
+| 4 | 165 | 294 | 256, 350 |
+| 5 | 161 | 186 | 400, 1,150 |
+| 6 | 169 | 332 | 168, 476 |
+| 7 | 145 | 174 | 346, 678 |
+| 8 | 165 | 190 | 448, 956 |
+
+Cycles count from the new flow's good end. The move waits while its source
+is in the in-flight table, and every lookup keeps the slot there from its M2
+until its state write reaches the command FIFO. With every lane loaded the
+writes wait for their groups of eight words, so a lookup keeps the slot for
+longer than the 25.2 cycles between the two directions' frames, and the
+retries of the move find it busy. After the move, the insert into the freed
+source waits as well, because the source's entry holds the key word that the
+destination borrows and leaves only after the destination, which the same
+lookups keep busy. That reading follows from the design (the in-flight
+table rules) and from the figures of seed 2, where the move was made after
+198 cycles and the insert only after 1,600. It was not traced cycle by cycle.
+
+There is therefore no bound from the design at line rate. The grant rule
+gives the move a retry at least once in ten grants, but nothing drains the
+slot. The proposed fix, for match_loop, is a drain mark on the in-flight
+entry that a retried move or insert sets in M2. A lookup that meets a marked
+entry goes round through the replay queue instead of joining it, and
+sram_queues flushes the entry's queued writes as it does for a waiting move
+commit. The entry then leaves within one SRAM round trip and a flush, an estimated
+40 cycles at the testbench's worst figures, and each lookup of the flow goes
+round at most once. The move commit should also give the destination its own
+key word, so that the source leaves at the commit and the insert behind the
+move does not wait.
+
+## Results
+
+`make pipe-engine-test` with PIPE_JOBS=2, before on 1c966be and after on
+19ac234:
+
+| PIPE_SEED | Before: unlisted failing checks | After: cases, failing checks, listed misses |
+|---|---|---|
+| 1 | verdict (release-kinds 8) | 43, 0, cadence-spare and shared-rate |
+| 2 | verdict (release-kinds 8) | 43, 0, also move-held |
+| 3 | verdict, close, decision, model, order-fields, visible (flows-epoch) | 43, 0 |
+| 4 | as seed 3 | 43, 0 |
+| 5 | verdict (release-kinds 8) | 43, 0, also move-held |
+| 6 | verdict (release-kinds 8) | 43, 0 |
+| 7 | as seed 3 | 43, 0 |
+| 8 | verdict (release-kinds 8) | 43, 0 |
+
+Before, abandon-order was a listed miss on every seed, and the base had 42
+cases. `make pipe-newflow-test` passes on its three seeds with its model
+following the new N1 rule, and `make model-test` passes (109 tests).
+`make pipe-engine-plant` is recorded in the flow engine document.
+
+Not run: the Murphi models, since no protocol rule changed (rule 8 of the
+protocol models already abandons only when every attached frame has ended
+bad), the top-level testbench, which does not yet run the pipelined engine,
+and any full image. The new-flow unit misses 100 MHz alone, as listed in the
+README.

@@ -3194,8 +3194,8 @@ make pipe-engine-plant plants each fault below in a copy of the tree and
 passes only if the named check reports it, or the planted case stops on an
 assertion. A fault whose check does not pass on the tree as it is counts as
 not judged, which fails the target. PLANT_ONLY selects plants and PLANT_DIR
-their folder. Of the units' own RTL only the abandon rule of new_flow_unit
-has a fault so far.
+their folder. Of the units' own RTL, link_rx and the abandon rule of
+new_flow_unit have faults so far.
 
 ======================  ===================================================  ==============  ===============
 Fault                   Change                                               Check           Case
@@ -3211,6 +3211,7 @@ takeover-before-drain   takeover walk started before the pipe drains         dec
 key-flit-swap           halves of the second key flit swapped                order           traffic
 old-epoch-kept          a completed message of an old epoch kept             epoch           epoch
 verdict-old-epoch       verdict of an old epoch delivered                    verdict-epoch   epoch-attached
+end-passes-lookup       an end status passes its lane's lookup in link_rx    scoreboard      tenth-spare-shared
 abandon-attaching       abandon chosen with a miss of the entry in N1 to N3  abandon-good    release-kinds
 ======================  ===================================================  ==============  ===============
 

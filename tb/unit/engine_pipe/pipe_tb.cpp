@@ -1022,7 +1022,7 @@ struct LineRate {
 // slot is in the in-flight table, and each lookup keeps the slot there from its M2 until its state
 // write reaches the command FIFO. The insert must still be made within the 1,140 cycles that the hold
 // limit leaves it, with the source flow on one port, on both of its ports, and with every port at line
-// rate, where write groups keep each state write queued longest.
+// rate, where write groups keep each state write queued longest, at eight phases between its ports.
 void case_move_held(uint64_t seed)
 {
     struct Load {
@@ -1030,8 +1030,9 @@ void case_move_held(uint64_t seed)
         uint8_t other_lanes;
         double phase;   // of lane 1's frames against lane 0's
     };
-    const Load loads[] = {{0x01, 0x00, 6.3}, {0x03, 0x00, 6.3}, {0x03, 0x00, 25.2}, {0x03, 0x3c, 25.2},
-                          {0x03, 0xfc, 6.3}, {0x03, 0xfc, 25.2}};
+    std::vector<Load> loads = {{0x01, 0x00, 6.3}, {0x03, 0x00, 6.3}, {0x03, 0x00, 25.2}, {0x03, 0x3c, 25.2}};
+    for (int step = 0; step < 8; step++)
+        loads.push_back({0x03, 0xfc, 6.3 * step});
     constexpr uint64_t INSERT_BUDGET = 1140;
     constexpr uint64_t TRAFFIC = 20000;
     constexpr int SYN_LANE = 6;

@@ -3225,13 +3225,14 @@ the scoreboard counts every lookup undecided at takeover_start as decided.
 Results
 ~~~~~~~
 
-On commit 19ac234, with the abandon rule of `Releases`_ and the model placing
-each abandon at the engine's choice, make pipe-engine-test passes on PIPE_SEED
-1 to 8 (PIPE_JOBS=2). Every seed runs 43 cases with no failing check beyond the
-listed misses cadence-spare and shared-rate, and move-held on seeds 2 and 5
-(1,600 and 1,150 cycles against 1,140). release-kinds and flows-epoch pass on
-every seed. The run record of abandons and held-off moves gives the figures
-per seed and the reading of move-held.
+On commit a2061d5, with the abandon rule of `Releases`_, the model placing
+each abandon at the engine's choice and two undecided lookups per lane, make
+pipe-engine-test passes on PIPE_SEED 1 to 8 (PIPE_JOBS=2). Every seed runs 45
+cases with no failing check beyond the listed misses cadence-spare and
+tenth-spare-shared, and move-held on seeds 2, 6 and 7 (1,262, 2,242 and 1,474
+cycles against 1,140). release-kinds and flows-epoch pass on every seed, and
+make pipe-engine-plant catches all 13 faults. The run record of abandons and
+held-off moves gives the figures per seed and the reading of move-held.
 
 With the placeholder units of flow_engine_pipe every case fails, because no
 lane request is ever taken, and make pipe-engine-plant judges no fault. The

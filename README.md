@@ -113,11 +113,11 @@ route. The chip therefore still uses the one-cycle engine.
 
 | Issue | Reason | Best figure |
 |---|---|---|
-| core_clk misses 75 MHz | the chip still uses the one-cycle engine, whose match stage decides an operation and applies every table change of it in one cycle through about 78 LUT levels; the pipelined engine that replaces it is built and passes 39 of 42 cases of its testbench, but misses 100 MHz alone and, at twice its logic estimate, made the image 97 % full, which did not route | 11.46 to 11.77 MHz on seeds 1 to 3 of commit 69fe3ca (runs/full-size-run.md); with the pipelined engine nextpnr estimated 36.60 and 44.89 MHz after placement, not routed (runs/pipelined-full-image.md) |
+| core_clk misses 75 MHz | the chip still uses the one-cycle engine, whose match stage decides an operation and applies every table change of it in one cycle through about 78 LUT levels; the pipelined engine that replaces it is built and passes the 45 cases of its testbench apart from its listed misses, but misses 100 MHz alone and, at twice its logic estimate, made the image 97 % full, which did not route | 11.46 to 11.77 MHz on seeds 1 to 3 of commit 69fe3ca (runs/full-size-run.md); with the pipelined engine nextpnr estimated 36.60 and 44.89 MHz after placement, not routed (runs/pipelined-full-image.md) |
 | Flow engine timing alone | the one-cycle engine for the reason above; the pipelined engine is limited by the match loop (M2 decision into its table writes, 9 to 10 LUT levels) and by routing, which is 83 to 87 % of every worst path | flow_engine 10.82 and 11.25 MHz on commit 69fe3ca; flow_engine_pipe 69.36 and 77.58 MHz on commit d05d4d6, with the timing work on the match loop and the new-flow unit (63.66 and 67.70 before it, commit 0596f6b), match_loop 89.26 and 92.93 MHz on commit d1cca5a (runs/pipe-engine-integration.md, doc/engine.rst) |
 | The flow engine is far above its estimate | the one-cycle engine keeps its searched tables in flip-flops; the pipelined engine as built keeps more fields in flip-flops than its design, mostly in the match loop (14,577 LUT4 against 6,400) and the new-flow unit (9,825 LUT4) | one-cycle engine 31,640 logic cells and 74 EBR (commit 69fe3ca); pipelined engine 31,361 LUT4, 21,343 FF and 88 EBR out of context (commit d05d4d6) against the design's 16,950 LUT4 and 88 EBR |
 | A lane whose every frame meets a false positive has less than a tenth spare | engine_front and verdict_places give a lane two undecided lookups, so every lane keeps up with 64-byte frames a tenth over line rate and the false-positive lane keeps line rate, but its two passes take about 80 cycles with the testbench's SRAM; rst_open (model rule 36) is not built in match_loop, and cadence-spare still measures one frame's pick to its end status | tenth-spare-shared 46.3 cycles a frame against 45.4 offered, shared-rate 50.4 against 50.4 (was 89.0), cadence-spare 49.6 to 51.2, `make pipe-engine-test` on commit 9d12b70 (runs/lane-two-lookups.md) |
-| A move and the insert behind it can be held off by lookups of the moved flow | the move waits while lookups keep its source slot in the in-flight table, and after the move the insert into the freed source waits while the destination, which borrows the source's key word, stays there; with all eight lanes at line rate and the moved flow's two ports half a frame apart the insert can take longer than the 1,140 cycles that the hold limit leaves it | move-held: 1,600 cycles on PIPE_SEED 2 and 1,150 on 5, 350 to 956 on the other seeds (listed miss, runs/pipe-engine-abandon.md) |
+| A move and the insert behind it can be held off by lookups of the moved flow | the move waits while lookups keep its source slot in the in-flight table, and after the move the insert into the freed source waits while the destination, which borrows the source's key word, stays there; with all eight lanes at line rate and the moved flow's two ports 18.9 to 31.5 cycles apart the insert can take longer than the 1,140 cycles that the hold limit leaves it, and the design gives no bound | move-held: up to 2,242 cycles (PIPE_SEED 6), over 1,140 on seeds 2, 6 and 7 of eight (listed miss, runs/pipe-engine-abandon.md) |
 | new_flow_unit misses 100 MHz alone | the abandon rule that keeps V_DROP_ABANDON from frames that have not ended adds its terms between the abandon pick and release_go | 99.77 and 97.87 MHz on seeds 1 and 2 of `make ooc-new_flow_unit` on commit 224a855, against 101.08 and 103.76 on 1c966be (doc/engine.rst, New-flow unit, As built) |
 | The pipelined engine is not in the top-level testbench | the top-level testbench's decision probe reads the one-cycle engine's match stage, and nothing drives the model from the pipelined engine's order stream at the top level yet | |
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |

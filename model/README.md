@@ -103,15 +103,18 @@ A miss that needs a pending entry or an attachment is refused with `V_DROP_CAP` 
 | `reserve(key)` | insert requested | a later epoch change leaves the entry's good ends in place |
 | `resolve(key)` | insert or replace at M2 (EV_VISIBLE), or a release without a table change | record written, pending entry and share freed, released frames answered in attach order |
 | `close(key)` | LOCK_INSERT released (EV_CLOSED) | later lookups hit, a deferred age check is done |
+| `abandon(key)` | abandon made by the new-flow unit | pending entry and share freed, every attached frame answered with `V_DROP_ABANDON`; throws unless `dead(key)` |
 | `lookup(port, frame, now, tag)` | | `arrive()` and `decide()` in one call |
+
+In this mode the model never abandons an entry by itself, because the engine abandons only after the classifier has answered and the model classifies at the miss. `dead(key)` tells whether the entry could be abandoned: it is pending, not reserved, not a denied reclassification, and every frame attached to it has ended bad. A bad end status or an epoch change can make an entry dead, and it stays pending, so that a later miss of the key still attaches to it, until the testbench calls `abandon()` where the engine made the abandon.
 
 `resolve()` returns what it did (`Resolution`): `Inserted` or `Replaced` leaves the key locked until `close()`, `Denied` answers a denied reclassification, `Refused` is the unestablished cap, `Failed` a failed path search, and `Waits` a permitted replace whose deny record is still locked, which changes nothing. It throws for a key that is not pending, or whose entry has no good frame and is not a denied reclassification. `ready(key)` tells whether the engine may offer the entry, and `locked(key)` whether the key holds its insert lock.
 
 A lookup whose key is locked is handed over (`handover` in the result) when the record permits or the frame comes from the opener's side. It takes the insert's verdict through `pop_verdict()` after the released frames, with no miss rule, no last_seen refresh and no state event. A frame from the other side of a locked deny record is a miss with replace instead. The pending table is searched by (i1, fp) of the table geometry, and a miss that finds an entry of another key gets `V_DROP_CAP`, counted in `cap_drop` and `pending_collide`.
 
-A lane's newer lookup goes round while its older one is undecided if it would decide a miss, a miss with replace or a handover. A lookup of a flow held by an unended frame of its own lane goes round as well. A verdict of a newer lookup decided first waits until the older one is decided, and then arrives through `pop_verdict()`. An age check of a locked flow is repeated at `close()`. An epoch change drops the lane's undecided lookups without a verdict. A frame of the lane that has ended good and waits on a pending entry then counts as ended bad, so its entry is abandoned when no other frame can still end good, unless `reserve()` has been called for the entry. In the one-cycle mode a good end inserts at once, so no such frame is left at an epoch change. A testbench calls `reserve()` in the cycle the engine takes the entry for its insert. The model classifies at the miss, so an entry that the engine has not yet classified when the epoch changes is abandoned at once in the model, while the engine keeps it until the classifier answers and lets a later frame of the flow attach. The model then makes a new entry for that frame, with the frame's own opener and classification. An sram_clk reset delivers the decided verdicts of every place, answers undecided lookups and attached frames with `V_DROP_RST` and frees every lock.
+A lane's newer lookup goes round while its older one is undecided if it would decide a miss, a miss with replace or a handover. A lookup of a flow held by an unended frame of its own lane goes round as well. A verdict of a newer lookup decided first waits until the older one is decided, and then arrives through `pop_verdict()`. An age check of a locked flow is repeated at `close()`. An epoch change drops the lane's undecided lookups without a verdict. A frame of the lane that has ended good and waits on a pending entry then counts as ended bad, so its entry becomes dead when no other frame can still end good, unless `reserve()` has been called for the entry. In the one-cycle mode a good end inserts at once, so no such frame is left at an epoch change. A testbench calls `reserve()` in the cycle the engine takes the entry for its insert. An sram_clk reset delivers the decided verdicts of every place, answers undecided lookups and attached frames with `V_DROP_RST` and frees every lock.
 
-`process_frame()` resolves and closes the entry at once after a good end, so sequential use gives the same verdicts as without the switch.
+`process_frame()` resolves and closes the entry at once after a good end, and abandons a dead entry at once after a bad one, so sequential use gives the same verdicts as without the switch.
 
 ## Decisions made in the model
 

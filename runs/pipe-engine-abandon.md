@@ -70,68 +70,81 @@ engine document, section New-flow unit, As built).
 The case move-held fills both buckets of a new flow so that its insert must
 move a resident, and looks that resident up at line rate from lanes 0 and 1
 while the new flow's first frame takes a frame time of lane 6. The insert
-must be answered within the 1,140 cycles that the hold limit leaves it. It
-is, except with all eight lanes at line rate and lane 1 half a frame behind
-lane 0:
+must be answered within the 1,140 cycles that the hold limit leaves it. With
+lanes 0 and 1 alone, at 6.3 or 25.2 cycles apart, it is answered within 169
+cycles of its good end on every seed, and with lanes 2 to 5 added within 325.
+With all eight lanes at line rate it was swept over eight phases of lane 1
+against lane 0, 0 to 44.1 cycles in steps of 6.3, on commit a2061d5:
 
-| PIPE_SEED | Lanes 0, 1 only, 6.3 cycles apart | All lanes, 6.3 apart | All lanes, 25.2 apart (move, answer) |
+| PIPE_SEED | Worst phase (cycles) | Move made after | Insert answered after |
 |---|---|---|---|
-| 1 | 169 | 184 | 680, 878 |
-| 2 | 151 | 206 | 198, 1,600 |
-| 3 | 129 | 170 | 404, 842 |
-| 4 | 165 | 294 | 256, 350 |
-| 5 | 161 | 186 | 400, 1,150 |
-| 6 | 169 | 332 | 168, 476 |
-| 7 | 145 | 174 | 346, 678 |
-| 8 | 165 | 190 | 448, 956 |
+| 1 | 18.9 | 548 | 718 |
+| 2 | 18.9 | 724 | 1,262 |
+| 3 | 31.5 | 756 | 872 |
+| 4 | 25.2 | 296 | 830 |
+| 5 | 31.5 | 798 | 928 |
+| 6 | 25.2 | 1,264 | 2,242 |
+| 7 | 25.2 | 756 | 1,474 |
+| 8 | 25.2 | 314 | 952 |
 
-Cycles count from the new flow's good end. The move waits while its source
-is in the in-flight table, and every lookup keeps the slot there from its M2
-until its state write reaches the command FIFO. With every lane loaded the
-writes wait for their groups of eight words, so a lookup keeps the slot for
-longer than the 25.2 cycles between the two directions' frames, and the
-retries of the move find it busy. After the move, the insert into the freed
-source waits as well, because the source's entry holds the key word that the
-destination borrows and leaves only after the destination, which the same
-lookups keep busy. That reading follows from the design (the in-flight
-table rules) and from the figures of seed 2, where the move was made after
-198 cycles and the insert only after 1,600. It was not traced cycle by cycle.
+Cycles count from the new flow's good end. Phases of 18.9 to 31.5 cycles are
+the worst on every seed, and at 0 to 12.6 and 37.8 to 44.1 cycles the insert
+is answered within 486 cycles. Before the merge of the front's two
+undecided lookups (commit 19ac234) the one full-load phase then run, 25.2,
+took up to 1,600 cycles, on seed 2.
+
+The move waits while its source is in the in-flight table, and every lookup
+keeps the slot there from its M2 until its state write reaches the command
+FIFO. With every lane loaded the writes wait for their groups of eight words,
+so a lookup keeps the slot for longer than the time between the two
+directions' frames, and the retries of the move find it busy. After the
+move, the insert into the freed source waits as well, because the source's
+entry holds the key word that the destination borrows and leaves only after
+the destination, which the same lookups keep busy. That reading follows
+from the in-flight table rules and from seed 6, where the move was made
+after 1,264 cycles and the insert only after 2,242. It was not traced cycle
+by cycle.
 
 There is therefore no bound from the design at line rate. The grant rule
 gives the move a retry at least once in ten grants, but nothing drains the
-slot. The proposed fix, for match_loop, is a drain mark on the in-flight
+slot, and the replay order lets every new lookup of the flow join the busy
+entry. The proposed fix, for match_loop, is a drain mark on the in-flight
 entry that a retried move or insert sets in M2. A lookup that meets a marked
 entry goes round through the replay queue instead of joining it, and
 sram_queues flushes the entry's queued writes as it does for a waiting move
-commit. The entry then leaves within one SRAM round trip and a flush, an estimated
-40 cycles at the testbench's worst figures, and each lookup of the flow goes
-round at most once. The move commit should also give the destination its own
-key word, so that the source leaves at the commit and the insert behind the
-move does not wait.
+commit. The entry then leaves within one SRAM round trip and a flush, an
+estimated 40 cycles at the testbench's worst figures, and each lookup of the
+flow goes round at most once. The move commit should also give the
+destination its own key word, so that the source leaves at the commit and
+the insert behind the move does not wait.
 
 ## Results
 
 `make pipe-engine-test` with PIPE_JOBS=2, before on 1c966be and after on
-19ac234:
+a2061d5, which merges main at d59ced9 (two undecided lookups per lane):
 
 | PIPE_SEED | Before: unlisted failing checks | After: cases, failing checks, listed misses |
 |---|---|---|
-| 1 | verdict (release-kinds 8) | 43, 0, cadence-spare and shared-rate |
-| 2 | verdict (release-kinds 8) | 43, 0, also move-held |
-| 3 | verdict, close, decision, model, order-fields, visible (flows-epoch) | 43, 0 |
-| 4 | as seed 3 | 43, 0 |
-| 5 | verdict (release-kinds 8) | 43, 0, also move-held |
-| 6 | verdict (release-kinds 8) | 43, 0 |
-| 7 | as seed 3 | 43, 0 |
-| 8 | verdict (release-kinds 8) | 43, 0 |
+| 1 | verdict (release-kinds 8) | 45, 0, cadence-spare and tenth-spare-shared |
+| 2 | verdict (release-kinds 8) | 45, 0, also move-held |
+| 3 | verdict, close, decision, model, order-fields, visible (flows-epoch) | 45, 0 |
+| 4 | as seed 3 | 45, 0 |
+| 5 | verdict (release-kinds 8) | 45, 0 |
+| 6 | verdict (release-kinds 8) | 45, 0, also move-held |
+| 7 | as seed 3 | 45, 0, also move-held |
+| 8 | verdict (release-kinds 8) | 45, 0 |
 
 Before, abandon-order was a listed miss on every seed, and the base had 42
-cases. `make pipe-newflow-test` passes on its three seeds with its model
-following the new N1 rule, and `make model-test` passes (109 tests).
-`make pipe-engine-plant` is recorded in the flow engine document.
+cases. On 19ac234, before the merge, the 43 cases gave the same result with
+move-held on seeds 2 and 5. `make pipe-engine-plant` catches 13 of 13
+planted faults, abandon-attaching by abandon-good in release-kinds.
+`make pipe-newflow-test` passes on its three seeds with its model following
+the new N1 rule, `make model-test` passes its 109 tests, and
+`make model-test-planted` catches all 28 planted model errors, three of them
+new for the abandon rule.
 
 Not run: the Murphi models, since no protocol rule changed (rule 8 of the
 protocol models already abandons only when every attached frame has ended
 bad), the top-level testbench, which does not yet run the pipelined engine,
-and any full image. The new-flow unit misses 100 MHz alone, as listed in the
-README.
+and any full image. `make pipe-newflow-plant` was not run after the change.
+The new-flow unit misses 100 MHz alone, as listed in the README.

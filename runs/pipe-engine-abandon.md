@@ -139,12 +139,14 @@ cases. On 19ac234, before the merge, the 43 cases gave the same result with
 move-held on seeds 2 and 5. `make pipe-engine-plant` catches 13 of 13
 planted faults, abandon-attaching by abandon-good in release-kinds.
 `make pipe-newflow-test` passes on its three seeds with its model following
-the new N1 rule, `make model-test` passes its 109 tests, and
+the new N1 rule, and `make pipe-newflow-plant` catches its 11 faults (one more
+listed as equivalent) once early-search-keeps-release follows the changed
+pending_match line. `make model-test` passes its 109 tests, and
 `make model-test-planted` catches all 28 planted model errors, three of them
 new for the abandon rule.
 
 Not run: the Murphi models, since no protocol rule changed (rule 8 of the
 protocol models already abandons only when every attached frame has ended
 bad), the top-level testbench, which does not yet run the pipelined engine,
-and any full image. `make pipe-newflow-plant` was not run after the change.
-The new-flow unit misses 100 MHz alone, as listed in the README.
+and any full image. The new-flow unit misses 100 MHz alone, as listed in the
+README.

@@ -1650,6 +1650,13 @@ before its tail is taken, which extends the rule for a frame attached in the
 release cycle to the two cycles after it. A freed entry is not created again
 before its tail has been taken.
 
+An abandon must not gather frames that way, because they would take
+V_DROP_ABANDON before their own end status. It is therefore chosen only while
+no miss that matched the entry is in N1, N2 or N3, and a miss pushed in the
+cycle of the choice is kept off the entry in its N1, which falls in the cycle
+the release is made. That miss makes a new entry. Every frame of an abandoned list has thus ended bad
+before the choice.
+
 EV_VISIBLE moves its list into the release table entry that its insert or
 replace reserved at its pick. An entry holds the pending number, generation,
 head, tail, code, in-flight entry, walk state, a handover count and a close
@@ -1849,7 +1856,7 @@ of c2a3bc2. Flip-flops leave out the wrapper's 1,141 port registers, which
 the report above counts by another rule, and a part's LUT4 include the logic
 in front of its outputs.
 
-=======================================  ===========  ==========  =========  ========
+=======================================  ===========  ==========  =========  =
 Part                                     LUT4 before  LUT4 after  FF before  FF after
 =======================================  ===========  ==========  =========  ========
 pending search by (i1, fp)               2,229        2,257       1,937      1,937
@@ -1961,6 +1968,23 @@ DPR16X4 the unit uses 4 EBR fewer and 66 DPR16X4 more. The RAMs that are
 read in the cycle they are addressed (attachments, lists, free and removal
 queues) are distributed RAM, and the generation RAM has a copy for each of
 its six read addresses.
+=======
+The abandon rule of `Releases`_ costs the unit its target. Its terms sit
+between the abandon pick and release_go, the path that every release takes.
+On the base 1c966be the unit reached 101.08 and 103.76 MHz with 9,825 LUT4.
+The first form of the rule (26a5d00), with all three compares in the check,
+reached 96.30 and 96.85 MHz with 9,949 LUT4. With the misses bound for N2 and
+N3 compared with the next pick a cycle early (19ac234) it reaches 99.77 and
+97.87 MHz with 10,103 LUT4, and 98.68 and 98.12 MHz in a run of the same
+logic with other comments. Five other forms were tried on the working tree
+and not kept: the pushed miss compared a cycle early as well (85.88 and
+89.44 MHz, its compare on the worst path), the miss in N1 kept off through
+released_one_hot from the choice (101.88 and 96.87 MHz), that miss kept off
+by one select of the released entry (96.29 and 98.92 MHz), that miss turned
+into a create in N2 (92.89 and 94.01 MHz), and the compares in the check
+made as selects by the pick (95.47 and 96.55 MHz). The miss in N1 is the
+hard term, because it can only be compared in the cycle of the choice. The
+unit stays listed as short of its target.
 
 Maintenance
 -----------
@@ -3206,7 +3230,12 @@ flow-order      a forward verdict never passes an older frame of its flow on its
 visible, close  an insert or replace made visible resolves exactly one ready key in the model, and
                 every EV_CLOSED names a visible insert
 release         frames released without an insert are not ones the model would insert
-abandon-order   the engine abandons no entry that the model still holds open
+abandon-order   every abandon reaches the model ahead of the order records it must precede, and
+                no V_DROP_ABANDON comes for a frame whose entry the model still holds
+abandon-good    no frame that ends good gets V_DROP_ABANDON, and in release-kinds the good
+                second frame gets V_FWD_NEW at every offset
+move-held       an insert whose move source is looked up at line rate is answered within 1,140
+                cycles of its good end
 aging           each tick deletes what the model's own sweep deletes, and every commit deletes a
                 flow that the model holds and expires
 delete          a delete commit clears a flow that the model no longer holds
@@ -3288,6 +3317,9 @@ move-dest-filled    may be in two slots for at most two cycles. The two lanes of
                     pair look it up at line rate.
 aging, move         as in the engine testbench (counterexample 1 for move, with the moving flow
                     looked up in every frame time of one lane)
+move-held           the new flow's insert moves a resident that lanes 0 and 1 look up at line rate,
+                    lane 1 6.3 or 25.2 cycles behind lane 0, with lanes 2 to 7 idle or at line
+                    rate; the first frame of the new flow takes a frame time of lane 6
 flows-permit,       as in the engine testbench
 flows-deny,
 flows-epoch,
@@ -3310,8 +3342,11 @@ all, and review row 45 is an assertion in the RTL.
 
 The scoreboard has these limits. The key of a visible insert is found
 among the model's ready keys by bucket and fingerprint, and a replace, which
-writes no fingerprint, by the record's slot. A list released without an
-insert is ordered at its first verdict, not at its release. A move commit
+writes no fingerprint, by the record's slot. A list released for a cap, a
+denied answer or a failed insert is ordered at its first verdict, not at its
+release. An abandon is ordered where the engine chose it, between the order
+records of the cycle before the choice and those of the choice, and for that
+every record is applied eight cycles after it is seen. A move commit
 and an age commit are told apart by the port B write of the same cycle, and
 a delete commit by the match loop's M2 decode of the cycle before. An
 ORDER_LOOKUP for a lookup already decided fails the decision check, because
@@ -3324,7 +3359,8 @@ make pipe-engine-plant plants each fault below in a copy of the tree and
 passes only if the named check reports it, or the planted case stops on an
 assertion. A fault whose check does not pass on the tree as it is counts as
 not judged, which fails the target. PLANT_ONLY selects plants and PLANT_DIR
-their folder. Faults in the units' own RTL are still to be chosen.
+their folder. Of the units' own RTL, link_rx and the abandon rule of
+new_flow_unit have faults so far.
 
 ======================  ===================================================  ==============  ===============
 Fault                   Change                                               Check           Case
@@ -3341,6 +3377,8 @@ key-flit-swap           halves of the second key flit swapped                ord
 old-epoch-kept          a completed message of an old epoch kept             epoch           epoch
 verdict-old-epoch       verdict of an old epoch delivered                    verdict-epoch   epoch-attached
 rst-open-lost           no lookup goes round behind a decided RST            rst-newer       rst-newer
+end-passes-lookup       an end status passes its lane's lookup in link_rx    scoreboard      tenth-spare-shared
+abandon-attaching       abandon chosen with a miss of the entry in N1 to N3  abandon-good    release-kinds
 ======================  ===================================================  ==============  ===============
 
 takeover_start waits for takeover_flushed and drained, and takeover-before-drain
@@ -3353,9 +3391,18 @@ the scoreboard counts every lookup undecided at takeover_start as decided.
 Results
 ~~~~~~~
 
+On commit a2061d5, with the abandon rule of `Releases`_, the model placing
+each abandon at the engine's choice and two undecided lookups per lane, make
+pipe-engine-test passes on PIPE_SEED 1 to 8 (PIPE_JOBS=2). Every seed runs 45
+cases with no failing check beyond the listed misses cadence-spare and
+tenth-spare-shared, and move-held on seeds 2, 6 and 7 (1,262, 2,242 and 1,474
+cycles against 1,140). release-kinds and flows-epoch pass on every seed, and
+make pipe-engine-plant catches all 13 faults. The run record of abandons and
+held-off moves gives the figures per seed and the reading of move-held.
+
 With the placeholder units of flow_engine_pipe every case fails, because no
 lane request is ever taken, and make pipe-engine-plant judges no fault. The
-figures below are from make pipe-engine-test and make pipe-engine-plant on
+earlier figures below are from make pipe-engine-test and make pipe-engine-plant on
 commit f1d5a91, which merges this testbench (commit 18b608a) with the units'
 RTL as integrated in commit fdb8670. 39 of the 42 cases pass and all 11
 faults are caught. line-rate and shared-fingerprint fail only on the known

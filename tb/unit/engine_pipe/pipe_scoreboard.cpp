@@ -126,11 +126,15 @@ void Scoreboard::observe()
         records_.insert(epoch, record);
     }
 
+    abandoned(bench_.cycle);
+
     // the order stream, with the port B write and the event push of the same cycle
     if (bench_.order_valid) {
         Record record;
         record.order = bench_.order;
         record.cycle = bench_.cycle;
+        if (record.order.kind == ORDER_VISIBLE || record.order.kind == ORDER_COMMIT)
+            record.stored = key_at(record.order.slot, record.stored_key);
         record.lane_epoch = bench_.epoch[bench_.order.lane];
         record.now = bench_.now;
         if (record.order.kind == ORDER_EPOCH && early_epoch_starts_[record.order.lane] > 0) {
@@ -219,6 +223,35 @@ void Scoreboard::observe()
     process();
 }
 
+// An abandon chosen in cycle c is made in c + 1, where release_go shows it. The choice waits while a
+// miss of the entry pushed before c is on its way through N1 to N3, and a miss pushed in c is kept off
+// the entry in N1, so the model abandons the entry between the order records of c - 1 and c.
+void Scoreboard::abandoned(uint64_t cycle)
+{
+    auto* r = bench_.root();
+    uint32_t made = r->flow_engine_pipe__DOT__new_flow__DOT__release_go;
+    bool valid = (made >> 19) & 1, visible = (made >> 7) & 1;
+    int pending = (made >> 13) & 63, code = (made >> 8) & 7;
+    if (!valid || visible || code != ngh::V_DROP_ABANDON)
+        return;
+
+    const uint32_t* fields = r->flow_engine_pipe__DOT__new_flow__DOT__fields[pending].data();
+    Record record;
+    record.kind = RECORD_ABANDON;
+    record.key.lo = get_bits(fields, 45, 64);
+    record.key.hi = get_bits(fields, 109, 54);
+    uint64_t chosen = cycle - 1;
+    checks.check(applied_ < chosen, "abandon-order",
+                 "abandon chosen in cycle %llu after the order records of cycle %llu were applied",
+                 (unsigned long long)chosen, (unsigned long long)applied_);
+    auto position = records_.begin();
+    for (auto it = records_.begin(); it != records_.end(); ++it)
+        if (it->kind == RECORD_ORDER && it->cycle < chosen)
+            position = std::next(it);
+    record.cycle = chosen;
+    records_.insert(position, record);
+}
+
 void Scoreboard::arrive(const Op& op, uint64_t seen, uint8_t lane_epoch)
 {
     const Message& message = op.request;
@@ -249,10 +282,16 @@ void Scoreboard::arrive(const Op& op, uint64_t seen, uint8_t lane_epoch)
                           std::to_string(message.tcp_flags));
 }
 
-void Scoreboard::process()
+// Records are applied a few cycles after they are seen, so that an abandon can still be placed ahead
+// of the order records that its choice did not see.
+static const uint64_t RECORD_HOLD = 8;
+
+void Scoreboard::process(bool drain)
 {
     while (!records_.empty()) {
         const Record& head = records_.front();
+        if (!drain && head.cycle + RECORD_HOLD > bench_.cycle)
+            return;
         bool needs_room = head.kind == RECORD_ORDER && head.order.kind == ORDER_LOOKUP &&
                           (head.order.miss || head.order.handover);
         if (head.kind == RECORD_ORDER && head.order.kind == ORDER_EPOCH && !head.epoch_started) {
@@ -284,6 +323,8 @@ void Scoreboard::process()
         }
         Record record = head;
         records_.pop_front();
+        if (record.kind == RECORD_ORDER)
+            applied_ = std::max(applied_, record.cycle);
         apply(record);
     }
 }
@@ -306,7 +347,6 @@ bool Scoreboard::apply(const Record& record)
         takeover = true;
         release_known_.fill(false);
         model_call("sram_reset", [&] { model.sram_reset(); });
-        flush_all();
 
         // the takeover walk answers every undecided lookup, so its end status may follow
         for (auto& [frame, open] : open_)
@@ -318,7 +358,6 @@ bool Scoreboard::apply(const Record& record)
     case RECORD_FLUSH:
         release_known_.fill(false);
         model_call("flush", [&] { model.flush(); });
-        flush_all();
         return true;
     case RECORD_VERDICT:
         verdict(record);
@@ -326,6 +365,9 @@ bool Scoreboard::apply(const Record& record)
     case RECORD_RESERVE:
         note(record.key, "reserve");
         return model_call("reserve", [&] { model.reserve(record.key); });
+    case RECORD_ABANDON:
+        note(record.key, "abandon");
+        return model_call("abandon", [&] { model.abandon(record.key); });
     case RECORD_ORDER:
         break;
     }
@@ -410,19 +452,14 @@ void Scoreboard::end_applied(const Order& order, uint64_t cycle)
     checks.check(open.decided, "end", "lane %d tag %d: end status applied before its lookup was decided", order.lane,
                  order.tag);
     open.ended = true;
+    open.good = order.good;
     times[open.time].ended = cycle - 1;
+    checks.check(!order.good || open.got != ngh::V_DROP_ABANDON, "abandon-good",
+                 "lane %d tag %d ended good after V_DROP_ABANDON", order.lane, order.tag);
     note(open.key, std::string("end L") + std::to_string(order.lane) + "t" + std::to_string(order.tag) +
                        (order.good ? " good" : " bad"));
     ngh::Handle handle = open.handle;
     bool settled = open.settled;
-
-    // The engine keeps an entry at the classifier until its answer, where the model would abandon it
-    // at the last bad end. A bad end of a waiting frame is therefore given to the model only when the
-    // engine answers the frame or the entry becomes visible.
-    if (!order.good && times[open.time].miss && open.expect == -1 && open.got < 0) {
-        deferred_[open.key].push_back(handle);
-        return;
-    }
     model_call("end_status", [&] { model.end_status(handle, order.good); });
     if (settled)
         open_.erase(frame);
@@ -445,9 +482,8 @@ void Scoreboard::visible(const Record& record)
     };
     for (const ngh::PackedKey& key : picked_keys_)
         consider(key);
-    ngh::PackedKey stored;
-    if (key_at(record.order.slot, stored))
-        consider(stored);
+    if (record.stored)
+        consider(record.stored_key);
 
     // a replace writes no fingerprint, so its slot comes from the record alone
     if (candidates.empty() && record.order.record_path) {
@@ -468,23 +504,11 @@ void Scoreboard::visible(const Record& record)
     checks.check(made, "visible", "slot %05x: engine made the flow visible, the model's resolution is %d",
                  record.order.slot, int(resolution));
     note(key, "visible " + std::to_string(record.order.slot));
-    flush_ends(key);
     if (checks.check(record.release_entry >= 0, "visible", "slot %05x: no EV_VISIBLE pushed with the order record",
                      record.order.slot)) {
         release_key_[record.release_entry] = key;
         release_known_[record.release_entry] = true;
     }
-}
-
-void Scoreboard::flush_ends(const ngh::PackedKey& key)
-{
-    auto found = deferred_.find(key);
-    if (found == deferred_.end())
-        return;
-    std::vector<ngh::Handle> handles = found->second;
-    deferred_.erase(found);
-    for (ngh::Handle handle : handles)
-        model_call("end_status", [&] { model.end_status(handle, false); });
 }
 
 void Scoreboard::commit(const Record& record)
@@ -494,9 +518,8 @@ void Scoreboard::commit(const Record& record)
         moves++;
         return;
     }
-    ngh::PackedKey key;
-    if (!checks.check(key_at(record.order.slot, key), "aging", "commit of slot %05x, which the SRAM never held",
-                      record.order.slot))
+    ngh::PackedKey key = record.stored_key;
+    if (!checks.check(record.stored, "aging", "commit of slot %05x, which the SRAM never held", record.order.slot))
         return;
 
     // the model applies an RST at the end status that lets it through, before its delete commit
@@ -517,22 +540,9 @@ void Scoreboard::commit(const Record& record)
                  record.order.slot);
 }
 
-void Scoreboard::flush_all()
-{
-    std::vector<ngh::PackedKey> keys;
-    for (auto& [key, handles] : deferred_)
-        keys.push_back(key);
-    for (const auto& key : keys)
-        flush_ends(key);
-}
-
 void Scoreboard::epoch(int lane)
 {
-    // the lane reset ends the lane's frames bad in the model, deferred ones too
-    for (auto& [key, handles] : deferred_)
-        handles.erase(std::remove_if(handles.begin(), handles.end(),
-                                     [&](ngh::Handle handle) { return std::get<0>(by_handle_[handle]) == lane; }),
-                      handles.end());
+    // the lane reset ends the lane's frames bad in the model
     model_call("lane_reset", [&] { model.lane_reset(lane); });
     for (auto it = open_.begin(); it != open_.end();)
         it = std::get<0>(it->first) == lane ? open_.erase(it) : std::next(it);
@@ -580,17 +590,16 @@ void Scoreboard::verdict(const Record& record)
                      ngh::verdict_name(uint8_t(code)), older);
     }
 
-    // a list released without an insert (cap, denied reclassification, failed insert) has no order
-    // record, so the model resolves it at the first verdict of the list
-    if (open.expect == -1)
-        flush_ends(open.key);
+    checks.check(code != ngh::V_DROP_ABANDON || !open.ended || !open.good, "abandon-good",
+                 "lane %d tag %d: V_DROP_ABANDON for a frame that ended good", lane, tag);
 
-    // the engine abandons an entry at its classifier answer when every frame attached by then has
-    // ended bad, and answers frames attached up to two cycles later from the same list; the model
-    // abandons only when every frame it has attached has ended bad
+    // an abandon reaches the model from the engine's choice, ahead of the list's first verdict
     if (code == ngh::V_DROP_ABANDON && open.expect == -1)
         checks.check(false, "abandon-order", "lane %d tag %d: engine abandons, the model's entry still waits", lane,
                      tag);
+
+    // a list released without an insert (cap, denied reclassification, failed insert) has no order
+    // record, so the model resolves it at the first verdict of the list
     if (open.expect == -1 && model.ready(open.key)) {
         ngh::Resolution resolution = ngh::Resolution::Waits;
         ngh::PackedKey key = open.key;
@@ -621,7 +630,7 @@ void Scoreboard::settle(const Frame& frame)
 
 void Scoreboard::finish(const char* name)
 {
-    flush_all();
+    process(true);
     checks.check(records_.empty() && rooms_.empty(), "order-room", "%s: %zu order records and %zu room records left",
                  name, records_.size(), rooms_.size());
     int missing = 0, unexpected = 0, undecided = 0, unanswered = 0;

@@ -266,7 +266,6 @@ module new_flow_unit
   assign n1_miss = event_valid && event_head.kind == EV_MISS;
   assign n1_end  = event_valid && event_head.kind == EV_END;
 
-  assign pending_hit = pending_match != '0;
   assign attach_hit  = attach_match != '0;
 
   assign release_closed_valid = event_valid && event_head.kind == EV_CLOSED && !takeover;
@@ -468,13 +467,21 @@ module new_flow_unit
   assign pending_index = last_valid && same_as_creator ? last_index : early_index;
 
   // An abandon made in this cycle was chosen before it could see the miss now in N1, which was
-  // pushed in the cycle of the choice, so that miss is kept off the entry and makes a new one.
+  // pushed in the cycle of the choice, so that miss is kept off the entry and makes a new one. The
+  // abandoned entry is known by its scan group and one-hot, and at most one entry matches, so the
+  // hit alone is cleared.
+  logic       abandon_made, abandon_hit;
+  logic [2:0] abandon_group;
+  logic [7:0] abandon_first;
+
+  assign abandon_hit = abandon_made && (early_match[8 * abandon_group +: 8] & abandon_first) != '0;
+  assign pending_hit = pending_match != '0 && !abandon_hit;
+
   always_comb begin
     attach_index  = '0;
     for (int p = 0; p < PENDING; p++) begin
       pending_match[p] = (early_match[p] || (last_valid && same_as_creator && last_one_hot[p])) &&
-                         !released_one_hot[p] && !(release_go.valid && release_go.code == V_DROP_ABANDON &&
-                                                   release_go.pending == PENDING_W'(p));
+                         !released_one_hot[p];
     end
     for (int a = 0; a < ATTACH; a++) begin
       attach_match[a] = attach_early[a] && attach_valid[a] && !attach_ended[a];
@@ -786,6 +793,7 @@ module new_flow_unit
   logic [7:0]           group_deny, group_abandon, held_deny, held_set, held_first, pick_first;
   logic [PENDING_W-1:0] scan_next, scan_pick;
   logic                 scan_found, scan_gone, scan_lost, pick_denied;
+  logic                 abandon_attaching;
   logic                 abandon_unsettled, abandon_counting, abandon_waits;
 
   always_comb
@@ -848,19 +856,18 @@ module new_flow_unit
   // A miss of the picked entry in N1, N2 or N3 would join the list after the choice and take
   // V_DROP_ABANDON before its own end status, so the abandon waits for it. The misses bound for N2
   // and N3 are compared with the next pick a cycle early.
-  logic abandon_attaching;
-
   always_ff @(posedge clk)
     abandon_attaching <= (n1_miss && (early_match[8 * held_group +: 8] & held_first) != '0) ||
                          (n2_miss && n2_pending_hit && n2_pending_index == scan_next);
 
   assign abandon_waits = abandon_attaching || (n1_miss && (early_match[8 * pick_group +: 8] & pick_first) != '0);
 
-  // A pick held back by something that passes, a count step, a miss on its way or the release of an
+  // A pick held back by something that passes, a count step, a miss in N2 or N3 or the release of an
   // EV_VISIBLE, takes the scan back to the pick's group. The entry is then picked again three cycles
-  // later instead of after a round of all eight groups.
+  // later instead of after a round of all eight groups. A miss in N1 is left out, to keep its
+  // compare off the scan group.
   assign scan_lost = scan_found && !scan_gone && !going(scan_pick) && !takeover &&
-                     (n3_visible || (!pick_denied && (abandon_unsettled || abandon_counting || abandon_waits)));
+                     (n3_visible || (!pick_denied && (abandon_unsettled || abandon_counting || abandon_attaching)));
 
   // the generation of the pick is read a cycle later, when it is known not to change
   assign scan_generation = generation[scan_pick];
@@ -883,6 +890,13 @@ module new_flow_unit
   assign check_abandon = scan_found && !scan_gone && !going(scan_pick) && !pick_denied && !abandon_unsettled &&
                          !abandon_counting && !abandon_waits;
   assign check_failed  = candidate_failed.valid && !going(candidate_failed.entry.pending);
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) abandon_made <= 1'b0;
+    else              abandon_made <= check_abandon && !n3_visible && !takeover;
+    abandon_group <= pick_group;
+    abandon_first <= pick_first;
+  end
   assign check_cap     = candidate_cap.valid && !going(candidate_cap.entry.pending);
 
   always_comb begin

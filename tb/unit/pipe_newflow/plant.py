@@ -37,7 +37,7 @@ PLANTS = [
     ("handover-window-short", "assign handover_window = node_take && (window_0 || window_1 || window_2);",
      "assign handover_window = node_take && (window_1 || window_2);", "handover append"),
     ("early-search-keeps-release",
-     "&&\n                         !released_one_hot[p] && ", "&&\n                         ", "create request"),
+     "&&\n                         !released_one_hot[p];", ";", "create request"),
     ("offer-ignores-removal",
      "& ~(replace & ~permit) & ~removal_hold;", "& ~(replace & ~permit);", "offer of a ready entry"),
 ]

@@ -1738,8 +1738,21 @@ timing or for a case the text leaves open.
   pick, so entries of one group are released in consecutive cycles. The pick
   is checked in the cycle before it against the release and the count step
   of that cycle, and in its own cycle against the release and the count step
-  that N3 or a removal starts.
-  Failed inserts and entries at the cap wait in a register each.
+  that N3 or a removal starts. The count step that N3 may start is taken
+  from its registered take terms, so a miss that neither attaches nor
+  creates holds back no pick.
+- An abandon pick also waits while a miss that matched its entry is in N1,
+  N2 or N3. The misses bound for N2 and N3 are compared with the pick a
+  cycle ahead, and the miss in N1 in the pick's own cycle. The abandon
+  chosen in a cycle is registered as the pick's group and one-hot, and
+  clears the hit of the miss in the next N1, which was pushed in the cycle
+  of the choice. At most one entry matches, so the hit alone is cleared.
+- A pick held back by a count step, by a miss of its entry in N2 or N3 or by
+  the release of EV_VISIBLE sends the scan back to the pick's group, and the
+  entry is picked again three cycles later instead of after a round of the
+  groups. A pick held back by a miss in N1 alone waits for the next round,
+  which keeps that compare off the scan group.
+- Failed inserts and entries at the cap wait in a register each.
 - The lowest ready entry is found in two registered steps, the lowest flag
   of each group of eight and then the lowest group, and its fields are
   loaded from the field RAM. The loaded entry is checked
@@ -1802,7 +1815,8 @@ The unit alone reaches its 100 MHz target on both seeds (make
 ooc-new_flow_unit, with the wrapper's port registers). Commit a38c71b is the
 design before the changes of this section's timing bullets, the figures of
 34d6da9 were repeated on the merge 10d58e1, which leaves the unit as it is,
-and c2a3bc2 is the unit after the changes described under `Size`_:
+c2a3bc2 is the unit after the changes described under `Size`_, and 6234713
+adds the abandon rule of `Releases`_ to it:
 
 =======  ====  ========  =====  =====  =====  ===  =======  ===========================================
 Commit   Seed  Fmax MHz  LUT4   CCU2C  FF     EBR  DPR16X4  Worst path
@@ -1813,6 +1827,8 @@ a38c71b  2     83.88     9,467  159    5,100  5    140      10 levels, 2.54 ns l
 34d6da9  2     103.76    9,825  55     5,814  5    140      4 levels, 5.88 ns logic, 3.76 ns routing
 c2a3bc2  1     103.33    7,803  55     5,410  5    168      9 levels, 2.66 ns logic, 7.02 ns routing
 c2a3bc2  2     105.40    7,803  55     5,410  5    168      7 levels, 1.92 ns logic, 7.57 ns routing
+6234713  1     101.84    7,961  55     5,423  5    168      8 levels, 2.45 ns logic, 7.37 ns routing
+6234713  2     101.82    7,961  55     5,423  5    168      8 levels, 2.12 ns logic, 7.70 ns routing
 =======  ====  ========  =====  =====  =====  ===  =======  ===========================================
 
 On a38c71b the worst path of seed 1 ran through the 64-bit carry chain that
@@ -1968,23 +1984,37 @@ DPR16X4 the unit uses 4 EBR fewer and 66 DPR16X4 more. The RAMs that are
 read in the cycle they are addressed (attachments, lists, free and removal
 queues) are distributed RAM, and the generation RAM has a copy for each of
 its six read addresses.
-=======
-The abandon rule of `Releases`_ costs the unit its target. Its terms sit
-between the abandon pick and release_go, the path that every release takes.
-On the base 1c966be the unit reached 101.08 and 103.76 MHz with 9,825 LUT4.
-The first form of the rule (26a5d00), with all three compares in the check,
-reached 96.30 and 96.85 MHz with 9,949 LUT4. With the misses bound for N2 and
-N3 compared with the next pick a cycle early (19ac234) it reaches 99.77 and
-97.87 MHz with 10,103 LUT4, and 98.68 and 98.12 MHz in a run of the same
-logic with other comments. Five other forms were tried on the working tree
-and not kept: the pushed miss compared a cycle early as well (85.88 and
-89.44 MHz, its compare on the worst path), the miss in N1 kept off through
-released_one_hot from the choice (101.88 and 96.87 MHz), that miss kept off
-by one select of the released entry (96.29 and 98.92 MHz), that miss turned
-into a create in N2 (92.89 and 94.01 MHz), and the compares in the check
-made as selects by the pick (95.47 and 96.55 MHz). The miss in N1 is the
-hard term, because it can only be compared in the cycle of the choice. The
-unit stays listed as short of its target.
+
+The abandon rule of `Releases`_ adds its terms between the scan pick and
+release_go, the path that every release takes. On the unit with 64-entry
+scans its first form, with every compare in the check, reached 96.30 and
+96.85 MHz (26a5d00), and with the misses bound for N2 and N3 compared a
+cycle ahead 99.77 and 97.87 MHz with 10,103 LUT4 (19ac234).
+
+On the group scan the rule first failed the release limit of make
+pipe-newflow-test on seed 2, 33 cycles against 32. The pick of entry 0 was
+held back twice by a count step and once by EV_VISIBLE, and lost a round of
+the groups each time. The count step term held entry 0 for every miss in N3
+that matched nothing, because such a miss carries entry number 0. The scan
+now goes back to the group of a held pick, and the count step term takes
+N3's take terms. The forms run on the group scan were these:
+
+==============================================================  ========  ========  =====
+Form                                                            Seed 1    Seed 2    LUT4
+==============================================================  ========  ========  =====
+N1 miss cleared in every entry, return with every term          99.09     103.83    8,014
+hit cleared once by the pick's group, return with every term    101.95    99.68     7,977
+hit cleared once, return a cycle later                          101.06    92.29     7,987
+hit cleared once, return without the N1 compare                 101.84    101.82    7,961
+==============================================================  ========  ========  =====
+
+The first row is the merge 0de49fe, the last is 6234713, and the two middle
+rows were runs of the working tree. The first and third missed on paths
+that the rule does not touch, the key compare into the list tails and the
+free attachment write, so the spread between placements is of the size of
+the margin. The second missed from early_match through the N1 compare into
+the scan group, which the last form leaves out. Against c2a3bc2 the rule
+costs the unit 158 LUT4 and 13 flip-flops.
 
 Maintenance
 -----------

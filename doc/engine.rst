@@ -118,6 +118,11 @@ bucket images to the match stage, rd_valid and rd_data to path_search or
 age_sweep.
 
 Port B carries the fingerprint writes of the match stage, and the clear.
+A port B write in the cycle of a read, or in the cycle after it, is
+forwarded into the read's result. filter_array registers the write of the
+read cycle and compares it with the registered read bucket in the next
+cycle, beside the write of that cycle, so the read address drives only the
+blocks.
 
 Start, flush and takeover
 =========================
@@ -188,7 +193,10 @@ ports are served round robin, one request at a time into a single output
 register, and up to four requests may be outstanding at the classifier.
 Results come back in order and carry the entry number. After a clear, requests still at the classifier
 are answered and their results are dropped, because the classifier itself is
-not reset.
+not reset. Both round robin picks, the first waiting port under the mask and
+the first waiting port overall, are formed from prefix ORs of the waiting
+flags together with their head numbers and next masks, and the choice between
+them is made last.
 
 The request is made in the frame's own direction: a frame from an inside port
 (side 0) has the inside fields as source, a frame from an outside port the
@@ -1152,22 +1160,21 @@ cycles, never free an entry themselves. A queued write counts as performed
 once sram_port has moved it into the in-order command FIFO of sram_ctrl
 (model rule 18). Writes wait in sram_port to be grouped, so a refreshed slot
 stays in the table for about eight lookups, and 16 entries, enough for the
-reads, would not hold them as well. A move's source entry leaves only with or
-after its destination entry, because the destination reads its key from the
-source's key word.
+reads, would not hold them as well. A move's destination takes its own copy
+of the key and pair in the even cycle after the move record's RW, so the
+source and destination entries leave independently.
 
 =================  ====  ====================================================================  ==========
 Field              Bits  Content                                                               Store
 =================  ====  ====================================================================  ==========
 valid              1     entry in use                                                          FF
-slot               16    {bucket, position}, searched by M1                                    FF, DPR
+slot               16    {bucket, position}, searched by M1, the position one-hot in the FF    FF, DPR
 lock               3     flight_lock_t (FL_READ is written LOCK_READ in this part, and so on)  FF
 image_known        1     key and word 3 are valid                                              FF
 cleared            1     a commit has cleared the slot, set in its M2 until the entry leaves   FF
-key_entry          5     entry whose key RAM word holds the key (a move destination uses the   DPR
-                         source's)
 word_3             36    vlan[11:2] and the flow state, written as a whole                     DPR
 writes             2     queued SRAM writes not yet in the command FIFO, a counter             FF
+pair               2     port pair of the key, for the unestablished counts                    DPR
 users              5     compare jobs that name the entry, at most 18                          FF
 hold               1     a state event holds the slot                                          FF
 hold_frame         12    lane, tag and epoch of the holder, searched by M1                     FF, DPR
@@ -1190,8 +1197,12 @@ write, and reads of that entry take it from the register meanwhile.
 
 The key never changes while the entry exists, because a slot gets a new key
 only through an insert or move, and neither takes a busy slot. The key RAM
-therefore has one writer a cycle (M2 in even cycles, RW in odd cycles) and
-one reader (R0).
+therefore has one writer a cycle (M2 in even cycles, RW in odd cycles, and
+the key copy of a move's destination in the even cycle after its RW) and one
+reader (R0). No M2 writes a key in that cycle, because the move holds the
+maintenance register, and the record path still holds RW's key then. R0 never
+reads an entry whose key is written in the same cycle, so the RAM has no
+read-during-write bypass.
 
 Contexts
 ~~~~~~~~
@@ -1208,7 +1219,7 @@ stage              2     free, in the pipe, waiting for a record or job, round a
 frame              12    lane, tag and epoch, searched by M1 for an end status         FF
 ended, good        2     end status of a lookup whose update waits                     FF
 excluded           8     candidates excluded after a false positive                    FF
-target             17    slot of a waiting state change, and valid                     FF
+target             4     candidate of a waiting state change, and valid                FF
 answered           1     the verdict has been sent                                     FF
 place              1     the lane's verdict place that the lookup holds                FF
 hash               40    bucket_1 and bucket_2, compared with every port B write, fp   FF
@@ -1222,7 +1233,10 @@ register, and the clear is registered at the end of that cycle. An M1 in the
 same cycle sees the write through its merge. A waiting state change compares
 its target with every port B write in the same way: a clear by a delete or
 age commit cancels it (model rule 5), and the source clear of a move commit
-moves the target to the destination.
+moves the target to the destination. The target is kept as a candidate
+number and compared through the same bucket compares as the exclusions. A
+move takes a flow to its other bucket, because g(f) is never zero, so the
+moved target is the other bucket at the destination's position.
 
 Match loop RTL
 ~~~~~~~~~~~~~~
@@ -1238,6 +1252,15 @@ table takes its data from one bus a cycle under a write enable per entry. M2
 writes the fields of a new entry into the first free entry (and a move's
 destination into the second) whatever it decides, because a free entry is
 read nowhere. Only the valid bits are reset.
+
+The slot is written later. The slot of an entry that M2 takes goes into its
+flip-flops and RAM copies at the end of the odd cycle after, from a register,
+and a move destination's slot at the end of the even cycle after that, when
+no M2 writes. M1 in the odd cycle finds the new entry by comparing the
+registered slot with both buckets. It does not search the destination, which
+only a maintenance operation could need, and the move holds the maintenance
+register, as an assertion checks. The insert position therefore drives one
+register rather than the slot flip-flops of all 32 entries.
 
 The decision reaches the flip-flops one cycle late, so that it drives a few
 registers rather than the enables of every entry and context. The valid bit
@@ -1284,9 +1307,9 @@ The RTL settles these points, which the design leaves open:
   of a dead context is dropped in M2.
 - A replace that finds no usable candidate is decided as an insert in the
   same M2.
-- The source entry of a move keeps the number of its destination entry and
-  leaves only after the destination has left. The move commit copies the
-  source's pair to the destination for the unestablished count.
+- A move's destination copies the key and pair of RW's key write in the even
+  cycle after, so it never reads its source's key word, and the source may
+  leave first. An assertion checks that the key is still RW's in that cycle.
 - An exclusion that RW sets in the cycle of a port B write of the same slot
   is not set, because RW compared a record read before that write.
 - rst_open is cleared one cycle after RW decides its lookup, unless that
@@ -1307,8 +1330,10 @@ make pipe-match-test runs the unit testbench (tb/unit/pipe_match), which
 drives the match loop cycle by cycle through the rows of the M2 table, the
 merge of both port B writes, exclusions, waiting targets, the leave rule and
 the room outputs, and fails on any mismatch or RTL assertion. make
-pipe-match-plant plants 13 faults in copies of the RTL, and each must make
-a named check fail.
+pipe-match-plant plants 17 faults in copies of the RTL, and each must make
+a named check fail. It plants two more in copies of the testbench (a key
+changed before its copy, a maintenance operation right after a move), and
+the RTL's assertions must report each.
 
 Alone, the match loop misses the 100 MHz that every unit must reach out of
 context. The figures are from make ooc-match_loop (synth_ecp5 -nowidelut,
@@ -1369,6 +1394,117 @@ search, so the limit of eight levels is not met either. On d1cca5a, after
 the merge with pipe-int, the worst paths run from m2_op through the hold
 frame compare and the held entry's reads into port_b_bucket and into the
 write data of the word 3 copy, 10 levels on both seeds.
+
+Size of the match loop
+~~~~~~~~~~~~~~~~~~~~~~
+
+scripts/lut_groups.py shares the LUT4s of the synthesized unit among the
+registers, RAM copies and output ports that they drive. A LUT4 whose cone
+reaches several of them is split evenly, so the shares add up to the count.
+tb/unit/pipe_match/lut_classes.txt gathers the registers into the classes
+below. The netlists are those of make ooc-match_loop on the two commits.
+
+==============================================  =======  =======  =================================================
+Class                                           d1cca5a  ccecd6a  Largest items on d1cca5a
+==============================================  =======  =======  =================================================
+M1 in-flight search                             2,213    2,567    bucket compares of 32 entries, busy, entry and
+                                                                  own-lane hold per candidate
+M1 candidates and merge                         537      482      fingerprint compares, merge, exclusions, first
+end status and epoch searches                   892      781      context frame compare (472), hold frame compare
+context port B compares, exclusions, targets    3,478    2,025    exclusions (1,625), 16-bit targets (1,434)
+context state and status                        733      698      stage, flags, context_status
+free entries, free contexts, room               383      414      prefix terms, counts
+entry flip-flops                                3,941    1,390    valid (1,047) and partner (911) with their 32:1
+                                                                  reads of the move destination, users, writes
+RAM copies and the record path's read           1,073    948      flight_read, key RAM bypass (118), write muxes
+M2 decision, late registers, M3 and outputs     1,327    1,225    M3 commands and events, m2_wrote, counts
+total                                           14,577   10,531
+==============================================  =======  =======  =================================================
+
+The changes below were each checked by make pipe-match-test and make
+pipe-engine-test (PIPE_JOBS=2) before their run, and make pipe-match-plant
+ran on 4b46de2 and ccecd6a:
+
+- A waiting change keeps its target as a candidate number (4 bits rather
+  than 17), compared through the bucket compares that the exclusions use.
+- A move's destination takes its own copy of the key and pair, so the rule
+  that a source leaves only after its destination, with a 32:1 read of the
+  destination's valid bit in every entry, and the key_entry RAM are gone.
+- lock and image_known take one bus a cycle, and the key RAM has no
+  read-during-write bypass.
+- The pair moved into RAM copies. The two reads of the held slot had been
+  merged by synthesis into one read at a muxed address, so the copy read at
+  RW's entry is now a memory of its own.
+- The slot of a new entry is written one cycle late from a register, as
+  described above, which takes the insert position off the slot flip-flops.
+- RW's new hold is compared with the end status's frame in the M1 cycle.
+- M1's busy, entry and own-lane hold per candidate are OR reductions of the
+  hits, which synthesis no longer folds into the set input of m2_busy.
+- A good end status writes word 3 back for a delete too, unchanged, so the
+  write enable of the word 3 copy does not wait for the held entry's remove
+  bit.
+- Each entry keeps its position one-hot beside its bucket, so a hit of M1's
+  search is a two-input term.
+- The lock enable of a committed entry is decoded in M2 from the registered
+  entry number, rather than from a one-hot register behind the context's
+  32:1 read in M1.
+
+Move and age busy from the candidates' busy flags (d20583c) saved about 90
+LUT4 but put a level on M1's worst path, so de1e469 compares them directly
+again. 0d06568 costs about 500 LUT4 more than de1e469 in the M1 search
+classes, which synthesis builds larger with the pending compare of the new
+entry, and buys 5 MHz on both seeds. Two further changes were tried on
+4b46de2 and reverted. Without the keep on the bucket compares of M1 the unit
+had 23 LUT4 fewer and reached 97.13 and 94.20 MHz, slower on the two seeds
+together. A named mask of the bucket search alone, which is enough because a
+held entry cannot leave, gave the same LUT4 count. On 7ff5414, decoding the
+committed entry in M2 instead of registering it one-hot and clearing the late
+word 3 without its entry compare saved 53 LUT4 and 32 flip-flops but reached
+98.13 and 89.62 MHz, with the word 3 write enable on seed 2's worst path. The
+decode alone went in again on ccecd6a, once that write enable was shorter.
+
+The figures below are from make ooc-match_loop on each commit, with FF
+leaving out the port registers of the wrapper.
+
+=======  ============  ============  ======  =====  =======  ===  ======  ===============================================
+Commit   Seed 1 (MHz)  Seed 2 (MHz)  LUT4    FF     DPR16X4  EBR  Levels  Change
+=======  ============  ============  ======  =====  =======  ===  ======  ===============================================
+d1cca5a  89.26         92.93         14,577  5,756  122      4    10, 10  starting point
+a8a60ca  92.40         91.35         13,162  5,312  122      4    8, 8    waiting target as a candidate
+33d5289  97.13         90.42         11,268  5,121  114      4    9, 8    key copy of the move destination
+c77e565  93.03         95.87         11,010  4,878  114      4    8, 8    one bus for lock and image, no key bypass
+d20583c  89.70         87.15         10,686  4,812  128      4    10, 9   pair in RAM, second held slot copy
+de1e469  88.12         88.16         10,000  4,812  128      4    8, 8    destination slot written late
+0d06568  93.41         93.27         10,523  4,852  128      4    8, 8    new entry's slot written late, pending compare
+4b46de2  95.95         98.39         10,557  4,839  128      4    8, 8    RW's hold compared in the M1 cycle
+7ff5414  100.42        96.20         10,561  4,839  128      4    9, 7    M1 per candidate as OR reductions
+0b382e2  95.21         103.09        10,565  4,839  128      4    9, 9    word 3 written back on a delete
+ba5ce42  102.26        97.48         10,500  4,903  128      4    8, 7    one-hot position beside the bucket
+ccecd6a  100.10        101.84        10,531  4,871  128      4    9, 8    committed entry decoded in M2
+520bc1d  97.20         90.92         11,069  5,036  128      4    6, 6    merge of main with rst_open and rst_wait
+=======  ============  ============  ======  =====  =======  ===  ======  ===============================================
+
+On ccecd6a the unit reaches 100 MHz on both seeds, with little margin, and
+misses the estimate of 6,400 LUT4. The worst path of seed 1 runs from
+match_op through the bucket compares of M1's search into m2_own_hold, 9
+levels with 2.3 ns of logic and 7.7 ns of routing. That of seed 2 runs from
+port_b_bucket through a context's bucket compare into an exclusion, 8 levels
+with 2.1 ns of logic and 7.7 ns of routing. scripts/logic_levels.py finds 9
+levels at most in its netlist, at 256 endpoints: the exclusions (the port B
+bucket compares, which synthesis builds as chains), M1's candidate results,
+the free-entry search and port_b_bucket. The limit of eight levels is
+therefore not met. Synthesis maps for the deepest path and then lets shorter
+paths grow to it to save area, so these counts move together. The context
+port B compares, the M1 search and the entry counters are most of what is
+left. They follow from searching 32 entries and 32 contexts in one cycle,
+which the design requires.
+
+The merge with rst_open and rst_wait (520bc1d) adds about 540 LUT4 and 165
+flip-flops, all in the class of M2's decision and late registers, and both
+seeds miss 100 MHz again. Their worst paths run from match_op to
+m2_lookup_dropped through 6 levels with 1.7 ns of logic and 8.6 to 9.3 ns of
+routing, so the operation's fields now reach too far across the unit. No
+change after the merge was tried.
 
 Record path
 -----------
@@ -1457,7 +1593,17 @@ Record path RTL
 
 record_path holds the compare queue (16 jobs) and the close queue (4 jobs)
 and the four stage registers R1, R2, RW and the R0+4 push register. It takes
-an input only while the engine runs. Its idle output covers the stages and
+an input only while the engine runs. The head job of the compare queue is kept
+in a register, loaded by a push into an empty queue or from the queue RAM at
+a take. Its tag mark is compared with the read tag pointer in the odd cycle
+before a take and registered, because jobs are pushed only in odd cycles and
+tags and jobs are taken only in even ones, so neither side of the compare
+changes before the take. The push register of R0+4 holds only what RW
+decides (kinds, codes, the write's slot and word 3, the event's pending
+entry and release entry). The key, the context fields, the hash and the
+entry's fields of an event, a write and an export are read from the RW
+registers, which hold until the end of R0+4 because an input is taken only
+in every other cycle. Its idle output covers the stages and
 the pushes but not the queues, because a job can wait for a record that a
 lost sram_clk never delivers, and sram_flush empties the queues.
 
@@ -1467,11 +1613,12 @@ been taken at least one R0 earlier, and its RW writes the entry at the end of
 R0+1 of the job, before the job's R2 reads the entry. The one write the job
 can miss is RW's key RAM write in that same cycle, which lands after the
 job's key RAM read, so R1 takes the key from the RW register when RW writes
-the entry that the job's key_entry names. The key RAM is written for every
+the entry that the job's key_entry names. The entry compare is made in R0
+against the input then in R2, which is the input in RW one cycle later. The key RAM is written for every
 record, not only for a lookup record, because jobs on an age, move or
 replace entry compare against it. A compare job carries the entry's
-key_entry, since a move destination's key is in its source's word and the
-address is needed in R0.
+key_entry, because the address is needed in R0. The match loop sets it to the
+entry itself, since a move destination has its own copy of the key.
 
 The entry and context addresses are driven in R2 and held in RW. The fields
 are registered at the end of R2. The M2 of the R2 cycle can still write the
@@ -1496,10 +1643,23 @@ round, the state event included, so a hold is taken only together with a
 write. An update pass that meets a deny record from
 the other side or LOCK_INSERT is dropped without an event, as a miss drops
 it in M2. The order rule for a newer lookup reads place_older_undecided of
-verdict_places, sampled in R2, and the EV_MISS of a deny record met from the
-other side takes its buckets and fp from the match loop's context hash,
-read with context_status. A sample taken too early can only send a lookup
-round once more.
+verdict_places, sampled in R1 and registered, and the EV_MISS of a deny record
+met from the other side takes its buckets and fp from the match loop's
+context hash, read with context_status. A sample taken too early can only
+send a lookup round once more, because a lookup that is decided stays
+decided.
+
+Every row of the table above that depends on neither m2_wrote nor the state
+event is decided in R2 and registered with the stage valid: the lookup rows
+(differs, own lane's hold, order rule, deny record from the other side,
+handover, answer, verdict) and the maintenance, export and close rows. So are
+the terms of the update that come from the entry, the context and the order
+rule (answer without a lock, a hold or an older undecided lookup, neither of
+them and no end status, neither of them and ended good). RW then
+only combines these with m2_wrote and the registered state event, and the
+word 3 written back to the table selects each field by its own term. The
+expiry is computed from the record's word 3 alone, since only an age record
+uses it, and the protocol is compared with 6 in R1.
 
 compare_room is registered in every cycle. Both results, with and without a
 job taken, are formed before the take rule is known, so the rule stays off
@@ -1510,25 +1670,27 @@ a model of the table above. It checks the take order, every RW output in
 R0+3, every push in R0+4, compare_room in every cycle and idle, and fails
 unless each row, the key forward, the stop, the clear and a full compare
 queue are reached, and it runs a clear and a reset in mid-traffic with work
-in the cycles right after each. Three seeds of 20,000 inputs pass on commit
-a3ff288, and eight seeds of 100,000 inputs passed on the same RTL. make
-pipe-record-plant plants 14 faults in copies of the unit and requires the
-simulation to fail on each. All 14 are caught.
+in the cycles right after each. Three seeds of 20,000 inputs and eight seeds
+of 100,000 inputs pass on commit a7da9d6. make pipe-record-plant plants 17
+faults in copies of the unit and requires the simulation to fail on each.
+All 17 are caught.
 
-Out of context (make ooc-record_path, commit 9d6d254, 100 MHz target, placer
+Out of context (make ooc-record_path, commit a7da9d6, 100 MHz target, placer
 static):
 
 =====  ========  ====  ===  =======  ====  ========================================================
 Seed   Fmax MHz  LUT4  FF   DPR16X4  CCU2  Worst path
 =====  ========  ====  ===  =======  ====  ========================================================
-1      124.18    902   919  9        20    7 levels, key_entry in R1 to the R2 nibble terms
-2      126.02    902   919  9        20    7 levels, compare queue head to the R1 kind
+1      155.86    872   850  9        23    5 cells, close queue tail into the R1 enable
+2      159.29    872   850  9        23    5 cells, R2 nibble terms into the handover row
 =====  ========  ====  ===  =======  ====  ========================================================
 
-scripts/logic_levels.py gives 7 LUT4 levels as the deepest path, from the
+scripts/logic_levels.py gives 5 LUT4 levels as the deepest path, from the
+close queue through the take into the context read address. Before the
+registered queue head and R2 rows the unit reached 124.18 and 126.02 MHz with
+902 LUT4 and 919 flip-flops (commit 9d6d254), through 7 levels from the
 flight_read port register through the RW check of the M2 write to the
-context and entry writes. In the engine the match loop's read of flight_read
-and context_status comes in front of that path.
+context and entry writes.
 
 Verdicts
 --------
@@ -2114,6 +2276,12 @@ walk_verdict_ready in its own cycle, and walk_free follows a delivery by one
 cycle. Verdicts of an old epoch are delivered too, and verdict_return drops
 them. A list of 40 frames is delivered within 44 cycles.
 
+The buffer's first place is always its head, so walk_verdict leaves from
+flip-flops, and the buffered flags that the close rule reads are registered
+from the buffer's contents after each cycle. The list queue keeps its head
+list and its waiting flag in registers, loaded from the queue RAM when the
+source choice takes the head, so the choice of the next source reads no RAM.
+
 A handed-over node appended after the walk has read the old tail is taken
 from handover_append itself, also in the cycle of that read. The new-flow
 unit must therefore write the successor of the old tail only while that node
@@ -2160,25 +2328,29 @@ job, every epoch mark and the takeover. The maintenance testbench drives the
 front, M2, RW, the path search and the age sweep as the protocol allows and
 compares every output with a cycle model of the register, and it fails
 unless each row of the table above has been taken. make pipe-walks-plant
-plants 20 faults in copies of both units. 19 are caught, and one is shown
+plants 22 faults in copies of both units. 21 are caught, and one is shown
 equivalent under the record path's timing (a refused close pushed again
 without the 15-cycle wait).
 
-Out of context, make ooc-flow_walks and make ooc-maintenance on commit
-4c3e1ca:
+Out of context, make ooc-flow_walks on commit 849dbb2 and make
+ooc-maintenance on commit 4c3e1ca:
 
 ===========  ====  ========  =====  =====  =======  ===  ==========================================
 Unit         Seed  Fmax MHz  LUT4   CCU2C  DPR16X4  FF   Worst path, LUT4 levels (logic_levels.py)
 ===========  ====  ========  =====  =====  =======  ===  ==========================================
-flow_walks   1     121.88    1,128  295    20       507  8, verdict buffer state into the close choice
-flow_walks   2     122.19    1,128  295    20       507  as seed 1
+flow_walks   1     119.86    1,153  295    20       528  7, from the release_next register
+flow_walks   2     117.45    1,153  295    20       528  as seed 1
 maintenance  1     147.60    568    0      0        282  7, offer_valid through offer_take into the
                                                          register
 maintenance  2     147.86    568    0      0        282  as seed 1
 ===========  ====  ========  =====  =====  =======  ===  ==========================================
 
 The slowest routed path of flow_walks is the pending count plus its delta
-into the share flags, two carry chains in a row at six LUT levels.
+into the share flags, two carry chains in a row. Before the registered
+buffer head, list head and buffered flags, flow_walks reached 121.88 and
+122.19 MHz with 1,128 LUT4 and 507 flip-flops (commit 4c3e1ca), and its
+deepest path ran through 8 levels from the verdict buffer state into the
+close choice.
 
 Forwarding
 ----------
@@ -2208,6 +2380,9 @@ in t: stage, candidate,        t+1                             stage from the re
 entry, target                                                  matched a context freed in t is checked again in M2.
 RW word 3 of a move's          every read of word 3            held in a register until a cycle without another word
 destination in t                                               3 write. Reads of that entry take it from there.
+slot of an entry taken by M2   M1 in t+1                       the registered slot compared with both buckets. A
+in t                                                           move's destination is written at the end of t+2 and
+                                                               is not searched in t+1.
 M2 write of an even cycle t    RW in t+1, whose job read       none. The job is answered from permit and opener, and
                                the entry in R2 at t            its whole update goes round (see Record path).
 entry leaving                  M2 of the same cycle            none needed. An entry leaves only at the end of an M2
@@ -2678,7 +2853,7 @@ context_status_entry, context_status         5, context_status_t    i/o  R0+2   
 context_hash                                 context_hash_t         in   R0+2         buckets and fp at context_status_entry
 m2_wrote                                     1                      in   R0+3         the M2 of R0+2 wrote the entry or
                                                                                       context (match loop)
-place_older_undecided                        8 × 2                  in   R0+2         the lane's other place holds an older
+place_older_undecided                        8 × 2                  in   R0+1         the lane's other place holds an older
                                                                                       undecided lookup (verdict_places)
 flight_rw_valid, flight_rw                   1, flight_rw_t         out  RW (odd)     entry write
 flight_key_write_valid, flight_key_write     1,                     out  RW (odd)     key of a lookup record
@@ -2959,6 +3134,129 @@ lookup that meets a false positive on the way takes D = 92 at worst, 1 + 19
 + 92 + 2 = 114 cycles (1.52 µs, 1.84 µs with the fixed paths), and a newer
 lookup of the same lane waits for it in its verdict place. LATENCY_LIMIT (126
 cycles) is unchanged, since it counts from the last byte in the store buffer.
+
+Timing alone
+------------
+
+make ooc-flow_engine_pipe places the engine alone, out of context at
+100 MHz, with the wrapper and flow described under Timing, and
+scripts/logic_levels.py counts the LUT4 levels of its netlist. Routing takes
+80 to 87 % of every worst path, about 1.1 ns a level, so a path of more than
+eight levels cannot meet 10 ns whatever its placement.
+
+=======  ======  ======  ======  ======  =====  ======  ==========================================
+Commit   Seed 1  Seed 2  LUT4    FF      EBR    Levels  Worst routed path (seed 1, seed 2)
+=======  ======  ======  ======  ======  =====  ======  ==========================================
+1c966be  69.36   77.58   31,361  20,155  88     10      new-flow ready_step through window_0_next
+                                                        into the match loop's m2_free_any, and
+                                                        into a register named search.depth
+c9be9f0  76.85   79.76   31,732  20,196  88     9       front's op carry into the port A address
+                                                        of the filter blocks (both seeds)
+8ac2fda  79.20   75.91   31,636  20,013  88     10      new-flow window_0_next through the maintenance
+                                                        offer into the match loop's m1_clear, and
+                                                        new-flow n3_key_parts into its
+                                                        count_forward
+8b8e510  73.22   79.01   31,011  20,159  88     11      record path's compare queue head into the
+                                                        front's context key RAM (both seeds)
+a7da9d6  76.81   79.18   32,959  20,417  88     10      front's op carry into the port A address
+                                                        of the filter blocks (both seeds)
+d0ab234  80.10   70.45   31,481  20,178  88     11      front's next_op into the match loop's
+                                                        ctx_answered, match loop M2 op into
+                                                        port_b_valid
+=======  ======  ======  ======  ======  =====  ======  ==========================================
+
+Fmax is in MHz. FF leaves out the wrapper's port registers, and Levels is
+the deepest path of logic_levels.py. 1c966be has the RTL of d05d4d6, and
+8b8e510 is main with the second undecided lookup per lane and the smaller
+new-flow unit, without the changes below. 8ac2fda still had the filter's
+empty flags described below. a7da9d6 is the changes below merged with main at
+d59ced9, before the smaller new-flow unit, and d0ab234 the same merged with
+main at 3c24e1b, which has the smaller new-flow unit and the match loop's
+rst_open. The
+structural depth of an unchanged unit moves by one level between two
+syntheses of the engine, because ABC maps the whole netlist at once, so a
+single run shows which paths are long, not a level gained or lost.
+
+The changes in the units outside the match loop and the new-flow unit are:
+
+========================  ======  ================================================================
+Path                      Before  Change
+========================  ======  ================================================================
+record path RW into       10      The rows of RW that depend on neither m2_wrote nor the state
+the match loop's                  event are decided in R2 and registered (see `Record path RTL`_),
+table enables                     and RW combines them with m2_wrote in two levels.
+compare queue head into   10      Head job and its tag-mark compare in registers.
+the context key RAM
+address
+front carry into the      10      filter_array compares the registered write of the read cycle a
+filter's early forward            cycle later, so the read bucket drives only the blocks.
+classifier request pick   10      Both round robin picks, their ids and masks from prefix ORs, the
+into the request RAM              choice last.
+filter bucket into the    9       path_search steps its node pointer on the open request, so a
+search's node pointer             free slot in the returned bucket enters only the last choice.
+walk buffer and list      10      Buffer head, list queue head and buffered flags in registers.
+queue into the choice of
+the next source and the
+close
+takeover clear into the   10      Rows registered without the clear, used under rw_valid. The
+record path rows                  path came with the R2 rows and showed in 8ac2fda.
+========================  ======  ================================================================
+
+A registered empty flag per bucket position in filter_array, read by
+path_search in place of its zero compare, took that compare off the second
+path as well (commit 8ac2fda). The flag's compare follows the blocks'
+clock-to-output time, so filter_array alone fell to 94.99 and 96.53 MHz, and
+the flag was withdrawn.
+
+Each changed unit alone, with the same flow (make ooc-<unit>):
+
+================  ======  ======  =====  =====  =======  ======  ======  ========================
+Unit              Seed 1  Seed 2  LUT4   CCU2C  DPR16X4  FF      Levels  Commit, before
+================  ======  ======  =====  =====  =======  ======  ======  ========================
+record_path       155.86  159.29  872    23     9        850     5       a7da9d6, 124.18 126.02
+flow_walks        119.86  117.45  1,153  295    20       528     7       849dbb2, 121.88 122.19
+path_search       124.32  125.75  620    19     3        507     8       7374ecd, 114.7 116.3
+pending_classify  123.50  126.36  583    0      66       391     8       849dbb2, 124.6 116.7
+filter_array      129.79  122.50  188    7      0        110     5       7374ecd, 125.4 129.4
+================  ======  ======  =====  =====  =======  ======  ======  ========================
+
+The before figures are those of the sections Record path RTL, Counters and
+walks and Timing. Every changed unit reaches 100 MHz alone on both seeds.
+Against the estimates the record path holds 850 flip-flops and 872 LUT4
+where 680 and 850 were estimated, because its push register and the R2
+rows were not in the estimate, and the walks hold 1,153 LUT4 and 295 CCU2C
+where 700 LUT4 were estimated. The CCU2C and many of the LUT4 are the eight
+16-bit and eight 8-bit counts with their deltas and flags, which are
+function, and neither unit was cut further.
+
+The paths that remain above eight levels start or end in units that are
+timed by their own work:
+
+==================================  =============================================================
+Path                                Proposed fix
+==================================  =============================================================
+front's op carry and grant into     engine_front registers op_read_1, op_read_2, hashed_5 and the
+the port A address of the 48        search and sweep grants one cycle ahead from carry_op[2] and
+filter blocks and into              carry_op[3], which leaves a 4:1 mux on registered selects in
+path_search's request               front of the blocks, and drives the address from two register
+                                    copies for the two halves of the filter.
+link_rx's end heads into the        engine_front's and link_rx's own work since the second lane
+front's pick and verdict_places     head (end_ready and the end select).
+match loop M2 into its own table    the match loop's own work (M2 at the limit, as the estimates
+enables and RAM copies              foresaw).
+match loop's word 3 read into the   the match loop registers the word 3 of flight_read_entry a
+record path's state event           cycle ahead, with the writes of that cycle forwarded, so the
+                                    state event starts from a register.
+new-flow ready pick through the     new_flow_unit registers offer_valid with the take and the
+offer into maintenance, the front   release of the cycle folded in, so maintenance loads from
+and M1                              flip-flops.
+walk_free_node and attach_data      new_flow_unit reads the attachment RAMs' second port into a
+between the walks and the new-flow  register, which costs the walks a cycle per list step, or
+unit                                keeps the successor and valid of the walked node in flip-flops.
+record path's place writes and      verdict_places' own work. RW drives place_write_valid,
+verdict_places' own delivery        place_decided and place_release from registered rows through
+                                    two levels.
+==================================  =============================================================
 
 Rules and findings
 ------------------

@@ -79,8 +79,8 @@ table changes in one cycle.
 The pipelined engine that replaces it (doc/engine.rst, section Pipelined
 engine) is now written as flow_engine_pipe and its units, and both Murphi
 models follow its design. Its engine-level testbench against the model
-passes 39 of its 42 cases, and the other three fail on three listed misses
-and one check that follows from one of them. It is still slower than its
+passes its 47 cases apart from three listed misses (cadence-spare,
+tenth-spare-shared and, on some seeds, move-held). It is still slower than its
 100 MHz target out of context and twice its logic estimate, so the image with
 it (make full ENGINE=pipelined) filled 97 % of the logic cells and did not
 route. The chip therefore still uses the one-cycle engine.
@@ -113,7 +113,7 @@ route. The chip therefore still uses the one-cycle engine.
 
 | Issue | Reason | Best figure |
 |---|---|---|
-| core_clk misses 75 MHz | the chip still uses the one-cycle engine, whose match stage decides an operation and applies every table change of it in one cycle through about 78 LUT levels; the pipelined engine that replaces it is built and passes the 45 cases of its testbench apart from its listed misses, but misses 100 MHz alone and, at twice its logic estimate, made the image 97 % full, which did not route | 11.46 to 11.77 MHz on seeds 1 to 3 of commit 69fe3ca (runs/full-size-run.md); with the pipelined engine nextpnr estimated 36.60 and 44.89 MHz after placement, not routed (runs/pipelined-full-image.md) |
+| core_clk misses 75 MHz | the chip still uses the one-cycle engine, whose match stage decides an operation and applies every table change of it in one cycle through about 78 LUT levels; the pipelined engine that replaces it is built and passes the 47 cases of its testbench apart from its listed misses, but misses 100 MHz alone and, at twice its logic estimate, made the image 97 % full, which did not route | 11.46 to 11.77 MHz on seeds 1 to 3 of commit 69fe3ca (runs/full-size-run.md); with the pipelined engine nextpnr estimated 36.60 and 44.89 MHz after placement, not routed (runs/pipelined-full-image.md) |
 | Flow engine timing alone | the one-cycle engine for the reason above; the pipelined engine is limited by the match loop (M2 decision into its table writes, 9 to 10 LUT levels) and by routing, which is 83 to 87 % of every worst path | flow_engine 10.82 and 11.25 MHz on commit 69fe3ca; flow_engine_pipe 69.36 and 77.58 MHz on commit d05d4d6, with the timing work on the match loop and the new-flow unit (63.66 and 67.70 before it, commit 0596f6b), match_loop 89.26 and 92.93 MHz on commit d1cca5a (runs/pipe-engine-integration.md, doc/engine.rst) |
 | The flow engine is far above its estimate | the one-cycle engine keeps its searched tables in flip-flops; the pipelined engine as built keeps more fields in flip-flops than its design, mostly in the match loop (14,577 LUT4 against 6,400) and the new-flow unit (7,961 LUT4 on commit 6234713, 9,825 before the group scan) | one-cycle engine 31,640 logic cells and 74 EBR (commit 69fe3ca); pipelined engine 31,361 LUT4, 21,343 FF and 88 EBR out of context (commit d05d4d6) against the design's 16,950 LUT4 and 88 EBR |
 | A lane whose every frame meets a false positive has less than a tenth spare | engine_front and verdict_places give a lane two undecided lookups, so every lane keeps up with 64-byte frames a tenth over line rate and the false-positive lane keeps line rate, but its two passes take about 80 cycles with the testbench's SRAM; rst_open (model rule 36) is not built in match_loop, and cadence-spare still measures one frame's pick to its end status | tenth-spare-shared 46.3 cycles a frame against 45.4 offered, shared-rate 50.4 against 50.4 (was 89.0), cadence-spare 49.6 to 51.2, `make pipe-engine-test` on commit 9d12b70 (runs/lane-two-lookups.md) |

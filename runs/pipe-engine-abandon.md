@@ -150,3 +150,67 @@ protocol models already abandons only when every attached frame has ended
 bad), the top-level testbench, which does not yet run the pipelined engine,
 and any full image. The new-flow unit misses 100 MHz alone, as listed in the
 README.
+
+## On the group scan
+
+Main replaced the new-flow unit's two 64-entry scans by one deny and abandon
+scan that takes a group of eight entries a cycle. With the wait of the
+abandon rule on top of it, `make pipe-newflow-test` failed on seed 2:
+
+    FAIL release in time: entry 0 due since 8763, not released by 8796
+
+A trace of the scan showed the pick of entry 0 held back twice by the count
+step term and once by the release of an EV_VISIBLE, each time after the scan
+had left group 0, so the entry waited three rounds of the groups. The count
+step term held entry 0 for misses in N3 that matched no entry, because such
+a miss carries entry number 0.
+
+A pick held back by a count step, by a miss of its entry in N2 or N3 or by
+EV_VISIBLE now sends the scan back to the pick's group, and the entry is
+picked again three cycles later. The count step term takes N3's take terms.
+The abandon chosen in a cycle clears the hit of the next N1 once, through
+the pick's group and one-hot, instead of a compare with release_go in each
+of the 64 entries. A miss in N1 is left out of the scan's return, which
+keeps its compare off the scan group.
+
+`make ooc-new_flow_unit` at 100 MHz:
+
+| Commit | Form | Seed 1 MHz | Seed 2 MHz | LUT4 |
+|---|---|---|---|---|
+| c2a3bc2 | group scan, no abandon rule | 103.33 | 105.40 | 7,803 |
+| 0de49fe | compare with release_go in every entry, return with every term | 99.09 | 103.83 | 8,014 |
+| working tree | hit cleared once, return with every term | 101.95 | 99.68 | 7,977 |
+| working tree | hit cleared once, return a cycle later | 101.06 | 92.29 | 7,987 |
+| 6234713 | hit cleared once, no N1 compare in the return | 101.84 | 101.82 | 7,961 |
+
+The misses of the second and fourth rows were on paths the rule does not
+touch (the key compare into the list tails, the free attachment write), and
+that of the third ran from early_match through the N1 compare into the scan
+group. The worst paths of 6234713 are the successor RAM write from n3_entry
+(seed 1) and the scan pick into release_go (seed 2):
+
+    new_flow_unit | 1 | 101.84 | 7961 | ... | 8 levels, 2.45 ns logic, 7.37 ns routing, unit.n3_entry_TRELLIS_FF_Q_1.Q to unit.successor_ram.0.6$DPRAM_COMB3.WRE
+    new_flow_unit | 2 | 101.82 | 7961 | ... | 8 levels, 2.12 ns logic, 7.70 ns routing, unit.pick_group_TRELLIS_FF_Q.Q to unit.release_go_TRELLIS_FF_Q_7.DI
+    ooc: every seed of every unit reaches 100 MHz (1 units, seeds 1 2)
+
+`make pipe-engine-test` with PIPE_JOBS=2, on 6234713 and on the merge
+7e4abd2 of main at b87a404 (the smaller match loop):
+
+| PIPE_SEED | 6234713: cases, failing checks, listed misses | 7e4abd2: cases, failing checks, listed misses |
+|---|---|---|
+| 1 | 47, 0, cadence-spare and tenth-spare-shared | 47, 0, cadence-spare and tenth-spare-shared |
+| 2 | 47, 0, also move-held (1,262 cycles) | 47, 0 |
+| 3 | 47, 0 | 47, 0 |
+| 4 | 47, 0 | 47, 0 |
+| 5 | 47, 0 | 47, 0 |
+| 6 | 47, 0, also move-held (2,242 cycles) | 47, 0, also move-held (1,314 cycles) |
+| 7 | 47, 0, also move-held (1,474 cycles) | 47, 0 |
+| 8 | 47, 0 | 47, 0 |
+
+`make pipe-newflow-test` passes on seeds 1 to 3 on both commits. The
+plant early-search-keeps-release again removes released_one_hot alone, as
+on main, since the pending_match line is main's once more.
+`make pipe-newflow-plant` catches 11 of its faults with one listed as
+equivalent, `make model-test` passes its 113 tests and
+`make model-test-planted` catches its 31 planted errors, on the merge
+7e4abd2.

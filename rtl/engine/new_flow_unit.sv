@@ -890,15 +890,14 @@ module new_flow_unit
   assign check_abandon = scan_found && !scan_gone && !going(scan_pick) && !pick_denied && !abandon_unsettled &&
                          !abandon_counting && !abandon_waits;
   assign check_failed  = candidate_failed.valid && !going(candidate_failed.entry.pending);
-  assign check_cap     = candidate_cap.valid && !going(candidate_cap.entry.pending);
 
-  // the abandon chosen now, which the N1 of the next cycle leaves out
   always_ff @(posedge clk) begin
     if (rst || clear) abandon_made <= 1'b0;
     else              abandon_made <= check_abandon && !n3_visible && !takeover;
     abandon_group <= pick_group;
     abandon_first <= pick_first;
   end
+  assign check_cap     = candidate_cap.valid && !going(candidate_cap.entry.pending);
 
   always_comb begin
     release_next  = '0;

@@ -2175,8 +2175,12 @@ rows were runs of the working tree. The first and third missed on paths
 that the rule does not touch, the key compare into the list tails and the
 free attachment write, so the spread between placements is of the size of
 the margin. The second missed from early_match through the N1 compare into
-the scan group, which the last form leaves out. Against c2a3bc2 the rule
-costs the unit 158 LUT4 and 13 flip-flops.
+the scan group, which the last form leaves out. The same logic with the
+register of the chosen abandon written after the cap check instead of
+before it synthesized to 7,952 LUT4 and reached 97.28 and 99.21 MHz, both
+from pick_group through the N1 compare and the abandon check into the
+failed insert's register. The order of 6234713 is therefore kept. Against
+c2a3bc2 the rule costs the unit 158 LUT4 and 13 flip-flops.
 
 Maintenance
 -----------

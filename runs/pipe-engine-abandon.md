@@ -193,6 +193,14 @@ group. The worst paths of 6234713 are the successor RAM write from n3_entry
     new_flow_unit | 2 | 101.82 | 7961 | ... | 8 levels, 2.12 ns logic, 7.70 ns routing, unit.pick_group_TRELLIS_FF_Q.Q to unit.release_go_TRELLIS_FF_Q_7.DI
     ooc: every seed of every unit reaches 100 MHz (1 units, seeds 1 2)
 
+The margin is no larger than the spread between netlists. Commit 19071b9
+wrote the register of the chosen abandon after the cap check, the same
+logic, and synthesized to 7,952 LUT4 at 97.28 and 99.21 MHz, both worst
+paths from pick_group through the N1 compare and the abandon check into the
+failed insert's register. The next commit puts the order back, and its run
+gave the figures of 6234713 again. The engine runs below and the plants
+were made on the order of 19071b9.
+
 `make pipe-engine-test` with PIPE_JOBS=2, on 6234713 and on the merge
 7e4abd2 of main at b87a404 (the smaller match loop):
 
@@ -211,6 +219,11 @@ group. The worst paths of 6234713 are the successor RAM write from n3_entry
 plant early-search-keeps-release again removes released_one_hot alone, as
 on main, since the pending_match line is main's once more.
 `make pipe-newflow-plant` catches 11 of its faults with one listed as
-equivalent, `make model-test` passes its 113 tests and
-`make model-test-planted` catches its 31 planted errors, on the merge
-7e4abd2.
+equivalent, `make model-test` passes its 113 tests,
+`make model-test-planted` catches its 31 planted errors and
+`make pipe-engine-plant` catches 14 of 14 planted faults, abandon-attaching
+by abandon-good in release-kinds, on the merge 7e4abd2.
+
+No plant removes the scan's return, so nothing but the release limit of
+pipe-newflow-test on seed 2 shows its loss. Not run: the Murphi models, the
+top-level testbench and any full image.

@@ -38,7 +38,11 @@ lookups and end statuses as the flow engine does.
    * - ``tb/top/bench.cpp``
      - chip binding, power-up, register access, resets
    * - ``tb/top/observe_rtl.cpp``, ``tb/top/observe.vlt``
-     - decisions of the match stage with the room of each, RTL builds only (``observe_none.cpp`` elsewhere)
+     - decisions of the match stage with the room of each, one-cycle engine only (``observe_none.cpp`` elsewhere)
+   * - ``tb/top/observe_pipe.cpp``, ``tb/top/observe_pipe.vlt``
+     - the order and order_room streams of the pipelined engine, which drive the model in that build
+   * - ``tb/top/observe_lanes.cpp``, ``tb/top/observe_lanes.vlt``
+     - latency drops and descriptor stamps of the lanes, RTL builds only
    * - ``tb/top/cases.cpp``
      - the named cases
    * - ``tb/top/cases_preload.cpp``
@@ -321,7 +325,7 @@ The drop of an established frame at the latency limit is not seen at the pins
 either, and since a frame can be dropped while it is still being received, its
 moment is not bounded by the frame's own last byte. A case that calls
 ``set_release_drops(true)`` therefore reads each lane's egress before every
-rising core_clk edge, through the same file: the cycle in which the ring
+rising core_clk edge, through ``tb/top/observe_lanes.vlt``: the cycle in which the ring
 applies a latency drop (eev_done and eev_ok with kind EEV_LATENCY), and the
 descriptor, whose 64th-byte stamp was written in a cycle that raised stamp_we
 with open_idx. The frame is the one of that lane whose 64th byte (or last
@@ -401,9 +405,10 @@ declares one behavioural array (``block``) of 16,384 bits per fingerprint bit
 and slot position, indexed by bucket, and synthesis maps the 48 arrays onto
 block RAM. Bit b of the fingerprint in position p of bucket k is therefore
 element k of array ``g_position[p].g_bit[b]``. ``tb/top/backdoor.vlt`` makes
-these arrays and the flow count writable from the harness (``public_flat_rw``).
-Only ``tb-build`` and ``tb-coverage`` read it, beside ``observe.vlt``, and
-compile ``backdoor_rtl.cpp``. The netlist and port-only builds compile
+these arrays and the flow count writable from the harness (``public_flat_rw``),
+and ``tb/top/backdoor_pipe.vlt`` does the same for the pipelined engine, whose
+flow count is ``flows`` of ``match_loop``. Only ``tb-build`` and ``tb-coverage``
+read these files, beside the observe files, and compile ``backdoor_rtl.cpp``. The netlist and port-only builds compile
 ``backdoor_none.cpp`` instead, so a case that needs the backdoor fails there
 on ``backdoor``. No RTL is changed.
 
@@ -629,6 +634,145 @@ offset hit the window of a few cycles is not observed.
        queue busy, then every flow aged out
      - the export records carry both sides' updates (state, opener, last_seen)
 
+Pipelined engine
+================
+
+``make tb-smoke ENGINE=pipelined`` builds the same harness in ``build/tb_pipe``
+with PIPELINED_ENGINE defined, so that ngauruhoe_chip instantiates
+flow_engine_pipe instead of flow_engine. The cases, pin models and scoreboard
+are unchanged, and so is every check at the pins. What changes is the way the
+model is driven.
+
+Match order
+-----------
+
+The model's FlowEngine runs with ``EngineConfig::pipelined``. It no longer
+takes a lookup when the key crosses the pins and an end status when the frame
+ends. ``tb/top/observe_pipe.cpp`` reads the engine before every rising
+core_clk edge, through the signals that ``tb/top/observe_pipe.vlt`` makes
+public, and gives the model every call in the engine's match order, as the
+engine's own testbench does (the engine document, section Pipelined engine).
+A lane lookup arrives at M1, ORDER_LOOKUP decides it with the room of the next
+order_room record, ORDER_END applies the end status, ORDER_VISIBLE and EV_CLOSED
+resolve and close an insert, ORDER_COMMIT ages a flow, ORDER_EPOCH resets the
+lane once the new-flow unit has taken its EV_EPOCH, an offer taken by
+maintenance reserves its key, and takeover_start resets the SRAM side. Each
+verdict that the engine sends to a lane is queued behind the order records and
+compared with the model's.
+
+The scoreboard still needs the frame of each lookup. A lane's tag is the index
+of the frame's descriptor, which the lane stamps at the 64th byte (stamp_we
+with open_idx, or at the end of a shorter frame). A lookup at M1 waits until
+its descriptor has a stamp newer than the lane's previous lookup, and belongs
+to the last frame of that port with the same key whose key crossed the pins
+before the stamp. Frames that the lane lost before the engine, such as those of
+a port that has not yet rejoined, are passed over this way, and they keep no
+fate. In the smoke run every stamp came before its lookup reached M1, at most
+347 ns after the key, while the key of the next frame of a port comes at least
+592 ns after the 64th byte of the one before.
+
+The lane cannot tell the FCS of a runt from its payload. When the last bytes of
+a runt complete a key, the lane looks that key up, so this build expects a
+lookup of the runt's whole bytes.
+
+Differences
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - One-cycle build
+     - Pipelined build
+   * - room of a miss
+     - from the model's counts, or from the match stage with ``--room-from-chip``
+     - always from order_room, so ``--room-from-chip`` changes nothing
+   * - end status
+     - the frame's fate on the wire
+     - ORDER_END, which must equal the fate on the wire (``order_end``)
+   * - port disable
+     - lane reset of the model at the register write
+     - at the engine's EV_EPOCH
+   * - PLL B unlock
+     - SRAM reset of the model at the unlock
+     - at takeover_start
+   * - aging tick
+     - the model sweeps at the tick
+     - the model ages at each ORDER_COMMIT. A copy of the model sweeps at the tick, and once the
+       chip's sweep has ended every flow that the copy expired must be gone unless a lookup has
+       refreshed it (``aging_sweep``)
+   * - wait for a sweep
+     - ``--sweep-us``
+     - ``--sweep-us``, then until the chip's sweep ends, at most four times as long
+   * - drain
+     - until every frame that must leave has left
+     - the same, and until every good keyed frame that is not loose has a verdict, because the model
+       decides a lookup only when the engine does
+
+The tick's new time is counted before TICK_DIV is written, because in this
+build the model takes the chip's time with each decision. Assertions in the RTL
+are enabled when the board reset is first released, in both builds, since they
+cannot hold over the random start values of Verilator. Two cases keep their
+misses within a port's pending share, because the pipelined engine holds a
+pending entry until its insert is visible: ``classifier_rules`` drains after
+every three probes, and ``export_loss`` waits for the model's pending entries
+to be inserted. Both builds run the cases this way.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``order_pick``
+     - every lookup at M1 belongs to a frame sent to its port, with the flags and ICMP type sent, and is
+       picked once
+   * - ``order_decision``
+     - every picked lookup is decided once, as the model decides it (own verdict, miss or handover, and
+       the same code), never where the model's order rules send it round
+   * - ``order_room``
+     - every miss and handover has its room record, for the same frame, within 64 cycles
+   * - ``order_end``
+     - an end status is applied once, after its own lookup is decided, with the fate of the frame on
+       the wire
+   * - ``order_visible``, ``order_close``, ``order_fields``
+     - an insert made visible resolves exactly one ready key of the model, and every EV_CLOSED names a
+       visible insert
+   * - ``order_epoch``
+     - the new-flow unit takes EV_EPOCH within 64 cycles of its order record
+   * - ``verdict``, ``verdict_epoch``
+     - every lookup gets exactly one verdict, equal to the model's and of the lane's epoch
+   * - ``abandon_order``, ``release``
+     - the engine abandons no entry that the model still holds open, and releases no list that the
+       model would insert
+   * - ``aging``, ``aging_sweep``
+     - every age commit expires a flow that the model holds and expires, and see above
+   * - ``order_delete``
+     - the delete commit of an RST applied by its update pass (marked by match_loop's M2 in the cycle
+       before its order record) finds the flow already deleted in the model
+   * - ``model``
+     - no model call is refused
+
+``tb-plant`` in this build also runs ``deny_then_inside`` with
+``--plant-order verdict``, which changes the code of the fifth verdict read from
+the engine and must fail on ``verdict``, and ``aging`` with
+``--plant-order commit``, which keeps the first age commit from the model and
+must fail on ``aging_sweep``.
+
+Each case prints the order stream's figures: lookups, decisions, handovers,
+verdicts, moves, age commits and closes, the sweeps and the longest in cycles,
+the cycles from a miss to its insert becoming visible, and for every lane the
+mean cycles from pick to decision and from pick to end status. When a verdict
+or age commit disagrees, or an insert is made visible more than HOLD_LIMIT
+cycles after its miss, the history of the flow is printed with the cycle of
+each step.
+
+The per-port counts of unestablished flows and pending entries are not
+compared with the model's, and the netlist build has no order stream, so
+``netlist-smoke`` still drives the model from the pins.
+
 Running
 =======
 
@@ -662,6 +806,10 @@ Running
      - the cases in ``tests/cases/netlist_smoke.txt`` on the synthesized ngauruhoe_chip, described below
    * - ``make netlist-plant``
      - ``line_rate_short`` on a copy of that netlist with one transmit bit stuck low, which must fail
+   * - ``make tb-smoke ENGINE=pipelined``
+     - the same with flow_engine_pipe in ``build/tb_pipe``, with the two planted faults of the order stream
+       and the known misses of ``tests/cases/tb_pipe_known_failures.txt``. ``tb-build``, ``tb-plant``,
+       ``tb-full`` and ``tb-coverage`` take ``ENGINE=pipelined`` as well
 
 ``tb/top/run_cases.py`` runs each case in a process of its own, prints the
 reports in list order, and closes with ``N passed, N failed`` over all cases.
@@ -672,7 +820,8 @@ wall-time limit fails.
 ``--list``, ``--seed N``, ``--full``, ``--plant-error``, ``--rx-ppm n=PPM``,
 ``--tx-ppm PPM``, ``--core-ppm PPM``, ``--sram-ppm PPM``, ``--drift PPM``, ``--limit-us US``,
 ``--sweep-us US``, ``--latency-ns NS``, ``--rate-floor PPS``, ``--insert-floor PER_S``,
-``--sram-ceiling FRACTION``, ``--coverage-dir DIR`` and ``--room-from-chip``. Each case ends with a
+``--sram-ceiling FRACTION``, ``--coverage-dir DIR``, ``--room-from-chip`` and, in the pipelined build,
+``--plant-order verdict`` or ``--plant-order commit``. Each case ends with a
 line of its checks, frames, worst and mean latency and SRAM use, and the run ends with
 ``N passed, N failed``. The exit status is non-zero on any failure. A case
 fails when any check fails, when it makes no check or sends no frame, when a
@@ -1335,6 +1484,405 @@ a time on the shared 15-core build machine. The planted byte was caught, and
      - 2.78
      - 43
 
+Pipelined engine
+----------------
+
+``make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2`` with seed 1 on
+commit 22fb802, which contains main up to the two undecided lookups per lane,
+ran two cases at a time. The planted byte, the changed verdict and the
+withheld age commit were caught, and 37 of the 40 cases passed. The other three
+are the known failures of this build (see `Known failures`_). On commits
+c569c4e and a280834, which add main's smaller new-flow unit and the newer
+lookup's order rules, the same target gave the same result with the same
+failing frames and cycles, and ``make tb-smoke`` on commit a280834 passed 37
+cases with its three known failures, as before. On commit f48d603, which adds
+main's lane egress changes and the cases ``release_line_rate`` and
+``release_same_hash``, ``flood_all_ports`` passes on both builds. There ``make
+tb-smoke`` passed 40 of 42 cases with its two known failures, and ``make
+tb-smoke ENGINE=pipelined`` passed 40 with ``preload_95`` and
+``cx_rst_waits_age`` failing as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Failed checks
+     - Frames in
+     - Worst latency (ns)
+     - Simulated (ms)
+     - Wall (s)
+   * - ``line_rate_short``
+     - passed
+     - 0
+     - 1,248
+     - 1,099
+     - 1.48
+     - 12
+   * - ``mixed``
+     - passed
+     - 0
+     - 281
+     - 919
+     - 1.80
+     - 17
+   * - ``stalls``
+     - passed
+     - 0
+     - 224
+     - 1,519
+     - 1.45
+     - 12
+   * - ``bad_fcs``
+     - passed
+     - 0
+     - 112
+     - 1,245
+     - 1.34
+     - 15
+   * - ``rx_er``
+     - passed
+     - 0
+     - 112
+     - 1,006
+     - 1.34
+     - 13
+   * - ``runts``
+     - passed
+     - 0
+     - 112
+     - 930
+     - 1.34
+     - 11
+   * - ``giants``
+     - passed
+     - 0
+     - 112
+     - 930
+     - 1.40
+     - 14
+   * - ``cut_through_bad_fcs``
+     - passed
+     - 0
+     - 15
+     - 933
+     - 0.58
+     - 8
+   * - ``event_bad_fcs``
+     - passed
+     - 0
+     - 13
+     - 916
+     - 0.59
+     - 7
+   * - ``event_jumbo``
+     - passed
+     - 0
+     - 13
+     - 916
+     - 0.87
+     - 9
+   * - ``deny_then_inside``
+     - passed
+     - 0
+     - 14
+     - 914
+     - 0.58
+     - 5
+   * - ``long_fin_other_direction``
+     - passed
+     - 0
+     - 25
+     - 916
+     - 0.57
+     - 5
+   * - ``release_order``
+     - passed
+     - 0
+     - 96
+     - 1,517
+     - 0.78
+     - 8
+   * - ``disable_fin_hold``
+     - passed
+     - 0
+     - 32
+     - 929
+     - 0.46
+     - 4
+   * - ``move_same_position``
+     - passed
+     - 0
+     - 141
+     - 891
+     - 1.74
+     - 16
+   * - ``delete_races_move``
+     - passed
+     - 0
+     - 188
+     - 919
+     - 2.61
+     - 26
+   * - ``shared_fingerprint``
+     - passed
+     - 0
+     - 181
+     - 1,306
+     - 1.73
+     - 14
+   * - ``rxc_stop_partner``
+     - passed
+     - 0
+     - 15
+     - 848
+     - 0.67
+     - 6
+   * - ``rx_fifo_stale``
+     - passed
+     - 0
+     - 24
+     - 833
+     - 0.59
+     - 5
+   * - ``reset_lane``
+     - passed
+     - 0
+     - 692
+     - 1,093
+     - 1.39
+     - 13
+   * - ``reset_rx``
+     - passed
+     - 0
+     - 872
+     - 1,055
+     - 1.52
+     - 12
+   * - ``reset_sram``
+     - passed
+     - 0
+     - 1,152
+     - 1,083
+     - 1.71
+     - 14
+   * - ``reset_core``
+     - passed
+     - 0
+     - 88
+     - 1,088
+     - 4.86
+     - 39
+   * - ``reset_tx``
+     - passed
+     - 0
+     - 88
+     - 1,088
+     - 4.86
+     - 39
+   * - ``reset_spi``
+     - passed
+     - 0
+     - 48
+     - 973
+     - 2.66
+     - 23
+   * - ``aging``
+     - passed
+     - 0
+     - 70
+     - 1,020
+     - 4.12
+     - 32
+   * - ``export_loss``
+     - passed
+     - 0
+     - 12,380
+     - 1,101
+     - 3.24
+     - 32
+   * - ``new_flow_flood``
+     - passed
+     - 0
+     - 3,216
+     - 1,731
+     - 1.75
+     - 14
+   * - ``flood_all_ports``
+     - failed
+     - 1
+     - 7,216
+     - 2,240
+     - 2.49
+     - 21
+   * - ``preload_95``
+     - failed
+     - 4
+     - 4,912
+     - 1,822
+     - 2.33
+     - 107
+   * - ``classifier_rules``
+     - passed
+     - 0
+     - 56
+     - 909
+     - 2.78
+     - 21
+   * - ``cx_lookup_move``
+     - passed
+     - 0
+     - 286
+     - 895
+     - 2.24
+     - 19
+   * - ``cx_age_races_move``
+     - passed
+     - 0
+     - 91
+     - 919
+     - 4.05
+     - 31
+   * - ``cx_epoch_hold``
+     - passed
+     - 0
+     - 7
+     - 931
+     - 1.45
+     - 11
+   * - ``cx_rst_waits_age``
+     - failed
+     - 1
+     - 7
+     - 912
+     - 3.43
+     - 27
+   * - ``cx_lane_order``
+     - passed
+     - 0
+     - 22
+     - 1,258
+     - 1.39
+     - 11
+   * - ``cx_retry_old_image``
+     - passed
+     - 0
+     - 132
+     - 1,402
+     - 3.88
+     - 30
+   * - ``cx_move_fp_order``
+     - passed
+     - 0
+     - 147
+     - 894
+     - 1.82
+     - 17
+   * - ``cx_insert_visible``
+     - passed
+     - 0
+     - 126
+     - 0
+     - 1.36
+     - 10
+   * - ``cx_read_behind_write``
+     - passed
+     - 0
+     - 288
+     - 962
+     - 2.84
+     - 21
+
+In ``line_rate_short`` every lane's lookup is decided 30.0 to 31.0 cycles
+after its pick on average and its end status is applied 41.0 to 42.0 cycles
+after it, against 50.4 cycles a frame. V_FWD_HIT reaches the lane 583 ns after
+the last byte of a 64-byte frame on average and 719 ns at worst. The worst
+latency is 1,099 ns, against 1,389 ns with the one-cycle engine.
+
+The runs of ``make tb-full`` that matter most for the switch were made alone on
+commit 22fb802 with seed 1 (``build/tb_pipe/tb_top --case line_rate_short
+--full`` and the two clock corners of the target), two at a time. Every lookup's
+verdict equalled the model's, and each run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frames in
+     - Lost
+     - Out a port (Mpps, floor 1.487651)
+     - Worst / mean latency (ns)
+     - SRAM busy
+     - Wall (s)
+   * - ``line_rate_short``, receive clocks from the seed, tx_clk nominal
+     - 120,048
+     - none
+     - 1.487965 to 1.488089
+     - 1,760 / 1,145
+     - 48.4 %
+     - 528
+   * - tx_clk +100 ppm
+     - 120,048
+     - none
+     - 1.487977 to 1.488129
+     - 1,474 / 1,027
+     - 48.4 %
+     - 354
+   * - RXC +100 ppm, reference -100 ppm
+     - 120,048
+     - 2 a port, of 4 allowed
+     - 1.487913 to 1.487941
+     - 1,997 / 1,573
+     - 43.9 %
+     - 286
+
+The one-cycle engine gave 1,975 / 1,275, 1,666 / 1,157 and 1,976 / 1,592 ns in
+the same three runs. With the pipelined engine V_FWD_HIT reaches the lane 524
+to 584 ns after the last byte of a 64-byte frame on average and 743 ns at
+worst, and each lane's end status is applied 40.7 to 42.1 cycles after its
+pick on average, so a lane keeps up with a frame every 50.4 cycles.
+
+``preload_95 --full`` on commit ea2fc4f failed on 64 checks in 175 s of wall
+time for 18.27 ms of simulated time. The load and the line-rate phase were
+clean, and the failures all come from the insert phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Figure
+   * - load check
+     - 4,096 of 4,096 sampled lookups hit, filter and 62,259 records equal to the model
+   * - line rate, 15,000 frames a port
+     - out 1.487963 to 1.488062 Mpps a port, 11.904015 Mpps in all (floor 11.901206), one frame lost on
+       ports 2 and 3 of the two that their clock surplus allows, SRAM 51.9 % busy
+   * - inserts, 8,000 frames a port at 95 % of line rate
+     - 3,165 inserts and 3,158 RST deletes in 5.59 ms, 565,977 inserts/s, 3,734 moves (1.180 an insert),
+       SRAM 53.2 % busy
+   * - whole case
+     - MOVES 3,773 against the model's 3,770, INSERT_FAILS 3 against 4, FALSE_POSITIVES 143 against 143
+   * - whole case
+     - 188,066 verdicts, each equal to the model's, worst latency 2,275 ns, mean 1,389 ns, V_FWD_HIT at the
+       lane 580 ns after the last byte on average and 1,196 ns at worst
+   * - inserts
+     - made visible 365 cycles after their miss on average, 7,108 at worst
+
+From 11.25 ms on, new flows of ports 5 to 7 wait for maintenance for up to 95 us
+(one was taken after 57 other offers and 72 moves), and their frames are not
+sent. While they wait, later frames of ports 6 and 7 never reach the engine
+(``fate_unknown``, 23 printed), established frames are not sent (``fate_lost``,
+four printed) and others leave 2,009 to 2,275 ns after their last byte (five
+printed, and the printing stops after the first failures). This is
+the fault of ``preload_95`` in `Known failures`_. At cycle 1,177,923 the engine
+made an insert visible in slot 0x05cff for which the model's own path search
+had failed (``order_visible``, then ``model`` at its close). By then 63 flows
+sat in other slots than in the model's table, so the model's path search no
+longer sees the chip's table. The one-cycle build tolerates the same
+difference by comparing MOVES, INSERT_FAILS and FALSE_POSITIVES only when the
+placement is equal, and this build has no such tolerance for an insert.
+``insert_rate``, ``flood_all_ports`` and the other cases of
+``tests/cases/tb_full.txt`` were not run at full length on the pipelined build.
+
 Coverage
 --------
 
@@ -1445,6 +1993,38 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
        needs more than one frame time per lookup and falls behind. The specification's 2 us bound makes no
        exception for this case.
 
+With the pipelined engine the cases below fail for faults of the engine
+and are listed in tests/cases/tb_pipe_known_failures.txt. Cycles are core_clk
+cycles from power-up, counted by the order stream, with seed 1 on commit
+22fb802.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Case
+     - Seen
+     - Cause
+   * - ``preload_95``
+     - Frame 4321 of port 0, the first of a new UDP flow, ends good and is decided as a miss at cycle
+       59,080 (787.4 us). Maintenance takes its pending entry at cycle 63,587, after 31 other offers and
+       48 moves, and the insert is visible at 63,719. The frame's verdict reaches the lane 62.3 us after
+       its last byte, past HOLD_LIMIT, and the frame is dropped (DROP_HOLD 1 on port 0).
+     - new_flow_unit offers the lowest ready pending entry, not the oldest. At 568,000 inserts a second
+       and 95 % load, with 1.2 moves an insert, maintenance takes an offer about every 140 cycles, so a
+       ready entry with a high index can wait for tens of microseconds.
+   * - ``cx_rst_waits_age``
+     - The RST lookup of the watched flow is picked at cycle 107,237 and decided as a hit at 107,254 with
+       NOW 2, which refreshes its last_seen. The age commit of its slot (0x01c58) follows at 107,263 and
+       deletes the flow. The model with the pipelined rules keeps it (check ``aging``).
+     - The age check's expiry does not take in the refresh of a hit decided between its record read and
+       its commit, although a lookup refreshes the last-seen time at once. Whether the record path's
+       decision or the commit's pass in the match loop misses it is not traced.
+   * - ``flood_all_ports``
+     - Up to commit a280834, frame 7087 of port 6 left 2,240 ns after its last byte (1,134.6 us), although
+       its verdict reached the lane 611 ns after it.
+     - Passes from commit f48d603 on, with main's lane egress changes.
+
 Not covered
 ===========
 
@@ -1464,3 +2044,8 @@ The following are not covered by the testbench.
   and flash data read back as pulled-up ones.
 - The export FIFO is never read to empty after a loss, because 204 records
   take about 7 ms of SPI reads.
+- The chip with the pipelined engine has not been run as a netlist.
+  ``netlist-smoke`` drives the model from the pins, which the pipelined rules
+  do not allow, and the netlist has no order stream.
+- ``tb-coverage ENGINE=pipelined`` has not been run, so the line coverage of
+  flow_engine_pipe and its units by the top-level cases is not known.

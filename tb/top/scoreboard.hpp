@@ -38,6 +38,8 @@ struct Record {
     Time end = 0;
     bool ended = false;
     bool looked_up = false;
+    Time keyed = 0;                // key bytes across the pins
+    ngh::ParsedFrame lane_view;    // the key as the lane parses it, FCS bytes of a runt included
     bool deferred = false;         // needs pending room, so the model takes it when the chip decides it
     ngh::Handle handle = 0;
     bool verdict = false;
@@ -50,6 +52,7 @@ struct Record {
     bool seen = false;
     bool aborted = false;
     bool underrun = false;         // left with TX_ER on its last byte alone
+    Time verdict_seen = 0;         // pipelined build: the engine's verdict reached the lane
     Time out_first = 0;
     Time out_start = 0;            // first preamble byte out
     Time out_last = 0;
@@ -84,6 +87,13 @@ public:
     bool room_from_chip() const { return room_from_chip_; }
     void decided(const Decision& decision);
 
+    // With the pipelined engine the model takes every lookup when the engine picks it, in match
+    // order, and every end status when the engine applies it (OrderStream).
+    bool ordered() const { return ordered_; }
+    Record* picked(int lane, const ngh::PackedKey& key, Time stamped);
+    void bind(Record& record, ngh::Handle handle);
+    void model_verdict(const ngh::Verdict& verdict);
+
     void clear();
     void lane_reset(int port, bool enabled);
     void core_reset();
@@ -109,6 +119,7 @@ public:
 
 private:
     bool may_forward(const Record& record) const;
+    bool awaiting_verdict(const Record& record) const;
     bool may_drop_late(const Record& record) const {
         return release_drops_ && record.parsed.kind == ngh::FrameKind::Keyed && record.verdict &&
                record.code == ngh::V_FWD_HIT;
@@ -144,6 +155,8 @@ private:
     bool release_drops_ = false;
     std::vector<LatencyDrop> latency_drops_;
     bool room_from_chip_ = false;
+    bool ordered_ = false;
+    mutable uint64_t settled_below_ = 0;   // every frame with a lower id has its final fate
     ngh::TableRoom chip_room_;
     std::array<std::deque<uint64_t>, ngh::PORTS> lookups_;   // keyed frames of each lane, not yet decided
 };

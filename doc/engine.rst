@@ -2182,6 +2182,13 @@ from pick_group through the N1 compare and the abandon check into the
 failed insert's register. The order of 6234713 is therefore kept. Against
 c2a3bc2 the rule costs the unit 158 LUT4 and 13 flip-flops.
 
+With main's Icarus forms of the unit merged (e16dc94) the unit synthesizes
+to 8,000 LUT4 and misses its target again, at 91.48 and 98.99 MHz. The worst
+path of seed 1 runs from the key compare into the tail RAM (6 levels, 8.89
+ns routing) and that of seed 2 from pick_group into the failed insert's
+register, as on 19071b9. The abandon check into the failed and cap
+candidates is the path to shorten next.
+
 Maintenance
 -----------
 

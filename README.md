@@ -106,7 +106,7 @@ route. The chip therefore still uses the one-cycle engine.
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv; 38 of 38 engine plants (commit f4c7c30), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
 | the whole image on the device with its real pins | 75,274 of 83,640 logic cells (90 %), 154 of 208 EBR, 34,434 flip-flops, bitstream packed from seed 1, commit 69fe3ca | `make full`, runs/full-size-run.md |
 | every clock other than core_clk at its frequency | seeds 1, 2 and 3 of commit 69fe3ca: tx_clk 136.09 to 148.99 MHz (125), sram_clk 138.35 to 170.39 (133.33), rgmii_rxc lowest 158.70 (125); no hold violation; seed 4 stopped unfinished with 33,989 overused wires after 107 minutes of routing. Earlier seeds of 6f64afe and f4c7c30 closed as well | `make full`, runs/full-size-run.md |
-| units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: engine_front 116.8 and 113.2, verdict_places 130.6 and 135.0, sram_queues 128.8 and 130.8, record_path 124.18 and 126.02, flow_walks 121.88 and 122.19, maintenance 147.60 and 147.86, new_flow_unit 101.84 and 101.82 with its abandon rule on commit 6234713 (103.33 and 105.40 without it on c2a3bc2) (match_loop misses, see known issues) | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (doc/engine.rst, Pipelined engine, each unit's RTL section with its commit) |
+| units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: engine_front 116.8 and 113.2, verdict_places 130.6 and 135.0, sram_queues 128.8 and 130.8, record_path 124.18 and 126.02, flow_walks 121.88 and 122.19, maintenance 147.60 and 147.86, new_flow_unit 101.84 and 101.82 with its abandon rule on commit 6234713 (103.33 and 105.40 without it on c2a3bc2, 91.48 and 98.99 after the merge e16dc94) (match_loop misses, see known issues) | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (doc/engine.rst, Pipelined engine, each unit's RTL section with its commit) |
 | CI within about twenty minutes | 22 checks passed and 1 listed known miss (pipe-engine-test, see known issues) in 8 min 59 s on commit 4847e08; 16 checks passed in 10 min 39 s on commit bafb20e | `bash .ci/run` on fresh clones with an empty HOME |
 
 ### Known issues
@@ -117,6 +117,7 @@ route. The chip therefore still uses the one-cycle engine.
 | Flow engine timing alone | the one-cycle engine for the reason above; the pipelined engine is limited by the match loop (M2 decision into its table writes, 9 to 10 LUT levels) and by routing, which is 83 to 87 % of every worst path | flow_engine 10.82 and 11.25 MHz on commit 69fe3ca; flow_engine_pipe 69.36 and 77.58 MHz on commit d05d4d6, with the timing work on the match loop and the new-flow unit (63.66 and 67.70 before it, commit 0596f6b), match_loop 89.26 and 92.93 MHz on commit d1cca5a (runs/pipe-engine-integration.md, doc/engine.rst) |
 | The flow engine is far above its estimate | the one-cycle engine keeps its searched tables in flip-flops; the pipelined engine as built keeps more fields in flip-flops than its design, mostly in the match loop (14,577 LUT4 against 6,400) and the new-flow unit (7,961 LUT4 on commit 6234713, 9,825 before the group scan) | one-cycle engine 31,640 logic cells and 74 EBR (commit 69fe3ca); pipelined engine 31,361 LUT4, 21,343 FF and 88 EBR out of context (commit d05d4d6) against the design's 16,950 LUT4 and 88 EBR |
 | A lane whose every frame meets a false positive has less than a tenth spare | engine_front and verdict_places give a lane two undecided lookups, so every lane keeps up with 64-byte frames a tenth over line rate and the false-positive lane keeps line rate, but its two passes take about 80 cycles with the testbench's SRAM; rst_open (model rule 36) is not built in match_loop, and cadence-spare still measures one frame's pick to its end status | tenth-spare-shared 46.3 cycles a frame against 45.4 offered, shared-rate 50.4 against 50.4 (was 89.0), cadence-spare 49.6 to 51.2, `make pipe-engine-test` on commit 9d12b70 (runs/lane-two-lookups.md) |
+| new_flow_unit misses 100 MHz alone after the merge of its Icarus forms | the same logic as 6234713, which reaches 101.84 and 101.82 MHz, places worse; the abandon check feeds the failed insert's register through pick_group and the N1 compare | 91.48 and 98.99 MHz on seeds 1 and 2 of `make ooc-new_flow_unit` on commit e16dc94 (doc/engine.rst, New-flow unit, Size) |
 | A move and the insert behind it can be held off by lookups of the moved flow | the move waits while lookups keep its source slot in the in-flight table, and after the move the insert into the freed source waits while the destination, which borrows the source's key word, stays there; with all eight lanes at line rate and the moved flow's two ports 18.9 to 31.5 cycles apart the insert can take longer than the 1,140 cycles that the hold limit leaves it, and the design gives no bound | move-held: up to 2,242 cycles (PIPE_SEED 6), over 1,140 on seeds 2, 6 and 7 of eight (listed miss, runs/pipe-engine-abandon.md) |
 | The pipelined engine is not in the top-level testbench | the top-level testbench's decision probe reads the one-cycle engine's match stage, and nothing drives the model from the pipelined engine's order stream at the top level yet | |
 | The pipelined engine forwards nothing in the four-state run | Icarus 13 elaborates the chip with flow_engine_pipe and no control output is ever X or Z, but new_flow_unit's generation RAM has no start value, so the first new flow's offer carries an unknown generation and the engine sends no verdict and no SRAM command; with the RAM set to zero in a copy the first flow passes and the reply stalls in sram_queues | `make icarus-xcheck ENGINE=pipelined` on commit c994953: 10,183,000 samples, none X or Z, 0 of 5 frames forwarded (runs/icarus-pipelined.md) |

@@ -117,7 +117,7 @@ route. The chip therefore still uses the one-cycle engine.
 | Flow engine timing alone | the one-cycle engine for the reason above; the pipelined engine is limited by the match loop (M2 decision into its table writes, 9 to 10 LUT levels) and by routing, which is 83 to 87 % of every worst path | flow_engine 10.82 and 11.25 MHz on commit 69fe3ca; flow_engine_pipe 69.36 and 77.58 MHz on commit d05d4d6, with the timing work on the match loop and the new-flow unit (63.66 and 67.70 before it, commit 0596f6b), match_loop 89.26 and 92.93 MHz on commit d1cca5a (runs/pipe-engine-integration.md, doc/engine.rst) |
 | The flow engine is far above its estimate | the one-cycle engine keeps its searched tables in flip-flops; the pipelined engine as built keeps more fields in flip-flops than its design, mostly in the match loop (14,577 LUT4 against 6,400) and the new-flow unit (7,961 LUT4 on commit 6234713, 9,825 before the group scan) | one-cycle engine 31,640 logic cells and 74 EBR (commit 69fe3ca); pipelined engine 31,361 LUT4, 21,343 FF and 88 EBR out of context (commit d05d4d6) against the design's 16,950 LUT4 and 88 EBR |
 | A lane whose every frame meets a false positive has less than a tenth spare | engine_front and verdict_places give a lane two undecided lookups, so every lane keeps up with 64-byte frames a tenth over line rate and the false-positive lane keeps line rate, but its two passes take about 80 cycles with the testbench's SRAM; rst_open (model rule 36) is not built in match_loop, and cadence-spare still measures one frame's pick to its end status | tenth-spare-shared 46.3 cycles a frame against 45.4 offered, shared-rate 50.4 against 50.4 (was 89.0), cadence-spare 49.6 to 51.2, `make pipe-engine-test` on commit 9d12b70 (runs/lane-two-lookups.md) |
-| new_flow_unit misses 100 MHz alone after the merge of its Icarus forms | the same logic as 6234713, which reaches 101.84 and 101.82 MHz, places worse; the abandon check feeds the failed insert's register through pick_group and the N1 compare | 91.48 and 98.99 MHz on seeds 1 and 2 of `make ooc-new_flow_unit` on commit e16dc94 (doc/engine.rst, New-flow unit, Size) |
+| new_flow_unit misses 100 MHz alone after the merge of its Icarus forms | the unit's functions as rewritten for Icarus synthesize to 8,000 LUT4 against 7,961 on 6234713 (101.84 and 101.82 MHz) and place worse; the abandon check feeds the failed insert's register through pick_group and the N1 compare | 91.48 and 98.99 MHz on seeds 1 and 2 of `make ooc-new_flow_unit` on commit e16dc94 (doc/engine.rst, New-flow unit, Size) |
 | A move and the insert behind it can be held off by lookups of the moved flow | the move waits while lookups keep its source slot in the in-flight table, and after the move the insert into the freed source waits while the destination, which borrows the source's key word, stays there; with all eight lanes at line rate and the moved flow's two ports 18.9 to 31.5 cycles apart the insert can take longer than the 1,140 cycles that the hold limit leaves it, and the design gives no bound | move-held: up to 2,242 cycles (PIPE_SEED 6), over 1,140 on seeds 2, 6 and 7 of eight (listed miss, runs/pipe-engine-abandon.md) |
 | The pipelined engine is not in the top-level testbench | the top-level testbench's decision probe reads the one-cycle engine's match stage, and nothing drives the model from the pipelined engine's order stream at the top level yet | |
 | The pipelined engine forwards nothing in the four-state run | Icarus 13 elaborates the chip with flow_engine_pipe and no control output is ever X or Z, but new_flow_unit's generation RAM has no start value, so the first new flow's offer carries an unknown generation and the engine sends no verdict and no SRAM command; with the RAM set to zero in a copy the first flow passes and the reply stalls in sram_queues | `make icarus-xcheck ENGINE=pipelined` on commit c994953: 10,183,000 samples, none X or Z, 0 of 5 frames forwarded (runs/icarus-pipelined.md) |

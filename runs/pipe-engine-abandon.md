@@ -227,3 +227,10 @@ by abandon-good in release-kinds, on the merge 7e4abd2.
 No plant removes the scan's return, so nothing but the release limit of
 pipe-newflow-test on seed 2 shows its loss. Not run: the Murphi models, the
 top-level testbench and any full image.
+
+On the merge e16dc94 of main at 2a48458 (the Icarus forms), `make
+pipe-newflow-test` passes on seeds 1 to 3, and `make pipe-engine-test` gives
+49 cases and 0 failing checks on PIPE_SEED 1 to 4, with the listed misses
+cadence-spare, tenth-spare-shared, miss-holds-hit and rst-blocks-lane. Seeds
+5 to 8, the plants and the model tests were not run on that merge, and
+`make ooc-new_flow_unit` there gives 91.48 and 98.99 MHz with 8,000 LUT4.

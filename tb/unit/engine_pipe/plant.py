@@ -42,6 +42,8 @@ PLANTS = [
      "scoreboard", "tenth-spare-shared"),
     ("rst-open-lost", "rtl/engine/match_loop.sv",
      "(rst_open[op.lane] && rst_decided[op.lane] && !spared));", "1'b0);", "rst-newer", "rst-newer"),
+    ("abandon-attaching", "rtl/engine/new_flow_unit.sv",
+     "!abandon_counting && !abandon_waits;", "!abandon_counting;", "abandon-good", "release-kinds"),
     ("verdict-old-epoch", "rtl/engine/verdict_return.sv",
      "lane_send[lane]      = source_verdict[source].verdict.epoch == lane_epoch[lane];",
      "lane_send[lane]      = 1'b1;", "verdict-epoch", "epoch-attached"),

@@ -47,6 +47,8 @@ PLANTS = [
     ("places-any-flow", "rtl/engine/verdict_places.sv",
      "same_flow[lane] <= flow_bucket[lane][0] == flow_bucket[lane][1] && flow_fp[lane][0] == flow_fp[lane][1];",
      "same_flow[lane] <= 1'b1;", "miss-holds-hit", "miss-holds-hit"),
+    ("abandon-attaching", "rtl/engine/new_flow_unit.sv",
+     "!abandon_counting && !abandon_waits;", "!abandon_counting;", "abandon-good", "release-kinds"),
     ("verdict-old-epoch", "rtl/engine/verdict_return.sv",
      "lane_send[lane]      = source_verdict[source].verdict.epoch == lane_epoch[lane];",
      "lane_send[lane]      = 1'b1;", "verdict-epoch", "epoch-attached"),

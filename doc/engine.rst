@@ -1010,9 +1010,12 @@ filter. Its model of link_rx keeps up to five messages per lane in link
 order. It checks that every end status leaves in link order and only after
 its own lookup is decided (end-order), and fails unless a lookup has been
 taken past an undecided end status (lookup-passes-end) and into a lane whose
-other place is in use (two-places). make pipe-front-plant plants 18 faults in
-copies of the three units and fails unless each unit testbench reports its
-own.
+other place is in use (two-places). It checks each lane lookup's bucket_1 and
+fp with its lane and place at g+6 (place-flow). The verdict_places testbench
+gives every take one of four flows, and fails unless a newer verdict of
+another flow has been delivered past an older place without a verdict
+(other-flow-ahead). make pipe-front-plant plants 21 faults in copies of the
+three units and fails unless each unit testbench reports its own.
 
 Out of context at 100 MHz, with the wrapper of flow/ooc.mk and the static
 placer (make ooc-engine_front, ooc-verdict_places and ooc-sram_queues):
@@ -1021,14 +1024,16 @@ placer (make ooc-engine_front, ooc-verdict_places and ooc-sram_queues):
 Unit             LUT4    CCU2C  DPR16X4  FF     EBR  TRELLIS_COMB  Seed 1  Seed 2  Levels  Commit
 ===============  ======  =====  =======  =====  ===  ============  ======  ======  ======  ======
 engine_front     1,655   6      4        1,418  5    1,701         116.8   113.2   7       9d12b70
-verdict_places   1,536   0      0        324    0    1,538         130.6   135.0   8       9d12b70
+verdict_places   1,608   0      0        748    0    1,610         130.0   129.6   8       d14980b
 sram_queues      999     41     50       930    5    1,435         128.8   130.8   7       0665910
 ===============  ======  =====  =======  =====  ===  ============  ======  ======  ======  ======
 
 Fmax is in MHz, and Levels is the deepest path of scripts/logic_levels.py
 in LUT4 levels. With one undecided lookup per lane, engine_front reached
 127.5 and 129.0 MHz with 1,543 LUT4 and verdict_places 168.8 and 159.4 MHz
-with 977 LUT4 (commits 0665910 and b8de70a). The second head adds the end
+with 977 LUT4 (commits 0665910 and b8de70a). Before the flow of each place
+was kept, verdict_places had 1,536 LUT4 and 324 FF at 130.6 and 135.0 MHz
+(commit 9d12b70). The second head adds the end
 status select and winner_end to engine_front. verdict_places grows by the tag
 compares of end_ready and of the held-back places. Its deepest paths end in
 end_ready and, through a held-back place's answer and the older pointer, in
@@ -1489,6 +1494,7 @@ de1e469  88.12         88.16         10,000  4,812  128      4    8, 8    destin
 ba5ce42  102.26        97.48         10,500  4,903  128      4    8, 7    one-hot position beside the bucket
 ccecd6a  100.10        101.84        10,531  4,871  128      4    9, 8    committed entry decoded in M2
 520bc1d  97.20         90.92         11,069  5,036  128      4    6, 6    merge of main with rst_open and rst_wait
+d14980b  100.82        96.14         11,183  5,244  128      4    9, 8    rst_open by the RST's bucket_1 and fp
 =======  ============  ============  ======  =====  =======  ===  ======  ===============================================
 
 On ccecd6a the unit reaches 100 MHz on both seeds, with little margin, and

@@ -93,13 +93,13 @@ no logic, was not placed.
 
 | Command | Result |
 |---|---|
-| `PLANT_ONLY=rst-open-lost,rst-open-any-flow,places-any-flow make pipe-engine-plant` | 3 of 3 caught (rst-newer, rst-blocks-lane, miss-holds-hit) (9c71c4a) |
+| `PLANT_ONLY=rst-open-lost,rst-open-any-flow,places-any-flow make pipe-engine-plant` | 3 of 3 caught (rst-newer, rst-blocks-lane, miss-holds-hit) (d14980b) |
 | `make pipe-front-test` | engine_front (place-flow 70,786 checks), verdict_places (other-flow-ahead 1,171 checks), sram_queues pass (d14980b) |
-| `make pipe-front-plant` | 21 caught, 0 not, flows-always-same, fp-not-compared and place-flow-late among them (817ed5d) |
+| `make pipe-front-plant` | 21 caught, 0 not, flows-always-same, fp-not-compared and place-flow-late among them (d14980b) |
 | `make model-test` | 114 passed, 0 failed (d14980b) |
-| `make model-test-planted` | 30 of 30 caught, the new plant by pipe_other_flow_passes_delete_behind_hold (9c71c4a) |
-| `make pipe-match-test` | 203 checks, PASS (9c71c4a) |
-| `make pipe-match-plant` | 19 caught, 0 not (9c71c4a) |
+| `make model-test-planted` | 32 of 32 caught, the new plant by pipe_other_flow_passes_delete_behind_hold (d14980b) |
+| `make pipe-match-test` | 203 checks, PASS (d14980b) |
+| `make pipe-match-plant` | 19 caught, 0 not (9c71c4a, whose match_loop is that of d14980b) |
 
 ## Unchecked
 

@@ -83,7 +83,9 @@ change before the merge of main's Icarus forms of both units (329665a).
 The FF column leaves out the wrapper's port registers. match_loop gains the
 26 bits of bucket_1 and fp per lane (208 FF) and the compare in M1.
 verdict_places gains 26 bits per place (416 FF) and the same_flow register
-per lane. Neither unit's worst path passes the new terms. The match loop
+per lane. The worst paths of both units start where they did before the
+change (match_op, and the walk and N3 verdict registers), and none ends in
+the new registers. The match loop
 still misses 100 MHz on one seed, as it did on main. main's own figures
 after the Icarus forms (09b6e6e) were not taken, so the last column also
 carries that merge. engine_front, which gains five registered outputs and

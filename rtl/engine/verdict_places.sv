@@ -72,8 +72,8 @@ module verdict_places
   logic         [PORTS-1:0][1:0] ahead, ahead_next, awaiting, awaiting_next;
   logic         [PORTS-1:0]      same_flow;
 
-  // flow of each place, from the hash at g+5; the lane's two places compare a cycle later, long
-  // before the older lookup can be released at M2
+  // flow of each place, from the hash at g+5. The lane's two places are compared a cycle later,
+  // long before the older lookup can be released at M2.
 
   logic [PORTS-1:0][1:0][BUCKET_W-1:0] flow_bucket;
   logic [PORTS-1:0][1:0][FP_W-1:0]     flow_fp;

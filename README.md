@@ -106,7 +106,7 @@ route. The chip therefore still uses the one-cycle engine.
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv; 38 of 38 engine plants (commit f4c7c30), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
 | the whole image on the device with its real pins | 75,274 of 83,640 logic cells (90 %), 154 of 208 EBR, 34,434 flip-flops, bitstream packed from seed 1, commit 69fe3ca | `make full`, runs/full-size-run.md |
 | every clock other than core_clk at its frequency | seeds 1, 2 and 3 of commit 69fe3ca: tx_clk 136.09 to 148.99 MHz (125), sram_clk 138.35 to 170.39 (133.33), rgmii_rxc lowest 158.70 (125); no hold violation; seed 4 stopped unfinished with 33,989 overused wires after 107 minutes of routing. Earlier seeds of 6f64afe and f4c7c30 closed as well | `make full`, runs/full-size-run.md |
-| units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: engine_front 116.8 and 113.2, verdict_places 130.6 and 135.0, sram_queues 128.8 and 130.8, record_path 124.18 and 126.02, flow_walks 121.88 and 122.19, maintenance 147.60 and 147.86, new_flow_unit 101.84 and 101.82 with its abandon rule on commit 6234713 (103.33 and 105.40 without it on c2a3bc2, 91.48 and 98.99 after the merge e16dc94) (match_loop misses, see known issues) | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (doc/engine.rst, Pipelined engine, each unit's RTL section with its commit) |
+| units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: engine_front 116.8 and 113.2, verdict_places 130.01 and 129.57 with the flow of each place on commit d14980b (130.6 and 135.0 before), sram_queues 128.8 and 130.8, record_path 124.18 and 126.02, flow_walks 121.88 and 122.19, maintenance 147.60 and 147.86, new_flow_unit 101.84 and 101.82 with its abandon rule on commit 6234713 (103.33 and 105.40 without it on c2a3bc2, 91.48 and 98.99 after the merge e16dc94) (match_loop misses, see known issues) | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (doc/engine.rst, Pipelined engine, each unit's RTL section with its commit) |
 | CI within about twenty minutes | 22 checks passed and 1 listed known miss (pipe-engine-test, see known issues) in 8 min 59 s on commit 4847e08; 16 checks passed in 10 min 39 s on commit bafb20e | `bash .ci/run` on fresh clones with an empty HOME |
 
 ### Known issues

@@ -49,22 +49,57 @@ int verdict_counter(uint8_t code) {
 const char* counter_name(int counter) { return COUNTER_NAMES[counter]; }
 
 Scoreboard::Scoreboard(Scheduler& scheduler, Checks& checks, ngh::FlowEngine& engine)
-    : scheduler_(scheduler), checks_(checks), engine_(engine) {
-    engine_.set_verdict_callback([this](const ngh::Verdict& verdict) {
-        auto found = by_handle_.find(verdict.handle);
-        if (found == by_handle_.end())
-            return;
-        Record& record = records_[found->second];
-        record.verdict = true;
-        record.code = verdict.code;
-    });
+    : scheduler_(scheduler), checks_(checks), engine_(engine), ordered_(OrderStream::visible()) {
+    engine_.set_verdict_callback([this](const ngh::Verdict& verdict) { model_verdict(verdict); });
     engine_.set_room_source([this](int) { return chip_room_; });
 }
 
+void Scoreboard::model_verdict(const ngh::Verdict& verdict) {
+    auto found = by_handle_.find(verdict.handle);
+    if (found == by_handle_.end())
+        return;
+    Record& record = records_[found->second];
+    record.verdict = true;
+    record.code = verdict.code;
+}
+
+// The order stream gives the room of every miss, so the pipelined build needs no probe for it.
 void Scoreboard::set_room_from_chip(bool on) {
-    if (on && !DecisionProbe::visible())
+    if (on && !DecisionProbe::visible() && !ordered_)
         checks_.fail("room_from_chip", "this build cannot see the match stage, so the room of a miss is unknown");
     room_from_chip_ = on && DecisionProbe::visible();
+}
+
+// The lanes' lookups reach the engine in arrival order, so the pick is that of the oldest frame of
+// the lane with its key. Frames ahead of it never reached the engine and keep no fate.
+// The lanes' lookups reach the engine in arrival order, and the lane stamps each frame's descriptor
+// shortly after its key. The pick is the last frame of the lane with its key that crossed the pins
+// before the stamp, so a frame that the lane lost before the engine (a port not yet rejoined) is passed
+// over. Without a stamp it is the oldest frame with the key. Frames ahead of it never reached the
+// engine and keep no fate.
+Record* Scoreboard::picked(int lane, const ngh::PackedKey& key, Time stamped) {
+    std::deque<uint64_t>& waiting = lookups_[lane];
+    auto same = [&](uint64_t id) { return records_[id].lane_view.key.pack() == key; };
+    auto match = std::find_if(waiting.begin(), waiting.end(), same);
+    if (stamped) {
+        auto last = waiting.end();
+        for (auto it = waiting.begin(); it != waiting.end() && records_[*it].keyed <= stamped; ++it)
+            if (same(*it))
+                last = it;
+        if (last != waiting.end())
+            match = last;
+    }
+    if (match == waiting.end())
+        return nullptr;
+    Record& record = records_[*match];
+    waiting.erase(waiting.begin(), match + 1);
+    return &record;
+}
+
+void Scoreboard::bind(Record& record, ngh::Handle handle) {
+    record.deferred = false;
+    record.handle = handle;
+    by_handle_[handle] = record.id;
 }
 
 Record& Scoreboard::add(int port, const Frame& frame, const Impairment& impairment) {
@@ -86,6 +121,15 @@ Record& Scoreboard::add(int port, const Frame& frame, const Impairment& impairme
         record.wire = Wire::rx_er;
     else if (!fcs_ok(frame.bytes))
         record.wire = Wire::fcs;
+
+    // The lane cannot tell the FCS of a runt from its payload, and looks up a key that runs into it.
+    // The pipelined build follows every lookup that the engine picks, so it expects these too.
+    record.lane_view = record.parsed;
+    if (ordered_ && record.parsed.kind != ngh::FrameKind::Keyed && frame.bytes.size() < 64) {
+        ngh::ParsedFrame whole = ngh::parse_frame(frame.bytes.data(), frame.bytes.size(), port);
+        if (whole.kind == ngh::FrameKind::Keyed)
+            record.lane_view = whole;
+    }
 
     if (record.parsed.kind == ngh::FrameKind::Keyed) {
         ngh::PackedKey key = record.parsed.key.pack();
@@ -151,13 +195,19 @@ void Scoreboard::wire_progress(const WireEvent& event) {
     if (found == records_.end())
         return;
     Record& record = found->second;
-    if (record.parsed.kind != ngh::FrameKind::Keyed || record.looked_up)
+    if (record.lane_view.kind != ngh::FrameKind::Keyed || record.looked_up)
         return;
     if (!enabled_[record.port]) {
         record.loose = true;
         return;
     }
     record.looked_up = true;
+    record.keyed = scheduler_.now();
+    if (ordered_) {
+        lookups_[record.port].push_back(record.id);
+        record.deferred = true;
+        return;
+    }
     if (room_from_chip_) {
         lookups_[record.port].push_back(record.id);
         if (engine_.needs_room(record.port, record.parsed)) {
@@ -210,7 +260,7 @@ void Scoreboard::wire_end(const WireEvent& event) {
         record.wire = Wire::stopped;
     if (!enabled_[record.port])
         record.loose = true;
-    if (record.looked_up && !record.detached && !record.deferred)
+    if (record.looked_up && !record.detached && !record.deferred && !ordered_)
         engine_.end_status(record.handle, record.wire == Wire::good);
 }
 
@@ -354,8 +404,13 @@ void Scoreboard::received(const Received& frame) {
         worst_latency_ = std::max(worst_latency_, latency);
         latency_sum_ += latency;
         ++latency_frames_;
+        std::string verdict_text;
+        if (record->verdict_seen) {
+            long long after = static_cast<long long>(record->verdict_seen) - static_cast<long long>(record->end);
+            verdict_text = ", engine verdict " + std::to_string(after / 1000) + " ns after the last byte";
+        }
         checks_.expect(latency <= latency_bound_, "latency",
-                       what + " took " + std::to_string(latency / 1000) + " ns from last byte in");
+                       what + " took " + std::to_string(latency / 1000) + " ns from last byte in" + verdict_text);
     }
 }
 
@@ -540,7 +595,10 @@ void Scoreboard::finish() {
                 expect_fate(record, DROP_HOLD, false);
                 expect_fate(record, DROP_BUFFER, false);
             } else {
-                checks_.fail("fate_lost", what + " was not sent, the model says " + ngh::verdict_name(record.code) +
+                std::string seen = record.verdict_seen ? ", engine verdict at " + std::to_string(record.verdict_seen / 1000) +
+                                                             " ns, last byte at " + std::to_string(record.end / 1000) + " ns"
+                                                       : std::string();
+                checks_.fail("fate_lost", what + " was not sent, the model says " + ngh::verdict_name(record.code) + seen +
                                               ", flow " + record.flow + ", bytes 12 on " + hex(record.bytes, 12, 12));
             }
             continue;

@@ -38,6 +38,8 @@ struct Record {
     Time end = 0;
     bool ended = false;
     bool looked_up = false;
+    Time keyed = 0;                // key bytes across the pins
+    ngh::ParsedFrame lane_view;    // the key as the lane parses it, FCS bytes of a runt included
     bool deferred = false;         // needs pending room, so the model takes it when the chip decides it
     ngh::Handle handle = 0;
     bool verdict = false;
@@ -50,6 +52,7 @@ struct Record {
     bool seen = false;
     bool aborted = false;
     bool underrun = false;         // left with TX_ER on its last byte alone
+    Time verdict_seen = 0;         // pipelined build: the engine's verdict reached the lane
     Time out_first = 0;
     Time out_start = 0;            // first preamble byte out
     Time out_last = 0;
@@ -83,6 +86,13 @@ public:
     void set_room_from_chip(bool on);
     bool room_from_chip() const { return room_from_chip_; }
     void decided(const Decision& decision);
+
+    // With the pipelined engine the model takes every lookup when the engine picks it, in match
+    // order, and every end status when the engine applies it (OrderStream).
+    bool ordered() const { return ordered_; }
+    Record* picked(int lane, const ngh::PackedKey& key, Time stamped);
+    void bind(Record& record, ngh::Handle handle);
+    void model_verdict(const ngh::Verdict& verdict);
 
     void clear();
     void lane_reset(int port, bool enabled);
@@ -144,6 +154,7 @@ private:
     bool release_drops_ = false;
     std::vector<LatencyDrop> latency_drops_;
     bool room_from_chip_ = false;
+    bool ordered_ = false;
     ngh::TableRoom chip_room_;
     std::array<std::deque<uint64_t>, ngh::PORTS> lookups_;   // keyed frames of each lane, not yet decided
 };

@@ -43,3 +43,48 @@ The image must shrink before it can be routed. The design's rule that only
 searched fields stay in flip-flops is the lever, chiefly in the match loop,
 whose 32:1 reads of the in-flight table for the record path and per-candidate
 searches take about 4,000 LUT4, and in the new-flow unit.
+
+## Second attempt, after the size work
+
+`make -j2 ENGINE=pipelined BUILD=build/pipelined build/pipelined/pnr/seed1/report.json
+build/pipelined/pnr/seed2/report.json` ran on commit ae33d1f, a trial merge of
+d59ced9 (main with two undecided lookups per lane) with the match loop of
+cb1a112, the new-flow unit of d7a5435, the lane egress of 65e248c and the
+top-level testbench of 4d29c64. Its engine is the one that `make
+ooc-flow_engine_pipe` timed at 81.37 and 78.63 MHz with 26,993 LUT4 on the
+same trial merge.
+
+| | First attempt (a38c71b) | Second attempt (ae33d1f) | One-cycle engine (69fe3ca) |
+|---|---|---|---|
+| LUT4 | 59,443 | 52,552 | 51,829 |
+| CCU2C | 4,395 | 4,310 | 3,915 |
+| DPR16X4 | 1,586 | 1,468 | 2,050 |
+| FF | 42,657 | 40,704 | 34,570 |
+| EBR | 168 | 168 | 154 |
+| logic cells packed | 81,472 (97 %) | 73,707 (88 %) | 75,274 (90 %) |
+| core_clk after placement, seeds 1 / 2 | 36.60 / 44.89 MHz | 47.24 / 51.45 MHz | routed 11.46 to 11.77 |
+
+After placement nextpnr estimated sram_clk_int 116.51 and 142.53 MHz, tx_clk
+139.18 and 149.75 MHz, and the receive clocks 125.45 MHz and above on seed 1
+and 108.18 MHz at lowest (rgmii_rxc[4]) on seed 2. These are placement
+estimates. Routing with router1 did not converge:
+
+| Seed | Overused wires after routing for (minutes) |
+|---|---|
+| 1 | 273,331 (25), 150,279 (43), 112,611 (65), 88,548 (101), 62,358 (119), 62,786 (152) |
+| 2 | 257,853 (3), 201,879 (10), 162,350 (25), 126,986 (45), 102,455 (82), 81,673 (154) |
+
+Both seeds were stopped after about 2 h 35 min of routing, with seed 1 no
+longer improving. No routed figure, hold check, crossing report, placement
+picture or bitstream exists for this image.
+
+The image is now smaller than the one-cycle image, which routed in 30 to 60
+minutes at 90 %, so fill alone does not explain the congestion. Where the
+overused wires lie was not examined, because nextpnr reports no congestion map
+and the run wrote no placed netlist. A likely cause is that the pipelined
+engine's units exchange wide buses every cycle (118-bit keys, 144-bit
+records, every context's bucket compare against each port B write, the
+in-flight search per candidate). The next run should write the placement
+(--write after placement) so that the congested region can be drawn. The
+core_clk estimate of about 50 MHz fits an engine that reaches about 80 MHz
+alone, since the image takes back about a third.

@@ -1010,9 +1010,12 @@ filter. Its model of link_rx keeps up to five messages per lane in link
 order. It checks that every end status leaves in link order and only after
 its own lookup is decided (end-order), and fails unless a lookup has been
 taken past an undecided end status (lookup-passes-end) and into a lane whose
-other place is in use (two-places). make pipe-front-plant plants 18 faults in
-copies of the three units and fails unless each unit testbench reports its
-own.
+other place is in use (two-places). It checks each lane lookup's bucket_1 and
+fp with its lane and place at g+6 (place-flow). The verdict_places testbench
+gives every take one of four flows, and fails unless a newer verdict of
+another flow has been delivered past an older place without a verdict
+(other-flow-ahead). make pipe-front-plant plants 21 faults in copies of the
+three units and fails unless each unit testbench reports its own.
 
 Out of context at 100 MHz, with the wrapper of flow/ooc.mk and the static
 placer (make ooc-engine_front, ooc-verdict_places and ooc-sram_queues):
@@ -1021,14 +1024,16 @@ placer (make ooc-engine_front, ooc-verdict_places and ooc-sram_queues):
 Unit             LUT4    CCU2C  DPR16X4  FF     EBR  TRELLIS_COMB  Seed 1  Seed 2  Levels  Commit
 ===============  ======  =====  =======  =====  ===  ============  ======  ======  ======  ======
 engine_front     1,655   6      4        1,418  5    1,701         116.8   113.2   7       9d12b70
-verdict_places   1,536   0      0        324    0    1,538         130.6   135.0   8       9d12b70
+verdict_places   1,608   0      0        748    0    1,610         130.0   129.6   8       d14980b
 sram_queues      999     41     50       930    5    1,435         128.8   130.8   7       0665910
 ===============  ======  =====  =======  =====  ===  ============  ======  ======  ======  ======
 
 Fmax is in MHz, and Levels is the deepest path of scripts/logic_levels.py
 in LUT4 levels. With one undecided lookup per lane, engine_front reached
 127.5 and 129.0 MHz with 1,543 LUT4 and verdict_places 168.8 and 159.4 MHz
-with 977 LUT4 (commits 0665910 and b8de70a). The second head adds the end
+with 977 LUT4 (commits 0665910 and b8de70a). Before the flow of each place
+was kept, verdict_places had 1,536 LUT4 and 324 FF at 130.6 and 135.0 MHz
+(commit 9d12b70). The second head adds the end
 status select and winner_end to engine_front. verdict_places grows by the tag
 compares of end_ready and of the held-back places. Its deepest paths end in
 end_ready and, through a held-back place's answer and the older pointer, in
@@ -1095,13 +1100,18 @@ now that a lane may have two undecided lookups (model rules 34 to 36):
   instead, so a hold of the own lane is always older. Otherwise the older
   lookup would meet the newer frame's hold and go round for ever, while the
   newer end status waits behind the older one.
-- While the lane's older frame is an RST whose lookup is undecided, or whose
-  delete goes round behind a lock, the newer lookup goes round. A per-lane
-  flag (rst_open) is set when a lookup with RST passes M2 to a read or a
-  compare job, and cleared when that lookup is decided with nothing left to
-  apply, or its delete is applied or dropped. Until the RST is decided, a bit
-  per verdict place (rst_wait) also sends the lane's newer lookup round.
-  Without them the newer frame hits a flow that the older RST then deletes.
+- While the lane's older frame is an RST whose lookup is undecided, the
+  newer lookup goes round, and while its delete goes round behind a lock,
+  a newer lookup with the RST's bucket_1 and fp goes round. A per-lane flag
+  (rst_open) is set when a lookup with RST passes M2 to a read or a compare
+  job, and cleared when that lookup is decided with nothing left to apply,
+  or its delete is applied or dropped. The flag keeps the RST's bucket_1 and
+  fp. Until the RST is decided, a bit per verdict place (rst_wait) sends the
+  lane's newer lookup round whatever its flow. Without them the newer frame
+  hits a flow that the older RST then deletes. Lookups of other flows are
+  decided while the delete waits, because the RST has no part in their
+  order, and bucket_1 with fp is the flow identity that both the match loop
+  and verdict_places have, a superset of the key.
 
 All apply in RW as well. A lookup that goes round is granted again through
 the replay queue.
@@ -1319,7 +1329,9 @@ The RTL settles these points, which the design leaves open:
   which is after the delete commit or the drop. A lookup that was already
   older than the RST when RW decided it is spared (rst_behind), because the
   RST's delete waits for that lookup. An epoch operation clears the flag of
-  its lane, and update passes never go round by it.
+  its lane, and update passes never go round by it. M1 compares the
+  lookup's bucket_1 and fp with the pair kept at the RST's capture, selected
+  by the lookup's lane.
 - The buckets and fp of each context are kept twice, in flip-flops for the
   port B compares and in distributed RAM for the replay head.
 - The match loop takes bucket_1, bucket_2 and fp of a maintenance operation
@@ -1482,6 +1494,7 @@ de1e469  88.12         88.16         10,000  4,812  128      4    8, 8    destin
 ba5ce42  102.26        97.48         10,500  4,903  128      4    8, 7    one-hot position beside the bucket
 ccecd6a  100.10        101.84        10,531  4,871  128      4    9, 8    committed entry decoded in M2
 520bc1d  97.20         90.92         11,069  5,036  128      4    6, 6    merge of main with rst_open and rst_wait
+d14980b  100.82        96.14         11,183  5,244  128      4    9, 8    rst_open by the RST's bucket_1 and fp
 =======  ============  ============  ======  =====  =======  ===  ======  ===============================================
 
 On ccecd6a the unit reaches 100 MHz on both seeds, with little margin, and
@@ -1700,16 +1713,24 @@ undecided. A lane lookup takes a place at its pick, and RW writes the verdict
 of a hit, a deny or a drop into it. verdict_return serves each lane from one
 source a cycle, in this order: the N3 register, the release walk register,
 the place of the lane's older lookup, the place of its newer lookup and the
-takeover walk. The newer place is delivered only once the older lookup is
-decided and its own place has been delivered or freed. A verdict written
-while the lane's older lookup was undecided is marked ahead. If the older
-lookup is then decided as a miss, its place stays taken, without a verdict,
-until N3 or the release walk delivers the older frame's verdict, and only
-then is the ahead verdict delivered (model rule 37). Otherwise another
-lane's RST or an age check that deletes the flow between the two decisions
-lets the newer frame of the flow leave while the older waits for its insert.
-The wait follows only a false positive or a busy image of the older lookup
-that ends in a miss.
+takeover walk. When both lookups of a lane have the same bucket_1 and fp,
+the newer place is delivered only once the older lookup is decided and its
+own place has been delivered or freed. A verdict written while the lane's
+older lookup was undecided is marked ahead. If the older lookup of the same
+bucket_1 and fp is then decided as a miss, its place stays taken, without a
+verdict, until N3 or the release walk delivers the older frame's verdict,
+and only then is the ahead verdict delivered (model rule 37). Otherwise
+another lane's RST or an age check that deletes the flow between the two
+decisions lets the newer frame of the flow leave while the older waits for
+its insert. The wait follows only a false positive or a busy image of the
+older lookup that ends in a miss.
+
+A newer verdict of another bucket_1 or fp is delivered as soon as it is
+written, ahead of an older place that has no verdict yet. The lane takes
+verdicts by tag, and the order that matters is that of the frames of one
+flow. An established frame behind a first frame therefore keeps its own
+decision time, where it would otherwise wait for the first frame's two
+passes, or for its classification when those passes end in a miss.
 
 A place is freed when its verdict is delivered, when its lookup is decided
 without a verdict of its own (a miss or a miss with replace, whose verdict
@@ -1722,13 +1743,22 @@ Verdict places as built
 
 A place is free, waiting for its decision, decided without a verdict (a
 handed-over lookup, or an older miss held back) or ready with a verdict. A
-pointer per lane names the older place, and only the older place is offered
-(source 2 plus the lane), so the newer one waits until the older is freed.
+pointer per lane names the older place. One place per lane is offered
+(source 2 plus the lane): the older place, or the newer one when it is ready,
+the older is not and the two places differ in bucket_1 or fp.
+
+The front gives each lane lookup's bucket_1 and fp with its lane and place at
+g+6 (place_flow_valid), from the hash of its first pass, and verdict_places
+keeps them per place. The two places of a lane are compared into a
+registered same_flow bit a cycle later, at g+7, which is before the earliest
+release of the older lookup at M2 and keeps the compare off the release
+path. A place taken again keeps the previous pair until g+6, and cannot be
+ready before then.
 
 A verdict written while the other place holds the lane's older lookup
 undecided is marked ahead. When that older lookup is then released without a
-verdict of its own, its place is held back as decided instead of freed, and
-the older pointer stays on it. The held-back place is freed when the N3
+verdict of its own and same_flow is set, its place is held back as decided
+instead of freed, and the older pointer stays on it. The held-back place is freed when the N3
 register or the walk register delivers a verdict with its lane, tag and
 epoch, or once its epoch is no longer the lane's, and only then is the ahead
 verdict offered.
@@ -2660,7 +2690,7 @@ Step  Action
 4     The takeover walk answers every context that is not answered, every attachment
       not yet released and every handover node in use with V_DROP_RST, one a cycle
       (112 cycles at most). A lane's newer place is delivered after its older lookup
-      has been answered.
+      of the same bucket_1 and fp has been answered.
 5     Pending entries, attachments, handover nodes, the release table, the in-flight
       table, contexts, the replay queue, the maintenance register and the path search
       are cleared, the age sweep is abandoned, and the unestablished and pending counts
@@ -2755,6 +2785,8 @@ replay_hash                                  context_hash_t         in   F0     
 place_free, place_next                       8, 8                   in   even         per lane a verdict place is free, and
                                                                                       which one
 place_take, place_take_lane                  1, 3                   out  F1           a lane lookup takes place_next
+place_flow_valid, _lane, _place, _bucket,    1, 3, 1, 14, 12        out  g+6          bucket_1 and fp of a lane lookup's
+_fp                                                                                   place, from the hash, registered
 end_ready                                    8                      in   even         the lookup of the end head's frame is
                                                                                       decided
 release_free                                 1                      in   even         a release table entry is free
@@ -3143,7 +3175,8 @@ total                                                          60
 transmit paths 1.12 µs of the 2 µs are used before any wait at egress. A
 lookup that meets a false positive on the way takes D = 92 at worst, 1 + 19
 + 92 + 2 = 114 cycles (1.52 µs, 1.84 µs with the fixed paths), and a newer
-lookup of the same lane waits for it in its verdict place. LATENCY_LIMIT (126
+lookup of the same lane and the same bucket_1 and fp waits for it in its
+verdict place. LATENCY_LIMIT (126
 cycles) is unchanged, since it counts from the last byte in the store buffer.
 
 Timing alone
@@ -3451,7 +3484,8 @@ These points are still to be settled by the pipeline model or the first RTL:
   extends the lock, and the handed-over frames make no state events. The
   chain ends when a delivery leaves no handover outstanding, which the
   full-length run must show at line rate.
-- A verdict decided ahead of its lane's older lookup waits for the older
+- A verdict decided ahead of its lane's older lookup of the same bucket_1
+  and fp waits for the older
   frame's verdict when that lookup misses, which can take a classification
   and an insert. The full-length run must count these waits.
 - The pick parity, the compare queue order and the release kinds other than
@@ -3467,6 +3501,17 @@ These points are still to be settled by the pipeline model or the first RTL:
   of another lane between the two is ordered differently, so an RST of that
   lane can delete the flow in the engine while the model still waits for the
   newer frame's end status. No case places an event in that window.
+- The message model's rules 36 and 37 still hold back every newer lookup and
+  verdict of the lane, and were not rerun with the limit to one bucket_1 and
+  fp. The bit-exact model limits rule 36 in the same way as match_loop. It
+  has no rule 37 and delivers every verdict of a lane in arrival order, which
+  gives the same verdicts later, so the engine testbench compares codes and
+  the order within a flow, not the delivery order across flows.
+- No engine case has a newer hit held back behind an older miss of the same
+  bucket_1 and fp, because a second frame of one key meets the same false
+  positives as the first. The verdict_places testbench covers that rule
+  (ahead-waits and answered, with plants flows-always-same and
+  fp-not-compared).
 
 Testbench
 ---------
@@ -3639,6 +3684,13 @@ rst-newer           model rule 36: while the answerer's first frame holds the sl
 hold-newer          model rule 35: lane 1's older lookup meets two false positives while its newer
                     lookup takes a state event on another flow, and lane 0 then sends an RST and an
                     ACK of that flow. The ACK must miss before the older lookup is decided.
+rst-blocks-lane     lane 0's RST waits for its delete behind the other side's 600-cycle hold, and
+                    the lane's next frame is of another established flow. Its V_FWD_HIT must come
+                    within 60 cycles of its send.
+miss-holds-hit      lane 0's first frame meets one and then two false positives and misses, with
+                    an established frame of another flow 50 cycles behind it and a third 50 cycles
+                    later (SRAM 30, classifier 140 cycles). Both V_FWD_HIT must come within 60
+                    cycles of their sends.
 insert-no-path      the new flow's buckets and the 168 within three moves full (680 flows)
 new-flow-flood      review rows 10 and 41: port 0 sends a new flow in every frame time at UNEST_CAP
                     32, ports 1 to 7 established flows at line rate with every 40th frame a new
@@ -3716,6 +3768,8 @@ key-flit-swap           halves of the second key flit swapped                ord
 old-epoch-kept          a completed message of an old epoch kept             epoch           epoch
 verdict-old-epoch       verdict of an old epoch delivered                    verdict-epoch   epoch-attached
 rst-open-lost           no lookup goes round behind a decided RST            rst-newer       rst-newer
+rst-open-any-flow       every lookup goes round behind a decided RST         rst-blocks-lane rst-blocks-lane
+places-any-flow         the two places of a lane always taken as one flow    miss-holds-hit  miss-holds-hit
 end-passes-lookup       an end status passes its lane's lookup in link_rx    scoreboard      tenth-spare-shared
 abandon-attaching       abandon chosen with a miss of the entry in N1 to N3  abandon-good    release-kinds
 ======================  ===================================================  ==============  ===============

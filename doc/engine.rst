@@ -1304,7 +1304,9 @@ The RTL settles these points, which the design leaves open:
   compare job. A delete commit clears that slot and unlocks that entry. The
   slot is also the target of the context's waiting change. A clear of it by
   a delete or age commit or by an RST marks the context dead, and an update
-  of a dead context is dropped in M2.
+  of a dead context is dropped in M2. RW reads the mark through
+  context_status and sends an undecided lookup of a dead context round, and
+  the mark is cleared when the context makes its next read or compare job.
 - A replace that finds no usable candidate is decided as an insert in the
   same M2.
 - A move's destination copies the key and pair of RW's key write in the even
@@ -1550,6 +1552,9 @@ lookup job               key equal, permit, no lock  verdict at once from word 3
                          (hold or queued writes      if fewer than two writes are queued, else it goes round. A
                          only), not cleared          state event takes the hold if none is held and the lane's
                                                      older lookup is decided, else goes round.
+lookup job               key equal, not answered,    round again, to be decided after the commit clears the slot
+                         age or delete lock, or the
+                         slot cleared by a delete
 lookup job               key equal, permit, move,    verdict at once, the update goes round with the lookup
                          delete, age or replace
                          lock, or cleared
@@ -1571,6 +1576,14 @@ any                      old epoch                   dropped, lock or users rele
 An update that is applied in RW, with its frame already ended good, writes
 word 3 there. If it is an RST, RW takes LOCK_DELETE instead and sends the
 context round once more as a delete commit, because only M3 writes port B.
+
+A lookup job that has not been answered goes round without a verdict when its
+entry holds LOCK_AGE or LOCK_DELETE, or when a delete has cleared its slot
+since the job was made. The flow is then already deleted in match order, by
+the expiry that RW decided from the record or by an RST applied at its end
+status, so the lookup misses once the commit has cleared the slot. A verdict at
+once would refresh last_seen on an image that the commit then clears, and the
+flow would be deleted after a hit that the order places ahead of its expiry.
 
 R2 registers the entry's fields (word 3, lock, hold, writes) in a cycle in
 which an M2 may write them. A job whose entry was written by the M2 of its R2

@@ -182,6 +182,7 @@ package engine_pkg;
     logic                      ended;
     logic                      good;
     logic                      answered;
+    logic                      dead;                        // a delete has cleared the slot of its last job
   } context_status_t;
 
   // RW write of one in-flight entry, field groups with their own enables

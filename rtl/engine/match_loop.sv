@@ -216,6 +216,7 @@ module match_loop
     context_status.ended    = ctx_ended[context_status_entry];
     context_status.good     = ctx_good[context_status_entry];
     context_status.answered = ctx_answered[context_status_entry];
+    context_status.dead     = ctx_dead[context_status_entry];
   end
 
   // M2's counter and hold writes of entries already in the table are registered and applied in
@@ -1070,6 +1071,7 @@ module match_loop
             ctx_flight[c]       <= late_flight;
             ctx_target[c]       <= late_candidate;
             ctx_target_valid[c] <= 1'b1;
+            ctx_dead[c]         <= 1'b0;
           end
         end
 

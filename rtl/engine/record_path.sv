@@ -300,7 +300,7 @@ module record_path
 
   // R2 terms of the RW rows
 
-  logic live, deny_other_now, insert_now, own_hold_now, older_now, same_now, blocked_now, locked_now;
+  logic live, deny_other_now, insert_now, own_hold_now, older_now, same_now, blocked_now, locked_now, gone_now;
 
   assign live           = r2_lookup && epoch_equal;
   assign deny_other_now = !state.permit && r2_fields.side != state.opener;
@@ -310,6 +310,12 @@ module record_path
   assign same_now       = live && key_equal;
   assign blocked_now    = deny_other_now || insert_now;
   assign locked_now     = r2_job && (flight_read.lock != FL_NONE || flight_read.writes[1]);
+
+  // An undecided lookup that meets an age check or a delete, or whose slot a delete has cleared since its
+  // job was made, goes round and is decided after the clear. Answering it here would let the commit
+  // delete a flow that its hit had refreshed.
+  assign gone_now       = r2_job && !r2_answered &&
+                          (flight_read.lock == FL_AGE || flight_read.lock == FL_DELETE || context_status.dead);
 
   // RW registers
 
@@ -388,15 +394,17 @@ module record_path
       row.lookup          <= r2_valid && r2_lookup;
       row.drop_unanswered <= r2_valid && r2_lookup && !epoch_equal && !r2_answered;
       row.differs         <= r2_valid && live && !key_equal;
-      row.order_round     <= r2_valid && same_now && blocked_now && !r2_answered && older_now;
-      row.miss_replace    <= r2_valid && same_now && deny_other_now && !r2_answered && !older_now;
-      row.handover        <= r2_valid && same_now && insert_now && !deny_other_now && !r2_answered && !older_now;
-      row.own_round       <= r2_valid && same_now && !blocked_now && !r2_answered && own_hold_now;
-      row.answer          <= r2_valid && same_now && !blocked_now && !(own_hold_now && !r2_answered);
-      row.answer_free     <= r2_valid && same_now && !blocked_now && !(own_hold_now && !r2_answered) && !locked_now;
-      row.verdict         <= r2_valid && same_now && !blocked_now && !own_hold_now && !r2_answered;
+      row.order_round     <= r2_valid && same_now && blocked_now && !r2_answered && older_now && !gone_now;
+      row.miss_replace    <= r2_valid && same_now && deny_other_now && !r2_answered && !older_now && !gone_now;
+      row.handover        <= r2_valid && same_now && insert_now && !deny_other_now && !r2_answered && !older_now &&
+                             !gone_now;
+      row.own_round       <= r2_valid && same_now && !r2_answered && (gone_now || (!blocked_now && own_hold_now));
+      row.answer          <= r2_valid && same_now && !blocked_now && !(own_hold_now && !r2_answered) && !gone_now;
+      row.answer_free     <= r2_valid && same_now && !blocked_now && !(own_hold_now && !r2_answered) && !locked_now &&
+                             !gone_now;
+      row.verdict         <= r2_valid && same_now && !blocked_now && !own_hold_now && !r2_answered && !gone_now;
       row.hit             <= r2_valid && same_now && !r2_answered && !(blocked_now && older_now) &&
-                             !(!blocked_now && own_hold_now);
+                             !(!blocked_now && own_hold_now) && !gone_now;
 
       // maintenance records, export and close jobs
       row.age_expired     <= r2_valid && r2_kind == IN_AGE && expired;

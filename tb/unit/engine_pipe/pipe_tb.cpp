@@ -1580,6 +1580,73 @@ const char* verdict_text(int code)
     return code < 0 ? "none" : ngh::verdict_name(uint8_t(code));
 }
 
+// An ACK of the other side meets its flow at every offset after the flow's age check reaches M1. The
+// flow is inserted in bucket 0, so its age check follows the tick within a few cycles. A lookup that meets
+// the age check's lock must not hit a flow that the age commit then deletes: a hit keeps the flow,
+// and a miss leaves it deleted and exported once.
+void case_age_lookup(uint64_t seed)
+{
+    int met = 0;
+    for (int offset = 0; offset < 40; offset++) {
+        Setup s(seed);
+        s.b.config.timeout_est = 2;
+        s.b.config.timeout_tcp = 2;
+        if (!s.begin())
+            return;
+        ngh::FlowHash hash;
+        ngh::FlowKey flow;
+        do
+            flow = tcp_flow(s.b);
+        while (hash.hash(flow.pack()).i1 != 0);
+        Message syn = s.run.lookup(0, flow, ngh::TCP_SYN);
+        s.run.end(0, syn, true);
+        Message answer = s.run.lookup(1, flow, ngh::TCP_SYN | ngh::TCP_ACK);
+        s.run.end(1, answer, true, 600);
+
+        uint64_t age_seen = 0, commit_seen = 0, lookup_seen = 0;
+        auto observe = s.b.after_edge;
+        s.b.after_edge = [&] {
+            observe();
+            if (!s.b.match_valid)
+                return;
+            if (s.b.match_op.kind == PO_AGE && !age_seen)
+                age_seen = s.b.cycle;
+            else if (s.b.match_op.kind == PO_AGE_COMMIT && !commit_seen)
+                commit_seen = s.b.cycle;
+            else if (s.b.match_op.kind == PO_LOOKUP && s.b.match_op.request.key == flow.pack() && !lookup_seen)
+                lookup_seen = s.b.cycle;
+        };
+        s.b.now = 6;
+        s.b.tick = true;
+        s.b.step();
+        s.b.tick = false;
+        for (int i = 0; i < 2000 && !age_seen; i++)
+            s.b.step();
+        s.b.run(uint64_t(offset));
+
+        Message ack = s.run.lookup(1, flow, ngh::TCP_ACK, 0);
+        s.run.end(1, ack, true, 0);
+        auto* r = s.b.root();
+        for (int i = 0; i < 400000 && (r->flow_engine_pipe__DOT__sweep__DOT__busy || i < 10); i++)
+            s.b.step();
+        settle(s.b);
+
+        int code = s.run.code(1, ack);
+        bool kept = s.b.top->flows_in_use == 1 && s.b.exports == 0;
+        bool deleted = s.b.top->flows_in_use == 0 && s.b.exports == 1;
+        checks.check(age_seen && (code == ngh::V_FWD_HIT ? kept : code == ngh::V_DROP_NOSTATE && deleted), "age-lookup",
+                     "offset %d: ACK %s, %u flows, %llu exports", offset, verdict_text(code), s.b.top->flows_in_use,
+                     (unsigned long long)s.b.exports);
+        std::printf("age-lookup: offset %d, ACK %s at M1 %lld cycles after the age check and %lld before its commit, "
+                    "%u flows, %llu exports\n", offset, verdict_text(code), (long long)(lookup_seen - age_seen),
+                    (long long)(commit_seen - lookup_seen), s.b.top->flows_in_use, (unsigned long long)s.b.exports);
+        if (lookup_seen && commit_seen > lookup_seen)
+            met++;
+        s.end("age-lookup");
+    }
+    checks.check(met > 0, "age-lookup", "no ACK reached M1 between the age check and its commit");
+}
+
 // A lane's newer lookup behind its older RST of the same flow, whose delete waits behind the
 // other side's hold, once picked right behind the RST and once after the RST's end status. The newer
 // frame must go round until the RST has deleted the flow, and then miss.
@@ -2189,6 +2256,7 @@ int main(int argc, char** argv)
         {"takeover-win", [&] { case_takeover_window(seed + 16); }},
         {"queued-write", [&] { case_queued_write(seed + 46); }},
         {"rst-age", [&] { case_rst_age(seed + 47); }},
+        {"age-lookup", [&] { case_age_lookup(seed + 50); }},
         {"rst-newer", [&] { case_rst_newer(seed + 48); }},
         {"hold-newer", [&] { case_hold_newer(seed + 49); }},
         {"insert-no-path", [&] { case_no_path(seed + 24); }},

@@ -155,7 +155,7 @@ struct Entry {
 };
 
 struct Context {
-    int stage = CS_WAIT, ended = 0, good = 0, answered = 0;
+    int stage = CS_WAIT, ended = 0, good = 0, answered = 0, dead = 0;
     int lane = 0, tag = 0, epoch = 0, side = 0, flags = 0, icmp = 0, place = 0;
     Bits key;
     int bucket_1 = 0, bucket_2 = 0, fp = 0;
@@ -167,8 +167,8 @@ struct Context {
     }
     Bits status() const
     {
-        Pack p(5);
-        p.f(2, stage).f(1, ended).f(1, good).f(1, answered);
+        Pack p(6);
+        p.f(2, stage).f(1, ended).f(1, good).f(1, answered).f(1, dead);
         return p.bits;
     }
     Bits hash() const
@@ -719,6 +719,11 @@ Expect Bench::decide(const Input& in, const Snapshot& s)
         round(answered ? REPLAY_UPDATE : REPLAY_LOOKUP);
         return e;
     }
+    if (job && !answered && (lock == FL_AGE || lock == FL_DELETE || c.dead)) {
+        rows["lookup job, age or delete lock or slot cleared, lookup round"]++;
+        round(REPLAY_LOOKUP);
+        return e;
+    }
     bool deny_other = !state.permit && c.side != state.opener;
     bool insert = job && lock == FL_INSERT && !deny_other;
     if (deny_other || insert) {
@@ -1080,6 +1085,7 @@ struct Stimulus {
         c = Context();
         c.stage = CS_WAIT;
         c.answered = answered;
+        c.dead = job && b.chance(0.08);
         c.lane = b.random(8);
         c.tag = b.random(128);
         c.epoch = b.random(4);
@@ -1482,6 +1488,7 @@ int main(int argc, char** argv)
         "lookup job, deny, other side", "lookup job, key differs", "lookup job, old epoch",
         "lookup job, held by its own lane", "lookup job, LOCK_INSERT",
         "lookup job, move, delete, age or replace lock, update round",
+        "lookup job, age or delete lock or slot cleared, lookup round",
         "lookup job, two writes queued, update round", "state event takes the hold",
         "state event behind another hold, round",
         "state event of a newer lookup while the older is undecided, round", "update, ended good, state written",

@@ -1825,6 +1825,13 @@ before its tail is taken, which extends the rule for a frame attached in the
 release cycle to the two cycles after it. A freed entry is not created again
 before its tail has been taken.
 
+An abandon must not gather frames that way, because they would take
+V_DROP_ABANDON before their own end status. It is therefore chosen only while
+no miss that matched the entry is in N1, N2 or N3, and a miss pushed in the
+cycle of the choice is kept off the entry in its N1, which falls in the cycle
+the release is made. That miss makes a new entry. Every frame of an abandoned list has thus ended bad
+before the choice.
+
 EV_VISIBLE moves its list into the release table entry that its insert or
 replace reserved at its pick. An entry holds the pending number, generation,
 head, tail, code, in-flight entry, walk state, a handover count and a close
@@ -1906,8 +1913,21 @@ timing or for a case the text leaves open.
   pick, so entries of one group are released in consecutive cycles. The pick
   is checked in the cycle before it against the release and the count step
   of that cycle, and in its own cycle against the release and the count step
-  that N3 or a removal starts.
-  Failed inserts and entries at the cap wait in a register each.
+  that N3 or a removal starts. The count step that N3 may start is taken
+  from its registered take terms, so a miss that neither attaches nor
+  creates holds back no pick.
+- An abandon pick also waits while a miss that matched its entry is in N1,
+  N2 or N3. The misses bound for N2 and N3 are compared with the pick a
+  cycle ahead, and the miss in N1 in the pick's own cycle. The abandon
+  chosen in a cycle is registered as the pick's group and one-hot, and
+  clears the hit of the miss in the next N1, which was pushed in the cycle
+  of the choice. At most one entry matches, so the hit alone is cleared.
+- A pick held back by a count step, by a miss of its entry in N2 or N3 or by
+  the release of EV_VISIBLE sends the scan back to the pick's group, and the
+  entry is picked again three cycles later instead of after a round of the
+  groups. A pick held back by a miss in N1 alone waits for the next round,
+  which keeps that compare off the scan group.
+- Failed inserts and entries at the cap wait in a register each.
 - The lowest ready entry is found in two registered steps, the lowest flag
   of each group of eight and then the lowest group, and its fields are
   loaded from the field RAM. The loaded entry is checked
@@ -1970,7 +1990,8 @@ The unit alone reaches its 100 MHz target on both seeds (make
 ooc-new_flow_unit, with the wrapper's port registers). Commit a38c71b is the
 design before the changes of this section's timing bullets, the figures of
 34d6da9 were repeated on the merge 10d58e1, which leaves the unit as it is,
-and c2a3bc2 is the unit after the changes described under `Size`_:
+c2a3bc2 is the unit after the changes described under `Size`_, and 6234713
+adds the abandon rule of `Releases`_ to it:
 
 =======  ====  ========  =====  =====  =====  ===  =======  ===========================================
 Commit   Seed  Fmax MHz  LUT4   CCU2C  FF     EBR  DPR16X4  Worst path
@@ -1981,6 +2002,8 @@ a38c71b  2     83.88     9,467  159    5,100  5    140      10 levels, 2.54 ns l
 34d6da9  2     103.76    9,825  55     5,814  5    140      4 levels, 5.88 ns logic, 3.76 ns routing
 c2a3bc2  1     103.33    7,803  55     5,410  5    168      9 levels, 2.66 ns logic, 7.02 ns routing
 c2a3bc2  2     105.40    7,803  55     5,410  5    168      7 levels, 1.92 ns logic, 7.57 ns routing
+6234713  1     101.84    7,961  55     5,423  5    168      8 levels, 2.45 ns logic, 7.37 ns routing
+6234713  2     101.82    7,961  55     5,423  5    168      8 levels, 2.12 ns logic, 7.70 ns routing
 =======  ====  ========  =====  =====  =====  ===  =======  ===========================================
 
 On a38c71b the worst path of seed 1 ran through the 64-bit carry chain that
@@ -2024,7 +2047,7 @@ of c2a3bc2. Flip-flops leave out the wrapper's 1,141 port registers, which
 the report above counts by another rule, and a part's LUT4 include the logic
 in front of its outputs.
 
-=======================================  ===========  ==========  =========  ========
+=======================================  ===========  ==========  =========  =
 Part                                     LUT4 before  LUT4 after  FF before  FF after
 =======================================  ===========  ==========  =========  ========
 pending search by (i1, fp)               2,229        2,257       1,937      1,937
@@ -2136,6 +2159,48 @@ DPR16X4 the unit uses 4 EBR fewer and 66 DPR16X4 more. The RAMs that are
 read in the cycle they are addressed (attachments, lists, free and removal
 queues) are distributed RAM, and the generation RAM has a copy for each of
 its six read addresses.
+
+The abandon rule of `Releases`_ adds its terms between the scan pick and
+release_go, the path that every release takes. On the unit with 64-entry
+scans its first form, with every compare in the check, reached 96.30 and
+96.85 MHz (26a5d00), and with the misses bound for N2 and N3 compared a
+cycle ahead 99.77 and 97.87 MHz with 10,103 LUT4 (19ac234).
+
+On the group scan the rule first failed the release limit of make
+pipe-newflow-test on seed 2, 33 cycles against 32. The pick of entry 0 was
+held back twice by a count step and once by EV_VISIBLE, and lost a round of
+the groups each time. The count step term held entry 0 for every miss in N3
+that matched nothing, because such a miss carries entry number 0. The scan
+now goes back to the group of a held pick, and the count step term takes
+N3's take terms. The forms run on the group scan were these:
+
+==============================================================  ========  ========  =====
+Form                                                            Seed 1    Seed 2    LUT4
+==============================================================  ========  ========  =====
+N1 miss cleared in every entry, return with every term          99.09     103.83    8,014
+hit cleared once by the pick's group, return with every term    101.95    99.68     7,977
+hit cleared once, return a cycle later                          101.06    92.29     7,987
+hit cleared once, return without the N1 compare                 101.84    101.82    7,961
+==============================================================  ========  ========  =====
+
+The first row is the merge 0de49fe, the last is 6234713, and the two middle
+rows were runs of the working tree. The first and third missed on paths
+that the rule does not touch, the key compare into the list tails and the
+free attachment write, so the spread between placements is of the size of
+the margin. The second missed from early_match through the N1 compare into
+the scan group, which the last form leaves out. The same logic with the
+register of the chosen abandon written after the cap check instead of
+before it synthesized to 7,952 LUT4 and reached 97.28 and 99.21 MHz, both
+from pick_group through the N1 compare and the abandon check into the
+failed insert's register. The order of 6234713 is therefore kept. Against
+c2a3bc2 the rule costs the unit 158 LUT4 and 13 flip-flops.
+
+With main's Icarus forms of the unit merged (e16dc94) the unit synthesizes
+to 8,000 LUT4 and misses its target again, at 91.48 and 98.99 MHz. The worst
+path of seed 1 runs from the key compare into the tail RAM (6 levels, 8.89
+ns routing) and that of seed 2 from pick_group into the failed insert's
+register, as on 19071b9. The abandon check into the failed and cap
+candidates is the path to shorten next.
 
 Maintenance
 -----------
@@ -3517,7 +3582,12 @@ flow-order      a forward verdict never passes an older frame of its flow on its
 visible, close  an insert or replace made visible resolves exactly one ready key in the model, and
                 every EV_CLOSED names a visible insert
 release         frames released without an insert are not ones the model would insert
-abandon-order   the engine abandons no entry that the model still holds open
+abandon-order   every abandon reaches the model ahead of the order records it must precede, and
+                no V_DROP_ABANDON comes for a frame whose entry the model still holds
+abandon-good    no frame that ends good gets V_DROP_ABANDON, and in release-kinds the good
+                second frame gets V_FWD_NEW at every offset
+move-held       an insert whose move source is looked up at line rate is answered within 1,140
+                cycles of its good end
 aging           each tick deletes what the model's own sweep deletes, and every commit deletes a
                 flow that the model holds and expires
 delete          a delete commit clears a flow that the model no longer holds
@@ -3599,6 +3669,9 @@ move-dest-filled    may be in two slots for at most two cycles. The two lanes of
                     pair look it up at line rate.
 aging, move         as in the engine testbench (counterexample 1 for move, with the moving flow
                     looked up in every frame time of one lane)
+move-held           the new flow's insert moves a resident that lanes 0 and 1 look up at line rate,
+                    lane 1 6.3 or 25.2 cycles behind lane 0, with lanes 2 to 7 idle or at line
+                    rate; the first frame of the new flow takes a frame time of lane 6
 flows-permit,       as in the engine testbench
 flows-deny,
 flows-epoch,
@@ -3621,8 +3694,11 @@ all, and review row 45 is an assertion in the RTL.
 
 The scoreboard has these limits. The key of a visible insert is found
 among the model's ready keys by bucket and fingerprint, and a replace, which
-writes no fingerprint, by the record's slot. A list released without an
-insert is ordered at its first verdict, not at its release. A move commit
+writes no fingerprint, by the record's slot. A list released for a cap, a
+denied answer or a failed insert is ordered at its first verdict, not at its
+release. An abandon is ordered where the engine chose it, between the order
+records of the cycle before the choice and those of the choice, and for that
+every record is applied eight cycles after it is seen. A move commit
 and an age commit are told apart by the port B write of the same cycle, and
 a delete commit by the match loop's M2 decode of the cycle before. An
 ORDER_LOOKUP for a lookup already decided fails the decision check, because
@@ -3635,7 +3711,8 @@ make pipe-engine-plant plants each fault below in a copy of the tree and
 passes only if the named check reports it, or the planted case stops on an
 assertion. A fault whose check does not pass on the tree as it is counts as
 not judged, which fails the target. PLANT_ONLY selects plants and PLANT_DIR
-their folder. Faults in the units' own RTL are still to be chosen.
+their folder. Of the units' own RTL, link_rx and the abandon rule of
+new_flow_unit have faults so far.
 
 ======================  ===================================================  ==============  ===============
 Fault                   Change                                               Check           Case
@@ -3652,6 +3729,8 @@ key-flit-swap           halves of the second key flit swapped                ord
 old-epoch-kept          a completed message of an old epoch kept             epoch           epoch
 verdict-old-epoch       verdict of an old epoch delivered                    verdict-epoch   epoch-attached
 rst-open-lost           no lookup goes round behind a decided RST            rst-newer       rst-newer
+end-passes-lookup       an end status passes its lane's lookup in link_rx    scoreboard      tenth-spare-shared
+abandon-attaching       abandon chosen with a miss of the entry in N1 to N3  abandon-good    release-kinds
 ======================  ===================================================  ==============  ===============
 
 takeover_start waits for takeover_flushed and drained, and takeover-before-drain
@@ -3664,9 +3743,18 @@ the scoreboard counts every lookup undecided at takeover_start as decided.
 Results
 ~~~~~~~
 
+On commit a2061d5, with the abandon rule of `Releases`_, the model placing
+each abandon at the engine's choice and two undecided lookups per lane, make
+pipe-engine-test passes on PIPE_SEED 1 to 8 (PIPE_JOBS=2). Every seed runs 45
+cases with no failing check beyond the listed misses cadence-spare and
+tenth-spare-shared, and move-held on seeds 2, 6 and 7 (1,262, 2,242 and 1,474
+cycles against 1,140). release-kinds and flows-epoch pass on every seed, and
+make pipe-engine-plant catches all 13 faults. The run record of abandons and
+held-off moves gives the figures per seed and the reading of move-held.
+
 With the placeholder units of flow_engine_pipe every case fails, because no
 lane request is ever taken, and make pipe-engine-plant judges no fault. The
-figures below are from make pipe-engine-test and make pipe-engine-plant on
+earlier figures below are from make pipe-engine-test and make pipe-engine-plant on
 commit f1d5a91, which merges this testbench (commit 18b608a) with the units'
 RTL as integrated in commit fdb8670. 39 of the 42 cases pass and all 11
 faults are caught. line-rate and shared-fingerprint fail only on the known

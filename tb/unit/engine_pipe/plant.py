@@ -48,6 +48,8 @@ PLANTS = [
     ("cleared-slot-answered", "rtl/engine/record_path.sv",
      "(flight_read.lock == FL_AGE || flight_read.lock == FL_DELETE || context_status.dead);",
      "(flight_read.lock == FL_AGE || flight_read.lock == FL_DELETE);", "age-lookup", "age-lookup"),
+    ("abandon-attaching", "rtl/engine/new_flow_unit.sv",
+     "!abandon_counting && !abandon_waits;", "!abandon_counting;", "abandon-good", "release-kinds"),
     ("verdict-old-epoch", "rtl/engine/verdict_return.sv",
      "lane_send[lane]      = source_verdict[source].verdict.epoch == lane_epoch[lane];",
      "lane_send[lane]      = 1'b1;", "verdict-epoch", "epoch-attached"),

@@ -78,7 +78,8 @@ the lock window and the cleared-slot window. On the same tree, whose record
 path, match loop and unit testbenches equal those of 728867d, make
 pipe-record-plant caught 19 of 19 with the same two plants, make
 pipe-record-test passed its three seeds of 20,000 inputs (the new row reached
-851 times on seed 1), and make pipe-match-test passed 203 checks.
+851 times on seed 1), make pipe-match-test passed 203 checks and make
+pipe-match-plant caught 19 of 19.
 
 ## Not checked
 

@@ -78,13 +78,14 @@ the lock window and the cleared-slot window. On the same tree, whose record
 path, match loop and unit testbenches equal those of 728867d, make
 pipe-record-plant caught 19 of 19 with the same two plants, make
 pipe-record-test passed its three seeds of 20,000 inputs (the new row reached
-851 times on seed 1), make pipe-match-test passed 203 checks and make
-pipe-match-plant caught 19 of 19.
+851 times on seed 1) and make pipe-match-test passed 203 checks. make
+pipe-match-plant caught 19 of 19 on commit 728867d.
 
 ## Not checked
 
 The whole of make pipe-engine-plant was not run, only the two new plants.
-make ooc-record_path and make ooc-match_loop were not run; the change adds
-one term to the R2 rows of the record path and a 32-way read of ctx_dead to
-the match loop's context_status. The RST of another lane that meets an RST's
+make ooc-record_path and make ooc-match_loop were not run, although the change
+adds one term to the R2 rows of the record path and a 32-way read of ctx_dead
+to the match loop's context_status. The figures of both units in the engine
+document therefore stand unconfirmed for this commit. The RST of another lane that meets an RST's
 own LOCK_DELETE takes the same row, which no directed case drives.

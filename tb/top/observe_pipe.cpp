@@ -73,6 +73,7 @@ struct OrderStream::State {
         bool ended = false;
         bool settled = false;
         bool miss = false;
+        bool good = false;
         uint64_t pick = 0;
         uint64_t decided_at = 0;
     };
@@ -87,7 +88,17 @@ struct OrderStream::State {
         uint64_t last_pick = 0;
     };
 
-    enum Kind { RECORD_ORDER, RECORD_ARRIVE, RECORD_CLOSE, RECORD_TAKEOVER, RECORD_FLUSH, RECORD_VERDICT, RECORD_RESERVE };
+    enum Kind {
+        RECORD_ORDER,
+        RECORD_ARRIVE,
+        RECORD_CLOSE,
+        RECORD_TAKEOVER,
+        RECORD_FLUSH,
+        RECORD_VERDICT,
+        RECORD_RESERVE,
+        RECORD_ABANDON,
+        RECORD_SWEEP
+    };
 
     struct Entry {
         Kind kind = RECORD_ORDER;
@@ -123,6 +134,8 @@ struct OrderStream::State {
     ngh::FlowHash hash;
 
     uint64_t cycle = 0;
+    uint64_t applied = 0;   // cycle of the last order record applied
+    Vngauruhoe_chip* chip = nullptr;
     int control = 0;
     bool takeover = false;
     std::map<Frame, Open> open;
@@ -134,12 +147,12 @@ struct OrderStream::State {
     std::array<uint64_t, ngh::PORTS> sequence{};
     std::array<int, ngh::PORTS> early_epoch_starts{};
     OrderRoom room;
-    std::map<ngh::PackedKey, std::vector<ngh::Handle>> deferred;
     std::set<ngh::PackedKey> picked_keys;
     std::map<uint32_t, std::vector<ngh::PackedKey>> picked_by_bucket;
     std::vector<Expiry> expiries;
     bool sweeping = false;
     bool sweep_seen = false;
+    uint64_t sweep_end = 0;   // cycle of the queued end of the sweep, 0 while it runs
     bool resetting = false;
     bool delete_commit = false;   // a delete commit in M2 in the last cycle, ordered in this one
     uint64_t sweep_start = 0;
@@ -159,12 +172,14 @@ struct OrderStream::State {
     long long verdict_after_worst = 0;
     bool plant_verdict = false;
     bool plant_commit = false;
+    bool plant_abandon = false;
     uint64_t lookups = 0;
     uint64_t decisions = 0;
     uint64_t handovers = 0;
     uint64_t moves = 0;
     uint64_t ages = 0;
     uint64_t closes = 0;
+    uint64_t abandons = 0;
     uint64_t verdicts = 0;
 
     std::map<ngh::PackedKey, uint64_t> missed_at;
@@ -186,18 +201,17 @@ struct OrderStream::State {
     void sample_stamps(Vngauruhoe_chip& chip);
     bool stamp_ready(const Entry& entry) const;
     void arrive(const Entry& entry);
-    void process(Vngauruhoe_chip& chip);
+    void abandoned(Vngauruhoe_chip& chip);
+    void process(uint64_t through = 0);
     void apply(const Entry& entry);
     void lookup_decided(const Entry& entry);
     void end_applied(const Entry& entry);
     void visible(const Entry& entry);
     void commit(const Entry& entry);
-    void flush_ends(const ngh::PackedKey& key);
-    void flush_all();
     void epoch(int lane);
     void verdict(const Entry& entry);
     void settle(const Frame& frame);
-    void sweep_done();
+    void sweep_done(uint64_t end);
     void reset();
 };
 
@@ -250,6 +264,7 @@ bool OrderStream::State::key_at(uint32_t slot, ngh::PackedKey& key) const {
 // testbench takes them after the edge.
 void OrderStream::State::sample(Vngauruhoe_chip& chip) {
     auto* root = chip.rootp;
+    this->chip = &chip;
     ++cycle;
     sample_stamps(chip);
     if (NGH_ENGINE(rst)) {
@@ -287,6 +302,8 @@ void OrderStream::State::sample(Vngauruhoe_chip& chip) {
         });
         entries.insert(epoch, entry);
     }
+
+    abandoned(chip);
 
     // the order stream
     bool from_match = NGH_ENGINE(event_push_match);
@@ -382,11 +399,46 @@ void OrderStream::State::sample(Vngauruhoe_chip& chip) {
     if (busy)
         sweep_seen = true;
     if (sweeping && sweep_seen && !busy) {
-        process(chip);
-        sweep_done();
+        Entry entry;
+        entry.kind = RECORD_SWEEP;
+        entry.cycle = cycle;
+        entries.push_back(entry);
+        sweep_seen = false;
+        sweep_end = cycle;
     }
 
-    process(chip);
+    process();
+}
+
+// An abandon chosen in cycle c is made in c + 1, where release_go shows it. The choice waits while a
+// miss of the entry pushed before c is on its way through N1 to N3, and a miss pushed in c is kept off
+// the entry in N1, so the model abandons the entry between the order records of c - 1 and c.
+void OrderStream::State::abandoned(Vngauruhoe_chip& chip) {
+    auto* root = chip.rootp;
+    uint32_t made = NGH_ENGINE(new_flow__DOT__release_go);
+    bool valid = (made >> 19) & 1, visible = (made >> 7) & 1;
+    int pending = (made >> 13) & 63, code = (made >> 8) & 7;
+    if (!valid || visible || code != ngh::V_DROP_ABANDON)
+        return;
+
+    const uint32_t* fields = NGH_ENGINE(new_flow__DOT__fields)[pending].data();
+    Entry entry;
+    entry.kind = RECORD_ABANDON;
+    entry.key.lo = pipetb::get_bits(fields, 45, 64);
+    entry.key.hi = pipetb::get_bits(fields, 109, 54);
+    uint64_t chosen = cycle - 1;
+    if (plant_abandon && abandons == 0) {
+        abandons++;
+        return;
+    }
+    check(applied < chosen, "abandon_order", "abandon chosen in cycle %llu after the order records of cycle %llu were applied",
+          static_cast<unsigned long long>(chosen), static_cast<unsigned long long>(applied));
+    auto position = entries.begin();
+    for (auto it = entries.begin(); it != entries.end(); ++it)
+        if (it->kind == RECORD_ORDER && it->cycle < chosen)
+            position = std::next(it);
+    entry.cycle = chosen;
+    entries.insert(position, entry);
 }
 
 #define NGH_STAMP(n)                                                                                          \
@@ -476,10 +528,16 @@ void OrderStream::State::arrive(const Entry& entry) {
     }
 }
 
-void OrderStream::State::process(Vngauruhoe_chip& chip) {
-    auto* root = chip.rootp;
+// Records are applied a few cycles after they are seen, so that an abandon can still be placed ahead
+// of the order records that its choice did not see.
+constexpr uint64_t RECORD_HOLD = 8;
+
+void OrderStream::State::process(uint64_t through) {
+    auto* root = chip->rootp;
     while (!entries.empty()) {
         const Entry& head = entries.front();
+        if (head.cycle > through && head.cycle + RECORD_HOLD > cycle)
+            return;
         bool needs_room = head.kind == RECORD_ORDER && head.order.kind == pipetb::ORDER_LOOKUP &&
                           (head.order.miss || head.order.handover);
         if (head.kind == RECORD_ORDER && head.order.kind == pipetb::ORDER_EPOCH && !head.epoch_started) {
@@ -513,6 +571,8 @@ void OrderStream::State::process(Vngauruhoe_chip& chip) {
         }
         Entry entry = head;
         entries.pop_front();
+        if (entry.kind == RECORD_ORDER)
+            applied = std::max(applied, entry.cycle);
         apply(entry);
     }
 }
@@ -534,14 +594,12 @@ void OrderStream::State::apply(const Entry& entry) {
         takeover = true;
         release_known.fill(false);
         model_call("sram_reset", [&] { model.sram_reset(); });
-        flush_all();
         for (auto& [frame, state] : open)
             state.decided = true;
         return;
     case RECORD_FLUSH:
         release_known.fill(false);
         model_call("flush", [&] { model.flush(); });
-        flush_all();
         return;
     case RECORD_VERDICT:
         verdict(entry);
@@ -553,6 +611,15 @@ void OrderStream::State::apply(const Entry& entry) {
                                 " other offers and " + std::to_string(moves - missed_work[entry.key].second) +
                                 " moves since the miss");
         model_call("reserve", [&] { model.reserve(entry.key); });
+        return;
+    case RECORD_ABANDON:
+        abandons++;
+        note(entry.key, "abandon");
+        model_call("abandon", [&] { model.abandon(entry.key); });
+        return;
+    case RECORD_SWEEP:
+        if (sweeping && sweep_end == entry.cycle)
+            sweep_done(entry.cycle);
         return;
     case RECORD_ORDER:
         break;
@@ -639,6 +706,7 @@ void OrderStream::State::end_applied(const Entry& entry) {
     check(state.decided, "order_end", "lane %d tag %d: end status applied before its lookup was decided", order.lane,
           order.tag);
     state.ended = true;
+    state.good = order.good;
     if (state.decided_at) {
         Cadence& lane_cadence = cadence[order.lane];
         uint64_t to_end = entry.cycle - 1 - state.pick;
@@ -655,17 +723,12 @@ void OrderStream::State::end_applied(const Entry& entry) {
               static_cast<unsigned long long>(record->id), record->wire == Wire::good ? "good" : "bad",
               order.good ? "good" : "bad");
 
-    // The engine keeps an entry at the classifier until its answer, where the model would abandon it
-    // at the last bad end. A bad end of a waiting frame reaches the model when the engine answers the
-    // frame or the entry becomes visible.
+    check(!order.good || state.got != ngh::V_DROP_ABANDON, "abandon_good", "lane %d tag %d ended good after V_DROP_ABANDON",
+          order.lane, order.tag);
     note(state.key, std::string("end L") + std::to_string(order.lane) + "t" + std::to_string(order.tag) +
                         (order.good ? " good" : " bad"));
     ngh::Handle handle = state.handle;
     bool settled = state.settled;
-    if (!order.good && state.miss && state.expect == -1 && state.got < 0) {
-        deferred[state.key].push_back(handle);
-        return;
-    }
     model_call("end_status", [&] { model.end_status(handle, order.good); });
     if (settled)
         open.erase(frame);
@@ -710,7 +773,6 @@ void OrderStream::State::visible(const Entry& entry) {
     bool made = resolution == ngh::Resolution::Inserted || resolution == ngh::Resolution::Replaced;
     check(made, "order_visible", "slot %05x: engine made the flow visible, the model's resolution is %d",
           entry.order.slot, int(resolution));
-    flush_ends(key);
     note(key, "visible " + std::to_string(entry.order.slot));
     auto missed = missed_at.find(key);
     if (missed != missed_at.end()) {
@@ -728,24 +790,6 @@ void OrderStream::State::visible(const Entry& entry) {
         release_key[entry.release_entry] = key;
         release_known[entry.release_entry] = true;
     }
-}
-
-void OrderStream::State::flush_ends(const ngh::PackedKey& key) {
-    auto found = deferred.find(key);
-    if (found == deferred.end())
-        return;
-    std::vector<ngh::Handle> handles = found->second;
-    deferred.erase(found);
-    for (ngh::Handle handle : handles)
-        model_call("end_status", [&] { model.end_status(handle, false); });
-}
-
-void OrderStream::State::flush_all() {
-    std::vector<ngh::PackedKey> keys;
-    for (auto& [key, handles] : deferred)
-        keys.push_back(key);
-    for (const auto& key : keys)
-        flush_ends(key);
 }
 
 // a move commit sets the destination first, an age commit only clears
@@ -784,10 +828,6 @@ void OrderStream::State::commit(const Entry& entry) {
 }
 
 void OrderStream::State::epoch(int lane) {
-    for (auto& [key, handles] : deferred)
-        handles.erase(std::remove_if(handles.begin(), handles.end(),
-                                     [&](ngh::Handle handle) { return std::get<0>(by_handle[handle]) == lane; }),
-                      handles.end());
     model_call("lane_reset", [&] { model.lane_reset(lane); });
     for (auto it = open.begin(); it != open.end();)
         it = std::get<0>(it->first) == lane ? open.erase(it) : std::next(it);
@@ -831,11 +871,14 @@ void OrderStream::State::verdict(const Entry& entry) {
         }
     }
 
-    // a list released without an insert has no order record, so the model resolves it at its first verdict
-    if (state.expect == -1)
-        flush_ends(state.key);
+    check(code != ngh::V_DROP_ABANDON || !state.ended || !state.good, "abandon_good",
+          "lane %d tag %d: V_DROP_ABANDON for a frame that ended good", lane, tag);
+
+    // an abandon reaches the model from the engine's choice, ahead of the list's first verdict
     if (code == ngh::V_DROP_ABANDON && state.expect == -1)
         check(false, "abandon_order", "lane %d tag %d: engine abandons, the model's entry still waits", lane, tag);
+
+    // a list released without an insert has no order record, so the model resolves it at its first verdict
     if (state.expect == -1 && model.ready(state.key)) {
         ngh::Resolution resolution = ngh::Resolution::Waits;
         ngh::PackedKey key = state.key;
@@ -863,9 +906,9 @@ void OrderStream::State::settle(const Frame& frame) {
 
 // Every flow that the model's own sweep expired at the tick must have been expired by the engine's
 // commits, unless a lookup has refreshed it since.
-void OrderStream::State::sweep_done() {
+void OrderStream::State::sweep_done(uint64_t end) {
     sweeps++;
-    sweep_worst = std::max(sweep_worst, cycle - sweep_start);
+    sweep_worst = std::max(sweep_worst, end - sweep_start);
     sweeping = false;
     sweep_seen = false;
     for (const Expiry& expiry : expiries) {
@@ -915,13 +958,13 @@ void OrderStream::State::reset() {
     rooms.clear();
     open.clear();
     by_handle.clear();
-    deferred.clear();
     release_known.fill(false);
     early_epoch_starts.fill(0);
     takeover = false;
     expiries.clear();
     sweeping = false;
     sweep_seen = false;
+    sweep_end = 0;
     control = 0;
     delete_commit = false;
     bound_serial = serial;
@@ -941,13 +984,17 @@ bool OrderStream::sweeping() const { return state_->sweeping; }
 bool OrderStream::plant(const std::string& fault) {
     state_->plant_verdict = fault == "verdict";
     state_->plant_commit = fault == "commit";
-    return state_->plant_verdict || state_->plant_commit;
+    state_->plant_abandon = fault == "abandon";
+    return state_->plant_verdict || state_->plant_commit || state_->plant_abandon;
 }
 
 void OrderStream::tick(uint16_t now) {
     State& state = *state_;
+    // a tick soon after the last sweep ended applies that sweep's records early, to check it before the next
+    if (state.sweeping && state.sweep_end)
+        state.process(state.sweep_end);
     if (state.sweeping)
-        state.sweep_done();
+        state.sweep_done(state.cycle);
     ngh::FlowEngine reference = state.model;
     reference.set_verdict_callback(nullptr);
     reference.set_room_source(nullptr);
@@ -963,12 +1010,14 @@ void OrderStream::tick(uint16_t now) {
     }
     state.sweeping = true;
     state.sweep_seen = false;
+    state.sweep_end = 0;
     state.sweep_start = state.cycle;
 }
 
 void OrderStream::finish() {
     State& state = *state_;
-    state.flush_all();
+    if (state.chip)
+        state.process(UINT64_MAX);
     if (state.sweeping && !state.sweep_seen)
         state.check(false, "aging_sweep", "the sweep of the last tick never started");
     state.check(state.entries.empty() && state.rooms.empty(), "order_room", "%zu order records and %zu room records left",
@@ -991,12 +1040,13 @@ std::string OrderStream::summary() const {
     char text[400];
     std::snprintf(text, sizeof text,
                   "order stream: %llu lookups picked, %llu decided, %llu handovers, %llu verdicts, %llu moves, "
-                  "%llu age commits, %llu closes, %llu sweeps, longest %llu cycles, %llu picks before their stamp, "
+                  "%llu age commits, %llu closes, %llu abandons, %llu sweeps, longest %llu cycles, %llu picks before their stamp, "
                   "stamp up to %.0f ns after the key",
                   static_cast<unsigned long long>(state.lookups), static_cast<unsigned long long>(state.decisions),
                   static_cast<unsigned long long>(state.handovers), static_cast<unsigned long long>(state.verdicts),
                   static_cast<unsigned long long>(state.moves), static_cast<unsigned long long>(state.ages),
-                  static_cast<unsigned long long>(state.closes), static_cast<unsigned long long>(state.sweeps),
+                  static_cast<unsigned long long>(state.closes), static_cast<unsigned long long>(state.abandons),
+                  static_cast<unsigned long long>(state.sweeps),
                   static_cast<unsigned long long>(state.sweep_worst), static_cast<unsigned long long>(state.unstamped),
                   double(state.stamp_lag) / 1000.0);
     std::string out = text;

@@ -30,3 +30,5 @@ public_flat_rd -module "age_sweep" -var "busy"
 public_flat_rd -module "flow_engine_pipe" -var "rst"
 public_flat_rd -module "match_loop" -var "m2_valid"
 public_flat_rd -module "match_loop" -var "m2_delete_commit"
+public_flat_rd -module "new_flow_unit" -var "release_go"
+public_flat_rd -module "new_flow_unit" -var "fields"

@@ -61,6 +61,7 @@ module desc_ring
   output logic [7:0][FLOW_HASH_W-1:0] group_hash,
   input  logic [FLOW_HASH_W-1:0] check_hash,
   output logic                   check_released,
+  output logic                   release_gone,
 
   output fate_events_t           fate_events
 );
@@ -562,6 +563,7 @@ module desc_ring
       age_ready   <= 1'b0;
       tail_start  <= '0;
       cand_new    <= 1'b0;
+      release_gone <= 1'b0;
       noted       <= 1'b0;
       noted_idx   <= '0;
       noted_from  <= D_WAIT;
@@ -574,6 +576,9 @@ module desc_ring
       age_phase <= !age_phase;
       cand_new  <= 1'b0;
       count_op  <= 1'b0;
+
+      // taken, dropped at the hold limit or ended bad
+      release_gone <= noted && noted_from == D_REL;
 
       if (init_busy) init_count <= init_count + 1'b1;
 

@@ -76,6 +76,7 @@ module lane_core
   logic [7:0][FLOW_HASH_W-1:0] group_hash;
   logic [FLOW_HASH_W-1:0] check_hash;
   logic                   check_released;
+  logic                   release_gone;
   logic [WIRE_W-1:0]      wire_cycles;
   logic                   release_wire;
   fate_events_t           fate_events;
@@ -148,6 +149,7 @@ module lane_core
     .group_hash     (group_hash),
     .check_hash     (check_hash),
     .check_released (check_released),
+    .release_gone   (release_gone),
     .fate_events    (fate_events)
   );
 
@@ -275,6 +277,7 @@ module lane_core
     .group_hash     (group_hash),
     .check_hash     (check_hash),
     .check_released (check_released),
+    .release_gone   (release_gone),
     .wire_cycles    (wire_cycles),
     .release_wire   (release_wire),
     .start_read     (start_read),

@@ -29,6 +29,7 @@ module lane_egress
   input  logic [7:0][FLOW_HASH_W-1:0] group_hash,
   output logic [FLOW_HASH_W-1:0] check_hash,
   input  logic             check_released,
+  input  logic             release_gone,
   output logic [WIRE_W-1:0] wire_cycles,
   output logic             release_wire,
   output logic             start_read,
@@ -75,9 +76,10 @@ module lane_egress
   logic [TAG_W-1:0] est_idx, rel_idx;
   logic [TAG_W-1:0] send_idx;
   logic             take_rel, send_rel, first_due;
-  logic [GW:0]      est_step;
-  logic             est_new;
-  logic [2:0]       est_pos_seen;
+  logic [GW:0]      est_step, rel_step;
+  logic             est_new, rel_new;
+  logic [2:0]       est_pos_seen, rel_pos_seen;
+  logic [FLOW_HASH_W-1:0] rel_hash;
   logic [7:0][FLOW_HASH_W-1:0] hash_row;
 
   // Sweep, one group of eight descriptors per cycle from the oldest. Candidate bits are set
@@ -110,10 +112,16 @@ module lane_egress
     end
   end
 
-  // Same-flow pass, from the oldest descriptor up to the established frame, for a released
-  // frame of its flow hash. The group is read in one cycle and compared in the next.
+  // Same-flow pass, from the oldest descriptor up to the frame about to be taken, for an older
+  // frame of the other class with its flow hash. An established frame looks for released
+  // frames, and a released frame that goes first after its wait looks for established ones.
+  // The group is read in one cycle and compared in the next.
   logic [7:0]    match_bits, same_bits;
   logic          match_valid, match_last;
+  logic          match_release;
+  logic [GW:0]   match_step;
+  logic [2:0]    match_pos;
+  logic [FLOW_HASH_W-1:0] match_hash;
   logic [GW-1:0] match_group;
   logic          same_hit;
   logic [2:0]    same_pos;
@@ -122,7 +130,7 @@ module lane_egress
     same_hit = 1'b0;
     same_pos = '0;
     for (int o = 0; o < 8; o++)
-      same_bits[o] = match_valid && match_bits[o] && hash_row[o] == check_hash;
+      same_bits[o] = match_valid && match_bits[o] && hash_row[o] == match_hash;
     for (int o = 7; o >= 0; o--)
       if (same_bits[o]) begin same_hit = 1'b1; same_pos = 3'(o); end
   end
@@ -150,9 +158,10 @@ module lane_egress
   assign blocked      = check_released && found_rel && rel_older;
 
   // Released frames go first once one has waited RELEASE_WAIT cycles, counted from the first
-  // choice that saw it or from the last released frame taken. A port that receives at line rate
-  // while the egress is behind never leaves the wire free, so the frame would otherwise wait
-  // until the hold limit drops it.
+  // choice that saw it or from the last released frame that left the ring, whether taken,
+  // dropped at the hold limit or ended bad. A port that receives at line rate while the egress
+  // is behind never leaves the wire free, so the frame would otherwise wait until the hold
+  // limit drops it. The wait passes only established frames of other flow hashes.
   logic                          release_seen;
   logic [$clog2(RELEASE_WAIT):0] release_waited;
   logic                          release_due;
@@ -165,7 +174,7 @@ module lane_egress
       release_waited <= '0;
     end else begin
       if (state == E_DECIDE) release_seen <= found_rel;
-      if (!release_seen || (eev_done && eev_ok && eev_kind == EEV_TAKE && take_rel))
+      if (!release_seen || release_gone)
         release_waited <= '0;
       else if (!release_due)
         release_waited <= release_waited + 1'b1;
@@ -308,12 +317,20 @@ module lane_egress
       send_rel     <= 1'b0;
       first_due    <= 1'b0;
       est_step     <= '0;
+      rel_step     <= '0;
       check_hash   <= '0;
+      rel_hash     <= '0;
       est_new      <= 1'b0;
+      rel_new      <= 1'b0;
       est_pos_seen <= '0;
+      rel_pos_seen <= '0;
       hash_row     <= '0;
       match_valid  <= 1'b0;
       match_last   <= 1'b0;
+      match_release <= 1'b0;
+      match_step   <= '0;
+      match_pos    <= '0;
+      match_hash   <= '0;
       match_bits   <= '0;
       match_group  <= '0;
       eev_valid    <= 1'b0;
@@ -325,17 +342,21 @@ module lane_egress
     end else begin
       read_pending <= {read_pending[0], rd_en};
 
-      // The hash of the established frame is taken from the registered row a cycle later,
-      // which the check state waits for.
+      // The hashes of both frames are taken from the registered row a cycle later, which the
+      // check state waits for.
       est_new      <= state == E_SWEEP && est_hit && !found_est;
+      rel_new      <= state == E_SWEEP && rel_hit && !found_rel;
       est_pos_seen <= est_pos;
+      rel_pos_seen <= rel_pos;
       hash_row     <= group_hash;
       if (est_new) check_hash <= hash_row[est_pos_seen];
+      if (rel_new) rel_hash <= hash_row[rel_pos_seen];
       match_valid  <= state == E_MATCH && !match_last && !(match_valid && same_hit);
-      match_last   <= state == E_MATCH && step == est_step;
+      match_last   <= state == E_MATCH && step == match_step;
       match_group  <= group;
       for (int o = 0; o < 8; o++)
-        match_bits[o] <= rel_bits[o] && mask[o] && (step != est_step || 3'(o) < est_idx[2:0]);
+        match_bits[o] <= (match_release ? est_bits[o] : rel_bits[o]) && mask[o] &&
+                         (step != match_step || 3'(o) < match_pos);
       if (rd_en) rd_ptr <= rd_ptr + 1'b1;
       if (fifo_push) first_due <= 1'b0;
 
@@ -361,6 +382,7 @@ module lane_egress
           if (rel_hit && !found_rel) begin
             found_rel <= 1'b1;
             rel_idx   <= {group, rel_pos};
+            rel_step  <= step;
             rel_older <= !found_est && !(est_hit && est_pos < rel_pos);
           end
           step  <= step + 1'b1;
@@ -392,17 +414,32 @@ module lane_egress
           end else if (rel_late) begin
             eev_kind <= EEV_HOLD;
             eev_idx  <= rel_idx;
+          end else if (wire_ready && found_rel && release_due && found_est && !rel_older) begin
+            eev_valid     <= 1'b0;
+            offset        <= tail[2:0];
+            group         <= tail[TAG_W-1:3];
+            step          <= '0;
+            dirty         <= 1'b0;
+            match_release <= 1'b1;
+            match_step    <= rel_step;
+            match_pos     <= rel_idx[2:0];
+            match_hash    <= rel_hash;
+            state         <= E_MATCH;
           end else if (wire_ready && found_rel && release_due) begin
             eev_kind <= EEV_TAKE;
             eev_idx  <= rel_idx;
             take_rel <= 1'b1;
           end else if (wire_ready && found_est && blocked) begin
-            eev_valid <= 1'b0;
-            offset    <= tail[2:0];
-            group     <= tail[TAG_W-1:3];
-            step      <= '0;
-            dirty     <= 1'b0;
-            state     <= E_MATCH;
+            eev_valid     <= 1'b0;
+            offset        <= tail[2:0];
+            group         <= tail[TAG_W-1:3];
+            step          <= '0;
+            dirty         <= 1'b0;
+            match_release <= 1'b0;
+            match_step    <= est_step;
+            match_pos     <= est_idx[2:0];
+            match_hash    <= check_hash;
+            state         <= E_MATCH;
           end else if (wire_ready && found_est) begin
             eev_kind <= EEV_TAKE;
             eev_idx  <= est_idx;
@@ -435,10 +472,24 @@ module lane_egress
             state <= E_START;
           end else if (same_hit || (match_valid && match_last)) begin
             eev_valid <= 1'b1;
-            eev_kind  <= same_hit || !est_late ? EEV_TAKE : EEV_LATENCY;
-            eev_idx   <= same_hit ? {match_group, same_pos} : est_idx;
-            take_rel  <= same_hit;
+            eev_kind  <= EEV_TAKE;
             state     <= E_EVENT;
+            if (same_hit && !match_release) begin
+              eev_idx  <= {match_group, same_pos};
+              take_rel <= 1'b1;
+            end else if (est_late) begin
+              eev_kind <= EEV_LATENCY;
+              eev_idx  <= est_idx;
+            end else if (same_hit) begin
+              eev_idx  <= {match_group, same_pos};
+              take_rel <= 1'b0;
+            end else if (match_release) begin
+              eev_idx  <= rel_idx;
+              take_rel <= 1'b1;
+            end else begin
+              eev_idx  <= est_idx;
+              take_rel <= 1'b0;
+            end
           end
         end
 

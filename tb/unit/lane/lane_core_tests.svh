@@ -429,6 +429,89 @@ task automatic test_release_wait_order();
   check(fates() == 5, "release wait order: one fate per frame");
 endtask
 
+// The release wait has run out behind frame 1, taken with frame 3 in view. Frame 3 reopens
+// flow F after the RST in frame 2, so the RST must still leave first.
+task automatic test_release_wait_own_flow();
+  int f, a, b;
+  lane_reset("release wait behind an older frame of its own flow");
+  f = 10;
+  a = flow_with_other_hash(40, f);
+  b = flow_with_other_hash(a + 1, f);
+  plan = '{'{V_FWD_HIT, 0}, '{V_FWD_HIT, 4}, '{V_FWD_HIT, 4}, '{V_FWD_NEW, 4}};
+  tx_hold = 1'b1;
+  void'(send(tcp_frame(flow(a), TCP_ACK, 18, 0)));
+  void'(send(tcp_frame(flow(b), TCP_ACK, 18, 1)));
+  void'(send(tcp_frame(flow(f), TCP_RST | TCP_ACK, 18, 2)));
+  void'(send(tcp_frame(flow(f), TCP_SYN, 18, 3)));
+  repeat (200) @(posedge clk);
+
+  tx_hold = 1'b0;
+  while (tx_frames.size() < 1) @(posedge clk);
+  tx_hold = 1'b1;
+  repeat (680) @(posedge clk);
+  tx_hold = 1'b0;
+  settle();
+  expect_sent("release wait own flow", '{0, 1, 2, 3});
+  check(count_hold == 0 && count_latency == 0,
+        $sformatf("release wait own flow: %0d hold drops, %0d latency drops", count_hold, count_latency));
+  check(fates() == 4, "release wait own flow: one fate per frame");
+endtask
+
+// The release wait starts again when the released frame it ran for is dropped at the hold limit
+// or ends bad, so the next released frame does not pass established frames at once.
+task automatic test_release_wait_restart();
+  int g, h, x;
+  g = 10;
+  h = flow_with_other_hash(50, g);
+  x = flow_with_other_hash(40, g);
+
+  lane_reset("release wait after a hold drop");
+  cfg.hold_limit = 20'd400;
+  plan = '{'{V_FWD_HIT, 0}, '{V_FWD_NEW, 4}, '{V_FWD_HIT, 4}, '{V_FWD_HIT, 4}, '{V_FWD_NEW, 20}};
+  tx_hold = 1'b1;
+  void'(send(tcp_frame(flow(31), TCP_ACK, 18, 0)));
+  void'(send(tcp_frame(flow(x), TCP_SYN, 18, 1)));
+  repeat (200) @(posedge clk);
+  void'(send(tcp_frame(flow(33), TCP_ACK, 18, 2)));
+  repeat (30) @(posedge clk);
+
+  tx_hold = 1'b0;
+  while (tx_frames.size() < 1) @(posedge clk);
+  tx_hold = 1'b1;
+  repeat (680) @(posedge clk);
+  void'(send(tcp_frame(flow(g), TCP_ACK, 18, 3)));
+  void'(send(tcp_frame(flow(h), TCP_SYN, 18, 4)));
+  repeat (40) @(posedge clk);
+  tx_hold = 1'b0;
+  settle();
+  expect_sent("release wait after a hold drop", '{0, 2, 3, 4});
+  check(count_hold == 1, $sformatf("release wait after a hold drop: %0d hold drops", count_hold));
+  check(fates() == 5, "release wait after a hold drop: one fate per frame");
+
+  // Frame 2 is released while it is still received, and ends bad about 250 cycles after the
+  // choice that took frame 1. The wire is freed 650 cycles after that choice.
+  lane_reset("release wait after a bad end");
+  plan = '{'{V_FWD_HIT, 0}, '{V_FWD_HIT, 4}, '{V_FWD_NEW, 4}, '{V_FWD_HIT, 4}, '{V_FWD_NEW, 4}};
+  tx_hold = 1'b1;
+  void'(send(tcp_frame(flow(31), TCP_ACK, 18, 0)));
+  void'(send(tcp_frame(flow(33), TCP_ACK, 18, 1)));
+  void'(send(tcp_frame(flow(x), TCP_SYN, 1400, 2), RX_FCS));
+  void'(send(tcp_frame(flow(g), TCP_ACK, 18, 3)));
+  void'(send(tcp_frame(flow(h), TCP_SYN, 18, 4)));
+  repeat (100) @(posedge clk);
+
+  tx_hold = 1'b0;
+  while (tx_frames.size() < 1) @(posedge clk);
+  tx_hold = 1'b1;
+  repeat (650) @(posedge clk);
+  tx_hold = 1'b0;
+  settle();
+  expect_sent("release wait after a bad end", '{0, 1, 3, 4});
+  check(count_bad == 1 && count_hold == 0,
+        $sformatf("release wait after a bad end: %0d bad drops, %0d hold drops", count_bad, count_hold));
+  check(fates() == 5, "release wait after a bad end: one fate per frame");
+endtask
+
 // a frame still waiting for its verdict at the hold limit is dropped, whatever the verdict
 task automatic test_waiting_hold();
   lane_reset("hold limit while the verdict is due");
@@ -676,6 +759,8 @@ task automatic run_tests();
   test_same_hash();
   test_release_wait();
   test_release_wait_order();
+  test_release_wait_own_flow();
+  test_release_wait_restart();
   test_waiting_hold();
   test_link_stall();
   test_ring_wrap();

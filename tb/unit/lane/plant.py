@@ -77,9 +77,17 @@ FAULTS = [
      "assign release_due = release_waited[$clog2(RELEASE_WAIT)] && 1'b0;",
      "release wait:"),
     ("late_kept_behind_its_hash", "lane_egress.sv",
-     "eev_kind  <= same_hit || !est_late ? EEV_TAKE : EEV_LATENCY;",
-     "eev_kind  <= EEV_TAKE;",
+     "end else if (est_late) begin",
+     "end else if (est_late && 1'b0) begin",
      "newer release of its hash:"),
+    ("release_wait_passes_own_flow", "lane_egress.sv",
+     "end else if (wire_ready && found_rel && release_due && found_est && !rel_older) begin",
+     "end else if (wire_ready && found_rel && release_due && found_est && !rel_older && 1'b0) begin",
+     "release wait own flow: frame"),
+    ("release_wait_kept_after_drop", "desc_ring.sv",
+     "release_gone <= noted && noted_from == D_REL;",
+     "release_gone <= noted && noted_from == D_REL && noted_to == D_SEND;",
+     "release wait after a hold drop: frame", "release wait after a bad end: frame"),
     ("late_blocked_kept", "lane_egress.sv",
      "if (est_late && (!blocked || release_wire)) begin",
      "if (est_late && !blocked) begin",
@@ -183,19 +191,19 @@ FAULTS = [
 ]
 
 
-def make(target, rtl, work):
+def make(target, rtl, work, jobs):
     try:
         result = subprocess.run(
             ["make", "-f", "tb/unit/lane/lane.mk", target,
              f"LANE_RTL_DIR={rtl}", f"LANE_BUILD={work / 'obj'}",
-             "LANE_JOBS=2"],
+             f"LANE_JOBS={jobs}"],
             cwd=ROOT, capture_output=True, text=True, timeout=1800)
     except subprocess.TimeoutExpired as err:
         return None, f"{err.stdout or ''}{err.stderr or ''}\ntimed out"
     return result.returncode, result.stdout + result.stderr
 
 
-def run(fault, build):
+def run(fault, build, jobs):
     name, source, old, new, *expected = fault
     work = build / name
     if work.exists():
@@ -209,12 +217,12 @@ def run(fault, build):
     path.write_text(text.replace(old, new))
 
     # a mutant that only lint rejects tells nothing about the tests
-    rc, log = make("lane-lint", rtl, work)
+    rc, log = make("lane-lint", rtl, work, jobs)
     (work / "lint.txt").write_text(log)
     if rc != 0:
         return name, False, "NOT caught (mutant fails lint)"
 
-    rc, log = make("lane-test", rtl, work)
+    rc, log = make("lane-test", rtl, work, jobs)
     (work / "log.txt").write_text(log)
     if rc is None:
         return name, False, "NOT caught (tests timed out)"
@@ -225,14 +233,16 @@ def run(fault, build):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=str(BUILD))
+    parser.add_argument("--jobs", type=int, default=6, help="faults built side by side")
+    parser.add_argument("--build-jobs", type=int, default=2, help="Verilator build jobs per fault")
     parser.add_argument("faults", nargs="*")
     args = parser.parse_args()
     build = ROOT / args.build
     faults = [f for f in FAULTS if not args.faults or f[0] in args.faults]
     build.mkdir(parents=True, exist_ok=True)
     missed = 0
-    with concurrent.futures.ThreadPoolExecutor(max_workers=6) as pool:
-        for name, caught, note in pool.map(lambda f: run(f, build), faults):
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for name, caught, note in pool.map(lambda f: run(f, build, args.build_jobs), faults):
             print(f"{name:24s} {note}", flush=True)
             missed += not caught
     print(f"{len(faults) - missed} of {len(faults)} planted faults caught")

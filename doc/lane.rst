@@ -197,6 +197,7 @@ The sweep result is decided in this order:
 2. a released frame older than the hold pointer is dropped,
 3. nothing is taken while the wire backlog exceeds 32 cycles,
 4. the released frame is sent if the released class has waited RELEASE_WAIT,
+   unless an older established frame has its flow hash,
 5. the established frame is sent, unless same-flow ordering blocks it,
 6. the released frame is sent.
 
@@ -247,13 +248,25 @@ after its last byte.
 
 Released frames of other flows go ahead of an established frame only when the
 released class has waited RELEASE_WAIT (512) cycles. The wait is counted
-while the last choice saw a released frame, and starts again at zero after
-each released frame taken, so that at most one released frame in 512 cycles
-goes ahead of established frames. A port that receives back to back while the
-egress is behind never leaves the wire free, because an established frame is
-ready each time the backlog falls to 32 cycles, and without the wait the
-released frame stayed until the hold limit dropped it. RELEASE_WAIT must be a
-power of two, because its top bit is the flag.
+while the last choice saw a released frame, and starts again at zero whenever
+a released frame leaves that state in the ring, whether it is taken, dropped at
+the hold limit or ends bad. The ring raises release_gone for it two cycles
+after the event, well before the next choice. At most one released frame in
+512 cycles therefore goes ahead of established frames. A port that receives
+back to back while the egress is behind never leaves the wire free, because
+an established frame is ready each time the backlog falls to 32 cycles, and
+without the wait the released frame stayed until the hold limit dropped it.
+RELEASE_WAIT must be a power of two, because its top bit is the flag.
+
+The wait passes established frames of other flow hashes only. When the oldest
+established frame is older than the released frame, the second pass runs with
+the classes swapped. It sweeps from the oldest descriptor up to the released
+frame for an established frame of the released frame's hash and sends the
+first one found, or the released frame if none is found. The wait stays run
+out, so the released frame goes at the next choice that finds no such frame.
+This keeps a flow in order when it is deleted by an RST and opened again by
+the next frame, which then leaves behind the RST. An established frame that
+is past the latency pointer when the pass ends is dropped first.
 
 A frame is read from the store buffer cut-through. The first word is read in
 the cycle in which the ring answers the take, and the read is dropped if the

@@ -1358,6 +1358,15 @@ a new flow, released at 499.7 µs, was dropped at the hold limit at 555.5 µs.
 The wait costs the established frames that arrive while the released frame is
 sent and cannot meet 2 µs, which are dropped in its window as above.
 
+The wait never takes a released frame past an older established frame of the
+same 6-bit flow hash, because frames of one flow leave in arrival order. A
+flow deleted by an RST or a FIN close and opened again by the next frame
+gives this case, with the RST established and the reopening SYN
+released behind it. The older frame goes first and the released frame follows
+it. The wait starts again whenever a released frame is taken, dropped at the
+hold limit or ends bad, so a released frame that follows a dropped one waits
+its own RELEASE_WAIT.
+
 Store buffer
 ------------
 
@@ -1398,7 +1407,9 @@ them are lost to DROP_BUFFER:
   the entry has one frame, because the frames of the earlier entries were
   answered at least 1,120 cycles before. Each further frame attached to the
   same entry can wait RELEASE_WAIT more while the port receives back to back,
-  so a burst of frames of one new flow can still reach the hold limit.
+  so a burst of frames of one new flow can still reach the hold limit. An
+  older established frame with the released frame's flow hash also goes
+  first and adds its wire time, up to 923 cycles for a frame of 1,518 bytes.
 
 A share of 8 with a hold limit of 7,500 cycles (100 µs) broke both bounds.
 Under a flood on every port each share stayed full, new-flow frames waited up

@@ -182,6 +182,54 @@ than RELEASE_WAIT, and a variant keeps the old timing, in which the released
 frame now goes first; without that change taken_early was caught only by
 another test.
 
+## Release wait behind an older frame of its own flow
+
+The release wait was cleared only when a released frame was taken. When a
+released frame was dropped at the hold limit instead, or ended bad while it
+was still being received, the count stayed at 512 cycles, and at the next
+choice the next released frame went ahead of every established frame,
+including an older frame of its own flow. The lane test of the release wait
+order (an RST of flow F that is established, then the SYN that opens F
+again and is released) gave the wire order 0, 2, 4, 3 on commit ca23039.
+
+Two changes fix it. The ring raises release_gone two cycles after any
+released descriptor leaves that state, whether it is taken, dropped at the
+hold limit or ends bad, and the count starts again from it. And when the wait
+has run out while the oldest established frame is older than the released
+frame, the egress runs its second pass with the classes swapped, from the
+oldest descriptor up to the released frame, and sends the first established
+frame with the released frame's flow hash, or the released frame if there is
+none. The wait can then pass only established frames of other flow hashes.
+Either change alone makes the review's case pass, so each has a lane test of
+its own and a planted fault (release_wait_passes_own_flow for the pass,
+release_wait_kept_after_drop for the restart).
+
+| Run | Before | After |
+|---|---|---|
+| `make LANE_JOBS=2 lane-test` | 26,776 checks, 2 errors (wire order 0, 2, 4, 3) | 29,713 checks, 0 errors |
+| `make -f tb/unit/lane/lane.mk LANE_SEEDS=N lane-ooc`, seed 1 | 110.3 MHz, 3,334 LUTs, 1,356 FFs | 111.7 MHz, 3,400 LUTs, 1,387 FFs |
+| the same, seed 2 | 110.1 MHz | 112.0 MHz |
+| `make TB_JOBS=1 TB_CASE_JOBS=1 tb-smoke` | 40 passed, 0 failed, 2 known misses of 42 | 40 passed, 0 failed, 2 known misses of 42 |
+
+```
+-- release wait behind an older frame of its own flow
+-- release wait after a hold drop
+-- release wait after a bad end
+29713 checks, 0 errors
+| clk | 111.71 | 100.00 | +1.05 |
+| clk | 112.01 | 100.00 | +1.07 |
+40 passed, 0 failed
+```
+
+The before column is taken from earlier records and was not run again. The
+lane test figure is that of the review's run on commit f216cea, whose lane is
+that of ca23039. The Fmax figures are those of commit 65e248c, whose lane
+differs from ca23039 only by a cast, and the tb-smoke figure is that of
+65e248c. The after column was run on commit f726f57 for the lane and on the
+merge of main, commit 4fa8bcc, for tb-smoke. The critical path of both seeds
+is in the parser, as before. The extra 66 LUTs and 31 flip-flops are the
+released frame's hash and step and the pass's key, limit and class select.
+
 ## What is open
 
 The number of latency drops behind released frames has no ceiling in any case,

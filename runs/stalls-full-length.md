@@ -209,7 +209,11 @@ release_wait_kept_after_drop for the restart).
 | `make LANE_JOBS=2 lane-test` | 26,776 checks, 2 errors (wire order 0, 2, 4, 3) | 29,713 checks, 0 errors |
 | `make -f tb/unit/lane/lane.mk LANE_SEEDS=N lane-ooc`, seed 1 | 110.3 MHz, 3,334 LUTs, 1,356 FFs | 111.7 MHz, 3,400 LUTs, 1,387 FFs |
 | the same, seed 2 | 110.1 MHz | 112.0 MHz |
+| the same, seed 3 | 103.6 MHz | 108.9 MHz |
+| the same, seed 4 | 108.2 MHz | 105.9 MHz |
 | `make TB_JOBS=1 TB_CASE_JOBS=1 tb-smoke` | 40 passed, 0 failed, 2 known misses of 42 | 40 passed, 0 failed, 2 known misses of 42 |
+| `build/tb/tb_top --case stalls --full --seed 1` | passed, 2,269 forwarded, worst 1,880 ns | passed, 2,269 of 2,424 forwarded, worst 1,880 ns |
+| `build/tb/tb_top --case flood_all_ports --full --seed 1` | passed, 72 latency drops, worst 1,980 ns | passed, 51,662 of 64,016 forwarded, 72 latency drops, no hold drop, worst 1,980 ns |
 
 ```
 -- release wait behind an older frame of its own flow
@@ -218,17 +222,37 @@ release_wait_kept_after_drop for the restart).
 29713 checks, 0 errors
 | clk | 111.71 | 100.00 | +1.05 |
 | clk | 112.01 | 100.00 | +1.07 |
+| clk | 108.85 | 100.00 | +0.81 |
+| clk | 105.85 | 100.00 | +0.55 |
 40 passed, 0 failed
+case stalls passed: 2425022 checks, 0 failed, 2424 frames in, 2269 forwarded, worst latency 1880 ns, ...
+case flood_all_ports passed: 7888791 checks, 0 failed, 64016 frames in, 51662 forwarded, worst latency 1980 ns, ...
 ```
 
 The before column is taken from earlier records and was not run again. The
 lane test figure is that of the review's run on commit f216cea, whose lane is
 that of ca23039. The Fmax figures are those of commit 65e248c, whose lane
 differs from ca23039 only by a cast, and the tb-smoke figure is that of
-65e248c. The after column was run on commit f726f57 for the lane and on the
-merge of main, commit 4fa8bcc, for tb-smoke. The critical path of both seeds
-is in the parser, as before. The extra 66 LUTs and 31 flip-flops are the
-released frame's hash and step and the pass's key, limit and class select.
+65e248c, as are the full-length figures. The after column was run on commit
+f726f57 for the lane and on the merge of main, commit 4fa8bcc, for tb-smoke and
+the full-length runs, which give the forwarded counts, worst latencies and
+latency drops of the earlier lane. No seed reports a hold violation,
+and no worst path runs through the new pass. They are in the parser (seed 1),
+the ring's event port (seed 2) and the wire backlog sum into the ring's age
+stamp (seeds 3 and 4). lane_egress routed alone (yosys and nextpnr by hand,
+seed 1) reaches 123.4 MHz, limited by the wire backlog count rather than the
+new pass. The extra 66 LUTs
+and 31 flip-flops are the released frame's hash and step and the pass's key,
+limit and class select. The logic depth of the new pass was not counted
+path by path.
+
+`python3 tb/unit/lane/plant.py --jobs 1 --build-jobs 1 NAME ...` caught all 24
+planted faults in lane_egress.sv and desc_ring.sv, the two new ones among
+them. The same-hash fault had to be planted as a compare that always holds,
+because removing the compare leaves the pass key unused and fails lint. Of
+the 20 faults in the parser, the ingress, link_tx and lane_core, whose files
+did not change apart from the new port in lane_core, PLANT_OTHERS. Icarus elaborates lane_core (iverilog -g2012), but
+make icarus-xcheck was not run.
 
 ## What is open
 
@@ -236,5 +260,8 @@ The number of latency drops behind released frames has no ceiling in any case,
 so the check bounds when a drop may fall and not how many. `flood_all_ports`
 loses 72 established frames in this way at full length. A burst of frames of
 one new flow can still reach the hold limit while its port receives back to
-back, because each of them may wait RELEASE_WAIT. `make tb-full`, the netlist
-smoke test and the full image were not run.
+back, because each of them may wait RELEASE_WAIT, and an older established
+frame of its flow hash now adds its own wire time. No top-level case sends an
+RST and at once a SYN of the same tuple on a port that receives back to back,
+so the new order rule is shown by the lane tests only. `make tb-full`, the
+netlist smoke test and the full image were not run.

@@ -251,7 +251,10 @@ planted faults in lane_egress.sv and desc_ring.sv, the two new ones among
 them. The same-hash fault had to be planted as a compare that always holds,
 because removing the compare leaves the pass key unused and fails lint. Of
 the 20 faults in the parser, the ingress, link_tx and lane_core, whose files
-did not change apart from the new port in lane_core, PLANT_OTHERS. Icarus elaborates lane_core (iverilog -g2012), but
+did not change apart from the new port in lane_core, 13 were run the same way
+and caught (the four of lane_core and link_tx, the seven of the parser,
+ready_early and rx_frames_good_only). The other seven faults of the ingress
+were not run for lack of time. Icarus elaborates lane_core (iverilog -g2012), but
 make icarus-xcheck was not run.
 
 ## What is open

@@ -1010,9 +1010,12 @@ filter. Its model of link_rx keeps up to five messages per lane in link
 order. It checks that every end status leaves in link order and only after
 its own lookup is decided (end-order), and fails unless a lookup has been
 taken past an undecided end status (lookup-passes-end) and into a lane whose
-other place is in use (two-places). make pipe-front-plant plants 18 faults in
-copies of the three units and fails unless each unit testbench reports its
-own.
+other place is in use (two-places). It checks each lane lookup's bucket_1 and
+fp with its lane and place at g+6 (place-flow). The verdict_places testbench
+gives every take one of four flows, and fails unless a newer verdict of
+another flow has been delivered past an older place without a verdict
+(other-flow-ahead). make pipe-front-plant plants 21 faults in copies of the
+three units and fails unless each unit testbench reports its own.
 
 Out of context at 100 MHz, with the wrapper of flow/ooc.mk and the static
 placer (make ooc-engine_front, ooc-verdict_places and ooc-sram_queues):
@@ -1021,14 +1024,16 @@ placer (make ooc-engine_front, ooc-verdict_places and ooc-sram_queues):
 Unit             LUT4    CCU2C  DPR16X4  FF     EBR  TRELLIS_COMB  Seed 1  Seed 2  Levels  Commit
 ===============  ======  =====  =======  =====  ===  ============  ======  ======  ======  ======
 engine_front     1,655   6      4        1,418  5    1,701         116.8   113.2   7       9d12b70
-verdict_places   1,536   0      0        324    0    1,538         130.6   135.0   8       9d12b70
+verdict_places   1,608   0      0        748    0    1,610         130.0   129.6   8       d14980b
 sram_queues      999     41     50       930    5    1,435         128.8   130.8   7       0665910
 ===============  ======  =====  =======  =====  ===  ============  ======  ======  ======  ======
 
 Fmax is in MHz, and Levels is the deepest path of scripts/logic_levels.py
 in LUT4 levels. With one undecided lookup per lane, engine_front reached
 127.5 and 129.0 MHz with 1,543 LUT4 and verdict_places 168.8 and 159.4 MHz
-with 977 LUT4 (commits 0665910 and b8de70a). The second head adds the end
+with 977 LUT4 (commits 0665910 and b8de70a). Before the flow of each place
+was kept, verdict_places had 1,536 LUT4 and 324 FF at 130.6 and 135.0 MHz
+(commit 9d12b70). The second head adds the end
 status select and winner_end to engine_front. verdict_places grows by the tag
 compares of end_ready and of the held-back places. Its deepest paths end in
 end_ready and, through a held-back place's answer and the older pointer, in
@@ -1095,13 +1100,18 @@ now that a lane may have two undecided lookups (model rules 34 to 36):
   instead, so a hold of the own lane is always older. Otherwise the older
   lookup would meet the newer frame's hold and go round for ever, while the
   newer end status waits behind the older one.
-- While the lane's older frame is an RST whose lookup is undecided, or whose
-  delete goes round behind a lock, the newer lookup goes round. A per-lane
-  flag (rst_open) is set when a lookup with RST passes M2 to a read or a
-  compare job, and cleared when that lookup is decided with nothing left to
-  apply, or its delete is applied or dropped. Until the RST is decided, a bit
-  per verdict place (rst_wait) also sends the lane's newer lookup round.
-  Without them the newer frame hits a flow that the older RST then deletes.
+- While the lane's older frame is an RST whose lookup is undecided, the
+  newer lookup goes round, and while its delete goes round behind a lock,
+  a newer lookup with the RST's bucket_1 and fp goes round. A per-lane flag
+  (rst_open) is set when a lookup with RST passes M2 to a read or a compare
+  job, and cleared when that lookup is decided with nothing left to apply,
+  or its delete is applied or dropped. The flag keeps the RST's bucket_1 and
+  fp. Until the RST is decided, a bit per verdict place (rst_wait) sends the
+  lane's newer lookup round whatever its flow. Without them the newer frame
+  hits a flow that the older RST then deletes. Lookups of other flows are
+  decided while the delete waits, because the RST has no part in their
+  order, and bucket_1 with fp is the flow identity that both the match loop
+  and verdict_places have, a superset of the key.
 
 All apply in RW as well. A lookup that goes round is granted again through
 the replay queue.
@@ -1304,7 +1314,9 @@ The RTL settles these points, which the design leaves open:
   compare job. A delete commit clears that slot and unlocks that entry. The
   slot is also the target of the context's waiting change. A clear of it by
   a delete or age commit or by an RST marks the context dead, and an update
-  of a dead context is dropped in M2.
+  of a dead context is dropped in M2. RW reads the mark through
+  context_status and sends an undecided lookup of a dead context round, and
+  the mark is cleared when the context makes its next read or compare job.
 - A replace that finds no usable candidate is decided as an insert in the
   same M2.
 - A move's destination copies the key and pair of RW's key write in the even
@@ -1319,7 +1331,9 @@ The RTL settles these points, which the design leaves open:
   which is after the delete commit or the drop. A lookup that was already
   older than the RST when RW decided it is spared (rst_behind), because the
   RST's delete waits for that lookup. An epoch operation clears the flag of
-  its lane, and update passes never go round by it.
+  its lane, and update passes never go round by it. M1 compares the
+  lookup's bucket_1 and fp with the pair kept at the RST's capture, selected
+  by the lookup's lane.
 - The buckets and fp of each context are kept twice, in flip-flops for the
   port B compares and in distributed RAM for the replay head.
 - The match loop takes bucket_1, bucket_2 and fp of a maintenance operation
@@ -1482,6 +1496,7 @@ de1e469  88.12         88.16         10,000  4,812  128      4    8, 8    destin
 ba5ce42  102.26        97.48         10,500  4,903  128      4    8, 7    one-hot position beside the bucket
 ccecd6a  100.10        101.84        10,531  4,871  128      4    9, 8    committed entry decoded in M2
 520bc1d  97.20         90.92         11,069  5,036  128      4    6, 6    merge of main with rst_open and rst_wait
+d14980b  100.82        96.14         11,183  5,244  128      4    9, 8    rst_open by the RST's bucket_1 and fp
 =======  ============  ============  ======  =====  =======  ===  ======  ===============================================
 
 On ccecd6a the unit reaches 100 MHz on both seeds, with little margin, and
@@ -1550,6 +1565,9 @@ lookup job               key equal, permit, no lock  verdict at once from word 3
                          (hold or queued writes      if fewer than two writes are queued, else it goes round. A
                          only), not cleared          state event takes the hold if none is held and the lane's
                                                      older lookup is decided, else goes round.
+lookup job               key equal, not answered,    round again, to be decided after the commit clears the slot
+                         age or delete lock, or the
+                         slot cleared by a delete
 lookup job               key equal, permit, move,    verdict at once, the update goes round with the lookup
                          delete, age or replace
                          lock, or cleared
@@ -1571,6 +1589,14 @@ any                      old epoch                   dropped, lock or users rele
 An update that is applied in RW, with its frame already ended good, writes
 word 3 there. If it is an RST, RW takes LOCK_DELETE instead and sends the
 context round once more as a delete commit, because only M3 writes port B.
+
+A lookup job that has not been answered goes round without a verdict when its
+entry holds LOCK_AGE or LOCK_DELETE, or when a delete has cleared its slot
+since the job was made. The flow is then already deleted in match order, by
+the expiry that RW decided from the record or by an RST applied at its end
+status, so the lookup misses once the commit has cleared the slot. A verdict at
+once would refresh last_seen on an image that the commit then clears, and the
+flow would be deleted after a hit that the order places ahead of its expiry.
 
 R2 registers the entry's fields (word 3, lock, hold, writes) in a cycle in
 which an M2 may write them. A job whose entry was written by the M2 of its R2
@@ -1700,16 +1726,24 @@ undecided. A lane lookup takes a place at its pick, and RW writes the verdict
 of a hit, a deny or a drop into it. verdict_return serves each lane from one
 source a cycle, in this order: the N3 register, the release walk register,
 the place of the lane's older lookup, the place of its newer lookup and the
-takeover walk. The newer place is delivered only once the older lookup is
-decided and its own place has been delivered or freed. A verdict written
-while the lane's older lookup was undecided is marked ahead. If the older
-lookup is then decided as a miss, its place stays taken, without a verdict,
-until N3 or the release walk delivers the older frame's verdict, and only
-then is the ahead verdict delivered (model rule 37). Otherwise another
-lane's RST or an age check that deletes the flow between the two decisions
-lets the newer frame of the flow leave while the older waits for its insert.
-The wait follows only a false positive or a busy image of the older lookup
-that ends in a miss.
+takeover walk. When both lookups of a lane have the same bucket_1 and fp,
+the newer place is delivered only once the older lookup is decided and its
+own place has been delivered or freed. A verdict written while the lane's
+older lookup was undecided is marked ahead. If the older lookup of the same
+bucket_1 and fp is then decided as a miss, its place stays taken, without a
+verdict, until N3 or the release walk delivers the older frame's verdict,
+and only then is the ahead verdict delivered (model rule 37). Otherwise
+another lane's RST or an age check that deletes the flow between the two
+decisions lets the newer frame of the flow leave while the older waits for
+its insert. The wait follows only a false positive or a busy image of the
+older lookup that ends in a miss.
+
+A newer verdict of another bucket_1 or fp is delivered as soon as it is
+written, ahead of an older place that has no verdict yet. The lane takes
+verdicts by tag, and the order that matters is that of the frames of one
+flow. An established frame behind a first frame therefore keeps its own
+decision time, where it would otherwise wait for the first frame's two
+passes, or for its classification when those passes end in a miss.
 
 A place is freed when its verdict is delivered, when its lookup is decided
 without a verdict of its own (a miss or a miss with replace, whose verdict
@@ -1722,13 +1756,22 @@ Verdict places as built
 
 A place is free, waiting for its decision, decided without a verdict (a
 handed-over lookup, or an older miss held back) or ready with a verdict. A
-pointer per lane names the older place, and only the older place is offered
-(source 2 plus the lane), so the newer one waits until the older is freed.
+pointer per lane names the older place. One place per lane is offered
+(source 2 plus the lane): the older place, or the newer one when it is ready,
+the older is not and the two places differ in bucket_1 or fp.
+
+The front gives each lane lookup's bucket_1 and fp with its lane and place at
+g+6 (place_flow_valid), from the hash of its first pass, and verdict_places
+keeps them per place. The two places of a lane are compared into a
+registered same_flow bit a cycle later, at g+7, which is before the earliest
+release of the older lookup at M2 and keeps the compare off the release
+path. A place taken again keeps the previous pair until g+6, and cannot be
+ready before then.
 
 A verdict written while the other place holds the lane's older lookup
 undecided is marked ahead. When that older lookup is then released without a
-verdict of its own, its place is held back as decided instead of freed, and
-the older pointer stays on it. The held-back place is freed when the N3
+verdict of its own and same_flow is set, its place is held back as decided
+instead of freed, and the older pointer stays on it. The held-back place is freed when the N3
 register or the walk register delivers a verdict with its lane, tag and
 epoch, or once its epoch is no longer the lane's, and only then is the ahead
 verdict offered.
@@ -1812,6 +1855,13 @@ before its tail is taken, which extends the rule for a frame attached in the
 release cycle to the two cycles after it. A freed entry is not created again
 before its tail has been taken.
 
+An abandon must not gather frames that way, because they would take
+V_DROP_ABANDON before their own end status. It is therefore chosen only while
+no miss that matched the entry is in N1, N2 or N3, and a miss pushed in the
+cycle of the choice is kept off the entry in its N1, which falls in the cycle
+the release is made. That miss makes a new entry. Every frame of an abandoned list has thus ended bad
+before the choice.
+
 EV_VISIBLE moves its list into the release table entry that its insert or
 replace reserved at its pick. An entry holds the pending number, generation,
 head, tail, code, in-flight entry, walk state, a handover count and a close
@@ -1893,8 +1943,21 @@ timing or for a case the text leaves open.
   pick, so entries of one group are released in consecutive cycles. The pick
   is checked in the cycle before it against the release and the count step
   of that cycle, and in its own cycle against the release and the count step
-  that N3 or a removal starts.
-  Failed inserts and entries at the cap wait in a register each.
+  that N3 or a removal starts. The count step that N3 may start is taken
+  from its registered take terms, so a miss that neither attaches nor
+  creates holds back no pick.
+- An abandon pick also waits while a miss that matched its entry is in N1,
+  N2 or N3. The misses bound for N2 and N3 are compared with the pick a
+  cycle ahead, and the miss in N1 in the pick's own cycle. The abandon
+  chosen in a cycle is registered as the pick's group and one-hot, and
+  clears the hit of the miss in the next N1, which was pushed in the cycle
+  of the choice. At most one entry matches, so the hit alone is cleared.
+- A pick held back by a count step, by a miss of its entry in N2 or N3 or by
+  the release of EV_VISIBLE sends the scan back to the pick's group, and the
+  entry is picked again three cycles later instead of after a round of the
+  groups. A pick held back by a miss in N1 alone waits for the next round,
+  which keeps that compare off the scan group.
+- Failed inserts and entries at the cap wait in a register each.
 - The lowest ready entry is found in two registered steps, the lowest flag
   of each group of eight and then the lowest group, and its fields are
   loaded from the field RAM. The loaded entry is checked
@@ -1957,7 +2020,8 @@ The unit alone reaches its 100 MHz target on both seeds (make
 ooc-new_flow_unit, with the wrapper's port registers). Commit a38c71b is the
 design before the changes of this section's timing bullets, the figures of
 34d6da9 were repeated on the merge 10d58e1, which leaves the unit as it is,
-and c2a3bc2 is the unit after the changes described under `Size`_:
+c2a3bc2 is the unit after the changes described under `Size`_, and 6234713
+adds the abandon rule of `Releases`_ to it:
 
 =======  ====  ========  =====  =====  =====  ===  =======  ===========================================
 Commit   Seed  Fmax MHz  LUT4   CCU2C  FF     EBR  DPR16X4  Worst path
@@ -1968,6 +2032,8 @@ a38c71b  2     83.88     9,467  159    5,100  5    140      10 levels, 2.54 ns l
 34d6da9  2     103.76    9,825  55     5,814  5    140      4 levels, 5.88 ns logic, 3.76 ns routing
 c2a3bc2  1     103.33    7,803  55     5,410  5    168      9 levels, 2.66 ns logic, 7.02 ns routing
 c2a3bc2  2     105.40    7,803  55     5,410  5    168      7 levels, 1.92 ns logic, 7.57 ns routing
+6234713  1     101.84    7,961  55     5,423  5    168      8 levels, 2.45 ns logic, 7.37 ns routing
+6234713  2     101.82    7,961  55     5,423  5    168      8 levels, 2.12 ns logic, 7.70 ns routing
 =======  ====  ========  =====  =====  =====  ===  =======  ===========================================
 
 On a38c71b the worst path of seed 1 ran through the 64-bit carry chain that
@@ -2011,7 +2077,7 @@ of c2a3bc2. Flip-flops leave out the wrapper's 1,141 port registers, which
 the report above counts by another rule, and a part's LUT4 include the logic
 in front of its outputs.
 
-=======================================  ===========  ==========  =========  ========
+=======================================  ===========  ==========  =========  =
 Part                                     LUT4 before  LUT4 after  FF before  FF after
 =======================================  ===========  ==========  =========  ========
 pending search by (i1, fp)               2,229        2,257       1,937      1,937
@@ -2123,6 +2189,48 @@ DPR16X4 the unit uses 4 EBR fewer and 66 DPR16X4 more. The RAMs that are
 read in the cycle they are addressed (attachments, lists, free and removal
 queues) are distributed RAM, and the generation RAM has a copy for each of
 its six read addresses.
+
+The abandon rule of `Releases`_ adds its terms between the scan pick and
+release_go, the path that every release takes. On the unit with 64-entry
+scans its first form, with every compare in the check, reached 96.30 and
+96.85 MHz (26a5d00), and with the misses bound for N2 and N3 compared a
+cycle ahead 99.77 and 97.87 MHz with 10,103 LUT4 (19ac234).
+
+On the group scan the rule first failed the release limit of make
+pipe-newflow-test on seed 2, 33 cycles against 32. The pick of entry 0 was
+held back twice by a count step and once by EV_VISIBLE, and lost a round of
+the groups each time. The count step term held entry 0 for every miss in N3
+that matched nothing, because such a miss carries entry number 0. The scan
+now goes back to the group of a held pick, and the count step term takes
+N3's take terms. The forms run on the group scan were these:
+
+==============================================================  ========  ========  =====
+Form                                                            Seed 1    Seed 2    LUT4
+==============================================================  ========  ========  =====
+N1 miss cleared in every entry, return with every term          99.09     103.83    8,014
+hit cleared once by the pick's group, return with every term    101.95    99.68     7,977
+hit cleared once, return a cycle later                          101.06    92.29     7,987
+hit cleared once, return without the N1 compare                 101.84    101.82    7,961
+==============================================================  ========  ========  =====
+
+The first row is the merge 0de49fe, the last is 6234713, and the two middle
+rows were runs of the working tree. The first and third missed on paths
+that the rule does not touch, the key compare into the list tails and the
+free attachment write, so the spread between placements is of the size of
+the margin. The second missed from early_match through the N1 compare into
+the scan group, which the last form leaves out. The same logic with the
+register of the chosen abandon written after the cap check instead of
+before it synthesized to 7,952 LUT4 and reached 97.28 and 99.21 MHz, both
+from pick_group through the N1 compare and the abandon check into the
+failed insert's register. The order of 6234713 is therefore kept. Against
+c2a3bc2 the rule costs the unit 158 LUT4 and 13 flip-flops.
+
+With main's Icarus forms of the unit merged (e16dc94) the unit synthesizes
+to 8,000 LUT4 and misses its target again, at 91.48 and 98.99 MHz. The worst
+path of seed 1 runs from the key compare into the tail RAM (6 levels, 8.89
+ns routing) and that of seed 2 from pick_group into the failed insert's
+register, as on 19071b9. The abandon check into the failed and cap
+candidates is the path to shorten next.
 
 Maintenance
 -----------
@@ -2595,7 +2703,7 @@ Step  Action
 4     The takeover walk answers every context that is not answered, every attachment
       not yet released and every handover node in use with V_DROP_RST, one a cycle
       (112 cycles at most). A lane's newer place is delivered after its older lookup
-      has been answered.
+      of the same bucket_1 and fp has been answered.
 5     Pending entries, attachments, handover nodes, the release table, the in-flight
       table, contexts, the replay queue, the maintenance register and the path search
       are cleared, the age sweep is abandoned, and the unestablished and pending counts
@@ -2690,6 +2798,8 @@ replay_hash                                  context_hash_t         in   F0     
 place_free, place_next                       8, 8                   in   even         per lane a verdict place is free, and
                                                                                       which one
 place_take, place_take_lane                  1, 3                   out  F1           a lane lookup takes place_next
+place_flow_valid, _lane, _place, _bucket,    1, 3, 1, 14, 12        out  g+6          bucket_1 and fp of a lane lookup's
+_fp                                                                                   place, from the hash, registered
 end_ready                                    8                      in   even         the lookup of the end head's frame is
                                                                                       decided
 release_free                                 1                      in   even         a release table entry is free
@@ -3078,7 +3188,8 @@ total                                                          60
 transmit paths 1.12 µs of the 2 µs are used before any wait at egress. A
 lookup that meets a false positive on the way takes D = 92 at worst, 1 + 19
 + 92 + 2 = 114 cycles (1.52 µs, 1.84 µs with the fixed paths), and a newer
-lookup of the same lane waits for it in its verdict place. LATENCY_LIMIT (126
+lookup of the same lane and the same bucket_1 and fp waits for it in its
+verdict place. LATENCY_LIMIT (126
 cycles) is unchanged, since it counts from the last byte in the store buffer.
 
 Timing alone
@@ -3386,7 +3497,8 @@ These points are still to be settled by the pipeline model or the first RTL:
   extends the lock, and the handed-over frames make no state events. The
   chain ends when a delivery leaves no handover outstanding, which the
   full-length run must show at line rate.
-- A verdict decided ahead of its lane's older lookup waits for the older
+- A verdict decided ahead of its lane's older lookup of the same bucket_1
+  and fp waits for the older
   frame's verdict when that lookup misses, which can take a classification
   and an insert. The full-length run must count these waits.
 - The pick parity, the compare queue order and the release kinds other than
@@ -3402,6 +3514,17 @@ These points are still to be settled by the pipeline model or the first RTL:
   of another lane between the two is ordered differently, so an RST of that
   lane can delete the flow in the engine while the model still waits for the
   newer frame's end status. No case places an event in that window.
+- The message model's rules 36 and 37 still hold back every newer lookup and
+  verdict of the lane, and were not rerun with the limit to one bucket_1 and
+  fp. The bit-exact model limits rule 36 in the same way as match_loop. It
+  has no rule 37 and delivers every verdict of a lane in arrival order, which
+  gives the same verdicts later, so the engine testbench compares codes and
+  the order within a flow, not the delivery order across flows.
+- No engine case has a newer hit held back behind an older miss of the same
+  bucket_1 and fp, because a second frame of one key meets the same false
+  positives as the first. The verdict_places testbench covers that rule
+  (ahead-waits and answered, with plants flows-always-same and
+  fp-not-compared).
 
 Testbench
 ---------
@@ -3504,7 +3627,12 @@ flow-order      a forward verdict never passes an older frame of its flow on its
 visible, close  an insert or replace made visible resolves exactly one ready key in the model, and
                 every EV_CLOSED names a visible insert
 release         frames released without an insert are not ones the model would insert
-abandon-order   the engine abandons no entry that the model still holds open
+abandon-order   every abandon reaches the model ahead of the order records it must precede, and
+                no V_DROP_ABANDON comes for a frame whose entry the model still holds
+abandon-good    no frame that ends good gets V_DROP_ABANDON, and in release-kinds the good
+                second frame gets V_FWD_NEW at every offset
+move-held       an insert whose move source is looked up at line rate is answered within 1,140
+                cycles of its good end
 aging           each tick deletes what the model's own sweep deletes, and every commit deletes a
                 flow that the model holds and expires
 delete          a delete commit clears a flow that the model no longer holds
@@ -3569,6 +3697,13 @@ rst-newer           model rule 36: while the answerer's first frame holds the sl
 hold-newer          model rule 35: lane 1's older lookup meets two false positives while its newer
                     lookup takes a state event on another flow, and lane 0 then sends an RST and an
                     ACK of that flow. The ACK must miss before the older lookup is decided.
+rst-blocks-lane     lane 0's RST waits for its delete behind the other side's 600-cycle hold, and
+                    the lane's next frame is of another established flow. Its V_FWD_HIT must come
+                    within 60 cycles of its send.
+miss-holds-hit      lane 0's first frame meets one and then two false positives and misses, with
+                    an established frame of another flow 50 cycles behind it and a third 50 cycles
+                    later (SRAM 30, classifier 140 cycles). Both V_FWD_HIT must come within 60
+                    cycles of their sends.
 insert-no-path      the new flow's buckets and the 168 within three moves full (680 flows)
 new-flow-flood      review rows 10 and 41: port 0 sends a new flow in every frame time at UNEST_CAP
                     32, ports 1 to 7 established flows at line rate with every 40th frame a new
@@ -3586,6 +3721,9 @@ move-dest-filled    may be in two slots for at most two cycles. The two lanes of
                     pair look it up at line rate.
 aging, move         as in the engine testbench (counterexample 1 for move, with the moving flow
                     looked up in every frame time of one lane)
+move-held           the new flow's insert moves a resident that lanes 0 and 1 look up at line rate,
+                    lane 1 6.3 or 25.2 cycles behind lane 0, with lanes 2 to 7 idle or at line
+                    rate; the first frame of the new flow takes a frame time of lane 6
 flows-permit,       as in the engine testbench
 flows-deny,
 flows-epoch,
@@ -3608,8 +3746,11 @@ all, and review row 45 is an assertion in the RTL.
 
 The scoreboard has these limits. The key of a visible insert is found
 among the model's ready keys by bucket and fingerprint, and a replace, which
-writes no fingerprint, by the record's slot. A list released without an
-insert is ordered at its first verdict, not at its release. A move commit
+writes no fingerprint, by the record's slot. A list released for a cap, a
+denied answer or a failed insert is ordered at its first verdict, not at its
+release. An abandon is ordered where the engine chose it, between the order
+records of the cycle before the choice and those of the choice, and for that
+every record is applied eight cycles after it is seen. A move commit
 and an age commit are told apart by the port B write of the same cycle, and
 a delete commit by the match loop's M2 decode of the cycle before. An
 ORDER_LOOKUP for a lookup already decided fails the decision check, because
@@ -3622,7 +3763,8 @@ make pipe-engine-plant plants each fault below in a copy of the tree and
 passes only if the named check reports it, or the planted case stops on an
 assertion. A fault whose check does not pass on the tree as it is counts as
 not judged, which fails the target. PLANT_ONLY selects plants and PLANT_DIR
-their folder. Faults in the units' own RTL are still to be chosen.
+their folder. Of the units' own RTL, link_rx and the abandon rule of
+new_flow_unit have faults so far.
 
 ======================  ===================================================  ==============  ===============
 Fault                   Change                                               Check           Case
@@ -3639,6 +3781,10 @@ key-flit-swap           halves of the second key flit swapped                ord
 old-epoch-kept          a completed message of an old epoch kept             epoch           epoch
 verdict-old-epoch       verdict of an old epoch delivered                    verdict-epoch   epoch-attached
 rst-open-lost           no lookup goes round behind a decided RST            rst-newer       rst-newer
+rst-open-any-flow       every lookup goes round behind a decided RST         rst-blocks-lane rst-blocks-lane
+places-any-flow         the two places of a lane always taken as one flow    miss-holds-hit  miss-holds-hit
+end-passes-lookup       an end status passes its lane's lookup in link_rx    scoreboard      tenth-spare-shared
+abandon-attaching       abandon chosen with a miss of the entry in N1 to N3  abandon-good    release-kinds
 ======================  ===================================================  ==============  ===============
 
 takeover_start waits for takeover_flushed and drained, and takeover-before-drain
@@ -3651,9 +3797,18 @@ the scoreboard counts every lookup undecided at takeover_start as decided.
 Results
 ~~~~~~~
 
+On commit a2061d5, with the abandon rule of `Releases`_, the model placing
+each abandon at the engine's choice and two undecided lookups per lane, make
+pipe-engine-test passes on PIPE_SEED 1 to 8 (PIPE_JOBS=2). Every seed runs 45
+cases with no failing check beyond the listed misses cadence-spare and
+tenth-spare-shared, and move-held on seeds 2, 6 and 7 (1,262, 2,242 and 1,474
+cycles against 1,140). release-kinds and flows-epoch pass on every seed, and
+make pipe-engine-plant catches all 13 faults. The run record of abandons and
+held-off moves gives the figures per seed and the reading of move-held.
+
 With the placeholder units of flow_engine_pipe every case fails, because no
 lane request is ever taken, and make pipe-engine-plant judges no fault. The
-figures below are from make pipe-engine-test and make pipe-engine-plant on
+earlier figures below are from make pipe-engine-test and make pipe-engine-plant on
 commit f1d5a91, which merges this testbench (commit 18b608a) with the units'
 RTL as integrated in commit fdb8670. 39 of the 42 cases pass and all 11
 faults are caught. line-rate and shared-fingerprint fail only on the known

@@ -27,7 +27,9 @@ plants=(
     "engine.cpp|s/counters_.pending_collide++;//|pipelined: collision not counted"
     "engine.cpp|s/if (held_.count(key) .. locks_.count(key)) {/if (held_.count(key)) {/|pipelined: age check ignores the insert lock"
     "engine.cpp|s/    locks_.erase(lock);//|pipelined: close keeps the lock"
-    "engine.cpp|s/else if (!config_.pipelined)/else/|pipelined: insert at the good end status"
+    "engine.cpp|s/if (pending >= 0 \&\& !config_.pipelined) {/if (pending >= 0) {/|pipelined: insert or abandon at the end status"
+    "engine.cpp|s/^    if (config_.pipelined)$/    if (false)/|pipelined: lane reset abandons before the engine chooses it"
+    "engine.cpp|s/    if (!dead(key))/    if (false)/|pipelined: abandon of an entry with a frame that has not ended bad"
     "engine.cpp|s/config_.pipelined ? 2 : 1/1/|pipelined: one verdict place per lane"
     "engine.cpp|s/if (!queued \&\& place == lane.begin()) {/if (!queued) {/|pipelined: newer verdict passes the older lookup"
     "engine.cpp|s/if (!own_verdict \&\& older_undecided(port, handle)) {/if (false) {/|pipelined: newer miss decided ahead of the older lookup"
@@ -36,7 +38,8 @@ plants=(
     "engine.cpp|s/ \&\& !pendings_.at(frame.pending).reserved//|pipelined: epoch change stops a requested insert"
     "engine.cpp|s/if (config_.pipelined \&\& older_undecided(port, handle))/if (false)/|pipelined: newer lookup takes a hold while the older is undecided"
     "engine.cpp|s/if (rst_open(port, handle)) {/if (false) {/|pipelined: newer lookup passes the lane's older RST"
-    "engine.cpp|s/(!frame.decided .. frame.event)/!frame.decided/|pipelined: newer lookup passes an RST delete behind a hold"
+    "engine.cpp|s/if (frame.event \&\& reset_hash.i1/if (false \&\& reset_hash.i1/|pipelined: newer lookup passes an RST delete behind a hold"
+    "engine.cpp|s/if (frame.event \&\& reset_hash.i1 == newer.i1 \&\& reset_hash.fp == newer.fp)/if (frame.event)/|pipelined: an RST delete behind a hold holds back every flow of the lane"
 )
 
 # baseline

@@ -980,6 +980,7 @@ struct LineRate {
     std::array<std::deque<std::pair<uint64_t, Message>>, ngh::PORTS> ends;
     std::array<uint8_t, ngh::PORTS> next_tag{};
     std::array<uint64_t, ngh::PORTS> offered{};
+    std::array<std::deque<Message>, ngh::PORTS> injected;   // sent in the next frame times instead
     uint8_t lanes = 0xff;
     double interval = FRAME_CYCLES;
 
@@ -988,14 +989,20 @@ struct LineRate {
         for (int lane = 0; lane < ngh::PORTS; lane++) {
             if (!(lanes >> lane & 1))
                 continue;
-            if (b.cycle >= uint64_t(next_frame[lane]) + 32) {
+            if (b.cycle >= uint64_t(next_frame[lane]) + 32 && (!flows[lane].empty() || !injected[lane].empty())) {
                 Message message;
                 message.epoch = b.epoch[lane];
                 message.tag = next_tag[lane]++ & 0x7f;
                 message.side = uint8_t(lane & 1);
                 message.tcp_flags = ngh::TCP_ACK;
-                const auto& mine = flows[lane];
-                message.key = mine[offered[lane] % mine.size()].pack();
+                if (!injected[lane].empty()) {
+                    message.key = injected[lane].front().key;
+                    message.tcp_flags = injected[lane].front().tcp_flags;
+                    injected[lane].pop_front();
+                } else {
+                    const auto& mine = flows[lane];
+                    message.key = mine[offered[lane] % mine.size()].pack();
+                }
                 b.send(lane, message);
                 message.lookup = false;
                 message.side = 1;
@@ -1010,6 +1017,133 @@ struct LineRate {
         }
     }
 };
+
+// An insert whose path moves a flow that is looked up at line rate. The move waits while its source
+// slot is in the in-flight table, and each lookup keeps the slot there from its M2 until its state
+// write reaches the command FIFO. The insert must still be made within the 1,140 cycles that the hold
+// limit leaves it, with the source flow on one port, on both of its ports, and with every port at line
+// rate, where write groups keep each state write queued longest, at eight phases between its ports.
+void case_move_held(uint64_t seed)
+{
+    struct Load {
+        uint8_t source_lanes;
+        uint8_t other_lanes;
+        double phase;   // of lane 1's frames against lane 0's
+    };
+    std::vector<Load> loads = {{0x01, 0x00, 6.3}, {0x03, 0x00, 6.3}, {0x03, 0x00, 25.2}, {0x03, 0x3c, 25.2}};
+    for (int step = 0; step < 8; step++)
+        loads.push_back({0x03, 0xfc, 6.3 * step});
+    constexpr uint64_t INSERT_BUDGET = 1140;
+    constexpr uint64_t TRAFFIC = 20000;
+    constexpr int SYN_LANE = 6;
+
+    for (const Load& load : loads) {
+        Setup s(seed);
+        s.use_model = false;
+        s.b.sram.latency_min = 12;
+        s.b.sram.latency_max = 30;
+        s.b.sram.command_ready = 0.9;
+        if (!s.begin())
+            return;
+        ngh::FlowHash hash(s.b.config.hash_seed);
+        ngh::FlowKey fresh = tcp_flow(s.b, SYN_LANE / 2);
+        ngh::HashResult target = hash.hash(fresh);
+
+        // both buckets of the new flow full, so the search moves primary position 0 first
+        std::vector<ngh::FlowKey> residents;
+        for (int bucket = 0; bucket < 2; bucket++) {
+            uint32_t wanted = bucket ? target.i2 : target.i1;
+            for (int position = 0; position < 4; position++) {
+                ngh::FlowKey key;
+                do
+                    key = tcp_flow(s.b);
+                while (hash.hash(key).i1 != wanted);
+                s.place(established(key), ngh::slot_index(wanted, position));
+                residents.push_back(key);
+            }
+        }
+
+        LineRate traffic;
+        traffic.lanes = uint8_t(load.source_lanes | load.other_lanes | 1 << SYN_LANE);
+        for (int lane = 0; lane < ngh::PORTS; lane++) {
+            if (load.source_lanes >> lane & 1) {
+                traffic.flows[lane] = {residents[0]};
+            } else if (load.other_lanes >> lane & 1) {
+                ngh::FlowKey key;
+                uint32_t bucket;
+                do {
+                    key = tcp_flow(s.b, lane / 2);
+                    bucket = hash.hash(key).i1;
+                } while (bucket == target.i1 || bucket == target.i2 || bucket == hash.hash(residents[0]).i2);
+                s.place(established(key), ngh::slot_index(bucket, 0));
+                traffic.flows[lane] = {key};
+            }
+            traffic.next_frame[lane] = double(s.b.cycle) + (lane == 1 ? load.phase : lane * 6.3);
+        }
+
+        uint64_t moved = 0, answered = 0;
+        int code = -1;
+        uint8_t syn_tag = 0;
+        bool syn_sent = false;
+        auto after = s.b.after_edge;
+        s.b.after_edge = [&] {
+            after();
+            if (!moved && (s.b.events() >> EVENT_MOVE & 1))
+                moved = s.b.cycle;
+            if (syn_sent && code < 0 && s.b.verdict_valid[SYN_LANE] && (s.b.verdict[SYN_LANE] >> 5) == syn_tag) {
+                code = s.b.verdict[SYN_LANE] & 7;
+                answered = s.b.cycle;
+            }
+        };
+
+        // the traffic settles, then the new flow's first frame takes a frame time of its lane
+        for (int i = 0; i < 2000; i++) {
+            traffic.step(s.b);
+            s.b.step();
+        }
+        Message syn;
+        syn.key = fresh.pack();
+        syn.tcp_flags = ngh::TCP_SYN;
+        traffic.injected[SYN_LANE].push_back(syn);
+        syn_tag = traffic.next_tag[SYN_LANE] & 0x7f;
+        syn_sent = true;
+        uint64_t ended = uint64_t(std::max(traffic.next_frame[SYN_LANE], double(s.b.cycle))) + 39;
+        for (uint64_t i = 0; i < TRAFFIC && code < 0; i++) {
+            traffic.step(s.b);
+            s.b.step();
+        }
+        int during = code;
+        uint64_t waited = during >= 0 ? answered - ended : 0;
+        uint64_t move_at = moved ? moved - ended : 0;
+
+        // the traffic stops, and its frames end
+        traffic.next_frame.fill(1e18);
+        for (int i = 0; i < 200; i++) {
+            traffic.step(s.b);
+            s.b.step();
+        }
+        s.b.run(3000);
+        if (during >= 0)
+            std::printf("move-held: source lanes %02x, other lanes %02x, phase %.1f: insert answered %llu cycles after "
+                        "the good end, move %llu\n",
+                        load.source_lanes, load.other_lanes, load.phase, (unsigned long long)waited,
+                        (unsigned long long)move_at);
+        else
+            std::printf("move-held: source lanes %02x, other lanes %02x, phase %.1f: no insert in %llu cycles of "
+                        "traffic, then %s\n",
+                        load.source_lanes, load.other_lanes, load.phase, (unsigned long long)TRAFFIC,
+                        code >= 0 ? "answered once the traffic stopped" : "never answered");
+        checks.check(during == ngh::V_FWD_NEW && waited <= INSERT_BUDGET, "move-held",
+                     "source lanes %02x, other lanes %02x, phase %.1f: verdict %d %llu cycles after the good end, "
+                     "budget %llu",
+                     load.source_lanes, load.other_lanes, load.phase, during, (unsigned long long)waited,
+                     (unsigned long long)INSERT_BUDGET);
+        checks.check(code == ngh::V_FWD_NEW && moved != 0 && s.b.top->flows_in_use == 1, "move",
+                     "source lanes %02x: verdict %d after the traffic, %u flows inserted", load.source_lanes, code,
+                     s.b.top->flows_in_use);
+        s.end("move-held");
+    }
+}
 
 struct Cadence {
     double pick_to_decision = 0;
@@ -1359,6 +1493,11 @@ void case_release_kinds(uint64_t seed)
             checks.check(s.run.code(lane, first) >= 0 && s.run.code(lane ^ 1, second) >= 0, "release-kinds",
                          "%s, offset %d: verdicts %d and %d", kinds[kind], offset, s.run.code(lane, first),
                          s.run.code(lane ^ 1, second));
+
+            // the good second frame either keeps the entry alive or opens a new one after the abandon
+            if (kind == 1)
+                checks.check(s.run.code(lane ^ 1, second) == ngh::V_FWD_NEW, "abandon-good",
+                             "offset %d: the good second frame got %d", offset, s.run.code(lane ^ 1, second));
         }
         s.end("release-kinds");
     }
@@ -1580,6 +1719,73 @@ const char* verdict_text(int code)
     return code < 0 ? "none" : ngh::verdict_name(uint8_t(code));
 }
 
+// An ACK of the other side meets its flow at every offset after the flow's age check reaches M1. The
+// flow is inserted in bucket 0, so its age check follows the tick within a few cycles. A lookup that meets
+// the age check's lock must not hit a flow that the age commit then deletes: a hit keeps the flow,
+// and a miss leaves it deleted and exported once.
+void case_age_lookup(uint64_t seed)
+{
+    int met = 0;
+    for (int offset = 0; offset < 40; offset++) {
+        Setup s(seed);
+        s.b.config.timeout_est = 2;
+        s.b.config.timeout_tcp = 2;
+        if (!s.begin())
+            return;
+        ngh::FlowHash hash;
+        ngh::FlowKey flow;
+        do
+            flow = tcp_flow(s.b);
+        while (hash.hash(flow.pack()).i1 != 0);
+        Message syn = s.run.lookup(0, flow, ngh::TCP_SYN);
+        s.run.end(0, syn, true);
+        Message answer = s.run.lookup(1, flow, ngh::TCP_SYN | ngh::TCP_ACK);
+        s.run.end(1, answer, true, 600);
+
+        uint64_t age_seen = 0, commit_seen = 0, lookup_seen = 0;
+        auto observe = s.b.after_edge;
+        s.b.after_edge = [&] {
+            observe();
+            if (!s.b.match_valid)
+                return;
+            if (s.b.match_op.kind == PO_AGE && !age_seen)
+                age_seen = s.b.cycle;
+            else if (s.b.match_op.kind == PO_AGE_COMMIT && !commit_seen)
+                commit_seen = s.b.cycle;
+            else if (s.b.match_op.kind == PO_LOOKUP && s.b.match_op.request.key == flow.pack() && !lookup_seen)
+                lookup_seen = s.b.cycle;
+        };
+        s.b.now = 6;
+        s.b.tick = true;
+        s.b.step();
+        s.b.tick = false;
+        for (int i = 0; i < 2000 && !age_seen; i++)
+            s.b.step();
+        s.b.run(uint64_t(offset));
+
+        Message ack = s.run.lookup(1, flow, ngh::TCP_ACK, 0);
+        s.run.end(1, ack, true, 0);
+        auto* r = s.b.root();
+        for (int i = 0; i < 400000 && (r->flow_engine_pipe__DOT__sweep__DOT__busy || i < 10); i++)
+            s.b.step();
+        settle(s.b);
+
+        int code = s.run.code(1, ack);
+        bool kept = s.b.top->flows_in_use == 1 && s.b.exports == 0;
+        bool deleted = s.b.top->flows_in_use == 0 && s.b.exports == 1;
+        checks.check(age_seen && (code == ngh::V_FWD_HIT ? kept : code == ngh::V_DROP_NOSTATE && deleted), "age-lookup",
+                     "offset %d: ACK %s, %u flows, %llu exports", offset, verdict_text(code), s.b.top->flows_in_use,
+                     (unsigned long long)s.b.exports);
+        std::printf("age-lookup: offset %d, ACK %s at M1 %lld cycles after the age check and %lld before its commit, "
+                    "%u flows, %llu exports\n", offset, verdict_text(code), (long long)(lookup_seen - age_seen),
+                    (long long)(commit_seen - lookup_seen), s.b.top->flows_in_use, (unsigned long long)s.b.exports);
+        if (lookup_seen && commit_seen > lookup_seen)
+            met++;
+        s.end("age-lookup");
+    }
+    checks.check(met > 0, "age-lookup", "no ACK reached M1 between the age check and its commit");
+}
+
 // A lane's newer lookup behind its older RST of the same flow, whose delete waits behind the
 // other side's hold, once picked right behind the RST and once after the RST's end status. The newer
 // frame must go round until the RST has deleted the flow, and then miss.
@@ -1691,6 +1897,8 @@ void case_rst_blocks_lane(uint64_t seed)
     checks.check(s.run.code(0, other) == ngh::V_FWD_HIT && wait >= 0 && wait <= 60, "rst-blocks-lane",
                  "RST %s, frame of another flow %s after %lld cycles", verdict_text(s.run.code(0, reset)),
                  verdict_text(s.run.code(0, other)), wait);
+    std::printf("rst-blocks-lane: RST %s, frame of another flow %s after %lld cycles\n",
+                verdict_text(s.run.code(0, reset)), verdict_text(s.run.code(0, other)), wait);
     s.end("rst-blocks-lane");
 }
 
@@ -1747,6 +1955,9 @@ void case_miss_holds_hit(uint64_t seed)
                      "%llu false positives, older %s after %lld cycles, newer %s after %lld, the next frame %s after %lld",
                      (unsigned long long)false_positives, verdict_text(s.run.code(0, older)), older_wait,
                      verdict_text(s.run.code(0, newer)), newer_wait, verdict_text(s.run.code(0, next)), third_wait);
+        std::printf("miss-holds-hit: %llu false positives, older %s after %lld cycles, newer %s after %lld, next %s after %lld\n",
+                    (unsigned long long)false_positives, verdict_text(s.run.code(0, older)), older_wait,
+                    verdict_text(s.run.code(0, newer)), newer_wait, verdict_text(s.run.code(0, next)), third_wait);
     }
     s.end("miss-holds-hit");
 }
@@ -2277,6 +2488,7 @@ int main(int argc, char** argv)
         {"takeover-win", [&] { case_takeover_window(seed + 16); }},
         {"queued-write", [&] { case_queued_write(seed + 46); }},
         {"rst-age", [&] { case_rst_age(seed + 47); }},
+        {"age-lookup", [&] { case_age_lookup(seed + 50); }},
         {"rst-newer", [&] { case_rst_newer(seed + 48); }},
         {"hold-newer", [&] { case_hold_newer(seed + 49); }},
         {"miss-holds-hit", [&] { case_miss_holds_hit(seed + 50); }},
@@ -2291,6 +2503,7 @@ int main(int argc, char** argv)
         {"delete-races-move", [&] { case_delete_move(seed + 25); }},
         {"aging", [&] { case_aging(seed + 13); }},
         {"move", [&] { case_move(seed + 14); }},
+        {"move-held", [&] { case_move_held(seed + 48); }},
         {"flows-permit", [&] { case_flows(seed + 8, 24, 60000, ~0ull, "flows-permit"); }},
         {"flows-deny", [&] { case_flows(seed + 9, 24, 60000, 0x2, "flows-deny"); }},
         {"flows-epoch", [&] { case_flows(seed + 10, 24, 60000, 0x2, "flows-epoch", 0.0002); }},

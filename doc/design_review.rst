@@ -338,6 +338,67 @@ names a planted variant of the Murphi models, the models check the fix.
      - engine case of a deny record met from the other side while the slot is busy
      - open: built; engine case deny-other-side of make pipe-engine-test passes on commit 0071999; the top-level case is not run on the pipelined engine
 
+The changes made after that to bring the pipelined engine and the lanes
+towards their targets were reviewed in the same way, apart from their design
+work, by working concrete cases through them and running the cases that a
+bench could reach: the lane egress's release wait, the two undecided lookups
+per lane, rst_open and the abandon wait. Rows 50 to 54 are the findings.
+Rows 53 and 54 are worked from the figures of existing runs and not run.
+Rows 55 and 56 came from the top-level testbench run on the pipelined engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 50
+     - Frames on one port: an established frame, a released frame X of another flow, a long established frame that holds the wire for 680 cycles while X waits, X dropped at the hold limit, then an RST of flow F (a hit) and the SYN that reopens F (released). The release wait count stays at its limit after X's hold drop, so the SYN is taken ahead of every established frame, its own flow's RST included, and leaves first (wire order 0, 2, 4, 3).
+     - serious
+     - The release wait passes only established frames of other flow hashes, and the count restarts on a hold drop or a bad end.
+     - lane test test_release_wait_order
+     - fixed: the release wait passes only established frames of other flow hashes and restarts when a released frame leaves; lane tests test_release_wait_order, after a hold drop and after a bad end pass (make lane-test, commit 09e8adf), plants release_wait_passes_own_flow and release_wait_kept_after_drop caught; no top-level case sends an RST and at once a SYN of the same tuple
+   * - 51
+     - Lane 0 sends a first frame whose lookup meets two false positives and then misses, then two frames of established flows 50 cycles apart. verdict_places holds the newer hits back until the older frame's verdict comes from the new-flow unit, and no lookup of the lane is picked meanwhile. Both hits reach the lane 236 and 237 cycles after their send, beyond LATENCY_LIMIT (126 cycles); under a flood the wait is the classifier's 3,360 cycles.
+     - serious
+     - A newer verdict is held back only behind an older lookup of the same flow.
+     - engine case miss-holds-hit
+     - fixed: miss-holds-hit passes with both hits after 56 cycles (make pipe-engine-test, commit d14980b), plant places-any-flow caught; the Murphi message model was not rerun for the narrowed rule
+   * - 52
+     - Lane 1's first answering frame holds flow F for 600 cycles. Lane 0 sends an RST of F and then a frame of another established flow. rst_open sends every lookup of lane 0 round behind the RST, so the other flow's frame gets its hit 630 cycles after its send; behind a 1,518-byte frame about 18 frames of 64 bytes miss 2 µs.
+     - serious
+     - rst_open holds back only a newer lookup of the RST's own flow.
+     - engine case rst-blocks-lane
+     - fixed: rst-blocks-lane passes, the other flow answered after 42 cycles, and rst-newer still passes (commit d14980b), plant rst-open-any-flow caught; the Murphi message model was not rerun for the narrowed rule
+   * - 53
+     - A new UDP flow sends a burst of four frames on a port that receives back to back, while new flows arrive on every port (classifier wait 3,360 cycles). Each released frame of the burst may wait 512 cycles behind the one before, so the third frame needs 3,360 + 3 × 512 cycles plus the insert and the wire, beyond the 1,140 cycles that the Hold limit section leaves, and is lost at the hold limit. Worked from the figures, not run.
+     - minor
+     - none yet; the specification names the burst of one new flow as open (Hold limit)
+     - top-level case with bursts of new flows on one back-to-back port under a flood on the others, counting DROP_HOLD
+     - open: not run
+   * - 54
+     - move-held with all eight lanes at line rate (engine testbench, PIPE_SEED 6): the insert is answered 2,242 cycles after the new flow's good end, because lookups of the moved flow keep its source slot in flight. With the classifier's 3,360 cycles under a flood the first frame waits 5,602 cycles, beyond HOLD_LIMIT. Worked from the case's figures.
+     - serious
+     - A retried move or insert marks its entry so that lookups that meet it go round and its queued writes drain (proposed, not built).
+     - engine case move-held with new flows on every port, checking the first frame against HOLD_LIMIT
+     - open: move-held is a listed miss
+   * - 55
+     - An age check locks a slot and reads its record, and an RST lookup of the flow meets the lock and becomes a compare job behind that read. RW finds the record expired and takes LOCK_DELETE, then the RST job reaches RW under that lock and gets V_FWD_HIT, and the age commit deletes the flow it has just answered. The model keeps the flow (top-level case cx_rst_waits_age on the pipelined engine, slot 0x01c58). A job that reaches RW after the commit hits a flow the model has deleted.
+     - serious
+     - A lookup job not yet answered goes round without a verdict if its entry holds LOCK_AGE or LOCK_DELETE or a delete has cleared its slot, and misses after the clear.
+     - engine case age-lookup (40 timing offsets); top-level case cx_rst_waits_age on the pipelined engine
+     - fixed: age-lookup passes at every offset, 21 of which hit a deleted flow before (commit 728867d), plants age-delete-answered and cleared-slot-answered caught; cx_rst_waits_age passes with make tb-smoke ENGINE=pipelined on 7b880e3 (runs/age-delete-lookup.md)
+   * - 56
+     - preload_95 at full length on the pipelined engine: the new-flow unit offers the lowest-numbered ready pending entry, not the oldest. A miss at cycle 59,080 on port 0 waits until 63,587 behind 31 other offers and 48 moves, and its frame is dropped at the hold limit.
+     - serious
+     - Ready entries are offered in the order they became ready.
+     - top-level case preload_95 at full length on the pipelined engine; engine case of a low-numbered entry overtaking an older one
+     - STATUS56
+
 Changes reviewed after the plan
 ===============================
 
@@ -382,5 +443,5 @@ shows it. Each fix is written into the specification, and each row names the
 test or run that will show the fix works. Rows 1 to 13 come from the review of
 the plan and rows 14 to 19 from the review of the fixed plan. Later work that
 changes the architecture is reviewed the same way and adds rows, as rows 31
-to 47 do for the pipelined engine. Rows 48 and 49 came later from the
+to 47 and 50 to 56 do for the pipelined engine. Rows 48 and 49 came later from the
 top-level case of new-flow floods on all eight ports.

@@ -94,6 +94,15 @@ module new_flow_unit
   endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [(1 << PENDING_W)-1:0] first_of_step(lowest_step_t step);
+    logic [7:0]                  lower;
+    logic [(1 << PENDING_W)-1:0] first;
+    lower = '0;
+    for (int g = 1; g < 8; g++) lower[g] = lower[g - 1] || step.groups[g - 1];
+    for (int g = 0; g < 8; g++) first[8 * g +: 8] = step.lowest[8 * g +: 8] & {8{!lower[g]}};
+    return first;
+  endfunction
+
   function automatic logic [PENDING_W-1:0] index_of_step(lowest_step_t step);
     logic [2:0] group;
     group = '0;
@@ -886,7 +895,7 @@ module new_flow_unit
     end
   end
 
-  // offer of the lowest ready entry; an entry whose port is at its cap is released when maintenance
+  // offer of the oldest ready entry; an entry whose port is at its cap is released when maintenance
   // would have taken it
 
   logic [PENDING-1:0]   ready;
@@ -903,11 +912,71 @@ module new_flow_unit
   // frame to an epoch removal is not offered until the removal queue is empty, because the removal may
   // be its last good frame.
   assign ready         = pending_valid & classified_flag & any_good & ~reserved & ~(replace & ~permit) & ~removal_hold;
-  lowest_step_t ready_step;
+
+  // Ready entries join a queue in the order they become ready, and the offer is made from its head.
+  // An entry has one place at most, marked by its queued flag, so 64 places never overflow. A head
+  // that has stopped being ready (taken, released or held for an epoch removal) is dropped, and its
+  // entry joins at the tail again once it is ready.
+  logic [PENDING-1:0]   queued, ready_seen, joining_one_hot, head_one_hot;
+  logic [PENDING_W-1:0] joining, head;
+  logic [PENDING_W:0]   queue_write, queue_read;
+  logic [PENDING_W-1:0] queue_ram [PENDING];
+  logic                 joining_valid, queue_join, queue_cleared, head_valid, head_drop, head_load, queue_filled;
+  lowest_step_t         ready_step;
+
+  // entries that became ready in the same cycle join lowest first
+  always_ff @(posedge clk) begin
+    ready_step      <= lowest_in_groups(ready & ~queued);
+    joining         <= index_of_step(ready_step);
+    joining_one_hot <= first_of_step(ready_step);
+    ready_seen      <= ready;
+  end
+
+  // The pick trails the queued flags by two cycles, so an entry that has just joined is found again
+  // and refused here. The pick made from the flags before a clear is refused as well.
+  always_ff @(posedge clk) begin
+    queue_cleared <= rst || clear;
+    if (rst || clear) joining_valid <= 1'b0;
+    else              joining_valid <= ready_step.groups != '0 && !queue_cleared;
+  end
+
+  assign queue_join = joining_valid && (joining_one_hot & queued) == '0;
+
+  // the head is dropped on the ready flags of the cycle before, to keep the flag product off the load
+  assign queue_filled = queue_write != queue_read;
+  assign head_drop    = head_valid && (head_one_hot & ready_seen) == '0;
+  assign head_load    = queue_filled && (!head_valid || head_drop);
 
   always_ff @(posedge clk) begin
-    ready_step <= lowest_in_groups(ready);
+    if (queue_join) queue_ram[queue_write[PENDING_W-1:0]] <= joining;
   end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      queued      <= '0;
+      queue_write <= '0;
+      queue_read  <= '0;
+      head_valid  <= 1'b0;
+    end else begin
+      for (int p = 0; p < PENDING; p++) begin
+        if (head_drop && head_one_hot[p]) queued[p] <= 1'b0;
+        if (queue_join && joining_one_hot[p]) queued[p] <= 1'b1;
+      end
+      if (queue_join) queue_write <= queue_write + 1'b1;
+      if (head_load)  queue_read  <= queue_read + 1'b1;
+      if (head_load)      head_valid <= 1'b1;
+      else if (head_drop) head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head         <= queue_ram[queue_read[PENDING_W-1:0]];
+      head_one_hot <= PENDING'(1) << queue_ram[queue_read[PENDING_W-1:0]];
+    end
+  end
+
+  assign offer_index = head;
 
   // The loaded entry is checked against the ready flags and copied into the offer register, which
   // holds it for one cycle. The fields loaded for an entry are dropped when it is released, so they
@@ -918,7 +987,7 @@ module new_flow_unit
   // a read in the cycle its entry was created returns the old word
   assign read_stale = last_valid && last_index == offer_read_index;
 
-  assign offer_live = offer_loaded && offer_loaded_index == offer_index && ready[offer_loaded_index] &&
+  assign offer_live = offer_loaded && head_valid && offer_loaded_index == offer_index && ready[offer_loaded_index] &&
                       !candidate_cap.valid && !going(offer_loaded_index);
 
   answer_t offer_answer;
@@ -1321,8 +1390,6 @@ module new_flow_unit
   end
 
   always_ff @(posedge clk) begin
-    offer_index <= index_of_step(ready_step);
-
     // The searched fields of the next free entry are written in every cycle, since nothing reads them
     // before it is valid, so only the valid flag and the generation wait for the create decision.
     for (int p = 0; p < PENDING; p++) begin
@@ -1373,6 +1440,7 @@ module new_flow_unit
       assert (!n3_visible || (pending_valid[n3.pending] && generation[n3.pending] == n3.generation))
         else $error("visibility of entry %0d that is not pending", n3.pending);
       assert (removal_write - removal_read <= (REMOVAL_W + 1)'(REMOVALS)) else $error("removal queue overflow");
+      assert (queue_write - queue_read <= (PENDING_W + 1)'(PENDING)) else $error("ready queue overflow");
       assert (!(insert_failed_valid && candidate_failed.valid && !grant_failed && check_failed))
         else $error("failed insert while the last one waits for its release");
       assert (!count_step_valid || count_step.created || count_step.append || count_base.open != '0 ||

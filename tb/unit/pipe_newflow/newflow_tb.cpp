@@ -56,7 +56,7 @@ const std::vector<std::string> ROWS = {
     "release failed insert", "release cap", "release deny", "attach in release window",
     "handover in window", "handover after tail", "handover linked to live tail", "closed", "epoch",
     "epoch removal", "abandon after removal", "takeover miss", "takeover handover", "takeover other dropped",
-    "entry reused", "idle after takeover", "late end of a freed attachment",
+    "entry reused", "idle after takeover", "late end of a freed attachment", "offer ahead of a lower entry",
 };
 
 void row(const char* name) { rows[name]++; }
@@ -168,6 +168,7 @@ public:
         top = new Vnewflow_bench;
         for (int& r : last_ready)
             r = -1000;
+        clear_order();
         top->port_zone = 0;
         for (int p = 0; p < 8; p++) {
             zone[p] = between(0, 7);
@@ -573,6 +574,7 @@ public:
         observe_made();
         observe_create();
         take_snapshot();
+        track_order();
         track_due();
         walk_lists();
         if (trace) {
@@ -1107,6 +1109,8 @@ public:
                 e.generation = top->offer_generation;
             check(e.generation == int(top->offer_generation), "offer fields", "cycle %d: generation", cycle);
             if (top->offer_take) {
+                check_order(id);
+                order_rise[id] = -1;
                 e.reserved = true;
                 row("offer taken");
                 take_insert(id);
@@ -1154,6 +1158,67 @@ public:
 
     std::map<int, std::pair<int, int>> walk_head;
     int unanswered_takes = 0;
+
+    // Offer order, taken from the unit's own ready flags. An entry joins the ready queue two cycles
+    // after its flag rises, and a burst of entries that became ready together joins lowest first, one
+    // every three cycles. An entry may therefore pass one that became ready earlier only by up to
+    // JOIN_SLACK plus three cycles for each flag that rose since ORDER_WINDOW before the older one.
+    static constexpr int JOIN_SLACK = 4, ORDER_WINDOW = 3 * PENDING;
+    int ready_rise[PENDING], order_rise[PENDING];
+    std::deque<int> rises;
+    uint64_t ready_before = 0;
+
+    void clear_order()
+    {
+        for (int id = 0; id < PENDING; id++)
+            ready_rise[id] = order_rise[id] = -1;
+        rises.clear();
+        ready_before = 0;
+    }
+
+    // An entry that stops being ready away from the head keeps its place, and so can a released entry
+    // that is created again, so the offered entry is taken at its earliest rise since its last take,
+    // and the waiting one at its latest.
+    void track_order()
+    {
+        uint64_t flags = top->ready_flags;
+        for (int id = 0; id < PENDING; id++) {
+            bool now = flags >> id & 1, before = ready_before >> id & 1;
+            if (now && !before) {
+                ready_rise[id] = cycle;
+                if (order_rise[id] < 0)
+                    order_rise[id] = cycle;
+                rises.push_back(cycle);
+            }
+            if (!now)
+                ready_rise[id] = -1;
+        }
+        ready_before = flags;
+        while (!rises.empty() && rises.front() < cycle - 4 * ORDER_WINDOW - 1000)
+            rises.pop_front();
+    }
+
+    void check_order(int id)
+    {
+        int offered = order_rise[id] >= 0 ? order_rise[id] : cycle;
+        bool passed_lower = false;
+        for (int j = 0; j < PENDING; j++) {
+            if (j == id || ready_rise[j] < 0)
+                continue;
+            if (j < id && ready_rise[j] > offered)
+                passed_lower = true;
+            if (ready_rise[j] >= offered)
+                continue;
+            int risen = 0;
+            for (int r : rises)
+                risen += r >= ready_rise[j] - ORDER_WINDOW && r <= offered;
+            check(offered - ready_rise[j] <= JOIN_SLACK + 3 * risen, "offer order",
+                  "cycle %d: entry %d (ready since %d) offered while entry %d waits, ready since %d, %d rises between",
+                  cycle, id, offered, j, ready_rise[j], risen);
+        }
+        if (passed_lower)
+            row("offer ahead of a lower entry");
+    }
 
     std::array<uint32_t, 4> offer_key_words()
     {
@@ -1427,6 +1492,7 @@ public:
         epoch_lane = -1;
         insert_failed_at = -1;
         takeover = false;
+        clear_order();
     }
 
 public:

@@ -40,6 +40,10 @@ PLANTS = [
      "&&\n                         !released_one_hot[p];", ";", "create request"),
     ("offer-ignores-removal",
      "& ~(replace & ~permit) & ~removal_hold;", "& ~(replace & ~permit);", "offer of a ready entry"),
+    # the lowest ready entry offered, as before the ready queue
+    ("offer-lowest-first",
+     ("lowest_in_groups(ready & ~queued)", "assign offer_index = head;", "offer_loaded && head_valid &&"),
+     ("lowest_in_groups(ready)", "assign offer_index = joining;", "offer_loaded &&"), "offer order"),
 ]
 
 
@@ -52,9 +56,12 @@ def run(plant):
         shutil.copytree(os.path.join(ROOT, item), os.path.join(tree, item))
     path = os.path.join(tree, RTL)
     text = open(path).read()
-    if text.count(old) != 1:
-        return name, "NOT APPLIED", expected, ""
-    open(path, "w").write(text.replace(old, new))
+    olds, news = (old, new) if isinstance(old, tuple) else ((old,), (new,))
+    for before, after in zip(olds, news):
+        if text.count(before) != 1:
+            return name, "NOT APPLIED", expected, ""
+        text = text.replace(before, after)
+    open(path, "w").write(text)
     if expected is None:
         return name, "equivalent", "-", ""
     os.makedirs(os.path.join(tree, "out"))

@@ -921,7 +921,9 @@ module new_flow_unit
   logic [PENDING_W-1:0] joining, head;
   logic [PENDING_W:0]   queue_write, queue_read;
   logic [PENDING_W-1:0] queue_ram [PENDING];
-  logic                 joining_valid, queue_join, queue_cleared, head_valid, head_drop, head_load, queue_filled;
+  logic [PENDING_W-1:0] joined_1, joined_2;
+  logic                 joining_valid, queue_join, queue_cleared, joined_valid_1, joined_valid_2;
+  logic                 head_valid, head_drop, head_load, queue_filled;
   lowest_step_t         ready_step;
 
   // entries that became ready in the same cycle join lowest first
@@ -932,15 +934,25 @@ module new_flow_unit
     ready_seen      <= ready;
   end
 
-  // The pick trails the queued flags by two cycles, so an entry that has just joined is found again
-  // and refused here. The pick made from the flags before a clear is refused as well.
+  // The pick is made from the queued flags of two cycles ago, so it is compared with the two joins
+  // since, which it cannot see. The pick made from the flags before a clear is refused as well.
   always_ff @(posedge clk) begin
     queue_cleared <= rst || clear;
-    if (rst || clear) joining_valid <= 1'b0;
-    else              joining_valid <= ready_step.groups != '0 && !queue_cleared;
+    if (rst || clear) begin
+      joining_valid  <= 1'b0;
+      joined_valid_1 <= 1'b0;
+      joined_valid_2 <= 1'b0;
+    end else begin
+      joining_valid  <= ready_step.groups != '0 && !queue_cleared;
+      joined_valid_1 <= queue_join;
+      joined_valid_2 <= joined_valid_1;
+    end
+    joined_1 <= joining;
+    joined_2 <= joined_1;
   end
 
-  assign queue_join = joining_valid && (joining_one_hot & queued) == '0;
+  assign queue_join = joining_valid && !(joined_valid_1 && joined_1 == joining) &&
+                      !(joined_valid_2 && joined_2 == joining);
 
   // the head is dropped on the ready flags of the cycle before, to keep the flag product off the load
   assign queue_filled = queue_write != queue_read;
@@ -1441,6 +1453,7 @@ module new_flow_unit
         else $error("visibility of entry %0d that is not pending", n3.pending);
       assert (removal_write - removal_read <= (REMOVAL_W + 1)'(REMOVALS)) else $error("removal queue overflow");
       assert (queue_write - queue_read <= (PENDING_W + 1)'(PENDING)) else $error("ready queue overflow");
+      assert (!queue_join || !queued[joining]) else $error("entry %0d joins the ready queue twice", joining);
       assert (!(insert_failed_valid && candidate_failed.valid && !grant_failed && check_failed))
         else $error("failed insert while the last one waits for its release");
       assert (!count_step_valid || count_step.created || count_step.append || count_base.open != '0 ||

@@ -1454,6 +1454,76 @@ void case_takeover_window(uint64_t seed)
 // for the walk of 30 frames attached while the classifier was held
 // opens a replacing entry, which waits for the lock and takes its port's only share, so a first frame
 // of another flow from that port right behind it gets V_DROP_CAP
+// Entry 7 becomes ready while entry 6 is offered, and entries 0 and 1 a few cycles later. Every later
+// take sends the end status of the next lower entry, so a lower entry than 7 is ready whenever
+// maintenance takes one. The inserts must follow the order in which the entries became ready.
+void case_offer_order(uint64_t seed)
+{
+    Setup s(seed);
+    s.b.sram.latency_min = s.b.sram.latency_max = 30;
+    if (!s.begin())
+        return;
+    std::vector<int> risen, taken;
+    std::vector<uint64_t> risen_cycle, taken_cycle;
+    uint64_t ready_before = 0;
+    auto observe = s.b.after_edge;
+    s.b.after_edge = [&] {
+        observe();
+        auto* r = s.b.root();
+        uint64_t ready = r->flow_engine_pipe__DOT__new_flow__DOT__ready;
+        for (int id = 0; id < 64; id++)
+            if ((ready >> id & 1) && !(ready_before >> id & 1)) {
+                risen.push_back(id);
+                risen_cycle.push_back(s.b.cycle);
+            }
+        ready_before = ready;
+        if (r->flow_engine_pipe__DOT__new_flow__DOT__offer_taken) {
+            taken.push_back(__builtin_ctzll(r->flow_engine_pipe__DOT__new_flow__DOT__offer_one_hot));
+            taken_cycle.push_back(s.b.cycle);
+        }
+    };
+    auto wait_for = [&](const std::function<bool()>& done) {
+        for (int i = 0; i < 5000 && !done(); i++)
+            s.b.step();
+    };
+
+    // entries 0 to 7, one on each lane, classified with no frame ended
+    std::array<Message, ngh::PORTS> first;
+    for (int lane = 0; lane < ngh::PORTS; lane++)
+        first[lane] = s.run.lookup(lane, tcp_flow(s.b, lane / 2), ngh::TCP_SYN, 60);
+    s.b.run(200);
+
+    s.run.end(6, first[6], true, 0);
+    wait_for([&] { return !risen.empty(); });
+    s.run.end(7, first[7], true, 4);
+    s.run.end(0, first[0], true, 0);
+    s.run.end(1, first[1], true, 0);
+    for (int lane = 2; lane < 6; lane++) {
+        wait_for([&] { return taken.size() >= size_t(lane); });
+        s.run.end(lane, first[lane], true, 0);
+    }
+    s.run.sent(3000);
+
+    auto list = [](const std::vector<int>& entries) {
+        std::string text;
+        for (int id : entries)
+            text += (text.empty() ? "" : " ") + std::to_string(id);
+        return text;
+    };
+    int forwarded = 0;
+    for (int lane = 0; lane < ngh::PORTS; lane++)
+        forwarded += s.run.code(lane, first[lane]) == ngh::V_FWD_NEW;
+    std::string when;
+    for (size_t k = 0; k < risen.size() && k < taken_cycle.size(); k++)
+        when += " " + std::to_string(risen_cycle[k] - risen_cycle[0]) + "/" + std::to_string(taken_cycle[k] - risen_cycle[0]);
+    std::printf("offer-order: ready %s, taken %s, cycles of each ready and take after the first ready%s\n",
+                list(risen).c_str(), list(taken).c_str(), when.c_str());
+    checks.check(risen.size() == 8 && taken == risen && forwarded == 8, "offer-order",
+                 "entries ready in the order %s, taken in the order %s, %d of 8 frames V_FWD_NEW", list(risen).c_str(),
+                 list(taken).c_str(), forwarded);
+    s.end("offer-order");
+}
+
 void case_replace_waits(uint64_t seed)
 {
     Setup s(seed, 0x2);
@@ -2181,6 +2251,7 @@ int main(int argc, char** argv)
         {"epoch-attached", [&] { case_epoch_attached(seed + 38); }},
         {"takeover-insert", [&] { case_takeover_insert(seed + 39); }},
         {"replace-waits", [&] { case_replace_waits(seed + 40); }},
+        {"offer-order", [&] { case_offer_order(seed + 62); }},
         {"write-groups", [&] { case_write_groups(seed + 41); }},
         {"walk-lane", [&] { case_walk_lane(seed + 42); }},
         {"release-kinds", [&] { case_release_kinds(seed + 43); }},

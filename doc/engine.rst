@@ -1790,8 +1790,10 @@ is in them. A port one below its share therefore takes no second entry in
 the next cycle.
 
 An entry whose classification is known and which has a good frame is ready.
-The unit offers the lowest ready entry to maintenance when the maintenance
-register has been empty for two cycles, after the UNEST_CAP check of its
+The unit offers the ready entries to maintenance in the order they became
+ready, each when the maintenance register has been empty for two cycles, so
+the insert of a new flow waits only for the entries that were ready before
+it. The offer comes after the UNEST_CAP check of the entry's
 opener's port (see `Counters and walks`_). The two cycles let the cap flags
 take in the increase of the operation that emptied the register. An entry at
 the cap is released with V_DROP_CAP without an insert. The offer reads the
@@ -1895,13 +1897,20 @@ timing or for a case the text leaves open.
   of that cycle, and in its own cycle against the release and the count step
   that N3 or a removal starts.
   Failed inserts and entries at the cap wait in a register each.
-- The lowest ready entry is found in two registered steps, the lowest flag
-  of each group of eight and then the lowest group, and its fields are
-  loaded from the field RAM. The loaded entry is checked
+- Ready entries join a ready queue of 64 entry numbers in distributed RAM,
+  whose head waits in a register. The lowest ready entry without a place is
+  found in two registered steps, the lowest flag of each group of eight and
+  then the lowest group, and joins at the tail, so entries that become ready
+  in the same cycle join lowest first, one every three cycles. A queued flag
+  for each entry keeps it to one place. A head whose ready flag was low in
+  the cycle before is dropped, and its entry joins again once it is ready.
+  An entry held for an epoch removal away from the head keeps its place,
+  and so does a released entry created again before its old place reaches
+  the head. The head's fields are loaded from the field RAM. The loaded entry is checked
   against its ready flag and copied into the offer register, which drives
   offer. offer_valid adds the release of its own cycle, a waiting entry at
   the cap, running, the takeover and the UNEST_CAP flag of the entry's
-  port. An entry is therefore offered at the earliest five cycles after it
+  port. An entry is therefore offered at the earliest seven cycles after it
   becomes ready, and never after its release has been made.
 - An entry whose port is at its cap is released with V_DROP_CAP in a cycle
   with offer_take while it is the offered entry. Maintenance must therefore
@@ -1943,11 +1952,14 @@ classifier, maintenance and the walks, and checks the unit against a model
 of the tables above: the N3 verdicts and their cycle, the room terms, the
 classifier requests, the offers, every release against the state that
 allows it, every released list as the walks read it, handover appends and
-links, the pending deltas, the outputs at N1, the takeover and the clear. A
-directed case sends a late end status of a released frame to N1 in the
+links, the pending deltas, the outputs at N1, the takeover and the clear.
+The offer order is checked against the unit's own ready flags. An entry may
+be taken ahead of one that became ready earlier only by the join delay of
+four cycles plus three for each ready flag that rose from 192 cycles before
+the older entry's rise. A directed case sends a late end status of a released frame to N1 in the
 cycle the walk frees its attachment, with a miss that needs an attachment
-right behind it. It fails on any mismatch and on any of its 39 table rows
-not met. make pipe-newflow-plant plants twelve faults in copies of the unit
+right behind it. It fails on any mismatch and on any of its 40 table rows
+not met. make pipe-newflow-plant plants thirteen faults in copies of the unit
 and fails unless the testbench catches each. One of them, the end status
 kept when its attachment is freed in N1, is listed as equivalent, because a
 freed attachment is taken again three cycles after its free at the

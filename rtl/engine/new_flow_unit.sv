@@ -94,13 +94,11 @@ module new_flow_unit
   endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [(1 << PENDING_W)-1:0] first_of_step(lowest_step_t step);
-    logic [7:0]                  lower;
-    logic [(1 << PENDING_W)-1:0] first;
+  function automatic logic [7:0] first_group(lowest_step_t step);
+    logic [7:0] lower;
     lower = '0;
     for (int g = 1; g < 8; g++) lower[g] = lower[g - 1] || step.groups[g - 1];
-    for (int g = 0; g < 8; g++) first[8 * g +: 8] = step.lowest[8 * g +: 8] & {8{!lower[g]}};
-    return first;
+    return step.groups & ~lower;
   endfunction
 
   function automatic logic [PENDING_W-1:0] index_of_step(lowest_step_t step);
@@ -917,7 +915,8 @@ module new_flow_unit
   // An entry has one place at most, marked by its queued flag, so 64 places never overflow. A head
   // that has stopped being ready (taken, released or held for an epoch removal) is dropped, and its
   // entry joins at the tail again once it is ready.
-  logic [PENDING-1:0]   queued, ready_seen, joining_one_hot, head_one_hot;
+  logic [PENDING-1:0]   queued, ready_seen, joining_lowest, head_one_hot;
+  logic [7:0]           joining_group;
   logic [PENDING_W-1:0] joining, head;
   logic [PENDING_W:0]   queue_write, queue_read;
   logic [PENDING_W-1:0] queue_ram [PENDING];
@@ -928,10 +927,11 @@ module new_flow_unit
 
   // entries that became ready in the same cycle join lowest first
   always_ff @(posedge clk) begin
-    ready_step      <= lowest_in_groups(ready & ~queued);
-    joining         <= index_of_step(ready_step);
-    joining_one_hot <= first_of_step(ready_step);
-    ready_seen      <= ready;
+    ready_step     <= lowest_in_groups(ready & ~queued);
+    joining        <= index_of_step(ready_step);
+    joining_lowest <= ready_step.lowest;
+    joining_group  <= first_group(ready_step);
+    ready_seen     <= ready;
   end
 
   // The pick is made from the queued flags of two cycles ago, so it is compared with the two joins
@@ -972,7 +972,7 @@ module new_flow_unit
     end else begin
       for (int p = 0; p < PENDING; p++) begin
         if (head_drop && head_one_hot[p]) queued[p] <= 1'b0;
-        if (queue_join && joining_one_hot[p]) queued[p] <= 1'b1;
+        if (queue_join && joining_lowest[p] && joining_group[p / 8]) queued[p] <= 1'b1;
       end
       if (queue_join) queue_write <= queue_write + 1'b1;
       if (head_load)  queue_read  <= queue_read + 1'b1;
@@ -1440,6 +1440,11 @@ module new_flow_unit
                 !removal_valid && !removal_queued && !mark_taken && !((check_deny || check_abandon) && !takeover);
 
 `ifndef SYNTHESIS
+  logic [PENDING-1:0] joining_mask;
+
+  always_comb
+    for (int p = 0; p < PENDING; p++) joining_mask[p] = joining_lowest[p] && joining_group[p / 8];
+
   always_ff @(posedge clk) begin
     if (!rst && !clear) begin
       assert (!(event_push_match && event_push_record)) else $error("two event pushes in one cycle");
@@ -1454,6 +1459,8 @@ module new_flow_unit
       assert (removal_write - removal_read <= (REMOVAL_W + 1)'(REMOVALS)) else $error("removal queue overflow");
       assert (queue_write - queue_read <= (PENDING_W + 1)'(PENDING)) else $error("ready queue overflow");
       assert (!queue_join || !queued[joining]) else $error("entry %0d joins the ready queue twice", joining);
+      assert (!queue_join || joining_mask == PENDING'(1) << joining)
+        else $error("ready queue join of entry %0d with another one-hot", joining);
       assert (!(insert_failed_valid && candidate_failed.valid && !grant_failed && check_failed))
         else $error("failed insert while the last one waits for its release");
       assert (!count_step_valid || count_step.created || count_step.append || count_base.open != '0 ||

@@ -1,0 +1,128 @@
+# Four-state run with the pipelined engine
+
+`make icarus-xcheck ENGINE=pipelined` builds the chip with flow_engine_pipe in
+place of flow_engine (PIPELINED_ENGINE) and runs the four-state testbench of
+the one-cycle chip unchanged. Icarus 13 now elaborates every pipelined unit,
+and the run goes to its end. No control output is ever X or Z, but the
+engine stops at the first new flow and the chip forwards no frame, so the run
+fails its forwarding check. The first stall comes from new_flow_unit's
+generation RAM, which has no start value.
+
+## Cause of the rejected lines
+
+The pipelined units used forms that Icarus 13 rejects:
+
+- struct assignment patterns with member names, a syntax error;
+- a variable index ahead of the last dimension of a multi-dimensional packed
+  array, such as `state[lane][place]` inside a for loop or
+  `lane_undecided[m2_op.lane][m2_op.place]`, where Icarus asks for a constant,
+  and likewise an index into a struct member that is itself an array;
+- a conditional between enum constants assigned to an enum variable, and an
+  element of a packed array of enums, which Icarus treats as assignments
+  needing an explicit cast;
+- an assignment to a part-select of a struct member, and an indexed
+  part-select of a struct member with a variable base (`cfg.port_zone`);
+- any assignment pattern inside `?:` or assigned to an element of a packed
+  array, even a positional one;
+- `inside` in an assertion.
+
+Icarus stops with an internal assertion (netmisc.cc:382, elab_lval.cc:1406
+or elab_expr.cc:461) on several of these, so one compile shows only part of
+them. The rest were found by compiling each unit alone and stepping past each
+reported line in a copy.
+
+## Rewrites
+
+| Form | Rewrite |
+|---|---|
+| named pattern | positional pattern in the declared field order, or a concatenation inside `?:` and on packed-array elements |
+| for loop over the lanes in verdict_places | generate loop, one always block per lane for the next state and the verdict words |
+| read of one place of a row | the row is copied to a local variable (`lane_places`, `waits`, `older_lane`) and indexed there |
+| non-blocking write of one bit of a row | the rows are gathered in a blocking copy in the same order and written once (context exclusions, lane order and RST waits in match_loop), or a one-hot shift where the row was cleared just before (`place_decided`, `place_release`) |
+| member of an array element chosen by a signal | flag vectors (`unest_up`, `unest_down`) or the whole element (`share_flags`, `pending_delta`) |
+| enum select | cast to the enum type |
+| struct member part-select | a plain vector copy (`port_zones`, the lowest-flag steps) |
+
+The order of the writes is kept, so the last write of a cycle still wins.
+Verilator's width check in `make lint-pipe` passes, which matters because
+Icarus concatenates the elements of a positional pattern instead of sizing
+each to its field. Eight planted faults whose original text changed were
+moved to the new text with the same fault.
+
+lane_egress line 438 had the same enum select, which broke the one-engine
+run once it was merged. It is cast as well.
+
+## Results
+
+Icarus runs on commit c994953 (main b87a404 merged), whose RTL the later merges of main left unchanged; pipe-engine-test also after the merge of main ca23039. Icarus Verilog 13.0, Verilator 5.046.
+
+| Run | Before | After |
+|---|---|---|
+| `make icarus-xcheck` | fails to elaborate on main 63422df (lane_egress line 438); on 46267e2 10,186,032 samples, none X or Z | pass, 10,186,032 samples, none X or Z; frames out of ports 0 and 1 are 2 and 3; 8 SRAM reads, 6 writes |
+| `make icarus-xcheck-negative` | | pass, the copy with TX_CTL open fails 156,002 of 663,002 samples from rgmii_tx_ctl[0] at 0.500 us |
+| `make icarus-xcheck ENGINE=pipelined` | no target; on main 8b8e510 the same iverilog command gives 24 syntax messages on 12 statements | runs to 300 us; 10,183,000 samples, none X or Z; 0 of 3 and 0 of 2 frames forwarded, no SRAM access, so it fails |
+| `make icarus-xcheck-negative ENGINE=pipelined` | no target | pass, 156,002 of 663,002 samples fail from rgmii_tx_ctl[0] at 0.500 us |
+| `make pipe-engine-test` | main ca23039: 48 cases, 1 failing check (release-kinds verdict, 4), 5 known misses | the same, and the output is identical line for line (on main b87a404 also, 46 cases) |
+
+```
+ERROR: rtl/engine/record_path.sv:781: compare job pushed in an even cycle
+       Time: 6666667  Scope: tb_chip_xcheck.dut.engine.record
+FAIL forwarding, 0 of 3 frames out of port 1 at 300.000 us
+FAIL forwarding, 0 of 2 frames out of port 0 at 300.000 us
+xcheck: frames out per port 0 0 0 0 0 0 0 0, sram reads 0 writes 0
+xcheck: 10183000 passed, 2 failed, sampled every 1 ns from 0.5 us to 300.0 us
+```
+
+Every pipelined unit testbench passes after the rewrites (`make lint lint-pipe
+pipe-front-test pipe-match-test pipe-record-test pipe-newflow-test
+pipe-walks-test`, and `make lint ENGINE=pipelined`). The plants on changed
+lines were run alone and are caught: the six of verdict_places, four of the
+match loop, three of the record path and the lane's late_kept_behind_its_hash.
+
+## The stall
+
+A dump of the engine from 239 to 247 us, on the same RTL, shows the first lookup of lane 0
+arriving at 240.527 us, its end status at 240.740 us, the classifier request
+at 240.820 us and the answer at 242.580 us. After that the engine sends no
+verdict and no SRAM command, and lane 0's link_ready stays low from
+241.260 us on, with its third message waiting.
+
+The first registers to turn unknown are verdict_places' end_ready and
+match_loop's m1_frame_match at 240.647 us. end_ready compares end_tag_next
+with the waiting places, and end_tag_next of an empty end queue comes from
+link_rx's end tags, which have no reset. Then new_flow_unit's pending_match
+turns unknown at 240.793 us and its early_match and attach_match at
+240.807 us. At 247 us match_loop's ctx_target_valid and held,
+new_flow_unit's count_step, pending_bucket and pending_fp, and
+record_path's event_pending and rw_pending hold unknown bits. The Verilator
+testbenches cannot show any of this, because they start every register and
+RAM word at a random known value.
+
+The offer that new_flow_unit makes to the maintenance register at
+242.607 us has an unknown generation (bits 209 and 208 of the entry). The
+generation RAM has no start value, and a created entry's generation is its
+old value plus one, so in four states it stays unknown for good. In a copy of
+the RTL with the generation RAM set to zero by an initial block, the run got
+further:
+
+| Run on a copy | Lane 0 flow, port 1 out | Reply, port 0 out | SRAM reads, writes | Samples, none X or Z |
+|---|---|---|---|---|
+| RTL of this commit | 0 of 3 | 0 of 2 | 0, 0 | 10,183,000 |
+| generation RAM set to zero | 3 of 3 | 0 of 2 | 4, 4 | 10,184,819 |
+
+With the generation set, sram_queues reports "read count lost" 2,910 times
+and "read queue overflow" and "read tags overflow" 1,455 times each from
+261.207 us on, around the reply's lookup, so a second unknown start value is
+likely there. Neither change is in this branch, because each changes the
+design's start values and belongs to its unit.
+
+record_path's assertion "compare job pushed in an even cycle" reports once at
+6.667 ns, the first core clock edge. The assertion is gated by clear but not
+by the reset.
+
+## Not checked
+
+The second stall, at the reply's lookup, is not traced, and whether the FPGA's
+zero start of its RAMs is enough for the design was not checked. The full plant lists (`make pipe-front-plant`,
+`make pipe-match-plant`, `make pipe-record-plant`, `make lane-plant`) were not
+run, only the plants named above.

@@ -98,10 +98,11 @@ module new_flow_unit
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [7:0] first_group(lowest_step_t step);
-    logic [7:0] lower;
-    lower = '0;
-    for (int g = 1; g < 8; g++) lower[g] = lower[g - 1] || step.groups[g - 1];
-    return step.groups & ~lower;
+    logic [7:0] groups, lower;
+    groups = step.groups;
+    lower  = '0;
+    for (int g = 1; g < 8; g++) lower[g] = lower[g - 1] || groups[g - 1];
+    return groups & ~lower;
   endfunction
 
   function automatic logic [PENDING_W-1:0] index_of_step(lowest_step_t step);

@@ -1454,9 +1454,10 @@ void case_takeover_window(uint64_t seed)
 // for the walk of 30 frames attached while the classifier was held
 // opens a replacing entry, which waits for the lock and takes its port's only share, so a first frame
 // of another flow from that port right behind it gets V_DROP_CAP
-// Entry 7 becomes ready while entry 6 is offered, and entries 0 and 1 a few cycles later. Every later
-// take sends the end status of the next lower entry, so a lower entry than 7 is ready whenever
-// maintenance takes one. The inserts must follow the order in which the entries became ready.
+// Entries 6, 7 and 0 become ready a few cycles apart, so entry 6 is inserted while the other two wait.
+// Every take sends the end status of the next lower entry, so an entry lower than 7 and newer than it
+// is ready whenever maintenance takes one. The inserts must follow the order in which the entries
+// became ready.
 void case_offer_order(uint64_t seed)
 {
     Setup s(seed);
@@ -1493,12 +1494,10 @@ void case_offer_order(uint64_t seed)
         first[lane] = s.run.lookup(lane, tcp_flow(s.b, lane / 2), ngh::TCP_SYN, 60);
     s.b.run(200);
 
-    s.run.end(6, first[6], true, 0);
-    wait_for([&] { return !risen.empty(); });
-    s.run.end(7, first[7], true, 4);
+    s.run.end(6, first[6], true, 6);
+    s.run.end(7, first[7], true, 2);
     s.run.end(0, first[0], true, 0);
-    s.run.end(1, first[1], true, 0);
-    for (int lane = 2; lane < 6; lane++) {
+    for (int lane = 1; lane < 6; lane++) {
         wait_for([&] { return taken.size() >= size_t(lane); });
         s.run.end(lane, first[lane], true, 0);
     }

@@ -40,10 +40,10 @@ PLANTS = [
      "&&\n                         !released_one_hot[p];", ";", "create request"),
     ("offer-ignores-removal",
      "& ~(replace & ~permit) & ~removal_hold;", "& ~(replace & ~permit);", "offer of a ready entry"),
-    # the lowest ready entry offered, as before the ready queue
+    # the lowest ready entry offered, as before the ready queue, which runs on unread
     ("offer-lowest-first",
-     ("lowest_in_groups(ready & ~queued)", "assign offer_index = head;", "offer_loaded && head_valid &&"),
-     ("lowest_in_groups(ready)", "assign offer_index = joining;", "offer_loaded &&"), "offer order"),
+     ("assign offer_index = head;", "offer_loaded && head_valid &&"),
+     ("assign offer_index = index_of_step(lowest_in_groups(ready));", "offer_loaded &&"), "offer order"),
 ]
 
 

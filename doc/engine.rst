@@ -1946,6 +1946,17 @@ timing or for a case the text leaves open.
   until the register map has PENDING_COLLIDE. order_room is given from N3,
   with the attachment term that the decision used.
 
+The ready queue costs 428 LUT4 and 371 flip-flops. make ooc-new_flow_unit
+on 4817815 gives 8,231 LUT4 and 5,781 flip-flops at 100.25 and 105.41 MHz
+(seeds 1 and 2), against 7,803 LUT4 and 5,410 flip-flops of c2a3bc2. The worst
+paths of both seeds lie outside the offer, from n3_valid into
+count_step_valid (9 levels) and from scan_group into its own enable (8
+levels). The two earlier forms missed the target on both seeds. On 3a025b7,
+whose joins read the queued flags through a 64-way compare, the unit took
+8,335 LUT4 at 94.59 and 96.78 MHz, and on 4669b8b, with a one-hot register of
+the join, 8,260 LUT4 at 98.65 and 93.72 MHz. The margin of the unit is
+therefore small.
+
 make pipe-newflow-test lints the unit and runs its testbench on three
 seeds. The testbench drives the unit's inputs cycle by cycle, plays the
 classifier, maintenance and the walks, and checks the unit against a model

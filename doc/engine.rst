@@ -1922,8 +1922,8 @@ timing or for a case the text leaves open.
   found in two registered steps, the lowest flag of each group of eight and
   then the lowest group, and joins at the tail, so entries that become ready
   in the same cycle join lowest first, one every three cycles. A queued flag
-  for each entry keeps it to one place. A head whose ready flag was low in
-  the cycle before is dropped, and its entry joins again once it is ready.
+  for each entry keeps it to one place. A head that is no longer ready is
+  dropped in the same cycle, and its entry joins again once it is ready.
   An entry held for an epoch removal away from the head keeps its place,
   and so does a released entry created again before its old place reaches
   the head. The head's fields are loaded from the field RAM. The loaded

@@ -958,7 +958,7 @@ module new_flow_unit
   // An entry has one place at most, marked by its queued flag, so 64 places never overflow. A head
   // that has stopped being ready (taken, released or held for an epoch removal) is dropped, and its
   // entry joins at the tail again once it is ready.
-  logic [PENDING-1:0]   queued, joining_lowest, head_one_hot;
+  logic [PENDING-1:0]   queued, ready_seen, joining_lowest, head_one_hot;
   logic [7:0]           joining_group;
   logic [PENDING_W-1:0] joining, head;
   logic [PENDING_W:0]   queue_write, queue_read;
@@ -974,6 +974,7 @@ module new_flow_unit
     joining        <= index_of_step(ready_step);
     joining_lowest <= ready_step.lowest;
     joining_group  <= first_group(ready_step);
+    ready_seen     <= ready;
   end
 
   // The pick is made from the queued flags of two cycles ago, so it is compared with the two joins
@@ -996,9 +997,10 @@ module new_flow_unit
   assign queue_join = joining_valid && !(joined_valid_1 && joined_1 == joining) &&
                       !(joined_valid_2 && joined_2 == joining);
 
-  // queue head
+  // The head is dropped on the ready flags of the cycle before, to keep their product off the load, or
+  // in the cycle its release is made, which saves the cycles that a run of heads at their caps takes.
   assign queue_filled = queue_write != queue_read;
-  assign head_drop    = head_valid && (head_one_hot & ready) == '0;
+  assign head_drop    = head_valid && ((head_one_hot & ready_seen) == '0 || going(head));
   assign head_load    = queue_filled && (!head_valid || head_drop);
 
   always_ff @(posedge clk) begin

@@ -1967,16 +1967,16 @@ timing or for a case the text leaves open.
   until the register map has PENDING_COLLIDE. order_room is given from N3,
   with the attachment term that the decision used.
 
-The ready queue costs 428 LUT4 and 371 flip-flops. make ooc-new_flow_unit
-on 4817815 gives 8,231 LUT4 and 5,781 flip-flops at 100.25 and 105.41 MHz
-(seeds 1 and 2), against 7,803 LUT4 and 5,410 flip-flops of c2a3bc2. The worst
-paths of both seeds lie outside the offer, from n3_valid into
-count_step_valid (9 levels) and from scan_group into its own enable (8
-levels). The two earlier forms missed the target on both seeds. On 3a025b7,
-whose joins read the queued flags through a 64-way compare, the unit took
-8,335 LUT4 at 94.59 and 96.78 MHz, and on 4669b8b, with a one-hot register of
-the join, 8,260 LUT4 at 98.65 and 93.72 MHz. The margin of the unit is
-therefore small.
+The ready queue costs 483 LUT4 and 371 flip-flops. make ooc-new_flow_unit
+on 0c8aed0 gives 8,444 LUT4 and 5,794 flip-flops at 100.52 and 100.58 MHz
+(seeds 1 and 2), against 7,961 LUT4 and 5,423 flip-flops of 6234713. The
+worst paths of both seeds lie outside the queue, from the share flags into
+the free entry queue's output register (8 levels) and from n3_entry into
+the successor RAM's write enable (9 levels). Two other forms missed the
+target. Reading the queued flags through a 64-way compare at the join
+(3a025b7) gave 8,335 LUT4 at 94.59 and 96.78 MHz, and dropping the head on
+the ready flags of its own cycle (44acec0) put the flag product on the head
+load, at 96.96 and 98.48 MHz. The margin of the unit is therefore small.
 
 make pipe-newflow-test lints the unit and runs its testbench on three
 seeds. The testbench drives the unit's inputs cycle by cycle, plays the

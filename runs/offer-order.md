@@ -68,11 +68,22 @@ make ooc-new_flow_unit, 100 MHz target:
 | 4669b8b | 2 | 93.72 | 8,260 | 5,773 | 176 | 8 levels, early_match into the field RAM's output register |
 | 4817815 | 1 | 100.25 | 8,231 | 5,781 | 176 | 9 levels, n3_valid into count_step_valid |
 | 4817815 | 2 | 105.41 | 8,231 | 5,781 | 176 | 8 levels, scan_group into its own enable |
+| main 6234713 (abandon wait) | 1 | 101.84 | 7,961 | 5,423 | 168 | 8 levels, n3_entry into successor_ram's write enable |
+| main 6234713 (abandon wait) | 2 | 101.82 | 7,961 | 5,423 | 168 | 8 levels, pick_group into release_go |
+| 44acec0 | 1 | 96.96 | 8,439 | 5,730 | 176 | 8 levels, permit into head_one_hot's reset |
+| 44acec0 | 2 | 98.48 | 8,439 | 5,730 | 176 | 9 levels, early_match into candidate_cap's enable |
+| 0c8aed0 | 1 | 100.52 | 8,444 | 5,794 | 176 | 8 levels, share_flags into pending_free_ram's output register |
+| 0c8aed0 | 2 | 100.58 | 8,444 | 5,794 | 176 | 9 levels, n3_entry into successor_ram's write enable |
 
-None of the worst paths runs through the queue. The earlier forms read the
-queued flags through a 64-way compare at the join (3a025b7) and kept a
-one-hot register of the join (4669b8b). make pipe-newflow-cells puts 929
-LUT4 of 4817815 in the ready scan and offer, against 515 on c2a3bc2.
+The rows of main 6234713 are those of its own run record. The earlier forms
+read the queued flags through a 64-way compare at the join (3a025b7) and kept
+a one-hot register of the join (4669b8b). 44acec0 dropped the head on the
+ready flags of its own cycle, which put the flag product on the head load
+(its seed 1 path). 0c8aed0, the branch after the merge of main's abandon
+wait, drops the head on the ready flags of the cycle before or in the cycle
+its release is made, and no worst path of its seeds runs through the queue.
+make pipe-newflow-cells puts 933 LUT4 of 0c8aed0 in the ready scan and
+offer, against 515 on c2a3bc2.
 
 make pipe-engine-test PIPE_JOBS=2 gave the same listed misses on main 2a48458
 (48 cases) and on the branch (49 cases with offer-order): one failing check
@@ -87,9 +98,12 @@ diverges (a close without an insert lock, 78 flows in another slot), and
 three established frames of ports 0 and 1 were dropped at the latency limit
 about 0.8 µs after their verdicts, which was not looked into.
 
-A variant that picked from the ready flags of the cycle before, which saves
-about 64 LUT4, exceeded the unit testbench's 40 cycles of offer_take without
-an offer in the flood phase of seed 3, where a run of heads at the cap of
-their ports is released one by one. The committed form stays within it, but
-its margin was not measured. The wait an entry can see behind the queue was
+The unit testbench allows 40 cycles of offer_take without an offer while an
+entry is ready. In the flood phase of seed 3 a run of heads at the caps of
+their ports is released one by one, about ten cycles each, and two forms
+went past the limit: a pick from the ready flags of the cycle before (about
+64 LUT4 fewer, not kept), and 4817815 after the merge of main's abandon wait
+(41 to 43 cycles at cycle 13,345). Dropping the head in the cycle its
+release is made brought it back within the limit, but the margin was not
+measured. The wait an entry can see behind the queue was
 not derived against the specification's hold limit.

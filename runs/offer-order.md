@@ -42,7 +42,9 @@ offer-order: ready 6 7 0 1 2 3 4 5, taken 6 7 0 1 2 3 4 5, cycles of each ready 
 ## Results
 
 tb_top --case preload_95 --seed 1 on the pipelined build (make tb-build
-ENGINE=pipelined). Main is 2a48458, the branch is 3df06d5.
+ENGINE=pipelined). Main is 2a48458, the branch is 3df06d5. The smoke-length
+run gave the same figures on 0c8aed0, after the merge of main's abandon
+wait, and the full-length run was not repeated there.
 
 | Run | Result | Inserts visible after the miss, mean / worst (cycles) | DROP_HOLD |
 |---|---|---|---|
@@ -85,9 +87,15 @@ its release is made, and no worst path of its seeds runs through the queue.
 make pipe-newflow-cells puts 933 LUT4 of 0c8aed0 in the ready scan and
 offer, against 515 on c2a3bc2.
 
-make pipe-engine-test PIPE_JOBS=2 gave the same listed misses on main 2a48458
-(48 cases) and on the branch (49 cases with offer-order): one failing check
-outside the list, verdict in release-kinds (4), and five known misses.
+make pipe-engine-test PIPE_JOBS=2 gave the same result on main 2a48458 (48
+cases) and on the branch before the merge of main's abandon wait (49 cases
+with offer-order): one failing check outside the list, verdict in
+release-kinds (4), and five known misses. On 0c8aed0 it passes, 50 cases
+with 0 failing checks and 4 known misses. make pipe-newflow-test passes on
+seeds 1 to 3, and make pipe-newflow-plant catches 12 of its 13 plants with
+the 13th listed as equivalent, both on 0c8aed0. make tb-smoke ENGINE=pipelined
+on 3df06d5 passed 41 cases with the one known miss cx_rst_waits_age, where
+main's record has 40 and two known misses.
 
 ## Open
 

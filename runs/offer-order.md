@@ -95,7 +95,11 @@ with 0 failing checks and 4 known misses. make pipe-newflow-test passes on
 seeds 1 to 3, and make pipe-newflow-plant catches 12 of its 13 plants with
 the 13th listed as equivalent, both on 0c8aed0. make tb-smoke ENGINE=pipelined
 on 3df06d5 passed 41 cases with the one known miss cx_rst_waits_age, where
-main's record has 40 and two known misses.
+main's record has 40 and two known misses. On the last merge of main,
+e3c324e, whose new_flow_unit is that of 0c8aed0, make pipe-newflow-test
+passes on seeds 1 to 3 and make pipe-engine-test passes with 51 cases, 0
+failing checks and 2 known misses. tb-smoke and the plants were not run
+again there.
 
 ## Open
 

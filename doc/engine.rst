@@ -1833,8 +1833,10 @@ is in them. A port one below its share therefore takes no second entry in
 the next cycle.
 
 An entry whose classification is known and which has a good frame is ready.
-The unit offers the lowest ready entry to maintenance when the maintenance
-register has been empty for two cycles, after the UNEST_CAP check of its
+The unit offers the ready entries to maintenance in the order they became
+ready, each when the maintenance register has been empty for two cycles, so
+the insert of a new flow waits only for the entries that were ready before
+it. The offer comes after the UNEST_CAP check of the entry's
 opener's port (see `Counters and walks`_). The two cycles let the cap flags
 take in the increase of the operation that emptied the register. An entry at
 the cap is released with V_DROP_CAP without an insert. The offer reads the
@@ -1958,13 +1960,21 @@ timing or for a case the text leaves open.
   groups. A pick held back by a miss in N1 alone waits for the next round,
   which keeps that compare off the scan group.
 - Failed inserts and entries at the cap wait in a register each.
-- The lowest ready entry is found in two registered steps, the lowest flag
-  of each group of eight and then the lowest group, and its fields are
-  loaded from the field RAM. The loaded entry is checked
+- Ready entries join a ready queue of 64 entry numbers in distributed RAM,
+  whose head waits in a register. The lowest ready entry without a place is
+  found in two registered steps, the lowest flag of each group of eight and
+  then the lowest group, and joins at the tail, so entries that become ready
+  in the same cycle join lowest first, one every three cycles. A queued flag
+  for each entry keeps it to one place. A head that is no longer ready is
+  dropped in the same cycle, and its entry joins again once it is ready.
+  An entry held for an epoch removal away from the head keeps its place,
+  and so does a released entry created again before its old place reaches
+  the head. The head's fields are loaded from the field RAM. The loaded
+  entry is checked
   against its ready flag and copied into the offer register, which drives
   offer. offer_valid adds the release of its own cycle, a waiting entry at
   the cap, running, the takeover and the UNEST_CAP flag of the entry's
-  port. An entry is therefore offered at the earliest five cycles after it
+  port. An entry is therefore offered at the earliest seven cycles after it
   becomes ready, and never after its release has been made.
 - An entry whose port is at its cap is released with V_DROP_CAP in a cycle
   with offer_take while it is the offered entry. Maintenance must therefore
@@ -2000,17 +2010,31 @@ timing or for a case the text leaves open.
   until the register map has PENDING_COLLIDE. order_room is given from N3,
   with the attachment term that the decision used.
 
+The ready queue costs 483 LUT4 and 371 flip-flops. make ooc-new_flow_unit
+on 0c8aed0 gives 8,444 LUT4 and 5,794 flip-flops at 100.52 and 100.58 MHz
+(seeds 1 and 2), against 7,961 LUT4 and 5,423 flip-flops of 6234713. The
+worst paths of both seeds lie outside the queue, from the share flags into
+the free entry queue's output register (8 levels) and from n3_entry into
+the successor RAM's write enable (9 levels). Two other forms missed the
+target. Reading the queued flags through a 64-way compare at the join
+(3a025b7) gave 8,335 LUT4 at 94.59 and 96.78 MHz, and dropping the head on
+the ready flags of its own cycle (44acec0) put the flag product on the head
+load, at 96.96 and 98.48 MHz. The margin of the unit is therefore small.
+
 make pipe-newflow-test lints the unit and runs its testbench on three
 seeds. The testbench drives the unit's inputs cycle by cycle, plays the
 classifier, maintenance and the walks, and checks the unit against a model
 of the tables above: the N3 verdicts and their cycle, the room terms, the
 classifier requests, the offers, every release against the state that
 allows it, every released list as the walks read it, handover appends and
-links, the pending deltas, the outputs at N1, the takeover and the clear. A
-directed case sends a late end status of a released frame to N1 in the
+links, the pending deltas, the outputs at N1, the takeover and the clear.
+The offer order is checked against the unit's own ready flags. An entry may
+be taken ahead of one that became ready earlier only by the join delay of
+four cycles plus three for each ready flag that rose from 192 cycles before
+the older entry's rise. A directed case sends a late end status of a released frame to N1 in the
 cycle the walk frees its attachment, with a miss that needs an attachment
-right behind it. It fails on any mismatch and on any of its 39 table rows
-not met. make pipe-newflow-plant plants twelve faults in copies of the unit
+right behind it. It fails on any mismatch and on any of its 40 table rows
+not met. make pipe-newflow-plant plants thirteen faults in copies of the unit
 and fails unless the testbench catches each. One of them, the end status
 kept when its attachment is freed in N1, is listed as equivalent, because a
 freed attachment is taken again three cycles after its free at the

@@ -397,7 +397,7 @@ Rows 55 and 56 came from the top-level testbench run on the pipelined engine.
      - serious
      - Ready entries are offered in the order they became ready.
      - top-level case preload_95 at full length on the pipelined engine; engine case of a low-numbered entry overtaking an older one
-     - STATUS56
+     - fixed in the engine: offer-order passes (make pipe-engine-test, commit e3c324e), plant offer-lowest-first caught, preload_95 passes at smoke length with inserts visible at worst 1,498 cycles after their miss (commit 0c8aed0); open at full length, where preload_95 fails 12 checks, the first of them a testbench limit (runs/offer-order.md)
 
 Changes reviewed after the plan
 ===============================

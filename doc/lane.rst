@@ -197,6 +197,7 @@ The sweep result is decided in this order:
 2. a released frame older than the hold pointer is dropped,
 3. nothing is taken while the wire backlog exceeds 32 cycles,
 4. the released frame is sent if the released class has waited RELEASE_WAIT,
+   unless an older established frame has its flow hash,
 5. the established frame is sent, unless same-flow ordering blocks it,
 6. the released frame is sent.
 
@@ -247,13 +248,25 @@ after its last byte.
 
 Released frames of other flows go ahead of an established frame only when the
 released class has waited RELEASE_WAIT (512) cycles. The wait is counted
-while the last choice saw a released frame, and starts again at zero after
-each released frame taken, so that at most one released frame in 512 cycles
-goes ahead of established frames. A port that receives back to back while the
-egress is behind never leaves the wire free, because an established frame is
-ready each time the backlog falls to 32 cycles, and without the wait the
-released frame stayed until the hold limit dropped it. RELEASE_WAIT must be a
-power of two, because its top bit is the flag.
+while the last choice saw a released frame, and starts again at zero whenever
+a released frame leaves that state in the ring, whether it is taken, dropped at
+the hold limit or ends bad. The ring raises release_gone for it two cycles
+after the event, well before the next choice. At most one released frame in
+512 cycles therefore goes ahead of established frames. A port that receives
+back to back while the egress is behind never leaves the wire free, because
+an established frame is ready each time the backlog falls to 32 cycles, and
+without the wait the released frame stayed until the hold limit dropped it.
+RELEASE_WAIT must be a power of two, because its top bit is the flag.
+
+The wait passes established frames of other flow hashes only. When the oldest
+established frame is older than the released frame, the second pass runs with
+the classes swapped. It sweeps from the oldest descriptor up to the released
+frame for an established frame of the released frame's hash and sends the
+first one found, or the released frame if none is found. The wait stays run
+out, so the released frame goes at the next choice that finds no such frame.
+This keeps a flow in order when it is deleted by an RST and opened again by
+the next frame, which then leaves behind the RST. An established frame that
+is past the latency pointer when the pass ends is dropped first.
 
 A frame is read from the store buffer cut-through. The first word is read in
 the cycle in which the ring answers the take, and the read is dropped if the
@@ -426,18 +439,27 @@ fifth      ``-nowidelut``  1       111.6         3,536  1,349
 fifth      ``-nowidelut``  2       107.5         3,536  1,349
 fifth      ``-nowidelut``  3       108.9         3,536  1,349
 fifth      ``-nowidelut``  4       109.7         3,536  1,349
-this       ``-nowidelut``  1       110.3         3,334  1,356
-this       ``-nowidelut``  2       110.1         3,334  1,356
-this       ``-nowidelut``  3       103.6         3,334  1,356
-this       ``-nowidelut``  4       108.2         3,334  1,356
+sixth      ``-nowidelut``  1       110.3         3,334  1,356
+sixth      ``-nowidelut``  2       110.1         3,334  1,356
+sixth      ``-nowidelut``  3       103.6         3,334  1,356
+sixth      ``-nowidelut``  4       108.2         3,334  1,356
+this       ``-nowidelut``  1       111.7         3,400  1,387
+this       ``-nowidelut``  2       112.0         3,400  1,387
+this       ``-nowidelut``  3       108.9         3,400  1,387
+this       ``-nowidelut``  4       105.9         3,400  1,387
 first      default         1       59.6          3,802  960
 second     default         1       114.0         3,548  1,358
 =========  ==============  ======  ============  =====  =====
 
 LUTs are the TRELLIS_COMB cells of the nextpnr report, which include the
 distributed RAM. No hold violation was reported on any seed. This version
-drops the held marks with their candidate bits and adds the release wait,
-202 LUTs fewer and 7 flip-flops more, and meets 100 MHz on all four seeds
+adds the same-flow pass for a released frame past its wait and the restart of
+the wait, 66 LUTs and 31 flip-flops, and meets 100 MHz on all four seeds
+(``make lane-ooc`` with ``LANE_SEEDS`` set to one seed at a time, commit
+f726f57). No worst path runs through the new pass, and lane_egress routed
+alone reaches 123 MHz on seed 1, limited by the wire backlog count. The sixth
+version dropped the held marks with their candidate bits and added the release
+wait, 202 LUTs fewer and 7 flip-flops more, and met 100 MHz on all four seeds
 (``make -j2 lane-ooc`` with ``LANE_SEEDS`` 1 2 and then 3 4, commit
 65e248c). The fifth version added the release window and the choice of stamp
 for the latency pointer, 131 LUTs and 34 flip-flops, and met 100 MHz on all

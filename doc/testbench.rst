@@ -660,6 +660,19 @@ maintenance reserves its key, and takeover_start resets the SRAM side. Each
 verdict that the engine sends to a lane is queued behind the order records and
 compared with the model's.
 
+The model abandons a pending entry only when the engine does. The new-flow unit
+chooses an abandon only while no miss of the entry is on its way from N1 to N3,
+keeps a miss pushed in the cycle of the choice off the entry and shows the
+abandon in release_go in the next cycle. The observer therefore reads release_go's abandons (valid, not visible, code
+V_DROP_ABANDON), takes the key from the pending entry's fields and gives the
+model abandon(key) between the order records of the cycle before the choice and
+those of the choice. Every record is held eight cycles before it is applied, so
+that an abandon still finds its place, and ``abandon_order`` fails if the
+records of the choice were applied already. A bad end status reaches the model
+at its ORDER_END, and the model refuses an abandon of an entry with a frame that
+has not ended bad. The end of a sweep is queued in the same way, and a tick that
+comes before it is applied applies the records up to it first.
+
 The scoreboard still needs the frame of each lookup. A lane's tag is the index
 of the frame's descriptor, which the lane stamps at the 64th byte (stamp_we
 with open_idx, or at the end of a shorter frame). A lookup at M1 waits until
@@ -747,6 +760,8 @@ Checks
    * - ``abandon_order``, ``release``
      - the engine abandons no entry that the model still holds open, and releases no list that the
        model would insert
+   * - ``abandon_good``
+     - no frame that ends good is answered with V_DROP_ABANDON, whichever of the two comes first
    * - ``aging``, ``aging_sweep``
      - every age commit expires a flow that the model holds and expires, and see above
    * - ``order_delete``
@@ -759,10 +774,11 @@ Checks
 ``--plant-order verdict``, which changes the code of the fifth verdict read from
 the engine and must fail on ``verdict``, and ``aging`` with
 ``--plant-order commit``, which keeps the first age commit from the model and
-must fail on ``aging_sweep``.
+must fail on ``aging_sweep``. ``bad_fcs`` with ``--plant-order abandon`` drops
+the first abandon read from release_go and must fail on ``abandon_order``.
 
 Each case prints the order stream's figures: lookups, decisions, handovers,
-verdicts, moves, age commits and closes, the sweeps and the longest in cycles,
+verdicts, moves, age commits, closes and abandons, the sweeps and the longest in cycles,
 the cycles from a miss to its insert becoming visible, and for every lane the
 mean cycles from pick to decision and from pick to end status. When a verdict
 or age commit disagrees, or an insert is made visible more than HOLD_LIMIT
@@ -1488,19 +1504,27 @@ Pipelined engine
 ----------------
 
 ``make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2`` with seed 1 on
-commit 22fb802, which contains main up to the two undecided lookups per lane,
-ran two cases at a time. The planted byte, the changed verdict and the
-withheld age commit were caught, and 37 of the 40 cases passed. The other three
-are the known failures of this build (see `Known failures`_). On commits
-c569c4e and a280834, which add main's smaller new-flow unit and the newer
-lookup's order rules, the same target gave the same result with the same
-failing frames and cycles, and ``make tb-smoke`` on commit a280834 passed 37
-cases with its three known failures, as before. On commit f48d603, which adds
-main's lane egress changes and the cases ``release_line_rate`` and
-``release_same_hash``, ``flood_all_ports`` passes on both builds. There ``make
-tb-smoke`` passed 40 of 42 cases with its two known failures, and ``make
-tb-smoke ENGINE=pipelined`` passed 40 with ``preload_95`` and
-``cx_rst_waits_age`` failing as listed.
+commit cb368e4 ran two cases at a time. This commit places the model's abandon
+at the engine's choice and contains main with the ready queue of the new-flow
+unit. The planted byte, the changed verdict, the withheld age commit and the
+dropped abandon were caught, and all 42 cases passed, so this build has no
+known failure left. Eight cases gave the model 16 abandons between them.
+
+The same target on commit 40aeecc, the abandon placement before the merge of
+the ready queue, passed 41 cases. ``preload_95`` failed there as it did on the
+base, with frame 4321 of port 0 dropped at the hold limit. The cases
+``bad_fcs``, ``rx_er``, ``runts``, ``giants``, ``event_bad_fcs``,
+``event_jumbo`` and ``rxc_stop_partner`` passed on both commits. On main at
+3a4d4db, where the observer defers the bad end statuses of waiting frames
+instead, each of the seven fails on ``abandon_order`` at the engine's first
+abandon, and ``event_bad_fcs``, ``event_jumbo`` and ``rxc_stop_partner`` also
+on ``verdict`` (V_DROP_ABANDON where the model gives V_FWD_NEW, or a verdict
+that the model never gives).
+
+In ``mixed`` and ``reset_lane`` the largest stamp delay in the order stream's
+figures is wrong (a wrapped value and 1,135 ns) on both main and cb368e4. It
+comes from lookups whose frame was found only among frames keyed after the
+stamp, and it is a figure, not a check.
 
 .. list-table::
    :header-rows: 1
@@ -1518,285 +1542,299 @@ tb-smoke ENGINE=pipelined`` passed 40 with ``preload_95`` and
      - 1,248
      - 1,099
      - 1.48
-     - 12
+     - 10
    * - ``mixed``
      - passed
      - 0
      - 281
-     - 919
+     - 916
      - 1.80
-     - 17
+     - 13
    * - ``stalls``
      - passed
      - 0
      - 224
-     - 1,519
+     - 1,511
      - 1.45
-     - 12
+     - 10
+   * - ``release_line_rate``
+     - passed
+     - 0
+     - 276
+     - 1,925
+     - 1.52
+     - 11
+   * - ``release_same_hash``
+     - passed
+     - 0
+     - 104
+     - 1,926
+     - 1.40
+     - 10
    * - ``bad_fcs``
      - passed
      - 0
      - 112
-     - 1,245
+     - 1,269
      - 1.34
-     - 15
+     - 12
    * - ``rx_er``
      - passed
      - 0
      - 112
      - 1,006
      - 1.34
-     - 13
+     - 9
    * - ``runts``
      - passed
      - 0
      - 112
-     - 930
+     - 938
      - 1.34
-     - 11
+     - 13
    * - ``giants``
      - passed
      - 0
      - 112
-     - 930
+     - 938
      - 1.40
-     - 14
+     - 10
    * - ``cut_through_bad_fcs``
      - passed
      - 0
      - 15
      - 933
      - 0.58
-     - 8
+     - 6
    * - ``event_bad_fcs``
      - passed
      - 0
      - 13
      - 916
      - 0.59
-     - 7
+     - 6
    * - ``event_jumbo``
      - passed
      - 0
      - 13
      - 916
      - 0.87
-     - 9
+     - 8
    * - ``deny_then_inside``
      - passed
      - 0
      - 14
-     - 914
+     - 917
      - 0.58
-     - 5
+     - 6
    * - ``long_fin_other_direction``
      - passed
      - 0
      - 25
      - 916
      - 0.57
-     - 5
+     - 4
    * - ``release_order``
      - passed
      - 0
      - 96
-     - 1,517
+     - 1,510
      - 0.78
-     - 8
+     - 6
    * - ``disable_fin_hold``
      - passed
      - 0
      - 32
      - 929
      - 0.46
-     - 4
+     - 3
    * - ``move_same_position``
      - passed
      - 0
      - 141
-     - 891
+     - 884
      - 1.74
-     - 16
+     - 12
    * - ``delete_races_move``
      - passed
      - 0
      - 188
      - 919
      - 2.61
-     - 26
+     - 17
    * - ``shared_fingerprint``
      - passed
      - 0
      - 181
      - 1,306
-     - 1.73
-     - 14
+     - 1.74
+     - 11
    * - ``rxc_stop_partner``
      - passed
      - 0
      - 15
      - 848
      - 0.67
-     - 6
+     - 4
    * - ``rx_fifo_stale``
      - passed
      - 0
      - 24
      - 833
      - 0.59
-     - 5
+     - 4
    * - ``reset_lane``
      - passed
      - 0
      - 692
-     - 1,093
+     - 1,085
      - 1.39
-     - 13
+     - 9
    * - ``reset_rx``
      - passed
      - 0
      - 872
-     - 1,055
+     - 1,043
      - 1.52
-     - 12
+     - 10
    * - ``reset_sram``
      - passed
      - 0
      - 1,152
      - 1,083
      - 1.71
-     - 14
+     - 11
    * - ``reset_core``
      - passed
      - 0
      - 88
-     - 1,088
+     - 1,067
      - 4.86
-     - 39
+     - 30
    * - ``reset_tx``
      - passed
      - 0
      - 88
-     - 1,088
+     - 1,067
      - 4.86
-     - 39
+     - 31
    * - ``reset_spi``
      - passed
      - 0
      - 48
-     - 973
+     - 981
      - 2.66
-     - 23
+     - 17
    * - ``aging``
      - passed
      - 0
      - 70
-     - 1,020
+     - 1,015
      - 4.12
-     - 32
+     - 25
    * - ``export_loss``
      - passed
      - 0
      - 12,380
-     - 1,101
+     - 1,134
      - 3.24
-     - 32
+     - 24
    * - ``new_flow_flood``
      - passed
      - 0
      - 3,216
-     - 1,731
+     - 1,739
      - 1.75
-     - 14
+     - 13
    * - ``flood_all_ports``
-     - failed
-     - 1
+     - passed
+     - 0
      - 7,216
-     - 2,240
+     - 1,829
      - 2.49
-     - 21
+     - 17
    * - ``preload_95``
-     - failed
-     - 4
+     - passed
+     - 0
      - 4,912
-     - 1,822
-     - 2.33
-     - 107
+     - 1,853
+     - 1.95
+     - 13
    * - ``classifier_rules``
      - passed
      - 0
      - 56
-     - 909
-     - 2.78
-     - 21
+     - 891
+     - 2.79
+     - 18
    * - ``cx_lookup_move``
      - passed
      - 0
      - 286
-     - 895
+     - 887
      - 2.24
-     - 19
+     - 15
    * - ``cx_age_races_move``
      - passed
      - 0
      - 91
      - 919
      - 4.05
-     - 31
+     - 25
    * - ``cx_epoch_hold``
      - passed
      - 0
      - 7
      - 931
      - 1.45
-     - 11
+     - 9
    * - ``cx_rst_waits_age``
-     - failed
-     - 1
+     - passed
+     - 0
      - 7
      - 912
      - 3.43
-     - 27
+     - 24
    * - ``cx_lane_order``
      - passed
      - 0
      - 22
-     - 1,258
+     - 1,234
      - 1.39
-     - 11
+     - 9
    * - ``cx_retry_old_image``
      - passed
      - 0
      - 132
-     - 1,402
+     - 1,330
      - 3.88
-     - 30
+     - 31
    * - ``cx_move_fp_order``
      - passed
      - 0
      - 147
      - 894
      - 1.82
-     - 17
+     - 12
    * - ``cx_insert_visible``
      - passed
      - 0
      - 126
      - 0
-     - 1.36
-     - 10
+     - 1.35
+     - 8
    * - ``cx_read_behind_write``
      - passed
      - 0
      - 288
      - 962
-     - 2.84
-     - 21
+     - 2.83
+     - 27
 
-In ``line_rate_short`` every lane's lookup is decided 30.0 to 31.0 cycles
-after its pick on average and its end status is applied 41.0 to 42.0 cycles
-after it, against 50.4 cycles a frame. V_FWD_HIT reaches the lane 583 ns after
-the last byte of a 64-byte frame on average and 719 ns at worst. The worst
+In ``line_rate_short`` on commit cb368e4 every lane's lookup is decided 30.1
+to 31.0 cycles after its pick on average and its end status is applied 41.1 to
+42.0 cycles after it, against 50.4 cycles a frame. V_FWD_HIT reaches the lane
+582 ns after the last byte of a 64-byte frame on average and 730 ns at worst. The worst
 latency is 1,099 ns, against 1,389 ns with the one-cycle engine.
 
 The runs of ``make tb-full`` that matter most for the switch were made alone on
@@ -1993,10 +2031,13 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
        needs more than one frame time per lookup and falls behind. The specification's 2 us bound makes no
        exception for this case.
 
-With the pipelined engine the cases below fail for faults of the engine
-and are listed in tests/cases/tb_pipe_known_failures.txt. Cycles are core_clk
-cycles from power-up, counted by the order stream, with seed 1 on commit
-22fb802.
+With the pipelined engine no case of the smoke list fails on commit cb368e4,
+and tests/cases/tb_pipe_known_failures.txt lists none. The cases below failed
+for faults of the engine on earlier commits and pass since the ready queue of
+the new-flow unit (``preload_95``), the lookup that meets an age or delete lock
+(``cx_rst_waits_age``) and main's lane egress changes (``flood_all_ports``).
+Cycles are core_clk cycles from power-up, counted by the order stream, with
+seed 1 on commit 22fb802.
 
 .. list-table::
    :header-rows: 1

@@ -1521,10 +1521,11 @@ abandon, and ``event_bad_fcs``, ``event_jumbo`` and ``rxc_stop_partner`` also
 on ``verdict`` (V_DROP_ABANDON where the model gives V_FWD_NEW, or a verdict
 that the model never gives).
 
-In ``mixed`` and ``reset_lane`` the largest stamp delay in the order stream's
-figures is wrong (a wrapped value and 1,135 ns) on both main and cb368e4. It
-comes from lookups whose frame was found only among frames keyed after the
-stamp, and it is a figure, not a check.
+In ``mixed`` the largest stamp delay in the order stream's figures wraps
+below zero on both main and cb368e4, and in ``reset_lane`` it is 1,135 ns
+against at most 352 ns in the other cases. A negative delay belongs to a lookup
+whose frame was found only among frames keyed after the stamp. The delay is a
+figure, not a check, and neither case has been traced.
 
 .. list-table::
    :header-rows: 1

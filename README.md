@@ -42,7 +42,7 @@ which runs the make targets below side by side and ends with one
 | `make lint` | Verilator -Wall and read_slang on the whole design |
 | `make model-test` | unit tests of the bit-exact model, written from the specification |
 | `make mac-test lane-test mgmt-test engine-units-test path-search-test engine-test classifier-test` | unit testbenches, each with planted faults that must be caught |
-| `make tb-smoke` | top-level testbench on ngauruhoe_chip against the model, 40 cases |
+| `make tb-smoke` | top-level testbench on ngauruhoe_chip against the model, 42 cases; with `ENGINE=pipelined` (also for tb-full, tb-plant and tb-coverage) the chip with the pipelined engine, the model driven from the engine's order streams, outside CI |
 | `make pack` | synthesis of the whole design, nextpnr --pack-only on the committed LPF, a check that no resource is used beyond the device, and the I/O register check of every RGMII and SRAM pin |
 | `make icarus-xcheck icarus-xcheck-negative` | four-state Icarus run of the chip with every control output checked for X and Z after reset, and a copy with TX_CTL left open that must fail, with `ENGINE=pipelined` on the chip with the pipelined engine |
 | `make mutation-test` | the planted faults of tests/mutations.tsv, each must be caught |
@@ -63,27 +63,29 @@ Every target writes under build/, which may be a link to a cache folder.
 ## Status
 
 Figures name the run that gave them. The records are in runs/. The latest
-place and route figures come from commit 69fe3ca (runs/full-size-run.md),
-whose RTL differs from the latest commit in the lane egress's release window
-and in the pipelined engine, which the chip does not use yet. The long
-top-level run comes from commit 43744ca and the line coverage from commit
-936cb7c, both with the chip's latest RTL.
+routed figures of the whole image come from commit 69fe3ca
+(runs/full-size-run.md), with the one-cycle flow engine that the chip still
+instantiates. The long top-level run of that chip comes from commit 43744ca
+and its line coverage from commit 936cb7c. The lane egress has changed since
+then, and stalls and flood_all_ports were rerun at full length on it.
 
 Every unit is built and forwards frames end to end in the top-level
 testbench against the model, and the whole image is placed and routed with
 its real pins at 90 % of the logic cells. Every clock but core_clk closes on
 every finished seed. core_clk reaches about 12 MHz of its 75 MHz, because the
-one-cycle flow engine's match stage decides an operation and applies its
-table changes in one cycle.
+one-cycle engine's match stage decides an operation and applies its table
+changes in one cycle.
 
 The pipelined engine that replaces it (doc/engine.rst, section Pipelined
-engine) is now written as flow_engine_pipe and its units, and both Murphi
-models follow its design. Its engine-level testbench against the model
-passes its 47 cases apart from three listed misses (cadence-spare,
-tenth-spare-shared and, on some seeds, move-held). It is still slower than its
-100 MHz target out of context and twice its logic estimate, so the image with
-it (make full ENGINE=pipelined) filled 97 % of the logic cells and did not
-route. The chip therefore still uses the one-cycle engine.
+engine) is built as flow_engine_pipe. It passes its engine-level testbench
+against the model apart from listed misses, and with `ENGINE=pipelined` the
+top-level testbench runs the chip with it. The engine has lost about 3,700
+LUT4 (27,690 alone on commit b87a404, from 31,361) and reaches about 79 MHz
+alone against 100. The image with it packs into 88 % of the logic cells,
+below the one-cycle image, but it did not route in 2 h 35 min, and nextpnr
+estimated core_clk at 47.24 and 51.45 MHz after placement
+(runs/pipelined-full-image.md). The chip therefore still uses the one-cycle
+engine, and release 1.0 is not made.
 
 ### Met
 
@@ -106,24 +108,24 @@ route. The chip therefore still uses the one-cycle engine.
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv; 38 of 38 engine plants (commit f4c7c30), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
 | the whole image on the device with its real pins | 75,274 of 83,640 logic cells (90 %), 154 of 208 EBR, 34,434 flip-flops, bitstream packed from seed 1, commit 69fe3ca | `make full`, runs/full-size-run.md |
 | every clock other than core_clk at its frequency | seeds 1, 2 and 3 of commit 69fe3ca: tx_clk 136.09 to 148.99 MHz (125), sram_clk 138.35 to 170.39 (133.33), rgmii_rxc lowest 158.70 (125); no hold violation; seed 4 stopped unfinished with 33,989 overused wires after 107 minutes of routing. Earlier seeds of 6f64afe and f4c7c30 closed as well | `make full`, runs/full-size-run.md |
-| units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: engine_front 116.8 and 113.2, verdict_places 130.01 and 129.57 with the flow of each place on commit d14980b (130.6 and 135.0 before), sram_queues 128.8 and 130.8, record_path 124.18 and 126.02, flow_walks 121.88 and 122.19, maintenance 147.60 and 147.86, new_flow_unit 101.84 and 101.82 with its abandon rule on commit 6234713 (103.33 and 105.40 without it on c2a3bc2, 91.48 and 98.99 after the merge e16dc94) (match_loop misses, see known issues) | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (doc/engine.rst, Pipelined engine, each unit's RTL section with its commit) |
+| units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: engine_front 116.8 and 113.2 (commit 9d12b70), verdict_places 130.01 and 129.57 (d14980b), sram_queues 128.8 and 130.8, record_path 155.86 and 159.29, flow_walks 119.86 and 117.45, path_search 124.32 and 125.75, pending_classify 123.50 and 126.36, filter_array 129.79 and 122.50 (runs/pipe-engine-timing.md), maintenance 147.60 and 147.86, new_flow_unit 100.52 and 100.58 with its ready queue (0c8aed0, a margin within the spread between runs); match_loop and flow_engine_pipe miss, see known issues | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (doc/engine.rst, Pipelined engine, each unit's RTL section with its commit) |
 | CI within about twenty minutes | 22 checks passed and 1 listed known miss (pipe-engine-test, see known issues) in 8 min 59 s on commit 4847e08; 16 checks passed in 10 min 39 s on commit bafb20e | `bash .ci/run` on fresh clones with an empty HOME |
 
 ### Known issues
 
 | Issue | Reason | Best figure |
 |---|---|---|
-| core_clk misses 75 MHz | the chip still uses the one-cycle engine, whose match stage decides an operation and applies every table change of it in one cycle through about 78 LUT levels; the pipelined engine that replaces it is built and passes the 47 cases of its testbench apart from its listed misses, but misses 100 MHz alone and, at twice its logic estimate, made the image 97 % full, which did not route | 11.46 to 11.77 MHz on seeds 1 to 3 of commit 69fe3ca (runs/full-size-run.md); with the pipelined engine nextpnr estimated 36.60 and 44.89 MHz after placement, not routed (runs/pipelined-full-image.md) |
-| Flow engine timing alone | the one-cycle engine for the reason above; the pipelined engine is limited by the match loop (M2 decision into its table writes, 9 to 10 LUT levels) and by routing, which is 83 to 87 % of every worst path | flow_engine 10.82 and 11.25 MHz on commit 69fe3ca; flow_engine_pipe 69.36 and 77.58 MHz on commit d05d4d6, with the timing work on the match loop and the new-flow unit (63.66 and 67.70 before it, commit 0596f6b), match_loop 89.26 and 92.93 MHz on commit d1cca5a (runs/pipe-engine-integration.md, doc/engine.rst) |
-| The flow engine is far above its estimate | the one-cycle engine keeps its searched tables in flip-flops; the pipelined engine as built keeps more fields in flip-flops than its design, mostly in the match loop (14,577 LUT4 against 6,400) and the new-flow unit (7,961 LUT4 on commit 6234713, 9,825 before the group scan) | one-cycle engine 31,640 logic cells and 74 EBR (commit 69fe3ca); pipelined engine 31,361 LUT4, 21,343 FF and 88 EBR out of context (commit d05d4d6) against the design's 16,950 LUT4 and 88 EBR |
-| A lane whose every frame meets a false positive has less than a tenth spare | engine_front and verdict_places give a lane two undecided lookups, so every lane keeps up with 64-byte frames a tenth over line rate and the false-positive lane keeps line rate, but its two passes take about 80 cycles with the testbench's SRAM; rst_open (model rule 36) is not built in match_loop, and cadence-spare still measures one frame's pick to its end status | tenth-spare-shared 46.3 cycles a frame against 45.4 offered, shared-rate 50.4 against 50.4 (was 89.0), cadence-spare 49.6 to 51.2, `make pipe-engine-test` on commit 9d12b70 (runs/lane-two-lookups.md) |
-| new_flow_unit misses 100 MHz alone after the merge of its Icarus forms | the unit's functions as rewritten for Icarus synthesize to 8,000 LUT4 against 7,961 on 6234713 (101.84 and 101.82 MHz) and place worse; the abandon check feeds the failed insert's register through pick_group and the N1 compare | 91.48 and 98.99 MHz on seeds 1 and 2 of `make ooc-new_flow_unit` on commit e16dc94 (doc/engine.rst, New-flow unit, Size) |
+| core_clk misses 75 MHz | the chip still uses the one-cycle engine, whose match stage decides an operation and applies every table change of it in one cycle through about 78 LUT levels; the pipelined engine that replaces it reaches about 79 MHz alone against the 100 MHz it needs, and the image with it did not route | 11.46 to 11.77 MHz on seeds 1 to 3 of commit 69fe3ca (runs/full-size-run.md); with the pipelined engine nextpnr estimated 47.24 and 51.45 MHz after placement on commit ae33d1f, not routed (runs/pipelined-full-image.md) |
+| Flow engine timing alone | the one-cycle engine for the reason above; the pipelined engine is limited by the match loop, from the M1 registers through the decision into M2 (10 LUT levels) and from the record path's entry read into m2_wrote, with routing about four fifths of each worst path | flow_engine 10.82 and 11.25 MHz on commit 69fe3ca; flow_engine_pipe 78.67 and 78.33 MHz on commit b87a404 and 75.23 and 73.55 on bae420d, where the worst paths run from the filter's result into the path search's RAM address (10 levels) and from the new-flow unit's removal read into the walks (69.36 and 77.58 on d05d4d6); match_loop 100.10 and 101.84 MHz on ccecd6a, 100.82 and 96.14 after rst_open and the same-flow rules on d14980b (runs/match-loop-size.md, runs/newer-lookup-own-flow.md) |
+| The flow engine is far above its estimate | the pipelined engine keeps more in flip-flops and fabric than its design: the match loop's context exclusions, M1 search and entry counters, and the new-flow unit's push-cycle pending and attachment searches, which synthesis folds into every compared bit | pipelined engine 27,690 LUT4, 19,317 FF and 88 EBR alone on commit b87a404 (31,361 LUT4 on d05d4d6) against the design's 16,950 LUT4; match loop 11,183 LUT4 (d14980b) against 6,400, new-flow unit 8,444 (0c8aed0) against 3,400 |
+| A lane whose every frame meets a false positive has less than a tenth spare | engine_front and verdict_places give a lane two undecided lookups, so every lane keeps up with 64-byte frames a tenth over line rate and the false-positive lane keeps line rate, but its two passes take about 80 cycles with the testbench's SRAM; cadence-spare still measures one frame's pick to its end status | tenth-spare-shared 46.3 cycles a frame against 45.4 offered, shared-rate 50.4 against 50.4 (was 89.0), cadence-spare 49.6 to 51.2, `make pipe-engine-test` on commit 9d12b70 (runs/lane-two-lookups.md) |
+| The newer lookup's narrowed rules are not model-checked | verdict_places holds a newer verdict back, and rst_open sends a newer lookup round, only for a lookup of the same bucket_1 and fingerprint, in the RTL and the C++ model; the Murphi message model still has the lane-wide rules 36 and 37 and was not rerun, and the C++ model has no rule 37 (it delivers every verdict of a lane in arrival order) | runs/newer-lookup-own-flow.md |
 | A move and the insert behind it can be held off by lookups of the moved flow | the move waits while lookups keep its source slot in the in-flight table, and after the move the insert into the freed source waits while the destination, which borrows the source's key word, stays there; with all eight lanes at line rate and the moved flow's two ports 18.9 to 31.5 cycles apart the insert can take longer than the 1,140 cycles that the hold limit leaves it, and the design gives no bound | move-held: up to 2,242 cycles (PIPE_SEED 6), over 1,140 on seeds 2, 6 and 7 of eight (listed miss, runs/pipe-engine-abandon.md) |
 | The pipelined engine is not in the top-level testbench | the top-level testbench's decision probe reads the one-cycle engine's match stage, and nothing drives the model from the pipelined engine's order stream at the top level yet | |
 | The pipelined engine forwards nothing in the four-state run | Icarus 13 elaborates the chip with flow_engine_pipe and no control output is ever X or Z, but new_flow_unit's generation RAM has no start value, so the first new flow's offer carries an unknown generation and the engine sends no verdict and no SRAM command; with the RAM set to zero in a copy the first flow passes and the reply stalls in sram_queues | `make icarus-xcheck ENGINE=pipelined` on commit c994953: 10,183,000 samples, none X or Z, 0 of 5 frames forwarded (runs/icarus-pipelined.md) |
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |
 | Structured key sets fail more inserts than random keys | a property of keyed tabulation hashing; 16 fill rounds removed the correlation between table entries, but about 1 fill in 50 of a one-client key set still fails over 100 inserts | runs/model-full.md |
-| Top-level cases shared_fingerprint and cx_retry_old_image | a lookup that goes round after a false positive holds its lane in the one-cycle engine, so a lane at 64-byte line rate whose every frame meets a shared fingerprint falls behind; the pipelined engine gives a lane two undecided lookups, and its testbench keeps line rate on such a lane, but it is not in the top-level testbench yet | tests/cases/tb_known_failures.txt |
+| Top-level cases shared_fingerprint and cx_retry_old_image on the chip as it is | a lookup that goes round after a false positive holds its lane in the one-cycle engine, so a lane at 64-byte line rate whose every frame meets a shared fingerprint falls behind; with the pipelined engine both cases pass in `make tb-smoke ENGINE=pipelined` (commit f48d603 and later, runs/tb-pipelined-first.md) | tests/cases/tb_known_failures.txt |
 | Established frames dropped behind released frames | an established frame that cannot meet 2 µs behind a released frame is dropped while that frame holds the wire, as the specification allows; this includes the first hits of a new flow behind its own released frames and frames of another flow whose 6-bit flow hash collides, and no case bounds how many | flood_all_ports: 72 DROP_LATENCY at full length, seed 1, commit 881e413 (runs/stalls-full-length.md) |
 | A share of three pending new flows a port | the share that keeps an all-port flood inside the hold limit refuses, in the worst case, three of eight first frames sent back to back on one quiet port, which no test covers; the engine testbench still runs at a share of 8, and at 3 its flows-deny case gave 5 verdicts that differ from the model's, not traced | doc/specification.rst, Budgets, Hold limit |
 | Engine-test check flood-latency | a lane's next request waits for the SRAM round trip of its lookup, so each lane needs about 50 cycles a frame and the engine testbench's lanes at line rate pass the 126-cycle limit (worst 159 cycles without a flood, 539 with one) | tb/unit/engine/known_failures.txt |

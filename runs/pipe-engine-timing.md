@@ -131,11 +131,11 @@ wrong where flip-flops of two units were merged.
 
 ## The whole engine after the merges
 
-`make ooc-flow_engine_pipe` on main after each group of merges:
+`make ooc-flow_engine_pipe` on main after each group of merges (FF without the wrapper's port registers):
 
 | Commit | Contents | Seed 1 MHz | Seed 2 MHz | LUT4 | FF | TRELLIS_COMB | Worst path |
 |---|---|---|---|---|---|---|---|
-| ae33d1f | trial merge: two lookups per lane, match loop and new-flow unit interims | 81.37 | 78.63 | 26,993 | 20,467 | | new-flow offer through the path search into the maintenance register (seed 1), new-flow verdict through verdict_places into the record path's rw_older (seed 2) |
+| ae33d1f | trial merge: two lookups per lane, match loop and new-flow unit interims | 81.37 | 78.63 | 26,993 | 19,279 | 31,399 | new-flow offer through the path search into the maintenance register (seed 1), new-flow verdict through verdict_places into the record path's rw_older (seed 2) |
 | b87a404 | with this timing work and the smaller match loop | 78.67 | 78.33 | 27,690 | 19,317 | 32,106 | M1 register into m2_flight, 10 levels (seed 1), record path entry read into m2_wrote, 8 levels (seed 2) |
 | bae420d | with the same-flow rules of the newer lookup | 75.23 | 73.55 | 28,044 | 19,973 | 32,460 | filter result into the path search's RAM address, 10 levels (seed 1), new-flow removal read into the walks' list head, 9 levels (seed 2) |
 

@@ -214,6 +214,10 @@ module new_flow_unit
   logic [NODE_W-1:0]        head_ram [PENDING];
   logic [NODE_W-1:0]        tail_ram [PENDING];
 
+  // A create adds one to the old generation, so the RAM must start known. Configuration loads the
+  // zeros into the LUT RAM.
+  initial for (int i = 0; i < PENDING; i++) generation[i] = '0;
+
   // attachments and handover nodes
 
   logic [ATTACH-1:0]                  attach_valid, attach_ended, attach_good;

@@ -199,6 +199,7 @@ module record_path
   logic                      r1_is_record;
   logic                      key_forward;
   flow_key_t                 key_entry_data, key_a, key_b;
+  logic [4 * TERMS - 1:0]    nibbles_a, nibbles_b;
   logic [TERMS-1:0]          terms;
 
   // RW's key write of the cycle lands after this cycle's RAM read, so it is taken from RW instead.
@@ -220,9 +221,14 @@ module record_path
   assign key_a          = r1_is_record ? r1_record.key : key_entry_data;
   assign key_b          = r1_kind == IN_REPLACE ? maint_entry.key : context_key_data;
 
+  // The key is zero-extended to whole nibbles, because a select past its top bit reads unknown bits
+  // in a four-state simulator and the top term is then never known equal.
+  assign nibbles_a = (4 * TERMS)'(key_a);
+  assign nibbles_b = (4 * TERMS)'(key_b);
+
   always_comb
     for (int i = 0; i < TERMS; i++)
-      terms[i] = key_a[4 * i +: 4] == key_b[4 * i +: 4];
+      terms[i] = nibbles_a[4 * i +: 4] == nibbles_b[4 * i +: 4];
 
   // R2 registers
 
@@ -775,7 +781,7 @@ module record_path
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!clear) begin
+    if (!rst && !clear) begin
       assert (!job_push || job_used != 5'(JOBS)) else $error("compare queue overflow");
       assert (!close_push || close_tail - close_head != 3'(CLOSES)) else $error("close queue overflow");
       assert (!job_push || odd_cycle) else $error("compare job pushed in an even cycle");

@@ -12,8 +12,8 @@ endif
 
 .PHONY: icarus-xcheck icarus-xcheck-negative
 
-# four-state run of the chip, no unknown control output after reset. An implicit net fails the build,
-# because Icarus turns a package name in a port connection into one.
+# four-state run of the chip, no unknown control output after reset and no assertion error. An
+# implicit net fails the build, because Icarus turns a package name in a port connection into one.
 icarus-xcheck:
 	@mkdir -p $(ICARUS_BUILD)
 	iverilog $(ICARUS_FLAGS) -o $(ICARUS_BUILD)/good.vvp $(ICARUS_RTL) $(SIM_PRIMS) $(ICARUS_TB) \
@@ -21,6 +21,7 @@ icarus-xcheck:
 	! grep "implicit definition" $(ICARUS_BUILD)/good.warnings
 	timeout 1200 vvp -n $(ICARUS_BUILD)/good.vvp > $(ICARUS_BUILD)/good.log || { tail -25 $(ICARUS_BUILD)/good.log; exit 1; }
 	grep "pass four-state run" $(ICARUS_BUILD)/good.log
+	! grep -m 5 "^ERROR" $(ICARUS_BUILD)/good.log
 	@grep "passed," $(ICARUS_BUILD)/good.log
 
 # TX_CTL left unconnected in a copy of the chip must be reported, and must fail the run

@@ -1782,6 +1782,15 @@ keep their frame (lane, tag, epoch, valid) in flip-flops and their entry,
 generation, end flags and successor in distributed RAM, and each entry's list
 head and tail are in distributed RAM.
 
+The generation RAM is the only RAM of the unit that is read before it is
+written, because a creation stores the old generation plus one. It starts at
+zero from configuration. An initial block sets it, and Yosys carries the zeros
+into the INITVAL of its TRELLIS_DPR16X4 cells, which the device loads with
+the bitstream. The global reset does not clear it. Any known value serves,
+since a generation only has to differ from the copies taken before the entry
+was reused. The other RAMs of the unit are read for an entry only after its
+creation, classification or attachment has written them.
+
 The share check in N2 uses two registered flags per port, at its share and
 one below it, and adds the entry created by the previous N2, which the flags
 do not contain yet. A creation's delta is registered in the next cycle and
@@ -2396,6 +2405,11 @@ going. Writes also move whenever no read waits. write_moved is strobed in the
 cycle after the command FIFO takes the write. read_room and tag_room are
 registered in every cycle from the counts after it, which is exact in the
 even cycles.
+
+The queue RAMs have no start value and are not cleared by the reset. Their
+heads are read while a queue is empty (the read tag goes unknown in a
+four-state run once the last tag is taken), but the counts, which the reset
+and clear set to zero, gate every use of what is read.
 
 Grant rule
 ----------

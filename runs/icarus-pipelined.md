@@ -122,7 +122,52 @@ by the reset.
 
 ## Not checked
 
-The second stall, at the reply's lookup, is not traced, and whether the FPGA's
-zero start of its RAMs is enough for the design was not checked. The full plant lists (`make pipe-front-plant`,
+The second stall, at the reply's lookup, is traced in the section Start
+values and the key compare below. The full plant lists (`make pipe-front-plant`,
 `make pipe-match-plant`, `make pipe-record-plant`, `make lane-plant`) were not
 run, only the plants named above.
+
+## Start values and the key compare
+
+Two faults kept the pipelined chip from forwarding in four states. The
+first is the generation RAM described above. It now starts at zero from an
+initial block. Synthesis of new_flow_unit alone (`synth_ecp5 -nowidelut`)
+maps it to 20 TRELLIS_DPR16X4 cells whose INITVAL reads `xx00` in every
+word, the used two bits zero and the spare two unknown. The same synthesis
+without the initial block gives an INITVAL of all `x`.
+
+The second fault is in record_path, not sram_queues. A dump from 255 to
+265 us shows the reply's lookup record taken at 260.980 us with its key and
+the context key equal in every known bit, yet R1's top nibble term unknown.
+The key is 118 bits and the compare is made in 30 nibbles, so the last term
+`key_a[4 * 29 +: 4]` selects bits 118 and 119, past the top of the key.
+Icarus reads those bits as X, so key_equal, differs and the verdict of RW are
+unknown from 261.020 us. The unknown write push and replay reached
+sram_queues' counts, and the queue reported overflows from then on. Yosys
+and Verilator fill the missing bits with zeros on both sides, so the
+hardware and the Verilator testbenches compare correctly and no directed
+case of the unit or engine testbench can fail on it. The compare now uses
+both keys zero-extended to 120 bits.
+
+```
+260.9933 record.terms = x11111111111111111111111111111
+261.0200 record.verdict = x
+261.0333 engine.write_push_record = x
+261.1800 queues.read_push = x
+ERROR: rtl/engine/sram_queues.sv:239: sram_queues: read count lost
+       Time: 261206679727  Scope: tb_chip_xcheck.dut.engine.queues
+```
+
+record_path's assertions are now gated by the reset, so the report at the
+first core clock edge is gone. `make icarus-xcheck` also fails on any
+`ERROR` line in the run log, which it did not before; on the log of the run
+with only the generation set, the new step stops at the first record_path
+and sram_queues errors.
+
+| `make icarus-xcheck ENGINE=pipelined` | Port 1 out | Port 0 out | SRAM reads, writes | Samples, failed | Assertion errors |
+|---|---|---|---|---|---|
+| main 2a48458 | 0 of 3 | 0 of 2 | 0, 0 | 10,183,000, 2 | 1 |
+| generation RAM set to zero | 3 of 3 | 0 of 2 | 4, 4 | 10,184,819, 1 | 5,821 |
+| both fixes | 3 of 3 | 2 of 2 | 8, 7 | 10,186,046, 0 | 0 |
+
+The one-engine run moves 8 reads and 6 writes for the same frames.

@@ -171,3 +171,26 @@ and sram_queues errors.
 | both fixes | 3 of 3 | 2 of 2 | 8, 7 | 10,186,046, 0 | 0 |
 
 The one-engine run moves 8 reads and 6 writes for the same frames.
+
+Figures of this section are from branch commit df5bf22 (main 2a48458 and the
+three changes above), Icarus Verilog 13.0 and Verilator 5.046. The other
+runs on the same commit:
+
+| Run | Result |
+|---|---|
+| `make icarus-xcheck` | pass, 10,186,032 samples, frames out of ports 0 and 1 are 2 and 3, 8 SRAM reads, 6 writes, no assertion error |
+| `make icarus-xcheck-negative`, both engines | pass, 156,002 of 663,002 samples fail from rgmii_tx_ctl[0] at 0.500 us |
+| `make lint lint-pipe` | pass |
+| `make pipe-newflow-test` | pass, seeds 1 to 3 |
+| `make pipe-engine-test PIPE_JOBS=2` | 48 cases, 1 failing check (release-kinds verdict, 4), 5 known misses, the same output line for line as on main |
+
+### Not checked
+
+Only the generation RAM was found to be read before it is written. The other
+RAMs of new_flow_unit and sram_queues were checked by reading their uses and
+by this run, which creates two flows, so an unknown that only a longer run
+or a reuse of an entry would reach is not excluded. The INITVAL was checked
+in a synthesis of new_flow_unit alone, not in `make synth` of the chip.
+verdict_places' end_ready still has unknown bits in the dumps, from
+link_rx's end tags, which have no reset, without effect on the run. The plant lists of
+the pipelined units were not run.

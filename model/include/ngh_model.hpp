@@ -475,6 +475,9 @@ public:
     void reserve(const FlowKey& key) { reserve(key.pack()); }
     void close(const PackedKey& key);           // pipelined: LOCK_INSERT released
     void close(const FlowKey& key) { close(key.pack()); }
+    void abandon(const PackedKey& key);         // pipelined: abandon chosen by the new-flow unit
+    void abandon(const FlowKey& key) { abandon(key.pack()); }
+    bool dead(const PackedKey& key) const;      // pending, unreserved, every frame ended bad
     bool locked(const PackedKey& key) const { return locks_.count(key) != 0; }
     bool ready(const PackedKey& key) const;     // pending, classified and with a good frame
     size_t places(int port) const { return lanes_[port].size(); }

@@ -486,6 +486,40 @@ void FlowEngine::close(const PackedKey& key)
     run_deferred_age(key);
 }
 
+bool FlowEngine::dead(const PackedKey& key) const
+{
+    auto pending = pending_by_key_.find(key);
+    if (pending == pending_by_key_.end())
+        return false;
+    const Pending& entry = pendings_.at(pending->second);
+    if (entry.reserved || (entry.reclassify && !entry.result.permit))
+        return false;
+    for (Handle handle : entry.frames) {
+        const Frame& frame = frames_.at(handle);
+        if (!frame.ended || frame.good)
+            return false;
+    }
+    return true;
+}
+
+void FlowEngine::abandon(const PackedKey& key)
+{
+    if (!config_.pipelined)
+        throw std::logic_error("abandon() follows the pipelined engine only");
+    auto pending = pending_by_key_.find(key);
+    if (pending == pending_by_key_.end())
+        throw std::logic_error("abandon of a key that is not pending");
+    if (!dead(key))
+        throw std::logic_error("abandon of an entry with a frame that has not ended bad, or a reserved or denied one");
+    int id = pending->second;
+    Pending entry = pendings_.at(id);
+    pendings_.erase(id);
+    pending_by_key_.erase(key);
+    pending_count_[entry.port]--;
+    for (Handle handle : entry.frames)
+        deliver(handle, V_DROP_ABANDON);
+}
+
 Resolution FlowEngine::resolve_pending(int id)
 {
     TableLookup found = table_.lookup(pendings_.at(id).key);
@@ -645,11 +679,11 @@ void FlowEngine::end_status(Handle handle, bool good)
     }
     bool event = frame.event && !frame.deferred;
 
-    // the pipelined engine inserts at resolve(), after the good end
-    if (pending >= 0) {
+    // the pipelined engine inserts at resolve() and abandons at abandon()
+    if (pending >= 0 && !config_.pipelined) {
         if (!good)
             abandon_if_dead(pending);
-        else if (!config_.pipelined)
+        else
             resolve_pending(pending);
     }
     if (event)
@@ -689,6 +723,8 @@ FrameResult FlowEngine::process_frame(int port, const uint8_t* data, size_t leng
     PackedKey key = parsed.key.pack();
     if (config_.pipelined && good && ready(key))
         resolve(key);
+    if (config_.pipelined && dead(key))
+        abandon(key);
     if (config_.pipelined && locked(key))
         close(key);
     capture_handle_ = 0;
@@ -764,6 +800,8 @@ void FlowEngine::lane_reset(int port)
     for (Handle handle : open)
         if (frames_.count(handle))
             end_status(handle, false);
+    if (config_.pipelined)
+        return;
     for (int id : entries)
         if (pendings_.count(id))
             abandon_if_dead(id);

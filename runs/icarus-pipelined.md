@@ -172,9 +172,10 @@ and sram_queues errors.
 
 The one-engine run moves 8 reads and 6 writes for the same frames.
 
-Figures of this section are from branch commit df5bf22 (main 2a48458 and the
-three changes above), Icarus Verilog 13.0 and Verilator 5.046. The other
-runs on the same commit:
+Figures of this section are from commit df5bf22 (main 2a48458 and the three
+changes above), Icarus Verilog 13.0 and Verilator 5.046. The merge c6b73ce
+of main at 09b6e6e gives the same four-state figures. The other runs on that
+merge:
 
 | Run | Result |
 |---|---|
@@ -182,7 +183,7 @@ runs on the same commit:
 | `make icarus-xcheck-negative`, both engines | pass, 156,002 of 663,002 samples fail from rgmii_tx_ctl[0] at 0.500 us |
 | `make lint lint-pipe` | pass |
 | `make pipe-newflow-test` | pass, seeds 1 to 3 |
-| `make pipe-engine-test PIPE_JOBS=2` | 48 cases, 1 failing check (release-kinds verdict, 4), 5 known misses, the same output line for line as on main |
+| `make pipe-engine-test PIPE_JOBS=2` | 49 cases, 0 failing checks, 4 known misses, the same output line for line as on main 09b6e6e (on df5bf22 48 cases, 1 failing check and 5 known misses, as on main 2a48458) |
 
 ### Not checked
 

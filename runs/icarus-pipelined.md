@@ -143,11 +143,12 @@ The key is 118 bits and the compare is made in 30 nibbles, so the last term
 `key_a[4 * 29 +: 4]` selects bits 118 and 119, past the top of the key.
 Icarus reads those bits as X, so key_equal, differs and the verdict of RW are
 unknown from 261.020 us. The unknown write push and replay reached
-sram_queues' counts, and the queue reported overflows from then on. Yosys
-and Verilator fill the missing bits with zeros on both sides, so the
-hardware and the Verilator testbenches compare correctly and no directed
-case of the unit or engine testbench can fail on it. The compare now uses
-both keys zero-extended to 120 bits.
+sram_queues' counts, and the queue reported overflows from then on. The
+fault is one of four-state simulation only. Yosys reduces the top term to
+bits 116 and 117 (seen in a synthesis of the compare alone), and Verilator
+reads no unknown bits, so its testbenches decide lookup hits, and no
+directed case of the unit or engine testbench can fail on it. The compare
+now uses both keys zero-extended to 120 bits.
 
 ```
 260.9933 record.terms = x11111111111111111111111111111
@@ -193,5 +194,5 @@ by this run, which creates two flows, so an unknown that only a longer run
 or a reuse of an entry would reach is not excluded. The INITVAL was checked
 in a synthesis of new_flow_unit alone, not in `make synth` of the chip.
 verdict_places' end_ready still has unknown bits in the dumps, from
-link_rx's end tags, which have no reset, without effect on the run. The plant lists of
-the pipelined units were not run.
+link_rx's end tags, which have no reset, without effect on the run. The
+plant lists of the pipelined units were not run.

@@ -78,13 +78,19 @@ module verdict_places
   logic [PORTS-1:0][1:0][BUCKET_W-1:0] flow_bucket;
   logic [PORTS-1:0][1:0][FP_W-1:0]     flow_fp;
 
-  always_ff @(posedge clk) begin
-    if (place_flow_valid) begin
-      flow_bucket[place_flow_lane][place_flow_place] <= place_flow_bucket;
-      flow_fp[place_flow_lane][place_flow_place]     <= place_flow_fp;
-    end
-    for (int lane = 0; lane < PORTS; lane++)
+  for (genvar lane = 0; lane < PORTS; lane++) begin : g_flow
+    always_ff @(posedge clk) begin
+      if (place_flow_valid && place_flow_lane == LANE_W'(lane)) begin
+        if (place_flow_place) begin
+          flow_bucket[lane][1] <= place_flow_bucket;
+          flow_fp[lane][1]     <= place_flow_fp;
+        end else begin
+          flow_bucket[lane][0] <= place_flow_bucket;
+          flow_fp[lane][0]     <= place_flow_fp;
+        end
+      end
       same_flow[lane] <= flow_bucket[lane][0] == flow_bucket[lane][1] && flow_fp[lane][0] == flow_fp[lane][1];
+    end
   end
 
   // the two registers pass straight through, ahead of the places

@@ -186,6 +186,17 @@ merge:
 | `make pipe-newflow-test` | pass, seeds 1 to 3 |
 | `make pipe-engine-test PIPE_JOBS=2` | 49 cases, 0 failing checks, 4 known misses, the same output line for line as on main 09b6e6e (on df5bf22 48 cases, 1 failing check and 5 known misses, as on main 2a48458) |
 
+The merge b06bde4 of main at 2c395fa brought a write of verdict_places'
+same-flow registers with a variable lane index ahead of the last dimension,
+which Icarus rejects, so the pipelined chip no longer elaborated. Commit
+426a393 writes them in a generate loop over the lanes. On it `make
+icarus-xcheck ENGINE=pipelined` passes with the figures above (10,186,046
+samples, frames 2 and 3, 8 reads and 7 writes), and `make lint-pipe` and
+`make pipe-front-test` pass. On b06bde4 before that commit, `make
+icarus-xcheck` and its negative pass on the one-cycle engine, `make lint
+lint-pipe` and `make pipe-newflow-test` pass, and `make pipe-engine-test`
+gives 50 cases, 0 failing checks and 2 known misses.
+
 ### Not checked
 
 Only the generation RAM was found to be read before it is written. The other

@@ -191,8 +191,10 @@ same-flow registers with a variable lane index ahead of the last dimension,
 which Icarus rejects, so the pipelined chip no longer elaborated. Commit
 426a393 writes them in a generate loop over the lanes. On it `make
 icarus-xcheck ENGINE=pipelined` passes with the figures above (10,186,046
-samples, frames 2 and 3, 8 reads and 7 writes), and `make lint-pipe` and
-`make pipe-front-test` pass. On b06bde4 before that commit, `make
+samples, frames 2 and 3, 8 reads and 7 writes), its negative passes, `make
+lint-pipe` and `make pipe-front-test` pass, and `make pipe-engine-test
+PIPE_JOBS=2` gives 50 cases, 0 failing checks and 2 known misses. No run of
+main 2c395fa itself was made to compare with. On b06bde4 before that commit, `make
 icarus-xcheck` and its negative pass on the one-cycle engine, `make lint
 lint-pipe` and `make pipe-newflow-test` pass, and `make pipe-engine-test`
 gives 50 cases, 0 failing checks and 2 known misses.

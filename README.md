@@ -103,7 +103,7 @@ engine, and release 1.0 is not made.
 | 62K flows at line rate | table preloaded to 95 % load (62,259 flows): 11.904097 Mpps forwarded, none lost, worst 1,921 ns and mean 1,281 ns; 565,441 inserts/s with matching deletes at 95 % of line rate, 1.181 moves an insert, 3 insert failures (model 3), SRAM 52.5 % and 53.4 % busy, every verdict as the model's | `make tb-full` on commit 936cb7c, case preload_95 (runs/tb-full.md) |
 | 500,000 inserts a second | 566,835 a second over 5.6 ms, worst latency 1,988 ns; 14 of 64,016 established frames dropped at the latency limit while a released frame held their wire, which the specification allows (section Latency behind a released frame) | `make tb-full` on commit 43744ca (runs/tb-full.md, runs/insertrate-latency-drops.md) |
 | smoke test on the synthesized netlist | 17 of 17 netlist cases pass and the planted byte is caught, in 32 min from a clean build; a planted netlist edit fails as it must | `make netlist-smoke` on commit aeeb818; `make netlist-plant` on the netlist of commit f3544bc |
-| no unknown control output after reset, four-state | 10,186,032 samples of every control output, none X or Z | `make icarus-xcheck` in CI on commit 46267e2 (the negative run must fail, and does) |
+| no unknown control output after reset, four-state | 10,186,032 samples of every control output, none X or Z, frames forwarded on ports 0 and 1; with the pipelined engine 10,186,046 samples, none X or Z, every frame forwarded as with the one-cycle engine | `make icarus-xcheck` in CI (the negative run must fail, and does); `make icarus-xcheck ENGINE=pipelined` on commit 426a393 (runs/icarus-pipelined.md) |
 | line coverage of the RTL by the smoke run, target 90 % | 95.4 % of 3,595 lines | `make tb-coverage` on commit 936cb7c |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv; 38 of 38 engine plants (commit f4c7c30), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
 | the whole image on the device with its real pins | 75,274 of 83,640 logic cells (90 %), 154 of 208 EBR, 34,434 flip-flops, bitstream packed from seed 1, commit 69fe3ca | `make full`, runs/full-size-run.md |
@@ -122,11 +122,12 @@ engine, and release 1.0 is not made.
 | The newer lookup's narrowed rules are not model-checked | verdict_places holds a newer verdict back, and rst_open sends a newer lookup round, only for a lookup of the same bucket_1 and fingerprint, in the RTL and the C++ model; the Murphi message model still has the lane-wide rules 36 and 37 and was not rerun, and the C++ model has no rule 37 (it delivers every verdict of a lane in arrival order) | runs/newer-lookup-own-flow.md |
 | A move and the insert behind it can be held off by lookups of the moved flow | the move waits while lookups keep its source slot in the in-flight table, and after the move the insert into the freed source waits while the destination, which borrows the source's key word, stays there; with all eight lanes at line rate and the moved flow's two ports 18.9 to 31.5 cycles apart the insert can take longer than the 1,140 cycles that the hold limit leaves it, and the design gives no bound | move-held: up to 2,242 cycles (PIPE_SEED 6), over 1,140 on seeds 2, 6 and 7 of eight (listed miss, runs/pipe-engine-abandon.md) |
 | The pipelined engine is not in the top-level testbench | the top-level testbench's decision probe reads the one-cycle engine's match stage, and nothing drives the model from the pipelined engine's order stream at the top level yet | |
-| The pipelined engine forwards nothing in the four-state run | Icarus 13 elaborates the chip with flow_engine_pipe and no control output is ever X or Z, but new_flow_unit's generation RAM has no start value, so the first new flow's offer carries an unknown generation and the engine sends no verdict and no SRAM command; with the RAM set to zero in a copy the first flow passes and the reply stalls in sram_queues | `make icarus-xcheck ENGINE=pipelined` on commit c994953: 10,183,000 samples, none X or Z, 0 of 5 frames forwarded (runs/icarus-pipelined.md) |
+| Four-state run of the pipelined engine covers little | the Icarus run creates two flows, so an unknown that only a reused entry or a longer run would reach is not excluded; link_rx's end tags have no reset and leave unknown bits in verdict_places' end_ready, which have no effect in the run | runs/icarus-pipelined.md |
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |
 | Structured key sets fail more inserts than random keys | a property of keyed tabulation hashing; 16 fill rounds removed the correlation between table entries, but about 1 fill in 50 of a one-client key set still fails over 100 inserts | runs/model-full.md |
 | Top-level cases shared_fingerprint and cx_retry_old_image on the chip as it is | a lookup that goes round after a false positive holds its lane in the one-cycle engine, so a lane at 64-byte line rate whose every frame meets a shared fingerprint falls behind; with the pipelined engine both cases pass in `make tb-smoke ENGINE=pipelined` (commit f48d603 and later, runs/tb-pipelined-first.md) | tests/cases/tb_known_failures.txt |
 | Established frames dropped behind released frames | an established frame that cannot meet 2 µs behind a released frame is dropped while that frame holds the wire, as the specification allows; this includes the first hits of a new flow behind its own released frames and frames of another flow whose 6-bit flow hash collides, and no case bounds how many | flood_all_ports: 72 DROP_LATENCY at full length, seed 1, commit 881e413 (runs/stalls-full-length.md) |
+| A burst of one new flow can reach the hold limit | each released frame of a burst may wait 512 cycles behind the one before, and an older established frame of its flow hash, which now always goes first, adds its wire time (up to 923 cycles for 1,518 bytes); under a flood of new flows the third frame of a burst can pass HOLD_LIMIT, worked from the figures and not run | design review row 53, doc/specification.rst (Budgets, Hold limit) |
 | A share of three pending new flows a port | the share that keeps an all-port flood inside the hold limit refuses, in the worst case, three of eight first frames sent back to back on one quiet port, which no test covers; the engine testbench still runs at a share of 8, and at 3 its flows-deny case gave 5 verdicts that differ from the model's, not traced | doc/specification.rst, Budgets, Hold limit |
 | Engine-test check flood-latency | a lane's next request waits for the SRAM round trip of its lookup, so each lane needs about 50 cycles a frame and the engine testbench's lanes at line rate pass the 126-cycle limit (worst 159 cycles without a flood, 539 with one) | tb/unit/engine/known_failures.txt |
 | The latency margin at line rate is thin | established frames queue behind the lane's other frames, and the FIFO empty flag on the second synchronizer stage adds a cycle to each crossing (about 51 ns of mean latency in insert_rate), which made 4 to 14 latency drops appear in insert_rate at full length and raised the opposite drift corner's worst from 1,976 to 1,997 ns | 1,997 ns worst against 2,000 ns (runs/tb-full.md, runs/insertrate-latency-drops.md) |

@@ -122,7 +122,90 @@ by the reset.
 
 ## Not checked
 
-The second stall, at the reply's lookup, is not traced, and whether the FPGA's
-zero start of its RAMs is enough for the design was not checked. The full plant lists (`make pipe-front-plant`,
+The second stall, at the reply's lookup, is traced in the section Start
+values and the key compare below. The full plant lists (`make pipe-front-plant`,
 `make pipe-match-plant`, `make pipe-record-plant`, `make lane-plant`) were not
 run, only the plants named above.
+
+## Start values and the key compare
+
+Two faults kept the pipelined chip from forwarding in four states. The
+first is the generation RAM described above. It now starts at zero from an
+initial block. Synthesis of new_flow_unit alone (`synth_ecp5 -nowidelut`)
+maps it to 20 TRELLIS_DPR16X4 cells whose INITVAL reads `xx00` in every
+word, the used two bits zero and the spare two unknown. The same synthesis
+without the initial block gives an INITVAL of all `x`.
+
+The second fault is in record_path, not sram_queues. A dump from 255 to
+265 us shows the reply's lookup record taken at 260.980 us with its key and
+the context key equal in every known bit, yet R1's top nibble term unknown.
+The key is 118 bits and the compare is made in 30 nibbles, so the last term
+`key_a[4 * 29 +: 4]` selects bits 118 and 119, past the top of the key.
+Icarus reads those bits as X, so key_equal, differs and the verdict of RW are
+unknown from 261.020 us. The unknown write push and replay reached
+sram_queues' counts, and the queue reported overflows from then on. The
+fault is one of four-state simulation only. Yosys reduces the top term to
+bits 116 and 117 (seen in a synthesis of the compare alone), and Verilator
+reads no unknown bits, so its testbenches decide lookup hits, and no
+directed case of the unit or engine testbench can fail on it. The compare
+now uses both keys zero-extended to 120 bits.
+
+```
+260.9933 record.terms = x11111111111111111111111111111
+261.0200 record.verdict = x
+261.0333 engine.write_push_record = x
+261.1800 queues.read_push = x
+ERROR: rtl/engine/sram_queues.sv:239: sram_queues: read count lost
+       Time: 261206679727  Scope: tb_chip_xcheck.dut.engine.queues
+```
+
+record_path's assertions are now gated by the reset, so the report at the
+first core clock edge is gone. `make icarus-xcheck` also fails on any
+`ERROR` line in the run log, which it did not before; on the log of the run
+with only the generation set, the new step stops at the first record_path
+and sram_queues errors.
+
+| `make icarus-xcheck ENGINE=pipelined` | Port 1 out | Port 0 out | SRAM reads, writes | Samples, failed | Assertion errors |
+|---|---|---|---|---|---|
+| main 2a48458 | 0 of 3 | 0 of 2 | 0, 0 | 10,183,000, 2 | 1 |
+| generation RAM set to zero | 3 of 3 | 0 of 2 | 4, 4 | 10,184,819, 1 | 5,821 |
+| both fixes | 3 of 3 | 2 of 2 | 8, 7 | 10,186,046, 0 | 0 |
+
+The one-engine run moves 8 reads and 6 writes for the same frames.
+
+Figures of this section are from commit df5bf22 (main 2a48458 and the three
+changes above), Icarus Verilog 13.0 and Verilator 5.046. The merge c6b73ce
+of main at 09b6e6e gives the same four-state figures. The other runs on that
+merge:
+
+| Run | Result |
+|---|---|
+| `make icarus-xcheck` | pass, 10,186,032 samples, frames out of ports 0 and 1 are 2 and 3, 8 SRAM reads, 6 writes, no assertion error |
+| `make icarus-xcheck-negative`, both engines | pass, 156,002 of 663,002 samples fail from rgmii_tx_ctl[0] at 0.500 us |
+| `make lint lint-pipe` | pass |
+| `make pipe-newflow-test` | pass, seeds 1 to 3 |
+| `make pipe-engine-test PIPE_JOBS=2` | 49 cases, 0 failing checks, 4 known misses, the same output line for line as on main 09b6e6e (on df5bf22 48 cases, 1 failing check and 5 known misses, as on main 2a48458) |
+
+The merge b06bde4 of main at 2c395fa brought a write of verdict_places'
+same-flow registers with a variable lane index ahead of the last dimension,
+which Icarus rejects, so the pipelined chip no longer elaborated. Commit
+426a393 writes them in a generate loop over the lanes. On it `make
+icarus-xcheck ENGINE=pipelined` passes with the figures above (10,186,046
+samples, frames 2 and 3, 8 reads and 7 writes), its negative passes, `make
+lint-pipe` and `make pipe-front-test` pass, and `make pipe-engine-test
+PIPE_JOBS=2` gives 50 cases, 0 failing checks and 2 known misses. No run of
+main 2c395fa itself was made to compare with. On b06bde4 before that commit, `make
+icarus-xcheck` and its negative pass on the one-cycle engine, `make lint
+lint-pipe` and `make pipe-newflow-test` pass, and `make pipe-engine-test`
+gives 50 cases, 0 failing checks and 2 known misses.
+
+### Not checked
+
+Only the generation RAM was found to be read before it is written. The other
+RAMs of new_flow_unit and sram_queues were checked by reading their uses and
+by this run, which creates two flows, so an unknown that only a longer run
+or a reuse of an entry would reach is not excluded. The INITVAL was checked
+in a synthesis of new_flow_unit alone, not in `make synth` of the chip.
+verdict_places' end_ready still has unknown bits in the dumps, from
+link_rx's end tags, which have no reset, without effect on the run. The
+plant lists of the pipelined units were not run.

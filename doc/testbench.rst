@@ -1508,7 +1508,9 @@ commit cb368e4 ran two cases at a time. This commit places the model's abandon
 at the engine's choice and contains main with the ready queue of the new-flow
 unit. The planted byte, the changed verdict, the withheld age commit and the
 dropped abandon were caught, and all 42 cases passed, so this build has no
-known failure left. Eight cases gave the model 16 abandons between them.
+known failure left. Eight cases gave the model 16 abandons between them. The
+same target on commit 36b6e2d, which adds main's four-state fixes of the
+record path and verdict places, gave the same result.
 
 The same target on commit 40aeecc, the abandon placement before the merge of
 the ready queue, passed 41 cases. ``preload_95`` failed there as it did on the

@@ -3,7 +3,9 @@ module record_path
   import engine_pkg::*;
 (
   input  logic                                 clk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                                 rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                                 clear,
   input  logic                                 running,
   input  logic                                 odd_cycle,

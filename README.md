@@ -79,7 +79,7 @@ changes in one cycle.
 The pipelined engine that replaces it (doc/engine.rst, section Pipelined
 engine) is built as flow_engine_pipe. It passes its engine-level testbench
 against the model apart from listed misses, and with `ENGINE=pipelined` the
-top-level testbench runs the chip with it. The engine has lost about 3,700
+top-level testbench runs the chip with it and passes every smoke case. The engine has lost about 3,700
 LUT4 (27,690 alone on commit b87a404, from 31,361) and reaches about 79 MHz
 alone against 100. The image with it packs into 88 % of the logic cells,
 below the one-cycle image, but it did not route in 2 h 35 min, and nextpnr
@@ -98,7 +98,7 @@ engine, and release 1.0 is not made.
 | every RGMII and SRAM data, address and control pin in its I/O register or DDR cell | 153 pins, no error, 40 receive data delays at 39 taps (SCLK_CENTERED), on seeds 1 to 3 of commit 69fe3ca; a copy with two registers moved into the fabric fails | `make full`, `make io-reg-check-negative`, runs/io-and-crossing-checks.md, runs/full-size-run.md |
 | every clock crossing listed, synchronized and bounded in the routed delays | 23 crossings of the specification's table, 0 errors, every bounded FIFO pointer crossing at 1.06 to 1.90 ns against 7.5 and 8 ns, on seeds 1 to 3 of commit 69fe3ca | scripts/cdc_report.py on the routed netlists and SDF of `make full` (runs/full-size-run.md) |
 | classifier worst-case scan | 132 cycles for 512 rules, limit 140 | classifier-test |
-| every lane, the engine and the classifier forward frames end to end against the model | 40 of 42 smoke cases pass and 2 are listed known misses (commit 881e413); at full length 37 of 41 pass with the 3 listed misses, and stalls fails (commit 43744ca); stalls and flood_all_ports pass at full length on seed 1 (commit 881e413, runs/stalls-full-length.md) | `make tb-smoke`, `make tb-full` (runs/tb-full.md) |
+| every lane, the engine and the classifier forward frames end to end against the model | 40 of 42 smoke cases pass and 2 are listed known misses (commit 881e413); at full length 37 of 41 pass with the 3 listed misses, and stalls fails (commit 43744ca); stalls and flood_all_ports pass at full length on seed 1 (commit 881e413, runs/stalls-full-length.md); with the pipelined engine 42 of 42 smoke cases pass (commit 36b6e2d), and at full length line_rate_short passes with none lost, worst 1,760 ns, and both drift corners pass at worst 1,474 and 1,997 ns with every verdict as the model's (commit 22fb802, runs/tb-pipelined-first.md) | `make tb-smoke`, `make tb-full`, with and without `ENGINE=pipelined` (runs/tb-full.md) |
 | eight ports of 64-byte frames at line rate, 2 us per hop for established flows | 11.904 Mpps forwarded over 10 ms, none lost, worst latency 1,984 ns; with tx_clk 100 ppm fast 1,673 ns, and in the opposite drift corner 120,028 of 120,048 frames forwarded (the corner's surplus dropped) at worst 1,997 ns | `make tb-full` on commit 936cb7c, drift corners with the room from the chip (runs/tb-full.md) |
 | 62K flows at line rate | table preloaded to 95 % load (62,259 flows): 11.904097 Mpps forwarded, none lost, worst 1,921 ns and mean 1,281 ns; 565,441 inserts/s with matching deletes at 95 % of line rate, 1.181 moves an insert, 3 insert failures (model 3), SRAM 52.5 % and 53.4 % busy, every verdict as the model's | `make tb-full` on commit 936cb7c, case preload_95 (runs/tb-full.md) |
 | 500,000 inserts a second | 566,835 a second over 5.6 ms, worst latency 1,988 ns; 14 of 64,016 established frames dropped at the latency limit while a released frame held their wire, which the specification allows (section Latency behind a released frame) | `make tb-full` on commit 43744ca (runs/tb-full.md, runs/insertrate-latency-drops.md) |
@@ -109,7 +109,7 @@ engine, and release 1.0 is not made.
 | the whole image on the device with its real pins | 75,274 of 83,640 logic cells (90 %), 154 of 208 EBR, 34,434 flip-flops, bitstream packed from seed 1, commit 69fe3ca | `make full`, runs/full-size-run.md |
 | every clock other than core_clk at its frequency | seeds 1, 2 and 3 of commit 69fe3ca: tx_clk 136.09 to 148.99 MHz (125), sram_clk 138.35 to 170.39 (133.33), rgmii_rxc lowest 158.70 (125); no hold violation; seed 4 stopped unfinished with 33,989 overused wires after 107 minutes of routing. Earlier seeds of 6f64afe and f4c7c30 closed as well | `make full`, runs/full-size-run.md |
 | units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: engine_front 116.8 and 113.2 (commit 9d12b70), verdict_places 130.01 and 129.57 (d14980b), sram_queues 128.8 and 130.8, record_path 155.86 and 159.29, flow_walks 119.86 and 117.45, path_search 124.32 and 125.75, pending_classify 123.50 and 126.36, filter_array 129.79 and 122.50 (runs/pipe-engine-timing.md), maintenance 147.60 and 147.86, new_flow_unit 100.52 and 100.58 with its ready queue (0c8aed0, a margin within the spread between runs); match_loop and flow_engine_pipe miss, see known issues | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (doc/engine.rst, Pipelined engine, each unit's RTL section with its commit) |
-| CI within about twenty minutes | 22 checks passed and 1 listed known miss (pipe-engine-test, see known issues) in 8 min 59 s on commit 4847e08; 16 checks passed in 10 min 39 s on commit bafb20e | `bash .ci/run` on fresh clones with an empty HOME |
+| CI within about twenty minutes | 23 checks passed, none failed and none listed, in 8 min 42 s on commit 861a4ed; 22 passed and 1 listed miss in 8 min 59 s on 4847e08 | `bash .ci/run` on fresh clones with an empty HOME |
 
 ### Known issues
 
@@ -121,7 +121,7 @@ engine, and release 1.0 is not made.
 | A lane whose every frame meets a false positive has less than a tenth spare | engine_front and verdict_places give a lane two undecided lookups, so every lane keeps up with 64-byte frames a tenth over line rate and the false-positive lane keeps line rate, but its two passes take about 80 cycles with the testbench's SRAM; cadence-spare still measures one frame's pick to its end status | tenth-spare-shared 46.3 cycles a frame against 45.4 offered, shared-rate 50.4 against 50.4 (was 89.0), cadence-spare 49.6 to 51.2, `make pipe-engine-test` on commit 9d12b70 (runs/lane-two-lookups.md) |
 | The newer lookup's narrowed rules are not model-checked | verdict_places holds a newer verdict back, and rst_open sends a newer lookup round, only for a lookup of the same bucket_1 and fingerprint, in the RTL and the C++ model; the Murphi message model still has the lane-wide rules 36 and 37 and was not rerun, and the C++ model has no rule 37 (it delivers every verdict of a lane in arrival order) | runs/newer-lookup-own-flow.md |
 | A move and the insert behind it can be held off by lookups of the moved flow | the move waits while lookups keep its source slot in the in-flight table, and after the move the insert into the freed source waits while the destination, which borrows the source's key word, stays there; with all eight lanes at line rate and the moved flow's two ports 18.9 to 31.5 cycles apart the insert can take longer than the 1,140 cycles that the hold limit leaves it, and the design gives no bound | move-held: up to 2,242 cycles (PIPE_SEED 6), over 1,140 on seeds 2, 6 and 7 of eight (listed miss, runs/pipe-engine-abandon.md) |
-| The pipelined engine is not in the top-level testbench | the top-level testbench's decision probe reads the one-cycle engine's match stage, and nothing drives the model from the pipelined engine's order stream at the top level yet | |
+| The pipelined chip's long runs are incomplete | with `ENGINE=pipelined` every smoke case passes, line rate and both drift corners pass at full length, but preload_95 at full length fails 12 checks, first on a testbench limit (the model's path search fails on an insert the engine made once 63 flows sit in other slots), after which the model diverges and three established frames are dropped at the latency limit, not traced; insert_rate, tb-coverage and the netlist smoke were not run on it (the netlist has no order stream) | preload_95 --full on commit 3df06d5 (runs/offer-order.md, runs/tb-pipelined-first.md) |
 | Four-state run of the pipelined engine covers little | the Icarus run creates two flows, so an unknown that only a reused entry or a longer run would reach is not excluded; link_rx's end tags have no reset and leave unknown bits in verdict_places' end_ready, which have no effect in the run | runs/icarus-pipelined.md |
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |
 | Structured key sets fail more inserts than random keys | a property of keyed tabulation hashing; 16 fill rounds removed the correlation between table entries, but about 1 fill in 50 of a one-client key set still fails over 100 inserts | runs/model-full.md |

@@ -1,11 +1,11 @@
 # synthesis sources, packages first
 RTL_PKGS  := rtl/pkg/ngh_pkg.sv rtl/pkg/ngh_hash_pkg.sv rtl/pkg/ngh_regs_pkg.sv \
              $(sort $(wildcard rtl/lane/*_pkg.sv rtl/engine/*_pkg.sv rtl/classifier/*_pkg.sv rtl/mgmt/*_pkg.sv))
-# units of the pipelined engine, kept out of the chip until it replaces flow_engine
+# units of the pipelined engine, kept out of the chip until it replaces flow_engine; verdict_places
+# serves both engines
 RTL_PIPE  := $(sort $(wildcard rtl/engine/flow_engine_pipe.sv rtl/engine/engine_front*.sv \
                rtl/engine/match_loop*.sv rtl/engine/record_path*.sv rtl/engine/new_flow_unit*.sv \
-               rtl/engine/flow_walks*.sv rtl/engine/maintenance*.sv rtl/engine/verdict_places*.sv \
-               rtl/engine/sram_queues*.sv))
+               rtl/engine/flow_walks*.sv rtl/engine/maintenance*.sv rtl/engine/sram_queues*.sv))
 RTL_UNITS := $(filter-out %_pkg.sv $(RTL_PIPE),$(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/engine/*.sv \
                rtl/classifier/*.sv rtl/mgmt/*.sv)))
 RTL_CHIP  := rtl/top/ngauruhoe_chip.sv

@@ -122,9 +122,8 @@ Handle FlowEngine::arrive(int port, const ParsedFrame& parsed, uint32_t tag)
     if (port < 0 || port >= PORTS || parsed.port != port)
         throw std::invalid_argument("lookup port does not match the parsed frame");
 
-    // one verdict place per lane in the one-cycle engine, two in the pipelined one
-    size_t limit = config_.pipelined ? 2 : 1;
-    if (lanes_[port].size() >= limit)
+    // two verdict places per lane
+    if (lanes_[port].size() >= 2)
         throw std::logic_error("lookup of a lane whose verdict places are all in use");
 
     counters_.lookup++;

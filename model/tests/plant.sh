@@ -30,7 +30,7 @@ plants=(
     "engine.cpp|s/if (pending >= 0 \&\& !config_.pipelined) {/if (pending >= 0) {/|pipelined: insert or abandon at the end status"
     "engine.cpp|s/^    if (config_.pipelined)$/    if (false)/|pipelined: lane reset abandons before the engine chooses it"
     "engine.cpp|s/    if (!dead(key))/    if (false)/|pipelined: abandon of an entry with a frame that has not ended bad"
-    "engine.cpp|s/config_.pipelined ? 2 : 1/1/|pipelined: one verdict place per lane"
+    "engine.cpp|s/if (lanes_\[port\].size() >= 2)/if (lanes_[port].size() >= 1)/|one verdict place per lane"
     "engine.cpp|s/if (!queued \&\& place == lane.begin()) {/if (!queued) {/|pipelined: newer verdict passes the older lookup"
     "engine.cpp|s/if (!own_verdict \&\& older_undecided(port, handle)) {/if (false) {/|pipelined: newer miss decided ahead of the older lookup"
     "engine.cpp|s/if (own_verdict \&\& state.permit \&\& held_by_lane(frame.key, port)) {/if (false) {/|pipelined: lookup passes its own lane's hold"

@@ -110,25 +110,30 @@ module flow_engine
   assign filter_ready      = running;
   assign sram_reset_active = takeover || (control != CTRL_RUN && sram_lost);
 
-  // lane receive
+  // lane receive, lookups in the request head and end statuses in a queue of their own, so that a
+  // lookup can pass the end status of an earlier frame whose lookup is undecided
 
   logic          [PORTS-1:0] request_valid, request_take, epoch_change;
   lane_request_t [PORTS-1:0] request;
+  logic          [PORTS-1:0] end_valid, end_take;
+  lane_request_t [PORTS-1:0] end_request;
+  logic [PORTS-1:0][TAG_W-1:0] end_tag_next;
 
   for (genvar lane = 0; lane < PORTS; lane++) begin : g_lane
-    /* verilator lint_off PINCONNECTEMPTY */
-    link_rx receive (
+    link_rx #(.END_DEPTH(4)) receive (
       .clk, .rst, .enable(running),
       .lane_epoch(lane_epoch[lane]), .epoch_change(epoch_change[lane]),
       .link_valid(link_valid[lane]), .link_data(link_data[lane]), .link_ready(link_ready[lane]),
       .request_valid(request_valid[lane]), .request(request[lane]), .request_take(request_take[lane]),
-      .end_valid(), .end_request(), .end_tag_next(), .end_take(1'b0)
+      .end_valid(end_valid[lane]), .end_request(end_request[lane]), .end_tag_next(end_tag_next[lane]),
+      .end_take(end_take[lane])
     );
-    /* verilator lint_on PINCONNECTEMPTY */
   end
 
-  // arbitration
+  // arbitration; a lane lookup needs a free verdict place, and an end status the decision of its own
+  // lookup
 
+  logic [PORTS-1:0] place_free, place_next, end_ready;
   logic [PORTS-1:0] allow_lookup, allow_end, lane_lookup_enable, lane_end_enable;
   logic internal_enable, protocol_internal_room;
   logic [ENTRY_W-1:0] context_next;
@@ -142,14 +147,15 @@ module flow_engine
   op_t  issue_op;
   logic sram_room;
 
-  assign lane_lookup_enable = {PORTS{running && sram_room}} & allow_lookup;
-  assign lane_end_enable    = {PORTS{running && sram_room}} & allow_end;
+  assign lane_lookup_enable = {PORTS{running && sram_room}} & allow_lookup & place_free;
+  assign lane_end_enable    = {PORTS{running && sram_room}} & allow_end & end_ready;
   assign internal_enable    = running && sram_room && protocol_internal_room;
 
   lane_arbiter arbiter (
     .clk, .rst, .allow_lookup(lane_lookup_enable), .allow_end(lane_end_enable), .internal_enable,
     .context_next, .grant_lookup, .grant_lane,
     .lane_valid(request_valid), .lane_request(request), .lane_take(request_take),
+    .end_valid, .end_request, .end_take,
     .maintenance_valid, .maintenance_op, .maintenance_take,
     .replay_valid, .replay_op, .replay_take,
     .issue_valid, .issue_op
@@ -162,6 +168,8 @@ module flow_engine
   logic                hash_start;
   logic [2:0]          carry_valid;
   op_t  [2:0]          carry_op;
+  logic                issue_place;
+  logic [2:0]          carry_place;
 
   // kept out of the port list, because Icarus declares an implicit one-bit net for a package name
   // that is first seen in a port connection, and that net then hides the name in the whole module
@@ -182,7 +190,9 @@ module flow_engine
   end
 
   always_ff @(posedge clk) begin
-    carry_op <= {carry_op[1:0], issue_op};
+    carry_op    <= {carry_op[1:0], issue_op};
+    carry_place <= {carry_place[1:0], issue_place};
+    if (grant_lookup) issue_place <= place_next[grant_lane];
   end
 
   // filter read of both buckets, bucket_1 in the first cycle and bucket_2 in the second
@@ -387,14 +397,52 @@ module flow_engine
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // verdicts
+  // verdicts: two places per lane, delivered oldest first within a flow, and the walks of the match
+  // stage on the walk source
 
-  localparam int VERDICT_SOURCES = 2;
+  logic                 place_write_valid, place_write_place, place_hold, places_idle;
+  lane_verdict_t        place_verdict;
+  logic [PORTS-1:0][1:0] place_release;
+  logic                 walk_valid, walk_ready;
+  lane_verdict_t        walk_verdict;
+  logic                 place_flow_valid;
 
-  logic          [VERDICT_SOURCES-1:0] verdict_source_valid, verdict_source_ready;
-  lane_verdict_t [VERDICT_SOURCES-1:0] verdict_source;
+  logic          [PIPE_VERDICT_SOURCES-1:0] place_source_valid, place_source_ready;
+  logic          [PIPE_VERDICT_SOURCES-1:0] verdict_source_valid, verdict_source_ready;
+  lane_verdict_t [PIPE_VERDICT_SOURCES-1:0] verdict_source;
 
-  verdict_return #(.SOURCES(VERDICT_SOURCES)) verdicts (
+  assign place_flow_valid = read_1_valid && read_1_op.kind == OP_LOOKUP && !read_1_op.replay;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  verdict_places places (
+    .clk, .rst, .clear(clear_start), .takeover_start(1'b0), .odd_cycle(1'b0), .lane_epoch,
+    .place_free, .place_next, .place_take(grant_lookup), .place_take_lane(grant_lane),
+    .place_take_tag(request[grant_lane].tag), .place_take_epoch(request[grant_lane].epoch),
+    .place_flow_valid, .place_flow_lane(read_1_op.lane), .place_flow_place(carry_place[2]),
+    .place_flow_bucket(read_1_op.bucket_1), .place_flow_fp(read_1_op.fp),
+    .end_tag_next, .end_ready,
+    .place_decided_match('0), .place_decided_record('0), .place_older_undecided(),
+    .place_write_valid, .place_write_place, .place_verdict, .place_release_match(place_release),
+    .place_release_record('0),
+    .flow_verdict_valid(1'b0), .flow_verdict('0), .flow_verdict_ready(),
+    .walk_verdict_valid(walk_valid), .walk_verdict, .walk_verdict_place(1'b0), .walk_verdict_handover(1'b0),
+    .walk_verdict_ready(walk_ready),
+    .source_valid(place_source_valid), .source_verdict(verdict_source), .source_ready(place_source_ready),
+    .events(), .idle(places_idle)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // the places wait while the match stage holds decided verdicts back behind a release walk
+  always_comb begin
+    verdict_source_valid = place_source_valid;
+    place_source_ready   = verdict_source_ready;
+    for (int lane = 0; lane < PORTS; lane++) begin
+      verdict_source_valid[2 + lane] = place_source_valid[2 + lane] && !place_hold;
+      place_source_ready[2 + lane]   = verdict_source_ready[2 + lane] && !place_hold;
+    end
+  end
+
+  verdict_return #(.SOURCES(PIPE_VERDICT_SOURCES)) verdicts (
     .clk, .rst,
     .source_valid(verdict_source_valid), .source_verdict(verdict_source),
     .source_ready(verdict_source_ready),
@@ -426,7 +474,7 @@ module flow_engine
     .clk, .rst, .clear(clear_start), .stopping(control == CTRL_STOP), .front_idle, .idle(protocol_idle_raw),
     .cfg, .now, .lane_epoch, .epoch_change,
     .allow_lookup, .allow_end, .allow_internal(protocol_internal_room), .context_next,
-    .grant_lookup, .grant_lane,
+    .grant_lookup, .grant_lane, .place_next,
     .match_valid, .match_op, .image_1(match_image_1), .image_2(match_image_2),
     .replay_valid, .replay_op, .replay_take,
     .maintenance_valid, .maintenance_op, .maintenance_take,
@@ -437,14 +485,15 @@ module flow_engine
     .sram_valid(sram_request_valid), .sram_cmd(sram_request_cmd), .sram_tag(sram_request_tag),
     .sram_ready(sram_request_ready),
     .response_valid(response_valid && running), .response_tag, .response_record,
-    .verdict_valid(verdict_source_valid), .verdict(verdict_source), .verdict_ready(verdict_source_ready),
+    .place_write_valid, .place_write_place, .place_verdict, .place_release, .place_hold,
+    .walk_valid, .walk_verdict, .walk_ready,
     .create_valid, .create_id, .create_port, .create_request,
     .classified_valid, .classified_id, .classified,
     .export_valid, .export_data, .export_full,
     .events, .flows(flows_in_use)
   );
 
-  assign protocol_idle = protocol_idle_raw;
+  assign protocol_idle = protocol_idle_raw && places_idle;
 
   assign front_idle = !issue_valid && carry_valid == '0 && !read_2_valid && !image_1_valid && !match_valid;
 

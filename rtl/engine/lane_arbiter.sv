@@ -15,6 +15,9 @@ module lane_arbiter
   input  logic [PORTS-1:0]          lane_valid,
   input  lane_request_t [PORTS-1:0] lane_request,
   output logic [PORTS-1:0]          lane_take,
+  input  logic [PORTS-1:0]          end_valid,
+  input  lane_request_t [PORTS-1:0] end_request,
+  output logic [PORTS-1:0]          end_take,
 
   input  logic                      maintenance_valid,
   input  op_t                       maintenance_op,
@@ -35,12 +38,17 @@ module lane_arbiter
   localparam int REPLAY      = PORTS + 1;
 
   logic [SOURCES-1:0] requests, mask, mask_next, later, first_later, first_any, pick;
+  logic [PORTS-1:0]   lane_end, lane_lookup;
   logic               granted_last, grant;
 
+  // a lane offers its end status ahead of its lookup, because the end status belongs to an older frame
   always_comb begin
     requests = '0;
-    for (int lane = 0; lane < PORTS; lane++)
-      requests[lane] = lane_valid[lane] && (lane_request[lane].lookup ? allow_lookup[lane] : allow_end[lane]);
+    for (int lane = 0; lane < PORTS; lane++) begin
+      lane_end[lane]    = end_valid[lane] && allow_end[lane];
+      lane_lookup[lane] = lane_valid[lane] && allow_lookup[lane];
+      requests[lane]    = lane_end[lane] || lane_lookup[lane];
+    end
     requests[MAINTENANCE] = maintenance_valid && internal_enable;
     requests[REPLAY]      = replay_valid && internal_enable;
   end
@@ -90,20 +98,16 @@ module lane_arbiter
     end
   end
 
-  assign lane_take        = grant ? pick[PORTS-1:0] : '0;
+  assign lane_take        = grant ? pick[PORTS-1:0] & ~lane_end : '0;
+  assign end_take         = grant ? pick[PORTS-1:0] & lane_end : '0;
   assign maintenance_take = grant && pick[MAINTENANCE];
   assign replay_take      = grant && pick[REPLAY];
 
   // selected operation, an and-or over the ten sources under the one-hot pick
-  logic [PORTS-1:0] lane_lookup;
-  logic             chosen_lookup;
-  op_t              next_op;
+  logic chosen_lookup;
+  op_t  next_op;
 
-  always_comb begin
-    for (int lane = 0; lane < PORTS; lane++) lane_lookup[lane] = lane_request[lane].lookup;
-  end
-
-  assign chosen_lookup = (pick[PORTS-1:0] & lane_lookup) != '0;
+  assign chosen_lookup = (pick[PORTS-1:0] & ~lane_end) != '0;
   assign grant_lookup  = grant && chosen_lookup;
 
   always_comb begin
@@ -117,10 +121,9 @@ module lane_arbiter
     next_op = op_t'((maintenance_op & {$bits(op_t){pick[MAINTENANCE]}}) | (replay_op & {$bits(op_t){pick[REPLAY]}}));
     for (int lane = 0; lane < PORTS; lane++) begin
       lane_op         = '0;
-      if (lane_request[lane].lookup) lane_op.kind = OP_LOOKUP;
-      else                           lane_op.kind = OP_END;
+      lane_op.kind    = lane_end[lane] ? OP_END : OP_LOOKUP;
       lane_op.lane    = LANE_W'(lane);
-      lane_op.request = lane_request[lane];
+      lane_op.request = lane_end[lane] ? end_request[lane] : lane_request[lane];
       lane_op.entry   = context_next;
       next_op         = op_t'(next_op | (lane_op & {$bits(op_t){pick[lane]}}));
     end

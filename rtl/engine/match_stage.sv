@@ -27,6 +27,7 @@ module match_stage
   output logic [ENTRY_W-1:0]               context_next,
   input  logic                             grant_lookup,
   input  logic [LANE_W-1:0]                grant_lane,
+  input  logic [PORTS-1:0]                 place_next,
 
   input  logic                             match_valid,
   input  op_t                              match_op,
@@ -69,9 +70,14 @@ module match_stage
   input  read_tag_t                        response_tag,
   input  logic [143:0]                     response_record,
 
-  output logic          [1:0]              verdict_valid,
-  output lane_verdict_t [1:0]              verdict,
-  input  logic          [1:0]              verdict_ready,
+  output logic                             place_write_valid,
+  output logic                             place_write_place,
+  output lane_verdict_t                    place_verdict,
+  output logic [PORTS-1:0][1:0]            place_release,
+  output logic                             place_hold,
+  output logic                             walk_valid,
+  output lane_verdict_t                    walk_verdict,
+  input  logic                             walk_ready,
 
   output logic                             create_valid,
   output logic [5:0]                       create_id,
@@ -143,6 +149,33 @@ module match_stage
   logic [CONTEXTS-1:0][7:0] ctx_excluded;
   logic [CONTEXTS-1:0][SLOT_W-1:0] ctx_target;
 
+  // lane order: the verdict place a lookup holds until it is decided, whether its frame is an RST,
+  // and the contexts of its lane that were granted before it
+  logic [CONTEXTS-1:0]   ctx_placed, ctx_place, ctx_reset;
+  logic [CONTEXTS-1:0][CONTEXTS-1:0] ctx_before;
+  logic [CONTEXTS-1:0]   undecided, reset_open;
+
+  // the lookup decided at the last edge, which the testbenches follow in place of the pins
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                  decided;
+  logic [CW-1:0]         decided_context;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      undecided[c]  = ctx_placed[c] && !ctx_dead[c];
+      reset_open[c] = ctx_stage[c] != CTX_FREE && !ctx_dead[c] && ctx_reset[c] && (ctx_placed[c] || ctx_event[c]);
+    end
+  end
+
+  function automatic logic older_undecided(logic [CW-1:0] c);
+    return (ctx_before[c] & undecided) != '0;
+  endfunction
+
+  function automatic logic older_reset(logic [CW-1:0] c);
+    return (ctx_before[c] & reset_open) != '0;
+  endfunction
+
   logic                  ctx_available;
 
   always_comb begin
@@ -166,6 +199,13 @@ module match_stage
   logic [INFLIGHT-1:0][EPOCH_W-1:0] fl_hold_epoch;
   logic [INFLIGHT-1:0]    fl_hold_side;
   logic [INFLIGHT-1:0][3:0] fl_hold_flags;
+  logic [INFLIGHT-1:0]    fl_reset;
+
+  // a slot held by a frame of the lane, or locked for the delete of that frame's RST
+  function automatic logic own_hold(logic [FW-1:0] e, logic [LANE_W-1:0] lane, logic [EPOCH_W-1:0] epoch);
+    return (fl_lock[e] == LOCK_HOLD || (fl_lock[e] == LOCK_DELETE && fl_reset[e])) &&
+           fl_hold_lane[e] == lane && fl_hold_epoch[e] == epoch;
+  endfunction
 
   logic [INFLIGHT-1:0][1:0] fl_writes;
   logic [FW-1:0]         fl_next, fl_next_2;
@@ -283,7 +323,6 @@ module match_stage
   write_t       write_queue [8];
   write_t       write_head_item;
   read_t [3:0]  read_queue;
-  lane_verdict_t [15:0] verdict_queue;
   // the release queue in eight columns of distributed RAM by the low bits of the place. The writes
   // of a cycle are registered and land a cycle later, so the head is taken from the registers while
   // its write is still pending.
@@ -299,7 +338,6 @@ module match_stage
 
   logic [3:0] write_head, write_tail;
   logic [2:0] read_head, read_tail;
-  logic [4:0] verdict_head, verdict_tail;
   logic [6:0] release_head, release_tail;
   logic [3:0] step_head, step_tail;
   logic [3:0] return_head, return_tail;
@@ -322,34 +360,31 @@ module match_stage
 
   logic [3:0] write_used, step_used, return_used;
   logic [2:0] read_used;
-  logic [4:0] verdict_used;
   logic [6:0] release_used;
 
   assign write_used   = write_tail - write_head;
   assign read_used    = read_tail - read_head;
-  assign verdict_used = verdict_tail - verdict_head;
   assign release_used = release_tail - release_head;
   assign step_used    = step_tail - step_head;
   assign return_used  = return_tail - return_head;
 
-  // grants; a lane waits while its last lookup is undecided, so its requests are decided in order.
-  // Room in the pending and attachment tables is left to the miss, because a gate on it would stop
-  // every lane whenever the ports' shares fill the tables.
+  // grants; the verdict places of a lane and its end statuses are gated in flow_engine. Room in the
+  // pending and attachment tables is left to the miss, because a gate on it would stop every lane
+  // whenever the ports' shares fill the tables.
 
-  logic [PORTS-1:0] lane_block;
   logic [PORTS-1:0][2:0] port_zone;
 
   assign port_zone = cfg.port_zone;
   logic             room;
   logic             walking_epoch;
 
-  assign room = verdict_used <= 5'd8 && write_used <= 4'd3 && read_used <= 3'd1 && step_used <= 4'd3 &&
+  assign room = write_used <= 4'd3 && read_used <= 3'd1 && step_used <= 4'd3 &&
                 release_used <= 7'd48 && fl_used <= (FW + 1)'(INFLIGHT - 4) && return_used <= 4'd4;
 
   always_comb begin
     for (int lane = 0; lane < PORTS; lane++) begin
-      allow_lookup[lane] = !lane_block[lane] && ctx_available && !stopping && !walking_epoch && room;
-      allow_end[lane]    = !lane_block[lane] && !stopping && !walking_epoch && room;
+      allow_lookup[lane] = ctx_available && !stopping && !walking_epoch && room;
+      allow_end[lane]    = !stopping && !walking_epoch && room;
     end
   end
 
@@ -631,7 +666,7 @@ module match_stage
     replay_op.request.key       = ctx_key[replay_ctx];
   end
 
-  // queue heads to the SRAM port and the verdict return
+  // queue heads to the SRAM port
 
   assign sram_valid[0] = write_used != '0;
   assign write_head_item = write_queue[write_head[2:0]];
@@ -641,9 +676,8 @@ module match_stage
   assign sram_cmd[1]   = read_queue[read_head[1:0]].cmd;
   assign sram_tag[1]   = read_queue[read_head[1:0]].tag;
 
-  assign verdict[0]       = verdict_queue[verdict_head[3:0]];
-
-  // release walk, one attached frame a cycle, and the takeover walk on the same verdict source
+  // release walk, one attached frame a cycle, and the takeover walk over the contexts and then on the
+  // walk's verdict source over the attachments
 
   logic          walk_active;
   logic [AW-1:0] walk_at, walk_tail;
@@ -670,13 +704,7 @@ module match_stage
     tk_lane  = '0;
     tk_tag   = '0;
     tk_epoch = '0;
-    if (tk_state == TK_CONTEXTS) begin
-      tk_emit  = ctx_stage[tk_index[CW-1:0]] != CTX_FREE && !ctx_answered[tk_index[CW-1:0]] &&
-                 !ctx_dead[tk_index[CW-1:0]];
-      tk_lane  = ctx_lane[tk_index[CW-1:0]];
-      tk_tag   = ctx_tag[tk_index[CW-1:0]];
-      tk_epoch = ctx_epoch[tk_index[CW-1:0]];
-    end else if (tk_state == TK_ATTACH) begin
+    if (tk_state == TK_ATTACH) begin
       tk_emit  = at_valid[tk_index[AW-1:0]] && !at_removed[tk_index[AW-1:0]];
       tk_lane  = walked.lane;
       tk_tag   = walked.tag;
@@ -686,13 +714,11 @@ module match_stage
 
   assign walk_emit        = walk_active && !at_removed[walk_at];
 
-  // Hold decided verdicts back while released frames are answered. A hit of a flow just inserted
+  // Hold the verdict places back while released frames are answered. A hit of a flow just inserted
   // must not reach its lane ahead of the V_FWD_NEW of the older frames, or the lane would judge it
   // against the latency limit, or send it first.
-  assign verdict_valid[0] = verdict_used != '0 && !(tk_state == TK_IDLE && (walk_active || release_used != '0));
-  assign verdict_valid[1] = tk_emit || walk_emit;
-
-  lane_verdict_t walk_verdict;
+  assign place_hold = tk_state == TK_IDLE && (walk_active || release_used != '0);
+  assign walk_valid = tk_emit || walk_emit;
 
   always_comb begin
     walk_verdict = '0;
@@ -708,8 +734,6 @@ module match_stage
       walk_verdict.verdict.code  = walk_code;
     end
   end
-
-  assign verdict[1] = walk_verdict;
 
   assign idle = tk_state == TK_DONE;
 
@@ -799,7 +823,6 @@ module match_stage
   // blocking working copies, so that several pushes can land in one cycle
   logic [3:0]  write_tail_w, step_tail_w;
   logic [2:0]  read_tail_w;
-  logic [4:0]  verdict_tail_w;
   logic [6:0]  release_tail_w;
   logic [CW:0] replay_tail_w;
   logic [3:0]  cap_events, reset_events, cap_backlog, reset_backlog;
@@ -836,9 +859,12 @@ module match_stage
   write_t            write_item;
   logic [3:0]        unest_we, unest_up;
   logic [3:0][2:0]   unest_index;
-  logic [1:0]        verdict_push;
-  logic [3:0]        verdict_index;
-  lane_verdict_t     verdict_item;
+  logic [1:0]        place_push;
+  logic              place_we, place_release_we, place_decision;
+  logic [CW-1:0]     place_context;
+  lane_verdict_t     place_item;
+  logic              reset_we;
+  logic [FW-1:0]     reset_entry;
   logic [1:0]        read_push;
   logic [1:0]        read_index;
   read_t             read_item;
@@ -936,18 +962,24 @@ module match_stage
     image_data[port]      = data;
   endtask
 
-  task automatic push_verdict(logic [LANE_W-1:0] lane, logic [TAG_W-1:0] tag, logic [EPOCH_W-1:0] epoch,
-                              logic [2:0] code);
-    lane_verdict_t item;
-    item.lane          = lane;
-    item.verdict.tag   = tag;
-    item.verdict.epoch = epoch;
-    item.verdict.code  = code;
-    verdict_push   = verdict_push + 2'd1;
-    verdict_index  = verdict_tail_w[3:0];
-    verdict_item   = item;
-    verdict_tail_w = verdict_tail_w + 1'b1;
+  // a lookup's verdict goes into its verdict place, and a lookup whose verdict comes later, or never,
+  // gives its place up
+  task automatic place_answer(logic [CW-1:0] c, logic [LANE_W-1:0] lane, logic [TAG_W-1:0] tag,
+                               logic [EPOCH_W-1:0] epoch, logic [2:0] code, logic decision);
+    place_push         = place_push + 2'd1;
+    place_we           = 1'b1;
+    place_context      = c;
+    place_decision     = decision;
+    place_item.lane    = lane;
+    place_item.verdict = '{tag, epoch, code};
     if (code == V_DROP_CAP) cap_events = cap_events + 1'b1;
+  endtask
+
+  task automatic place_free(logic [CW-1:0] c, logic decision);
+    place_push       = place_push + 2'd1;
+    place_release_we = 1'b1;
+    place_context    = c;
+    place_decision   = decision;
   endtask
 
   task automatic push_write(sram_cmd_t cmd, logic [FW-1:0] entry);
@@ -1022,14 +1054,15 @@ module match_stage
     logic done;
     done = 1'b1;
     if (who.key.protocol == 8'd6 && ((who.flags & TCP_SYN) == '0 || (who.flags & (TCP_ACK | TCP_RST)) != '0)) begin
-      push_verdict(who.lane, who.tag, who.epoch, V_DROP_NOSTATE);
+      place_answer(c, who.lane, who.tag, who.epoch, V_DROP_NOSTATE, 1'b1);
     end else if (pend_hit && !pend_same) begin
       done = 1'b0;
       go_round(c);
     end else if (pend_hit && at_room) begin
       attach_frame(pend_index, 1'b0, who.lane, who.tag, who.epoch);
+      place_free(c, 1'b1);
     end else if (pend_hit || port_pending[who.lane] >= cfg.pending_share || !pv_room || !at_room) begin
-      push_verdict(who.lane, who.tag, who.epoch, V_DROP_CAP);
+      place_answer(c, who.lane, who.tag, who.epoch, V_DROP_CAP, 1'b1);
     end else begin
       new_entry   = 1'b1;
       new_replace = replace;
@@ -1041,11 +1074,9 @@ module match_stage
       new_icmp    = who.icmp;
       new_key     = who.key;
       attach_frame(pv_next, 1'b1, who.lane, who.tag, who.epoch);
+      place_free(c, 1'b1);
     end
-    if (done) begin
-      set_stage(c, CTX_FREE);
-      lane_block[who.lane] <= 1'b0;
-    end
+    if (done) set_stage(c, CTX_FREE);
   endtask
 
   // a lookup that has found its record: verdict, then its update as far as the slot allows it
@@ -1061,19 +1092,23 @@ module match_stage
     change   = state_event(record.state, who.key.protocol, who.side, who.flags);
 
     if (!record.state.permit && who.side != record.state.opener && !who.answered) begin
-      // a deny record seen from the other side is judged afresh as a miss
-      events.hit <= 1'b1;
-      miss_go      = 1'b1;
-      miss_context = c;
-      miss_replace = 1'b1;
-      miss_who     = who;
+      // a deny record seen from the other side is judged afresh as a miss, which waits for the lane's
+      // older lookup, because the miss takes no verdict place
+      if (older_undecided(c)) begin
+        go_round(c);
+      end else begin
+        events.hit <= 1'b1;
+        miss_go      = 1'b1;
+        miss_context = c;
+        miss_replace = 1'b1;
+        miss_who     = who;
+      end
     end else begin
       if (!who.answered) begin
         events.hit <= 1'b1;
-        push_verdict(who.lane, who.tag, who.epoch, record.state.permit ? V_FWD_HIT : V_DROP_DENY);
+        place_answer(c, who.lane, who.tag, who.epoch, record.state.permit ? V_FWD_HIT : V_DROP_DENY, 1'b1);
         context_of(c);
         context_answer = 1'b1;
-        lane_block[who.lane] <= 1'b0;
       end
       if (lock == LOCK_MOVE || lock == LOCK_DELETE || lock == LOCK_INSERT || lock == LOCK_READ ||
           writes == 2'd2 || (lock == LOCK_HOLD && who.refreshed)) begin
@@ -1091,8 +1126,10 @@ module match_stage
           context_of(c);
           context_refresh = 1'b1;
         end
+        // a lookup passed ahead of the lane's older one neither takes a hold nor changes the state
+        // until that one is decided, or the older lookup could meet the hold and go round for ever
         if (record.state.permit && change.change) begin
-          if (lock == LOCK_HOLD) begin
+          if (lock == LOCK_HOLD || older_undecided(c)) begin
             finish = 1'b0;
             context_of(c);
             context_event = 1'b1;
@@ -1102,6 +1139,15 @@ module match_stage
             if (change.remove) begin
               set_lock(e, LOCK_DELETE);
               push_step(STEP_DELETE_RST, slot, '0, e, e, '0);
+              hold_we     = 1'b1;
+              hold_entry  = e;
+              hold_lane   = who.lane;
+              hold_tag    = who.tag;
+              hold_epoch  = who.epoch;
+              hold_side   = who.side;
+              hold_flags  = who.flags;
+              reset_we    = 1'b1;
+              reset_entry = e;
             end else begin
               if (unestablished(record.state) && change.next_state != ST_NEW)
                 unest_change(0, {record.key.pair, record.state.opener}, 1'b0);
@@ -1141,6 +1187,8 @@ module match_stage
     if (good && change.remove) begin
       set_lock(e, LOCK_DELETE);
       push_step(STEP_DELETE_RST, fl_slot[e], '0, e, e, '0);
+      reset_we    = 1'b1;
+      reset_entry = e;
     end else if (good && change.change) begin
       if (unestablished(record.state) && change.next_state != ST_NEW)
         unest_change(0, {record.key.pair, record.state.opener}, 1'b0);
@@ -1184,11 +1232,13 @@ module match_stage
 
   always_ff @(posedge clk) mt_fields <= pv_fields[mt_read];
 
-  // a lane lookup's own fields, kept by its context from the first pass. They are kept while
-  // stopping too, because a lookup granted just before the stop reaches here undecided and the
+  // a lane lookup's own fields, kept by its context from the first pass, the lane already from the
+  // grant for the lane order. They are kept while stopping too, because a lookup granted just before the stop reaches here undecided and the
   // takeover walk answers it from these fields.
   always_ff @(posedge clk) begin
+    if (grant_lookup) ctx_lane[context_next[CW-1:0]] <= grant_lane;
     if (!rst && !clear && match_valid && op.kind == OP_LOOKUP && !op.replay) begin
+      ctx_reset[ctx]    <= op.request.key.protocol == 8'd6 && (op.request.tcp_flags & TCP_RST) != '0;
       ctx_lane[ctx]     <= op.lane;
       ctx_tag[ctx]      <= op.request.tag;
       ctx_epoch[ctx]    <= op.request.epoch;
@@ -1209,6 +1259,11 @@ module match_stage
     if (rst || clear) begin
       for (int c = 0; c < CONTEXTS; c++) ctx_stage[c] <= CTX_FREE;
       ctx_dead <= '0;
+      ctx_placed <= '0;
+      ctx_before <= '0;
+      place_write_valid <= 1'b0;
+      place_release <= '0;
+      decided <= 1'b0;
       fl_valid <= '0;
       fl_issued <= '0;
       fl_done <= '0;
@@ -1218,14 +1273,12 @@ module match_stage
       unest <= '0;
       write_head <= '0; write_tail <= '0;
       read_head <= '0; read_tail <= '0;
-      verdict_head <= '0; verdict_tail <= '0;
       release_head <= '0; release_tail <= '0;
       column_we <= '0;
       step_head <= '0; step_tail <= '0;
       step_second <= 1'b0;
       return_head <= '0; return_tail <= '0;
       replay_head <= '0; replay_tail <= '0;
-      lane_block <= '0;
       mt_state <= MT_IDLE;
       walk_active <= 1'b0;
       tk_state <= TK_IDLE;
@@ -1243,7 +1296,6 @@ module match_stage
     end else begin
       write_tail_w   = write_tail;
       read_tail_w    = read_tail;
-      verdict_tail_w = verdict_tail;
       release_tail_w = release_tail;
       step_tail_w    = step_tail;
       replay_tail_w  = replay_tail;
@@ -1287,9 +1339,14 @@ module match_stage
       unest_we       = '0;
       unest_up       = '0;
       unest_index    = '0;
-      verdict_push   = '0;
-      verdict_index  = '0;
-      verdict_item   = '0;
+      place_push       = '0;
+      place_we         = 1'b0;
+      place_release_we = 1'b0;
+      place_decision   = 1'b0;
+      place_context    = '0;
+      place_item       = '0;
+      reset_we         = 1'b0;
+      reset_entry      = '0;
       read_push      = '0;
       read_index     = '0;
       read_item      = '0;
@@ -1355,7 +1412,7 @@ module match_stage
           fl_image_valid[e] <= 1'b0;
         end
 
-      // a granted lane lookup takes a context and blocks its lane until decided
+      // a granted lane lookup takes a context and a verdict place of its lane
       if (grant_lookup) begin
         ctx_stage[context_next[CW-1:0]]     <= CTX_PIPE;
         ctx_answered[context_next[CW-1:0]]  <= 1'b0;
@@ -1364,7 +1421,8 @@ module match_stage
         ctx_ended[context_next[CW-1:0]]     <= 1'b0;
         ctx_good[context_next[CW-1:0]]      <= 1'b0;
         ctx_refreshed[context_next[CW-1:0]] <= 1'b0;
-        lane_block[grant_lane]              <= 1'b1;
+        ctx_placed[context_next[CW-1:0]]    <= 1'b1;
+        ctx_place[context_next[CW-1:0]]     <= place_next[grant_lane];
       end
 
       // queue pops; a write counts as performed once the SRAM port has it, since the port and the
@@ -1374,7 +1432,6 @@ module match_stage
         fl_done[write_head_item.entry] <= fl_done[write_head_item.entry] + 2'd1;
       end
       if (sram_valid[1] && sram_ready[1]) read_head <= read_head + 1'b1;
-      if (verdict_valid[0] && verdict_ready[0]) verdict_head <= verdict_head + 1'b1;
       if (replay_take) replay_head <= replay_head + 1'b1;
       if (response_valid) begin
         return_tag[return_tail[2:0]]    <= response_tag;
@@ -1401,10 +1458,15 @@ module match_stage
 
             if (old_epoch || (op.replay && ctx_dead[ctx])) begin
               set_stage(ctx, CTX_FREE);
-              if (!op.replay) lane_block[op.lane] <= 1'b0;
+              if (ctx_placed[ctx]) place_free(ctx, 1'b0);
+            end else if (!match_who.answered && older_reset(ctx)) begin
+              // an older RST of the lane may still delete this lookup's flow
+              go_round(ctx);
             end else if (!found) begin
               if (op.replay && ctx_answered[ctx]) begin
                 set_stage(ctx, CTX_FREE);
+              end else if (older_undecided(ctx)) begin
+                go_round(ctx);
               end else begin
                 events.miss <= 1'b1;
                 miss_go      = 1'b1;
@@ -1413,7 +1475,10 @@ module match_stage
                 miss_who     = match_who;
               end
             end else if (cand_busy[pick]) begin
-              if (!fl_image_valid[pick_entry]) begin
+              // an older frame of the lane holds the slot, and its end status may still change the flow
+              if (!match_who.answered && own_hold(pick_entry, op.lane, op.request.epoch)) begin
+                go_round(ctx);
+              end else if (!fl_image_valid[pick_entry]) begin
                 go_round(ctx);
               end else if (pick_image.key != op.request.key) begin
                 exclude(ctx, pick);
@@ -1526,6 +1591,7 @@ module match_stage
               set_lock(ret_entry, LOCK_NONE);
               if (ctx_dead[ret_ctx]) begin
                 set_stage(ret_ctx, CTX_FREE);
+                if (ctx_placed[ret_ctx]) place_free(ret_ctx, 1'b0);
               end else if (ret_record.key == ctx_key[ret_ctx]) begin
                 image_write(1'b0, ret_entry, ret_record, 1'b1);
                 decide_go      = 1'b1;
@@ -1608,7 +1674,6 @@ module match_stage
           ctx_good[c]  <= context_good;
         end
       end
-      if (verdict_push != '0) verdict_queue[verdict_index] <= verdict_item;
       if (read_push != '0)    read_queue[read_index]       <= read_item;
       if (replay_push != '0)  replay_queue[replay_index]   <= replay_item;
       if (step_push != '0) step_queue[step_tail[2:0]] <= step_item;
@@ -1622,7 +1687,9 @@ module match_stage
           fl_lock[e]        <= alloc_lock[k];
           fl_done[e]        <= fl_issued[e];
           fl_image_valid[e] <= alloc_image_valid[k];
+          fl_reset[e]       <= 1'b0;
         end
+      if (reset_we) fl_reset[reset_entry] <= 1'b1;
       if (lock_we) fl_lock[lock_entry] <= lock_value;
       if (hold_we) begin
         fl_valid[hold_entry]      <= 1'b1;
@@ -1688,7 +1755,7 @@ module match_stage
 `ifndef SYNTHESIS
       assert (write_push <= 2'd1) else $error("two SRAM writes queued in one cycle");
       assert (step_push <= 2'd1) else $error("two filter steps queued in one cycle");
-      assert (verdict_push <= 2'd1 && read_push <= 2'd1 && replay_push <= 2'd1)
+      assert (read_push <= 2'd1 && replay_push <= 2'd1)
         else $error("two pushes to one queue in one cycle");
       assert (!context_clash) else $error("two lookup contexts changed by one decision");
       assert (!attach_we || !at_valid[attach_index]) else $error("attachment %0d taken while in use", attach_index);
@@ -1746,7 +1813,7 @@ module match_stage
 
       // release walk
       if (walk_active) begin
-        if (!walk_emit || verdict_ready[1]) begin
+        if (!walk_emit || walk_ready) begin
           at_valid[walk_at] <= 1'b0;
           if (walk_emit && walk_code == V_DROP_CAP) cap_events = cap_events + 1'b1;
           walk_at <= at_next[walk_at];
@@ -1800,7 +1867,6 @@ module match_stage
       // epoch changes: holds released, waits and undecided lookups dropped, attachments removed by a walk
       for (int lane = 0; lane < PORTS; lane++) begin
         if (epoch_change[lane]) begin
-          lane_block[lane] <= 1'b0;
           for (int c = 0; c < CONTEXTS; c++)
             if (ctx_stage[c] != CTX_FREE && ctx_stage[c] != CTX_PIPE && ctx_lane[c] == LANE_W'(lane))
               ctx_dead[c] <= 1'b1;
@@ -1846,15 +1912,25 @@ module match_stage
           tk_state <= TK_CONTEXTS;
           tk_index <= '0;
         end
-        TK_CONTEXTS: if (!tk_emit || verdict_ready[1]) begin
-          if (tk_emit) reset_events = reset_events + 1'b1;
+        // an undecided lookup is answered through its place, which keeps the lane's verdicts in order
+        TK_CONTEXTS: begin
+          logic [CW-1:0] c;
+          c = tk_index[CW-1:0];
+          if (ctx_stage[c] != CTX_FREE && ctx_placed[c]) begin
+            if (ctx_dead[c]) begin
+              place_free(c, 1'b0);
+            end else begin
+              place_answer(c, ctx_lane[c], ctx_tag[c], ctx_epoch[c], V_DROP_RST, 1'b0);
+              reset_events = reset_events + 1'b1;
+            end
+          end
           tk_index <= tk_index + 1'b1;
           if (tk_index == 7'(CONTEXTS - 1)) begin
             tk_state <= TK_ATTACH;
             tk_index <= '0;
           end
         end
-        TK_ATTACH: if (!tk_emit || verdict_ready[1]) begin
+        TK_ATTACH: if (!tk_emit || walk_ready) begin
           if (tk_emit) reset_events = reset_events + 1'b1;
           tk_index <= tk_index + 1'b1;
           if (tk_index == 7'(ATTACH - 1)) tk_state <= TK_DONE;
@@ -1954,10 +2030,30 @@ module match_stage
 
       write_tail   <= write_tail_w;
       read_tail    <= read_tail_w;
-      verdict_tail <= verdict_tail_w;
       release_tail <= release_tail_w;
       step_tail    <= step_tail_w;
       replay_tail  <= replay_tail_w;
+
+      // verdict places, at most one change a cycle, and the lane order of the contexts
+      place_write_valid <= place_we;
+      place_write_place <= ctx_place[place_context];
+      place_verdict     <= place_item;
+      place_release     <= '0;
+      if (place_release_we) place_release[ctx_lane[place_context]][ctx_place[place_context]] <= 1'b1;
+      if (place_we || place_release_we) ctx_placed[place_context] <= 1'b0;
+      decided         <= place_decision;
+      decided_context <= place_context;
+      for (int n = 0; n < CONTEXTS; n++) begin
+        logic [CONTEXTS-1:0] row;
+        row = ctx_before[n];
+        if (grant_lookup && context_next[CW-1:0] == CW'(n))
+          for (int k = 0; k < CONTEXTS; k++) row[k] = ctx_stage[k] != CTX_FREE && ctx_lane[k] == grant_lane;
+        if (context_stage_we && context_stage == CTX_FREE) row[context_index] = 1'b0;
+        ctx_before[n] <= row;
+      end
+`ifndef SYNTHESIS
+      assert (place_push <= 2'd1) else $error("two verdict place changes in one cycle");
+`endif
 
       // strobes that can come twice in a cycle are counted through a small backlog
       cap_backlog       <= cap_backlog + cap_events - 4'(cap_backlog != '0);

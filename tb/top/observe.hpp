@@ -32,12 +32,13 @@ public:
 
 private:
     bool primed_ = false;
-    uint8_t blocked_ = 0;
     bool pending_room_ = true;
     bool attachment_room_ = true;
     uint64_t owned_ = 0;
-    std::array<bool, ngh::PORTS> undecided_{};
-    std::array<ngh::PackedKey, ngh::PORTS> key_{};
+    // per lookup context of the match stage
+    std::array<bool, 16> undecided_{};
+    std::array<int, 16> lane_{};
+    std::array<ngh::PackedKey, 16> key_{};
 };
 
 // a frame that the egress of a lane dropped at the latency limit, with the time at which the lane

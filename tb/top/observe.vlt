@@ -1,5 +1,6 @@
 `verilator_config
-public_flat_rd -module "match_stage" -var "lane_block"
+public_flat_rd -module "match_stage" -var "decided"
+public_flat_rd -module "match_stage" -var "decided_context"
 public_flat_rd -module "match_stage" -var "pv_room"
 public_flat_rd -module "match_stage" -var "at_room"
 public_flat_rd -module "match_stage" -var "port_pending"

@@ -14,11 +14,12 @@ uint64_t bits(const uint32_t* words, int low, int width) {
     return value;
 }
 
-// op_t from its most significant field: kind 197:195, lane 194:192, replay 191, then the request
-// with its key in 117:0
+// op_t from its most significant field: kind 197:195, lane 194:192, replay 191, entry 190:185, then
+// the request with its key in 117:0
 constexpr int OP_KIND = 195;
 constexpr int OP_LANE = 192;
 constexpr int OP_REPLAY = 191;
+constexpr int OP_ENTRY = 185;
 constexpr int OP_LOOKUP = 0;
 constexpr int CTRL_RUN = 2;
 
@@ -26,32 +27,28 @@ constexpr int CTRL_RUN = 2;
 
 bool DecisionProbe::visible() { return true; }
 
-// A lane's block falls at the edge after its lookup is decided. The room of that cycle was read
-// here before the edge, and the lookup's key when it entered the match stage.
+// The decision strobe rises at the edge after a lookup is decided, and a lane's newer lookup can be
+// decided before its older one, so each lookup's key is kept by its context from its first pass. The
+// room of the decision cycle was read here before the edge.
 void DecisionProbe::sample(Vngauruhoe_chip& chip, uint8_t pending_share, std::vector<Decision>& out) {
     auto* root = chip.rootp;
-    uint8_t blocked = root->ngauruhoe_chip__DOT__engine__DOT__protocol__DOT__lane_block;
     bool running = root->ngauruhoe_chip__DOT__engine__DOT__control == CTRL_RUN;
 
-    if (primed_) {
-        for (int lane = 0; lane < ngh::PORTS; ++lane) {
-            bool fell = (blocked_ >> lane & 1) && !(blocked >> lane & 1);
-            if (fell && undecided_[lane] && running) {
-                Decision decision;
-                decision.lane = lane;
-                decision.key = key_[lane];
-                decision.room.pending = pending_room_;
-                decision.room.attachment = attachment_room_;
-                decision.room.share = (owned_ >> (8 * lane) & 0xFF) < pending_share;
-                out.push_back(decision);
-            }
-            if (fell)
-                undecided_[lane] = false;
+    if (primed_ && root->ngauruhoe_chip__DOT__engine__DOT__protocol__DOT__decided) {
+        int context = root->ngauruhoe_chip__DOT__engine__DOT__protocol__DOT__decided_context;
+        if (undecided_[context] && running) {
+            Decision decision;
+            decision.lane = lane_[context];
+            decision.key = key_[context];
+            decision.room.pending = pending_room_;
+            decision.room.attachment = attachment_room_;
+            decision.room.share = (owned_ >> (8 * decision.lane) & 0xFF) < pending_share;
+            out.push_back(decision);
         }
+        undecided_[context] = false;
     }
 
     primed_ = true;
-    blocked_ = blocked;
     pending_room_ = root->ngauruhoe_chip__DOT__engine__DOT__protocol__DOT__pv_room;
     attachment_room_ = root->ngauruhoe_chip__DOT__engine__DOT__protocol__DOT__at_room;
     owned_ = root->ngauruhoe_chip__DOT__engine__DOT__protocol__DOT__port_pending;
@@ -59,10 +56,11 @@ void DecisionProbe::sample(Vngauruhoe_chip& chip, uint8_t pending_share, std::ve
     if (root->ngauruhoe_chip__DOT__engine__DOT__match_valid) {
         const uint32_t* op = root->ngauruhoe_chip__DOT__engine__DOT__match_op.data();
         if (bits(op, OP_KIND, 3) == OP_LOOKUP && !bits(op, OP_REPLAY, 1)) {
-            int lane = static_cast<int>(bits(op, OP_LANE, 3));
-            undecided_[lane] = true;
-            key_[lane].lo = bits(op, 0, 64);
-            key_[lane].hi = bits(op, 64, 54);
+            int context = static_cast<int>(bits(op, OP_ENTRY, 4));
+            undecided_[context] = true;
+            lane_[context] = static_cast<int>(bits(op, OP_LANE, 3));
+            key_[context].lo = bits(op, 0, 64);
+            key_[context].hi = bits(op, 64, 54);
         }
     }
 }

@@ -229,8 +229,9 @@ void Scoreboard::look_up(Record& record) {
     }
 }
 
-// A lane's lookups are decided in arrival order, so the decision is that of the oldest undecided
-// frame of the lane with its key. Frames ahead of it never reached the engine.
+// The decision is that of the oldest undecided frame of the lane with its key. A lane's newer lookup
+// can be decided before its older one, so the frame just ahead of it may still be undecided and is
+// kept. Frames further ahead never reached the engine.
 void Scoreboard::decided(const Decision& decision) {
     std::deque<uint64_t>& lane = lookups_[decision.lane];
     auto match = std::find_if(lane.begin(), lane.end(),
@@ -238,7 +239,10 @@ void Scoreboard::decided(const Decision& decision) {
     if (match == lane.end())
         return;
     Record& record = records_[*match];
-    lane.erase(lane.begin(), match + 1);
+    auto ahead = match - lane.begin();
+    lane.erase(match);
+    if (ahead >= 2)
+        lane.erase(lane.begin(), lane.begin() + (ahead - 1));
     if (!record.deferred)
         return;
 

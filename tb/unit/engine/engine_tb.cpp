@@ -158,7 +158,7 @@ void drain(Bench& b, uint64_t limit = 200000)
     uint64_t quiet = 0;
     for (uint64_t i = 0; i < limit && quiet < 400; i++) {
         b.step();
-        bool busy = b.root()->flow_engine__DOT__protocol__DOT__lane_block != 0 || b.top->link_valid != 0;
+        bool busy = b.root()->flow_engine__DOT__protocol__DOT__ctx_placed != 0 || b.top->link_valid != 0;
         quiet = busy ? 0 : quiet + 1;
     }
 }
@@ -301,7 +301,8 @@ void case_epoch(uint64_t seed)
     drain(b);
 
     // every message seen carries the epoch of its lane, and a message whose epoch stayed current
-    // long after it was sent is seen, in order
+    // long after it was sent is seen, lookups in order and end statuses in order, since a lookup may
+    // pass the end status of an earlier frame
     for (int lane = 0; lane < ngh::PORTS; lane++) {
         std::vector<Message> expect;
         for (size_t k = 0; k < traffic.sent[lane].size(); k++) {
@@ -311,16 +312,24 @@ void case_epoch(uint64_t seed)
             uint64_t sent_at = traffic.sent_cycle[lane][k];
             bool settled = true;
             for (auto& [when, value] : history[lane])
-                if (when >= sent_at && when - sent_at < 400)
+                if (when >= sent_at && when - sent_at < 1000)
                     settled = false;
             if (settled)
                 expect.push_back(message);
         }
         const auto& seen = observer.seen[lane];
         size_t match = 0;
-        for (const Message& message : seen)
-            if (match < expect.size() && expect[match] == message)
-                match++;
+        for (bool lookup : {true, false}) {
+            std::vector<Message> kind;
+            for (const Message& message : expect)
+                if (message.lookup == lookup)
+                    kind.push_back(message);
+            size_t found = 0;
+            for (const Message& message : seen)
+                if (message.lookup == lookup && found < kind.size() && kind[found] == message)
+                    found++;
+            match += found;
+        }
         checks.check(match == expect.size(), "epoch", "lane %d: %zu of %zu current messages seen in order", lane,
                      match, expect.size());
     }
@@ -472,7 +481,9 @@ void case_takeover(uint64_t seed, bool use_flush)
     compare_lane_streams(traffic, observer, use_flush ? "flush" : "takeover");
 }
 
-// lane traffic over a small set of flows, judged by the model in the engine's match order
+// Lane traffic over a small set of flows, judged by the model in the engine's match order. A lane's
+// lookups and end statuses alternate, as the lane sends them, because with several frames open a
+// lookup that goes round behind its lane's hold keeps the holder's end status behind it on the link.
 struct FlowTraffic {
     std::vector<ngh::FlowKey> flows;
     std::array<std::deque<Message>, ngh::PORTS> open;
@@ -485,9 +496,11 @@ struct FlowTraffic {
     {
         if (b.flits[lane].size() > 10)
             return;
+        if (!open[lane].empty() && b.uniform() >= end_chance)
+            return;
         Message message;
         message.epoch = b.epoch[lane];
-        if (!open[lane].empty() && (open[lane].size() > 4 || b.uniform() < end_chance)) {
+        if (!open[lane].empty()) {
             message.lookup = false;
             message.tag = open[lane].front().tag;
             message.side = b.uniform() < good;
@@ -523,12 +536,12 @@ void check_drained(Bench& b, const char* name)
         contexts += (r->flow_engine__DOT__protocol__DOT__ctx_stage >> (2 * c) & 3) != 0;
     bool empty = r->flow_engine__DOT__protocol__DOT__fl_valid == 0 && r->flow_engine__DOT__protocol__DOT__pv_valid == 0 &&
                  r->flow_engine__DOT__protocol__DOT__at_valid == 0 && contexts == 0 &&
-                 r->flow_engine__DOT__protocol__DOT__lane_block == 0 && r->flow_engine__DOT__protocol__DOT__mt_state == 0;
-    checks.check(empty, "drains", "%s: in-flight %04x, pending %016llx, attached %016llx, contexts %d, lanes %02x", name,
+                 r->flow_engine__DOT__protocol__DOT__ctx_placed == 0 && r->flow_engine__DOT__protocol__DOT__mt_state == 0;
+    checks.check(empty, "drains", "%s: in-flight %04x, pending %016llx, attached %016llx, contexts %d, places %04x", name,
                  r->flow_engine__DOT__protocol__DOT__fl_valid,
                  (unsigned long long)r->flow_engine__DOT__protocol__DOT__pv_valid,
                  (unsigned long long)r->flow_engine__DOT__protocol__DOT__at_valid, contexts,
-                 r->flow_engine__DOT__protocol__DOT__lane_block);
+                 r->flow_engine__DOT__protocol__DOT__ctx_placed);
 }
 
 // no key is visible in two slots
@@ -544,17 +557,26 @@ void check_unique(Bench& b, const char* name)
     }
 }
 
-// A lookup enters the model when the engine decides it: its lane's block falls in that cycle. An end
-// status enters the model in the cycle the match stage takes it. The room of the pending and
-// attachment tables and of each port's share is sampled before the edge of the decision, since the
-// engine frees an entry at its insert and an attachment when the release walk reaches it, both later
-// than the model.
+// the lane of the lookup that the match stage decided at the last edge, or -1
+int decided_lane(Bench& b)
+{
+    auto* r = b.root();
+    if (!r->flow_engine__DOT__protocol__DOT__decided)
+        return -1;
+    int context = r->flow_engine__DOT__protocol__DOT__decided_context;
+    return int(r->flow_engine__DOT__protocol__DOT__ctx_lane >> (3 * context) & 7);
+}
+
+// A lookup enters the model when the engine decides it, which a lane's newer lookup can do before its
+// older one. An end status enters the model in the cycle the match stage takes it. The room of the
+// pending and attachment tables and of each port's share is sampled before the edge of the decision,
+// since the engine frees an entry at its insert and an attachment when the release walk reaches it,
+// both later than the model.
 struct MatchOrder {
-    std::array<bool, ngh::PORTS> undecided{};
-    std::array<Message, ngh::PORTS> lookup;
+    std::array<bool, 16> undecided{};
+    std::array<Message, 16> lookup;
     bool held = false;
     Op op;
-    uint8_t blocked = 0;
 };
 
 void attach_scoreboard(Bench& b, Scoreboard& board, MatchOrder& order)
@@ -565,17 +587,14 @@ void attach_scoreboard(Bench& b, Scoreboard& board, MatchOrder& order)
             board.end_status(order.op.lane, order.op.request);
         order.held = false;
 
-        uint8_t blocked = r->flow_engine__DOT__protocol__DOT__lane_block;
-        for (int lane = 0; lane < ngh::PORTS; lane++) {
-            bool fell = (order.blocked >> lane & 1) && !(blocked >> lane & 1);
-            // a block that falls with the tables cleared by a takeover is no decision
-            if (fell && order.undecided[lane] && order.lookup[lane].epoch == b.epoch[lane] &&
+        int lane = decided_lane(b);
+        if (lane >= 0) {
+            int context = r->flow_engine__DOT__protocol__DOT__decided_context;
+            if (order.undecided[context] && order.lookup[context].epoch == b.epoch[lane] &&
                 r->flow_engine__DOT__control == 2)
-                board.lookup(lane, order.lookup[lane]);
-            if (fell)
-                order.undecided[lane] = false;
+                board.lookup(lane, order.lookup[context]);
+            order.undecided[context] = false;
         }
-        order.blocked = blocked;
 
         if (b.match_valid && b.match_op.kind != OP_END) {
             uint64_t expect_1 = Observer::bucket_image(b, b.match_op.bucket_1);
@@ -589,8 +608,8 @@ void attach_scoreboard(Bench& b, Scoreboard& board, MatchOrder& order)
             order.held = true;
             order.op = b.match_op;
             if (b.match_op.kind == OP_LOOKUP) {
-                order.undecided[b.match_op.lane] = true;
-                order.lookup[b.match_op.lane] = b.match_op.request;
+                order.undecided[b.match_op.entry & 15] = true;
+                order.lookup[b.match_op.entry & 15] = b.match_op.request;
             }
         }
         for (int lane = 0; lane < ngh::PORTS; lane++)
@@ -1450,7 +1469,7 @@ bool lanes_idle(Bench& b)
     bool queued = false;
     for (auto& lane : b.flits)
         queued |= !lane.empty();
-    return !queued && b.root()->flow_engine__DOT__protocol__DOT__lane_block == 0 && b.top->link_valid == 0;
+    return !queued && b.root()->flow_engine__DOT__protocol__DOT__ctx_placed == 0 && b.top->link_valid == 0;
 }
 
 void settle(Bench& b, uint64_t quiet = 200, uint64_t limit = 100000)
@@ -1531,7 +1550,6 @@ void case_attach_full(uint64_t seed)
     std::vector<Frame> frames;
     std::array<std::deque<size_t>, ngh::PORTS> undecided;
     int peak = 0, before = 0;
-    uint8_t blocked = 0;
     b.before_edge = [&] {
         check_port_a(b);
         before = attachments_in_use(b);
@@ -1539,13 +1557,12 @@ void case_attach_full(uint64_t seed)
     b.after_edge = [&] {
         tally.sample(b);
         peak = std::max(peak, attachments_in_use(b));
-        uint8_t now_blocked = r->flow_engine__DOT__protocol__DOT__lane_block;
-        for (int lane = 0; lane < ngh::PORTS; lane++)
-            if (bit_of(blocked, lane) && !bit_of(now_blocked, lane) && !undecided[size_t(lane)].empty()) {
-                frames[undecided[size_t(lane)].front()].in_use = before;
-                undecided[size_t(lane)].pop_front();
-            }
-        blocked = now_blocked;
+        // every frame here misses, and a lane's misses are decided in lane order
+        int lane = decided_lane(b);
+        if (lane >= 0 && !undecided[size_t(lane)].empty()) {
+            frames[undecided[size_t(lane)].front()].in_use = before;
+            undecided[size_t(lane)].pop_front();
+        }
     };
     auto open = [&](int lane, const ngh::FlowKey& key) {
         Message message = lanes.lookup(lane, key);

@@ -74,7 +74,7 @@ Where the specification leaves a detail open, the tests take the reading below.
 | pipelined: age check ignores the insert lock | `pipe_insert_lock_held_until_close` |
 | pipelined: close keeps the lock | `pipe_handover_takes_insert_verdict` and others |
 | pipelined: insert at the good end status | `pipe_pending_freed_at_visible` and others |
-| pipelined: one verdict place per lane | `pipe_two_places_per_lane`, `pipe_newer_miss_goes_round` |
+| one verdict place per lane | `pipe_two_places_per_lane`, `pipe_newer_miss_goes_round` |
 | pipelined: newer verdict passes the older lookup | `pipe_two_places_per_lane` |
 | pipelined: newer miss decided ahead of the older lookup | `pipe_newer_miss_goes_round` |
 | pipelined: lookup passes its own lane's hold | `pipe_own_lane_hold_goes_round` |

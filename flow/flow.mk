@@ -54,21 +54,27 @@ $(PNR)/seed%/report.json: $(SYN)/ngauruhoe.json $(LPF)
 # the seeds and the engine alone run side by side
 FULL_RUNS = $(foreach s,$(PNR_SEEDS),$(PNR)/seed$(s)/report.json) $(OOC)/seed1/report.json $(OOC)/seed2/report.json
 
+# Every step runs when an earlier one fails, and the target fails at the end. Closure of every clock,
+# hold included, is one of the steps, so make full fails while any clock is missed.
 full:
 	$(MAKE) -j $(words $(FULL_RUNS)) $(FULL_RUNS)
+	$(MAKE) pnr-report-negative
 	python3 scripts/synth_report.py $(SYN)/stat.txt
-	python3 scripts/pnr_report.py $(PNR) $(PNR_SEEDS)
-	python3 scripts/pnr_report.py $(OOC) 1 2
-	python3 scripts/unit_usage.py $(PNR)/seed$(firstword $(PNR_SEEDS))/routed.json
-	python3 scripts/placement_png.py $(PNR)/seed$(firstword $(PNR_SEEDS))/routed.json $(PNR)/placement.png
-	ecppack $(PNR)/seed$(firstword $(PNR_SEEDS))/ngauruhoe.config $(PNR)/ngauruhoe.bit
-	@test -s $(PNR)/ngauruhoe.bit && echo "full: bitstream packed"
-	$(MAKE) -j2 $(foreach s,$(PNR_SEEDS),$(PNR)/seed$(s)/routed.sdf) io-reg-check-negative cdc-check-negative
 	status=0; \
+	python3 scripts/pnr_report.py $(PNR) $(PNR_SEEDS) || { status=1; echo "full: closure not met"; }; \
+	python3 scripts/pnr_report.py $(OOC) 1 2 || { status=1; echo "full: flow engine alone misses 100 MHz"; }; \
+	python3 scripts/unit_usage.py $(PNR)/seed$(firstword $(PNR_SEEDS))/routed.json || status=1; \
+	python3 scripts/placement_png.py $(PNR)/seed$(firstword $(PNR_SEEDS))/routed.json $(PNR)/placement.png \
+	  || status=1; \
+	ecppack $(PNR)/seed$(firstword $(PNR_SEEDS))/ngauruhoe.config $(PNR)/ngauruhoe.bit || status=1; \
+	if test -s $(PNR)/ngauruhoe.bit; then echo "full: bitstream packed"; else status=1; fi; \
+	$(MAKE) -j2 $(foreach s,$(PNR_SEEDS),$(PNR)/seed$(s)/routed.sdf) io-reg-check-negative cdc-check-negative \
+	  || status=1; \
 	python3 scripts/cdc_report.py doc/specification.rst \
 	  $(foreach s,$(PNR_SEEDS),$(s) $(PNR)/seed$(s)/routed.json $(PNR)/seed$(s)/routed.sdf) > $(PNR)/cdc.md || status=1; \
 	cat $(PNR)/cdc.md; \
 	for s in $(PNR_SEEDS); do python3 scripts/io_reg_check.py $(PNR)/seed$$s/routed.json $(LPF) || status=1; done; \
+	if test $$status = 0; then echo "full: passed"; else echo "full: FAILED"; fi; \
 	exit $$status
 
 # delays of a routed netlist, written by nextpnr without placing or routing again. The seed's report

@@ -14,7 +14,7 @@ PIPE_UNITS   += engine_front verdict_places sram_queues record_path flow_walks m
                 new_flow_unit
 ENGINE_UNITS += $(PIPE_UNITS) flow_engine_pipe
 
-.PHONY: ooc-units ooc-negative $(addprefix ooc-,$(ENGINE_UNITS))
+.PHONY: ooc-units ooc-negative pnr-report-negative $(addprefix ooc-,$(ENGINE_UNITS))
 .PRECIOUS: $(UNIT_DIR)/%/netlist.json $(UNIT_DIR)/%/seed1/report.json $(UNIT_DIR)/%/seed2/report.json
 
 # flow_engine and flow_engine_pipe are the units that hold others
@@ -79,3 +79,29 @@ ooc-negative: $(call unit_runs,verdict_return)
 	  > $(NEGATIVE)/missing.out
 	grep -q "report.json" $(NEGATIVE)/missing.out
 	@echo "ooc-negative: every bad input was rejected"
+
+# The seed summary must fail on a missed clock, on a hold violation and on an unfinished route, each
+# planted in a copy of the two routed runs of a small unit. The copies pass as they are.
+PNR_BAD := $(BUILD)/checks/pnr_bad
+
+pnr-report-negative: $(call unit_runs,verdict_return)
+	@rm -rf $(PNR_BAD) && mkdir -p $(PNR_BAD)
+	for s in 1 2 3; do mkdir -p $(PNR_BAD)/good/seed$$s && \
+	  cp $(UNIT_DIR)/verdict_return/seed$$(( (s + 1) % 2 + 1 ))/{report.json,nextpnr.log} $(PNR_BAD)/good/seed$$s/; done
+	python3 scripts/pnr_report.py $(PNR_BAD)/good 1 2 3 > $(PNR_BAD)/good.out
+	grep -q "^closure: met" $(PNR_BAD)/good.out
+	cp -r $(PNR_BAD)/good $(PNR_BAD)/missed
+	python3 -c "import json, sys; p = sys.argv[1]; r = json.load(open(p)); \
+	  [f.update(constraint=2000.0) for f in r['fmax'].values()]; json.dump(r, open(p, 'w'))" \
+	  $(PNR_BAD)/missed/seed1/report.json
+	! python3 scripts/pnr_report.py $(PNR_BAD)/missed 1 2 3 > $(PNR_BAD)/missed.out
+	grep -q "^closure: not met" $(PNR_BAD)/missed.out
+	cp -r $(PNR_BAD)/good $(PNR_BAD)/hold
+	echo "Warning: Hold/min time violation for path from a to b" >> $(PNR_BAD)/hold/seed3/nextpnr.log
+	! python3 scripts/pnr_report.py $(PNR_BAD)/hold 1 2 3 > $(PNR_BAD)/hold.out
+	grep -q "^hold violations on seeds 3$$" $(PNR_BAD)/hold.out
+	cp -r $(PNR_BAD)/good $(PNR_BAD)/unrouted
+	sed -i -e '/Routing complete/d' -e '/[Rr]outer[12] time/d' $(PNR_BAD)/unrouted/seed2/nextpnr.log
+	! python3 scripts/pnr_report.py $(PNR_BAD)/unrouted 1 2 3 > $(PNR_BAD)/unrouted.out
+	grep -q "^routing did not complete on seeds 2$$" $(PNR_BAD)/unrouted.out
+	@echo "pnr-report-negative: missed clock, hold violation and unfinished route rejected"

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Summarizes nextpnr reports and logs of several seeds into one table."""
+"""Summarizes nextpnr reports and logs of several seeds into one table, and fails unless closure is met.
+
+Closure needs the first seed and at least one other to meet every clock with no hold violation. The
+script also fails when any seed has a hold violation or did not finish routing."""
 import json, os, re, sys
 
 def clock_name(raw):
@@ -28,6 +31,9 @@ def read_seed(folder):
 def main(folder, seeds):
     lines = []
     met_by_seed = {}
+    held, unrouted = [], []
+    if not seeds:
+        raise ValueError("no seeds given")
     for seed in seeds:
         path = os.path.join(folder, f"seed{seed}")
         clocks, holds, cross, used, avail, routed = read_seed(path)
@@ -35,6 +41,10 @@ def main(folder, seeds):
             raise ValueError(f"seed {seed}: no clocks reported")
         met = routed and holds == 0 and all(a >= c for a, c in clocks.values())
         met_by_seed[seed] = met
+        if holds:
+            held.append(seed)
+        if not routed:
+            unrouted.append(seed)
         lines.append(f"### seed {seed}: {'met' if met else 'NOT met'}"
                      f"{'' if routed else ' (routing did not complete)'}")
         lines.append("")
@@ -62,10 +72,14 @@ def main(folder, seeds):
     verdict = met_by_seed[first] and bool(others)
     lines.append(f"closure: {'met' if verdict else 'not met'} (committed seed {first} "
                  f"{'met' if met_by_seed[first] else 'not met'}, other seeds met: {others or 'none'})")
+    if held:
+        lines.append(f"hold violations on seeds {', '.join(held)}")
+    if unrouted:
+        lines.append(f"routing did not complete on seeds {', '.join(unrouted)}")
     text = "\n".join(lines) + "\n"
     open(os.path.join(folder, "summary.md"), "w").write(text)
     print(text)
-    return 0
+    return 0 if verdict and not held and not unrouted else 1
 
 if __name__ == "__main__":
     try:

@@ -12,7 +12,7 @@ SETS = {
            "mgmt-test", "engine-units-test", "path-search-test", "engine-test", "classifier-test",
            "tb-smoke", "icarus-xcheck", "icarus-xcheck-negative", "pack", "mutation-test",
            "lint-pipe", "pipe-front-test", "pipe-match-test", "pipe-record-test", "pipe-newflow-test",
-           "pipe-walks-test", "pipe-engine-test"],
+           "pipe-walks-test", "pipe-engine-test", "pnr-report-negative"],
 }
 
 # wall-clock limit of one check; a check past it is killed and fails

@@ -48,7 +48,8 @@ which runs the make targets below side by side and ends with one
 | `make mutation-test` | the planted faults of tests/mutations.tsv, each must be caught |
 | `make model` | the Murphi models, outside CI (Debian package rumur) |
 | `make model-full` | full-size model run, runs/model-full.md |
-| `make full` | full-size synthesis, place and route on four seeds, engine timed alone, placement picture and bitstream, the routed delay of every listed clock crossing and the I/O register check on every seed, each check with a planted bad input that must fail, outside CI |
+| `make full` | full-size synthesis, place and route on four seeds, engine timed alone, placement picture and bitstream, the routed delay of every listed clock crossing and the I/O register check on every seed, each check with a planted bad input that must fail, outside CI. Every step runs, and the target fails at the end unless every clock closes, hold too, on the first seed and one other with every seed routed |
+| `make pnr-report-negative` | the seed summary (scripts/pnr_report.py) on copies of a small unit's routed runs with a missed clock, a hold violation and an unfinished route planted, each of which must fail it |
 | `make ooc-units`, `make ooc-<unit>`, `make ooc-negative` | each flow engine unit alone out of context at 100 MHz on seeds 1 and 2, failing on a miss or an unreadable run; `make ooc-unit UNIT=sram_ctrl` or `UNIT=tx_path` times those units at their own clocks, outside CI |
 | `make engine-classify-cosim` | pending_classify against its previous form on random cycles (reads that form from the git history), outside CI |
 | `make pins-doc` | writes doc/pins.rst from the LPF and scripts/pinout.py |

@@ -632,7 +632,8 @@ the operations after that cycle see the new value.
    * - HASH_SEED_LO, HASH_SEED_HI
      - at the next filter clear only
    * - CONTROL.FLUSH
-     - as an sram_clk reset takeover, without the FIFO reset
+     - as an sram_clk reset takeover. The FLUSH handshake resets the SRAM controller and both SRAM
+       FIFOs, with the SRAM pins as in reset, and STATUS.SRAM_RESET stays clear.
 
 Counters read while they count return a value at most one statistics scan old.
 
@@ -682,8 +683,7 @@ A full export FIFO
 ------------------
 
 A delete never waits. When the FIFO holds 204 records, the record of the
-delete is dropped, EXPORT_LOST is incremented and the SRAM read of its key is
-skipped. The delete itself and the lookups behind it go on as usual. A record
+delete is dropped and EXPORT_LOST is incremented. The delete itself and the lookups behind it go on as usual. A record
 becomes readable only when it is complete, and the host's five reads always
 return one whole record.
 

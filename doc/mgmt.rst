@@ -45,11 +45,9 @@ CS# pin itself. The figures below hold at SCK up to 10 MHz.
    * - register access time available to a read
      - 8 SCK periods (60 core cycles at 10 MHz)
 
-A frame starts only on a falling edge of CS# that is seen after the core reset
-has ended. The synchronizers have no reset and keep sampling through it, so a
-frame that is still open when the reset ends is ignored to its end, while a
-frame whose CS# falls in the first cycle after the reset is taken. A reset in
-the middle of a frame discards the frame.
+Which frame is taken at the end of a reset is given in the specification,
+section First cycle after reset. A reset in the middle of a frame discards the
+frame.
 
 Register bus
 ------------

@@ -67,7 +67,8 @@ IPv4 options are skipped (L4 starts at 4 × IHL bytes after the IPv4 header).
 The header checksum and the total length are not checked.
 
 A frame that ends before the bytes needed for its decision have arrived is
-malformed. It is dropped, counted in RX_MALFORMED, and sends no lookup. It
+malformed. The FCS is no part of the headers, so a frame whose key would need
+one of its last four bytes is malformed. It is dropped, counted in RX_MALFORMED, and sends no lookup. It
 does not take a default action.
 
 TCP flags are passed on as tcp_flags = {RST, FIN, SYN, ACK}.
@@ -587,7 +588,8 @@ Aging
 The management block gives a tick every TICK_DIV core cycles (default
 75,000,000, one second) and the tick counter now[10:0]. The aging sweep visits
 every slot once per tick in index order and issues an age check for each
-occupied one. An age check reads word 3 of the record. The flow has expired
+occupied one. A tick that comes during a sweep starts the next sweep when this
+one ends, so a TICK_DIV shorter than a sweep ages flows late. An age check reads the whole record (words 0 to 3). The flow has expired
 when (now − last_seen) mod 2048 ≥ timeout, and it is then deleted and
 exported.
 
@@ -735,13 +737,15 @@ count frames transmitted on port n (which came from port n XOR 1).
    * - Counter
      - Counts
    * - RX_FRAMES, RX_BYTES
-     - every frame received, good or bad, and its bytes including the FCS
+     - every frame received, good or bad, and the bytes kept including the FCS, 1,522 for a giant
    * - RX_FCS_ERRORS, RX_ERRORS, RX_RUNTS, RX_GIANTS, RX_OVERRUNS
-     - frames ended bad for each reason of the receive status
+     - frames ended bad for each reason of the receive status. A frame with several receive errors is
+       counted for the first of overrun, RX_ER, giant, runt and FCS. A frame cut by RXC loss (RX_ABORT)
+       counts in RX_FRAMES and in no error counter.
    * - RX_MALFORMED
-     - frames that ended before their key was complete
+     - frames that ended good before their key was complete
    * - TX_FRAMES, TX_BYTES
-     - frames started on the wire, and their bytes
+     - frames sent with a good status word, and their bytes
    * - TX_ABORTS
      - frames ended with TX_ER and an inverted FCS
    * - TX_UNDERRUNS
@@ -881,9 +885,8 @@ the export FIFO, which holds 204 records (1,024 words in two EBRs, five words a 
 EXPORT_DATA, and the SPI drains at most about 30,000 records per second, far
 below a delete rate of up to 500,000 per second. Export is therefore best
 effort. A delete never waits for the FIFO. When the FIFO is full, the record is
-dropped, EXPORT_LOST counts it, and the SRAM read of its key is skipped. An
-age-check delete reads words 0 to 2 of the record only when there is room in
-the FIFO. An RST delete takes the record from the image its lookup read.
+dropped and EXPORT_LOST counts it. An age-check delete exports the record that
+its age check read. An RST delete takes the record from the image its lookup read.
 
 PHY management and flash
 ------------------------
@@ -974,7 +977,8 @@ An sram_clk reset alone (PLL B unlock) is taken over in core_clk.
    The core halves are held in reset until the sram_clk reset has been released
    and acknowledged back into core_clk.
 4. The filter is cleared (the table fill runs again from HASH_SEED) and the
-   unestablished counts are set to zero.
+   unestablished counts are set to zero. The clear starts with step 3 and may
+   run while the sram_clk reset lasts. Step 5 waits for both.
 5. Arbitration resumes.
 
 STATUS.SRAM_RESET is set from step 1 to step 5 and STATUS.FILTER_READY is clear
@@ -1052,10 +1056,10 @@ A request in the first cycle after a reset ends is handled as follows.
   (16,384 cycles). The receive MAC accepts the first frame whose start
   (RX_CTL rising after idle) is seen after the reset ended, and ignores a frame
   already under way.
-- The SPI slave starts a transfer only on a falling edge of CS# seen after the
-  reset ended. Its synchronizer reads CS# as low until two core edges after
-  the reset, and CS# must be seen high before a falling edge counts. A transfer
-  whose CS# was already low, or fell within those cycles, is ignored whole.
+- The SPI slave's synchronizers keep sampling through the reset, and a falling
+  edge of CS# counts only after CS# has been seen high. A transfer whose CS#
+  falls in the last two core cycles of the reset or later is taken, and one
+  whose CS# was already low is ignored whole.
 - After an sram_clk reset, the first lookup accepted after STATUS.FILTER_READY
   is set finds an empty table and is handled as a miss.
 - After an rx_clk[n] reset or a port enable, the first frame accepted is the
@@ -1237,18 +1241,18 @@ turnaround and one at the write-to-read turnaround (see the timing budgets).
      - 2.00
    * - moves, 1.4 per insert (estimate), 0.7 M × 8 words
      - 5.60
-   * - age checks, 62,259 flows × 1 word, export reads 30,000 × 3 words, false positives 11.9 M × 0.19 % × 4 words
-     - 0.24
+   * - age checks, 62,259 flows × 4 words, false positives 11.9 M × 0.19 % × 4 words
+     - 0.34
    * - idle cycles, (11.41 + 2.0 + 2.0 + 2.8) M written words / 8 × 2
      - 4.55
    * - total, of 133.33 M available
-     - 71.4 (53.6 %)
+     - 71.5 (53.6 %)
 
 The false-positive rate is about 8 × 0.95 / 4,095 = 0.19 % of lookups (eight
 slots at 95 % load against a 12-bit fingerprint). A move costs 4 + 4 words and
 one idle cycle (4 / 8 × 2), 9 cycles in all. The budget reaches 70 % of the SRAM
-(93.3 M cycles/s) at (93.3 − 71.4) / (0.5 × 9) = 4.9 more moves per insert,
-about 6.3 in all. The figure of 1.4 moves per insert is an estimate and is
+(93.3 M cycles/s) at (93.3 − 71.5) / (0.5 × 9) = 4.8 more moves per insert,
+about 6.2 in all. The figure of 1.4 moves per insert is an estimate and is
 replaced by the model's full-size run at 95 % load. Without the filter, every
 lookup would read all eight slots, 11.905 M × 32 = 381 M words/s.
 

@@ -18,8 +18,8 @@ LANE_COUNTERS = [
     ("RX_RUNTS", "rx_runt", "frames under 64 bytes"),
     ("RX_GIANTS", "rx_giant", "frames cut at 1,522 bytes"),
     ("RX_OVERRUNS", "rx_overrun", "frames cut by a full receive FIFO"),
-    ("RX_MALFORMED", "rx_malformed", "frames that ended before the key was complete"),
-    ("TX_FRAMES", "tx_frame", "frames sent"),
+    ("RX_MALFORMED", "rx_malformed", "frames that ended good before their key was complete"),
+    ("TX_FRAMES", "tx_frame", "frames sent with a good status word"),
     ("TX_ABORTS", "tx_abort", "frames ended with TX_ER after a bad end"),
     ("DROP_DENY", "drop_deny", "frames dropped by a deny verdict"),
     ("DROP_CAP", "drop_cap", "frames dropped by the pending share or the unestablished cap"),
@@ -38,7 +38,7 @@ LANE_COUNTERS = [
 # engine_events_t fields in order, with the register that counts each
 ENGINE_COUNTERS = [
     ("LOOKUPS", "lookup", 0x00C4, "lookups"),
-    ("HITS", "hit", 0x00C8, "lookups that found their record"),
+    ("HITS", "hit", 0x00C8, "lookups that found their record, a deny record met from the side that is not its opener included"),
     ("MISSES", "miss", 0x00CC, "lookups that found no record"),
     ("FALSE_POSITIVES", "false_positive", 0x00D0, "record reads whose key differed"),
     ("INSERTS", "insert", 0x00D4, "flows inserted"),

@@ -151,7 +151,7 @@ package ngh_pkg;
     logic        rx_runt;
     logic        rx_giant;
     logic        rx_overrun;
-    logic        rx_malformed;   // ended before the key was complete
+    logic        rx_malformed;   // ended good before the key was complete
     logic        tx_frame;       // with tx_bytes
     logic        tx_abort;       // bad end while sending, TX_ER
     logic        drop_deny;

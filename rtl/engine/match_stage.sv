@@ -152,6 +152,12 @@ module match_stage
   // lane order: the verdict place a lookup holds until it is decided, whether its frame is an RST,
   // and the contexts of its lane that were granted before it
   logic [CONTEXTS-1:0]   ctx_placed, ctx_place, ctx_reset;
+
+  // A lookup that meets a slot whose record is still being read waits for that read to return and
+  // keeps the slot's entry, with its image, until its next pass. Going round at once instead, and
+  // reading the record again, filled the grants under a fingerprint shared by busy flows.
+  logic [CONTEXTS-1:0]   ctx_parked, ctx_woken, ctx_user;
+  logic [CONTEXTS-1:0][$clog2(INFLIGHT)-1:0] ctx_wait;
   logic [CONTEXTS-1:0][CONTEXTS-1:0] ctx_before;
   logic [CONTEXTS-1:0]   undecided, reset_open;
 
@@ -200,6 +206,7 @@ module match_stage
   logic [INFLIGHT-1:0]    fl_hold_side;
   logic [INFLIGHT-1:0][3:0] fl_hold_flags;
   logic [INFLIGHT-1:0]    fl_reset;
+  logic [INFLIGHT-1:0][4:0] fl_users;
 
   // a slot held by a frame of the lane, or locked for the delete of that frame's RST
   function automatic logic own_hold(logic [FW-1:0] e, logic [LANE_W-1:0] lane, logic [EPOCH_W-1:0] epoch);
@@ -865,6 +872,9 @@ module match_stage
   lane_verdict_t     place_item;
   logic              reset_we;
   logic [FW-1:0]     reset_entry;
+  logic              park_we, wake_we, user_pass;
+  logic [CW-1:0]     wake_context;
+  logic [CONTEXTS-1:0] woken_now;
   logic [1:0]        read_push;
   logic [1:0]        read_index;
   read_t             read_item;
@@ -1261,6 +1271,10 @@ module match_stage
       ctx_dead <= '0;
       ctx_placed <= '0;
       ctx_before <= '0;
+      ctx_parked <= '0;
+      ctx_woken <= '0;
+      ctx_user <= '0;
+      fl_users <= '0;
       place_write_valid <= 1'b0;
       place_release <= '0;
       decided <= 1'b0;
@@ -1347,6 +1361,11 @@ module match_stage
       place_item       = '0;
       reset_we         = 1'b0;
       reset_entry      = '0;
+      park_we          = 1'b0;
+      user_pass        = match_valid && !stopping && op.kind == OP_LOOKUP && op.replay && ctx_user[ctx];
+      wake_we          = 1'b0;
+      wake_context     = '0;
+      woken_now        = '0;
       read_push      = '0;
       read_index     = '0;
       read_item      = '0;
@@ -1407,7 +1426,7 @@ module match_stage
 
       // entries with no lock and no queued write leave the table
       for (int e = 0; e < INFLIGHT; e++)
-        if (fl_valid[e] && fl_lock[e] == LOCK_NONE && fl_writes[e] == '0) begin
+        if (fl_valid[e] && fl_lock[e] == LOCK_NONE && fl_writes[e] == '0 && fl_users[e] == '0) begin
           fl_valid[e]       <= 1'b0;
           fl_image_valid[e] <= 1'b0;
         end
@@ -1478,6 +1497,9 @@ module match_stage
               // an older frame of the lane holds the slot, and its end status may still change the flow
               if (!match_who.answered && own_hold(pick_entry, op.lane, op.request.epoch)) begin
                 go_round(ctx);
+              end else if (!fl_image_valid[pick_entry] && fl_lock[pick_entry] != LOCK_NONE) begin
+                set_stage(ctx, CTX_READ);
+                park_we = 1'b1;
               end else if (!fl_image_valid[pick_entry]) begin
                 go_round(ctx);
               end else if (pick_image.key != op.request.key) begin
@@ -1582,18 +1604,24 @@ module match_stage
         endcase
       end
 
-      // SRAM records
+      // SRAM records; every in-flight entry without an image has its read outstanding, so the lookups
+      // parked on it are woken by its record
       if (ret_valid) begin
         return_head <= return_head + 1'b1;
+        for (int c = 0; c < CONTEXTS; c++)
+          if (ctx_parked[c] && (ctx_wait[c] == ret_entry || (ret_tag.kind == READ_MOVE && ctx_wait[c] == ret_entry_2)))
+            woken_now[c] = 1'b1;
         if (!stopping) begin
           case (ret_tag.kind)
+            // the record is the slot's image whoever it belongs to, because nothing writes a slot
+            // while it is read, and the lookups parked on the slot are decided from it
             READ_LOOKUP: begin
               set_lock(ret_entry, LOCK_NONE);
+              image_write(1'b0, ret_entry, ret_record, 1'b1);
               if (ctx_dead[ret_ctx]) begin
                 set_stage(ret_ctx, CTX_FREE);
                 if (ctx_placed[ret_ctx]) place_free(ret_ctx, 1'b0);
               end else if (ret_record.key == ctx_key[ret_ctx]) begin
-                image_write(1'b0, ret_entry, ret_record, 1'b1);
                 decide_go      = 1'b1;
                 decide_context = ret_ctx;
                 decide_who     = from_context(ret_ctx);
@@ -1662,6 +1690,21 @@ module match_stage
                             decide_writes);
       if (miss_go) miss(miss_context, miss_replace, miss_who);
 
+      // one woken lookup a cycle goes round, in a cycle in which no decision sends one
+      if (replay_push == '0) begin
+        for (int c = CONTEXTS - 1; c >= 0; c--)
+          if (ctx_woken[c]) begin
+            wake_we      = 1'b1;
+            wake_context = CW'(c);
+          end
+        if (wake_we) begin
+          replay_push   = 2'd1;
+          replay_index  = replay_tail_w[CW-1:0];
+          replay_item   = wake_context;
+          replay_tail_w = replay_tail_w + 1'b1;
+        end
+      end
+
       // port writes, ahead of the later sections, which may overwrite them
       for (int c = 0; c < CONTEXTS; c++) if (context_index == CW'(c)) begin
         if (context_stage_we)  ctx_stage[c]     <= context_stage;
@@ -1676,6 +1719,22 @@ module match_stage
       end
       if (read_push != '0)    read_queue[read_index]       <= read_item;
       if (replay_push != '0)  replay_queue[replay_index]   <= replay_item;
+      if (wake_we) ctx_stage[wake_context] <= CTX_ROUND;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (park_we && ctx == CW'(c)) begin
+          ctx_parked[c] <= 1'b1;
+          ctx_user[c]   <= 1'b1;
+          ctx_wait[c]   <= pick_entry;
+        end else if (woken_now[c]) begin
+          ctx_parked[c] <= 1'b0;
+        end else if (user_pass && ctx == CW'(c)) begin
+          ctx_user[c]   <= 1'b0;
+        end
+        if (woken_now[c])                       ctx_woken[c] <= 1'b1;
+        else if (wake_we && wake_context == CW'(c)) ctx_woken[c] <= 1'b0;
+      end
+      for (int e = 0; e < INFLIGHT; e++)
+        fl_users[e] <= fl_users[e] + 5'(park_we && pick_entry == FW'(e)) - 5'(user_pass && ctx_wait[ctx] == FW'(e));
       if (step_push != '0) step_queue[step_tail[2:0]] <= step_item;
 
       for (int k = 0; k < 2; k++)

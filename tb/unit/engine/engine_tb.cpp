@@ -2315,6 +2315,91 @@ void case_moved_retry(uint64_t seed)
                 name, hits, runs);
 }
 
+// Two UDP flows of each of pairs 0 and 3 share i1 and fp, with the second flow's record in position
+// 1, so every lookup of it reads the first flow's record first and goes round. Lanes 0, 1, 6 and 7
+// send the two flows alternately, one 64-byte frame in 50 cycles, as in the top-level case
+// shared_fingerprint. Each lane must take its frames as fast as they come and answer every one
+// within the latency limit.
+void case_shared_rate(uint64_t seed)
+{
+    const char* name = "shared-rate";
+    constexpr int LATENCY_LIMIT = 126;
+    constexpr uint64_t FRAME_CYCLES = 50;
+    constexpr int FRAMES = 200;
+    Bench b(seed);
+    b.reset();
+    b.wait_ready(CLEAR_CYCLES + 100);
+    ngh::FlowHash hash(b.config.hash_seed);
+    Tally tally;
+    Lanes lanes{b};
+    const std::array<int, 4> busy = {0, 1, 6, 7};
+
+    std::array<std::vector<ngh::PackedKey>, ngh::PAIRS> flows;
+    for (int pair : {0, 3}) {
+        flows[size_t(pair)] = colliding_keys(hash, b.random, pair, ngh::PROTO_UDP, 2);
+        ngh::HashResult place = hash.hash(flows[size_t(pair)][0]);
+        for (int k = 0; k < 2; k++) {
+            ngh::FlowRecord record;
+            record.key = ngh::FlowKey::unpack(flows[size_t(pair)][size_t(k)]);
+            record.state.permit = true;
+            record.state.tcp_state = ngh::ST_EST;
+            uint32_t slot = ngh::slot_index(place.i1, k);
+            b.sram.memory[slot] = record.to_words();
+            b.shadow[slot] = place.fp;
+            b.set_filter_fp(slot, place.fp);
+        }
+    }
+
+    struct Sent {
+        int lane;
+        Message message;
+        uint64_t cycle;
+    };
+    std::vector<Sent> sent;
+    size_t backlog = 0;
+    b.before_edge = [&] { check_port_a(b); };
+    b.after_edge = [&] {
+        tally.sample(b);
+        for (int lane : busy)
+            backlog = std::max(backlog, b.flits[size_t(lane)].size());
+    };
+    for (uint64_t i = 0; i < FRAMES * FRAME_CYCLES; i++) {
+        for (int lane : busy)
+            if ((i + uint64_t(lane) * 7) % FRAME_CYCLES == 0) {
+                ngh::FlowKey key = ngh::FlowKey::unpack(flows[size_t(lane / 2)][(i / FRAME_CYCLES) % 2]);
+                Message message = lanes.lookup(lane, key);
+                lanes.end(lane, message, true);
+                sent.push_back({lane, message, b.cycle});
+            }
+        b.step();
+    }
+    settle(b, 2000);
+
+    std::map<std::tuple<int, int, int>, int> uses;
+    int wrong = 0, late = 0, worst = 0;
+    for (const Sent& frame : sent) {
+        auto id = std::make_tuple(frame.lane, int(frame.message.epoch), int(frame.message.tag));
+        size_t use = size_t(uses[id]++);
+        const std::vector<int>& codes = tally.verdicts[id];
+        const std::vector<uint64_t>& cycles = tally.cycles[id];
+        int code = use < codes.size() ? codes[use] : -1;
+        int latency = use < cycles.size() ? int(cycles[use] - frame.cycle) : 1 << 30;
+        wrong += code != ngh::V_FWD_HIT;
+        late += latency > LATENCY_LIMIT;
+        worst = std::max(worst, latency);
+    }
+    uint64_t false_positives = tally.events[EV_FALSE_POSITIVE];
+    checks.check(wrong == 0 && false_positives >= uint64_t(FRAMES), name,
+                 "%d of %zu frames without their V_FWD_HIT, %llu false positives", wrong, sent.size(),
+                 (unsigned long long)false_positives);
+    checks.check(late == 0 && backlog <= 12, name,
+                 "%d frames answered after %d cycles, worst %d, at most %zu flits waiting on a lane", late,
+                 LATENCY_LIMIT, worst, backlog);
+    check_drained(b, name);
+    std::printf("%s: %zu frames, %llu false positives, worst latency %d cycles, at most %zu flits waiting\n", name,
+                sent.size(), (unsigned long long)false_positives, worst, backlog);
+}
+
 // Review finding 10: port 0 opens new flows as fast as its lane goes, while the other ports look up
 // established flows at line rate (one 64-byte frame in 50 cycles) and open a new flow in every 40th
 // frame. The same traffic first runs without the flood. Port 0 is held to its pending share and its
@@ -2476,6 +2561,7 @@ int main(int argc, char** argv)
         {"delete-races-move", [&] { case_delete_move(seed + 25); }},
         {"moved-retry", [&] { case_moved_retry(seed + 26); }},
         {"new-flow-flood", [&] { case_flood(seed + 27); }},
+        {"shared-rate", [&] { case_shared_rate(seed + 40); }},
         {"flows-permit", [&] { case_flows(seed + 8, 24, 60000, ~0ull, "flows-permit"); }},
         {"flows-deny", [&] { case_flows(seed + 9, 24, 60000, 0x2, "flows-deny"); }},
         {"flows-epoch", [&] { case_flows(seed + 10, 24, 60000, 0x2, "flows-epoch", 0.0002); }},

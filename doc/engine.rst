@@ -14,7 +14,8 @@ Structure
 =================  ================  =============================================================
 Module             Instances         Function
 =================  ================  =============================================================
-link_rx            8                 flit assembly and a one-request head per lane, epoch tracking
+link_rx            8                 flit assembly, a lookup head and an end status queue per lane,
+                                     epoch tracking
 lane_arbiter       1                 round robin over the lanes, maintenance and replay
 flow_hash          1                 keyed tabulation hash, table fill from the seed
 filter_array       1                 48 blocks of 16K × 1, port A reads, port B writes
@@ -22,6 +23,7 @@ path_search        1                 breadth-first move search of an insert, on 
 age_sweep          1                 walks every bucket once per tick on idle port A cycles
 sram_port          1                 in-order command queue and the tags of outstanding reads
 pending_classify   1                 classifier requests per port, round robin, in-order results
+verdict_places     1                 two verdict places per lane, delivered in order within a flow
 verdict_return     1                 one verdict per lane and cycle, old epochs dropped
 match_stage        1                 protocol tables, decisions, maintenance sequence, takeover walk
 =================  ================  =============================================================
@@ -69,8 +71,13 @@ takes. link_ready is low while a complete message waits for the head, so a
 lane loses one cycle per message, against six flits in 50 cycles at line rate.
 link_ready is also low whenever the engine is not running.
 
-The pipelined engine places link_rx with END_DEPTH 4, which keeps end statuses
-in a queue of their own beside the request head (see `Front as built`_).
+Both engines place link_rx with END_DEPTH 4, which keeps end statuses in a
+queue of four beside the request head, so the request head holds only
+lookups. An end status that completes while a lookup waits in the head is
+not offered until that lookup has been taken. A lane's lookups therefore
+stay in link order, its end statuses stay in link order and no end status
+passes its own lookup, while a lookup of a later frame can pass the end
+status of an earlier one.
 
 A message is always taken whole, because the lane finishes a started message
 across its own reset. A message whose header epoch differs from lane_epoch
@@ -86,6 +93,14 @@ queue and the replay queue. Maintenance and replays therefore get at least one
 grant in ten while they wait. The maintenance queue takes operations of the
 insert path ahead of age checks. Nothing is granted unless the SRAM command
 queue has room for eight more commands and eight more reads.
+
+A lane requests when its end status is offered and end_ready is set, or when
+its lookup is offered with a free verdict place (place_free) and a free
+context. When both qualify the end status is granted, because it belongs to
+the older frame. end_ready is low while a verdict place of the lane waits for
+the decision of the lookup whose tag the end head holds, so an end status is
+granted only after its own lookup is decided. A lane can therefore have two
+undecided lookups.
 
 Hash
 ====
@@ -207,8 +222,24 @@ cfg.port_zone.
 Verdicts
 ========
 
-verdict_return takes verdicts from several sources, at most one per lane and
-cycle with the lowest source first. A verdict whose epoch differs from the
+Each lane has two verdict places in verdict_places, the unit of the pipelined
+engine (see `Verdict places as built`_). A lane lookup takes a place at its
+grant and keeps it until its verdict is delivered, or until its lookup is
+decided without a verdict of its own. The match stage writes every verdict of
+a lookup decision into the lookup's place: V_FWD_HIT, V_DROP_DENY,
+V_DROP_NOSTATE and V_DROP_CAP, and V_DROP_RST from the takeover walk. A
+lookup that attaches or opens a pending entry, and one dropped for an old
+epoch, gives its place up. The places of a lane are offered oldest first, and
+a newer place of another bucket_1 or fp may go ahead of an older place that
+has no verdict yet. The place waits behind its older lookup's own verdict
+from the release walk when that lookup misses after the newer one of the same
+flow was answered (model rule 37). The places are not offered while a release
+walk is queued or under way (see `Rules settled here`_).
+
+verdict_return takes verdicts from 11 sources, at most one per lane and cycle
+with the lowest source first: source 1 is the release walk and the takeover
+walk over the attachments, sources 2 to 9 are the lanes' places, and sources
+0 and 10 stay idle in this engine. A verdict whose epoch differs from the
 lane's current lane_epoch is taken and dropped, so no verdict of an old epoch
 leaves the engine. verdict_valid and verdict are registered.
 
@@ -281,7 +312,8 @@ the model document are cited below as model rules.
 =================  =======  ======================================================================
 Table              Entries  Content
 =================  =======  ======================================================================
-contexts           16       one per lane lookup from its grant until it is decided and updated
+contexts           16       one per lane lookup from its grant until it is decided and updated, with
+                            its verdict place and the earlier contexts of its lane
 in-flight          16       slot, lock, queued writes, record image, holder of a state-event hold
 pending            64       key, buckets, fingerprint, opener port and side, classification,
                             attached frames as a list with open and good counts
@@ -299,7 +331,8 @@ LOCK_INSERT             an insert or a permitted reclassification
 ======================  ============================================================
 
 A slot is busy while it has an in-flight entry. The entry leaves the table
-in the first cycle in which it has no lock and no queued write. A write
+in the first cycle in which it has no lock, no queued write and no parked
+lookup (see below). A write
 counts as performed once sram_port has taken it, because sram_port and
 sram_ctrl keep every later read behind it (model rule 18). The engine does
 not group state writes, so no write is held back behind a read.
@@ -308,8 +341,17 @@ A lookup takes the first candidate, primary positions 0 to 3 and then
 alternate 0 to 3, whose fingerprint equals f and which its context has not
 excluded. With no candidate it is a miss. A candidate that is not busy is
 locked and read (all four words), and the key is compared when the record
-returns. A busy candidate whose image is not known sends the lookup round
-again. A known image with another key excludes the slot and sends it round.
+returns. A returned record becomes the slot's image whether or not it has
+the lookup's key, because no operation writes a slot while it is read. A
+busy candidate whose image is not known parks the lookup on the entry, since
+every entry without an image has its read outstanding. That record wakes the
+lookup, which goes round, and the entry stays in the table with its image
+until the lookup's next pass. Woken lookups enter the replay queue one a
+cycle, in cycles in which no decision sends one round. Going round at once
+instead made a lookup read the record again and send the next lookup round
+in turn, so under a fingerprint shared by flows of several busy lanes the
+replays filled the grants (engine case shared-rate). A known image with
+another key excludes the slot and sends it round.
 A known image with the lookup's key decides the lookup at once (model rule
 3): the refresh and any state change are applied to the image and queued as
 a write of word 3 when the slot has no lock other than a hold and fewer than
@@ -319,10 +361,25 @@ existing hold, and is applied when the slot is free (model rules 4 and 5).
 An exclusion ends when its slot is written on port B, a delete of a waited
 slot cancels the wait, and a move's source clear moves it to the destination.
 
-Each lane has at most one undecided lookup. The lane's next request, lookup
-or end status, is granted only after the decision (model rule 2). A lookup is
-decided in its first pass unless its slot is being read by another operation
-or it meets a false positive.
+A lane has up to two undecided lookups, one per verdict place, and an end
+status is granted only after its own lookup is decided (model rule 2). A
+lookup is decided in its first pass unless its slot is being read by another
+operation or it meets a false positive. A context records at its grant the
+other contexts of its lane that are in use, which are the lane's older
+lookups, and a context leaves every such record when it is freed. The order
+rules of the model apply to a lookup that is not yet answered:
+
+- While an older lookup of the lane is undecided, a lookup goes round instead
+  of a miss or a miss with replace, because a miss gives no verdict from its
+  place (model rule 34). A hit or a deny is written into its place.
+- A lookup whose candidate is held by a frame of its own lane, or locked for
+  the delete that such a frame's RST made, goes round (model rule 35). The
+  in-flight entry keeps the holder's lane, tag and epoch for this, and marks
+  a delete that came from an RST.
+- A lookup goes round while an older RST of its lane is undecided or its state
+  change waits behind a lock (model rule 36).
+- While an older lookup of the lane is undecided, an answered lookup takes no
+  hold and applies no state change, both of which go round (model rule 35).
 
 A miss follows the specification's order. The pending table is searched by
 i1 and f, and a miss that finds another key with the same i1 and f goes round
@@ -375,6 +432,8 @@ fl_lock                             lock change             1
 fl_hold_lane, fl_hold_tag,          hold                    1
 fl_hold_epoch, fl_hold_side,
 fl_hold_flags
+fl_reset                            RST delete              1
+fl_users, ctx_parked, ctx_user      park and pass           1 each, both at the match
 fl_issued                           SRAM write              1, held by an assertion
 pv_valid, pv_classified,            new entry at pv_next    1
 pv_reserved, pv_replace, pv_i1,
@@ -387,8 +446,8 @@ at_ended, at_good                   end status              1
 pv_frames, pv_any_good,             frame count             1 entry, held by an assertion
 pv_settled
 record images                       record image            2 (a move writes both entries)
-verdict, read, replay and step      push                    1 each, held by an assertion
-queues
+ctx_placed, place outputs           verdict place           1, held by an assertion
+read, replay and step queues        push                    1 each, held by an assertion
 release queue, pv_valid             release                 5 (see below)
 unest, port_pending                 count change            every change of the cycle
 ==================================  ======================  ============================
@@ -433,7 +492,17 @@ of the cycle, so two changes of one count in a cycle are never lost.
 
 The fields a lane lookup brings (lane, tag, epoch, side, flags, ICMP type,
 buckets, fingerprint and key) are captured by a clocked block of their own
-in the lookup's first pass, because nothing else writes them.
+in the lookup's first pass, because nothing else writes them. The lane is
+captured at the grant as well, because the contexts granted after it in the
+same lane record it as older before it reaches the match stage.
+
+The verdict place outputs (place_write_valid, place_write_place,
+place_verdict and place_release) are registered, so a place changes a cycle
+after the decision. A lookup's own verdict from the release walk comes at
+least two cycles after its place is given up, so verdict_places has marked a
+held-back place before that verdict can answer it. The registered strobe
+decided and decided_context name the lookup decided at the last edge, which
+the testbenches follow.
 
 Rules settled here
 ------------------
@@ -444,7 +513,7 @@ Rules settled here
   lookups that meet its lock. The export record is taken from that image, so
   no separate read exists, and a full export FIFO only counts export_lost.
 - An RST delete exports the image of the held slot.
-- The verdicts of decided lookups wait while a release walk is queued or
+- The verdict places are not offered while a release walk is queued or
   under way. A lookup that hits a flow in the cycles after its insert became
   visible would otherwise reach its lane before the V_FWD_NEW of the frames
   attached earlier. The lane marks a hit as held only when released frames of
@@ -470,8 +539,10 @@ Rules settled here
 - A frame attached in the cycle its entry is released is the tail of the
   released list.
 - During a takeover, lookups that reach the match stage are left to the
-  takeover walk, which answers every undecided context and every attachment
-  with V_DROP_RST. A lane lookup granted in the last cycles of CTRL_RUN
+  takeover walk, which answers every undecided context through its verdict
+  place, and every attachment on the walk's source, with V_DROP_RST. A
+  context of an old epoch gives its place up instead. The stop ends only when
+  the places have delivered every verdict. A lane lookup granted in the last cycles of CTRL_RUN
   reaches the match stage after the stop, so its context still takes the
   lane, tag and epoch there. Otherwise the walk would answer with the fields
   of the context's previous lookup, and the lookup itself would get no
@@ -492,15 +563,15 @@ Not built or not checked
   Review findings 1 (move order), 2 (delete against a move), 3 (retry across
   a move), 8 (takeover) and 10 (new-flow flood) are covered by the move,
   delete-races-move, moved-retry, flows-takeover and new-flow-flood cases.
-- At line rate on seven lanes, established lookups miss the latency limit of
-  126 cycles with or without a flood on the eighth lane (flood-latency, a
-  listed known miss).
 - Only one maintenance operation is in flight at a time. An insert with three
   moves takes about four SRAM round trips.
-- A lane waits for the decision of its lookup, which includes the SRAM round
-  trip of a hit. With the testbench's SRAM latency a lane managed one lookup
-  and one end status in about 40 cycles, against 50 cycles per frame at
-  line rate, which leaves little margin.
+- The engine relies on the lane sending its lookups and end statuses
+  alternately. A lookup that goes round behind a hold of its own lane keeps a
+  verdict place, and with three frames open a later lookup waiting for a
+  place would keep the holder's end status behind it on the link.
+- The engine testbench follows the engine's decisions, so it cannot see a
+  newer lookup decided against the order rules. The top-level testbench,
+  which drives the model in arrival order, can.
 - State writes are not grouped, so the SRAM has a turnaround for almost every
   lookup.
 
@@ -521,8 +592,11 @@ known miss: its failures are printed and the run still passes. A listed check
 that passes is reported as stale, so that the list is corrected.
 
 The model's FlowEngine is driven in the engine's match order. A lookup enters
-it in the cycle the engine decides it, which the testbench sees as the fall of
-the lane's block, and an end status in the cycle the match stage takes it.
+it in the cycle the engine decides it, which the testbench sees as the
+decision strobe with the lookup's context, and an end status in the cycle the
+match stage takes it. A lane's newer lookup can enter the model before its
+older one. The random flow cases send each lane's lookups and end statuses
+alternately, as the lane does.
 The model inserts at the good end status itself, so the end statuses of frames
 waiting on a pending entry are given to the model when the engine's insert
 becomes visible, or its reclassification rewrites the record, or the engine
@@ -547,7 +621,7 @@ port-a             no idle-cycle grant while an operation reads port A
 fairness           with every lane saturated, lane grants differ by at most 2 over 28,000 cycles
 throughput         one operation every two cycles under saturation
 epoch              no message issued with an old epoch, every message whose epoch stayed current
-                   400 cycles after sending seen in order
+                   1,000 cycles after sending seen, lookups in order and end statuses in order
 sweep              one tick reads each of 16,384 buckets once under full lane load
 takeover, flush    arbitration stops within 2 cycles, link_ready low for the clear, one FIFO
                    reset, sram_reset_active for a takeover only, no message lost, new seed used
@@ -566,7 +640,7 @@ flows              flows_in_use equals the model's flow count at the end of each
 unest              every port's unestablished count equals the model's at the end of each
                    flow case
 drains             after the traffic no in-flight entry, pending entry, attachment, context,
-                   lane block or maintenance operation is left
+                   verdict place or maintenance operation is left
 unique             no key is in two occupied slots (filter and SRAM contents)
 release-attach     a second frame of a new flow reaching the match stage at each of 140 offsets
                    around its entry's release by the insert gets exactly one verdict and leaves
@@ -609,7 +683,10 @@ new-flow-flood     ports 1 to 7 get V_FWD_HIT for every established frame, and V
                    0 never passes its pending share or UNEST_CAP, inserts exactly 32 flows and
                    gets V_DROP_CAP for the rest
 flood-latency      every established lookup of ports 1 to 7 during the flood is answered within
-                   the latency limit of 126 cycles (a listed known miss)
+                   the latency limit of 126 cycles
+shared-rate        every frame of lanes 0, 1, 6 and 7 gets V_FWD_HIT within 126 cycles, with at
+                   least one false positive for every two frames, and no lane has more than 12
+                   flits waiting
 assertions         no SRAM read behind a queued write of its slot, no hold of an old epoch,
                    no slot twice in the in-flight table, at most one SRAM write queued a cycle
 =================  ==============================================================================
@@ -617,10 +694,10 @@ assertions         no SRAM read behind a queued write of its slot, no hold of an
 =================  ======  ========  ==========================================================
 Case               Lanes   Cycles    Lookups, verdicts
 =================  ======  ========  ==========================================================
-flows-permit       8       60,000    10,100, 10,100: 9,885 HIT, 105 NEW, 1 ABANDON, 109 NOSTATE
-flows-deny         8       60,000    10,182: 9,748 HIT, 79 NEW, 187 DENY, 13 CAP, 2 ABANDON, 153 NOSTATE
-flows-epoch        8       60,000    9,481 lookups, 9,468 verdicts, lane resets at 2e-4 a cycle
-flows-takeover     8       40,000    4,069 seen by the model, 6 V_DROP_RST, sram_clk reset
+flows-permit       8       60,000    7,955, 7,955: 7,824 HIT, 56 NEW, 3 ABANDON, 72 NOSTATE
+flows-deny         8       60,000    7,964: 7,692 HIT, 66 NEW, 111 DENY, 3 ABANDON, 92 NOSTATE
+flows-epoch        8       60,000    8,005 lookups, 8,001 verdicts, lane resets at 2e-4 a cycle
+flows-takeover     8       40,000    3,077 seen by the model, 7 V_DROP_RST, sram_clk reset
 epoch-hold         2       directed  counterexample 3
 aging              2       directed  12 flows, timeouts 3, 5, 8 and 2 ticks
 move               3       directed  8 preloaded flows, one new flow, one move
@@ -629,17 +706,19 @@ takeover-win       1       directed  12 takeovers, 24 lookups, 6 V_DROP_RST
 attach-full        8       directed  76 frames, 64 attachments at most, 12 decided with all in use
                                      and given V_DROP_CAP, 8 false positives
 entry-reuse        4       directed  22 offsets a variant, Y took X's entry at 20, a stale end
-                                     status met it at 6 (bad end) and 6 (good end), a removal at 5
-path-two           5       directed  2 moves, 47 lookups of the moving flows, 9 and 8 of them while
-                                     moves held locks
-path-three         7       directed  3 moves, 85 lookups, 9, 8 and 8 while moves held locks
+                                     status met it at 8 (bad end) and 8 (good end), a removal at 5
+path-two           5       directed  2 moves, 127 lookups of the moving flows, 8 and 7 of them
+                                     while moves held locks
+path-three         7       directed  3 moves, 180 lookups, 5, 5 and 8 while moves held locks
 move-dest-filled   3       directed  2 searches, 1 move, the filled destination found once
 insert-no-path     2       directed  680 flows in 170 buckets, 170 buckets read, 2 insert failures
 delete-races-move  3       directed  1 run deleted first, 6 moved first, the RST met the move's
                                      lock in all 6
 moved-retry        2       directed  31 offsets, the lookup went round across the move at 16
-new-flow-flood     8       45,000    1,900 flood frames: 32 NEW, 1,868 CAP; worst established
-                                     latency 539 cycles with the flood, 159 without
+new-flow-flood     8       45,000    2,721 flood frames: 32 NEW, 2,689 CAP; worst established
+                                     latency 86 cycles with the flood, 61 without
+shared-rate        4       10,000    800 frames, 400 false positives, worst latency 102 cycles,
+                                     at most 5 flits waiting on a lane
 =================  ======  ========  ==========================================================
 
 The figures of the flow cases and of attach-full to new-flow-flood are from
@@ -698,6 +777,10 @@ moved-retry        F and G share bucket pair and fingerprint, G is first in F's 
 new-flow-flood     port 0 sends new flows as fast as its lane takes them, ports 1 to 7 one frame
                    in 50 cycles, every 40th a new flow, UNEST_CAP 32; 15,000 cycles without the
                    flood, then 30,000 with it
+shared-rate        two UDP flows of pair 0 and two of pair 3 share i1 and fp, the second of each
+                   in position 1 so that its lookups read the first's record first; lanes 0, 1, 6
+                   and 7 send the two flows of their pair alternately, one frame in 50 cycles,
+                   200 frames each
 =================  ==============================================================================
 
 make engine-plant plants each fault below in a copy of the tree and passes only

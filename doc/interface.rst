@@ -297,6 +297,10 @@ Rules of the link:
 
 - A frame sends at most one lookup and, if it sent one, exactly one end
   status, after the lookup. Other traffic and malformed frames send nothing.
+- A lane sends a frame's end status before the lookup of its next frame. The
+  engine relies on this, because a lookup that goes round behind a hold of an
+  earlier frame of its lane keeps one of the lane's two verdict places until
+  that frame's end status has been applied.
 - A lookup carries the frame's key in the frame's own epoch. If the lane is
   reset before the end status, the end status is not sent, and the epoch
   change stands for it.

@@ -256,8 +256,7 @@ Lookups and end status
    lane's end statuses are handled in frame order. A lane may have two
    undecided lookups, and the lookup of a later frame may be granted before
    the end status of an earlier one. Rules 33 to 37 keep the outcome that of
-   arrival order. (The one-cycle engine grants no request of lane n while a
-   lookup of lane n goes round, which meets this rule as well.)
+   arrival order. Both engines follow this rule and rules 33 to 37.
 3. A lookup of a slot that is held, locked by a move or a delete, or owned by
    an operation whose record is known, takes its verdict from the in-flight
    image at once. If the slot is busy only with queued writes, the lookup

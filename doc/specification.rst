@@ -354,9 +354,7 @@ the plan:
   until that frame's end status has been applied, because that end status may
   delete the flow. Otherwise a later frame of the flow could take V_FWD_HIT
   and leave before the older one, and an end status could overtake its
-  lookup. The one-cycle engine has one undecided lookup per lane and grants
-  no later request of the lane, its end status included, until that lookup is
-  decided. This replaces rule 2 of the protocol models, and the message model
+  lookup. The one-cycle engine follows the same rules. This replaces rule 2 of the protocol models, and the message model
   does not yet check it.
 - A delete of a slot cancels the state changes waiting on it, and a move
   carries them to its destination. Otherwise an RST waiting behind an age

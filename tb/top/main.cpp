@@ -135,6 +135,8 @@ int main(int argc, char** argv) {
         }
         auto wall = std::chrono::steady_clock::now();
         Options run = options;
+        if (chosen->configure)
+            chosen->configure(run);
         if (plant)
             run.corrupt_frame = 5;
         if (!coverage_dir.empty())

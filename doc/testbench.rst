@@ -80,6 +80,13 @@ Each edge time is accumulated in double precision and rounded to the
 picosecond, so an offset of 1 ppm is kept on average although one half period
 moves by less than a picosecond. The receive clocks start at random phases.
 
+A case can set its own clock offsets and drift before power-up (the
+``configure`` entry of its ``Case``), and these then replace the options
+above. The line-rate cases of `Lane rate and latency bound`_ do so. Between
+rounds of traffic such a case stops every receive clock and starts it again 4
+to 12 ns later, which gives each port a new phase against core_clk and tx_clk
+without a short pulse and far below the RXC loss time.
+
 Pin models
 ==========
 
@@ -573,6 +580,30 @@ changes them, and the model mirrors every value written.
    * - ``cx_lookup_move`` to ``cx_read_behind_write``
      - the nine cases of ``tests/cases/protocol_counterexamples.md``, see below
      - the protocol models' counterexamples
+   * - ``lane_rate_rx_fast``
+     - one established UDP flow a pair, then 100 64-byte frames back to back on every port, in 8 rounds (32
+       with ``--full``) with new receive phases each. Every RXC at +100 ppm, and core_clk, tx_clk and
+       sram_clk at -100 ppm. A round may lose one frame in all
+     - line rate in the clock corner that has a surplus frame
+   * - ``lane_rate_tx_fast``
+     - the same with every RXC at -100 ppm and the reference at +100 ppm. No frame may be lost
+     - line rate when tx_clk is the faster clock
+   * - ``lane_rate_new_flows``
+     - nominal clocks, one established UDP flow a pair, 150 64-byte frames back to back on every port (100.8
+       us) in 8 rounds (32 with ``--full``), every twelfth frame of an inside port the first frame of a new
+       flow (500,000 a second in all). An outside port must lose no frame, and an inside port's established
+       frames are checked as in ``stalls``
+     - line rate with inserts, latency drops only behind released frames
+   * - ``lane_rate_false_positive``
+     - nominal clocks, a flow at position 1 of its primary bucket behind an older flow with the same bucket
+       and fingerprint, then 150 64-byte frames of it back to back on its inside port. FALSE_POSITIVES must
+       rise by one for each frame that reached the engine, and no frame may be lost
+     - line rate on a lane whose every lookup goes round
+   * - ``latency_limit_step``
+     - nominal clocks, a lone 64-byte frame of an established flow on an idle card, repeated with
+       LATENCY_LIMIT lowered by one cycle from its default until the frame is dropped. Each kept frame must
+       leave within LATENCY_LIMIT + 24 core cycles, and DROP_LATENCY must rise by exactly one
+     - the fixed receive and transmit paths of the latency budget
 
 In every reset case the traffic runs at line rate through the reset, so the
 first accesses after the reset ends come from frames that are already queued.
@@ -633,6 +664,43 @@ offset hit the window of a few cycles is not observed.
      - fresh flows looked up from both ports 700 ns after their first frame, with line-rate traffic keeping the SRAM
        queue busy, then every flow aged out
      - the export records carry both sides' updates (state, opener, last_seen)
+
+Lane rate and latency bound
+---------------------------
+
+The four ``lane_rate_*`` cases and ``latency_limit_step`` hold the chip to the
+specification's Clock tolerance, Latency and Latency behind a released frame.
+Each sets its clocks before power-up, so ``--rx-ppm``, ``--tx-ppm``,
+``--core-ppm``, ``--sram-ppm`` and ``--drift`` have no effect on them. core_clk,
+tx_clk and sram_clk always take the same offset, since all three come from
+the reference.
+
+A receive clock 100 ppm fast against a tx_clk 100 ppm slow brings 0.02
+surplus frames in a run of 100 frames a port, so ``lane_rate_rx_fast`` allows
+one lost frame in a round of 800, and ``lane_rate_tx_fast`` none. A frame
+counts as lost when it did not leave or left with TX_ER. Every port of
+``lane_rate_rx_fast`` is judged as overload, so that the drop counters cover
+the frame that may be lost, and the count of a round is checked by
+``rate_lost``. The rounds differ only in the phases of the receive clocks,
+which come from the seed. In ``lane_rate_new_flows`` the outside lanes store
+no released frame, so ``rate_lost`` allows them no loss at all, while a drop
+on an inside lane must pass ``latency_drop_release``.
+
+``latency_limit_step`` measures each kept frame from the last FCS nibble on
+RXD to the first destination address nibble on TXD. The PHY model ends a
+frame at the RXC edge that carries the low nibble of its last byte, 4 ns
+before the last nibble, and the sink stamps a frame 6 ns after the TXC edge of
+its first preamble nibble, 58 ns before the first destination address nibble.
+The bound is LATENCY_LIMIT + 24 core cycles (2 us at the default of 126).
+The case stops at the first limit at which the frame is dropped, so the step
+above it is the one at which the frame was just kept.
+
+No separate scoreboard check of the 2 us bound was added. The ``latency``
+check already holds every frame with V_FWD_HIT that is sent in any case to
+``--latency-ns`` (2 us), from the RXC edge of its last byte to the end of its
+first destination address byte out, which is 10 ns longer than the nibble
+figure above, so the check is slightly stricter than the rule. Released
+frames and loose frames are exempt from it.
 
 Pipelined engine
 ================
@@ -1924,6 +1992,45 @@ placement is equal, and this build has no such tolerance for an insert.
 ``insert_rate``, ``flood_all_ports`` and the other cases of
 ``tests/cases/tb_full.txt`` were not run at full length on the pipelined build.
 
+Lane rate and latency bound
+---------------------------
+
+The five cases were run alone on commit 60280c1, two at a time, with seeds 1
+to 4 on both builds (``run_cases.py --seed N`` on the list of the five).
+The four rate cases fail on the one-cycle engine and pass on the pipelined
+one with every seed, except ``lane_rate_rx_fast``, which passes on the
+one-cycle engine with seed 2. A figure for the one-cycle engine is the worst
+round of the case, lost frames in a round of 800 for the two corners and
+established frames lost on outside ports in a round for the new flows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - One-cycle, seeds 1 / 2 / 3 / 4
+     - Pipelined, seeds 1 to 4
+   * - ``lane_rate_rx_fast`` (1 allowed)
+     - 8 / 1 / 29 / 32 lost, worst latency 2,056 / 1,993 / 2,104 / 2,113 ns
+     - none lost, worst 1,059 to 1,065 ns
+   * - ``lane_rate_tx_fast`` (none allowed)
+     - 32 / 35 / 8 / 88 lost, worst 2,088 to 2,109 ns
+     - none lost, worst 1,049 to 1,053 ns
+   * - ``lane_rate_new_flows`` (none on outside ports)
+     - 5 / 7 / 13 / 30 lost
+     - none lost on any port, worst 1,762 to 1,766 ns
+   * - ``lane_rate_false_positive`` (none allowed)
+     - 137 of 150 lost
+     - none lost, 150 false positives, worst 1,285 to 1,291 ns
+   * - ``latency_limit_step`` (limit + 24)
+     - just kept at 26, limit + 31.2 / 30.5 / 30.7 / 30.7 cycles
+     - just kept at 33 / 31 / 31 / 31, limit + 30.2 / 30.7 / 30.9 / 30.9 cycles
+
+On the one-cycle engine a lone frame leaves about 57 core cycles after its
+last FCS nibble whatever the limit, and 60 to 64 on the pipelined engine.
+The ``latency`` check fails in ``shared_fingerprint`` (2,067 ns) and
+``cx_retry_old_image`` (2,071 ns) on the one-cycle build with seed 1, both
+listed already. ``tb-full`` with these cases was not run.
+
 Coverage
 --------
 
@@ -2033,9 +2140,27 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
        next request is not granted until it is decided, so a lane whose every lookup is a false positive
        needs more than one frame time per lookup and falls behind. The specification's 2 us bound makes no
        exception for this case.
+   * - ``lane_rate_rx_fast``, ``lane_rate_tx_fast``, ``lane_rate_new_flows``
+     - Rounds of back-to-back 64-byte frames lose frames at the latency limit in either clock corner, up to 8
+       of 800 where one is allowed and up to 32 where none is. With new flows, outside ports 1, 3, 5 and 7
+       drop 1 to 5 established frames although no released frame holds their egress wire.
+     - A lane's next request, its end status included, is granted only after its lookup is decided, which
+       takes the SRAM round trip, and the arbiter grants one source in two cycles over ten. A lane then needs
+       about 50 to 52 core cycles a frame against the 50.4 that a 64-byte frame takes on the wire.
+   * - ``lane_rate_false_positive``
+     - 137 of the 150 frames are lost, 13 are sent.
+     - The same hold of the lane, with a second SRAM round trip after every false positive.
+   * - ``latency_limit_step``
+     - The frame is just kept at LATENCY_LIMIT 26 and leaves 31.2 core cycles more than the limit after its
+       last FCS nibble, against 24 allowed.
+     - The fixed receive and transmit paths take about 31 core cycles, not the 21 of the specification's
+       Latency table.
 
-With the pipelined engine no case of the smoke list fails on commit cb368e4,
-and tests/cases/tb_pipe_known_failures.txt lists none. The cases below failed
+With the pipelined engine no case of the smoke list failed on commit cb368e4.
+Of the cases added since, ``latency_limit_step`` fails there as with the
+one-cycle engine, just kept at LATENCY_LIMIT 33 and leaving 30.2 core cycles
+more than the limit (seed 1, commit 60280c1), and it is the one case that
+tests/cases/tb_pipe_known_failures.txt lists. The cases below failed
 for faults of the engine on earlier commits and pass since the ready queue of
 the new-flow unit (``preload_95``), the lookup that meets an age or delete lock
 (``cx_rst_waits_age``) and main's lane egress changes (``flood_all_ports``).

@@ -42,7 +42,7 @@ which runs the make targets below side by side and ends with one
 | `make lint` | Verilator -Wall and read_slang on the whole design |
 | `make model-test` | unit tests of the bit-exact model, written from the specification |
 | `make mac-test lane-test mgmt-test engine-units-test path-search-test engine-test classifier-test` | unit testbenches, each with planted faults that must be caught |
-| `make tb-smoke` | top-level testbench on ngauruhoe_chip against the model, 42 cases; with `ENGINE=pipelined` (also for tb-full, tb-plant and tb-coverage) the chip with the pipelined engine, the model driven from the engine's order streams, outside CI |
+| `make tb-smoke` | top-level testbench on ngauruhoe_chip against the model, 47 cases; with `ENGINE=pipelined` (also for tb-full, tb-plant and tb-coverage) the chip with the pipelined engine, the model driven from the engine's order streams, outside CI |
 | `make pack` | synthesis of the whole design, nextpnr --pack-only on the committed LPF, a check that no resource is used beyond the device, and the I/O register check of every RGMII and SRAM pin |
 | `make icarus-xcheck icarus-xcheck-negative` | four-state Icarus run of the chip with every control output checked for X and Z after reset, and a copy with TX_CTL left open that must fail, with `ENGINE=pipelined` on the chip with the pipelined engine |
 | `make mutation-test` | the planted faults of tests/mutations.tsv, each must be caught |
@@ -126,6 +126,8 @@ engine, and release 1.0 is not made.
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |
 | Structured key sets fail more inserts than random keys | a property of keyed tabulation hashing; 16 fill rounds removed the correlation between table entries, but about 1 fill in 50 of a one-client key set still fails over 100 inserts | runs/model-full.md |
 | Top-level cases shared_fingerprint and cx_retry_old_image on the chip as it is | a lookup that goes round after a false positive holds its lane in the one-cycle engine, so a lane at 64-byte line rate whose every frame meets a shared fingerprint falls behind; with the pipelined engine both cases pass in `make tb-smoke ENGINE=pipelined` (commit f48d603 and later, runs/tb-pipelined-first.md) | tests/cases/tb_known_failures.txt |
+| A lane of the chip as it is falls behind 64-byte line rate | a lane's next request waits for the SRAM round trip of its lookup, so it needs 50 to 52 core cycles a frame against 50.4; lane_rate_rx_fast, lane_rate_tx_fast, lane_rate_new_flows and lane_rate_false_positive fail on it, and pass with the pipelined engine on seeds 1 to 4 | seeds 1 to 4 on commit 60280c1: rounds losing up to 32 and 88 frames in the two clock corners, 137 of 150 lost behind false positives (doc/testbench.rst, Results) |
+| A kept frame can leave more than 2 us after its last byte | the fixed receive and transmit paths beside LATENCY_LIMIT take about 31 core cycles where the specification's Latency table allows 24, so a frame kept just inside the limit leaves up to 7 cycles late, with either engine | latency_limit_step on commit 60280c1: up to LATENCY_LIMIT + 31.2 cycles with the one-cycle engine and + 30.9 with the pipelined engine, bound + 24 |
 | Established frames dropped behind released frames | an established frame that cannot meet 2 µs behind a released frame is dropped while that frame holds the wire, as the specification allows; this includes the first hits of a new flow behind its own released frames and frames of another flow whose 6-bit flow hash collides, and no case bounds how many | flood_all_ports: 72 DROP_LATENCY at full length, seed 1, commit 881e413 (runs/stalls-full-length.md) |
 | A burst of one new flow can reach the hold limit | each released frame of a burst may wait 512 cycles behind the one before, and an older established frame of its flow hash, which now always goes first, adds its wire time (up to 923 cycles for 1,518 bytes); under a flood of new flows the third frame of a burst can pass HOLD_LIMIT, worked from the figures and not run | design review row 53, doc/specification.rst (Budgets, Hold limit) |
 | A share of three pending new flows a port | the share that keeps an all-port flood inside the hold limit refuses, in the worst case, three of eight first frames sent back to back on one quiet port, which no test covers; the engine testbench still runs at a share of 8, and at 3 its flows-deny case gave 5 verdicts that differ from the model's, not traced | doc/specification.rst, Budgets, Hold limit |

@@ -92,7 +92,7 @@ void clock_corner(Bench& bench, uint64_t allowed, const char* label) {
         std::printf("%s: %s\n", label, text);
         bench.checks.expect(total <= allowed, "rate_lost", text);
     }
-    std::printf("%s: at most %llu frames lost in a round of %d\n", label, static_cast<unsigned long long>(worst),
+    std::printf("%s: at most %llu frames lost in one round of %d\n", label, static_cast<unsigned long long>(worst),
                 rounds);
     bench.check_counters(ALL_PORTS);
     bench.check_engine_counters();

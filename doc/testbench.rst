@@ -2031,6 +2031,12 @@ The ``latency`` check fails in ``shared_fingerprint`` (2,067 ns) and
 ``cx_retry_old_image`` (2,071 ns) on the one-cycle build with seed 1, both
 listed already. ``tb-full`` with these cases was not run.
 
+``make tb-smoke TB_JOBS=2 TB_CASE_JOBS=2`` on the merge 66621f6, which holds
+these cases, passed 40 of 47 cases with the seven listed misses, and with
+``ENGINE=pipelined`` 46 of 47 with ``latency_limit_step`` as its one listed
+miss. The planted faults of both builds were caught. The five cases gave the
+same figures with seed 1 on commit 77ef3b5.
+
 Coverage
 --------
 

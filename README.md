@@ -99,8 +99,8 @@ engine, and release 1.0 is not made.
 | every RGMII and SRAM data, address and control pin in its I/O register or DDR cell | 153 pins, no error, 40 receive data delays at 39 taps (SCLK_CENTERED), on seeds 1 to 3 of commit 69fe3ca; a copy with two registers moved into the fabric fails | `make full`, `make io-reg-check-negative`, runs/io-and-crossing-checks.md, runs/full-size-run.md |
 | every clock crossing listed, synchronized and bounded in the routed delays | 23 crossings of the specification's table, 0 errors, every bounded FIFO pointer crossing at 1.06 to 1.90 ns against 7.5 and 8 ns, on seeds 1 to 3 of commit 69fe3ca | scripts/cdc_report.py on the routed netlists and SDF of `make full` (runs/full-size-run.md) |
 | classifier worst-case scan | 132 cycles for 512 rules, limit 140 | classifier-test |
-| every lane, the engine and the classifier forward frames end to end against the model | 40 of 42 smoke cases pass and 2 are listed known misses (commit 881e413); at full length 37 of 41 pass with the 3 listed misses, and stalls fails (commit 43744ca); stalls and flood_all_ports pass at full length on seed 1 (commit 881e413, runs/stalls-full-length.md); with the pipelined engine 42 of 42 smoke cases pass (commit 36b6e2d), and at full length line_rate_short passes with none lost, worst 1,760 ns, and both drift corners pass at worst 1,474 and 1,997 ns with every verdict as the model's (commit 22fb802, runs/tb-pipelined-first.md) | `make tb-smoke`, `make tb-full`, with and without `ENGINE=pipelined` (runs/tb-full.md) |
-| eight ports of 64-byte frames at line rate, 2 us per hop for established flows | 11.904 Mpps forwarded over 10 ms, none lost, worst latency 1,984 ns; with tx_clk 100 ppm fast 1,673 ns, and in the opposite drift corner 120,028 of 120,048 frames forwarded (the corner's surplus dropped) at worst 1,997 ns | `make tb-full` on commit 936cb7c, drift corners with the room from the chip (runs/tb-full.md) |
+| every lane, the engine and the classifier forward frames end to end against the model | 46 of 47 smoke cases pass and latency_limit_step is a listed known miss (merge 44c5503); at full length 37 of 41 pass with the 3 listed misses, and stalls fails (commit 43744ca); stalls and flood_all_ports pass at full length on seed 1 (commit 881e413, runs/stalls-full-length.md); with the pipelined engine 42 of 42 smoke cases pass (commit 36b6e2d), and at full length line_rate_short passes with none lost, worst 1,760 ns, and both drift corners pass at worst 1,474 and 1,997 ns with every verdict as the model's (commit 22fb802, runs/tb-pipelined-first.md) | `make tb-smoke`, `make tb-full`, with and without `ENGINE=pipelined` (runs/tb-full.md) |
+| eight ports of 64-byte frames at line rate, 2 us per hop for established flows | since the one-cycle engine has two undecided lookups a lane, 8 rounds of 800 frames with new receive phases lose none with every RXC 100 ppm fast (one allowed) and none with tx_clk the faster clock, worst 1,193 ns, on each of seeds 1 to 4; with a new flow every 2 us none of 9,608 frames is lost, worst 1,701 ns; a lane whose every lookup meets a false positive loses none of 150, worst 1,174 ns. Before it, rounds lost up to 32 and 88 frames. The 10 ms runs (11.904 Mpps, none lost, worst 1,984 ns; drift corners 1,673 and 1,997 ns) are from commit 936cb7c, before the change, and were not repeated | lane_rate_rx_fast, lane_rate_tx_fast, lane_rate_new_flows, lane_rate_false_positive on the merge 44c5503 (runs/lane-cadence-one-cycle.md); `make tb-full` on commit 936cb7c (runs/tb-full.md) |
 | 62K flows at line rate | table preloaded to 95 % load (62,259 flows): 11.904097 Mpps forwarded, none lost, worst 1,921 ns and mean 1,281 ns; 565,441 inserts/s with matching deletes at 95 % of line rate, 1.181 moves an insert, 3 insert failures (model 3), SRAM 52.5 % and 53.4 % busy, every verdict as the model's | `make tb-full` on commit 936cb7c, case preload_95 (runs/tb-full.md) |
 | 500,000 inserts a second | 566,835 a second over 5.6 ms, worst latency 1,988 ns; 14 of 64,016 established frames dropped at the latency limit while a released frame held their wire, which the specification allows (section Latency behind a released frame) | `make tb-full` on commit 43744ca (runs/tb-full.md, runs/insertrate-latency-drops.md) |
 | smoke test on the synthesized netlist | 17 of 17 netlist cases pass and the planted byte is caught, in 32 min from a clean build; a planted netlist edit fails as it must | `make netlist-smoke` on commit aeeb818; `make netlist-plant` on the netlist of commit f3544bc |
@@ -126,13 +126,11 @@ engine, and release 1.0 is not made.
 | Four-state run of the pipelined engine covers little | the Icarus run creates two flows, so an unknown that only a reused entry or a longer run would reach is not excluded; link_rx's end tags have no reset and leave unknown bits in verdict_places' end_ready, which have no effect in the run | runs/icarus-pipelined.md |
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |
 | Structured key sets fail more inserts than random keys | a property of keyed tabulation hashing; 16 fill rounds removed the correlation between table entries, but about 1 fill in 50 of a one-client key set still fails over 100 inserts | runs/model-full.md |
-| Top-level cases shared_fingerprint and cx_retry_old_image on the chip as it is | a lookup that goes round after a false positive holds its lane in the one-cycle engine, so a lane at 64-byte line rate whose every frame meets a shared fingerprint falls behind; with the pipelined engine both cases pass in `make tb-smoke ENGINE=pipelined` (commit f48d603 and later, runs/tb-pipelined-first.md) | tests/cases/tb_known_failures.txt |
-| A lane of the chip as it is falls behind 64-byte line rate | a lane's next request waits for the SRAM round trip of its lookup, so it needs 50 to 52 core cycles a frame against 50.4; lane_rate_rx_fast, lane_rate_tx_fast, lane_rate_new_flows and lane_rate_false_positive fail on it, and pass with the pipelined engine on seeds 1 to 4 | seeds 1 to 4 on commit 60280c1: rounds losing up to 32 and 88 frames in the two clock corners, 137 of 150 lost behind false positives (doc/testbench.rst, Results) |
+| The one-cycle engine's order rules for a lane's second lookup are checked only at the top level | the engine testbench gives the model each lookup when the engine decides it, so a newer lookup decided against model rules 34 to 36 agrees with the model there; only the top-level testbench, which gives the model the frames in arrival order, can see it, and no directed case forces each rule | doc/engine.rst, Match stage |
 | A kept frame can leave more than 2 us after its last byte | the fixed receive and transmit paths beside LATENCY_LIMIT take about 31 core cycles where the specification's Latency table allows 24, so a frame kept just inside the limit leaves up to 7 cycles late, with either engine | latency_limit_step on commit 60280c1: up to LATENCY_LIMIT + 31.2 cycles with the one-cycle engine and + 30.9 with the pipelined engine, bound + 24 |
 | Established frames dropped behind released frames | an established frame that cannot meet 2 µs behind a released frame is dropped while that frame holds the wire, as the specification allows; this includes the first hits of a new flow behind its own released frames and frames of another flow whose 6-bit flow hash collides, and no case bounds how many | flood_all_ports: 72 DROP_LATENCY at full length, seed 1, commit 881e413 (runs/stalls-full-length.md) |
 | A burst of one new flow can reach the hold limit | each released frame of a burst may wait 512 cycles behind the one before, and an older established frame of its flow hash, which now always goes first, adds its wire time (up to 923 cycles for 1,518 bytes); under a flood of new flows the third frame of a burst can pass HOLD_LIMIT, worked from the figures and not run | design review row 53, doc/specification.rst (Budgets, Hold limit) |
 | A share of three pending new flows a port | the share that keeps an all-port flood inside the hold limit refuses, in the worst case, three of eight first frames sent back to back on one quiet port, which no test covers; the engine testbench still runs at a share of 8, and at 3 its flows-deny case gave 5 verdicts that differ from the model's, not traced | doc/specification.rst, Budgets, Hold limit |
-| Engine-test check flood-latency | a lane's next request waits for the SRAM round trip of its lookup, so each lane needs about 50 cycles a frame and the engine testbench's lanes at line rate pass the 126-cycle limit (worst 159 cycles without a flood, 539 with one) | tb/unit/engine/known_failures.txt |
 | The latency margin at line rate is thin | established frames queue behind the lane's other frames, and the FIFO empty flag on the second synchronizer stage adds a cycle to each crossing (about 51 ns of mean latency in insert_rate), which made 4 to 14 latency drops appear in insert_rate at full length and raised the opposite drift corner's worst from 1,976 to 1,997 ns | 1,997 ns worst against 2,000 ns (runs/tb-full.md, runs/insertrate-latency-drops.md) |
 | State writes are not grouped | the engine issues each state write at once, so the budget's one turnaround per eight writes is not reached | doc/engine.rst |
 | No floorplan constraint in the full runs | the regions of flow/floorplan.py keep the lanes at their sides and the filter blocks in rows 22 and 46 with the heap placer (make floorplan-place), but no such placement routed within a full run's time (router1 and router2 stopped with wires still overused), and 23 constrained cells end just outside their regions after the annealing refinement, so make full stays on the static placer without regions | runs/floorplan.md |

@@ -121,7 +121,8 @@ module lane_arbiter
     next_op = op_t'((maintenance_op & {$bits(op_t){pick[MAINTENANCE]}}) | (replay_op & {$bits(op_t){pick[REPLAY]}}));
     for (int lane = 0; lane < PORTS; lane++) begin
       lane_op         = '0;
-      lane_op.kind    = lane_end[lane] ? OP_END : OP_LOOKUP;
+      if (lane_end[lane]) lane_op.kind = OP_END;
+      else                lane_op.kind = OP_LOOKUP;
       lane_op.lane    = LANE_W'(lane);
       lane_op.request = lane_end[lane] ? end_request[lane] : lane_request[lane];
       lane_op.entry   = context_next;

@@ -2097,8 +2097,8 @@ module match_stage
       place_write_valid <= place_we;
       place_write_place <= ctx_place[place_context];
       place_verdict     <= place_item;
-      place_release     <= '0;
-      if (place_release_we) place_release[ctx_lane[place_context]][ctx_place[place_context]] <= 1'b1;
+      place_release     <= place_release_we ? (2 * PORTS)'(1) << {ctx_lane[place_context], ctx_place[place_context]}
+                                                : '0;
       if (place_we || place_release_we) ctx_placed[place_context] <= 1'b0;
       decided         <= place_decision;
       decided_context <= place_context;

@@ -152,20 +152,8 @@ module match_stage
   // lane order: the verdict place a lookup holds until it is decided, whether its frame is an RST,
   // and the contexts of its lane that were granted before it
   logic [CONTEXTS-1:0]   ctx_placed, ctx_place, ctx_reset;
-
-  // A lookup that meets a slot whose record is still being read waits for that read to return and
-  // keeps the slot's entry, with its image, until its next pass. Going round at once instead, and
-  // reading the record again, filled the grants under a fingerprint shared by busy flows.
-  logic [CONTEXTS-1:0]   ctx_parked, ctx_woken, ctx_user;
-  logic [CONTEXTS-1:0][$clog2(INFLIGHT)-1:0] ctx_wait;
   logic [CONTEXTS-1:0][CONTEXTS-1:0] ctx_before;
   logic [CONTEXTS-1:0]   undecided, reset_open;
-
-  // the lookup decided at the last edge, which the testbenches follow in place of the pins
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic                  decided;
-  logic [CW-1:0]         decided_context;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -181,6 +169,18 @@ module match_stage
   function automatic logic older_reset(logic [CW-1:0] c);
     return (ctx_before[c] & reset_open) != '0;
   endfunction
+
+  // A lookup that meets a slot whose record is still being read waits for that read to return and
+  // keeps the slot's entry, with its image, until its next pass. Going round at once instead, and
+  // reading the record again, filled the grants under a fingerprint shared by busy flows.
+  logic [CONTEXTS-1:0]   ctx_parked, ctx_woken, ctx_user;
+  logic [CONTEXTS-1:0][FW-1:0] ctx_wait;
+
+  // the lookup decided at the last edge, read by the testbenches
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                  decided;
+  logic [CW-1:0]         decided_context;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic                  ctx_available;
 
@@ -1242,9 +1242,9 @@ module match_stage
 
   always_ff @(posedge clk) mt_fields <= pv_fields[mt_read];
 
-  // a lane lookup's own fields, kept by its context from the first pass, the lane already from the
-  // grant for the lane order. They are kept while stopping too, because a lookup granted just before the stop reaches here undecided and the
-  // takeover walk answers it from these fields.
+  // a lane lookup's own fields, kept by its context from the first pass, and the lane already from
+  // the grant for the lane order. They are kept while stopping too, because a lookup granted just
+  // before the stop reaches here undecided and the takeover walk answers it from these fields.
   always_ff @(posedge clk) begin
     if (grant_lookup) ctx_lane[context_next[CW-1:0]] <= grant_lane;
     if (!rst && !clear && match_valid && op.kind == OP_LOOKUP && !op.replay) begin

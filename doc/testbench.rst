@@ -316,11 +316,14 @@ frame, while the model inserts at the end status. A case that calls
 ``set_room_from_chip(true)``, or any case run with ``--room-from-chip``, makes
 these fates predicted instead of loose. The harness then reads the match
 stage of the RTL build before every rising core_clk edge through the signals
-that ``tb/top/observe.vlt`` makes public: each lane's block, the key of the
-lookup that entered the match stage, and the room of the pending table, the
-attachment table and the shares. A lookup is decided in the cycle before its
-lane's block falls, and it belongs to the oldest undecided frame of that lane
-with the same key. A frame whose lookup would attach or make an entry
+that ``tb/top/observe.vlt`` makes public: the decision strobe and its context,
+the key of the lookup that entered the match stage with its context, and the
+room of the pending table, the attachment table and the shares. A lookup is
+decided in the cycle before the strobe names its context, and it belongs to
+the oldest undecided frame of that lane with the same key. A lane's newer
+lookup can be decided before its older one, so the frame just ahead of the
+decided one stays undecided, and only frames further ahead are taken as never
+having reached the engine. A frame whose lookup would attach or make an entry
 (``FlowEngine::needs_room``) is held back at the pins and given to the model
 at that decision, with the room of that cycle, and its end status follows it.
 Other lookups still enter the model at the pins. A frame held back whose
@@ -2025,11 +2028,22 @@ established frames lost on outside ports in a round for the new flows.
      - just kept at 26, limit + 31.2 / 30.5 / 30.7 / 30.7 cycles
      - just kept at 33 / 31 / 31 / 31, limit + 30.2 / 30.7 / 30.9 / 30.9 cycles
 
+The one-cycle figures above are from before that engine had two undecided
+lookups a lane. On the merge 44c5503, which has them, the four rate cases
+pass with seeds 1 to 4: no frame is lost in any round, the worst latency is
+1,186 to 1,193 ns in ``lane_rate_rx_fast``, 1,177 to 1,186 ns in
+``lane_rate_tx_fast``, 1,670 to 1,701 ns in ``lane_rate_new_flows``, and
+``lane_rate_false_positive`` counts 150 false positives at worst 1,171 to
+1,174 ns. ``latency_limit_step`` keeps the frame at LATENCY_LIMIT 28 there,
+at most limit + 30.6 cycles (seed 1).
+
 On the one-cycle engine a lone frame leaves about 57 core cycles after its
 last FCS nibble whatever the limit, and 60 to 64 on the pipelined engine.
-The ``latency`` check fails in ``shared_fingerprint`` (2,067 ns) and
-``cx_retry_old_image`` (2,071 ns) on the one-cycle build with seed 1, both
-listed already. ``tb-full`` with these cases was not run.
+The ``latency`` check failed in ``shared_fingerprint`` (2,067 ns) and
+``cx_retry_old_image`` (2,071 ns) on that one-cycle build with seed 1. Both
+pass on the merge 44c5503 (worst 1,362 and 1,826 ns), where ``make tb-smoke
+TB_JOBS=2 TB_CASE_JOBS=2`` passed 46 of 47 cases with ``latency_limit_step``
+as the one listed miss. ``tb-full`` with these cases was not run.
 
 ``make tb-smoke TB_JOBS=2 TB_CASE_JOBS=2`` on the merge 66621f6, which holds
 these cases, passed 40 of 47 cases with the seven listed misses, and with
@@ -2138,24 +2152,6 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
    * - Cases
      - Seen
      - Cause
-   * - ``shared_fingerprint``, ``cx_retry_old_image``
-     - With two flows of one bucket pair and fingerprint looked up back to back at 64-byte line rate,
-       frames pass the latency limit on the ports that carry them, and some frames with V_FWD_HIT are
-       never sent.
-     - Every lookup of the second flow reads the first flow's record, goes round and reads again. Its lane's
-       next request is not granted until it is decided, so a lane whose every lookup is a false positive
-       needs more than one frame time per lookup and falls behind. The specification's 2 us bound makes no
-       exception for this case.
-   * - ``lane_rate_rx_fast``, ``lane_rate_tx_fast``, ``lane_rate_new_flows``
-     - Rounds of back-to-back 64-byte frames lose frames at the latency limit in either clock corner, up to 8
-       of 800 where one is allowed and up to 32 where none is. With new flows, outside ports 1, 3, 5 and 7
-       drop 1 to 5 established frames although no released frame holds their egress wire.
-     - A lane's next request, its end status included, is granted only after its lookup is decided, which
-       takes the SRAM round trip, and the arbiter grants one source in two cycles over ten. A lane then needs
-       about 50 to 52 core cycles a frame against the 50.4 that a 64-byte frame takes on the wire.
-   * - ``lane_rate_false_positive``
-     - 137 of the 150 frames are lost, 13 are sent.
-     - The same hold of the lane, with a second SRAM round trip after every false positive.
    * - ``latency_limit_step``
      - The frame is just kept at LATENCY_LIMIT 26 and leaves 31.2 core cycles more than the limit after its
        last FCS nibble, against 24 allowed.

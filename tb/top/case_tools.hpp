@@ -65,5 +65,6 @@ void run_move(Bench& bench, const MoveSetup& setup, const Flow& watched, Time of
 std::vector<Case> flow_cases();
 std::vector<Case> protocol_cases();
 std::vector<Case> preload_cases();
+std::vector<Case> meeting_cases();
 
 }  // namespace tb

@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <cstdio>
+#include <cstdlib>
 #include <set>
 #include <string>
 
@@ -290,11 +291,15 @@ std::vector<long> sweep(Bench& bench, long step) {
     return before;
 }
 
-void report_sweep(const std::string& label, const std::vector<long>& distances, const std::vector<long>& failed) {
+void report_sweep(const std::string& label, const std::vector<long>& set, const std::vector<long>& distances,
+                  const std::vector<long>& failed) {
     long low = *std::min_element(distances.begin(), distances.end());
     long high = *std::max_element(distances.begin(), distances.end());
-    std::printf("%s: %zu rounds, frame end %ld to %ld ns before the copy, %zu failed", label.c_str(), distances.size(),
-                low, high, failed.size());
+    long miss = 0;
+    for (size_t k = 0; k < distances.size(); ++k)
+        miss = std::max(miss, std::abs(distances[k] - set[k]));
+    std::printf("%s: %zu rounds, frame end %ld to %ld ns before the copy, at most %ld ns from the set time, %zu failed",
+                label.c_str(), distances.size(), low, high, miss, failed.size());
     for (long distance : failed)
         std::printf(" %ld", distance);
     std::printf("%s\n", failed.empty() ? "" : " ns");
@@ -311,6 +316,7 @@ void lookup_meets_move_commit(Bench& bench) {
 
     FrameSpec answer;
     answer.side = 1;
+    std::vector<long> set;
     std::vector<long> distances;
     std::vector<long> failed;
     Time base = 0;
@@ -332,12 +338,14 @@ void lookup_meets_move_commit(Bench& bench) {
         bench.checks.expect(bench.engine.table().lookup(key_of(meeting.moving).pack()).slot == meeting.destination,
                             "case_setup", "the model did not move the flow");
         bool ok = meeting_image(bench, meeting, "answer ended " + std::to_string(distance) + " ns before the copy");
-        if (k)
+        if (k) {
+            set.push_back(before[k - 1]);
             distances.push_back(distance);
+        }
         if (!ok)
             failed.push_back(distance);
     }
-    report_sweep("lookup_meets_move_commit", distances, failed);
+    report_sweep("lookup_meets_move_commit", set, distances, failed);
     bench.check_counters(ALL_PORTS);
     bench.check_engine_counters();
     bench.check_lookup_counters();
@@ -353,6 +361,7 @@ void rst_meets_move_commit(Bench& bench) {
 
     FrameSpec rst;
     rst.tcp_flags = TCP_RST | TCP_ACK;
+    std::vector<long> set;
     std::vector<long> distances;
     std::vector<long> failed;
     Time base = 0;
@@ -379,12 +388,14 @@ void rst_meets_move_commit(Bench& bench) {
         bench.checks.expect(!bench.engine.find(key_of(meeting.moving), record), "case_setup",
                             "the model still holds the flow after its RST");
         ok = meeting_image(bench, meeting, "RST ended " + std::to_string(distance) + " ns before the copy") && ok;
-        if (k)
+        if (k) {
+            set.push_back(before[k - 1]);
             distances.push_back(distance);
+        }
         if (!ok)
             failed.push_back(distance);
     }
-    report_sweep("rst_meets_move_commit", distances, failed);
+    report_sweep("rst_meets_move_commit", set, distances, failed);
 
     std::vector<ngh::ExportRecord> chip = bench.read_exports();
     size_t once = 0;

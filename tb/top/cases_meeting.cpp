@@ -180,8 +180,8 @@ std::vector<Meeting> build_meetings(Bench& bench, size_t count, bool tcp, bool t
                             "moving flow is not at position 0");
     }
 
-    // A tick here lets the answers refresh last_seen to a later tick than the inserts. The sweep
-    // takes about twice as long once the fillers are in.
+    // The tick comes before the fill, whose flows would make its sweep about twice as long. The
+    // answers then refresh last_seen to a later tick than the inserts.
     if (tick) {
         bench.tick();
         bench.wait_sweep();
@@ -293,6 +293,8 @@ std::vector<long> sweep(Bench& bench, long step) {
 
 void report_sweep(const std::string& label, const std::vector<long>& set, const std::vector<long>& distances,
                   const std::vector<long>& failed) {
+    if (distances.empty())
+        return;
     long low = *std::min_element(distances.begin(), distances.end());
     long high = *std::max_element(distances.begin(), distances.end());
     long miss = 0;

@@ -573,6 +573,15 @@ changes them, and the model mirrors every value written.
    * - ``cx_lookup_move`` to ``cx_read_behind_write``
      - the nine cases of ``tests/cases/protocol_counterexamples.md``, see below
      - the protocol models' counterexamples
+   * - ``lookup_meets_move_commit``, ``rst_meets_move_commit``
+     - the first answer of an unestablished UDP flow, or the RST of an established TCP flow, swept across the
+       move that a newcomer's insert makes of that flow, a fresh flow for every offset (see `Meetings with a
+       move`_)
+     - a lookup and a delete against a move
+   * - ``flush_pending_frame``
+     - CONTROL.FLUSH while the first frame of a new flow waits for the classifier, then 200 64-byte frames
+       back to back on the same port
+     - a FLUSH during traffic
 
 In every reset case the traffic runs at line rate through the reset, so the
 first accesses after the reset ends come from frames that are already queued.
@@ -633,6 +642,76 @@ offset hit the window of a few cycles is not observed.
      - fresh flows looked up from both ports 700 ns after their first frame, with line-rate traffic keeping the SRAM
        queue busy, then every flow aged out
      - the export records carry both sides' updates (state, opener, last_seen)
+
+Meetings with a move
+--------------------
+
+``lookup_meets_move_commit`` and ``rst_meets_move_commit`` place the frame of
+a moving flow against the move itself. Every round has its own moving flow at
+position 0 of a full bucket, with an empty alternate bucket, and its own
+newcomer, whose primary bucket is that full bucket and whose alternate bucket
+is full as well. The newcomer's path search therefore visits the moving flow
+first and moves it to position 0 of its alternate bucket. The moving flows are
+inserted by their own frames, so that their records and the unestablished
+counts are the chip's own. The other entries of the full buckets are placed by
+the model and written through the backdoor (see `Preloaded table`_), once the
+chip's filter and records have been found equal to the model's. Filling the
+buckets with frames would take about 0.5 ms of simulated time a round.
+
+The first round sends the moving flow's frame after the move and measures the
+time from the end of the newcomer's first frame to the move's copy, which is
+the first write of the destination slot at the SRAM pins. Each later round
+ends the frame a set time before the copy that this predicts, from 400 ns to
+0 in steps of 4 ns for the answer and 8 ns for the RST (half as much with
+``--full``). The time is taken again from the copy that the round shows, and
+the case prints the range covered, the largest difference from the set time
+and the times of the rounds that failed. With seed 1 on commit 99ad315 the
+largest difference was 15 to 32 ns in the four runs listed under `Known
+failures`_.
+
+Whichever of the frame and the move passes the match stage first, the outcome
+is the same. After every round the fingerprints of both buckets of the moving
+flow, and words 0 to 3 of every occupied slot in them, must equal the model's
+(``meeting_record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Moving flow and frame
+     - Further checks
+   * - ``lookup_meets_move_commit``
+     - UDP flow opened from the inside alone, so it is NEW, then its first answer from the outside. A tick is given
+       before the fillers are written, so the answer refreshes last_seen to a later tick than the insert.
+     - the model holds the flow EST with the current tick at the destination, engine counters and lookup
+       counters equal the model's
+   * - ``rst_meets_move_commit``
+     - established TCP flow, then an RST from the inside and an ACK from the outside
+     - the ACK is not sent (``meeting_delete``), every moving flow is exported exactly once, the export records
+       equal the model's, MOVES may be one a round below the model's
+
+FLUSH with a pending frame
+--------------------------
+
+``flush_pending_frame`` opens a UDP flow on port 0, measures an SPI write
+transfer and then starts the write of CONTROL.FLUSH so that it completes about
+0.7 us after the first frame of a new UDP flow on port 0 has ended. An insert
+is made visible about 5 us after its miss, so the frame is still attached to
+its pending entry when the flush takes effect. The frame must not be sent, and
+RESET_DROPS and DROP_RESET of port 0 must each rise by one (``flush_drop``).
+STATUS is polled until FILTER_READY is set again, and neither
+STATUS.SRAM_RESET nor IRQ_STATUS.SRAM_RESET may be seen, because both belong to
+the sram_clk reset (``flush_status``). The flush empties the table, so the flow
+is learned again before 200 64-byte frames follow back to back on port 0.
+Frames that hit behind its released frames could otherwise pass the latency
+limit. All 200 must be sent and DROP_BUFFER must not rise (``flush_traffic``).
+
+The one-cycle build's model inserts at the end status, so the pending frame is
+loose there and only these checks judge it, and the model is flushed when the
+write completes. In the pipelined build the observer flushes the model at the
+engine's flush, and the model's V_DROP_RST for the frame must come from the
+engine. ``flush_status`` was seen to fail once, on a copy of the case that
+unlocks PLL B for 2 us after the FLUSH write, which was not committed.
 
 Pipelined engine
 ================
@@ -2034,10 +2113,47 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
        needs more than one frame time per lookup and falls behind. The specification's 2 us bound makes no
        exception for this case.
 
-With the pipelined engine no case of the smoke list fails on commit cb368e4,
-and tests/cases/tb_pipe_known_failures.txt lists none. The cases below failed
-for faults of the engine on earlier commits and pass since the ready queue of
-the new-flow unit (``preload_95``), the lookup that meets an age or delete lock
+With the pipelined engine the three cases below fail on commit 99ad315 and are
+listed in tests/cases/tb_pipe_known_failures.txt. Each passes with the
+one-cycle engine on the same commit. The times are from the end of the moving
+flow's frame to the move's copy at the SRAM pins, with seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Case
+     - Seen
+     - Cause
+   * - ``lookup_meets_move_commit``
+     - 15 of 101 rounds fail ``meeting_record``, with the answer ending 145 to 192 ns before the copy. The
+       record at the destination keeps state NEW and the last_seen of the insert (word 3 0x000100c00 where the
+       model has 0x002300c00). The other 86 rounds pass.
+     - Not traced with the testbench. The window fits a compare job that is decided on the source's in-flight
+       entry before the move commit and answered after it, when the entry has no lock left, so that its
+       refresh, hold and state write go to the source slot, which the move has cleared.
+   * - ``rst_meets_move_commit``
+     - 8 of 51 rounds fail, with the RST ending 208 to 254 ns before the copy. The flow stays at the
+       destination with its fingerprint, and the later ACK from the outside is forwarded (V_FWD_HIT where the
+       model gives V_DROP_NOSTATE). RST_DELETES and the export records equal the model's.
+     - Not traced. The window fits the same compare job, whose delete then clears the source after the move
+       has copied the flow.
+   * - ``flush_pending_frame``
+     - The pending frame gets no verdict (RESET_DROPS and DROP_RESET of port 0 unchanged). Of the 200 later
+       frames 118 are sent and 82 are counted in DROP_BUFFER.
+     - In flow_engine_pipe a FLUSH sets takeover from sram_lost, which is clear, so takeover_start never
+       fires and the walk that answers every outstanding lookup and attached frame does not run. The
+       pending table is cleared with the frame unanswered, and its descriptor is never freed.
+
+``make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2`` with seed 1 on
+commit 99ad315 caught the four planted faults and passed 42 of 45 cases, the
+other three being these known misses. ``make tb-smoke TB_JOBS=2
+TB_CASE_JOBS=2`` on the same commit passed 43 cases, with the two known misses
+of the one-cycle list.
+
+On commit cb368e4 no case of the smoke list failed with the pipelined engine.
+The cases below failed for faults of the engine on earlier commits and pass
+since the ready queue of the new-flow unit (``preload_95``), the lookup that meets an age or delete lock
 (``cx_rst_waits_age``) and main's lane egress changes (``flood_all_ports``).
 Cycles are core_clk cycles from power-up, counted by the order stream, with
 seed 1 on commit 22fb802.
@@ -2082,8 +2198,8 @@ The following are not covered by the testbench.
   of it.
 - The protocol counterexamples are placed from pin-visible timing, and whether
   each offset met its window of a few cycles is not observed.
-- A FLUSH command, HASH_SEED, the release 2 key and the interrupt output are
-  exercised by no case.
+- HASH_SEED, the release 2 key and the interrupt output are exercised by no
+  case.
 - The PHY management buses and the configuration flash have no models. MDIO
   and flash data read back as pulled-up ones.
 - The export FIFO is never read to empty after a loss, because 204 records

@@ -2151,6 +2151,11 @@ other three being these known misses. ``make tb-smoke TB_JOBS=2
 TB_CASE_JOBS=2`` on the same commit passed 43 cases, with the two known misses
 of the one-cycle list.
 
+With ``--full`` (seed 1, commit 99ad315) the pipelined engine failed 32 of 201
+lookup rounds, with the answer ending 137 to 189 ns before the copy, and 14 of
+101 RST rounds, ending 208 to 260 ns before it. ``flush_pending_frame`` failed
+as in the smoke run. The one-cycle engine passed all three.
+
 On commit cb368e4 no case of the smoke list failed with the pipelined engine.
 The cases below failed for faults of the engine on earlier commits and pass
 since the ready queue of the new-flow unit (``preload_95``), the lookup that meets an age or delete lock

@@ -2274,10 +2274,11 @@ flow's frame to the move's copy at the SRAM pins, with seed 1.
        pending table is cleared with the frame unanswered, and its descriptor is never freed.
 
 ``make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2`` with seed 1 on
-commit 99ad315 caught the four planted faults and passed 42 of 45 cases, the
-other three being these known misses. ``make tb-smoke TB_JOBS=2
-TB_CASE_JOBS=2`` on the same commit passed 43 cases, with the two known misses
-of the one-cycle list.
+commit 18b3684, the merge with main's lane-rate cases, caught the four planted
+faults and passed 46 of 50 cases, the other four being these known misses and
+``latency_limit_step``. The three cases gave the same figures as on 99ad315.
+``make tb-smoke TB_JOBS=2 TB_CASE_JOBS=2`` on the same commit passed 43 cases,
+with the seven known misses of the one-cycle list.
 
 With ``--full`` (seed 1, commit 99ad315) the pipelined engine failed 32 of 201
 lookup rounds, with the answer ending 137 to 189 ns before the copy, and 14 of

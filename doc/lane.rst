@@ -443,20 +443,29 @@ sixth      ``-nowidelut``  1       110.3         3,334  1,356
 sixth      ``-nowidelut``  2       110.1         3,334  1,356
 sixth      ``-nowidelut``  3       103.6         3,334  1,356
 sixth      ``-nowidelut``  4       108.2         3,334  1,356
-this       ``-nowidelut``  1       111.7         3,400  1,387
-this       ``-nowidelut``  2       112.0         3,400  1,387
-this       ``-nowidelut``  3       108.9         3,400  1,387
-this       ``-nowidelut``  4       105.9         3,400  1,387
+seventh    ``-nowidelut``  1       111.7         3,400  1,387
+seventh    ``-nowidelut``  2       112.0         3,400  1,387
+seventh    ``-nowidelut``  3       108.9         3,400  1,387
+seventh    ``-nowidelut``  4       105.9         3,400  1,387
+this       ``-nowidelut``  1       111.9         3,425  1,393
+this       ``-nowidelut``  2       109.8         3,425  1,393
+this       ``-nowidelut``  3       108.9         3,425  1,393
+this       ``-nowidelut``  4       106.5         3,425  1,393
 first      default         1       59.6          3,802  960
 second     default         1       114.0         3,548  1,358
 =========  ==============  ======  ============  =====  =====
 
 LUTs are the TRELLIS_COMB cells of the nextpnr report, which include the
 distributed RAM. No hold violation was reported on any seed. This version
-adds the same-flow pass for a released frame past its wait and the restart of
-the wait, 66 LUTs and 31 flip-flops, and meets 100 MHz on all four seeds
-(``make lane-ooc`` with ``LANE_SEEDS`` set to one seed at a time, commit
-f726f57). No worst path runs through the new pass, and lane_egress routed
+holds the parser's class until the four bytes after its last byte are in, 25
+LUTs and 6 flip-flops more, and meets 100 MHz on all four seeds (``make -j2
+lane-ooc`` with ``LANE_SEEDS`` 1 2 and then 3 4, commit 908d171). The check
+sits in flops beside the parser phase. Kept as a fourth phase, it fed the
+class decisions of the next word through one more LUT level, and the lane
+reached 98.0 and 100.8 MHz on seeds 1 and 2. The seventh version added the
+same-flow pass for a released frame past its wait and the restart of the
+wait, 66 LUTs and 31 flip-flops, and met 100 MHz on all four seeds (``make
+lane-ooc`` with ``LANE_SEEDS`` set to one seed at a time, commit f726f57). No worst path runs through the new pass, and lane_egress routed
 alone reaches 123 MHz on seed 1, limited by the wire backlog count. The sixth
 version dropped the held marks with their candidate bits and added the release
 wait, 202 LUTs fewer and 7 flip-flops more, and met 100 MHz on all four seeds

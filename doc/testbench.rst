@@ -2071,8 +2071,8 @@ placement is equal, and this build has no such tolerance for an insert.
 ``insert_rate``, ``flood_all_ports`` and the other cases of
 ``tests/cases/tb_full.txt`` were not run at full length on the pipelined build.
 
-Lane rate and latency bound
----------------------------
+Lane rate and latency results
+-----------------------------
 
 The five cases were run alone on commit 60280c1, two at a time, with seeds 1
 to 4 on both builds (``run_cases.py --seed N`` on the list of the five).

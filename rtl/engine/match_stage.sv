@@ -217,19 +217,25 @@ module match_stage
   logic [INFLIGHT-1:0][1:0] fl_writes;
   logic [FW-1:0]         fl_next, fl_next_2;
   logic                  fl_room_2;
-  logic [FW:0]           fl_used;
+  logic [FW:0]           fl_used, fl_held;
 
+  // The grant room leaves out the entries that only parked lookups keep, because those lookups
+  // need a replay grant to let them go, and a full table would otherwise stop every grant.
   always_comb begin
     fl_next   = '0;
     fl_next_2 = '0;
     fl_room_2 = 1'b0;
     fl_used   = '0;
+    fl_held   = '0;
     for (int e = 0; e < INFLIGHT; e++) fl_writes[e] = fl_issued[e] - fl_done[e];
     for (int e = INFLIGHT - 1; e >= 0; e--) if (!fl_valid[e]) begin
       fl_next_2 = fl_next;
       fl_next   = FW'(e);
     end
-    for (int e = 0; e < INFLIGHT; e++) fl_used += (FW + 1)'(fl_valid[e]);
+    for (int e = 0; e < INFLIGHT; e++) begin
+      fl_used += (FW + 1)'(fl_valid[e]);
+      fl_held += (FW + 1)'(fl_valid[e] && !(fl_lock[e] == LOCK_NONE && fl_writes[e] == '0 && fl_users[e] != '0));
+    end
     fl_room_2 = fl_used <= (FW + 1)'(INFLIGHT - 2);
   end
 
@@ -386,7 +392,7 @@ module match_stage
   logic             walking_epoch;
 
   assign room = write_used <= 4'd3 && read_used <= 3'd1 && step_used <= 4'd3 &&
-                release_used <= 7'd48 && fl_used <= (FW + 1)'(INFLIGHT - 4) && return_used <= 4'd4;
+                release_used <= 7'd48 && fl_held <= (FW + 1)'(INFLIGHT - 4) && return_used <= 4'd4;
 
   always_comb begin
     for (int lane = 0; lane < PORTS; lane++) begin

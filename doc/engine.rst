@@ -350,9 +350,10 @@ until the lookup's next pass. Woken lookups enter the replay queue one a
 cycle, in cycles in which no decision sends one round. Going round at once
 instead made a lookup read the record again and send the next lookup round
 in turn, so under a fingerprint shared by flows of several busy lanes the
-replays filled the grants (engine case shared-rate). A known image with
-another key excludes the slot and sends it round.
-A known image with the lookup's key decides the lookup at once (model rule
+replays filled the grants (engine case shared-rate). The grant room counts
+the in-flight entries without those kept only by parked lookups, because
+those lookups need a replay grant to let their entries go. A known image with
+another key excludes the slot and sends it round. A known image with the lookup's key decides the lookup at once (model rule
 3): the refresh and any state change are applied to the image and queued as
 a write of word 3 when the slot has no lock other than a hold and fewer than
 two queued writes. Otherwise the update goes round with the lookup, which is
@@ -721,8 +722,8 @@ shared-rate        4       10,000    800 frames, 400 false positives, worst late
                                      at most 5 flits waiting on a lane
 =================  ======  ========  ==========================================================
 
-The figures of the flow cases and of attach-full to new-flow-flood are from
-make engine-test on commit 7475a5e.
+The figures of the flow cases and of attach-full to shared-rate are from
+make engine-test on commit fe10132.
 
 Each flow case uses 24 flows over the four pairs, TCP, UDP and ICMP, TCP
 frames of SYN, SYN and ACK, ACK and FIN, 92 % good end statuses. flows-deny
@@ -786,8 +787,13 @@ shared-rate        two UDP flows of pair 0 and two of pair 3 share i1 and fp, th
 make engine-plant plants each fault below in a copy of the tree and passes only
 if the named check reports it (an assertion stops the simulation with
 %Error). All 37 were caught in the last run of the whole set (PLANT_JOBS=2
-make engine-plant on commit 11f1ebd). lane-not-blocked is reported by the
-verdict check, because the testbench's match order follows the lane block.
+make engine-plant on commit 11f1ebd). The set now has 39. lookup-without-place
+and end-before-decision, which replace lane-not-blocked, and
+slot-leaves-with-write on its rewritten line were caught when run alone on
+commit 342ab95 (PLANT_ONLY with PLANT_JOBS=1), and the whole set was not run
+again after the two-lookup change. end-before-decision is reported by the
+verdict check, because an end status taken before its lookup is decided finds
+nothing to end, so the frame's insert never happens.
 attach-without-room also removes the assertion that an attachment is free
 when one is taken, so that attach-full itself must report the overwritten
 frame. PLANT_DIR selects the folder for the planted copies, PLANT_JOBS the
@@ -822,7 +828,10 @@ pending-freed-at-       pending entry freed when the insert reserves     asserti
 reserve                 its slot
 hold-kept-at-epoch      hold kept across its lane's epoch change         assertion
 slot-leaves-with-write  in-flight entry leaves with a write queued       assertion
-lane-not-blocked        lane granted again before its lookup is decided  verdict
+lookup-without-place    a lane lookup granted with no free verdict       assertion
+                        place
+end-before-decision     an end status granted before its own lookup is   verdict
+                        decided
 no-state-event          a state event takes no hold                      epoch-hold
 entry-without-room      a new entry made with the pending or attachment  assertion
                         table full

@@ -71,12 +71,35 @@ shared_fingerprint and cx_retry_old_image failed with seed 1 on b682f12
 the merge 44c5503, with latency_limit_step as the listed miss (just kept at
 LATENCY_LIMIT 28, limit + 30.6 cycles).
 
+On commit de12426, which adds the room rule of fe10132, make tb-smoke
+TB_JOBS=2 TB_CASE_JOBS=2 passed 49 of 50 cases with latency_limit_step as
+the listed miss, and engine-test, engine-units-test, model-test, lint and
+icarus-xcheck (10,186,032 samples, none X or Z) passed on fe10132.
+
+## Size
+
+make pack passes on the RTL of commit 9a4530d, but the image grows by about
+3,900 logic cells against main at commit 9691ca9:
+
+| Cell | main 9691ca9 | 9a4530d | Device |
+|---|---|---|---|
+| TRELLIS_COMB | 74,881 (90 %) | 78,826 (94 %) | 83,640 |
+| TRELLIS_FF | 35,024 | 36,395 | 83,640 |
+| LUT4 after synthesis | | 56,177 | |
+
+```
+pack_check: TRELLIS_COMB     78826 of   83640 (94 %)
+io_reg_check: 153 pins, 0 errors, receive data delays 40 at 39 taps
+pack: passed
+```
+
 ## Unchecked
 
 make tb-full was not run, so the 10 ms line-rate run and the long drift
-corners stand from commit 936cb7c, before the change. Synthesis, packing and
-the out-of-context timing of lane_arbiter, match_stage and verdict_places in
-the one-cycle engine were not run after the change. The Murphi models were
+corners stand from commit 936cb7c, before the change. The image was packed
+but not placed or routed, and the out-of-context timing of lane_arbiter,
+match_stage and verdict_places in the one-cycle engine was not run after the
+change. The Murphi models were
 not changed or rerun, since rules 33 to 37 are already theirs. The engine
 testbench follows the engine's decisions and so cannot see a newer lookup
 decided against the order rules, and no directed case forces each rule.

@@ -80,7 +80,7 @@ latest commit that changed this table.
      - serious
      - Per-port cap on unestablished flows with their own timeout, round-robin classifier, path search only on free port A cycles.
      - testbench case flooding one port while the others keep their rate and still insert
-     - covered: tb case new_flow_flood passes; engine-test case new-flow-flood passes, and its check flood-latency is a known miss (at line rate the lookups of the other lanes exceed the latency limit with and without the flood)
+     - covered: tb case new_flow_flood passes; engine-test case new-flow-flood passes with its check flood-latency (worst 86 cycles with the flood, limit 126)
    * - 11
      - Eight copies of the hash cost about 3,600 LUTs and leave about 680 LUTs per lane for the parser.
      - minor

@@ -95,12 +95,12 @@ EXPORT_LOST also counts records that arrive with ``export_valid`` while
 Flow export
 -----------
 
-The export FIFO holds 1,024 words of 32 bits in two EBRs. A record
-(``export_t``) is written as five words over five cycles, and the host sees it
-only once its last word is written. ``export_full`` is set while a record is
-being written and while fewer than five words are free, so the FIFO holds at
-most 204 records. A record that arrives while ``export_full`` is set is dropped
-and counted. The host reads a record with five reads of EXPORT_DATA.
+The export FIFO holds up to 204 records. A record (``export_t``, 146 bits) is
+written whole in the cycle it arrives, into one row of a RAM of 256 rows in five
+EBRs, so records offered on consecutive cycles are all taken while there is
+room. ``export_full`` is set only while the FIFO holds 204 records. A record
+that arrives while ``export_full`` is set is dropped and counted. The host reads
+a record with five reads of EXPORT_DATA.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +268,8 @@ CS# is high.
      - writes and reads on both buses against a clause 22 PHY model with output delays of 0 and 22 core cycles, MDC period and duty, no contention
    * - export
      - FIFO full at 204 records, EXPORT_LOST including the engine strobe, data order over five reads, empty reads
+   * - export_back_to_back
+     - a record offered on every cycle is taken until 204 are held, ``export_full`` only at 204, two records on consecutive cycles with room for one
    * - counters
      - all 180 counters against random events, a strobe held for 150 cycles, TX_UNDERRUNS of one port with its strobe held for 600 cycles, lookups on every cycle, reads during traffic, clearing by reset
    * - tick

@@ -877,13 +877,14 @@ Flow export
 -----------
 
 Every delete queues a 146-bit export record (reason and record, export_t) in
-the export FIFO, which holds 204 records (1,024 words in two EBRs, five words a record). A record takes five reads of
-EXPORT_DATA, and the SPI drains at most about 30,000 records per second, far
-below a delete rate of up to 500,000 per second. Export is therefore best
-effort. A delete never waits for the FIFO. When the FIFO is full, the record is
-dropped, EXPORT_LOST counts it, and the SRAM read of its key is skipped. An
-age-check delete reads words 0 to 2 of the record only when there is room in
-the FIFO. An RST delete takes the record from the image its lookup read.
+the export FIFO, which holds 204 records and takes a whole record in any cycle
+while it holds fewer. A record takes five reads of EXPORT_DATA, and the SPI
+drains at most about 30,000 records per second, far below a delete rate of up
+to 500,000 per second. Export is therefore best effort. A delete never waits
+for the FIFO. When the FIFO is full, the record is dropped, EXPORT_LOST counts
+it, and the SRAM read of its key is skipped. An age-check delete reads words 0
+to 2 of the record only when there is room in the FIFO. An RST delete takes
+the record from the image its lookup read.
 
 PHY management and flash
 ------------------------

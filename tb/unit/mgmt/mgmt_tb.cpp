@@ -603,6 +603,59 @@ void test_export(Bench& b) {
     for (int w = 0; w < 5; w++) expect_eq(b, b.read(EXPORT_DATA_ADDR), 0x1000 + w, "single record");
 }
 
+// records on consecutive cycles, as two deletes a cycle apart give them
+void test_export_back_to_back(Bench& b) {
+    b.reset();
+    b.run_cycles(300);
+
+    std::vector<std::vector<uint32_t>> accepted;
+    int lost = 0, offers = 0;
+    bool pushing = true;
+    b.before_edge.push_back([&] {
+        b.top->export_valid = 0;
+        if (!pushing) return;
+        b.check(bool(b.top->export_full) == (accepted.size() == 204),
+                "export_full with " + std::to_string(accepted.size()) + " records held");
+        std::vector<uint32_t> offered(5);
+        for (int w = 0; w < 5; w++) offered[w] = 0x10000 * offers + w;
+        offered[4] &= 0x3FFFF;
+        for (int w = 0; w < 5; w++) b.top->export_record[w] = offered[w];
+        b.top->export_valid = 1;
+        offers++;
+        if (b.top->export_full) lost++;
+        else accepted.push_back(offered);
+    });
+    b.run_cycles(240);
+    pushing = false;
+    b.run_cycles(300);
+
+    expect_eq(b, accepted.size(), 204, "records taken on consecutive cycles");
+    expect_eq(b, b.read(EXPORT_LOST_ADDR), uint32_t(lost), "EXPORT_LOST");
+    expect_eq(b, lost, offers - 204, "records lost");
+
+    // one record read leaves room for exactly one of two back-to-back records
+    for (int w = 0; w < 5; w++) expect_eq(b, b.read(EXPORT_DATA_ADDR), accepted[0][w], "first record");
+    b.before_edge.clear();
+    b.to_cycle_start();
+    b.check(!b.top->export_full, "export_full with 203 records");
+    for (int pair = 0; pair < 2; pair++) {
+        for (int w = 0; w < 5; w++) b.top->export_record[w] = 0xA000 + 16 * pair + w;
+        b.top->export_valid = 1;
+        b.run_cycles(1);
+    }
+    b.top->export_valid = 0;
+    b.run_cycles(300);
+    expect_eq(b, b.read(EXPORT_LOST_ADDR), uint32_t(lost + 1), "EXPORT_LOST after the pair");
+    expect_eq(b, b.read(EXPORT_STATUS_ADDR) & 0xFF, 204, "EXPORT_STATUS.RECORDS after the pair");
+
+    for (size_t r = 1; r < accepted.size(); r++)
+        for (int w = 0; w < 5; w++)
+            expect_eq(b, b.read(EXPORT_DATA_ADDR), accepted[r][w],
+                      "record " + std::to_string(r) + " word " + std::to_string(w));
+    for (int w = 0; w < 5; w++) expect_eq(b, b.read(EXPORT_DATA_ADDR), 0xA000 + w, "record of the pair");
+    expect_eq(b, b.read(EXPORT_DATA_ADDR), 0, "EXPORT_DATA when empty");
+}
+
 void test_counters(Bench& b) {
     b.reset();
     b.run_cycles(5);
@@ -916,6 +969,7 @@ const Test TESTS[] = {
     {"spi_first_cycle", test_spi_first_cycle},
     {"mdio", test_mdio},
     {"export", test_export},
+    {"export_back_to_back", test_export_back_to_back},
     {"counters", test_counters},
     {"tick", test_tick},
     {"irq", test_irq},

@@ -20,8 +20,8 @@ module mgmt_export_fifo
   localparam int ADDR_W = $clog2(RECORDS);
   localparam int RECORD_WORDS = 5;
 
-  // A whole record is written in one cycle, one RAM row each, so a delete on
-  // every cycle is taken while there is room. The host reads it a word at a time.
+  // Each record is written whole into one RAM row, so records on consecutive cycles are all taken
+  // while there is room. The host reads the row a word at a time.
   logic [ADDR_W-1:0] write_addr;
   logic [ADDR_W-1:0] read_addr;
   logic [2:0]        read_word;
@@ -48,10 +48,7 @@ module mgmt_export_fifo
       read_addr  <= '0;
       read_word  <= '0;
       records    <= '0;
-      pop_valid  <= 1'b0;
     end else begin
-      pop_valid <= pop;
-
       if (put) write_addr <= write_addr + 1'b1;
 
       if (take) read_word <= last ? 3'd0 : read_word + 1'b1;
@@ -65,21 +62,26 @@ module mgmt_export_fifo
     end
   end
 
-  // empty FIFO reads zero
-  logic popped;
+  // The word is picked and registered a cycle after the RAM read, because the EBR output, the
+  // five-way pick and the read multiplexer of the register file do not fit one cycle.
+  logic        pop_seen;
+  logic        popped;
+  wire [159:0] ram_words = 160'(ram_q);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      pop_seen    <= 1'b0;
+      pop_valid   <= 1'b0;
       popped      <= 1'b0;
       read_word_q <= '0;
+      pop_data    <= '0;
     end else begin
+      pop_seen    <= pop;
+      pop_valid   <= pop_seen;
       popped      <= take;
       read_word_q <= read_word;
+      pop_data    <= popped ? ram_words[32*read_word_q +: 32] : 32'd0;
     end
   end
-
-  wire [159:0] ram_words = 160'(ram_q);
-
-  assign pop_data = popped ? ram_words[32*read_word_q +: 32] : 32'd0;
 
 endmodule

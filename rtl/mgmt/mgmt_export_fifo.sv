@@ -25,7 +25,6 @@ module mgmt_export_fifo
   logic [ADDR_W-1:0] write_addr;
   logic [ADDR_W-1:0] read_addr;
   logic [2:0]        read_word;
-  logic [2:0]        read_word_q;
 
   assign full = records == 8'(RECORDS);
   assign lost = record_valid && full;
@@ -62,25 +61,30 @@ module mgmt_export_fifo
     end
   end
 
-  // The word is picked and registered a cycle after the RAM read, because the EBR output, the
-  // five-way pick and the read multiplexer of the register file do not fit one cycle.
-  logic        pop_seen;
-  logic        popped;
-  wire [159:0] ram_words = 160'(ram_q);
+  // The word is picked with a one-hot select and registered a cycle after the RAM read, because
+  // the EBR output, the pick and the read multiplexer of the register file do not fit one cycle.
+  logic                    pop_seen;
+  logic [RECORD_WORDS-1:0] word_select;
+  logic [31:0]             picked;
+  wire  [159:0]            ram_words = 160'(ram_q);
+
+  always_comb begin
+    picked = '0;
+    for (int w = 0; w < RECORD_WORDS; w++)
+      picked |= ram_words[32*w +: 32] & {32{word_select[w]}};
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       pop_seen    <= 1'b0;
       pop_valid   <= 1'b0;
-      popped      <= 1'b0;
-      read_word_q <= '0;
+      word_select <= '0;
       pop_data    <= '0;
     end else begin
       pop_seen    <= pop;
       pop_valid   <= pop_seen;
-      popped      <= take;
-      read_word_q <= read_word;
-      pop_data    <= popped ? ram_words[32*read_word_q +: 32] : 32'd0;
+      word_select <= take ? RECORD_WORDS'(1) << read_word : '0;
+      pop_data    <= picked;
     end
   end
 

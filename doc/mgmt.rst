@@ -287,7 +287,7 @@ named with it. It takes about ten CPU minutes and is not part of
 ``mgmt-test``.
 
 ``make mgmt-pnr`` synthesizes the unit alone and places and routes it out of
-context at 100 MHz. The run gave the figures below (Yosys 0.69,
+context at 100 MHz. The run on commit 1ef3921 gave the figures below (Yosys 0.69,
 ``synth_ecp5 -nowidelut``, nextpnr-ecp5 on LFE5U-85F grade 7).
 
 .. list-table::
@@ -296,22 +296,23 @@ context at 100 MHz. The run gave the figures below (Yosys 0.69,
    * - Resource
      - Used
    * - LUT4
-     - 2,563
+     - 2,594
    * - CCU2C
-     - 894
+     - 883
    * - logic cells placed (TRELLIS_COMB)
-     - 5,169
+     - 5,174
    * - flip-flops
-     - 2,926
+     - 3,041
    * - DP16KD
-     - 3
+     - 6
    * - Fmax of core_clk
-     - 101.5 MHz
+     - 102.7 MHz
 
-Seeds 2 and 3 gave 103.8 and 100.4 MHz. The critical path runs from the
+Seeds 2 and 3 gave 106.6 and 103.3 MHz. The critical path runs from the
 statistics EBR output through the difference of a flush to the write
 register. The statistics block accounts for about 3,200 of the LUTs, mostly the
-180 pending counters and the scan multiplexer. The estimate for aging, statistics,
+180 pending counters and the scan multiplexer. The export FIFO takes five of
+the six EBRs. The estimate for aging, statistics,
 export and the register bus was 3,000 LUTs.
 
 Ports

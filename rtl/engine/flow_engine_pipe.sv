@@ -53,6 +53,7 @@ module flow_engine_pipe
 
   control_t control;
   logic     takeover;
+  logic     sram_takeover;
   logic     clear_start;
   logic     filter_clear_ready, hash_ready;
   logic     protocol_idle;
@@ -62,8 +63,9 @@ module flow_engine_pipe
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      control  <= CTRL_START;
-      takeover <= 1'b0;
+      control       <= CTRL_START;
+      takeover      <= 1'b0;
+      sram_takeover <= 1'b0;
     end else begin
       case (control)
         CTRL_START: control <= CTRL_CLEAR;
@@ -73,18 +75,22 @@ module flow_engine_pipe
           if (flush)
             control <= CTRL_START;
           else if (filter_clear_ready && hash_ready && sram_ready && !sram_lost) begin
-            control  <= CTRL_RUN;
-            takeover <= 1'b0;
+            control       <= CTRL_RUN;
+            takeover      <= 1'b0;
+            sram_takeover <= 1'b0;
           end
         end
 
+        // A flush runs the takeover as well, so that every waiting frame is answered. Only an
+        // sram_clk reset drops the reads in flight and shows in sram_reset_active.
         CTRL_RUN: if (sram_lost || flush) begin
-          control  <= CTRL_STOP;
-          takeover <= sram_lost;
+          control       <= CTRL_STOP;
+          takeover      <= 1'b1;
+          sram_takeover <= sram_lost;
         end
 
         CTRL_STOP: begin
-          if (sram_lost) takeover <= 1'b1;
+          if (sram_lost) sram_takeover <= 1'b1;
           if (front_idle && protocol_idle) control <= CTRL_START;
         end
       endcase
@@ -106,7 +112,7 @@ module flow_engine_pipe
   logic front_unit_idle, match_idle, record_idle;
   logic takeover_flush, takeover_flushed, path_clear;
 
-  assign takeover_flush = control == CTRL_STOP && takeover && front_unit_idle && match_idle && record_idle
+  assign takeover_flush = control == CTRL_STOP && sram_takeover && front_unit_idle && match_idle && record_idle
                        && !takeover_flushed;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -124,7 +130,7 @@ module flow_engine_pipe
 
   assign running           = control == CTRL_RUN;
   assign filter_ready      = running;
-  assign sram_reset_active = takeover || (control != CTRL_RUN && sram_lost);
+  assign sram_reset_active = sram_takeover || (control != CTRL_RUN && sram_lost);
 
   // pick parity, 1 in pick cycles
 
@@ -143,7 +149,8 @@ module flow_engine_pipe
   logic drained, takeover_start, takeover_walked;
 
   assign drained        = front_unit_idle && match_idle && record_idle && queues_idle && new_flow_idle;
-  assign takeover_start = control == CTRL_STOP && takeover && takeover_flushed && drained && !takeover_walked;
+  assign takeover_start = control == CTRL_STOP && takeover && (takeover_flushed || !sram_takeover) && drained
+                       && !takeover_walked;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                 takeover_walked <= 1'b0;

@@ -1380,6 +1380,51 @@ void case_takeover_insert(uint64_t seed)
     }
 }
 
+// A flush while a new flow waits for its classification answers the waiting frame with V_DROP_RST, as
+// a takeover does, and leaves sram_reset_active low. A slow classifier keeps the entry pending at every
+// offset, a fast one lets the flush meet the classification and the insert.
+void case_flush_pending(uint64_t seed)
+{
+    for (int offset = 0; offset < 48; offset += 6) {
+        bool slow = offset % 12 == 0;
+        Setup s(seed + uint64_t(offset));
+        s.b.classifier.latency_min = s.b.classifier.latency_max = slow ? 600 : 20;
+        if (!s.begin())
+            return;
+        uint64_t reset_drops = 0;
+        bool active_seen = false;
+        auto after = s.b.after_edge;
+        s.b.after_edge = [&] {
+            after();
+            reset_drops += s.b.events() >> EVENT_RESET_DROP & 1;
+            active_seen |= s.b.top->sram_reset_active;
+        };
+
+        ngh::FlowKey flow = tcp_flow(s.b);
+        Message first = s.run.lookup(0, flow, ngh::TCP_SYN, 0);
+        s.run.end(0, first, true, s.b.classifier.latency_min / 2 + offset);
+        s.b.flush = true;
+        s.b.step();
+        s.b.flush = false;
+        uint64_t limit = s.b.cycle + 100000;
+        while (!s.b.running() && s.b.cycle < limit)
+            s.b.step();
+        int code = s.run.code(0, first);
+
+        ngh::FlowKey fresh = tcp_flow(s.b);
+        Message next = s.run.lookup(0, fresh, ngh::TCP_SYN, 0);
+        s.run.end(0, next, true, 1500);
+        checks.check(slow ? code == ngh::V_DROP_RST && reset_drops == 1
+                          : (code == ngh::V_DROP_RST && reset_drops == 1) || (code == ngh::V_FWD_NEW && reset_drops == 0),
+                     "flush-pending", "offset %d, classifier %s: waiting frame %d, %llu reset drops", offset,
+                     slow ? "slow" : "fast", code, (unsigned long long)reset_drops);
+        checks.check(s.run.code(0, next) == ngh::V_FWD_NEW, "flush-pending", "offset %d: new flow after the flush %d",
+                     offset, s.run.code(0, next));
+        checks.check(!active_seen, "flush-pending", "offset %d: sram_reset_active during a flush", offset);
+        s.end("flush-pending");
+    }
+}
+
 // review row 36: hits on a few flows from every lane while the SRAM takes commands irregularly, so
 // that write groups are flushed in cycles of both parities while the slots are looked up
 void case_write_groups(uint64_t seed)
@@ -2548,6 +2593,7 @@ int main(int argc, char** argv)
         {"visible-window", [&] { case_visible_window(seed + 37); }},
         {"epoch-attached", [&] { case_epoch_attached(seed + 38); }},
         {"takeover-insert", [&] { case_takeover_insert(seed + 39); }},
+        {"flush-pending", [&] { case_flush_pending(seed + 63); }},
         {"replace-waits", [&] { case_replace_waits(seed + 40); }},
         {"offer-order", [&] { case_offer_order(seed + 62); }},
         {"write-groups", [&] { case_write_groups(seed + 41); }},

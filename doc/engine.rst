@@ -1791,8 +1791,8 @@ ready place of the same lane goes first because its source comes first. The
 walk takes the tag and epoch of each lookup from place_take_tag and
 place_take_epoch, which the front gives with the take. A place decided for a
 handover is freed by the walks' answer of its node. idle counts ready places
-and the walk, not waiting places, because a flush stops the picks without a
-takeover. place_older_undecided tells RW that a lane's other place holds an
+and the walk, not waiting places, because the takeover walk answers those
+after the pipe has drained. place_older_undecided tells RW that a lane's other place holds an
 older lookup still undecided.
 
 New-flow unit
@@ -2753,11 +2753,18 @@ Classifier answers to requests made before step 5 are dropped by their
 generation, as now. No insert of the old table can be picked after step 5,
 because the maintenance register and the ready flags are cleared with it.
 
+A flush runs the same steps (takeover is set for both), with two differences
+kept by sram_takeover. The SRAM still answers the reads in flight, so step 2
+waits for them to return and drops no read tag, and sram_reset_active stays
+low, so STATUS.SRAM_RESET and its interrupt show only an sram_clk reset. An
+sram_clk reset during a flush sets sram_takeover, and step 2 then empties the
+queues as above.
+
 Ports of the new units
 ----------------------
 
 The units are placed in flow_engine_pipe, which keeps the ports and the
-start, clear and takeover control of flow_engine. Until it replaces
+start, clear and takeover control of flow_engine, with the flush as above. Until it replaces
 flow_engine the units are left out of the chip's sources and are checked by
 make lint-pipe alone. The kept units link_rx, flow_hash, filter_array,
 path_search, age_sweep, pending_classify and verdict_return are placed in
@@ -3711,6 +3718,10 @@ visible-window      counterexamples 8 and 11: a first frame from the other port 
 epoch-attached      counterexample 14
 takeover-insert     counterexample 15, review row 34: an sram_clk reset at 10 offsets after a
                     classified insert while six lanes send, then a new flow
+flush-pending       a flush at 8 offsets after the first frame of a new flow ends, with the
+                    classifier answering in 600 or 20 cycles: the frame gets V_DROP_RST with one
+                    reset_drop (or V_FWD_NEW with none if its insert was released first),
+                    sram_reset_active stays low, and a new flow after the flush gets V_FWD_NEW
 replace-waits       counterexample 20: a replace at 25 offsets along its insert's walk of 30 frames,
                     attached while the classifier is held, and a first frame of another flow at a
                     share of 1 behind it
@@ -3810,6 +3821,7 @@ Fault                   Change                                               Che
 run-before-clear        running before the filter clear ends                 reset           reset
 lost-ignored            sram_lost does not stop the picks                    takeover        takeover
 flush-keeps-fifos       no FIFO reset after a flush                          flush           flush
+flush-skips-walk        a flush leaves takeover low, so no walk runs         flush-pending   flush-pending
 parity-stuck            odd_cycle stays set                                  spacing         traffic
 hash-buckets-crossed    i1 and i2 swapped at the hash output                 hash            traffic
 filter-write-lost       port B writes a zero fingerprint                     image           visible-window
@@ -3825,9 +3837,10 @@ end-passes-lookup       an end status passes its lane's lookup in link_rx    sco
 abandon-attaching       abandon chosen with a miss of the entry in N1 to N3  abandon-good    release-kinds
 ======================  ===================================================  ==============  ===============
 
-takeover_start waits for takeover_flushed and drained, and takeover-before-drain
-removes both terms, because takeover_flushed already waits for the front, the
-match loop and the record path. With drained alone removed, takeover-win,
+takeover_start waits for drained and, after an sram_clk reset, for
+takeover_flushed. takeover-before-drain removes both terms, because
+takeover_flushed already waits for the front, the match loop and the record
+path. With drained alone removed, takeover-win,
 takeover, takeover-insert and flows-takeover reported nothing. A lookup that
 the walk answers before its decision is reported by the decision check, since
 the scoreboard counts every lookup undecided at takeover_start as decided.

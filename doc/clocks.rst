@@ -73,6 +73,12 @@ Each reset is asserted asynchronously and released synchronously in its own
 clock by a two-flop reset synchronizer (reset_sync). Every lane has its own
 synchronizers for core_clk and tx_clk, so no reset net crosses the die.
 
+The sram_clk reset in core_clk is the exception. The engine keeps running
+through it and samples sram_ready, sram_cmd_ready and the return FIFO's
+output, so that reset is taken from a two-flop copy (sram_reset_copy) and
+asserted on a core_clk edge. The output of sram_reset_to_core, which rises
+asynchronously, feeds only those two flops.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 14 22 22 26
@@ -100,8 +106,8 @@ synchronizers for core_clk and tx_clk, so no reset net crosses the die.
      - SRAM controller, I/O registers (deselected), sram halves of both SRAM FIFOs
    * - sram_clk in core_clk
      - core_clk
-     - the sram_clk reset, through sram_reset_to_core
-     - two core_clk edges after the sram_clk reset ends
+     - the sram_clk reset, through sram_reset_to_core and the two flops of sram_reset_copy, two or three core_clk edges after it
+     - four core_clk edges after the sram_clk reset ends
      - core halves of both SRAM FIFOs, then the takeover below
    * - rx_clk[n]
      - rgmii_rxc[n]

@@ -1178,7 +1178,7 @@ goes from its register to the first flop without logic between them.
      - none
    * - sram_clk reset into core_clk
      - 1
-     - reset synchronizer, asserted asynchronously
+     - reset synchronizer, asserted asynchronously, whose output only two flops sample; every core_clk user takes their copy
      - none
    * - pll_a_locked, pll_b_locked, board_reset_n
      - 3

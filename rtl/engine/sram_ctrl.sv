@@ -43,10 +43,18 @@ module sram_ctrl
   typedef enum logic [1:0] {FLUSH_IDLE, FLUSH_WAIT, FLUSH_REQUEST, FLUSH_RELEASE} flush_t;
 
   flush_t flush_state;
-  logic   sram_reset_core, sram_reset_seen, flush_request, flush_ack_core;
+  logic   sram_reset_held, sram_reset_core, sram_reset_seen, flush_request, flush_ack_core;
   logic   core_side_reset;
 
-  reset_sync sram_reset_to_core (.clk(core_clk), .reset_in(sram_reset), .reset_out(sram_reset_core));
+  // The sram_clk reset is seen in core_clk through two flops, and everything here, the core halves of
+  // the FIFOs included, takes that copy, so ready and command_ready change only on a clock edge. The
+  // reset synchronizer output rises asynchronously and feeds those two flops alone. The core halves
+  // enter reset two or three cycles after the sram_clk halves, before the return FIFO could show a
+  // word behind its reset write pointer, which takes four.
+  reset_sync sram_reset_to_core (.clk(core_clk), .reset_in(sram_reset), .reset_out(sram_reset_held));
+
+  sync_bit #(.RESET_VALUE(1'b1)) sram_reset_copy (
+    .clk(core_clk), .reset(core_reset), .d(sram_reset_held), .q(sram_reset_core));
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin

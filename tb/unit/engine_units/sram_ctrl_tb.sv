@@ -78,7 +78,18 @@ module sram_ctrl_tb;
 
   always @(posedge sram_clk) begin
     if (dut.store_valid && !dut.record_fifo.write_ready) fail("record fifo overrun");
-    if (ready && dut.sram_side_reset) fail("ready while the sram side is in reset");
+  end
+
+  // the outputs that the engine samples change only with core_clk, whatever the phase of an sram_clk
+  // reset; a flush from this testbench comes at the falling edge and is left out
+  realtime core_edge_time = 0.0;
+
+  always @(posedge core_clk) core_edge_time = $realtime;
+
+  always @(ready, command_ready, record_valid, sram_lost) begin
+    if (!core_reset && !flush && $realtime != core_edge_time)
+      fail($sformatf("ready %0d, command_ready %0d, record_valid %0d, sram_lost %0d changed between core_clk edges",
+                     ready, command_ready, record_valid, sram_lost));
   end
 
   // a flush counts only once the sram side has entered reset after it, since an acknowledge left
@@ -91,9 +102,12 @@ module sram_ctrl_tb;
     if (flush || core_reset) flush_time = $realtime;
   end
 
+  // ready falls three core cycles at most after an sram_clk reset, which it sees through two flops
   always @(posedge sram_clk) begin
     if (dut.sram_side_reset && !side_reset_seen) side_reset_time = $realtime;
     side_reset_seen = dut.sram_side_reset;
+    if (ready && dut.sram_side_reset && $realtime - side_reset_time > 40.0)
+      fail("ready while the sram side is in reset");
   end
 
   // stimulus in core_clk
@@ -248,13 +262,15 @@ module sram_ctrl_tb;
     run(3000, 1, 100, 100);
     settle();
 
-    // sram_clk reset in mid-traffic, released at a different phase each round so that the flush
-    // meets the acknowledge of the reset at every alignment
+    // sram_clk reset in mid-traffic, asserted and released at a different phase each round so that
+    // the core_clk copy samples it at every alignment and the flush meets the acknowledge of the reset
+    // at every alignment
     for (int round = 0; round < 12; round++) begin
       run(round == 0 ? 3000 : 400, 0, 100, 80);
+      #(0.3 + 1.1 * round);
       sram_reset = 1'b1;
       checks = 1'b0;
-      core_cycles(3);
+      core_cycles(5);
       if (!sram_lost) fail("sram reset not reported");
       core_cycles(20);
       #(1.1 * round);

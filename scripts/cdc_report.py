@@ -53,7 +53,7 @@ CROSSINGS = [
     ("SRAM FIFO reset acknowledge, sram_clk to core_clk", r"chip\.sram\.flush_ack_to_core\.d",
      r"chip\.sram\.flush_ack_to_core\.stage", "bit", None),
     ("sram_clk reset into core_clk", r"chip\.sram\.flush_to_sram\.reset",
-     r"chip\.sram\.(sram_reset_to_core\.(stage|reset_out)|sram_reset_held)", "reset", None),
+     r"chip\.sram\.(sram_reset_to_core\.(stage|reset_out)|sram_reset_held|sram_reset_copy\.d_)", "reset", None),
     ("pll_a_locked, pll_b_locked, board_reset_n", r"(pll_[ab]|board_reset_n)",
      r"chip\.(.*reset_sync\.(stage|reset_out)|core_reset|sram\.flush_to_sram\.reset|lane\[\d\]\.lane_tx_reset"
      r"|management\.pll_[ab]_sync)", "reset", None),

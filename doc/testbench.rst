@@ -2267,11 +2267,15 @@ flow's frame to the move's copy at the SRAM pins, with seed 1.
      - Not traced. The window fits the same compare job, whose delete then clears the source after the move
        has copied the flow.
    * - ``flush_pending_frame``
-     - The pending frame gets no verdict (RESET_DROPS and DROP_RESET of port 0 unchanged). Of the 200 later
-       frames 118 are sent and 82 are counted in DROP_BUFFER.
-     - In flow_engine_pipe a FLUSH sets takeover from sram_lost, which is clear, so takeover_start never
-       fires and the walk that answers every outstanding lookup and attached frame does not run. The
-       pending table is cleared with the frame unanswered, and its descriptor is never freed.
+     - On 99ad315 the pending frame gets no verdict (RESET_DROPS and DROP_RESET of port 0 unchanged). Of the
+       200 later frames 118 are sent and 82 are counted in DROP_BUFFER. On 29961f8 the frame gets
+       V_DROP_RST (RESET_DROPS and DROP_RESET of port 0 up by one) and all 200 later frames are sent, and
+       the case fails only ``sram_read_unwritten``. The engine reads slot 25550, which is never written,
+       1.07 µs after the FLUSH write (548 ns after the new flow's frame ends, before the FLUSH, on main
+       9691ca9).
+     - On 99ad315 a FLUSH in flow_engine_pipe set takeover from sram_lost, which is clear, so
+       takeover_start never fired and the walk that answers every outstanding lookup and attached frame
+       did not run. From 84c2093 on, a FLUSH runs the walk. The unwritten read is not traced.
 
 ``make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2`` with seed 1 on
 commit 18b3684, the merge with main's lane-rate cases, caught the four planted

@@ -267,6 +267,46 @@ void mixed(Bench& bench) {
     bench.check_engine_counters();
 }
 
+// A frame whose key would need one of its four FCS bytes is malformed. One whose last key byte
+// comes just before the FCS is looked up.
+void key_before_fcs(Bench& bench) {
+    struct Shape {
+        uint8_t protocol;
+        int option_words;
+        bool vlan;
+        size_t length;
+    };
+    const Shape shapes[] = {
+        {PROTO_TCP, 4, false, 64}, {PROTO_TCP, 4, false, 65}, {PROTO_TCP, 4, false, 66}, {PROTO_TCP, 4, false, 67},
+        {PROTO_TCP, 5, false, 68}, {PROTO_TCP, 3, true, 64},  {PROTO_UDP, 6, false, 64}, {PROTO_UDP, 6, false, 65},
+        {PROTO_ICMP, 6, false, 64}, {PROTO_ICMP, 6, false, 65}, {PROTO_ICMP, 6, false, 66}, {PROTO_ICMP, 6, false, 67},
+        {PROTO_TCP, 4, false, 68}, {PROTO_TCP, 3, false, 64}, {PROTO_TCP, 2, true, 64},  {PROTO_UDP, 6, false, 66},
+        {PROTO_ICMP, 6, false, 68},
+    };
+    int malformed = 0;
+    int keyed = 0;
+    int index = 0;
+    for (const Shape& shape : shapes) {
+        Flow flow = bench.new_flow(index++ % ngh::PAIRS, shape.protocol);
+        flow.option_words = shape.option_words;
+        flow.vlan = shape.vlan;
+        flow.vlan_id = shape.vlan ? 0x42 : 0;
+        FrameSpec spec;
+        spec.tcp_flags = TCP_SYN;
+        Frame frame = truncate_frame(build_frame(flow, spec, bench.next_id()), shape.length);
+        uint64_t id = bench.send_frame(flow.port(0), frame);
+        bool whole = bench.scoreboard.record(id).parsed.kind == ngh::FrameKind::Keyed;
+        (whole ? keyed : malformed)++;
+        bench.run_for(us(2));
+    }
+    bench.checks.expect(malformed == 12 && keyed == 5, "case_setup",
+                        "the model keys " + std::to_string(keyed) + " of the frames, expected 5");
+    bench.drain();
+    bench.check_counters(ALL_PORTS);
+    bench.check_engine_counters();
+    bench.check_lookup_counters();
+}
+
 // idle gaps, brief RXC pauses under the loss time and new flows that hold frames
 // A released frame holds its egress for 8 ns a byte, and established frames that arrive behind it
 // may pass the latency limit. Every established frame that is sent must meet 2 us, and every one
@@ -1001,6 +1041,7 @@ const std::vector<Case>& all_cases() {
     static const std::vector<Case> cases = {
         {"line_rate_short", "64-byte frames at line rate on all eight ports", line_rate_short},
         {"mixed", "mixed sizes, TCP, UDP, ICMP, VLAN, IPv4 options, fragments, other traffic", mixed},
+        {"key_before_fcs", "key bytes that would fall in the FCS, and keys that end just before it", key_before_fcs},
         {"stalls", "idle gaps, short RXC pauses, held new-flow frames", stalls},
         {"release_line_rate", "a released frame behind a port that receives back to back", release_line_rate},
         {"release_same_hash", "an established frame behind a released frame of its flow hash", release_same_hash},

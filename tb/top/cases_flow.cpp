@@ -1,4 +1,6 @@
 #include <algorithm>
+#include <cmath>
+#include <cstdio>
 
 #include "case_tools.hpp"
 #include "ngh_regs.h"
@@ -90,6 +92,58 @@ void aging(Bench& bench) {
     bench.drain();
 
     bench.checks.expect(bench.read(EXPORT_LOST_ADDR) == 0, "export_lost", "EXPORT_LOST counted with room in the FIFO");
+    bench.check_counters(ALL_PORTS);
+    bench.check_engine_counters();
+    bench.check_lookup_counters();
+}
+
+// RSTs of two flows on two pairs end 0 to 11 half core cycles apart, so their deletes reach the
+// export FIFO a few cycles apart. The FIFO is never read and holds at most 24 records.
+void export_back_to_back(Bench& bench) {
+    const int rounds = 12;
+    std::vector<std::array<Flow, 2>> flows;
+    for (int round = 0; round < rounds; ++round) {
+        int pair = round % 2 ? 2 : 0;
+        flows.push_back({bench.new_flow(pair, PROTO_TCP), bench.new_flow(pair + 1, PROTO_TCP)});
+    }
+    for (const auto& both : flows)
+        for (const Flow& flow : both)
+            bench.establish(flow);
+    uint64_t deletes = bench.chip_engine_count(RST_DELETES_ADDR);
+    uint32_t lost = bench.read(EXPORT_LOST_ADDR);
+
+    const double half_cycle = 1e6 / 75.0 / 2.0;
+    FrameSpec rst;
+    rst.tcp_flags = TCP_RST | TCP_ACK;
+    std::string apart;
+    for (int round = 0; round < rounds; ++round) {
+        uint64_t first = bench.send(flows[round][0], rst);
+        bench.run_for(static_cast<Time>(std::llround(round * half_cycle)));
+        uint64_t second = bench.send(flows[round][1], rst);
+        bench.drain();
+        double ends = (static_cast<double>(bench.scoreboard.record(second).end) -
+                       static_cast<double>(bench.scoreboard.record(first).end)) / half_cycle;
+        char text[16];
+        std::snprintf(text, sizeof text, " %.1f", ends);
+        apart += text;
+        bench.checks.expect(std::fabs(ends) < 13.0, "case_setup",
+                            "the RSTs of round " + std::to_string(round) + " ended" + text + " half cycles apart");
+    }
+    std::printf("export_back_to_back: RST ends apart, in half core cycles:%s\n", apart.c_str());
+
+    uint64_t deleted = bench.chip_engine_count(RST_DELETES_ADDR) - deletes;
+    uint32_t status = bench.read(EXPORT_STATUS_ADDR);
+    uint32_t waiting = (status >> EXPORT_STATUS_RECORDS_LSB) & 0xFF;
+    uint32_t dropped = bench.read(EXPORT_LOST_ADDR) - lost;
+    char text[160];
+    std::snprintf(text, sizeof text, "RST_DELETES %llu, %u records waiting, EXPORT_LOST %u, expected 24, 24 and 0",
+                  static_cast<unsigned long long>(deleted), waiting, dropped);
+    std::printf("export_back_to_back: %s\n", text);
+    bench.checks.expect(deleted == 2 * rounds, "export_count", text);
+    bench.checks.expect(waiting == 2 * rounds, "export_count", text);
+    bench.checks.expect(dropped == 0, "export_lost", text);
+    bench.compare_exports(bench.read_exports(), bench.model_exports(), true);
+
     bench.check_counters(ALL_PORTS);
     bench.check_engine_counters();
     bench.check_lookup_counters();
@@ -549,6 +603,7 @@ std::vector<Case> flow_cases() {
     return {
         {"aging", "aging sweep with short timeouts, export records read back", aging},
         {"export_loss", "deletes faster than the host drains, lookups at line rate meanwhile", export_loss},
+        {"export_back_to_back", "RST deletes of two pairs a few cycles apart, every record kept", export_back_to_back},
         {"new_flow_flood", "new-flow flood on one port against UNEST_CAP", new_flow_flood},
         {"flood_all_ports", "new-flow floods on all eight ports among established traffic", flood_all_ports},
         {"insert_rate", "new flows from every port at over 500,000 a second", insert_rate},

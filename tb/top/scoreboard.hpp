@@ -39,7 +39,6 @@ struct Record {
     bool ended = false;
     bool looked_up = false;
     Time keyed = 0;                // key bytes across the pins
-    ngh::ParsedFrame lane_view;    // the key as the lane parses it, FCS bytes of a runt included
     bool deferred = false;         // needs pending room, so the model takes it when the chip decides it
     ngh::Handle handle = 0;
     bool verdict = false;

@@ -595,6 +595,97 @@ task automatic test_other();
   check(fates() == 4, "other: one fate per frame");
 endtask
 
+// the first length - 4 bytes of a frame, then four FCS bytes
+function automatic octets_t with_fcs(input octets_t b, input int length);
+  octets_t r;
+  r = truncate(b, length - 4);
+  r.push_back(8'hc7);
+  r.push_back(8'h1d);
+  r.push_back(8'h5a);
+  r.push_back(8'h12);
+  return r;
+endfunction
+
+// a key byte in the FCS makes the frame malformed, and a key that ends just before it is looked up
+task automatic test_key_before_fcs();
+  int keyed[$];
+  flow_key_t keys[$];
+  int flags[$];
+  int icmp[$];
+  int malformed;
+  lane_reset("key bytes against the FCS");
+  rx_gap = 2;
+  malformed = 0;
+
+  // tcp flags in each of the four FCS bytes, ihl 9
+  for (int length = 64; length <= 67; length++) begin
+    void'(send(with_fcs(ethernet_frame(16'h0800, ipv4_packet(6, flow(length), tcp_segment(flow(length), TCP_SYN, 0, 1),
+                                                             9)), length)));
+    malformed++;
+  end
+  void'(send(with_fcs(ethernet_frame(16'h0800, ipv4_packet(6, flow(70), tcp_segment(flow(70), TCP_SYN, 0, 2), 10)),
+                      68)));
+  malformed++;
+  void'(send(with_fcs(ethernet_frame(16'h0800, ipv4_packet(6, flow(71), tcp_segment(flow(71), TCP_SYN, 0, 3), 8),
+                                     '{16'h8100}, '{16'h0042}), 64)));
+  malformed++;
+
+  // udp destination port and icmp identifier in the FCS, ihl 11
+  for (int length = 64; length <= 65; length++) begin
+    void'(send(with_fcs(ethernet_frame(16'h0800, ipv4_packet(17, flow(length + 8), udp_datagram(flow(length + 8), 0, 4),
+                                                             11)), length)));
+    malformed++;
+  end
+  for (int length = 64; length <= 67; length++) begin
+    void'(send(with_fcs(ethernet_frame(16'h0800, ipv4_packet(1, flow(length + 16), icmp_message(8, 16'h300 + length, 8, 5),
+                                                             11)), length)));
+    malformed++;
+  end
+
+  // the last key byte just before the FCS
+  keyed.push_back(send(with_fcs(ethernet_frame(16'h0800, ipv4_packet(6, flow(90), tcp_segment(flow(90), TCP_SYN, 0, 6),
+                                                                     9)), 68)));
+  keys.push_back(expected_key(PORT, 6, flow(90)));
+  flags.push_back(4'b0010);
+  icmp.push_back(0);
+  keyed.push_back(send(with_fcs(ethernet_frame(16'h0800, ipv4_packet(6, flow(91), tcp_segment(flow(91), TCP_SYN, 0, 7),
+                                                                     8)), 64)));
+  keys.push_back(expected_key(PORT, 6, flow(91)));
+  flags.push_back(4'b0010);
+  icmp.push_back(0);
+  keyed.push_back(send(with_fcs(ethernet_frame(16'h0800, ipv4_packet(6, flow(92), tcp_segment(flow(92), TCP_SYN, 0, 8), 7),
+                                               '{16'h8100}, '{16'h0043}), 64)));
+  keys.push_back(expected_key(PORT, 6, flow(92)));
+  flags.push_back(4'b0010);
+  icmp.push_back(0);
+  keyed.push_back(send(with_fcs(ethernet_frame(16'h0800, ipv4_packet(17, flow(93), udp_datagram(flow(93), 0, 9), 11)),
+                                66)));
+  keys.push_back(expected_key(PORT, 17, flow(93)));
+  flags.push_back(0);
+  icmp.push_back(0);
+  keyed.push_back(send(with_fcs(ethernet_frame(16'h0800, ipv4_packet(1, flow(94), icmp_message(8, 16'h394, 8, 10), 11)),
+                                68)));
+  keys.push_back(expected_key(PORT, 1, flow(94), 0, 8, 16'h394));
+  flags.push_back(0);
+  icmp.push_back(8);
+  settle();
+
+  check(count_malformed == malformed && count_rx_frame == malformed + keyed.size(),
+        $sformatf("key before fcs: %0d malformed of %0d received, expected %0d", count_malformed, count_rx_frame,
+                  malformed));
+  check(lookups.size() == keyed.size(),
+        $sformatf("key before fcs: %0d lookups, expected %0d", lookups.size(), keyed.size()));
+  foreach (lookups[i])
+    if (i < keys.size())
+      check(lookups[i].key == keys[i] && lookups[i].header.tcp_flags == 4'(flags[i]) &&
+            lookups[i].header.icmp_type == 8'(icmp[i]),
+            $sformatf("key before fcs: lookup %0d key %h flags %b type %0d", i, lookups[i].key,
+                      lookups[i].header.tcp_flags, lookups[i].header.icmp_type));
+  expect_sent("key before fcs", keyed);
+  expect_link_balanced("key before fcs");
+  check(fates() == malformed + keyed.size(), "key before fcs: one fate per frame");
+endtask
+
 task automatic test_drop_verdicts();
   lane_reset("drop verdicts");
   plan = '{'{V_DROP_DENY, 3}, '{V_DROP_CAP, 30}, '{V_DROP_RST, 3}, '{V_DROP_NOSTATE, 20},
@@ -748,6 +839,7 @@ task automatic run_tests();
   test_limits();
   test_bad_end();
   test_other();
+  test_key_before_fcs();
   test_drop_verdicts();
   test_buffer_full();
   test_disable();

@@ -603,6 +603,64 @@ void test_export(Bench& b) {
     for (int w = 0; w < 5; w++) expect_eq(b, b.read(EXPORT_DATA_ADDR), 0x1000 + w, "single record");
 }
 
+// a record offered on every cycle is taken until the FIFO holds 204
+void test_export_back_to_back(Bench& b) {
+    b.reset();
+    b.run_cycles(300);
+    std::mt19937_64 random(13);
+    std::vector<std::vector<uint32_t>> taken;
+    std::vector<int> refused;
+
+    // offers count records on consecutive cycles and notes which were refused
+    auto offer = [&](int count) {
+        int offered = 0;
+        refused.clear();
+        b.before_edge.push_back([&] {
+            if (offered == count) {
+                b.top->export_valid = 0;
+                return;
+            }
+            std::vector<uint32_t> words(5);
+            for (auto& word : words) word = uint32_t(random());
+            words[4] &= 0x3FFFF;
+            for (int w = 0; w < 5; w++) b.top->export_record[w] = words[w];
+            b.top->export_valid = 1;
+            b.top->eval();
+            if (b.top->export_full) refused.push_back(offered);
+            else taken.push_back(words);
+            offered++;
+        });
+        b.run_cycles(count + 20);
+        b.before_edge.clear();
+    };
+
+    // fill from empty, one more than fits
+    offer(205);
+    b.check(refused.size() == 1 && refused[0] == 204,
+            std::to_string(refused.size()) + " records refused, the first at " +
+                std::to_string(refused.empty() ? -1 : refused[0]) + ", expected only record 204");
+    expect_eq(b, taken.size(), 204, "records taken on consecutive cycles");
+    uint32_t status = b.read(EXPORT_STATUS_ADDR);
+    expect_eq(b, status & 0xFF, 204, "EXPORT_STATUS.RECORDS after the run");
+    expect_eq(b, (status >> EXPORT_STATUS_FULL_LSB) & 1, 1, "EXPORT_STATUS.FULL at 204 records");
+    expect_eq(b, b.read(EXPORT_LOST_ADDR), 1, "EXPORT_LOST after one refused record");
+
+    // one record read makes room for exactly one
+    for (int w = 0; w < 5; w++) expect_eq(b, b.read(EXPORT_DATA_ADDR), taken[0][w], "record 0 word " + std::to_string(w));
+    taken.erase(taken.begin());
+    b.run_cycles(10);
+    offer(2);
+    b.check(refused.size() == 1 && refused[0] == 1, "after one record read, the next must be taken and the one after refused");
+    expect_eq(b, b.read(EXPORT_LOST_ADDR), 2, "EXPORT_LOST after the second refusal");
+
+    // every record taken reads back whole and in order
+    for (size_t r = 0; r < taken.size(); r++)
+        for (int w = 0; w < 5; w++)
+            expect_eq(b, b.read(EXPORT_DATA_ADDR), taken[r][w],
+                      "record " + std::to_string(r + 1) + " word " + std::to_string(w));
+    expect_eq(b, b.read(EXPORT_STATUS_ADDR), 0, "EXPORT_STATUS when drained");
+}
+
 void test_counters(Bench& b) {
     b.reset();
     b.run_cycles(5);
@@ -916,6 +974,7 @@ const Test TESTS[] = {
     {"spi_first_cycle", test_spi_first_cycle},
     {"mdio", test_mdio},
     {"export", test_export},
+    {"export_back_to_back", test_export_back_to_back},
     {"counters", test_counters},
     {"tick", test_tick},
     {"irq", test_irq},

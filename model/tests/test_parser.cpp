@@ -344,6 +344,49 @@ TEST(parse_truncated_keyed_frames)
     check_truncation(reference::icmp_packet(inside_host, outside_host, 3, 3), 14 + 20 + 1, FrameKind::Keyed);
 }
 
+// A frame of n bytes on the wire carries n - 4 bytes before its FCS. A key that needs an FCS byte is
+// malformed, and one whose last byte comes just before the FCS is keyed.
+TEST(parse_key_before_fcs)
+{
+    auto with_ihl = [](Packet packet, int ihl) {
+        packet.ihl = ihl;
+        return packet;
+    };
+    Packet syn = reference::tcp_packet(inside_host, outside_host, 1000, 80, tcp::SYN);
+    Packet udp = reference::udp_packet(inside_host, outside_host, 1000, 53);
+    Packet echo = reference::icmp_packet(inside_host, outside_host, 8, 0x1234);
+    struct Shape {
+        const char* name;
+        Packet packet;
+        size_t wire;
+        FrameKind kind;
+    };
+    const Shape shapes[] = {
+        {"tcp ihl 9", with_ihl(syn, 9), 64, FrameKind::Malformed},
+        {"tcp ihl 9", with_ihl(syn, 9), 67, FrameKind::Malformed},
+        {"tcp ihl 9", with_ihl(syn, 9), 68, FrameKind::Keyed},
+        {"tcp ihl 10", with_ihl(syn, 10), 68, FrameKind::Malformed},
+        {"tcp ihl 8", with_ihl(syn, 8), 64, FrameKind::Keyed},
+        {"tagged tcp ihl 8", tagged(with_ihl(syn, 8), {0x8100}, {0x042}), 64, FrameKind::Malformed},
+        {"tagged tcp ihl 7", tagged(with_ihl(syn, 7), {0x8100}, {0x042}), 64, FrameKind::Keyed},
+        {"udp ihl 11", with_ihl(udp, 11), 65, FrameKind::Malformed},
+        {"udp ihl 11", with_ihl(udp, 11), 66, FrameKind::Keyed},
+        {"icmp echo ihl 11", with_ihl(echo, 11), 67, FrameKind::Malformed},
+        {"icmp echo ihl 11", with_ihl(echo, 11), 68, FrameKind::Keyed},
+    };
+    for (const Shape& shape : shapes) {
+        CONTEXT(std::string(shape.name) + ", " + std::to_string(shape.wire) + " bytes on the wire");
+        ParsedFrame frame = parse_length(shape.packet, shape.wire - 4);
+        CHECK_EQ(frame.kind, shape.kind);
+        if (shape.kind == FrameKind::Keyed) {
+            CHECK_EQ(frame.bytes_needed, shape.wire - 4);
+            CHECK(frame.key == parse(shape.packet, 0).key);
+        } else {
+            CHECK(frame.bytes_needed > shape.wire - 4);
+        }
+    }
+}
+
 TEST(parse_truncated_other_frames)
 {
     Packet arp = reference::udp_packet(inside_host, outside_host, 1, 2);

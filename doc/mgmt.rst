@@ -268,6 +268,8 @@ CS# is high.
      - writes and reads on both buses against a clause 22 PHY model with output delays of 0 and 22 core cycles, MDC period and duty, no contention
    * - export
      - FIFO full at 204 records, EXPORT_LOST including the engine strobe, data order over five reads, empty reads
+   * - export_back_to_back
+     - a record offered on every cycle from empty is taken until 204 are held and the next is refused, one record read makes room for exactly one more, EXPORT_LOST counts each refusal, every record taken reads back in order
    * - counters
      - all 180 counters against random events, a strobe held for 150 cycles, TX_UNDERRUNS of one port with its strobe held for 600 cycles, lookups on every cycle, reads during traffic, clearing by reset
    * - tick

@@ -461,6 +461,13 @@ changes them, and the model mirrors every value written.
    * - ``mixed``
      - sizes from 64 to 1,518 bytes, TCP, UDP with a VLAN tag, ICMP echo and others, IPv4 options, fragments, other traffic of nine kinds, one frame too short for its key, judged as overload because ICMP errors open new flows at line rate
      - key extraction, other-traffic defaults, malformed frames
+   * - ``key_before_fcs``
+     - 17 frames from the inside ports, each of a new flow with IPv4 options, cut to 64 to 68 bytes. In
+       12 the key would need an FCS byte: a SYN with IHL 9 (its flags in each of the four FCS bytes in
+       turn), with IHL 10 in 68 bytes and tagged with IHL 8, UDP with IHL 11 (the outside port) and an
+       ICMP echo with IHL 11 (the identifier). In the other 5 the last key byte is the byte before the FCS.
+       LOOKUPS, MISSES and INSERTS must equal the model's
+     - no FCS byte is a key byte, such frames are malformed and send no lookup
    * - ``stalls``
      - random idle gaps, RXC paused for 3 us between frames, new flows whose frames are held, the room of
        their misses taken from the chip. Every established frame sent must meet 2 us, and every one dropped
@@ -538,6 +545,12 @@ changes them, and the model mirrors every value written.
      - 300 unestablished flows (700 with ``--full``) aged in one sweep while 64-byte frames of established flows
        run at line rate on every port and the host reads EXPORT_DATA as fast as the SPI allows
      - export is best effort, EXPORT_LOST, lookups never stall (review finding 4)
+   * - ``export_back_to_back``
+     - 12 rounds, each with an RST from the inside ports of two established TCP flows on two pairs, the
+       second sent 0 to 11 half core cycles after the first. The case prints how far apart the two
+       frames ended and fails its setup beyond 13 half cycles. The host reads nothing until the end
+     - RST_DELETES 24, 24 records waiting and equal to the model's, EXPORT_LOST 0, because the FIFO
+       takes every record while it holds fewer than 204
    * - ``new_flow_flood``
      - UNEST_CAP of 64, 400 SYNs of fresh flows back to back on port 0 (2,000 with ``--full``), established traffic
        at line rate on the seven other ports and a new flow on every inside port every 40 frames
@@ -684,9 +697,9 @@ fate. In the smoke run every stamp came before its lookup reached M1, at most
 347 ns after the key, while the key of the next frame of a port comes at least
 592 ns after the 64th byte of the one before.
 
-The lane cannot tell the FCS of a runt from its payload. When the last bytes of
-a runt complete a key, the lane looks that key up, so this build expects a
-lookup of the runt's whole bytes.
+Every frame is keyed from its bytes ahead of the FCS, runts included, as the
+model parses it. A lookup that the lane makes from a key running into the
+FCS therefore matches no frame and fails ``order_pick``.
 
 Differences
 -----------
@@ -2033,9 +2046,22 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
        next request is not granted until it is decided, so a lane whose every lookup is a false positive
        needs more than one frame time per lookup and falls behind. The specification's 2 us bound makes no
        exception for this case.
+   * - ``key_before_fcs``
+     - The lane looks up all 17 frames. The TCP frames whose flags lie in the FCS get V_DROP_NOSTATE, and
+       the UDP and ICMP frames are inserted as new flows and forwarded (LOOKUPS 17 and INSERTS 11 against
+       5 and 5, RX_MALFORMED 0).
+     - lane_parser raises key_done when the word with the last key byte arrives, and lane_ingress pushes
+       the lookup then, although the FCS comes in as ordinary data words.
+   * - ``export_back_to_back``
+     - RST_DELETES 24, but 12 records in the FIFO and EXPORT_LOST 12 on commit aca6d5d, with the two RSTs
+       of a round ending 0.1 to 10.4 half core cycles apart.
+     - mgmt_export_fifo reports full during the five cycles in which it writes a record, and a delete in
+       those cycles is counted as lost.
 
-With the pipelined engine no case of the smoke list fails on commit cb368e4,
-and tests/cases/tb_pipe_known_failures.txt lists none. The cases below failed
+With the pipelined engine ``key_before_fcs`` and ``export_back_to_back`` fail
+for the same faults (13 records and EXPORT_LOST 11), and ``runts`` fails on
+``order_pick`` because the lane looks up runts whose key runs into their FCS.
+All three are listed in tests/cases/tb_pipe_known_failures.txt. The cases below failed
 for faults of the engine on earlier commits and pass since the ready queue of
 the new-flow unit (``preload_95``), the lookup that meets an age or delete lock
 (``cx_rst_waits_age``) and main's lane egress changes (``flood_all_ports``).

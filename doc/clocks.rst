@@ -134,6 +134,47 @@ What each reset does alone
 The specification, section Resets, gives the order of each of these and the
 first cycle after each reset ends.
 
+Resets sampled as data
+----------------------
+
+A reset synchronizer's output rises at any point of its clock cycle. A flop
+that takes it on its reset pin, or whose next state it fixes through logic
+(a synchronous reset), ends in the same state whichever edge saw the rise.
+Any other flop or memory that samples it keeps a value that depends on that
+edge. Two such cells, or one that also reads another cell that sampled the
+reset, can therefore disagree. An example is a flop that registers the reset
+and a second flop that finds the rising edge from the reset and that copy. A
+rising edge must instead be found from a copy synchronized by two flops.
+
+scripts/reset_data_check.py checks this on the synthesized netlist
+(``make reset-data-check``). It follows the output of every reset_sync
+through LUTs and carry chains to the clocked inputs it reaches, evaluates the
+LUTs with the reset asserted, and sorts every cell reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Cell
+   * - reset
+     - the reset reaches only the flop's reset pin, or the same reset also clears the flop asynchronously
+   * - synchronous reset or enable
+     - with the reset asserted the flop's enable is on and its D input is fixed, its synchronous reset is
+       active, or every write and clock enable of a memory is fixed
+   * - data
+     - any other, including a flop whose enable the reset turns off, so that it holds whatever it had
+       at the edge
+
+The check fails on a synchronizer output with two data uses, or with one that
+reads the output of another cell that the reset reaches, and on a cell type
+that it cannot pass. ``make reset-data-check-negative`` runs it on a copy of
+the netlist in which one synchronizer output drives the clock enable of two
+flops, on the rising edge found from the reset itself
+(tests/cases/reset_edge_pair.sv), both of which must fail, and on the same
+edge found from a synchronized copy (tests/cases/reset_edge_copy.sv), which
+must pass. The check does not judge whether a held value still matters after
+the reset.
+
 Reset at power-up
 -----------------
 

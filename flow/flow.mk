@@ -12,7 +12,7 @@ YOSYS_READ = read_slang $(SLANG_DEFINES) --empty-blackboxes $(CELLS_BB) flow/ecp
 ABC9_NO_VERIFY = scratchpad -set abc9.verify false
 
 .PHONY: lint lint-verilator lint-slang synth pack full ooc-engine ooc-unit io-reg-check-negative \
-        cdc-check-negative floorplan-place floorplan-check-negative
+        cdc-check-negative reset-data-check reset-data-check-negative floorplan-place floorplan-check-negative
 
 lint: lint-verilator lint-slang
 
@@ -101,6 +101,28 @@ cdc-check-negative: $(PNR)/seed$(firstword $(PNR_SEEDS))/routed.sdf
 	grep -q "crossing not listed" $(BUILD)/checks/cdc_bad.out
 	grep -q "over the bound" $(BUILD)/checks/cdc_bad.out
 	@echo "cdc-check-negative: unlisted crossing and late path found"
+
+# no asynchronously asserted reset may be sampled as data where the cycle of its rise matters, checked on
+# the synthesized netlist
+reset-data-check: $(SYN)/ngauruhoe.json
+	python3 scripts/reset_data_check.py $<
+
+# a copy of the netlist with one synchronizer output planted on two flops must fail, and so must a
+# rising edge found from the reset itself, while the same edge found from a synchronized copy passes
+RESET_PAIR := $(BUILD)/checks/reset_pair
+reset-data-check-negative: $(SYN)/ngauruhoe.json
+	@mkdir -p $(RESET_PAIR)
+	python3 scripts/plant_reset_data.py $< $(RESET_PAIR)/planted.json > $(RESET_PAIR)/planted.txt
+	! python3 scripts/reset_data_check.py $(RESET_PAIR)/planted.json > $(RESET_PAIR)/planted.out
+	grep -q -F "reset_data_check: $$(cat $(RESET_PAIR)/planted.txt) is asserted asynchronously" $(RESET_PAIR)/planted.out
+	for design in reset_edge_pair reset_edge_copy; do \
+	  yosys -q -p "read_slang rtl/common/reset_sync.sv tests/cases/$$design.sv --top $$design; \
+	    synth_ecp5 -top $$design -nowidelut -json $(RESET_PAIR)/$$design.json" || exit 1; \
+	done
+	! python3 scripts/reset_data_check.py $(RESET_PAIR)/reset_edge_pair.json > $(RESET_PAIR)/reset_edge_pair.out
+	grep -q "sampled as data by a cell that also reads another" $(RESET_PAIR)/reset_edge_pair.out
+	python3 scripts/reset_data_check.py $(RESET_PAIR)/reset_edge_copy.json > $(RESET_PAIR)/reset_edge_copy.out
+	@echo "reset-data-check-negative: planted reset found on $$(cat $(RESET_PAIR)/planted.txt), edge pair found, synchronized copy passed"
 
 # The regions of flow/floorplan.py, placed without routing. The seeds of make full stay on the static
 # placer without regions, because the heap placement of the regions did not route within the time of a

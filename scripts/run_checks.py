@@ -15,6 +15,12 @@ SETS = {
            "pipe-walks-test", "pipe-engine-test"],
 }
 
+# checks that read the netlist that pack synthesizes, started once every other check has ended so that
+# only one synthesis runs
+AFTER = {
+    "ci": ["reset-data-check", "reset-data-check-negative"],
+}
+
 # wall-clock limit of one check; a check past it is killed and fails
 LIMIT = {"pack": 3600}
 DEFAULT_LIMIT = 3600
@@ -53,6 +59,7 @@ def main():
     logdir = os.path.join("build", "checks")
     os.makedirs(logdir, exist_ok=True)
     targets = SETS[args.set]
+    later = AFTER.get(args.set, [])
     passed, failed, misses = [], [], []
     known = read_known()
     for target in PREPARE:
@@ -60,28 +67,32 @@ def main():
         if rc:
             print(f"FAIL {target} ({seconds:.0f} s)")
             print(open(log).read()[-3000:])
-            print(f"checks: 0 passed, {len(targets)} failed")
+            print(f"checks: 0 passed, {len(targets) + len(later)} failed")
             return 1
-    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for target, rc, seconds, log in pool.map(lambda t: run(t, logdir), targets):
-            # a listed check that fails is a known miss; one that passes is reported so the list is corrected
-            if rc and target in known:
-                misses.append(target)
-                print(f"FAIL {target} ({seconds:.0f} s), known miss: {known[target]}", flush=True)
-            elif rc:
-                failed.append(target)
-                print(f"FAIL {target} ({seconds:.0f} s)", flush=True)
-            elif target in known:
-                passed.append(target)
-                print(f"pass {target} ({seconds:.0f} s), listed in {KNOWN} as a known miss: the list is stale",
-                      flush=True)
-            else:
-                passed.append(target)
-                print(f"pass {target} ({seconds:.0f} s)", flush=True)
-            if rc:
-                with open(log) as f:
-                    tail = f.readlines()[-25:]
-                print("".join("    " + line for line in tail), end="")
+    def report(target, rc, seconds, log):
+        # a listed check that fails is a known miss; one that passes is reported so the list is corrected
+        if rc and target in known:
+            misses.append(target)
+            print(f"FAIL {target} ({seconds:.0f} s), known miss: {known[target]}", flush=True)
+        elif rc:
+            failed.append(target)
+            print(f"FAIL {target} ({seconds:.0f} s)", flush=True)
+        elif target in known:
+            passed.append(target)
+            print(f"pass {target} ({seconds:.0f} s), listed in {KNOWN} as a known miss: the list is stale",
+                  flush=True)
+        else:
+            passed.append(target)
+            print(f"pass {target} ({seconds:.0f} s)", flush=True)
+        if rc:
+            with open(log) as f:
+                tail = f.readlines()[-25:]
+            print("".join("    " + line for line in tail), end="")
+
+    for group in (targets, later):
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            for result in pool.map(lambda t: run(t, logdir), group):
+                report(*result)
     if misses:
         print(f"known misses: {' '.join(misses)} (listed in {KNOWN} and the README)")
     print(f"checks: {len(passed)} passed, {len(failed)} failed")

@@ -42,8 +42,9 @@ which runs the make targets below side by side and ends with one
 | `make lint` | Verilator -Wall and read_slang on the whole design |
 | `make model-test` | unit tests of the bit-exact model, written from the specification |
 | `make mac-test lane-test mgmt-test engine-units-test path-search-test engine-test classifier-test` | unit testbenches, each with planted faults that must be caught |
-| `make tb-smoke` | top-level testbench on ngauruhoe_chip against the model, 42 cases; with `ENGINE=pipelined` (also for tb-full, tb-plant and tb-coverage) the chip with the pipelined engine, the model driven from the engine's order streams, outside CI |
+| `make tb-smoke` | top-level testbench on ngauruhoe_chip against the model, 44 cases; with `ENGINE=pipelined` (also for tb-full, tb-plant and tb-coverage) the chip with the pipelined engine, the model driven from the engine's order streams, outside CI |
 | `make pack` | synthesis of the whole design, nextpnr --pack-only on the committed LPF, a check that no resource is used beyond the device, and the I/O register check of every RGMII and SRAM pin |
+| `make reset-data-check reset-data-check-negative` | on the netlist of `make pack`, every reset synchronizer output against sampling as data where the cycle of its rise matters, a planted copy and a small edge detector that must fail, and its synchronized form that must pass (doc/clocks.rst); `scripts/run_checks.py ci` runs both after the other checks |
 | `make icarus-xcheck icarus-xcheck-negative` | four-state Icarus run of the chip with every control output checked for X and Z after reset, and a copy with TX_CTL left open that must fail, with `ENGINE=pipelined` on the chip with the pipelined engine |
 | `make mutation-test` | the planted faults of tests/mutations.tsv, each must be caught |
 | `make model` | the Murphi models, outside CI (Debian package rumur) |
@@ -137,4 +138,7 @@ engine, and release 1.0 is not made.
 | Receive capture timing rests on a quoted figure | the family data sheet's GDDRX1_RX.SCLK.Centered setup and hold (0.52 ns each) were found only as quoted in another document, not in the data sheet itself, so the budget is marked unconfirmed (margin 0.430 ns each side) | doc/timing_budgets.rst |
 | Equivalence of two restructured units undecided | the bounded equivalence check of pending_classify and of rgmii_tx against their previous forms did not finish; both rest on their testbenches and on a random co-simulation of pending_classify (2 million cycles, no difference) | runs/ooc-units.md, runs/short-paths.md |
 | FIFO RAM output register enable | the 512 x 36 FIFOs drive OCEB only and tie OCEA high, which matches how nextpnr handles the 36-bit RAM, unchecked on hardware | rtl/common/async_fifo.sv |
+| Key bytes taken from the FCS | the lane completes a key when the word with its last key byte arrives, although the FCS comes in as ordinary data words, so a frame whose key would need an FCS byte is looked up instead of being counted as malformed | key_before_fcs on both engines, runts on the pipelined chip and lane-test are listed misses (tests/cases/tb_known_failures.txt, tests/cases/tb_pipe_known_failures.txt, tests/known_checks.txt) |
+| Export records lost when two deletes come within five cycles | the export FIFO reports full while it writes the five words of a record | export_back_to_back keeps 12 of 24 records (13 with the pipelined engine), and mgmt-test's export_back_to_back refuses 170 of 205 back-to-back records, both listed misses |
+| Resets sampled as data | sram_reset_core is sampled by sram_reset_seen and by sram_lost, which reads that copy, so a rise between their setup times loses the takeover, and the global and lane resets reach the enables of registers that hold while they are asserted, which was not judged | reset-data-check fails on 10 of 35 synchronizers, a listed miss (runs/reset-data-check.md) |
 | Not run yet | release 1.0 from a clean checkout, release 2 closure, the bitstream on hardware | |

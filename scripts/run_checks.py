@@ -12,7 +12,7 @@ SETS = {
            "mgmt-test", "engine-units-test", "path-search-test", "engine-test", "classifier-test",
            "tb-smoke", "icarus-xcheck", "icarus-xcheck-negative", "pack", "mutation-test",
            "lint-pipe", "pipe-front-test", "pipe-match-test", "pipe-record-test", "pipe-newflow-test",
-           "pipe-walks-test", "pipe-engine-test"],
+           "pipe-walks-test", "pipe-engine-test", "pnr-report-negative"],
 }
 
 # checks that read the netlist that pack synthesizes, started once every other check has ended so that

@@ -78,8 +78,8 @@ def netlist(path):
     # the synchronizer's own port name where synthesis kept it, else the shortest name of the net
     labels = {}
     wanted = set(outputs.values())
-    for net, info in sorted(module["netnames"].items(), key=lambda item: (not item[0].endswith(".reset_out"),
-                                                                          len(item[0]))):
+    preferred = sorted(module["netnames"].items(), key=lambda item: (not item[0].endswith(".reset_out"), len(item[0])))
+    for net, info in preferred:
         for bit in info["bits"]:
             if bit in wanted:
                 labels.setdefault(bit, net)
@@ -124,7 +124,7 @@ def asserted_levels(cells, loads, bit):
 
 
 def holds(cell, values):
-    if cell["type"] != "TRELLIS_FF" or "CE" not in cell["connections"]:
+    if cell["type"] != "TRELLIS_FF" or parameter(cell, "CEMUX") not in ("CE", "INV"):
         return False
     ce = level(values, cell["connections"]["CE"][0])
     return ce is not None and ce ^ (parameter(cell, "CEMUX") == "INV") == 0
@@ -142,7 +142,7 @@ def uses_as_data(cell, values):
             lsr ^= 1
         if lsr == 1:
             return False
-        ce = 1 if parameter(cell, "CEMUX", "1") == "1" or "CE" not in pins else level(values, pins["CE"][0])
+        ce = level(values, pins["CE"][0]) if "CE" in pins and parameter(cell, "CEMUX") in ("CE", "INV") else 1
         if ce is not None and parameter(cell, "CEMUX") == "INV":
             ce ^= 1
         return not (ce == 1 and level(values, pins["DI"][0]) is not None)
@@ -156,7 +156,6 @@ def uses_as_data(cell, values):
 # search could not pass, and the levels that the asserted reset gives
 def samplers(cells, loads, bit):
     sampling = {}
-    synchronous = set()
     cleared = set()
     unknown = set()
     seen = {bit}
@@ -168,8 +167,8 @@ def samplers(cells, loads, bit):
             if kind in CLOCKED:
                 resets, clocks = CLOCKED[kind]
                 if port in resets:
-                    if kind == "TRELLIS_FF" and cells[sink]["parameters"].get("SRMODE") != "ASYNC":
-                        synchronous.add(sink)
+                    if kind == "TRELLIS_FF" and parameter(cells[sink], "SRMODE", "LSR_OVER_CE") != "ASYNC":
+                        sampling.setdefault(sink, port)
                     elif kind == "TRELLIS_FF":
                         cleared.add(sink)
                     continue
@@ -198,7 +197,7 @@ def samplers(cells, loads, bit):
     resetting = {sink for sink in sampling if not uses_as_data(cells[sink], values)}
     for sink in resetting:
         sampling.pop(sink)
-    return sampling, synchronous | resetting, unknown, values
+    return sampling, resetting, unknown, values
 
 
 # whether the logic in front of a cell reads the output of one of the others
@@ -225,17 +224,17 @@ def check(path):
     unknown = set()
     flagged = []
     for name, bit in sorted(outputs.items(), key=lambda item: labels.get(item[1], item[0])):
-        sampling, synchronous, passed_over, values = samplers(cells, loads, bit)
+        sampling, resetting, passed_over, values = samplers(cells, loads, bit)
         unknown |= passed_over
         label = labels.get(bit, name)
         held = sum(1 for sink in sampling if holds(cells[sink], values))
-        note = f", a reset or enable of {len(synchronous)} more" if synchronous else ""
+        note = f", a reset or enable of {len(resetting)} more" if resetting else ""
         print(f"{label}: sampled as data by {len(sampling)} cells ({held} of them held while it is asserted){note}")
         # one cell that keeps the reset's cycle is enough when it also reads another cell that sampled it
-        paired = len(sampling) == 1 and reads(cells, drivers, next(iter(sampling)), synchronous)
+        paired = len(sampling) == 1 and reads(cells, drivers, next(iter(sampling)), resetting)
         if len(sampling) >= SAMPLED_BY or paired:
-            flagged.append(f"{label} is asserted asynchronously and sampled as data by " +
-                           (f"{len(sampling)} cells" if not paired else "a cell that also reads another that samples it"))
+            by = "a cell that also reads another that samples it" if paired else f"{len(sampling)} cells"
+            flagged.append(f"{label} is asserted asynchronously and sampled as data by {by}")
             by_place = collections.Counter(place(sink, cells[sink]) for sink in sampling)
             for where, count in sorted(by_place.items()):
                 examples = sorted(f"{sink}/{port}" for sink, port in sampling.items()

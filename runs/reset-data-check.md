@@ -30,7 +30,7 @@ the RTL line of the block that holds each cell.
 
 ```
 chip.sram.sram_reset_to_core.reset_out: sampled as data by 9 cells (0 of them held while it is asserted), a reset or enable of 43 more
-chip.core_reset_sync.reset_out: sampled as data by 6664 cells (6649 of them held while it is asserted), a reset or enable of 1464 more
+chip.core_reset_sync.reset_out: sampled as data by 6664 cells (6649 of them held while it is asserted), a reset or enable of 1368 more
 reset_data_check: 35 reset synchronizers, 10 errors
 ```
 

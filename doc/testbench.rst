@@ -2061,7 +2061,10 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
 With the pipelined engine ``key_before_fcs`` and ``export_back_to_back`` fail
 for the same faults (13 records and EXPORT_LOST 11), and ``runts`` fails on
 ``order_pick`` because the lane looks up runts whose key runs into their FCS.
-All three are listed in tests/cases/tb_pipe_known_failures.txt. The cases below failed
+All three are listed in tests/cases/tb_pipe_known_failures.txt. On commit
+f12f9de ``make tb-smoke`` passed 40 of 44 cases with its four listed misses,
+and ``make tb-smoke ENGINE=pipelined`` passed 41 with its three. With seeds 2
+and 3 ``export_back_to_back`` kept 12 of 24 records as well. The cases below failed
 for faults of the engine on earlier commits and pass since the ready queue of
 the new-flow unit (``preload_95``), the lookup that meets an age or delete lock
 (``cx_rst_waits_age``) and main's lane egress changes (``flood_all_ports``).

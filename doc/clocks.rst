@@ -168,12 +168,13 @@ LUTs with the reset asserted, and sorts every cell reached.
 The check fails on a synchronizer output with two data uses, or with one that
 reads the output of another cell that the reset reaches, and on a cell type
 that it cannot pass. ``make reset-data-check-negative`` runs it on a copy of
-the netlist in which one synchronizer output drives the clock enable of two
-flops, on the rising edge found from the reset itself
-(tests/cases/reset_edge_pair.sv), both of which must fail, and on the same
-edge found from a synchronized copy (tests/cases/reset_edge_copy.sv), which
-must pass. The check does not judge whether a held value still matters after
-the reset.
+the netlist in which two synchronizer outputs each drive the clock enable of
+two flops without reset, one pair loading and one holding while the reset is
+asserted, and on the rising edge found from the reset itself
+(tests/cases/reset_edge_pair.sv). Each of these must fail. The same edge found
+from a synchronized copy, beside a counter that the reset clears
+synchronously (tests/cases/reset_edge_copy.sv), must pass. The check does not
+judge whether a held value still matters after the reset.
 
 Reset at power-up
 -----------------

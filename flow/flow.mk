@@ -113,14 +113,18 @@ cdc-check-negative: $(PNR)/seed$(firstword $(PNR_SEEDS))/routed.sdf
 reset-data-check: $(SYN)/ngauruhoe.json
 	python3 scripts/reset_data_check.py $<
 
-# a copy of the netlist with one synchronizer output planted on two flops must fail, and so must a
-# rising edge found from the reset itself, while the same edge found from a synchronized copy passes
+# a copy of the netlist with two synchronizer outputs each planted on two flops, one pair loading and one
+# holding while the reset is asserted, must fail on both, and so must a rising edge found from the reset
+# itself, while the same edge found from a synchronized copy and a synchronously cleared counter pass
 RESET_PAIR := $(BUILD)/checks/reset_pair
 reset-data-check-negative: $(SYN)/ngauruhoe.json
 	@mkdir -p $(RESET_PAIR)
 	python3 scripts/plant_reset_data.py $< $(RESET_PAIR)/planted.json > $(RESET_PAIR)/planted.txt
 	! python3 scripts/reset_data_check.py $(RESET_PAIR)/planted.json > $(RESET_PAIR)/planted.out
-	grep -q -F "reset_data_check: $$(cat $(RESET_PAIR)/planted.txt) is asserted asynchronously" $(RESET_PAIR)/planted.out
+	test $$(wc -l < $(RESET_PAIR)/planted.txt) -eq 2
+	while read label; do \
+	  grep -q -F "reset_data_check: $$label is asserted asynchronously" $(RESET_PAIR)/planted.out || exit 1; \
+	done < $(RESET_PAIR)/planted.txt
 	for design in reset_edge_pair reset_edge_copy; do \
 	  yosys -q -p "read_slang rtl/common/reset_sync.sv tests/cases/$$design.sv --top $$design; \
 	    synth_ecp5 -top $$design -nowidelut -json $(RESET_PAIR)/$$design.json" || exit 1; \
@@ -128,7 +132,7 @@ reset-data-check-negative: $(SYN)/ngauruhoe.json
 	! python3 scripts/reset_data_check.py $(RESET_PAIR)/reset_edge_pair.json > $(RESET_PAIR)/reset_edge_pair.out
 	grep -q "sampled as data by a cell that also reads another" $(RESET_PAIR)/reset_edge_pair.out
 	python3 scripts/reset_data_check.py $(RESET_PAIR)/reset_edge_copy.json > $(RESET_PAIR)/reset_edge_copy.out
-	@echo "reset-data-check-negative: planted reset found on $$(cat $(RESET_PAIR)/planted.txt), edge pair found, synchronized copy passed"
+	@echo "reset-data-check-negative: planted resets found on $$(paste -s -d ' ' $(RESET_PAIR)/planted.txt), edge pair found, synchronized copy passed"
 
 # The regions of flow/floorplan.py, placed without routing. The seeds of make full stay on the static
 # placer without regions, because the heap placement of the regions did not route within the time of a

@@ -3,9 +3,11 @@ import collections, json, sys
 
 from reset_data_check import netlist, samplers
 
-# Writes a copy of a synthesized netlist in which the output of one reset synchronizer that nothing
-# samples as data drives the clock enable of two flops of its own clock that have no reset, and prints
-# that output's net name.
+# Writes a copy of a synthesized netlist in which two reset synchronizer outputs that nothing samples
+# as data each drive the clock enable of two flops of their own clock that have no reset. The first
+# pair loads while the reset is asserted and the second pair holds, and the two outputs' net names are
+# printed, one a line.
+KINDS = ("CE", "INV")
 
 
 def main(path, planted):
@@ -18,19 +20,25 @@ def main(path, planted):
                 and all(isinstance(bit, str) for bit in pins.get("LSR", ["0"])):
             clocked[cell["connections"]["CLK"][0]].append(name)
 
+    chosen = []
     for name, bit in sorted(outputs.items()):
-        if samplers(cells, loads, bit)[0]:
+        if len(chosen) == len(KINDS):
+            break
+        clock = cells[name]["connections"]["CLK"][0]
+        if samplers(cells, loads, bit)[0] or len(clocked[clock]) < 2:
             continue
-        victims = clocked[cells[name]["connections"]["CLK"][0]][:2]
-        if len(victims) < 2:
-            continue
-        for victim in victims:
+        mode = KINDS[len(chosen)]
+        for victim in clocked[clock][:2]:
             cells[victim]["connections"]["CE"] = [bit]
-        json.dump(design, open(planted, "w"))
-        print(labels.get(bit, name))
-        return 0
-    print(f"plant_reset_data: no reset synchronizer in {path} with two flops of its clock to plant on")
-    return 1
+            cells[victim]["parameters"]["CEMUX"] = mode
+        del clocked[clock][:2]
+        chosen.append(labels.get(bit, name))
+    if len(chosen) < len(KINDS):
+        print(f"plant_reset_data: fewer than {len(KINDS)} reset synchronizers in {path} to plant on")
+        return 1
+    json.dump(design, open(planted, "w"))
+    print("\n".join(chosen))
+    return 0
 
 
 if __name__ == "__main__":

@@ -3,7 +3,8 @@ module reset_edge_copy (
   input  logic board_reset,
   input  logic reset_in,
   input  logic clear,
-  output logic lost
+  output logic lost,
+  output logic [3:0] count
 );
 
   logic reset_core, seen;
@@ -23,6 +24,12 @@ module reset_edge_copy (
       if (copy[1] && !seen) lost <= 1'b1;
       else if (clear)   lost <= 1'b0;
     end
+  end
+
+  // cleared while reset_core is asserted, whichever edge saw it first
+  always_ff @(posedge clk) begin
+    if (reset_core) count <= '0;
+    else            count <= count + 1'b1;
   end
 
 endmodule

@@ -8,6 +8,9 @@ and its negative take about 3 s and 10 s once the netlist exists.
 make synth reset-data-check reset-data-check-negative
 ```
 
+The netlist of the merge acc1ec5, whose RTL differs from d120001 only in a
+comment, gives the same figures.
+
 The check was written for the sram_clk reset in core_clk. sram_reset_core
 (rtl/engine/sram_ctrl.sv) comes from reset_sync sram_reset_to_core and is
 sampled straight into sram_reset_seen and, through a LUT, into sram_lost,
@@ -49,9 +52,10 @@ leaves the check failing on the global and lane resets.
 
 | Input | Expected | Result |
 |---|---|---|
-| netlist copy, chip.lane[0].tx_reset_sync.reset_out on the clock enable of two tx_clk flops without reset | fail, naming that output | failed, 2 cells |
+| netlist copy, chip.lane[0].tx_reset_sync.reset_out on the clock enable of two tx_clk flops without reset, loading while it is asserted | fail, naming that output | failed, 2 cells |
+| the same copy, the output of lane 0's core_into_tx on two more such flops, holding while it is asserted | fail, naming that output | failed, 2 cells, both held |
 | tests/cases/reset_edge_pair.sv, the sram_ctrl pattern alone | fail on one cell that reads another | failed |
-| tests/cases/reset_edge_copy.sv, the edge found from a copy synchronized by two flops | pass | passed |
+| tests/cases/reset_edge_copy.sv, the edge found from a copy synchronized by two flops and a four-bit counter cleared synchronously | pass | passed, 5 cells take it as a reset |
 
 ## Not checked
 

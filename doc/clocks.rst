@@ -165,9 +165,9 @@ LUTs with the reset asserted, and sorts every cell reached.
      - any other, including a flop whose enable the reset turns off, so that it holds whatever it had
        at the edge
 
-The check fails on a synchronizer output with two data uses, or with one that
-reads the output of another cell that the reset reaches, and on a cell type
-that it cannot pass. ``make reset-data-check-negative`` runs it on a copy of
+The check fails on a synchronizer output with two data uses, or with one data
+use that also reads the output of a cell that takes the same reset as a
+synchronous reset or enable, and on a cell type that it cannot pass. ``make reset-data-check-negative`` runs it on a copy of
 the netlist in which two synchronizer outputs each drive the clock enable of
 two flops without reset, one pair loading and one holding while the reset is
 asserted, and on the rising edge found from the reset itself

@@ -2316,8 +2316,11 @@ more than the limit (seed 1, commit 60280c1). ``key_before_fcs`` and
 ``export_back_to_back`` fail for the same faults as with the one-cycle engine
 (13 records and EXPORT_LOST 11), and ``runts`` fails on ``order_pick``
 because the lane looks up runts whose key runs into their FCS. These four are
-listed in tests/cases/tb_pipe_known_failures.txt. SMOKE_RESULTS With seeds 2
-and 3 ``export_back_to_back`` kept 12 of 24 records as well. The cases below failed
+listed in tests/cases/tb_pipe_known_failures.txt. On commit 19b326f, the
+merge with main's meeting cases, ``make tb-smoke`` passed 43 of 52 cases with
+its nine listed misses, and ``make tb-smoke ENGINE=pipelined`` passed 45 with
+its seven, each with the planted faults caught. With seeds 2 and 3
+``export_back_to_back`` kept 12 of 24 records as well. The cases below failed
 for faults of the engine on earlier commits and pass since the ready queue of
 the new-flow unit (``preload_95``), the lookup that meets an age or delete lock
 (``cx_rst_waits_age``) and main's lane egress changes (``flood_all_ports``).

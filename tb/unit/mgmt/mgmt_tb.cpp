@@ -603,57 +603,62 @@ void test_export(Bench& b) {
     for (int w = 0; w < 5; w++) expect_eq(b, b.read(EXPORT_DATA_ADDR), 0x1000 + w, "single record");
 }
 
-// records on consecutive cycles, as two deletes a cycle apart give them
+// a record offered on every cycle is taken until the FIFO holds 204
 void test_export_back_to_back(Bench& b) {
     b.reset();
     b.run_cycles(300);
+    std::mt19937_64 random(13);
+    std::vector<std::vector<uint32_t>> taken;
+    std::vector<int> refused;
 
-    std::vector<std::vector<uint32_t>> accepted;
-    int lost = 0, offers = 0;
-    bool pushing = true;
-    b.before_edge.push_back([&] {
-        b.top->export_valid = 0;
-        if (!pushing) return;
-        b.check(bool(b.top->export_full) == (accepted.size() == 204),
-                "export_full with " + std::to_string(accepted.size()) + " records held");
-        std::vector<uint32_t> offered(5);
-        for (int w = 0; w < 5; w++) offered[w] = 0x10000 * offers + w;
-        offered[4] &= 0x3FFFF;
-        for (int w = 0; w < 5; w++) b.top->export_record[w] = offered[w];
-        b.top->export_valid = 1;
-        offers++;
-        if (b.top->export_full) lost++;
-        else accepted.push_back(offered);
-    });
-    b.run_cycles(240);
-    pushing = false;
-    b.run_cycles(300);
+    // offers count records on consecutive cycles and notes which were refused
+    auto offer = [&](int count) {
+        int offered = 0;
+        refused.clear();
+        b.before_edge.push_back([&] {
+            if (offered == count) {
+                b.top->export_valid = 0;
+                return;
+            }
+            std::vector<uint32_t> words(5);
+            for (auto& word : words) word = uint32_t(random());
+            words[4] &= 0x3FFFF;
+            for (int w = 0; w < 5; w++) b.top->export_record[w] = words[w];
+            b.top->export_valid = 1;
+            b.top->eval();
+            if (b.top->export_full) refused.push_back(offered);
+            else taken.push_back(words);
+            offered++;
+        });
+        b.run_cycles(count + 20);
+        b.before_edge.clear();
+    };
 
-    expect_eq(b, accepted.size(), 204, "records taken on consecutive cycles");
-    expect_eq(b, b.read(EXPORT_LOST_ADDR), uint32_t(lost), "EXPORT_LOST");
-    expect_eq(b, lost, offers - 204, "records lost");
+    // fill from empty, one more than fits
+    offer(205);
+    b.check(refused.size() == 1 && refused[0] == 204,
+            std::to_string(refused.size()) + " records refused, the first at " +
+                std::to_string(refused.empty() ? -1 : refused[0]) + ", expected only record 204");
+    expect_eq(b, taken.size(), 204, "records taken on consecutive cycles");
+    uint32_t status = b.read(EXPORT_STATUS_ADDR);
+    expect_eq(b, status & 0xFF, 204, "EXPORT_STATUS.RECORDS after the run");
+    expect_eq(b, (status >> EXPORT_STATUS_FULL_LSB) & 1, 1, "EXPORT_STATUS.FULL at 204 records");
+    expect_eq(b, b.read(EXPORT_LOST_ADDR), 1, "EXPORT_LOST after one refused record");
 
-    // one record read leaves room for exactly one of two back-to-back records
-    for (int w = 0; w < 5; w++) expect_eq(b, b.read(EXPORT_DATA_ADDR), accepted[0][w], "first record");
-    b.before_edge.clear();
-    b.to_cycle_start();
-    b.check(!b.top->export_full, "export_full with 203 records");
-    for (int pair = 0; pair < 2; pair++) {
-        for (int w = 0; w < 5; w++) b.top->export_record[w] = 0xA000 + 16 * pair + w;
-        b.top->export_valid = 1;
-        b.run_cycles(1);
-    }
-    b.top->export_valid = 0;
-    b.run_cycles(300);
-    expect_eq(b, b.read(EXPORT_LOST_ADDR), uint32_t(lost + 1), "EXPORT_LOST after the pair");
-    expect_eq(b, b.read(EXPORT_STATUS_ADDR) & 0xFF, 204, "EXPORT_STATUS.RECORDS after the pair");
+    // one record read makes room for exactly one
+    for (int w = 0; w < 5; w++) expect_eq(b, b.read(EXPORT_DATA_ADDR), taken[0][w], "record 0 word " + std::to_string(w));
+    taken.erase(taken.begin());
+    b.run_cycles(10);
+    offer(2);
+    b.check(refused.size() == 1 && refused[0] == 1, "after one record read, the next must be taken and the one after refused");
+    expect_eq(b, b.read(EXPORT_LOST_ADDR), 2, "EXPORT_LOST after the second refusal");
 
-    for (size_t r = 1; r < accepted.size(); r++)
+    // every record taken reads back whole and in order
+    for (size_t r = 0; r < taken.size(); r++)
         for (int w = 0; w < 5; w++)
-            expect_eq(b, b.read(EXPORT_DATA_ADDR), accepted[r][w],
-                      "record " + std::to_string(r) + " word " + std::to_string(w));
-    for (int w = 0; w < 5; w++) expect_eq(b, b.read(EXPORT_DATA_ADDR), 0xA000 + w, "record of the pair");
-    expect_eq(b, b.read(EXPORT_DATA_ADDR), 0, "EXPORT_DATA when empty");
+            expect_eq(b, b.read(EXPORT_DATA_ADDR), taken[r][w],
+                      "record " + std::to_string(r + 1) + " word " + std::to_string(w));
+    expect_eq(b, b.read(EXPORT_STATUS_ADDR), 0, "EXPORT_STATUS when drained");
 }
 
 void test_counters(Bench& b) {

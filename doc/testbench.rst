@@ -2259,11 +2259,6 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
        5 and 5, RX_MALFORMED 0).
      - lane_parser raises key_done when the word with the last key byte arrives, and lane_ingress pushes
        the lookup then, although the FCS comes in as ordinary data words.
-   * - ``export_back_to_back``
-     - RST_DELETES 24, but 12 records in the FIFO and EXPORT_LOST 12 on commit aca6d5d, with the two RSTs
-       of a round ending 0.1 to 10.4 half core cycles apart.
-     - mgmt_export_fifo reports full during the five cycles in which it writes a record, and a delete in
-       those cycles is counted as lost.
 
 With the pipelined engine the three cases below fail on commit 99ad315 and are
 listed in tests/cases/tb_pipe_known_failures.txt. Each passes with the
@@ -2324,7 +2319,11 @@ listed in tests/cases/tb_pipe_known_failures.txt. On commit 19b326f, the
 merge with main's meeting cases, ``make tb-smoke`` passed 43 of 52 cases with
 its nine listed misses, and ``make tb-smoke ENGINE=pipelined`` passed 45 with
 its seven, each with the planted faults caught. With seeds 2 and 3
-``export_back_to_back`` kept 12 of 24 records as well. The cases below failed
+``export_back_to_back`` kept 12 of 24 records as well, because mgmt_export_fifo
+reported full during the five cycles in which it wrote a record. On commit
+4c36184, where the FIFO takes a whole record in one cycle, the case keeps 24
+of 24 records with EXPORT_LOST 0 on both engines (seed 1), and it is no longer
+listed. The cases below failed
 for faults of the engine on earlier commits and pass since the ready queue of
 the new-flow unit (``preload_95``), the lookup that meets an age or delete lock
 (``cx_rst_waits_age``) and main's lane egress changes (``flood_all_ports``).

@@ -142,6 +142,5 @@ engine, and release 1.0 is not made.
 | Equivalence of two restructured units undecided | the bounded equivalence check of pending_classify and of rgmii_tx against their previous forms did not finish; both rest on their testbenches and on a random co-simulation of pending_classify (2 million cycles, no difference) | runs/ooc-units.md, runs/short-paths.md |
 | FIFO RAM output register enable | the 512 x 36 FIFOs drive OCEB only and tie OCEA high, which matches how nextpnr handles the 36-bit RAM, unchecked on hardware | rtl/common/async_fifo.sv |
 | Key bytes taken from the FCS | the lane completes a key when the word with its last key byte arrives, although the FCS comes in as ordinary data words, so a frame whose key would need an FCS byte is looked up instead of being counted as malformed | key_before_fcs on both engines, runts on the pipelined chip and lane-test are listed misses (tests/cases/tb_known_failures.txt, tests/cases/tb_pipe_known_failures.txt, tests/known_checks.txt) |
-| Export records lost when two deletes come within five cycles | the export FIFO reports full while it writes the five words of a record | export_back_to_back keeps 12 of 24 records (13 with the pipelined engine), and mgmt-test's export_back_to_back refuses 170 of 205 back-to-back records, both listed misses |
-| Resets sampled as data | sram_reset_core is sampled by sram_reset_seen and by sram_lost, which reads that copy, so a rise between their setup times loses the takeover, and the global and lane resets reach the enables of registers that hold while they are asserted, which was not judged | reset-data-check fails on 10 of 35 synchronizers, a listed miss (runs/reset-data-check.md) |
+| Resets sampled as data | the global and lane resets reach registers that hold or load while they are asserted (6,664 and 82 cells), and whether a held value still matters after the reset was not judged. The sram_clk reset passes, because its rise reaches core_clk through two flops | reset-data-check fails on 9 of 35 synchronizers, a listed miss (runs/reset-data-check.md) |
 | Not run yet | release 1.0 from a clean checkout, release 2 closure, the bitstream on hardware | |

@@ -64,3 +64,29 @@ placement changes is not seen. Carry chains, distributed RAM outputs and
 block RAM outputs are taken as unknown when the LUTs are evaluated, so a
 synchronous reset that passes through a carry chain counts as data. Only
 reset_sync outputs are followed, not other asynchronously asserted nets.
+
+## After the sram_ctrl change, commit 4c36184
+
+sram_reset_to_core now drives only the sync_bit sram_reset_copy, and the edge
+detect, ready, command_ready and the core halves of the SRAM FIFOs take that
+copy. The check was run on the netlist of `make pack` for commit 7117432,
+whose RTL is that of 4c36184, so the netlist was not made again.
+
+```
+chip.sram.sram_reset_to_core.reset_out: sampled as data by 0 cells (0 of them held while it is asserted), a reset or enable of 1 more
+chip.core_reset_sync.reset_out: sampled as data by 6664 cells (6649 of them held while it is asserted), a reset or enable of 1368 more
+chip.lane[0].core_reset_sync.reset_out: sampled as data by 82 cells (13 of them held while it is asserted)
+reset_data_check: 35 reset synchronizers, 9 errors
+```
+
+| Synchronizer output | d120001 | 4c36184 |
+|---|---|---|
+| chip.sram.sram_reset_to_core.reset_out | 9 data cells, fails | 0 data cells, passes |
+| chip.core_reset_sync.reset_out | 6,664, fails | 6,664, fails |
+| chip.lane[n].core_reset_sync.reset_out, each of 8 | 82, fails | 82, fails |
+| errors of 35 | 10 | 9 |
+
+The global and lane resets were left as they are. Their cells are registers
+held or loaded under a reset that clears the whole chip, with no edge detect,
+seen flag or handshake taken from the reset. reset-data-check-negative was
+not run on this netlist.

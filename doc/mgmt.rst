@@ -93,12 +93,12 @@ EXPORT_LOST also counts records that arrive with ``export_valid`` while
 Flow export
 -----------
 
-The export FIFO holds 1,024 words of 32 bits in two EBRs. A record
-(``export_t``) is written as five words over five cycles, and the host sees it
-only once its last word is written. ``export_full`` is set while a record is
-being written and while fewer than five words are free, so the FIFO holds at
-most 204 records. A record that arrives while ``export_full`` is set is dropped
-and counted. The host reads a record with five reads of EXPORT_DATA.
+The export FIFO holds up to 204 records. A record (``export_t``, 146 bits) is
+written whole in the cycle it arrives, into one row of a RAM of 256 rows in five
+EBRs, so records offered on consecutive cycles are all taken while there is
+room. ``export_full`` is set only while the FIFO holds 204 records. A record
+that arrives while ``export_full`` is set is dropped and counted. The host reads
+a record with five reads of EXPORT_DATA.
 
 .. list-table::
    :header-rows: 1
@@ -266,6 +266,8 @@ CS# is high.
      - writes and reads on both buses against a clause 22 PHY model with output delays of 0 and 22 core cycles, MDC period and duty, no contention
    * - export
      - FIFO full at 204 records, EXPORT_LOST including the engine strobe, data order over five reads, empty reads
+   * - export_back_to_back
+     - a record offered on every cycle from empty is taken until 204 are held and the next is refused, one record read makes room for exactly one more, EXPORT_LOST counts each refusal, every record taken reads back in order
    * - counters
      - all 180 counters against random events, a strobe held for 150 cycles, TX_UNDERRUNS of one port with its strobe held for 600 cycles, lookups on every cycle, reads during traffic, clearing by reset
    * - tick
@@ -283,7 +285,7 @@ named with it. It takes about ten CPU minutes and is not part of
 ``mgmt-test``.
 
 ``make mgmt-pnr`` synthesizes the unit alone and places and routes it out of
-context at 100 MHz. The run gave the figures below (Yosys 0.69,
+context at 100 MHz. The run on commit 1ef3921 gave the figures below (Yosys 0.69,
 ``synth_ecp5 -nowidelut``, nextpnr-ecp5 on LFE5U-85F grade 7).
 
 .. list-table::
@@ -292,22 +294,23 @@ context at 100 MHz. The run gave the figures below (Yosys 0.69,
    * - Resource
      - Used
    * - LUT4
-     - 2,563
+     - 2,594
    * - CCU2C
-     - 894
+     - 883
    * - logic cells placed (TRELLIS_COMB)
-     - 5,169
+     - 5,174
    * - flip-flops
-     - 2,926
+     - 3,041
    * - DP16KD
-     - 3
+     - 6
    * - Fmax of core_clk
-     - 101.5 MHz
+     - 102.7 MHz
 
-Seeds 2 and 3 gave 103.8 and 100.4 MHz. The critical path runs from the
+Seeds 2 and 3 gave 106.6 and 103.3 MHz. The critical path runs from the
 statistics EBR output through the difference of a flush to the write
 register. The statistics block accounts for about 3,200 of the LUTs, mostly the
-180 pending counters and the scan multiplexer. The estimate for aging, statistics,
+180 pending counters and the scan multiplexer. The export FIFO takes five of
+the six EBRs. The estimate for aging, statistics,
 export and the register bus was 3,000 LUTs.
 
 Ports

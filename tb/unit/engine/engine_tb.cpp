@@ -2527,6 +2527,8 @@ void case_flood(uint64_t seed)
                 name, flood_frames, flood_new, flood_cap, worst[1], worst[0]);
 }
 
+#include "cadence_cases.hpp"
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -2562,6 +2564,7 @@ int main(int argc, char** argv)
         {"moved-retry", [&] { case_moved_retry(seed + 26); }},
         {"new-flow-flood", [&] { case_flood(seed + 27); }},
         {"shared-rate", [&] { case_shared_rate(seed + 40); }},
+        {"hold-room", [&] { case_hold_room(seed + 41); }},
         {"flows-permit", [&] { case_flows(seed + 8, 24, 60000, ~0ull, "flows-permit"); }},
         {"flows-deny", [&] { case_flows(seed + 9, 24, 60000, 0x2, "flows-deny"); }},
         {"flows-epoch", [&] { case_flows(seed + 10, 24, 60000, 0x2, "flows-epoch", 0.0002); }},

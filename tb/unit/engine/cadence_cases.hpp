@@ -1,0 +1,164 @@
+// Cases of two undecided lookups per lane, included by engine_tb.cpp inside its namespace
+
+// a flow behind a false positive: a colliding key at position 0 of the primary bucket and the flow
+// at position 1, both written straight into the SRAM model and the filter
+struct Shadowed {
+    ngh::FlowKey key;
+    uint32_t slot = 0;
+};
+
+Shadowed place_behind(Bench& b, const KeySolver& solver, std::set<uint32_t>& buckets, int pair, uint8_t protocol,
+                      const ngh::FlowState& state, int ahead = 1)
+{
+    uint32_t bucket;
+    do
+        bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+    while (!buckets.insert(bucket).second);
+    uint16_t fp = uint16_t(b.between(1, 4095));
+    ngh::FlowKey behind;
+    for (int position = 0; position <= ahead; position++) {
+        ngh::FlowRecord record;
+        record.key = solver.solve(b.random, pair, protocol, bucket, fp);
+        record.state.permit = true;
+        record.state.tcp_state = ngh::ST_EST;
+        if (position == ahead) {
+            behind = record.key;
+            record.state = state;
+        }
+        uint32_t slot = ngh::slot_index(bucket, uint32_t(position));
+        b.sram.memory[slot] = record.to_words();
+        b.shadow[slot] = fp;
+        b.set_filter_fp(slot, fp);
+    }
+    return {behind, ngh::slot_index(bucket, uint32_t(ahead))};
+}
+
+// the state behind a stall, for the report of a failing case
+void dump_stall(Bench& b, const char* name)
+{
+    auto* r = b.root();
+    std::printf("%s: room %d, allow_end %02x, end_valid %02x, end_ready %02x, place_free %02x, request_valid %02x, "
+                "replay %d..%d, writes %d, reads %d, steps %d, releases %d, returns %d\n",
+                name, int(r->flow_engine__DOT__protocol__DOT__room), int(r->flow_engine__DOT__protocol__DOT__allow_end),
+                int(r->flow_engine__DOT__end_valid), int(r->flow_engine__DOT__end_ready), int(r->flow_engine__DOT__place_free),
+                int(r->flow_engine__DOT__request_valid), int(r->flow_engine__DOT__protocol__DOT__replay_head),
+                int(r->flow_engine__DOT__protocol__DOT__replay_tail), int(r->flow_engine__DOT__protocol__DOT__write_used),
+                int(r->flow_engine__DOT__protocol__DOT__read_used), int(r->flow_engine__DOT__protocol__DOT__step_used),
+                int(r->flow_engine__DOT__protocol__DOT__release_used), int(r->flow_engine__DOT__protocol__DOT__return_used));
+    for (int e = 0; e < 16; e++) {
+        if (!(r->flow_engine__DOT__protocol__DOT__fl_valid >> e & 1))
+            continue;
+        std::printf("  entry %2d: slot %05llx lock %d image %d writes %d users %d holder lane %d tag %d\n", e,
+                    (unsigned long long)get_bits(r->flow_engine__DOT__protocol__DOT__fl_slot.data(), 16 * e, 16),
+                    int(r->flow_engine__DOT__protocol__DOT__fl_lock >> (3 * e) & 7),
+                    int(r->flow_engine__DOT__protocol__DOT__fl_image_valid >> e & 1),
+                    int(r->flow_engine__DOT__protocol__DOT__fl_writes >> (2 * e) & 3),
+                    int(get_bits(r->flow_engine__DOT__protocol__DOT__fl_users.data(), 5 * e, 5)),
+                    int(r->flow_engine__DOT__protocol__DOT__fl_hold_lane >> (3 * e) & 7),
+                    int(get_bits(r->flow_engine__DOT__protocol__DOT__fl_hold_tag.data(), 7 * e, 7)));
+    }
+    for (int c = 0; c < 16; c++) {
+        int stage = int(r->flow_engine__DOT__protocol__DOT__ctx_stage >> (2 * c) & 3);
+        if (!stage)
+            continue;
+        std::printf("  context %2d: stage %d lane %d tag %d placed %d answered %d event %d parked %d woken %d wait %d "
+                    "before %04llx\n", c, stage, int(r->flow_engine__DOT__protocol__DOT__ctx_lane >> (3 * c) & 7),
+                    int(get_bits(r->flow_engine__DOT__protocol__DOT__ctx_tag.data(), 7 * c, 7)),
+                    int(r->flow_engine__DOT__protocol__DOT__ctx_placed >> c & 1),
+                    int(r->flow_engine__DOT__protocol__DOT__ctx_answered >> c & 1),
+                    int(r->flow_engine__DOT__protocol__DOT__ctx_event >> c & 1),
+                    int(r->flow_engine__DOT__protocol__DOT__ctx_parked >> c & 1),
+                    int(r->flow_engine__DOT__protocol__DOT__ctx_woken >> c & 1),
+                    int(r->flow_engine__DOT__protocol__DOT__ctx_wait >> (4 * c) & 15),
+                    (unsigned long long)get_bits(r->flow_engine__DOT__protocol__DOT__ctx_before.data(), 16 * c, 16));
+    }
+}
+
+int in_flight(Bench& b) { return __builtin_popcount(b.root()->flow_engine__DOT__protocol__DOT__fl_valid); }
+
+// Every lane at 64-byte line rate, each frame the first from the answering side of its own
+// unestablished UDP flow, and each flow behind a false positive, so that a lane's lookup is still
+// undecided when the next one arrives. Every frame must get V_FWD_HIT and move its flow to EST.
+// Returns false when the lanes stop.
+bool hold_room_run(uint64_t seed, int stagger, int latency, bool report)
+{
+    const char* name = "hold-room";
+    constexpr uint64_t FRAME_CYCLES = 50;
+    constexpr int FRAMES = 24;
+    Bench b(seed);
+    fixed_latencies(b, 20);
+    b.sram.latency_min = b.sram.latency_max = latency;
+    b.reset();
+    b.wait_ready(CLEAR_CYCLES + 100);
+    ngh::FlowHash hash(b.config.hash_seed);
+    KeySolver solver(hash);
+    std::set<uint32_t> buckets;
+    Tally tally;
+    Lanes lanes{b};
+
+    std::array<std::vector<Shadowed>, ngh::PORTS> flows;
+    for (int lane = 0; lane < ngh::PORTS; lane++)
+        for (int frame = 0; frame < FRAMES; frame++) {
+            ngh::FlowState state;
+            state.permit = true;
+            state.tcp_state = ngh::ST_NEW;
+            state.opener = uint8_t(1 - (lane & 1));
+            flows[size_t(lane)].push_back(place_behind(b, solver, buckets, lane / 2, ngh::PROTO_UDP, state));
+        }
+
+    struct Sent {
+        int lane;
+        Message message;
+    };
+    std::vector<Sent> sent;
+    int most = 0;
+    b.before_edge = [&] { check_port_a(b); };
+    b.after_edge = [&] {
+        tally.sample(b);
+        most = std::max(most, in_flight(b));
+    };
+    for (uint64_t i = 0; i < FRAMES * FRAME_CYCLES; i++) {
+        for (int lane = 0; lane < ngh::PORTS; lane++)
+            if ((i + uint64_t(lane * stagger)) % FRAME_CYCLES == 0) {
+                const Shadowed& flow = flows[size_t(lane)][i / FRAME_CYCLES];
+                Message message = lanes.lookup(lane, flow.key);
+                lanes.end(lane, message, true);
+                sent.push_back({lane, message});
+            }
+        b.step();
+    }
+    settle(b, 2000, 20000);
+
+    int wrong = 0;
+    for (const Sent& frame : sent)
+        wrong += tally.single(frame.lane, frame.message) != ngh::V_FWD_HIT;
+    int established = 0;
+    for (const auto& lane : flows)
+        for (const Shadowed& flow : lane)
+            established += ngh::FlowRecord::from_words(b.sram.memory[flow.slot]).state.tcp_state == ngh::ST_EST;
+    size_t waiting = 0;
+    for (auto& lane : b.flits)
+        waiting += lane.size();
+    bool stopped = wrong || waiting || established != ngh::PORTS * FRAMES;
+    if (stopped && report) {
+        std::printf("%s: lanes %d cycles apart, SRAM latency %d: %zu frames, %d without one V_FWD_HIT, %d of %d flows "
+                    "established, %zu flits not taken, at most %d in-flight entries, %d left\n",
+                    name, stagger, latency, sent.size(), wrong, established, ngh::PORTS * FRAMES, waiting, most,
+                    in_flight(b));
+        dump_stall(b, name);
+    }
+    return !stopped;
+}
+
+void case_hold_room(uint64_t seed)
+{
+    int runs = 0, stopped = 0;
+    for (int stagger = 0; stagger < 4; stagger++)
+        for (int latency = 14; latency <= 24; latency += 2) {
+            bool ok = hold_room_run(seed, stagger, latency, stopped == 0);
+            runs++;
+            stopped += !ok;
+        }
+    std::printf("hold-room: %d of %d runs stopped\n", stopped, runs);
+    checks.check(stopped == 0, "hold-room", "%d of %d runs stopped with frames unanswered", stopped, runs);
+}

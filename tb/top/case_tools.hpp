@@ -66,5 +66,6 @@ std::vector<Case> flow_cases();
 std::vector<Case> protocol_cases();
 std::vector<Case> preload_cases();
 std::vector<Case> rate_cases();
+std::vector<Case> cadence_cases();
 
 }  // namespace tb

@@ -1029,7 +1029,7 @@ const std::vector<Case>& all_cases() {
     };
     static const std::vector<Case> every = [] {
         std::vector<Case> list = cases;
-        for (const std::vector<Case>& more : {flow_cases(), protocol_cases(), preload_cases(), rate_cases()})
+        for (const std::vector<Case>& more : {flow_cases(), protocol_cases(), preload_cases(), rate_cases(), cadence_cases()})
             list.insert(list.end(), more.begin(), more.end());
         return list;
     }();

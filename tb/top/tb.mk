@@ -1,5 +1,5 @@
 TB_SRCS    := $(addprefix tb/top/,sim.cpp frames.cpp rgmii.cpp sram.cpp spi.cpp scoreboard.cpp bench.cpp cases.cpp \
-              cases_flow.cpp cases_protocol.cpp cases_preload.cpp cases_rate.cpp main.cpp)
+              cases_flow.cpp cases_protocol.cpp cases_preload.cpp cases_rate.cpp cases_cadence.cpp main.cpp)
 TB_HEADERS := $(wildcard tb/top/*.hpp model/include/*.hpp model/src/*.cpp) tb/include/ngh_regs.h
 TB_PARTS   := $(addprefix tb/top/,sim.cpp frames.cpp rgmii.cpp sram.cpp spi.cpp)
 TB_PIN_SRCS := $(TB_SRCS) tb/top/observe_none.cpp tb/top/backdoor_none.cpp

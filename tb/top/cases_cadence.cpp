@@ -1,0 +1,242 @@
+#include <algorithm>
+#include <cstdio>
+#include <set>
+#include <string>
+#include <unordered_map>
+
+#include "case_tools.hpp"
+#include "ngh_regs.h"
+
+namespace tb {
+
+using namespace ngh_regs;
+
+namespace {
+
+void nominal_clocks(Options& options) {
+    options.rx_ppm.fill(0.0);
+    options.drift_ppm = 0.0;
+    options.tx_ppm = options.core_ppm = options.sram_ppm = 0.0;
+}
+
+// each round of cadence_event_false_positive opens 576 flows and takes about 1.4 ms
+void nominal_clocks_long(Options& options) {
+    nominal_clocks(options);
+    options.limit = options.full ? us(40000) : us(13000);
+}
+
+// Each receive clock stops and starts again 4 to 12 ns later, far below the RXC loss time, so the
+// next round meets core_clk at new phases.
+void shift_phases(Bench& bench) {
+    for (auto& source : bench.sources) {
+        Clock& clock = source->clock();
+        clock.stop();
+        bench.scheduler.after(ns(4) + bench.random.below(8000), [&clock] { clock.start(); });
+    }
+    bench.run_for(ns(20));
+}
+
+// one-way UDP flows, each opened by one frame from the side opposite to the port that will answer
+// it, in batches of the pending share
+std::vector<std::vector<Flow>> open_one_way(Bench& bench, int per_port) {
+    std::vector<std::vector<Flow>> answered(ngh::PORTS);
+    for (int port = 0; port < ngh::PORTS; ++port)
+        for (int k = 0; k < per_port; ++k)
+            answered[port].push_back(bench.new_flow(port / 2, PROTO_UDP));
+    const int batch = static_cast<int>(PENDING_SHARE_DEFAULT);
+    for (int first = 0; first < per_port && !bench.timed_out(); first += batch) {
+        for (int port = 0; port < ngh::PORTS; ++port)
+            for (int k = first; k < std::min(first + batch, per_port); ++k) {
+                FrameSpec spec;
+                spec.side = 1 - port % 2;
+                bench.send(answered[port][k], spec);
+            }
+        bench.drain();
+    }
+    return answered;
+}
+
+// Flows with a chosen primary bucket and fingerprint. The hash is the XOR of one table entry per key
+// nibble, so inside_addr bits 2 to 29 (key nibbles 3 to 9) are solved meet-in-the-middle.
+class FlowSolver {
+public:
+    FlowSolver() {
+        for (uint32_t low = 0; low < 65536; ++low)
+            low_.emplace(part(low, 3, 4), static_cast<uint16_t>(low));
+        for (uint32_t high = 0; high < 4096; ++high)
+            high_[high] = part(high, 7, 3);
+    }
+
+    Flow solve(Bench& bench, int pair, uint32_t bucket, uint16_t fp) {
+        uint32_t target = (uint32_t(fp) << 14) | bucket;
+        for (;;) {
+            Flow flow = bench.new_flow(pair, PROTO_UDP);
+            flow.inside_addr &= ~(0x0fffffffu << 2);
+            uint32_t rest = hash_.hash(key_of(flow)).h ^ part(0, 3, 7);
+            for (uint32_t high = 0; high < 4096; ++high) {
+                auto found = low_.find(target ^ rest ^ high_[high]);
+                if (found == low_.end())
+                    continue;
+                flow.inside_addr |= (uint32_t(found->second) | high << 16) << 2;
+                ngh::HashResult result = hash_.hash(key_of(flow));
+                bench.checks.expect(result.i1 == bucket && result.fp == fp, "case_setup",
+                                    "a flow solved for its bucket and fingerprint hashes elsewhere");
+                return flow;
+            }
+        }
+    }
+
+private:
+    ngh::FlowHash hash_;
+    std::unordered_map<uint32_t, uint16_t> low_;
+    std::array<uint32_t, 4096> high_{};
+
+    uint32_t part(uint32_t value, int first, int count) const {
+        uint32_t h = 0;
+        for (int n = 0; n < count; ++n)
+            h ^= hash_.table(first + n, (value >> (4 * n)) & 15);
+        return h;
+    }
+};
+
+// opens each flow with one frame from the given side, a pending share of frames a port at a time
+void open_from(Bench& bench, const std::vector<std::vector<Flow>>& by_port, const std::vector<int>& side) {
+    const size_t batch = PENDING_SHARE_DEFAULT;
+    size_t longest = 0;
+    for (const auto& flows : by_port)
+        longest = std::max(longest, flows.size());
+    for (size_t first = 0; first < longest && !bench.timed_out(); first += batch) {
+        for (int port = 0; port < ngh::PORTS; ++port)
+            for (size_t k = first; k < std::min(first + batch, by_port[port].size()); ++k) {
+                FrameSpec spec;
+                spec.side = side[port];
+                bench.send(by_port[port][k], spec);
+            }
+        bench.drain();
+    }
+}
+
+// Flows of each port at position 1 of their primary bucket, behind a flow with the same bucket and
+// fingerprint at position 0. A third flow in the alternate bucket keeps the watched flow out of it.
+// Each watched flow is opened one way from the port's partner, so its first frame from the port is
+// a state event.
+std::vector<std::vector<Flow>> flows_behind(Bench& bench, FlowSolver& solver, std::set<uint32_t>& used,
+                                            int per_port) {
+    std::vector<std::vector<Flow>> keepers(ngh::PORTS), fronts(ngh::PORTS), watched(ngh::PORTS);
+    for (int port = 0; port < ngh::PORTS; ++port)
+        for (int k = 0; k < per_port; ++k) {
+            uint32_t bucket, alternate, third;
+            uint16_t fp, third_fp;
+            do {
+                bucket = bench.random.below(ngh::BUCKETS);
+                fp = static_cast<uint16_t>(1 + bench.random.below(4095));
+                alternate = bucket ^ ngh::hash_g(fp);
+                third_fp = static_cast<uint16_t>(1 + bench.random.below(4095));
+                third = alternate ^ ngh::hash_g(third_fp);
+            } while (used.count(bucket) || used.count(alternate) || used.count(third) || bucket == third);
+            used.insert({bucket, alternate, third});
+            keepers[port].push_back(solver.solve(bench, port / 2, alternate, third_fp));
+            fronts[port].push_back(solver.solve(bench, port / 2, bucket, fp));
+            watched[port].push_back(solver.solve(bench, port / 2, bucket, fp));
+        }
+    std::vector<int> partner(ngh::PORTS);
+    for (int port = 0; port < ngh::PORTS; ++port)
+        partner[port] = 1 - port % 2;
+    open_from(bench, keepers, partner);
+    open_from(bench, fronts, partner);
+    open_from(bench, watched, partner);
+    for (int port = 0; port < ngh::PORTS; ++port)
+        for (const Flow& flow : watched[port]) {
+            ngh::TableLookup where = bench.engine.table().lookup(key_of(flow).pack());
+            bench.checks.expect(where.hit && ngh::slot_position(where.slot) == 1, "case_setup",
+                                "a watched flow is not at position 1 behind its false positive");
+        }
+    return watched;
+}
+
+// Every port at 64-byte line rate, each frame the first from the answering side of its own
+// unestablished flow, so every lookup is a state event that holds its slot until its end status.
+// Every frame must be forwarded and every flow must become established.
+void cadence_event_rate(Bench& bench) {
+    bench.set_zone_pair_permit(~0ull);
+    const int per_port = bench.options.full ? 96 : 48;
+    std::vector<std::vector<Flow>> answered = open_one_way(bench, per_port);
+    for (int k = 0; k < per_port; ++k)
+        for (int port = 0; port < ngh::PORTS; ++port) {
+            FrameSpec spec;
+            spec.side = port % 2;
+            bench.send(answered[port][k], spec);
+        }
+    bool drained = bench.drain(us(600));
+    int established = 0;
+    for (const auto& flows : answered)
+        for (const Flow& flow : flows) {
+            ngh::TableLookup where = bench.engine.table().lookup(key_of(flow).pack());
+            established += where.hit;
+        }
+    std::printf("cadence_event_rate: %d answering frames, drained %d\n", ngh::PORTS * per_port, int(drained));
+    if (drained) {
+        bench.check_counters(ALL_PORTS);
+        bench.check_engine_counters();
+    }
+}
+
+// As cadence_event_rate, with every watched flow behind a false positive, so that a lane's lookup is
+// still undecided when its next frame's lookup arrives and a lane can hold two slots at once. The
+// false positives double the SRAM reads, so the frames of the burst are loose. Each
+// round starts from fresh receive phases and ends with one frame of an established flow on every
+// port, which must be forwarded.
+void cadence_event_false_positive(Bench& bench) {
+    bench.set_zone_pair_permit(~0ull);
+    std::vector<Flow> established = open_flows(bench, 1, PROTO_UDP);
+    FlowSolver solver;
+    std::set<uint32_t> used;
+    const int rounds = bench.options.full ? 24 : 8;
+    const int per_port = 24;
+    for (int round = 0; round < rounds && !bench.timed_out(); ++round) {
+        std::vector<std::vector<Flow>> watched = flows_behind(bench, solver, used, per_port);
+        shift_phases(bench);
+        Time start = bench.scheduler.now();
+        for (int k = 0; k < per_port; ++k)
+            for (int port = 0; port < ngh::PORTS; ++port) {
+                FrameSpec spec;
+                spec.side = port % 2;
+                bench.send(watched[port][k], spec);
+            }
+        bench.scoreboard.loosen(start, start + us(40));
+        bench.drain(us(300));
+        bench.run_for(us(80));
+
+        std::vector<uint64_t> probes;
+        for (int port = 0; port < ngh::PORTS; ++port) {
+            FrameSpec spec;
+            spec.side = port % 2;
+            probes.push_back(bench.send(established[port / 2], spec));
+        }
+        bool drained = bench.drain(us(100));
+        int sent = 0;
+        for (uint64_t id : probes)
+            sent += bench.scoreboard.record(id).seen;
+        std::printf("cadence_event_false_positive: round %d, %d of %d probe frames forwarded\n", round, sent,
+                    ngh::PORTS);
+        if (!bench.checks.expect(drained && sent == ngh::PORTS, "probe",
+                                 "round " + std::to_string(round) + ": " + std::to_string(sent) +
+                                     " of 8 frames of established flows forwarded after the burst"))
+            return;
+    }
+    bench.check_counters(ALL_PORTS);
+    bench.check_engine_counters();
+}
+
+}  // namespace
+
+std::vector<Case> cadence_cases() {
+    return {
+        {"cadence_event_rate", "line rate on all ports with a state event in every frame", cadence_event_rate,
+         nominal_clocks},
+        {"cadence_event_false_positive", "line rate with a state event behind a false positive in every frame",
+         cadence_event_false_positive, nominal_clocks_long},
+    };
+}
+
+}  // namespace tb

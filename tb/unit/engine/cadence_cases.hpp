@@ -162,3 +162,128 @@ void case_hold_room(uint64_t seed)
     std::printf("hold-room: %d of %d runs stopped\n", stopped, runs);
     checks.check(stopped == 0, "hold-room", "%d of %d runs stopped with frames unanswered", stopped, runs);
 }
+
+// An answering FIN meets the opener's FIN hold, is answered from the image, and its state change goes
+// round. The opener's end status releases the hold, and the answerer's next frame, an RST, reaches the
+// match stage at each offset after it. The FIN passed the match stage first, so the flow must reach
+// CLOSING before the RST deletes it, and the RST's export record must carry CLOSING.
+void case_event_order(uint64_t seed)
+{
+    const char* name = "event-order";
+    int wrong = 0, offsets = 0;
+    for (int offset = 0; offset < 48; offset++) {
+        Bench b(seed);
+        fixed_latencies(b, 20);
+        b.reset();
+        b.wait_ready(CLEAR_CYCLES + 100);
+        ngh::FlowHash hash(b.config.hash_seed);
+        Lanes lanes{b};
+        ngh::FlowKey flow = tcp_flow(b);
+        ngh::HashResult where = hash.hash(flow);
+        ngh::FlowRecord record;
+        record.key = flow;
+        record.state.permit = true;
+        record.state.tcp_state = ngh::ST_EST;
+        record.state.opener = 0;
+        uint32_t slot = ngh::slot_index(where.i1, 0);
+        b.sram.memory[slot] = record.to_words();
+        b.shadow[slot] = where.fp;
+        b.set_filter_fp(slot, where.fp);
+
+        std::vector<std::pair<int, int>> exports;   // reason, tcp_state
+        b.after_edge = [&] {
+            if (b.top->export_valid)
+                exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
+                                     int(get_bits(b.top->export_data.data(), 129, 3)));
+        };
+
+        Message opener_fin = lanes.lookup(0, flow, ngh::TCP_FIN | ngh::TCP_ACK);
+        b.run(80);
+        Message answer_fin = lanes.lookup(1, flow, ngh::TCP_FIN | ngh::TCP_ACK);
+        lanes.end(1, answer_fin, true);
+        b.run(40);
+        lanes.end(0, opener_fin, true);
+        b.run(uint64_t(offset));
+        Message reset = lanes.lookup(1, flow, ngh::TCP_RST | ngh::TCP_ACK);
+        lanes.end(1, reset, true);
+        b.run(600);
+
+        offsets++;
+        bool right = exports.size() == 1 && exports[0].first == 1 && exports[0].second == ngh::ST_CLOSING;
+        if (!right) {
+            if (wrong == 0)
+                std::printf("%s: RST %d cycles after the opener's end status: %zu exports, first reason %d state %d, "
+                            "%u flows left\n", name, offset, exports.size(), exports.empty() ? -1 : exports[0].first,
+                            exports.empty() ? -1 : exports[0].second, b.top->flows_in_use);
+            wrong++;
+        }
+    }
+    std::printf("%s: %d of %d offsets exported a state other than CLOSING\n", name, wrong, offsets);
+    checks.check(wrong == 0, name, "%d of %d offsets let the RST delete the flow before the earlier FIN's change",
+                 wrong, offsets);
+}
+
+// Lane 1 sends three frames: an ACK of another flow behind a false positive, so that it is still
+// undecided when the next lookup arrives, then a FIN and then an RST of the watched flow. The FIN is
+// answered ahead of the older ACK, and its state change goes round until that lookup is decided. The
+// RST reaches the match stage at each offset after it. The FIN passed the match stage first, so its
+// change must be applied before the RST deletes the flow, and the export record must carry
+// FIN_ANSWER.
+void case_lane_event_order(uint64_t seed)
+{
+    const char* name = "lane-event-order";
+    int wrong = 0, runs = 0;
+    for (int ahead = 1; ahead <= 3; ahead++)
+        for (int offset = 30; offset < 130; offset++) {
+            Bench b(seed);
+            fixed_latencies(b, 20);
+            b.reset();
+            b.wait_ready(CLEAR_CYCLES + 100);
+            ngh::FlowHash hash(b.config.hash_seed);
+            KeySolver solver(hash);
+            std::set<uint32_t> buckets;
+            Lanes lanes{b};
+            ngh::FlowState established;
+            established.permit = true;
+            established.tcp_state = ngh::ST_EST;
+            Shadowed slow = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, ahead);
+            Shadowed watched = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0);
+
+            std::vector<std::pair<int, int>> exports;
+            Tally tally;
+            b.after_edge = [&] {
+                tally.sample(b);
+                if (b.top->export_valid)
+                    exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
+                                         int(get_bits(b.top->export_data.data(), 129, 3)));
+            };
+
+            Message ack = lanes.lookup(1, slow.key, ngh::TCP_ACK);
+            b.run(10);
+            lanes.end(1, ack, true);
+            b.run(40);
+            Message fin = lanes.lookup(1, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+            b.run(10);
+            lanes.end(1, fin, true);
+            b.run(uint64_t(offset));
+            Message reset = lanes.lookup(1, watched.key, ngh::TCP_RST | ngh::TCP_ACK);
+            b.run(10);
+            lanes.end(1, reset, true);
+            b.run(800);
+
+            runs++;
+            bool right = exports.size() == 1 && exports[0].first == 1 && exports[0].second == ngh::ST_FIN_ANSWER &&
+                         tally.single(1, ack) == ngh::V_FWD_HIT && tally.single(1, fin) == ngh::V_FWD_HIT &&
+                         tally.single(1, reset) == ngh::V_FWD_HIT;
+            if (!right) {
+                if (wrong == 0)
+                    std::printf("%s: %d false positives, RST %d cycles after the FIN's end: %zu exports, first reason "
+                                "%d state %d, verdicts %d %d %d\n", name, ahead, offset, exports.size(),
+                                exports.empty() ? -1 : exports[0].first, exports.empty() ? -1 : exports[0].second,
+                                tally.single(1, ack), tally.single(1, fin), tally.single(1, reset));
+                wrong++;
+            }
+        }
+    std::printf("%s: %d of %d runs lost the FIN's change or a verdict\n", name, wrong, runs);
+    checks.check(wrong == 0, name, "%d of %d runs applied the RST before the older FIN's change", wrong, runs);
+}

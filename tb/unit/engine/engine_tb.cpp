@@ -2565,6 +2565,8 @@ int main(int argc, char** argv)
         {"new-flow-flood", [&] { case_flood(seed + 27); }},
         {"shared-rate", [&] { case_shared_rate(seed + 40); }},
         {"hold-room", [&] { case_hold_room(seed + 41); }},
+        {"event-order", [&] { case_event_order(seed + 42); }},
+        {"lane-event-order", [&] { case_lane_event_order(seed + 43); }},
         {"flows-permit", [&] { case_flows(seed + 8, 24, 60000, ~0ull, "flows-permit"); }},
         {"flows-deny", [&] { case_flows(seed + 9, 24, 60000, 0x2, "flows-deny"); }},
         {"flows-epoch", [&] { case_flows(seed + 10, 24, 60000, 0x2, "flows-epoch", 0.0002); }},

@@ -67,10 +67,10 @@ public:
             high_[high] = part(high, 7, 3);
     }
 
-    Flow solve(Bench& bench, int pair, uint32_t bucket, uint16_t fp) {
+    Flow solve(Bench& bench, int pair, uint32_t bucket, uint16_t fp, uint8_t protocol = PROTO_UDP) {
         uint32_t target = (uint32_t(fp) << 14) | bucket;
         for (;;) {
-            Flow flow = bench.new_flow(pair, PROTO_UDP);
+            Flow flow = bench.new_flow(pair, protocol);
             flow.inside_addr &= ~(0x0fffffffu << 2);
             uint32_t rest = hash_.hash(key_of(flow)).h ^ part(0, 3, 7);
             for (uint32_t high = 0; high < 4096; ++high) {
@@ -228,6 +228,47 @@ void cadence_event_false_positive(Bench& bench) {
     bench.check_engine_counters();
 }
 
+// Port 1 sends three frames back to back: the SYN of a new flow whose bucket and fingerprint equal
+// those of another new flow that port 0 opened shortly before, then a FIN and an RST of an
+// established flow from its answering side. The SYN goes round until the other flow's entry is
+// resolved, the FIN is answered ahead of it and its state change goes round too. The offset of port
+// 0's SYN moves the moment the older lookup is decided across the RST's arrival. The FIN passed
+// the match stage first, so the RST must export the flow in FIN_ANSWER, as the model does.
+void cadence_fin_rst_order(Bench& bench) {
+    bench.set_zone_pair_permit(~0ull);
+    // port 1's frames wait behind the colliding SYN, so they may miss the latency limit
+    bench.scoreboard.set_overload(1, true);
+    FlowSolver solver;
+    const int trials = bench.options.full ? 60 : 20;
+    for (int trial = 0; trial < trials && !bench.timed_out(); ++trial) {
+        Flow watched = bench.new_flow(0, PROTO_TCP);
+        bench.establish(watched);
+        uint32_t bucket = bench.random.below(ngh::BUCKETS);
+        uint16_t fp = static_cast<uint16_t>(1 + bench.random.below(4095));
+        Flow first = solver.solve(bench, 0, bucket, fp, PROTO_TCP);
+        Flow second = solver.solve(bench, 0, bucket, fp, PROTO_TCP);
+
+        FrameSpec syn;
+        syn.tcp_flags = TCP_SYN;
+        bench.send(first, syn);
+        bench.run_for(ns(30 * trial));
+        syn.side = 1;
+        bench.send(second, syn);
+        FrameSpec fin;
+        fin.side = 1;
+        fin.tcp_flags = TCP_FIN | TCP_ACK;
+        bench.send(watched, fin);
+        FrameSpec reset;
+        reset.side = 1;
+        reset.tcp_flags = TCP_RST | TCP_ACK;
+        bench.send(watched, reset);
+        bench.drain();
+    }
+    bench.compare_exports(bench.read_exports(), bench.model_exports(), true);
+    bench.check_counters(ALL_PORTS);
+    bench.check_engine_counters();
+}
+
 }  // namespace
 
 std::vector<Case> cadence_cases() {
@@ -236,6 +277,8 @@ std::vector<Case> cadence_cases() {
          nominal_clocks},
         {"cadence_event_false_positive", "line rate with a state event behind a false positive in every frame",
          cadence_event_false_positive, nominal_clocks_long},
+        {"cadence_fin_rst_order", "a FIN answered ahead of an older lookup and the RST behind it",
+         cadence_fin_rst_order},
     };
 }
 

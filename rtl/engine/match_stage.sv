@@ -153,12 +153,13 @@ module match_stage
   // and the contexts of its lane that were granted before it
   logic [CONTEXTS-1:0]   ctx_placed, ctx_place, ctx_reset;
   logic [CONTEXTS-1:0][CONTEXTS-1:0] ctx_before;
-  logic [CONTEXTS-1:0]   undecided, reset_open;
+  logic [CONTEXTS-1:0]   undecided, reset_open, event_open;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       undecided[c]  = ctx_placed[c] && !ctx_dead[c];
       reset_open[c] = ctx_stage[c] != CTX_FREE && !ctx_dead[c] && ctx_reset[c] && (ctx_placed[c] || ctx_event[c]);
+      event_open[c] = ctx_stage[c] != CTX_FREE && !ctx_dead[c] && ctx_event[c];
     end
   end
 
@@ -168,6 +169,11 @@ module match_stage
 
   function automatic logic older_reset(logic [CW-1:0] c);
     return (ctx_before[c] & reset_open) != '0;
+  endfunction
+
+  // an older lookup of the lane is undecided or its state change still goes round
+  function automatic logic older_change(logic [CW-1:0] c);
+    return (ctx_before[c] & (undecided | event_open)) != '0;
   endfunction
 
   // A lookup that meets a slot whose record is still being read waits for that read to return and
@@ -388,16 +394,19 @@ module match_stage
   logic [PORTS-1:0][2:0] port_zone;
 
   assign port_zone = cfg.port_zone;
-  logic             room;
+  logic             room, queue_room;
   logic             walking_epoch;
 
-  assign room = write_used <= 4'd3 && read_used <= 3'd1 && step_used <= 4'd3 &&
-                release_used <= 7'd48 && fl_held <= (FW + 1)'(INFLIGHT - 4) && return_used <= 4'd4;
+  // An end status takes no in-flight entry, so it needs only the queues. It ends the holds that fill
+  // the table, and with the table's room on it as well the lanes' holds could stop every grant.
+  assign queue_room = write_used <= 4'd3 && read_used <= 3'd1 && step_used <= 4'd3 && release_used <= 7'd48 &&
+                      return_used <= 4'd4;
+  assign room       = queue_room && fl_held <= (FW + 1)'(INFLIGHT - 4);
 
   always_comb begin
     for (int lane = 0; lane < PORTS; lane++) begin
       allow_lookup[lane] = ctx_available && !stopping && !walking_epoch && room;
-      allow_end[lane]    = !stopping && !walking_epoch && room;
+      allow_end[lane]    = !stopping && !walking_epoch && queue_room;
     end
   end
 
@@ -1142,10 +1151,11 @@ module match_stage
           context_of(c);
           context_refresh = 1'b1;
         end
-        // a lookup passed ahead of the lane's older one neither takes a hold nor changes the state
-        // until that one is decided, or the older lookup could meet the hold and go round for ever
+        // A lookup neither takes a hold nor changes the state while an older lookup of its lane is
+        // undecided, or the older one could meet the hold and go round for ever, nor while an older
+        // state change of the lane goes round, which would then come second.
         if (record.state.permit && change.change) begin
-          if (lock == LOCK_HOLD || older_undecided(c)) begin
+          if (lock == LOCK_HOLD || older_change(c)) begin
             finish = 1'b0;
             context_of(c);
             context_event = 1'b1;

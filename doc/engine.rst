@@ -96,7 +96,9 @@ queue has room for eight more commands and eight more reads.
 
 A lane requests when its end status is offered and end_ready is set, or when
 its lookup is offered with a free verdict place (place_free) and a free
-context. When both qualify the end status is granted, because it belongs to
+context. An end status needs room in the match stage's queues only, not in
+the in-flight table, because it takes no entry and it is what ends the holds
+that fill the table (engine case hold-room). When both qualify the end status is granted, because it belongs to
 the older frame. end_ready is low while a verdict place of the lane waits for
 the decision of the lookup whose tag the end head holds, so an end status is
 granted only after its own lookup is decided. A lane can therefore have two
@@ -379,8 +381,13 @@ rules of the model apply to a lookup that is not yet answered:
   a delete that came from an RST.
 - A lookup goes round while an older RST of its lane is undecided or its state
   change waits behind a lock (model rule 36).
-- While an older lookup of the lane is undecided, an answered lookup takes no
-  hold and applies no state change, both of which go round (model rule 35).
+- While an older lookup of the lane is undecided, or has a state change that
+  goes round, an answered lookup takes no hold and applies no state change,
+  both of which go round (model rule 35). The second condition keeps a lane's
+  state changes of one flow in frame order, which the pipelined engine gets
+  from its hold queue. Without it a lane's RST took the slot's hold and
+  deleted the flow ahead of an older FIN's change (engine cases
+  lane-event-order and event-order).
 
 A miss follows the specification's order. The pending table is searched by
 i1 and f, and a miss that finds another key with the same i1 and f goes round

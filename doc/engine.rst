@@ -695,6 +695,12 @@ flood-latency      every established lookup of ports 1 to 7 during the flood is 
 shared-rate        every frame of lanes 0, 1, 6 and 7 gets V_FWD_HIT within 126 cycles, with at
                    least one false positive for every two frames, and no lane has more than 12
                    flits waiting
+hold-room          every lane at line rate, each frame a state event of its own flow behind a
+                   false positive, so a lane holds two slots at once: no run of 24 stops
+event-order        an answering FIN meets the opener's FIN hold and the answerer's RST follows at
+                   48 offsets after the hold ends: the RST exports the flow in CLOSING
+lane-event-order   a FIN answered ahead of its lane's older lookup, which meets a false positive,
+                   and the lane's RST behind it, 300 runs: the RST exports the flow in FIN_ANSWER
 assertions         no SRAM read behind a queued write of its slot, no hold of an old epoch,
                    no slot twice in the in-flight table, at most one SRAM write queued a cycle
 =================  ==============================================================================
@@ -730,7 +736,7 @@ shared-rate        4       10,000    800 frames, 400 false positives, worst late
 =================  ======  ========  ==========================================================
 
 The figures of the flow cases and of attach-full to shared-rate are from
-make engine-test on commit fe10132.
+make engine-test on commit 9d9aed6.
 
 Each flow case uses 24 flows over the four pairs, TCP, UDP and ICMP, TCP
 frames of SYN, SYN and ACK, ACK and FIN, 92 % good end statuses. flows-deny

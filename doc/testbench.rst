@@ -620,6 +620,21 @@ changes them, and the model mirrors every value written.
        LATENCY_LIMIT lowered by one cycle from its default until the frame is dropped. Each kept frame must
        leave within LATENCY_LIMIT + 24 core cycles, and DROP_LATENCY must rise by exactly one
      - the fixed receive and transmit paths of the latency budget
+   * - ``cadence_event_rate``
+     - every port at 64-byte line rate, each frame the first from the answering side of its own
+       unestablished UDP flow, so that every lookup takes a hold until its end status. Every frame must be
+       forwarded and every flow must become established
+     - a lane's holds at line rate
+   * - ``cadence_event_false_positive``
+     - the same with every flow at position 1 behind another flow of its bucket and fingerprint, in rounds
+       with new receive phases, each ending with one frame of an established flow on every port that must be
+       forwarded
+     - two holds of one lane at once, the in-flight room and the end statuses that free it
+   * - ``cadence_fin_rst_order``
+     - port 1 sends the SYN of a new flow whose bucket and fingerprint equal those of a flow that port 0
+       opened shortly before, then a FIN and an RST of an established flow from its answering side, with
+       port 0's SYN swept across the RST. The RST must export the flow in FIN_ANSWER
+     - a lane's state changes of one flow in frame order behind an older lookup that goes round
    * - ``lookup_meets_move_commit``, ``rst_meets_move_commit``
      - the first answer of an unestablished UDP flow, or the RST of an established TCP flow, swept across the
        move that a newcomer's insert makes of that flow, a fresh flow for every offset (see `Meetings with a

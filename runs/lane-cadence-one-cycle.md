@@ -76,6 +76,31 @@ TB_JOBS=2 TB_CASE_JOBS=2 passed 49 of 50 cases with latency_limit_step as
 the listed miss, and engine-test, engine-units-test, model-test, lint and
 icarus-xcheck (10,186,032 samples, none X or Z) passed on fe10132.
 
+## Review cases
+
+Two faults of the change came from the review's cases. With every frame a
+state event behind a false positive, both lookups of seven lanes took holds,
+13 in-flight entries left the grant room low, and since that room also gated
+the end statuses no hold could end (engine case hold-room, 6 of 24 runs
+stopped; cadence_event_false_positive stopped in round 5 with seed 1). An end
+status takes no in-flight entry and now needs only the queues' room. A lane's
+RST could take a hold and delete its flow while an older FIN of the lane
+still had its state change going round (lane-event-order, 7 of 300 runs;
+cadence_fin_rst_order, 18 of 20 trials). A state change now also goes round
+while an older lookup of its lane has one going round (commit 64c18c6).
+
+| Check | 342ab95 | 64c18c6 |
+|---|---|---|
+| hold-room | 6 of 24 runs stopped | 0 of 24 |
+| lane-event-order | 7 of 300 runs wrong | 0 of 300 |
+| event-order (fails on main too) | 1 of 48 offsets wrong | 0 of 48 |
+| cadence_event_false_positive, seeds 1 and 2 | stopped | passes |
+| cadence_fin_rst_order, seeds 1 and 2 | 18 of 20 trials wrong (seed 1) | passes |
+
+The 342ab95 column is the review's. make tb-smoke TB_JOBS=2 TB_CASE_JOBS=2
+passed 52 of 54 cases on commit 9d9aed6, with key_before_fcs and
+latency_limit_step listed.
+
 ## Size
 
 make pack passes on the RTL of commit 9a4530d, but the image grows by about

@@ -2359,6 +2359,151 @@ void case_delete_move(uint64_t seed)
     s.end("delete-races-move");
 }
 
+// A flow F that the engine made at its primary bucket, with the other three positions and the
+// alternate bucket of a new flow N filled, so that N's insert moves F to its own alternate bucket.
+struct MovedFlow {
+    ngh::FlowKey flow, fresh;
+    uint32_t source = 0, destination = 0;
+
+    bool build(Setup& s, Layout& layout, uint8_t protocol)
+    {
+        ngh::HashResult result;
+        uint16_t fp = 0;
+        uint32_t far = 0;
+        for (;;) {
+            flow = ngh::FlowKey::unpack(random_key(s.b, 0));
+            flow.protocol = protocol;
+            result = layout.hash.hash(flow);
+            fp = uint16_t(s.b.between(1, 4095));
+            far = result.i1 ^ ngh::hash_g(fp);
+            std::set<uint32_t> buckets{result.i1, result.i2, far};
+            bool unused = buckets.size() == 3;
+            for (uint32_t bucket : buckets)
+                unused = unused && layout.bucket_empty(bucket) && !layout.buckets.count(bucket);
+            if (unused && result.fp != fp && !layout.fingerprints.count(result.fp) && !layout.fingerprints.count(fp))
+                break;
+        }
+        layout.buckets.insert({result.i1, result.i2, far});
+        layout.fingerprints.insert({result.fp, fp});
+        source = ngh::slot_index(result.i1, 0);
+        destination = ngh::slot_index(result.i2, 0);
+
+        // F opens from the inside port, and a TCP flow is answered to EST
+        if (protocol == ngh::PROTO_TCP) {
+            s.run.frame(0, flow, ngh::TCP_SYN, true, 1500);
+            s.run.frame(1, flow, ngh::TCP_SYN | ngh::TCP_ACK, true, 400);
+        } else {
+            s.run.frame(0, flow, 0, true, 1500);
+        }
+        settle(s.b);
+        if (layout.where(flow) != int(source))
+            return false;
+
+        fresh = layout.solver.solve(s.b.random, 3, ngh::PROTO_TCP, result.i1, fp);
+        for (uint32_t p = 1; p < 4; p++)
+            layout.place(layout.solver.solve(s.b.random, 1, ngh::PROTO_TCP, result.i1, layout.fresh_fp()),
+                         ngh::slot_index(result.i1, p));
+        layout.fill(far, 2);
+        return true;
+    }
+};
+
+// A frame of F whose lookup becomes a compare job on the move's source entry shortly before the
+// move commit, at every offset around it. A UDP answer from the outside port must establish F and
+// refresh last_seen in the record at the destination. An RST from the inside port must delete F
+// there, so that a later frame of F misses. The case fails unless an answer and an RST each reached
+// M1 exactly two cycles before the move commit, so that their job was decided after the commit.
+void case_moved_job(uint64_t seed)
+{
+    const char* name = "moved-job";
+    Setup s(seed);
+    s.use_model = false;
+    if (!s.begin())
+        return;
+    Layout layout(s.b);
+    auto* r = s.b.root();
+    ngh::PackedKey watched{};
+    uint64_t lookup_seen = 0, commit_seen = 0;
+    auto after = s.b.after_edge;
+    s.b.after_edge = [&] {
+        after();
+        if (!s.b.match_valid)
+            return;
+        if (s.b.match_op.kind == PO_MOVE_COMMIT && !commit_seen)
+            commit_seen = s.b.cycle;
+        else if (s.b.match_op.kind == PO_LOOKUP && !s.b.match_op.replay && s.b.match_op.request.key == watched &&
+                 !lookup_seen)
+            lookup_seen = s.b.cycle;
+    };
+
+    std::map<int, int> met;
+    int unmoved = 0, window[2] = {};
+    for (int reset = 0; reset < 2; reset++) {
+        for (int offset = 60; offset < 120; offset++) {
+            MovedFlow built;
+            if (!built.build(s, layout, reset ? ngh::PROTO_TCP : ngh::PROTO_UDP)) {
+                offset--;
+                continue;
+            }
+            s.run.verdicts.clear();
+            uint32_t unest = r->flow_engine_pipe__DOT__walks__DOT__unest_count[0] & 0xffff;
+            uint64_t exports = s.b.exports;
+            unsigned flows = s.b.top->flows_in_use;
+            s.b.now = uint16_t((s.b.now + 3) & 0x7ff);
+            watched = built.flow.pack();
+            lookup_seen = commit_seen = 0;
+
+            Message syn = s.run.lookup(6, built.fresh, ngh::TCP_SYN, 0);
+            s.run.end(6, syn, true, uint64_t(offset));
+            int lane = reset ? 0 : 1;
+            Message frame = s.run.lookup(lane, built.flow, reset ? ngh::TCP_RST | ngh::TCP_ACK : 0, 0);
+            s.run.end(lane, frame, true, 3000);
+            settle(s.b);
+            int distance = int(commit_seen) - int(lookup_seen);
+            if (commit_seen && lookup_seen)
+                met[distance]++;
+            else
+                unmoved++;
+            window[reset] += commit_seen && lookup_seen && distance == 2;
+
+            checks.check(s.run.code(lane, frame) == ngh::V_FWD_HIT && s.run.code(6, syn) == ngh::V_FWD_NEW, name,
+                         "%s, offset %d: frame of F %s, new flow %s", reset ? "RST" : "answer", offset,
+                         verdict_text(s.run.code(lane, frame)), verdict_text(s.run.code(6, syn)));
+            if (!reset) {
+                int found = layout.where(built.flow);
+                ngh::FlowState state;
+                if (found >= 0)
+                    state = ngh::FlowRecord::from_words(s.b.sram.memory[uint32_t(found)]).state;
+                checks.check(found == int(built.destination) && state.tcp_state == ngh::ST_EST &&
+                                 state.last_seen == s.b.now,
+                             name, "answer, offset %d (M1 %d cycles before the commit): F in slot %d, expected %d, "
+                             "state %d, last_seen %d at now %d", offset, distance, found, int(built.destination),
+                             state.tcp_state, state.last_seen, s.b.now);
+                // F is counted on port 0 until it is established
+                uint32_t left = r->flow_engine_pipe__DOT__walks__DOT__unest_count[0] & 0xffff;
+                checks.check(left + 1 == unest && s.b.top->flows_in_use == flows + 1, name,
+                             "answer, offset %d: %u unestablished flows on port 0 for %u, %u flows for %u", offset,
+                             left, unest - 1, s.b.top->flows_in_use, flows + 1);
+            } else {
+                Message later = s.run.lookup(1, built.flow, ngh::TCP_ACK, 0);
+                s.run.end(1, later, true, 400);
+                checks.check(s.run.code(1, later) == ngh::V_DROP_NOSTATE && layout.where(built.flow) == -1 &&
+                                 s.b.exports == exports + 1 && s.b.top->flows_in_use == flows,
+                             name, "RST, offset %d (M1 %d cycles before the commit): later frame %s, F in slot %d, "
+                             "%llu exports, %u flows for %u", offset, distance, verdict_text(s.run.code(1, later)),
+                             layout.where(built.flow), (unsigned long long)(s.b.exports - exports),
+                             s.b.top->flows_in_use, flows);
+            }
+        }
+    }
+    std::printf("%s: %d frames without a move, cycles from the frame's M1 to the move commit's:", name, unmoved);
+    for (auto& [distance, count] : met)
+        std::printf(" %d (%d)", distance, count);
+    std::printf("\n");
+    checks.check(window[0] > 0 && window[1] > 0, name,
+                 "%d answers and %d RSTs reached M1 two cycles before the move commit", window[0], window[1]);
+    s.end(name);
+}
 
 // inserts whose path is two or three moves long, while the lanes of each moving flow's pair look it up
 // at line rate; every lookup of a moving flow hits once, a moving flow's fingerprint is in one of its
@@ -2571,6 +2716,7 @@ int main(int argc, char** argv)
         {"move-dest-filled", [&] { case_move_destination(seed + 23); }},
         {"moved-retry", [&] { case_moved_retry(seed + 26); }},
         {"delete-races-move", [&] { case_delete_move(seed + 25); }},
+        {"moved-job", [&] { case_moved_job(seed + 63); }},
         {"aging", [&] { case_aging(seed + 13); }},
         {"move", [&] { case_move(seed + 14); }},
         {"move-held", [&] { case_move_held(seed + 48); }},

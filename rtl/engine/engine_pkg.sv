@@ -94,6 +94,7 @@ package engine_pkg;
     logic [SLOT_W-1:0]         slot;
     flight_lock_t              lock;
     logic                      image_known;
+    logic                      moved;                       // a move commit has cleared the slot
     logic [FLIGHT_INDEX_W-1:0] key_entry;
     logic [35:0]               word_3;                      // record bits 143:108, flow_state_t above vlan[11:2]
     logic [1:0]                writes;

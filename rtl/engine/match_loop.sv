@@ -95,6 +95,7 @@ module match_loop
   logic [FLIGHTS-1:0][3:0]            fl_position;
   flight_lock_t [FLIGHTS-1:0]         fl_lock;
   logic [FLIGHTS-1:0]                 fl_image_known;
+  logic [FLIGHTS-1:0]                 fl_moved;
   logic [FLIGHTS-1:0][1:0]            fl_writes;
   logic [FLIGHTS-1:0][4:0]            fl_users;
   logic [FLIGHTS-1:0]                 fl_hold;
@@ -268,6 +269,7 @@ module match_loop
     flight_read.slot            = flight_slot[flight_read_entry];
     flight_read.lock            = flight_lock_t'(fl_lock[flight_read_entry]);
     flight_read.image_known     = fl_image_known[flight_read_entry];
+    flight_read.moved           = fl_moved[flight_read_entry];
     flight_read.key_entry       = flight_read_entry;
     flight_read.word_3          = read_word_3(flight_read_entry);
     flight_read.writes          = fl_writes[flight_read_entry] +
@@ -948,6 +950,11 @@ module match_loop
 
       if (spare[e] || spare_2[e] || (rw_entry_hit[e] && flight_rw.image_write) || rw_destination_hit[e])
         fl_image_known[e] <= image_bus;
+
+      // The source entry of a move keeps the mark until it leaves, so that a compare job made before
+      // the commit is not applied to the cleared slot.
+      if (spare[e] || spare_2[e]) fl_moved[e] <= 1'b0;
+      else if (move_commit && maint_entry.flight == FW'(e)) fl_moved[e] <= 1'b1;
 
       // RW takes a hold only after M2 released the one before, so its write wins over the late clear
       if (spare[e] || spare_2[e]) fl_hold[e] <= 1'b0;

@@ -313,6 +313,7 @@ module record_path
   // R2 terms of the RW rows
 
   logic live, deny_other_now, insert_now, own_hold_now, older_now, same_now, blocked_now, locked_now, gone_now;
+  logic cleared_now;
 
   assign live           = r2_lookup && epoch_equal;
   assign deny_other_now = !state.permit && r2_fields.side != state.opener;
@@ -323,11 +324,16 @@ module record_path
   assign blocked_now    = deny_other_now || insert_now;
   assign locked_now     = r2_job && (flight_read.lock != FL_NONE || flight_read.writes[1]);
 
-  // An undecided lookup that meets an age check or a delete, or whose slot a delete has cleared since its
+  // A delete (dead) or a move commit (moved) can clear the slot of a job after the job was made, and
+  // the entry then no longer holds the flow, so nothing is applied to it. An answered lookup sends its
+  // whole update round, which M2 drops after a delete and applies at the destination after a move.
+  assign cleared_now    = r2_job && (context_status.dead || flight_read.moved);
+
+  // An undecided lookup that meets an age check or a delete, or whose slot has been cleared since its
   // job was made, goes round and is decided after the clear. Answering it here would let the commit
-  // delete a flow that its hit had refreshed.
-  assign gone_now       = r2_job && !r2_answered &&
-                          (flight_read.lock == FL_AGE || flight_read.lock == FL_DELETE || context_status.dead);
+  // delete a flow that its hit had refreshed, or leave its state change on the source of a move.
+  assign gone_now       = r2_job && !r2_answered && (flight_read.moved ||
+                          (flight_read.lock == FL_AGE || flight_read.lock == FL_DELETE || context_status.dead));
 
   // RW registers
 
@@ -358,7 +364,7 @@ module record_path
       rw_change         <= change;
       rw_fields         <= r2_fields;
       rw_hash           <= context_hash;
-      rw_locked         <= locked_now;
+      rw_locked         <= locked_now || cleared_now;
       rw_slot           <= flight_read.slot;
       // a newer lookup takes no hold and applies no state change while its lane's older lookup is
       // undecided, since the older one would meet that hold and go round for ever
@@ -413,7 +419,7 @@ module record_path
       row.own_round       <= r2_valid && same_now && !r2_answered && (gone_now || (!blocked_now && own_hold_now));
       row.answer          <= r2_valid && same_now && !blocked_now && !(own_hold_now && !r2_answered) && !gone_now;
       row.answer_free     <= r2_valid && same_now && !blocked_now && !(own_hold_now && !r2_answered) && !locked_now &&
-                             !gone_now;
+                             !cleared_now && !gone_now;
       row.verdict         <= r2_valid && same_now && !blocked_now && !own_hold_now && !r2_answered && !gone_now;
       row.hit             <= r2_valid && same_now && !r2_answered && !(blocked_now && older_now) &&
                              !(!blocked_now && own_hold_now) && !gone_now;

@@ -140,6 +140,7 @@ module match_harness
   output logic [4:0]           fl_users,
   output logic                 fl_hold,
   output logic [5:0]           fl_pending,
+  output logic                 fl_moved,
   input  logic [4:0]           context_status_entry,
   output logic [1:0]           ctx_stage,
   output logic                 ctx_ended,
@@ -310,6 +311,7 @@ module match_harness
   assign fl_users          = flight.users;
   assign fl_hold           = flight.hold;
   assign fl_pending        = flight.pending;
+  assign fl_moved          = flight.moved;
   assign ctx_stage         = status.stage;
   assign ctx_ended         = status.ended;
   assign ctx_good          = status.good;

@@ -75,6 +75,7 @@ struct Entry {
     bool valid;
     int slot, lock, image_known, key_entry, writes, users, hold, pending;
     uint64_t word_3;
+    int moved;
 };
 
 uint64_t image(int p0, int p1 = 0, int p2 = 0, int p3 = 0)
@@ -334,7 +335,7 @@ public:
         dut_.flight_read_entry = e;
         dut_.eval();
         return {bool(dut_.fl_valid), dut_.fl_slot, dut_.fl_lock, dut_.fl_image_known, dut_.fl_key_entry,
-                dut_.fl_writes, dut_.fl_users, dut_.fl_hold, dut_.fl_pending, dut_.fl_word_3};
+                dut_.fl_writes, dut_.fl_users, dut_.fl_hold, dut_.fl_pending, dut_.fl_word_3, dut_.fl_moved};
     }
 
     int context_stage(int c)
@@ -916,10 +917,22 @@ void test_move()
     EXPECT_EQ(k, c2.port_b_next_slot, slot_of(op.bucket_1, 1));
     EXPECT_EQ(k, b.entry(source).lock, FL_NONE);
     EXPECT_EQ(k, b.entry(destination).lock, FL_NONE);
+    // only the source is marked as moved, so that a job made on it before the commit goes round
+    EXPECT_EQ(k, b.entry(source).moved, 1);
+    EXPECT_EQ(k, b.entry(destination).moved, 0);
     // both leave once idle, the source with its key no longer needed by the destination
     for (int i = 0; i < 6; i++) b.step();
     EXPECT_EQ(k, b.entry(destination).valid, 0);
     EXPECT_EQ(k, b.entry(source).valid, 0);
+    // the entries taken again start unmarked
+    m.kind = 2;
+    b.maint(m);
+    op.kind = PO_MOVE;
+    op.image_2 = image(0x21, 0x22, 0x23, 0);
+    Out again = b.run(op);
+    expect(k, again.maint_code == MR_COMMIT_PENDING && again.maint_flight == source, "source entry taken again");
+    EXPECT_EQ(k, b.entry(again.maint_flight).moved, 0);
+    EXPECT_EQ(k, b.entry(again.maint_flight_2).moved, 0);
 }
 
 void test_age()

@@ -52,6 +52,8 @@ PLANTS = [
      "    Out o = b.run(op);\n    expect(g, o.read_push && o.read_kind == READ_MOVE",
      "    Out o = b.run_pair(op, op).first;\n    expect(g, o.read_push && o.read_kind == READ_MOVE",
      "%maintenance operation in M1", BENCH),
+    ("moved-mark-lost", "else if (move_commit && maint_entry.flight == FW'(e)) fl_moved[e] <= 1'b1;",
+     "else if (1'b0) fl_moved[e] <= 1'b1;", "move-commit"),
     ("commit-ignores-queued-write", "move_commit  = m2_active && m2_move_commit && m2_destination_writes_zero;",
      "move_commit  = m2_active && m2_move_commit;", "move-commit"),
     # moved here from the record path with the check of the M2 write that RW used to make itself

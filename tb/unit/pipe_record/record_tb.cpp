@@ -140,14 +140,14 @@ bool expired(const State& s, int protocol, int now)
 // the tables the match loop keeps, as the record path sees them
 
 struct Entry {
-    int slot = 0, lock = 0, image_known = 0, key_entry = 0, writes = 0, users = 0;
+    int slot = 0, lock = 0, image_known = 0, moved = 0, key_entry = 0, writes = 0, users = 0;
     uint64_t word_3 = 0;
     int hold = 0, hold_lane = 0, hold_tag = 0, hold_epoch = 0, hold_next = 0, hold_remove = 0;
     int pending = 0, generation = 0, release = 0;
     Bits pack() const
     {
-        Pack p(96);
-        p.f(1, 1).f(16, slot).f(3, lock).f(1, image_known).f(5, key_entry).f(36, word_3).f(2, writes);
+        Pack p(97);
+        p.f(1, 1).f(16, slot).f(3, lock).f(1, image_known).f(1, moved).f(5, key_entry).f(36, word_3).f(2, writes);
         p.f(5, users).f(1, hold).f(3, hold_lane).f(7, hold_tag).f(2, hold_epoch).f(3, hold_next);
         p.f(1, hold_remove).f(6, pending).f(2, generation).f(2, release);
         return p.bits;
@@ -719,8 +719,11 @@ Expect Bench::decide(const Input& in, const Snapshot& s)
         round(answered ? REPLAY_UPDATE : REPLAY_LOOKUP);
         return e;
     }
-    if (job && !answered && (lock == FL_AGE || lock == FL_DELETE || c.dead)) {
-        rows["lookup job, age or delete lock or slot cleared, lookup round"]++;
+    // a delete (dead) or a move commit (moved) has cleared the job's slot since the job was made
+    bool cleared = job && (c.dead || entry.moved);
+    if (job && !answered && (lock == FL_AGE || lock == FL_DELETE || cleared)) {
+        rows[entry.moved ? "lookup job, slot cleared by a move, lookup round"
+                         : "lookup job, age or delete lock or slot cleared, lookup round"]++;
         round(REPLAY_LOOKUP);
         return e;
     }
@@ -795,6 +798,12 @@ Expect Bench::decide(const Input& in, const Snapshot& s)
     }
     if (job && lock != FL_NONE) {
         rows["lookup job, move, delete, age or replace lock, update round"]++;
+        round(REPLAY_UPDATE);
+        return e;
+    }
+    if (cleared) {
+        rows[entry.moved ? "update of a job whose slot a move cleared, round"
+                         : "update of a job whose slot a delete cleared, round"]++;
         round(REPLAY_UPDATE);
         return e;
     }
@@ -1132,6 +1141,12 @@ struct Stimulus {
                 entry.hold_lane = b.chance(0.35) ? c.lane : b.random(8);
                 entry.hold_tag = b.random(128);
             }
+            // the source of a committed move: unlocked, and no hold can have been taken on it
+            if (b.chance(0.08)) {
+                entry.moved = 1;
+                entry.lock = FL_NONE;
+                entry.hold = 0;
+            }
             // a move destination reads its key from the source's word
             if (b.chance(0.2)) {
                 int source = free_index(b.busy_entries, ENTRIES);
@@ -1167,7 +1182,11 @@ struct Stimulus {
                 in.m2 = [bench, flight]() { bench->entries[flight].hold = 0; };
             } else if (job && kind == 2 && entry.lock != FL_NONE && entry.lock != FL_INSERT) {
                 in.m2_write = true;
-                in.m2 = [bench, flight]() { bench->entries[flight].lock = FL_NONE; };
+                in.m2 = [bench, flight]() {
+                    Entry& e = bench->entries[flight];
+                    e.moved = e.lock == FL_MOVE;
+                    e.lock = FL_NONE;
+                };
             } else if (kind == 3 && answered && !c.ended) {
                 in.m2_write = true;
                 in.m2 = [bench, context]() {
@@ -1489,6 +1508,8 @@ int main(int argc, char** argv)
         "lookup job, held by its own lane", "lookup job, LOCK_INSERT",
         "lookup job, move, delete, age or replace lock, update round",
         "lookup job, age or delete lock or slot cleared, lookup round",
+        "lookup job, slot cleared by a move, lookup round", "update of a job whose slot a move cleared, round",
+        "update of a job whose slot a delete cleared, round",
         "lookup job, two writes queued, update round", "state event takes the hold",
         "state event behind another hold, round",
         "state event of a newer lookup while the older is undecided, round", "update, ended good, state written",

@@ -398,6 +398,12 @@ Rows 55 and 56 came from the top-level testbench run on the pipelined engine.
      - Ready entries are offered in the order they became ready.
      - top-level case preload_95 at full length on the pipelined engine; engine case of a low-numbered entry overtaking an older one
      - fixed in the engine: offer-order passes (make pipe-engine-test, commit e3c324e), plant offer-lowest-first caught, preload_95 passes at smoke length with inserts visible at worst 1,498 cycles after their miss (commit 0c8aed0); open at full length, where preload_95 fails 12 checks, the first of them a testbench limit (runs/offer-order.md)
+   * - 57
+     - A UDP flow F in NEW, opened from the inside port, is moved from s to d by the insert of a new flow. F's answer from the outside port reaches M2 two cycles before the move commit's M2, meets the move's lock and becomes a compare job. The commit releases the lock before the job's R2, so RW answers the job from the entry of s and takes the hold there, and the end status writes EST to s, which is empty. F stays NEW at d with its old last_seen. An RST in the same place clears s again, and F stays at d, where a later frame hits.
+     - serious
+     - The move commit marks its source entry as moved. A compare job on a moved entry goes round and is decided at d, and an answered lookup whose slot a move or a delete has cleared since its job sends its whole update round.
+     - engine case moved-job (60 offsets each for an answer and an RST); top-level cases on the pipelined engine
+     - fixed in the engine: moved-job passes at every offset (make pipe-engine-test, commit baf5e96), where all 8 runs at the window failed on e621993, plants moved-mark-lost, moved-slot-answered, cleared-update-kept and cleared-update-refreshed caught
 
 Changes reviewed after the plan
 ===============================

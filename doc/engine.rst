@@ -1315,8 +1315,15 @@ The RTL settles these points, which the design leaves open:
   slot is also the target of the context's waiting change. A clear of it by
   a delete or age commit or by an RST marks the context dead, and an update
   of a dead context is dropped in M2. RW reads the mark through
-  context_status and sends an undecided lookup of a dead context round, and
-  the mark is cleared when the context makes its next read or compare job.
+  context_status and sends a compare job of a dead context round, and the
+  mark is cleared when the context makes its next read or compare job.
+- The M2 of a move commit marks the source entry as moved, and the entry
+  keeps the mark until it leaves. A compare job made on the source before the
+  commit names an entry that no longer holds the flow, and RW sends it round
+  to find the flow at the destination. The job counts as a user of the
+  entry, so the entry and its mark stay until the job's RW. A job whose R2
+  falls in the commit's own M2 cycle sees the commit through m2_wrote
+  instead.
 - A replace that finds no usable candidate is decided as an insert in the
   same M2.
 - A move's destination copies the key and pair of RW's key write in the even
@@ -1344,10 +1351,10 @@ make pipe-match-test runs the unit testbench (tb/unit/pipe_match), which
 drives the match loop cycle by cycle through the rows of the M2 table, the
 merge of both port B writes, exclusions, waiting targets, the leave rule and
 the room outputs, and fails on any mismatch or RTL assertion. make
-pipe-match-plant plants 17 faults in copies of the RTL, and each must make
+pipe-match-plant plants 18 faults in copies of the RTL, and each must make
 a named check fail. It plants two more in copies of the testbench (a key
 changed before its copy, a maintenance operation right after a move), and
-the RTL's assertions must report each.
+the RTL's assertions must report each. All 20 are caught on commit baf5e96.
 
 Alone, the match loop misses the 100 MHz that every unit must reach out of
 context. The figures are from make ooc-match_loop (synth_ecp5 -nowidelut,
@@ -1497,6 +1504,8 @@ ba5ce42  102.26        97.48         10,500  4,903  128      4    8, 7    one-ho
 ccecd6a  100.10        101.84        10,531  4,871  128      4    9, 8    committed entry decoded in M2
 520bc1d  97.20         90.92         11,069  5,036  128      4    6, 6    merge of main with rst_open and rst_wait
 d14980b  100.82        96.14         11,183  5,244  128      4    9, 8    rst_open by the RST's bucket_1 and fp
+d120001  94.96         94.62         11,553  5,244  128      4    8, 8    main with the age and delete lock rows
+baf5e96  92.53         93.66         11,262  5,276  128      4    7, 7    moved mark of a move commit's source entry
 =======  ============  ============  ======  =====  =======  ===  ======  ===============================================
 
 On ccecd6a the unit reaches 100 MHz on both seeds, with little margin, and
@@ -1520,6 +1529,14 @@ seeds miss 100 MHz again. Their worst paths run from match_op to
 m2_lookup_dropped through 6 levels with 1.7 ns of logic and 8.6 to 9.3 ns of
 routing, so the operation's fields now reach too far across the unit. No
 change after the merge was tried.
+
+The moved mark (baf5e96) adds 32 flip-flops and a bit to the 32:1 read of
+the record path's entry. Its worst paths run from m2_own_hold and m2_first
+into the enable of rst_context, 7 levels with 1.9 ns of logic and 8.5 to 8.9
+ns of routing, and do not pass through the mark. On seeds 3 and 4 the unit
+reaches 95.72 and 95.82 MHz, against 94.95 and 95.34 MHz for d120001, so the
+change lies within the spread between seeds. scripts/logic_levels.py finds 9
+levels at most on both commits.
 
 Record path
 -----------
@@ -1568,9 +1585,13 @@ lookup job               key equal, permit, no lock  verdict at once from word 3
 lookup job               key equal, not answered,    round again, to be decided after the commit clears the slot
                          age or delete lock, or the
                          slot cleared by a delete
+                         or a move
 lookup job               key equal, permit, move,    verdict at once, the update goes round with the lookup
                          delete, age or replace
-                         lock, or cleared
+                         lock
+lookup job               key equal, answered, slot   the update goes round, and is dropped in M2 after a delete
+                         cleared by a delete or a
+                         move
 lookup job               key equal, LOCK_INSERT,     EV_HANDOVER and the handover count of the insert's release
                          permit, or deny from the    entry raised: the frame attaches at the tail of the insert's
                          opener's side               frames and takes their verdict, with no state event
@@ -1597,6 +1618,16 @@ the expiry that RW decided from the record or by an RST applied at its end
 status, so the lookup misses once the commit has cleared the slot. A verdict at
 once would refresh last_seen on an image that the commit then clears, and the
 flow would be deleted after a hit that the order places ahead of its expiry.
+
+A move commit whose M2 falls between the M2 of a job and its R2 has moved the
+flow to the destination and released the source's lock, so the job's entry
+no longer holds the flow. The lookup goes round as well and is decided at the
+destination. Had it been answered from the source, its refresh and its state
+change or RST would have been applied to the cleared source, and the flow at
+the destination would keep its old state. The update of an answered lookup
+goes round whole when a delete or a move has cleared its slot since the job
+was made, so no refresh, hold or delete falls on the cleared slot. After a
+delete M2 drops it, and after a move it is applied at the destination.
 
 R2 registers the entry's fields (word 3, lock, hold, writes) in a cycle in
 which an M2 may write them. A job whose entry was written by the M2 of its R2
@@ -1696,23 +1727,29 @@ a model of the table above. It checks the take order, every RW output in
 R0+3, every push in R0+4, compare_room in every cycle and idle, and fails
 unless each row, the key forward, the stop, the clear and a full compare
 queue are reached, and it runs a clear and a reset in mid-traffic with work
-in the cycles right after each. Three seeds of 20,000 inputs and eight seeds
-of 100,000 inputs pass on commit a7da9d6. make pipe-record-plant plants 17
-faults in copies of the unit and requires the simulation to fail on each.
-All 17 are caught.
+in the cycles right after each. Its jobs meet entries that a move commit has
+marked and contexts that a delete has marked dead, answered or not. Three
+seeds of 20,000 inputs and eight seeds of 100,000 inputs pass on commit
+baf5e96. make pipe-record-plant plants 22 faults in copies of the unit and
+requires the simulation to fail on each. All 22 are caught (commit baf5e96).
 
-Out of context (make ooc-record_path, commit a7da9d6, 100 MHz target, placer
-static):
+Out of context (make ooc-record_path, 100 MHz target, placer static):
 
-=====  ========  ====  ===  =======  ====  ========================================================
-Seed   Fmax MHz  LUT4  FF   DPR16X4  CCU2  Worst path
-=====  ========  ====  ===  =======  ====  ========================================================
-1      155.86    872   850  9        23    5 cells, close queue tail into the R1 enable
-2      159.29    872   850  9        23    5 cells, R2 nibble terms into the handover row
-=====  ========  ====  ===  =======  ====  ========================================================
+=======  =====  ========  ====  ===  =======  ====  ===================================================
+Commit   Seed   Fmax MHz  LUT4  FF   DPR16X4  CCU2  Worst path
+=======  =====  ========  ====  ===  =======  ====  ===================================================
+a7da9d6  1      155.86    872   850  9        23    5 cells, close queue tail into the R1 enable
+a7da9d6  2      159.29    872   850  9        23    5 cells, R2 nibble terms into the handover row
+d120001  1      160.51    879   850  9        23    12 cells, R2 word 3 through the expiry carry chain
+d120001  2      165.92    879   850  9        23    5 cells, R2 nibble terms into the miss row
+baf5e96  1      160.49    871   850  9        23    5 cells, close queue tail into the R1 enable
+baf5e96  2      143.84    871   850  9        23    5 cells, close queue tail into the R1 enable
+=======  =====  ========  ====  ===  =======  ====  ===================================================
 
-scripts/logic_levels.py gives 5 LUT4 levels as the deepest path, from the
-close queue through the take into the context read address. Before the
+baf5e96 adds the moved term to the job rows, and no worst path passes through
+it. scripts/logic_levels.py gives 5 LUT4 levels as the deepest path on d120001
+and on baf5e96, from the close
+queue through the take into the context read address. Before the
 registered queue head and R2 rows the unit reached 124.18 and 126.02 MHz with
 902 LUT4 and 919 flip-flops (commit 9d6d254), through 7 levels from the
 flight_read port register through the RW check of the M2 write to the
@@ -3801,8 +3838,8 @@ make pipe-engine-plant plants each fault below in a copy of the tree and
 passes only if the named check reports it, or the planted case stops on an
 assertion. A fault whose check does not pass on the tree as it is counts as
 not judged, which fails the target. PLANT_ONLY selects plants and PLANT_DIR
-their folder. Of the units' own RTL, link_rx and the abandon rule of
-new_flow_unit have faults so far.
+their folder. The faults in the units' own RTL lie in link_rx, match_loop,
+record_path, verdict_places, verdict_return and new_flow_unit.
 
 ======================  ===================================================  ==============  ===============
 Fault                   Change                                               Check           Case
@@ -3823,6 +3860,9 @@ rst-open-any-flow       every lookup goes round behind a decided RST         rst
 places-any-flow         the two places of a lane always taken as one flow    miss-holds-hit  miss-holds-hit
 end-passes-lookup       an end status passes its lane's lookup in link_rx    scoreboard      tenth-spare-shared
 abandon-attaching       abandon chosen with a miss of the entry in N1 to N3  abandon-good    release-kinds
+age-delete-answered     a job under an age or delete lock is answered        age-lookup      age-lookup
+cleared-slot-answered   a job whose slot a delete cleared is answered        age-lookup      age-lookup
+moved-mark-lost         a move commit leaves its source entry unmarked       moved-job       moved-job
 ======================  ===================================================  ==============  ===============
 
 takeover_start waits for takeover_flushed and drained, and takeover-before-drain

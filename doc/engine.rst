@@ -1748,12 +1748,11 @@ baf5e96  2      143.84    871   850  9        23    5 cells, close queue tail in
 
 baf5e96 adds the moved term to the job rows, and no worst path passes through
 it. scripts/logic_levels.py gives 5 LUT4 levels as the deepest path on d120001
-and on baf5e96, from the close
-queue through the take into the context read address. Before the
-registered queue head and R2 rows the unit reached 124.18 and 126.02 MHz with
-902 LUT4 and 919 flip-flops (commit 9d6d254), through 7 levels from the
-flight_read port register through the RW check of the M2 write to the
-context and entry writes.
+and on baf5e96, from the close queue through the take into the context read
+address. Before the registered queue head and R2 rows the unit reached 124.18
+and 126.02 MHz with 902 LUT4 and 919 flip-flops (commit 9d6d254), through 7
+levels from the flight_read port register through the RW check of the M2 write
+to the context and entry writes.
 
 Verdicts
 --------

@@ -746,9 +746,10 @@ ends the frame a set time before the copy that this predicts, from 400 ns to
 0 in steps of 4 ns for the answer and 8 ns for the RST (half as much with
 ``--full``). The time is taken again from the copy that the round shows, and
 the case prints the range covered, the largest difference from the set time
-and the times of the rounds that failed. With seed 1 on commit 99ad315 the
-largest difference was 15 to 32 ns in the four runs listed under `Known
-failures`_.
+and the times of the rounds that failed. With seed 1 on commit 61a52a5 the
+pipelined engine passes every round of both cases. The answer rounds ended 6
+to 409 ns before the copy, at most 29 ns from their set times, and the RST
+rounds 0 to 413 ns before it, at most 18 ns from theirs.
 
 Whichever of the frame and the move passes the match stage first, the outcome
 is the same. After every round the fingerprints of both buckets of the moving
@@ -2265,10 +2266,9 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
      - mgmt_export_fifo reports full during the five cycles in which it writes a record, and a delete in
        those cycles is counted as lost.
 
-With the pipelined engine the three cases below fail on commit 99ad315 and are
-listed in tests/cases/tb_pipe_known_failures.txt. Each passes with the
-one-cycle engine on the same commit. The times are from the end of the moving
-flow's frame to the move's copy at the SRAM pins, with seed 1.
+With the pipelined engine the case below fails on commit 99ad315 and is
+listed in tests/cases/tb_pipe_known_failures.txt. It passes with the
+one-cycle engine on the same commit.
 
 .. list-table::
    :header-rows: 1
@@ -2277,19 +2277,6 @@ flow's frame to the move's copy at the SRAM pins, with seed 1.
    * - Case
      - Seen
      - Cause
-   * - ``lookup_meets_move_commit``
-     - 15 of 101 rounds fail ``meeting_record``, with the answer ending 145 to 192 ns before the copy. The
-       record at the destination keeps state NEW and the last_seen of the insert (word 3 0x000100c00 where the
-       model has 0x002300c00). The other 86 rounds pass.
-     - Not traced with the testbench. The window fits a compare job that is decided on the source's in-flight
-       entry before the move commit and answered after it, when the entry has no lock left, so that its
-       refresh, hold and state write go to the source slot, which the move has cleared.
-   * - ``rst_meets_move_commit``
-     - 8 of 51 rounds fail, with the RST ending 208 to 254 ns before the copy. The flow stays at the
-       destination with its fingerprint, and the later ACK from the outside is forwarded (V_FWD_HIT where the
-       model gives V_DROP_NOSTATE). RST_DELETES and the export records equal the model's.
-     - Not traced. The window fits the same compare job, whose delete then clears the source after the move
-       has copied the flow.
    * - ``flush_pending_frame``
      - The pending frame gets no verdict (RESET_DROPS and DROP_RESET of port 0 unchanged). Of the 200 later
        frames 118 are sent and 82 are counted in DROP_BUFFER.
@@ -2297,17 +2284,14 @@ flow's frame to the move's copy at the SRAM pins, with seed 1.
        fires and the walk that answers every outstanding lookup and attached frame does not run. The
        pending table is cleared with the frame unanswered, and its descriptor is never freed.
 
-``make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2`` with seed 1 on
-commit 18b3684, the merge with main's lane-rate cases, caught the four planted
-faults and passed 46 of 50 cases, the other four being these known misses and
-``latency_limit_step``. The three cases gave the same figures as on 99ad315.
-``make tb-smoke TB_JOBS=2 TB_CASE_JOBS=2`` on the same commit passed 43 cases,
-with the seven known misses of the one-cycle list.
+``make tb-smoke TB_JOBS=2 TB_CASE_JOBS=2`` with seed 1 on commit 18b3684, the
+merge with main's lane-rate cases, passed 43 cases, with the seven known
+misses of the one-cycle list.
 
-With ``--full`` (seed 1, commit 99ad315) the pipelined engine failed 32 of 201
-lookup rounds, with the answer ending 137 to 189 ns before the copy, and 14 of
-101 RST rounds, ending 208 to 260 ns before it. ``flush_pending_frame`` failed
-as in the smoke run. The one-cycle engine passed all three.
+With ``--full`` (seed 1, commit 99ad315) ``flush_pending_frame`` failed as in
+the smoke run, and the one-cycle engine passed it. On commit 61a52a5 the
+pipelined engine passes all 201 lookup rounds and all 101 RST rounds of the
+meeting cases with ``--full``, at most 23 ns from the set times.
 
 With the pipelined engine no case of the smoke list failed on commit cb368e4.
 Of the cases added since, ``latency_limit_step`` fails there as with the
@@ -2319,8 +2303,10 @@ because the lane looks up runts whose key runs into their FCS. These four are
 listed in tests/cases/tb_pipe_known_failures.txt. On commit 19b326f, the
 merge with main's meeting cases, ``make tb-smoke`` passed 43 of 52 cases with
 its nine listed misses, and ``make tb-smoke ENGINE=pipelined`` passed 45 with
-its seven, each with the planted faults caught. With seeds 2 and 3
-``export_back_to_back`` kept 12 of 24 records as well. The cases below failed
+its seven, each with the planted faults caught. On commit 61a52a5, where the
+meeting cases have left the list, ``make tb-smoke ENGINE=pipelined`` passed 47
+of 52 with its five listed misses and the planted faults caught. With seeds 2
+and 3 ``export_back_to_back`` kept 12 of 24 records as well. The cases below failed
 for faults of the engine on earlier commits and pass since the ready queue of
 the new-flow unit (``preload_95``), the lookup that meets an age or delete lock
 (``cx_rst_waits_age``) and main's lane egress changes (``flood_all_ports``).

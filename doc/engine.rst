@@ -1730,8 +1730,8 @@ queue are reached, and it runs a clear and a reset in mid-traffic with work
 in the cycles right after each. Its jobs meet entries that a move commit has
 marked and contexts that a delete has marked dead, answered or not. Three
 seeds of 20,000 inputs and eight seeds of 100,000 inputs pass on commit
-baf5e96. make pipe-record-plant plants 22 faults in copies of the unit and
-requires the simulation to fail on each. All 22 are caught (commit baf5e96).
+baf5e96. make pipe-record-plant plants 23 faults in copies of the unit and
+requires the simulation to fail on each. All 23 are caught (commit 4448e44).
 
 Out of context (make ooc-record_path, 100 MHz target, placer static):
 

@@ -50,6 +50,8 @@ PLANTS = [
      "assign gone_now       = r2_job && !r2_answered && (1'b0 ||"),
     ("cleared-update-kept", "rw_locked         <= locked_now || cleared_now;", "rw_locked         <= locked_now;"),
     ("cleared-update-refreshed", "!cleared_now && !gone_now;", "!gone_now;"),
+    ("dead-update-applied", "assign cleared_now    = r2_job && (context_status.dead || flight_read.moved);",
+     "assign cleared_now    = r2_job && flight_read.moved;"),
     ("rst-round-as-update", "assign round_kind = replay_kind_t'(rst_apply ? REPLAY_DELETE :",
      "assign round_kind = replay_kind_t'(rst_apply ? REPLAY_UPDATE :"),
     ("rows-after-clear", "assign rows            = rw_valid ? row : '0;", "assign rows            = row;"),

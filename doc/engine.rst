@@ -1731,7 +1731,7 @@ in the cycles right after each. Its jobs meet entries that a move commit has
 marked and contexts that a delete has marked dead, answered or not. Three
 seeds of 20,000 inputs and eight seeds of 100,000 inputs pass on commit
 baf5e96. make pipe-record-plant plants 23 faults in copies of the unit and
-requires the simulation to fail on each. All 23 are caught (commit 4448e44).
+requires the simulation to fail on each. All 23 are caught (commit 3da3444).
 
 Out of context (make ooc-record_path, 100 MHz target, placer static):
 

@@ -19,7 +19,7 @@ PIPE_CASES=moved-job build/engine_pipe/sim/Vflow_engine_pipe        # e621993, t
 make pipe-engine-test PIPE_JOBS=2                                   # baf5e96 and the merge 063356a
 make pipe-record-test pipe-match-test lint-pipe                     # baf5e96 and 063356a
 make pipe-record-sim PR_SEEDS="1 2 3 4 5 6 7 8" PR_INPUTS=100000    # baf5e96
-make pipe-record-plant pipe-match-plant                             # baf5e96, pipe-record-plant again on 4448e44
+make pipe-record-plant pipe-match-plant                             # baf5e96, pipe-record-plant again on 3da3444
 PLANT_ONLY=age-delete-answered,cleared-slot-answered,moved-mark-lost make pipe-engine-plant
 make ooc-record_path ooc-match_loop                                 # baf5e96 and d120001
 make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2             # 063356a

@@ -2260,11 +2260,6 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
        5 and 5, RX_MALFORMED 0).
      - lane_parser raises key_done when the word with the last key byte arrives, and lane_ingress pushes
        the lookup then, although the FCS comes in as ordinary data words.
-   * - ``export_back_to_back``
-     - RST_DELETES 24, but 12 records in the FIFO and EXPORT_LOST 12 on commit aca6d5d, with the two RSTs
-       of a round ending 0.1 to 10.4 half core cycles apart.
-     - mgmt_export_fifo reports full during the five cycles in which it writes a record, and a delete in
-       those cycles is counted as lost.
 
 With the pipelined engine the case below fails on commit 99ad315 and is
 listed in tests/cases/tb_pipe_known_failures.txt. It passes with the
@@ -2278,11 +2273,15 @@ one-cycle engine on the same commit.
      - Seen
      - Cause
    * - ``flush_pending_frame``
-     - The pending frame gets no verdict (RESET_DROPS and DROP_RESET of port 0 unchanged). Of the 200 later
-       frames 118 are sent and 82 are counted in DROP_BUFFER.
-     - In flow_engine_pipe a FLUSH sets takeover from sram_lost, which is clear, so takeover_start never
-       fires and the walk that answers every outstanding lookup and attached frame does not run. The
-       pending table is cleared with the frame unanswered, and its descriptor is never freed.
+     - On 99ad315 the pending frame gets no verdict (RESET_DROPS and DROP_RESET of port 0 unchanged). Of the
+       200 later frames 118 are sent and 82 are counted in DROP_BUFFER. On 29961f8 the frame gets
+       V_DROP_RST (RESET_DROPS and DROP_RESET of port 0 up by one) and all 200 later frames are sent, and
+       the case fails only ``sram_read_unwritten``. The engine reads slot 25550, which is never written,
+       1.07 µs after the FLUSH write (548 ns after the new flow's frame ends, before the FLUSH, on main
+       9691ca9).
+     - On 99ad315 a FLUSH in flow_engine_pipe set takeover from sram_lost, which is clear, so
+       takeover_start never fired and the walk that answers every outstanding lookup and attached frame
+       did not run. From 84c2093 on, a FLUSH runs the walk. The unwritten read is not traced.
 
 ``make tb-smoke TB_JOBS=2 TB_CASE_JOBS=2`` with seed 1 on commit 18b3684, the
 merge with main's lane-rate cases, passed 43 cases, with the seven known
@@ -2303,10 +2302,12 @@ because the lane looks up runts whose key runs into their FCS. These four are
 listed in tests/cases/tb_pipe_known_failures.txt. On commit 19b326f, the
 merge with main's meeting cases, ``make tb-smoke`` passed 43 of 52 cases with
 its nine listed misses, and ``make tb-smoke ENGINE=pipelined`` passed 45 with
-its seven, each with the planted faults caught. On commit 61a52a5, where the
-meeting cases have left the list, ``make tb-smoke ENGINE=pipelined`` passed 47
-of 52 with its five listed misses and the planted faults caught. With seeds 2
-and 3 ``export_back_to_back`` kept 12 of 24 records as well. The cases below failed
+its seven, each with the planted faults caught. With seeds 2 and 3
+``export_back_to_back`` kept 12 of 24 records as well, because mgmt_export_fifo
+reported full during the five cycles in which it wrote a record. On commit
+4c36184, where the FIFO takes a whole record in one cycle, the case keeps 24
+of 24 records with EXPORT_LOST 0 on both engines (seed 1), and it is no longer
+listed. The cases below failed
 for faults of the engine on earlier commits and pass since the ready queue of
 the new-flow unit (``preload_95``), the lookup that meets an age or delete lock
 (``cx_rst_waits_age``) and main's lane egress changes (``flood_all_ports``).

@@ -16,14 +16,14 @@ The engine document gives the rows (Match loop RTL, Record path).
 
 ```
 PIPE_CASES=moved-job build/engine_pipe/sim/Vflow_engine_pipe        # e621993, then baf5e96
-make pipe-engine-test PIPE_JOBS=2                                   # baf5e96 and the merge 063356a
+make pipe-engine-test PIPE_JOBS=2                                   # baf5e96, merges 063356a and cdede4a
 make pipe-record-test pipe-match-test lint-pipe                     # baf5e96 and 063356a
 make pipe-record-sim PR_SEEDS="1 2 3 4 5 6 7 8" PR_INPUTS=100000    # baf5e96
 make pipe-record-plant pipe-match-plant                             # baf5e96, pipe-record-plant again on 3da3444
 PLANT_ONLY=age-delete-answered,cleared-slot-answered,moved-mark-lost make pipe-engine-plant
 make ooc-record_path ooc-match_loop                                 # baf5e96 and d120001
-make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2             # 063356a
-make icarus-xcheck ENGINE=pipelined                                 # 063356a, d120001, 733aa91, 426a393
+make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2             # 063356a, 61a52a5, cdede4a
+make icarus-xcheck ENGINE=pipelined                                 # 063356a, cdede4a, d120001, 733aa91, 426a393
 ```
 
 moved-job on the RTL of d120001 (commit e621993):
@@ -53,18 +53,28 @@ well. moved-job also passes with PIPE_SEED 2, 3 and 4 on 063356a, each
 reaching the window 8 times.
 
 On the merge 063356a tb-smoke ENGINE=pipelined passes 46 of 47 cases, with
-latency_limit_step the one listed miss, which is what main records for its merge 66621f6.
+latency_limit_step the one listed miss, which is what main records for its
+merge 66621f6. The top-level cases lookup_meets_move_commit and
+rst_meets_move_commit fail 15 and 40 checks on main ba8a846 and pass on the
+merges 61a52a5 and cdede4a (101 and 51 rounds, and 201 and 101 with
+--full), where they leave the pipelined known-failure list. On cdede4a
+tb-smoke ENGINE=pipelined passes 48 of 52 cases with four listed misses,
+pipe-engine-test runs 53 cases with no failing check, and pipe-record-test,
+pipe-match-test and lint-pipe pass. make pipe-engine-plant catches 19 of 19
+on b6cd6bd.
 
 ## Failed or not checked
 
-make icarus-xcheck ENGINE=pipelined fails on 063356a: no frame is forwarded
-and the SRAM is never accessed, with no unknown control output. It fails in
-the same way on d120001 and on 733aa91, and passes on 426a393, so the
-failure came with the merge 733aa91 of the Icarus fixes and the new-flow
-unit's ready queue, not with this change. Its cause was not traced.
+make icarus-xcheck ENGINE=pipelined fails on 063356a and cdede4a: no frame
+is forwarded and the SRAM is never accessed, with no unknown control output.
+It fails in the same way on d120001 and on 733aa91, and passes on 426a393,
+so the failure came with the merge 733aa91 of the Icarus fixes and the new-
+flow unit's ready queue, not with this change. Its cause was not traced.
 
-The top-level cases of the race were not run, because they are not yet on
-main. The Murphi pipeline model was not rerun. It already marks a cleared
-entry in its own form (the protocol models document, rule 39), which the RTL
-had kept only for deletes. The full plant list of pipe-engine-plant was not
-run, only the three plants named above.
+The Murphi pipeline model was not rerun. It already marks a cleared entry in
+its own form (the protocol models document, rule 39), which the RTL had kept
+only for deletes. The full plant list of pipe-engine-plant was not run on
+baf5e96, only the three plants named above, and the whole list ran on
+b6cd6bd. The answered update of a job whose slot a delete or a move cleared
+is checked by the record path testbench alone. No engine or top-level case
+makes an update pass whose compare job straddles a commit.

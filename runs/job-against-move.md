@@ -17,10 +17,11 @@ The engine document gives the rows (Match loop RTL, Record path).
 ```
 PIPE_CASES=moved-job build/engine_pipe/sim/Vflow_engine_pipe        # e621993, then baf5e96
 make pipe-engine-test PIPE_JOBS=2                                   # baf5e96, merges 063356a and cdede4a
-make pipe-record-test pipe-match-test lint-pipe                     # baf5e96 and 063356a
+make pipe-record-test pipe-match-test lint-pipe                     # baf5e96, 063356a, 61a52a5, cdede4a
 make pipe-record-sim PR_SEEDS="1 2 3 4 5 6 7 8" PR_INPUTS=100000    # baf5e96
 make pipe-record-plant pipe-match-plant                             # baf5e96, pipe-record-plant again on 3da3444
 PLANT_ONLY=age-delete-answered,cleared-slot-answered,moved-mark-lost make pipe-engine-plant
+make pipe-engine-plant                                              # b6cd6bd
 make ooc-record_path ooc-match_loop                                 # baf5e96 and d120001
 make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2             # 063356a, 61a52a5, cdede4a
 make icarus-xcheck ENGINE=pipelined                                 # 063356a, cdede4a, d120001, 733aa91, 426a393
@@ -68,8 +69,8 @@ on b6cd6bd.
 make icarus-xcheck ENGINE=pipelined fails on 063356a and cdede4a: no frame
 is forwarded and the SRAM is never accessed, with no unknown control output.
 It fails in the same way on d120001 and on 733aa91, and passes on 426a393,
-so the failure came with the merge 733aa91 of the Icarus fixes and the new-
-flow unit's ready queue, not with this change. Its cause was not traced.
+so the failure came with the merge 733aa91 of the Icarus fixes and the
+new-flow unit's ready queue, not with this change. Its cause was not traced.
 
 The Murphi pipeline model was not rerun. It already marks a cleared entry in
 its own form (the protocol models document, rule 39), which the RTL had kept

@@ -21,9 +21,22 @@ $(LANE_BUILD)/core/tb_lane_core: $(LANE_RTL) $(LANE_TB)/tb_lane_core.sv $(LANE_T
 	verilator $(LANE_VFLAGS) -Wno-lint -Wno-style $(LANE_RTL) $(LANE_TB)/tb_lane_core.sv \
 	  --top-module tb_lane_core -Mdir $(LANE_BUILD)/core -o tb_lane_core
 
-lane-test: lane-lint $(LANE_BUILD)/parser/tb_lane_parser $(LANE_BUILD)/core/tb_lane_core
+# the lane between the two MACs, with their FIFOs, at the clocks of the chip
+LANE_PATH_RTL := rtl/pkg/ngh_regs_pkg.sv $(addprefix rtl/common/,sync_bit.sv reset_sync.sv async_fifo.sv) \
+                 $(addprefix $(LANE_RTL_DIR)/,rgmii_rx.sv rxc_monitor.sv rx_path.sv rgmii_tx.sv tx_path.sv) \
+                 $(addprefix tb/prims/,IDDRX1F.v DELAYG.v ODDRX1F.v DP16KD.v)
+LANE_PATH_RUNS ?= 1:0 2:1 3:2
+
+$(LANE_BUILD)/path/tb_lane_path: $(LANE_RTL) $(LANE_PATH_RTL) $(LANE_TB)/tb_lane_path.sv $(LANE_TB)/frames.svh
+	@mkdir -p $(LANE_BUILD)/path
+	verilator $(LANE_VFLAGS) --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-ZERODLY $(LANE_RTL) $(LANE_PATH_RTL) \
+	  $(LANE_TB)/tb_lane_path.sv --top-module tb_lane_path -Mdir $(LANE_BUILD)/path -o tb_lane_path
+
+lane-test: lane-lint $(LANE_BUILD)/parser/tb_lane_parser $(LANE_BUILD)/core/tb_lane_core $(LANE_BUILD)/path/tb_lane_path
 	$(LANE_BUILD)/parser/tb_lane_parser
 	$(LANE_BUILD)/core/tb_lane_core
+	for run in $(LANE_PATH_RUNS); do \
+	  $(LANE_BUILD)/path/tb_lane_path +seed=$${run%%:*} +corner=$${run##*:} || exit 1; done
 
 lane-plant:
 	python3 $(LANE_TB)/plant.py --build $(LANE_BUILD)/plant

@@ -316,9 +316,12 @@ Two pointers, the latency pointer and the hold pointer, walk the ring in
 arrival order. A pointer passes a descriptor once its age plus the wire
 backlog exceeds LATENCY_LIMIT or HOLD_LIMIT. The sum is the age the frame will
 have when it reaches the wire if it is taken now, and it never falls while the
-frame waits, because the backlog falls by one cycle per cycle. The two pointers
-read their stamps on alternate cycles, and each compares in the cycle after its
-read. Stamps rise in ring order, so every descriptor behind a pointer is over
+frame waits, because the backlog falls by one cycle per cycle. A backlog under
+11 cycles counts as 11 (IDLE_WAIT), because a frame taken onto an idle wire
+still needs the take and the store buffer read (6 cycles) and its preamble
+(5 cycles), which the count holds only for a frame queued behind another. The
+two pointers read their stamps on alternate cycles, and each compares in the
+cycle after its read. Stamps rise in ring order, so every descriptor behind a pointer is over
 its limit. A descriptor passed in the release window stays behind the latency
 pointer after the window.
 

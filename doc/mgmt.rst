@@ -168,32 +168,9 @@ Default limits
 --------------
 
 LATENCY_LIMIT bounds the time an established frame waits in the store buffer.
-The 2 µs budget is 150 core cycles. The parts of the path outside the waiting
-time are allowed 23 cycles (306.7 ns), as below, and one more cycle covers the
-granularity of the age check, so the default is 150 - 23 - 1 = 126 cycles. The
-lane must keep its own pipeline within these allowances.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Allowance
-   * - receive MAC, last byte to FIFO (8 rx_clk cycles)
-     - 64 ns
-   * - receive FIFO crossing (4 core cycles)
-     - 53.3 ns
-   * - store buffer write (1 core cycle)
-     - 13.3 ns
-   * - store buffer read to transmit FIFO (3 core cycles)
-     - 40 ns
-   * - transmit FIFO crossing (4 tx_clk cycles)
-     - 32 ns
-   * - preamble and SFD (8 bytes)
-     - 64 ns
-   * - output register (1 tx_clk cycle)
-     - 8 ns
-   * - sum, rounded up to 23 core cycles
-     - 274.7 ns
+It defaults to 126 cycles, the 150 core cycles of the 2 µs budget less the
+fixed path of 24 cycles through the MACs and the lane, which the specification
+derives from the measured path (section Latency).
 
 HOLD_LIMIT defaults to 60 µs, which is 4,500 core cycles. It must stay below
 the time in which line rate fills the store buffer (specification, section

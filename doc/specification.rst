@@ -831,9 +831,10 @@ in TX_ABORTS.
 The latency age of an established frame counts core cycles from the moment
 its last byte is written into the store buffer, since the 2 µs budget runs
 from the last byte in. The egress adds the backlog of the transmit FIFO (5
-bytes in 3 core cycles, 12 cycles a frame), so the limit is judged at the
-wire. An established frame whose latency age passes LATENCY_LIMIT before it
-starts is dropped and counted in DROP_LATENCY. While a released frame holds
+bytes in 3 core cycles, 12 cycles a frame), and at least 11 cycles while the
+wire is idle (see `Latency`_), so the limit is judged at the wire. An
+established frame whose latency age passes LATENCY_LIMIT before it starts is
+dropped and counted in DROP_LATENCY. While a released frame holds
 the wire, the latency age counts from the 64th byte instead, and a frame can
 be dropped while it is still being received (see `Latency behind a released
 frame`_). The hold age counts from the
@@ -1280,22 +1281,53 @@ Latency
 -------
 
 An established flow may add at most 2 µs (150 core cycles) from the last byte
-of a frame in to its first byte out. LATENCY_LIMIT (default 126 cycles) bounds
-the time from the last byte in the store buffer to the start of sending. The
-remaining 24 cycles (320 ns) cover the fixed receive and transmit paths.
+of a frame in to its first byte out, counted from the last FCS nibble on RXD
+to the first destination address nibble on TXD. LATENCY_LIMIT bounds the age
+of a frame, from its end stamp in the store buffer, at the moment it can reach
+the wire. The age therefore counts the transmit backlog ahead of the frame,
+and at least 11 cycles while the wire is idle: a frame taken onto an idle wire
+still needs the take and the store buffer read (6 cycles) and its preamble
+(5 cycles), which the backlog holds only for a frame queued behind another.
+The rest of the path is fixed and taken as 24 cycles, so a kept established
+frame leaves within LATENCY_LIMIT + 24 cycles of its last byte, and
+LATENCY_LIMIT defaults to 150 − 24 = 126 cycles. Below 9 cycles the bound is
+33 cycles whatever the limit, because a 64-byte frame whose verdict came
+before its end is taken at its 64th byte, before its age is first compared.
 
-==========================================================  ===============
-Step (estimate)                                             core cycles
-==========================================================  ===============
-RGMII capture, MAC, FCS check, word packing (6 rx_clk)       4
-receive FIFO crossing and store buffer write                 4
-store buffer read and transmit FIFO write                    3
-transmit FIFO crossing (3 tx_clk)                            2
-transmit MAC and ODDRX1F to TXD (2 tx_clk)                   2
-preamble and SFD (8 bytes)                                   5
-limit check                                                  1
-total                                                        21 of 24
-==========================================================  ===============
+The fixed path was measured in the lane path testbench, which runs rx_path,
+lane_core and tx_path at the clocks of the chip with a stub engine. A lone
+64-byte frame is sent again and again while LATENCY_LIMIT is lowered one cycle
+at a time until the frame is dropped, with the verdict zero to seven cycles
+after the end status. The table gives each step of the frame kept at the
+lowest limit, over 48 runs of 16 sets of clock phases in each of three
+corners (nominal, receive clock 100 ppm fast with core_clk and tx_clk 100 ppm
+slow, and the reverse).
+
+=====================================================================  ============
+Step of a lone 64-byte frame on an idle wire                           core cycles
+=====================================================================  ============
+receive MAC, last FCS nibble to the status word in the receive FIFO    4.05
+receive FIFO crossing into the lane                                    5.0 to 6.4
+lane input stages to the end stamp                                     2
+take, after the age first passes the limit                             3 to 5
+store buffer read and output queue to the transmit FIFO                4
+transmit FIFO crossing                                                 3.0 to 3.6
+transmit MAC to the first preamble nibble on TXD                       2.4 to 3.0
+preamble and SFD                                                       4.8
+counted in the age while the wire is idle                              −11
+total beyond LATENCY_LIMIT                                             18.0 to 21.0
+=====================================================================  ============
+
+The take comes 3 to 5 cycles after the age first passes the limit, because
+the age is compared on alternate cycles, the result passes two registers
+before the egress decides, and the ring applies the take two cycles after the
+decision. Behind a frame on the wire the age counts the backlog, which runs
+ahead of the pins by the transmit path. A 64-byte frame queued behind a
+300-byte frame left 21.0 to 23.1 cycles after its lowest kept limit, and in
+bursts of eight frames back to back, with verdicts up to 40 cycles after
+their end, no kept frame left more than 23.2 cycles after its limit. The 24
+cycles cover these figures, and the 0.8 cycle left covers core_clk 100 ppm
+slow, which stretches 150 cycles by 0.2 ns.
 
 The engine's share is an estimate of 0.7 µs for a 64-byte frame in the worst
 case: key flits, arbitration behind seven lanes, hash, two filter reads, match,

@@ -452,8 +452,15 @@ module desc_ring
   logic [STAMP_W-1:0] ahead_next, ahead;
   logic               age_over;
 
+  // While the wire is idle the backlog holds neither the take and store buffer read of the next
+  // frame (6 cycles) nor its preamble (8 bytes, 5 cycles), so the wait counts at least those.
+  localparam int IDLE_WAIT = 11;
+
+  logic [WIRE_W-1:0]  wire_wait;
+
   assign age_ptr    = age_phase ? hold_ptr : latency_ptr;
-  assign ahead_next = now + 1'b1 + STAMP_W'(wire_cycles);
+  assign wire_wait  = wire_cycles < WIRE_W'(IDLE_WAIT) ? WIRE_W'(IDLE_WAIT) : wire_cycles;
+  assign ahead_next = now + 1'b1 + STAMP_W'(wire_wait);
 
   always_ff @(posedge clk) ahead <= ahead_next;
 

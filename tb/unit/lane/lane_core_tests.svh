@@ -276,13 +276,14 @@ task automatic test_wire_order();
   settle();
   expect_sent("release wait on the wire", '{0, 1, 2});
 
-  // back to back at a limit below one frame time, the backlog alone decides
+  // Back to back at a limit below one frame time, the backlog alone decides. The limit holds the
+  // 11 cycles that an idle wire counts as backlog.
   lane_reset("latency limit below one frame time");
-  cfg.latency_limit = 16'd16;
+  cfg.latency_limit = 16'd27;
   for (int n = 0; n < 6; n++) plan.push_back('{V_FWD_HIT, 0});
   for (int n = 0; n < 6; n++) void'(send(udp_frame(flow(n), 18, n)));
   settle();
-  expect_wire_start("tight latency", '{0, 1, 2, 3, 4, 5}, 16 + 16);
+  expect_wire_start("tight latency", '{0, 1, 2, 3, 4, 5}, 27 + 16);
   check(count_latency >= 2 && count_tx_frame >= 2,
         $sformatf("tight latency: %0d sent, %0d latency drops", count_tx_frame, count_latency));
   check(fates() == 6, "tight latency: one fate per frame");

@@ -101,6 +101,7 @@ engine, and release 1.0 is not made.
 | classifier worst-case scan | 132 cycles for 512 rules, limit 140 | classifier-test |
 | every lane, the engine and the classifier forward frames end to end against the model | 40 of 42 smoke cases pass and 2 are listed known misses (commit 881e413); at full length 37 of 41 pass with the 3 listed misses, and stalls fails (commit 43744ca); stalls and flood_all_ports pass at full length on seed 1 (commit 881e413, runs/stalls-full-length.md); with the pipelined engine 42 of 42 smoke cases pass (commit 36b6e2d), and at full length line_rate_short passes with none lost, worst 1,760 ns, and both drift corners pass at worst 1,474 and 1,997 ns with every verdict as the model's (commit 22fb802, runs/tb-pipelined-first.md) | `make tb-smoke`, `make tb-full`, with and without `ENGINE=pipelined` (runs/tb-full.md) |
 | eight ports of 64-byte frames at line rate, 2 us per hop for established flows | 11.904 Mpps forwarded over 10 ms, none lost, worst latency 1,984 ns; with tx_clk 100 ppm fast 1,673 ns, and in the opposite drift corner 120,028 of 120,048 frames forwarded (the corner's surplus dropped) at worst 1,997 ns | `make tb-full` on commit 936cb7c, drift corners with the room from the chip (runs/tb-full.md) |
+| a kept established frame leaves within LATENCY_LIMIT + 24 core cycles, so within 2 us at the default of 126 | lane path testbench, 48 runs of clock phases and corners: at most 23.2 cycles past its limit (9 at least), 1,947 ns at the default; latency_limit_step at most limit + 20.9 cycles on both engines, seeds 1 to 3 | `make lane-test`, `make tb-smoke` with and without `ENGINE=pipelined` (runs/latency-path.md) |
 | 62K flows at line rate | table preloaded to 95 % load (62,259 flows): 11.904097 Mpps forwarded, none lost, worst 1,921 ns and mean 1,281 ns; 565,441 inserts/s with matching deletes at 95 % of line rate, 1.181 moves an insert, 3 insert failures (model 3), SRAM 52.5 % and 53.4 % busy, every verdict as the model's | `make tb-full` on commit 936cb7c, case preload_95 (runs/tb-full.md) |
 | 500,000 inserts a second | 566,835 a second over 5.6 ms, worst latency 1,988 ns; 14 of 64,016 established frames dropped at the latency limit while a released frame held their wire, which the specification allows (section Latency behind a released frame) | `make tb-full` on commit 43744ca (runs/tb-full.md, runs/insertrate-latency-drops.md) |
 | smoke test on the synthesized netlist | 17 of 17 netlist cases pass and the planted byte is caught, in 32 min from a clean build; a planted netlist edit fails as it must | `make netlist-smoke` on commit aeeb818; `make netlist-plant` on the netlist of commit f3544bc |

@@ -2116,6 +2116,11 @@ these cases, passed 40 of 47 cases with the seven listed misses, and with
 miss. The planted faults of both builds were caught. The five cases gave the
 same figures with seed 1 on commit 77ef3b5.
 
+Since the lane counts an idle wire as 11 cycles of backlog (commit 11f0173),
+``latency_limit_step`` passes on both engines. With seeds 1 to 3 on commit
+bd515f3 the just-kept frame left at most limit + 19.2, 20.5 and 20.7 cycles on
+the one-cycle engine and + 18.0, 20.7 and 20.9 on the pipelined engine.
+
 Coverage
 --------
 
@@ -2235,11 +2240,6 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
    * - ``lane_rate_false_positive``
      - 137 of the 150 frames are lost, 13 are sent.
      - The same hold of the lane, with a second SRAM round trip after every false positive.
-   * - ``latency_limit_step``
-     - The frame is just kept at LATENCY_LIMIT 26 and leaves 31.2 core cycles more than the limit after its
-       last FCS nibble, against 24 allowed.
-     - The fixed receive and transmit paths take about 31 core cycles, not the 21 of the specification's
-       Latency table.
 
 With the pipelined engine the three cases below fail on commit 99ad315 and are
 listed in tests/cases/tb_pipe_known_failures.txt. Each passes with the
@@ -2286,13 +2286,14 @@ lookup rounds, with the answer ending 137 to 189 ns before the copy, and 14 of
 as in the smoke run. The one-cycle engine passed all three.
 
 With the pipelined engine no case of the smoke list failed on commit cb368e4.
-Of the cases added since, ``latency_limit_step`` fails there as with the
+Of the cases added since, ``latency_limit_step`` failed there as with the
 one-cycle engine, just kept at LATENCY_LIMIT 33 and leaving 30.2 core cycles
-more than the limit (seed 1, commit 60280c1), and it is listed in
-tests/cases/tb_pipe_known_failures.txt as well. The cases below failed
-for faults of the engine on earlier commits and pass since the ready queue of
-the new-flow unit (``preload_95``), the lookup that meets an age or delete lock
-(``cx_rst_waits_age``) and main's lane egress changes (``flood_all_ports``).
+more than the limit (seed 1, commit 60280c1), and passes on both engines since
+the lane counts an idle wire as 11 cycles of backlog (commit 11f0173). The
+cases below failed for faults of the engine on earlier commits and pass since
+the ready queue of the new-flow unit (``preload_95``), the lookup that meets an
+age or delete lock (``cx_rst_waits_age``) and main's lane egress changes
+(``flood_all_ports``).
 Cycles are core_clk cycles from power-up, counted by the order stream, with
 seed 1 on commit 22fb802.
 

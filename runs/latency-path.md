@@ -68,7 +68,7 @@ compares, so a frame taken onto an idle wire is judged at the wire like one
 queued behind another. The default stays 126, and the specification's Latency
 section gives the measured steps and the fixed path of 24 cycles.
 
-| Lane path testbench, 48 runs (seeds 1 to 16, three corners) | 5d9b6c7 | 1a4ca58 |
+| Lane path testbench, 48 runs (seeds 1 to 16, three corners) | 5d9b6c7 | 516b77f |
 |---|---|---|
 | runs passed | 0 | 48 |
 | kept frame past max(limit, 9), worst of a run | 31.1 to 33.1 | 22.4 to 23.2 |
@@ -89,15 +89,12 @@ case latency_limit_step passed: 2736841 checks, 0 failed, 93 frames in, 92 forwa
 The lane unit test's limit below one frame time went from 16 to 27 cycles,
 since at 16 the idle wait alone dropped every frame of its burst.
 
-| Check on the merge with main c9c2f4b | Commit | Result |
-|---|---|---|
-| make lint, mac-test, model-test, mgmt-test | bd515f3 | passed |
-| make lane-test | 1a4ca58 | passed |
-| make tb-smoke | bd515f3 | 41 passed, 6 listed misses (the four lane_rate cases, shared_fingerprint, cx_retry_old_image) |
-| make tb-smoke ENGINE=pipelined | bd515f3 | 47 of 47 passed |
-| make icarus-xcheck icarus-xcheck-negative | bd515f3 | passed |
-
-1a4ca58 differs from bd515f3 only in the lane unit test.
+| Check on the merge e339b82 with main 9691ca9 | Result |
+|---|---|
+| make lint, lane-test, mac-test, model-test, mgmt-test | passed |
+| make tb-smoke | 44 of 50 passed, 6 listed misses (the four lane_rate cases, shared_fingerprint, cx_retry_old_image) |
+| make tb-smoke ENGINE=pipelined | 47 of 50 passed, 3 listed misses (lookup_meets_move_commit, rst_meets_move_commit, flush_pending_frame) |
+| make icarus-xcheck icarus-xcheck-negative | passed |
 
 The lane_core netlist of `make build/lane/ooc/lane_core.json` grew from 2,000
 to 2,013 LUT4 and 231 to 236 CCU2C. scripts/logic_levels.py gives 4 levels
@@ -106,8 +103,8 @@ egress sweep into its state). `make lane-ooc LANE_SEEDS="1 2"` at 100 MHz:
 
 | lane_core alone | seed 1 | seed 2 |
 |---|---|---|
-| before (tree of 5d9b6c7) | 111.71 MHz | 112.01 MHz |
-| after (tree of 1a4ca58) | 106.75 MHz | 111.06 MHz |
+| before (RTL of 5d9b6c7) | 111.71 MHz | 112.01 MHz |
+| after (RTL of 11f0173) | 106.75 MHz | 111.06 MHz |
 
 Seed 1 now ends on the age_base register, through the new floor and the two
 carry chains of the age base. `python3 tb/unit/lane/plant.py` caught all three

@@ -32,11 +32,14 @@ $(LANE_BUILD)/path/tb_lane_path: $(LANE_RTL) $(LANE_PATH_RTL) $(LANE_TB)/tb_lane
 	verilator $(LANE_VFLAGS) --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-ZERODLY $(LANE_RTL) $(LANE_PATH_RTL) \
 	  $(LANE_TB)/tb_lane_path.sv --top-module tb_lane_path -Mdir $(LANE_BUILD)/path -o tb_lane_path
 
+# every testbench runs when an earlier one fails, and the target fails at the end
 lane-test: lane-lint $(LANE_BUILD)/parser/tb_lane_parser $(LANE_BUILD)/core/tb_lane_core $(LANE_BUILD)/path/tb_lane_path
-	$(LANE_BUILD)/parser/tb_lane_parser
-	$(LANE_BUILD)/core/tb_lane_core
+	status=0; \
+	$(LANE_BUILD)/parser/tb_lane_parser || status=1; \
+	$(LANE_BUILD)/core/tb_lane_core || status=1; \
 	for run in $(LANE_PATH_RUNS); do \
-	  $(LANE_BUILD)/path/tb_lane_path +seed=$${run%%:*} +corner=$${run##*:} || exit 1; done
+	  $(LANE_BUILD)/path/tb_lane_path +seed=$${run%%:*} +corner=$${run##*:} || status=1; done; \
+	exit $$status
 
 lane-plant:
 	python3 $(LANE_TB)/plant.py --build $(LANE_BUILD)/plant

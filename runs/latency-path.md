@@ -89,12 +89,18 @@ case latency_limit_step passed: 2736841 checks, 0 failed, 93 frames in, 92 forwa
 The lane unit test's limit below one frame time went from 16 to 27 cycles,
 since at 16 the idle wait alone dropped every frame of its burst.
 
-| Check on the merge e339b82 with main 9691ca9 | Result |
+| Check on 0273bb4, the merge with main ba8a846 | Result |
 |---|---|
-| make lint, lane-test, mac-test, model-test, mgmt-test | passed |
-| make tb-smoke | 44 of 50 passed, 6 listed misses (the four lane_rate cases, shared_fingerprint, cx_retry_old_image) |
-| make tb-smoke ENGINE=pipelined | 47 of 50 passed, 3 listed misses (lookup_meets_move_commit, rst_meets_move_commit, flush_pending_frame) |
+| make lint, mac-test, model-test | passed |
+| make lane-test | the three lane path runs and tb_lane_parser pass; tb_lane_core fails only its key-before-FCS test, which tests/known_checks.txt lists |
+| make mgmt-test | fails only export_back_to_back, which tests/known_checks.txt lists |
+| make tb-smoke | 44 of 52 passed, 8 listed misses, latency_limit_step among the passes |
+| make tb-smoke ENGINE=pipelined | 46 of 52 passed, 6 listed misses, latency_limit_step among the passes |
 | make icarus-xcheck icarus-xcheck-negative | passed |
+
+On the earlier merge e339b82, before main listed those two, lane-test and
+mgmt-test passed, tb-smoke passed 44 of 50 cases with 6 listed misses, the
+pipelined run 47 of 50 with 3, and icarus-xcheck passed.
 
 The lane_core netlist of `make build/lane/ooc/lane_core.json` grew from 2,000
 to 2,013 LUT4 and 231 to 236 CCU2C. scripts/logic_levels.py gives 4 levels

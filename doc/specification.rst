@@ -882,12 +882,13 @@ Flow export
 -----------
 
 Every delete queues a 146-bit export record (reason and record, export_t) in
-the export FIFO, which holds 204 records (1,024 words in two EBRs, five words a record). A record takes five reads of
-EXPORT_DATA, and the SPI drains at most about 30,000 records per second, far
-below a delete rate of up to 500,000 per second. Export is therefore best
-effort. A delete never waits for the FIFO. When the FIFO is full, the record is
-dropped and EXPORT_LOST counts it. An age-check delete exports the record that
-its age check read. An RST delete takes the record from the image its lookup read.
+the export FIFO, which holds 204 records and takes a whole record in any cycle
+while it holds fewer. A record takes five reads of EXPORT_DATA, and the SPI
+drains at most about 30,000 records per second, far below a delete rate of up
+to 500,000 per second. Export is therefore best effort. A delete never waits
+for the FIFO. When the FIFO is full, the record is dropped and EXPORT_LOST
+counts it. An age-check delete exports the record that its age check read. An
+RST delete takes the record from the image its lookup read.
 
 PHY management and flash
 ------------------------
@@ -1182,7 +1183,7 @@ goes from its register to the first flop without logic between them.
      - none
    * - sram_clk reset into core_clk
      - 1
-     - reset synchronizer, asserted asynchronously
+     - reset synchronizer, asserted asynchronously, whose output only two flops sample; every core_clk user takes their copy
      - none
    * - pll_a_locked, pll_b_locked, board_reset_n
      - 3

@@ -2316,7 +2316,7 @@ the lane counts an idle wire as 11 cycles of backlog (commit 11f0173).
 ``key_before_fcs`` and ``export_back_to_back`` fail for the same faults as
 with the one-cycle engine (13 records and EXPORT_LOST 11), and ``runts`` fails
 on ``order_pick`` because the lane looks up runts whose key runs into their
-FCS. These three are listed in tests/cases/tb_pipe_known_failures.txt. On
+FCS. These three were listed in tests/cases/tb_pipe_known_failures.txt. On
 commit 19b326f, the merge with main's meeting cases, ``make tb-smoke`` passed
 43 of 52 cases with its nine listed misses, and ``make tb-smoke
 ENGINE=pipelined`` passed 45 with its seven, each with the planted faults

@@ -89,17 +89,16 @@ case latency_limit_step passed: 2736841 checks, 0 failed, 93 frames in, 92 forwa
 The lane unit test's limit below one frame time went from 16 to 27 cycles,
 since at 16 the idle wait alone dropped every frame of its burst.
 
-| Check on 0273bb4, the merge with main ba8a846 | Result |
+| Check on 326c5da, after the merge with main ebf8c01 | Result |
 |---|---|
-| make lint, mac-test, model-test | passed |
+| make lint, mac-test, model-test, mgmt-test | passed |
 | make lane-test | the three lane path runs and tb_lane_parser pass; tb_lane_core fails only its key-before-FCS test, which tests/known_checks.txt lists |
-| make mgmt-test | fails only export_back_to_back, which tests/known_checks.txt lists |
-| make tb-smoke | 44 of 52 passed, 8 listed misses, latency_limit_step among the passes |
-| make tb-smoke ENGINE=pipelined | 46 of 52 passed, 6 listed misses, latency_limit_step among the passes |
-| make icarus-xcheck icarus-xcheck-negative | passed |
+| make tb-smoke | 45 of 52 passed, 7 listed misses, latency_limit_step among the passes |
+| make tb-smoke ENGINE=pipelined | 47 of 52 passed, 5 listed misses, latency_limit_step among the passes |
+| make icarus-xcheck icarus-xcheck-negative | passed, 10,186,032 samples with no unknown control output; the open TX_CTL copy fails |
 
-On the earlier merge e339b82, before main listed those two, lane-test and
-mgmt-test passed, tb-smoke passed 44 of 50 cases with 6 listed misses, the
+On the earlier merge e339b82, before main listed the key-before-FCS test,
+lane-test passed, tb-smoke passed 44 of 50 cases with 6 listed misses, the
 pipelined run 47 of 50 with 3, and icarus-xcheck passed.
 
 The lane_core netlist of `make build/lane/ooc/lane_core.json` grew from 2,000

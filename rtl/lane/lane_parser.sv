@@ -25,6 +25,7 @@ module lane_parser
   localparam logic [1:0] PH_OPEN  = 2'd0;
   localparam logic [1:0] PH_KEYED = 2'd1;
   localparam logic [1:0] PH_OTHER = 2'd2;
+  localparam logic [1:0] PH_WAIT  = 2'd3;
 
   localparam logic [7:0] PROTO_ICMP = 8'd1;
   localparam logic [7:0] PROTO_TCP  = 8'd6;
@@ -32,6 +33,9 @@ module lane_parser
 
   logic [4:0]  index;
   logic [1:0]  phase;
+  logic        wait_other;
+  logic [1:0]  wait_lane;
+  logic        not_keyed;
   logic        vlan_seen;
   logic [11:0] vlan_id;
   logic [3:0]  ihl;
@@ -43,6 +47,9 @@ module lane_parser
 
   logic [4:0]  index_n;
   logic [1:0]  phase_n;
+  logic        wait_other_n;
+  logic [1:0]  wait_lane_n;
+  logic        not_keyed_n;
   logic        vlan_seen_n;
   logic [11:0] vlan_id_n;
   logic [3:0]  ihl_n;
@@ -52,6 +59,8 @@ module lane_parser
   logic [7:0]  icmp_type_n;
   logic [7:0]  flags_n;
   logic        done_n, other_n;
+  logic [1:0]  done_lane, other_lane;
+  logic        confirm;
 
   function automatic logic [2:0] icmp_class(input logic [7:0] icmp);
     case (icmp)
@@ -94,7 +103,9 @@ module lane_parser
     src_low_n   = src_low;
     dst_high_n  = dst_high;
     dst_low_n   = dst_low;
+    not_keyed_n = !word_first && not_keyed;
     other_n     = 1'b0;
+    other_lane  = 2'd1;
 
     if (open) begin
       // ethernet and vlan
@@ -104,18 +115,24 @@ module lane_parser
 
       // ipv4 header, two bytes into word l3
       if (word == l3 && lane2 && !vlan_now) begin
-        if (b2[7:4] != 4'd4 || b2[3:0] < 4'd5) other_n = 1'b1;
+        if (b2[7:4] != 4'd4 || b2[3:0] < 4'd5) begin
+          if (!other_n) other_lane = 2'd2;
+          other_n = 1'b1;
+        end
         ihl_n = b2[3:0];
       end
       if (word == l3 + 5'd2 && lane3) begin
-        if (b0[5] || {b0[4:0], b1} != 13'd0) other_n = 1'b1;
-        if (b3 != PROTO_TCP && b3 != PROTO_UDP && b3 != PROTO_ICMP) other_n = 1'b1;
+        if (b0[5] || {b0[4:0], b1} != 13'd0) not_keyed_n = 1'b1;
+        if (b3 != PROTO_TCP && b3 != PROTO_UDP && b3 != PROTO_ICMP) not_keyed_n = 1'b1;
         protocol_n = b3;
       end
       if (word == l3 + 5'd3 && lane3) src_high_n = {b2, b3};
       if (word == l3 + 5'd4 && lane1) src_low_n  = {b0, b1};
       if (word == l3 + 5'd4 && lane3) dst_high_n = {b2, b3};
       if (word == l3 + 5'd5 && lane1) dst_low_n  = {b0, b1};
+
+      // fragment or other protocol, at the last header byte
+      if (not_keyed && l4_known && word == l4 && lane1) other_n = 1'b1;
     end
   end
 
@@ -127,15 +144,22 @@ module lane_parser
     icmp_type_n = icmp_code_type;
     flags_n     = word_first ? 8'd0 : flags;
     done_n      = 1'b0;
-    if (open && !other_n && l4_known && !word_first) begin
+    done_lane   = 2'd3;
+    if (open && !not_keyed && l4_known && !word_first) begin
       if (word == l4 && lane3) src_port_n = {b2, b3};
       if (word == l4 && lane2) begin
         icmp_type_n = b2;
-        if (protocol_n == PROTO_ICMP && icmp_class(b2) == 3'd0) done_n = 1'b1;
+        if (protocol_n == PROTO_ICMP && icmp_class(b2) == 3'd0) begin
+          done_n    = 1'b1;
+          done_lane = 2'd2;
+        end
       end
       if (word == l4_plus1 && lane1) begin
         dst_port_n = {b0, b1};
-        if (protocol_n == PROTO_UDP) done_n = 1'b1;
+        if (protocol_n == PROTO_UDP) begin
+          done_n    = 1'b1;
+          done_lane = 2'd1;
+        end
       end
       if (word == l4_plus1 && lane3) begin
         icmp_id_n = {b2, b3};
@@ -150,10 +174,21 @@ module lane_parser
 
   assign l4_base = l3 + {1'b0, ihl};
 
+  // The last four bytes of a frame are its FCS, so a decision stands only once the four bytes
+  // after its last byte are in. They end in the same byte lane of the next word.
+  assign confirm = !word_first && phase == PH_WAIT && word_bytes >= wait_lane;
+
   always_comb begin
-    phase_n = word_first ? PH_OPEN : phase;
-    if (open && other_n) phase_n = PH_OTHER;
-    else if (open && done_n) phase_n = PH_KEYED;
+    phase_n      = word_first ? PH_OPEN : phase;
+    wait_other_n = wait_other;
+    wait_lane_n  = wait_lane;
+    if (open && (other_n || done_n)) begin
+      phase_n      = PH_WAIT;
+      wait_other_n = other_n;
+      wait_lane_n  = other_n ? other_lane : done_lane;
+    end else if (confirm) begin
+      phase_n = wait_other ? PH_OTHER : PH_KEYED;
+    end
     index_n = word;
     if (word_valid && word != 5'd31) index_n = word + 5'd1;
   end
@@ -162,6 +197,9 @@ module lane_parser
     if (!rst_n) begin
       index          <= '0;
       phase          <= PH_OPEN;
+      wait_other     <= 1'b0;
+      wait_lane      <= '0;
+      not_keyed      <= 1'b0;
       vlan_seen      <= 1'b0;
       vlan_id        <= '0;
       ihl            <= '0;
@@ -182,8 +220,8 @@ module lane_parser
       l4_plus3       <= '0;
       l4_known       <= 1'b0;
     end else begin
-      key_done    <= done_n && word_valid;
-      other_found <= other_n && word_valid;
+      key_done    <= confirm && !wait_other && word_valid;
+      other_found <= confirm && wait_other && word_valid;
 
       // layer 4 starts at least five words after the IHL, so these may trail it by a cycle
       l4_known <= ihl >= 4'd5;
@@ -194,6 +232,9 @@ module lane_parser
       if (word_valid) begin
         index          <= index_n;
         phase          <= phase_n;
+        wait_other     <= wait_other_n;
+        wait_lane      <= wait_lane_n;
+        not_keyed      <= not_keyed_n;
         vlan_seen      <= vlan_seen_n;
         vlan_id        <= vlan_id_n;
         ihl            <= ihl_n;
@@ -211,7 +252,7 @@ module lane_parser
     end
   end
 
-  assign decided = phase != PH_OPEN;
+  assign decided = phase == PH_KEYED || phase == PH_OTHER;
 
   // normalized key
   localparam logic SIDE = (PORT % 2) == 1;

@@ -367,8 +367,8 @@ Flow Bench::new_flow(int pair, uint8_t protocol) {
 uint64_t Bench::send_frame(int port, const Frame& frame, const Impairment& impairment) {
     Record& record = scoreboard.add(port, frame, impairment);
     size_t mark = 0;
-    if (record.lane_view.kind == ngh::FrameKind::Keyed)
-        mark = std::max<size_t>(record.lane_view.bytes_needed, 1);
+    if (record.parsed.kind == ngh::FrameKind::Keyed)
+        mark = record.parsed.bytes_needed + 4;
     sources[port]->send(frame.bytes, frame.id, impairment, mark);
     return frame.id;
 }

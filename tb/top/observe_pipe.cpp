@@ -492,7 +492,7 @@ void OrderStream::State::arrive(const Entry& entry) {
     }
     if (check(record != nullptr, "order_pick", "lane %d tag %d picked a lookup that matches no frame sent to port %d",
               lane, message.tag, lane)) {
-        const ngh::ParsedFrame& sent = record->lane_view;
+        const ngh::ParsedFrame& sent = record->parsed;
         check(sent.tcp_flags == message.tcp_flags && sent.icmp_type == message.icmp_type, "order_pick",
               "frame %llu: flags %x and ICMP type %u sent, %x and %u picked", static_cast<unsigned long long>(record->id),
               sent.tcp_flags, sent.icmp_type, message.tcp_flags, message.icmp_type);

@@ -79,7 +79,7 @@ void Scoreboard::set_room_from_chip(bool on) {
 // engine and keep no fate.
 Record* Scoreboard::picked(int lane, const ngh::PackedKey& key, Time stamped) {
     std::deque<uint64_t>& waiting = lookups_[lane];
-    auto same = [&](uint64_t id) { return records_[id].lane_view.key.pack() == key; };
+    auto same = [&](uint64_t id) { return records_[id].parsed.key.pack() == key; };
     auto match = std::find_if(waiting.begin(), waiting.end(), same);
     if (stamped) {
         auto last = waiting.end();
@@ -121,15 +121,6 @@ Record& Scoreboard::add(int port, const Frame& frame, const Impairment& impairme
         record.wire = Wire::rx_er;
     else if (!fcs_ok(frame.bytes))
         record.wire = Wire::fcs;
-
-    // The lane cannot tell the FCS of a runt from its payload, and looks up a key that runs into it.
-    // The pipelined build follows every lookup that the engine picks, so it expects these too.
-    record.lane_view = record.parsed;
-    if (ordered_ && record.parsed.kind != ngh::FrameKind::Keyed && frame.bytes.size() < 64) {
-        ngh::ParsedFrame whole = ngh::parse_frame(frame.bytes.data(), frame.bytes.size(), port);
-        if (whole.kind == ngh::FrameKind::Keyed)
-            record.lane_view = whole;
-    }
 
     if (record.parsed.kind == ngh::FrameKind::Keyed) {
         ngh::PackedKey key = record.parsed.key.pack();
@@ -196,7 +187,7 @@ void Scoreboard::wire_progress(const WireEvent& event) {
     if (found == records_.end())
         return;
     Record& record = found->second;
-    if (record.lane_view.kind != ngh::FrameKind::Keyed || record.looked_up)
+    if (record.parsed.kind != ngh::FrameKind::Keyed || record.looked_up)
         return;
     if (!enabled_[record.port]) {
         record.loose = true;
@@ -292,6 +283,12 @@ void Scoreboard::received(const Received& frame) {
     if (corrupt_frame && received_ == corrupt_frame && copy.bytes.size() > 30)
         copy.bytes[30] ^= 0x01;
     std::string where = "port " + std::to_string(frame.port);
+
+    // a reset of the transmit MAC can cut a frame before its SFD
+    if (!copy.sfd && copy.bytes.empty() && frame.end >= cut_from_ && frame.start <= cut_to_) {
+        checks_.pass("reset_cut");
+        return;
+    }
 
     checks_.expect(copy.preamble == 7 && copy.sfd, "tx_preamble",
                    where + " preamble of " + std::to_string(copy.preamble) + (copy.sfd ? "" : " without SFD"));

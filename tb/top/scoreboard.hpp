@@ -38,8 +38,7 @@ struct Record {
     Time end = 0;
     bool ended = false;
     bool looked_up = false;
-    Time keyed = 0;                // key bytes across the pins
-    ngh::ParsedFrame lane_view;    // the key as the lane parses it, FCS bytes of a runt included
+    Time keyed = 0;                // key and the four bytes after it across the pins
     bool deferred = false;         // needs pending room, so the model takes it when the chip decides it
     ngh::Handle handle = 0;
     bool verdict = false;

@@ -161,7 +161,7 @@ endtask
 task automatic test_bad_before_start();
   octets_t runt, arp;
   int n;
-  lane_reset("runts whose FCS reads as other traffic");
+  lane_reset("runts cut in the ipv4 header");
   cfg.other_permit = 1'b0;
   rx_gap = 2;
   for (int length = 25; length <= 27; length++) begin
@@ -595,6 +595,28 @@ task automatic test_other();
   check(fates() == 4, "other: one fate per frame");
 endtask
 
+// The frames are sent as they come off the wire, so their last four bytes are the FCS.
+task automatic test_key_before_fcs();
+  octets_t syn;
+  lane_reset("key bytes in the FCS");
+  rx_gap = 2;
+  syn = ethernet_frame(16'h0800, ipv4_packet(6, flow(1), tcp_segment(flow(1), TCP_SYN, 0, 1), 9));
+  void'(send(truncate(syn, 64)));
+  void'(send(truncate(syn, 68)));
+  void'(send(truncate(ethernet_frame(16'h0800, ipv4_packet(17, flow(2), udp_datagram(flow(2), 0, 2), 11)), 64)));
+  void'(send(truncate(ethernet_frame(16'h0800, ipv4_packet(1, flow(3), icmp_message(8, 16'h99, 0, 3), 11)), 64)));
+  void'(send(truncate(ethernet_frame(16'h0800, ipv4_packet(6, flow(4), tcp_segment(flow(4), TCP_SYN, 0, 4), 8),
+                                     '{16'h8100}, '{16'h0007}), 64)));
+  settle();
+  expect_sent("key in the FCS", '{1});
+  check(count_malformed == 4 && count_tx_frame == 1,
+        $sformatf("key in the FCS: malformed %0d sent %0d", count_malformed, count_tx_frame));
+  check(lookups.size() == 1 && lookups[0].key == expected_key(PORT, 6, flow(1)) &&
+        lookups[0].header.tcp_flags == 4'b0010, $sformatf("key in the FCS: %0d lookups", lookups.size()));
+  expect_link_balanced("key in the FCS");
+  check(fates() == 5, "key in the FCS: one fate per frame");
+endtask
+
 task automatic test_drop_verdicts();
   lane_reset("drop verdicts");
   plan = '{'{V_DROP_DENY, 3}, '{V_DROP_CAP, 30}, '{V_DROP_RST, 3}, '{V_DROP_NOSTATE, 20},
@@ -748,6 +770,7 @@ task automatic run_tests();
   test_limits();
   test_bad_end();
   test_other();
+  test_key_before_fcs();
   test_drop_verdicts();
   test_buffer_full();
   test_disable();

@@ -67,8 +67,24 @@ module tb_lane_parser;
     end
   endtask
 
-  task automatic drive(input octets_t b);
+  function automatic octets_t with_fcs(input octets_t b);
+    bit [31:0] crc;
+    octets_t frame;
+    crc = '1;
+    foreach (b[i]) begin
+      crc ^= 32'(b[i]);
+      repeat (8) crc = crc[0] ? (crc >> 1) ^ 32'hedb8_8320 : crc >> 1;
+    end
+    frame = b;
+    for (int k = 0; k < 4; k++) frame.push_back(8'(~crc >> (8 * k)));
+    return frame;
+  endfunction
+
+  // the parser gets every frame with its FCS, as in the lane
+  task automatic drive(input octets_t data);
+    octets_t b;
     int n;
+    b = with_fcs(data);
     n = (b.size() + 3) / 4;
     for (int d = 0; d < DUTS; d++) begin
       done_pulses[d]  = 0;
@@ -223,6 +239,91 @@ module tb_lane_parser;
     expect_frame("cut in mac header", b, 0, UNDECIDED);
     b = truncate(ethernet_frame(16'h0800, ipv4_packet(1, f, icmp_message(8, 16'h1, 0, 6))), 39);
     expect_frame("icmp echo cut in identifier", b, 0, UNDECIDED);
+
+    // Each frame ends with one to four of its needed bytes in the FCS, one byte lane at a time,
+    // and then with exactly the bytes it needs.
+    begin
+      octets_t frames[$];
+      string names[$];
+      int needed[$], duts[$], kinds[$], flag_bits[$], types[$];
+      flow_key_t keys[$];
+      flow_t g;
+      g = '{src_addr: 32'hc0a8_0a14, dst_addr: 32'h0a01_0203, src_port: 16'd443, dst_port: 16'd40001};
+
+      names.push_back("tcp syn, ihl 9");
+      frames.push_back(ethernet_frame(16'h0800, ipv4_packet(6, f, tcp_segment(f, TCP_SYN, 0, 11), 9)));
+      needed.push_back(64); duts.push_back(0); kinds.push_back(KEYED);
+      keys.push_back(expected_key(0, 6, f)); flag_bits.push_back(4'b0010); types.push_back(0);
+
+      names.push_back("tcp rst, ihl 10");
+      frames.push_back(ethernet_frame(16'h0800, ipv4_packet(6, g, tcp_segment(g, TCP_RST, 0, 12), 10)));
+      needed.push_back(68); duts.push_back(1); kinds.push_back(KEYED);
+      keys.push_back(expected_key(5, 6, g)); flag_bits.push_back(4'b1000); types.push_back(0);
+
+      names.push_back("tagged tcp fin, ihl 8");
+      frames.push_back(ethernet_frame(16'h0800, ipv4_packet(6, f, tcp_segment(f, TCP_FIN | TCP_ACK, 0, 13), 8),
+                                      '{16'h8100}, '{16'h0321}));
+      needed.push_back(64); duts.push_back(2); kinds.push_back(KEYED);
+      keys.push_back(expected_key(2, 6, f, 12'h321)); flag_bits.push_back(4'b0101); types.push_back(0);
+
+      names.push_back("tcp, ihl 5");
+      frames.push_back(tcp_frame(f, TCP_ACK, 0, 14));
+      needed.push_back(48); duts.push_back(0); kinds.push_back(KEYED);
+      keys.push_back(expected_key(0, 6, f)); flag_bits.push_back(4'b0001); types.push_back(0);
+
+      names.push_back("udp, ihl 11");
+      frames.push_back(ethernet_frame(16'h0800, ipv4_packet(17, f, udp_datagram(f, 0, 15), 11)));
+      needed.push_back(62); duts.push_back(0); kinds.push_back(KEYED);
+      keys.push_back(expected_key(0, 17, f)); flag_bits.push_back(0); types.push_back(0);
+
+      names.push_back("tagged udp, ihl 5");
+      frames.push_back(ethernet_frame(16'h0800, ipv4_packet(17, g, udp_datagram(g, 0, 16)), '{16'h8100},
+                                      '{16'h0abc}));
+      needed.push_back(42); duts.push_back(1); kinds.push_back(KEYED);
+      keys.push_back(expected_key(5, 17, g)); flag_bits.push_back(0); types.push_back(0);
+
+      names.push_back("icmp echo, ihl 11");
+      frames.push_back(ethernet_frame(16'h0800, ipv4_packet(1, f, icmp_message(8, 16'h5150, 0, 17), 11)));
+      needed.push_back(64); duts.push_back(0); kinds.push_back(KEYED);
+      keys.push_back(expected_key(0, 1, f, 0, 8, 16'h5150)); flag_bits.push_back(0); types.push_back(8);
+
+      names.push_back("icmp unreachable, ihl 5");
+      frames.push_back(ethernet_frame(16'h0800, ipv4_packet(1, g, icmp_message(3, 16'h77, 0, 18))));
+      needed.push_back(35); duts.push_back(1); kinds.push_back(KEYED);
+      keys.push_back(expected_key(5, 1, g, 0, 3, 0)); flag_bits.push_back(0); types.push_back(3);
+
+      names.push_back("fragment, ihl 12");
+      frames.push_back(ethernet_frame(16'h0800, ipv4_packet(17, f, udp_datagram(f, 20, 19), 12, 16'h2000)));
+      needed.push_back(62); duts.push_back(0); kinds.push_back(OTHER);
+      keys.push_back('0); flag_bits.push_back(0); types.push_back(0);
+
+      names.push_back("gre, ihl 5");
+      frames.push_back(ethernet_frame(16'h0800, ipv4_packet(47, f, udp_datagram(f, 20, 20))));
+      needed.push_back(34); duts.push_back(0); kinds.push_back(OTHER);
+      keys.push_back('0); flag_bits.push_back(0); types.push_back(0);
+
+      names.push_back("ihl 4");
+      frames.push_back(ethernet_frame(16'h0800, ipv4_packet(6, f, tcp_segment(f, TCP_SYN, 0, 21), 4)));
+      needed.push_back(15); duts.push_back(0); kinds.push_back(OTHER);
+      keys.push_back('0); flag_bits.push_back(0); types.push_back(0);
+
+      names.push_back("arp");
+      frames.push_back(ethernet_frame(16'h0806, '{8'h00, 8'h01, 8'h08, 8'h00, 8'h06, 8'h04, 8'h00, 8'h01}));
+      needed.push_back(14); duts.push_back(0); kinds.push_back(OTHER);
+      keys.push_back('0); flag_bits.push_back(0); types.push_back(0);
+
+      names.push_back("double tag");
+      frames.push_back(ethernet_frame(16'h0800, ipv4_packet(6, f, tcp_segment(f, TCP_ACK, 0, 22)),
+                                      '{16'h8100, 16'h8100}, '{16'h0005, 16'h0006}));
+      needed.push_back(18); duts.push_back(0); kinds.push_back(OTHER);
+      keys.push_back('0); flag_bits.push_back(0); types.push_back(0);
+
+      foreach (frames[i])
+        for (int short_by = 4; short_by >= 0; short_by--)
+          expect_frame($sformatf("%s, %0d bytes and the FCS", names[i], needed[i] - short_by),
+                       truncate(frames[i], needed[i] - short_by), duts[i],
+                       short_by == 0 ? kinds[i] : UNDECIDED, keys[i], flag_bits[i], types[i]);
+    end
 
     // back to back after a truncated frame
     b = udp_frame(f, 18, 4);

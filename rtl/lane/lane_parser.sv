@@ -25,7 +25,6 @@ module lane_parser
   localparam logic [1:0] PH_OPEN  = 2'd0;
   localparam logic [1:0] PH_KEYED = 2'd1;
   localparam logic [1:0] PH_OTHER = 2'd2;
-  localparam logic [1:0] PH_WAIT  = 2'd3;
 
   localparam logic [7:0] PROTO_ICMP = 8'd1;
   localparam logic [7:0] PROTO_TCP  = 8'd6;
@@ -33,8 +32,8 @@ module lane_parser
 
   logic [4:0]  index;
   logic [1:0]  phase;
-  logic        wait_other;
-  logic [1:0]  wait_lane;
+  logic        held, stood;
+  logic [1:0]  held_lane;
   logic        not_keyed;
   logic        vlan_seen;
   logic [11:0] vlan_id;
@@ -47,8 +46,6 @@ module lane_parser
 
   logic [4:0]  index_n;
   logic [1:0]  phase_n;
-  logic        wait_other_n;
-  logic [1:0]  wait_lane_n;
   logic        not_keyed_n;
   logic        vlan_seen_n;
   logic [11:0] vlan_id_n;
@@ -60,7 +57,7 @@ module lane_parser
   logic [7:0]  flags_n;
   logic        done_n, other_n;
   logic [1:0]  done_lane, other_lane;
-  logic        confirm;
+  logic        tail_in;
 
   function automatic logic [2:0] icmp_class(input logic [7:0] icmp);
     case (icmp)
@@ -149,56 +146,50 @@ module lane_parser
       if (word == l4 && lane3) src_port_n = {b2, b3};
       if (word == l4 && lane2) begin
         icmp_type_n = b2;
-        if (protocol_n == PROTO_ICMP && icmp_class(b2) == 3'd0) begin
+        if (protocol == PROTO_ICMP && icmp_class(b2) == 3'd0) begin
           done_n    = 1'b1;
           done_lane = 2'd2;
         end
       end
       if (word == l4_plus1 && lane1) begin
         dst_port_n = {b0, b1};
-        if (protocol_n == PROTO_UDP) begin
+        if (protocol == PROTO_UDP) begin
           done_n    = 1'b1;
           done_lane = 2'd1;
         end
       end
       if (word == l4_plus1 && lane3) begin
         icmp_id_n = {b2, b3};
-        if (protocol_n == PROTO_ICMP && icmp_class(icmp_type_n) != 3'd0) done_n = 1'b1;
+        if (protocol == PROTO_ICMP && icmp_class(icmp_type_n) != 3'd0) done_n = 1'b1;
       end
       if (word == l4_plus3 && lane3) begin
         flags_n = b3;
-        if (protocol_n == PROTO_TCP) done_n = 1'b1;
+        if (protocol == PROTO_TCP) done_n = 1'b1;
       end
     end
   end
 
   assign l4_base = l3 + {1'b0, ihl};
 
-  // The last four bytes of a frame are its FCS, so a decision stands only once the four bytes
-  // after its last byte are in. They end in the same byte lane of the next word.
-  assign confirm = !word_first && phase == PH_WAIT && word_bytes >= wait_lane;
-
   always_comb begin
-    phase_n      = word_first ? PH_OPEN : phase;
-    wait_other_n = wait_other;
-    wait_lane_n  = wait_lane;
-    if (open && (other_n || done_n)) begin
-      phase_n      = PH_WAIT;
-      wait_other_n = other_n;
-      wait_lane_n  = other_n ? other_lane : done_lane;
-    end else if (confirm) begin
-      phase_n = wait_other ? PH_OTHER : PH_KEYED;
-    end
+    phase_n = word_first ? PH_OPEN : phase;
+    if (open && other_n) phase_n = PH_OTHER;
+    else if (open && done_n) phase_n = PH_KEYED;
     index_n = word;
     if (word_valid && word != 5'd31) index_n = word + 5'd1;
   end
+
+  // The last four bytes of a frame are its FCS, so a class stands only once the four bytes after
+  // its last byte are in. They end in the same byte lane of the next word.
+  assign tail_in = held && !word_first && word_bytes >= held_lane;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index          <= '0;
       phase          <= PH_OPEN;
-      wait_other     <= 1'b0;
-      wait_lane      <= '0;
+      held           <= 1'b0;
+      held_lane      <= '0;
+      stood          <= 1'b0;
       not_keyed      <= 1'b0;
       vlan_seen      <= 1'b0;
       vlan_id        <= '0;
@@ -220,8 +211,8 @@ module lane_parser
       l4_plus3       <= '0;
       l4_known       <= 1'b0;
     end else begin
-      key_done    <= confirm && !wait_other && word_valid;
-      other_found <= confirm && wait_other && word_valid;
+      key_done    <= word_valid && tail_in && phase == PH_KEYED;
+      other_found <= word_valid && tail_in && phase == PH_OTHER;
 
       // layer 4 starts at least five words after the IHL, so these may trail it by a cycle
       l4_known <= ihl >= 4'd5;
@@ -232,8 +223,9 @@ module lane_parser
       if (word_valid) begin
         index          <= index_n;
         phase          <= phase_n;
-        wait_other     <= wait_other_n;
-        wait_lane      <= wait_lane_n;
+        held           <= open && (other_n || done_n);
+        held_lane      <= other_n ? other_lane : done_lane;
+        stood          <= !word_first && (stood || tail_in);
         not_keyed      <= not_keyed_n;
         vlan_seen      <= vlan_seen_n;
         vlan_id        <= vlan_id_n;
@@ -252,7 +244,7 @@ module lane_parser
     end
   end
 
-  assign decided = phase == PH_KEYED || phase == PH_OTHER;
+  assign decided = stood;
 
   // normalized key
   localparam logic SIDE = (PORT % 2) == 1;

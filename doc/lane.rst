@@ -55,6 +55,32 @@ descriptor at the first data word, writes the store buffer, pushes link
 messages and raises fate events. Stage 2 never stalls. The only backpressure is
 rx_ready, which is a flop and is therefore computed one cycle ahead.
 
+The parser takes each field from its word and finds the class of the frame,
+keyed or other traffic, at the last byte that the class needs. A keyed frame
+is found at its last key byte: the TCP flags, the UDP destination port, the
+ICMP identifier, or the ICMP type for a type without an identifier. A fragment
+or a protocol other than TCP, UDP and ICMP is found at the last byte of the
+IPv4 header, options included, which is where the model decides it. The last
+four bytes of every frame are its FCS, so the class stands only once the four
+bytes after that byte have arrived. They end in the same byte lane of the next
+data word, and the parser raises key_done or other_found with that word in
+stage 2. A frame whose status word comes first is malformed (see `Counting`_).
+
+Every lookup therefore leaves one data word (32 ns at 1 Gb/s) after the word
+of its last key byte. The verdict of a 64-byte frame comes after its last byte
+even when the key ends well ahead of the FCS (byte 47 of 64 for TCP behind a
+20-byte IPv4 header), so the word adds to the established latency of every
+64-byte frame. The smoke run of line_rate_short
+(seed 1) gave these figures before and after the change.
+
+=====================================================  ===============  ===============
+line_rate_short, 1,224 established 64-byte frames      commit d120001   commit 908d171
+=====================================================  ===============  ===============
+one-cycle engine, latency mean and worst (ns)          1,183 and 1,389  1,217 and 1,407
+pipelined engine, latency mean and worst (ns)          1,068 and 1,099  1,090 and 1,115
+pipelined engine, verdict after the last byte (ns)     582 and 730      614 and 754
+=====================================================  ===============  ===============
+
 When rx_ready is decided, four words can still reach stage 2: the words in
 stage 2 and stage 1, the word taken in this cycle and the word that the new
 rx_ready lets in. Each of them can raise a fate event, as a run of status words
@@ -173,8 +199,8 @@ the lookup is pushed, which no verdict or event of the frame can overtake.
 Link
 ----
 
-A keyed frame pushes a lookup (header and key) when its key is complete and an
-end status when its status word arrives. The header queue holds 4 messages in
+A keyed frame pushes a lookup (header and key) at key_done and an end status
+when its status word arrives. The header queue holds 4 messages in
 distributed RAM and the key queue 2 keys in flops. The serializer loads the
 next message into five flit registers while the last flit of the previous one
 moves, so messages go back to back. The serializer runs on the core reset
@@ -369,7 +395,7 @@ drop_latency        established frame behind the latency pointer, at its end
                     status if it was still being received
 drop_hold           released frame behind the hold pointer, or a frame
                     whose verdict came after the hold pointer passed it
-rx_malformed        ended good before its key was complete
+rx_malformed        ended good before its class stood
 ==================  ==========================================================
 
 rx_frame and rx_bytes count every status word, good or bad, with the length
@@ -384,9 +410,8 @@ sent a lookup, its end status goes to the engine as bad. It is counted in
 drop_buffer, or in drop_bad if it also ends bad. A frame that finds no
 descriptor or no room at its first word is not written at all and is counted
 at its status word, in drop_bad if that is bad. A status word without data
-words is counted in drop_bad or rx_malformed. A runt whose FCS bytes read as
-other traffic is thus counted in drop_bad, since the decision counts only at a
-good end.
+words is counted in drop_bad or rx_malformed. A runt is counted in drop_bad
+whatever its class, since the class counts only at a good end.
 
 Resets
 ------

@@ -14,7 +14,8 @@ and then lets every pin model look at the outputs.
 
 The expected fate of every frame comes from the bit-exact flow model (library
 ``model-lib``). The harness gives the model each lookup when the frame's key
-bytes have crossed the RGMII pins and each end status when the frame ends, in
+bytes and the four bytes after them have crossed the RGMII pins, which is when
+the lane can send it, and each end status when the frame ends, in
 the order these happen on the wire, so the model sees the same sequence of
 lookups and end statuses as the flow engine does.
 
@@ -272,6 +273,7 @@ limit. A disable of port n makes every unsent frame of lane n loose, because
 the lane reset discards the store buffer. During a board reset or a PLL A
 unlock, a frame that leaves short and unmarked is accepted when it is a prefix
 of a loose frame of the partner port, since the reset cuts the transmission.
+A preamble that the reset cuts before its SFD is accepted in the same window.
 
 Counters are read after every frame has settled and after a 4 us wait for the
 statistics scan. Each counter gets a range. A frame whose fate is certain
@@ -677,16 +679,15 @@ The scoreboard still needs the frame of each lookup. A lane's tag is the index
 of the frame's descriptor, which the lane stamps at the 64th byte (stamp_we
 with open_idx, or at the end of a shorter frame). A lookup at M1 waits until
 its descriptor has a stamp newer than the lane's previous lookup, and belongs
-to the last frame of that port with the same key whose key crossed the pins
-before the stamp. Frames that the lane lost before the engine, such as those of
-a port that has not yet rejoined, are passed over this way, and they keep no
-fate. In the smoke run every stamp came before its lookup reached M1, at most
-347 ns after the key, while the key of the next frame of a port comes at least
-592 ns after the 64th byte of the one before.
-
-The lane cannot tell the FCS of a runt from its payload. When the last bytes of
-a runt complete a key, the lane looks that key up, so this build expects a
-lookup of the runt's whole bytes.
+to the last frame of that port with the same key whose key and the four bytes
+after it crossed the pins before the stamp. Frames that the lane lost before
+the engine, such as those of a port that has not yet rejoined, are passed over
+this way, and they keep no fate. In the smoke run on commit 908d171 every stamp
+came before its lookup reached M1, at most 317 ns after the four bytes behind
+the key, except in reset_lane (1,095 ns) and in mixed, where a frame whose IPv4
+options carry its key past the 64th byte is stamped before its key arrives.
+The key of the next frame of a port comes at least 592 ns after the 64th byte
+of the one before.
 
 Differences
 -----------

@@ -45,11 +45,9 @@ CS# pin itself. The figures below hold at SCK up to 10 MHz.
    * - register access time available to a read
      - 8 SCK periods (60 core cycles at 10 MHz)
 
-A frame starts only on a falling edge of CS# that is seen after the core reset
-has ended. The synchronizers have no reset and keep sampling through it, so a
-frame that is still open when the reset ends is ignored to its end, while a
-frame whose CS# falls in the first cycle after the reset is taken. A reset in
-the middle of a frame discards the frame.
+Which frame is taken at the end of a reset is given in the specification,
+section First cycle after reset. A reset in the middle of a frame discards the
+frame.
 
 Register bus
 ------------
@@ -268,6 +266,8 @@ CS# is high.
      - writes and reads on both buses against a clause 22 PHY model with output delays of 0 and 22 core cycles, MDC period and duty, no contention
    * - export
      - FIFO full at 204 records, EXPORT_LOST including the engine strobe, data order over five reads, empty reads
+   * - export_back_to_back
+     - a record offered on every cycle from empty is taken until 204 are held and the next is refused, one record read makes room for exactly one more, EXPORT_LOST counts each refusal, every record taken reads back in order
    * - counters
      - all 180 counters against random events, a strobe held for 150 cycles, TX_UNDERRUNS of one port with its strobe held for 600 cycles, lookups on every cycle, reads during traffic, clearing by reset
    * - tick

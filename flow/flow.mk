@@ -12,7 +12,7 @@ YOSYS_READ = read_slang $(SLANG_DEFINES) --empty-blackboxes $(CELLS_BB) flow/ecp
 ABC9_NO_VERIFY = scratchpad -set abc9.verify false
 
 .PHONY: lint lint-verilator lint-slang synth pack full ooc-engine ooc-unit io-reg-check-negative \
-        cdc-check-negative floorplan-place floorplan-check-negative
+        cdc-check-negative reset-data-check reset-data-check-negative floorplan-place floorplan-check-negative
 
 lint: lint-verilator lint-slang
 
@@ -54,21 +54,27 @@ $(PNR)/seed%/report.json: $(SYN)/ngauruhoe.json $(LPF)
 # the seeds and the engine alone run side by side
 FULL_RUNS = $(foreach s,$(PNR_SEEDS),$(PNR)/seed$(s)/report.json) $(OOC)/seed1/report.json $(OOC)/seed2/report.json
 
+# Every step runs when an earlier one fails, and the target fails at the end. Closure of every clock,
+# hold included, is one of the steps, so make full fails while any clock is missed.
 full:
 	$(MAKE) -j $(words $(FULL_RUNS)) $(FULL_RUNS)
+	$(MAKE) pnr-report-negative
 	python3 scripts/synth_report.py $(SYN)/stat.txt
-	python3 scripts/pnr_report.py $(PNR) $(PNR_SEEDS)
-	python3 scripts/pnr_report.py $(OOC) 1 2
-	python3 scripts/unit_usage.py $(PNR)/seed$(firstword $(PNR_SEEDS))/routed.json
-	python3 scripts/placement_png.py $(PNR)/seed$(firstword $(PNR_SEEDS))/routed.json $(PNR)/placement.png
-	ecppack $(PNR)/seed$(firstword $(PNR_SEEDS))/ngauruhoe.config $(PNR)/ngauruhoe.bit
-	@test -s $(PNR)/ngauruhoe.bit && echo "full: bitstream packed"
-	$(MAKE) -j2 $(foreach s,$(PNR_SEEDS),$(PNR)/seed$(s)/routed.sdf) io-reg-check-negative cdc-check-negative
 	status=0; \
+	python3 scripts/pnr_report.py $(PNR) $(PNR_SEEDS) || { status=1; echo "full: closure not met"; }; \
+	python3 scripts/pnr_report.py $(OOC) 1 2 || { status=1; echo "full: flow engine alone misses 100 MHz"; }; \
+	python3 scripts/unit_usage.py $(PNR)/seed$(firstword $(PNR_SEEDS))/routed.json || status=1; \
+	python3 scripts/placement_png.py $(PNR)/seed$(firstword $(PNR_SEEDS))/routed.json $(PNR)/placement.png \
+	  || status=1; \
+	ecppack $(PNR)/seed$(firstword $(PNR_SEEDS))/ngauruhoe.config $(PNR)/ngauruhoe.bit || status=1; \
+	if test -s $(PNR)/ngauruhoe.bit; then echo "full: bitstream packed"; else status=1; fi; \
+	$(MAKE) -j2 $(foreach s,$(PNR_SEEDS),$(PNR)/seed$(s)/routed.sdf) io-reg-check-negative cdc-check-negative \
+	  || status=1; \
 	python3 scripts/cdc_report.py doc/specification.rst \
 	  $(foreach s,$(PNR_SEEDS),$(s) $(PNR)/seed$(s)/routed.json $(PNR)/seed$(s)/routed.sdf) > $(PNR)/cdc.md || status=1; \
 	cat $(PNR)/cdc.md; \
 	for s in $(PNR_SEEDS); do python3 scripts/io_reg_check.py $(PNR)/seed$$s/routed.json $(LPF) || status=1; done; \
+	if test $$status = 0; then echo "full: passed"; else echo "full: FAILED"; fi; \
 	exit $$status
 
 # delays of a routed netlist, written by nextpnr without placing or routing again. The seed's report
@@ -101,6 +107,32 @@ cdc-check-negative: $(PNR)/seed$(firstword $(PNR_SEEDS))/routed.sdf
 	grep -q "crossing not listed" $(BUILD)/checks/cdc_bad.out
 	grep -q "over the bound" $(BUILD)/checks/cdc_bad.out
 	@echo "cdc-check-negative: unlisted crossing and late path found"
+
+# no asynchronously asserted reset may be sampled as data where the cycle of its rise matters, checked on
+# the synthesized netlist
+reset-data-check: $(SYN)/ngauruhoe.json
+	python3 scripts/reset_data_check.py $<
+
+# a copy of the netlist with two synchronizer outputs each planted on two flops, one pair loading and one
+# holding while the reset is asserted, must fail on both, and so must a rising edge found from the reset
+# itself, while the same edge found from a synchronized copy and a synchronously cleared counter pass
+RESET_PAIR := $(BUILD)/checks/reset_pair
+reset-data-check-negative: $(SYN)/ngauruhoe.json
+	@mkdir -p $(RESET_PAIR)
+	python3 scripts/plant_reset_data.py $< $(RESET_PAIR)/planted.json > $(RESET_PAIR)/planted.txt
+	! python3 scripts/reset_data_check.py $(RESET_PAIR)/planted.json > $(RESET_PAIR)/planted.out
+	test $$(wc -l < $(RESET_PAIR)/planted.txt) -eq 2
+	while read label; do \
+	  grep -q -F "reset_data_check: $$label is asserted asynchronously" $(RESET_PAIR)/planted.out || exit 1; \
+	done < $(RESET_PAIR)/planted.txt
+	for design in reset_edge_pair reset_edge_copy; do \
+	  yosys -q -p "read_slang rtl/common/reset_sync.sv tests/cases/$$design.sv --top $$design; \
+	    synth_ecp5 -top $$design -nowidelut -json $(RESET_PAIR)/$$design.json" || exit 1; \
+	done
+	! python3 scripts/reset_data_check.py $(RESET_PAIR)/reset_edge_pair.json > $(RESET_PAIR)/reset_edge_pair.out
+	grep -q "sampled as data by a cell that also reads another" $(RESET_PAIR)/reset_edge_pair.out
+	python3 scripts/reset_data_check.py $(RESET_PAIR)/reset_edge_copy.json > $(RESET_PAIR)/reset_edge_copy.out
+	@echo "reset-data-check-negative: planted resets found on $$(paste -s -d ' ' $(RESET_PAIR)/planted.txt), edge pair found, synchronized copy passed"
 
 # The regions of flow/floorplan.py, placed without routing. The seeds of make full stay on the static
 # placer without regions, because the heap placement of the regions did not route within the time of a

@@ -2258,12 +2258,12 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
        last FCS nibble, against 24 allowed.
      - The fixed receive and transmit paths take about 31 core cycles, not the 21 of the specification's
        Latency table.
-   * - ``key_before_fcs``
-     - The lane looks up all 17 frames. The TCP frames whose flags lie in the FCS get V_DROP_NOSTATE, and
-       the UDP and ICMP frames are inserted as new flows and forwarded (LOOKUPS 17 and INSERTS 11 against
-       5 and 5, RX_MALFORMED 0).
-     - lane_parser raises key_done when the word with the last key byte arrives, and lane_ingress pushes
-       the lookup then, although the FCS comes in as ordinary data words.
+   * - ``flush_pending_frame``
+     - From commit 908d171 on, seeds 1 to 3 fail ``sram_read_unwritten`` at the FLUSH (slot 25550 word 0 at
+       284.787 µs with seed 1), and seed 3 also ``sram_write_undriven``. The pending frame gets V_DROP_RST
+       and all 200 later frames are sent.
+     - Not traced. It is the unwritten read listed below for the pipelined engine. Since 908d171 the lane
+       sends each lookup one word later, which moves the new flow's SRAM traffic against the FLUSH.
 
 With the pipelined engine the three cases below fail on commit 99ad315 and are
 listed in tests/cases/tb_pipe_known_failures.txt. Each passes with the
@@ -2328,7 +2328,9 @@ its seven, each with the planted faults caught. With seeds 2 and 3
 reported full during the five cycles in which it wrote a record. On commit
 4c36184, where the FIFO takes a whole record in one cycle, the case keeps 24
 of 24 records with EXPORT_LOST 0 on both engines (seed 1), and it is no longer
-listed. The cases below failed
+listed. On commit 6368938, where the lane waits for the four bytes behind a
+key, ``key_before_fcs`` passes on both engines and ``runts`` with the
+pipelined engine, and neither is listed. The cases below failed
 for faults of the engine on earlier commits and pass since the ready queue of
 the new-flow unit (``preload_95``), the lookup that meets an age or delete lock
 (``cx_rst_waits_age``) and main's lane egress changes (``flood_all_ports``).

@@ -128,7 +128,7 @@ engine, and release 1.0 is not made.
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |
 | Structured key sets fail more inserts than random keys | a property of keyed tabulation hashing; 16 fill rounds removed the correlation between table entries, but about 1 fill in 50 of a one-client key set still fails over 100 inserts | runs/model-full.md |
 | Top-level cases shared_fingerprint and cx_retry_old_image on the chip as it is | a lookup that goes round after a false positive holds its lane in the one-cycle engine, so a lane at 64-byte line rate whose every frame meets a shared fingerprint falls behind; with the pipelined engine both cases pass in `make tb-smoke ENGINE=pipelined` (commit f48d603 and later, runs/tb-pipelined-first.md) | tests/cases/tb_known_failures.txt |
-| A lane of the chip as it is falls behind 64-byte line rate | a lane's next request waits for the SRAM round trip of its lookup, so it needs 50 to 52 core cycles a frame against 50.4; lane_rate_rx_fast, lane_rate_tx_fast, lane_rate_new_flows and lane_rate_false_positive fail on it, and pass with the pipelined engine on seeds 1 to 4 | seeds 1 to 4 on commit 60280c1: rounds losing up to 32 and 88 frames in the two clock corners, 137 of 150 lost behind false positives (doc/testbench.rst, Results) |
+| A lane of the chip as it is falls behind 64-byte line rate | a lane's next request waits for the SRAM round trip of its lookup, so it needs 50 to 52 core cycles a frame against 50.4; lane_rate_rx_fast, lane_rate_tx_fast, lane_rate_new_flows and lane_rate_false_positive fail on it, and pass with the pipelined engine on seeds 1 to 4 | seeds 1 to 4 on commit 60280c1: rounds losing up to 32 and 88 frames in the two clock corners, 137 of 150 lost behind false positives (doc/testbench.rst, Results); since the lookup waits for the four bytes behind the key, line_rate_short at full length with tx_clk 100 ppm fast loses one frame on port 3 with seeds 1 and 3 of commit 908d171 (seed 3 only on d120001, runs/key-before-fcs.md) |
 | A kept frame can leave more than 2 us after its last byte | the fixed receive and transmit paths beside LATENCY_LIMIT take about 31 core cycles where the specification's Latency table allows 24, so a frame kept just inside the limit leaves up to 7 cycles late, with either engine | latency_limit_step on commit 60280c1: up to LATENCY_LIMIT + 31.2 cycles with the one-cycle engine and + 30.9 with the pipelined engine, bound + 24 |
 | Established frames dropped behind released frames | an established frame that cannot meet 2 µs behind a released frame is dropped while that frame holds the wire, as the specification allows; this includes the first hits of a new flow behind its own released frames and frames of another flow whose 6-bit flow hash collides, and no case bounds how many | flood_all_ports: 72 DROP_LATENCY at full length, seed 1, commit 881e413 (runs/stalls-full-length.md) |
 | A burst of one new flow can reach the hold limit | each released frame of a burst may wait 512 cycles behind the one before, and an older established frame of its flow hash, which now always goes first, adds its wire time (up to 923 cycles for 1,518 bytes); under a flood of new flows the third frame of a burst can pass HOLD_LIMIT, worked from the figures and not run | design review row 53, doc/specification.rst (Budgets, Hold limit) |
@@ -141,6 +141,5 @@ engine, and release 1.0 is not made.
 | Receive capture timing rests on a quoted figure | the family data sheet's GDDRX1_RX.SCLK.Centered setup and hold (0.52 ns each) were found only as quoted in another document, not in the data sheet itself, so the budget is marked unconfirmed (margin 0.430 ns each side) | doc/timing_budgets.rst |
 | Equivalence of two restructured units undecided | the bounded equivalence check of pending_classify and of rgmii_tx against their previous forms did not finish; both rest on their testbenches and on a random co-simulation of pending_classify (2 million cycles, no difference) | runs/ooc-units.md, runs/short-paths.md |
 | FIFO RAM output register enable | the 512 x 36 FIFOs drive OCEB only and tie OCEA high, which matches how nextpnr handles the 36-bit RAM, unchecked on hardware | rtl/common/async_fifo.sv |
-| Key bytes taken from the FCS | the lane completes a key when the word with its last key byte arrives, although the FCS comes in as ordinary data words, so a frame whose key would need an FCS byte is looked up instead of being counted as malformed | key_before_fcs on both engines, runts on the pipelined chip and lane-test are listed misses (tests/cases/tb_known_failures.txt, tests/cases/tb_pipe_known_failures.txt, tests/known_checks.txt) |
 | Resets sampled as data | the global and lane resets reach registers that hold or load while they are asserted (6,664 and 82 cells), and whether a held value still matters after the reset was not judged. The sram_clk reset passes, because its rise reaches core_clk through two flops | reset-data-check fails on 9 of 35 synchronizers, a listed miss (runs/reset-data-check.md) |
 | Not run yet | release 1.0 from a clean checkout, release 2 closure, the bitstream on hardware | |

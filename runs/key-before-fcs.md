@@ -41,7 +41,7 @@ Both columns are seed 1 unless named. Full-length runs are
 |---|---|---|
 | tb_lane_parser, 13 frames one to four bytes short of their needed bytes | 57 errors | 236 checks, 0 errors |
 | tb_lane_core, five frames of the report (test later replaced by main's) | 4 errors | 29,618 checks, 0 errors |
-| lane_core alone at 100 MHz, seeds 1 to 4 (MHz) | 111.71, 112.01, 108.9, 105.9 | 111.93, 109.84, 108.91, 106.50 |
+| lane_core alone at 100 MHz, seeds 1 to 4 (MHz) | 111.71, 112.01, and 108.9, 105.9 from commit f726f57 | 111.93, 109.84, 108.91, 106.50 |
 | lane_core LUTs and flip-flops | 3,400 and 1,387 | 3,425 and 1,393 |
 | smoke line_rate_short, one-cycle, latency mean and worst (ns) | 1,183 and 1,389 | 1,217 and 1,407 |
 | smoke line_rate_short, pipelined, latency mean and worst (ns) | 1,068 and 1,099 | 1,090 and 1,115 |

@@ -14,7 +14,8 @@ and then lets every pin model look at the outputs.
 
 The expected fate of every frame comes from the bit-exact flow model (library
 ``model-lib``). The harness gives the model each lookup when the frame's key
-bytes have crossed the RGMII pins and each end status when the frame ends, in
+bytes and the four bytes after them have crossed the RGMII pins, which is when
+the lane can send it, and each end status when the frame ends, in
 the order these happen on the wire, so the model sees the same sequence of
 lookups and end statuses as the flow engine does.
 
@@ -279,6 +280,7 @@ limit. A disable of port n makes every unsent frame of lane n loose, because
 the lane reset discards the store buffer. During a board reset or a PLL A
 unlock, a frame that leaves short and unmarked is accepted when it is a prefix
 of a loose frame of the partner port, since the reset cuts the transmission.
+A preamble that the reset cuts before its SFD is accepted in the same window.
 
 Counters are read after every frame has settled and after a 4 us wait for the
 statistics scan. Each counter gets a range. A frame whose fate is certain
@@ -837,12 +839,15 @@ The scoreboard still needs the frame of each lookup. A lane's tag is the index
 of the frame's descriptor, which the lane stamps at the 64th byte (stamp_we
 with open_idx, or at the end of a shorter frame). A lookup at M1 waits until
 its descriptor has a stamp newer than the lane's previous lookup, and belongs
-to the last frame of that port with the same key whose key crossed the pins
-before the stamp. Frames that the lane lost before the engine, such as those of
-a port that has not yet rejoined, are passed over this way, and they keep no
-fate. In the smoke run every stamp came before its lookup reached M1, at most
-347 ns after the key, while the key of the next frame of a port comes at least
-592 ns after the 64th byte of the one before.
+to the last frame of that port with the same key whose key and the four bytes
+after it crossed the pins before the stamp. Frames that the lane lost before
+the engine, such as those of a port that has not yet rejoined, are passed over
+this way, and they keep no fate. In the smoke run on commit 908d171 every stamp
+came before its lookup reached M1, at most 317 ns after the four bytes behind
+the key, except in reset_lane (1,095 ns) and in mixed, where a frame whose IPv4
+options carry its key past the 64th byte is stamped before its key arrives.
+The key of the next frame of a port comes at least 592 ns after the 64th byte
+of the one before.
 
 Every frame is keyed from its bytes ahead of the FCS, runts included, as the
 model parses it. A lookup that the lane makes from a key running into the
@@ -2253,12 +2258,12 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
    * - ``lane_rate_false_positive``
      - 137 of the 150 frames are lost, 13 are sent.
      - The same hold of the lane, with a second SRAM round trip after every false positive.
-   * - ``key_before_fcs``
-     - The lane looks up all 17 frames. The TCP frames whose flags lie in the FCS get V_DROP_NOSTATE, and
-       the UDP and ICMP frames are inserted as new flows and forwarded (LOOKUPS 17 and INSERTS 11 against
-       5 and 5, RX_MALFORMED 0).
-     - lane_parser raises key_done when the word with the last key byte arrives, and lane_ingress pushes
-       the lookup then, although the FCS comes in as ordinary data words.
+   * - ``flush_pending_frame``
+     - From commit 908d171 on, seeds 1 to 3 fail ``sram_read_unwritten`` at the FLUSH (slot 25550 word 0 at
+       284.787 µs with seed 1), and seed 3 also ``sram_write_undriven``. The pending frame gets V_DROP_RST
+       and all 200 later frames are sent.
+     - Not traced. It is the unwritten read listed below for the pipelined engine. Since 908d171 the lane
+       sends each lookup one word later, which moves the new flow's SRAM traffic against the FLUSH.
 
 With the pipelined engine the three cases below fail on commit 99ad315 and are
 listed in tests/cases/tb_pipe_known_failures.txt. Each passes with the
@@ -2313,20 +2318,22 @@ Of the cases added since, ``latency_limit_step`` failed there as with the
 one-cycle engine, just kept at LATENCY_LIMIT 33 and leaving 30.2 core cycles
 more than the limit (seed 1, commit 60280c1), and passes on both engines since
 the lane counts an idle wire as 11 cycles of backlog (commit 11f0173).
-``key_before_fcs`` and ``export_back_to_back`` fail for the same faults as
-with the one-cycle engine (13 records and EXPORT_LOST 11), and ``runts`` fails
-on ``order_pick`` because the lane looks up runts whose key runs into their
-FCS. These three were listed in tests/cases/tb_pipe_known_failures.txt. On
-commit 19b326f, the merge with main's meeting cases, ``make tb-smoke`` passed
-43 of 52 cases with its nine listed misses, and ``make tb-smoke
+``key_before_fcs`` and ``export_back_to_back`` failed for the same faults as
+with the one-cycle engine (13 records and EXPORT_LOST 11), and ``runts`` failed
+on ``order_pick`` because the lane looked up runts whose key runs into their
+FCS. On commit 19b326f, the merge with main's meeting cases, ``make tb-smoke``
+passed 43 of 52 cases with its nine listed misses, and ``make tb-smoke
 ENGINE=pipelined`` passed 45 with its seven, each with the planted faults
 caught. With seeds 2 and 3 ``export_back_to_back`` kept 12 of 24 records as
 well, because mgmt_export_fifo reported full during the five cycles in which
 it wrote a record. On commit 4c36184, where the FIFO takes a whole record in
 one cycle, the case keeps 24 of 24 records with EXPORT_LOST 0 on both engines
-(seed 1), and it is no longer listed. The cases below failed for faults of the
-engine on earlier commits and pass since the ready queue of the new-flow unit
-(``preload_95``), the lookup that meets an age or delete lock
+(seed 1), and it is no longer listed. On commit 6368938, where the lane waits
+for the four bytes behind a key, ``key_before_fcs`` passes on both engines and
+``runts`` with the pipelined engine, and neither is listed. The cases below
+failed for faults of the engine on earlier commits and pass since the ready
+queue of the new-flow unit (``preload_95``), the lookup that meets an age or
+delete lock
 (``cx_rst_waits_age``) and main's lane egress changes (``flood_all_ports``).
 Cycles are core_clk cycles from power-up, counted by the order stream, with
 seed 1 on commit 22fb802.

@@ -368,7 +368,7 @@ uint64_t Bench::send_frame(int port, const Frame& frame, const Impairment& impai
     Record& record = scoreboard.add(port, frame, impairment);
     size_t mark = 0;
     if (record.parsed.kind == ngh::FrameKind::Keyed)
-        mark = std::max<size_t>(record.parsed.bytes_needed, 1);
+        mark = record.parsed.bytes_needed + 4;
     sources[port]->send(frame.bytes, frame.id, impairment, mark);
     return frame.id;
 }

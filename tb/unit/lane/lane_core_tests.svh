@@ -161,7 +161,7 @@ endtask
 task automatic test_bad_before_start();
   octets_t runt, arp;
   int n;
-  lane_reset("runts whose FCS reads as other traffic");
+  lane_reset("runts cut in the ipv4 header");
   cfg.other_permit = 1'b0;
   rx_gap = 2;
   for (int length = 25; length <= 27; length++) begin

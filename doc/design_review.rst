@@ -403,7 +403,7 @@ Rows 55 and 56 came from the top-level testbench run on the pipelined engine.
      - serious
      - The move commit marks its source entry as moved. A compare job on a moved entry goes round and is decided at d, and an answered lookup whose slot a move or a delete has cleared since its job sends its whole update round.
      - engine case moved-job (60 offsets each for an answer and an RST); top-level cases on the pipelined engine
-     - fixed in the engine: moved-job passes at every offset (make pipe-engine-test, commit baf5e96), where all 8 runs at the window failed on e621993, plants moved-mark-lost, moved-slot-answered, cleared-update-kept, cleared-update-refreshed and dead-update-applied caught; lookup_meets_move_commit and rst_meets_move_commit pass with make tb-smoke ENGINE=pipelined (101 and 51 rounds) and with --full (201 and 101 rounds) on 61a52a5 and cdede4a, where main ba8a846 fails them
+     - fixed in the engine: moved-job passes at every offset (make pipe-engine-test, commit baf5e96), where all 8 runs at the window failed on e621993, plants moved-mark-lost, moved-slot-answered, cleared-update-kept, cleared-update-refreshed and dead-update-applied caught; lookup_meets_move_commit and rst_meets_move_commit pass with make tb-smoke ENGINE=pipelined (101 and 51 rounds) and with --full (201 and 101 rounds) on 61a52a5, cdede4a and bd0ae58, where main ba8a846 fails them
 
 Changes reviewed after the plan
 ===============================

@@ -748,10 +748,11 @@ ends the frame a set time before the copy that this predicts, from 400 ns to
 0 in steps of 4 ns for the answer and 8 ns for the RST (half as much with
 ``--full``). The time is taken again from the copy that the round shows, and
 the case prints the range covered, the largest difference from the set time
-and the times of the rounds that failed. With seed 1 on commits 61a52a5 and
-cdede4a the pipelined engine passes every round of both cases. The answer rounds ended 6
-to 409 ns before the copy, at most 29 ns from their set times, and the RST
-rounds 0 to 413 ns before it, at most 18 ns from theirs.
+and the times of the rounds that failed. With seed 1 on commits 61a52a5,
+cdede4a and bd0ae58 the pipelined engine passes every round of both cases. On
+bd0ae58 the answer rounds ended 3 to 403 ns before the copy, at most 23 ns
+from their set times, and the RST rounds 25 to 429 ns before it, at most 30
+ns from theirs.
 
 Whichever of the frame and the move passes the match stage first, the outcome
 is the same. After every round the fingerprints of both buckets of the moving
@@ -2293,9 +2294,10 @@ merge with main's lane-rate cases, passed 43 cases, with the seven known
 misses of the one-cycle list.
 
 With ``--full`` (seed 1, commit 99ad315) ``flush_pending_frame`` failed as in
-the smoke run, and the one-cycle engine passed it. On commits 61a52a5 and
-cdede4a the pipelined engine passes all 201 lookup rounds and all 101 RST
-rounds of the meeting cases with ``--full``, at most 23 ns from the set times.
+the smoke run, and the one-cycle engine passed it. On commits 61a52a5,
+cdede4a and bd0ae58 the pipelined engine passes all 201 lookup rounds and all
+101 RST rounds of the meeting cases with ``--full``, at most 23 ns from the set
+times.
 
 With the pipelined engine no case of the smoke list failed on commit cb368e4.
 Of the cases added since, ``latency_limit_step`` failed there as with the
@@ -2314,8 +2316,10 @@ it wrote a record. On commit 4c36184, where the FIFO takes a whole record in
 one cycle, the case keeps 24 of 24 records with EXPORT_LOST 0 on both engines
 (seed 1), and it is no longer listed. On commit 6368938, where the lane waits
 for the four bytes behind a key, ``key_before_fcs`` passes on both engines and
-``runts`` with the pipelined engine, and neither is listed. The cases below
-failed for faults of the engine on earlier commits and pass since the ready
+``runts`` with the pipelined engine, and neither is listed. On commit
+bd0ae58, where the meeting cases have left the list as well, ``make tb-smoke
+ENGINE=pipelined`` passed 51 of 52 cases with ``flush_pending_frame`` its one
+listed miss and the planted faults caught. The cases below failed for faults of the engine on earlier commits and pass since the ready
 queue of the new-flow unit (``preload_95``), the lookup that meets an age or
 delete lock
 (``cx_rst_waits_age``) and main's lane egress changes (``flood_all_ports``).

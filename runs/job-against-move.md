@@ -62,7 +62,10 @@ merges 61a52a5 and cdede4a (101 and 51 rounds, and 201 and 101 with
 tb-smoke ENGINE=pipelined passes 48 of 52 cases with four listed misses,
 pipe-engine-test runs 53 cases with no failing check, and pipe-record-test,
 pipe-match-test and lint-pipe pass. make pipe-engine-plant catches 19 of 19
-on b6cd6bd.
+on b6cd6bd. On the last merge bd0ae58 (main ce28741) tb-smoke
+ENGINE=pipelined passes 51 of 52 with flush_pending_frame its one listed
+miss, both meeting cases pass in smoke and --full, pipe-engine-test runs 53
+cases with no failing check, and the unit testbenches and lint-pipe pass.
 
 ## Failed or not checked
 

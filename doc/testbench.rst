@@ -14,7 +14,8 @@ and then lets every pin model look at the outputs.
 
 The expected fate of every frame comes from the bit-exact flow model (library
 ``model-lib``). The harness gives the model each lookup when the frame's key
-bytes have crossed the RGMII pins and each end status when the frame ends, in
+bytes and the four bytes after them have crossed the RGMII pins, which is when
+the lane can send it, and each end status when the frame ends, in
 the order these happen on the wire, so the model sees the same sequence of
 lookups and end statuses as the flow engine does.
 
@@ -279,6 +280,7 @@ limit. A disable of port n makes every unsent frame of lane n loose, because
 the lane reset discards the store buffer. During a board reset or a PLL A
 unlock, a frame that leaves short and unmarked is accepted when it is a prefix
 of a loose frame of the partner port, since the reset cuts the transmission.
+A preamble that the reset cuts before its SFD is accepted in the same window.
 
 Counters are read after every frame has settled and after a 4 us wait for the
 statistics scan. Each counter gets a range. A frame whose fate is certain
@@ -764,9 +766,11 @@ ends the frame a set time before the copy that this predicts, from 400 ns to
 0 in steps of 4 ns for the answer and 8 ns for the RST (half as much with
 ``--full``). The time is taken again from the copy that the round shows, and
 the case prints the range covered, the largest difference from the set time
-and the times of the rounds that failed. With seed 1 on commit 99ad315 the
-largest difference was 15 to 32 ns in the four runs listed under `Known
-failures`_.
+and the times of the rounds that failed. With seed 1 on commits 61a52a5,
+cdede4a and bd0ae58 the pipelined engine passes every round of both cases. On
+bd0ae58 the answer rounds ended 3 to 403 ns before the copy, at most 23 ns
+from their set times, and the RST rounds 25 to 429 ns before it, at most 30
+ns from theirs.
 
 Whichever of the frame and the move passes the match stage first, the outcome
 is the same. After every round the fingerprints of both buckets of the moving
@@ -855,12 +859,15 @@ The scoreboard still needs the frame of each lookup. A lane's tag is the index
 of the frame's descriptor, which the lane stamps at the 64th byte (stamp_we
 with open_idx, or at the end of a shorter frame). A lookup at M1 waits until
 its descriptor has a stamp newer than the lane's previous lookup, and belongs
-to the last frame of that port with the same key whose key crossed the pins
-before the stamp. Frames that the lane lost before the engine, such as those of
-a port that has not yet rejoined, are passed over this way, and they keep no
-fate. In the smoke run every stamp came before its lookup reached M1, at most
-347 ns after the key, while the key of the next frame of a port comes at least
-592 ns after the 64th byte of the one before.
+to the last frame of that port with the same key whose key and the four bytes
+after it crossed the pins before the stamp. Frames that the lane lost before
+the engine, such as those of a port that has not yet rejoined, are passed over
+this way, and they keep no fate. In the smoke run on commit 908d171 every stamp
+came before its lookup reached M1, at most 317 ns after the four bytes behind
+the key, except in reset_lane (1,095 ns) and in mixed, where a frame whose IPv4
+options carry its key past the 64th byte is stamped before its key arrives.
+The key of the next frame of a port comes at least 592 ns after the 64th byte
+of the one before.
 
 Every frame is keyed from its bytes ahead of the FCS, runts included, as the
 model parses it. A lookup that the lane makes from a key running into the
@@ -2158,6 +2165,11 @@ these cases, passed 40 of 47 cases with the seven listed misses, and with
 miss. The planted faults of both builds were caught. The five cases gave the
 same figures with seed 1 on commit 77ef3b5.
 
+Since the lane counts an idle wire as 11 cycles of backlog (commit 11f0173),
+``latency_limit_step`` passes on both engines. With seeds 1 to 3 on commit
+bd515f3 the just-kept frame left at most limit + 19.2, 20.5 and 20.7 cycles on
+the one-cycle engine and + 18.0, 20.7 and 20.9 on the pipelined engine.
+
 Coverage
 --------
 
@@ -2259,22 +2271,16 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
    * - Cases
      - Seen
      - Cause
-   * - ``latency_limit_step``
-     - The frame is just kept at LATENCY_LIMIT 26 and leaves 31.2 core cycles more than the limit after its
-       last FCS nibble, against 24 allowed.
-     - The fixed receive and transmit paths take about 31 core cycles, not the 21 of the specification's
-       Latency table.
-   * - ``key_before_fcs``
-     - The lane looks up all 17 frames. The TCP frames whose flags lie in the FCS get V_DROP_NOSTATE, and
-       the UDP and ICMP frames are inserted as new flows and forwarded (LOOKUPS 17 and INSERTS 11 against
-       5 and 5, RX_MALFORMED 0).
-     - lane_parser raises key_done when the word with the last key byte arrives, and lane_ingress pushes
-       the lookup then, although the FCS comes in as ordinary data words.
+   * - ``flush_pending_frame``
+     - From commit 908d171 on, seeds 1 to 3 fail ``sram_read_unwritten`` at the FLUSH (slot 25550 word 0 at
+       284.787 µs with seed 1), and seed 3 also ``sram_write_undriven``. The pending frame gets V_DROP_RST
+       and all 200 later frames are sent.
+     - Not traced. It is the unwritten read listed below for the pipelined engine. Since 908d171 the lane
+       sends each lookup one word later, which moves the new flow's SRAM traffic against the FLUSH.
 
-With the pipelined engine the three cases below fail on commit 99ad315 and are
-listed in tests/cases/tb_pipe_known_failures.txt. Each passes with the
-one-cycle engine on the same commit. The times are from the end of the moving
-flow's frame to the move's copy at the SRAM pins, with seed 1.
+With the pipelined engine the case below fails on commit 99ad315 and is
+listed in tests/cases/tb_pipe_known_failures.txt. It passes with the
+one-cycle engine on the same commit.
 
 .. list-table::
    :header-rows: 1
@@ -2283,19 +2289,6 @@ flow's frame to the move's copy at the SRAM pins, with seed 1.
    * - Case
      - Seen
      - Cause
-   * - ``lookup_meets_move_commit``
-     - 15 of 101 rounds fail ``meeting_record``, with the answer ending 145 to 192 ns before the copy. The
-       record at the destination keeps state NEW and the last_seen of the insert (word 3 0x000100c00 where the
-       model has 0x002300c00). The other 86 rounds pass.
-     - Not traced with the testbench. The window fits a compare job that is decided on the source's in-flight
-       entry before the move commit and answered after it, when the entry has no lock left, so that its
-       refresh, hold and state write go to the source slot, which the move has cleared.
-   * - ``rst_meets_move_commit``
-     - 8 of 51 rounds fail, with the RST ending 208 to 254 ns before the copy. The flow stays at the
-       destination with its fingerprint, and the later ACK from the outside is forwarded (V_FWD_HIT where the
-       model gives V_DROP_NOSTATE). RST_DELETES and the export records equal the model's.
-     - Not traced. The window fits the same compare job, whose delete then clears the source after the move
-       has copied the flow.
    * - ``flush_pending_frame``
      - On 99ad315 the pending frame gets no verdict (RESET_DROPS and DROP_RESET of port 0 unchanged). Of the
        200 later frames 118 are sent and 82 are counted in DROP_BUFFER. On 29961f8 the frame gets
@@ -2307,36 +2300,39 @@ flow's frame to the move's copy at the SRAM pins, with seed 1.
        takeover_start never fired and the walk that answers every outstanding lookup and attached frame
        did not run. From 84c2093 on, a FLUSH runs the walk. The unwritten read is not traced.
 
-``make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2`` with seed 1 on
-commit 18b3684, the merge with main's lane-rate cases, caught the four planted
-faults and passed 46 of 50 cases, the other four being these known misses and
-``latency_limit_step``. The three cases gave the same figures as on 99ad315.
-``make tb-smoke TB_JOBS=2 TB_CASE_JOBS=2`` on the same commit passed 43 cases,
-with the seven known misses of the one-cycle list.
+``make tb-smoke TB_JOBS=2 TB_CASE_JOBS=2`` with seed 1 on commit 18b3684, the
+merge with main's lane-rate cases, passed 43 cases, with the seven known
+misses of the one-cycle list.
 
-With ``--full`` (seed 1, commit 99ad315) the pipelined engine failed 32 of 201
-lookup rounds, with the answer ending 137 to 189 ns before the copy, and 14 of
-101 RST rounds, ending 208 to 260 ns before it. ``flush_pending_frame`` failed
-as in the smoke run. The one-cycle engine passed all three.
+With ``--full`` (seed 1, commit 99ad315) ``flush_pending_frame`` failed as in
+the smoke run, and the one-cycle engine passed it. On commits 61a52a5,
+cdede4a and bd0ae58 the pipelined engine passes all 201 lookup rounds and all
+101 RST rounds of the meeting cases with ``--full``, at most 23 ns from the set
+times.
 
 With the pipelined engine no case of the smoke list failed on commit cb368e4.
-Of the cases added since, ``latency_limit_step`` fails there as with the
+Of the cases added since, ``latency_limit_step`` failed there as with the
 one-cycle engine, just kept at LATENCY_LIMIT 33 and leaving 30.2 core cycles
-more than the limit (seed 1, commit 60280c1). ``key_before_fcs`` and
-``export_back_to_back`` fail for the same faults as with the one-cycle engine
-(13 records and EXPORT_LOST 11), and ``runts`` fails on ``order_pick``
-because the lane looks up runts whose key runs into their FCS. These four are
-listed in tests/cases/tb_pipe_known_failures.txt. On commit 19b326f, the
-merge with main's meeting cases, ``make tb-smoke`` passed 43 of 52 cases with
-its nine listed misses, and ``make tb-smoke ENGINE=pipelined`` passed 45 with
-its seven, each with the planted faults caught. With seeds 2 and 3
-``export_back_to_back`` kept 12 of 24 records as well, because mgmt_export_fifo
-reported full during the five cycles in which it wrote a record. On commit
-4c36184, where the FIFO takes a whole record in one cycle, the case keeps 24
-of 24 records with EXPORT_LOST 0 on both engines (seed 1), and it is no longer
-listed. The cases below failed
-for faults of the engine on earlier commits and pass since the ready queue of
-the new-flow unit (``preload_95``), the lookup that meets an age or delete lock
+more than the limit (seed 1, commit 60280c1), and passes on both engines since
+the lane counts an idle wire as 11 cycles of backlog (commit 11f0173).
+``key_before_fcs`` and ``export_back_to_back`` failed for the same faults as
+with the one-cycle engine (13 records and EXPORT_LOST 11), and ``runts`` failed
+on ``order_pick`` because the lane looked up runts whose key runs into their
+FCS. On commit 19b326f, the merge with main's meeting cases, ``make tb-smoke``
+passed 43 of 52 cases with its nine listed misses, and ``make tb-smoke
+ENGINE=pipelined`` passed 45 with its seven, each with the planted faults
+caught. With seeds 2 and 3 ``export_back_to_back`` kept 12 of 24 records as
+well, because mgmt_export_fifo reported full during the five cycles in which
+it wrote a record. On commit 4c36184, where the FIFO takes a whole record in
+one cycle, the case keeps 24 of 24 records with EXPORT_LOST 0 on both engines
+(seed 1), and it is no longer listed. On commit 6368938, where the lane waits
+for the four bytes behind a key, ``key_before_fcs`` passes on both engines and
+``runts`` with the pipelined engine, and neither is listed. On commit
+bd0ae58, where the meeting cases have left the list as well, ``make tb-smoke
+ENGINE=pipelined`` passed 51 of 52 cases with ``flush_pending_frame`` its one
+listed miss and the planted faults caught. The cases below failed for faults of the engine on earlier commits and pass since the ready
+queue of the new-flow unit (``preload_95``), the lookup that meets an age or
+delete lock
 (``cx_rst_waits_age``) and main's lane egress changes (``flood_all_ports``).
 Cycles are core_clk cycles from power-up, counted by the order stream, with
 seed 1 on commit 22fb802.

@@ -32,6 +32,9 @@ module lane_parser
 
   logic [4:0]  index;
   logic [1:0]  phase;
+  logic        held, stood;
+  logic [1:0]  held_lane;
+  logic        not_keyed;
   logic        vlan_seen;
   logic [11:0] vlan_id;
   logic [3:0]  ihl;
@@ -43,6 +46,7 @@ module lane_parser
 
   logic [4:0]  index_n;
   logic [1:0]  phase_n;
+  logic        not_keyed_n;
   logic        vlan_seen_n;
   logic [11:0] vlan_id_n;
   logic [3:0]  ihl_n;
@@ -52,6 +56,8 @@ module lane_parser
   logic [7:0]  icmp_type_n;
   logic [7:0]  flags_n;
   logic        done_n, other_n;
+  logic [1:0]  done_lane, other_lane;
+  logic        tail_in;
 
   function automatic logic [2:0] icmp_class(input logic [7:0] icmp);
     case (icmp)
@@ -94,7 +100,9 @@ module lane_parser
     src_low_n   = src_low;
     dst_high_n  = dst_high;
     dst_low_n   = dst_low;
+    not_keyed_n = !word_first && not_keyed;
     other_n     = 1'b0;
+    other_lane  = 2'd1;
 
     if (open) begin
       // ethernet and vlan
@@ -104,18 +112,24 @@ module lane_parser
 
       // ipv4 header, two bytes into word l3
       if (word == l3 && lane2 && !vlan_now) begin
-        if (b2[7:4] != 4'd4 || b2[3:0] < 4'd5) other_n = 1'b1;
+        if (b2[7:4] != 4'd4 || b2[3:0] < 4'd5) begin
+          if (!other_n) other_lane = 2'd2;
+          other_n = 1'b1;
+        end
         ihl_n = b2[3:0];
       end
       if (word == l3 + 5'd2 && lane3) begin
-        if (b0[5] || {b0[4:0], b1} != 13'd0) other_n = 1'b1;
-        if (b3 != PROTO_TCP && b3 != PROTO_UDP && b3 != PROTO_ICMP) other_n = 1'b1;
+        if (b0[5] || {b0[4:0], b1} != 13'd0) not_keyed_n = 1'b1;
+        if (b3 != PROTO_TCP && b3 != PROTO_UDP && b3 != PROTO_ICMP) not_keyed_n = 1'b1;
         protocol_n = b3;
       end
       if (word == l3 + 5'd3 && lane3) src_high_n = {b2, b3};
       if (word == l3 + 5'd4 && lane1) src_low_n  = {b0, b1};
       if (word == l3 + 5'd4 && lane3) dst_high_n = {b2, b3};
       if (word == l3 + 5'd5 && lane1) dst_low_n  = {b0, b1};
+
+      // fragment or other protocol, at the last header byte
+      if (not_keyed && l4_known && word == l4 && lane1) other_n = 1'b1;
     end
   end
 
@@ -127,23 +141,30 @@ module lane_parser
     icmp_type_n = icmp_code_type;
     flags_n     = word_first ? 8'd0 : flags;
     done_n      = 1'b0;
-    if (open && !other_n && l4_known && !word_first) begin
+    done_lane   = 2'd3;
+    if (open && !not_keyed && l4_known && !word_first) begin
       if (word == l4 && lane3) src_port_n = {b2, b3};
       if (word == l4 && lane2) begin
         icmp_type_n = b2;
-        if (protocol_n == PROTO_ICMP && icmp_class(b2) == 3'd0) done_n = 1'b1;
+        if (protocol == PROTO_ICMP && icmp_class(b2) == 3'd0) begin
+          done_n    = 1'b1;
+          done_lane = 2'd2;
+        end
       end
       if (word == l4_plus1 && lane1) begin
         dst_port_n = {b0, b1};
-        if (protocol_n == PROTO_UDP) done_n = 1'b1;
+        if (protocol == PROTO_UDP) begin
+          done_n    = 1'b1;
+          done_lane = 2'd1;
+        end
       end
       if (word == l4_plus1 && lane3) begin
         icmp_id_n = {b2, b3};
-        if (protocol_n == PROTO_ICMP && icmp_class(icmp_type_n) != 3'd0) done_n = 1'b1;
+        if (protocol == PROTO_ICMP && icmp_class(icmp_type_n) != 3'd0) done_n = 1'b1;
       end
       if (word == l4_plus3 && lane3) begin
         flags_n = b3;
-        if (protocol_n == PROTO_TCP) done_n = 1'b1;
+        if (protocol == PROTO_TCP) done_n = 1'b1;
       end
     end
   end
@@ -158,10 +179,18 @@ module lane_parser
     if (word_valid && word != 5'd31) index_n = word + 5'd1;
   end
 
+  // The last four bytes of a frame are its FCS, so a class stands only once the four bytes after
+  // its last byte are in. They end in the same byte lane of the next word.
+  assign tail_in = held && !word_first && word_bytes >= held_lane;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index          <= '0;
       phase          <= PH_OPEN;
+      held           <= 1'b0;
+      held_lane      <= '0;
+      stood          <= 1'b0;
+      not_keyed      <= 1'b0;
       vlan_seen      <= 1'b0;
       vlan_id        <= '0;
       ihl            <= '0;
@@ -182,8 +211,8 @@ module lane_parser
       l4_plus3       <= '0;
       l4_known       <= 1'b0;
     end else begin
-      key_done    <= done_n && word_valid;
-      other_found <= other_n && word_valid;
+      key_done    <= word_valid && tail_in && phase == PH_KEYED;
+      other_found <= word_valid && tail_in && phase == PH_OTHER;
 
       // layer 4 starts at least five words after the IHL, so these may trail it by a cycle
       l4_known <= ihl >= 4'd5;
@@ -194,6 +223,10 @@ module lane_parser
       if (word_valid) begin
         index          <= index_n;
         phase          <= phase_n;
+        held           <= open && (other_n || done_n);
+        held_lane      <= other_n ? other_lane : done_lane;
+        stood          <= !word_first && (stood || tail_in);
+        not_keyed      <= not_keyed_n;
         vlan_seen      <= vlan_seen_n;
         vlan_id        <= vlan_id_n;
         ihl            <= ihl_n;
@@ -211,7 +244,7 @@ module lane_parser
     end
   end
 
-  assign decided = phase != PH_OPEN;
+  assign decided = stood;
 
   // normalized key
   localparam logic SIDE = (PORT % 2) == 1;

@@ -102,6 +102,7 @@ engine, and release 1.0 is not made.
 | classifier worst-case scan | 132 cycles for 512 rules, limit 140 | classifier-test |
 | every lane, the engine and the classifier forward frames end to end against the model | 52 of 54 smoke cases pass and key_before_fcs and latency_limit_step are listed known misses (commit 9d9aed6); at full length 37 of 41 pass with the 3 listed misses, and stalls fails (commit 43744ca); stalls and flood_all_ports pass at full length on seed 1 (commit 881e413, runs/stalls-full-length.md); with the pipelined engine 42 of 42 smoke cases pass (commit 36b6e2d), and at full length line_rate_short passes with none lost, worst 1,760 ns, and both drift corners pass at worst 1,474 and 1,997 ns with every verdict as the model's (commit 22fb802, runs/tb-pipelined-first.md) | `make tb-smoke`, `make tb-full`, with and without `ENGINE=pipelined` (runs/tb-full.md) |
 | eight ports of 64-byte frames at line rate, 2 us per hop for established flows | since the one-cycle engine has two undecided lookups a lane, 8 rounds of 800 frames with new receive phases lose none with every RXC 100 ppm fast (one allowed) and none with tx_clk the faster clock, worst 1,193 ns, on each of seeds 1 to 4; with a new flow every 2 us none of 9,608 frames is lost, worst 1,701 ns; a lane whose every lookup meets a false positive loses none of 150, worst 1,174 ns. Before it, rounds lost up to 32 and 88 frames. The 10 ms runs (11.904 Mpps, none lost, worst 1,984 ns; drift corners 1,673 and 1,997 ns) are from commit 936cb7c, before the change, and were not repeated | lane_rate_rx_fast, lane_rate_tx_fast, lane_rate_new_flows, lane_rate_false_positive on the merge 44c5503 (runs/lane-cadence-one-cycle.md); `make tb-full` on commit 936cb7c (runs/tb-full.md) |
+| a kept established frame leaves within LATENCY_LIMIT + 24 core cycles, so within 2 us at the default of 126 | lane path testbench, 48 runs of clock phases and corners: at most 23.2 cycles past its limit (9 at least), 1,947 ns at the default; latency_limit_step at most limit + 20.9 cycles on both engines, seeds 1 to 3 | `make lane-test`, `make tb-smoke` with and without `ENGINE=pipelined` (runs/latency-path.md) |
 | 62K flows at line rate | table preloaded to 95 % load (62,259 flows): 11.904097 Mpps forwarded, none lost, worst 1,921 ns and mean 1,281 ns; 565,441 inserts/s with matching deletes at 95 % of line rate, 1.181 moves an insert, 3 insert failures (model 3), SRAM 52.5 % and 53.4 % busy, every verdict as the model's | `make tb-full` on commit 936cb7c, case preload_95 (runs/tb-full.md) |
 | 500,000 inserts a second | 566,835 a second over 5.6 ms, worst latency 1,988 ns; 14 of 64,016 established frames dropped at the latency limit while a released frame held their wire, which the specification allows (section Latency behind a released frame) | `make tb-full` on commit 43744ca (runs/tb-full.md, runs/insertrate-latency-drops.md) |
 | smoke test on the synthesized netlist | 17 of 17 netlist cases pass and the planted byte is caught, in 32 min from a clean build; a planted netlist edit fails as it must | `make netlist-smoke` on commit aeeb818; `make netlist-plant` on the netlist of commit f3544bc |
@@ -140,6 +141,5 @@ engine, and release 1.0 is not made.
 | Receive capture timing rests on a quoted figure | the family data sheet's GDDRX1_RX.SCLK.Centered setup and hold (0.52 ns each) were found only as quoted in another document, not in the data sheet itself, so the budget is marked unconfirmed (margin 0.430 ns each side) | doc/timing_budgets.rst |
 | Equivalence of two restructured units undecided | the bounded equivalence check of pending_classify and of rgmii_tx against their previous forms did not finish; both rest on their testbenches and on a random co-simulation of pending_classify (2 million cycles, no difference) | runs/ooc-units.md, runs/short-paths.md |
 | FIFO RAM output register enable | the 512 x 36 FIFOs drive OCEB only and tie OCEA high, which matches how nextpnr handles the 36-bit RAM, unchecked on hardware | rtl/common/async_fifo.sv |
-| Key bytes taken from the FCS | the lane completes a key when the word with its last key byte arrives, although the FCS comes in as ordinary data words, so a frame whose key would need an FCS byte is looked up instead of being counted as malformed | key_before_fcs on both engines, runts on the pipelined chip and lane-test are listed misses (tests/cases/tb_known_failures.txt, tests/cases/tb_pipe_known_failures.txt, tests/known_checks.txt) |
 | Resets sampled as data | the global and lane resets reach registers that hold or load while they are asserted (6,664 and 82 cells), and whether a held value still matters after the reset was not judged. The sram_clk reset passes, because its rise reaches core_clk through two flops | reset-data-check fails on 9 of 35 synchronizers, a listed miss (runs/reset-data-check.md) |
 | Not run yet | release 1.0 from a clean checkout, release 2 closure, the bitstream on hardware | |

@@ -223,15 +223,16 @@ void case_event_order(uint64_t seed)
                  wrong, offsets);
 }
 
-// Lane 1 sends three frames: an ACK of another flow behind a false positive, so that it is still
-// undecided when the next lookup arrives, then a FIN and then an RST of the watched flow. The FIN is
-// answered ahead of the older ACK, and its state change goes round until that lookup is decided. The
-// RST reaches the match stage at each offset after it. The FIN passed the match stage first, so its
-// change must be applied before the RST deletes the flow, and the export record must carry
-// FIN_ANSWER.
-void case_lane_event_order(uint64_t seed)
+// Lane 1 sends an ACK of another flow behind false positives, so that it is still undecided when the
+// next lookup arrives, then a FIN of the watched flow. The FIN is answered ahead of the older ACK,
+// and its state change goes round until that lookup is decided. An RST of the watched flow, from
+// lane 1 or from the opener's lane 0, reaches the match stage at each offset after it. When the FIN
+// passed the match stage first, its change must be applied before the RST deletes the flow, and the
+// export record must carry FIN_ANSWER. Otherwise the RST's hold comes first and the FIN's change
+// finds no record.
+void case_lane_event_order(uint64_t seed, int reset_lane)
 {
-    const char* name = "lane-event-order";
+    const char* name = reset_lane == 1 ? "lane-event-order" : "partner-event-order";
     int wrong = 0, runs = 0;
     for (int ahead = 1; ahead <= 3; ahead++)
         for (int offset = 30; offset < 130; offset++) {
@@ -250,9 +251,12 @@ void case_lane_event_order(uint64_t seed)
             Shadowed watched = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0);
 
             std::vector<std::pair<int, int>> exports;
+            std::vector<int> passes;   // lanes of the first passes of lookups, in match order
             Tally tally;
             b.after_edge = [&] {
                 tally.sample(b);
+                if (b.match_valid && b.match_op.kind == OP_LOOKUP && !b.match_op.replay)
+                    passes.push_back(b.match_op.lane);
                 if (b.top->export_valid)
                     exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
                                          int(get_bits(b.top->export_data.data(), 129, 3)));
@@ -266,21 +270,34 @@ void case_lane_event_order(uint64_t seed)
             b.run(10);
             lanes.end(1, fin, true);
             b.run(uint64_t(offset));
-            Message reset = lanes.lookup(1, watched.key, ngh::TCP_RST | ngh::TCP_ACK);
+            Message reset = lanes.lookup(reset_lane, watched.key, ngh::TCP_RST | ngh::TCP_ACK);
             b.run(10);
-            lanes.end(1, reset, true);
+            lanes.end(reset_lane, reset, true);
             b.run(800);
 
             runs++;
-            bool right = exports.size() == 1 && exports[0].first == 1 && exports[0].second == ngh::ST_FIN_ANSWER &&
-                         tally.single(1, ack) == ngh::V_FWD_HIT && tally.single(1, fin) == ngh::V_FWD_HIT &&
-                         tally.single(1, reset) == ngh::V_FWD_HIT;
+            // the FIN is lane 1's second lookup; when it passed the match stage first, its change comes
+            // before the RST's delete
+            int lane_1 = 0;
+            bool fin_first = true;
+            for (int lane : passes) {
+                if (lane == 1 && ++lane_1 == 2)
+                    break;
+                if (lane == reset_lane && reset_lane != 1)
+                    fin_first = false;
+            }
+            int fin_code = tally.single(1, fin);
+            int state = fin_first ? ngh::ST_FIN_ANSWER : ngh::ST_EST;
+            bool right = exports.size() == 1 && exports[0].first == 1 && exports[0].second == state &&
+                         tally.single(1, ack) == ngh::V_FWD_HIT &&
+                         (fin_code == ngh::V_FWD_HIT || (!fin_first && fin_code == ngh::V_DROP_NOSTATE)) &&
+                         tally.single(reset_lane, reset) == ngh::V_FWD_HIT;
             if (!right) {
                 if (wrong == 0)
                     std::printf("%s: %d false positives, RST %d cycles after the FIN's end: %zu exports, first reason "
                                 "%d state %d, verdicts %d %d %d\n", name, ahead, offset, exports.size(),
                                 exports.empty() ? -1 : exports[0].first, exports.empty() ? -1 : exports[0].second,
-                                tally.single(1, ack), tally.single(1, fin), tally.single(1, reset));
+                                tally.single(1, ack), tally.single(1, fin), tally.single(reset_lane, reset));
                 wrong++;
             }
         }

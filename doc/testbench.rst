@@ -629,6 +629,21 @@ changes them, and the model mirrors every value written.
      - CONTROL.FLUSH while the first frame of a new flow waits for the classifier, then 200 64-byte frames
        back to back on the same port
      - a FLUSH during traffic
+   * - ``cadence_event_rate``
+     - nominal clocks, 48 one-way UDP flows a port opened from the partner port, then the first frame from
+       the answering side of each, 64-byte frames back to back on all eight ports, so every lookup is a state
+       event
+     - line rate when every frame holds its slot until its end status
+   * - ``cadence_event_false_positive``
+     - as ``cadence_event_rate`` with every watched flow at position 1 behind a flow of the same bucket and
+       fingerprint, 24 frames a port in 8 rounds (24 with ``--full``) from fresh receive phases. The burst is
+       loose, and one frame of an established flow on every port after each round must be forwarded
+     - two undecided lookups a lane, each taking a hold
+   * - ``cadence_fin_rst_order``
+     - port 1 sends the SYN of a new flow whose bucket and fingerprint equal those of a flow that port 0
+       opened 0 to 570 ns before, then a FIN and an RST of an established flow from its answering side, 20
+       trials (60 with ``--full``). Port 1 is judged as overload, and the export records must equal the model's
+     - a state change that goes round behind the lane's older lookup, and the RST behind it
 
 In every reset case the traffic runs at line rate through the reset, so the
 first accesses after the reset ends come from frames that are already queued.
@@ -2260,6 +2275,18 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
        of a round ending 0.1 to 10.4 half core cycles apart.
      - mgmt_export_fifo reports full during the five cycles in which it writes a record, and a delete in
        those cycles is counted as lost.
+   * - ``cadence_event_false_positive``
+     - Round 1 with seed 2 and round 5 with seed 1 end with no frame of an established flow forwarded. The
+       engine holds 14 slots with LOCK_HOLD, room is low and no end status is granted again (commit ad2f92d).
+       Main passes all eight rounds with both seeds.
+     - Each lane's two lookups take a hold each, and match_stage's room, which counts held in-flight
+       entries, gates end statuses as well as lookups, so no hold can end.
+   * - ``cadence_fin_rst_order``
+     - 18 of 20 RST exports carry EST where the model has FIN_ANSWER (seed 1, commit ad2f92d). Main exports
+       all 20 as the model does.
+     - The FIN is answered ahead of the lane's older SYN, which goes round on a colliding pending entry, and
+       its state change goes round with no claim on the slot. The RST behind it is answered too, and
+       whichever change passes first after the SYN is decided is applied first.
 
 With the pipelined engine the three cases below fail on commit 99ad315 and are
 listed in tests/cases/tb_pipe_known_failures.txt. Each passes with the

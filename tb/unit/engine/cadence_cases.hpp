@@ -232,7 +232,7 @@ void case_event_order(uint64_t seed)
 // finds no record.
 void case_lane_event_order(uint64_t seed, int reset_lane)
 {
-    const char* name = reset_lane == 1 ? "lane-event-order" : "partner-event-order";
+    const char* name = reset_lane == 1 ? "lane-event-order" : "partner-order";
     int wrong = 0, runs = 0;
     for (int ahead = 1; ahead <= 3; ahead++)
         for (int offset = 30; offset < 130; offset++) {

@@ -2567,7 +2567,7 @@ int main(int argc, char** argv)
         {"hold-room", [&] { case_hold_room(seed + 41); }},
         {"event-order", [&] { case_event_order(seed + 42); }},
         {"lane-event-order", [&] { case_lane_event_order(seed + 43, 1); }},
-        {"partner-event-order", [&] { case_lane_event_order(seed + 44, 0); }},
+        {"partner-order", [&] { case_lane_event_order(seed + 44, 0); }},
         {"place-order", [&] { case_place_order(seed + 45); }},
         {"flows-permit", [&] { case_flows(seed + 8, 24, 60000, ~0ull, "flows-permit"); }},
         {"flows-deny", [&] { case_flows(seed + 9, 24, 60000, 0x2, "flows-deny"); }},

@@ -629,21 +629,6 @@ changes them, and the model mirrors every value written.
      - CONTROL.FLUSH while the first frame of a new flow waits for the classifier, then 200 64-byte frames
        back to back on the same port
      - a FLUSH during traffic
-   * - ``cadence_event_rate``
-     - nominal clocks, 48 one-way UDP flows a port opened from the partner port, then the first frame from
-       the answering side of each, 64-byte frames back to back on all eight ports, so every lookup is a state
-       event
-     - line rate when every frame holds its slot until its end status
-   * - ``cadence_event_false_positive``
-     - as ``cadence_event_rate`` with every watched flow at position 1 behind a flow of the same bucket and
-       fingerprint, 24 frames a port in 8 rounds (24 with ``--full``) from fresh receive phases. The burst is
-       loose, and one frame of an established flow on every port after each round must be forwarded
-     - two undecided lookups a lane, each taking a hold
-   * - ``cadence_fin_rst_order``
-     - port 1 sends the SYN of a new flow whose bucket and fingerprint equal those of a flow that port 0
-       opened 0 to 570 ns before, then a FIN and an RST of an established flow from its answering side, 20
-       trials (60 with ``--full``). Port 1 is judged as overload, and the export records must equal the model's
-     - a state change that goes round behind the lane's older lookup, and the RST behind it
 
 In every reset case the traffic runs at line rate through the reset, so the
 first accesses after the reset ends come from frames that are already queued.
@@ -2270,23 +2255,6 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
        5 and 5, RX_MALFORMED 0).
      - lane_parser raises key_done when the word with the last key byte arrives, and lane_ingress pushes
        the lookup then, although the FCS comes in as ordinary data words.
-   * - ``export_back_to_back``
-     - RST_DELETES 24, but 12 records in the FIFO and EXPORT_LOST 12 on commit aca6d5d, with the two RSTs
-       of a round ending 0.1 to 10.4 half core cycles apart.
-     - mgmt_export_fifo reports full during the five cycles in which it writes a record, and a delete in
-       those cycles is counted as lost.
-   * - ``cadence_event_false_positive``
-     - Round 1 with seed 2 and round 5 with seed 1 end with no frame of an established flow forwarded. The
-       engine holds 14 slots with LOCK_HOLD, room is low and no end status is granted again (commit ad2f92d).
-       Main passes all eight rounds with both seeds.
-     - Each lane's two lookups take a hold each, and match_stage's room, which counts held in-flight
-       entries, gates end statuses as well as lookups, so no hold can end.
-   * - ``cadence_fin_rst_order``
-     - 18 of 20 RST exports carry EST where the model has FIN_ANSWER (seed 1, commit ad2f92d). Main exports
-       all 20 as the model does.
-     - The FIN is answered ahead of the lane's older SYN, which goes round on a colliding pending entry, and
-       its state change goes round with no claim on the slot. The RST behind it is answered too, and
-       whichever change passes first after the SYN is decided is applied first.
 
 With the pipelined engine the three cases below fail on commit 99ad315 and are
 listed in tests/cases/tb_pipe_known_failures.txt. Each passes with the
@@ -2314,11 +2282,15 @@ flow's frame to the move's copy at the SRAM pins, with seed 1.
      - Not traced. The window fits the same compare job, whose delete then clears the source after the move
        has copied the flow.
    * - ``flush_pending_frame``
-     - The pending frame gets no verdict (RESET_DROPS and DROP_RESET of port 0 unchanged). Of the 200 later
-       frames 118 are sent and 82 are counted in DROP_BUFFER.
-     - In flow_engine_pipe a FLUSH sets takeover from sram_lost, which is clear, so takeover_start never
-       fires and the walk that answers every outstanding lookup and attached frame does not run. The
-       pending table is cleared with the frame unanswered, and its descriptor is never freed.
+     - On 99ad315 the pending frame gets no verdict (RESET_DROPS and DROP_RESET of port 0 unchanged). Of the
+       200 later frames 118 are sent and 82 are counted in DROP_BUFFER. On 29961f8 the frame gets
+       V_DROP_RST (RESET_DROPS and DROP_RESET of port 0 up by one) and all 200 later frames are sent, and
+       the case fails only ``sram_read_unwritten``. The engine reads slot 25550, which is never written,
+       1.07 µs after the FLUSH write (548 ns after the new flow's frame ends, before the FLUSH, on main
+       9691ca9).
+     - On 99ad315 a FLUSH in flow_engine_pipe set takeover from sram_lost, which is clear, so
+       takeover_start never fired and the walk that answers every outstanding lookup and attached frame
+       did not run. From 84c2093 on, a FLUSH runs the walk. The unwritten read is not traced.
 
 ``make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2`` with seed 1 on
 commit 18b3684, the merge with main's lane-rate cases, caught the four planted
@@ -2343,7 +2315,11 @@ listed in tests/cases/tb_pipe_known_failures.txt. On commit 19b326f, the
 merge with main's meeting cases, ``make tb-smoke`` passed 43 of 52 cases with
 its nine listed misses, and ``make tb-smoke ENGINE=pipelined`` passed 45 with
 its seven, each with the planted faults caught. With seeds 2 and 3
-``export_back_to_back`` kept 12 of 24 records as well. The cases below failed
+``export_back_to_back`` kept 12 of 24 records as well, because mgmt_export_fifo
+reported full during the five cycles in which it wrote a record. On commit
+4c36184, where the FIFO takes a whole record in one cycle, the case keeps 24
+of 24 records with EXPORT_LOST 0 on both engines (seed 1), and it is no longer
+listed. The cases below failed
 for faults of the engine on earlier commits and pass since the ready queue of
 the new-flow unit (``preload_95``), the lookup that meets an age or delete lock
 (``cx_rst_waits_age``) and main's lane egress changes (``flood_all_ports``).

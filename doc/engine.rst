@@ -697,14 +697,14 @@ shared-rate        every frame of lanes 0, 1, 6 and 7 gets V_FWD_HIT within 126 
                    flits waiting
 hold-room          every frame of eight lanes at line rate, each the first from the answering side
                    of its own flow behind a false positive, gets V_FWD_HIT and moves its flow to
-                   EST, for lanes 0 to 3 cycles apart and SRAM latencies of 14 to 24 cycles (a
-                   listed known miss)
+                   EST, for lanes 0 to 3 cycles apart and SRAM latencies of 14 to 24 cycles
+                   (passes since commit 64c18c6)
 event-order        an RST of the answering side after the opener's FIN hold ends exports the flow
-                   in CLOSING, because the answering FIN that met the hold passed first (a listed
-                   known miss, main fails alike)
+                   in CLOSING, because the answering FIN that met the hold passed first (fails on
+                   main, passes since commit 64c18c6)
 lane-event-order   a FIN answered ahead of its lane's older ACK, which goes round on one to three
                    false positives, reaches FIN_ANSWER before the lane's RST deletes the flow, 300
-                   offsets (a listed known miss)
+                   offsets (passes since commit 64c18c6)
 partner-order      the same with the RST from the opener's lane, judged by which lookup passed the
                    match stage first (a listed known miss)
 place-order        a lane's verdicts come in arrival order, a newer lookup of a lone flow behind an

@@ -629,6 +629,32 @@ changes them, and the model mirrors every value written.
      - CONTROL.FLUSH while the first frame of a new flow waits for the classifier, then 200 64-byte frames
        back to back on the same port
      - a FLUSH during traffic
+   * - ``cadence_event_rate``
+     - nominal clocks, 48 one-way UDP flows a port opened from the partner port, then the first frame from
+       the answering side of each, 64-byte frames back to back on all eight ports, so every lookup is a state
+       event
+     - line rate when every frame holds its slot until its end status
+   * - ``cadence_event_false_positive``
+     - as ``cadence_event_rate`` with every watched flow at position 1 behind a flow of the same bucket and
+       fingerprint, 24 frames a port in 8 rounds (24 with ``--full``) from fresh receive phases. The burst is
+       loose, and one frame of an established flow on every port after each round must be forwarded
+     - two undecided lookups a lane, each taking a hold
+   * - ``cadence_fin_rst_order``
+     - port 1 sends the SYN of a new flow whose bucket and fingerprint equal those of a flow that port 0
+       opened 0 to 570 ns before, then a FIN and an RST of an established flow from its answering side, 20
+       trials (60 with ``--full``). Port 1 is judged as overload, and the export records must equal the model's
+     - a state change that goes round behind the lane's older lookup, and the RST behind it
+   * - ``cadence_fin_partner_rst``
+     - as ``cadence_fin_rst_order`` with the SYN 200 ns after port 0's and the RST sent from port 0, 1.35 to
+       3.25 us after the SYN
+     - the same state change against an RST of the partner port
+   * - ``cadence_fin_partner_rst``
+     - 8 of 20 RST exports carry EST where the model has FIN_ANSWER (seed 1, commit 8a72ea7). On main the
+       case fails otherwise, because port 1 waits behind the colliding SYN there, the RST passes first and
+       the FIN gets V_DROP_NOSTATE.
+     - The FIN is answered ahead of the lane's older SYN, and its state change goes round. The partner
+       port's RST, which passed the match stage later, is not held back by the lane order of port 1, takes
+       the hold and deletes the flow first.
 
 In every reset case the traffic runs at line rate through the reset, so the
 first accesses after the reset ends come from frames that are already queued.

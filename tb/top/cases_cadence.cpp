@@ -269,6 +269,43 @@ void cadence_fin_rst_order(Bench& bench) {
     bench.check_engine_counters();
 }
 
+// As cadence_fin_rst_order, with the RST sent from the opener's port 0 once the FIN has arrived, 0 to
+// 1.9 us after it. The FIN passed the match stage first, so the RST must export the flow in
+// FIN_ANSWER, as the model does.
+void cadence_fin_partner_rst(Bench& bench) {
+    bench.set_zone_pair_permit(~0ull);
+    bench.scoreboard.set_overload(1, true);
+    FlowSolver solver;
+    const int trials = bench.options.full ? 60 : 20;
+    for (int trial = 0; trial < trials && !bench.timed_out(); ++trial) {
+        Flow watched = bench.new_flow(0, PROTO_TCP);
+        bench.establish(watched);
+        uint32_t bucket = bench.random.below(ngh::BUCKETS);
+        uint16_t fp = static_cast<uint16_t>(1 + bench.random.below(4095));
+        Flow first = solver.solve(bench, 0, bucket, fp, PROTO_TCP);
+        Flow second = solver.solve(bench, 0, bucket, fp, PROTO_TCP);
+
+        FrameSpec syn;
+        syn.tcp_flags = TCP_SYN;
+        bench.send(first, syn);
+        bench.run_for(ns(200));
+        syn.side = 1;
+        bench.send(second, syn);
+        FrameSpec fin;
+        fin.side = 1;
+        fin.tcp_flags = TCP_FIN | TCP_ACK;
+        bench.send(watched, fin);
+        bench.run_for(ns(1350 + 100 * trial));
+        FrameSpec reset;
+        reset.tcp_flags = TCP_RST | TCP_ACK;
+        bench.send(watched, reset);
+        bench.drain();
+    }
+    bench.compare_exports(bench.read_exports(), bench.model_exports(), true);
+    bench.check_counters(ALL_PORTS);
+    bench.check_engine_counters();
+}
+
 }  // namespace
 
 std::vector<Case> cadence_cases() {
@@ -279,6 +316,8 @@ std::vector<Case> cadence_cases() {
          cadence_event_false_positive, nominal_clocks_long},
         {"cadence_fin_rst_order", "a FIN answered ahead of an older lookup and the RST behind it",
          cadence_fin_rst_order},
+        {"cadence_fin_partner_rst", "a FIN answered ahead of an older lookup and an RST from the partner port",
+         cadence_fin_partner_rst},
     };
 }
 

@@ -648,6 +648,15 @@ changes them, and the model mirrors every value written.
      - as ``cadence_fin_rst_order`` with the SYN 200 ns after port 0's and the RST sent from port 0, 1.35 to
        3.25 us after the SYN
      - the same state change against an RST of the partner port
+   * - ``cadence_rst_long_fin``
+     - port 0 sends a 1,518-byte FIN of an established TCP flow, port 1 an RST of it 1.5 to 2.7 us later and
+       then 16 64-byte frames of an established UDP flow back to back, 4 rounds (12 with ``--full``)
+     - a long FIN of one direction does not stall the other direction's other flows
+   * - ``cadence_rst_long_fin``
+     - The frames of the UDP flow after the RST are not forwarded in round 0 (seeds 1 and 2, commit 8a72ea7).
+       Main forwards all 92 frames, at worst 855 ns after their last byte.
+     - The RST's delete goes round behind the FIN's hold, and while it does, match_stage's older_reset
+       sends every later lookup of port 1 round, whatever its flow, for the rest of the FIN frame.
    * - ``cadence_fin_partner_rst``
      - 8 of 20 RST exports carry EST where the model has FIN_ANSWER (seed 1, commit 8a72ea7). On main the
        case fails otherwise, because port 1 waits behind the colliding SYN there, the RST passes first and

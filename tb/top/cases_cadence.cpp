@@ -306,6 +306,41 @@ void cadence_fin_partner_rst(Bench& bench) {
     bench.check_engine_counters();
 }
 
+// Port 0 sends a 1,518-byte FIN of an established TCP flow, which holds its slot for about 11.7 us.
+// Port 1 sends an RST of that flow while the FIN arrives, then 64-byte frames of another established
+// flow back to back. The RST is answered from the image and its delete waits for the FIN's end. The
+// frames of the other flow must still be forwarded within 2 us.
+void cadence_rst_long_fin(Bench& bench) {
+    bench.set_zone_pair_permit(~0ull);
+    const int rounds = bench.options.full ? 12 : 4;
+    for (int round = 0; round < rounds && !bench.timed_out(); ++round) {
+        Flow held = bench.new_flow(0, PROTO_TCP);
+        bench.establish(held);
+        Flow other = bench.new_flow(0, PROTO_UDP);
+        open_flow(bench, other);
+
+        FrameSpec fin;
+        fin.tcp_flags = TCP_FIN | TCP_ACK;
+        fin.length = 1518;
+        bench.send(held, fin);
+        bench.run_for(ns(1500 + 400 * round));
+        FrameSpec reset;
+        reset.side = 1;
+        reset.tcp_flags = TCP_RST | TCP_ACK;
+        bench.send(held, reset);
+        for (int k = 0; k < 16; ++k) {
+            FrameSpec spec;
+            spec.side = 1;
+            bench.send(other, spec);
+        }
+        if (!bench.drain())
+            return;
+    }
+    bench.compare_exports(bench.read_exports(), bench.model_exports(), true);
+    bench.check_counters(ALL_PORTS);
+    bench.check_engine_counters();
+}
+
 }  // namespace
 
 std::vector<Case> cadence_cases() {
@@ -318,6 +353,8 @@ std::vector<Case> cadence_cases() {
          cadence_fin_rst_order},
         {"cadence_fin_partner_rst", "a FIN answered ahead of an older lookup and an RST from the partner port",
          cadence_fin_partner_rst},
+        {"cadence_rst_long_fin", "an RST behind a long FIN of the partner port, then frames of another flow",
+         cadence_rst_long_fin},
     };
 }
 

@@ -288,6 +288,12 @@ void Scoreboard::received(const Received& frame) {
         copy.bytes[30] ^= 0x01;
     std::string where = "port " + std::to_string(frame.port);
 
+    // a reset of the transmit MAC can cut a frame before its SFD
+    if (!copy.sfd && copy.bytes.empty() && frame.end >= cut_from_ && frame.start <= cut_to_) {
+        checks_.pass("reset_cut");
+        return;
+    }
+
     checks_.expect(copy.preamble == 7 && copy.sfd, "tx_preamble",
                    where + " preamble of " + std::to_string(copy.preamble) + (copy.sfd ? "" : " without SFD"));
     if (copy.gap >= 0)

@@ -786,9 +786,11 @@ ends the frame a set time before the copy that this predicts, from 400 ns to
 0 in steps of 4 ns for the answer and 8 ns for the RST (half as much with
 ``--full``). The time is taken again from the copy that the round shows, and
 the case prints the range covered, the largest difference from the set time
-and the times of the rounds that failed. With seed 1 on commit 99ad315 the
-largest difference was 15 to 32 ns in the four runs listed under `Known
-failures`_.
+and the times of the rounds that failed. With seed 1 on commits 61a52a5,
+cdede4a and bd0ae58 the pipelined engine passes every round of both cases. On
+bd0ae58 the answer rounds ended 3 to 403 ns before the copy, at most 23 ns
+from their set times, and the RST rounds 25 to 429 ns before it, at most 30
+ns from theirs.
 
 Whichever of the frame and the move passes the match stage first, the outcome
 is the same. After every round the fingerprints of both buckets of the moving
@@ -2296,10 +2298,9 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
      - Not traced. It is the unwritten read listed below for the pipelined engine. Since 908d171 the lane
        sends each lookup one word later, which moves the new flow's SRAM traffic against the FLUSH.
 
-With the pipelined engine the three cases below fail on commit 99ad315 and are
-listed in tests/cases/tb_pipe_known_failures.txt. Each passes with the
-one-cycle engine on the same commit. The times are from the end of the moving
-flow's frame to the move's copy at the SRAM pins, with seed 1.
+With the pipelined engine the case below fails on commit 99ad315 and is
+listed in tests/cases/tb_pipe_known_failures.txt. It passes with the
+one-cycle engine on the same commit.
 
 .. list-table::
    :header-rows: 1
@@ -2308,19 +2309,6 @@ flow's frame to the move's copy at the SRAM pins, with seed 1.
    * - Case
      - Seen
      - Cause
-   * - ``lookup_meets_move_commit``
-     - 15 of 101 rounds fail ``meeting_record``, with the answer ending 145 to 192 ns before the copy. The
-       record at the destination keeps state NEW and the last_seen of the insert (word 3 0x000100c00 where the
-       model has 0x002300c00). The other 86 rounds pass.
-     - Not traced with the testbench. The window fits a compare job that is decided on the source's in-flight
-       entry before the move commit and answered after it, when the entry has no lock left, so that its
-       refresh, hold and state write go to the source slot, which the move has cleared.
-   * - ``rst_meets_move_commit``
-     - 8 of 51 rounds fail, with the RST ending 208 to 254 ns before the copy. The flow stays at the
-       destination with its fingerprint, and the later ACK from the outside is forwarded (V_FWD_HIT where the
-       model gives V_DROP_NOSTATE). RST_DELETES and the export records equal the model's.
-     - Not traced. The window fits the same compare job, whose delete then clears the source after the move
-       has copied the flow.
    * - ``flush_pending_frame``
      - On 99ad315 the pending frame gets no verdict (RESET_DROPS and DROP_RESET of port 0 unchanged). Of the
        200 later frames 118 are sent and 82 are counted in DROP_BUFFER. On 29961f8 the frame gets
@@ -2332,17 +2320,15 @@ flow's frame to the move's copy at the SRAM pins, with seed 1.
        takeover_start never fired and the walk that answers every outstanding lookup and attached frame
        did not run. From 84c2093 on, a FLUSH runs the walk. The unwritten read is not traced.
 
-``make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2`` with seed 1 on
-commit 18b3684, the merge with main's lane-rate cases, caught the four planted
-faults and passed 46 of 50 cases, the other four being these known misses and
-``latency_limit_step``. The three cases gave the same figures as on 99ad315.
-``make tb-smoke TB_JOBS=2 TB_CASE_JOBS=2`` on the same commit passed 43 cases,
-with the seven known misses of the one-cycle list.
+``make tb-smoke TB_JOBS=2 TB_CASE_JOBS=2`` with seed 1 on commit 18b3684, the
+merge with main's lane-rate cases, passed 43 cases, with the seven known
+misses of the one-cycle list.
 
-With ``--full`` (seed 1, commit 99ad315) the pipelined engine failed 32 of 201
-lookup rounds, with the answer ending 137 to 189 ns before the copy, and 14 of
-101 RST rounds, ending 208 to 260 ns before it. ``flush_pending_frame`` failed
-as in the smoke run. The one-cycle engine passed all three.
+With ``--full`` (seed 1, commit 99ad315) ``flush_pending_frame`` failed as in
+the smoke run, and the one-cycle engine passed it. On commits 61a52a5,
+cdede4a and bd0ae58 the pipelined engine passes all 201 lookup rounds and all
+101 RST rounds of the meeting cases with ``--full``, at most 23 ns from the set
+times.
 
 With the pipelined engine no case of the smoke list failed on commit cb368e4.
 Of the cases added since, ``latency_limit_step`` failed there as with the
@@ -2361,8 +2347,10 @@ it wrote a record. On commit 4c36184, where the FIFO takes a whole record in
 one cycle, the case keeps 24 of 24 records with EXPORT_LOST 0 on both engines
 (seed 1), and it is no longer listed. On commit 6368938, where the lane waits
 for the four bytes behind a key, ``key_before_fcs`` passes on both engines and
-``runts`` with the pipelined engine, and neither is listed. The cases below
-failed for faults of the engine on earlier commits and pass since the ready
+``runts`` with the pipelined engine, and neither is listed. On commit
+bd0ae58, where the meeting cases have left the list as well, ``make tb-smoke
+ENGINE=pipelined`` passed 51 of 52 cases with ``flush_pending_frame`` its one
+listed miss and the planted faults caught. The cases below failed for faults of the engine on earlier commits and pass since the ready
 queue of the new-flow unit (``preload_95``), the lookup that meets an age or
 delete lock
 (``cx_rst_waits_age``) and main's lane egress changes (``flood_all_ports``).

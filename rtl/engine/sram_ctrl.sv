@@ -44,7 +44,7 @@ module sram_ctrl
 
   flush_t flush_state;
   logic   sram_reset_held, sram_reset_core, sram_reset_seen, flush_request, flush_ack_core;
-  logic   core_side_reset;
+  logic   core_side_reset, flush_held, command_write_reset;
 
   // The sram_clk reset is seen in core_clk through two flops, and everything here, the core halves of
   // the FIFOs included, takes that copy, so ready and command_ready change only on a clock edge. The
@@ -62,9 +62,11 @@ module sram_ctrl
       sram_lost       <= 1'b0;
       flush_state     <= FLUSH_WAIT;
       flush_request   <= 1'b0;
+      flush_held      <= 1'b0;
     end else begin
       sram_reset_seen <= sram_reset_core;
       flush_request   <= flush_state == FLUSH_REQUEST;
+      flush_held      <= (flush_state == FLUSH_REQUEST || flush_state == FLUSH_RELEASE) && flush_ack_core;
       if (sram_reset_core && !sram_reset_seen) sram_lost <= 1'b1;
       else if (flush)                          sram_lost <= 1'b0;
 
@@ -79,6 +81,11 @@ module sram_ctrl
 
   assign core_side_reset = core_reset || sram_reset_core || sram_lost || flush || flush_state != FLUSH_IDLE;
   assign ready           = !core_side_reset;
+
+  // On a flush the core half of the command fifo is reset only once the acknowledge shows the sram_clk
+  // half held. A write pointer that drops to zero under a running read half looks like a fifo full of
+  // stale entries, which the SRAM would then execute. Writes are blocked by core_side_reset meanwhile.
+  assign command_write_reset = core_reset || sram_reset_core || sram_lost || flush_held;
 
   // fifo reset handshake in sram_clk
   logic flush_sram, sram_side_reset, record_write_reset;
@@ -103,15 +110,15 @@ module sram_ctrl
 
   // command and record fifos, the record fifo never fills because reads are issued against its free space
   /* verilator lint_off PINCONNECTEMPTY */
-  logic                 fifo_valid, fifo_ready;
+  logic                 fifo_valid, fifo_ready, command_write_ready;
   sram_cmd_t            fifo_data;
   logic                 store_valid;
   logic [143:0]         store_record;
   logic [RECORD_DEPTH_LOG2:0] store_level;
 
   async_fifo #(.WIDTH(COMMAND_W), .DEPTH_LOG2(COMMAND_DEPTH_LOG2)) command_fifo (
-    .write_clk(core_clk), .write_reset(core_side_reset),
-    .write_valid(command_valid), .write_data(command), .write_ready(command_ready),
+    .write_clk(core_clk), .write_reset(command_write_reset),
+    .write_valid(command_valid && !core_side_reset), .write_data(command), .write_ready(command_write_ready),
     .write_level(),
     .read_clk(sram_clk), .read_reset(sram_side_reset), .read_freeze(1'b0),
     .read_valid(fifo_valid), .read_data(fifo_data), .read_ready(fifo_ready), .read_level());
@@ -123,6 +130,8 @@ module sram_ctrl
     .read_clk(core_clk), .read_reset(core_side_reset), .read_freeze(1'b0),
     .read_valid(record_valid), .read_data(record), .read_ready(record_ready), .read_level());
   /* verilator lint_on PINCONNECTEMPTY */
+
+  assign command_ready = command_write_ready && !core_side_reset;
 
   // command prefetch, a ring of two entries behind the fifo output. The fifo read_ready and the entry
   // load enables are flops set a cycle ahead from the entry count, because each drives a command-wide

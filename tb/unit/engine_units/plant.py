@@ -35,6 +35,8 @@ PLANTS = [
      "head_entry.words : fifo_data.words", "engine-units-sram"),
     ("sram-flush-not-applied", "rtl/engine/sram_ctrl.sv", "sram_side_reset <= flush_sram;", "sram_side_reset <= 1'b0;", "engine-units-sram"),
     ("sram-no-ack-wait", "rtl/engine/sram_ctrl.sv", "FLUSH_REQUEST: if (flush_ack_core)", "FLUSH_REQUEST: if (1'b1)", "engine-units-sram"),
+    ("sram-early-command-reset", "rtl/engine/sram_ctrl.sv", "sram_lost || flush_held;", "sram_lost || flush_held || flush;",
+     "engine-units-sram"),
     ("sram-reset-as-data", "rtl/engine/sram_ctrl.sv", ".d(sram_reset_held), .q(sram_reset_core));",
      ".d(sram_reset_held), .q());\n  assign sram_reset_core = sram_reset_held;", "engine-units-sram"),
 ]

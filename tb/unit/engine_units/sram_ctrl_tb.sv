@@ -211,6 +211,20 @@ module sram_ctrl_tb;
     command_valid = 1'b0;
   endtask
 
+  // No command is outstanding while quiet is set, so every issue is of a command the engine never
+  // sent. The issue is watched rather than the pins, because the sram side reset can catch such an
+  // access before it leaves the I/O registers at one clock phase and miss it at another.
+  logic quiet = 1'b0;
+  int   quiet_issues = 0;
+
+  always @(posedge sram_clk) begin
+    if (quiet && dut.issue) begin
+      quiet_issues++;
+      fail($sformatf("issue of slot %0d word %0d during a flush with no command outstanding",
+                     dut.head_entry.slot, dut.word));
+    end
+  end
+
   int bus_cycles = 0, busy_cycles = 0;
   logic measure = 1'b0;
   always @(posedge sram_clk) if (measure) begin
@@ -290,6 +304,19 @@ module sram_ctrl_tb;
     refresh();
     run(5000, 0, 100, 80);
     settle();
+
+    // flush with the command fifo drained, at several fifo pointers
+    for (int round = 0; round < 8; round++) begin
+      run(20 + 3 * round, 0, 100, 100);
+      settle();
+      quiet = 1'b1;
+      takeover();
+      core_cycles(10);
+      quiet = 1'b0;
+      first_access();
+      settle();
+    end
+    $display("flush with the fifo drained: %0d issues", quiet_issues);
 
     // core reset in mid-traffic
     run(3000, 0, 100, 50);

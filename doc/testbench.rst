@@ -796,6 +796,12 @@ engine's flush, and the model's V_DROP_RST for the frame must come from the
 engine. ``flush_status`` was seen to fail once, on a copy of the case that
 unlocks PLL B for 2 us after the FLUSH write, which was not committed.
 
+A FLUSH with no command outstanding must leave the SRAM idle. The pins show a
+stray command only when it reaches them before the sram_clk side enters reset,
+so the sram_ctrl unit testbench (make engine-units-sram) flushes with its
+command FIFO drained at eight pointer values and fails on any issue before the
+next command.
+
 Pipelined engine
 ================
 
@@ -2258,14 +2264,8 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
    * - ``lane_rate_false_positive``
      - 137 of the 150 frames are lost, 13 are sent.
      - The same hold of the lane, with a second SRAM round trip after every false positive.
-   * - ``flush_pending_frame``
-     - From commit 908d171 on, seeds 1 to 3 fail ``sram_read_unwritten`` at the FLUSH (slot 25550 word 0 at
-       284.787 µs with seed 1), and seed 3 also ``sram_write_undriven``. The pending frame gets V_DROP_RST
-       and all 200 later frames are sent.
-     - Not traced. It is the unwritten read listed below for the pipelined engine. Since 908d171 the lane
-       sends each lookup one word later, which moves the new flow's SRAM traffic against the FLUSH.
 
-With the pipelined engine the three cases below fail on commit 99ad315 and are
+With the pipelined engine the two cases below fail on commit 99ad315 and are
 listed in tests/cases/tb_pipe_known_failures.txt. Each passes with the
 one-cycle engine on the same commit. The times are from the end of the moving
 flow's frame to the move's copy at the SRAM pins, with seed 1.
@@ -2290,16 +2290,6 @@ flow's frame to the move's copy at the SRAM pins, with seed 1.
        model gives V_DROP_NOSTATE). RST_DELETES and the export records equal the model's.
      - Not traced. The window fits the same compare job, whose delete then clears the source after the move
        has copied the flow.
-   * - ``flush_pending_frame``
-     - On 99ad315 the pending frame gets no verdict (RESET_DROPS and DROP_RESET of port 0 unchanged). Of the
-       200 later frames 118 are sent and 82 are counted in DROP_BUFFER. On 29961f8 the frame gets
-       V_DROP_RST (RESET_DROPS and DROP_RESET of port 0 up by one) and all 200 later frames are sent, and
-       the case fails only ``sram_read_unwritten``. The engine reads slot 25550, which is never written,
-       1.07 µs after the FLUSH write (548 ns after the new flow's frame ends, before the FLUSH, on main
-       9691ca9).
-     - On 99ad315 a FLUSH in flow_engine_pipe set takeover from sram_lost, which is clear, so
-       takeover_start never fired and the walk that answers every outstanding lookup and attached frame
-       did not run. From 84c2093 on, a FLUSH runs the walk. The unwritten read is not traced.
 
 ``make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2`` with seed 1 on
 commit 18b3684, the merge with main's lane-rate cases, caught the four planted

@@ -83,6 +83,17 @@ every run above the pending frame was dropped, RESET_DROPS and DROP_RESET
 of port 0 rose by one and all 200 later frames were sent. flush_pending_frame
 is removed from both known-failure lists.
 
+On commit e088b18, the merge with main f3aa7e6, the case passed on seeds 1 to
+3 with both engines, and these targets passed with two jobs:
+
+| Target | Result |
+|---|---|
+| make lint, make lint-pipe | passed |
+| make engine-units-test | passed |
+| make engine-test | passed, with its one listed miss (flood-latency) |
+| make tb-smoke TB_JOBS=2 TB_CASE_JOBS=2 | planted faults caught, 46 of 52 passed, the 6 others listed |
+| make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2 | planted faults caught, 50 of 52 passed, the 2 others listed |
+
 ## Not checked
 
 The full-size image was not placed with the change, so the added gate on

@@ -45,8 +45,18 @@ side reset caught it in the I/O registers, so the case passed there.
 The SRAM model judged correctly, and the case's setup played no part. The
 FLUSH only gave the stale entries a window. The FIFO had to hold a write
 pointer other than zero, and the read half had to reach the issue before its
-own reset. Why the one-cycle engine passed before commit 908d171 was not
-traced.
+own reset. The same prints on main f2cc692, before the FCS mend, show that
+the one-cycle engine issued the phantom read there as well, and that only the
+phase of sram_clk at the flush kept it off the pins:
+
+    284587000 sram_ctrl flush in
+    284626000 sram issue write 0 slot 25550 word 0
+    284633000 sram issue write 0 slot 25550 word 2
+    284641000 sram side reset 1
+
+The side reset came 15 ns after the first issue there, against 22 ns on
+ce28741, and caught the access in the I/O registers. The later lookup of the
+FCS mend moved the whole case by 80 ns, which changed that phase.
 
 ## Fix
 

@@ -3,8 +3,8 @@
 ## Cause
 
 The top-level case flush_pending_frame failed on both engines at the FLUSH,
-with `sram_read_unwritten` on seeds 1 and 2 and `sram_write_undriven` on
-seed 3. The engine did not issue either access. sram_ctrl reset the core_clk
+with `sram_read_unwritten` on seed 1 and `sram_write_undriven` on seed 3.
+Seed 2 failed as well, and its failure line was not kept. The engine did not issue either access. sram_ctrl reset the core_clk
 half of its command FIFO in the cycle of the flush pulse, because
 core_side_reset contained `flush`. The sram_clk half entered reset only once
 the flush request had crossed, about 56 ns later. In that time the read half

@@ -851,6 +851,12 @@ engine's flush, and the model's V_DROP_RST for the frame must come from the
 engine. ``flush_status`` was seen to fail once, on a copy of the case that
 unlocks PLL B for 2 us after the FLUSH write, which was not committed.
 
+A FLUSH with no command outstanding must leave the SRAM idle. The pins show a
+stray command only when it reaches them before the sram_clk side enters reset,
+so the sram_ctrl unit testbench (make engine-units-sram) flushes with its
+command FIFO drained at eight pointer values and fails on any issue before the
+next command.
+
 Pipelined engine
 ================
 
@@ -2306,34 +2312,28 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
    * - Cases
      - Seen
      - Cause
-   * - ``flush_pending_frame``
-     - From commit 908d171 on, seeds 1 to 3 fail ``sram_read_unwritten`` at the FLUSH (slot 25550 word 0 at
-       284.787 µs with seed 1), and seed 3 also ``sram_write_undriven``. The pending frame gets V_DROP_RST
-       and all 200 later frames are sent.
-     - Not traced. It is the unwritten read listed below for the pipelined engine. Since 908d171 the lane
-       sends each lookup one word later, which moves the new flow's SRAM traffic against the FLUSH.
+   * - ``cadence_fin_partner_rst``
+     - In 8 of 20 trials the RST of the flow from port 0 exports it in EST, where the FIN from port 1,
+       which passed the match stage first, has moved it to FIN_ANSWER.
+     - The FIN is answered ahead of its lane's older lookup, which goes round behind a pending entry of
+       the same bucket and fingerprint, so its state change goes round. The order of state changes is
+       kept within a lane only, and the partner lane's later RST takes the hold and deletes the flow first.
 
-With the pipelined engine the case below fails on commit 99ad315 and is
-listed in tests/cases/tb_pipe_known_failures.txt. It passes with the
-one-cycle engine on the same commit.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 40
-
-   * - Case
-     - Seen
-     - Cause
-   * - ``flush_pending_frame``
-     - On 99ad315 the pending frame gets no verdict (RESET_DROPS and DROP_RESET of port 0 unchanged). Of the
-       200 later frames 118 are sent and 82 are counted in DROP_BUFFER. On 29961f8 the frame gets
-       V_DROP_RST (RESET_DROPS and DROP_RESET of port 0 up by one) and all 200 later frames are sent, and
-       the case fails only ``sram_read_unwritten``. The engine reads slot 25550, which is never written,
-       1.07 µs after the FLUSH write (548 ns after the new flow's frame ends, before the FLUSH, on main
-       9691ca9).
-     - On 99ad315 a FLUSH in flow_engine_pipe set takeover from sram_lost, which is clear, so
-       takeover_start never fired and the walk that answers every outstanding lookup and attached frame
-       did not run. From 84c2093 on, a FLUSH runs the walk. The unwritten read is not traced.
+With the pipelined engine ``lookup_meets_move_commit``,
+``rst_meets_move_commit`` and ``flush_pending_frame`` failed on commit 99ad315
+and passed with the one-cycle engine. In 15 of 101 lookup rounds, with the
+answer ending 145 to 192 ns before the move's copy at the SRAM pins, the
+record at the destination kept state NEW and the last_seen of the insert, and
+in 8 of 51 RST rounds (208 to 254 ns) the flow stayed at the destination and
+a later ACK was forwarded. A compare job decided on the source's in-flight
+entry before the move commit was answered after it on the cleared source slot.
+Since commit baf5e96 the move commit marks its source entry and such a job
+goes round. The FLUSH left the pending frame without a verdict (118 of the 200
+later frames sent, 82 in DROP_BUFFER), because it set takeover from
+sram_lost, and since commit 84c2093 it runs the takeover walk. The case then
+failed ``sram_read_unwritten`` on both engines, a stale entry of the SRAM
+command FIFO issued at the FLUSH (runs/flush-command-fifo.md), which commit
+a49bf6f mends.
 
 ``make tb-smoke TB_JOBS=2 TB_CASE_JOBS=2`` with seed 1 on commit 18b3684, the
 merge with main's lane-rate cases, passed 43 cases, with the seven known

@@ -167,8 +167,12 @@ module match_stage
     return (ctx_before[c] & undecided) != '0;
   endfunction
 
-  function automatic logic older_reset(logic [CW-1:0] c);
-    return (ctx_before[c] & reset_open) != '0;
+  // an older RST of the lane that may still delete this flow, one of the same bucket_1 and
+  // fingerprint, because an RST behind a long FIN hold would otherwise stall every flow of the lane
+  function automatic logic older_reset(logic [CW-1:0] c, logic [BUCKET_W-1:0] bucket, logic [FP_W-1:0] fp);
+    logic [CONTEXTS-1:0] same_flow;
+    for (int o = 0; o < CONTEXTS; o++) same_flow[o] = ctx_bucket_1[o] == bucket && ctx_fp[o] == fp;
+    return (ctx_before[c] & reset_open & same_flow) != '0;
   endfunction
 
   // an older lookup of the lane is undecided or its state change still goes round
@@ -1494,8 +1498,7 @@ module match_stage
             if (old_epoch || (op.replay && ctx_dead[ctx])) begin
               set_stage(ctx, CTX_FREE);
               if (ctx_placed[ctx]) place_free(ctx, 1'b0);
-            end else if (!match_who.answered && older_reset(ctx)) begin
-              // an older RST of the lane may still delete this lookup's flow
+            end else if (!match_who.answered && older_reset(ctx, op.bucket_1, op.fp)) begin
               go_round(ctx);
             end else if (!found) begin
               if (op.replay && ctx_answered[ctx]) begin

@@ -318,11 +318,14 @@ frame, while the model inserts at the end status. A case that calls
 ``set_room_from_chip(true)``, or any case run with ``--room-from-chip``, makes
 these fates predicted instead of loose. The harness then reads the match
 stage of the RTL build before every rising core_clk edge through the signals
-that ``tb/top/observe.vlt`` makes public: each lane's block, the key of the
-lookup that entered the match stage, and the room of the pending table, the
-attachment table and the shares. A lookup is decided in the cycle before its
-lane's block falls, and it belongs to the oldest undecided frame of that lane
-with the same key. A frame whose lookup would attach or make an entry
+that ``tb/top/observe.vlt`` makes public: the decision strobe and its context,
+the key of the lookup that entered the match stage with its context, and the
+room of the pending table, the attachment table and the shares. A lookup is
+decided in the cycle before the strobe names its context, and it belongs to
+the oldest undecided frame of that lane with the same key. A lane's newer
+lookup can be decided before its older one, so the frame just ahead of the
+decided one stays undecided, and only frames further ahead are taken as never
+having reached the engine. A frame whose lookup would attach or make an entry
 (``FlowEngine::needs_room``) is held back at the pins and given to the model
 at that decision, with the room of that cycle, and its end status follows it.
 Other lookups still enter the model at the pins. A frame held back whose
@@ -619,6 +622,21 @@ changes them, and the model mirrors every value written.
        LATENCY_LIMIT lowered by one cycle from its default until the frame is dropped. Each kept frame must
        leave within LATENCY_LIMIT + 24 core cycles, and DROP_LATENCY must rise by exactly one
      - the fixed receive and transmit paths of the latency budget
+   * - ``cadence_event_rate``
+     - every port at 64-byte line rate, each frame the first from the answering side of its own
+       unestablished UDP flow, so that every lookup takes a hold until its end status. Every frame must be
+       forwarded and every flow must become established
+     - a lane's holds at line rate
+   * - ``cadence_event_false_positive``
+     - the same with every flow at position 1 behind another flow of its bucket and fingerprint, in rounds
+       with new receive phases, each ending with one frame of an established flow on every port that must be
+       forwarded
+     - two holds of one lane at once, the in-flight room and the end statuses that free it
+   * - ``cadence_fin_rst_order``
+     - port 1 sends the SYN of a new flow whose bucket and fingerprint equal those of a flow that port 0
+       opened shortly before, then a FIN and an RST of an established flow from its answering side, with
+       port 0's SYN swept across the RST. The RST must export the flow in FIN_ANSWER
+     - a lane's state changes of one flow in frame order behind an older lookup that goes round
    * - ``lookup_meets_move_commit``, ``rst_meets_move_commit``
      - the first answer of an unestablished UDP flow, or the RST of an established TCP flow, swept across the
        move that a newcomer's insert makes of that flow, a fresh flow for every offset (see `Meetings with a
@@ -628,6 +646,41 @@ changes them, and the model mirrors every value written.
      - CONTROL.FLUSH while the first frame of a new flow waits for the classifier, then 200 64-byte frames
        back to back on the same port
      - a FLUSH during traffic
+   * - ``cadence_event_rate``
+     - nominal clocks, 48 one-way UDP flows a port opened from the partner port, then the first frame from
+       the answering side of each, 64-byte frames back to back on all eight ports, so every lookup is a state
+       event
+     - line rate when every frame holds its slot until its end status
+   * - ``cadence_event_false_positive``
+     - as ``cadence_event_rate`` with every watched flow at position 1 behind a flow of the same bucket and
+       fingerprint, 24 frames a port in 8 rounds (24 with ``--full``) from fresh receive phases. The burst is
+       loose, and one frame of an established flow on every port after each round must be forwarded
+     - two undecided lookups a lane, each taking a hold
+   * - ``cadence_fin_rst_order``
+     - port 1 sends the SYN of a new flow whose bucket and fingerprint equal those of a flow that port 0
+       opened 0 to 570 ns before, then a FIN and an RST of an established flow from its answering side, 20
+       trials (60 with ``--full``). Port 1 is judged as overload, and the export records must equal the model's
+     - a state change that goes round behind the lane's older lookup, and the RST behind it
+   * - ``cadence_fin_partner_rst``
+     - as ``cadence_fin_rst_order`` with the SYN 200 ns after port 0's and the RST sent from port 0, 1.35 to
+       3.25 us after the SYN
+     - the same state change against an RST of the partner port
+   * - ``cadence_rst_long_fin``
+     - port 0 sends a 1,518-byte FIN of an established TCP flow, port 1 an RST of it 1.5 to 2.7 us later and
+       then 16 64-byte frames of an established UDP flow back to back, 4 rounds (12 with ``--full``)
+     - a long FIN of one direction does not stall the other direction's other flows
+   * - ``cadence_rst_long_fin``
+     - The frames of the UDP flow after the RST are not forwarded in round 0 (seeds 1 and 2, commit 8a72ea7).
+       Main forwards all 92 frames, at worst 855 ns after their last byte.
+     - The RST's delete goes round behind the FIN's hold, and while it does, match_stage's older_reset
+       sends every later lookup of port 1 round, whatever its flow, for the rest of the FIN frame.
+   * - ``cadence_fin_partner_rst``
+     - 8 of 20 RST exports carry EST where the model has FIN_ANSWER (seed 1, commit 8a72ea7). On main the
+       case fails otherwise, because port 1 waits behind the colliding SYN there, the RST passes first and
+       the FIN gets V_DROP_NOSTATE.
+     - The FIN is answered ahead of the lane's older SYN, and its state change goes round. The partner
+       port's RST, which passed the match stage later, is not held back by the lane order of port 1, takes
+       the hold and deletes the flow first.
 
 In every reset case the traffic runs at line rate through the reset, so the
 first accesses after the reset ends come from frames that are already queued.
@@ -2130,11 +2183,22 @@ established frames lost on outside ports in a round for the new flows.
      - just kept at 26, limit + 31.2 / 30.5 / 30.7 / 30.7 cycles
      - just kept at 33 / 31 / 31 / 31, limit + 30.2 / 30.7 / 30.9 / 30.9 cycles
 
+The one-cycle figures above are from before that engine had two undecided
+lookups a lane. On the merge 44c5503, which has them, the four rate cases
+pass with seeds 1 to 4: no frame is lost in any round, the worst latency is
+1,186 to 1,193 ns in ``lane_rate_rx_fast``, 1,177 to 1,186 ns in
+``lane_rate_tx_fast``, 1,670 to 1,701 ns in ``lane_rate_new_flows``, and
+``lane_rate_false_positive`` counts 150 false positives at worst 1,171 to
+1,174 ns. ``latency_limit_step`` keeps the frame at LATENCY_LIMIT 28 there,
+at most limit + 30.6 cycles (seed 1).
+
 On the one-cycle engine a lone frame leaves about 57 core cycles after its
 last FCS nibble whatever the limit, and 60 to 64 on the pipelined engine.
-The ``latency`` check fails in ``shared_fingerprint`` (2,067 ns) and
-``cx_retry_old_image`` (2,071 ns) on the one-cycle build with seed 1, both
-listed already. ``tb-full`` with these cases was not run.
+The ``latency`` check failed in ``shared_fingerprint`` (2,067 ns) and
+``cx_retry_old_image`` (2,071 ns) on that one-cycle build with seed 1. Both
+pass on the merge 44c5503 (worst 1,362 and 1,826 ns), where ``make tb-smoke
+TB_JOBS=2 TB_CASE_JOBS=2`` passed 46 of 47 cases with ``latency_limit_step``
+as the one listed miss. ``tb-full`` with these cases was not run.
 
 ``make tb-smoke TB_JOBS=2 TB_CASE_JOBS=2`` on the merge 66621f6, which holds
 these cases, passed 40 of 47 cases with the seven listed misses, and with
@@ -2248,24 +2312,12 @@ tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
    * - Cases
      - Seen
      - Cause
-   * - ``shared_fingerprint``, ``cx_retry_old_image``
-     - With two flows of one bucket pair and fingerprint looked up back to back at 64-byte line rate,
-       frames pass the latency limit on the ports that carry them, and some frames with V_FWD_HIT are
-       never sent.
-     - Every lookup of the second flow reads the first flow's record, goes round and reads again. Its lane's
-       next request is not granted until it is decided, so a lane whose every lookup is a false positive
-       needs more than one frame time per lookup and falls behind. The specification's 2 us bound makes no
-       exception for this case.
-   * - ``lane_rate_rx_fast``, ``lane_rate_tx_fast``, ``lane_rate_new_flows``
-     - Rounds of back-to-back 64-byte frames lose frames at the latency limit in either clock corner, up to 8
-       of 800 where one is allowed and up to 32 where none is. With new flows, outside ports 1, 3, 5 and 7
-       drop 1 to 5 established frames although no released frame holds their egress wire.
-     - A lane's next request, its end status included, is granted only after its lookup is decided, which
-       takes the SRAM round trip, and the arbiter grants one source in two cycles over ten. A lane then needs
-       about 50 to 52 core cycles a frame against the 50.4 that a 64-byte frame takes on the wire.
-   * - ``lane_rate_false_positive``
-     - 137 of the 150 frames are lost, 13 are sent.
-     - The same hold of the lane, with a second SRAM round trip after every false positive.
+   * - ``cadence_fin_partner_rst``
+     - In 8 of 20 trials the RST of the flow from port 0 exports it in EST, where the FIN from port 1,
+       which passed the match stage first, has moved it to FIN_ANSWER.
+     - The FIN is answered ahead of its lane's older lookup, which goes round behind a pending entry of
+       the same bucket and fingerprint, so its state change goes round. The order of state changes is
+       kept within a lane only, and the partner lane's later RST takes the hold and deletes the flow first.
 
 With the pipelined engine ``lookup_meets_move_commit``,
 ``rst_meets_move_commit`` and ``flush_pending_frame`` failed on commit 99ad315

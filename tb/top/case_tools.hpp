@@ -67,5 +67,6 @@ std::vector<Case> protocol_cases();
 std::vector<Case> preload_cases();
 std::vector<Case> rate_cases();
 std::vector<Case> meeting_cases();
+std::vector<Case> cadence_cases();
 
 }  // namespace tb

@@ -1,0 +1,345 @@
+// Cases of two undecided lookups per lane, included by engine_tb.cpp inside its namespace
+
+// a flow behind a false positive: a colliding key at position 0 of the primary bucket and the flow
+// at position 1, both written straight into the SRAM model and the filter
+struct Shadowed {
+    ngh::FlowKey key;
+    uint32_t slot = 0;
+};
+
+Shadowed place_behind(Bench& b, const KeySolver& solver, std::set<uint32_t>& buckets, int pair, uint8_t protocol,
+                      const ngh::FlowState& state, int ahead = 1)
+{
+    uint32_t bucket;
+    do
+        bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+    while (!buckets.insert(bucket).second);
+    uint16_t fp = uint16_t(b.between(1, 4095));
+    ngh::FlowKey behind;
+    for (int position = 0; position <= ahead; position++) {
+        ngh::FlowRecord record;
+        record.key = solver.solve(b.random, pair, protocol, bucket, fp);
+        record.state.permit = true;
+        record.state.tcp_state = ngh::ST_EST;
+        if (position == ahead) {
+            behind = record.key;
+            record.state = state;
+        }
+        uint32_t slot = ngh::slot_index(bucket, uint32_t(position));
+        b.sram.memory[slot] = record.to_words();
+        b.shadow[slot] = fp;
+        b.set_filter_fp(slot, fp);
+    }
+    return {behind, ngh::slot_index(bucket, uint32_t(ahead))};
+}
+
+// the state behind a stall, for the report of a failing case
+void dump_stall(Bench& b, const char* name)
+{
+    auto* r = b.root();
+    std::printf("%s: room %d, allow_end %02x, end_valid %02x, end_ready %02x, place_free %02x, request_valid %02x, "
+                "replay %d..%d, writes %d, reads %d, steps %d, releases %d, returns %d\n",
+                name, int(r->flow_engine__DOT__protocol__DOT__room), int(r->flow_engine__DOT__protocol__DOT__allow_end),
+                int(r->flow_engine__DOT__end_valid), int(r->flow_engine__DOT__end_ready), int(r->flow_engine__DOT__place_free),
+                int(r->flow_engine__DOT__request_valid), int(r->flow_engine__DOT__protocol__DOT__replay_head),
+                int(r->flow_engine__DOT__protocol__DOT__replay_tail), int(r->flow_engine__DOT__protocol__DOT__write_used),
+                int(r->flow_engine__DOT__protocol__DOT__read_used), int(r->flow_engine__DOT__protocol__DOT__step_used),
+                int(r->flow_engine__DOT__protocol__DOT__release_used), int(r->flow_engine__DOT__protocol__DOT__return_used));
+    for (int e = 0; e < 16; e++) {
+        if (!(r->flow_engine__DOT__protocol__DOT__fl_valid >> e & 1))
+            continue;
+        std::printf("  entry %2d: slot %05llx lock %d image %d writes %d users %d holder lane %d tag %d\n", e,
+                    (unsigned long long)get_bits(r->flow_engine__DOT__protocol__DOT__fl_slot.data(), 16 * e, 16),
+                    int(r->flow_engine__DOT__protocol__DOT__fl_lock >> (3 * e) & 7),
+                    int(r->flow_engine__DOT__protocol__DOT__fl_image_valid >> e & 1),
+                    int(r->flow_engine__DOT__protocol__DOT__fl_writes >> (2 * e) & 3),
+                    int(get_bits(r->flow_engine__DOT__protocol__DOT__fl_users.data(), 5 * e, 5)),
+                    int(r->flow_engine__DOT__protocol__DOT__fl_hold_lane >> (3 * e) & 7),
+                    int(get_bits(r->flow_engine__DOT__protocol__DOT__fl_hold_tag.data(), 7 * e, 7)));
+    }
+    for (int c = 0; c < 16; c++) {
+        int stage = int(r->flow_engine__DOT__protocol__DOT__ctx_stage >> (2 * c) & 3);
+        if (!stage)
+            continue;
+        std::printf("  context %2d: stage %d lane %d tag %d placed %d answered %d event %d parked %d woken %d wait %d "
+                    "before %04llx\n", c, stage, int(r->flow_engine__DOT__protocol__DOT__ctx_lane >> (3 * c) & 7),
+                    int(get_bits(r->flow_engine__DOT__protocol__DOT__ctx_tag.data(), 7 * c, 7)),
+                    int(r->flow_engine__DOT__protocol__DOT__ctx_placed >> c & 1),
+                    int(r->flow_engine__DOT__protocol__DOT__ctx_answered >> c & 1),
+                    int(r->flow_engine__DOT__protocol__DOT__ctx_event >> c & 1),
+                    int(r->flow_engine__DOT__protocol__DOT__ctx_parked >> c & 1),
+                    int(r->flow_engine__DOT__protocol__DOT__ctx_woken >> c & 1),
+                    int(r->flow_engine__DOT__protocol__DOT__ctx_wait >> (4 * c) & 15),
+                    (unsigned long long)get_bits(r->flow_engine__DOT__protocol__DOT__ctx_before.data(), 16 * c, 16));
+    }
+}
+
+int in_flight(Bench& b) { return __builtin_popcount(b.root()->flow_engine__DOT__protocol__DOT__fl_valid); }
+
+// Every lane at 64-byte line rate, each frame the first from the answering side of its own
+// unestablished UDP flow, and each flow behind a false positive, so that a lane's lookup is still
+// undecided when the next one arrives. Every frame must get V_FWD_HIT and move its flow to EST.
+// Returns false when the lanes stop.
+bool hold_room_run(uint64_t seed, int stagger, int latency, bool report)
+{
+    const char* name = "hold-room";
+    constexpr uint64_t FRAME_CYCLES = 50;
+    constexpr int FRAMES = 24;
+    Bench b(seed);
+    fixed_latencies(b, 20);
+    b.sram.latency_min = b.sram.latency_max = latency;
+    b.reset();
+    b.wait_ready(CLEAR_CYCLES + 100);
+    ngh::FlowHash hash(b.config.hash_seed);
+    KeySolver solver(hash);
+    std::set<uint32_t> buckets;
+    Tally tally;
+    Lanes lanes{b};
+
+    std::array<std::vector<Shadowed>, ngh::PORTS> flows;
+    for (int lane = 0; lane < ngh::PORTS; lane++)
+        for (int frame = 0; frame < FRAMES; frame++) {
+            ngh::FlowState state;
+            state.permit = true;
+            state.tcp_state = ngh::ST_NEW;
+            state.opener = uint8_t(1 - (lane & 1));
+            flows[size_t(lane)].push_back(place_behind(b, solver, buckets, lane / 2, ngh::PROTO_UDP, state));
+        }
+
+    struct Sent {
+        int lane;
+        Message message;
+    };
+    std::vector<Sent> sent;
+    int most = 0;
+    b.before_edge = [&] { check_port_a(b); };
+    b.after_edge = [&] {
+        tally.sample(b);
+        most = std::max(most, in_flight(b));
+    };
+    for (uint64_t i = 0; i < FRAMES * FRAME_CYCLES; i++) {
+        for (int lane = 0; lane < ngh::PORTS; lane++)
+            if ((i + uint64_t(lane * stagger)) % FRAME_CYCLES == 0) {
+                const Shadowed& flow = flows[size_t(lane)][i / FRAME_CYCLES];
+                Message message = lanes.lookup(lane, flow.key);
+                lanes.end(lane, message, true);
+                sent.push_back({lane, message});
+            }
+        b.step();
+    }
+    settle(b, 2000, 20000);
+
+    int wrong = 0;
+    for (const Sent& frame : sent)
+        wrong += tally.single(frame.lane, frame.message) != ngh::V_FWD_HIT;
+    int established = 0;
+    for (const auto& lane : flows)
+        for (const Shadowed& flow : lane)
+            established += ngh::FlowRecord::from_words(b.sram.memory[flow.slot]).state.tcp_state == ngh::ST_EST;
+    size_t waiting = 0;
+    for (auto& lane : b.flits)
+        waiting += lane.size();
+    bool stopped = wrong || waiting || established != ngh::PORTS * FRAMES;
+    if (stopped && report) {
+        std::printf("%s: lanes %d cycles apart, SRAM latency %d: %zu frames, %d without one V_FWD_HIT, %d of %d flows "
+                    "established, %zu flits not taken, at most %d in-flight entries, %d left\n",
+                    name, stagger, latency, sent.size(), wrong, established, ngh::PORTS * FRAMES, waiting, most,
+                    in_flight(b));
+        dump_stall(b, name);
+    }
+    return !stopped;
+}
+
+void case_hold_room(uint64_t seed)
+{
+    int runs = 0, stopped = 0;
+    for (int stagger = 0; stagger < 4; stagger++)
+        for (int latency = 14; latency <= 24; latency += 2) {
+            bool ok = hold_room_run(seed, stagger, latency, stopped == 0);
+            runs++;
+            stopped += !ok;
+        }
+    std::printf("hold-room: %d of %d runs stopped\n", stopped, runs);
+    checks.check(stopped == 0, "hold-room", "%d of %d runs stopped with frames unanswered", stopped, runs);
+}
+
+// An answering FIN meets the opener's FIN hold, is answered from the image, and its state change goes
+// round. The opener's end status releases the hold, and the answerer's next frame, an RST, reaches the
+// match stage at each offset after it. The FIN passed the match stage first, so the flow must reach
+// CLOSING before the RST deletes it, and the RST's export record must carry CLOSING.
+void case_event_order(uint64_t seed)
+{
+    const char* name = "event-order";
+    int wrong = 0, offsets = 0;
+    for (int offset = 0; offset < 48; offset++) {
+        Bench b(seed);
+        fixed_latencies(b, 20);
+        b.reset();
+        b.wait_ready(CLEAR_CYCLES + 100);
+        ngh::FlowHash hash(b.config.hash_seed);
+        Lanes lanes{b};
+        ngh::FlowKey flow = tcp_flow(b);
+        ngh::HashResult where = hash.hash(flow);
+        ngh::FlowRecord record;
+        record.key = flow;
+        record.state.permit = true;
+        record.state.tcp_state = ngh::ST_EST;
+        record.state.opener = 0;
+        uint32_t slot = ngh::slot_index(where.i1, 0);
+        b.sram.memory[slot] = record.to_words();
+        b.shadow[slot] = where.fp;
+        b.set_filter_fp(slot, where.fp);
+
+        std::vector<std::pair<int, int>> exports;   // reason, tcp_state
+        b.after_edge = [&] {
+            if (b.top->export_valid)
+                exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
+                                     int(get_bits(b.top->export_data.data(), 129, 3)));
+        };
+
+        Message opener_fin = lanes.lookup(0, flow, ngh::TCP_FIN | ngh::TCP_ACK);
+        b.run(80);
+        Message answer_fin = lanes.lookup(1, flow, ngh::TCP_FIN | ngh::TCP_ACK);
+        lanes.end(1, answer_fin, true);
+        b.run(40);
+        lanes.end(0, opener_fin, true);
+        b.run(uint64_t(offset));
+        Message reset = lanes.lookup(1, flow, ngh::TCP_RST | ngh::TCP_ACK);
+        lanes.end(1, reset, true);
+        b.run(600);
+
+        offsets++;
+        bool right = exports.size() == 1 && exports[0].first == 1 && exports[0].second == ngh::ST_CLOSING;
+        if (!right) {
+            if (wrong == 0)
+                std::printf("%s: RST %d cycles after the opener's end status: %zu exports, first reason %d state %d, "
+                            "%u flows left\n", name, offset, exports.size(), exports.empty() ? -1 : exports[0].first,
+                            exports.empty() ? -1 : exports[0].second, b.top->flows_in_use);
+            wrong++;
+        }
+    }
+    std::printf("%s: %d of %d offsets exported a state other than CLOSING\n", name, wrong, offsets);
+    checks.check(wrong == 0, name, "%d of %d offsets let the RST delete the flow before the earlier FIN's change",
+                 wrong, offsets);
+}
+
+// Lane 1 sends an ACK of another flow behind false positives, so that it is still undecided when the
+// next lookup arrives, then a FIN of the watched flow. The FIN is answered ahead of the older ACK,
+// and its state change goes round until that lookup is decided. An RST of the watched flow, from
+// lane 1 or from the opener's lane 0, reaches the match stage at each offset after it. When the FIN
+// passed the match stage first, its change must be applied before the RST deletes the flow, and the
+// export record must carry FIN_ANSWER. Otherwise the RST's hold comes first and the FIN's change
+// finds no record.
+void case_lane_event_order(uint64_t seed, int reset_lane)
+{
+    const char* name = reset_lane == 1 ? "lane-event-order" : "partner-order";
+    int wrong = 0, runs = 0;
+    for (int ahead = 1; ahead <= 3; ahead++)
+        for (int offset = 30; offset < 130; offset++) {
+            Bench b(seed);
+            fixed_latencies(b, 20);
+            b.reset();
+            b.wait_ready(CLEAR_CYCLES + 100);
+            ngh::FlowHash hash(b.config.hash_seed);
+            KeySolver solver(hash);
+            std::set<uint32_t> buckets;
+            Lanes lanes{b};
+            ngh::FlowState established;
+            established.permit = true;
+            established.tcp_state = ngh::ST_EST;
+            Shadowed slow = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, ahead);
+            Shadowed watched = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0);
+
+            std::vector<std::pair<int, int>> exports;
+            std::vector<int> passes;   // lanes of the first passes of lookups, in match order
+            Tally tally;
+            b.after_edge = [&] {
+                tally.sample(b);
+                if (b.match_valid && b.match_op.kind == OP_LOOKUP && !b.match_op.replay)
+                    passes.push_back(b.match_op.lane);
+                if (b.top->export_valid)
+                    exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
+                                         int(get_bits(b.top->export_data.data(), 129, 3)));
+            };
+
+            Message ack = lanes.lookup(1, slow.key, ngh::TCP_ACK);
+            b.run(10);
+            lanes.end(1, ack, true);
+            b.run(40);
+            Message fin = lanes.lookup(1, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+            b.run(10);
+            lanes.end(1, fin, true);
+            b.run(uint64_t(offset));
+            Message reset = lanes.lookup(reset_lane, watched.key, ngh::TCP_RST | ngh::TCP_ACK);
+            b.run(10);
+            lanes.end(reset_lane, reset, true);
+            b.run(800);
+
+            runs++;
+            // the FIN is lane 1's second lookup; when it passed the match stage first, its change comes
+            // before the RST's delete
+            int lane_1 = 0;
+            bool fin_first = true;
+            for (int lane : passes) {
+                if (lane == 1 && ++lane_1 == 2)
+                    break;
+                if (lane == reset_lane && reset_lane != 1)
+                    fin_first = false;
+            }
+            int fin_code = tally.single(1, fin);
+            int state = fin_first ? ngh::ST_FIN_ANSWER : ngh::ST_EST;
+            bool right = exports.size() == 1 && exports[0].first == 1 && exports[0].second == state &&
+                         tally.single(1, ack) == ngh::V_FWD_HIT &&
+                         (fin_code == ngh::V_FWD_HIT || (!fin_first && fin_code == ngh::V_DROP_NOSTATE)) &&
+                         tally.single(reset_lane, reset) == ngh::V_FWD_HIT;
+            if (!right) {
+                if (wrong == 0)
+                    std::printf("%s: %d false positives, RST %d cycles after the FIN's end: %zu exports, first reason "
+                                "%d state %d, verdicts %d %d %d\n", name, ahead, offset, exports.size(),
+                                exports.empty() ? -1 : exports[0].first, exports.empty() ? -1 : exports[0].second,
+                                tally.single(1, ack), tally.single(1, fin), tally.single(reset_lane, reset));
+                wrong++;
+            }
+        }
+    std::printf("%s: %d of %d runs lost the FIN's change or a verdict\n", name, wrong, runs);
+    checks.check(wrong == 0, name, "%d of %d runs applied the RST before the older FIN's change", wrong, runs);
+}
+
+// Lane 0 looks up a flow behind three false positives and, one frame time later, a flow alone in its
+// bucket. The specification delivers a lane's verdicts in arrival order.
+void case_place_order(uint64_t seed)
+{
+    const char* name = "place-order";
+    Bench b(seed);
+    fixed_latencies(b, 20);
+    b.reset();
+    b.wait_ready(CLEAR_CYCLES + 100);
+    ngh::FlowHash hash(b.config.hash_seed);
+    KeySolver solver(hash);
+    std::set<uint32_t> buckets;
+    Lanes lanes{b};
+    ngh::FlowState established;
+    established.permit = true;
+    established.tcp_state = ngh::ST_EST;
+    Shadowed slow = place_behind(b, solver, buckets, 0, ngh::PROTO_UDP, established, 3);
+    Shadowed quick = place_behind(b, solver, buckets, 0, ngh::PROTO_UDP, established, 0);
+
+    std::vector<int> order;
+    b.after_edge = [&] {
+        if (b.verdict_valid[0])
+            order.push_back(b.verdict[0] >> 5);
+    };
+    Message first = lanes.lookup(0, slow.key);
+    b.run(10);
+    lanes.end(0, first, true);
+    b.run(40);
+    Message second = lanes.lookup(0, quick.key);
+    b.run(10);
+    lanes.end(0, second, true);
+    b.run(400);
+    bool in_order = order.size() == 2 && order[0] == first.tag && order[1] == second.tag;
+    std::printf("%s: %zu verdicts on lane 0, the first for tag %d, sent tags %d then %d\n", name, order.size(),
+                order.empty() ? -1 : order[0], first.tag, second.tag);
+    checks.check(in_order, name, "lane 0 got %zu verdicts, the first for tag %d, sent tags %d then %d", order.size(),
+                 order.empty() ? -1 : order[0], first.tag, second.tag);
+}

@@ -159,8 +159,12 @@ void Bench::start_clocks() {
             order_->sample(*chip_, scheduler.now());
         if (level && scoreboard.release_drops()) {
             drop_probe_.sample(*chip_, scheduler.now(), drops_);
-            for (const LatencyDrop& drop : drops_)
+            while (replay_next_ < replayed_.size() && replayed_[replay_next_].at <= scheduler.now())
+                drops_.push_back(replayed_[replay_next_++]);
+            for (const LatencyDrop& drop : drops_) {
                 scoreboard.latency_dropped(drop);
+                seen_drops_.push_back(drop);
+            }
             drops_.clear();
         }
         chip_->core_clk = level;
@@ -180,6 +184,13 @@ void Bench::start_clocks() {
     sram_clock_->start();
     for (auto& source : sources)
         source->clock().start();
+}
+
+void Bench::replay_drops(std::vector<LatencyDrop> drops) {
+    std::sort(drops.begin(), drops.end(), [](const LatencyDrop& a, const LatencyDrop& b) { return a.at < b.at; });
+    replayed_ = std::move(drops);
+    replay_next_ = 0;
+    scoreboard.set_drops_replayed(true);
 }
 
 void Bench::settle() {

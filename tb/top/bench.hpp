@@ -109,6 +109,12 @@ public:
     uint64_t failures() const { return checks.failed(); }
     bool timed_out() const { return timed_out_; }
     Vngauruhoe_chip& chip() { return *chip_; }
+
+    // Latency drops seen at the egress of the RTL build, and those of the RTL run of the same case
+    // and seed given to a build that cannot see the egress, each handed over at its own core_clk edge.
+    const std::vector<LatencyDrop>& seen_drops() const { return seen_drops_; }
+    void replay_drops(std::vector<LatencyDrop> drops);
+    size_t drops_not_replayed() const { return replayed_.size() - replay_next_; }
     OrderStream& order() { return *order_; }
 
 private:
@@ -124,6 +130,9 @@ private:
     std::unique_ptr<OrderStream> order_;
     DropProbe drop_probe_;
     std::vector<LatencyDrop> drops_;
+    std::vector<LatencyDrop> seen_drops_;
+    std::vector<LatencyDrop> replayed_;
+    size_t replay_next_ = 0;
     std::vector<Decision> decisions_;
     bool board_reset_n_ = false;
     bool pll_a_locked_ = false;

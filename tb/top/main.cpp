@@ -20,7 +20,8 @@ void usage() {
                 "              [--plant-error] [--plant-order verdict|commit|abandon] [--rx-ppm PORT=PPM] [--tx-ppm PPM] [--core-ppm PPM]\n"
                 "              [--sram-ppm PPM] [--drift PPM] [--limit-us US] [--sweep-us US]\n"
                 "              [--latency-ns NS] [--rate-floor PPS] [--insert-floor PER_S]\n"
-                "              [--sram-ceiling FRACTION] [--coverage-dir DIR] [--room-from-chip]\n");
+                "              [--sram-ceiling FRACTION] [--coverage-dir DIR] [--room-from-chip]\n"
+                "              [--drops-to DIR] [--drops-from DIR]\n");
 }
 
 const Case* find_case(const std::string& name) {
@@ -30,6 +31,46 @@ const Case* find_case(const std::string& name) {
     return nullptr;
 }
 
+std::string drop_header(const std::string& name, const Options& options) {
+    return "case " + name + " seed " + std::to_string(options.seed) + (options.full ? " full" : " short");
+}
+
+void write_drops(const std::string& path, const std::string& header, Bench& bench) {
+    std::ofstream file(path);
+    file << header << "\n";
+    for (const LatencyDrop& drop : bench.seen_drops())
+        file << drop.lane << " " << drop.at << " " << drop.stamped << "\n";
+    file.close();
+    if (!file)
+        bench.checks.fail("drop_record", "cannot write " + path);
+}
+
+// A missing record is left to the case, which fails only if it needed one.
+void read_drops(const std::string& path, const std::string& header, Bench& bench) {
+    std::ifstream file(path);
+    if (!file)
+        return;
+    std::string line;
+    std::getline(file, line);
+    if (line != header) {
+        bench.checks.fail("latency_drop_release", path + " is for " + line + ", not " + header);
+        return;
+    }
+    std::vector<LatencyDrop> drops;
+    while (std::getline(file, line)) {
+        std::istringstream words(line);
+        LatencyDrop drop;
+        std::string rest;
+        if (!(words >> drop.lane >> drop.at >> drop.stamped) || (words >> rest) || drop.lane < 0 ||
+            drop.lane >= ngh::PORTS) {
+            bench.checks.fail("latency_drop_release", path + " has a line that is not a drop: " + line);
+            return;
+        }
+        drops.push_back(drop);
+    }
+    bench.replay_drops(drops);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -37,6 +78,8 @@ int main(int argc, char** argv) {
     std::vector<std::string> names;
     bool plant = false;
     std::string coverage_dir;
+    std::string drops_to;
+    std::string drops_from;
 
     for (int i = 1; i < argc; ++i) {
         std::string arg = argv[i];
@@ -111,6 +154,10 @@ int main(int argc, char** argv) {
             options.sram_ceiling = std::atof(value().c_str());
         } else if (arg == "--coverage-dir") {
             coverage_dir = value();
+        } else if (arg == "--drops-to") {
+            drops_to = value();
+        } else if (arg == "--drops-from") {
+            drops_from = value();
         } else if (arg == "--limit-us") {
             options.limit = us(std::atof(value().c_str()));
         } else if (arg.rfind("+verilator", 0) == 0) {
@@ -147,8 +194,16 @@ int main(int argc, char** argv) {
         bench.power_up();
         if (run.room_from_chip)
             bench.scoreboard.set_room_from_chip(true);
+        std::string header = drop_header(name, run);
+        if (!drops_from.empty() && !DropProbe::visible())
+            read_drops(drops_from + "/" + name + ".drops", header, bench);
         if (!bench.timed_out())
             chosen->run(bench);
+        if (bench.drops_not_replayed())
+            bench.checks.fail("latency_drop_release", std::to_string(bench.drops_not_replayed()) +
+                                                          " drops of the RTL run were never handed over");
+        if (!drops_to.empty() && DropProbe::visible() && bench.scoreboard.release_drops())
+            write_drops(drops_to + "/" + name + ".drops", header, bench);
 
         if (OrderStream::visible() && !bench.timed_out()) {
             bench.order().finish();

@@ -42,16 +42,22 @@ netlist-build: $(NET_BUILD)/tb_netlist
 
 # The harness reads and drives pins only, so every check of a case runs on the netlist as on the
 # RTL. The planted byte runs beside the cases and must fail its case on that byte.
+# The netlist cannot show when its egress drops a frame at the latency limit, so the RTL runs the
+# same cases first and records those moments for the netlist run to check against its own pins.
 NET_CASE_JOBS ?= 9
 NET_LIMIT     ?= 5400
+NET_DROPS     := $(NET_BUILD)/drops
 NET_RUN := python3 tb/top/run_cases.py --jobs $(NET_CASE_JOBS) --limit $(NET_LIMIT) \
            --known tests/cases/tb_known_failures.txt
 
-netlist-smoke: $(NET_BUILD)/tb_netlist
-	@echo "netlist-smoke: harness on the synthesized ngauruhoe_chip, no internal signal is read, no check is left out"
+netlist-smoke: $(NET_BUILD)/tb_netlist $(TB_BUILD)/tb_top
+	@echo "netlist-smoke: harness on the synthesized ngauruhoe_chip, no internal signal is read, latency drops timed from the RTL run"
+	@rm -rf $(NET_DROPS) && mkdir -p $(NET_DROPS)
+	@$(NET_RUN) $(TB_BUILD)/tb_top tests/cases/netlist_smoke.txt --seed $(TB_SEED) --drops-to $(NET_DROPS) \
+	  > $(NET_DROPS)/rtl.log || { tail -3 $(NET_DROPS)/rtl.log; echo "netlist-smoke: the RTL run that records the drops failed"; exit 1; }
 	@$(NET_BUILD)/tb_netlist --case line_rate_short --seed $(TB_SEED) --plant-error > $(NET_BUILD)/plant.log & \
 	plant=$$!; status=0; \
-	$(NET_RUN) $(NET_BUILD)/tb_netlist tests/cases/netlist_smoke.txt --seed $(TB_SEED) \
+	$(NET_RUN) $(NET_BUILD)/tb_netlist tests/cases/netlist_smoke.txt --seed $(TB_SEED) --drops-from $(NET_DROPS) \
 	  > $(NET_BUILD)/smoke.log || status=1; \
 	cat $(NET_BUILD)/smoke.log; \
 	if wait $$plant; then echo "netlist-smoke: the planted error went unnoticed"; status=1; \

@@ -526,8 +526,9 @@ void Scoreboard::finish() {
 
     // every latency drop must fall while a released frame of its lane holds the egress wire
     std::map<uint64_t, Time> dropped_at;
-    if (release_drops_ && !DropProbe::visible())
-        checks_.fail("latency_drop_release", "this build cannot see the egress decisions, so no latency drop can be timed");
+    if (release_drops_ && !DropProbe::visible() && !drops_replayed_)
+        checks_.fail("latency_drop_release", "this build cannot see the egress decisions and has no drop record of the "
+                                             "RTL run, so no latency drop can be timed");
     for (const LatencyDrop& drop : latency_drops_) {
         char when[80];
         std::snprintf(when, sizeof when, " at %.3f us", static_cast<double>(drop.at) / 1e6);

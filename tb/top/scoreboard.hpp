@@ -78,6 +78,8 @@ public:
     void set_release_drops(bool on) { release_drops_ = on; }
     bool release_drops() const { return release_drops_; }
     void latency_dropped(const LatencyDrop& drop) { latency_drops_.push_back(drop); }
+    // the drops come from the RTL run of the same case and seed
+    void set_drops_replayed(bool on) { drops_replayed_ = on; }
 
     // A lookup that needs a pending entry or an attachment enters the model when the chip's match
     // stage decides it, with the room the chip had in that cycle, so cap drops of full tables and
@@ -152,6 +154,7 @@ private:
     uint64_t forwarded_ = 0;
     uint64_t received_ = 0;
     bool release_drops_ = false;
+    bool drops_replayed_ = false;
     std::vector<LatencyDrop> latency_drops_;
     bool room_from_chip_ = false;
     bool ordered_ = false;

@@ -346,9 +346,17 @@ because frames of one port are at least 672 ns apart. A drop that matches no
 frame, a dropped frame that was sent or dropped twice, and a frame that was
 not sent without a drop each fail ``latency_drop_release``. A sent frame
 marked as possibly released counts as a released frame for this check, because
-the chip may have released it where the model found its flow. The netlist and
-port-only builds cannot see the egress, and such a case fails there on the
-same check.
+the chip may have released it where the model found its flow.
+
+The netlist and port-only builds cannot see the egress. With
+``--drops-to DIR`` the RTL build writes the drops of such a case to
+``DIR/<case>.drops``, headed by the case, the seed and the run length, and with
+``--drops-from DIR`` another build hands each of them to the scoreboard at the
+core_clk edge at which the RTL saw it. Every check above then runs on that
+build's own pins and counters, and only the moment of each drop is taken from
+the RTL, so a build that drops the same frames a few cycles apart still passes.
+A record for another case, seed or length, or a line that is not a drop, fails
+``latency_drop_release``, and a case without a record fails that check as before.
 
 With the flooded SYNs of ``new_flow_flood`` judged instead of loose, the case
 failed on 75 checks (``fate_lost`` and a drain time-out) with the room from
@@ -1235,10 +1243,13 @@ them and must fail on ``out_content``. The target ends with the runner's
 
 The harness reads and drives the chip's ports only and reads no internal
 signal, so every check of a case runs on the netlist as it does on the RTL,
-and no compile define is needed. The one exception is the room of a miss
-(`Fates that depend on timing`_), which only the RTL build can see. The
-netlist harness is built with ``observe_none.cpp``, and a case that asks for
-the room fails there.
+and no compile define is needed. The netlist harness is built with
+``observe_none.cpp``, so two things that only the RTL build can see
+(`Fates that depend on timing`_) are handled apart. A case that asks for the
+room of a miss fails there. The moments of the latency drops are recorded by
+the RTL build, which runs the same cases with the same seed first
+(``build/netlist/drops``), and the netlist run replays them. The target fails
+if that RTL run fails.
 
 The cell models are read from the installed Yosys (``yosys-config --datdir``)
 at build time, except where the installed model is missing or Verilator

@@ -404,6 +404,78 @@ Rows 55 and 56 came from the top-level testbench run on the pipelined engine.
      - The move commit marks its source entry as moved. A compare job on a moved entry goes round and is decided at d, and an answered lookup whose slot a move or a delete has cleared since its job sends its whole update round.
      - engine case moved-job (60 offsets each for an answer and an RST); top-level cases on the pipelined engine
      - fixed in the engine: moved-job passes at every offset (make pipe-engine-test, commit baf5e96), where all 8 runs at the window failed on e621993, plants moved-mark-lost, moved-slot-answered, cleared-update-kept, cleared-update-refreshed and dead-update-applied caught; lookup_meets_move_commit and rst_meets_move_commit pass with make tb-smoke ENGINE=pipelined (101 and 51 rounds) and with --full (201 and 101 rounds) on 61a52a5, cdede4a and bd0ae58, where main ba8a846 fails them
+   * - 58
+     - A CONTROL.FLUSH while a new flow's first frame waits for the classifier, pipelined engine: the flush starts no takeover walk, so the frame gets no verdict, its descriptor is never freed, and 82 of the next 200 frames of port 0 are dropped for lack of buffer.
+     - serious
+     - A FLUSH runs the takeover walk of an sram_clk reset, and STATUS.SRAM_RESET stays with the sram_clk reset alone.
+     - top-level case flush_pending_frame; engine case flush-pending
+     - fixed: flush_pending_frame passes on both engines, seeds 1 to 3 (commit a49bf6f); flush-pending passes (84c2093)
+   * - 59
+     - At a FLUSH the core half of the SRAM command FIFO is reset about 56 ns before the sram_clk half, whose read side then sees the write pointer at zero and issues stale RAM entries as commands (a read of slot 25550, a write of slot 28337 cut by the reset).
+     - serious
+     - The core half enters reset only once the sram_clk half is held, with writes and command_ready blocked meanwhile.
+     - controller testbench, flush with the FIFO drained at eight pointer values; top-level case flush_pending_frame
+     - fixed: 7 stale issues before and none after (make engine-units-test, commit 49dd461), flush_pending_frame passes
+   * - 60
+     - Two RST deletes within five cycles: the export FIFO reports full while it writes a record, and the second record is counted in EXPORT_LOST with 12 records in the FIFO.
+     - moderate
+     - The FIFO takes a whole record in one cycle and is full only at 204 records.
+     - top-level case export_back_to_back; management case export_back_to_back
+     - fixed: 24 of 24 records on both engines (commit 4c36184), mgmt-test passes
+   * - 61
+     - sram_reset_core, asserted asynchronously, is sampled as data by two flops of the sram_clk reset detect. An edge between their setup times sets one and not the other, no takeover starts, and sram_port pairs later records with lost tags.
+     - serious
+     - The sram_clk reset reaches core_clk through a two-flop synchronizer, whose copy the edge detect, ready and command_ready take.
+     - reset-data-check on the synthesized netlist; controller testbench with the reset at 12 phases
+     - fixed for sram_reset_to_core (commit 35787e1); reset-data-check still lists the global and lane resets, which registers hold or load while asserted (runs/reset-data-check.md)
+   * - 62
+     - A 64-byte TCP SYN with IHL 9 has its flags in the last byte of the FCS, and the lane looks it up with flags taken from the FCS. The same holds for other headers that reach into the last four bytes.
+     - serious
+     - A key is complete only once the four bytes after its last byte have arrived, else the frame is malformed.
+     - top-level case key_before_fcs; lane parser and lane core tests
+     - fixed: key_before_fcs passes on both engines (commit 6368938)
+   * - 63
+     - A lone 64-byte frame on an idle card, kept at LATENCY_LIMIT, leaves about 31 cycles past the limit where 24 are allowed, because the age compare adds a transmit backlog of zero on an idle wire, so a kept frame can leave 2.1 us after its last byte.
+     - serious
+     - The lane counts a backlog under 11 cycles as 11, the take, read and preamble that an idle wire still costs.
+     - top-level case latency_limit_step; lane path testbench
+     - fixed: at most 23.2 cycles past the limit (lane path testbench), latency_limit_step at most 20.9 (commit 11f0173)
+   * - 64
+     - The one-cycle engine grants a lane's next request only after its lookup is decided, so a lane needs 50 to 52 cycles a 64-byte frame and more behind a false positive: up to 88 of 800 frames are lost in the clock corners and 137 of 150 behind false positives.
+     - serious
+     - Two undecided lookups per lane in the one-cycle engine as in the pipelined one, and a lookup that meets a slot being read waits for its record.
+     - top-level cases lane_rate_rx_fast, lane_rate_tx_fast, lane_rate_new_flows, lane_rate_false_positive
+     - fixed: all four pass on seeds 1 to 4 (merge 44c5503, runs/lane-cadence-one-cycle.md)
+   * - 65
+     - One-cycle engine with two undecided lookups: eight lanes at line rate, each frame a state event behind a false positive, fill the in-flight table with holds, and the room gate then refuses the end statuses that would release them. Every lane stops.
+     - serious
+     - An end status needs only queue room.
+     - engine case hold-room; top-level case cadence_event_false_positive
+     - fixed: hold-room and cadence_event_false_positive pass (commit 64c18c6)
+   * - 66
+     - One-cycle engine with two undecided lookups: a FIN answered ahead of its lane's older lookup has its change going round, and the lane's later RST deletes the flow first, which exports EST instead of FIN_ANSWER. The same overtaking at the end of a hold across lanes fails on the engine with one lookup too.
+     - moderate
+     - A lane's state change waits while an older one of its lane is pending.
+     - engine cases lane-event-order and event-order; top-level case cadence_fin_rst_order
+     - fixed: the three pass (commit 64c18c6)
+   * - 67
+     - One-cycle engine with two undecided lookups: as row 66, with the RST from the partner port. The FIN's change goes round behind its lane's older lookup, and the partner's RST, which passed the match stage later, takes the hold and deletes the flow first.
+     - moderate
+     - Not fixed. The order of state changes is kept within a lane only.
+     - engine case partner-order; top-level case cadence_fin_partner_rst
+     - open: cadence_fin_partner_rst fails 8 of 20 trials, partner-order 8 of 300 runs, both listed
+   * - 68
+     - One-cycle engine with two undecided lookups: an RST held behind the partner port's 1,518-byte FIN hold sends every later lookup of its lane round for about 11.7 us, whatever its flow, and 64-byte frames of another established flow are not forwarded.
+     - serious
+     - The newer-lookup rule for an older RST applies only to the same bucket_1 and fingerprint, as in the pipelined engine.
+     - top-level case cadence_rst_long_fin
+     - fixed: passes on seeds 1 and 2, worst 866 ns (commit 16ed6e4)
+   * - 69
+     - With two undecided lookups, a lane's newer lookup of a lone flow is delivered before its older lookup behind three false positives, against the specification's rule that a lane's verdicts are delivered in arrival order. The lane takes verdicts by tag, and both engines hold a newer verdict back only behind an older lookup of the same bucket_1 and fingerprint.
+     - minor
+     - Not decided: either the specification allows per-flow order or the verdict places deliver in arrival order.
+     - engine case place-order
+     - open, listed in the engine testbench's known failures
 
 Changes reviewed after the plan
 ===============================
@@ -438,6 +510,15 @@ fault in the uncommitted draft, fixed before it landed, and three older
 faults that the old RTL has as well, rows 28 to 30, with directed runs for
 28 and 29.
 
+Two undecided lookups per lane in the one-cycle engine, with the pipelined
+engine's order rules and verdict places, were reviewed against the
+specification by working cases through the branch and writing each suspected
+fault as a failing case. The review found rows 65 to 69. It found no fault in
+the verdict places' bookkeeping, the waking of parked lookups, the per-lane
+record of older lookups after contexts are reused, the held-back verdict of
+model rule 37, or the takeover and epoch walks over the places, by reading
+the RTL, and 16 existing top-level cases passed on the branch.
+
 Method
 ======
 
@@ -449,5 +530,7 @@ shows it. Each fix is written into the specification, and each row names the
 test or run that will show the fix works. Rows 1 to 13 come from the review of
 the plan and rows 14 to 19 from the review of the fixed plan. Later work that
 changes the architecture is reviewed the same way and adds rows, as rows 31
-to 47 and 50 to 56 do for the pipelined engine. Rows 48 and 49 came later from the
+to 47 and 50 to 56 do for the pipelined engine and rows 65 to 69 for two
+undecided lookups per lane in the one-cycle engine. Rows 57 to 64 are faults
+of the RTL, each shown by a failing case. Rows 48 and 49 came later from the
 top-level case of new-flow floods on all eight ports.

@@ -58,7 +58,7 @@ which runs the make targets below side by side and ends with one
 | `make lint-pipe`, `make pipe-front-test pipe-match-test pipe-record-test pipe-newflow-test pipe-walks-test`, `make pipe-engine-test` | lint of the pipelined engine (flow_engine_pipe), its unit testbenches, and its engine-level testbench against the model with the pipelined rules, 42 cases; each has a `-plant` target with planted faults that must be caught |
 | `make ooc-flow_engine_pipe`, `make full ENGINE=pipelined BUILD=build/pipelined` | the pipelined engine alone out of context at 100 MHz; the chip placed and routed with it in place of the one-cycle engine, outside CI |
 | `make floorplan-place`, `make floorplan-check-negative` | placement with the regions of flow/floorplan.py and the check that every constrained cell lies in its region, outside CI (runs/floorplan.md) |
-| `make netlist-smoke`, `make netlist-plant` | synthesis of ngauruhoe_chip and the top-level harness on its netlist with the installed cell models, 17 cases, about an hour; a planted netlist edit that must fail, outside CI |
+| `make netlist-smoke`, `make netlist-plant` | synthesis of ngauruhoe_chip and the top-level harness on its netlist with the installed cell models, 17 cases, about an hour, with the moments of latency drops recorded by an RTL run of the same cases; a planted netlist edit that must fail, outside CI |
 
 Every target writes under build/, which may be a link to a cache folder.
 
@@ -105,7 +105,7 @@ engine, and release 1.0 is not made.
 | a kept established frame leaves within LATENCY_LIMIT + 24 core cycles, so within 2 us at the default of 126 | lane path testbench, 48 runs of clock phases and corners: at most 23.2 cycles past its limit (9 at least), 1,947 ns at the default; latency_limit_step at most limit + 20.9 cycles on both engines, seeds 1 to 3 | `make lane-test`, `make tb-smoke` with and without `ENGINE=pipelined` (runs/latency-path.md) |
 | 62K flows at line rate | table preloaded to 95 % load (62,259 flows): 11.904097 Mpps forwarded, none lost, worst 1,921 ns and mean 1,281 ns; 565,441 inserts/s with matching deletes at 95 % of line rate, 1.181 moves an insert, 3 insert failures (model 3), SRAM 52.5 % and 53.4 % busy, every verdict as the model's | `make tb-full` on commit 936cb7c, case preload_95 (runs/tb-full.md) |
 | 500,000 inserts a second | 566,835 a second over 5.6 ms, worst latency 1,988 ns; 14 of 64,016 established frames dropped at the latency limit while a released frame held their wire, which the specification allows (section Latency behind a released frame) | `make tb-full` on commit 43744ca (runs/tb-full.md, runs/insertrate-latency-drops.md) |
-| smoke test on the synthesized netlist | 17 of 17 netlist cases pass and the planted byte is caught, in 32 min from a clean build; a planted netlist edit fails as it must | `make netlist-smoke` on commit aeeb818; `make netlist-plant` on the netlist of commit f3544bc |
+| smoke test on the synthesized netlist | 17 of 17 netlist cases pass and the planted byte is caught on the netlist of commit d30c53f, with the harness of commit a8e9361 relinked against that build's objects (not synthesized again); on d30c53f itself cx_insert_visible failed because its harness could not time latency drops, and in that case the netlist matched the RTL at the SRAM and port pins (runs/netlist-release-drops.md); 17 of 17 in 32 min from a clean build on commit aeeb818; a planted netlist edit fails as it must | `make netlist-smoke` with two case jobs; `make netlist-plant` on the netlist of commit f3544bc |
 | no unknown control output after reset, four-state | 10,186,030 samples of every control output, none X or Z, frames forwarded on ports 0 and 1, on commit d30c53f; with the pipelined engine 10,186,046 samples on commit 426a393, which no longer holds (see known issues) | `make icarus-xcheck` in CI (the negative run must fail, and does); `make icarus-xcheck ENGINE=pipelined` on commit 426a393 (runs/icarus-pipelined.md) |
 | line coverage of the RTL by the smoke run, target 90 % | 95.4 % of 3,595 lines | `make tb-coverage` on commit 936cb7c |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv; 38 of 38 engine plants (commit f4c7c30), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |

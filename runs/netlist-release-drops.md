@@ -77,3 +77,7 @@ record run, the 17 netlist cases and the planted byte:
 Every case other than cx_insert_visible gave the same check count as in the
 run before the fix. The target was not run from a clean build, so synthesis
 and the Verilator build of the netlist are not covered by this run.
+
+`make tb-smoke` on commit 0a8b31b, the fix merged with main, passed 55 of 56
+cases with cadence_fin_partner_rst a listed miss, as on d30c53f, and
+`make tb-ports` builds.

@@ -65,26 +65,26 @@ Every target writes under build/, which may be a link to a cache folder.
 ## Status
 
 Figures name the run that gave them. The records are in runs/. The latest
-routed figures of the whole image come from commit 69fe3ca
-(runs/full-size-run.md), with the one-cycle flow engine that the chip still
-instantiates. The long top-level run of that chip comes from commit 43744ca
-and its line coverage from commit 936cb7c. The lane egress has changed since
-then, and stalls and flood_all_ports were rerun at full length on it.
+routed figures of the whole image come from commit d30c53f, the chip as
+delivered, on seed 4, and from commit ce28741, which lacks only the second
+undecided lookup a lane, on seeds 1, 3 and 4 (runs/full-size-run.md). The
+long top-level runs come from commits 43744ca and 936cb7c and were not
+repeated after this round's changes.
 
 Every unit is built and forwards frames end to end in the top-level
-testbench against the model, and the whole image is placed and routed with
-its real pins at 90 % of the logic cells. Every clock but core_clk closes on
-every finished seed. core_clk reaches about 12 MHz of its 75 MHz, because the
+testbench against the model, and the whole image is placed with its real
+pins at 95 % of the logic cells. On the routed seed of d30c53f every clock
+but core_clk closes. core_clk reaches about 11 MHz of its 75 MHz, because the
 one-cycle engine's match stage decides an operation and applies its table
-changes in one cycle.
+changes in one cycle, so `make full` fails, as it must while a clock is
+missed. Three seeds of d30c53f still had about 31,000 to 33,000 of 347,914 arcs to route after 86 minutes of routing and were stopped, so the committed seed 1 has no routed figure and the rule of the committed seed and one other cannot be judged.
 
 The pipelined engine that replaces it (doc/engine.rst, section Pipelined
 engine) is built as flow_engine_pipe. It passes its engine-level testbench
 against the model apart from listed misses, and with `ENGINE=pipelined` the
-top-level testbench runs the chip with it and passes every smoke case. The engine has lost about 3,700
-LUT4 (27,690 alone on commit b87a404, from 31,361) and reaches about 79 MHz
-alone against 100. The image with it packs into 88 % of the logic cells,
-below the one-cycle image, but it did not route in 2 h 35 min, and nextpnr
+top-level testbench runs the chip with it and passes every smoke case. The
+engine reaches about 79 MHz alone against 100. The image with it packs into
+88 % of the logic cells, but it did not route in 2 h 35 min, and nextpnr
 estimated core_clk at 47.24 and 51.45 MHz after placement
 (runs/pipelined-full-image.md). The chip therefore still uses the one-cycle
 engine, and release 1.0 is not made.
@@ -97,20 +97,20 @@ engine, and release 1.0 is not made.
 | SRAM budget within 70 % of 133.33 M cycles/s | model: 78.9 M (59.2 %) at 1.11 moves per insert; RTL at 64-byte line rate 52.0 % busy, at 95 % load with 565,441 inserts/s 53.7 % | runs/model-full.md, runs/tb-full.md |
 | protocol model-checked before the engine RTL | both models in ten configurations and 32 planted faults (one equivalent) run as expected in about 24 min 30 s, each run under 300 s on two threads (longest 205 s); the models follow the pipelined engine's design, and four faults they found in it are fixed there | `make model` on commit a8f91c4, runs/model-murphi.md |
 | pinout with every pin, I/O standard and clock frequency | 181 signals; the pin check passes and rejects a moved RXC | `make pincheck pincheck-negative` |
-| every RGMII and SRAM data, address and control pin in its I/O register or DDR cell | 153 pins, no error, 40 receive data delays at 39 taps (SCLK_CENTERED), on seeds 1 to 3 of commit 69fe3ca; a copy with two registers moved into the fabric fails | `make full`, `make io-reg-check-negative`, runs/io-and-crossing-checks.md, runs/full-size-run.md |
-| every clock crossing listed, synchronized and bounded in the routed delays | 23 crossings of the specification's table, 0 errors, every bounded FIFO pointer crossing at 1.06 to 1.90 ns against 7.5 and 8 ns, on seeds 1 to 3 of commit 69fe3ca | scripts/cdc_report.py on the routed netlists and SDF of `make full` (runs/full-size-run.md) |
+| every RGMII and SRAM data, address and control pin in its I/O register or DDR cell | 153 pins, no error, 40 receive data delays at 39 taps (SCLK_CENTERED), on seed 4 of commit d30c53f and seeds 1, 3 and 4 of ce28741; a copy with two registers moved into the fabric fails | scripts/io_reg_check.py on the routed netlists of `make full`, `make io-reg-check-negative` (runs/io-and-crossing-checks.md, runs/full-size-run.md) |
+| every clock crossing listed, synchronized and bounded in the routed delays | 23 crossings of the specification's table, 0 errors, every bounded FIFO pointer crossing at 1.07 to 2.59 ns against 7.5 and 8 ns, the sram_clk reset into core_clk through two flops at 0.99 to 1.02 ns, on seed 4 of commit d30c53f and seeds 1, 3 and 4 of ce28741 | scripts/cdc_report.py on the routed netlists and SDF of `make full` (runs/full-size-run.md) |
 | classifier worst-case scan | 132 cycles for 512 rules, limit 140 | classifier-test |
 | every lane, the engine and the classifier forward frames end to end against the model | 55 of 56 smoke cases pass and cadence_fin_partner_rst is a listed known miss (commit d30c53f, CI); with the pipelined engine 56 of 56 pass on the same commit; at full length 37 of 41 passed with the 3 listed misses, and stalls failed (commit 43744ca), stalls and flood_all_ports passed at full length on seed 1 (commit 881e413, runs/stalls-full-length.md), and with the pipelined engine line_rate_short passed with none lost, worst 1,760 ns, and both drift corners at worst 1,474 and 1,997 ns (commit 22fb802, runs/tb-pipelined-first.md); the full-length runs were not repeated on d30c53f | `make tb-smoke`, `make tb-full`, with and without `ENGINE=pipelined` (runs/tb-full.md) |
 | eight ports of 64-byte frames at line rate, 2 us per hop for established flows | since the one-cycle engine has two undecided lookups a lane, 8 rounds of 800 frames with new receive phases lose none with every RXC 100 ppm fast (one allowed) and none with tx_clk the faster clock, worst 1,193 ns, on each of seeds 1 to 4; with a new flow every 2 us none of 9,608 frames is lost, worst 1,701 ns; a lane whose every lookup meets a false positive loses none of 150, worst 1,174 ns. Before it, rounds lost up to 32 and 88 frames. The 10 ms runs (11.904 Mpps, none lost, worst 1,984 ns; drift corners 1,673 and 1,997 ns) are from commit 936cb7c, before the change, and were not repeated | lane_rate_rx_fast, lane_rate_tx_fast, lane_rate_new_flows, lane_rate_false_positive on the merge 44c5503 (runs/lane-cadence-one-cycle.md); `make tb-full` on commit 936cb7c (runs/tb-full.md) |
 | a kept established frame leaves within LATENCY_LIMIT + 24 core cycles, so within 2 us at the default of 126 | lane path testbench, 48 runs of clock phases and corners: at most 23.2 cycles past its limit (9 at least), 1,947 ns at the default; latency_limit_step at most limit + 20.9 cycles on both engines, seeds 1 to 3 | `make lane-test`, `make tb-smoke` with and without `ENGINE=pipelined` (runs/latency-path.md) |
 | 62K flows at line rate | table preloaded to 95 % load (62,259 flows): 11.904097 Mpps forwarded, none lost, worst 1,921 ns and mean 1,281 ns; 565,441 inserts/s with matching deletes at 95 % of line rate, 1.181 moves an insert, 3 insert failures (model 3), SRAM 52.5 % and 53.4 % busy, every verdict as the model's | `make tb-full` on commit 936cb7c, case preload_95 (runs/tb-full.md) |
 | 500,000 inserts a second | 566,835 a second over 5.6 ms, worst latency 1,988 ns; 14 of 64,016 established frames dropped at the latency limit while a released frame held their wire, which the specification allows (section Latency behind a released frame) | `make tb-full` on commit 43744ca (runs/tb-full.md, runs/insertrate-latency-drops.md) |
-| smoke test on the synthesized netlist | 17 of 17 netlist cases pass and the planted byte is caught on the netlist of commit d30c53f, with the harness of commit a8e9361 relinked against that build's objects (not synthesized again); on d30c53f itself cx_insert_visible failed because its harness could not time latency drops, and in that case the netlist matched the RTL at the SRAM and port pins (runs/netlist-release-drops.md); 17 of 17 in 32 min from a clean build on commit aeeb818; a planted netlist edit fails as it must | `make netlist-smoke` with two case jobs; `make netlist-plant` on the netlist of commit f3544bc |
+| smoke test on the synthesized netlist | 17 of 17 netlist cases pass and the planted byte is caught, in 32 min 16 s from a clean build, on commit e2a7234 (RTL of d30c53f); the RTL run of each case records the latency drops it judged and the netlist run replays them (runs/netlist-release-drops.md); a planted netlist edit fails as it must | `make netlist-smoke` with four case jobs; `make netlist-plant` on the netlist of commit f3544bc |
 | no unknown control output after reset, four-state | 10,186,030 samples of every control output, none X or Z, frames forwarded on ports 0 and 1, on commit d30c53f; with the pipelined engine 10,186,046 samples on commit 426a393, which no longer holds (see known issues) | `make icarus-xcheck` in CI (the negative run must fail, and does); `make icarus-xcheck ENGINE=pipelined` on commit 426a393 (runs/icarus-pipelined.md) |
 | line coverage of the RTL by the smoke run, target 90 % | 95.4 % of 3,595 lines | `make tb-coverage` on commit 936cb7c |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv; 38 of 38 engine plants (commit f4c7c30), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
-| the whole image on the device with its real pins | 75,274 of 83,640 logic cells (90 %), 154 of 208 EBR, 34,434 flip-flops, bitstream packed from seed 1, commit 69fe3ca | `make full`, runs/full-size-run.md |
-| every clock other than core_clk at its frequency | seeds 1, 2 and 3 of commit 69fe3ca: tx_clk 136.09 to 148.99 MHz (125), sram_clk 138.35 to 170.39 (133.33), rgmii_rxc lowest 158.70 (125); no hold violation; seed 4 stopped unfinished with 33,989 overused wires after 107 minutes of routing. Earlier seeds of 6f64afe and f4c7c30 closed as well | `make full`, runs/full-size-run.md |
+| the whole image on the device with its real pins | 79,560 of 83,640 logic cells (95 %), 157 of 208 EBR, 36,552 flip-flops, commit d30c53f; the bitstream of seed 4 packs with ecppack (seed 1, which make full packs, did not finish routing) | `make full`, runs/full-size-run.md |
+| every clock other than core_clk at its frequency | seed 4 of commit d30c53f: tx_clk 157.11 MHz (125), sram_clk 155.16 (133.33), rgmii_rxc lowest 151.65 (125), no hold violation. On ce28741 seed 3 closes them too, seed 1 misses tx_clk at 123.98 MHz and seed 4 rgmii_rxc[4] at 114.30 (see known issues) | `make full`, runs/full-size-run.md |
 | units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: engine_front 116.8 and 113.2 (commit 9d12b70), verdict_places 130.01 and 129.57 (d14980b), sram_queues 128.8 and 130.8, record_path 155.86 and 159.29, flow_walks 119.86 and 117.45, path_search 124.32 and 125.75, pending_classify 123.50 and 126.36, filter_array 129.79 and 122.50 (runs/pipe-engine-timing.md), maintenance 147.60 and 147.86, new_flow_unit 100.52 and 100.58 with its ready queue (0c8aed0, a margin within the spread between runs); match_loop and flow_engine_pipe miss, see known issues | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (doc/engine.rst, Pipelined engine, each unit's RTL section with its commit) |
 | CI within about twenty minutes | 25 checks passed, none failed, and reset-data-check a listed miss, in 10 min 23 s on commit d30c53f; 23 passed in 8 min 42 s on 861a4ed | `bash .ci/run` on fresh clones with an empty HOME |
 
@@ -118,8 +118,8 @@ engine, and release 1.0 is not made.
 
 | Issue | Reason | Best figure |
 |---|---|---|
-| core_clk misses 75 MHz | the chip still uses the one-cycle engine, whose match stage decides an operation and applies every table change of it in one cycle through about 78 LUT levels; the pipelined engine that replaces it reaches about 79 MHz alone against the 100 MHz it needs, and the image with it did not route | 11.46 to 11.77 MHz on seeds 1 to 3 of commit 69fe3ca (runs/full-size-run.md); with the pipelined engine nextpnr estimated 47.24 and 51.45 MHz after placement on commit ae33d1f, not routed (runs/pipelined-full-image.md) |
-| Flow engine timing alone | the one-cycle engine for the reason above; the pipelined engine is limited by the match loop, from the M1 registers through the decision into M2 (10 LUT levels) and from the record path's entry read into m2_wrote, with routing about four fifths of each worst path | flow_engine 10.82 and 11.25 MHz on commit 69fe3ca; flow_engine_pipe 78.67 and 78.33 MHz on commit b87a404 and 75.23 and 73.55 on bae420d, where the worst paths run from the filter's result into the path search's RAM address (10 levels) and from the new-flow unit's removal read into the walks (69.36 and 77.58 on d05d4d6); match_loop 100.10 and 101.84 MHz on ccecd6a, 100.82 and 96.14 after rst_open and the same-flow rules on d14980b (runs/match-loop-size.md, runs/newer-lookup-own-flow.md) |
+| core_clk misses 75 MHz, so make full fails | the chip still uses the one-cycle engine, whose match stage decides an operation and applies every table change of it in one cycle, through 84 logic cells on seed 4 of d30c53f (18.77 ns of logic, 69.08 ns of routing, from the match op register to the per-port pending counts); the pipelined engine that replaces it reaches about 79 MHz alone against the 100 MHz it needs, and the image with it did not route | 11.38 MHz on seed 4 of commit d30c53f, 11.37 to 12.02 on seeds 1, 3 and 4 of ce28741 (runs/full-size-run.md); with the pipelined engine nextpnr estimated 47.24 and 51.45 MHz after placement on commit ae33d1f, not routed (runs/pipelined-full-image.md) |
+| Flow engine timing alone | the one-cycle engine for the reason above; the pipelined engine is limited by the match loop, from the M1 registers through the decision into M2 (10 LUT levels) and from the record path's entry read into m2_wrote, with routing about four fifths of each worst path | flow_engine 10.66 and 10.45 MHz on commit d30c53f; flow_engine_pipe 78.67 and 78.33 MHz on commit b87a404 and 75.23 and 73.55 on bae420d, where the worst paths run from the filter's result into the path search's RAM address (10 levels) and from the new-flow unit's removal read into the walks (69.36 and 77.58 on d05d4d6); match_loop 100.10 and 101.84 MHz on ccecd6a, 100.82 and 96.14 after rst_open and the same-flow rules on d14980b, 92.53 and 93.66 with the moved mark on baf5e96 (runs/match-loop-size.md, runs/newer-lookup-own-flow.md, runs/job-against-move.md) |
 | The flow engine is far above its estimate | the pipelined engine keeps more in flip-flops and fabric than its design: the match loop's context exclusions, M1 search and entry counters, and the new-flow unit's push-cycle pending and attachment searches, which synthesis folds into every compared bit | pipelined engine 27,690 LUT4, 19,317 FF and 88 EBR alone on commit b87a404 (31,361 LUT4 on d05d4d6) against the design's 16,950 LUT4; match loop 11,183 LUT4 (d14980b) against 6,400, new-flow unit 8,444 (0c8aed0) against 3,400 |
 | A lane whose every frame meets a false positive has less than a tenth spare | engine_front and verdict_places give a lane two undecided lookups, so every lane keeps up with 64-byte frames a tenth over line rate and the false-positive lane keeps line rate, but its two passes take about 80 cycles with the testbench's SRAM; cadence-spare still measures one frame's pick to its end status | tenth-spare-shared 46.3 cycles a frame against 45.4 offered, shared-rate 50.4 against 50.4 (was 89.0), cadence-spare 49.6 to 51.2, `make pipe-engine-test` on commit 9d12b70 (runs/lane-two-lookups.md) |
 | The newer lookup's narrowed rules are not model-checked | verdict_places holds a newer verdict back, and rst_open in the pipelined engine and rule 36 in the one-cycle engine (commit 16ed6e4) send a newer lookup round, only for a lookup of the same bucket_1 and fingerprint, in the RTL and the C++ model; the Murphi message model still has the lane-wide rules 36 and 37 and was not rerun, and the C++ model has no rule 37 (it delivers every verdict of a lane in arrival order) | runs/newer-lookup-own-flow.md |
@@ -129,14 +129,15 @@ engine, and release 1.0 is not made.
 | A state change can be overtaken by the partner port's RST | with two undecided lookups a lane, a FIN answered ahead of its lane's older lookup has its state change going round, and an RST of the flow from the partner port that passed the match stage later takes the hold and deletes the flow first; state changes keep their order within a lane only. The flow is deleted either way, and its export record carries the older state | cadence_fin_partner_rst fails 8 of 20 trials on the one-cycle chip (listed miss), engine case partner-order 8 of 300 runs (design review row 67) |
 | A lane's verdicts are not always delivered in arrival order | both engines hold a newer verdict of a lane back only behind an older lookup of the same bucket_1 and fingerprint, so a newer lookup of another flow is delivered first, while the specification says a lane's verdicts are delivered in arrival order; the lane takes verdicts by tag, and which of the two is to change is not decided | engine case place-order, a listed miss (design review row 69) |
 | The pipelined chip's four-state run fails | `make icarus-xcheck ENGINE=pipelined` forwards no frame and makes no SRAM access since commit 733aa91, which merged the four-state fixes with the new-flow unit's ready queue; it passes on 426a393, and the cause is not traced. The chip as delivered uses the one-cycle engine, whose run passes | runs/icarus-pipelined.md |
+| Two clocks other than core_clk missed on single seeds of ce28741 | seed 1 missed tx_clk by 0.07 ns in lane 6's transmit path, from the FIFO's read_valid through the MAC's pop and the FIFO's output load back to read_valid_coming (seven LUTs, 5.94 ns of routing), and seed 4 missed rgmii_rxc[4] in the receive MAC, from the falling-edge capture through rx_dv into the FIFO word (6.85 ns of routing); neither path changed in this round, and the other seeds close both | tx_clk 123.98 MHz on seed 1, rgmii_rxc[4] 114.30 MHz on seed 4 of commit ce28741 (runs/full-size-run.md) |
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |
 | Structured key sets fail more inserts than random keys | a property of keyed tabulation hashing; 16 fill rounds removed the correlation between table entries, but about 1 fill in 50 of a one-client key set still fails over 100 inserts | runs/model-full.md |
-| The one-cycle image fills 94 % of the logic cells | the second undecided lookup a lane brings verdict_places, the end status queues of link_rx, the lane order of the contexts and the parked lookups into the one-cycle engine, about 3,900 logic cells and 1,400 flip-flops; the last routed image was at 90 %, where the router already needed about an hour a seed, and the image was not placed or routed after the change | make pack: 78,826 of 83,640 TRELLIS_COMB and 36,395 TRELLIS_FF on the RTL of commit 9a4530d, against 74,881 and 35,024 on main at commit 9691ca9 (runs/lane-cadence-one-cycle.md) |
+| The one-cycle image fills 95 % of the logic cells and routes slowly | the second undecided lookup a lane brings verdict_places, the end status queues of link_rx, the lane order of the contexts and the parked lookups into the one-cycle engine, about 4,200 logic cells; at 95 % router1 took 58 minutes on seed 4 and three seeds did not finish within the session | 79,560 of 83,640 TRELLIS_COMB on commit d30c53f against 75,371 on ce28741; seeds 1 to 3 of d30c53f stopped with 31,193 to 33,314 of 347,914 arcs left after 86 minutes of routing (runs/full-size-run.md) |
 | The one-cycle engine's order rules for a lane's second lookup are checked only at the top level | the engine testbench gives the model each lookup when the engine decides it, so a newer lookup decided against model rules 34 to 36 agrees with the model there; only the top-level testbench, which gives the model the frames in arrival order, can see it, and no directed case forces each rule | doc/engine.rst, Match stage |
 | Established frames dropped behind released frames | an established frame that cannot meet 2 µs behind a released frame is dropped while that frame holds the wire, as the specification allows; this includes the first hits of a new flow behind its own released frames and frames of another flow whose 6-bit flow hash collides, and no case bounds how many | flood_all_ports: 72 DROP_LATENCY at full length, seed 1, commit 881e413 (runs/stalls-full-length.md) |
 | A burst of one new flow can reach the hold limit | each released frame of a burst may wait 512 cycles behind the one before, and an older established frame of its flow hash, which now always goes first, adds its wire time (up to 923 cycles for 1,518 bytes); under a flood of new flows the third frame of a burst can pass HOLD_LIMIT, worked from the figures and not run | design review row 53, doc/specification.rst (Budgets, Hold limit) |
 | A share of three pending new flows a port | the share that keeps an all-port flood inside the hold limit refuses, in the worst case, three of eight first frames sent back to back on one quiet port, which no test covers; the engine testbench still runs at a share of 8, and at 3 its flows-deny case gave 5 verdicts that differ from the model's, not traced | doc/specification.rst, Budgets, Hold limit |
-| The latency margin at line rate is thin | established frames queue behind the lane's other frames, and the FIFO empty flag on the second synchronizer stage adds a cycle to each crossing (about 51 ns of mean latency in insert_rate), which made 4 to 14 latency drops appear in insert_rate at full length and raised the opposite drift corner's worst from 1,976 to 1,997 ns | 1,997 ns worst against 2,000 ns (runs/tb-full.md, runs/insertrate-latency-drops.md) |
+| The latency margin at line rate is thin | established frames queue behind the lane's other frames, and the FIFO empty flag on the second synchronizer stage adds a cycle to each crossing (about 51 ns of mean latency in insert_rate), which made 4 to 14 latency drops appear in insert_rate at full length and raised the opposite drift corner's worst from 1,976 to 1,997 ns. Since then every keyed lookup leaves 32 ns later (the FCS rule), and on commit 908d171, before the second lookup a lane, line_rate_short at full length with tx_clk 100 ppm fast lost one frame with seeds 1 and 3; the 10 ms runs were not repeated on d30c53f | 1,997 ns worst against 2,000 ns (runs/tb-full.md, runs/insertrate-latency-drops.md) |
 | State writes are not grouped | the engine issues each state write at once, so the budget's one turnaround per eight writes is not reached | doc/engine.rst |
 | No floorplan constraint in the full runs | the regions of flow/floorplan.py keep the lanes at their sides and the filter blocks in rows 22 and 46 with the heap placer (make floorplan-place), but no such placement routed within a full run's time (router1 and router2 stopped with wires still overused), and 23 constrained cells end just outside their regions after the annealing refinement, so make full stays on the static placer without regions | runs/floorplan.md |
 | The hash seed is public until the host writes one | HASH_SEED powers up at the generated default and takes effect at the next filter clear, so the host must write a random seed and flush the table after power-up to keep the hash secret | doc/registers.rst |

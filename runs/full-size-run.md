@@ -306,3 +306,121 @@ The engine takes the upper left two thirds and the filter blocks sit in EBR
 row 46 (41 of 48), as in the earlier runs without a floorplan. Seed 4 was not
 finished, so the release rule of the committed seed and one other cannot be
 judged on this run for any clock, and core_clk misses on all of them.
+
+# Full-size place and route, commit ce28741
+
+`make full` ran on a clean worktree of commit ce28741, which carries the FLUSH
+and export FIFO mends, the sram_clk reset through two flops, the idle-wire
+latency floor and the FCS rule, but not the second undecided lookup of the
+one-cycle engine. The machine was shared with unit and top-level runs and with
+the run of d30c53f below (load 6 to 14). Synthesis took 10 minutes, SA
+placement 9 to 12 minutes a seed, and router1 54 minutes on seed 1, 90 on seed
+3 and 116 on seed 4. Seed 2 still had 21,862 of about
+348,000 arcs to route after 140 minutes of routing and was stopped, so make
+full did not reach its summary, crossing and I/O steps, which were run by
+hand on the routed seeds with the same scripts.
+
+```
+synth: 68252 LUT equivalents (52766 LUT4, 4091 CCU2C, 1826 DPR16X4), 35316 FF, 157 EBR, 0 multipliers
+logic cells (TRELLIS_COMB) 75371 of 83640, FF 35180 of 83640, EBR 157 of 208, IO 181 of 365
+```
+
+| Clock | Target MHz | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| core_clk | 75.00 | **12.02** | **11.65** | **11.37** |
+| tx_clk | 125.00 | **123.98** | 131.98 | 143.91 |
+| sram_clk_int | 133.33 | 174.83 | 180.12 | 169.41 |
+| rgmii_rxc[0..7], lowest | 125.00 | 154.42 | 161.26 | **114.30** |
+| hold violations | | 0 | 0 | 0 |
+
+tx_clk misses by 0.07 ns on seed 1, in lane 6's transmit path from the FIFO's
+read_valid through the MAC's pop and the FIFO's output load back to
+read_valid_coming, seven LUTs and 5.94 ns of routing in 8.07 ns. That path
+did not change in this round, and seeds 3 and 4 close it. Seed 4 misses
+rgmii_rxc[4] in lane 4's receive MAC, from the falling-edge capture through
+rx_dv into the FIFO word, 1.90 ns of logic and 6.85 ns of routing, a path
+that seeds 1 and 3 close with 2.30 and 2.60 ns to spare.
+
+The crossing report and the I/O register check pass on the three routed seeds
+(run by hand with the scripts of make full, since make full waits for every
+seed):
+
+```
+| transmit FIFO, core_clk to tx_clk | 80 | 1.76 | 1.96 | 2.59 | 8.0 |
+| SRAM command FIFO, core_clk to sram_clk | 5 | 1.09 | 1.29 | 1.07 | 7.5 |
+| sram_clk reset into core_clk | 2 | 1.02 | 1.01 | 0.99 | none |
+cdc_report: 23 crossings, 0 errors
+io_reg_check: 153 pins, 0 errors, receive data delays 40 at 39 taps   (seeds 1, 3 and 4)
+```
+
+The sram_clk reset now reaches core_clk through the two flops of
+sram_reset_copy, and the crossing report lists it as the row "sram_clk reset
+into core_clk". runs/full-size-run-ce28741-seed1.png shows seed 1.
+
+# Full-size place and route, commit d30c53f
+
+`make full` ran on a clean worktree of commit d30c53f, the chip as delivered
+with every mend of this round: besides those of ce28741, two undecided lookups
+per lane in the one-cycle engine, the narrowed RST rule and the FLUSH order of
+the SRAM command FIFO. It started 48 minutes after the run of ce28741, on the
+same machine. Synthesis took 13 minutes and SA placement 13 minutes a seed.
+The second lookup a lane brings about 4,200 logic cells, and the image fills
+95 % of them. Seed 4 routed in 58 minutes of router1.
+Seeds 1 to 3 still had 31,469, 31,193 and 33,314 of 347,914 arcs to route
+after 86 to 87 minutes of routing and were stopped to land the work, so make
+full did not finish, the committed seed 1 has no routed figure, and the
+release rule of the committed seed and one other cannot be judged on this
+run. core_clk misses on the routed seed in any case.
+
+```
+synth: 72381 LUT equivalents (56811 LUT4, 4133 CCU2C, 1826 DPR16X4), 36688 FF, 157 EBR, 0 multipliers
+TRELLIS_COMB 79560/83640 (95 %), TRELLIS_FF 36552/83640 (43 %), DP16KD 157/208 (75 %)
+```
+
+| Clock | Target MHz | Seed 4 |
+|---|---|---|
+| core_clk | 75.00 | **11.38** |
+| tx_clk | 125.00 | 157.11 |
+| sram_clk_int | 133.33 | 155.16 |
+| rgmii_rxc[0..7], lowest | 125.00 | 151.65 |
+| hold violations | | 0 |
+
+core_clk's worst path on seed 4 runs through 84 logic cells, 18.77 ns of logic
+and 69.08 ns of routing, from the match stage's op register to the per-port
+pending counts:
+
+```
+clk-to-q  0.46  0.46 Source chip.engine.match_op_TRELLIS_FF_Q_144.Q
+...
+setup  0.00  87.86 Source chip.engine.protocol.port_pending_TRELLIS_FF_Q_28.DI
+18.77 ns logic, 69.08 ns routing
+```
+
+The crossing report and the I/O register check pass on seed 4 (run by hand
+with the scripts of make full), and its bitstream packs with ecppack:
+
+```
+| receive FIFO, rx_clk[n] to core_clk | 80 | 1.36 | 8.0 |
+| transmit FIFO, core_clk to tx_clk | 80 | 1.87 | 8.0 |
+| SRAM command FIFO, core_clk to sram_clk | 5 | 1.17 | 7.5 |
+| sram_clk reset into core_clk | 2 | 1.01 | none |
+cdc_report: 23 crossings, 0 errors
+io_reg_check: 153 pins, 0 errors, receive data delays 40 at 39 taps
+```
+
+Placed cells by unit on seed 4 (scripts/unit_usage.py):
+
+| Unit | Logic cells | Flip-flops | EBR |
+|---|---|---|---|
+| lane cores, 8 | 26,231 | 11,518 | 40 |
+| receive paths, 8 | 3,952 | 2,476 | 8 |
+| transmit paths, 8 | 2,364 | 2,200 | 8 |
+| flow engine | 36,287 | 14,915 | 74 |
+| SRAM controller | 1,186 | 1,588 | 0 |
+| classifier | 2,009 | 1,074 | 21 |
+| management | 3,951 | 2,726 | 6 |
+| resets, pads, packer cells | 3,580 | 55 | 0 |
+| all | 79,560 | 36,552 | 157 |
+
+The flow engine alone at 100 MHz reached 10.66 and 10.45 MHz. runs/full-size-run-d30c53f-seed4.png shows seed 4, the flow engine in red
+across the upper two thirds and the lanes along the sides and the bottom.

@@ -76,8 +76,10 @@ testbench against the model, and the whole image is placed with its real
 pins at 95 % of the logic cells. On the routed seed of d30c53f every clock
 but core_clk closes. core_clk reaches about 11 MHz of its 75 MHz, because the
 one-cycle engine's match stage decides an operation and applies its table
-changes in one cycle, so `make full` fails, as it must while a clock is
-missed. Three seeds of d30c53f still had about 31,000 to 33,000 of 347,914 arcs to route after 86 minutes of routing and were stopped, so the committed seed 1 has no routed figure and the rule of the committed seed and one other cannot be judged.
+changes in one cycle, so `make full` cannot pass while it is missed. Seeds 1
+to 3 of d30c53f still had 31,193 to 33,314 of 347,914 arcs to route after 86
+minutes of routing and were stopped, so the committed seed has no routed
+figure and the rule of the committed seed and one other cannot be judged.
 
 The pipelined engine that replaces it (doc/engine.rst, section Pipelined
 engine) is built as flow_engine_pipe. It passes its engine-level testbench

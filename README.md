@@ -147,4 +147,4 @@ engine, and release 1.0 is not made.
 | Equivalence of two restructured units undecided | the bounded equivalence check of pending_classify and of rgmii_tx against their previous forms did not finish; both rest on their testbenches and on a random co-simulation of pending_classify (2 million cycles, no difference) | runs/ooc-units.md, runs/short-paths.md |
 | FIFO RAM output register enable | the 512 x 36 FIFOs drive OCEB only and tie OCEA high, which matches how nextpnr handles the 36-bit RAM, unchecked on hardware | rtl/common/async_fifo.sv |
 | Resets sampled as data | the global and lane resets reach registers that hold or load while they are asserted (6,664 and 82 cells), and whether a held value still matters after the reset was not judged. The sram_clk reset passes, because its rise reaches core_clk through two flops | reset-data-check fails on 9 of 35 synchronizers, a listed miss (runs/reset-data-check.md) |
-| Not run yet | release 1.0 from a clean checkout, release 2 closure, the bitstream on hardware | |
+| Not run yet | release 1.0 from a clean checkout, release 2 closure, the bitstream on hardware; on the chip of d30c53f the full-length top-level runs (`make tb-full`), line coverage (`make tb-coverage`), the Murphi models and the whole engine plant set | |

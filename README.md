@@ -114,7 +114,7 @@ engine, and release 1.0 is not made.
 | the whole image on the device with its real pins | 79,560 of 83,640 logic cells (95 %), 157 of 208 EBR, 36,552 flip-flops, commit d30c53f; the bitstream of seed 4 packs with ecppack (seed 1, which make full packs, did not finish routing) | `make full`, runs/full-size-run.md |
 | every clock other than core_clk at its frequency | seed 4 of commit d30c53f: tx_clk 157.11 MHz (125), sram_clk 155.16 (133.33), rgmii_rxc lowest 151.65 (125), no hold violation. On ce28741 seed 3 closes them too, seed 1 misses tx_clk at 123.98 MHz and seed 4 rgmii_rxc[4] at 114.30 (see known issues) | `make full`, runs/full-size-run.md |
 | units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: engine_front 116.8 and 113.2 (commit 9d12b70), verdict_places 130.01 and 129.57 (d14980b), sram_queues 128.8 and 130.8, record_path 155.86 and 159.29, flow_walks 119.86 and 117.45, path_search 124.32 and 125.75, pending_classify 123.50 and 126.36, filter_array 129.79 and 122.50 (runs/pipe-engine-timing.md), maintenance 147.60 and 147.86, new_flow_unit 100.52 and 100.58 with its ready queue (0c8aed0, a margin within the spread between runs); match_loop and flow_engine_pipe miss, see known issues | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (doc/engine.rst, Pipelined engine, each unit's RTL section with its commit) |
-| CI within about twenty minutes | 25 checks passed, none failed, and reset-data-check a listed miss, in 10 min 23 s on commit d30c53f; 23 passed in 8 min 42 s on 861a4ed | `bash .ci/run` on fresh clones with an empty HOME |
+| CI within about twenty minutes | 25 checks passed, none failed, and reset-data-check a listed miss, in 13 min 36 s on commit d49c893 and in 10 min 23 s on d30c53f, each on a machine shared with other runs | `bash .ci/run` on fresh clones with an empty HOME |
 
 ### Known issues
 

@@ -146,14 +146,9 @@ module engine_front
 
   logic [PORTS-1:0] epoch_pending, epoch_first;
 
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int lane = 0; lane < PORTS; lane++) begin
-      epoch_first[lane] = epoch_pending[lane] && !seen;
-      seen              = seen || epoch_pending[lane];
-    end
-  end
+  always_comb
+    for (int lane = 0; lane < PORTS; lane++)
+      epoch_first[lane] = epoch_pending[lane] && (epoch_pending & PORTS'((1 << lane) - 1)) == '0;
 
   // F0: requests from registered terms, pick in an odd cycle
 
@@ -177,17 +172,12 @@ module engine_front
 
   assign later = requests & mask;
 
-  always_comb begin
-    logic seen_later, seen_any;
-    seen_later = 1'b0;
-    seen_any   = 1'b0;
+  // each source looks at the sources below it directly, not through a chain
+  always_comb
     for (int source = 0; source < SOURCES; source++) begin
-      first_later[source] = later[source] && !seen_later;
-      first_any[source]   = requests[source] && !seen_any;
-      seen_later          = seen_later || later[source];
-      seen_any            = seen_any || requests[source];
+      first_later[source] = later[source] && (later & SOURCES'((1 << source) - 1)) == '0;
+      first_any[source]   = requests[source] && (requests & SOURCES'((1 << source) - 1)) == '0;
     end
-  end
 
   assign pick        = later != '0 ? first_later : first_any;
   assign epoch_grant = pick_cycle && epoch_pending != '0;
@@ -232,14 +222,9 @@ module engine_front
   logic [PORTS-1:0]   lookup_winner;
   logic               lookup_taken;
 
-  always_comb begin
-    logic passed;
-    passed = 1'b0;
-    for (int source = 0; source < SOURCES; source++) begin
-      mask_next[source] = passed;
-      passed            = passed || winner[source];
-    end
-  end
+  always_comb
+    for (int source = 0; source < SOURCES; source++)
+      mask_next[source] = (winner & SOURCES'((1 << source) - 1)) != '0;
 
   assign lookup_winner = winner[PORTS-1:0] & ~winner_end;
   assign request_take  = lookup_winner;
@@ -344,8 +329,12 @@ module engine_front
 
   logic     [CARRY-1:0] carry_valid;
   pipe_op_t [CARRY-1:0] carry_op;
-  logic                 hashed_5;
+  logic                 hashed_5, op_read_1, op_read_2;
   pipe_op_t             op_5;
+
+  function automatic logic reads_filter(pipe_op_kind_t kind);
+    return kind != PO_END && kind != PO_EPOCH;
+  endfunction
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -360,8 +349,23 @@ module engine_front
     end
   end
 
-  // a lane lookup takes its buckets and fp from the hash at g+5
-  assign hashed_5 = carry_op[3].kind == PO_LOOKUP && !carry_op[3].replay;
+  // The port A select terms of g+5 and g+6 are decoded from carry_op[2] a cycle ahead, so that the
+  // address of the 48 filter blocks comes from registers through the select alone. A lane lookup
+  // takes its buckets and fp from the hash at g+5.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      op_read_1 <= 1'b0;
+      op_read_2 <= 1'b0;
+    end else if (clear) begin
+      op_read_1 <= 1'b0;
+      op_read_2 <= 1'b0;
+    end else begin
+      op_read_1 <= carry_valid[2] && reads_filter(carry_op[2].kind);
+      op_read_2 <= op_read_1;
+    end
+  end
+
+  always_ff @(posedge clk) hashed_5 <= carry_op[2].kind == PO_LOOKUP && !carry_op[2].replay;
 
   always_comb begin
     op_5 = carry_op[3];
@@ -424,15 +428,9 @@ module engine_front
 
   typedef enum logic [1:0] {OWNER_NONE, OWNER_OP, OWNER_SEARCH, OWNER_SWEEP} owner_t;
 
-  logic   op_read_1, op_read_2, port_idle, idle_turn;
+  logic   port_idle, idle_turn;
   owner_t owner_now, owner_1, owner_2;
 
-  function automatic logic reads_filter(pipe_op_kind_t kind);
-    return kind != PO_END && kind != PO_EPOCH;
-  endfunction
-
-  assign op_read_1 = carry_valid[3] && reads_filter(carry_op[3].kind);
-  assign op_read_2 = carry_valid[4] && reads_filter(carry_op[4].kind);
   assign port_idle = running && !op_read_1 && !op_read_2;
 
   always_comb begin

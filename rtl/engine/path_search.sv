@@ -47,6 +47,7 @@ module path_search
     logic [BUCKET_W-1:0] bucket;
     logic                parent_root;
     logic [1:0]          parent_position;
+    logic                parent_bucket;
   } flight_t;
 
   phase_t              phase;
@@ -57,7 +58,7 @@ module path_search
   // and a position in it. Records 0 and 1 are the new key's buckets, records 2 to 9 hold the
   // depth-2 nodes and records 10 to 41 the depth-3 nodes.
   (* ram_style = "block" *) bucket_record_t records [RECORDS];
-  logic           record_write;
+  logic           record_write, record_keep;
   logic [5:0]     record_tail;
   bucket_record_t record_new;
   bucket_record_t record_read;
@@ -73,7 +74,7 @@ module path_search
   logic [3:0] record_children [RECORDS];
 
   always_ff @(posedge clk) begin
-    if (record_write) records[record_tail] <= record_new;
+    if (record_keep) records[record_tail] <= record_new;
   end
 
   // The node pointer walks the queue while the search issues reads, and after a hit it follows
@@ -139,7 +140,9 @@ module path_search
   flight_t [FLIGHT-1:0] flight;
   logic [1:0]           flight_write, flight_read;
   logic [2:0]           flight_count;
+  /* verilator lint_off UNUSEDSIGNAL */
   flight_t              head;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                 returned;
 
   assign head     = flight[flight_read];
@@ -157,8 +160,20 @@ module path_search
     end
   end
 
+  // A slot is never visited twice on one path, so a depth-2 node whose alternate bucket is its
+  // parent's bucket leaves the parent out of its children. A node's alternate bucket is never its
+  // own, because g(f) is not zero. The bucket compare is made from the request register, so that
+  // the returned bucket only selects the flight.
+  flight_t granted;
+
+  always_comb begin
+    granted               = request_flight;
+    granted.parent_bucket = !request_flight.root && request_flight.record >= 6'(FIRST_DEPTH_2) &&
+                            request_flight.bucket == (request_flight.parent_root ? bucket_2 : bucket_1);
+  end
+
   always_ff @(posedge clk) begin
-    if (request_accept) flight[flight_write] <= request_flight;
+    if (request_accept) flight[flight_write] <= granted;
   end
 
   // returned bucket
@@ -177,20 +192,19 @@ module path_search
 
   assign found_now = take && |empty;
 
-  // A slot is never visited twice on one path, so a depth-2 node whose alternate bucket is its
-  // parent's bucket leaves the parent out of its children. A node's alternate bucket is never its
-  // own, because g(f) is not zero.
   always_comb begin
     children = 4'b1111;
-    if (!head.root && head.record >= 6'(FIRST_DEPTH_2) &&
-        head.bucket == (head.parent_root ? bucket_2 : bucket_1))
+    if (head.parent_bucket)
       children[head.parent_position] = 1'b0;
   end
 
-  assign record_write = take && !found_now && (head.root || head.record < 6'(FIRST_DEPTH_3));
+  // the RAMs are written on a hit too, at the tail, which the hit never advances, so the hit enters
+  // only the tail, the copy and the last choice of the read address
+  assign record_keep  = take && (head.root || head.record < 6'(FIRST_DEPTH_3));
+  assign record_write = record_keep && !found_now;
 
   always_ff @(posedge clk) begin
-    if (record_write) record_children[record_tail] <= children;
+    if (record_keep) record_children[record_tail] <= children;
   end
 
   always_comb begin
@@ -230,11 +244,11 @@ module path_search
   assign tail_at_node     = record_tail == node_record;
   assign tail_after_node  = record_tail == node_plus_1;
   assign fresh_after_node = fresh && fresh_tail == node_plus_1;
-  assign read_ahead       = record_write && tail_after_node ? node_plus_1 ^ 6'd1 : node_plus_1;
+  assign read_ahead       = record_keep && tail_after_node ? node_plus_1 ^ 6'd1 : node_plus_1;
 
   always_comb begin
     case (phase)
-      SEARCH:  read_address = found_now ? head.record : read_ahead;
+      SEARCH:  read_address = found_now && !head.root ? head.record : read_ahead;
       WALK:    read_address = 6'(record_read.parent_record);
       default: read_address = '0;
     endcase

@@ -154,7 +154,7 @@ module engine_front
 
   logic [SOURCES-1:0] requests, mask, later, first_later, first_any, pick;
   logic [PORTS-1:0]   end_offer, lookup_offer;
-  logic               room, insert_kind, pick_cycle, epoch_grant, grant;
+  logic               room, insert_kind, pick_cycle, pick_open, epoch_grant, grant;
 
   assign room        = read_room && tag_room && compare_room && flight_room;
   assign insert_kind = maint_entry.kind == MAINT_INSERT || maint_entry.kind == MAINT_REPLACE;
@@ -181,11 +181,12 @@ module engine_front
 
   assign pick        = later != '0 ? first_later : first_any;
   assign epoch_grant = pick_cycle && epoch_pending != '0;
-  assign grant       = pick_cycle && epoch_pending == '0 && room && requests != '0;
+  assign pick_open   = pick_cycle && epoch_pending == '0 && room;
+  assign grant       = pick_open && requests != '0;
 
   logic [SOURCES-1:0]   winner;
   logic [PORTS-1:0]     epoch_winner, winner_end;
-  logic                 winner_valid;
+  logic                 winner_valid, winner_any;
   logic [CONTEXT_W-1:0] context_held;
   context_hash_t        replay_hash_held;
 
@@ -195,17 +196,21 @@ module engine_front
       winner_end   <= '0;
       epoch_winner <= '0;
       winner_valid <= 1'b0;
+      winner_any   <= 1'b0;
     end else if (clear) begin
       winner       <= '0;
       winner_end   <= '0;
       epoch_winner <= '0;
       winner_valid <= 1'b0;
+      winner_any   <= 1'b0;
     end else begin
-      // a lane whose end status and lookup both qualify sends the end status, which is the older
-      winner       <= grant ? pick : '0;
-      winner_end   <= grant ? pick[PORTS-1:0] & end_offer : '0;
+      // pick is zero while no source requests, so the winner leaves out the test of requests. A lane
+      // whose end status and lookup both qualify sends the end status, which is the older.
+      winner       <= pick_open ? pick : '0;
+      winner_end   <= pick_open ? pick[PORTS-1:0] & end_offer : '0;
       epoch_winner <= epoch_grant ? epoch_first : '0;
       winner_valid <= grant || epoch_grant;
+      winner_any   <= grant;
     end
   end
 
@@ -257,7 +262,7 @@ module engine_front
       mask          <= '1;
       epoch_pending <= '0;
     end else begin
-      if (winner != '0) mask <= mask_next;
+      if (winner_any) mask <= mask_next;
       epoch_pending <= (epoch_pending & ~epoch_winner) | epoch_change;
     end
   end

@@ -68,7 +68,10 @@ module maintenance
   } held_t;
 
   held_t              held;
-  maintenance_entry_t register_entry;
+  maintenance_entry_t register_entry, stored;
+  logic               age_held;
+  logic [SLOT_W-1:0]  age_held_slot;
+  logic [FP_W-1:0]    age_held_fp;
   logic               empty_settled;
   logic [1:0]         move_step, move_depth;
   logic [BUCKET_W-1:0] home_bucket_1, home_bucket_2;
@@ -80,6 +83,21 @@ module maintenance
   // the cycle an insert would have been taken
   assign offer_take = load && !epoch_walking;
   assign age_take   = load && !(offer_valid && !epoch_walking) && age_valid;
+
+  // The entry is kept as the offer register and an age check apart. Both are loaded in every load
+  // cycle, and only held and age_held depend on which one is taken, so that offer_valid and
+  // epoch_walking do not reach the enables of the whole entry.
+  always_comb begin
+    register_entry = stored;
+    if (age_held) begin
+      register_entry          = '0;
+      register_entry.kind     = MAINT_AGE;
+      register_entry.bucket_1 = age_held_slot[SLOT_W-1:2];
+      register_entry.bucket_2 = age_held_slot[SLOT_W-1:2];
+      register_entry.position = age_held_slot[1:0];
+      register_entry.fp       = age_held_fp;
+    end
+  end
 
   logic reserving;
   assign reserving = register_entry.kind == MAINT_INSERT || register_entry.kind == MAINT_REPLACE;
@@ -144,10 +162,18 @@ module maintenance
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (load) begin
+      age_held_slot <= age_slot;
+      age_held_fp   <= age_fp;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       held                <= HELD_EMPTY;
-      register_entry      <= '0;
+      stored              <= '0;
+      age_held            <= 1'b0;
       empty_settled       <= 1'b0;
       move_step           <= '0;
       move_depth          <= '0;
@@ -160,7 +186,8 @@ module maintenance
       events              <= '0;
     end else if (clear) begin
       held                <= HELD_EMPTY;
-      register_entry      <= '0;
+      stored              <= '0;
+      age_held            <= 1'b0;
       empty_settled       <= 1'b0;
       search_start        <= 1'b0;
       insert_failed_valid <= 1'b0;
@@ -176,22 +203,13 @@ module maintenance
       search_start <= 1'b0;
 
       case (held)
-        HELD_EMPTY: begin
-          if (offer_take && offer_valid) begin
-            next_entry    = offer;
-            next_held     = HELD_OFFERED;
-            home_bucket_1 <= offer.bucket_1;
-            home_bucket_2 <= offer.bucket_2;
-            home_fp       <= offer.fp;
-          end else if (age_take) begin
-            next_entry          = '0;
-            next_entry.kind     = MAINT_AGE;
-            next_entry.bucket_1 = age_slot[SLOT_W-1:2];
-            next_entry.bucket_2 = age_slot[SLOT_W-1:2];
-            next_entry.position = age_slot[1:0];
-            next_entry.fp       = age_fp;
-            next_held           = HELD_OFFERED;
-          end
+        // the home buckets are loaded with every offer seen, and used only once one is taken
+        HELD_EMPTY: if (load) begin
+          next_entry    = offer;
+          home_bucket_1 <= offer.bucket_1;
+          home_bucket_2 <= offer.bucket_2;
+          home_fp       <= offer.fp;
+          if ((offer_take && offer_valid) || age_take) next_held = HELD_OFFERED;
         end
 
         HELD_OFFERED: if (maint_take) begin
@@ -277,7 +295,8 @@ module maintenance
       if (register_entry.kind == MAINT_REPLACE || next_entry.kind == MAINT_REPLACE)
         next_entry.excluded = next_entry.excluded & ~written;
 
-      register_entry      <= next_entry;
+      stored              <= next_entry;
+      age_held            <= held == HELD_EMPTY && load && !(offer_take && offer_valid);
       held                <= next_held;
       empty_settled       <= held == HELD_EMPTY && next_held == HELD_EMPTY;
       insert_failed_valid <= failed_now;

@@ -69,9 +69,10 @@ module path_search
   logic [5:0]     node_next, read_address;
   logic           advance;
 
-  // the child flags decide the next read in the same cycle, so they are kept in distributed RAM,
-  // away from the slow block RAM output
+  // The child flags decide the next read, so they are kept in distributed RAM, away from the slow
+  // block RAM output, and the current record's flags are copied into a register with the record.
   logic [3:0] record_children [RECORDS];
+  logic [3:0] search_children;
 
   always_ff @(posedge clk) begin
     if (record_keep) records[record_tail] <= record_new;
@@ -84,13 +85,11 @@ module path_search
   logic [1:0]        node_position;
   logic [4*FP_W-1:0] read_fingerprints;
   logic [3:0][FP_W-1:0] read_slots;
-  logic [3:0]        read_children;
   logic [FP_W-1:0]   read_fp;
   logic [3:0][FP_W-1:0] search_slots;
   logic [FP_W-1:0]   search_fp;
 
   assign read_fingerprints = record_read.fingerprints;
-  assign read_children     = record_children[node_record];
   assign read_slots        = read_fingerprints;
   assign read_fp           = read_slots[node_position];
   assign search_slots      = search_record.fingerprints;
@@ -111,8 +110,8 @@ module path_search
   flight_t             request_flight;
 
   assign issue_exists   = node_record < record_tail;
-  assign issue_ready    = phase == SEARCH && (issue_root || (issue_exists && read_children[node_position]));
-  assign issue_skip     = phase == SEARCH && !issue_root && issue_exists && !read_children[node_position];
+  assign issue_ready    = phase == SEARCH && (issue_root || (issue_exists && search_children[node_position]));
+  assign issue_skip     = phase == SEARCH && !issue_root && issue_exists && !search_children[node_position];
   assign issue_bucket   = issue_root ? bucket_2 : search_record.bucket ^ hash_g(search_fp);
 
   always_comb begin
@@ -265,6 +264,11 @@ module path_search
       search_record <= record_new;
     else if (advance)
       search_record <= fresh_after_node ? fresh_record : record_read;
+
+    if (record_write && (advance ? tail_after_node : tail_at_node))
+      search_children <= children;
+    else if (advance)
+      search_children <= record_children[node_plus_1];
   end
 
   // path walk, one record per move from the free end back to a root

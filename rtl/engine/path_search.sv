@@ -260,15 +260,13 @@ module path_search
     fresh_tail   <= record_tail;
     fresh_record <= record_new;
 
-    if (record_write && (advance ? tail_after_node : tail_at_node))
-      search_record <= record_new;
-    else if (advance)
-      search_record <= fresh_after_node ? fresh_record : record_read;
-
-    if (record_write && (advance ? tail_after_node : tail_at_node))
+    if (record_write && (advance ? tail_after_node : tail_at_node)) begin
+      search_record   <= record_new;
       search_children <= children;
-    else if (advance)
+    end else if (advance) begin
+      search_record   <= fresh_after_node ? fresh_record : record_read;
       search_children <= record_children[node_plus_1];
+    end
   end
 
   // path walk, one record per move from the free end back to a root

@@ -292,7 +292,9 @@ module maintenance
         default: next_held = HELD_EMPTY;
       endcase
 
-      if (register_entry.kind == MAINT_REPLACE || next_entry.kind == MAINT_REPLACE)
+      // Outside a load only a held replace stays a replace, so next_entry's kind, which follows every
+      // result above, is needed only for the offer.
+      if (register_entry.kind == MAINT_REPLACE || (held == HELD_EMPTY && load && offer.kind == MAINT_REPLACE))
         next_entry.excluded = next_entry.excluded & ~written;
 
       stored              <= next_entry;

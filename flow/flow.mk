@@ -165,12 +165,12 @@ floorplan-check-negative: $(FLOORPLAN)/placed.json
 
 # the flow engine alone, a third above its 75 MHz clock
 OOC := $(BUILD)/ooc
-$(OOC)/flow_engine.json: $(RTL_SRCS) flow/flow.mk
+$(OOC)/engine.json: $(RTL_SRCS) flow/flow.mk
 	@mkdir -p $(OOC)
-	TMPDIR=/tmp yosys -l $(OOC)/synth.log -p "$(YOSYS_READ) --top flow_engine; $(ABC9_NO_VERIFY); \
-	  synth_ecp5 -top flow_engine -nowidelut -json $@; tee -q -o $(OOC)/stat.txt stat" > /dev/null
+	TMPDIR=/tmp yosys -l $(OOC)/synth.log -p "$(YOSYS_READ) --top $(ENGINE_TOP); $(ABC9_NO_VERIFY); \
+	  synth_ecp5 -top $(ENGINE_TOP) -nowidelut -json $@; tee -q -o $(OOC)/stat.txt stat" > /dev/null
 
-$(OOC)/seed%/report.json: $(OOC)/flow_engine.json
+$(OOC)/seed%/report.json: $(OOC)/engine.json
 	@mkdir -p $(dir $@)
 	nextpnr-ecp5 $(DEVICE) --out-of-context --freq 100 --json $< --placer static --seed $* \
 	  --report $@ -l $(dir $@)nextpnr.log > /dev/null 2>&1 || true

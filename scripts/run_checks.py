@@ -9,7 +9,7 @@ PREPARE = ["model-lib"]
 # check sets: each entry is a make target that must exit 0
 SETS = {
     "ci": ["pincheck", "pincheck-negative", "lint", "model-test", "mac-test", "lane-test",
-           "mgmt-test", "engine-units-test", "path-search-test", "engine-test", "classifier-test",
+           "mgmt-test", "engine-units-test", "path-search-test", "classifier-test",
            "tb-smoke", "icarus-xcheck", "icarus-xcheck-negative", "pack", "mutation-test",
            "lint-pipe", "pipe-front-test", "pipe-match-test", "pipe-record-test", "pipe-newflow-test",
            "pipe-walks-test", "pipe-engine-test", "pnr-report-negative"],

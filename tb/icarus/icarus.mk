@@ -3,7 +3,7 @@ ICARUS_TB    := tb/icarus/tb_chip_xcheck.sv
 ICARUS_RTL   ?= $(RTL_PKGS) $(RTL_UNITS) $(RTL_CHIP)
 ICARUS_FLAGS := -g2012 -Wimplicit -s tb_chip_xcheck -Irtl/pkg -Iflow
 
-# make icarus-xcheck ENGINE=pipelined runs the chip with flow_engine_pipe in place of flow_engine
+# ENGINE=onecycle runs the chip with flow_engine in place of flow_engine_pipe
 ifeq ($(ENGINE),pipelined)
 ICARUS_BUILD := $(BUILD)/icarus_pipelined
 ICARUS_RTL   += $(RTL_PIPE)

@@ -69,7 +69,7 @@ module maintenance
 
   held_t              held;
   maintenance_entry_t register_entry, stored;
-  logic               age_held;
+  logic               age_held, age_entry;
   logic [SLOT_W-1:0]  age_held_slot;
   logic [FP_W-1:0]    age_held_fp;
   logic               empty_settled;
@@ -85,8 +85,10 @@ module maintenance
   assign age_take   = load && !(offer_valid && !epoch_walking) && age_valid;
 
   // The entry is kept as the offer register and an age check apart. Both are loaded in every load
-  // cycle, and only held and age_held depend on which one is taken, so that offer_valid and
-  // epoch_walking do not reach the enables of the whole entry.
+  // cycle, and only held, age_held and age_entry depend on which one is taken, so that offer_valid
+  // and epoch_walking do not reach the enables of the whole entry. age_held lasts one cycle, after
+  // which the age check's fields are in stored. The fields that no result changes are written only
+  // by a load and read as zero for a whole age check (age_entry).
   always_comb begin
     register_entry = stored;
     if (age_held) begin
@@ -96,6 +98,12 @@ module maintenance
       register_entry.bucket_2 = age_held_slot[SLOT_W-1:2];
       register_entry.position = age_held_slot[1:0];
       register_entry.fp       = age_held_fp;
+    end
+    if (age_entry) begin
+      register_entry.pending    = '0;
+      register_entry.generation = '0;
+      register_entry.key        = '0;
+      register_entry.state      = '0;
     end
   end
 
@@ -174,6 +182,7 @@ module maintenance
       held                <= HELD_EMPTY;
       stored              <= '0;
       age_held            <= 1'b0;
+      age_entry           <= 1'b0;
       empty_settled       <= 1'b0;
       move_step           <= '0;
       move_depth          <= '0;
@@ -188,6 +197,7 @@ module maintenance
       held                <= HELD_EMPTY;
       stored              <= '0;
       age_held            <= 1'b0;
+      age_entry           <= 1'b0;
       empty_settled       <= 1'b0;
       search_start        <= 1'b0;
       insert_failed_valid <= 1'b0;
@@ -297,8 +307,16 @@ module maintenance
       if (register_entry.kind == MAINT_REPLACE || (held == HELD_EMPTY && load && offer.kind == MAINT_REPLACE))
         next_entry.excluded = next_entry.excluded & ~written;
 
+      if (!(held == HELD_EMPTY && load)) begin
+        next_entry.pending    = stored.pending;
+        next_entry.generation = stored.generation;
+        next_entry.key        = stored.key;
+        next_entry.state      = stored.state;
+      end
+
       stored              <= next_entry;
       age_held            <= held == HELD_EMPTY && load && !(offer_take && offer_valid);
+      if (held == HELD_EMPTY && load) age_entry <= !(offer_take && offer_valid);
       held                <= next_held;
       empty_settled       <= held == HELD_EMPTY && next_held == HELD_EMPTY;
       insert_failed_valid <= failed_now;

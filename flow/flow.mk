@@ -11,7 +11,7 @@ YOSYS_READ = read_slang $(SLANG_DEFINES) --empty-blackboxes $(CELLS_BB) flow/ecp
 # check ran for over 30 minutes after a 14-minute mapping, so it is left out.
 ABC9_NO_VERIFY = scratchpad -set abc9.verify false
 
-.PHONY: lint lint-verilator lint-slang synth pack full ooc-engine ooc-unit io-reg-check-negative \
+.PHONY: lint lint-verilator lint-slang synth pack full ooc-engine ooc-unit io-reg-check-negative congestion-map \
         cdc-check-negative reset-data-check reset-data-check-negative floorplan-place floorplan-check-negative
 
 lint: lint-verilator lint-slang
@@ -183,3 +183,14 @@ ooc-engine: $(OOC)/seed1/report.json $(OOC)/seed2/report.json
 UNIT ?= sram_ctrl
 ooc-unit:
 	bash flow/ooc_unit.sh $(UNIT) $(BUILD)/ooc-unit/$(UNIT)
+
+# Placement of one seed without routing, and the wire demand of every tile estimated from it (RUDY).
+# nextpnr keeps its settings, the router among them, in the netlist it writes, so a placed netlist is
+# routed with the router that placed it unless that setting is changed in the file.
+$(PNR)/placed%/placed.json: $(SYN)/ngauruhoe.json $(LPF)
+	@mkdir -p $(dir $@)
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $* --no-route --write $@ \
+	  -l $(dir $@)nextpnr.log > /dev/null 2>&1 || { tail -5 $(dir $@)nextpnr.log; exit 1; }
+
+congestion-map: $(PNR)/placed$(firstword $(PNR_SEEDS))/placed.json
+	python3 scripts/congestion_map.py $< --png $(PNR)/demand.png

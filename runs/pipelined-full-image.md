@@ -88,3 +88,50 @@ in-flight search per candidate). The next run should write the placement
 (--write after placement) so that the congested region can be drawn. The
 core_clk estimate of about 50 MHz fits an engine that reaches about 80 MHz
 alone, since the image takes back about a third.
+
+## Third attempt, placement and wire demand
+
+`make ENGINE=pipelined BUILD=build/pipelined synth` on main ecf2cf1 (the RTL of the
+one-cycle image d30c53f, with the pipelined engine in its place) gave 54,960 LUT4,
+4,332 CCU2C, 1,476 DPR16X4, 42,220 FF and 171 EBR (69,528 LUT equivalents). Seeds 1
+and 2 were placed with the static placer without routing and then routed from the
+placed netlist, seed 1 with router1 and seed 2 with router2.
+
+| | Seed 1 | Seed 2 |
+|---|---|---|
+| TRELLIS_COMB | 76,219 of 83,640 (91 %) | same |
+| core_clk after placement | 54.99 MHz | 51.07 MHz |
+| sram_clk_int after placement | 125.88 MHz | |
+| lowest receive clock after placement | 119.57 MHz (rgmii_rxc[3]) | |
+| routing | router1, 173,432 of 335,172 arcs left after 17.5 min, stopped | router2, overused wires 113,809, 74,220, 54,068, 43,689 in the first four iterations, 36,427 at the seventh, then rising to 44,550 at the twelfth (33 min), stopped |
+
+The wire demand of the placement (scripts/congestion_map.py, a RUDY estimate) and
+router2's congestion map agree. The overused wires lie in the engine's region, from
+about X 54 to 84 and Y 12 to 54, and router2 charges them to these units:
+
+```
+engine.match                            12222
+engine.new_flow                          8637
+engine.front                             5632
+engine.hash                              4145
+lane[4].core                             3769
+engine.places                            2576
+engine.record                            2346
+```
+
+By the placement, the new-flow unit and the match loop have the longest wiring of any
+unit (half-perimeter sums of 109,228 and 105,683 tiles against 26,478 to 36,234 for a
+lane core). They hold 18,746 and 17,452 placed cells, and the new-flow unit lies at the
+bottom centre (Y 50 to 90), away from the match loop at the top left (X 8 to 64, Y 5
+to 37), with the event queue and the attachment reads between them. The hottest
+windows of the demand map run along the upper filter EBR row (Y 18 to 29, X 48 to
+89), where the front, the match loop, the record path and the export FIFO meet.
+
+Neither router can resolve demand concentrated in one region by more iterations, and
+the choice of router does not change it. The two largest units must shrink, chiefly
+by moving fields that are read at one index out of flip-flops as the design requires,
+before the image can route. nextpnr keeps its settings, the router among them, in
+the netlist it writes, so the first router2 run from the placed netlist ran router1
+until that setting was changed in the file.
+
+`make congestion-map` repeats the placement of the first seed and the map.

@@ -1116,9 +1116,16 @@ odd cycles and by context_read_entry in even ones. A maintenance operation
 carries its buckets, fingerprint and key in the op, and its kind is
 pipe_op_kind_t PO_INSERT plus maintenance_kind_t.
 
-The pick (F0) is 7 LUT levels deep, into winner_end, and the select (F1) 5.
-The worst path of the unit alone is 7 levels, from the g+5 stage into the port
-A read address. The unit testbench (make pipe-front-test, tb/unit/pipe_front)
+The port A select terms op_read_1, op_read_2 and hashed_5 are decoded from
+carry_op[2] and registered a cycle ahead, so the address of the 48 filter
+blocks comes from registers through the select alone, and the search and sweep
+grants through two levels. The round robin, the epoch pick and the next mask
+are formed from prefix ORs, in which each source looks at the sources below it
+directly, and the mask is enabled by a registered copy of the grant
+(winner_any). The pick (F0) is 7 LUT levels deep, into winner_end, and the
+select (F1) 5. The port A address is 5 levels deep, from op_read_1 through
+the sweep grant and the select (logic_levels.py on the unit alone, commit
+1319191). The unit testbench (make pipe-front-test, tb/unit/pipe_front)
 checks the grant rule with both heads, the round robin against a model of the
 mask, the F1 takes, the hash, the context RAMs, port A with the path search
 and age sweep, and the op and both images at M1 against a model of the
@@ -2449,6 +2456,18 @@ maint_result, and a locked operation keeps its key, state and in-flight
 entries until maint_commit. The insert's own buckets and fingerprint are kept
 beside the register while it carries the moves of a path.
 
+The register is kept in two parts, so that offer_valid and epoch_walking do
+not reach the enables of the whole entry. While the register is empty, every
+cycle in which an entry may be taken loads the offer into the entry, the age
+slot and fingerprint beside it, and the offer's buckets and fingerprint as the
+insert's own. Only the state, age_held and age_entry depend on which one is
+taken. age_held makes the age check the register's content for one cycle,
+after which its fields are in the entry. The key, state, pending and
+generation, which no result changes, are written only by a load and read as
+zero for a whole age check (age_entry). maint_entry is therefore defined only
+while maint_valid is asserted, and search_i1 and search_i2 only while a
+search runs.
+
 =====================  ======================  ===================================================
 Register               Result                  Next
 =====================  ======================  ===================================================
@@ -3417,6 +3436,19 @@ a7da9d6  76.81   79.18   32,959  20,417  88     10      front's op carry into th
 d0ab234  80.10   70.45   31,481  20,178  88     11      front's next_op into the match loop's
                                                         ctx_answered, match loop M2 op into
                                                         port_b_valid
+ecf2cf1  71.14   77.50   28,607  20,377  88     10      new-flow event_valid through the offer
+                                                        into the maintenance register, front's
+                                                        op carry into the port A address
+dbd40e5  75.74   82.79   28,664  20,453  88     11      walks' epoch_walking and the new-flow
+                                                        offer into the enables of the
+                                                        maintenance register (both seeds)
+65a9b30  76.59   71.66   28,798  20,483  88     11      match loop M1 from the front's match_op,
+                                                        new-flow last_valid through create into
+                                                        its free entry pick
+350940d  74.49   76.28   28,887  20,484  88     11      record path's context_status_entry
+                                                        through the match loop's holder read
+                                                        into rw_end_good, walks and new-flow
+                                                        offer into the maintenance state
 =======  ======  ======  ======  ======  =====  ======  ==========================================
 
 Fmax is in MHz. FF leaves out the wrapper's port registers, and Levels is
@@ -3430,6 +3462,18 @@ rst_open. The
 structural depth of an unchanged unit moves by one level between two
 syntheses of the engine, because ABC maps the whole netlist at once, so a
 single run shows which paths are long, not a level gained or lost.
+
+ecf2cf1 is main before the second round of changes in the front, the path
+search and maintenance, dbd40e5 has the port A select and the path search
+return, 65a9b30 adds the maintenance entry and the copy of the child flags,
+and 350940d is the branch merged with main at 5b6f63f, with the entry's
+fixed fields written only by a load. On ecf2cf1 1,591 endpoints lie above
+eight levels, 1,063 of them with their first or last flip-flop in
+engine_front, filter_array, path_search, maintenance, sram_queues or
+record_path. On 350940d 933 lie above eight levels and 314 of them in those
+units. Logic cells after packing went from 33,095 to 33,375 TRELLIS_COMB
+(0.8 %), the prefix ORs of the front, the copies in path_search and the age
+check kept apart in maintenance.
 
 The changes in the units outside the match loop and the new-flow unit are:
 
@@ -3454,6 +3498,19 @@ the next source and the
 close
 takeover clear into the   10      Rows registered without the clear, used under rw_valid. The
 record path rows                  path came with the R2 rows and showed in 8ac2fda.
+front's op carry into     9, 10   op_read_1, op_read_2 and hashed_5 registered a cycle ahead from
+the port A address and            carry_op[2], so the address and the search and sweep grants come
+path_search's request             from registers through the select (see `Front as built`_).
+filter result into the    10      The parent check is made when the read is granted and kept in
+path search's child               the flight queue, the record RAMs are written on a hit too, and
+mask and RAM address              the hit enters only the last choice of the read address.
+child mask RAM into the   11      The current record's child flags are copied into a register
+path search's next read           with the record.
+walks and new-flow offer  10      The entry is kept as the offer and the age check apart, both
+into the enables of the           loaded in every load cycle, and only held and age_held follow
+maintenance register              the take (see `Maintenance`_).
+front's winner into its   10      Prefix ORs for the picks and the next mask, and the mask enabled
+round robin mask                  by a registered copy of the grant.
 ========================  ======  ================================================================
 
 A registered empty flag per bucket position in filter_array, read by
@@ -3483,17 +3540,44 @@ where 700 LUT4 were estimated. The CCU2C and many of the LUT4 are the eight
 16-bit and eight 8-bit counts with their deltas and flags, which are
 function, and neither unit was cut further.
 
+The units of the second round, alone at a 105 MHz target (make ooc-<unit>
+UNIT_FREQ=105) on commit 1319191, before the entry's fixed fields were
+written only by a load:
+
+================  ======  ======  =====  =====  =======  =====  ======
+Unit              Seed 1  Seed 2  LUT4   CCU2C  DPR16X4  FF     Levels
+================  ======  ======  =====  =====  =======  =====  ======
+engine_front      117.58  114.34  1,682  6      4        1,445  7
+path_search       112.57  110.68  684    19     3        578    8
+maintenance       162.39  164.69  1,070  0      0        311    5
+filter_array      129.79  122.50  188    7      0        110    5
+sram_queues       128.82  130.77  999    41     50       930    7
+record_path       160.49  143.84  871    23     9        850    5
+================  ======  ======  =====  =====  =======  =====  ======
+
+maintenance alone grows from 581 LUT4 (ecf2cf1 synthesized with the same
+flow and wrapper, not placed) to 1,070, because maint_entry is formed from
+its two parts through a gate on every bit and the wrapper registers each
+bit. In the engine most of these gates merge into the front's and-or select.
+path_search falls from 124.32 and 125.75 MHz to 112.57 and 110.68. Its worst
+path is still the walk's step along a parent pointer, from the block RAM
+output into its own read address, 5.88 ns of it the RAM's clock to output.
+
 The paths that remain above eight levels start or end in units that are
 timed by their own work:
 
 ==================================  =============================================================
 Path                                Proposed fix
 ==================================  =============================================================
-front's op carry and grant into     engine_front registers op_read_1, op_read_2, hashed_5 and the
-the port A address of the 48        search and sweep grants one cycle ahead from carry_op[2] and
-filter blocks and into              carry_op[3], which leaves a 4:1 mux on registered selects in
-path_search's request               front of the blocks, and drives the address from two register
-                                    copies for the two halves of the filter.
+front's search and sweep grant      the grants decided a cycle ahead from the requests then, which
+into path_search's request and      would change the grant rule at the ports of engine_front and
+node registers (10 levels from the  path_search. A grant whose request has gone would be a lost
+sweep's request)                    port A cycle.
+path_search's results into the      maintenance takes search_done, search_found and the moves a
+maintenance register (11 levels)    cycle after the done pulse, from registers.
+front's match_op into M1 (10        the match loop's own work. M1's compares start at the front's
+levels, worst path of seed 1 on     output register, and a copy of match_op per candidate group
+65a9b30)                            would shorten the routing.
 link_rx's end heads into the        engine_front's and link_rx's own work since the second lane
 front's pick and verdict_places     head (end_ready and the end select).
 match loop M2 into its own table    the match loop's own work (M2 at the limit, as the estimates

@@ -68,11 +68,11 @@ done comes depth + 2 cycles after the bucket with the free slot returns, one cyc
 
 ## Structure
 
-Every full bucket read at depth 0 to 2 is written to one record: its bucket (14 bits), its four fingerprints (48), a mask of the children to visit (4), and the node that read it (record 4 bits, position 2). A node is a record and a position. Records 0 and 1 hold i1 and i2, records 2 to 9 come from the eight depth-1 nodes and hold the depth-2 nodes, and records 10 to 41 hold the depth-3 nodes. The record index therefore gives the depth of its nodes. The 42 records, without their child masks (68 bits), sit in two block RAMs with one write port and one registered read port. The child masks (42 × 4) sit in distributed RAM with an asynchronous read, because they decide the next read in the same cycle.
+Every full bucket read at depth 0 to 2 is written to one record: its bucket (14 bits), its four fingerprints (48), a mask of the children to visit (4), and the node that read it (record 4 bits, position 2). A node is a record and a position. Records 0 and 1 hold i1 and i2, records 2 to 9 come from the eight depth-1 nodes and hold the depth-2 nodes, and records 10 to 41 hold the depth-3 nodes. The record index therefore gives the depth of its nodes. The 42 records, without their child masks (68 bits), sit in two block RAMs with one write port and one registered read port. The child masks (42 × 4) sit in distributed RAM with an asynchronous read, and the mask of the current record is copied into a register together with the record, so the next read is decided from flip-flops.
 
 A node pointer runs through the records in order, skips masked children and places b ^ g(f) of each node in the request register. After a hit the same pointer follows the parent fields back from the node found, one record and one move per cycle, so the store needs a single read port.
 
-The walk reads the block RAM at the record the pointer moves to, and uses its output in the next cycle. The search works from a register copy of the current record instead, because the block RAM output is too slow to feed the request register. While the search runs, the RAM reads the record after the current one in every cycle, and the copy is loaded from that output when the pointer steps. The pointer steps at most once in four cycles, so the output always belongs to the record it steps to. A record written in the cycle of a step, or in the cycle before one, is taken from the write instead. In a cycle that writes the record being read ahead, the RAM reads another address, so a read never meets a write. A four-entry queue holds the node of each granted read until its data returns.
+The walk reads the block RAM at the record the pointer moves to, and uses its output in the next cycle. The search works from a register copy of the current record instead, because the block RAM output is too slow to feed the request register. While the search runs, the RAM reads the record after the current one in every cycle, and the copy is loaded from that output when the pointer steps. The pointer steps at most once in four cycles, so the output always belongs to the record it steps to. A record written in the cycle of a step, or in the cycle before one, is taken from the write instead. In a cycle that writes the record being read ahead, the RAM reads another address, so a read never meets a write. A four-entry queue holds the node of each granted read until its data returns, together with whether the bucket read is its parent's bucket. That compare is made from the request register when the read is granted, so the returned bucket only selects the node. Both RAMs are written on a hit as well, so the hit enters only the last choice of the next read address. That record lies at the tail, which the hit does not advance, and is never read.
 
 The module contains two EBR and no multiplier.
 
@@ -164,6 +164,8 @@ The coverage check failed under four of these faults as well. The count-returns 
 | MULT18X18D | 0 |
 
 The worst path is the walk's step along a parent pointer, from the block RAM output through the parent field to the RAM's read address (9.2 ns on seed 1, of which 4.85 ns is the RAM's clock to output).
+
+The figures above predate the parent check at the grant and the copied child flags. On commit 1319191, `make ooc-path_search UNIT_FREQ=105` (seeds 1 and 2, in the engine's wrapper) gives 112.57 and 110.68 MHz with 684 LUT4, 578 flip-flops and 3 TRELLIS_DPR16X4, and the worst path is the same walk step.
 
 ## Not checked
 

@@ -3558,7 +3558,9 @@ record_path       160.49  143.84  871    23     9        850    5
 maintenance alone grows from 581 LUT4 (ecf2cf1 synthesized with the same
 flow and wrapper, not placed) to 1,070, because maint_entry is formed from
 its two parts through a gate on every bit and the wrapper registers each
-bit. In the engine most of these gates merge into the front's and-or select.
+bit. Writing the key, state, pending and generation only by a load (commit
+e14eefd) did not reduce it: maintenance then reaches 169.18 and 163.08 MHz
+with 1,135 LUT4 and 312 FF, 5 levels deep.
 path_search falls from 124.32 and 125.75 MHz to 112.57 and 110.68. Its worst
 path is still the walk's step along a parent pointer, from the block RAM
 output into its own read address, 5.88 ns of it the RAM's clock to output.

@@ -86,7 +86,7 @@ LUTs placed across the die (routing hops of 3.75, 1.69 and 2.95 ns).
 Alone at a 105 MHz target on 1319191, engine_front reaches 117.58 and 114.34
 MHz, path_search 112.57 and 110.68, maintenance 162.39 and 164.69,
 filter_array 129.79 and 122.50, sram_queues 128.82 and 130.77 and record_path
-160.49 and 143.84.
+160.49 and 143.84. maintenance on e14eefd reaches 169.18 and 163.08 MHz.
 
 ## Tests
 
@@ -101,10 +101,11 @@ pipe-walks-plant 21 with one equivalent. On 4fa549e engine-units-plant caught
 and the two listed misses, and make tb-smoke ENGINE=pipelined passed 56 of 56
 cases with its planted faults caught.
 
-On 350940d lint-pipe and pipe-walks-test passed, and pipe-engine-test again
-ran 53 cases with no failing check and the two listed misses, cadence-spare
-and tenth-spare-shared. Both runs report move-held as listed but not failing,
-a stale entry of the known failures.
+On 350940d lint-pipe and pipe-walks-test passed, pipe-engine-test again ran
+53 cases with no failing check and the two listed misses, cadence-spare and
+tenth-spare-shared, and make tb-smoke ENGINE=pipelined passed 56 of 56 with
+its four planted faults caught. Both runs of pipe-engine-test report
+move-held as listed but not failing, a stale entry of the known failures.
 
 ## Not met or not checked
 
@@ -115,8 +116,10 @@ registers (139 endpoints at 10 levels), link_rx's end heads through the
 front's pick (17 at 11), the front's match_op into M1 (25 at 10 and 11) and
 maintenance's own state logic (17 at 10). The first would need grants decided
 a cycle ahead, which changes the grant rule at the ports, so it was not made.
-Logic cells grew by 280 (0.8 %), against the aim of no growth. The units
-alone were timed on 1319191, before e14eefd, which changed maintenance
-again. The full image was not placed. The unit of a group of long paths is
+Logic cells grew by 280 (0.8 %), against the aim of no growth. e14eefd was
+meant to take the gates in front of maintenance's fixed fields away, but
+maintenance alone went from 1,070 to 1,135 LUT4 with it and the engine from
+33,286 to 33,375 TRELLIS_COMB, so it gained nothing that these runs can
+show. The other units alone were timed on 1319191. The full image was not placed. The unit of a group of long paths is
 taken from the source line of its first and last flip-flop, which Yosys
 keeps for one of two merged flip-flops only.

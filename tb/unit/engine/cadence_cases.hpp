@@ -343,3 +343,91 @@ void case_place_order(uint64_t seed)
     checks.check(in_order, name, "lane 0 got %zu verdicts, the first for tag %d, sent tags %d then %d", order.size(),
                  order.empty() ? -1 : order[0], first.tag, second.tag);
 }
+
+// A first frame of a new flow shares bucket_1 and fp with established flows, so its lookup meets
+// their records as false positives. The lane's next frame is of the flow at position 0, and three
+// frames of other established flows follow at 64-byte line rate. Every established frame's verdict
+// must come within LATENCY_LIMIT (126 cycles) of its lookup, which the lane sends before the last byte.
+void case_collide_lane(uint64_t seed)
+{
+    const char* name = "collide-lane";
+    constexpr long long latency_limit = 126;
+    int classify = 140;
+    for (int placed = 1; placed <= 3; placed++)
+        for (uint64_t gap = 50; gap <= 60; gap += 10) {
+            Bench b(seed);
+            fixed_latencies(b, classify);
+            b.reset();
+            b.wait_ready(CLEAR_CYCLES + 100);
+            ngh::FlowHash hash(b.config.hash_seed);
+            KeySolver solver(hash);
+            std::set<uint32_t> buckets;
+            Lanes lanes{b};
+            ngh::FlowState established;
+            established.permit = true;
+            established.tcp_state = ngh::ST_EST;
+
+            uint32_t bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+            buckets.insert(bucket);
+            uint16_t fp = uint16_t(b.between(1, 4095));
+            ngh::FlowKey known;
+            for (int position = 0; position < placed; position++) {
+                ngh::FlowRecord record;
+                record.key = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+                record.state = established;
+                if (position == 0)
+                    known = record.key;
+                uint32_t slot = ngh::slot_index(bucket, uint32_t(position));
+                b.sram.memory[slot] = record.to_words();
+                b.shadow[slot] = fp;
+                b.set_filter_fp(slot, fp);
+            }
+            ngh::FlowKey fresh = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+            std::vector<ngh::FlowKey> others;
+            for (int k = 0; k < 3; k++)
+                others.push_back(place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0).key);
+
+            std::map<int, std::pair<uint64_t, int>> seen;   // tag: cycle, code
+            b.after_edge = [&] {
+                if (b.verdict_valid[0])
+                    seen[b.verdict[0] >> 5] = {b.cycle, b.verdict[0] & 7};
+            };
+            std::vector<std::pair<Message, uint64_t>> sent;
+            uint64_t older_sent = b.cycle;
+            Message older = lanes.lookup(0, fresh, ngh::TCP_SYN);
+            b.run(10);
+            lanes.end(0, older, true);
+            b.run(gap - 10);
+            sent.push_back({lanes.lookup(0, known, ngh::TCP_ACK), b.cycle});
+            b.run(10);
+            lanes.end(0, sent.back().first, true);
+            b.run(40);
+            for (const ngh::FlowKey& other : others) {
+                sent.push_back({lanes.lookup(0, other, ngh::TCP_ACK), b.cycle});
+                b.run(10);
+                lanes.end(0, sent.back().first, true);
+                b.run(40);
+            }
+            b.run(uint64_t(2000 + classify));
+
+            auto wait = [&](const Message& message, uint64_t from) {
+                auto found = seen.find(message.tag);
+                return found == seen.end() ? -1ll : (long long)(found->second.first - from);
+            };
+            auto code = [&](const Message& message) {
+                auto found = seen.find(message.tag);
+                return found == seen.end() ? -1 : found->second.second;
+            };
+            bool quick = code(older) == ngh::V_FWD_NEW;
+            std::string text;
+            for (auto& [message, from] : sent) {
+                long long cycles = wait(message, from);
+                quick = quick && code(message) == ngh::V_FWD_HIT && cycles >= 0 && cycles <= latency_limit;
+                text += " " + std::to_string(code(message)) + " after " + std::to_string(cycles);
+            }
+            std::printf("%s: %d placed, gap %llu, older %d after %lld, established:%s\n", name, placed,
+                        (unsigned long long)gap, code(older), wait(older, older_sent), text.c_str());
+            checks.check(quick, name, "%d placed, gap %llu, older %d after %lld, established:%s", placed,
+                         (unsigned long long)gap, code(older), wait(older, older_sent), text.c_str());
+        }
+}

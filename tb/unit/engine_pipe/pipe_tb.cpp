@@ -2076,6 +2076,76 @@ void case_miss_holds_hit(uint64_t seed)
     s.end("miss-holds-hit");
 }
 
+// A first frame of a new flow shares bucket_1 and fp with established flows, so its lookup meets
+// their records as false positives. The lane's next frame is of the flow at position 0, and three
+// frames of other established flows follow at 64-byte line rate. Every established frame's verdict
+// must come within LATENCY_LIMIT (126 cycles) of its lookup, which the lane sends before the last byte.
+void case_collide_holds_lane(uint64_t seed)
+{
+    constexpr long long latency_limit = 126;
+    Setup s(seed);
+    s.b.classifier.latency_min = s.b.classifier.latency_max = 140;
+    if (!s.begin())
+        return;
+    ngh::FlowHash hash(s.b.config.hash_seed);
+    uint64_t false_positives = 0;
+    auto after = s.b.after_edge;
+    s.b.after_edge = [&] {
+        after();
+        false_positives += s.b.events() >> EVENT_FALSE_POSITIVE & 1;
+    };
+
+    for (int latency : {30, 46})
+        for (int placed = 1; placed <= 2; placed++)
+            for (uint64_t gap = 50; gap <= 60; gap += 10) {
+                s.b.sram.latency_min = s.b.sram.latency_max = latency;
+                std::vector<ngh::PackedKey> group =
+                    colliding_keys(hash, s.b.random, 0, ngh::PROTO_TCP, size_t(placed + 1));
+                ngh::FlowKey known = ngh::FlowKey::unpack(group[0]);
+                ngh::FlowKey fresh = ngh::FlowKey::unpack(group[size_t(placed)]);
+                for (int k = 0; k < placed; k++)
+                    s.place(established(ngh::FlowKey::unpack(group[size_t(k)])));
+                std::vector<ngh::FlowKey> others;
+                for (int k = 0; k < 3; k++) {
+                    others.push_back(tcp_flow(s.b));
+                    s.place(established(others.back()));
+                }
+                false_positives = 0;
+
+                uint64_t older_sent = s.b.cycle;
+                Message older = s.run.lookup(0, fresh, ngh::TCP_SYN, 10);
+                s.run.end(0, older, true, gap - 10);
+                std::vector<std::pair<Message, uint64_t>> sent;
+                sent.push_back({s.run.lookup(0, known, ngh::TCP_ACK, 10), s.b.cycle - 10});
+                s.run.end(0, sent.back().first, true, 40);
+                for (const ngh::FlowKey& other : others) {
+                    sent.push_back({s.run.lookup(0, other, ngh::TCP_ACK, 10), s.b.cycle - 10});
+                    s.run.end(0, sent.back().first, true, 40);
+                }
+                s.b.run(3000);
+
+                auto wait = [&](const Message& message, uint64_t from) {
+                    auto found = s.run.verdict_cycle.find({0, message.tag});
+                    return found == s.run.verdict_cycle.end() ? -1ll : (long long)(found->second - from);
+                };
+                bool quick = s.run.code(0, older) == ngh::V_FWD_NEW;
+                std::string text;
+                for (auto& [message, from] : sent) {
+                    long long cycles = wait(message, from);
+                    quick = quick && s.run.code(0, message) == ngh::V_FWD_HIT && cycles >= 0 && cycles <= latency_limit;
+                    text += std::string(" ") + verdict_text(s.run.code(0, message)) + " after " + std::to_string(cycles);
+                }
+                std::printf("collide-holds-lane: SRAM latency %d, %d placed, gap %llu, %llu false positives, older %s "
+                            "after %lld, established:%s\n", latency, placed, (unsigned long long)gap,
+                            (unsigned long long)false_positives, verdict_text(s.run.code(0, older)),
+                            wait(older, older_sent), text.c_str());
+                checks.check(quick, "collide-holds-lane", "SRAM latency %d, %d placed, gap %llu, older %s after %lld, "
+                             "established:%s", latency, placed, (unsigned long long)gap,
+                             verdict_text(s.run.code(0, older)), wait(older, older_sent), text.c_str());
+            }
+    s.end("collide-holds-lane");
+}
+
 // both buckets of a new flow and every bucket up to three moves away are full: the search reads the
 // 170 buckets, the insert fails, the waiting frames take the classifier's verdict and nothing is written
 void case_no_path(uint64_t seed)
@@ -2754,6 +2824,7 @@ int main(int argc, char** argv)
         {"hold-newer", [&] { case_hold_newer(seed + 49); }},
         {"miss-holds-hit", [&] { case_miss_holds_hit(seed + 50); }},
         {"rst-blocks-lane", [&] { case_rst_blocks_lane(seed + 51); }},
+        {"collide-holds-lane", [&] { case_collide_holds_lane(seed + 52); }},
         {"insert-no-path", [&] { case_no_path(seed + 24); }},
         {"new-flow-flood", [&] { case_flood(seed + 27); }},
         {"partial-walk", [&] { case_partial_walk(seed + 18); }},

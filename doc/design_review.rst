@@ -473,9 +473,21 @@ Rows 55 and 56 came from the top-level testbench run on the pipelined engine.
    * - 69
      - With two undecided lookups, a lane's newer lookup of a lone flow is delivered before its older lookup behind three false positives, against the specification's rule that a lane's verdicts are delivered in arrival order. The lane takes verdicts by tag, and both engines hold a newer verdict back only behind an older lookup of the same bucket_1 and fingerprint.
      - minor
-     - Not decided: either the specification allows per-flow order or the verdict places deliver in arrival order.
-     - engine case place-order
-     - open, listed in the engine testbench's known failures
+     - The specification delivers a lane's verdicts in arrival order only among lookups of one bucket_1 and fingerprint, as both engines do. A first frame that goes round and then misses has its verdict only after classification, up to 3,360 cycles at the full pending share, so arrival order across flows would hold an established frame far past the latency limit of 150 cycles. The interface document states the order of two flows' frames on one port as free.
+     - engine case place-order, which now requires the lone flow's verdict ahead of the older lookup's
+     - fixed in the specification, place-order passes on the one-cycle engine
+   * - 70
+     - With two undecided lookups, a first frame of a new flow whose key shares bucket_1 and fingerprint with a live flow goes round on that flow's record, the lane's next frame, of the live flow, hits ahead of it and is held back behind its classification, and the two then take both verdict places, so every later frame of the lane waits: 174 to 286 cycles with a 140-cycle classifier, about 3,400 at the specification's worst classifier wait. A new flow meets such a collision about once in 1,100 at 62,259 flows, and only a frame of the colliding flow next on the same lane stalls it.
+     - moderate
+     - Not fixed. The hold-back would need the older and newer keys compared, which neither engine's verdict places have.
+     - engine cases collide-holds-lane (pipelined) and collide-lane (one-cycle)
+     - open, both listed in the engine testbenches' known failures
+   * - 71
+     - The same-pair form of the order rules (rules 33, 36 and 37 of the protocol models) is not model-checked. The message model's order run has one key, so the only place where per-pair and lane-wide order differ is never reached.
+     - moderate
+     - The message model gains keys that share a pair and keys that do not, with the narrowed rules.
+     - make model
+     - see doc/protocol_models.rst
 
 Changes reviewed after the plan
 ===============================
@@ -519,6 +531,16 @@ record of older lookups after contexts are reused, the held-back verdict of
 model rule 37, or the takeover and epoch walks over the places, by reading
 the RTL, and 16 existing top-level cases passed on the branch.
 
+Delivering a lane's verdicts in arrival order only among lookups of one
+bucket_1 and fingerprint, which both engines' verdict places did, was
+written into the specification and reviewed against the requirements by
+working cases through the verdict places and the lane. The review found no
+reordering within a flow (handovers, held-back misses, an end status against
+its lookup, a delete or insert between two frames of one flow, a shared 6-bit
+flow hash at the egress, epochs and the takeover) and found rows 70 and 71,
+the missing interface entry for frames of two flows on one port, and a
+narrower reason than the one first given, both corrected in row 69.
+
 Method
 ======
 
@@ -531,6 +553,7 @@ test or run that will show the fix works. Rows 1 to 13 come from the review of
 the plan and rows 14 to 19 from the review of the fixed plan. Later work that
 changes the architecture is reviewed the same way and adds rows, as rows 31
 to 47 and 50 to 56 do for the pipelined engine and rows 65 to 69 for two
-undecided lookups per lane in the one-cycle engine. Rows 57 to 64 are faults
+undecided lookups per lane in the one-cycle engine and rows 70 and 71 for
+the verdict order among flows. Rows 57 to 64 are faults
 of the RTL, each shown by a failing case. Rows 48 and 49 came later from the
 top-level case of new-flow floods on all eight ports.

@@ -710,8 +710,10 @@ lane-event-order   a FIN answered ahead of its lane's older ACK, which goes roun
                    offsets (passes since commit 64c18c6)
 partner-order      the same with the RST from the opener's lane, judged by which lookup passed the
                    match stage first (a listed known miss)
-place-order        a lane's verdicts come in arrival order, a newer lookup of a lone flow behind an
-                   older one on three false positives (a listed known miss)
+place-order        a newer lookup of a lone flow is delivered ahead of the lane's older lookup on
+                   three false positives, because their pairs differ
+collide-lane       a new flow sharing its pair with three live flows holds both of its lane's
+                   places through classification (a listed known miss)
 assertions         no SRAM read behind a queued write of its slot, no hold of an old epoch,
                    no slot twice in the in-flight table, at most one SRAM write queued a cycle
 =================  ==============================================================================
@@ -3717,11 +3719,13 @@ These points are still to be settled by the pipeline model or the first RTL:
   has no rule 37 and delivers every verdict of a lane in arrival order, which
   gives the same verdicts later, so the engine testbench compares codes and
   the order within a flow, not the delivery order across flows.
-- No engine case has a newer hit held back behind an older miss of the same
-  bucket_1 and fp, because a second frame of one key meets the same false
-  positives as the first. The verdict_places testbench covers that rule
-  (ahead-waits and answered, with plants flows-always-same and
-  fp-not-compared).
+- A newer hit is held back behind an older miss of the same bucket_1 and fp
+  when the two keys differ and share the pair, as engine case
+  collide-holds-lane shows. The held place and the older miss then take both
+  of the lane's places until the older frame is classified, and the lane's
+  later frames of every flow wait (a listed known miss, design review row
+  70). The verdict_places testbench covers the rule itself (ahead-waits and
+  answered, with plants flows-always-same and fp-not-compared).
 
 Testbench
 ---------

@@ -488,6 +488,16 @@ order. If both end bad, both get V_DROP_ABANDON and nothing is inserted. One
 pending entry and one PENDING_SHARE unit are used. If B is a TCP frame that is
 not a plain SYN, it does not attach and gets V_DROP_NOSTATE at once.
 
+Frames of two flows on one port
+-------------------------------
+
+Frames A and B of two different flows arrive on port n in that order. If their
+keys differ in bucket_1 or fingerprint, B's verdict is delivered as soon as it
+is decided, and when A's lookup met a false positive or a busy slot, or missed,
+B can leave port n XOR 1 before A. Their order is free. If both keys have the
+same bucket_1 and fingerprint, B's verdict is delivered after A's, as for two
+frames of one flow. Frames of one flow always leave in arrival order.
+
 Two first packets of one flow on both ports of a pair
 -----------------------------------------------------
 

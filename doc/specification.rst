@@ -346,8 +346,13 @@ The engine follows all of them. These correct faults that the models found in
 the plan:
 
 - A lane may have two undecided lookups, each holding one of the lane's two
-  verdict places, and its verdicts are delivered in arrival order. An end
-  status is granted only after its own lookup is decided. While the lane's
+  verdict places. Verdicts of lookups with the same bucket_1 and fingerprint
+  are delivered in arrival order, and a verdict of another pair is delivered
+  as soon as it is decided. A first frame that goes round and then misses has
+  its verdict only after classification, up to 3,360 cycles at the full
+  pending share, so holding an established frame of another flow behind it
+  would break the latency limit of 150 cycles. An end status is granted only
+  after its own lookup is decided. While the lane's
   older lookup is undecided, its newer lookup goes round instead of deciding
   a miss, a miss with replace or a handover, so its event follows the older
   one's. A lookup whose slot is held by a frame of its own lane goes round

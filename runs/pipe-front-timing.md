@@ -107,6 +107,13 @@ tenth-spare-shared, and make tb-smoke ENGINE=pipelined passed 56 of 56 with
 its four planted faults caught. Both runs of pipe-engine-test report
 move-held as listed but not failing, a stale entry of the known failures.
 
+On b4ebff8, merged with main at 3aa3132, which adds engine cases but no RTL,
+lint-pipe passed, pipe-engine-test ran 54 cases with no failing check and
+three listed misses (cadence-spare, tenth-spare-shared and main's new
+collide-holds-lane), and make tb-smoke ENGINE=pipelined passed 56 of 56. The
+unit testbenches and plants were not run again after the merges of 5b6f63f
+and 3aa3132, which changed none of their files.
+
 ## Not met or not checked
 
 The engine alone still misses 100 MHz, its paths through these units do not

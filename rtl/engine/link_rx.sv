@@ -167,20 +167,27 @@ module link_rx
       end
     end
 
+    // The tags are reset because verdict_places compares end_tag_next with its waiting lookups even
+    // while the queue is empty.
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
         count <= '0;
-        for (int i = 0; i < END_DEPTH; i++) end_behind[i] <= 1'b0;
+        for (int i = 0; i < END_DEPTH; i++) begin
+          end_behind[i] <= 1'b0;
+          end_tag[i]    <= '0;
+        end
       end else begin
         count <= count - COUNT_W'(end_pop) + COUNT_W'(end_keep);
-        for (int i = 0; i < END_DEPTH; i++) end_behind[i] <= behind_next[i];
+        for (int i = 0; i < END_DEPTH; i++) begin
+          end_behind[i] <= behind_next[i];
+          end_tag[i]    <= tag_next[i];
+        end
       end
     end
 
     always_ff @(posedge clk) begin
       for (int i = 0; i < END_DEPTH; i++) begin
         end_epoch[i] <= epoch_next[i];
-        end_tag[i]   <= tag_next[i];
         end_good[i]  <= good_next[i];
       end
     end

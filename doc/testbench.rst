@@ -1101,14 +1101,16 @@ registers that sample the reset (the classifier's active copy) would keep the
 unknown. The PLL lock inputs rise at 0.2 us and the board reset is released
 at 1 us.
 
-At 240 us, once the filter clear has ended, port 0 receives three 64-byte UDP
-frames of one flow, and 20 us later port 1 receives two answers of the same
-flow. A pipelined SRAM model answers reads two enabled SRAM CLK edges after
-the address and takes write data at the same distance, with the byte write
-enables sampled at the address edge. Read data arrives
-4.6 ns plus a clock-to-output of 3.0 ns after the edge, as in the Verilator
-harness, and the bus carries X from low-Z until the data is valid, so a
-capture outside the valid window shows up as unknown read data.
+At 240 us, once the filter clear has ended, the inside port of every pair
+receives three 64-byte UDP frames of one flow and then two frames of a second
+flow from the same host. The eight new flows meet in the classifier and the
+pending table. At 260 us the outside port of every pair receives two answers
+of its first flow. A pipelined SRAM model answers reads two enabled SRAM CLK
+edges after the address and takes write data at the same distance, with the
+byte write enables sampled at the address edge. Read data arrives 4.6 ns plus
+a clock-to-output of 3.0 ns after the edge, as in the Verilator harness, and
+the bus carries X from low-Z until the data is valid, so a capture outside the
+valid window shows up as unknown read data.
 
 From 0.5 us, while the reset is still held, until the end at 300 us, every
 output below is sampled once per nanosecond. A sample fails if it is X or Z.
@@ -1143,12 +1145,12 @@ output below is sampled once per nanosecond. A sample fails if it is X or Z.
    * - SPI MISO
      - while its output enable is on
 
-At the end the run also requires at least three frames out of port 1 and two
-out of port 0, so that a run whose datapath never moved cannot pass. It prints
-``xcheck: N passed, N failed`` over all samples and ends with ``$fatal`` on any
-failure. ``+run_us=N`` ends the run early and ``+progress`` prints the counts
-every 10 us. The compile uses ``-Wimplicit``, and any implicit net fails the
-build before the run.
+At the end the run also requires exactly five frames out of every outside
+port and two out of every inside port, so that a run in which a flow never
+moved, or a frame left twice, cannot pass. It prints ``xcheck: N passed, N failed`` over all samples
+and ends with ``$fatal`` on any failure. ``+run_us=N`` ends the run early and
+``+progress`` prints the counts every 10 us. The compile uses ``-Wimplicit``,
+and any implicit net fails the build before the run.
 
 The run checks unknowns at the pins only. It does not check that frames are
 forwarded correctly, internal state that never reaches a pin, a reset of one

@@ -165,19 +165,33 @@ module tb_chip_xcheck;
     frames_queued[port] = frames_queued[port] + 1;
   endtask
 
-  // one flow of pair 0, opened from the inside port and answered from the outside
+  // two flows opened from the inside port of every pair, the first answered from the outside
   localparam logic [31:0] INSIDE_HOST = 32'h0A000001;
   localparam logic [31:0] OUTSIDE_HOST = 32'hC6120001;
+  localparam int PAIRS = PORTS / 2;
+
+  int expected_out [PORTS];
 
   initial begin
     for (int port = 0; port < PORTS; port++) begin
       symbol_write[port]  = 0;
       frames_queued[port] = 0;
     end
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      expected_out[2 * pair]     = 2;
+      expected_out[2 * pair + 1] = 5;
+    end
     #FRAMES_AT;
-    for (int i = 0; i < 3; i++) queue_udp(0, INSIDE_HOST, OUTSIDE_HOST, 16'd1024, 16'd53);
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      for (int i = 0; i < 3; i++)
+        queue_udp(2 * pair, INSIDE_HOST + pair, OUTSIDE_HOST + pair, 16'd1024, 16'd53);
+      for (int i = 0; i < 2; i++)
+        queue_udp(2 * pair, INSIDE_HOST + pair, OUTSIDE_HOST + pair, 16'd1025, 16'd53);
+    end
     #20us;
-    for (int i = 0; i < 2; i++) queue_udp(1, OUTSIDE_HOST, INSIDE_HOST, 16'd53, 16'd1024);
+    for (int pair = 0; pair < PAIRS; pair++)
+      for (int i = 0; i < 2; i++)
+        queue_udp(2 * pair + 1, OUTSIDE_HOST + pair, INSIDE_HOST + pair, 16'd53, 16'd1024);
   end
 
   // pipelined NoBL SRAM, read data two enabled edges behind its address, write data likewise, byte
@@ -357,7 +371,7 @@ module tb_chip_xcheck;
         $display("xcheck: %0.0f us, %0d passed, %0d failed", $realtime / 1000.0, passed, failed);
       end
 
-  // the flow must have passed both ways, or the run did not exercise the datapath
+  // every flow must have passed, or the run did not exercise the datapath
   initial begin
     realtime run_end;
     int      run_us;
@@ -365,8 +379,10 @@ module tb_chip_xcheck;
     run_end = RUN_END;
     if ($value$plusargs("run_us=%d", run_us)) run_end = 1us * run_us;
     #run_end;
-    score(frames_out[1] >= 3, $sformatf("forwarding, %0d of 3 frames out of port 1", frames_out[1]));
-    score(frames_out[0] >= 2, $sformatf("forwarding, %0d of 2 frames out of port 0", frames_out[0]));
+    for (int port = 0; port < PORTS; port++)
+      score(frames_out[port] == expected_out[port],
+            $sformatf("forwarding, %0d frames out of port %0d, %0d expected", frames_out[port], port,
+                      expected_out[port]));
     $display("xcheck: frames out per port %0d %0d %0d %0d %0d %0d %0d %0d, sram reads %0d writes %0d",
              frames_out[0], frames_out[1], frames_out[2], frames_out[3], frames_out[4], frames_out[5],
              frames_out[6], frames_out[7], sram_reads, sram_writes);

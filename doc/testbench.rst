@@ -1159,11 +1159,11 @@ checked for its output enable. Icarus makes an ``always_comb`` block that
 selects a constant part of a vector sensitive to the whole vector, which can
 only add evaluations.
 
-The four-state run took 3 min 12 s of wall time. No output was unknown in
-10,186,046 samples from 0.5 us to 300 us. Three frames left port 1 and two
-left port 0, and the SRAM model counted 8 word reads and 7 word writes. The
-negative run reported TX_CTL of every port as unknown from the first sample
-and failed, as it must.
+On commit 15fe8ea no output was unknown in 10,200,036 samples from 0.5 us to
+300 us, with either engine. Every inside port sent two frames and every
+outside port five, and the SRAM model counted 32 word reads and 44 word
+writes. The negative run reported TX_CTL of every port as unknown from the
+first sample and failed, as it must.
 
 The first runs forwarded nothing, although the Verilator build forwards the
 same traffic. Four faults of the Icarus run were behind it, none of them a

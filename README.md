@@ -108,7 +108,7 @@ engine, and release 1.0 is not made.
 | 62K flows at line rate | table preloaded to 95 % load (62,259 flows): 11.904097 Mpps forwarded, none lost, worst 1,921 ns and mean 1,281 ns; 565,441 inserts/s with matching deletes at 95 % of line rate, 1.181 moves an insert, 3 insert failures (model 3), SRAM 52.5 % and 53.4 % busy, every verdict as the model's | `make tb-full` on commit 936cb7c, case preload_95 (runs/tb-full.md) |
 | 500,000 inserts a second | 566,835 a second over 5.6 ms, worst latency 1,988 ns; 14 of 64,016 established frames dropped at the latency limit while a released frame held their wire, which the specification allows (section Latency behind a released frame) | `make tb-full` on commit 43744ca (runs/tb-full.md, runs/insertrate-latency-drops.md) |
 | smoke test on the synthesized netlist | 17 of 17 netlist cases pass and the planted byte is caught, in 32 min 16 s from a clean build, on commit e2a7234 (RTL of d30c53f); the RTL run of each case records the latency drops it judged and the netlist run replays them (runs/netlist-release-drops.md); a planted netlist edit fails as it must | `make netlist-smoke` with four case jobs; `make netlist-plant` on the netlist of commit f3544bc |
-| no unknown control output after reset, four-state | 10,186,030 samples of every control output, none X or Z, frames forwarded on ports 0 and 1, on commit d30c53f; with the pipelined engine 10,186,046 samples on commit 426a393, which no longer holds (see known issues) | `make icarus-xcheck` in CI (the negative run must fail, and does); `make icarus-xcheck ENGINE=pipelined` on commit 426a393 (runs/icarus-pipelined.md) |
+| no unknown control output after reset, four-state | 10,200,036 samples of every control output, none X or Z, with eight flows forwarded on all eight ports, on commit 15fe8ea with either engine | `make icarus-xcheck` in CI (the negative run must fail, and does); `make icarus-xcheck ENGINE=pipelined` on commit 15fe8ea (runs/icarus-pipelined.md) |
 | line coverage of the RTL by the smoke run, target 90 % | 95.4 % of 3,595 lines | `make tb-coverage` on commit 936cb7c |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv; 38 of 38 engine plants (commit f4c7c30), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
 | the whole image on the device with its real pins | 79,560 of 83,640 logic cells (95 %), 157 of 208 EBR, 36,552 flip-flops, commit d30c53f; the bitstream of seed 4 packs with ecppack (seed 1, which make full packs, did not finish routing) | `make full`, runs/full-size-run.md |
@@ -127,10 +127,9 @@ engine, and release 1.0 is not made.
 | The newer lookup's narrowed rules are not model-checked | verdict_places holds a newer verdict back, and rst_open in the pipelined engine and rule 36 in the one-cycle engine (commit 16ed6e4) send a newer lookup round, only for a lookup of the same bucket_1 and fingerprint, in the RTL and the C++ model; the Murphi message model still has the lane-wide rules 36 and 37 and was not rerun, and the C++ model has no rule 37 (it delivers every verdict of a lane in arrival order) | runs/newer-lookup-own-flow.md |
 | A move and the insert behind it can be held off by lookups of the moved flow | the move waits while lookups keep its source slot in the in-flight table, and after the move the insert into the freed source waits while the destination, which borrows the source's key word, stays there; with all eight lanes at line rate and the moved flow's two ports 18.9 to 31.5 cycles apart the insert can take longer than the 1,140 cycles that the hold limit leaves it, and the design gives no bound | move-held: up to 2,242 cycles (PIPE_SEED 6), over 1,140 on seeds 2, 6 and 7 of eight (listed miss, runs/pipe-engine-abandon.md) |
 | The pipelined chip's long runs are incomplete | with `ENGINE=pipelined` every smoke case passes, line rate and both drift corners pass at full length, but preload_95 at full length fails 12 checks, first on a testbench limit (the model's path search fails on an insert the engine made once 63 flows sit in other slots), after which the model diverges and three established frames are dropped at the latency limit, not traced; insert_rate, tb-coverage and the netlist smoke were not run on it (the netlist has no order stream) | preload_95 --full on commit 3df06d5 (runs/offer-order.md, runs/tb-pipelined-first.md) |
-| Four-state run of the pipelined engine covers little | the Icarus run creates two flows, so an unknown that only a reused entry or a longer run would reach is not excluded; link_rx's end tags have no reset and leave unknown bits in verdict_places' end_ready, which have no effect in the run | runs/icarus-pipelined.md |
+| The four-state run covers few cases | the Icarus run creates eight flows, which the classifier answers one at a time, so an unknown that only several ready entries, a reused pending entry, a TCP state event, a move, an age check or a delete would reach is not excluded | runs/icarus-pipelined.md |
 | A state change can be overtaken by the partner port's RST | with two undecided lookups a lane, a FIN answered ahead of its lane's older lookup has its state change going round, and an RST of the flow from the partner port that passed the match stage later takes the hold and deletes the flow first; state changes keep their order within a lane only. The flow is deleted either way, and its export record carries the older state | cadence_fin_partner_rst fails 8 of 20 trials on the one-cycle chip (listed miss), engine case partner-order 8 of 300 runs (design review row 67) |
 | A lane's verdicts are not always delivered in arrival order | both engines hold a newer verdict of a lane back only behind an older lookup of the same bucket_1 and fingerprint, so a newer lookup of another flow is delivered first, while the specification says a lane's verdicts are delivered in arrival order; the lane takes verdicts by tag, and which of the two is to change is not decided | engine case place-order, a listed miss (design review row 69) |
-| The pipelined chip's four-state run fails | `make icarus-xcheck ENGINE=pipelined` forwards no frame and makes no SRAM access since commit 733aa91, which merged the four-state fixes with the new-flow unit's ready queue; it passes on 426a393, and the cause is not traced. The chip as delivered uses the one-cycle engine, whose run passes | runs/icarus-pipelined.md |
 | Two clocks other than core_clk missed on single seeds of ce28741 | seed 1 missed tx_clk by 0.07 ns in lane 6's transmit path, from the FIFO's read_valid through the MAC's pop and the FIFO's output load back to read_valid_coming (seven LUTs, 5.94 ns of routing), and seed 4 missed rgmii_rxc[4] in the receive MAC, from the falling-edge capture through rx_dv into the FIFO word (6.85 ns of routing); neither path changed in this round, and the other seeds close both | tx_clk 123.98 MHz on seed 1, rgmii_rxc[4] 114.30 MHz on seed 4 of commit ce28741 (runs/full-size-run.md) |
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |
 | Structured key sets fail more inserts than random keys | a property of keyed tabulation hashing; 16 fill rounds removed the correlation between table entries, but about 1 fill in 50 of a one-client key set still fails over 100 inserts | runs/model-full.md |

@@ -206,6 +206,80 @@ RAMs of new_flow_unit and sram_queues were checked by reading their uses and
 by this run, which creates two flows, so an unknown that only a longer run
 or a reuse of an entry would reach is not excluded. The INITVAL was checked
 in a synthesis of new_flow_unit alone, not in `make synth` of the chip.
-verdict_places' end_ready still has unknown bits in the dumps, from
-link_rx's end tags, which have no reset, without effect on the run. The
-plant lists of the pipelined units were not run.
+The plant lists of the pipelined units were not run.
+
+## The ready queue's head
+
+The ready queue of new_flow_unit (merge 2d478eb) reached the four-state run
+with the merge 733aa91, and from then on the pipelined chip forwarded no frame
+and made no SRAM access. On main ecf2cf1 the run fails its two forwarding
+checks with no unknown pin and no assertion error.
+
+A dump of the engine from 239 to 250 us shows the first lookup decided and
+classified as before. Its entry joins the ready queue at 242.660 us and reaches
+the head at 242.687 us, and in that cycle offer_live turns unknown:
+
+```
+242.6867 new_flow.head_valid = 1
+242.6867 new_flow.head = 0
+242.6867 new_flow.offer_live = x
+242.7000 new_flow.offer_taken = x
+242.7000 maintain.offer_valid = x
+242.7133 new_flow.offer_loaded_index = 0
+```
+
+Since the queue, offer_index is the head register, which is loaded only when
+an entry reaches the head and had no reset. offer_read_index and
+offer_loaded_index copy it in every cycle, so they stayed unknown until the
+first load, and the first offer compared an unknown loaded index with the
+head. The unknown offer reached the maintenance register, and no insert was
+granted after it. Before the queue, offer_index
+was registered from the ready flags in every cycle and was known from the
+reset on, which is why 426a393 passes.
+
+This is an unreset register whose start value reaches a control decision, not
+an X-pessimistic construct, because the compare itself is undecided. On the
+device every start value gives a correct offer, since offer_live also compares
+the loaded index with the head and a create of the loaded entry clears its
+loaded flag. The head is now reset with the queue (commit 59f3a5a), which is
+the value the flip-flops take at configuration.
+
+link_rx's end tags are now reset as well (commit 5a73425). verdict_places
+compares end_tag_next with its waiting lookups in every cycle, and with the
+end queue empty the tag came from registers never written, so end_ready held
+unknown bits from the first lookup on in both engines. end_valid is low then,
+so they had no effect, but they would have hidden a real unknown in
+end_ready. In a dump of the fixed run from 239 to 300 us end_ready stays
+known.
+
+The run now opens two flows from the inside port of every pair, three frames
+and two frames, and answers the first of each pair twice from the outside
+port (commit 15fe8ea). Eight entries are created, joined to the ready queue
+and offered in order, all eight lanes carry frames, and every port must send
+exactly its expected count.
+
+| `make icarus-xcheck ENGINE=pipelined` | Frames out, ports 0 to 7 | SRAM reads, writes | Samples | Failed |
+|---|---|---|---|---|
+| main ecf2cf1, one flow | 0 0 0 0 0 0 0 0 | 0, 0 | 10,183,000 | 2 |
+| main ecf2cf1 RTL, eight flows | 0 0 0 0 0 0 0 0 | 0, 0 | 10,183,000 | 8 |
+| main ecf2cf1 and the head reset, one flow | 2 3 0 0 0 0 0 0 | 8, 7 | 10,186,048 | 0 |
+| 15fe8ea, eight flows | 2 5 2 5 2 5 2 5 | 32, 44 | 10,200,036 | 0 |
+
+The one-cycle engine gives the same line on 15fe8ea (10,200,036 samples,
+32 reads and 44 writes). No run logged an assertion error. The negative run
+fails 156,008 of 663,008 samples from rgmii_tx_ctl[0] at 0.500 us with both
+engines, as it must. Icarus Verilog 13.0.
+
+### Not checked
+
+The classifier answers one new flow at a time, so the ready queue never
+holds more than one entry in this run, and its order among several ready
+entries is left to the engine testbench. No pending entry, attachment or
+queue place is used twice, because the first 64 of each come from numbers
+never used. The run has no TCP state event, move, age check, delete,
+takeover or reset of one domain alone. The dump still shows unknown data
+bits behind valid flags that are low, such as match_loop's m1_frame_match for
+operations other than end statuses, new_flow_unit's early_match,
+count_forward and share_below, and record_path's key_forward in idle cycles.
+Each of these was followed to its uses and is gated there. The other
+unknown bits of the dump were not followed.

@@ -270,6 +270,21 @@ The one-cycle engine gives the same line on 15fe8ea (10,200,036 samples,
 fails 156,008 of 663,008 samples from rgmii_tx_ctl[0] at 0.500 us with both
 engines, as it must. Icarus Verilog 13.0.
 
+Main a45da90, merged as a91ce75, builds the pipelined chip by default, so
+`make icarus-xcheck` runs it and `ENGINE=onecycle` selects the one-cycle
+engine. The runs on the merge give the figures above.
+
+| Run | f71f927 (RTL of 15fe8ea) | merge a91ce75 |
+|---|---|---|
+| `make icarus-xcheck`, both engines | pass | pass, 4 min 14 s pipelined, 3 min 5 s one-cycle |
+| `make icarus-xcheck-negative`, both engines | pass | pass |
+| `make lint lint-pipe` | pass | pass |
+| `make pipe-engine-test PIPE_JOBS=2` | 53 cases, 0 failing checks, 2 known misses | the same, line for line |
+| `make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2` | 56 of 56 | 56 of 56 |
+
+pipe-engine-test reports move-held as a listed case that did not fail on its
+default seed, and it stays listed.
+
 ### Not checked
 
 The classifier answers one new flow at a time, so the ready queue never

@@ -283,7 +283,13 @@ engine. The runs on the merge give the figures above.
 | `make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2` | 56 of 56 | 56 of 56 |
 
 pipe-engine-test reports move-held as a listed case that did not fail on its
-default seed, and it stays listed.
+default seed, and it stays listed. Main a45da90 gives the same output of
+pipe-engine-test before the merge.
+
+The merge 8788f39 of main 3aa3132 changes no RTL and no file of the
+four-state run. On it every run of the table passes again with the same
+figures, except that pipe-engine-test has 54 cases, 0 failing checks and
+3 known misses, the new case collide-holds-lane of main being listed.
 
 ### Not checked
 

@@ -43,10 +43,12 @@ pack: $(SYN)/ngauruhoe.json
 	python3 scripts/io_reg_check.py $(PNR)/packed.json $(LPF)
 	@echo "pack: passed"
 
-# every seed routes in its own process, side by side
+# every seed routes in its own process, side by side. PNR_TIME_LIMIT (a time for timeout, such as 3h)
+# stops a seed that has not finished by then, and the seed then counts as not routed.
+PNR_TIME_LIMIT ?=
 $(PNR)/seed%/report.json: $(SYN)/ngauruhoe.json $(LPF)
 	@mkdir -p $(dir $@)
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $* \
+	$(if $(PNR_TIME_LIMIT),timeout $(PNR_TIME_LIMIT)) nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $* \
 	  --report $@ --write $(dir $@)routed.json --textcfg $(dir $@)ngauruhoe.config \
 	  -l $(dir $@)nextpnr.log > /dev/null 2>&1 || true
 	@test -s $@ || { echo "seed $*: nextpnr wrote no report"; tail -5 $(dir $@)nextpnr.log; exit 1; }
@@ -57,7 +59,7 @@ FULL_RUNS = $(foreach s,$(PNR_SEEDS),$(PNR)/seed$(s)/report.json) $(OOC)/seed1/r
 # Every step runs when an earlier one fails, and the target fails at the end. Closure of every clock,
 # hold included, is one of the steps, so make full fails while any clock is missed.
 full:
-	$(MAKE) -j $(words $(FULL_RUNS)) $(FULL_RUNS)
+	-$(MAKE) -k -j $(words $(FULL_RUNS)) $(FULL_RUNS)
 	$(MAKE) pnr-report-negative
 	python3 scripts/synth_report.py $(SYN)/stat.txt
 	status=0; \

@@ -104,4 +104,8 @@ pnr-report-negative: $(call unit_runs,verdict_return)
 	sed -i -e '/Routing complete/d' -e '/[Rr]outer[12] time/d' $(PNR_BAD)/unrouted/seed2/nextpnr.log
 	! python3 scripts/pnr_report.py $(PNR_BAD)/unrouted 1 2 3 > $(PNR_BAD)/unrouted.out
 	grep -q "^routing did not complete on seeds 2$$" $(PNR_BAD)/unrouted.out
-	@echo "pnr-report-negative: missed clock, hold violation and unfinished route rejected"
+	cp -r $(PNR_BAD)/good $(PNR_BAD)/stopped
+	rm $(PNR_BAD)/stopped/seed3/report.json
+	! python3 scripts/pnr_report.py $(PNR_BAD)/stopped 1 2 3 > $(PNR_BAD)/stopped.out
+	grep -q "^routing did not complete on seeds 3$$" $(PNR_BAD)/stopped.out
+	@echo "pnr-report-negative: missed clock, hold violation, unfinished route and stopped seed rejected"

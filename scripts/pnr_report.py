@@ -28,6 +28,20 @@ def read_seed(folder):
     routed = "Routing complete" in log or "Router2 time" in log or "router1 time" in log.lower()
     return clocks, holds, cross, used, avail, routed
 
+def stopped_seed(folder):
+    """The last routing progress of a seed that was stopped before nextpnr wrote its report."""
+    log = open(os.path.join(folder, "nextpnr.log")).read()
+    arcs = re.findall(r"^Info:\s+\d+ \|\s+\d+\s+\d+ \|\s+\d+\s+\d+ \|\s+(\d+)\|", log, re.M)
+    overused = re.findall(r"iter=(\d+) wires=\d+ overused=(\d+)", log)
+    if arcs:
+        return f"stopped with {int(arcs[-1]):,} arcs left to route (router1)"
+    if overused:
+        return f"stopped at iteration {overused[-1][0]} with {int(overused[-1][1]):,} overused wires (router2)"
+    if "Routing.." in log or "Running router2" in log:
+        return "stopped while routing"
+    return "stopped before routing"
+
+
 def main(folder, seeds):
     lines = []
     met_by_seed = {}
@@ -36,6 +50,12 @@ def main(folder, seeds):
         raise ValueError("no seeds given")
     for seed in seeds:
         path = os.path.join(folder, f"seed{seed}")
+        if not os.path.exists(os.path.join(path, "report.json")):
+            met_by_seed[seed] = False
+            unrouted.append(seed)
+            lines.append(f"### seed {seed}: NOT met (no report, {stopped_seed(path)})")
+            lines.append("")
+            continue
         clocks, holds, cross, used, avail, routed = read_seed(path)
         if not clocks:
             raise ValueError(f"seed {seed}: no clocks reported")

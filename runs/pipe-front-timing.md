@@ -112,7 +112,11 @@ lint-pipe passed, pipe-engine-test ran 54 cases with no failing check and
 three listed misses (cadence-spare, tenth-spare-shared and main's new
 collide-holds-lane), and make tb-smoke ENGINE=pipelined passed 56 of 56. The
 unit testbenches and plants were not run again after the merges of 5b6f63f
-and 3aa3132, which changed none of their files.
+and 3aa3132, which changed none of their files. On c34bc66, merged with main
+at fe7152d, which resets the ready queue head of the new-flow unit and
+changes link_rx for the four-state run, lint-pipe passed, pipe-engine-test
+gave the same 54 cases, no failing check and three listed misses, and
+tb-smoke passed 56 of 56. The engine was not timed again on that merge.
 
 ## Not met or not checked
 

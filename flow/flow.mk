@@ -11,7 +11,7 @@ YOSYS_READ = read_slang $(SLANG_DEFINES) --empty-blackboxes $(CELLS_BB) flow/ecp
 # check ran for over 30 minutes after a 14-minute mapping, so it is left out.
 ABC9_NO_VERIFY = scratchpad -set abc9.verify false
 
-.PHONY: lint lint-verilator lint-slang synth pack full ooc-engine ooc-unit io-reg-check-negative congestion-map \
+.PHONY: lint lint-verilator lint-slang synth pack full ooc-engine ooc-unit io-reg-check-negative congestion-map congestion-map-filter-blocks \
         cdc-check-negative reset-data-check reset-data-check-negative floorplan-place floorplan-check-negative
 
 lint: lint-verilator lint-slang
@@ -196,3 +196,15 @@ $(PNR)/placed%/placed.json: $(SYN)/ngauruhoe.json $(LPF)
 
 congestion-map: $(PNR)/placed$(firstword $(PNR_SEEDS))/placed.json
 	python3 scripts/congestion_map.py $< --png $(PNR)/demand.png
+
+# The same with the 48 filter blocks fixed in the centre of EBR rows 22 and 46 (flow/filter_blocks.py),
+# which make full does not use (runs/pipelined-full-image.md)
+$(PNR)/filter-blocks/placed.json: $(SYN)/ngauruhoe.json $(LPF) flow/filter_blocks.py
+	@mkdir -p $(dir $@)
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $(firstword $(PNR_SEEDS)) \
+	  --pre-place flow/filter_blocks.py --no-route --write $@ -l $(dir $@)nextpnr.log > $(dir $@)out.txt 2>&1 \
+	  || { tail -5 $(dir $@)out.txt $(dir $@)nextpnr.log; exit 1; }
+	grep -q "^filter_blocks: 48 filter blocks fixed" $(dir $@)out.txt
+
+congestion-map-filter-blocks: $(PNR)/filter-blocks/placed.json
+	python3 scripts/congestion_map.py $< --png $(PNR)/demand-filter-blocks.png

@@ -135,3 +135,29 @@ the netlist it writes, so the first router2 run from the placed netlist ran rout
 until that setting was changed in the file.
 
 `make congestion-map` repeats the placement of the first seed and the map.
+
+### What a routable image looks like
+
+The same map of the one-cycle image (`make ENGINE=onecycle BUILD=build/onecycle
+congestion-map` on main fe7152d, 118,443 placed cells), which routes in about an hour
+at 95 % of the logic cells, peaks at 124.35 in its hottest window against a mean of
+61.92 a tile. The pipelined images peak at 151 to 175 against means of 63 to 69:
+
+| Image (seed 1, static placer) | Mean demand | Hottest window | Where |
+|---|---|---|---|
+| one-cycle engine, main fe7152d | 61.92 | 124.35 | X 66-71, Y 42-47, path search and protocol tables |
+| pipelined engine, main ecf2cf1 | 67.21 | 151.32 | X 60-65, Y 18-23, export FIFO, match loop, front |
+| pipelined engine, trial merge of the timing branches (8620e6f), 74,517 cells (89 %) | 63.33 | 174.76 | X 60-65, Y 42-47, front, hash, classifier rules |
+| the same with the filter blocks fixed in rows 22 and 46 | 69.01 | 164.19 | X 90-95, Y 66-71, classifier rules, lane 7, hash |
+
+The trial merge took 1,750 LUT equivalents and 1,370 flip-flops out of the
+synthesized image and shortened the new-flow unit's and the match loop's wiring from
+109,228 and 105,683 to 87,872 and 86,745 tiles, but its hottest windows moved to the
+lower upper EBR row (Y 42 to 47), where the front's port A, the hash tables and the
+classifier rules share the row, and grew hotter. The static placer spreads the 48
+filter blocks over all four EBR rows (16, 8, 17 and 7 blocks on the trial merge), so
+`make congestion-map-filter-blocks` fixed them in the centre of rows 22 and 46 as the
+floorplan document draws them (flow/filter_blocks.py). That raised the mean demand
+and the front's wiring (38,898 to 50,686 tiles) and moved the hot region down and to
+the right without cooling it, so make full does not use it. By this measure the
+pipelined image needs its engine wiring cut by about a fifth before it can route.

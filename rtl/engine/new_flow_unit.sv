@@ -205,7 +205,9 @@ module new_flow_unit
   logic [PENDING-1:0][BUCKET_W-1:0]   pending_bucket;
   logic [PENDING-1:0][FP_W-1:0]       pending_fp;
 
-  (* ram_style = "block" *) pending_fields_t fields [PENDING];
+  // A read that meets a write of its address is never used (stale offer reads are dropped, a miss on
+  // the entry created in N2 takes the bypass), so the RAM needs no collision logic.
+  (* ram_style = "block", no_rw_check *) pending_fields_t fields [PENDING];
 
   // The generation and the classifier's answer are only ever read at one index, so they live in
   // distributed RAM, one copy for each read address.
@@ -1211,8 +1213,9 @@ module new_flow_unit
     if (create) generation[create_index] <= generation[create_index] + 1'b1;
   end
 
-  // free numbers come back when an entry's tail is taken and when the walk frees an attachment
-  assign attach_back = walk_free_valid && walk_free_node < NODE_W'(ATTACH) && attach_valid[ATTACH_W'(walk_free_node)];
+  // Free numbers come back when an entry's tail is taken and when the walk frees an attachment. The
+  // walk frees only nodes it has read in use, so the attachment's valid flag is not read here.
+  assign attach_back = walk_free_valid && walk_free_node < NODE_W'(ATTACH);
 
   always_ff @(posedge clk) begin
     if (release_2.valid) pending_free_ram[pending_free_write[PENDING_W-1:0]] <= release_2.pending;
@@ -1240,12 +1243,19 @@ module new_flow_unit
 
   // The attachment that an end status finds in N1 has not ended. It is ended by an end status or a mark at
   // the end of N1 or N2 only, and N3 takes the flag from both.
-  logic n2_ended;
+  // The end and mark of N1's cycle are registered and compared in N2, to keep them off the encode of N1.
+  logic                n1_end_apply, n1_mark_valid;
+  logic [ATTACH_W-1:0] n1_end_index;
+  logic [NODE_W-1:0]   n1_mark_node;
 
   always_ff @(posedge clk) begin
-    n2_ended        <= attach_hit && ((end_apply && n3_attach_index == attach_index) ||
-                                      (attach_mark_valid && attach_mark_node == NODE_W'(attach_index)));
-    n3_attach_ended <= n2_ended || (end_apply && n3_attach_index == n2_attach_index) ||
+    n1_end_apply    <= end_apply;
+    n1_end_index    <= n3_attach_index;
+    n1_mark_valid   <= attach_mark_valid;
+    n1_mark_node    <= attach_mark_node;
+    n3_attach_ended <= (n1_end_apply && n1_end_index == n2_attach_index) ||
+                       (n1_mark_valid && n1_mark_node == NODE_W'(n2_attach_index)) ||
+                       (end_apply && n3_attach_index == n2_attach_index) ||
                        (attach_mark_valid && attach_mark_node == NODE_W'(n2_attach_index));
   end
 
@@ -1413,7 +1423,7 @@ module new_flow_unit
         end
       if (node_take) node_valid <= node_valid | node_free_one_hot;
       for (int a = 0; a < ATTACH; a++)
-        if (walk_free_valid && walk_free_node == NODE_W'(a) && attach_valid[a]) attach_valid[a] <= 1'b0;
+        if (walk_free_valid && walk_free_node == NODE_W'(a)) attach_valid[a] <= 1'b0;
       if (attach_back) attach_free_write <= attach_free_write + 1'b1;
       if (walk_free_valid && walk_free_node >= NODE_W'(ATTACH)) node_valid[walk_free_node[3:0]] <= 1'b0;
 
@@ -1426,7 +1436,7 @@ module new_flow_unit
       // release candidates
       if (insert_failed_valid)
         candidate_failed <= '{1'b1, '{insert_failed.pending, insert_failed.generation}};
-      else if (grant_failed || takeover || going(candidate_failed.entry.pending)) candidate_failed <= '0;
+      else if (takeover || going(candidate_failed.entry.pending)) candidate_failed <= '0;
 
       if (offer_take && offer_open && offer_at_cap && running && !takeover)
         candidate_cap <= '{1'b1, '{offer.pending, offer.generation}};
@@ -1501,6 +1511,8 @@ module new_flow_unit
       assert (!(event_push_match && event_push_record)) else $error("two event pushes in one cycle");
       assert (!verdict_valid || verdict_ready) else $error("N3 verdict not taken");
       assert (!node_take || node_valid != '1) else $error("no free handover node");
+      assert (!attach_back || attach_valid[ATTACH_W'(walk_free_node)])
+        else $error("attachment %0d freed while not in use", walk_free_node);
       assert (!node_take || (node_valid & node_free_one_hot) == '0) else $error("node %0d taken while in use", node_free);
       assert (!attach_take || !attach_valid[attach_free]) else $error("attachment %0d taken while in use", attach_free);
       assert (!create || (!pending_valid[create_index] && !blocked[create_index]))

@@ -612,28 +612,35 @@ module new_flow_unit
   logic [NODE_W-1:0]   node_index;
   logic [ATTACH_W-1:0] attach_free;
 
-  // The lowest free node waits in a register. It is found from the nodes in use after the take and
-  // the free of this cycle, so a node freed now is offered in the next cycle.
-  logic [NODES-1:0] node_busy, node_free_one_hot;
-  logic [3:0]       node_free;
+  // The lowest free node waits in a register. It is searched from the registered flags twice, with
+  // and without the node taken now, and the take selects at the end. A node freed now is offered two
+  // cycles later, long before its verdict place can be handed over again.
+  logic [NODES-1:0] node_free_one_hot, node_first;
+  logic [3:0]       node_free, node_first_index;
 
-  always_comb begin
-    node_busy = node_valid;
-    if (node_take) node_busy = node_busy | node_free_one_hot;
-    if (walk_free_valid && walk_free_node >= NODE_W'(ATTACH)) node_busy[walk_free_node[3:0]] = 1'b0;
-  end
+  // Groups of four first, then the lowest group, in gates rather than as a priority of assignments,
+  // so that synthesis neither chains the search nor moves its no-free-node case onto the reset input.
+  function automatic logic [NODES+3:0] lowest_free(logic [NODES-1:0] busy);
+    logic [NODES-1:0] free, first;
+    logic [3:0]       any, group_first;
+    logic [3:0][1:0]  position;
+    logic [1:0]       group;
+    free = ~busy;
+    for (int g = 0; g < 4; g++) begin
+      logic [3:0] f;
+      f         = free[4 * g +: 4];
+      any[g]    = f != '0;
+      position[g] = f[0] ? 2'd0 : f[1] ? 2'd1 : f[2] ? 2'd2 : 2'd3;
+      for (int i = 0; i < 4; i++) first[4 * g + i] = f[i] && (f & ((4'd1 << i) - 4'd1)) == '0;
+    end
+    group_first = any & ~{any[2] | any[1] | any[0], any[1] | any[0], any[0], 1'b0};
+    group       = any[0] ? 2'd0 : any[1] ? 2'd1 : any[2] ? 2'd2 : 2'd3;
+    for (int n = 0; n < NODES; n++) first[n] = first[n] && group_first[n / 4];
+    return {first, group, position[group]};
+  endfunction
 
-  // The search is written as gates rather than as a priority of assignments, so that synthesis does
-  // not move its no-free-node case onto the flip-flops' reset input behind the whole search.
-  logic [NODES-1:0] node_lower, node_first;
-  logic [3:0]       node_first_index;
-
-  always_comb begin
-    for (int n = 0; n < NODES; n++) node_lower[n] = (~node_busy & ((NODES'(1) << n) - NODES'(1))) != '0;
-    node_first       = ~node_busy & ~node_lower;
-    node_first_index = '0;
-    for (int n = 0; n < NODES; n++) node_first_index = node_first_index | (4'(n) & {4{node_first[n]}});
-  end
+  assign {node_first, node_first_index} = node_take ? lowest_free(node_valid | node_free_one_hot)
+                                                    : lowest_free(node_valid);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -951,8 +958,7 @@ module new_flow_unit
   logic [GEN_W-1:0]     offer_read_generation, offer_loaded_generation;
   pending_fields_t      offer_fields;
   logic                 offer_live, offer_open, offer_at_cap, offer_taken;
-  logic                 offer_held;
-  logic [LANE_W-1:0]    offer_port;
+  logic                 offer_ready, cap_next;
   maintenance_entry_t   offer_next;
 
   // A denied reclassification is never offered, its release is on the way. An entry that has lost a good
@@ -1071,19 +1077,26 @@ module new_flow_unit
     offer_next.fp              = offer_fields.fp;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || clear) offer_held <= 1'b0;
-    else              offer_held <= offer_live && !offer_taken;
-  end
+  // The offer is held for one cycle. Whether it stays open with no entry waiting at the cap is
+  // registered with it, so that maintenance sees offer_valid through few levels.
+  assign cap_next = (offer_take && offer_open && offer_at_cap && running && !takeover) ||
+                    (candidate_cap.valid && !(grant_cap || takeover || going(candidate_cap.entry.pending)));
 
   always_ff @(posedge clk) begin
-    offer         <= offer_next;
-    offer_port    <= offer_fields.port;
-    offer_one_hot <= PENDING'(1) << offer_loaded_index;
+    if (rst || clear) offer_ready <= 1'b0;
+    else              offer_ready <= offer_live && !offer_taken && !cap_next;
   end
 
-  assign offer_open   = offer_held && !candidate_cap.valid && !going(offer.pending);
-  assign offer_at_cap = unest_at_cap[offer_port];
+  logic [PORTS-1:0] offer_port_one_hot;
+
+  always_ff @(posedge clk) begin
+    offer              <= offer_next;
+    offer_port_one_hot <= PORTS'(1) << offer_fields.port;
+    offer_one_hot      <= PENDING'(1) << offer_loaded_index;
+  end
+
+  assign offer_open   = offer_ready && !going(offer.pending);
+  assign offer_at_cap = (unest_at_cap & offer_port_one_hot) != '0;
   assign offer_valid  = running && !takeover && offer_open && !offer_at_cap;
   assign offer_taken  = offer_valid && offer_take;
 

@@ -157,6 +157,12 @@ module new_flow_unit
     logic [GEN_W-1:0]     generation;
   } entry_name_t;
 
+  typedef struct packed {
+    logic [LANE_W-1:0]  lane;
+    logic [TAG_W-1:0]   tag;
+    logic [EPOCH_W-1:0] epoch;
+  } frame_t;
+
   // an epoch removal waiting for a cycle in which N3 leaves the frame counts alone
   typedef struct packed {
     entry_name_t entry;
@@ -231,14 +237,22 @@ module new_flow_unit
   // attachments and handover nodes
 
   logic [ATTACH-1:0]                  attach_valid, attach_ended, attach_good;
-  logic [ATTACH-1:0][LANE_W-1:0]      attach_lane;
-  logic [ATTACH-1:0][TAG_W-1:0]       attach_tag;
-  logic [ATTACH-1:0][EPOCH_W-1:0]     attach_epoch;
   logic [NODES-1:0]                   node_valid;
   logic                               attach_pick_valid, attach_more, attach_back;
   logic [ATTACH_W-1:0]                attach_next;
   logic [ATTACH_W-1:0]                attach_pick;
   logic [ATTACH-1:0]                  attach_pick_one_hot;
+
+  // An end status finds its attachment by its frame. Every miss in N3 writes the number of the next
+  // free attachment at its lane and tag, and the attachment keeps the frame it was taken for, which
+  // N2 compares. A number left by a frame that was never attached, or by one whose attachment has been
+  // freed or taken again, therefore finds no attachment. Both RAMs start at zero from configuration,
+  // so that no unknown number reaches the flags in the four-state run.
+  (* ram_style = "block", no_rw_check *) logic [ATTACH_W-1:0] frame_attach [PORTS << TAG_W];
+  frame_t                                                    attach_frame [ATTACH];
+
+  initial for (int i = 0; i < (PORTS << TAG_W); i++) frame_attach[i] = '0;
+  initial for (int i = 0; i < ATTACH; i++) attach_frame[i] = '0;
 
   // the walks read these in the cycle they address them
   (* ram_style = "distributed" *) node_view_t        view_ram [ATTACH + NODES];
@@ -279,15 +293,12 @@ module new_flow_unit
   release_t               release_go, release_1, release_2;
   logic                   n1_miss, n1_end;
   logic [PENDING-1:0]     pending_match;
-  logic [ATTACH-1:0]      attach_match;
-  logic                   pending_hit, attach_hit;
+  logic                   pending_hit;
   logic [PENDING_W-1:0]   pending_index;
   logic [ATTACH_W-1:0]    attach_index;
 
   assign n1_miss = event_valid && event_head.kind == EV_MISS;
   assign n1_end  = event_valid && event_head.kind == EV_END;
-
-  assign attach_hit  = attach_match != '0;
 
   assign release_closed_valid = event_valid && event_head.kind == EV_CLOSED && !takeover;
   assign release_closed_entry = event_head.release_entry;
@@ -342,7 +353,7 @@ module new_flow_unit
     n2               <= event_head;
     n2_pending_hit   <= n1_miss && pending_hit;
     n2_pending_index <= pending_index;
-    n2_attach_hit    <= n1_end && attach_hit;
+    n2_attach_hit    <= n1_end;
     n2_attach_index  <= attach_index;
   end
 
@@ -428,6 +439,15 @@ module new_flow_unit
 
   assign end_name = end_name_ram[n2_attach_index];
 
+  // The attachment must hold the frame and must not have ended, ends and marks of N1's cycle included.
+  // Those of N2's cycle are added in N3.
+  frame_t owner;
+  logic   owner_hit;
+
+  assign owner     = attach_frame[n2_attach_index];
+  assign owner_hit = owner == {n2.lane, n2.tag, n2.epoch} && attach_valid[n2_attach_index] &&
+                     !attach_ended[n2_attach_index];
+
   always_ff @(posedge clk) begin
     if (create) fields[create_index] <= '{n2.key, n2.bucket_1, n2.bucket_2, n2.fp, n2.lane, n2.side, n2.replace};
     if (create) port_ram[create_index] <= n2.lane;
@@ -463,19 +483,6 @@ module new_flow_unit
       released_one_hot[p] <= release_go.valid && release_go.pending == PENDING_W'(p) && !clear;
   end
 
-  // The attachments' frames are compared in the push cycle too. The next free attachment takes the
-  // frame of N3 at the end of that cycle, so it is compared with N3.
-  logic [ATTACH-1:0] attach_early;
-  logic              same_as_n3;
-
-  assign same_as_n3 = event_in.lane == n3.lane && event_in.tag == n3.tag && event_in.epoch == n3.epoch;
-
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < ATTACH; a++)
-      attach_early[a] <= attach_pick_valid && attach_pick_one_hot[a] ? same_as_n3 :
-                         attach_lane[a] == event_in.lane && attach_tag[a] == event_in.tag &&
-                         attach_epoch[a] == event_in.epoch;
-  end
 
   // At most one entry matches, so the number is encoded without the release, which only clears the hit.
   always_comb
@@ -498,17 +505,10 @@ module new_flow_unit
   assign abandon_hit = abandon_made && (early_match[8 * abandon_group +: 8] & abandon_first) != '0;
   assign pending_hit = pending_match != '0 && !abandon_hit;
 
-  always_comb begin
-    attach_index  = '0;
-    for (int p = 0; p < PENDING; p++) begin
+  always_comb
+    for (int p = 0; p < PENDING; p++)
       pending_match[p] = (early_match[p] || (last_valid && same_as_creator && last_one_hot[p])) &&
                          !released_one_hot[p];
-    end
-    for (int a = 0; a < ATTACH; a++) begin
-      attach_match[a] = attach_early[a] && attach_valid[a] && !attach_ended[a];
-      if (attach_match[a]) attach_index = attach_index | ATTACH_W'(a);
-    end
-  end
 
   // N3: key compare, attach or collide, lists, counts, end status
 
@@ -551,7 +551,7 @@ module new_flow_unit
     n3_created      <= create;
     n3_nostate      <= n2_nostate;
     n3_entry        <= create ? create_index : n2.kind == EV_END ? end_name.pending : n2_entry;
-    n3_attach_hit   <= n2_attach_hit && !end_freed;
+    n3_attach_hit   <= n2_attach_hit && owner_hit && !end_freed;
     n3_attach_index <= n2_attach_index;
     n3_attach_one_hot <= ATTACH'(1) << n2_attach_index;
     n3_end_name     <= end_name;
@@ -657,6 +657,23 @@ module new_flow_unit
   // the next free attachment waits in a register with its one-hot, like the next free entry
 
   assign attach_free = attach_pick;
+
+  logic [ATTACH_W-1:0] frame_read, frame_forward_attach;
+  logic                frame_forward;
+
+  always_ff @(posedge clk) frame_read <= frame_attach[{event_in.lane, event_in.tag}];
+
+  always_ff @(posedge clk) begin
+    if (n3_valid && n3.kind == EV_MISS) frame_attach[{n3.lane, n3.tag}] <= attach_free;
+  end
+
+  // the write of N3 in the push cycle is not in the word read with it
+  always_ff @(posedge clk) begin
+    frame_forward        <= n3_valid && n3.kind == EV_MISS && event_in.lane == n3.lane && event_in.tag == n3.tag;
+    frame_forward_attach <= attach_free;
+  end
+
+  assign attach_index = frame_forward ? frame_forward_attach : frame_read;
 
   // Whether a number waits behind the register is itself registered. It assumes that the register
   // takes a number in every cycle, so it can only refuse an entry that two free attachments would
@@ -1487,13 +1504,8 @@ module new_flow_unit
     end
     if (classified_valid) permit[classified_id] <= classified.permit;
 
-    // the frame of the next free attachment is written in every cycle, it is searched only once valid
-    for (int a = 0; a < ATTACH; a++)
-      if (attach_pick_valid && attach_pick_one_hot[a]) begin
-        attach_lane[a]  <= n3.lane;
-        attach_tag[a]   <= n3.tag;
-        attach_epoch[a] <= n3.epoch;
-      end
+    // the frame of the next free attachment is written in every cycle, it is compared only once valid
+    if (attach_pick_valid) attach_frame[attach_pick] <= '{n3.lane, n3.tag, n3.epoch};
 
     offer_read_index      <= offer_index;
     offer_read_generation <= generation[offer_index];

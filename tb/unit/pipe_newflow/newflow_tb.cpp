@@ -57,6 +57,7 @@ const std::vector<std::string> ROWS = {
     "handover in window", "handover after tail", "handover linked to live tail", "closed", "epoch",
     "epoch removal", "abandon after removal", "takeover miss", "takeover handover", "takeover other dropped",
     "entry reused", "idle after takeover", "late end of a freed attachment", "offer ahead of a lower entry",
+    "end in the N3 of its miss",
 };
 
 void row(const char* name) { rows[name]++; }
@@ -1619,6 +1620,29 @@ public:
         phase = nullptr;
     }
 
+    // An end status pushed in the cycle its miss is in N3 reads the frame lookup before the miss's
+    // attachment is written there, so the unit must take it from N3. The end is good, so an entry that
+    // does not count it is never offered.
+    void early_end(std::vector<Flow> pool)
+    {
+        Phase quiet{"early end", 0, 0.0, 1, 3, 10, 0, 0, 0, 0, 0, 0, 1.0, 0.0, false, 8};
+        phase = &quiet;
+        flows = pool;
+        for (int i = 0; i < int(pool.size()); i++) {
+            Event miss = miss_of(pool[i], i);
+            forced.push_back(miss);
+            for (int k = 0; k < 3; k++)
+                step();
+            forced.push_back(end_of(miss.frame, true));
+            row("end in the N3 of its miss");
+            for (int k = 0; k < 20; k++)
+                step();
+        }
+        for (int i = 0; i < 300; i++)
+            step();
+        phase = nullptr;
+    }
+
     void drain(int cycles)
     {
         Phase quiet = *phase;
@@ -1723,6 +1747,8 @@ int main(int argc, char** argv)
     bench.finish_takeover();
     bench.late_end(make_flows(pools, 2, 0));
     std::printf("phase %-10s done at cycle %d\n", "late end", bench.cycle);
+    bench.early_end(make_flows(pools, 4, 0));
+    std::printf("phase %-10s done at cycle %d\n", "early end", bench.cycle);
     bench.run_phase(steady, make_flows(pools, steady.flows, 8));
     std::printf("phase %-10s done at cycle %d\n", "after clear", bench.cycle);
 

@@ -40,6 +40,11 @@ PLANTS = [
      "&&\n                         !released_one_hot[p];", ";", "create request"),
     ("offer-ignores-removal",
      "& ~(replace & ~permit) & ~removal_hold;", "& ~(replace & ~permit);", "offer of a ready entry"),
+    ("frame-forward-ignored",
+     "frame_forward        <= n3_valid && n3.kind == EV_MISS && event_in.lane == n3.lane && event_in.tag == n3.tag;",
+     "frame_forward        <= 1'b0;", "offer in time"),
+    ("frame-owner-unchecked", "assign owner_hit = owner == {n2.lane, n2.tag, n2.epoch} &&",
+     "assign owner_hit = 1'b1 &&", "offer of a ready entry"),
     # the lowest ready entry offered, as before the ready queue, which runs on unread
     ("offer-lowest-first",
      ("assign offer_index = head;", "offer_loaded && head_valid &&"),

@@ -1956,10 +1956,11 @@ through three stages.
 =====  ============================================================================================
 Stage  Work
 =====  ============================================================================================
-N1     pending search by (i1, fp) over 64 entries in FF, attachment search by frame over 64 entries
-       in FF, release table search by (pending, generation), all registered
+N1     pending search by (i1, fp) over 64 entries in FF, attachment number read by frame from EBR,
+       release table search by (pending, generation), all registered
 N2     bypass of the entry created in the last cycle, create decision (no match, miss rules 1 and
        3, share and room), pending key read from EBR at the matching entry
+       attachment check of an end status (frame, valid, not ended)
 N3     key compare, attach or collide, list append, frame counts, classifier request, end status
 =====  ============================================================================================
 
@@ -1973,18 +1974,24 @@ replace and ready. The generation and the classifier's answer (rule and
 permit) are only read at one index, so they are kept in distributed RAM, with
 one copy for each address they are read at. Key, both buckets, fingerprint,
 port, side and the replace flag are in block RAM (5 EBR). The attachments
-keep their frame (lane, tag, epoch, valid) in flip-flops and their entry,
-generation, end flags and successor in distributed RAM, and each entry's list
-head and tail are in distributed RAM.
+are not searched. Every miss in N3 writes the number of the next free
+attachment into a frame lookup RAM at its lane and tag (1 EBR, 1,024 × 6),
+and an end status reads its number there. Each attachment keeps the frame it
+was taken for, its entry, generation and successor in distributed RAM, and
+its valid, ended and good flags in flip-flops. Each entry's list head and
+tail are in distributed RAM.
 
-The generation RAM is the only RAM of the unit that is read before it is
-written, because a creation stores the old generation plus one. It starts at
-zero from configuration. An initial block sets it, and Yosys carries the zeros
-into the INITVAL of its TRELLIS_DPR16X4 cells, which the device loads with
-the bitstream. The global reset does not clear it. Any known value serves,
-since a generation only has to differ from the copies taken before the entry
-was reused. The other RAMs of the unit are read for an entry only after its
-creation, classification or attachment has written them.
+The generation RAM and the frame lookup are read before they are written,
+because a creation stores the old generation plus one and an end status may
+carry a frame that never missed. Both start at zero from configuration, and
+so does the attachments' frame RAM. Initial blocks set them, and Yosys carries
+the zeros into the INITVAL of the TRELLIS_DPR16X4 and DP16KD cells, which the
+device loads with the bitstream. The global reset does not clear them. Any
+known value serves, since a generation only has to differ from the copies
+taken before the entry was reused, and a looked-up number only counts when
+its attachment is valid and holds the frame. The other RAMs of the unit are
+read for an entry only after its creation, classification or attachment has
+written them.
 
 The share check in N2 uses two registered flags per port, at its share and
 one below it, and adds the entry created by the previous N2, which the flags
@@ -2067,11 +2074,15 @@ timing or for a case the text leaves open.
   entry released at its end, and encodes the match for the key read from
   the field RAM. The field RAM (key, both buckets, fingerprint, port, side,
   replace, 5 EBR) has one read port, which the offer uses in cycles without
-  a miss in N1.
-- The attachments' frames are compared with an event in the cycle it is
-  pushed as well. The next free attachment, whose frame N3 writes in that
-  cycle, is compared with the frame of N3 instead, so N1 finds an
-  attachment taken by the N3 just ahead.
+  a miss in N1. It has no collision logic, because a read that meets a
+  write of its address is never used: an offer read in the cycle its entry
+  is created is dropped, and a miss on the entry created in N2 takes the
+  bypass.
+- The frame lookup is read with an event in the cycle it is pushed. A miss
+  in N3 of that cycle writes the same word too late for the read, so its
+  number is forwarded when lane and tag agree, and N1 finds an attachment
+  taken by the N3 just ahead. N2 reads the attachment's frame and flags at
+  that number, so the ends and marks of N1's cycle are in its ended flag.
 - Entry and attachment numbers that were never used are handed out by a
   counter, and freed ones come back through queues. The next free entry
   and the next free attachment wait in registers with their one-hot, so an
@@ -2120,7 +2131,9 @@ timing or for a case the text leaves open.
   entry is picked again three cycles later instead of after a round of the
   groups. A pick held back by a miss in N1 alone waits for the next round,
   which keeps that compare off the scan group.
-- Failed inserts and entries at the cap wait in a register each.
+- Failed inserts and entries at the cap wait in a register each. A failed
+  insert leaves its register when its release is made, a cycle after the
+  choice, which keeps the release choice off the register's enable.
 - Ready entries join a ready queue of 64 entry numbers in distributed RAM,
   whose head waits in a register. The lowest ready entry without a place is
   found in two registered steps, the lowest flag of each group of eight and
@@ -2133,10 +2146,12 @@ timing or for a case the text leaves open.
   the head. The head's fields are loaded from the field RAM. The loaded
   entry is checked
   against its ready flag and copied into the offer register, which drives
-  offer. offer_valid adds the release of its own cycle, a waiting entry at
-  the cap, running, the takeover and the UNEST_CAP flag of the entry's
-  port. An entry is therefore offered at the earliest seven cycles after it
-  becomes ready, and never after its release has been made.
+  offer. Whether the held offer stays open (not taken, no entry waiting at
+  the cap) is registered with it as offer_ready, and offer_valid adds the
+  release of its own cycle, running, the takeover and the UNEST_CAP flag of
+  the entry's port, read through a registered one-hot of the port. An entry
+  is therefore offered at the earliest seven cycles after it becomes ready,
+  and never after its release has been made.
 - An entry whose port is at its cap is released with V_DROP_CAP in a cycle
   with offer_take while it is the offered entry. Maintenance must therefore
   assert offer_take whenever its register has been empty for two cycles,
@@ -2148,16 +2163,19 @@ timing or for a case the text leaves open.
   frame never starts an insert.
 - An end status whose attachment is freed by the walk while the status is
   in N1 or N2 is dropped, as its frame has been answered. The free of N1 is
-  registered and compared in N2. The attachment found in N1 has not ended,
-  so N3 takes its ended flag from the end statuses and marks of N1 and N2
-  alone.
+  registered and compared in N2. The attachment found in N2 has not ended,
+  and N3 adds the end statuses and marks of N2's cycle, compared there with
+  registered copies. The walk frees only attachments that it has read in
+  use, so a free returns its number without reading the valid flag (an
+  assertion checks it).
 - The entry name of a new attachment is written into the name RAMs in the
   cycle after its N3. An end status or a mark reads it two cycles after
   that N3 at the earliest.
-- The lowest free handover node waits in a register, found from the nodes
-  in use after the take and the free of each cycle. A node freed by the
-  walk is therefore offered in the next cycle, long before the lookup whose
-  verdict place it frees can be handed over again.
+- The lowest free handover node waits in a register. It is searched twice
+  from the registered flags, with and without the node that N3 takes, in
+  groups of four and then the lowest group, and the take selects at the
+  end. A node freed by the walk is offered two cycles later, long before
+  the lookup whose verdict place it frees can be handed over again.
 - A handover after the tail of a released list writes the successor of that
   tail only while the walk has not freed it. The walk takes a later node
   from handover_append.
@@ -2194,9 +2212,10 @@ be taken ahead of one that became ready earlier only by the join delay of
 four cycles plus three for each ready flag that rose from 192 cycles before
 the older entry's rise. A directed case sends a late end status of a released frame to N1 in the
 cycle the walk frees its attachment, with a miss that needs an attachment
-right behind it. It fails on any mismatch and on any of its 40 table rows
-not met. make pipe-newflow-plant plants thirteen faults in copies of the unit
-and fails unless the testbench catches each. One of them, the end status
+right behind it, and another pushes a good end status in the cycle its miss
+is in N3. It fails on any mismatch and on any of its 41 table rows not met.
+make pipe-newflow-plant plants fifteen faults in copies of the unit and
+fails unless the testbench catches each. One of them, the end status
 kept when its attachment is freed in N1, is listed as equivalent, because a
 freed attachment is taken again three cycles after its free at the
 earliest, when that end status has passed N3.
@@ -2416,6 +2435,66 @@ path of seed 1 runs from the key compare into the tail RAM (6 levels, 8.89
 ns routing) and that of seed 2 from pick_group into the failed insert's
 register, as on 19071b9. The abandon check into the failed and cap
 candidates is the path to shorten next.
+
+Frame lookup and 105 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit must reach 105 MHz alone, so that every path of the engine that
+starts or ends in it can. On main at ecf2cf1 (the unit of 0c8aed0 with the
+generation RAM's initial zeros) make ooc-new_flow_unit UNIT_FREQ=105 gave
+102.59 and 95.85 MHz. The worst path of seed 1 ran from early_match through
+the abandon check into the enable of the failed insert's register, and that
+of seed 2 from the key parts through the append into the successor RAM's
+write enable. scripts/logic_levels.py found 9 levels at 30 endpoints.
+
+scripts/attribute_cells.py put 1,947 LUT4 on early_match and 820 on
+attach_early, the push-cycle compares of the two searches, with 768
+flip-flops of attachment frames behind the second. An end status needs
+the attachment of one frame, which the design reads at one index, so the
+attachment search was replaced by the frame lookup described above. The
+pending search stays, because its (i1, fp) is the one field the design
+keeps searched. These changes were made, in this order:
+
+=======  ===============================================================================
+Commit   Change
+=======  ===============================================================================
+4b1a481  field RAM without collision logic (no_rw_check), the attachment free without the
+         valid flag's 64-way read, the ends and marks of N1's cycle compared in N2, the
+         failed insert's register cleared by its release instead of its grant
+d649ee5  free node search from registered flags in groups of four, offer_ready and the
+         registered port one-hot of offer_valid
+3a6e986  frame lookup in block RAM in place of the attachment search
+=======  ===============================================================================
+
+make ooc-new_flow_unit UNIT_FREQ=105, seeds 1 and 2 (FF without the
+wrapper's port registers, levels of scripts/logic_levels.py):
+
+=======  ======  ======  =====  =====  =======  ===  ============  ======
+Commit   Seed 1  Seed 2  LUT4   FF     DPR16X4  EBR  TRELLIS_COMB  Levels
+=======  ======  ======  =====  =====  =======  ===  ============  ======
+ecf2cf1  102.59  95.85   8,414  5,794  176      5    9,662         9
+4b1a481  104.30  100.83  8,159  5,609  176      5    9,407         9
+d649ee5  106.32  107.00  8,173  5,614  176      5    9,421         8
+3a6e986  110.96  107.30  7,364  4,783  188      6    8,684         8
+=======  ======  ======  =====  =====  =======  ===  ============  ======
+
+Every row has 63 CCU2C. On 3a6e986 the worst path of seed 1 runs from
+early_match through the abandon check into release_go (8 levels) and that
+of seed 2 from the key parts into the tail RAM's write enable (6 levels),
+with routing 76 to 78 % of each. The 8-level endpoints are chiefly the queued flags
+of the ready queue, the list tails and the free entry queue's output.
+
+Two other forms were reverted. Registering the N1 abandon term in the push
+cycle, from the compares that feed early_match, gave 10 levels and 430 LUT4
+more, because synthesis copied the compares for the group select.
+Comparing the attachment frames in N1 against the registered head, before
+the frame lookup, gave 177 LUT4 more, because synthesis merged the compare
+into every bit of the encode.
+
+The unit is still 3,964 LUT4 above its estimate. The pending search by
+(i1, fp) takes 2,283 LUT4 and 1,937 flip-flops of it, since its compare
+against the push select costs about 30 LUT4 an entry, and the per-entry
+flags 1,386 LUT4.
 
 Maintenance
 -----------

@@ -1054,11 +1054,14 @@ module new_flow_unit
     end
   end
 
+  // The head is reset because the offer registers copy it in every cycle and compare it with the
+  // loaded entry before the first load.
   always_ff @(posedge clk) begin
     if (head_load) begin
       head         <= queue_ram[queue_read[PENDING_W-1:0]];
       head_one_hot <= PENDING'(1) << queue_ram[queue_read[PENDING_W-1:0]];
     end
+    if (rst || clear) head <= '0;
   end
 
   assign offer_index = head;

@@ -703,13 +703,24 @@ module new_flow_unit
 
   // list append: an attachment after its entry's tail, a handed-over frame after its list's tail
   logic [PENDING_W-1:0] list_entry;
-  logic [NODE_W-1:0]    list_tail_now, new_node;
+  logic [NODE_W-1:0]    new_node;
   logic                 list_append;
 
   assign list_entry    = n3_in_window ? window_entry : n3_entry;
-  assign list_tail_now = tail_ram[list_entry];
   assign new_node      = node_take ? node_index : NODE_W'(attach_free);
   assign list_append   = append || handover_window;
+
+  // The tail that N3 appends to is read in N2, with the tail written in N2's cycle forwarded, so that
+  // the successor address comes from a register. A created entry appends nothing, so N2 reads the
+  // matched entry's tail or the window's.
+  logic [PENDING_W-1:0] tail_entry_next;
+  logic [NODE_W-1:0]    n3_tail;
+
+  assign tail_entry_next = !(n2_valid && n2.kind == EV_HANDOVER && (window_0_next || window_1_next || window_2_next))
+                           ? n2_entry : window_2_next ? release_1.pending : window_1_next ? release_go.pending : n3.pending;
+
+  always_ff @(posedge clk)
+    n3_tail <= (attach_take || handover_window) && list_entry == tail_entry_next ? new_node : tail_ram[tail_entry_next];
 
   // frame counts, changed by N3 or by an epoch removal in a cycle N3 leaves them alone
   logic                 removal_valid, removal_apply, removal_counted;
@@ -1234,7 +1245,7 @@ module new_flow_unit
 
     // The address is chosen by the handover alone, which never meets an append, so that the key
     // compare reaches the write enable only.
-    if (successor_write) successor_ram[handover_direct ? list_tail[n3.release_entry] : list_tail_now] <= new_node;
+    if (successor_write) successor_ram[handover_direct ? list_tail[n3.release_entry] : n3_tail] <= new_node;
 
     if (attach_take && n3_created) head_ram[n3_entry] <= NODE_W'(attach_free);
     if (attach_take || handover_window) tail_ram[list_entry] <= new_node;
@@ -1526,7 +1537,7 @@ module new_flow_unit
 
   assign idle = !event_valid && !n2_valid && !n3_valid && !verdict_valid && !release_go.valid && !release_1.valid &&
                 !release_2.valid && !count_step_valid && !count_done_valid && !candidate_failed.valid && !candidate_cap.valid &&
-                !removal_valid && !removal_queued && !mark_taken && !((check_deny || check_abandon) && !takeover);
+                !removal_valid && !removal_queued && !mark_taken && !(scan_found && !takeover);
 
 `ifndef SYNTHESIS
   logic [PENDING-1:0] joining_mask;

@@ -2179,6 +2179,13 @@ timing or for a case the text leaves open.
 - A handover after the tail of a released list writes the successor of that
   tail only while the walk has not freed it. The walk takes a later node
   from handover_append.
+- The tail that N3 appends to is read in N2 and registered, at the matched
+  entry or the handover's window entry, with the tail written in N2's cycle
+  forwarded, so the successor RAM's write address comes from a register. A
+  created entry appends nothing, so its tail is not read.
+- idle is low while the deny and abandon scan has found an entry, outside a
+  takeover, rather than while a release of it is being checked. It idles the
+  same during the takeover, which is the only use of it.
 - The permit of an EV_VISIBLE is read from its RAM in N2, and that of a
   failed insert when the failure arrives, and both are kept up to date with
   the classifier's writes, so that no RAM read lies on the release choice.
@@ -2464,6 +2471,8 @@ Commit   Change
 d649ee5  free node search from registered flags in groups of four, offer_ready and the
          registered port one-hot of offer_valid
 3a6e986  frame lookup in block RAM in place of the attachment search
+5cdbe56  merge of main at a45da90, with the reset of the ready queue's head (59f3a5a)
+fe1eaac  N3's list tail read in N2, idle from the scan's registered find
 =======  ===============================================================================
 
 make ooc-new_flow_unit UNIT_FREQ=105, seeds 1 and 2 (FF without the
@@ -2476,13 +2485,31 @@ ecf2cf1  102.59  95.85   8,414  5,794  176      5    9,662         9
 4b1a481  104.30  100.83  8,159  5,609  176      5    9,407         9
 d649ee5  106.32  107.00  8,173  5,614  176      5    9,421         8
 3a6e986  110.96  107.30  7,364  4,783  188      6    8,684         8
+5cdbe56  101.32  104.71  7,402  4,783  188      6    8,722         8
+fe1eaac  106.96  106.52  7,387  4,789  188      6    8,707         8
 =======  ======  ======  =====  =====  =======  ===  ============  ======
 
-Every row has 63 CCU2C. On 3a6e986 the worst path of seed 1 runs from
-early_match through the abandon check into release_go (8 levels) and that
-of seed 2 from the key parts into the tail RAM's write enable (6 levels),
-with routing 76 to 78 % of each. The 8-level endpoints are chiefly the queued flags
-of the ready queue, the list tails and the free entry queue's output.
+Every row has 63 CCU2C. The reset of the head, one line, moved the unit by
+up to 9.6 MHz on one seed, which is the spread between placements of nearly
+the same logic. On 5cdbe56 both worst paths ran into the list RAMs' write
+enables, from n3_entry through the tail read into the successor address and
+from the key parts into the tail RAM. On fe1eaac the worst path of seed 1
+runs from the replace flags into offer_ready and that of seed 2 from N3
+into count_step_valid (8 levels each, routing 77 % of each), and the
+8-level endpoints are chiefly the ready queue's head one-hot and the
+candidate at the cap.
+
+In the engine alone (make ooc-flow_engine_pipe on 5cdbe56, 76.28 and 75.19
+MHz, with both worst paths in the front), scripts/logic_levels.py finds 10
+levels on paths that start in the new-flow unit: from its verdict register
+through verdict_return, verdict_places and link_rx into the front, from its
+offer through maintenance into the path search, the front and the match
+loop (four levels in the unit), from the handover node flags into node_free,
+and from N3 through the tail read into the tail RAM, which fe1eaac takes
+off. The paths from the unit's idle through the engine's drained term into
+the walks take 9 levels, and no path that starts or ends in the walks takes
+more. nextpnr reports only the worst path of each clock, so whether every
+path through these units reaches 105 MHz inside the engine was not measured.
 
 Two other forms were reverted. Registering the N1 abandon term in the push
 cycle, from the compares that feed early_match, gave 10 levels and 430 LUT4
@@ -2491,10 +2518,10 @@ Comparing the attachment frames in N1 against the registered head, before
 the frame lookup, gave 177 LUT4 more, because synthesis merged the compare
 into every bit of the encode.
 
-The unit is still 3,964 LUT4 above its estimate. The pending search by
-(i1, fp) takes 2,283 LUT4 and 1,937 flip-flops of it, since its compare
-against the push select costs about 30 LUT4 an entry, and the per-entry
-flags 1,386 LUT4.
+The unit is still 3,987 LUT4 above its estimate on fe1eaac. On 3a6e986 the
+pending search by (i1, fp) took 2,283 LUT4 and 1,937 flip-flops, since its
+compare against the push select costs about 30 LUT4 an entry, and the
+per-entry flags 1,386 LUT4.
 
 Maintenance
 -----------
@@ -3496,12 +3523,15 @@ a7da9d6  76.81   79.18   32,959  20,417  88     10      front's op carry into th
 d0ab234  80.10   70.45   31,481  20,178  88     11      front's next_op into the match loop's
                                                         ctx_answered, match loop M2 op into
                                                         port_b_valid
+5cdbe56  76.28   75.19   27,638  19,366  89     11      front's op carry into the port A address
+                                                        of the filter blocks (both seeds)
 =======  ======  ======  ======  ======  =====  ======  ==========================================
 
 Fmax is in MHz. FF leaves out the wrapper's port registers, and Levels is
 the deepest path of logic_levels.py. 1c966be has the RTL of d05d4d6, and
 8b8e510 is main with the second undecided lookup per lane and the smaller
-new-flow unit, without the changes below. 8ac2fda still had the filter's
+new-flow unit, without the changes below. 5cdbe56 is main at a45da90 with the new-flow unit's
+frame lookup (section New-flow unit, subsection Frame lookup and 105 MHz). 8ac2fda still had the filter's
 empty flags described below. a7da9d6 is the changes below merged with main at
 d59ced9, before the smaller new-flow unit, and d0ab234 the same merged with
 main at 3c24e1b, which has the smaller new-flow unit and the match loop's

@@ -6,8 +6,9 @@ timed alone at 105 MHz. On main at ecf2cf1 the new-flow unit reached 102.59
 and 95.85 MHz there, with 8,414 LUT4 against the 3,400 of its estimate.
 
 ```
-make ooc-new_flow_unit UNIT_FREQ=105      # ecf2cf1, 4b1a481, d649ee5, 3a6e986
+make ooc-new_flow_unit UNIT_FREQ=105      # ecf2cf1, 4b1a481, d649ee5, 3a6e986, 5cdbe56, fe1eaac
 make ooc-flow_walks UNIT_FREQ=105         # ecf2cf1
+make ooc-flow_engine_pipe                 # 5cdbe56
 python3 scripts/logic_levels.py --top ooc_new_flow_unit build/ooc-units/new_flow_unit/netlist.json
 python3 scripts/attribute_cells.py build/ooc-units/new_flow_unit/netlist.json --top ooc_new_flow_unit --prefix unit.
 make pipe-newflow-test pipe-newflow-plant
@@ -47,6 +48,26 @@ doc/engine.rst, section New-flow unit, subsection Frame lookup and 105 MHz.
 | 4b1a481 | 104.30 | 100.83 | 8,159 | 5,609 | 176 | 5 | 9,407 | 9 |
 | d649ee5 | 106.32 | 107.00 | 8,173 | 5,614 | 176 | 5 | 9,421 | 8 |
 | 3a6e986 | 110.96 | 107.30 | 7,364 | 4,783 | 188 | 6 | 8,684 | 8 |
+| 5cdbe56 | 101.32 | 104.71 | 7,402 | 4,783 | 188 | 6 | 8,722 | 8 |
+| fe1eaac | 106.96 | 106.52 | 7,387 | 4,789 | 188 | 6 | 8,707 | 8 |
+
+5cdbe56 merges main at a45da90 and adds one line, the reset of the ready
+queue's head (59f3a5a), which moved seed 1 by 9.6 MHz. Its worst paths ran
+into the list RAMs' write enables, so fe1eaac reads N3's list tail in N2
+with the tail written in that cycle forwarded, and takes idle from the
+scan's registered find. A third change in the working tree, the offer's
+release check compared source by source and registered in offer_ready,
+gave 105.97 and 103.16 MHz with 9 levels together with the idle change, and
+was left out.
+
+make ooc-flow_engine_pipe on 5cdbe56 gave 76.28 and 75.19 MHz with 27,638
+LUT4, 19,366 FF, 89 EBR and 32,198 TRELLIS_COMB, against 71.14 and 77.50
+MHz and 33,095 TRELLIS_COMB on main at ecf2cf1. Both worst paths run from
+the front's op carry into the filter's port A address:
+
+```
+| flow_engine_pipe | 1 | 76.28 | 27638 | 705 | 410 | 19366 | 89 | 32198 | 9 levels, 2.52 ns logic, 10.59 ns routing, unit.front.carry_op_TRELLIS_FF_Q_982.Q to unit.filter.g_position[2].g_bit[4].block.0.0.ADB5 |
+```
 
 flow_walks alone reached 119.86 and 117.45 MHz at 105 MHz on ecf2cf1 with 7
 levels, the same figures as at 100 MHz, and was not changed.
@@ -61,8 +82,25 @@ statuses three cycles after their miss made seed 2 fail "offer in time" (41
 cycles against 40) on main's unit as well, on a changed random stream, and
 was dropped for the directed case.
 
+## Tests
+
+On 5cdbe56 and again on fe1eaac these passed: make pipe-newflow-test (3
+seeds), pipe-newflow-plant (14 caught, 1 equivalent), pipe-walks-test,
+pipe-walks-plant (22 caught or equivalent), engine-units-test,
+engine-classify-cosim (2,000,000 cycles, 0 differences), pipe-engine-test
+PIPE_JOBS=2 with lint-pipe (53 cases, 0 failing checks, the 2 known misses
+cadence-spare and tenth-spare-shared, move-held listed but passing) and
+make tb-smoke ENGINE=pipelined TB_JOBS=2 (56 of 56). make icarus-xcheck was
+not run.
+
 ## Not met or not checked
 
-The unit is still 3,964 LUT4 above its estimate, chiefly the pending search
-(2,283 LUT4, 1,937 flip-flops) and the per-entry flags (1,386 LUT4). The
-margin at 105 MHz is 2.3 MHz on seed 2, and other seeds were not run.
+The unit is still 3,987 LUT4 above its estimate, chiefly the pending
+search (2,283 LUT4, 1,937 flip-flops) and the per-entry flags (1,386 LUT4).
+The margin at 105 MHz is 1.5 MHz on fe1eaac, smaller than the spread
+between placements, and seeds other than 1 and 2 were not run. Inside the
+engine, paths from the new-flow unit's verdict register and offer into
+verdict_return, verdict_places, link_rx, maintenance and the front still
+take 10 levels, most of them in those units (doc/engine.rst, section
+New-flow unit, subsection Frame lookup and 105 MHz). The engine was not
+placed on fe1eaac, and the full image was not built with these changes.

@@ -90,8 +90,10 @@ pipe-walks-plant (22 caught or equivalent), engine-units-test,
 engine-classify-cosim (2,000,000 cycles, 0 differences), pipe-engine-test
 PIPE_JOBS=2 with lint-pipe (53 cases, 0 failing checks, the 2 known misses
 cadence-spare and tenth-spare-shared, move-held listed but passing) and
-make tb-smoke ENGINE=pipelined TB_JOBS=2 (56 of 56). make icarus-xcheck was
-not run.
+make tb-smoke ENGINE=pipelined TB_JOBS=2 (56 of 56). They pass as well on
+f92aa7c, fe1eaac merged with main at fe7152d, where pipe-engine-test has 54
+cases with main's new listed miss collide-holds-lane as its third. make
+icarus-xcheck was not run.
 
 ## Not met or not checked
 

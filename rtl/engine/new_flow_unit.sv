@@ -157,6 +157,12 @@ module new_flow_unit
     logic [GEN_W-1:0]     generation;
   } entry_name_t;
 
+  typedef struct packed {
+    logic [LANE_W-1:0]  lane;
+    logic [TAG_W-1:0]   tag;
+    logic [EPOCH_W-1:0] epoch;
+  } frame_t;
+
   // an epoch removal waiting for a cycle in which N3 leaves the frame counts alone
   typedef struct packed {
     entry_name_t entry;
@@ -205,7 +211,9 @@ module new_flow_unit
   logic [PENDING-1:0][BUCKET_W-1:0]   pending_bucket;
   logic [PENDING-1:0][FP_W-1:0]       pending_fp;
 
-  (* ram_style = "block" *) pending_fields_t fields [PENDING];
+  // A read that meets a write of its address is never used (stale offer reads are dropped, a miss on
+  // the entry created in N2 takes the bypass), so the RAM needs no collision logic.
+  (* ram_style = "block", no_rw_check *) pending_fields_t fields [PENDING];
 
   // The generation and the classifier's answer are only ever read at one index, so they live in
   // distributed RAM, one copy for each read address.
@@ -229,14 +237,22 @@ module new_flow_unit
   // attachments and handover nodes
 
   logic [ATTACH-1:0]                  attach_valid, attach_ended, attach_good;
-  logic [ATTACH-1:0][LANE_W-1:0]      attach_lane;
-  logic [ATTACH-1:0][TAG_W-1:0]       attach_tag;
-  logic [ATTACH-1:0][EPOCH_W-1:0]     attach_epoch;
   logic [NODES-1:0]                   node_valid;
   logic                               attach_pick_valid, attach_more, attach_back;
   logic [ATTACH_W-1:0]                attach_next;
   logic [ATTACH_W-1:0]                attach_pick;
   logic [ATTACH-1:0]                  attach_pick_one_hot;
+
+  // An end status finds its attachment by its frame. Every miss in N3 writes the number of the next
+  // free attachment at its lane and tag, and the attachment keeps the frame it was taken for, which
+  // N2 compares. A number left by a frame that was never attached, or by one whose attachment has been
+  // freed or taken again, therefore finds no attachment. Both RAMs start at zero from configuration,
+  // so that no unknown number reaches the flags in the four-state run.
+  (* ram_style = "block", no_rw_check *) logic [ATTACH_W-1:0] frame_attach [PORTS << TAG_W];
+  frame_t                                                    attach_frame [ATTACH];
+
+  initial for (int i = 0; i < (PORTS << TAG_W); i++) frame_attach[i] = '0;
+  initial for (int i = 0; i < ATTACH; i++) attach_frame[i] = '0;
 
   // the walks read these in the cycle they address them
   (* ram_style = "distributed" *) node_view_t        view_ram [ATTACH + NODES];
@@ -277,15 +293,12 @@ module new_flow_unit
   release_t               release_go, release_1, release_2;
   logic                   n1_miss, n1_end;
   logic [PENDING-1:0]     pending_match;
-  logic [ATTACH-1:0]      attach_match;
-  logic                   pending_hit, attach_hit;
+  logic                   pending_hit;
   logic [PENDING_W-1:0]   pending_index;
   logic [ATTACH_W-1:0]    attach_index;
 
   assign n1_miss = event_valid && event_head.kind == EV_MISS;
   assign n1_end  = event_valid && event_head.kind == EV_END;
-
-  assign attach_hit  = attach_match != '0;
 
   assign release_closed_valid = event_valid && event_head.kind == EV_CLOSED && !takeover;
   assign release_closed_entry = event_head.release_entry;
@@ -340,7 +353,7 @@ module new_flow_unit
     n2               <= event_head;
     n2_pending_hit   <= n1_miss && pending_hit;
     n2_pending_index <= pending_index;
-    n2_attach_hit    <= n1_end && attach_hit;
+    n2_attach_hit    <= n1_end;
     n2_attach_index  <= attach_index;
   end
 
@@ -426,6 +439,15 @@ module new_flow_unit
 
   assign end_name = end_name_ram[n2_attach_index];
 
+  // The attachment must hold the frame and must not have ended, ends and marks of N1's cycle included.
+  // Those of N2's cycle are added in N3.
+  frame_t owner;
+  logic   owner_hit;
+
+  assign owner     = attach_frame[n2_attach_index];
+  assign owner_hit = owner == {n2.lane, n2.tag, n2.epoch} && attach_valid[n2_attach_index] &&
+                     !attach_ended[n2_attach_index];
+
   always_ff @(posedge clk) begin
     if (create) fields[create_index] <= '{n2.key, n2.bucket_1, n2.bucket_2, n2.fp, n2.lane, n2.side, n2.replace};
     if (create) port_ram[create_index] <= n2.lane;
@@ -461,19 +483,6 @@ module new_flow_unit
       released_one_hot[p] <= release_go.valid && release_go.pending == PENDING_W'(p) && !clear;
   end
 
-  // The attachments' frames are compared in the push cycle too. The next free attachment takes the
-  // frame of N3 at the end of that cycle, so it is compared with N3.
-  logic [ATTACH-1:0] attach_early;
-  logic              same_as_n3;
-
-  assign same_as_n3 = event_in.lane == n3.lane && event_in.tag == n3.tag && event_in.epoch == n3.epoch;
-
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < ATTACH; a++)
-      attach_early[a] <= attach_pick_valid && attach_pick_one_hot[a] ? same_as_n3 :
-                         attach_lane[a] == event_in.lane && attach_tag[a] == event_in.tag &&
-                         attach_epoch[a] == event_in.epoch;
-  end
 
   // At most one entry matches, so the number is encoded without the release, which only clears the hit.
   always_comb
@@ -496,17 +505,10 @@ module new_flow_unit
   assign abandon_hit = abandon_made && (early_match[8 * abandon_group +: 8] & abandon_first) != '0;
   assign pending_hit = pending_match != '0 && !abandon_hit;
 
-  always_comb begin
-    attach_index  = '0;
-    for (int p = 0; p < PENDING; p++) begin
+  always_comb
+    for (int p = 0; p < PENDING; p++)
       pending_match[p] = (early_match[p] || (last_valid && same_as_creator && last_one_hot[p])) &&
                          !released_one_hot[p];
-    end
-    for (int a = 0; a < ATTACH; a++) begin
-      attach_match[a] = attach_early[a] && attach_valid[a] && !attach_ended[a];
-      if (attach_match[a]) attach_index = attach_index | ATTACH_W'(a);
-    end
-  end
 
   // N3: key compare, attach or collide, lists, counts, end status
 
@@ -549,7 +551,7 @@ module new_flow_unit
     n3_created      <= create;
     n3_nostate      <= n2_nostate;
     n3_entry        <= create ? create_index : n2.kind == EV_END ? end_name.pending : n2_entry;
-    n3_attach_hit   <= n2_attach_hit && !end_freed;
+    n3_attach_hit   <= n2_attach_hit && owner_hit && !end_freed;
     n3_attach_index <= n2_attach_index;
     n3_attach_one_hot <= ATTACH'(1) << n2_attach_index;
     n3_end_name     <= end_name;
@@ -610,28 +612,35 @@ module new_flow_unit
   logic [NODE_W-1:0]   node_index;
   logic [ATTACH_W-1:0] attach_free;
 
-  // The lowest free node waits in a register. It is found from the nodes in use after the take and
-  // the free of this cycle, so a node freed now is offered in the next cycle.
-  logic [NODES-1:0] node_busy, node_free_one_hot;
-  logic [3:0]       node_free;
+  // The lowest free node waits in a register. It is searched from the registered flags twice, with
+  // and without the node taken now, and the take selects at the end. A node freed now is offered two
+  // cycles later, long before its verdict place can be handed over again.
+  logic [NODES-1:0] node_free_one_hot, node_first;
+  logic [3:0]       node_free, node_first_index;
 
-  always_comb begin
-    node_busy = node_valid;
-    if (node_take) node_busy = node_busy | node_free_one_hot;
-    if (walk_free_valid && walk_free_node >= NODE_W'(ATTACH)) node_busy[walk_free_node[3:0]] = 1'b0;
-  end
+  // Groups of four first, then the lowest group, in gates rather than as a priority of assignments,
+  // so that synthesis neither chains the search nor moves its no-free-node case onto the reset input.
+  function automatic logic [NODES+3:0] lowest_free(logic [NODES-1:0] busy);
+    logic [NODES-1:0] free, first;
+    logic [3:0]       any, group_first;
+    logic [3:0][1:0]  position;
+    logic [1:0]       group;
+    free = ~busy;
+    for (int g = 0; g < 4; g++) begin
+      logic [3:0] f;
+      f         = free[4 * g +: 4];
+      any[g]    = f != '0;
+      position[g] = f[0] ? 2'd0 : f[1] ? 2'd1 : f[2] ? 2'd2 : 2'd3;
+      for (int i = 0; i < 4; i++) first[4 * g + i] = f[i] && (f & ((4'd1 << i) - 4'd1)) == '0;
+    end
+    group_first = any & ~{any[2] | any[1] | any[0], any[1] | any[0], any[0], 1'b0};
+    group       = any[0] ? 2'd0 : any[1] ? 2'd1 : any[2] ? 2'd2 : 2'd3;
+    for (int n = 0; n < NODES; n++) first[n] = first[n] && group_first[n / 4];
+    return {first, group, position[group]};
+  endfunction
 
-  // The search is written as gates rather than as a priority of assignments, so that synthesis does
-  // not move its no-free-node case onto the flip-flops' reset input behind the whole search.
-  logic [NODES-1:0] node_lower, node_first;
-  logic [3:0]       node_first_index;
-
-  always_comb begin
-    for (int n = 0; n < NODES; n++) node_lower[n] = (~node_busy & ((NODES'(1) << n) - NODES'(1))) != '0;
-    node_first       = ~node_busy & ~node_lower;
-    node_first_index = '0;
-    for (int n = 0; n < NODES; n++) node_first_index = node_first_index | (4'(n) & {4{node_first[n]}});
-  end
+  assign {node_first, node_first_index} = node_take ? lowest_free(node_valid | node_free_one_hot)
+                                                    : lowest_free(node_valid);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -648,6 +657,23 @@ module new_flow_unit
   // the next free attachment waits in a register with its one-hot, like the next free entry
 
   assign attach_free = attach_pick;
+
+  logic [ATTACH_W-1:0] frame_read, frame_forward_attach;
+  logic                frame_forward;
+
+  always_ff @(posedge clk) frame_read <= frame_attach[{event_in.lane, event_in.tag}];
+
+  always_ff @(posedge clk) begin
+    if (n3_valid && n3.kind == EV_MISS) frame_attach[{n3.lane, n3.tag}] <= attach_free;
+  end
+
+  // the write of N3 in the push cycle is not in the word read with it
+  always_ff @(posedge clk) begin
+    frame_forward        <= n3_valid && n3.kind == EV_MISS && event_in.lane == n3.lane && event_in.tag == n3.tag;
+    frame_forward_attach <= attach_free;
+  end
+
+  assign attach_index = frame_forward ? frame_forward_attach : frame_read;
 
   // Whether a number waits behind the register is itself registered. It assumes that the register
   // takes a number in every cycle, so it can only refuse an entry that two free attachments would
@@ -677,13 +703,24 @@ module new_flow_unit
 
   // list append: an attachment after its entry's tail, a handed-over frame after its list's tail
   logic [PENDING_W-1:0] list_entry;
-  logic [NODE_W-1:0]    list_tail_now, new_node;
+  logic [NODE_W-1:0]    new_node;
   logic                 list_append;
 
   assign list_entry    = n3_in_window ? window_entry : n3_entry;
-  assign list_tail_now = tail_ram[list_entry];
   assign new_node      = node_take ? node_index : NODE_W'(attach_free);
   assign list_append   = append || handover_window;
+
+  // The tail that N3 appends to is read in N2, with the tail written in N2's cycle forwarded, so that
+  // the successor address comes from a register. A created entry appends nothing, so N2 reads the
+  // matched entry's tail or the window's.
+  logic [PENDING_W-1:0] tail_entry_next;
+  logic [NODE_W-1:0]    n3_tail;
+
+  assign tail_entry_next = !(n2_valid && n2.kind == EV_HANDOVER && (window_0_next || window_1_next || window_2_next))
+                           ? n2_entry : window_2_next ? release_1.pending : window_1_next ? release_go.pending : n3.pending;
+
+  always_ff @(posedge clk)
+    n3_tail <= (attach_take || handover_window) && list_entry == tail_entry_next ? new_node : tail_ram[tail_entry_next];
 
   // frame counts, changed by N3 or by an epoch removal in a cycle N3 leaves them alone
   logic                 removal_valid, removal_apply, removal_counted;
@@ -949,8 +986,7 @@ module new_flow_unit
   logic [GEN_W-1:0]     offer_read_generation, offer_loaded_generation;
   pending_fields_t      offer_fields;
   logic                 offer_live, offer_open, offer_at_cap, offer_taken;
-  logic                 offer_held;
-  logic [LANE_W-1:0]    offer_port;
+  logic                 offer_ready, cap_next;
   maintenance_entry_t   offer_next;
 
   // A denied reclassification is never offered, its release is on the way. An entry that has lost a good
@@ -1072,19 +1108,26 @@ module new_flow_unit
     offer_next.fp              = offer_fields.fp;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || clear) offer_held <= 1'b0;
-    else              offer_held <= offer_live && !offer_taken;
-  end
+  // The offer is held for one cycle. Whether it stays open with no entry waiting at the cap is
+  // registered with it, so that maintenance sees offer_valid through few levels.
+  assign cap_next = (offer_take && offer_open && offer_at_cap && running && !takeover) ||
+                    (candidate_cap.valid && !(grant_cap || takeover || going(candidate_cap.entry.pending)));
 
   always_ff @(posedge clk) begin
-    offer         <= offer_next;
-    offer_port    <= offer_fields.port;
-    offer_one_hot <= PENDING'(1) << offer_loaded_index;
+    if (rst || clear) offer_ready <= 1'b0;
+    else              offer_ready <= offer_live && !offer_taken && !cap_next;
   end
 
-  assign offer_open   = offer_held && !candidate_cap.valid && !going(offer.pending);
-  assign offer_at_cap = unest_at_cap[offer_port];
+  logic [PORTS-1:0] offer_port_one_hot;
+
+  always_ff @(posedge clk) begin
+    offer              <= offer_next;
+    offer_port_one_hot <= PORTS'(1) << offer_fields.port;
+    offer_one_hot      <= PENDING'(1) << offer_loaded_index;
+  end
+
+  assign offer_open   = offer_ready && !going(offer.pending);
+  assign offer_at_cap = (unest_at_cap & offer_port_one_hot) != '0;
   assign offer_valid  = running && !takeover && offer_open && !offer_at_cap;
   assign offer_taken  = offer_valid && offer_take;
 
@@ -1202,7 +1245,7 @@ module new_flow_unit
 
     // The address is chosen by the handover alone, which never meets an append, so that the key
     // compare reaches the write enable only.
-    if (successor_write) successor_ram[handover_direct ? list_tail[n3.release_entry] : list_tail_now] <= new_node;
+    if (successor_write) successor_ram[handover_direct ? list_tail[n3.release_entry] : n3_tail] <= new_node;
 
     if (attach_take && n3_created) head_ram[n3_entry] <= NODE_W'(attach_free);
     if (attach_take || handover_window) tail_ram[list_entry] <= new_node;
@@ -1214,8 +1257,9 @@ module new_flow_unit
     if (create) generation[create_index] <= generation[create_index] + 1'b1;
   end
 
-  // free numbers come back when an entry's tail is taken and when the walk frees an attachment
-  assign attach_back = walk_free_valid && walk_free_node < NODE_W'(ATTACH) && attach_valid[ATTACH_W'(walk_free_node)];
+  // Free numbers come back when an entry's tail is taken and when the walk frees an attachment. The
+  // walk frees only nodes it has read in use, so the attachment's valid flag is not read here.
+  assign attach_back = walk_free_valid && walk_free_node < NODE_W'(ATTACH);
 
   always_ff @(posedge clk) begin
     if (release_2.valid) pending_free_ram[pending_free_write[PENDING_W-1:0]] <= release_2.pending;
@@ -1243,12 +1287,19 @@ module new_flow_unit
 
   // The attachment that an end status finds in N1 has not ended. It is ended by an end status or a mark at
   // the end of N1 or N2 only, and N3 takes the flag from both.
-  logic n2_ended;
+  // The end and mark of N1's cycle are registered and compared in N2, to keep them off the encode of N1.
+  logic                n1_end_apply, n1_mark_valid;
+  logic [ATTACH_W-1:0] n1_end_index;
+  logic [NODE_W-1:0]   n1_mark_node;
 
   always_ff @(posedge clk) begin
-    n2_ended        <= attach_hit && ((end_apply && n3_attach_index == attach_index) ||
-                                      (attach_mark_valid && attach_mark_node == NODE_W'(attach_index)));
-    n3_attach_ended <= n2_ended || (end_apply && n3_attach_index == n2_attach_index) ||
+    n1_end_apply    <= end_apply;
+    n1_end_index    <= n3_attach_index;
+    n1_mark_valid   <= attach_mark_valid;
+    n1_mark_node    <= attach_mark_node;
+    n3_attach_ended <= (n1_end_apply && n1_end_index == n2_attach_index) ||
+                       (n1_mark_valid && n1_mark_node == NODE_W'(n2_attach_index)) ||
+                       (end_apply && n3_attach_index == n2_attach_index) ||
                        (attach_mark_valid && attach_mark_node == NODE_W'(n2_attach_index));
   end
 
@@ -1416,7 +1467,7 @@ module new_flow_unit
         end
       if (node_take) node_valid <= node_valid | node_free_one_hot;
       for (int a = 0; a < ATTACH; a++)
-        if (walk_free_valid && walk_free_node == NODE_W'(a) && attach_valid[a]) attach_valid[a] <= 1'b0;
+        if (walk_free_valid && walk_free_node == NODE_W'(a)) attach_valid[a] <= 1'b0;
       if (attach_back) attach_free_write <= attach_free_write + 1'b1;
       if (walk_free_valid && walk_free_node >= NODE_W'(ATTACH)) node_valid[walk_free_node[3:0]] <= 1'b0;
 
@@ -1429,7 +1480,7 @@ module new_flow_unit
       // release candidates
       if (insert_failed_valid)
         candidate_failed <= '{1'b1, '{insert_failed.pending, insert_failed.generation}};
-      else if (grant_failed || takeover || going(candidate_failed.entry.pending)) candidate_failed <= '0;
+      else if (takeover || going(candidate_failed.entry.pending)) candidate_failed <= '0;
 
       if (offer_take && offer_open && offer_at_cap && running && !takeover)
         candidate_cap <= '{1'b1, '{offer.pending, offer.generation}};
@@ -1467,13 +1518,8 @@ module new_flow_unit
     end
     if (classified_valid) permit[classified_id] <= classified.permit;
 
-    // the frame of the next free attachment is written in every cycle, it is searched only once valid
-    for (int a = 0; a < ATTACH; a++)
-      if (attach_pick_valid && attach_pick_one_hot[a]) begin
-        attach_lane[a]  <= n3.lane;
-        attach_tag[a]   <= n3.tag;
-        attach_epoch[a] <= n3.epoch;
-      end
+    // the frame of the next free attachment is written in every cycle, it is compared only once valid
+    if (attach_pick_valid) attach_frame[attach_pick] <= '{n3.lane, n3.tag, n3.epoch};
 
     offer_read_index      <= offer_index;
     offer_read_generation <= generation[offer_index];
@@ -1491,7 +1537,7 @@ module new_flow_unit
 
   assign idle = !event_valid && !n2_valid && !n3_valid && !verdict_valid && !release_go.valid && !release_1.valid &&
                 !release_2.valid && !count_step_valid && !count_done_valid && !candidate_failed.valid && !candidate_cap.valid &&
-                !removal_valid && !removal_queued && !mark_taken && !((check_deny || check_abandon) && !takeover);
+                !removal_valid && !removal_queued && !mark_taken && !(scan_found && !takeover);
 
 `ifndef SYNTHESIS
   logic [PENDING-1:0] joining_mask;
@@ -1504,6 +1550,8 @@ module new_flow_unit
       assert (!(event_push_match && event_push_record)) else $error("two event pushes in one cycle");
       assert (!verdict_valid || verdict_ready) else $error("N3 verdict not taken");
       assert (!node_take || node_valid != '1) else $error("no free handover node");
+      assert (!attach_back || attach_valid[ATTACH_W'(walk_free_node)])
+        else $error("attachment %0d freed while not in use", walk_free_node);
       assert (!node_take || (node_valid & node_free_one_hot) == '0) else $error("node %0d taken while in use", node_free);
       assert (!attach_take || !attach_valid[attach_free]) else $error("attachment %0d taken while in use", attach_free);
       assert (!create || (!pending_valid[create_index] && !blocked[create_index]))

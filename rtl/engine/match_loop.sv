@@ -1190,6 +1190,29 @@ module match_loop
   logic              rst_end, rst_end_waits;
   logic [LANE_W-1:0] rst_end_lane;
 
+  // An RST lookup that M2 sends to a read or a compare job takes the flag in the odd cycle after, so
+  // that the decision drives one register rather than the enables of every lane's fields. The M1 of
+  // that cycle cannot tell: the flag is still undecided then, and the RST's own end status is not
+  // granted before its lookup is decided.
+  logic                rst_capture, rst_capture_place;
+  logic [LANE_W-1:0]   rst_capture_lane;
+  logic [TAG_W-1:0]    rst_capture_tag;
+  logic [CW-1:0]       rst_capture_context;
+  logic [BUCKET_W-1:0] rst_capture_bucket;
+  logic [FP_W-1:0]     rst_capture_fp;
+
+  always_ff @(posedge clk) begin
+    rst_capture         <= !rst && !clear && m2_active && m2_lookup && !m2_update &&
+                           (m2_op.request.tcp_flags & TCP_RST) != '0 && (take_read || take_job) &&
+                           !rst_open[m2_op.lane];
+    rst_capture_lane    <= m2_op.lane;
+    rst_capture_place   <= m2_op.place;
+    rst_capture_tag     <= m2_op.request.tag;
+    rst_capture_context <= act_context;
+    rst_capture_bucket  <= m2_op.bucket_1;
+    rst_capture_fp      <= m2_op.fp;
+  end
+
   always_ff @(posedge clk) begin
     rst_left      <= (context_rw_valid && context_rw.stage == CS_ROUND) ||
                      (flight_rw_valid && flight_rw.hold_write && flight_rw.hold);
@@ -1238,21 +1261,22 @@ module match_loop
           if (rst_place[m2_op.lane] == m2_op.place && !rst_decided[m2_op.lane]) rst_open[m2_op.lane] <= 1'b0;
         end else begin
           if (m2_first_pass) lane_waits[m2_op.place] = 1'b1;
-          if ((take_read || take_job) && !rst_open[m2_op.lane]) begin
-            rst_open[m2_op.lane]    <= 1'b1;
-            rst_place[m2_op.lane]   <= m2_op.place;
-            rst_decided[m2_op.lane] <= 1'b0;
-            rst_behind[m2_op.lane]  <= 1'b0;
-            rst_waiting[m2_op.lane] <= 1'b0;
-            rst_tag[m2_op.lane]     <= m2_op.request.tag;
-            rst_context[m2_op.lane] <= act_context;
-            rst_bucket[m2_op.lane]  <= m2_op.bucket_1;
-            rst_fp[m2_op.lane]      <= m2_op.fp;
-          end
         end
         waits[m2_op.lane] = lane_waits;
       end
       rst_wait <= waits;
+
+      if (rst_capture) begin
+        rst_open[rst_capture_lane]    <= 1'b1;
+        rst_place[rst_capture_lane]   <= rst_capture_place;
+        rst_decided[rst_capture_lane] <= 1'b0;
+        rst_behind[rst_capture_lane]  <= 1'b0;
+        rst_waiting[rst_capture_lane] <= 1'b0;
+        rst_tag[rst_capture_lane]     <= rst_capture_tag;
+        rst_context[rst_capture_lane] <= rst_capture_context;
+        rst_bucket[rst_capture_lane]  <= rst_capture_bucket;
+        rst_fp[rst_capture_lane]      <= rst_capture_fp;
+      end
 
       // end status of the RST frame, M2 of the cycle before
       if (rst_end) begin
@@ -1513,6 +1537,12 @@ module match_loop
       assert (flight_key_write.key == copy_check) else $error("key of entry %0d changed before its copy", key_copy_entry);
     end
   end
+
+  // the RST's own end status never reaches M1 in the cycle in which its lookup takes the flag
+  always_ff @(posedge clk)
+    if (!rst && !clear && rst_capture && match_valid && odd_cycle && op.kind == PO_END)
+      assert (!(op.lane == rst_capture_lane && op.request.tag == rst_capture_tag))
+        else $error("end status of lane %0d meets the capture of its RST", op.lane);
 
   // no operation in the M1 after a move needs its destination's slot
   always_ff @(posedge clk)

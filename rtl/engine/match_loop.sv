@@ -223,15 +223,12 @@ module match_loop
   // M2's counter and hold writes of entries already in the table are registered and applied in
   // the odd cycle after, so that the decision drives a few registers rather than every entry. M1
   // and flight_read in that cycle see a hold that is about to be released as released.
-  logic               late_users, late_writes, late_hold;
+  logic               late_users, late_writes;
   logic [FW-1:0]      late_users_entry, late_hold_entry;
-  logic [FLIGHTS-1:0] late_epoch_clear, late_hold_clear, held;
+  logic [FLIGHTS-1:0] late_hold_clear, held;
 
   always_comb
-    for (int e = 0; e < FLIGHTS; e++) begin
-      late_hold_clear[e] = (late_hold && late_hold_entry == FW'(e)) || late_epoch_clear[e];
-      held[e]            = fl_hold[e] && !late_hold_clear[e];
-    end
+    for (int e = 0; e < FLIGHTS; e++) held[e] = fl_hold[e] && !late_hold_clear[e];
 
   // An entry that M2 takes becomes valid at the end of the odd cycle after, from registered
   // terms, and M1, the free search and flight_read in that cycle count it through in_use.
@@ -276,8 +273,7 @@ module match_loop
                                   2'(late_writes && late_hold_entry == flight_read_entry);
     flight_read.users           = fl_users[flight_read_entry] +
                                   5'(late_users && late_users_entry == flight_read_entry);
-    flight_read.hold            = fl_hold[flight_read_entry] && !late_epoch_clear[flight_read_entry] &&
-                                  !(late_hold && late_hold_entry == flight_read_entry);
+    flight_read.hold            = held[flight_read_entry];
     flight_read.hold_lane       = holder.lane;
     flight_read.hold_tag        = holder.tag;
     flight_read.hold_epoch      = holder.epoch;
@@ -377,7 +373,7 @@ module match_loop
   assign op = match_op;
 
   logic [7:0]                     m1_usable, m1_clear, m1_busy, m1_written;
-  (* keep *) logic [FLIGHTS-1:0]  m1_in_1, m1_in_2;
+  logic [FLIGHTS-1:0]             m1_in_1, m1_in_2;
   logic [7:0][FLIGHTS-1:0]        m1_hit;
   logic [7:0][FW-1:0]             m1_flight;
   logic [7:0]                     m1_own_hold;
@@ -416,19 +412,58 @@ module match_loop
   logic       pending_in_1, pending_in_2;
   logic [7:0] pending_hit;
 
+  (* keep *) logic [6:0] pending_pairs_1, pending_pairs_2;
+
+  always_comb
+    for (int j = 0; j < 7; j++) begin
+      pending_pairs_1[j] = late_take_slot[2 + 2*j +: 2] == op.bucket_1[2*j +: 2];
+      pending_pairs_2[j] = late_take_slot[2 + 2*j +: 2] == op.bucket_2[2*j +: 2];
+    end
+
   always_comb begin
-    pending_in_1 = late_take_entry && late_take_slot[SLOT_W-1:2] == op.bucket_1;
-    pending_in_2 = late_take_entry && late_take_slot[SLOT_W-1:2] == op.bucket_2;
+    pending_in_1 = late_take_entry && pending_pairs_1 == '1;
+    pending_in_2 = late_take_entry && pending_pairs_2 == '1;
     for (int k = 0; k < 8; k++)
       pending_hit[k] = (k < 4 ? pending_in_1 : pending_in_2) && late_take_slot[1:0] == 2'(k);
   end
 
+  // The holder compares are kept in parts too, and the lane alone as well, because two more
+  // searches use it. The end status search takes the whole frame in pairs, so that its match is
+  // three LUTs deep.
+  (* keep *) logic [FLIGHTS-1:0]      m1_lane_equal, m1_hold_match;
+  (* keep *) logic [FLIGHTS-1:0][5:0] m1_frame_pairs;
+
+  always_comb
+    for (int e = 0; e < FLIGHTS; e++) begin
+      logic [11:0] holder, frame;
+      holder           = {fl_hold_lane[e], fl_hold_tag[e], fl_hold_epoch[e]};
+      frame            = {op.lane, op.request.tag, op.request.epoch};
+      m1_lane_equal[e] = fl_hold_lane[e] == op.lane;
+      for (int j = 0; j < 6; j++) m1_frame_pairs[e][j] = holder[2*j +: 2] == frame[2*j +: 2];
+    end
+
+  // Each bucket compare is built from kept two-bit compares and two kept halves. Without them
+  // synthesis maps the compares as chains of up to five LUTs, and this search is the unit's longest
+  // path.
+  (* keep *) logic [FLIGHTS-1:0][6:0] m1_pairs_1, m1_pairs_2;
+  (* keep *) logic [FLIGHTS-1:0][1:0] m1_halves_1, m1_halves_2;
+
+  always_comb
+    for (int e = 0; e < FLIGHTS; e++) begin
+      for (int j = 0; j < 7; j++) begin
+        m1_pairs_1[e][j] = fl_bucket[e][2*j +: 2] == op.bucket_1[2*j +: 2];
+        m1_pairs_2[e][j] = fl_bucket[e][2*j +: 2] == op.bucket_2[2*j +: 2];
+      end
+      m1_halves_1[e] = {fl_valid[e] && m1_pairs_1[e][6:4] == 3'b111, m1_pairs_1[e][3:0] == 4'b1111};
+      m1_halves_2[e] = {fl_valid[e] && m1_pairs_2[e][6:4] == 3'b111, m1_pairs_2[e][3:0] == 4'b1111};
+    end
+
   always_comb begin
     for (int e = 0; e < FLIGHTS; e++) begin
-      m1_in_1[e] = fl_valid[e] && fl_bucket[e] == op.bucket_1;
-      m1_in_2[e] = fl_valid[e] && fl_bucket[e] == op.bucket_2;
+      m1_in_1[e] = m1_halves_1[e] == 2'b11;
+      m1_in_2[e] = m1_halves_2[e] == 2'b11;
     end
-    for (int e = 0; e < FLIGHTS; e++) m1_own_held[e] = held[e] && fl_hold_lane[e] == op.lane;
+    for (int e = 0; e < FLIGHTS; e++) m1_own_held[e] = held[e] && m1_lane_equal[e];
     for (int k = 0; k < 8; k++) begin
       logic [FLIGHTS-1:0] hits;
       for (int e = 0; e < FLIGHTS; e++) begin
@@ -445,17 +480,15 @@ module match_loop
 
   // M1: end status searches, epoch holds and the named mask
 
-  logic [FLIGHTS-1:0]  m1_hold_match, m1_epoch_holds, m1_named;
+  logic [FLIGHTS-1:0]  m1_epoch_holds, m1_named;
   logic                m1_hold_any;
   logic [FW-1:0]       m1_hold_flight;
   logic [CONTEXTS-1:0] m1_frame_match;
 
   always_comb begin
     for (int e = 0; e < FLIGHTS; e++) begin
-      m1_hold_match[e]  = fl_valid[e] && held[e] && fl_hold_lane[e] == op.lane &&
-                          fl_hold_tag[e] == op.request.tag && fl_hold_epoch[e] == op.request.epoch;
-      m1_epoch_holds[e] = fl_valid[e] && held[e] && fl_hold_lane[e] == op.lane &&
-                          fl_hold_epoch[e] != lane_epoch[op.lane];
+      m1_hold_match[e]  = fl_valid[e] && held[e] && m1_frame_pairs[e] == '1;
+      m1_epoch_holds[e] = fl_valid[e] && held[e] && m1_lane_equal[e] && fl_hold_epoch[e] != lane_epoch[op.lane];
       m1_named[e]       = m1_in_1[e] || m1_in_2[e] || m1_hold_match[e] || m1_epoch_holds[e];
     end
     m1_hold_any        = m1_hold_match != '0;
@@ -913,22 +946,21 @@ module match_loop
   // RW of the record path would read its entry and context again to see whether the M2 of its R2
   // cycle wrote them. The match loop registers that instead, which keeps its 32-way read out of RW.
   // The entry of RW is always valid, so the fields M2 writes into a free entry never concern it.
-  always_ff @(posedge clk) begin
-    logic entry_written, context_written;
-    entry_written   = 1'b0;
-    context_written = 1'b0;
-    // the writes of M2 compared by entry number, the hold releases from M2's own terms because
-    // the table takes them one cycle later
-    if ((clear_commit && commit_flight == flight_read_entry) ||
-        (move_commit && (maint_entry.flight == flight_read_entry || maint_entry.flight_2 == flight_read_entry)) ||
-        (end_status && hold_found && hold_entry == flight_read_entry) ||
-        (epoch_op && m2_epoch_holds[flight_read_entry]))
-      entry_written = 1'b1;
-    for (int c = 0; c < CONTEXTS; c++)
-      if (context_status_entry == CW'(c) && end_status && !hold_found && wait_match[c])
-        context_written = 1'b1;
-    m2_wrote <= m2_cycle && (entry_written || context_written);
+  // The writes are compared by entry number, the hold releases from M2's own terms because the
+  // table takes them one cycle later. The three parts are kept, so that hold_found, which comes
+  // from the end status search, enters at the last LUT.
+  (* keep *) logic wrote_other, wrote_hold, wrote_wait;
+
+  always_comb begin
+    wrote_other = (clear_commit && commit_flight == flight_read_entry) ||
+                  (move_commit && (maint_entry.flight == flight_read_entry || maint_entry.flight_2 == flight_read_entry)) ||
+                  (epoch_op && m2_epoch_holds[flight_read_entry]);
+    wrote_hold  = hold_entry == flight_read_entry;
+    wrote_wait  = wait_match[context_status_entry];
   end
+
+  always_ff @(posedge clk)
+    m2_wrote <= m2_cycle && (wrote_other || (end_status && (hold_found ? wrote_hold : wrote_wait)));
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < FLIGHTS; e++) begin
@@ -991,10 +1023,11 @@ module match_loop
     late_free_second <= m2_free_second;
     late_users       <= !rst && !clear && (take_job || (end_status && hold_delete));
     late_writes      <= !rst && !clear && end_status && hold_write_state;
-    late_hold        <= !rst && !clear && end_status && hold_found;
     late_users_entry <= m2_end ? hold_entry : picked_flight;
     late_hold_entry  <= hold_entry;
-    late_epoch_clear <= !rst && !clear && epoch_op ? m2_epoch_holds : '0;
+    for (int e = 0; e < FLIGHTS; e++)
+      late_hold_clear[e] <= !rst && !clear && ((end_status && hold_found && hold_entry == FW'(e)) ||
+                                              (epoch_op && m2_epoch_holds[e]));
   end
 
   // RAM copies of the entry fields, written as the slot flip-flops are
@@ -1065,13 +1098,22 @@ module match_loop
   logic [CW-1:0] act_context;
   assign act_context = m2_op.context_number;
 
-  // the bucket compares of the port B write, shared by the exclusion clear and RW's exclusion
-  logic [CONTEXTS-1:0] port_b_in_1, port_b_in_2;
+  // the bucket compares of the port B write, shared by the exclusion clear and RW's exclusion, and
+  // kept in parts as M1's are
+  (* keep *) logic [CONTEXTS-1:0][6:0] port_b_pairs_1, port_b_pairs_2;
+  (* keep *) logic [CONTEXTS-1:0][1:0] port_b_halves_1, port_b_halves_2;
+  logic [CONTEXTS-1:0]                 port_b_in_1, port_b_in_2;
 
   always_comb
     for (int c = 0; c < CONTEXTS; c++) begin
-      port_b_in_1[c] = ctx_bucket_1[c] == port_b_slot[SLOT_W-1:2];
-      port_b_in_2[c] = ctx_bucket_2[c] == port_b_slot[SLOT_W-1:2];
+      for (int j = 0; j < 7; j++) begin
+        port_b_pairs_1[c][j] = ctx_bucket_1[c][2*j +: 2] == port_b_slot[2 + 2*j +: 2];
+        port_b_pairs_2[c][j] = ctx_bucket_2[c][2*j +: 2] == port_b_slot[2 + 2*j +: 2];
+      end
+      port_b_halves_1[c] = {port_b_pairs_1[c][6:4] == 3'b111, port_b_pairs_1[c][3:0] == 4'b1111};
+      port_b_halves_2[c] = {port_b_pairs_2[c][6:4] == 3'b111, port_b_pairs_2[c][3:0] == 4'b1111};
+      port_b_in_1[c]     = port_b_halves_1[c] == 2'b11;
+      port_b_in_2[c]     = port_b_halves_2[c] == 2'b11;
     end
 
   always_ff @(posedge clk) begin

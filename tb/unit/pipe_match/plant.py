@@ -57,10 +57,10 @@ PLANTS = [
     ("commit-ignores-queued-write", "move_commit  = m2_active && m2_move_commit && m2_destination_writes_zero;",
      "move_commit  = m2_active && m2_move_commit;", "move-commit"),
     # moved here from the record path with the check of the M2 write that RW used to make itself
-    ("ended-in-r2-missed", "m2_wrote <= m2_cycle && (entry_written || context_written);",
-     "m2_wrote <= m2_cycle && entry_written;", "m2-wrote"),
-    ("hold-write-missed", "(end_status && hold_found && hold_entry == flight_read_entry) ||",
-     "(1'b0 && hold_found && hold_entry == flight_read_entry) ||", "m2-wrote"),
+    ("ended-in-r2-missed", "(end_status && (hold_found ? wrote_hold : wrote_wait))",
+     "(end_status && (hold_found ? wrote_hold : 1'b0))", "m2-wrote"),
+    ("hold-write-missed", "(end_status && (hold_found ? wrote_hold : wrote_wait))",
+     "(end_status && (hold_found ? 1'b0 : wrote_wait))", "m2-wrote"),
 ]
 
 

@@ -144,12 +144,18 @@ module match_loop
   logic [CONTEXTS-1:0]                ctx_ended, ctx_good, ctx_answered, ctx_dead, ctx_target_valid;
   logic [CONTEXTS-1:0][7:0]           ctx_excluded;
   logic [CONTEXTS-1:0][CANDIDATE_W-1:0] ctx_target;
-  logic [CONTEXTS-1:0][CANDIDATE_W-1:0] ctx_candidate;
-  logic [CONTEXTS-1:0][FW-1:0]        ctx_flight;
   logic [CONTEXTS-1:0][BUCKET_W-1:0]  ctx_bucket_1, ctx_bucket_2;
 
   // the replay head reads its hash from a copy in distributed RAM, which saves a 40-bit 32:1 mux
   (* ram_style = "distributed" *) context_hash_t ctx_hash [CONTEXTS];
+
+  // the candidate and entry of a context's last read or compare job, read by its commit at one index
+  typedef struct packed {
+    logic [CANDIDATE_W-1:0] candidate;
+    logic [FW-1:0]          flight;
+  } context_job_t;
+
+  (* ram_style = "distributed" *) context_job_t ctx_job [CONTEXTS];
 
   // lane order: which places hold an undecided lookup, and which of two is the older
   logic [PORTS-1:0][1:0]              lane_undecided;
@@ -542,17 +548,18 @@ module match_loop
   logic [PORTS-1:0]            rst_open, rst_decided, rst_behind, rst_place, rst_waiting, rst_check;
   logic [PORTS-1:0][TAG_W-1:0] rst_tag;
   logic [PORTS-1:0][CW-1:0]    rst_context;
-  logic [PORTS-1:0][BUCKET_W-1:0] rst_bucket;
-  logic [PORTS-1:0][FP_W-1:0]  rst_fp;
   logic                        rst_left;
   logic                        m1_rst_block, m1_rst_end;
+
+  // bucket_1 and fp of each lane's RST, read at the lane of M1's operation
+  (* ram_style = "distributed" *) logic [BUCKET_W+FP_W-1:0] rst_flow_id [PORTS];
 
   always_comb begin
     logic       spared, rst_flow;
     logic [1:0] waits;
     waits        = rst_wait[op.lane];
     spared       = rst_behind[op.lane] && op.place != rst_place[op.lane];
-    rst_flow     = op.bucket_1 == rst_bucket[op.lane] && op.fp == rst_fp[op.lane];
+    rst_flow     = {op.bucket_1, op.fp} == rst_flow_id[op.lane];
     m1_rst_block = op.kind == PO_LOOKUP &&
                    ((m1_older_undecided && waits[!op.place]) ||
                     (rst_open[op.lane] && rst_decided[op.lane] && !spared && rst_flow));
@@ -602,7 +609,7 @@ module match_loop
     m2_busy        <= m1_busy;
     m2_own_hold    <= m1_own_hold;
     m2_flight      <= m1_flight;
-    m2_commit_flight <= op.kind == PO_AGE_COMMIT ? maint_entry.flight : ctx_flight[op.context_number];
+    m2_commit_flight <= op.kind == PO_AGE_COMMIT ? maint_entry.flight : ctx_job[op.context_number].flight;
     m2_hold_any        <= m1_hold_any;
     m2_hold_flight     <= m1_hold_flight;
     m2_epoch_holds <= m1_epoch_holds;
@@ -611,7 +618,8 @@ module match_loop
     m2_free_second <= free_second;
     m2_free_any    <= free_first != '0;
     m2_frame_match <= m1_frame_match;
-    m2_commit_candidate <= op.kind == PO_AGE_COMMIT ? {1'b0, maint_entry.position} : ctx_candidate[op.context_number];
+    m2_commit_candidate <= op.kind == PO_AGE_COMMIT ? {1'b0, maint_entry.position} :
+                                                      ctx_job[op.context_number].candidate;
     m2_destination_writes_zero <= fl_writes[maint_entry.flight_2] == '0 &&
                                   !(late_writes && late_hold_entry == maint_entry.flight_2);
     m2_source      <= m1_source;
@@ -1132,8 +1140,6 @@ module match_loop
         if (late_stage_write && late_context == CW'(c)) begin
           ctx_stage[c] <= late_stage;
           if (late_wait) begin
-            ctx_candidate[c]    <= late_candidate;
-            ctx_flight[c]       <= late_flight;
             ctx_target[c]       <= late_candidate;
             ctx_target_valid[c] <= 1'b1;
             ctx_dead[c]         <= 1'b0;
@@ -1316,8 +1322,6 @@ module match_loop
         rst_waiting[rst_capture_lane] <= 1'b0;
         rst_tag[rst_capture_lane]     <= rst_capture_tag;
         rst_context[rst_capture_lane] <= rst_capture_context;
-        rst_bucket[rst_capture_lane]  <= rst_capture_bucket;
-        rst_fp[rst_capture_lane]      <= rst_capture_fp;
       end
 
       // end status of the RST frame, M2 of the cycle before
@@ -1331,6 +1335,12 @@ module match_loop
 
   always_ff @(posedge clk)
     if (m2_active && m2_first_pass) ctx_hash[act_context] <= '{m2_op.bucket_1, m2_op.bucket_2, m2_op.fp};
+
+  always_ff @(posedge clk)
+    if (!rst && !clear && late_stage_write && late_wait) ctx_job[late_context] <= '{late_candidate, late_flight};
+
+  always_ff @(posedge clk)
+    if (!rst && !clear && rst_capture) rst_flow_id[rst_capture_lane] <= {rst_capture_bucket, rst_capture_fp};
 
   // the first port B write: the insert or the move destination set, or a slot cleared
   logic [BUCKET_W-1:0] m3_write_bucket_next;

@@ -1349,6 +1349,7 @@ target             4     candidate of a waiting state change, and valid         
 answered           1     the verdict has been sent                                     FF
 place              1     the lane's verdict place that the lookup holds                FF
 hash               40    bucket_1 and bucket_2, compared with every port B write, fp   FF
+job                8     candidate and entry of the last read or compare job           DPR
 fields             26    lane, tag, epoch, side, flags, ICMP type, place (front)       1 EBR
 key                118   the lookup's key (front)                                      4 EBR
 =================  ====  ============================================================  ==========
@@ -1396,7 +1397,23 @@ context are registered at the end of M2 and applied at the end of the odd
 cycle after. RW writes in that same cycle, and its write of a hold or a
 context stage wins, because in the design it comes later. The readers in
 that cycle take the late values as listed under `Forwarding`_. No operation
-of the same context can be in M1 in that cycle.
+of the same context can be in M1 in that cycle. The holds that M2 releases
+are registered as one bit per entry (late_hold_clear), so that the held flag
+that M1 searches is one LUT from flip-flops. An RST lookup that M2 sends to
+a read or a compare job likewise takes rst_open in the odd cycle after, from
+registered copies of its lane, place, tag, context, bucket_1 and fp. The M1
+of that cycle cannot tell the difference, because the new flag is not yet
+decided, and the RST's own end status is not granted before its lookup is
+decided, which an assertion checks.
+
+M1's bucket compares (the in-flight search and the pending entry) and the
+contexts' port B compares are built from kept two-bit
+compares and two kept halves, and the end status search compares the
+holder's lane, tag and epoch in kept pairs, with its match per entry kept.
+Synthesis maps the unit for its deepest path and lets the shorter ones grow
+to it, and without these nets it had built each compare as a chain of five
+or six LUTs. m2_wrote is formed from three kept parts, so that hold_found
+enters at its last LUT.
 
 Port B is driven from one register, which holds the first write in M3 and
 the second in the cycle after. context_free and context_next are registered
@@ -1455,8 +1472,8 @@ The RTL settles these points, which the design leaves open:
   older than the RST when RW decided it is spared (rst_behind), because the
   RST's delete waits for that lookup. An epoch operation clears the flag of
   its lane, and update passes never go round by it. M1 compares the
-  lookup's bucket_1 and fp with the pair kept at the RST's capture, selected
-  by the lookup's lane.
+  lookup's bucket_1 and fp with the pair kept at the RST's capture, which
+  is held in distributed RAM (rst_flow_id) and read at the lookup's lane.
 - The buckets and fp of each context are kept twice, in flip-flops for the
   port B compares and in distributed RAM for the replay head.
 - The match loop takes bucket_1, bucket_2 and fp of a maintenance operation
@@ -1470,10 +1487,12 @@ the room outputs, and fails on any mismatch or RTL assertion. make
 pipe-match-plant plants 18 faults in copies of the RTL, and each must make
 a named check fail. It plants two more in copies of the testbench (a key
 changed before its copy, a maintenance operation right after a move), and
-the RTL's assertions must report each. All 20 are caught on commit baf5e96.
+the RTL's assertions must report each. All 20 are caught on commit 110b210,
+the merge of fbe46c0 with main.
 
-Alone, the match loop misses the 100 MHz that every unit must reach out of
-context. The figures are from make ooc-match_loop (synth_ecp5 -nowidelut,
+Alone, the match loop reaches the 100 MHz that every unit must reach out of
+context, and misses the 105 MHz set for it on seed 1 (see `Size of the match
+loop`_). The figures are from make ooc-match_loop (synth_ecp5 -nowidelut,
 nextpnr-ecp5 --out-of-context --placer static at 100 MHz) on each commit
 that changed the RTL's timing. The levels are those of nextpnr's worst path
 on each seed, and FF leaves out the port registers of the wrapper.
@@ -1653,6 +1672,49 @@ ns of routing, and do not pass through the mark. On seeds 3 and 4 the unit
 reaches 95.72 and 95.82 MHz, against 94.95 and 95.34 MHz for d120001, so the
 change lies within the spread between seeds. scripts/logic_levels.py finds 9
 levels at most on both commits.
+
+The unit must reach 105 MHz alone, because it loses more inside the whole
+engine. On baf5e96, 304 endpoints of seed 1 are over 9.52 ns. About 250 of
+them are the enables of rst_context, rst_tag, rst_fp, rst_bucket and
+rst_place, which the capture of a new RST drove straight from take_read and
+take_job. The others are M1's results (m2_own_hold, m2_hold_flight, m2_busy,
+m2_flight, m2_first), reached through bucket and frame compares that
+synthesis had built as chains of five or six LUTs. The steps below took them
+off in turn. The figures are from the synthesis and nextpnr runs of make
+ooc-match_loop on each commit, with nextpnr's --detailed-timing-report added
+to list the arrival at every endpoint. make ooc-match_loop itself gives the
+same figures for fbe46c0 on its merge with main (110b210):
+
+=======  ======  ======  ======  =====  =======  ===  ============  ======  ================================================
+Commit   Seed 1  Seed 2  LUT4    FF     DPR16X4  EBR  TRELLIS_COMB  Levels  Change
+=======  ======  ======  ======  =====  =======  ===  ============  ======  ================================================
+baf5e96  92.53   93.66   11,262  5,276  128      4    12,746        9       starting point
+405b533  100.42  94.80   11,238  5,277  128      4    12,722        9       RST capture one cycle late
+5aeafb8  100.41  100.95  10,334  5,276  128      4    11,818        9       compares in kept parts, late hold clear by entry
+fbe46c0  103.69  106.78  9,893   4,812  139      4    11,443        8       job fields and RST flow in distributed RAM
+=======  ======  ======  ======  =====  =======  ===  ============  ======  ================================================
+
+Seeds are in MHz, and Levels is the deepest path of scripts/logic_levels.py.
+On fbe46c0 one endpoint of seed 1 misses 105 MHz: m2_lookup_dropped at 9.64
+ns, from match_op through the 8:1 read of lane_epoch, 6 levels with 1.7 ns
+of logic and 7.9 ns of routing. Seed 2 has no endpoint over 9.52 ns. The
+LUT4 shares of lut_groups.py fall most in the M1 search (2,504 to 1,834),
+the context port B compares (2,050 to 1,727) and M2's late registers (2,003
+to 1,618), and the flip-flops by 464, chiefly from the 256 of the job fields
+and the 208 of the RST flows.
+
+Three further versions were built on fbe46c0 and not kept, because each
+placed differently and moved the worst endpoint rather than removing it:
+
+- The dead mark and the exclusions read through a kept decode of the
+  context number, and m2_wrote's wait read through a kept decode of
+  context_status_entry: 96.22 and 92.27 MHz, 9,920 LUT4.
+- The old epoch and the dead mark registered apart and joined in M2: 104.65
+  and 106.11 MHz, 9,848 LUT4, with m2_hold_flight at 9.56 ns on seed 1 and
+  9 levels into context_lowest, lane_older and m2_first.
+- That, with the write merge and image compares in kept pairs and the hold
+  encodes from kept quads: 98.80 and 103.75 MHz, 9,833 LUT4, with an M2 path
+  from m2_end into port_b_valid at 10.12 ns on seed 1.
 
 Record path
 -----------

@@ -84,7 +84,12 @@ make tb-smoke ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2  # 56 passed, 0 failed
 ```
 
 The known misses of pipe-engine-test are its listed ones (cadence-spare in
-line-rate and shared-fingerprint, tenth-spare-shared). make pipe-match-test
+line-rate and shared-fingerprint, tenth-spare-shared). On c178a47, the merge
+with main 3aa3132, which changes no RTL, lint-pipe, pipe-match-test and
+pipe-record-test pass again, pipe-engine-test runs 54 cases with no failing
+check and 3 known misses (collide-holds-lane now listed on main), and
+tb-smoke ENGINE=pipelined passes 56 of 56. pipe-match-plant was not rerun
+there, because neither the match loop nor its testbench changed. make pipe-match-test
 also passed on 405b533, 5aeafb8 and fbe46c0, and make pipe-match-plant on
 5aeafb8.
 

@@ -144,12 +144,18 @@ module match_loop
   logic [CONTEXTS-1:0]                ctx_ended, ctx_good, ctx_answered, ctx_dead, ctx_target_valid;
   logic [CONTEXTS-1:0][7:0]           ctx_excluded;
   logic [CONTEXTS-1:0][CANDIDATE_W-1:0] ctx_target;
-  logic [CONTEXTS-1:0][CANDIDATE_W-1:0] ctx_candidate;
-  logic [CONTEXTS-1:0][FW-1:0]        ctx_flight;
   logic [CONTEXTS-1:0][BUCKET_W-1:0]  ctx_bucket_1, ctx_bucket_2;
 
   // the replay head reads its hash from a copy in distributed RAM, which saves a 40-bit 32:1 mux
   (* ram_style = "distributed" *) context_hash_t ctx_hash [CONTEXTS];
+
+  // the candidate and entry of a context's last read or compare job, read by its commit at one index
+  typedef struct packed {
+    logic [CANDIDATE_W-1:0] candidate;
+    logic [FW-1:0]          flight;
+  } context_job_t;
+
+  (* ram_style = "distributed" *) context_job_t ctx_job [CONTEXTS];
 
   // lane order: which places hold an undecided lookup, and which of two is the older
   logic [PORTS-1:0][1:0]              lane_undecided;
@@ -223,15 +229,12 @@ module match_loop
   // M2's counter and hold writes of entries already in the table are registered and applied in
   // the odd cycle after, so that the decision drives a few registers rather than every entry. M1
   // and flight_read in that cycle see a hold that is about to be released as released.
-  logic               late_users, late_writes, late_hold;
+  logic               late_users, late_writes;
   logic [FW-1:0]      late_users_entry, late_hold_entry;
-  logic [FLIGHTS-1:0] late_epoch_clear, late_hold_clear, held;
+  logic [FLIGHTS-1:0] late_hold_clear, held;
 
   always_comb
-    for (int e = 0; e < FLIGHTS; e++) begin
-      late_hold_clear[e] = (late_hold && late_hold_entry == FW'(e)) || late_epoch_clear[e];
-      held[e]            = fl_hold[e] && !late_hold_clear[e];
-    end
+    for (int e = 0; e < FLIGHTS; e++) held[e] = fl_hold[e] && !late_hold_clear[e];
 
   // An entry that M2 takes becomes valid at the end of the odd cycle after, from registered
   // terms, and M1, the free search and flight_read in that cycle count it through in_use.
@@ -276,8 +279,7 @@ module match_loop
                                   2'(late_writes && late_hold_entry == flight_read_entry);
     flight_read.users           = fl_users[flight_read_entry] +
                                   5'(late_users && late_users_entry == flight_read_entry);
-    flight_read.hold            = fl_hold[flight_read_entry] && !late_epoch_clear[flight_read_entry] &&
-                                  !(late_hold && late_hold_entry == flight_read_entry);
+    flight_read.hold            = held[flight_read_entry];
     flight_read.hold_lane       = holder.lane;
     flight_read.hold_tag        = holder.tag;
     flight_read.hold_epoch      = holder.epoch;
@@ -377,7 +379,7 @@ module match_loop
   assign op = match_op;
 
   logic [7:0]                     m1_usable, m1_clear, m1_busy, m1_written;
-  (* keep *) logic [FLIGHTS-1:0]  m1_in_1, m1_in_2;
+  logic [FLIGHTS-1:0]             m1_in_1, m1_in_2;
   logic [7:0][FLIGHTS-1:0]        m1_hit;
   logic [7:0][FW-1:0]             m1_flight;
   logic [7:0]                     m1_own_hold;
@@ -416,19 +418,58 @@ module match_loop
   logic       pending_in_1, pending_in_2;
   logic [7:0] pending_hit;
 
+  (* keep *) logic [6:0] pending_pairs_1, pending_pairs_2;
+
+  always_comb
+    for (int j = 0; j < 7; j++) begin
+      pending_pairs_1[j] = late_take_slot[2 + 2*j +: 2] == op.bucket_1[2*j +: 2];
+      pending_pairs_2[j] = late_take_slot[2 + 2*j +: 2] == op.bucket_2[2*j +: 2];
+    end
+
   always_comb begin
-    pending_in_1 = late_take_entry && late_take_slot[SLOT_W-1:2] == op.bucket_1;
-    pending_in_2 = late_take_entry && late_take_slot[SLOT_W-1:2] == op.bucket_2;
+    pending_in_1 = late_take_entry && pending_pairs_1 == '1;
+    pending_in_2 = late_take_entry && pending_pairs_2 == '1;
     for (int k = 0; k < 8; k++)
       pending_hit[k] = (k < 4 ? pending_in_1 : pending_in_2) && late_take_slot[1:0] == 2'(k);
   end
 
+  // The holder compares are kept in parts too, and the lane alone as well, because two more
+  // searches use it. The end status search takes the whole frame in pairs, so that its match is
+  // three LUTs deep.
+  (* keep *) logic [FLIGHTS-1:0]      m1_lane_equal, m1_hold_match;
+  (* keep *) logic [FLIGHTS-1:0][5:0] m1_frame_pairs;
+
+  always_comb
+    for (int e = 0; e < FLIGHTS; e++) begin
+      logic [11:0] holder, frame;
+      holder           = {fl_hold_lane[e], fl_hold_tag[e], fl_hold_epoch[e]};
+      frame            = {op.lane, op.request.tag, op.request.epoch};
+      m1_lane_equal[e] = fl_hold_lane[e] == op.lane;
+      for (int j = 0; j < 6; j++) m1_frame_pairs[e][j] = holder[2*j +: 2] == frame[2*j +: 2];
+    end
+
+  // Each bucket compare is built from kept two-bit compares and two kept halves. Without them
+  // synthesis maps the compares as chains of up to five LUTs, and this search is the unit's longest
+  // path.
+  (* keep *) logic [FLIGHTS-1:0][6:0] m1_pairs_1, m1_pairs_2;
+  (* keep *) logic [FLIGHTS-1:0][1:0] m1_halves_1, m1_halves_2;
+
+  always_comb
+    for (int e = 0; e < FLIGHTS; e++) begin
+      for (int j = 0; j < 7; j++) begin
+        m1_pairs_1[e][j] = fl_bucket[e][2*j +: 2] == op.bucket_1[2*j +: 2];
+        m1_pairs_2[e][j] = fl_bucket[e][2*j +: 2] == op.bucket_2[2*j +: 2];
+      end
+      m1_halves_1[e] = {fl_valid[e] && m1_pairs_1[e][6:4] == 3'b111, m1_pairs_1[e][3:0] == 4'b1111};
+      m1_halves_2[e] = {fl_valid[e] && m1_pairs_2[e][6:4] == 3'b111, m1_pairs_2[e][3:0] == 4'b1111};
+    end
+
   always_comb begin
     for (int e = 0; e < FLIGHTS; e++) begin
-      m1_in_1[e] = fl_valid[e] && fl_bucket[e] == op.bucket_1;
-      m1_in_2[e] = fl_valid[e] && fl_bucket[e] == op.bucket_2;
+      m1_in_1[e] = m1_halves_1[e] == 2'b11;
+      m1_in_2[e] = m1_halves_2[e] == 2'b11;
     end
-    for (int e = 0; e < FLIGHTS; e++) m1_own_held[e] = held[e] && fl_hold_lane[e] == op.lane;
+    for (int e = 0; e < FLIGHTS; e++) m1_own_held[e] = held[e] && m1_lane_equal[e];
     for (int k = 0; k < 8; k++) begin
       logic [FLIGHTS-1:0] hits;
       for (int e = 0; e < FLIGHTS; e++) begin
@@ -445,17 +486,15 @@ module match_loop
 
   // M1: end status searches, epoch holds and the named mask
 
-  logic [FLIGHTS-1:0]  m1_hold_match, m1_epoch_holds, m1_named;
+  logic [FLIGHTS-1:0]  m1_epoch_holds, m1_named;
   logic                m1_hold_any;
   logic [FW-1:0]       m1_hold_flight;
   logic [CONTEXTS-1:0] m1_frame_match;
 
   always_comb begin
     for (int e = 0; e < FLIGHTS; e++) begin
-      m1_hold_match[e]  = fl_valid[e] && held[e] && fl_hold_lane[e] == op.lane &&
-                          fl_hold_tag[e] == op.request.tag && fl_hold_epoch[e] == op.request.epoch;
-      m1_epoch_holds[e] = fl_valid[e] && held[e] && fl_hold_lane[e] == op.lane &&
-                          fl_hold_epoch[e] != lane_epoch[op.lane];
+      m1_hold_match[e]  = fl_valid[e] && held[e] && m1_frame_pairs[e] == '1;
+      m1_epoch_holds[e] = fl_valid[e] && held[e] && m1_lane_equal[e] && fl_hold_epoch[e] != lane_epoch[op.lane];
       m1_named[e]       = m1_in_1[e] || m1_in_2[e] || m1_hold_match[e] || m1_epoch_holds[e];
     end
     m1_hold_any        = m1_hold_match != '0;
@@ -509,17 +548,18 @@ module match_loop
   logic [PORTS-1:0]            rst_open, rst_decided, rst_behind, rst_place, rst_waiting, rst_check;
   logic [PORTS-1:0][TAG_W-1:0] rst_tag;
   logic [PORTS-1:0][CW-1:0]    rst_context;
-  logic [PORTS-1:0][BUCKET_W-1:0] rst_bucket;
-  logic [PORTS-1:0][FP_W-1:0]  rst_fp;
   logic                        rst_left;
   logic                        m1_rst_block, m1_rst_end;
+
+  // bucket_1 and fp of each lane's RST, read at the lane of M1's operation
+  (* ram_style = "distributed" *) logic [BUCKET_W+FP_W-1:0] rst_flow_id [PORTS];
 
   always_comb begin
     logic       spared, rst_flow;
     logic [1:0] waits;
     waits        = rst_wait[op.lane];
     spared       = rst_behind[op.lane] && op.place != rst_place[op.lane];
-    rst_flow     = op.bucket_1 == rst_bucket[op.lane] && op.fp == rst_fp[op.lane];
+    rst_flow     = {op.bucket_1, op.fp} == rst_flow_id[op.lane];
     m1_rst_block = op.kind == PO_LOOKUP &&
                    ((m1_older_undecided && waits[!op.place]) ||
                     (rst_open[op.lane] && rst_decided[op.lane] && !spared && rst_flow));
@@ -569,7 +609,7 @@ module match_loop
     m2_busy        <= m1_busy;
     m2_own_hold    <= m1_own_hold;
     m2_flight      <= m1_flight;
-    m2_commit_flight <= op.kind == PO_AGE_COMMIT ? maint_entry.flight : ctx_flight[op.context_number];
+    m2_commit_flight <= op.kind == PO_AGE_COMMIT ? maint_entry.flight : ctx_job[op.context_number].flight;
     m2_hold_any        <= m1_hold_any;
     m2_hold_flight     <= m1_hold_flight;
     m2_epoch_holds <= m1_epoch_holds;
@@ -578,7 +618,8 @@ module match_loop
     m2_free_second <= free_second;
     m2_free_any    <= free_first != '0;
     m2_frame_match <= m1_frame_match;
-    m2_commit_candidate <= op.kind == PO_AGE_COMMIT ? {1'b0, maint_entry.position} : ctx_candidate[op.context_number];
+    m2_commit_candidate <= op.kind == PO_AGE_COMMIT ? {1'b0, maint_entry.position} :
+                                                      ctx_job[op.context_number].candidate;
     m2_destination_writes_zero <= fl_writes[maint_entry.flight_2] == '0 &&
                                   !(late_writes && late_hold_entry == maint_entry.flight_2);
     m2_source      <= m1_source;
@@ -913,22 +954,21 @@ module match_loop
   // RW of the record path would read its entry and context again to see whether the M2 of its R2
   // cycle wrote them. The match loop registers that instead, which keeps its 32-way read out of RW.
   // The entry of RW is always valid, so the fields M2 writes into a free entry never concern it.
-  always_ff @(posedge clk) begin
-    logic entry_written, context_written;
-    entry_written   = 1'b0;
-    context_written = 1'b0;
-    // the writes of M2 compared by entry number, the hold releases from M2's own terms because
-    // the table takes them one cycle later
-    if ((clear_commit && commit_flight == flight_read_entry) ||
-        (move_commit && (maint_entry.flight == flight_read_entry || maint_entry.flight_2 == flight_read_entry)) ||
-        (end_status && hold_found && hold_entry == flight_read_entry) ||
-        (epoch_op && m2_epoch_holds[flight_read_entry]))
-      entry_written = 1'b1;
-    for (int c = 0; c < CONTEXTS; c++)
-      if (context_status_entry == CW'(c) && end_status && !hold_found && wait_match[c])
-        context_written = 1'b1;
-    m2_wrote <= m2_cycle && (entry_written || context_written);
+  // The writes are compared by entry number, the hold releases from M2's own terms because the
+  // table takes them one cycle later. The three parts are kept, so that hold_found, which comes
+  // from the end status search, enters at the last LUT.
+  (* keep *) logic wrote_other, wrote_hold, wrote_wait;
+
+  always_comb begin
+    wrote_other = (clear_commit && commit_flight == flight_read_entry) ||
+                  (move_commit && (maint_entry.flight == flight_read_entry || maint_entry.flight_2 == flight_read_entry)) ||
+                  (epoch_op && m2_epoch_holds[flight_read_entry]);
+    wrote_hold  = hold_entry == flight_read_entry;
+    wrote_wait  = wait_match[context_status_entry];
   end
+
+  always_ff @(posedge clk)
+    m2_wrote <= m2_cycle && (wrote_other || (end_status && (hold_found ? wrote_hold : wrote_wait)));
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < FLIGHTS; e++) begin
@@ -991,10 +1031,11 @@ module match_loop
     late_free_second <= m2_free_second;
     late_users       <= !rst && !clear && (take_job || (end_status && hold_delete));
     late_writes      <= !rst && !clear && end_status && hold_write_state;
-    late_hold        <= !rst && !clear && end_status && hold_found;
     late_users_entry <= m2_end ? hold_entry : picked_flight;
     late_hold_entry  <= hold_entry;
-    late_epoch_clear <= !rst && !clear && epoch_op ? m2_epoch_holds : '0;
+    for (int e = 0; e < FLIGHTS; e++)
+      late_hold_clear[e] <= !rst && !clear && ((end_status && hold_found && hold_entry == FW'(e)) ||
+                                              (epoch_op && m2_epoch_holds[e]));
   end
 
   // RAM copies of the entry fields, written as the slot flip-flops are
@@ -1065,13 +1106,22 @@ module match_loop
   logic [CW-1:0] act_context;
   assign act_context = m2_op.context_number;
 
-  // the bucket compares of the port B write, shared by the exclusion clear and RW's exclusion
-  logic [CONTEXTS-1:0] port_b_in_1, port_b_in_2;
+  // the bucket compares of the port B write, shared by the exclusion clear and RW's exclusion, and
+  // kept in parts as M1's are
+  (* keep *) logic [CONTEXTS-1:0][6:0] port_b_pairs_1, port_b_pairs_2;
+  (* keep *) logic [CONTEXTS-1:0][1:0] port_b_halves_1, port_b_halves_2;
+  logic [CONTEXTS-1:0]                 port_b_in_1, port_b_in_2;
 
   always_comb
     for (int c = 0; c < CONTEXTS; c++) begin
-      port_b_in_1[c] = ctx_bucket_1[c] == port_b_slot[SLOT_W-1:2];
-      port_b_in_2[c] = ctx_bucket_2[c] == port_b_slot[SLOT_W-1:2];
+      for (int j = 0; j < 7; j++) begin
+        port_b_pairs_1[c][j] = ctx_bucket_1[c][2*j +: 2] == port_b_slot[2 + 2*j +: 2];
+        port_b_pairs_2[c][j] = ctx_bucket_2[c][2*j +: 2] == port_b_slot[2 + 2*j +: 2];
+      end
+      port_b_halves_1[c] = {port_b_pairs_1[c][6:4] == 3'b111, port_b_pairs_1[c][3:0] == 4'b1111};
+      port_b_halves_2[c] = {port_b_pairs_2[c][6:4] == 3'b111, port_b_pairs_2[c][3:0] == 4'b1111};
+      port_b_in_1[c]     = port_b_halves_1[c] == 2'b11;
+      port_b_in_2[c]     = port_b_halves_2[c] == 2'b11;
     end
 
   always_ff @(posedge clk) begin
@@ -1090,8 +1140,6 @@ module match_loop
         if (late_stage_write && late_context == CW'(c)) begin
           ctx_stage[c] <= late_stage;
           if (late_wait) begin
-            ctx_candidate[c]    <= late_candidate;
-            ctx_flight[c]       <= late_flight;
             ctx_target[c]       <= late_candidate;
             ctx_target_valid[c] <= 1'b1;
             ctx_dead[c]         <= 1'b0;
@@ -1190,6 +1238,29 @@ module match_loop
   logic              rst_end, rst_end_waits;
   logic [LANE_W-1:0] rst_end_lane;
 
+  // An RST lookup that M2 sends to a read or a compare job takes the flag in the odd cycle after, so
+  // that the decision drives one register rather than the enables of every lane's fields. The M1 of
+  // that cycle cannot tell: the flag is still undecided then, and the RST's own end status is not
+  // granted before its lookup is decided.
+  logic                rst_capture, rst_capture_place;
+  logic [LANE_W-1:0]   rst_capture_lane;
+  logic [TAG_W-1:0]    rst_capture_tag;
+  logic [CW-1:0]       rst_capture_context;
+  logic [BUCKET_W-1:0] rst_capture_bucket;
+  logic [FP_W-1:0]     rst_capture_fp;
+
+  always_ff @(posedge clk) begin
+    rst_capture         <= !rst && !clear && m2_active && m2_lookup && !m2_update &&
+                           (m2_op.request.tcp_flags & TCP_RST) != '0 && (take_read || take_job) &&
+                           !rst_open[m2_op.lane];
+    rst_capture_lane    <= m2_op.lane;
+    rst_capture_place   <= m2_op.place;
+    rst_capture_tag     <= m2_op.request.tag;
+    rst_capture_context <= act_context;
+    rst_capture_bucket  <= m2_op.bucket_1;
+    rst_capture_fp      <= m2_op.fp;
+  end
+
   always_ff @(posedge clk) begin
     rst_left      <= (context_rw_valid && context_rw.stage == CS_ROUND) ||
                      (flight_rw_valid && flight_rw.hold_write && flight_rw.hold);
@@ -1238,21 +1309,20 @@ module match_loop
           if (rst_place[m2_op.lane] == m2_op.place && !rst_decided[m2_op.lane]) rst_open[m2_op.lane] <= 1'b0;
         end else begin
           if (m2_first_pass) lane_waits[m2_op.place] = 1'b1;
-          if ((take_read || take_job) && !rst_open[m2_op.lane]) begin
-            rst_open[m2_op.lane]    <= 1'b1;
-            rst_place[m2_op.lane]   <= m2_op.place;
-            rst_decided[m2_op.lane] <= 1'b0;
-            rst_behind[m2_op.lane]  <= 1'b0;
-            rst_waiting[m2_op.lane] <= 1'b0;
-            rst_tag[m2_op.lane]     <= m2_op.request.tag;
-            rst_context[m2_op.lane] <= act_context;
-            rst_bucket[m2_op.lane]  <= m2_op.bucket_1;
-            rst_fp[m2_op.lane]      <= m2_op.fp;
-          end
         end
         waits[m2_op.lane] = lane_waits;
       end
       rst_wait <= waits;
+
+      if (rst_capture) begin
+        rst_open[rst_capture_lane]    <= 1'b1;
+        rst_place[rst_capture_lane]   <= rst_capture_place;
+        rst_decided[rst_capture_lane] <= 1'b0;
+        rst_behind[rst_capture_lane]  <= 1'b0;
+        rst_waiting[rst_capture_lane] <= 1'b0;
+        rst_tag[rst_capture_lane]     <= rst_capture_tag;
+        rst_context[rst_capture_lane] <= rst_capture_context;
+      end
 
       // end status of the RST frame, M2 of the cycle before
       if (rst_end) begin
@@ -1265,6 +1335,12 @@ module match_loop
 
   always_ff @(posedge clk)
     if (m2_active && m2_first_pass) ctx_hash[act_context] <= '{m2_op.bucket_1, m2_op.bucket_2, m2_op.fp};
+
+  always_ff @(posedge clk)
+    if (!rst && !clear && late_stage_write && late_wait) ctx_job[late_context] <= '{late_candidate, late_flight};
+
+  always_ff @(posedge clk)
+    if (!rst && !clear && rst_capture) rst_flow_id[rst_capture_lane] <= {rst_capture_bucket, rst_capture_fp};
 
   // the first port B write: the insert or the move destination set, or a slot cleared
   logic [BUCKET_W-1:0] m3_write_bucket_next;
@@ -1513,6 +1589,12 @@ module match_loop
       assert (flight_key_write.key == copy_check) else $error("key of entry %0d changed before its copy", key_copy_entry);
     end
   end
+
+  // the RST's own end status never reaches M1 in the cycle in which its lookup takes the flag
+  always_ff @(posedge clk)
+    if (!rst && !clear && rst_capture && match_valid && odd_cycle && op.kind == PO_END)
+      assert (!(op.lane == rst_capture_lane && op.request.tag == rst_capture_tag))
+        else $error("end status of lane %0d meets the capture of its RST", op.lane);
 
   // no operation in the M1 after a move needs its destination's slot
   always_ff @(posedge clk)

@@ -156,6 +156,7 @@ module match_loop
   } context_job_t;
 
   (* ram_style = "distributed" *) context_job_t ctx_job [CONTEXTS];
+  context_job_t                                 op_job;
 
   // lane order: which places hold an undecided lookup, and which of two is the older
   logic [PORTS-1:0][1:0]              lane_undecided;
@@ -420,11 +421,10 @@ module match_loop
 
   (* keep *) logic [6:0] pending_pairs_1, pending_pairs_2;
 
-  always_comb
-    for (int j = 0; j < 7; j++) begin
-      pending_pairs_1[j] = late_take_slot[2 + 2*j +: 2] == op.bucket_1[2*j +: 2];
-      pending_pairs_2[j] = late_take_slot[2 + 2*j +: 2] == op.bucket_2[2*j +: 2];
-    end
+  for (genvar j = 0; j < 7; j++) begin : g_pending_pairs
+    assign pending_pairs_1[j] = late_take_slot[2 + 2*j +: 2] == op.bucket_1[2*j +: 2];
+    assign pending_pairs_2[j] = late_take_slot[2 + 2*j +: 2] == op.bucket_2[2*j +: 2];
+  end
 
   always_comb begin
     pending_in_1 = late_take_entry && pending_pairs_1 == '1;
@@ -439,14 +439,15 @@ module match_loop
   (* keep *) logic [FLIGHTS-1:0]      m1_lane_equal, m1_hold_match;
   (* keep *) logic [FLIGHTS-1:0][5:0] m1_frame_pairs;
 
-  always_comb
-    for (int e = 0; e < FLIGHTS; e++) begin
-      logic [11:0] holder, frame;
-      holder           = {fl_hold_lane[e], fl_hold_tag[e], fl_hold_epoch[e]};
-      frame            = {op.lane, op.request.tag, op.request.epoch};
-      m1_lane_equal[e] = fl_hold_lane[e] == op.lane;
-      for (int j = 0; j < 6; j++) m1_frame_pairs[e][j] = holder[2*j +: 2] == frame[2*j +: 2];
+  for (genvar e = 0; e < FLIGHTS; e++) begin : g_holder_pairs
+    logic [11:0] holder, frame;
+    assign holder           = {fl_hold_lane[e], fl_hold_tag[e], fl_hold_epoch[e]};
+    assign frame            = {op.lane, op.request.tag, op.request.epoch};
+    assign m1_lane_equal[e] = fl_hold_lane[e] == op.lane;
+    for (genvar j = 0; j < 6; j++) begin : g_pair
+      assign m1_frame_pairs[e][j] = holder[2*j +: 2] == frame[2*j +: 2];
     end
+  end
 
   // Each bucket compare is built from kept two-bit compares and two kept halves. Without them
   // synthesis maps the compares as chains of up to five LUTs, and this search is the unit's longest
@@ -454,15 +455,14 @@ module match_loop
   (* keep *) logic [FLIGHTS-1:0][6:0] m1_pairs_1, m1_pairs_2;
   (* keep *) logic [FLIGHTS-1:0][1:0] m1_halves_1, m1_halves_2;
 
-  always_comb
-    for (int e = 0; e < FLIGHTS; e++) begin
-      for (int j = 0; j < 7; j++) begin
-        m1_pairs_1[e][j] = fl_bucket[e][2*j +: 2] == op.bucket_1[2*j +: 2];
-        m1_pairs_2[e][j] = fl_bucket[e][2*j +: 2] == op.bucket_2[2*j +: 2];
-      end
-      m1_halves_1[e] = {fl_valid[e] && m1_pairs_1[e][6:4] == 3'b111, m1_pairs_1[e][3:0] == 4'b1111};
-      m1_halves_2[e] = {fl_valid[e] && m1_pairs_2[e][6:4] == 3'b111, m1_pairs_2[e][3:0] == 4'b1111};
+  for (genvar e = 0; e < FLIGHTS; e++) begin : g_bucket_pairs
+    for (genvar j = 0; j < 7; j++) begin : g_pair
+      assign m1_pairs_1[e][j] = fl_bucket[e][2*j +: 2] == op.bucket_1[2*j +: 2];
+      assign m1_pairs_2[e][j] = fl_bucket[e][2*j +: 2] == op.bucket_2[2*j +: 2];
     end
+    assign m1_halves_1[e] = {fl_valid[e] && m1_pairs_1[e][6:4] == 3'b111, m1_pairs_1[e][3:0] == 4'b1111};
+    assign m1_halves_2[e] = {fl_valid[e] && m1_pairs_2[e][6:4] == 3'b111, m1_pairs_2[e][3:0] == 4'b1111};
+  end
 
   always_comb begin
     for (int e = 0; e < FLIGHTS; e++) begin
@@ -593,6 +593,8 @@ module match_loop
   logic                        m2_lookup, m2_update, m2_first_pass, m2_lookup_dropped, m2_delete_commit, m2_end;
   logic                        m2_epoch, m2_insert, m2_replace, m2_move, m2_move_commit, m2_age, m2_age_commit;
 
+  assign op_job = ctx_job[op.context_number];
+
   always_ff @(posedge clk) begin
     m2_valid <= match_valid && odd_cycle && !rst && !clear;
     m2_op    <= op;
@@ -609,7 +611,7 @@ module match_loop
     m2_busy        <= m1_busy;
     m2_own_hold    <= m1_own_hold;
     m2_flight      <= m1_flight;
-    m2_commit_flight <= op.kind == PO_AGE_COMMIT ? maint_entry.flight : ctx_job[op.context_number].flight;
+    m2_commit_flight <= op.kind == PO_AGE_COMMIT ? maint_entry.flight : op_job.flight;
     m2_hold_any        <= m1_hold_any;
     m2_hold_flight     <= m1_hold_flight;
     m2_epoch_holds <= m1_epoch_holds;
@@ -619,7 +621,7 @@ module match_loop
     m2_free_any    <= free_first != '0;
     m2_frame_match <= m1_frame_match;
     m2_commit_candidate <= op.kind == PO_AGE_COMMIT ? {1'b0, maint_entry.position} :
-                                                      ctx_job[op.context_number].candidate;
+                                                      op_job.candidate;
     m2_destination_writes_zero <= fl_writes[maint_entry.flight_2] == '0 &&
                                   !(late_writes && late_hold_entry == maint_entry.flight_2);
     m2_source      <= m1_source;
@@ -1112,17 +1114,16 @@ module match_loop
   (* keep *) logic [CONTEXTS-1:0][1:0] port_b_halves_1, port_b_halves_2;
   logic [CONTEXTS-1:0]                 port_b_in_1, port_b_in_2;
 
-  always_comb
-    for (int c = 0; c < CONTEXTS; c++) begin
-      for (int j = 0; j < 7; j++) begin
-        port_b_pairs_1[c][j] = ctx_bucket_1[c][2*j +: 2] == port_b_slot[2 + 2*j +: 2];
-        port_b_pairs_2[c][j] = ctx_bucket_2[c][2*j +: 2] == port_b_slot[2 + 2*j +: 2];
-      end
-      port_b_halves_1[c] = {port_b_pairs_1[c][6:4] == 3'b111, port_b_pairs_1[c][3:0] == 4'b1111};
-      port_b_halves_2[c] = {port_b_pairs_2[c][6:4] == 3'b111, port_b_pairs_2[c][3:0] == 4'b1111};
-      port_b_in_1[c]     = port_b_halves_1[c] == 2'b11;
-      port_b_in_2[c]     = port_b_halves_2[c] == 2'b11;
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_port_b_pairs
+    for (genvar j = 0; j < 7; j++) begin : g_pair
+      assign port_b_pairs_1[c][j] = ctx_bucket_1[c][2*j +: 2] == port_b_slot[2 + 2*j +: 2];
+      assign port_b_pairs_2[c][j] = ctx_bucket_2[c][2*j +: 2] == port_b_slot[2 + 2*j +: 2];
     end
+    assign port_b_halves_1[c] = {port_b_pairs_1[c][6:4] == 3'b111, port_b_pairs_1[c][3:0] == 4'b1111};
+    assign port_b_halves_2[c] = {port_b_pairs_2[c][6:4] == 3'b111, port_b_pairs_2[c][3:0] == 4'b1111};
+    assign port_b_in_1[c]     = port_b_halves_1[c] == 2'b11;
+    assign port_b_in_2[c]     = port_b_halves_2[c] == 2'b11;
+  end
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -1337,7 +1338,7 @@ module match_loop
     if (m2_active && m2_first_pass) ctx_hash[act_context] <= '{m2_op.bucket_1, m2_op.bucket_2, m2_op.fp};
 
   always_ff @(posedge clk)
-    if (!rst && !clear && late_stage_write && late_wait) ctx_job[late_context] <= '{late_candidate, late_flight};
+    if (!rst && !clear && late_stage_write && late_wait) ctx_job[late_context] <= {late_candidate, late_flight};
 
   always_ff @(posedge clk)
     if (!rst && !clear && rst_capture) rst_flow_id[rst_capture_lane] <= {rst_capture_bucket, rst_capture_fp};

@@ -463,7 +463,7 @@ Rows 55 and 56 came from the top-level testbench run on the pipelined engine.
      - moderate
      - Not fixed. The order of state changes is kept within a lane only.
      - engine case partner-order; top-level case cadence_fin_partner_rst
-     - open: cadence_fin_partner_rst fails 8 of 20 trials, partner-order 8 of 300 runs, both listed
+     - open for the one-cycle engine, which the chip no longer uses: cadence_fin_partner_rst fails 8 of 20 trials with ENGINE=onecycle, partner-order 8 of 300 runs, both listed. The chip's pipelined engine passes cadence_fin_partner_rst in tb-smoke
    * - 68
      - One-cycle engine with two undecided lookups: an RST held behind the partner port's 1,518-byte FIN hold sends every later lookup of its lane round for about 11.7 us, whatever its flow, and 64-byte frames of another established flow are not forwarded.
      - serious

@@ -868,9 +868,10 @@ next command.
 Pipelined engine
 ================
 
-``make tb-smoke ENGINE=pipelined`` builds the same harness in ``build/tb_pipe``
-with PIPELINED_ENGINE defined, so that ngauruhoe_chip instantiates
-flow_engine_pipe instead of flow_engine. The cases, pin models and scoreboard
+The chip uses the pipelined engine. ``make tb-smoke`` builds the harness in
+``build/tb_pipe`` with PIPELINED_ENGINE defined, so that ngauruhoe_chip
+instantiates flow_engine_pipe, and ``make tb-smoke ENGINE=onecycle`` builds it in
+``build/tb`` with flow_engine. The cases, pin models and scoreboard
 are unchanged, and so is every check at the pins. What changes is the way the
 model is driven.
 
@@ -1056,10 +1057,12 @@ Running
      - the cases in ``tests/cases/netlist_smoke.txt`` on the synthesized ngauruhoe_chip, described below
    * - ``make netlist-plant``
      - ``line_rate_short`` on a copy of that netlist with one transmit bit stuck low, which must fail
-   * - ``make tb-smoke ENGINE=pipelined``
-     - the same with flow_engine_pipe in ``build/tb_pipe``, with the two planted faults of the order stream
-       and the known misses of ``tests/cases/tb_pipe_known_failures.txt``. ``tb-build``, ``tb-plant``,
-       ``tb-full`` and ``tb-coverage`` take ``ENGINE=pipelined`` as well
+   * - ``make tb-smoke ENGINE=onecycle``
+     - the same with flow_engine in ``build/tb`` and the known misses of
+       ``tests/cases/tb_known_failures.txt``; without it, the chip's flow_engine_pipe in ``build/tb_pipe``
+       with the planted faults of the order stream and the known misses of
+       ``tests/cases/tb_pipe_known_failures.txt``. ``tb-build``, ``tb-plant``, ``tb-full`` and
+       ``tb-coverage`` take ``ENGINE=onecycle`` as well
 
 ``tb/top/run_cases.py`` runs each case in a process of its own, prints the
 reports in list order, and closes with ``N passed, N failed`` over all cases.

@@ -41,22 +41,23 @@ which runs the make targets below side by side and ends with one
 | `make pincheck pincheck-negative` | the LPF against the Trellis package database and the bank plan, and a moved clock pin that must be rejected |
 | `make lint` | Verilator -Wall and read_slang on the whole design |
 | `make model-test` | unit tests of the bit-exact model, written from the specification |
-| `make mac-test lane-test mgmt-test engine-units-test path-search-test engine-test classifier-test` | unit testbenches, each with planted faults that must be caught |
-| `make tb-smoke` | top-level testbench on ngauruhoe_chip against the model, 52 cases; with `ENGINE=pipelined` (also for tb-full, tb-plant and tb-coverage) the chip with the pipelined engine, the model driven from the engine's order streams, outside CI |
+| `make mac-test lane-test mgmt-test engine-units-test path-search-test classifier-test` | unit testbenches, each with planted faults that must be caught; `make engine-test` is the one-cycle engine's testbench, outside CI |
+| `make tb-smoke` | top-level testbench on ngauruhoe_chip against the model, 56 cases, the model driven from the engine's order streams; with `ENGINE=onecycle` (also for tb-full, tb-plant and tb-coverage) the chip with the one-cycle engine, outside CI |
 | `make pack` | synthesis of the whole design, nextpnr --pack-only on the committed LPF, a check that no resource is used beyond the device, and the I/O register check of every RGMII and SRAM pin |
 | `make reset-data-check reset-data-check-negative` | on the netlist of `make pack`, every reset synchronizer output against sampling as data where the cycle of its rise matters, a planted copy and a small edge detector that must fail, and its synchronized form that must pass (doc/clocks.rst); `scripts/run_checks.py ci` runs both after the other checks |
-| `make icarus-xcheck icarus-xcheck-negative` | four-state Icarus run of the chip with every control output checked for X and Z after reset, and a copy with TX_CTL left open that must fail, with `ENGINE=pipelined` on the chip with the pipelined engine |
+| `make icarus-xcheck icarus-xcheck-negative` | four-state Icarus run of the chip with every control output checked for X and Z after reset, and a copy with TX_CTL left open that must fail, with `ENGINE=onecycle` on the chip with the one-cycle engine |
 | `make mutation-test` | the planted faults of tests/mutations.tsv, each must be caught |
 | `make model` | the Murphi models, outside CI (Debian package rumur) |
 | `make model-full` | full-size model run, runs/model-full.md |
-| `make full` | full-size synthesis, place and route on four seeds, engine timed alone, placement picture and bitstream, the routed delay of every listed clock crossing and the I/O register check on every seed, each check with a planted bad input that must fail, outside CI. Every step runs, and the target fails at the end unless every clock closes, hold too, on the first seed and one other with every seed routed |
-| `make pnr-report-negative` | the seed summary (scripts/pnr_report.py) on copies of a small unit's routed runs with a missed clock, a hold violation and an unfinished route planted, each of which must fail it |
+| `make full` | full-size synthesis, place and route on four seeds (`PNR_TIME_LIMIT=130m` stops a seed that has not finished by then, and it counts as not routed), engine timed alone, placement picture and bitstream, the routed delay of every listed clock crossing and the I/O register check on every seed, each check with a planted bad input that must fail, outside CI. Every step runs, and the target fails at the end unless every clock closes, hold too, on the first seed and one other with every seed routed |
+| `make pnr-report-negative` | the seed summary (scripts/pnr_report.py) on copies of a small unit's routed runs with a missed clock, a hold violation, an unfinished route and a stopped seed planted, each of which must fail it |
+| `make congestion-map`, `make congestion-map-filter-blocks` | placement of the first seed without routing and its wire demand by tile (scripts/congestion_map.py), the second with the filter blocks fixed in EBR rows 22 and 46, outside CI (runs/pipelined-full-image.md) |
 | `make ooc-units`, `make ooc-<unit>`, `make ooc-negative` | each flow engine unit alone out of context at 100 MHz on seeds 1 and 2, failing on a miss or an unreadable run; `make ooc-unit UNIT=sram_ctrl` or `UNIT=tx_path` times those units at their own clocks, outside CI |
 | `make engine-classify-cosim` | pending_classify against its previous form on random cycles (reads that form from the git history), outside CI |
 | `make pins-doc` | writes doc/pins.rst from the LPF and scripts/pinout.py |
 | `make tb-coverage`, `make tb-full` | line coverage of the smoke run; long top-level runs, outside CI |
-| `make lint-pipe`, `make pipe-front-test pipe-match-test pipe-record-test pipe-newflow-test pipe-walks-test`, `make pipe-engine-test` | lint of the pipelined engine (flow_engine_pipe), its unit testbenches, and its engine-level testbench against the model with the pipelined rules, 42 cases; each has a `-plant` target with planted faults that must be caught |
-| `make ooc-flow_engine_pipe`, `make full ENGINE=pipelined BUILD=build/pipelined` | the pipelined engine alone out of context at 100 MHz; the chip placed and routed with it in place of the one-cycle engine, outside CI |
+| `make lint-pipe`, `make pipe-front-test pipe-match-test pipe-record-test pipe-newflow-test pipe-walks-test`, `make pipe-engine-test` | lint of the flow engine (flow_engine_pipe), its unit testbenches, and its engine-level testbench against the model, 54 cases; each has a `-plant` target with planted faults that must be caught |
+| `make ooc-flow_engine_pipe`, `make full ENGINE=onecycle BUILD=build/onecycle` | the flow engine alone out of context at 100 MHz; the chip placed and routed with the one-cycle engine (flow_engine) in place of the pipelined one, outside CI |
 | `make floorplan-place`, `make floorplan-check-negative` | placement with the regions of flow/floorplan.py and the check that every constrained cell lies in its region, outside CI (runs/floorplan.md) |
 | `make netlist-smoke`, `make netlist-plant` | synthesis of ngauruhoe_chip and the top-level harness on its netlist with the installed cell models, 17 cases, about an hour, with the moments of latency drops recorded by an RTL run of the same cases; a planted netlist edit that must fail, outside CI |
 

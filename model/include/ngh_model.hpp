@@ -6,6 +6,7 @@
 #include <deque>
 #include <functional>
 #include <map>
+#include <string>
 #include <vector>
 
 #include "hash_consts.hpp"
@@ -326,6 +327,10 @@ public:
 
     TableLookup lookup(const PackedKey& key) const;
     TableInsert insert(const FlowRecord& record);   // key must not be present
+    bool has_place(const PackedKey& key) const;     // a free position in either bucket, or a path to one
+    std::string refuse_place(const PackedKey& key, uint32_t slot) const;   // empty, or why the slot is not allowed
+    std::string place_at(const FlowRecord& record, uint32_t slot);        // refuse_place, or placed
+    std::string move(uint32_t from, uint32_t to);                    // empty, or why the move is not allowed
     bool erase(const PackedKey& key);
     void erase_slot(uint32_t slot);
     void write_state(uint32_t slot, const FlowState& state);
@@ -430,6 +435,15 @@ struct LookupResult {
 // what the resolution of a pending entry did to the table
 enum class Resolution { Inserted, Replaced, Denied, Refused, Failed, Waits };
 
+// Where an insert goes. A testbench that follows a pipelined engine gives the slot that the
+// engine wrote, or Failed where the engine's path search found none, because the engine searches
+// a table that later inserts and deletes change under it.
+struct Placement {
+    enum Kind { Search, Slot, Failed };
+    Kind kind = Search;
+    uint32_t slot = 0;
+};
+
 struct ExportRecord {
     uint8_t reason = EXP_AGED;
     FlowRecord record;
@@ -469,8 +483,10 @@ public:
     Handle arrive(int port, const ParsedFrame& frame, uint32_t tag = 0);   // lane lookup picked
     LookupResult decide(Handle handle, uint16_t now);                       // M2 or RW
     void end_status(Handle handle, bool good);
-    Resolution resolve(const PackedKey& key);   // pipelined: EV_VISIBLE, or a release without an insert
+    // pipelined: EV_VISIBLE, or a release without an insert
+    Resolution resolve(const PackedKey& key, const Placement& placement = Placement());
     Resolution resolve(const FlowKey& key) { return resolve(key.pack()); }
+    void follow_move(uint32_t from, uint32_t to);   // pipelined: a move commit of the engine
     void reserve(const PackedKey& key);         // pipelined: insert requested, an epoch change no longer stops it
     void reserve(const FlowKey& key) { reserve(key.pack()); }
     void close(const PackedKey& key);           // pipelined: LOCK_INSERT released
@@ -569,7 +585,7 @@ private:
     void queue_deferred(int port);
     int pending_match(const HashResult& located) const;
     void count_verdict(uint8_t code);
-    Resolution resolve_pending(int id);
+    Resolution resolve_pending(int id, const Placement& placement = Placement());
     void abandon_if_dead(int id);
     bool has_good_frame(const Pending& entry) const;
     void run_deferred_age(const PackedKey& key);

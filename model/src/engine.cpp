@@ -1,8 +1,20 @@
+#include <cstdio>
 #include <stdexcept>
 
 #include "ngh_model.hpp"
 
 namespace ngh {
+
+namespace {
+
+std::string slot_text(uint32_t slot)
+{
+    char text[16];
+    std::snprintf(text, sizeof text, "%05x", unsigned(slot));
+    return text;
+}
+
+}  // namespace
 
 FlowEngine::FlowEngine(const EngineConfig& config)
     : config_(config), table_(config.geometry, config.hash_seed)
@@ -463,7 +475,7 @@ bool FlowEngine::ready(const PackedKey& key) const
     return denied || has_good_frame(entry);
 }
 
-Resolution FlowEngine::resolve(const PackedKey& key)
+Resolution FlowEngine::resolve(const PackedKey& key, const Placement& placement)
 {
     if (!config_.pipelined)
         throw std::logic_error("resolve() follows the pipelined engine only");
@@ -472,7 +484,17 @@ Resolution FlowEngine::resolve(const PackedKey& key)
         throw std::logic_error("resolution of a key that is not pending");
     if (!ready(key))
         throw std::logic_error("insert of an entry that has no good frame");
-    return resolve_pending(pending->second);
+    return resolve_pending(pending->second, placement);
+}
+
+void FlowEngine::follow_move(uint32_t from, uint32_t to)
+{
+    if (!config_.pipelined)
+        throw std::logic_error("follow_move() follows the pipelined engine only");
+    std::string refused = table_.move(from, to);
+    if (!refused.empty())
+        throw std::logic_error("move of slot " + slot_text(from) + " to " + slot_text(to) + ": " + refused);
+    counters_.move++;
 }
 
 void FlowEngine::reserve(const PackedKey& key)
@@ -527,9 +549,16 @@ void FlowEngine::abandon(const PackedKey& key)
         deliver(handle, V_DROP_ABANDON);
 }
 
-Resolution FlowEngine::resolve_pending(int id)
+Resolution FlowEngine::resolve_pending(int id, const Placement& placement)
 {
     TableLookup found = table_.lookup(pendings_.at(id).key);
+    if (placement.kind == Placement::Slot) {
+        std::string refused = table_.refuse_place(pendings_.at(id).key, placement.slot);
+        if (found.hit)
+            refused = placement.slot == found.slot ? "" : "the record is in another slot";
+        if (!refused.empty())
+            throw std::logic_error("slot " + slot_text(placement.slot) + " given: " + refused);
+    }
 
     // a permitted replace waits for the lock of the insert that wrote the deny record
     const Pending& waiting = pendings_.at(id);
@@ -570,6 +599,14 @@ Resolution FlowEngine::resolve_pending(int id)
     } else if (unest_[entry.port] >= config_.unest_cap) {
         code = V_DROP_CAP;
         outcome = Resolution::Refused;
+    } else if (placement.kind == Placement::Failed) {
+        counters_.insert_fail++;
+        outcome = Resolution::Failed;
+    } else if (placement.kind == Placement::Slot) {
+        table_.place_at(record, placement.slot);
+        counters_.insert++;
+        count_unest(record, +1);
+        outcome = Resolution::Inserted;
     } else {
         TableInsert placed = table_.insert(record);
         counters_.filter_reads += placed.filter_reads;

@@ -179,6 +179,57 @@ TableInsert FlowTable::insert(const FlowRecord& record)
     return result;
 }
 
+bool FlowTable::has_place(const PackedKey& key) const
+{
+    HashResult where = locate(key);
+    if (free_position(where.i1) >= 0 || free_position(where.i2) >= 0)
+        return true;
+    std::vector<uint32_t> path;
+    uint32_t free_slot = 0;
+    int reads = 0;
+    return find_path(where.i1, where.i2, path, free_slot, reads);
+}
+
+std::string FlowTable::refuse_place(const PackedKey& key, uint32_t slot) const
+{
+    HashResult where = locate(key);
+    if (slot >= slot_count())
+        return "slot out of range";
+    if (slot_bucket(slot) != where.i1 && slot_bucket(slot) != where.i2)
+        return "slot in neither bucket of the key";
+    if (slot % SLOTS_PER_BUCKET >= uint32_t(geometry_.slots_per_bucket))
+        return "position outside the geometry";
+    if (fingerprint_[slot] != 0)
+        return "slot already holds a flow";
+    return "";
+}
+
+std::string FlowTable::place_at(const FlowRecord& record, uint32_t slot)
+{
+    std::string refused = refuse_place(record.key.pack(), slot);
+    if (!refused.empty())
+        return refused;
+    place(slot, record);
+    size_++;
+    return "";
+}
+
+std::string FlowTable::move(uint32_t from, uint32_t to)
+{
+    if (from >= slot_count() || to >= slot_count())
+        return "slot out of range";
+    if (fingerprint_[from] == 0)
+        return "source holds no flow";
+    if (fingerprint_[to] != 0)
+        return "destination already holds a flow";
+    if (slot_bucket(to) != alternate(slot_bucket(from), fingerprint_[from]))
+        return "destination outside the alternate bucket of the source";
+    records_[to] = records_[from];
+    fingerprint_[to] = fingerprint_[from];
+    fingerprint_[from] = 0;
+    return "";
+}
+
 void FlowTable::erase_slot(uint32_t slot)
 {
     if (fingerprint_[slot] != 0) {

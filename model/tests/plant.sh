@@ -15,6 +15,8 @@ plants=(
     "state.cpp|s/if (fin \&\& !answerer)/if (fin)/|FIN_ANSWER closed by the answerer"
     "state.cpp|s/) >= (timeout \& TIME_MASK)/) > (timeout \& TIME_MASK)/|aging one tick late"
     "table.cpp|s/uint32_t child = slot_index(target, p);/uint32_t child = slot_index(target, geometry_.slots_per_bucket - 1 - p);/|search children in reverse order"
+    "table.cpp|s/if (slot_bucket(to) != alternate(slot_bucket(from), fingerprint_\[from\]))/if (false)/|followed move outside the alternate bucket"
+    "table.cpp|s/if (slot_bucket(slot) != where.i1 \&\& slot_bucket(slot) != where.i2)/if (false)/|given slot outside both buckets"
     "engine.cpp|s/pending_count_\[port\] < config_.pending_share/pending_count_[port] <= config_.pending_share/|pending share one too large"
     "engine.cpp|s/bool reclassify = found.hit \&\& !state.permit \&\& frame.side != state.opener;/bool reclassify = false;/|deny record blocks both sides"
     "engine.cpp|s/deliver(handle, V_DROP_RST)/deliver(handle, V_DROP_ABANDON)/|reset drop code"

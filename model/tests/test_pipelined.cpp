@@ -774,3 +774,76 @@ TEST(pipe_abandon_frees_entry)
 
     CHECK(throws_logic_error([&] { Bench one_cycle(test_config()); one_cycle.engine.abandon(key); }));
 }
+
+TEST(pipe_placement_follows_engine)
+{
+    EngineConfig config = pipe_config();
+    config.geometry.bucket_bits = 3;
+    config.geometry.slots_per_bucket = 1;
+    Bench bench(config);
+    const FlowTable& table = bench.engine.table();
+
+    // two flows whose buckets differ, the second kept out of the first one's buckets
+    std::vector<Conversation> talks;
+    for (uint16_t port = 41000; talks.size() < 2 && port < 42000; ++port) {
+        Conversation talk;
+        talk.inside_port = port;
+        HashResult where = table.locate(talk.key(PROTO_UDP).pack());
+        if (where.i1 == where.i2)
+            continue;
+        if (!talks.empty()) {
+            HashResult first = table.locate(talks[0].key(PROTO_UDP).pack());
+            if (where.i1 == first.i1 || where.i1 == first.i2 || where.i2 == first.i1 || where.i2 == first.i2)
+                continue;
+        }
+        talks.push_back(talk);
+    }
+    REQUIRE_EQ(talks.size(), 2u);
+    PackedKey key = talks[0].key(PROTO_UDP).pack();
+    HashResult where = table.locate(key);
+    uint32_t outside = 0;
+    for (uint32_t bucket = 0; bucket < table.bucket_count(); ++bucket)
+        if (bucket != where.i1 && bucket != where.i2)
+            outside = slot_index(bucket, 0);
+
+    // a slot outside both buckets is refused and leaves the entry pending
+    Handle first = bench.send(talks[0].port(0), talks[0].udp(0));
+    bench.end(first, true);
+    Placement placement;
+    placement.kind = Placement::Slot;
+    placement.slot = outside;
+    CHECK(throws_logic_error([&] { bench.engine.resolve(key, placement); }));
+    CHECK(bench.engine.ready(key));
+
+    // the alternate bucket, where the model's own insert would take the primary
+    placement.slot = slot_index(where.i2, 0);
+    CHECK_EQ(bench.engine.resolve(key, placement), Resolution::Inserted);
+    CHECK_EQ(bench.code(first), V_FWD_NEW);
+    CHECK(table.occupied(placement.slot));
+    CHECK(!table.occupied(slot_index(where.i1, 0)));
+    CHECK_EQ(table.lookup(key).slot, placement.slot);
+    CHECK_EQ(bench.engine.counters().insert, 1u);
+
+    // moves only from an occupied slot to an empty one in the entry's alternate bucket
+    CHECK(throws_logic_error([&] { bench.engine.follow_move(slot_index(where.i1, 0), placement.slot); }));
+    CHECK(throws_logic_error([&] { bench.engine.follow_move(placement.slot, outside); }));
+    bench.engine.follow_move(placement.slot, slot_index(where.i1, 0));
+    CHECK_EQ(table.lookup(key).slot, slot_index(where.i1, 0));
+    CHECK(!table.occupied(placement.slot));
+    CHECK_EQ(bench.engine.counters().move, 1u);
+    bench.engine.close(key);
+
+    // a failed path search releases with the verdict and places nothing
+    PackedKey other = talks[1].key(PROTO_UDP).pack();
+    CHECK(table.has_place(other));
+    Handle second = bench.send(talks[1].port(0), talks[1].udp(0));
+    bench.end(second, true);
+    placement.kind = Placement::Failed;
+    CHECK_EQ(bench.engine.resolve(other, placement), Resolution::Failed);
+    CHECK_EQ(bench.code(second), V_FWD_NEW);
+    CHECK_EQ(bench.engine.flows(), 1u);
+    CHECK_EQ(bench.engine.counters().insert_fail, 1u);
+    CHECK(!bench.engine.ready(other));
+
+    CHECK(throws_logic_error([&] { Bench one_cycle(test_config()); one_cycle.engine.follow_move(0, 4); }));
+}

@@ -31,7 +31,7 @@ struct Options {
     Time limit = us(5000);                    // simulated time allowed for one case
     Time sweep = us(1000);                    // one aging sweep of an almost empty table
     uint64_t corrupt_frame = 0;
-    std::string plant_order;                  // pipelined build: a flipped engine verdict or a lost age commit
+    std::string plant_order;                  // pipelined build: a fault in what the model is told of the engine
     Time latency_bound = us(2);               // last byte in to first byte out of an established frame
     double rate_floor = 1487946.0;            // 64-byte frames a second on a port whose clock is 100 ppm slow
     double insert_floor = 500000.0;

@@ -320,11 +320,12 @@ void preload_95(Bench& bench) {
                   100.0 * bench.engine.table().load());
     std::printf("preload_95: %s\n", text);
 
-    // The chip inserts after its classification and queue, the model at the frame's end. An insert
-    // that the chip makes after a later delete can take another path, so that flow and the moves
-    // and false positives that follow from it may differ from the model.
+    // The one-cycle chip inserts after its classification and queue, the model at the frame's end.
+    // An insert that the chip makes after a later delete can take another path, so that flow and the
+    // moves and false positives that follow from it may differ from the model. With the pipelined
+    // engine the model follows the engine's moves and slots, so the placement must be equal.
     bench.check_counters(ALL_PORTS);
-    size_t displaced = compare_table(bench, "at the end", false);
+    size_t displaced = compare_table(bench, "at the end", OrderStream::visible());
     if (displaced == 0) {
         bench.check_engine_counters();
         bench.check_lookup_counters();

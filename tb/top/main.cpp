@@ -17,7 +17,7 @@ namespace {
 
 void usage() {
     std::printf("usage: tb_top [--case NAME]... [--cases FILE] [--list] [--seed N] [--full]\n"
-                "              [--plant-error] [--plant-order verdict|commit|abandon] [--rx-ppm PORT=PPM] [--tx-ppm PPM] [--core-ppm PPM]\n"
+                "              [--plant-error] [--plant-order verdict|commit|abandon|move] [--rx-ppm PORT=PPM] [--tx-ppm PPM] [--core-ppm PPM]\n"
                 "              [--sram-ppm PPM] [--drift PPM] [--limit-us US] [--sweep-us US]\n"
                 "              [--latency-ns NS] [--rate-floor PPS] [--insert-floor PER_S]\n"
                 "              [--sram-ceiling FRACTION] [--coverage-dir DIR] [--room-from-chip]\n"
@@ -119,7 +119,7 @@ int main(int argc, char** argv) {
         } else if (arg == "--plant-order") {
             options.plant_order = value();
             if (options.plant_order != "verdict" && options.plant_order != "commit" &&
-                options.plant_order != "abandon") {
+                options.plant_order != "abandon" && options.plant_order != "move") {
                 usage();
                 return 2;
             }

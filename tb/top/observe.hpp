@@ -73,8 +73,8 @@ public:
     // the model's own sweep at a tick, which the engine's age commits must then match
     void tick(uint16_t now);
     bool sweeping() const;
-    // a planted fault: the fifth verdict of the engine with its code changed, or the first age
-    // commit not given to the model
+    // a planted fault: the fifth verdict of the engine with its code changed, the first age commit
+    // or abandon not given to the model, or the first move given with its destination in the next bucket
     bool plant(const std::string& fault);
     void finish();
     std::string summary() const;

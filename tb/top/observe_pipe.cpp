@@ -107,7 +107,10 @@ struct OrderStream::State {
         uint64_t cycle = 0;
         int release_entry = -1;
         uint16_t written_fp = 0;
+        uint32_t written_slot = 0;
         bool written = false;
+        bool source_seen = false;    // move commit: its source clear followed on port B
+        uint32_t source = 0;
         uint8_t lane_epoch = 0;
         uint16_t now = 0;
         int lane = 0;
@@ -155,6 +158,7 @@ struct OrderStream::State {
     uint64_t sweep_end = 0;   // cycle of the queued end of the sweep, 0 while it runs
     bool resetting = false;
     bool delete_commit = false;   // a delete commit in M2 in the last cycle, ordered in this one
+    bool move_clear = false;      // a move commit's order record in the last cycle, its source clear in this one
     uint64_t sweep_start = 0;
     uint64_t sweeps = 0;
     uint64_t sweep_worst = 0;
@@ -173,6 +177,7 @@ struct OrderStream::State {
     bool plant_verdict = false;
     bool plant_commit = false;
     bool plant_abandon = false;
+    bool plant_move = false;
     uint64_t lookups = 0;
     uint64_t decisions = 0;
     uint64_t handovers = 0;
@@ -194,7 +199,7 @@ struct OrderStream::State {
     bool check(bool ok, const char* name, const char* format, ...) __attribute__((format(printf, 4, 5)));
     void note(const ngh::PackedKey& key, const std::string& text);
     void print_history(const ngh::PackedKey& key);
-    bool model_call(const char* what, const std::function<void()>& call);
+    bool model_call(const char* what, const std::function<void()>& call, const char* name = "model");
     bool key_at(uint32_t slot, ngh::PackedKey& key) const;
 
     void sample(Vngauruhoe_chip& chip);
@@ -241,12 +246,12 @@ void OrderStream::State::print_history(const ngh::PackedKey& key) {
                     static_cast<unsigned long long>(key.lo), history[key].c_str());
 }
 
-bool OrderStream::State::model_call(const char* what, const std::function<void()>& call) {
+bool OrderStream::State::model_call(const char* what, const std::function<void()>& call, const char* name) {
     try {
         call();
         return true;
     } catch (const std::exception& error) {
-        check(false, "model", "%s: %s", what, error.what());
+        check(false, name, "%s: %s", what, error.what());
         return false;
     }
 }
@@ -305,6 +310,21 @@ void OrderStream::State::sample(Vngauruhoe_chip& chip) {
 
     abandoned(chip);
 
+    // the source clear of a move commit
+    if (move_clear) {
+        move_clear = false;
+        auto commit = std::find_if(entries.rbegin(), entries.rend(), [&](const Entry& entry) {
+            return entry.kind == RECORD_ORDER && entry.order.kind == pipetb::ORDER_COMMIT && entry.cycle == cycle - 1;
+        });
+        bool cleared = NGH_ENGINE(filter_write_valid) && NGH_ENGINE(filter_write_fp) == 0;
+        if (check(commit != entries.rend() && cleared, "order_move",
+                  "move commit of cycle %llu: no source clear on port B in the cycle after",
+                  static_cast<unsigned long long>(cycle - 1))) {
+            commit->source_seen = true;
+            commit->source = uint32_t(NGH_ENGINE(filter_write_bucket)) << 2 | NGH_ENGINE(filter_write_position);
+        }
+    }
+
     // the order stream
     bool from_match = NGH_ENGINE(event_push_match);
     bool from_record = NGH_ENGINE(event_push_record);
@@ -321,6 +341,8 @@ void OrderStream::State::sample(Vngauruhoe_chip& chip) {
         entry.written = NGH_ENGINE(filter_write_valid);
         entry.delete_commit = delete_commit;
         entry.written_fp = NGH_ENGINE(filter_write_fp);
+        entry.written_slot = uint32_t(NGH_ENGINE(filter_write_bucket)) << 2 | NGH_ENGINE(filter_write_position);
+        move_clear = entry.order.kind == pipetb::ORDER_COMMIT && entry.written && entry.written_fp != 0;
         if (from_match || from_record) {
             Event event = decode_event(from_match ? NGH_ENGINE(event_match).data() : NGH_ENGINE(event_record).data());
             if (event.kind == pipetb::EV_VISIBLE)
@@ -767,8 +789,16 @@ void OrderStream::State::visible(const Entry& entry) {
                entry.order.slot, candidates.size()))
         return;
     ngh::PackedKey key = *candidates.begin();
+    if (entry.written)
+        check(entry.written_slot == entry.order.slot, "order_fields", "slot %05x made visible, port B wrote slot %05x",
+              entry.order.slot, entry.written_slot);
+
+    // the model places the flow where the engine did, which it checks against the table it follows
+    ngh::Placement placement;
+    placement.kind = ngh::Placement::Slot;
+    placement.slot = entry.order.slot;
     ngh::Resolution resolution = ngh::Resolution::Waits;
-    if (!model_call("resolve", [&] { resolution = model.resolve(key); }))
+    if (!model_call("resolve", [&] { resolution = model.resolve(key, placement); }, "order_placement"))
         return;
     bool made = resolution == ngh::Resolution::Inserted || resolution == ngh::Resolution::Replaced;
     check(made, "order_visible", "slot %05x: engine made the flow visible, the model's resolution is %d",
@@ -796,6 +826,15 @@ void OrderStream::State::visible(const Entry& entry) {
 void OrderStream::State::commit(const Entry& entry) {
     if (entry.written && entry.written_fp != 0) {
         moves++;
+        if (!entry.source_seen)
+            return;
+        uint32_t destination = entry.written_slot;
+        if (plant_move && moves == 1)
+            destination ^= 4;
+        uint16_t held = model.table().fingerprint(entry.source);
+        check(held == entry.written_fp, "order_placement", "move of slot %05x to %05x writes fingerprint %03x, the slot holds %03x",
+              entry.source, destination, entry.written_fp, held);
+        model_call("move", [&] { model.follow_move(entry.source, destination); }, "order_placement");
         return;
     }
     ngh::PackedKey key;
@@ -878,13 +917,20 @@ void OrderStream::State::verdict(const Entry& entry) {
     if (code == ngh::V_DROP_ABANDON && state.expect == -1)
         check(false, "abandon_order", "lane %d tag %d: engine abandons, the model's entry still waits", lane, tag);
 
-    // a list released without an insert has no order record, so the model resolves it at its first verdict
+    // A list released without an insert has no order record, so the model resolves it at its first
+    // verdict. Where the model would insert, the engine's path search failed.
     if (state.expect == -1 && model.ready(state.key)) {
         ngh::Resolution resolution = ngh::Resolution::Waits;
         ngh::PackedKey key = state.key;
-        model_call("resolve", [&] { resolution = model.resolve(key); });
-        check(resolution != ngh::Resolution::Inserted && resolution != ngh::Resolution::Replaced, "release",
-              "lane %d tag %d: frames released with no visible insert, the model inserts", lane, tag);
+        bool place = model.table().has_place(key);
+        ngh::Placement failed;
+        failed.kind = ngh::Placement::Failed;
+        model_call("resolve", [&] { resolution = model.resolve(key, failed); });
+        check(resolution != ngh::Resolution::Replaced, "release",
+              "lane %d tag %d: frames released with no visible replace, the model replaces", lane, tag);
+        if (resolution == ngh::Resolution::Failed)
+            check(!place, "insert_fail", "lane %d tag %d: the engine's path search failed, the table has a place for the flow",
+                  lane, tag);
     }
     settle(frame);
 }
@@ -985,7 +1031,8 @@ bool OrderStream::plant(const std::string& fault) {
     state_->plant_verdict = fault == "verdict";
     state_->plant_commit = fault == "commit";
     state_->plant_abandon = fault == "abandon";
-    return state_->plant_verdict || state_->plant_commit || state_->plant_abandon;
+    state_->plant_move = fault == "move";
+    return state_->plant_verdict || state_->plant_commit || state_->plant_abandon || state_->plant_move;
 }
 
 void OrderStream::tick(uint16_t now) {

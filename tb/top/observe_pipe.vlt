@@ -18,6 +18,8 @@ public_flat_rd -module "flow_engine_pipe" -var "takeover"
 public_flat_rd -module "flow_engine_pipe" -var "takeover_start"
 public_flat_rd -module "flow_engine_pipe" -var "filter_write_valid"
 public_flat_rd -module "flow_engine_pipe" -var "filter_write_fp"
+public_flat_rd -module "flow_engine_pipe" -var "filter_write_bucket"
+public_flat_rd -module "flow_engine_pipe" -var "filter_write_position"
 public_flat_rd -module "flow_engine_pipe" -var "event_push_match"
 public_flat_rd -module "flow_engine_pipe" -var "event_push_record"
 public_flat_rd -module "flow_engine_pipe" -var "event_match"

@@ -19,7 +19,8 @@ TB_OBSERVE  := tb/top/observe_lanes.vlt tb/top/observe_pipe.vlt tb/top/backdoor_
 TB_KNOWN    := tests/cases/tb_pipe_known_failures.txt
 TB_HEADERS  += tb/unit/engine_pipe/pipe_fields.hpp
 # case, planted fault and the check that must report it
-TB_ORDER_PLANTS := deny_then_inside:verdict:verdict aging:commit:aging_sweep bad_fcs:abandon:abandon_order
+TB_ORDER_PLANTS := deny_then_inside:verdict:verdict aging:commit:aging_sweep bad_fcs:abandon:abandon_order \
+                   preload_95:move:order_placement
 else
 TB_BUILD    := build/tb
 TB_RTL_SRCS := $(TB_SRCS) tb/top/observe_lanes.cpp tb/top/observe_rtl.cpp tb/top/backdoor_rtl.cpp

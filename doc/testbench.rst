@@ -231,7 +231,8 @@ that, it is found by its identifier, and the first differing byte is reported.
        (``--latency-ns``)
    * - ``latency_drop_release``
      - in a case that allows it (``stalls``, ``release_line_rate``, ``release_same_hash``, ``flood_all_ports``,
-       ``insert_rate``, ``cx_insert_visible``, ``cx_read_behind_write``), an established frame that was not sent was dropped at the latency
+       ``insert_rate``, the insert phase of ``preload_95``, ``cx_insert_visible``, ``cx_read_behind_write``), an
+       established frame that was not sent was dropped at the latency
        limit, counted in DROP_LATENCY, at a moment when a released frame of its lane held the egress wire, from
        320 ns before its preamble (the fixed paths of the latency budget) to its last byte. The moment is read
        from the RTL (see `Fates that depend on timing`_), and every such frame must have exactly one drop
@@ -451,14 +452,17 @@ seen to fail on a planted fault (see the full-length run record).
      - FLOWS_IN_USE, read over SPI, equals the model's count after the load, and every one of 512 lookups
        of preloaded flows (4,096 with ``--full``) hits, counted by HITS over SPI
 
-At the end of the case the placement may differ from the model's. The chip
-inserts after its classification and the maintenance queue, several
-microseconds after the frame's end where the model inserts, and at 95 % load
-an insert whose path search runs after a later delete can find another path.
-Where a flow ended in another slot, MOVES, INSERT_FAILS and FALSE_POSITIVES
-are printed beside the model's figures, and INSERTS, RST_DELETES, LOOKUPS,
-HITS, MISSES, AGE_DELETES and FLOWS_IN_USE, which do not depend on placement,
-must still equal the model's. Otherwise every engine counter must.
+In the one-cycle build the placement at the end of the case may differ from
+the model's. The chip inserts after its classification and the maintenance
+queue, several microseconds after the frame's end where the model inserts,
+and at 95 % load an insert whose path search runs after a later delete can
+find another path. Where a flow ended in another slot, MOVES, INSERT_FAILS
+and FALSE_POSITIVES are printed beside the model's figures, and INSERTS,
+RST_DELETES, LOOKUPS, HITS, MISSES, AGE_DELETES and FLOWS_IN_USE, which do not
+depend on placement, must still equal the model's. Otherwise every engine
+counter must. In the pipelined build the model follows the engine's placement
+(see Placement under Pipelined engine), so every flow must be in the model's
+slot at the end and every engine counter must equal the model's.
 
 Cases
 =====
@@ -597,7 +601,8 @@ changes them, and the model mirrors every value written.
        preloaded flow and, 4.2 to 9.1 us later, the first frame of a new UDP flow (568,000 inserts and as
        many deletes a second). Rule 0 permits everything, so that a classification takes a few cycles.
        Rates, latency, SRAM load, inserts and moves are measured, and the table is compared with the
-       model's at the end
+       model's at the end. Every established frame dropped in the insert phase must pass
+       ``latency_drop_release``
      - line rate and insert rate at 95 % load, moves by the path search (review finding 7)
    * - ``classifier_rules``
      - six rules written over SPI and read back in the inactive copy, one of them invalid, probes for every rule
@@ -885,7 +890,7 @@ public, and gives the model every call in the engine's match order, as the
 engine's own testbench does (the engine document, section Pipelined engine).
 A lane lookup arrives at M1, ORDER_LOOKUP decides it with the room of the next
 order_room record, ORDER_END applies the end status, ORDER_VISIBLE and EV_CLOSED
-resolve and close an insert, ORDER_COMMIT ages a flow, ORDER_EPOCH resets the
+resolve and close an insert, ORDER_COMMIT moves or ages a flow, ORDER_EPOCH resets the
 lane once the new-flow unit has taken its EV_EPOCH, an offer taken by
 maintenance reserves its key, and takeover_start resets the SRAM side. Each
 verdict that the engine sends to a lane is queued behind the order records and
@@ -922,6 +927,33 @@ Every frame is keyed from its bytes ahead of the FCS, runts included, as the
 model parses it. A lookup that the lane makes from a key running into the
 FCS therefore matches no frame and fails ``order_pick``.
 
+Placement
+---------
+
+The model places no flow and moves no entry by its own search in this build.
+The engine searches a filter that later inserts and deletes change under it,
+so at 95 % load its paths and slots drift from those of the model's search,
+and the model would soon search a table that is no longer the chip's. The
+observer therefore gives the model the engine's placement:
+
+- a move at its ORDER_COMMIT with a fingerprint written, from the slot that
+  port B clears in the next cycle to the slot written with the record,
+- an insert in the slot of its ORDER_VISIBLE (Placement::Slot), and a replace
+  only in the slot of the record it replaces,
+- a list released without an insert as a failed path search
+  (Placement::Failed), so that INSERT_FAILS is the engine's.
+
+The model refuses a move from an empty slot, into a full one or outside the
+alternate bucket of the source's fingerprint, and an insert into a full slot
+or outside both buckets of its key. A refusal, or a move whose fingerprint
+differs from the source's, fails ``order_placement``. A failed path search
+fails ``insert_fail`` where the table, as the engine holds it at the release,
+has a free position in either bucket or a path of at most three moves to one.
+A delete during the search can open such a place legally, and no case has
+shown one. The shortest path and the lowest free position of the emptier
+bucket are not checked in this build. The engine testbench's reference path
+search checks them on its path cases.
+
 Differences
 -----------
 
@@ -943,6 +975,9 @@ Differences
    * - PLL B unlock
      - SRAM reset of the model at the unlock
      - at takeover_start
+   * - insert slot and moves
+     - the model's own insert and path search
+     - the engine's, checked on the model's table (``order_placement``)
    * - aging tick
      - the model sweeps at the tick
      - the model ages at each ORDER_COMMIT. A copy of the model sweeps at the tick, and once the
@@ -996,6 +1031,9 @@ Checks
        model would insert
    * - ``abandon_good``
      - no frame that ends good is answered with V_DROP_ABANDON, whichever of the two comes first
+   * - ``order_placement``, ``insert_fail``
+     - every move and insert slot is allowed on the table as the engine holds it (see Placement), and a
+       failed path search leaves no place for the flow
    * - ``aging``, ``aging_sweep``
      - every age commit expires a flow that the model holds and expires, and see above
    * - ``order_delete``
@@ -1010,6 +1048,8 @@ the engine and must fail on ``verdict``, and ``aging`` with
 ``--plant-order commit``, which keeps the first age commit from the model and
 must fail on ``aging_sweep``. ``bad_fcs`` with ``--plant-order abandon`` drops
 the first abandon read from release_go and must fail on ``abandon_order``.
+``preload_95`` with ``--plant-order move`` gives the model the first move with
+its destination in the next bucket and must fail on ``order_placement``.
 
 Each case prints the order stream's figures: lookups, decisions, handovers,
 verdicts, moves, age commits, closes and abandons, the sweeps and the longest in cycles,
@@ -1057,7 +1097,7 @@ Running
    * - ``make netlist-plant``
      - ``line_rate_short`` on a copy of that netlist with one transmit bit stuck low, which must fail
    * - ``make tb-smoke ENGINE=pipelined``
-     - the same with flow_engine_pipe in ``build/tb_pipe``, with the two planted faults of the order stream
+     - the same with flow_engine_pipe in ``build/tb_pipe``, with the four planted faults of the order stream
        and the known misses of ``tests/cases/tb_pipe_known_failures.txt``. ``tb-build``, ``tb-plant``,
        ``tb-full`` and ``tb-coverage`` take ``ENGINE=pipelined`` as well
 
@@ -1071,7 +1111,7 @@ wall-time limit fails.
 ``--tx-ppm PPM``, ``--core-ppm PPM``, ``--sram-ppm PPM``, ``--drift PPM``, ``--limit-us US``,
 ``--sweep-us US``, ``--latency-ns NS``, ``--rate-floor PPS``, ``--insert-floor PER_S``,
 ``--sram-ceiling FRACTION``, ``--coverage-dir DIR``, ``--room-from-chip`` and, in the pipelined build,
-``--plant-order verdict`` or ``--plant-order commit``. Each case ends with a
+``--plant-order`` with ``verdict``, ``commit``, ``abandon`` or ``move``. Each case ends with a
 line of its checks, frames, worst and mean latency and SRAM use, and the run ends with
 ``N passed, N failed``. The exit status is non-zero on any failure. A case
 fails when any check fails, when it makes no check or sends no frame, when a

@@ -268,6 +268,7 @@ void preload_95(Bench& bench) {
     // one new UDP flow in slot 6 + port. The inserts come one at a time, at least 4.2 us after the
     // deletes and 4.9 us before the next ones, more than the receive clocks drift apart in the run,
     // so that most table changes of the chip come in the model's order.
+    bench.scoreboard.set_release_drops(true);
     Impairment spaced;
     spaced.gap = 16;
     for (int k = 0; k < insert_frames; ++k) {

@@ -586,7 +586,8 @@ changes them, and the model mirrors every value written.
        and every one dropped must pass ``latency_drop_release``. Flood frames are loose, take the room of their
        misses from the chip, and the second SYN of a flow may be released with the first. Every unsent one must
        show in DROP_CAP of its port, DROP_BUFFER must not rise, and INSERTS plus INSERT_FAILS must equal the
-       flood flows with a frame sent
+       flood flows with a frame sent, counted once every flood frame has its verdict and every one forwarded
+       has left (within 200 us of the drain)
      - new-flow floods on every port do not hold back established traffic (review finding 25)
    * - ``insert_rate``
      - 64-byte frames with a 16-byte gap (95 % of line rate) on all eight ports, every 20th frame the first of a
@@ -981,8 +982,9 @@ Differences
    * - aging tick
      - the model sweeps at the tick
      - the model ages at each ORDER_COMMIT. A copy of the model sweeps at the tick, and once the
-       chip's sweep has ended every flow that the copy expired must be gone unless a lookup has
-       refreshed it (``aging_sweep``)
+       chip's sweep has ended (age_sweep's busy low and the maintenance register empty, since the
+       last age checks are still there when busy falls) every flow that the copy expired must be
+       gone unless a lookup has refreshed it (``aging_sweep``)
    * - wait for a sweep
      - ``--sweep-us``
      - ``--sweep-us``, then until the chip's sweep ends, at most four times as long

@@ -351,6 +351,21 @@ void flood_all_ports(Bench& bench) {
     bench.drain(us(light + heavy + 600));
     bench.run_for(us(8));
 
+    // The drain does not wait for loose frames, and the last flood flows can be inserted tens of
+    // microseconds later, so the count waits until every flood frame has its verdict and every one
+    // forwarded has left.
+    auto flood_settled = [&] {
+        for (const std::vector<uint64_t>& frames : flood_frames)
+            for (uint64_t id : frames) {
+                const Record& record = bench.scoreboard.record(id);
+                bool forward = record.code == ngh::V_FWD_NEW || record.code == ngh::V_FWD_HIT;
+                if (!record.verdict || (forward && !record.seen))
+                    return false;
+            }
+        return true;
+    };
+    bench.run_until(flood_settled, us(200), "flood frames settling");
+
     // a flow with any frame sent was inserted, or failed its insert and released its frames
     uint64_t flows_sent = 0;
     for (const std::vector<uint64_t>& frames : flood_flows) {

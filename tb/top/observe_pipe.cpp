@@ -37,6 +37,7 @@ namespace {
 
 constexpr int CTRL_RUN = 2;
 constexpr int CTRL_STOP = 3;
+constexpr int HELD_EMPTY = 0;
 
 // the frame as the engine picked it, for a lookup that no frame sent to the pins explains
 ngh::ParsedFrame picked_frame(int lane, const pipetb::Message& message) {
@@ -417,10 +418,12 @@ void OrderStream::State::sample(Vngauruhoe_chip& chip) {
         entries.push_back(entry);
     }
 
+    // The sweep drops busy once maintenance has taken its last age check, whose commit comes later,
+    // so the end waits until the maintenance register is empty as well.
     bool busy = NGH_ENGINE(sweep__DOT__busy);
     if (busy)
         sweep_seen = true;
-    if (sweeping && sweep_seen && !busy) {
+    if (sweeping && sweep_seen && !busy && NGH_ENGINE(maintain__DOT__held) == HELD_EMPTY) {
         Entry entry;
         entry.kind = RECORD_SWEEP;
         entry.cycle = cycle;

@@ -29,6 +29,7 @@ public_flat_rd -module "flow_engine_pipe" -var "epoch_start_lane"
 public_flat_rd -module "new_flow_unit" -var "offer_taken"
 public_flat_rd -module "new_flow_unit" -var "offer_fields"
 public_flat_rd -module "age_sweep" -var "busy"
+public_flat_rd -module "maintenance" -var "held"
 public_flat_rd -module "flow_engine_pipe" -var "rst"
 public_flat_rd -module "match_loop" -var "m2_valid"
 public_flat_rd -module "match_loop" -var "m2_delete_commit"

@@ -2195,13 +2195,18 @@ four printed) and others leave 2,009 to 2,275 ns after their last byte (five
 printed, and the printing stops after the first failures). This is
 the fault of ``preload_95`` in `Known failures`_. At cycle 1,177,923 the engine
 made an insert visible in slot 0x05cff for which the model's own path search
-had failed (``order_visible``, then ``model`` at its close). By then 63 flows
-sat in other slots than in the model's table, so the model's path search no
-longer sees the chip's table. The one-cycle build tolerates the same
-difference by comparing MOVES, INSERT_FAILS and FALSE_POSITIVES only when the
-placement is equal, and this build has no such tolerance for an insert.
-``insert_rate``, ``flood_all_ports`` and the other cases of
-``tests/cases/tb_full.txt`` were not run at full length on the pipelined build.
+had failed (``order_visible``, then ``model`` at its close), because 63 flows
+then sat in other slots than in the model's table.
+
+With the new-flow unit's ready queue the case failed only on that insert and
+on five established frames dropped behind released frames. The model now
+follows the engine's placement (see Placement), the insert phase judges such
+drops, and ``preload_95 --full`` passes on commit e4e3b26 with every flow in
+the model's slot at the end. ``make tb-full ENGINE=pipelined`` then failed
+``export_loss`` and ``flood_all_ports`` on two timing assumptions of the
+testbench, the end of a sweep and the count of flood flows, which commit
+42e780a mends. The runs are recorded in runs/preload-pipelined.md and
+runs/tb-full.md.
 
 Lane rate and latency results
 -----------------------------
@@ -2352,6 +2357,15 @@ match stage (for example a held state change that must wait for a second
 queued write), and port disables that fall into the receive FIFO's drain
 states.
 
+With ``ENGINE=pipelined`` on commit e4e3b26 the 56 smoke cases, all passing
+in the coverage build, reach 96.7 % of 5,183 lines. The target took 29 min
+52 s with its build, running one case at a time. match_loop, record_path,
+engine_front, sram_queues and verdict_places are reached in full. Of the
+other engine units, new_flow_unit misses 14 of 575 lines, maintenance 8 of
+137, flow_walks 3 of 268, flow_engine_pipe 3 of 46 and path_search 1 of
+149. The lowest files are those of the one-cycle figures: mdio_master
+(43.9 %), mgmt_register_file (80.8 %) and rx_path (84.6 %).
+
 Known failures
 ==============
 
@@ -2474,5 +2488,6 @@ The following are not covered by the testbench.
 - The chip with the pipelined engine has not been run as a netlist.
   ``netlist-smoke`` drives the model from the pins, which the pipelined rules
   do not allow, and the netlist has no order stream.
-- ``tb-coverage ENGINE=pipelined`` has not been run, so the line coverage of
-  flow_engine_pipe and its units by the top-level cases is not known.
+- With the pipelined engine 170 of the RTL's 5,183 lines are reached by no
+  smoke case (commit e4e3b26), most of them in mdio_master (23 lines) and
+  mgmt_register_file (46).

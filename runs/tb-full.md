@@ -429,3 +429,109 @@ case line_rate_short passed: ... 120028 forwarded, worst latency 1997 ns   (oppo
 The one unlisted failure is stalls at full length (9 checks, the same frames
 as in runs/stalls-release-window.md). preload_95 and the line-rate figures
 are those of commit 936cb7c.
+
+# tb-full of the pipelined chip on commit e4e3b26
+
+`make tb-full ENGINE=pipelined TB_JOBS=2 TB_CASE_JOBS=2` ran with seed 1 on
+commit e4e3b26, which builds the chip with flow_engine_pipe and drives the
+model from the engine's order streams. Of the 53 cases, `preload_95` takes
+longest (255 s of wall time), then `line_rate_short` and
+`cx_age_races_move` (about 220 s each), so two at a time the list took about
+20 minutes and the whole target 29 min 17 s. It was the first run of the
+list at full length on this build.
+
+```
+failed cases: export_loss flood_all_ports
+known misses: 0 of 53 cases
+51 passed, 2 failed
+line_rate_short: total out 11.904341 Mpps (floor 11.901206)
+insert_rate: 3166 inserts and 0 moves in 5585.4 us, 566835 inserts/s
+preload_95: 3167 inserts, 3735 moves (1.179 an insert), 3160 RST deletes in 5592.1 us, 566335 inserts/s
+```
+
+| Case | Result | Failed checks | Frames in | Forwarded | Worst / mean latency (ns) | Wall (s) |
+|---|---|---|---|---|---|---|
+| line_rate_short | passed | 0 | 120,048 | 120,048 | 1,776 / 1,169 | 222 |
+| mixed | passed | 0 | 3,241 | 2,818 | 1,215 / 58 | 34 |
+| key_before_fcs | passed | 0 | 17 | 5 | none established | 11 |
+| stalls | passed | 0 | 2,424 | 2,263 | 1,959 / 637 | 19 |
+| release_line_rate | passed | 0 | 1,316 | 1,216 | 1,928 / 1,915 | 17 |
+| release_same_hash | passed | 0 | 424 | 324 | 1,926 / 1,881 | 13 |
+| bad_fcs | passed | 0 | 1,616 | 1,071 | 1,838 / 299 | 12 |
+| rx_er | passed | 0 | 1,616 | 1,070 | 1,776 / 290 | 12 |
+| runts | passed | 0 | 1,616 | 1,062 | 1,929 / 274 | 12 |
+| giants | passed | 0 | 1,616 | 1,079 | 1,665 / 259 | 17 |
+| cut_through_bad_fcs | passed | 0 | 15 | 11 | 969 / 948 | 5 |
+| event_bad_fcs | passed | 0 | 13 | 6 | 940 / 922 | 4 |
+| event_jumbo | passed | 0 | 13 | 6 | 958 / 934 | 6 |
+| deny_then_inside | passed | 0 | 14 | 12 | 970 / 906 | 6 |
+| long_fin_other_direction | passed | 0 | 25 | 25 | 937 / 895 | 4 |
+| release_order | passed | 0 | 606 | 606 | 1,589 / 538 | 13 |
+| disable_fin_hold | passed | 0 | 32 | 31 | 953 / 940 | 4 |
+| move_same_position | passed | 0 | 846 | 846 | 924 / 889 | 30 |
+| delete_races_move | passed | 0 | 655 | 641 | 940 / 919 | 51 |
+| shared_fingerprint | passed | 0 | 181 | 181 | 1,346 / 1,088 | 14 |
+| rxc_stop_partner | passed | 0 | 15 | 14 | 889 / 741 | 7 |
+| rx_fifo_stale | passed | 0 | 24 | 22 | 857 / 391 | 6 |
+| reset_lane | passed | 0 | 692 | 678 | 1,101 / 802 | 12 |
+| reset_rx | passed | 0 | 6,976 | 5,908 | 1,107 / 799 | 98 |
+| reset_sram | passed | 0 | 1,152 | 404 | 1,091 / 837 | 13 |
+| reset_core | passed | 0 | 88 | 88 | 1,091 / 898 | 42 |
+| reset_tx | passed | 0 | 88 | 88 | 1,091 / 898 | 49 |
+| reset_spi | passed | 0 | 48 | 40 | 997 / 382 | 24 |
+| aging | passed | 0 | 70 | 56 | 1,025 / 947 | 35 |
+| export_loss | failed | 1 | 12,780 | 12,430 | 1,176 / 1,091 | 38 |
+| export_back_to_back | passed | 0 | 96 | 96 | 960 / 921 | 21 |
+| new_flow_flood | passed | 0 | 16,016 | 14,080 | 1,794 / 1,276 | 25 |
+| flood_all_ports | failed | 1 | 64,016 | 51,864 | 1,966 / 1,090 | 124 |
+| insert_rate | passed | 0 | 64,016 | 64,016 | 1,764 / 1,105 | 143 |
+| preload_95 | passed | 0 | 188,096 | 188,089 | 1,997 / 1,398 | 255 |
+| classifier_rules | passed | 0 | 56 | 26 | 939 / 893 | 24 |
+| cx_lookup_move | passed | 0 | 1,714 | 1,714 | 940 / 890 | 61 |
+| cx_age_races_move | passed | 0 | 816 | 807 | 940 / 920 | 220 |
+| cx_epoch_hold | passed | 0 | 28 | 24 | 971 / 928 | 16 |
+| cx_rst_waits_age | passed | 0 | 49 | 45 | 939 / 921 | 140 |
+| cx_lane_order | passed | 0 | 66 | 66 | 1,290 / 1,039 | 10 |
+| cx_retry_old_image | passed | 0 | 132 | 132 | 1,386 / 1,056 | 38 |
+| cx_move_fp_order | passed | 0 | 876 | 876 | 927 / 887 | 39 |
+| cx_insert_visible | passed | 0 | 504 | 482 | none established | 12 |
+| cx_read_behind_write | passed | 0 | 1,744 | 1,744 | 1,034 / 990 | 33 |
+| lane_rate_rx_fast | passed | 0 | 25,608 | 25,608 | 1,105 / 1,015 | 42 |
+| lane_rate_tx_fast | passed | 0 | 25,608 | 25,608 | 1,095 / 1,006 | 39 |
+| lane_rate_new_flows | passed | 0 | 38,408 | 38,408 | 1,783 / 1,129 | 63 |
+| lane_rate_false_positive | passed | 0 | 156 | 156 | 1,309 / 1,302 | 12 |
+| latency_limit_step | passed | 0 | 86 | 85 | 860 / 857 | 22 |
+| lookup_meets_move_commit | passed | 0 | 606 | 606 | 1,078 / 784 | 40 |
+| rst_meets_move_commit | passed | 0 | 612 | 510 | 1,644 / 971 | 57 |
+| flush_pending_frame | passed | 0 | 202 | 202 | 903 / 902 | 25 |
+| line_rate_short, tx_clk +100 ppm | passed | 0 | 120,048 | 120,048 | 1,505 / 1,058 | 308 |
+| line_rate_short, RXC +100 ppm, reference -100 ppm | passed | 0 | 120,048 | 120,032 | 1,997 / 1,583 | 286 |
+
+The two failures were timing assumptions of the testbench, not engine
+faults (runs/preload-pipelined.md). `export_loss` ended the chip's sweep
+before the commit of its last age check, and `flood_all_ports` counted the
+flood flows with a frame sent before the last released ones had left.
+Commit 42e780a mends both, and each passes alone at full length there.
+`stalls`, `shared_fingerprint`, `cx_retry_old_image` and
+`cx_rst_waits_age`, which failed at full length in earlier runs of the
+one-cycle chip, pass here. The worst established latency is 1,997 ns,
+in `preload_95` and in the opposite drift corner, 3 ns inside the budget.
+Only seed 1 was run.
+
+## Line coverage of the pipelined chip
+
+`make tb-coverage ENGINE=pipelined TB_JOBS=1 TB_CASE_JOBS=1` ran on commit
+e4e3b26 in 29 min 52 s with its build. All 56 smoke cases passed in the
+coverage build, and they reach 96.7 % of the RTL's lines against the target
+of 90 %.
+
+```
+rtl/engine/flow_engine_pipe.sv          46      43    93.5%
+rtl/engine/maintenance.sv              137     129    94.2%
+rtl/engine/match_loop.sv               783     783   100.0%
+rtl/engine/new_flow_unit.sv            575     561    97.6%
+rtl/mgmt/mdio_master.sv                 41      18    43.9%
+rtl/mgmt/mgmt_register_file.sv         240     194    80.8%
+overall                               5183    5013    96.7%
+line coverage 96.7 % of 5183 lines, release target 90 %
+```

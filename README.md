@@ -102,14 +102,14 @@ engine, and release 1.0 is not made.
 | every RGMII and SRAM data, address and control pin in its I/O register or DDR cell | 153 pins, no error, 40 receive data delays at 39 taps (SCLK_CENTERED), on seed 4 of commit d30c53f and seeds 1, 3 and 4 of ce28741; a copy with two registers moved into the fabric fails | scripts/io_reg_check.py on the routed netlists of `make full`, `make io-reg-check-negative` (runs/io-and-crossing-checks.md, runs/full-size-run.md) |
 | every clock crossing listed, synchronized and bounded in the routed delays | 23 crossings of the specification's table, 0 errors, every bounded FIFO pointer crossing at 1.07 to 2.59 ns against 7.5 and 8 ns, the sram_clk reset into core_clk through two flops at 0.99 to 1.02 ns, on seed 4 of commit d30c53f and seeds 1, 3 and 4 of ce28741 | scripts/cdc_report.py on the routed netlists and SDF of `make full` (runs/full-size-run.md) |
 | classifier worst-case scan | 132 cycles for 512 rules, limit 140 | classifier-test |
-| every lane, the engine and the classifier forward frames end to end against the model | 55 of 56 smoke cases pass and cadence_fin_partner_rst is a listed known miss (commit d30c53f, CI); with the pipelined engine 56 of 56 pass on the same commit; at full length 37 of 41 passed with the 3 listed misses, and stalls failed (commit 43744ca), stalls and flood_all_ports passed at full length on seed 1 (commit 881e413, runs/stalls-full-length.md), and with the pipelined engine line_rate_short passed with none lost, worst 1,760 ns, and both drift corners at worst 1,474 and 1,997 ns (commit 22fb802, runs/tb-pipelined-first.md); the full-length runs were not repeated on d30c53f | `make tb-smoke`, `make tb-full`, with and without `ENGINE=pipelined` (runs/tb-full.md) |
+| every lane, the engine and the classifier forward frames end to end against the model | 55 of 56 smoke cases pass and cadence_fin_partner_rst is a listed known miss (commit d30c53f, CI); with the pipelined engine 56 of 56 pass on the same commit and on merge 5e22c91; at full length 37 of 41 passed with the 3 listed misses, and stalls failed (commit 43744ca), stalls and flood_all_ports passed at full length on seed 1 (commit 881e413, runs/stalls-full-length.md), and with the pipelined engine all 53 cases and both drift corners pass at full length on seed 1 (merge 5e22c91, runs/tb-full.md); the full-length runs were not repeated on d30c53f | `make tb-smoke`, `make tb-full`, with and without `ENGINE=pipelined` (runs/tb-full.md) |
 | eight ports of 64-byte frames at line rate, 2 us per hop for established flows | since the one-cycle engine has two undecided lookups a lane, 8 rounds of 800 frames with new receive phases lose none with every RXC 100 ppm fast (one allowed) and none with tx_clk the faster clock, worst 1,193 ns, on each of seeds 1 to 4; with a new flow every 2 us none of 9,608 frames is lost, worst 1,701 ns; a lane whose every lookup meets a false positive loses none of 150, worst 1,174 ns. Before it, rounds lost up to 32 and 88 frames. The 10 ms runs (11.904 Mpps, none lost, worst 1,984 ns; drift corners 1,673 and 1,997 ns) are from commit 936cb7c, before the change, and were not repeated | lane_rate_rx_fast, lane_rate_tx_fast, lane_rate_new_flows, lane_rate_false_positive on the merge 44c5503 (runs/lane-cadence-one-cycle.md); `make tb-full` on commit 936cb7c (runs/tb-full.md) |
 | a kept established frame leaves within LATENCY_LIMIT + 24 core cycles, so within 2 us at the default of 126 | lane path testbench, 48 runs of clock phases and corners: at most 23.2 cycles past its limit (9 at least), 1,947 ns at the default; latency_limit_step at most limit + 20.9 cycles on both engines, seeds 1 to 3 | `make lane-test`, `make tb-smoke` with and without `ENGINE=pipelined` (runs/latency-path.md) |
-| 62K flows at line rate | table preloaded to 95 % load (62,259 flows): 11.904097 Mpps forwarded, none lost, worst 1,921 ns and mean 1,281 ns; 565,441 inserts/s with matching deletes at 95 % of line rate, 1.181 moves an insert, 3 insert failures (model 3), SRAM 52.5 % and 53.4 % busy, every verdict as the model's | `make tb-full` on commit 936cb7c, case preload_95 (runs/tb-full.md) |
-| 500,000 inserts a second | 566,835 a second over 5.6 ms, worst latency 1,988 ns; 14 of 64,016 established frames dropped at the latency limit while a released frame held their wire, which the specification allows (section Latency behind a released frame) | `make tb-full` on commit 43744ca (runs/tb-full.md, runs/insertrate-latency-drops.md) |
+| 62K flows at line rate | table preloaded to 95 % load (62,259 flows): 11.904097 Mpps forwarded, none lost, worst 1,921 ns and mean 1,281 ns; 565,441 inserts/s with matching deletes at 95 % of line rate, 1.181 moves an insert, 3 insert failures (model 3), SRAM 52.5 % and 53.4 % busy, every verdict as the model's; with the pipelined engine 11.904043 Mpps, worst 1,997 ns and mean 1,398 ns, 566,335 inserts/s, 1.179 moves an insert, 3 insert failures (model 3), every flow in the model's slot at the end, and five established frames dropped while a released frame held their wire, which the specification allows | `make tb-full` on commit 936cb7c, case preload_95 (runs/tb-full.md); `make tb-full ENGINE=pipelined` on commit e4e3b26 (runs/preload-pipelined.md) |
+| 500,000 inserts a second | 566,835 a second over 5.6 ms, worst latency 1,988 ns; 14 of 64,016 established frames dropped at the latency limit while a released frame held their wire, which the specification allows (section Latency behind a released frame); with the pipelined engine 566,835 a second, none dropped, worst 1,764 ns (commit e4e3b26) | `make tb-full` on commit 43744ca (runs/tb-full.md, runs/insertrate-latency-drops.md) |
 | smoke test on the synthesized netlist | 17 of 17 netlist cases pass and the planted byte is caught, in 32 min 16 s from a clean build, on commit e2a7234 (RTL of d30c53f); the RTL run of each case records the latency drops it judged and the netlist run replays them (runs/netlist-release-drops.md); a planted netlist edit fails as it must | `make netlist-smoke` with four case jobs; `make netlist-plant` on the netlist of commit f3544bc |
 | no unknown control output after reset, four-state | 10,186,030 samples of every control output, none X or Z, frames forwarded on ports 0 and 1, on commit d30c53f; with the pipelined engine 10,186,046 samples on commit 426a393, which no longer holds (see known issues) | `make icarus-xcheck` in CI (the negative run must fail, and does); `make icarus-xcheck ENGINE=pipelined` on commit 426a393 (runs/icarus-pipelined.md) |
-| line coverage of the RTL by the smoke run, target 90 % | 95.4 % of 3,595 lines | `make tb-coverage` on commit 936cb7c |
+| line coverage of the RTL by the smoke run, target 90 % | 96.7 % of 5,183 lines with the pipelined engine, every smoke case passing in the coverage build (commit e4e3b26); 95.4 % of 3,595 lines on the one-cycle chip (commit 936cb7c) | `make tb-coverage ENGINE=pipelined`, `make tb-coverage` (runs/tb-full.md) |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv; 38 of 38 engine plants (commit f4c7c30), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
 | the whole image on the device with its real pins | 79,560 of 83,640 logic cells (95 %), 157 of 208 EBR, 36,552 flip-flops, commit d30c53f; the bitstream of seed 4 packs with ecppack (seed 1, which make full packs, did not finish routing) | `make full`, runs/full-size-run.md |
 | every clock other than core_clk at its frequency | seed 4 of commit d30c53f: tx_clk 157.11 MHz (125), sram_clk 155.16 (133.33), rgmii_rxc lowest 151.65 (125), no hold violation. On ce28741 seed 3 closes them too, seed 1 misses tx_clk at 123.98 MHz and seed 4 rgmii_rxc[4] at 114.30 (see known issues) | `make full`, runs/full-size-run.md |
@@ -126,7 +126,8 @@ engine, and release 1.0 is not made.
 | A lane whose every frame meets a false positive has less than a tenth spare | engine_front and verdict_places give a lane two undecided lookups, so every lane keeps up with 64-byte frames a tenth over line rate and the false-positive lane keeps line rate, but its two passes take about 80 cycles with the testbench's SRAM; cadence-spare still measures one frame's pick to its end status | tenth-spare-shared 46.3 cycles a frame against 45.4 offered, shared-rate 50.4 against 50.4 (was 89.0), cadence-spare 49.6 to 51.2, `make pipe-engine-test` on commit 9d12b70 (runs/lane-two-lookups.md) |
 | The newer lookup's narrowed rules are not model-checked | verdict_places holds a newer verdict back, and rst_open in the pipelined engine and rule 36 in the one-cycle engine (commit 16ed6e4) send a newer lookup round, only for a lookup of the same bucket_1 and fingerprint, in the RTL and the C++ model; the Murphi message model still has the lane-wide rules 36 and 37 and was not rerun, and the C++ model has no rule 37 (it delivers every verdict of a lane in arrival order) | runs/newer-lookup-own-flow.md |
 | A move and the insert behind it can be held off by lookups of the moved flow | the move waits while lookups keep its source slot in the in-flight table, and after the move the insert into the freed source waits while the destination, which borrows the source's key word, stays there; with all eight lanes at line rate and the moved flow's two ports 18.9 to 31.5 cycles apart the insert can take longer than the 1,140 cycles that the hold limit leaves it, and the design gives no bound | move-held: up to 2,242 cycles (PIPE_SEED 6), over 1,140 on seeds 2, 6 and 7 of eight (listed miss, runs/pipe-engine-abandon.md) |
-| The pipelined chip's long runs are incomplete | with `ENGINE=pipelined` every smoke case passes, line rate and both drift corners pass at full length, but preload_95 at full length fails 12 checks, first on a testbench limit (the model's path search fails on an insert the engine made once 63 flows sit in other slots), after which the model diverges and three established frames are dropped at the latency limit, not traced; insert_rate, tb-coverage and the netlist smoke were not run on it (the netlist has no order stream) | preload_95 --full on commit 3df06d5 (runs/offer-order.md, runs/tb-pipelined-first.md) |
+| The pipelined chip has no netlist smoke run | the netlist has no order stream, so `netlist-smoke` cannot drive the model with the pipelined rules; the chip's smoke, full-length runs and line coverage pass in the RTL build on seed 1 | runs/tb-pipelined-first.md, runs/tb-full.md |
+| The pipelined chip's testbench takes the engine's placement | the model follows the engine's moves and insert slots and checks only that each is allowed on the table it follows, so at the top level the shortest path and the emptier-bucket rule are checked by the engine testbench's path cases alone, and a failed path search is judged on the table at its release, where a delete during the search could open a place | doc/testbench.rst, Pipelined engine, Placement (runs/preload-pipelined.md) |
 | Four-state run of the pipelined engine covers little | the Icarus run creates two flows, so an unknown that only a reused entry or a longer run would reach is not excluded; link_rx's end tags have no reset and leave unknown bits in verdict_places' end_ready, which have no effect in the run | runs/icarus-pipelined.md |
 | A state change can be overtaken by the partner port's RST | with two undecided lookups a lane, a FIN answered ahead of its lane's older lookup has its state change going round, and an RST of the flow from the partner port that passed the match stage later takes the hold and deletes the flow first; state changes keep their order within a lane only. The flow is deleted either way, and its export record carries the older state | cadence_fin_partner_rst fails 8 of 20 trials on the one-cycle chip (listed miss), engine case partner-order 8 of 300 runs (design review row 67) |
 | A lane's verdicts are not always delivered in arrival order | both engines hold a newer verdict of a lane back only behind an older lookup of the same bucket_1 and fingerprint, so a newer lookup of another flow is delivered first, while the specification says a lane's verdicts are delivered in arrival order; the lane takes verdicts by tag, and which of the two is to change is not decided | engine case place-order, a listed miss (design review row 69) |

@@ -518,6 +518,26 @@ one-cycle chip, pass here. The worst established latency is 1,997 ns,
 in `preload_95` and in the opposite drift corner, 3 ns inside the budget.
 Only seed 1 was run.
 
+## Rerun on the merge 5e22c91
+
+The same target ran again on the merge 5e22c91 of main into commit 42e780a,
+whose testbench has both mends and whose chip is built with the pipelined
+engine by default. It took 29 min 1 s and passed, with the other figures of
+every case those of commit e4e3b26.
+
+```
+known misses: 0 of 53 cases
+53 passed, 0 failed
+case export_loss passed: 4398684 checks, 0 failed, 12780 frames in, 12430 forwarded, worst latency 1176 ns
+case flood_all_ports passed: 8864448 checks, 0 failed, 64016 frames in, 51864 forwarded, worst latency 1966 ns
+case line_rate_short passed: ... 120048 forwarded, worst latency 1505 ns   (tx_clk 100 ppm fast)
+case line_rate_short passed: ... 120032 forwarded, worst latency 1997 ns   (opposite corner)
+```
+
+`make tb-smoke ENGINE=pipelined TB_JOBS=1 TB_CASE_JOBS=1` on the same merge
+passed 56 of 56 cases with no known miss, and every planted fault was caught,
+the planted move of `preload_95` among them. Only seed 1 was run.
+
 ## Line coverage of the pipelined chip
 
 `make tb-coverage ENGINE=pipelined TB_JOBS=1 TB_CASE_JOBS=1` ran on commit

@@ -102,7 +102,7 @@ engine, and release 1.0 is not made.
 | every RGMII and SRAM data, address and control pin in its I/O register or DDR cell | 153 pins, no error, 40 receive data delays at 39 taps (SCLK_CENTERED), on seed 4 of commit d30c53f and seeds 1, 3 and 4 of ce28741; a copy with two registers moved into the fabric fails | scripts/io_reg_check.py on the routed netlists of `make full`, `make io-reg-check-negative` (runs/io-and-crossing-checks.md, runs/full-size-run.md) |
 | every clock crossing listed, synchronized and bounded in the routed delays | 23 crossings of the specification's table, 0 errors, every bounded FIFO pointer crossing at 1.07 to 2.59 ns against 7.5 and 8 ns, the sram_clk reset into core_clk through two flops at 0.99 to 1.02 ns, on seed 4 of commit d30c53f and seeds 1, 3 and 4 of ce28741 | scripts/cdc_report.py on the routed netlists and SDF of `make full` (runs/full-size-run.md) |
 | classifier worst-case scan | 132 cycles for 512 rules, limit 140 | classifier-test |
-| every lane, the engine and the classifier forward frames end to end against the model | 55 of 56 smoke cases pass and cadence_fin_partner_rst is a listed known miss (commit d30c53f, CI); with the pipelined engine 56 of 56 pass on the same commit and on merge 5e22c91; at full length 37 of 41 passed with the 3 listed misses, and stalls failed (commit 43744ca), stalls and flood_all_ports passed at full length on seed 1 (commit 881e413, runs/stalls-full-length.md), and with the pipelined engine all 53 cases and both drift corners pass at full length on seed 1 (merge 5e22c91, runs/tb-full.md); the full-length runs were not repeated on d30c53f | `make tb-smoke`, `make tb-full`, with and without `ENGINE=pipelined` (runs/tb-full.md) |
+| every lane, the engine and the classifier forward frames end to end against the model | 55 of 56 smoke cases pass and cadence_fin_partner_rst is a listed known miss (commit d30c53f, CI); with the pipelined engine 56 of 56 pass on the same commit and on merges 5e22c91 and afce2b5; at full length 37 of 41 passed with the 3 listed misses, and stalls failed (commit 43744ca), stalls and flood_all_ports passed at full length on seed 1 (commit 881e413, runs/stalls-full-length.md), and with the pipelined engine all 53 cases and both drift corners pass at full length on seed 1 (merges 5e22c91 and afce2b5, runs/tb-full.md); the full-length runs were not repeated on d30c53f | `make tb-smoke`, `make tb-full`, with and without `ENGINE=pipelined` (runs/tb-full.md) |
 | eight ports of 64-byte frames at line rate, 2 us per hop for established flows | since the one-cycle engine has two undecided lookups a lane, 8 rounds of 800 frames with new receive phases lose none with every RXC 100 ppm fast (one allowed) and none with tx_clk the faster clock, worst 1,193 ns, on each of seeds 1 to 4; with a new flow every 2 us none of 9,608 frames is lost, worst 1,701 ns; a lane whose every lookup meets a false positive loses none of 150, worst 1,174 ns. Before it, rounds lost up to 32 and 88 frames. The 10 ms runs (11.904 Mpps, none lost, worst 1,984 ns; drift corners 1,673 and 1,997 ns) are from commit 936cb7c, before the change, and were not repeated | lane_rate_rx_fast, lane_rate_tx_fast, lane_rate_new_flows, lane_rate_false_positive on the merge 44c5503 (runs/lane-cadence-one-cycle.md); `make tb-full` on commit 936cb7c (runs/tb-full.md) |
 | a kept established frame leaves within LATENCY_LIMIT + 24 core cycles, so within 2 us at the default of 126 | lane path testbench, 48 runs of clock phases and corners: at most 23.2 cycles past its limit (9 at least), 1,947 ns at the default; latency_limit_step at most limit + 20.9 cycles on both engines, seeds 1 to 3 | `make lane-test`, `make tb-smoke` with and without `ENGINE=pipelined` (runs/latency-path.md) |
 | 62K flows at line rate | table preloaded to 95 % load (62,259 flows): 11.904097 Mpps forwarded, none lost, worst 1,921 ns and mean 1,281 ns; 565,441 inserts/s with matching deletes at 95 % of line rate, 1.181 moves an insert, 3 insert failures (model 3), SRAM 52.5 % and 53.4 % busy, every verdict as the model's; with the pipelined engine 11.904043 Mpps, worst 1,997 ns and mean 1,398 ns, 566,335 inserts/s, 1.179 moves an insert, 3 insert failures (model 3), every flow in the model's slot at the end, and five established frames dropped while a released frame held their wire, which the specification allows | `make tb-full` on commit 936cb7c, case preload_95 (runs/tb-full.md); `make tb-full ENGINE=pipelined` on commit e4e3b26 (runs/preload-pipelined.md) |

@@ -538,6 +538,13 @@ case line_rate_short passed: ... 120032 forwarded, worst latency 1997 ns   (oppo
 passed 56 of 56 cases with no known miss, and every planted fault was caught,
 the planted move of `preload_95` among them. Only seed 1 was run.
 
+The target passed again on the merge afce2b5, which brings main's match
+loop, front, new-flow unit, maintenance and path search changes for timing.
+It took 26 min 8 s, and `preload_95`, `insert_rate` and the three line-rate
+runs gave the figures above, frame for frame (53 of 53 cases, worst
+latencies 1,776, 1,505 and 1,997 ns). `make tb-smoke ENGINE=pipelined` on
+that merge passed 56 of 56 cases with every planted fault caught.
+
 ## Line coverage of the pipelined chip
 
 `make tb-coverage ENGINE=pipelined TB_JOBS=1 TB_CASE_JOBS=1` ran on commit

@@ -231,7 +231,8 @@ that, it is found by its identifier, and the first differing byte is reported.
        (``--latency-ns``)
    * - ``latency_drop_release``
      - in a case that allows it (``stalls``, ``release_line_rate``, ``release_same_hash``, ``flood_all_ports``,
-       ``insert_rate``, ``cx_insert_visible``, ``cx_read_behind_write``), an established frame that was not sent was dropped at the latency
+       ``insert_rate``, the insert phase of ``preload_95``, ``cx_insert_visible``, ``cx_read_behind_write``), an
+       established frame that was not sent was dropped at the latency
        limit, counted in DROP_LATENCY, at a moment when a released frame of its lane held the egress wire, from
        320 ns before its preamble (the fixed paths of the latency budget) to its last byte. The moment is read
        from the RTL (see `Fates that depend on timing`_), and every such frame must have exactly one drop
@@ -451,14 +452,17 @@ seen to fail on a planted fault (see the full-length run record).
      - FLOWS_IN_USE, read over SPI, equals the model's count after the load, and every one of 512 lookups
        of preloaded flows (4,096 with ``--full``) hits, counted by HITS over SPI
 
-At the end of the case the placement may differ from the model's. The chip
-inserts after its classification and the maintenance queue, several
-microseconds after the frame's end where the model inserts, and at 95 % load
-an insert whose path search runs after a later delete can find another path.
-Where a flow ended in another slot, MOVES, INSERT_FAILS and FALSE_POSITIVES
-are printed beside the model's figures, and INSERTS, RST_DELETES, LOOKUPS,
-HITS, MISSES, AGE_DELETES and FLOWS_IN_USE, which do not depend on placement,
-must still equal the model's. Otherwise every engine counter must.
+In the one-cycle build the placement at the end of the case may differ from
+the model's. The chip inserts after its classification and the maintenance
+queue, several microseconds after the frame's end where the model inserts,
+and at 95 % load an insert whose path search runs after a later delete can
+find another path. Where a flow ended in another slot, MOVES, INSERT_FAILS
+and FALSE_POSITIVES are printed beside the model's figures, and INSERTS,
+RST_DELETES, LOOKUPS, HITS, MISSES, AGE_DELETES and FLOWS_IN_USE, which do not
+depend on placement, must still equal the model's. Otherwise every engine
+counter must. In the pipelined build the model follows the engine's placement
+(see Placement under Pipelined engine), so every flow must be in the model's
+slot at the end and every engine counter must equal the model's.
 
 Cases
 =====
@@ -582,7 +586,8 @@ changes them, and the model mirrors every value written.
        and every one dropped must pass ``latency_drop_release``. Flood frames are loose, take the room of their
        misses from the chip, and the second SYN of a flow may be released with the first. Every unsent one must
        show in DROP_CAP of its port, DROP_BUFFER must not rise, and INSERTS plus INSERT_FAILS must equal the
-       flood flows with a frame sent
+       flood flows with a frame sent, counted once every flood frame has its verdict and every one forwarded
+       has left (within 200 us of the drain)
      - new-flow floods on every port do not hold back established traffic (review finding 25)
    * - ``insert_rate``
      - 64-byte frames with a 16-byte gap (95 % of line rate) on all eight ports, every 20th frame the first of a
@@ -597,7 +602,8 @@ changes them, and the model mirrors every value written.
        preloaded flow and, 4.2 to 9.1 us later, the first frame of a new UDP flow (568,000 inserts and as
        many deletes a second). Rule 0 permits everything, so that a classification takes a few cycles.
        Rates, latency, SRAM load, inserts and moves are measured, and the table is compared with the
-       model's at the end
+       model's at the end. Every established frame dropped in the insert phase must pass
+       ``latency_drop_release``
      - line rate and insert rate at 95 % load, moves by the path search (review finding 7)
    * - ``classifier_rules``
      - six rules written over SPI and read back in the inactive copy, one of them invalid, probes for every rule
@@ -886,7 +892,7 @@ public, and gives the model every call in the engine's match order, as the
 engine's own testbench does (the engine document, section Pipelined engine).
 A lane lookup arrives at M1, ORDER_LOOKUP decides it with the room of the next
 order_room record, ORDER_END applies the end status, ORDER_VISIBLE and EV_CLOSED
-resolve and close an insert, ORDER_COMMIT ages a flow, ORDER_EPOCH resets the
+resolve and close an insert, ORDER_COMMIT moves or ages a flow, ORDER_EPOCH resets the
 lane once the new-flow unit has taken its EV_EPOCH, an offer taken by
 maintenance reserves its key, and takeover_start resets the SRAM side. Each
 verdict that the engine sends to a lane is queued behind the order records and
@@ -923,6 +929,33 @@ Every frame is keyed from its bytes ahead of the FCS, runts included, as the
 model parses it. A lookup that the lane makes from a key running into the
 FCS therefore matches no frame and fails ``order_pick``.
 
+Placement
+---------
+
+The model places no flow and moves no entry by its own search in this build.
+The engine searches a filter that later inserts and deletes change under it,
+so at 95 % load its paths and slots drift from those of the model's search,
+and the model would soon search a table that is no longer the chip's. The
+observer therefore gives the model the engine's placement:
+
+- a move at its ORDER_COMMIT with a fingerprint written, from the slot that
+  port B clears in the next cycle to the slot written with the record,
+- an insert in the slot of its ORDER_VISIBLE (Placement::Slot), and a replace
+  only in the slot of the record it replaces,
+- a list released without an insert as a failed path search
+  (Placement::Failed), so that INSERT_FAILS is the engine's.
+
+The model refuses a move from an empty slot, into a full one or outside the
+alternate bucket of the source's fingerprint, and an insert into a full slot
+or outside both buckets of its key. A refusal, or a move whose fingerprint
+differs from the source's, fails ``order_placement``. A failed path search
+fails ``insert_fail`` where the table, as the engine holds it at the release,
+has a free position in either bucket or a path of at most three moves to one.
+A delete during the search can open such a place legally, and no case has
+shown one. The shortest path and the lowest free position of the emptier
+bucket are not checked in this build. The engine testbench's reference path
+search checks them on its path cases.
+
 Differences
 -----------
 
@@ -944,11 +977,15 @@ Differences
    * - PLL B unlock
      - SRAM reset of the model at the unlock
      - at takeover_start
+   * - insert slot and moves
+     - the model's own insert and path search
+     - the engine's, checked on the model's table (``order_placement``)
    * - aging tick
      - the model sweeps at the tick
      - the model ages at each ORDER_COMMIT. A copy of the model sweeps at the tick, and once the
-       chip's sweep has ended every flow that the copy expired must be gone unless a lookup has
-       refreshed it (``aging_sweep``)
+       chip's sweep has ended (age_sweep's busy low and the maintenance register empty, since the
+       last age checks are still there when busy falls) every flow that the copy expired must be
+       gone unless a lookup has refreshed it (``aging_sweep``)
    * - wait for a sweep
      - ``--sweep-us``
      - ``--sweep-us``, then until the chip's sweep ends, at most four times as long
@@ -997,6 +1034,9 @@ Checks
        model would insert
    * - ``abandon_good``
      - no frame that ends good is answered with V_DROP_ABANDON, whichever of the two comes first
+   * - ``order_placement``, ``insert_fail``
+     - every move and insert slot is allowed on the table as the engine holds it (see Placement), and a
+       failed path search leaves no place for the flow
    * - ``aging``, ``aging_sweep``
      - every age commit expires a flow that the model holds and expires, and see above
    * - ``order_delete``
@@ -1011,6 +1051,8 @@ the engine and must fail on ``verdict``, and ``aging`` with
 ``--plant-order commit``, which keeps the first age commit from the model and
 must fail on ``aging_sweep``. ``bad_fcs`` with ``--plant-order abandon`` drops
 the first abandon read from release_go and must fail on ``abandon_order``.
+``preload_95`` with ``--plant-order move`` gives the model the first move with
+its destination in the next bucket and must fail on ``order_placement``.
 
 Each case prints the order stream's figures: lookups, decisions, handovers,
 verdicts, moves, age commits, closes and abandons, the sweeps and the longest in cycles,
@@ -1060,7 +1102,7 @@ Running
    * - ``make tb-smoke ENGINE=onecycle``
      - the same with flow_engine in ``build/tb`` and the known misses of
        ``tests/cases/tb_known_failures.txt``; without it, the chip's flow_engine_pipe in ``build/tb_pipe``
-       with the planted faults of the order stream and the known misses of
+       with the four planted faults of the order stream and the known misses of
        ``tests/cases/tb_pipe_known_failures.txt``. ``tb-build``, ``tb-plant``, ``tb-full`` and
        ``tb-coverage`` take ``ENGINE=onecycle`` as well
 
@@ -1074,7 +1116,7 @@ wall-time limit fails.
 ``--tx-ppm PPM``, ``--core-ppm PPM``, ``--sram-ppm PPM``, ``--drift PPM``, ``--limit-us US``,
 ``--sweep-us US``, ``--latency-ns NS``, ``--rate-floor PPS``, ``--insert-floor PER_S``,
 ``--sram-ceiling FRACTION``, ``--coverage-dir DIR``, ``--room-from-chip`` and, in the pipelined build,
-``--plant-order verdict`` or ``--plant-order commit``. Each case ends with a
+``--plant-order`` with ``verdict``, ``commit``, ``abandon`` or ``move``. Each case ends with a
 line of its checks, frames, worst and mean latency and SRAM use, and the run ends with
 ``N passed, N failed``. The exit status is non-zero on any failure. A case
 fails when any check fails, when it makes no check or sends no frame, when a
@@ -2158,13 +2200,18 @@ four printed) and others leave 2,009 to 2,275 ns after their last byte (five
 printed, and the printing stops after the first failures). This is
 the fault of ``preload_95`` in `Known failures`_. At cycle 1,177,923 the engine
 made an insert visible in slot 0x05cff for which the model's own path search
-had failed (``order_visible``, then ``model`` at its close). By then 63 flows
-sat in other slots than in the model's table, so the model's path search no
-longer sees the chip's table. The one-cycle build tolerates the same
-difference by comparing MOVES, INSERT_FAILS and FALSE_POSITIVES only when the
-placement is equal, and this build has no such tolerance for an insert.
-``insert_rate``, ``flood_all_ports`` and the other cases of
-``tests/cases/tb_full.txt`` were not run at full length on the pipelined build.
+had failed (``order_visible``, then ``model`` at its close), because 63 flows
+then sat in other slots than in the model's table.
+
+With the new-flow unit's ready queue the case failed only on that insert and
+on five established frames dropped behind released frames. The model now
+follows the engine's placement (see Placement), the insert phase judges such
+drops, and ``preload_95 --full`` passes on commit e4e3b26 with every flow in
+the model's slot at the end. ``make tb-full ENGINE=pipelined`` then failed
+``export_loss`` and ``flood_all_ports`` on two timing assumptions of the
+testbench, the end of a sweep and the count of flood flows, which commit
+42e780a mends. The runs are recorded in runs/preload-pipelined.md and
+runs/tb-full.md.
 
 Lane rate and latency results
 -----------------------------
@@ -2315,6 +2362,15 @@ match stage (for example a held state change that must wait for a second
 queued write), and port disables that fall into the receive FIFO's drain
 states.
 
+With ``ENGINE=pipelined`` on commit e4e3b26 the 56 smoke cases, all passing
+in the coverage build, reach 96.7 % of 5,183 lines. The target took 29 min
+52 s with its build, running one case at a time. match_loop, record_path,
+engine_front, sram_queues and verdict_places are reached in full. Of the
+other engine units, new_flow_unit misses 14 of 575 lines, maintenance 8 of
+137, flow_walks 3 of 268, flow_engine_pipe 3 of 46 and path_search 1 of
+149. The lowest files are those of the one-cycle figures: mdio_master
+(43.9 %), mgmt_register_file (80.8 %) and rx_path (84.6 %).
+
 Known failures
 ==============
 
@@ -2437,5 +2493,6 @@ The following are not covered by the testbench.
 - The chip with the pipelined engine has not been run as a netlist.
   ``netlist-smoke`` drives the model from the pins, which the pipelined rules
   do not allow, and the netlist has no order stream.
-- ``tb-coverage ENGINE=pipelined`` has not been run, so the line coverage of
-  flow_engine_pipe and its units by the top-level cases is not known.
+- With the pipelined engine 170 of the RTL's 5,183 lines are reached by no
+  smoke case (commit e4e3b26), most of them in mdio_master (23 lines) and
+  mgmt_register_file (46).

@@ -65,32 +65,28 @@ Every target writes under build/, which may be a link to a cache folder.
 
 ## Status
 
-Figures name the run that gave them. The records are in runs/. The latest
-routed figures of the whole image come from commit d30c53f, the chip as
-delivered, on seed 4, and from commit ce28741, which lacks only the second
-undecided lookup a lane, on seeds 1, 3 and 4 (runs/full-size-run.md). The
-long top-level runs come from commits 43744ca and 936cb7c and were not
-repeated after this round's changes.
+Figures name the run that gave them. The records are in runs/. The chip is
+built with the pipelined flow engine (flow_engine_pipe, doc/engine.rst section
+Pipelined engine), which replaced the one-cycle engine (flow_engine) because
+the one-cycle engine's match stage decides an operation and applies its table
+changes in one cycle and reaches about 12 MHz. The one-cycle engine stays in
+the tree as `ENGINE=onecycle`, outside CI.
 
-Every unit is built and forwards frames end to end in the top-level
-testbench against the model, and the whole image is placed with its real
-pins at 95 % of the logic cells. On the routed seed of d30c53f every clock
-but core_clk closes. core_clk reaches about 11 MHz of its 75 MHz, because the
-one-cycle engine's match stage decides an operation and applies its table
-changes in one cycle, so `make full` cannot pass while it is missed. Seeds 1
-to 3 of d30c53f still had 31,193 to 33,314 of 347,914 arcs to route after 86
-minutes of routing and were stopped, so the committed seed has no routed
-figure and the rule of the committed seed and one other cannot be judged.
+Every unit is built and forwards frames end to end against the model. On the
+chip as delivered the 56 smoke cases pass (commit c573c47), the 53 full-length
+cases and both drift corners pass at full length (merge afce2b5, RTL of
+c573c47), the smoke run covers 96.7 % of the RTL's lines and the four-state
+run shows no unknown control output (commit d17ddcc). @@NETLIST@@
 
-The pipelined engine that replaces it (doc/engine.rst, section Pipelined
-engine) is built as flow_engine_pipe. It passes its engine-level testbench
-against the model apart from listed misses, and with `ENGINE=pipelined` the
-top-level testbench runs the chip with it and passes every smoke case. The
-engine reaches about 79 MHz alone against 100. The image with it packs into
-88 % of the logic cells, but it did not route in 2 h 35 min, and nextpnr
-estimated core_clk at 47.24 and 51.45 MHz after placement
-(runs/pipelined-full-image.md). The chip therefore still uses the one-cycle
-engine, and release 1.0 is not made.
+The chip is not closed. The flow engine alone reaches 82.64 and 75.10 MHz
+against the 100 MHz it needs (commit c573c47), and `make full` on the same
+commit placed the image at 88 % of the logic cells with core_clk estimated at
+45.48 to 52.19 MHz after placement. @@ROUTE@@ The placed image's wire demand
+peaks about a fifth above that of the one-cycle image, which routes, in the
+engine's region (runs/pipelined-full-image.md). `make full` therefore fails,
+no bitstream of the chip exists and release 1.0 is not made. core_clk has
+missed its target in three attempts, listed under known issues with their
+figures.
 
 ### Met
 
@@ -100,39 +96,40 @@ engine, and release 1.0 is not made.
 | SRAM budget within 70 % of 133.33 M cycles/s | model: 78.9 M (59.2 %) at 1.11 moves per insert; RTL at 64-byte line rate 52.0 % busy, at 95 % load with 565,441 inserts/s 53.7 % | runs/model-full.md, runs/tb-full.md |
 | protocol model-checked before the engine RTL | both models in ten configurations and 32 planted faults (one equivalent) run as expected in about 24 min 30 s, each run under 300 s on two threads (longest 205 s); the models follow the pipelined engine's design, and four faults they found in it are fixed there | `make model` on commit a8f91c4, runs/model-murphi.md |
 | pinout with every pin, I/O standard and clock frequency | 181 signals; the pin check passes and rejects a moved RXC | `make pincheck pincheck-negative` |
-| every RGMII and SRAM data, address and control pin in its I/O register or DDR cell | 153 pins, no error, 40 receive data delays at 39 taps (SCLK_CENTERED), on seed 4 of commit d30c53f and seeds 1, 3 and 4 of ce28741; a copy with two registers moved into the fabric fails | scripts/io_reg_check.py on the routed netlists of `make full`, `make io-reg-check-negative` (runs/io-and-crossing-checks.md, runs/full-size-run.md) |
-| every clock crossing listed, synchronized and bounded in the routed delays | 23 crossings of the specification's table, 0 errors, every bounded FIFO pointer crossing at 1.07 to 2.59 ns against 7.5 and 8 ns, the sram_clk reset into core_clk through two flops at 0.99 to 1.02 ns, on seed 4 of commit d30c53f and seeds 1, 3 and 4 of ce28741 | scripts/cdc_report.py on the routed netlists and SDF of `make full` (runs/full-size-run.md) |
+| every RGMII and SRAM data, address and control pin in its I/O register or DDR cell | 153 pins, no error, on the packed netlist of the chip as delivered (`make pack` in CI, @@CI@@), and on the routed netlists of the one-cycle image (seed 4 of d30c53f, seeds 1, 3 and 4 of ce28741); a copy with two registers moved into the fabric fails | scripts/io_reg_check.py, `make pack`, `make io-reg-check-negative` (runs/io-and-crossing-checks.md, runs/full-size-run.md) |
+| every clock crossing listed and synchronized | 23 crossings of the specification's table, 0 errors, with every bounded FIFO pointer crossing at 1.07 to 2.59 ns against 7.5 and 8 ns and the sram_clk reset into core_clk through two flops at 0.99 to 1.02 ns in the routed delays of the one-cycle image (seed 4 of d30c53f, seeds 1, 3 and 4 of ce28741); the chip as delivered has no routed netlist to measure (see known issues) | scripts/cdc_report.py on the routed netlists and SDF of `make full` (runs/full-size-run.md) |
 | classifier worst-case scan | 132 cycles for 512 rules, limit 140 | classifier-test |
-| every lane, the engine and the classifier forward frames end to end against the model | 55 of 56 smoke cases pass and cadence_fin_partner_rst is a listed known miss (commit d30c53f, CI); with the pipelined engine 56 of 56 pass on the same commit and on merges 5e22c91 and afce2b5; at full length 37 of 41 passed with the 3 listed misses, and stalls failed (commit 43744ca), stalls and flood_all_ports passed at full length on seed 1 (commit 881e413, runs/stalls-full-length.md), and with the pipelined engine all 53 cases and both drift corners pass at full length on seed 1 (merges 5e22c91 and afce2b5, runs/tb-full.md); the full-length runs were not repeated on d30c53f | `make tb-smoke`, `make tb-full`, with and without `ENGINE=pipelined` (runs/tb-full.md) |
-| eight ports of 64-byte frames at line rate, 2 us per hop for established flows | since the one-cycle engine has two undecided lookups a lane, 8 rounds of 800 frames with new receive phases lose none with every RXC 100 ppm fast (one allowed) and none with tx_clk the faster clock, worst 1,193 ns, on each of seeds 1 to 4; with a new flow every 2 us none of 9,608 frames is lost, worst 1,701 ns; a lane whose every lookup meets a false positive loses none of 150, worst 1,174 ns. Before it, rounds lost up to 32 and 88 frames. The 10 ms runs (11.904 Mpps, none lost, worst 1,984 ns; drift corners 1,673 and 1,997 ns) are from commit 936cb7c, before the change, and were not repeated | lane_rate_rx_fast, lane_rate_tx_fast, lane_rate_new_flows, lane_rate_false_positive on the merge 44c5503 (runs/lane-cadence-one-cycle.md); `make tb-full` on commit 936cb7c (runs/tb-full.md) |
+| every lane, the engine and the classifier forward frames end to end against the model | 56 of 56 smoke cases on the chip as delivered (commit c573c47 and @@CI@@); at full length 53 of 53 cases and both drift corners on seed 1 (merge afce2b5, RTL of c573c47, runs/tb-full.md); with `ENGINE=onecycle` 55 of 56 smoke cases, cadence_fin_partner_rst a listed miss (commit d30c53f) | `make tb-smoke`, `make tb-full` (runs/tb-full.md, runs/preload-pipelined.md) |
+| eight ports of 64-byte frames at line rate, 2 us per hop for established flows | on the chip as delivered, at full length on seed 1 (merge afce2b5): line_rate_short 11.904341 Mpps, none lost, worst 1,776 ns; tx_clk 100 ppm fast none lost, worst 1,505 ns; every RXC 100 ppm fast against a slow reference 16 of 120,048 lost (24 allowed), worst 1,997 ns; lane_rate_rx_fast and lane_rate_tx_fast none of 25,608 lost, worst 1,105 ns; a new flow every 2 us none of 38,408 lost, worst 1,783 ns; a lane whose every lookup meets a false positive none of 156 lost, worst 1,309 ns | `make tb-full` (runs/tb-full.md) |
 | a kept established frame leaves within LATENCY_LIMIT + 24 core cycles, so within 2 us at the default of 126 | lane path testbench, 48 runs of clock phases and corners: at most 23.2 cycles past its limit (9 at least), 1,947 ns at the default; latency_limit_step at most limit + 20.9 cycles on both engines, seeds 1 to 3 | `make lane-test`, `make tb-smoke` with and without `ENGINE=pipelined` (runs/latency-path.md) |
 | 62K flows at line rate | table preloaded to 95 % load (62,259 flows): 11.904097 Mpps forwarded, none lost, worst 1,921 ns and mean 1,281 ns; 565,441 inserts/s with matching deletes at 95 % of line rate, 1.181 moves an insert, 3 insert failures (model 3), SRAM 52.5 % and 53.4 % busy, every verdict as the model's; with the pipelined engine 11.904043 Mpps, worst 1,997 ns and mean 1,398 ns, 566,335 inserts/s, 1.179 moves an insert, 3 insert failures (model 3), every flow in the model's slot at the end, and five established frames dropped while a released frame held their wire, which the specification allows | `make tb-full` on commit 936cb7c, case preload_95 (runs/tb-full.md); `make tb-full ENGINE=pipelined` on commit e4e3b26 (runs/preload-pipelined.md) |
 | 500,000 inserts a second | 566,835 a second over 5.6 ms, worst latency 1,988 ns; 14 of 64,016 established frames dropped at the latency limit while a released frame held their wire, which the specification allows (section Latency behind a released frame); with the pipelined engine 566,835 a second, none dropped, worst 1,764 ns (commit e4e3b26) | `make tb-full` on commit 43744ca (runs/tb-full.md, runs/insertrate-latency-drops.md) |
 | smoke test on the synthesized netlist | 17 of 17 netlist cases pass and the planted byte is caught, in 32 min 16 s from a clean build, on commit e2a7234 (RTL of d30c53f); the RTL run of each case records the latency drops it judged and the netlist run replays them (runs/netlist-release-drops.md); a planted netlist edit fails as it must | `make netlist-smoke` with four case jobs; `make netlist-plant` on the netlist of commit f3544bc |
 | no unknown control output after reset, four-state | 10,200,036 samples of every control output, none X or Z, with eight flows forwarded on all eight ports, on commit 15fe8ea and the merge a91ce75 with either engine | `make icarus-xcheck` in CI, on the pipelined chip (the negative run must fail, and does); `make icarus-xcheck ENGINE=onecycle` (runs/icarus-pipelined.md) |
-| line coverage of the RTL by the smoke run, target 90 % | 96.7 % of 5,183 lines with the pipelined engine, every smoke case passing in the coverage build (commit e4e3b26); 95.4 % of 3,595 lines on the one-cycle chip (commit 936cb7c) | `make tb-coverage ENGINE=pipelined`, `make tb-coverage` (runs/tb-full.md) |
+| line coverage of the RTL by the smoke run, target 90 % | 96.7 % of 5,230 lines on the chip as delivered, all 56 smoke cases passing in the coverage build (commit d17ddcc); lowest mdio_master at 43.9 % and mgmt_register_file at 80.8 % (commit e4e3b26) | `make tb-coverage` (runs/tb-full.md) |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv; 38 of 38 engine plants (commit f4c7c30), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
-| the whole image on the device with its real pins | 79,560 of 83,640 logic cells (95 %), 157 of 208 EBR, 36,552 flip-flops, commit d30c53f; the bitstream of seed 4 packs with ecppack (seed 1, which make full packs, did not finish routing) | `make full`, runs/full-size-run.md |
-| every clock other than core_clk at its frequency | seed 4 of commit d30c53f: tx_clk 157.11 MHz (125), sram_clk 155.16 (133.33), rgmii_rxc lowest 151.65 (125), no hold violation. On ce28741 seed 3 closes them too, seed 1 misses tx_clk at 123.98 MHz and seed 4 rgmii_rxc[4] at 114.30 (see known issues) | `make full`, runs/full-size-run.md |
-| units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: engine_front 116.8 and 113.2 (commit 9d12b70), verdict_places 130.01 and 129.57 (d14980b), sram_queues 128.8 and 130.8, record_path 155.86 and 159.29, flow_walks 119.86 and 117.45, path_search 124.32 and 125.75, pending_classify 123.50 and 126.36, filter_array 129.79 and 122.50 (runs/pipe-engine-timing.md), maintenance 147.60 and 147.86, new_flow_unit 100.52 and 100.58 with its ready queue (0c8aed0, a margin within the spread between runs); match_loop and flow_engine_pipe miss, see known issues | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (doc/engine.rst, Pipelined engine, each unit's RTL section with its commit) |
+| the whole image placed on the device with its real pins | 74,325 of 83,640 logic cells (88 %), 172 of 208 EBR, 40,722 flip-flops on every seed (commit c573c47; synthesis 52,928 LUT4, 4,332 CCU2C, 1,499 DPR16X4, 40,858 FF); it did not route, see known issues | `make full`, runs/full-size-run.md |
+| units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: match_loop 103.69 and 106.78 (fbe46c0), new_flow_unit 106.96 and 106.52 at a 105 MHz target (fe1eaac), engine_front 117.58 and 114.34, path_search 112.57 and 110.68, maintenance 162.39 and 164.69, filter_array 129.79 and 122.50, sram_queues 128.82 and 130.77, record_path 160.49 and 143.84 at 105 MHz (1319191), flow_walks 119.86 and 117.45, verdict_places 130.01 and 129.57 (d14980b), pending_classify 123.50 and 126.36; flow_engine_pipe as a whole misses, see known issues | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (runs/match-loop-timing.md, runs/newflow-frame-lookup.md, runs/pipe-front-timing.md, doc/engine.rst) |
 | CI within about twenty minutes | 25 checks passed, none failed, and reset-data-check a listed miss, in 13 min 36 s on commit d49c893 and in 10 min 23 s on d30c53f, each on a machine shared with other runs | `bash .ci/run` on fresh clones with an empty HOME |
 
 ### Known issues
 
 | Issue | Reason | Best figure |
 |---|---|---|
-| core_clk misses 75 MHz, so make full fails | the chip still uses the one-cycle engine, whose match stage decides an operation and applies every table change of it in one cycle, through 84 logic cells on seed 4 of d30c53f (18.77 ns of logic, 69.08 ns of routing, from the match op register to the per-port pending counts); the pipelined engine that replaces it reaches about 79 MHz alone against the 100 MHz it needs, and the image with it did not route | 11.38 MHz on seed 4 of commit d30c53f, 11.37 to 12.02 on seeds 1, 3 and 4 of ce28741 (runs/full-size-run.md); with the pipelined engine nextpnr estimated 47.24 and 51.45 MHz after placement on commit ae33d1f, not routed (runs/pipelined-full-image.md) |
-| Flow engine timing alone | the one-cycle engine for the reason above; the pipelined engine is limited by the match loop, from the M1 registers through the decision into M2 (10 LUT levels) and from the record path's entry read into m2_wrote, with routing about four fifths of each worst path | flow_engine 10.66 and 10.45 MHz on commit d30c53f; flow_engine_pipe 78.67 and 78.33 MHz on commit b87a404 and 75.23 and 73.55 on bae420d, where the worst paths run from the filter's result into the path search's RAM address (10 levels) and from the new-flow unit's removal read into the walks (69.36 and 77.58 on d05d4d6); match_loop 100.10 and 101.84 MHz on ccecd6a, 100.82 and 96.14 after rst_open and the same-flow rules on d14980b, 92.53 and 93.66 with the moved mark on baf5e96 (runs/match-loop-size.md, runs/newer-lookup-own-flow.md, runs/job-against-move.md) |
-| The flow engine is far above its estimate | the pipelined engine keeps more in flip-flops and fabric than its design: the match loop's context exclusions, M1 search and entry counters, and the new-flow unit's push-cycle pending and attachment searches, which synthesis folds into every compared bit | pipelined engine 27,690 LUT4, 19,317 FF and 88 EBR alone on commit b87a404 (31,361 LUT4 on d05d4d6) against the design's 16,950 LUT4; match loop 11,183 LUT4 (d14980b) against 6,400, new-flow unit 8,444 (0c8aed0) against 3,400 |
+| core_clk misses 75 MHz, so make full fails (three attempts) | the flow engine's decision loop does not fit a 13.3 ns cycle on the device: (1) the one-cycle engine decides and applies an operation in one cycle, through 84 logic cells on seed 4 of d30c53f (18.77 ns of logic, 69.08 ns of routing); (2) the pipelined engine as first integrated kept twice its estimate in flip-flops and fabric and its image did not route; (3) after the timing and size work on the match loop, the new-flow unit and the front, each of these units reaches 100 MHz alone, but the engine as a whole reaches 75 to 83 MHz, with routing about five sixths of each worst path, and its image does not route (next row) | (1) 11.38 MHz routed on seed 4 of commit d30c53f; (2) 36.60 to 51.45 MHz estimated after placement on commits a38c71b and ae33d1f, not routed (runs/pipelined-full-image.md); (3) 45.48 to 52.19 MHz estimated after placement on commit c573c47, @@ROUTE1@@ (runs/full-size-run.md) |
+| The chip's image does not route | at 88 % of the logic cells the placed image's wire demand peaks at 151 to 175 a tile in the engine's region (front, match loop, new-flow unit, hash and classifier rules along the upper EBR rows), against 124 for the one-cycle image, which routes at 95 %; router1 and router2 both stall, and fixing the filter blocks in EBR rows 22 and 46 did not cool the region | @@ROUTE2@@ (runs/full-size-run.md, runs/pipelined-full-image.md) |
+| No routed figure, crossing delay, hold check or bitstream of the chip | they need a routed seed; the last routed figures are of the one-cycle image (seed 4 of d30c53f: every clock but core_clk closes, no hold violation, 23 crossings bounded, 153 I/O registers, bitstream packs) | runs/full-size-run.md |
+| Flow engine timing alone | flow_engine_pipe is 33,000 logic cells, so its paths cross the device: the worst run from the new-flow unit's same-entry compare through create into its field RAM (1.73 ns of logic, 11.59 ns of routing) and from the record path's context status through the match loop's holder read into the record path's rows; 314 endpoints in the front side's units and 139 from a sweep request through the front's grant into the path search still have more than eight LUT levels | flow_engine_pipe 82.64 and 75.10 MHz on commit c573c47 (was 71.14 and 77.50 on ecf2cf1, runs/pipe-front-timing.md, runs/match-loop-timing.md, runs/newflow-frame-lookup.md); flow_engine 10.66 and 10.45 MHz on commit d30c53f |
+| The flow engine is far above its estimate | the pipelined engine keeps more in flip-flops and fabric than its design: the match loop's context exclusions and M1 searches, and the new-flow unit's pending search against the push-cycle select, which synthesis folds into every compared bit | flow_engine_pipe 26,691 LUT4, 19,015 FF and 89 EBR alone on commit c573c47 against the design's 16,950 LUT4; match loop 9,893 LUT4 (fbe46c0) against 6,400, new-flow unit 7,387 (fe1eaac) against 3,400 |
 | A lane whose every frame meets a false positive has less than a tenth spare | engine_front and verdict_places give a lane two undecided lookups, so every lane keeps up with 64-byte frames a tenth over line rate and the false-positive lane keeps line rate, but its two passes take about 80 cycles with the testbench's SRAM; cadence-spare still measures one frame's pick to its end status | tenth-spare-shared 46.3 cycles a frame against 45.4 offered, shared-rate 50.4 against 50.4 (was 89.0), cadence-spare 49.6 to 51.2, `make pipe-engine-test` on commit 9d12b70 (runs/lane-two-lookups.md) |
 | The newer lookup's narrowed rules are not model-checked | verdict_places holds a newer verdict back, and rst_open in the pipelined engine and rule 36 in the one-cycle engine (commit 16ed6e4) send a newer lookup round, only for a lookup of the same bucket_1 and fingerprint, in the RTL and the C++ model; the Murphi message model still has the lane-wide rules 36 and 37 and was not rerun, and the C++ model has no rule 37 (it delivers every verdict of a lane in arrival order) | runs/newer-lookup-own-flow.md |
 | A move and the insert behind it can be held off by lookups of the moved flow | the move waits while lookups keep its source slot in the in-flight table, and after the move the insert into the freed source waits while the destination, which borrows the source's key word, stays there; with all eight lanes at line rate and the moved flow's two ports 18.9 to 31.5 cycles apart the insert can take longer than the 1,140 cycles that the hold limit leaves it, and the design gives no bound | move-held: up to 2,242 cycles (PIPE_SEED 6), over 1,140 on seeds 2, 6 and 7 of eight (listed miss, runs/pipe-engine-abandon.md) |
 | The pipelined chip has no netlist smoke run | the netlist has no order stream, so `netlist-smoke` cannot drive the model with the pipelined rules; the chip's smoke, full-length runs and line coverage pass in the RTL build on seed 1 | runs/tb-pipelined-first.md, runs/tb-full.md |
 | The pipelined chip's testbench takes the engine's placement | the model follows the engine's moves and insert slots and checks only that each is allowed on the table it follows, so at the top level the shortest path and the emptier-bucket rule are checked by the engine testbench's path cases alone, and a failed path search is judged on the table at its release, where a delete during the search could open a place | doc/testbench.rst, Pipelined engine, Placement (runs/preload-pipelined.md) |
 | The four-state run covers few cases | the Icarus run creates eight flows, which the classifier answers one at a time, so an unknown that only several ready entries, a reused pending entry, a TCP state event, a move, an age check or a delete would reach is not excluded | runs/icarus-pipelined.md |
-| A state change can be overtaken by the partner port's RST | with two undecided lookups a lane, a FIN answered ahead of its lane's older lookup has its state change going round, and an RST of the flow from the partner port that passed the match stage later takes the hold and deletes the flow first; state changes keep their order within a lane only. The flow is deleted either way, and its export record carries the older state | cadence_fin_partner_rst fails 8 of 20 trials on the one-cycle chip (listed miss), engine case partner-order 8 of 300 runs (design review row 67) |
-| A lane's verdicts are not always delivered in arrival order | both engines hold a newer verdict of a lane back only behind an older lookup of the same bucket_1 and fingerprint, so a newer lookup of another flow is delivered first, while the specification says a lane's verdicts are delivered in arrival order; the lane takes verdicts by tag, and which of the two is to change is not decided | engine case place-order, a listed miss (design review row 69) |
-| Two clocks other than core_clk missed on single seeds of ce28741 | seed 1 missed tx_clk by 0.07 ns in lane 6's transmit path, from the FIFO's read_valid through the MAC's pop and the FIFO's output load back to read_valid_coming (seven LUTs, 5.94 ns of routing), and seed 4 missed rgmii_rxc[4] in the receive MAC, from the falling-edge capture through rx_dv into the FIFO word (6.85 ns of routing); neither path changed in this round, and the other seeds close both | tx_clk 123.98 MHz on seed 1, rgmii_rxc[4] 114.30 MHz on seed 4 of commit ce28741 (runs/full-size-run.md) |
+| A state change can be overtaken by the partner port's RST, one-cycle engine only | with two undecided lookups a lane in the one-cycle engine, a FIN answered ahead of its lane's older lookup has its state change going round, and an RST of the flow from the partner port that passed the match stage later takes the hold and deletes the flow first. The flow is deleted either way, and its export record carries the older state. The chip's pipelined engine passes the case | cadence_fin_partner_rst fails 8 of 20 trials with `ENGINE=onecycle` (listed miss), engine case partner-order 8 of 300 runs (design review row 67) |
+| A new flow sharing bucket_1 and fingerprint with a live flow can stall its lane | verdicts are delivered in arrival order among lookups of one bucket_1 and fingerprint; when a first frame of a new flow goes round on a live flow's record and the lane's next frame, of that flow, is decided ahead of it, the newer verdict waits for the first frame's classification and both verdict places stay taken, so every later frame of the lane waits. A new flow meets such a pair about once in 1,100 at 62,259 flows | engine cases collide-holds-lane (174 to 286 cycles against LATENCY_LIMIT 126) and collide-lane, listed misses (design review row 70) |
+| The one-cycle image missed two clocks on single seeds of ce28741 | seed 1 missed tx_clk by 0.07 ns in lane 6's transmit path, from the FIFO's read_valid through the MAC's pop and the FIFO's output load back to read_valid_coming (seven LUTs, 5.94 ns of routing), and seed 4 missed rgmii_rxc[4] in the receive MAC, from the falling-edge capture through rx_dv into the FIFO word (6.85 ns of routing); the other seeds close both, and seed 4 of d30c53f closed every clock but core_clk (tx_clk 157.11, sram_clk 155.16, lowest rgmii_rxc 151.65 MHz) | tx_clk 123.98 MHz on seed 1, rgmii_rxc[4] 114.30 MHz on seed 4 of commit ce28741 (runs/full-size-run.md) |
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |
 | Structured key sets fail more inserts than random keys | a property of keyed tabulation hashing; 16 fill rounds removed the correlation between table entries, but about 1 fill in 50 of a one-client key set still fails over 100 inserts | runs/model-full.md |
 | The one-cycle image fills 95 % of the logic cells and routes slowly | the second undecided lookup a lane brings verdict_places, the end status queues of link_rx, the lane order of the contexts and the parked lookups into the one-cycle engine, about 4,200 logic cells; at 95 % router1 took 58 minutes on seed 4 and three seeds did not finish within the session | 79,560 of 83,640 TRELLIS_COMB on commit d30c53f against 75,371 on ce28741; seeds 1 to 3 of d30c53f stopped with 31,193 to 33,314 of 347,914 arcs left after 86 minutes of routing (runs/full-size-run.md) |

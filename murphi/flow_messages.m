@@ -18,11 +18,18 @@
 --  17 newer lookup decided while the lane's older RST is undecided or its delete waits
 --  18 verdict decided ahead of the older lookup is delivered once the older is decided as a miss
 --  19 newer lookup takes a hold while the lane's older lookup is undecided
+--  20 verdict places compare the bucket_1 and fp of each descriptor's previous frame
+--  21 match loop compares the newer lookup with the bucket_1 and fp of the RST descriptor's previous frame
+--  22 rules 33, 36 and 37 apply to every newer lookup of the lane, whatever its bucket_1 and fp
 const
   PLANT: 0;
   DEPTH0: 1;
   MAINTENANCE: true;
   KEYS: 2;
+  KEYS1: 2;
+  PAIR1: 1;
+  KEY1_PRESENT: false;
+  SYN1: true;
   EPOCHS: 1;
   TAKEOVER: false;
   STRAYS: false;
@@ -32,11 +39,13 @@ const
   LIST: 3;
 
 -- key 0 is TCP, key 1 is UDP, both on buckets 0 and 1 with one slot each
+-- key 1 shares bucket_1 and fp with key 0 when PAIR1 is 0
 type
   port_t: 0..1;
-  index_t: 0..1;
-  depth_t: 0..2;
+  index_t: 0..2;
+  depth_t: 0..3;
   key_t: 0..1;
+  pair_t: 0..1;
   slot_t: 0..1;
   count_t: 0..2;
   epoch_t: 0..1;
@@ -159,6 +168,9 @@ var
   taken_over: boolean;
   epoch_changes: 0..EPOCHS;
 
+  -- pair of the frame each descriptor held before, for plants 20 and 21 only
+  kept_pair: array [port_t] of array [index_t] of pair_t;
+
 -- lane queries
 
 function depth(p: port_t): depth_t;
@@ -174,6 +186,11 @@ end;
 function capacity(p: port_t): depth_t;
 begin
   if p = 0 then return DEPTH0; else return 1; endif;
+end;
+
+function key_at(p: port_t; n: index_t): key_t;
+begin
+  return lane[p][(head[p] + n) % capacity(p)].key;
 end;
 
 function open_frame(p: port_t): boolean;
@@ -192,25 +209,81 @@ begin
   return lane[p][i].phase = QUEUED | lane[p][i].phase = ROUND | lane[p][i].phase = BLOCKED;
 end;
 
--- the lane's other frame is older and its lookup is not yet decided
+function pair_of(k: key_t): pair_t;
+begin
+  if k = 1 then return PAIR1; else return 0; endif;
+end;
+
+-- place of descriptor i in arrival order, 0 for the lane's oldest frame
+function position(p: port_t; i: index_t): index_t;
+begin
+  return (i + capacity(p) - head[p]) % capacity(p);
+end;
+
+function older(p: port_t; j: index_t; i: index_t): boolean;
+begin
+  return lane[p][j].valid & lane[p][i].valid & j != i & position(p, j) < position(p, i);
+end;
+
+-- The engines compare two lookups of a lane by bucket_1 and fp, which two keys can share, so
+-- frames of two flows may be taken as one flow but never the reverse.
+function same_flow(p: port_t; j: index_t; i: index_t; places: boolean): boolean;
+var first: pair_t; second: pair_t;
+begin
+  first := pair_of(lane[p][j].key);
+  second := pair_of(lane[p][i].key);
+  if PLANT = 20 & places then
+    first := kept_pair[p][j];
+    second := kept_pair[p][i];
+  endif;
+  if PLANT = 21 & !places then first := kept_pair[p][j]; endif;
+  return first = second | PLANT = 22;
+end;
+
+-- an older frame of the lane has a lookup that is not yet decided
 function older_undecided(p: port_t; i: index_t): boolean;
 begin
-  return i != head[p] & lane[p][head[p]].valid & undecided(p, head[p]);
+  return exists j: index_t do older(p, j, i) & undecided(p, j) endexists;
 end;
 
--- the lane's older frame is an RST that may still delete its flow
+-- an older frame of the lane is an RST that may still delete this frame's flow
 function older_delete_open(p: port_t; i: index_t): boolean;
 begin
-  return i != head[p] & lane[p][head[p]].valid & lane[p][head[p]].kind = RST
-         & (undecided(p, head[p]) | lane[p][head[p]].phase = WAITING);
+  return exists j: index_t do
+    older(p, j, i) & lane[p][j].kind = RST & (undecided(p, j) | lane[p][j].phase = WAITING)
+    & same_flow(p, j, i, false)
+  endexists;
 end;
 
--- a verdict decided ahead of the older lookup also waits for the older frame's verdict
+-- a verdict decided ahead of an older lookup of its flow also waits for the older frame's verdict
 function older_place_waits(p: port_t; i: index_t): boolean;
 begin
-  return i != head[p] & lane[p][head[p]].valid
-         & (undecided(p, head[p]) | lane[p][head[p]].placed
-            | (lane[p][i].ahead & !lane[p][head[p]].answered & PLANT != 18));
+  return exists j: index_t do
+    older(p, j, i) & same_flow(p, j, i, true)
+    & (undecided(p, j) | lane[p][j].placed | (lane[p][i].ahead & !lane[p][j].answered & PLANT != 18))
+  endexists;
+end;
+
+-- a frame whose lookup is granted holds one of the lane's two verdict places until its verdict
+-- is delivered or it is decided without one, and an older miss held back keeps its place
+function holds_place(p: port_t; i: index_t): boolean;
+begin
+  return lane[p][i].valid
+         & (lane[p][i].phase = ROUND | lane[p][i].phase = BLOCKED | lane[p][i].placed
+            | (lane[p][i].phase = ATTACHED & !lane[p][i].answered
+               & exists j: index_t do
+                   older(p, i, j) & lane[p][j].placed & lane[p][j].ahead & same_flow(p, i, j, true)
+                 endexists));
+end;
+
+function places_taken(p: port_t): depth_t;
+var n: depth_t;
+begin
+  n := 0;
+  for i: index_t do
+    if holds_place(p, i) then n := n + 1; endif;
+  endfor;
+  return n;
 end;
 
 function kind_fits(k: key_t; kd: kind_t): boolean;
@@ -220,7 +293,7 @@ end;
 
 function next_index(p: port_t): index_t;
 begin
-  if depth(p) = 0 then return head[p]; else return 1 - head[p]; endif;
+  return (head[p] + depth(p)) % capacity(p);
 end;
 
 -- table queries
@@ -287,7 +360,7 @@ end;
 
 function searched(e: entry_t; k: key_t): boolean;
 begin
-  return pending[e].state = P_PENDING & pending[e].key = k
+  return pending[e].state = P_PENDING & pair_of(pending[e].key) = pair_of(k)
          & !(PLANT = 6 & pending[e].shown);
 end;
 
@@ -372,26 +445,25 @@ end;
 -- verdicts
 
 procedure give(p: port_t; i: index_t; ep: epoch_t; v: verdict_t);
-var older: index_t;
 begin
   -- a verdict of an old epoch is discarded by the engine
   if ep != epoch[p] then return; endif;
   if !lane[p][i].valid then error "verdict for a free descriptor"; endif;
   if lane[p][i].answered then error "second verdict for one frame"; endif;
   if v = V_FWD_HIT | v = V_FWD_NEW then
-    older := head[p];
-    if older != i & lane[p][older].valid & lane[p][older].key = lane[p][i].key
-       & !lane[p][older].answered then
-      error "forward verdict passes an older frame of its flow";
-    endif;
+    for j: index_t do
+      if older(p, j, i) & lane[p][j].key = lane[p][i].key & !lane[p][j].answered then
+        error "forward verdict passes an older frame of its flow";
+      endif;
+    endfor;
   endif;
   lane[p][i].answered := true;
 end;
 
--- a lane's verdict places are delivered oldest first
+-- the verdict places of one flow are delivered oldest first
 procedure place(p: port_t; i: index_t; v: verdict_t);
 begin
-  if v = V_FWD_HIT then lane[p][i].hit := true; endif;
+  if v = V_FWD_HIT & i != head[p] then lane[p][i].hit := true; endif;
   if older_place_waits(p, i) & PLANT != 16 then
     lane[p][i].ahead := older_undecided(p, i);
     lane[p][i].placed := true;
@@ -402,11 +474,12 @@ begin
 end;
 
 procedure deliver();
-var v: verdict_t;
+var v: verdict_t; i: index_t;
 begin
   for p: port_t do
-    for i: index_t do
-      if lane[p][i].valid & lane[p][i].placed & !older_place_waits(p, i) then
+    for n: index_t do
+      i := (head[p] + n) % capacity(p);
+      if n < capacity(p) & lane[p][i].valid & lane[p][i].placed & !older_place_waits(p, i) then
         v := lane[p][i].verdict;
         lane[p][i].placed := false;
         lane[p][i].ahead := false;
@@ -421,7 +494,7 @@ end;
 procedure check_newer_hit(p: port_t; i: index_t);
 begin
   for j: index_t do
-    if j != i & i = head[p] & lane[p][j].valid & lane[p][j].key = lane[p][i].key & lane[p][j].hit then
+    if older(p, i, j) & lane[p][j].key = lane[p][i].key & lane[p][j].hit then
       error "newer frame hits a flow that an older frame of its lane deletes";
     endif;
   endfor;
@@ -434,6 +507,13 @@ begin
     if lane[a.port][a.index].phase != ATTACHED then error "released frame is not attached"; endif;
     lane[a.port][a.index].phase := DONE;
   endif;
+end;
+
+procedure free_descriptor(p: port_t; i: index_t);
+begin
+  if (PLANT = 20 | PLANT = 21) & lane[p][i].valid then kept_pair[p][i] := pair_of(lane[p][i].key); endif;
+  undefine lane[p][i];
+  lane[p][i].valid := false;
 end;
 
 procedure free_entry(e: entry_t);
@@ -668,12 +748,17 @@ begin
           error "hold of a freed descriptor";
         endif;
       endfor;
-      undefine lane[p][h];
-      lane[p][h].valid := false;
-      if capacity(p) = 2 then h := 1 - h; endif;
+      free_descriptor(p, h);
+      h := (h + 1) % capacity(p);
     endwhile;
     if depth(p) = 0 then h := 0; endif;
     head[p] := h;
+
+    -- flags that no later step reads
+    for i: index_t do
+      if lane[p][i].valid & !undecided(p, i) then lane[p][i].strayed := false; endif;
+      if lane[p][i].valid & i = h then lane[p][i].hit := false; endif;
+    endfor;
   endfor;
 end;
 
@@ -686,6 +771,12 @@ begin
   for f: entry_t do
     if searched(f, k) then e := f; found := true; endif;
   endfor;
+  if found & pending[e].key != k then
+    -- another key with the same bucket_1 and fp is pending (PENDING_COLLIDE)
+    give(p, i, ep, V_DROP_CAP);
+    if ep = epoch[p] then lane[p][i].phase := DONE; endif;
+    return;
+  endif;
   if !found then
     for f: entry_t do
       if !found & pending[f].state = P_FREE then e := f; found := true; endif;
@@ -731,7 +822,7 @@ begin
     if pending[e].state != P_FREE then
       for n: position_t do
         -- walk from the tail so that detach leaves the rest in place
-        if attached_at(e, LIST - 1 - n, p, 0, ep) | attached_at(e, LIST - 1 - n, p, 1, ep) then
+        if exists i: index_t do attached_at(e, LIST - 1 - n, p, i, ep) endexists then
           detach(e, LIST - 1 - n);
         endif;
       endfor;
@@ -775,9 +866,9 @@ var i: index_t;
 begin
   for p: port_t do
     for n: index_t do
-      -- the older frame first, so a newer place is delivered after it
-      i := (head[p] + n) % 2;
-      if lane[p][i].valid & lane[p][i].phase != QUEUED then
+      -- oldest frame first, so a newer place is delivered after it
+      i := (head[p] + n) % capacity(p);
+      if n < capacity(p) & lane[p][i].valid & lane[p][i].phase != QUEUED then
         if lane[p][i].placed then
           lane[p][i].placed := false;
           lane[p][i].ahead := false;
@@ -820,6 +911,8 @@ begin
     for i: index_t do
       undefine lane[p][i];
       lane[p][i].valid := false;
+      undefine kept_pair[p][i];
+      if PLANT = 20 | PLANT = 21 then kept_pair[p][i] := 0; endif;
     endfor;
     head[p] := 0;
     epoch[p] := 0;
@@ -847,14 +940,34 @@ begin
   age.active := false;
   taken_over := false;
   epoch_changes := 0;
+
+  -- an established flow of port 0 that stays for the whole run
+  if KEY1_PRESENT then
+    slots[0].occupied := true;
+    slots[0].fp := 1;
+    slots[0].rec.key := 1;
+    slots[0].rec.permit := true;
+    slots[0].rec.opener := 0;
+    slots[0].rec.state := NEW;
+    flow[1].live := true;
+    flow[1].permit := true;
+    flow[1].opener := 0;
+    flow[1].state := NEW;
+    unest[0] := 1;
+  endif;
 end;
 
 -- lanes
 
 ruleset p: port_t; k: key_t; kd: kind_t do
   rule "frame starts"
-    k < KEYS & depth(p) < capacity(p) & kind_fits(k, kd) & !lookup_waiting(p)
+    k < KEYS & (p = 0 | k < KEYS1) & depth(p) < capacity(p) & kind_fits(k, kd) & !lookup_waiting(p)
     & (OVERLAP | !open_frame(p))
+    -- a third frame is of key 0 behind one of key 1, or of key 1 behind two of key 0, to bound the states
+    & (depth(p) < 2
+       | (k = 0 & (key_at(p, 0) = 1 | key_at(p, 1) = 1))
+       | (k = 1 & key_at(p, 0) = 0 & key_at(p, 1) = 0))
+    & (p = 0 | kd != SYN | SYN1)
   ==>
   var i: index_t;
   begin
@@ -876,7 +989,8 @@ end;
 ruleset p: port_t; i: index_t; stray: boolean do
   rule "lookup reaches match"
     lane[p][i].valid & (lane[p][i].phase = QUEUED | lane[p][i].phase = ROUND) & room()
-    & (i = head[p] | lane[p][head[p]].phase != QUEUED)
+    & !exists j: index_t do older(p, j, i) & lane[p][j].phase = QUEUED endexists
+    & (lane[p][i].phase != QUEUED | places_taken(p) < 2)
     & (!stray | (STRAYS & p = 0 & !lane[p][i].strayed))
   ==>
   begin
@@ -930,12 +1044,13 @@ end;
 ruleset p: port_t; i: index_t; g: boolean do
   rule "frame ends"
     lane[p][i].valid & !lane[p][i].ended & room()
-    & (i = head[p] | lane[p][head[p]].ended)
+    & !exists j: index_t do older(p, j, i) & !lane[p][j].ended endexists
     & lane[p][i].phase != BLOCKED & (!undecided(p, i) | PLANT = 5)
   ==>
   begin
     lane[p][i].good := g;
     end_status(p, i);
+    undefine lane[p][i].good;
     tidy();
   end;
 end;
@@ -954,8 +1069,7 @@ ruleset p: port_t do
           endif;
         endfor;
       endif;
-      undefine lane[p][i];
-      lane[p][i].valid := false;
+      free_descriptor(p, i);
     endfor;
     head[p] := 0;
     epoch[p] := 1 - epoch[p];

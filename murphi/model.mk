@@ -12,6 +12,9 @@ MURPHI_RUNS := \
   messages-takeover:flow_messages:PLANT=0,DEPTH0=1,KEYS=1,MAINTENANCE=false,EPOCHS=1,TAKEOVER=true:pass \
   messages-keys:flow_messages:PLANT=0,DEPTH0=1,KEYS=2,MAINTENANCE=false,EPOCHS=0,TAKEOVER=false:pass \
   messages-order:flow_messages:PLANT=0,DEPTH0=2,KEYS=1,MAINTENANCE=false,EPOCHS=0,TAKEOVER=false,STRAYS=true,OVERLAP=true:pass \
+  messages-flows:flow_messages:PLANT=0,DEPTH0=2,KEYS=2,KEYS1=1,KEY1_PRESENT=true,MAINTENANCE=false,EPOCHS=0,TAKEOVER=false,STRAYS=true,OVERLAP=true:pass \
+  messages-passing:flow_messages:PLANT=0,DEPTH0=3,KEYS=2,KEYS1=1,KEY1_PRESENT=true,SYN1=false,MAINTENANCE=false,EPOCHS=0,TAKEOVER=false,STRAYS=true,OVERLAP=true:pass \
+  messages-collide:flow_messages:PLANT=0,DEPTH0=2,KEYS=2,KEYS1=1,PAIR1=0,KEY1_PRESENT=true,MAINTENANCE=false,EPOCHS=0,TAKEOVER=false,STRAYS=true,OVERLAP=true:pass \
   messages-plant1:flow_messages:PLANT=1,DEPTH0=1,KEYS=1,MAINTENANCE=true,EPOCHS=1,TAKEOVER=false:lookup_misses_a_live_flow \
   messages-plant2:flow_messages:PLANT=2,DEPTH0=1,KEYS=1,MAINTENANCE=true,EPOCHS=1,TAKEOVER=false:deleted_flow_present_in_the_table \
   messages-plant3:flow_messages:PLANT=3,DEPTH0=2,KEYS=1,MAINTENANCE=false,EPOCHS=1,TAKEOVER=false:hold_without_a_live_request \
@@ -31,6 +34,9 @@ MURPHI_RUNS := \
   messages-plant17:flow_messages:PLANT=17,DEPTH0=2,KEYS=1,MAINTENANCE=false,EPOCHS=0,TAKEOVER=false,STRAYS=true,OVERLAP=true:newer_frame_hits_a_flow_that_an_older_frame_of_its_lane_deletes \
   messages-plant18:flow_messages:PLANT=18,DEPTH0=2,KEYS=1,MAINTENANCE=false,EPOCHS=0,TAKEOVER=false,STRAYS=true,OVERLAP=true:forward_verdict_passes_an_older_frame_of_its_flow \
   messages-plant19:flow_messages:PLANT=19,DEPTH0=2,KEYS=1,MAINTENANCE=false,EPOCHS=0,TAKEOVER=false,STRAYS=true,OVERLAP=true:deadlock \
+  messages-plant20:flow_messages:PLANT=20,DEPTH0=2,KEYS=2,KEYS1=1,KEY1_PRESENT=true,MAINTENANCE=false,EPOCHS=0,TAKEOVER=false,STRAYS=true,OVERLAP=true:forward_verdict_passes_an_older_frame_of_its_flow \
+  messages-plant21:flow_messages:PLANT=21,DEPTH0=2,KEYS=2,KEYS1=1,KEY1_PRESENT=true,MAINTENANCE=false,EPOCHS=0,TAKEOVER=false,STRAYS=true,OVERLAP=true:newer_frame_hits_a_flow_that_an_older_frame_of_its_lane_deletes \
+  messages-plant22:flow_messages:PLANT=22,DEPTH0=3,KEYS=2,KEYS1=1,KEY1_PRESENT=true,SYN1=false,MAINTENANCE=false,EPOCHS=0,TAKEOVER=false,STRAYS=true,OVERLAP=true:pass \
   pipeline-lookups:flow_pipeline:PLANT=0,LANES=2,KEYS1=1,RING0=1,MOVES=false,AGING=false,STALLS=false,ENDS=true:pass \
   pipeline-stalls:flow_pipeline:PLANT=0,LANES=2,KEYS1=1,RING0=1,MOVES=false,AGING=false,STALLS=true,ENDS=false:pass \
   pipeline-order:flow_pipeline:PLANT=0,LANES=1,RING0=2,MOVES=false,AGING=false,STALLS=true,ENDS=true:pass \

@@ -42,8 +42,8 @@ const
 -- key 1 shares bucket_1 and fp with key 0 when PAIR1 is 0
 type
   port_t: 0..1;
-  index_t: 0..2;
-  depth_t: 0..3;
+  index_t: 0..DEPTH0-1;
+  depth_t: 0..DEPTH0;
   key_t: 0..1;
   pair_t: 0..1;
   slot_t: 0..1;
@@ -188,7 +188,7 @@ begin
   if p = 0 then return DEPTH0; else return 1; endif;
 end;
 
-function key_at(p: port_t; n: index_t): key_t;
+function key_at(p: port_t; n: depth_t): key_t;
 begin
   return lane[p][(head[p] + n) % capacity(p)].key;
 end;

@@ -367,13 +367,13 @@ Rows 55 and 56 came from the top-level testbench run on the pipelined engine.
      - serious
      - A newer verdict is held back only behind an older lookup of the same flow.
      - engine case miss-holds-hit
-     - fixed: miss-holds-hit passes with both hits after 56 cycles (make pipe-engine-test, commit d14980b), plant places-any-flow caught; the Murphi message model was not rerun for the narrowed rule
+     - fixed: miss-holds-hit passes with both hits after 56 cycles (make pipe-engine-test, commit d14980b), plant places-any-flow caught; the Murphi message model checks the narrowed rule (messages-flows and messages-passing pass, messages-plant20 caught, make model on commit 84ef1e6)
    * - 52
      - Lane 1's first answering frame holds flow F for 600 cycles. Lane 0 sends an RST of F and then a frame of another established flow. rst_open sends every lookup of lane 0 round behind the RST, so the other flow's frame gets its hit 630 cycles after its send; behind a 1,518-byte frame about 18 frames of 64 bytes miss 2 µs.
      - serious
      - rst_open holds back only a newer lookup of the RST's own flow.
      - engine case rst-blocks-lane
-     - fixed: rst-blocks-lane passes, the other flow answered after 42 cycles, and rst-newer still passes (commit d14980b), plant rst-open-any-flow caught; the Murphi message model was not rerun for the narrowed rule
+     - fixed: rst-blocks-lane passes, the other flow answered after 42 cycles, and rst-newer still passes (commit d14980b), plant rst-open-any-flow caught; the Murphi message model checks the narrowed rule (messages-flows and messages-passing pass, messages-plant21 caught, make model on commit 84ef1e6)
    * - 53
      - A new UDP flow sends a burst of four frames on a port that receives back to back, while new flows arrive on every port (classifier wait 3,360 cycles). Each released frame of the burst may wait 512 cycles behind the one before, so the third frame needs 3,360 + 3 × 512 cycles plus the insert and the wire, beyond the 1,140 cycles that the Hold limit section leaves, and is lost at the hold limit. Worked from the figures, not run.
      - minor

@@ -3711,9 +3711,8 @@ These points are still to be settled by the pipeline model or the first RTL:
   of another lane between the two is ordered differently, so an RST of that
   lane can delete the flow in the engine while the model still waits for the
   newer frame's end status. No case places an event in that window.
-- The message model's rules 36 and 37 still hold back every newer lookup and
-  verdict of the lane, and were not rerun with the limit to one bucket_1 and
-  fp. The bit-exact model limits rule 36 in the same way as match_loop. It
+- The bit-exact model limits rule 36 to one bucket_1 and fp in the same way
+  as match_loop, as the message model does with rules 33, 36 and 37. It
   has no rule 37 and delivers every verdict of a lane in arrival order, which
   gives the same verdicts later, so the engine testbench compares codes and
   the order within a flow, not the delivery order across flows.

@@ -27,35 +27,45 @@ A lookup is decided by the match loop in one step: hit, deny, hold, wait,
 miss or handover. A miss, a handover, the end status of a frame whose lookup
 missed, the visibility of an insert and a lane's epoch change are pushed into
 one event queue in the order the match loop made them. The new-flow unit
-takes one event per step. It searches the pending table by key, opens
-entries, attaches frames in arrival order and marks their end status. It
-requests the insert of an entry through the maintenance queue once the entry
-is classified and one attached frame has ended good, and the match loop
-grants it when a slot is free. When the new-flow unit takes the visibility
-event of an entry, the entry leaves the search and its frames are released
-one per step. The insert keeps its in-flight entry until the last frame,
-including frames handed over meanwhile, has been released.
+takes one event per step. It searches the pending table by bucket_1 and fp,
+opens entries, attaches frames in arrival order and marks their end status,
+and answers a miss that finds an entry of another key with V_DROP_CAP (rule
+41). It requests the insert of an entry through the maintenance queue once
+the entry is classified and one attached frame has ended good, and the match
+loop grants it when a slot is free. When the new-flow unit takes the
+visibility event of an entry, the entry leaves the search and its frames are
+released one per step. The insert keeps its in-flight entry until the last
+frame, including frames handed over meanwhile, has been released.
 
-A lane may have two undecided lookups. A lookup can go round instead of
-being decided (a false positive on another flow's fingerprint or an image not
-yet known, which the model takes once per frame at any time). Hit and deny
-verdicts go into the lookup's verdict place, and the places of a lane are
-delivered oldest first (rule 33). A lookup of a later frame can reach the
-match loop before the end status of the earlier frame, and the end statuses
-of a lane arrive in frame order, each after its own lookup is decided.
+A lane has two verdict places, so it may have two undecided lookups. A
+lookup can go round instead of being decided (a false positive on another
+flow's fingerprint or an image not yet known, which the model takes once per
+frame at any time). Hit and deny verdicts go into the lookup's verdict place.
+A lookup of a later frame can reach the match loop before the end status of
+the earlier frame, and the end statuses of a lane arrive in frame order, each
+after its own lookup is decided.
+
+The match loop and the verdict places tell two lookups of a lane apart by
+bucket_1 and fp, the part of the key that both hold. The order rules for a
+newer lookup (rules 33, 36 and 37) apply only when an older lookup of the lane
+has the same pair. A newer verdict of another pair is delivered as soon as it
+is decided. Two keys can share a pair, so frames of two flows may be taken as
+one flow, but one flow is never taken as two.
 
 Size
 ----
 
 Port 0 (inside) and port 1 (outside) of pair 0 send frames. Key 0 is a TCP
-flow and key 1 a UDP flow, with distinct fingerprints. Both keys have the two
-buckets 0 and 1, each of one slot, so either key can sit in either slot and a
-move always goes to the other slot. The SRAM record of a slot outlives a
-delete of the slot, as in the hardware. The pending table has two entries,
-and a new flow that finds both taken gets V_DROP_CAP, as for a full share. An
-entry lists at most three frames, and the event queue holds two events.
-A step that would push into a full queue is not taken, which is the front's
-rule that an operation is granted only while the queue has room for it.
+flow and key 1 a UDP flow. Key 1 has a bucket_1 and fp of its own, except in
+the collide run, where it shares those of key 0 as a false positive of the
+filter would. Both keys have the two buckets 0 and 1, each of one slot, so
+either key can sit in either slot and a move always goes to the other slot.
+The SRAM record of a slot outlives a delete of the slot, as in the hardware.
+The pending table has two entries, and a new flow that finds both taken gets
+V_DROP_CAP, as for a full share. An entry lists at most three frames, and the
+event queue holds two events. A step that would push into a full queue is not
+taken, which is the front's rule that an operation is granted only while the
+queue has room for it.
 
 A frame is one of SYN (plain SYN), ACK (any other TCP frame without RST),
 RST or, for key 1, DATA. Each frame has a lookup and an end status (good or
@@ -66,22 +76,34 @@ from the filter as it is then, and carries it out later. The aging sweep may
 age out any flow at any time. A lane's epoch changes at most once in a run,
 and an sram_clk takeover happens at most once.
 
-The model runs in five configurations, because the combined model takes far
-longer than five minutes. In the order run a lane's next frame may start
-before the earlier one has ended (OVERLAP), and port 0's lookups may go round
-(STRAYS). In the other runs a frame starts only after the previous one has
-ended and no lookup goes round without a cause, as before.
+The model runs in eight configurations, because the combined model takes far
+longer than five minutes. In the order, flows, passing and collide runs a
+lane's next frame may start before the earlier one has ended (OVERLAP), and
+port 0's lookups may go round (STRAYS). In the other runs a frame starts only
+after the previous one has ended and no lookup goes round without a cause.
 
-============  ===========  ===========  ====  ================  ======  ========  =======
-Run           Descriptors  Descriptors  Keys  Moves and aging   Epoch   Takeover  Overlap,
-              port 0       port 1                               change            strays
-============  ===========  ===========  ====  ================  ======  ========  =======
-lanes         2            1            0     no                yes     no        no
-maintenance   1            1            0     yes               yes     no        no
-takeover      1            1            0     no                yes     yes       no
-keys          1            1            0, 1  no                no      no        no
-order         2            1            0     no                no      no        yes
-============  ===========  ===========  ====  ================  ======  ========  =======
+In the flows, passing and collide runs key 1 is an established flow of port 0
+that is in the table from the start and stays there, so its frames hit, and
+port 1 sends only key 0. The passing run gives port 0 three descriptors and
+two verdict places, so that a frame of another flow can pass while two
+frames of one flow are undecided. A third frame is of key 0 behind a frame
+of key 1, or of key 1 behind two frames of key 0, and port 1 sends no SYN, so
+port 0 opens every flow.
+
+============  ===========  ===========  ==================  ================  ======  ========  =======
+Run           Descriptors  Descriptors  Keys                Moves and aging   Epoch   Takeover  Overlap,
+              port 0       port 1                                             change            strays
+============  ===========  ===========  ==================  ================  ======  ========  =======
+lanes         2            1            0                   no                yes     no        no
+maintenance   1            1            0                   yes               yes     no        no
+takeover      1            1            0                   no                yes     yes       no
+keys          1            1            0, 1                no                no      no        no
+order         2            1            0                   no                no      no        yes
+flows         2            1            0, 1 present        no                no      no        yes
+passing       3            1            0, 1 present        no                no      no        yes
+collide       2            1            0, 1 present,       no                no      no        yes
+                                        one pair
+============  ===========  ===========  ==================  ================  ======  ========  =======
 
 Steps
 -----
@@ -419,9 +441,13 @@ Two lookups per lane
 --------------------
 
 33. A lane has two verdict places, one per undecided lookup. A hit or deny
-    verdict goes into the lookup's place, and the newer place is delivered
-    only after the older lookup is decided and its place has been delivered
-    or freed (message plant 16).
+    verdict goes into the lookup's place. When the lane's two lookups have
+    the same bucket_1 and fp, the newer place is delivered only after the
+    older lookup is decided and its place has been delivered or freed
+    (message plant 16). A newer place of another pair is delivered as soon as
+    it holds a verdict. A place must compare the pair of its own lookup, not
+    that of the lookup it held before, or two frames of one flow pass each
+    other (message plant 20).
 34. While the lane's older lookup is undecided, the newer lookup goes round
     instead of a decision that sends no verdict of its own (a miss, a miss
     with replace or a handover). Otherwise the newer frame can attach or be
@@ -435,17 +461,26 @@ Two lookups per lane
     sends the older lookup round for ever, and the older frame's end status,
     which the newer end status must follow, is never granted (message plant
     19, deadlock).
-36. While the lane's older frame is an RST whose lookup is undecided or whose
-    state change waits behind a lock, the newer lookup goes round. Otherwise
-    the newer frame hits the flow that the older RST then deletes, which in
-    arrival order is a miss (message plant 17).
-37. A verdict decided while the lane's older lookup was undecided also waits
-    for the older frame's verdict, when the older lookup is then decided as a
-    miss. Otherwise a newer hit is delivered while the older frame of the
-    same flow waits for its insert, which happens when another lane's RST or
-    an age check deletes the flow between the two decisions (message plant
-    18). The wait happens only after a false positive or a busy image of the
-    older lookup, followed by a miss.
+36. While an older frame of the lane is an RST with the same bucket_1 and fp
+    whose lookup is undecided or whose state change waits behind a lock, the
+    newer lookup goes round. Otherwise the newer frame hits the flow that the
+    older RST then deletes, which in arrival order is a miss (message plant
+    17, and plant 21, which compares with the pair of the RST descriptor's
+    previous frame). A newer lookup of another pair is decided at once,
+    because the RST cannot delete its flow. The pipelined engine also sends
+    every newer lookup of the lane round while the RST is undecided
+    (rst_wait). That only adds passes of port 0's newer lookup, which the
+    model's strays already allow.
+37. A verdict decided while an older lookup of the lane with the same
+    bucket_1 and fp was undecided also waits for the older frame's verdict,
+    when the older lookup is then decided as a miss. Otherwise a newer hit is
+    delivered while the older frame of the same flow waits for its insert,
+    which happens when another lane's RST or an age check deletes the flow
+    between the two decisions (message plant 18). The wait happens only after
+    a false positive or a busy image of the older lookup, followed by a miss.
+    A verdict of another pair is not held back, because an older first frame
+    gets its verdict only after classification, and an established frame
+    behind it would miss the 2 µs budget.
 
 Record path and match loop
 --------------------------
@@ -575,6 +610,17 @@ pass, because a lookup that misses it makes a compare job on the source,
 whose cleared mark sends it round (rule 39). Plant 6 therefore removes the
 whole merge.
 
+The limit of rules 33, 36 and 37 to one bucket_1 and fp has two planted
+variants, which the flows run catches. In both, a verdict place (plant 20) or
+the RST (plant 21) compares the pair of the frame that its descriptor held
+before. Dropping the compare, so that every newer lookup counts as another
+flow, is the fault of plants 16 and 17, which take the rules out for every
+lookup. The reverse, the rules for every newer lookup of the lane as before
+the limit (plant 22), finds no error in the passing run. It only holds
+lookups and verdicts back for longer, and the model has no time, so the
+latency that the limit removes is seen only by the engine cases
+rst-blocks-lane and miss-holds-hit. Plant 22 runs as a correct configuration.
+
 A TCP SYN-ACK from the answering side that arrives while its flow is still
 pending gets V_DROP_NOSTATE (rule 6), as the specification states, and is
 recovered only by retransmission. The models do not change this.
@@ -604,12 +650,21 @@ What the models leave out
 - The egress order rule of the lanes (an established frame waits for older
   released frames of its hash). The models check the order in which verdicts
   are given.
-- In the message model, each configuration has one key, except the keys run,
-  which has no epoch change, moves or aging. The queue holds two events and a
-  list three frames. Two undecided lookups of a lane, and a lookup that
-  passes the earlier frame's end status, occur only in the order run, which
-  has no epoch change, moves, aging or takeover. Only port 0 has two
-  descriptors, and only its lookups go round without a cause.
+- In the message model, the lanes, maintenance, takeover and order runs
+  have one key, and the keys run has no epoch change, moves, aging or
+  overlap. The queue holds two events and a list three frames. Two
+  undecided lookups of a lane, and a lookup that passes the earlier frame's
+  end status, occur only in the order, flows, passing and collide runs, which
+  have no epoch change, moves, aging or takeover. Only port 0 has more than
+  one descriptor, and only its lookups go round without a cause.
+- The second key of the flows, passing and collide runs is established for
+  the whole run and is never missed, inserted or deleted, and port 1 sends
+  only key 0. A miss that finds the other key of its pair pending
+  (PENDING_COLLIDE) is therefore reached by no message run, and is checked in
+  the pipeline model only (rule 41). The passing run holds three frames only
+  as keys 0, 0, 1 or 0, 1, 0 or 1, 0, 0 or 1, 1, 0 in arrival order, and port
+  1 sends no SYN there. Larger forms of these runs took longer than five
+  minutes (see the model run record).
 - In the pipeline model, state-event holds, bad end statuses, deny verdicts,
   classification, abandoned entries, epochs and the takeover. The moves and
   aging runs take every attached frame as ended good, so they have no end
@@ -662,10 +717,10 @@ error. A planted variant passes when rumur stops with the expected
 counterexample. Any other result, including a missing rumur, a crash or a run
 past the limit, fails the target. The planted fault is chosen by the constant
 PLANT, and the configuration by DEPTH0, KEYS, MAINTENANCE, EPOCHS, TAKEOVER,
-STRAYS and OVERLAP (message model) or LANES, KEYS1, RING0, MOVES, AGING,
-STALLS and ENDS (pipeline model). A planted variant whose fault is equivalent
-is run as a correct configuration, so the target fails if it ever starts to
-find an error.
+STRAYS, OVERLAP, KEYS1, PAIR1, KEY1_PRESENT and SYN1 (message model) or
+LANES, KEYS1, RING0, MOVES, AGING, STALLS and ENDS (pipeline model). A planted
+variant whose fault is equivalent is run as a correct configuration, so the
+target fails if it ever starts to find an error.
 
 ====================  ========  =============  ==================================================================  ===============================================================
 Run                   Model     Configuration  Planted fault                                                       Expected result
@@ -675,6 +730,9 @@ messages-maintenance  message   maintenance    none                             
 messages-takeover     message   takeover       none                                                                no error
 messages-keys         message   keys           none                                                                no error
 messages-order        message   order          none                                                                no error
+messages-flows        message   flows          none                                                                no error
+messages-passing      message   passing        none                                                                no error
+messages-collide      message   collide        none                                                                no error
 messages-plant1       message   maintenance    move clears the source before it sets the destination               lookup misses a live flow
 messages-plant2       message   maintenance    move skips its re-check                                             deleted flow present in the table
 messages-plant3       message   lanes          epoch change keeps holds                                            hold without a live request
@@ -694,6 +752,9 @@ messages-plant16      message   order          newer place delivered while the o
 messages-plant17      message   order          newer lookup decided while the older RST is undecided or waits      newer frame hits a flow that an older frame of its lane deletes
 messages-plant18      message   order          verdict decided ahead is delivered when the older lookup misses     forward verdict passes an older frame of its flow
 messages-plant19      message   order          newer lookup takes a hold while the older is undecided              deadlock
+messages-plant20      message   flows          verdict places compare the pairs of the previous frames             forward verdict passes an older frame of its flow
+messages-plant21      message   flows          RST compared with the pair of its descriptor's previous frame       newer frame hits a flow that an older frame of its lane deletes
+messages-plant22      message   passing        rules 33, 36 and 37 for every newer lookup of the lane              no error (equivalent, see above)
 pipeline-lookups      pipeline  lookups        none                                                                no error
 pipeline-stalls       pipeline  stalls         none                                                                no error
 pipeline-order        pipeline  order          none                                                                no error

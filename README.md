@@ -97,7 +97,7 @@ engine, and release 1.0 is not made.
 |---|---|---|
 | SRAM records read per lookup, the specification's 1.05 on average | 1.00093 at 95 % load after churn, worst of four seeds | runs/model-full.md |
 | SRAM budget within 70 % of 133.33 M cycles/s | model: 78.9 M (59.2 %) at 1.11 moves per insert; RTL at 64-byte line rate 52.0 % busy, at 95 % load with 565,441 inserts/s 53.7 % | runs/model-full.md, runs/tb-full.md |
-| protocol model-checked before the engine RTL | both models in ten configurations and 32 planted faults (one equivalent) run as expected in about 24 min 30 s, each run under 300 s on two threads (longest 205 s); the models follow the pipelined engine's design, and four faults they found in it are fixed there | `make model` on commit a8f91c4, runs/model-murphi.md |
+| protocol model-checked before the engine RTL | both models in thirteen configurations and 35 planted faults (two equivalent) run as expected in about 34 min, each run under 300 s on two threads (longest 201 s); the models follow the pipelined engine's design, four faults they found in it are fixed there, and the message model checks the newer lookup's rules for one bucket_1 and fingerprint as both engines build them | `make model` on commit 84ef1e6, runs/model-murphi.md |
 | pinout with every pin, I/O standard and clock frequency | 181 signals; the pin check passes and rejects a moved RXC | `make pincheck pincheck-negative` |
 | every RGMII and SRAM data, address and control pin in its I/O register or DDR cell | 153 pins, no error, 40 receive data delays at 39 taps (SCLK_CENTERED), on seed 4 of commit d30c53f and seeds 1, 3 and 4 of ce28741; a copy with two registers moved into the fabric fails | scripts/io_reg_check.py on the routed netlists of `make full`, `make io-reg-check-negative` (runs/io-and-crossing-checks.md, runs/full-size-run.md) |
 | every clock crossing listed, synchronized and bounded in the routed delays | 23 crossings of the specification's table, 0 errors, every bounded FIFO pointer crossing at 1.07 to 2.59 ns against 7.5 and 8 ns, the sram_clk reset into core_clk through two flops at 0.99 to 1.02 ns, on seed 4 of commit d30c53f and seeds 1, 3 and 4 of ce28741 | scripts/cdc_report.py on the routed netlists and SDF of `make full` (runs/full-size-run.md) |
@@ -124,7 +124,7 @@ engine, and release 1.0 is not made.
 | Flow engine timing alone | the one-cycle engine for the reason above; the pipelined engine is limited by the match loop, from the M1 registers through the decision into M2 (10 LUT levels) and from the record path's entry read into m2_wrote, with routing about four fifths of each worst path | flow_engine 10.66 and 10.45 MHz on commit d30c53f; flow_engine_pipe 78.67 and 78.33 MHz on commit b87a404 and 75.23 and 73.55 on bae420d, where the worst paths run from the filter's result into the path search's RAM address (10 levels) and from the new-flow unit's removal read into the walks (69.36 and 77.58 on d05d4d6); match_loop 100.10 and 101.84 MHz on ccecd6a, 100.82 and 96.14 after rst_open and the same-flow rules on d14980b, 92.53 and 93.66 with the moved mark on baf5e96 (runs/match-loop-size.md, runs/newer-lookup-own-flow.md, runs/job-against-move.md) |
 | The flow engine is far above its estimate | the pipelined engine keeps more in flip-flops and fabric than its design: the match loop's context exclusions, M1 search and entry counters, and the new-flow unit's push-cycle pending and attachment searches, which synthesis folds into every compared bit | pipelined engine 27,690 LUT4, 19,317 FF and 88 EBR alone on commit b87a404 (31,361 LUT4 on d05d4d6) against the design's 16,950 LUT4; match loop 11,183 LUT4 (d14980b) against 6,400, new-flow unit 8,444 (0c8aed0) against 3,400 |
 | A lane whose every frame meets a false positive has less than a tenth spare | engine_front and verdict_places give a lane two undecided lookups, so every lane keeps up with 64-byte frames a tenth over line rate and the false-positive lane keeps line rate, but its two passes take about 80 cycles with the testbench's SRAM; cadence-spare still measures one frame's pick to its end status | tenth-spare-shared 46.3 cycles a frame against 45.4 offered, shared-rate 50.4 against 50.4 (was 89.0), cadence-spare 49.6 to 51.2, `make pipe-engine-test` on commit 9d12b70 (runs/lane-two-lookups.md) |
-| The newer lookup's narrowed rules are not model-checked | verdict_places holds a newer verdict back, and rst_open in the pipelined engine and rule 36 in the one-cycle engine (commit 16ed6e4) send a newer lookup round, only for a lookup of the same bucket_1 and fingerprint, in the RTL and the C++ model; the Murphi message model still has the lane-wide rules 36 and 37 and was not rerun, and the C++ model has no rule 37 (it delivers every verdict of a lane in arrival order) | runs/newer-lookup-own-flow.md |
+| The bit-exact model has no rule 37 | verdict_places holds a newer verdict back, and rst_open in the pipelined engine and rule 36 in the one-cycle engine (commit 16ed6e4) send a newer lookup round, only for a lookup of the same bucket_1 and fingerprint; the C++ model limits rule 36 in the same way but delivers every verdict of a lane in arrival order, so the engine testbench compares codes and the order within a flow, not the delivery order across flows. The Murphi message model checks the three rules (runs/model-murphi.md) | runs/newer-lookup-own-flow.md |
 | A move and the insert behind it can be held off by lookups of the moved flow | the move waits while lookups keep its source slot in the in-flight table, and after the move the insert into the freed source waits while the destination, which borrows the source's key word, stays there; with all eight lanes at line rate and the moved flow's two ports 18.9 to 31.5 cycles apart the insert can take longer than the 1,140 cycles that the hold limit leaves it, and the design gives no bound | move-held: up to 2,242 cycles (PIPE_SEED 6), over 1,140 on seeds 2, 6 and 7 of eight (listed miss, runs/pipe-engine-abandon.md) |
 | The pipelined chip's long runs are incomplete | with `ENGINE=pipelined` every smoke case passes, line rate and both drift corners pass at full length, but preload_95 at full length fails 12 checks, first on a testbench limit (the model's path search fails on an insert the engine made once 63 flows sit in other slots), after which the model diverges and three established frames are dropped at the latency limit, not traced; insert_rate, tb-coverage and the netlist smoke were not run on it (the netlist has no order stream) | preload_95 --full on commit 3df06d5 (runs/offer-order.md, runs/tb-pipelined-first.md) |
 | Four-state run of the pipelined engine covers little | the Icarus run creates two flows, so an unknown that only a reused entry or a longer run would reach is not excluded; link_rx's end tags have no reset and leave unknown bits in verdict_places' end_ready, which have no effect in the run | runs/icarus-pipelined.md |
@@ -147,4 +147,4 @@ engine, and release 1.0 is not made.
 | Equivalence of two restructured units undecided | the bounded equivalence check of pending_classify and of rgmii_tx against their previous forms did not finish; both rest on their testbenches and on a random co-simulation of pending_classify (2 million cycles, no difference) | runs/ooc-units.md, runs/short-paths.md |
 | FIFO RAM output register enable | the 512 x 36 FIFOs drive OCEB only and tie OCEA high, which matches how nextpnr handles the 36-bit RAM, unchecked on hardware | rtl/common/async_fifo.sv |
 | Resets sampled as data | the global and lane resets reach registers that hold or load while they are asserted (6,664 and 82 cells), and whether a held value still matters after the reset was not judged. The sram_clk reset passes, because its rise reaches core_clk through two flops | reset-data-check fails on 9 of 35 synchronizers, a listed miss (runs/reset-data-check.md) |
-| Not run yet | release 1.0 from a clean checkout, release 2 closure, the bitstream on hardware; on the chip of d30c53f the full-length top-level runs (`make tb-full`), line coverage (`make tb-coverage`), the Murphi models and the whole engine plant set | |
+| Not run yet | release 1.0 from a clean checkout, release 2 closure, the bitstream on hardware; on the chip of d30c53f the full-length top-level runs (`make tb-full`), line coverage (`make tb-coverage`) and the whole engine plant set | |

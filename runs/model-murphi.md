@@ -1,66 +1,121 @@
 # Murphi protocol models
 
-Rumur v2025.02.02-1 (Debian package rumur), verifiers compiled with gcc 12.4.0 `-O2 -mcx16 -pthread` and run with two threads each (`--threads 2`) on the 15-core build machine, which other jobs shared (load average 11 to 24 during the runs). Times are wall-clock seconds from `make -f murphi/model.mk model` at commit a8f91c4 and include the liveness pass. The limit is 300 s per run.
+Rumur v2025.02.02-1 (Debian package rumur), verifiers compiled with gcc 12.4.0 `-O2 -mcx16 -pthread` and run with two threads each (`--threads 2`) on the 15-core build machine, which other jobs shared (load average about 7 to 18 during the runs). Times are wall-clock seconds from `make -f murphi/model.mk model` at commit 84ef1e6 and include the liveness pass. The limit is 300 s per run.
+
+## The newer lookup's rules for one flow
+
+Both engines hold a lane's newer lookup back only behind an older lookup with the same bucket_1 and fp (rules 33, 36 and 37, runs/newer-lookup-own-flow.md), while the message model still held back every newer lookup of the lane. The model now gives each key a pair, and the three rules compare the pairs of the older and the newer frame. Key 1 has a pair of its own in the flows and passing runs and shares key 0's pair in the collide run, as a false positive of the filter would. The pending table is searched by the pair, as the new-flow unit does. A lane may hold three descriptors with two verdict places, so that in the passing run a frame of key 1 passes while two frames of key 0 are undecided and port 1 deletes flow 0 or the lane's own SYN inserts it between their decisions.
+
+None of the new runs found an error. The narrowed rules hold in the model as far as its configurations reach, and no counterexample needs a new directed case.
+
+Plant 20 (the verdict places compare the pair of each descriptor's previous frame) stopped with "forward verdict passes an older frame of its flow". Port 0 sent a frame of key 1 that hit and left descriptor 0, a second frame of key 1 into descriptor 1 that went round, and a third frame of key 1 into descriptor 0. Descriptor 0 still had key 1's pair and descriptor 1 its initial pair, so the third frame's hit was delivered while the second frame of the same flow had no verdict. The RTL plant place-flow-late of make pipe-front-plant makes the same kind of fault, with the pair of a place written too late.
+
+Plant 21 (the RST compared with the pair of its descriptor's previous frame) stopped with "newer frame hits a flow that an older frame of its lane deletes". Port 0 opened flow 0 with a SYN, sent a frame of key 1 through descriptor 0, and then an RST of flow 0 into descriptor 0, which went round, with a SYN of flow 0 behind it. The RST's stale pair was key 1's, so the SYN was not sent round and hit. The RST then hit, held the slot and deleted the flow at its good end.
+
+Plant 22 applies the three rules to every newer lookup of the lane, as before the limit, and finds no error in the passing run. It only holds lookups and verdicts back for longer, and the model has no time, so the latency that the limit removes is seen by the engine cases rst-blocks-lane and miss-holds-hit alone. Dropping the pair compare, so that every newer lookup counts as another flow, is the fault of plants 16 and 17.
 
 ## Final run
 
 | Run | Expected | Result | States | Rules fired | Seconds |
 |---|---|---|---|---|---|
-| messages-lanes | no error | no error | 1,379,406 | 4,706,539 | 68 |
-| messages-maintenance | no error | no error | 3,665,164 | 16,155,686 | 191 |
-| messages-takeover | no error | no error | 252,336 | 995,344 | 11 |
-| messages-keys | no error | no error | 1,522,820 | 5,562,808 | 79 |
-| messages-order | no error | no error | 3,076,748 | 10,946,199 | 147 |
-| messages-plant1 | lookup misses a live flow | as expected | 13,536 | 37,827 | 0 |
-| messages-plant2 | deleted flow present in the table | as expected | 5,588 | 15,191 | 0 |
-| messages-plant3 | hold without a live request | as expected | 61,521 | 167,994 | 1 |
-| messages-plant4 | waiting state change lost its record | as expected | 4,152 | 11,100 | 1 |
-| messages-plant5 | end status lost | as expected | 205 | 319 | 0 |
-| messages-plant6 | pending entry for a present flow | as expected | 4,202 | 11,344 | 0 |
-| messages-plant7 | forward verdict passes an older frame of its flow | as expected | 9,782 | 27,954 | 0 |
-| messages-plant8 | lookup waits for a frame of another port | as expected | 25,684 | 71,626 | 0 |
-| messages-plant9 | attachment outlives its lane epoch | as expected | 109 | 193 | 0 |
-| messages-plant10 | insert granted for an entry that did not request it | as expected | 10,366 | 27,792 | 1 |
-| messages-plant11 | pending entry for a present flow | as expected | 18,830 | 54,740 | 0 |
-| messages-plant12 | handover finds no releasing entry | as expected | 8,013 | 22,432 | 1 |
-| messages-plant13 | forward verdict passes an older frame of its flow | as expected | 19,676 | 54,101 | 0 |
-| messages-plant14 | forward verdict passes an older frame of its flow | as expected | 33,417 | 99,202 | 1 |
-| messages-plant15 | newer frame hits a flow that an older frame of its lane deletes | as expected | 84,962 | 242,686 | 2 |
-| messages-plant16 | forward verdict passes an older frame of its flow | as expected | 23,098 | 66,073 | 0 |
-| messages-plant17 | newer frame hits a flow that an older frame of its lane deletes | as expected | 61,778 | 180,036 | 1 |
-| messages-plant18 | forward verdict passes an older frame of its flow | as expected | 183,631 | 504,170 | 3 |
-| messages-plant19 | deadlock | as expected | 114,984 | 321,559 | 2 |
-| pipeline-lookups | no error | no error | 677,820 | 2,457,767 | 71 |
-| pipeline-stalls | no error | no error | 336,207 | 1,152,558 | 34 |
-| pipeline-order | no error | no error | 212,605 | 762,070 | 24 |
-| pipeline-moves | no error | no error | 2,069,889 | 7,413,388 | 205 |
-| pipeline-aging | no error | no error | 483,937 | 1,797,172 | 49 |
-| pipeline-plant1 | lookup misses a live flow | as expected | 2,235 | 4,384 | 0 |
-| pipeline-plant2 | no error (equivalent plant) | no error | 2,068,833 | 7,411,252 | 204 |
-| pipeline-plant3 | lookup misses a live flow | as expected | 893 | 1,478 | 0 |
-| pipeline-plant4 | sram read passes a queued write of its slot | as expected | 2,862 | 5,676 | 0 |
-| pipeline-plant5 | lookup misses a live flow | as expected | 3,352 | 6,368 | 0 |
-| pipeline-plant6 | lookup misses a live flow | as expected | 2,944 | 5,636 | 0 |
-| pipeline-plant7 | forward verdict passes an older frame of its flow | as expected | 1,740 | 3,306 | 1 |
-| pipeline-plant8 | two pending entries with one bucket and fingerprint | as expected | 273 | 424 | 0 |
-| pipeline-plant9 | end status lost | as expected | 287 | 430 | 1 |
-| pipeline-plant10 | compare job names an entry that has left | as expected | 2,013 | 3,452 | 0 |
-| pipeline-plant11 | record differs from the reference | as expected | 1,911 | 4,016 | 0 |
-| pipeline-plant12 | two pending entries with one bucket and fingerprint | as expected | 561 | 876 | 1 |
-| pipeline-plant13 | record differs from the reference | as expected | 1,466 | 2,938 | 0 |
+| messages-lanes | no error | no error | 1,311,585 | 4,468,447 | 77 |
+| messages-maintenance | no error | no error | 3,455,883 | 15,002,421 | 170 |
+| messages-takeover | no error | no error | 238,605 | 932,350 | 10 |
+| messages-keys | no error | no error | 1,439,332 | 5,202,228 | 70 |
+| messages-order | no error | no error | 1,099,987 | 4,140,396 | 72 |
+| messages-flows | no error | no error | 1,528,977 | 5,898,321 | 111 |
+| messages-passing | no error | no error | 1,565,903 | 7,370,917 | 161 |
+| messages-collide | no error | no error | 1,608,271 | 6,248,609 | 113 |
+| messages-plant1 | lookup misses a live flow | as expected | 9,452 | 26,898 | 0 |
+| messages-plant2 | deleted flow present in the table | as expected | 8,080 | 21,737 | 0 |
+| messages-plant3 | hold without a live request | as expected | 10,312 | 29,555 | 1 |
+| messages-plant4 | waiting state change lost its record | as expected | 17,283 | 49,043 | 0 |
+| messages-plant5 | end status lost | as expected | 244 | 385 | 0 |
+| messages-plant6 | pending entry for a present flow | as expected | 7,770 | 22,855 | 0 |
+| messages-plant7 | forward verdict passes an older frame of its flow | as expected | 5,696 | 16,739 | 0 |
+| messages-plant8 | lookup waits for a frame of another port | as expected | 27,450 | 80,741 | 1 |
+| messages-plant9 | attachment outlives its lane epoch | as expected | 59 | 83 | 0 |
+| messages-plant10 | insert granted for an entry that did not request it | as expected | 2,367 | 6,505 | 0 |
+| messages-plant11 | pending entry for a present flow | as expected | 8,123 | 22,902 | 0 |
+| messages-plant12 | handover finds no releasing entry | as expected | 17,570 | 52,446 | 0 |
+| messages-plant13 | forward verdict passes an older frame of its flow | as expected | 34,354 | 98,823 | 0 |
+| messages-plant14 | forward verdict passes an older frame of its flow | as expected | 7,117 | 19,861 | 0 |
+| messages-plant15 | newer frame hits a flow that an older frame of its lane deletes | as expected | 25,124 | 76,216 | 1 |
+| messages-plant16 | forward verdict passes an older frame of its flow | as expected | 15,100 | 46,871 | 1 |
+| messages-plant17 | newer frame hits a flow that an older frame of its lane deletes | as expected | 28,065 | 87,530 | 0 |
+| messages-plant18 | forward verdict passes an older frame of its flow | as expected | 76,897 | 226,629 | 1 |
+| messages-plant19 | deadlock | as expected | 52,836 | 152,715 | 2 |
+| messages-plant20 | forward verdict passes an older frame of its flow | as expected | 5,048 | 13,531 | 0 |
+| messages-plant21 | newer frame hits a flow that an older frame of its lane deletes | as expected | 269,662 | 841,387 | 8 |
+| messages-plant22 | no error (equivalent plant) | no error | 1,665,584 | 7,946,563 | 178 |
+| pipeline-lookups | no error | no error | 677,820 | 2,457,767 | 76 |
+| pipeline-stalls | no error | no error | 336,207 | 1,152,558 | 38 |
+| pipeline-order | no error | no error | 212,605 | 762,070 | 25 |
+| pipeline-moves | no error | no error | 2,069,889 | 7,413,388 | 201 |
+| pipeline-aging | no error | no error | 483,937 | 1,797,172 | 43 |
+| pipeline-plant1 | lookup misses a live flow | as expected | 2,874 | 5,981 | 0 |
+| pipeline-plant2 | no error (equivalent plant) | no error | 2,068,833 | 7,411,252 | 194 |
+| pipeline-plant3 | lookup misses a live flow | as expected | 845 | 1,403 | 0 |
+| pipeline-plant4 | sram read passes a queued write of its slot | as expected | 2,553 | 4,852 | 0 |
+| pipeline-plant5 | lookup misses a live flow | as expected | 3,373 | 6,369 | 0 |
+| pipeline-plant6 | lookup misses a live flow | as expected | 813 | 1,329 | 0 |
+| pipeline-plant7 | forward verdict passes an older frame of its flow | as expected | 902 | 1,700 | 0 |
+| pipeline-plant8 | two pending entries with one bucket and fingerprint | as expected | 276 | 419 | 0 |
+| pipeline-plant9 | end status lost | as expected | 305 | 436 | 0 |
+| pipeline-plant10 | compare job names an entry that has left | as expected | 2,176 | 4,090 | 0 |
+| pipeline-plant11 | record differs from the reference | as expected | 1,885 | 3,883 | 0 |
+| pipeline-plant12 | two pending entries with one bucket and fingerprint | as expected | 570 | 863 | 0 |
+| pipeline-plant13 | record differs from the reference | as expected | 1,715 | 3,553 | 0 |
 
-All 42 runs were as expected. The whole target took 1,469 s (24 min 29 s) including compilation, with 1,099 s in the verifiers. The longest runs were pipeline-moves (205 s), pipeline-plant2 (204 s) and messages-maintenance (191 s). The moves configuration has the least margin, 95 s under the limit on a machine at a load average of about 20. An earlier run of the same models without plant 13 (commit fd82649) gave the same states and 201 s for pipeline-moves.
+All 48 runs were as expected. The whole target took 2,038 s (33 min 58 s) including compilation, with 1,554 s in the verifiers. The longest runs were pipeline-moves (201 s), pipeline-plant2 (194 s), messages-plant22 (178 s) and messages-maintenance (170 s). A run of the whole target at commit cf06c47, before the descriptor arrays were sized by DEPTH0, gave the same states in every correct run and was also as expected, but messages-maintenance took 268 s of its 300.
 
 ```
-messages-order:        3076748 states, 10946199 rules fired in 147s.
-pipeline-moves:        2069889 states, 7413388 rules fired in 205s.
-pipeline-plant2:       2068833 states, 7411252 rules fired in 204s.
-murphi: all 42 runs as expected, logs in build/murphi
+messages-flows:    1528977 states, 5898321 rules fired in 111s.
+messages-passing:  1565903 states, 7370917 rules fired in 161s.
+messages-collide:  1608271 states, 6248609 rules fired in 113s.
+murphi: messages-plant20 gives the expected counterexample (forward verdict passes an older frame of its flow)
+murphi: messages-plant21 gives the expected counterexample (newer frame hits a flow that an older frame of its lane deletes)
+murphi: messages-plant22 passes
+murphi: all 48 runs as expected, logs in build/murphi
 ```
 
 The states explored before a counterexample, and the detail of the trace, vary from run to run because the verifier's threads race.
 
-## Runs that decided something
+## Cutting the new runs down
+
+The first form of the flows run had a third key that shared key 0's pair, three slots, and every key free to miss, be inserted and be deleted. It ran past 300 s at 9.65 million states with 1.2 million still queued, and so did the two-key form in which key 1 could miss. Key 1 is now an established flow of port 0 for the whole run, which is the case the limit was made for, an established frame of another flow passing a frame of a flow that changes. The false positive became the collide run, which gives key 1 the pair of key 0.
+
+A lane's good flag is read only in the step that handles its end status, a frame's stray mark only while its lookup is undecided, and its hit mark only while an older frame of the lane is there. The model now clears them at those points. No rule changed, and the order run went from 3.08 to 1.10 million states. The three-descriptor rewrite left the state counts of the order and flows runs as they were, and sizing the descriptor arrays by DEPTH0 took messages-maintenance back from 268 s to 190 s at the same states.
+
+Three descriptors multiplied the states again. The passing run fits only with the third frame's keys restricted and no SYN from port 1, and the collide run only with key 1 present.
+
+| Run | Before | After |
+|---|---|---|
+| order | 3,076,748 states, 147 s (a8f91c4) | 1,099,987 states (flags cleared) |
+| lanes, maintenance, takeover, keys | 1.38, 3.67, 0.25 and 1.52 M states (a8f91c4) | 1.31, 3.46, 0.24 and 1.44 M states |
+| flows, key 1 free to miss | past 300 s at 9.65 M states | |
+| flows, key 1 present, flags kept | 4,060,250 states, 237 s | 1,528,977 states (flags cleared) |
+| passing, any three frames, lists of four | past 300 s at 6.06 M states | |
+| passing, at most two frames of key 0 and one of key 1 | past 300 s at 5.25 M states | |
+| passing, keys 0, 1, 0 only, no strays of key 1 | all 4.63 M states searched in 234 s, liveness pass unfinished at 300 s | |
+| passing, as above without port 1's SYN | 625,673 states, 62 s | |
+| passing, four orders, strays of both keys, no SYN from port 1 | | 1,565,903 states (as run) |
+| collide, key 1 free to miss | past 300 s at 8.45 M states | |
+| collide, key 1 free to miss, no SYN from port 1 | all 4.43 M states searched in 218 s, liveness pass unfinished at 300 s | 1,608,271 states with key 1 present (as run) |
+
+The development figures are from single runs on the shared machine at uncommitted states of the model. The two runs whose search finished found no error before they were stopped in the liveness pass, which does not count as a pass.
+
+## Not checked
+
+Rules 33 to 37 are checked only in runs without epochs, moves, aging or the takeover, because the pipeline model has one undecided lookup per lane. In the flows, passing and collide runs the second flow is never missed, inserted or deleted, so a narrowed rule between two flows that both change is not checked, and no message run reaches PENDING_COLLIDE (the pipeline model checks rule 41). The passing run holds three frames only in four key orders and sends no SYN from port 1. The model has no time, so the latency for which the rules were narrowed is shown only by the engine cases rst-blocks-lane and miss-holds-hit, which were not rerun here (no RTL changed). Plants 20 and 21 have no directed engine case of their own. The bit-exact model still has no rule 37.
+
+The pipeline model is unchanged. The rule that a compare job written by the M2 of its R2 cycle is answered from permit and opener alone is not modelled, because the pipeline model has no holds. The release tail rule cannot fail in the pipeline model, whose only release is a visibility event. The pick parity and the compare queue order are not modelled. Time, the FIN states, the caps, insert failure, chains of moves, the epoch wrap, the filter clear and the export FIFO stay outside both models, and the pipeline model still has no holds, bad end statuses, deny records or epochs.
+
+## Earlier runs
+
+The runs at commit a8f91c4 brought both models to the design of the pipelined engine before its RTL was written. That final run had 42 runs, all as expected, in 1,469 s, the longest pipeline-moves at 205 s.
+
+### Runs that decided something
 
 The models were brought to the design of the pipelined engine (the flow engine document, section Pipelined engine), which differed from them in five places. Four faults of that design came out, each now a rule of the protocol models document with its planted variant and a directed case:
 
@@ -73,7 +128,7 @@ The design's own rules each got a planted variant that the models catch: the new
 
 Two plants of the first pipeline model changed. Plant 2 (source cleared before the destination is set) finds no error now, because every reader merges both port B writes of M3. It runs as a correct configuration so that the target fails if that changes. Plant 6 used to issue port B writes in M2 cycles, which the design no longer does, and now removes the M1 merge. Plants 1, 3 and 5 now stop on "lookup misses a live flow", which is the shorter trace in the new timing, and plant 8 on the renamed property of the (i1, fp) search.
 
-## Cutting the models down
+### Cutting the models down
 
 With two undecided lookups allowed in every message run, the lanes run grew from 1.38 million states and 64 s to 4.32 million states and 208 s, and with false positives on both ports the order configuration reached 5.80 million states and 266 s. Overlapping frames and false positives now run only in the order run, which has no epoch change, and only port 0's lookups go round without a cause. The lanes run is back at its old size.
 
@@ -87,7 +142,7 @@ In the pipeline model, the lookups run with new-flow stalls took 462 s at 1.85 m
 
 Times in this table are from single runs during development at the model's draft commits, on the shared machine.
 
-## Checks of the properties
+### Checks of the properties
 
 Besides the planted variants, these mutated copies of the pipeline model at commit fd82649 (in /tmp, not kept) were run once each:
 
@@ -105,10 +160,6 @@ The second and third rows are why the release tail and the second-write merge ha
 
 The earlier unchecked properties ("lookup updates a stale record" alone, a state write for a frame that ended bad, "no free pending entry", "visibility event for an entry that is not inserted", "release finds its in-flight entry gone", "released frame is not attached", "attachment list longer than the model allows") are still not seen to fail.
 
-## Not checked
-
-The pipeline model has one undecided lookup per lane, so rules 33 to 37 are checked in the message model only, and there without epochs, maintenance or the takeover. The rule that a compare job written by the M2 of its R2 cycle is answered from permit and opener alone is not modelled, because the pipeline model has no holds. The release tail rule cannot fail in the pipeline model, whose only release is a visibility event. The pick parity and the compare queue order are not modelled. Time, the FIN states, the caps, insert failure, chains of moves, the epoch wrap, the filter clear and the export FIFO stay outside both models, and the pipeline model still has no holds, bad end statuses, deny records or epochs. No RTL of the split engine exists yet, so the rules were checked only in the models.
-
-## Earlier runs
+### First split-engine models
 
 The first split-engine models (commit 27eb797) ran 30 configurations, the longest 145 s. Their record found a lane's next lookup granted ahead of its own end status (now rule 29), plants 6 and 8 silent until the new-flow unit could stall, the deny record met from the other side (rule 24 and case 20), and the handover behind the end of the walk (rules 22 and plants 12 and 13). Their first versions were cut from 26.8 million states (messages, stopped at 600 s) and 4.0 and 4.9 million states (pipeline, stopped at 400 s) to the runs above.

@@ -710,8 +710,10 @@ lane-event-order   a FIN answered ahead of its lane's older ACK, which goes roun
                    offsets (passes since commit 64c18c6)
 partner-order      the same with the RST from the opener's lane, judged by which lookup passed the
                    match stage first (a listed known miss)
-place-order        a lane's verdicts come in arrival order, a newer lookup of a lone flow behind an
-                   older one on three false positives (a listed known miss)
+place-order        a newer lookup of a lone flow is delivered ahead of the lane's older lookup on
+                   three false positives, because their pairs differ
+collide-lane       a new flow sharing its pair with three live flows holds both of its lane's
+                   places through classification (a listed known miss)
 assertions         no SRAM read behind a queued write of its slot, no hold of an old epoch,
                    no slot twice in the in-flight table, at most one SRAM write queued a cycle
 =================  ==============================================================================
@@ -1116,9 +1118,16 @@ odd cycles and by context_read_entry in even ones. A maintenance operation
 carries its buckets, fingerprint and key in the op, and its kind is
 pipe_op_kind_t PO_INSERT plus maintenance_kind_t.
 
-The pick (F0) is 7 LUT levels deep, into winner_end, and the select (F1) 5.
-The worst path of the unit alone is 7 levels, from the g+5 stage into the port
-A read address. The unit testbench (make pipe-front-test, tb/unit/pipe_front)
+The port A select terms op_read_1, op_read_2 and hashed_5 are decoded from
+carry_op[2] and registered a cycle ahead, so the address of the 48 filter
+blocks comes from registers through the select alone, and the search and sweep
+grants through two levels. The round robin, the epoch pick and the next mask
+are formed from prefix ORs, in which each source looks at the sources below it
+directly, and the mask is enabled by a registered copy of the grant
+(winner_any). The pick (F0) is 7 LUT levels deep, into winner_end, and the
+select (F1) 5. The port A address is 5 levels deep, from op_read_1 through
+the sweep grant and the select (logic_levels.py on the unit alone, commit
+1319191). The unit testbench (make pipe-front-test, tb/unit/pipe_front)
 checks the grant rule with both heads, the round robin against a model of the
 mask, the F1 takes, the hash, the context RAMs, port A with the path search
 and age sweep, and the op and both images at M1 against a model of the
@@ -1349,6 +1358,7 @@ target             4     candidate of a waiting state change, and valid         
 answered           1     the verdict has been sent                                     FF
 place              1     the lane's verdict place that the lookup holds                FF
 hash               40    bucket_1 and bucket_2, compared with every port B write, fp   FF
+job                8     candidate and entry of the last read or compare job           DPR
 fields             26    lane, tag, epoch, side, flags, ICMP type, place (front)       1 EBR
 key                118   the lookup's key (front)                                      4 EBR
 =================  ====  ============================================================  ==========
@@ -1396,7 +1406,23 @@ context are registered at the end of M2 and applied at the end of the odd
 cycle after. RW writes in that same cycle, and its write of a hold or a
 context stage wins, because in the design it comes later. The readers in
 that cycle take the late values as listed under `Forwarding`_. No operation
-of the same context can be in M1 in that cycle.
+of the same context can be in M1 in that cycle. The holds that M2 releases
+are registered as one bit per entry (late_hold_clear), so that the held flag
+that M1 searches is one LUT from flip-flops. An RST lookup that M2 sends to
+a read or a compare job likewise takes rst_open in the odd cycle after, from
+registered copies of its lane, place, tag, context, bucket_1 and fp. The M1
+of that cycle cannot tell the difference, because the new flag is not yet
+decided, and the RST's own end status is not granted before its lookup is
+decided, which an assertion checks.
+
+M1's bucket compares (the in-flight search and the pending entry) and the
+contexts' port B compares are built from kept two-bit
+compares and two kept halves, and the end status search compares the
+holder's lane, tag and epoch in kept pairs, with its match per entry kept.
+Synthesis maps the unit for its deepest path and lets the shorter ones grow
+to it, and without these nets it had built each compare as a chain of five
+or six LUTs. m2_wrote is formed from three kept parts, so that hold_found
+enters at its last LUT.
 
 Port B is driven from one register, which holds the first write in M3 and
 the second in the cycle after. context_free and context_next are registered
@@ -1455,8 +1481,8 @@ The RTL settles these points, which the design leaves open:
   older than the RST when RW decided it is spared (rst_behind), because the
   RST's delete waits for that lookup. An epoch operation clears the flag of
   its lane, and update passes never go round by it. M1 compares the
-  lookup's bucket_1 and fp with the pair kept at the RST's capture, selected
-  by the lookup's lane.
+  lookup's bucket_1 and fp with the pair kept at the RST's capture, which
+  is held in distributed RAM (rst_flow_id) and read at the lookup's lane.
 - The buckets and fp of each context are kept twice, in flip-flops for the
   port B compares and in distributed RAM for the replay head.
 - The match loop takes bucket_1, bucket_2 and fp of a maintenance operation
@@ -1470,10 +1496,12 @@ the room outputs, and fails on any mismatch or RTL assertion. make
 pipe-match-plant plants 18 faults in copies of the RTL, and each must make
 a named check fail. It plants two more in copies of the testbench (a key
 changed before its copy, a maintenance operation right after a move), and
-the RTL's assertions must report each. All 20 are caught on commit baf5e96.
+the RTL's assertions must report each. All 20 are caught on commit 110b210,
+the merge of fbe46c0 with main.
 
-Alone, the match loop misses the 100 MHz that every unit must reach out of
-context. The figures are from make ooc-match_loop (synth_ecp5 -nowidelut,
+Alone, the match loop reaches the 100 MHz that every unit must reach out of
+context, and misses the 105 MHz set for it on seed 1 (see `Size of the match
+loop`_). The figures are from make ooc-match_loop (synth_ecp5 -nowidelut,
 nextpnr-ecp5 --out-of-context --placer static at 100 MHz) on each commit
 that changed the RTL's timing. The levels are those of nextpnr's worst path
 on each seed, and FF leaves out the port registers of the wrapper.
@@ -1653,6 +1681,49 @@ ns of routing, and do not pass through the mark. On seeds 3 and 4 the unit
 reaches 95.72 and 95.82 MHz, against 94.95 and 95.34 MHz for d120001, so the
 change lies within the spread between seeds. scripts/logic_levels.py finds 9
 levels at most on both commits.
+
+The unit must reach 105 MHz alone, because it loses more inside the whole
+engine. On baf5e96, 304 endpoints of seed 1 are over 9.52 ns. About 250 of
+them are the enables of rst_context, rst_tag, rst_fp, rst_bucket and
+rst_place, which the capture of a new RST drove straight from take_read and
+take_job. The others are M1's results (m2_own_hold, m2_hold_flight, m2_busy,
+m2_flight, m2_first), reached through bucket and frame compares that
+synthesis had built as chains of five or six LUTs. The steps below took them
+off in turn. The figures are from the synthesis and nextpnr runs of make
+ooc-match_loop on each commit, with nextpnr's --detailed-timing-report added
+to list the arrival at every endpoint. make ooc-match_loop itself gives the
+same figures for fbe46c0 on its merge with main (110b210):
+
+=======  ======  ======  ======  =====  =======  ===  ============  ======  ================================================
+Commit   Seed 1  Seed 2  LUT4    FF     DPR16X4  EBR  TRELLIS_COMB  Levels  Change
+=======  ======  ======  ======  =====  =======  ===  ============  ======  ================================================
+baf5e96  92.53   93.66   11,262  5,276  128      4    12,746        9       starting point
+405b533  100.42  94.80   11,238  5,277  128      4    12,722        9       RST capture one cycle late
+5aeafb8  100.41  100.95  10,334  5,276  128      4    11,818        9       compares in kept parts, late hold clear by entry
+fbe46c0  103.69  106.78  9,893   4,812  139      4    11,443        8       job fields and RST flow in distributed RAM
+=======  ======  ======  ======  =====  =======  ===  ============  ======  ================================================
+
+Seeds are in MHz, and Levels is the deepest path of scripts/logic_levels.py.
+On fbe46c0 one endpoint of seed 1 misses 105 MHz: m2_lookup_dropped at 9.64
+ns, from match_op through the 8:1 read of lane_epoch, 6 levels with 1.7 ns
+of logic and 7.9 ns of routing. Seed 2 has no endpoint over 9.52 ns. The
+LUT4 shares of lut_groups.py fall most in the M1 search (2,504 to 1,834),
+the context port B compares (2,050 to 1,727) and M2's late registers (2,003
+to 1,618), and the flip-flops by 464, chiefly from the 256 of the job fields
+and the 208 of the RST flows.
+
+Three further versions were built on fbe46c0 and not kept, because each
+placed differently and moved the worst endpoint rather than removing it:
+
+- The dead mark and the exclusions read through a kept decode of the
+  context number, and m2_wrote's wait read through a kept decode of
+  context_status_entry: 96.22 and 92.27 MHz, 9,920 LUT4.
+- The old epoch and the dead mark registered apart and joined in M2: 104.65
+  and 106.11 MHz, 9,848 LUT4, with m2_hold_flight at 9.56 ns on seed 1 and
+  9 levels into context_lowest, lane_older and m2_first.
+- That, with the write merge and image compares in kept pairs and the hold
+  encodes from kept quads: 98.80 and 103.75 MHz, 9,833 LUT4, with an M2 path
+  from m2_end into port_b_valid at 10.12 ns on seed 1.
 
 Record path
 -----------
@@ -1956,10 +2027,11 @@ through three stages.
 =====  ============================================================================================
 Stage  Work
 =====  ============================================================================================
-N1     pending search by (i1, fp) over 64 entries in FF, attachment search by frame over 64 entries
-       in FF, release table search by (pending, generation), all registered
+N1     pending search by (i1, fp) over 64 entries in FF, attachment number read by frame from EBR,
+       release table search by (pending, generation), all registered
 N2     bypass of the entry created in the last cycle, create decision (no match, miss rules 1 and
        3, share and room), pending key read from EBR at the matching entry
+       attachment check of an end status (frame, valid, not ended)
 N3     key compare, attach or collide, list append, frame counts, classifier request, end status
 =====  ============================================================================================
 
@@ -1973,18 +2045,24 @@ replace and ready. The generation and the classifier's answer (rule and
 permit) are only read at one index, so they are kept in distributed RAM, with
 one copy for each address they are read at. Key, both buckets, fingerprint,
 port, side and the replace flag are in block RAM (5 EBR). The attachments
-keep their frame (lane, tag, epoch, valid) in flip-flops and their entry,
-generation, end flags and successor in distributed RAM, and each entry's list
-head and tail are in distributed RAM.
+are not searched. Every miss in N3 writes the number of the next free
+attachment into a frame lookup RAM at its lane and tag (1 EBR, 1,024 × 6),
+and an end status reads its number there. Each attachment keeps the frame it
+was taken for, its entry, generation and successor in distributed RAM, and
+its valid, ended and good flags in flip-flops. Each entry's list head and
+tail are in distributed RAM.
 
-The generation RAM is the only RAM of the unit that is read before it is
-written, because a creation stores the old generation plus one. It starts at
-zero from configuration. An initial block sets it, and Yosys carries the zeros
-into the INITVAL of its TRELLIS_DPR16X4 cells, which the device loads with
-the bitstream. The global reset does not clear it. Any known value serves,
-since a generation only has to differ from the copies taken before the entry
-was reused. The other RAMs of the unit are read for an entry only after its
-creation, classification or attachment has written them.
+The generation RAM and the frame lookup are read before they are written,
+because a creation stores the old generation plus one and an end status may
+carry a frame that never missed. Both start at zero from configuration, and
+so does the attachments' frame RAM. Initial blocks set them, and Yosys carries
+the zeros into the INITVAL of the TRELLIS_DPR16X4 and DP16KD cells, which the
+device loads with the bitstream. The global reset does not clear them. Any
+known value serves, since a generation only has to differ from the copies
+taken before the entry was reused, and a looked-up number only counts when
+its attachment is valid and holds the frame. The other RAMs of the unit are
+read for an entry only after its creation, classification or attachment has
+written them.
 
 The share check in N2 uses two registered flags per port, at its share and
 one below it, and adds the entry created by the previous N2, which the flags
@@ -2067,11 +2145,15 @@ timing or for a case the text leaves open.
   entry released at its end, and encodes the match for the key read from
   the field RAM. The field RAM (key, both buckets, fingerprint, port, side,
   replace, 5 EBR) has one read port, which the offer uses in cycles without
-  a miss in N1.
-- The attachments' frames are compared with an event in the cycle it is
-  pushed as well. The next free attachment, whose frame N3 writes in that
-  cycle, is compared with the frame of N3 instead, so N1 finds an
-  attachment taken by the N3 just ahead.
+  a miss in N1. It has no collision logic, because a read that meets a
+  write of its address is never used: an offer read in the cycle its entry
+  is created is dropped, and a miss on the entry created in N2 takes the
+  bypass.
+- The frame lookup is read with an event in the cycle it is pushed. A miss
+  in N3 of that cycle writes the same word too late for the read, so its
+  number is forwarded when lane and tag agree, and N1 finds an attachment
+  taken by the N3 just ahead. N2 reads the attachment's frame and flags at
+  that number, so the ends and marks of N1's cycle are in its ended flag.
 - Entry and attachment numbers that were never used are handed out by a
   counter, and freed ones come back through queues. The next free entry
   and the next free attachment wait in registers with their one-hot, so an
@@ -2120,7 +2202,9 @@ timing or for a case the text leaves open.
   entry is picked again three cycles later instead of after a round of the
   groups. A pick held back by a miss in N1 alone waits for the next round,
   which keeps that compare off the scan group.
-- Failed inserts and entries at the cap wait in a register each.
+- Failed inserts and entries at the cap wait in a register each. A failed
+  insert leaves its register when its release is made, a cycle after the
+  choice, which keeps the release choice off the register's enable.
 - Ready entries join a ready queue of 64 entry numbers in distributed RAM,
   whose head waits in a register. The lowest ready entry without a place is
   found in two registered steps, the lowest flag of each group of eight and
@@ -2133,10 +2217,12 @@ timing or for a case the text leaves open.
   the head. The head's fields are loaded from the field RAM. The loaded
   entry is checked
   against its ready flag and copied into the offer register, which drives
-  offer. offer_valid adds the release of its own cycle, a waiting entry at
-  the cap, running, the takeover and the UNEST_CAP flag of the entry's
-  port. An entry is therefore offered at the earliest seven cycles after it
-  becomes ready, and never after its release has been made.
+  offer. Whether the held offer stays open (not taken, no entry waiting at
+  the cap) is registered with it as offer_ready, and offer_valid adds the
+  release of its own cycle, running, the takeover and the UNEST_CAP flag of
+  the entry's port, read through a registered one-hot of the port. An entry
+  is therefore offered at the earliest seven cycles after it becomes ready,
+  and never after its release has been made.
 - An entry whose port is at its cap is released with V_DROP_CAP in a cycle
   with offer_take while it is the offered entry. Maintenance must therefore
   assert offer_take whenever its register has been empty for two cycles,
@@ -2148,19 +2234,29 @@ timing or for a case the text leaves open.
   frame never starts an insert.
 - An end status whose attachment is freed by the walk while the status is
   in N1 or N2 is dropped, as its frame has been answered. The free of N1 is
-  registered and compared in N2. The attachment found in N1 has not ended,
-  so N3 takes its ended flag from the end statuses and marks of N1 and N2
-  alone.
+  registered and compared in N2. The attachment found in N2 has not ended,
+  and N3 adds the end statuses and marks of N2's cycle, compared there with
+  registered copies. The walk frees only attachments that it has read in
+  use, so a free returns its number without reading the valid flag (an
+  assertion checks it).
 - The entry name of a new attachment is written into the name RAMs in the
   cycle after its N3. An end status or a mark reads it two cycles after
   that N3 at the earliest.
-- The lowest free handover node waits in a register, found from the nodes
-  in use after the take and the free of each cycle. A node freed by the
-  walk is therefore offered in the next cycle, long before the lookup whose
-  verdict place it frees can be handed over again.
+- The lowest free handover node waits in a register. It is searched twice
+  from the registered flags, with and without the node that N3 takes, in
+  groups of four and then the lowest group, and the take selects at the
+  end. A node freed by the walk is offered two cycles later, long before
+  the lookup whose verdict place it frees can be handed over again.
 - A handover after the tail of a released list writes the successor of that
   tail only while the walk has not freed it. The walk takes a later node
   from handover_append.
+- The tail that N3 appends to is read in N2 and registered, at the matched
+  entry or the handover's window entry, with the tail written in N2's cycle
+  forwarded, so the successor RAM's write address comes from a register. A
+  created entry appends nothing, so its tail is not read.
+- idle is low while the deny and abandon scan has found an entry, outside a
+  takeover, rather than while a release of it is being checked. It idles the
+  same during the takeover, which is the only use of it.
 - The permit of an EV_VISIBLE is read from its RAM in N2, and that of a
   failed insert when the failure arrives, and both are kept up to date with
   the classifier's writes, so that no RAM read lies on the release choice.
@@ -2194,9 +2290,10 @@ be taken ahead of one that became ready earlier only by the join delay of
 four cycles plus three for each ready flag that rose from 192 cycles before
 the older entry's rise. A directed case sends a late end status of a released frame to N1 in the
 cycle the walk frees its attachment, with a miss that needs an attachment
-right behind it. It fails on any mismatch and on any of its 40 table rows
-not met. make pipe-newflow-plant plants thirteen faults in copies of the unit
-and fails unless the testbench catches each. One of them, the end status
+right behind it, and another pushes a good end status in the cycle its miss
+is in N3. It fails on any mismatch and on any of its 41 table rows not met.
+make pipe-newflow-plant plants fifteen faults in copies of the unit and
+fails unless the testbench catches each. One of them, the end status
 kept when its attachment is freed in N1, is listed as equivalent, because a
 freed attachment is taken again three cycles after its free at the
 earliest, when that end status has passed N3.
@@ -2417,6 +2514,86 @@ ns routing) and that of seed 2 from pick_group into the failed insert's
 register, as on 19071b9. The abandon check into the failed and cap
 candidates is the path to shorten next.
 
+Frame lookup and 105 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit must reach 105 MHz alone, so that every path of the engine that
+starts or ends in it can. On main at ecf2cf1 (the unit of 0c8aed0 with the
+generation RAM's initial zeros) make ooc-new_flow_unit UNIT_FREQ=105 gave
+102.59 and 95.85 MHz. The worst path of seed 1 ran from early_match through
+the abandon check into the enable of the failed insert's register, and that
+of seed 2 from the key parts through the append into the successor RAM's
+write enable. scripts/logic_levels.py found 9 levels at 30 endpoints.
+
+scripts/attribute_cells.py put 1,947 LUT4 on early_match and 820 on
+attach_early, the push-cycle compares of the two searches, with 768
+flip-flops of attachment frames behind the second. An end status needs
+the attachment of one frame, which the design reads at one index, so the
+attachment search was replaced by the frame lookup described above. The
+pending search stays, because its (i1, fp) is the one field the design
+keeps searched. These changes were made, in this order:
+
+=======  ===============================================================================
+Commit   Change
+=======  ===============================================================================
+4b1a481  field RAM without collision logic (no_rw_check), the attachment free without the
+         valid flag's 64-way read, the ends and marks of N1's cycle compared in N2, the
+         failed insert's register cleared by its release instead of its grant
+d649ee5  free node search from registered flags in groups of four, offer_ready and the
+         registered port one-hot of offer_valid
+3a6e986  frame lookup in block RAM in place of the attachment search
+5cdbe56  merge of main at a45da90, with the reset of the ready queue's head (59f3a5a)
+fe1eaac  N3's list tail read in N2, idle from the scan's registered find
+=======  ===============================================================================
+
+make ooc-new_flow_unit UNIT_FREQ=105, seeds 1 and 2 (FF without the
+wrapper's port registers, levels of scripts/logic_levels.py):
+
+=======  ======  ======  =====  =====  =======  ===  ============  ======
+Commit   Seed 1  Seed 2  LUT4   FF     DPR16X4  EBR  TRELLIS_COMB  Levels
+=======  ======  ======  =====  =====  =======  ===  ============  ======
+ecf2cf1  102.59  95.85   8,414  5,794  176      5    9,662         9
+4b1a481  104.30  100.83  8,159  5,609  176      5    9,407         9
+d649ee5  106.32  107.00  8,173  5,614  176      5    9,421         8
+3a6e986  110.96  107.30  7,364  4,783  188      6    8,684         8
+5cdbe56  101.32  104.71  7,402  4,783  188      6    8,722         8
+fe1eaac  106.96  106.52  7,387  4,789  188      6    8,707         8
+=======  ======  ======  =====  =====  =======  ===  ============  ======
+
+Every row has 63 CCU2C. The reset of the head, one line, moved the unit by
+up to 9.6 MHz on one seed, which is the spread between placements of nearly
+the same logic. On 5cdbe56 both worst paths ran into the list RAMs' write
+enables, from n3_entry through the tail read into the successor address and
+from the key parts into the tail RAM. On fe1eaac the worst path of seed 1
+runs from the replace flags into offer_ready and that of seed 2 from N3
+into count_step_valid (8 levels each, routing 77 % of each), and the
+8-level endpoints are chiefly the ready queue's head one-hot and the
+candidate at the cap.
+
+In the engine alone (make ooc-flow_engine_pipe on 5cdbe56, 76.28 and 75.19
+MHz, with both worst paths in the front), scripts/logic_levels.py finds 10
+levels on paths that start in the new-flow unit: from its verdict register
+through verdict_return, verdict_places and link_rx into the front, from its
+offer through maintenance into the path search, the front and the match
+loop (four levels in the unit), from the handover node flags into node_free,
+and from N3 through the tail read into the tail RAM, which fe1eaac takes
+off. The paths from the unit's idle through the engine's drained term into
+the walks take 9 levels, and no path that starts or ends in the walks takes
+more. nextpnr reports only the worst path of each clock, so whether every
+path through these units reaches 105 MHz inside the engine was not measured.
+
+Two other forms were reverted. Registering the N1 abandon term in the push
+cycle, from the compares that feed early_match, gave 10 levels and 430 LUT4
+more, because synthesis copied the compares for the group select.
+Comparing the attachment frames in N1 against the registered head, before
+the frame lookup, gave 177 LUT4 more, because synthesis merged the compare
+into every bit of the encode.
+
+The unit is still 3,987 LUT4 above its estimate on fe1eaac. On 3a6e986 the
+pending search by (i1, fp) took 2,283 LUT4 and 1,937 flip-flops, since its
+compare against the push select costs about 30 LUT4 an entry, and the
+per-entry flags 1,386 LUT4.
+
 Maintenance
 -----------
 
@@ -2448,6 +2625,18 @@ while epoch_walking is asserted. The register does not change from the pick to i
 maint_result, and a locked operation keeps its key, state and in-flight
 entries until maint_commit. The insert's own buckets and fingerprint are kept
 beside the register while it carries the moves of a path.
+
+The register is kept in two parts, so that offer_valid and epoch_walking do
+not reach the enables of the whole entry. While the register is empty, every
+cycle in which an entry may be taken loads the offer into the entry, the age
+slot and fingerprint beside it, and the offer's buckets and fingerprint as the
+insert's own. Only the state, age_held and age_entry depend on which one is
+taken. age_held makes the age check the register's content for one cycle,
+after which its fields are in the entry. The key, state, pending and
+generation, which no result changes, are written only by a load and read as
+zero for a whole age check (age_entry). maint_entry is therefore defined only
+while maint_valid is asserted, and search_i1 and search_i2 only while a
+search runs.
 
 =====================  ======================  ===================================================
 Register               Result                  Next
@@ -3417,12 +3606,28 @@ a7da9d6  76.81   79.18   32,959  20,417  88     10      front's op carry into th
 d0ab234  80.10   70.45   31,481  20,178  88     11      front's next_op into the match loop's
                                                         ctx_answered, match loop M2 op into
                                                         port_b_valid
+ecf2cf1  71.14   77.50   28,607  20,377  88     10      new-flow event_valid through the offer
+                                                        into the maintenance register, front's
+                                                        op carry into the port A address
+dbd40e5  75.74   82.79   28,664  20,453  88     11      walks' epoch_walking and the new-flow
+                                                        offer into the enables of the
+                                                        maintenance register (both seeds)
+65a9b30  76.59   71.66   28,798  20,483  88     11      match loop M1 from the front's match_op,
+                                                        new-flow last_valid through create into
+                                                        its free entry pick
+350940d  74.49   76.28   28,887  20,484  88     11      record path's context_status_entry
+                                                        through the match loop's holder read
+                                                        into rw_end_good, walks and new-flow
+                                                        offer into the maintenance state
+5cdbe56  76.28   75.19   27,638  19,366  89     11      front's op carry into the port A address
+                                                        of the filter blocks (both seeds)
 =======  ======  ======  ======  ======  =====  ======  ==========================================
 
 Fmax is in MHz. FF leaves out the wrapper's port registers, and Levels is
 the deepest path of logic_levels.py. 1c966be has the RTL of d05d4d6, and
 8b8e510 is main with the second undecided lookup per lane and the smaller
-new-flow unit, without the changes below. 8ac2fda still had the filter's
+new-flow unit, without the changes below. 5cdbe56 is main at a45da90 with the new-flow unit's
+frame lookup (section New-flow unit, subsection Frame lookup and 105 MHz). 8ac2fda still had the filter's
 empty flags described below. a7da9d6 is the changes below merged with main at
 d59ced9, before the smaller new-flow unit, and d0ab234 the same merged with
 main at 3c24e1b, which has the smaller new-flow unit and the match loop's
@@ -3430,6 +3635,18 @@ rst_open. The
 structural depth of an unchanged unit moves by one level between two
 syntheses of the engine, because ABC maps the whole netlist at once, so a
 single run shows which paths are long, not a level gained or lost.
+
+ecf2cf1 is main before the second round of changes in the front, the path
+search and maintenance, dbd40e5 has the port A select and the path search
+return, 65a9b30 adds the maintenance entry and the copy of the child flags,
+and 350940d is the branch merged with main at 5b6f63f, with the entry's
+fixed fields written only by a load. On ecf2cf1 1,591 endpoints lie above
+eight levels, 1,063 of them with their first or last flip-flop in
+engine_front, filter_array, path_search, maintenance, sram_queues or
+record_path. On 350940d 933 lie above eight levels and 314 of them in those
+units. Logic cells after packing went from 33,095 to 33,375 TRELLIS_COMB
+(0.8 %), the prefix ORs of the front, the copies in path_search and the age
+check kept apart in maintenance.
 
 The changes in the units outside the match loop and the new-flow unit are:
 
@@ -3454,6 +3671,19 @@ the next source and the
 close
 takeover clear into the   10      Rows registered without the clear, used under rw_valid. The
 record path rows                  path came with the R2 rows and showed in 8ac2fda.
+front's op carry into     9, 10   op_read_1, op_read_2 and hashed_5 registered a cycle ahead from
+the port A address and            carry_op[2], so the address and the search and sweep grants come
+path_search's request             from registers through the select (see `Front as built`_).
+filter result into the    10      The parent check is made when the read is granted and kept in
+path search's child               the flight queue, the record RAMs are written on a hit too, and
+mask and RAM address              the hit enters only the last choice of the read address.
+child mask RAM into the   11      The current record's child flags are copied into a register
+path search's next read           with the record.
+walks and new-flow offer  10      The entry is kept as the offer and the age check apart, both
+into the enables of the           loaded in every load cycle, and only held and age_held follow
+maintenance register              the take (see `Maintenance`_).
+front's winner into its   10      Prefix ORs for the picks and the next mask, and the mask enabled
+round robin mask                  by a registered copy of the grant.
 ========================  ======  ================================================================
 
 A registered empty flag per bucket position in filter_array, read by
@@ -3483,17 +3713,46 @@ where 700 LUT4 were estimated. The CCU2C and many of the LUT4 are the eight
 16-bit and eight 8-bit counts with their deltas and flags, which are
 function, and neither unit was cut further.
 
+The units of the second round, alone at a 105 MHz target (make ooc-<unit>
+UNIT_FREQ=105) on commit 1319191, before the entry's fixed fields were
+written only by a load:
+
+================  ======  ======  =====  =====  =======  =====  ======
+Unit              Seed 1  Seed 2  LUT4   CCU2C  DPR16X4  FF     Levels
+================  ======  ======  =====  =====  =======  =====  ======
+engine_front      117.58  114.34  1,682  6      4        1,445  7
+path_search       112.57  110.68  684    19     3        578    8
+maintenance       162.39  164.69  1,070  0      0        311    5
+filter_array      129.79  122.50  188    7      0        110    5
+sram_queues       128.82  130.77  999    41     50       930    7
+record_path       160.49  143.84  871    23     9        850    5
+================  ======  ======  =====  =====  =======  =====  ======
+
+maintenance alone grows from 581 LUT4 (ecf2cf1 synthesized with the same
+flow and wrapper, not placed) to 1,070, because maint_entry is formed from
+its two parts through a gate on every bit and the wrapper registers each
+bit. Writing the key, state, pending and generation only by a load (commit
+e14eefd) did not reduce it: maintenance then reaches 169.18 and 163.08 MHz
+with 1,135 LUT4 and 312 FF, 5 levels deep.
+path_search falls from 124.32 and 125.75 MHz to 112.57 and 110.68. Its worst
+path is still the walk's step along a parent pointer, from the block RAM
+output into its own read address, 5.88 ns of it the RAM's clock to output.
+
 The paths that remain above eight levels start or end in units that are
 timed by their own work:
 
 ==================================  =============================================================
 Path                                Proposed fix
 ==================================  =============================================================
-front's op carry and grant into     engine_front registers op_read_1, op_read_2, hashed_5 and the
-the port A address of the 48        search and sweep grants one cycle ahead from carry_op[2] and
-filter blocks and into              carry_op[3], which leaves a 4:1 mux on registered selects in
-path_search's request               front of the blocks, and drives the address from two register
-                                    copies for the two halves of the filter.
+front's search and sweep grant      the grants decided a cycle ahead from the requests then, which
+into path_search's request and      would change the grant rule at the ports of engine_front and
+node registers (10 levels from the  path_search. A grant whose request has gone would be a lost
+sweep's request)                    port A cycle.
+path_search's results into the      maintenance takes search_done, search_found and the moves a
+maintenance register (11 levels)    cycle after the done pulse, from registers.
+front's match_op into M1 (10        the match loop's own work. M1's compares start at the front's
+levels, worst path of seed 1 on     output register, and a copy of match_op per candidate group
+65a9b30)                            would shorten the routing.
 link_rx's end heads into the        engine_front's and link_rx's own work since the second lane
 front's pick and verdict_places     head (end_ready and the end select).
 match loop M2 into its own table    the match loop's own work (M2 at the limit, as the estimates
@@ -3716,11 +3975,13 @@ These points are still to be settled by the pipeline model or the first RTL:
   has no rule 37 and delivers every verdict of a lane in arrival order, which
   gives the same verdicts later, so the engine testbench compares codes and
   the order within a flow, not the delivery order across flows.
-- No engine case has a newer hit held back behind an older miss of the same
-  bucket_1 and fp, because a second frame of one key meets the same false
-  positives as the first. The verdict_places testbench covers that rule
-  (ahead-waits and answered, with plants flows-always-same and
-  fp-not-compared).
+- A newer hit is held back behind an older miss of the same bucket_1 and fp
+  when the two keys differ and share the pair, as engine case
+  collide-holds-lane shows. The held place and the older miss then take both
+  of the lane's places until the older frame is classified, and the lane's
+  later frames of every flow wait (a listed known miss, design review row
+  70). The verdict_places testbench covers the rule itself (ahead-waits and
+  answered, with plants flows-always-same and fp-not-compared).
 
 Testbench
 ---------

@@ -68,7 +68,10 @@ module maintenance
   } held_t;
 
   held_t              held;
-  maintenance_entry_t register_entry;
+  maintenance_entry_t register_entry, stored;
+  logic               age_held, age_entry;
+  logic [SLOT_W-1:0]  age_held_slot;
+  logic [FP_W-1:0]    age_held_fp;
   logic               empty_settled;
   logic [1:0]         move_step, move_depth;
   logic [BUCKET_W-1:0] home_bucket_1, home_bucket_2;
@@ -80,6 +83,29 @@ module maintenance
   // the cycle an insert would have been taken
   assign offer_take = load && !epoch_walking;
   assign age_take   = load && !(offer_valid && !epoch_walking) && age_valid;
+
+  // The entry is kept as the offer register and an age check apart. Both are loaded in every load
+  // cycle, and only held, age_held and age_entry depend on which one is taken, so that offer_valid
+  // and epoch_walking do not reach the enables of the whole entry. age_held lasts one cycle, after
+  // which the age check's fields are in stored. The fields that no result changes are written only
+  // by a load and read as zero for a whole age check (age_entry).
+  always_comb begin
+    register_entry = stored;
+    if (age_held) begin
+      register_entry          = '0;
+      register_entry.kind     = MAINT_AGE;
+      register_entry.bucket_1 = age_held_slot[SLOT_W-1:2];
+      register_entry.bucket_2 = age_held_slot[SLOT_W-1:2];
+      register_entry.position = age_held_slot[1:0];
+      register_entry.fp       = age_held_fp;
+    end
+    if (age_entry) begin
+      register_entry.pending    = '0;
+      register_entry.generation = '0;
+      register_entry.key        = '0;
+      register_entry.state      = '0;
+    end
+  end
 
   logic reserving;
   assign reserving = register_entry.kind == MAINT_INSERT || register_entry.kind == MAINT_REPLACE;
@@ -144,10 +170,19 @@ module maintenance
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (load) begin
+      age_held_slot <= age_slot;
+      age_held_fp   <= age_fp;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       held                <= HELD_EMPTY;
-      register_entry      <= '0;
+      stored              <= '0;
+      age_held            <= 1'b0;
+      age_entry           <= 1'b0;
       empty_settled       <= 1'b0;
       move_step           <= '0;
       move_depth          <= '0;
@@ -160,7 +195,9 @@ module maintenance
       events              <= '0;
     end else if (clear) begin
       held                <= HELD_EMPTY;
-      register_entry      <= '0;
+      stored              <= '0;
+      age_held            <= 1'b0;
+      age_entry           <= 1'b0;
       empty_settled       <= 1'b0;
       search_start        <= 1'b0;
       insert_failed_valid <= 1'b0;
@@ -176,22 +213,13 @@ module maintenance
       search_start <= 1'b0;
 
       case (held)
-        HELD_EMPTY: begin
-          if (offer_take && offer_valid) begin
-            next_entry    = offer;
-            next_held     = HELD_OFFERED;
-            home_bucket_1 <= offer.bucket_1;
-            home_bucket_2 <= offer.bucket_2;
-            home_fp       <= offer.fp;
-          end else if (age_take) begin
-            next_entry          = '0;
-            next_entry.kind     = MAINT_AGE;
-            next_entry.bucket_1 = age_slot[SLOT_W-1:2];
-            next_entry.bucket_2 = age_slot[SLOT_W-1:2];
-            next_entry.position = age_slot[1:0];
-            next_entry.fp       = age_fp;
-            next_held           = HELD_OFFERED;
-          end
+        // the home buckets are loaded with every offer seen, and used only once one is taken
+        HELD_EMPTY: if (load) begin
+          next_entry    = offer;
+          home_bucket_1 <= offer.bucket_1;
+          home_bucket_2 <= offer.bucket_2;
+          home_fp       <= offer.fp;
+          if ((offer_take && offer_valid) || age_take) next_held = HELD_OFFERED;
         end
 
         HELD_OFFERED: if (maint_take) begin
@@ -274,10 +302,21 @@ module maintenance
         default: next_held = HELD_EMPTY;
       endcase
 
-      if (register_entry.kind == MAINT_REPLACE || next_entry.kind == MAINT_REPLACE)
+      // Outside a load only a held replace stays a replace, so next_entry's kind, which follows every
+      // result above, is needed only for the offer.
+      if (register_entry.kind == MAINT_REPLACE || (held == HELD_EMPTY && load && offer.kind == MAINT_REPLACE))
         next_entry.excluded = next_entry.excluded & ~written;
 
-      register_entry      <= next_entry;
+      if (!(held == HELD_EMPTY && load)) begin
+        next_entry.pending    = stored.pending;
+        next_entry.generation = stored.generation;
+        next_entry.key        = stored.key;
+        next_entry.state      = stored.state;
+      end
+
+      stored              <= next_entry;
+      age_held            <= held == HELD_EMPTY && load && !(offer_take && offer_valid);
+      if (held == HELD_EMPTY && load) age_entry <= !(offer_take && offer_valid);
       held                <= next_held;
       empty_settled       <= held == HELD_EMPTY && next_held == HELD_EMPTY;
       insert_failed_valid <= failed_now;

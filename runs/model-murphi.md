@@ -6,7 +6,7 @@ Rumur v2025.02.02-1 (Debian package rumur), verifiers compiled with gcc 12.4.0 `
 
 Both engines hold a lane's newer lookup back only behind an older lookup with the same bucket_1 and fp (rules 33, 36 and 37, runs/newer-lookup-own-flow.md), while the message model still held back every newer lookup of the lane. The model now gives each key a pair, and the three rules compare the pairs of the older and the newer frame. Key 1 has a pair of its own in the flows and passing runs and shares key 0's pair in the collide run, as a false positive of the filter would. The pending table is searched by the pair, as the new-flow unit does. A lane may hold three descriptors with two verdict places, so that in the passing run a frame of key 1 passes while two frames of key 0 are undecided and port 1 deletes flow 0 or the lane's own SYN inserts it between their decisions.
 
-None of the new runs found an error. The narrowed rules hold in the model as far as its configurations reach, and no counterexample needs a new directed case.
+None of the new runs found an error. The narrowed rules hold in the model as far as its configurations reach, and no counterexample needs a new directed case. The collide run holds the stall of review row 70, a frame of the live flow held back behind a first frame of the same pair until its classification, and the engine drains property shows that the lane always comes out of it. How long the stall lasts is outside the model.
 
 Plant 20 (the verdict places compare the pair of each descriptor's previous frame) stopped with "forward verdict passes an older frame of its flow". Port 0 sent a frame of key 1 that hit and left descriptor 0, a second frame of key 1 into descriptor 1 that went round, and a third frame of key 1 into descriptor 0. Descriptor 0 still had key 1's pair and descriptor 1 its initial pair, so the third frame's hit was delivered while the second frame of the same flow had no verdict. The RTL plant place-flow-late of make pipe-front-plant makes the same kind of fault, with the pair of a place written too late.
 

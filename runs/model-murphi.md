@@ -81,6 +81,15 @@ murphi: all 48 runs as expected, logs in build/murphi
 
 The states explored before a counterexample, and the detail of the trace, vary from run to run because the verifier's threads race.
 
+The target was run again on the merge with main (commit 0d408ba, whose murphi/ files are those of 84ef1e6). Every message run and the five correct pipeline runs were as expected, with the same states, but the target stopped at pipeline-plant1, which found "lookup owns a slot whose fingerprint is clear" instead of "lookup misses a live flow":
+
+```
+murphi: pipeline-plant1 did not give "lookup misses a live flow" (exit 1), see build/murphi/pipeline-plant1.log
+	1944 states, 3722 rules fired in 0s.
+```
+
+Both are failures of the planted fault, found at about the same depth, and which one is reported first depends on the race between the two threads. Ten more runs of the same binary gave "lookup misses a live flow" nine times and the other property once. The pipeline model and model.mk did not change here, so the flake was there before, but make model can fail on it about one time in ten. pipeline-plant1 to pipeline-plant13 were then run again on their own, all as expected. Accepting either property for plant 1, or running plants on one thread, was not done.
+
 ## Cutting the new runs down
 
 The first form of the flows run had a third key that shared key 0's pair, three slots, and every key free to miss, be inserted and be deleted. It ran past 300 s at 9.65 million states with 1.2 million still queued, and so did the two-key form in which key 1 could miss. Key 1 is now an established flow of port 0 for the whole run, which is the case the limit was made for, an established frame of another flow passing a frame of a flow that changes. The false positive became the collide run, which gives key 1 the pair of key 0.

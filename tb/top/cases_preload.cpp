@@ -268,6 +268,7 @@ void preload_95(Bench& bench) {
     // one new UDP flow in slot 6 + port. The inserts come one at a time, at least 4.2 us after the
     // deletes and 4.9 us before the next ones, more than the receive clocks drift apart in the run,
     // so that most table changes of the chip come in the model's order.
+    bench.scoreboard.set_release_drops(true);
     Impairment spaced;
     spaced.gap = 16;
     for (int k = 0; k < insert_frames; ++k) {
@@ -320,11 +321,12 @@ void preload_95(Bench& bench) {
                   100.0 * bench.engine.table().load());
     std::printf("preload_95: %s\n", text);
 
-    // The chip inserts after its classification and queue, the model at the frame's end. An insert
-    // that the chip makes after a later delete can take another path, so that flow and the moves
-    // and false positives that follow from it may differ from the model.
+    // The one-cycle chip inserts after its classification and queue, the model at the frame's end.
+    // An insert that the chip makes after a later delete can take another path, so that flow and the
+    // moves and false positives that follow from it may differ from the model. With the pipelined
+    // engine the model follows the engine's moves and slots, so the placement must be equal.
     bench.check_counters(ALL_PORTS);
-    size_t displaced = compare_table(bench, "at the end", false);
+    size_t displaced = compare_table(bench, "at the end", OrderStream::visible());
     if (displaced == 0) {
         bench.check_engine_counters();
         bench.check_lookup_counters();

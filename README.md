@@ -105,7 +105,7 @@ figures.
 | 62K flows at line rate | table preloaded to 95 % load (62,259 flows): 11.904097 Mpps forwarded, none lost, worst 1,921 ns and mean 1,281 ns; 565,441 inserts/s with matching deletes at 95 % of line rate, 1.181 moves an insert, 3 insert failures (model 3), SRAM 52.5 % and 53.4 % busy, every verdict as the model's; with the pipelined engine 11.904043 Mpps, worst 1,997 ns and mean 1,398 ns, 566,335 inserts/s, 1.179 moves an insert, 3 insert failures (model 3), every flow in the model's slot at the end, and five established frames dropped while a released frame held their wire, which the specification allows | `make tb-full` on commit 936cb7c, case preload_95 (runs/tb-full.md); `make tb-full ENGINE=pipelined` on commit e4e3b26 (runs/preload-pipelined.md) |
 | 500,000 inserts a second | 566,835 a second over 5.6 ms, worst latency 1,988 ns; 14 of 64,016 established frames dropped at the latency limit while a released frame held their wire, which the specification allows (section Latency behind a released frame); with the pipelined engine 566,835 a second, none dropped, worst 1,764 ns (commit e4e3b26) | `make tb-full` on commit 43744ca (runs/tb-full.md, runs/insertrate-latency-drops.md) |
 | smoke test on the synthesized netlist | 17 of 17 netlist cases pass and the planted byte is caught, in 32 min 16 s from a clean build, on commit e2a7234 (RTL of d30c53f); the RTL run of each case records the latency drops it judged and the netlist run replays them (runs/netlist-release-drops.md); a planted netlist edit fails as it must | `make netlist-smoke` with four case jobs; `make netlist-plant` on the netlist of commit f3544bc |
-| no unknown control output after reset, four-state | 10,200,036 samples of every control output, none X or Z, with eight flows forwarded on all eight ports, on commit 15fe8ea and the merge a91ce75 with either engine | `make icarus-xcheck` in CI, on the pipelined chip (the negative run must fail, and does); `make icarus-xcheck ENGINE=onecycle` (runs/icarus-pipelined.md) |
+| no unknown control output after reset, four-state | 10,200,036 samples of every control output, none X or Z, with eight flows forwarded on all eight ports (2 and 5 frames out of each pair), on the chip as delivered (commit d17ddcc) and with `ENGINE=onecycle` (merge a91ce75) | `make icarus-xcheck` in CI (the negative run must fail, and does), `make icarus-xcheck ENGINE=onecycle` (runs/icarus-pipelined.md) |
 | line coverage of the RTL by the smoke run, target 90 % | 96.7 % of 5,230 lines on the chip as delivered, all 56 smoke cases passing in the coverage build (commit d17ddcc); lowest mdio_master at 43.9 % and mgmt_register_file at 80.8 % (commit e4e3b26) | `make tb-coverage` (runs/tb-full.md) |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv; 38 of 38 engine plants (commit f4c7c30), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
 | the whole image placed on the device with its real pins | 74,325 of 83,640 logic cells (88 %), 172 of 208 EBR, 40,722 flip-flops on every seed (commit c573c47; synthesis 52,928 LUT4, 4,332 CCU2C, 1,499 DPR16X4, 40,858 FF); it did not route, see known issues | `make full`, runs/full-size-run.md |

@@ -3,6 +3,9 @@
 MURPHI_BUILD   := build/murphi
 MURPHI_TIMEOUT := 300
 MURPHI_RUMUR   := rumur --pack-state off --set-capacity 268435456 --threads 2
+# A planted run can violate two properties at one depth, and with two threads either may be reported
+# first, so planted runs search on one thread, whose breadth-first order is fixed.
+MURPHI_RUMUR_PLANT := rumur --pack-state off --set-capacity 268435456 --threads 1
 MURPHI_CC      := gcc -O2 -mcx16 -pthread
 
 # name, model, settings (constant=value), expected result
@@ -61,7 +64,7 @@ MURPHI_NAMES := $(foreach run,$(MURPHI_RUNS),$(call murphi_word,$(run),1))
 
 .PHONY: model murphi-clean $(addprefix murphi-,$(MURPHI_NAMES))
 
-# one verifier at a time, each on two threads and with its own time limit
+# one verifier at a time, each on two threads (one for a planted run) and with its own time limit
 .NOTPARALLEL: model
 
 model: $(addprefix murphi-,$(MURPHI_NAMES))
@@ -78,7 +81,7 @@ murphi-$(call murphi_word,$(1),1):
 	  > $(MURPHI_BUILD)/$(call murphi_word,$(1),1).m
 	sed $(foreach setting,$(subst $(murphi_comma), ,$(call murphi_word,$(1),3)),-e 's/^  $(firstword $(subst =, ,$(setting))): .*;/  $(firstword $(subst =, ,$(setting))): $(lastword $(subst =, ,$(setting)));/') \
 	  murphi/$(call murphi_word,$(1),2).m >> $(MURPHI_BUILD)/$(call murphi_word,$(1),1).m
-	$(MURPHI_RUMUR) --output $(MURPHI_BUILD)/$(call murphi_word,$(1),1).c $(MURPHI_BUILD)/$(call murphi_word,$(1),1).m
+	$(if $(filter pass,$(call murphi_word,$(1),4)),$(MURPHI_RUMUR),$(MURPHI_RUMUR_PLANT)) --output $(MURPHI_BUILD)/$(call murphi_word,$(1),1).c $(MURPHI_BUILD)/$(call murphi_word,$(1),1).m
 	$(MURPHI_CC) -o $(MURPHI_BUILD)/$(call murphi_word,$(1),1) $(MURPHI_BUILD)/$(call murphi_word,$(1),1).c
 	@binary=$(MURPHI_BUILD)/$(call murphi_word,$(1),1); expect="$(subst _, ,$(call murphi_word,$(1),4))"; \
 	start=$$$$(date +%s); timeout $(MURPHI_TIMEOUT) $$$$binary > $$$$binary.log 2>&1; rc=$$$$?; \

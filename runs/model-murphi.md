@@ -172,3 +172,17 @@ The earlier unchecked properties ("lookup updates a stale record" alone, a state
 ### First split-engine models
 
 The first split-engine models (commit 27eb797) ran 30 configurations, the longest 145 s. Their record found a lane's next lookup granted ahead of its own end status (now rule 29), plants 6 and 8 silent until the new-flow unit could stall, the deny record met from the other side (rule 24 and case 20), and the handover behind the end of the walk (rules 22 and plants 12 and 13). Their first versions were cut from 26.8 million states (messages, stopped at 600 s) and 4.0 and 4.9 million states (pipeline, stopped at 400 s) to the runs above.
+
+## Planted runs on one thread
+
+A rerun of `make model` on the merge 0d408ba stopped at pipeline-plant1, which
+named a different violated property from the expected one. That plant violates
+two properties at the same depth, and with two verifier threads either can be
+reported first (the expected one in nine of ten reruns of the same binary).
+Since commit a1d7d2b the planted runs search on one thread, whose breadth-first
+order is fixed; the two equivalent plants, which must pass, stay on two
+threads. All 35 planted runs then gave their expected result (the longest
+counterexample run 19 s, the equivalent plants 180 and 195 s), and three
+reruns of pipeline-plant1 all named "lookup misses a live flow". The 13
+configurations that must pass were not rerun after this change, which does not
+touch them.

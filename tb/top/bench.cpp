@@ -108,6 +108,12 @@ Bench::Bench(const Options& chosen)
     order_ = std::make_unique<OrderStream>(engine, scoreboard, checks, sram);
     if (!options.plant_order.empty() && !order_->plant(options.plant_order))
         checks.fail("plant", "this build has no order stream to plant a fault in");
+    if ((!options.orders_to.empty() || !options.orders_from.empty()) && !OrderStream::visible())
+        checks.fail("order_record", "this build has no order stream to record or replay");
+    else if (!options.orders_from.empty())
+        order_->replay_from(options.orders_from, options.record_header);
+    else if (!options.orders_to.empty())
+        order_->record_to(options.orders_to, options.record_header);
 
     // receive clocks: offset from the seed unless given, within 100 ppm with the drift on top
     for (int port = 0; port < ngh::PORTS; ++port) {

@@ -39,6 +39,9 @@ struct Options {
     bool full = false;
     bool room_from_chip = false;              // every case takes the room of its misses from the match stage
     std::string coverage_file;                // written at the end of the case in a coverage build
+    std::string orders_to;                    // order stream record of the case, written or replayed
+    std::string orders_from;
+    std::string record_header;                // case and seed that a record belongs to
     Options() { rx_ppm.fill(std::nan("")); }
 };
 

@@ -21,7 +21,7 @@ void usage() {
                 "              [--sram-ppm PPM] [--drift PPM] [--limit-us US] [--sweep-us US]\n"
                 "              [--latency-ns NS] [--rate-floor PPS] [--insert-floor PER_S]\n"
                 "              [--sram-ceiling FRACTION] [--coverage-dir DIR] [--room-from-chip]\n"
-                "              [--drops-to DIR] [--drops-from DIR]\n");
+                "              [--drops-to DIR] [--drops-from DIR] [--orders-to DIR | --orders-from DIR]\n");
 }
 
 const Case* find_case(const std::string& name) {
@@ -31,7 +31,7 @@ const Case* find_case(const std::string& name) {
     return nullptr;
 }
 
-std::string drop_header(const std::string& name, const Options& options) {
+std::string record_header(const std::string& name, const Options& options) {
     return "case " + name + " seed " + std::to_string(options.seed) + (options.full ? " full" : " short");
 }
 
@@ -80,6 +80,8 @@ int main(int argc, char** argv) {
     std::string coverage_dir;
     std::string drops_to;
     std::string drops_from;
+    std::string orders_to;
+    std::string orders_from;
 
     for (int i = 1; i < argc; ++i) {
         std::string arg = argv[i];
@@ -158,6 +160,10 @@ int main(int argc, char** argv) {
             drops_to = value();
         } else if (arg == "--drops-from") {
             drops_from = value();
+        } else if (arg == "--orders-to") {
+            orders_to = value();
+        } else if (arg == "--orders-from") {
+            orders_from = value();
         } else if (arg == "--limit-us") {
             options.limit = us(std::atof(value().c_str()));
         } else if (arg.rfind("+verilator", 0) == 0) {
@@ -165,6 +171,10 @@ int main(int argc, char** argv) {
             usage();
             return 2;
         }
+    }
+    if (!orders_to.empty() && !orders_from.empty()) {
+        usage();
+        return 2;
     }
     if (names.empty()) {
         std::printf("no case named\n0 passed, 1 failed\n");
@@ -188,13 +198,18 @@ int main(int argc, char** argv) {
             run.corrupt_frame = 5;
         if (!coverage_dir.empty())
             run.coverage_file = coverage_dir + "/" + name + ".dat";
+        std::string header = record_header(name, run);
+        run.record_header = header;
+        if (!orders_to.empty())
+            run.orders_to = orders_to + "/" + name + ".orders";
+        if (!orders_from.empty())
+            run.orders_from = orders_from + "/" + name + ".orders";
         Bench bench(run);
         std::printf("case %s (seed %llu)\n", name.c_str(), static_cast<unsigned long long>(run.seed));
         std::fflush(stdout);
         bench.power_up();
         if (run.room_from_chip)
             bench.scoreboard.set_room_from_chip(true);
-        std::string header = drop_header(name, run);
         if (!drops_from.empty() && !DropProbe::visible())
             read_drops(drops_from + "/" + name + ".drops", header, bench);
         if (!bench.timed_out())
@@ -211,6 +226,12 @@ int main(int argc, char** argv) {
         }
         if (plant && bench.scoreboard.received_frames() < run.corrupt_frame)
             bench.checks.fail("plant", "fewer frames came out than the planted error needs");
+        if (bench.checks.failed()) {
+            std::string names;
+            for (const auto& [check, count] : bench.checks.failed_by_name())
+                names += " " + check + " " + std::to_string(count);
+            std::printf("failed checks:%s\n", names.c_str());
+        }
         double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
         bool ok = bench.checks.failed() == 0 && bench.checks.passed() > 0 && bench.scoreboard.frames() > 0;
         const SramStats& sram = bench.sram.stats();

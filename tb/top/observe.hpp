@@ -60,8 +60,8 @@ private:
 };
 
 // Drives the model in the match order of the pipelined engine, from its order and order_room streams,
-// as the engine's own testbench does. Only the build with PIPELINED_ENGINE has these signals, and
-// elsewhere visible() is false and the model is driven from the pins.
+// as the engine's own testbench does. The builds with PIPELINED_ENGINE have it, the netlist build
+// through the record of the RTL run. Elsewhere visible() is false and the model is driven from the pins.
 class OrderStream {
 public:
     OrderStream(ngh::FlowEngine& model, Scoreboard& scoreboard, Checks& checks, SramModel& sram);
@@ -76,6 +76,10 @@ public:
     // a planted fault: the fifth verdict of the engine with its code changed, or the first age
     // commit not given to the model
     bool plant(const std::string& fault);
+    // The RTL build can write what it reads from the engine to a record, and any build can run the
+    // model from such a record instead of the engine. The header names the case and seed.
+    void record_to(const std::string& path, const std::string& header);
+    void replay_from(const std::string& path, const std::string& header);
     void finish();
     std::string summary() const;
 

@@ -8,20 +8,15 @@
 #include <stdexcept>
 #include <tuple>
 
-#include "Vngauruhoe_chip.h"
-#include "Vngauruhoe_chip___024root.h"
 #include "ngh_regs.h"
 #include "observe.hpp"
+#include "order_cycle.hpp"
 #include "pipe_fields.hpp"
 #include "scoreboard.hpp"
 #include "sram.hpp"
 
 namespace tb {
 
-using pipetb::decode_event;
-using pipetb::decode_op;
-using pipetb::decode_order;
-using pipetb::decode_order_room;
 using pipetb::Event;
 using pipetb::Op;
 using pipetb::Order;
@@ -32,8 +27,6 @@ bool DecisionProbe::visible() { return false; }
 void DecisionProbe::sample(Vngauruhoe_chip&, uint8_t, std::vector<Decision>&) {}
 
 namespace {
-
-#define NGH_ENGINE(name) root->ngauruhoe_chip__DOT__engine__DOT__##name
 
 constexpr int CTRL_RUN = 2;
 constexpr int CTRL_STOP = 3;
@@ -135,7 +128,12 @@ struct OrderStream::State {
 
     uint64_t cycle = 0;
     uint64_t applied = 0;   // cycle of the last order record applied
-    Vngauruhoe_chip* chip = nullptr;
+    bool sampled = false;
+    OrderCycle signals;
+    OrderWriter writer;
+    OrderReader reader;
+    bool replaying = false;
+    bool unreadable = false;
     int control = 0;
     bool takeover = false;
     std::map<Frame, Open> open;
@@ -198,10 +196,11 @@ struct OrderStream::State {
     bool key_at(uint32_t slot, ngh::PackedKey& key) const;
 
     void sample(Vngauruhoe_chip& chip);
-    void sample_stamps(Vngauruhoe_chip& chip);
+    void take();
+    void sample_stamps();
     bool stamp_ready(const Entry& entry) const;
     void arrive(const Entry& entry);
-    void abandoned(Vngauruhoe_chip& chip);
+    void abandoned();
     void process(uint64_t through = 0);
     void apply(const Entry& entry);
     void lookup_decided(const Entry& entry);
@@ -260,27 +259,45 @@ bool OrderStream::State::key_at(uint32_t slot, ngh::PackedKey& key) const {
     return true;
 }
 
+// The netlist build takes every cycle from the record of the RTL run, and the check of each frame and
+// counter at the pins then shows whether the netlist kept the recorded order.
+void OrderStream::State::sample(Vngauruhoe_chip& chip) {
+    ++cycle;
+    sampled = true;
+    if (replaying) {
+        std::string error = reader.next(cycle, time, signals);
+        if (!error.empty())
+            check(false, "order_record", "%s", error.c_str());
+    } else if (engine_readable()) {
+        read_engine(chip, signals);
+        writer.write(cycle, time, signals);
+    } else {
+        signals = OrderCycle();
+        if (!unreadable)
+            check(false, "order_record", "this build cannot read the engine and has no order record of the RTL run");
+        unreadable = true;
+    }
+    take();
+}
+
 // Each record is taken with the port B write and the event push of its cycle, as the engine's own
 // testbench takes them after the edge.
-void OrderStream::State::sample(Vngauruhoe_chip& chip) {
-    auto* root = chip.rootp;
-    this->chip = &chip;
-    ++cycle;
-    sample_stamps(chip);
-    if (NGH_ENGINE(rst)) {
+void OrderStream::State::take() {
+    sample_stamps();
+    if (signals.reset) {
         reset();
         resetting = false;
         return;
     }
     if (resetting)
         return;
-    uint16_t epochs = NGH_ENGINE(lane_epoch);
+    uint16_t epochs = signals.lane_epochs;
     auto lane_epoch = [&](int lane) { return uint8_t(epochs >> (2 * lane) & 3); };
-    uint16_t now = NGH_ENGINE(now);
+    uint16_t now = signals.now;
 
     // EV_EPOCH taken by the new-flow unit, and inserts offered before it
-    if (NGH_ENGINE(epoch_start_valid)) {
-        int lane = NGH_ENGINE(epoch_start_lane);
+    if (signals.epoch_start >= 0) {
+        int lane = signals.epoch_start;
         auto waiting = std::find_if(entries.begin(), entries.end(), [&](const Entry& entry) {
             return entry.kind == RECORD_ORDER && entry.order.kind == pipetb::ORDER_EPOCH && entry.order.lane == lane &&
                    !entry.epoch_started;
@@ -290,27 +307,25 @@ void OrderStream::State::sample(Vngauruhoe_chip& chip) {
         else
             early_epoch_starts[lane]++;
     }
-    if (NGH_ENGINE(new_flow__DOT__offer_taken)) {
-        const uint32_t* fields = NGH_ENGINE(new_flow__DOT__offer_fields).data();
+    if (signals.offer) {
         Entry entry;
         entry.kind = RECORD_RESERVE;
         entry.cycle = cycle;
-        entry.key.lo = pipetb::get_bits(fields, 45, 64);
-        entry.key.hi = pipetb::get_bits(fields, 109, 54);
+        entry.key = signals.offer_key;
         auto epoch = std::find_if(entries.begin(), entries.end(), [](const Entry& queued) {
             return queued.kind == RECORD_ORDER && queued.order.kind == pipetb::ORDER_EPOCH && !queued.epoch_started;
         });
         entries.insert(epoch, entry);
     }
 
-    abandoned(chip);
+    abandoned();
 
     // the order stream
-    bool from_match = NGH_ENGINE(event_push_match);
-    bool from_record = NGH_ENGINE(event_push_record);
-    if (NGH_ENGINE(order_valid)) {
+    bool from_match = signals.push_match;
+    bool from_record = signals.push_record;
+    if (signals.order_valid) {
         Entry entry;
-        entry.order = decode_order(NGH_ENGINE(order));
+        entry.order = signals.order;
         entry.cycle = cycle;
         entry.lane_epoch = lane_epoch(entry.order.lane);
         entry.now = now;
@@ -318,11 +333,11 @@ void OrderStream::State::sample(Vngauruhoe_chip& chip) {
             early_epoch_starts[entry.order.lane]--;
             entry.epoch_started = true;
         }
-        entry.written = NGH_ENGINE(filter_write_valid);
+        entry.written = signals.filter_write;
         entry.delete_commit = delete_commit;
-        entry.written_fp = NGH_ENGINE(filter_write_fp);
+        entry.written_fp = signals.filter_write_fp;
         if (from_match || from_record) {
-            Event event = decode_event(from_match ? NGH_ENGINE(event_match).data() : NGH_ENGINE(event_record).data());
+            const Event& event = from_match ? signals.event_match : signals.event_record;
             if (event.kind == pipetb::EV_VISIBLE)
                 entry.release_entry = event.release_entry;
         }
@@ -331,7 +346,7 @@ void OrderStream::State::sample(Vngauruhoe_chip& chip) {
 
     // EV_CLOSED has no order record, and is ordered by its push
     if (from_record) {
-        Event event = decode_event(NGH_ENGINE(event_record).data());
+        const Event& event = signals.event_record;
         if (event.kind == pipetb::EV_CLOSED) {
             Entry entry;
             entry.kind = RECORD_CLOSE;
@@ -341,14 +356,14 @@ void OrderStream::State::sample(Vngauruhoe_chip& chip) {
         }
     }
 
-    if (NGH_ENGINE(takeover_start)) {
+    if (signals.takeover_start) {
         Entry entry;
         entry.kind = RECORD_TAKEOVER;
         entry.cycle = cycle;
         entries.push_back(entry);
     }
-    int state = NGH_ENGINE(control);
-    if (control == CTRL_STOP && state == 0 && !NGH_ENGINE(takeover)) {
+    int state = signals.control;
+    if (control == CTRL_STOP && state == 0 && !signals.takeover) {
         Entry entry;
         entry.kind = RECORD_FLUSH;
         entry.cycle = cycle;
@@ -358,35 +373,32 @@ void OrderStream::State::sample(Vngauruhoe_chip& chip) {
 
     // a lane lookup arrives at its pick, seen at M1 eight cycles later and so after every decision
     // that its pick preceded
-    if (NGH_ENGINE(match_valid)) {
-        Op op = decode_op(NGH_ENGINE(match_op).data());
-        if (op.kind == pipetb::PO_LOOKUP && !op.replay) {
-            Entry entry;
-            entry.kind = RECORD_ARRIVE;
-            entry.op = op;
-            entry.cycle = cycle;
-            entry.lane_epoch = lane_epoch(op.lane);
-            entries.push_back(entry);
-        }
+    if (signals.arrival) {
+        Entry entry;
+        entry.kind = RECORD_ARRIVE;
+        entry.op = signals.arrival_op;
+        entry.cycle = cycle;
+        entry.lane_epoch = lane_epoch(entry.op.lane);
+        entries.push_back(entry);
     }
 
-    if (NGH_ENGINE(order_room_valid))
-        rooms.emplace_back(decode_order_room(NGH_ENGINE(order_room)), cycle);
-    delete_commit = NGH_ENGINE(match__DOT__m2_valid) && NGH_ENGINE(match__DOT__m2_delete_commit);
+    if (signals.room_valid)
+        rooms.emplace_back(signals.room, cycle);
+    delete_commit = signals.delete_commit;
 
     // A verdict is applied behind the decision record of its lookup, and must not pass the order
     // stream while that waits for the room record of an earlier miss.
     for (int lane = 0; lane < ngh::PORTS; ++lane) {
-        if (!(NGH_ENGINE(verdict_valid) >> lane & 1))
+        if (!(signals.verdict_valid >> lane & 1))
             continue;
         Entry entry;
         entry.kind = RECORD_VERDICT;
         entry.cycle = cycle;
         entry.lane = lane;
-        entry.word = uint16_t(pipetb::get_bits(NGH_ENGINE(verdict).data(), 12 * lane, 12));
+        entry.word = signals.verdict[lane];
         if (plant_verdict && verdicts == 4)
             entry.word ^= 1;
-        entry.taking_over = NGH_ENGINE(takeover);
+        entry.taking_over = signals.takeover;
         entry.at = time;
         int epoch = entry.word >> 3 & 3;
         check(epoch == lane_epoch(lane), "verdict_epoch", "lane %d tag %d: verdict of epoch %d in epoch %d", lane,
@@ -395,7 +407,7 @@ void OrderStream::State::sample(Vngauruhoe_chip& chip) {
         entries.push_back(entry);
     }
 
-    bool busy = NGH_ENGINE(sweep__DOT__busy);
+    bool busy = signals.sweep_busy;
     if (busy)
         sweep_seen = true;
     if (sweeping && sweep_seen && !busy) {
@@ -413,19 +425,13 @@ void OrderStream::State::sample(Vngauruhoe_chip& chip) {
 // An abandon chosen in cycle c is made in c + 1, where release_go shows it. The choice waits while a
 // miss of the entry pushed before c is on its way through N1 to N3, and a miss pushed in c is kept off
 // the entry in N1, so the model abandons the entry between the order records of c - 1 and c.
-void OrderStream::State::abandoned(Vngauruhoe_chip& chip) {
-    auto* root = chip.rootp;
-    uint32_t made = NGH_ENGINE(new_flow__DOT__release_go);
-    bool valid = (made >> 19) & 1, visible = (made >> 7) & 1;
-    int pending = (made >> 13) & 63, code = (made >> 8) & 7;
-    if (!valid || visible || code != ngh::V_DROP_ABANDON)
+void OrderStream::State::abandoned() {
+    if (!signals.abandon)
         return;
 
-    const uint32_t* fields = NGH_ENGINE(new_flow__DOT__fields)[pending].data();
     Entry entry;
     entry.kind = RECORD_ABANDON;
-    entry.key.lo = pipetb::get_bits(fields, 45, 64);
-    entry.key.hi = pipetb::get_bits(fields, 109, 54);
+    entry.key = signals.abandon_key;
     uint64_t chosen = cycle - 1;
     if (plant_abandon && abandons == 0) {
         abandons++;
@@ -441,27 +447,18 @@ void OrderStream::State::abandoned(Vngauruhoe_chip& chip) {
     entries.insert(position, entry);
 }
 
-#define NGH_STAMP(n)                                                                                          \
-    {root->ngauruhoe_chip__DOT__lane__BRA__##n##__KET____DOT__core__DOT__ingress__DOT__stamp_we,              \
-     root->ngauruhoe_chip__DOT__lane__BRA__##n##__KET____DOT__core__DOT__ingress__DOT__open_idx}
-
 // A lane stamps a frame's descriptor at its 64th byte, or at its end if shorter, and the descriptor
 // is the tag of the frame's lookup. The frame is the last one of the port whose key crossed the pins
 // before the stamp.
-void OrderStream::State::sample_stamps(Vngauruhoe_chip& chip) {
-    auto* root = chip.rootp;
-    const uint8_t lanes[ngh::PORTS][2] = {NGH_STAMP(0), NGH_STAMP(1), NGH_STAMP(2), NGH_STAMP(3),
-                                          NGH_STAMP(4), NGH_STAMP(5), NGH_STAMP(6), NGH_STAMP(7)};
+void OrderStream::State::sample_stamps() {
     for (int lane = 0; lane < ngh::PORTS; ++lane) {
-        if (!lanes[lane][0])
+        if (!(signals.stamped >> lane & 1))
             continue;
-        int index = lanes[lane][1] & 127;
+        int index = signals.stamp_index[lane];
         stamped[lane][index] = time;
         stamp_serial[lane][index] = ++serial[lane];
     }
 }
-
-#undef NGH_STAMP
 
 // a lookup may reach M1 before its frame's 64th byte is stamped
 bool OrderStream::State::stamp_ready(const Entry& entry) const {
@@ -533,7 +530,6 @@ void OrderStream::State::arrive(const Entry& entry) {
 constexpr uint64_t RECORD_HOLD = 8;
 
 void OrderStream::State::process(uint64_t through) {
-    auto* root = chip->rootp;
     while (!entries.empty()) {
         const Entry& head = entries.front();
         if (head.cycle > through && head.cycle + RECORD_HOLD > cycle)
@@ -542,7 +538,7 @@ void OrderStream::State::process(uint64_t through) {
                           (head.order.miss || head.order.handover);
         if (head.kind == RECORD_ORDER && head.order.kind == pipetb::ORDER_EPOCH && !head.epoch_started) {
             // a takeover drops EV_EPOCH in the new-flow unit
-            bool stopped = takeover || NGH_ENGINE(takeover) || NGH_ENGINE(control) != CTRL_RUN;
+            bool stopped = takeover || signals.takeover || signals.control != CTRL_RUN;
             if (!stopped && cycle - head.cycle < 64)
                 return;
             check(stopped, "order_epoch", "lane %d: EV_EPOCH not taken by the new-flow unit 64 cycles after its order",
@@ -1014,9 +1010,32 @@ void OrderStream::tick(uint16_t now) {
     state.sweep_start = state.cycle;
 }
 
+void OrderStream::record_to(const std::string& path, const std::string& header) {
+    State& state = *state_;
+    if (!engine_readable())
+        state.check(false, "order_record", "this build cannot read the engine, so %s is not written", path.c_str());
+    else if (!state.writer.open(path, header))
+        state.check(false, "order_record", "cannot write %s", path.c_str());
+}
+
+void OrderStream::replay_from(const std::string& path, const std::string& header) {
+    State& state = *state_;
+    state.replaying = true;
+    std::string error = state.reader.open(path, header);
+    if (!error.empty())
+        state.check(false, "order_record", "%s", error.c_str());
+}
+
 void OrderStream::finish() {
     State& state = *state_;
-    if (state.chip)
+    if (state.replaying) {
+        std::string error = state.reader.finish(state.cycle, state.time);
+        if (!error.empty())
+            state.check(false, "order_record", "%s", error.c_str());
+    }
+    if (state.writer.is_open() && !state.writer.close(state.cycle, state.time))
+        state.check(false, "order_record", "the order record was not written in full");
+    if (state.sampled)
         state.process(UINT64_MAX);
     if (state.sweeping && !state.sweep_seen)
         state.check(false, "aging_sweep", "the sweep of the last tick never started");
@@ -1078,7 +1097,5 @@ std::string OrderStream::summary() const {
     }
     return out;
 }
-
-#undef NGH_ENGINE
 
 }  // namespace tb

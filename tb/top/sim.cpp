@@ -6,6 +6,7 @@ namespace tb {
 
 void Checks::fail(const std::string& name, const std::string& detail) {
     ++failed_;
+    ++failed_by_name_[name];
     if (quiet)
         return;
     if (printed_ < 40) {

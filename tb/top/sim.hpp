@@ -3,6 +3,7 @@
 #include <cmath>
 #include <cstdint>
 #include <functional>
+#include <map>
 #include <queue>
 #include <string>
 #include <vector>
@@ -154,6 +155,7 @@ public:
     }
     uint64_t passed() const { return passed_; }
     uint64_t failed() const { return failed_; }
+    const std::map<std::string, uint64_t>& failed_by_name() const { return failed_by_name_; }
     void set_time(const Scheduler* scheduler) { scheduler_ = scheduler; }
     bool quiet = false;
 
@@ -161,6 +163,7 @@ private:
     uint64_t passed_ = 0;
     uint64_t failed_ = 0;
     uint64_t printed_ = 0;
+    std::map<std::string, uint64_t> failed_by_name_;
     const Scheduler* scheduler_ = nullptr;
 };
 

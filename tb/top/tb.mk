@@ -14,7 +14,8 @@ TB_BUILD    := build/tb_pipe
 TB_ENGINE   := $(RTL_PIPE)
 TB_DEFINES  := -DPIPELINED_ENGINE
 TB_VDEFINES := +define+PIPELINED_ENGINE
-TB_RTL_SRCS := $(TB_SRCS) tb/top/observe_lanes.cpp tb/top/observe_pipe.cpp tb/top/backdoor_rtl.cpp
+TB_RTL_SRCS := $(TB_SRCS) tb/top/observe_lanes.cpp tb/top/observe_pipe.cpp tb/top/observe_pipe_rtl.cpp \
+               tb/top/order_record.cpp tb/top/backdoor_rtl.cpp
 TB_OBSERVE  := tb/top/observe_lanes.vlt tb/top/observe_pipe.vlt tb/top/backdoor_pipe.vlt
 TB_KNOWN    := tests/cases/tb_pipe_known_failures.txt
 TB_HEADERS  += tb/unit/engine_pipe/pipe_fields.hpp

@@ -1020,8 +1020,43 @@ cycles after its miss, the history of the flow is printed with the cycle of
 each step.
 
 The per-port counts of unestablished flows and pending entries are not
-compared with the model's, and the netlist build has no order stream, so
-``netlist-smoke`` still drives the model from the pins.
+compared with the model's.
+
+Order record
+------------
+
+The order stream takes the engine one core_clk cycle at a time, as an
+OrderCycle (``tb/top/order_cycle.hpp``). A cycle holds the lane epochs, NOW, the
+takeover control state and the sweep's busy flag, and whatever the engine
+showed in it: the order and order_room records, the event pushes, the port B
+write, the first pass of a lane lookup at M1, the verdicts, the offers and
+abandons of the new-flow unit, a delete commit in M2 and the descriptor stamps
+of the lanes. In the RTL build ``tb/top/observe_pipe_rtl.cpp`` fills it from
+the signals of ``observe_pipe.vlt`` and ``observe_lanes.vlt`` and decodes the
+packed fields with ``pipe_fields.hpp``. A change of those internal names or
+layouts is therefore made in these files only, and the rest of the order
+stream and every record already written stay valid.
+
+With ``--orders-to DIR`` the RTL build writes each case's cycles to
+``DIR/<case>.orders``. The first line names the case, the seed and the run
+length, as in a drop record. Every cycle that differs from an idle one takes a
+line with its core_clk edge number, its time in ps and one token for each item
+(``tb/top/order_record.cpp`` lists them), and the last line gives the edge and
+time at which the case ended. With ``--orders-from DIR`` a build takes every
+cycle from the record instead of the engine, so the order stream and the model
+run exactly as in the RTL run. ``order_record`` fails on a record for another
+case, seed or length, on a line that cannot be read, on a line whose edge the
+run reaches at another time, on a run that ends at another edge than the
+recorded one, and in a build that cannot read the engine and was given no
+record.
+
+On replay, the order stream's checks judge the recorded streams against the
+model once more, so they say nothing of the build that replays them. That
+build is judged by the checks at its own pins and counters, against the
+verdicts of the model driven from the record, and by the keys that the order
+stream reads from its SRAM. Each case that fails prints ``failed checks:`` with
+the count of every check name that failed, so that a planted fault can be
+judged at the pins even when more than 40 failures come before.
 
 Running
 =======
@@ -1053,7 +1088,8 @@ Running
    * - ``make icarus-xcheck-negative``
      - the same run on a copy of ``ngauruhoe_chip.sv`` with TX_CTL unconnected, which must fail
    * - ``make netlist-smoke``
-     - the cases in ``tests/cases/netlist_smoke.txt`` on the synthesized ngauruhoe_chip, described below
+     - the cases in ``tests/cases/netlist_smoke.txt`` on the synthesized ngauruhoe_chip, described below,
+       in ``build/netlist-pipelined``, or in ``build/netlist`` with ``ENGINE=onecycle``
    * - ``make netlist-plant``
      - ``line_rate_short`` on a copy of that netlist with one transmit bit stuck low, which must fail
    * - ``make tb-smoke ENGINE=pipelined``
@@ -1070,8 +1106,9 @@ wall-time limit fails.
 ``--list``, ``--seed N``, ``--full``, ``--plant-error``, ``--rx-ppm n=PPM``,
 ``--tx-ppm PPM``, ``--core-ppm PPM``, ``--sram-ppm PPM``, ``--drift PPM``, ``--limit-us US``,
 ``--sweep-us US``, ``--latency-ns NS``, ``--rate-floor PPS``, ``--insert-floor PER_S``,
-``--sram-ceiling FRACTION``, ``--coverage-dir DIR``, ``--room-from-chip`` and, in the pipelined build,
-``--plant-order verdict`` or ``--plant-order commit``. Each case ends with a
+``--sram-ceiling FRACTION``, ``--coverage-dir DIR``, ``--room-from-chip``, ``--drops-to DIR``,
+``--drops-from DIR`` and, in the pipelined build, ``--plant-order verdict``, ``--plant-order commit``,
+``--plant-order abandon``, ``--orders-to DIR`` or ``--orders-from DIR``. Each case ends with a
 line of its checks, frames, worst and mean latency and SRAM use, and the run ends with
 ``N passed, N failed``. The exit status is non-zero on any failure. A case
 fails when any check fails, when it makes no check or sends no frame, when a
@@ -1228,28 +1265,43 @@ RTL avoids the following:
 Netlist smoke test
 ------------------
 
-``make netlist-smoke`` runs the harness against the synthesized
-ngauruhoe_chip instead of the RTL. Yosys reads the RTL and synthesizes
-ngauruhoe_chip with the settings of the whole-design synthesis in
-``flow/flow.mk`` (``read_slang`` with the same blackbox files, ABC9's own
-equivalence check off, ``synth_ecp5 -nowidelut``) and writes the flat netlist
-with ``write_verilog -noattr`` to ``build/netlist/ngauruhoe_chip.v``. Verilator
-then compiles the unchanged harness sources against that netlist, with the
+``make netlist-smoke`` runs the harness against the synthesized ngauruhoe_chip
+instead of the RTL. Yosys reads the RTL and synthesizes ngauruhoe_chip with
+the settings of the whole-design synthesis in ``flow/flow.mk`` (``read_slang``
+with the same blackbox files, ABC9's own equivalence check off, ``synth_ecp5
+-nowidelut``) and writes the flat netlist with ``write_verilog -noattr``.
+Every file of the target goes to ``build/netlist-pipelined``, or to
+``build/netlist`` for the chip with the one-cycle engine
+(``ENGINE=onecycle``), so that the builds of both engines can be kept.
+Verilator then compiles the harness sources against that netlist, with the
 flags of ``tb-build``. The cases of ``tests/cases/netlist_smoke.txt`` run
 through ``tb/top/run_cases.py`` with seed 1, nine at a time
-(``NET_CASE_JOBS``), and ``line_rate_short`` with ``--plant-error`` runs beside
-them and must fail on ``out_content``. The target ends with the runner's
-``N passed, N failed`` line.
+(``NET_CASE_JOBS``), with the known misses of the engine's list. After them
+``line_rate_short`` with ``--plant-error`` must fail on ``out_content``. The
+target ends with the runner's ``N passed, N failed`` line.
 
 The harness reads and drives the chip's ports only and reads no internal
-signal, so every check of a case runs on the netlist as it does on the RTL,
-and no compile define is needed. The netlist harness is built with
-``observe_none.cpp``, so two things that only the RTL build can see
-(`Fates that depend on timing`_) are handled apart. A case that asks for the
-room of a miss fails there. The moments of the latency drops are recorded by
-the RTL build, which runs the same cases with the same seed first
-(``build/netlist/drops``), and the netlist run replays them. The target fails
-if that RTL run fails.
+signal, so every check of a case runs on the netlist as it does on the RTL.
+The one-cycle netlist harness is built with ``observe_none.cpp``, so two things
+that only the RTL build can see (`Fates that depend on timing`_) are handled
+apart. A case that asks for the room of a miss fails there. The moments of the
+latency drops are recorded by the RTL build (``make netlist-record``), which
+runs the same cases with the same seed first (``record`` in the build folder),
+and the netlist run replays them. The target fails if that RTL run fails.
+
+The pipelined netlist harness is built with ``observe_pipe.cpp`` and
+``observe_pipe_pins.cpp`` instead, and needs the engine's match order as well.
+The RTL run therefore records each case's order stream beside its drops
+(`Order record`_), and the netlist run of the case, with the same seed and
+stimulus, runs the model from that record. Every frame the netlist forwards or
+drops, and every counter it reports, is then judged against the model's
+verdicts in the RTL's order. A netlist that departs from that order is caught
+wherever the departure changes a frame, a counter or an SRAM record. A second
+plant follows the planted byte. A copy of the order record of
+``line_rate_short`` gives the first miss that found a free pending entry none,
+so the model answers the flow's first frame with V_DROP_CAP, and the case run
+from that copy must fail on ``fate_forwarded``, because the netlist forwarded
+the frame.
 
 The cell models are read from the installed Yosys (``yosys-config --datdir``)
 at build time, except where the installed model is missing or Verilator
@@ -1277,7 +1329,7 @@ rejects it.
 
 The installed TRELLIS_IO tests its T input against ``1'bz``, and Verilator
 takes T as a tristate port for that and rejects it at the top level. The build
-therefore reads a copy of ``common_sim.vh`` in ``build/netlist/cells`` with
+therefore reads a copy of ``common_sim.vh`` in ``cells`` of the build folder with
 that one module cut out, and fails if the cut does not remove exactly one
 module. The installed ``cells_sim.v`` declares DP16KD as a blackbox only. The
 model in ``tb/netlist`` covers the shapes that synthesis uses (16K x 1, 2K x 9
@@ -1302,11 +1354,16 @@ The run leaves the following out.
 - Only the listed cases run, because a case takes about 20 times as long as
   on the RTL. The three known misses of ``tb_known_failures.txt`` are not
   listed.
+- With the pipelined engine the order in which the netlist takes its
+  operations is not observed. A netlist that makes the same decisions a few
+  cycles later than the RTL passes, as long as its frames still meet the
+  latency bound.
 
 ``make netlist-plant`` makes a copy of the netlist in which D0 of the ODDRX1F
 of port 0's TXD[0] is tied low, builds a second harness against it and runs
-``line_rate_short``, which must fail on an output or fate check. It is not part
-of ``netlist-smoke``, since it takes a second build.
+``line_rate_short``, with a record that the RTL makes for that case alone,
+which must fail on an output or fate check. It is not part of
+``netlist-smoke``, since it takes a second build.
 
 ``make netlist-smoke`` on a clean worktree of commit aeeb818, after the
 tables of the flow engine and the lanes moved into block and distributed

@@ -36,7 +36,7 @@ std::string key_text(const ngh::PackedKey& key) {
 //   q KIND LANE TAG EPOCH PENDING ATTACHMENT SHARE BYPASS
 //   v LANE WORD                          verdict to a lane
 //   s LANE INDEX                         descriptor stamp
-// numbers are decimal except keys, slots and verdict words, which are hexadecimal
+// keys, slots, verdict words and lane epochs are hexadecimal, the rest decimal
 bool OrderWriter::open(const std::string& path, const std::string& header) {
     file_ = std::fopen(path.c_str(), "w");
     if (!file_)

@@ -1268,8 +1268,9 @@ Netlist smoke test
 ``make netlist-smoke`` runs the harness against the synthesized ngauruhoe_chip
 instead of the RTL. Yosys reads the RTL and synthesizes ngauruhoe_chip with
 the settings of the whole-design synthesis in ``flow/flow.mk`` (``read_slang``
-with the same blackbox files, ABC9's own equivalence check off, ``synth_ecp5
--nowidelut``) and writes the flat netlist with ``write_verilog -noattr``.
+with the same blackbox files, ABC9's own equivalence check off,
+``synth_ecp5 -nowidelut``) and writes the flat netlist with
+``write_verilog -noattr``.
 Every file of the target goes to ``build/netlist-pipelined``, or to
 ``build/netlist`` for the chip with the one-cycle engine
 (``ENGINE=onecycle``), so that the builds of both engines can be kept.

@@ -100,7 +100,7 @@ Bench::Bench(const Options& chosen)
     scoreboard.set_latency_bound(options.latency_bound);
 
     context_ = std::make_unique<VerilatedContext>();
-    context_->randReset(2);
+    context_->randReset(options.zero_start ? 0 : 2);
     context_->randSeed(static_cast<int>(options.seed & 0x7FFFFFFF));
     // assertions wait for the first reset, since they cannot hold over the random start values
     context_->assertOn(false);

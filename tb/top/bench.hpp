@@ -38,6 +38,7 @@ struct Options {
     double sram_ceiling = 0.70;
     bool full = false;
     bool room_from_chip = false;              // every case takes the room of its misses from the match stage
+    bool zero_start = false;                  // registers and memories without reset start at zero, as in a netlist
     std::string coverage_file;                // written at the end of the case in a coverage build
     std::string orders_to;                    // order stream record of the case, written or replayed
     std::string orders_from;

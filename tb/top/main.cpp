@@ -20,7 +20,7 @@ void usage() {
                 "              [--plant-error] [--plant-order verdict|commit|abandon] [--rx-ppm PORT=PPM] [--tx-ppm PPM] [--core-ppm PPM]\n"
                 "              [--sram-ppm PPM] [--drift PPM] [--limit-us US] [--sweep-us US]\n"
                 "              [--latency-ns NS] [--rate-floor PPS] [--insert-floor PER_S]\n"
-                "              [--sram-ceiling FRACTION] [--coverage-dir DIR] [--room-from-chip]\n"
+                "              [--sram-ceiling FRACTION] [--coverage-dir DIR] [--room-from-chip] [--zero-start]\n"
                 "              [--drops-to DIR] [--drops-from DIR] [--orders-to DIR | --orders-from DIR]\n");
 }
 
@@ -32,7 +32,8 @@ const Case* find_case(const std::string& name) {
 }
 
 std::string record_header(const std::string& name, const Options& options) {
-    return "case " + name + " seed " + std::to_string(options.seed) + (options.full ? " full" : " short");
+    return "case " + name + " seed " + std::to_string(options.seed) + (options.full ? " full" : " short") +
+           (options.zero_start ? " zero start" : "");
 }
 
 void write_drops(const std::string& path, const std::string& header, Bench& bench) {
@@ -127,6 +128,8 @@ int main(int argc, char** argv) {
             }
         } else if (arg == "--room-from-chip") {
             options.room_from_chip = true;
+        } else if (arg == "--zero-start") {
+            options.zero_start = true;
         } else if (arg == "--rx-ppm") {
             std::string text = value();
             size_t at = text.find('=');

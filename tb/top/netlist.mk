@@ -54,9 +54,13 @@ netlist-build: $(NET_BUILD)/tb_netlist
 # pipelined engine, the order in which the engine takes its operations, so the RTL runs the same cases
 # first and records both for the netlist run. The planted byte and, with the pipelined engine, the
 # planted order record run after the cases and must fail their case at the pins.
+# Both runs start every register and memory without a reset at zero, as the netlist does. With the
+# RTL's random start the pipelined engine took an insert offer of cx_insert_visible two cycles later
+# and the egress dropped other frames, so its record did not fit the netlist.
 NET_CASE_JOBS ?= 9
 NET_LIMIT     ?= 5400
 NET_RECORD    := $(NET_BUILD)/record
+NET_START     := --seed $(TB_SEED) --zero-start
 NET_RUN := python3 tb/top/run_cases.py --jobs $(NET_CASE_JOBS) --limit $(NET_LIMIT) --known $(TB_KNOWN)
 
 ifeq ($(ENGINE),pipelined)
@@ -72,13 +76,13 @@ endif
 .PHONY: netlist-record netlist-plant-byte netlist-plant-order
 netlist-record: $(TB_BUILD)/tb_top
 	@rm -rf $(NET_RECORD) && mkdir -p $(NET_RECORD)
-	@$(NET_RUN) $(TB_BUILD)/tb_top tests/cases/netlist_smoke.txt --seed $(TB_SEED) $(NET_RECORD_TO) \
+	@$(NET_RUN) $(TB_BUILD)/tb_top tests/cases/netlist_smoke.txt $(NET_START) $(NET_RECORD_TO) \
 	  > $(NET_RECORD)/rtl.log || { tail -3 $(NET_RECORD)/rtl.log; echo "netlist-smoke: the RTL run that makes the record failed"; exit 1; }
 
 netlist-smoke: $(NET_BUILD)/tb_netlist netlist-record
 	@echo "netlist-smoke: harness on the synthesized ngauruhoe_chip, no internal signal is read, $(NET_RECORD) from the RTL run"
 	@status=0; \
-	$(NET_RUN) $(NET_BUILD)/tb_netlist tests/cases/netlist_smoke.txt --seed $(TB_SEED) $(NET_RECORD_FROM) \
+	$(NET_RUN) $(NET_BUILD)/tb_netlist tests/cases/netlist_smoke.txt $(NET_START) $(NET_RECORD_FROM) \
 	  > $(NET_BUILD)/smoke.log || status=1; \
 	cat $(NET_BUILD)/smoke.log; \
 	for plant in $(NET_PLANTS); do $(MAKE) -s --no-print-directory $$plant || status=1; done; \
@@ -86,7 +90,7 @@ netlist-smoke: $(NET_BUILD)/tb_netlist netlist-record
 
 netlist-plant-byte: $(NET_BUILD)/tb_netlist
 	@test -d $(NET_RECORD) || { echo "netlist-smoke: $(NET_RECORD) is missing, make netlist-record first"; exit 1; }
-	@if $(NET_BUILD)/tb_netlist --case line_rate_short --seed $(TB_SEED) $(NET_RECORD_FROM) --plant-error \
+	@if $(NET_BUILD)/tb_netlist --case line_rate_short $(NET_START) $(NET_RECORD_FROM) --plant-error \
 	  > $(NET_BUILD)/plant.log; then echo "netlist-smoke: the planted error went unnoticed"; exit 1; \
 	elif grep -q "FAIL out_content" $(NET_BUILD)/plant.log; then \
 	  grep -m1 "FAIL out_content" $(NET_BUILD)/plant.log; echo "netlist-smoke: planted error caught"; \
@@ -106,7 +110,7 @@ netlist-plant-order: $(NET_BUILD)/tb_netlist
 	  > $(NET_PLANTED)/line_rate_short.orders
 	@test $$(diff $(NET_RECORD)/line_rate_short.orders $(NET_PLANTED)/line_rate_short.orders | grep -c '^>') -eq 1 \
 	  || { echo "netlist-smoke: no miss with a free pending entry in the record of line_rate_short"; exit 1; }
-	@if $(NET_BUILD)/tb_netlist --case line_rate_short --seed $(TB_SEED) --drops-from $(NET_RECORD) \
+	@if $(NET_BUILD)/tb_netlist --case line_rate_short $(NET_START) --drops-from $(NET_RECORD) \
 	  --orders-from $(NET_PLANTED) > $(NET_PLANTED)/run.log; then \
 	  echo "netlist-smoke: the planted order record went unnoticed"; exit 1; \
 	elif grep -q "^failed checks:.* fate_forwarded " $(NET_PLANTED)/run.log; then \
@@ -130,9 +134,9 @@ $(NET_PLANT)/tb_netlist: $(NET_PLANT)/ngauruhoe_chip.v $(NET_CELLS) $(NET_PRIMS)
 .PHONY: netlist-plant
 netlist-plant: $(NET_PLANT)/tb_netlist $(TB_BUILD)/tb_top
 	@rm -rf $(NET_PLANT)/record && mkdir -p $(NET_PLANT)/record
-	@$(TB_BUILD)/tb_top --case line_rate_short --seed $(TB_SEED) $(subst $(NET_RECORD),$(NET_PLANT)/record,$(NET_RECORD_TO)) \
+	@$(TB_BUILD)/tb_top --case line_rate_short $(NET_START) $(subst $(NET_RECORD),$(NET_PLANT)/record,$(NET_RECORD_TO)) \
 	  > $(NET_PLANT)/record/rtl.log || { echo "netlist-plant: the RTL run that makes the record failed"; exit 1; }
-	@if $< --case line_rate_short --seed $(TB_SEED) $(subst $(NET_RECORD),$(NET_PLANT)/record,$(NET_RECORD_FROM)) \
+	@if $< --case line_rate_short $(NET_START) $(subst $(NET_RECORD),$(NET_PLANT)/record,$(NET_RECORD_FROM)) \
 	  > $(NET_PLANT)/run.log; then \
 	  echo "netlist-plant: the stuck TXD bit went unnoticed"; exit 1; \
 	elif grep -q "^FAIL \(out\|fate\)_" $(NET_PLANT)/run.log; then \

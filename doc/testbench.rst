@@ -350,7 +350,7 @@ the chip may have released it where the model found its flow.
 
 The netlist and port-only builds cannot see the egress. With
 ``--drops-to DIR`` the RTL build writes the drops of such a case to
-``DIR/<case>.drops``, headed by the case, the seed and the run length, and with
+``DIR/<case>.drops``, headed by the case, the seed, the run length and the start, and with
 ``--drops-from DIR`` another build hands each of them to the scoreboard at the
 core_clk edge at which the RTL saw it. Every check above then runs on that
 build's own pins and counters, and only the moment of each drop is taken from
@@ -1038,8 +1038,9 @@ layouts is therefore made in these files only, and the rest of the order
 stream and every record already written stay valid.
 
 With ``--orders-to DIR`` the RTL build writes each case's cycles to
-``DIR/<case>.orders``. The first line names the case, the seed and the run
-length, as in a drop record. Every cycle that differs from an idle one takes a
+``DIR/<case>.orders``. The first line names the case, the seed, the run
+length and ``zero start`` if the run was given ``--zero-start``, as in a drop
+record. Every cycle that differs from an idle one takes a
 line with its core_clk edge number, its time in ps and one token for each item
 (``tb/top/order_record.cpp`` lists them), and the last line gives the edge and
 time at which the case ended. With ``--orders-from DIR`` a build takes every
@@ -1106,7 +1107,7 @@ wall-time limit fails.
 ``--list``, ``--seed N``, ``--full``, ``--plant-error``, ``--rx-ppm n=PPM``,
 ``--tx-ppm PPM``, ``--core-ppm PPM``, ``--sram-ppm PPM``, ``--drift PPM``, ``--limit-us US``,
 ``--sweep-us US``, ``--latency-ns NS``, ``--rate-floor PPS``, ``--insert-floor PER_S``,
-``--sram-ceiling FRACTION``, ``--coverage-dir DIR``, ``--room-from-chip``, ``--drops-to DIR``,
+``--sram-ceiling FRACTION``, ``--coverage-dir DIR``, ``--room-from-chip``, ``--zero-start``, ``--drops-to DIR``,
 ``--drops-from DIR`` and, in the pipelined build, ``--plant-order verdict``, ``--plant-order commit``,
 ``--plant-order abandon``, ``--orders-to DIR`` or ``--orders-from DIR``. Each case ends with a
 line of its checks, frames, worst and mean latency and SRAM use, and the run ends with
@@ -1289,6 +1290,9 @@ apart. A case that asks for the room of a miss fails there. The moments of the
 latency drops are recorded by the RTL build (``make netlist-record``), which
 runs the same cases with the same seed first (``record`` in the build folder),
 and the netlist run replays them. The target fails if that RTL run fails.
+Both runs start at zero (see below), because with the RTL's random start the
+pipelined engine took an insert offer of ``cx_insert_visible`` two cycles
+later than the netlist, and its record no longer fitted the netlist.
 
 The pipelined netlist harness is built with ``observe_pipe.cpp`` and
 ``observe_pipe_pins.cpp`` instead, and needs the engine's match order as well.
@@ -1350,7 +1354,9 @@ The run leaves the following out.
   the cell models are ignored and every DELAYG is zero.
 - The random start of the RTL build is not repeated. Every flip-flop of the
   netlist starts at its set or reset value and every memory at zero, as after
-  configuration.
+  configuration. The RTL run that makes the record is given ``--zero-start``,
+  which starts every register and memory without a reset at zero as well,
+  and so is the netlist run.
 - The PLLs are not simulated, since they lie outside ngauruhoe_chip.
 - Only the listed cases run, because a case takes about 20 times as long as
   on the RTL. The three known misses of ``tb_known_failures.txt`` are not

@@ -146,20 +146,15 @@ module engine_front
 
   logic [PORTS-1:0] epoch_pending, epoch_first;
 
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int lane = 0; lane < PORTS; lane++) begin
-      epoch_first[lane] = epoch_pending[lane] && !seen;
-      seen              = seen || epoch_pending[lane];
-    end
-  end
+  always_comb
+    for (int lane = 0; lane < PORTS; lane++)
+      epoch_first[lane] = epoch_pending[lane] && (epoch_pending & PORTS'((1 << lane) - 1)) == '0;
 
   // F0: requests from registered terms, pick in an odd cycle
 
   logic [SOURCES-1:0] requests, mask, later, first_later, first_any, pick;
   logic [PORTS-1:0]   end_offer, lookup_offer;
-  logic               room, insert_kind, pick_cycle, epoch_grant, grant;
+  logic               room, insert_kind, pick_cycle, pick_open, epoch_grant, grant;
 
   assign room        = read_room && tag_room && compare_room && flight_room;
   assign insert_kind = maint_entry.kind == MAINT_INSERT || maint_entry.kind == MAINT_REPLACE;
@@ -177,25 +172,21 @@ module engine_front
 
   assign later = requests & mask;
 
-  always_comb begin
-    logic seen_later, seen_any;
-    seen_later = 1'b0;
-    seen_any   = 1'b0;
+  // each source looks at the sources below it directly, not through a chain
+  always_comb
     for (int source = 0; source < SOURCES; source++) begin
-      first_later[source] = later[source] && !seen_later;
-      first_any[source]   = requests[source] && !seen_any;
-      seen_later          = seen_later || later[source];
-      seen_any            = seen_any || requests[source];
+      first_later[source] = later[source] && (later & SOURCES'((1 << source) - 1)) == '0;
+      first_any[source]   = requests[source] && (requests & SOURCES'((1 << source) - 1)) == '0;
     end
-  end
 
   assign pick        = later != '0 ? first_later : first_any;
   assign epoch_grant = pick_cycle && epoch_pending != '0;
-  assign grant       = pick_cycle && epoch_pending == '0 && room && requests != '0;
+  assign pick_open   = pick_cycle && epoch_pending == '0 && room;
+  assign grant       = pick_open && requests != '0;
 
   logic [SOURCES-1:0]   winner;
   logic [PORTS-1:0]     epoch_winner, winner_end;
-  logic                 winner_valid;
+  logic                 winner_valid, winner_any;
   logic [CONTEXT_W-1:0] context_held;
   context_hash_t        replay_hash_held;
 
@@ -205,17 +196,21 @@ module engine_front
       winner_end   <= '0;
       epoch_winner <= '0;
       winner_valid <= 1'b0;
+      winner_any   <= 1'b0;
     end else if (clear) begin
       winner       <= '0;
       winner_end   <= '0;
       epoch_winner <= '0;
       winner_valid <= 1'b0;
+      winner_any   <= 1'b0;
     end else begin
-      // a lane whose end status and lookup both qualify sends the end status, which is the older
-      winner       <= grant ? pick : '0;
-      winner_end   <= grant ? pick[PORTS-1:0] & end_offer : '0;
+      // pick is zero while no source requests, so the winner leaves out the test of requests. A lane
+      // whose end status and lookup both qualify sends the end status, which is the older.
+      winner       <= pick_open ? pick : '0;
+      winner_end   <= pick_open ? pick[PORTS-1:0] & end_offer : '0;
       epoch_winner <= epoch_grant ? epoch_first : '0;
       winner_valid <= grant || epoch_grant;
+      winner_any   <= grant;
     end
   end
 
@@ -232,14 +227,9 @@ module engine_front
   logic [PORTS-1:0]   lookup_winner;
   logic               lookup_taken;
 
-  always_comb begin
-    logic passed;
-    passed = 1'b0;
-    for (int source = 0; source < SOURCES; source++) begin
-      mask_next[source] = passed;
-      passed            = passed || winner[source];
-    end
-  end
+  always_comb
+    for (int source = 0; source < SOURCES; source++)
+      mask_next[source] = (winner & SOURCES'((1 << source) - 1)) != '0;
 
   assign lookup_winner = winner[PORTS-1:0] & ~winner_end;
   assign request_take  = lookup_winner;
@@ -272,7 +262,7 @@ module engine_front
       mask          <= '1;
       epoch_pending <= '0;
     end else begin
-      if (winner != '0) mask <= mask_next;
+      if (winner_any) mask <= mask_next;
       epoch_pending <= (epoch_pending & ~epoch_winner) | epoch_change;
     end
   end
@@ -344,8 +334,12 @@ module engine_front
 
   logic     [CARRY-1:0] carry_valid;
   pipe_op_t [CARRY-1:0] carry_op;
-  logic                 hashed_5;
+  logic                 hashed_5, op_read_1, op_read_2;
   pipe_op_t             op_5;
+
+  function automatic logic reads_filter(pipe_op_kind_t kind);
+    return kind != PO_END && kind != PO_EPOCH;
+  endfunction
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -360,8 +354,23 @@ module engine_front
     end
   end
 
-  // a lane lookup takes its buckets and fp from the hash at g+5
-  assign hashed_5 = carry_op[3].kind == PO_LOOKUP && !carry_op[3].replay;
+  // The port A select terms of g+5 and g+6 are decoded from carry_op[2] a cycle ahead, so that the
+  // address of the 48 filter blocks comes from registers through the select alone. A lane lookup
+  // takes its buckets and fp from the hash at g+5.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      op_read_1 <= 1'b0;
+      op_read_2 <= 1'b0;
+    end else if (clear) begin
+      op_read_1 <= 1'b0;
+      op_read_2 <= 1'b0;
+    end else begin
+      op_read_1 <= carry_valid[2] && reads_filter(carry_op[2].kind);
+      op_read_2 <= op_read_1;
+    end
+  end
+
+  always_ff @(posedge clk) hashed_5 <= carry_op[2].kind == PO_LOOKUP && !carry_op[2].replay;
 
   always_comb begin
     op_5 = carry_op[3];
@@ -424,15 +433,9 @@ module engine_front
 
   typedef enum logic [1:0] {OWNER_NONE, OWNER_OP, OWNER_SEARCH, OWNER_SWEEP} owner_t;
 
-  logic   op_read_1, op_read_2, port_idle, idle_turn;
+  logic   port_idle, idle_turn;
   owner_t owner_now, owner_1, owner_2;
 
-  function automatic logic reads_filter(pipe_op_kind_t kind);
-    return kind != PO_END && kind != PO_EPOCH;
-  endfunction
-
-  assign op_read_1 = carry_valid[3] && reads_filter(carry_op[3].kind);
-  assign op_read_2 = carry_valid[4] && reads_filter(carry_op[4].kind);
   assign port_idle = running && !op_read_1 && !op_read_2;
 
   always_comb begin

@@ -1374,6 +1374,12 @@ of port 0's TXD[0] is tied low, builds a second harness against it and runs
 which must fail on an output or fate check. It is not part of
 ``netlist-smoke``, since it takes a second build.
 
+``make netlist-smoke`` of the pipelined chip on commit fb8dbbf, with the
+netlist of the RTL of commit ecf2cf1, passed 17 of 17 cases with
+``NET_CASE_JOBS=2``, and both plants were caught. Every case line equals that
+of the RTL run that made the record, less the wall time. The 17 netlist cases
+took 2,290 s of case time against 243 s on the RTL.
+
 ``make netlist-smoke`` on a clean worktree of commit aeeb818, after the
 tables of the flow engine and the lanes moved into block and distributed
 RAM, took 32 min from synthesis to the last case: 17 passed, 0 failed,
@@ -2495,8 +2501,5 @@ The following are not covered by the testbench.
   and flash data read back as pulled-up ones.
 - The export FIFO is never read to empty after a loss, because 204 records
   take about 7 ms of SPI reads.
-- The chip with the pipelined engine has not been run as a netlist.
-  ``netlist-smoke`` drives the model from the pins, which the pipelined rules
-  do not allow, and the netlist has no order stream.
 - ``tb-coverage ENGINE=pipelined`` has not been run, so the line coverage of
   flow_engine_pipe and its units by the top-level cases is not known.

@@ -75,6 +75,8 @@ void OrderStream::core_reset() {}
 void OrderStream::tick(uint16_t) {}
 bool OrderStream::sweeping() const { return false; }
 bool OrderStream::plant(const std::string&) { return false; }
+void OrderStream::record_to(const std::string&, const std::string&) {}
+void OrderStream::replay_from(const std::string&, const std::string&) {}
 void OrderStream::finish() {}
 std::string OrderStream::summary() const { return {}; }
 

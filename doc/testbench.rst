@@ -1378,7 +1378,9 @@ which must fail on an output or fate check. It is not part of
 netlist of the RTL of commit ecf2cf1, passed 17 of 17 cases with
 ``NET_CASE_JOBS=2``, and both plants were caught. Every case line equals that
 of the RTL run that made the record, less the wall time. The 17 netlist cases
-took 2,290 s of case time against 243 s on the RTL.
+took 2,290 s of case time against 243 s on the RTL. On commit 381e1c3, the
+merge with the timing work on the engine, the chip synthesized again passed
+17 of 17 in the same way.
 
 ``make netlist-smoke`` on a clean worktree of commit aeeb818, after the
 tables of the flow engine and the lanes moved into block and distributed

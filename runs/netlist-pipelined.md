@@ -48,6 +48,7 @@ not change.
 | 17 cases on the RTL, recorded, then replayed from the record | 940c6f4 | 17 passed, the same check counts |
 | netlist, RTL record with random start | ba32b2c | 13 passed, 4 failed, both plants caught |
 | netlist, both runs at zero start | fb8dbbf | 17 passed, figures equal to the RTL run, both plants caught |
+| netlist of the merge with main c573c47 (engine timing work), synthesized again | 381e1c3 | 17 passed, figures equal to the RTL run, both plants caught, 24 min |
 
     known misses: 0 of 17 cases
     17 passed, 0 failed
@@ -62,6 +63,11 @@ run on the RTL and 19 min for the 17 netlist cases (2,290 s of case time
 against 243 s on the RTL), then the two plants. Synthesis of the chip took
 18 min (55,177 LUT4, 42,220 TRELLIS_FF, 171 DP16KD), Verilator 5.4 min and
 the C++ compile with two jobs 24 min.
+
+On the merge 97b033a, `make tb-smoke` passed 56 of 56 cases with every
+planted fault caught, and `make netlist-record ENGINE=onecycle` passed 17 of
+17 on 381e1c3. The netlist of the merge has 53,104 LUT4, 40,858 TRELLIS_FF
+and 172 DP16KD.
 
 ## Not run
 

@@ -424,3 +424,59 @@ Placed cells by unit on seed 4 (scripts/unit_usage.py):
 
 The flow engine alone at 100 MHz reached 10.66 and 10.45 MHz. runs/full-size-run-d30c53f-seed4.png shows seed 4, the flow engine in red
 across the upper two thirds and the lanes along the sides and the bottom.
+
+# Full-size place and route, commit c573c47 (pipelined engine)
+
+The first `make full` of the chip with the pipelined engine (flow_engine_pipe),
+on commit c573c47, the merge of the timing and size work on the match loop, the
+new-flow unit and the front. It ran in /work checkout's build folder with the
+four seeds and the engine alone side by side, on the 15-core machine shared with
+unit runs, simulations and a CI run, with `PNR_TIME_LIMIT=130m`. A first start
+with a limit of `2h15m`, which `timeout` does not accept, stopped every seed at
+once and was started again.
+
+```
+synth: 67588 LUT equivalents (52928 LUT4, 4332 CCU2C, 1499 DPR16X4), 40858 FF, 172 EBR, 0 multipliers
+Info:         TRELLIS_COMB:   74325/  83640    88%
+Info:               DP16KD:     172/    208    82%
+Info:           TRELLIS_FF:   40722/  83640    48%
+```
+
+## Engine alone
+
+| Seed | MHz (100 target) | Worst path |
+|---|---|---|
+| 1 | 82.64 | flow_walks close entry into its own list registers, 10 levels, 2.87 ns logic, 9.23 ns routing |
+| 2 | 75.10 | the same path, 2.87 ns logic, 10.44 ns routing |
+
+On ecf2cf1 the engine alone gave 71.14 and 77.50 MHz. Each of its largest units
+reaches 100 MHz alone (match loop 103.69 and 106.78, new-flow unit 106.96 and
+106.52 at 105, front 117.58 and 114.34), but inside the engine of 33,000 logic
+cells a path of ten levels spends about 10 ns in routing.
+
+## Placement
+
+nextpnr's estimates after placement, before routing (MHz):
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | 52.19 | 46.43 | 51.65 | 45.48 |
+| sram_clk_int | 133.33 | 116.51 | 121.54 | 125.88 | 118.47 |
+| tx_clk | 125.00 | 109.13 | 115.39 | 146.63 | 114.61 |
+| lowest rgmii_rxc | 125.00 | 118.64 ([0]) | 140.67 ([3]) | 114.32 ([0]) | 95.64 ([5]) |
+
+These are placement estimates and not routed figures. `make congestion-map`
+on the same netlist placed seed 1 again without routing and gave a mean wire
+demand of 65.33 a tile and a hottest window of 185.25 (X 60 to 65, Y 18 to 23,
+on the upper filter EBR row, with the engine's units and lane 0's and lane 1's
+cores), against 124.35 for the one-cycle image, which routes.
+
+![placement of seed 1](full-size-run-c573c47-seed1.png)
+
+The picture is of seed 1 placed without routing (engine red, lanes 0 to 7 in
+green, light green, blue, cyan, orange, yellow, magenta and pink, the
+classifier teal, the management unit purple).
+
+## Routing
+
+@@ROUTING@@

@@ -429,7 +429,7 @@ across the upper two thirds and the lanes along the sides and the bottom.
 
 The first `make full` of the chip with the pipelined engine (flow_engine_pipe),
 on commit c573c47, the merge of the timing and size work on the match loop, the
-new-flow unit and the front. It ran in /work checkout's build folder with the
+new-flow unit and the front. It ran with the
 four seeds and the engine alone side by side, on the 15-core machine shared with
 unit runs, simulations and a CI run, with `PNR_TIME_LIMIT=130m`. A first start
 with a limit of `2h15m`, which `timeout` does not accept, stopped every seed at

@@ -144,5 +144,5 @@ figures.
 | Receive capture timing rests on a quoted figure | the family data sheet's GDDRX1_RX.SCLK.Centered setup and hold (0.52 ns each) were found only as quoted in another document, not in the data sheet itself, so the budget is marked unconfirmed (margin 0.430 ns each side) | doc/timing_budgets.rst |
 | Equivalence of two restructured units undecided | the bounded equivalence check of pending_classify and of rgmii_tx against their previous forms did not finish; both rest on their testbenches and on a random co-simulation of pending_classify (2 million cycles, no difference) | runs/ooc-units.md, runs/short-paths.md |
 | FIFO RAM output register enable | the 512 x 36 FIFOs drive OCEB only and tie OCEA high, which matches how nextpnr handles the 36-bit RAM, unchecked on hardware | rtl/common/async_fifo.sv |
-| Resets sampled as data | the global and lane resets reach registers that hold or load while they are asserted (6,664 and 82 cells), and whether a held value still matters after the reset was not judged. The sram_clk reset passes, because its rise reaches core_clk through two flops | reset-data-check fails on 9 of 35 synchronizers, a listed miss (runs/reset-data-check.md) |
+| Resets sampled as data | the global and lane resets reach registers that hold or load while they are asserted (2,638 and 82 cells on the chip as delivered, 6,664 and 82 with the one-cycle engine), and whether a held value still matters after the reset was not judged. The sram_clk reset passes, because its rise reaches core_clk through two flops | reset-data-check fails on 9 of 35 synchronizers, a listed miss (runs/reset-data-check.md) |
 | Not run yet | release 1.0 from a clean checkout, release 2 closure, the bitstream on hardware; on the chip of d30c53f the full-length top-level runs (`make tb-full`), line coverage (`make tb-coverage`) and the whole engine plant set | |

@@ -90,3 +90,11 @@ The global and lane resets were left as they are. Their cells are registers
 held or loaded under a reset that clears the whole chip, with no edge detect,
 seen flag or handshake taken from the reset. reset-data-check-negative was
 not run on this netlist.
+
+## The chip with the pipelined engine
+
+In CI on commit 0bde4d8, whose chip uses the pipelined engine, the check gives
+35 reset synchronizers and 9 errors as before: the global reset
+(chip.core_reset_sync) is sampled as data by 2,638 cells, against 6,664 with
+the one-cycle engine, and each lane's core reset by 82. The sram_clk reset into
+core_clk passes. The cells were not judged one by one.

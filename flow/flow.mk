@@ -43,7 +43,8 @@ pack: $(SYN)/ngauruhoe.json
 	python3 scripts/io_reg_check.py $(PNR)/packed.json $(LPF)
 	@echo "pack: passed"
 
-# every seed routes in its own process, side by side. PNR_TIME_LIMIT (a time for timeout, such as 3h)
+# every seed routes in its own process, side by side, and no later step of make full places or routes a
+# seed again (make -o). PNR_TIME_LIMIT (a time for timeout, such as 3h)
 # stops a seed that has not finished by then, and the seed then counts as not routed.
 PNR_TIME_LIMIT ?=
 $(PNR)/seed%/report.json: $(SYN)/ngauruhoe.json $(LPF)
@@ -70,8 +71,13 @@ full:
 	  || status=1; \
 	ecppack $(PNR)/seed$(firstword $(PNR_SEEDS))/ngauruhoe.config $(PNR)/ngauruhoe.bit || status=1; \
 	if test -s $(PNR)/ngauruhoe.bit; then echo "full: bitstream packed"; else status=1; fi; \
-	$(MAKE) -j2 $(foreach s,$(PNR_SEEDS),$(PNR)/seed$(s)/routed.sdf) io-reg-check-negative cdc-check-negative \
-	  || status=1; \
+	routed=""; for s in $(PNR_SEEDS); do \
+	  if test -s $(PNR)/seed$$s/report.json; then routed="$$routed $(PNR)/seed$$s/routed.sdf"; \
+	  else status=1; echo "full: seed $$s has no routed netlist, so no delays, crossings or I/O registers"; fi; \
+	done; \
+	cdc=""; test -s $(PNR)/seed$(firstword $(PNR_SEEDS))/report.json && cdc=cdc-check-negative; \
+	$(MAKE) -o $(SYN)/ngauruhoe.json $(foreach s,$(PNR_SEEDS),-o $(PNR)/seed$(s)/report.json) -j2 $$routed \
+	  io-reg-check-negative $$cdc || status=1; \
 	python3 scripts/cdc_report.py doc/specification.rst \
 	  $(foreach s,$(PNR_SEEDS),$(s) $(PNR)/seed$(s)/routed.json $(PNR)/seed$(s)/routed.sdf) > $(PNR)/cdc.md || status=1; \
 	cat $(PNR)/cdc.md; \

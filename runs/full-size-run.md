@@ -479,4 +479,39 @@ classifier teal, the management unit purple).
 
 ## Routing
 
-@@ROUTING@@
+No seed finished routing. router1 was stopped by the time limit at 130 minutes
+of placing and routing (about 105 minutes of routing):
+
+| Seed | Arcs left of about 335,000 | When read |
+|---|---|---|
+| 1 | 79,824 | at 99 min of routing, still falling by about 700 a minute |
+| 2 | 54,122 | at 98 min of routing, no longer falling |
+| 3 | 61,633 | at the stop (116 min of routing) |
+| 4 | 18,879 | at the stop (115 min of routing) |
+
+```
+### seed 3: NOT met (no report, stopped with 61,633 arcs left to route (router1))
+### seed 4: NOT met (no report, stopped with 18,879 arcs left to route (router1))
+closure: not met (committed seed 1 not met, other seeds met: none)
+routing did not complete on seeds 1, 2, 3, 4
+```
+
+After the stop, the SDF step of make full asked for the stopped seeds' reports
+and started seeds 1 and 2 again from the start, which wrote over their logs, so
+their rows above are the last progress read from the logs during the run. The
+restarted runs were stopped. Since commit e57f7ca the later steps of make full
+ask only for the seeds that routed.
+
+With no routed seed there is no routed clock figure, hold check, crossing
+report, routed I/O register check or bitstream of this image, and make full
+fails. The one-cycle image, whose seed 4 of d30c53f routed in 58 minutes at
+95 % of the logic cells, had 31,193 to 33,314 arcs left on its other seeds
+after 86 minutes. The pipelined image at 88 % routes more slowly than that,
+as its wire demand map predicts (runs/pipelined-full-image.md).
+
+## What was not run
+
+The netlist's timing was not analysed at a relaxed target, and no seed was
+given more time. The RTL of the final commit differs from c573c47 in the Icarus
+form of four compares of the match loop (commit 0e72929), which synthesizes the
+unit alone to 9,864 LUT4 against 9,893, and that netlist was not placed.

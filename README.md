@@ -83,9 +83,10 @@ The chip is not closed. The flow engine alone reaches 82.64 and 75.10 MHz
 against the 100 MHz it needs (commit c573c47), and `make full` on the same
 commit placed the image at 88 % of the logic cells with core_clk estimated at
 45.48 to 52.19 MHz after placement. No seed finished routing within its
-130-minute limit (18,879 to 79,824 of about 335,000 arcs left). The placed image's wire demand
-peaks about a fifth above that of the one-cycle image, which routes, in the
-engine's region (runs/pipelined-full-image.md). `make full` therefore fails,
+130-minute limit (18,879 to 79,824 of about 335,000 arcs left). The placed
+image's wire demand peaks at 151 to 185 a tile in the engine's region, against
+124 for the one-cycle image, which routes (runs/pipelined-full-image.md,
+runs/full-size-run.md). `make full` therefore fails,
 no bitstream of the chip exists and release 1.0 is not made. core_clk has
 missed its target in three attempts, listed under known issues with their
 figures.
@@ -119,7 +120,7 @@ figures.
 | Issue | Reason | Best figure |
 |---|---|---|
 | core_clk misses 75 MHz, so make full fails (three attempts) | the flow engine's decision loop does not fit a 13.3 ns cycle on the device: (1) the one-cycle engine decides and applies an operation in one cycle, through 84 logic cells on seed 4 of d30c53f (18.77 ns of logic, 69.08 ns of routing); (2) the pipelined engine as first integrated kept twice its estimate in flip-flops and fabric and its image did not route; (3) after the timing and size work on the match loop, the new-flow unit and the front, each of these units reaches 100 MHz alone, but the engine as a whole reaches 75 to 83 MHz, with routing about five sixths of each worst path, and its image does not route (next row) | (1) 11.38 MHz routed on seed 4 of commit d30c53f; (2) 36.60 to 51.45 MHz estimated after placement on commits a38c71b and ae33d1f, not routed (runs/pipelined-full-image.md); (3) 45.48 to 52.19 MHz estimated after placement on commit c573c47, no seed routed (runs/full-size-run.md) |
-| The chip's image does not route | at 88 % of the logic cells the placed image's wire demand peaks at 151 to 175 a tile in the engine's region (front, match loop, new-flow unit, hash and classifier rules along the upper EBR rows), against 124 for the one-cycle image, which routes at 95 %; router1 and router2 both stall, and fixing the filter blocks in EBR rows 22 and 46 did not cool the region | make full on commit c573c47: 74,325 of 83,640 logic cells, every seed stopped at 130 minutes with 18,879 to 79,824 arcs left (runs/full-size-run.md, runs/pipelined-full-image.md) |
+| The chip's image does not route | at 88 % of the logic cells the placed image's wire demand peaks at 151 to 185 a tile in the engine's region (front, match loop, new-flow unit, hash and classifier rules along the upper EBR rows), against 124 for the one-cycle image, which routes at 95 %; router1 and router2 both stall, and fixing the filter blocks in EBR rows 22 and 46 did not cool the region | make full on commit c573c47: 74,325 of 83,640 logic cells, every seed stopped at 130 minutes with 18,879 to 79,824 arcs left (runs/full-size-run.md, runs/pipelined-full-image.md) |
 | No routed figure, crossing delay, hold check or bitstream of the chip | they need a routed seed; the last routed figures are of the one-cycle image (seed 4 of d30c53f: every clock but core_clk closes, no hold violation, 23 crossings bounded, 153 I/O registers, bitstream packs) | runs/full-size-run.md |
 | Flow engine timing alone | flow_engine_pipe is 33,000 logic cells, so its paths cross the device: the worst run from the new-flow unit's same-entry compare through create into its field RAM (1.73 ns of logic, 11.59 ns of routing) and from the record path's context status through the match loop's holder read into the record path's rows; 314 endpoints in the front side's units and 139 from a sweep request through the front's grant into the path search still have more than eight LUT levels | flow_engine_pipe 82.64 and 75.10 MHz on commit c573c47 (was 71.14 and 77.50 on ecf2cf1, runs/pipe-front-timing.md, runs/match-loop-timing.md, runs/newflow-frame-lookup.md); flow_engine 10.66 and 10.45 MHz on commit d30c53f |
 | The flow engine is far above its estimate | the pipelined engine keeps more in flip-flops and fabric than its design: the match loop's context exclusions and M1 searches, and the new-flow unit's pending search against the push-cycle select, which synthesis folds into every compared bit | flow_engine_pipe 26,691 LUT4, 19,015 FF and 89 EBR alone on commit c573c47 against the design's 16,950 LUT4; match loop 9,893 LUT4 (fbe46c0) against 6,400, new-flow unit 7,387 (fe1eaac) against 3,400 |

@@ -424,3 +424,94 @@ Placed cells by unit on seed 4 (scripts/unit_usage.py):
 
 The flow engine alone at 100 MHz reached 10.66 and 10.45 MHz. runs/full-size-run-d30c53f-seed4.png shows seed 4, the flow engine in red
 across the upper two thirds and the lanes along the sides and the bottom.
+
+# Full-size place and route, commit c573c47 (pipelined engine)
+
+The first `make full` of the chip with the pipelined engine (flow_engine_pipe),
+on commit c573c47, the merge of the timing and size work on the match loop, the
+new-flow unit and the front. It ran with the
+four seeds and the engine alone side by side, on the 15-core machine shared with
+unit runs, simulations and a CI run, with `PNR_TIME_LIMIT=130m`. A first start
+with a limit of `2h15m`, which `timeout` does not accept, stopped every seed at
+once and was started again.
+
+```
+synth: 67588 LUT equivalents (52928 LUT4, 4332 CCU2C, 1499 DPR16X4), 40858 FF, 172 EBR, 0 multipliers
+Info:         TRELLIS_COMB:   74325/  83640    88%
+Info:               DP16KD:     172/    208    82%
+Info:           TRELLIS_FF:   40722/  83640    48%
+```
+
+## Engine alone
+
+| Seed | MHz (100 target) | Worst path |
+|---|---|---|
+| 1 | 82.64 | flow_walks close entry into its own list registers, 10 levels, 2.87 ns logic, 9.23 ns routing |
+| 2 | 75.10 | the same path, 2.87 ns logic, 10.44 ns routing |
+
+On ecf2cf1 the engine alone gave 71.14 and 77.50 MHz. Each of its largest units
+reaches 100 MHz alone (match loop 103.69 and 106.78, new-flow unit 106.96 and
+106.52 at 105, front 117.58 and 114.34), but inside the engine of 33,000 logic
+cells a path of ten levels spends about 10 ns in routing.
+
+## Placement
+
+nextpnr's estimates after placement, before routing (MHz):
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | 52.19 | 46.43 | 51.65 | 45.48 |
+| sram_clk_int | 133.33 | 116.51 | 121.54 | 125.88 | 118.47 |
+| tx_clk | 125.00 | 109.13 | 115.39 | 146.63 | 114.61 |
+| lowest rgmii_rxc | 125.00 | 118.64 ([0]) | 140.67 ([3]) | 114.32 ([0]) | 95.64 ([5]) |
+
+These are placement estimates and not routed figures. `make congestion-map`
+on the same netlist placed seed 1 again without routing and gave a mean wire
+demand of 65.33 a tile and a hottest window of 185.25 (X 60 to 65, Y 18 to 23,
+on the upper filter EBR row, with the engine's units and lane 0's and lane 1's
+cores), against 124.35 for the one-cycle image, which routes.
+
+![placement of seed 1](full-size-run-c573c47-seed1.png)
+
+The picture is of seed 1 placed without routing (engine red, lanes 0 to 7 in
+green, light green, blue, cyan, orange, yellow, magenta and pink, the
+classifier teal, the management unit purple).
+
+## Routing
+
+No seed finished routing. router1 was stopped by the time limit at 130 minutes
+of placing and routing (about 105 minutes of routing):
+
+| Seed | Arcs left of about 335,000 | When read |
+|---|---|---|
+| 1 | 79,824 | at 99 min of routing, still falling by about 700 a minute |
+| 2 | 54,122 | at 98 min of routing, no longer falling |
+| 3 | 61,633 | at the stop (116 min of routing) |
+| 4 | 18,879 | at the stop (115 min of routing) |
+
+```
+### seed 3: NOT met (no report, stopped with 61,633 arcs left to route (router1))
+### seed 4: NOT met (no report, stopped with 18,879 arcs left to route (router1))
+closure: not met (committed seed 1 not met, other seeds met: none)
+routing did not complete on seeds 1, 2, 3, 4
+```
+
+After the stop, the SDF step of make full asked for the stopped seeds' reports
+and started seeds 1 and 2 again from the start, which wrote over their logs, so
+their rows above are the last progress read from the logs during the run. The
+restarted runs were stopped. Since commit e57f7ca the later steps of make full
+ask only for the seeds that routed.
+
+With no routed seed there is no routed clock figure, hold check, crossing
+report, routed I/O register check or bitstream of this image, and make full
+fails. The one-cycle image, whose seed 4 of d30c53f routed in 58 minutes at
+95 % of the logic cells, had 31,193 to 33,314 arcs left on its other seeds
+after 86 minutes. The pipelined image at 88 % routes more slowly than that,
+as its wire demand map predicts (runs/pipelined-full-image.md).
+
+## What was not run
+
+The netlist's timing was not analysed at a relaxed target, and no seed was
+given more time. The RTL of the final commit differs from c573c47 in the Icarus
+form of four compares of the match loop (commit 0e72929), which synthesizes the
+unit alone to 9,864 LUT4 against 9,893, and that netlist was not placed.

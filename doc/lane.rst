@@ -59,8 +59,8 @@ The parser takes each field from its word and finds the class of the frame,
 keyed or other traffic, at the last byte that the class needs. A keyed frame
 is found at its last key byte: the TCP flags, the UDP destination port, the
 ICMP identifier, or the ICMP type for a type without an identifier. A fragment
-or a protocol other than TCP, UDP and ICMP is found at the last byte of the
-IPv4 header, options included, which is where the model decides it. The last
+or a protocol other than TCP, UDP and ICMP is found at the IPv4 protocol byte
+(header byte 9), ahead of any options, and the model decides it there too. The last
 four bytes of every frame are its FCS, so the class stands only once the four
 bytes after that byte have arrived. They end in the same byte lane of the next
 data word, and the parser raises key_done or other_found with that word in

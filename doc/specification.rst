@@ -64,7 +64,9 @@ model apply the same rules.
      - type at L4 byte 0, identifier at L4 bytes 4 and 5 for type classes 1 to 4
 
 IPv4 options are skipped (L4 starts at 4 × IHL bytes after the IPv4 header).
-The header checksum and the total length are not checked.
+The header checksum and the total length are not checked. A fragment or another
+IP protocol is other traffic as soon as the protocol byte (IPv4 byte 9) has
+arrived, so its decision never needs the options.
 
 A frame that ends before the bytes needed for its decision have arrived is
 malformed. The FCS is no part of the headers, so a frame whose key would need

@@ -60,15 +60,19 @@ ParsedFrame parse_frame(const uint8_t* data, size_t length, int port, bool relea
     int ihl = data[l3] & 15;
     if (version != 4 || ihl < 5)
         return decide(FrameKind::Other, l3 + 1);
-    if (length < l3 + 20)
-        return decide(FrameKind::Other, l3 + 20);
-    size_t l4 = l3 + 4 * size_t(ihl);
+
+    // a fragment or another protocol is other traffic at the protocol byte, whatever the options
+    if (length < l3 + 10)
+        return decide(FrameKind::Other, l3 + 10);
     uint16_t fragment = read16(data, l3 + 6);
     uint8_t protocol = data[l3 + 9];
     if ((fragment & 0x3fff) != 0)
-        return decide(FrameKind::Other, l4);
+        return decide(FrameKind::Other, l3 + 10);
     if (protocol != PROTO_TCP && protocol != PROTO_UDP && protocol != PROTO_ICMP)
-        return decide(FrameKind::Other, l4);
+        return decide(FrameKind::Other, l3 + 10);
+    if (length < l3 + 20)
+        return decide(FrameKind::Keyed, l3 + 20);
+    size_t l4 = l3 + 4 * size_t(ihl);
     frame.src_addr = read32(data, l3 + 12);
     frame.dst_addr = read32(data, l3 + 16);
 

@@ -34,7 +34,6 @@ module lane_parser
   logic [1:0]  phase;
   logic        held, stood;
   logic [1:0]  held_lane;
-  logic        not_keyed;
   logic        vlan_seen;
   logic [11:0] vlan_id;
   logic [3:0]  ihl;
@@ -46,7 +45,6 @@ module lane_parser
 
   logic [4:0]  index_n;
   logic [1:0]  phase_n;
-  logic        not_keyed_n;
   logic        vlan_seen_n;
   logic [11:0] vlan_id_n;
   logic [3:0]  ihl_n;
@@ -100,7 +98,6 @@ module lane_parser
     src_low_n   = src_low;
     dst_high_n  = dst_high;
     dst_low_n   = dst_low;
-    not_keyed_n = !word_first && not_keyed;
     other_n     = 1'b0;
     other_lane  = 2'd1;
 
@@ -118,9 +115,13 @@ module lane_parser
         end
         ihl_n = b2[3:0];
       end
+
+      // fragment or other protocol, decided at the protocol byte
       if (word == l3 + 5'd2 && lane3) begin
-        if (b0[5] || {b0[4:0], b1} != 13'd0) not_keyed_n = 1'b1;
-        if (b3 != PROTO_TCP && b3 != PROTO_UDP && b3 != PROTO_ICMP) not_keyed_n = 1'b1;
+        if (b0[5] || {b0[4:0], b1} != 13'd0 || (b3 != PROTO_TCP && b3 != PROTO_UDP && b3 != PROTO_ICMP)) begin
+          other_n    = 1'b1;
+          other_lane = 2'd3;
+        end
         protocol_n = b3;
       end
       if (word == l3 + 5'd3 && lane3) src_high_n = {b2, b3};
@@ -128,8 +129,6 @@ module lane_parser
       if (word == l3 + 5'd4 && lane3) dst_high_n = {b2, b3};
       if (word == l3 + 5'd5 && lane1) dst_low_n  = {b0, b1};
 
-      // fragment or other protocol, at the last header byte
-      if (not_keyed && l4_known && word == l4 && lane1) other_n = 1'b1;
     end
   end
 
@@ -142,7 +141,7 @@ module lane_parser
     flags_n     = word_first ? 8'd0 : flags;
     done_n      = 1'b0;
     done_lane   = 2'd3;
-    if (open && !not_keyed && l4_known && !word_first) begin
+    if (open && l4_known && !word_first) begin
       if (word == l4 && lane3) src_port_n = {b2, b3};
       if (word == l4 && lane2) begin
         icmp_type_n = b2;
@@ -190,7 +189,6 @@ module lane_parser
       held           <= 1'b0;
       held_lane      <= '0;
       stood          <= 1'b0;
-      not_keyed      <= 1'b0;
       vlan_seen      <= 1'b0;
       vlan_id        <= '0;
       ihl            <= '0;
@@ -226,7 +224,6 @@ module lane_parser
         held           <= open && (other_n || done_n);
         held_lane      <= other_n ? other_lane : done_lane;
         stood          <= !word_first && (stood || tail_in);
-        not_keyed      <= not_keyed_n;
         vlan_seen      <= vlan_seen_n;
         vlan_id        <= vlan_id_n;
         ihl            <= ihl_n;

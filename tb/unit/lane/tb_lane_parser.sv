@@ -294,12 +294,12 @@ module tb_lane_parser;
 
       names.push_back("fragment, ihl 12");
       frames.push_back(ethernet_frame(16'h0800, ipv4_packet(17, f, udp_datagram(f, 20, 19), 12, 16'h2000)));
-      needed.push_back(62); duts.push_back(0); kinds.push_back(OTHER);
+      needed.push_back(24); duts.push_back(0); kinds.push_back(OTHER);
       keys.push_back('0); flag_bits.push_back(0); types.push_back(0);
 
       names.push_back("gre, ihl 5");
       frames.push_back(ethernet_frame(16'h0800, ipv4_packet(47, f, udp_datagram(f, 20, 20))));
-      needed.push_back(34); duts.push_back(0); kinds.push_back(OTHER);
+      needed.push_back(24); duts.push_back(0); kinds.push_back(OTHER);
       keys.push_back('0); flag_bits.push_back(0); types.push_back(0);
 
       names.push_back("ihl 4");

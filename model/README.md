@@ -44,7 +44,7 @@ The parser reads only the fields below and ignores the IPv4 total length and hea
 | UDP | ports at L4 bytes 0 to 3 |
 | ICMP | type at byte 0, identifier at bytes 4 and 5 for type classes 1 to 4 |
 
-`bytes_needed` is the number of bytes that must have arrived before the decision is made, and a frame shorter than that is `Malformed`. A keyed frame needs the whole IPv4 header with its options and then 14 bytes of TCP, 4 of UDP, 6 of ICMP of classes 1 to 4 or 1 of other ICMP. An IPv4 frame that is other traffic needs its whole header too. A non-IPv4 frame needs 14 bytes, or 18 when tagged, and an IPv4 frame of the wrong version or IHL needs one byte of IP header. The first 20 bytes of the IPv4 header must always arrive before the rest is judged.
+`bytes_needed` is the number of bytes that must have arrived before the decision is made, and a frame shorter than that is `Malformed`. A keyed frame needs the whole IPv4 header with its options and then 14 bytes of TCP, 4 of UDP, 6 of ICMP of classes 1 to 4 or 1 of other ICMP. A fragment or another IP protocol needs the IPv4 header up to its protocol byte (10 bytes), whatever its options. A non-IPv4 frame needs 14 bytes, or 18 when tagged, and an IPv4 frame of the wrong version or IHL needs one byte of IP header.
 
 ## Classifier
 

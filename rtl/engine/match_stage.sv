@@ -153,6 +153,9 @@ module match_stage
   // and the contexts of its lane that were granted before it
   logic [CONTEXTS-1:0]   ctx_placed, ctx_place, ctx_reset;
   logic [CONTEXTS-1:0][CONTEXTS-1:0] ctx_before;
+
+  // match order: the contexts, of any lane, that were answered before a context was answered
+  logic [CONTEXTS-1:0][CONTEXTS-1:0] ctx_earlier;
   logic [CONTEXTS-1:0]   undecided, reset_open, event_open;
 
   always_comb begin
@@ -175,9 +178,16 @@ module match_stage
     return (ctx_before[c] & reset_open & same_flow) != '0;
   endfunction
 
-  // an older lookup of the lane is undecided or its state change still goes round
-  function automatic logic older_change(logic [CW-1:0] c);
-    return (ctx_before[c] & (undecided | event_open)) != '0;
+  // A state change waits for an older lookup of its lane that is undecided, and for every state change
+  // answered before it that still goes round, of its lane or of its flow from any lane. Waiting only on
+  // changes answered earlier keeps the waits free of cycles.
+  function automatic logic older_change(logic [CW-1:0] c, logic answered, logic [SLOT_W-1:0] slot);
+    logic [CONTEXTS-1:0] earlier, same_slot;
+    for (int o = 0; o < CONTEXTS; o++) begin
+      earlier[o]   = answered ? ctx_earlier[c][o] : ctx_answered[o] && ctx_stage[o] != CTX_FREE && CW'(o) != c;
+      same_slot[o] = ctx_target[o] == slot;
+    end
+    return (ctx_before[c] & undecided) != '0 || (earlier & event_open & (ctx_before[c] | same_slot)) != '0;
   endfunction
 
   // A lookup that meets a slot whose record is still being read waits for that read to return and
@@ -1156,10 +1166,10 @@ module match_stage
           context_refresh = 1'b1;
         end
         // A lookup neither takes a hold nor changes the state while an older lookup of its lane is
-        // undecided, or the older one could meet the hold and go round for ever, nor while an older
-        // state change of the lane goes round, which would then come second.
+        // undecided, or the older one could meet the hold and go round for ever, nor while a state
+        // change answered before it goes round, which would then come second.
         if (record.state.permit && change.change) begin
-          if (lock == LOCK_HOLD || older_change(c)) begin
+          if (lock == LOCK_HOLD || older_change(c, who.answered, slot)) begin
             finish = 1'b0;
             context_of(c);
             context_event = 1'b1;
@@ -1291,6 +1301,7 @@ module match_stage
       ctx_dead <= '0;
       ctx_placed <= '0;
       ctx_before <= '0;
+      ctx_earlier <= '0;
       ctx_parked <= '0;
       ctx_woken <= '0;
       ctx_user <= '0;
@@ -2128,6 +2139,12 @@ module match_stage
           for (int k = 0; k < CONTEXTS; k++) row[k] = ctx_stage[k] != CTX_FREE && ctx_lane[k] == grant_lane;
         if (context_stage_we && context_stage == CTX_FREE) row[context_index] = 1'b0;
         ctx_before[n] <= row;
+
+        row = ctx_earlier[n];
+        if (context_answer && context_index == CW'(n))
+          for (int k = 0; k < CONTEXTS; k++) row[k] = ctx_answered[k] && ctx_stage[k] != CTX_FREE && k != n;
+        if (grant_lookup) row[context_next[CW-1:0]] = 1'b0;
+        ctx_earlier[n] <= row;
       end
 `ifndef SYNTHESIS
       assert (place_push <= 2'd1) else $error("two verdict place changes in one cycle");

@@ -461,9 +461,9 @@ Rows 55 and 56 came from the top-level testbench run on the pipelined engine.
    * - 67
      - One-cycle engine with two undecided lookups: as row 66, with the RST from the partner port. The FIN's change goes round behind its lane's older lookup, and the partner's RST, which passed the match stage later, takes the hold and deletes the flow first.
      - moderate
-     - Not fixed. The order of state changes is kept within a lane only.
+     - A state change, a delete or a hold waits while a change answered before it still goes round, of its own lane or of the same slot from any lane.
      - engine case partner-order; top-level case cadence_fin_partner_rst
-     - open for the one-cycle engine, which the chip no longer uses: cadence_fin_partner_rst fails 8 of 20 trials with ENGINE=onecycle, partner-order 8 of 300 runs, both listed. The chip's pipelined engine passes cadence_fin_partner_rst in tb-smoke
+     - fixed: cadence_fin_partner_rst passes with ENGINE=onecycle and partner-order in engine-test, where they failed 8 of 20 trials and 8 of 300 runs; ENGINE=onecycle tb-smoke 56 of 56 (commit a167c3e)
    * - 68
      - One-cycle engine with two undecided lookups: an RST held behind the partner port's 1,518-byte FIN hold sends every later lookup of its lane round for about 11.7 us, whatever its flow, and 64-byte frames of another established flow are not forwarded.
      - serious

@@ -384,13 +384,18 @@ rules of the model apply to a lookup that is not yet answered:
   a delete that came from an RST.
 - A lookup goes round while an older RST of its lane is undecided or its state
   change waits behind a lock (model rule 36).
-- While an older lookup of the lane is undecided, or has a state change that
-  goes round, an answered lookup takes no hold and applies no state change,
-  both of which go round (model rule 35). The second condition keeps a lane's
-  state changes of one flow in frame order, which the pipelined engine gets
-  from its hold queue. Without it a lane's RST took the slot's hold and
-  deleted the flow ahead of an older FIN's change (engine cases
-  lane-event-order and event-order).
+- While an older lookup of the lane is undecided, an answered lookup takes no
+  hold and applies no state change, both of which go round (model rule 35).
+  Nor does it while a state change answered before it still goes round, if
+  that change is of its own lane or of the same slot from any lane. Each
+  context records at its answer the contexts of every lane answered before
+  it. This keeps the state changes of a flow in match order, which the
+  pipelined engine gets from its hold queue. Without the lane condition a
+  lane's RST took the slot's hold and deleted the flow ahead of an older
+  FIN's change (engine cases lane-event-order and event-order), and without
+  the slot condition the partner port's RST did (engine case partner-order).
+  Every wait on a change points to one answered earlier, and an undecided
+  lookup never waits on a change, so the waits cannot form a cycle.
 
 A miss follows the specification's order. The pending table is searched by
 i1 and f, and a miss that finds another key with the same i1 and f goes round
@@ -709,7 +714,7 @@ lane-event-order   a FIN answered ahead of its lane's older ACK, which goes roun
                    false positives, reaches FIN_ANSWER before the lane's RST deletes the flow, 300
                    offsets (passes since commit 64c18c6)
 partner-order      the same with the RST from the opener's lane, judged by which lookup passed the
-                   match stage first (a listed known miss)
+                   match stage first (passes since commit a167c3e)
 place-order        a newer lookup of a lone flow is delivered ahead of the lane's older lookup on
                    three false positives, because their pairs differ
 collide-lane       a new flow sharing its pair with three live flows holds both of its lane's

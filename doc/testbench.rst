@@ -689,12 +689,10 @@ changes them, and the model mirrors every value written.
      - The RST's delete goes round behind the FIN's hold, and while it does, match_stage's older_reset
        sends every later lookup of port 1 round, whatever its flow, for the rest of the FIN frame.
    * - ``cadence_fin_partner_rst``
-     - 8 of 20 RST exports carry EST where the model has FIN_ANSWER (seed 1, commit 8a72ea7). On main the
-       case fails otherwise, because port 1 waits behind the colliding SYN there, the RST passes first and
-       the FIN gets V_DROP_NOSTATE.
+     - Every RST export carries FIN_ANSWER with both engines.
      - The FIN is answered ahead of the lane's older SYN, and its state change goes round. The partner
-       port's RST, which passed the match stage later, is not held back by the lane order of port 1, takes
-       the hold and deletes the flow first.
+       port's RST, which passes the match stage later, waits for it because the FIN's change was answered
+       first on the same slot.
 
 In every reset case the traffic runs at line rate through the reset, so the
 first accesses after the reset ends come from frames that are already queued.
@@ -2446,22 +2444,9 @@ other engine units, new_flow_unit misses 14 of 575 lines, maintenance 8 of
 Known failures
 ==============
 
-Each failure below is left in its case and listed in
-tests/cases/tb_known_failures.txt. Times are simulated time with seed 1.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 40
-
-   * - Cases
-     - Seen
-     - Cause
-   * - ``cadence_fin_partner_rst``
-     - In 8 of 20 trials the RST of the flow from port 0 exports it in EST, where the FIN from port 1,
-       which passed the match stage first, has moved it to FIN_ANSWER.
-     - The FIN is answered ahead of its lane's older lookup, which goes round behind a pending entry of
-       the same bucket and fingerprint, so its state change goes round. The order of state changes is
-       kept within a lane only, and the partner lane's later RST takes the hold and deletes the flow first.
+No case of the smoke list fails with either engine, so
+tests/cases/tb_known_failures.txt and tests/cases/tb_pipe_known_failures.txt
+list none.
 
 With the pipelined engine ``lookup_meets_move_commit``,
 ``rst_meets_move_commit`` and ``flush_pending_frame`` failed on commit 99ad315

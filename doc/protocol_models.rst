@@ -116,7 +116,9 @@ lookup reaches match                hit, deny, hold, wait, a miss or handover pu
                                     round again
 frame ends                          end status at the match loop: hold resolved, or the end status
                                     of a missed frame pushed
-waiting state change replays        a state change that met a busy slot, once the slot is free
+waiting state change replays        a waiting state change, once its slot is free, the older lookups
+                                    of its lane are decided and no change decided before it waits on
+                                    its slot or in its lane
 lane epoch changes                  old epoch's holds released, epoch event pushed, lane emptied
 new-flow unit takes an event        miss attached or entry opened, end status marked, entry
                                     released from the search, old epoch's attachments removed
@@ -247,6 +249,7 @@ pending entry for a present flow                                 yes      no    
 two pending entries with one bucket and fingerprint              no       yes       two pending entries that N1 can both find by (i1, fp)
 hold without a live request                                      yes      no        a slot held for a request that no longer exists
 waiting state change lost its record                             yes      no        a waiting state change finds another flow or none at its slot
+state event passes an earlier waiting change of its flow         yes      no        a state event takes the hold or is applied while a change of its slot decided before it still waits
 end status lost                                                  yes      yes       an attached frame has ended, but its attachment shows no end and no end status is on its way
 miss lost                                                        no       yes       a frame whose lookup missed or was handed over has no verdict, no event on its way and no attachment
 attachment outlives its lane epoch                               yes      no        an attachment of an old epoch with no epoch event of its lane in the queue
@@ -286,15 +289,25 @@ Lookups and end status
    queued writes per slot. Otherwise its update goes round again from the
    filter read, and in a move or delete lock the last_seen refresh waits with
    it.
-4. A waiting state change is applied when its slot is free, computed from the
-   record then. If it no longer changes the state it is dropped. If its frame
-   has ended good it is written at once, if the frame has not ended it becomes
-   the slot's hold, and if the frame ended bad it is dropped.
-5. A waiting state change stays with its record. A delete of the slot cancels
-   every state change waiting on it, and a move's source clear moves the waits
-   on the source to the destination. The replay queue entries compare the
-   slot of every filter write with their own, as they already do for
-   exclusions.
+4. A state change (a hold, a write or a delete) waits while its slot is busy
+   or an older lookup of its lane is undecided. It also waits while a state
+   change decided before it is still waiting, either on the same slot from
+   any lane or on any slot of its own lane. A waiting state change is applied
+   when none of these holds, computed from the record then, so the state
+   events of a flow take effect in the order in which their lookups were
+   decided. If it no longer changes the state it is dropped. If its frame has
+   ended good it is written at once, if the frame has not ended it becomes
+   the slot's hold, and if the frame ended bad it is dropped. A change waits
+   only for changes decided before it, so the waits cannot form a cycle.
+   Without the wait on earlier changes, a later RST of the flow from the
+   partner port finds the slot free, takes the hold and deletes the flow, and
+   the FIN that was waiting is cancelled. The export record then carries EST
+   instead of FIN_ANSWER (message plant 23).
+5. A waiting state change stays with its record. A delete of the slot, by an
+   RST decided before the change or by an age check, cancels every state
+   change waiting on it, and a move's source clear moves the waits on the
+   source to the destination. The replay queue entries compare the slot of
+   every filter write with their own, as they already do for exclusions.
 
 Pending entries and inserts
 ---------------------------
@@ -597,6 +610,27 @@ which rules 35 to 37 and 39 fix and which the design now follows:
      - pipeline-plant11
      - 27
 
+Rule 4 at first let a state change that had to wait be passed by a later
+state event of its flow, which contradicts the specification's match order.
+The rule now keeps waiting changes in the order in which they were decided,
+and the engines must follow it as stated:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 10 20 15
+
+   * - Fault
+     - Rule
+     - Planted variant
+     - Case
+   * - A state change waits behind a hold or an older undecided lookup of its
+       lane. A later RST of the flow from the partner port finds the slot
+       free, takes the hold and deletes the flow, which cancels the waiting
+       change, so the flow is exported without it.
+     - 4
+     - messages-plant23
+     - 31
+
 Rules 7 and 17 were settled while the first message model was written, since
 the plan does not say when an abandoned entry is freed or what becomes of a
 good end status removed by an epoch change. Rules 22, 23, 27 and 28 fill in
@@ -633,6 +667,18 @@ What the models leave out
   check the expiry arithmetic.
 - The FIN states. The message model has NEW and EST only. FIN events take the
   same hold and wait path as the NEW to EST event.
+- A lookup decides whether it is a state event from the image, without the
+  changes that still wait on its slot. In the full state machine a FIN from
+  the opener that meets a waiting NEW to EST change is therefore no event,
+  although in match order it would move the flow to FIN_OPENER. With NEW and
+  EST only, no event depends on an earlier change, so the model cannot show
+  this.
+- The lane half of rule 4 (a change waits for an earlier waiting change of
+  its own lane on another slot) is in the model, but no run reaches it,
+  because no run has two flows with state events on one lane.
+- An age check does not wait for the state changes waiting on its slot, and
+  its delete cancels them (rule 5). The model has no time, so an expiry
+  judged on a record without those changes is not checked.
 - Caps. PENDING_SHARE, UNEST_CAP and the size of the attachment table are not
   modelled, and no grant waits for room. A miss that finds the model's own
   pending table full answers V_DROP_CAP. The unestablished count itself is
@@ -755,6 +801,7 @@ messages-plant19      message   order          newer lookup takes a hold while t
 messages-plant20      message   flows          verdict places compare the pairs of the previous frames             forward verdict passes an older frame of its flow
 messages-plant21      message   flows          RST compared with the pair of its descriptor's previous frame       newer frame hits a flow that an older frame of its lane deletes
 messages-plant22      message   passing        rules 33, 36 and 37 for every newer lookup of the lane              no error (equivalent, see above)
+messages-plant23      message   lanes          state change does not wait for earlier waiting changes              state event passes an earlier waiting change of its flow
 pipeline-lookups      pipeline  lookups        none                                                                no error
 pipeline-stalls       pipeline  stalls         none                                                                no error
 pipeline-order        pipeline  order          none                                                                no error

@@ -21,6 +21,7 @@
 --  20 verdict places compare the bucket_1 and fp of each descriptor's previous frame
 --  21 match loop compares the newer lookup with the bucket_1 and fp of the RST descriptor's previous frame
 --  22 rules 33, 36 and 37 apply to every newer lookup of the lane, whatever its bucket_1 and fp
+--  23 state change takes the hold or is applied while an earlier change of its slot or lane waits
 const
   PLANT: 0;
   DEPTH0: 1;
@@ -53,6 +54,7 @@ type
   place_t: 0..QUEUE-1;
   fill_t: 0..QUEUE;
   position_t: 0..LIST-1;
+  order_t: 0..DEPTH0;
   length_t: 0..LIST;
 
   kind_t: enum { SYN, ACK, RST, DATA };
@@ -86,6 +88,7 @@ type
     hit: boolean;
     strayed: boolean;
     wait_slot: slot_t;
+    wait_order: order_t;
   end;
 
   slot_entry_t: record
@@ -262,6 +265,37 @@ begin
     older(p, j, i) & same_flow(p, j, i, true)
     & (undecided(p, j) | lane[p][j].placed | (lane[p][i].ahead & !lane[p][j].answered & PLANT != 18))
   endexists;
+end;
+
+function waiting_changes(): order_t;
+var n: 0..DEPTH0 + 1;
+begin
+  n := 0;
+  for q: port_t do
+    for j: index_t do
+      if lane[q][j].valid & lane[q][j].phase = WAITING then n := n + 1; endif;
+    endfor;
+  endfor;
+  return n;
+end;
+
+-- a waiting change of slot s decided before frame i, from any lane
+function earlier_wait_on_slot(p: port_t; i: index_t; s: slot_t): boolean;
+begin
+  return exists q: port_t do exists j: index_t do
+    lane[q][j].valid & lane[q][j].phase = WAITING & !(q = p & j = i) & lane[q][j].wait_slot = s
+    & (lane[p][i].phase != WAITING | lane[q][j].wait_order < lane[p][i].wait_order)
+  endexists endexists;
+end;
+
+-- a waiting change decided before frame i, of slot s or of frame i's own lane
+function earlier_wait(p: port_t; i: index_t; s: slot_t): boolean;
+begin
+  return earlier_wait_on_slot(p, i, s)
+         | exists j: index_t do
+             lane[p][j].valid & lane[p][j].phase = WAITING & j != i
+             & (lane[p][i].phase != WAITING | lane[p][j].wait_order < lane[p][i].wait_order)
+           endexists;
 end;
 
 -- a frame whose lookup is granted holds one of the lane's two verdict places until its verdict
@@ -619,8 +653,49 @@ begin
   undefine slots[s].owner_entry;
 end;
 
+-- a state event of a flow is applied or takes the hold in the order its lookups were decided
+procedure check_wait_order(s: slot_t; p: port_t; i: index_t);
+begin
+  if earlier_wait_on_slot(p, i, s) then
+    error "state event passes an earlier waiting change of its flow";
+  endif;
+end;
+
+-- waiting changes keep their decision order, numbered from 0 without gaps
+procedure renumber_waits();
+var order: array [port_t] of array [index_t] of order_t; n: 0..DEPTH0 + 1;
+begin
+  undefine order;
+  for p: port_t do
+    for i: index_t do
+      if lane[p][i].valid & lane[p][i].phase = WAITING then
+        n := 0;
+        for q: port_t do
+          for j: index_t do
+            if lane[q][j].valid & lane[q][j].phase = WAITING
+               & lane[q][j].wait_order < lane[p][i].wait_order then
+              n := n + 1;
+            endif;
+          endfor;
+        endfor;
+        order[p][i] := n;
+      endif;
+    endfor;
+  endfor;
+  for p: port_t do
+    for i: index_t do
+      if lane[p][i].valid & lane[p][i].phase = WAITING then
+        lane[p][i].wait_order := order[p][i];
+      else
+        undefine lane[p][i].wait_order;
+      endif;
+    endfor;
+  endfor;
+end;
+
 procedure take_hold(s: slot_t; p: port_t; i: index_t);
 begin
+  check_wait_order(s, p, i);
   slots[s].lock := LOCK_HOLD;
   slots[s].holder_port := p;
   slots[s].holder_index := i;
@@ -669,9 +744,11 @@ begin
       place(p, i, V_FWD_HIT);
       if event_of(r, p, lane[p][i].kind) = SE_NONE then
         lane[p][i].phase := DONE;
-      elsif slots[s].lock = LOCK_FREE & (!older_undecided(p, i) | PLANT = 19) then
+      elsif slots[s].lock = LOCK_FREE & (!older_undecided(p, i) | PLANT = 19)
+            & (!earlier_wait(p, i, s) | PLANT = 23) then
         take_hold(s, p, i);
       else
+        lane[p][i].wait_order := waiting_changes();
         lane[p][i].phase := WAITING;
         lane[p][i].wait_slot := s;
       endif;
@@ -760,6 +837,7 @@ begin
       if lane[p][i].valid & i = h then lane[p][i].hit := false; endif;
     endfor;
   endfor;
+  renumber_waits();
 end;
 
 -- new-flow unit: one event
@@ -1018,6 +1096,7 @@ ruleset p: port_t; i: index_t do
   rule "waiting state change replays"
     lane[p][i].valid & lane[p][i].phase = WAITING & slots[lane[p][i].wait_slot].lock = LOCK_FREE
     & !older_undecided(p, i)
+    & (!earlier_wait(p, i, lane[p][i].wait_slot) | PLANT = 23)
   ==>
   var s: slot_t; k: key_t;
   begin
@@ -1031,6 +1110,7 @@ ruleset p: port_t; i: index_t do
       undefine lane[p][i].wait_slot;
     elsif lane[p][i].ended then
       if event_of(slots[s].rec, p, lane[p][i].kind) = SE_DELETE then check_newer_hit(p, i); endif;
+      check_wait_order(s, p, i);
       apply_event(s, p, lane[p][i].kind);
       lane[p][i].phase := DONE;
       undefine lane[p][i].wait_slot;
@@ -1074,6 +1154,7 @@ ruleset p: port_t do
     head[p] := 0;
     epoch[p] := 1 - epoch[p];
     epoch_changes := epoch_changes + 1;
+    renumber_waits();
     if PLANT != 9 then push(EV_EPOCH, p, 0, 0, 0, false, false); endif;
   end;
 end;

@@ -40,6 +40,7 @@ MURPHI_RUNS := \
   messages-plant20:flow_messages:PLANT=20,DEPTH0=2,KEYS=2,KEYS1=1,KEY1_PRESENT=true,MAINTENANCE=false,EPOCHS=0,TAKEOVER=false,STRAYS=true,OVERLAP=true:forward_verdict_passes_an_older_frame_of_its_flow \
   messages-plant21:flow_messages:PLANT=21,DEPTH0=2,KEYS=2,KEYS1=1,KEY1_PRESENT=true,MAINTENANCE=false,EPOCHS=0,TAKEOVER=false,STRAYS=true,OVERLAP=true:newer_frame_hits_a_flow_that_an_older_frame_of_its_lane_deletes \
   messages-plant22:flow_messages:PLANT=22,DEPTH0=3,KEYS=2,KEYS1=1,KEY1_PRESENT=true,SYN1=false,MAINTENANCE=false,EPOCHS=0,TAKEOVER=false,STRAYS=true,OVERLAP=true:pass \
+  messages-plant23:flow_messages:PLANT=23,DEPTH0=2,KEYS=1,MAINTENANCE=false,EPOCHS=1,TAKEOVER=false:state_event_passes_an_earlier_waiting_change_of_its_flow \
   pipeline-lookups:flow_pipeline:PLANT=0,LANES=2,KEYS1=1,RING0=1,MOVES=false,AGING=false,STALLS=false,ENDS=true:pass \
   pipeline-stalls:flow_pipeline:PLANT=0,LANES=2,KEYS1=1,RING0=1,MOVES=false,AGING=false,STALLS=true,ENDS=false:pass \
   pipeline-order:flow_pipeline:PLANT=0,LANES=1,RING0=2,MOVES=false,AGING=false,STALLS=true,ENDS=true:pass \

@@ -171,3 +171,10 @@ The cases below come from the models after they were brought to the design of th
     - Maintenance: move F from slot 0 to slot 2. Port 0: a lookup of F (ACK, ended good) whose M2 falls after the move's M2, so that it makes a compare job on slot 0, and whose RW comes after the move's record has been copied to slot 2 but before the commit.
     - Expected: RW finds LOCK_MOVE, gives V_FWD_HIT and sends the refresh round, and the refresh lands on slot 2 after the commit. Applied to slot 0's image under the lock, the refresh is lost with the source.
 
+31. **Waiting state change passed by the partner port** (messages-plant23; property: state event passes an earlier waiting change of its flow)
+    - Start: F inserted by a SYN from port 0 and established (opener port 0, state EST).
+    - Port 0: frame A, an RST of F. Its lookup hits and holds F's slot until its end status.
+    - Port 1: a FIN of F, whose lookup meets A's hold. It gets V_FWD_HIT from the image and its change to FIN_ANSWER waits.
+    - A ends bad, which frees the slot. Port 0 then sends frame B, an RST of F, whose lookup reaches the match stage before the FIN's change goes round again. B ends good.
+    - Repeat without A, with the FIN waiting behind an older lookup of port 1 that goes round on G, and B decided while that lookup is still undecided.
+    - Expected: B's delete waits until the FIN's change has been written, F is then deleted once and its export record carries FIN_ANSWER. If B took the hold at once, the FIN's change would be cancelled and F exported in EST.

@@ -97,7 +97,7 @@ figures.
 |---|---|---|
 | SRAM records read per lookup, the specification's 1.05 on average | 1.00093 at 95 % load after churn, worst of four seeds | runs/model-full.md |
 | SRAM budget within 70 % of 133.33 M cycles/s | model: 78.9 M (59.2 %) at 1.11 moves per insert; RTL at 64-byte line rate 52.0 % busy, at 95 % load with 565,441 inserts/s 53.7 % | runs/model-full.md, runs/tb-full.md |
-| protocol model-checked before the engine RTL | both models in thirteen configurations and 35 planted faults (two equivalent) run as expected in about 34 min, each run under 300 s on two threads (longest 201 s); the models follow the pipelined engine's design, four faults they found in it are fixed there, and the message model checks the newer lookup's rules for one bucket_1 and fingerprint as both engines build them | `make model` on commit 84ef1e6, runs/model-murphi.md |
+| protocol model-checked before the engine RTL | both models in thirteen configurations and 36 planted faults (two equivalent) run as expected, each run under 300 s on two threads (longest 211 s); the models follow the pipelined engine's design, four faults they found in it are fixed there, the message model checks the newer lookup's rules for one bucket_1 and fingerprint as both engines build them, and it keeps a flow's waiting state changes in the order they were decided (rule 4, plant 23) | `make model` on commit 84ef1e6 for the pipeline model and e663b5f for the message model, runs/model-murphi.md |
 | pinout with every pin, I/O standard and clock frequency | 181 signals; the pin check passes and rejects a moved RXC | `make pincheck pincheck-negative` |
 | every RGMII and SRAM data, address and control pin in its I/O register or DDR cell | 153 pins, no error, on the packed netlist of the chip as delivered (`make pack` in CI on commit 0bde4d8), and on the routed netlists of the one-cycle image (seed 4 of d30c53f, seeds 1, 3 and 4 of ce28741); a copy with two registers moved into the fabric fails | scripts/io_reg_check.py, `make pack`, `make io-reg-check-negative` (runs/io-and-crossing-checks.md, runs/full-size-run.md) |
 | every clock crossing listed and synchronized | 23 crossings of the specification's table, 0 errors, with every bounded FIFO pointer crossing at 1.07 to 2.59 ns against 7.5 and 8 ns and the sram_clk reset into core_clk through two flops at 0.99 to 1.02 ns in the routed delays of the one-cycle image (seed 4 of d30c53f, seeds 1, 3 and 4 of ce28741); the chip as delivered has no routed netlist to measure (see known issues) | scripts/cdc_report.py on the routed netlists and SDF of `make full` (runs/full-size-run.md) |
@@ -148,4 +148,4 @@ figures.
 | Equivalence of two restructured units undecided | the bounded equivalence check of pending_classify and of rgmii_tx against their previous forms did not finish; both rest on their testbenches and on a random co-simulation of pending_classify (2 million cycles, no difference) | runs/ooc-units.md, runs/short-paths.md |
 | FIFO RAM output register enable | the 512 x 36 FIFOs drive OCEB only and tie OCEA high, which matches how nextpnr handles the 36-bit RAM, unchecked on hardware | rtl/common/async_fifo.sv |
 | Resets sampled as data | the global and lane resets reach registers that hold or load while they are asserted (2,638 and 82 cells on the chip as delivered, 6,664 and 82 with the one-cycle engine), and whether a held value still matters after the reset was not judged. The sram_clk reset passes, because its rise reaches core_clk through two flops | reset-data-check fails on 9 of 35 synchronizers, a listed miss (runs/reset-data-check.md) |
-| Not run yet | release 1.0 from a clean checkout, release 2 closure, the bitstream on hardware; on the chip as delivered `make netlist-plant`, `make tb-full` on seeds other than 1, and `make model` on the final commit (its model files are those of 84ef1e6, where all 48 runs passed, and the planted runs since a1d7d2b) | |
+| Not run yet | release 1.0 from a clean checkout, release 2 closure, the bitstream on hardware; on the chip as delivered `make netlist-plant`, `make tb-full` on seeds other than 1, and `make model` on the final commit (its pipeline model is that of 84ef1e6, where all its runs passed, with its planted runs again at a1d7d2b, and its message model that of e663b5f, where all 32 message runs passed) | |

@@ -2,6 +2,63 @@
 
 Rumur v2025.02.02-1 (Debian package rumur), verifiers compiled with gcc 12.4.0 `-O2 -mcx16 -pthread` and run with two threads each (`--threads 2`) on the 15-core build machine, which other jobs shared (load average about 7 to 18 during the runs). Times are wall-clock seconds from `make -f murphi/model.mk model` at commit 84ef1e6 and include the liveness pass. The limit is 300 s per run.
 
+## Waiting state changes in decision order
+
+Rules 4 and 5 let a state change that had to wait be passed by a later state event of its flow. A FIN from port 1 waits behind a hold or behind an older undecided lookup of its lane, and a later RST from port 0 finds the slot free, takes the hold and deletes the flow, which cancels the waiting FIN. In match order the FIN is applied first and the RST exports FIN_ANSWER, not EST. The message model now numbers waiting changes in the order in which their lookups were decided (wait_order), and a state change waits while an earlier one still waits on its slot from any lane or on any slot of its own lane. Taking a hold, or applying a waiting change, while an earlier change of the slot waits stops the check with "state event passes an earlier waiting change of its flow".
+
+Plant 23 takes the new wait out. In the lanes configuration it stops on the new error. Port 0 opened flow 0, and its RST held the slot. Port 1's SYN, the answerer's NEW to EST change, met the hold and waited. The RST then ended bad, and port 0's next RST hit the free slot and took the hold.
+
+```
+	state event passes an earlier waiting change of its flow
+Rule "lookup reaches match", p: 1, i: 0, stray: false fired.
+Rule "frame ends", p: 0, i: 1, g: false fired.
+Rule "frame starts", p: 0, k: 0, kd: RST fired.
+Rule "lookup reaches match", p: 0, i: 0, stray: false fired.
+	104460 states, 305114 rules fired in 6s.
+```
+
+Plant 23 was also run by hand, on one thread, in the seven other message configurations, and stopped on the same error in each (keys 21,189 states, maintenance 30,549, order 32,799, flows 43,638, collide 45,762, takeover 45,980, passing 55,472). In the order and flows traces the waiting change is a newer SYN of port 0 held back by the older lookup of its own lane, which is then decided and takes the hold ahead of it. Every message configuration therefore reaches the case.
+
+With the rule in place every correct message run passes, including the engine drains property and rumur's deadlock check, and every planted run gives its expected result. The runs below come from `make -f murphi/model.mk` with the message targets split between two make processes, each verifier on two threads (one for a planted run), on the model files of commit e663b5f. The machine was shared, with a load average of about 20. The states of the correct runs grew by 0.8% to 1.7%.
+
+| Run | Expected | Result | States at 84ef1e6 | States | Rules fired | Seconds |
+|---|---|---|---|---|---|---|
+| messages-lanes | no error | no error | 1,311,585 | 1,322,731 | 4,516,841 | 90 |
+| messages-maintenance | no error | no error | 3,455,883 | 3,486,483 | 15,166,389 | 198 |
+| messages-takeover | no error | no error | 238,605 | 240,781 | 943,038 | 11 |
+| messages-keys | no error | no error | 1,439,332 | 1,451,172 | 5,254,900 | 82 |
+| messages-order | no error | no error | 1,099,987 | 1,113,467 | 4,197,280 | 84 |
+| messages-flows | no error | no error | 1,528,977 | 1,544,865 | 5,964,829 | 126 |
+| messages-passing | no error | no error | 1,565,903 | 1,593,227 | 7,510,291 | 190 |
+| messages-collide | no error | no error | 1,608,271 | 1,624,215 | 6,316,005 | 135 |
+| messages-plant1 | lookup misses a live flow | as expected | | 20,995 | 59,575 | 0 |
+| messages-plant2 | deleted flow present in the table | as expected | | 25,131 | 72,045 | 1 |
+| messages-plant3 | hold without a live request | as expected | | 32,400 | 96,070 | 1 |
+| messages-plant4 | waiting state change lost its record | as expected | | 21,298 | 60,462 | 0 |
+| messages-plant5 | end status lost | as expected | | 273 | 438 | 0 |
+| messages-plant6 | pending entry for a present flow | as expected | | 10,713 | 31,544 | 1 |
+| messages-plant7 | forward verdict passes an older frame of its flow | as expected | | 8,725 | 25,783 | 0 |
+| messages-plant8 | lookup waits for a frame of another port | as expected | | 43,209 | 128,152 | 2 |
+| messages-plant9 | attachment outlives its lane epoch | as expected | | 109 | 193 | 0 |
+| messages-plant10 | insert granted for an entry that did not request it | as expected | | 4,338 | 13,170 | 0 |
+| messages-plant11 | pending entry for a present flow | as expected | | 15,968 | 47,347 | 1 |
+| messages-plant12 | handover finds no releasing entry | as expected | | 32,390 | 95,993 | 2 |
+| messages-plant13 | forward verdict passes an older frame of its flow | as expected | | 90,419 | 259,632 | 4 |
+| messages-plant14 | forward verdict passes an older frame of its flow | as expected | | 20,190 | 59,373 | 1 |
+| messages-plant15 | newer frame hits a flow that an older frame of its lane deletes | as expected | | 37,360 | 111,763 | 2 |
+| messages-plant16 | forward verdict passes an older frame of its flow | as expected | | 25,018 | 78,314 | 1 |
+| messages-plant17 | newer frame hits a flow that an older frame of its lane deletes | as expected | | 53,049 | 154,997 | 3 |
+| messages-plant18 | forward verdict passes an older frame of its flow | as expected | | 92,270 | 271,837 | 4 |
+| messages-plant19 | deadlock | as expected | | 81,081 | 240,447 | 4 |
+| messages-plant20 | forward verdict passes an older frame of its flow | as expected | | 3,288 | 8,635 | 0 |
+| messages-plant21 | newer frame hits a flow that an older frame of its lane deletes | as expected | | 355,453 | 1,116,764 | 23 |
+| messages-plant22 | no error (equivalent plant) | no error | 1,665,584 | 1,690,352 | 8,084,803 | 211 |
+| messages-plant23 | state event passes an earlier waiting change of its flow | as expected | | 104,460 | 305,114 | 6 |
+
+The longest runs were messages-plant22 (211 s), messages-maintenance (198 s) and messages-passing (190 s), against 178, 170 and 161 s at 84ef1e6. Planted runs now search on one thread, so their state counts are not comparable with the earlier table.
+
+Not checked: the pipeline model has no holds and was not run. No configuration has two flows with state events on one lane, so the lane half of the rule is in the model but never reached. The model has NEW and EST only, in which no event depends on an earlier change. A lookup still decides whether it is a state event from the image without the waiting changes, so in the full state machine an opener's FIN that meets a waiting NEW to EST change is no event, although in match order it would move the flow to FIN_OPENER. An age check still deletes a flow with changes waiting on it and cancels them. Directed case 31 is written down but not yet in an engine testbench.
+
 ## The newer lookup's rules for one flow
 
 Both engines hold a lane's newer lookup back only behind an older lookup with the same bucket_1 and fp (rules 33, 36 and 37, runs/newer-lookup-own-flow.md), while the message model still held back every newer lookup of the lane. The model now gives each key a pair, and the three rules compare the pairs of the older and the newer frame. Key 1 has a pair of its own in the flows and passing runs and shares key 0's pair in the collide run, as a false positive of the filter would. The pending table is searched by the pair, as the new-flow unit does. A lane may hold three descriptors with two verdict places, so that in the passing run a frame of key 1 passes while two frames of key 0 are undecided and port 1 deletes flow 0 or the lane's own SYN inserts it between their decisions.

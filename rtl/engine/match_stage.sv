@@ -181,13 +181,28 @@ module match_stage
   // A state change waits for an older lookup of its lane that is undecided, and for every state change
   // answered before it that still goes round, of its lane or of its flow from any lane. Waiting only on
   // changes answered earlier keeps the waits free of cycles.
+  function automatic logic [CONTEXTS-1:0] earlier_events(logic [CW-1:0] c, logic answered);
+    logic [CONTEXTS-1:0] earlier;
+    for (int o = 0; o < CONTEXTS; o++)
+      earlier[o] = answered ? ctx_earlier[c][o] : ctx_answered[o] && ctx_stage[o] != CTX_FREE && CW'(o) != c;
+    return earlier & event_open;
+  endfunction
+
+  function automatic logic [CONTEXTS-1:0] slot_contexts(logic [SLOT_W-1:0] slot);
+    logic [CONTEXTS-1:0] same_slot;
+    for (int o = 0; o < CONTEXTS; o++) same_slot[o] = ctx_target[o] == slot;
+    return same_slot;
+  endfunction
+
   function automatic logic older_change(logic [CW-1:0] c, logic answered, logic [SLOT_W-1:0] slot);
-    logic [CONTEXTS-1:0] earlier, same_slot;
-    for (int o = 0; o < CONTEXTS; o++) begin
-      earlier[o]   = answered ? ctx_earlier[c][o] : ctx_answered[o] && ctx_stage[o] != CTX_FREE && CW'(o) != c;
-      same_slot[o] = ctx_target[o] == slot;
-    end
-    return (ctx_before[c] & undecided) != '0 || (earlier & event_open & (ctx_before[c] | same_slot)) != '0;
+    return (ctx_before[c] & undecided) != '0 ||
+           (earlier_events(c, answered) & (ctx_before[c] | slot_contexts(slot))) != '0;
+  endfunction
+
+  // A lookup that meets an earlier change of its flow still going round judges its own event only
+  // once that change is applied, because the change may make an event of a frame that is none now.
+  function automatic logic flow_change_waits(logic [CW-1:0] c, logic answered, logic [SLOT_W-1:0] slot);
+    return (earlier_events(c, answered) & slot_contexts(slot)) != '0;
   endfunction
 
   // A lookup that meets a slot whose record is still being read waits for that read to return and
@@ -1151,8 +1166,10 @@ module match_stage
       end
       if (lock == LOCK_MOVE || lock == LOCK_DELETE || lock == LOCK_INSERT || lock == LOCK_READ ||
           writes == 2'd2 || (lock == LOCK_HOLD && who.refreshed)) begin
+        // a permitted lookup keeps its place among the flow's state events while it goes round, since
+        // its event is judged again on its return
         finish = 1'b0;
-        if (record.state.permit && change.change) begin
+        if (record.state.permit) begin
           context_of(c);
           context_event = 1'b1;
         end
@@ -1168,7 +1185,7 @@ module match_stage
         // A lookup neither takes a hold nor changes the state while an older lookup of its lane is
         // undecided, or the older one could meet the hold and go round for ever, nor while a state
         // change answered before it goes round, which would then come second.
-        if (record.state.permit && change.change) begin
+        if (record.state.permit && (change.change || flow_change_waits(c, who.answered, slot))) begin
           if (lock == LOCK_HOLD || older_change(c, who.answered, slot)) begin
             finish = 1'b0;
             context_of(c);

@@ -492,6 +492,15 @@ changes them, and the model mirrors every value written.
        ICMP echo with IHL 11 (the identifier). In the other 5 the last key byte is the byte before the FCS.
        LOOKUPS, MISSES and INSERTS must equal the model's
      - no FCS byte is a key byte, such frames are malformed and send no lookup
+   * - ``other_long_options``
+     - GRE with IHL 12 and with IHL 15, UDP with MF set and IHL 15 (64 bytes each) and TCP with fragment
+       offset 1 and IHL 13 (68 bytes), each on both ports of its own pair. The NOP options reach the FCS or
+       run past the end of the frame. With OTHER_PERMIT clear every port's DROP_OTHER and RX_FRAMES must
+       rise by one and RX_MALFORMED, TX_FRAMES, DROP_DENY, DROP_BUFFER and DROP_BAD must not, and no frame
+       may leave. With both zones permitted the eight frames must leave unchanged by the partner ports and
+       TX_FRAMES must rise by one in place of DROP_OTHER. These figures are read over SPI and checked by the
+       case itself, so a rule that the model shares with the lane cannot hide a fault
+     - other traffic is decided at the IPv4 protocol byte, whatever its options
    * - ``stalls``
      - random idle gaps, RXC paused for 3 us between frames, new flows whose frames are held, the room of
        their misses taken from the chip. Every established frame sent must meet 2 us, and every one dropped
@@ -2482,6 +2491,14 @@ a49bf6f mends.
 ``make tb-smoke TB_JOBS=2 TB_CASE_JOBS=2`` with seed 1 on commit 18b3684, the
 merge with main's lane-rate cases, passed 43 cases, with the seven known
 misses of the one-cycle list.
+
+``other_long_options`` failed on commit 7da29c0 with both engines (seed 1).
+Each of its eight frames raised RX_MALFORMED instead of DROP_OTHER, and with
+OTHER_PERMIT set none was forwarded. The scoreboard found no fault there,
+because the model also decided these frames at the end of the options. With
+the model of commit 4a49012 and the lane parser of 7da29c0 the scoreboard
+failed as well (``counter`` and ``fate_lost``). With the parser of commit
+4a49012 the case passes on both engines.
 
 With ``--full`` (seed 1, commit 99ad315) ``flush_pending_frame`` failed as in
 the smoke run, and the one-cycle engine passed it. On commits 61a52a5,

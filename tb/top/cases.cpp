@@ -307,6 +307,140 @@ void key_before_fcs(Bench& bench) {
     bench.check_lookup_counters();
 }
 
+namespace {
+
+struct OptionShape {
+    const char* name;
+    uint8_t protocol;
+    int ihl;
+    uint16_t fragment;    // flags and fragment offset field
+    size_t length;
+};
+
+// IPv4 header of IHL words with NOP options, cut so that the options reach the FCS or run past it
+Frame long_options_frame(Bench& bench, int port, const OptionShape& shape) {
+    Flow flow = bench.new_flow(port / 2, shape.protocol);
+    flow.option_words = shape.ihl - 5;
+    FrameSpec spec;
+    spec.side = port % 2;
+    Frame frame = build_frame(flow, spec, bench.next_id());
+    Bytes& bytes = frame.bytes;
+    const size_t ip = 14;
+    const size_t header = 4 * static_cast<size_t>(shape.ihl);
+    std::fill(bytes.begin() + ip + 20, bytes.begin() + ip + header, 0x01);
+    size_t datagram = shape.length - 4 - ip;
+    bytes[ip + 2] = static_cast<uint8_t>(datagram >> 8);
+    bytes[ip + 3] = static_cast<uint8_t>(datagram);
+    bytes[ip + 6] = static_cast<uint8_t>(shape.fragment >> 8);
+    bytes[ip + 7] = static_cast<uint8_t>(shape.fragment);
+
+    // header checksum over the whole header, though the frame ends inside it
+    bytes[ip + 10] = bytes[ip + 11] = 0;
+    uint32_t sum = 0;
+    for (size_t i = 0; i < header; i += 2)
+        sum += static_cast<uint32_t>(bytes[ip + i] << 8 | bytes[ip + i + 1]);
+    while (sum >> 16)
+        sum = (sum & 0xFFFF) + (sum >> 16);
+    bytes[ip + 10] = static_cast<uint8_t>(~sum >> 8);
+    bytes[ip + 11] = static_cast<uint8_t>(~sum);
+    return truncate_frame(frame, shape.length);
+}
+
+// the counter reads over SPI take about 5 ms of the run
+void other_long_options_limit(Options& options) { options.limit = std::max(options.limit, us(12000)); }
+
+}  // namespace
+
+// A fragment or another protocol is other traffic at the IPv4 protocol byte, even when its options
+// reach the FCS or run past the end. The counters and the frames out are checked against fixed
+// figures as well as the model, so that a rule shared by the model and the lane cannot hide.
+void other_long_options(Bench& bench) {
+    const OptionShape shapes[] = {
+        {"GRE IHL 12", 47, 12, 0x4000, 64},
+        {"GRE IHL 15", 47, 15, 0x4000, 64},
+        {"UDP MF IHL 15", PROTO_UDP, 15, 0x2000, 64},
+        {"TCP offset 1 IHL 13", PROTO_TCP, 13, 0x0001, 68},
+    };
+
+    std::vector<Received> out;
+    std::vector<std::function<void(const Received&)>> passed_on;
+    for (auto& sink : bench.sinks) {
+        passed_on.push_back(sink->on_frame);
+        sink->on_frame = [&out, forward = sink->on_frame](const Received& frame) {
+            out.push_back(frame);
+            forward(frame);
+        };
+    }
+
+    const int watched[] = {RX_FRAMES, RX_MALFORMED, TX_FRAMES, DROP_DENY, DROP_BUFFER, DROP_OTHER, DROP_BAD};
+    auto counter_address = [](int port, int counter) {
+        return port_addr(port, static_cast<uint16_t>(PORT_RX_FRAMES_ADDR + 4 * counter));
+    };
+
+    for (bool permit : {false, true}) {
+        const char* phase = permit ? "permitted" : "denied";
+        bench.set_other_permit(permit ? 0x03 : 0x00);
+        std::array<std::array<uint32_t, COUNTERS>, ngh::PORTS> before{};
+        for (int port = 0; port < ngh::PORTS; ++port)
+            for (int counter : watched)
+                before[port][counter] = bench.read(counter_address(port, counter));
+        out.clear();
+
+        std::vector<std::pair<int, Frame>> sent;
+        for (int pair = 0; pair < ngh::PAIRS; ++pair) {
+            for (int side = 0; side < 2; ++side) {
+                int port = 2 * pair + side;
+                Frame frame = long_options_frame(bench, port, shapes[pair]);
+                bench.send_frame(port, frame);
+                sent.emplace_back(port, frame);
+            }
+        }
+        bench.drain();
+        bench.run_for(us(4));
+
+        // both directions of every pair carry one frame, so TX_FRAMES rises by one on either
+        // reading of its port
+        for (int port = 0; port < ngh::PORTS; ++port) {
+            std::array<uint32_t, COUNTERS> rise{};
+            for (int counter : watched)
+                rise[counter] = bench.read(counter_address(port, counter)) - before[port][counter];
+            std::printf("other_long_options: %s, port %d (%s), RX_FRAMES +%u RX_MALFORMED +%u DROP_OTHER +%u "
+                        "TX_FRAMES +%u\n",
+                        phase, port, shapes[port / 2].name, rise[RX_FRAMES], rise[RX_MALFORMED], rise[DROP_OTHER],
+                        rise[TX_FRAMES]);
+            for (int counter : watched) {
+                uint32_t want = counter == RX_FRAMES || counter == (permit ? TX_FRAMES : DROP_OTHER) ? 1 : 0;
+                char text[160];
+                std::snprintf(text, sizeof text, "%s, port %d (%s) %s rose by %u, expected %u", phase, port,
+                              shapes[port / 2].name, counter_name(counter), rise[counter], want);
+                bench.checks.expect(rise[counter] == want, "other_counter", text);
+            }
+        }
+
+        // frames at the pins
+        for (const auto& [port, frame] : sent) {
+            int copies = 0;
+            for (const Received& frame_out : out)
+                copies += frame_out.bytes == frame.bytes && frame_out.port == (port ^ 1) && !frame_out.tx_er;
+            char text[160];
+            std::snprintf(text, sizeof text, "%s, port %d (%s) left %d times intact by port %d, expected %d", phase,
+                          port, shapes[port / 2].name, copies, port ^ 1, permit ? 1 : 0);
+            bench.checks.expect(copies == (permit ? 1 : 0), "other_forward", text);
+        }
+        bench.checks.expect(out.size() == (permit ? sent.size() : 0), "other_forward",
+                            std::string(phase) + ", " + std::to_string(out.size()) + " frames left the chip");
+
+        bench.check_counters(ALL_PORTS);
+        bench.check_engine_counters();
+        bench.check_lookup_counters();
+        if (!permit)
+            bench.new_phase();
+    }
+
+    for (int port = 0; port < ngh::PORTS; ++port)
+        bench.sinks[port]->on_frame = passed_on[port];
+}
+
 // idle gaps, brief RXC pauses under the loss time and new flows that hold frames
 // A released frame holds its egress for 8 ns a byte, and established frames that arrive behind it
 // may pass the latency limit. Every established frame that is sent must meet 2 us, and every one
@@ -1042,6 +1176,8 @@ const std::vector<Case>& all_cases() {
         {"line_rate_short", "64-byte frames at line rate on all eight ports", line_rate_short},
         {"mixed", "mixed sizes, TCP, UDP, ICMP, VLAN, IPv4 options, fragments, other traffic", mixed},
         {"key_before_fcs", "key bytes that would fall in the FCS, and keys that end just before it", key_before_fcs},
+        {"other_long_options", "fragments and other protocols whose IPv4 options reach the FCS", other_long_options,
+         other_long_options_limit},
         {"stalls", "idle gaps, short RXC pauses, held new-flow frames", stalls},
         {"release_line_rate", "a released frame behind a port that receives back to back", release_line_rate},
         {"release_same_hash", "an established frame behind a released frame of its flow hash", release_same_hash},

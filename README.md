@@ -42,7 +42,7 @@ which runs the make targets below side by side and ends with one
 | `make lint` | Verilator -Wall and read_slang on the whole design |
 | `make model-test` | unit tests of the bit-exact model, written from the specification |
 | `make mac-test lane-test mgmt-test engine-units-test path-search-test classifier-test` | unit testbenches, each with planted faults that must be caught; `make engine-test` is the one-cycle engine's testbench, outside CI |
-| `make tb-smoke` | top-level testbench on ngauruhoe_chip against the model, 56 cases, the model driven from the engine's order streams; with `ENGINE=onecycle` (also for tb-full, tb-plant and tb-coverage) the chip with the one-cycle engine, outside CI |
+| `make tb-smoke` | top-level testbench on ngauruhoe_chip against the model, 57 cases, the model driven from the engine's order streams; with `ENGINE=onecycle` (also for tb-full, tb-plant and tb-coverage) the chip with the one-cycle engine, outside CI |
 | `make pack` | synthesis of the whole design, nextpnr --pack-only on the committed LPF, a check that no resource is used beyond the device, and the I/O register check of every RGMII and SRAM pin |
 | `make reset-data-check reset-data-check-negative` | on the netlist of `make pack`, every reset synchronizer output against sampling as data where the cycle of its rise matters, a planted copy and a small edge detector that must fail, and its synchronized form that must pass (doc/clocks.rst); `scripts/run_checks.py ci` runs both after the other checks |
 | `make icarus-xcheck icarus-xcheck-negative` | four-state Icarus run of the chip with every control output checked for X and Z after reset, and a copy with TX_CTL left open that must fail, with `ENGINE=onecycle` on the chip with the one-cycle engine |

@@ -199,10 +199,11 @@ module match_stage
            (earlier_events(c, answered) & (ctx_before[c] | slot_contexts(slot))) != '0;
   endfunction
 
-  // A lookup that meets an earlier change of its flow still going round judges its own event only
-  // once that change is applied, because the change may make an event of a frame that is none now.
+  // A change answered earlier whose frame has ended good would already be written in match order, so
+  // a lookup that meets one still going round judges its own event only once it is applied. One whose
+  // frame has not ended stands for a hold, and the lookup is judged on the record as it is.
   function automatic logic flow_change_waits(logic [CW-1:0] c, logic answered, logic [SLOT_W-1:0] slot);
-    return (earlier_events(c, answered) & slot_contexts(slot)) != '0;
+    return (earlier_events(c, answered) & slot_contexts(slot) & ctx_ended & ctx_good) != '0;
   endfunction
 
   // A lookup that meets a slot whose record is still being read waits for that read to return and

@@ -488,6 +488,24 @@ Rows 55 and 56 came from the top-level testbench run on the pipelined engine.
      - The message model gains keys that share a pair and keys that do not, with the narrowed rules.
      - make model
      - fixed: messages-flows, messages-passing and messages-collide pass, messages-plant20 and messages-plant21 are caught and messages-plant22 (the lane-wide form) finds no error, as an equivalent plant (make model on commit 84ef1e6)
+   * - 72
+     - The lane parser raised a fragment or another IP protocol as other traffic only at the first layer-4 word, after the options, with its four-byte FCS check counted from there, so a 64-byte frame whose options reach the FCS was counted in RX_MALFORMED instead of DROP_OTHER and never forwarded where OTHER_PERMIT allows it. The bit-exact model had the same rule.
+     - moderate
+     - Other traffic is decided at the IPv4 protocol byte, with the FCS check counted from that byte, in the lane and in the model.
+     - top-level case other_long_options (four shapes on all eight ports, denied and permitted); lane parser unit test
+     - fixed: other_long_options fails on the parent of the fix (RX_MALFORMED +1, DROP_OTHER +0 on every port) and passes with both engines (commit 4a49012 and merge ea7eb42)
+   * - 73
+     - Rules 4 and 5 of the protocol models let a later state event of a flow from another lane take the hold or delete the flow while an earlier change of the flow waited, against the specification's match order, so the one-cycle engine exported a FIN's flow in EST instead of FIN_ANSWER.
+     - moderate
+     - A state change waits while a change answered before it still waits, of its lane or of its slot from any lane, in the message model and in the one-cycle engine.
+     - message model check "state event passes an earlier waiting change of its flow" and plant 23; engine check partner-order; top-level case cadence_fin_partner_rst
+     - fixed: the message runs pass and plant 23 is caught (runs/model-murphi.md); cadence_fin_partner_rst and partner-order pass with the one-cycle engine (commit a167c3e)
+   * - 74
+     - Whether a lookup is a state event can depend on an earlier change of its flow. The one-cycle engine judged a lookup that met an earlier change going round on the record as last written, so an opener's FIN behind the answerer's waiting NEW to EST change, whose frame had ended good, was no event and the flow stayed in EST.
+     - moderate
+     - A lookup that meets a change of its flow answered before it, going round with its frame ended good, goes round too and is judged after it. One whose frame has not ended stands for a hold and the lookup is judged at once.
+     - top-level case cadence_fin_meets_answer
+     - fixed for the one-cycle engine (commit 3677176), where the FIN of trial 14 waits and exports FIN_OPENER; the case stays a listed miss there, because the engine learns of the SYN-ACK's good end only after the lane's older SYN is decided and judges earlier FINs on NEW, where the model has FIN_OPENER. The pipelined engine passes the case and has no waiting change in it
 
 Changes reviewed after the plan
 ===============================

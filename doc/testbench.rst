@@ -42,6 +42,9 @@ lookups and end statuses as the flow engine does.
      - decisions of the match stage with the room of each, one-cycle engine only (``observe_none.cpp`` elsewhere)
    * - ``tb/top/observe_pipe.cpp``, ``tb/top/observe_pipe.vlt``
      - the order and order_room streams of the pipelined engine, which drive the model in that build
+   * - ``PassProbe`` in ``observe_rtl.cpp`` and ``observe_pipe_rtl.cpp``
+     - every pass of a lane lookup through the match stage with its lane, key and replay bit, read
+       only while a case watches it, RTL builds only
    * - ``tb/top/observe_lanes.cpp``, ``tb/top/observe_lanes.vlt``
      - latency drops and descriptor stamps of the lanes, RTL builds only
    * - ``tb/top/cases.cpp``
@@ -679,6 +682,15 @@ changes them, and the model mirrors every value written.
      - as ``cadence_fin_rst_order`` with the SYN 200 ns after port 0's and the RST sent from port 0, 1.35 to
        3.25 us after the SYN
      - the same state change against an RST of the partner port
+   * - ``cadence_fin_meets_answer``
+     - port 0 opens a TCP flow with a SYN. Port 1 sends the SYN of a new flow whose bucket and fingerprint
+       equal those of a flow that port 0 opened 200 ns before, then the SYN-ACK of the watched flow, and
+       port 0 sends a FIN of it 0.7 us after port 1's SYN plus 100 ns a trial, 20 trials (60 with
+       ``--full``). An RST from port 0 on an idle card must export every watched flow in FIN_OPENER (row
+       EST, FIN from the opener, after row NEW, any frame from the answerer), and the records must equal
+       the model's. The case reads every pass of the match stage and fails unless at least one FIN
+       passed while the SYN-ACK's change was still going round, and in a build that cannot read them
+     - an opener's FIN that meets the answerer's waiting change from NEW to EST
    * - ``cadence_rst_long_fin``
      - port 0 sends a 1,518-byte FIN of an established TCP flow, port 1 an RST of it 1.5 to 2.7 us later and
        then 16 64-byte frames of an established UDP flow back to back, 4 rounds (12 with ``--full``)
@@ -2444,9 +2456,28 @@ other engine units, new_flow_unit misses 14 of 575 lines, maintenance 8 of
 Known failures
 ==============
 
-No case of the smoke list fails with either engine, so
-tests/cases/tb_known_failures.txt and tests/cases/tb_pipe_known_failures.txt
-list none.
+``cadence_fin_meets_answer`` is the one case of the smoke list that fails, and
+it is listed for both engines. The figures below are from seed 1 on the RTL of
+commit 099fcfa, with times counted from the moment port 1's SYN is queued.
+
+With the one-cycle engine the SYN-ACK passes the match stage at 1,483 to 1,486
+ns and goes round 4 to 6 times, until 2.7 to 3.3 us, behind the colliding SYN.
+The FIN passes while that change goes round in trials 0 to 14. Every export
+carries FIN_OPENER. The model exports trial 0 in EST, because it takes a
+lookup when the key crosses the pins, and by the frame timing the FIN's key
+crosses them about 20 ns before the SYN-ACK's last byte. The model then judges
+the FIN on a record that is still NEW, so ``export_record`` fails on the
+model's side. With match_stage.sv of commit 9885b70, before the engine judged
+such a FIN after the waiting change, trials 0 to 14 export EST and trials 15
+to 19 FIN_OPENER.
+
+With the pipelined engine the colliding SYN is decided at its first pass,
+about 820 ns, as V_DROP_CAP for the pending entry of the other key. Nothing
+waits, and no pass of the SYN-ACK's lookup or update follows its first, so
+``change_waiting`` fails. Trials 0 to 3, whose FIN passes 27 to 320 ns after
+the SYN-ACK and by its timing falls within the SYN-ACK's hold, export EST, and
+the model with the pipelined rules exports EST as well. Trials 4 to 19 export
+FIN_OPENER.
 
 With the pipelined engine ``lookup_meets_move_commit``,
 ``rst_meets_move_commit`` and ``flush_pending_frame`` failed on commit 99ad315

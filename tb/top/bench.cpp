@@ -163,6 +163,8 @@ void Bench::start_clocks() {
         }
         if (level && OrderStream::visible())
             order_->sample(*chip_, scheduler.now());
+        if (level && watching_passes_)
+            pass_probe_.sample(*chip_, scheduler.now(), passes_);
         if (level && scoreboard.release_drops()) {
             drop_probe_.sample(*chip_, scheduler.now(), drops_);
             while (replay_next_ < replayed_.size() && replayed_[replay_next_].at <= scheduler.now())

@@ -121,6 +121,10 @@ public:
     size_t drops_not_replayed() const { return replayed_.size() - replay_next_; }
     OrderStream& order() { return *order_; }
 
+    // every pass of a lane lookup through the match stage, kept while watched
+    void watch_passes(bool on) { watching_passes_ = on; }
+    std::vector<LookupPass>& passes() { return passes_; }
+
 private:
     void start_clocks();
     void allow_cut_writes(Time length);
@@ -133,6 +137,9 @@ private:
     DecisionProbe probe_;
     std::unique_ptr<OrderStream> order_;
     DropProbe drop_probe_;
+    PassProbe pass_probe_;
+    bool watching_passes_ = false;
+    std::vector<LookupPass> passes_;
     std::vector<LatencyDrop> drops_;
     std::vector<LatencyDrop> seen_drops_;
     std::vector<LatencyDrop> replayed_;

@@ -306,6 +306,114 @@ void cadence_fin_partner_rst(Bench& bench) {
     bench.check_engine_counters();
 }
 
+// Port 0 opens a TCP flow with a SYN. Port 1 sends the SYN of a new flow whose bucket and fingerprint
+// equal those of a new flow that port 0 opened 200 ns before, then the SYN-ACK of the watched flow,
+// which is answered at once while its change from NEW to EST waits behind the undecided SYN. Port 0
+// sends a FIN of the watched flow 0.7 to 2.6 us after port 1's SYN. The SYN-ACK passed the match
+// stage first, so the FIN moves the flow from EST to FIN_OPENER, and the RST sent once the card is
+// idle must export it in FIN_OPENER, as the model does.
+void cadence_fin_meets_answer(Bench& bench) {
+    bench.set_zone_pair_permit(~0ull);
+    bench.scoreboard.set_overload(1, true);
+    bench.watch_passes(PassProbe::visible());
+    FlowSolver solver;
+    std::vector<ngh::PackedKey> watched_keys;
+    int met = 0;
+    const int trials = bench.options.full ? 60 : 20;
+    for (int trial = 0; trial < trials && !bench.timed_out(); ++trial) {
+        Flow watched = bench.new_flow(0, PROTO_TCP);
+        FrameSpec open;
+        open.tcp_flags = TCP_SYN;
+        bench.send(watched, open);
+        bench.drain();
+        uint32_t bucket = bench.random.below(ngh::BUCKETS);
+        uint16_t fp = static_cast<uint16_t>(1 + bench.random.below(4095));
+        Flow first = solver.solve(bench, 0, bucket, fp, PROTO_TCP);
+        Flow second = solver.solve(bench, 0, bucket, fp, PROTO_TCP);
+
+        FrameSpec syn;
+        syn.tcp_flags = TCP_SYN;
+        bench.send(first, syn);
+        bench.run_for(ns(200));
+        bench.passes().clear();
+        Time start = bench.scheduler.now();
+        syn.side = 1;
+        bench.send(second, syn);
+        FrameSpec answer;
+        answer.side = 1;
+        answer.tcp_flags = TCP_SYN | TCP_ACK;
+        bench.send(watched, answer);
+        bench.run_for(ns(700 + 100 * trial));
+        FrameSpec fin;
+        fin.tcp_flags = TCP_FIN | TCP_ACK;
+        bench.send(watched, fin);
+        bench.drain();
+
+        // where the FIN met the SYN-ACK's change
+        if (PassProbe::visible()) {
+            ngh::PackedKey key = key_of(watched).pack();
+            ngh::PackedKey colliding = key_of(second).pack();
+            Time answered = 0, fin_pass = 0, last_round = 0, colliding_last = 0;
+            int rounds = 0;
+            for (const LookupPass& pass : bench.passes()) {
+                if (pass.lane == 1 && pass.key == colliding)
+                    colliding_last = pass.at;
+                if (!(pass.key == key))
+                    continue;
+                if (pass.lane == 1 && !pass.again && !answered)
+                    answered = pass.at;
+                else if (pass.lane == 0 && !pass.again && !fin_pass)
+                    fin_pass = pass.at;
+                else if (pass.lane == 1 && pass.again) {
+                    ++rounds;
+                    last_round = pass.at;
+                }
+            }
+            bool meets = answered && fin_pass > answered && last_round > fin_pass;
+            met += meets;
+            auto since = [start](Time at) { return at ? double(at - start) / 1000.0 : -1.0; };
+            std::printf("cadence_fin_meets_answer: trial %d, SYN-ACK at %.0f ns, %d rounds to %.0f ns, "
+                        "FIN at %.0f ns, colliding SYN last at %.0f ns, %s\n",
+                        trial, since(answered), rounds, since(last_round), since(fin_pass), since(colliding_last),
+                        meets ? "change waiting" : "change not waiting");
+        }
+        bench.passes().clear();
+
+        FrameSpec reset;
+        reset.tcp_flags = TCP_RST | TCP_ACK;
+        bench.send(watched, reset);
+        bench.drain();
+        watched_keys.push_back(key_of(watched).pack());
+    }
+    bench.watch_passes(false);
+    bench.checks.expect(PassProbe::visible() && met > 0, "change_waiting",
+                        PassProbe::visible() ? "no FIN passed the match stage while the SYN-ACK's change went round"
+                                             : "this build cannot see the match stage passes");
+
+    // exported tcp_state of each trial's flow, '-' where none
+    auto states_of = [&watched_keys](const std::vector<ngh::ExportRecord>& exports) {
+        std::string states(watched_keys.size(), '-');
+        for (const ngh::ExportRecord& record : exports) {
+            auto watched = std::find(watched_keys.begin(), watched_keys.end(), record.record.key.pack());
+            if (watched != watched_keys.end())
+                states[watched - watched_keys.begin()] = static_cast<char>('0' + record.record.state.tcp_state);
+        }
+        return states;
+    };
+    std::vector<ngh::ExportRecord> exports = bench.read_exports();
+    std::vector<ngh::ExportRecord> expected = bench.model_exports();
+    std::string states = states_of(exports);
+    for (size_t trial = 0; trial < states.size(); ++trial)
+        bench.checks.expect(states[trial] == '0' + ngh::ST_FIN_OPENER, "fin_state",
+                            "trial " + std::to_string(trial) + ": export in state " + states.substr(trial, 1) +
+                                ", FIN_OPENER expected");
+    std::printf("cadence_fin_meets_answer: %d of %zu trials met the waiting change, exported states %s, model %s\n",
+                met, watched_keys.size(), states.c_str(), states_of(expected).c_str());
+    bench.compare_exports(exports, expected, true);
+    bench.check_counters(ALL_PORTS);
+    bench.check_engine_counters();
+}
+
 // Port 0 sends a 1,518-byte FIN of an established TCP flow, which holds its slot for about 11.7 us.
 // Port 1 sends an RST of that flow while the FIN arrives, then 64-byte frames of another established
 // flow back to back. The RST is answered from the image and its delete waits for the FIN's end. The
@@ -353,6 +461,8 @@ std::vector<Case> cadence_cases() {
          cadence_fin_rst_order},
         {"cadence_fin_partner_rst", "a FIN answered ahead of an older lookup and an RST from the partner port",
          cadence_fin_partner_rst},
+        {"cadence_fin_meets_answer", "an opener's FIN behind the answerer's waiting change to EST",
+         cadence_fin_meets_answer},
         {"cadence_rst_long_fin", "an RST behind a long FIN of the partner port, then frames of another flow",
          cadence_rst_long_fin},
     };

@@ -41,6 +41,22 @@ private:
     std::array<ngh::PackedKey, 16> key_{};
 };
 
+// a lane lookup at the match stage, on its first pass or going round again
+struct LookupPass {
+    Time at = 0;
+    int lane = 0;
+    ngh::PackedKey key;
+    bool again = false;
+};
+
+// Reads every pass of a lane lookup through the match stage of either RTL build. The netlist and
+// port-only builds have a stand-in whose visible() is false.
+class PassProbe {
+public:
+    static bool visible();
+    void sample(Vngauruhoe_chip& chip, Time now, std::vector<LookupPass>& out);
+};
+
 // a frame that the egress of a lane dropped at the latency limit, with the time at which the lane
 // stamped its 64th byte, which names the frame
 struct LatencyDrop {

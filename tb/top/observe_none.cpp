@@ -6,6 +6,10 @@ bool DecisionProbe::visible() { return false; }
 
 void DecisionProbe::sample(Vngauruhoe_chip&, uint8_t, std::vector<Decision>&) {}
 
+bool PassProbe::visible() { return false; }
+
+void PassProbe::sample(Vngauruhoe_chip&, Time, std::vector<LookupPass>&) {}
+
 bool DropProbe::visible() { return false; }
 
 void DropProbe::sample(Vngauruhoe_chip&, Time, std::vector<LatencyDrop>&) {}

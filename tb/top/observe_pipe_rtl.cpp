@@ -1,5 +1,6 @@
 #include "Vngauruhoe_chip.h"
 #include "Vngauruhoe_chip___024root.h"
+#include "observe.hpp"
 #include "order_cycle.hpp"
 
 namespace tb {
@@ -84,6 +85,25 @@ void read_engine(Vngauruhoe_chip& chip, OrderCycle& cycle) {
     for (int lane = 0; lane < 8; ++lane)
         if (cycle.verdict_valid >> lane & 1)
             cycle.verdict[lane] = uint16_t(pipetb::get_bits(NGH_ENGINE(verdict).data(), 12 * lane, 12));
+}
+
+bool PassProbe::visible() { return true; }
+
+void PassProbe::sample(Vngauruhoe_chip& chip, Time now, std::vector<LookupPass>& out) {
+    auto* root = chip.rootp;
+    if (!NGH_ENGINE(match_valid))
+        return;
+    pipetb::Op op = pipetb::decode_op(NGH_ENGINE(match_op).data());
+    if (op.kind != pipetb::PO_LOOKUP && op.kind != pipetb::PO_UPDATE)
+        return;
+
+    // an update is a decided lookup's refresh or state change going round
+    LookupPass pass;
+    pass.at = now;
+    pass.lane = op.lane;
+    pass.key = op.request.key;
+    pass.again = op.replay || op.kind == pipetb::PO_UPDATE;
+    out.push_back(pass);
 }
 
 #undef NGH_STAMP

@@ -65,6 +65,24 @@ void DecisionProbe::sample(Vngauruhoe_chip& chip, uint8_t pending_share, std::ve
     }
 }
 
+bool PassProbe::visible() { return true; }
+
+void PassProbe::sample(Vngauruhoe_chip& chip, Time now, std::vector<LookupPass>& out) {
+    auto* root = chip.rootp;
+    if (!root->ngauruhoe_chip__DOT__engine__DOT__match_valid)
+        return;
+    const uint32_t* op = root->ngauruhoe_chip__DOT__engine__DOT__match_op.data();
+    if (bits(op, OP_KIND, 3) != OP_LOOKUP)
+        return;
+    LookupPass pass;
+    pass.at = now;
+    pass.lane = static_cast<int>(bits(op, OP_LANE, 3));
+    pass.key.lo = bits(op, 0, 64);
+    pass.key.hi = bits(op, 64, 54);
+    pass.again = bits(op, OP_REPLAY, 1);
+    out.push_back(pass);
+}
+
 struct OrderStream::State {};
 
 OrderStream::OrderStream(ngh::FlowEngine&, Scoreboard&, Checks&, SramModel&) {}

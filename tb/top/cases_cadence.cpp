@@ -318,6 +318,7 @@ void cadence_fin_meets_answer(Bench& bench) {
     bench.watch_passes(PassProbe::visible());
     FlowSolver solver;
     std::vector<ngh::PackedKey> watched_keys;
+    std::vector<bool> after_end;
     int met = 0;
     const int trials = bench.options.full ? 60 : 20;
     for (int trial = 0; trial < trials && !bench.timed_out(); ++trial) {
@@ -371,12 +372,18 @@ void cadence_fin_meets_answer(Bench& bench) {
             }
             bool meets = answered && fin_pass > answered && last_round > fin_pass;
             met += meets;
+            // The SYN-ACK's frame ends about 100 ns after its lookup and its end status follows. A FIN
+            // that passes 600 ns after that lookup comes after the SYN-ACK's change in match order,
+            // while an earlier one may meet its hold and is judged on NEW.
+            after_end.push_back(answered && fin_pass > answered + ns(600));
             auto since = [start](Time at) { return at ? double(at - start) / 1000.0 : -1.0; };
             std::printf("cadence_fin_meets_answer: trial %d, SYN-ACK at %.0f ns, %d rounds to %.0f ns, "
                         "FIN at %.0f ns, colliding SYN last at %.0f ns, %s\n",
                         trial, since(answered), rounds, since(last_round), since(fin_pass), since(colliding_last),
                         meets ? "change waiting" : "change not waiting");
         }
+        if (!PassProbe::visible())
+            after_end.push_back(false);
         bench.passes().clear();
 
         FrameSpec reset;
@@ -386,9 +393,14 @@ void cadence_fin_meets_answer(Bench& bench) {
         watched_keys.push_back(key_of(watched).pack());
     }
     bench.watch_passes(false);
+#ifdef PIPELINED_ENGINE
+    // the pipelined engine decides the colliding SYN at once, so no change waits and the case checks outcomes only
+    bench.checks.expect(PassProbe::visible(), "change_waiting", "this build cannot see the match stage passes");
+#else
     bench.checks.expect(PassProbe::visible() && met > 0, "change_waiting",
                         PassProbe::visible() ? "no FIN passed the match stage while the SYN-ACK's change went round"
                                              : "this build cannot see the match stage passes");
+#endif
 
     // exported tcp_state of each trial's flow, '-' where none
     auto states_of = [&watched_keys](const std::vector<ngh::ExportRecord>& exports) {
@@ -403,10 +415,17 @@ void cadence_fin_meets_answer(Bench& bench) {
     std::vector<ngh::ExportRecord> exports = bench.read_exports();
     std::vector<ngh::ExportRecord> expected = bench.model_exports();
     std::string states = states_of(exports);
-    for (size_t trial = 0; trial < states.size(); ++trial)
+    // a FIN that meets the SYN-ACK's hold may leave the flow in EST, and the model judges those trials
+    int judged = 0;
+    for (size_t trial = 0; trial < states.size(); ++trial) {
+        if (trial >= after_end.size() || !after_end[trial])
+            continue;
+        ++judged;
         bench.checks.expect(states[trial] == '0' + ngh::ST_FIN_OPENER, "fin_state",
                             "trial " + std::to_string(trial) + ": export in state " + states.substr(trial, 1) +
                                 ", FIN_OPENER expected");
+    }
+    bench.checks.expect(judged > 0, "fin_state", "no FIN passed the match stage after the SYN-ACK's end");
     std::printf("cadence_fin_meets_answer: %d of %zu trials met the waiting change, exported states %s, model %s\n",
                 met, watched_keys.size(), states.c_str(), states_of(expected).c_str());
     bench.compare_exports(exports, expected, true);

@@ -695,10 +695,12 @@ changes them, and the model mirrors every value written.
      - port 0 opens a TCP flow with a SYN. Port 1 sends the SYN of a new flow whose bucket and fingerprint
        equal those of a flow that port 0 opened 200 ns before, then the SYN-ACK of the watched flow, and
        port 0 sends a FIN of it 0.7 us after port 1's SYN plus 100 ns a trial, 20 trials (60 with
-       ``--full``). An RST from port 0 on an idle card must export every watched flow in FIN_OPENER (row
-       EST, FIN from the opener, after row NEW, any frame from the answerer), and the records must equal
-       the model's. The case reads every pass of the match stage and fails unless at least one FIN
-       passed while the SYN-ACK's change was still going round, and in a build that cannot read them
+       ``--full``). An RST from port 0 on an idle card exports each watched flow, and the records must
+       equal the model's. A FIN that passes the match stage after the SYN-ACK's change is written (its last
+       round in the one-cycle engine, 600 ns after its lookup in the pipelined one) must leave the flow in
+       FIN_OPENER (row EST, FIN from the opener, after row NEW, any frame from the answerer). The case reads
+       every pass of the match stage, and with the one-cycle engine fails unless at least one FIN passed
+       while the SYN-ACK's change was still going round
      - an opener's FIN that meets the answerer's waiting change from NEW to EST
    * - ``cadence_rst_long_fin``
      - port 0 sends a 1,518-byte FIN of an established TCP flow, port 1 an RST of it 1.5 to 2.7 us later and
@@ -2465,27 +2467,25 @@ other engine units, new_flow_unit misses 14 of 575 lines, maintenance 8 of
 Known failures
 ==============
 
-``cadence_fin_meets_answer`` is the one case of the smoke list that fails, and
-it is listed for both engines. The figures below are from seed 1 on the RTL of
-commit 099fcfa, with times counted from the moment port 1's SYN is queued.
+``cadence_fin_meets_answer`` is the one case of the smoke list that fails,
+with the one-cycle engine only. The figures are from seed 1 on commit 3677176,
+with times counted from the moment port 1's SYN is queued.
 
 With the one-cycle engine the SYN-ACK passes the match stage at 1,483 to 1,486
-ns and goes round 4 to 6 times, until 2.7 to 3.3 us, behind the colliding SYN.
-The FIN passes while that change goes round in trials 0 to 14. Every export
-carries FIN_OPENER. The model exports trial 0 in EST, because it takes a
-lookup when the key crosses the pins, and by the frame timing the FIN's key
-crosses them about 20 ns before the SYN-ACK's last byte. The model then judges
-the FIN on a record that is still NEW, so ``export_record`` fails on the
-model's side. With match_stage.sv of commit 9885b70, before the engine judged
-such a FIN after the waiting change, trials 0 to 14 export EST and trials 15
-to 19 FIN_OPENER.
+ns, and its change goes round 4 or 5 times, until 2.7 to 3.3 us, behind the
+colliding SYN. Port 1's end statuses are granted in frame order and only after
+the SYN's lookup is decided, so the engine learns that the SYN-ACK ended good
+only at about 2.7 us. The FINs of trials 0 to 13 pass before that and are
+judged on NEW, as the State events rule gives for a change not yet written,
+and their flows are exported in EST. The FIN of trial 14 passes after the end
+status and waits for the change, and trials 14 to 19 export FIN_OPENER. The
+model takes the SYN-ACK's end at the pins and exports trials 1 to 19 in
+FIN_OPENER, so ``export_record`` fails for trials 1 to 13.
 
 With the pipelined engine the colliding SYN is decided at its first pass,
-about 820 ns, as V_DROP_CAP for the pending entry of the other key. Nothing
-waits, and no pass of the SYN-ACK's lookup or update follows its first, so
-``change_waiting`` fails. Trials 0 to 3, whose FIN passes 27 to 320 ns after
-the SYN-ACK and by its timing falls within the SYN-ACK's hold, export EST, and
-the model with the pipelined rules exports EST as well. Trials 4 to 19 export
+about 820 ns, as V_DROP_CAP for the pending entry of the other key, nothing
+waits, and the case passes. Trials 0 to 3, whose FIN passes 27 to 320 ns after
+the SYN-ACK, within its hold, export EST as the model does, and trials 4 to 19
 FIN_OPENER.
 
 With the pipelined engine ``lookup_meets_move_commit``,

@@ -372,10 +372,15 @@ void cadence_fin_meets_answer(Bench& bench) {
             }
             bool meets = answered && fin_pass > answered && last_round > fin_pass;
             met += meets;
-            // The SYN-ACK's frame ends about 100 ns after its lookup and its end status follows. A FIN
-            // that passes 600 ns after that lookup comes after the SYN-ACK's change in match order,
-            // while an earlier one may meet its hold and is judged on NEW.
-            after_end.push_back(answered && fin_pass > answered + ns(600));
+            // A FIN judged before the SYN-ACK's change is written meets it as a hold or a waiting change
+            // and is judged on NEW. The one-cycle engine writes the change at its last round, and the
+            // pipelined engine's hold ends with the SYN-ACK's end status, well within 600 ns.
+#ifdef PIPELINED_ENGINE
+            Time written = answered + ns(600);
+#else
+            Time written = rounds ? last_round : answered;
+#endif
+            after_end.push_back(answered && fin_pass > written);
             auto since = [start](Time at) { return at ? double(at - start) / 1000.0 : -1.0; };
             std::printf("cadence_fin_meets_answer: trial %d, SYN-ACK at %.0f ns, %d rounds to %.0f ns, "
                         "FIN at %.0f ns, colliding SYN last at %.0f ns, %s\n",
@@ -415,7 +420,7 @@ void cadence_fin_meets_answer(Bench& bench) {
     std::vector<ngh::ExportRecord> exports = bench.read_exports();
     std::vector<ngh::ExportRecord> expected = bench.model_exports();
     std::string states = states_of(exports);
-    // a FIN that meets the SYN-ACK's hold may leave the flow in EST, and the model judges those trials
+    // a FIN that passes after the SYN-ACK's change is written must move the flow to FIN_OPENER
     int judged = 0;
     for (size_t trial = 0; trial < states.size(); ++trial) {
         if (trial >= after_end.size() || !after_end[trial])
@@ -425,7 +430,7 @@ void cadence_fin_meets_answer(Bench& bench) {
                             "trial " + std::to_string(trial) + ": export in state " + states.substr(trial, 1) +
                                 ", FIN_OPENER expected");
     }
-    bench.checks.expect(judged > 0, "fin_state", "no FIN passed the match stage after the SYN-ACK's end");
+    bench.checks.expect(judged > 0, "fin_state", "no FIN passed the match stage after the SYN-ACK's change");
     std::printf("cadence_fin_meets_answer: %d of %zu trials met the waiting change, exported states %s, model %s\n",
                 met, watched_keys.size(), states.c_str(), states_of(expected).c_str());
     bench.compare_exports(exports, expected, true);

@@ -432,3 +432,81 @@ void case_collide_lane(uint64_t seed)
                          (unsigned long long)gap, code(older), wait(older, older_sent), text.c_str());
         }
 }
+
+// Lane 0 reads an established flow with an ACK. Lane 1 then sends a FIN and an RST of the flow, and
+// both park on lane 0's read. A lookup of an unknown flow on lane 2 takes a context ahead of the FIN
+// and frees it at once, so the RST gets a lower context than the FIN and is woken first. In arrival
+// order the FIN moves the flow to FIN_ANSWER before the RST deletes it, so the export record must
+// carry FIN_ANSWER.
+bool wake_order_run(uint64_t seed, int fin_at, int reset_at)
+{
+    Bench b(seed);
+    fixed_latencies(b, 20);
+    b.reset();
+    b.wait_ready(CLEAR_CYCLES + 100);
+    ngh::FlowHash hash(b.config.hash_seed);
+    KeySolver solver(hash);
+    std::set<uint32_t> buckets;
+    Lanes lanes{b};
+    ngh::FlowState established;
+    established.permit = true;
+    established.tcp_state = ngh::ST_EST;
+    established.opener = 0;
+    Shadowed watched = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0);
+    ngh::FlowKey unknown = tcp_flow(b);
+    unknown.pair = 1;
+
+    std::vector<std::pair<int, int>> exports;
+    Tally tally;
+    b.after_edge = [&] {
+        tally.sample(b);
+        if (b.top->export_valid)
+            exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
+                                 int(get_bits(b.top->export_data.data(), 129, 3)));
+    };
+
+    Message ack, stray, fin, reset;
+    for (int t = 0; t <= reset_at + 10; t++) {
+        if (t == 0)
+            ack = lanes.lookup(0, watched.key, ngh::TCP_ACK);
+        if (t == 2)
+            stray = lanes.lookup(2, unknown, ngh::TCP_ACK);
+        if (t == 10)
+            lanes.end(0, ack, true);
+        if (t == 12)
+            lanes.end(2, stray, true);
+        if (t == fin_at)
+            fin = lanes.lookup(1, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+        if (t == fin_at + 10)
+            lanes.end(1, fin, true);
+        if (t == reset_at)
+            reset = lanes.lookup(1, watched.key, ngh::TCP_RST | ngh::TCP_ACK);
+        if (t == reset_at + 10)
+            lanes.end(1, reset, true);
+        b.step();
+    }
+    b.run(800);
+
+    bool right = exports.size() == 1 && exports[0].first == ngh::EXP_RST && exports[0].second == ngh::ST_FIN_ANSWER &&
+                 tally.single(0, ack) == ngh::V_FWD_HIT && tally.single(2, stray) == ngh::V_DROP_NOSTATE &&
+                 tally.single(1, fin) == ngh::V_FWD_HIT && tally.single(1, reset) == ngh::V_FWD_HIT;
+    if (!right)
+        std::printf("lane-wake-order: FIN at %d, RST at %d: %zu exports, first state %d, verdicts %d %d %d %d\n",
+                    fin_at, reset_at, exports.size(), exports.empty() ? -1 : exports[0].second, tally.single(0, ack),
+                    tally.single(2, stray), tally.single(1, fin), tally.single(1, reset));
+    return right;
+}
+
+void case_lane_wake_order(uint64_t seed)
+{
+    int wrong = 0, runs = 0;
+    for (int fin_at = 2; fin_at <= 8; fin_at += 2)
+        for (int reset_at = fin_at + 4; reset_at <= fin_at + 24; reset_at += 2) {
+            runs++;
+            wrong += !wake_order_run(seed, fin_at, reset_at);
+        }
+    std::printf("lane-wake-order: %d of %d runs exported a state other than FIN_ANSWER or lost a verdict\n", wrong,
+                runs);
+    checks.check(wrong == 0, "lane-wake-order", "%d of %d runs let the RST delete the flow before the same lane's "
+                 "older FIN", wrong, runs);
+}

@@ -510,3 +510,115 @@ void case_lane_wake_order(uint64_t seed)
     checks.check(wrong == 0, "lane-wake-order", "%d of %d runs let the RST delete the flow before the same lane's "
                  "older FIN", wrong, runs);
 }
+
+// Port 0 opens flow K1 with a SYN, and lane 1's SYN of flow K2, with the same bucket_1 and fp, goes
+// round until K1's entry is resolved, which takes the classifier's answer (1,100 cycles here). Behind
+// it lane 1 sends a FIN of an established flow W, and lane 0 then sends a FIN of W and, one 64-byte
+// frame in 50 cycles, the first answering frames of unestablished UDP flows. Lanes 2 to 7 send frames
+// of established flows at the same rate. Each of their verdicts must come within LATENCY_LIMIT (126
+// cycles) of its lookup, and every flow that lane 0 answers must reach EST.
+void case_partner_wait_latency(uint64_t seed)
+{
+    const char* name = "partner-wait";
+    constexpr long long latency_limit = 126;
+    constexpr uint64_t FRAME_CYCLES = 50;
+    constexpr int FRAMES = 30;
+    Bench b(seed);
+    fixed_latencies(b, 1100);
+    b.reset();
+    b.wait_ready(CLEAR_CYCLES + 100);
+    ngh::FlowHash hash(b.config.hash_seed);
+    KeySolver solver(hash);
+    std::set<uint32_t> buckets;
+    Lanes lanes{b};
+
+    uint32_t bucket;
+    do
+        bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+    while (!buckets.insert(bucket).second);
+    uint16_t fp = uint16_t(b.between(1, 4095));
+    ngh::FlowKey first = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+    ngh::FlowKey second = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+    ngh::FlowState established;
+    established.permit = true;
+    established.tcp_state = ngh::ST_EST;
+    established.opener = 0;
+    Shadowed watched = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0);
+    ngh::FlowState one_way;
+    one_way.permit = true;
+    one_way.tcp_state = ngh::ST_NEW;
+    one_way.opener = 1;
+    std::vector<Shadowed> answered;
+    for (int k = 0; k < FRAMES; k++)
+        answered.push_back(place_behind(b, solver, buckets, 0, ngh::PROTO_UDP, one_way, 0));
+    std::array<std::vector<ngh::FlowKey>, ngh::PORTS> steady;
+    for (int lane = 2; lane < ngh::PORTS; lane++)
+        for (int k = 0; k < FRAMES; k++) {
+            ngh::FlowState state = established;
+            state.opener = uint8_t(lane & 1);
+            steady[size_t(lane)].push_back(place_behind(b, solver, buckets, lane / 2, ngh::PROTO_UDP, state, 0).key);
+        }
+
+    Tally tally;
+    b.after_edge = [&] { tally.sample(b); };
+    Message open = lanes.lookup(0, first, ngh::TCP_SYN);
+    b.run(10);
+    lanes.end(0, open, true);
+    b.run(30);
+    Message colliding = lanes.lookup(1, second, ngh::TCP_SYN);
+    b.run(10);
+    lanes.end(1, colliding, true);
+    b.run(40);
+    Message answer_fin = lanes.lookup(1, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+    b.run(10);
+    lanes.end(1, answer_fin, true);
+    b.run(40);
+    Message opener_fin = lanes.lookup(0, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+    b.run(10);
+    lanes.end(0, opener_fin, true);
+    b.run(40);
+
+    struct Sent {
+        int lane;
+        Message message;
+        uint64_t cycle;
+    };
+    std::vector<Sent> sent;
+    for (uint64_t i = 0; i < FRAMES * FRAME_CYCLES; i++) {
+        if (i % FRAME_CYCLES == 0) {
+            size_t k = size_t(i / FRAME_CYCLES);
+            sent.push_back({0, lanes.lookup(0, answered[k].key), b.cycle});
+            for (int lane = 2; lane < ngh::PORTS; lane++)
+                sent.push_back({lane, lanes.lookup(lane, steady[size_t(lane)][k]), b.cycle});
+        }
+        if (i % FRAME_CYCLES == 10)
+            for (size_t s = sent.size() - 7; s < sent.size(); s++)
+                lanes.end(sent[s].lane, sent[s].message, true);
+        b.step();
+    }
+    settle(b, 2000, 20000);
+
+    int late = 0, wrong = 0;
+    long long worst = 0;
+    for (const Sent& frame : sent) {
+        auto& cycles = tally.cycles[{frame.lane, frame.message.epoch, frame.message.tag}];
+        long long latency = cycles.empty() ? -1 : (long long)(cycles[0] - frame.cycle);
+        wrong += tally.single(frame.lane, frame.message) != ngh::V_FWD_HIT;
+        if (frame.lane == 0)
+            continue;
+        late += latency < 0 || latency > latency_limit;
+        worst = std::max(worst, latency);
+    }
+    int established_now = 0;
+    for (const Shadowed& flow : answered)
+        established_now += ngh::FlowRecord::from_words(b.sram.memory[flow.slot]).state.tcp_state == ngh::ST_EST;
+    int steady_frames = (ngh::PORTS - 2) * FRAMES;
+    std::printf("%s: %d of %d frames of lanes 2 to 7 later than %lld cycles (worst %lld), %d of %zu frames without "
+                "V_FWD_HIT, %d of %d answered flows established, verdicts of the FINs %d %d\n", name, late,
+                steady_frames, latency_limit, worst, wrong, sent.size(), established_now, FRAMES,
+                tally.single(1, answer_fin), tally.single(0, opener_fin));
+    checks.check(late == 0 && wrong == 0 && established_now == FRAMES, name,
+                 "%d of %d frames of lanes 2 to 7 later than %lld cycles (worst %lld), %d of %zu frames without "
+                 "V_FWD_HIT, %d of %d answered flows established", late, steady_frames, latency_limit, worst, wrong,
+                 sent.size(), established_now, FRAMES);
+}

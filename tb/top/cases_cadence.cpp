@@ -341,6 +341,69 @@ void cadence_rst_long_fin(Bench& bench) {
     bench.check_engine_counters();
 }
 
+// Port 0 opens its pending share of new flows, the last of which shares bucket_1 and fp with port 1's
+// SYN, while ports 2 to 7 open new flows that keep the classifier busy, so port 1's SYN goes round
+// for a few thousand cycles. Port 1's FIN of an established flow is answered behind it, then port 0
+// sends a FIN of that flow and the first answering frames of one-way flows back to back, while ports
+// 2 and 3 send frames of established flows. Every frame that hits must be forwarded, and every
+// established frame within the latency bound.
+void cadence_partner_wait(Bench& bench) {
+    bench.set_zone_pair_permit(~0ull);
+    bench.scoreboard.set_overload(1, true);
+    FlowSolver solver;
+    const int trials = bench.options.full ? 8 : 3;
+    const int per_trial = 16;
+    std::vector<std::vector<Flow>> answered = open_one_way(bench, trials * per_trial);
+    for (int port = 2; port < 4; ++port)
+        for (const Flow& flow : answered[port]) {
+            FrameSpec spec;
+            spec.side = port % 2;
+            bench.send(flow, spec);
+        }
+    bench.drain();
+
+    for (int trial = 0; trial < trials && !bench.timed_out(); ++trial) {
+        Flow watched = bench.new_flow(0, PROTO_TCP);
+        bench.establish(watched);
+        uint32_t bucket = bench.random.below(ngh::BUCKETS);
+        uint16_t fp = static_cast<uint16_t>(1 + bench.random.below(4095));
+        Flow first = solver.solve(bench, 0, bucket, fp, PROTO_TCP);
+        Flow second = solver.solve(bench, 0, bucket, fp, PROTO_TCP);
+
+        for (int port = 2; port < ngh::PORTS; ++port)
+            for (int k = 0; k < static_cast<int>(PENDING_SHARE_DEFAULT); ++k) {
+                FrameSpec spec;
+                spec.side = port % 2;
+                bench.send(bench.new_flow(port / 2, PROTO_UDP), spec);
+            }
+        FrameSpec syn;
+        syn.tcp_flags = TCP_SYN;
+        for (int k = 1; k < static_cast<int>(PENDING_SHARE_DEFAULT); ++k)
+            bench.send(bench.new_flow(0, PROTO_TCP), syn);
+        bench.send(first, syn);
+        bench.run_for(ns(200));
+        syn.side = 1;
+        bench.send(second, syn);
+        FrameSpec fin;
+        fin.side = 1;
+        fin.tcp_flags = TCP_FIN | TCP_ACK;
+        bench.send(watched, fin);
+        bench.run_for(ns(1500));
+        fin.side = 0;
+        bench.send(watched, fin);
+        for (int k = trial * per_trial; k < (trial + 1) * per_trial; ++k)
+            for (int port : {0, 2, 3}) {
+                FrameSpec spec;
+                spec.side = port % 2;
+                bench.send(answered[port][k], spec);
+            }
+        bench.drain();
+    }
+    bench.compare_exports(bench.read_exports(), bench.model_exports(), true);
+    bench.check_counters(ALL_PORTS);
+    bench.check_engine_counters();
+}
+
 }  // namespace
 
 std::vector<Case> cadence_cases() {
@@ -353,6 +416,8 @@ std::vector<Case> cadence_cases() {
          cadence_fin_rst_order},
         {"cadence_fin_partner_rst", "a FIN answered ahead of an older lookup and an RST from the partner port",
          cadence_fin_partner_rst},
+        {"cadence_partner_wait", "state events of port 0 behind its partner's FIN, which waits for a colliding SYN",
+         cadence_partner_wait},
         {"cadence_rst_long_fin", "an RST behind a long FIN of the partner port, then frames of another flow",
          cadence_rst_long_fin},
     };

@@ -384,18 +384,25 @@ rules of the model apply to a lookup that is not yet answered:
   a delete that came from an RST.
 - A lookup goes round while an older RST of its lane is undecided or its state
   change waits behind a lock (model rule 36).
-- While an older lookup of the lane is undecided, an answered lookup takes no
-  hold and applies no state change, both of which go round (model rule 35).
-  Nor does it while a state change answered before it still goes round, if
-  that change is of its own lane or of the same slot from any lane. Each
-  context records at its answer the contexts of every lane answered before
-  it. This keeps the state changes of a flow in match order, which the
-  pipelined engine gets from its hold queue. Without the lane condition a
-  lane's RST took the slot's hold and deleted the flow ahead of an older
-  FIN's change (engine cases lane-event-order and event-order), and without
-  the slot condition the partner port's RST did (engine case partner-order).
-  Every wait on a change points to one answered earlier, and an undecided
-  lookup never waits on a change, so the waits cannot form a cycle.
+- An answered lookup with a state change takes the hold, or applies the
+  change when its frame has already ended good, unless the slot is held or an
+  older lookup of its lane with the same bucket_1 and fingerprint is
+  undecided, or an older change of its lane to the same slot goes round. Then
+  the change goes round (model rule 35). Older lookups of other pairs do not
+  hold it back, so a later state event of the flow from any lane meets the
+  hold and waits behind it, which keeps the flow's changes in match order.
+  With a lane-wide wait a FIN's change went round behind an older SYN of
+  another flow, and the partner port's later RST deleted the flow first
+  (engine case partner-order). Within a lane the same-slot wait keeps a
+  flow's changes in frame order (engine cases lane-event-order, event-order
+  and lane-wake-order).
+- An older lookup of the lane that meets such a hold as a false positive is
+  excluded and goes on, because the holder's end status follows its own. An
+  older lookup of the same key cannot meet it, since the hold waits for it.
+- A permitted lookup that goes round for a lock or a full write queue is
+  marked as a state change going round even when its frame is no event on the
+  current record, so that the lane's later changes of the flow stay behind it
+  and its end status finds it.
 
 A miss follows the specification's order. The pending table is searched by
 i1 and f, and a miss that finds another key with the same i1 and f goes round
@@ -714,7 +721,12 @@ lane-event-order   a FIN answered ahead of its lane's older ACK, which goes roun
                    false positives, reaches FIN_ANSWER before the lane's RST deletes the flow, 300
                    offsets (passes since commit 64c18c6)
 partner-order      the same with the RST from the opener's lane, judged by which lookup passed the
-                   match stage first (passes since commit a167c3e)
+                   match stage first
+lane-wake-order    a FIN and an RST of one flow and lane both parked on another lane's read, the
+                   RST woken first, must still export FIN_ANSWER
+partner-wait       a lane's FIN that meets the partner's FIN of the same flow, held behind a
+                   colliding SYN, must not hold back the lane's later changes of other flows;
+                   the frames of six other lanes must get their verdicts within 126 cycles
 place-order        a newer lookup of a lone flow is delivered ahead of the lane's older lookup on
                    three false positives, because their pairs differ
 collide-lane       a new flow sharing its pair with three live flows holds both of its lane's

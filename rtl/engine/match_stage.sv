@@ -153,9 +153,6 @@ module match_stage
   // and the contexts of its lane that were granted before it
   logic [CONTEXTS-1:0]   ctx_placed, ctx_place, ctx_reset;
   logic [CONTEXTS-1:0][CONTEXTS-1:0] ctx_before;
-
-  // match order: the contexts, of any lane, that were answered before a context was answered
-  logic [CONTEXTS-1:0][CONTEXTS-1:0] ctx_earlier;
   logic [CONTEXTS-1:0]   undecided, reset_open, event_open;
 
   always_comb begin
@@ -178,32 +175,18 @@ module match_stage
     return (ctx_before[c] & reset_open & same_flow) != '0;
   endfunction
 
-  // A state change waits for an older lookup of its lane that is undecided, and for every state change
-  // answered before it that still goes round, of its lane or of its flow from any lane. Waiting only on
-  // changes answered earlier keeps the waits free of cycles.
-  function automatic logic [CONTEXTS-1:0] earlier_events(logic [CW-1:0] c, logic answered);
-    logic [CONTEXTS-1:0] earlier;
-    for (int o = 0; o < CONTEXTS; o++)
-      earlier[o] = answered ? ctx_earlier[c][o] : ctx_answered[o] && ctx_stage[o] != CTX_FREE && CW'(o) != c;
-    return earlier & event_open;
-  endfunction
-
-  function automatic logic [CONTEXTS-1:0] slot_contexts(logic [SLOT_W-1:0] slot);
-    logic [CONTEXTS-1:0] same_slot;
-    for (int o = 0; o < CONTEXTS; o++) same_slot[o] = ctx_target[o] == slot;
-    return same_slot;
-  endfunction
-
-  function automatic logic older_change(logic [CW-1:0] c, logic answered, logic [SLOT_W-1:0] slot);
-    return (ctx_before[c] & undecided) != '0 ||
-           (earlier_events(c, answered) & (ctx_before[c] | slot_contexts(slot))) != '0;
-  endfunction
-
-  // A change answered earlier whose frame has ended good would already be written in match order, so
-  // a lookup that meets one still going round judges its own event only once it is applied. One whose
-  // frame has not ended stands for a hold, and the lookup is judged on the record as it is.
-  function automatic logic flow_change_waits(logic [CW-1:0] c, logic answered, logic [SLOT_W-1:0] slot);
-    return (earlier_events(c, answered) & slot_contexts(slot) & ctx_ended & ctx_good) != '0;
+  // A state change waits for an older undecided lookup of its lane with the same bucket_1 and
+  // fingerprint, and for an older change of its lane to the same slot, which keeps a flow's changes of
+  // one lane in frame order. Lookups of other pairs do not hold it back, so it takes the hold at once
+  // and a later event of the flow from any lane meets that hold.
+  function automatic logic older_change(logic [CW-1:0] c, logic [BUCKET_W-1:0] bucket, logic [FP_W-1:0] fp,
+                                       logic [SLOT_W-1:0] slot);
+    logic [CONTEXTS-1:0] same_pair, same_slot;
+    for (int o = 0; o < CONTEXTS; o++) begin
+      same_pair[o] = ctx_bucket_1[o] == bucket && ctx_fp[o] == fp;
+      same_slot[o] = ctx_target[o] == slot;
+    end
+    return (ctx_before[c] & (undecided & same_pair | event_open & same_slot)) != '0;
   endfunction
 
   // A lookup that meets a slot whose record is still being read waits for that read to return and
@@ -1183,11 +1166,9 @@ module match_stage
           context_of(c);
           context_refresh = 1'b1;
         end
-        // A lookup neither takes a hold nor changes the state while an older lookup of its lane is
-        // undecided, or the older one could meet the hold and go round for ever, nor while a state
-        // change answered before it goes round, which would then come second.
-        if (record.state.permit && (change.change || flow_change_waits(c, who.answered, slot))) begin
-          if (lock == LOCK_HOLD || older_change(c, who.answered, slot)) begin
+        // a change that meets a hold, or an older lookup or change of its flow on its lane, goes round
+        if (record.state.permit && change.change) begin
+          if (lock == LOCK_HOLD || older_change(c, who.bucket_1, who.fp, slot)) begin
             finish = 1'b0;
             context_of(c);
             context_event = 1'b1;
@@ -1319,7 +1300,6 @@ module match_stage
       ctx_dead <= '0;
       ctx_placed <= '0;
       ctx_before <= '0;
-      ctx_earlier <= '0;
       ctx_parked <= '0;
       ctx_woken <= '0;
       ctx_user <= '0;
@@ -1542,8 +1522,11 @@ module match_stage
                 miss_who     = match_who;
               end
             end else if (cand_busy[pick]) begin
-              // an older frame of the lane holds the slot, and its end status may still change the flow
-              if (!match_who.answered && own_hold(pick_entry, op.lane, op.request.epoch)) begin
+              // An older frame of the lane holds the slot, and its end status may still change the flow.
+              // A false positive on such a slot is excluded below instead, because a younger frame of
+              // another pair may hold it, whose end status comes only after this lookup is decided.
+              if (!match_who.answered && own_hold(pick_entry, op.lane, op.request.epoch) &&
+                  (!fl_image_valid[pick_entry] || pick_image.key == op.request.key)) begin
                 go_round(ctx);
               end else if (!fl_image_valid[pick_entry] && fl_lock[pick_entry] != LOCK_NONE) begin
                 set_stage(ctx, CTX_READ);
@@ -2157,12 +2140,6 @@ module match_stage
           for (int k = 0; k < CONTEXTS; k++) row[k] = ctx_stage[k] != CTX_FREE && ctx_lane[k] == grant_lane;
         if (context_stage_we && context_stage == CTX_FREE) row[context_index] = 1'b0;
         ctx_before[n] <= row;
-
-        row = ctx_earlier[n];
-        if (context_answer && context_index == CW'(n))
-          for (int k = 0; k < CONTEXTS; k++) row[k] = ctx_answered[k] && ctx_stage[k] != CTX_FREE && k != n;
-        if (grant_lookup) row[context_next[CW-1:0]] = 1'b0;
-        ctx_earlier[n] <= row;
       end
 `ifndef SYNTHESIS
       assert (place_push <= 2'd1) else $error("two verdict place changes in one cycle");

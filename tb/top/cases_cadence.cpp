@@ -344,7 +344,7 @@ void cadence_fin_meets_answer(Bench& bench) {
         answer.side = 1;
         answer.tcp_flags = TCP_SYN | TCP_ACK;
         bench.send(watched, answer);
-        bench.run_for(ns(700 + 100 * trial));
+        bench.run_for(ns(700 + 150 * trial));
         FrameSpec fin;
         fin.tcp_flags = TCP_FIN | TCP_ACK;
         bench.send(watched, fin);
@@ -370,22 +370,18 @@ void cadence_fin_meets_answer(Bench& bench) {
                     last_round = pass.at;
                 }
             }
-            bool meets = answered && fin_pass > answered && last_round > fin_pass;
+            // Port 1's end statuses follow its colliding SYN's decision, so the SYN-ACK's change is
+            // pending, held or going round, until after the SYN's last pass. A FIN judged before the
+            // change is written is judged on NEW. 600 ns covers the two end statuses behind it.
+            Time pending_until = std::max(answered, std::max(last_round, colliding_last));
+            bool meets = answered && fin_pass > answered && fin_pass < pending_until;
             met += meets;
-            // A FIN judged before the SYN-ACK's change is written meets it as a hold or a waiting change
-            // and is judged on NEW. The one-cycle engine writes the change at its last round, and the
-            // pipelined engine's hold ends with the SYN-ACK's end status, well within 600 ns.
-#ifdef PIPELINED_ENGINE
-            Time written = answered + ns(600);
-#else
-            Time written = rounds ? last_round : answered;
-#endif
-            after_end.push_back(answered && fin_pass > written);
+            after_end.push_back(answered && fin_pass > pending_until + ns(600));
             auto since = [start](Time at) { return at ? double(at - start) / 1000.0 : -1.0; };
             std::printf("cadence_fin_meets_answer: trial %d, SYN-ACK at %.0f ns, %d rounds to %.0f ns, "
                         "FIN at %.0f ns, colliding SYN last at %.0f ns, %s\n",
                         trial, since(answered), rounds, since(last_round), since(fin_pass), since(colliding_last),
-                        meets ? "change waiting" : "change not waiting");
+                        meets ? "change pending" : "change not pending");
         }
         if (!PassProbe::visible())
             after_end.push_back(false);
@@ -403,7 +399,7 @@ void cadence_fin_meets_answer(Bench& bench) {
     bench.checks.expect(PassProbe::visible(), "change_waiting", "this build cannot see the match stage passes");
 #else
     bench.checks.expect(PassProbe::visible() && met > 0, "change_waiting",
-                        PassProbe::visible() ? "no FIN passed the match stage while the SYN-ACK's change went round"
+                        PassProbe::visible() ? "no FIN passed the match stage while the SYN-ACK's change was pending"
                                              : "this build cannot see the match stage passes");
 #endif
 
@@ -431,7 +427,7 @@ void cadence_fin_meets_answer(Bench& bench) {
                                 ", FIN_OPENER expected");
     }
     bench.checks.expect(judged > 0, "fin_state", "no FIN passed the match stage after the SYN-ACK's change");
-    std::printf("cadence_fin_meets_answer: %d of %zu trials met the waiting change, exported states %s, model %s\n",
+    std::printf("cadence_fin_meets_answer: %d of %zu trials met the pending change, exported states %s, model %s\n",
                 met, watched_keys.size(), states.c_str(), states_of(expected).c_str());
     bench.compare_exports(exports, expected, true);
     bench.check_counters(ALL_PORTS);

@@ -576,6 +576,7 @@ struct MatchOrder {
     std::array<bool, 16> undecided{};
     std::array<Message, 16> lookup;
     bool held = false;
+    bool running = false;
     Op op;
 };
 
@@ -587,11 +588,14 @@ void attach_scoreboard(Bench& b, Scoreboard& board, MatchOrder& order)
             board.end_status(order.op.lane, order.op.request);
         order.held = false;
 
+        // a decision is registered at the edge after it, so it counts if the engine was running before that
+        // edge, even where the same edge stops the engine for a takeover
+        bool was_running = order.running;
+        order.running = r->flow_engine__DOT__control == 2;
         int lane = decided_lane(b);
         if (lane >= 0) {
             int context = r->flow_engine__DOT__protocol__DOT__decided_context;
-            if (order.undecided[context] && order.lookup[context].epoch == b.epoch[lane] &&
-                r->flow_engine__DOT__control == 2)
+            if (order.undecided[context] && order.lookup[context].epoch == b.epoch[lane] && was_running)
                 board.lookup(lane, order.lookup[context]);
             order.undecided[context] = false;
         }
@@ -678,6 +682,7 @@ void case_flows(uint64_t seed, int flow_count, uint64_t cycles, uint64_t zone_pe
     for (int lane = 0; lane < ngh::PORTS; lane++)
         b.offer[lane] = 0.3;
     uint64_t resumed = 0;
+    bool model_reset = false;
     for (uint64_t i = 0; i < cycles; i++) {
         for (int lane = 0; lane < ngh::PORTS; lane++) {
             if (b.uniform() < 0.05)
@@ -697,9 +702,14 @@ void case_flows(uint64_t seed, int flow_count, uint64_t cycles, uint64_t zone_pe
         if (takeover_at && i == takeover_at) {
             b.sram_clk_reset(50);
             board.takeover = true;
-            board.sram_reset();
+            model_reset = true;
         }
         b.step();
+        // the model loses the table once the engine has stopped, after the last decision made on it
+        if (model_reset && b.root()->flow_engine__DOT__control != 2) {
+            board.sram_reset();
+            model_reset = false;
+        }
         if (board.takeover && b.running() && !resumed)
             resumed = b.cycle;
         if (resumed && b.cycle > resumed + 100)

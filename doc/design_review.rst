@@ -461,9 +461,9 @@ Rows 55 and 56 came from the top-level testbench run on the pipelined engine.
    * - 67
      - One-cycle engine with two undecided lookups: as row 66, with the RST from the partner port. The FIN's change goes round behind its lane's older lookup, and the partner's RST, which passed the match stage later, takes the hold and deletes the flow first.
      - moderate
-     - A state change, a delete or a hold waits while a change answered before it still goes round, of its own lane or of the same slot from any lane.
-     - engine case partner-order; top-level case cadence_fin_partner_rst
-     - fixed: cadence_fin_partner_rst passes with ENGINE=onecycle and partner-order in engine-test, where they failed 8 of 20 trials and 8 of 300 runs; ENGINE=onecycle tb-smoke 56 of 56 (commit a167c3e)
+     - A state change waits only for an older undecided lookup of its lane with the same bucket_1 and fingerprint and for an older change of its lane to the same slot, and otherwise takes the hold at once, which a later event of the flow from any lane meets. An older lookup of the lane that meets a younger frame's hold as a false positive is excluded.
+     - engine cases partner-order, lane-wake-order and partner-wait; top-level case cadence_fin_partner_rst
+     - fixed: cadence_fin_partner_rst and the three engine cases pass with the one-cycle engine (commit 2fdc021, runs/one-cycle-state-order.md)
    * - 68
      - One-cycle engine with two undecided lookups: an RST held behind the partner port's 1,518-byte FIN hold sends every later lookup of its lane round for about 11.7 us, whatever its flow, and 64-byte frames of another established flow are not forwarded.
      - serious
@@ -497,15 +497,15 @@ Rows 55 and 56 came from the top-level testbench run on the pipelined engine.
    * - 73
      - Rules 4 and 5 of the protocol models let a later state event of a flow from another lane take the hold or delete the flow while an earlier change of the flow waited, against the specification's match order, so the one-cycle engine exported a FIN's flow in EST instead of FIN_ANSWER.
      - moderate
-     - A state change waits while a change answered before it still waits, of its lane or of its slot from any lane, in the message model and in the one-cycle engine.
+     - In the message model a state change waits while a change decided before it still waits, of its lane or of its slot from any lane. The one-cycle engine takes the hold at once instead (row 67), so a later event of the flow meets the hold.
      - message model check "state event passes an earlier waiting change of its flow" and plant 23; engine check partner-order; top-level case cadence_fin_partner_rst
-     - fixed: the message runs pass and plant 23 is caught (runs/model-murphi.md); cadence_fin_partner_rst and partner-order pass with the one-cycle engine (commit a167c3e)
+     - fixed: the message runs pass and plant 23 is caught (runs/model-murphi.md); cadence_fin_partner_rst and partner-order pass with the one-cycle engine (commit 2fdc021)
    * - 74
-     - Whether a lookup is a state event can depend on an earlier change of its flow. The one-cycle engine judged a lookup that met an earlier change going round on the record as last written, so an opener's FIN behind the answerer's waiting NEW to EST change, whose frame had ended good, was no event and the flow stayed in EST.
-     - moderate
-     - A lookup that meets a change of its flow answered before it, going round with its frame ended good, goes round too and is judged after it. One whose frame has not ended stands for a hold and the lookup is judged at once.
+     - Whether a lookup is a state event can depend on an earlier change of its flow. An opener's FIN that meets the answerer's NEW to EST change before that change is written is no event, and the flow stays in EST, where in match order after the change it moves to FIN_OPENER.
+     - minor
+     - The specification's State events rule stands: a lookup that meets a hold is judged on the record as last written. The one-cycle engine takes the answerer's hold at once, and its end status is applied only after the lane's older lookups are decided, so an opener's FIN within that time leaves the flow in EST.
      - top-level case cadence_fin_meets_answer
-     - fixed for the one-cycle engine (commit 3677176), where the FIN of trial 14 waits and exports FIN_OPENER; the case stays a listed miss there, because the engine learns of the SYN-ACK's good end only after the lane's older SYN is decided and judges earlier FINs on NEW, where the model has FIN_OPENER. The pipelined engine passes the case and has no waiting change in it
+     - decided in the specification; the case passes with the pipelined engine and is a listed miss with the one-cycle engine, because the testbench's model takes the SYN-ACK's end at the pins (trials 1 to 10 of 20)
 
 Changes reviewed after the plan
 ===============================

@@ -668,13 +668,12 @@ What the models leave out
 - The FIN states. The message model has NEW and EST only. FIN events take the
   same hold and wait path as the NEW to EST event.
 - Whether a lookup is a state event can depend on an earlier change of its
-  flow. A FIN from the opener that meets the answerer's NEW to EST change is
-  no event while that change is a hold, and moves the flow to FIN_OPENER once
-  it is written. The one-cycle engine judges a lookup that meets a waiting
-  change whose frame has ended good only after that change, which match order
-  would already have written (top-level case cadence_fin_meets_answer). The
-  model has NEW and EST only, so no event depends on an earlier change and
-  it does not check this.
+  flow. A FIN from the opener that meets the answerer's NEW to EST change
+  while that change holds the slot is no event, as the specification's State
+  events rule gives, and moves the flow to FIN_OPENER once the change is
+  written (top-level case cadence_fin_meets_answer). The model has NEW and
+  EST only, so no event depends on an earlier change and it does not check
+  this.
 - The lane half of rule 4 (a change waits for an earlier waiting change of
   its own lane on another slot) is in the model, but no run reaches it,
   because no run has two flows with state events on one lane.

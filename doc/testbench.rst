@@ -696,12 +696,12 @@ changes them, and the model mirrors every value written.
        equal those of a flow that port 0 opened 200 ns before, then the SYN-ACK of the watched flow, and
        port 0 sends a FIN of it 0.7 us after port 1's SYN plus 100 ns a trial, 20 trials (60 with
        ``--full``). An RST from port 0 on an idle card exports each watched flow, and the records must
-       equal the model's. A FIN that passes the match stage after the SYN-ACK's change is written (its last
-       round in the one-cycle engine, 600 ns after its lookup in the pipelined one) must leave the flow in
-       FIN_OPENER (row EST, FIN from the opener, after row NEW, any frame from the answerer). The case reads
-       every pass of the match stage, and with the one-cycle engine fails unless at least one FIN passed
-       while the SYN-ACK's change was still going round
-     - an opener's FIN that meets the answerer's waiting change from NEW to EST
+       equal the model's. Port 1's end statuses follow its colliding SYN's decision, so the SYN-ACK's change
+       is pending until after the later of the SYN-ACK's lookup and the SYN's last pass. A FIN that passes
+       the match stage more than 600 ns after that must leave the flow in FIN_OPENER (row EST, FIN from the
+       opener, after row NEW, any frame from the answerer). The case reads every pass of the match stage, and
+       with the one-cycle engine fails unless at least one FIN passed while the change was pending
+     - an opener's FIN that meets the answerer's pending change from NEW to EST
    * - ``cadence_rst_long_fin``
      - port 0 sends a 1,518-byte FIN of an established TCP flow, port 1 an RST of it 1.5 to 2.7 us later and
        then 16 64-byte frames of an established UDP flow back to back, 4 rounds (12 with ``--full``)
@@ -2468,19 +2468,17 @@ Known failures
 ==============
 
 ``cadence_fin_meets_answer`` is the one case of the smoke list that fails,
-with the one-cycle engine only. The figures are from seed 1 on commit 3677176,
+with the one-cycle engine only. The figures are from seed 1 on commit 2fdc021,
 with times counted from the moment port 1's SYN is queued.
 
 With the one-cycle engine the SYN-ACK passes the match stage at 1,483 to 1,486
-ns, and its change goes round 4 or 5 times, until 2.7 to 3.3 us, behind the
-colliding SYN. Port 1's end statuses are granted in frame order and only after
-the SYN's lookup is decided, so the engine learns that the SYN-ACK ended good
-only at about 2.7 us. The FINs of trials 0 to 13 pass before that and are
-judged on NEW, as the State events rule gives for a change not yet written,
-and their flows are exported in EST. The FIN of trial 14 passes after the end
-status and waits for the change, and trials 14 to 19 export FIN_OPENER. The
-model takes the SYN-ACK's end at the pins and exports trials 1 to 19 in
-FIN_OPENER, so ``export_record`` fails for trials 1 to 13.
+ns and takes the hold at once. Port 1's end statuses are granted in frame
+order and only after the colliding SYN's lookup is decided, at 2.67 to 2.99 us,
+so the hold ends only then. The FINs of trials 0 to 10 pass before that, meet
+the hold and are judged on NEW, as the State events rule gives, and their
+flows are exported in EST. Trials 11 to 19 export FIN_OPENER. The model takes
+the SYN-ACK's end at the pins and exports trials 1 to 19 in FIN_OPENER, so
+``export_record`` fails for trials 1 to 10.
 
 With the pipelined engine the colliding SYN is decided at its first pass,
 about 820 ns, as V_DROP_CAP for the pending entry of the other key, nothing

@@ -702,6 +702,13 @@ changes them, and the model mirrors every value written.
        opener, after row NEW, any frame from the answerer). The case reads every pass of the match stage, and
        with the one-cycle engine fails unless at least one FIN passed while the change was pending
      - an opener's FIN that meets the answerer's pending change from NEW to EST
+   * - ``cadence_partner_wait``
+     - one-way flows are opened for ports 0, 2 and 3. In each of 3 trials (8 with ``--full``) ports 2 to 7
+       fill their pending shares with new UDP flows and port 0 its share with SYNs, the last of which
+       collides with a SYN from port 1. Port 1 then sends a FIN of an established flow, port 0 a FIN of the
+       same flow 1.5 us later, and ports 0, 2 and 3 the first answering frames of 16 one-way flows each.
+       Every frame must get the model's fate, and the exports and counters must equal the model's
+     - a lane's later state changes of other flows behind a change that meets the partner's hold
    * - ``cadence_rst_long_fin``
      - port 0 sends a 1,518-byte FIN of an established TCP flow, port 1 an RST of it 1.5 to 2.7 us later and
        then 16 64-byte frames of an established UDP flow back to back, 4 rounds (12 with ``--full``)

@@ -175,18 +175,9 @@ module match_stage
     return (ctx_before[c] & reset_open & same_flow) != '0;
   endfunction
 
-  // A state change waits for an older undecided lookup of its lane with the same bucket_1 and
-  // fingerprint, and for an older change of its lane to the same slot, which keeps a flow's changes of
-  // one lane in frame order. Lookups of other pairs do not hold it back, so it takes the hold at once
-  // and a later event of the flow from any lane meets that hold.
-  function automatic logic older_change(logic [CW-1:0] c, logic [BUCKET_W-1:0] bucket, logic [FP_W-1:0] fp,
-                                       logic [SLOT_W-1:0] slot);
-    logic [CONTEXTS-1:0] same_pair, same_slot;
-    for (int o = 0; o < CONTEXTS; o++) begin
-      same_pair[o] = ctx_bucket_1[o] == bucket && ctx_fp[o] == fp;
-      same_slot[o] = ctx_target[o] == slot;
-    end
-    return (ctx_before[c] & (undecided & same_pair | event_open & same_slot)) != '0;
+  // an older lookup of the lane is undecided or its state change still goes round
+  function automatic logic older_change(logic [CW-1:0] c);
+    return (ctx_before[c] & (undecided | event_open)) != '0;
   endfunction
 
   // A lookup that meets a slot whose record is still being read waits for that read to return and
@@ -1150,10 +1141,8 @@ module match_stage
       end
       if (lock == LOCK_MOVE || lock == LOCK_DELETE || lock == LOCK_INSERT || lock == LOCK_READ ||
           writes == 2'd2 || (lock == LOCK_HOLD && who.refreshed)) begin
-        // a permitted lookup keeps its place among the flow's state events while it goes round, since
-        // its event is judged again on its return
         finish = 1'b0;
-        if (record.state.permit) begin
+        if (record.state.permit && change.change) begin
           context_of(c);
           context_event = 1'b1;
         end
@@ -1166,9 +1155,11 @@ module match_stage
           context_of(c);
           context_refresh = 1'b1;
         end
-        // a change that meets a hold, or an older lookup or change of its flow on its lane, goes round
+        // A lookup neither takes a hold nor changes the state while an older lookup of its lane is
+        // undecided, or the older one could meet the hold and go round for ever, nor while an older
+        // state change of the lane goes round, which would then come second.
         if (record.state.permit && change.change) begin
-          if (lock == LOCK_HOLD || older_change(c, who.bucket_1, who.fp, slot)) begin
+          if (lock == LOCK_HOLD || older_change(c)) begin
             finish = 1'b0;
             context_of(c);
             context_event = 1'b1;
@@ -1522,11 +1513,8 @@ module match_stage
                 miss_who     = match_who;
               end
             end else if (cand_busy[pick]) begin
-              // An older frame of the lane holds the slot, and its end status may still change the flow.
-              // A false positive on such a slot is excluded below instead, because a younger frame of
-              // another pair may hold it, whose end status comes only after this lookup is decided.
-              if (!match_who.answered && own_hold(pick_entry, op.lane, op.request.epoch) &&
-                  (!fl_image_valid[pick_entry] || pick_image.key == op.request.key)) begin
+              // an older frame of the lane holds the slot, and its end status may still change the flow
+              if (!match_who.answered && own_hold(pick_entry, op.lane, op.request.epoch)) begin
                 go_round(ctx);
               end else if (!fl_image_valid[pick_entry] && fl_lock[pick_entry] != LOCK_NONE) begin
                 set_stage(ctx, CTX_READ);

@@ -622,3 +622,93 @@ void case_partner_wait_latency(uint64_t seed)
                  "V_FWD_HIT, %d of %d answered flows established", late, steady_frames, latency_limit, worst, wrong,
                  sent.size(), established_now, FRAMES);
 }
+
+// Port 1 opens flow K0 with a SYN. Lane 0 then sends a SYN of K1, with the same bucket_1 and fp, which
+// goes round until K0's entry is resolved, and a FIN of an established flow W of another pair, which
+// holds W's slot. Both buckets of K0 are full and W sits at primary position 0, so K0's insert must
+// move W to W's alternate bucket. Every frame must get its verdict, and W must reach FIN_OPENER.
+bool held_move_run(uint64_t seed, int fin_at, bool report)
+{
+    const char* name = "held-move";
+    Bench b(seed);
+    fixed_latencies(b, 300);
+    b.reset();
+    b.wait_ready(CLEAR_CYCLES + 100);
+    ngh::FlowHash hash(b.config.hash_seed);
+    KeySolver solver(hash);
+    Lanes lanes{b};
+
+    uint32_t bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+    uint16_t fp = uint16_t(b.between(1, 4095));
+    ngh::FlowKey first = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+    ngh::FlowKey second = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+    uint32_t alternate = hash.hash(first).i2;
+
+    // both buckets full, fingerprints other than fp
+    ngh::FlowKey watched;
+    std::set<uint16_t> used{fp};
+    for (uint32_t full : {bucket, alternate})
+        for (uint32_t position = 0; position < 4; position++) {
+            uint16_t other;
+            do
+                other = uint16_t(b.between(1, 4095));
+            while (!used.insert(other).second);
+            ngh::FlowRecord record;
+            record.key = solver.solve(b.random, 0, ngh::PROTO_TCP, full, other);
+            record.state.permit = true;
+            record.state.tcp_state = ngh::ST_EST;
+            record.state.opener = 0;
+            if (full == bucket && position == 0)
+                watched = record.key;
+            uint32_t slot = ngh::slot_index(full, position);
+            b.sram.memory[slot] = record.to_words();
+            b.shadow[slot] = other;
+            b.set_filter_fp(slot, other);
+        }
+    ngh::HashResult where = hash.hash(watched);
+
+    Tally tally;
+    b.after_edge = [&] { tally.sample(b); };
+    Message open = lanes.lookup(1, first, ngh::TCP_SYN);
+    b.run(10);
+    lanes.end(1, open, true);
+    b.run(30);
+    Message colliding = lanes.lookup(0, second, ngh::TCP_SYN);
+    b.run(10);
+    lanes.end(0, colliding, true);
+    b.run(uint64_t(fin_at));
+    Message fin = lanes.lookup(0, watched, ngh::TCP_FIN | ngh::TCP_ACK);
+    b.run(10);
+    lanes.end(0, fin, true);
+    b.run(6000);
+
+    int state = -1;
+    for (uint32_t look : {where.i1, where.i2})
+        for (uint32_t position = 0; position < 4; position++) {
+            ngh::FlowRecord record = ngh::FlowRecord::from_words(b.sram.memory[ngh::slot_index(look, position)]);
+            if (record.key == watched)
+                state = record.state.tcp_state;
+        }
+    bool right = tally.single(1, open) == ngh::V_FWD_NEW && tally.single(0, colliding) == ngh::V_FWD_NEW &&
+                 tally.single(0, fin) == ngh::V_FWD_HIT && state == ngh::ST_FIN_OPENER && lanes_idle(b);
+    if (!right && report) {
+        std::printf("%s: FIN %d cycles after the colliding SYN's end: verdicts %d %d %d, watched flow state %d, "
+                    "%u flows, maintenance state %d\n", name, fin_at, tally.single(1, open),
+                    tally.single(0, colliding), tally.single(0, fin), state, b.top->flows_in_use,
+                    int(b.root()->flow_engine__DOT__protocol__DOT__mt_state));
+        dump_stall(b, name);
+    }
+    return right;
+}
+
+void case_held_move(uint64_t seed)
+{
+    int wrong = 0, runs = 0;
+    for (int fin_at = 20; fin_at <= 120; fin_at += 20) {
+        runs++;
+        wrong += !held_move_run(seed, fin_at, wrong == 0);
+    }
+    std::printf("held-move: %d of %d runs stopped or lost the FIN's change\n", wrong, runs);
+    checks.check(wrong == 0, "held-move", "%d of %d runs stopped with the FIN's hold in the way of the insert's move "
+                 "that the lane's older SYN waits for", wrong, runs);
+}

@@ -712,3 +712,99 @@ void case_held_move(uint64_t seed)
     checks.check(wrong == 0, "held-move", "%d of %d runs stopped with the FIN's hold in the way of the insert's move "
                  "that the lane's older SYN waits for", wrong, runs);
 }
+
+// Lanes 0 to 3 each open a flow K0 with a SYN and then send a SYN of K1, with the same bucket_1 and fp,
+// which goes round until K0 is inserted. Behind it each lane sends FINs of established flows alone in
+// their buckets, one 64-byte frame in 50 cycles, and each FIN holds its slot until its end status,
+// which waits behind the SYN's. Every frame must get its verdict and every FIN's flow must leave EST.
+void case_held_room(uint64_t seed)
+{
+    const char* name = "held-room";
+    constexpr int LANES = 4;
+    constexpr int FINS = 5;
+    Bench b(seed);
+    fixed_latencies(b, 1100);
+    b.reset();
+    b.wait_ready(CLEAR_CYCLES + 100);
+    ngh::FlowHash hash(b.config.hash_seed);
+    KeySolver solver(hash);
+    std::set<uint32_t> buckets;
+    Lanes lanes{b};
+
+    std::array<ngh::FlowKey, LANES> first, second;
+    std::array<std::vector<Shadowed>, LANES> watched;
+    for (int lane = 0; lane < LANES; lane++) {
+        uint32_t bucket;
+        do
+            bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+        while (!buckets.insert(bucket).second);
+        uint16_t fp = uint16_t(b.between(1, 4095));
+        first[size_t(lane)] = solver.solve(b.random, lane / 2, ngh::PROTO_TCP, bucket, fp);
+        second[size_t(lane)] = solver.solve(b.random, lane / 2, ngh::PROTO_TCP, bucket, fp);
+        ngh::FlowState established;
+        established.permit = true;
+        established.tcp_state = ngh::ST_EST;
+        established.opener = uint8_t(lane & 1);
+        for (int k = 0; k < FINS; k++)
+            watched[size_t(lane)].push_back(place_behind(b, solver, buckets, lane / 2, ngh::PROTO_TCP, established, 0));
+    }
+
+    Tally tally;
+    int most = 0;
+    b.after_edge = [&] {
+        tally.sample(b);
+        most = std::max(most, in_flight(b));
+    };
+    struct Sent {
+        int lane;
+        Message message;
+    };
+    std::vector<Sent> opens, collisions, fins;
+    for (int lane = 0; lane < LANES; lane++)
+        opens.push_back({lane, lanes.lookup(lane, first[size_t(lane)], ngh::TCP_SYN)});
+    b.run(10);
+    for (const Sent& frame : opens)
+        lanes.end(frame.lane, frame.message, true);
+    b.run(40);
+    for (int lane = 0; lane < LANES; lane++)
+        collisions.push_back({lane, lanes.lookup(lane, second[size_t(lane)], ngh::TCP_SYN)});
+    b.run(10);
+    for (const Sent& frame : collisions)
+        lanes.end(frame.lane, frame.message, true);
+    b.run(40);
+    for (int k = 0; k < FINS; k++) {
+        for (int lane = 0; lane < LANES; lane++)
+            fins.push_back({lane, lanes.lookup(lane, watched[size_t(lane)][size_t(k)].key, ngh::TCP_FIN | ngh::TCP_ACK)});
+        b.run(10);
+        for (size_t s = fins.size() - LANES; s < fins.size(); s++)
+            lanes.end(fins[s].lane, fins[s].message, true);
+        b.run(40);
+    }
+    b.run(16000);
+
+    int missing = 0, wrong = 0;
+    std::string codes;
+    auto expect = [&](const std::vector<Sent>& frames, int code) {
+        for (const Sent& frame : frames) {
+            int got = tally.single(frame.lane, frame.message);
+            missing += got != code;
+            if (got != code)
+                codes += " lane " + std::to_string(frame.lane) + " tag " + std::to_string(frame.message.tag) + " got " +
+                         std::to_string(got);
+        }
+    };
+    expect(opens, ngh::V_FWD_NEW);
+    expect(collisions, ngh::V_FWD_NEW);
+    expect(fins, ngh::V_FWD_HIT);
+    for (const auto& lane : watched)
+        for (const Shadowed& flow : lane)
+            wrong += ngh::FlowRecord::from_words(b.sram.memory[flow.slot]).state.tcp_state != ngh::ST_FIN_OPENER;
+    bool right = missing == 0 && wrong == 0 && lanes_idle(b);
+    std::printf("%s: %d of %zu frames without their verdict, %d of %d flows not in FIN_OPENER, at most %d in-flight "
+                "entries, %d left,%s\n", name, missing, opens.size() + collisions.size() + fins.size(), wrong,
+                LANES * FINS, most, in_flight(b), codes.c_str());
+    if (!right)
+        dump_stall(b, name);
+    checks.check(right, name, "%d of %zu frames without their verdict, %d of %d flows not in FIN_OPENER", missing,
+                 opens.size() + collisions.size() + fins.size(), wrong, LANES * FINS);
+}

@@ -808,3 +808,88 @@ void case_held_room(uint64_t seed)
     checks.check(right, name, "%d of %zu frames without their verdict, %d of %d flows not in FIN_OPENER", missing,
                  opens.size() + collisions.size() + fins.size(), wrong, LANES * FINS);
 }
+
+// Lane 0's first lookup stays undecided for a while, either behind three false positives or, as a
+// SYN, behind port 1's pending entry of another key with the same bucket_1 and fp, which is resolved
+// after the classifier's answer. The lane then sends a FIN of an established flow F, an ACK of F, and
+// ACKs of three other established flows, one 64-byte frame in 50 cycles. The ACK of F and the other
+// ACKs must each get V_FWD_HIT within LATENCY_LIMIT (126 cycles) of its lookup. From a classifier
+// latency of 350 cycles the lane's end status queue (four deep) fills behind the older SYN's, so the
+// longer waits are a check of their own.
+void case_held_lane(uint64_t seed)
+{
+    constexpr long long latency_limit = 126;
+    for (int classify = 0; classify <= 450; classify += 50) {
+        const char* name = classify < 350 ? "held-lane" : "held-lane-long";
+        bool pending = classify > 0;
+        Bench b(seed);
+        fixed_latencies(b, pending ? classify : 20);
+        b.reset();
+        b.wait_ready(CLEAR_CYCLES + 100);
+        ngh::FlowHash hash(b.config.hash_seed);
+        KeySolver solver(hash);
+        std::set<uint32_t> buckets;
+        Lanes lanes{b};
+        ngh::FlowState established;
+        established.permit = true;
+        established.tcp_state = ngh::ST_EST;
+        established.opener = 0;
+
+        uint32_t bucket;
+        do
+            bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+        while (!buckets.insert(bucket).second);
+        uint16_t fp = uint16_t(b.between(1, 4095));
+        ngh::FlowKey first = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+        ngh::FlowKey second = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+        Shadowed slow = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 3);
+        Shadowed watched = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0);
+        std::vector<ngh::FlowKey> others;
+        for (int k = 0; k < 3; k++)
+            others.push_back(place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0).key);
+
+        Tally tally;
+        b.after_edge = [&] { tally.sample(b); };
+        if (pending) {
+            Message open = lanes.lookup(1, first, ngh::TCP_SYN);
+            b.run(10);
+            lanes.end(1, open, true);
+            b.run(40);
+        }
+        Message older = pending ? lanes.lookup(0, second, ngh::TCP_SYN) : lanes.lookup(0, slow.key, ngh::TCP_ACK);
+        b.run(10);
+        lanes.end(0, older, true);
+        b.run(40);
+        Message fin = lanes.lookup(0, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+        b.run(10);
+        lanes.end(0, fin, true);
+        b.run(40);
+        std::vector<std::pair<Message, uint64_t>> sent;
+        sent.push_back({lanes.lookup(0, watched.key, ngh::TCP_ACK), b.cycle});
+        b.run(10);
+        lanes.end(0, sent.back().first, true);
+        b.run(40);
+        for (const ngh::FlowKey& other : others) {
+            sent.push_back({lanes.lookup(0, other, ngh::TCP_ACK), b.cycle});
+            b.run(10);
+            lanes.end(0, sent.back().first, true);
+            b.run(40);
+        }
+        b.run(6000);
+
+        bool quick = true;
+        std::string text;
+        for (auto& [message, from] : sent) {
+            auto& cycles = tally.cycles[{0, message.epoch, message.tag}];
+            long long latency = cycles.empty() ? -1 : (long long)(cycles[0] - from);
+            int code = tally.single(0, message);
+            quick = quick && code == ngh::V_FWD_HIT && latency >= 0 && latency <= latency_limit;
+            text += " " + std::to_string(code) + " after " + std::to_string(latency);
+        }
+        const char* behind = pending ? "a pending entry" : "three false positives";
+        std::printf("%s: older lookup behind %s, classifier latency %d, verdicts %d %d, established:%s\n", name,
+                    behind, classify, tally.single(0, older), tally.single(0, fin), text.c_str());
+        checks.check(quick, name, "older lookup behind %s, classifier latency %d, established:%s", behind, classify,
+                     text.c_str());
+    }
+}

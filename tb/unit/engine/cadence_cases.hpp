@@ -893,3 +893,80 @@ void case_held_lane(uint64_t seed)
                      text.c_str());
     }
 }
+
+// A deny record D opened from side 0 shares its fp with an established flow W in D's alternate bucket.
+// Port 1's frame of D is classified afresh, and its replace waits while any slot with that fp is busy.
+// Lane 2 sends a SYN of a key with D's bucket_1 and fp, which goes round until the replace, and then a
+// FIN of W, which holds W's slot. Every frame must get its verdict, and W must reach FIN_OPENER.
+void case_held_replace(uint64_t seed)
+{
+    const char* name = "held-replace";
+    int wrong = 0, runs = 0;
+    for (int fin_at = 20; fin_at <= 120; fin_at += 20) {
+        Bench b(seed);
+        fixed_latencies(b, 300);
+        b.reset();
+        b.wait_ready(CLEAR_CYCLES + 100);
+        ngh::FlowHash hash(b.config.hash_seed);
+        KeySolver solver(hash);
+        Lanes lanes{b};
+
+        uint32_t bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+        uint16_t fp = uint16_t(b.between(1, 4095));
+        ngh::FlowRecord denied;
+        denied.key = solver.solve(b.random, 0, ngh::PROTO_UDP, bucket, fp);
+        denied.state.permit = false;
+        denied.state.tcp_state = ngh::ST_NEW;
+        denied.state.opener = 0;
+        uint32_t alternate = hash.hash(denied.key).i2;
+        ngh::FlowRecord watched;
+        watched.key = solver.solve(b.random, 0, ngh::PROTO_TCP, alternate, fp);
+        watched.state.permit = true;
+        watched.state.tcp_state = ngh::ST_EST;
+        watched.state.opener = 0;
+        for (auto [slot, record] : {std::pair{ngh::slot_index(bucket, 0), denied},
+                                    std::pair{ngh::slot_index(alternate, 0), watched}}) {
+            b.sram.memory[slot] = record.to_words();
+            b.shadow[slot] = fp;
+            b.set_filter_fp(slot, fp);
+        }
+        // the preloaded deny record is not counted as unestablished, so the replace takes one from port 0's
+        // count, and the SYN comes from port 2
+        ngh::FlowKey colliding_key = solver.solve(b.random, 1, ngh::PROTO_TCP, bucket, fp);
+
+        Tally tally;
+        b.after_edge = [&] { tally.sample(b); };
+        Message replace = lanes.lookup(1, denied.key);
+        b.run(10);
+        lanes.end(1, replace, true);
+        b.run(30);
+        Message colliding = lanes.lookup(2, colliding_key, ngh::TCP_SYN);
+        b.run(10);
+        lanes.end(2, colliding, true);
+        b.run(uint64_t(fin_at));
+        Message fin = lanes.lookup(2, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+        b.run(10);
+        lanes.end(2, fin, true);
+        b.run(6000);
+
+        int state = -1;
+        for (uint32_t look : {bucket, alternate})
+            for (uint32_t position = 0; position < 4; position++) {
+                ngh::FlowRecord record = ngh::FlowRecord::from_words(b.sram.memory[ngh::slot_index(look, position)]);
+                if (record.key == watched.key)
+                    state = record.state.tcp_state;
+            }
+        bool right = tally.single(1, replace) == ngh::V_FWD_NEW && tally.single(2, colliding) == ngh::V_FWD_NEW &&
+                     tally.single(2, fin) == ngh::V_FWD_HIT && state == ngh::ST_FIN_OPENER && lanes_idle(b);
+        runs++;
+        if (!right && wrong++ == 0) {
+            std::printf("%s: FIN %d cycles after the colliding SYN's end: verdicts %d %d %d, watched flow state %d, "
+                        "maintenance state %d\n", name, fin_at, tally.single(1, replace), tally.single(2, colliding),
+                        tally.single(2, fin), state, int(b.root()->flow_engine__DOT__protocol__DOT__mt_state));
+            dump_stall(b, name);
+        }
+    }
+    std::printf("%s: %d of %d runs stopped or lost the FIN's change\n", name, wrong, runs);
+    checks.check(wrong == 0, name, "%d of %d runs stopped with the FIN's hold in the way of the replace that the "
+                 "lane's older SYN waits for", wrong, runs);
+}

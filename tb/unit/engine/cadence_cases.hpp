@@ -622,3 +622,351 @@ void case_partner_wait_latency(uint64_t seed)
                  "V_FWD_HIT, %d of %d answered flows established", late, steady_frames, latency_limit, worst, wrong,
                  sent.size(), established_now, FRAMES);
 }
+
+// Port 1 opens flow K0 with a SYN. Lane 0 then sends a SYN of K1, with the same bucket_1 and fp, which
+// goes round until K0's entry is resolved, and a FIN of an established flow W of another pair, which
+// holds W's slot. Both buckets of K0 are full and W sits at primary position 0, so K0's insert must
+// move W to W's alternate bucket. Every frame must get its verdict, and W must reach FIN_OPENER.
+bool held_move_run(uint64_t seed, int fin_at, bool report)
+{
+    const char* name = "held-move";
+    Bench b(seed);
+    fixed_latencies(b, 300);
+    b.reset();
+    b.wait_ready(CLEAR_CYCLES + 100);
+    ngh::FlowHash hash(b.config.hash_seed);
+    KeySolver solver(hash);
+    Lanes lanes{b};
+
+    uint32_t bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+    uint16_t fp = uint16_t(b.between(1, 4095));
+    ngh::FlowKey first = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+    ngh::FlowKey second = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+    uint32_t alternate = hash.hash(first).i2;
+
+    // both buckets full, fingerprints other than fp
+    ngh::FlowKey watched;
+    std::set<uint16_t> used{fp};
+    for (uint32_t full : {bucket, alternate})
+        for (uint32_t position = 0; position < 4; position++) {
+            uint16_t other;
+            do
+                other = uint16_t(b.between(1, 4095));
+            while (!used.insert(other).second);
+            ngh::FlowRecord record;
+            record.key = solver.solve(b.random, 0, ngh::PROTO_TCP, full, other);
+            record.state.permit = true;
+            record.state.tcp_state = ngh::ST_EST;
+            record.state.opener = 0;
+            if (full == bucket && position == 0)
+                watched = record.key;
+            uint32_t slot = ngh::slot_index(full, position);
+            b.sram.memory[slot] = record.to_words();
+            b.shadow[slot] = other;
+            b.set_filter_fp(slot, other);
+        }
+    ngh::HashResult where = hash.hash(watched);
+
+    Tally tally;
+    b.after_edge = [&] { tally.sample(b); };
+    Message open = lanes.lookup(1, first, ngh::TCP_SYN);
+    b.run(10);
+    lanes.end(1, open, true);
+    b.run(30);
+    Message colliding = lanes.lookup(0, second, ngh::TCP_SYN);
+    b.run(10);
+    lanes.end(0, colliding, true);
+    b.run(uint64_t(fin_at));
+    Message fin = lanes.lookup(0, watched, ngh::TCP_FIN | ngh::TCP_ACK);
+    b.run(10);
+    lanes.end(0, fin, true);
+    b.run(6000);
+
+    int state = -1;
+    for (uint32_t look : {where.i1, where.i2})
+        for (uint32_t position = 0; position < 4; position++) {
+            ngh::FlowRecord record = ngh::FlowRecord::from_words(b.sram.memory[ngh::slot_index(look, position)]);
+            if (record.key == watched)
+                state = record.state.tcp_state;
+        }
+    bool right = tally.single(1, open) == ngh::V_FWD_NEW && tally.single(0, colliding) == ngh::V_FWD_NEW &&
+                 tally.single(0, fin) == ngh::V_FWD_HIT && state == ngh::ST_FIN_OPENER && lanes_idle(b);
+    if (!right && report) {
+        std::printf("%s: FIN %d cycles after the colliding SYN's end: verdicts %d %d %d, watched flow state %d, "
+                    "%u flows, maintenance state %d\n", name, fin_at, tally.single(1, open),
+                    tally.single(0, colliding), tally.single(0, fin), state, b.top->flows_in_use,
+                    int(b.root()->flow_engine__DOT__protocol__DOT__mt_state));
+        dump_stall(b, name);
+    }
+    return right;
+}
+
+void case_held_move(uint64_t seed)
+{
+    int wrong = 0, runs = 0;
+    for (int fin_at = 20; fin_at <= 120; fin_at += 20) {
+        runs++;
+        wrong += !held_move_run(seed, fin_at, wrong == 0);
+    }
+    std::printf("held-move: %d of %d runs stopped or lost the FIN's change\n", wrong, runs);
+    checks.check(wrong == 0, "held-move", "%d of %d runs stopped with the FIN's hold in the way of the insert's move "
+                 "that the lane's older SYN waits for", wrong, runs);
+}
+
+// Lanes 0 to 3 each open a flow K0 with a SYN and then send a SYN of K1, with the same bucket_1 and fp,
+// which goes round until K0 is inserted. Behind it each lane sends FINs of established flows alone in
+// their buckets, one 64-byte frame in 50 cycles, and each FIN holds its slot until its end status,
+// which waits behind the SYN's. Every frame must get its verdict and every FIN's flow must leave EST.
+void case_held_room(uint64_t seed)
+{
+    const char* name = "held-room";
+    constexpr int LANES = 4;
+    constexpr int FINS = 5;
+    Bench b(seed);
+    fixed_latencies(b, 1100);
+    b.reset();
+    b.wait_ready(CLEAR_CYCLES + 100);
+    ngh::FlowHash hash(b.config.hash_seed);
+    KeySolver solver(hash);
+    std::set<uint32_t> buckets;
+    Lanes lanes{b};
+
+    std::array<ngh::FlowKey, LANES> first, second;
+    std::array<std::vector<Shadowed>, LANES> watched;
+    for (int lane = 0; lane < LANES; lane++) {
+        uint32_t bucket;
+        do
+            bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+        while (!buckets.insert(bucket).second);
+        uint16_t fp = uint16_t(b.between(1, 4095));
+        first[size_t(lane)] = solver.solve(b.random, lane / 2, ngh::PROTO_TCP, bucket, fp);
+        second[size_t(lane)] = solver.solve(b.random, lane / 2, ngh::PROTO_TCP, bucket, fp);
+        ngh::FlowState established;
+        established.permit = true;
+        established.tcp_state = ngh::ST_EST;
+        established.opener = uint8_t(lane & 1);
+        for (int k = 0; k < FINS; k++)
+            watched[size_t(lane)].push_back(place_behind(b, solver, buckets, lane / 2, ngh::PROTO_TCP, established, 0));
+    }
+
+    Tally tally;
+    int most = 0;
+    b.after_edge = [&] {
+        tally.sample(b);
+        most = std::max(most, in_flight(b));
+    };
+    struct Sent {
+        int lane;
+        Message message;
+    };
+    std::vector<Sent> opens, collisions, fins;
+    for (int lane = 0; lane < LANES; lane++)
+        opens.push_back({lane, lanes.lookup(lane, first[size_t(lane)], ngh::TCP_SYN)});
+    b.run(10);
+    for (const Sent& frame : opens)
+        lanes.end(frame.lane, frame.message, true);
+    b.run(40);
+    for (int lane = 0; lane < LANES; lane++)
+        collisions.push_back({lane, lanes.lookup(lane, second[size_t(lane)], ngh::TCP_SYN)});
+    b.run(10);
+    for (const Sent& frame : collisions)
+        lanes.end(frame.lane, frame.message, true);
+    b.run(40);
+    for (int k = 0; k < FINS; k++) {
+        for (int lane = 0; lane < LANES; lane++)
+            fins.push_back({lane, lanes.lookup(lane, watched[size_t(lane)][size_t(k)].key, ngh::TCP_FIN | ngh::TCP_ACK)});
+        b.run(10);
+        for (size_t s = fins.size() - LANES; s < fins.size(); s++)
+            lanes.end(fins[s].lane, fins[s].message, true);
+        b.run(40);
+    }
+    b.run(16000);
+
+    int missing = 0, wrong = 0;
+    std::string codes;
+    auto expect = [&](const std::vector<Sent>& frames, int code) {
+        for (const Sent& frame : frames) {
+            int got = tally.single(frame.lane, frame.message);
+            missing += got != code;
+            if (got != code)
+                codes += " lane " + std::to_string(frame.lane) + " tag " + std::to_string(frame.message.tag) + " got " +
+                         std::to_string(got);
+        }
+    };
+    expect(opens, ngh::V_FWD_NEW);
+    expect(collisions, ngh::V_FWD_NEW);
+    expect(fins, ngh::V_FWD_HIT);
+    for (const auto& lane : watched)
+        for (const Shadowed& flow : lane)
+            wrong += ngh::FlowRecord::from_words(b.sram.memory[flow.slot]).state.tcp_state != ngh::ST_FIN_OPENER;
+    bool right = missing == 0 && wrong == 0 && lanes_idle(b);
+    std::printf("%s: %d of %zu frames without their verdict, %d of %d flows not in FIN_OPENER, at most %d in-flight "
+                "entries, %d left,%s\n", name, missing, opens.size() + collisions.size() + fins.size(), wrong,
+                LANES * FINS, most, in_flight(b), codes.c_str());
+    if (!right)
+        dump_stall(b, name);
+    checks.check(right, name, "%d of %zu frames without their verdict, %d of %d flows not in FIN_OPENER", missing,
+                 opens.size() + collisions.size() + fins.size(), wrong, LANES * FINS);
+}
+
+// Lane 0's first lookup stays undecided for a while, either behind three false positives or, as a
+// SYN, behind port 1's pending entry of another key with the same bucket_1 and fp, which is resolved
+// after the classifier's answer. The lane then sends a FIN of an established flow F, an ACK of F, and
+// ACKs of three other established flows, one 64-byte frame in 50 cycles. The ACK of F and the other
+// ACKs must each get V_FWD_HIT within LATENCY_LIMIT (126 cycles) of its lookup. From a classifier
+// latency of 350 cycles the lane's end status queue (four deep) fills behind the older SYN's, so the
+// longer waits are a check of their own.
+void case_held_lane(uint64_t seed)
+{
+    constexpr long long latency_limit = 126;
+    for (int classify = 0; classify <= 450; classify += 50) {
+        const char* name = classify < 350 ? "held-lane" : "held-lane-long";
+        bool pending = classify > 0;
+        Bench b(seed);
+        fixed_latencies(b, pending ? classify : 20);
+        b.reset();
+        b.wait_ready(CLEAR_CYCLES + 100);
+        ngh::FlowHash hash(b.config.hash_seed);
+        KeySolver solver(hash);
+        std::set<uint32_t> buckets;
+        Lanes lanes{b};
+        ngh::FlowState established;
+        established.permit = true;
+        established.tcp_state = ngh::ST_EST;
+        established.opener = 0;
+
+        uint32_t bucket;
+        do
+            bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+        while (!buckets.insert(bucket).second);
+        uint16_t fp = uint16_t(b.between(1, 4095));
+        ngh::FlowKey first = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+        ngh::FlowKey second = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+        Shadowed slow = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 3);
+        Shadowed watched = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0);
+        std::vector<ngh::FlowKey> others;
+        for (int k = 0; k < 3; k++)
+            others.push_back(place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0).key);
+
+        Tally tally;
+        b.after_edge = [&] { tally.sample(b); };
+        if (pending) {
+            Message open = lanes.lookup(1, first, ngh::TCP_SYN);
+            b.run(10);
+            lanes.end(1, open, true);
+            b.run(40);
+        }
+        Message older = pending ? lanes.lookup(0, second, ngh::TCP_SYN) : lanes.lookup(0, slow.key, ngh::TCP_ACK);
+        b.run(10);
+        lanes.end(0, older, true);
+        b.run(40);
+        Message fin = lanes.lookup(0, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+        b.run(10);
+        lanes.end(0, fin, true);
+        b.run(40);
+        std::vector<std::pair<Message, uint64_t>> sent;
+        sent.push_back({lanes.lookup(0, watched.key, ngh::TCP_ACK), b.cycle});
+        b.run(10);
+        lanes.end(0, sent.back().first, true);
+        b.run(40);
+        for (const ngh::FlowKey& other : others) {
+            sent.push_back({lanes.lookup(0, other, ngh::TCP_ACK), b.cycle});
+            b.run(10);
+            lanes.end(0, sent.back().first, true);
+            b.run(40);
+        }
+        b.run(6000);
+
+        bool quick = true;
+        std::string text;
+        for (auto& [message, from] : sent) {
+            auto& cycles = tally.cycles[{0, message.epoch, message.tag}];
+            long long latency = cycles.empty() ? -1 : (long long)(cycles[0] - from);
+            int code = tally.single(0, message);
+            quick = quick && code == ngh::V_FWD_HIT && latency >= 0 && latency <= latency_limit;
+            text += " " + std::to_string(code) + " after " + std::to_string(latency);
+        }
+        const char* behind = pending ? "a pending entry" : "three false positives";
+        std::printf("%s: older lookup behind %s, classifier latency %d, verdicts %d %d, established:%s\n", name,
+                    behind, classify, tally.single(0, older), tally.single(0, fin), text.c_str());
+        checks.check(quick, name, "older lookup behind %s, classifier latency %d, established:%s", behind, classify,
+                     text.c_str());
+    }
+}
+
+// A deny record D opened from side 0 shares its fp with an established flow W in D's alternate bucket.
+// Port 1's frame of D is classified afresh, and its replace waits while any slot with that fp is busy.
+// Lane 2 sends a SYN of a key with D's bucket_1 and fp, which goes round until the replace, and then a
+// FIN of W, which holds W's slot. Every frame must get its verdict, and W must reach FIN_OPENER.
+void case_held_replace(uint64_t seed)
+{
+    const char* name = "held-replace";
+    int wrong = 0, runs = 0;
+    for (int fin_at = 20; fin_at <= 120; fin_at += 20) {
+        Bench b(seed);
+        fixed_latencies(b, 300);
+        b.reset();
+        b.wait_ready(CLEAR_CYCLES + 100);
+        ngh::FlowHash hash(b.config.hash_seed);
+        KeySolver solver(hash);
+        Lanes lanes{b};
+
+        uint32_t bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+        uint16_t fp = uint16_t(b.between(1, 4095));
+        ngh::FlowRecord denied;
+        denied.key = solver.solve(b.random, 0, ngh::PROTO_UDP, bucket, fp);
+        denied.state.permit = false;
+        denied.state.tcp_state = ngh::ST_NEW;
+        denied.state.opener = 0;
+        uint32_t alternate = hash.hash(denied.key).i2;
+        ngh::FlowRecord watched;
+        watched.key = solver.solve(b.random, 0, ngh::PROTO_TCP, alternate, fp);
+        watched.state.permit = true;
+        watched.state.tcp_state = ngh::ST_EST;
+        watched.state.opener = 0;
+        for (auto [slot, record] : {std::pair{ngh::slot_index(bucket, 0), denied},
+                                    std::pair{ngh::slot_index(alternate, 0), watched}}) {
+            b.sram.memory[slot] = record.to_words();
+            b.shadow[slot] = fp;
+            b.set_filter_fp(slot, fp);
+        }
+        // the preloaded deny record is not counted as unestablished, so the replace takes one from port 0's
+        // count, and the SYN comes from port 2
+        ngh::FlowKey colliding_key = solver.solve(b.random, 1, ngh::PROTO_TCP, bucket, fp);
+
+        Tally tally;
+        b.after_edge = [&] { tally.sample(b); };
+        Message replace = lanes.lookup(1, denied.key);
+        b.run(10);
+        lanes.end(1, replace, true);
+        b.run(30);
+        Message colliding = lanes.lookup(2, colliding_key, ngh::TCP_SYN);
+        b.run(10);
+        lanes.end(2, colliding, true);
+        b.run(uint64_t(fin_at));
+        Message fin = lanes.lookup(2, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+        b.run(10);
+        lanes.end(2, fin, true);
+        b.run(6000);
+
+        int state = -1;
+        for (uint32_t look : {bucket, alternate})
+            for (uint32_t position = 0; position < 4; position++) {
+                ngh::FlowRecord record = ngh::FlowRecord::from_words(b.sram.memory[ngh::slot_index(look, position)]);
+                if (record.key == watched.key)
+                    state = record.state.tcp_state;
+            }
+        bool right = tally.single(1, replace) == ngh::V_FWD_NEW && tally.single(2, colliding) == ngh::V_FWD_NEW &&
+                     tally.single(2, fin) == ngh::V_FWD_HIT && state == ngh::ST_FIN_OPENER && lanes_idle(b);
+        runs++;
+        if (!right && wrong++ == 0) {
+            std::printf("%s: FIN %d cycles after the colliding SYN's end: verdicts %d %d %d, watched flow state %d, "
+                        "maintenance state %d\n", name, fin_at, tally.single(1, replace), tally.single(2, colliding),
+                        tally.single(2, fin), state, int(b.root()->flow_engine__DOT__protocol__DOT__mt_state));
+            dump_stall(b, name);
+        }
+    }
+    std::printf("%s: %d of %d runs stopped or lost the FIN's change\n", name, wrong, runs);
+    checks.check(wrong == 0, name, "%d of %d runs stopped with the FIN's hold in the way of the replace that the "
+                 "lane's older SYN waits for", wrong, runs);
+}

@@ -461,9 +461,9 @@ Rows 55 and 56 came from the top-level testbench run on the pipelined engine.
    * - 67
      - One-cycle engine with two undecided lookups: as row 66, with the RST from the partner port. The FIN's change goes round behind its lane's older lookup, and the partner's RST, which passed the match stage later, takes the hold and deletes the flow first.
      - moderate
-     - A state change waits only for an older undecided lookup of its lane with the same bucket_1 and fingerprint and for an older change of its lane to the same slot, and otherwise takes the hold at once, which a later event of the flow from any lane meets. An older lookup of the lane that meets a younger frame's hold as a false positive is excluded.
-     - engine cases partner-order, lane-wake-order and partner-wait; top-level case cadence_fin_partner_rst
-     - fixed: cadence_fin_partner_rst and the three engine cases pass with the one-cycle engine (commit 2fdc021, runs/one-cycle-state-order.md)
+     - Not fixed. The order of state changes is kept within a lane only. Two fixes were built and withdrawn after review: waiting for every change answered earlier let a lane's RST woken ahead of its older FIN delete the flow first and held a lane's changes behind the partner lane, and taking the hold behind older lookups of other pairs deadlocked against maintenance (runs/one-cycle-state-order.md).
+     - engine cases partner-order, lane-wake-order, partner-wait, held-move, held-replace, held-room and held-lane; top-level case cadence_fin_partner_rst
+     - open for the one-cycle engine, which the chip does not use: cadence_fin_partner_rst fails 8 of 20 trials with ENGINE=onecycle and partner-order 8 of 300 runs, both listed; the other engine cases pass. The chip's pipelined engine passes cadence_fin_partner_rst
    * - 68
      - One-cycle engine with two undecided lookups: an RST held behind the partner port's 1,518-byte FIN hold sends every later lookup of its lane round for about 11.7 us, whatever its flow, and 64-byte frames of another established flow are not forwarded.
      - serious
@@ -495,17 +495,17 @@ Rows 55 and 56 came from the top-level testbench run on the pipelined engine.
      - top-level case other_long_options (four shapes on all eight ports, denied and permitted); lane parser unit test
      - fixed: other_long_options fails on the parent of the fix (RX_MALFORMED +1, DROP_OTHER +0 on every port) and passes with both engines (commit 4a49012 and merge ea7eb42)
    * - 73
-     - Rules 4 and 5 of the protocol models let a later state event of a flow from another lane take the hold or delete the flow while an earlier change of the flow waited, against the specification's match order, so the one-cycle engine exported a FIN's flow in EST instead of FIN_ANSWER.
+     - Rules 4 and 5 of the protocol models let a later state event of a flow from another lane take the hold or delete the flow while an earlier change of the flow waited, against the specification's match order, which the one-cycle engine shows as row 67.
      - moderate
-     - In the message model a state change waits while a change decided before it still waits, of its lane or of its slot from any lane. The one-cycle engine takes the hold at once instead (row 67), so a later event of the flow meets the hold.
-     - message model check "state event passes an earlier waiting change of its flow" and plant 23; engine check partner-order; top-level case cadence_fin_partner_rst
-     - fixed: the message runs pass and plant 23 is caught (runs/model-murphi.md); cadence_fin_partner_rst and partner-order pass with the one-cycle engine (commit 2fdc021)
+     - In the message model a state change waits while a change decided before it still waits, of its lane or of its slot from any lane. The pipelined engine keeps this order through its hold queue.
+     - message model check "state event passes an earlier waiting change of its flow" and plant 23
+     - fixed in the model: the message runs pass and plant 23 is caught (runs/model-murphi.md); the one-cycle engine does not follow the rule (row 67)
    * - 74
      - Whether a lookup is a state event can depend on an earlier change of its flow. An opener's FIN that meets the answerer's NEW to EST change before that change is written is no event, and the flow stays in EST, where in match order after the change it moves to FIN_OPENER.
      - minor
-     - The specification's State events rule stands: a lookup that meets a hold is judged on the record as last written. The one-cycle engine takes the answerer's hold at once, and its end status is applied only after the lane's older lookups are decided, so an opener's FIN within that time leaves the flow in EST.
+     - The specification's State events rule stands: a lookup is judged on the record as last written, so a FIN that meets the held or waiting change leaves the flow in EST.
      - top-level case cadence_fin_meets_answer
-     - decided in the specification; the case passes with the pipelined engine and is a listed miss with the one-cycle engine, because the testbench's model takes the SYN-ACK's end at the pins (trials 1 to 10 of 20)
+     - decided in the specification; the case passes with the pipelined engine and is a listed miss with the one-cycle engine, whose change goes round behind the lane's older lookup while the testbench's model takes the SYN-ACK's end at the pins (trials 1 to 9 of 20)
 
 Changes reviewed after the plan
 ===============================

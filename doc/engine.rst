@@ -384,25 +384,15 @@ rules of the model apply to a lookup that is not yet answered:
   a delete that came from an RST.
 - A lookup goes round while an older RST of its lane is undecided or its state
   change waits behind a lock (model rule 36).
-- An answered lookup with a state change takes the hold, or applies the
-  change when its frame has already ended good, unless the slot is held or an
-  older lookup of its lane with the same bucket_1 and fingerprint is
-  undecided, or an older change of its lane to the same slot goes round. Then
-  the change goes round (model rule 35). Older lookups of other pairs do not
-  hold it back, so a later state event of the flow from any lane meets the
-  hold and waits behind it, which keeps the flow's changes in match order.
-  With a lane-wide wait a FIN's change went round behind an older SYN of
-  another flow, and the partner port's later RST deleted the flow first
-  (engine case partner-order). Within a lane the same-slot wait keeps a
-  flow's changes in frame order (engine cases lane-event-order, event-order
-  and lane-wake-order).
-- An older lookup of the lane that meets such a hold as a false positive is
-  excluded and goes on, because the holder's end status follows its own. An
-  older lookup of the same key cannot meet it, since the hold waits for it.
-- A permitted lookup that goes round for a lock or a full write queue is
-  marked as a state change going round even when its frame is no event on the
-  current record, so that the lane's later changes of the flow stay behind it
-  and its end status finds it.
+- While an older lookup of the lane is undecided, or has a state change that
+  goes round, an answered lookup takes no hold and applies no state change,
+  both of which go round (model rule 35). The second condition keeps a lane's
+  state changes of one flow in frame order, which the pipelined engine gets
+  from its hold queue. Without it a lane's RST took the slot's hold and
+  deleted the flow ahead of an older FIN's change (engine cases
+  lane-event-order and event-order). The order is kept within a lane only,
+  so the partner port's later RST of the flow can still delete it ahead of a
+  change going round (engine case partner-order, design review row 67).
 
 A miss follows the specification's order. The pending table is searched by
 i1 and f, and a miss that finds another key with the same i1 and f goes round
@@ -721,12 +711,19 @@ lane-event-order   a FIN answered ahead of its lane's older ACK, which goes roun
                    false positives, reaches FIN_ANSWER before the lane's RST deletes the flow, 300
                    offsets (passes since commit 64c18c6)
 partner-order      the same with the RST from the opener's lane, judged by which lookup passed the
-                   match stage first
+                   match stage first (a listed known miss)
 lane-wake-order    a FIN and an RST of one flow and lane both parked on another lane's read, the
                    RST woken first, must still export FIN_ANSWER
 partner-wait       a lane's FIN that meets the partner's FIN of the same flow, held behind a
                    colliding SYN, must not hold back the lane's later changes of other flows;
                    the frames of six other lanes must get their verdicts within 126 cycles
+held-move          a FIN behind its lane's SYN that goes round on another key's pending entry,
+                   whose insert must move the FIN's flow; every frame must get its verdict
+held-replace       the same with a reclassified deny record whose replace meets the FIN's slot
+held-room          four lanes with four such FINs each; the grant room must not close
+held-lane          the lane's next frames of the FIN's flow and of other flows behind such a SYN
+                   must get their verdicts within 126 cycles at classifier latencies of 200 to
+                   300 cycles, held-lane-long at 350 to 450 (a listed known miss)
 place-order        a newer lookup of a lone flow is delivered ahead of the lane's older lookup on
                    three false positives, because their pairs differ
 collide-lane       a new flow sharing its pair with three live flows holds both of its lane's

@@ -612,8 +612,9 @@ which rules 35 to 37 and 39 fix and which the design now follows:
 
 Rule 4 at first let a state change that had to wait be passed by a later
 state event of its flow, which contradicts the specification's match order.
-The rule now keeps waiting changes in the order in which they were decided,
-and the engines must follow it as stated:
+The rule now keeps waiting changes in the order in which they were decided.
+The pipelined engine follows it through its hold queue. The one-cycle engine
+keeps the order within a lane only (design review row 67):
 
 .. list-table::
    :header-rows: 1

@@ -719,10 +719,11 @@ changes them, and the model mirrors every value written.
      - The RST's delete goes round behind the FIN's hold, and while it does, match_stage's older_reset
        sends every later lookup of port 1 round, whatever its flow, for the rest of the FIN frame.
    * - ``cadence_fin_partner_rst``
-     - Every RST export carries FIN_ANSWER with both engines.
+     - 8 of 20 RST exports carry EST where the model has FIN_ANSWER with the one-cycle engine (seed 1).
+       The pipelined engine exports FIN_ANSWER in every trial.
      - The FIN is answered ahead of the lane's older SYN, and its state change goes round. The partner
-       port's RST, which passes the match stage later, waits for it because the FIN's change was answered
-       first on the same slot.
+       port's RST, which passed the match stage later, is not held back by the lane order of port 1, takes
+       the hold and deletes the flow first.
 
 In every reset case the traffic runs at line rate through the reset, so the
 first accesses after the reset ends come from frames that are already queued.
@@ -2474,18 +2475,23 @@ other engine units, new_flow_unit misses 14 of 575 lines, maintenance 8 of
 Known failures
 ==============
 
-``cadence_fin_meets_answer`` is the one case of the smoke list that fails,
-with the one-cycle engine only. The figures are from seed 1 on commit 2fdc021,
-with times counted from the moment port 1's SYN is queued.
+With the one-cycle engine three cases of the smoke list fail and are listed:
+``cadence_fin_partner_rst`` (design review row 67, see above),
+``cadence_partner_wait`` and ``cadence_fin_meets_answer``. With the pipelined
+engine every smoke case passes. The figures are from seed 1.
 
-With the one-cycle engine the SYN-ACK passes the match stage at 1,483 to 1,486
-ns and takes the hold at once. Port 1's end statuses are granted in frame
-order and only after the colliding SYN's lookup is decided, at 2.67 to 2.99 us,
-so the hold ends only then. The FINs of trials 0 to 10 pass before that, meet
-the hold and are judged on NEW, as the State events rule gives, and their
-flows are exported in EST. Trials 11 to 19 export FIN_OPENER. The model takes
-the SYN-ACK's end at the pins and exports trials 1 to 19 in FIN_OPENER, so
-``export_record`` fails for trials 1 to 10.
+In ``cadence_partner_wait`` port 0's answering frames of one-way flows, sent
+back to back while the pending shares of every port are full, are dropped
+(DROP_BUFFER, DROP_LATENCY) or left unsent, 13 a trial. Whether this is a
+design fault or overload outside the specification was not settled.
+
+In ``cadence_fin_meets_answer`` the SYN-ACK passes the match stage at about
+1.48 us, and its change goes round behind the colliding SYN until that SYN is
+decided at 2.7 to 3.0 us. The FINs of trials 0 to 9 pass meanwhile, are
+judged on NEW, as the State events rule gives, and their flows are exported
+in EST. Trials 10 to 19 export FIN_OPENER. The model takes the SYN-ACK's end at
+the pins and exports trials 1 to 19 in FIN_OPENER, so ``export_record`` fails
+for trials 1 to 9.
 
 With the pipelined engine the colliding SYN is decided at its first pass,
 about 820 ns, as V_DROP_CAP for the pending entry of the other key, nothing

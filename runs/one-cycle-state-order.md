@@ -1,78 +1,78 @@
 # One-cycle engine: order of a flow's state changes across lanes
 
-The one-cycle engine let a state change go round without taking the slot's
-hold while any older lookup of its lane was undecided, and only the lane's
-own contexts held it back. A later event of the same flow from the partner
-lane could then take the hold or delete the flow first. In
-cadence_fin_partner_rst a FIN from port 1, answered behind a colliding SYN
-of port 1, went round, and port 0's RST deleted the flow with its export
-record at EST instead of FIN_ANSWER in 8 of 20 trials (seed 1). The engine
-check partner-order failed 8 of 300 runs. Both were listed misses (design
-review row 67).
+The one-cycle engine lets a state change go round without taking the slot's
+hold while any older lookup of its lane is undecided, and only the lane's own
+contexts hold it back. A later event of the same flow from the partner lane
+can then take the hold or delete the flow first. In cadence_fin_partner_rst
+a FIN from port 1, answered behind a colliding SYN of port 1, goes round, and
+port 0's RST deletes the flow with its export record at EST instead of
+FIN_ANSWER in 8 of 20 trials (seed 1). The engine check partner-order fails
+8 of 300 runs. Both stay listed misses (design review row 67). The chip's
+pipelined engine passes cadence_fin_partner_rst.
 
-## First form, replaced
+Two fixes were built, and a fresh review broke each with reproduced engine
+cases. The match stage is back at the rule of 4a49012 (commit 7b68218).
 
-Commit a167c3e kept match order across lanes by recording, for every
-answered context, the contexts answered before it, and let a change wait for
-every earlier change still going round, of its lane or of its slot. The two
-cases then passed and ENGINE=onecycle tb-smoke passed 56 of 56. A fresh
-review of that change found two faults and reproduced both in the engine
-testbench, each passing on the parent and failing on a167c3e:
+## Answer order across lanes (a167c3e, 099fcfa, 3677176)
 
-| Case | Seen on a167c3e |
+Every answered context recorded the contexts answered before it, and a
+change waited for every earlier change still going round, of its lane or of
+its slot from any lane. cadence_fin_partner_rst and partner-order passed and
+ENGINE=onecycle tb-smoke passed 56 of 56. The review found:
+
+| Case | Seen |
 |---|---|
-| lane-wake-order | an RST woken and answered ahead of its lane's older FIN of the same flow deleted the flow first, because the FIN was answered after it: 33 of 44 runs exported EST |
-| partner-wait | every later change of lane 0 waited behind a FIN that waited for lane 1's FIN, until the waiting contexts took every grant: 117 of 180 frames of lanes 2 to 7 past LATENCY_LIMIT, worst 904 cycles (parent: none, worst 49) |
+| lane-wake-order | an RST woken and answered ahead of its lane's older FIN of the same flow waited for nothing the FIN did, and deleted the flow first: 33 of 44 runs exported EST |
+| partner-wait | every later change of lane 0 waited behind a FIN that waited for lane 1's FIN, until the waiting contexts took every grant: 117 of 180 frames of lanes 2 to 7 past LATENCY_LIMIT, worst 904 cycles (4a49012: none, worst 49) |
 
-Reasoning over the same rule also found a cycle of waits through the
-older-RST rule (two lanes, each with an RST, an undecided frame of that
-flow and a FIN of the other flow), which no case reached. Commits 099fcfa
-and 3677176 had added a judgement of a lookup's event after an earlier
-change; it went with the first form.
+Reasoning over the rule also found a cycle of waits through the older-RST
+rule (two lanes, each with an RST, a later undecided frame of its flow and a
+FIN of the other flow answered early), which no case reached.
 
-## Fix
+## The hold at once (2fdc021)
 
-Commit 2fdc021 gives up waits that cross lanes. A change waits only for an
-older undecided lookup of its lane with the same bucket_1 and fingerprint
-and for an older change of its lane to the same slot, and otherwise takes
-the hold at once (or applies when its frame has already ended good). A later
-event of the flow from any lane meets the hold, as the specification's State
-events rule has it. An older lookup of the lane that meets a younger frame's
-hold as a false positive is excluded instead of going round, since the
-holder's end status comes after its own. The change also takes the pair
-from the lookup, because on a first pass its context still held the fields
-of the context's last user (the first trace of lane-wake-order showed an RST
-comparing against the previous lookup's fingerprint and taking the hold
-ahead of the older FIN, which then went round for ever).
+A change waited only for an older undecided lookup of its lane with the same
+bucket_1 and fingerprint and for an older change of its lane to the same
+slot, and otherwise took the hold at once, which a later event of the flow
+from any lane met. An older lookup that met a younger frame's hold as a false
+positive was excluded. Along the way a trace of lane-wake-order showed the
+lookup comparing its pair from its context, which on a first pass still held
+the previous user's fields, and the pair was taken from the lookup instead.
+The engine testbench passed, with two testbench races mended (below). The
+second review found that a hold taken behind an older undecided lookup lasts
+until that lookup is decided, and that lookup can wait on maintenance that
+needs the held slot or the in-flight room:
 
-The engine testbench registered a decision with the model only when the
-engine was still running after the edge that reported it, and cleared the
-model's table as soon as it started a takeover. With the new timing a hit
-decided in the last running cycle of flows-takeover came out as a verdict
-for no lookup, and then as a hit where the cleared model had none. The
-testbench now counts a decision if the engine ran before that edge, and
-clears the model's table once the engine has stopped.
-
-## Runs
-
-| Run | Commit | Result |
+| Case | Seen on 2fdc021 | 4a49012 |
 |---|---|---|
-| make engine-test | 4a49012 | passes, partner-order listed (8 of 300) |
-| make engine-test | a167c3e | passes; on the review branch lane-wake-order and partner-wait fail |
-| make engine-test | 2fdc021 | passes; partner-order, lane-wake-order, partner-wait, lane-event-order and event-order pass, collide-lane the one listed miss |
-| cadence_fin_partner_rst, ENGINE=onecycle | 4a49012 / 2fdc021 | 8 of 20 trials EST / every trial FIN_ANSWER |
-| make tb-smoke ENGINE=onecycle | 2fdc021 RTL | 57 of 58 pass, cadence_fin_meets_answer the listed miss |
+| held-move | the insert behind the older SYN must move the held flow: deadlock, 6 of 6 runs | passes |
+| held-replace | a replace of a deny record meets the held slot: deadlock, 6 of 6 | passes |
+| held-room | 16 such holds close the grant room for every lane: 12 of 28 frames without a verdict | passes |
+| held-lane | the lane's next frames wait behind the hold: 152 to 229 cycles against 126 | at most 100 |
+| held-lane-long | classifier latency 350 to 450: 184 to 380 cycles | 129 to 252 (listed) |
 
-cadence_fin_meets_answer (one-cycle engine) exports trials 0 to 10 in EST
-and 11 to 19 in FIN_OPENER. The SYN-ACK holds its slot from its lookup at
-about 1.48 us until its end status, which port 1 sends only after its older
-colliding SYN is decided at 2.67 to 2.99 us. A FIN within the hold is judged
-on NEW. The model takes the SYN-ACK's end at the pins and has FIN_OPENER for
-trials 1 to 10, so the case is a listed miss for that reason. With the
-pipelined engine the case passes.
+This also contradicts the protocol models' rule 35, which forbids a newer
+lookup's hold while the lane's older lookup is undecided.
+
+## Testbench races mended on the way
+
+The engine testbench registered a decision with the model only if the engine
+was still running after the edge that reported it, and cleared the model's
+table when it started a takeover, before the engine's last decisions on that
+table. With 2fdc021's timing, flows-takeover showed a hit decided in the last
+running cycle as a verdict for no lookup, and then as a hit where the cleared
+model had none. A decision now counts if the engine ran before that edge, and
+the model loses its table once the engine has stopped. engine-test passes
+with this testbench on the restored match stage.
+
+## Runs on the restored rule (7b68218 and later)
+
+| Run | Result |
+|---|---|
+| make engine-test | partner-order (8 of 300) and held-lane-long listed and failing, collide-lane listed; lane-wake-order, partner-wait, held-move, held-replace, held-room and held-lane pass |
+| cadence_fin_meets_answer, ENGINE=onecycle | trials 0 to 9 EST, 10 to 19 FIN_OPENER; the model has FIN_OPENER from trial 1 (listed) |
+| cadence_fin_partner_rst, ENGINE=onecycle | listed, 8 of 20 trials EST |
 
 ## Not run
 
-make engine-plant and make tb-full with ENGINE=onecycle were not run on
-2fdc021. The narrowed hold rule is model-checked only as recorded in
-runs/model-murphi.md.
+make engine-plant and make tb-full with ENGINE=onecycle were not run.

@@ -304,3 +304,11 @@ operations other than end statuses, new_flow_unit's early_match,
 count_forward and share_below, and record_path's key_forward in idle cycles.
 Each of these was followed to its uses and is gated there. The other
 unknown bits of the dump were not followed.
+
+## Later runs
+
+`make icarus-xcheck` passed with 10,200,036 samples, none X or Z, on 4a49012
+(213 s) and on c44863e (197 s), the chip with the parser's other-traffic
+decision at the protocol byte. `make icarus-xcheck ENGINE=onecycle` passed
+with the same count on cf029f0, whose one-cycle match stage is that of
+4a49012 (142 s).

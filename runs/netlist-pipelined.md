@@ -69,6 +69,16 @@ planted fault caught, and `make netlist-record ENGINE=onecycle` passed 17 of
 17 on 381e1c3. The netlist of the merge has 53,104 LUT4, 40,858 TRELLIS_FF
 and 172 DP16KD.
 
+## Parser change (4a49012) and final harness (c44863e)
+
+After the lane parser's other-traffic decision moved to the IPv4 protocol
+byte, `make netlist-smoke` ran on a fresh worktree of 4a49012 (17 of 17, both
+plants caught, 31 min 20 s with its synthesis) and again on c44863e, whose
+chip RTL is the same and whose harness has the later cases (17 of 17, planted
+byte and planted order record caught, 29 min 57 s). The netlist of c44863e has
+53,067 LUT4, 40,850 TRELLIS_FF and 172 DP16KD. `make netlist-plant` was not
+run.
+
 ## Not run
 
 `make netlist-plant` (the stuck TXD bit in a second harness build) was not

@@ -310,5 +310,5 @@ unknown bits of the dump were not followed.
 `make icarus-xcheck` passed with 10,200,036 samples, none X or Z, on 4a49012
 (213 s) and on c44863e (197 s), the chip with the parser's other-traffic
 decision at the protocol byte. `make icarus-xcheck ENGINE=onecycle` passed
-with the same count on cf029f0, whose one-cycle match stage is that of
+with the same count on 6aada5f, whose one-cycle match stage is that of
 4a49012 (142 s).

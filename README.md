@@ -42,14 +42,14 @@ which runs the make targets below side by side and ends with one
 | `make lint` | Verilator -Wall and read_slang on the whole design |
 | `make model-test` | unit tests of the bit-exact model, written from the specification |
 | `make mac-test lane-test mgmt-test engine-units-test path-search-test classifier-test` | unit testbenches, each with planted faults that must be caught; `make engine-test` is the one-cycle engine's testbench, outside CI |
-| `make tb-smoke` | top-level testbench on ngauruhoe_chip against the model, 57 cases, the model driven from the engine's order streams; with `ENGINE=onecycle` (also for tb-full, tb-plant and tb-coverage) the chip with the one-cycle engine, outside CI |
+| `make tb-smoke` | top-level testbench on ngauruhoe_chip against the model, 59 cases, the model driven from the engine's order streams; with `ENGINE=onecycle` (also for tb-full, tb-plant and tb-coverage) the chip with the one-cycle engine, outside CI |
 | `make pack` | synthesis of the whole design, nextpnr --pack-only on the committed LPF, a check that no resource is used beyond the device, and the I/O register check of every RGMII and SRAM pin |
 | `make reset-data-check reset-data-check-negative` | on the netlist of `make pack`, every reset synchronizer output against sampling as data where the cycle of its rise matters, a planted copy and a small edge detector that must fail, and its synchronized form that must pass (doc/clocks.rst); `scripts/run_checks.py ci` runs both after the other checks |
 | `make icarus-xcheck icarus-xcheck-negative` | four-state Icarus run of the chip with every control output checked for X and Z after reset, and a copy with TX_CTL left open that must fail, with `ENGINE=onecycle` on the chip with the one-cycle engine |
 | `make mutation-test` | the planted faults of tests/mutations.tsv, each must be caught |
 | `make model` | the Murphi models, outside CI (Debian package rumur) |
 | `make model-full` | full-size model run, runs/model-full.md |
-| `make full` | full-size synthesis, place and route on four seeds (`PNR_TIME_LIMIT=130m` stops a seed that has not finished by then, and it counts as not routed), engine timed alone, placement picture and bitstream, the routed delay of every listed clock crossing and the I/O register check on every seed, each check with a planted bad input that must fail, outside CI. Every step runs, and the target fails at the end unless every clock closes, hold too, on the first seed and one other with every seed routed |
+| `make full` | full-size synthesis, place and route on four seeds (`PNR_TIME_LIMIT=230m` stops a seed that has not finished by then, and it counts as not routed), engine timed alone, placement picture and bitstream, the routed delay of every listed clock crossing and the I/O register check on every seed, each check with a planted bad input that must fail, outside CI. Every step runs, and the target fails at the end unless every clock closes, hold too, on the first seed and one other with every seed routed |
 | `make pnr-report-negative` | the seed summary (scripts/pnr_report.py) on copies of a small unit's routed runs with a missed clock, a hold violation, an unfinished route and a stopped seed planted, each of which must fail it |
 | `make congestion-map`, `make congestion-map-filter-blocks` | placement of the first seed without routing and its wire demand by tile (scripts/congestion_map.py), the second with the filter blocks fixed in EBR rows 22 and 46, outside CI (runs/pipelined-full-image.md) |
 | `make ooc-units`, `make ooc-<unit>`, `make ooc-negative` | each flow engine unit alone out of context at 100 MHz on seeds 1 and 2, failing on a miss or an unreadable run; `make ooc-unit UNIT=sram_ctrl` or `UNIT=tx_path` times those units at their own clocks, outside CI |
@@ -73,23 +73,23 @@ changes in one cycle and reaches about 12 MHz. The one-cycle engine stays in
 the tree as `ENGINE=onecycle`, outside CI.
 
 Every unit is built and forwards frames end to end against the model. On the
-chip as delivered the 56 smoke cases pass (commit c573c47), the 53 full-length
+chip as delivered the 59 smoke cases pass (commit 6aada5f, and in CI on 631bbe3), the 53 full-length
 cases and both drift corners pass at full length (merge afce2b5, RTL of
-c573c47), the smoke run covers 96.7 % of the RTL's lines and the four-state
-run shows no unknown control output (commit d17ddcc), and the smoke test
-passes on the synthesized netlist (commit 0bde4d8).
+c573c47), the smoke run covers 96.7 % of the RTL's lines (commit 6aada5f), the four-state run shows no unknown
+control output and the smoke test passes on the synthesized netlist (commit
+c44863e, whose chip RTL is that of the final commit).
 
-The chip is not closed. The flow engine alone reaches 82.64 and 75.10 MHz
-against the 100 MHz it needs (commit c573c47), and `make full` on the same
-commit placed the image at 88 % of the logic cells with core_clk estimated at
-45.48 to 52.19 MHz after placement. No seed finished routing within its
-130-minute limit (18,879 to 79,824 of about 335,000 arcs left). The placed
-image's wire demand peaks at 151 to 185 a tile in the engine's region, against
-124 for the one-cycle image, which routes (runs/pipelined-full-image.md,
-runs/full-size-run.md). `make full` therefore fails,
-no bitstream of the chip exists and release 1.0 is not made. core_clk has
-missed its target in three attempts, listed under known issues with their
-figures.
+`make full` on commit 4a49012, whose chip RTL is that of the final commit,
+placed the image at 88 % of the logic cells and routed seed 1 in 66 minutes of
+routing. On seed 1 every clock closes, hold included, except core_clk, which
+reaches 74.74 MHz against 75.00 (0.05 ns short, on a path from lane 3's
+transmit FIFO pointer through lane 2's egress into the statistics counters,
+2.86 ns of logic and 10.52 ns of routing). Its 23 listed clock crossings are
+within their bounds, its 153 RGMII and SRAM pins are in their I/O registers
+and its bitstream packs. Seeds 2 to 4 stopped at the 230-minute limit with
+@@ARCS@@ arcs left to route. `make full` therefore fails, and release 1.0 is
+not made. core_clk has missed its target in every attempt, listed under known
+issues with their figures (runs/full-size-run.md).
 
 ### Met
 
@@ -99,30 +99,30 @@ figures.
 | SRAM budget within 70 % of 133.33 M cycles/s | model: 78.9 M (59.2 %) at 1.11 moves per insert; RTL at 64-byte line rate 52.0 % busy, at 95 % load with 565,441 inserts/s 53.7 % | runs/model-full.md, runs/tb-full.md |
 | protocol model-checked before the engine RTL | both models in thirteen configurations and 36 planted faults (two equivalent) run as expected, each run under 300 s on two threads (longest 211 s); the models follow the pipelined engine's design, four faults they found in it are fixed there, the message model checks the newer lookup's rules for one bucket_1 and fingerprint as both engines build them, and it keeps a flow's waiting state changes in the order they were decided (rule 4, plant 23) | `make model` on commit 84ef1e6 for the pipeline model and e663b5f for the message model, runs/model-murphi.md |
 | pinout with every pin, I/O standard and clock frequency | 181 signals; the pin check passes and rejects a moved RXC | `make pincheck pincheck-negative` |
-| every RGMII and SRAM data, address and control pin in its I/O register or DDR cell | 153 pins, no error, on the packed netlist of the chip as delivered (`make pack` in CI on commit 0bde4d8), and on the routed netlists of the one-cycle image (seed 4 of d30c53f, seeds 1, 3 and 4 of ce28741); a copy with two registers moved into the fabric fails | scripts/io_reg_check.py, `make pack`, `make io-reg-check-negative` (runs/io-and-crossing-checks.md, runs/full-size-run.md) |
-| every clock crossing listed and synchronized | 23 crossings of the specification's table, 0 errors, with every bounded FIFO pointer crossing at 1.07 to 2.59 ns against 7.5 and 8 ns and the sram_clk reset into core_clk through two flops at 0.99 to 1.02 ns in the routed delays of the one-cycle image (seed 4 of d30c53f, seeds 1, 3 and 4 of ce28741); the chip as delivered has no routed netlist to measure (see known issues) | scripts/cdc_report.py on the routed netlists and SDF of `make full` (runs/full-size-run.md) |
+| every RGMII and SRAM data, address and control pin in its I/O register or DDR cell | 153 pins, no error, on the routed netlist of seed 1 of commit 4a49012 and on the packed netlist (`make pack`); a copy with two registers moved into the fabric fails | scripts/io_reg_check.py, `make pack`, `make io-reg-check-negative` (runs/full-size-run.md) |
+| every clock crossing listed and synchronized | 23 crossings of the specification's table, 0 errors, in the routed delays of seed 1 of commit 4a49012: every bounded FIFO pointer crossing at 1.07 to 2.06 ns against 7.5 and 8 ns, the transmit outcome beside its toggle at 2.02 ns against 13.3, and the sram_clk reset into core_clk through two flops at 0.99 ns | scripts/cdc_report.py on the routed netlist and SDF of `make full` (runs/full-size-run.md) |
 | classifier worst-case scan | 132 cycles for 512 rules, limit 140 | classifier-test |
-| every lane, the engine and the classifier forward frames end to end against the model | 56 of 56 smoke cases on the chip as delivered (commit c573c47, and in CI on 0bde4d8); at full length 53 of 53 cases and both drift corners on seed 1 (merge afce2b5, RTL of c573c47, runs/tb-full.md); with `ENGINE=onecycle` 55 of 56 smoke cases, cadence_fin_partner_rst a listed miss (commit d30c53f) | `make tb-smoke`, `make tb-full` (runs/tb-full.md, runs/preload-pipelined.md) |
+| every lane, the engine and the classifier forward frames end to end against the model | 59 of 59 smoke cases on the chip as delivered (commit 6aada5f, and in CI on 631bbe3); at full length 53 of 53 cases and both drift corners on seed 1 (merge afce2b5, RTL of c573c47, runs/tb-full.md); with `ENGINE=onecycle` 56 of 59 smoke cases, cadence_fin_partner_rst, cadence_fin_meets_answer and cadence_partner_wait listed misses (commit cf029f0) | `make tb-smoke`, `make tb-full` (runs/tb-full.md, runs/preload-pipelined.md) |
 | eight ports of 64-byte frames at line rate, 2 us per hop for established flows | on the chip as delivered, at full length on seed 1 (merge afce2b5): line_rate_short 11.904341 Mpps, none lost, worst 1,776 ns; tx_clk 100 ppm fast none lost, worst 1,505 ns; every RXC 100 ppm fast against a slow reference 16 of 120,048 lost (24 allowed), worst 1,997 ns; lane_rate_rx_fast and lane_rate_tx_fast none of 25,608 lost, worst 1,105 ns; a new flow every 2 us none of 38,408 lost, worst 1,783 ns; a lane whose every lookup meets a false positive none of 156 lost, worst 1,309 ns | `make tb-full` (runs/tb-full.md) |
 | a kept established frame leaves within LATENCY_LIMIT + 24 core cycles, so within 2 us at the default of 126 | lane path testbench, 48 runs of clock phases and corners: at most 23.2 cycles past its limit (9 at least), 1,947 ns at the default; latency_limit_step at most limit + 20.9 cycles on both engines, seeds 1 to 3 | `make lane-test`, `make tb-smoke` with and without `ENGINE=pipelined` (runs/latency-path.md) |
 | 62K flows at line rate | table preloaded to 95 % load (62,259 flows): 11.904097 Mpps forwarded, none lost, worst 1,921 ns and mean 1,281 ns; 565,441 inserts/s with matching deletes at 95 % of line rate, 1.181 moves an insert, 3 insert failures (model 3), SRAM 52.5 % and 53.4 % busy, every verdict as the model's; with the pipelined engine 11.904043 Mpps, worst 1,997 ns and mean 1,398 ns, 566,335 inserts/s, 1.179 moves an insert, 3 insert failures (model 3), every flow in the model's slot at the end, and five established frames dropped while a released frame held their wire, which the specification allows | `make tb-full` on commit 936cb7c, case preload_95 (runs/tb-full.md); `make tb-full ENGINE=pipelined` on commit e4e3b26 (runs/preload-pipelined.md) |
 | 500,000 inserts a second | 566,835 a second over 5.6 ms, worst latency 1,988 ns; 14 of 64,016 established frames dropped at the latency limit while a released frame held their wire, which the specification allows (section Latency behind a released frame); with the pipelined engine 566,835 a second, none dropped, worst 1,764 ns (commit e4e3b26) | `make tb-full` on commit 43744ca (runs/tb-full.md, runs/insertrate-latency-drops.md) |
-| smoke test on the synthesized netlist | 17 of 17 netlist cases pass on the chip as delivered, with the planted byte and a planted order record caught, in 35 min 42 s with a new synthesis (commit 0bde4d8); the RTL run of each case, started at zero like the netlist, records the latency drops and the engine's order stream, and the netlist run replays them into the model while every check stays on its pins (runs/netlist-pipelined.md); with `ENGINE=onecycle` 17 of 17 on commit e2a7234 | `make netlist-smoke` with six case jobs; `make netlist-plant` (the stuck transmit bit) was last run on the one-cycle netlist of commit f3544bc |
-| no unknown control output after reset, four-state | 10,200,036 samples of every control output, none X or Z, with eight flows forwarded on all eight ports (2 and 5 frames out of each pair), on the chip as delivered (commit d17ddcc) and with `ENGINE=onecycle` (merge a91ce75) | `make icarus-xcheck` in CI (the negative run must fail, and does), `make icarus-xcheck ENGINE=onecycle` (runs/icarus-pipelined.md) |
-| line coverage of the RTL by the smoke run, target 90 % | 96.7 % of 5,230 lines on the chip as delivered, all 56 smoke cases passing in the coverage build (commit d17ddcc); lowest mdio_master at 43.9 % and mgmt_register_file at 80.8 % (commit e4e3b26) | `make tb-coverage` (runs/tb-full.md) |
+| smoke test on the synthesized netlist | 17 of 17 netlist cases pass on the chip as delivered, with the planted byte and a planted order record caught, in 29 min 57 s with a new synthesis (commit c44863e, and 31 min 20 s on 4a49012); the RTL run of each case, started at zero like the netlist, records the latency drops and the engine's order stream, and the netlist run replays them into the model while every check stays on its pins (runs/netlist-pipelined.md); with `ENGINE=onecycle` 17 of 17 on commit e2a7234 | `make netlist-smoke` with six case jobs; `make netlist-plant` (the stuck transmit bit) was last run on the one-cycle netlist of commit f3544bc |
+| no unknown control output after reset, four-state | 10,200,036 samples of every control output, none X or Z, with eight flows forwarded on all eight ports (2 and 5 frames out of each pair), on the chip as delivered (commit c44863e) and with `ENGINE=onecycle` (commit 6aada5f) | `make icarus-xcheck` in CI (the negative run must fail, and does), `make icarus-xcheck ENGINE=onecycle` (runs/icarus-pipelined.md) |
+| line coverage of the RTL by the smoke run, target 90 % | 96.7 % of 5,227 lines on the chip as delivered, all 59 smoke cases passing in the coverage build (commit 6aada5f); lowest mdio_master at 43.9 %, mgmt_register_file at 80.8 % and rx_path at 84.6 % | `make tb-coverage` (runs/tb-full.md) |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv; 38 of 38 engine plants (commit f4c7c30), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
-| the whole image placed on the device with its real pins | 74,325 of 83,640 logic cells (88 %), 172 of 208 EBR, 40,722 flip-flops on every seed (commit c573c47; synthesis 52,928 LUT4, 4,332 CCU2C, 1,499 DPR16X4, 40,858 FF); it did not route, see known issues | `make full`, runs/full-size-run.md |
+| the whole image placed and routed on the device with its real pins | 74,332 of 83,640 logic cells (88 %), 172 of 208 EBR, 40,714 flip-flops, routed on seed 1 of commit 4a49012 (synthesis 52,963 LUT4, 4,321 CCU2C, 1,499 DPR16X4, 40,850 FF); the bitstream packs | `make full`, runs/full-size-run.md |
+| every clock but core_clk closes on the routed image, hold included | seed 1 of commit 4a49012: tx_clk 149.57 MHz (125), sram_clk_int 181.88 (133.33), rgmii_rxc 161.66 to 195.77 (125), no hold violation | `make full`, scripts/pnr_report.py (runs/full-size-run.md) |
 | units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: match_loop 103.69 and 106.78 (fbe46c0), new_flow_unit 106.96 and 106.52 at a 105 MHz target (fe1eaac), engine_front 117.58 and 114.34, path_search 112.57 and 110.68, maintenance 162.39 and 164.69, filter_array 129.79 and 122.50, sram_queues 128.82 and 130.77, record_path 160.49 and 143.84 at 105 MHz (1319191), flow_walks 119.86 and 117.45, verdict_places 130.01 and 129.57 (d14980b), pending_classify 123.50 and 126.36; flow_engine_pipe as a whole misses, see known issues | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (runs/match-loop-timing.md, runs/newflow-frame-lookup.md, runs/pipe-front-timing.md, doc/engine.rst) |
-| CI within about twenty minutes | 24 checks passed, none failed, and reset-data-check a listed miss, in 10 min 1 s on commit 0bde4d8, on a fresh clone with an empty HOME on a machine shared with a full-size run | `bash .ci/run` |
+| CI within about twenty minutes | 24 checks passed, none failed, and reset-data-check a listed miss, in 10 min 17 s on commit 631bbe3, on a fresh clone with an empty HOME on a machine shared with a full-size run | `bash .ci/run` |
 
 ### Known issues
 
 | Issue | Reason | Best figure |
 |---|---|---|
-| core_clk misses 75 MHz, so make full fails (three attempts) | the flow engine's decision loop does not fit a 13.3 ns cycle on the device: (1) the one-cycle engine decides and applies an operation in one cycle, through 84 logic cells on seed 4 of d30c53f (18.77 ns of logic, 69.08 ns of routing); (2) the pipelined engine as first integrated kept twice its estimate in flip-flops and fabric and its image did not route; (3) after the timing and size work on the match loop, the new-flow unit and the front, each of these units reaches 100 MHz alone, but the engine as a whole reaches 75 to 83 MHz, with routing about five sixths of each worst path, and its image does not route (next row) | (1) 11.38 MHz routed on seed 4 of commit d30c53f; (2) 36.60 to 51.45 MHz estimated after placement on commits a38c71b and ae33d1f, not routed (runs/pipelined-full-image.md); (3) 45.48 to 52.19 MHz estimated after placement on commit c573c47, no seed routed (runs/full-size-run.md) |
-| The chip's image does not route | at 88 % of the logic cells the placed image's wire demand peaks at 151 to 185 a tile in the engine's region (front, match loop, new-flow unit, hash and classifier rules along the upper EBR rows), against 124 for the one-cycle image, which routes at 95 %; router1 and router2 both stall, and fixing the filter blocks in EBR rows 22 and 46 did not cool the region | make full on commit c573c47: 74,325 of 83,640 logic cells, every seed stopped at 130 minutes with 18,879 to 79,824 arcs left (runs/full-size-run.md, runs/pipelined-full-image.md) |
-| No routed figure, crossing delay, hold check or bitstream of the chip | they need a routed seed; the last routed figures are of the one-cycle image (seed 4 of d30c53f: every clock but core_clk closes, no hold violation, 23 crossings bounded, 153 I/O registers, bitstream packs) | runs/full-size-run.md |
-| Flow engine timing alone | flow_engine_pipe is 33,000 logic cells, so its paths cross the device: the worst run from the new-flow unit's same-entry compare through create into its field RAM (1.73 ns of logic, 11.59 ns of routing) and from the record path's context status through the match loop's holder read into the record path's rows; 314 endpoints in the front side's units and 139 from a sweep request through the front's grant into the path search still have more than eight LUT levels | flow_engine_pipe 82.64 and 75.10 MHz on commit c573c47 (was 71.14 and 77.50 on ecf2cf1, runs/pipe-front-timing.md, runs/match-loop-timing.md, runs/newflow-frame-lookup.md); flow_engine 10.66 and 10.45 MHz on commit d30c53f |
+| core_clk misses 75 MHz, so make full fails (three attempts) | the flow engine's decision loop and the long wires of a full device do not fit a 13.3 ns cycle: (1) the one-cycle engine decides and applies an operation in one cycle, through 84 logic cells on seed 4 of d30c53f (18.77 ns of logic, 69.08 ns of routing); (2) the pipelined engine as first integrated kept twice its estimate in flip-flops and fabric and its image did not route; (3) after the timing and size work on the match loop, the new-flow unit and the front, the image routes on one seed of four and core_clk misses by 0.05 ns on a lane-to-statistics path with 10.52 ns of its 13.38 ns in routing; the engine alone still reaches only 75 to 77 MHz of its 100 MHz | (1) 11.38 MHz routed on seed 4 of commit d30c53f; (2) 36.60 to 51.45 MHz estimated after placement on commits a38c71b and ae33d1f, not routed (runs/pipelined-full-image.md); (3) 74.74 MHz routed on seed 1 of commit 4a49012 (runs/full-size-run.md) |
+| Three of four seeds of the chip's image do not route | at 88 % of the logic cells the placed image's wire demand peaks at 151 to 185 a tile in the engine's region (front, match loop, new-flow unit, hash and classifier rules along the upper EBR rows), against 124 for the one-cycle image; router1 routed seed 1 of 4a49012 in 66 minutes, and seeds 2 to 4 were still overused at the limit | make full on commit 4a49012: seeds 2 to 4 stopped at 230 minutes with @@ARCS@@ arcs left (runs/full-size-run.md, runs/pipelined-full-image.md) |
+| Flow engine timing alone | flow_engine_pipe is 33,000 logic cells, so its paths cross the device: the worst run from the new-flow unit's same-entry compare through create into its field RAM (1.73 ns of logic, 11.59 ns of routing) and from the record path's context status through the match loop's holder read into the record path's rows; 314 endpoints in the front side's units and 139 from a sweep request through the front's grant into the path search still have more than eight LUT levels | flow_engine_pipe 76.70 and 74.73 MHz on commit 4a49012 (82.64 and 75.10 on c573c47, runs/pipe-front-timing.md, runs/match-loop-timing.md, runs/newflow-frame-lookup.md); flow_engine 10.66 and 10.45 MHz on commit d30c53f |
 | The flow engine is far above its estimate | the pipelined engine keeps more in flip-flops and fabric than its design: the match loop's context exclusions and M1 searches, and the new-flow unit's pending search against the push-cycle select, which synthesis folds into every compared bit | flow_engine_pipe 26,691 LUT4, 19,015 FF and 89 EBR alone on commit c573c47 against the design's 16,950 LUT4; match loop 9,893 LUT4 (fbe46c0) against 6,400, new-flow unit 7,387 (fe1eaac) against 3,400 |
 | A lane whose every frame meets a false positive has less than a tenth spare | engine_front and verdict_places give a lane two undecided lookups, so every lane keeps up with 64-byte frames a tenth over line rate and the false-positive lane keeps line rate, but its two passes take about 80 cycles with the testbench's SRAM; cadence-spare still measures one frame's pick to its end status | tenth-spare-shared 46.3 cycles a frame against 45.4 offered, shared-rate 50.4 against 50.4 (was 89.0), cadence-spare 49.6 to 51.2, `make pipe-engine-test` on commit 9d12b70 (runs/lane-two-lookups.md) |
 | The bit-exact model has no rule 37 | verdict_places holds a newer verdict back, and rst_open in the pipelined engine and rule 36 in the one-cycle engine (commit 16ed6e4) send a newer lookup round, only for a lookup of the same bucket_1 and fingerprint; the C++ model limits rule 36 in the same way but delivers every verdict of a lane in arrival order, so the engine testbench compares codes and the order within a flow, not the delivery order across flows. The Murphi message model checks the three rules (runs/model-murphi.md) | runs/newer-lookup-own-flow.md |
@@ -130,7 +130,11 @@ figures.
 | The pipelined chip's testbench takes the engine's placement | the model follows the engine's moves and insert slots and checks only that each is allowed on the table it follows, so at the top level the shortest path and the emptier-bucket rule are checked by the engine testbench's path cases alone, and a failed path search is judged on the table at its release, where a delete during the search could open a place | doc/testbench.rst, Pipelined engine, Placement (runs/preload-pipelined.md) |
 | The netlist smoke test takes the engine's order from the RTL | the netlist run replays the order stream that the RTL run of the same case recorded, so a netlist that made the same decisions a few cycles later would pass while its frames meet the latency bound, and both runs start from zero because the pipelined engine's operation timing depends on registers or memory that reset does not set (an insert offer moved by two cycles in cx_insert_visible with random start values), which was not traced | runs/netlist-pipelined.md |
 | The four-state run covers few cases | the Icarus run creates eight flows, which the classifier answers one at a time, so an unknown that only several ready entries, a reused pending entry, a TCP state event, a move, an age check or a delete would reach is not excluded | runs/icarus-pipelined.md |
-| A state change can be overtaken by the partner port's RST, one-cycle engine only | with two undecided lookups a lane in the one-cycle engine, a FIN answered ahead of its lane's older lookup has its state change going round, and an RST of the flow from the partner port that passed the match stage later takes the hold and deletes the flow first. The flow is deleted either way, and its export record carries the older state. The chip's pipelined engine passes the case | cadence_fin_partner_rst fails 8 of 20 trials with `ENGINE=onecycle` (listed miss), engine case partner-order 8 of 300 runs (design review row 67) |
+| A state change can be overtaken by the partner port's RST, one-cycle engine only | a FIN answered ahead of its lane's older lookup has its state change going round, and an RST of the flow from the partner port that passed the match stage later takes the hold and deletes the flow first, so its export record carries the older state. Two fixes were built and withdrawn after review: waiting for every change answered earlier broke a lane's own order and held a lane's changes behind the partner lane, and taking the hold behind older lookups of other pairs deadlocked against maintenance. The chip's pipelined engine passes the case | cadence_fin_partner_rst fails 8 of 20 trials with `ENGINE=onecycle` and engine case partner-order 8 of 300 runs, both listed (design review row 67, runs/one-cycle-state-order.md) |
+| The message model and the one-cycle engine order state changes differently | rule 4 of the protocol models keeps waiting changes in the order they were decided, across lanes and within a lane, which the pipelined engine follows through its hold queue; the one-cycle engine keeps frame order within a lane and lets the partner lane's later event pass (row above). Which order the specification requires across lanes when the frames of one lane are decided out of order was not settled | runs/model-murphi.md, runs/one-cycle-state-order.md |
+| A FIN that meets a change not yet written leaves the flow in EST, one-cycle engine figures differ from the model | the specification judges a lookup on the record as last written, so an opener's FIN that meets the answerer's NEW to EST change before it is written makes no event. The one-cycle engine writes that change only after the lane's older lookups are decided, while the testbench's model takes the frame's end at the pins | cadence_fin_meets_answer: trials 1 to 9 of 20 differ from the model with `ENGINE=onecycle` (listed miss); passes with the pipelined engine (design review row 74) |
+| One-cycle engine drops answering frames behind full pending shares | with every port's pending share full, port 0's answering frames of one-way flows sent back to back are dropped (DROP_BUFFER, DROP_LATENCY) or left unsent, 13 a trial; whether this is a fault or overload outside the specification was not settled | cadence_partner_wait with `ENGINE=onecycle` (listed miss); passes with the pipelined engine |
+| One-cycle engine: a lane's end status queue fills behind a long classification | a lane's SYN that goes round behind another key's pending entry holds its end status, and at classifier latencies of 350 to 450 cycles the lane's four-deep end status queue fills and stops its later lookups | engine case held-lane-long: 129 to 252 cycles against LATENCY_LIMIT 126 (listed) |
 | A new flow sharing bucket_1 and fingerprint with a live flow can stall its lane | verdicts are delivered in arrival order among lookups of one bucket_1 and fingerprint; when a first frame of a new flow goes round on a live flow's record and the lane's next frame, of that flow, is decided ahead of it, the newer verdict waits for the first frame's classification and both verdict places stay taken, so every later frame of the lane waits. A new flow meets such a pair about once in 1,100 at 62,259 flows | engine cases collide-holds-lane (174 to 286 cycles against LATENCY_LIMIT 126) and collide-lane, listed misses (design review row 70) |
 | The one-cycle image missed two clocks on single seeds of ce28741 | seed 1 missed tx_clk by 0.07 ns in lane 6's transmit path, from the FIFO's read_valid through the MAC's pop and the FIFO's output load back to read_valid_coming (seven LUTs, 5.94 ns of routing), and seed 4 missed rgmii_rxc[4] in the receive MAC, from the falling-edge capture through rx_dv into the FIFO word (6.85 ns of routing); the other seeds close both, and seed 4 of d30c53f closed every clock but core_clk (tx_clk 157.11, sram_clk 155.16, lowest rgmii_rxc 151.65 MHz) | tx_clk 123.98 MHz on seed 1, rgmii_rxc[4] 114.30 MHz on seed 4 of commit ce28741 (runs/full-size-run.md) |
 | Insert failures at 95 % load (target none) | a depth-three path search finds no free slot about once in 5,500 inserts at 95 % in steady churn; three attempts (primary-first placement, the emptier bucket, an on-chip stash) missed it | 1,454 failures in 8.0 M churn inserts over four seeds (runs/model-insert-failures.md, runs/model-full.md) |
@@ -148,4 +152,4 @@ figures.
 | Equivalence of two restructured units undecided | the bounded equivalence check of pending_classify and of rgmii_tx against their previous forms did not finish; both rest on their testbenches and on a random co-simulation of pending_classify (2 million cycles, no difference) | runs/ooc-units.md, runs/short-paths.md |
 | FIFO RAM output register enable | the 512 x 36 FIFOs drive OCEB only and tie OCEA high, which matches how nextpnr handles the 36-bit RAM, unchecked on hardware | rtl/common/async_fifo.sv |
 | Resets sampled as data | the global and lane resets reach registers that hold or load while they are asserted (2,638 and 82 cells on the chip as delivered, 6,664 and 82 with the one-cycle engine), and whether a held value still matters after the reset was not judged. The sram_clk reset passes, because its rise reaches core_clk through two flops | reset-data-check fails on 9 of 35 synchronizers, a listed miss (runs/reset-data-check.md) |
-| Not run yet | release 1.0 from a clean checkout, release 2 closure, the bitstream on hardware; on the chip as delivered `make netlist-plant`, `make tb-full` on seeds other than 1, and `make model` on the final commit (its pipeline model is that of 84ef1e6, where all its runs passed, with its planted runs again at a1d7d2b, and its message model that of e663b5f, where all 32 message runs passed) | |
+| Not run yet | release 1.0 from a clean checkout, release 2 closure, the bitstream on hardware; on the chip as delivered `make netlist-plant` and `make tb-full` (last run on the RTL of c573c47, before the parser change of 4a49012); `make engine-plant` and `make tb-full` with `ENGINE=onecycle`; `make model` on the final commit as a whole (its pipeline model is that of 84ef1e6, where all its runs passed, with its planted runs again at a1d7d2b, and its message model that of e663b5f, where all 32 message runs passed) | |

@@ -562,3 +562,11 @@ rtl/mgmt/mgmt_register_file.sv         240     194    80.8%
 overall                               5183    5013    96.7%
 line coverage 96.7 % of 5183 lines, release target 90 %
 ```
+
+## Line coverage on 6aada5f
+
+`make tb-coverage` on 6aada5f, the chip with the parser's other-traffic
+decision at the protocol byte and 59 smoke cases, all passing in the coverage
+build: 96.7 % of 5,227 lines, 11 min 6 s with four case jobs. The lowest files
+are mdio_master (43.9 %), mgmt_register_file (80.8 %) and rx_path (84.6 %);
+lane_parser is at 96.5 % (139 of 144).

@@ -515,3 +515,80 @@ The netlist's timing was not analysed at a relaxed target, and no seed was
 given more time. The RTL of the final commit differs from c573c47 in the Icarus
 form of four compares of the match loop (commit 0e72929), which synthesizes the
 unit alone to 9,864 LUT4 against 9,893, and that netlist was not placed.
+
+# Full-size place and route, commit 4a49012 (pipelined engine, routed)
+
+`make full PNR_TIME_LIMIT=230m` ran on a clean worktree of commit 4a49012,
+the lane parser's other-traffic decision at the IPv4 protocol byte, with an
+empty build folder, the four seeds and the engine alone side by side on the
+15-core machine shared with unit runs, simulations, a coverage run and a CI
+run. Synthesis took 9 minutes. The chip RTL of 4a49012 is that of every later
+commit of the session, whose changes are to the one-cycle engine, the
+testbenches and the documents.
+
+```
+synth: 67601 LUT equivalents (52963 LUT4, 4321 CCU2C, 1499 DPR16X4), 40850 FF, 172 EBR, 0 multipliers
+Info:         TRELLIS_COMB:   74332/  83640    88%
+Info:               DP16KD:     172/    208    82%
+Info:           TRELLIS_FF:   40714/  83640    48%
+```
+
+## Seed 1
+
+Seed 1 placed in 11 minutes of annealing and routed in 66 minutes with
+router1 (327,772 arcs). Every clock closes but core_clk, and no hold path
+fails:
+
+| Clock | Target MHz | Seed 1 MHz | Slack ns |
+|---|---|---|---|
+| core_clk | 75.00 | **74.74** | -0.05 |
+| tx_clk | 125.00 | 149.57 | +1.31 |
+| sram_clk_int | 133.33 | 181.88 | +2.00 |
+| rgmii_rxc[0..7] | 125.00 | 161.66 to 195.77 | +1.81 or more |
+
+```
+ERROR: Max frequency for clock                   '$glbnet$core_clk': 74.74 MHz (FAIL at 75.00 MHz)
+hold violations: 0
+```
+
+The core_clk path runs from lane 3's transmit FIFO write pointer through
+tx_into_core and lane 2's egress pop and tx_frame into the statistics
+block's counter select and its carry chain, 2.86 ns of logic and 10.52 ns of
+routing. The statistics block sits near the middle of the die and the lanes
+at its sides. After placement nextpnr estimated core_clk at 59.18, 53.56,
+50.64 and 54.62 MHz on seeds 1 to 4, so the router gained about a quarter on
+seed 1.
+
+On seed 1 the 23 crossings of the specification's table have 0 errors (FIFO
+pointers 1.07 to 2.06 ns against 7.5 and 8 ns, the transmit outcome beside
+its toggle 2.02 ns against 13.3), the I/O register check passes on 153 pins,
+and the bitstream packs with ecppack. These were run by hand on the routed
+seed (`make build/pnr/seed1/routed.sdf`, scripts/cdc_report.py,
+scripts/io_reg_check.py, ecppack) while the other seeds routed, with the
+commands of make full.
+
+| Unit | Logic cells | Flip-flops | EBR |
+|---|---|---|---|
+| flow engine | 30,801 | 19,151 | 89 |
+| lane cores, 8 | 26,466 | 11,448 | 40 |
+| receive and transmit paths, 8 each | 6,342 | 4,782 | 16 |
+| classifier | 2,091 | 1,107 | 21 |
+| management | 3,559 | 2,554 | 6 |
+| SRAM controller | 1,187 | 1,589 | 0 |
+| resets, pads, packer cells | 3,886 | 83 | 0 |
+
+![placement of seed 1](full-size-run-4a49012-seed1.png)
+
+The picture is of the routed seed 1 (engine red, lanes 0 to 7 in green, light
+green, blue, cyan, orange, yellow, magenta and pink, the classifier teal, the
+management unit purple).
+
+## Engine alone
+
+flow_engine_pipe alone reached 76.70 and 74.73 MHz against 100 on seeds 1 and
+2 (82.64 and 75.10 on c573c47; the engine's RTL is the same, so the spread is
+that of synthesis and placement).
+
+## Seeds 2 to 4
+
+@@SEEDS234@@

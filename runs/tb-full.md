@@ -570,3 +570,20 @@ decision at the protocol byte and 59 smoke cases, all passing in the coverage
 build: 96.7 % of 5,227 lines, 11 min 6 s with four case jobs. The lowest files
 are mdio_master (43.9 %), mgmt_register_file (80.8 %) and rx_path (84.6 %);
 lane_parser is at 96.5 % (139 of 144).
+
+## Full length on a66d758
+
+`make tb-full TB_CASE_JOBS=6` on a66d758, whose chip RTL is that of 4a49012
+(the parser's other-traffic decision at the protocol byte), passed the 56
+cases of tests/cases/tb_full.txt (the 53 before, other_long_options,
+cadence_fin_meets_answer and cadence_partner_wait) and both drift corners, in
+16 min 45 s on a machine shared with three nextpnr runs.
+
+| Run | Frames in | Forwarded | Worst / mean latency (ns) |
+|---|---|---|---|
+| line_rate_short | 120,048 | 120,048 | 1,776 / 1,169 |
+| line_rate_short, tx_clk 100 ppm fast | 120,048 | 120,048 | 1,505 / 1,058 |
+| line_rate_short, every RXC 100 ppm fast, slow reference | 120,048 | 120,032 (16 lost, 24 allowed) | 1,997 / 1,583 |
+| insert_rate | 64,016 | 64,016 | 1,764 / 1,105 |
+| preload_95 | 188,096 | 188,089 | 1,997 / 1,398 |
+| lane_rate_rx_fast, lane_rate_tx_fast | 25,608 each | 25,608 each | 1,105 and 1,095 |

@@ -103,7 +103,7 @@ issues with their figures (runs/full-size-run.md).
 | every clock crossing listed and synchronized | 23 crossings of the specification's table, 0 errors, in the routed delays of seed 1 of commit 4a49012: every bounded FIFO pointer crossing at 1.07 to 2.06 ns against 7.5 and 8 ns, the transmit outcome beside its toggle at 2.02 ns against 13.3, and the sram_clk reset into core_clk through two flops at 0.99 ns | scripts/cdc_report.py on the routed netlist and SDF of `make full` (runs/full-size-run.md) |
 | classifier worst-case scan | 132 cycles for 512 rules, limit 140 | classifier-test |
 | every lane, the engine and the classifier forward frames end to end against the model | 59 of 59 smoke cases on the chip as delivered (commit 6aada5f, and in CI on 631bbe3); at full length 56 of 56 cases and both drift corners on seed 1 (commit a66d758, chip RTL of 4a49012, runs/tb-full.md); with `ENGINE=onecycle` 56 of 59 smoke cases, cadence_fin_partner_rst, cadence_fin_meets_answer and cadence_partner_wait listed misses (commit cf029f0) | `make tb-smoke`, `make tb-full` (runs/tb-full.md, runs/preload-pipelined.md) |
-| eight ports of 64-byte frames at line rate, 2 us per hop for established flows | on the chip as delivered, at full length on seed 1 (merge afce2b5, and the same frame counts and worst latencies on a66d758): line_rate_short 11.904341 Mpps, none lost, worst 1,776 ns; tx_clk 100 ppm fast none lost, worst 1,505 ns; every RXC 100 ppm fast against a slow reference 16 of 120,048 lost (24 allowed), worst 1,997 ns; lane_rate_rx_fast and lane_rate_tx_fast none of 25,608 lost, worst 1,105 ns; a new flow every 2 us none of 38,408 lost, worst 1,783 ns; a lane whose every lookup meets a false positive none of 156 lost, worst 1,309 ns | `make tb-full` (runs/tb-full.md) |
+| eight ports of 64-byte frames at line rate, 2 us per hop for established flows | on the chip as delivered, at full length on seed 1 (merge afce2b5; on a66d758 the same frame counts and worst latencies, but 1,317 ns for the false-positive lane): line_rate_short 11.904341 Mpps, none lost, worst 1,776 ns; tx_clk 100 ppm fast none lost, worst 1,505 ns; every RXC 100 ppm fast against a slow reference 16 of 120,048 lost (24 allowed), worst 1,997 ns; lane_rate_rx_fast and lane_rate_tx_fast none of 25,608 lost, worst 1,105 ns; a new flow every 2 us none of 38,408 lost, worst 1,783 ns; a lane whose every lookup meets a false positive none of 156 lost, worst 1,309 ns | `make tb-full` (runs/tb-full.md) |
 | a kept established frame leaves within LATENCY_LIMIT + 24 core cycles, so within 2 us at the default of 126 | lane path testbench, 48 runs of clock phases and corners: at most 23.2 cycles past its limit (9 at least), 1,947 ns at the default; latency_limit_step at most limit + 20.9 cycles on both engines, seeds 1 to 3 | `make lane-test`, `make tb-smoke` with and without `ENGINE=pipelined` (runs/latency-path.md) |
 | 62K flows at line rate | table preloaded to 95 % load (62,259 flows): 11.904097 Mpps forwarded, none lost, worst 1,921 ns and mean 1,281 ns; 565,441 inserts/s with matching deletes at 95 % of line rate, 1.181 moves an insert, 3 insert failures (model 3), SRAM 52.5 % and 53.4 % busy, every verdict as the model's; with the pipelined engine 11.904043 Mpps, worst 1,997 ns and mean 1,398 ns, 566,335 inserts/s, 1.179 moves an insert, 3 insert failures (model 3), every flow in the model's slot at the end, and five established frames dropped while a released frame held their wire, which the specification allows | `make tb-full` on commit 936cb7c, case preload_95 (runs/tb-full.md); `make tb-full ENGINE=pipelined` on commit e4e3b26 (runs/preload-pipelined.md) |
 | 500,000 inserts a second | 566,835 a second over 5.6 ms, worst latency 1,988 ns; 14 of 64,016 established frames dropped at the latency limit while a released frame held their wire, which the specification allows (section Latency behind a released frame); with the pipelined engine 566,835 a second, none dropped, worst 1,764 ns (commit e4e3b26) | `make tb-full` on commit 43744ca (runs/tb-full.md, runs/insertrate-latency-drops.md) |

@@ -522,9 +522,9 @@ unit alone to 9,864 LUT4 against 9,893, and that netlist was not placed.
 the lane parser's other-traffic decision at the IPv4 protocol byte, with an
 empty build folder, the four seeds and the engine alone side by side on the
 15-core machine shared with unit runs, simulations, a coverage run and a CI
-run. Synthesis took 9 minutes. The chip RTL of 4a49012 is that of every later
-commit of the session, whose changes are to the one-cycle engine, the
-testbenches and the documents.
+run. Synthesis took 9 minutes. The chip RTL of 4a49012 is that of the final
+commit, whose later changes are to the one-cycle engine, the testbenches and
+the documents.
 
 ```
 synth: 67601 LUT equivalents (52963 LUT4, 4321 CCU2C, 1499 DPR16X4), 40850 FF, 172 EBR, 0 multipliers

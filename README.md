@@ -85,9 +85,8 @@ reaches 74.74 MHz against 75.00 (0.05 ns short, on a path from lane 3's
 transmit FIFO pointer through lane 2's egress into the statistics counters,
 2.86 ns of logic and 10.52 ns of routing). Its 23 listed clock crossings are
 within their bounds, its 153 RGMII and SRAM pins are in their I/O registers
-and its bitstream packs. Seeds 2 to 4 had 33,744, 50,149 and 50,433 of
-about 328,000 arcs left after 153 minutes of routing, and are stopped at the
-230-minute limit. `make full` therefore fails, and release 1.0 is
+and its bitstream packs. Seeds 2 to 4 stopped at the 230-minute limit with
+24,095, 28,737 and 42,383 of about 328,000 arcs left to route. `make full` therefore fails, and release 1.0 is
 not made. core_clk has missed its target in every attempt, listed under known
 issues with their figures (runs/full-size-run.md).
 
@@ -121,7 +120,7 @@ issues with their figures (runs/full-size-run.md).
 | Issue | Reason | Best figure |
 |---|---|---|
 | core_clk misses 75 MHz, so make full fails (three attempts) | the flow engine's decision loop and the long wires of a full device do not fit a 13.3 ns cycle: (1) the one-cycle engine decides and applies an operation in one cycle, through 84 logic cells on seed 4 of d30c53f (18.77 ns of logic, 69.08 ns of routing); (2) the pipelined engine as first integrated kept twice its estimate in flip-flops and fabric and its image did not route; (3) after the timing and size work on the match loop, the new-flow unit and the front, the image routes on one seed of four and core_clk misses by 0.05 ns on a lane-to-statistics path with 10.52 ns of its 13.38 ns in routing; the engine alone still reaches only 75 to 77 MHz of its 100 MHz | (1) 11.38 MHz routed on seed 4 of commit d30c53f; (2) 36.60 to 51.45 MHz estimated after placement on commits a38c71b and ae33d1f, not routed (runs/pipelined-full-image.md); (3) 74.74 MHz routed on seed 1 of commit 4a49012 (runs/full-size-run.md) |
-| Three of four seeds of the chip's image do not route | at 88 % of the logic cells the placed image's wire demand peaks at 151 to 185 a tile in the engine's region (front, match loop, new-flow unit, hash and classifier rules along the upper EBR rows), against 124 for the one-cycle image; router1 routed seed 1 of 4a49012 in 66 minutes, and seeds 2 to 4 were still overused at the limit | make full on commit 4a49012: seeds 2 to 4 with 33,744 to 50,433 arcs left after 153 minutes of routing, stopped at 230 minutes (runs/full-size-run.md, runs/pipelined-full-image.md) |
+| Three of four seeds of the chip's image do not route | at 88 % of the logic cells the placed image's wire demand peaks at 151 to 185 a tile in the engine's region (front, match loop, new-flow unit, hash and classifier rules along the upper EBR rows), against 124 for the one-cycle image; router1 routed seed 1 of 4a49012 in 66 minutes, and seeds 2 to 4 were still overused at the limit | make full on commit 4a49012: seeds 2 to 4 stopped at 230 minutes with 24,095, 28,737 and 42,383 arcs left (runs/full-size-run.md, runs/pipelined-full-image.md) |
 | Flow engine timing alone | flow_engine_pipe is 33,000 logic cells, so its paths cross the device: the worst run from the new-flow unit's same-entry compare through create into its field RAM (1.73 ns of logic, 11.59 ns of routing) and from the record path's context status through the match loop's holder read into the record path's rows; 314 endpoints in the front side's units and 139 from a sweep request through the front's grant into the path search still have more than eight LUT levels | flow_engine_pipe 76.70 and 74.73 MHz on commit 4a49012 (82.64 and 75.10 on c573c47, runs/pipe-front-timing.md, runs/match-loop-timing.md, runs/newflow-frame-lookup.md); flow_engine 10.66 and 10.45 MHz on commit d30c53f |
 | The flow engine is far above its estimate | the pipelined engine keeps more in flip-flops and fabric than its design: the match loop's context exclusions and M1 searches, and the new-flow unit's pending search against the push-cycle select, which synthesis folds into every compared bit | flow_engine_pipe 26,691 LUT4, 19,015 FF and 89 EBR alone on commit c573c47 against the design's 16,950 LUT4; match loop 9,893 LUT4 (fbe46c0) against 6,400, new-flow unit 7,387 (fe1eaac) against 3,400 |
 | A lane whose every frame meets a false positive has less than a tenth spare | engine_front and verdict_places give a lane two undecided lookups, so every lane keeps up with 64-byte frames a tenth over line rate and the false-positive lane keeps line rate, but its two passes take about 80 cycles with the testbench's SRAM; cadence-spare still measures one frame's pick to its end status | tenth-spare-shared 46.3 cycles a frame against 45.4 offered, shared-rate 50.4 against 50.4 (was 89.0), cadence-spare 49.6 to 51.2, `make pipe-engine-test` on commit 9d12b70 (runs/lane-two-lookups.md) |

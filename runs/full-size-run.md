@@ -591,4 +591,31 @@ that of synthesis and placement).
 
 ## Seeds 2 to 4
 
-@@SEEDS234@@
+No other seed finished routing. router1 was stopped by the time limit at
+230 minutes of placing and routing (about 215 minutes of routing), while the
+count of arcs left fell by a few hundred every ten minutes:
+
+```
+### seed 2: NOT met (no report, stopped with 24,095 arcs left to route (router1))
+### seed 3: NOT met (no report, stopped with 28,737 arcs left to route (router1))
+### seed 4: NOT met (no report, stopped with 42,383 arcs left to route (router1))
+closure: not met (committed seed 1 not met, other seeds met: none)
+routing did not complete on seeds 2, 3, 4
+```
+
+make full took 4 h 1 min and failed, as it must while core_clk misses and
+seeds 2 to 4 have no routed netlist: its crossing report stops at the first
+seed without a routed netlist (it was run by hand on seed 1, above), and its
+I/O register check passes on seed 1 and fails for the three missing
+netlists. The planted I/O register and crossing faults were both caught, and
+the bitstream of seed 1 packs.
+
+## What failed and what was not run
+
+- core_clk on seed 1, by 0.05 ns, on the lane-to-statistics path above. No
+  change was made for it: the run lays out the image with the parser fix as it
+  stands.
+- Routing of seeds 2 to 4 within 230 minutes. Seed 1 of c573c47, with the
+  same engine, did not route in 130 minutes either, so one seed in four
+  routing is the state of this image, not an improvement of the flow.
+- The bitstream was not loaded on hardware.

@@ -615,7 +615,8 @@ the bitstream of seed 1 packs.
 - core_clk on seed 1, by 0.05 ns, on the lane-to-statistics path above. No
   change was made for it: the run lays out the image with the parser fix as it
   stands.
-- Routing of seeds 2 to 4 within 230 minutes. Seed 1 of c573c47, with the
-  same engine, did not route in 130 minutes either, so one seed in four
-  routing is the state of this image, not an improvement of the flow.
+- Routing of seeds 2 to 4 within 230 minutes. The four seeds of c573c47,
+  whose engine is the same, stopped at 130 minutes, so one routed seed in
+  four is what this image gives within such limits, not a change of the
+  flow.
 - The bitstream was not loaded on hardware.

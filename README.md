@@ -73,10 +73,12 @@ changes in one cycle and reaches about 12 MHz. The one-cycle engine stays in
 the tree as `ENGINE=onecycle`, outside CI.
 
 Every unit is built and forwards frames end to end against the model. On the
-chip as delivered the 59 smoke cases pass (commit 6aada5f, and in CI on 631bbe3), the 56 full-length
-cases and both drift corners pass at full length (commit a66d758), the smoke run covers 96.7 % of the RTL's lines (commit 6aada5f), the four-state run shows no unknown
-control output and the smoke test passes on the synthesized netlist (commit
-c44863e, whose chip RTL is that of the final commit).
+chip as delivered the 59 smoke cases pass (commit 6aada5f, and in CI on
+631bbe3), the 56 full-length cases and both drift corners pass at full length
+(commit a66d758), the smoke run covers 96.7 % of the RTL's lines (commit
+6aada5f), the four-state run shows no unknown control output and the smoke
+test passes on the synthesized netlist (commit c44863e, whose chip RTL is that
+of the final commit).
 
 `make full` on commit 4a49012, whose chip RTL is that of the final commit,
 placed the image at 88 % of the logic cells and routed seed 1 in 66 minutes of
@@ -86,9 +88,10 @@ transmit FIFO pointer through lane 2's egress into the statistics counters,
 2.86 ns of logic and 10.52 ns of routing). Its 23 listed clock crossings are
 within their bounds, its 153 RGMII and SRAM pins are in their I/O registers
 and its bitstream packs. Seeds 2 to 4 stopped at the 230-minute limit with
-24,095, 28,737 and 42,383 of about 328,000 arcs left to route. `make full` therefore fails, and release 1.0 is
-not made. core_clk has missed its target in every attempt, listed under known
-issues with their figures (runs/full-size-run.md).
+24,095, 28,737 and 42,383 of about 328,000 arcs left to route. `make full`
+therefore fails, and release 1.0 is not made. core_clk has missed its target
+in every attempt, listed under known issues with their figures
+(runs/full-size-run.md).
 
 ### Met
 

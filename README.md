@@ -109,7 +109,7 @@ in every attempt, listed under known issues with their figures
 | a kept established frame leaves within LATENCY_LIMIT + 24 core cycles, so within 2 us at the default of 126 | lane path testbench, 48 runs of clock phases and corners: at most 23.2 cycles past its limit (9 at least), 1,947 ns at the default; latency_limit_step at most limit + 20.9 cycles on both engines, seeds 1 to 3 | `make lane-test`, `make tb-smoke` with and without `ENGINE=pipelined` (runs/latency-path.md) |
 | 62K flows at line rate | table preloaded to 95 % load (62,259 flows): 11.904097 Mpps forwarded, none lost, worst 1,921 ns and mean 1,281 ns; 565,441 inserts/s with matching deletes at 95 % of line rate, 1.181 moves an insert, 3 insert failures (model 3), SRAM 52.5 % and 53.4 % busy, every verdict as the model's; with the pipelined engine 11.904043 Mpps, worst 1,997 ns and mean 1,398 ns, 566,335 inserts/s, 1.179 moves an insert, 3 insert failures (model 3), every flow in the model's slot at the end, and five established frames dropped while a released frame held their wire, which the specification allows | `make tb-full` on commit 936cb7c, case preload_95 (runs/tb-full.md); `make tb-full ENGINE=pipelined` on commit e4e3b26 (runs/preload-pipelined.md) |
 | 500,000 inserts a second | 566,835 a second over 5.6 ms, worst latency 1,988 ns; 14 of 64,016 established frames dropped at the latency limit while a released frame held their wire, which the specification allows (section Latency behind a released frame); with the pipelined engine 566,835 a second, none dropped, worst 1,764 ns (commit e4e3b26) | `make tb-full` on commit 43744ca (runs/tb-full.md, runs/insertrate-latency-drops.md) |
-| smoke test on the synthesized netlist | 17 of 17 netlist cases pass on the chip as delivered, with the planted byte and a planted order record caught, in 29 min 57 s with a new synthesis (commit c44863e, and 31 min 20 s on 4a49012); the RTL run of each case, started at zero like the netlist, records the latency drops and the engine's order stream, and the netlist run replays them into the model while every check stays on its pins (runs/netlist-pipelined.md); with `ENGINE=onecycle` 17 of 17 on commit e2a7234 | `make netlist-smoke` with six case jobs; `make netlist-plant` (the stuck transmit bit) was last run on the one-cycle netlist of commit f3544bc |
+| smoke test on the synthesized netlist | 17 of 17 netlist cases pass on the chip as delivered, with the planted byte and a planted order record caught, in 29 min 57 s with a new synthesis (commit c44863e, and 31 min 20 s on 4a49012); the RTL run of each case, started at zero like the netlist, records the latency drops and the engine's order stream, and the netlist run replays them into the model while every check stays on its pins (runs/netlist-pipelined.md); with `ENGINE=onecycle` 17 of 17 on commit e2a7234 | `make netlist-smoke` with six case jobs; `make netlist-plant` (a stuck transmit bit, caught on the netlist of c44863e in 11 min 45 s) |
 | no unknown control output after reset, four-state | 10,200,036 samples of every control output, none X or Z, with eight flows forwarded on all eight ports (2 and 5 frames out of each pair), on the chip as delivered (commit c44863e) and with `ENGINE=onecycle` (commit 6aada5f) | `make icarus-xcheck` in CI (the negative run must fail, and does), `make icarus-xcheck ENGINE=onecycle` (runs/icarus-pipelined.md) |
 | line coverage of the RTL by the smoke run, target 90 % | 96.7 % of 5,227 lines on the chip as delivered, all 59 smoke cases passing in the coverage build (commit 6aada5f); lowest mdio_master at 43.9 %, mgmt_register_file at 80.8 % and rx_path at 84.6 % | `make tb-coverage` (runs/tb-full.md) |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv; 38 of 38 engine plants (commit f4c7c30), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
@@ -154,4 +154,4 @@ in every attempt, listed under known issues with their figures
 | Equivalence of two restructured units undecided | the bounded equivalence check of pending_classify and of rgmii_tx against their previous forms did not finish; both rest on their testbenches and on a random co-simulation of pending_classify (2 million cycles, no difference) | runs/ooc-units.md, runs/short-paths.md |
 | FIFO RAM output register enable | the 512 x 36 FIFOs drive OCEB only and tie OCEA high, which matches how nextpnr handles the 36-bit RAM, unchecked on hardware | rtl/common/async_fifo.sv |
 | Resets sampled as data | the global and lane resets reach registers that hold or load while they are asserted (2,638 and 82 cells on the chip as delivered, 6,664 and 82 with the one-cycle engine), and whether a held value still matters after the reset was not judged. The sram_clk reset passes, because its rise reaches core_clk through two flops | reset-data-check fails on 9 of 35 synchronizers, a listed miss (runs/reset-data-check.md) |
-| Not run yet | release 1.0 from a clean checkout, release 2 closure, the bitstream on hardware; on the chip as delivered `make netlist-plant`; `make engine-plant` and `make tb-full` with `ENGINE=onecycle`; `make model` on the final commit as a whole (its pipeline model is that of 84ef1e6, where all its runs passed, with its planted runs again at a1d7d2b, and its message model that of e663b5f, where all 32 message runs passed) | |
+| Not run yet | release 1.0 from a clean checkout, release 2 closure, the bitstream on hardware; `make engine-plant` and `make tb-full` with `ENGINE=onecycle`; `make model` on the final commit as a whole (its pipeline model is that of 84ef1e6, where all its runs passed, with its planted runs again at a1d7d2b, and its message model that of e663b5f, where all 32 message runs passed) | |

@@ -76,13 +76,13 @@ byte, `make netlist-smoke` ran on a fresh worktree of 4a49012 (17 of 17, both
 plants caught, 31 min 20 s with its synthesis) and again on c44863e, whose
 chip RTL is the same and whose harness has the later cases (17 of 17, planted
 byte and planted order record caught, 29 min 57 s). The netlist of c44863e has
-53,067 LUT4, 40,850 TRELLIS_FF and 172 DP16KD. `make netlist-plant` was not
-run.
+53,067 LUT4, 40,850 TRELLIS_FF and 172 DP16KD. `make netlist-plant` on the
+same netlist, with port 0's TXD[0] driver tied low, failed line_rate_short on
+the frames out of port 0 (tx_preamble, out_unknown) as it must, in 11 min 45 s.
 
 ## Not run
 
-`make netlist-plant` (the stuck TXD bit in a second harness build) was not
-run for the pipelined chip. The one-cycle chip was synthesized into
+The one-cycle chip was synthesized into
 `build/netlist` but its netlist run with the changed harness was not made.
 The order in which the netlist takes its operations is not observed, so a
 netlist that makes the same decisions a few cycles later than the RTL still

@@ -99,7 +99,7 @@ in every attempt, listed under known issues with their figures
 |---|---|---|
 | SRAM records read per lookup, the specification's 1.05 on average | 1.00093 at 95 % load after churn, worst of four seeds | runs/model-full.md |
 | SRAM budget within 70 % of 133.33 M cycles/s | model: 78.9 M (59.2 %) at 1.11 moves per insert; RTL at 64-byte line rate 52.0 % busy, at 95 % load with 565,441 inserts/s 53.7 % | runs/model-full.md, runs/tb-full.md |
-| protocol model-checked before the engine RTL | both models in thirteen configurations and 36 planted faults (two equivalent) run as expected, each run under 300 s on two threads (longest 211 s); the models follow the pipelined engine's design, four faults they found in it are fixed there, the message model checks the newer lookup's rules for one bucket_1 and fingerprint as both engines build them, and it keeps a flow's waiting state changes in the order they were decided (rule 4, plant 23) | `make model` on commit 84ef1e6 for the pipeline model and e663b5f for the message model, runs/model-murphi.md |
+| protocol model-checked before the engine RTL | both models in thirteen configurations and 36 planted faults (two equivalent) run as expected, 49 runs in 41 min 17 s, each under 300 s on two threads; the models follow the pipelined engine's design, four faults they found in it are fixed there, the message model checks the newer lookup's rules for one bucket_1 and fingerprint as both engines build them, and it keeps a flow's waiting state changes in the order they were decided (rule 4, plant 23), which the one-cycle engine does not follow (see known issues) | `make model` on commit 6350090, runs/model-murphi.md |
 | pinout with every pin, I/O standard and clock frequency | 181 signals; the pin check passes and rejects a moved RXC | `make pincheck pincheck-negative` |
 | every RGMII and SRAM data, address and control pin in its I/O register or DDR cell | 153 pins, no error, on the routed netlist of seed 1 of commit 4a49012 and on the packed netlist (`make pack`); a copy with two registers moved into the fabric fails | scripts/io_reg_check.py, `make pack`, `make io-reg-check-negative` (runs/full-size-run.md) |
 | every clock crossing listed and synchronized | 23 crossings of the specification's table, 0 errors, in the routed delays of seed 1 of commit 4a49012: every bounded FIFO pointer crossing at 1.07 to 2.06 ns against 7.5 and 8 ns, the transmit outcome beside its toggle at 2.02 ns against 13.3, and the sram_clk reset into core_clk through two flops at 0.99 ns | scripts/cdc_report.py on the routed netlist and SDF of `make full` (runs/full-size-run.md) |
@@ -112,7 +112,7 @@ in every attempt, listed under known issues with their figures
 | smoke test on the synthesized netlist | 17 of 17 netlist cases pass on the chip as delivered, with the planted byte and a planted order record caught, in 29 min 57 s with a new synthesis (commit c44863e, and 31 min 20 s on 4a49012); the RTL run of each case, started at zero like the netlist, records the latency drops and the engine's order stream, and the netlist run replays them into the model while every check stays on its pins (runs/netlist-pipelined.md); with `ENGINE=onecycle` 17 of 17 on commit e2a7234 | `make netlist-smoke` with six case jobs; `make netlist-plant` (a stuck transmit bit, caught on the netlist of c44863e in 11 min 45 s) |
 | no unknown control output after reset, four-state | 10,200,036 samples of every control output, none X or Z, with eight flows forwarded on all eight ports (2 and 5 frames out of each pair), on the chip as delivered (commit c44863e) and with `ENGINE=onecycle` (commit 6aada5f) | `make icarus-xcheck` in CI (the negative run must fail, and does), `make icarus-xcheck ENGINE=onecycle` (runs/icarus-pipelined.md) |
 | line coverage of the RTL by the smoke run, target 90 % | 96.7 % of 5,227 lines on the chip as delivered, all 59 smoke cases passing in the coverage build (commit 6aada5f); lowest mdio_master at 43.9 %, mgmt_register_file at 80.8 % and rx_path at 84.6 % | `make tb-coverage` (runs/tb-full.md) |
-| planted faults caught | 4 of 4 rows of tests/mutations.tsv; 38 of 38 engine plants (commit f4c7c30), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
+| planted faults caught | 4 of 4 rows of tests/mutations.tsv; 39 of 39 engine plants on commit 6350090 (fields-lost-stopping is caught by verdict_places' assertion, which stops the run before the takeover check it was first caught by), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
 | the whole image placed and routed on the device with its real pins | 74,332 of 83,640 logic cells (88 %), 172 of 208 EBR, 40,714 flip-flops, routed on seed 1 of commit 4a49012 (synthesis 52,963 LUT4, 4,321 CCU2C, 1,499 DPR16X4, 40,850 FF); the bitstream packs | `make full`, runs/full-size-run.md |
 | every clock but core_clk closes on the routed image, hold included | seed 1 of commit 4a49012: tx_clk 149.57 MHz (125), sram_clk_int 181.88 (133.33), rgmii_rxc 161.66 to 195.77 (125), no hold violation | `make full`, scripts/pnr_report.py (runs/full-size-run.md) |
 | units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: match_loop 103.69 and 106.78 (fbe46c0), new_flow_unit 106.96 and 106.52 at a 105 MHz target (fe1eaac), engine_front 117.58 and 114.34, path_search 112.57 and 110.68, maintenance 162.39 and 164.69, filter_array 129.79 and 122.50, sram_queues 128.82 and 130.77, record_path 160.49 and 143.84 at 105 MHz (1319191), flow_walks 119.86 and 117.45, verdict_places 130.01 and 129.57 (d14980b), pending_classify 123.50 and 126.36; flow_engine_pipe as a whole misses, see known issues | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (runs/match-loop-timing.md, runs/newflow-frame-lookup.md, runs/pipe-front-timing.md, doc/engine.rst) |
@@ -154,4 +154,4 @@ in every attempt, listed under known issues with their figures
 | Equivalence of two restructured units undecided | the bounded equivalence check of pending_classify and of rgmii_tx against their previous forms did not finish; both rest on their testbenches and on a random co-simulation of pending_classify (2 million cycles, no difference) | runs/ooc-units.md, runs/short-paths.md |
 | FIFO RAM output register enable | the 512 x 36 FIFOs drive OCEB only and tie OCEA high, which matches how nextpnr handles the 36-bit RAM, unchecked on hardware | rtl/common/async_fifo.sv |
 | Resets sampled as data | the global and lane resets reach registers that hold or load while they are asserted (2,638 and 82 cells on the chip as delivered, 6,664 and 82 with the one-cycle engine), and whether a held value still matters after the reset was not judged. The sram_clk reset passes, because its rise reaches core_clk through two flops | reset-data-check fails on 9 of 35 synchronizers, a listed miss (runs/reset-data-check.md) |
-| Not run yet | release 1.0 from a clean checkout, release 2 closure, the bitstream on hardware; `make engine-plant` and `make tb-full` with `ENGINE=onecycle`; `make model` on the final commit as a whole (its pipeline model is that of 84ef1e6, where all its runs passed, with its planted runs again at a1d7d2b, and its message model that of e663b5f, where all 32 message runs passed) | |
+| Not run yet | release 1.0 from a clean checkout, release 2 closure, the bitstream on hardware; `make tb-full` with `ENGINE=onecycle` | |

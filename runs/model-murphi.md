@@ -243,3 +243,9 @@ counterexample run 19 s, the equivalent plants 180 and 195 s), and three
 reruns of pipeline-plant1 all named "lookup misses a live flow". The 13
 configurations that must pass were not rerun after this change, which does not
 touch them.
+
+## Whole run on 6350090
+
+`make model` on 6350090, with the message model's rule 4 and plant 23: all 49
+runs as expected in 41 min 17 s, one verifier at a time on an otherwise lightly
+loaded machine, each within its 300 s limit.

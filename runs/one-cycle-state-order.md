@@ -73,6 +73,15 @@ with this testbench on the restored match stage.
 | cadence_fin_meets_answer, ENGINE=onecycle | trials 0 to 9 EST, 10 to 19 FIN_OPENER; the model has FIN_OPENER from trial 1 (listed) |
 | cadence_fin_partner_rst, ENGINE=onecycle | listed, 8 of 20 trials EST |
 
+## Planted faults
+
+make engine-plant on 6350090 (engine testbench with the new cases and the
+takeover change) caught 38 of 39 plants as listed. fields-lost-stopping made
+verdict_places' assertion stop the run ("verdict of lane 2 tag 102 for a place
+not waiting for it") before the takeover-win check that caught it on f4c7c30,
+so its expected report is now that assertion, and it is caught. Why the
+assertion now comes first was not traced.
+
 ## Not run
 
-make engine-plant and make tb-full with ENGINE=onecycle were not run.
+make tb-full with ENGINE=onecycle was not run.

@@ -112,7 +112,7 @@ in every attempt, listed under known issues with their figures
 | smoke test on the synthesized netlist | 17 of 17 netlist cases pass on the chip as delivered, with the planted byte and a planted order record caught, in 29 min 57 s with a new synthesis (commit c44863e, and 31 min 20 s on 4a49012); the RTL run of each case, started at zero like the netlist, records the latency drops and the engine's order stream, and the netlist run replays them into the model while every check stays on its pins (runs/netlist-pipelined.md); with `ENGINE=onecycle` 17 of 17 on commit e2a7234 | `make netlist-smoke` with six case jobs; `make netlist-plant` (a stuck transmit bit, caught on the netlist of c44863e in 11 min 45 s) |
 | no unknown control output after reset, four-state | 10,200,036 samples of every control output, none X or Z, with eight flows forwarded on all eight ports (2 and 5 frames out of each pair), on the chip as delivered (commit c44863e) and with `ENGINE=onecycle` (commit 6aada5f) | `make icarus-xcheck` in CI (the negative run must fail, and does), `make icarus-xcheck ENGINE=onecycle` (runs/icarus-pipelined.md) |
 | line coverage of the RTL by the smoke run, target 90 % | 96.7 % of 5,227 lines on the chip as delivered, all 59 smoke cases passing in the coverage build (commit 6aada5f); lowest mdio_master at 43.9 %, mgmt_register_file at 80.8 % and rx_path at 84.6 % | `make tb-coverage` (runs/tb-full.md) |
-| planted faults caught | 4 of 4 rows of tests/mutations.tsv; 39 of 39 engine plants on commit 6350090 (fields-lost-stopping is caught by verdict_places' assertion, which stops the run before the takeover check it was first caught by), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
+| planted faults caught | 4 of 4 rows of tests/mutations.tsv; engine plants: 38 of 39 in the full run on commit 6350090, and fields-lost-stopping, which now stops the run on verdict_places' assertion before the takeover check that first caught it, caught alone with that assertion as its expected report (b5c5641), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
 | the whole image placed and routed on the device with its real pins | 74,332 of 83,640 logic cells (88 %), 172 of 208 EBR, 40,714 flip-flops, routed on seed 1 of commit 4a49012 (synthesis 52,963 LUT4, 4,321 CCU2C, 1,499 DPR16X4, 40,850 FF); the bitstream packs | `make full`, runs/full-size-run.md |
 | every clock but core_clk closes on the routed image, hold included | seed 1 of commit 4a49012: tx_clk 149.57 MHz (125), sram_clk_int 181.88 (133.33), rgmii_rxc 161.66 to 195.77 (125), no hold violation | `make full`, scripts/pnr_report.py (runs/full-size-run.md) |
 | units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: match_loop 103.69 and 106.78 (fbe46c0), new_flow_unit 106.96 and 106.52 at a 105 MHz target (fe1eaac), engine_front 117.58 and 114.34, path_search 112.57 and 110.68, maintenance 162.39 and 164.69, filter_array 129.79 and 122.50, sram_queues 128.82 and 130.77, record_path 160.49 and 143.84 at 105 MHz (1319191), flow_walks 119.86 and 117.45, verdict_places 130.01 and 129.57 (d14980b), pending_classify 123.50 and 126.36; flow_engine_pipe as a whole misses, see known issues | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (runs/match-loop-timing.md, runs/newflow-frame-lookup.md, runs/pipe-front-timing.md, doc/engine.rst) |

@@ -602,7 +602,10 @@ A lookup that is itself a state event is applied after the earlier events of
 the slot have resolved, with its next state computed from the state then. If
 the holding frame carries an RST and ends good, the flow is deleted and a
 later queued event finds no record and does nothing. If the holding frame ends
-bad, nothing changes and the queued events apply in match order.
+bad, nothing changes and the queued events apply in match order. Two state
+events of one flow from one port whose lookups are decided out of frame order,
+because the older lookup went round after a false positive or a busy slot, take
+effect in either order.
 
 A classifier commit during a classification
 -------------------------------------------

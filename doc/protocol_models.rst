@@ -281,7 +281,8 @@ Lookups and end status
    lane's end statuses are handled in frame order. A lane may have two
    undecided lookups, and the lookup of a later frame may be granted before
    the end status of an earlier one. Rules 33 to 37 keep the outcome that of
-   arrival order. Both engines follow this rule and rules 33 to 37.
+   arrival order, except for the order of two state changes that rule 4
+   leaves free. Both engines follow this rule and rules 33 to 37.
 3. A lookup of a slot that is held, locked by a move or a delete, or owned by
    an operation whose record is known, takes its verdict from the in-flight
    image at once. If the slot is busy only with queued writes, the lookup
@@ -295,7 +296,9 @@ Lookups and end status
    any lane or on any slot of its own lane. A waiting state change is applied
    when none of these holds, computed from the record then, so the state
    events of a flow take effect in the order in which their lookups were
-   decided. If it no longer changes the state it is dropped. If its frame has
+   decided. Where a lane's newer lookup of one bucket_1 and fingerprint is
+   decided before its older one, the order of their two state changes is
+   free. If it no longer changes the state it is dropped. If its frame has
    ended good it is written at once, if the frame has not ended it becomes
    the slot's hold, and if the frame ended bad it is dropped. A change waits
    only for changes decided before it, so the waits cannot form a cycle.

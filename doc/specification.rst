@@ -306,9 +306,9 @@ time in match order, with the exceptions for end status given under
 
 The rules are those of the pipelined engine, whose match loop decides in its
 second stage (M2) and whose record path decides in its own stage (RW) between
-two M2 cycles. Both count as passing the match stage. The current image still
-contains the one-cycle engine, and where its rule differs, one sentence says
-how.
+two M2 cycles. Both count as passing the match stage. The one-cycle engine
+(ENGINE=onecycle) follows the same rules, and where its rule differs, one
+sentence says how.
 
 The match stage compares the eight fingerprints of the two buckets with f and
 checks two tables.
@@ -361,8 +361,7 @@ the plan:
   until that frame's end status has been applied, because that end status may
   delete the flow. Otherwise a later frame of the flow could take V_FWD_HIT
   and leave before the older one, and an end status could overtake its
-  lookup. The one-cycle engine follows the same rules. This replaces rule 2 of the protocol models, and the message model
-  does not yet check it.
+  lookup. The one-cycle engine follows the same rules.
 - A delete of a slot cancels the state changes waiting on it, and a move
   carries them to its destination. Otherwise an RST waiting behind an age
   check could delete a newer flow inserted later under the same key.

@@ -51,7 +51,7 @@ ENGINE_COUNTERS = [
     ("CAP_DROPS", "cap_drop", 0x00EC, "new flows refused by the pending share, a full pending or attachment table, or the unestablished cap"),
     ("PENDING_COLLIDE", "pending_collide", 0x00F0,
      "misses refused with V_DROP_CAP because a pending entry of another key had the same primary bucket and "
-     "fingerprint, also counted in CAP_DROPS. The one-cycle engine of the current image searches its pending "
+     "fingerprint, also counted in CAP_DROPS. The one-cycle engine (ENGINE=onecycle) searches its pending "
      "table by key, so it never counts one"),
 ]
 

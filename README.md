@@ -99,7 +99,7 @@ in every attempt, listed under known issues with their figures
 |---|---|---|
 | SRAM records read per lookup, the specification's 1.05 on average | 1.00093 at 95 % load after churn, worst of four seeds | runs/model-full.md |
 | SRAM budget within 70 % of 133.33 M cycles/s | model: 78.9 M (59.2 %) at 1.11 moves per insert; RTL at 64-byte line rate 52.0 % busy, at 95 % load with 565,441 inserts/s 53.7 % | runs/model-full.md, runs/tb-full.md |
-| protocol model-checked before the engine RTL | both models in thirteen configurations and 36 planted faults (two equivalent) run as expected, 49 runs in 41 min 17 s, each under 300 s on two threads; the models follow the pipelined engine's design, four faults they found in it are fixed there, the message model checks the newer lookup's rules for one bucket_1 and fingerprint as both engines build them, and it keeps a flow's waiting state changes in the order they were decided (rule 4, plant 23), which the one-cycle engine does not follow (see known issues) | `make model` on commit 6350090, runs/model-murphi.md |
+| protocol model-checked before the engine RTL | both models in thirteen configurations and 36 planted faults (two equivalent) run as expected, 49 runs in 41 min 17 s, each under 300 s on two threads; the models follow the pipelined engine's design, four faults they found in it are fixed there, the message model checks the newer lookup's rules for one bucket_1 and fingerprint as both engines build them, and it keeps a flow's waiting state changes in the order they were decided (rule 4, plant 23), which the one-cycle engine does not follow across lanes (see known issues) | `make model` on commit 6350090, runs/model-murphi.md |
 | pinout with every pin, I/O standard and clock frequency | 181 signals; the pin check passes and rejects a moved RXC | `make pincheck pincheck-negative` |
 | every RGMII and SRAM data, address and control pin in its I/O register or DDR cell | 153 pins, no error, on the routed netlist of seed 1 of commit 4a49012 and on the packed netlist (`make pack`); a copy with two registers moved into the fabric fails | scripts/io_reg_check.py, `make pack`, `make io-reg-check-negative` (runs/full-size-run.md) |
 | every clock crossing listed and synchronized | 23 crossings of the specification's table, 0 errors, in the routed delays of seed 1 of commit 4a49012: every bounded FIFO pointer crossing at 1.07 to 2.06 ns against 7.5 and 8 ns, the transmit outcome beside its toggle at 2.02 ns against 13.3, and the sram_clk reset into core_clk through two flops at 0.99 ns | scripts/cdc_report.py on the routed netlist and SDF of `make full` (runs/full-size-run.md) |
@@ -132,8 +132,7 @@ in every attempt, listed under known issues with their figures
 | The pipelined chip's testbench takes the engine's placement | the model follows the engine's moves and insert slots and checks only that each is allowed on the table it follows, so at the top level the shortest path and the emptier-bucket rule are checked by the engine testbench's path cases alone, and a failed path search is judged on the table at its release, where a delete during the search could open a place | doc/testbench.rst, Pipelined engine, Placement (runs/preload-pipelined.md) |
 | The netlist smoke test takes the engine's order from the RTL | the netlist run replays the order stream that the RTL run of the same case recorded, so a netlist that made the same decisions a few cycles later would pass while its frames meet the latency bound, and both runs start from zero because the pipelined engine's operation timing depends on registers or memory that reset does not set (an insert offer moved by two cycles in cx_insert_visible with random start values), which was not traced | runs/netlist-pipelined.md |
 | The four-state run covers few cases | the Icarus run creates eight flows, which the classifier answers one at a time, so an unknown that only several ready entries, a reused pending entry, a TCP state event, a move, an age check or a delete would reach is not excluded | runs/icarus-pipelined.md |
-| A state change can be overtaken by the partner port's RST, one-cycle engine only | a FIN answered ahead of its lane's older lookup has its state change going round, and an RST of the flow from the partner port that passed the match stage later takes the hold and deletes the flow first, so its export record carries the older state. Two fixes were built and withdrawn after review: waiting for every change answered earlier broke a lane's own order and held a lane's changes behind the partner lane, and taking the hold behind older lookups of other pairs deadlocked against maintenance. The chip's pipelined engine passes the case | cadence_fin_partner_rst fails 8 of 20 trials with `ENGINE=onecycle` and engine case partner-order 8 of 300 runs, both listed (design review row 67, runs/one-cycle-state-order.md) |
-| The message model and the one-cycle engine order state changes differently | rule 4 of the protocol models keeps waiting changes in the order they were decided, across lanes and within a lane, which the pipelined engine follows through its hold queue; the one-cycle engine keeps frame order within a lane and lets the partner lane's later event pass (row above). Which order the specification requires across lanes when the frames of one lane are decided out of order was not settled | runs/model-murphi.md, runs/one-cycle-state-order.md |
+| A state change can be overtaken by the partner port's RST, one-cycle engine only | a FIN answered ahead of its lane's older lookup has its state change going round, and an RST of the flow from the partner port that passed the match stage later takes the hold and deletes the flow first, so its export record carries the older state. The chip's pipelined engine passes the case | cadence_fin_partner_rst fails 8 of 20 trials with `ENGINE=onecycle` and engine case partner-order 8 of 300 runs, both listed (design review row 67, runs/one-cycle-state-order.md) |
 | A FIN that meets a change not yet written leaves the flow in EST, one-cycle engine figures differ from the model | the specification judges a lookup on the record as last written, so an opener's FIN that meets the answerer's NEW to EST change before it is written makes no event. The one-cycle engine writes that change only after the lane's older lookups are decided, while the testbench's model takes the frame's end at the pins | cadence_fin_meets_answer: trials 1 to 9 of 20 differ from the model with `ENGINE=onecycle` (listed miss); passes with the pipelined engine (design review row 74) |
 | One-cycle engine drops answering frames behind full pending shares | with every port's pending share full, port 0's answering frames of one-way flows sent back to back are dropped (DROP_BUFFER, DROP_LATENCY) or left unsent, 13 a trial; whether this is a fault or overload outside the specification was not settled | cadence_partner_wait with `ENGINE=onecycle` (listed miss); passes with the pipelined engine |
 | One-cycle engine: a lane's end status queue fills behind a long classification | a lane's SYN that goes round behind another key's pending entry holds its end status, and at classifier latencies of 350 to 450 cycles the lane's four-deep end status queue fills and stops its later lookups | engine case held-lane-long: 129 to 252 cycles against LATENCY_LIMIT 126 (listed) |

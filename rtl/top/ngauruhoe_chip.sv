@@ -173,14 +173,24 @@ module ngauruhoe_chip
       .rgmii_txd(rgmii_txd[4*port +: 4])
     );
 
-    // transmit counts belong to the port a frame leaves by, which lane n ^ 1 feeds
-    always_comb begin
-      lane_events[port]             = lane_core_events[port];
-      lane_events[port].tx_frame    = lane_core_events[port ^ 1].tx_frame;
-      lane_events[port].tx_bytes    = lane_core_events[port ^ 1].tx_bytes;
-      lane_events[port].tx_abort    = lane_core_events[port ^ 1].tx_abort;
-      lane_events[port].tx_underrun = tx_underrun[port];
+    // Transmit counts belong to the port a frame leaves by, which lane n ^ 1 feeds. The events
+    // are registered here because the statistics counters sit at the centre of the die and the
+    // egress pop behind tx_frame already spends most of a cycle.
+    lane_events_t port_events;
+
+    always_ff @(posedge core_clk or posedge lane_core_reset) begin
+      if (lane_core_reset) begin
+        port_events <= '0;
+      end else begin
+        port_events             <= lane_core_events[port];
+        port_events.tx_frame    <= lane_core_events[port ^ 1].tx_frame;
+        port_events.tx_bytes    <= lane_core_events[port ^ 1].tx_bytes;
+        port_events.tx_abort    <= lane_core_events[port ^ 1].tx_abort;
+        port_events.tx_underrun <= tx_underrun[port];
+      end
     end
+
+    assign lane_events[port] = port_events;
   end
 
   // flow engine and SRAM

@@ -560,7 +560,11 @@ void case_partner_wait_latency(uint64_t seed)
         }
 
     Tally tally;
-    b.after_edge = [&] { tally.sample(b); };
+    uint64_t replays = 0;
+    b.after_edge = [&] {
+        tally.sample(b);
+        replays += b.match_valid && b.match_op.kind == OP_LOOKUP && b.match_op.replay;
+    };
     Message open = lanes.lookup(0, first, ngh::TCP_SYN);
     b.run(10);
     lanes.end(0, open, true);
@@ -614,9 +618,10 @@ void case_partner_wait_latency(uint64_t seed)
         established_now += ngh::FlowRecord::from_words(b.sram.memory[flow.slot]).state.tcp_state == ngh::ST_EST;
     int steady_frames = (ngh::PORTS - 2) * FRAMES;
     std::printf("%s: %d of %d frames of lanes 2 to 7 later than %lld cycles (worst %lld), %d of %zu frames without "
-                "V_FWD_HIT, %d of %d answered flows established, verdicts of the FINs %d %d\n", name, late,
-                steady_frames, latency_limit, worst, wrong, sent.size(), established_now, FRAMES,
-                tally.single(1, answer_fin), tally.single(0, opener_fin));
+                "V_FWD_HIT, %d of %d answered flows established, verdicts of the FINs %d %d, %llu replay passes, "
+                "%llu SRAM reads\n", name, late, steady_frames, latency_limit, worst, wrong, sent.size(), established_now,
+                FRAMES, tally.single(1, answer_fin), tally.single(0, opener_fin), (unsigned long long)replays,
+                (unsigned long long)b.sram.reads);
     checks.check(late == 0 && wrong == 0 && established_now == FRAMES, name,
                  "%d of %d frames of lanes 2 to 7 later than %lld cycles (worst %lld), %d of %zu frames without "
                  "V_FWD_HIT, %d of %d answered flows established", late, steady_frames, latency_limit, worst, wrong,
@@ -969,4 +974,131 @@ void case_held_replace(uint64_t seed)
     std::printf("%s: %d of %d runs stopped or lost the FIN's change\n", name, wrong, runs);
     checks.check(wrong == 0, name, "%d of %d runs stopped with the FIN's hold in the way of the replace that the "
                  "lane's older SYN waits for", wrong, runs);
+}
+
+// Port 0 opens flow K1 with a SYN, and lane 1's SYN of K2, with the same bucket_1 and fp, stays
+// undecided until K1 is inserted. Behind it lane 1 sends the answerer's FIN of an established flow W,
+// which is answered at once and whose change goes round. Lane 0 then sends the opener's FIN of W,
+// which takes W's hold when nothing holds it back, and an RST of W. The RST's export record must carry
+// the state that the three events give in the order in which they were decided: CLOSING when both FINs
+// came first.
+void case_partner_hold(uint64_t seed)
+{
+    const char* name = "partner-hold";
+    int wrong = 0, runs = 0;
+    std::map<int, int> states;
+    for (int classify : {150, 300})
+        for (int offset : {20, 60, 100})
+            for (int gap : {40, 80, 120, 160}) {
+                Bench b(seed);
+                fixed_latencies(b, classify);
+                b.reset();
+                b.wait_ready(CLEAR_CYCLES + 100);
+                ngh::FlowHash hash(b.config.hash_seed);
+                KeySolver solver(hash);
+                std::set<uint32_t> buckets;
+                Lanes lanes{b};
+
+                uint32_t bucket;
+                do
+                    bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+                while (!buckets.insert(bucket).second);
+                uint16_t fp = uint16_t(b.between(1, 4095));
+                ngh::FlowKey first = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+                ngh::FlowKey second = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+                ngh::FlowState established;
+                established.permit = true;
+                established.tcp_state = ngh::ST_EST;
+                established.opener = 0;
+                Shadowed watched = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0);
+
+                std::vector<std::pair<int, int>> exports;
+                std::vector<std::pair<int, int>> decided;   // lane and tag, in decision order
+                Tally tally;
+                b.after_edge = [&] {
+                    tally.sample(b);
+                    int lane = decided_lane(b);
+                    if (lane >= 0) {
+                        int context = b.root()->flow_engine__DOT__protocol__DOT__decided_context;
+                        decided.emplace_back(lane, int(get_bits(b.root()->flow_engine__DOT__protocol__DOT__ctx_tag.data(),
+                                                                7 * context, 7)));
+                    }
+                    if (b.top->export_valid)
+                        exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
+                                             int(get_bits(b.top->export_data.data(), 129, 3)));
+                };
+
+                Message open = lanes.lookup(0, first, ngh::TCP_SYN);
+                b.run(10);
+                lanes.end(0, open, true);
+                b.run(30);
+                Message colliding = lanes.lookup(1, second, ngh::TCP_SYN);
+                b.run(10);
+                lanes.end(1, colliding, true);
+                b.run(40);
+                Message answer_fin = lanes.lookup(1, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+                b.run(10);
+                lanes.end(1, answer_fin, true);
+                b.run(uint64_t(offset));
+                Message opener_fin = lanes.lookup(0, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+                b.run(10);
+                lanes.end(0, opener_fin, true);
+                b.run(uint64_t(gap));
+                Message reset = lanes.lookup(0, watched.key, ngh::TCP_RST | ngh::TCP_ACK);
+                b.run(10);
+                lanes.end(0, reset, true);
+                b.run(uint64_t(2000 + classify));
+
+                // the state at the RST, with the events applied in decision order; the order of lane 0's
+                // two events is free where its newer one was decided first
+                auto position = [&](int lane, const Message& message) {
+                    for (size_t k = 0; k < decided.size(); k++)
+                        if (decided[k] == std::pair<int, int>{lane, message.tag})
+                            return int(k);
+                    return -1;
+                };
+                auto state_at_reset = [&](bool opener_first) {
+                    int state = ngh::ST_EST;
+                    int answer_at = position(1, answer_fin), opener_at = position(0, opener_fin);
+                    int reset_at = position(0, reset);
+                    if (opener_first)
+                        opener_at = std::min(opener_at, reset_at - 1);
+                    std::vector<std::pair<int, bool>> events{{answer_at, true}, {opener_at, false}};
+                    std::sort(events.begin(), events.end());
+                    for (auto [at, answerer] : events) {
+                        if (at >= reset_at)
+                            continue;
+                        if (answerer)
+                            state = state == ngh::ST_EST ? ngh::ST_FIN_ANSWER
+                                  : state == ngh::ST_FIN_OPENER ? ngh::ST_CLOSING : state;
+                        else
+                            state = state == ngh::ST_EST ? ngh::ST_FIN_OPENER
+                                  : state == ngh::ST_FIN_ANSWER ? ngh::ST_CLOSING : state;
+                    }
+                    return state;
+                };
+                int expected = state_at_reset(false);
+                int also = state_at_reset(true);
+                int got = exports.empty() ? -1 : exports[0].second;
+                bool right = exports.size() == 1 && exports[0].first == ngh::EXP_RST && (got == expected || got == also) &&
+                             b.filter_fp(watched.slot) == 0 && position(0, reset) >= 0 &&
+                             tally.single(0, open) == ngh::V_FWD_NEW && tally.single(1, colliding) == ngh::V_FWD_NEW &&
+                             tally.single(1, answer_fin) == ngh::V_FWD_HIT &&
+                             tally.single(0, opener_fin) == ngh::V_FWD_HIT && tally.single(0, reset) == ngh::V_FWD_HIT;
+                runs++;
+                states[got]++;
+                if (!right && wrong++ == 0)
+                    std::printf("%s: classifier %d, opener's FIN %d and RST %d cycles later: %zu exports, first reason "
+                                "%d state %d against %d, decided at %d %d %d, verdicts %d %d %d %d %d\n", name, classify,
+                                offset, gap, exports.size(), exports.empty() ? -1 : exports[0].first, got, expected,
+                                position(1, answer_fin), position(0, opener_fin), position(0, reset),
+                                tally.single(0, open), tally.single(1, colliding), tally.single(1, answer_fin),
+                                tally.single(0, opener_fin), tally.single(0, reset));
+            }
+    std::printf("%s: %d of %d runs wrong, exported states:", name, wrong, runs);
+    for (auto [state, count] : states)
+        std::printf(" %d x%d", state, count);
+    std::printf("\n");
+    checks.check(wrong == 0, name, "%d of %d runs let a later event of the partner lane pass the waiting FIN's change",
+                 wrong, runs);
 }

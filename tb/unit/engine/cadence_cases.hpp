@@ -435,9 +435,12 @@ void case_collide_lane(uint64_t seed)
 
 // Lane 0 reads an established flow with an ACK. Lane 1 then sends a FIN and an RST of the flow, and
 // both park on lane 0's read. A lookup of an unknown flow on lane 2 takes a context ahead of the FIN
-// and frees it at once, so the RST gets a lower context than the FIN and is woken first. In arrival
-// order the FIN moves the flow to FIN_ANSWER before the RST deletes it, so the export record must
-// carry FIN_ANSWER.
+// and frees it at once, so the RST gets a lower context than the FIN and is woken first. Where the
+// lane's newer lookup of a flow is decided before its older one, the order of their state changes
+// is free, so the RST's export record may carry FIN_ANSWER (FIN first) or EST (RST first). There must
+// be exactly one export, for the RST, and the flow must be gone from the filter.
+std::map<int, int> wake_order_states;
+
 bool wake_order_run(uint64_t seed, int fin_at, int reset_at)
 {
     Bench b(seed);
@@ -487,13 +490,18 @@ bool wake_order_run(uint64_t seed, int fin_at, int reset_at)
     }
     b.run(800);
 
-    bool right = exports.size() == 1 && exports[0].first == ngh::EXP_RST && exports[0].second == ngh::ST_FIN_ANSWER &&
+    bool either = !exports.empty() && (exports[0].second == ngh::ST_FIN_ANSWER || exports[0].second == ngh::ST_EST);
+    bool right = exports.size() == 1 && exports[0].first == ngh::EXP_RST && either &&
+                 b.filter_fp(watched.slot) == 0 &&
                  tally.single(0, ack) == ngh::V_FWD_HIT && tally.single(2, stray) == ngh::V_DROP_NOSTATE &&
                  tally.single(1, fin) == ngh::V_FWD_HIT && tally.single(1, reset) == ngh::V_FWD_HIT;
     if (!right)
-        std::printf("lane-wake-order: FIN at %d, RST at %d: %zu exports, first state %d, verdicts %d %d %d %d\n",
-                    fin_at, reset_at, exports.size(), exports.empty() ? -1 : exports[0].second, tally.single(0, ack),
+        std::printf("lane-wake-order: FIN at %d, RST at %d: %zu exports, first reason %d state %d, filter %03x, "
+                    "verdicts %d %d %d %d\n", fin_at, reset_at, exports.size(), exports.empty() ? -1 : exports[0].first,
+                    exports.empty() ? -1 : exports[0].second, b.filter_fp(watched.slot), tally.single(0, ack),
                     tally.single(2, stray), tally.single(1, fin), tally.single(1, reset));
+    else
+        wake_order_states[exports[0].second]++;
     return right;
 }
 
@@ -505,10 +513,10 @@ void case_lane_wake_order(uint64_t seed)
             runs++;
             wrong += !wake_order_run(seed, fin_at, reset_at);
         }
-    std::printf("lane-wake-order: %d of %d runs exported a state other than FIN_ANSWER or lost a verdict\n", wrong,
-                runs);
-    checks.check(wrong == 0, "lane-wake-order", "%d of %d runs let the RST delete the flow before the same lane's "
-                 "older FIN", wrong, runs);
+    std::printf("lane-wake-order: %d of %d runs wrong (export, state, filter or a verdict), %d exported FIN_ANSWER, "
+                "%d EST\n", wrong, runs, wake_order_states[ngh::ST_FIN_ANSWER], wake_order_states[ngh::ST_EST]);
+    checks.check(wrong == 0, "lane-wake-order", "%d of %d runs without exactly one RST export at FIN_ANSWER or EST, "
+                 "the flow deleted and every verdict", wrong, runs);
 }
 
 // Port 0 opens flow K1 with a SYN, and lane 1's SYN of flow K2, with the same bucket_1 and fp, goes

@@ -384,15 +384,46 @@ rules of the model apply to a lookup that is not yet answered:
   a delete that came from an RST.
 - A lookup goes round while an older RST of its lane is undecided or its state
   change waits behind a lock (model rule 36).
-- While an older lookup of the lane is undecided, or has a state change that
-  goes round, an answered lookup takes no hold and applies no state change,
-  both of which go round (model rule 35). The second condition keeps a lane's
-  state changes of one flow in frame order, which the pipelined engine gets
-  from its hold queue. Without it a lane's RST took the slot's hold and
-  deleted the flow ahead of an older FIN's change (engine cases
-  lane-event-order and event-order). The order is kept within a lane only,
-  so the partner port's later RST of the flow can still delete it ahead of a
-  change going round (engine case partner-order, design review row 67).
+- While an older lookup of the lane is undecided, an answered lookup takes
+  no hold and applies no state change, and its change goes round (model rule
+  35).
+- A state change (a hold, a write or an RST's delete) also waits while a
+  change of the same slot that was answered before it, from any lane, still
+  waits. The flow's state events therefore take effect in the order in which
+  their lookups were answered, whichever port sent them. Without this the
+  partner port's RST, answered after a FIN whose change went round behind
+  its lane's older lookup, took the hold and deleted the flow first (engine
+  cases partner-order and partner-hold, design review row 67), and a
+  lane's own RST did the same (lane-event-order and event-order). Each
+  context records, when it is answered, the contexts of every lane answered
+  before it (ctx_earlier).
+- A change that waits only for such an earlier change is parked on it
+  (ctx_behind, ctx_leader) instead of going round, so it takes no grant and
+  no SRAM read. It goes round again once that change has left, applied,
+  held, dropped or cancelled by a delete or an epoch change, and is woken
+  at once if it is cancelled itself.
+
+The wait follows the order of answers, not the lane's frame order. A lane's
+newer lookup of a flow that is answered before its older one may therefore
+apply its change first, which the specification leaves free (engine case
+lane-wake-order). A change never waits for a change of another slot, so a
+change held back behind its partner lane does not hold back the lane's
+changes of other flows (engine case partner-wait). Model rule 4 also makes a
+change wait for every earlier change of its lane, which the one-cycle engine
+does not need, because the changes of two flows do not affect each other.
+
+These waits cannot form a cycle. A wait between two changes always goes to
+a change answered strictly earlier. A change that waits for an older
+undecided lookup of its lane reaches a change only through an older RST of
+that lane (model rule 36), and since a lane has at most two undecided
+lookups, that RST was answered before the waiting change was granted. Every
+chain of waits from a change therefore ends at changes answered before it,
+or at holds, reads and maintenance, none of which waits for a change. Frame
+order within a lane together with answer order across lanes would allow a
+cycle: both ports of a pair each with an older FIN and a newer event of one
+flow answered first (the shape of lane-wake-order on both ports), where
+each older FIN waits for the partner's newer event and each newer event for
+its own older FIN. That cycle was found by reasoning and has no engine case.
 
 A miss follows the specification's order. The pending table is searched by
 i1 and f, and a miss that finds another key with the same i1 and f goes round
@@ -711,9 +742,14 @@ lane-event-order   a FIN answered ahead of its lane's older ACK, which goes roun
                    false positives, reaches FIN_ANSWER before the lane's RST deletes the flow, 300
                    offsets (passes since commit 64c18c6)
 partner-order      the same with the RST from the opener's lane, judged by which lookup passed the
-                   match stage first (a listed known miss)
+                   match stage first (passes since the order of answers across lanes)
+partner-hold       the answering FIN behind a colliding SYN, then the opener's FIN, which takes
+                   the hold when nothing holds it back, and the opener's RST; the export must
+                   carry the state of the three events in decision order, CLOSING here (24 runs,
+                   11 fail on the rule that kept the order within a lane only)
 lane-wake-order    a FIN and an RST of one flow and lane both parked on another lane's read, the
-                   RST woken first, must still export FIN_ANSWER
+                   RST woken first; exactly one RST export, at FIN_ANSWER or EST, since the order
+                   of the two changes is free, and the flow deleted
 partner-wait       a lane's FIN that meets the partner's FIN of the same flow, held behind a
                    colliding SYN, must not hold back the lane's later changes of other flows;
                    the frames of six other lanes must get their verdicts within 126 cycles

@@ -85,3 +85,75 @@ assertion now comes first was not traced.
 ## Not run
 
 make tb-full with ENGINE=onecycle was not run.
+
+## Answer order of one slot, parked (9f15033, 90efc6c)
+
+The cause is the one above. The FIN's change goes round behind its lane's
+older SYN, and nothing made the partner's later state events of the flow wait
+for it. Each context now records, when it is answered, the contexts of every
+lane answered before it (ctx_earlier). A hold, a write or an RST's delete
+waits while an older lookup of its lane is undecided, as before, or while a
+change of the same slot answered before it, from any lane, still waits. The
+wait for the lane's older changes of other slots is dropped. A change that
+waits only for an earlier change of its slot is parked on that change
+(ctx_behind, ctx_leader) and goes round once it has left, so it takes no grant
+while it waits.
+
+The two withdrawn fixes fail where this one differs. Waiting for every change
+of the lane answered earlier, whatever its slot, is what piled partner-wait's
+lane 0 changes of other flows behind one FIN and took the contexts and the
+grants. Waiting in the lane's frame order while waiting in answer order
+across lanes allows a cycle: both ports of a pair, each with an older FIN and
+a newer event of one flow answered first (lane-wake-order's shape on both
+ports). With answer order for every wait between changes, a wait always goes
+to a change answered strictly earlier. The cycle through older_reset claimed
+above cannot occur, because a change that waits for an undecided lookup of
+its lane reaches a change only through an older RST, which the two verdict
+places force to be answered before the waiting change was granted. The cycle
+of the mixed order was found by reasoning and has no engine case.
+
+lane-wake-order answers the lane's newer RST before its older FIN of the same
+flow, and the specification now leaves the order of those two changes free.
+Its check accepts an RST export at FIN_ANSWER or EST, and in addition requires
+the flow's fingerprint to be cleared. A copy whose RST delete writes 0x001
+instead of clearing the fingerprint fails it in 44 of 44 runs
+("lane-wake-order: FIN at 2, RST at 6: 1 exports, first reason 1 state 3,
+filter 001"). The new engine case partner-hold adds the opener's FIN from the
+partner lane, which takes the hold ahead of the waiting FIN's change, before
+the RST:
+
+    partner-hold: classifier 150, opener's FIN 20 and RST 40 cycles later: 1 exports, first reason 1 state 2 against 4, decided at 1 2 3, verdicts 1 1 0 0 0
+    partner-hold: 11 of 24 runs wrong, exported states: 2 x11 4 x13
+
+| Run | 40899e3 | same rule, not parked (not committed) | 90efc6c |
+|---|---|---|---|
+| cadence_fin_partner_rst, ENGINE=onecycle, seed 1 | 8 of 20 EST, 632 SRAM reads | 20 of 20 FIN_ANSWER, 672 reads | 20 of 20 FIN_ANSWER, 708 reads |
+| partner-order | 8 of 300 wrong | 0 of 300 | 0 of 300 |
+| partner-hold | 11 of 24 FIN_OPENER | 0 of 24, all CLOSING | 0 of 24, all CLOSING |
+| lane-wake-order (FIN_ANSWER, EST) | 44, 0 | 11, 33 | 11, 33 |
+| partner-wait, lanes 2 to 7 late, worst | 0 of 180, 49 cycles | 0 of 180, 50 cycles | 0 of 180, 49 cycles |
+| partner-wait, replay passes, SRAM reads | 127, 244 | 166, 235 | 129, 245 |
+| lane-event-order, event-order | pass | pass | pass |
+| held-move, held-replace, held-room, held-lane | pass | pass | pass |
+| held-lane-long, collide-lane (listed) | 129 to 252, 109 to 205 cycles | unchanged | unchanged |
+| cadence_fin_meets_answer, ENGINE=onecycle (listed) | trials 0 to 9 EST, 18 failed checks | unchanged | unchanged |
+| cadence_partner_wait, ENGINE=onecycle (listed) | counter 2, drain 9, fate_lost 39, timeout 9, 2,476 SRAM reads | same failures, 2,360 reads | same failures, 2,360 reads |
+
+make engine-test (held-lane-long and collide-lane listed and failing as
+before), make tb-smoke ENGINE=onecycle (57 of 59 cases passing, the two listed
+misses failing as before) and make lint, with and without ENGINE=onecycle,
+pass on 90efc6c. In the
+top-level case the parked RST reads the record again when it is woken, which
+costs about two more SRAM reads a trial than going round, where its passes
+mostly met the FIN's read and took the image.
+
+A lane's RST now waits as long as the partner's earlier change, which can be
+a classification of the partner lane's colliding SYN (up to 3,360 cycles at
+the full pending share). While it waits, rule 36 sends the lane's newer
+lookups of the same bucket_1 and fingerprint round, and two of them take both
+of the lane's verdict places. No case measures that wait.
+
+make tb-full ENGINE=onecycle, make model and the pipelined engine's testbenches
+were not run. The chip's pipelined engine is unchanged, and the message
+model's rule 4 still has the lane-wide wait that the one-cycle engine no
+longer makes.

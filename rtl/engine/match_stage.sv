@@ -1827,13 +1827,16 @@ module match_stage
         end
       if (reset_we) fl_reset[reset_entry] <= 1'b1;
       if (lock_we) fl_lock[lock_entry] <= lock_value;
+      // A decision can hold or delete a slot in the cycle its idle entry leaves the table, and the
+      // entry stays with the image the decision was taken from.
       if (hold_we) begin
-        fl_valid[hold_entry]      <= 1'b1;
-        fl_hold_lane[hold_entry]  <= hold_lane;
-        fl_hold_tag[hold_entry]   <= hold_tag;
-        fl_hold_epoch[hold_entry] <= hold_epoch;
-        fl_hold_side[hold_entry]  <= hold_side;
-        fl_hold_flags[hold_entry] <= hold_flags;
+        fl_valid[hold_entry]       <= 1'b1;
+        fl_image_valid[hold_entry] <= 1'b1;
+        fl_hold_lane[hold_entry]   <= hold_lane;
+        fl_hold_tag[hold_entry]    <= hold_tag;
+        fl_hold_epoch[hold_entry]  <= hold_epoch;
+        fl_hold_side[hold_entry]   <= hold_side;
+        fl_hold_flags[hold_entry]  <= hold_flags;
       end
       if (write_push != '0) begin
         fl_issued[write_item.entry] <= fl_issued[write_item.entry] + 2'd1;
@@ -2259,6 +2262,15 @@ module match_stage
         if (fl_valid[e] && fl_lock[e] == LOCK_HOLD && !epoch_change[fl_hold_lane[e]])
           assert (fl_hold_epoch[e] == lane_epoch[fl_hold_lane[e]])
             else $error("hold of slot %h kept for an old epoch of lane %0d", fl_slot[e], fl_hold_lane[e]);
+  end
+
+  // a held slot, or one locked for an RST's delete, keeps its image, since lookups that met it
+  // without one would park for a read that never comes
+  always_ff @(posedge clk) begin
+    if (!rst && !clear)
+      for (int e = 0; e < INFLIGHT; e++)
+        if (fl_valid[e] && (fl_lock[e] == LOCK_HOLD || (fl_lock[e] == LOCK_DELETE && fl_reset[e])))
+          assert (fl_image_valid[e]) else $error("slot %h held or deleted without its image", fl_slot[e]);
   end
 
   // a pending entry is freed in the cycle its fingerprint becomes visible, not before

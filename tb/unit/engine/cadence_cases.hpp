@@ -1110,3 +1110,123 @@ void case_partner_hold(uint64_t seed)
     checks.check(wrong == 0, name, "%d of %d runs let a later event of the partner lane pass the waiting FIN's change",
                  wrong, runs);
 }
+
+// The shape of lane-wake-order on both ports of a pair. Lane 2 reads an established flow W with an ACK.
+// Lane 0 sends the opener's FIN and an RST of W, lane 1 the answerer's FIN and an RST, and all four
+// park on lane 2's read. Lookups of unknown flows on lanes 3 and 4 take contexts ahead of the FINs
+// and free them at once, so the RSTs get lower contexts and are woken first. Each older FIN then
+// meets the partner's RST answered before it, and each RST its own lane's older FIN. Every frame must
+// get one verdict, V_FWD_HIT or, when it is decided after the delete, V_DROP_NOSTATE, every context
+// and in-flight entry must be freed, and the flow must be deleted with one RST export.
+void case_pair_wake_order(uint64_t seed)
+{
+    const char* name = "pair-wake-order";
+    int wrong = 0, runs = 0, crossed = 0;
+    std::map<int, int> states;
+    for (int fin_at = 2; fin_at <= 8; fin_at += 2)
+        for (int reset_at = fin_at + 4; reset_at <= fin_at + 24; reset_at += 2) {
+            Bench b(seed);
+            fixed_latencies(b, 20);
+            b.reset();
+            b.wait_ready(CLEAR_CYCLES + 100);
+            ngh::FlowHash hash(b.config.hash_seed);
+            KeySolver solver(hash);
+            std::set<uint32_t> buckets;
+            Lanes lanes{b};
+            ngh::FlowState established;
+            established.permit = true;
+            established.tcp_state = ngh::ST_EST;
+            established.opener = 0;
+            Shadowed watched = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0);
+            std::array<ngh::FlowKey, 2> unknown{tcp_flow(b), tcp_flow(b)};
+            unknown[0].pair = 1;
+            unknown[1].pair = 2;
+
+            std::vector<std::pair<int, int>> exports;
+            std::vector<std::pair<int, int>> decided;
+            Tally tally;
+            b.after_edge = [&] {
+                tally.sample(b);
+                int lane = decided_lane(b);
+                if (lane >= 0) {
+                    int context = b.root()->flow_engine__DOT__protocol__DOT__decided_context;
+                    decided.emplace_back(lane, int(get_bits(b.root()->flow_engine__DOT__protocol__DOT__ctx_tag.data(),
+                                                            7 * context, 7)));
+                }
+                if (b.top->export_valid)
+                    exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
+                                         int(get_bits(b.top->export_data.data(), 129, 3)));
+            };
+
+            Message ack, stray_3, stray_4;
+            std::array<Message, 2> fin, reset;
+            for (int t = 0; t <= reset_at + 10; t++) {
+                if (t == 0)
+                    ack = lanes.lookup(2, watched.key, ngh::TCP_ACK);
+                if (t == 2) {
+                    stray_3 = lanes.lookup(3, unknown[0], ngh::TCP_ACK);
+                    stray_4 = lanes.lookup(4, unknown[1], ngh::TCP_ACK);
+                }
+                if (t == 10)
+                    lanes.end(2, ack, true);
+                if (t == 12) {
+                    lanes.end(3, stray_3, true);
+                    lanes.end(4, stray_4, true);
+                }
+                for (int lane = 0; lane < 2; lane++) {
+                    if (t == fin_at)
+                        fin[size_t(lane)] = lanes.lookup(lane, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+                    if (t == fin_at + 10)
+                        lanes.end(lane, fin[size_t(lane)], true);
+                    if (t == reset_at)
+                        reset[size_t(lane)] = lanes.lookup(lane, watched.key, ngh::TCP_RST | ngh::TCP_ACK);
+                    if (t == reset_at + 10)
+                        lanes.end(lane, reset[size_t(lane)], true);
+                }
+                b.step();
+            }
+            b.run(1500);
+
+            auto position = [&](int lane, const Message& message) {
+                for (size_t k = 0; k < decided.size(); k++)
+                    if (decided[k] == std::pair<int, int>{lane, message.tag})
+                        return int(k);
+                return -1;
+            };
+            bool both_crossed = true;
+            for (int lane = 0; lane < 2; lane++) {
+                int older = position(lane, fin[size_t(lane)]), newer = position(lane, reset[size_t(lane)]);
+                both_crossed = both_crossed && newer >= 0 && older > newer &&
+                               older > position(1 - lane, reset[size_t(1 - lane)]);
+            }
+            crossed += both_crossed;
+            bool verdicts = tally.single(2, ack) == ngh::V_FWD_HIT && tally.single(3, stray_3) == ngh::V_DROP_NOSTATE &&
+                            tally.single(4, stray_4) == ngh::V_DROP_NOSTATE;
+            for (int lane = 0; lane < 2; lane++)
+                for (const Message& message : {fin[size_t(lane)], reset[size_t(lane)]}) {
+                    int code = tally.single(lane, message);
+                    verdicts = verdicts && (code == ngh::V_FWD_HIT || code == ngh::V_DROP_NOSTATE);
+                }
+            bool right = verdicts && exports.size() == 1 && exports[0].first == ngh::EXP_RST &&
+                         b.filter_fp(watched.slot) == 0 && lanes_idle(b) &&
+                         b.root()->flow_engine__DOT__protocol__DOT__ctx_stage == 0 && in_flight(b) == 0;
+            runs++;
+            states[exports.empty() ? -1 : exports[0].second]++;
+            if (!right && wrong++ == 0) {
+                std::printf("%s: FINs at %d, RSTs at %d: %zu exports, first reason %d state %d, filter %03x, verdicts "
+                            "%d %d %d %d %d %d %d\n", name, fin_at, reset_at, exports.size(),
+                            exports.empty() ? -1 : exports[0].first, exports.empty() ? -1 : exports[0].second,
+                            b.filter_fp(watched.slot), tally.single(2, ack), tally.single(3, stray_3),
+                            tally.single(4, stray_4), tally.single(0, fin[0]), tally.single(0, reset[0]),
+                            tally.single(1, fin[1]), tally.single(1, reset[1]));
+                dump_stall(b, name);
+            }
+        }
+    std::printf("%s: %d of %d runs wrong, %d with both RSTs decided ahead of both FINs, exported states:", name, wrong,
+                runs, crossed);
+    for (auto [state, count] : states)
+        std::printf(" %d x%d", state, count);
+    std::printf("\n");
+    checks.check(wrong == 0, name, "%d of %d runs stopped, lost a verdict or left the flow", wrong, runs);
+    checks.check(crossed > 0, name, "no run decided both RSTs ahead of both FINs, so the shape was not reached");
+}

@@ -337,7 +337,10 @@ LOCK_INSERT             an insert or a permitted reclassification
 
 A slot is busy while it has an in-flight entry. The entry leaves the table
 in the first cycle in which it has no lock, no queued write and no parked
-lookup (see below). A write
+lookup (see below). A decision in that cycle can still hold the slot or lock
+it for an RST's delete, and the entry then stays with its image, because a
+lookup that met a locked entry without an image would park for a read that
+never comes (engine case pair-wake-order). A write
 counts as performed once sram_port has taken it, because sram_port and
 sram_ctrl keep every later read behind it (model rule 18). The engine does
 not group state writes, so no write is held back behind a read.
@@ -423,7 +426,9 @@ order within a lane together with answer order across lanes would allow a
 cycle: both ports of a pair each with an older FIN and a newer event of one
 flow answered first (the shape of lane-wake-order on both ports), where
 each older FIN waits for the partner's newer event and each newer event for
-its own older FIN. That cycle was found by reasoning and has no engine case.
+its own older FIN. Engine case pair-wake-order reaches that shape in 36 of
+44 runs and passes, and a variant of the match stage with the mixed order
+went round for ever with no export in 43 of them.
 
 A miss follows the specification's order. The pending table is searched by
 i1 and f, and a miss that finds another key with the same i1 and f goes round
@@ -750,6 +755,8 @@ partner-hold       the answering FIN behind a colliding SYN, then the opener's F
 lane-wake-order    a FIN and an RST of one flow and lane both parked on another lane's read, the
                    RST woken first; exactly one RST export, at FIN_ANSWER or EST, since the order
                    of the two changes is free, and the flow deleted
+pair-wake-order    the same on both ports of a pair, both RSTs answered ahead of both FINs; every
+                   frame one verdict, every context and in-flight entry freed, one RST export
 partner-wait       a lane's FIN that meets the partner's FIN of the same flow, held behind a
                    colliding SYN, must not hold back the lane's later changes of other flows;
                    the frames of six other lanes must get their verdicts within 126 cycles
@@ -765,7 +772,8 @@ place-order        a newer lookup of a lone flow is delivered ahead of the lane'
 collide-lane       a new flow sharing its pair with three live flows holds both of its lane's
                    places through classification (a listed known miss)
 assertions         no SRAM read behind a queued write of its slot, no hold of an old epoch,
-                   no slot twice in the in-flight table, at most one SRAM write queued a cycle
+                   no slot twice in the in-flight table, at most one SRAM write queued a cycle,
+                   no held or RST-locked slot without its image
 =================  ==============================================================================
 
 =================  ======  ========  ==========================================================

@@ -86,7 +86,7 @@ assertion now comes first was not traced.
 
 make tb-full with ENGINE=onecycle was not run.
 
-## Answer order of one slot, parked (9f15033, 90efc6c)
+## Answer order of one slot, parked (9f15033, 90efc6c, 46e592a)
 
 The cause is the one above. The FIN's change goes round behind its lane's
 older SYN, and nothing made the partner's later state events of the flow wait
@@ -109,8 +109,23 @@ ports). With answer order for every wait between changes, a wait always goes
 to a change answered strictly earlier. The cycle through older_reset claimed
 above cannot occur, because a change that waits for an undecided lookup of
 its lane reaches a change only through an older RST, which the two verdict
-places force to be answered before the waiting change was granted. The cycle
-of the mixed order was found by reasoning and has no engine case.
+places force to be answered before the waiting change was granted.
+
+The engine case pair-wake-order puts lane-wake-order's shape on both ports of
+a pair, and 36 of its 44 runs answer both RSTs ahead of both FINs. A variant of
+the match stage with the mixed order (not committed) went round for ever:
+
+    pair-wake-order: 43 of 44 runs wrong, 36 with both RSTs decided ahead of both FINs, exported states: -1 x43 4 x1
+
+On 90efc6c the same case left contexts parked for good in 39 of 44 runs. An
+in-flight entry leaves the table in its first idle cycle, and a decision in
+that cycle could take the slot's hold or lock it for an RST's delete. The
+hold's write kept the entry valid while the leave cleared its image flag, so
+later lookups of the slot parked for a read that was never issued. A new
+assertion ("slot 31a8 held or deleted without its image") fires there, and on
+40899e3 too, in pair-wake-order and in partner-order, so the race is older
+than the order change, which only made such decisions frequent. 46e592a keeps
+the image flag with the hold, and pair-wake-order passes 44 of 44.
 
 lane-wake-order answers the lane's newer RST before its older FIN of the same
 flow, and the specification now leaves the order of those two changes free.
@@ -125,12 +140,13 @@ the RST:
     partner-hold: classifier 150, opener's FIN 20 and RST 40 cycles later: 1 exports, first reason 1 state 2 against 4, decided at 1 2 3, verdicts 1 1 0 0 0
     partner-hold: 11 of 24 runs wrong, exported states: 2 x11 4 x13
 
-| Run | 40899e3 | same rule, not parked (not committed) | 90efc6c |
+| Run | 40899e3 | same rule, not parked (not committed) | 90efc6c (46e592a where given) |
 |---|---|---|---|
 | cadence_fin_partner_rst, ENGINE=onecycle, seed 1 | 8 of 20 EST, 632 SRAM reads | 20 of 20 FIN_ANSWER, 672 reads | 20 of 20 FIN_ANSWER, 708 reads |
 | partner-order | 8 of 300 wrong | 0 of 300 | 0 of 300 |
 | partner-hold | 11 of 24 FIN_OPENER | 0 of 24, all CLOSING | 0 of 24, all CLOSING |
 | lane-wake-order (FIN_ANSWER, EST) | 44, 0 | 11, 33 | 11, 33 |
+| pair-wake-order (46e592a's case) | 0 of 44 wrong, but the image assertion fires | 39 of 44 with contexts left parked | 39 of 44 with contexts left parked, 0 of 44 on 46e592a |
 | partner-wait, lanes 2 to 7 late, worst | 0 of 180, 49 cycles | 0 of 180, 50 cycles | 0 of 180, 49 cycles |
 | partner-wait, replay passes, SRAM reads | 127, 244 | 166, 235 | 129, 245 |
 | lane-event-order, event-order | pass | pass | pass |

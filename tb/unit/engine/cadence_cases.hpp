@@ -1230,3 +1230,99 @@ void case_pair_wake_order(uint64_t seed)
     checks.check(wrong == 0, name, "%d of %d runs stopped, lost a verdict or left the flow", wrong, runs);
     checks.check(crossed > 0, name, "no run decided both RSTs ahead of both FINs, so the shape was not reached");
 }
+
+// Port 0 opens flow K1 with a SYN, and lane 1's SYN of K2, with the same bucket_1 and fp, stays
+// undecided until K1 is inserted. Behind it lane 1 sends the answerer's FIN of an established flow W,
+// whose change goes round. Lane 0 then sends an RST of W and a second RST, as a host answers each
+// segment of a reset connection, followed by ACKs of established flows of its own, one 64-byte frame
+// in 50 cycles. Lane 0 has no older frame that is undecided, so each ACK must get V_FWD_HIT within
+// LATENCY_LIMIT (126 cycles) of its lookup.
+void case_partner_reset_wait(uint64_t seed)
+{
+    const char* name = "partner-reset-wait";
+    constexpr long long latency_limit = 126;
+    constexpr uint64_t FRAME_CYCLES = 50;
+    constexpr int FRAMES = 20;
+    for (int classify : {300, 1100}) {
+        Bench b(seed);
+        fixed_latencies(b, classify);
+        b.reset();
+        b.wait_ready(CLEAR_CYCLES + 100);
+        ngh::FlowHash hash(b.config.hash_seed);
+        KeySolver solver(hash);
+        std::set<uint32_t> buckets;
+        Lanes lanes{b};
+
+        uint32_t bucket;
+        do
+            bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+        while (!buckets.insert(bucket).second);
+        uint16_t fp = uint16_t(b.between(1, 4095));
+        ngh::FlowKey first = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+        ngh::FlowKey second = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+        ngh::FlowState established;
+        established.permit = true;
+        established.tcp_state = ngh::ST_EST;
+        established.opener = 0;
+        Shadowed watched = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0);
+        std::vector<ngh::FlowKey> others;
+        for (int k = 0; k < FRAMES; k++)
+            others.push_back(place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0).key);
+
+        std::vector<std::pair<int, int>> exports;
+        Tally tally;
+        b.after_edge = [&] {
+            tally.sample(b);
+            if (b.top->export_valid)
+                exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
+                                     int(get_bits(b.top->export_data.data(), 129, 3)));
+        };
+        Message open = lanes.lookup(0, first, ngh::TCP_SYN);
+        b.run(10);
+        lanes.end(0, open, true);
+        b.run(30);
+        Message colliding = lanes.lookup(1, second, ngh::TCP_SYN);
+        b.run(10);
+        lanes.end(1, colliding, true);
+        b.run(40);
+        Message answer_fin = lanes.lookup(1, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+        b.run(10);
+        lanes.end(1, answer_fin, true);
+        b.run(40);
+        Message reset = lanes.lookup(0, watched.key, ngh::TCP_RST | ngh::TCP_ACK);
+        b.run(10);
+        lanes.end(0, reset, true);
+        b.run(40);
+        Message again = lanes.lookup(0, watched.key, ngh::TCP_RST | ngh::TCP_ACK);
+        b.run(10);
+        lanes.end(0, again, true);
+        b.run(40);
+
+        std::vector<std::pair<Message, uint64_t>> sent;
+        for (const ngh::FlowKey& other : others) {
+            sent.push_back({lanes.lookup(0, other, ngh::TCP_ACK), b.cycle});
+            b.run(10);
+            lanes.end(0, sent.back().first, true);
+            b.run(FRAME_CYCLES - 10);
+        }
+        settle(b, 2000, 20000);
+
+        int late = 0, wrong = 0;
+        long long worst = 0;
+        for (auto& [message, from] : sent) {
+            auto& cycles = tally.cycles[{0, message.epoch, message.tag}];
+            long long latency = cycles.empty() ? -1 : (long long)(cycles[0] - from);
+            wrong += tally.single(0, message) != ngh::V_FWD_HIT;
+            late += latency < 0 || latency > latency_limit;
+            worst = std::max(worst, latency);
+        }
+        bool exported = exports.size() == 1 && exports[0].first == ngh::EXP_RST;
+        std::printf("%s: classifier %d: %d of %d ACKs of lane 0 later than %lld cycles (worst %lld), %d without "
+                    "V_FWD_HIT, %zu exports, first state %d, verdicts of the RSTs %d %d\n", name, classify, late,
+                    FRAMES, latency_limit, worst, wrong, exports.size(), exports.empty() ? -1 : exports[0].second,
+                    tally.single(0, reset), tally.single(0, again));
+        checks.check(late == 0 && wrong == 0 && exported, name, "classifier %d: %d of %d ACKs of lane 0 later than "
+                     "%lld cycles (worst %lld), %d without V_FWD_HIT, %zu exports", classify, late, FRAMES,
+                     latency_limit, worst, wrong, exports.size());
+    }
+}

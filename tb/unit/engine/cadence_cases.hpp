@@ -1326,3 +1326,124 @@ void case_partner_reset_wait(uint64_t seed)
                      latency_limit, worst, wrong, exports.size());
     }
 }
+
+// Port 2 opens flow K0 with a SYN. Both buckets of K0 are full and an established flow W of pair 0
+// sits at primary position 0, so K0's insert moves W to its alternate bucket. From the cycle in which
+// the move locks W's slot, lane 1 sends the answerer's FIN of W after each delay and an RST of W
+// follows from lane 0 or lane 1, so that the FIN is decided in every cycle around the source clear.
+// The RST's export record must carry the state that the two events give in the order in which they
+// were decided, FIN_ANSWER when the FIN came first. Where lane 1's newer RST is decided before its
+// FIN, either state is accepted.
+bool moved_order_run(uint64_t seed, int reset_lane, int delay, int gap, bool report, int& fin_first)
+{
+    const char* name = "moved-order";
+    Bench b(seed);
+    fixed_latencies(b, 20);
+    b.reset();
+    b.wait_ready(CLEAR_CYCLES + 100);
+    ngh::FlowHash hash(b.config.hash_seed);
+    KeySolver solver(hash);
+    Lanes lanes{b};
+
+    uint32_t bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+    uint16_t fp = uint16_t(b.between(1, 4095));
+    ngh::FlowKey opening = solver.solve(b.random, 1, ngh::PROTO_TCP, bucket, fp);
+    uint32_t alternate = hash.hash(opening).i2;
+
+    // both buckets full, fingerprints other than fp
+    ngh::FlowKey watched;
+    std::set<uint16_t> used{fp};
+    for (uint32_t full : {bucket, alternate})
+        for (uint32_t position = 0; position < 4; position++) {
+            uint16_t other;
+            do
+                other = uint16_t(b.between(1, 4095));
+            while (!used.insert(other).second);
+            ngh::FlowRecord record;
+            record.key = solver.solve(b.random, 0, ngh::PROTO_TCP, full, other);
+            record.state.permit = true;
+            record.state.tcp_state = ngh::ST_EST;
+            record.state.opener = 0;
+            if (full == bucket && position == 0)
+                watched = record.key;
+            uint32_t slot = ngh::slot_index(full, position);
+            b.sram.memory[slot] = record.to_words();
+            b.shadow[slot] = other;
+            b.set_filter_fp(slot, other);
+        }
+    uint32_t source = ngh::slot_index(bucket, 0);
+
+    std::vector<std::pair<int, int>> exports;
+    std::vector<std::pair<int, int>> decided;
+    Tally tally;
+    b.after_edge = [&] {
+        tally.sample(b);
+        int lane = decided_lane(b);
+        if (lane >= 0) {
+            int context = b.root()->flow_engine__DOT__protocol__DOT__decided_context;
+            decided.emplace_back(lane, int(get_bits(b.root()->flow_engine__DOT__protocol__DOT__ctx_tag.data(),
+                                                    7 * context, 7)));
+        }
+        if (b.top->export_valid)
+            exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
+                                 int(get_bits(b.top->export_data.data(), 129, 3)));
+    };
+
+    Message open = lanes.lookup(2, opening, ngh::TCP_SYN);
+    b.run(10);
+    lanes.end(2, open, true);
+    bool moving = false;
+    for (int i = 0; i < 2000 && !moving; i++) {
+        b.step();
+        moving = slot_lock(b, source) == LOCK_MOVE;
+    }
+    b.run(uint64_t(delay));
+    Message fin = lanes.lookup(1, watched, ngh::TCP_FIN | ngh::TCP_ACK);
+    lanes.end(1, fin, true);
+    b.run(uint64_t(gap));
+    Message reset = lanes.lookup(reset_lane, watched, ngh::TCP_RST | ngh::TCP_ACK);
+    lanes.end(reset_lane, reset, true);
+    b.run(1500);
+
+    auto position = [&](int lane, const Message& message) {
+        for (size_t k = 0; k < decided.size(); k++)
+            if (decided[k] == std::pair<int, int>{lane, message.tag})
+                return int(k);
+        return -1;
+    };
+    int fin_at = position(1, fin), reset_at = position(reset_lane, reset);
+    bool first = fin_at >= 0 && fin_at < reset_at;
+    fin_first += first;
+    int expected = first ? ngh::ST_FIN_ANSWER : ngh::ST_EST;
+    int got = exports.empty() ? -1 : exports[0].second;
+    bool free_order = reset_lane == 1 && !first;
+    bool state_right = got == expected || (free_order && got == ngh::ST_FIN_ANSWER);
+    int fin_code = tally.single(1, fin);
+    bool fin_right = fin_code == ngh::V_FWD_HIT || (!first && fin_code == ngh::V_DROP_NOSTATE);
+    bool right = moving && exports.size() == 1 && exports[0].first == ngh::EXP_RST && state_right && fin_right &&
+                 tally.single(2, open) == ngh::V_FWD_NEW && tally.single(reset_lane, reset) == ngh::V_FWD_HIT &&
+                 lanes_idle(b);
+    if (!right && report)
+        std::printf("%s: RST from lane %d, FIN %d cycles after the move lock, RST %d later: move seen %d, %zu exports, "
+                    "first reason %d state %d against %d, decided at %d %d, verdicts %d %d %d\n", name, reset_lane,
+                    delay, gap, int(moving), exports.size(), exports.empty() ? -1 : exports[0].first, got, expected,
+                    fin_at, reset_at, tally.single(2, open), tally.single(1, fin), tally.single(reset_lane, reset));
+    return right;
+}
+
+void case_moved_order(uint64_t seed)
+{
+    const char* name = "moved-order";
+    int wrong = 0, runs = 0, fin_first = 0;
+    for (int reset_lane : {0, 1})
+        for (int gap : {0, 3, 6}) {
+            if (reset_lane == 1 && gap > 0)
+                continue;
+            for (int delay = 0; delay <= 40; delay++) {
+                runs++;
+                wrong += !moved_order_run(seed, reset_lane, delay, gap, wrong < 6, fin_first);
+            }
+        }
+    std::printf("%s: %d of %d runs wrong, %d with the FIN decided first\n", name, wrong, runs, fin_first);
+    checks.check(wrong == 0, name, "%d of %d runs lost a change of the moved flow or a verdict", wrong, runs);
+}

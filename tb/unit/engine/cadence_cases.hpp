@@ -1447,3 +1447,135 @@ void case_moved_order(uint64_t seed)
     std::printf("%s: %d of %d runs wrong, %d with the FIN decided first\n", name, wrong, runs, fin_first);
     checks.check(wrong == 0, name, "%d of %d runs lost a change of the moved flow or a verdict", wrong, runs);
 }
+
+// On each of pairs 0 and 1, the inside port opens a flow with a SYN, and the outside lane's SYN of
+// another key with the same bucket_1 and fp stays undecided until that flow is inserted (1,100 cycles
+// and more, since the classifier takes one flow at a time). Behind it the outside lane sends the
+// answerer's FINs of five established flows, one 64-byte frame in 50 cycles, and the inside lane the
+// opener's FIN of each, 20 cycles after the outside lane's. Lanes 4 to 7 send frames of established
+// flows at the same rate from the start. Each of their verdicts must come within LATENCY_LIMIT (126
+// cycles) of its lookup, every frame of pairs 0 and 1 must get its verdict, and every closed flow must
+// reach CLOSING.
+void case_partner_contexts(uint64_t seed)
+{
+    const char* name = "partner-contexts";
+    constexpr long long latency_limit = 126;
+    constexpr uint64_t FRAME_CYCLES = 50;
+    constexpr int FRAMES = 40;
+    constexpr int PAIRS = 2;
+    constexpr int CLOSED = 5;
+    Bench b(seed);
+    fixed_latencies(b, 1100);
+    b.reset();
+    b.wait_ready(CLEAR_CYCLES + 100);
+    ngh::FlowHash hash(b.config.hash_seed);
+    KeySolver solver(hash);
+    std::set<uint32_t> buckets;
+    Lanes lanes{b};
+
+    std::array<ngh::FlowKey, PAIRS> first, second;
+    std::array<std::vector<Shadowed>, PAIRS> closed;
+    for (int pair = 0; pair < PAIRS; pair++) {
+        uint32_t bucket;
+        do
+            bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+        while (!buckets.insert(bucket).second);
+        uint16_t fp = uint16_t(b.between(1, 4095));
+        first[size_t(pair)] = solver.solve(b.random, pair, ngh::PROTO_TCP, bucket, fp);
+        second[size_t(pair)] = solver.solve(b.random, pair, ngh::PROTO_TCP, bucket, fp);
+        ngh::FlowState established;
+        established.permit = true;
+        established.tcp_state = ngh::ST_EST;
+        established.opener = 0;
+        for (int k = 0; k < CLOSED; k++)
+            closed[size_t(pair)].push_back(place_behind(b, solver, buckets, pair, ngh::PROTO_TCP, established, 0));
+    }
+    std::array<std::vector<ngh::FlowKey>, ngh::PORTS> steady;
+    for (int lane = 2 * PAIRS; lane < ngh::PORTS; lane++)
+        for (int k = 0; k < FRAMES; k++) {
+            ngh::FlowState state;
+            state.permit = true;
+            state.tcp_state = ngh::ST_EST;
+            state.opener = uint8_t(lane & 1);
+            steady[size_t(lane)].push_back(place_behind(b, solver, buckets, lane / 2, ngh::PROTO_UDP, state, 0).key);
+        }
+
+    Tally tally;
+    int most = 0, full = 0;
+    b.after_edge = [&] {
+        tally.sample(b);
+        int used = 0;
+        for (int c = 0; c < 16; c++)
+            used += (b.root()->flow_engine__DOT__protocol__DOT__ctx_stage >> (2 * c) & 3) != 0;
+        most = std::max(most, used);
+        full += used == 16;
+    };
+    struct Sent {
+        int lane;
+        Message message;
+        uint64_t cycle;
+    };
+    std::vector<Sent> sent, paired;
+    auto frame = [&](int lane, const ngh::FlowKey& key, uint8_t flags) {
+        paired.push_back({lane, lanes.lookup(lane, key, flags), b.cycle});
+        lanes.end(lane, paired.back().message, true);
+    };
+    for (uint64_t i = 0; i < FRAMES * FRAME_CYCLES; i++) {
+        size_t k = size_t(i / FRAME_CYCLES);
+        uint64_t at = i % FRAME_CYCLES;
+        if (at == 0)
+            for (int lane = 2 * PAIRS; lane < ngh::PORTS; lane++)
+                sent.push_back({lane, lanes.lookup(lane, steady[size_t(lane)][k]), b.cycle});
+        if (at == 10)
+            for (size_t s = sent.size() - (ngh::PORTS - 2 * PAIRS); s < sent.size(); s++)
+                lanes.end(sent[s].lane, sent[s].message, true);
+        for (int pair = 0; pair < PAIRS; pair++) {
+            if (k == 0 && at == 5)
+                frame(2 * pair, first[size_t(pair)], ngh::TCP_SYN);
+            if (k == 1 && at == 5)
+                frame(2 * pair + 1, second[size_t(pair)], ngh::TCP_SYN);
+            if (k >= 2 && k < 2 + CLOSED) {
+                const Shadowed& flow = closed[size_t(pair)][k - 2];
+                if (at == 5)
+                    frame(2 * pair + 1, flow.key, ngh::TCP_FIN | ngh::TCP_ACK);
+                if (at == 25)
+                    frame(2 * pair, flow.key, ngh::TCP_FIN | ngh::TCP_ACK);
+            }
+        }
+        b.step();
+    }
+    settle(b, 2000, 20000);
+    b.run(6000);
+
+    int late = 0, wrong = 0;
+    long long worst = 0;
+    for (const Sent& frame : sent) {
+        auto& cycles = tally.cycles[{frame.lane, frame.message.epoch, frame.message.tag}];
+        long long latency = cycles.empty() ? -1 : (long long)(cycles[0] - frame.cycle);
+        wrong += tally.single(frame.lane, frame.message) != ngh::V_FWD_HIT;
+        late += latency < 0 || latency > latency_limit;
+        worst = std::max(worst, latency);
+    }
+    int missing = 0;
+    std::string codes;
+    for (const Sent& frame : paired) {
+        int code = tally.single(frame.lane, frame.message);
+        if (code != ngh::V_FWD_HIT && code != ngh::V_FWD_NEW) {
+            missing++;
+            codes += " lane " + std::to_string(frame.lane) + " tag " + std::to_string(frame.message.tag) + " got " +
+                     std::to_string(code);
+        }
+    }
+    int closing = 0;
+    for (const auto& pair : closed)
+        for (const Shadowed& flow : pair)
+            closing += ngh::FlowRecord::from_words(b.sram.memory[flow.slot]).state.tcp_state == ngh::ST_CLOSING;
+    std::printf("%s: %d of %zu frames of lanes 4 to 7 later than %lld cycles (worst %lld), %d without V_FWD_HIT, "
+                "%d of %zu frames of pairs 0 and 1 without their verdict, %d of %d flows CLOSING, at most %d "
+                "contexts in use, all 16 for %d cycles%s\n", name, late, sent.size(), latency_limit, worst, wrong,
+                missing, paired.size(), closing, PAIRS * CLOSED, most, full, codes.c_str());
+    checks.check(late == 0 && wrong == 0 && missing == 0 && closing == PAIRS * CLOSED, name,
+                 "%d of %zu frames of lanes 4 to 7 later than %lld cycles (worst %lld), %d without V_FWD_HIT, %d of "
+                 "%zu frames of pairs 0 and 1 without their verdict, %d of %d flows CLOSING", late, sent.size(),
+                 latency_limit, worst, wrong, missing, paired.size(), closing, PAIRS * CLOSED);
+}

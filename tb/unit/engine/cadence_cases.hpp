@@ -1579,3 +1579,113 @@ void case_partner_contexts(uint64_t seed)
                  "%zu frames of pairs 0 and 1 without their verdict, %d of %d flows CLOSING", late, sent.size(),
                  latency_limit, worst, wrong, missing, paired.size(), closing, PAIRS * CLOSED);
 }
+
+// The shape of partner-reset-wait with one RST: lane 0's RST of W is parked behind lane 1's FIN of W,
+// which waits behind lane 1's colliding SYN. Some cycles after the RST's end status, lane 1's epoch
+// changes, lane 0's epoch changes, or an sram_clk reset starts a takeover. With lane 1's epoch
+// changed the FIN is dropped, and the RST must delete W with an export at EST. With lane 0's epoch
+// changed the RST is dropped, and W must reach FIN_ANSWER with no export. After a takeover the table
+// is empty, no export is made, and a later ACK of W must get V_DROP_NOSTATE. In every case the engine
+// must drain, with no context, place or in-flight entry left.
+void case_parked_epoch(uint64_t seed)
+{
+    const char* name = "parked-epoch";
+    const char* modes[] = {"lane 1 epoch", "lane 0 epoch", "takeover"};
+    int wrong = 0, runs = 0;
+    for (int mode = 0; mode < 3; mode++)
+        for (int after : {50, 100, 200}) {
+            Bench b(seed);
+            fixed_latencies(b, 400);
+            b.reset();
+            b.wait_ready(CLEAR_CYCLES + 100);
+            ngh::FlowHash hash(b.config.hash_seed);
+            KeySolver solver(hash);
+            std::set<uint32_t> buckets;
+            Lanes lanes{b};
+
+            uint32_t bucket;
+            do
+                bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+            while (!buckets.insert(bucket).second);
+            uint16_t fp = uint16_t(b.between(1, 4095));
+            ngh::FlowKey first = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+            ngh::FlowKey second = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+            ngh::FlowState established;
+            established.permit = true;
+            established.tcp_state = ngh::ST_EST;
+            established.opener = 0;
+            Shadowed watched = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0);
+
+            std::vector<std::pair<int, int>> exports;
+            Tally tally;
+            int parked = 0;
+            b.after_edge = [&] {
+                tally.sample(b);
+                parked = std::max(parked, __builtin_popcount(b.root()->flow_engine__DOT__protocol__DOT__ctx_behind));
+                if (b.top->export_valid)
+                    exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
+                                         int(get_bits(b.top->export_data.data(), 129, 3)));
+            };
+            Message open = lanes.lookup(0, first, ngh::TCP_SYN);
+            b.run(10);
+            lanes.end(0, open, true);
+            b.run(30);
+            Message colliding = lanes.lookup(1, second, ngh::TCP_SYN);
+            b.run(10);
+            lanes.end(1, colliding, true);
+            b.run(40);
+            Message answer_fin = lanes.lookup(1, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+            b.run(10);
+            lanes.end(1, answer_fin, true);
+            b.run(40);
+            Message reset = lanes.lookup(0, watched.key, ngh::TCP_RST | ngh::TCP_ACK);
+            b.run(10);
+            lanes.end(0, reset, true);
+            b.run(uint64_t(after));
+            bool parked_then = b.root()->flow_engine__DOT__protocol__DOT__ctx_behind != 0;
+            if (mode == 0)
+                b.epoch[1] = (b.epoch[1] + 1) & 3;
+            else if (mode == 1)
+                b.epoch[0] = (b.epoch[0] + 1) & 3;
+            else
+                b.sram_clk_reset(40);
+            b.run(CLEAR_CYCLES + 2000);
+
+            Message later;
+            if (mode == 2) {
+                later = lanes.lookup(0, watched.key, ngh::TCP_ACK);
+                b.run(10);
+                lanes.end(0, later, true);
+            }
+            settle(b, 2000, 20000);
+
+            auto* r = b.root();
+            bool drained = r->flow_engine__DOT__protocol__DOT__ctx_stage == 0 && r->flow_engine__DOT__protocol__DOT__fl_valid == 0 &&
+                           r->flow_engine__DOT__protocol__DOT__ctx_placed == 0 && lanes_idle(b);
+            int state = ngh::FlowRecord::from_words(b.sram.memory[watched.slot]).state.tcp_state;
+            uint16_t filter = b.filter_fp(watched.slot);
+            bool right = drained && parked_then && tally.single(0, reset) == ngh::V_FWD_HIT;
+            if (mode == 0)
+                right = right && exports.size() == 1 && exports[0].first == ngh::EXP_RST && exports[0].second == ngh::ST_EST &&
+                        filter == 0;
+            else if (mode == 1)
+                right = right && exports.empty() && state == ngh::ST_FIN_ANSWER && filter != 0 &&
+                        tally.single(1, answer_fin) == ngh::V_FWD_HIT;
+            else
+                right = right && exports.empty() && filter == 0 && tally.single(0, later) == ngh::V_DROP_NOSTATE;
+            runs++;
+            if (!right) {
+                wrong++;
+                std::printf("%s: %s %d cycles after the RST's end: parked %d, drained %d, %zu exports, first reason %d "
+                            "state %d, record state %d, filter %03x, verdicts %d %d %d\n", name, modes[mode], after,
+                            int(parked_then), int(drained), exports.size(), exports.empty() ? -1 : exports[0].first,
+                            exports.empty() ? -1 : exports[0].second, state, filter, tally.single(1, answer_fin),
+                            tally.single(0, reset), mode == 2 ? tally.single(0, later) : -1);
+                if (!drained)
+                    dump_stall(b, name);
+            }
+        }
+    std::printf("%s: %d of %d runs wrong\n", name, wrong, runs);
+    checks.check(wrong == 0, name, "%d of %d runs with a parked change across an epoch change or a takeover went "
+                 "wrong", wrong, runs);
+}

@@ -1618,10 +1618,8 @@ void case_parked_epoch(uint64_t seed)
 
             std::vector<std::pair<int, int>> exports;
             Tally tally;
-            int parked = 0;
             b.after_edge = [&] {
                 tally.sample(b);
-                parked = std::max(parked, __builtin_popcount(b.root()->flow_engine__DOT__protocol__DOT__ctx_behind));
                 if (b.top->export_valid)
                     exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
                                          int(get_bits(b.top->export_data.data(), 129, 3)));
@@ -1688,4 +1686,87 @@ void case_parked_epoch(uint64_t seed)
     std::printf("%s: %d of %d runs wrong\n", name, wrong, runs);
     checks.check(wrong == 0, name, "%d of %d runs with a parked change across an epoch change or a takeover went "
                  "wrong", wrong, runs);
+}
+
+// Lane 1's FIN of an established flow W is answered behind its colliding SYN, and its change waits.
+// Lane 0 then sends an RST of W, which ends good, and after that end status lane 1 sends an ACK of W.
+// In match order the FIN moves W to FIN_ANSWER, the RST deletes it and the ACK misses, so the export
+// record must carry FIN_ANSWER and the ACK must get V_DROP_NOSTATE.
+void case_partner_reset_verdict(uint64_t seed)
+{
+    const char* name = "partner-reset-verdict";
+    int wrong = 0, runs = 0;
+    for (int after : {20, 60, 120}) {
+        Bench b(seed);
+        fixed_latencies(b, 400);
+        b.reset();
+        b.wait_ready(CLEAR_CYCLES + 100);
+        ngh::FlowHash hash(b.config.hash_seed);
+        KeySolver solver(hash);
+        std::set<uint32_t> buckets;
+        Lanes lanes{b};
+
+        uint32_t bucket;
+        do
+            bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+        while (!buckets.insert(bucket).second);
+        uint16_t fp = uint16_t(b.between(1, 4095));
+        ngh::FlowKey first = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+        ngh::FlowKey second = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+        ngh::FlowState established;
+        established.permit = true;
+        established.tcp_state = ngh::ST_EST;
+        established.opener = 0;
+        Shadowed watched = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0);
+
+        std::vector<std::pair<int, int>> exports;
+        Tally tally;
+        uint64_t reset_ended = 0;
+        b.after_edge = [&] {
+            tally.sample(b);
+            if (b.match_valid && b.match_op.kind == OP_END && b.match_op.lane == 0 && !reset_ended)
+                reset_ended = b.cycle;
+            if (b.top->export_valid)
+                exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
+                                     int(get_bits(b.top->export_data.data(), 129, 3)));
+        };
+        Message open = lanes.lookup(0, first, ngh::TCP_SYN);
+        b.run(10);
+        lanes.end(0, open, true);
+        b.run(30);
+        Message colliding = lanes.lookup(1, second, ngh::TCP_SYN);
+        b.run(10);
+        lanes.end(1, colliding, true);
+        b.run(40);
+        Message answer_fin = lanes.lookup(1, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+        b.run(10);
+        lanes.end(1, answer_fin, true);
+        b.run(40);
+        reset_ended = 0;
+        Message reset = lanes.lookup(0, watched.key, ngh::TCP_RST | ngh::TCP_ACK);
+        b.run(10);
+        lanes.end(0, reset, true);
+        for (int i = 0; i < 200 && !reset_ended; i++)
+            b.step();
+        b.run(uint64_t(after));
+        Message ack = lanes.lookup(1, watched.key, ngh::TCP_ACK);
+        b.run(10);
+        lanes.end(1, ack, true);
+        settle(b, 2000, 20000);
+
+        bool right = reset_ended != 0 && exports.size() == 1 && exports[0].first == ngh::EXP_RST &&
+                     exports[0].second == ngh::ST_FIN_ANSWER && tally.single(0, reset) == ngh::V_FWD_HIT &&
+                     tally.single(1, answer_fin) == ngh::V_FWD_HIT && tally.single(1, ack) == ngh::V_DROP_NOSTATE;
+        runs++;
+        if (!right) {
+            wrong++;
+            std::printf("%s: ACK %d cycles after the RST's end status: %zu exports, first reason %d state %d, verdicts "
+                        "%d %d %d\n", name, after, exports.size(), exports.empty() ? -1 : exports[0].first,
+                        exports.empty() ? -1 : exports[0].second, tally.single(1, answer_fin), tally.single(0, reset),
+                        tally.single(1, ack));
+        }
+    }
+    std::printf("%s: %d of %d runs wrong\n", name, wrong, runs);
+    checks.check(wrong == 0, name, "%d of %d runs without the FIN_ANSWER export and the ACK's V_DROP_NOSTATE", wrong,
+                 runs);
 }

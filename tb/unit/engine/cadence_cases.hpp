@@ -435,9 +435,12 @@ void case_collide_lane(uint64_t seed)
 
 // Lane 0 reads an established flow with an ACK. Lane 1 then sends a FIN and an RST of the flow, and
 // both park on lane 0's read. A lookup of an unknown flow on lane 2 takes a context ahead of the FIN
-// and frees it at once, so the RST gets a lower context than the FIN and is woken first. In arrival
-// order the FIN moves the flow to FIN_ANSWER before the RST deletes it, so the export record must
-// carry FIN_ANSWER.
+// and frees it at once, so the RST gets a lower context than the FIN and is woken first. Where the
+// lane's newer lookup of a flow is decided before its older one, the order of their state changes
+// is free, so the RST's export record may carry FIN_ANSWER (FIN first) or EST (RST first). There must
+// be exactly one export, for the RST, and the flow must be gone from the filter.
+std::map<int, int> wake_order_states;
+
 bool wake_order_run(uint64_t seed, int fin_at, int reset_at)
 {
     Bench b(seed);
@@ -487,13 +490,18 @@ bool wake_order_run(uint64_t seed, int fin_at, int reset_at)
     }
     b.run(800);
 
-    bool right = exports.size() == 1 && exports[0].first == ngh::EXP_RST && exports[0].second == ngh::ST_FIN_ANSWER &&
+    bool either = !exports.empty() && (exports[0].second == ngh::ST_FIN_ANSWER || exports[0].second == ngh::ST_EST);
+    bool right = exports.size() == 1 && exports[0].first == ngh::EXP_RST && either &&
+                 b.filter_fp(watched.slot) == 0 &&
                  tally.single(0, ack) == ngh::V_FWD_HIT && tally.single(2, stray) == ngh::V_DROP_NOSTATE &&
                  tally.single(1, fin) == ngh::V_FWD_HIT && tally.single(1, reset) == ngh::V_FWD_HIT;
     if (!right)
-        std::printf("lane-wake-order: FIN at %d, RST at %d: %zu exports, first state %d, verdicts %d %d %d %d\n",
-                    fin_at, reset_at, exports.size(), exports.empty() ? -1 : exports[0].second, tally.single(0, ack),
+        std::printf("lane-wake-order: FIN at %d, RST at %d: %zu exports, first reason %d state %d, filter %03x, "
+                    "verdicts %d %d %d %d\n", fin_at, reset_at, exports.size(), exports.empty() ? -1 : exports[0].first,
+                    exports.empty() ? -1 : exports[0].second, b.filter_fp(watched.slot), tally.single(0, ack),
                     tally.single(2, stray), tally.single(1, fin), tally.single(1, reset));
+    else
+        wake_order_states[exports[0].second]++;
     return right;
 }
 
@@ -505,10 +513,10 @@ void case_lane_wake_order(uint64_t seed)
             runs++;
             wrong += !wake_order_run(seed, fin_at, reset_at);
         }
-    std::printf("lane-wake-order: %d of %d runs exported a state other than FIN_ANSWER or lost a verdict\n", wrong,
-                runs);
-    checks.check(wrong == 0, "lane-wake-order", "%d of %d runs let the RST delete the flow before the same lane's "
-                 "older FIN", wrong, runs);
+    std::printf("lane-wake-order: %d of %d runs wrong (export, state, filter or a verdict), %d exported FIN_ANSWER, "
+                "%d EST\n", wrong, runs, wake_order_states[ngh::ST_FIN_ANSWER], wake_order_states[ngh::ST_EST]);
+    checks.check(wrong == 0, "lane-wake-order", "%d of %d runs without exactly one RST export at FIN_ANSWER or EST, "
+                 "the flow deleted and every verdict", wrong, runs);
 }
 
 // Port 0 opens flow K1 with a SYN, and lane 1's SYN of flow K2, with the same bucket_1 and fp, goes
@@ -560,7 +568,11 @@ void case_partner_wait_latency(uint64_t seed)
         }
 
     Tally tally;
-    b.after_edge = [&] { tally.sample(b); };
+    uint64_t replays = 0;
+    b.after_edge = [&] {
+        tally.sample(b);
+        replays += b.match_valid && b.match_op.kind == OP_LOOKUP && b.match_op.replay;
+    };
     Message open = lanes.lookup(0, first, ngh::TCP_SYN);
     b.run(10);
     lanes.end(0, open, true);
@@ -614,9 +626,10 @@ void case_partner_wait_latency(uint64_t seed)
         established_now += ngh::FlowRecord::from_words(b.sram.memory[flow.slot]).state.tcp_state == ngh::ST_EST;
     int steady_frames = (ngh::PORTS - 2) * FRAMES;
     std::printf("%s: %d of %d frames of lanes 2 to 7 later than %lld cycles (worst %lld), %d of %zu frames without "
-                "V_FWD_HIT, %d of %d answered flows established, verdicts of the FINs %d %d\n", name, late,
-                steady_frames, latency_limit, worst, wrong, sent.size(), established_now, FRAMES,
-                tally.single(1, answer_fin), tally.single(0, opener_fin));
+                "V_FWD_HIT, %d of %d answered flows established, verdicts of the FINs %d %d, %llu replay passes, "
+                "%llu SRAM reads\n", name, late, steady_frames, latency_limit, worst, wrong, sent.size(), established_now,
+                FRAMES, tally.single(1, answer_fin), tally.single(0, opener_fin), (unsigned long long)replays,
+                (unsigned long long)b.sram.reads);
     checks.check(late == 0 && wrong == 0 && established_now == FRAMES, name,
                  "%d of %d frames of lanes 2 to 7 later than %lld cycles (worst %lld), %d of %zu frames without "
                  "V_FWD_HIT, %d of %d answered flows established", late, steady_frames, latency_limit, worst, wrong,
@@ -969,4 +982,791 @@ void case_held_replace(uint64_t seed)
     std::printf("%s: %d of %d runs stopped or lost the FIN's change\n", name, wrong, runs);
     checks.check(wrong == 0, name, "%d of %d runs stopped with the FIN's hold in the way of the replace that the "
                  "lane's older SYN waits for", wrong, runs);
+}
+
+// Port 0 opens flow K1 with a SYN, and lane 1's SYN of K2, with the same bucket_1 and fp, stays
+// undecided until K1 is inserted. Behind it lane 1 sends the answerer's FIN of an established flow W,
+// which is answered at once and whose change goes round. Lane 0 then sends the opener's FIN of W,
+// which takes W's hold when nothing holds it back, and an RST of W. The RST's export record must carry
+// the state that the three events give in the order in which they were decided: CLOSING when both FINs
+// came first.
+void case_partner_hold(uint64_t seed)
+{
+    const char* name = "partner-hold";
+    int wrong = 0, runs = 0;
+    std::map<int, int> states;
+    for (int classify : {150, 300})
+        for (int offset : {20, 60, 100})
+            for (int gap : {40, 80, 120, 160}) {
+                Bench b(seed);
+                fixed_latencies(b, classify);
+                b.reset();
+                b.wait_ready(CLEAR_CYCLES + 100);
+                ngh::FlowHash hash(b.config.hash_seed);
+                KeySolver solver(hash);
+                std::set<uint32_t> buckets;
+                Lanes lanes{b};
+
+                uint32_t bucket;
+                do
+                    bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+                while (!buckets.insert(bucket).second);
+                uint16_t fp = uint16_t(b.between(1, 4095));
+                ngh::FlowKey first = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+                ngh::FlowKey second = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+                ngh::FlowState established;
+                established.permit = true;
+                established.tcp_state = ngh::ST_EST;
+                established.opener = 0;
+                Shadowed watched = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0);
+
+                std::vector<std::pair<int, int>> exports;
+                std::vector<std::pair<int, int>> decided;   // lane and tag, in decision order
+                Tally tally;
+                b.after_edge = [&] {
+                    tally.sample(b);
+                    int lane = decided_lane(b);
+                    if (lane >= 0) {
+                        int context = b.root()->flow_engine__DOT__protocol__DOT__decided_context;
+                        decided.emplace_back(lane, int(get_bits(b.root()->flow_engine__DOT__protocol__DOT__ctx_tag.data(),
+                                                                7 * context, 7)));
+                    }
+                    if (b.top->export_valid)
+                        exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
+                                             int(get_bits(b.top->export_data.data(), 129, 3)));
+                };
+
+                Message open = lanes.lookup(0, first, ngh::TCP_SYN);
+                b.run(10);
+                lanes.end(0, open, true);
+                b.run(30);
+                Message colliding = lanes.lookup(1, second, ngh::TCP_SYN);
+                b.run(10);
+                lanes.end(1, colliding, true);
+                b.run(40);
+                Message answer_fin = lanes.lookup(1, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+                b.run(10);
+                lanes.end(1, answer_fin, true);
+                b.run(uint64_t(offset));
+                Message opener_fin = lanes.lookup(0, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+                b.run(10);
+                lanes.end(0, opener_fin, true);
+                b.run(uint64_t(gap));
+                Message reset = lanes.lookup(0, watched.key, ngh::TCP_RST | ngh::TCP_ACK);
+                b.run(10);
+                lanes.end(0, reset, true);
+                b.run(uint64_t(2000 + classify));
+
+                // the state at the RST, with the events applied in decision order; the order of lane 0's
+                // two events is free where its newer one was decided first
+                auto position = [&](int lane, const Message& message) {
+                    for (size_t k = 0; k < decided.size(); k++)
+                        if (decided[k] == std::pair<int, int>{lane, message.tag})
+                            return int(k);
+                    return -1;
+                };
+                auto state_at_reset = [&](bool opener_first) {
+                    int state = ngh::ST_EST;
+                    int answer_at = position(1, answer_fin), opener_at = position(0, opener_fin);
+                    int reset_at = position(0, reset);
+                    if (opener_first)
+                        opener_at = std::min(opener_at, reset_at - 1);
+                    std::vector<std::pair<int, bool>> events{{answer_at, true}, {opener_at, false}};
+                    std::sort(events.begin(), events.end());
+                    for (auto [at, answerer] : events) {
+                        if (at >= reset_at)
+                            continue;
+                        if (answerer)
+                            state = state == ngh::ST_EST ? ngh::ST_FIN_ANSWER
+                                  : state == ngh::ST_FIN_OPENER ? ngh::ST_CLOSING : state;
+                        else
+                            state = state == ngh::ST_EST ? ngh::ST_FIN_OPENER
+                                  : state == ngh::ST_FIN_ANSWER ? ngh::ST_CLOSING : state;
+                    }
+                    return state;
+                };
+                int expected = state_at_reset(false);
+                int also = state_at_reset(true);
+                int got = exports.empty() ? -1 : exports[0].second;
+                bool right = exports.size() == 1 && exports[0].first == ngh::EXP_RST && (got == expected || got == also) &&
+                             b.filter_fp(watched.slot) == 0 && position(0, reset) >= 0 &&
+                             tally.single(0, open) == ngh::V_FWD_NEW && tally.single(1, colliding) == ngh::V_FWD_NEW &&
+                             tally.single(1, answer_fin) == ngh::V_FWD_HIT &&
+                             tally.single(0, opener_fin) == ngh::V_FWD_HIT && tally.single(0, reset) == ngh::V_FWD_HIT;
+                runs++;
+                states[got]++;
+                if (!right && wrong++ == 0)
+                    std::printf("%s: classifier %d, opener's FIN %d and RST %d cycles later: %zu exports, first reason "
+                                "%d state %d against %d, decided at %d %d %d, verdicts %d %d %d %d %d\n", name, classify,
+                                offset, gap, exports.size(), exports.empty() ? -1 : exports[0].first, got, expected,
+                                position(1, answer_fin), position(0, opener_fin), position(0, reset),
+                                tally.single(0, open), tally.single(1, colliding), tally.single(1, answer_fin),
+                                tally.single(0, opener_fin), tally.single(0, reset));
+            }
+    std::printf("%s: %d of %d runs wrong, exported states:", name, wrong, runs);
+    for (auto [state, count] : states)
+        std::printf(" %d x%d", state, count);
+    std::printf("\n");
+    checks.check(wrong == 0, name, "%d of %d runs let a later event of the partner lane pass the waiting FIN's change",
+                 wrong, runs);
+}
+
+// The shape of lane-wake-order on both ports of a pair. Lane 2 reads an established flow W with an ACK.
+// Lane 0 sends the opener's FIN and an RST of W, lane 1 the answerer's FIN and an RST, and all four
+// park on lane 2's read. Lookups of unknown flows on lanes 3 and 4 take contexts ahead of the FINs
+// and free them at once, so the RSTs get lower contexts and are woken first. Each older FIN then
+// meets the partner's RST answered before it, and each RST its own lane's older FIN. Every frame must
+// get one verdict, V_FWD_HIT or, when it is decided after the delete, V_DROP_NOSTATE, every context
+// and in-flight entry must be freed, and the flow must be deleted with one RST export.
+void case_pair_wake_order(uint64_t seed)
+{
+    const char* name = "pair-wake-order";
+    int wrong = 0, runs = 0, crossed = 0;
+    std::map<int, int> states;
+    for (int fin_at = 2; fin_at <= 8; fin_at += 2)
+        for (int reset_at = fin_at + 4; reset_at <= fin_at + 24; reset_at += 2) {
+            Bench b(seed);
+            fixed_latencies(b, 20);
+            b.reset();
+            b.wait_ready(CLEAR_CYCLES + 100);
+            ngh::FlowHash hash(b.config.hash_seed);
+            KeySolver solver(hash);
+            std::set<uint32_t> buckets;
+            Lanes lanes{b};
+            ngh::FlowState established;
+            established.permit = true;
+            established.tcp_state = ngh::ST_EST;
+            established.opener = 0;
+            Shadowed watched = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0);
+            std::array<ngh::FlowKey, 2> unknown{tcp_flow(b), tcp_flow(b)};
+            unknown[0].pair = 1;
+            unknown[1].pair = 2;
+
+            std::vector<std::pair<int, int>> exports;
+            std::vector<std::pair<int, int>> decided;
+            Tally tally;
+            b.after_edge = [&] {
+                tally.sample(b);
+                int lane = decided_lane(b);
+                if (lane >= 0) {
+                    int context = b.root()->flow_engine__DOT__protocol__DOT__decided_context;
+                    decided.emplace_back(lane, int(get_bits(b.root()->flow_engine__DOT__protocol__DOT__ctx_tag.data(),
+                                                            7 * context, 7)));
+                }
+                if (b.top->export_valid)
+                    exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
+                                         int(get_bits(b.top->export_data.data(), 129, 3)));
+            };
+
+            Message ack, stray_3, stray_4;
+            std::array<Message, 2> fin, reset;
+            for (int t = 0; t <= reset_at + 10; t++) {
+                if (t == 0)
+                    ack = lanes.lookup(2, watched.key, ngh::TCP_ACK);
+                if (t == 2) {
+                    stray_3 = lanes.lookup(3, unknown[0], ngh::TCP_ACK);
+                    stray_4 = lanes.lookup(4, unknown[1], ngh::TCP_ACK);
+                }
+                if (t == 10)
+                    lanes.end(2, ack, true);
+                if (t == 12) {
+                    lanes.end(3, stray_3, true);
+                    lanes.end(4, stray_4, true);
+                }
+                for (int lane = 0; lane < 2; lane++) {
+                    if (t == fin_at)
+                        fin[size_t(lane)] = lanes.lookup(lane, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+                    if (t == fin_at + 10)
+                        lanes.end(lane, fin[size_t(lane)], true);
+                    if (t == reset_at)
+                        reset[size_t(lane)] = lanes.lookup(lane, watched.key, ngh::TCP_RST | ngh::TCP_ACK);
+                    if (t == reset_at + 10)
+                        lanes.end(lane, reset[size_t(lane)], true);
+                }
+                b.step();
+            }
+            b.run(1500);
+
+            auto position = [&](int lane, const Message& message) {
+                for (size_t k = 0; k < decided.size(); k++)
+                    if (decided[k] == std::pair<int, int>{lane, message.tag})
+                        return int(k);
+                return -1;
+            };
+            bool both_crossed = true;
+            for (int lane = 0; lane < 2; lane++) {
+                int older = position(lane, fin[size_t(lane)]), newer = position(lane, reset[size_t(lane)]);
+                both_crossed = both_crossed && newer >= 0 && older > newer &&
+                               older > position(1 - lane, reset[size_t(1 - lane)]);
+            }
+            crossed += both_crossed;
+            bool verdicts = tally.single(2, ack) == ngh::V_FWD_HIT && tally.single(3, stray_3) == ngh::V_DROP_NOSTATE &&
+                            tally.single(4, stray_4) == ngh::V_DROP_NOSTATE;
+            for (int lane = 0; lane < 2; lane++)
+                for (const Message& message : {fin[size_t(lane)], reset[size_t(lane)]}) {
+                    int code = tally.single(lane, message);
+                    verdicts = verdicts && (code == ngh::V_FWD_HIT || code == ngh::V_DROP_NOSTATE);
+                }
+            bool right = verdicts && exports.size() == 1 && exports[0].first == ngh::EXP_RST &&
+                         b.filter_fp(watched.slot) == 0 && lanes_idle(b) &&
+                         b.root()->flow_engine__DOT__protocol__DOT__ctx_stage == 0 && in_flight(b) == 0;
+            runs++;
+            states[exports.empty() ? -1 : exports[0].second]++;
+            if (!right && wrong++ == 0) {
+                std::printf("%s: FINs at %d, RSTs at %d: %zu exports, first reason %d state %d, filter %03x, verdicts "
+                            "%d %d %d %d %d %d %d\n", name, fin_at, reset_at, exports.size(),
+                            exports.empty() ? -1 : exports[0].first, exports.empty() ? -1 : exports[0].second,
+                            b.filter_fp(watched.slot), tally.single(2, ack), tally.single(3, stray_3),
+                            tally.single(4, stray_4), tally.single(0, fin[0]), tally.single(0, reset[0]),
+                            tally.single(1, fin[1]), tally.single(1, reset[1]));
+                dump_stall(b, name);
+            }
+        }
+    std::printf("%s: %d of %d runs wrong, %d with both RSTs decided ahead of both FINs, exported states:", name, wrong,
+                runs, crossed);
+    for (auto [state, count] : states)
+        std::printf(" %d x%d", state, count);
+    std::printf("\n");
+    checks.check(wrong == 0, name, "%d of %d runs stopped, lost a verdict or left the flow", wrong, runs);
+    checks.check(crossed > 0, name, "no run decided both RSTs ahead of both FINs, so the shape was not reached");
+}
+
+// Port 0 opens flow K1 with a SYN, and lane 1's SYN of K2, with the same bucket_1 and fp, stays
+// undecided until K1 is inserted. Behind it lane 1 sends the answerer's FIN of an established flow W,
+// whose change goes round. Lane 0 then sends an RST of W and a second RST, as a host answers each
+// segment of a reset connection, followed by ACKs of established flows of its own, one 64-byte frame
+// in 50 cycles. Lane 0 has no older frame that is undecided, so each ACK must get V_FWD_HIT within
+// LATENCY_LIMIT (126 cycles) of its lookup.
+void case_partner_reset_wait(uint64_t seed)
+{
+    const char* name = "partner-reset-wait";
+    constexpr long long latency_limit = 126;
+    constexpr uint64_t FRAME_CYCLES = 50;
+    constexpr int FRAMES = 20;
+    for (int classify : {300, 1100}) {
+        Bench b(seed);
+        fixed_latencies(b, classify);
+        b.reset();
+        b.wait_ready(CLEAR_CYCLES + 100);
+        ngh::FlowHash hash(b.config.hash_seed);
+        KeySolver solver(hash);
+        std::set<uint32_t> buckets;
+        Lanes lanes{b};
+
+        uint32_t bucket;
+        do
+            bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+        while (!buckets.insert(bucket).second);
+        uint16_t fp = uint16_t(b.between(1, 4095));
+        ngh::FlowKey first = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+        ngh::FlowKey second = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+        ngh::FlowState established;
+        established.permit = true;
+        established.tcp_state = ngh::ST_EST;
+        established.opener = 0;
+        Shadowed watched = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0);
+        std::vector<ngh::FlowKey> others;
+        for (int k = 0; k < FRAMES; k++)
+            others.push_back(place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0).key);
+
+        std::vector<std::pair<int, int>> exports;
+        Tally tally;
+        b.after_edge = [&] {
+            tally.sample(b);
+            if (b.top->export_valid)
+                exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
+                                     int(get_bits(b.top->export_data.data(), 129, 3)));
+        };
+        Message open = lanes.lookup(0, first, ngh::TCP_SYN);
+        b.run(10);
+        lanes.end(0, open, true);
+        b.run(30);
+        Message colliding = lanes.lookup(1, second, ngh::TCP_SYN);
+        b.run(10);
+        lanes.end(1, colliding, true);
+        b.run(40);
+        Message answer_fin = lanes.lookup(1, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+        b.run(10);
+        lanes.end(1, answer_fin, true);
+        b.run(40);
+        Message reset = lanes.lookup(0, watched.key, ngh::TCP_RST | ngh::TCP_ACK);
+        b.run(10);
+        lanes.end(0, reset, true);
+        b.run(40);
+        Message again = lanes.lookup(0, watched.key, ngh::TCP_RST | ngh::TCP_ACK);
+        b.run(10);
+        lanes.end(0, again, true);
+        b.run(40);
+
+        std::vector<std::pair<Message, uint64_t>> sent;
+        for (const ngh::FlowKey& other : others) {
+            sent.push_back({lanes.lookup(0, other, ngh::TCP_ACK), b.cycle});
+            b.run(10);
+            lanes.end(0, sent.back().first, true);
+            b.run(FRAME_CYCLES - 10);
+        }
+        settle(b, 2000, 20000);
+
+        int late = 0, wrong = 0;
+        long long worst = 0;
+        for (auto& [message, from] : sent) {
+            auto& cycles = tally.cycles[{0, message.epoch, message.tag}];
+            long long latency = cycles.empty() ? -1 : (long long)(cycles[0] - from);
+            wrong += tally.single(0, message) != ngh::V_FWD_HIT;
+            late += latency < 0 || latency > latency_limit;
+            worst = std::max(worst, latency);
+        }
+        bool exported = exports.size() == 1 && exports[0].first == ngh::EXP_RST;
+        std::printf("%s: classifier %d: %d of %d ACKs of lane 0 later than %lld cycles (worst %lld), %d without "
+                    "V_FWD_HIT, %zu exports, first state %d, verdicts of the RSTs %d %d\n", name, classify, late,
+                    FRAMES, latency_limit, worst, wrong, exports.size(), exports.empty() ? -1 : exports[0].second,
+                    tally.single(0, reset), tally.single(0, again));
+        checks.check(late == 0 && wrong == 0 && exported, name, "classifier %d: %d of %d ACKs of lane 0 later than "
+                     "%lld cycles (worst %lld), %d without V_FWD_HIT, %zu exports", classify, late, FRAMES,
+                     latency_limit, worst, wrong, exports.size());
+    }
+}
+
+// Port 2 opens flow K0 with a SYN. Both buckets of K0 are full and an established flow W of pair 0
+// sits at primary position 0, so K0's insert moves W to its alternate bucket. From the cycle in which
+// the move locks W's slot, lane 1 sends the answerer's FIN of W after each delay and an RST of W
+// follows from lane 0 or lane 1, so that the FIN is decided in every cycle around the source clear.
+// The RST's export record must carry the state that the two events give in the order in which they
+// were decided, FIN_ANSWER when the FIN came first. Where lane 1's newer RST is decided before its
+// FIN, either state is accepted.
+bool moved_order_run(uint64_t seed, int reset_lane, int delay, int gap, bool report, int& fin_first)
+{
+    const char* name = "moved-order";
+    Bench b(seed);
+    fixed_latencies(b, 20);
+    b.reset();
+    b.wait_ready(CLEAR_CYCLES + 100);
+    ngh::FlowHash hash(b.config.hash_seed);
+    KeySolver solver(hash);
+    Lanes lanes{b};
+
+    uint32_t bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+    uint16_t fp = uint16_t(b.between(1, 4095));
+    ngh::FlowKey opening = solver.solve(b.random, 1, ngh::PROTO_TCP, bucket, fp);
+    uint32_t alternate = hash.hash(opening).i2;
+
+    // both buckets full, fingerprints other than fp
+    ngh::FlowKey watched;
+    std::set<uint16_t> used{fp};
+    for (uint32_t full : {bucket, alternate})
+        for (uint32_t position = 0; position < 4; position++) {
+            uint16_t other;
+            do
+                other = uint16_t(b.between(1, 4095));
+            while (!used.insert(other).second);
+            ngh::FlowRecord record;
+            record.key = solver.solve(b.random, 0, ngh::PROTO_TCP, full, other);
+            record.state.permit = true;
+            record.state.tcp_state = ngh::ST_EST;
+            record.state.opener = 0;
+            if (full == bucket && position == 0)
+                watched = record.key;
+            uint32_t slot = ngh::slot_index(full, position);
+            b.sram.memory[slot] = record.to_words();
+            b.shadow[slot] = other;
+            b.set_filter_fp(slot, other);
+        }
+    uint32_t source = ngh::slot_index(bucket, 0);
+
+    std::vector<std::pair<int, int>> exports;
+    std::vector<std::pair<int, int>> decided;
+    Tally tally;
+    b.after_edge = [&] {
+        tally.sample(b);
+        int lane = decided_lane(b);
+        if (lane >= 0) {
+            int context = b.root()->flow_engine__DOT__protocol__DOT__decided_context;
+            decided.emplace_back(lane, int(get_bits(b.root()->flow_engine__DOT__protocol__DOT__ctx_tag.data(),
+                                                    7 * context, 7)));
+        }
+        if (b.top->export_valid)
+            exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
+                                 int(get_bits(b.top->export_data.data(), 129, 3)));
+    };
+
+    Message open = lanes.lookup(2, opening, ngh::TCP_SYN);
+    b.run(10);
+    lanes.end(2, open, true);
+    bool moving = false;
+    for (int i = 0; i < 2000 && !moving; i++) {
+        b.step();
+        moving = slot_lock(b, source) == LOCK_MOVE;
+    }
+    b.run(uint64_t(delay));
+    Message fin = lanes.lookup(1, watched, ngh::TCP_FIN | ngh::TCP_ACK);
+    lanes.end(1, fin, true);
+    b.run(uint64_t(gap));
+    Message reset = lanes.lookup(reset_lane, watched, ngh::TCP_RST | ngh::TCP_ACK);
+    lanes.end(reset_lane, reset, true);
+    b.run(1500);
+
+    auto position = [&](int lane, const Message& message) {
+        for (size_t k = 0; k < decided.size(); k++)
+            if (decided[k] == std::pair<int, int>{lane, message.tag})
+                return int(k);
+        return -1;
+    };
+    int fin_at = position(1, fin), reset_at = position(reset_lane, reset);
+    bool first = fin_at >= 0 && fin_at < reset_at;
+    fin_first += first;
+    int expected = first ? ngh::ST_FIN_ANSWER : ngh::ST_EST;
+    int got = exports.empty() ? -1 : exports[0].second;
+    bool free_order = reset_lane == 1 && !first;
+    bool state_right = got == expected || (free_order && got == ngh::ST_FIN_ANSWER);
+    int fin_code = tally.single(1, fin);
+    bool fin_right = fin_code == ngh::V_FWD_HIT || (!first && fin_code == ngh::V_DROP_NOSTATE);
+    bool right = moving && exports.size() == 1 && exports[0].first == ngh::EXP_RST && state_right && fin_right &&
+                 tally.single(2, open) == ngh::V_FWD_NEW && tally.single(reset_lane, reset) == ngh::V_FWD_HIT &&
+                 lanes_idle(b);
+    if (!right && report)
+        std::printf("%s: RST from lane %d, FIN %d cycles after the move lock, RST %d later: move seen %d, %zu exports, "
+                    "first reason %d state %d against %d, decided at %d %d, verdicts %d %d %d\n", name, reset_lane,
+                    delay, gap, int(moving), exports.size(), exports.empty() ? -1 : exports[0].first, got, expected,
+                    fin_at, reset_at, tally.single(2, open), tally.single(1, fin), tally.single(reset_lane, reset));
+    return right;
+}
+
+void case_moved_order(uint64_t seed)
+{
+    const char* name = "moved-order";
+    int wrong = 0, runs = 0, fin_first = 0;
+    for (int reset_lane : {0, 1})
+        for (int gap : {0, 3, 6}) {
+            if (reset_lane == 1 && gap > 0)
+                continue;
+            for (int delay = 0; delay <= 40; delay++) {
+                runs++;
+                wrong += !moved_order_run(seed, reset_lane, delay, gap, wrong < 6, fin_first);
+            }
+        }
+    std::printf("%s: %d of %d runs wrong, %d with the FIN decided first\n", name, wrong, runs, fin_first);
+    checks.check(wrong == 0, name, "%d of %d runs lost a change of the moved flow or a verdict", wrong, runs);
+}
+
+// On each of pairs 0 and 1, the inside port opens a flow with a SYN, and the outside lane's SYN of
+// another key with the same bucket_1 and fp stays undecided until that flow is inserted (1,100 cycles
+// and more, since the classifier takes one flow at a time). Behind it the outside lane sends the
+// answerer's FINs of five established flows, one 64-byte frame in 50 cycles, and the inside lane the
+// opener's FIN of each, 20 cycles after the outside lane's. Lanes 4 to 7 send frames of established
+// flows at the same rate from the start. Each of their verdicts must come within LATENCY_LIMIT (126
+// cycles) of its lookup, every frame of pairs 0 and 1 must get its verdict, and every closed flow must
+// reach CLOSING.
+void case_partner_contexts(uint64_t seed)
+{
+    const char* name = "partner-contexts";
+    constexpr long long latency_limit = 126;
+    constexpr uint64_t FRAME_CYCLES = 50;
+    constexpr int FRAMES = 40;
+    constexpr int PAIRS = 2;
+    constexpr int CLOSED = 5;
+    Bench b(seed);
+    fixed_latencies(b, 1100);
+    b.reset();
+    b.wait_ready(CLEAR_CYCLES + 100);
+    ngh::FlowHash hash(b.config.hash_seed);
+    KeySolver solver(hash);
+    std::set<uint32_t> buckets;
+    Lanes lanes{b};
+
+    std::array<ngh::FlowKey, PAIRS> first, second;
+    std::array<std::vector<Shadowed>, PAIRS> closed;
+    for (int pair = 0; pair < PAIRS; pair++) {
+        uint32_t bucket;
+        do
+            bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+        while (!buckets.insert(bucket).second);
+        uint16_t fp = uint16_t(b.between(1, 4095));
+        first[size_t(pair)] = solver.solve(b.random, pair, ngh::PROTO_TCP, bucket, fp);
+        second[size_t(pair)] = solver.solve(b.random, pair, ngh::PROTO_TCP, bucket, fp);
+        ngh::FlowState established;
+        established.permit = true;
+        established.tcp_state = ngh::ST_EST;
+        established.opener = 0;
+        for (int k = 0; k < CLOSED; k++)
+            closed[size_t(pair)].push_back(place_behind(b, solver, buckets, pair, ngh::PROTO_TCP, established, 0));
+    }
+    std::array<std::vector<ngh::FlowKey>, ngh::PORTS> steady;
+    for (int lane = 2 * PAIRS; lane < ngh::PORTS; lane++)
+        for (int k = 0; k < FRAMES; k++) {
+            ngh::FlowState state;
+            state.permit = true;
+            state.tcp_state = ngh::ST_EST;
+            state.opener = uint8_t(lane & 1);
+            steady[size_t(lane)].push_back(place_behind(b, solver, buckets, lane / 2, ngh::PROTO_UDP, state, 0).key);
+        }
+
+    Tally tally;
+    int most = 0, full = 0;
+    b.after_edge = [&] {
+        tally.sample(b);
+        int used = 0;
+        for (int c = 0; c < 16; c++)
+            used += (b.root()->flow_engine__DOT__protocol__DOT__ctx_stage >> (2 * c) & 3) != 0;
+        most = std::max(most, used);
+        full += used == 16;
+    };
+    struct Sent {
+        int lane;
+        Message message;
+        uint64_t cycle;
+    };
+    std::vector<Sent> sent, paired;
+    auto frame = [&](int lane, const ngh::FlowKey& key, uint8_t flags) {
+        paired.push_back({lane, lanes.lookup(lane, key, flags), b.cycle});
+        lanes.end(lane, paired.back().message, true);
+    };
+    for (uint64_t i = 0; i < FRAMES * FRAME_CYCLES; i++) {
+        size_t k = size_t(i / FRAME_CYCLES);
+        uint64_t at = i % FRAME_CYCLES;
+        if (at == 0)
+            for (int lane = 2 * PAIRS; lane < ngh::PORTS; lane++)
+                sent.push_back({lane, lanes.lookup(lane, steady[size_t(lane)][k]), b.cycle});
+        if (at == 10)
+            for (size_t s = sent.size() - (ngh::PORTS - 2 * PAIRS); s < sent.size(); s++)
+                lanes.end(sent[s].lane, sent[s].message, true);
+        for (int pair = 0; pair < PAIRS; pair++) {
+            if (k == 0 && at == 5)
+                frame(2 * pair, first[size_t(pair)], ngh::TCP_SYN);
+            if (k == 1 && at == 5)
+                frame(2 * pair + 1, second[size_t(pair)], ngh::TCP_SYN);
+            if (k >= 2 && k < 2 + CLOSED) {
+                const Shadowed& flow = closed[size_t(pair)][k - 2];
+                if (at == 5)
+                    frame(2 * pair + 1, flow.key, ngh::TCP_FIN | ngh::TCP_ACK);
+                if (at == 25)
+                    frame(2 * pair, flow.key, ngh::TCP_FIN | ngh::TCP_ACK);
+            }
+        }
+        b.step();
+    }
+    settle(b, 2000, 20000);
+    b.run(6000);
+
+    int late = 0, wrong = 0;
+    long long worst = 0;
+    for (const Sent& frame : sent) {
+        auto& cycles = tally.cycles[{frame.lane, frame.message.epoch, frame.message.tag}];
+        long long latency = cycles.empty() ? -1 : (long long)(cycles[0] - frame.cycle);
+        wrong += tally.single(frame.lane, frame.message) != ngh::V_FWD_HIT;
+        late += latency < 0 || latency > latency_limit;
+        worst = std::max(worst, latency);
+    }
+    int missing = 0;
+    std::string codes;
+    for (const Sent& frame : paired) {
+        int code = tally.single(frame.lane, frame.message);
+        if (code != ngh::V_FWD_HIT && code != ngh::V_FWD_NEW) {
+            missing++;
+            codes += " lane " + std::to_string(frame.lane) + " tag " + std::to_string(frame.message.tag) + " got " +
+                     std::to_string(code);
+        }
+    }
+    int closing = 0;
+    for (const auto& pair : closed)
+        for (const Shadowed& flow : pair)
+            closing += ngh::FlowRecord::from_words(b.sram.memory[flow.slot]).state.tcp_state == ngh::ST_CLOSING;
+    std::printf("%s: %d of %zu frames of lanes 4 to 7 later than %lld cycles (worst %lld), %d without V_FWD_HIT, "
+                "%d of %zu frames of pairs 0 and 1 without their verdict, %d of %d flows CLOSING, at most %d "
+                "contexts in use, all 16 for %d cycles%s\n", name, late, sent.size(), latency_limit, worst, wrong,
+                missing, paired.size(), closing, PAIRS * CLOSED, most, full, codes.c_str());
+    checks.check(late == 0 && wrong == 0 && missing == 0 && closing == PAIRS * CLOSED, name,
+                 "%d of %zu frames of lanes 4 to 7 later than %lld cycles (worst %lld), %d without V_FWD_HIT, %d of "
+                 "%zu frames of pairs 0 and 1 without their verdict, %d of %d flows CLOSING", late, sent.size(),
+                 latency_limit, worst, wrong, missing, paired.size(), closing, PAIRS * CLOSED);
+}
+
+// The shape of partner-reset-wait with one RST: lane 0's RST of W is parked behind lane 1's FIN of W,
+// which waits behind lane 1's colliding SYN. Some cycles after the RST's end status, lane 1's epoch
+// changes, lane 0's epoch changes, or an sram_clk reset starts a takeover. With lane 1's epoch
+// changed the FIN is dropped, and the RST must delete W with an export at EST. With lane 0's epoch
+// changed the RST is dropped, and W must reach FIN_ANSWER with no export. After a takeover the table
+// is empty, no export is made, and a later ACK of W must get V_DROP_NOSTATE. In every case the engine
+// must drain, with no context, place or in-flight entry left.
+void case_parked_epoch(uint64_t seed)
+{
+    const char* name = "parked-epoch";
+    const char* modes[] = {"lane 1 epoch", "lane 0 epoch", "takeover"};
+    int wrong = 0, runs = 0;
+    for (int mode = 0; mode < 3; mode++)
+        for (int after : {50, 100, 200}) {
+            Bench b(seed);
+            fixed_latencies(b, 400);
+            b.reset();
+            b.wait_ready(CLEAR_CYCLES + 100);
+            ngh::FlowHash hash(b.config.hash_seed);
+            KeySolver solver(hash);
+            std::set<uint32_t> buckets;
+            Lanes lanes{b};
+
+            uint32_t bucket;
+            do
+                bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+            while (!buckets.insert(bucket).second);
+            uint16_t fp = uint16_t(b.between(1, 4095));
+            ngh::FlowKey first = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+            ngh::FlowKey second = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+            ngh::FlowState established;
+            established.permit = true;
+            established.tcp_state = ngh::ST_EST;
+            established.opener = 0;
+            Shadowed watched = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0);
+
+            std::vector<std::pair<int, int>> exports;
+            Tally tally;
+            b.after_edge = [&] {
+                tally.sample(b);
+                if (b.top->export_valid)
+                    exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
+                                         int(get_bits(b.top->export_data.data(), 129, 3)));
+            };
+            Message open = lanes.lookup(0, first, ngh::TCP_SYN);
+            b.run(10);
+            lanes.end(0, open, true);
+            b.run(30);
+            Message colliding = lanes.lookup(1, second, ngh::TCP_SYN);
+            b.run(10);
+            lanes.end(1, colliding, true);
+            b.run(40);
+            Message answer_fin = lanes.lookup(1, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+            b.run(10);
+            lanes.end(1, answer_fin, true);
+            b.run(40);
+            Message reset = lanes.lookup(0, watched.key, ngh::TCP_RST | ngh::TCP_ACK);
+            b.run(10);
+            lanes.end(0, reset, true);
+            b.run(uint64_t(after));
+            bool parked_then = b.root()->flow_engine__DOT__protocol__DOT__ctx_behind != 0;
+            if (mode == 0)
+                b.epoch[1] = (b.epoch[1] + 1) & 3;
+            else if (mode == 1)
+                b.epoch[0] = (b.epoch[0] + 1) & 3;
+            else
+                b.sram_clk_reset(40);
+            b.run(CLEAR_CYCLES + 2000);
+
+            Message later;
+            if (mode == 2) {
+                later = lanes.lookup(0, watched.key, ngh::TCP_ACK);
+                b.run(10);
+                lanes.end(0, later, true);
+            }
+            settle(b, 2000, 20000);
+
+            auto* r = b.root();
+            bool drained = r->flow_engine__DOT__protocol__DOT__ctx_stage == 0 && r->flow_engine__DOT__protocol__DOT__fl_valid == 0 &&
+                           r->flow_engine__DOT__protocol__DOT__ctx_placed == 0 && lanes_idle(b);
+            int state = ngh::FlowRecord::from_words(b.sram.memory[watched.slot]).state.tcp_state;
+            uint16_t filter = b.filter_fp(watched.slot);
+            bool right = drained && parked_then && tally.single(0, reset) == ngh::V_FWD_HIT;
+            if (mode == 0)
+                right = right && exports.size() == 1 && exports[0].first == ngh::EXP_RST && exports[0].second == ngh::ST_EST &&
+                        filter == 0;
+            else if (mode == 1)
+                right = right && exports.empty() && state == ngh::ST_FIN_ANSWER && filter != 0 &&
+                        tally.single(1, answer_fin) == ngh::V_FWD_HIT;
+            else
+                right = right && exports.empty() && filter == 0 && tally.single(0, later) == ngh::V_DROP_NOSTATE;
+            runs++;
+            if (!right) {
+                wrong++;
+                std::printf("%s: %s %d cycles after the RST's end: parked %d, drained %d, %zu exports, first reason %d "
+                            "state %d, record state %d, filter %03x, verdicts %d %d %d\n", name, modes[mode], after,
+                            int(parked_then), int(drained), exports.size(), exports.empty() ? -1 : exports[0].first,
+                            exports.empty() ? -1 : exports[0].second, state, filter, tally.single(1, answer_fin),
+                            tally.single(0, reset), mode == 2 ? tally.single(0, later) : -1);
+                if (!drained)
+                    dump_stall(b, name);
+            }
+        }
+    std::printf("%s: %d of %d runs wrong\n", name, wrong, runs);
+    checks.check(wrong == 0, name, "%d of %d runs with a parked change across an epoch change or a takeover went "
+                 "wrong", wrong, runs);
+}
+
+// Lane 1's FIN of an established flow W is answered behind its colliding SYN, and its change waits.
+// Lane 0 then sends an RST of W, which ends good, and after that end status lane 1 sends an ACK of W.
+// In match order the FIN moves W to FIN_ANSWER, the RST deletes it and the ACK misses, so the export
+// record must carry FIN_ANSWER and the ACK must get V_DROP_NOSTATE.
+void case_partner_reset_verdict(uint64_t seed)
+{
+    const char* name = "partner-reset-verdict";
+    int wrong = 0, runs = 0;
+    for (int after : {20, 60, 120}) {
+        Bench b(seed);
+        fixed_latencies(b, 400);
+        b.reset();
+        b.wait_ready(CLEAR_CYCLES + 100);
+        ngh::FlowHash hash(b.config.hash_seed);
+        KeySolver solver(hash);
+        std::set<uint32_t> buckets;
+        Lanes lanes{b};
+
+        uint32_t bucket;
+        do
+            bucket = uint32_t(b.between(0, ngh::BUCKETS - 1));
+        while (!buckets.insert(bucket).second);
+        uint16_t fp = uint16_t(b.between(1, 4095));
+        ngh::FlowKey first = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+        ngh::FlowKey second = solver.solve(b.random, 0, ngh::PROTO_TCP, bucket, fp);
+        ngh::FlowState established;
+        established.permit = true;
+        established.tcp_state = ngh::ST_EST;
+        established.opener = 0;
+        Shadowed watched = place_behind(b, solver, buckets, 0, ngh::PROTO_TCP, established, 0);
+
+        std::vector<std::pair<int, int>> exports;
+        Tally tally;
+        uint64_t reset_ended = 0;
+        b.after_edge = [&] {
+            tally.sample(b);
+            if (b.match_valid && b.match_op.kind == OP_END && b.match_op.lane == 0 && !reset_ended)
+                reset_ended = b.cycle;
+            if (b.top->export_valid)
+                exports.emplace_back(int(get_bits(b.top->export_data.data(), 144, 2)),
+                                     int(get_bits(b.top->export_data.data(), 129, 3)));
+        };
+        Message open = lanes.lookup(0, first, ngh::TCP_SYN);
+        b.run(10);
+        lanes.end(0, open, true);
+        b.run(30);
+        Message colliding = lanes.lookup(1, second, ngh::TCP_SYN);
+        b.run(10);
+        lanes.end(1, colliding, true);
+        b.run(40);
+        Message answer_fin = lanes.lookup(1, watched.key, ngh::TCP_FIN | ngh::TCP_ACK);
+        b.run(10);
+        lanes.end(1, answer_fin, true);
+        b.run(40);
+        reset_ended = 0;
+        Message reset = lanes.lookup(0, watched.key, ngh::TCP_RST | ngh::TCP_ACK);
+        b.run(10);
+        lanes.end(0, reset, true);
+        for (int i = 0; i < 200 && !reset_ended; i++)
+            b.step();
+        b.run(uint64_t(after));
+        Message ack = lanes.lookup(1, watched.key, ngh::TCP_ACK);
+        b.run(10);
+        lanes.end(1, ack, true);
+        settle(b, 2000, 20000);
+
+        bool right = reset_ended != 0 && exports.size() == 1 && exports[0].first == ngh::EXP_RST &&
+                     exports[0].second == ngh::ST_FIN_ANSWER && tally.single(0, reset) == ngh::V_FWD_HIT &&
+                     tally.single(1, answer_fin) == ngh::V_FWD_HIT && tally.single(1, ack) == ngh::V_DROP_NOSTATE;
+        runs++;
+        if (!right) {
+            wrong++;
+            std::printf("%s: ACK %d cycles after the RST's end status: %zu exports, first reason %d state %d, verdicts "
+                        "%d %d %d\n", name, after, exports.size(), exports.empty() ? -1 : exports[0].first,
+                        exports.empty() ? -1 : exports[0].second, tally.single(1, answer_fin), tally.single(0, reset),
+                        tally.single(1, ack));
+        }
+    }
+    std::printf("%s: %d of %d runs wrong\n", name, wrong, runs);
+    checks.check(wrong == 0, name, "%d of %d runs without the FIN_ANSWER export and the ACK's V_DROP_NOSTATE", wrong,
+                 runs);
 }

@@ -461,9 +461,9 @@ Rows 55 and 56 came from the top-level testbench run on the pipelined engine.
    * - 67
      - One-cycle engine with two undecided lookups: as row 66, with the RST from the partner port. The FIN's change goes round behind its lane's older lookup, and the partner's RST, which passed the match stage later, takes the hold and deletes the flow first.
      - moderate
-     - A state change (hold, write or RST delete) waits while a change of its slot answered before it, from any lane, still waits, in the order of answers (ctx_earlier). A change that waits only for such a change is parked on it and goes round when it leaves, so it costs no grants. A change never waits for another slot's change. A hold or an RST's delete taken in the cycle its in-flight entry leaves keeps the entry's image, which the more frequent re-decisions made necessary. Two earlier fixes were withdrawn: waiting for every change answered earlier, of any slot of the lane, held a lane's changes of every flow behind one FIN, and taking the hold behind older lookups of other pairs deadlocked against maintenance (runs/one-cycle-state-order.md).
-     - engine cases partner-order, partner-hold, lane-wake-order (either order of a lane's newer lookup answered first), pair-wake-order, partner-wait, held-move, held-replace, held-room and held-lane, and the engine's image assertion; top-level case cadence_fin_partner_rst
-     - fixed for the one-cycle engine (commits 90efc6c and 46e592a): cadence_fin_partner_rst passes 20 of 20 trials with ENGINE=onecycle (seed 1), partner-order 300 of 300 runs and partner-hold 24 of 24, which fails 11 of 24 before the fix (commit 9f15033); partner-wait keeps its worst latency of 49 cycles. The chip's pipelined engine is unchanged
+     - Not fixed. The order of state changes is kept within a lane only. Three fixes were built and withdrawn, each after cases that broke it: waiting for every change answered earlier held a lane's changes of every flow behind one FIN (partner-wait); taking the hold behind older lookups of other pairs deadlocked against maintenance (held-move, held-replace); waiting, parked, for the earlier changes of the slot kept contexts and end status places for a whole classification, so other lanes' frames waited up to 963 cycles (partner-contexts, partner-reset-wait). Any such order makes the partner's event wait as long as the lane's older lookup (runs/one-cycle-state-order.md).
+     - engine cases partner-order, partner-hold, moved-order and partner-reset-verdict (the fault), partner-reset-wait, partner-contexts, partner-wait and held-* (what a fix must keep); top-level case cadence_fin_partner_rst
+     - open for the one-cycle engine, which the chip does not use; see the known failures of make engine-test and make tb-smoke ENGINE=onecycle. The chip's pipelined engine passes cadence_fin_partner_rst
    * - 68
      - One-cycle engine with two undecided lookups: an RST held behind the partner port's 1,518-byte FIN hold sends every later lookup of its lane round for about 11.7 us, whatever its flow, and 64-byte frames of another established flow are not forwarded.
      - serious

@@ -387,48 +387,23 @@ rules of the model apply to a lookup that is not yet answered:
   a delete that came from an RST.
 - A lookup goes round while an older RST of its lane is undecided or its state
   change waits behind a lock (model rule 36).
-- While an older lookup of the lane is undecided, an answered lookup takes
-  no hold and applies no state change, and its change goes round (model rule
-  35).
-- A state change (a hold, a write or an RST's delete) also waits while a
-  change of the same slot that was answered before it, from any lane, still
-  waits. The flow's state events therefore take effect in the order in which
-  their lookups were answered, whichever port sent them. Without this the
-  partner port's RST, answered after a FIN whose change went round behind
-  its lane's older lookup, took the hold and deleted the flow first (engine
-  cases partner-order and partner-hold, design review row 67), and a
-  lane's own RST did the same (lane-event-order and event-order). Each
-  context records, when it is answered, the contexts of every lane answered
-  before it (ctx_earlier).
-- A change that waits only for such an earlier change is parked on it
-  (ctx_behind, ctx_leader) instead of going round, so it takes no grant and
-  no SRAM read. It goes round again once that change has left, applied,
-  held, dropped or cancelled by a delete or an epoch change, and is woken
-  at once if it is cancelled itself.
+- While an older lookup of the lane is undecided, or has a state change that
+  goes round, an answered lookup takes no hold and applies no state change,
+  and both go round (model rule 35). This keeps a lane's state changes of
+  one flow in frame order, as the pipelined engine's hold queue does (engine
+  cases lane-event-order and event-order).
 
-The wait follows the order of answers, not the lane's frame order. A lane's
-newer lookup of a flow that is answered before its older one may therefore
-apply its change first, which the specification leaves free (engine case
-lane-wake-order). A change never waits for a change of another slot, so a
-change held back behind its partner lane does not hold back the lane's
-changes of other flows (engine case partner-wait). Model rule 4 also makes a
-change wait for every earlier change of its lane, which the one-cycle engine
-does not need, because the changes of two flows do not affect each other.
-
-These waits cannot form a cycle. A wait between two changes always goes to
-a change answered strictly earlier. A change that waits for an older
-undecided lookup of its lane reaches a change only through an older RST of
-that lane (model rule 36), and since a lane has at most two undecided
-lookups, that RST was answered before the waiting change was granted. Every
-chain of waits from a change therefore ends at changes answered before it,
-or at holds, reads and maintenance, none of which waits for a change. Frame
-order within a lane together with answer order across lanes would allow a
-cycle: both ports of a pair each with an older FIN and a newer event of one
-flow answered first (the shape of lane-wake-order on both ports), where
-each older FIN waits for the partner's newer event and each newer event for
-its own older FIN. Engine case pair-wake-order reaches that shape in 36 of
-44 runs and passes, and a variant of the match stage with the mixed order
-went round for ever with no export in 43 of them.
+The order of state changes is kept within a lane only. A change that goes
+round behind its lane's older lookup holds nothing, so a later event of the
+flow from the partner port can take the hold or delete the flow first, and
+the export record then carries the older state (design review row 67).
+Engine cases partner-order, partner-hold, moved-order and
+partner-reset-verdict show this and are listed. Keeping the order of answers
+across lanes makes the partner's event wait as long as the lane's older
+lookup, which can be a classification, and each waiting change keeps its
+context and its lane's end status place meanwhile. Engine cases
+partner-reset-wait and partner-contexts measure what such a wait costs the
+frames of other flows and lanes.
 
 A miss follows the specification's order. The pending table is searched by
 i1 and f, and a miss that finds another key with the same i1 and f goes round
@@ -654,127 +629,139 @@ applies a waiting RST at the holder's end status while the engine applies it
 when the slot is next free, and a lookup in between is legally ordered either
 way. RST deletes are covered by the directed cases.
 
-=================  ==============================================================================
-Check              Rule
-=================  ==============================================================================
-reset              link_ready and filter_ready low for the 16,385-cycle clear, running 16,385 to
-                   16,401 cycles after reset, a flit offered since reset taken in the first cycle
-order              per lane, the messages at the match stage equal those sent, in order
-hash               i1, i2 and f of every lookup equal the model's FlowHash for the current seed
-image              both bucket images of every lookup and age check equal the filter, cleared or
-                   preloaded with 3 % of the slots occupied
-age-op             with a preloaded filter, one age check per occupied slot in index order, with
-                   its fingerprint
-spacing            no two operations at the match stage in consecutive cycles
-port-a             no idle-cycle grant while an operation reads port A
-fairness           with every lane saturated, lane grants differ by at most 2 over 28,000 cycles
-throughput         one operation every two cycles under saturation
-epoch              no message issued with an old epoch, every message whose epoch stayed current
-                   1,000 cycles after sending seen, lookups in order and end statuses in order
-sweep              one tick reads each of 16,384 buckets once under full lane load
-takeover, flush    arbitration stops within 2 cycles, link_ready low for the clear, one FIFO
-                   reset, sram_reset_active for a takeover only, no message lost, new seed used
-takeover-win       a lane lookup granted 0 to 11 cycles before sram_lost gets exactly one
-                   verdict (V_DROP_RST while it is still in the pipeline), and no verdict
-                   carries a tag that was not sent
-port-*             sram_port: order, priority, tags and records through an in-order SRAM, and a
-                   queue level of 16 reached
-classify-*         one result per entry with its own answer, per-port order, round robin,
-                   no result after a clear
-verdict-*          one verdict per lane and cycle, lowest source first, old epochs dropped
-sweep-*            every occupied slot once per sweep in index order with its fingerprint,
-                   a tick during a sweep kept, an abort obeyed
-verdict            every lookup gets exactly one verdict, equal to the model's
-flows              flows_in_use equals the model's flow count at the end of each case
-unest              every port's unestablished count equals the model's at the end of each
-                   flow case
-drains             after the traffic no in-flight entry, pending entry, attachment, context,
-                   verdict place or maintenance operation is left
-unique             no key is in two occupied slots (filter and SRAM contents)
-release-attach     a second frame of a new flow reaching the match stage at each of 140 offsets
-                   around its entry's release by the insert gets exactly one verdict and leaves
-                   no entry behind
-cap-attach         the same around a release by an unestablished cap of 0
-partial-walk       a lane whose epoch changes 0 to 300 cycles after another lane's leaves no
-                   pending entry or attachment behind
-epoch-hold         a hold is released by its lane's epoch change, and a later RST deletes
-lane-order         two lookups of one flow on one lane, the first meeting a false positive, are
-                   answered in order
-move               with both buckets of a new flow full, the flow is inserted after one move,
-                   40 lookups of the moving flow during it all hit, and all 9 flows are found
-aging              each tick deletes what the model's sweep deletes, every flow is exported
-attach-full        a miss decided with all 64 attachments in use gets V_DROP_CAP, every other
-                   frame gets exactly one verdict (V_FWD_NEW), the table reaches 64, every flow
-                   is inserted and nothing is left
-entry-reuse        Y gets no verdict before its own end, V_FWD_NEW after a good end and
-                   V_DROP_ABANDON after a bad one, every frame of X, Z and W gets exactly one
-                   verdict, no entry or attachment is left, and in each variant a stale end
-                   status or removal meets Y's entry at one offset at least
-path-two,          every lookup of a moving flow is a hit exactly once (HITS counts each once,
-path-three         MISSES only the new flow), in every cycle each moving flow's fingerprint is in
-                   one of its slots, or in two while both hold move locks, each moving flow is
-                   looked up while moves hold locks, the moves equal the reference path and
-                   every flow ends where it puts it
-move-dest-filled   the move finds its destination filled, the insert searches again and moves
-                   the entry to the next position, and both flows are found
-insert-no-path     both waiting frames get the classifier's verdict, INSERT_FAIL counts once per
-                   insert, the search reads the 170 buckets of the reference, later frames miss
-                   and are classified again (V_DROP_DENY), and the filter is not written
-delete-races-move  deleted first: a move finds the source changed, the search runs again, no
-                   move is made; moved first: one move, and the RST meets the move's lock in one
-                   run at least; either way one export record of the RST, the flow not found
-                   and a later frame V_DROP_NOSTATE, the new flow where the flow was
-moved-retry        the lookup of F is a hit once, no pending entry is made for it, F, G and the
-                   new flow (state NEW) end in their expected slots, and the lookup goes round
-                   across the move at one offset at least
-new-flow-flood     ports 1 to 7 get V_FWD_HIT for every established frame, and V_FWD_NEW within
-                   the hold limit (7,500 cycles) for every new flow, which is then found; port
-                   0 never passes its pending share or UNEST_CAP, inserts exactly 32 flows and
-                   gets V_DROP_CAP for the rest
-flood-latency      every established lookup of ports 1 to 7 during the flood is answered within
-                   the latency limit of 126 cycles
-shared-rate        every frame of lanes 0, 1, 6 and 7 gets V_FWD_HIT within 126 cycles, with at
-                   least one false positive for every two frames, and no lane has more than 12
-                   flits waiting
-hold-room          every frame of eight lanes at line rate, each the first from the answering side
-                   of its own flow behind a false positive, gets V_FWD_HIT and moves its flow to
-                   EST, for lanes 0 to 3 cycles apart and SRAM latencies of 14 to 24 cycles
-                   (passes since commit 64c18c6)
-event-order        an RST of the answering side after the opener's FIN hold ends exports the flow
-                   in CLOSING, because the answering FIN that met the hold passed first (fails on
-                   main, passes since commit 64c18c6)
-lane-event-order   a FIN answered ahead of its lane's older ACK, which goes round on one to three
-                   false positives, reaches FIN_ANSWER before the lane's RST deletes the flow, 300
-                   offsets (passes since commit 64c18c6)
-partner-order      the same with the RST from the opener's lane, judged by which lookup passed the
-                   match stage first (passes since the order of answers across lanes)
-partner-hold       the answering FIN behind a colliding SYN, then the opener's FIN, which takes
-                   the hold when nothing holds it back, and the opener's RST; the export must
-                   carry the state of the three events in decision order, CLOSING here (24 runs,
-                   11 fail on the rule that kept the order within a lane only)
-lane-wake-order    a FIN and an RST of one flow and lane both parked on another lane's read, the
-                   RST woken first; exactly one RST export, at FIN_ANSWER or EST, since the order
-                   of the two changes is free, and the flow deleted
-pair-wake-order    the same on both ports of a pair, both RSTs answered ahead of both FINs; every
-                   frame one verdict, every context and in-flight entry freed, one RST export
-partner-wait       a lane's FIN that meets the partner's FIN of the same flow, held behind a
-                   colliding SYN, must not hold back the lane's later changes of other flows;
-                   the frames of six other lanes must get their verdicts within 126 cycles
-held-move          a FIN behind its lane's SYN that goes round on another key's pending entry,
-                   whose insert must move the FIN's flow; every frame must get its verdict
-held-replace       the same with a reclassified deny record whose replace meets the FIN's slot
-held-room          four lanes with four such FINs each; the grant room must not close
-held-lane          the lane's next frames of the FIN's flow and of other flows behind such a SYN
-                   must get their verdicts within 126 cycles at classifier latencies of 200 to
-                   300 cycles, held-lane-long at 350 to 450 (a listed known miss)
-place-order        a newer lookup of a lone flow is delivered ahead of the lane's older lookup on
-                   three false positives, because their pairs differ
-collide-lane       a new flow sharing its pair with three live flows holds both of its lane's
-                   places through classification (a listed known miss)
-assertions         no SRAM read behind a queued write of its slot, no hold of an old epoch,
-                   no slot twice in the in-flight table, at most one SRAM write queued a cycle,
-                   no held or RST-locked slot without its image
-=================  ==============================================================================
+=======================  ==============================================================================
+Check                    Rule
+=======================  ==============================================================================
+reset                    link_ready and filter_ready low for the 16,385-cycle clear, running 16,385 to
+                         16,401 cycles after reset, a flit offered since reset taken in the first cycle
+order                    per lane, the messages at the match stage equal those sent, in order
+hash                     i1, i2 and f of every lookup equal the model's FlowHash for the current seed
+image                    both bucket images of every lookup and age check equal the filter, cleared or
+                         preloaded with 3 % of the slots occupied
+age-op                   with a preloaded filter, one age check per occupied slot in index order, with
+                         its fingerprint
+spacing                  no two operations at the match stage in consecutive cycles
+port-a                   no idle-cycle grant while an operation reads port A
+fairness                 with every lane saturated, lane grants differ by at most 2 over 28,000 cycles
+throughput               one operation every two cycles under saturation
+epoch                    no message issued with an old epoch, every message whose epoch stayed current
+                         1,000 cycles after sending seen, lookups in order and end statuses in order
+sweep                    one tick reads each of 16,384 buckets once under full lane load
+takeover, flush          arbitration stops within 2 cycles, link_ready low for the clear, one FIFO
+                         reset, sram_reset_active for a takeover only, no message lost, new seed used
+takeover-win             a lane lookup granted 0 to 11 cycles before sram_lost gets exactly one
+                         verdict (V_DROP_RST while it is still in the pipeline), and no verdict
+                         carries a tag that was not sent
+port-*                   sram_port: order, priority, tags and records through an in-order SRAM, and a
+                         queue level of 16 reached
+classify-*               one result per entry with its own answer, per-port order, round robin,
+                         no result after a clear
+verdict-*                one verdict per lane and cycle, lowest source first, old epochs dropped
+sweep-*                  every occupied slot once per sweep in index order with its fingerprint,
+                         a tick during a sweep kept, an abort obeyed
+verdict                  every lookup gets exactly one verdict, equal to the model's
+flows                    flows_in_use equals the model's flow count at the end of each case
+unest                    every port's unestablished count equals the model's at the end of each
+                         flow case
+drains                   after the traffic no in-flight entry, pending entry, attachment, context,
+                         verdict place or maintenance operation is left
+unique                   no key is in two occupied slots (filter and SRAM contents)
+release-attach           a second frame of a new flow reaching the match stage at each of 140 offsets
+                         around its entry's release by the insert gets exactly one verdict and leaves
+                         no entry behind
+cap-attach               the same around a release by an unestablished cap of 0
+partial-walk             a lane whose epoch changes 0 to 300 cycles after another lane's leaves no
+                         pending entry or attachment behind
+epoch-hold               a hold is released by its lane's epoch change, and a later RST deletes
+lane-order               two lookups of one flow on one lane, the first meeting a false positive, are
+                         answered in order
+move                     with both buckets of a new flow full, the flow is inserted after one move,
+                         40 lookups of the moving flow during it all hit, and all 9 flows are found
+aging                    each tick deletes what the model's sweep deletes, every flow is exported
+attach-full              a miss decided with all 64 attachments in use gets V_DROP_CAP, every other
+                         frame gets exactly one verdict (V_FWD_NEW), the table reaches 64, every flow
+                         is inserted and nothing is left
+entry-reuse              Y gets no verdict before its own end, V_FWD_NEW after a good end and
+                         V_DROP_ABANDON after a bad one, every frame of X, Z and W gets exactly one
+                         verdict, no entry or attachment is left, and in each variant a stale end
+                         status or removal meets Y's entry at one offset at least
+path-two,                every lookup of a moving flow is a hit exactly once (HITS counts each once,
+path-three               MISSES only the new flow), in every cycle each moving flow's fingerprint is in
+                         one of its slots, or in two while both hold move locks, each moving flow is
+                         looked up while moves hold locks, the moves equal the reference path and
+                         every flow ends where it puts it
+move-dest-filled         the move finds its destination filled, the insert searches again and moves
+                         the entry to the next position, and both flows are found
+insert-no-path           both waiting frames get the classifier's verdict, INSERT_FAIL counts once per
+                         insert, the search reads the 170 buckets of the reference, later frames miss
+                         and are classified again (V_DROP_DENY), and the filter is not written
+delete-races-move        deleted first: a move finds the source changed, the search runs again, no
+                         move is made; moved first: one move, and the RST meets the move's lock in one
+                         run at least; either way one export record of the RST, the flow not found
+                         and a later frame V_DROP_NOSTATE, the new flow where the flow was
+moved-retry              the lookup of F is a hit once, no pending entry is made for it, F, G and the
+                         new flow (state NEW) end in their expected slots, and the lookup goes round
+                         across the move at one offset at least
+new-flow-flood           ports 1 to 7 get V_FWD_HIT for every established frame, and V_FWD_NEW within
+                         the hold limit (7,500 cycles) for every new flow, which is then found; port
+                         0 never passes its pending share or UNEST_CAP, inserts exactly 32 flows and
+                         gets V_DROP_CAP for the rest
+flood-latency            every established lookup of ports 1 to 7 during the flood is answered within
+                         the latency limit of 126 cycles
+shared-rate              every frame of lanes 0, 1, 6 and 7 gets V_FWD_HIT within 126 cycles, with at
+                         least one false positive for every two frames, and no lane has more than 12
+                         flits waiting
+hold-room                every frame of eight lanes at line rate, each the first from the answering side
+                         of its own flow behind a false positive, gets V_FWD_HIT and moves its flow to
+                         EST, for lanes 0 to 3 cycles apart and SRAM latencies of 14 to 24 cycles
+                         (passes since commit 64c18c6)
+event-order              an RST of the answering side after the opener's FIN hold ends exports the flow
+                         in CLOSING, because the answering FIN that met the hold passed first (fails on
+                         main, passes since commit 64c18c6)
+lane-event-order         a FIN answered ahead of its lane's older ACK, which goes round on one to three
+                         false positives, reaches FIN_ANSWER before the lane's RST deletes the flow, 300
+                         offsets (passes since commit 64c18c6)
+partner-order            the same with the RST from the opener's lane, judged by which lookup passed the
+                         match stage first (a listed known miss)
+partner-hold             the answering FIN behind a colliding SYN, then the opener's FIN, which takes
+                         the hold when nothing holds it back, and the opener's RST; the export must
+                         carry the state of the three events in decision order, CLOSING here, in
+                         24 runs (a listed known miss)
+lane-wake-order          a FIN and an RST of one flow and lane both parked on another lane's read, the
+                         RST woken first; exactly one RST export, at FIN_ANSWER or EST, since the order
+                         of the two changes is free, and the flow deleted
+pair-wake-order          the same on both ports of a pair, both RSTs answered ahead of both FINs; every
+                         frame one verdict, every context and in-flight entry freed, one RST export
+partner-reset-wait       lane 0's RST and a second RST of a flow whose answering FIN waits on lane 1
+                         behind a colliding SYN (classifier latency 300 and 1,100), then 20 ACKs of
+                         lane 0's own flows; each must get its verdict within 126 cycles
+moved-order              a FIN of a flow that is being moved, decided in every cycle around the
+                         move's source clear, and an RST from either lane; the export must carry
+                         the state of the two events in decision order (a listed known miss)
+partner-contexts         on two pairs, five flows closed from both sides behind the outside lane's
+                         colliding SYN while lanes 4 to 7 send established frames; their verdicts
+                         within 126 cycles, and every closed flow in CLOSING
+partner-reset-verdict    an RST of lane 0 that ends good while lane 1's FIN of the flow waits, then
+                         lane 1's ACK of the flow; export at FIN_ANSWER and V_DROP_NOSTATE for the
+                         ACK (a listed known miss)
+partner-wait             a lane's FIN that meets the partner's FIN of the same flow, held behind a
+                         colliding SYN, must not hold back the lane's later changes of other flows;
+                         the frames of six other lanes must get their verdicts within 126 cycles
+held-move                a FIN behind its lane's SYN that goes round on another key's pending entry,
+                         whose insert must move the FIN's flow; every frame must get its verdict
+held-replace             the same with a reclassified deny record whose replace meets the FIN's slot
+held-room                four lanes with four such FINs each; the grant room must not close
+held-lane                the lane's next frames of the FIN's flow and of other flows behind such a SYN
+                         must get their verdicts within 126 cycles at classifier latencies of 200 to
+                         300 cycles, held-lane-long at 350 to 450 (a listed known miss)
+place-order              a newer lookup of a lone flow is delivered ahead of the lane's older lookup on
+                         three false positives, because their pairs differ
+collide-lane             a new flow sharing its pair with three live flows holds both of its lane's
+                         places through classification (a listed known miss)
+assertions               no SRAM read behind a queued write of its slot, no hold of an old epoch,
+                         no slot twice in the in-flight table, at most one SRAM write queued a cycle,
+                         no held or RST-locked slot without its image
+=======================  ==============================================================================
 
 =================  ======  ========  ==========================================================
 Case               Lanes   Cycles    Lookups, verdicts

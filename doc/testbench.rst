@@ -719,12 +719,11 @@ changes them, and the model mirrors every value written.
      - The RST's delete goes round behind the FIN's hold, and while it does, match_stage's older_reset
        sends every later lookup of port 1 round, whatever its flow, for the rest of the FIN frame.
    * - ``cadence_fin_partner_rst``
-     - 8 of 20 RST exports carried EST where the model has FIN_ANSWER with the one-cycle engine of main
-       (seed 1). With the order of answers across lanes every trial exports FIN_ANSWER, as with the
-       pipelined engine.
+     - 8 of 20 RST exports carry EST where the model has FIN_ANSWER with the one-cycle engine (seed 1).
+       The pipelined engine exports FIN_ANSWER in every trial.
      - The FIN is answered ahead of the lane's older SYN, and its state change goes round. The partner
-       port's RST, which passed the match stage later, took the hold and deleted the flow first. It now
-       waits, parked, until the FIN's change is written.
+       port's RST, which passed the match stage later, is not held back by the lane order of port 1, takes
+       the hold and deletes the flow first.
 
 In every reset case the traffic runs at line rate through the reset, so the
 first accesses after the reset ends come from frames that are already queued.
@@ -2476,7 +2475,8 @@ other engine units, new_flow_unit misses 14 of 575 lines, maintenance 8 of
 Known failures
 ==============
 
-With the one-cycle engine two cases of the smoke list fail and are listed:
+With the one-cycle engine three cases of the smoke list fail and are listed:
+``cadence_fin_partner_rst`` (design review row 67, see above),
 ``cadence_partner_wait`` and ``cadence_fin_meets_answer``. With the pipelined
 engine every smoke case passes. The figures are from seed 1.
 

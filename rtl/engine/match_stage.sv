@@ -155,9 +155,6 @@ module match_stage
   logic [CONTEXTS-1:0][CONTEXTS-1:0] ctx_before;
   logic [CONTEXTS-1:0]   undecided, reset_open, event_open;
 
-  // match order across lanes: the contexts of any lane answered before each answered context
-  logic [CONTEXTS-1:0][CONTEXTS-1:0] ctx_earlier;
-
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       undecided[c]  = ctx_placed[c] && !ctx_dead[c];
@@ -178,28 +175,9 @@ module match_stage
     return (ctx_before[c] & reset_open & same_flow) != '0;
   endfunction
 
-  // A state change of the slot answered before this lookup, from any lane, that still waits. The
-  // wait follows the order of answers and not the lane's frame order, because a lane's newer lookup
-  // can be answered first, and waits in frame order within a lane and in answer order across lanes
-  // can close a cycle.
-  function automatic logic earlier_change(logic [CW-1:0] c, logic answered, logic [SLOT_W-1:0] slot);
-    logic [CONTEXTS-1:0] earlier, same_slot;
-    for (int o = 0; o < CONTEXTS; o++) begin
-      earlier[o]   = answered ? ctx_earlier[c][o] : ctx_answered[o] && ctx_stage[o] != CTX_FREE && CW'(o) != c;
-      same_slot[o] = ctx_target[o] == slot;
-    end
-    return (earlier & event_open & same_slot) != '0;
-  endfunction
-
-  // the lowest such change, which a change parked behind it waits for
-  function automatic logic [CW-1:0] earlier_leader(logic [CW-1:0] c, logic answered, logic [SLOT_W-1:0] slot);
-    logic [CW-1:0] leader;
-    leader = '0;
-    for (int o = CONTEXTS - 1; o >= 0; o--)
-      if ((answered ? ctx_earlier[c][o] : ctx_answered[o] && ctx_stage[o] != CTX_FREE && CW'(o) != c) &&
-          event_open[o] && ctx_target[o] == slot)
-        leader = CW'(o);
-    return leader;
+  // an older lookup of the lane is undecided or its state change still goes round
+  function automatic logic older_change(logic [CW-1:0] c);
+    return (ctx_before[c] & (undecided | event_open)) != '0;
   endfunction
 
   // A lookup that meets a slot whose record is still being read waits for that read to return and
@@ -207,13 +185,6 @@ module match_stage
   // reading the record again, filled the grants under a fingerprint shared by busy flows.
   logic [CONTEXTS-1:0]   ctx_parked, ctx_woken, ctx_user;
   logic [CONTEXTS-1:0][FW-1:0] ctx_wait;
-
-  // A state change that waits only for an earlier change of its slot is parked until that change
-  // leaves (applied, held, dropped or cancelled), instead of going round on every pass. Going round
-  // read the record again on each pass and took a grant each time for as long as the earlier change
-  // waited behind its own lane.
-  logic [CONTEXTS-1:0]   ctx_behind;
-  logic [CONTEXTS-1:0][CW-1:0] ctx_leader;
 
   // the lookup decided at the last edge, read by the testbenches
   /* verilator lint_off UNUSEDSIGNAL */
@@ -923,9 +894,6 @@ module match_stage
   logic              park_we, wake_we, user_pass;
   logic [CW-1:0]     wake_context;
   logic [CONTEXTS-1:0] woken_now;
-  logic              behind_we;
-  logic [CW-1:0]     behind_leader;
-  logic [CONTEXTS-1:0] behind_done;
   logic [1:0]        read_push;
   logic [1:0]        read_index;
   read_t             read_item;
@@ -1188,18 +1156,10 @@ module match_stage
           context_refresh = 1'b1;
         end
         // A lookup neither takes a hold nor changes the state while an older lookup of its lane is
-        // undecided, or the older one could meet the hold and go round for ever, nor while a change
-        // of the slot answered before it still waits, which would then come second.
+        // undecided, or the older one could meet the hold and go round for ever, nor while an older
+        // state change of the lane goes round, which would then come second.
         if (record.state.permit && change.change) begin
-          if (lock != LOCK_HOLD && !older_undecided(c) && earlier_change(c, who.answered, slot)) begin
-            finish = 1'b0;
-            context_of(c);
-            context_event = 1'b1;
-            set_target(c, slot);
-            set_stage(c, CTX_READ);
-            behind_we     = 1'b1;
-            behind_leader = earlier_leader(c, who.answered, slot);
-          end else if (lock == LOCK_HOLD || older_undecided(c) || earlier_change(c, who.answered, slot)) begin
+          if (lock == LOCK_HOLD || older_change(c)) begin
             finish = 1'b0;
             context_of(c);
             context_event = 1'b1;
@@ -1331,11 +1291,9 @@ module match_stage
       ctx_dead <= '0;
       ctx_placed <= '0;
       ctx_before <= '0;
-      ctx_earlier <= '0;
       ctx_parked <= '0;
       ctx_woken <= '0;
       ctx_user <= '0;
-      ctx_behind <= '0;
       fl_users <= '0;
       place_write_valid <= 1'b0;
       place_release <= '0;
@@ -1428,9 +1386,6 @@ module match_stage
       wake_we          = 1'b0;
       wake_context     = '0;
       woken_now        = '0;
-      behind_we        = 1'b0;
-      behind_leader    = '0;
-      behind_done      = '0;
       read_push      = '0;
       read_index     = '0;
       read_item      = '0;
@@ -1754,13 +1709,6 @@ module match_stage
                             decide_writes);
       if (miss_go) miss(miss_context, miss_replace, miss_who);
 
-      // a parked change wakes when its leader's change has left, or when it has been cancelled itself
-      for (int c = 0; c < CONTEXTS; c++)
-        if (ctx_behind[c] && (!event_open[ctx_leader[c]] || ctx_dead[c])) begin
-          woken_now[c]   = 1'b1;
-          behind_done[c] = 1'b1;
-        end
-
       // one woken lookup a cycle goes round, in a cycle in which no decision sends one
       if (replay_push == '0) begin
         for (int c = CONTEXTS - 1; c >= 0; c--)
@@ -1803,12 +1751,6 @@ module match_stage
         end
         if (woken_now[c])                       ctx_woken[c] <= 1'b1;
         else if (wake_we && wake_context == CW'(c)) ctx_woken[c] <= 1'b0;
-        if (behind_we && context_index == CW'(c)) begin
-          ctx_behind[c] <= 1'b1;
-          ctx_leader[c] <= behind_leader;
-        end else if (behind_done[c]) begin
-          ctx_behind[c] <= 1'b0;
-        end
       end
       for (int e = 0; e < INFLIGHT; e++)
         fl_users[e] <= fl_users[e] + 5'(park_we && pick_entry == FW'(e)) - 5'(user_pass && ctx_wait[ctx] == FW'(e));
@@ -2189,12 +2131,6 @@ module match_stage
           for (int k = 0; k < CONTEXTS; k++) row[k] = ctx_stage[k] != CTX_FREE && ctx_lane[k] == grant_lane;
         if (context_stage_we && context_stage == CTX_FREE) row[context_index] = 1'b0;
         ctx_before[n] <= row;
-
-        row = ctx_earlier[n];
-        if (context_answer && context_index == CW'(n))
-          for (int k = 0; k < CONTEXTS; k++) row[k] = ctx_answered[k] && ctx_stage[k] != CTX_FREE && k != n;
-        if (grant_lookup) row[context_next[CW-1:0]] = 1'b0;
-        ctx_earlier[n] <= row;
       end
 `ifndef SYNTHESIS
       assert (place_push <= 2'd1) else $error("two verdict place changes in one cycle");

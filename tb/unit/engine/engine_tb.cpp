@@ -2591,7 +2591,6 @@ int main(int argc, char** argv)
         {"partner-reset-wait", [&] { case_partner_reset_wait(seed + 56); }},
         {"moved-order", [&] { case_moved_order(seed + 57); }},
         {"partner-contexts", [&] { case_partner_contexts(seed + 58); }},
-        {"parked-epoch", [&] { case_parked_epoch(seed + 59); }},
         {"partner-reset-verdict", [&] { case_partner_reset_verdict(seed + 60); }},
         {"flows-permit", [&] { case_flows(seed + 8, 24, 60000, ~0ull, "flows-permit"); }},
         {"flows-deny", [&] { case_flows(seed + 9, 24, 60000, 0x2, "flows-deny"); }},

@@ -132,7 +132,7 @@ in every attempt, listed under known issues with their figures
 | The pipelined chip's testbench takes the engine's placement | the model follows the engine's moves and insert slots and checks only that each is allowed on the table it follows, so at the top level the shortest path and the emptier-bucket rule are checked by the engine testbench's path cases alone, and a failed path search is judged on the table at its release, where a delete during the search could open a place | doc/testbench.rst, Pipelined engine, Placement (runs/preload-pipelined.md) |
 | The netlist smoke test takes the engine's order from the RTL | the netlist run replays the order stream that the RTL run of the same case recorded, so a netlist that made the same decisions a few cycles later would pass while its frames meet the latency bound, and both runs start from zero because the pipelined engine's operation timing depends on registers or memory that reset does not set (an insert offer moved by two cycles in cx_insert_visible with random start values), which was not traced | runs/netlist-pipelined.md |
 | The four-state run covers few cases | the Icarus run creates eight flows, which the classifier answers one at a time, so an unknown that only several ready entries, a reused pending entry, a TCP state event, a move, an age check or a delete would reach is not excluded | runs/icarus-pipelined.md |
-| A state change can be overtaken by the partner port's RST, one-cycle engine only | a FIN answered ahead of its lane's older lookup has its state change going round, and an RST of the flow from the partner port that passed the match stage later takes the hold and deletes the flow first, so its export record carries the older state. The chip's pipelined engine passes the case | cadence_fin_partner_rst fails 8 of 20 trials with `ENGINE=onecycle` and engine case partner-order 8 of 300 runs, both listed (design review row 67, runs/one-cycle-state-order.md) |
+| A state change can be overtaken by the partner port's RST, one-cycle engine only (three attempts) | a FIN answered ahead of its lane's older lookup has its state change going round, and an RST of the flow from the partner port that passed the match stage later takes the hold and deletes the flow first, so its export record carries the older state. The one-cycle engine applies a lane's change only once the lane's older lookups are decided, so any order across lanes makes the partner's event wait as long, up to a classification. The three fixes built held a lane's changes of other flows behind the wait (partner-wait), deadlocked against maintenance (held-move, held-replace), or kept every context and a lane's end status places for the wait (partner-contexts, worst 963 cycles against 126; partner-reset-wait, worst 812). The chip's pipelined engine passes the case | cadence_fin_partner_rst fails 8 of 20 trials with `ENGINE=onecycle`; engine cases partner-order 8 of 300, partner-hold 11 of 24, moved-order 8 of 164 and partner-reset-verdict 3 of 3, all listed; the third fix passed cadence_fin_partner_rst, partner-order and partner-hold on commit 3d9f62e and was withdrawn (design review row 67, runs/one-cycle-state-order.md) |
 | A FIN that meets a change not yet written leaves the flow in EST, one-cycle engine figures differ from the model | the specification judges a lookup on the record as last written, so an opener's FIN that meets the answerer's NEW to EST change before it is written makes no event. The one-cycle engine writes that change only after the lane's older lookups are decided, while the testbench's model takes the frame's end at the pins | cadence_fin_meets_answer: trials 1 to 9 of 20 differ from the model with `ENGINE=onecycle` (listed miss); passes with the pipelined engine (design review row 74) |
 | One-cycle engine drops answering frames behind full pending shares | with every port's pending share full, port 0's answering frames of one-way flows sent back to back are dropped (DROP_BUFFER, DROP_LATENCY) or left unsent, 13 a trial; whether this is a fault or overload outside the specification was not settled | cadence_partner_wait with `ENGINE=onecycle` (listed miss); passes with the pipelined engine |
 | One-cycle engine: a lane's end status queue fills behind a long classification | a lane's SYN that goes round behind another key's pending entry holds its end status, and at classifier latencies of 350 to 450 cycles the lane's four-deep end status queue fills and stops its later lookups | engine case held-lane-long: 129 to 252 cycles against LATENCY_LIMIT 126 (listed) |

@@ -10,8 +10,10 @@ FIN_ANSWER in 8 of 20 trials (seed 1). The engine check partner-order fails
 8 of 300 runs. Both stay listed misses (design review row 67). The chip's
 pipelined engine passes cadence_fin_partner_rst.
 
-Two fixes were built, and a fresh review broke each with reproduced engine
-cases. The match stage is back at the rule of 4a49012 (commit 7b68218).
+Three fixes were built, and a fresh review broke each with reproduced engine
+cases. The match stage is back at the rule of 4a49012, with one repair from
+the third attempt kept: a hold or an RST's delete decided in the cycle its
+slot's in-flight entry leaves keeps the entry's image.
 
 ## Answer order across lanes (a167c3e, 099fcfa, 3677176)
 
@@ -173,3 +175,75 @@ make tb-full ENGINE=onecycle, make model and the pipelined engine's testbenches
 were not run. The chip's pipelined engine is unchanged, and the message
 model's rule 4 still has the lane-wide wait that the one-cycle engine no
 longer makes.
+
+On 3d9f62e (46e592a with its documents) make engine-test passed with
+collide-lane and held-lane-long listed and failing, in 18 min 49 s, and make
+lint, make lint ENGINE=onecycle and make tb-smoke ENGINE=onecycle passed in
+12 min 11 s, 57 of 59 smoke cases with cadence_partner_wait and
+cadence_fin_meets_answer listed, and cadence_fin_partner_rst passing
+(708 SRAM reads).
+
+## What the parked wait costs, and the withdrawal
+
+A fresh review of 3d9f62e wrote five engine cases against it (183764e to
+adc3a96). Two show that keeping the order of answers across lanes makes the
+partner's event wait for a whole classification, and that the wait costs
+other frames more than the rule allows. Two show the order fault itself in
+shapes that the parked wait does not reach.
+
+| Case | 3d9f62e | 40899e3 |
+|---|---|---|
+| partner-reset-wait, classifier 1,100: lane 0's ACKs later than 126 cycles | 16 of 20, worst 812 | none, worst 36 |
+| partner-contexts: frames of lanes 4 to 7 later than 126 cycles | 116 of 160, worst 963, all 16 contexts in use for 983 cycles | none, worst 44, all 16 for 24 cycles |
+| moved-order: wrong export state | 5 of 164 | 8 of 164 |
+| partner-reset-verdict: export FIN_ANSWER and the later ACK dropped | 0 of 3 (FIN_ANSWER, but the ACK forwarded) | 0 of 3 (EST, the ACK dropped) |
+
+In partner-reset-wait lane 0's first RST of a flow parks behind lane 1's
+FIN, which waits behind lane 1's colliding SYN. The parked RST counts as an
+open RST of its lane, so older_reset sends lane 0's second RST of the flow
+round for the whole classification, its end status is never taken, lane 0's
+four-deep end status queue fills and its later lookups stop. In
+partner-contexts the inside lanes' opener FINs park behind the outside
+lanes' waiting FINs, each keeping a context, until all 16 are taken and no
+lane is granted. In moved-order a FIN decided in the cycle of the move's
+source clear keeps the source slot as its target, so the RST decided at the
+destination does not wait for it. In partner-reset-verdict the RST's delete
+waits, so the flow is still in the table when the partner's ACK is decided.
+
+The fault and the cost come from one place: the one-cycle engine applies a
+lane's change only after the lane's older lookups are decided (model rule
+35), so any order across lanes makes the partner's event wait as long, and
+a waiting change keeps its context and its lane's end status place. Frames
+dropped on other lanes weigh more than the state in one export record, so
+the third fix was withdrawn like the two before it. The five cases stay:
+partner-reset-wait and partner-contexts as bounds that any later fix must
+keep, moved-order and partner-reset-verdict as listed misses beside
+partner-order and partner-hold. A sixth, parked-epoch (8a7539f), checked the
+parked wait across epoch changes and a takeover and reads ctx_behind, which
+the restored rule does not have, so it was not kept.
+
+
+## The restored rule, with the image repair
+
+make engine-test on the restored match stage with the image repair failed
+first on the three new cases that show the fault, which were not yet
+listed, and passed once they were (make engine-sim, 15 min 14 s), with six
+listed misses:
+
+| Check | Result |
+|---|---|
+| partner-order | 8 of 300 runs wrong (listed) |
+| partner-hold | 11 of 24, exported FIN_OPENER against CLOSING (listed) |
+| moved-order | 8 of 164, 109 with the FIN decided first (listed) |
+| partner-reset-verdict | 3 of 3 exported EST, the ACK dropped (listed) |
+| collide-lane, held-lane-long | as before (listed) |
+| partner-reset-wait | 0 of 20 ACKs late at classifier latencies 300 and 1,100, worst 36 cycles |
+| partner-contexts | 0 of 160 late, worst 44, 10 of 10 flows CLOSING |
+| pair-wake-order | 0 of 44 wrong, no image assertion |
+| lane-wake-order | 44 of 44 FIN_ANSWER |
+| partner-wait | 0 of 180 late, worst 49 |
+
+make lint, make lint ENGINE=onecycle and make tb-smoke ENGINE=onecycle passed
+in 10 min 32 s, 56 of 59 smoke cases with cadence_fin_partner_rst (8 of 20
+trials EST, 632 SRAM reads), cadence_fin_meets_answer and
+cadence_partner_wait listed.

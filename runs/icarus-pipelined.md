@@ -312,3 +312,6 @@ unknown bits of the dump were not followed.
 decision at the protocol byte. `make icarus-xcheck ENGINE=onecycle` passed
 with the same count on 6aada5f, whose one-cycle match stage is that of
 4a49012 (142 s).
+
+`make icarus-xcheck` passed on 6947da6 with 10,200,036 samples, none X or Z
+(440 s on the shared machine).

@@ -87,3 +87,17 @@ The one-cycle chip was synthesized into
 The order in which the netlist takes its operations is not observed, so a
 netlist that makes the same decisions a few cycles later than the RTL still
 passes.
+
+## On 6947da6
+
+`make netlist-smoke` on a clean worktree of 6947da6, with the lane events
+registered ahead of the statistics counters, passed 17 of 17 cases and
+caught the planted byte and the planted order record, in 79 min 14 s with its
+synthesis, on a machine shared with make full, make tb-full and the engine
+testbench. The netlist has 53,087 LUT4, 41,178 TRELLIS_FF and 172 DP16KD.
+```
+known misses: 0 of 17 cases
+17 passed, 0 failed
+netlist-smoke: planted error caught
+netlist-smoke: planted order record caught
+```

@@ -587,3 +587,28 @@ cadence_fin_meets_answer and cadence_partner_wait) and both drift corners, in
 | insert_rate | 64,016 | 64,016 | 1,764 / 1,105 |
 | preload_95 | 188,096 | 188,089 | 1,997 / 1,398 |
 | lane_rate_rx_fast, lane_rate_tx_fast | 25,608 each | 25,608 each | 1,105 and 1,095 |
+
+## Full length and coverage on 6947da6
+
+6947da6 registers each port's lane events ahead of the statistics counters,
+for the core_clk path of seed 1 of 4a49012. `make tb-full TB_CASE_JOBS=4` on
+a clean worktree of 6947da6 passed the 56 cases and both drift corners, with
+no listed miss, in 47 min 29 s on a machine shared with make full, the
+netlist smoke test and the engine testbench. Every figure of the table above
+came out the same: line_rate_short 120,048 forwarded, worst 1,776 ns; tx_clk
+100 ppm fast 120,048, worst 1,505 ns; every RXC 100 ppm fast 120,032 (16
+lost, 24 allowed), worst 1,997 ns; insert_rate worst 1,764 ns; preload_95
+188,089 of 188,096, worst 1,997 ns; lane_rate_new_flows 38,408 of 38,408,
+worst 1,783 ns; lane_rate_false_positive 156 of 156, worst 1,317 ns.
+
+`make tb-coverage` on the same worktree passed all 59 smoke cases in the
+coverage build and reached 96.7 % of 5,230 lines in 13 min 48 s:
+
+```
+rtl/lane/lane_parser.sv                144     139    96.5%
+rtl/lane/rx_path.sv                     65      55    84.6%
+rtl/mgmt/mdio_master.sv                 41      18    43.9%
+rtl/mgmt/mgmt_register_file.sv         240     194    80.8%
+overall                               5230    5060    96.7%
+line coverage 96.7 % of 5230 lines, release target 90 %
+```

@@ -79,18 +79,19 @@ full-length cases and both drift corners pass at full length, the four-state
 run shows no unknown control output and the smoke test passes on the
 synthesized netlist.
 
-`make full` on commit 4a49012, whose chip RTL is that of the final commit,
-placed the image at 88 % of the logic cells and routed seed 1 in 66 minutes of
-routing. On seed 1 every clock closes, hold included, except core_clk, which
-reaches 74.74 MHz against 75.00 (0.05 ns short, on a path from lane 3's
-transmit FIFO pointer through lane 2's egress into the statistics counters,
-2.86 ns of logic and 10.52 ns of routing). Its 23 listed clock crossings are
-within their bounds, its 153 RGMII and SRAM pins are in their I/O registers
-and its bitstream packs. Seeds 2 to 4 stopped at the 230-minute limit with
-24,095, 28,737 and 42,383 of about 328,000 arcs left to route. `make full`
-therefore fails, and release 1.0 is not made. core_clk has missed its target
-in every attempt, listed under known issues with their figures
-(runs/full-size-run.md).
+`make full` on commit 6947da6, whose synthesized netlist is byte for byte
+that of the final commit, placed the image at 89 % of the logic cells and
+routed seed 1 in 186 minutes of routing. On seed 1 every clock closes, hold
+included, except core_clk, which reaches 74.21 MHz against 75.00 (0.14 ns
+short, on a path from the classifier's request RAM through the rule logic
+into rules.default_permit, 6.31 ns of logic and 7.16 ns of routing). The
+lane-to-statistics path that limited seed 1 of 4a49012 (74.74 MHz) no longer
+does. Its 23 listed clock crossings are within their bounds, its 153 RGMII and
+SRAM pins are in their I/O registers and its bitstream packs. Seeds 2 to 4
+stopped at the 240-minute limit with 50,881, 87,223 and 112,322 of about
+330,000 arcs left to route. `make full` therefore fails, and release 1.0 is
+not made. core_clk has missed its target in every attempt, listed under
+known issues with their figures (runs/full-size-run.md).
 
 ### Met
 
@@ -100,8 +101,8 @@ in every attempt, listed under known issues with their figures
 | SRAM budget within 70 % of 133.33 M cycles/s | model: 78.9 M (59.2 %) at 1.11 moves per insert; RTL at 64-byte line rate 52.0 % busy, at 95 % load with 565,441 inserts/s 53.7 % | runs/model-full.md, runs/tb-full.md |
 | protocol model-checked before the engine RTL | both models in thirteen configurations and 36 planted faults (two equivalent) run as expected, 49 runs in 41 min 17 s, each under 300 s on two threads; the models follow the pipelined engine's design, four faults they found in it are fixed there, the message model checks the newer lookup's rules for one bucket_1 and fingerprint as both engines build them, and it keeps a flow's waiting state changes in the order they were decided (rule 4, plant 23), which the one-cycle engine does not follow across lanes (see known issues) | `make model` on commit 6350090, runs/model-murphi.md |
 | pinout with every pin, I/O standard and clock frequency | 181 signals; the pin check passes and rejects a moved RXC | `make pincheck pincheck-negative` |
-| every RGMII and SRAM data, address and control pin in its I/O register or DDR cell | 153 pins, no error, on the routed netlist of seed 1 of commit 4a49012 and on the packed netlist (`make pack`); a copy with two registers moved into the fabric fails | scripts/io_reg_check.py, `make pack`, `make io-reg-check-negative` (runs/full-size-run.md) |
-| every clock crossing listed and synchronized | 23 crossings of the specification's table, 0 errors, in the routed delays of seed 1 of commit 4a49012: every bounded FIFO pointer crossing at 1.07 to 2.06 ns against 7.5 and 8 ns, the transmit outcome beside its toggle at 2.02 ns against 13.3, and the sram_clk reset into core_clk through two flops at 0.99 ns | scripts/cdc_report.py on the routed netlist and SDF of `make full` (runs/full-size-run.md) |
+| every RGMII and SRAM data, address and control pin in its I/O register or DDR cell | 153 pins, no error, on the routed netlist of seed 1 of commit 6947da6 and on the packed netlist (`make pack`); a copy with two registers moved into the fabric fails | scripts/io_reg_check.py, `make pack`, `make io-reg-check-negative` (runs/full-size-run.md) |
+| every clock crossing listed and synchronized | 23 crossings of the specification's table, 0 errors, in the routed delays of seed 1 of commit 6947da6: every bounded FIFO pointer crossing at 1.06 to 1.78 ns against 7.5 and 8 ns, the transmit outcome beside its toggle at 1.86 ns against 13.3, and the sram_clk reset into core_clk through two flops at 0.76 ns | scripts/cdc_report.py on the routed netlist and SDF of `make full` (runs/full-size-run.md) |
 | classifier worst-case scan | 132 cycles for 512 rules, limit 140 | classifier-test |
 | every lane, the engine and the classifier forward frames end to end against the model | 59 of 59 smoke cases on the chip as delivered (commit 6947da6, in the coverage build); at full length 56 of 56 cases and both drift corners on seed 1 (commit 6947da6, runs/tb-full.md); with `ENGINE=onecycle` 56 of 59 smoke cases, cadence_fin_partner_rst, cadence_fin_meets_answer and cadence_partner_wait listed misses (commit 404c4d3) | `make tb-smoke`, `make tb-full` (runs/tb-full.md, runs/preload-pipelined.md) |
 | eight ports of 64-byte frames at line rate, 2 us per hop for established flows | on the chip as delivered, at full length on seed 1 (merge afce2b5; on a66d758 and on 6947da6 the same frame counts and worst latencies, but 1,317 ns for the false-positive lane): line_rate_short 11.904341 Mpps, none lost, worst 1,776 ns; tx_clk 100 ppm fast none lost, worst 1,505 ns; every RXC 100 ppm fast against a slow reference 16 of 120,048 lost (24 allowed), worst 1,997 ns; lane_rate_rx_fast and lane_rate_tx_fast none of 25,608 lost, worst 1,105 ns; a new flow every 2 us none of 38,408 lost, worst 1,783 ns; a lane whose every lookup meets a false positive none of 156 lost, worst 1,309 ns | `make tb-full` (runs/tb-full.md) |
@@ -112,8 +113,8 @@ in every attempt, listed under known issues with their figures
 | no unknown control output after reset, four-state | 10,200,036 samples of every control output, none X or Z, with eight flows forwarded on all eight ports (2 and 5 frames out of each pair), on the chip as delivered (commit 6947da6) and with `ENGINE=onecycle` (commit 6aada5f) | `make icarus-xcheck` in CI (the negative run must fail, and does), `make icarus-xcheck ENGINE=onecycle` (runs/icarus-pipelined.md) |
 | line coverage of the RTL by the smoke run, target 90 % | 96.7 % of 5,230 lines on the chip as delivered, all 59 smoke cases passing in the coverage build (commit 6947da6); lowest mdio_master at 43.9 %, mgmt_register_file at 80.8 % and rx_path at 84.6 % | `make tb-coverage` (runs/tb-full.md) |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv; engine plants: 38 of 39 in the full run on commit 6350090, and fields-lost-stopping, which now stops the run on verdict_places' assertion before the takeover check that first caught it, caught alone with that assertion as its expected report (b5c5641), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
-| the whole image placed and routed on the device with its real pins | 74,332 of 83,640 logic cells (88 %), 172 of 208 EBR, 40,714 flip-flops, routed on seed 1 of commit 4a49012 (synthesis 52,963 LUT4, 4,321 CCU2C, 1,499 DPR16X4, 40,850 FF); the bitstream packs | `make full`, runs/full-size-run.md |
-| every clock but core_clk closes on the routed image, hold included | seed 1 of commit 4a49012: tx_clk 149.57 MHz (125), sram_clk_int 181.88 (133.33), rgmii_rxc 161.66 to 195.77 (125), no hold violation | `make full`, scripts/pnr_report.py (runs/full-size-run.md) |
+| the whole image placed and routed on the device with its real pins | 74,426 of 83,640 logic cells (89 %), 172 of 208 EBR, 41,042 flip-flops, routed on seed 1 of commit 6947da6 (synthesis 53,031 LUT4, 4,332 CCU2C, 1,499 DPR16X4, 41,178 FF); the bitstream packs | `make full`, runs/full-size-run.md |
+| every clock but core_clk closes on the routed image, hold included | seed 1 of commit 6947da6: tx_clk 153.19 MHz (125), sram_clk_int 188.96 (133.33), rgmii_rxc 144.99 to 187.30 (125), no hold violation | `make full`, scripts/pnr_report.py (runs/full-size-run.md) |
 | units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: match_loop 103.69 and 106.78 (fbe46c0), new_flow_unit 106.96 and 106.52 at a 105 MHz target (fe1eaac), engine_front 117.58 and 114.34, path_search 112.57 and 110.68, maintenance 162.39 and 164.69, filter_array 129.79 and 122.50, sram_queues 128.82 and 130.77, record_path 160.49 and 143.84 at 105 MHz (1319191), flow_walks 119.86 and 117.45, verdict_places 130.01 and 129.57 (d14980b), pending_classify 123.50 and 126.36; flow_engine_pipe as a whole misses, see known issues | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (runs/match-loop-timing.md, runs/newflow-frame-lookup.md, runs/pipe-front-timing.md, doc/engine.rst) |
 | CI within about twenty minutes | 24 checks passed, none failed, and reset-data-check a listed miss, in 10 min 17 s on commit 631bbe3, on a fresh clone with an empty HOME on a machine shared with a full-size run | `bash .ci/run` |
 
@@ -121,9 +122,9 @@ in every attempt, listed under known issues with their figures
 
 | Issue | Reason | Best figure |
 |---|---|---|
-| core_clk misses 75 MHz, so make full fails (three attempts) | the flow engine's decision loop and the long wires of a full device do not fit a 13.3 ns cycle: (1) the one-cycle engine decides and applies an operation in one cycle, through 84 logic cells on seed 4 of d30c53f (18.77 ns of logic, 69.08 ns of routing); (2) the pipelined engine as first integrated kept twice its estimate in flip-flops and fabric and its image did not route; (3) after the timing and size work on the match loop, the new-flow unit and the front, the image routes on one seed of four and core_clk misses by 0.05 ns on a lane-to-statistics path with 10.52 ns of its 13.38 ns in routing; the engine alone still reaches only 75 to 77 MHz of its 100 MHz | (1) 11.38 MHz routed on seed 4 of commit d30c53f; (2) 36.60 to 51.45 MHz estimated after placement on commits a38c71b and ae33d1f, not routed (runs/pipelined-full-image.md); (3) 74.74 MHz routed on seed 1 of commit 4a49012 (runs/full-size-run.md) |
-| Three of four seeds of the chip's image do not route | at 88 % of the logic cells the placed image's wire demand peaks at 151 to 185 a tile in the engine's region (front, match loop, new-flow unit, hash and classifier rules along the upper EBR rows), against 124 for the one-cycle image; router1 routed seed 1 of 4a49012 in 66 minutes, and seeds 2 to 4 were still overused at the limit | make full on commit 4a49012: seeds 2 to 4 stopped at 230 minutes with 24,095, 28,737 and 42,383 arcs left (runs/full-size-run.md, runs/pipelined-full-image.md) |
-| Flow engine timing alone | flow_engine_pipe is 33,000 logic cells, so its paths cross the device: the worst run from the new-flow unit's same-entry compare through create into its field RAM (1.73 ns of logic, 11.59 ns of routing) and from the record path's context status through the match loop's holder read into the record path's rows; 314 endpoints in the front side's units and 139 from a sweep request through the front's grant into the path search still have more than eight LUT levels | flow_engine_pipe 76.70 and 74.73 MHz on commit 4a49012 (82.64 and 75.10 on c573c47, runs/pipe-front-timing.md, runs/match-loop-timing.md, runs/newflow-frame-lookup.md); flow_engine 10.66 and 10.45 MHz on commit d30c53f |
+| core_clk misses 75 MHz, so make full fails (three attempts) | the flow engine's decision loop and the long wires of a full device do not fit a 13.3 ns cycle: (1) the one-cycle engine decides and applies an operation in one cycle, through 84 logic cells on seed 4 of d30c53f (18.77 ns of logic, 69.08 ns of routing); (2) the pipelined engine as first integrated kept twice its estimate in flip-flops and fabric and its image did not route; (3) after the timing and size work on the match loop, the new-flow unit and the front, the image routes on one seed of four and core_clk misses by 0.05 ns on a lane-to-statistics path with 10.52 ns of its 13.38 ns in routing; with that path registered (6947da6) it misses by 0.14 ns from the classifier's request RAM, read without its output register, through the rule logic into rules.default_permit (6.31 ns of logic, 7.16 ns of routing); the engine alone still reaches only 75 to 77 MHz of its 100 MHz | (1) 11.38 MHz routed on seed 4 of commit d30c53f; (2) 36.60 to 51.45 MHz estimated after placement on commits a38c71b and ae33d1f, not routed (runs/pipelined-full-image.md); (3) 74.74 MHz routed on seed 1 of commit 4a49012, 74.21 MHz on seed 1 of commit 6947da6 (runs/full-size-run.md) |
+| Three of four seeds of the chip's image do not route | at 88 % of the logic cells the placed image's wire demand peaks at 151 to 185 a tile in the engine's region (front, match loop, new-flow unit, hash and classifier rules along the upper EBR rows), against 124 for the one-cycle image (153.8 on 6947da6); router1 routed seed 1 of 4a49012 in 66 minutes and seed 1 of 6947da6 in 186, and seeds 2 to 4 were still overused at the limit | make full on commit 4a49012: seeds 2 to 4 stopped at 230 minutes with 24,095, 28,737 and 42,383 arcs left; on commit 6947da6 at 240 minutes with 50,881, 87,223 and 112,322 (runs/full-size-run.md, runs/pipelined-full-image.md) |
+| Flow engine timing alone | flow_engine_pipe is 33,000 logic cells, so its paths cross the device: the worst run from the new-flow unit's same-entry compare through create into its field RAM (1.73 ns of logic, 11.59 ns of routing) and from the record path's context status through the match loop's holder read into the record path's rows; 314 endpoints in the front side's units and 139 from a sweep request through the front's grant into the path search still have more than eight LUT levels | flow_engine_pipe 76.70 and 74.73 MHz on commits 4a49012 and 6947da6 (82.64 and 75.10 on c573c47, runs/pipe-front-timing.md, runs/match-loop-timing.md, runs/newflow-frame-lookup.md); flow_engine 10.66 and 10.45 MHz on commit d30c53f |
 | The flow engine is far above its estimate | the pipelined engine keeps more in flip-flops and fabric than its design: the match loop's context exclusions and M1 searches, and the new-flow unit's pending search against the push-cycle select, which synthesis folds into every compared bit | flow_engine_pipe 26,691 LUT4, 19,015 FF and 89 EBR alone on commit c573c47 against the design's 16,950 LUT4; match loop 9,893 LUT4 (fbe46c0) against 6,400, new-flow unit 7,387 (fe1eaac) against 3,400 |
 | A lane whose every frame meets a false positive has less than a tenth spare | engine_front and verdict_places give a lane two undecided lookups, so every lane keeps up with 64-byte frames a tenth over line rate and the false-positive lane keeps line rate, but its two passes take about 80 cycles with the testbench's SRAM; cadence-spare still measures one frame's pick to its end status | tenth-spare-shared 46.3 cycles a frame against 45.4 offered, shared-rate 50.4 against 50.4 (was 89.0), cadence-spare 49.6 to 51.2, `make pipe-engine-test` on commit 9d12b70 (runs/lane-two-lookups.md) |
 | The bit-exact model has no rule 37 | verdict_places holds a newer verdict back, and rst_open in the pipelined engine and rule 36 in the one-cycle engine (commit 16ed6e4) send a newer lookup round, only for a lookup of the same bucket_1 and fingerprint; the C++ model limits rule 36 in the same way but delivers every verdict of a lane in arrival order, so the engine testbench compares codes and the order within a flow, not the delivery order across flows. The Murphi message model checks the three rules (runs/model-murphi.md) | runs/newer-lookup-own-flow.md |

@@ -620,3 +620,104 @@ the bitstream of seed 1 packs.
   four is what this image gives within such limits, not a change of the
   flow.
 - The bitstream was not loaded on hardware.
+
+# Full-size place and route, commit 6947da6 (pipelined engine, routed)
+
+6947da6 registers each port's lane events (port_events) ahead of the
+statistics counters, for the lane-to-statistics path that missed core_clk on
+seed 1 of 4a49012. `make full PNR_TIME_LIMIT=240m` ran on a clean worktree of
+6947da6 with an empty build folder, the four seeds and the engine alone side
+by side on the 15-core machine, shared for the first two hours with make
+tb-full, the netlist smoke test and the engine testbench (load up to 25).
+make full took 4 h 24 min and failed, as it must while core_clk misses. The
+synthesized netlist of the final commit is byte for byte that of 6947da6
+(md5 f27654c2 of build/synth/ngauruhoe.json on both), since the later RTL
+changes are to the one-cycle engine alone.
+
+```
+synth: 67691 LUT equivalents (53031 LUT4, 4332 CCU2C, 1499 DPR16X4), 41178 FF, 172 EBR, 0 multipliers
+logic cells (TRELLIS_COMB) 74426 of 83640, FF 41042 of 83640, EBR 172 of 208, IO 181 of 365
+```
+
+## Seed 1
+
+Seed 1 placed in about 25 minutes and routed in 186 minutes with router1
+(Router1 time 11,134 s), 15 minutes inside the limit. Its count of arcs left
+fell slowly from 70,000 to 18,000 over the second and third hours and then
+quickly. After placement nextpnr estimated core_clk at 53.80, 57.07, 56.03 and
+57.49 MHz on seeds 1 to 4.
+
+| Clock | Target MHz | Seed 1 MHz | Slack ns |
+|---|---|---|---|
+| core_clk | 75.00 | **74.21** | -0.14 |
+| tx_clk | 125.00 | 153.19 | +1.47 |
+| sram_clk_int | 133.33 | 188.96 | +2.21 |
+| rgmii_rxc[0..7] | 125.00 | 144.99 to 187.30 | +1.10 or more |
+
+```
+ERROR: Max frequency for clock                   '$glbnet$core_clk': 74.21 MHz (FAIL at 75.00 MHz)
+hold violations: 0
+```
+
+The lane-to-statistics path of 4a49012 no longer limits. The core_clk path
+now starts at the classifier's request RAM (chip.engine.classify.requests,
+an EBR read without its output register, 4.85 ns clock to output) and runs
+through classify_req and six LUTs of the rule logic into
+rules.default_permit, 6.31 ns of logic and 7.16 ns of routing, the RAM at
+(91,82) and the rule logic around (77,66). Registering that RAM's output, or
+the request, is the next change for this path; it was not made, because it
+needs a new layout, which this run did not leave time for.
+
+The crossing report on seed 1 has 23 crossings and 0 errors (FIFO pointers
+1.06 to 1.78 ns against 7.5 and 8 ns, the transmit outcome beside its toggle
+1.86 ns against 13.3, the sram_clk reset into core_clk 0.76 ns). The I/O
+register check passes on 153 pins, both planted registers and the planted
+crossing faults are caught, and the bitstream packs. make full's own crossing
+step stopped at seed 2, which has no routed netlist, so scripts/cdc_report.py
+was run again on seed 1 alone, with the same arguments.
+
+```
+cdc_report: 23 crossings, 0 errors
+io_reg_check: 153 pins, 0 errors, receive data delays 40 at 39 taps
+io-reg-check-negative: both planted registers found
+cdc-check-negative: unlisted crossing and late path found
+full: bitstream packed
+```
+
+| Unit | Logic cells | Flip-flops | EBR |
+|---|---|---|---|
+| flow engine | 30,815 | 19,148 | 89 |
+| lane cores, 8 | 26,523 | 11,633 | 40 |
+| receive and transmit paths, 8 each | 6,368 | 4,762 | 16 |
+| classifier | 1,989 | 1,068 | 21 |
+| management | 3,524 | 2,672 | 6 |
+| SRAM controller | 1,196 | 1,595 | 0 |
+| resets, pads, packer cells | 4,011 | 164 | 0 |
+
+![placement of seed 1](full-size-run-6947da6-seed1.png)
+
+The colours are those of the 4a49012 picture. `make congestion-map` on the
+final commit repeated seed 1's placement: the wire demand peaks at 153.8 a
+tile (window X 90-95, Y 42-47: engine.hash, engine.new_flow, engine.front),
+against a mean of 63.8.
+
+## Engine alone
+
+flow_engine_pipe alone reached 76.70 and 74.73 MHz against 100 on seeds 1 and
+2, the figures of 4a49012, whose engine RTL is the same.
+
+## Seeds 2 to 4
+
+```
+### seed 2: NOT met (no report, stopped with 50,881 arcs left to route (router1))
+### seed 3: NOT met (no report, stopped with 87,223 arcs left to route (router1))
+### seed 4: NOT met (no report, stopped with 112,322 arcs left to route (router1))
+closure: not met (committed seed 1 not met, other seeds met: none)
+routing did not complete on seeds 2, 3, 4
+```
+
+## What failed and what was not run
+
+- core_clk on seed 1, by 0.14 ns, on the classifier request path above.
+- Routing of seeds 2 to 4 within 240 minutes.
+- The bitstream was not loaded on hardware.

@@ -88,8 +88,8 @@ into rules.default_permit, 6.31 ns of logic and 7.16 ns of routing). The
 lane-to-statistics path that limited seed 1 of 4a49012 (74.74 MHz) no longer
 does. Its 23 listed clock crossings are within their bounds, its 153 RGMII and
 SRAM pins are in their I/O registers and its bitstream packs. Seeds 2 to 4
-stopped at the 240-minute limit with 50,881, 87,223 and 112,322 of about
-330,000 arcs left to route. `make full` therefore fails, and release 1.0 is
+stopped at the 240-minute limit with 50,881, 87,223 and 112,322 of 328,677
+arcs left to route. `make full` therefore fails, and release 1.0 is
 not made. core_clk has missed its target in every attempt, listed under
 known issues with their figures (runs/full-size-run.md).
 

@@ -641,10 +641,10 @@ logic cells (TRELLIS_COMB) 74426 of 83640, FF 41042 of 83640, EBR 172 of 208, IO
 
 ## Seed 1
 
-Seed 1 placed in about 25 minutes and routed in 186 minutes with router1
-(Router1 time 11,134 s), 15 minutes inside the limit. Its count of arcs left
-fell slowly from 70,000 to 18,000 over the second and third hours and then
-quickly. After placement nextpnr estimated core_clk at 53.80, 57.07, 56.03 and
+Seed 1 placed in about 29 minutes and routed 328,677 arcs in 186 minutes with
+router1 (Router1 time 11,134 s), about 25 minutes inside the limit. Its count
+of arcs left fell slowly, from 69,710 after 52 minutes of routing to 18,082
+after 156, and then quickly. After placement nextpnr estimated core_clk at 53.80, 57.07, 56.03 and
 57.49 MHz on seeds 1 to 4.
 
 | Clock | Target MHz | Seed 1 MHz | Slack ns |

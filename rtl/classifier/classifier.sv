@@ -96,9 +96,17 @@ module classifier
     if (accept) begin
       request        <= req;
       request_icmp   <= req.protocol == 8'd1;
-      default_permit <= zone_pair_permit[{req.in_zone, req.out_zone}];
       scan_copy      <= next_active;
     end
+  end
+
+  // The zone pair default is taken a cycle after the request, from its register, because the request
+  // comes straight from the engine's block RAM. The first row that can miss decides three cycles later.
+  logic accepted;
+
+  always_ff @(posedge clk) begin
+    accepted <= accept;
+    if (accepted) default_permit <= zone_pair_permit[{request.in_zone, request.out_zone}];
   end
 
   // rule blocks

@@ -44,7 +44,7 @@ module sram_ctrl
 
   flush_t flush_state;
   logic   sram_reset_held, sram_reset_core, sram_reset_seen, flush_request, flush_ack_core;
-  logic   core_side_reset, flush_held, command_write_reset;
+  logic   core_side_reset, core_side_hold, flush_held, command_write_reset;
 
   // The sram_clk reset is seen in core_clk through two flops, and everything here, the core halves of
   // the FIFOs included, takes that copy, so ready and command_ready change only on a clock edge. The
@@ -79,8 +79,12 @@ module sram_ctrl
     end
   end
 
-  assign core_side_reset = core_reset || sram_reset_core || sram_lost || flush || flush_state != FLUSH_IDLE;
-  assign ready           = !core_side_reset;
+  // ready leaves out the flush input, so that no path runs from the engine through this unit and back.
+  // The engine flushes at CTRL_START, where it does not look at ready, or with sram_lost set, which
+  // holds ready low anyway.
+  assign core_side_hold  = core_reset || sram_reset_core || sram_lost || flush_state != FLUSH_IDLE;
+  assign core_side_reset = core_side_hold || flush;
+  assign ready           = !core_side_hold;
 
   // On a flush the core half of the command fifo is reset only once the acknowledge shows the sram_clk
   // half held. A write pointer that drops to zero under a running read half looks like a fifo full of
@@ -111,6 +115,7 @@ module sram_ctrl
   // command and record fifos, the record fifo never fills because reads are issued against its free space
   /* verilator lint_off PINCONNECTEMPTY */
   logic                 fifo_valid, fifo_ready, command_write_ready;
+  logic [COMMAND_DEPTH_LOG2:0] command_level;
   sram_cmd_t            fifo_data;
   logic                 store_valid;
   logic [143:0]         store_record;
@@ -118,8 +123,8 @@ module sram_ctrl
 
   async_fifo #(.WIDTH(COMMAND_W), .DEPTH_LOG2(COMMAND_DEPTH_LOG2)) command_fifo (
     .write_clk(core_clk), .write_reset(command_write_reset),
-    .write_valid(command_valid && !core_side_reset), .write_data(command), .write_ready(command_write_ready),
-    .write_level(),
+    .write_valid(command_valid && command_ready && !core_side_reset), .write_data(command),
+    .write_ready(command_write_ready), .write_level(command_level),
     .read_clk(sram_clk), .read_reset(sram_side_reset), .read_freeze(1'b0),
     .read_valid(fifo_valid), .read_data(fifo_data), .read_ready(fifo_ready), .read_level());
 
@@ -131,7 +136,24 @@ module sram_ctrl
     .read_valid(record_valid), .read_data(record), .read_ready(record_ready), .read_level());
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign command_ready = command_write_ready && !core_side_reset;
+  // The fifo's room is a flop, set while two more commands fit, because the engine's queues sit across
+  // the die and a full flag decoded here would reach their enables late. A command that the engine
+  // hands over in the cycle of a flush is dropped with the fifo contents.
+  logic command_room;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) command_room <= 1'b1;
+    else            command_room <= command_level <= (COMMAND_DEPTH_LOG2 + 1)'((1 << COMMAND_DEPTH_LOG2) - 2);
+  end
+
+  assign command_ready = command_room && !core_side_hold;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk) begin
+    if (command_valid && command_ready)
+      assert (command_write_ready) else $error("sram_ctrl: command taken with the fifo full");
+  end
+`endif
 
   // command prefetch, a ring of two entries behind the fifo output. The fifo read_ready and the entry
   // load enables are flops set a cycle ahead from the entry count, because each drives a command-wide

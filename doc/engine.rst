@@ -170,6 +170,14 @@ does not require. A flush that kept them would have to wait for every
 outstanding read to return, and after the filter clear no record in the SRAM
 is reachable anyway.
 
+sram_cmd_ready is a flop, set while the command FIFO has room for two more
+commands, gated only by sram_ctrl's own reset state. Neither it nor
+sram_ready decodes the flush input, so no path runs from the engine through
+sram_ctrl and back. A command handed over in the cycle of sram_flush is
+dropped with the FIFO contents, as the engine clears its queues in that
+cycle. One handed over in the cycle an sram_clk reset first shows is dropped
+as well, and the takeover answers every outstanding read.
+
 ============================  =========================================================
 Output                        Meaning
 ============================  =========================================================

@@ -12,7 +12,7 @@ YOSYS_READ = read_slang $(SLANG_DEFINES) --empty-blackboxes $(CELLS_BB) flow/ecp
 ABC9_NO_VERIFY = scratchpad -set abc9.verify false
 
 .PHONY: lint lint-verilator lint-slang synth pack full ooc-engine ooc-unit io-reg-check-negative congestion-map congestion-map-filter-blocks \
-        cdc-check-negative reset-data-check reset-data-check-negative floorplan-place floorplan-check-negative
+        timing-paths timing-paths-negative cdc-check-negative reset-data-check reset-data-check-negative floorplan-place floorplan-check-negative
 
 lint: lint-verilator lint-slang
 
@@ -71,17 +71,22 @@ full:
 	  || status=1; \
 	ecppack $(PNR)/seed$(firstword $(PNR_SEEDS))/ngauruhoe.config $(PNR)/ngauruhoe.bit || status=1; \
 	if test -s $(PNR)/ngauruhoe.bit; then echo "full: bitstream packed"; else status=1; fi; \
-	routed=""; for s in $(PNR_SEEDS); do \
+	routed=""; crossings=""; for s in $(PNR_SEEDS); do \
 	  if test -s $(PNR)/seed$$s/report.json; then routed="$$routed $(PNR)/seed$$s/routed.sdf"; \
+	    crossings="$$crossings $$s $(PNR)/seed$$s/routed.json $(PNR)/seed$$s/routed.sdf"; \
 	  else status=1; echo "full: seed $$s has no routed netlist, so no delays, crossings or I/O registers"; fi; \
 	done; \
-	cdc=""; test -s $(PNR)/seed$(firstword $(PNR_SEEDS))/report.json && cdc=cdc-check-negative; \
+	cdc=""; test -s $(PNR)/seed$(firstword $(PNR_SEEDS))/report.json && cdc="cdc-check-negative timing-paths-negative"; \
 	$(MAKE) -o $(SYN)/ngauruhoe.json $(foreach s,$(PNR_SEEDS),-o $(PNR)/seed$(s)/report.json) -j2 $$routed \
 	  io-reg-check-negative $$cdc || status=1; \
-	python3 scripts/cdc_report.py doc/specification.rst \
-	  $(foreach s,$(PNR_SEEDS),$(s) $(PNR)/seed$(s)/routed.json $(PNR)/seed$(s)/routed.sdf) > $(PNR)/cdc.md || status=1; \
+	test -n "$$crossings" && python3 scripts/cdc_report.py doc/specification.rst $$crossings > $(PNR)/cdc.md \
+	  || status=1; \
 	cat $(PNR)/cdc.md; \
 	for s in $(PNR_SEEDS); do python3 scripts/io_reg_check.py $(PNR)/seed$$s/routed.json $(LPF) || status=1; done; \
+	for s in $(PNR_SEEDS); do test -s $(PNR)/seed$$s/routed.sdf || continue; \
+	  python3 scripts/timing_paths.py $(PNR)/seed$$s/routed.json $(PNR)/seed$$s/routed.sdf $(PNR)/seed$$s/report.json \
+	    > $(PNR)/seed$$s/timing_paths.md || status=1; head -20 $(PNR)/seed$$s/timing_paths.md; \
+	done; \
 	if test $$status = 0; then echo "full: passed"; else echo "full: FAILED"; fi; \
 	exit $$status
 
@@ -115,6 +120,27 @@ cdc-check-negative: $(PNR)/seed$(firstword $(PNR_SEEDS))/routed.sdf
 	grep -q "crossing not listed" $(BUILD)/checks/cdc_bad.out
 	grep -q "over the bound" $(BUILD)/checks/cdc_bad.out
 	@echo "cdc-check-negative: unlisted crossing and late path found"
+
+# every core_clk endpoint of a routed seed from its SDF delays, grouped by unit, with the worst paths
+# (SEED, default the first, and TIMING_OVER in ns)
+SEED        ?= $(firstword $(PNR_SEEDS))
+TIMING_OVER ?= 12.0
+timing-paths: $(PNR)/seed$(SEED)/routed.sdf
+	python3 scripts/timing_paths.py $(dir $<)routed.json $< $(dir $<)report.json --over $(TIMING_OVER) \
+	  > $(dir $<)timing_paths.md || { cat $(dir $<)timing_paths.md; exit 1; }
+	@head -30 $(dir $<)timing_paths.md
+
+# the timing report must fail where nextpnr's critical path is a nanosecond longer than its own worst
+timing-paths-negative: $(PNR)/seed$(SEED)/routed.sdf
+	@mkdir -p $(BUILD)/checks
+	python3 -c "import json, sys; r = json.load(open(sys.argv[1])); \
+	  p = [c for c in r['critical_paths'] if c['from'].endswith('core_clk') and c['to'].endswith('core_clk')]; \
+	  p[0]['path'][0]['delay'] += 1.0; json.dump(r, open(sys.argv[2], 'w'))" \
+	  $(dir $<)report.json $(BUILD)/checks/timing_bad_report.json
+	! python3 scripts/timing_paths.py $(dir $<)routed.json $< $(BUILD)/checks/timing_bad_report.json \
+	  > $(BUILD)/checks/timing_bad.out 2>&1
+	grep -q "differs from nextpnr's critical path" $(BUILD)/checks/timing_bad.out
+	@echo "timing-paths-negative: a critical path longer than the delays found"
 
 # no asynchronously asserted reset may be sampled as data where the cycle of its rise matters, checked on
 # the synthesized netlist

@@ -21,6 +21,10 @@ AFTER = {
     "ci": ["reset-data-check", "reset-data-check-negative"],
 }
 
+# The synthesis behind pack is the longest check by far and runs on one core, so the other checks run
+# at a lower priority to leave it that core.
+LEAD = {"pack"}
+
 # wall-clock limit of one check; a check past it is killed and fails
 LIMIT = {"pack": 3600}
 DEFAULT_LIMIT = 3600
@@ -30,7 +34,10 @@ def run(target, logdir):
     start = time.time()
     log = os.path.join(logdir, f"{target}.log")
     with open(log, "w") as out:
-        child = subprocess.Popen(["make", "--no-print-directory", target], stdout=out,
+        command = ["make", "--no-print-directory", target]
+        if target not in LEAD:
+            command = ["nice", "-n", "10"] + command
+        child = subprocess.Popen(command, stdout=out,
                                  stderr=subprocess.STDOUT, start_new_session=True)
         try:
             rc = child.wait(timeout=LIMIT.get(target, DEFAULT_LIMIT))

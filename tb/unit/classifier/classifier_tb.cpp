@@ -1027,6 +1027,38 @@ void test_ready_after_reset(Bench& bench)
     bench.drain();
 }
 
+void test_zone_pair_write(Bench& bench)
+{
+    bench.start();
+    ngh::ClassifyRequest request = random_request(bench.rng);
+    request.in_zone = 3;
+    request.out_zone = 4;
+    request.protocol = ngh::PROTO_UDP;
+    const uint64_t bit = 1ull << (3 * 8 + 4);
+
+    // with no valid rule every answer is the default taken when the request was accepted
+    bool intended = false;
+    int delay = 0;
+    bench.on_response = [&](const ngh::ClassifyResult& result) {
+        check(result.rule == 0x21c, "a rule answered with no rule loaded");
+        check(result.permit == intended, "ZONE_PAIR_PERMIT written " + std::to_string(delay + 1) +
+                                             " cycles after the request was taken changed its default");
+    };
+    for (delay = 0; delay < 6; delay++) {
+        for (int polarity = 0; polarity < 2; polarity++) {
+            intended = polarity;
+            bench.zone_pair = polarity ? bit : ~bit;
+            bench.classify(request);
+            bench.wait_for_scan();
+            bench.run(delay);
+            bench.zone_pair ^= bit;
+            bench.drain();
+        }
+    }
+    bench.on_response = nullptr;
+    check(bench.stats.defaults == 12, "expected 12 default answers, got " + std::to_string(bench.stats.defaults));
+}
+
 struct Test {
     const char* name;
     std::function<void(Bench&)> run;
@@ -1054,6 +1086,7 @@ int main(int argc, char** argv)
         {"scan_time", test_scan_time},
         {"reset", test_reset},
         {"ready_after_reset", test_ready_after_reset},
+        {"zone_pair_write", test_zone_pair_write},
     };
 
     int failed = 0, ran = 0;

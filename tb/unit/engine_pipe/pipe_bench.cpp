@@ -295,7 +295,10 @@ void Bench::sample_handshakes()
         }
     }
 
-    if (top->sram_cmd_valid && top->sram_cmd_ready) {
+    // sram_ctrl takes a command in the cycle of a flush pulse and drops it, so the engine must offer none then
+    checks.check(!(top->sram_flush && top->sram_cmd_valid), "flush-command",
+                 "cycle %llu: SRAM command offered in the cycle of sram_flush", (unsigned long long)cycle);
+    if (top->sram_cmd_valid && top->sram_cmd_ready && !top->sram_flush) {
         const uint32_t* command = top->sram_cmd.data();
         bool write = get_bits(command, 164, 1);
         uint32_t mask = uint32_t(get_bits(command, 160, 4));

@@ -47,8 +47,9 @@ module sram_ctrl_tb;
     return shadow.exists(address) ? shadow[address] : sram.initial_word(19'(address));
   endfunction
 
+  // a command taken in the cycle of a flush is dropped with the fifo contents
   always @(posedge core_clk) begin
-    if (command_valid && command_ready) begin
+    if (command_valid && command_ready && !flush) begin
       logic [143:0] result;
       commands++;
       result = '0;
@@ -63,6 +64,8 @@ module sram_ctrl_tb;
       if (!command.write) expected.push_back(result);
     end
     if (command_ready && !ready) fail("command accepted while not ready");
+    if (command_ready && (dut.sram_reset_core || dut.sram_lost || dut.flush_state != 2'd0))
+      fail("command_ready while an sram_clk reset or a flush is under way");
     if (record_valid && record_ready) begin
       records++;
       if (expected.size() == 0) fail("record without a read");
@@ -108,6 +111,14 @@ module sram_ctrl_tb;
     side_reset_seen = dut.sram_side_reset;
     if (ready && dut.sram_side_reset && $realtime - side_reset_time > 40.0)
       fail("ready while the sram side is in reset");
+  end
+
+  // the command fifo must fill, so that its room flop and the overflow assertion are exercised
+  int fifo_level_max = 0, room_low_offers = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_reset && int'(dut.command_level) > fifo_level_max) fifo_level_max = int'(dut.command_level);
+    if (command_valid && ready && !dut.command_room) room_low_offers++;
   end
 
   // stimulus in core_clk
@@ -190,6 +201,40 @@ module sram_ctrl_tb;
     flush = 1'b0;
     wait (ready);
     checks = 1'b1;
+  endtask
+
+  // the engine's flush pulse with a command held valid in the same cycle, which must never reach the SRAM
+  int flush_cycle_taken = 0;
+
+  task automatic command_at_flush(input logic write, input int slot);
+    traffic = 1'b0;
+    checks = 1'b0;
+    @(negedge core_clk);
+    command = '0;
+    command.write = write;
+    command.words = 4'hf;
+    command.slot  = 16'(slot);
+    for (int w = 0; w < 4; w++) command.data[36*w +: 36] = {4'($urandom()), 32'($urandom())};
+    command_valid = 1'b1;
+    flush = 1'b1;
+    @(posedge core_clk);
+    if (command_ready) flush_cycle_taken++;
+    @(negedge core_clk);
+    command_valid = 1'b0;
+    flush = 1'b0;
+    wait (ready);
+    checks = 1'b1;
+  endtask
+
+  task automatic read_slot(input int slot);
+    @(negedge core_clk);
+    command = '0;
+    command.words = 4'hf;
+    command.slot  = 16'(slot);
+    command_valid = 1'b1;
+    do @(posedge core_clk); while (!command_ready);
+    @(negedge core_clk);
+    command_valid = 1'b0;
   endtask
 
   // a write in the first ready cycle and a read of it in the next; other slots may hold words cut by the reset
@@ -318,6 +363,19 @@ module sram_ctrl_tb;
     end
     $display("flush with the fifo drained: %0d issues", quiet_issues);
 
+    // a write and a read handed over in the cycle of the flush pulse, with the fifo drained
+    for (int round = 0; round < 8; round++) begin
+      run(20 + 3 * round, 0, 100, 100);
+      settle();
+      quiet = 1'b1;
+      command_at_flush(round % 2 == 0, 7 + round);
+      core_cycles(10);
+      quiet = 1'b0;
+      read_slot(7 + round);
+      settle();
+    end
+    $display("commands at the flush pulse: %0d of 8 taken, %0d issues", flush_cycle_taken, quiet_issues);
+
     // core reset in mid-traffic
     run(3000, 0, 100, 50);
     checks = 1'b0;
@@ -335,6 +393,9 @@ module sram_ctrl_tb;
     refresh();
     run(5000, 0, 100, 80);
     settle();
+
+    $display("command fifo: level at most %0d, %0d offers held back by the room flop", fifo_level_max, room_low_offers);
+    if (fifo_level_max < 15 || room_low_offers == 0) fail("command fifo never filled");
 
     $display("sram_ctrl: %0d commands, %0d records, %0d dropped by resets, %0d SRAM reads, %0d SRAM writes, %0d sram errors, %0d errors",
              commands, records, lost_records, sram.reads, sram.writes, sram.errors, errors);

@@ -413,7 +413,7 @@ Rows 55 and 56 came from the top-level testbench run on the pipelined engine.
    * - 59
      - At a FLUSH the core half of the SRAM command FIFO is reset about 56 ns before the sram_clk half, whose read side then sees the write pointer at zero and issues stale RAM entries as commands (a read of slot 25550, a write of slot 28337 cut by the reset).
      - serious
-     - The core half enters reset only once the sram_clk half is held, with writes and command_ready blocked meanwhile.
+     - The core half enters reset only once the sram_clk half is held, with writes blocked from the flush pulse and command_ready from the cycle after it.
      - controller testbench, flush with the FIFO drained at eight pointer values; top-level case flush_pending_frame
      - fixed: 7 stale issues before and none after (make engine-units-test, commit 49dd461), flush_pending_frame passes
    * - 60
@@ -506,6 +506,12 @@ Rows 55 and 56 came from the top-level testbench run on the pipelined engine.
      - The specification's State events rule stands: a lookup is judged on the record as last written, so a FIN that meets the held or waiting change leaves the flow in EST.
      - top-level case cadence_fin_meets_answer
      - decided in the specification; the case passes with the pipelined engine and is a listed miss with the one-cycle engine, whose change goes round behind the lane's older lookup while the testbench's model takes the SYN-ACK's end at the pins (trials 1 to 9 of 20)
+   * - 75
+     - Taking the zone-pair default a cycle after the classifier accepts a request, for the core_clk path from the engine's request RAM, let a ZONE_PAIR_PERMIT write in the cycle after the accept change the default of a classification that had started, against the interface description.
+     - minor
+     - The classifier copies all 64 zone-pair bits when it accepts the request and picks the default from the copy a cycle later.
+     - classifier unit test zone_pair_write (writes 1 to 6 cycles after the accept, both polarities); controller testbench command_at_flush for the SRAM command ready changed with it
+     - fixed: zone_pair_write fails on 3b002ef ("ZONE_PAIR_PERMIT written 1 cycles after the request was taken changed its default") and passes after the fix (make classifier-test, 9 of 9, 42 plants caught); command_at_flush passes
 
 Changes reviewed after the plan
 ===============================
@@ -572,6 +578,6 @@ the plan and rows 14 to 19 from the review of the fixed plan. Later work that
 changes the architecture is reviewed the same way and adds rows, as rows 31
 to 47 and 50 to 56 do for the pipelined engine and rows 65 to 69 for two
 undecided lookups per lane in the one-cycle engine and rows 70 and 71 for
-the verdict order among flows. Rows 57 to 64 are faults
+the verdict order among flows, and row 75 for the change of the classifier's request path. Rows 57 to 64 are faults
 of the RTL, each shown by a failing case. Rows 48 and 49 came later from the
 top-level case of new-flow floods on all eight ports.

@@ -159,8 +159,8 @@ restarts the clear, so that the new seed is used.
 
 sram_flush is pulsed in CTRL_START after a takeover or a flush, and in
 CTRL_CLEAR whenever sram_lost is set. sram_ctrl then resets both halves of both
-FIFOs together, clears sram_lost and holds sram_ready low until the reset has
-been handed over to sram_clk. The core half of the command FIFO enters reset
+FIFOs together, clears sram_lost and, from the next cycle, holds sram_ready
+low until the reset has been handed over to sram_clk. The core half of the command FIFO enters reset
 only once the acknowledge shows the sram_clk half held, and takes no command
 meanwhile. A write pointer that dropped to zero under a running read half would
 make the FIFO look full of stale entries, and the SRAM would execute them. The engine empties its own command queue and

@@ -92,21 +92,21 @@ module classifier
 
   assign accept = req_valid && req_ready;
 
+  // The zone pairs are copied whole when the request is taken and the default is picked from the copy
+  // a cycle later, because the request comes straight from the engine's block RAM. The first row that
+  // can miss decides three cycles later.
+  logic [63:0] permit_copy;
+  logic        accepted;
+
   always_ff @(posedge clk) begin
     if (accept) begin
       request        <= req;
       request_icmp   <= req.protocol == 8'd1;
       scan_copy      <= next_active;
+      permit_copy    <= zone_pair_permit;
     end
-  end
-
-  // The zone pair default is taken a cycle after the request, from its register, because the request
-  // comes straight from the engine's block RAM. The first row that can miss decides three cycles later.
-  logic accepted;
-
-  always_ff @(posedge clk) begin
     accepted <= accept;
-    if (accepted) default_permit <= zone_pair_permit[{request.in_zone, request.out_zone}];
+    if (accepted) default_permit <= permit_copy[{request.in_zone, request.out_zone}];
   end
 
   // rule blocks

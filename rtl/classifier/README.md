@@ -6,7 +6,7 @@ The classifier judges a new flow against 512 rules and returns the first valid r
 
 A request is taken in a cycle where `req_valid` and `req_ready` are both high. The unit then reads one row per cycle from the active copy, where row n holds rules 4n to 4n+3. The block outputs are registered, the four rules are compared with the request, and in the next cycle the lowest matching rule of the row decides. The scan stops at the first row with a match, and rows already read behind it are dropped. `resp_valid` is high for one cycle with the result, and `req_ready` is high again in the same cycle, so requests can follow back to back. One request is handled at a time, which keeps the responses in request order.
 
-The default permit bit is taken from `zone_pair_permit` (bit in_zone × 8 + out_zone) in the cycle after the request is taken, from the request register, so a register change affects only classifications that start in its cycle or later. The request comes straight from a block RAM read in the engine, and the zone pair select behind it would not fit in that cycle.
+The default permit bit comes from a copy of `zone_pair_permit` made in the cycle the request is taken, so a register change affects only classifications that start after it. The bit (in_zone × 8 + out_zone) is picked from the copy a cycle later, because the request comes straight from a block RAM read in the engine and the select behind it would not fit in that cycle.
 
 | Case | Cycles from the request cycle to the response cycle |
 |---|---|

@@ -49,7 +49,8 @@ which runs the make targets below side by side and ends with one
 | `make mutation-test` | the planted faults of tests/mutations.tsv, each must be caught |
 | `make model` | the Murphi models, outside CI (Debian package rumur) |
 | `make model-full` | full-size model run, runs/model-full.md |
-| `make full` | full-size synthesis, place and route on four seeds (`PNR_TIME_LIMIT=230m` stops a seed that has not finished by then, and it counts as not routed), engine timed alone, placement picture and bitstream, the routed delay of every listed clock crossing and the I/O register check on every seed, each check with a planted bad input that must fail, outside CI. Every step runs, and the target fails at the end unless every clock closes, hold too, on the first seed and one other with every seed routed |
+| `make full` | full-size synthesis, place and route on four seeds (`PNR_TIME_LIMIT=230m` stops a seed that has not finished by then, and it counts as not routed), engine timed alone, placement picture and bitstream, the routed delay of every listed clock crossing and the I/O register check on every seed, the timing report of every routed seed, each check with a planted bad input that must fail, outside CI. Every step runs, and the target fails at the end unless every clock closes, hold too, on the first seed and one other with every seed routed |
+| `make timing-paths`, `make timing-paths-negative` | every core_clk endpoint of a routed seed (`SEED=`, default the first) timed from its SDF and grouped by the units at its ends, whose worst must equal nextpnr's critical path, and a report with that path made a nanosecond longer that must fail it; `make full` runs both |
 | `make pnr-report-negative` | the seed summary (scripts/pnr_report.py) on copies of a small unit's routed runs with a missed clock, a hold violation, an unfinished route and a stopped seed planted, each of which must fail it |
 | `make congestion-map`, `make congestion-map-filter-blocks` | placement of the first seed without routing and its wire demand by tile (scripts/congestion_map.py), the second with the filter blocks fixed in EBR rows 22 and 46, outside CI (runs/pipelined-full-image.md) |
 | `make ooc-units`, `make ooc-<unit>`, `make ooc-negative` | each flow engine unit alone out of context at 100 MHz on seeds 1 and 2, failing on a miss or an unreadable run; `make ooc-unit UNIT=sram_ctrl` or `UNIT=tx_path` times those units at their own clocks, outside CI |
@@ -134,6 +135,7 @@ known issues with their figures (runs/full-size-run.md).
 | The four-state run covers few cases | the Icarus run creates eight flows, which the classifier answers one at a time, so an unknown that only several ready entries, a reused pending entry, a TCP state event, a move, an age check or a delete would reach is not excluded | runs/icarus-pipelined.md |
 | A state change can be overtaken by the partner port's RST, one-cycle engine only (three attempts) | a FIN answered ahead of its lane's older lookup has its state change going round, and an RST of the flow from the partner port that passed the match stage later takes the hold and deletes the flow first, so its export record carries the older state. The one-cycle engine applies a lane's change only once the lane's older lookups are decided, so any order across lanes makes the partner's event wait as long, up to a classification. The three fixes built held a lane's changes of other flows behind the wait (partner-wait), deadlocked against maintenance (held-move, held-replace), or kept every context and a lane's end status places for the wait (partner-contexts, worst 963 cycles against 126; partner-reset-wait, worst 812). The chip's pipelined engine passes the case | cadence_fin_partner_rst fails 8 of 20 trials with `ENGINE=onecycle`; engine cases partner-order 8 of 300, partner-hold 11 of 24, moved-order 8 of 164 and partner-reset-verdict 3 of 3, all listed; the third fix passed cadence_fin_partner_rst, partner-order and partner-hold on commit 3d9f62e and was withdrawn (design review row 67, runs/one-cycle-state-order.md) |
 | A FIN that meets a change not yet written leaves the flow in EST, one-cycle engine figures differ from the model | the specification judges a lookup on the record as last written, so an opener's FIN that meets the answerer's NEW to EST change before it is written makes no event. The one-cycle engine writes that change only after the lane's older lookups are decided, while the testbench's model takes the frame's end at the pins | cadence_fin_meets_answer: trials 1 to 9 of 20 differ from the model with `ENGINE=onecycle` (listed miss); passes with the pipelined engine (design review row 74) |
+| The record FIFO's read half is reset from a decode that includes the engine's flush | sram_ctrl resets the core half of its record FIFO asynchronously from core_side_reset, which ORs the flush input, itself a decode of the engine's control state, so a glitch of that decode as the state changes could reset the read half with records in it. The pipelined engine has no read outstanding at a flush, but a glitch at another change of its state was not ruled out | found by reading the RTL in the review of 3b002ef; no case or run shows it |
 | One-cycle engine drops answering frames behind full pending shares | with every port's pending share full, port 0's answering frames of one-way flows sent back to back are dropped (DROP_BUFFER, DROP_LATENCY) or left unsent, 13 a trial; whether this is a fault or overload outside the specification was not settled | cadence_partner_wait with `ENGINE=onecycle` (listed miss); passes with the pipelined engine |
 | One-cycle engine: a lane's end status queue fills behind a long classification | a lane's SYN that goes round behind another key's pending entry holds its end status, and at classifier latencies of 350 to 450 cycles the lane's four-deep end status queue fills and stops its later lookups | engine case held-lane-long: 129 to 252 cycles against LATENCY_LIMIT 126 (listed) |
 | A new flow sharing bucket_1 and fingerprint with a live flow can stall its lane | verdicts are delivered in arrival order among lookups of one bucket_1 and fingerprint; when a first frame of a new flow goes round on a live flow's record and the lane's next frame, of that flow, is decided ahead of it, the newer verdict waits for the first frame's classification and both verdict places stay taken, so every later frame of the lane waits. A new flow meets such a pair about once in 1,100 at 62,259 flows | engine cases collide-holds-lane (174 to 286 cycles against LATENCY_LIMIT 126) and collide-lane, listed misses (design review row 70) |

@@ -721,3 +721,55 @@ routing did not complete on seeds 2, 3, 4
 - core_clk on seed 1, by 0.14 ns, on the classifier request path above.
 - Routing of seeds 2 to 4 within 240 minutes.
 - The bitstream was not loaded on hardware.
+
+# Full-size place and route, commit 6220ed8 (pipelined engine)
+
+## Paths of seed 1 of 6947da6
+
+scripts/timing_paths.py timed every core_clk endpoint of seed 1 of 6947da6
+from its SDF (`make timing-paths` with the build folder of that run). Its
+worst arrival, 13.475 ns, is nextpnr's critical path to the picosecond. The
+endpoints later than 12 ns, by the units of their start and end registers:
+
+| From | To | Endpoints over 12.0 ns | Worst ns |
+|---|---|---|---|
+| engine.classify | rules | 1 | 13.475 |
+| engine.new_flow | engine.new_flow | 8 | 13.091 |
+| engine.walks | engine.front | 4 | 12.999 |
+| engine.classify | engine.match | 6 | 12.763 |
+| engine.record | engine.record | 2 | 12.520 |
+| lane[7].core | engine.front | 1 | 12.448 |
+| sram | engine.walks | 2 | 12.444 |
+| engine.match | engine.match | 3 | 12.204 |
+| engine.classify | engine (path_clear) | 1 | 12.197 |
+| engine.walks | engine.places | 1 | 12.159 |
+| engine.new_flow | engine.match, engine.search | 2 | 12.103 |
+| engine.record | engine.front | 1 | 12.097 |
+
+Two of these cross between units through logic on both sides. The first is
+the classifier's request, read from the engine's block RAM without its
+output register (4.85 ns clock to output) and decoded by the zone-pair
+select of rules.default_permit. The second starts at the engine's
+clear_start, whose sram_flush reached sram_ctrl's core_side_reset and came
+back through command_ready into the engine's queues, match loop and
+path_clear (the engine.classify rows are named after clear, the flop that
+drives clear_start). The path from lane 7's epoch register into the front,
+0.9 ns inside the period, was left as it is, because registering the epoch
+would change the cycle in which the engine's stale checks see it, which needs
+a review of its own. The paths inside the engine were left as well.
+
+3b002ef and 6220ed8 change both:
+
+- The classifier copies the 64 zone-pair bits when it accepts a request and
+  picks the default from the copy a cycle later, from its own request
+  register. The first row that can miss decides three cycles after that.
+  3b002ef had picked the bit from ZONE_PAIR_PERMIT itself a cycle late, which
+  a review case showed changes the default of a classification started just
+  before a register write (design review row 75).
+- sram_ctrl's ready and command_ready no longer decode the flush input, and
+  the command FIFO's room for two more commands is a flop. A command handed
+  over in the cycle of a flush is dropped with the FIFO contents. The review
+  found no engine state in which one is offered then (the pipelined engine's
+  queues are idle at CTRL_START, and sram_lost holds command_ready low at the
+  other flush), and its cases command_at_flush (8 of 8 taken, none issued)
+  and the pipelined engine bench's flush-command check pass.

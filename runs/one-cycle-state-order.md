@@ -84,9 +84,11 @@ not waiting for it") before the takeover-win check that caught it on f4c7c30,
 so its expected report is now that assertion, and it is caught. Why the
 assertion now comes first was not traced.
 
-## Not run
+## Full length
 
-make tb-full with ENGINE=onecycle was not run.
+make tb-full with ENGINE=onecycle, first run on 6220ed8, passed 54 of 56
+cases and both drift corners, with cadence_fin_meets_answer and
+cadence_partner_wait failing as listed (runs/tb-full.md).
 
 ## Answer order of one slot, parked (9f15033, 90efc6c, 46e592a)
 

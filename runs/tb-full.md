@@ -612,3 +612,42 @@ rtl/mgmt/mgmt_register_file.sv         240     194    80.8%
 overall                               5230    5060    96.7%
 line coverage 96.7 % of 5230 lines, release target 90 %
 ```
+
+## Full length and coverage on 6220ed8
+
+6220ed8 takes the classifier's zone-pair default from a copy made at the
+accept and gives sram_ctrl a command ready from a flop, for the core_clk
+paths of seed 1 of 6947da6. Each run below was made on a clean worktree of
+6220ed8 at nice 10, beside make full and the netlist smoke test.
+
+`make tb-smoke` then `make tb-full` passed the 59 smoke cases and the 56
+full-length cases and both drift corners, with no listed miss, in 42 min
+52 s together. The full-length figures are those of 6947da6: line_rate_short
+120,048 forwarded, worst 1,776 ns; tx_clk 100 ppm fast 120,048, worst
+1,505 ns; every RXC 100 ppm fast 120,032 (16 lost, 24 allowed), worst
+1,997 ns; insert_rate worst 1,764 ns; preload_95 188,089 of 188,096, worst
+1,997 ns; lane_rate_new_flows 38,408 of 38,408, worst 1,783 ns;
+lane_rate_false_positive 156 of 156, worst 1,317 ns.
+
+`make tb-coverage` passed all 59 smoke cases in the coverage build and
+reached 96.8 % of 5,237 lines in 13 min 58 s (classifier.sv 98.9 %,
+sram_ctrl.sv 100 %; rx_path 84.6 %, mgmt_register_file 80.8 % and
+mdio_master 43.9 % as before).
+
+## One-cycle engine at full length, on 6220ed8
+
+`make tb-full ENGINE=onecycle` ran for the first time, in 42 min 28 s. 54
+of the 56 cases and both drift corners passed, and the two listed misses of
+the one-cycle smoke run failed as listed (cadence_fin_meets_answer, 18
+failed checks; cadence_partner_wait, 164 failed checks).
+cadence_fin_partner_rst is not in the full-length list.
+
+| Run | Frames in | Forwarded | Worst / mean latency (ns) |
+|---|---|---|---|
+| line_rate_short | 120,048 | 120,048 | 1,872 / 1,200 |
+| line_rate_short, tx_clk 100 ppm fast | 120,048 | 120,048 | 1,587 / 1,071 |
+| line_rate_short, every RXC 100 ppm fast, slow reference | 120,048 | 120,032 (16 lost, 24 allowed) | 1,995 / 1,579 |
+| insert_rate | 64,016 | 64,016 | 1,833 / 1,117 |
+| preload_95 | 188,096 | 188,094 | 1,994 / 1,331 |
+| lane_rate_new_flows | 38,408 | 38,408 | 1,760 / 1,230 |
+| lane_rate_false_positive | 156 | 156 | 1,205 / 1,195 |

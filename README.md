@@ -117,7 +117,6 @@ known issues with their figures (runs/full-size-run.md).
 | the whole image placed and routed on the device with its real pins | 74,426 of 83,640 logic cells (89 %), 172 of 208 EBR, 41,042 flip-flops, routed on seed 1 of commit 6947da6 (synthesis 53,031 LUT4, 4,332 CCU2C, 1,499 DPR16X4, 41,178 FF); the bitstream packs | `make full`, runs/full-size-run.md |
 | every clock but core_clk closes on the routed image, hold included | seed 1 of commit 6947da6: tx_clk 153.19 MHz (125), sram_clk_int 188.96 (133.33), rgmii_rxc 144.99 to 187.30 (125), no hold violation | `make full`, scripts/pnr_report.py (runs/full-size-run.md) |
 | units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: match_loop 103.69 and 106.78 (fbe46c0), new_flow_unit 106.96 and 106.52 at a 105 MHz target (fe1eaac), engine_front 117.58 and 114.34, path_search 112.57 and 110.68, maintenance 162.39 and 164.69, filter_array 129.79 and 122.50, sram_queues 128.82 and 130.77, record_path 160.49 and 143.84 at 105 MHz (1319191), flow_walks 119.86 and 117.45, verdict_places 130.01 and 129.57 (d14980b), pending_classify 123.50 and 126.36; flow_engine_pipe as a whole misses, see known issues | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (runs/match-loop-timing.md, runs/newflow-frame-lookup.md, runs/pipe-front-timing.md, doc/engine.rst) |
-| CI within about twenty minutes | 24 checks passed, none failed, and reset-data-check a listed miss, in 22 min 23 s on commit 2172054, on a fresh clone with an empty HOME; the synthesis of the pack check took 21 min 50 s of it (10 min 17 s on commit 631bbe3) | `bash .ci/run` |
 
 ### Known issues
 
@@ -154,5 +153,6 @@ known issues with their figures (runs/full-size-run.md).
 | Receive capture timing rests on a quoted figure | the family data sheet's GDDRX1_RX.SCLK.Centered setup and hold (0.52 ns each) were found only as quoted in another document, not in the data sheet itself, so the budget is marked unconfirmed (margin 0.430 ns each side) | doc/timing_budgets.rst |
 | Equivalence of two restructured units undecided | the bounded equivalence check of pending_classify and of rgmii_tx against their previous forms did not finish; both rest on their testbenches and on a random co-simulation of pending_classify (2 million cycles, no difference) | runs/ooc-units.md, runs/short-paths.md |
 | FIFO RAM output register enable | the 512 x 36 FIFOs drive OCEB only and tie OCEA high, which matches how nextpnr handles the 36-bit RAM, unchecked on hardware | rtl/common/async_fifo.sv |
-| Resets sampled as data | the global and lane resets reach registers that hold or load while they are asserted (2,638 and 82 cells on the chip as delivered, 6,664 and 82 with the one-cycle engine), and whether a held value still matters after the reset was not judged. The sram_clk reset passes, because its rise reaches core_clk through two flops | reset-data-check fails on 9 of 35 synchronizers, a listed miss (runs/reset-data-check.md) |
+| CI takes more than twenty minutes | the pack check's synthesis of the whole chip runs on one core and takes 10 to 23 minutes with the machine's load; every other check ends within about 14 minutes and runs at nice 10 | 24 checks passed, none failed, and reset-data-check a listed miss, in 23 min 53 s on commit fc56ac2 on a fresh clone with an empty HOME, with make full's four seeds and the netlist smoke test running beside it (pack 23 min 8 s); 22 min 23 s on commit 2172054; `bash .ci/run` |
+| Resets sampled as data | the global and lane resets reach registers that hold or load while they are asserted (2,638 and 53 cells on the chip as delivered, in CI on commit fc56ac2; 6,664 and 82 with the one-cycle engine on an older commit), and whether a held value still matters after the reset was not judged. The sram_clk reset passes, because its rise reaches core_clk through two flops | reset-data-check fails on 9 of 35 synchronizers, a listed miss (runs/reset-data-check.md) |
 | Not run yet | release 1.0 from a clean checkout, release 2 closure, the bitstream on hardware; `make tb-full` with `ENGINE=onecycle` | |

@@ -101,3 +101,17 @@ known misses: 0 of 17 cases
 netlist-smoke: planted error caught
 netlist-smoke: planted order record caught
 ```
+
+## On 6220ed8
+
+`make netlist-smoke` on a clean worktree of 6220ed8 (the classifier's
+zone-pair copy and sram_ctrl's command ready from a flop) passed 17 of 17
+cases and caught the planted byte and the planted order record, in 96 min
+30 s with its synthesis, at nice 10 beside make full. The netlist has 53,065
+LUT4, 41,249 TRELLIS_FF and 172 DP16KD.
+```
+known misses: 0 of 17 cases
+17 passed, 0 failed
+netlist-smoke: planted error caught
+netlist-smoke: planted order record caught
+```

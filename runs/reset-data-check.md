@@ -98,3 +98,9 @@ In CI on commit 0bde4d8, whose chip uses the pipelined engine, the check gives
 (chip.core_reset_sync) is sampled as data by 2,638 cells, against 6,664 with
 the one-cycle engine, and each lane's core reset by 82. The sram_clk reset into
 core_clk passes. The cells were not judged one by one.
+
+In CI on fc56ac2 (chip RTL of 6220ed8) the check again gives 35 reset
+synchronizers and 9 errors, the global reset sampled as data by 2,638 cells
+and each lane's core reset now by 53, against 82 on 0bde4d8. The commit that
+lowered the lane figure was not traced, and the cells were not judged one by
+one.

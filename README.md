@@ -74,8 +74,8 @@ changes in one cycle and reaches about 12 MHz. The one-cycle engine stays in
 the tree as `ENGINE=onecycle`, outside CI.
 
 Every unit is built and forwards frames end to end against the model. On the
-chip as delivered (commit 6947da6, whose chip RTL is that of the final
-commit) the 59 smoke cases pass and cover 96.7 % of the RTL's lines, the 56
+chip as delivered (commit 6220ed8, whose chip RTL is that of the final
+commit) the 59 smoke cases pass and cover 96.8 % of the RTL's lines, the 56
 full-length cases and both drift corners pass at full length, the four-state
 run shows no unknown control output and the smoke test passes on the
 synthesized netlist.
@@ -105,14 +105,14 @@ known issues with their figures (runs/full-size-run.md).
 | every RGMII and SRAM data, address and control pin in its I/O register or DDR cell | 153 pins, no error, on the routed netlist of seed 1 of commit 6947da6 and on the packed netlist (`make pack`); a copy with two registers moved into the fabric fails | scripts/io_reg_check.py, `make pack`, `make io-reg-check-negative` (runs/full-size-run.md) |
 | every clock crossing listed and synchronized | 23 crossings of the specification's table, 0 errors, in the routed delays of seed 1 of commit 6947da6: every bounded FIFO pointer crossing at 1.06 to 1.78 ns against 7.5 and 8 ns, the transmit outcome beside its toggle at 1.86 ns against 13.3, and the sram_clk reset into core_clk through two flops at 0.76 ns | scripts/cdc_report.py on the routed netlist and SDF of `make full` (runs/full-size-run.md) |
 | classifier worst-case scan | 132 cycles for 512 rules, limit 140 | classifier-test |
-| every lane, the engine and the classifier forward frames end to end against the model | 59 of 59 smoke cases on the chip as delivered (commit 6947da6, in the coverage build); at full length 56 of 56 cases and both drift corners on seed 1 (commit 6947da6, runs/tb-full.md); with `ENGINE=onecycle` 56 of 59 smoke cases, cadence_fin_partner_rst, cadence_fin_meets_answer and cadence_partner_wait listed misses (commit 404c4d3) | `make tb-smoke`, `make tb-full` (runs/tb-full.md, runs/preload-pipelined.md) |
-| eight ports of 64-byte frames at line rate, 2 us per hop for established flows | on the chip as delivered, at full length on seed 1 (merge afce2b5; on a66d758 and on 6947da6 the same frame counts and worst latencies, but 1,317 ns for the false-positive lane): line_rate_short 11.904341 Mpps, none lost, worst 1,776 ns; tx_clk 100 ppm fast none lost, worst 1,505 ns; every RXC 100 ppm fast against a slow reference 16 of 120,048 lost (24 allowed), worst 1,997 ns; lane_rate_rx_fast and lane_rate_tx_fast none of 25,608 lost, worst 1,105 ns; a new flow every 2 us none of 38,408 lost, worst 1,783 ns; a lane whose every lookup meets a false positive none of 156 lost, worst 1,309 ns | `make tb-full` (runs/tb-full.md) |
+| every lane, the engine and the classifier forward frames end to end against the model | 59 of 59 smoke cases on the chip as delivered (commit 6220ed8, also in the coverage build); at full length 56 of 56 cases and both drift corners on seed 1 (commit 6220ed8, runs/tb-full.md); with `ENGINE=onecycle` 56 of 59 smoke cases, cadence_fin_partner_rst, cadence_fin_meets_answer and cadence_partner_wait listed misses (commit 404c4d3), and at full length 54 of 56 cases and both drift corners, cadence_fin_meets_answer and cadence_partner_wait listed misses (commit 6220ed8) | `make tb-smoke`, `make tb-full` (runs/tb-full.md, runs/preload-pipelined.md) |
+| eight ports of 64-byte frames at line rate, 2 us per hop for established flows | on the chip as delivered, at full length on seed 1 (merge afce2b5; on a66d758, 6947da6 and 6220ed8 the same frame counts and worst latencies, but 1,317 ns for the false-positive lane): line_rate_short 11.904341 Mpps, none lost, worst 1,776 ns; tx_clk 100 ppm fast none lost, worst 1,505 ns; every RXC 100 ppm fast against a slow reference 16 of 120,048 lost (24 allowed), worst 1,997 ns; lane_rate_rx_fast and lane_rate_tx_fast none of 25,608 lost, worst 1,105 ns; a new flow every 2 us none of 38,408 lost, worst 1,783 ns; a lane whose every lookup meets a false positive none of 156 lost, worst 1,309 ns | `make tb-full` (runs/tb-full.md) |
 | a kept established frame leaves within LATENCY_LIMIT + 24 core cycles, so within 2 us at the default of 126 | lane path testbench, 48 runs of clock phases and corners: at most 23.2 cycles past its limit (9 at least), 1,947 ns at the default; latency_limit_step at most limit + 20.9 cycles on both engines, seeds 1 to 3 | `make lane-test`, `make tb-smoke` with and without `ENGINE=pipelined` (runs/latency-path.md) |
 | 62K flows at line rate | table preloaded to 95 % load (62,259 flows): 11.904097 Mpps forwarded, none lost, worst 1,921 ns and mean 1,281 ns; 565,441 inserts/s with matching deletes at 95 % of line rate, 1.181 moves an insert, 3 insert failures (model 3), SRAM 52.5 % and 53.4 % busy, every verdict as the model's; with the pipelined engine 11.904043 Mpps, worst 1,997 ns and mean 1,398 ns, 566,335 inserts/s, 1.179 moves an insert, 3 insert failures (model 3), every flow in the model's slot at the end, and five established frames dropped while a released frame held their wire, which the specification allows | `make tb-full` on commit 936cb7c, case preload_95 (runs/tb-full.md); `make tb-full ENGINE=pipelined` on commit e4e3b26 (runs/preload-pipelined.md) |
 | 500,000 inserts a second | 566,835 a second over 5.6 ms, worst latency 1,988 ns; 14 of 64,016 established frames dropped at the latency limit while a released frame held their wire, which the specification allows (section Latency behind a released frame); with the pipelined engine 566,835 a second, none dropped, worst 1,764 ns (commit e4e3b26) | `make tb-full` on commit 43744ca (runs/tb-full.md, runs/insertrate-latency-drops.md) |
-| smoke test on the synthesized netlist | 17 of 17 netlist cases pass on the chip as delivered, with the planted byte and a planted order record caught, in 79 min 14 s with a new synthesis on a shared machine (commit 6947da6; 29 min 57 s on c44863e); the RTL run of each case, started at zero like the netlist, records the latency drops and the engine's order stream, and the netlist run replays them into the model while every check stays on its pins (runs/netlist-pipelined.md); with `ENGINE=onecycle` 17 of 17 on commit e2a7234 | `make netlist-smoke` with six case jobs; `make netlist-plant` (a stuck transmit bit, caught on the netlist of c44863e in 11 min 45 s) |
-| no unknown control output after reset, four-state | 10,200,036 samples of every control output, none X or Z, with eight flows forwarded on all eight ports (2 and 5 frames out of each pair), on the chip as delivered (commit 6947da6) and with `ENGINE=onecycle` (commit 6aada5f) | `make icarus-xcheck` in CI (the negative run must fail, and does), `make icarus-xcheck ENGINE=onecycle` (runs/icarus-pipelined.md) |
-| line coverage of the RTL by the smoke run, target 90 % | 96.7 % of 5,230 lines on the chip as delivered, all 59 smoke cases passing in the coverage build (commit 6947da6); lowest mdio_master at 43.9 %, mgmt_register_file at 80.8 % and rx_path at 84.6 % | `make tb-coverage` (runs/tb-full.md) |
+| smoke test on the synthesized netlist | 17 of 17 netlist cases pass on the chip as delivered, with the planted byte and a planted order record caught, in 96 min 30 s with a new synthesis at nice 10 beside make full (commit 6220ed8; 29 min 57 s on c44863e); the RTL run of each case, started at zero like the netlist, records the latency drops and the engine's order stream, and the netlist run replays them into the model while every check stays on its pins (runs/netlist-pipelined.md); with `ENGINE=onecycle` 17 of 17 on commit e2a7234 | `make netlist-smoke` with six case jobs; `make netlist-plant` (a stuck transmit bit, caught on the netlist of c44863e in 11 min 45 s) |
+| no unknown control output after reset, four-state | 10,200,036 samples of every control output, none X or Z, with eight flows forwarded on all eight ports (2 and 5 frames out of each pair), on the chip as delivered (commit 6220ed8) and with `ENGINE=onecycle` (commit 6aada5f) | `make icarus-xcheck` in CI (the negative run must fail, and does), `make icarus-xcheck ENGINE=onecycle` (runs/icarus-pipelined.md) |
+| line coverage of the RTL by the smoke run, target 90 % | 96.8 % of 5,237 lines on the chip as delivered, all 59 smoke cases passing in the coverage build (commit 6220ed8); lowest mdio_master at 43.9 %, mgmt_register_file at 80.8 % and rx_path at 84.6 % | `make tb-coverage` (runs/tb-full.md) |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv; engine plants: 38 of 39 in the full run on commit 6350090, and fields-lost-stopping, which now stops the run on verdict_places' assertion before the takeover check that first caught it, caught alone with that assertion as its expected report (b5c5641), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
 | the whole image placed and routed on the device with its real pins | 74,426 of 83,640 logic cells (89 %), 172 of 208 EBR, 41,042 flip-flops, routed on seed 1 of commit 6947da6 (synthesis 53,031 LUT4, 4,332 CCU2C, 1,499 DPR16X4, 41,178 FF); the bitstream packs | `make full`, runs/full-size-run.md |
 | every clock but core_clk closes on the routed image, hold included | seed 1 of commit 6947da6: tx_clk 153.19 MHz (125), sram_clk_int 188.96 (133.33), rgmii_rxc 144.99 to 187.30 (125), no hold violation | `make full`, scripts/pnr_report.py (runs/full-size-run.md) |

@@ -80,19 +80,25 @@ full-length cases and both drift corners pass at full length, the four-state
 run shows no unknown control output and the smoke test passes on the
 synthesized netlist.
 
-`make full` on commit 6947da6, whose synthesized netlist is byte for byte
-that of the final commit, placed the image at 89 % of the logic cells and
-routed seed 1 in 186 minutes of routing. On seed 1 every clock closes, hold
-included, except core_clk, which reaches 74.21 MHz against 75.00 (0.14 ns
-short, on a path from the classifier's request RAM through the rule logic
-into rules.default_permit, 6.31 ns of logic and 7.16 ns of routing). The
-lane-to-statistics path that limited seed 1 of 4a49012 (74.74 MHz) no longer
-does. Its 23 listed clock crossings are within their bounds, its 153 RGMII and
-SRAM pins are in their I/O registers and its bitstream packs. Seeds 2 to 4
-stopped at the 240-minute limit with 50,881, 87,223 and 112,322 of 328,677
-arcs left to route. `make full` therefore fails, and release 1.0 is
-not made. core_clk has missed its target in every attempt, listed under
-known issues with their figures (runs/full-size-run.md).
+`make full` on commit 6947da6 placed the image at 89 % of the logic cells
+and routed seed 1 in 186 minutes of routing. On seed 1 every clock closes,
+hold included, except core_clk, which reaches 74.21 MHz against 75.00 (0.14 ns
+short, on a path from the classifier's request RAM through the zone-pair
+select into rules.default_permit). Its 23 listed clock crossings are within
+their bounds, its 153 RGMII and SRAM pins are in their I/O registers and its
+bitstream packs. The timing report of that seed (scripts/timing_paths.py)
+showed two paths between units within 0.6 ns of the period, and commits
+3b002ef and 6220ed8 take both apart: the classifier picks the zone-pair
+default a cycle after the accept from a copy made with the request, and
+sram_ctrl's ready and command_ready no longer decode the engine's flush.
+
+`make full` on commit 6220ed8, whose chip RTL is that of the final commit,
+routed no seed: seeds 2 and 4 stopped at the 210-minute limit with 64,450 and
+70,382 arcs left, and seeds 1 and 3, let past the limit by hand, were stopped
+after about 200 minutes of routing with 23,601 and 21,834 left. core_clk is
+therefore not measured on the delivered RTL, `make full` fails, and release
+1.0 is not made. core_clk has missed its target in every attempt, listed
+under known issues with their figures (runs/full-size-run.md).
 
 ### Met
 
@@ -114,7 +120,7 @@ known issues with their figures (runs/full-size-run.md).
 | no unknown control output after reset, four-state | 10,200,036 samples of every control output, none X or Z, with eight flows forwarded on all eight ports (2 and 5 frames out of each pair), on the chip as delivered (commit 6220ed8) and with `ENGINE=onecycle` (commit 6aada5f) | `make icarus-xcheck` in CI (the negative run must fail, and does), `make icarus-xcheck ENGINE=onecycle` (runs/icarus-pipelined.md) |
 | line coverage of the RTL by the smoke run, target 90 % | 96.8 % of 5,237 lines on the chip as delivered, all 59 smoke cases passing in the coverage build (commit 6220ed8); lowest mdio_master at 43.9 %, mgmt_register_file at 80.8 % and rx_path at 84.6 % | `make tb-coverage` (runs/tb-full.md) |
 | planted faults caught | 4 of 4 rows of tests/mutations.tsv; engine plants: 38 of 39 in the full run on commit 6350090, and fields-lost-stopping, which now stops the run on verdict_places' assertion before the takeover check that first caught it, caught alone with that assertion as its expected report (b5c5641), and every unit's own planted-fault list | `make mutation-test`, `make *-plant` |
-| the whole image placed and routed on the device with its real pins | 74,426 of 83,640 logic cells (89 %), 172 of 208 EBR, 41,042 flip-flops, routed on seed 1 of commit 6947da6 (synthesis 53,031 LUT4, 4,332 CCU2C, 1,499 DPR16X4, 41,178 FF); the bitstream packs | `make full`, runs/full-size-run.md |
+| the whole image placed and routed on the device with its real pins | 74,426 of 83,640 logic cells (89 %), 172 of 208 EBR, 41,042 flip-flops, routed on seed 1 of commit 6947da6 (synthesis 53,031 LUT4, 4,332 CCU2C, 1,499 DPR16X4, 41,178 FF); the bitstream packs. The delivered RTL of 6220ed8 (53,067 LUT4, 41,249 FF) placed on four seeds but routed on none in its one run | `make full`, runs/full-size-run.md |
 | every clock but core_clk closes on the routed image, hold included | seed 1 of commit 6947da6: tx_clk 153.19 MHz (125), sram_clk_int 188.96 (133.33), rgmii_rxc 144.99 to 187.30 (125), no hold violation | `make full`, scripts/pnr_report.py (runs/full-size-run.md) |
 | units a third faster than their clock alone (nextpnr --out-of-context) | flow engine units on seeds 1 and 2: lane_arbiter 105.0 and 111.3 MHz, pending_classify 124.6 and 116.7, flow_hash 101.5 and 110.7, filter_array 125.4 and 129.4, path_search 114.7 and 116.3, sram_port 116.8 and 117.4, link_rx, age_sweep and verdict_return above 216 (100 target); sram_ctrl 196.4 and 199.3 (177), tx_path 205.1 and 188.9 (167); lane_core 105.7 to 113.4, classifier 137.8, mgmt 100.4 to 103.8, rx_path 171.2; pipelined engine units: match_loop 103.69 and 106.78 (fbe46c0), new_flow_unit 106.96 and 106.52 at a 105 MHz target (fe1eaac), engine_front 117.58 and 114.34, path_search 112.57 and 110.68, maintenance 162.39 and 164.69, filter_array 129.79 and 122.50, sram_queues 128.82 and 130.77, record_path 160.49 and 143.84 at 105 MHz (1319191), flow_walks 119.86 and 117.45, verdict_places 130.01 and 129.57 (d14980b), pending_classify 123.50 and 126.36; flow_engine_pipe as a whole misses, see known issues | `make ooc-units` on commit 018e8ae (runs/ooc-units.md), `make ooc-unit` (runs/short-paths.md), unit records in doc/, `make ooc-<unit>` of the pipelined units (runs/match-loop-timing.md, runs/newflow-frame-lookup.md, runs/pipe-front-timing.md, doc/engine.rst) |
 
@@ -122,8 +128,8 @@ known issues with their figures (runs/full-size-run.md).
 
 | Issue | Reason | Best figure |
 |---|---|---|
-| core_clk misses 75 MHz, so make full fails (three attempts) | the flow engine's decision loop and the long wires of a full device do not fit a 13.3 ns cycle: (1) the one-cycle engine decides and applies an operation in one cycle, through 84 logic cells on seed 4 of d30c53f (18.77 ns of logic, 69.08 ns of routing); (2) the pipelined engine as first integrated kept twice its estimate in flip-flops and fabric and its image did not route; (3) after the timing and size work on the match loop, the new-flow unit and the front, the image routes on one seed of four and core_clk misses by 0.05 ns on a lane-to-statistics path with 10.52 ns of its 13.38 ns in routing; with that path registered (6947da6) it misses by 0.14 ns from the classifier's request RAM, read without its output register, through the rule logic into rules.default_permit (6.31 ns of logic, 7.16 ns of routing); the engine alone still reaches only 75 to 77 MHz of its 100 MHz | (1) 11.38 MHz routed on seed 4 of commit d30c53f; (2) 36.60 to 51.45 MHz estimated after placement on commits a38c71b and ae33d1f, not routed (runs/pipelined-full-image.md); (3) 74.74 MHz routed on seed 1 of commit 4a49012, 74.21 MHz on seed 1 of commit 6947da6 (runs/full-size-run.md) |
-| Three of four seeds of the chip's image do not route | at 88 % of the logic cells the placed image's wire demand peaks at 151 to 185 a tile in the engine's region (front, match loop, new-flow unit, hash and classifier rules along the upper EBR rows), against 124 for the one-cycle image (153.8 on 6947da6); router1 routed seed 1 of 4a49012 in 66 minutes and seed 1 of 6947da6 in 186, and seeds 2 to 4 were still overused at the limit | make full on commit 4a49012: seeds 2 to 4 stopped at 230 minutes with 24,095, 28,737 and 42,383 arcs left; on commit 6947da6 at 240 minutes with 50,881, 87,223 and 112,322 (runs/full-size-run.md, runs/pipelined-full-image.md) |
+| core_clk misses 75 MHz, so make full fails (three attempts) | the flow engine's decision loop and the long wires of a full device do not fit a 13.3 ns cycle: (1) the one-cycle engine decides and applies an operation in one cycle, through 84 logic cells on seed 4 of d30c53f (18.77 ns of logic, 69.08 ns of routing); (2) the pipelined engine as first integrated kept twice its estimate in flip-flops and fabric and its image did not route; (3) after the timing and size work on the match loop, the new-flow unit and the front, the image routes on one seed of four and core_clk misses by 0.05 ns on a lane-to-statistics path with 10.52 ns of its 13.38 ns in routing; with that path registered (6947da6) it misses by 0.14 ns from the classifier's request RAM, read without its output register, through the rule logic into rules.default_permit (6.31 ns of logic, 7.16 ns of routing); that path and the flush through sram_ctrl are taken apart in 6220ed8, whose image did not route within the run, and the engine's own paths reached 13.09 ns of the 13.33 on 6947da6; the engine alone still reaches only 75 to 77 MHz of its 100 MHz | (1) 11.38 MHz routed on seed 4 of commit d30c53f; (2) 36.60 to 51.45 MHz estimated after placement on commits a38c71b and ae33d1f, not routed (runs/pipelined-full-image.md); (3) 74.74 MHz routed on seed 1 of commit 4a49012, 74.21 MHz on seed 1 of commit 6947da6 (runs/full-size-run.md) |
+| The chip's image routes on at most one seed of four | at 88 % of the logic cells the placed image's wire demand peaks at 151 to 185 a tile in the engine's region (front, match loop, new-flow unit, hash and classifier rules along the upper EBR rows), against 124 for the one-cycle image (153.8 on 6947da6); router1 routed seed 1 of 4a49012 in 66 minutes and seed 1 of 6947da6 in 186, and seeds 2 to 4 were still overused at the limit | make full on commit 4a49012: seeds 2 to 4 stopped at 230 minutes with 24,095, 28,737 and 42,383 arcs left; on commit 6947da6 at 240 minutes with 50,881, 87,223 and 112,322; on commit 6220ed8 no seed routed, with 23,601, 64,450, 21,834 and 70,382 arcs left after 178 to 203 minutes of routing (runs/full-size-run.md, runs/pipelined-full-image.md) |
 | Flow engine timing alone | flow_engine_pipe is 33,000 logic cells, so its paths cross the device: the worst run from the new-flow unit's same-entry compare through create into its field RAM (1.73 ns of logic, 11.59 ns of routing) and from the record path's context status through the match loop's holder read into the record path's rows; 314 endpoints in the front side's units and 139 from a sweep request through the front's grant into the path search still have more than eight LUT levels | flow_engine_pipe 76.70 and 74.73 MHz on commits 4a49012 and 6947da6 (82.64 and 75.10 on c573c47, runs/pipe-front-timing.md, runs/match-loop-timing.md, runs/newflow-frame-lookup.md); flow_engine 10.66 and 10.45 MHz on commit d30c53f |
 | The flow engine is far above its estimate | the pipelined engine keeps more in flip-flops and fabric than its design: the match loop's context exclusions and M1 searches, and the new-flow unit's pending search against the push-cycle select, which synthesis folds into every compared bit | flow_engine_pipe 26,691 LUT4, 19,015 FF and 89 EBR alone on commit c573c47 against the design's 16,950 LUT4; match loop 9,893 LUT4 (fbe46c0) against 6,400, new-flow unit 7,387 (fe1eaac) against 3,400 |
 | A lane whose every frame meets a false positive has less than a tenth spare | engine_front and verdict_places give a lane two undecided lookups, so every lane keeps up with 64-byte frames a tenth over line rate and the false-positive lane keeps line rate, but its two passes take about 80 cycles with the testbench's SRAM; cadence-spare still measures one frame's pick to its end status | tenth-spare-shared 46.3 cycles a frame against 45.4 offered, shared-rate 50.4 against 50.4 (was 89.0), cadence-spare 49.6 to 51.2, `make pipe-engine-test` on commit 9d12b70 (runs/lane-two-lookups.md) |

@@ -773,3 +773,48 @@ a review of its own. The paths inside the engine were left as well.
   queues are idle at CTRL_START, and sram_lost holds command_ready low at the
   other flush), and its cases command_at_flush (8 of 8 taken, none issued)
   and the pipelined engine bench's flush-command check pass.
+
+## The run
+
+`make full PNR_TIME_LIMIT=210m` ran on a clean worktree of 6220ed8 with an
+empty build folder. Synthesis took 23 minutes beside the sign-off runs,
+which ran at nice 10, and the four seeds and the engine alone then ran side by
+side, with only the four seeds on the machine after the first 45 minutes of
+routing.
+
+```
+synth: 67741 LUT equivalents (53067 LUT4, 4339 CCU2C, 1499 DPR16X4), 41249 FF, 172 EBR, 0 multipliers
+```
+
+No seed finished routing. After placement nextpnr estimated core_clk at
+56.99, 48.08, 48.38 and 55.02 MHz on seeds 1 to 4 (53.80, 57.07, 56.03 and
+57.49 on 6947da6). Seeds 2 and 4 were stopped by the limit. Seeds 1 and 3
+had fewer arcs left than seed 1 of 6947da6 at the same point, so their
+timeout processes were stopped by hand at 147 minutes to let them run past
+the limit, and both were then stopped by hand at 231 minutes, because
+their counts had hardly moved for 40 minutes and the session had to end:
+
+| Seed | Arcs left | Routing time | Stopped by |
+|---|---|---|---|
+| 1 | 23,601 of 328,361 | 200 min | hand, past the limit |
+| 2 | 64,450 | 183 min | the 210-minute limit |
+| 3 | 21,834 | 203 min | hand, past the limit |
+| 4 | 70,382 | 178 min | the 210-minute limit |
+
+Seed 1 of 6947da6 had 18,082 arcs left after 156 minutes of routing and
+finished 30 minutes later. Here the counts fell by about 5,000 every ten
+minutes until 28,000 on seed 1 and 25,000 on seed 3, and then by a few
+hundred. So the run gives no routed netlist, no timing of the two changed
+paths on the device and no crossing or I/O register figures for 6220ed8.
+make full fails, as it must. The engine alone reached 76.70 and 74.73 MHz
+against 100 on seeds 1 and 2, the figures of 6947da6, since its RTL is the
+same.
+
+## What failed and what was not run
+
+- Routing of all four seeds, so core_clk is not measured on 6220ed8. The
+  best routed figure stays 74.21 MHz on seed 1 of 6947da6.
+- The timing report, the crossing report and the I/O register check of a
+  routed seed of 6220ed8; make timing-paths and timing-paths-negative were
+  run only on seed 1 of 6947da6.
+- The bitstream was not loaded on hardware.

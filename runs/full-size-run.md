@@ -817,4 +817,6 @@ same.
 - The timing report, the crossing report and the I/O register check of a
   routed seed of 6220ed8; make timing-paths and timing-paths-negative were
   run only on seed 1 of 6947da6.
+- No placement picture: nextpnr writes the placed and routed netlist only at
+  the end, so the stopped seeds left none.
 - The bitstream was not loaded on hardware.
